@@ -1,0 +1,470 @@
+Interface
+=========
+
+This note gives what the board and the host see: the pins, the QSPI protocol, and the registers. The package pins and banks of every signal are in ``doc/pinout.rst``.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Dir
+     - Bank
+     - I/O standard
+     - Clock
+     - Use
+   * - ``clk_ref``
+     - in
+     - 1
+     - LVCMOS33
+     - itself
+     - 25 MHz reference, PLL input pin
+   * - ``reset_n``
+     - in
+     - 1
+     - LVCMOS33
+     - async
+     - global reset, low active
+   * - ``rgmii_rxc[7:0]``
+     - in
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - itself
+     - PHY receive clock, on a PCLK pin, delay added by the PHY
+   * - ``rgmii_rx_ctl[7:0]``
+     - in
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - ``rgmii_rxc[i]``
+     - RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+   * - ``rgmii_rxd[31:0]``
+     - in
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - ``rgmii_rxc[i]``
+     - port i on bits 4i+3:4i, bits 3:0 of a byte on the rising edge
+   * - ``rgmii_txc[7:0]``
+     - out
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - ``clk_tx90``
+     - forwarded transmit clock, 90 degrees after the data
+   * - ``rgmii_tx_ctl[7:0]``
+     - out
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - ``clk_tx``
+     - TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+   * - ``rgmii_txd[31:0]``
+     - out
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - ``clk_tx``
+     - port i on bits 4i+3:4i
+   * - ``phy_reset_n[7:0]``
+     - out
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - ``clk_core``
+     - PHY reset, low active
+   * - ``phy_int_n[7:0]``
+     - in
+     - 7, 6, 2, 3
+     - LVCMOS25
+     - async
+     - PHY interrupt, low active
+   * - ``mdc[1:0]``
+     - out
+     - 6, 3
+     - LVCMOS25
+     - ``clk_core``
+     - MDIO clock, left PHYs (ports 0 to 3) on 0, right PHYs on 1
+   * - ``mdio[1:0]``
+     - inout
+     - 6, 3
+     - LVCMOS25
+     - ``mdc``
+     - MDIO data
+   * - ``qspi_sck``
+     - in
+     - 1
+     - LVCMOS33
+     - itself
+     - QSPI clock, up to 50 MHz, on a PCLK pin
+   * - ``qspi_cs_n``
+     - in
+     - 1
+     - LVCMOS33
+     - async
+     - QSPI select
+   * - ``qspi_io[3:0]``
+     - inout
+     - 1
+     - LVCMOS33
+     - ``qspi_sck``
+     - QSPI data
+   * - ``host_irq_n``
+     - out
+     - 1
+     - LVCMOS33
+     - ``clk_core``
+     - host interrupt, low active
+   * - ``pps_out``
+     - out
+     - 1
+     - LVCMOS33
+     - ``clk_tx``
+     - pulse per second
+   * - ``pps_in``
+     - in
+     - 1
+     - LVCMOS33
+     - async
+     - pulse per second input, timestamped
+
+Ports 0 and 1 are in bank 7, 2 and 3 in bank 6, 4 and 5 in bank 2, and 6 and 7 in bank 3.
+
+QSPI protocol
+-------------
+
+The switch is a QSPI slave in mode 0: it samples on the rising edge of ``qspi_sck`` and drives on the falling edge. Every phase uses all four data lines, most significant nibble first. A transaction starts when ``qspi_cs_n`` falls and ends when it rises. Addresses are 24-bit word addresses and data words are 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Code
+     - Sequence after the command byte
+   * - Write
+     - 0x02
+     - address (6 clocks), then any number of data words (8 clocks each) to consecutive addresses
+   * - Read
+     - 0x0B
+     - address (6 clocks), then for each word: 16 turnaround clocks, a status byte (2 clocks) and the data word (8 clocks), to consecutive addresses
+   * - Status
+     - 0x05
+     - 2 turnaround clocks, then the status byte (2 clocks)
+
+The host stops driving the data lines after the last address clock of a read. The switch drives them from the falling edge after the 16th turnaround clock until ``qspi_cs_n`` rises.
+
+A read status byte of 0xA5 means that the data word that follows is valid. Any other value means that it is not, and the host must read again. A read is answered with another value when the register bus did not answer in time or the core is in reset.
+
+The status command's byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - core ready (not in reset)
+   * - 1
+     - a write was dropped since the last status command (core in reset or write FIFO full)
+   * - 7:2
+     - 0
+
+A write word that is cut short by ``qspi_cs_n`` is discarded. Writes are carried out in order, and a read is carried out after every write of an earlier transaction.
+
+Register map
+------------
+
+Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes. Counters are 32-bit, read-only and wrap, and are cleared by the reset of their domain only. Reading a counter while it is being incremented returns the value before or after the increment, never a mix.
+
+Address bits 23:16 select the block. In per-port blocks, bits 15:12 are the port.
+
+Global block (0x00)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000000
+     - ``ID``
+     - RO
+     - 0x4D54534E
+     -
+   * - 0x000001
+     - ``VERSION``
+     - RO
+     - 0x00010000
+     -
+   * - 0x000002
+     - ``SCRATCH``
+     - RW
+     - 0
+     -
+   * - 0x000003
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0 core soft reset, bit 1 ``clk_tx`` soft reset, bits 15:8 receive soft reset of ports 7 to 0. Each bit starts one reset of at least 16 cycles of its domain, and reads as 0
+   * - 0x000004
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 core out of reset, bit 1 ``clk_tx`` out of reset, bit 3 holdover, bits 15:8 receive clock present on ports 7 to 0
+   * - 0x000005
+     - ``ERROR``
+     - RW1C
+     - 0
+     - bit 0 register bus time-out, bit 1 QSPI write dropped, bit 2 swap refused, bit 3 shadow write dropped, bit 4 uncorrectable SECDED error
+   * - 0x000006
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 error, bit 1 PPS_IN captured, bit 2 swap done, bit 3 holdover, bits 15:8 PHY interrupt of ports 7 to 0
+   * - 0x000007
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``, 1 enables
+   * - 0x000008
+     - ``CT_DELAY``
+     - RW
+     - 125
+     - bits 15:0, cut-through delay in ticks
+   * - 0x000009
+     - ``PHY_RESET``
+     - RW
+     - 0
+     - bits 7:0, 1 holds that PHY in reset and resets that port's receive side
+   * - 0x00000A
+     - ``PHY_INT``
+     - RO
+     -
+     - bits 7:0, PHY interrupt asserted
+
+The register bus times out after 64 core cycles. A read that timed out returns a status byte other than 0xA5, and a write that timed out is lost. Both set ``ERROR`` bit 0.
+
+Port block (0x01)
+~~~~~~~~~~~~~~~~~
+
+Address ``0x01_p_u_rr``: port p, unit u, register rr.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - u=0, 0x00
+     - ``PORT_CTRL``
+     - RW
+     - 0x3
+     - bit 0 receive enable, bit 1 trap gPTP frames to the host
+   * - u=0, 0x01
+     - ``DEFAULT_MASK``
+     - RW
+     - 0
+     - bits 8:0, egress mask for frames that miss the stream table (bit 8 is the host)
+   * - u=0, 0x02
+     - ``DEFAULT_VID``
+     - RW
+     - 1
+     - bits 11:0, VID of untagged frames
+   * - u=0, 0x10 to 0x1F
+     - classifier counters
+     - RO
+     -
+     - 0x10 frames classified, 0x11 stream hits, 0x12 trapped, 0x18 + r drops with reason r (``DROP_*``, 1 to 7), 0x1F drops with reason 8
+   * - u=1, 0x00 to 0x0F
+     - receive counters
+     - RO
+     -
+     - 0x00 frames, 0x01 FCS errors, 0x02 runts, 0x03 oversize, 0x04 RX_ER, 0x05 truncated, 0x06 receive FIFO overflow, 0x07 clock losses
+   * - u=2, 0x00
+     - ``SCHED_RESERVE``
+     - RW
+     - 52
+     - cells that only scheduled frames may take
+   * - u=2, 0x01
+     - ``QUEUE_CAP``
+     - RW
+     - 96
+     - cells per store-and-forward queue
+   * - u=2, 0x02
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - bits 1:0 mode (1 one bit, 2 two bits), bits 15:4 n. The n-th buffer word written after this write gets the error (bit 5, or bits 5 and 6, of its data). The mode clears when it has been applied
+   * - u=2, 0x03
+     - ``FREE_CELLS``
+     - RO
+     - 384
+     -
+   * - u=2, 0x10 to 0x1F
+     - buffer counters
+     - RO
+     -
+     - 0x10 frames queued, 0x11 dropped at the queue cap, 0x12 dropped for the reserve, 0x13 dropped (classifier), 0x14 single-bit errors corrected, 0x15 uncorrectable errors, 0x16 frames ended with err
+   * - u=3, 0x00 to 0x0F
+     - transmit counters
+     - RO
+     -
+     - 0x00 frames sent, 0x01 frames stomped, 0x02 scheduled dropped with gate closed, 0x03 scheduled dropped late, 0x04 cut at the deadline, 0x05 cut at a gate close
+   * - u=4, 0x00 to 0x0F
+     - fabric counters (egress p)
+     - RO
+     -
+     - 0x00 scheduled frames started, 0x01 store-and-forward frames started, 0x02 guard-band refusals
+
+Stream table block (0x02)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Address ``0x02_p_0_0`` plus ``entry * 8 + field``, entry 0 to 63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Name
+     - Fields
+   * - 0
+     - ``KEY``
+     - bit 31 valid, bits 14:12 PCP, bits 11:0 VID
+   * - 1
+     - ``ACTION``
+     - bits 8:0 egress mask, bits 13:12 class, bits 17:16 802.1CB role, bit 20 trap to the host
+   * - 2
+     - ``WIN_OPEN``
+     - arrival window open, ns after the cycle start, shadow bank
+   * - 3
+     - ``WIN_CLOSE``
+     - arrival window close, ns after the cycle start, shadow bank
+   * - 4
+     - ``BAG``
+     - bits 23:0, bandwidth allocation gap in ticks
+   * - 5
+     - ``MAX_LEN``
+     - bits 10:0, maximum frame length with FCS
+
+The windows are double-buffered with the cycle tables, and reads and writes reach the shadow bank. Writes to the other fields take effect for frames whose lookup starts after the write. A frame whose lookup runs during a write sees each field either before or after the write, and the order is free.
+
+Cycle table block (0x03)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Address ``0x03_p_0_0`` plus ``entry * 2 + half``: half 0 is the interval (bits 27:0, ns), half 1 the gate states (bits 7:0). Reads and writes reach the shadow bank. While a swap is pending, writes are dropped and set ``ERROR`` bit 3.
+
+Time block (0x04)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x040000
+     - ``TIME_CAPTURE``
+     - W
+     - write 1 to latch the PTP time and tick count into the four registers below
+   * - 0x040001, 0x040002
+     - ``TIME_NS_LO``, ``TIME_NS_HI``
+     - RO
+     - latched PTP nanoseconds
+   * - 0x040003
+     - ``TIME_FRAC``
+     - RO
+     - latched fraction
+   * - 0x040004
+     - ``TIME_TICKS``
+     - RO
+     - latched free-running tick count
+   * - 0x040005
+     - ``INCR_NS``
+     - RW
+     - bits 7:0, reset 8
+   * - 0x040006
+     - ``INCR_FRAC``
+     - RW
+     - fraction of a ns added each tick, reset 0
+   * - 0x040007, 0x040008
+     - ``STEP_LO``, ``STEP_HI``
+     - RW
+     - signed step in ns
+   * - 0x040009
+     - ``STEP_GO``
+     - W
+     - write 1 to apply the step once
+   * - 0x04000A, 0x04000B
+     - ``SET_LO``, ``SET_HI``
+     - RW
+     - absolute time in ns
+   * - 0x04000C
+     - ``SET_GO``
+     - W
+     - write 1 to load the absolute time (fraction cleared)
+   * - 0x040010
+     - ``SCHED_CTRL``
+     - RW
+     - bit 0 schedule enable. Setting it starts the schedule at ``BASE`` with the shadow bank, which then is in force
+   * - 0x040011, 0x040012
+     - ``BASE_LO``, ``BASE_HI``
+     - RW
+     - base time in ns
+   * - 0x040013
+     - ``CYCLE_TIME``
+     - RW
+     - cycle time in ns of the shadow bank
+   * - 0x040014
+     - ``CYCLE_TIME_ACTIVE``
+     - RO
+     - cycle time in force
+   * - 0x040015, 0x040016
+     - ``SWAP_LO``, ``SWAP_HI``
+     - RW
+     - swap time in ns
+   * - 0x040017
+     - ``SWAP_CTRL``
+     - RW
+     - write bit 0 to request a swap. Read: bit 0 pending, bit 1 done since the last request, bit 2 refused, bit 8 bank in force
+   * - 0x040018
+     - ``CYCLE_COUNT``
+     - RO
+     - cycle number
+   * - 0x040019
+     - ``HOLDOVER``
+     - RW
+     - holdover interval in units of 65,536 ticks, reset 1,907 (about 1 s)
+   * - 0x04001A, 0x04001B
+     - ``PPS_IN_LO``, ``PPS_IN_HI``
+     - RO
+     - PTP nanoseconds of the last PPS_IN rising edge
+
+MDIO block (0x05)
+~~~~~~~~~~~~~~~~~
+
+``0x050000`` serves the left PHYs and ``0x050010`` the right ones. Writing starts a management frame: bits 31:30 are the operation (01 write, 10 read), bits 29:25 the PHY address, bits 24:20 the register, and bits 15:0 the write data. Reading gives bit 31 busy and bits 15:0 the last read data. A write while busy is dropped.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Host write to a cycle table or window
+     - only the shadow bank can be written, so a table in use never changes. During a pending swap the write is dropped
+   * - Swap requested while one is pending
+     - refused, ``ERROR`` bit 2 set, the pending swap stands
+   * - Several counter updates in one cycle
+     - each counter has its own adder and takes every event of that cycle
+   * - Counter read during an update
+     - value before or after the update
+   * - Host write to a stream field during a lookup
+     - the frame sees the old or the new value of each field, and the order is free
+   * - Both redundant ports on one recovery state
+     - port 0 is served first and port 4 sees its result (802.1CB, not built yet)
+   * - QSPI read during a core reset
+     - status byte other than 0xA5

@@ -1,0 +1,497 @@
+Switch specification
+====================
+
+The switch is an input-buffered eight-port Gigabit Ethernet switch for a time-triggered avionics network. Scheduled frames are cut through and leave exactly the cut-through delay after they arrived, measured pin to pin. Rate-constrained and best-effort frames are stored and forwarded. Forwarding is static. A host microcontroller owns every table and the 802.1AS servo and reaches the switch over QSPI. The device is an LFE5U-85F in CABGA554.
+
+This note is the contract between the units. Each unit's own note under ``doc/units/`` gives its internals. The top-level pins, the QSPI protocol and the register map are in ``doc/interface.rst``, and the pin and bank plan is in ``doc/pinout.rst``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Receive port
+     - ``rx_port``
+     - ``rx_clk[i]``, ``clk_core``
+     - RGMII receive after the IDDR, preamble strip, FCS check and strip, length checks, SFD toggle with frame tag, receive FIFO, clock-loss detection
+   * - Time base
+     - ``time_base``
+     - ``clk_tx``
+     - PTP time, free-running tick count, cycle timer, PPS, SFD timestamp capture, timestamp FIFOs and the core's copy of time
+   * - Gate engine
+     - ``gate_engine``
+     - ``clk_tx`` (table write in ``clk_core``)
+     - double 256-entry cycle table per port, gate states, close-time look-ahead, swap
+   * - Classifier
+     - ``classifier``
+     - ``clk_core``
+     - header parse, 64-entry stream table, window and rate policer, release and deadline
+   * - Ingress buffer
+     - ``ingress_buffer``
+     - ``clk_core``
+     - cells, SECDED, admission, virtual output queues, read port with one cut-through and two store-and-forward readers
+   * - Fabric
+     - ``fabric``
+     - ``clk_core``
+     - crossbar, scheduled allocation, egress arbiters with the guard band
+   * - Transmit port
+     - ``tx_port``
+     - ``clk_core``, ``clk_tx``
+     - egress lane, transmit FIFO, transmit MAC with release, deadline, gate, stomp, pad and FCS
+   * - Host interface
+     - ``host_if``
+     - ``qspi_sck``, ``clk_core``
+     - QSPI slave, register bus, global registers, resets, MDIO masters
+   * - 802.1CB
+     - ``frer``
+     - ``clk_core``
+     - sequence generation and vector recovery for ports 0 and 4 (not built yet)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk_ref``
+     - 25 MHz
+     - oscillator on a PLL input pin of bank 1
+   * - ``clk_tx``
+     - 125 MHz
+     - PLL CLKOP, VCO 625 MHz divided by 5
+   * - ``clk_tx90``
+     - 125 MHz, 90 degrees
+     - PLL CLKOS, forwarded TXC registers only
+   * - ``clk_core``
+     - 78.125 MHz
+     - PLL CLKOS2, VCO divided by 8
+   * - ``rx_clk[7:0]``
+     - 125 MHz within 100 ppm of the reference
+     - PHY RXC on a PCLK pin
+   * - ``qspi_sck``
+     - up to 50 MHz, only while CS_N is low
+     - host
+
+A tick is one ``clk_tx`` period, 8 ns, which is also one byte time on the wire. ``clk_core`` and ``clk_tx`` come from one VCO, so 5 core cycles take exactly 8 ticks, but every path between them is built as an asynchronous crossing, because nextpnr does not time paths between different clocks.
+
+Clock crossings
+---------------
+
+Every crossing uses one of the modules in ``rtl/common``: ``sync_bit`` for levels that change rarely or are Gray coded, ``pulse_sync`` for events, and ``async_fifo`` for streams. A multi-bit value that is not Gray coded crosses only as the payload of a handshake or a FIFO, held stable from the request until the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - How
+   * - ``rx_clk[i]``
+     - ``clk_core``
+     - lane words and status
+     - receive FIFO (``async_fifo``)
+   * - ``rx_clk[i]``
+     - ``clk_tx``
+     - SFD event and its frame tag
+     - toggle with the tag held stable for 16 ticks
+   * - ``clk_tx``
+     - ``clk_core``
+     - timestamp records
+     - timestamp FIFO per port (``async_fifo``, depth 4)
+   * - ``clk_tx``
+     - ``clk_core``
+     - time snapshot every 8 ticks, gate snapshot
+     - handshake, payload held stable
+   * - ``clk_core``
+     - ``clk_tx``
+     - transmit words
+     - transmit FIFO per port
+   * - ``clk_tx``
+     - ``clk_core``
+     - transmit MAC events (counters)
+     - ``pulse_sync``
+   * - ``clk_core``
+     - ``clk_tx``
+     - time-base and cycle-timer register accesses
+     - handshake
+   * - ``clk_core``
+     - ``clk_tx``
+     - cycle-table writes
+     - dual-clock block RAM, the written bank is never read by the gate engine
+   * - ``qspi_sck``
+     - ``clk_core``
+     - register writes
+     - write FIFO (``async_fifo``)
+   * - ``qspi_sck``
+     - ``clk_core``
+     - register reads
+     - request toggle, address held stable; reply toggle with the data held stable
+   * - ``clk_tx``
+     - ``rx_clk[i]``
+     - clock-loss reset
+     - asynchronous assertion, release through ``reset_sync`` in ``rx_clk[i]``
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - What it does
+   * - ``arst``
+     - RESET_N low or PLL unlocked
+     - everything, tables and time included
+   * - ``rst_core``
+     - ``arst`` or host soft reset (global control register)
+     - datapath, buffers, queues and counters cleared, tables and stream configuration kept. The QSPI port answers not ready to reads and drops writes until the reset has ended
+   * - ``rst_tx``
+     - ``arst`` or host soft reset
+     - PTP time, cycle timer and transmit MACs. A frame being sent is cut with a stomped FCS. The free-running tick count is not reset (it restarts only with ``arst``), so release times of queued frames stay valid
+   * - ``rst_rx[i]``
+     - ``arst``, loss of ``rx_clk[i]``, PHY reset, host
+     - that port's receive side. A frame in progress ends as truncated, the receive FIFO is flushed, and the port rejoins when its clock returns
+   * - QSPI shift logic
+     - CS_N high
+     - asserted and released asynchronously
+
+Every reset other than the QSPI one is asserted asynchronously and released synchronously in its own domain (``reset_sync``). A FIFO or handshake that crosses two domains is reset as one unit: the reset of either side is synchronized into the other, and both sides stay in reset until both have seen it. No unit accepts a transfer on any interface while the logic behind it is in reset: its ready, ack and valid outputs are low.
+
+Data formats
+------------
+
+The word formats are defined once, in ``rtl/tsn_pkg.sv``. In every byte stream the first byte on the wire is in bits 7:0 of a word.
+
+Receive lane
+   ``lane_t``: 16 data bits at ``clk_core``, at most one word a cycle and never back-pressured. The frame runs from the first destination address byte to the last byte before the FCS. The receive MAC holds back four bytes so that the FCS is stripped. ``rx_status_t`` and the frame tag travel with the lane words: the tag with ``sof``, the status with ``eof``. A frame shorter than 18 bytes still has one ``sof`` word and one ``eof`` word.
+
+Timestamp record
+   ``ts_rec_t``: one per SFD, pin-referred. ``ticks`` is the free-running count and ``phase`` the ns since the current cycle start, both minus the fixed receive latency. ``bank`` is the schedule bank in force at that instant, which selects the arrival window.
+
+Classification result
+   ``cls_t``: exactly one per frame, delivered in the cycle of the frame's ``eof`` word or earlier.
+
+Buffer word
+   64 data bits and 8 SECDED check bits (a Hamming (71,64) code with an overall parity bit), stored as two 36-bit halves in a pair of 512x36 blocks. Twelve blocks give 3072 words.
+
+Cell
+   8 words, 64 bytes. 384 cells per port.
+
+Crossbar word
+   ``xword_t``. A frame is two header words (``XK_HDR0`` with the release in bits 31:0 and the deadline in bits 63:32, then ``XK_HDR1`` with ``xhdr1_t``), data words, and one ``XK_LAST`` word. ``mask`` names every egress lane that takes the word.
+
+Transmit FIFO word
+   32 data bits and a 4-bit control code, in one 512x36 block. A frame is ``TF_FLAGS``, ``TF_RELEASE``, ``TF_DEADLINE``, then ``TF_DATA`` words and one ``TF_LASTn`` word, or ``TF_LAST_ERR`` when it must end stomped.
+
+Time
+----
+
+The time base keeps PTP time as 64-bit nanoseconds with a 32-bit fraction and adds the host's increment (nominally 8 ns) every tick. A signed step is applied once on request. PPS_OUT rises when the nanoseconds pass a multiple of 10^9 and stays high for 100 ms. A rising edge on PPS_IN is timestamped for the host.
+
+The free-running tick count is 32 bits and wraps every 34 s. Release times and deadlines are tick counts, compared modulo 2^32 (``ticks_before``). Nothing ever waits for a time more than 2^31 ticks away.
+
+The cycle timer starts when the host enables the schedule, with the first cycle at the base time. It produces the cycle phase in ns and the cycle number. A later step of PTP time moves the cycle starts with it: after a step the timer moves its cycle start by whole cycle times, one per tick, until the phase is in range again. The host must set a base time no more than 65,536 cycles in the past.
+
+The core's copy of time is a tick count advanced by the exact 8/5 ratio (1 or 2 ticks a core cycle in the pattern 2,1,2,1,2 over five cycles) and reloaded from a snapshot every 8 ticks. Its error against ``clk_tx`` stays within ``CORE_ERR_TICKS`` (4 ticks, 32 ns), which the guard band adds to every test.
+
+If the host writes no increment and no step for the holdover interval, the holdover flag is raised. Time and the schedule run on at the last increment.
+
+Cycle tables
+------------
+
+Each port has two banks of 256 entries. One is in force, the other is the shadow that the host writes. An entry is 36 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:28
+     - gate states of classes 7 to 0 (1 = open). Classes 7 to 4 are reserved and ignored
+   * - 27:0
+     - interval in ns, 0 ends the list
+
+The minimum interval is 64 ns, and shorter non-zero intervals are taken as 64 ns. Entries run from index 0 in order. The list ends at its first zero interval or after entry 255, and the last entry's gates then hold until the cycle ends. Intervals that run past the cycle time are cut at the cycle end. The cycle time is 32 bits of ns, at least 1 us.
+
+The cycle time, the arrival windows of the stream table and the cycle tables swap together. The host writes the shadow bank, then requests a swap at a PTP time. The swap takes effect at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The second term stops a swap from closing a gate under a store-and-forward frame that the guard band admitted against the old table, because 32 us covers two maximum-length frames and the grant-to-wire latency. While a swap is pending, host writes to the shadow bank are dropped and counted, and a second swap request is refused with an error flag. The swap status register shows pending and done.
+
+Gate engine
+-----------
+
+The gate engine runs on ``clk_tx`` against the exact cycle phase. For every port and class it gives two things:
+
+- ``gate_tx[c]``: the gate state now, to the transmit MAC in the same clock.
+- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states.
+
+Receive path
+------------
+
+The receive MAC accepts frames that start with up to seven preamble bytes and an SFD. At the SFD it increments a 4-bit frame tag and toggles the SFD event, and the time base captures the record with that tag. The lane words follow into the receive FIFO. The classifier takes records from the port's timestamp FIFO and pairs each frame with the record of the same tag. Records with older tags are discarded. A frame whose record is missing is dropped with reason ``DROP_NO_TS``.
+
+Oversize is over 1,522 bytes, and over 1,528 bytes on ports 0 and 4. A runt is under 64 bytes. Both, and RX_ER, mark the frame, which then ends stomped if it was cut through and is dropped otherwise.
+
+Classification and policing
+---------------------------
+
+The classifier parses the destination and source addresses, one 802.1Q tag, an optional 802.1CB R-tag (EtherType 0xF1C1) and the EtherType. It looks up (VID, PCP) in the port's 64-entry stream table. An untagged frame uses the port's default VID and a PCP of 0. A hit gives the class, the egress mask, the two arrival windows, the BAG, the maximum length, the 802.1CB role and the stream number. A miss is class 0 to the port's default egress mask. gPTP frames (EtherType 0x88F7) are trapped to the host.
+
+A class 3 frame is scheduled. Its arrival phase must satisfy open <= phase < close for the window of the bank in its record, else it is dropped with ``DROP_WINDOW``. It is also dropped with ``DROP_NO_SCHED`` while no schedule runs. The SFD occupies the tick ``ticks`` at the receive pins and the frame's n bytes (FCS included) the n ticks after it. The frame is whole at its window close if ``1 + n <= floor((close - phase) / 8)``. Its release is ``ticks + ct_delay`` and its deadline is ``ticks + ct_delay + floor((close - phase) / 8)``. The transmit MAC starts the SFD at the release tick and cuts the frame if a byte is left to send when the tick count reaches the deadline, so a frame is cut at the transmit pins exactly when it was still arriving at its window close at the receive pins. The division is a shift, and its error against PTP time is the rate difference over one window, under 1 ns for a 10 us window.
+
+Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if less than the BAG has passed between its timestamp and that of the stream's last accepted frame. A frame of a stream that turns out longer than the stream's maximum is marked with ``out_drop`` at its end: a store-and-forward frame is then dropped and a scheduled frame ends stomped, and both are counted with ``DROP_LENGTH``. Class 0 is not policed.
+
+Ingress buffer
+--------------
+
+Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue is over its cap or only the reserve is left. It is then still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
+
+There is one virtual output queue per egress destination (eight ports and the host) and class 0 to 2, and one cut-through queue for scheduled frames in arrival order. A store-and-forward frame to several ports is queued on each, and its cells go back to the free list after the last copy has been read. A scheduled frame is read once for all ports of its mask.
+
+The read port delivers one decoded word per core cycle. Slots go first to the cut-through reader and the rest round robin to the two store-and-forward readers. A reader issues a word only while every lane of its mask shows ``lane_ready``. A reader that reaches the writer of a frame still arriving waits for the next word. A frame that ends truncated, with a bad FCS or with an uncorrectable SECDED error ends with ``XK_LAST`` and ``err``. A single-bit error is corrected and counted.
+
+Fabric
+------
+
+The fabric tracks every ingress buffer's readers and every egress lane. It starts at most one reader per ingress port per cycle.
+
+- Scheduled: an ingress port with a scheduled frame at the head of its cut-through queue and its cut-through reader free requests every lane of the frame's mask. Each lane offers itself to the lowest-numbered requesting ingress port while the lane is free. The reader starts when every lane of its mask offers itself in the same cycle. There is no gate test, because the release time and the deadline pin the frame on the wire. While any scheduled request for a lane is waiting, the lane starts no store-and-forward frame.
+- Store and forward: for each lane, the arbiter takes the highest class whose gate is open and which has a frame that passes the guard band, and round-robins among the ingress ports within that class. It picks the next frame while the current one is still being moved, so minimum-size frames leave back to back.
+
+The guard band admits a store-and-forward frame of n bytes if ``start + n + 4 + 20 + 6r + CORE_ERR_TICKS <= close``, where ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. All terms are ticks.
+
+Crossbar buses carry a fixed number of pipeline registers. A lane stays bound to one source from a frame's ``XK_HDR0`` word to its ``XK_LAST`` word.
+
+Lane flow control: every egress lane has an input FIFO of at least 32 words and asserts ``lane_ready`` while at least 16 are free. The time from a change of ``lane_ready`` to the last word issued against the old value reaching the lane FIFO is at most 12 cycles.
+
+Transmit path
+-------------
+
+The egress lane turns crossbar words into transmit FIFO words. For a scheduled frame it writes the release and the deadline. 802.1CB tag insertion and removal are not built yet. When they are, the deadline moves by +6 ticks for an inserted R-tag and -6 ticks for a removed one, and the egress gate term is not shifted.
+
+The transmit MAC takes one frame at a time:
+
+- Scheduled: it waits until the release tick and starts the SFD at the transmit pins on it. If the class 3 gate (``gate_tx[3]``) is closed at the release, the frame is dropped and counted. If the release has already passed, the frame is dropped as late and counted. It cuts the frame and ends it with a stomped FCS at the first tick at which a byte of the frame is left to send and either the deadline has been reached or ``gate_tx[3]`` has closed. Padding is not counted against the deadline.
+- Store and forward: it starts as soon as the wire is free and the class gate is open. A frame still being sent when its class gate closes is cut and stomped, which the guard band should never allow.
+- It pads frames to 64 bytes with the FCS, computes a fresh FCS, and sends it inverted (stomped) when the frame's last word is ``TF_LAST_ERR`` or when it is cut. The interframe gap is 12 bytes.
+
+Budgets
+-------
+
+Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by default, set in ticks by the global register ``CT_DELAY``. The worst internal path from the receive pins to the transmit MAC must end before the release, and the derivation is in ``doc/budgets.rst``. Latency variation comes from the timestamp capture (the SFD toggle is sampled in ``clk_tx``, two ticks of uncertainty) and nothing else, because the start is pinned to the release tick.
+
+802.1CB
+-------
+
+Not built yet. The rules that the unit must follow:
+
+- Ports 0 and 4 are the redundant pair. The replication unit numbers each stream's frames and sends them to both with an R-tag.
+- The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends with a good FCS and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
+- When ports 0 and 4 present the same stream in one cycle, port 0's lookup is taken first and port 4's sees its result.
+
+Register bus
+------------
+
+The host interface is the only master. ``switch_core`` decodes the block (address bits 23:16) and, in per-port blocks, the port (bits 15:12) and unit (bits 11:8), and gives every unit its own slave port with a local word address:
+
+.. code-block:: systemverilog
+
+   input  logic        reg_req,     // one-cycle request
+   input  logic        reg_we,
+   input  logic [15:0] reg_addr,    // word address inside the unit's window
+   input  logic [31:0] reg_wdata,
+   output logic        reg_ack,     // one cycle, 1 to 48 cycles after reg_req, once per request
+   output logic [31:0] reg_rdata    // valid with reg_ack
+
+The master issues no request before the previous one is acknowledged, and gives up after 64 cycles. A slave in reset does not acknowledge. All slaves run on ``clk_core``.
+
+Unit ports
+----------
+
+Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` and the other types are from ``tsn_pkg``. Every unit resets with the reset of its own clock; ``arst`` is the global reset, asynchronous and active high.
+
+``rx_port`` (one per port, parameter ``PORT``):
+
+.. code-block:: systemverilog
+
+   input  logic        rx_clk,
+   input  logic [7:0]  rx_data,        // IDDR outputs, {falling nibble, rising nibble}
+   input  logic        rx_dv,          // RX_CTL, rising edge
+   input  logic        rx_ctl_fall,    // RX_CTL, falling edge
+   input  logic        clk_tx, rst_tx, // clock-loss watchdog
+   input  logic        arst,
+   input  logic        clk_core, rst_core,
+   input  logic        host_rx_reset,  // clk_core level: PHY_RESET bit or CONTROL pulse stretched
+   output logic        sfd_toggle,     // rx_clk register, to time_base
+   output logic [3:0]  sfd_tag,        // rx_clk register, stable 16 ticks after each toggle
+   output logic        lane_valid,     // clk_core from here on
+   output lane_t       lane,
+   output logic [3:0]  lane_tag,       // with sof
+   output rx_status_t  lane_status,    // with eof
+   output logic        rx_clock_ok,
+   input  logic        reg_req, reg_we, input logic [15:0] reg_addr, input logic [31:0] reg_wdata,
+   output logic        reg_ack, output logic [31:0] reg_rdata   // port unit 1
+
+``time_base`` and ``gate_engine``, one instance each for all ports, wrapped in ``time_unit``:
+
+.. code-block:: systemverilog
+
+   input  logic        clk_tx, rst_tx, arst,
+   input  logic        clk_core, rst_core,
+   input  logic [7:0]        sfd_toggle,   // rx_clk[i] registers
+   input  logic [7:0][3:0]   sfd_tag,
+   output logic [7:0]        ts_valid,     // clk_core, head of each timestamp FIFO
+   output ts_rec_t [7:0]     ts_rec,
+   input  logic [7:0]        ts_pop,
+   output ticks_t            ticks_tx,     // clk_tx, free-running count
+   output logic [7:0][3:0]   gate_tx,      // clk_tx, gate of classes 3..0 per port
+   output ticks_t            core_now,     // clk_core copy of the tick count
+   output logic              core_bank,    // clk_core, bank in force (same snapshot as core_now)
+   output logic              core_swap_pending,
+   output logic [7:0][3:0]   gate_open,    // clk_core snapshot
+   output ticks_t [7:0][3:0] gate_close,   // clk_core snapshot, end of the open run
+   output logic              holdover,     // clk_core
+   output logic              irq_pps_in, irq_swap_done,   // clk_core pulses
+   output logic              err_swap_refused, err_shadow_write,   // clk_core pulses
+   output logic              pps_out,
+   input  logic              pps_in,       // raw pin
+   // two register slaves: time block (0x04) and cycle table block (0x03, all ports)
+   input  logic time_reg_req, ..., output logic time_reg_ack, ...
+   input  logic cyc_reg_req, ...,  output logic cyc_reg_ack, ...
+
+``classifier`` (one per port):
+
+.. code-block:: systemverilog
+
+   input  logic        clk_core, rst_core,
+   input  logic        lane_valid, input lane_t lane, input logic [3:0] lane_tag,
+   input  rx_status_t  lane_status,
+   input  logic        ts_valid, input ts_rec_t ts_rec, output logic ts_pop,
+   input  logic [15:0] ct_delay,
+   input  logic        core_bank,          // selects which window bank the host reaches
+   input  logic        core_swap_pending,
+   output logic        out_valid,          // lane into the buffer, same words, any fixed delay
+   output lane_t       out_lane,
+   output rx_status_t  out_status,         // with eof
+   output logic        cls_valid,          // once per frame, at or before the out_lane eof word
+   output cls_t        cls,
+   output logic        out_drop,           // with eof: length over the stream's maximum
+   output logic        err_shadow_write,
+   // register slaves: stream table (0x02, port p) and port unit 0
+   input  logic st_reg_req, ..., input logic port_reg_req, ...
+
+``ingress_buffer`` (one per port):
+
+.. code-block:: systemverilog
+
+   input  logic        clk_core, rst_core,
+   input  logic        in_valid, input lane_t in_lane, input rx_status_t in_status,
+   input  logic        cls_valid, input cls_t cls,
+   input  logic        in_drop,          // with eof: treat like a bad status
+   output logic [8:0][2:0]        sf_head_valid,   // per destination and class 0..2
+   output logic [8:0][2:0][10:0]  sf_head_len,     // bytes without FCS
+   output logic        ct_head_valid,
+   output logic [8:0]  ct_head_mask,
+   input  logic        start_valid,
+   input  logic        start_sched,      // 1 cut-through reader on ct_head_mask
+   input  logic [3:0]  start_dest,       // store and forward: destination
+   input  logic [1:0]  start_class,      // store and forward: class
+   output logic        ct_done,          // pulse, cut-through reader free again
+   output logic        sf_done,          // pulse, one store-and-forward reader free again
+   input  logic [8:0]  lane_ready,
+   output xword_t      xout,             // registered
+   output logic        err_uncorrectable,
+   input  logic reg_req, ...             // port unit 2
+
+After a start the buffer updates the head signals of that queue within 3 cycles, and the fabric does not start the same queue again for 4 cycles.
+
+``fabric`` (one instance):
+
+.. code-block:: systemverilog
+
+   input  logic        clk_core, rst_core,
+   input  ticks_t      core_now,
+   input  logic   [7:0][3:0] gate_open,
+   input  ticks_t [7:0][3:0] gate_close,
+   input  logic [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
+   input  logic [8:0][8:0][2:0][10:0] sf_head_len,
+   input  logic [8:0]                 ct_head_valid,
+   input  logic [8:0][8:0]            ct_head_mask,
+   output logic [8:0]                 start_valid, start_sched,
+   output logic [8:0][3:0]            start_dest,
+   output logic [8:0][1:0]            start_class,
+   input  logic [8:0]                 ct_done, sf_done,
+   input  xword_t [8:0]               xin,          // from the ingress buffers (8 = host, tied off)
+   output xword_t [8:0]               xout,         // to the egress lanes (8 = host)
+   input  logic [8:0]                 lane_ready_in,   // from the egress lanes
+   output logic [8:0]                 lane_ready_out,  // to the ingress buffers
+   input  logic reg_req, ...                           // port unit 4 of all ports, reg_addr[15:12] = port
+
+``tx_port`` (one per port):
+
+.. code-block:: systemverilog
+
+   input  logic        clk_core, rst_core,
+   input  logic        clk_tx, rst_tx,
+   input  xword_t      xin,              // from the fabric, already selected for this lane
+   output logic        lane_ready,
+   input  ticks_t      ticks_tx,
+   input  logic [3:0]  gate_tx,
+   output logic [7:0]  tx_data,          // clk_tx, {falling nibble, rising nibble} to the ODDR
+   output logic        tx_en,
+   output logic        tx_err,
+   input  logic reg_req, ...             // port unit 3
+
+``host_if`` (one instance):
+
+.. code-block:: systemverilog
+
+   input  logic        qspi_sck, qspi_cs_n,
+   input  logic [3:0]  qspi_io_i,
+   output logic [3:0]  qspi_io_o,
+   output logic        qspi_io_oe,
+   input  logic        arst,
+   input  logic        clk_core, clk_tx,
+   input  logic [7:0]  rx_clk,
+   output logic        rst_core, rst_tx,              // from arst and the soft resets
+   output logic [7:0]  host_rx_reset,                 // clk_core levels to each rx_port
+   output logic        m_req, m_we, output logic [23:0] m_addr, output logic [31:0] m_wdata,
+   input  logic        m_ack, input logic [31:0] m_rdata,
+   output logic [15:0] ct_delay,
+   output logic [7:0]  phy_reset_n,
+   input  logic [7:0]  phy_int_n,                     // raw pins
+   input  logic [7:0]  rx_clock_ok,
+   input  logic        holdover, irq_pps_in, irq_swap_done,
+   input  logic        err_swap_refused, err_shadow_write, err_uncorrectable,
+   output logic        host_irq_n,
+   output logic [1:0]  mdc, mdio_o, mdio_oe,
+   input  logic [1:0]  mdio_i
+
+``switch_core`` holds every unit and the register decoder. The chip top ``marsala_top`` holds only the PLL, the I/O primitives and ``switch_core``:
+
+.. code-block:: systemverilog
+
+   input  logic            clk_core, clk_tx,
+   input  logic            arst,              // RESET_N low or PLL unlocked
+   input  logic [7:0]      rx_clk,
+   input  logic [7:0][7:0] rx_data,           // IDDR outputs, rx_clk[i]
+   input  logic [7:0]      rx_dv, rx_ctl_fall,
+   output logic [7:0][7:0] tx_data,           // clk_tx, to the ODDR
+   output logic [7:0]      tx_en, tx_err,
+   output logic [7:0]      phy_reset_n,
+   input  logic [7:0]      phy_int_n,
+   output logic [1:0]      mdc, mdio_o, mdio_oe,
+   input  logic [1:0]      mdio_i,
+   input  logic            qspi_sck, qspi_cs_n,
+   input  logic [3:0]      qspi_io_i,
+   output logic [3:0]      qspi_io_o,
+   output logic            qspi_io_oe,
+   output logic            host_irq_n, pps_out,
+   input  logic            pps_in
