@@ -80,7 +80,7 @@ package tsn_pkg;
     logic [1:0]  cb_role;                    // 802.1CB role of the stream
     logic        trap;                       // copy to the host with its timestamp
     ticks_t      ts_ticks;                   // ingress timestamp
-    ticks_t      release;                    // scheduled only
+    ticks_t      release_tick;               // scheduled only
     ticks_t      deadline;                   // scheduled only, ingress term
   } cls_t;
 
@@ -143,10 +143,13 @@ package tsn_pkg;
   localparam logic [7:0] BLK_HOSTQ  = 8'h07;
 
   // helpers
+  // Only the sign of the difference matters, so its other bits go unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic ticks_before(ticks_t a, ticks_t b);  // a earlier than b
     ticks_t d;
     d = a - b;
     return d[31];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements. A row whose test does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - The arbiter waited for the class 3 gate at grant time, so a frame that arrived at its window open left about 230 ns after its release while later ones left on time (about 250 ns of variation), and a maximum-length guard test refused short frames late in a window.
+     - critical
+     - Scheduled frames are granted as soon as they are queued, with no gate or guard test. The transmit MAC checks the class 3 gate at the release tick and the deadline bounds any overrun (specification, Fabric and Transmit path).
+     - top-level scenario 1 (every phase of the window, latency and variation pin to pin)
+   * - 2
+     - Three store-and-forward readers of 1,522-byte frames held every reader slot of an ingress buffer for 9.7 us, so a scheduled frame behind them left about 8 us late.
+     - critical
+     - One cut-through reader per buffer with priority in every word slot, two store-and-forward readers, and one read feeding every copy of a scheduled frame through the crossbar mask.
+     - top-level scenario 5 (command behind three video frames, stream to four ports)
+   * - 3
+     - With one free list for all queues, best-effort frames held behind a closed gate filled all 384 cells within about 200 us, and scheduled frames on the same port were then dropped inside their window.
+     - critical
+     - A reserve of cells for scheduled frames and a cap per store-and-forward queue, with the drop taken at the frame's start. The reference model applies the same rules.
+     - top-level scenario 6 (congested best-effort egress with scheduled traffic from the same ingress)
+   * - 4
+     - The guard band used the core time at the grant, so a frame already committed to the transmit FIFO, the grant-to-wire latency and the pick-ahead let a frame through that then ran past the gate close.
+     - major
+     - The guard band is tested against the projected wire start, the later of core time plus the grant-to-wire latency and the end of the committed frames, plus the core-time error bound.
+     - top-level scenario 3 (frames of 100 to 1,518 bytes ending at every offset around a gate close)
+   * - 5
+     - Timestamps and release referred to different points of the frame, about 96 ns apart, so a 64-byte frame that ended 50 ns before its window close was cut, and the policer misjudged starts near the edges.
+     - major
+     - Timestamps are referred to the receive pins by a fixed correction, and release and deadline refer to the SFD at the transmit pins.
+     - top-level scenario 4 (one byte inside and outside each window edge)
+   * - 6
+     - An R-tag added 48 ns to each redundant copy, so a frame ending in the last 48 ns of its window was stomped on both paths, and the far side saw 1,528-byte frames as oversize.
+     - major
+     - The ingress term of the deadline moves by 48 ns for an inserted tag (row 14 corrects the rule), and ports 0 and 4 accept 1,528 bytes.
+     - oversize limit: receive-port unit test. Replicated maximum-length frame: not built yet (802.1CB)
+   * - 7
+     - A reset of one domain reset only its half of each crossing FIFO, so a core reset during transmission left the transmit MAC reading stale words as a new frame.
+     - critical
+     - Every crossing FIFO and handshake is reset as a unit, the frame in progress is stomped, and both halves are released together (specification, Resets).
+     - top-level reset scenarios (each domain alone in mid-traffic, an access and a frame in the first cycle after)
+   * - 8
+     - The QSPI shift logic was released synchronously to SCK, which runs only while CS_N is low, so the first two edges of every transaction were lost.
+     - critical
+     - CS_N clears the shift logic with asynchronous assertion and release. The host's CS_N-to-SCK setup is an assumed figure of the QSPI budget.
+     - top-level scenario 9 (first transaction after power-up at 50 MHz), host-interface unit test
+   * - 9
+     - A host step of the time base moved the release time of every frame in flight, so a -1.2 ms step stopped a port for 1.2 ms.
+     - major
+     - Release times and deadlines are carried in the free-running tick count, which no step, rate change or ``clk_tx`` soft reset touches.
+     - top-level scenario 8 (positive and negative steps with frames waiting for release)
+   * - 10
+     - 802.1CB: a cut-through copy records its sequence number at the R-tag, before its FCS is known. If that copy is then cut (path severed at byte 40), the intact second copy on the other port is eliminated, and no valid frame reaches the receiver.
+     - major
+     - A sequence number stays provisional until its copy ends with a good FCS and is withdrawn otherwise. A second copy that arrives while the first is provisional waits in its ingress buffer for the first copy's end (specification, 802.1CB).
+     - not built yet (802.1CB): the case is in the test plan
+   * - 11
+     - The arrival windows were single-buffered in the stream table while the cycle tables swapped at a cycle start, so no order of host writes avoided dropping valid frames when a schedule moved a window.
+     - major
+     - The windows are double-buffered and swap with the cycle tables. The policer takes the bank from the frame's timestamp record, captured at its SFD. The block RAM that holds the stream table has room for both banks.
+     - top-level swap scenario with a moved window (scheduled frames on both sides of the swap)
+   * - 12
+     - Store-and-forward multicast: port 0 receives 64-byte frames at line rate with a default mask of ports 1 to 7. Each copy is a separate read, so the seven copies need 56 word slots per frame where the read port has 52.5, and two readers cover fewer than half of the copies.
+     - major
+     - Still open. The fix needs one read to feed every lane of a store-and-forward mask and a frame buffer at each egress to absorb busy ports. Unicast store-and-forward and scheduled multicast are not affected.
+     - none yet, listed as a known issue
+   * - 13
+     - A ``clk_tx`` soft reset cleared the tick count, so a frame queued with a release near 10^9 ticks waited about 8 s and blocked its port.
+     - major
+     - The free-running tick count is reset only by the global reset, which also clears the queues.
+     - top-level ``clk_tx`` reset scenario with a scheduled frame queued
+   * - 14
+     - The R-tag correction shifted the whole deadline. A removed tag let a frame that was still arriving at its window close leave whole, and an inserted tag let a frame run 48 ns past its egress gate close.
+     - major
+     - Only the ingress term moves (+48 ns inserted, -48 ns removed), padding is not counted against it, and the egress gate close is applied by the transmit MAC from the live gate state.
+     - gate term: top-level scenario 4 and transmit-port unit test. Tag shifts: not built yet (802.1CB)
+   * - 15
+     - A swap requested 2 us before a cycle start closed a best-effort gate under a 1,522-byte frame admitted 3 us before against the old table, so a scheduled frame due 1 us after the start left 8 us late.
+     - major
+     - A swap takes effect at the first cycle start at or after both the requested time and 32 us after the request, and the look-ahead reads the table that will be in force across a cycle start.
+     - time-unit unit test (deferral), top-level swap scenario
