@@ -149,7 +149,25 @@ The switch is a QSPI slave in mode 0: it samples on the rising edge of ``qspi_sc
 
 The host stops driving the data lines after the last address clock of a read. The switch drives them from the falling edge after the 16th turnaround clock until ``qspi_cs_n`` rises.
 
-A read status byte of 0xA5 means that the data word that follows is valid. Any other value means that it is not, and the host must read again. A read is answered with another value when the register bus did not answer in time or the core is in reset.
+A read status byte of 0xA5 means that the data word that follows is valid. Any other value means that it is not, and the host must read the same address again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0xA5
+     - data valid
+   * - 0x50
+     - the reply was not back by the end of the turnaround
+   * - 0x51
+     - register bus time-out
+   * - 0x52
+     - core in reset
+   * - 0x53
+     - an earlier read is still outstanding
+
+A read of the address of the last read request is answered from that request when its data was never delivered with 0xA5, no write came in between, and it is still pending or has completed. A retry therefore never repeats a read on the register bus. Registers that take up to 48 core cycles to answer (the time block) need one retry at 50 MHz.
 
 The status command's byte:
 
