@@ -1,4 +1,6 @@
 // Sizes, encodings and inter-unit word formats of the switch.
+// Each unit uses only some of these constants, so unused ones are not reported.
+/* verilator lint_off UNUSEDPARAM */
 package tsn_pkg;
 
   // PORTS AND CLASSES
@@ -153,3 +155,4 @@ package tsn_pkg;
   /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

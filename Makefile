@@ -1,0 +1,176 @@
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE lint synth synth-ooc pnr pack pack-check model test test-common check-pinout check-flow \
+        faults ci release sim-long gate-smoke four-state coverage clean
+
+PYTHON    ?= python3
+YOSYS     ?= yosys
+NEXTPNR   ?= nextpnr-ecp5
+ECPPACK   ?= ecppack
+VERILATOR ?= verilator
+
+BUILD ?= build
+TOP   := marsala_top
+
+# SOURCES
+PKG        ?= rtl/tsn_pkg.sv
+CORE       ?= rtl/switch_core.sv
+RTL_OTHERS := $(sort $(filter-out rtl/tsn_pkg.sv rtl/switch_core.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
+RTL_FILES  ?= $(PKG) $(filter %_pkg.sv,$(RTL_OTHERS)) $(filter-out %_pkg.sv,$(RTL_OTHERS)) $(CORE)
+PRIM_FILES := $(sort $(wildcard sim/prims/*.sv))
+LPF        := constraints/marsala.lpf
+
+# DEVICE
+DEVICE  := --85k
+PACKAGE := CABGA554
+SPEED   ?= 8
+
+# The committed seed comes first, the others are only reported.
+SEED     := 1
+SEEDS    ?= $(SEED) 2 3 4
+PNR_JOBS ?= 2
+
+# Exploratory runs only. The release target refuses it.
+TIMING_ALLOW_FAIL ?=
+
+# Clocks without register paths: clk_ref feeds only the PLL and clk_tx90 only the TXC output registers.
+IDLE_CLOCKS := clk_ref,clk_tx90
+
+UNITS := rx_port tx_port time_unit classifier ingress_buffer fabric host_if
+
+# A stage reruns when the hash of its inputs, tools and settings changes, never on file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+print-%:
+	@echo '$($*)'
+
+# LINT
+$(BUILD)/lint/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(PRIM_FILES),$(shell $(VERILATOR) --version))
+
+$(BUILD)/lint/done: $(BUILD)/lint/inputs.sha
+	$(VERILATOR) --lint-only -Wall --timing --timescale-override 1ns/1ps --top-module $(TOP) \
+	  $(RTL_FILES) $(PRIM_FILES) 2>&1 | tee $(@D)/lint.log
+	touch $@
+
+lint: $(BUILD)/lint/done
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/ecp5_io_bb.v,$(shell $(YOSYS) -V))
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
+	TOP=$(TOP) OUT=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/synth.tcl
+	$(PYTHON) scripts/utilization.py $(@D)/stat.json $@ > $(@D)/utilization.txt
+
+synth: $(BUILD)/synth/$(TOP).json
+	@cat $(BUILD)/synth/utilization.txt
+
+# OUT-OF-CONTEXT UNITS
+$(BUILD)/ooc/%/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/ecp5_io_bb.v flow/ooc/$*.lpf,$(shell $(YOSYS) -V; $(NEXTPNR) --version 2>&1) $(SPEED))
+
+$(BUILD)/ooc/%/done: $(BUILD)/ooc/%/inputs.sha
+	TOP=$* OUT=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/synth.tcl
+	$(NEXTPNR) $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --out-of-context --json $(@D)/$*.json \
+	  --lpf flow/ooc/$*.lpf --lpf-allow-unconstrained --placer static --seed $(SEED) --threads 1 --timing-allow-fail \
+	  --report $(@D)/report.json -l $(@D)/nextpnr.log > /dev/null 2>&1 || { tail -n 20 $(@D)/nextpnr.log; exit 1; }
+	touch $@
+
+synth-ooc:
+	$(MAKE) --no-print-directory -j$(PNR_JOBS) -k $(UNITS:%=$(BUILD)/ooc/%/done)
+	$(PYTHON) scripts/timing_report.py --ooc $(foreach u,$(UNITS),--run $(u)=$(BUILD)/ooc/$(u) --lpf $(u)=flow/ooc/$(u).lpf)
+
+# PLACE AND ROUTE
+$(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
+	$(call stamp,$< $(LPF),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL))
+
+# A seed that fails still leaves its log, so every seed is reported.
+$(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
+	@mkdir -p $(@D)
+	rm -f $(@D)/$(TOP).config $(@D)/report.json
+	$(NEXTPNR) $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+	  --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	  --report $(@D)/report.json --textcfg $(@D)/$(TOP).config -l $(@D)/nextpnr.log > /dev/null 2>&1 \
+	  && echo 0 > $(@D)/status || echo $$? > $(@D)/status
+	touch $@
+
+pnr: $(BUILD)/synth/$(TOP).json
+	$(MAKE) --no-print-directory -j$(PNR_JOBS) $(SEEDS:%=$(BUILD)/pnr/seed%/done)
+	$(PYTHON) scripts/timing_report.py --lpf all=$(LPF) --idle $(IDLE_CLOCKS) --committed $(SEED) \
+	  $(if $(TIMING_ALLOW_FAIL),--allow-fail) $(foreach s,$(SEEDS),--run $(s)=$(BUILD)/pnr/seed$(s))
+
+# BITSTREAM
+$(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/done
+	@mkdir -p $(@D)
+	test -s $(BUILD)/pnr/seed$(SEED)/$(TOP).config || { echo "no routed result for seed $(SEED)" >&2; exit 1; }
+	$(ECPPACK) --compress --input $(BUILD)/pnr/seed$(SEED)/$(TOP).config --bit $@
+
+pack: $(BUILD)/pack/$(TOP).bit
+
+# Pins, I/O types and primitives are legal for the device without placing the design.
+$(BUILD)/packcheck/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
+	$(call stamp,$< $(LPF),$(shell $(NEXTPNR) --version 2>&1) $(SPEED))
+
+$(BUILD)/packcheck/done: $(BUILD)/packcheck/inputs.sha
+	$(NEXTPNR) $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+	  --pack-only --threads 1 -l $(@D)/nextpnr.log > /dev/null 2>&1 || { tail -n 20 $(@D)/nextpnr.log; exit 1; }
+	touch $@
+
+pack-check: $(BUILD)/packcheck/done
+
+# CHECKS AND TESTS
+check-pinout:
+	$(PYTHON) scripts/check_pinout.py --lpf $(LPF) --doc doc/pinout.rst --top rtl/top/$(TOP).sv
+
+check-flow:
+	$(PYTHON) scripts/check_flow.py
+
+model:
+	bash model/run_models.sh
+
+test:
+	BUILD=$(abspath $(BUILD)) bash tests/run_all.sh
+
+test-common:
+	BUILD=$(abspath $(BUILD)) bash tests/common/run.sh
+
+faults:
+	$(PYTHON) scripts/plant_faults.py run --checks pinout,flow,test-common --work $(BUILD)/faults
+
+CI_STEPS := lint test synth pack-check check-pinout check-flow faults
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# RELEASE
+sim-long gate-smoke four-state coverage:
+	@echo "$@: not wired up yet" >&2; exit 1
+
+ifneq ($(filter release,$(MAKECMDGOALS)),)
+ifneq ($(TIMING_ALLOW_FAIL),)
+$(error release never runs with TIMING_ALLOW_FAIL)
+endif
+endif
+
+release:
+	$(MAKE) --no-print-directory pnr pack sim-long gate-smoke four-state coverage
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,lint synth ooc pnr pack packcheck faults tests)

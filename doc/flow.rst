@@ -1,0 +1,111 @@
+Build flow
+==========
+
+The image is built with Yosys (``read_slang`` and ``synth_ecp5``), nextpnr-ecp5 and ecppack, and the RTL is checked with Verilator and Icarus Verilog. Every stage is a make target that writes only under ``build/``, in a folder named after the stage. The test command of the repository is::
+
+   make ci
+
+It lints the design, runs the tests, synthesizes the whole chip, checks that the netlist packs onto the device with its pin constraints, runs the pin plan and flow checks, and plants faults in copies of the tree to show that those checks catch them. It ends with a line ``N passed, M failed`` and fails if any step failed. ``.ci/run`` installs what the steps need and then runs it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Output
+   * - ``lint``
+     - ``verilator --lint-only -Wall`` on every file of ``rtl/`` and the primitive models of ``sim/prims``
+     - ``build/lint``
+   * - ``synth``
+     - ``flow/synth.tcl``: ``read_slang`` of the design, ``synth_ecp5``, and a utilization summary
+     - ``build/synth``
+   * - ``synth-ooc``
+     - each unit synthesized, placed and routed out of context at a third above its clock
+     - ``build/ooc/<unit>``
+   * - ``pnr``
+     - nextpnr-ecp5 on every seed of ``SEEDS``, two at a time and one core each, then the timing summary
+     - ``build/pnr/seed<n>``
+   * - ``pack``
+     - ecppack of the committed seed's routed result
+     - ``build/pack``
+   * - ``pack-check``
+     - nextpnr-ecp5 ``--pack-only`` with the LPF, which proves that pins, I/O types and primitives are legal
+     - ``build/packcheck``
+   * - ``check-pinout``
+     - ``scripts/check_pinout.py`` on the LPF and the pin table of ``doc/pinout.rst``
+     -
+   * - ``check-flow``
+     - ``scripts/check_flow.py``, which compares the commands that make would run with the settings below
+     -
+   * - ``test``
+     - ``tests/run_all.sh``, which runs every ``tests/*/run.sh`` and fails when it finds none
+     - ``build/tests``
+   * - ``model``
+     - ``model/run_models.sh``, outside CI
+     -
+   * - ``faults``
+     - ``scripts/plant_faults.py run`` on the rows of ``faults/table.csv``
+     - ``build/faults``
+   * - ``release``
+     - ``pnr`` and ``pack`` on all seeds, long simulation, gate-level smoke test, four-state run and coverage
+     -
+
+The file list is taken from ``rtl/`` by the Makefile: ``rtl/tsn_pkg.sv`` first, other ``*_pkg.sv`` files next, then every other ``.sv`` file of ``rtl/`` and ``rtl/*/``, with ``rtl/switch_core.sv`` last. ``PKG``, ``CORE`` and ``RTL_FILES`` can be set on the command line for a trial run (for example a stand-in core under ``build/``).
+
+A stage is redone when the content of its inputs changes. Each stage keeps an ``inputs.sha`` stamp, which is the hash of its input files, the tool version and the settings that reach the command. The stamp is rewritten only when that hash changes, and the stage's outputs depend on the stamp alone, so touching a file or checking out the tree again does not rebuild anything.
+
+Settings
+--------
+
+``make check-flow`` reads this table and fails if the Makefile or the flow scripts run anything else.
+
+.. csv-table::
+   :header: "Setting", "Stage", "Value"
+
+   device, place and route, ``--85k``
+   package, place and route, ``CABGA554``
+   speed, place and route, ``8``
+   constraints, place and route, ``constraints/marsala.lpf``
+   placer, place and route, ``static``
+   committed seed, place and route, ``1``
+   seeds, place and route, ``1 2 3 4``
+   threads, place and route, ``1``
+   synthesis options, synthesis, ``-nowidelut``
+   lint options, lint, ``--lint-only -Wall``
+
+The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 2) sets how many nextpnr runs go side by side.
+
+Timing
+------
+
+The clock targets are the ``FREQUENCY`` lines of ``constraints/marsala.lpf``. ``scripts/timing_report.py`` prints, for every seed, the achieved Fmax of each clock against its target. It reads the JSON report of nextpnr, or the log when nextpnr stopped before writing the report. ``pnr`` fails unless the committed seed and at least one other seed meet every clock. A clock that is constrained but has no register paths fails too, except ``clk_ref`` (PLL input only) and ``clk_tx90`` (TXC output registers only). A clock in the report that has no constraint also fails.
+
+nextpnr times each clock domain on its own. It reports the delays between domains but never checks them, and it ignores ``set_false_path``, so every crossing has to be safe by construction (see the clock crossing table of the specification). The bound on the routed delay of each crossing is a release item that is not built yet. The nextpnr build in use reports no hold analysis for the ECP5 either.
+
+``TIMING_ALLOW_FAIL=1`` passes ``--timing-allow-fail`` to nextpnr and lets ``pnr`` pass with a missed clock. It is meant for the first exploratory run only. ``make release`` stops at once when it is set.
+
+Out-of-context units
+--------------------
+
+``synth-ooc`` runs ``rx_port``, ``tx_port``, ``time_unit``, ``classifier``, ``ingress_buffer``, ``fabric`` and ``host_if`` each as the top, with ``--out-of-context`` and the unit's own clocks from ``flow/ooc/<unit>.lpf``. Targets are a third above the clock of the chip (104.2 MHz for ``clk_core``, 166.7 MHz for ``clk_tx`` and the receive clocks, 66.7 MHz for ``qspi_sck``). These runs use ``--timing-allow-fail`` so that every unit reports its Fmax, and the summary fails when any unit misses its target. They also use ``--lpf-allow-unconstrained``, because a unit's ports are not pins.
+
+Planted faults
+--------------
+
+``faults/table.csv`` lists faults planted in copies of the tree. A row holds the file, an anchor (the faulted line and its two neighbours), the operator, the original and the mutated line, and the check that must catch it. Rows are drawn by ``scripts/plant_faults.py draw``, which picks lines at random from the named files and an operator from a fixed list for the kind of file:
+
+- RTL: invert a condition, swap a comparison, change a constant by one, swap a logic or arithmetic operator, drop an asynchronous reset from a sensitivity list.
+- Constraints: move a pin to another bank, change an I/O standard, change a clock frequency.
+- Flow settings: change a flag value (seed, speed grade, device, package, placer), drop a flag.
+
+``plant_faults.py run`` finds each row's line again by its anchor, so a fault follows its line when the line moves, and falls back to the most similar line of the file when the line was rewritten. It copies the tree under ``build/faults``, plants the fault, runs the row's check in the copy and expects it to fail. Each check first runs once on an unchanged copy and must pass there. A row whose line cannot be found, whose check cannot run, or whose fault is not caught fails the run.
+
+Rows are only added. A row leaves the table only when its line no longer builds or its logic is deleted. A fault that is shown to be equivalent stays, with ``equivalent`` in its status column and the reason in its note, and another row is drawn in its place. CI plants every active row whose check is in its list (``pinout``, ``flow`` and ``test-common`` for now). Rows for the units will be drawn when the unit tests and the top-level testbench exist.
+
+Not built yet
+-------------
+
+The release targets ``sim-long``, ``gate-smoke``, ``four-state`` and ``coverage`` fail with a message until they are wired up.

@@ -1,0 +1,3 @@
+FREQUENCY PORT "rx_clk" 166.7 MHZ;
+FREQUENCY PORT "clk_tx" 166.7 MHZ;
+FREQUENCY PORT "clk_core" 104.2 MHZ;

@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+import csv
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+DOC = "doc/flow.rst"
+DRY = "build/.flow-check"                     # never written, make only prints its recipes
+
+# Clocks of the specification and the margin of the out-of-context runs.
+CLOCK_MHZ = {"clk_core": 78.125, "clk_tx": 125.0, "rx_clk": 125.0, "qspi_sck": 50.0}
+OOC_FACTOR = 4.0 / 3.0
+
+faults = []
+
+
+def fault(text):
+    faults.append(text)
+
+
+def settings():
+    with open(DOC) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines):
+        if line.strip().startswith(".. csv-table::") and index + 1 < len(lines) and '"Setting"' in lines[index + 1]:
+            body = []
+            for row in lines[index + 2:]:
+                if not row.strip():
+                    if body:
+                        break
+                    continue
+                if not row.startswith("   "):
+                    break
+                body.append(row.strip())
+            table = {}
+            for cells in csv.reader(body, skipinitialspace=True):
+                if len(cells) != 3:
+                    fault("%s: settings row %s does not have three cells" % (DOC, cells))
+                    continue
+                table[cells[0].strip()] = cells[2].strip().strip("`")
+            return table
+    fault("%s: no settings table (csv-table with a Setting column)" % DOC)
+    return {}
+
+
+def make(*args):
+    result = subprocess.run(["make", "--no-print-directory"] + list(args), capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def variable(name):
+    status, output = make("-s", "print-" + name)
+    if status != 0:
+        fault("make print-%s failed: %s" % (name, output.strip()))
+        return ""
+    return output.strip()
+
+
+def command(target, program, extra=()):
+    status, output = make("-n", "-B", "BUILD=" + DRY, *extra, target)
+    if status != 0:
+        fault("make -n %s failed: %s" % (target, output.strip()[-400:]))
+        return []
+    joined = output.replace("\\\n", " ")
+    for line in joined.splitlines():
+        words = shlex.split(line, posix=True) if line.strip() else []
+        words = [w for w in words if "=" not in w or w.startswith("-")] if words else []
+        if words and os.path.basename(words[0]) == program:
+            return words
+    fault("make -n %s runs no %s" % (target, program))
+    return []
+
+
+def option(words, flag):
+    if flag in words:
+        index = words.index(flag)
+        return words[index + 1] if index + 1 < len(words) else ""
+    return None
+
+
+def check_nextpnr(words, want, what, extra_flags, allowed=()):
+    if not words:
+        return
+    for flag in (want["device"],):
+        if flag not in words:
+            fault("%s: %s missing" % (what, flag))
+    for flag, key in (("--package", "package"), ("--speed", "speed"), ("--lpf", "constraints")):
+        if flag == "--lpf" and "--out-of-context" in words:
+            continue
+        if option(words, flag) != want[key]:
+            fault("%s: %s is %s, the settings say %s" % (what, flag, option(words, flag), want[key]))
+    for flag in extra_flags:
+        if flag not in words:
+            fault("%s: %s missing" % (what, flag))
+    for flag in ("--timing-allow-fail", "--lpf-allow-unconstrained", "--freq", "--randomize-seed", "-r"):
+        if flag in words and flag not in allowed:
+            fault("%s: %s must not be used" % (what, flag))
+
+
+def main():
+    if not os.path.exists("Makefile") or not os.path.exists(DOC):
+        print("flow: run from the repository top, Makefile and %s are needed" % DOC)
+        return 1
+    want = settings()
+    needed = ("device", "package", "speed", "constraints", "placer", "committed seed", "seeds", "threads",
+              "synthesis options", "lint options")
+    for key in needed:
+        if key not in want:
+            fault("%s: setting '%s' missing" % (DOC, key))
+    if faults:
+        for item in faults:
+            print("flow: " + item)
+        return 1
+
+    # SEEDS AND SPEED
+    seed = variable("SEED")
+    seeds = variable("SEEDS").split()
+    if seed != want["committed seed"]:
+        fault("committed seed is %s, the settings say %s" % (seed, want["committed seed"]))
+    if seeds != want["seeds"].split():
+        fault("SEEDS is '%s', the settings say '%s'" % (" ".join(seeds), want["seeds"]))
+    if len(seeds) != 4 or len(set(seeds)) != 4 or (seeds and seeds[0] != seed):
+        fault("SEEDS must be four different seeds with the committed one first: %s" % " ".join(seeds))
+    if variable("SPEED") != want["speed"]:
+        fault("SPEED is %s, the settings say %s" % (variable("SPEED"), want["speed"]))
+    if variable("TIMING_ALLOW_FAIL"):
+        fault("TIMING_ALLOW_FAIL is set by default")
+
+    # PLACE AND ROUTE
+    words = command("%s/pnr/seed%s/done" % (DRY, seed), "nextpnr-ecp5")
+    check_nextpnr(words, want, "pnr", ("--report", "--textcfg"))
+    if words:
+        if option(words, "--placer") != want["placer"]:
+            fault("pnr: placer is %s, the settings say %s" % (option(words, "--placer"), want["placer"]))
+        if option(words, "--seed") != seed:
+            fault("pnr: seed is %s, the committed seed is %s" % (option(words, "--seed"), seed))
+        if option(words, "--threads") != want["threads"]:
+            fault("pnr: threads is %s, the settings say %s" % (option(words, "--threads"), want["threads"]))
+
+    # OUT-OF-CONTEXT RUNS
+    words = command("%s/ooc/classifier/done" % DRY, "nextpnr-ecp5")
+    check_nextpnr(words, want, "synth-ooc", ("--out-of-context", "--report"), allowed=("--timing-allow-fail", "--lpf-allow-unconstrained"))
+    if words:
+        for flag, value in (("--placer", want["placer"]), ("--seed", seed), ("--threads", want["threads"]),
+                            ("--lpf", "flow/ooc/classifier.lpf")):
+            if option(words, flag) != value:
+                fault("synth-ooc: %s is %s, the settings say %s" % (flag, option(words, flag), value))
+
+    # PACK CHECK
+    words = command("%s/packcheck/done" % DRY, "nextpnr-ecp5")
+    check_nextpnr(words, want, "pack-check", ("--pack-only",))
+
+    # RELEASE GUARD
+    status, _ = make("-n", "release", "TIMING_ALLOW_FAIL=1")
+    if status == 0:
+        fault("release accepts TIMING_ALLOW_FAIL")
+
+    # SYNTHESIS
+    words = command("%s/synth/marsala_top.json" % DRY, "yosys")
+    script = option(words, "-c") if words else None
+    if words and script is None:
+        fault("synthesis does not run a script with -c")
+    if script:
+        with open(script) as handle:
+            text = handle.read()
+        match = re.search(r"^\s*yosys\s+synth_ecp5\s+(.*)$", text, re.M)
+        if not match:
+            fault("%s: no synth_ecp5 command" % script)
+        else:
+            flags = sorted(w for w in match.group(1).split() if w.startswith("-") and w not in ("-top", "-json"))
+            if flags != sorted(want["synthesis options"].split()):
+                fault("%s: synth_ecp5 options %s, the settings say %s" % (script, " ".join(flags), want["synthesis options"]))
+        if not re.search(r"^\s*yosys\s+read_slang\s", text, re.M):
+            fault("%s: the design is not read with read_slang" % script)
+
+    # LINT
+    words = command("%s/lint/done" % DRY, "verilator")
+    for flag in want["lint options"].split():
+        if words and flag not in words:
+            fault("lint: %s missing" % flag)
+
+    # OUT-OF-CONTEXT TARGETS
+    ooc = sorted(f for f in os.listdir("flow/ooc") if f.endswith(".lpf")) if os.path.isdir("flow/ooc") else []
+    if not ooc:
+        fault("flow/ooc has no unit constraints")
+    for name in ooc:
+        with open(os.path.join("flow/ooc", name)) as handle:
+            for line in handle:
+                match = re.match(r'\s*FREQUENCY\s+PORT\s+"([a-z_]+)(?:\[\d+\])?"\s+([0-9.]+)\s+MHZ\s*;', line)
+                if not match:
+                    if line.strip():
+                        fault("flow/ooc/%s: line not understood: %s" % (name, line.strip()))
+                    continue
+                clock, mhz = match.group(1), float(match.group(2))
+                if clock not in CLOCK_MHZ:
+                    fault("flow/ooc/%s: unknown clock %s" % (name, clock))
+                elif abs(mhz - CLOCK_MHZ[clock] * OOC_FACTOR) > 0.1:
+                    fault("flow/ooc/%s: %s at %g MHz, a third above %g MHz is %.1f" % (
+                        name, clock, mhz, CLOCK_MHZ[clock], CLOCK_MHZ[clock] * OOC_FACTOR))
+
+    for item in faults:
+        print("flow: " + item)
+    print("flow: %d faults" % len(faults))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

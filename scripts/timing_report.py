@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+FREQUENCY = re.compile(r'^\s*FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHZ\s*;', re.I)
+LOG_FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+
+
+def targets(lpf_path):
+    found = {}
+    with open(lpf_path) as lpf:
+        for line in lpf:
+            match = FREQUENCY.match(line)
+            if match:
+                found[match.group(2)] = float(match.group(3))
+    if not found:
+        sys.exit("timing: no FREQUENCY constraint in %s" % lpf_path)
+    return found
+
+
+def clock_name(raw):
+    name = raw
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    for suffix in ("$TRELLIS_IO_IN",):
+        if name.endswith(suffix):
+            name = name[:-len(suffix)]
+    return name
+
+
+def achieved(run_dir):
+    """Fmax per clock from the JSON report, or from the log when nextpnr stopped before writing it."""
+    report = os.path.join(run_dir, "report.json")
+    result = {}
+    if os.path.exists(report):
+        with open(report) as handle:
+            for raw, entry in json.load(handle).get("fmax", {}).items():
+                result[clock_name(raw)] = entry["achieved"]
+        return result, "report"
+    log = os.path.join(run_dir, "nextpnr.log")
+    if os.path.exists(log):
+        with open(log) as handle:
+            for line in handle:
+                match = LOG_FMAX.search(line)
+                if match:
+                    result[clock_name(match.group(1))] = float(match.group(2))
+        if result:
+            return result, "log"
+    return None, "missing"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", action="append", required=True, help="LABEL=DIR")
+    parser.add_argument("--lpf", action="append", required=True, help="LABEL=LPF, or all=LPF")
+    parser.add_argument("--idle", default="", help="clocks that may have no register paths")
+    parser.add_argument("--committed", help="label of the committed seed")
+    parser.add_argument("--ooc", action="store_true", help="every run must meet its own targets")
+    parser.add_argument("--allow-fail", action="store_true")
+    args = parser.parse_args()
+
+    runs = dict(item.split("=", 1) for item in args.run)
+    lpfs = dict(item.split("=", 1) for item in args.lpf)
+    idle = set(filter(None, args.idle.split(",")))
+
+    verdict = {}
+    for label, run_dir in runs.items():
+        want = targets(lpfs.get(label, lpfs.get("all")))
+        got, source = achieved(run_dir)
+        print("== %s (%s, %s)" % (label, run_dir, source))
+        if got is None:
+            print("   no timing result")
+            verdict[label] = False
+            continue
+        ok = True
+        print("   %-22s %10s %10s  %s" % ("clock", "target", "achieved", "result"))
+        for clock, target in sorted(want.items()):
+            if clock not in got:
+                state = "no paths" if clock in idle else "MISSING"
+                ok = ok and clock in idle
+                print("   %-22s %10.2f %10s  %s" % (clock, target, "-", state))
+                continue
+            met = got[clock] >= target
+            ok = ok and met
+            print("   %-22s %10.2f %10.2f  %s" % (clock, target, got[clock], "met" if met else "MISSED"))
+        for clock in sorted(set(got) - set(want)):
+            ok = False
+            print("   %-22s %10s %10.2f  UNCONSTRAINED" % (clock, "-", got[clock]))
+        verdict[label] = ok
+
+    if args.ooc or not args.committed:
+        passed = all(verdict.values())
+    else:
+        others = [label for label in runs if label != args.committed]
+        passed = verdict.get(args.committed, False) and (not others or any(verdict[label] for label in others))
+    print("timing: %s (%s)" % ("PASS" if passed else "FAIL",
+                                ", ".join("%s %s" % (k, "met" if v else "missed") for k, v in verdict.items())))
+    if not passed and args.allow_fail:
+        print("timing: failure allowed for this exploratory run")
+        return 0
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,13 @@
+// Behavioural model of the ECP5 bidirectional pad, T high releases the pad.
+`timescale 1ns / 1ps
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
