@@ -229,7 +229,7 @@ Gate engine
 
 The gate engine runs on ``clk_tx`` against the exact cycle phase. For every port and class it gives two things:
 
-- ``gate_tx[c]``: the gate state now, to the transmit MAC in the same clock.
+- ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``, to the transmit MAC in the same clock. The MAC decides each byte 10 ticks before it reaches the pins, so the gate it sees then is the gate in force when that byte leaves.
 - a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states.
 
 Receive path

@@ -231,8 +231,8 @@ module switch_core
       .reg_ack(s_ack[5*p+2]), .reg_rdata(s_rdata[5*p+2])
     );
 
-    tx_port #(.PORT(p)) u_tx (
-      .clk_core, .rst_core, .clk_tx, .rst_tx,
+    tx_port #(.PORT(p), .GATE_LEAD_TICKS(GATE_LEAD_TICKS)) u_tx (
+      .clk_core, .rst_core, .clk_tx, .rst_tx, .arst,
       .xin(xout[p]), .lane_ready(lane_ready_in[p]),
       .ticks_tx, .gate_tx(gate_tx[p]),
       .tx_data(tx_data[p]), .tx_en(tx_en[p]), .tx_err(tx_err[p]),

@@ -24,6 +24,7 @@ package tsn_pkg;
   localparam int CT_DELAY_RESET = 125;       // cut-through delay in ticks (1.0 us)
   localparam int G2W_TICKS      = 48;        // grant-to-wire latency bound
   localparam int CORE_ERR_TICKS = 4;         // core-time error bound
+  localparam int GATE_LEAD_TICKS = 10;       // gate_tx runs this far ahead of ticks_tx
   typedef logic [31:0] ticks_t;              // free-running clk_tx count, compared modulo 2^32
 
   // INGRESS BUFFER

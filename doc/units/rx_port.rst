@@ -1,0 +1,169 @@
+Receive port
+============
+
+``rx_port`` turns one RGMII receive stream into the receive lane of ``clk_core``. It is built from four parts:
+
+- the receive MAC (``rx_mac``) in ``rx_clk``, which finds the SFD, checks and strips the FCS, checks the length and packs bytes into lane words,
+- the receive FIFO (``async_fifo``, 16 words of 28 bits) from ``rx_clk`` into ``clk_core``,
+- the clock-loss watchdog in ``clk_tx``, with the receive-side reset that it drives,
+- the receive counters behind the port unit 1 register slave (``port_counters``).
+
+The ports are exactly those of the switch specification (Unit ports). ``PORT`` sets the oversize limit: 1,528 bytes on ports 0 and 4 and 1,522 bytes on the others, FCS included.
+
+Receive MAC
+-----------
+
+``rx_data``, ``rx_dv`` and ``rx_ctl_fall`` are registered once, and RX_ER is taken as ``rx_dv xor rx_ctl_fall``. A frame may start with zero to seven preamble bytes (0x55) before the SFD (0xD5). An eighth preamble byte, any other byte, or RX_ER before the SFD makes the MAC ignore the burst until ``rx_dv`` falls.
+
+At an accepted SFD the MAC increments the frame tag and toggles ``sfd_toggle``. ``sfd_tag`` is loaded on the same edge. Both are registers in ``rx_clk`` and are reset by ``arst`` alone, so a receive-side reset never makes a false toggle. The MAC accepts no SFD within 18 ``rx_clk`` cycles of the previous toggle. That keeps the tag stable for 16 ticks after every toggle even when ``rx_clk`` runs 200 ppm faster than ``clk_tx``. A burst refused in this way produces neither a toggle nor lane words. With a legal interframe gap two SFDs are at least 84 cycles apart, so the rule never applies to conforming traffic.
+
+After the SFD every byte goes through a CRC-32 register and a four-byte hold-back. A byte leaves the hold-back when the fourth byte after it arrives, so the four bytes left when ``rx_dv`` falls are the FCS and never reach the lane. The FCS is good when the register holds the residue 0xDEBB20E3 after the last byte. The bytes that leave the hold-back are packed in pairs, first byte in bits 7:0. A complete word is held one more cycle, because only the next byte shows that it is not the last one.
+
+The ``eof`` word carries the status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+   * - ``fcs_bad``
+     - the CRC register does not hold the residue at the end (not judged for an oversize frame)
+   * - ``runt``
+     - fewer than 64 bytes, FCS included
+   * - ``oversize``
+     - the frame passed the port's limit
+   * - ``rx_err``
+     - RX_ER was seen with ``rx_dv`` after the SFD
+   * - ``truncated``
+     - the frame was cut for FIFO room, or closed by a reset (see below)
+
+An oversize frame is ended by the MAC itself. When byte ``limit + 1`` arrives, the lane frame is closed with ``oversize`` after its first ``limit - 3`` bytes, and the rest of the burst is ignored. A jabbering PHY therefore cannot hold a frame open. A frame with four bytes or fewer after the SFD still has one word with ``sof`` and ``eof``, which holds one filler byte (0x00) with ``half`` set, and is marked ``runt``.
+
+Receive FIFO
+------------
+
+The FIFO word is ``{tag, status, lane}``, 4 + 5 + 19 bits. Every word carries the tag, but only the ``sof`` word's tag and only the ``eof`` word's status are used. ``clk_core`` reads a word in every cycle in which the FIFO is not empty and registers it onto the lane, so the lane is never back-pressured.
+
+We use the common ``async_fifo`` with 16 words of distributed RAM rather than a block RAM. The writer adds at most one word every two ``rx_clk`` cycles, 62.5 M words/s, and the reader removes 78.125 M words/s. The occupancy can only grow while a written word crosses to the reader, which takes two ``clk_core`` cycles in the synchronizer and one to read. In that time (about 38 ns) fewer than three words arrive. The writer sees the read pointer two ``rx_clk`` cycles late, so its level can read three or four words high, and 16 words give more than twice that margin. The core side would keep up even at half its clock rate.
+
+The writer judges room from ``wr_level`` of the cycle before. A non-``eof`` word is written only while the level is at most 13, which keeps one slot for the word in flight and one for a closing ``eof``. If a word finds no room, it is written as the ``eof`` with ``truncated`` instead and the rest of the frame is dropped. An SFD that finds no room is refused, and the frame is dropped without a toggle. Both cases count as one receive FIFO overflow. Because the reader never stalls, this is only reached if ``clk_core`` stops.
+
+Resets and clock loss
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released
+     - Clears
+   * - keep (``rx_clk``)
+     - ``arst``
+     - ``reset_sync``
+     - frame tag, ``sfd_toggle``, SFD spacing, heartbeat, overflow event source
+   * - keep (``clk_tx``)
+     - ``arst``
+     - ``reset_sync``
+     - watchdog, clock-loss event source
+   * - receive side (``rx_clk``)
+     - ``arst``, clock lost, ``host_rx_reset``
+     - ``reset_sync`` and then 32 more ``rx_clk`` cycles
+     - the receive MAC
+   * - receive FIFO, both sides
+     - receive-side reset or ``rst_core``
+     - ``reset_sync`` in each clock
+     - FIFO pointers
+   * - core side
+     - ``rst_core``
+     - already synchronous
+     - lane registers, counters, register slave
+
+The watchdog runs in ``clk_tx``. A three-bit counter in ``rx_clk`` runs free, and its top bit changes every four cycles. It is synchronized into ``clk_tx``, and when no change has been seen for 64 ticks the clock is taken as lost. The receive side is then reset asynchronously, together with both halves of the receive FIFO. The first change seen again clears the loss. The receive side is released after the release synchronizer and 32 further ``rx_clk`` cycles, so it starts on a clock that has run for at least 34 of its own cycles. The watchdog is reset by ``arst`` only, with the clock marked lost until its first heartbeat. A transmit soft reset therefore never touches the receive side. For this reason ``rst_tx`` is an input that is not used.
+
+A stop of ``rx_clk`` is seen 64 to 70 ticks after the last edge. ``rx_clock_ok`` is the inverse of the loss flag, synchronized into ``clk_core``, and follows it two core cycles later.
+
+When the FIFO's read side goes into reset while the lane has a frame open (a ``sof`` without its ``eof``), the core side closes the frame with one word: ``eof`` and ``half`` set, a filler byte of 0x00, and status ``truncated``. This happens for clock loss, ``host_rx_reset`` and the receive side's own ``arst``, so readers downstream never wait for a frame end. The MAC drops the frame in progress when the FIFO's write side is reset, and writes nothing until the next SFD, so the lane never sees the tail of a frame without its ``sof``. A reset of ``rst_core`` alone flushes the FIFO and clears the lane, and the classifier and buffer are in the same reset.
+
+Latency
+-------
+
+The SFD is registered from ``rx_data`` on the first ``rx_clk`` edge after it appears there, and ``sfd_toggle`` changes on the second edge. The IDDRX1F adds one ``rx_clk`` cycle in front of ``rx_data``, so the toggle changes three ``rx_clk`` cycles after the SFD was sampled at the pins. The time base's fixed receive correction must include these three cycles.
+
+The lane delay of every byte is its hold-back and packing delay in ``rx_clk`` plus the FIFO crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Delay
+   * - Input register
+     - 1 tick
+   * - FCS hold-back
+     - 4 ticks
+   * - Pairing and holding the complete word
+     - 2 to 3 ticks
+   * - FIFO write to lane register in ``clk_core``
+     - 3 to 4 core cycles (38 to 51 ns)
+
+The first lane word (bytes 0 and 1) leaves ``rx_port`` 110 ns after the SFD was registered from ``rx_data`` in the smoke testbench, and about 118 ns after the SFD at the pins. This is about 28 ns above the 90 ns line of the scheduled latency budget, and it is taken from that budget's margin.
+
+Counters
+--------
+
+The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_core`` only. The events counted in the first four core cycles after ``rst_core`` ends are dropped, because a ``pulse_sync`` whose source toggle is still set gives one false pulse after its destination reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address (u=1)
+     - Counter
+     - Event
+   * - 0x00
+     - frames
+     - every ``eof`` on the lane, closing words included
+   * - 0x01
+     - FCS errors
+     - ``eof`` with ``fcs_bad``
+   * - 0x02
+     - runts
+     - ``eof`` with ``runt``
+   * - 0x03
+     - oversize
+     - ``eof`` with ``oversize``
+   * - 0x04
+     - RX_ER
+     - ``eof`` with ``rx_err``
+   * - 0x05
+     - truncated
+     - ``eof`` with ``truncated``
+   * - 0x06
+     - receive FIFO overflow
+     - a frame cut or refused for room (``pulse_sync`` from ``rx_clk``)
+   * - 0x07
+     - clock losses
+     - the watchdog declaring the clock lost (``pulse_sync`` from ``clk_tx``)
+
+The slave acknowledges one cycle after ``reg_req``. It decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0. Writes are acknowledged and ignored.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``verilator --lint-only -Wall``
+     - no finding in ``rtl/mac``
+   * - Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``
+     - 432 LUT4, 7 DPR16X4, 157 CCU2C, 537 FF, no block RAM
+   * - nextpnr-ecp5, out of context, grade 8, ``--freq 167``, routed
+     - ``rx_clk`` 196.1 MHz, ``clk_tx`` 316.7 MHz, ``clk_core`` 228.7 MHz
+
+Limits
+------
+
+- The lane's closing word for a reset or an overflow cut holds a filler byte (0x00) that was never received. The frame is marked ``truncated``, so it is dropped or stomped downstream and the filler never reaches the wire with a good FCS.
+- Bursts of eight or more preamble bytes are ignored, as are SFDs less than 18 cycles after the previous one. Neither case is counted.
+- The first-word latency is above the budget line (see Latency).

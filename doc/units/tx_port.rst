@@ -1,0 +1,183 @@
+Transmit port
+=============
+
+``tx_port`` takes the crossbar words of one egress lane in ``clk_core`` and sends the frames on the RGMII transmit pins in ``clk_tx``. It is built from five parts:
+
+- the egress lane (``tx_lane``): a 32-word input FIFO, ``lane_ready``, and the converter from crossbar words to transmit FIFO words,
+- the transmit FIFO (``bram_fifo``): 512 words of 36 bits in one DP16KD, dual clock,
+- the transmit MAC (``tx_mac``) in ``clk_tx``, which decides release, gate, deadline, padding and stomping and issues one symbol per tick,
+- the output stage (``tx_out``), which owns ``tx_data``, ``tx_en`` and the FCS and is reset by ``arst`` alone,
+- the transmit counters behind the port unit 3 register slave.
+
+The ports are those of the switch specification (Unit ports) with one addition, ``arst``, which resets the output stage (see Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``PORT``
+     - 0
+     - port number, not used inside
+   * - ``PIN_TICKS``
+     - 1
+     - ticks from ``tx_data`` to the pins. The ODDRX1F drives ``D0`` in the cycle after the edge that captures it
+   * - ``GATE_LEAD_TICKS``
+     - 0
+     - how many ticks ahead of ``ticks_tx`` the state on ``gate_tx`` applies. 10 makes every gate decision exact (see Gates)
+
+Egress lane
+-----------
+
+Every word of ``xin`` with ``valid`` set is written into the input FIFO (kind, bytes, err and data, 70 bits of distributed RAM). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, the fabric can still deliver 12 words plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. A word that found the FIFO full would be lost, which this bound rules out.
+
+The converter reads one input word and writes at most one transmit FIFO word per core cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossbar word
+     - Transmit FIFO words
+   * - ``XK_HDR0``
+     - none, the release and deadline are kept
+   * - ``XK_HDR1``
+     - ``TF_FLAGS`` (ingress port, ``sched``, class), ``TF_RELEASE``, ``TF_DEADLINE``
+   * - ``XK_DATA``
+     - two ``TF_DATA``
+   * - ``XK_LAST``, n bytes, no ``err``
+     - ``TF_LASTn`` for n up to 4, else ``TF_DATA`` and ``TF_LAST(n-4)``
+   * - ``XK_LAST`` with ``err``
+     - one ``TF_DATA`` per whole four bytes, then ``TF_LAST_ERR``
+
+The release and deadline words are written for every frame and are ignored for store-and-forward frames. An ``XK_HDR0`` or ``XK_HDR1`` inside a frame ends the open frame with ``TF_LAST_ERR``. Words outside a frame are dropped until the next ``XK_HDR0``. A 64-bit data word takes two core cycles, so the converter moves 2.5 Gb/s against the 1.25 Gb/s of the lane.
+
+802.1CB R-tag insertion and removal are not built. They belong between the head of the input FIFO and the converter, which is a plain word stream there, and the deadline adjustment belongs in the header step where ``TF_DEADLINE`` is written.
+
+Transmit FIFO
+-------------
+
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register and keeps one spare register behind it. A fetch then depends only on registered state, and the MAC's pop only selects the next head. Both levels are two cycles old. The converter writes only while the writer's level is at most 508, which leaves room for the three words that can be on their way.
+
+We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
+
+The count of frame ends written also crosses, as an 8-bit Gray code taken two core cycles after the write of each last word. The MAC uses it to know that a whole frame is in the FIFO.
+
+Transmit MAC
+------------
+
+The MAC takes one frame at a time. It reads ``TF_FLAGS``, ``TF_RELEASE`` and ``TF_DEADLINE`` in consecutive ticks and then waits:
+
+- A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate.
+- A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO or its last word has been written.
+
+A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word.
+
+A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC compares ``ticks_tx`` with ``release - 11`` and registers the result, and ``ticks_before`` gives the late test, so both work across the wrap of the tick count.
+
+While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test compares ``ticks_tx`` with ``deadline - 4``. A cut replaces the byte by a stomped FCS, the four bytes of the FCS over what was sent, each inverted. A cut inside the FCS inverts the FCS bytes from that point on. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
+
+Gates
+~~~~~
+
+The release gate test reads ``gate_tx[3]`` in tick ``release - 10``, and the cut test reads the gate ``GATE_LEAD_TICKS - 3`` ticks late. Both are exact only if ``gate_tx`` gives the state of tick ``ticks_tx + 10``, that is with ``GATE_LEAD_TICKS = 10``. The specification defines ``gate_tx`` as the state now, so the default is 0. In that case the release gate test is made 10 ticks early and the cut test 3 ticks early. A frame released in the first 10 ticks after its gate opens is then dropped, which is the case of a frame that arrives right at its window open. The gate engine can give the look-ahead cheaply by evaluating its table at the phase plus 80 ns.
+
+Output stage and resets
+-----------------------
+
+The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap counter, and is reset by ``arst`` only. It follows the MAC's symbols, and if the symbols stop in the middle of a frame after the SFD, it sends the rest of the FCS by itself, every byte inverted. This is what happens when ``rst_tx`` resets the MAC, or when a FIFO reset removes the frame's words. A frame whose preamble is cut before its SFD simply ends, because no receiver takes it for a frame. The gap counter runs through a reset, so the next frame keeps its 12 idle ticks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect here
+   * - ``arst``
+     - everything, output stage included
+   * - ``rst_tx``
+     - MAC reset. The transmit FIFO is flushed as a unit. The frame on the wire ends with a stomped FCS from the output stage. The lane keeps reading and drops words until the next ``XK_HDR0`` after the FIFO is out of reset, so ``lane_ready`` stays up and the fabric never stalls on this port
+   * - ``rst_core``
+     - lane, converter and counters reset, ``lane_ready`` low during the reset. The transmit FIFO is flushed as a unit, the MAC drops its frame and the output stage stomps it if it was on the wire. After the reset the lane drops words until the next ``XK_HDR0``
+
+A stale half-frame can never be sent as a new one, because the converter writes nothing between a FIFO reset and the next ``XK_HDR0``, and the MAC starts a frame only on ``TF_FLAGS``.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Measured in the smoke testbench
+   * - ``XK_HDR0`` at ``xin`` to the MAC waiting for the release
+     - 13 to 16 ticks
+   * - ``XK_HDR0`` at ``xin`` to the first preamble byte at the pins, store and forward, wire free
+     - 21 ticks
+   * - First preamble symbol to the SFD at the pins
+     - 10 ticks
+
+A scheduled frame's ``XK_HDR0`` must therefore reach the lane at least 26 ticks (208 ns) before its release when the transmit FIFO is empty. The scheduled latency budget allows 120 ns for this stage, so the port takes about 90 ns of that budget's margin. In the grant-to-wire bound, the port's share is 21 ticks, inside the 48 ticks of ``G2W_TICKS`` together with the reader start.
+
+Counters
+--------
+
+Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves at least eight ticks between two events of the same kind, which keeps pulses at least three core cycles apart. The counters are cleared by ``rst_core`` only, and events in the first four core cycles after ``rst_core`` ends are dropped, as in the receive port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address (u=3)
+     - Counter
+     - Event
+   * - 0x00
+     - frames sent
+     - every frame whose SFD went out, stomped ones included
+   * - 0x01
+     - frames stomped
+     - a frame that ended with any FCS byte inverted
+   * - 0x02
+     - scheduled dropped, gate closed
+     - ``gate_tx[3]`` closed at the release
+   * - 0x03
+     - scheduled dropped, late
+     - release passed or wire busy at the start tick
+   * - 0x04
+     - cut at the deadline
+     - a scheduled frame cut by its deadline
+   * - 0x05
+     - cut at a gate close
+     - any frame cut by its gate
+
+The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``verilator --lint-only -Wall``
+     - no finding in ``rtl/mac``
+   * - Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``
+     - 870 LUT4, 36 DPR16X4, 210 CCU2C, 784 FF, 1 DP16KD
+   * - nextpnr-ecp5, out of context, grade 8, ``--freq 167``, routed
+     - ``clk_tx`` 179.6 MHz (target 167), ``clk_core`` 128.5 MHz (target 104)
+
+The first routed run gave 103 MHz on ``clk_tx``. Its path started at the block RAM output, with a clock-to-out of 4.3 ns, and went through the MAC's pop decision back into the RAM's read enable. The fabric output register raised it to 160 MHz. Keeping the cut decision and ``tf_valid`` out of the pop gave 156 to 160 MHz, the spare register 163 MHz, and decoding the Gray pointers a cycle before the level subtraction 172 to 180 MHz. nextpnr applies its one target to both clocks, so it reports ``clk_core`` as failing at 167 MHz. That clock's own target is 104 MHz.
+
+Not built
+---------
+
+- 802.1CB R-tag insertion and removal (see Egress lane). ``rtag_inserted`` and ``rtag_removed`` are written as 0.
+- Egress timestamps. ``tsreq`` is written as 0 and not acted on.
+
+Limits
+------
+
+- The gate tests are exact only with a 10-tick look-ahead on ``gate_tx`` (see Gates).
+- The scheduled header must reach the lane 26 ticks ahead of the release, above the 120 ns line of the latency budget.
+- The bytes of a ``XK_LAST`` word with ``err`` that do not fill four bytes are left off, so a stomped frame can be up to three bytes shorter than it was received.
+- An underrun is stomped and counted only as a stomped frame.
+- ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.

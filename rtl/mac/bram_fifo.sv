@@ -1,0 +1,127 @@
+// Dual-clock FIFO in block RAM with Gray-coded pointers and a fall-through output stage.
+// Both sides must be reset together, rst_wr and rst_rd being one request synchronized into each clock.
+module bram_fifo #(
+  parameter int WIDTH      = 36,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                  clk_wr,
+  input  logic                  rst_wr,
+  input  logic                  wr_en,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic [DEPTH_LOG2:0]   wr_level,        // words in use as seen by the writer, two cycles old
+
+  input  logic                  clk_rd,
+  input  logic                  rst_rd,
+  input  logic                  rd_pop,
+  output logic                  rd_valid,
+  output logic [WIDTH-1:0]      rd_data,
+  output logic [DEPTH_LOG2:0]   rd_level         // words present as seen by the reader, two cycles old
+);
+
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(logic [PW-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(logic [PW-1:0] g);
+    logic [PW-1:0] b;
+    b[PW-1] = g[PW-1];
+    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [PW-1:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic [PW-1:0] rd_bin, rd_gray, wr_gray_at_rd;
+  logic [PW-1:0] rd_bin_at_wr, wr_bin_at_rd;     // decoded a cycle after the synchronizers
+  logic          full;
+  logic          write;
+  logic          fetch;
+  logic          move;
+  logic          ram_valid;
+  logic [WIDTH-1:0] ram_data;
+  logic          spare_valid;
+  logic [WIDTH-1:0] spare_data;
+
+  // WRITE SIDE
+
+  assign full  = wr_gray == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
+  assign write = wr_en && !full && !rst_wr;
+
+  always_ff @(posedge clk_wr or posedge rst_wr)
+    if (rst_wr) begin
+      wr_bin   <= '0;
+      wr_gray  <= '0;
+      wr_level <= '0;
+      rd_bin_at_wr <= '0;
+    end else begin
+      if (write) begin
+        wr_bin  <= wr_bin + 1'b1;
+        wr_gray <= to_gray(wr_bin + 1'b1);
+      end
+      rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+      wr_level     <= wr_bin - rd_bin_at_wr;
+    end
+
+  sync_bit #(.WIDTH(PW)) u_rd_to_wr (.clk(clk_wr), .rst(rst_wr), .d(rd_gray), .q(rd_gray_at_wr));
+
+  // STORAGE
+  ram_sdp #(
+    .WIDTH      (WIDTH),
+    .DEPTH_LOG2 (DEPTH_LOG2)
+  ) u_ram (
+    .clk_wr  (clk_wr),
+    .wr_en   (write),
+    .wr_addr (wr_bin[DEPTH_LOG2-1:0]),
+    .wr_data (wr_data),
+    .clk_rd  (clk_rd),
+    .rd_en   (fetch),
+    .rd_addr (rd_bin[DEPTH_LOG2-1:0]),
+    .rd_data (ram_data)
+  );
+
+  // READ SIDE
+  // The block RAM output has a long clock-to-out, so every word is copied into a
+  // fabric register before the reader sees it. A spare register behind the head lets
+  // words move and fetch on registered state alone, so rd_pop only selects the next
+  // head. rd_bin counts words fetched into the RAM output register, which frees their slots.
+  assign move  = ram_valid && !spare_valid;
+  assign fetch = rd_gray != wr_gray_at_rd && (!ram_valid || move) && !rst_rd;
+
+  always_ff @(posedge clk_rd or posedge rst_rd)
+    if (rst_rd) begin
+      rd_bin      <= '0;
+      rd_gray     <= '0;
+      ram_valid   <= 1'b0;
+      rd_valid    <= 1'b0;
+      rd_data     <= '0;
+      spare_valid <= 1'b0;
+      spare_data  <= '0;
+      wr_bin_at_rd <= '0;
+      rd_level    <= '0;
+    end else begin
+      if (fetch) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= to_gray(rd_bin + 1'b1);
+      end
+      if (fetch) ram_valid <= 1'b1;
+      else if (move) ram_valid <= 1'b0;
+
+      if (!rd_valid || rd_pop) begin
+        rd_valid <= spare_valid || move;
+        rd_data  <= spare_valid ? spare_data : ram_data;
+      end
+      if (rd_valid && !rd_pop && move) begin
+        spare_valid <= 1'b1;
+        spare_data  <= ram_data;
+      end else if (!rd_valid || rd_pop) begin
+        spare_valid <= 1'b0;
+      end
+
+      wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+      rd_level     <= wr_bin_at_rd - rd_bin + PW'(ram_valid) + PW'(rd_valid) + PW'(spare_valid);
+    end
+
+  sync_bit #(.WIDTH(PW)) u_wr_to_rd (.clk(clk_rd), .rst(rst_rd), .d(wr_gray), .q(wr_gray_at_rd));
+
+endmodule

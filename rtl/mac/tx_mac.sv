@@ -1,0 +1,295 @@
+// Transmit MAC in clk_tx: release, gate and deadline decisions, preamble, data, padding and FCS symbols.
+module tx_mac
+  import tsn_pkg::*;
+  import mac_pkg::*;
+#(
+  parameter int PIN_TICKS       = 1,             // tx_data register to the pins (ODDR)
+  parameter int GATE_LEAD_TICKS = 0,             // gate_tx describes this many ticks ahead of ticks_tx
+  parameter int TF_LOG2         = 9
+) (
+  input  logic               clk_tx,
+  input  logic               rst_tx,
+
+  input  logic               tf_reset,           // read side of the transmit FIFO in reset
+  input  logic               tf_valid,
+  input  logic [35:0]        tf_word,
+  input  logic [TF_LOG2:0]   tf_level,
+  input  logic               ends_pending,       // a last word is in the transmit FIFO
+  output logic               tf_pop,
+  output logic               ends_pop,
+
+  input  ticks_t             ticks_tx,
+  input  logic [3:0]         gate_tx,
+  input  logic               wire_busy,
+  output tx_sym_t            sym,
+
+  output logic               ev_drop_gate,
+  output logic               ev_drop_late,
+  output logic               ev_cut_deadline,
+  output logic               ev_cut_gate
+);
+
+  // TIMING
+  // A symbol decided in tick t is on the pins in tick t + PIPE_TICKS: one tick in
+  // the symbol register, one in tx_data and PIN_TICKS in the ODDR.
+  localparam int PIPE_TICKS    = 2 + PIN_TICKS;
+  localparam int TX_LEAD       = PREAMBLE_LEN + PIPE_TICKS;   // first preamble decision to the SFD at the pins
+  localparam int GATE_DELAY    = GATE_LEAD_TICKS > PIPE_TICKS ? GATE_LEAD_TICKS - PIPE_TICKS : 0;
+  localparam int MIN_DATA      = MIN_FRAME - 4;
+  localparam int SF_START_WORDS = 4;
+  localparam int EVENT_GAP     = 6;
+
+  typedef enum logic [3:0] {
+    M_IDLE, M_RELEASE, M_DEADLINE, M_WAIT, M_PRE, M_DATA, M_PAD, M_FCS, M_DROP
+  } mstate_t;
+
+  // GATE AT THE PINS
+  logic [3:0] gate_pins;
+
+  if (GATE_DELAY == 0) begin : g_gate_now
+    assign gate_pins = gate_tx;
+  end else begin : g_gate_delay
+    logic [3:0] gate_line [GATE_DELAY];
+    always_ff @(posedge clk_tx) begin
+      gate_line[0] <= gate_tx;
+      for (int i = 1; i < GATE_DELAY; i++) gate_line[i] <= gate_line[i-1];
+    end
+    assign gate_pins = gate_line[GATE_DELAY-1];
+  end
+
+  // TRANSMIT FIFO WORD
+  logic [3:0]  ctrl;
+  logic [31:0] data;
+  logic        is_data;
+  logic        is_last;
+  logic [2:0]  word_bytes;
+  // The MAC needs only sched and the class from the flags word.
+  /* verilator lint_off UNUSEDSIGNAL */
+  tf_flags_t   word_flags;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign {ctrl, data} = tf_word;
+  assign word_flags   = data;
+  assign is_data      = ctrl == TF_DATA;
+  assign is_last      = ctrl[3];
+  assign word_bytes   = is_data ? 3'd4 : (ctrl[3:2] == 2'b10 ? {1'b0, ctrl[1:0]} + 3'd1 : 3'd0);
+
+  // FRAME STATE
+  mstate_t     state;
+  logic        sched;
+  logic [1:0]  tclass;
+  ticks_t      start_m1;                         // release - TX_LEAD - 1
+  ticks_t      deadline_m1;                      // deadline - PIPE_TICKS - 1
+  logic        hit;                              // this tick is release - TX_LEAD
+  logic        late;                             // release - TX_LEAD has passed
+  logic        deadline_reached;                 // a symbol decided now reaches the pins at or after the deadline
+  logic [2:0]  pre_count;
+  logic [1:0]  byte_index;
+  logic [5:0]  data_count;                       // saturates above MIN_DATA
+  logic        padded;
+  logic        stomp;
+  logic        need_drop;
+  logic [1:0]  fcs_index;
+  logic [2:0]  gap;
+  logic        gap_zero;
+  logic        data_ready;
+  logic        cut_now;
+  logic [1:0]  gate_class;
+
+  assign gate_class = sched ? 2'(CLASS_SCHED) : tclass;
+  assign cut_now    = (sched && deadline_reached) || !gate_pins[gate_class];
+  assign data_ready = ends_pending || tf_level >= (TF_LOG2+1)'(SF_START_WORDS);
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      hit              <= 1'b0;
+      late             <= 1'b0;
+      deadline_reached <= 1'b0;
+    end else begin
+      hit              <= ticks_tx == start_m1;
+      late             <= ticks_before(start_m1, ticks_tx);
+      deadline_reached <= !ticks_before(ticks_tx, deadline_m1);
+    end
+
+  // POP
+  // The FIFO ignores a pop while its output is empty or in reset, so tf_valid and
+  // tf_reset are left out of the pop term to shorten the path into the FIFO.
+  always_comb begin
+    tf_pop = 1'b0;
+    case (state)
+      M_IDLE:     tf_pop = gap_zero;
+      M_RELEASE:  tf_pop = ctrl == TF_RELEASE;
+      M_DEADLINE: tf_pop = ctrl == TF_DEADLINE;
+      // A word is popped after its last byte even when that byte is cut, because the
+      // rest of a cut frame is dropped anyway. This keeps the cut decision off the pop path.
+      M_DATA:     tf_pop = (is_data || is_last) &&
+                           (ctrl == TF_LAST_ERR || {1'b0, byte_index} == word_bytes - 3'd1);
+      M_DROP:     tf_pop = ctrl != TF_FLAGS;
+      default:    tf_pop = 1'b0;
+    endcase
+  end
+
+  assign ends_pop = tf_pop && tf_valid && is_last;
+
+  // SEQUENCER
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      state           <= M_IDLE;
+      sched           <= 1'b0;
+      tclass          <= '0;
+      start_m1        <= '0;
+      deadline_m1     <= '0;
+      pre_count       <= '0;
+      byte_index      <= '0;
+      data_count      <= '0;
+      padded          <= 1'b0;
+      stomp           <= 1'b0;
+      need_drop       <= 1'b0;
+      fcs_index       <= '0;
+      gap             <= '0;
+      gap_zero        <= 1'b1;
+      sym             <= '0;
+      ev_drop_gate    <= 1'b0;
+      ev_drop_late    <= 1'b0;
+      ev_cut_deadline <= 1'b0;
+      ev_cut_gate     <= 1'b0;
+    end else begin
+      sym             <= '0;
+      ev_drop_gate    <= 1'b0;
+      ev_drop_late    <= 1'b0;
+      ev_cut_deadline <= 1'b0;
+      ev_cut_gate     <= 1'b0;
+      if (gap != '0) gap <= gap - 3'd1;
+      gap_zero <= gap <= 3'd1;
+
+      case (state)
+        M_IDLE: begin
+          if (tf_valid && gap_zero && ctrl == TF_FLAGS) begin
+            sched  <= word_flags.sched;
+            tclass <= word_flags.tclass;
+            state  <= M_RELEASE;
+          end
+        end
+
+        M_RELEASE: begin
+          if (tf_reset) state <= M_IDLE;
+          else if (tf_valid) begin
+            start_m1 <= data - 32'(TX_LEAD + 1);
+            state    <= ctrl == TF_RELEASE ? M_DEADLINE : M_IDLE;
+          end
+        end
+
+        M_DEADLINE: begin
+          if (tf_reset) state <= M_IDLE;
+          else if (tf_valid) begin
+            deadline_m1 <= data - 32'(PIPE_TICKS + 1);
+            state       <= ctrl == TF_DEADLINE ? M_WAIT : M_IDLE;
+          end
+        end
+
+        M_WAIT: begin
+          pre_count  <= 3'd1;
+          byte_index <= '0;
+          data_count <= '0;
+          padded     <= 1'b0;
+          stomp      <= 1'b0;
+          fcs_index  <= '0;
+          if (tf_reset) state <= M_IDLE;
+          else if (sched) begin
+            if (late || (hit && wire_busy)) begin
+              ev_drop_late <= 1'b1;
+              gap          <= 3'(EVENT_GAP);
+              gap_zero     <= 1'b0;
+              state        <= M_DROP;
+            end else if (hit && !gate_tx[CLASS_SCHED]) begin
+              ev_drop_gate <= 1'b1;
+              gap          <= 3'(EVENT_GAP);
+              gap_zero     <= 1'b0;
+              state        <= M_DROP;
+            end else if (hit) begin
+              sym.kind <= SYM_PRE;
+              state    <= M_PRE;
+            end
+          end else if (!wire_busy && gate_tx[tclass] && data_ready) begin
+            sym.kind <= SYM_PRE;
+            state    <= M_PRE;
+          end
+        end
+
+        M_PRE: begin
+          if (tf_reset) state <= M_IDLE;
+          else if (pre_count == 3'(PREAMBLE_LEN)) begin
+            sym.kind <= SYM_SFD;
+            state    <= M_DATA;
+          end else begin
+            sym.kind  <= SYM_PRE;
+            pre_count <= pre_count + 3'd1;
+          end
+        end
+
+        M_DATA: begin
+          fcs_index <= 2'd1;
+          if (tf_reset) begin
+            state <= M_IDLE;                     // the output stage ends the frame stomped
+          end else if (cut_now || !tf_valid || !(is_data || is_last) || ctrl == TF_LAST_ERR) begin
+            sym.kind  <= SYM_FCS;
+            sym.stomp <= 1'b1;
+            stomp     <= 1'b1;
+            state     <= M_FCS;
+            need_drop <= !ends_pop;           // the rest of the frame is still queued
+            if (cut_now) begin
+              ev_cut_deadline <= sched && deadline_reached;
+              ev_cut_gate     <= !(sched && deadline_reached);
+              gap             <= 3'(EVENT_GAP);
+              gap_zero        <= 1'b0;
+            end
+          end else begin
+            sym.kind <= SYM_DATA;
+            sym.data <= data[8*byte_index +: 8];
+            if (data_count <= 6'(MIN_DATA)) data_count <= data_count + 6'd1;
+            if ({1'b0, byte_index} == word_bytes - 3'd1) begin
+              byte_index <= '0;
+              if (is_last) begin
+                need_drop <= 1'b0;
+                fcs_index <= '0;
+                padded    <= data_count < 6'(MIN_DATA - 1);
+                state     <= data_count < 6'(MIN_DATA - 1) ? M_PAD : M_FCS;
+              end
+            end else begin
+              byte_index <= byte_index + 2'd1;
+            end
+          end
+        end
+
+        M_PAD: begin
+          sym.kind   <= SYM_DATA;
+          sym.data   <= 8'h00;
+          data_count <= data_count + 6'd1;
+          if (data_count == 6'(MIN_DATA - 1)) state <= M_FCS;
+        end
+
+        M_FCS: begin
+          sym.kind  <= SYM_FCS;
+          sym.index <= fcs_index;
+          sym.stomp <= stomp;
+          fcs_index <= fcs_index + 2'd1;
+          if (!padded && !stomp && cut_now) begin
+            sym.stomp       <= 1'b1;
+            stomp           <= 1'b1;
+            ev_cut_deadline <= sched && deadline_reached;
+            ev_cut_gate     <= !(sched && deadline_reached);
+            gap             <= 3'(EVENT_GAP);
+            gap_zero        <= 1'b0;
+          end
+          if (fcs_index == 2'd3) state <= need_drop ? M_DROP : M_IDLE;
+        end
+
+        M_DROP: begin
+          if (tf_reset || (tf_valid && (ctrl == TF_FLAGS || is_last))) state <= M_IDLE;
+        end
+
+        default: state <= M_IDLE;
+      endcase
+    end
+
+endmodule

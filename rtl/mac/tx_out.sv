@@ -1,0 +1,100 @@
+// Transmit output stage: tx_data registers, FCS generation and the stomped end of a frame that loses its MAC.
+module tx_out
+  import mac_pkg::*;
+(
+  input  logic        clk_tx,
+  input  logic        rst,                      // arst only
+  input  tx_sym_t     sym,
+  output logic [7:0]  tx_data,
+  output logic        tx_en,
+  output logic        tx_err,
+  output logic        wire_busy,                 // a frame or its gap is on the wire
+  output logic        ev_sent,
+  output logic        ev_stomped
+);
+
+  localparam int IFG_TICKS = 12;
+
+  typedef enum logic [1:0] {O_OFF, O_PRE, O_FRAME, O_FCS} ostate_t;
+
+  ostate_t     state;
+  logic [31:0] crc;
+  logic [31:0] fcs;
+  logic [1:0]  index;
+  logic        forced;                           // the MAC went away, every further byte is stomped
+  logic        stomped;
+  logic [3:0]  ifg;
+  logic        fcs_expected;
+  logic        fcs_stomp;
+
+  // Stomping is done by the FCS alone, so TX_ER is never driven.
+  assign tx_err = 1'b0;
+
+  assign fcs          = ~crc;
+  assign fcs_expected = sym.kind == SYM_FCS && sym.index == index;
+  assign fcs_stomp    = forced || !fcs_expected || sym.stomp;
+  assign wire_busy    = state != O_OFF || ifg > 4'd1;
+
+  always_ff @(posedge clk_tx or posedge rst)
+    if (rst) begin
+      state      <= O_OFF;
+      tx_data    <= '0;
+      tx_en      <= 1'b0;
+      crc        <= '1;
+      index      <= '0;
+      forced     <= 1'b0;
+      stomped    <= 1'b0;
+      ifg        <= '0;
+      ev_sent    <= 1'b0;
+      ev_stomped <= 1'b0;
+    end else begin
+      ev_sent    <= 1'b0;
+      ev_stomped <= 1'b0;
+      if (ifg != '0) ifg <= ifg - 4'd1;
+
+      case (state)
+        O_OFF, O_PRE: begin
+          if (sym.kind == SYM_PRE) begin
+            tx_en   <= 1'b1;
+            tx_data <= PREAMBLE_BYTE;
+            state   <= O_PRE;
+          end else if (sym.kind == SYM_SFD && state == O_PRE) begin
+            tx_data <= SFD_BYTE;
+            crc     <= '1;
+            index   <= '0;
+            forced  <= 1'b0;
+            stomped <= 1'b0;
+            state   <= O_FRAME;
+          end else begin
+            // a preamble without its SFD is simply dropped
+            tx_en   <= 1'b0;
+            tx_data <= '0;
+            if (state == O_PRE) begin
+              ifg   <= 4'(IFG_TICKS);
+              state <= O_OFF;
+            end
+          end
+        end
+
+        default: begin
+          if (state == O_FRAME && sym.kind == SYM_DATA) begin
+            tx_data <= sym.data;
+            crc     <= crc32_byte(crc, sym.data);
+          end else begin
+            tx_data <= fcs[8*index +: 8] ^ {8{fcs_stomp}};
+            stomped <= stomped | fcs_stomp;
+            forced  <= forced | !fcs_expected;
+            index   <= index + 2'd1;
+            state   <= O_FCS;
+            if (index == 2'd3) begin
+              ifg        <= 4'(IFG_TICKS);
+              ev_sent    <= 1'b1;
+              ev_stomped <= stomped | fcs_stomp;
+              state      <= O_OFF;
+            end
+          end
+        end
+      endcase
+    end
+
+endmodule

@@ -1,0 +1,187 @@
+// Transmit port: egress lane, transmit FIFO into clk_tx, transmit MAC and counters.
+module tx_port
+  import tsn_pkg::*;
+  import mac_pkg::*;
+#(
+  parameter int PORT            = 0,
+  parameter int PIN_TICKS       = 1,             // tx_data to the pins, one tick in the ODDRX1F
+  parameter int GATE_LEAD_TICKS = 0              // how far gate_tx looks ahead of ticks_tx
+) (
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        clk_tx,
+  input  logic        rst_tx,
+  input  logic        arst,
+  input  xword_t      xin,
+  output logic        lane_ready,
+  input  ticks_t      ticks_tx,
+  input  logic [3:0]  gate_tx,
+  output logic [7:0]  tx_data,
+  output logic        tx_en,
+  output logic        tx_err,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata
+);
+
+  localparam int TF_LOG2 = 9;                   // one 512x36 block
+  localparam int ENDS_W  = 8;
+
+  // The port number is kept for a uniform instance list; every port is built alike.
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int PORT_NUMBER = PORT;
+  /* verilator lint_on UNUSEDPARAM */
+
+  // RESETS
+  logic rst_tx_keep;                            // clk_tx, arst only
+  logic tf_reset_request;
+  // Both transmit FIFO resets are also read as levels, to drop or end the frame in flight.
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_tf_wr;
+  logic rst_tf_rd;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_sync u_rst_tx_keep (.clk(clk_tx), .arst(arst), .rst(rst_tx_keep));
+
+  // The transmit FIFO is reset as one unit by either side.
+  assign tf_reset_request = rst_core | rst_tx;
+
+  reset_sync u_rst_tf_wr (.clk(clk_core), .arst(tf_reset_request), .rst(rst_tf_wr));
+  reset_sync u_rst_tf_rd (.clk(clk_tx),   .arst(tf_reset_request), .rst(rst_tf_rd));
+
+  // EGRESS LANE
+  logic               tf_write;
+  logic [35:0]        tf_wdata;
+  logic [TF_LOG2:0]   tf_wr_level;
+  logic               frame_end;
+
+  tx_lane #(.TF_LOG2(TF_LOG2)) u_lane (
+    .clk_core, .rst_core,
+    .xin, .lane_ready,
+    .tf_reset  (rst_tf_wr),
+    .tf_level  (tf_wr_level),
+    .tf_write,
+    .tf_word   (tf_wdata),
+    .frame_end
+  );
+
+  // TRANSMIT FIFO
+  logic               tf_pop;
+  logic               tf_valid;
+  logic [35:0]        tf_rdata;
+  logic [TF_LOG2:0]   tf_rd_level;
+
+  bram_fifo #(
+    .WIDTH      (36),
+    .DEPTH_LOG2 (TF_LOG2)
+  ) u_fifo (
+    .clk_wr   (clk_core),
+    .rst_wr   (rst_tf_wr),
+    .wr_en    (tf_write),
+    .wr_data  (tf_wdata),
+    .wr_level (tf_wr_level),
+    .clk_rd   (clk_tx),
+    .rst_rd   (rst_tf_rd),
+    .rd_pop   (tf_pop),
+    .rd_valid (tf_valid),
+    .rd_data  (tf_rdata),
+    .rd_level (tf_rd_level)
+  );
+
+  // FRAME ENDS IN THE FIFO
+  // The count of last words written crosses in Gray code. It is taken two cycles
+  // after the write, so the word is always visible before its count.
+  logic [1:0]        end_delay;
+  logic [ENDS_W-1:0] ends_written;
+  logic [ENDS_W-1:0] ends_gray;
+  logic [ENDS_W-1:0] ends_gray_tx;
+  logic [ENDS_W-1:0] ends_written_tx;
+  logic [ENDS_W-1:0] ends_read;
+  logic              ends_pop;
+  logic              ends_pending;
+
+  always_ff @(posedge clk_core or posedge rst_tf_wr)
+    if (rst_tf_wr) begin
+      end_delay    <= '0;
+      ends_written <= '0;
+      ends_gray    <= '0;
+    end else begin
+      end_delay <= {end_delay[0], frame_end};
+      if (end_delay[1]) begin
+        ends_written <= ends_written + 1'b1;
+        ends_gray    <= (ends_written + 1'b1) ^ ((ends_written + 1'b1) >> 1);
+      end
+    end
+
+  sync_bit #(.WIDTH(ENDS_W)) u_ends_sync (.clk(clk_tx), .rst(rst_tf_rd), .d(ends_gray), .q(ends_gray_tx));
+
+  always_comb begin
+    ends_written_tx[ENDS_W-1] = ends_gray_tx[ENDS_W-1];
+    for (int i = ENDS_W - 2; i >= 0; i--) ends_written_tx[i] = ends_written_tx[i+1] ^ ends_gray_tx[i];
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_tf_rd)
+    if (rst_tf_rd) begin
+      ends_read    <= '0;
+      ends_pending <= 1'b0;
+    end else begin
+      if (ends_pop) ends_read <= ends_read + 1'b1;
+      ends_pending <= ends_written_tx != ends_read;
+    end
+
+  // TRANSMIT MAC
+  tx_sym_t sym;
+  logic    wire_busy;
+  logic    ev_drop_gate, ev_drop_late, ev_cut_deadline, ev_cut_gate;
+  logic    ev_sent, ev_stomped;
+
+  tx_mac #(
+    .PIN_TICKS       (PIN_TICKS),
+    .GATE_LEAD_TICKS (GATE_LEAD_TICKS),
+    .TF_LOG2         (TF_LOG2)
+  ) u_mac (
+    .clk_tx, .rst_tx,
+    .tf_reset     (rst_tf_rd),
+    .tf_valid,
+    .tf_word      (tf_rdata),
+    .tf_level     (tf_rd_level),
+    .ends_pending,
+    .tf_pop,
+    .ends_pop,
+    .ticks_tx, .gate_tx,
+    .wire_busy,
+    .sym,
+    .ev_drop_gate, .ev_drop_late, .ev_cut_deadline, .ev_cut_gate
+  );
+
+  // The output stage is reset by arst alone, so that it can end a frame cut by rst_tx.
+  tx_out u_out (
+    .clk_tx, .rst(rst_tx_keep),
+    .sym,
+    .tx_data, .tx_en, .tx_err,
+    .wire_busy,
+    .ev_sent, .ev_stomped
+  );
+
+  // COUNTERS
+  logic [5:0] events_tx;
+  logic [5:0] events;
+
+  assign events_tx = {ev_cut_gate, ev_cut_deadline, ev_drop_late, ev_drop_gate, ev_stomped, ev_sent};
+
+  for (genvar i = 0; i < 6; i++) begin : g_event
+    pulse_sync u_sync (
+      .clk_src (clk_tx),   .rst_src (rst_tx_keep), .pulse_src (events_tx[i]),
+      .clk_dst (clk_core), .rst_dst (rst_core),    .pulse_dst (events[i])
+    );
+  end
+
+  port_counters #(.COUNT(6)) u_counters (
+    .clk (clk_core), .rst (rst_core), .event_in (events),
+    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
+  );
+
+endmodule
