@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements. A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, and rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets). A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,53 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - major
      - A swap takes effect at the first cycle start at or after both the requested time and 32 us after the request, and the look-ahead reads the table that will be in force across a cycle start.
      - time-unit unit test (deferral), top-level swap scenario
+   * - 16
+     - Clock loss in mid-frame: the receive FIFO was reset as a unit and its core half held in reset, so no ``eof`` reached the buffer. A cut-through reader of a 1,500-byte frame to ports 5 and 6 waited at the writer for as long as the PHY clock was absent, and both lanes stayed bound.
+     - critical
+     - The core half ends the frame with an ``eof`` marked ``truncated`` before it idles, a side without a clock counts as having seen the reset, the watchdog fires within 64 ticks, and the transmit MAC stomps a frame that runs out of data (specification, Resets).
+     - receive-port unit test (clock stopped in mid-frame); top-level clock-stop scenario with other traffic to the same egress ports
+   * - 17
+     - A swap 32 us after its request closed a gate under a frame committed earlier: a full transmit FIFO (2,352 ticks), a bound 1,518-byte frame and a picked-ahead one put a frame on the wire from 31.2 to 43.5 us.
+     - major
+     - The fabric commits no store-and-forward frame whose projected end lies more than 3,200 ticks after the core time, which keeps every commitment inside the 32 us deferral.
+     - fabric unit test (horizon); top-level swap scenario under line-rate best-effort load
+   * - 18
+     - Frames accepted in the last cut-through delay of a cycle under the old windows were released in the next cycle under the new gates, dropped as gate closed or cut at the cycle start.
+     - major
+     - The gate engines change bank ``CT_DELAY`` ticks after the windows do.
+     - top-level swap scenario with frames in the last 1 us of the cycle
+   * - 19
+     - The transmit MAC decides the preamble 10 ticks before the SFD reaches the pins, so the gate read at that moment was the gate 10 ticks before the release, and a frame released in the first ticks of its gate was dropped.
+     - major
+     - ``gate_tx`` runs ``GATE_LEAD_TICKS`` (10) ahead of ``ticks_tx``.
+     - transmit-port unit test (release on the first tick of the gate)
+   * - 20
+     - A store-and-forward frame admitted to end with its interframe gap exactly at a gate close left 5 bytes of gap before a scheduled preamble that starts 7 ticks before the release at that close.
+     - major
+     - The guard band keeps 8 more ticks before the close.
+     - top-level scenario 3 with a scheduled frame released at the close
+   * - 21
+     - An inserted R-tag made a copy 6 bytes longer than the frame policed against its window, so the live class 3 gate, opened for the window shifted by the cut-through delay, cut both redundant copies of a frame that ended at its window close.
+     - major
+     - The MAC applies the class 3 gate close 6 ticks late for a copy with an inserted tag.
+     - not built yet (802.1CB)
+   * - 22
+     - The BAG test compared 32-bit tick counts, which wrap every 34 s, so the first frame of a stream silent for 17 to 34 s was dropped as a rate violation.
+     - major
+     - A stream silent for 2^24 ticks or more is marked aged by a background sweep and always passes.
+     - classifier unit test (long idle)
+   * - 23
+     - 280 counters of 32 bits with their own adders need about 9,000 LUTs and 9,000 flip-flops, which the resource estimate did not carry.
+     - major
+     - Open: the synthesized figures decide. A counter block in block RAM with narrow pre-counters is the fix if the design does not close.
+     - full synthesis utilization (runs/)
+   * - 24
+     - A class open all cycle through alternating entries that cannot be merged (2 us each) never showed a run longer than the four-entry look-ahead (8 us), so a 1,518-byte frame (1,594 ticks with the margins) was never admitted and its queue blocked.
+     - minor
+     - The look-ahead extends a run that is still open past its fourth entry (unit note of the gate engine), or the limit is listed.
+     - time-unit unit test (long open run through short entries)
+   * - 25
+     - Stream entries 32 to 63 and cycle entries 128 to 255 set address bit 8, which the port block decodes as the unit, so half of each table was out of the host's reach.
+     - minor
+     - The stream and cycle blocks have no unit field: bits 11:0 are the offset.
+     - top-level configuration writes and reads back the last entry of each table

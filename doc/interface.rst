@@ -190,7 +190,7 @@ Register map
 
 Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes. Counters are 32-bit, read-only and wrap, and are cleared by the reset of their domain only. Reading a counter while it is being incremented returns the value before or after the increment, never a mix.
 
-Address bits 23:16 select the block. In per-port blocks, bits 15:12 are the port.
+Address bits 23:16 select the block. In per-port blocks, bits 15:12 are the port. In the port block, bits 11:8 are the unit and bits 7:0 the register. In the stream table and cycle table blocks, bits 11:0 are the offset and there is no unit field.
 
 Global block (0x00)
 ~~~~~~~~~~~~~~~~~~~

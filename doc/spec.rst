@@ -164,7 +164,9 @@ Resets
      - CS_N high
      - asserted and released asynchronously
 
-Every reset other than the QSPI one is asserted asynchronously and released synchronously in its own domain (``reset_sync``). A FIFO or handshake that crosses two domains is reset as one unit: the reset of either side is synchronized into the other, and both sides stay in reset until both have seen it. No unit accepts a transfer on any interface while the logic behind it is in reset: its ready, ack and valid outputs are low.
+Every reset other than the QSPI one is asserted asynchronously and released synchronously in its own domain (``reset_sync``). A FIFO or handshake that crosses two domains is reset as one unit: the reset of either side is synchronized into the other, and both sides stay in reset until both have seen it. A side whose clock is known to be absent (``rx_clock_ok`` low) counts as having seen it. No unit accepts a transfer on any interface while the logic behind it is in reset: its ready, ack and valid outputs are low.
+
+The reset of a receive side is the exception that keeps the fabric moving. When ``rst_rx[i]`` is asserted during a frame, the core half of the receive FIFO first ends that frame with one ``eof`` word whose status has ``truncated`` and then delivers nothing until the receive side is back. The buffer ends the frame, and a reader of it sends ``XK_LAST`` with ``err``, so no lane stays bound to a port whose clock has stopped. The clock-loss watchdog fires after at most 64 ticks without a receive clock edge. The transmit MAC ends a frame that runs out of data (transmit FIFO empty in mid-frame) at once with a stomped FCS and discards its remaining words up to its last word.
 
 Data formats
 ------------
@@ -222,7 +224,7 @@ Each port has two banks of 256 entries. One is in force, the other is the shadow
 
 The minimum interval is 64 ns, and shorter non-zero intervals are taken as 64 ns. Entries run from index 0 in order. The list ends at its first zero interval or after entry 255, and the last entry's gates then hold until the cycle ends. Intervals that run past the cycle time are cut at the cycle end. The cycle time is 32 bits of ns, at least 1 us.
 
-The cycle time, the arrival windows of the stream table and the cycle tables swap together. The host writes the shadow bank, then requests a swap at a PTP time. The swap takes effect at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The second term stops a swap from closing a gate under a store-and-forward frame that the guard band admitted against the old table, because 32 us covers two maximum-length frames and the grant-to-wire latency. While a swap is pending, host writes to the shadow bank are dropped and counted, and a second swap request is refused with an error flag. The swap status register shows pending and done.
+The cycle time, the arrival windows of the stream table and the cycle tables swap together. The host writes the shadow bank, then requests a swap at a PTP time. The swap takes effect at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The second term stops a swap from closing a gate under a store-and-forward frame that the guard band admitted against the old table. It holds because the fabric commits no store-and-forward frame whose projected end lies more than 3,200 ticks (25.6 us) after the core time (Fabric), which leaves 6.4 us for the request's crossing and the look-ahead. The windows change at the cycle start C. The gate engines change their bank ``CT_DELAY`` ticks later, at C plus the cut-through delay, because every scheduled frame accepted under the old windows has its deadline before that instant and every frame accepted under the new ones is released after it. The look-ahead and the guard band use the bank in force at each instant. While a swap is pending, host writes to the shadow bank are dropped and counted, and a second swap request is refused with an error flag. The swap status register shows pending and done.
 
 Gate engine
 -----------
@@ -246,7 +248,7 @@ The classifier parses the destination and source addresses, one 802.1Q tag, an o
 
 A class 3 frame is scheduled. Its arrival phase must satisfy open <= phase < close for the window of the bank in its record, else it is dropped with ``DROP_WINDOW``. It is also dropped with ``DROP_NO_SCHED`` while no schedule runs. The SFD occupies the tick ``ticks`` at the receive pins and the frame's n bytes (FCS included) the n ticks after it. The frame is whole at its window close if ``1 + n <= floor((close - phase) / 8)``. Its release is ``ticks + ct_delay`` and its deadline is ``ticks + ct_delay + floor((close - phase) / 8)``. The transmit MAC starts the SFD at the release tick and cuts the frame if a byte is left to send when the tick count reaches the deadline, so a frame is cut at the transmit pins exactly when it was still arriving at its window close at the receive pins. The division is a shift, and its error against PTP time is the rate difference over one window, under 1 ns for a 10 us window.
 
-Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if less than the BAG has passed between its timestamp and that of the stream's last accepted frame. A frame of a stream that turns out longer than the stream's maximum is marked with ``out_drop`` at its end: a store-and-forward frame is then dropped and a scheduled frame ends stomped, and both are counted with ``DROP_LENGTH``. Class 0 is not policed.
+Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if less than the BAG has passed between its timestamp and that of the stream's last accepted frame. Tick counts wrap every 34 s, so a stream that has been silent for 2^24 ticks (134 ms, the largest BAG) or more always passes: a background sweep marks such streams as aged. A frame of a stream that turns out longer than the stream's maximum is marked with ``out_drop`` at its end: a store-and-forward frame is then dropped and a scheduled frame ends stomped, and both are counted with ``DROP_LENGTH``. Class 0 is not policed.
 
 Ingress buffer
 --------------
@@ -265,7 +267,7 @@ The fabric tracks every ingress buffer's readers and every egress lane. It start
 - Scheduled: an ingress port with a scheduled frame at the head of its cut-through queue and its cut-through reader free requests every lane of the frame's mask. Each lane offers itself to the lowest-numbered requesting ingress port while the lane is free. The reader starts when every lane of its mask offers itself in the same cycle. There is no gate test, because the release time and the deadline pin the frame on the wire. While any scheduled request for a lane is waiting, the lane starts no store-and-forward frame.
 - Store and forward: for each lane, the arbiter takes the highest class whose gate is open and which has a frame that passes the guard band, and round-robins among the ingress ports within that class. It picks the next frame while the current one is still being moved, so minimum-size frames leave back to back.
 
-The guard band admits a store-and-forward frame of n bytes if ``start + n + 4 + 20 + 6r + CORE_ERR_TICKS <= close``, where ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. All terms are ticks.
+The guard band admits a store-and-forward frame of n bytes if ``start + max(n, 60) + 4 + 20 + 8 + 6r + CORE_ERR_TICKS <= close`` and ``start + max(n, 60) + 24 <= core_now + 3200``. ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. The 20 ticks are the preamble, SFD and interframe gap of the frame itself. The 8 ticks keep the interframe gap whole when a scheduled frame's preamble starts 8 ticks before its release, which may coincide with the close. The horizon of 3,200 ticks bounds the commitment that a swap must wait for (Cycle tables). All terms are ticks.
 
 Crossbar buses carry a fixed number of pipeline registers. A lane stays bound to one source from a frame's ``XK_HDR0`` word to its ``XK_LAST`` word.
 
@@ -278,7 +280,7 @@ The egress lane turns crossbar words into transmit FIFO words. For a scheduled f
 
 The transmit MAC takes one frame at a time:
 
-- Scheduled: it waits until the release tick and starts the SFD at the transmit pins on it. If the class 3 gate (``gate_tx[3]``) is closed at the release, the frame is dropped and counted. If the release has already passed, the frame is dropped as late and counted. It cuts the frame and ends it with a stomped FCS at the first tick at which a byte of the frame is left to send and either the deadline has been reached or ``gate_tx[3]`` has closed. Padding is not counted against the deadline.
+- Scheduled: it waits until the release tick and starts the SFD at the transmit pins on it. When an R-tag is inserted (not built yet), the class 3 gate close is applied 6 ticks late, because the copy is 6 bytes longer than the frame that was policed against its window. If the class 3 gate (``gate_tx[3]``) is closed at the release, the frame is dropped and counted. If the release has already passed, the frame is dropped as late and counted. It cuts the frame and ends it with a stomped FCS at the first tick at which a byte of the frame is left to send and either the deadline has been reached or ``gate_tx[3]`` has closed. Padding is not counted against the deadline.
 - Store and forward: it starts as soon as the wire is free and the class gate is open. A frame still being sent when its class gate closes is cut and stomped, which the guard band should never allow.
 - It pads frames to 64 bytes with the FCS, computes a fresh FCS, and sends it inverted (stomped) when the frame's last word is ``TF_LAST_ERR`` or when it is cut. The interframe gap is 12 bytes.
 

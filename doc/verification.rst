@@ -1,0 +1,225 @@
+Verification
+============
+
+The top-level testbench runs the real ``marsala_top`` with the simulation models of ``sim/prims`` in Verilator 5 with ``--timing``. Eight RGMII sources drive the receive pins, each on its own drifting PHY clock, eight monitors capture the transmit pins, and a host model configures the switch over the QSPI pins. Every frame a source sends is logged with the time and tick of its SFD at the pins, and every frame a monitor sees is logged the same way. At the end of a run the C++ reference model decides the fate of each received frame, and the checker compares the two logs against it.
+
+Testbench
+---------
+
+The SV top (``tb/top/tb_top.sv``) holds the device, the port models and the host model. The C++ harness (``tb/top/bench.cpp``, ``checker.cpp``, ``scenarios.cpp``) holds the scenarios, the logs, the checker and the model, and is reached through DPI-C.
+
+We chose DPI-C with the model and the scenarios in C++ for three reasons:
+
+- The model is C++ and needs its own unit tests outside any simulator, so keeping the scenario code and the checker beside it avoids a second copy of frame building, CRC and register decoding.
+- Pin timing stays in SV, where ``--timing`` gives real delays on a 1 fs grid. The drift of a receive clock (0.8 ps per cycle at 100 ppm) needs a grid finer than 1 ps.
+- Checking after the run lets a tolerance band be resolved by what the pins showed. A frame inside a band is compared with every fate the band allows, and the fate that matched carries the state forward (the last accepted frame of a rate-constrained stream, for example).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - File
+     - Behaviour
+   * - Receive source
+     - ``rgmii_rx_bfm.sv``
+     - PHY clock at 8 ns times (1 + ppm), ppm set per port and wandering inside +-100. Data is launched on the PHY's edges and RXC follows a quarter period later (RGMII-ID), so data is centred on both edges. Seven preamble bytes, SFD, frame, at least 12 idle bytes. RX_ER at a chosen byte, and a clock stop inside a frame or between frames
+   * - Transmit monitor
+     - ``rgmii_tx_mon.sv``
+     - samples TXD on both edges of TXC, checks the preamble (seven 0x55) and the SFD, records TX_ER inside and outside frames, and reports each frame with the time and tick of the TXC edge that sampled its SFD
+   * - Host
+     - ``host_model.sv``
+     - QSPI mode 0 at 50 MHz with 10 ns CS_N setup (an assumed host figure), write, read with status byte and retry from the first word not answered with 0xA5, status command, and the RESET_N pin
+   * - Stand-in core
+     - ``stub/switch_core.sv``
+     - replaces ``switch_core`` for checks of the testbench itself, never for results on the design
+
+The testbench reads exactly one internal signal, the free-running tick count ``ticks_tx`` of ``switch_core`` (``TB_TICKS``), to give each pin event its tick. PTP time is related to ticks only through the host's own ``TIME_CAPTURE`` reads, which latch the PTP time and the tick count together.
+
+Frames carry a test EtherType (0x88B5), the bytes 0x4D 0x54, a 32-bit id and their length, then a fill derived from the id. The id matches every transmitted copy to its received frame. A copy cut too early to hold its id is matched by port and SFD tick against the model's expected cut.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Runs
+   * - ``make -C refmodel test``
+     - the model's unit tests
+   * - ``make -C tb/top ci``
+     - the scenarios of ``tests/cases/ci.list``, short
+   * - ``make -C tb/top full``
+     - the scenarios of ``tests/cases/full.list`` with ``+full=1``
+   * - ``make -C tb/top run SCENARIO=name [FULL=1] [SEED=n]``
+     - one scenario
+   * - ``make -C tb/top stub-faults``
+     - the stand-in core clean and with each of its four planted faults
+
+Everything is built under ``build/tb``. Verilator builds use four jobs. Every list ends with a line ``N passed, M failed`` and exits non-zero on any failure, and a scenario that cannot run (no binary, time-out, crash) counts as failed.
+
+Reference model
+---------------
+
+The model (``refmodel/model.hpp``) takes its configuration from the same register writes that the host sends, decoded by address as ``doc/interface.rst`` defines them. Schedule events (enable, swap, steps, increment changes) are entered with the ticks that bound the moment they took effect. For each frame it takes the port, the bytes, the tick of the SFD at the receive pins and a recorded-tick offset, and returns the frame's fate.
+
+Rules
+~~~~~
+
+- Receive status: FCS, runt (under 64 bytes), oversize (over 1,522, or 1,528 on ports 0 and 4), RX_ER inside the frame, and truncation by a clock stop.
+- Lookup: (VID, PCP) of the 802.1Q tag, or the port's ``DEFAULT_VID`` and PCP 0 when untagged. A miss is class 0 to ``DEFAULT_MASK``. An empty mask is ``DROP_NO_ROUTE``, a disabled port ``DROP_DISABLED``.
+- Scheduled (class 3): ``DROP_NO_SCHED`` while no schedule runs. The phase of the recorded tick must satisfy open <= phase < close for the windows of the bank in force, else ``DROP_WINDOW``. Release is the recorded tick plus ``CT_DELAY``, the deadline adds ``floor((close - phase) / 8)``.
+- Scheduled transmit on each port of the mask: dropped if the class 3 gate of that port is closed at the release, otherwise the SFD is on the release tick. Byte k of the frame (FCS included) leaves at release + k. The frame is cut at the first tick at which a byte is left and the deadline has been reached or the class 3 gate has closed, and then ends with a stomped FCS. A frame with a bad receive status, over its stream's maximum length or with an uncorrectable SECDED error is sent whole and stomped.
+- A scheduled release that finds the port still sending another frame is dropped as late.
+- Rate-constrained (classes 2 and 1): ``DROP_RATE`` if fewer than BAG ticks separate its recorded tick from that of the stream's last accepted frame.
+- Store and forward: dropped for a bad receive status or over its stream's maximum length (``DROP_LENGTH``). Admission drops it when its queue holds more than ``QUEUE_CAP`` cells or when no more than ``SCHED_RESERVE`` cells are free. A frame takes ceil((length - 4) / 64) cells. Otherwise it is sent whole on every port of its mask, stomped after an uncorrectable error.
+- Gates: the table of the bank in force, entries shorter than 64 ns taken as 64 ns, the list ending at its first zero interval or after entry 255, the last entry holding to the cycle end, and intervals cut at the cycle end.
+- Time: PTP time at tick t is the captured time plus the increment (with its 32-bit fraction) times the ticks since the capture. The cycle phase is (PTP time - cycle origin) mod cycle time, with the origin at the base time and later at each swap.
+- Swap: at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The tick of the request is bounded by the host write and 125 settling ticks, and a request whose two bounds give different cycle starts is not used.
+
+The checker then applies the store-and-forward wire rules to every copy: the SFD comes after the last received byte, the class gate is open at the SFD and stays open to the last byte, and frames of one queue (ingress, egress, class) leave in arrival order.
+
+Tolerance bands
+~~~~~~~~~~~~~~~
+
+Where the specification leaves a timing free inside a stated bound, the model returns every fate the bound allows and the checker accepts any of them. Each band case is counted and reported with the fate that was seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Source
+   * - Recorded tick of an SFD
+     - the tick at the pins or the one after it
+     - the specification's two ticks of capture uncertainty (``doc/budgets.rst``)
+   * - Queue occupancy at admission
+     - cells of earlier frames whose release falls between 2,400 ticks before their last byte leaves and that byte
+     - the moment a cell is freed is not visible at the pins
+   * - Admission at exactly ``QUEUE_CAP`` cells
+     - either fate
+     - "over its cap" leaves the equality open
+   * - Cut inside the FCS
+     - cut after the bytes sent, or the data with a stomped FCS
+     - the specification does not say how a cut inside the FCS ends
+   * - Cut frame shorter than 60 bytes
+     - unpadded or padded to 64 bytes
+     - padding is not counted against the deadline
+
+Ticks are exact everywhere else. The gate in force at a tick, the release, the deadline and the cut byte have no band. The core-time error (``CORE_ERR_TICKS``) enters only the guard-band check below, because the core's copy of time is used only by the fabric.
+
+Testbench bounds
+~~~~~~~~~~~~~~~~
+
+Some events are seen at the pins only after a delay that the specification bounds loosely or not at all. The checker uses the following bounds, and a frame that falls inside one is excused only as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Use
+   * - Settling of a schedule write
+     - 125 ticks after the write ends at the pins
+     - enable and swap requests
+   * - Receive port rejoin
+     - 1 us after its clock returns or its reset request ends
+     - frames of that port in the window may be dropped or stomped, never sent whole with wrong content
+   * - Core and ``clk_tx`` resets
+     - from the write of ``CONTROL`` to 1 us after the first status poll that shows the domain ready
+     - frames held by the switch in the window may be lost or stomped
+   * - Store-and-forward queueing
+     - 250 ticks after the last byte at the receive pins
+     - guard-band refusal check
+   * - Admission decision
+     - 18 to 99 ticks after the SFD
+     - occupancy band
+
+Guard band
+~~~~~~~~~~
+
+A store-and-forward frame that waited across a gate close is checked against the fabric's rule. If the wire was free at tick t0 and the frame was queued by then, the fabric had a chance to test it with a start no later than t0 + ``G2W_TICKS``, against a core time up to ``CORE_ERR_TICKS`` behind. The frame was refused wrongly if t0 + ``G2W_TICKS`` + ``CORE_ERR_TICKS`` + n + 4 + 20 + ``CORE_ERR_TICKS`` <= close, where close comes from the four-entry look-ahead. A frame that runs past its gate close is caught by the wire rules above.
+
+Checks
+------
+
+A run fails on any of the following:
+
+- a transmitted frame with no SFD, a preamble other than seven 0x55 bytes, or TX_ER;
+- a copy whose id matches no received frame, or that the model does not send on that port;
+- a missing copy, a second copy, or a copy with wrong content or length;
+- a good FCS where a stomp is expected, or a bad one where a whole frame is expected;
+- a scheduled copy whose SFD is not on its release tick;
+- a store-and-forward copy that breaks the wire rules or the guard band;
+- a counter that differs from the model's count (classifier drop reasons, admission drops, SECDED corrections and errors, transmit gate and late drops, cuts at the deadline);
+- a register read that is not answered or reads a wrong value;
+- a scheduled latency over 2 us or a latency variation over 100 ns;
+- a frame the model cannot decide (the scenario placed it where time is unknown).
+
+Counters are compared only for ports that no reset or clock stop touched. The classifier's drop counters are read as reasons 1 to 8 at 0x18 to 0x1F, because the register map names 0x1F for both reason 7 and reason 8 and this is the only reading in which all eight fit. A frame with a bad receive status may or may not add to the ``DROP_RX`` count, because the classifier may see the status before its decision or after it.
+
+Scenarios
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Traffic
+     - Checks
+   * - ``sched_phase``
+     - four scheduled streams, frames across the whole window with the SFD at every sub-tick offset
+     - release tick of every frame, latency and its variation pin to pin
+   * - ``line_rate``
+     - 64-byte frames back to back on all eight ports, all to all
+     - no loss, order per queue
+   * - ``guard_band``
+     - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle
+     - no frame cut, no refusal beyond the margin
+   * - ``window_edges``
+     - frames at open - 2 to open + 2 ticks, and ending at close - 2 to close + 1 ticks
+     - drop, whole or cut with stomp, and the cut byte
+   * - ``video_blocking``
+     - three 1,500-byte frames to three ports, then scheduled commands to four ports, same ingress
+     - the command's release on all four ports
+   * - ``congestion``
+     - one egress flooded from two ports, with scheduled and best-effort traffic to other ports from the same ingress
+     - scheduled frames unaffected, admission drops inside the band, the free queue unaffected
+   * - ``ecc``
+     - single and double errors through ``ECC_INJECT`` in scheduled and store-and-forward frames
+     - whole after a single error, stomped after a double one, counters and ``ERROR`` bit 4
+   * - ``time_step``
+     - steps of +1.2 ms, -1.2 ms and +35 us while scheduled frames wait for release
+     - frames in flight leave on their release, windows follow the new time
+   * - ``qspi_first``
+     - read ID as the first transaction after power-up, then a status command and register accesses
+     - first read answered with 0xA5 and the ID
+   * - ``rx_clock_stop``
+     - receive clock of port 3 stopped inside a store-and-forward frame, inside a scheduled frame and between frames, background on the other ports
+     - port 3 resumes without a reset, the other ports lose nothing
+   * - ``reset_core``, ``reset_tx``, ``reset_rx``
+     - each soft reset alone under traffic on all ports
+     - register access and frames right after the reset, no wrong frame ever
+   * - ``table_swap``
+     - new windows and cycle time swapped in under traffic, second request and shadow write while pending
+     - old and new windows on each side of the swap, ``SWAP_CTRL`` and ``ERROR`` bits 2 and 3
+   * - ``holdover``
+     - increment with a fraction, then no host writes for longer than ``HOLDOVER``
+     - holdover flag, windows kept on the last increment
+   * - ``launcher_mix``
+     - commands, rate-constrained housekeeping, 1,500-byte video and background, egress gates with guard windows
+     - every rule above together, ``DROP_RATE`` for housekeeping faster than its BAG
+   * - ``ci_smoke``
+     - short frames at window edges, background, bad FCS, RX_ER, runt, a clock stop, a receive reset, drifting clocks
+     - the short CI run
+
+The following 802.1CB scenarios are not built, because the 802.1CB unit is not built:
+
+- sever one redundant path (stop port 0 or port 4) and check that every stream still arrives once;
+- duplicate elimination with both copies, one copy late, and one copy bad;
+- a replicated maximum-length frame ending at its window close (deadline moved by the R-tag).
+
+Self-check of the testbench
+---------------------------
+
+The stand-in core loops port p to port p xor 1 at a fixed delay and answers the host. ``make -C tb/top stub-faults`` runs it clean and with four planted faults (a corrupted byte, a dropped frame, a release two ticks late, a frame cut short), and passes only if the clean run passes and every fault fails.
