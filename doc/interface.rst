@@ -167,7 +167,7 @@ A read status byte of 0xA5 means that the data word that follows is valid. Any o
    * - 0x53
      - an earlier read is still outstanding
 
-A read of the address of the last read request is answered from that request when its data was never delivered with 0xA5, no write came in between, and it is still pending or has completed. A retry therefore never repeats a read on the register bus. Registers that take up to 48 core cycles to answer (the time block) need one retry at 50 MHz.
+A read of the address of the last read request is answered from that request when its data was never delivered with 0xA5, no write came in between, and it is still pending or has completed with valid data. A retry therefore never repeats a read on the register bus. Registers that take up to 48 core cycles to answer (the time block) need one retry at 50 MHz.
 
 The status command's byte:
 
@@ -183,7 +183,7 @@ The status command's byte:
    * - 7:2
      - 0
 
-A write word that is cut short by ``qspi_cs_n`` is discarded. Writes are carried out in order, and a read is carried out after every write of an earlier transaction.
+A write word that is cut short by ``qspi_cs_n`` is discarded. A write word that completes 6 or more core cycles before the end of a core reset is dropped, and one that completes later may be dropped or carried out. Every write word completed after the reset has ended is carried out. Writes are carried out in order, and a read is carried out after every write of an earlier transaction.
 
 Register map
 ------------

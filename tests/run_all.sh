@@ -7,8 +7,9 @@ failed=0
 found=0
 
 # one run.sh per test group
-for runner in $(ls tests/*/run.sh 2>/dev/null | sort); do
-  group=$(basename "$(dirname "$runner")")
+for runner in $(ls tests/*/run.sh tests/unit/*/run.sh 2>/dev/null | sort); do
+  group=${runner#tests/}
+  group=${group%/run.sh}
   found=$((found + 1))
   echo "=== $group"
   if bash "$runner"; then

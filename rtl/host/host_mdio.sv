@@ -25,9 +25,11 @@ module host_mdio (
 
   assign phase_next = phase + 5'd1;
 
+  // Phase starts at 31 so that the first MDC rising edge after reset already
+  // ends a full period.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      phase <= '0;
+      phase <= '1;
       mdc   <= 1'b0;
     end else begin
       phase <= phase_next;
