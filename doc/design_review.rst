@@ -120,7 +120,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 22
      - The BAG test compared 32-bit tick counts, which wrap every 34 s, so the first frame of a stream silent for 17 to 34 s was dropped as a rate violation.
      - major
-     - A stream silent for 2^24 ticks or more is marked aged by a background sweep and always passes.
+     - A stream silent for 2^28 ticks or more is marked aged by a background sweep and always passes.
      - classifier unit test (long idle)
    * - 23
      - 280 counters of 32 bits with their own adders need about 9,000 LUTs and 9,000 flip-flops, which the resource estimate did not carry.

@@ -293,7 +293,7 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      - classifier counters
      - RO
      -
-     - 0x10 frames classified, 0x11 stream hits, 0x12 trapped, 0x18 + r drops with reason r (``DROP_*``, 1 to 7), 0x1F drops with reason 8
+     - 0x10 frames classified, 0x11 stream hits, 0x12 trapped, 0x17 + r drops with reason r (``DROP_*``, 1 to 8)
    * - u=1, 0x00 to 0x0F
      - receive counters
      - RO

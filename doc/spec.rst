@@ -248,7 +248,7 @@ The classifier parses the destination and source addresses, one 802.1Q tag, an o
 
 A class 3 frame is scheduled. Its arrival phase must satisfy open <= phase < close for the window of the bank in its record, else it is dropped with ``DROP_WINDOW``. It is also dropped with ``DROP_NO_SCHED`` while no schedule runs. The SFD occupies the tick ``ticks`` at the receive pins and the frame's n bytes (FCS included) the n ticks after it. The frame is whole at its window close if ``1 + n <= floor((close - phase) / 8)``. Its release is ``ticks + ct_delay`` and its deadline is ``ticks + ct_delay + floor((close - phase) / 8)``. The transmit MAC starts the SFD at the release tick and cuts the frame if a byte is left to send when the tick count reaches the deadline, so a frame is cut at the transmit pins exactly when it was still arriving at its window close at the receive pins. The division is a shift, and its error against PTP time is the rate difference over one window, under 1 ns for a 10 us window.
 
-Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if less than the BAG has passed between its timestamp and that of the stream's last accepted frame. Tick counts wrap every 34 s, so a stream that has been silent for 2^24 ticks (134 ms, the largest BAG) or more always passes: a background sweep marks such streams as aged. A frame of a stream that turns out longer than the stream's maximum is marked with ``out_drop`` at its end: a store-and-forward frame is then dropped and a scheduled frame ends stomped, and both are counted with ``DROP_LENGTH``. Class 0 is not policed.
+Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if less than the BAG has passed between its timestamp and that of the stream's last accepted frame. Tick counts wrap every 34 s, so a stream that has been silent for 2^28 ticks (2.1 s, far above the largest BAG of 2^24 ticks) or more always passes: a background sweep marks such streams as aged. A frame of a stream that turns out longer than the stream's maximum is marked with ``out_drop`` at its end: a store-and-forward frame is then dropped and a scheduled frame ends stomped, and both are counted with ``DROP_LENGTH``. Class 0 is not policed.
 
 Ingress buffer
 --------------

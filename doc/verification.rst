@@ -75,9 +75,9 @@ Rules
 - Store and forward: dropped for a bad receive status or over its stream's maximum length (``DROP_LENGTH``). Admission drops it when its queue holds more than ``QUEUE_CAP`` cells or when no more than ``SCHED_RESERVE`` cells are free. A frame takes ceil((length - 4) / 64) cells. Otherwise it is sent whole on every port of its mask, stomped after an uncorrectable error.
 - Gates: the table of the bank in force, entries shorter than 64 ns taken as 64 ns, the list ending at its first zero interval or after entry 255, the last entry holding to the cycle end, and intervals cut at the cycle end.
 - Time: PTP time at tick t is the captured time plus the increment (with its 32-bit fraction) times the ticks since the capture. The cycle phase is (PTP time - cycle origin) mod cycle time, with the origin at the base time and later at each swap.
-- Swap: at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The tick of the request is bounded by the host write and 125 settling ticks, and a request whose two bounds give different cycle starts is not used.
+- Swap: the windows change at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The gates change ``CT_DELAY`` ticks later and run the old table on the new cycle start until then. The tick of the request is bounded by the host write and 125 settling ticks, and a request whose two bounds give different cycle starts is not used.
 
-The checker then applies the store-and-forward wire rules to every copy: the SFD comes after the last received byte, the class gate is open at the SFD and stays open to the last byte, and frames of one queue (ingress, egress, class) leave in arrival order.
+The checker then applies the store-and-forward wire rules to every copy: the SFD comes after the last received byte, the class gate is open at the SFD and stays open to the last byte, the frame with its preamble and gap ends at least 8 ticks before the gate close (less ``CORE_ERR_TICKS``), and frames of one queue (ingress, egress, class) leave in arrival order.
 
 Tolerance bands
 ~~~~~~~~~~~~~~~
@@ -100,8 +100,11 @@ Where the specification leaves a timing free inside a stated bound, the model re
      - either fate
      - "over its cap" leaves the equality open
    * - Cut inside the FCS
-     - cut after the bytes sent, or the data with a stomped FCS
+     - the bytes sent and a stomped FCS over them, the data and a stomped FCS, or the data and the FCS inverted from the cut on
      - the specification does not say how a cut inside the FCS ends
+   * - Length of a stomped frame
+     - up to three bytes short of its received length
+     - ``TF_LAST_ERR`` carries no data, so the bytes of the last transmit word are lost
    * - Cut frame shorter than 60 bytes
      - unpadded or padded to 64 bytes
      - padding is not counted against the deadline
@@ -122,6 +125,9 @@ Some events are seen at the pins only after a delay that the specification bound
    * - Settling of a schedule write
      - 125 ticks after the write ends at the pins
      - enable and swap requests
+   * - Schedule start
+     - the first cycle start after the enable has settled
+     - the specification does not say whether a schedule whose base time is past runs before its next cycle start, so no scheduled frame is sent until then
    * - Receive port rejoin
      - 1 us after its clock returns or its reset request ends
      - frames of that port in the window may be dropped or stomped, never sent whole with wrong content
@@ -138,7 +144,7 @@ Some events are seen at the pins only after a delay that the specification bound
 Guard band
 ~~~~~~~~~~
 
-A store-and-forward frame that waited across a gate close is checked against the fabric's rule. If the wire was free at tick t0 and the frame was queued by then, the fabric had a chance to test it with a start no later than t0 + ``G2W_TICKS``, against a core time up to ``CORE_ERR_TICKS`` behind. The frame was refused wrongly if t0 + ``G2W_TICKS`` + ``CORE_ERR_TICKS`` + n + 4 + 20 + ``CORE_ERR_TICKS`` <= close, where close comes from the four-entry look-ahead. A frame that runs past its gate close is caught by the wire rules above.
+A store-and-forward frame that waited across a gate close is checked against the fabric's rule. If the wire was free at tick t0 and the frame was queued by then, the fabric had a chance to test it with a start no later than t0 + ``G2W_TICKS``, against a core time up to ``CORE_ERR_TICKS`` behind. The frame was refused wrongly if s + max(n, 60) + 4 + 20 + 8 + ``CORE_ERR_TICKS`` <= close with s = t0 + ``G2W_TICKS`` + ``CORE_ERR_TICKS``, where close comes from the four-entry look-ahead. A frame that runs past its gate close is caught by the wire rules above. The commitment horizon of 3,200 ticks never binds here, because the wire is free at t0.
 
 Checks
 ------
@@ -154,7 +160,8 @@ A run fails on any of the following:
 - a counter that differs from the model's count (classifier drop reasons, admission drops, SECDED corrections and errors, transmit gate and late drops, cuts at the deadline);
 - a register read that is not answered or reads a wrong value;
 - a scheduled latency over 2 us or a latency variation over 100 ns;
-- a frame the model cannot decide (the scenario placed it where time is unknown).
+- a frame the model cannot decide (the scenario placed it where time is unknown);
+- a tick count that does not step by one on every ``clk_tx`` edge, soft resets included.
 
 Counters are compared only for ports that no reset or clock stop touched. The classifier's drop counters are read as reasons 1 to 8 at 0x18 to 0x1F, because the register map names 0x1F for both reason 7 and reason 8 and this is the only reading in which all eight fit. A frame with a bad receive status may or may not add to the ``DROP_RX`` count, because the classifier may see the status before its decision or after it.
 
@@ -174,8 +181,8 @@ Scenarios
      - 64-byte frames back to back on all eight ports, all to all
      - no loss, order per queue
    * - ``guard_band``
-     - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle
-     - no frame cut, no refusal beyond the margin
+     - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
+     - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release
    * - ``window_edges``
      - frames at open - 2 to open + 2 ticks, and ending at close - 2 to close + 1 ticks
      - drop, whole or cut with stomp, and the cut byte
@@ -201,8 +208,8 @@ Scenarios
      - each soft reset alone under traffic on all ports
      - register access and frames right after the reset, no wrong frame ever
    * - ``table_swap``
-     - new windows and cycle time swapped in under traffic, second request and shadow write while pending
-     - old and new windows on each side of the swap, ``SWAP_CTRL`` and ``ERROR`` bits 2 and 3
+     - a moved window, a window ending with the cycle, a new cycle time and new gates swapped in under best-effort load, a second request and a shadow write while pending
+     - old and new windows on each side of the swap, frames of the last microsecond released under the old gates, no best-effort frame cut, ``SWAP_CTRL`` and ``ERROR`` bits 2 and 3
    * - ``holdover``
      - increment with a fraction, then no host writes for longer than ``HOLDOVER``
      - holdover flag, windows kept on the last increment

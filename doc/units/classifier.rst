@@ -1,0 +1,220 @@
+Classifier
+==========
+
+The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``), with its stream table parameters in one 512x36 block RAM (``rtl/classify/stream_ram.sv``).
+
+Design
+------
+
+Every lane word is registered once on entry and once more on the way out, so ``out_lane`` is the input delayed by exactly two cycles. Words that arrive outside a frame, for example after a core reset in mid-frame, are not passed on.
+
+The parser counts the words of the frame and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100.
+
+In the cycle after the key word, the key is compared with all 64 keys held in flip-flops. The lowest matching entry is resolved in two halves: inside each group of eight entries in the compare cycle, and across the groups in the first read cycle, where it becomes the block RAM address. The lookup then reads six words of that entry, one per cycle, and registers each once before it is used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read cycle
+     - Row
+     - Used in
+   * - 0
+     - close of the record's bank
+     - ``phase < close`` and the deadline, cycle 2
+   * - 1
+     - open of the record's bank
+     - ``phase >= open``, cycle 3
+   * - 2
+     - key and action
+     - decision for classes 0 and 3, cycle 4
+   * - 3
+     - maximum length
+     - length check at the eof word, from cycle 6
+   * - 4
+     - BAG
+     - ``ticks - BAG``, cycle 6
+   * - 5
+     - last accepted timestamp
+     - rate check, cycle 7, decision for classes 1 and 2 in cycle 8
+
+The window compare therefore sees two registers and one carry chain per cycle. The deadline needs one add after the close word arrives, because ``8 * release - phase`` is formed in 35 bits as soon as the record is paired (``release = ticks + ct_delay``), and the deadline is bits 34:3 of that sum plus ``close``. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close``.
+
+The decision itself starts from registers only. It fires when the header is complete and the lookup has reached cycle 4 (cycle 8 for classes 1 and 2), or at once when the port is disabled. A frame whose eof word arrives first is decided in its eof cycle. The result registers follow the decision inputs until the frame is decided and then hold, so ``cls_valid`` never comes after the frame's eof word on ``out_lane``.
+
+Result and drop reasons
+-----------------------
+
+A hit gives the stream's class, mask, 802.1CB role and trap bit. A miss is class 0 to ``DEFAULT_MASK``. A trap bit adds the host (mask bit 8). A gPTP frame (EtherType 0x88F7) while ``PORT_CTRL`` bit 1 is set goes to the host only, as class 0 with ``trap`` set, and is not policed, because a time-aware relay never forwards it. With bit 1 clear it is looked up like any other frame.
+
+The first reason that applies is given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Reason
+     - Condition
+   * - 1
+     - ``DROP_DISABLED``
+     - ``PORT_CTRL`` bit 0 clear, or the key copy is still being reloaded after a core reset
+   * - 2
+     - ``DROP_RX``
+     - the frame ended before its decision, or its eof word arrives in the decision cycle with runt, oversize or RX_ER
+   * - 3
+     - ``DROP_NO_TS``
+     - no record paired
+   * - 4
+     - ``DROP_NO_ROUTE``
+     - empty mask after the trap bits
+   * - 5
+     - ``DROP_NO_SCHED``
+     - class 3 and ``sched_on`` clear in the record
+   * - 6
+     - ``DROP_WINDOW``
+     - class 3 and not ``open <= phase < close`` for the record's bank
+   * - 7
+     - ``DROP_RATE``
+     - class 1 or 2 and less than the BAG since the stream's last accepted frame
+
+``release_tick`` and ``deadline`` are filled for every decided frame and mean something only for class 3. A frame that ends before its decision reports no hit.
+
+``out_drop`` marks the eof word of a frame of a hit stream in classes 1 to 3 that was not dropped and whose length with FCS (lane bytes plus 4) is over ``MAX_LEN``. It is counted as ``DROP_LENGTH``. The maximum length is known from lookup cycle 6, so a frame that ends earlier (at most about 30 bytes, a runt) is not checked.
+
+Latency
+-------
+
+With its record at the head of the timestamp FIFO in time and words arriving back to back, ``cls_valid`` is asserted this many cycles after the cycle in which the last header word is on the lane input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Last header word
+     - Classes 0 and 3
+     - Classes 1 and 2
+   * - 802.1Q tag
+     - 8 (bytes 16, 17)
+     - 6 (76.8 ns)
+     - 10
+   * - untagged
+     - 6
+     - 7
+     - 11
+   * - 802.1Q tag and R-tag
+     - 11 (bytes 22, 23)
+     - 3
+     - 7
+
+In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 7 and H + 3 for classes 0 and 3, and of K + 11 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 1 delays both by the difference. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 6.
+
+Timestamp pairing
+-----------------
+
+From the cycle after the sof word, the classifier looks at the timestamp FIFO head every cycle. A record whose tag is 1 to 7 behind the frame's tag is popped and discarded, a matching record is popped and kept, and a record 8 to 15 ahead means the frame's own record was lost, so the frame gets ``DROP_NO_TS`` and the record stays for its frame.
+
+The wait is bounded: a record must be at the FIFO head no later than 18 cycles (230 ns) after the cycle in which the sof word is on the lane input. The first lane word leaves the receive MAC at least 12 bytes (96 ns) after the SFD, so a record has at least 326 ns from the SFD, against the few hundred ns that the time base needs. With the record at that bound, a minimum-size frame of class 1 or 2 arriving back to back is still decided three cycles before its eof word. A record that arrives later is discarded at the next frame.
+
+Stream table
+------------
+
+The 64 keys are held in flip-flops as ``{valid, PCP, VID}`` for the parallel compare, with a copy in the block RAM. Everything else is in the block RAM, eight 36-bit rows per entry at address ``entry * 8 + row``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Bits
+     - Contents
+   * - 0
+     - 15:0, 31:18
+     - key copy, action (31 trap, 30:29 role, 28:27 class, 26:18 mask)
+   * - 1
+     - 10:0
+     - ``MAX_LEN``
+   * - 2
+     - 23:0
+     - ``BAG``
+   * - 3
+     - 31:0
+     - last accepted timestamp (classes 1 and 2, written by the policer)
+   * - 4, 5
+     - 31:0
+     - ``WIN_OPEN``, ``WIN_CLOSE`` of bank 0
+   * - 6, 7
+     - 31:0
+     - ``WIN_OPEN``, ``WIN_CLOSE`` of bank 1
+
+Key and action share row 0 and are written through separate 9-bit byte lanes. The other fields would take 64 x 144 flip-flops and 64-way multiplexers, several times the block's cost, so only the keys, which the compare needs all at once, are in flip-flops.
+
+The key flip-flops have no reset. After every core reset they are reloaded from row 0 of each entry, which takes about 66 cycles when the host does not read the table meanwhile. Frames whose header completes during the reload are dropped with ``DROP_DISABLED``. The block RAM is never reset, so the stream configuration survives a core reset, and it powers up with every key invalid.
+
+The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in flip-flops. Every 2^28 core cycles (3.4 s) each age steps on, and a state two steps old counts as none. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A core reset and a write to the entry's key also clear the state.
+
+Host access
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slave
+     - Address bits used
+     - Acknowledge
+   * - ``st_reg``
+     - 8:3 entry, 2:0 field, 11:9 must be 0
+     - reads 3 to 9 cycles, writes 2 to 9 cycles
+   * - ``port_reg``
+     - 7:0
+     - next cycle
+
+The lookup owns the block RAM's read port for its six reads and the policer owns the write port for one cycle after accepting a class 1 or 2 frame, so a host access waits for at most both. A host read has priority over the key reload. A host write is also held for a cycle when the reload is reading the same row, because the block RAM returns an undefined word when one address is read and written in one cycle.
+
+Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
+
+The counters are 32 bits and cleared by ``rst_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Counter
+   * - 0x10
+     - frames classified (every ``cls_valid``)
+   * - 0x11
+     - stream hits
+   * - 0x12
+     - frames trapped to the host and not dropped
+   * - 0x17 + r
+     - drops with reason r, 1 to 8 (0x1A counts ``out_drop``)
+
+Timing and resources
+--------------------
+
+Out of context on the LFE5U-85F at 104 MHz (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --placer static``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fmax
+     - Critical path
+   * - grade 8, seed 1
+     - 110.8 MHz
+     - lane register through the key compare into the group encoders
+   * - grade 8, seed 2
+     - 108.9 MHz
+     - lane register through the length check into ``out_drop``
+   * - grade 7, seed 1
+     - 96.1 MHz (fails)
+     - lane register through the key compare, with 4 ns of routing from the lane register's fanout to 64 comparators
+
+The window compare is not among the worst paths, since each of its stages is one carry chain between registers. The unit uses 2,469 LUT4, 314 CCU2C, 2,283 flip-flops and one DP16KD, about 3,100 logic cells after packing. The 1,024 key flip-flops and their comparators are the largest part. The budget's estimate of 1,200 LUTs per classifier is exceeded.
+
+Limits
+------
+
+- Windows cannot wrap across the cycle start, since the test is ``open <= phase < close`` on unsigned values.
+- With duplicate valid keys the lowest entry wins.
+- A ``MAX_LEN`` of 0 marks every frame of the stream.
+- A frame that arrives without an eof word before the next sof word gets no result.
+- Right after a swap, a frame whose SFD came before it is policed against the old bank, which is by then the shadow. A host write that lands in the few cycles between the swap and that frame's lookup can be seen by it. The host normally writes only after it has read the swap as done.
+- The 4-bit tag tells older from newer records only while fewer than eight frames separate them, which the four-record timestamp FIFO ensures.
