@@ -231,6 +231,17 @@ module tx_mac
           fcs_index <= 2'd1;
           if (tf_reset) begin
             state <= M_IDLE;                     // the output stage ends the frame stomped
+          end else if (!cut_now && tf_valid && ctrl == TF_LAST_ERR && data_count < 6'(MIN_DATA)) begin
+            // A short err frame is still padded, then stomped. The first pad byte goes
+            // out in this cycle to keep the symbol stream without a hole.
+            sym.kind   <= SYM_DATA;
+            sym.data   <= 8'h00;
+            data_count <= data_count + 6'd1;
+            stomp      <= 1'b1;
+            padded     <= 1'b1;
+            need_drop  <= 1'b0;
+            fcs_index  <= '0;
+            state      <= data_count == 6'(MIN_DATA - 1) ? M_FCS : M_PAD;
           end else if (cut_now || !tf_valid || !(is_data || is_last) || ctrl == TF_LAST_ERR) begin
             sym.kind  <= SYM_FCS;
             sym.stomp <= 1'b1;
