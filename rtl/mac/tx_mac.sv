@@ -4,7 +4,10 @@ module tx_mac
   import mac_pkg::*;
 #(
   parameter int PIN_TICKS       = 1,             // tx_data register to the pins (ODDR)
+  // The parameter shadows the package constant so that a testbench can set it.
+  /* verilator lint_off VARHIDDEN */
   parameter int GATE_LEAD_TICKS = 0,             // gate_tx describes this many ticks ahead of ticks_tx
+  /* verilator lint_on VARHIDDEN */
   parameter int TF_LOG2         = 9
 ) (
   input  logic               clk_tx,

@@ -5,7 +5,10 @@ module tx_port
 #(
   parameter int PORT            = 0,
   parameter int PIN_TICKS       = 1,             // tx_data to the pins, one tick in the ODDRX1F
+  // The parameter shadows the package constant so that a testbench can set it.
+  /* verilator lint_off VARHIDDEN */
   parameter int GATE_LEAD_TICKS = 0              // how far gate_tx looks ahead of ticks_tx
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
