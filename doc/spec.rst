@@ -153,7 +153,7 @@ Resets
      - everything, tables and time included
    * - ``rst_core``
      - ``arst`` or host soft reset (global control register)
-     - datapath, buffers, queues and counters cleared, tables and stream configuration kept. The QSPI port answers not ready to reads and drops writes until the reset has ended
+     - datapath, buffers, queues and counters cleared, tables, stream configuration and the configuration registers of the global and port blocks kept. The QSPI port answers not ready to reads and drops writes until the reset has ended
    * - ``rst_tx``
      - ``arst`` or host soft reset
      - PTP time, cycle timer and transmit MACs. A frame being sent is cut with a stomped FCS. The free-running tick count is not reset (it restarts only with ``arst``), so release times of queued frames stay valid
@@ -373,6 +373,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
 .. code-block:: systemverilog
 
    input  logic        clk_core, rst_core,
+   input  logic        arst,               // keeps the port registers over a core reset
    input  logic        lane_valid, input lane_t lane, input logic [3:0] lane_tag,
    input  rx_status_t  lane_status,
    input  logic        ts_valid, input ts_rec_t ts_rec, output logic ts_pop,

@@ -203,7 +203,7 @@ module switch_core
     );
 
     classifier #(.PORT(p)) u_cls (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core, .arst,
       .lane_valid(lane_valid[p]), .lane(lane[p]), .lane_tag(lane_tag[p]), .lane_status(lane_status[p]),
       .ts_valid(ts_valid[p]), .ts_rec(ts_rec[p]), .ts_pop(ts_pop[p]),
       .ct_delay, .core_bank, .core_swap_pending,
@@ -252,6 +252,12 @@ module switch_core
   assign sf_done[HOST]       = 1'b0;
   assign xin[HOST]           = '0;
   assign lane_ready_in[HOST] = 1'b1;
+
+  // The host's start signals and lane words have no consumer yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic host_unused;
+  assign host_unused = ^{start_valid[HOST], start_sched[HOST], start_dest[HOST], start_class[HOST], xout[HOST]};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // FABRIC
   // One slave serves unit 4 of every port, so the per-port requests are merged.

@@ -59,7 +59,7 @@ The first reason that applies is given:
      - ``PORT_CTRL`` bit 0 clear, or the key copy is still being reloaded after a core reset
    * - 2
      - ``DROP_RX``
-     - the frame ended before its decision, or its eof word arrives in the decision cycle with runt, oversize or RX_ER
+     - the frame ended before its decision, or its eof word is on the lane input in the decision cycle (the cycle before ``cls_valid``) with runt, oversize or RX_ER. An eof that arrives with ``cls_valid`` or later is left to the buffer, which drops a frame with a bad status
    * - 3
      - ``DROP_NO_TS``
      - no record paired

@@ -9,6 +9,7 @@ module classifier
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        arst,              // port registers survive a core reset
 
   input  logic        lane_valid,
   input  lane_t       lane,
@@ -75,7 +76,7 @@ module classifier
   } action_t;
 
   typedef enum logic [1:0] {TS_IDLE, TS_WAIT, TS_HAVE, TS_NONE} ts_state_t;
-  typedef enum logic [1:0] {H_IDLE, H_READ, H_READ_DATA, H_WRITE} host_state_t;
+  typedef enum logic [2:0] {H_IDLE, H_READ, H_READ_DATA, H_WRITE, H_NULL, H_NULL_ACK} host_state_t;
 
   function automatic logic [2:0] lowest8(logic [7:0] v);
     logic [2:0] index;
@@ -385,6 +386,12 @@ module classifier
   assign pending   = in_sof || !cls_done;
   assign fire      = pending && ((!in_sof && hdr_done && (looked || !enabled)) || in_eof);
 
+  // An eof on the lane input in the decision cycle belongs to the frame being
+  // decided, so a bad end that arrives there still counts.
+  logic lane_bad_end;
+  assign lane_bad_end = lane_valid && lane.eof && !in_eof &&
+                        (lane_status.runt || lane_status.oversize || lane_status.rx_err);
+
   always_comb begin
     hit_now    = hit_q && looked;
     tclass_now = (hit_now && !ptp_trap) ? act.tclass : 2'd0;
@@ -397,6 +404,7 @@ module classifier
     if (!enabled)                                                         reason_now = 4'(DROP_DISABLED);
     else if (in_sof || !hdr_done || !looked)                              reason_now = 4'(DROP_RX);
     else if (in_eof && (in_status.runt || in_status.oversize || in_status.rx_err)) reason_now = 4'(DROP_RX);
+    else if (lane_bad_end)                                                reason_now = 4'(DROP_RX);
     else if (ts_state != TS_HAVE)                                         reason_now = 4'(DROP_NO_TS);
     else if (mask_now == '0)                                              reason_now = 4'(DROP_NO_ROUTE);
     else if (tclass_now == 2'd3 && !rec.sched_on)                         reason_now = 4'(DROP_NO_SCHED);
@@ -432,6 +440,11 @@ module classifier
         cls.release_tick <= release_q;
         cls.deadline     <= deadline_q;
         len_armed        <= armed_now;
+      end
+      if (pending && reason_now == 4'(DROP_RX)) begin
+        cls        <= '0;                      // a frame that ends before its decision reports no hit
+        cls.drop   <= 1'b1;
+        cls.reason <= 4'(DROP_RX);
       end
       if (fire)        cls_done <= 1'b1;
       else if (in_sof) cls_done <= 1'b0;
@@ -593,8 +606,8 @@ module classifier
             host_field <= st_reg_addr[2:0];
             host_wdata <= st_reg_wdata;
             if (st_reg_addr[11:9] != 3'd0 || st_reg_addr[2:0] > F_MAXLEN) begin
-              st_reg_ack   <= 1'b1;
               st_reg_rdata <= '0;
+              host_state   <= H_NULL;            // acknowledged on the third cycle like a table access
             end else if (st_reg_we) begin
               host_state <= H_WRITE;
             end else begin
@@ -612,6 +625,12 @@ module classifier
             F_MAXLEN: st_reg_rdata <= {21'h0, rd_data[10:0]};
             default:  st_reg_rdata <= rd_data[31:0];
           endcase
+          st_reg_ack <= 1'b1;
+          host_state <= H_IDLE;
+        end
+        H_NULL:
+          host_state <= H_NULL_ACK;
+        H_NULL_ACK: begin
           st_reg_ack <= 1'b1;
           host_state <= H_IDLE;
         end
@@ -647,22 +666,30 @@ module classifier
     end
 
   // PORT UNIT 0 REGISTERS
+  logic rst_config;
+
+  reset_sync u_rst_config (.clk(clk_core), .arst(arst), .rst(rst_config));
+
+  always_ff @(posedge clk_core or posedge rst_config)
+    if (rst_config) begin
+      port_ctrl    <= 2'b11;
+      default_mask <= '0;
+      default_vid  <= 12'd1;
+    end else if (port_reg_req && port_reg_we && !rst_core) begin
+      case (port_reg_addr[7:0])
+        8'h00: port_ctrl    <= port_reg_wdata[1:0];
+        8'h01: default_mask <= port_reg_wdata[8:0];
+        8'h02: default_vid  <= port_reg_wdata[11:0];
+        default: ;
+      endcase
+    end
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      port_ctrl      <= 2'b11;
-      default_mask   <= '0;
-      default_vid    <= 12'd1;
       port_reg_ack   <= 1'b0;
       port_reg_rdata <= '0;
     end else begin
       port_reg_ack <= port_reg_req;
-      if (port_reg_req && port_reg_we)
-        case (port_reg_addr[7:0])
-          8'h00: port_ctrl    <= port_reg_wdata[1:0];
-          8'h01: default_mask <= port_reg_wdata[8:0];
-          8'h02: default_vid  <= port_reg_wdata[11:0];
-          default: ;
-        endcase
       if (port_reg_req && !port_reg_we)
         case (port_reg_addr[7:0])
           8'h00: port_reg_rdata <= {30'h0, port_ctrl};
