@@ -640,6 +640,7 @@ module classifier
             st_reg_ack       <= 1'b1;
             host_state       <= H_IDLE;
           end
+        default: host_state <= H_IDLE;
       endcase
     end
 
