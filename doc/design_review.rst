@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, and rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets). A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), and row 26 from the protocol models of 802.1CB. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - minor
      - The stream and cycle blocks have no unit field: bits 11:0 are the offset.
      - top-level configuration writes and reads back the last entry of each table
+   * - 26
+     - 802.1CB: a copy held behind a provisional first copy keeps its own release tick. When a long first copy ends with a bad FCS at its last byte, more than about 125 ticks after the second copy arrived, the second copy is released after its release tick and the transmit MAC drops it as late, so the frame is lost on both paths.
+     - major
+     - Open. The recovery models show no loss inside the eliminator. The held copy's fate at the transmit MAC needs a rule (for example a release taken from the first copy, or a path-skew limit in the schedule) before the unit is built.
+     - not built yet (802.1CB), listed in the unit note

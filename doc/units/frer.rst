@@ -1,0 +1,208 @@
+802.1CB unit
+============
+
+The elimination side of the ``frer`` unit runs the vector recovery algorithm (IEEE Std 802.1CB-2017, clause 7.4.3.4) for streams that arrive on ports 0 and 4. Because scheduled frames are cut through, a copy is forwarded before its FCS is known, so the unit keeps a sequence number provisional until its copy ends. The RTL is not built yet. The rules below are the ones that the two Murphi models in ``model/`` decide, and the RTL must follow them.
+
+Recovery state
+--------------
+
+Each stream has one entry in block RAM. It is read and written only through the pipeline described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``take_any``
+     - set by reset and by the timeout, the next copy passes whatever its number
+   * - ``recov``
+     - RecovSeqNum, the highest number recorded. Undefined while ``take_any`` is set
+   * - ``hist``
+     - history bits, bit i stands for ``recov - i``
+
+Each redundant port also has one set of registers for the copy that it is handling. A port carries one frame at a time, so these registers are per port and not per stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Meaning
+   * - ``copy``
+     - state of the port's copy (table below)
+   * - ``cstream``, ``cseq``
+     - stream and sequence number of that copy
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy state
+     - Meaning
+   * - ``IDLE``
+     - no copy of a redundant stream in progress
+   * - ``PASSING``
+     - forwarded, its number is provisional
+   * - ``DROPPING``
+     - eliminated, the rest of the copy is discarded
+   * - ``HELD_RX``
+     - the other port has the same number provisional, the copy is still arriving
+   * - ``HELD_GOOD``, ``HELD_BAD``
+     - held, and the copy has ended with a good or bad FCS
+
+Normal operation
+----------------
+
+A lookup is made when the classifier has read the R-tag. The number is recorded in the history at once, so the recovery function is the standard one:
+
+- With ``take_any`` set the copy passes, ``recov`` takes its number and the history holds only that number.
+- A number ahead of ``recov`` by less than the history length passes and shifts the history.
+- A number at or behind ``recov`` by less than the history length passes if its bit is clear and is eliminated if it is set.
+- Any other number is a rogue and is eliminated.
+
+A copy that passes goes to ``PASSING`` and its number is provisional until the copy ends. When it ends with a good FCS the number is committed, which changes nothing in the entry because the bit is already set. When it ends bad the number is withdrawn, which clears its bit. ``recov`` is not moved back, and ``take_any`` is not set again when the withdrawn copy was the one that cleared it.
+
+A lookup whose number is provisional on the other port does not look at the entry. The copy goes to ``HELD_RX`` and waits in its ingress buffer. When the other copy ends, the held copy is released in the same step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held copy
+     - Other copy committed
+     - Other copy withdrawn
+   * - ``HELD_RX``
+     - ``DROPPING``
+     - ``PASSING``, and the number stays provisional for this copy
+   * - ``HELD_GOOD``
+     - discarded
+     - forwarded as a whole frame, the number stays set
+   * - ``HELD_BAD``
+     - discarded
+     - discarded, the bit is cleared
+
+A port with a held copy takes no further lookup until that copy is released. Its later frames keep arriving and wait behind it in the cut-through queue, so their lookups are queued in arrival order. The end of the held copy itself is taken while it is held.
+
+The timeout sets ``take_any`` and leaves ``recov`` and ``hist`` undefined. Because every passed copy restarts the timer and the reset time is far longer than a frame, the timer never fires while a copy of the stream is provisional or held.
+
+A message that the copy state does not expect is an error: a lookup while ``copy`` is not ``IDLE``, or the end of a copy while ``copy`` is ``IDLE``, ``HELD_GOOD`` or ``HELD_BAD``. The RTL must assert on these in simulation.
+
+Pipeline
+--------
+
+Every operation of both ports enters one pipeline, one operation per cycle, and every change of the entry and of the port registers is made in its decide stage. The operations are the lookup at the R-tag and the end of a copy with its FCS status. Both are registered at the request before the arbiter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - issue
+     - c
+     - arbiter picks port 0, else port 4. The RAM address is the stream number
+   * - read
+     - c + 1
+     - RAM output
+   * - decide
+     - c + 2
+     - RAM data registered, bypass, recovery decision, port registers updated, result to the port
+   * - write
+     - c + 3
+     - new entry on the RAM write port. Every operation writes its entry back, changed or not
+
+The RAM gives undefined data when an address is read in the cycle in which the other port writes it, which is the case for an operation issued exactly three cycles after another on the same stream. The decide stage therefore takes the entry from the youngest matching source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Earlier operation on the same stream issued
+     - Source of the entry
+   * - 1 cycle before
+     - write-stage register (``wr``)
+   * - 2 cycles before
+     - entry written one cycle ago (``old1``)
+   * - 3 cycles before
+     - entry written two cycles ago (``old2``), the RAM data is undefined
+   * - 4 or more cycles before
+     - RAM
+
+There is no stall on the stream. The port registers are read and written only in the decide stage, so they need no bypass.
+
+Issue rules:
+
+- Port 0 wins when both ports have a request, so port 4 sees port 0's result when both present the same stream in one cycle. Port 0 can issue at most three operations in a row (an end, a lookup and the end of that copy) before it waits for its lookup result, so port 4 waits at most three cycles.
+- A port presents its next lookup only after the result of its previous lookup has come back and none of its copies is held.
+- A port can present the end of its copy at any time after its lookup request has been taken.
+
+From a lookup request to its result takes at least 3 cycles and at most 6 (38 to 77 ns). The models do not check this figure.
+
+Model runs
+----------
+
+``make model`` runs ``model/run_models.sh``, which checks every model and then each of its broken variants, which must fail. Both models run under rumur with 2 threads and deadlock detection, compiled with ``gcc -O2 -mcx16``. Idle fields are undefined. The figures are from one run on 2 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``frer_recovery``
+     - sequence space 8, history 4, 3 frames on each path, every start number, fresh or running entry
+     - 12,112
+     - under 1 s
+     - no error
+   * - ``frer_pipeline``
+     - sequence space 8, history 2, stream 0 with 2 frames (numbers 7 and 0) and stream 1 with 1 frame on each path
+     - 742,203
+     - 47 to 57 s
+     - no error
+
+Both models check that no number is delivered twice, that a number with at least one good copy is delivered exactly once when the paths are quiet, that only good copies count as delivered, and that a frame leaves after a later one only when a copy of it was lost or ended bad. The message model also checks that a held copy always waits for a provisional copy of its number on the other port, that a provisional number is set in the history, and that a held copy is always released (liveness). The pipeline model also checks that every decision is made on exactly the entry that the operations decided before it produced (``truth``), that the RAM holds that entry whenever no write to it is pending, and that every frame is eventually decided (liveness).
+
+In both models a copy can be lost before its R-tag or end bad at any point after it, and the environment keeps the skew between the paths inside the history. The pipeline model lets each port present a request in any cycle that its rules allow.
+
+Broken variants
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Result
+   * - ``frer_recovery`` 1
+     - number committed at the R-tag, no hold and no withdrawal
+     - ``no loss`` fails
+   * - ``frer_recovery`` 2
+     - withdrawal but no hold, the second copy is decided at once
+     - ``no loss`` fails
+   * - ``frer_recovery`` 3
+     - a held copy is released only by a commit
+     - ``a held copy waits for a provisional one`` fails
+   * - ``frer_pipeline`` 1
+     - no bypass from ``old2``
+     - read of undefined RAM data in the decide stage
+   * - ``frer_pipeline`` 2
+     - no bypass
+     - ``decision on a stale entry``
+
+Test cases
+----------
+
+Each counterexample is a test case for the unit testbench. Numbers are 16 bits in the RTL, so the cases use the same numbers in a 16-bit space with the history length set to the model's.
+
+1. Cut first copy, second copy overlapping (variants 1 and 2 of ``frer_recovery``). The entry holds ``recov`` 7 with only bit 0 set. Port 0 looks up number 0 and forwards it. Port 4 looks up number 0 while port 0's copy is still arriving. Port 0's copy ends with a bad FCS, then port 4's copy ends good. Number 0 must leave exactly once, from port 4.
+2. Cut first copy, second copy after it (withdrawal without a held copy, also failed by variant 1). As case 1, but port 0's copy ends bad before port 4's R-tag. Port 4's copy must be forwarded.
+3. Release on withdrawal (variant 3). As case 1 up to the bad end on port 0. Port 4's copy must leave, and port 4's next lookup must then be taken.
+4. Both ports on one stream in one cycle (variant 2 of ``frer_pipeline``). Stream 1 with ``take_any`` set. Port 0 and port 4 present the lookup of number 3 in the same cycle, and again with port 4 one cycle later. Port 0's copy passes and port 4's copy is held.
+5. Read in the write cycle (variant 1 of ``frer_pipeline``). Stream 0 with ``take_any`` set. A second operation on stream 0 is issued exactly three cycles after the first and must see its result. In the counterexample these are port 4's lookup of number 7 and the end of that copy. The testbench also runs port 0's lookup of number 7 with port 4's lookup of number 7 three cycles later, which must be held.
+
+What the models leave out
+-------------------------
+
+- Time. The hold is safe in the protocol, but a held copy keeps its own release tick (its SFD plus ``CT_DELAY``). If the first copy ends more than the cut-through delay after the second copy's SFD, the released copy reaches the transmit MAC after its release and is dropped as late. A path cut early (clock stop, RX_ER) ends the first copy within about 100 ticks and is covered. A long first copy that ends with a bad FCS at its last byte is not, and that frame is then lost on both paths. This is not fixed by the unit and stays open.
+- The timeout in the pipeline. The timer is checked only in the message model, where it fires while both paths are quiet and level. Checking it as a third writer multiplied the pipeline model's states by more than eight and ran past five minutes, so it was taken out. In the RTL the timer must enter through the same arbiter, after port 4, and take the same bypass.
+- Sizes. The models use 2 streams and numbers of 3 bits, where the RTL has 64 streams and numbers of 16 bits. The rogue case is never reached because the models keep the path skew inside the history. The depth of the queue of lookups behind a held copy is not modelled.
+- The replication side, R-tag insertion and removal, and the deadline shift for an inserted tag.
+- Resets of ``clk_core`` and of a receive side in the middle of a copy. A copy truncated by a receive reset ends bad and is covered as a bad end, but a core reset that clears the port registers and the entries together is not modelled.
