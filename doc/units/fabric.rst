@@ -29,9 +29,9 @@ Crossbar
 
 A word passes three registers from ``xin`` to ``xout``:
 
-- the source register, placed next to its ingress buffer,
-- the lane register, which selects the bound source with a one-hot AND-OR and is placed near the centre line,
-- the output register, placed next to the egress lane.
+- the source register, to be placed next to its ingress buffer,
+- the lane register, which selects the bound source with a one-hot AND-OR, to be placed near the centre line,
+- the output register, to be placed next to the egress lane.
 
 The latency is 3 cycles for every source and lane, so the crossbar adds no variation. ``lane_ready_in`` comes back through two registers, one near the lane and one near the centre, to ``lane_ready_out``.
 
@@ -191,7 +191,7 @@ Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). P
 Results
 -------
 
-The smoke test drives nine behavioural buffers (read pipeline of 5 registers, head update 2 cycles after a start, readers that issue only while every lane of their mask is ready, random slot losses) and nine lanes that drain one word per 5 cycles. Lanes 4 to 7 run gate cycles that close every class in turn. It checks the guard band at every store-and-forward start against core time of that cycle, frame integrity and order on every lane, the lane FIFO and the ``lane_ready`` loop, reader counts, the 4-cycle restart rule, scheduled blocking and waiting, idle lanes that ignore a fitting head, and the counters through the register slave. It also floods single lanes with 60-byte frames.
+The smoke testbench used for these results is not part of the repository. It drives nine behavioural buffers (read pipeline of 5 registers, head update 2 cycles after a start, readers that issue only while every lane of their mask is ready, random slot losses) and nine lanes that drain one word per 5 cycles. Lanes 4 to 7 run gate cycles that close every class in turn. It checks the guard band at every store-and-forward start against core time of that cycle, frame integrity and order on every lane, the lane FIFO and the ``lane_ready`` loop, reader counts, the 4-cycle restart rule, scheduled blocking and waiting, idle lanes that ignore a fitting head, and the counters through the register slave. It also floods single lanes with 60-byte frames.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ The smoke test drives nine behavioural buffers (read pipeline of 5 registers, he
    * - Run
      - Result
    * - 2,400 store-and-forward and 300 scheduled frames, 5 seeds
-     - pass, about 3,360 frame copies and 600 refusals per run
+     - pass, about 3,360 frame copies and 640 refusals per run
    * - 60-byte frames from one port to lane 2
      - 48.8 cycles a frame (line rate 52.5, lane model 50)
    * - 60-byte frames from eight ports to lane 1
@@ -221,7 +221,7 @@ Planted faults, each in a copy of the RTL, must make the smoke test fail:
    * - no core-time error term
      - caught, frame ends past the gate close
    * - no settle after ``XK_LAST``
-     - caught
+     - caught, frame ends past the gate close
    * - store-and-forward ignores scheduled requests
      - caught, start while a scheduled request waits
    * - ``lane_ready`` not returned
@@ -231,11 +231,11 @@ Planted faults, each in a copy of the RTL, must make the smoke test fail:
    * - busy readers not skipped
      - caught, idle lane with a fitting head
    * - no settle after a start
-     - not caught. The settle after ``XK_LAST`` (7 cycles) already covers it whenever the buffer takes at least one cycle to deliver a frame, so the fault is equivalent here
-   * - highest-numbered port offered first
-     - not caught. The testbench checks waiting time but not the order of the offers
+     - not caught, and equivalent here. The lane stays granted until its ``XK_LAST`` passes, which comes after the 6-cycle settle whenever the buffer needs 2 cycles or more from a start to ``xin``, and the settle after ``XK_LAST`` covers the rest
+   * - a lane offers itself to every requesting port
+     - caught, frames of two ports mixed on a lane
 
-Out-of-context timing and size (``synth_ecp5 -nowidelut``, nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static``, target 104 MHz):
+Out-of-context timing and size (``synth_ecp5 -nowidelut``, then nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static`` at 104 MHz, one thread). Fmax is nextpnr's figure after routing. Hold was not checked.
 
 .. list-table::
    :header-rows: 1
@@ -245,22 +245,34 @@ Out-of-context timing and size (``synth_ecp5 -nowidelut``, nextpnr-ecp5 ``--85k 
      - LUT4
      - CCU2C
      - FF
-   * - single grant stage, scheduled choice and binding in one cycle
+   * - one grant stage, scheduled choice and binding in one cycle
      - 73.7 MHz
      - 13,201
      - 2,684
      - 11,422
    * - grant and allocation split into choice and apply
-     - FMAX_FINAL
+     - 99.0 MHz
      - 13,527
      - 2,504
      - 11,786
+   * - redundant scheduled-bind term dropped from the grant check
+     - 109.0 MHz
+     - 13,605
+     - 2,504
+     - 11,786
+   * - as above, an unused arbiter port removed (final)
+     - 112.9 MHz
+     - 13,708
+     - 2,504
+     - 11,786
+
+The first version failed on a path from the lane state through the per-port round robin and the scheduled binding into the reader counts, about 13.5 ns. Splitting both decisions into a choice cycle and an apply cycle with a recheck brought it to 99.0 MHz. The remaining long path ran from the pending scheduled bind into the grant check, and that term is covered by ``sched_wait`` (see the comment in ``fabric.sv``). The last two rows have the same logic, so the 4 MHz between them is placement noise. The final critical path, 8.86 ns, runs from a lane's state through its arbiter's grant and the per-port start encoding. Placement uses 20,106 of 83,640 LUT positions (24 %) and 11,786 flip-flops.
 
 Limits
 ------
 
-- Size. The fabric takes about 18,500 LUT positions (LUT4 plus two per CCU2C) against the 4,000 estimated for the crossbar and the guard-band arbiter. The crossbar alone is about 5,100 LUT4, because every output bit is a 9-way select of 71 bits on 9 lanes, and a LUT4 takes at most two sources. Each of the eight gated arbiters takes about 600 LUT4 and 240 CCU2C, mostly its 27 exact length compares and four 32-bit subtractions. The 27 counters with their read multiplexer take about 750 LUT4 and 430 CCU2C. Testing one head per class per cycle, with refused heads skipped, would save about a third of the arbiter but would add cycles to every refusal.
-- The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre, output registers at the lanes). Out of context nothing is placed, so the figures above do not show the cross-die routing.
+- Size. The fabric takes about 20,100 LUT positions against the 4,000 estimated for the crossbar and the guard-band arbiter. The crossbar alone is about 5,100 LUT4, because every output bit is a 9-way select of 71 bits on 9 lanes, and a LUT4 takes at most two sources. Each of the eight gated arbiters takes about 600 LUT4 and 240 CCU2C, mostly its 27 exact length compares and four 32-bit subtractions. The 27 counters with their read multiplexer take about 750 LUT4 and 430 CCU2C. Testing one head per class per cycle, with refused heads skipped, would save about a third of the arbiter but would add cycles to every refusal.
+- The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre, output registers at the lanes). Out of context they are placed freely, so the figures above do not include the cross-die routing of the full design.
 - Scheduled allocation is a fixed priority (see Deadlock).
 - A frame whose ``XK_LAST`` never arrives holds its lane and reader for good. The fabric relies on the buffer ending every frame.
 - A store-and-forward head longer than every window of its class is never admitted and blocks its queue.

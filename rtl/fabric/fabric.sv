@@ -1,0 +1,366 @@
+// Switch fabric: reader starts, scheduled allocation, egress arbiters and crossbar.
+module fabric
+  import tsn_pkg::*;
+(
+  input  logic                         clk_core,
+  input  logic                         rst_core,
+
+  input  ticks_t                       core_now,
+  input  logic   [7:0][3:0]            gate_open,
+  input  ticks_t [7:0][3:0]            gate_close,
+
+  input  logic   [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
+  input  logic   [8:0][8:0][2:0][10:0] sf_head_len,
+  input  logic   [8:0]                 ct_head_valid,
+  input  logic   [8:0][8:0]            ct_head_mask,
+  output logic   [8:0]                 start_valid,
+  output logic   [8:0]                 start_sched,
+  output logic   [8:0][3:0]            start_dest,
+  output logic   [8:0][1:0]            start_class,
+  input  logic   [8:0]                 ct_done,
+  input  logic   [8:0]                 sf_done,
+
+  input  xword_t [8:0]                 xin,
+  output xword_t [8:0]                 xout,
+  input  logic   [8:0]                 lane_ready_in,
+  output logic   [8:0]                 lane_ready_out,
+
+  input  logic                         reg_req,
+  input  logic                         reg_we,
+  input  logic   [15:0]                reg_addr,
+  input  logic   [31:0]                reg_wdata,
+  output logic                         reg_ack,
+  output logic   [31:0]                reg_rdata
+);
+
+  // Core time is sampled 9 cycles before the start it decides, and
+  // advances by at most 15 ticks in 9 cycles (pattern 2,1,2,1,2). The
+  // guard tail is added here once for all lanes.
+  localparam ticks_t LAG_TICKS  = ticks_t'(15);
+  localparam ticks_t GUARD_TAIL = ticks_t'(4 + WIRE_OVERHEAD + CORE_ERR_TICKS);
+  localparam logic [2:0] CT_HOLD = 3'd5;
+
+  // INPUT REGISTERS
+  ticks_t                       now_a, now_b;
+  logic   [8:0][3:0]            open_a;
+  ticks_t [8:0][3:0]            close_a;
+  logic   [8:0][8:0][2:0]       head_valid_a;
+  logic   [8:0][8:0][2:0][10:0] head_len_a;
+  logic   [8:0]                 ct_valid_a;
+  logic   [8:0][8:0]            ct_mask_a;
+  logic   [8:0]                 ct_done_a, sf_done_a;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      head_valid_a <= '0;
+      ct_valid_a   <= '0;
+      ct_done_a    <= '0;
+      sf_done_a    <= '0;
+      open_a       <= '0;
+    end else begin
+      head_valid_a <= sf_head_valid;
+      ct_valid_a   <= ct_head_valid;
+      ct_done_a    <= ct_done;
+      sf_done_a    <= sf_done;
+      open_a       <= {4'b1111, gate_open};
+    end
+
+  always_ff @(posedge clk_core) begin
+    now_a      <= core_now;
+    now_b      <= now_a + ticks_t'(G2W_TICKS) + LAG_TICKS + GUARD_TAIL;
+    close_a    <= {{4{ticks_t'(0)}}, gate_close};
+    head_len_a <= sf_head_len;
+    ct_mask_a  <= ct_head_mask;
+  end
+
+  // EGRESS ARBITERS
+  logic   [8:0]      lane_free, lane_settled;
+  logic   [8:0]      end_valid;
+  ticks_t [8:0]      end_ticks;
+  logic   [8:0]      prop_valid;
+  logic   [8:0][8:0] prop_ingress;
+  logic   [8:0][1:0] prop_class;
+  ticks_t [8:0]      prop_start;
+  logic   [8:0][4:0] refusals;
+  logic   [8:0]      sf_grant;
+  logic   [8:0]      reader_free;
+  logic   [8:0]      chosen;
+  logic   [8:0][8:0] chosen_ingress;
+  logic   [8:0][1:0] chosen_class;
+  ticks_t [8:0]      chosen_start;
+
+  for (genvar e = 0; e < 9; e++) begin : g_arb
+    logic   [8:0][2:0]            lane_head_valid;
+    logic   [8:0][2:0][LEN_W-1:0] lane_head_len;
+
+    always_comb
+      for (int i = 0; i < 9; i++) begin
+        lane_head_valid[i] = head_valid_a[i][e];
+        lane_head_len[i]   = head_len_a[i][e];
+      end
+
+    fabric_arbiter #(.GUARD(e != HOST)) u_arbiter (
+      .clk          (clk_core),
+      .rst          (rst_core),
+      .now_b        (now_b),
+      .open_a       (open_a[e][2:0]),
+      .close_a      (close_a[e][2:0]),
+      .head_valid   (lane_head_valid),
+      .head_len     (lane_head_len),
+      .end_valid    (end_valid[e]),
+      .end_ticks    (end_ticks[e]),
+      .settled      (lane_settled[e]),
+      .grant        (sf_grant[e]),
+      .grant_ingress(chosen_ingress[e]),
+      .grant_class  (chosen_class[e]),
+      .reader_free  (reader_free),
+      .prop_valid   (prop_valid[e]),
+      .prop_ingress (prop_ingress[e]),
+      .prop_class   (prop_class[e]),
+      .prop_start   (prop_start[e]),
+      .refusals     (refusals[e])
+    );
+  end
+
+  // READERS
+  logic [8:0]      ct_free;
+  logic [8:0][1:0] sf_free;
+  logic [8:0][2:0] ct_hold;
+  logic [8:0]      sched_go, sched_go_r;
+  logic [8:0]      sf_start;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      ct_free <= '1;
+      sf_free <= {9{2'd2}};
+      ct_hold <= '0;
+    end else
+      for (int i = 0; i < 9; i++) begin
+        if (sched_go_r[i])
+          ct_free[i] <= 1'b0;
+        else if (ct_done_a[i])
+          ct_free[i] <= 1'b1;
+
+        sf_free[i] <= sf_free[i] - 2'(sf_start[i]) + 2'(sf_done_a[i]);
+
+        if (sched_go_r[i])
+          ct_hold[i] <= CT_HOLD;
+        else if (ct_hold[i] != 3'd0)
+          ct_hold[i] <= ct_hold[i] - 3'd1;
+      end
+
+  always_comb
+    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0;
+
+  // SCHEDULED REQUESTS
+  // Requests are registered once, and the same registered set both drives
+  // the offers and blocks store-and-forward starts, so a lane can never be
+  // offered and granted in one cycle.
+  logic [8:0]      request, request_r;
+  logic [8:0][8:0] request_mask_r;
+  logic [8:0]      sched_wait;
+
+  always_comb
+    for (int i = 0; i < 9; i++)
+      request[i] = ct_valid_a[i] && ct_free[i] && ct_hold[i] == 3'd0;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      request_r  <= '0;
+      sched_wait <= '0;
+    end else begin
+      request_r <= request;
+      for (int e = 0; e < 9; e++) begin
+        sched_wait[e] <= 1'b0;
+        for (int i = 0; i < 9; i++)
+          if (request[i] && ct_mask_a[i][e]) sched_wait[e] <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk_core) request_mask_r <= ct_mask_a;
+
+  // SCHEDULED ALLOCATION
+  // An ingress port is chosen in one cycle and its lanes are bound in the
+  // next. The mask of a chosen port cannot change before its start reaches
+  // the buffer, so the lanes to bind are read back from the same register.
+  logic [8:0]      live, lane_open;
+  logic [8:0][8:0] offer;                     // [lane] one-hot ingress
+  logic [8:0]      sched_bind;
+  logic [8:0][8:0] sched_bind_source;
+
+  always_comb begin
+    for (int e = 0; e < 9; e++) begin
+      for (int i = 0; i < 9; i++)
+        sched_bind_source[e][i] = sched_go_r[i] && request_mask_r[i][e];
+      sched_bind[e] = sched_bind_source[e] != '0;
+      lane_open[e]  = lane_free[e] && !sched_bind[e];
+    end
+
+    for (int i = 0; i < 9; i++) live[i] = request_r[i] && ct_free[i] && !sched_go_r[i];
+
+    for (int e = 0; e < 9; e++) begin
+      logic taken;
+      taken    = 1'b0;
+      offer[e] = '0;
+      for (int i = 0; i < 9; i++)
+        if (live[i] && request_mask_r[i][e] && !taken) begin
+          offer[e][i] = lane_open[e];
+          taken       = 1'b1;
+        end
+    end
+
+    for (int i = 0; i < 9; i++) begin
+      sched_go[i] = live[i];
+      for (int e = 0; e < 9; e++)
+        if (request_mask_r[i][e] && !offer[e][i]) sched_go[i] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      sched_go_r <= '0;
+    else
+      sched_go_r <= sched_go;
+
+  // STORE-AND-FORWARD CHOICE
+  // Lanes that propose the same ingress port in one cycle are served in
+  // turn, starting after the lane that port served last. The choice is
+  // registered and checked again against the lane, reader and scheduled
+  // state of the next cycle before it becomes a start.
+  logic [8:0]      eligible;
+  logic [8:0][8:0] wanted, pick;              // [ingress][lane]
+  logic [8:0][8:0] lane_turn;                 // [ingress] lanes after the last one served
+
+  function automatic logic [8:0] lowest_one(logic [8:0] x);
+    logic [8:0] y;
+    logic       seen;
+    seen = 1'b0;
+    for (int k = 0; k < 9; k++) begin
+      y[k] = x[k] && !seen;
+      seen = seen || x[k];
+    end
+    return y;
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 9; e++)
+      eligible[e] = prop_valid[e] && lane_free[e] && lane_settled[e] && !sched_wait[e];
+
+    for (int i = 0; i < 9; i++) begin
+      logic [8:0] upper;
+      for (int e = 0; e < 9; e++) wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i];
+      upper   = wanted[i] & lane_turn[i];
+      pick[i] = upper != '0 ? lowest_one(upper) : lowest_one(wanted[i]);
+    end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      chosen <= '0;
+    else
+      for (int e = 0; e < 9; e++) begin
+        chosen[e] <= 1'b0;
+        for (int i = 0; i < 9; i++)
+          if (pick[i][e]) chosen[e] <= 1'b1;
+      end
+
+  always_ff @(posedge clk_core) begin
+    chosen_ingress <= prop_ingress;
+    chosen_class   <= prop_class;
+    chosen_start   <= prop_start;
+  end
+
+  // STORE-AND-FORWARD GRANTS
+  logic [8:0][3:0] sf_dest;
+  logic [8:0][1:0] sf_class;
+  logic [8:0][8:0] sf_lanes;                  // [ingress] lane granted
+
+  // Lanes being bound for a scheduled frame need no test here: the port was
+  // still requesting in the cycle before, so they are all in sched_wait.
+  always_comb begin
+    for (int e = 0; e < 9; e++)
+      sf_grant[e] = chosen[e] && lane_free[e] && !sched_wait[e] &&
+                    (chosen_ingress[e] & reader_free & ~sched_go_r) != '0;
+
+    for (int i = 0; i < 9; i++) begin
+      sf_dest[i]  = '0;
+      sf_class[i] = '0;
+      for (int e = 0; e < 9; e++) begin
+        sf_lanes[i][e] = sf_grant[e] && chosen_ingress[e][i];
+        if (sf_lanes[i][e]) begin
+          sf_dest[i]  = 4'(e);
+          sf_class[i] = chosen_class[e];
+        end
+      end
+      sf_start[i] = sf_lanes[i] != '0;
+    end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      lane_turn <= '1;
+    else
+      for (int i = 0; i < 9; i++)
+        if (sf_start[i])
+          for (int e = 0; e < 9; e++)
+            lane_turn[i][e] <= (sf_lanes[i] & ((9'd1 << e) - 9'd1)) != '0;
+
+  // START OUTPUTS
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      start_valid <= '0;
+      start_sched <= '0;
+      start_dest  <= '0;
+      start_class <= '0;
+    end else begin
+      start_valid <= sf_start | sched_go_r;
+      start_sched <= sched_go_r;
+      start_dest  <= sf_dest;
+      start_class <= sf_class;
+    end
+
+  // CROSSBAR
+  // Binding takes effect at the same edge as the start, so the next cycle
+  // already sees the lane taken.
+  logic   [8:0]      bind_valid;
+  logic   [8:0][8:0] bind_source;
+
+  always_comb
+    for (int e = 0; e < 9; e++) begin
+      bind_valid[e]  = sched_bind[e] || sf_grant[e];
+      bind_source[e] = sched_bind[e] ? sched_bind_source[e] : chosen_ingress[e];
+    end
+
+  fabric_xbar u_xbar (
+    .clk            (clk_core),
+    .rst            (rst_core),
+    .xin            (xin),
+    .xout           (xout),
+    .lane_ready_in  (lane_ready_in),
+    .lane_ready_out (lane_ready_out),
+    .bind_valid     (bind_valid),
+    .bind_source    (bind_source),
+    .bind_sched     (sched_bind),
+    .bind_start     (chosen_start),
+    .lane_free      (lane_free),
+    .lane_settled   (lane_settled),
+    .end_valid      (end_valid),
+    .end_ticks      (end_ticks)
+  );
+
+  // COUNTERS
+  fabric_counters u_counters (
+    .clk        (clk_core),
+    .rst        (rst_core),
+    .sched_inc  (sched_bind),
+    .sf_inc     (sf_grant),
+    .refusals   (refusals),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+endmodule
