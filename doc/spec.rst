@@ -301,7 +301,7 @@ Not built yet. The rules that the unit must follow:
 Register bus
 ------------
 
-The host interface is the only master. ``switch_core`` decodes the block (address bits 23:16) and, in per-port blocks, the port (bits 15:12) and unit (bits 11:8), and gives every unit its own slave port with a local word address:
+The host interface is the only master. ``switch_core`` decodes the block (address bits 23:16) and, in per-port blocks, the port (bits 15:12) and unit (bits 11:8), and gives every unit its own slave port with a local word address. A per-port unit of the port block sees the register number in bits 7:0 and zeros above. The fabric serves unit 4 of every port and sees the port in bits 15:12 as well:
 
 .. code-block:: systemverilog
 

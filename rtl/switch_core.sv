@@ -52,6 +52,7 @@ module switch_core
   logic [NSLAVE-1:0]       s_req;
   logic                    s_we;
   logic [15:0]             s_addr;
+  logic [3:0]              s_port;             // port of a port-block access, for the fabric
   logic [31:0]             s_wdata;
   logic [NSLAVE-1:0]       s_ack;
   logic [NSLAVE-1:0][31:0] s_rdata;
@@ -141,6 +142,7 @@ module switch_core
       s_req    <= '0;
       s_we     <= 1'b0;
       s_addr   <= '0;
+      s_port   <= '0;
       s_wdata  <= '0;
       sel_held <= '0;
       pending  <= 1'b0;
@@ -152,7 +154,8 @@ module switch_core
       if (m_req && !pending) begin
         s_we    <= m_we;
         s_wdata <= m_wdata;
-        s_addr  <= (m_addr[23:16] == BLK_PORT) ? {m_addr[15:12], 4'd0, m_addr[7:0]} : m_addr[15:0];
+        s_addr  <= (m_addr[23:16] == BLK_PORT) ? {8'd0, m_addr[7:0]} : m_addr[15:0];
+        s_port  <= m_addr[15:12];
         if (miss) begin
           m_ack   <= 1'b1;
           m_rdata <= '0;
@@ -280,7 +283,7 @@ module switch_core
     .start_valid, .start_sched, .start_dest, .start_class,
     .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out,
-    .reg_req(fabric_req), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
+    .reg_req(fabric_req), .reg_we(s_we), .reg_addr({s_port, 4'd0, s_addr[7:0]}), .reg_wdata(s_wdata),
     .reg_ack(fabric_ack), .reg_rdata(fabric_rdata)
   );
 
