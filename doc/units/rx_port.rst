@@ -144,7 +144,7 @@ The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_cor
      - clock losses
      - the watchdog declaring the clock lost (``pulse_sync`` from ``clk_tx``)
 
-The slave acknowledges one cycle after ``reg_req``. It decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0. Writes are acknowledged and ignored.
+The counters are kept in distributed RAM by ``counter_bank`` (``rtl/common``), which flushes one small pre-counter a cycle into its 32-bit word. A counter read waits for its word's flush and is acknowledged 3 to 11 cycles after ``reg_req``. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
 
 Results
 -------

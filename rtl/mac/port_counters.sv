@@ -14,7 +14,6 @@ module port_counters #(
   output logic [31:0]      reg_rdata
 );
 
-  logic [31:0] value [COUNT];
   logic [2:0]  settle;
 
   // A pulse_sync whose source toggle was left high by an earlier event gives one
@@ -24,13 +23,22 @@ module port_counters #(
     if (rst) settle <= '0;
     else if (settle != 3'd4) settle <= settle + 3'd1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int i = 0; i < COUNT; i++) value[i] <= '0;
-    end else if (settle == 3'd4) begin
-      for (int i = 0; i < COUNT; i++)
-        if (event_in[i]) value[i] <= value[i] + 32'd1;
-    end
+  // COUNTERS
+  localparam int IW = $clog2(COUNT);
+
+  logic          rd_req;
+  logic          rd_ack;
+  logic [31:0]   rd_value;
+  logic          listed;
+
+  assign listed = reg_addr < 16'(COUNT) && !reg_we;
+  assign rd_req = reg_req && listed;
+
+  counter_bank #(.COUNT(COUNT)) u_bank (
+    .clk, .rst,
+    .event_in(settle == 3'd4 ? event_in : '0),
+    .rd_req, .rd_index(IW'(reg_addr)), .rd_ack, .rd_value
+  );
 
   // REGISTER SLAVE
   // The counters are read-only, so writes are acknowledged and ignored.
@@ -46,12 +54,9 @@ module port_counters #(
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req) begin
-        reg_rdata <= '0;
-        for (int i = 0; i < COUNT; i++)
-          if (reg_addr == 16'(i)) reg_rdata <= value[i];
-      end
+      reg_ack <= (reg_req && !listed) || rd_ack;
+      if (reg_req && !listed) reg_rdata <= '0;
+      else if (rd_ack)        reg_rdata <= rd_value;
     end
 
 endmodule

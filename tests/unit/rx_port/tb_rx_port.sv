@@ -312,8 +312,11 @@ module tb_rx_port;
     end while (!reg_ack[d] && waited < 48);
     acked = reg_ack[d];
     value = reg_rdata[d];
-    // the note gives one cycle from reg_req to reg_ack
-    if (acked && waited != 1) error($sformatf("port %0d ack %0d cycles after reg_req, expected 1", d, waited));
+    // the note gives 3 to 11 cycles for a counter and one cycle for any other address
+    if (acked && addr < 16'd8 && (waited < 3 || waited > 11))
+      error($sformatf("port %0d ack %0d cycles after reg_req, expected 3 to 11", d, waited));
+    if (acked && addr >= 16'd8 && waited != 1)
+      error($sformatf("port %0d ack %0d cycles after reg_req, expected 1", d, waited));
     @(negedge clk_core);
     if (reg_ack[d]) error($sformatf("port %0d second ack for one request", d));
   endtask

@@ -295,7 +295,10 @@ module tb_tx_port;
     end while (!reg_ack && waited < 48);
     acked = reg_ack;
     value = reg_rdata;
-    if (acked && waited != 1) error($sformatf("ack %0d cycles after reg_req, the note gives 1", waited));
+    if (acked && addr < 16'd6 && (waited < 3 || waited > 9))
+      error($sformatf("ack %0d cycles after reg_req, the note gives 3 to 9 for a counter", waited));
+    if (acked && addr >= 16'd6 && waited != 1)
+      error($sformatf("ack %0d cycles after reg_req, the note gives 1", waited));
   endtask
 
   int counter_base [NCOUNT];
