@@ -1,0 +1,139 @@
+// PTP time of day, 64-bit ns and 32-bit fraction, as an adder with registered carries.
+module ptp_clock (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [7:0]  incr_ns,
+  input  logic [31:0] incr_frac,
+  input  logic        step_go,               // one cycle
+  input  logic [63:0] step_ns,               // signed
+  input  logic        set_go,                // one cycle
+  input  logic [63:0] set_ns,
+  output logic [63:0] ns,
+  output logic [31:0] frac,
+  output logic [8:0]  ns_inc,                // ns grows by this at the next edge...
+  output logic        ns_jump                // ...unless a step or set lands there
+);
+
+  // The 96-bit sum is cut into three 32-bit segments. Segment i adds its part of
+  // the addend of tick t at edge t+i, with the carry that segment i-1 produced at
+  // edge t+i-1, so no carry chain is longer than 32 bits. The readout delays the
+  // lower segments to match, which keeps it exact.
+
+  // STEP AND SET STAGING
+  logic        step_pending, step_ready, set_ready;
+  logic [32:0] step_low;                     // incr_ns + step, low word and carry
+  logic [31:0] step_high;
+  logic [63:0] step_hold, set_hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      step_pending <= 1'b0;
+      step_ready   <= 1'b0;
+      set_ready    <= 1'b0;
+      step_low     <= '0;
+      step_high    <= '0;
+      step_hold    <= '0;
+      set_hold     <= '0;
+    end else begin
+      step_ready <= 1'b0;
+      set_ready  <= 1'b0;
+      if (step_go) begin
+        step_hold    <= step_ns;
+        step_pending <= 1'b1;
+      end else if (step_pending) begin
+        step_low     <= {1'b0, step_hold[31:0]} + {25'd0, incr_ns};
+        step_pending <= 1'b0;
+        step_ready   <= 1'b1;
+      end
+      if (step_ready) step_high <= step_hold[63:32] + {31'd0, step_low[32]};
+      if (set_go) begin
+        set_hold  <= set_ns;
+        set_ready <= 1'b1;
+      end
+    end
+
+  // ADDEND OF THE TICK
+  logic        apply_step, apply_set;
+  logic [31:0] add_frac, add_low, add_high;
+  logic        step_fire;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) step_fire <= 1'b0;
+    else step_fire <= step_ready;
+
+  assign apply_step = step_fire;
+  assign apply_set  = set_ready && !step_fire;
+  assign add_frac   = incr_frac;
+  assign add_low    = apply_step ? step_low[31:0] : {24'd0, incr_ns};
+  assign add_high   = apply_step ? step_high : 32'd0;
+
+  // SEGMENTS
+  logic [31:0] seg_frac, seg_low, seg_high;
+  logic        carry_frac, carry_low;
+  logic [31:0] add_low_d, add_high_d, add_high_dd;
+  logic        set_d, set_dd, jump_d;
+  logic [31:0] set_low_d, set_high_d, set_high_dd;
+  logic [31:0] frac_d, frac_dd, low_d;
+  logic [8:0]  inc_d;
+  logic        jump_dd;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      seg_frac   <= '0;
+      seg_low    <= '0;
+      seg_high   <= '0;
+      carry_frac <= 1'b0;
+      carry_low  <= 1'b0;
+      add_low_d  <= '0;
+      add_high_d <= '0;
+      add_high_dd <= '0;
+      set_d      <= 1'b0;
+      set_dd     <= 1'b0;
+      jump_d     <= 1'b0;
+      set_low_d  <= '0;
+      set_high_d <= '0;
+      set_high_dd <= '0;
+      frac_d     <= '0;
+      frac_dd    <= '0;
+      low_d      <= '0;
+      inc_d      <= '0;
+      jump_dd    <= 1'b0;
+      ns         <= '0;
+      frac       <= '0;
+      ns_inc     <= '0;
+      ns_jump    <= 1'b0;
+    end else begin
+      // edge t
+      if (apply_set) {carry_frac, seg_frac} <= 33'd0;
+      else {carry_frac, seg_frac} <= {1'b0, seg_frac} + {1'b0, add_frac};
+      add_low_d  <= add_low;
+      add_high_d <= add_high;
+      set_d      <= apply_set;
+      jump_d     <= apply_set || apply_step;
+      set_low_d  <= set_hold[31:0];
+      set_high_d <= set_hold[63:32];
+
+      // edge t+1
+      if (set_d) {carry_low, seg_low} <= {1'b0, set_low_d};
+      else {carry_low, seg_low} <= {1'b0, seg_low} + {1'b0, add_low_d} + {32'd0, carry_frac};
+      add_high_dd <= add_high_d;
+      set_dd      <= set_d;
+      set_high_dd <= set_high_d;
+      inc_d       <= add_low_d[8:0] + {8'd0, carry_frac};
+      jump_dd     <= jump_d;
+
+      // edge t+2
+      if (set_dd) seg_high <= set_high_dd;
+      else seg_high <= seg_high + add_high_dd + {31'd0, carry_low};
+
+      // readout, aligned
+      frac_d  <= seg_frac;
+      frac_dd <= frac_d;
+      low_d   <= seg_low;
+      ns      <= {seg_high, low_d};
+      frac    <= frac_dd;
+      ns_inc  <= inc_d;
+      ns_jump <= jump_dd;
+    end
+
+endmodule

@@ -1,0 +1,576 @@
+// Time base: PTP clock, tick count, cycle timer, PPS, SFD capture and the core copy of time.
+module time_base
+  import tsn_pkg::*;
+#(
+  parameter int RX_LATENCY_TICKS = 5,        // SFD at the receive pins to the capture register
+  parameter int CORE_COMP_TICKS  = 6         // snapshot payload to core_now reload
+) (
+  input  logic              clk_tx,
+  input  logic              rst_tx,
+  input  logic              rst_tx_hard,     // arst only, released in clk_tx
+  input  logic              xrst_tx,         // crossing reset, clk_tx side
+  input  logic              clk_core,
+  input  logic              rst_core,
+  input  logic              rst_core_hard,   // arst only, released in clk_core
+  input  logic              xrst_core,       // crossing reset, clk_core side
+
+  input  logic [7:0]        sfd_toggle,
+  input  logic [7:0][3:0]   sfd_tag,
+  output logic [7:0]        ts_valid,
+  output ts_rec_t [7:0]     ts_rec,
+  input  logic [7:0]        ts_pop,
+
+  output ticks_t            ticks_tx,
+  output ticks_t            core_now,
+  output logic              core_bank,
+  output logic              core_swap_pending,
+  output logic              holdover,
+  output logic              irq_pps_in,
+  output logic              irq_swap_done,
+  output logic              err_swap_refused,
+  output logic              err_cycle_time_dropped,
+  output logic              pps_out,
+  input  logic              pps_in,
+
+  input  logic              reg_req,
+  input  logic              reg_we,
+  input  logic [15:0]       reg_addr,
+  input  logic [31:0]       reg_wdata,
+  output logic              reg_ack,
+  output logic [31:0]       reg_rdata,
+
+  // cycle timer to the gate engine, clk_tx
+  output logic [31:0]       timer_phase,
+  output logic [31:0]       timer_phase_early,
+  output logic              timer_wrap,
+  output logic              timer_run,
+  output logic              timer_open_all,
+  output logic              timer_resync,
+  output logic [31:0]       timer_cycle_time,
+  output logic              timer_next_valid,
+  output logic              timer_next_bank,
+  output logic [31:0]       timer_next_cycle_time
+);
+
+  // Everything a timestamp, a capture or the core sees is the cycle timer's state
+  // delayed by GATE_LAG ticks, because the gate engine needs that long to turn a
+  // phase into gate_tx.
+  localparam int GATE_LAG = 2;
+
+  // REGISTER ADDRESSES
+  localparam logic [4:0] A_TIME_CAPTURE = 5'h00;
+  localparam logic [4:0] A_TIME_NS_LO   = 5'h01;
+  localparam logic [4:0] A_TIME_NS_HI   = 5'h02;
+  localparam logic [4:0] A_TIME_FRAC    = 5'h03;
+  localparam logic [4:0] A_TIME_TICKS   = 5'h04;
+  localparam logic [4:0] A_INCR_NS      = 5'h05;
+  localparam logic [4:0] A_INCR_FRAC    = 5'h06;
+  localparam logic [4:0] A_STEP_LO      = 5'h07;
+  localparam logic [4:0] A_STEP_HI      = 5'h08;
+  localparam logic [4:0] A_STEP_GO      = 5'h09;
+  localparam logic [4:0] A_SET_LO       = 5'h0A;
+  localparam logic [4:0] A_SET_HI       = 5'h0B;
+  localparam logic [4:0] A_SET_GO       = 5'h0C;
+  localparam logic [4:0] A_SCHED_CTRL   = 5'h10;
+  localparam logic [4:0] A_BASE_LO      = 5'h11;
+  localparam logic [4:0] A_BASE_HI      = 5'h12;
+  localparam logic [4:0] A_CYCLE_TIME   = 5'h13;
+  localparam logic [4:0] A_CYCLE_ACTIVE = 5'h14;
+  localparam logic [4:0] A_SWAP_LO      = 5'h15;
+  localparam logic [4:0] A_SWAP_HI      = 5'h16;
+  localparam logic [4:0] A_SWAP_CTRL    = 5'h17;
+  localparam logic [4:0] A_CYCLE_COUNT  = 5'h18;
+  localparam logic [4:0] A_HOLDOVER     = 5'h19;
+  localparam logic [4:0] A_PPS_IN_LO    = 5'h1A;
+  localparam logic [4:0] A_PPS_IN_HI    = 5'h1B;
+
+  // TICK COUNT
+  ticks_t ticks_lagged;                      // ticks_tx - RX_LATENCY_TICKS
+
+  always_ff @(posedge clk_tx or posedge rst_tx_hard)
+    if (rst_tx_hard) begin
+      ticks_tx     <= '0;
+      ticks_lagged <= -ticks_t'(RX_LATENCY_TICKS);
+    end else begin
+      ticks_tx     <= ticks_tx + 1'b1;
+      ticks_lagged <= ticks_lagged + 1'b1;
+    end
+
+  // REGISTER FILE, CLK_TX SIDE
+  logic        request_valid;
+  logic [37:0] request_data;
+  logic        request_we;
+  logic [4:0]  request_addr;
+  logic [31:0] request_wdata;
+  logic        reply_pending, reply_busy;
+  logic [31:0] reply_data;
+
+  assign {request_we, request_addr, request_wdata} = request_data;
+
+  logic [7:0]  incr_ns;
+  logic [31:0] incr_frac;
+  logic [63:0] step_value, set_value, base_time, swap_time;
+  logic        step_go, set_go, sched_enable, swap_request, cycle_time_write;
+  logic [15:0] holdover_interval;
+  logic [63:0] capture_ns, pps_in_ns;
+  logic [31:0] capture_frac;
+  ticks_t      capture_ticks;
+  logic        capture_go;
+  logic        wrote_rate;
+
+  // PTP CLOCK
+  logic [63:0] ns;
+  logic [31:0] frac;
+  logic [8:0]  ns_inc;
+  logic        ns_jump;
+
+  ptp_clock u_clock (
+    .clk(clk_tx), .rst(rst_tx),
+    .incr_ns(incr_ns), .incr_frac(incr_frac),
+    .step_go(step_go), .step_ns(step_value),
+    .set_go(set_go), .set_ns(set_value),
+    .ns(ns), .frac(frac), .ns_inc(ns_inc), .ns_jump(ns_jump)
+  );
+
+  // CYCLE TIMER
+  logic        bank, swap_pending, swap_done_flag, swap_refused_flag;
+  logic        swap_done, swap_refused, shadow_dropped;
+  logic [31:0] shadow_cycle_time, cycle;
+
+  cycle_timer u_timer (
+    .clk(clk_tx), .rst(rst_tx), .rst_keep(rst_tx_hard),
+    .ns(ns), .ns_inc(ns_inc), .ns_jump(ns_jump),
+    .enable(sched_enable), .base(base_time),
+    .cycle_time_write(cycle_time_write), .cycle_time_value(request_wdata),
+    .swap_request(swap_request), .swap_time(swap_time),
+    .phase(timer_phase), .phase_early(timer_phase_early), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
+    .resync(timer_resync), .bank(bank), .cycle_time(timer_cycle_time),
+    .shadow_cycle_time(shadow_cycle_time),
+    .next_valid(timer_next_valid), .next_bank(timer_next_bank),
+    .next_cycle_time(timer_next_cycle_time), .cycle(cycle),
+    .swap_pending(swap_pending), .swap_done_flag(swap_done_flag),
+    .swap_refused_flag(swap_refused_flag), .swap_done(swap_done),
+    .swap_refused(swap_refused), .shadow_dropped(shadow_dropped)
+  );
+
+  // PPS OUTPUT
+  logic pps_pulse;
+
+  pps_generator u_pps (
+    .clk(clk_tx), .rst(rst_tx), .ns(ns), .ns_inc(ns_inc), .ns_jump(ns_jump), .pulse(pps_pulse)
+  );
+
+  // OFFICIAL TIME
+  // The cycle timer's outputs trail the PTP clock by one register.
+  logic [63:0] ns_aligned;
+  logic [31:0] frac_aligned;
+  logic        pps_aligned;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      ns_aligned   <= '0;
+      frac_aligned <= '0;
+      pps_aligned  <= 1'b0;
+    end else begin
+      ns_aligned   <= ns;
+      frac_aligned <= frac;
+      pps_aligned  <= pps_pulse;
+    end
+
+  logic [GATE_LAG:0][63:0] lag_ns;
+  logic [GATE_LAG:0][31:0] lag_frac, lag_phase;
+  logic [GATE_LAG:0][15:0] lag_cycle;
+  logic [GATE_LAG:0]       lag_run, lag_bank, lag_pending, lag_pps;
+  logic [63:0] official_ns;
+  logic [31:0] official_frac, official_phase;
+  logic [15:0] official_cycle;
+  logic        official_run, official_bank, official_pending;
+  logic [63:0] official_ns_d;
+
+  assign lag_ns[0]      = ns_aligned;
+  assign lag_frac[0]    = frac_aligned;
+  assign lag_phase[0]   = timer_run ? timer_phase : 32'd0;
+  assign lag_cycle[0]   = cycle[15:0];
+  assign lag_run[0]     = timer_run;
+  assign lag_bank[0]    = bank;
+  assign lag_pending[0] = swap_pending;
+  assign lag_pps[0]     = pps_aligned;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      for (int i = 1; i <= GATE_LAG; i++) begin
+        lag_ns[i]      <= '0;
+        lag_frac[i]    <= '0;
+        lag_phase[i]   <= '0;
+        lag_cycle[i]   <= '0;
+        lag_run[i]     <= 1'b0;
+        lag_bank[i]    <= 1'b0;
+        lag_pending[i] <= 1'b0;
+        lag_pps[i]     <= 1'b0;
+      end
+      official_ns_d <= '0;
+    end else begin
+      for (int i = 1; i <= GATE_LAG; i++) begin
+        lag_ns[i]      <= lag_ns[i-1];
+        lag_frac[i]    <= lag_frac[i-1];
+        lag_phase[i]   <= lag_phase[i-1];
+        lag_cycle[i]   <= lag_cycle[i-1];
+        lag_run[i]     <= lag_run[i-1];
+        lag_bank[i]    <= lag_bank[i-1];
+        lag_pending[i] <= lag_pending[i-1];
+        lag_pps[i]     <= lag_pps[i-1];
+      end
+      official_ns_d <= official_ns;
+    end
+
+  assign official_ns      = lag_ns[GATE_LAG];
+  assign official_frac    = lag_frac[GATE_LAG];
+  assign official_phase   = lag_phase[GATE_LAG];
+  assign official_cycle   = lag_cycle[GATE_LAG];
+  assign official_run     = lag_run[GATE_LAG];
+  assign official_bank    = lag_bank[GATE_LAG];
+  assign official_pending = lag_pending[GATE_LAG];
+  assign pps_out          = lag_pps[GATE_LAG];
+
+  // HOLDOVER
+  logic [15:0] holdover_prescale, holdover_units;
+  logic        holdover_tx;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      holdover_prescale <= '0;
+      holdover_units    <= '0;
+      holdover_tx       <= 1'b0;
+    end else begin
+      if (wrote_rate) begin
+        holdover_prescale <= '0;
+        holdover_units    <= '0;
+      end else begin
+        holdover_prescale <= holdover_prescale + 1'b1;
+        if (holdover_prescale == '1 && holdover_units != '1) holdover_units <= holdover_units + 1'b1;
+      end
+      holdover_tx <= holdover_units >= holdover_interval;
+    end
+
+  // PPS INPUT
+  logic pps_in_tx, pps_in_last, pps_in_seen;
+
+  sync_bit u_pps_in (.clk(clk_tx), .rst(rst_tx), .d(pps_in), .q(pps_in_tx));
+
+  // The edge is placed at the tick of the first synchronizer flop, one tick
+  // before the tick at which it is seen here.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      pps_in_last <= 1'b0;
+      pps_in_seen <= 1'b0;
+      pps_in_ns   <= '0;
+    end else begin
+      pps_in_last <= pps_in_tx;
+      pps_in_seen <= pps_in_tx && !pps_in_last;
+      if (pps_in_tx && !pps_in_last) pps_in_ns <= official_ns_d;
+    end
+
+  // REGISTER ACCESS
+  logic [31:0] read_value;
+
+  always_comb
+    case (request_addr)
+      A_TIME_NS_LO:   read_value = capture_ns[31:0];
+      A_TIME_NS_HI:   read_value = capture_ns[63:32];
+      A_TIME_FRAC:    read_value = capture_frac;
+      A_TIME_TICKS:   read_value = capture_ticks;
+      A_INCR_NS:      read_value = {24'd0, incr_ns};
+      A_INCR_FRAC:    read_value = incr_frac;
+      A_STEP_LO:      read_value = step_value[31:0];
+      A_STEP_HI:      read_value = step_value[63:32];
+      A_SET_LO:       read_value = set_value[31:0];
+      A_SET_HI:       read_value = set_value[63:32];
+      A_SCHED_CTRL:   read_value = {31'd0, sched_enable};
+      A_BASE_LO:      read_value = base_time[31:0];
+      A_BASE_HI:      read_value = base_time[63:32];
+      A_CYCLE_TIME:   read_value = shadow_cycle_time;
+      A_CYCLE_ACTIVE: read_value = timer_cycle_time;
+      A_SWAP_LO:      read_value = swap_time[31:0];
+      A_SWAP_HI:      read_value = swap_time[63:32];
+      A_SWAP_CTRL:    read_value = {23'd0, bank, 5'd0, swap_refused_flag, swap_done_flag, swap_pending};
+      A_CYCLE_COUNT:  read_value = cycle;
+      A_HOLDOVER:     read_value = {16'd0, holdover_interval};
+      A_PPS_IN_LO:    read_value = pps_in_ns[31:0];
+      A_PPS_IN_HI:    read_value = pps_in_ns[63:32];
+      default:        read_value = 32'd0;
+    endcase
+
+  logic do_write;
+  assign do_write = request_valid && request_we;
+
+  // Rate, step and set, the schedule control and the captures are reset by rst_tx.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      incr_ns          <= 8'd8;
+      incr_frac        <= '0;
+      step_value       <= '0;
+      set_value        <= '0;
+      step_go          <= 1'b0;
+      set_go           <= 1'b0;
+      sched_enable     <= 1'b0;
+      swap_request     <= 1'b0;
+      cycle_time_write <= 1'b0;
+      capture_go       <= 1'b0;
+      capture_ns       <= '0;
+      capture_frac     <= '0;
+      capture_ticks    <= '0;
+      wrote_rate       <= 1'b0;
+      reply_pending    <= 1'b0;
+      reply_data       <= '0;
+    end else begin
+      step_go          <= do_write && request_addr == A_STEP_GO && request_wdata[0];
+      set_go           <= do_write && request_addr == A_SET_GO && request_wdata[0];
+      swap_request     <= do_write && request_addr == A_SWAP_CTRL && request_wdata[0];
+      cycle_time_write <= do_write && request_addr == A_CYCLE_TIME;
+      capture_go       <= do_write && request_addr == A_TIME_CAPTURE && request_wdata[0];
+      wrote_rate       <= do_write && (request_addr == A_INCR_NS || request_addr == A_INCR_FRAC ||
+                                       (request_addr == A_STEP_GO && request_wdata[0]) ||
+                                       (request_addr == A_SET_GO && request_wdata[0]));
+      if (do_write)
+        case (request_addr)
+          A_INCR_NS:    incr_ns      <= request_wdata[7:0];
+          A_INCR_FRAC:  incr_frac    <= request_wdata;
+          A_STEP_LO:    step_value[31:0]  <= request_wdata;
+          A_STEP_HI:    step_value[63:32] <= request_wdata;
+          A_SET_LO:     set_value[31:0]   <= request_wdata;
+          A_SET_HI:     set_value[63:32]  <= request_wdata;
+          A_SCHED_CTRL: sched_enable <= request_wdata[0];
+          default: ;
+        endcase
+      if (capture_go) begin
+        capture_ns    <= official_ns;
+        capture_frac  <= official_frac;
+        capture_ticks <= ticks_tx;
+      end
+      if (request_valid) begin
+        reply_pending <= 1'b1;
+        reply_data    <= request_we ? 32'd0 : read_value;
+      end else if (!reply_busy) begin
+        reply_pending <= 1'b0;
+      end
+    end
+
+  // Base, swap time and the holdover interval survive rst_tx, like the tables.
+  always_ff @(posedge clk_tx or posedge rst_tx_hard)
+    if (rst_tx_hard) begin
+      base_time         <= '0;
+      swap_time         <= '0;
+      holdover_interval <= 16'd1907;
+    end else if (do_write) begin
+      case (request_addr)
+        A_BASE_LO:   base_time[31:0]  <= request_wdata;
+        A_BASE_HI:   base_time[63:32] <= request_wdata;
+        A_SWAP_LO:   swap_time[31:0]  <= request_wdata;
+        A_SWAP_HI:   swap_time[63:32] <= request_wdata;
+        A_HOLDOVER:  holdover_interval <= request_wdata[15:0];
+        default: ;
+      endcase
+    end
+
+  // REGISTER CROSSINGS
+  logic        core_send, request_busy, reply_valid, crossing_held;
+  logic [37:0] core_request;
+  logic [31:0] reply_core;
+
+  handshake_cdc #(.WIDTH(38)) u_request (
+    .clk_src(clk_core), .rst_src(xrst_core), .send(core_send), .data_src(core_request),
+    .busy(request_busy),
+    .clk_dst(clk_tx), .rst_dst(xrst_tx), .valid_dst(request_valid), .data_dst(request_data)
+  );
+
+  handshake_cdc #(.WIDTH(32)) u_reply (
+    .clk_src(clk_tx), .rst_src(xrst_tx), .send(reply_pending), .data_src(reply_data),
+    .busy(reply_busy),
+    .clk_dst(clk_core), .rst_dst(xrst_core), .valid_dst(reply_valid), .data_dst(reply_core)
+  );
+
+  // TIME SNAPSHOT
+  // Launched when ticks_tx[2:0] is 7, so the request toggles on a multiple of 8.
+  // A launch slot that finds the handshake busy is skipped.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        snapshot_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        snapshot_send, snapshot_valid;
+  logic [33:0] snapshot_core;
+
+  assign snapshot_send = ticks_tx[2:0] == 3'd7;
+
+  handshake_cdc #(.WIDTH(34)) u_snapshot (
+    .clk_src(clk_tx), .rst_src(xrst_tx), .send(snapshot_send),
+    .data_src({official_pending, official_bank, ticks_tx}), .busy(snapshot_busy),
+    .clk_dst(clk_core), .rst_dst(xrst_core), .valid_dst(snapshot_valid), .data_dst(snapshot_core)
+  );
+
+  // CORE COPY OF TIME
+  // core_now gains 2,1,2,1,2 ticks over five core cycles, the exact 8/5 ratio, and
+  // is reloaded from each snapshot plus the mean crossing delay. Like the tick
+  // count it copies, it is cleared by arst only, so it runs on through rst_core
+  // and rst_tx and the cycle table slave always knows the shadow bank.
+  logic [2:0] pattern;
+
+  always_ff @(posedge clk_core or posedge rst_core_hard)
+    if (rst_core_hard) begin
+      core_now          <= '0;
+      core_bank         <= 1'b0;
+      core_swap_pending <= 1'b0;
+      pattern           <= '0;
+    end else begin
+      pattern <= (pattern == 3'd4) ? 3'd0 : pattern + 3'd1;
+      if (snapshot_valid) begin
+        core_now          <= snapshot_core[31:0] + ticks_t'(CORE_COMP_TICKS);
+        core_bank         <= snapshot_core[32];
+        core_swap_pending <= snapshot_core[33];
+      end else begin
+        core_now <= core_now + ((pattern[0] == 1'b0) ? 32'd2 : 32'd1);
+      end
+    end
+
+  // REGISTER SLAVE, CLK_CORE SIDE
+  // Writes to SCHED_CTRL and SWAP_CTRL are acknowledged only after two more
+  // snapshots, so core_bank and core_swap_pending already show them.
+  typedef enum logic [2:0] {C_IDLE, C_SEND, C_REPLY, C_SNAPSHOT, C_DONE} core_state_t;
+
+  core_state_t core_state;
+  logic        wait_snapshots;
+  logic [1:0]  snapshots_seen;
+
+  assign core_send = core_state == C_SEND && !crossing_held;
+
+  // A request taken just after rst_core waits a few cycles for the crossing reset
+  // to end. If the clk_tx side is in reset, or goes into reset while the request
+  // is out, the request is dropped without an acknowledge.
+  logic [3:0] send_wait;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_crossing_held (
+    .clk(clk_core), .rst(rst_core), .d(xrst_core), .q(crossing_held)
+  );
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      core_state     <= C_IDLE;
+      core_request   <= '0;
+      wait_snapshots <= 1'b0;
+      snapshots_seen <= '0;
+      send_wait      <= '0;
+      reg_ack        <= 1'b0;
+      reg_rdata      <= '0;
+    end else if (crossing_held && core_state != C_IDLE && core_state != C_SEND) begin
+      core_state <= C_IDLE;
+      reg_ack    <= 1'b0;
+    end else begin
+      reg_ack <= 1'b0;
+      case (core_state)
+        C_IDLE:
+          if (reg_req) begin
+            core_request   <= {reg_we, reg_addr[4:0], reg_wdata};
+            wait_snapshots <= reg_we && (reg_addr[4:0] == A_SCHED_CTRL || reg_addr[4:0] == A_SWAP_CTRL);
+            if (reg_addr[15:5] != '0) begin
+              reg_rdata  <= '0;
+              core_state <= C_DONE;
+            end else begin
+              core_state <= C_SEND;
+            end
+            send_wait <= '0;
+          end
+        C_SEND:
+          if (!crossing_held && !request_busy) core_state <= C_REPLY;
+          else if (send_wait == 4'd8) core_state <= C_IDLE;
+          else send_wait <= send_wait + 4'd1;
+        C_REPLY:
+          if (reply_valid) begin
+            reg_rdata      <= reply_core;
+            snapshots_seen <= '0;
+            core_state     <= wait_snapshots ? C_SNAPSHOT : C_DONE;
+          end
+        C_SNAPSHOT: begin
+          if (snapshot_valid) snapshots_seen <= snapshots_seen + 2'd1;
+          if (snapshots_seen == 2'd2) core_state <= C_DONE;
+        end
+        C_DONE: begin
+          reg_ack    <= 1'b1;
+          core_state <= C_IDLE;
+        end
+        default: core_state <= C_IDLE;
+      endcase
+    end
+
+  // EVENTS AND LEVELS INTO CLK_CORE
+  sync_bit u_holdover (.clk(clk_core), .rst(xrst_core), .d(holdover_tx), .q(holdover));
+
+  pulse_sync u_irq_pps_in (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(pps_in_seen),
+                           .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(irq_pps_in));
+  pulse_sync u_irq_swap (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(swap_done),
+                         .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(irq_swap_done));
+  pulse_sync u_err_swap (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(swap_refused),
+                         .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(err_swap_refused));
+  pulse_sync u_err_cycle (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(shadow_dropped),
+                          .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(err_cycle_time_dropped));
+
+  // SFD TIMESTAMPS
+  // history[j] holds the official state of the tick j+1 before the current one.
+  typedef struct packed {
+    logic        sched_on;
+    logic        bank;
+    logic [15:0] cycle;
+    logic [31:0] phase;
+    logic [31:0] ptp_ns;
+  } moment_t;
+
+  moment_t [RX_LATENCY_TICKS-1:0] history;
+  moment_t                        pin_moment;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      history <= '0;
+    end else begin
+      history[0] <= '{sched_on: official_run, bank: official_bank, cycle: official_cycle,
+                      phase: official_phase, ptp_ns: official_ns[31:0]};
+      for (int j = 1; j < RX_LATENCY_TICKS; j++) history[j] <= history[j-1];
+    end
+
+  assign pin_moment = history[RX_LATENCY_TICKS-1];
+
+  for (genvar p = 0; p < NPORTS; p++) begin : g_capture
+    logic    toggle_tx, toggle_last, fifo_empty;
+    // A record that finds the FIFO full is lost, and the classifier then drops
+    // the frame for a missing timestamp.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic    fifo_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0] settle;
+    ts_rec_t record;
+    logic [2:0] unused_level;
+
+    sync_bit u_sfd (.clk(clk_tx), .rst(xrst_tx), .d(sfd_toggle[p]), .q(toggle_tx));
+
+    // A toggle level present at reset release is taken as the start state, not as an SFD.
+    always_ff @(posedge clk_tx or posedge xrst_tx)
+      if (xrst_tx) begin
+        toggle_last <= 1'b0;
+        settle      <= '0;
+      end else begin
+        toggle_last <= toggle_tx;
+        if (settle != 2'd3) settle <= settle + 2'd1;
+      end
+
+    assign record = '{tag: sfd_tag[p], sched_on: pin_moment.sched_on, bank: pin_moment.bank,
+                      cycle: pin_moment.cycle, phase: pin_moment.phase,
+                      ticks: ticks_lagged, ptp_ns: pin_moment.ptp_ns};
+
+    async_fifo #(.WIDTH($bits(ts_rec_t)), .DEPTH_LOG2(2)) u_fifo (
+      .clk_wr(clk_tx), .rst_wr(xrst_tx),
+      .wr_en(settle == 2'd3 && toggle_tx != toggle_last), .wr_data(record),
+      .full(fifo_full), .wr_level(unused_level),
+      .clk_rd(clk_core), .rst_rd(xrst_core),
+      .rd_en(ts_pop[p]), .rd_data(ts_rec[p]), .empty(fifo_empty)
+    );
+
+    assign ts_valid[p] = !fifo_empty;
+  end
+
+endmodule
