@@ -232,7 +232,7 @@ Gate engine
 The gate engine runs on ``clk_tx`` against the exact cycle phase. For every port and class it gives two things:
 
 - ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``, to the transmit MAC in the same clock. The MAC decides each byte 10 ticks before it reaches the pins, so the gate it sees then is the gate in force when that byte leaves.
-- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states.
+- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it.
 
 Receive path
 ------------
@@ -267,7 +267,7 @@ The fabric tracks every ingress buffer's readers and every egress lane. It start
 - Scheduled: an ingress port with a scheduled frame at the head of its cut-through queue and its cut-through reader free requests every lane of the frame's mask. Each lane offers itself to the lowest-numbered requesting ingress port while the lane is free. The reader starts when every lane of its mask offers itself in the same cycle. There is no gate test, because the release time and the deadline pin the frame on the wire. While any scheduled request for a lane is waiting, the lane starts no store-and-forward frame.
 - Store and forward: for each lane, the arbiter takes the highest class whose gate is open and which has a frame that passes the guard band, and round-robins among the ingress ports within that class. It picks the next frame while the current one is still being moved, so minimum-size frames leave back to back.
 
-The guard band admits a store-and-forward frame of n bytes if ``start + max(n, 60) + 4 + 20 + 8 + 6r + CORE_ERR_TICKS <= close`` and ``start + max(n, 60) + 24 <= core_now + 3200``. ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. The 20 ticks are the preamble, SFD and interframe gap of the frame itself. The 8 ticks keep the interframe gap whole when a scheduled frame's preamble starts 8 ticks before its release, which may coincide with the close. The horizon of 3,200 ticks bounds the commitment that a swap must wait for (Cycle tables). All terms are ticks.
+The guard band admits a store-and-forward frame of n bytes if ``start + max(n, 60) + 4 + 20 + 8 + 6r + CORE_ERR_TICKS <= close`` and ``start + max(n, 60) + 24 <= core_now + 3200``. ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. The 20 ticks are the preamble, SFD and interframe gap of the frame itself. The 8 ticks keep the interframe gap whole when a scheduled frame's preamble, which starts 7 ticks before its release, follows the close. The horizon of 3,200 ticks bounds the commitment that a swap must wait for (Cycle tables). All terms are ticks.
 
 Crossbar buses carry a fixed number of pipeline registers. A lane stays bound to one source from a frame's ``XK_HDR0`` word to its ``XK_LAST`` word.
 

@@ -10,7 +10,13 @@ yosys read_slang --top $top -v $cells -v flow/ecp5_io_bb.v {*}$files
 yosys hierarchy -check -top $top
 
 # SYNTHESIZE
-yosys synth_ecp5 -top $top -nowidelut -json $out/$top.json
+# The stock LUT mapping ends with &mfs, which aborts on the whole switch with an
+# assertion in ABC (Abc_LitIsCompl), so the mapping runs with the same script less &mfs.
+yosys synth_ecp5 -top $top -nowidelut -run :map_luts
+yosys techmap -map +/lattice/latches_map.v
+yosys abc9 -maxlut 4 -W 300 -script {+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v}
+yosys clean
+yosys synth_ecp5 -top $top -nowidelut -run map_cells: -json $out/$top.json
 
 # REPORT
 yosys tee -q -o $out/stat.json stat -json

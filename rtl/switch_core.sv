@@ -176,7 +176,7 @@ module switch_core
 
   // TIME AND SCHEDULE
   time_unit u_time (
-    .clk_tx, .rst_tx, .arst, .clk_core, .rst_core,
+    .clk_tx, .rst_tx, .arst, .clk_core, .rst_core, .ct_delay,
     .sfd_toggle, .sfd_tag,
     .ts_valid, .ts_rec, .ts_pop,
     .ticks_tx, .gate_tx,
