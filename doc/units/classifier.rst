@@ -1,7 +1,7 @@
 Classifier
 ==========
 
-The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``), with its stream table parameters in one 512x36 block RAM (``rtl/classify/stream_ram.sv``).
+The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``), with its stream table parameters in one 512x36 block RAM (``rtl/classify/stream_ram.sv``) and its keys in distributed RAM (``rtl/classify/stream_keys.sv``).
 
 Design
 ------
@@ -10,7 +10,7 @@ Every lane word is registered once on entry and once more on the way out, so ``o
 
 The parser counts the words of the frame and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100.
 
-In the cycle after the key word, the key is compared with all 64 keys held in flip-flops. The lowest matching entry is resolved in two halves: inside each group of eight entries in the compare cycle, and across the groups in the first read cycle, where it becomes the block RAM address. The lookup then reads six words of that entry, one per cycle, and registers each once before it is used:
+The key is registered from the lane input together with the key word, and in the next cycle the key store gives a match bit for each of the 64 entries (see Stream table). The lowest matching entry is resolved in two halves: inside each group of eight entries in the compare cycle, and across the groups in the first read cycle, where it becomes the block RAM address. The lookup then reads six words of that entry, one per cycle, and registers each once before it is used:
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ In the cycle after the key word, the key is compared with all 64 keys held in fl
      - last accepted timestamp
      - rate check, cycle 7, decision for classes 1 and 2 in cycle 8
 
-The window compare therefore sees two registers and one carry chain per cycle. The deadline needs one add after the close word arrives, because ``8 * release - phase`` is formed in 35 bits as soon as the record is paired (``release = ticks + ct_delay``), and the deadline is bits 34:3 of that sum plus ``close``. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close``.
+One subtractor forms ``edge + ~phase`` for both window words, so each stage of the window check is one carry chain between registers. Its carry out is ``phase < edge``. At the close its sum, ``close - phase - 1``, is registered, and in the next cycle the deadline is formed as ``release + (sum >> 3)``, plus one when the low three bits of the sum are all ones. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close`` (``release = ticks + ct_delay``, registered after the record is paired).
 
 The decision itself starts from registers only. It fires when the header is complete and the lookup has reached cycle 4 (cycle 8 for classes 1 and 2), or at once when the port is disabled. A frame whose eof word arrives first is decided in its eof cycle. The result registers follow the decision inputs until the frame is decided and then hold, so ``cls_valid`` never comes after the frame's eof word on ``out_lane``.
 
@@ -56,7 +56,7 @@ The first reason that applies is given:
      - Condition
    * - 1
      - ``DROP_DISABLED``
-     - ``PORT_CTRL`` bit 0 clear, or the key copy is still being reloaded after a core reset
+     - ``PORT_CTRL`` bit 0 clear, or the key store is still being reloaded after a core reset
    * - 2
      - ``DROP_RX``
      - the frame ended before its decision, or its eof word is on the lane input in the decision cycle (the cycle before ``cls_valid``) with runt, oversize or RX_ER. An eof that arrives with ``cls_valid`` or later is left to the buffer, which drops a frame with a bad status
@@ -107,6 +107,8 @@ With its record at the head of the timestamp FIFO in time and words arriving bac
 
 In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 7 and H + 3 for classes 0 and 3, and of K + 11 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 1 delays both by the difference. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 6.
 
+A key that meets the key store between the two writes of a host key write (see Stream table) is compared again in the next cycle, and that frame's result comes one cycle later. This happens at most once per host key write.
+
 Timestamp pairing
 -----------------
 
@@ -117,7 +119,7 @@ The wait is bounded: a record must be at the FIFO head no later than 18 cycles (
 Stream table
 ------------
 
-The 64 keys are held in flip-flops as ``{valid, PCP, VID}`` for the parallel compare, with a copy in the block RAM. Everything else is in the block RAM, eight 36-bit rows per entry at address ``entry * 8 + row``:
+The block RAM holds eight 36-bit rows per entry at address ``entry * 8 + row``:
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +129,7 @@ The 64 keys are held in flip-flops as ``{valid, PCP, VID}`` for the parallel com
      - Contents
    * - 0
      - 15:0, 31:18
-     - key copy, action (31 trap, 30:29 role, 28:27 class, 26:18 mask)
+     - key, action (31 trap, 30:29 role, 28:27 class, 26:18 mask)
    * - 1
      - 10:0
      - ``MAX_LEN``
@@ -144,11 +146,36 @@ The 64 keys are held in flip-flops as ``{valid, PCP, VID}`` for the parallel com
      - 31:0
      - ``WIN_OPEN``, ``WIN_CLOSE`` of bank 1
 
-Key and action share row 0 and are written through separate 9-bit byte lanes. The other fields would take 64 x 144 flip-flops and 64-way multiplexers, several times the block's cost, so only the keys, which the compare needs all at once, are in flip-flops.
+Key and action share row 0 and are written through separate 9-bit byte lanes. The block RAM is never reset, so the stream configuration survives a core reset, and it powers up with every key invalid. Host reads of every field come from the block RAM.
 
-The key flip-flops have no reset. After every core reset they are reloaded from row 0 of each entry, which takes about 66 cycles when the host does not read the table meanwhile. Frames whose header completes during the reload are dropped with ``DROP_DISABLED``. The block RAM is never reset, so the stream configuration survives a core reset, and it powers up with every key invalid.
+Key store
+~~~~~~~~~
 
-The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in flip-flops. Every 2^28 core cycles (3.4 s) each age steps on, and a state two steps old counts as none. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A core reset and a write to the entry's key also clear the state.
+The compare needs all 64 keys at once, so the key store keeps them a second time in a form that a single distributed RAM read can match. The 15-bit key ``{PCP, VID}`` is cut into four chunks: VID bits 3:0, 7:4 and 11:8, and the PCP. Each chunk has a 16 x 64 bitmap addressed by the chunk value, in which bit e is set when entry e is valid and has that chunk value. The compare reads the four bitmaps at the four chunks of the frame's key and ANDs them, so entry e matches exactly when all four chunks agree. Each bitmap is made of 16 memories of 16 x 4 bits, one per group of four entries, so that one write changes only the group of its entry.
+
+A copy of the keys, four to a row of 16 x 64 bits, gives every bitmap write its whole nibble. A write at chunk address a sets bit i of the group's nibble when key i of the group is valid and has chunk value a. This nibble is correct at any address, so no bitmap is ever read back. A load reads its copy row in its own cycle and registers it, and the writes start from those registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Cycle after the load
+     - Second cycle after the load
+   * - reload (after a reset)
+     - copy slot, bitmaps at the new key's chunks
+     -
+   * - host key write
+     - copy slot, bitmaps at the old key's chunks
+     - bitmaps at the new key's chunks
+
+Between the two writes of a host key write the entry matches nothing. That cycle is flagged, and a key compared in it is compared again in the next cycle, when the entry matches its new key. A key compared in the cycle of the acknowledge or earlier sees the old key, and one compared later sees the new key, as with a key register that is written in the cycle after the acknowledge. Writing the old address first means that no key made of chunks from both the old and the new key can ever match. Loads are at least two cycles apart, and three after a host key write, because a copy row is read before the previous load has written it.
+
+After every core reset the key store clears its bitmaps and copy in 16 cycles, and the classifier then reloads it from row 0 of each entry, one entry every other cycle. A reset can cut a host key write short between the block RAM and the key store, and the reload makes them agree again. The reload ends 145 cycles after the reset when the host does not access the table meanwhile. Frames whose header completes before it ends are dropped with ``DROP_DISABLED``.
+
+Rate state
+~~~~~~~~~~
+
+The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 core cycles (3.4 s) a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. A write to the entry's key also clears the state.
 
 Host access
 -----------
@@ -166,11 +193,11 @@ Host access
      - 7:0
      - next cycle
 
-The lookup owns the block RAM's read port for its six reads and the policer owns the write port for one cycle after accepting a class 1 or 2 frame, so a host access waits for at most both. A host read has priority over the key reload. A host write is also held for a cycle when the reload is reading the same row, because the block RAM returns an undefined word when one address is read and written in one cycle.
+The lookup owns the block RAM's read port for its six reads and the policer owns the write port for one cycle after accepting a class 1 or 2 frame, so a host access waits for at most both. A host read has priority over the reload. The reload does not read while a host write is requested or waiting, because the block RAM returns an undefined word when one address is read and written in one cycle, and a host write waits one cycle after each reload load to keep the key store loads apart.
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``:
+The counters are 32 bits and cleared by ``rst_core``. They are kept in a 16 x 32 distributed RAM with a five-bit pre-counter each and one adder, which adds one pre-counter to its RAM word per cycle in turn. A counter read takes the adder for its own counter in the request cycle and returns the sum, so it is answered in the next cycle and sees the value before the events of that cycle. While reads take the adder the turn waits, and because register requests are at least two cycles apart every counter is flushed within 22 cycles, which its pre-counter holds:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +216,7 @@ The counters are 32 bits and cleared by ``rst_core``:
 Timing and resources
 --------------------
 
-Out of context on the LFE5U-85F at 104 MHz (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --placer static``):
+Out of context on the LFE5U-85F (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static --freq 104``):
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +225,21 @@ Out of context on the LFE5U-85F at 104 MHz (``synth_ecp5 -nowidelut``, ``nextpnr
      - Fmax
      - Critical path
    * - grade 8, seed 1
-     - 110.8 MHz
-     - lane register through the key compare into the group encoders
+     - 123.9 MHz
+     - decision inputs into the verdict registers
    * - grade 8, seed 2
-     - 108.9 MHz
-     - lane register through the length check into ``out_drop``
+     - 122.4 MHz
+     - decision inputs into the verdict registers
    * - grade 7, seed 1
-     - 96.1 MHz (fails)
-     - lane register through the key compare, with 4 ns of routing from the lane register's fanout to 64 comparators
+     - 108.2 MHz
+     - counter flush pointer through the counter RAM and the adder into ``port_reg_rdata``
+   * - grade 7, seed 2
+     - 107.2 MHz
+     - port register through the length check into ``out_drop``
 
-The window compare is not among the worst paths, since each of its stages is one carry chain between registers. The unit uses 2,469 LUT4, 314 CCU2C, 2,283 flip-flops and one DP16KD, about 3,100 logic cells after packing. The 1,024 key flip-flops and their comparators are the largest part. The budget's estimate of 1,200 LUTs per classifier is exceeded.
+Neither the key compare nor the key store writes are among the worst paths. The compare is one distributed RAM read, an AND and the group encoders after the key register, and every key store write starts from registers. The length check compares the byte count before the eof word with ``MAX_LEN`` less the word and the FCS, both registers, so no add lies in front of it.
+
+The unit uses 1,229 LUT4, 182 CCU2C, 92 TRELLIS_DPR16X4, 855 flip-flops and one DP16KD, which is 1,777 LUT4 equivalents (LUT4 plus two per CCU2C and per DPR16X4). The bitmaps and the copy of the key store take 80 of the distributed RAMs, the counters 8 and the ages 4. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
 
 Limits
 ------

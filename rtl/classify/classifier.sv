@@ -183,30 +183,40 @@ module classifier
     end
 
   // KEY COMPARE
-  logic [15:0] key_table [NSTREAMS];       // {valid, pcp, vid}, copy of the block RAM's key row
-  logic [14:0] key_now;                    // PCP, VID
-  logic        key_event, key_done;
+  // The key register is loaded from the lane input, so the compare starts from a register. A key
+  // that arrives while the key store is between the two writes of a host key write is compared
+  // again in the next cycle, because the entry being written matches nothing in that cycle.
+  logic [14:0] key_q;                      // {PCP, VID} for the word now on in_lane
+  logic        tagged_next;
+  logic        key_event, key_done, key_retry, key_take, key_flux;
   logic [63:0] match;
   logic [7:0]       group_hit;             // per group of eight entries, registered at the key
   logic [7:0][2:0]  group_low;             // lowest matching entry inside each group
 
-  assign key_now   = vlan_tagged ? {field_now[15:13], field_now[11:0]} : {3'd0, default_vid};
-  assign key_event = (at_type && word_index == 4'd6 && field_now != 16'h8100) ||
-                     (in_word && !in_sof && vlan_tagged && !key_done && word_index == 4'd7);
+  assign tagged_next = !in_sof && (vlan_tagged ||
+                       (at_type && field_now == 16'h8100 && !rtag_seen));
+  assign key_event   = (at_type && word_index == 4'd6 && field_now != 16'h8100) ||
+                       (in_word && !in_sof && vlan_tagged && !key_done && word_index == 4'd7);
+  assign key_take    = (key_event && !key_flux) || (key_retry && !in_sof);
 
-  always_comb
-    for (int e = 0; e < NSTREAMS; e++)
-      match[e] = key_table[e][15] && key_table[e][14:0] == key_now;
+  always_ff @(posedge clk_core)
+    if (!(key_event && key_flux))
+      key_q <= tagged_next ? {lane.data[7:5], lane.data[3:0], lane.data[15:8]} : {3'd0, default_vid};
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)       key_done <= 1'b0;
-    else if (in_sof)    key_done <= 1'b0;
-    else if (key_event) key_done <= 1'b1;
+    if (rst_core) begin
+      key_done  <= 1'b0;
+      key_retry <= 1'b0;
+    end else begin
+      key_retry <= key_event && key_flux;
+      if (in_sof)        key_done <= 1'b0;
+      else if (key_take) key_done <= 1'b1;
+    end
 
   // The lowest matching entry wins. Its index is resolved inside each group in the compare cycle
   // and across groups in the first read cycle, to split the priority encoder over two cycles.
   always_ff @(posedge clk_core)
-    if (key_event)
+    if (key_take)
       for (int g = 0; g < 8; g++) begin
         group_hit[g] <= |match[g*8 +: 8];
         group_low[g] <= lowest8(match[g*8 +: 8]);
@@ -249,16 +259,11 @@ module classifier
       end
     end
 
-  // RELEASE AND DEADLINE BASE
-  // The deadline is release + floor((close - phase) / 8). Keeping 8 * release - phase in 35 bits
-  // turns it into one add of close and a shift, so close meets a single carry chain.
-  ticks_t      release_q;
-  logic [34:0] deadline_base;
+  // RELEASE
+  ticks_t release_q;
 
-  always_ff @(posedge clk_core) begin
-    release_q     <= rec.ticks + ticks_t'(rec_delay);
-    deadline_base <= {release_q, 3'b000} - {3'b000, rec.phase};
-  end
+  always_ff @(posedge clk_core)
+    release_q <= rec.ticks + ticks_t'(rec_delay);
 
   // LOOKUP SEQUENCE
   // Step 0 reads the close word of the record's bank, then open, key and action, maximum length,
@@ -317,27 +322,43 @@ module classifier
   // Every epoch ages each stream's rate state by one step, and a state two epochs old counts as none.
   // That keeps ticks minus last below 2^31 wherever it is compared. An epoch is far longer than the
   // largest BAG, so forgetting a state never passes a frame that the BAG would have dropped.
+  // The ages are in distributed RAM and a sweep steps them one entry a cycle after each epoch
+  // tick, and sets them all to none after a reset. The sweep yields the RAM to the lookup and to
+  // the two writers, so an entry is aged at most a few hundred cycles late.
   logic [1:0]          age [NSTREAMS];     // 0 this epoch, 1 last epoch, 2 or 3 none
+  logic [1:0]          age_now;
+  logic [5:0]          age_addr;
   logic [AGE_LOG2-1:0] epoch_count;
   logic                epoch_tick;
+  logic [6:0]          sweep_pos;          // entry being swept, 64 when idle
+  logic                sweep_clear;        // the sweep after a reset
+  logic                sweep_step;
   logic                accept_rate;
+  logic                state_wr;           // accepted class 1 or 2 frame, cycle after the decision
   logic                host_key_write;
   logic [5:0]          host_entry;
-  logic                key_wr, key_wr_host;
-  logic [5:0]          key_wr_entry;
+  logic                key_op;             // cycle after a host key write
 
   assign epoch_tick = &epoch_count;
+  assign age_addr   = (lk_step == 4'd7) ? idx_q : sweep_pos[5:0];
+  assign age_now    = age[age_addr];
+  assign sweep_step = !sweep_pos[6] && lk_step != 4'd7 && !host_key_write && !state_wr;
+
+  always_ff @(posedge clk_core)
+    if (host_key_write)  age[host_entry]     <= 2'd2;
+    else if (state_wr)   age[idx_q]          <= 2'd0;
+    else if (sweep_step) age[sweep_pos[5:0]] <= (sweep_clear || age_now != 2'd0) ? 2'd2 : 2'd1;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       epoch_count <= '0;
-      for (int e = 0; e < NSTREAMS; e++) age[e] <= 2'd2;
+      sweep_pos   <= '0;
+      sweep_clear <= 1'b1;
     end else begin
       epoch_count <= epoch_count + 1'b1;
-      if (epoch_tick)
-        for (int e = 0; e < NSTREAMS; e++) age[e] <= (age[e] == 2'd0) ? 2'd1 : 2'd2;
-      if (accept_rate)           age[idx_q]        <= 2'd0;
-      if (key_wr && key_wr_host) age[key_wr_entry] <= 2'd2;
+      if (sweep_step) sweep_pos <= sweep_pos + 7'd1;
+      if (sweep_pos[6]) sweep_clear <= 1'b0;
+      if (epoch_tick) sweep_pos <= '0;
     end
 
   // POLICER STAGES
@@ -347,7 +368,7 @@ module classifier
   logic [31:0]  ram_q;
   logic         lt_close, ge_open, rate_bad, rate_short, maxlen_ok;
   ticks_t       deadline_q, limit_q;
-  logic [10:0]  maxlen_q;
+  logic signed [12:0] limit_full, limit_half;   // MAX_LEN less the FCS and this word's bytes
   action_t      act;
 
   // (ticks - BAG) - last is negative exactly when less than the BAG has passed
@@ -357,16 +378,32 @@ module classifier
     ram_q <= rd_data[31:0];
 
   // The action word is taken straight from the block RAM so that the decision starts from a register.
+  // One subtractor serves both window edges, close in step 2 and open in step 3. Its carry out
+  // is phase < edge, and at the close its sum is the time left minus one ns, from which step 3
+  // forms the deadline as release + floor((close - phase) / 8).
+  logic [32:0] edge_gap;                   // {phase < edge, edge - phase - 1}
+  logic [31:0] left_q;
+  logic        phase_below;
+
+  assign edge_gap    = {1'b0, ram_q} + {1'b0, ~rec.phase};
+  assign phase_below = edge_gap[32];
+
   always_ff @(posedge clk_core) begin
     if (lk_step == 4'd2) begin
-      lt_close   <= rec.phase < ram_q;
-      deadline_q <= 32'((deadline_base + {3'b000, ram_q}) >> 3);
+      lt_close <= phase_below;
+      left_q   <= edge_gap[31:0];
     end
-    if (lk_step == 4'd3) ge_open  <= rec.phase >= ram_q;
+    if (lk_step == 4'd3) begin
+      ge_open    <= !phase_below;
+      deadline_q <= release_q + ticks_t'(left_q[31:3]) + ticks_t'(&left_q[2:0]);
+    end
     if (lk_step == 4'd3) act      <= action_t'(rd_data[31:18]);
-    if (lk_step == 4'd5) maxlen_q <= ram_q[10:0];
+    if (lk_step == 4'd5) begin
+      limit_full <= 13'(ram_q[10:0]) - 13'sd6;
+      limit_half <= 13'(ram_q[10:0]) - 13'sd5;
+    end
     if (lk_step == 4'd6) limit_q  <= rec.ticks - ticks_t'(ram_q[23:0]);
-    if (lk_step == 4'd7) rate_bad <= rate_short && !age[idx_q][1];
+    if (lk_step == 4'd7) rate_bad <= rate_short && !age_now[1];
   end
 
   assign maxlen_ok = lk_step >= 4'd6;
@@ -413,38 +450,66 @@ module classifier
     else                                                                  reason_now = 4'(DROP_NONE);
 
     armed_now   = reason_now == 4'(DROP_NONE) && tclass_now != 2'd0;
-    over_length = {1'b0, frame_bytes} + 13'd4 > {2'b00, maxlen_q};
+    // The frame is over its maximum when the bytes before this word, plus the word and the FCS,
+    // pass MAX_LEN. Comparing the byte count before the word keeps the add off this path.
+    over_length = $signed({1'b0, byte_count}) > (in_lane.half ? limit_half : limit_full);
   end
 
   assign accept_rate = fire && reason_now == 4'(DROP_NONE) && (tclass_now == 2'd1 || tclass_now == 2'd2);
 
-  // The result fields follow the decision inputs until the frame is decided, then hold.
+  // RESULT
+  // The verdict follows the decision inputs until the frame is decided, then holds. The three
+  // times are read from their own registers, which hold from the decision to past cls_valid.
+  typedef struct packed {
+    logic       drop;
+    logic [3:0] reason;
+    logic       hit;
+    logic [5:0] stream;
+    logic [1:0] tclass;
+    logic [8:0] mask;
+    logic [1:0] cb_role;
+    logic       trap;
+  } verdict_t;
+
+  verdict_t verdict;
+
+  always_comb begin
+    cls.drop         = verdict.drop;
+    cls.reason       = verdict.reason;
+    cls.hit          = verdict.hit;
+    cls.stream       = verdict.stream;
+    cls.tclass       = verdict.tclass;
+    cls.mask         = verdict.mask;
+    cls.cb_role      = verdict.cb_role;
+    cls.trap         = verdict.trap;
+    cls.ts_ticks     = rec.ticks;
+    cls.release_tick = release_q;
+    cls.deadline     = deadline_q;
+  end
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       cls_valid <= 1'b0;
-      cls       <= '0;
+      verdict   <= '0;
       cls_done  <= 1'b0;
       len_armed <= 1'b0;
     end else begin
       cls_valid <= fire;
       if (pending) begin
-        cls.drop         <= reason_now != 4'(DROP_NONE);
-        cls.reason       <= reason_now;
-        cls.hit          <= hit_now;
-        cls.stream       <= hit_now ? idx_q : 6'd0;
-        cls.tclass       <= tclass_now;
-        cls.mask         <= mask_now;
-        cls.cb_role      <= hit_now ? act.cb_role : 2'd0;
-        cls.trap         <= trap_now;
-        cls.ts_ticks     <= (ts_state == TS_HAVE && !in_sof) ? rec.ticks : '0;
-        cls.release_tick <= release_q;
-        cls.deadline     <= deadline_q;
-        len_armed        <= armed_now;
+        verdict.drop    <= reason_now != 4'(DROP_NONE);
+        verdict.reason  <= reason_now;
+        verdict.hit     <= hit_now;
+        verdict.stream  <= hit_now ? idx_q : 6'd0;
+        verdict.tclass  <= tclass_now;
+        verdict.mask    <= mask_now;
+        verdict.cb_role <= hit_now ? act.cb_role : 2'd0;
+        verdict.trap    <= trap_now;
+        len_armed       <= armed_now;
       end
       if (pending && reason_now == 4'(DROP_RX)) begin
-        cls        <= '0;                      // a frame that ends before its decision reports no hit
-        cls.drop   <= 1'b1;
-        cls.reason <= 4'(DROP_RX);
+        verdict        <= '0;                  // a frame that ends before its decision reports no hit
+        verdict.drop   <= 1'b1;
+        verdict.reason <= 4'(DROP_RX);
       end
       if (fire)        cls_done <= 1'b1;
       else if (in_sof) cls_done <= 1'b0;
@@ -466,9 +531,9 @@ module classifier
   end
 
   // HOST ACCESS TO THE STREAM TABLE
-  // The lookup owns the read port for its six reads; host accesses wait for it. The key copy is
-  // reloaded from the block RAM after every core reset, because the flip-flops have no reset of
-  // their own and the block RAM keeps the configuration.
+  // The lookup owns the read port for its six reads, and host accesses wait for it. After every
+  // core reset the key store is cleared and reloaded from row 0 of each entry, because a reset
+  // can cut a key store write short while the block RAM keeps the configuration.
   host_state_t host_state;
   logic [2:0]  host_field;
   logic [2:0]  host_row;
@@ -477,21 +542,25 @@ module classifier
   logic [6:0]  reload_next;                // next entry to read, 64 when all are read
   logic        reload_read, reload_flight, reload_last;
   logic [5:0]  reload_entry;
+  logic        keys_ready;                 // key store cleared after the reset
+  logic        reload_gap;                 // a reload load went to the key store in the last cycle
   logic [8:0]  rd_addr;
   logic [3:0]  wr_lanes;
   logic [8:0]  wr_addr;
   logic [35:0] wr_data;
-  logic        state_wr;
-  logic [5:0]  state_wr_entry;
-  ticks_t      state_wr_ticks;
 
   assign host_row         = field_row(host_field, !core_bank);
   assign host_rd_issue    = host_state == H_READ && !lk_reading;
-  assign reload_read      = !loaded && !reload_next[6] && !lk_reading && !host_rd_issue;
+  // The reload reads every other cycle at most, and never while a host write is requested or
+  // waits, so it cannot read a row in the cycle it is written and its key store loads keep their
+  // distance from each other and from a host key load.
+  assign reload_read      = !loaded && keys_ready && !reload_next[6] && !lk_reading && !host_rd_issue &&
+                            host_state != H_WRITE && !(host_state == H_IDLE && st_reg_req) && !key_op &&
+                            !reload_flight;
   assign host_window_drop = host_state == H_WRITE && (host_field == F_OPEN || host_field == F_CLOSE) &&
                             core_swap_pending;
   assign host_wr_go       = host_state == H_WRITE && !host_window_drop && !state_wr && !lk_reading &&
-                            !(reload_read && host_row == ROW_KEY && host_entry == reload_next[5:0]);
+                            !reload_gap;
   assign host_key_write   = host_wr_go && host_field == F_KEY;
 
   always_comb
@@ -505,8 +574,8 @@ module classifier
     wr_data  = '0;
     if (state_wr) begin
       wr_lanes = 4'hf;
-      wr_addr  = {state_wr_entry, ROW_LAST};
-      wr_data  = {4'h0, state_wr_ticks};
+      wr_addr  = {idx_q, ROW_LAST};
+      wr_data  = {4'h0, rec.ticks};
     end else if (host_wr_go) begin
       case (host_field)
         F_KEY: begin
@@ -542,49 +611,49 @@ module classifier
     .rd_data  (rd_data)
   );
 
+  // The record and the entry index of an accepted frame hold for at least two cycles after its
+  // decision, so the state write takes them from there.
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
-      state_wr       <= 1'b0;
-      state_wr_entry <= '0;
-      state_wr_ticks <= '0;
-    end else begin
-      state_wr       <= accept_rate;
-      state_wr_entry <= idx_q;
-      state_wr_ticks <= rec.ticks;
-    end
+    if (rst_core) state_wr <= 1'b0;
+    else          state_wr <= accept_rate;
 
-  // key copy reload
+  // key store reload
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       reload_next   <= '0;
       reload_flight <= 1'b0;
+      reload_gap    <= 1'b0;
       reload_entry  <= '0;
       reload_last   <= 1'b0;
       loaded        <= 1'b0;
     end else begin
       reload_flight <= reload_read;
+      reload_gap    <= reload_flight;
       reload_entry  <= reload_next[5:0];
       if (reload_read) reload_next <= reload_next + 7'd1;
       if (reload_flight && reload_entry == 6'd63) reload_last <= 1'b1;
-      if (reload_last) loaded <= 1'b1;
+      if (reload_last && !sweep_clear) loaded <= 1'b1;
     end
 
-  // One registered write port into the key copy. A host key write wins over the reload of the same
-  // entry in the same cycle, because the reload then carries the older word.
-  logic [15:0] key_wr_data;
-
+  // key store
+  // No reload load is in flight while a host write waits, so the entry and key can be selected on
+  // the host state alone, which keeps the write decision off the copy read.
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) key_wr <= 1'b0;
-    else          key_wr <= reload_flight || host_key_write;
+    if (rst_core) key_op <= 1'b0;
+    else          key_op <= host_key_write;
 
-  always_ff @(posedge clk_core) begin
-    key_wr_host  <= host_key_write;
-    key_wr_entry <= host_key_write ? host_entry : reload_entry;
-    key_wr_data  <= host_key_write ? {host_wdata[31], host_wdata[14:0]} : rd_data[15:0];
-  end
-
-  always_ff @(posedge clk_core)
-    if (key_wr) key_table[key_wr_entry] <= key_wr_data;
+  stream_keys u_keys (
+    .clk        (clk_core),
+    .rst        (rst_core),
+    .key        (key_q),
+    .match      (match),
+    .flux       (key_flux),
+    .ready      (keys_ready),
+    .load       (host_key_write || reload_flight),
+    .replace    (host_key_write),
+    .load_entry (host_state == H_WRITE ? host_entry : reload_entry),
+    .load_key   (host_state == H_WRITE ? {host_wdata[31], host_wdata[14:0]} : rd_data[15:0])
+  );
 
   // host request
   always_ff @(posedge clk_core or posedge rst_core)
@@ -647,7 +716,6 @@ module classifier
   // COUNTERS
   // 0 classified, 1 stream hits, 2 trapped, 2 + r drops with reason r
   localparam int NCOUNT = 11;
-  logic [31:0]       counter [NCOUNT];
   logic [NCOUNT-1:0] count_inc;
 
   always_comb begin
@@ -658,12 +726,59 @@ module classifier
       count_inc[2 + r] = (cls_valid && cls.drop && cls.reason == 4'(r)) || (r == DROP_LENGTH && out_drop);
   end
 
+  // read decode
+  logic       count_read;
+  logic [3:0] read_index;
+
+  always_comb begin
+    count_read = 1'b0;
+    read_index = 4'(port_reg_addr[1:0]);
+    if (port_reg_req && !port_reg_we)
+      case (port_reg_addr[7:0])
+        8'h10, 8'h11, 8'h12: count_read = 1'b1;
+        8'h18, 8'h19, 8'h1a, 8'h1b, 8'h1c, 8'h1d, 8'h1e, 8'h1f: begin
+          count_read = 1'b1;
+          read_index = 4'd3 + 4'(port_reg_addr[2:0]);
+        end
+        default: ;
+      endcase
+  end
+
+  // The counters live in distributed RAM behind one adder, which adds each counter's pre-counter
+  // in turn. A read takes the adder for its own counter in the request cycle, so it is answered in
+  // the next cycle. Requests are at least two cycles apart, so every counter is flushed within
+  // 2 * NCOUNT cycles and a five-bit pre-counter cannot overflow.
+  logic [4:0]        count_pending [NCOUNT];
+  logic [31:0]       count_ram [16];
+  logic [NCOUNT-1:0] count_seen;           // flushed since the reset, else the RAM word reads as zero
+  logic [3:0]        flush_next, flush_index;
+  logic [4:0]        flush_add;
+  logic [31:0]       count_base, count_sum;
+
+  assign flush_index = count_read ? read_index : flush_next;
+  assign count_base  = count_seen[flush_index] ? count_ram[flush_index] : 32'd0;
+  assign count_sum   = count_base + 32'(flush_add);
+
+  always_comb begin
+    flush_add = '0;
+    for (int i = 0; i < NCOUNT; i++)
+      if (4'(i) == flush_index) flush_add = count_pending[i];
+  end
+
+  always_ff @(posedge clk_core)
+    count_ram[flush_index] <= count_sum;
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      for (int i = 0; i < NCOUNT; i++) counter[i] <= '0;
+      for (int i = 0; i < NCOUNT; i++) count_pending[i] <= '0;
+      count_seen <= '0;
+      flush_next <= '0;
     end else begin
       for (int i = 0; i < NCOUNT; i++)
-        if (count_inc[i]) counter[i] <= counter[i] + 32'd1;
+        if (4'(i) == flush_index) count_pending[i] <= 5'(count_inc[i]);
+        else if (count_inc[i])    count_pending[i] <= count_pending[i] + 5'd1;
+      if (flush_index < 4'(NCOUNT)) count_seen[flush_index] <= 1'b1;
+      if (!count_read) flush_next <= (flush_next == 4'(NCOUNT - 1)) ? 4'd0 : flush_next + 4'd1;
     end
 
   // PORT UNIT 0 REGISTERS
@@ -671,6 +786,8 @@ module classifier
 
   reset_sync u_rst_config (.clk(clk_core), .arst(arst), .rst(rst_config));
 
+  // The registers keep their values over a core reset but take no write during one.
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk_core or posedge rst_config)
     if (rst_config) begin
       port_ctrl    <= 2'b11;
@@ -684,6 +801,7 @@ module classifier
         default: ;
       endcase
     end
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -696,10 +814,7 @@ module classifier
           8'h00: port_reg_rdata <= {30'h0, port_ctrl};
           8'h01: port_reg_rdata <= {23'h0, default_mask};
           8'h02: port_reg_rdata <= {20'h0, default_vid};
-          8'h10, 8'h11, 8'h12: port_reg_rdata <= counter[4'(port_reg_addr[1:0])];
-          8'h18, 8'h19, 8'h1a, 8'h1b, 8'h1c, 8'h1d, 8'h1e, 8'h1f:
-                 port_reg_rdata <= counter[4'd3 + 4'(port_reg_addr[2:0])];
-          default: port_reg_rdata <= '0;
+          default: port_reg_rdata <= count_read ? count_sum : 32'd0;
         endcase
     end
 
