@@ -347,6 +347,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
 
    input  logic        clk_tx, rst_tx, arst,
    input  logic        clk_core, rst_core,
+   input  logic [15:0]       ct_delay,     // clk_core, CT_DELAY register
    input  logic [7:0]        sfd_toggle,   // rx_clk[i] registers
    input  logic [7:0][3:0]   sfd_tag,
    output logic [7:0]        ts_valid,     // clk_core, head of each timestamp FIFO
