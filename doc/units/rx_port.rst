@@ -15,7 +15,7 @@ Receive MAC
 
 ``rx_data``, ``rx_dv`` and ``rx_ctl_fall`` are registered once, and RX_ER is taken as ``rx_dv xor rx_ctl_fall``. A frame may start with zero to seven preamble bytes (0x55) before the SFD (0xD5). An eighth preamble byte, any other byte, or RX_ER before the SFD makes the MAC ignore the burst until ``rx_dv`` falls.
 
-At an accepted SFD the MAC increments the frame tag and toggles ``sfd_toggle``. ``sfd_tag`` is loaded on the same edge. Both are registers in ``rx_clk`` and are reset by ``arst`` alone, so a receive-side reset never makes a false toggle. The MAC accepts no SFD within 18 ``rx_clk`` cycles of the previous toggle. That keeps the tag stable for 16 ticks after every toggle even when ``rx_clk`` runs 200 ppm faster than ``clk_tx``. A burst refused in this way produces neither a toggle nor lane words. With a legal interframe gap two SFDs are at least 84 cycles apart, so the rule never applies to conforming traffic.
+At an accepted SFD the MAC increments the frame tag and toggles ``sfd_toggle``. The tag register is ``sfd_tag`` itself, and the receive FIFO words take it from there. Both are registers in ``rx_clk`` and are reset by ``arst`` alone, so a receive-side reset never makes a false toggle. The MAC accepts no SFD within 18 ``rx_clk`` cycles of the previous toggle. That keeps the tag stable for 16 ticks after every toggle even when ``rx_clk`` runs 200 ppm faster than ``clk_tx``. A burst refused in this way produces neither a toggle nor lane words. With a legal interframe gap two SFDs are at least 84 cycles apart, so the rule never applies to conforming traffic.
 
 After the SFD every byte goes through a CRC-32 register and a four-byte hold-back. A byte leaves the hold-back when the fourth byte after it arrives, so the four bytes left when ``rx_dv`` falls are the FCS and never reach the lane. The FCS is good when the register holds the residue 0xDEBB20E3 after the last byte. The bytes that leave the hold-back are packed in pairs, first byte in bits 7:0. A complete word is held one more cycle, because only the next byte shows that it is not the last one.
 
@@ -149,17 +149,34 @@ The counters are kept in distributed RAM by ``counter_bank`` (``rtl/common``), w
 Results
 -------
 
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``, where LUT4-equivalents count a CCU2C and a DPR16X4 as two LUT4 each. Fmax is from nextpnr-ecp5, out of context, grade 8, seed 1, ``--placer static``, with the constraints of ``flow/ooc/rx_port.lpf``.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Before
+     - After
+   * - LUT4, CCU2C, DPR16X4
+     - 411, 51, 15
+     - 409, 51, 15
+   * - LUT4-equivalents
+     - 543
+     - 541
+   * - TRELLIS_FF
+     - 361
+     - 361
+   * - ``rx_clk``, ``clk_tx``, ``clk_core``
+     - 203.0, 334.3, 140.3 MHz
+     - 178.3, 353.0, 149.8 MHz
    * - ``verilator --lint-only -Wall``
-     - no finding in ``rtl/mac``
-   * - Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``
-     - 432 LUT4, 7 DPR16X4, 157 CCU2C, 537 FF, no block RAM
-   * - nextpnr-ecp5, out of context, grade 8, ``--freq 167``, routed
-     - ``rx_clk`` 196.1 MHz, ``clk_tx`` 316.7 MHz, ``clk_core`` 228.7 MHz
+     - no finding
+     - no finding
+   * - ``tests/unit/rx_port/run.sh``
+     - 18 of 18
+     - 18 of 18
+
+Yosys had already merged the duplicate tag register, so removing it from the source saved no cells. The change of ``rx_clk`` comes from placement alone. The counter bank (eight counters, about 200 LUT4-equivalents) and the CRC-32 byte step are the largest parts, and the receive FIFO and the watchdog have no wide state left to trim.
 
 Limits
 ------

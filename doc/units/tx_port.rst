@@ -24,13 +24,15 @@ The ports are those of the switch specification (Unit ports) with one addition, 
      - 1
      - ticks from ``tx_data`` to the pins. The ODDRX1F drives ``D0`` in the cycle after the edge that captures it
    * - ``GATE_LEAD_TICKS``
-     - 0
+     - ``tsn_pkg::GATE_LEAD_TICKS`` (10)
      - how many ticks ahead of ``ticks_tx`` the state on ``gate_tx`` applies. 10 makes every gate decision exact (see Gates)
 
 Egress lane
 -----------
 
 Every word of ``xin`` with ``valid`` set is written into the input FIFO (kind, bytes, err and data, 70 bits of distributed RAM). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, the fabric can still deliver 12 words plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. A word that found the FIFO full would be lost, which this bound rules out.
+
+``lane_ready`` is also held low while the write side of the transmit FIFO is in reset (see Resets). Its register is cleared asynchronously by that reset, so it is low in the same cycle as the reset and rises only after the converter has left it.
 
 The converter reads one input word and writes at most one transmit FIFO word per core cycle:
 
@@ -39,9 +41,7 @@ The converter reads one input word and writes at most one transmit FIFO word per
 
    * - Crossbar word
      - Transmit FIFO words
-   * - ``XK_HDR0``
-     - none, the release and deadline are kept
-   * - ``XK_HDR1``
+   * - ``XK_HDR0`` and ``XK_HDR1``
      - ``TF_FLAGS`` (ingress port, ``sched``, class), ``TF_RELEASE``, ``TF_DEADLINE``
    * - ``XK_DATA``
      - two ``TF_DATA``
@@ -50,7 +50,9 @@ The converter reads one input word and writes at most one transmit FIFO word per
    * - ``XK_LAST`` with ``err``
      - one ``TF_DATA`` per whole four bytes, then ``TF_LAST_ERR``
 
-The release and deadline words are written for every frame and are ignored for store-and-forward frames. An ``XK_HDR0`` or ``XK_HDR1`` inside a frame ends the open frame with ``TF_LAST_ERR``. Words outside a frame are dropped until the next ``XK_HDR0``. A 64-bit data word takes two core cycles, so the converter moves 2.5 Gb/s against the 1.25 Gb/s of the lane.
+``XK_HDR0`` stays at the head of the input FIFO until ``TF_DEADLINE`` is written. For ``TF_FLAGS`` the converter reads the word behind it (``XK_HDR1``) through a second read address, then writes the release and the deadline straight from ``XK_HDR0``, and then pops ``XK_HDR1`` without writing. The release and deadline therefore need no registers in the lane. The header takes five core cycles. The release and deadline words are written for every frame and are ignored for store-and-forward frames.
+
+An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or ``XK_HDR1`` inside a frame ends the open frame with ``TF_LAST_ERR``. Words outside a frame are dropped until the next ``XK_HDR0``. The data of a ``TF_LAST_ERR`` word is not defined. A 64-bit data word takes two core cycles, so the converter moves 2.5 Gb/s against the 1.25 Gb/s of the lane.
 
 802.1CB R-tag insertion and removal are not built. They belong between the head of the input FIFO and the converter, which is a plain word stream there, and the deadline adjustment belongs in the header step where ``TF_DEADLINE`` is written.
 
@@ -66,7 +68,9 @@ The count of frame ends written also crosses, as an 8-bit Gray code taken two co
 Transmit MAC
 ------------
 
-The MAC takes one frame at a time. It reads ``TF_FLAGS``, ``TF_RELEASE`` and ``TF_DEADLINE`` in consecutive ticks and then waits:
+The MAC takes one frame at a time. It reads ``TF_FLAGS``, ``TF_RELEASE`` and ``TF_DEADLINE`` and then waits. The two time words are popped without a check of their code, because the converter always writes the three header words together and the FIFO is only flushed whole. One subtractor turns both into their compare points (``release - 11`` and ``deadline - 4``).
+
+The frame then starts as follows:
 
 - A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate.
 - A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO or its last word has been written.
@@ -80,7 +84,9 @@ While a frame is sent, every data byte, and every FCS byte of a frame that neede
 Gates
 ~~~~~
 
-The release gate test reads ``gate_tx[3]`` in tick ``release - 10``, and the cut test reads the gate ``GATE_LEAD_TICKS - 3`` ticks late. Both are exact only if ``gate_tx`` gives the state of tick ``ticks_tx + 10``, that is with ``GATE_LEAD_TICKS = 10``. The specification defines ``gate_tx`` as the state now, so the default is 0. In that case the release gate test is made 10 ticks early and the cut test 3 ticks early. A frame released in the first 10 ticks after its gate opens is then dropped, which is the case of a frame that arrives right at its window open. The gate engine can give the look-ahead cheaply by evaluating its table at the phase plus 80 ns.
+The release gate test reads ``gate_tx[3]`` in tick ``release - 10``, and the cut test reads the gate ``GATE_LEAD_TICKS - 3`` ticks late. Both are exact because ``gate_tx`` gives the state of tick ``ticks_tx + 10`` (``GATE_LEAD_TICKS = 10``, the default taken from ``tsn_pkg``). With a smaller lead the release gate test is made early, and a frame released in the first ticks after its gate opens is dropped.
+
+The gate of the frame's class is taken one stage before the end of the delay line and registered together with the deadline compare into the cut decision. The class is fixed at ``TF_FLAGS``, long before the first byte is checked, so the registered decision equals the one made from the end of the line.
 
 Output stage and resets
 -----------------------
@@ -95,11 +101,13 @@ The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap coun
    * - ``arst``
      - everything, output stage included
    * - ``rst_tx``
-     - MAC reset. The transmit FIFO is flushed as a unit. The frame on the wire ends with a stomped FCS from the output stage. The lane keeps reading and drops words until the next ``XK_HDR0`` after the FIFO is out of reset, so ``lane_ready`` stays up and the fabric never stalls on this port
+     - MAC reset. The transmit FIFO is flushed as a unit. The frame on the wire ends with a stomped FCS from the output stage. ``lane_ready`` is low until the write side of the FIFO is out of reset, which is two core cycles after ``rst_tx`` ends. The fabric waits for this port during that time
    * - ``rst_core``
-     - lane, converter and counters reset, ``lane_ready`` low during the reset. The transmit FIFO is flushed as a unit, the MAC drops its frame and the output stage stomps it if it was on the wire. After the reset the lane drops words until the next ``XK_HDR0``
+     - lane, converter and counters reset, ``lane_ready`` low during the reset and for two more core cycles. The transmit FIFO is flushed as a unit, the MAC drops its frame and the output stage stomps it if it was on the wire
 
-A stale half-frame can never be sent as a new one, because the converter writes nothing between a FIFO reset and the next ``XK_HDR0``, and the MAC starts a frame only on ``TF_FLAGS``.
+While the write side of the FIFO is in reset, the lane pops every word that reaches it and writes nothing, so the words that the fabric issued before it saw ``lane_ready`` fall are dropped with their frames. After the reset the converter drops words until the next ``XK_HDR0``, and the MAC starts a frame only on ``TF_FLAGS``. The only frame that reaches the wire in part is the one on the wire at the reset, and it ends stomped. Every frame that the fabric starts on a ``lane_ready`` sampled after the reset has ended is sent whole, whatever the phase of the offer against the two clocks.
+
+Earlier, ``lane_ready`` stayed high through ``rst_tx``. The write side is released two core cycles after ``rst_tx`` ends, so a frame whose ``XK_HDR0`` was offered in the first cycle after ``rst_tx`` could reach the converter while the write side was still in reset. It was dropped together with the rest of the frame, and the next frame went out in its place. Whether this happened depended on the phase of the offer against the two clocks.
 
 Latency
 -------
@@ -112,11 +120,11 @@ Latency
    * - ``XK_HDR0`` at ``xin`` to the MAC waiting for the release
      - 13 to 16 ticks
    * - ``XK_HDR0`` at ``xin`` to the first preamble byte at the pins, store and forward, wire free
-     - 21 ticks
+     - 22 to 23 ticks
    * - First preamble symbol to the SFD at the pins
      - 10 ticks
 
-A scheduled frame's ``XK_HDR0`` must therefore reach the lane at least 26 ticks (208 ns) before its release when the transmit FIFO is empty. The scheduled latency budget allows 120 ns for this stage, so the port takes about 90 ns of that budget's margin. In the grant-to-wire bound, the port's share is 21 ticks, inside the 48 ticks of ``G2W_TICKS`` together with the reader start.
+The figures are for header and data words offered back to back. The pop of ``XK_HDR1`` after the header costs the store-and-forward start one core cycle (21 ticks before), while ``TF_DEADLINE`` is written in the same cycle as before, so the scheduled figure is unchanged. A scheduled frame's ``XK_HDR0`` must therefore reach the lane at least 26 ticks (208 ns) before its release when the transmit FIFO is empty. The scheduled latency budget allows 120 ns for this stage, so the port takes about 90 ns of that budget's margin. In the grant-to-wire bound, the port's share is 23 ticks, inside the 48 ticks of ``G2W_TICKS`` together with the reader start.
 
 Counters
 --------
@@ -148,24 +156,57 @@ Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves a
      - cut at a gate close
      - any frame cut by its gate
 
-The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored.
+The counters are kept in distributed RAM by ``counter_bank`` (``rtl/common``). A counter read is acknowledged 3 to 9 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
 
 Results
 -------
+
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` with ``GATE_LEAD_TICKS = 10``, as ``switch_core`` builds the port. LUT4-equivalents count a CCU2C and a DPR16X4 as two LUT4 each. Fmax is from nextpnr-ecp5, out of context, grade 8, ``--placer static``, with the constraints of ``flow/ooc/tx_port.lpf`` (``clk_tx`` 167 MHz, ``clk_core`` 104 MHz).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Before
+     - After
+   * - LUT4, CCU2C, DPR16X4
+     - 853, 137, 44
+     - 765, 125, 44
+   * - LUT4-equivalents
+     - 1,215
+     - 1,103
+   * - TRELLIS_FF
+     - 684
+     - 623
+   * - DP16KD
+     - 1
+     - 1
+   * - ``clk_tx``, seed 1
+     - 163.1 MHz
+     - 178.7 MHz
+   * - ``clk_tx``, seeds 2 and 3
+     - not run
+     - 166.5 MHz and 172.0 MHz
+   * - ``clk_core``, seeds 1, 2 and 3
+     - 131.1 MHz, not run, not run
+     - 119.7, 113.9 and 118.9 MHz
    * - ``verilator --lint-only -Wall``
-     - no finding in ``rtl/mac``
-   * - Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``
-     - 870 LUT4, 36 DPR16X4, 210 CCU2C, 784 FF, 1 DP16KD
-   * - nextpnr-ecp5, out of context, grade 8, ``--freq 167``, routed
-     - ``clk_tx`` 179.6 MHz (target 167), ``clk_core`` 128.5 MHz (target 104)
+     - no finding
+     - no finding
+   * - ``tests/unit/tx_port/run.sh``
+     - 14 of 15
+     - 15 of 15
 
-The first routed run gave 103 MHz on ``clk_tx``. Its path started at the block RAM output, with a clock-to-out of 4.3 ns, and went through the MAC's pop decision back into the RAM's read enable. The fabric output register raised it to 160 MHz. Keeping the cut decision and ``tf_valid`` out of the pop gave 156 to 160 MHz, the spare register 163 MHz, and decoding the Gray pointers a cycle before the level subtraction 172 to 180 MHz. nextpnr applies its one target to both clocks, so it reports ``clk_core`` as failing at 167 MHz. That clock's own target is 104 MHz.
+The area came from four changes:
+
+- The release and deadline are no longer held in the lane (64 flip-flops and the wide multiplexer in front of the transmit FIFO word), because the header words are read from the input FIFO in place.
+- The data half of a transmit FIFO word is selected from the converter state alone.
+- One subtractor moves both header words of the MAC to their compare points.
+- The gate delay line ends in the one-bit cut decision instead of four gate bits.
+
+The receive and transmit counters, the input FIFO multiplexer (32 words in two banks of DPR16X4) and the two CRC-32 byte steps are the largest parts left. The counters are ``counter_bank`` from ``rtl/common``.
+
+The first routed run of the port gave 103 MHz on ``clk_tx``. Its path started at the block RAM output, with a clock-to-out of 4.3 ns, and went through the MAC's pop decision back into the RAM's read enable. The fabric output register raised it to 160 MHz, and keeping the cut decision and ``tf_valid`` out of the pop, the spare register and decoding the Gray pointers a cycle early gave 172 to 180 MHz. With the real gate lead of 10 ticks the port then reached only 163 MHz on seed 1, through the gate selection and the pop into the enable of the FIFO output register. Popping the two time words without a check, a flat ``word_end`` term and the registered cut decision give the figures above. On ``clk_core`` the header read address adds a multiplexer in front of the input FIFO, and ``lane_ready`` is computed from the pop in the last step only, to keep that path inside 104 MHz.
 
 Not built
 ---------
@@ -177,6 +218,7 @@ Limits
 ------
 
 - The gate tests are exact only with a 10-tick look-ahead on ``gate_tx`` (see Gates).
+- ``clk_tx`` closes at 166.5 MHz on seed 2, 0.2 MHz short of the out-of-context target.
 - The scheduled header must reach the lane 26 ticks ahead of the release, above the 120 ns line of the latency budget.
 - The bytes of a ``XK_LAST`` word with ``err`` that do not fill four bytes are left off, so a stomped frame can be up to three bytes shorter than it was received.
 - An underrun is stomped and counted only as a stomped frame.

@@ -57,7 +57,6 @@ module rx_mac
   logic        pend_valid;
   logic        sof_written;
   logic        room;                             // a word and a later eof fit
-  logic [3:0]  tag;
   logic [4:0]  sfd_spacing;
 
   // ACTIONS
@@ -113,7 +112,7 @@ module rx_mac
   end
 
   assign fifo_write = word_write || word_cut || frame_end;
-  assign fifo_word  = {tag, out_status, out_lane};
+  assign fifo_word  = {sfd_tag, out_status, out_lane};
 
   // FRAMER
   always_ff @(posedge rx_clk or posedge rst)
@@ -206,13 +205,11 @@ module rx_mac
   // SFD EVENT
   always_ff @(posedge rx_clk or posedge rst_keep)
     if (rst_keep) begin
-      tag         <= '0;
       sfd_toggle  <= 1'b0;
       sfd_tag     <= '0;
       sfd_spacing <= '0;
     end else if (sfd_accept) begin
-      tag         <= tag + 4'd1;
-      sfd_tag     <= tag + 4'd1;
+      sfd_tag     <= sfd_tag + 4'd1;
       sfd_toggle  <= ~sfd_toggle;
       sfd_spacing <= 5'(SFD_HOLD);
     end else if (sfd_spacing != '0) begin

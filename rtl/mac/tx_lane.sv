@@ -9,7 +9,7 @@ module tx_lane
   input  xword_t             xin,
   output logic               lane_ready,
 
-  input  logic               tf_reset,           // write side of the transmit FIFO in reset
+  input  logic               tf_reset,           // write side of the transmit FIFO in reset, covers rst_core
   input  logic [TF_LOG2:0]   tf_level,
   output logic               tf_write,
   output logic [35:0]        tf_word,            // {control, data}
@@ -19,6 +19,7 @@ module tx_lane
   localparam int IN_LOG2   = 5;
   localparam int IN_DEPTH  = 1 << IN_LOG2;
   localparam int READY_MIN = 16;                 // free words behind lane_ready
+  localparam int READY_LEVEL = IN_DEPTH - READY_MIN;
 
   // INPUT FIFO
   typedef struct packed {
@@ -31,12 +32,15 @@ module tx_lane
   entry_t              in_mem [IN_DEPTH];
   logic [IN_LOG2-1:0]  in_wr;
   logic [IN_LOG2-1:0]  in_rd;
+  logic [IN_LOG2-1:0]  in_rd_behind;             // in_rd + 1, so no adder sits on the read address
   logic [IN_LOG2:0]    in_count;
   logic [IN_LOG2:0]    in_count_next;
   logic                in_push;
   logic                in_pop;
   entry_t              head;
   logic                head_valid;
+  logic                peek;                     // head shows the word behind the oldest one
+  logic [IN_LOG2-1:0]  head_addr;
 
   // The fabric selects this lane's words, so the mask is not looked at again.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -47,8 +51,9 @@ module tx_lane
   // A word that finds the FIFO full is lost. The lane_ready bound of the fabric
   // keeps at least two words free, so this does not happen in operation.
   assign in_push    = xin.valid && in_count != (IN_LOG2+1)'(IN_DEPTH);
-  assign head       = in_mem[in_rd];
-  assign head_valid = in_count != '0;
+  assign head_addr  = peek ? in_rd_behind : in_rd;
+  assign head       = in_mem[head_addr];
+  assign head_valid = peek ? in_count > (IN_LOG2+1)'(1) : in_count != '0;
 
   always_ff @(posedge clk_core)
     if (in_push) in_mem[in_wr] <= '{kind: xin.kind, bytes: xin.bytes, err: xin.err, data: xin.data};
@@ -57,30 +62,45 @@ module tx_lane
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      in_wr      <= '0;
-      in_rd      <= '0;
-      in_count   <= '0;
-      lane_ready <= 1'b0;
+      in_wr        <= '0;
+      in_rd        <= '0;
+      in_rd_behind <= IN_LOG2'(1);
+      in_count     <= '0;
     end else begin
       if (in_push) in_wr <= in_wr + 1'b1;
-      if (in_pop)  in_rd <= in_rd + 1'b1;
-      in_count   <= in_count_next;
-      lane_ready <= in_count_next <= (IN_LOG2+1)'(IN_DEPTH - READY_MIN);
+      if (in_pop) begin
+        in_rd        <= in_rd_behind;
+        in_rd_behind <= in_rd_behind + 1'b1;
+      end
+      in_count <= in_count_next;
     end
 
+  // lane_ready falls at once with the transmit FIFO reset, which rst_core also
+  // asserts, so the fabric offers no word that the converter would have to drop.
+  // The compare of in_count_next is split on the pop to keep the input FIFO read
+  // at the end of its path.
+  always_ff @(posedge clk_core or posedge tf_reset)
+    if (tf_reset)     lane_ready <= 1'b0;
+    else if (in_push) lane_ready <= in_count < (IN_LOG2+1)'(READY_LEVEL) ||
+                                    (in_pop && in_count == (IN_LOG2+1)'(READY_LEVEL));
+    else              lane_ready <= in_count <= (IN_LOG2+1)'(READY_LEVEL) ||
+                                    (in_pop && in_count == (IN_LOG2+1)'(READY_LEVEL + 1));
+
   // CONVERTER
+  // XK_HDR0 stays at the head of the input FIFO until the TF_DEADLINE word is
+  // written. The flags come first and are read from the XK_HDR1 word behind it,
+  // so the release and deadline need no registers of their own.
   // An 802.1CB R-tag is to be inserted or removed on the words between the head of
   // the input FIFO and this converter, with the deadline moved in the header step.
-  typedef enum logic [1:0] {C_SEEK, C_HDR1, C_BODY} cstate_t;
+  typedef enum logic [1:0] {C_SEEK, C_HEADER, C_SKIP, C_BODY} cstate_t;
 
   cstate_t     state, state_next;
   logic [1:0]  step, step_next;
-  logic [31:0] release_tick;
-  logic [31:0] deadline_tick;
   logic        room;
   logic        emit;
   logic [3:0]  emit_ctrl;
   logic [31:0] emit_data;
+  logic        upper_half;
   logic        emit_end;
   // Only the ingress port, the class and sched go on, in the flags word.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -93,6 +113,7 @@ module tx_lane
   // up to three words can be on their way when a write is decided.
   assign room = tf_level <= (TF_LOG2+1)'((1 << TF_LOG2) - 4);
 
+  assign peek       = state == C_HEADER && step == 2'd0;
   assign hdr1       = head.data[$bits(xhdr1_t)-1:0];
   assign last_bytes = head.bytes == 3'd0 ? 4'd8 : {1'b0, head.bytes};
 
@@ -103,11 +124,15 @@ module tx_lane
     flags.tclass        = hdr1.tclass;
   end
 
+  // The data half follows from the state alone. TF_LAST_ERR carries no data, so
+  // whatever half is selected goes with it.
+  assign upper_half = (state == C_BODY && step[0]) || (state == C_HEADER && step == 2'd2);
+  assign emit_data  = peek ? 32'(flags) : upper_half ? head.data[63:32] : head.data[31:0];
+
   always_comb begin
     in_pop     = 1'b0;
     emit       = 1'b0;
     emit_ctrl  = TF_DATA;
-    emit_data  = head.data[31:0];
     emit_end   = 1'b0;
     state_next = state;
     step_next  = step;
@@ -119,34 +144,45 @@ module tx_lane
     end else if (head_valid && room) begin
       case (state)
         C_SEEK: begin
-          in_pop = 1'b1;
-          if (head.kind == XK_HDR0) state_next = C_HDR1;
+          if (head.kind == XK_HDR0) state_next = C_HEADER;
+          else                      in_pop = 1'b1;
         end
 
-        C_HDR1: begin
-          if (head.kind == XK_HDR1) begin
-            emit = 1'b1;
-            case (step)
-              2'd0:    begin emit_ctrl = TF_FLAGS;    emit_data = flags;         end
-              2'd1:    begin emit_ctrl = TF_RELEASE;  emit_data = release_tick;  end
-              default: begin emit_ctrl = TF_DEADLINE; emit_data = deadline_tick; end
-            endcase
-            if (step == 2'd2) begin
+        C_HEADER: begin
+          case (step)
+            2'd0: begin
+              // the word behind XK_HDR0
+              if (head.kind == XK_HDR1) begin
+                emit      = 1'b1;
+                emit_ctrl = TF_FLAGS;
+                step_next = 2'd1;
+              end else begin
+                in_pop     = 1'b1;
+                state_next = C_SEEK;
+              end
+            end
+            2'd1: begin
+              emit      = 1'b1;
+              emit_ctrl = TF_RELEASE;
+              step_next = 2'd2;
+            end
+            default: begin
+              emit       = 1'b1;
+              emit_ctrl  = TF_DEADLINE;
               in_pop     = 1'b1;
               step_next  = '0;
-              state_next = C_BODY;
-            end else begin
-              step_next = step + 2'd1;
+              state_next = C_SKIP;
             end
-          end else begin
-            in_pop = 1'b1;
-            if (head.kind != XK_HDR0) state_next = C_SEEK;
-          end
+          endcase
+        end
+
+        C_SKIP: begin
+          in_pop     = 1'b1;
+          state_next = C_BODY;
         end
 
         default: begin
           emit = 1'b1;
-          emit_data = step[0] ? head.data[63:32] : head.data[31:0];
           if (head.kind == XK_DATA) begin
             if (step[0]) begin
               in_pop    = 1'b1;
@@ -160,7 +196,6 @@ module tx_lane
               step_next = step + 2'd1;
             end else begin
               emit_ctrl  = TF_LAST_ERR;
-              emit_data  = '0;
               emit_end   = 1'b1;
               in_pop     = 1'b1;
               step_next  = '0;
@@ -179,7 +214,6 @@ module tx_lane
           end else begin
             // a header inside a frame closes the open frame stomped and starts over
             emit_ctrl  = TF_LAST_ERR;
-            emit_data  = '0;
             emit_end   = 1'b1;
             step_next  = '0;
             state_next = C_SEEK;
@@ -191,23 +225,17 @@ module tx_lane
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      state         <= C_SEEK;
-      step          <= '0;
-      release_tick  <= '0;
-      deadline_tick <= '0;
-      tf_write      <= 1'b0;
-      tf_word       <= '0;
-      frame_end     <= 1'b0;
+      state     <= C_SEEK;
+      step      <= '0;
+      tf_write  <= 1'b0;
+      tf_word   <= '0;
+      frame_end <= 1'b0;
     end else begin
       state     <= state_next;
       step      <= step_next;
       tf_write  <= emit;
       tf_word   <= {emit_ctrl, emit_data};
       frame_end <= emit_end;
-      if (in_pop && head.kind == XK_HDR0) begin
-        release_tick  <= head.data[31:0];
-        deadline_tick <= head.data[63:32];
-      end
     end
 
 endmodule

@@ -6,7 +6,7 @@ module tx_mac
   parameter int PIN_TICKS       = 1,             // tx_data register to the pins (ODDR)
   // The parameter shadows the package constant so that a testbench can set it.
   /* verilator lint_off VARHIDDEN */
-  parameter int GATE_LEAD_TICKS = 0,             // gate_tx describes this many ticks ahead of ticks_tx
+  parameter int GATE_LEAD_TICKS = tsn_pkg::GATE_LEAD_TICKS,  // gate_tx describes this many ticks ahead of ticks_tx
   /* verilator lint_on VARHIDDEN */
   parameter int TF_LOG2         = 9
 ) (
@@ -46,20 +46,6 @@ module tx_mac
     M_IDLE, M_RELEASE, M_DEADLINE, M_WAIT, M_PRE, M_DATA, M_PAD, M_FCS, M_DROP
   } mstate_t;
 
-  // GATE AT THE PINS
-  logic [3:0] gate_pins;
-
-  if (GATE_DELAY == 0) begin : g_gate_now
-    assign gate_pins = gate_tx;
-  end else begin : g_gate_delay
-    logic [3:0] gate_line [GATE_DELAY];
-    always_ff @(posedge clk_tx) begin
-      gate_line[0] <= gate_tx;
-      for (int i = 1; i < GATE_DELAY; i++) gate_line[i] <= gate_line[i-1];
-    end
-    assign gate_pins = gate_line[GATE_DELAY-1];
-  end
-
   // TRANSMIT FIFO WORD
   logic [3:0]  ctrl;
   logic [31:0] data;
@@ -83,6 +69,7 @@ module tx_mac
   logic [1:0]  tclass;
   ticks_t      start_m1;                         // release - TX_LEAD - 1
   ticks_t      deadline_m1;                      // deadline - PIPE_TICKS - 1
+  ticks_t      header_time;                      // release or deadline word, moved to its compare point
   logic        hit;                              // this tick is release - TX_LEAD
   logic        late;                             // release - TX_LEAD has passed
   logic        deadline_reached;                 // a symbol decided now reaches the pins at or after the deadline
@@ -96,12 +83,42 @@ module tx_mac
   logic [2:0]  gap;
   logic        gap_zero;
   logic        data_ready;
-  logic        cut_now;
-  logic [1:0]  gate_class;
+
+  assign data_ready = ends_pending || tf_level >= (TF_LOG2+1)'(SF_START_WORDS);
+
+  // GATE AT THE PINS
+  // The cut decision is registered from the gate one stage before the end of the
+  // delay line and from the deadline compare, so it arrives at the sequencer
+  // without logic in front. The class is set at TF_FLAGS, many ticks before the
+  // first cut test.
+  logic [1:0] gate_class;
+  logic       cut_now;
 
   assign gate_class = sched ? 2'(CLASS_SCHED) : tclass;
-  assign cut_now    = (sched && deadline_reached) || !gate_pins[gate_class];
-  assign data_ready = ends_pending || tf_level >= (TF_LOG2+1)'(SF_START_WORDS);
+
+  if (GATE_DELAY == 0) begin : g_gate_now
+    assign cut_now = (sched && deadline_reached) || !gate_tx[gate_class];
+  end else begin : g_gate_delay
+    logic gate_ahead;                            // the gate at the pins one tick from now
+
+    if (GATE_DELAY == 1) begin : g_one
+      assign gate_ahead = gate_tx[gate_class];
+    end else begin : g_line
+      logic [3:0] gate_line [GATE_DELAY - 1];
+      always_ff @(posedge clk_tx) begin
+        gate_line[0] <= gate_tx;
+        for (int i = 1; i < GATE_DELAY - 1; i++) gate_line[i] <= gate_line[i-1];
+      end
+      assign gate_ahead = gate_line[GATE_DELAY-2][gate_class];
+    end
+
+    always_ff @(posedge clk_tx or posedge rst_tx)
+      if (rst_tx) cut_now <= 1'b0;
+      else        cut_now <= (sched && !ticks_before(ticks_tx, deadline_m1)) || !gate_ahead;
+  end
+
+  // One subtractor serves both header words, which arrive in consecutive states.
+  assign header_time = data - (state == M_RELEASE ? 32'(TX_LEAD + 1) : 32'(PIPE_TICKS + 1));
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
@@ -116,17 +133,23 @@ module tx_mac
 
   // POP
   // The FIFO ignores a pop while its output is empty or in reset, so tf_valid and
-  // tf_reset are left out of the pop term to shorten the path into the FIFO.
+  // tf_reset are left out of the pop term to shorten the path into the FIFO. The
+  // converter always writes TF_FLAGS, TF_RELEASE and TF_DEADLINE together and the
+  // FIFO is only ever flushed whole, so the two time words are popped unchecked.
+  logic word_end;                                // the byte issued now is the last of the head word
+
+  assign word_end = ctrl == TF_LAST_ERR || (is_data && byte_index == 2'd3) ||
+                    (ctrl[3:2] == 2'b10 && byte_index == ctrl[1:0]);
+
   always_comb begin
     tf_pop = 1'b0;
     case (state)
       M_IDLE:     tf_pop = gap_zero;
-      M_RELEASE:  tf_pop = ctrl == TF_RELEASE;
-      M_DEADLINE: tf_pop = ctrl == TF_DEADLINE;
+      M_RELEASE:  tf_pop = 1'b1;
+      M_DEADLINE: tf_pop = 1'b1;
       // A word is popped after its last byte even when that byte is cut, because the
       // rest of a cut frame is dropped anyway. This keeps the cut decision off the pop path.
-      M_DATA:     tf_pop = (is_data || is_last) &&
-                           (ctrl == TF_LAST_ERR || {1'b0, byte_index} == word_bytes - 3'd1);
+      M_DATA:     tf_pop = word_end;
       M_DROP:     tf_pop = ctrl != TF_FLAGS;
       default:    tf_pop = 1'b0;
     endcase
@@ -177,7 +200,7 @@ module tx_mac
         M_RELEASE: begin
           if (tf_reset) state <= M_IDLE;
           else if (tf_valid) begin
-            start_m1 <= data - 32'(TX_LEAD + 1);
+            start_m1 <= header_time;
             state    <= ctrl == TF_RELEASE ? M_DEADLINE : M_IDLE;
           end
         end
@@ -185,7 +208,7 @@ module tx_mac
         M_DEADLINE: begin
           if (tf_reset) state <= M_IDLE;
           else if (tf_valid) begin
-            deadline_m1 <= data - 32'(PIPE_TICKS + 1);
+            deadline_m1 <= header_time;
             state       <= ctrl == TF_DEADLINE ? M_WAIT : M_IDLE;
           end
         end

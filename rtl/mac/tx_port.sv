@@ -7,7 +7,7 @@ module tx_port
   parameter int PIN_TICKS       = 1,             // tx_data to the pins, one tick in the ODDRX1F
   // The parameter shadows the package constant so that a testbench can set it.
   /* verilator lint_off VARHIDDEN */
-  parameter int GATE_LEAD_TICKS = 0              // how far gate_tx looks ahead of ticks_tx
+  parameter int GATE_LEAD_TICKS = tsn_pkg::GATE_LEAD_TICKS   // how far gate_tx looks ahead of ticks_tx
   /* verilator lint_on VARHIDDEN */
 ) (
   input  logic        clk_core,
