@@ -73,7 +73,7 @@ Rules
 - A scheduled release that finds the port still sending another frame is dropped as late.
 - Rate-constrained (classes 2 and 1): ``DROP_RATE`` if fewer than BAG ticks separate its recorded tick from that of the stream's last accepted frame.
 - Store and forward: dropped for a bad receive status or over its stream's maximum length (``DROP_LENGTH``). Admission drops it when its queue holds more than ``QUEUE_CAP`` cells or when no more than ``SCHED_RESERVE`` cells are free. A frame takes ceil((length - 4) / 64) cells. Otherwise it is sent whole on every port of its mask, stomped after an uncorrectable error.
-- Gates: the table of the bank in force, entries shorter than 64 ns taken as 64 ns, the list ending at its first zero interval or after entry 255, the last entry holding to the cycle end, and intervals cut at the cycle end.
+- Gates: the table of the bank in force, entries shorter than 64 ns taken as 64 ns, the list ending at its first zero interval or after entry 255, the last entry holding to the cycle end, and intervals cut at the cycle end. While no schedule runs every gate is open, and so is every gate of an empty list. The specification is silent on both, and the gate engine opens all gates while its timer is stopped.
 - Time: PTP time at tick t is the captured time plus the increment (with its 32-bit fraction) times the ticks since the capture. The cycle phase is (PTP time - cycle origin) mod cycle time, with the origin at the base time and later at each swap.
 - Swap: the windows change at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The gates change ``CT_DELAY`` ticks later and run the old table on the new cycle start until then. The tick of the request is bounded by the host write and 125 settling ticks, and a request whose two bounds give different cycle starts is not used.
 
@@ -91,8 +91,8 @@ Where the specification leaves a timing free inside a stated bound, the model re
      - Width
      - Source
    * - Recorded tick of an SFD
-     - the tick at the pins or the one after it
-     - the specification's two ticks of capture uncertainty (``doc/budgets.rst``)
+     - the tick at the pins or the one after it, and also the tick on the other side of a tick edge that lies within 3 ps of the SFD
+     - the specification's two ticks of capture uncertainty (``doc/budgets.rst``). The 3 ps cover the drift of the receive clock (100 ppm) over the three cycles from the pins to the SFD toggle
    * - Queue occupancy at admission
      - cells of earlier frames whose release falls between 2,400 ticks before their last byte leaves and that byte
      - the moment a cell is freed is not visible at the pins
@@ -157,13 +157,13 @@ A run fails on any of the following:
 - a good FCS where a stomp is expected, or a bad one where a whole frame is expected;
 - a scheduled copy whose SFD is not on its release tick;
 - a store-and-forward copy that breaks the wire rules or the guard band;
-- a counter that differs from the model's count (classifier drop reasons, admission drops, SECDED corrections and errors, transmit gate and late drops, cuts at the deadline);
+- a counter that differs from the model's count (classifier drop reasons and the buffer's count of them, admission drops, SECDED corrections and errors, transmit gate and late drops, cuts at the deadline);
 - a register read that is not answered or reads a wrong value;
 - a scheduled latency over 2 us or a latency variation over 100 ns;
 - a frame the model cannot decide (the scenario placed it where time is unknown);
 - a tick count that does not step by one on every ``clk_tx`` edge, soft resets included.
 
-Counters are compared only for ports that no reset or clock stop touched. The classifier's drop counters are read as reasons 1 to 8 at 0x18 to 0x1F, because the register map names 0x1F for both reason 7 and reason 8 and this is the only reading in which all eight fit. A frame with a bad receive status may or may not add to the ``DROP_RX`` count, because the classifier may see the status before its decision or after it.
+Counters are compared only for ports that no reset or clock stop touched, on the ingress or egress side of a frame. The classifier's drop counters are read as reasons 1 to 8 at 0x18 to 0x1F, because the register map names 0x1F for both reason 7 and reason 8 and this is the only reading in which all eight fit. A frame with a bad receive status may or may not add to the ``DROP_RX`` count, because the classifier may see the status before its decision or after it.
 
 Scenarios
 ---------
@@ -174,6 +174,9 @@ Scenarios
    * - Scenario
      - Traffic
      - Checks
+   * - ``no_schedule``
+     - a few scheduled and store-and-forward frames before any schedule is enabled, then every counter of the ports printed
+     - store-and-forward frames pass with every gate open, scheduled frames are ``DROP_NO_SCHED``
    * - ``sched_phase``
      - four scheduled streams, frames across the whole window with the SFD at every sub-tick offset
      - release tick of every frame, latency and its variation pin to pin
@@ -193,7 +196,7 @@ Scenarios
      - one egress flooded from two ports, with scheduled and best-effort traffic to other ports from the same ingress
      - scheduled frames unaffected, admission drops inside the band, the free queue unaffected
    * - ``ecc``
-     - single and double errors through ``ECC_INJECT`` in scheduled and store-and-forward frames
+     - single and double errors through ``ECC_INJECT`` of port 0 in scheduled and store-and-forward frames
      - whole after a single error, stomped after a double one, counters and ``ERROR`` bit 4
    * - ``time_step``
      - steps of +1.2 ms, -1.2 ms and +35 us while scheduled frames wait for release
@@ -230,3 +233,11 @@ Self-check of the testbench
 ---------------------------
 
 The stand-in core loops port p to port p xor 1 at a fixed delay and answers the host. ``make -C tb/top stub-faults`` runs it clean and with four planted faults (a corrupted byte, a dropped frame, a release two ticks late, a frame cut short), and passes only if the clean run passes and every fault fails.
+
+Not covered yet
+---------------
+
+- The host frame path (trapped gPTP frames, the host transmit buffer) and the host interrupt, because their registers are not in the register map yet.
+- MDIO, PPS_OUT and PPS_IN at the pins.
+- The model does not yet know that a store-and-forward frame longer than every open run of its class can never be admitted. Such a frame blocks its queue, so scenarios keep every open run longer than a maximum-length frame with its guard terms.
+- The full set (``make -C tb/top full``) has been run only in part. The short set runs every scenario.

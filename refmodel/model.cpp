@@ -1,0 +1,598 @@
+#include "model.hpp"
+
+#include <algorithm>
+
+namespace marsala {
+
+const char *drop_name(int drop) {
+  switch (drop) {
+    case kDropNone: return "none";
+    case kDropWindow: return "DROP_WINDOW";
+    case kDropRate: return "DROP_RATE";
+    case kDropLength: return "DROP_LENGTH";
+    case kDropNoRoute: return "DROP_NO_ROUTE";
+    case kDropNoTs: return "DROP_NO_TS";
+    case kDropDisabled: return "DROP_DISABLED";
+    case kDropRx: return "DROP_RX";
+    case kDropNoSched: return "DROP_NO_SCHED";
+    case kDropRxStatus: return "receive status";
+    case kDropQueueCap: return "queue cap";
+    case kDropReserve: return "reserve";
+    case kDropGateClosed: return "gate closed at release";
+    case kDropLate: return "late";
+  }
+  return "?";
+}
+
+uint32_t crc32(const uint8_t *data, size_t length) {
+  uint32_t crc = 0xFFFFFFFFu;
+  for (size_t i = 0; i < length; i++) {
+    crc ^= data[i];
+    for (int b = 0; b < 8; b++) crc = (crc >> 1) ^ (0xEDB88320u & (0u - (crc & 1u)));
+  }
+  return ~crc;
+}
+
+// GATE TABLES
+std::vector<GateRun> effective_table(const std::array<GateEntry, kEntries> &table, uint32_t cycle_time) {
+  std::vector<GateRun> runs;
+  uint32_t start = 0;
+  for (int i = 0; i < kEntries && start < cycle_time; i++) {
+    uint32_t interval = table[i].interval;
+    if (interval == 0) break;
+    interval = std::max(interval, kMinInterval);
+    uint64_t end = std::min<uint64_t>(uint64_t(start) + interval, cycle_time);
+    runs.push_back({start, uint32_t(end), table[i].gates});
+    start = uint32_t(end);
+  }
+  // An empty list keeps every gate open (assumption, the specification is silent).
+  if (runs.empty()) runs.push_back({0, cycle_time, 0xFF});
+  runs.back().end = cycle_time;
+  return runs;
+}
+
+// TIME LINE
+void TimeLine::anchor(uint64_t from_tick, const Anchor &a) {
+  while (!segments_.empty() && segments_.back().from_tick >= from_tick) segments_.pop_back();
+  segments_.push_back({from_tick, true, a});
+}
+
+void TimeLine::unknown(uint64_t from_tick) {
+  while (!segments_.empty() && segments_.back().from_tick >= from_tick) segments_.pop_back();
+  segments_.push_back({from_tick, false, {}});
+}
+
+const TimeLine::Segment *TimeLine::find(uint64_t tick) const {
+  const Segment *found = nullptr;
+  for (const auto &s : segments_) {
+    if (s.from_tick > tick) break;
+    found = &s;
+  }
+  return found;
+}
+
+static __int128 fixed_at(const TimeLine::Anchor &a, uint64_t tick) {
+  __int128 base = (__int128(a.ns) << 32) | a.frac;
+  __int128 rate = (__int128(a.incr_ns) << 32) | a.incr_frac;
+  return base + (__int128(int64_t(tick - a.tick))) * rate;
+}
+
+std::optional<uint64_t> TimeLine::ptp_ns(uint64_t tick) const {
+  const Segment *s = find(tick);
+  if (!s || !s->known) return std::nullopt;
+  __int128 v = fixed_at(s->a, tick);
+  if (v < 0) return std::nullopt;
+  return uint64_t(v >> 32);
+}
+
+std::optional<uint64_t> TimeLine::first_tick_at(uint64_t ns, uint64_t from_tick) const {
+  for (size_t i = 0; i < segments_.size(); i++) {
+    const Segment &s = segments_[i];
+    uint64_t seg_end = (i + 1 < segments_.size()) ? segments_[i + 1].from_tick : kNever;
+    if (seg_end <= from_tick) continue;
+    uint64_t lo = std::max(from_tick, s.from_tick);
+    if (!s.known) return std::nullopt;
+    __int128 target = __int128(ns) << 32;
+    __int128 rate = (__int128(s.a.incr_ns) << 32) | s.a.incr_frac;
+    __int128 at_lo = fixed_at(s.a, lo);
+    uint64_t tick;
+    if (at_lo >= target || rate <= 0) {
+      if (at_lo >= target) return lo;
+      continue;
+    }
+    __int128 steps = (target - at_lo + rate - 1) / rate;
+    tick = lo + uint64_t(steps);
+    if (tick < seg_end) return tick;
+  }
+  return std::nullopt;
+}
+
+// HEADER
+Header parse_header(const std::vector<uint8_t> &b) {
+  Header h;
+  if (b.size() < 14) return h;
+  size_t at = 12;
+  uint16_t type = uint16_t(b[at] << 8 | b[at + 1]);
+  if (type == kEtherVlan) {
+    if (b.size() < 18) return h;
+    unsigned tci = unsigned(b[14] << 8 | b[15]);
+    h.tagged = true;
+    h.pcp = tci >> 13;
+    h.vid = tci & 0xFFF;
+    at = 16;
+    type = uint16_t(b[at] << 8 | b[at + 1]);
+  }
+  if (type == kEtherRtag) {
+    if (b.size() < at + 8) return h;
+    h.rtag = true;
+    at += 6;
+    type = uint16_t(b[at] << 8 | b[at + 1]);
+  }
+  h.ethertype = type;
+  h.ok = true;
+  return h;
+}
+
+bool Fate::same_outcome(const Fate &o) const {
+  if (indeterminate || o.indeterminate) return false;
+  if (drop != o.drop || sched != o.sched || mask != o.mask) return false;
+  for (int p = 0; p < kPorts; p++) {
+    const PortExpect &a = port[p], &b = o.port[p];
+    if (a.wire != b.wire || a.drop != b.drop) return false;
+    if (a.wire == Wire::kCut && a.cut_bytes != b.cut_bytes) return false;
+  }
+  return true;
+}
+
+// ADMISSION AND GUARD BAND
+unsigned frame_cells(unsigned length) {
+  unsigned bytes = length > 4 ? length - 4 : 1;
+  return std::max(1u, (bytes + kCellBytes - 1) / kCellBytes);
+}
+
+unsigned wire_ticks(unsigned length, bool rtag) {
+  return std::max(length, kMinFrame) + (rtag ? 6 : 0) + kWireOverhead;
+}
+
+// "Over its cap" is read as more cells than the cap; a queue exactly at its cap may go either way.
+Admit admission(const Occupancy &occ, unsigned cap, unsigned reserve, int *reason) {
+  if (occ.queue_lo > cap) {
+    if (reason) *reason = kDropQueueCap;
+    return Admit::kDrop;
+  }
+  if (occ.free_hi <= reserve) {
+    if (reason) *reason = kDropReserve;
+    return Admit::kDrop;
+  }
+  if (occ.queue_hi < cap && occ.free_lo > reserve) {
+    if (reason) *reason = kDropNone;
+    return Admit::kAdmit;
+  }
+  if (reason) *reason = occ.queue_hi >= cap ? kDropQueueCap : kDropReserve;
+  return Admit::kEither;
+}
+
+bool guard_admits(uint64_t start, unsigned bytes_no_fcs, bool rtag, uint64_t close) {
+  return start + std::max(bytes_no_fcs, 60u) + 4 + kWireOverhead + kGuardGapTicks + (rtag ? 6 : 0) + kCoreErrTicks <=
+         close;
+}
+
+// MODEL
+Model::Model() {
+  for (auto &pc : port) pc = PortConfig{};
+  sched.push_back({0, false, true, 0, 0, 0});
+  gates_sched = sched;
+}
+
+void Model::reg_write(uint32_t addr, uint32_t data) {
+  unsigned block = (addr >> 16) & 0xFF;
+  unsigned p = (addr >> 12) & 0xF;
+  unsigned unit = (addr >> 8) & 0xF;
+  unsigned reg = addr & 0xFF;
+  unsigned offset = addr & 0xFFF;
+
+  switch (block) {
+    case 0x00:
+      if ((addr & 0xFFFF) == 0x0008) ct_delay = data & 0xFFFF;
+      break;
+
+    case 0x01:
+      if (p >= kPorts) break;
+      if (unit == 0 && reg == 0x00) {
+        port[p].rx_enable = data & 1;
+        port[p].trap_ptp = data & 2;
+      } else if (unit == 0 && reg == 0x01) {
+        port[p].default_mask = data & 0x1FF;
+      } else if (unit == 0 && reg == 0x02) {
+        port[p].default_vid = data & 0xFFF;
+      } else if (unit == 2 && reg == 0x00) {
+        port[p].reserve = data;
+      } else if (unit == 2 && reg == 0x01) {
+        port[p].cap = data;
+      }
+      break;
+
+    case 0x02: {
+      if (p >= kPorts || (addr & 0xF000) != (p << 12)) break;
+      unsigned entry = offset / 8, field = offset % 8;
+      if (entry >= kStreams) break;
+      StreamEntry &s = port[p].streams[entry];
+      switch (field) {
+        case 0:
+          s.valid = data >> 31;
+          s.pcp = (data >> 12) & 7;
+          s.vid = data & 0xFFF;
+          break;
+        case 1:
+          s.mask = data & 0x1FF;
+          s.tclass = (data >> 12) & 3;
+          s.cb_role = (data >> 16) & 3;
+          s.trap = (data >> 20) & 1;
+          break;
+        case 2:
+          if (!swap_pending) s.win_open[shadow] = data;
+          break;
+        case 3:
+          if (!swap_pending) s.win_close[shadow] = data;
+          break;
+        case 4: s.bag = data & 0xFFFFFF; break;
+        case 5: s.max_len = data & 0x7FF; break;
+      }
+      break;
+    }
+
+    case 0x03: {
+      if (p >= kPorts || swap_pending) break;
+      unsigned entry = offset / 2;
+      if (entry >= kEntries) break;
+      if (offset % 2 == 0)
+        table[shadow][p][entry].interval = data & 0x0FFFFFFF;
+      else
+        table[shadow][p][entry].gates = data & 0xFF;
+      break;
+    }
+
+    case 0x04:
+      switch (addr & 0xFFFF) {
+        case 0x11: base_ns = (base_ns & ~0xFFFFFFFFull) | data; break;
+        case 0x12: base_ns = (base_ns & 0xFFFFFFFFull) | (uint64_t(data) << 32); break;
+        case 0x13: if (!swap_pending) cycle_time[shadow] = data; break;
+        case 0x15: swap_ns = (swap_ns & ~0xFFFFFFFFull) | data; break;
+        case 0x16: swap_ns = (swap_ns & 0xFFFFFFFFull) | (uint64_t(data) << 32); break;
+      }
+      break;
+  }
+}
+
+static void push_segment(std::vector<SchedSegment> &list, const SchedSegment &s) {
+  while (!list.empty() && list.back().from_tick >= s.from_tick) list.pop_back();
+  list.push_back(s);
+}
+
+void Model::sched_enable(uint64_t tick_lo, uint64_t tick_hi) {
+  int bank = shadow;
+  SchedSegment unsure = {tick_lo, false, false, bank, base_ns, cycle_time[bank]};
+  for (auto *list : {&sched, &gates_sched}) {
+    push_segment(*list, unsure);
+    push_segment(*list, {tick_hi + 1, true, true, bank, base_ns, cycle_time[bank]});
+  }
+  shadow = 1 - bank;
+  sched_enabled = true;
+}
+
+void Model::sched_disable(uint64_t tick_lo, uint64_t tick_hi) {
+  const SchedSegment *now = sched_at(tick_lo);
+  int bank = now ? now->bank : 0;
+  for (auto *list : {&sched, &gates_sched}) {
+    push_segment(*list, {tick_lo, false, false, bank, 0, 0});
+    push_segment(*list, {tick_hi + 1, false, true, bank, 0, 0});
+  }
+  sched_enabled = false;
+}
+
+std::optional<uint64_t> Model::request_swap(uint64_t at_ns, uint64_t tick_lo, uint64_t tick_hi) {
+  const SchedSegment *seg = sched_at(tick_hi);
+  if (!seg || !seg->on || !seg->known || seg->cycle_time == 0) return std::nullopt;
+  auto ptp_lo = time_.ptp_ns(tick_lo);
+  auto ptp_hi = time_.ptp_ns(tick_hi);
+  if (!ptp_lo || !ptp_hi) return std::nullopt;
+
+  auto cycle_start_at_or_after = [&](uint64_t ns) {
+    if (ns <= seg->origin_ns) return seg->origin_ns;
+    uint64_t m = (ns - seg->origin_ns + seg->cycle_time - 1) / seg->cycle_time;
+    return seg->origin_ns + m * seg->cycle_time;
+  };
+  uint64_t early = cycle_start_at_or_after(std::max(at_ns, *ptp_lo + kSwapLeadNs));
+  uint64_t late = cycle_start_at_or_after(std::max(at_ns, *ptp_hi + kSwapLeadNs));
+  if (early != late) return std::nullopt;
+
+  auto tick = time_.first_tick_at(early, tick_hi);
+  if (!tick) return std::nullopt;
+  int bank = shadow;
+  push_segment(sched, {*tick, true, true, bank, early, cycle_time[bank]});
+  // the gates keep the old table, on the new cycle start, for CT_DELAY ticks
+  const SchedSegment *old = gate_sched_at(*tick);
+  SchedSegment held = *old;
+  held.from_tick = *tick;
+  held.origin_ns = early;
+  push_segment(gates_sched, held);
+  push_segment(gates_sched, {*tick + ct_delay, true, true, bank, early, cycle_time[bank]});
+  shadow = 1 - bank;
+  swap_pending = true;
+  swap_tick = *tick;
+  return tick;
+}
+
+const SchedSegment *Model::sched_at(uint64_t tick) const {
+  const SchedSegment *found = nullptr;
+  for (const auto &s : sched) {
+    if (s.from_tick > tick) break;
+    found = &s;
+  }
+  return found;
+}
+
+const SchedSegment *Model::gate_sched_at(uint64_t tick) const {
+  const SchedSegment *found = nullptr;
+  for (const auto &s : gates_sched) {
+    if (s.from_tick > tick) break;
+    found = &s;
+  }
+  return found;
+}
+
+std::optional<uint64_t> Model::phase_in(const SchedSegment *s, uint64_t tick) const {
+  if (!s || !s->known || !s->on || s->cycle_time == 0) return std::nullopt;
+  auto ptp = time_.ptp_ns(tick);
+  if (!ptp || *ptp < s->origin_ns) return std::nullopt;
+  return (*ptp - s->origin_ns) % s->cycle_time;
+}
+
+int Model::bank_in_force(uint64_t tick) const {
+  const SchedSegment *s = sched_at(tick);
+  return s ? s->bank : 0;
+}
+
+std::optional<uint64_t> Model::phase(uint64_t tick) const { return phase_in(sched_at(tick), tick); }
+
+std::optional<std::pair<GateRun, uint64_t>> Model::run_at(int p, uint64_t tick, const SchedSegment **segment) const {
+  const SchedSegment *s = gate_sched_at(tick);
+  *segment = s;
+  if (!s || !s->known) return std::nullopt;
+  if (!s->on) return std::make_pair(GateRun{0, 0, 0xFF}, uint64_t(0));
+  auto ph = phase_in(s, tick);
+  if (!ph) return std::nullopt;
+  uint64_t cycle_start = *time_.ptp_ns(tick) - *ph;
+  auto runs = effective_table(table[s->bank][p], s->cycle_time);
+  for (const auto &r : runs)
+    if (*ph >= r.start && *ph < r.end) return std::make_pair(r, cycle_start);
+  return std::nullopt;
+}
+
+// A class whose gate is the same in every entry does not depend on the phase.
+static std::optional<bool> uniform_gate(const std::vector<GateRun> &runs, unsigned tclass) {
+  bool first = (runs[0].gates >> tclass) & 1;
+  for (const auto &r : runs)
+    if (bool((r.gates >> tclass) & 1) != first) return std::nullopt;
+  return first;
+}
+
+std::optional<bool> Model::gate(int p, unsigned tclass, uint64_t tick) const {
+  const SchedSegment *s;
+  auto r = run_at(p, tick, &s);
+  if (!r) {
+    if (!s || !s->known || !s->on || s->cycle_time == 0) return std::nullopt;
+    return uniform_gate(effective_table(table[s->bank][p], s->cycle_time), tclass);
+  }
+  return bool((r->first.gates >> tclass) & 1);
+}
+
+std::optional<uint64_t> Model::gate_change(int p, unsigned tclass, uint64_t tick, uint64_t horizon) const {
+  auto first = gate(p, tclass, tick);
+  if (!first) return std::nullopt;
+  uint64_t t = tick;
+  for (int guard = 0; guard < 100000; guard++) {
+    const SchedSegment *s = gate_sched_at(t);
+    if (!s || !s->known) return std::nullopt;
+    uint64_t next = kNever;
+    for (const auto &x : gates_sched)
+      if (x.from_tick > t) {
+        next = x.from_tick;
+        break;
+      }
+    // a gate that is the same in every entry holds to the next schedule change, whatever the time
+    bool constant = !s->on || s->cycle_time == 0 ||
+                    uniform_gate(effective_table(table[s->bank][p], s->cycle_time), tclass).has_value();
+    if (!constant) {
+      const SchedSegment *unused;
+      auto r = run_at(p, t, &unused);
+      if (!r) return std::nullopt;
+      auto end = time_.first_tick_at(r->second + r->first.end, t);
+      if (!end) return std::nullopt;
+      next = std::min(next, *end);
+    }
+    if (next == kNever || next > horizon) return kNever;
+    t = next;
+    auto g = gate(p, tclass, t);
+    if (!g) return std::nullopt;
+    if (*g != *first) return t;
+  }
+  return std::nullopt;
+}
+
+std::optional<uint64_t> Model::lookahead_close(int p, unsigned tclass, uint64_t tick) const {
+  const SchedSegment *s = gate_sched_at(tick);
+  if (!s || !s->known) return std::nullopt;
+  if (!s->on) return kNever;
+  auto ph = phase_in(s, tick);
+  if (!ph) return std::nullopt;
+  uint64_t cycle_start = *time_.ptp_ns(tick) - *ph;
+
+  auto runs = effective_table(table[s->bank][p], s->cycle_time);
+  size_t i = 0;
+  while (i < runs.size() && !(*ph >= runs[i].start && *ph < runs[i].end)) i++;
+  if (i == runs.size()) return std::nullopt;
+  if (!((runs[i].gates >> tclass) & 1)) return tick;
+
+  uint64_t close_ns = 0;
+  for (int seen = 0; seen < 4; seen++) {
+    if ((runs[i].gates >> tclass) & 1) {
+      close_ns = cycle_start + runs[i].end;
+    } else {
+      close_ns = cycle_start + runs[i].start;
+      break;
+    }
+    if (++i == runs.size()) {
+      // the table in force after the cycle start
+      cycle_start += s->cycle_time;
+      auto t_next = time_.first_tick_at(cycle_start, tick);
+      if (!t_next) return std::nullopt;
+      const SchedSegment *n = gate_sched_at(*t_next);
+      if (!n || !n->known || !n->on) break;
+      s = n;
+      runs = effective_table(table[s->bank][p], s->cycle_time);
+      i = 0;
+    }
+  }
+  return time_.first_tick_at(close_ns, tick);
+}
+
+PortExpect Model::sched_transmit(int p, uint64_t release, uint64_t deadline, unsigned length, bool stomp) const {
+  PortExpect e;
+  e.sfd_tick = release;
+  auto g = gate(p, kClassSched, release);
+  if (!g) {
+    e.drop = -1;
+    return e;
+  }
+  if (!*g) {
+    e.drop = kDropGateClosed;
+    return e;
+  }
+  uint64_t last = release + length;
+  uint64_t cut = deadline;
+  auto change = gate_change(p, kClassSched, release, last);
+  if (!change) {
+    e.drop = -1;
+    return e;
+  }
+  cut = std::min(cut, *change);
+  if (cut <= last) {
+    e.wire = Wire::kCut;
+    e.cut_bytes = unsigned(cut > release ? cut - release - 1 : 0);
+    e.end_tick = cut - 1;
+  } else {
+    e.wire = stomp ? Wire::kStomped : Wire::kWhole;
+    e.end_tick = release + std::max(length, kMinFrame);
+  }
+  return e;
+}
+
+Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
+  Fate f;
+  f.offset = offset;
+  f.recorded_tick = a.sfd_tick + uint64_t(int64_t(offset));
+  const PortConfig &pc = port[a.port];
+  const unsigned n = unsigned(a.bytes.size());
+
+  // RECEIVE STATUS
+  bool fcs_bad = true;
+  if (n >= 4) {
+    uint32_t crc = crc32(a.bytes.data(), n - 4);
+    uint32_t fcs = uint32_t(a.bytes[n - 4]) | uint32_t(a.bytes[n - 3]) << 8 | uint32_t(a.bytes[n - 2]) << 16 |
+                   uint32_t(a.bytes[n - 1]) << 24;
+    fcs_bad = crc != fcs;
+  }
+  unsigned limit = (a.port == 0 || a.port == 4) ? kMaxFrameRtag : kMaxFrame;
+  bool runt = n < kMinFrame;
+  bool oversize = n > limit;
+  f.status_bad = fcs_bad || runt || oversize || a.rx_er || a.truncated;
+
+  if (!pc.rx_enable) {
+    f.drop = kDropDisabled;
+    return f;
+  }
+
+  // LOOKUP
+  Header h = parse_header(a.bytes);
+  unsigned vid = h.tagged ? h.vid : pc.default_vid;
+  unsigned pcp = h.tagged ? h.pcp : 0;
+  for (int i = 0; i < kStreams; i++) {
+    const StreamEntry &s = pc.streams[i];
+    if (s.valid && s.vid == vid && s.pcp == pcp) {
+      f.hit = true;
+      f.stream = i;
+      break;
+    }
+  }
+  const StreamEntry *s = f.hit ? &pc.streams[f.stream] : nullptr;
+  f.tclass = s ? s->tclass : 0;
+  f.mask = s ? s->mask : pc.default_mask;
+  f.trap = (h.ok && h.ethertype == kEtherPtp && pc.trap_ptp) || (s && s->trap);
+  f.out_drop = s && n > s->max_len;
+
+  if ((f.mask & 0x1FF) == 0) {
+    f.drop = kDropNoRoute;
+    return f;
+  }
+
+  // SCHEDULED
+  if (f.tclass == kClassSched) {
+    f.sched = true;
+    const SchedSegment *seg = sched_at(f.recorded_tick);
+    if (!seg || !seg->known) {
+      f.indeterminate = true;
+      f.why = "schedule changing at the SFD";
+      return f;
+    }
+    if (!seg->on) {
+      f.drop = kDropNoSched;
+      return f;
+    }
+    auto ph = phase(f.recorded_tick);
+    if (!ph) {
+      f.indeterminate = true;
+      f.why = "PTP time unknown at the SFD";
+      return f;
+    }
+    f.phase = *ph;
+    uint32_t open = s->win_open[seg->bank], close = s->win_close[seg->bank];
+    if (!(open <= *ph && *ph < close)) {
+      f.drop = kDropWindow;
+      return f;
+    }
+    f.release = f.recorded_tick + ct_delay;
+    f.deadline = f.release + (close - *ph) / kTickNs;
+    bool stomp = f.status_bad || f.out_drop || a.ecc == 2;
+    for (int p = 0; p < kPorts; p++) {
+      if (!((f.mask >> p) & 1)) continue;
+      f.port[p] = sched_transmit(p, f.release, f.deadline, n, stomp);
+      if (f.port[p].drop < 0) {
+        f.indeterminate = true;
+        f.why = "PTP time unknown at the release";
+      }
+    }
+    return f;
+  }
+
+  // RATE CONSTRAINED
+  if (s && (f.tclass == 1 || f.tclass == 2) && rate.any && f.recorded_tick - rate.last_tick < s->bag) {
+    f.drop = kDropRate;
+    return f;
+  }
+
+  // STORE AND FORWARD
+  if (f.status_bad) {
+    f.drop = kDropRxStatus;
+    return f;
+  }
+  if (f.out_drop) {
+    f.drop = kDropLength;
+    return f;
+  }
+  for (int p = 0; p < kPorts; p++)
+    if ((f.mask >> p) & 1) f.port[p].wire = a.ecc == 2 ? Wire::kStomped : Wire::kWhole;
+  return f;
+}
+
+}  // namespace marsala

@@ -1,0 +1,272 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <optional>
+#include <string>
+#include <vector>
+
+namespace marsala {
+
+// SIZES AND LIMITS
+constexpr int kPorts = 8;
+constexpr int kHost = 8;
+constexpr int kStreams = 64;
+constexpr int kEntries = 256;
+constexpr int kClassSched = 3;
+constexpr int kTickNs = 8;
+constexpr uint32_t kCtDelayReset = 125;
+constexpr int kG2WTicks = 48;
+constexpr int kCoreErrTicks = 4;
+constexpr int kWireOverhead = 20;
+constexpr int kGuardGapTicks = 8;            // keeps the gap whole before a scheduled preamble at the close
+constexpr uint64_t kCommitHorizonTicks = 3200;
+constexpr int kIfgBytes = 12;
+constexpr int kPreambleBytes = 7;
+constexpr unsigned kMinFrame = 64;
+constexpr unsigned kMaxFrame = 1522;
+constexpr unsigned kMaxFrameRtag = 1528;
+constexpr unsigned kCells = 384;
+constexpr unsigned kCellBytes = 64;
+constexpr uint32_t kMinInterval = 64;
+constexpr uint64_t kSwapLeadNs = 32000;
+constexpr uint16_t kEtherVlan = 0x8100;
+constexpr uint16_t kEtherRtag = 0xF1C1;
+constexpr uint16_t kEtherPtp = 0x88F7;
+constexpr uint64_t kNever = UINT64_MAX;
+
+// Classifier reasons as in tsn_pkg, then the fates decided later.
+enum Drop : int {
+  kDropNone = 0,
+  kDropWindow = 1,
+  kDropRate = 2,
+  kDropLength = 3,
+  kDropNoRoute = 4,
+  kDropNoTs = 5,
+  kDropDisabled = 6,
+  kDropRx = 7,
+  kDropNoSched = 8,
+  kDropRxStatus = 16,   // store and forward, bad status at the end
+  kDropQueueCap = 17,
+  kDropReserve = 18,
+  kDropGateClosed = 19, // scheduled, class 3 gate closed at the release
+  kDropLate = 20,       // scheduled, release already passed
+};
+
+const char *drop_name(int drop);
+
+uint32_t crc32(const uint8_t *data, size_t length);
+
+// CONFIGURATION
+struct StreamEntry {
+  bool valid = false;
+  unsigned pcp = 0;
+  unsigned vid = 0;
+  unsigned mask = 0;
+  unsigned tclass = 0;
+  unsigned cb_role = 0;
+  bool trap = false;
+  uint32_t win_open[2] = {0, 0};    // physical banks
+  uint32_t win_close[2] = {0, 0};
+  uint32_t bag = 0;                 // ticks
+  unsigned max_len = 0;             // with FCS
+};
+
+struct GateEntry {
+  uint32_t interval = 0;            // ns, 0 ends the list
+  uint8_t gates = 0;                // bit c = class c
+};
+
+struct PortConfig {
+  bool rx_enable = true;
+  bool trap_ptp = true;
+  unsigned default_mask = 0;
+  unsigned default_vid = 1;
+  unsigned reserve = 52;
+  unsigned cap = 96;
+  std::array<StreamEntry, kStreams> streams{};
+};
+
+// One run of a gate table, flattened over the cycle with the specification's rules applied.
+struct GateRun {
+  uint32_t start;                   // ns after the cycle start
+  uint32_t end;
+  uint8_t gates;
+};
+
+// Effective entries of one port's table for one cycle time.
+std::vector<GateRun> effective_table(const std::array<GateEntry, kEntries> &table, uint32_t cycle_time);
+
+// TIME
+// PTP time as a function of the free-running tick count, piecewise.
+class TimeLine {
+ public:
+  struct Anchor {
+    uint64_t tick = 0;
+    uint64_t ns = 0;
+    uint32_t frac = 0;
+    uint32_t incr_ns = 8;
+    uint32_t incr_frac = 0;
+  };
+
+  void anchor(uint64_t from_tick, const Anchor &a);
+  void unknown(uint64_t from_tick);
+  void clear() { segments_.clear(); }
+
+  std::optional<uint64_t> ptp_ns(uint64_t tick) const;
+  // First tick at or after from_tick whose PTP time is at or after ns, inside one known segment.
+  std::optional<uint64_t> first_tick_at(uint64_t ns, uint64_t from_tick) const;
+
+ private:
+  struct Segment {
+    uint64_t from_tick;
+    bool known;
+    Anchor a;
+  };
+  const Segment *find(uint64_t tick) const;
+  std::vector<Segment> segments_;
+};
+
+// Cycle lattice in force from a tick on: phase = (ptp - origin) mod cycle_time.
+struct SchedSegment {
+  uint64_t from_tick;
+  bool on;
+  bool known;                       // false inside an uncertain change
+  int bank;
+  uint64_t origin_ns;
+  uint32_t cycle_time;
+};
+
+// FRAMES
+struct Arrival {
+  uint32_t id = 0;
+  int port = 0;
+  std::vector<uint8_t> bytes;       // after the SFD, FCS included, as sent
+  uint64_t sfd_tick = 0;            // tick in force when the SFD was at the receive pins
+  int64_t sfd_fs = 0;
+  bool rx_er = false;
+  bool truncated = false;           // the sender stopped inside the frame
+  int ecc = 0;                      // 1 or 2 bits injected into one of its buffer words
+};
+
+struct Header {
+  bool ok = false;
+  bool tagged = false;
+  unsigned pcp = 0;
+  unsigned vid = 0;
+  bool rtag = false;
+  uint16_t ethertype = 0;
+};
+
+Header parse_header(const std::vector<uint8_t> &bytes);
+
+enum class Wire { kNone, kWhole, kStomped, kCut };
+
+struct PortExpect {
+  Wire wire = Wire::kNone;
+  int drop = kDropNone;             // transmit-side drop on this port
+  unsigned cut_bytes = 0;           // kCut: bytes of data and fresh FCS sent before the stomp
+  uint64_t sfd_tick = 0;            // scheduled: the release
+  uint64_t end_tick = 0;            // scheduled: tick of the last byte before any stomp
+};
+
+struct Fate {
+  int offset = 0;                   // recorded tick minus the tick at the pins
+  uint64_t recorded_tick = 0;
+  bool indeterminate = false;
+  std::string why;
+  bool hit = false;
+  int stream = -1;
+  unsigned tclass = 0;
+  unsigned mask = 0;
+  bool sched = false;
+  bool trap = false;
+  int drop = kDropNone;             // classifier drop, or store-and-forward drop at the end
+  bool out_drop = false;            // over the stream's maximum length
+  bool status_bad = false;          // FCS, runt, oversize, RX_ER, truncated
+  uint64_t phase = 0;
+  uint64_t release = 0;
+  uint64_t deadline = 0;
+  std::array<PortExpect, kPorts> port{};
+
+  bool same_outcome(const Fate &other) const;
+};
+
+struct RateState {
+  bool any = false;
+  uint64_t last_tick = 0;
+};
+
+// ADMISSION
+enum class Admit { kAdmit, kDrop, kEither };
+
+struct Occupancy {
+  unsigned queue_lo = 0, queue_hi = 0;     // cells of the virtual output queue
+  unsigned free_lo = kCells, free_hi = kCells;
+};
+
+Admit admission(const Occupancy &occ, unsigned cap, unsigned reserve, int *reason);
+
+unsigned frame_cells(unsigned length_with_fcs);
+unsigned wire_ticks(unsigned length_with_fcs, bool rtag);
+
+// Guard-band test of the fabric, all terms in ticks.
+bool guard_admits(uint64_t start, unsigned bytes_no_fcs, bool rtag, uint64_t close);
+
+// MODEL
+class Model {
+ public:
+  Model();
+
+  // Configuration by register writes, as the host sends them.
+  void reg_write(uint32_t addr, uint32_t data);
+
+  // Schedule events, each with the ticks that bound the moment it took effect.
+  void sched_enable(uint64_t tick_lo, uint64_t tick_hi);
+  void sched_disable(uint64_t tick_lo, uint64_t tick_hi);
+  // Returns the tick of the cycle start at which the banks swap.
+  std::optional<uint64_t> request_swap(uint64_t swap_ns, uint64_t tick_lo, uint64_t tick_hi);
+
+  TimeLine &time() { return time_; }
+  const TimeLine &time() const { return time_; }
+
+  int bank_in_force(uint64_t tick) const;
+  const SchedSegment *sched_at(uint64_t tick) const;        // windows
+  const SchedSegment *gate_sched_at(uint64_t tick) const;   // gate engines
+  std::optional<uint64_t> phase(uint64_t tick) const;
+
+  // Gate state of a class on an egress port at a tick; nullopt if time or schedule is unknown.
+  std::optional<bool> gate(int port, unsigned tclass, uint64_t tick) const;
+  // First tick at or after tick at which the gate state differs, kNever if it stays.
+  std::optional<uint64_t> gate_change(int port, unsigned tclass, uint64_t tick, uint64_t horizon) const;
+  // End of the open run as the look-ahead reports it (current entry and the next three).
+  std::optional<uint64_t> lookahead_close(int port, unsigned tclass, uint64_t tick) const;
+
+  // Fate of one frame for a recorded tick offset; rate state is read, not written.
+  Fate decide(const Arrival &arrival, int offset, const RateState &rate) const;
+  // Scheduled transmit on one port, from release and deadline.
+  PortExpect sched_transmit(int port, uint64_t release, uint64_t deadline, unsigned length, bool stomp) const;
+
+  uint32_t ct_delay = kCtDelayReset;
+  std::array<PortConfig, kPorts> port{};
+  std::array<std::array<std::array<GateEntry, kEntries>, kPorts>, 2> table{};
+  uint32_t cycle_time[2] = {0, 0};
+  uint64_t base_ns = 0;
+  uint64_t swap_ns = 0;
+  int shadow = 1;                   // bank the host writes
+  bool sched_enabled = false;
+  bool swap_pending = false;
+  uint64_t swap_tick = 0;
+  int ts_offset_lo = 0;             // recorded tick minus tick at the pins
+  int ts_offset_hi = 1;
+
+  std::vector<SchedSegment> sched;
+  std::vector<SchedSegment> gates_sched;  // the gate engines change bank CT_DELAY ticks after the windows
+
+ private:
+  std::optional<std::pair<GateRun, uint64_t>> run_at(int port, uint64_t tick, const SchedSegment **segment) const;
+  std::optional<uint64_t> phase_in(const SchedSegment *s, uint64_t tick) const;
+  TimeLine time_;
+};
+
+}  // namespace marsala

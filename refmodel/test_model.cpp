@@ -1,0 +1,573 @@
+#include <cstdio>
+#include <cstring>
+#include <string>
+
+#include "frame.hpp"
+#include "model.hpp"
+
+using namespace marsala;
+
+static int passed = 0;
+static int failed = 0;
+
+static void check(bool ok, const char *name) {
+  if (ok) {
+    passed++;
+  } else {
+    failed++;
+    std::printf("FAIL %s\n", name);
+  }
+}
+
+// COMMON SETUP
+// PTP time 1 s at tick 0, 8 ns a tick, schedule from base 1 s with a 100 us cycle,
+// so the phase of tick t is 8 t mod 100000.
+constexpr uint64_t kBase = 1000000000ull;
+constexpr uint32_t kCycle = 100000;
+constexpr uint32_t kOpen = 10000;
+constexpr uint32_t kClose = 20000;
+
+static uint32_t stream_addr(int port, int entry, int field) { return 0x020000u | port << 12 | (entry * 8 + field); }
+static uint32_t cycle_addr(int port, int entry, int half) { return 0x030000u | port << 12 | (entry * 2 + half); }
+
+static void add_stream(Model &m, int port, int entry, unsigned vid, unsigned pcp, unsigned tclass, unsigned mask,
+                       uint32_t open, uint32_t close, uint32_t bag = 0, unsigned max_len = 1522) {
+  m.reg_write(stream_addr(port, entry, 0), 0x80000000u | pcp << 12 | vid);
+  m.reg_write(stream_addr(port, entry, 1), tclass << 12 | mask);
+  m.reg_write(stream_addr(port, entry, 2), open);
+  m.reg_write(stream_addr(port, entry, 3), close);
+  m.reg_write(stream_addr(port, entry, 4), bag);
+  m.reg_write(stream_addr(port, entry, 5), max_len);
+}
+
+static Model setup() {
+  Model m;
+  m.time().anchor(0, {0, kBase, 0, 8, 0});
+  m.reg_write(0x040011, uint32_t(kBase));
+  m.reg_write(0x040012, uint32_t(kBase >> 32));
+  m.reg_write(0x040013, kCycle);
+  for (int p = 0; p < kPorts; p++) {
+    m.reg_write(cycle_addr(p, 0, 0), kCycle);
+    m.reg_write(cycle_addr(p, 0, 1), 0xFF);
+  }
+  add_stream(m, 1, 0, 100, 5, 3, 1u << 2, kOpen, kClose);
+  m.sched_enable(0, 0);
+  return m;
+}
+
+static Arrival frame_at(int port, uint64_t tick, unsigned length, unsigned vid = 100, unsigned pcp = 5) {
+  FrameSpec s;
+  s.id = uint32_t(tick);
+  s.length = length;
+  s.vid = vid;
+  s.pcp = pcp;
+  Arrival a;
+  a.port = port;
+  a.sfd_tick = tick;
+  a.bytes = build_frame(s);
+  return a;
+}
+
+// TESTS
+static void test_crc_and_frames() {
+  const char *text = "123456789";
+  check(crc32(reinterpret_cast<const uint8_t *>(text), 9) == 0xCBF43926u, "crc32 check value");
+  FrameSpec s;
+  s.id = 0x12345678;
+  s.length = 100;
+  auto b = build_frame(s);
+  check(b.size() == 100, "frame length");
+  check(fcs_good(b, b.size()), "frame FCS good");
+  check(!fcs_stomped(b, b.size()), "good FCS is not stomped");
+  check(frame_id(b).value_or(0) == 0x12345678u, "frame id read back");
+  s.bad_fcs = true;
+  auto bad = build_frame(s);
+  check(!fcs_good(bad, bad.size()), "bad FCS detected");
+  std::vector<uint8_t> stomped(b.begin(), b.end() - 4);
+  uint32_t crc = ~crc32(stomped.data(), stomped.size());
+  for (int i = 0; i < 4; i++) stomped.push_back(uint8_t(crc >> (8 * i)));
+  check(fcs_stomped(stomped, stomped.size()), "inverted FCS is stomped");
+  check(!fcs_good(stomped, stomped.size()), "inverted FCS is not good");
+  s.tagged = false;
+  auto untagged = build_frame(s);
+  check(frame_id(untagged).value_or(0) == 0x12345678u, "untagged frame id");
+  std::vector<uint8_t> short_prefix(b.begin(), b.begin() + 20);
+  check(!frame_id(short_prefix), "no id in a 20-byte prefix");
+}
+
+static void test_effective_table() {
+  std::array<GateEntry, kEntries> t{};
+  t[0] = {10, 0x01};
+  t[1] = {1000, 0x02};
+  t[2] = {0, 0x04};
+  t[3] = {500, 0x08};
+  auto runs = effective_table(t, 5000);
+  check(runs.size() == 2, "zero interval ends the list");
+  check(runs[0].end == 64, "short interval taken as 64 ns");
+  check(runs[1].start == 64 && runs[1].end == 5000, "last entry holds to the cycle end");
+
+  t[0] = {3000, 0x01};
+  t[1] = {3000, 0x02};
+  t[2] = {3000, 0x04};
+  runs = effective_table(t, 5000);
+  check(runs.size() == 2 && runs[1].end == 5000, "interval cut at the cycle end");
+
+  t[0] = {64, 0x01};
+  t[1] = {0, 0};
+  runs = effective_table(t, 5000);
+  check(runs.size() == 1 && runs[0].end == 5000, "minimum interval kept and held");
+
+  std::array<GateEntry, kEntries> full{};
+  for (auto &e : full) e = {100, 0x01};
+  runs = effective_table(full, 100000);
+  check(runs.size() == 256 && runs.back().end == 100000, "list ends after entry 255");
+
+  std::array<GateEntry, kEntries> empty{};
+  runs = effective_table(empty, 5000);
+  check(runs.size() == 1 && runs[0].gates == 0xFF, "empty list keeps gates open");
+}
+
+static void test_timeline() {
+  TimeLine t;
+  t.anchor(0, {100, 5000, 0, 8, 0});
+  check(t.ptp_ns(100).value_or(0) == 5000, "anchor tick");
+  check(t.ptp_ns(101).value_or(0) == 5008, "one tick later");
+  check(t.ptp_ns(50).value_or(0) == 4600, "before the anchor inside the segment");
+
+  t.anchor(1000, {1000, 20000, 0x80000000u, 8, 0x40000000u});  // 8.25 ns a tick, half a ns in hand
+  check(t.ptp_ns(1000).value_or(0) == 20000, "fraction anchor");
+  check(t.ptp_ns(1002).value_or(0) == 20017, "fraction accumulates");
+  check(t.ptp_ns(1004).value_or(0) == 20033, "fraction accumulates further");
+  check(t.first_tick_at(20017, 1000).value_or(0) == 1002, "inverse finds the first tick");
+  check(t.first_tick_at(20018, 1000).value_or(0) == 1003, "inverse rounds up");
+
+  t.unknown(2000);
+  check(!t.ptp_ns(2500), "unknown segment");
+  check(t.ptp_ns(1999).has_value(), "known up to the unknown segment");
+  check(!t.first_tick_at(1000000, 1990), "inverse stops at an unknown segment");
+}
+
+static void test_window() {
+  Model m = setup();
+  RateState none;
+  uint64_t open_tick = kOpen / 8, close_tick = kClose / 8;
+
+  Fate f = m.decide(frame_at(1, open_tick - 1, 100), 0, none);
+  check(f.drop == kDropWindow, "one tick before the open is dropped");
+  f = m.decide(frame_at(1, open_tick, 100), 0, none);
+  check(f.drop == kDropNone && f.sched, "at the open is accepted");
+  f = m.decide(frame_at(1, close_tick - 1, 100), 0, none);
+  check(f.drop == kDropNone, "one tick before the close is accepted");
+  f = m.decide(frame_at(1, close_tick, 100), 0, none);
+  check(f.drop == kDropWindow, "at the close is dropped");
+
+  // Next cycle, same phase
+  f = m.decide(frame_at(1, open_tick + kCycle / 8, 100), 0, none);
+  check(f.drop == kDropNone && f.phase == kOpen, "phase wraps at the cycle");
+}
+
+static void test_release_deadline() {
+  Model m = setup();
+  RateState none;
+  uint64_t tick = kOpen / 8 + 10;
+  Fate f = m.decide(frame_at(1, tick, 100), 0, none);
+  check(f.release == tick + kCtDelayReset, "release is ticks plus CT_DELAY");
+  check(f.deadline == f.release + (kClose - 8 * tick) / 8, "deadline from the window close");
+  Fate g = m.decide(frame_at(1, tick, 100), 1, none);
+  check(g.release == f.release + 1, "recorded tick offset moves the release");
+  check(f.same_outcome(g), "inside the window the offset changes nothing but times");
+  check(f.port[2].wire == Wire::kWhole && f.port[2].sfd_tick == f.release, "whole frame at the release");
+  check(f.port[1].wire == Wire::kNone && f.port[3].wire == Wire::kNone, "only the mask's ports");
+
+  m.reg_write(0x000008, 200);
+  f = m.decide(frame_at(1, tick, 100), 0, none);
+  check(f.release == tick + 200, "CT_DELAY register");
+}
+
+static void test_cut_at_close() {
+  Model m = setup();
+  RateState none;
+  uint64_t close_tick = kClose / 8;
+  unsigned n = 100;
+  // whole if 1 + n <= floor((close - phase) / 8)
+  uint64_t last_whole = close_tick - 1 - n;
+  Fate f = m.decide(frame_at(1, last_whole, n), 0, none);
+  check(f.port[2].wire == Wire::kWhole, "frame ending one tick before the close is whole");
+  f = m.decide(frame_at(1, last_whole + 1, n), 0, none);
+  check(f.port[2].wire == Wire::kCut, "frame still arriving at the close is cut");
+  check(f.port[2].cut_bytes == n - 1, "cut leaves the bytes before the deadline");
+  f = m.decide(frame_at(1, close_tick - 1, n), 0, none);
+  check(f.port[2].wire == Wire::kCut && f.port[2].cut_bytes == 0, "SFD in the last tick leaves no byte");
+  f = m.decide(frame_at(1, last_whole, n), 1, none);
+  check(f.port[2].wire == Wire::kCut, "recorded one tick late the same frame is cut");
+  check(!m.decide(frame_at(1, last_whole, n), 0, none).same_outcome(f), "close edge inside the band differs");
+}
+
+static void test_egress_gate() {
+  Model m = setup();
+  RateState none;
+  // Port 2 class 3 gate: open for the first 30 us of the cycle only
+  m.reg_write(0x040013, kCycle);
+  m.reg_write(cycle_addr(2, 0, 0), 30000);
+  m.reg_write(cycle_addr(2, 0, 1), 0x08);
+  m.reg_write(cycle_addr(2, 1, 0), 70000);
+  m.reg_write(cycle_addr(2, 1, 1), 0x07);
+  for (int p = 0; p < kPorts; p++)
+    if (p != 2) {
+      m.reg_write(cycle_addr(p, 0, 0), kCycle);
+      m.reg_write(cycle_addr(p, 0, 1), 0xFF);
+    }
+  m.reg_write(stream_addr(1, 0, 2), 0);
+  m.reg_write(stream_addr(1, 0, 3), kCycle);
+  m.sched_enable(100, 100);
+
+  uint64_t gate_close = 30000 / 8;
+  check(m.gate(2, 3, gate_close - 1).value_or(false), "gate open before its close");
+  check(!m.gate(2, 3, gate_close).value_or(true), "gate closed at its close");
+  check(m.gate(2, 0, gate_close).value_or(false), "other class open");
+  check(m.gate_change(2, 3, 200, 20000).value_or(0) == gate_close, "gate change found");
+
+  RateState none2;
+  uint64_t rel_open = gate_close - 1 - kCtDelayReset;
+  Fate f = m.decide(frame_at(1, rel_open, 64), 0, none2);
+  check(f.port[2].drop == kDropNone && f.port[2].wire == Wire::kCut, "released at the last open tick, cut at the close");
+  check(f.port[2].cut_bytes == 0, "cut at the gate close");
+  f = m.decide(frame_at(1, rel_open + 1, 64), 0, none2);
+  check(f.port[2].drop == kDropGateClosed, "gate closed at the release drops");
+
+  uint64_t fits = gate_close - 1 - 100 - kCtDelayReset;
+  f = m.decide(frame_at(1, fits, 100), 0, none2);
+  check(f.port[2].wire == Wire::kWhole, "ends one tick before the gate close");
+  f = m.decide(frame_at(1, fits + 1, 100), 0, none2);
+  check(f.port[2].wire == Wire::kCut && f.port[2].cut_bytes == 99, "last byte at the gate close is cut");
+}
+
+static void test_stomp_and_status() {
+  Model m = setup();
+  RateState none;
+  uint64_t tick = kOpen / 8 + 5;
+  Arrival a = frame_at(1, tick, 100);
+  a.bytes.back() ^= 1;
+  Fate f = m.decide(a, 0, none);
+  check(f.status_bad && f.port[2].wire == Wire::kStomped, "scheduled with bad FCS is stomped");
+  a = frame_at(1, tick, 100);
+  a.rx_er = true;
+  check(m.decide(a, 0, none).port[2].wire == Wire::kStomped, "scheduled with RX_ER is stomped");
+  a = frame_at(1, tick, 100);
+  a.ecc = 2;
+  check(m.decide(a, 0, none).port[2].wire == Wire::kStomped, "uncorrectable error stomps");
+  a.ecc = 1;
+  check(m.decide(a, 0, none).port[2].wire == Wire::kWhole, "corrected error keeps the frame");
+
+  m.reg_write(stream_addr(1, 0, 5), 99);
+  f = m.decide(frame_at(1, tick, 100), 0, none);
+  check(f.out_drop && f.port[2].wire == Wire::kStomped, "over the maximum length, scheduled, stomped");
+  m.reg_write(stream_addr(1, 0, 5), 100);
+  f = m.decide(frame_at(1, tick, 100), 0, none);
+  check(!f.out_drop && f.port[2].wire == Wire::kWhole, "at the maximum length is whole");
+
+  // store and forward
+  add_stream(m, 3, 0, 200, 0, 0, 1u << 5, 0, 0, 0, 200);
+  a = frame_at(3, tick, 100, 200, 0);
+  f = m.decide(a, 0, none);
+  check(f.drop == kDropNone && f.port[5].wire == Wire::kWhole, "store and forward whole");
+  a.bytes.back() ^= 1;
+  check(m.decide(a, 0, none).drop == kDropRxStatus, "store and forward with bad FCS dropped");
+  a = frame_at(3, tick, 201, 200, 0);
+  check(m.decide(a, 0, none).drop == kDropLength, "store and forward over maximum dropped");
+  a = frame_at(3, tick, 63, 200, 0);
+  check(m.decide(a, 0, none).drop == kDropRxStatus, "runt of 63 bytes dropped");
+  a = frame_at(3, tick, 64, 200, 0);
+  check(m.decide(a, 0, none).drop == kDropNone, "64 bytes is not a runt");
+}
+
+static void test_oversize() {
+  Model m = setup();
+  RateState none;
+  m.reg_write(0x010001, 1u << 6);
+  m.reg_write(0x011001, 1u << 6);
+  m.reg_write(0x014001, 1u << 6);
+  auto untagged = [](int port, unsigned length) {
+    FrameSpec s;
+    s.id = 1;
+    s.length = length;
+    s.tagged = false;
+    Arrival a;
+    a.port = port;
+    a.sfd_tick = 5000;
+    a.bytes = build_frame(s);
+    return a;
+  };
+  check(m.decide(untagged(1, 1522), 0, none).drop == kDropNone, "1522 bytes on port 1");
+  check(m.decide(untagged(1, 1523), 0, none).drop == kDropRxStatus, "1523 bytes oversize on port 1");
+  check(m.decide(untagged(0, 1528), 0, none).drop == kDropNone, "1528 bytes on port 0");
+  check(m.decide(untagged(0, 1529), 0, none).drop == kDropRxStatus, "1529 bytes oversize on port 0");
+  check(m.decide(untagged(4, 1528), 0, none).drop == kDropNone, "1528 bytes on port 4");
+}
+
+static void test_lookup() {
+  Model m = setup();
+  RateState none;
+  FrameSpec s;
+  s.id = 7;
+  s.length = 80;
+  s.tagged = false;
+  Arrival a;
+  a.port = 2;
+  a.sfd_tick = 3000;
+  a.bytes = build_frame(s);
+  check(m.decide(a, 0, none).drop == kDropNoRoute, "default mask 0 has no route");
+  m.reg_write(0x012001, 1u << 7);
+  Fate f = m.decide(a, 0, none);
+  check(f.drop == kDropNone && !f.hit && f.port[7].wire == Wire::kWhole, "default mask");
+
+  m.reg_write(0x012002, 300);
+  add_stream(m, 2, 5, 300, 0, 0, 1u << 4, 0, 0);
+  f = m.decide(a, 0, none);
+  check(f.hit && f.stream == 5 && f.port[4].wire == Wire::kWhole, "untagged uses the default VID and PCP 0");
+  add_stream(m, 2, 6, 300, 1, 0, 1u << 3, 0, 0);
+  s.tagged = true;
+  s.vid = 300;
+  s.pcp = 1;
+  a.bytes = build_frame(s);
+  f = m.decide(a, 0, none);
+  check(f.hit && f.stream == 6, "tagged frame uses its own PCP");
+  s.pcp = 2;
+  a.bytes = build_frame(s);
+  check(!m.decide(a, 0, none).hit, "PCP is part of the key");
+
+  m.reg_write(0x012000, 0x2);
+  check(m.decide(a, 0, none).drop == kDropDisabled, "receive disabled");
+
+  s.ethertype = kEtherPtp;
+  s.pcp = 0;
+  s.vid = 999;
+  m.reg_write(0x012000, 0x3);
+  a.bytes = build_frame(s);
+  check(m.decide(a, 0, none).trap, "gPTP frames trapped");
+}
+
+static void test_no_schedule() {
+  Model m;
+  m.time().anchor(0, {0, kBase, 0, 8, 0});
+  add_stream(m, 1, 0, 100, 5, 3, 1u << 2, kOpen, kClose);
+  RateState none;
+  check(m.decide(frame_at(1, 2000, 100), 0, none).drop == kDropNoSched, "no schedule running");
+  check(m.gate(2, 0, 2000).value_or(false), "gates open while no schedule runs");
+}
+
+static void test_rate() {
+  Model m = setup();
+  add_stream(m, 3, 1, 400, 2, 2, 1u << 6, 0, 0, 1000);
+  RateState last;
+  last.any = true;
+  last.last_tick = 5000;
+  check(m.decide(frame_at(3, 5999, 100, 400, 2), 0, last).drop == kDropRate, "BAG minus one tick dropped");
+  check(m.decide(frame_at(3, 6000, 100, 400, 2), 0, last).drop == kDropNone, "exactly the BAG accepted");
+  check(m.decide(frame_at(3, 5999, 100, 400, 2), 1, last).drop == kDropNone, "offset inside the band accepted");
+  RateState first;
+  check(m.decide(frame_at(3, 10, 100, 400, 2), 0, first).drop == kDropNone, "first frame of a stream accepted");
+}
+
+static void test_admission() {
+  int reason = 0;
+  Occupancy o;
+  o.queue_lo = o.queue_hi = 95;
+  o.free_lo = o.free_hi = 200;
+  check(admission(o, 96, 52, &reason) == Admit::kAdmit, "under the cap admitted");
+  o.queue_lo = o.queue_hi = 96;
+  check(admission(o, 96, 52, &reason) == Admit::kEither, "exactly at the cap either way");
+  o.queue_lo = o.queue_hi = 97;
+  check(admission(o, 96, 52, &reason) == Admit::kDrop && reason == kDropQueueCap, "over the cap dropped");
+  o.queue_lo = 90;
+  o.queue_hi = 100;
+  check(admission(o, 96, 52, &reason) == Admit::kEither, "occupancy band straddles the cap");
+  o.queue_lo = o.queue_hi = 10;
+  o.free_lo = o.free_hi = 52;
+  check(admission(o, 96, 52, &reason) == Admit::kDrop && reason == kDropReserve, "only the reserve left");
+  o.free_lo = o.free_hi = 53;
+  check(admission(o, 96, 52, &reason) == Admit::kAdmit, "one cell above the reserve");
+  o.free_lo = 50;
+  o.free_hi = 60;
+  check(admission(o, 96, 52, &reason) == Admit::kEither, "free band straddles the reserve");
+
+  check(frame_cells(68) == 1 && frame_cells(69) == 2, "cells count bytes without FCS");
+  check(frame_cells(1518) == 24 && frame_cells(1528) == 24, "maximum frames take 24 cells");
+  check(wire_ticks(64, false) == 84 && wire_ticks(40, false) == 84, "minimum frame on the wire");
+  check(wire_ticks(1518, true) == 1544, "R-tag adds six bytes");
+}
+
+static void test_guard_band() {
+  // start + max(n, 60) + 4 + 20 + 8 + 6r + 4 <= close
+  check(guard_admits(1000, 100, false, 1136), "guard band at equality admits");
+  check(!guard_admits(1000, 100, false, 1135), "guard band one tick short refuses");
+  check(guard_admits(1000, 100, true, 1142), "R-tag at equality admits");
+  check(!guard_admits(1000, 100, true, 1141), "R-tag one tick short refuses");
+  check(guard_admits(1000, 40, false, 1096) && !guard_admits(1000, 40, false, 1095), "short frame counts as 60 bytes");
+}
+
+static void test_lookahead() {
+  Model m = setup();
+  // port 5: six entries of 1 us with class 0 open, then closed to the cycle end
+  for (int e = 0; e < 6; e++) {
+    m.reg_write(cycle_addr(5, e, 0), 1000);
+    m.reg_write(cycle_addr(5, e, 1), 0x01);
+  }
+  m.reg_write(cycle_addr(5, 6, 0), 94000);
+  m.reg_write(cycle_addr(5, 6, 1), 0x08);
+  m.reg_write(0x040013, kCycle);
+  for (int p = 0; p < kPorts; p++)
+    if (p != 5) {
+      m.reg_write(cycle_addr(p, 0, 0), kCycle);
+      m.reg_write(cycle_addr(p, 0, 1), 0xFF);
+    }
+  m.sched_enable(0, 0);
+  uint64_t cycle_ticks = kCycle / 8;
+  uint64_t t = cycle_ticks * 3 + 10;
+  check(m.lookahead_close(5, 0, t).value_or(0) == cycle_ticks * 3 + 4000 / 8, "run open past four entries closes at the fourth");
+  check(m.gate_change(5, 0, t, kNever).value_or(0) == cycle_ticks * 3 + 6000 / 8, "true run end after six entries");
+  t = cycle_ticks * 3 + 3000 / 8;
+  check(m.lookahead_close(5, 0, t).value_or(0) == cycle_ticks * 3 + 6000 / 8, "run seen whole from the fourth entry");
+  t = cycle_ticks * 3 + 7000 / 8;
+  check(m.lookahead_close(5, 0, t).value_or(0) == t, "closed gate gives no room");
+  // class 3 opens at 6 us and stays to the cycle end, then closes at the next cycle start
+  t = cycle_ticks * 3 + 7000 / 8;
+  check(m.lookahead_close(5, 3, t).value_or(0) == cycle_ticks * 4, "run ends at the next cycle start");
+}
+
+static void test_swap() {
+  Model m = setup();
+  RateState none;
+  // new window in the shadow bank
+  m.reg_write(stream_addr(1, 0, 2), 50000);
+  m.reg_write(stream_addr(1, 0, 3), 60000);
+  m.reg_write(0x040013, kCycle);
+  for (int p = 0; p < kPorts; p++) {
+    m.reg_write(cycle_addr(p, 0, 0), kCycle);
+    m.reg_write(cycle_addr(p, 0, 1), 0xFF);
+  }
+  uint64_t cycle_ticks = kCycle / 8;
+  // request reaches the cycle timer at 20 to 25 us into cycle 10, asked for cycle 10's start
+  uint64_t lo = cycle_ticks * 10 + 2500, hi = cycle_ticks * 10 + 3125;
+  auto at = m.request_swap(kBase + 10ull * kCycle, lo, hi);
+  check(at.value_or(0) == cycle_ticks * 11, "swap waits for the 32 us lead");
+  check(m.decide(frame_at(1, cycle_ticks * 11 - cycle_ticks + kOpen / 8, 100), 0, none).drop == kDropNone,
+        "old window before the swap");
+  check(m.decide(frame_at(1, cycle_ticks * 11 + kOpen / 8, 100), 0, none).drop == kDropWindow, "old window after the swap");
+  check(m.decide(frame_at(1, cycle_ticks * 11 + 50000 / 8, 100), 0, none).drop == kDropNone, "new window after the swap");
+
+  m.reg_write(stream_addr(1, 0, 2), 1);
+  check(m.port[1].streams[0].win_open[m.shadow] != 1, "shadow write dropped while the swap is pending");
+
+  // gates change bank CT_DELAY ticks after the windows
+  Model g = setup();
+  g.reg_write(0x040013, kCycle);
+  for (int p = 0; p < kPorts; p++) {
+    g.reg_write(cycle_addr(p, 0, 0), kCycle);
+    g.reg_write(cycle_addr(p, 0, 1), p == 2 ? 0x07 : 0xFF);
+  }
+  auto c = g.request_swap(kBase + 10ull * kCycle, lo, hi);
+  check(c.value_or(0) == cycle_ticks * 11, "swap tick");
+  check(g.gate(2, 3, *c + kCtDelayReset - 1).value_or(false), "old gate table up to CT_DELAY after the swap");
+  check(!g.gate(2, 3, *c + kCtDelayReset).value_or(true), "new gate table from CT_DELAY after the swap");
+  check(g.gate_change(2, 3, *c, kNever).value_or(0) == *c + kCtDelayReset, "gate change at the delayed bank switch");
+
+  Model n = setup();
+  uint64_t lo2 = cycle_ticks * 10 + 8000, hi2 = cycle_ticks * 10 + 8600;
+  check(!n.request_swap(kBase, lo2, hi2), "request straddling a cycle start is indeterminate");
+  check(n.request_swap(kBase + 20ull * kCycle, lo2, hi2).value_or(0) == cycle_ticks * 20, "requested time later than the lead");
+}
+
+static void test_register_decode() {
+  Model m;
+  m.reg_write(0x017201, 1);
+  check(m.port[7].cap == 1, "QUEUE_CAP of port 7");
+  m.reg_write(0x013200, 9);
+  check(m.port[3].reserve == 9, "SCHED_RESERVE of port 3");
+  m.reg_write(0x026000 + 63 * 8 + 1, 0x3000 | 0x1FF);
+  check(m.port[6].streams[63].tclass == 3 && m.port[6].streams[63].mask == 0x1FF, "ACTION of the last entry");
+  m.reg_write(0x034000 + 255 * 2, 0x0FFFFFFF);
+  m.reg_write(0x034000 + 255 * 2 + 1, 0x1FF);
+  check(m.table[m.shadow][4][255].interval == 0x0FFFFFFF && m.table[m.shadow][4][255].gates == 0xFF,
+        "cycle table entry 255 to the shadow bank");
+  check(m.table[1 - m.shadow][4][255].interval == 0, "bank in force untouched");
+  m.reg_write(0x000008, 0x12345);
+  check(m.ct_delay == 0x2345, "CT_DELAY is 16 bits");
+}
+
+static void test_band() {
+  Model m = setup();
+  RateState none;
+  uint64_t open_tick = kOpen / 8;
+  Fate early = m.decide(frame_at(1, open_tick - 1, 100), m.ts_offset_lo, none);
+  Fate late = m.decide(frame_at(1, open_tick - 1, 100), m.ts_offset_hi, none);
+  check(early.drop == kDropWindow && late.drop == kDropNone, "open edge inside the band");
+  check(!early.same_outcome(late), "band detected at the open");
+  early = m.decide(frame_at(1, open_tick - 2, 100), m.ts_offset_lo, none);
+  late = m.decide(frame_at(1, open_tick - 2, 100), m.ts_offset_hi, none);
+  check(early.same_outcome(late) && early.drop == kDropWindow, "two ticks before the open is outside the band");
+  early = m.decide(frame_at(1, open_tick, 100), m.ts_offset_lo, none);
+  late = m.decide(frame_at(1, open_tick, 100), m.ts_offset_hi, none);
+  check(early.same_outcome(late) && early.drop == kDropNone, "at the open is outside the band");
+}
+
+static void test_time_unknown() {
+  Model m = setup();
+  m.reg_write(0x040013, kCycle);
+  m.reg_write(cycle_addr(2, 0, 0), 50000);
+  m.reg_write(cycle_addr(2, 0, 1), 0x08);
+  m.reg_write(cycle_addr(2, 1, 0), 50000);
+  m.reg_write(cycle_addr(2, 1, 1), 0x01);
+  m.reg_write(stream_addr(1, 0, 2), kOpen);
+  m.reg_write(stream_addr(1, 0, 3), kClose);
+  m.sched_enable(10, 10);
+  uint64_t sfd = 4 * (kCycle / 8) + kOpen / 8 + 5;
+  m.time().unknown(sfd + kCtDelayReset - 10);
+  m.time().anchor(60000, {60000, kBase + 123456000ull, 0, 8, 0});
+  RateState none;
+  Fate f = m.decide(frame_at(1, 55000, 100), 0, none);
+  check(f.indeterminate, "frame during a time step is indeterminate");
+  f = m.decide(frame_at(1, sfd, 100), 0, none);
+  check(f.indeterminate, "release after an unknown step is indeterminate");
+
+  // with the class 3 gate open in every entry the release does not depend on time
+  Model g = setup();
+  g.time().unknown(sfd + kCtDelayReset - 10);
+  g.time().anchor(60000, {60000, kBase + 123456000ull, 0, 8, 0});
+  f = g.decide(frame_at(1, sfd, 100), 0, none);
+  check(!f.indeterminate && f.port[2].wire == Wire::kWhole, "open gate carries a frame across a step");
+
+  // released before the step and still being sent when time becomes unknown
+  Model h = setup();
+  h.time().unknown(sfd + kCtDelayReset + 20);
+  f = h.decide(frame_at(1, sfd, 100), 0, none);
+  check(!f.indeterminate && f.port[2].wire == Wire::kWhole, "open gate holds while time becomes unknown");
+  // after the step the lattice follows PTP time
+  uint64_t t = 60000;
+  uint64_t ptp = kBase + 123456000ull;
+  check(m.phase(t).value_or(1) == (ptp - kBase) % kCycle, "phase follows the stepped time");
+}
+
+int main() {
+  test_crc_and_frames();
+  test_effective_table();
+  test_timeline();
+  test_window();
+  test_release_deadline();
+  test_cut_at_close();
+  test_egress_gate();
+  test_stomp_and_status();
+  test_oversize();
+  test_lookup();
+  test_no_schedule();
+  test_rate();
+  test_admission();
+  test_guard_band();
+  test_lookahead();
+  test_swap();
+  test_register_decode();
+  test_band();
+  test_time_unknown();
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}

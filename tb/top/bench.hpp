@@ -1,0 +1,225 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "frame.hpp"
+#include "model.hpp"
+
+namespace tb {
+
+using namespace marsala;
+
+constexpr int64_t kFsPerNs = 1000000;
+constexpr int64_t kTickFs = 8 * kFsPerNs;
+
+// Host operation codes, as in tb_dpi.sv
+enum HostOpKind { kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpStatus = 3, kOpWait = 4, kOpWaitTick = 5,
+                  kOpResetPin = 6, kOpDrain = 7, kOpCall = 100 };
+
+constexpr uint8_t kReadValid = 0xA5;
+
+// REGISTER ADDRESSES
+constexpr uint32_t kRegId = 0x000000;
+constexpr uint32_t kRegVersion = 0x000001;
+constexpr uint32_t kRegScratch = 0x000002;
+constexpr uint32_t kRegControl = 0x000003;
+constexpr uint32_t kRegStatus = 0x000004;
+constexpr uint32_t kRegError = 0x000005;
+constexpr uint32_t kRegCtDelay = 0x000008;
+constexpr uint32_t kRegPhyReset = 0x000009;
+constexpr uint32_t kRegTimeCapture = 0x040000;
+constexpr uint32_t kRegTimeNsLo = 0x040001;
+constexpr uint32_t kRegIncrNs = 0x040005;
+constexpr uint32_t kRegIncrFrac = 0x040006;
+constexpr uint32_t kRegStepLo = 0x040007;
+constexpr uint32_t kRegStepGo = 0x040009;
+constexpr uint32_t kRegSetLo = 0x04000A;
+constexpr uint32_t kRegSetGo = 0x04000C;
+constexpr uint32_t kRegSchedCtrl = 0x040010;
+constexpr uint32_t kRegBaseLo = 0x040011;
+constexpr uint32_t kRegCycleTime = 0x040013;
+constexpr uint32_t kRegSwapLo = 0x040015;
+constexpr uint32_t kRegSwapCtrl = 0x040017;
+constexpr uint32_t kRegHoldover = 0x040019;
+constexpr uint32_t kIdValue = 0x4D54534E;
+
+inline uint32_t port_reg(int port, int unit, int reg) { return 0x010000u | port << 12 | unit << 8 | reg; }
+inline uint32_t stream_reg(int port, int entry, int field) { return 0x020000u | port << 12 | (entry * 8 + field); }
+inline uint32_t cycle_reg(int port, int entry, int half) { return 0x030000u | port << 12 | (entry * 2 + half); }
+
+struct HostResult {
+  uint64_t tick_start = 0, tick_end = 0;
+  int64_t fs_start = 0, fs_end = 0;
+  std::vector<uint32_t> data;
+  std::vector<uint8_t> status;
+  int attempts = 0;
+};
+
+struct HostOp {
+  HostOpKind kind = kOpCall;
+  uint32_t addr = 0;
+  std::vector<uint32_t> data;
+  unsigned count = 0;
+  int64_t arg = 0;
+  std::function<void(const HostResult &)> done;
+  std::function<void()> call;
+};
+
+// One frame, or one clock stop, handed to a receive BFM.
+struct RxItem {
+  int slot = 0;
+  int port = 0;
+  uint32_t id = 0;
+  bool clock_stop = false;
+  std::vector<uint8_t> bytes;
+  bool at_tick = false;
+  uint64_t target_tick = 0;
+  int64_t target_fs = 0;            // absolute, or offset from the target tick
+  int preamble = 7;
+  int er_at = -1;
+  int stop_at = -1;
+  int64_t stop_fs = 0;
+  int ecc = 0;
+  std::string tag;                  // case label in reports
+  bool guard = false;               // subject to the guard-band refusal check
+  bool started = false, done = false;
+  int64_t sfd_fs = 0, end_fs = 0;
+  uint64_t sfd_tick = 0;
+  int64_t sfd_in_tick_fs = 0;       // SFD time after the start of its tick
+  unsigned sent = 0;
+};
+
+struct TxRecord {
+  int port = 0;
+  std::vector<uint8_t> bytes;
+  int64_t sfd_fs = 0;
+  uint64_t sfd_tick = 0;
+  int preamble = 0;
+  bool sfd_seen = false, er = false, bad_preamble = false, idle_error = false;
+  int matched = -1;                 // slot
+};
+
+// A window in which a reset or a clock stop excuses frames from the model's fate.
+struct Disturbance {
+  enum Kind { kRxPort, kCore, kTx } kind;
+  int port = -1;
+  int64_t fs_lo = 0, fs_hi = 0;
+  std::string what;
+};
+
+struct CounterCheck {
+  uint32_t addr;
+  int64_t lo, hi;
+  std::string what;
+};
+
+class Bench;
+
+class Scenario {
+ public:
+  virtual ~Scenario() = default;
+  virtual void start(Bench &b) = 0;
+};
+
+using ScenarioFactory = std::function<std::unique_ptr<Scenario>(bool full)>;
+void register_scenarios(std::map<std::string, ScenarioFactory> &list);
+
+class Bench {
+ public:
+  explicit Bench(uint32_t seed) : rng(seed) {}
+
+  Model model;
+  std::mt19937 rng;
+  bool full = false;
+  std::string name;
+
+  // HOST
+  void op(HostOp o);
+  void then(std::function<void()> f);
+  void write(uint32_t addr, uint32_t value, std::function<void(const HostResult &)> done = {});
+  void write_block(uint32_t addr, const std::vector<uint32_t> &values, std::function<void(const HostResult &)> done = {});
+  void read(uint32_t addr, unsigned count, std::function<void(const HostResult &)> done, int retries = 8);
+  void status(std::function<void(const HostResult &)> done);
+  void wait_ns(double ns);
+  void wait_tick(uint64_t tick);
+  void drain(double quiet_ns = 20000);
+  void expect_reg(uint32_t addr, uint32_t value, uint32_t mask, const std::string &what);
+  void end();
+
+  // BRING-UP AND TIME
+  void power_up(double reset_ns = 1000);
+  void wait_ready(int polls = 200);
+  void set_time(uint64_t ns);
+  void capture_time(std::function<void()> done = {});
+  void enable_schedule();
+  std::optional<uint64_t> tick_of_ptp(uint64_t ns) const;
+  uint64_t next_cycle_tick(uint64_t after_tick, uint32_t phase_ns) const;
+
+  // CONFIGURATION HELPERS
+  void stream(int port, int entry, unsigned vid, unsigned pcp, unsigned tclass, unsigned mask,
+              uint32_t open = 0, uint32_t close = 0, uint32_t bag = 0, unsigned max_len = 1522);
+  void gate_table(int port, const std::vector<std::pair<uint32_t, uint8_t>> &entries);
+  void all_gates_open(uint32_t cycle);
+
+  // TRAFFIC
+  uint32_t next_id() { return ++last_id; }
+  RxItem &send(int port, const FrameSpec &spec);
+  RxItem &send_at_tick(int port, const FrameSpec &spec, uint64_t tick, int64_t offset_fs = 50000);
+  RxItem &send_at_fs(int port, const FrameSpec &spec, int64_t fs);
+  RxItem &stop_clock(int port, int64_t duration_fs);
+  void set_ppm(int port, double ppm, double wander = 0) { ppm_base[port] = ppm, ppm_wander[port] = wander; }
+  double ppm(int port, int64_t fs) const;
+  void disturb(Disturbance::Kind kind, int port, int64_t lo, int64_t hi, const std::string &what) {
+    disturbances.push_back({kind, port, lo, hi, what});
+  }
+  void expect_counter(uint32_t addr, int64_t lo, int64_t hi, const std::string &what) {
+    counters.push_back({addr, lo, hi, what});
+  }
+  void fail(const std::string &msg);
+  void info(const std::string &msg) { infos.push_back(msg); }
+
+  // STATE SEEN BY THE DPI LAYER
+  void run_callback(const std::function<void()> &f);
+  std::deque<HostOp> host;
+  std::deque<HostOp> *sink = nullptr;
+  std::map<uint32_t, uint32_t> counter_values;
+  uint32_t incr_ns = 8, incr_frac = 0;
+  void set_increment(uint32_t ns, uint32_t frac);
+  void step_time(int64_t ns);
+  void read_counters(const std::vector<int> &ports);
+  HostOp current;
+  std::vector<std::deque<int>> rx_queue = std::vector<std::deque<int>>(kPorts);
+  std::deque<RxItem> items;
+  std::vector<TxRecord> tx;
+  std::vector<Disturbance> disturbances;
+  std::vector<CounterCheck> counters;
+  std::vector<std::string> errors;
+  std::vector<std::string> infos;
+  double ppm_base[kPorts] = {0};
+  double ppm_wander[kPorts] = {0};
+  uint64_t now_tick = 0;
+  int64_t now_tick_fs = 0;
+  int64_t now_fs = 0;
+  int64_t last_tx_fs = 0;
+  uint32_t last_id = 0;
+  bool guard_check = false;
+  bool trace = false;                // +trace: one line per frame in the report
+  bool swap_check = false;
+
+  int64_t edge_fs(uint64_t tick) const { return now_tick_fs + (int64_t(tick) - int64_t(now_tick)) * kTickFs; }
+  int64_t item_target_fs(const RxItem &item) const {
+    return item.at_tick ? edge_fs(item.target_tick) + item.target_fs : item.target_fs;
+  }
+};
+
+// Post-run comparison of the pins against the model, returns the number of failures.
+int check_run(Bench &b);
+
+}  // namespace tb

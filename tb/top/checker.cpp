@@ -1,0 +1,767 @@
+#include <algorithm>
+#include <cstdarg>
+#include <cstdio>
+#include <set>
+
+#include "bench.hpp"
+
+namespace tb {
+
+// TESTBENCH BOUNDS
+// A store-and-forward frame is queued and eligible within this many ticks of its last byte at the receive pins.
+constexpr uint64_t kQueueLatencyTicks = 250;
+// Cells can be freed this many ticks before the frame's last byte leaves (lane FIFO, transmit FIFO, crossbar).
+constexpr uint64_t kReadLeadTicks = 2400;
+// The admission decision falls between the end of the 802.1Q tag and the end of the budget before the release.
+constexpr uint64_t kDecideLoTicks = 18;
+constexpr uint64_t kDecideHiTicks = 99;
+// A frame still held by the switch this long after its last byte is taken as lost, for disturbance windows.
+constexpr int64_t kResidenceFs = 200000 * kFsPerNs;
+// An SFD this close to a tick edge may be referred to the tick on the other side of it, because the receive
+// clock drifts by up to 100 ppm over the three cycles from the pins to the SFD toggle (2.4 ps).
+constexpr int64_t kEdgeFs = 3000;
+// A receive port rejoins within this time after its clock returns or its reset request ends.
+constexpr int64_t kRxSettleFs = 1000 * kFsPerNs;
+
+namespace {
+
+// Drop counters of reasons 1 to 8 at 0x18 to 0x1F, the only reading under which the eight reasons fit.
+uint32_t drop_counter(int port, int reason) { return port_reg(port, 0, 0x17 + reason); }
+
+struct Range {
+  int64_t lo = 0, hi = 0;
+};
+
+struct Checker {
+  explicit Checker(Bench &bench) : b(bench), m(bench.model) {}
+
+  Bench &b;
+  Model &m;
+  std::map<uint32_t, std::vector<int>> tx_of_id;
+  std::map<std::pair<int, uint64_t>, int> anonymous;   // (port, SFD tick) of frames without an id
+  std::vector<bool> used;
+  std::map<uint32_t, Range> counts;
+  std::set<int> unreliable;
+  std::map<std::pair<int, int>, RateState> rate;
+  std::map<int, Fate> chosen;
+
+  int frames = 0, copies = 0, dropped = 0, excused = 0, band = 0, admission_either = 0, unchecked_gate = 0;
+  std::map<std::string, int> drops_by_reason;
+  std::map<std::string, int> band_cases;
+  std::map<std::string, std::map<std::string, int>> outcomes;
+  int64_t lat_min = INT64_MAX, lat_max = INT64_MIN;
+  int lat_count = 0;
+
+  void error(const char *fmt, ...) __attribute__((format(printf, 2, 3)));
+
+  static std::vector<uint8_t> fresh(const std::vector<uint8_t> &rx) {
+    std::vector<uint8_t> s(rx.begin(), rx.end() - std::min<size_t>(4, rx.size()));
+    put_fcs(s);
+    return s;
+  }
+
+  Arrival arrival(const RxItem &item) const {
+    Arrival a;
+    a.id = item.id;
+    a.port = item.port;
+    a.bytes = item.bytes;
+    if (item.sent < item.bytes.size()) {
+      a.bytes.resize(item.sent);
+      a.truncated = true;
+    }
+    a.sfd_tick = item.sfd_tick;
+    a.sfd_fs = item.sfd_fs;
+    a.rx_er = item.er_at >= 0 && unsigned(item.er_at) < item.sent;
+    a.ecc = item.ecc;
+    return a;
+  }
+
+  // WIRE IMAGES
+  std::string content(const PortExpect &e, const Arrival &a, const TxRecord &r) const {
+    const std::vector<uint8_t> &rx = a.bytes;
+    std::vector<uint8_t> s = fresh(rx);
+    const std::vector<uint8_t> &w = r.bytes;
+    size_t data = rx.size() >= 4 ? rx.size() - 4 : 0;
+    if (r.er) return "TX_ER asserted";
+
+    auto prefix_ok = [&](size_t count, size_t protect) {
+      for (size_t i = 0; i < count && i < w.size(); i++) {
+        uint8_t want = i < s.size() ? s[i] : 0;
+        if (w[i] != want && (a.ecc != 2 || i < protect)) return false;
+      }
+      return true;
+    };
+
+    switch (e.wire) {
+      case Wire::kWhole:
+        if (w == s) return "";
+        if (w.size() != s.size()) return "whole frame expected, " + std::to_string(w.size()) + " bytes seen for " +
+                                          std::to_string(s.size());
+        return fcs_good(w, w.size()) ? "content differs" : "bad FCS where a good one is expected";
+      case Wire::kStomped: {
+        // TF_LAST_ERR carries no data, so up to three bytes of the last transmit word may be left off
+        size_t length = std::max<size_t>(data, 60) + 4;
+        if (w.size() > length || w.size() + 3 < length || (w.size() != length && data < 60 + 3))
+          return "stomped frame of " + std::to_string(length) + " bytes expected, " + std::to_string(w.size()) +
+                 " seen";
+        data = w.size() - 4;
+        if (!prefix_ok(data, 26)) return "stomped frame content differs";
+        if (fcs_good(w, w.size())) return "good FCS where a stomp is expected";
+        if (!fcs_stomped(w, w.size())) return "bad FCS that is not the inverted FCS";
+        return "";
+      }
+      case Wire::kCut: {
+        size_t m = e.cut_bytes;
+        bool inverted = w.size() >= 4 && fcs_stomped(w, w.size());
+        if (fcs_good(w, w.size())) return "good FCS where a cut and stomp is expected";
+        if (w.size() == m + 4 && prefix_ok(m, 26) && inverted) return "";
+        if (m > data && w.size() == data + 4 && prefix_ok(data, 26) && inverted) return "";
+        // cut inside the FCS: the bytes of the FCS from the cut on are inverted
+        if (m > data && m < data + 4 && w.size() == data + 4 && prefix_ok(m, 26)) {
+          bool rest = true;
+          for (size_t i = m; i < data + 4; i++) rest &= w[i] == uint8_t(~s[i]);
+          if (rest) return "";
+        }
+        if (m < 60 && w.size() == 64 && prefix_ok(m, 26) && inverted) {
+          bool zeros = true;
+          for (size_t i = m; i < 60; i++) zeros &= w[i] == 0;
+          if (zeros) return "";
+        }
+        return "cut after " + std::to_string(m) + " bytes expected, " + std::to_string(w.size()) +
+               " bytes seen" + (inverted ? "" : " without an inverted FCS");
+      }
+      case Wire::kNone:
+        return "no frame expected";
+    }
+    return "?";
+  }
+
+  bool stomped_prefix(const Arrival &a, const TxRecord &r) const {
+    std::vector<uint8_t> s = fresh(a.bytes);
+    if (r.bytes == s) return true;
+    if (r.bytes.size() < 4 || !fcs_stomped(r.bytes, r.bytes.size())) return false;
+    for (size_t i = 0; i + 4 < r.bytes.size(); i++)
+      if (r.bytes[i] != (i < s.size() ? s[i] : 0)) return false;
+    return true;
+  }
+
+  // OBSERVED COPIES
+  std::array<std::vector<int>, kPorts> observed(const RxItem &item) const {
+    std::array<std::vector<int>, kPorts> obs;
+    auto it = tx_of_id.find(item.id);
+    if (it != tx_of_id.end())
+      for (int t : it->second) obs[b.tx[size_t(t)].port].push_back(t);
+    return obs;
+  }
+
+  // Scheduled copy whose prefix is too short to carry its id.
+  int anonymous_copy(int port, uint64_t sfd_tick) const {
+    auto it = anonymous.find({port, sfd_tick});
+    if (it == anonymous.end() || used[size_t(it->second)]) return -1;
+    return it->second;
+  }
+
+  std::string mismatch(const Fate &f, const Arrival &a, std::array<std::vector<int>, kPorts> obs) const {
+    for (int p = 0; p < kPorts; p++) {
+      const PortExpect &e = f.port[p];
+      if (e.wire == Wire::kCut && obs[p].empty()) {
+        int t = anonymous_copy(p, e.sfd_tick);
+        if (t >= 0) obs[p].push_back(t);
+      }
+      char text[240];
+      if (e.wire == Wire::kNone) {
+        if (!obs[p].empty()) {
+          const TxRecord &r = b.tx[size_t(obs[p][0])];
+          if (f.drop)
+            std::snprintf(text, sizeof text, "port %d: copy at tick %llu of a frame dropped with %s", p,
+                          (unsigned long long)r.sfd_tick, drop_name(f.drop));
+          else if (e.drop)
+            std::snprintf(text, sizeof text, "port %d: copy at tick %llu of a frame dropped at transmit (%s)", p,
+                          (unsigned long long)r.sfd_tick, drop_name(e.drop));
+          else
+            std::snprintf(text, sizeof text, "port %d: copy at tick %llu outside the egress mask", p,
+                          (unsigned long long)r.sfd_tick);
+          return text;
+        }
+        continue;
+      }
+      if (obs[p].empty()) {
+        std::snprintf(text, sizeof text, "port %d: missing (%s)", p,
+                      e.wire == Wire::kCut ? "cut" : e.wire == Wire::kStomped ? "stomped" : "whole");
+        return text;
+      }
+      if (obs[p].size() > 1) {
+        std::snprintf(text, sizeof text, "port %d: %zu copies", p, obs[p].size());
+        return text;
+      }
+      const TxRecord &r = b.tx[size_t(obs[p][0])];
+      if (f.sched && r.sfd_tick != e.sfd_tick) {
+        std::snprintf(text, sizeof text, "port %d: SFD at tick %llu, release %llu", p, (unsigned long long)r.sfd_tick,
+                      (unsigned long long)e.sfd_tick);
+        return text;
+      }
+      std::string c = content(e, a, r);
+      if (!c.empty()) return "port " + std::to_string(p) + ": " + c;
+    }
+    return "";
+  }
+
+  // ADMISSION ESTIMATE
+  // Cells that a frame g holds at some or all times of [lo, hi], from its pins-level history.
+  struct Hold {
+    bool certain, possible;
+  };
+
+  Hold holds(const RxItem &g, int egress, int64_t lo, int64_t hi, bool admitted) const {
+    int64_t from = g.sfd_fs;
+    int64_t until_early, until_late;
+    if (!admitted) {
+      until_early = until_late = g.end_fs;
+    } else {
+      int64_t last_end = 0;
+      auto it = tx_of_id.find(g.id);
+      bool any = false;
+      if (it != tx_of_id.end())
+        for (int t : it->second) {
+          const TxRecord &r = b.tx[size_t(t)];
+          if (egress >= 0 && r.port != egress) continue;
+          last_end = std::max(last_end, r.sfd_fs + int64_t(r.bytes.size()) * kTickFs);
+          any = true;
+        }
+      if (!any) return {false, g.sfd_fs < hi};
+      until_late = last_end;
+      until_early = last_end - int64_t(kReadLeadTicks) * kTickFs;
+    }
+    int64_t queued = g.end_fs + int64_t(kQueueLatencyTicks) * kTickFs;
+    return {queued <= lo && until_early > hi, from < hi && until_late > lo};
+  }
+
+  Admit admission_of(const RxItem &item, const Fate &f, int *reason) const {
+    int64_t lo = item.sfd_fs + int64_t(kDecideLoTicks) * kTickFs;
+    int64_t hi = item.sfd_fs + int64_t(kDecideHiTicks) * kTickFs;
+    const PortConfig &pc = m.port[item.port];
+    Admit result = Admit::kAdmit;
+    *reason = kDropNone;
+
+    Occupancy all;
+    unsigned held_lo = 0, held_hi = 0;
+    std::array<Occupancy, kPorts> queue{};
+    int scanned = 0;
+    for (int s = item.slot - 1; s >= 0 && scanned < 4000; s--) {
+      const RxItem &g = b.items[size_t(s)];
+      if (g.port != item.port || g.clock_stop || !g.started) continue;
+      scanned++;
+      auto c = chosen.find(g.slot);
+      if (c == chosen.end()) continue;
+      const Fate &gf = c->second;
+      unsigned cells = frame_cells(unsigned(g.bytes.size()));
+      bool admitted = gf.drop == kDropNone;
+      Hold any = holds(g, -1, lo, hi, admitted);
+      if (any.certain) held_lo += cells;
+      if (any.possible) held_hi += cells;
+      if (!admitted || gf.sched || gf.tclass != f.tclass) continue;
+      for (int e = 0; e < kPorts; e++) {
+        if (!((gf.mask >> e) & 1) || !((f.mask >> e) & 1)) continue;
+        Hold h = holds(g, e, lo, hi, true);
+        if (h.certain) queue[e].queue_lo += cells;
+        if (h.possible) queue[e].queue_hi += cells;
+      }
+    }
+    all.free_lo = held_hi >= kCells ? 0 : kCells - held_hi;
+    all.free_hi = held_lo >= kCells ? 0 : kCells - held_lo;
+
+    for (int e = 0; e < kPorts; e++) {
+      if (!((f.mask >> e) & 1)) continue;
+      Occupancy o = queue[e];
+      o.free_lo = all.free_lo;
+      o.free_hi = all.free_hi;
+      int why = kDropNone;
+      Admit a = admission(o, pc.cap, pc.reserve, &why);
+      if (a == Admit::kDrop) {
+        *reason = why;
+        return Admit::kDrop;
+      }
+      if (a == Admit::kEither) {
+        result = Admit::kEither;
+        *reason = why;
+      }
+    }
+    return result;
+  }
+
+  // DISTURBANCES
+  bool disturbed(const RxItem &item, const std::array<std::vector<int>, kPorts> &obs) const {
+    int64_t lo = item.sfd_fs - 8 * kTickFs;
+    int64_t hi = item.end_fs;
+    int64_t held = hi + kResidenceFs;
+    for (auto &v : obs)
+      for (int t : v) held = std::max(held, b.tx[size_t(t)].sfd_fs + int64_t(b.tx[size_t(t)].bytes.size()) * kTickFs);
+    for (const auto &d : b.disturbances) {
+      if (d.kind == Disturbance::kRxPort) {
+        if (d.port == item.port && lo < d.fs_hi && d.fs_lo < hi) return true;
+      } else if (lo < d.fs_hi && d.fs_lo < held) {
+        return true;
+      }
+    }
+    return false;
+  }
+
+  // Last frame on a port whose SFD is before a tick, -1 if none.
+  std::vector<std::vector<int>> by_port;
+  int previous(int port, uint64_t tick) const {
+    const auto &v = by_port[size_t(port)];
+    auto it = std::lower_bound(v.begin(), v.end(), tick,
+                               [this](int t, uint64_t x) { return b.tx[size_t(t)].sfd_tick < x; });
+    if (it == v.begin()) return -1;
+    return *(it - 1);
+  }
+
+  // LATE AND CONFLICTING RELEASES
+  // A release that finds another frame on the wire is late; within the preamble it may go either way.
+  std::vector<Fate> with_conflicts(const Fate &f, const RxItem &item) const {
+    std::vector<Fate> out = {f};
+    if (!f.sched || f.drop) return out;
+    for (int p = 0; p < kPorts; p++) {
+      if (f.port[p].wire == Wire::kNone) continue;
+      uint64_t release = f.port[p].sfd_tick;
+      int verdict = 0;
+      int t = previous(p, release);
+      if (t >= 0) {
+        const TxRecord &r = b.tx[size_t(t)];
+        auto id = frame_id(r.bytes);
+        uint64_t free_at = r.sfd_tick + r.bytes.size() + kIfgBytes;
+        if (!(id && *id == item.id)) {
+          if (free_at > release) verdict = 2;
+          else if (free_at + kPreambleBytes > release) verdict = 1;
+        }
+      }
+      if (verdict == 0) continue;
+      std::vector<Fate> next;
+      for (const Fate &g : out) {
+        Fate late = g;
+        late.port[p] = PortExpect{};
+        late.port[p].drop = kDropLate;
+        next.push_back(late);
+        if (verdict == 1) next.push_back(g);
+      }
+      out = next;
+    }
+    return out;
+  }
+
+  // COUNTERS
+  void add_counts(const std::vector<Fate> &matching, const RxItem &item) {
+    std::map<uint32_t, Range> local;
+    bool first = true;
+    for (const Fate &f : matching) {
+      std::map<uint32_t, int> c;
+      int p = item.port;
+      if (f.drop >= 1 && f.drop <= 8) c[drop_counter(p, f.drop)]++;
+      if (f.out_drop) c[drop_counter(p, kDropLength)]++;
+      // the buffer counts every frame the classifier marked dropped
+      if (f.drop >= 1 && f.drop <= 8) c[port_reg(p, 2, 0x13)]++;
+      if (f.drop == kDropQueueCap) c[port_reg(p, 2, 0x11)]++;
+      if (f.drop == kDropReserve) c[port_reg(p, 2, 0x12)]++;
+      if (item.ecc == 1 && f.drop == kDropNone) c[port_reg(p, 2, 0x14)]++;
+      if (item.ecc == 2 && f.drop == kDropNone) c[port_reg(p, 2, 0x15)]++;
+      for (int e = 0; e < kPorts; e++) {
+        if (f.port[e].drop == kDropGateClosed) c[port_reg(e, 3, 0x02)]++;
+        if (f.port[e].drop == kDropLate) c[port_reg(e, 3, 0x03)]++;
+        if (f.port[e].wire == Wire::kCut && f.port[e].end_tick + 1 == f.deadline) c[port_reg(e, 3, 0x04)]++;
+      }
+      std::set<uint32_t> keys;
+      for (auto &kv : c) keys.insert(kv.first);
+      for (auto &kv : local) keys.insert(kv.first);
+      for (uint32_t k : keys) {
+        int v = c.count(k) ? c[k] : 0;
+        if (first) {
+          local[k] = {v, v};
+        } else {
+          local[k].lo = std::min<int64_t>(local[k].lo, v);
+          local[k].hi = std::max<int64_t>(local[k].hi, v);
+        }
+      }
+      first = false;
+    }
+    for (auto &kv : local) {
+      counts[kv.first].lo += kv.second.lo;
+      counts[kv.first].hi += kv.second.hi;
+    }
+    // A receive error known while the header is parsed is counted as DROP_RX.
+    if (!matching.empty() && matching[0].status_bad) {
+      counts[drop_counter(item.port, kDropRx)].hi++;
+      counts[port_reg(item.port, 2, 0x13)].hi++;
+    }
+  }
+
+  // ONE FRAME
+  void frame(const RxItem &item) {
+    frames++;
+    Arrival a = arrival(item);
+    auto obs = observed(item);
+    int key_stream = -1;
+    RateState rs;
+
+    std::vector<Fate> base;
+    int lo = m.ts_offset_lo, hi = m.ts_offset_hi;
+    if (item.sfd_in_tick_fs < kEdgeFs) lo--;
+    if (item.sfd_in_tick_fs > kTickFs - kEdgeFs) hi++;
+    for (int off = lo; off <= hi; off++) {
+      Fate probe = m.decide(a, off, RateState{});
+      key_stream = probe.hit ? probe.stream : -1;
+      rs = key_stream >= 0 ? rate[{item.port, key_stream}] : RateState{};
+      base.push_back(m.decide(a, off, rs));
+    }
+    bool is_band = false;
+    for (size_t i = 1; i < base.size(); i++) is_band |= !base[0].same_outcome(base[i]);
+
+    for (const Fate &f : base)
+      if (f.indeterminate) {
+        error("frame %u port %d at %.3f us, tick %llu (target %llu): the model cannot decide (%s), the scenario must "
+              "avoid this",
+              item.id, item.port, item.sfd_fs / 1e9, (unsigned long long)item.sfd_tick,
+              (unsigned long long)item.target_tick, f.why.c_str());
+        return;
+      }
+
+    // Every way the frame may legally go
+    std::vector<Fate> variants;
+    for (const Fate &f : base) {
+      if (!f.sched && f.drop == kDropNone) {
+        int why = kDropNone;
+        Admit adm = admission_of(item, f, &why);
+        Fate dropped = f;
+        dropped.drop = why;
+        dropped.port = {};
+        if (adm == Admit::kDrop) {
+          variants.push_back(dropped);
+          continue;
+        }
+        variants.push_back(f);
+        if (adm == Admit::kEither) {
+          variants.push_back(dropped);
+          admission_either++;
+        }
+        continue;
+      }
+      for (const Fate &g : with_conflicts(f, item)) variants.push_back(g);
+    }
+
+    // counters of every port a disturbed frame touches are not compared
+    if (disturbed(item, obs)) {
+      unreliable.insert(item.port);
+      for (const Fate &f : base)
+        for (int p = 0; p < kPorts; p++)
+          if ((f.mask >> p) & 1) unreliable.insert(p);
+    }
+
+    std::vector<Fate> matching;
+    std::string first_reason;
+    for (const Fate &f : variants) {
+      std::string why = mismatch(f, a, obs);
+      if (why.empty())
+        matching.push_back(f);
+      else if (first_reason.empty())
+        first_reason = why;
+    }
+
+    if (matching.empty()) {
+      if (disturbed(item, obs)) {
+        bool clean = true;
+        for (auto &v : obs) {
+          if (v.size() > 1) clean = false;
+          for (int t : v) clean &= stomped_prefix(a, b.tx[size_t(t)]);
+        }
+        if (clean) {
+          excused++;
+          unreliable.insert(item.port);
+          for (auto &v : obs)
+            for (int t : v) used[size_t(t)] = true;
+          return;
+        }
+      }
+      const Fate &f = base[0];
+      if (b.trace)
+        for (const Fate &v : variants)
+          std::printf("  trace frame %u candidate offset %d drop %s release %llu: %s\n", item.id, v.offset,
+                      drop_name(v.drop), (unsigned long long)v.release, mismatch(v, a, obs).c_str());
+      error("frame %u %s port %d SFD %.3f us tick %llu len %zu class %u: %s (model: %s, phase %llu)", item.id,
+            item.tag.c_str(), item.port, item.sfd_fs / 1e9, (unsigned long long)item.sfd_tick, a.bytes.size(),
+            f.tclass, first_reason.c_str(), f.drop ? drop_name(f.drop) : "forward", (unsigned long long)f.phase);
+      for (auto &v : obs)
+        for (int t : v) used[size_t(t)] = true;
+      return;
+    }
+
+    const Fate &f = matching[0];
+    chosen[item.slot] = f;
+    if (b.trace)
+      std::printf("  trace frame %u %s port %d tick %llu phase %llu offset %d drop %s release %llu deadline %llu\n",
+                  item.id, item.tag.c_str(), item.port, (unsigned long long)item.sfd_tick,
+                  (unsigned long long)f.phase, f.offset, drop_name(f.drop), (unsigned long long)f.release,
+                  (unsigned long long)f.deadline);
+    add_counts(matching, item);
+    if (is_band) {
+      band++;
+      std::string label = (item.tag.empty() ? std::string("untagged") : item.tag) + " -> " +
+                          (f.drop ? drop_name(f.drop) : "forward");
+      band_cases[label]++;
+    }
+    if (key_stream >= 0 && (f.tclass == 1 || f.tclass == 2) && f.drop != kDropRate) {
+      RateState &r = rate[{item.port, key_stream}];
+      r.any = true;
+      r.last_tick = f.recorded_tick;
+    }
+
+    bool sent_any = false;
+    for (int p = 0; p < kPorts; p++) {
+      if (f.port[p].wire == Wire::kNone) continue;
+      int t = obs[p].empty() ? anonymous_copy(p, f.port[p].sfd_tick) : obs[p][0];
+      used[size_t(t)] = true;
+      copies++;
+      sent_any = true;
+      const TxRecord &r = b.tx[size_t(t)];
+      if (f.sched) {
+        int64_t latency = r.sfd_fs - item.sfd_fs;
+        lat_min = std::min(lat_min, latency);
+        lat_max = std::max(lat_max, latency);
+        lat_count++;
+      } else {
+        store_and_forward(item, a, f, p, r);
+      }
+    }
+    std::string outcome = "dropped";
+    for (int p = 0; p < kPorts; p++) {
+      if (f.port[p].wire == Wire::kCut) outcome = "cut";
+      else if (f.port[p].wire == Wire::kStomped && outcome != "cut") outcome = "stomped";
+      else if (f.port[p].wire == Wire::kWhole && outcome == "dropped") outcome = "whole";
+    }
+    outcomes[item.tag.empty() ? "untagged" : item.tag][outcome]++;
+    if (!sent_any) {
+      dropped++;
+      int reason = f.drop;
+      for (int p = 0; p < kPorts && !reason; p++) reason = f.port[p].drop;
+      drops_by_reason[drop_name(reason)]++;
+    }
+  }
+
+  // STORE-AND-FORWARD WIRE RULES
+  void store_and_forward(const RxItem &item, const Arrival &a, const Fate &f, int p, const TxRecord &r) {
+    uint64_t last_in = item.sfd_tick + a.bytes.size();
+    if (r.sfd_tick <= last_in)
+      error("frame %u port %d: store-and-forward copy starts at tick %llu before its last byte arrived at %llu", item.id,
+            p, (unsigned long long)r.sfd_tick, (unsigned long long)last_in);
+    auto open = m.gate(p, f.tclass, r.sfd_tick);
+    auto change = m.gate_change(p, f.tclass, r.sfd_tick, r.sfd_tick + r.bytes.size());
+    if (!open || !change) {
+      unchecked_gate++;
+      return;
+    }
+    if (!*open) {
+      error("frame %u port %d: store-and-forward copy starts at tick %llu with its class %u gate closed", item.id, p,
+            (unsigned long long)r.sfd_tick, f.tclass);
+      return;
+    }
+    if (*change != kNever) {
+      error("frame %u port %d: store-and-forward copy runs past its class %u gate close at tick %llu", item.id, p,
+            f.tclass, (unsigned long long)*change);
+      return;
+    }
+    // The guard band keeps the gap and 8 more ticks before the close, within the core-time error.
+    uint64_t first = r.sfd_tick - kPreambleBytes;
+    uint64_t needed = first + r.bytes.size() + kWireOverhead + kGuardGapTicks;
+    auto close = m.gate_change(p, f.tclass, r.sfd_tick, needed + kCoreErrTicks + 8);
+    if (close && *close != kNever && needed > *close + kCoreErrTicks)
+      error("frame %u port %d: store-and-forward copy leaves only %lld ticks of gap before its class %u gate close at "
+            "tick %llu",
+            item.id, p, (long long)(*close) - (long long)(first + r.bytes.size() + 8), f.tclass,
+            (unsigned long long)*close);
+  }
+
+  void order_and_guard() {
+    // order inside every (ingress, egress, class) queue
+    std::map<std::tuple<int, int, unsigned>, std::vector<std::pair<int64_t, int64_t>>> queues;
+    for (auto &kv : chosen) {
+      const Fate &f = kv.second;
+      if (f.sched || f.drop) continue;
+      const RxItem &item = b.items[size_t(kv.first)];
+      auto obs = observed(item);
+      for (int p = 0; p < kPorts; p++)
+        if (f.port[p].wire != Wire::kNone && !obs[p].empty())
+          queues[{item.port, p, f.tclass}].push_back({item.sfd_fs, b.tx[size_t(obs[p][0])].sfd_fs});
+    }
+    for (auto &kv : queues) {
+      auto v = kv.second;
+      std::sort(v.begin(), v.end());
+      for (size_t i = 1; i < v.size(); i++)
+        if (v[i].second < v[i - 1].second) {
+          error("queue %d->%d class %u: frames leave out of arrival order at %.3f us", std::get<0>(kv.first),
+                std::get<1>(kv.first), std::get<2>(kv.first), v[i].second / 1e9);
+          break;
+        }
+    }
+
+    if (!b.guard_check) return;
+    // A frame that waited across a gate close while it would have fit with the stated margin was refused wrongly.
+    int checked = 0;
+    for (auto &kv : chosen) {
+      const Fate &f = kv.second;
+      const RxItem &item = b.items[size_t(kv.first)];
+      if (f.sched || f.drop || !item.guard) continue;
+      auto obs = observed(item);
+      for (int p = 0; p < kPorts; p++) {
+        if (obs[p].empty()) continue;
+        const TxRecord &r = b.tx[size_t(obs[p][0])];
+        uint64_t wire_free = 0;
+        int before = previous(p, r.sfd_tick);
+        if (before >= 0) {
+          const TxRecord &q = b.tx[size_t(before)];
+          wire_free = q.sfd_tick + q.bytes.size() + kIfgBytes;
+        }
+        uint64_t ready = item.sfd_tick + item.bytes.size() + kQueueLatencyTicks;
+        uint64_t t0 = std::max(wire_free, ready);
+        if (t0 + kPreambleBytes >= r.sfd_tick) continue;
+        auto open = m.gate(p, f.tclass, t0);
+        auto change = m.gate_change(p, f.tclass, t0, r.sfd_tick);
+        if (!open || !change || !*open || *change == kNever) continue;
+        auto close = m.lookahead_close(p, f.tclass, t0);
+        if (!close) continue;
+        checked++;
+        unsigned bytes = unsigned(item.bytes.size()) - 4;
+        if (guard_admits(t0 + kG2WTicks + kCoreErrTicks, bytes, false, *close))
+          error("frame %u port %d: waited from tick %llu across the gate close at %llu, but fits with the margin "
+                "(%llu ticks to spare)",
+                item.id, p, (unsigned long long)t0, (unsigned long long)*close,
+                (unsigned long long)(*close - (t0 + kG2WTicks + kCoreErrTicks + std::max(bytes, 60u) + 4 + kWireOverhead +
+                                                kGuardGapTicks + kCoreErrTicks)));
+      }
+    }
+    char text[120];
+    std::snprintf(text, sizeof text, "guard band: %d refusals checked against the margin", checked);
+    b.info(text);
+  }
+
+  int run();
+  std::vector<std::string> errors;
+};
+
+void Checker::error(const char *fmt, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, fmt);
+  std::vsnprintf(text, sizeof text, fmt, args);
+  va_end(args);
+  errors.push_back(text);
+}
+
+int Checker::run() {
+  used.assign(b.tx.size(), false);
+
+  // A clock stop excuses the frames of its port from the stop until it has rejoined.
+  for (const RxItem &item : b.items)
+    if (item.started && (item.clock_stop || item.stop_at >= 0))
+      b.disturbances.push_back({Disturbance::kRxPort, item.port, item.sfd_fs - 8 * kTickFs, item.end_fs + kRxSettleFs,
+                                "receive clock stopped"});
+
+  // TRANSMITTED FRAMES
+  for (size_t t = 0; t < b.tx.size(); t++) {
+    const TxRecord &r = b.tx[t];
+    if (!r.sfd_seen) {
+      error("port %d: frame without SFD near %.3f us", r.port, r.sfd_fs / 1e9);
+      used[t] = true;
+      continue;
+    }
+    if (r.bad_preamble || r.preamble != kPreambleBytes)
+      error("port %d: frame at tick %llu has a preamble of %d bytes%s", r.port, (unsigned long long)r.sfd_tick,
+            r.preamble, r.bad_preamble ? " not all 0x55" : "");
+    if (r.idle_error) error("port %d: TX_ER asserted outside a frame before tick %llu", r.port, (unsigned long long)r.sfd_tick);
+    auto id = frame_id(r.bytes);
+    if (id)
+      tx_of_id[*id].push_back(int(t));
+    else
+      anonymous[{r.port, r.sfd_tick}] = int(t);
+  }
+
+  by_port.assign(kPorts, {});
+  for (size_t t = 0; t < b.tx.size(); t++) by_port[size_t(b.tx[t].port)].push_back(int(t));
+  for (auto &v : by_port)
+    std::sort(v.begin(), v.end(), [this](int x, int y) { return b.tx[size_t(x)].sfd_tick < b.tx[size_t(y)].sfd_tick; });
+
+  // RECEIVED FRAMES IN SFD ORDER
+  std::vector<int> order;
+  for (const RxItem &item : b.items) {
+    if (item.clock_stop) continue;
+    if (!item.started) {
+      error("frame %u port %d was never sent, the run ended early", item.id, item.port);
+      continue;
+    }
+    order.push_back(item.slot);
+  }
+  std::sort(order.begin(), order.end(), [&](int x, int y) { return b.items[size_t(x)].sfd_fs < b.items[size_t(y)].sfd_fs; });
+  for (int s : order) frame(b.items[size_t(s)]);
+
+  order_and_guard();
+
+  for (size_t t = 0; t < b.tx.size(); t++) {
+    if (used[t]) continue;
+    const TxRecord &r = b.tx[t];
+    auto id = frame_id(r.bytes);
+    error("port %d: unexpected frame at tick %llu (%.3f us), %zu bytes, id %s", r.port, (unsigned long long)r.sfd_tick,
+          r.sfd_fs / 1e9, r.bytes.size(), id ? std::to_string(*id).c_str() : "none");
+  }
+
+  // COUNTERS
+  for (const Disturbance &d : b.disturbances)
+    if (d.kind != Disturbance::kRxPort)
+      for (int p = 0; p < kPorts; p++) unreliable.insert(p);
+  for (auto &kv : b.counter_values) {
+    int p = (kv.first >> 12) & 0xF;
+    if (unreliable.count(p)) continue;
+    Range r = counts.count(kv.first) ? counts[kv.first] : Range{};
+    if (int64_t(kv.second) < r.lo || int64_t(kv.second) > r.hi)
+      error("counter 0x%06X reads %u, the model expects %lld to %lld", kv.first, kv.second, (long long)r.lo,
+            (long long)r.hi);
+  }
+
+  // SCHEDULED LATENCY
+  if (lat_count) {
+    double variation = double(lat_max - lat_min) / kFsPerNs;
+    if (lat_max > 2000 * kFsPerNs) error("scheduled latency %.3f ns over the 2 us limit", double(lat_max) / kFsPerNs);
+    if (variation > 100.0) error("scheduled latency variation %.3f ns over the 100 ns limit", variation);
+  }
+
+  for (auto &e : b.errors) errors.insert(errors.begin(), e);
+
+  // REPORT
+  std::printf("scenario %s (%s)\n", b.name.c_str(), b.full ? "full" : "short");
+  for (auto &s : b.infos) std::printf("  %s\n", s.c_str());
+  std::printf("  frames %d, transmitted %zu, copies checked %d, dropped %d, excused by a disturbance %d\n", frames,
+              b.tx.size(), copies, dropped, excused);
+  for (auto &kv : drops_by_reason) std::printf("  dropped: %s %d\n", kv.first.c_str(), kv.second);
+  std::printf("  band cases %d, admission either way %d, gate unchecked %d\n", band, admission_either, unchecked_gate);
+  for (auto &kv : band_cases) std::printf("  band: %s %d\n", kv.first.c_str(), kv.second);
+  for (auto &kv : outcomes) {
+    std::printf("  %-16s", kv.first.c_str());
+    for (auto &o : kv.second) std::printf(" %s %d", o.first.c_str(), o.second);
+    std::printf("\n");
+  }
+  if (lat_count)
+    std::printf("  scheduled latency over %d copies: min %.3f ns, max %.3f ns, variation %.3f ns\n", lat_count,
+                double(lat_min) / kFsPerNs, double(lat_max) / kFsPerNs, double(lat_max - lat_min) / kFsPerNs);
+  if (!b.counter_values.empty()) std::printf("  counters read %zu\n", b.counter_values.size());
+  size_t shown = 0;
+  for (auto &e : errors)
+    if (shown++ < 400) std::printf("  ERROR %s\n", e.c_str());
+  if (errors.size() > 400) std::printf("  ... %zu errors in all\n", errors.size());
+  std::printf("RESULT %s %s\n", b.name.c_str(), errors.empty() ? "PASS" : "FAIL");
+  return int(errors.size());
+}
+
+}  // namespace
+
+int check_run(Bench &b) {
+  Checker c(b);
+  return c.run();
+}
+
+}  // namespace tb

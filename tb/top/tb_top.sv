@@ -1,0 +1,113 @@
+// Top-level testbench: the chip top with its pins driven by RGMII, QSPI and clock models.
+`timescale 1ns / 1fs
+`ifndef TB_TICKS
+`define TB_TICKS dut.u_core.ticks_tx
+`endif
+module tb_top;
+
+  import tb_dpi::*;
+
+  // PINS
+  logic        clk_ref;
+  logic        reset_n;
+  logic [7:0]  rgmii_rxc;
+  logic [7:0]  rgmii_rx_ctl;
+  logic [31:0] rgmii_rxd;
+  logic [7:0]  rgmii_txc;
+  logic [7:0]  rgmii_tx_ctl;
+  logic [31:0] rgmii_txd;
+  logic [7:0]  phy_reset_n;
+  logic [1:0]  mdc;
+  wire  [1:0]  mdio;
+  logic        qspi_sck;
+  logic        qspi_cs_n;
+  wire  [3:0]  qspi_io;
+  logic        host_irq_n;
+  logic        pps_out;
+
+  // REFERENCE CLOCK
+  initial begin
+    clk_ref = 1'b0;
+    forever #20.0 clk_ref = ~clk_ref;
+  end
+
+  // TICK COUNT
+  // The free-running count is read inside the time unit, the only internal signal the
+  // testbench uses, to place pin events on ticks.
+  longint tick;
+  longint tick_fs;
+  logic [31:0] tick_raw;
+
+  initial begin
+    tick    = 0;
+    tick_fs = 0;
+  end
+
+  assign tick_raw = `TB_TICKS;
+
+  // The count must step by one on every clk_tx edge once it runs, through every soft reset.
+  logic tick_running;
+  initial tick_running = 1'b0;
+
+  always @(tick_raw) begin
+    if (tick_running && tick_raw != tick[31:0] + 32'd1)
+      tb_error($sformatf("tick count stepped from %0d to %0d", tick[31:0], tick_raw), now_fs());
+    tick_running = reset_n;
+    if (tick_raw < tick[31:0] && tick[31:0] - tick_raw > 32'h8000_0000)
+      tick = {tick[63:32] + 32'd1, tick_raw};
+    else
+      tick = {tick[63:32], tick_raw};
+    tick_fs = now_fs();
+  end
+
+  // DEVICE
+  marsala_top dut (
+    .clk_ref      (clk_ref),
+    .reset_n      (reset_n),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd),
+    .phy_reset_n  (phy_reset_n),
+    .phy_int_n    (8'hFF),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .qspi_sck     (qspi_sck),
+    .qspi_cs_n    (qspi_cs_n),
+    .qspi_io      (qspi_io),
+    .host_irq_n   (host_irq_n),
+    .pps_out      (pps_out),
+    .pps_in       (1'b0)
+  );
+
+  // PORT MODELS
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    rgmii_rx_bfm #(.PORT(p)) u_rx (
+      .rxc     (rgmii_rxc[p]),
+      .rx_ctl  (rgmii_rx_ctl[p]),
+      .rxd     (rgmii_rxd[4*p +: 4]),
+      .tick    (tick),
+      .tick_fs (tick_fs)
+    );
+
+    rgmii_tx_mon #(.PORT(p)) u_tx (
+      .txc    (rgmii_txc[p]),
+      .tx_ctl (rgmii_tx_ctl[p]),
+      .txd    (rgmii_txd[4*p +: 4]),
+      .tick   (tick)
+    );
+  end
+
+  // HOST
+  host_model u_host (
+    .qspi_sck  (qspi_sck),
+    .qspi_cs_n (qspi_cs_n),
+    .qspi_io   (qspi_io),
+    .reset_n   (reset_n),
+    .tick      (tick),
+    .tick_fs   (tick_fs)
+  );
+
+endmodule
