@@ -201,7 +201,7 @@ The time base keeps PTP time as 64-bit nanoseconds with a 32-bit fraction and ad
 
 The free-running tick count is 32 bits and wraps every 34 s. Release times and deadlines are tick counts, compared modulo 2^32 (``ticks_before``). Nothing ever waits for a time more than 2^31 ticks away.
 
-The cycle timer starts when the host enables the schedule, with the first cycle at the base time. It produces the cycle phase in ns and the cycle number. A later step of PTP time moves the cycle starts with it: after a step the timer moves its cycle start by whole cycle times, one per tick, until the phase is in range again. The host must set a base time no more than 65,536 cycles in the past.
+The cycle timer starts when the host enables the schedule, with the first cycle at the base time. A base time in the past puts the first cycle at the next start on the base time's grid, and no schedule runs before it. It produces the cycle phase in ns and the cycle number. A later step of PTP time moves the cycle starts with it: after a step the timer moves its cycle start by whole cycle times, one per tick, until the phase is in range again. The host must set a base time no more than 65,536 cycles in the past.
 
 The core's copy of time is a tick count advanced by the exact 8/5 ratio (1 or 2 ticks a core cycle in the pattern 2,1,2,1,2 over five cycles) and reloaded from a snapshot every 8 ticks. Its error against ``clk_tx`` stays within ``CORE_ERR_TICKS`` (4 ticks, 32 ns), which the guard band adds to every test.
 
@@ -229,7 +229,7 @@ The cycle time, the arrival windows of the stream table and the cycle tables swa
 Gate engine
 -----------
 
-The gate engine runs on ``clk_tx`` against the exact cycle phase. For every port and class it gives two things:
+The gate engine runs on ``clk_tx`` against the exact cycle phase. While no schedule runs, every gate is open. For every port and class it gives two things:
 
 - ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``, to the transmit MAC in the same clock. The MAC decides each byte 10 ticks before it reaches the pins, so the gate it sees then is the gate in force when that byte leaves.
 - a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it.
@@ -253,7 +253,7 @@ Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if l
 Ingress buffer
 --------------
 
-Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue is over its cap or only the reserve is left. It is then still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
+Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue holds ``QUEUE_CAP`` cells or more or only the reserve is left. It is then still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
 
 There is one virtual output queue per egress destination (eight ports and the host) and class 0 to 2, and one cut-through queue for scheduled frames in arrival order. A store-and-forward frame to several ports is queued on each, and its cells go back to the free list after the last copy has been read. A scheduled frame is read once for all ports of its mask.
 
