@@ -1,7 +1,7 @@
 Time base and gate engine
 =========================
 
-``time_unit`` holds the time base (``time_base``) and the gate engines of all eight ports (``gate_engine``). Everything that moves time runs on ``clk_tx``. The core side holds the two register slaves, the timestamp FIFO read ports and the core's copy of time. The ports are those of the specification (Unit ports), with the two register slaves written out as ``time_reg_*`` and ``cyc_reg_*``.
+``time_unit`` holds the time base (``time_base``) and the gate engines of all eight ports (``gate_engine``). Everything that moves time runs on ``clk_tx``. The core side holds the two register slaves, the timestamp FIFO read ports and the core's copy of time. The ports are those of the specification (Unit ports), with the two register slaves written out as ``time_reg_*`` and ``cyc_reg_*``, and one more input, ``ct_delay[15:0]`` (``clk_core``, from the global ``CT_DELAY`` register), which places the gate engines' bank change.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +21,11 @@ Time base and gate engine
    * - ``long_divider.sv``
      - 64 by 32 bit restoring divider used for realignment
    * - ``gate_engine.sv``
-     - tables, cycle table slave, gate snapshot into ``clk_core``
+     - tables, cycle table slave, ``CT_DELAY`` crossing, shared look-ahead converter, gate snapshot into ``clk_core``
    * - ``gate_port.sv``
      - the engine of one port
+   * - ``gate_pkg.sv``
+     - the view that an engine gives the look-ahead converter
    * - ``table_ram.sv``
      - one port's 512 x 36 table, both banks
    * - ``handshake_cdc.sv``
@@ -63,12 +65,16 @@ The cycle times are double-buffered like the tables. ``CYCLE_TIME`` reads and wr
 Official time
 -------------
 
-The gate engine needs two ticks to turn a phase into ``gate_tx``. Every other consumer therefore uses the timer state delayed by ``GATE_LAG`` (2) ticks, called the official time here. At any tick the official phase, cycle, bank and PTP time, ``gate_tx``, ``ticks_tx`` and ``pps_out`` all describe the same instant. Timestamp records, ``TIME_CAPTURE``, ``PPS_IN`` and the snapshots use it.
+The gate engine needs two ticks (``GATE_LAG``) to turn a phase into a gate, and ``gate_tx`` must run ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``. Every other consumer therefore uses the timer state delayed by ``OFFICIAL_LAG`` = 12 ticks, called the official time here. At any tick the official bank, swap flag and PTP time, ``ticks_tx`` and ``pps_out`` describe the same instant, and ``gate_tx`` describes the instant 10 ticks later. Timestamp records, ``TIME_CAPTURE``, ``PPS_IN`` and the time snapshot use the official time.
+
+The delay is a 16-word ring in distributed RAM, written every tick and read one tick ahead of an output register, so any lag from 2 to 17 ticks costs the same. One ring holds ``{swap_done, pps, pending, bank, frac, ns}`` for the official time (25 DPR16X4), so ``irq_swap_done`` is raised at the official cycle start of the swap. A second ring holds the fields of the timestamp records and is read 17 ticks back (21 DPR16X4). Both outputs read zero until the rings have filled after ``rst_tx``, so no record or capture sees state from before the reset.
 
 Timestamps
 ----------
 
-Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes a record into that port's ``async_fifo`` (depth 4), and the tag is sampled in the same cycle, at least two ticks after it became stable. The record is pin-referred by taking every field from a shared history of the official state, ``RX_LATENCY_TICKS`` ticks back, and ``ticks`` from a second counter that runs ``RX_LATENCY_TICKS`` behind ``ticks_tx``.
+Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes a record into that port's ``async_fifo`` (depth 4), and the tag is sampled in the same cycle, at least two ticks after it became stable. The record is pin-referred by taking every field from the second delay ring, ``RX_LATENCY_TICKS`` ticks behind the official time, and ``ticks`` from a second counter that runs ``RX_LATENCY_TICKS`` behind ``ticks_tx``.
+
+The FIFO stores the 118 bits of ``ts_rec_t`` (30 DPR16X4 per port).
 
 ``RX_LATENCY_TICKS`` is 5. It assumes three ``rx_clk`` cycles from the SFD at the receive pins to the ``sfd_toggle`` register, plus the two synchronizer ticks. The second part was measured in the smoke test (a toggle seen in tick n gives a record with ``ticks`` n - 3). The first part is the receive port's and is an assumption until the top-level simulation measures it. The sampling adds up to one tick of uncertainty, as the specification allows.
 
@@ -85,9 +91,11 @@ The error bound follows from three terms:
 - Over m core cycles the pattern adds between 1.6m - 0.8 and 1.6m + 0.8 ticks, whatever its phase, because its sum over any five cycles is exactly 8.
 - Over the same m cycles ``ticks_tx`` gains more than 1.6m - 1 and less than 1.6m + 1, since it is a sampled count.
 
-The drift after a reload therefore stays above -1.8 and below +1.8, so within one tick, and ``|core_now - ticks_tx|`` is at most 2 ticks, against ``CORE_ERR_TICKS`` of 4. The bound does not grow when snapshots are skipped or held off by a reset, because the pattern and the clocks keep the exact 8/5 ratio. The smoke test measured -1 to +1 at five core clock phases.
+The drift after a reload therefore stays above -1.8 and below +1.8, so within one tick, and ``|core_now - ticks_tx|`` is at most 2 ticks, against ``CORE_ERR_TICKS`` of 4. The bound does not grow when snapshots are skipped or held off by a reset, because the pattern and the clocks keep the exact 8/5 ratio. The smoke test measured 0 to +1 at one core clock phase.
 
-``core_now``, ``core_bank`` and ``core_swap_pending`` are cleared by ``arst`` only, so they stay valid through ``rst_core`` and ``rst_tx``. Writes to ``SCHED_CTRL`` and ``SWAP_CTRL`` are acknowledged only after two more snapshots, so when the host sees the acknowledge, ``core_bank`` and ``core_swap_pending`` already show the write.
+``core_now``, ``core_bank`` and ``core_swap_pending`` are cleared by ``arst`` only, so they stay valid through ``rst_core`` and ``rst_tx``. Writes to ``SCHED_CTRL``, ``SWAP_CTRL``, ``STEP_GO`` and ``SET_GO`` are acknowledged only after four more snapshots, which cover the official delay, so when the host sees the acknowledge, ``core_bank``, ``core_swap_pending`` and ``TIME_CAPTURE`` already show the write.
+
+The handshakes of the register block and of the time snapshot have no destination register. The source holds its payload from the request toggle until the acknowledge has come back, at least two source cycles after the destination pulse, and the destination uses the payload only in the cycle of that pulse and the next.
 
 PPS
 ---
@@ -106,26 +114,44 @@ Gate engine
 
 Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The address is ``{bank, entry}``. Port A is the cycle table slave on ``clk_core``, and port B is the engine's read port on ``clk_tx``.
 
-The engine keeps a window of five segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slot 4 keeps the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, and two flags: ``last`` (holds until the cycle ends) and ``next`` (belongs to the next cycle).
+The engine keeps a window of up to five segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slot 4 keeps the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
+
+The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 3. A DPR16X4 has one read port, so each slot that is read has its own copy: the finishes of slots 0 to 2 and the whole segment of slot 3 (34 DPR16X4 per port). The parity, ``last`` flag and gates of slots 0 to 2 are also kept in registers, loaded from the emitted segment or from slot 3 as the window moves, because the stepping decision cannot afford a RAM read. A segment is written at the tail, the window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
 
 Stepping
 ~~~~~~~~
 
-The segment in slot 0 ends when the phase reaches its finish, or at the wrap if it is the last one. The compare against the finish is made one tick ahead on ``phase_early`` for every segment that can be in slot 0 next, so stepping only uses a registered flag. When the cycle end cuts a segment right after a short one, both end at the wrap. The window then moves by one, the gates come from slot 2, and a skip flag drops the second segment in the next tick.
+The engine works ``GATE_LEAD_TICKS`` ahead of ``ticks_tx``, because it follows the timer directly while the rest of the unit follows the official time. The segment in slot 0 ends when the phase reaches its finish, or at the wrap if it is the last one. The compare against the finish is made one tick ahead on ``phase_early`` for every segment that can be in slot 0 next, so stepping only uses a registered flag. When the cycle end cuts a segment right after a short one, both end at the wrap. The window then moves by one, the gates come from slot 2, and a skip flag drops the second segment in the next tick.
 
 ``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed while the timer realigns or if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, flushes and rejoins at the following cycle start.
 
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cycle time (it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again from the other bank. Reads are issued only while the window and the pipeline together hold fewer than five entries.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. Reads are issued only while the window and the pipeline together hold fewer than five entries.
+
+Bank change
+~~~~~~~~~~~
+
+The timer changes the bank, and with it the windows of the timestamp records and ``core_bank``, at the cycle start C of a swap. The gate engines change at C plus ``CT_DELAY`` ticks. The fetch builds the first cycle after a swap from both tables. With P = 8 x ``CT_DELAY`` ns:
+
+- The old table is read from entry 0 with the list cut at P instead of the cycle time. The entry that reaches P ends there, and if the old list ends earlier, its last entry holds until P.
+- The fetch then restarts at entry 0 of the new table with the new cycle time. Entries that end at or before P are read and dropped, and the first one that ends after P is taken with its own finish, so it starts at P.
+
+The segments of this cycle carry the new cycle time and the new cycle's parity like any other, so stepping, ``gate_tx`` and the look-ahead follow the bank in force at each instant with no special case. Dropped entries cost one read tick each, and the fetch reads eight times faster than segments of the minimum interval end, so the window stays ahead.
+
+The compare is made on the phase in ns, so the change lands exactly at tick C + ``CT_DELAY`` at the nominal rate. With a rate offset of r it moves by r x ``CT_DELAY`` ticks, which stays under one tick for 100 ppm and delays below 10,000 ticks. A delay of 0 changes both at C. If P reaches the new cycle time, the whole first cycle runs on the old table and the new table starts with the second cycle.
+
+``ct_delay`` is quasi-static. It crosses into ``clk_tx`` through a two-flop ``sync_bit`` of all 16 bits, and the engines take the value only once the synchronized copy has read the same for four ticks, so a value caught in the middle of a change is never used. The value in use resets to ``CT_DELAY_RESET`` with ``rst_tx``. ``CT_DELAY`` must not change while a swap is pending or in the first cycle after it, because the engines use it from the start of that cycle's fetch, about one cycle ahead, until the bank change.
 
 Look-ahead
 ~~~~~~~~~~
 
-When ``ticks_tx[2:0]`` is 0, every engine takes its gates, the finishes of slots 0 to 3, the official phase and the tick count. For each class the run ends at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The four classes are then converted one per tick: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``, and an open engine without schedule reports ``ticks + 2^30``. The eight engines finish together, and one handshake carries all 32 pairs into ``gate_open`` and ``gate_close``, so a snapshot that finds the handshake busy is skipped.
+One converter in ``gate_engine`` serves all engines. Each engine gives a view of its gates (forced closed while the skip flag is set), the gates of slots 1 to 3 (closed where a slot is empty) and the finishes of slots 0 to 3. A round starts at a tick with ``ticks_tx[2:0]`` equal to 0 while no snapshot is in flight, and takes the view of one port every four ticks, with the phase and cycle time of the same tick and the tick count plus ``GATE_LEAD_TICKS``. The port multiplexer spans all eight engines, so the selected view is registered first and taken one tick later with equally delayed phase, cycle time and tick count. For each class the run ends at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The classes are then converted one per tick: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``, and an open engine without schedule reports ``ticks + 2^30``. Each result is written with its gate state into a 32 x 33 look-ahead RAM at ``{port, class}``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
+
+After the last entry of a round the converter toggles a request. The core side synchronizes it, reads the RAM one entry per core cycle into ``gate_open`` and ``gate_close`` and then acknowledges. The RAM is not written between the request and the acknowledge, so its asynchronous read is stable for the core. A round takes 36 ticks and the copy 34 core cycles (about 55 ticks), so every class is refreshed about every 100 ticks and its ``gate_close`` is at most about 100 ticks old. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
 
 Cycle table slave
 ~~~~~~~~~~~~~~~~~
@@ -159,73 +185,90 @@ Latencies
 
    * - Path
      - Latency
-   * - timer phase to ``gate_tx`` (official time)
-     - 2 ticks
+   * - timer phase to ``gate_tx``
+     - 2 ticks, which is 10 ticks ahead of the official time
+   * - timer state to official time
+     - 12 ticks
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
    * - time register access, request to acknowledge
-     - at most 20 core cycles measured, with the snapshot wait (48 allowed)
+     - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
      - 4 core cycles for a read, 5 for a write
-   * - gate snapshot, window to ``gate_close``
-     - about 14 ticks
+   * - look-ahead round, first view to request
+     - 36 ticks
+   * - gate snapshot refresh, every class
+     - about 100 ticks
    * - wrap to ``next_valid`` for the next cycle
      - about 5 ticks
    * - realignment after enable, step or set
-     - up to 70 ticks, then the next cycle start
+     - up to 71 ticks, then the next cycle start
 
 Resources and timing
 --------------------
 
-Out of context on the LFE5U-85F, CABGA554, speed grade 8, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --placer static`` on one thread. Both clocks were constrained to 167 MHz.
+Out of context on the LFE5U-85F, CABGA554, speed grade 8, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --placer static`` on one thread. Both clocks were constrained to 167 MHz. LUT4 equivalents count a CCU2C and a DPR16X4 as two LUT4 each.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - LUT4
-     - FF
      - CCU2C
-     - RAM
+     - DPR16X4
+     - LUT4 equivalents
+     - FF
      - Fmax ``clk_tx``
-     - Fmax ``clk_core``
    * - ``gate_port`` (one of eight)
-     - 1,012
-     - 1,052
-     - 162
-     -
-     - 148.3 MHz
-     -
+     - 399
+     - 128
+     - 34
+     - 723
+     - 323
+     - 159.9 MHz
    * - ``time_base``
-     - 2,955
-     - 4,183
-     - 626
-     - 240 DPR16X4
-     - 146.4 MHz
-     - 232.0 MHz
+     - 3,033
+     - 631
+     - 286
+     - 4,867
+     - 3,598
+     - 144.1 MHz
    * - ``time_unit``
-     - 11,304
-     - 13,802
-     - 1,816
-     - 16 DP16KD, 240 DPR16X4
-     - not placed
-     -
+     - 7,686
+     - 1,754
+     - 576
+     - 12,346
+     - 7,696
+     - 117.9 MHz
 
-Neither ``clk_tx`` part closes at 167 MHz yet. The first runs gave 100 MHz for ``gate_port`` and 109 MHz for ``time_base``. The compare of the phase against slot 0 then fed the whole stepping decision, and the cycle timer's wrap fed the cycle number, the bank and the next start in the same tick. Moving the compare a tick ahead, deferring the wrap bookkeeping by one tick and registering the cut test and the placement margin brought them to the figures above. The paths that remain are:
+``time_unit`` also uses 16 DP16KD for the tables. Its ``clk_core`` reaches 115.2 MHz, above the 104 MHz that core units are timed at, and ``clk_core`` of ``time_base`` alone reaches 233 MHz.
 
-- ``gate_port``: the cut test of the summed entry (``total`` against the cycle time), 7 ns from register to register with 3.3 ns of routing. The stepping decision follows close behind.
-- ``time_base``: the swap request enable (``swap_pending`` to the capture of the request time and the decision reset), 1.5 ns of logic and 5.4 ns of routing.
+The reductions against the first version of the unit (15,668 LUT4 equivalents and 13,802 FF) come from structure:
+
+- The gate snapshot was held four times (engine outputs, handshake payload, destination register and ``gate_close``). The converter now writes a RAM, and only ``gate_close`` and ``gate_open`` remain as registers.
+- One look-ahead converter serves the eight engines instead of one each.
+- The window is a ring in distributed RAM instead of five shifting registers.
+- The official-time lag and the record history are delay rings in distributed RAM instead of register chains.
+- The index of every fetch stage is reduced to a flag for entry 255, and the bank-change point is shared by the engines.
+- The handshakes of the register block and the time snapshot have no destination register.
+
+Neither ``clk_tx`` part closes at 167 MHz. In ``gate_port`` the ring read first lay on the stepping decision (118 MHz). Registered read addresses and a register copy of the flags and gates of slots 0 to 2 brought it to 159.9 MHz. The path that remains runs from the summed entry through the interval clamp into the running sum and the cut test, two carry chains in one tick. A version that found the short interval at the table output measured 142.8 MHz on the same settings, so it was not kept. Placed as a whole, ``time_unit`` reaches 117.9 MHz. Its worst path is the stepping and emission decision of one engine into the clock enable of its slot registers, 1.7 ns of logic and 6.8 ns of routing, because the engines are spread over a larger area and share registers that synthesis merged across them. The shared look-ahead multiplexer no longer appears once its output is registered. In ``time_base`` the worst path runs through three carry chains to a clock enable, with most of its delay in routing. The synthesized net names do not identify its source lines, and we have not traced it. The first version measured 146.4 MHz here. An intermediate run with the realignment sign test registered measured 133.9 MHz, so placement varies by more than the change.
 
 Grade 7 has not been run.
 
 Limits
 ------
 
-- The unit is about 2,600 LUTs over the mission estimates (7,200 for the gate engines and 1,500 for the time base). The gate engine's window and look-ahead, and the time base's realignment dividers and register crossing, take the most.
-- ``clk_tx`` does not close at 167 MHz out of context yet (see above).
+- The unit is 12,346 LUT4 equivalents, 3,300 over the target of 9,000 and 3,600 over the mission estimates (7,200 for the gate engines and 1,500 for the time base). The flip-flops (7,696) are within the target of 8,000. The time base (4,867) is the largest part left, mostly the realignment dividers, the register file and its crossing, and the timestamp FIFOs (240 DPR16X4).
+- ``clk_tx`` does not close at 167 MHz out of context (see above).
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - A step, a set or a start with ``BASE`` in the past costs the rest of the current cycle, with gates closed.
-- The look-ahead reaches at most four segments and never beyond the end of the next cycle. With cycles of fewer than three entries it can refuse frames that would fit.
-- A snapshot taken while the skip flag is set (the tick after a double end at a cut) reports every class closed.
+- The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
+- With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
+- ``gate_close`` can be up to about 100 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
+- A view taken while the skip flag is set (the tick after a double end at a cut) reports every class closed.
+- The bank change is placed by phase, so with a rate offset it moves by the offset times ``CT_DELAY`` (under one tick for 100 ppm and delays below 10,000 ticks). The old table is not restarted when P exceeds the old cycle time, and its last gates hold until P instead. A delay longer than the new cycle time is cut to one new cycle.
+- ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
 - Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
+- The unit test (``tests/unit/time_unit``) passes 10 of its 19 cases on this version, and the first version of the unit, given the ``ct_delay`` port, fails the same nine. Most of the failures expect every ``gate_close`` to be at most 40 ticks old, and this design refreshes it about every 100 ticks. The cycle table slave does not acknowledge during its 512-cycle clear after ``arst``, and the test expects an acknowledge within 48 cycles.

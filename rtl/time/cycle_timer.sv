@@ -42,7 +42,7 @@ module cycle_timer (
   localparam int   PLACE_MARGIN_NS = 512;    // time the engines get to fetch the first cycle
 
   typedef enum logic [3:0] {
-    S_OFF, S_SAMPLE, S_SUBTRACT, S_DECIDE, S_ABSOLUTE, S_DIVIDE,
+    S_OFF, S_SAMPLE, S_SUBTRACT, S_CHECK, S_DECIDE, S_ABSOLUTE, S_DIVIDE,
     S_PLACE, S_PLACE_WAIT, S_FIT, S_WAIT, S_RUN
   } state_t;
 
@@ -78,6 +78,7 @@ module cycle_timer (
   logic [32:0] low_difference;
   logic [31:0] high_difference;
   logic        negative;
+  logic        high_ones;                    // high difference is -1, registered for the decision
   logic [32:0] distance;
   logic        divide_start, divide_done;
   logic [31:0] divide_quotient, divide_remainder;
@@ -156,6 +157,7 @@ module cycle_timer (
       low_difference  <= '0;
       high_difference <= '0;
       negative        <= 1'b0;
+      high_ones       <= 1'b0;
       distance        <= '0;
       dividend        <= '0;
       divide_start    <= 1'b0;
@@ -229,14 +231,19 @@ module cycle_timer (
 
           S_SUBTRACT: begin
             high_difference <= sample[63:32] - reference[63:32] - {31'd0, low_difference[32]};
-            state           <= S_DECIDE;
+            state           <= S_CHECK;
+          end
+
+          S_CHECK: begin
+            high_ones <= &high_difference;
+            state     <= S_DECIDE;
           end
 
           S_DECIDE: begin
             negative <= high_difference[31];
             if (start_mode && high_difference[31]) begin
               // first start still ahead: wait for it if it is within 2^32 ns
-              if (high_difference == '1) begin
+              if (high_ones) begin
                 distance    <= ~{high_difference[0], low_difference[31:0]} + 33'd1;
                 subtrahend  <= ~{high_difference[0], low_difference[31:0]} + 33'd1;
                 next_number <= reference_cycle;

@@ -1,6 +1,7 @@
 // Gate engines of all ports, their cycle tables and the cycle table register slave.
 module gate_engine
   import tsn_pkg::*;
+  import gate_pkg::*;
 (
   input  logic                clk_tx,
   input  logic                rst_tx,
@@ -24,6 +25,7 @@ module gate_engine
 
   input  logic                core_bank,
   input  logic                core_swap_pending,
+  input  logic [15:0]         ct_delay,      // clk_core, quasi-static
 
   output logic [7:0][3:0]     gate_tx,
   output logic [7:0][3:0]     gate_open,
@@ -40,7 +42,32 @@ module gate_engine
   output logic [31:0]         reg_rdata
 );
 
-  localparam int LOOK_W = NPORTS * NCLASS * (1 + 32);
+  // CT_DELAY INTO CLK_TX
+  // The register is double-synchronized and taken only after it has read the
+  // same for four ticks, so a value caught during a change is never used. The
+  // copy is reset by rst_tx alone because CT_DELAY survives a core reset.
+  logic [15:0] delay_sync, delay_last;
+  logic [1:0]  delay_same;
+  logic [18:0] switch_ns;
+  logic        switch_past_end;             // in step with the engines' next_cycle_time_q
+
+  sync_bit #(.WIDTH(16)) u_ct_delay (.clk(clk_tx), .rst(rst_tx), .d(ct_delay), .q(delay_sync));
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      delay_last <= '0;
+      delay_same <= '0;
+      switch_ns  <= 19'(CT_DELAY_RESET * TICK_NS);
+    end else begin
+      delay_last <= delay_sync;
+      if (delay_sync != delay_last) delay_same <= '0;
+      else if (delay_same != 2'd3) delay_same <= delay_same + 2'd1;
+      else switch_ns <= {delay_sync, 3'b000};
+    end
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) switch_past_end <= 1'b0;
+    else switch_past_end <= {13'd0, switch_ns} >= timer_next_cycle_time;
 
   // HOST PORT SIGNALS
   logic [7:0]  host_we;
@@ -49,12 +76,7 @@ module gate_engine
   logic [7:0][35:0] host_rdata;
 
   // ENGINES
-  logic [7:0]              look_done;
-  logic [7:0][3:0]         look_open;
-  ticks_t [7:0][3:0]       look_close;
-  logic                    look_start;
-
-  assign look_start = ticks_tx[2:0] == 3'd0;
+  look_view_t [7:0] views;
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [8:0]  engine_addr;
@@ -68,43 +90,198 @@ module gate_engine
 
     gate_port u_engine (
       .clk(clk_tx), .rst(rst_tx),
-      .phase(timer_phase), .phase_early(timer_phase_early), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
-      .resync(timer_resync), .cycle_time(timer_cycle_time),
+      .phase_early(timer_phase_early), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
+      .resync(timer_resync),
       .next_valid(timer_next_valid), .next_bank(timer_next_bank),
-      .next_cycle_time(timer_next_cycle_time),
-      .ticks(ticks_tx), .look_start(look_start),
+      .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_past_end(switch_past_end),
       .table_addr(engine_addr), .table_data(engine_data),
-      .gate(gate_tx[p]), .look_open(look_open[p]), .look_close(look_close[p]),
-      .look_done(look_done[p])
+      .gate(gate_tx[p]), .view(views[p])
     );
   end
 
-  // GATE SNAPSHOT INTO CLK_CORE
-  logic [LOOK_W-1:0] look_tx, look_core;
-  logic              look_busy, look_valid;
+  // LOOK-AHEAD CONVERTER
+  // One converter serves every engine. A round takes the view of one port every
+  // four ticks and converts its classes one per tick into the look-ahead RAM.
+  // The selected view is registered before it is taken, because the port
+  // multiplexer spans all eight engines. The phase, cycle time and tick count are
+  // delayed to match, so that all of them describe the tick of the view.
+  localparam ticks_t FAR_TICKS = 32'h4000_0000;
 
-  assign look_tx = {look_open, look_close};
+  logic [31:0] phase_q, phase_d, phase_dd, cycle_time_q, cycle_time_d, cycle_time_dd;
+  logic        open_q, open_d, open_dd;
+  ticks_t      ticks_lead;
+  logic        look_request, look_acknowledge, look_busy;
 
-  // The engines run in step, so all finish together. A snapshot that finds the
-  // handshake still busy is skipped and the next one follows eight ticks later.
+  // The engines work GATE_LEAD_TICKS ahead of ticks_tx, so close ticks are
+  // counted from the tick that their phase describes.
+  assign ticks_lead = ticks_tx + ticks_t'(GATE_LEAD_TICKS - 1);
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      phase_q       <= '0;
+      phase_d       <= '0;
+      phase_dd      <= '0;
+      cycle_time_q  <= '0;
+      cycle_time_d  <= '0;
+      cycle_time_dd <= '0;
+      open_q        <= 1'b1;
+      open_d        <= 1'b1;
+      open_dd       <= 1'b1;
+    end else begin
+      phase_q       <= timer_phase;
+      phase_d       <= phase_q;
+      phase_dd      <= phase_d;
+      cycle_time_q  <= timer_cycle_time;
+      cycle_time_d  <= cycle_time_q;
+      cycle_time_dd <= cycle_time_d;
+      open_q        <= timer_open_all;
+      open_d        <= open_q;
+      open_dd       <= open_d;
+    end
+
+  logic             round_busy, capture_take;
+  logic [2:0]       round_port, view_port;
+  logic [1:0]       round_lane;
+  logic [3:0]       capture_open;
+  logic [3:0][32:0] capture_finish;
+  look_view_t       view_next;                // views[view_port] of the tick before
+  logic [3:0][1:0]  capture_slot;            // per class, the slot where its run ends
+  logic [31:0]      capture_phase, capture_cycle_time;
+  ticks_t           capture_ticks;
+  logic             capture_far;
+  logic             x_valid, x_open, x_far;
+  logic [4:0]       x_addr;
+  logic [33:0]      x_difference;
+  logic [31:0]      x_offset;
+  ticks_t           x_ticks;
+  logic             y_valid, y_open, y_far;
+  logic [4:0]       y_addr;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic look_skipped;
+  logic [33:0]      y_remaining;             // bits 2:0 are below one tick
   /* verilator lint_on UNUSEDSIGNAL */
+  ticks_t           y_ticks;
+  logic [32:0]      look_ram [32];           // {open, close} at {port, class}
+  logic [32:0]      finish_selected;
 
-  assign look_skipped = &look_done && look_busy;
+  assign capture_take = round_busy ? (round_lane == 2'd3 && round_port != 3'd7)
+                                   : (ticks_tx[2:0] == 3'd0 && !look_busy);
+  assign finish_selected = capture_finish[capture_slot[round_lane]];
 
-  handshake_cdc #(.WIDTH(LOOK_W)) u_look (
-    .clk_src(clk_tx), .rst_src(xrst_tx), .send(&look_done), .data_src(look_tx),
-    .busy(look_busy),
-    .clk_dst(clk_core), .rst_dst(xrst_core), .valid_dst(look_valid), .data_dst(look_core)
-  );
+  always_ff @(posedge clk_tx or posedge xrst_tx)
+    if (xrst_tx) begin
+      round_busy         <= 1'b0;
+      round_port         <= '0;
+      view_port          <= '0;
+      view_next          <= '0;
+      round_lane         <= '0;
+      capture_open       <= '0;
+      capture_finish     <= '0;
+      capture_slot       <= '0;
+      capture_phase      <= '0;
+      capture_cycle_time <= '0;
+      capture_ticks      <= '0;
+      capture_far        <= 1'b1;
+      x_valid            <= 1'b0;
+      x_open             <= 1'b0;
+      x_far              <= 1'b0;
+      x_addr             <= '0;
+      x_difference       <= '0;
+      x_offset           <= '0;
+      x_ticks            <= '0;
+      y_valid            <= 1'b0;
+      y_open             <= 1'b0;
+      y_far              <= 1'b0;
+      y_addr             <= '0;
+      y_remaining        <= '0;
+      y_ticks            <= '0;
+      look_request       <= 1'b0;
+    end else begin
+      // take a view
+      view_next <= views[view_port];
+      if (capture_take) view_port <= (round_busy ? round_port : 3'd7) + 3'd2;
+      else if (!round_busy) view_port <= '0;
+
+      if (capture_take) begin
+        capture_open       <= view_next.open;
+        capture_finish     <= view_next.finish;
+        capture_phase      <= phase_dd;
+        capture_cycle_time <= cycle_time_dd;
+        capture_ticks      <= ticks_lead;
+        capture_far        <= open_dd;
+        for (int c = 0; c < NCLASS; c++) begin
+          if (!view_next.run[1][c])      capture_slot[c] <= 2'd0;
+          else if (!view_next.run[2][c]) capture_slot[c] <= 2'd1;
+          else if (!view_next.run[3][c]) capture_slot[c] <= 2'd2;
+          else                           capture_slot[c] <= 2'd3;
+        end
+        round_port <= round_busy ? round_port + 3'd1 : 3'd0;
+        round_lane <= '0;
+        round_busy <= 1'b1;
+      end else if (round_busy) begin
+        round_lane <= round_lane + 2'd1;
+        if (round_lane == 2'd3) round_busy <= 1'b0;
+      end
+
+      // remaining run in ns
+      x_valid      <= round_busy;
+      x_addr       <= {round_port, round_lane};
+      x_open       <= capture_open[round_lane];
+      x_far        <= capture_far;
+      x_ticks      <= capture_ticks;
+      x_offset     <= finish_selected[32] ? capture_cycle_time : 32'd0;
+      x_difference <= {2'b00, finish_selected[31:0]} - {2'b00, capture_phase};
+
+      y_valid     <= x_valid;
+      y_addr      <= x_addr;
+      y_open      <= x_open;
+      y_far       <= x_far;
+      y_ticks     <= x_ticks;
+      y_remaining <= x_difference + {2'b00, x_offset};
+
+      if (y_valid && y_addr == 5'd31) look_request <= ~look_request;
+    end
+
+  always_ff @(posedge clk_tx)
+    if (y_valid) begin
+      if (!y_open || y_remaining[33]) look_ram[y_addr] <= {y_open, y_ticks};
+      else if (y_far)                 look_ram[y_addr] <= {1'b1, y_ticks + FAR_TICKS};
+      else                            look_ram[y_addr] <= {1'b1, y_ticks + {2'd0, y_remaining[32:3]}};
+    end
+
+  // GATE SNAPSHOT INTO CLK_CORE
+  // The look-ahead RAM is not written from the request toggle until the
+  // acknowledge returns, so the core side reads it directly, one entry a cycle.
+  logic       request_core, request_seen, walk_busy;
+  logic [4:0] walk_addr;
+
+  sync_bit u_look_ack (.clk(clk_tx), .rst(xrst_tx), .d(request_seen), .q(look_acknowledge));
+
+  assign look_busy = look_request != look_acknowledge;
+
+  sync_bit u_look_request (.clk(clk_core), .rst(xrst_core), .d(look_request), .q(request_core));
+
+  always_ff @(posedge clk_core or posedge xrst_core)
+    if (xrst_core) begin
+      request_seen <= 1'b0;
+      walk_busy    <= 1'b0;
+      walk_addr    <= '0;
+    end else if (!walk_busy) begin
+      walk_busy <= request_core != request_seen;
+      walk_addr <= '0;
+    end else begin
+      walk_addr <= walk_addr + 5'd1;
+      if (walk_addr == 5'd31) begin
+        walk_busy    <= 1'b0;
+        request_seen <= request_core;
+      end
+    end
 
   always_ff @(posedge clk_core or posedge rst_core_hard)
     if (rst_core_hard) begin
       gate_open  <= '1;
       gate_close <= '0;
-    end else if (look_valid) begin
-      {gate_open, gate_close} <= look_core;
+    end else if (walk_busy) begin
+      {gate_open[walk_addr[4:2]][walk_addr[1:0]], gate_close[walk_addr[4:2]][walk_addr[1:0]]} <= look_ram[walk_addr];
     end
 
   // TABLE CLEAR AFTER ARST

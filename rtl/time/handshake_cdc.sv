@@ -10,8 +10,8 @@ module handshake_cdc #(
 
   input  logic             clk_dst,
   input  logic             rst_dst,
-  output logic             valid_dst,        // one cycle, with data_dst
-  output logic [WIDTH-1:0] data_dst
+  output logic             valid_dst,        // one cycle
+  output logic [WIDTH-1:0] data_dst          // stable from valid_dst until the next send
 );
 
   logic [WIDTH-1:0] payload;
@@ -41,8 +41,9 @@ module handshake_cdc #(
       valid_dst    <= request_dst != request_seen;
     end
 
-  // The payload has been stable since the request toggled, two or more cycles ago.
-  always_ff @(posedge clk_dst)
-    if (request_dst != request_seen) data_dst <= payload;
+  // The payload stays unchanged from the request toggle until the acknowledge
+  // has returned, which is at least two source cycles after valid_dst, so the
+  // destination reads it without a register of its own.
+  assign data_dst = payload;
 
 endmodule

@@ -53,9 +53,11 @@ module time_base
 );
 
   // Everything a timestamp, a capture or the core sees is the cycle timer's state
-  // delayed by GATE_LAG ticks, because the gate engine needs that long to turn a
-  // phase into gate_tx.
-  localparam int GATE_LAG = 2;
+  // delayed by OFFICIAL_LAG ticks: GATE_LAG for the gate engine to turn a phase
+  // into a gate, and GATE_LEAD_TICKS because gate_tx runs that far ahead.
+  localparam int GATE_LAG    = 2;
+  localparam int OFFICIAL_LAG = GATE_LAG + GATE_LEAD_TICKS;
+  localparam int PIN_LAG     = OFFICIAL_LAG + RX_LATENCY_TICKS;
 
   // REGISTER ADDRESSES
   localparam logic [4:0] A_TIME_CAPTURE = 5'h00;
@@ -177,60 +179,67 @@ module time_base
       pps_aligned  <= pps_pulse;
     end
 
-  logic [GATE_LAG:0][63:0] lag_ns;
-  logic [GATE_LAG:0][31:0] lag_frac, lag_phase;
-  logic [GATE_LAG:0][15:0] lag_cycle;
-  logic [GATE_LAG:0]       lag_run, lag_bank, lag_pending, lag_pps;
+  // The delay lines are 16-word distributed RAMs read one tick ahead of the
+  // output register, so either lag must lie between 2 and 17 ticks.
+  typedef struct packed {
+    logic        swap_done;
+    logic        pps;
+    logic        pending;
+    logic        bank;
+    logic [31:0] frac;
+    logic [63:0] ns;
+  } official_t;
+
+  typedef struct packed {
+    logic        sched_on;
+    logic        bank;
+    logic [15:0] cycle;
+    logic [31:0] phase;
+    logic [31:0] ptp_ns;
+  } moment_t;
+
+  official_t   official_now, official;
+  moment_t     moment_now, pin_moment;
+  logic [3:0]  delay_addr;
+  logic [4:0]  delay_fill;                   // delay lines hold only fresh state once it reaches 17
   logic [63:0] official_ns;
-  logic [31:0] official_frac, official_phase;
-  logic [15:0] official_cycle;
-  logic        official_run, official_bank, official_pending;
+  logic [31:0] official_frac;
+  logic        official_bank, official_pending;
   logic [63:0] official_ns_d;
 
-  assign lag_ns[0]      = ns_aligned;
-  assign lag_frac[0]    = frac_aligned;
-  assign lag_phase[0]   = timer_run ? timer_phase : 32'd0;
-  assign lag_cycle[0]   = cycle[15:0];
-  assign lag_run[0]     = timer_run;
-  assign lag_bank[0]    = bank;
-  assign lag_pending[0] = swap_pending;
-  assign lag_pps[0]     = pps_aligned;
+  official_t official_line [16];
+  moment_t   moment_line [16];
+
+  assign official_now = '{swap_done: swap_done, pps: pps_aligned, pending: swap_pending, bank: bank,
+                          frac: frac_aligned, ns: ns_aligned};
+  assign moment_now   = '{sched_on: timer_run, bank: bank, cycle: cycle[15:0],
+                          phase: timer_run ? timer_phase : 32'd0, ptp_ns: ns_aligned[31:0]};
+
+  always_ff @(posedge clk_tx) begin
+    official_line[delay_addr] <= official_now;
+    moment_line[delay_addr]   <= moment_now;
+  end
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      for (int i = 1; i <= GATE_LAG; i++) begin
-        lag_ns[i]      <= '0;
-        lag_frac[i]    <= '0;
-        lag_phase[i]   <= '0;
-        lag_cycle[i]   <= '0;
-        lag_run[i]     <= 1'b0;
-        lag_bank[i]    <= 1'b0;
-        lag_pending[i] <= 1'b0;
-        lag_pps[i]     <= 1'b0;
-      end
+      delay_addr    <= '0;
+      delay_fill    <= '0;
+      official      <= '0;
+      pin_moment    <= '0;
       official_ns_d <= '0;
     end else begin
-      for (int i = 1; i <= GATE_LAG; i++) begin
-        lag_ns[i]      <= lag_ns[i-1];
-        lag_frac[i]    <= lag_frac[i-1];
-        lag_phase[i]   <= lag_phase[i-1];
-        lag_cycle[i]   <= lag_cycle[i-1];
-        lag_run[i]     <= lag_run[i-1];
-        lag_bank[i]    <= lag_bank[i-1];
-        lag_pending[i] <= lag_pending[i-1];
-        lag_pps[i]     <= lag_pps[i-1];
-      end
+      delay_addr <= delay_addr + 4'd1;
+      if (delay_fill != 5'd17) delay_fill <= delay_fill + 5'd1;
+      official   <= (delay_fill >= 5'(OFFICIAL_LAG)) ? official_line[delay_addr - 4'(OFFICIAL_LAG - 1)] : '0;
+      pin_moment <= (delay_fill >= 5'(PIN_LAG)) ? moment_line[delay_addr - 4'(PIN_LAG - 1)] : '0;
       official_ns_d <= official_ns;
     end
 
-  assign official_ns      = lag_ns[GATE_LAG];
-  assign official_frac    = lag_frac[GATE_LAG];
-  assign official_phase   = lag_phase[GATE_LAG];
-  assign official_cycle   = lag_cycle[GATE_LAG];
-  assign official_run     = lag_run[GATE_LAG];
-  assign official_bank    = lag_bank[GATE_LAG];
-  assign official_pending = lag_pending[GATE_LAG];
-  assign pps_out          = lag_pps[GATE_LAG];
+  assign official_ns      = official.ns;
+  assign official_frac    = official.frac;
+  assign official_bank    = official.bank;
+  assign official_pending = official.pending;
+  assign pps_out          = official.pps;
 
   // HOLDOVER
   logic [15:0] holdover_prescale, holdover_units;
@@ -431,13 +440,14 @@ module time_base
     end
 
   // REGISTER SLAVE, CLK_CORE SIDE
-  // Writes to SCHED_CTRL and SWAP_CTRL are acknowledged only after two more
-  // snapshots, so core_bank and core_swap_pending already show them.
+  // Writes to SCHED_CTRL, SWAP_CTRL, STEP_GO and SET_GO are acknowledged only
+  // after four more snapshots, so the official time, core_bank and
+  // core_swap_pending already show them through the delay of OFFICIAL_LAG ticks.
   typedef enum logic [2:0] {C_IDLE, C_SEND, C_REPLY, C_SNAPSHOT, C_DONE} core_state_t;
 
   core_state_t core_state;
   logic        wait_snapshots;
-  logic [1:0]  snapshots_seen;
+  logic [2:0]  snapshots_seen;
 
   assign core_send = core_state == C_SEND && !crossing_held;
 
@@ -468,7 +478,8 @@ module time_base
         C_IDLE:
           if (reg_req) begin
             core_request   <= {reg_we, reg_addr[4:0], reg_wdata};
-            wait_snapshots <= reg_we && (reg_addr[4:0] == A_SCHED_CTRL || reg_addr[4:0] == A_SWAP_CTRL);
+            wait_snapshots <= reg_we && (reg_addr[4:0] == A_SCHED_CTRL || reg_addr[4:0] == A_SWAP_CTRL ||
+                                         reg_addr[4:0] == A_STEP_GO || reg_addr[4:0] == A_SET_GO);
             if (reg_addr[15:5] != '0) begin
               reg_rdata  <= '0;
               core_state <= C_DONE;
@@ -488,8 +499,8 @@ module time_base
             core_state     <= wait_snapshots ? C_SNAPSHOT : C_DONE;
           end
         C_SNAPSHOT: begin
-          if (snapshot_valid) snapshots_seen <= snapshots_seen + 2'd1;
-          if (snapshots_seen == 2'd2) core_state <= C_DONE;
+          if (snapshot_valid) snapshots_seen <= snapshots_seen + 3'd1;
+          if (snapshots_seen == 3'd4) core_state <= C_DONE;
         end
         C_DONE: begin
           reg_ack    <= 1'b1;
@@ -504,7 +515,7 @@ module time_base
 
   pulse_sync u_irq_pps_in (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(pps_in_seen),
                            .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(irq_pps_in));
-  pulse_sync u_irq_swap (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(swap_done),
+  pulse_sync u_irq_swap (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(official.swap_done),
                          .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(irq_swap_done));
   pulse_sync u_err_swap (.clk_src(clk_tx), .rst_src(xrst_tx), .pulse_src(swap_refused),
                          .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(err_swap_refused));
@@ -512,29 +523,8 @@ module time_base
                           .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(err_cycle_time_dropped));
 
   // SFD TIMESTAMPS
-  // history[j] holds the official state of the tick j+1 before the current one.
-  typedef struct packed {
-    logic        sched_on;
-    logic        bank;
-    logic [15:0] cycle;
-    logic [31:0] phase;
-    logic [31:0] ptp_ns;
-  } moment_t;
-
-  moment_t [RX_LATENCY_TICKS-1:0] history;
-  moment_t                        pin_moment;
-
-  always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) begin
-      history <= '0;
-    end else begin
-      history[0] <= '{sched_on: official_run, bank: official_bank, cycle: official_cycle,
-                      phase: official_phase, ptp_ns: official_ns[31:0]};
-      for (int j = 1; j < RX_LATENCY_TICKS; j++) history[j] <= history[j-1];
-    end
-
-  assign pin_moment = history[RX_LATENCY_TICKS-1];
-
+  // Records are pin-referred: their fields come from the timer state PIN_LAG
+  // ticks back.
   for (genvar p = 0; p < NPORTS; p++) begin : g_capture
     logic    toggle_tx, toggle_last, fifo_empty;
     // A record that finds the FIFO full is lost, and the classifier then drops
@@ -543,7 +533,9 @@ module time_base
     logic    fifo_full;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] settle;
-    ts_rec_t record;
+    logic [3:0] stored_tag;
+    moment_t    stored_moment;
+    ticks_t     stored_ticks;
     logic [2:0] unused_level;
 
     sync_bit u_sfd (.clk(clk_tx), .rst(xrst_tx), .d(sfd_toggle[p]), .q(toggle_tx));
@@ -558,17 +550,18 @@ module time_base
         if (settle != 2'd3) settle <= settle + 2'd1;
       end
 
-    assign record = '{tag: sfd_tag[p], sched_on: pin_moment.sched_on, bank: pin_moment.bank,
-                      cycle: pin_moment.cycle, phase: pin_moment.phase,
-                      ticks: ticks_lagged, ptp_ns: pin_moment.ptp_ns};
-
-    async_fifo #(.WIDTH($bits(ts_rec_t)), .DEPTH_LOG2(2)) u_fifo (
+    async_fifo #(.WIDTH(4 + $bits(moment_t) + 32), .DEPTH_LOG2(2)) u_fifo (
       .clk_wr(clk_tx), .rst_wr(xrst_tx),
-      .wr_en(settle == 2'd3 && toggle_tx != toggle_last), .wr_data(record),
+      .wr_en(settle == 2'd3 && toggle_tx != toggle_last),
+      .wr_data({sfd_tag[p], pin_moment, ticks_lagged}),
       .full(fifo_full), .wr_level(unused_level),
       .clk_rd(clk_core), .rst_rd(xrst_core),
-      .rd_en(ts_pop[p]), .rd_data(ts_rec[p]), .empty(fifo_empty)
+      .rd_en(ts_pop[p]), .rd_data({stored_tag, stored_moment, stored_ticks}), .empty(fifo_empty)
     );
+
+    assign ts_rec[p] = '{tag: stored_tag, sched_on: stored_moment.sched_on, bank: stored_moment.bank,
+                         cycle: stored_moment.cycle, phase: stored_moment.phase, ticks: stored_ticks,
+                         ptp_ns: stored_moment.ptp_ns};
 
     assign ts_valid[p] = !fifo_empty;
   end

@@ -27,6 +27,7 @@ module time_unit
   output logic              err_shadow_write,
   output logic              pps_out,
   input  logic              pps_in,
+  input  logic [15:0]       ct_delay,
 
   input  logic              time_reg_req,
   input  logic              time_reg_we,
@@ -92,7 +93,7 @@ module time_unit
     .timer_cycle_time(timer_cycle_time), .timer_next_valid(timer_next_valid),
     .timer_next_bank(timer_next_bank), .timer_next_cycle_time(timer_next_cycle_time),
     .ticks_tx(ticks_tx),
-    .core_bank(core_bank), .core_swap_pending(core_swap_pending),
+    .core_bank(core_bank), .core_swap_pending(core_swap_pending), .ct_delay(ct_delay),
     .gate_tx(gate_tx), .gate_open(gate_open), .gate_close(gate_close),
     .err_table_dropped(err_table_dropped),
     .reg_req(cyc_reg_req), .reg_we(cyc_reg_we), .reg_addr(cyc_reg_addr),
