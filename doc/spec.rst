@@ -150,7 +150,7 @@ Resets
      - What it does
    * - ``arst``
      - RESET_N low or PLL unlocked
-     - everything, tables and time included
+     - everything, time included. No schedule runs afterwards. The table memories are not cleared, so the host writes the shadow bank before it enables a schedule
    * - ``rst_core``
      - ``arst`` or host soft reset (global control register)
      - datapath, buffers, queues and counters cleared, tables, stream configuration and the configuration registers of the global and port blocks kept. The QSPI port answers not ready to reads and drops writes until the reset has ended
@@ -232,7 +232,7 @@ Gate engine
 The gate engine runs on ``clk_tx`` against the exact cycle phase. While no schedule runs, every gate is open. For every port and class it gives two things:
 
 - ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``, to the transmit MAC in the same clock. The MAC decides each byte 10 ticks before it reaches the pins, so the gate it sees then is the gate in force when that byte leaves.
-- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it.
+- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The snapshot is never more than 40 ticks old. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it.
 
 Receive path
 ------------
