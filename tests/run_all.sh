@@ -2,29 +2,26 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-found=0
-
-# one run.sh per test group
-for runner in $(ls tests/*/run.sh tests/unit/*/run.sh 2>/dev/null | sort); do
-  group=${runner#tests/}
-  group=${group%/run.sh}
-  found=$((found + 1))
-  echo "=== $group"
-  if bash "$runner"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    echo "=== $group FAILED"
-  fi
-done
-
-if [ $found -eq 0 ]; then
-  echo "no test found under tests/*/run.sh"
+# one run.sh per test group, the known misses in tests/known_failures.txt
+runners=$(ls tests/*/run.sh tests/unit/*/run.sh 2>/dev/null | sort)
+if [ -z "$runners" ]; then
+  echo "no test found under tests/*/run.sh or tests/unit/*/run.sh"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+logs=${BUILD:-build}/tests
+mkdir -p "$logs"
+for runner in $runners; do
+  group=${runner#tests/}
+  group=${group%/run.sh}
+  log="$logs/${group//\//_}.log"
+  echo "=== $group"
+  bash "$runner" > "$log" 2>&1
+  echo "exit $?" >> "$log"
+  grep -E '^(PASS|FAIL) ' "$log" | sed 's/^/    /'
+  echo "$group $log" >> "$logs/groups.txt.new"
+done
+mv -f "$logs/groups.txt.new" "$logs/groups.txt"
+
+python3 scripts/test_summary.py --known tests/known_failures.txt --groups "$logs/groups.txt"

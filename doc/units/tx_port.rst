@@ -72,14 +72,35 @@ The MAC takes one frame at a time. It reads ``TF_FLAGS``, ``TF_RELEASE`` and ``T
 
 The frame then starts as follows:
 
-- A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate.
+- A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate. The wire is free when the release is at least n + 20 ticks after the previous SFD at the pins, n being the bytes that followed that SFD (FCS included). This is the SFD tick itself, n bytes, 12 idle bytes and 7 preamble bytes, so 84 ticks after a minimum frame and 120 ticks after a 100-byte frame. One tick less is dropped as late.
 - A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO or its last word has been written.
 
 A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word.
 
 A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC compares ``ticks_tx`` with ``release - 11`` and registers the result, and ``ticks_before`` gives the late test, so both work across the wrap of the tick count.
 
-While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test compares ``ticks_tx`` with ``deadline - 4``. A cut replaces the byte by a stomped FCS, the four bytes of the FCS over what was sent, each inverted. A cut inside the FCS inverts the FCS bytes from that point on. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
+While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test compares ``ticks_tx`` with ``deadline - 4``. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
+
+Cuts and stomped ends
+~~~~~~~~~~~~~~~~~~~~~
+
+Byte k after the SFD (k from 0, FCS included) is at the pins on tick ``sfd + 1 + k``. A frame with L data bytes is cut at the first tested byte k that meets the cut test, and it then ends as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut at
+     - Bytes after the SFD
+   * - data byte k (k < L)
+     - the first k data bytes, then the FCS over those k bytes with every byte inverted. There is no padding, so a frame cut early is shorter than 64 bytes
+   * - FCS byte j (k = L + j, frames of 60 data bytes or more)
+     - all L data bytes and the FCS over them, with FCS bytes 0 to j - 1 as computed and bytes j to 3 inverted. The frame keeps its length
+
+A frame whose last word is ``TF_LAST_ERR`` loses the bytes of its last crossbar word that do not fill four bytes, because ``TF_LAST_ERR`` carries no data. It sends L' = 4 * floor(L / 4) data bytes, so it can be up to 3 bytes short, then zeros up to 60 bytes when L' is under 60, then the FCS over all of these with every byte inverted. Only its L' data bytes are tested. A cut at one of them ends the frame as in the table, and it is counted as a cut. A deadline or gate close that falls on its padding or its FCS changes nothing and is not counted, because that FCS is inverted already.
+
+Every frame that ends with an inverted FCS byte counts once as stomped. A cut counts once, at the deadline when the deadline test was met and at a gate close otherwise.
+
+After a cut the rest of the frame is read from the FIFO and discarded at one word per tick, starting when the stomped FCS has been issued. The next frame's header is read only after that. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
 
 Gates
 ~~~~~
@@ -167,37 +188,39 @@ Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` with ``GATE_LEAD
    :header-rows: 1
 
    * - Check
-     - Before
+     - Before the ``err`` end rule
      - After
    * - LUT4, CCU2C, DPR16X4
-     - 853, 137, 44
      - 765, 125, 44
+     - 766, 125, 44
    * - LUT4-equivalents
-     - 1,215
      - 1,103
+     - 1,104
    * - TRELLIS_FF
-     - 684
+     - 623
      - 623
    * - DP16KD
      - 1
      - 1
-   * - ``clk_tx``, seed 1
-     - 163.1 MHz
-     - 178.7 MHz
-   * - ``clk_tx``, seeds 2 and 3
-     - not run
-     - 166.5 MHz and 172.0 MHz
+   * - ``clk_tx``, seeds 1, 2 and 3
+     - 178.7, 166.5 and 172.0 MHz
+     - 170.5, 176.7 and 173.4 MHz
    * - ``clk_core``, seeds 1, 2 and 3
-     - 131.1 MHz, not run, not run
      - 119.7, 113.9 and 118.9 MHz
+     - 114.4, 113.4 and 105.6 MHz
    * - ``verilator --lint-only -Wall``
      - no finding
      - no finding
    * - ``tests/unit/tx_port/run.sh``
-     - 14 of 15
      - 15 of 15
+     - 15 of 15
+   * - ``tests/unit/rx_port/run.sh``
+     - 18 of 18
+     - 18 of 18
 
-The area came from four changes:
+The ``err`` end rule (see Cuts and stomped ends) costs one LUT4 in the MAC and does not touch a ``clk_core`` path, so the spread on ``clk_core`` is placement. The worst ``clk_tx`` path of seed 1 (5.87 ns) starts at the output stage's state register and reaches the MAC sequencer through ``wire_busy``. The seed 2 and 3 figures before the change are those of the earlier run, and seed 1 was run again with the same result.
+
+The area of the port came from four earlier changes:
 
 - The release and deadline are no longer held in the lane (64 flip-flops and the wide multiplexer in front of the transmit FIFO word), because the header words are read from the input FIFO in place.
 - The data half of a transmit FIFO word is selected from the converter state alone.
@@ -218,8 +241,7 @@ Limits
 ------
 
 - The gate tests are exact only with a 10-tick look-ahead on ``gate_tx`` (see Gates).
-- ``clk_tx`` closes at 166.5 MHz on seed 2, 0.2 MHz short of the out-of-context target.
 - The scheduled header must reach the lane 26 ticks ahead of the release, above the 120 ns line of the latency budget.
-- The bytes of a ``XK_LAST`` word with ``err`` that do not fill four bytes are left off, so a stomped frame can be up to three bytes shorter than it was received.
+- A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.

@@ -137,6 +137,9 @@ module tx_mac
   // converter always writes TF_FLAGS, TF_RELEASE and TF_DEADLINE together and the
   // FIFO is only ever flushed whole, so the two time words are popped unchecked.
   logic word_end;                                // the byte issued now is the last of the head word
+  logic err_end;                                 // TF_LAST_ERR at the head, where the FCS goes
+
+  assign err_end = tf_valid && ctrl == TF_LAST_ERR;
 
   assign word_end = ctrl == TF_LAST_ERR || (is_data && byte_index == 2'd3) ||
                     (ctrl[3:2] == 2'b10 && byte_index == ctrl[1:0]);
@@ -257,9 +260,10 @@ module tx_mac
           fcs_index <= 2'd1;
           if (tf_reset) begin
             state <= M_IDLE;                     // the output stage ends the frame stomped
-          end else if (!cut_now && tf_valid && ctrl == TF_LAST_ERR && data_count < 6'(MIN_DATA)) begin
+          end else if (err_end && data_count < 6'(MIN_DATA)) begin
             // A short err frame is still padded, then stomped. The first pad byte goes
-            // out in this cycle to keep the symbol stream without a hole.
+            // out in this cycle to keep the symbol stream without a hole. Padding is
+            // exempt from the cut, so cut_now is not tested here.
             sym.kind   <= SYM_DATA;
             sym.data   <= 8'h00;
             data_count <= data_count + 6'd1;
@@ -274,7 +278,8 @@ module tx_mac
             stomp     <= 1'b1;
             state     <= M_FCS;
             need_drop <= !ends_pop;           // the rest of the frame is still queued
-            if (cut_now) begin
+            // An err frame reaching its end is already stomped and is not counted as cut.
+            if (cut_now && !err_end) begin
               ev_cut_deadline <= sched && deadline_reached;
               ev_cut_gate     <= !(sched && deadline_reached);
               gap             <= 3'(EVENT_GAP);

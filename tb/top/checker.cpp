@@ -317,7 +317,8 @@ struct Checker {
   }
 
   // LATE AND CONFLICTING RELEASES
-  // A release that finds another frame on the wire is late; within the preamble it may go either way.
+  // A release is late when the previous frame's SFD, its bytes after the SFD, the 12-byte gap and
+  // the 7-byte preamble do not fit before it, which is n + 20 ticks from SFD to SFD.
   std::vector<Fate> with_conflicts(const Fate &f, const RxItem &item) const {
     std::vector<Fate> out = {f};
     if (!f.sched || f.drop) return out;
@@ -329,11 +330,8 @@ struct Checker {
       if (t >= 0) {
         const TxRecord &r = b.tx[size_t(t)];
         auto id = frame_id(r.bytes);
-        uint64_t free_at = r.sfd_tick + r.bytes.size() + kIfgBytes;
-        if (!(id && *id == item.id)) {
-          if (free_at > release) verdict = 2;
-          else if (free_at + kPreambleBytes > release) verdict = 1;
-        }
+        uint64_t needed = r.sfd_tick + r.bytes.size() + kWireOverhead;
+        if (!(id && *id == item.id) && needed > release) verdict = 2;
       }
       if (verdict == 0) continue;
       std::vector<Fate> next;
