@@ -23,6 +23,12 @@ CHECKS = {
     "synth": ["make", "synth"],
     "pack-check": ["make", "pack-check"],
     "test": ["make", "test"],
+    "unit-host_if": ["bash", "tests/unit/host_if/run.sh"],
+    "unit-rx_port": ["bash", "tests/unit/rx_port/run.sh"],
+    "unit-tx_port": ["bash", "tests/unit/tx_port/run.sh"],
+    "unit-classifier": ["bash", "tests/unit/classifier/run.sh"],
+    "unit-fabric": ["bash", "tests/unit/fabric/run.sh"],
+    "unit-time_unit": ["bash", "tests/unit/time_unit/run.sh"],
 }
 CHECK_TIMEOUT = 1200
 SKIP = {".git", "build"}
