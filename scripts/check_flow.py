@@ -165,13 +165,18 @@ def main():
     if script:
         with open(script) as handle:
             text = handle.read()
-        match = re.search(r"^\s*yosys\s+synth_ecp5\s+(.*)$", text, re.M)
-        if not match:
+        # The script may run synth_ecp5 in parts (-run), each with the same options.
+        matches = re.findall(r"^\s*yosys\s+synth_ecp5\s+(.*)$", text, re.M)
+        if not matches:
             fault("%s: no synth_ecp5 command" % script)
-        else:
-            flags = sorted(w for w in match.group(1).split() if w.startswith("-") and w not in ("-top", "-json"))
+        for line in matches:
+            flags = sorted(w for w in line.split() if w.startswith("-") and w not in ("-top", "-json", "-run"))
             if flags != sorted(want["synthesis options"].split()):
                 fault("%s: synth_ecp5 options %s, the settings say %s" % (script, " ".join(flags), want["synthesis options"]))
+        if "-nowidelut" in want["synthesis options"].split():
+            for line in re.findall(r"^\s*yosys\s+abc9\s+(.*)$", text, re.M):
+                if "-maxlut 4" not in line:
+                    fault("%s: abc9 without -maxlut 4 under -nowidelut" % script)
         if not re.search(r"^\s*yosys\s+read_slang\s", text, re.M):
             fault("%s: the design is not read with read_slang" % script)
 

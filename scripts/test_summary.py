@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed")
+SUMMARY = re.compile(r"^(?:\S+: )?(\d+) passed, (\d+) failed")
 CASE = re.compile(r"^(PASS|FAIL) (.*)$")
 
 
