@@ -1,0 +1,374 @@
+Ingress buffer
+==============
+
+Every port has one ``ingress_buffer`` on ``clk_core``. It writes the port's frames into 64-byte cells as they arrive, queues scheduled frames for cut-through and the other classes per destination, and reads them out through one read port that serves a cut-through reader and two store-and-forward readers. Words are stored with SECDED check bits and corrected on the way out. The ports and the rules the buffer follows are those of the switch specification (sections Ingress buffer, Data formats, Unit ports and Fabric). This note describes the unit as built.
+
+The RTL is in ``rtl/buffer``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ingress_buffer.sv``
+     - top level: writer, admission, cut-through ring, copy sequencer, readers, read pipeline, release engine, registers
+   * - ``buffer_freelist.sv``
+     - allocation register, linked free list, link RAM
+   * - ``buffer_voq.sv``
+     - the 27 store-and-forward queues and their head registers
+   * - ``buffer_secded_dec.sv``
+     - syndrome stage and correction of the read path
+   * - ``buffer_ecc_pkg.sv``
+     - the (71,64) Hamming code and its encoder
+
+Storage
+-------
+
+The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cell, word}`` with a 9-bit cell and a 3-bit word. A cell is eight words, so there are 384 cells. The store has one write port for the writer and one registered read port for the readers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Kind
+     - Written
+     - Read
+   * - data store
+     - 3072 x 72
+     - 12 DP16KD
+     - writer, one word per cycle at most
+     - read port, one word per cycle
+   * - link RAM
+     - 512 x 9
+     - 1 DP16KD
+     - writer (next cell), free-list splice
+     - free-list pop, readers at cell boundaries
+   * - frame info
+     - 512 x 34
+     - 1 DP16KD
+     - end of a queued store-and-forward frame
+     - start of a store-and-forward reader
+   * - queue entries
+     - 27 x 128 x 9
+     - 2 DP16KD
+     - copy sequencer
+     - head loader
+   * - frame length, reference count
+     - 384 x 11, 384 x 4
+     - LUT RAM
+     - end of a queued frame, release engine
+     - head loader, release engine
+   * - cut-through ring
+     - 32 x 98, 32 x 9, 32 x 33
+     - LUT RAM
+     - classification, frame end
+     - reader start, head output, reader
+   * - queue pointers and cell sums
+     - 32 x 7 (2), 32 x 10 (2), 32 x 15
+     - LUT RAM
+     - enqueue, head load, start
+     - enqueue, head load, start, cap scan
+
+A frame is named by its first cell (its head cell) from the moment it has one until its last reader is done, so per-frame tables are indexed by the head cell and need no allocator of their own.
+
+Word and descriptor formats
+---------------------------
+
+.. list-table:: Buffer word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - data, first byte of the word in bits 7:0
+   * - 70:64
+     - Hamming check bits. Data bit k sits at the k-th position of 1 to 71 that is not a power of two, and check bit i covers every position with bit i set
+   * - 71
+     - parity over bits 70:0
+
+.. list-table:: Cut-through ring entry
+   :header-rows: 1
+
+   * - Part
+     - Fields
+     - Written
+   * - static
+     - release, deadline, ingress timestamp, 802.1CB role, egress mask
+     - when the classification result is bound to the frame
+   * - final
+     - words (8 bits), valid bytes of the last word, err, length (11 bits), head cell
+     - at the frame's end
+   * - finished flag
+     - one bit per entry
+     - cleared when the entry is taken, set at the frame's end
+
+.. list-table:: Store-and-forward frame, by head cell
+   :header-rows: 1
+
+   * - Table
+     - Fields
+   * - frame info
+     - ingress timestamp (31:0), 802.1CB role (33:32)
+   * - frame length
+     - bytes without FCS
+   * - reference count
+     - copies not yet read, 1 to 9
+
+Write side
+----------
+
+All inputs pass two register stages. In the second the admission decision for an arriving classification result is computed ahead of its binding (see below). The writer packs lane words into a 64-bit assembly register, four to a word, and commits a word when it is full or when the lane word carries ``eof``. The first word of every cell takes the writer's prefetched cell, which is refilled from the allocation register of the free list in the next cycle. Except for a frame's first cell, the writer then writes the new cell's number into the link of the previous cell, one cycle later. A committed word is encoded and written to the store in the next cycle, and the count of committed words that the cut-through reader watches is updated in the same edge. The writer never stalls the lane.
+
+The classification result is bound to the frame that is in progress and has none yet. A result that arrives while no such frame exists (before ``sof``, or while the previous frame is still ending) waits in a one-entry register and binds at the next ``sof``. Its admission is computed again every cycle while it waits. The decisions are at most one cycle old when they are used:
+
+- A scheduled frame (class 3) takes an entry in the cut-through ring, unless the ring holds 31 entries. It is then queued at once and counted as queued.
+- A store-and-forward frame is refused for the reserve if ``FREE_CELLS`` is at or below ``SCHED_RESERVE``, and otherwise for the cap if any of its destination queues holds ``QUEUE_CAP`` cells or more. A refused frame is still written, and its cells go back at its end.
+- A frame with ``drop`` set, or with an empty mask, is written and returned at its end.
+
+The ``trap`` bit adds the host (bit 8) to the mask.
+
+At the frame's end the writer decides its fate. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean). An admitted clean store-and-forward frame writes its length, timestamp, role and reference count (the number of destinations) and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
+
+When no cell is free at a cell boundary the rest of the frame is not stored. A scheduled frame then ends with err at the point where it was cut, and a store-and-forward frame is dropped at its end. Frames over 255 words (2,040 bytes) are cut the same way.
+
+Queues
+------
+
+The cut-through ring is 32 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly.
+
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. A scan compares one queue a cycle with ``QUEUE_CAP``, so the cap flags are at most 27 cycles old.
+
+Read port
+---------
+
+Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
+
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+
+The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed in the cycle after the reader issued its ``XK_LAST`` word.
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - slot given to a reader, store address presented
+   * - 1
+     - store output, header words merged in
+   * - 2
+     - syndrome and overall parity
+   * - 3
+     - correction, err of ``XK_LAST``, counters
+   * - 4
+     - ``xout`` valid
+
+A change of ``lane_ready`` in cycle c is used for issue from cycle c + 1. The last word issued against the old value is on ``xout`` in cycle c + 4, which leaves 8 of the 12 cycles that the specification allows for the fabric. After a start in cycle t the head signals of that queue change in cycle t + 2 (valid low, or the next entry of the cut-through ring), and a following store-and-forward head shows from cycle t + 7.
+
+Release of cells
+----------------
+
+Cells that were never used are handed out by a counter after reset. After that the free cells are a linked list through the link RAM with a head, a tail and a count. The allocation register always holds one free cell when one exists. It is refilled from the list head in the cycle after the writer takes it, and the new head arrives from the link RAM one cycle later, so a cell can be taken every second cycle (two lane words is the shortest frame). The writer's prefetched cell adds one more cell of buffering in front of it.
+
+A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
+
+Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. The release engine latches one event with its reference count and acts on it in the following cycles, so it takes at most one event every two cycles and the count it reads always follows the last write. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
+
+Registers
+---------
+
+Port unit 2, acknowledged in the cycle after the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Behaviour as built
+   * - 0x00
+     - ``SCHED_RESERVE``
+     - values over 1023 act as 1023
+   * - 0x01
+     - ``QUEUE_CAP``
+     - values over 120 act as 120, because a queue holds at most 127 frames and the cap flags may be 27 cycles old
+   * - 0x02
+     - ``ECC_INJECT``
+     - n counts from 1 (n = 0 acts as 1). Reads back n and the mode, which returns to 0 once applied
+   * - 0x03
+     - ``FREE_CELLS``
+     - list, allocation register, the writer's prefetched cell and unused cells. Chains waiting to be spliced are not counted
+   * - 0x10
+     - frames queued
+     - cut-through frames at binding, store-and-forward frames at their end (once per frame)
+   * - 0x11
+     - dropped at the queue cap
+     - includes scheduled frames refused because the ring was full
+   * - 0x12
+     - dropped for the reserve
+     -
+   * - 0x13
+     - dropped (classifier)
+     - ``drop`` or empty mask at binding, and store-and-forward frames ended with ``in_drop``
+   * - 0x14, 0x15
+     - single-bit errors corrected, uncorrectable errors
+     - header words are never counted
+   * - 0x16
+     - frames ended with err
+     - one per ``XK_LAST`` word with err, so per copy
+
+Bandwidth
+---------
+
+The lane brings at most one 16-bit word per cycle, 1.25 Gb/s at 78.125 MHz, so the writer commits at most one buffer word in four cycles and uses a quarter of the write port. At 1 Gb/s on the wire it is one word in five cycles.
+
+The read port delivers 64 bits a cycle, 5 Gb/s. An egress lane drains 16 bits a cycle, so a reader held back by ``lane_ready`` uses at most one slot in four, and three readers use at most 75%. Header words add two slots per frame. A minimum frame (60 bytes without FCS, 84 bytes with preamble and gap) is 52.5 cycles on the wire and takes 10 slots, so a reader keeping pace with it uses 19% of the slots. A 1,514-byte frame is 961 cycles on the wire and takes 192 slots, 20%. The two cycles a reader loses at each cell boundary cost it 25% of its own rate, still four times the lane. The release engine and the copy sequencer use no read slots.
+
+The link RAM has one read port for the allocation register (one read every two cycles at most) and the readers' cell boundaries (one per eight words per reader), with the allocation first.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` were checked before the RTL was written. ``model/run_models.sh [output directory]`` compiles each with rumur and ``gcc -O2 -mcx16``, runs it on two threads (``MODEL_THREADS`` sets another count) with a 300 s limit, and then builds every variant that the model tests for (``VARIANT`` 1 and up, each a deliberately broken design) and requires each to fail. It prints one line per run and exits non-zero on any error, time-out, missing count or variant that passes.
+
+``buffer_protocol.m`` is the cell protocol at frame level. Four cells of two words, frames of up to three words, two destinations, a two-entry cut-through ring, two entries per queue, the cut-through reader and two store-and-forward readers, three frame tags and cells as scalarsets. The writer takes cells from the free list word by word, binds the classification result at any point, and ends a frame clean or truncated at any point. The fabric starts readers from its own count of free readers, which ``ct_done`` and ``sf_done`` update one step late. It checks that no cell is freed twice or under a reader or the writer, that every word read is the word the writer stored for that frame and index (so reading ahead of the writer or after a free shows), that the err bit of ``XK_LAST`` is right, that the free list holds exactly the free cells, that queue cell sums match their frames, that no start arrives that the buffer cannot take, and, as a liveness property, that from every state all frames can end and all cells return.
+
+``buffer_freelist.m`` is the free list cycle by cycle: the allocation register, the link RAM with a registered read that returns the old word on a write, the writer's link write with priority, the writer's drop register, a two-entry reader release queue and the splice, with four cells and frames of up to two cells. It checks that every allocated cell was free, that the list walk from the head (or the pending head) holds exactly the free cells, that the allocation register is refilled in the cycle after a take whenever the list holds cells, and that every cell can return.
+
+.. list-table:: Results of ``model/run_models.sh``
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``buffer_protocol``
+     - 772,277
+     - 35 s (51 s on one thread)
+     - no error
+   * - ``buffer_protocol`` variant 1
+     - 305 to 494
+     - 0 s
+     - fails, invariant "no queued frame has a free head cell"
+   * - ``buffer_freelist``
+     - 2,677
+     - 0 s
+     - no error
+   * - ``buffer_freelist`` variant 1
+     - 87
+     - 0 s
+     - fails, invariant "a pending list head comes from a written link"
+
+What the models decided:
+
+- The first protocol model let the fabric see head signals published before its own start had been taken, and it then started a queue of one frame twice. The head signals must be derived from the state after the start, so the buffer clears a started head within three cycles and the fabric holds that queue for four.
+- A store-and-forward copy must not free the frame. Only the last copy does, through the reference count (variant 1 of the protocol model frees at the first reader).
+- A splice into a list that this cycle's pop empties must load head and tail from the chain and drop the pop's link read (variant 1 of the free-list model decides by the count before the pop).
+
+What they leave out:
+
+- Sizes: at most three frames alive, frames of one or two cells, one class, two destinations.
+- The protocol model queues all copies of a frame in one step, where the RTL writes one per cycle, and treats the free list as atomic. Header words, lane flow control and the crossbar are not modelled. An uncorrectable word is drawn once at the end of a cut-through frame because it changes no control state.
+- Bad FCS, ``in_drop``, clock loss and the other status bits are one kind of unclean end. Truncation at the window close happens at the transmit MAC, after the buffer, so the model's readers simply read the whole frame.
+- A classification result that arrives before ``sof``, the cap scan that is up to 27 cycles old, the ring-full flag that is one cycle late, the counter of unused cells after reset and frames longer than the store are not modelled.
+- The free-list model leaves out the reference count (read when an event is latched and written back before the next event is latched, with the writer's initial write first), the queue head loader, and the readers' link reads, which are issued only after the writer has committed the next word and so never meet a write to the same link. It also lets the writer take the allocation register and write its link in one cycle, where the RTL has a prefetched cell in the writer and writes the link a cycle later. A link is followed no earlier than two cycles after the word that needs it.
+- Liveness is "can end" (every state can reach an idle state), not "will end" under a fairness assumption about ``lane_ready``.
+
+Counterexamples as test cases
+-----------------------------
+
+These are the cases that the broken variants failed on, kept as tests of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - A one-word store-and-forward frame to destinations 0 and 1, with lane 1 not ready. The copy for destination 0 is read and ends.
+     - ``FREE_CELLS`` reads 383 until the copy for destination 1 has been read, then 384, and both copies carry the frame's data
+   * - The free list holds one cell when the writer takes the allocation register, and a chain is released in the cycle that the last cell is popped to refill it.
+     - the released chain becomes the list, the next allocation comes within two cycles, and no cell is allocated twice
+   * - A store-and-forward queue with one frame is started, and its head signals are watched for the next three cycles.
+     - ``sf_head_valid`` of that queue is low by the second cycle after the start, and no second start of it is taken
+
+The first case is at the unit ports. The second needs the list nearly empty at an exact cycle, which traffic at the ports rarely reaches, so it is a test of ``buffer_freelist`` alone with the list held near empty. The RTL asserts (in simulation) that the allocation register is refilled within two cycles while the list holds cells, which is the model's invariant. The third is checked by the fabric's hold and the buffer's assertion on unexpected starts.
+
+Verification run
+----------------
+
+Unit tests are not committed with this unit. The runs below used smoke testbenches outside the repository and are recorded here for what they showed.
+
+- Port-level smoke test (Verilator 5.046): store-and-forward frames of 60 to 1,518 bytes in every class, multicast to up to nine destinations, cut-through frames with the classification early and late, truncated, bad-FCS, ``in_drop`` and classifier-dropped frames, the multicast counterexample above, single and double injected errors, a blocked lane filling its queue to the cap, four blocked lanes taking the cells to the reserve while scheduled frames still pass, a cut-through frame that finds no cell, 40 back-to-back runts, 300 random frames under random ``lane_ready``, and a core reset in mid-traffic with a register read in its first cycle. Every delivered frame was checked byte by byte with its err bit and header, every expected frame was delivered exactly once per destination, and ``FREE_CELLS`` returned to 384 after each phase. The test also checked that no word reached ``xout`` for a lane more than four cycles after its ``lane_ready`` fell (the worst seen was four) and that a started store-and-forward queue showed no head two and three cycles after its start. It passes.
+- Free-list unit test: 200,000 cycles with the list kept below four cells, 934 splices into an emptied list and 13,384 link reads checked. It passes.
+- Planted faults: a reference count of 1 instead of the number of copies makes the port-level test fail (``FREE_CELLS`` 407 after idle, and the multicast case). The free-list variant 1 passes the port-level test but fails the free-list unit test on the refill assertion after 17.6 us.
+
+- Four-state check (Icarus Verilog 13, ``-g2012``): 200 idle cycles after reset with no unknown value on the head, done, error, register acknowledge or ``xout`` valid and mask outputs. It passes, and it fails on a copy in which ``ct_done`` is not reset.
+
+Not run: gate-level simulation and coverage.
+
+Timing and resources
+--------------------
+
+The unit was run out of context on the LFE5U-85F, speed grade 8, CABGA554, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --freq 104`` on one thread. The target is 104 MHz, a third above ``clk_core``. The intermediate runs used the heap placer because the static placer took 15 to 30 minutes a run.
+
+The first netlist reached 61.5 MHz. Its worst path ran from the lane input through the binding of the classification result into 32-bit compares of every queue's cells with ``QUEUE_CAP``. After the caps were moved to a registered scan, the worst path went through a ``MULT18X18D`` that Yosys had inferred for ``3 * destination`` (3.07 ns in one cell), and the queue index became a table. With the 27 queues' pointers and cell sums moved from registers to LUT RAM the unit shrank by a third, and the worst path was then the head loader, from the queue RAM output through the 24:1 length LUT RAM into the cell adder:
+
+.. code-block:: text
+
+   clk-to-q  4.26  4.26 Source u_voq.entry_mem.0.1.DOB1
+   ...
+   setup     0.00 14.77 Source u_voq.cells_mem.0.1$DPRAM_COMB1.WD
+   ERROR: Max frequency for clock 'clk_core': 67.73 MHz (FAIL at 104.00 MHz)
+
+The remaining steps each took one path off the critical list: the loader in four registered steps with a registered pick, the release engine latching its event and reference count, the ring written a cycle after binding, admission computed a stage ahead of binding, the reader's fields selected by the one-hot grant and its last-word compare registered, the writer's word-count compares taken from registered flags, and the writer's prefetched cell with a late link write. Two attributes keep the length and reference-count tables in LUT RAM, which Yosys otherwise moves into block RAM once their reads are registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - CCU2C
+     - FF
+     - LUT RAM
+     - DP16KD
+     - Fmax
+   * - first
+     - 5,355
+     - 882
+     - 3,587
+     - 175
+     - 16
+     - 61.5 MHz (static)
+   * - queues in LUT RAM
+     - 3,616
+     - 307
+     - 2,654
+     - 221
+     - 16
+     - 67.7 MHz (static)
+   * - final
+     - 3,721
+     - 337
+     - 3,087
+     - 221
+     - 16
+     - 104.6 MHz (heap), 106.7 MHz (heap, seed 2)
+
+The final netlist places in 5,943 of 83,640 LUT4 sites (7%, LUT RAM included), 3,087 flip-flops, 16 of 208 DP16KD and no multiplier. Its last worst path runs from a reader's state through the slot grant into the store's read address (9.56 ns of the 9.62 ns period), so the margin is small. A static-placer run of the final netlist had not finished placement after 44 minutes and was stopped, so the unit has no static-placer figure. It needs to be repeated before the 104 MHz target counts as met.
+
+Limits and open points
+----------------------
+
+- 104 MHz is met out of context with the heap placer only (104.6 and 106.7 MHz on two seeds), and the worst path has 0.06 ns of slack. The static placer was not run to completion on the final netlist.
+- The unit uses 16 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the frame info and the two queue blocks do not fit in one block.
+- The unit takes about 3,700 LUT4 and 340 carry cells, near three times the plan's 1,400 LUTs per buffer, so eight buffers need about 30,000 LUTs where the plan has 11,200. The 27 head lengths (parallel outputs), the three readers with their header words, the SECDED decoder and the LUT RAM tables dominate. The queues alone went from 2,250 to 660 LUT4 when their state moved to LUT RAM.
+- The cut-through ring takes 31 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
+- The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
+- A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
+- A classification result may arrive at most one frame early. A second early result overwrites the first and stops simulation with an assertion.
+- The lane contract is assumed: every ``sof`` is followed by one ``eof``. A ``sof`` inside a frame stops simulation with an assertion and is not recovered.
+
+Changes needed in the contracts:
+
+- ``cls_t`` in ``tsn_pkg`` has a field named ``release``, a SystemVerilog keyword. Verilator rejects ``cls.release``, so the buffer takes the field by position (bits 63:32). The field should be renamed, for example to ``release_tick``.
+- The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1 and where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted.

@@ -1,0 +1,184 @@
+// Free-cell list and link RAM of one ingress buffer.
+module buffer_freelist
+  import tsn_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  // allocation
+  output logic              alloc_valid,
+  output logic [CELL_W-1:0] alloc_cell,
+  input  logic              take,
+
+  // writer link, in the cycle of a take
+  input  logic              wlink_valid,
+  input  logic [CELL_W-1:0] wlink_cell,
+  input  logic [CELL_W-1:0] wlink_next,
+
+  // chain of a dropped frame, at most one every two cycles
+  input  logic              wfree_valid,
+  input  logic [CELL_W-1:0] wfree_head,
+  input  logic [CELL_W-1:0] wfree_tail,
+  input  logic [5:0]        wfree_cells,
+
+  // chain released by a reader
+  input  logic              rfree_valid,
+  output logic              rfree_ready,
+  input  logic [CELL_W-1:0] rfree_head,
+  input  logic [CELL_W-1:0] rfree_tail,
+  input  logic [5:0]        rfree_cells,
+
+  // link reads for readers, data in the cycle after the grant
+  input  logic              lrd_req,
+  input  logic [CELL_W-1:0] lrd_cell,
+  output logic              lrd_grant,
+  output logic [CELL_W-1:0] lrd_data,
+
+  output logic [CELL_W:0]   free_cells
+);
+
+  // LINK RAM
+  logic [CELL_W-1:0] link_mem [512];
+  logic              link_we;
+  logic [CELL_W-1:0] link_waddr, link_wdata, link_raddr, link_q;
+
+  always_ff @(posedge clk) begin
+    if (link_we) link_mem[link_waddr] <= link_wdata;
+    link_q <= link_mem[link_raddr];
+  end
+
+  assign lrd_data = link_q;
+
+  // LIST STATE
+  logic [CELL_W-1:0] fresh;                  // cells never used yet are handed out in order
+  logic              fresh_left;
+  logic [CELL_W-1:0] fl_head, fl_tail;
+  logic [CELL_W:0]   fl_count;
+  logic              head_ok, rd_pending;
+
+  logic              wpend;
+  logic [CELL_W-1:0] wpend_head, wpend_tail;
+  logic [5:0]        wpend_cells;
+
+  assign fresh_left = (fresh != CELL_W'(NCELLS));
+
+  // DECISIONS
+  logic              pop_fresh, pop_list;
+  logic [CELL_W:0]   after;
+  logic              src_writer, src_reader, splice, empty_case;
+  logic [CELL_W-1:0] s_head, s_tail;
+  logic [5:0]        s_cells;
+
+  always_comb begin
+    pop_fresh  = !alloc_valid && fresh_left;
+    pop_list   = !alloc_valid && !fresh_left && head_ok && (fl_count != '0);
+    after      = fl_count - {{CELL_W{1'b0}}, pop_list};
+
+    src_writer = wpend;
+    src_reader = !wpend && rfree_valid;
+    s_head     = src_writer ? wpend_head  : rfree_head;
+    s_tail     = src_writer ? wpend_tail  : rfree_tail;
+    s_cells    = src_writer ? wpend_cells : rfree_cells;
+
+    // A list emptied by this cycle's pop is reloaded from the chain itself, because the
+    // pop read of the old tail's link would return a stale head.
+    empty_case = (after == '0);
+    splice     = (src_writer || src_reader) && (empty_case || !wlink_valid);
+
+    link_we    = wlink_valid || (splice && !empty_case);
+    link_waddr = wlink_valid ? wlink_cell : fl_tail;
+    link_wdata = wlink_valid ? wlink_next : s_head;
+
+    link_raddr = pop_list ? fl_head : lrd_cell;
+  end
+
+  assign rfree_ready = src_reader && splice;
+  assign lrd_grant   = lrd_req && !pop_list;
+
+  // UPDATE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fresh       <= '0;
+      fl_head     <= '0;
+      fl_tail     <= '0;
+      fl_count    <= '0;
+      head_ok     <= 1'b0;
+      rd_pending  <= 1'b0;
+      alloc_valid <= 1'b0;
+      alloc_cell  <= '0;
+      wpend       <= 1'b0;
+      wpend_head  <= '0;
+      wpend_tail  <= '0;
+      wpend_cells <= '0;
+    end else begin
+      if (rd_pending) begin
+        fl_head <= link_q;
+        head_ok <= 1'b1;
+      end
+      rd_pending <= 1'b0;
+
+      if (take) alloc_valid <= 1'b0;
+
+      if (pop_fresh) begin
+        alloc_valid <= 1'b1;
+        alloc_cell  <= fresh;
+        fresh       <= fresh + 1'b1;
+      end
+
+      if (pop_list) begin
+        alloc_valid <= 1'b1;
+        alloc_cell  <= fl_head;
+        head_ok     <= 1'b0;
+      end
+
+      fl_count <= after;
+      if (splice && empty_case) begin
+        fl_head  <= s_head;
+        fl_tail  <= s_tail;
+        fl_count <= {{(CELL_W-5){1'b0}}, s_cells};
+        head_ok  <= 1'b1;
+      end else if (splice) begin
+        fl_tail  <= s_tail;
+        fl_count <= after + {{(CELL_W-5){1'b0}}, s_cells};
+      end
+
+      if (pop_list && !(splice && empty_case) && after != '0) rd_pending <= 1'b1;
+
+      if (src_writer && splice) wpend <= 1'b0;
+      if (wfree_valid) begin
+        wpend       <= 1'b1;
+        wpend_head  <= wfree_head;
+        wpend_tail  <= wfree_tail;
+        wpend_cells <= wfree_cells;
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) free_cells <= (CELL_W+1)'(NCELLS);
+    else free_cells <= (CELL_W+1)'(NCELLS) - {1'b0, fresh} + fl_count + {{CELL_W{1'b0}}, alloc_valid};
+
+`ifndef SYNTHESIS
+  logic checks_on;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checks_on <= 1'b0;
+    else     checks_on <= 1'b1;
+
+  // the allocation register is refilled within two cycles while the list holds cells
+  int empty_cycles;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) empty_cycles <= 0;
+    else if (alloc_valid || (!fresh_left && fl_count == '0)) empty_cycles <= 0;
+    else empty_cycles <= empty_cycles + 1;
+
+  always_ff @(posedge clk)
+    if (checks_on) begin
+      assert (empty_cycles < 3) else $error("buffer_freelist: no allocation with %0d cells listed", fl_count);
+      assert (!(wfree_valid && wpend && !(src_writer && splice)))
+        else $error("buffer_freelist: dropped chain arrived before the last was spliced");
+      assert (!(take && !alloc_valid)) else $error("buffer_freelist: take with no cell");
+    end
+`endif
+
+endmodule

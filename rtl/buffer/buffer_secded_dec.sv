@@ -1,0 +1,57 @@
+// SECDED decoder for buffer words, with a side band that bypasses correction.
+module buffer_secded_dec
+  import buffer_ecc_pkg::*;
+#(
+  parameter int META_W = 8
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              in_valid,
+  input  logic              in_bypass,        // header words: pass the data unchanged
+  input  logic [META_W-1:0] in_meta,
+  input  logic [71:0]       in_word,          // {check, data}
+
+  // one cycle after the input, correction results are combinational
+  output logic              out_valid,
+  output logic [META_W-1:0] out_meta,
+  output logic [63:0]       out_data,
+  output logic              out_corrected,
+  output logic              out_uncorrectable
+);
+
+  // SYNDROME
+  logic              s_valid, s_bypass, s_parity;
+  logic [META_W-1:0] s_meta;
+  logic [63:0]       s_data;
+  logic [6:0]        s_syndrome;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) s_valid <= 1'b0;
+    else     s_valid <= in_valid;
+
+  always_ff @(posedge clk) begin
+    s_bypass   <= in_bypass;
+    s_meta     <= in_meta;
+    s_data     <= in_word[63:0];
+    s_syndrome <= in_word[70:64] ^ hamming(in_word[63:0]);
+    s_parity   <= ^in_word;
+  end
+
+  // CORRECTION
+  logic [63:0] flip;
+  logic        double_error, beyond;
+
+  always_comb begin
+    for (int k = 0; k < 64; k++) flip[k] = s_parity && (s_syndrome == data_pos(k));
+    double_error = !s_parity && (s_syndrome != '0);
+    beyond       = s_parity && (s_syndrome > 7'd71);
+  end
+
+  assign out_valid         = s_valid;
+  assign out_meta          = s_meta;
+  assign out_data          = s_bypass ? s_data : s_data ^ flip;
+  assign out_corrected     = s_valid && !s_bypass && s_parity && !beyond;
+  assign out_uncorrectable = s_valid && !s_bypass && (double_error || beyond);
+
+endmodule

@@ -1,0 +1,178 @@
+// Store-and-forward virtual output queues of one ingress buffer, with head registers.
+module buffer_voq
+  import tsn_pkg::*;
+#(
+  parameter int NQ      = 27,                // destination * 3 + class
+  parameter int DEPTH_W = 7                  // 127 frames a queue
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  // frame lengths, written before the frame is queued
+  input  logic              len_we,
+  input  logic [CELL_W-1:0] len_frame,
+  input  logic [LEN_W-1:0]  len_bytes,
+
+  input  logic              enq_valid,
+  input  logic [4:0]        enq_queue,
+  input  logic [CELL_W-1:0] enq_frame,
+  input  logic [5:0]        enq_cells,
+
+  input  logic              start,           // takes the head of start_queue
+  input  logic [4:0]        start_queue,
+  output logic [CELL_W-1:0] start_frame,
+
+  input  logic [4:0]        scan_queue,
+  output logic [9:0]        scan_cells,      // cells held by scan_queue
+
+  output logic [NQ-1:0]             head_valid,
+  output logic [NQ-1:0][LEN_W-1:0]  head_len
+);
+
+  // STORAGE
+  // Per-queue state sits in small LUT RAMs with one write port each. The cells of a
+  // queue are kept as two running sums, added at enqueue and removed at start, so the
+  // two updates of one cycle never share a write port.
+  logic [CELL_W-1:0]  entry_mem [NQ << DEPTH_W];
+  (* ram_style = "distributed" *)
+  logic [LEN_W-1:0]   len_mem [NCELLS];
+  logic [DEPTH_W-1:0] wr_mem [32];
+  logic [DEPTH_W-1:0] rd_mem [32];
+  logic [9:0]         added_mem [32];
+  logic [9:0]         removed_mem [32];
+  logic [CELL_W-1:0]  frame_mem [32];        // head frame of each queue
+  logic [5:0]         cells_mem [32];        // and its cells
+  logic [CELL_W-1:0]  entry_q;
+  logic [NQ-1:0]      waiting;               // entries behind the head
+
+  logic               clearing;
+  logic [4:0]         clear_index;
+  logic               load_issue, load_busy;
+  logic [4:0]         load_pick, load_queue;
+  logic [DEPTH_W-1:0] rd_pick, wr_enq;
+  logic [LEN_W-1:0]   load_len;
+
+  assign rd_pick = rd_mem[load_pick];
+  assign wr_enq  = wr_mem[enq_queue];
+
+  always_ff @(posedge clk) begin
+    if (enq_valid) entry_mem[{enq_queue, wr_enq}] <= enq_frame;
+    entry_q <= entry_mem[{load_pick, rd_pick}];
+  end
+
+  always_ff @(posedge clk)
+    if (len_we) len_mem[len_frame] <= len_bytes;
+
+  // HEAD LOADER
+  // One load at a time in four registered steps (entry read, entry, length, head), so
+  // the block RAM output and the length LUT RAM never share a cycle.
+  logic [2:0]        load_step;
+  logic [CELL_W-1:0] load_frame;
+
+  // The pick is registered and checked again when it is used, because the priority
+  // encoder over 27 queues is too deep to share a cycle with the pointer RAMs.
+  logic [4:0] pick_next;
+  logic       pick_found;
+
+  always_comb begin
+    pick_next  = '0;
+    pick_found = 1'b0;
+    for (int q = NQ - 1; q >= 0; q--)
+      if (!head_valid[q] && waiting[q]) begin
+        pick_next  = 5'(q);
+        pick_found = 1'b1;
+      end
+  end
+
+  logic pick_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pick_valid <= 1'b0;
+      load_pick  <= '0;
+    end else begin
+      pick_valid <= pick_found;
+      load_pick  <= pick_next;
+    end
+
+  assign load_issue = pick_valid && !load_busy && !clearing &&
+                      !head_valid[load_pick] && waiting[load_pick];
+
+  assign load_busy = load_step != '0;
+
+  // QUEUE STATE
+  // The LUT RAMs keep their contents through a reset, so the pointers and sums are
+  // cleared in the first 32 cycles after it, before any frame can be queued.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      clearing    <= 1'b1;
+      clear_index <= '0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 5'd1;
+      if (clear_index == 5'd31) clearing <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      wr_mem[clear_index]      <= '0;
+      added_mem[clear_index]   <= '0;
+      rd_mem[clear_index]      <= '0;
+      removed_mem[clear_index] <= '0;
+    end else begin
+      if (enq_valid) begin
+        wr_mem[enq_queue]    <= wr_enq + 1'b1;
+        added_mem[enq_queue] <= added_mem[enq_queue] + 10'(enq_cells);
+      end
+      if (load_issue) rd_mem[load_pick] <= rd_pick + 1'b1;
+      if (start) removed_mem[start_queue] <= removed_mem[start_queue] + 10'(cells_mem[start_queue]);
+    end
+    if (load_step[2]) begin
+      frame_mem[load_queue] <= load_frame;
+      cells_mem[load_queue] <= 6'(({1'b0, load_len} + 12'd63) >> 6);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      waiting    <= '0;
+      head_valid <= '0;
+      head_len   <= '0;
+      load_step  <= '0;
+      load_queue <= '0;
+      load_frame <= '0;
+      load_len   <= '0;
+    end else begin
+      load_step <= {load_step[1:0], load_issue};
+      if (load_issue) begin
+        load_queue         <= load_pick;
+        waiting[load_pick] <= (rd_pick + 1'b1) != wr_mem[load_pick];
+      end
+      if (load_step[0]) load_frame <= entry_q;
+      if (load_step[1]) load_len   <= len_mem[load_frame];
+      if (enq_valid) waiting[enq_queue] <= 1'b1;
+      if (start) head_valid[start_queue] <= 1'b0;
+      if (load_step[2]) begin
+        head_valid[load_queue] <= 1'b1;
+        head_len[load_queue]   <= load_len;
+      end
+    end
+
+  assign start_frame = frame_mem[start_queue];
+  assign scan_cells  = added_mem[scan_queue] - removed_mem[scan_queue];
+
+`ifndef SYNTHESIS
+  logic checks_on;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checks_on <= 1'b0;
+    else     checks_on <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checks_on) begin
+      assert (!(start && !head_valid[start_queue])) else $error("buffer_voq: start of an empty queue");
+      assert (!(enq_valid && wr_enq + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
+      assert (!(clearing && (enq_valid || start))) else $error("buffer_voq: queue used while clearing");
+    end
+`endif
+
+endmodule

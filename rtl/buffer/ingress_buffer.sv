@@ -1,0 +1,1198 @@
+// Ingress buffer of one port.
+module ingress_buffer
+  import tsn_pkg::*;
+  import buffer_ecc_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic        clk_core,
+  input  logic        rst_core,
+
+  input  logic        in_valid,
+  input  lane_t       in_lane,
+  input  rx_status_t  in_status,
+  input  logic        cls_valid,
+  input  cls_t        cls,
+  input  logic        in_drop,
+
+  output logic [8:0][2:0]        sf_head_valid,
+  output logic [8:0][2:0][10:0]  sf_head_len,
+  output logic        ct_head_valid,
+  output logic [8:0]  ct_head_mask,
+
+  input  logic        start_valid,
+  input  logic        start_sched,
+  input  logic [3:0]  start_dest,
+  input  logic [1:0]  start_class,
+  output logic        ct_done,
+  output logic        sf_done,
+
+  input  logic [8:0]  lane_ready,
+  output xword_t      xout,
+  output logic        err_uncorrectable,
+
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata
+);
+
+  localparam int NQ      = 27;
+  localparam int CT_W    = 5;                // 32 cut-through entries
+  localparam int MAX_WORDS = 255;            // longer frames are cut and end with err
+
+  typedef logic [CELL_W-1:0] cell_t;
+
+  // queue of a destination and class, written as a table to keep it off the multipliers
+  function automatic logic [4:0] queue_of(logic [3:0] dest, logic [1:0] tclass);
+    logic [4:0] base;
+    case (dest)
+      4'd0: base = 5'd0;   4'd1: base = 5'd3;   4'd2: base = 5'd6;
+      4'd3: base = 5'd9;   4'd4: base = 5'd12;  4'd5: base = 5'd15;
+      4'd6: base = 5'd18;  4'd7: base = 5'd21;  default: base = 5'd24;
+    endcase
+    return base + 5'(tclass);
+  endfunction
+
+  logic clk, rst;
+  assign clk = clk_core;
+  assign rst = rst_core;
+
+  // CONFIGURATION AND COUNTERS
+  logic [31:0] sched_reserve, queue_cap;
+  logic [9:0]  reserve_limit, cap_limit;
+  logic [1:0]  inj_mode;
+  logic [11:0] inj_n, inj_count;
+  logic [6:0][31:0] counter;
+  logic [6:0]  count_event;
+  logic [CELL_W:0] free_cells;
+
+  // INPUT REGISTERS
+  logic       i_valid, i_cls_valid, i_drop;
+  lane_t      i_lane;
+  rx_status_t i_status;
+  cls_t       i_cls;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      i_valid     <= 1'b0;
+      i_cls_valid <= 1'b0;
+    end else begin
+      i_valid     <= in_valid;
+      i_cls_valid <= cls_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    i_lane   <= in_lane;
+    i_status <= in_status;
+    i_drop   <= in_drop;
+    i_cls    <= cls;
+  end
+
+  // Admission is decided a stage ahead of binding, for the arriving result and for the
+  // waiting one, so that binding only chooses between two registered decisions.
+  typedef struct packed {
+    logic ct;                                // queued for cut-through
+    logic sf;                                // admitted for store and forward
+    logic cap_drop;
+    logic res_drop;
+    logic cls_drop;
+  } adm_t;
+
+  logic          ring_full_q;
+  logic [NQ-1:0] at_cap;
+
+  // admission reads only the drop, class, mask and trap fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic adm_t admit(cls_t c, logic ring_full, logic reserve_hit, logic [NQ-1:0] capped);
+    adm_t       a;
+    logic [8:0] mask;
+    logic       sched, over;
+    mask  = c.mask | {c.trap, 8'b0};
+    sched = c.tclass == 2'(CLASS_SCHED);
+    over  = 1'b0;
+    for (int d = 0; d < NDEST; d++)
+      if (mask[d] && capped[queue_of(4'(d), c.tclass)]) over = 1'b1;
+    a.ct       = !c.drop && sched && mask != '0 && !ring_full;
+    a.sf       = !c.drop && !sched && mask != '0 && !reserve_hit && !over;
+    a.cap_drop = !c.drop && mask != '0 && (sched ? ring_full : (!reserve_hit && over));
+    a.res_drop = !c.drop && mask != '0 && !sched && reserve_hit;
+    a.cls_drop = c.drop || mask == '0;
+    return a;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic       j_valid, j_cls_valid, j_drop;
+  lane_t      j_lane;
+  rx_status_t j_status;
+  cls_t       j_cls;
+  adm_t       j_adm;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      j_valid     <= 1'b0;
+      j_cls_valid <= 1'b0;
+    end else begin
+      j_valid     <= i_valid;
+      j_cls_valid <= i_cls_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    j_lane   <= i_lane;
+    j_status <= i_status;
+    j_drop   <= i_drop;
+    j_cls    <= i_cls;
+    j_adm    <= admit(i_cls, ring_full_q, free_cells <= reserve_limit, at_cap);
+  end
+
+  // FREE LIST
+  logic        alloc_valid, take;
+  cell_t       alloc_cell;
+  logic        wlink_valid;
+  cell_t       wlink_cell, wlink_next;
+  logic        next_valid, use_cell;         // the writer's own prefetched cell
+  cell_t       next_cell;
+  logic [CELL_W:0] list_cells;
+  logic        wfree_valid;
+  cell_t       wfree_head, wfree_tail;
+  logic [5:0]  wfree_cells;
+  logic        rfree_valid, rfree_ready;
+  cell_t       rfree_head, rfree_tail;
+  logic [5:0]  rfree_cells;
+  logic        lrd_req, lrd_grant;
+  cell_t       lrd_cell, lrd_data;
+
+  buffer_freelist u_freelist (
+    .clk, .rst,
+    .alloc_valid, .alloc_cell, .take,
+    .wlink_valid, .wlink_cell, .wlink_next,
+    .wfree_valid, .wfree_head, .wfree_tail, .wfree_cells,
+    .rfree_valid, .rfree_ready, .rfree_head, .rfree_tail, .rfree_cells,
+    .lrd_req, .lrd_cell, .lrd_grant, .lrd_data,
+    .free_cells(list_cells)
+  );
+
+  // QUEUES
+  logic              len_we;
+  cell_t             len_frame;
+  logic [LEN_W-1:0]  len_bytes;
+  logic              enq_valid;
+  logic [4:0]        enq_queue;
+  cell_t             enq_frame;
+  logic [5:0]        enq_cells;
+  logic              voq_start;
+  logic [4:0]        voq_queue;
+  logic [NQ-1:0]               head_valid;
+  logic [NQ-1:0][LEN_W-1:0]    head_len;
+  cell_t                       start_frame;
+  logic [4:0]                  cap_scan;
+  logic [9:0]                  scan_cells;
+
+  buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
+    .clk, .rst,
+    .len_we, .len_frame, .len_bytes,
+    .enq_valid, .enq_queue, .enq_frame, .enq_cells,
+    .start(voq_start), .start_queue(voq_queue), .start_frame,
+    .scan_queue(cap_scan), .scan_cells,
+    .head_valid, .head_len
+  );
+
+  for (genvar d = 0; d < NDEST; d++) begin : g_head
+    for (genvar c = 0; c < 3; c++) begin : g_class
+      assign sf_head_valid[d][c] = head_valid[d * 3 + c];
+      assign sf_head_len[d][c]   = head_len[d * 3 + c];
+    end
+  end
+
+  // cut-through ring, one entry from classification to the end of its read
+  typedef struct packed {
+    ticks_t     release_tick;
+    ticks_t     deadline;
+    ticks_t     ts;
+    logic [1:0] role;
+  } ct_static_t;
+
+  typedef struct packed {
+    logic [7:0]       words;
+    logic [2:0]       last_bytes;
+    logic             err;
+    logic [LEN_W-1:0] len;
+    cell_t            head;
+  } ct_final_t;
+
+  ct_static_t ct_static_mem [1 << CT_W];
+  logic [8:0] ct_mask_mem [1 << CT_W];
+  ct_final_t  ct_final_mem [1 << CT_W];
+  logic [(1 << CT_W)-1:0] ct_finished;
+  logic [CT_W:0] ct_wr, ct_head, ct_tail;
+
+  // queue caps, one queue compared each cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_cap      <= '0;
+      cap_scan    <= '0;
+      ring_full_q <= 1'b0;
+    end else begin
+      at_cap[cap_scan] <= scan_cells >= cap_limit;
+      cap_scan         <= (cap_scan == 5'(NQ - 1)) ? 5'd0 : cap_scan + 5'd1;
+      // one short of the ring size, because the flag is a cycle late
+      ring_full_q      <= (ct_wr - ct_tail) >= (CT_W+1)'((1 << CT_W) - 1);
+    end
+
+  // WRITER, ASSEMBLY AND ALLOCATION
+  logic        a_active, a_bound, a_nocell, a_over, a_ct, a_sf;
+  logic [1:0]  a_lane;
+  logic [63:0] a_asm;
+  logic [LEN_W-1:0] a_bytes;
+  logic [7:0]  a_words, a_words_plus;
+  logic [5:0]  a_ncells, a_ncells_plus;
+  logic        a_at_max, a_cell_edge;        // a_words is 255, a_words is a multiple of 8
+  cell_t       a_head, a_tail;
+  logic [CT_W-1:0] a_ct_idx;
+  logic [1:0]  a_class, a_role;
+  logic [8:0]  a_mask;
+  ticks_t      a_ts;
+  logic        p_valid;
+  cls_t        p_cls;
+
+  logic        sof, word, eof, frame_ctx, cur_bound;
+  logic        bind_pend, bind_in, bind_now, to_pend;
+  // the buffer has no use for the drop reason, the hit flag or the stream number
+  /* verilator lint_off UNUSEDSIGNAL */
+  cls_t        bc;
+  /* verilator lint_on UNUSEDSIGNAL */
+  ticks_t      bc_release;                   // field named by a keyword, taken by position
+  logic [8:0]  b_mask;
+  adm_t        ba, p_adm;
+  logic        b_ct, b_sf;
+  logic        f_ct, f_sf;
+  logic [CT_W-1:0] f_ct_idx;
+  logic [1:0]  f_class, f_role;
+  logic [8:0]  f_mask;
+  ticks_t      f_ts;
+  logic [1:0]  lane_idx;
+  logic [63:0] asm_next;
+  logic [LEN_W-1:0] bytes_next;
+  logic [7:0]  widx, words_next;
+  logic        full, over_now, nocell_before, nocell_now, need_cell, do_write, clean;
+  logic [5:0]  ncells_next;
+  logic        has_cells;
+  cell_t       head_next, tail_next, cell_w;
+
+  assign a_words_plus  = a_words + 8'd1;
+  assign a_ncells_plus = a_ncells + 6'd1;
+
+  always_comb begin
+    sof       = j_valid && j_lane.sof;
+    word      = j_valid && (sof || a_active);
+    eof       = word && j_lane.eof;
+    frame_ctx = sof || a_active;
+    cur_bound = sof ? 1'b0 : a_bound;
+
+    // A result that arrives while no unbound frame can take it waits for the next start.
+    bind_pend = frame_ctx && !cur_bound && p_valid;
+    bind_in   = frame_ctx && !cur_bound && !p_valid && j_cls_valid;
+    bind_now  = bind_pend || bind_in;
+    to_pend   = j_cls_valid && !bind_in;
+    bc        = bind_pend ? p_cls : j_cls;
+    ba        = bind_pend ? p_adm : j_adm;
+    bc_release = bc[63:32];
+    b_mask    = bc.mask | {bc.trap, 8'b0};
+    b_ct      = ba.ct;
+    b_sf      = ba.sf;
+
+    // this frame's classification as of this cycle
+    f_ct     = bind_now ? b_ct : (!sof && a_ct);
+    f_sf     = bind_now ? b_sf : (!sof && a_sf);
+    f_ct_idx = bind_now ? ct_wr[CT_W-1:0] : a_ct_idx;
+    f_class  = bind_now ? bc.tclass : a_class;
+    f_mask   = bind_now ? b_mask : a_mask;
+    f_ts     = bind_now ? bc.ts_ticks : a_ts;
+    f_role   = bind_now ? bc.cb_role : a_role;
+
+    // packing, first byte in bits 7:0
+    lane_idx   = sof ? 2'd0 : a_lane;
+    asm_next   = sof ? 64'b0 : a_asm;
+    asm_next[16 * lane_idx +: 16] = j_lane.data;
+    bytes_next = (sof ? '0 : a_bytes);
+    if (bytes_next < LEN_W'(2046)) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
+    widx       = sof ? 8'd0 : a_words;
+    full       = word && ((!sof && a_lane == 2'd3) || j_lane.eof);
+
+    // the compares on the word count come from registered flags of the last commit
+    over_now      = !sof && (a_over || (full && a_at_max));
+    nocell_before = !sof && a_nocell;
+    need_cell     = full && !over_now && !nocell_before && (sof || a_cell_edge);
+    use_cell      = need_cell && next_valid;
+    nocell_now    = nocell_before || (need_cell && !next_valid);
+    do_write      = full && !over_now && !nocell_now;
+    cell_w        = need_cell ? next_cell : a_tail;
+    words_next    = do_write ? (sof ? 8'd1 : a_words_plus) : widx;
+
+    if (sof)           ncells_next = 6'(use_cell);
+    else if (use_cell) ncells_next = a_ncells_plus;
+    else               ncells_next = a_ncells;
+    has_cells   = use_cell || (!sof && a_ncells != '0);
+    head_next   = (use_cell && (sof || a_words == 8'd0)) ? next_cell : a_head;
+    tail_next   = use_cell ? next_cell : a_tail;
+
+    clean = !(|j_status) && !j_drop && !nocell_now && !over_now;
+  end
+
+  // The writer holds one cell ahead of the allocation register and writes its links a
+  // cycle late, so the lane logic never reaches into the free list in the same cycle.
+  // A link is followed no earlier than two cycles after the word that needs it.
+  assign take = alloc_valid && !next_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      next_valid  <= 1'b0;
+      next_cell   <= '0;
+      wlink_valid <= 1'b0;
+      wlink_cell  <= '0;
+      wlink_next  <= '0;
+      free_cells  <= (CELL_W+1)'(NCELLS);
+    end else begin
+      if (take) begin
+        next_valid <= 1'b1;
+        next_cell  <= alloc_cell;
+      end else if (use_cell) begin
+        next_valid <= 1'b0;
+      end
+      wlink_valid <= use_cell && widx != 8'd0;
+      wlink_cell  <= a_tail;
+      wlink_next  <= next_cell;
+      free_cells  <= list_cells + (CELL_W+1)'(next_valid);
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      a_active <= 1'b0;
+      a_bound  <= 1'b0;
+      a_nocell <= 1'b0;
+      a_over   <= 1'b0;
+      a_ct     <= 1'b0;
+      a_sf     <= 1'b0;
+      a_lane   <= '0;
+      a_words  <= '0;
+      a_ncells <= '0;
+      a_at_max    <= 1'b0;
+      a_cell_edge <= 1'b1;
+      a_bytes  <= '0;
+      p_valid  <= 1'b0;
+    end else begin
+      if (word) begin
+        a_active <= !eof;
+        a_lane   <= lane_idx + 2'd1;
+        a_bytes  <= bytes_next;
+        a_over   <= over_now;
+        a_nocell <= nocell_now;
+        a_ncells <= ncells_next;
+        a_words  <= words_next;
+        a_at_max    <= do_write ? (sof ? 1'b0 : a_words_plus == 8'(MAX_WORDS)) : (!sof && a_at_max);
+        a_cell_edge <= do_write ? (sof ? 1'b0 : a_words_plus[2:0] == 3'd0) : (sof || a_cell_edge);
+      end
+      if (frame_ctx) begin
+        a_bound <= cur_bound || bind_now;
+        a_ct    <= f_ct && !eof;
+        a_sf    <= f_sf;
+      end
+      if (bind_pend) p_valid <= 1'b0;
+      if (to_pend)   p_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (to_pend) begin
+      p_cls <= j_cls;
+      p_adm <= j_adm;
+    end else begin
+      p_adm <= admit(p_cls, ring_full_q, free_cells <= reserve_limit, at_cap);
+    end
+    if (word) begin
+      a_asm  <= full ? 64'b0 : asm_next;
+      a_head <= head_next;
+      a_tail <= tail_next;
+    end
+    if (frame_ctx) begin
+      a_ct_idx <= f_ct_idx;
+      a_class  <= f_class;
+      a_mask   <= f_mask;
+      a_ts     <= f_ts;
+      a_role   <= f_role;
+    end
+  end
+
+  // WRITER, STORE WRITE AND FRAME END
+  logic        t_write, t_first, t_sof, t_live, t_eof, t_ct, t_sf_ok, t_free, t_err;
+  cell_t       t_cell, t_head, t_tail;
+  logic [2:0]  t_widx, t_last_bytes;
+  logic [63:0] t_data;
+  logic [CT_W-1:0] t_live_idx, t_ct_idx;
+  logic [7:0]  t_words;
+  logic [5:0]  t_ncells;
+  logic [LEN_W-1:0] t_len;
+  logic [8:0]  t_mask;
+  logic [1:0]  t_class, t_role;
+  ticks_t      t_ts;
+  logic        t_queued_ct, t_cap_drop, t_res_drop, t_cls_drop;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      t_write     <= 1'b0;
+      t_sof       <= 1'b0;
+      t_live      <= 1'b0;
+      t_eof       <= 1'b0;
+      t_queued_ct <= 1'b0;
+      t_cap_drop  <= 1'b0;
+      t_res_drop  <= 1'b0;
+      t_cls_drop  <= 1'b0;
+    end else begin
+      t_write     <= do_write;
+      t_sof       <= sof;
+      t_live      <= frame_ctx && !eof && f_ct;
+      t_eof       <= eof;
+      t_queued_ct <= bind_now && b_ct;
+      t_cap_drop  <= bind_now && ba.cap_drop;
+      t_res_drop  <= bind_now && ba.res_drop;
+      t_cls_drop  <= (bind_now && ba.cls_drop) || (eof && f_sf && j_drop);
+    end
+
+  always_ff @(posedge clk) begin
+    t_first      <= widx == 8'd0;
+    t_cell       <= cell_w;
+    t_widx       <= widx[2:0];
+    t_data       <= asm_next;
+    t_live_idx   <= f_ct_idx;
+    t_ct         <= f_ct;
+    t_ct_idx     <= f_ct_idx;
+    t_sf_ok      <= f_sf && clean && has_cells;
+    t_free       <= !f_ct && !(f_sf && clean) && has_cells;
+    t_err        <= !clean;
+    t_words      <= words_next;
+    t_last_bytes <= do_write ? bytes_next[2:0] : 3'd0;
+    t_len        <= bytes_next;
+    t_head       <= head_next;
+    t_tail       <= tail_next;
+    t_ncells     <= ncells_next;
+    t_mask       <= f_mask;
+    t_class      <= f_class;
+    t_role       <= f_role;
+    t_ts         <= f_ts;
+  end
+
+  // store write with error injection
+  logic [71:0] store_mem [BUF_WORDS];
+  logic [71:0] store_q, store_wdata;
+  logic [11:0] store_raddr;
+  logic        inj_hit;
+  logic [63:0] inj_flip;
+
+  always_comb begin
+    inj_hit  = t_write && inj_mode != 2'd0 &&
+               inj_count + 12'd1 == (inj_n == 12'd0 ? 12'd1 : inj_n);
+    inj_flip = '0;
+    if (inj_hit) begin
+      inj_flip[5] = 1'b1;
+      inj_flip[6] = inj_mode == 2'd2;
+    end
+    store_wdata = {encode(t_data), t_data ^ inj_flip};
+  end
+
+  always_ff @(posedge clk) begin
+    if (t_write) store_mem[{t_cell, t_widx}] <= store_wdata;
+    store_q <= store_mem[store_raddr];
+  end
+
+  // live state of the frame being written, as the cut-through reader sees it
+  logic        b_live;
+  logic [CT_W-1:0] b_idx;
+  logic [7:0]  b_committed;
+  cell_t       b_head;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      b_live      <= 1'b0;
+      b_idx       <= '0;
+      b_committed <= '0;
+      b_head      <= '0;
+    end else begin
+      b_live <= t_live;
+      b_idx  <= t_live_idx;
+      if (t_write) begin
+        b_committed <= t_first ? 8'd1 : b_committed + 8'd1;
+        if (t_first) b_head <= t_cell;
+      end else if (t_sof) begin
+        b_committed <= '0;
+      end
+    end
+
+  // frame end
+  logic        ct_final_we;
+  ct_final_t   ct_final_wdata;
+  logic        info_we;
+  logic [33:0] info_mem [512];
+  logic [33:0] info_q;
+  cell_t       info_raddr;
+  (* ram_style = "distributed" *)
+  logic [3:0]  refcnt_mem [NCELLS];
+  logic        refcnt_init;
+  logic [3:0]  copies;
+
+  always_comb begin
+    copies = '0;
+    for (int d = 0; d < NDEST; d++) copies = copies + 4'(t_mask[d]);
+  end
+
+  assign ct_final_we    = t_eof && t_ct;
+  assign ct_final_wdata = {t_words, t_last_bytes, t_err, t_len, t_head};
+  assign info_we        = t_eof && t_sf_ok;
+  assign refcnt_init    = t_eof && t_sf_ok;
+  assign len_we         = t_eof && t_sf_ok;
+  assign len_frame      = t_head;
+  assign len_bytes      = t_len;
+  assign wfree_valid    = t_eof && t_free;
+  assign wfree_head     = t_head;
+  assign wfree_tail     = t_tail;
+  assign wfree_cells    = t_ncells;
+
+  always_ff @(posedge clk) begin
+    if (info_we) info_mem[t_head] <= {t_role, t_ts};
+    info_q <= info_mem[info_raddr];
+  end
+
+  // copy sequencer, one destination a cycle
+  logic        seq_busy;
+  logic [8:0]  seq_mask;
+  logic [1:0]  seq_class;
+  cell_t       seq_frame;
+  logic [5:0]  seq_cells;
+  logic [3:0]  seq_dest;
+
+  always_comb begin
+    seq_dest = '0;
+    for (int d = NDEST - 1; d >= 0; d--)
+      if (seq_mask[d]) seq_dest = 4'(d);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) enq_valid <= 1'b0;
+    else     enq_valid <= seq_busy;
+
+  always_ff @(posedge clk) begin
+    enq_queue <= queue_of(seq_dest, seq_class);
+    enq_frame <= seq_frame;
+    enq_cells <= seq_cells;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      seq_busy <= 1'b0;
+      seq_mask <= '0;
+    end else if (t_eof && t_sf_ok) begin
+      seq_busy <= 1'b1;
+      seq_mask <= t_mask;
+    end else if (seq_busy) begin
+      seq_mask[seq_dest] <= 1'b0;
+      seq_busy <= (seq_mask & ~(9'd1 << seq_dest)) != '0;
+    end
+
+  always_ff @(posedge clk)
+    if (t_eof && t_sf_ok) begin
+      seq_class <= t_class;
+      seq_frame <= t_head;
+      seq_cells <= t_ncells;
+    end
+
+  // CUT-THROUGH RING
+  logic          ct_start, sf_start;
+  logic [CT_W:0] ct_head_next;
+  logic          ct_retire;
+
+  // The ring is written a cycle after binding, and an entry shows on the head outputs a
+  // cycle after that, so the binding logic never drives the LUT RAM write directly.
+  logic            ring_we;
+  logic [CT_W-1:0] ring_widx;
+  ct_static_t      ring_static;
+  logic [8:0]      ring_mask;
+  logic [CT_W:0]   ct_wr_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ring_we <= 1'b0;
+    else     ring_we <= bind_now && b_ct;
+
+  always_ff @(posedge clk) begin
+    ring_widx   <= ct_wr[CT_W-1:0];
+    ring_static <= {bc_release, bc.deadline, bc.ts_ticks, bc.cb_role};
+    ring_mask   <= b_mask;
+  end
+
+  always_ff @(posedge clk)
+    if (ring_we) begin
+      ct_static_mem[ring_widx] <= ring_static;
+      ct_mask_mem[ring_widx]   <= ring_mask;
+    end
+
+  always_ff @(posedge clk)
+    if (ct_final_we) ct_final_mem[t_ct_idx] <= ct_final_wdata;
+
+  assign ct_head_next = ct_head + (CT_W+1)'(ct_start);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ct_wr         <= '0;
+      ct_head       <= '0;
+      ct_tail       <= '0;
+      ct_finished   <= '0;
+      ct_head_valid <= 1'b0;
+      ct_head_mask  <= '0;
+      ct_wr_seen    <= '0;
+    end else begin
+      ct_wr_seen <= ct_wr;
+      ct_wr   <= ct_wr + (CT_W+1)'(bind_now && b_ct);
+      ct_head <= ct_head_next;
+      ct_tail <= ct_tail + (CT_W+1)'(ct_retire);
+      if (bind_now && b_ct) ct_finished[ct_wr[CT_W-1:0]] <= 1'b0;
+      if (ct_final_we) ct_finished[t_ct_idx] <= 1'b1;
+      ct_head_valid <= ct_head_next != ct_wr_seen;
+      ct_head_mask  <= ct_mask_mem[ct_head_next[CT_W-1:0]];
+    end
+
+  // READERS
+  // Reader 0 is the cut-through reader, 1 and 2 the store-and-forward readers.
+  typedef struct packed {
+    logic [1:0] reader;
+    logic [8:0] mask;
+    logic [1:0] kind;
+    logic [2:0] bytes;
+    logic       err;
+  } meta_t;
+
+  typedef struct packed {
+    logic       is_ct;
+    cell_t      head;
+    cell_t      tail;
+    logic [5:0] cells;
+  } release_t;
+
+  localparam logic [1:0] PH_HDR0 = 2'd0, PH_HDR1 = 2'd1, PH_DATA = 2'd2;
+
+  logic [2:0]            rd_busy, rd_cell_ok, rd_lwait;
+  logic [2:0][1:0]       rd_phase;
+  logic [2:0][8:0]       rd_mask;
+  logic [2:0][7:0]       rd_idx;
+  cell_t [2:0]           rd_cur;
+  cell_t [2:0]           rd_head;
+  logic [2:0][LEN_W-1:0] rd_len;
+  logic [2:0][1:0]       rd_class;
+  logic [2:0][1:0]       rd_role;
+  ticks_t [2:0]          rd_ts;
+  logic [2:0]            rd_info_ok;
+  ticks_t                ctr_release, ctr_deadline;
+  logic [CT_W-1:0]       ctr_entry;
+
+  // frame view of each reader, registered; it only grows while a frame is read, and the
+  // two header words cover the cycle in which it still shows the previous frame
+  ct_final_t  ct_fin;
+  logic       ct_live;
+  logic [2:0] v_done;
+  logic [2:0][7:0] v_total, v_avail, v_last_idx;
+  logic [2:0][5:0] v_cells;
+  logic [2:0][2:0] v_last_bytes;
+  logic [2:0] v_err;
+  cell_t [2:0] v_head;
+  logic [LEN_W-1:0] v_ct_len;
+
+  assign ct_fin  = ct_final_mem[ctr_entry];
+  assign ct_live = b_live && b_idx == ctr_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      v_done       <= '0;
+      v_total      <= '0;
+      v_last_idx   <= '0;
+      v_cells      <= '0;
+      v_avail      <= '0;
+      v_last_bytes <= '0;
+      v_err        <= '0;
+      v_head       <= '0;
+      v_ct_len     <= '0;
+    end else begin
+      v_done[0]       <= ct_finished[ctr_entry];
+      v_total[0]      <= ct_fin.words;
+      v_last_idx[0]   <= ct_fin.words - 8'd1;
+      v_cells[0]      <= 6'(({1'b0, ct_fin.words} + 9'd7) >> 3);
+      v_avail[0]      <= ct_live ? b_committed : (ct_finished[ctr_entry] ? ct_fin.words : 8'd0);
+      v_last_bytes[0] <= ct_fin.last_bytes;
+      v_err[0]        <= ct_fin.err;
+      v_head[0]       <= ct_live ? b_head : ct_fin.head;
+      v_ct_len        <= ct_fin.len;
+      for (int r = 1; r < 3; r++) begin
+        v_done[r]       <= 1'b1;
+        v_total[r]      <= 8'(({1'b0, rd_len[r]} + 12'd7) >> 3);
+        v_last_idx[r]   <= 8'(({1'b0, rd_len[r]} + 12'd7) >> 3) - 8'd1;
+        v_cells[r]      <= 6'(({1'b0, rd_len[r]} + 12'd63) >> 6);
+        v_avail[r]      <= 8'(({1'b0, rd_len[r]} + 12'd7) >> 3);
+        v_last_bytes[r] <= 3'(rd_len[r]);
+        v_err[r]        <= 1'b0;
+        v_head[r]       <= rd_head[r];
+      end
+    end
+
+  // what each reader would issue
+  logic [8:0]  lane_ok_q;
+  logic [2:0]  can, is_last, needs_ram, lanes_ok, elig;
+  logic [2:0][1:0]  kind;
+  logic [2:0][63:0] hdr_data;
+  cell_t [2:0] cell_use;
+  logic [2:0]  lreq;
+  logic        rel_space;
+  xhdr1_t [2:0] hdr1;
+
+  always_comb
+    for (int r = 0; r < 3; r++) begin
+      logic at_end, word_ok, cell_ready;
+      cell_use[r]   = (rd_idx[r] == 8'd0) ? v_head[r] : rd_cur[r];
+      cell_ready    = (rd_idx[r] == 8'd0) || rd_cell_ok[r];
+      at_end        = v_done[r] && rd_idx[r] == v_total[r];
+      word_ok       = rd_idx[r] < v_avail[r] && cell_ready;
+
+      hdr1[r] = {rd_ts[r], 8'b0, 4'(PORT), rd_role[r],
+                 (v_done[r] ? (r == 0 ? v_ct_len : rd_len[r]) : LEN_W'(0)),
+                 r == 0, (r == 0 ? 2'(CLASS_SCHED) : rd_class[r])};
+
+      can[r]       = 1'b0;
+      is_last[r]   = 1'b0;
+      needs_ram[r] = 1'b0;
+      kind[r]      = XK_DATA;
+      hdr_data[r]  = '0;
+      case (rd_phase[r])
+        PH_HDR0: begin
+          can[r]      = rd_busy[r];
+          kind[r]     = XK_HDR0;
+          hdr_data[r] = (r == 0) ? {ctr_deadline, ctr_release} : 64'b0;
+        end
+        PH_HDR1: begin
+          can[r]      = rd_busy[r] && (r == 0 || rd_info_ok[r]);
+          kind[r]     = XK_HDR1;
+          hdr_data[r] = 64'(hdr1[r]);
+        end
+        default: begin
+          if (at_end) begin
+            can[r]     = rd_busy[r];
+            is_last[r] = 1'b1;
+            kind[r]    = XK_LAST;
+          end else if (word_ok) begin
+            can[r]       = rd_busy[r];
+            needs_ram[r] = 1'b1;
+            is_last[r]   = v_done[r] && rd_idx[r] == v_last_idx[r];
+            kind[r]      = is_last[r] ? XK_LAST : XK_DATA;
+          end
+        end
+      endcase
+
+      lanes_ok[r] = (rd_mask[r] & ~lane_ok_q) == '0;
+      elig[r]     = can[r] && lanes_ok[r] && (!is_last[r] || rel_space);
+      lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && rd_idx[r] != 8'd0 && !rd_cell_ok[r] &&
+                    !rd_lwait[r] && rd_idx[r] < v_avail[r];
+    end
+
+  // slot arbitration: cut-through first, then round robin
+  logic       rr;
+  logic [1:0] pick;
+  logic       issue;
+
+  logic [2:0] gnt;
+
+  always_comb begin
+    gnt[0] = elig[0];
+    gnt[1] = !elig[0] && elig[1] && (!elig[2] || !rr);
+    gnt[2] = !elig[0] && elig[2] && (!elig[1] || rr);
+    issue  = |gnt;
+    pick   = gnt[2] ? 2'd2 : (gnt[1] ? 2'd1 : 2'd0);
+  end
+
+  // The picked reader's fields are selected by the one-hot grant, not by the encoded
+  // pick, which saves a level on the slot path.
+  logic [11:0] g_raddr;
+  logic        g_bypass, g_last;
+  logic [63:0] g_hdr;
+  meta_t       g_meta;
+  release_t    g_rel;
+
+  always_comb begin
+    g_raddr  = '0;
+    g_bypass = 1'b0;
+    g_last   = 1'b0;
+    g_hdr    = '0;
+    g_meta   = '0;
+    g_rel    = '0;
+    for (int r = 0; r < 3; r++)
+      if (gnt[r]) begin
+        g_raddr  |= {cell_use[r], 3'(rd_idx[r])};
+        g_bypass |= !needs_ram[r];
+        g_last   |= is_last[r];
+        g_hdr    |= hdr_data[r];
+        g_meta   |= {2'(r), rd_mask[r], kind[r],
+                     is_last[r] ? v_last_bytes[r] : 3'd0,
+                     is_last[r] && (v_err[r] || !needs_ram[r] && rd_phase[r] == PH_DATA)};
+        g_rel    |= {r == 0, (r == 0) ? v_head[0] : rd_head[r],
+                     needs_ram[r] ? cell_use[r] : rd_cur[r], v_cells[r]};
+      end
+  end
+
+  assign store_raddr = g_raddr;
+
+  // link reads at cell boundaries
+  logic [1:0] lpick;
+  logic       lvalid;
+  logic [1:0] lowner;
+
+  always_comb begin
+    lpick = 2'd0;
+    for (int r = 2; r >= 0; r--)
+      if (lreq[r]) lpick = 2'(r);
+  end
+
+  assign lrd_req  = |lreq;
+  assign lrd_cell = rd_cur[lpick];
+
+  // starts
+  logic [4:0] sq;
+  logic       sf_free1;
+
+  // Starts are taken a cycle late, which keeps the head update within three cycles.
+  logic       st_valid, st_sched;
+  logic [3:0] st_dest;
+  logic [1:0] st_class;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) st_valid <= 1'b0;
+    else     st_valid <= start_valid;
+
+  always_ff @(posedge clk) begin
+    st_sched <= start_sched;
+    st_dest  <= start_dest;
+    st_class <= start_class;
+  end
+
+  assign sq        = queue_of(st_dest, st_class);
+  assign sf_free1  = !rd_busy[1];
+  assign ct_start  = st_valid && st_sched && !rd_busy[0] && ct_head != ct_wr_seen;
+  assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
+                     head_valid[sq] && !(rd_busy[1] && rd_busy[2]);
+  assign voq_start = sf_start;
+  assign voq_queue = sq;
+  assign info_raddr = start_frame;
+
+  // release events, pushed with a LAST word
+  release_t   rel_fifo [4];
+  logic [1:0] rel_rd, rel_wr;
+  logic [2:0] rel_count;
+  logic       rel_push, rel_pop;
+  release_t   rel_in, rel_head;
+  logic [3:0] refcnt_q;
+
+  // pushed a cycle after the XK_LAST issue, so the space test keeps one entry spare
+  release_t   rel_in_q;
+
+  assign rel_space = rel_count <= 3'd2;
+  assign rel_head  = rel_fifo[rel_rd];
+  assign refcnt_q  = refcnt_mem[rel_head.head];
+
+  assign rel_in = g_rel;
+
+  always_ff @(posedge clk) begin
+    rel_in_q <= rel_in;
+    if (rel_push) rel_fifo[rel_wr] <= rel_in_q;
+  end
+
+  // release engine: a cut-through frame or the last copy goes back to the free list
+  // An event is latched with its reference count and acted on in the next cycles. The
+  // next event is latched only after that, so its count read follows the write back.
+  release_t   ev;
+  logic       ev_valid;
+  logic [3:0] ev_refs;
+  logic       ev_done, dec_we;
+
+  always_comb begin
+    rfree_valid = 1'b0;
+    dec_we      = 1'b0;
+    ev_done     = 1'b0;
+    if (ev_valid) begin
+      if (ev.cells == '0) begin
+        ev_done = 1'b1;
+      end else if (ev.is_ct || ev_refs == 4'd1) begin
+        rfree_valid = 1'b1;
+        ev_done     = rfree_ready;
+      end else if (!refcnt_init) begin
+        dec_we  = 1'b1;
+        ev_done = 1'b1;
+      end
+    end
+  end
+
+  assign rel_pop     = !ev_valid && rel_count != '0;
+  assign rfree_head  = ev.head;
+  assign rfree_tail  = ev.tail;
+  assign rfree_cells = ev.cells;
+
+  always_ff @(posedge clk)
+    if (refcnt_init)  refcnt_mem[t_head] <= copies;
+    else if (dec_we)  refcnt_mem[ev.head] <= ev_refs - 4'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rel_rd    <= '0;
+      rel_wr    <= '0;
+      rel_count <= '0;
+      ev_valid  <= 1'b0;
+      ev        <= '0;
+      ev_refs   <= '0;
+      rel_push  <= 1'b0;
+    end else begin
+      rel_push <= g_last;
+      if (rel_push) rel_wr <= rel_wr + 2'd1;
+      if (rel_pop)  rel_rd <= rel_rd + 2'd1;
+      rel_count <= rel_count + 3'(rel_push) - 3'(rel_pop);
+      if (rel_pop) begin
+        ev_valid <= 1'b1;
+        ev       <= rel_head;
+        ev_refs  <= refcnt_q;
+      end else if (ev_done) begin
+        ev_valid <= 1'b0;
+      end
+    end
+
+  assign ct_retire = issue && pick == 2'd0 && is_last[0];
+
+  // reader state
+  logic [1:0] sf_reader;
+
+  assign sf_reader = sf_free1 ? 2'd1 : 2'd2;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rd_busy    <= '0;
+      rd_phase   <= '0;
+      rd_mask    <= '0;
+      rd_cur     <= '0;
+      rd_head    <= '0;
+      rd_len     <= '0;
+      rd_class   <= '0;
+      rd_role    <= '0;
+      rd_ts      <= '0;
+      ctr_release  <= '0;
+      ctr_deadline <= '0;
+      ctr_entry    <= '0;
+      rd_cell_ok <= '0;
+      rd_lwait   <= '0;
+      rd_idx     <= '0;
+      rd_info_ok <= '0;
+      rr         <= 1'b0;
+      lvalid     <= 1'b0;
+      lowner     <= '0;
+      lane_ok_q  <= '0;
+      ct_done    <= 1'b0;
+      sf_done    <= 1'b0;
+    end else begin
+      lane_ok_q <= lane_ready;
+      ct_done   <= issue && pick == 2'd0 && is_last[0];
+      sf_done   <= (gnt[1] && is_last[1]) || (gnt[2] && is_last[2]);
+
+      // link results
+      lvalid <= lrd_req && lrd_grant;
+      lowner <= lpick;
+      if (lrd_req && lrd_grant) rd_lwait[lpick] <= 1'b1;
+      if (lvalid) begin
+        rd_cur[lowner]     <= lrd_data;
+        rd_cell_ok[lowner] <= 1'b1;
+        rd_lwait[lowner]   <= 1'b0;
+      end
+
+      // store-and-forward info arrives a cycle after the start
+      for (int r = 1; r < 3; r++)
+        if (rd_busy[r] && !rd_info_ok[r]) begin
+          rd_info_ok[r] <= 1'b1;
+          rd_ts[r]      <= info_q[31:0];
+          rd_role[r]    <= info_q[33:32];
+        end
+
+      // issue, each reader updates only itself
+      if (gnt[1]) rr <= 1'b1;
+      if (gnt[2]) rr <= 1'b0;
+      for (int r = 0; r < 3; r++)
+        if (gnt[r])
+          case (rd_phase[r])
+            PH_HDR0: rd_phase[r] <= PH_HDR1;
+            PH_HDR1: rd_phase[r] <= PH_DATA;
+            default: begin
+              if (needs_ram[r]) begin
+                rd_idx[r]     <= rd_idx[r] + 8'd1;
+                rd_cur[r]     <= cell_use[r];
+                rd_cell_ok[r] <= 3'(rd_idx[r]) != 3'd7;
+              end
+              if (is_last[r]) rd_busy[r] <= 1'b0;
+            end
+          endcase
+
+      // starts
+      if (ct_start) begin
+        rd_busy[0]    <= 1'b1;
+        rd_phase[0]   <= PH_HDR0;
+        rd_idx[0]     <= '0;
+        rd_cell_ok[0] <= 1'b0;
+        ctr_entry     <= ct_head[CT_W-1:0];
+        rd_mask[0]    <= ct_head_mask;
+        {ctr_release, ctr_deadline, rd_ts[0], rd_role[0]} <= ct_static_mem[ct_head[CT_W-1:0]];
+      end
+      if (sf_start) begin
+        rd_busy[sf_reader]    <= 1'b1;
+        rd_phase[sf_reader]   <= PH_HDR0;
+        rd_idx[sf_reader]     <= '0;
+        rd_cell_ok[sf_reader] <= 1'b0;
+        rd_info_ok[sf_reader] <= 1'b0;
+        rd_head[sf_reader]    <= start_frame;
+        rd_len[sf_reader]     <= head_len[sq];
+        rd_class[sf_reader]   <= st_class;
+        rd_mask[sf_reader]    <= 9'd1 << st_dest;
+      end
+    end
+
+  // READ PIPELINE
+  logic        p1_valid, p1_bypass, p2_valid, p2_bypass;
+  meta_t       p1_meta, p2_meta, d_meta;
+  logic [63:0] p1_hdr;
+  logic [71:0] p2_word;
+  logic        d_valid, d_corrected, d_uncorrectable;
+  logic [63:0] d_data;
+  logic [2:0]  sticky;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+    end else begin
+      p1_valid <= issue;
+      p2_valid <= p1_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    p1_bypass <= g_bypass;
+    p1_hdr    <= g_hdr;
+    p1_meta   <= g_meta;
+    p2_bypass <= p1_bypass;
+    p2_meta   <= p1_meta;
+    p2_word   <= p1_bypass ? {8'b0, p1_hdr} : store_q;
+  end
+
+  buffer_secded_dec #(.META_W($bits(meta_t))) u_dec (
+    .clk, .rst,
+    .in_valid(p2_valid), .in_bypass(p2_bypass), .in_meta(p2_meta), .in_word(p2_word),
+    .out_valid(d_valid), .out_meta(d_meta), .out_data(d_data),
+    .out_corrected(d_corrected), .out_uncorrectable(d_uncorrectable)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      xout              <= '0;
+      sticky            <= '0;
+      err_uncorrectable <= 1'b0;
+    end else begin
+      xout.valid <= d_valid;
+      xout.mask  <= d_valid ? d_meta.mask : '0;
+      xout.kind  <= d_meta.kind;
+      xout.bytes <= d_meta.bytes;
+      xout.err   <= d_valid && d_meta.kind == XK_LAST &&
+                    (d_meta.err || sticky[d_meta.reader] || d_uncorrectable);
+      xout.data  <= d_data;
+      err_uncorrectable <= d_uncorrectable;
+      if (d_valid) begin
+        if (d_meta.kind == XK_LAST)  sticky[d_meta.reader] <= 1'b0;
+        else if (d_uncorrectable)    sticky[d_meta.reader] <= 1'b1;
+      end
+    end
+
+  // REGISTERS AND COUNTERS
+  assign count_event[0] = t_queued_ct || (t_eof && t_sf_ok);
+  assign count_event[1] = t_cap_drop;
+  assign count_event[2] = t_res_drop;
+  assign count_event[3] = t_cls_drop;
+  assign count_event[4] = d_corrected;
+  assign count_event[5] = d_uncorrectable;
+  assign count_event[6] = d_valid && d_meta.kind == XK_LAST &&
+                          (d_meta.err || sticky[d_meta.reader] || d_uncorrectable);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) counter <= '0;
+    else for (int k = 0; k < 7; k++) counter[k] <= counter[k] + 32'(count_event[k]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sched_reserve <= 32'd52;
+      queue_cap     <= 32'd96;
+      reserve_limit <= 10'd52;
+      cap_limit     <= 10'd96;
+      inj_mode      <= '0;
+      inj_n         <= '0;
+      inj_count     <= '0;
+      reg_ack       <= 1'b0;
+      reg_rdata     <= '0;
+    end else begin
+      if (t_write && inj_mode != 2'd0) begin
+        inj_count <= inj_count + 12'd1;
+        if (inj_hit) inj_mode <= '0;
+      end
+
+      // A queue holds at most 127 frames and every frame takes a cell. A cap of 120 cells
+      // leaves room for frames admitted while the scan of the caps is up to 27 cycles old.
+      reserve_limit <= (sched_reserve > 32'd1023) ? 10'd1023 : sched_reserve[9:0];
+      cap_limit     <= (queue_cap > 32'd120) ? 10'd120 : queue_cap[9:0];
+
+      reg_ack   <= reg_req;
+      reg_rdata <= '0;
+      if (reg_req && reg_we)
+        case (reg_addr)
+          16'h0000: sched_reserve <= reg_wdata;
+          16'h0001: queue_cap     <= reg_wdata;
+          16'h0002: begin
+            inj_mode  <= reg_wdata[1:0];
+            inj_n     <= reg_wdata[15:4];
+            inj_count <= '0;
+          end
+          default: ;
+        endcase
+      if (reg_req && !reg_we)
+        case (reg_addr)
+          16'h0000: reg_rdata <= sched_reserve;
+          16'h0001: reg_rdata <= queue_cap;
+          16'h0002: reg_rdata <= {16'b0, inj_n, 2'b0, inj_mode};
+          16'h0003: reg_rdata <= 32'(free_cells);
+          16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0016:
+            reg_rdata <= counter[reg_addr[2:0]];
+          default: ;
+        endcase
+    end
+
+`ifndef SYNTHESIS
+  logic checks_on;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checks_on <= 1'b0;
+    else     checks_on <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checks_on) begin
+      assert (!(st_valid && st_sched && !ct_start))
+        else $error("ingress_buffer %0d: cut-through start not expected", PORT);
+      assert (!(st_valid && !st_sched && !sf_start))
+        else $error("ingress_buffer %0d: store-and-forward start not expected", PORT);
+      assert (!(to_pend && p_valid && !bind_pend))
+        else $error("ingress_buffer %0d: classification result overrun", PORT);
+      assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
+      assert (!(t_eof && t_sf_ok && seq_busy)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
+    end
+`endif
+
+endmodule
