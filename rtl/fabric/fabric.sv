@@ -33,43 +33,41 @@ module fabric
   output logic   [31:0]                reg_rdata
 );
 
-  // Core time is sampled 9 cycles before the start it decides, and
-  // advances by at most 15 ticks in 9 cycles (pattern 2,1,2,1,2). The
+  // Core time is sampled 7 cycles before the start it decides, and
+  // advances by at most 12 ticks in 7 cycles (pattern 2,1,2,1,2). The
   // guard tail is added here once for all lanes.
-  localparam ticks_t LAG_TICKS  = ticks_t'(15);
-  localparam ticks_t GUARD_TAIL = ticks_t'(4 + WIRE_OVERHEAD + CORE_ERR_TICKS);
+  localparam ticks_t LAG_TICKS  = ticks_t'(12);
+  localparam ticks_t GUARD_TAIL = ticks_t'(4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS);
   localparam logic [2:0] CT_HOLD = 3'd5;
 
   // INPUT REGISTERS
   ticks_t                       now_a, now_b;
   logic   [8:0][3:0]            open_a;
   ticks_t [8:0][3:0]            close_a;
-  logic   [8:0][8:0][2:0]       head_valid_a;
-  logic   [8:0][8:0][2:0][10:0] head_len_a;
   logic   [8:0]                 ct_valid_a;
   logic   [8:0][8:0]            ct_mask_a;
   logic   [8:0]                 ct_done_a, sf_done_a;
 
+  // The gate snapshot and the heads are used straight from their source
+  // registers. Open and close must come from one sample, and both are
+  // older than the start they decide, which is safe.
+  assign open_a  = {4'b1111, gate_open};
+  assign close_a = {{4{ticks_t'(0)}}, gate_close};
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      head_valid_a <= '0;
       ct_valid_a   <= '0;
       ct_done_a    <= '0;
       sf_done_a    <= '0;
-      open_a       <= '0;
     end else begin
-      head_valid_a <= sf_head_valid;
       ct_valid_a   <= ct_head_valid;
       ct_done_a    <= ct_done;
       sf_done_a    <= sf_done;
-      open_a       <= {4'b1111, gate_open};
     end
 
   always_ff @(posedge clk_core) begin
     now_a      <= core_now;
     now_b      <= now_a + ticks_t'(G2W_TICKS) + LAG_TICKS + GUARD_TAIL;
-    close_a    <= {{4{ticks_t'(0)}}, gate_close};
-    head_len_a <= sf_head_len;
     ct_mask_a  <= ct_head_mask;
   end
 
@@ -80,14 +78,25 @@ module fabric
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
-  ticks_t [8:0]      prop_start;
-  logic   [8:0][4:0] refusals;
+  logic   [8:0]      refusals;
   logic   [8:0]      sf_grant;
-  logic   [8:0]      reader_free;
+  logic   [8:0]      reader_free, reader_was_free;
   logic   [8:0]      chosen;
   logic   [8:0][8:0] chosen_ingress;
   logic   [8:0][1:0] chosen_class;
-  ticks_t [8:0]      chosen_start;
+  logic   [4:0]      rescan_count;
+  logic              rescan;
+
+  // Refused heads are tested again every 32 cycles, so that a run that
+  // has been extended is seen while the lane holds another proposal.
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      rescan_count <= '0;
+      rescan       <= 1'b0;
+    end else begin
+      rescan_count <= rescan_count + 5'd1;
+      rescan       <= rescan_count == '1;
+    end
 
   for (genvar e = 0; e < 9; e++) begin : g_arb
     logic   [8:0][2:0]            lane_head_valid;
@@ -95,8 +104,8 @@ module fabric
 
     always_comb
       for (int i = 0; i < 9; i++) begin
-        lane_head_valid[i] = head_valid_a[i][e];
-        lane_head_len[i]   = head_len_a[i][e];
+        lane_head_valid[i] = sf_head_valid[i][e];
+        lane_head_len[i]   = sf_head_len[i][e];
       end
 
     fabric_arbiter #(.GUARD(e != HOST)) u_arbiter (
@@ -107,18 +116,18 @@ module fabric
       .close_a      (close_a[e][2:0]),
       .head_valid   (lane_head_valid),
       .head_len     (lane_head_len),
+      .reader_was_free(reader_was_free),
       .end_valid    (end_valid[e]),
       .end_ticks    (end_ticks[e]),
       .settled      (lane_settled[e]),
+      .rescan       (rescan),
       .grant        (sf_grant[e]),
       .grant_ingress(chosen_ingress[e]),
       .grant_class  (chosen_class[e]),
-      .reader_free  (reader_free),
       .prop_valid   (prop_valid[e]),
       .prop_ingress (prop_ingress[e]),
       .prop_class   (prop_class[e]),
-      .prop_start   (prop_start[e]),
-      .refusals     (refusals[e])
+      .refused      (refusals[e])
     );
   end
 
@@ -141,7 +150,7 @@ module fabric
         else if (ct_done_a[i])
           ct_free[i] <= 1'b1;
 
-        sf_free[i] <= sf_free[i] - 2'(sf_start[i]) + 2'(sf_done_a[i]);
+        sf_free[i] <= sf_free[i] - 2'(start_valid[i] && !start_sched[i]) + 2'(sf_done_a[i]);
 
         if (sched_go_r[i])
           ct_hold[i] <= CT_HOLD;
@@ -149,8 +158,16 @@ module fabric
           ct_hold[i] <= ct_hold[i] - 3'd1;
       end
 
+  // The reader count follows the registered start, so an ingress port that
+  // started in the cycle before is held off for one cycle instead. The
+  // arbiters pick with a copy one cycle old to keep the count out of the
+  // pick path, and the choice and the grant test the current one.
   always_comb
-    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0;
+    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0 && !start_valid[i];
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) reader_was_free <= '0;
+    else          reader_was_free <= reader_free;
 
   // SCHEDULED REQUESTS
   // Requests are registered once, and the same registered set both drives
@@ -224,9 +241,10 @@ module fabric
 
   // STORE-AND-FORWARD CHOICE
   // Lanes that propose the same ingress port in one cycle are served in
-  // turn, starting after the lane that port served last. The choice is
-  // registered and checked again against the lane, reader and scheduled
-  // state of the next cycle before it becomes a start.
+  // turn, starting after the lane that port served last. The proposal's
+  // class gate is tested again here. The choice is registered and checked
+  // against the lane, reader and scheduled state of the next cycle before
+  // it becomes a start.
   logic [8:0]      eligible;
   logic [8:0][8:0] wanted, pick;              // [ingress][lane]
   logic [8:0][8:0] lane_turn;                 // [ingress] lanes after the last one served
@@ -244,7 +262,8 @@ module fabric
 
   always_comb begin
     for (int e = 0; e < 9; e++)
-      eligible[e] = prop_valid[e] && lane_free[e] && lane_settled[e] && !sched_wait[e];
+      eligible[e] = prop_valid[e] && lane_free[e] && lane_settled[e] && !sched_wait[e] &&
+                    open_a[e][prop_class[e]];
 
     for (int i = 0; i < 9; i++) begin
       logic [8:0] upper;
@@ -267,7 +286,6 @@ module fabric
   always_ff @(posedge clk_core) begin
     chosen_ingress <= prop_ingress;
     chosen_class   <= prop_class;
-    chosen_start   <= prop_start;
   end
 
   // STORE-AND-FORWARD GRANTS
@@ -341,7 +359,6 @@ module fabric
     .bind_valid     (bind_valid),
     .bind_source    (bind_source),
     .bind_sched     (sched_bind),
-    .bind_start     (chosen_start),
     .lane_free      (lane_free),
     .lane_settled   (lane_settled),
     .end_valid      (end_valid),

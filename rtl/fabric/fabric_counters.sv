@@ -5,7 +5,7 @@ module fabric_counters (
 
   input  logic [8:0]       sched_inc,
   input  logic [8:0]       sf_inc,
-  input  logic [8:0][4:0]  refusals,
+  input  logic [8:0]       refusals,
 
   input  logic             reg_req,
   input  logic             reg_we,
@@ -15,46 +15,52 @@ module fabric_counters (
   output logic [31:0]      reg_rdata
 );
 
-  logic [8:0][31:0] sched_count;
-  logic [8:0][31:0] sf_count;
-  logic [8:0][31:0] refusal_count;
+  logic [3:0] port;
+  logic [7:0] index;
+  logic       listed;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      sched_count   <= '0;
-      sf_count      <= '0;
-      refusal_count <= '0;
-    end else
-      for (int p = 0; p < 9; p++) begin
-        sched_count[p]   <= sched_count[p] + 32'(sched_inc[p]);
-        sf_count[p]      <= sf_count[p] + 32'(sf_inc[p]);
-        refusal_count[p] <= refusal_count[p] + 32'(refusals[p]);
-      end
+  assign port   = reg_addr[15:12];
+  assign index  = reg_addr[7:0];
+  assign listed = !reg_we && port <= 4'd8 && index <= 8'h02;
+
+  // START COUNTERS
+  logic        sched_ack, sf_ack;
+  logic [31:0] sched_value, sf_value;
+
+  counter_bank #(.COUNT(9)) u_sched (
+    .clk, .rst, .event_in(sched_inc),
+    .rd_req(reg_req && listed && index == 8'h00), .rd_index(port),
+    .rd_ack(sched_ack), .rd_value(sched_value)
+  );
+
+  counter_bank #(.COUNT(9)) u_sf (
+    .clk, .rst, .event_in(sf_inc),
+    .rd_req(reg_req && listed && index == 8'h01), .rd_index(port),
+    .rd_ack(sf_ack), .rd_value(sf_value)
+  );
+
+  // REFUSAL COUNTERS
+  logic        ref_ack;
+  logic [31:0] ref_value;
+
+  counter_bank #(.COUNT(9)) u_refusals (
+    .clk, .rst, .event_in(refusals),
+    .rd_req(reg_req && listed && index == 8'h02), .rd_index(port),
+    .rd_ack(ref_ack), .rd_value(ref_value)
+  );
 
   // REGISTER SLAVE
   // The counters are read-only, so a write is acknowledged and dropped.
-  logic [3:0] port;
-  logic [7:0] index;
-
-  assign port  = reg_addr[15:12];
-  assign index = reg_addr[7:0];
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req) begin
-        reg_rdata <= '0;
-        if (!reg_we && port <= 4'd8)
-          case (index)
-            8'h00:   reg_rdata <= sched_count[port];
-            8'h01:   reg_rdata <= sf_count[port];
-            8'h02:   reg_rdata <= refusal_count[port];
-            default: reg_rdata <= '0;
-          endcase
-      end
+      reg_ack <= (reg_req && !listed) || sched_ack || sf_ack || ref_ack;
+      if (reg_req && !listed) reg_rdata <= '0;
+      else if (sched_ack)     reg_rdata <= sched_value;
+      else if (sf_ack)        reg_rdata <= sf_value;
+      else if (ref_ack)       reg_rdata <= ref_value;
     end
 
   logic unused;

@@ -13,57 +13,79 @@ module fabric_xbar
   input  logic   [8:0]        bind_valid,
   input  logic   [8:0][8:0]   bind_source,    // [lane] one-hot ingress
   input  logic   [8:0]        bind_sched,
-  input  ticks_t [8:0]        bind_start,     // store and forward: projected wire start
 
   output logic   [8:0]        lane_free,
   output logic   [8:0]        lane_settled,   // arbiter results are current
-  output logic   [8:0]        end_valid,
+  output logic   [8:0]        end_valid,      // scheduled frames only
   output ticks_t [8:0]        end_ticks
 );
 
-  // Load values of the settle counter, from the arbiter pipeline depth:
-  // a result used at a grant saw the head 3 cycles and the committed end
-  // 5 cycles earlier, and the buffer needs up to 3 cycles to show a new head.
+  // Load values of the settle counter. A proposal used at a grant saw the
+  // committed end 5 cycles earlier, and the buffer needs up to 3 cycles to
+  // show a new head. A store-and-forward end is booked at its grant, so only
+  // a scheduled frame needs the hold after its XK_LAST. After reset the
+  // arbiters need one cycle to load the committed end and one to project it.
   localparam logic [3:0] HOLD_GRANT   = 4'd6;
   localparam logic [3:0] HOLD_RELEASE = 4'd7;
-  localparam logic [3:0] HOLD_RESET   = 4'd12;
+  localparam logic [3:0] HOLD_RESET   = 4'd4;
 
-  // Wire time after the anchor, less the frame bytes. The arbiters keep
-  // committed ends with the guard tail added, and a store-and-forward
-  // anchor already has it, so only the scheduled one adds it here.
-  localparam int     GUARD_TAIL = 4 + WIRE_OVERHEAD + CORE_ERR_TICKS;
-  localparam ticks_t TAIL_SF    = ticks_t'(4 + WIRE_OVERHEAD);
+  // A scheduled frame's preamble starts 7 ticks before its release. The
+  // arbiters keep committed ends with the guard tail added.
+  localparam int     GUARD_TAIL = 4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS;
   localparam ticks_t TAIL_SCHED = ticks_t'(4 + 12 + 1 + GUARD_TAIL);
   localparam int     MIN_DATA   = MIN_FRAME - 4;
 
   typedef enum logic [1:0] {FREE, GRANTED, BOUND} lane_state_t;
 
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [2:0]  bytes;
+    logic        err;
+    logic [63:0] data;
+  } payload_t;
+
   // SOURCE REGISTERS
-  xword_t [8:0] stage_in;
+  // The mask is kept as the lanes that may take the word, so each lane
+  // selects one bit of it instead of the whole field.
+  logic     [8:0][8:0] source_lanes;              // [source][lane]
+  payload_t [8:0]      source_word;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      stage_in <= '0;
+      source_lanes <= '0;
     else
-      stage_in <= xin;
+      for (int s = 0; s < 9; s++) source_lanes[s] <= xin[s].valid ? xin[s].mask : '0;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 9; s++)
+      source_word[s] <= '{kind: xin[s].kind, bytes: xin[s].bytes, err: xin[s].err, data: xin[s].data};
 
   // LANES
-  xword_t [8:0] stage_mid;
+  logic     [8:0] mid_valid;
+  payload_t [8:0] mid_word;
 
   for (genvar e = 0; e < 9; e++) begin : g_lane
     lane_state_t state;
-    logic [8:0]  source;
+    logic [8:0]  source;                     // one-hot, registered at the bind
     logic [3:0]  hold;
-    xword_t      word;
-    logic        take, leaving;
+    logic        sched;
+    payload_t    word;
+    logic        word_valid, take, leaving;
+
+    // The select is split by hand into four source pairs and a three-input
+    // join, so that every bit takes 6 LUT4s. Left to itself the mapper
+    // spends 7 on each of the 639 selected bits.
+    (* keep *) logic [3:0][$bits(payload_t):0] pair;
+    (* keep *) logic      [$bits(payload_t):0] first;
+    logic [8:0][$bits(payload_t):0] entry;
 
     always_comb begin
-      word = '0;
-      for (int s = 0; s < 9; s++)
-        if (source[s]) word = word | stage_in[s];
+      for (int s = 0; s < 9; s++) entry[s] = source[s] ? {source_lanes[s][e], source_word[s]} : '0;
+      for (int k = 0; k < 4; k++) pair[k] = entry[2 * k] | entry[2 * k + 1];
+      first = pair[0] | pair[1] | entry[8];
+      {word_valid, word} = first | pair[2] | pair[3];
 
-      take = word.valid && word.mask[e] &&
-             (state == BOUND || (state == GRANTED && word.kind == XK_HDR0));
+      take = word_valid && (state == BOUND || (state == GRANTED && word.kind == XK_HDR0));
       leaving = take && state == BOUND && word.kind == XK_LAST;
     end
 
@@ -71,11 +93,13 @@ module fabric_xbar
       if (rst) begin
         state  <= FREE;
         source <= '0;
+        sched  <= 1'b0;
         hold   <= HOLD_RESET;
       end else begin
         if (bind_valid[e]) begin
           state  <= GRANTED;
           source <= bind_source[e];
+          sched  <= bind_sched[e];
         end else if (take && word.kind == XK_HDR0)
           state <= BOUND;
         else if (leaving)
@@ -83,7 +107,7 @@ module fabric_xbar
 
         if (bind_valid[e] && !bind_sched[e])
           hold <= HOLD_GRANT;
-        else if (leaving)
+        else if (leaving && sched)
           hold <= HOLD_RELEASE;
         else if (hold != 4'd0)
           hold <= hold - 4'd1;
@@ -91,21 +115,19 @@ module fabric_xbar
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
-        stage_mid[e] <= '0;
-      else begin
-        stage_mid[e]       <= word;
-        stage_mid[e].valid <= take;
-        stage_mid[e].mask  <= take ? 9'(1 << e) : '0;
-      end
+        mid_valid[e] <= 1'b0;
+      else
+        mid_valid[e] <= take;
+
+    always_ff @(posedge clk) mid_word[e] <= word;
 
     assign lane_free[e]    = state == FREE;
     assign lane_settled[e] = hold == 4'd0;
 
-    // COMMITTED END
+    // SCHEDULED END
     // Length is counted as the words pass, because a cut-through frame
     // does not know it at its start.
     if (e != HOST) begin : g_wire
-      logic             sched;
       ticks_t           anchor;
       logic [11:0]      count;
       logic             done;
@@ -114,12 +136,7 @@ module fabric_xbar
       assign wire_len = done_len < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : done_len;
 
       always_ff @(posedge clk) begin
-        if (bind_valid[e])
-          sched <= bind_sched[e];
-
-        if (bind_valid[e] && !bind_sched[e])
-          anchor <= bind_start[e];
-        else if (take && word.kind == XK_HDR0 && sched)
+        if (take && word.kind == XK_HDR0)
           anchor <= word.data[31:0];
 
         if (take && word.kind == XK_HDR0)
@@ -132,7 +149,7 @@ module fabric_xbar
         else
           done_len <= count[LEN_W-1:0] + LEN_W'(word.bytes == 3'd0 ? 4'd8 : {1'b0, word.bytes});
 
-        end_ticks[e] <= anchor + (sched ? TAIL_SCHED : TAIL_SF) + ticks_t'(wire_len);
+        end_ticks[e] <= anchor + TAIL_SCHED + ticks_t'(wire_len);
       end
 
       always_ff @(posedge clk or posedge rst)
@@ -140,12 +157,10 @@ module fabric_xbar
           done         <= 1'b0;
           end_valid[e] <= 1'b0;
         end else begin
-          done         <= leaving;
+          done         <= leaving && sched;
           end_valid[e] <= done;
         end
     end else begin : g_host
-      logic unused;
-      assign unused       = ^{bind_start[e], bind_sched[e]};
       assign end_valid[e] = 1'b0;
       assign end_ticks[e] = '0;
     end
@@ -156,7 +171,14 @@ module fabric_xbar
     if (rst)
       xout <= '0;
     else
-      xout <= stage_mid;
+      for (int e = 0; e < 9; e++) begin
+        xout[e].valid <= mid_valid[e];
+        xout[e].mask  <= mid_valid[e] ? 9'(1 << e) : '0;
+        xout[e].kind  <= mid_word[e].kind;
+        xout[e].bytes <= mid_word[e].bytes;
+        xout[e].err   <= mid_word[e].err;
+        xout[e].data  <= mid_word[e].data;
+      end
 
   // READY RETURN
   logic [8:0] ready_near_lane;
