@@ -21,7 +21,7 @@ Time base and gate engine
    * - ``long_divider.sv``
      - 64 by 32 bit restoring divider used for realignment
    * - ``gate_engine.sv``
-     - tables, cycle table slave, ``CT_DELAY`` crossing, shared look-ahead converter, gate snapshot into ``clk_core``
+     - tables, cycle table slave, ``CT_DELAY`` crossing, shared look-ahead converter, gate snapshot ring into ``clk_core``
    * - ``gate_port.sv``
      - the engine of one port
    * - ``gate_pkg.sv``
@@ -34,7 +34,7 @@ Time base and gate engine
 PTP clock
 ---------
 
-Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. Every other block follows time through these two signals rather than by subtracting wide values.
+Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values.
 
 A step writes ``INCR_NS + STEP`` into the addend for exactly one tick, computed in two halves beforehand. A set loads each segment at its own edge and clears the fraction.
 
@@ -51,9 +51,17 @@ Realignment
 Setting ``SCHED_CTRL`` bit 0 makes the shadow bank the bank in force and samples the PTP time. The timer then places the schedule:
 
 - If ``BASE`` is ahead by less than 2^32 ns, the phase is set to minus the distance and the timer waits (``WAIT``) with every gate open. The first cycle starts exactly at ``BASE``, and the gate engines have the first entries ready by then. A ``BASE`` further ahead is sampled again until it comes within range.
-- Otherwise the distance from the grid reference (``BASE``, or the start of the cycle of the last swap) is divided by the cycle time. This takes 64 ticks whatever the distance, and gives the cycle number and the time to the next grid point. The timer then waits for that cycle start with every gate closed and records marked ``sched_on = 0``. A start less than 512 ns away is pushed on by one cycle time, so the engines can fetch their first entries.
+- Otherwise the distance from the grid reference (``BASE``, or the start of the cycle of the last swap) is divided by the cycle time. This takes 64 ticks whatever the distance, and gives the cycle number and the time to the next grid point. The timer then waits for that cycle start with every gate open and records marked ``sched_on = 0``, because no schedule runs before its first cycle. A start less than 512 ns away is pushed on by one cycle time, so the engines can fetch their first entries.
 
-A step or set while the schedule runs does the same from the grid reference. The schedule thus restarts at the first cycle start after the realignment, on the same grid as before, and the rest of the cycle in which the step lands is lost (gates closed, scheduled arrivals refused for lack of schedule). The specification moves the cycle start by one cycle time per tick instead. The outcome is the same grid and cycle number, but the division bounds the time to at most one cycle time plus about 70 ticks for any step, and has no limit on how far ``BASE`` may lie in the past.
+Step under a running schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A step or set while the schedule runs keeps the grid, and the schedule never stops. The timer keeps the old phase, cycle number, gates and records running (``carry_on``) until it knows the new place, and then takes the new phase over in one tick:
+
+- A step of less than 2^22 ns (about 4.2 ms) either way moves the phase by the step itself. Because ``ns_inc`` keeps the regular increment at the jump, the old phase runs on exactly, and the new phase is the old one plus the step. The timer brings it into the cycle by one cycle time a tick and counts the cycle number with it, so the take-over comes three ticks after the jump plus one tick per cycle time in the step.
+- A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 75 ticks after the jump whatever the distance.
+
+At the take-over the timer pulses ``resync`` and computes the next cycle start again, so a pending swap is decided against the new time. The gate engines then find their new place in mid-cycle (Seek). Frames already accepted keep their release and deadline, because these are tick counts.
 
 Swap
 ~~~~
@@ -116,14 +124,21 @@ Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The addres
 
 The engine keeps a window of up to five segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slot 4 keeps the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
-The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 3. A DPR16X4 has one read port, so each slot that is read has its own copy: the finishes of slots 0 to 2 and the whole segment of slot 3 (34 DPR16X4 per port). The parity, ``last`` flag and gates of slots 0 to 2 are also kept in registers, loaded from the emitted segment or from slot 3 as the window moves, because the stepping decision cannot afford a RAM read. A segment is written at the tail, the window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
+The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 3. A DPR16X4 has one read port, so each slot that is read has its own copy: the finishes of slots 0 to 2 and the whole segment of slot 3 (34 DPR16X4 per port). The parity, ``last`` flag and gates of slots 0 to 2 are also kept in registers, loaded from the emitted segment or from slot 3 as the window moves, because the stepping decision cannot afford a RAM read. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
 
 Stepping
 ~~~~~~~~
 
 The engine works ``GATE_LEAD_TICKS`` ahead of ``ticks_tx``, because it follows the timer directly while the rest of the unit follows the official time. The segment in slot 0 ends when the phase reaches its finish, or at the wrap if it is the last one. The compare against the finish is made one tick ahead on ``phase_early`` for every segment that can be in slot 0 next, so stepping only uses a registered flag. When the cycle end cuts a segment right after a short one, both end at the wrap. The window then moves by one, the gates come from slot 2, and a skip flag drops the second segment in the next tick.
 
-``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed while the timer realigns or if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, flushes and rejoins at the following cycle start.
+``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, flushes and rejoins at the following cycle start.
+
+Seek
+~~~~
+
+A ``resync`` under a running schedule makes the engine seek. It flushes its window, reads the list in force from entry 0 with the cycle time in force, and drops every entry that has ended by the time it would enter slot 0. The first entry kept enters slot 0, and the engine is in step again from the next tick. The drop compares the entry's finish with the phase a tick ahead, like the stepping compare, so the compare stays off the window write enable. The fetch keeps at most four reads in flight while the window is empty, so a seek takes about five ticks plus 1.3 ticks for each entry before the new place (about 50 ticks for 40 entries). Meanwhile ``gate_tx`` holds the gates of the old place rather than closing them under a frame on the wire, and the view to the look-ahead shows every class closed.
+
+A seek that reaches the cycle end before it finds its entry rejoins at the following cycle start. A seek in the first cycle after a swap reads only the new table, so before the bank change the new table's gates are shown instead of the old one's.
 
 Fetch
 ~~~~~
@@ -147,16 +162,23 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. Each engine gives a view of its gates (forced closed while the skip flag is set), the gates of slots 1 to 3 (closed where a slot is empty) and the finishes of slots 0 to 3. A round starts at a tick with ``ticks_tx[2:0]`` equal to 0 while no snapshot is in flight, and takes the view of one port every four ticks, with the phase and cycle time of the same tick and the tick count plus ``GATE_LEAD_TICKS``. The port multiplexer spans all eight engines, so the selected view is registered first and taken one tick later with equally delayed phase, cycle time and tick count. For each class the run ends at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The classes are then converted one per tick: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``, and an open engine without schedule reports ``ticks + 2^30``. Each result is written with its gate state into a 32 x 33 look-ahead RAM at ``{port, class}``.
+One converter in ``gate_engine`` serves all engines. Each engine gives a view of its gates (forced closed while the skip flag or a seek is set), the gates of slots 1 to 3 (closed where a slot is empty) and the finishes of slots 0 to 3. A free-running sweep takes the view of one port every two ticks, so each port is taken every 16 ticks, with the phase and cycle time of the same tick and the tick count plus ``GATE_LEAD_TICKS``. The port multiplexer spans all eight engines, so the selected view is registered first and taken one tick later with equally delayed phase, cycle time and tick count. For each class the run ends at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. Two lanes convert classes 1 and 0 in the first tick and classes 3 and 2 in the second: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``, and an open engine without schedule reports ``ticks + 2^30``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
-After the last entry of a round the converter toggles a request. The core side synchronizes it, reads the RAM one entry per core cycle into ``gate_open`` and ``gate_close`` and then acknowledges. The RAM is not written between the request and the acknowledge, so its asynchronous read is stable for the core. A round takes 36 ticks and the copy 34 core cycles (about 55 ticks), so every class is refreshed about every 100 ticks and its ``gate_close`` is at most about 100 ticks old. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
+Gate snapshot
+~~~~~~~~~~~~~
+
+The four results of a port cross into ``clk_core`` as one 135-bit word (port, then gate state and close for each class) through an eight-word ring in distributed RAM. The write pointer is Gray coded and crosses through ``sync_bit`` and one more flop. The core side copies one word per core cycle into the ``gate_open`` and ``gate_close`` entries of its port. The core drains 0.625 words a tick against 0.5 written, so the ring holds at most a word or two and the writer needs no full flag. The crossing is reset as a unit with the others.
+
+The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is taken, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. With the third flop a copy lands 10 to 12 ticks after its view was taken.
+
+Each port is taken every 16 ticks and its copy lands at most 12 ticks later, so the snapshot in ``clk_core`` describes a tick at most 16 + 12 - 9 = 19 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
 
 Cycle table slave
 ~~~~~~~~~~~~~~~~~
 
-The local address holds the port in bits 14:12, the entry in bits 8:1 and the half in bit 0. Addresses with bit 15 or bits 11:9 set read as 0 and ignore writes. Reads return the entry of the shadow bank (``~core_bank``). A write reads the 36-bit word, merges its half and writes it back, and is dropped with ``err_shadow_write`` while ``core_swap_pending`` is set. After ``arst`` the slave clears all 512 words of every table (512 core cycles) and does not acknowledge meanwhile. ``rst_core`` resets the slave but keeps the tables.
+The local address holds the port in bits 14:12, the entry in bits 8:1 and the half in bit 0. Addresses with bit 15 or bits 11:9 set read as 0 and ignore writes. Reads return the entry of the shadow bank (``~core_bank``). A write reads the 36-bit word, merges its half and writes it back, and is dropped with ``err_shadow_write`` while ``core_swap_pending`` is set. No reset clears the tables, so the host writes the shadow bank before it enables a schedule. The block RAMs hold zero after configuration. ``arst`` and ``rst_core`` reset only the slave, which answers from the first cycle after either reset.
 
 Registers
 ---------
@@ -195,14 +217,20 @@ Latencies
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
      - 4 core cycles for a read, 5 for a write
-   * - look-ahead round, first view to request
-     - 36 ticks
-   * - gate snapshot refresh, every class
-     - about 100 ticks
+   * - look-ahead view taken to its copy in ``clk_core``
+     - 10 to 12 ticks
+   * - gate snapshot refresh, every port
+     - 16 ticks
    * - wrap to ``next_valid`` for the next cycle
      - about 5 ticks
-   * - realignment after enable, step or set
+   * - realignment after enable
      - up to 71 ticks, then the next cycle start
+   * - step under 2^22 ns, jump to take-over
+     - 3 ticks plus one per cycle time in the step
+   * - set or larger step, jump to take-over
+     - about 75 ticks
+   * - seek after the take-over
+     - about 5 ticks plus 1.3 per entry before the new place
 
 Resources and timing
 --------------------
@@ -212,63 +240,95 @@ Out of context on the LFE5U-85F, CABGA554, speed grade 8, with ``synth_ecp5 -now
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - ``time_unit``
      - LUT4
      - CCU2C
      - DPR16X4
      - LUT4 equivalents
      - FF
      - Fmax ``clk_tx``
-   * - ``gate_port`` (one of eight)
-     - 399
-     - 128
-     - 34
-     - 723
-     - 323
-     - 159.9 MHz
-   * - ``time_base``
-     - 3,033
-     - 631
-     - 286
-     - 4,867
-     - 3,598
-     - 144.1 MHz
-   * - ``time_unit``
+     - Fmax ``clk_core``
+   * - before the step and snapshot rework
      - 7,686
      - 1,754
      - 576
      - 12,346
      - 7,696
      - 117.9 MHz
+     - 115.2 MHz
+   * - this version
+     - 9,281
+     - 1,973
+     - 592
+     - 14,411
+     - 7,988
+     - 92.9 MHz
+     - 117.7 MHz
 
-``time_unit`` also uses 16 DP16KD for the tables. Its ``clk_core`` reaches 115.2 MHz, above the 104 MHz that core units are timed at, and ``clk_core`` of ``time_base`` alone reaches 233 MHz.
+``time_unit`` also uses 16 DP16KD for the tables. ``gate_port`` and ``time_base`` were not timed alone in this version. Alone they measured 159.9 MHz and 144.1 MHz before it.
 
-The reductions against the first version of the unit (15,668 LUT4 equivalents and 13,802 FF) come from structure:
+The unit grew by 2,065 LUT4 equivalents and 292 FF:
 
-- The gate snapshot was held four times (engine outputs, handshake payload, destination register and ``gate_close``). The converter now writes a RAM, and only ``gate_close`` and ``gate_open`` remain as registers.
+- The converter has a second lane, so that each port is taken every 16 ticks instead of every 32, and the snapshot ring is 135 bits wide (34 DPR16X4 against 18 for the former look-ahead RAM). The core-side walk and its handshake are gone.
+- The cycle timer has the step path (``S_STEP``, ``S_ADJUST``, ``S_LAND``) with six 34-bit adders and compares.
+- Each engine has the seek flag and the registered compares ``hold_reached`` and ``limit_reached``, which replace the former compare behind ``reach_new``.
+- Each engine keeps its own copy of the six timer flags (42 FF). Synthesis had merged them, and with them about 220 LUT4 of logic shared between engines.
+- The 512-cycle table clear and its address counter are gone.
+
+The earlier reductions against the first version of the unit (15,668 LUT4 equivalents and 13,802 FF) came from structure:
+
+- The gate snapshot was held four times (engine outputs, handshake payload, destination register and ``gate_close``). Only ``gate_close`` and ``gate_open`` remain as registers.
 - One look-ahead converter serves the eight engines instead of one each.
 - The window is a ring in distributed RAM instead of five shifting registers.
 - The official-time lag and the record history are delay rings in distributed RAM instead of register chains.
 - The index of every fetch stage is reduced to a flag for entry 255, and the bank-change point is shared by the engines.
 - The handshakes of the register block and the time snapshot have no destination register.
 
-Neither ``clk_tx`` part closes at 167 MHz. In ``gate_port`` the ring read first lay on the stepping decision (118 MHz). Registered read addresses and a register copy of the flags and gates of slots 0 to 2 brought it to 159.9 MHz. The path that remains runs from the summed entry through the interval clamp into the running sum and the cut test, two carry chains in one tick. A version that found the short interval at the table output measured 142.8 MHz on the same settings, so it was not kept. Placed as a whole, ``time_unit`` reaches 117.9 MHz. Its worst path is the stepping and emission decision of one engine into the clock enable of its slot registers, 1.7 ns of logic and 6.8 ns of routing, because the engines are spread over a larger area and share registers that synthesis merged across them. The shared look-ahead multiplexer no longer appears once its output is registered. In ``time_base`` the worst path runs through three carry chains to a clock enable, with most of its delay in routing. The synthesized net names do not identify its source lines, and we have not traced it. The first version measured 146.4 MHz here. An intermediate run with the realignment sign test registered measured 133.9 MHz, so placement varies by more than the change.
+``clk_tx`` does not close at 167 MHz. The worst path of the whole unit has stayed the stepping and emission decision of one engine. It runs from the slot flags or the timer flags through ``passed``, the fetch state and ``write_window`` into the clock enables of the slot registers, six LUT levels with 1.8 ns of logic and 8.6 ns of routing. The runs on the way to this version were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Fmax ``clk_tx``
+     - Worst path
+   * - before the rework
+     - 117.9 MHz
+     - emission decision into the slot clock enables, 1.7 ns logic, 6.8 ns routing
+   * - seek drop compared in the same tick
+     - 96.0 MHz
+     - ``reach_new`` compare into ``write_window``
+   * - drop compare a tick ahead
+     - 96.6 MHz
+     - emission decision, 1.8 ns logic, 8.5 ns routing
+   * - ``reach_new`` from registered compares only
+     - 95.3 MHz
+     - emission decision, 1.8 ns logic, 8.7 ns routing
+   * - own timer flags per engine
+     - 95.9 MHz
+     - emission decision, 1.8 ns logic, 8.6 ns routing
+   * - ring written every tick
+     - 92.9 MHz
+     - cycle time in force through the ``S_ADJUST`` compare, 3.3 ns logic, 7.5 ns routing
+
+``write_window`` drove the write enables of the engine's 34 ring DPR16X4 as well as the slot registers, and that fanout spread each engine over a large area. The ring is now written at its tail every tick, so only the slot registers hang on the decision. The worst path then moved into the cycle timer. It runs from the cycle time in force through the compare of ``landed`` against it in ``S_ADJUST`` into the state and offset registers. That compare only matters while a step is taken over, so it can be made a tick ahead from a registered ``landed``, at the cost of two ticks per cycle time in the step. This has not been done yet. The changes after the second row moved Fmax by 1.3 to 3 MHz each, less than placement is known to vary on this unit, so none of them is proven by its own run.
 
 Grade 7 has not been run.
 
 Limits
 ------
 
-- The unit is 12,346 LUT4 equivalents, 3,300 over the target of 9,000 and 3,600 over the mission estimates (7,200 for the gate engines and 1,500 for the time base). The flip-flops (7,696) are within the target of 8,000. The time base (4,867) is the largest part left, mostly the realignment dividers, the register file and its crossing, and the timestamp FIFOs (240 DPR16X4).
-- ``clk_tx`` does not close at 167 MHz out of context (see above).
+- The unit is 14,054 LUT4 equivalents, 5,050 over the target of 9,000 and 5,350 over the mission estimates (7,200 for the gate engines and 1,500 for the time base). The flip-flops (7,946) are within the target of 8,000. The time base is the largest part, mostly the realignment dividers, the register file and its crossing, and the timestamp FIFOs (240 DPR16X4).
+- ``clk_tx`` does not close at 167 MHz out of context, and is below the 125 MHz that the device needs (see above).
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
-- A step, a set or a start with ``BASE`` in the past costs the rest of the current cycle, with gates closed.
+- After a step or set the gates and records follow the old grid until the take-over (3 ticks plus one per cycle time in the step, or about 75 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
+- After the take-over each engine seeks its place at about 1.3 ticks an entry. Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
-- ``gate_close`` can be up to about 100 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
+- ``gate_close`` can describe a tick up to 19 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
 - A view taken while the skip flag is set (the tick after a double end at a cut) reports every class closed.
 - The bank change is placed by phase, so with a rate offset it moves by the offset times ``CT_DELAY`` (under one tick for 100 ppm and delays below 10,000 ticks). The old table is not restarted when P exceeds the old cycle time, and its last gates hold until P instead. A delay longer than the new cycle time is cut to one new cycle.
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
 - Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
-- The unit test (``tests/unit/time_unit``) passes 10 of its 19 cases on this version, and the first version of the unit, given the ``ct_delay`` port, fails the same nine. Most of the failures expect every ``gate_close`` to be at most 40 ticks old, and this design refreshes it about every 100 ticks. The cycle table slave does not acknowledge during its 512-cycle clear after ``arst``, and the test expects an acknowledge within 48 cycles.
+- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons. Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.

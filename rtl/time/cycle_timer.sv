@@ -6,6 +6,8 @@ module cycle_timer (
   input  logic [63:0] ns,
   input  logic [8:0]  ns_inc,
   input  logic        ns_jump,
+  input  logic        jump_is_step,          // the jump is STEP, not SET
+  input  logic [63:0] step_ns,
 
   input  logic        enable,                // SCHED_CTRL bit 0
   input  logic [63:0] base,
@@ -43,11 +45,12 @@ module cycle_timer (
 
   typedef enum logic [3:0] {
     S_OFF, S_SAMPLE, S_SUBTRACT, S_CHECK, S_DECIDE, S_ABSOLUTE, S_DIVIDE,
-    S_PLACE, S_PLACE_WAIT, S_FIT, S_WAIT, S_RUN
+    S_PLACE, S_PLACE_WAIT, S_FIT, S_WAIT, S_RUN, S_STEP, S_ADJUST, S_LAND
   } state_t;
 
   state_t      state;
   logic        start_mode;                   // the schedule has not reached its first cycle
+  logic        carry_on;                     // realigning after a step, old phase still in use
   logic        wrapped, wrapped_from_wait, swap_at_wrap;
   logic [32:0] upcoming;                     // cycle time from the next cycle start on
   logic [31:0] phase_out;
@@ -83,6 +86,21 @@ module cycle_timer (
   logic        divide_start, divide_done;
   logic [31:0] divide_quotient, divide_remainder;
   logic [63:0] difference;
+
+  // NEW PLACE AFTER A JUMP
+  logic [19:0]        elapsed;               // ns since the sample, while carry_on
+  logic signed [33:0] offset;                // new phase at the sample, while carry_on
+  logic signed [33:0] landed;                // new phase now
+  logic               offset_over, offset_under, step_small;
+
+  assign landed       = offset + $signed({14'd0, elapsed});
+  assign offset_over  = landed >= $signed({2'b00, cycle_time});
+  assign offset_under = landed[33];
+
+  // Steps under 2^22 ns move the grid by the step itself, found again one cycle
+  // time a tick. Larger steps and every SET go through the divider instead,
+  // which bounds the time on the old phase to about 75 ticks.
+  assign step_small = step_ns[63:22] == '0 || step_ns[63:22] == '1;
 
   assign difference = {high_difference, low_difference[31:0]};
 
@@ -127,7 +145,7 @@ module cycle_timer (
   assign resync            = resync_out;
   assign cycle_time        = cycle_times[bank];
   assign shadow_cycle_time = cycle_times[~bank];
-  assign next_valid        = stable == 2'd3 && (state == S_WAIT || state == S_RUN);
+  assign next_valid        = stable == 2'd3 && (state == S_WAIT || state == S_RUN || carry_on);
   assign next_bank         = decision ? ~bank : bank;
   assign next_cycle_time   = cycle_times[next_bank];
 
@@ -148,6 +166,9 @@ module cycle_timer (
     if (rst) begin
       state           <= S_OFF;
       start_mode      <= 1'b0;
+      carry_on        <= 1'b0;
+      elapsed         <= '0;
+      offset          <= '0;
       phase_acc       <= '0;
       subtrahend      <= '0;
       sample          <= '0;
@@ -182,12 +203,13 @@ module cycle_timer (
       divide_start <= 1'b0;
       add_start    <= 1'b0;
       phase_acc    <= sum_plain;
+      elapsed      <= elapsed + 20'(ns_inc);
       upcoming     <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
       near_start   <= phase_acc + 34'(PLACE_MARGIN_NS) > 0;
 
       phase_out  <= phase_acc[31:0];
       wrap_out   <= wrapped;
-      run_out    <= state == S_RUN;
+      run_out    <= state == S_RUN || carry_on;
       open_out   <= state == S_OFF || (start_mode && state != S_RUN);
       resync_out <= resync_now;
 
@@ -203,13 +225,29 @@ module cycle_timer (
         end
       end
 
+      // A step under a running schedule keeps the old phase, gates and records
+      // until the new place is known, so no gate closes on account of the step.
+      if ((carry_on || (state == S_RUN && ns_jump)) && reached && state != S_LAND) begin
+        phase_acc         <= sum_less;
+        subtrahend        <= upcoming;
+        wrapped           <= 1'b1;
+        wrapped_from_wait <= 1'b0;
+        swap_at_wrap      <= next_valid && decision;
+      end
+
       if (active && !enable) begin
         state      <= S_OFF;
+        carry_on   <= 1'b0;
         resync_now <= 1'b1;
       end else if (active && ns_jump) begin
-        state      <= S_SAMPLE;
-        resync_now <= 1'b1;
-        if (state == S_RUN) start_mode <= 1'b0;
+        state <= S_SAMPLE;
+        if (state == S_RUN || carry_on) begin
+          carry_on   <= 1'b1;
+          start_mode <= 1'b0;
+          if (jump_is_step && step_small) state <= S_STEP;
+        end else begin
+          resync_now <= 1'b1;
+        end
       end else begin
         case (state)
           S_OFF:
@@ -224,7 +262,8 @@ module cycle_timer (
           // phase_acc counts the ns elapsed since the sample from here on
           S_SAMPLE: begin
             sample         <= ns;
-            phase_acc      <= delta;
+            elapsed        <= 20'(ns_inc);
+            if (!carry_on) phase_acc <= delta;
             low_difference <= {1'b0, ns[31:0]} - {1'b0, reference[31:0]};
             state          <= S_SUBTRACT;
           end
@@ -263,7 +302,19 @@ module cycle_timer (
           end
 
           S_DIVIDE:
-            if (divide_done) begin
+            if (divide_done && carry_on) begin
+              if (!negative) begin
+                offset      <= {2'b00, divide_remainder};
+                next_number <= reference_cycle + divide_quotient;
+              end else if (divide_remainder == '0) begin
+                offset      <= '0;
+                next_number <= reference_cycle - divide_quotient;
+              end else begin
+                offset      <= {2'b00, cycle_time} - {2'b00, divide_remainder};
+                next_number <= reference_cycle - divide_quotient - 32'd1;
+              end
+              state <= S_ADJUST;
+            end else if (divide_done) begin
               if (negative) begin
                 subtrahend  <= {1'b0, divide_remainder};
                 distance    <= {1'b0, divide_remainder};
@@ -303,6 +354,40 @@ module cycle_timer (
               state      <= S_WAIT;
             end
 
+          // The old phase runs on exactly across the jump, so the new one is the
+          // old one plus the step from here on.
+          S_STEP: begin
+            sample      <= ns;
+            elapsed     <= 20'(ns_inc);
+            offset      <= phase_acc + $signed(step_ns[33:0]);
+            next_number <= wrapped ? cycle + 32'd1 : cycle;
+            state       <= S_ADJUST;
+          end
+
+          // While carry_on, bring the new phase into the cycle, one cycle time a
+          // tick, and then take it over in place of the old one.
+          S_ADJUST:
+            if (offset_under) begin
+              offset      <= offset + $signed({2'b00, cycle_time});
+              next_number <= next_number - 32'd1;
+            end else if (offset_over) begin
+              offset      <= offset - $signed({2'b00, cycle_time});
+              next_number <= next_number + 32'd1;
+            end else begin
+              state <= S_LAND;
+            end
+
+          S_LAND: begin
+            phase_acc  <= landed + $signed(delta);
+            cycle      <= next_number;
+            add_base   <= sample;
+            add_value  <= 33'({2'b00, cycle_time} - offset);
+            add_start  <= 1'b1;
+            carry_on   <= 1'b0;
+            resync_now <= 1'b1;
+            state      <= S_RUN;
+          end
+
           S_WAIT, S_RUN:
             if (reached) begin
               phase_acc         <= sum_less;
@@ -340,7 +425,7 @@ module cycle_timer (
         add_busy      <= 1'b0;
         next_start_ok <= 1'b1;
       end
-      if (state == S_SAMPLE || state == S_OFF) next_start_ok <= 1'b0;
+      if ((state == S_SAMPLE && !carry_on) || state == S_OFF) next_start_ok <= 1'b0;
     end
 
   // SWAP REQUEST
@@ -422,7 +507,7 @@ module cycle_timer (
       later_low  <= next_start[31:0] >= effective[31:0];
       decision   <= swap_pending && effective_ok && (later_high || (equal_high && later_low));
       if (wrapped || do_enable || do_request || add_start || add_busy || !next_start_ok ||
-          (swap_pending && !effective_ok) || !(state == S_WAIT || state == S_RUN))
+          (swap_pending && !effective_ok) || !(state == S_WAIT || state == S_RUN || carry_on))
         stable <= '0;
       else if (stable != 2'd3)
         stable <= stable + 2'd1;

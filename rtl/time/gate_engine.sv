@@ -17,6 +17,7 @@ module gate_engine
   input  logic                timer_run,
   input  logic                timer_open_all,
   input  logic                timer_resync,
+  input  logic                timer_bank,
   input  logic [31:0]         timer_cycle_time,
   input  logic                timer_next_valid,
   input  logic                timer_next_bank,
@@ -91,7 +92,7 @@ module gate_engine
     gate_port u_engine (
       .clk(clk_tx), .rst(rst_tx),
       .phase_early(timer_phase_early), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
-      .resync(timer_resync),
+      .resync(timer_resync), .bank(timer_bank), .cycle_time(timer_cycle_time),
       .next_valid(timer_next_valid), .next_bank(timer_next_bank),
       .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_past_end(switch_past_end),
       .table_addr(engine_addr), .table_data(engine_data),
@@ -100,17 +101,15 @@ module gate_engine
   end
 
   // LOOK-AHEAD CONVERTER
-  // One converter serves every engine. A round takes the view of one port every
-  // four ticks and converts its classes one per tick into the look-ahead RAM.
-  // The selected view is registered before it is taken, because the port
-  // multiplexer spans all eight engines. The phase, cycle time and tick count are
-  // delayed to match, so that all of them describe the tick of the view.
+  // One converter serves every engine. It takes the view of one port every two
+  // ticks and converts two classes per tick. The selected view is registered
+  // before it is taken, because the port multiplexer spans all eight engines,
+  // and the phase, cycle time and tick count are delayed to match.
   localparam ticks_t FAR_TICKS = 32'h4000_0000;
 
   logic [31:0] phase_q, phase_d, phase_dd, cycle_time_q, cycle_time_d, cycle_time_dd;
   logic        open_q, open_d, open_dd;
   ticks_t      ticks_lead;
-  logic        look_request, look_acknowledge, look_busy;
 
   // The engines work GATE_LEAD_TICKS ahead of ticks_tx, so close ticks are
   // counted from the tick that their phase describes.
@@ -139,41 +138,60 @@ module gate_engine
       open_dd       <= open_d;
     end
 
-  logic             round_busy, capture_take;
-  logic [2:0]       round_port, view_port;
-  logic [1:0]       round_lane;
+  typedef struct packed {
+    logic   open;
+    ticks_t close;
+  } look_t;
+
+  typedef struct packed {
+    logic [2:0]      port;
+    look_t [3:0]     lookahead;
+  } look_entry_t;
+
+  logic [3:0]       sweep;                   // {port, second half of the port}
+  logic             sweep_full;              // one port taken since the reset
+  look_view_t       view_next;               // views[sweep port] of the tick before
+  logic [2:0]       capture_port;
   logic [3:0]       capture_open;
   logic [3:0][32:0] capture_finish;
-  look_view_t       view_next;                // views[view_port] of the tick before
   logic [3:0][1:0]  capture_slot;            // per class, the slot where its run ends
   logic [31:0]      capture_phase, capture_cycle_time;
   ticks_t           capture_ticks;
   logic             capture_far;
-  logic             x_valid, x_open, x_far;
-  logic [4:0]       x_addr;
-  logic [33:0]      x_difference;
-  logic [31:0]      x_offset;
-  ticks_t           x_ticks;
-  logic             y_valid, y_open, y_far;
-  logic [4:0]       y_addr;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0]      y_remaining;             // bits 2:0 are below one tick
-  /* verilator lint_on UNUSEDSIGNAL */
-  ticks_t           y_ticks;
-  logic [32:0]      look_ram [32];           // {open, close} at {port, class}
-  logic [32:0]      finish_selected;
 
-  assign capture_take = round_busy ? (round_lane == 2'd3 && round_port != 3'd7)
-                                   : (ticks_tx[2:0] == 3'd0 && !look_busy);
-  assign finish_selected = capture_finish[capture_slot[round_lane]];
+  logic             x_valid, x_high, x_far;
+  logic [2:0]       x_port;
+  ticks_t           x_ticks;
+  logic [1:0]       x_open;
+  logic [1:0][33:0] x_difference;
+  logic [1:0][31:0] x_offset;
+  logic             y_valid, y_high, y_far;
+  logic [2:0]       y_port;
+  ticks_t           y_ticks;
+  logic [1:0]       y_open;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][33:0] y_remaining;             // bits 2:0 are below one tick
+  /* verilator lint_on UNUSEDSIGNAL */
+  look_t [1:0]      y_result, low_pair;
+
+  logic             ring_write;
+  look_entry_t      ring_in, ring_out;
+  look_entry_t      look_ring [8];
+  logic [3:0]       write_bin, write_gray, write_gray_core, write_gray_late, read_bin;
+
+  always_comb
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!y_open[lane] || y_remaining[lane][33]) y_result[lane] = '{open: y_open[lane], close: y_ticks};
+      else if (y_far)                             y_result[lane] = '{open: 1'b1, close: y_ticks + FAR_TICKS};
+      else                                        y_result[lane] = '{open: 1'b1, close: y_ticks + {2'd0, y_remaining[lane][32:3]}};
+    end
 
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
-      round_busy         <= 1'b0;
-      round_port         <= '0;
-      view_port          <= '0;
+      sweep              <= '0;
+      sweep_full         <= 1'b0;
       view_next          <= '0;
-      round_lane         <= '0;
+      capture_port       <= '0;
       capture_open       <= '0;
       capture_finish     <= '0;
       capture_slot       <= '0;
@@ -182,26 +200,29 @@ module gate_engine
       capture_ticks      <= '0;
       capture_far        <= 1'b1;
       x_valid            <= 1'b0;
-      x_open             <= 1'b0;
+      x_high             <= 1'b0;
       x_far              <= 1'b0;
-      x_addr             <= '0;
+      x_port             <= '0;
+      x_ticks            <= '0;
+      x_open             <= '0;
       x_difference       <= '0;
       x_offset           <= '0;
-      x_ticks            <= '0;
       y_valid            <= 1'b0;
-      y_open             <= 1'b0;
+      y_high             <= 1'b0;
       y_far              <= 1'b0;
-      y_addr             <= '0;
-      y_remaining        <= '0;
+      y_port             <= '0;
       y_ticks            <= '0;
-      look_request       <= 1'b0;
+      y_open             <= '0;
+      y_remaining        <= '0;
+      low_pair           <= '0;
     end else begin
-      // take a view
-      view_next <= views[view_port];
-      if (capture_take) view_port <= (round_busy ? round_port : 3'd7) + 3'd2;
-      else if (!round_busy) view_port <= '0;
+      sweep     <= sweep + 4'd1;
+      view_next <= views[sweep[3:1]];
 
-      if (capture_take) begin
+      // take a view
+      if (sweep[0]) begin
+        sweep_full         <= 1'b1;
+        capture_port       <= sweep[3:1];
         capture_open       <= view_next.open;
         capture_finish     <= view_next.finish;
         capture_phase      <= phase_dd;
@@ -214,87 +235,76 @@ module gate_engine
           else if (!view_next.run[3][c]) capture_slot[c] <= 2'd2;
           else                           capture_slot[c] <= 2'd3;
         end
-        round_port <= round_busy ? round_port + 3'd1 : 3'd0;
-        round_lane <= '0;
-        round_busy <= 1'b1;
-      end else if (round_busy) begin
-        round_lane <= round_lane + 2'd1;
-        if (round_lane == 2'd3) round_busy <= 1'b0;
       end
 
-      // remaining run in ns
-      x_valid      <= round_busy;
-      x_addr       <= {round_port, round_lane};
-      x_open       <= capture_open[round_lane];
-      x_far        <= capture_far;
-      x_ticks      <= capture_ticks;
-      x_offset     <= finish_selected[32] ? capture_cycle_time : 32'd0;
-      x_difference <= {2'b00, finish_selected[31:0]} - {2'b00, capture_phase};
+      // remaining run in ns, classes 1:0 then 3:2
+      x_valid <= sweep_full;
+      x_high  <= sweep[0];
+      x_port  <= capture_port;
+      x_far   <= capture_far;
+      x_ticks <= capture_ticks;
+      for (int lane = 0; lane < 2; lane++) begin
+        logic [32:0] finish;
+        finish = capture_finish[capture_slot[{sweep[0], 1'(lane)}]];
+        x_open[lane]       <= capture_open[{sweep[0], 1'(lane)}];
+        x_offset[lane]     <= finish[32] ? capture_cycle_time : 32'd0;
+        x_difference[lane] <= {2'b00, finish[31:0]} - {2'b00, capture_phase};
+      end
 
-      y_valid     <= x_valid;
-      y_addr      <= x_addr;
-      y_open      <= x_open;
-      y_far       <= x_far;
-      y_ticks     <= x_ticks;
-      y_remaining <= x_difference + {2'b00, x_offset};
+      y_valid <= x_valid;
+      y_high  <= x_high;
+      y_port  <= x_port;
+      y_far   <= x_far;
+      y_ticks <= x_ticks;
+      y_open  <= x_open;
+      for (int lane = 0; lane < 2; lane++) y_remaining[lane] <= x_difference[lane] + {2'b00, x_offset[lane]};
 
-      if (y_valid && y_addr == 5'd31) look_request <= ~look_request;
-    end
-
-  always_ff @(posedge clk_tx)
-    if (y_valid) begin
-      if (!y_open || y_remaining[33]) look_ram[y_addr] <= {y_open, y_ticks};
-      else if (y_far)                 look_ram[y_addr] <= {1'b1, y_ticks + FAR_TICKS};
-      else                            look_ram[y_addr] <= {1'b1, y_ticks + {2'd0, y_remaining[32:3]}};
+      if (y_valid && !y_high) low_pair <= y_result;
     end
 
   // GATE SNAPSHOT INTO CLK_CORE
-  // The look-ahead RAM is not written from the request toggle until the
-  // acknowledge returns, so the core side reads it directly, one entry a cycle.
-  logic       request_core, request_seen, walk_busy;
-  logic [4:0] walk_addr;
+  // Each port's four classes cross as one word of a ring in distributed RAM, one
+  // port every two ticks. The core drains the ring faster than it fills, so the
+  // writer needs no full flag. The write pointer takes a third flop, because a
+  // view describes the tick GATE_LEAD_TICKS ahead and must not reach the core
+  // before that tick, or a gate about to open would be reported open too early.
+  assign ring_write = y_valid && y_high;
+  assign ring_in    = '{port: y_port, lookahead: {y_result, low_pair}};
 
-  sync_bit u_look_ack (.clk(clk_tx), .rst(xrst_tx), .d(request_seen), .q(look_acknowledge));
+  always_ff @(posedge clk_tx)
+    if (ring_write) look_ring[write_bin[2:0]] <= ring_in;
 
-  assign look_busy = look_request != look_acknowledge;
+  always_ff @(posedge clk_tx or posedge xrst_tx)
+    if (xrst_tx) begin
+      write_bin  <= '0;
+      write_gray <= '0;
+    end else if (ring_write) begin
+      write_bin  <= write_bin + 4'd1;
+      write_gray <= (write_bin + 4'd1) ^ ((write_bin + 4'd1) >> 1);
+    end
 
-  sync_bit u_look_request (.clk(clk_core), .rst(xrst_core), .d(look_request), .q(request_core));
+  sync_bit #(.WIDTH(4)) u_look_pointer (.clk(clk_core), .rst(xrst_core), .d(write_gray), .q(write_gray_core));
 
   always_ff @(posedge clk_core or posedge xrst_core)
     if (xrst_core) begin
-      request_seen <= 1'b0;
-      walk_busy    <= 1'b0;
-      walk_addr    <= '0;
-    end else if (!walk_busy) begin
-      walk_busy <= request_core != request_seen;
-      walk_addr <= '0;
+      write_gray_late <= '0;
+      read_bin        <= '0;
     end else begin
-      walk_addr <= walk_addr + 5'd1;
-      if (walk_addr == 5'd31) begin
-        walk_busy    <= 1'b0;
-        request_seen <= request_core;
-      end
+      write_gray_late <= write_gray_core;
+      if ((read_bin ^ (read_bin >> 1)) != write_gray_late) read_bin <= read_bin + 4'd1;
     end
+
+  assign ring_out = look_ring[read_bin[2:0]];
 
   always_ff @(posedge clk_core or posedge rst_core_hard)
     if (rst_core_hard) begin
       gate_open  <= '1;
       gate_close <= '0;
-    end else if (walk_busy) begin
-      {gate_open[walk_addr[4:2]][walk_addr[1:0]], gate_close[walk_addr[4:2]][walk_addr[1:0]]} <= look_ram[walk_addr];
-    end
-
-  // TABLE CLEAR AFTER ARST
-  logic       clearing;
-  logic [8:0] clear_addr;
-
-  always_ff @(posedge clk_core or posedge rst_core_hard)
-    if (rst_core_hard) begin
-      clearing   <= 1'b1;
-      clear_addr <= '0;
-    end else if (clearing) begin
-      clear_addr <= clear_addr + 9'd1;
-      if (clear_addr == '1) clearing <= 1'b0;
+    end else if ((read_bin ^ (read_bin >> 1)) != write_gray_late) begin
+      for (int c = 0; c < NCLASS; c++) begin
+        gate_open[ring_out.port][c]  <= ring_out.lookahead[c].open;
+        gate_close[ring_out.port][c] <= ring_out.lookahead[c].close;
+      end
     end
 
   // CYCLE TABLE SLAVE
@@ -312,12 +322,12 @@ module gate_engine
   logic [35:0]  word;
 
   assign word        = host_rdata[port_sel];
-  assign host_addr   = clearing ? clear_addr : slave_addr;
-  assign host_wdata  = clearing ? 36'd0 : slave_wdata;
+  assign host_addr   = slave_addr;
+  assign host_wdata  = slave_wdata;
 
   always_comb
     for (int p = 0; p < NPORTS; p++)
-      host_we[p] = clearing || (slave_we && port_sel == 3'(p));
+      host_we[p] = slave_we && port_sel == 3'(p);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -338,7 +348,7 @@ module gate_engine
       slave_we          <= 1'b0;
       case (table_state)
         T_IDLE:
-          if (reg_req && !clearing) begin
+          if (reg_req) begin
             port_sel   <= reg_addr[14:12];
             half_sel   <= reg_addr[0];
             write_sel  <= reg_we;

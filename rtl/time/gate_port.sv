@@ -12,6 +12,8 @@ module gate_port
   input  logic         run,
   input  logic         open_all,
   input  logic         resync,
+  input  logic         bank,                 // bank and cycle time in force
+  input  logic [31:0]  cycle_time,
   input  logic         next_valid,
   input  logic         next_bank,
   input  logic [31:0]  next_cycle_time,
@@ -39,21 +41,30 @@ module gate_port
     if (rst) begin
       phase_ahead       <= '0;
       next_cycle_time_q <= '0;
-      wrap_q            <= 1'b0;
-      run_q             <= 1'b0;
-      open_q            <= 1'b1;
-      resync_q          <= 1'b0;
-      next_valid_q      <= 1'b0;
-      next_bank_q       <= 1'b0;
     end else begin
       phase_ahead       <= phase_early;
       next_cycle_time_q <= next_cycle_time;
-      wrap_q            <= wrap;
-      run_q             <= run;
-      open_q            <= open_all;
-      resync_q          <= resync;
-      next_valid_q      <= next_valid;
-      next_bank_q       <= next_bank;
+    end
+
+  // Each engine keeps its own copy of the timer flags. Merged into one, they
+  // let synthesis share the logic behind them across engines, and the shared
+  // cells then pull the engines together in placement.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      wrap_q       <= 1'b0;
+      run_q        <= 1'b0;
+      open_q       <= 1'b1;
+      resync_q     <= 1'b0;
+      next_valid_q <= 1'b0;
+      next_bank_q  <= 1'b0;
+    end else begin
+      wrap_q       <= wrap;
+      run_q        <= run;
+      open_q       <= open_all;
+      resync_q     <= resync;
+      next_valid_q <= next_valid;
+      next_bank_q  <= next_bank;
     end
 
   // WINDOW
@@ -90,6 +101,7 @@ module gate_port
   logic                 cycle_parity;
   logic [2:0]           count, count_moved, count_next;
   logic                 synced, skip;
+  logic                 seeking;             // rejoining in mid-cycle after a resync
   logic                 reach;               // phase >= window[0].finish, found a tick ahead
   logic                 reach_stay, reach_next, reach_new;
   logic [31:0]          emitted_finish;
@@ -160,6 +172,8 @@ module gate_port
   logic [32:0] total;
   logic [31:0] hold_finish;             // below the cycle time unless hold_cut
   logic        hold_early;              // ends at or before the bank change
+  logic        hold_reached;            // phase_ahead >= hold_finish, found a tick ahead
+  logic        limit_reached;           // phase_ahead >= limit, likewise
   logic [3:0]  sum_gates, hold_gates;
   logic        sum_zero;
   logic [2:0]  outstanding;
@@ -209,7 +223,7 @@ module gate_port
 
   assign bridge_switch = emit_last && bridge_old && !bridge_end;
   assign end_cycle     = emit_last && !bridge_switch;
-  assign discard       = bridge_new && !emit_last && hold_early;
+  assign discard       = ((bridge_new && hold_early) || (seeking && hold_reached)) && !emit_last;
 
   assign emitted_finish = emit_last ? limit : hold_finish;
   assign emitted_next = fetch == F_NEXT && !wrap_q;
@@ -220,7 +234,7 @@ module gate_port
   // slot 0 next, which keeps the carry chain out of the stepping path.
   assign reach_stay = phase_ahead >= window[0].finish;
   assign reach_next = phase_ahead >= window[1].finish;
-  assign reach_new  = emit_last ? (phase_ahead >= limit) : (phase_ahead >= hold_finish);
+  assign reach_new  = emit_last ? limit_reached : hold_reached;
 
   assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || end_cycle || bridge_switch;
   assign do_issue   = fetching && !fetch_stop && !flush_pipe && !flush_next &&
@@ -236,6 +250,7 @@ module gate_port
       count_next   <= '0;
       cycle_parity <= 1'b0;
       synced      <= 1'b0;
+      seeking     <= 1'b0;
       skip        <= 1'b0;
       reach       <= 1'b0;
       gate        <= 4'hF;
@@ -265,17 +280,32 @@ module gate_port
       hold_finish <= '0;
       hold_cut    <= 1'b0;
       hold_early  <= 1'b0;
+      hold_reached <= 1'b0;
+      limit_reached <= 1'b0;
       sum_gates   <= '0;
       hold_gates  <= '0;
       sum_zero    <= 1'b0;
     end else begin
+      // Both compares for an emitted entry are made a tick ahead, so that they
+      // stay off the window write enable and the reach flag. The limit is set
+      // at least four ticks before the last entry of its list is emitted.
+      hold_reached  <= phase_early >= ((take && !flush_pipe) ? total[31:0] : hold_finish);
+      limit_reached <= phase_early >= limit;
+
       // gate state of the next tick
       if (count_moved == 3'd0 && !discard) reach <= reach_new;
       else if (shift) reach <= reach_next;
       else reach <= reach_stay;
 
-      gate   <= open_q ? 4'hF : (in_step ? current_gates : 4'h0);
-      synced <= in_step;
+      // A seek holds the gates of the old place, which is at most a few ticks
+      // out, rather than closing them under a frame on the wire.
+      if (open_q)       gate <= 4'hF;
+      else if (in_step) gate <= current_gates;
+      else if (!seeking) gate <= 4'h0;
+      synced <= (in_step && !flush_all) || (seeking && write_window);
+
+      if (flush_all) seeking <= resync_q && run_q;
+      else if (write_window) seeking <= 1'b0;
       skip   <= double && !flush_all;
 
       // window
@@ -305,7 +335,15 @@ module gate_port
       end
 
       // fetch state
-      if (flush_all) begin
+      // A resync under a running schedule reads the current list again from
+      // entry 0 and drops the entries that have already ended.
+      if (flush_all && resync_q && run_q) begin
+        fetch      <= F_CURRENT;
+        fetch_bank <= bank;
+        list_bank  <= bank;
+        fetch_time <= cycle_time;
+        limit      <= cycle_time;
+      end else if (flush_all) begin
         fetch <= F_GAP;
       end else if (wrap_q) begin
         if (fetch == F_NEXT) fetch <= end_cycle ? F_GAP : F_CURRENT;
@@ -385,18 +423,21 @@ module gate_port
 
   assign write_window = !flush_all && !flush_next && emit && !discard;
 
-  always_ff @(posedge clk)
-    if (write_window) begin
-      ring_0[tail] <= stored.finish;
-      ring_1[tail] <= stored.finish;
-      ring_2[tail] <= stored.finish;
-      ring_3[tail] <= stored;
-    end
+  // The ring is written every tick. The word at the tail lies outside the
+  // window unless the emitted entry is counted, so a write of anything else is
+  // harmless, and the write enables of the 34 DPR16X4 stay off the emission
+  // decision.
+  always_ff @(posedge clk) begin
+    ring_0[tail] <= stored.finish;
+    ring_1[tail] <= stored.finish;
+    ring_2[tail] <= stored.finish;
+    ring_3[tail] <= stored;
+  end
 
   // LOOK-AHEAD VIEW
   // While skip is set, slot 0 is stale, so the view shows every gate closed.
   always_comb begin
-    view.open = skip ? 4'h0 : gate;
+    view.open = (skip || seeking) ? 4'h0 : gate;
     for (int j = 0; j < 4; j++) view.finish[j] = {window[j].next, window[j].finish};
     for (int j = 1; j < 4; j++) view.run[j] = window[j].valid ? window[j].gates : 4'h0;
   end

@@ -65,7 +65,7 @@ module pps_generator (
             if (!sum_less[32]) begin
               position <= sum_less;
               pulse    <= 1'b1;
-            end else if (position >= $signed({1'b0, WIDTH_NS})) begin
+            end else if (sum_plain >= {1'b0, WIDTH_NS}) begin
               pulse <= 1'b0;
             end
         endcase

@@ -11,7 +11,8 @@ module ptp_clock (
   output logic [63:0] ns,
   output logic [31:0] frac,
   output logic [8:0]  ns_inc,                // ns grows by this at the next edge...
-  output logic        ns_jump                // ...unless a step or set lands there
+  output logic        ns_jump                // ...unless a step or set lands there, and
+                                             // then grows by ns_inc plus the step
 );
 
   // The 96-bit sum is cut into three 32-bit segments. Segment i adds its part of
@@ -71,6 +72,7 @@ module ptp_clock (
   logic [31:0] seg_frac, seg_low, seg_high;
   logic        carry_frac, carry_low;
   logic [31:0] add_low_d, add_high_d, add_high_dd;
+  logic [7:0]  incr_d;
   logic        set_d, set_dd, jump_d;
   logic [31:0] set_low_d, set_high_d, set_high_dd;
   logic [31:0] frac_d, frac_dd, low_d;
@@ -85,6 +87,7 @@ module ptp_clock (
       carry_frac <= 1'b0;
       carry_low  <= 1'b0;
       add_low_d  <= '0;
+      incr_d     <= '0;
       add_high_d <= '0;
       add_high_dd <= '0;
       set_d      <= 1'b0;
@@ -107,6 +110,7 @@ module ptp_clock (
       if (apply_set) {carry_frac, seg_frac} <= 33'd0;
       else {carry_frac, seg_frac} <= {1'b0, seg_frac} + {1'b0, add_frac};
       add_low_d  <= add_low;
+      incr_d     <= incr_ns;
       add_high_d <= add_high;
       set_d      <= apply_set;
       jump_d     <= apply_set || apply_step;
@@ -119,7 +123,7 @@ module ptp_clock (
       add_high_dd <= add_high_d;
       set_dd      <= set_d;
       set_high_dd <= set_high_d;
-      inc_d       <= add_low_d[8:0] + {8'd0, carry_frac};
+      inc_d       <= {1'b0, incr_d} + {8'd0, carry_frac};
       jump_dd     <= jump_d;
 
       // edge t+2

@@ -46,6 +46,7 @@ module time_base
   output logic              timer_run,
   output logic              timer_open_all,
   output logic              timer_resync,
+  output logic              timer_bank,
   output logic [31:0]       timer_cycle_time,
   output logic              timer_next_valid,
   output logic              timer_next_bank,
@@ -119,6 +120,7 @@ module time_base
   ticks_t      capture_ticks;
   logic        capture_go;
   logic        wrote_rate;
+  logic        jump_is_step;                 // the last jump requested was a step
 
   // PTP CLOCK
   logic [63:0] ns;
@@ -141,7 +143,7 @@ module time_base
 
   cycle_timer u_timer (
     .clk(clk_tx), .rst(rst_tx), .rst_keep(rst_tx_hard),
-    .ns(ns), .ns_inc(ns_inc), .ns_jump(ns_jump),
+    .ns(ns), .ns_inc(ns_inc), .ns_jump(ns_jump), .jump_is_step(jump_is_step), .step_ns(step_value),
     .enable(sched_enable), .base(base_time),
     .cycle_time_write(cycle_time_write), .cycle_time_value(request_wdata),
     .swap_request(swap_request), .swap_time(swap_time),
@@ -154,6 +156,8 @@ module time_base
     .swap_refused_flag(swap_refused_flag), .swap_done(swap_done),
     .swap_refused(swap_refused), .shadow_dropped(shadow_dropped)
   );
+
+  assign timer_bank = bank;
 
   // PPS OUTPUT
   logic pps_pulse;
@@ -329,6 +333,7 @@ module time_base
       capture_frac     <= '0;
       capture_ticks    <= '0;
       wrote_rate       <= 1'b0;
+      jump_is_step     <= 1'b0;
       reply_pending    <= 1'b0;
       reply_data       <= '0;
     end else begin
@@ -351,6 +356,8 @@ module time_base
           A_SCHED_CTRL: sched_enable <= request_wdata[0];
           default: ;
         endcase
+      if (step_go) jump_is_step <= 1'b1;
+      else if (set_go) jump_is_step <= 1'b0;
       if (capture_go) begin
         capture_ns    <= official_ns;
         capture_frac  <= official_frac;
