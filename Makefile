@@ -100,7 +100,7 @@ $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	rm -f $(@D)/$(TOP).config $(@D)/report.json
 	$(NEXTPNR) $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
 	  --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
-	  --report $(@D)/report.json --textcfg $(@D)/$(TOP).config -l $(@D)/nextpnr.log > /dev/null 2>&1 \
+	  --report $(@D)/report.json --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json -l $(@D)/nextpnr.log > /dev/null 2>&1 \
 	  && echo 0 > $(@D)/status || echo $$? > $(@D)/status
 	touch $@
 
