@@ -11,11 +11,11 @@ The RTL is in ``rtl/buffer``:
    * - File
      - Contents
    * - ``ingress_buffer.sv``
-     - top level: writer, admission, cut-through ring, copy sequencer, readers, read pipeline, release engine, registers
+     - top level: writer, admission, cut-through ring, copy sequencer, readers, read pipeline, release engine, registers (counters in ``rtl/common/counter_bank.sv``)
    * - ``buffer_freelist.sv``
      - allocation register, linked free list, link RAM
    * - ``buffer_voq.sv``
-     - the 27 store-and-forward queues and their head registers
+     - the 27 store-and-forward queues, the frame lengths and the head registers
    * - ``buffer_secded_dec.sv``
      - syndrome stage and correction of the read path
    * - ``buffer_ecc_pkg.sv``
@@ -54,21 +54,31 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - 2 DP16KD
      - copy sequencer
      - head loader
-   * - frame length, reference count
-     - 384 x 11, 384 x 4
+   * - frame length
+     - 512 x 11
+     - 1 DP16KD
+     - end of a queued store-and-forward frame
+     - head loader
+   * - reference count
+     - 384 x 4
      - LUT RAM
      - end of a queued frame, release engine
-     - head loader, release engine
+     - release engine
    * - cut-through ring
-     - 32 x 98, 32 x 9, 32 x 33
+     - 16 x 98, 16 x 9, 16 x 32
      - LUT RAM
      - classification, frame end
-     - reader start, head output, reader
-   * - queue pointers and cell sums
-     - 32 x 7 (2), 32 x 10 (2), 32 x 15
+     - cut-through reader, head output
+   * - queue pointers, cell sums, head frame, cells and length
+     - 32 x 7 (2), 32 x 10 (2), 32 x 9, 32 x 6, 32 x 11
      - LUT RAM
      - enqueue, head load, start
      - enqueue, head load, start, cap scan
+   * - counters
+     - 8 x 32
+     - LUT RAM
+     - ``counter_bank`` flush
+     - register read
 
 A frame is named by its first cell (its head cell) from the moment it has one until its last reader is done, so per-frame tables are indexed by the head cell and need no allocator of their own.
 
@@ -118,33 +128,37 @@ Word and descriptor formats
 Write side
 ----------
 
-All inputs pass two register stages. In the second the admission decision for an arriving classification result is computed ahead of its binding (see below). The writer packs lane words into a 64-bit assembly register, four to a word, and commits a word when it is full or when the lane word carries ``eof``. The first word of every cell takes the writer's prefetched cell, which is refilled from the allocation register of the free list in the next cycle. Except for a frame's first cell, the writer then writes the new cell's number into the link of the previous cell, one cycle later. A committed word is encoded and written to the store in the next cycle, and the count of committed words that the cut-through reader watches is updated in the same edge. The writer never stalls the lane.
+The lane words, status and ``in_drop`` pass two register stages. The classification result is loaded into one register when it arrives and stays there until it has been bound and copied into the cut-through ring, and its admission decision is computed from that register every cycle, so a decision is at most one cycle old when it is used. The result reaches binding in the same cycle as a lane word that arrived with it. The register can serve as the only copy because two results are always more than eight cycles apart (the preamble, SFD and interframe gap between two frames alone take 20 byte times), and a waiting result binds at the next ``sof``, before the result of the frame after it can arrive. An assertion checks in simulation that no result arrives while the previous one waits, binds or is being copied into the ring.
 
-The classification result is bound to the frame that is in progress and has none yet. A result that arrives while no such frame exists (before ``sof``, or while the previous frame is still ending) waits in a one-entry register and binds at the next ``sof``. Its admission is computed again every cycle while it waits. The decisions are at most one cycle old when they are used:
+The writer packs lane words into a 64-bit assembly register, four to a word, and commits a word when it is full or when the lane word carries ``eof``. The register is cleared when the first lane word of a word arrives, not when the word is committed, so it still holds the committed word in the next cycle, when the word is encoded and written to the store. The count of committed words that the cut-through reader watches is updated in the same edge as the store write. The first word of every cell takes the writer's prefetched cell, which is refilled from the allocation register of the free list in the next cycle. Except for a frame's first cell, the writer then writes the new cell's number into the link of the previous cell, one cycle later. The writer never stalls the lane.
 
-- A scheduled frame (class 3) takes an entry in the cut-through ring, unless the ring holds 31 entries. It is then queued at once and counted as queued.
+The classification result is bound to the frame that is in progress and has none yet. A result that arrives while no such frame exists (before ``sof``, or while the previous frame is still ending) waits and binds at the next ``sof``. The decisions are:
+
+- A scheduled frame (class 3) takes an entry in the cut-through ring, unless the ring holds 15 entries. It is then queued at once and counted as queued.
 - A store-and-forward frame is refused for the reserve if ``FREE_CELLS`` is at or below ``SCHED_RESERVE``, and otherwise for the cap if any of its destination queues holds ``QUEUE_CAP`` cells or more. A refused frame is still written, and its cells go back at its end.
 - A frame with ``drop`` set, or with an empty mask, is written and returned at its end.
 
 The ``trap`` bit adds the host (bit 8) to the mask.
 
-At the frame's end the writer decides its fate. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean). An admitted clean store-and-forward frame writes its length, timestamp, role and reference count (the number of destinations) and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
+At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean). An admitted clean store-and-forward frame writes its length, timestamp, role and reference count (the number of destinations) and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
 
 When no cell is free at a cell boundary the rest of the frame is not stored. A scheduled frame then ends with err at the point where it was cut, and a store-and-forward frame is dropped at its end. Frames over 255 words (2,040 bytes) are cut the same way.
 
 Queues
 ------
 
-The cut-through ring is 32 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly.
+The cut-through ring is 16 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written from the result register in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly. The cut-through reader reads its release, deadline, timestamp and role from its ring entry whenever it forms a header word, because the entry is not reused before the reader retires it.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. A scan compares one queue a cycle with ``QUEUE_CAP``, so the cap flags are at most 27 cycles old.
+Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
+
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame, cells and length are also written to LUT RAMs indexed by queue, so that a start reads them by queue number instead of selecting one of the 27 length registers. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. A scan compares one queue a cycle with ``QUEUE_CAP``, so the cap flags are at most 27 cycles old.
 
 Read port
 ---------
 
 Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot like a data word, but its data is formed in the next cycle from the reader's fields, which hold until its next start. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
 The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed in the cycle after the reader issued its ``XK_LAST`` word.
 
@@ -156,7 +170,7 @@ The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only
    * - 0
      - slot given to a reader, store address presented
    * - 1
-     - store output, header words merged in
+     - store output, header words formed and merged in
    * - 2
      - syndrome and overall parity
    * - 3
@@ -178,7 +192,7 @@ Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle
 Registers
 ---------
 
-Port unit 2, acknowledged in the cycle after the request.
+Port unit 2. The configuration registers are acknowledged in the cycle after the request. The counters are one ``counter_bank`` of seven, so a counter read is acknowledged 3 to 10 cycles after the request.
 
 .. list-table::
    :header-rows: 1
@@ -188,10 +202,10 @@ Port unit 2, acknowledged in the cycle after the request.
      - Behaviour as built
    * - 0x00
      - ``SCHED_RESERVE``
-     - values over 1023 act as 1023
+     - 10 bits. A written value over 1023 is kept and read back as 1023. Cleared by ``rst_core``
    * - 0x01
      - ``QUEUE_CAP``
-     - values over 120 act as 120, because a queue holds at most 127 frames and the cap flags may be 27 cycles old
+     - 10 bits, written values saturate at 1023 as above. Values over 120 act as 120, because a queue holds at most 127 frames and the cap flags may be 27 cycles old. Cleared by ``rst_core``
    * - 0x02
      - ``ECC_INJECT``
      - n counts from 1 (n = 0 acts as 1). Reads back n and the mode, which returns to 0 once applied
@@ -244,10 +258,10 @@ Two Murphi models in ``model/`` were checked before the RTL was written. ``model
      - Result
    * - ``buffer_protocol``
      - 772,277
-     - 35 s (51 s on one thread)
+     - 33 s (51 s on one thread)
      - no error
    * - ``buffer_protocol`` variant 1
-     - 305 to 494
+     - 305 to 565
      - 0 s
      - fails, invariant "no queued frame has a free head cell"
    * - ``buffer_freelist``
@@ -255,7 +269,7 @@ Two Murphi models in ``model/`` were checked before the RTL was written. ``model
      - 0 s
      - no error
    * - ``buffer_freelist`` variant 1
-     - 87
+     - 87 to 88
      - 0 s
      - fails, invariant "a pending list head comes from a written link"
 
@@ -264,6 +278,8 @@ What the models decided:
 - The first protocol model let the fabric see head signals published before its own start had been taken, and it then started a queue of one frame twice. The head signals must be derived from the state after the start, so the buffer clears a started head within three cycles and the fabric holds that queue for four.
 - A store-and-forward copy must not free the frame. Only the last copy does, through the reference count (variant 1 of the protocol model frees at the first reader).
 - A splice into a list that this cycle's pop empties must load head and tail from the chain and drop the pop's link read (variant 1 of the free-list model decides by the count before the pop).
+
+The area changes left the cell protocol as it was (the queues are still rings of frame numbers and the free list is unchanged), so the models were run again unchanged. The new parts that touch ordering are the single result register and the readers' registered index compares, and these are covered by assertions and the unit tests instead.
 
 What they leave out:
 
@@ -296,31 +312,51 @@ The first case is at the unit ports. The second needs the list nearly empty at a
 Verification run
 ----------------
 
-Unit tests are not committed with this unit. The runs below used smoke testbenches outside the repository and are recorded here for what they showed.
+The committed unit test is ``tests/unit/ingress_buffer/run.sh``. Its file list includes ``rtl/common/counter_bank.sv``. The other runs below used testbenches outside the repository and are recorded for what they showed.
 
-- Port-level smoke test (Verilator 5.046): store-and-forward frames of 60 to 1,518 bytes in every class, multicast to up to nine destinations, cut-through frames with the classification early and late, truncated, bad-FCS, ``in_drop`` and classifier-dropped frames, the multicast counterexample above, single and double injected errors, a blocked lane filling its queue to the cap, four blocked lanes taking the cells to the reserve while scheduled frames still pass, a cut-through frame that finds no cell, 40 back-to-back runts, 300 random frames under random ``lane_ready``, and a core reset in mid-traffic with a register read in its first cycle. Every delivered frame was checked byte by byte with its err bit and header, every expected frame was delivered exactly once per destination, and ``FREE_CELLS`` returned to 384 after each phase. The test also checked that no word reached ``xout`` for a lane more than four cycles after its ``lane_ready`` fell (the worst seen was four) and that a started store-and-forward queue showed no head two and three cycles after its start. It passes.
-- Free-list unit test: 200,000 cycles with the list kept below four cells, 934 splices into an emptied list and 13,384 link reads checked. It passes.
-- Planted faults: a reference count of 1 instead of the number of copies makes the port-level test fail (``FREE_CELLS`` 407 after idle, and the multicast case). The free-list variant 1 passes the port-level test but fails the free-list unit test on the refill assertion after 17.6 us.
-
-- Four-state check (Icarus Verilog 13, ``-g2012``): 200 idle cycles after reset with no unknown value on the head, done, error, register acknowledge or ``xout`` valid and mask outputs. It passes, and it fails on a copy in which ``ct_done`` is not reset.
+- Unit test (Verilator 5.046): 13 of 14 cases pass on the current RTL. ``core_reset`` fails because ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core`` (see the limits below). The netlist before the area changes gives the same result.
+- Port-level smoke test (Verilator 5.046): store-and-forward frames of 60 to 1,518 bytes in every class and to every destination, multicast to nine destinations, cut-through frames with the classification early and late, bad-status and ``in_drop`` frames of both kinds, injected single and double errors on cut-through and store-and-forward frames with ``n`` at every word from 1 to 70 at line rate, and 300 random frames under random ``lane_ready``. Every copy is checked byte by byte with its header and err bit, ``FREE_CELLS`` must return to 384 after each phase, the counters are read, and no word may reach ``xout`` for a lane more than four cycles after its ``lane_ready`` fell. It passes on the current RTL.
+- Four-state check (Icarus Verilog 13, ``-g2012``): no unknown value on the head, done, error, register acknowledge or ``xout`` valid and mask outputs from the second cycle of reset through 200 idle cycles and a counter read. It passes, and it fails on a copy in which ``ct_done`` is not reset.
+- Top-level testbench (the switch as it stands, with the idle fix described below in a copy of the bench): 17 of the 18 scenarios of the short list pass with this RTL. ``no_schedule`` fails with a store-and-forward frame missing at port 4, as it did before the change.
+- Protocol models: both models and their broken variants give the results in the table above.
 
 Not run: gate-level simulation and coverage.
+
+ECC injection on cut-through frames
+-----------------------------------
+
+The top-level ``ecc`` scenario failed with the modes of its two cut-through cases swapped: the one-bit case left stomped, the two-bit case left whole, and counter 0x15 read 2. A trace of the buffer in that scenario showed that both ``ECC_INJECT`` writes for the cut-through cases reached the buffer at 30.4 us and 35.8 us, before the first of the two frames arrived at 46.0 us. The second write replaced the first, as the register is specified to do, so the first frame took the two-bit error and the second none:
+
+.. code-block:: text
+
+   30.447 us  ECC_INJECT written 0x281 (mode 1, n 40)
+   35.823 us  ECC_INJECT written 0x282 (mode 2, n 40)
+   48.777 us  word 0x05f written, count 39, mode 2, injected
+   48.841 us  word 0x05f read by reader 0, uncorrectable
+
+The buffer is not at fault. The scenario waits with ``drain`` between a frame and the next register write, and ``drain`` takes the bench as idle while a frame that the receive model has already taken sits waiting for its start time. Scheduled frames are sent at a fixed phase of a 20 us cycle, so the wait ended before the frame left. The store-and-forward cases passed only because their writes happened to fall after their frames. With ``tb_idle`` also counting a frame that has been handed to the receive model and not yet finished, the scenario passes on the current RTL (five frames checked, counters as expected).
+
+The fix belongs to ``tb/top/bench.cpp`` and ``bench.hpp``. ``RxItem`` gets a flag that ``tb_rx_next`` sets when it hands the item to the receive model, and ``tb_idle`` returns 0 while any item has that flag or ``started`` set and ``done`` clear.
 
 Timing and resources
 --------------------
 
-The unit was run out of context on the LFE5U-85F, speed grade 8, CABGA554, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --freq 104`` on one thread. The target is 104 MHz, a third above ``clk_core``. The intermediate runs used the heap placer because the static placer took 15 to 30 minutes a run.
+The unit was run out of context on the LFE5U-85F, speed grade 8, CABGA554, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --freq 104`` on one thread. The target is 104 MHz, a third above ``clk_core``. LUT4 equivalents count a carry cell and a LUT RAM cell as two LUT4 each.
 
-The first netlist reached 61.5 MHz. Its worst path ran from the lane input through the binding of the classification result into 32-bit compares of every queue's cells with ``QUEUE_CAP``. After the caps were moved to a registered scan, the worst path went through a ``MULT18X18D`` that Yosys had inferred for ``3 * destination`` (3.07 ns in one cell), and the queue index became a table. With the 27 queues' pointers and cell sums moved from registers to LUT RAM the unit shrank by a third, and the worst path was then the head loader, from the queue RAM output through the 24:1 length LUT RAM into the cell adder:
+The area went down in these steps, each checked with the unit test and the smoke test:
 
-.. code-block:: text
+- The seven counters moved into one ``counter_bank`` (LUT RAM and one shared adder) from seven 32-bit registers with their own adders.
+- The classification result is held once instead of three times (two input stages and the waiting register), and the cut-through ring is written from it directly.
+- The cut-through reader reads its release, deadline, timestamp and role from the ring instead of copying them at its start, and header words are formed a cycle after their slot, so their 64 data bits need no register.
+- The store write takes its data from the assembly register, and the frame-end actions take the frame's mask, class, timestamp and role from the writer's per-frame registers, so the copies of the write stage are gone.
+- The frame lengths moved from a LUT RAM of 384 entries into the 17th block RAM.
+- A start reads the head length from a LUT RAM indexed by queue, not through a 27-way select of the head registers. This step alone saved 230 LUT4 equivalents.
+- The cut-through ring has 16 entries instead of 32.
+- ``SCHED_RESERVE`` and ``QUEUE_CAP`` are 10-bit registers.
 
-   clk-to-q  4.26  4.26 Source u_voq.entry_mem.0.1.DOB1
-   ...
-   setup     0.00 14.77 Source u_voq.cells_mem.0.1$DPRAM_COMB1.WD
-   ERROR: Max frequency for clock 'clk_core': 67.73 MHz (FAIL at 104.00 MHz)
+The first heap-placed run of the smaller netlist reached 97 to 100 MHz. Its worst path ran, as before, from a reader's word index through an 8-bit compare, the slot grant and the read address to the twelve data blocks, with 8 ns of its 10 ns in routing. The compares of each reader's word index with the frame view are now registered. They are computed a cycle ahead for both the index that follows a slot and the one that stays, and the grant picks between them, so the grant starts from flags. The worst path then moved to the writer (lane ``sof`` through the cell-edge and no-cell decision into the head cell register, 9.31 ns).
 
-The remaining steps each took one path off the critical list: the loader in four registered steps with a registered pick, the release engine latching its event and reference count, the ring written a cycle after binding, admission computed a stage ahead of binding, the reader's fields selected by the one-hot grant and its last-word compare registered, the writer's word-count compares taken from registered flags, and the writer's prefetched cell with a late link write. Two attributes keep the length and reference-count tables in LUT RAM, which Yosys otherwise moves into block RAM once their reads are registered.
+The static placer does not converge on this unit, before or after the changes. Its block RAM overlap stayed at 29.4% from the start through 10,200 iterations (17 minutes), and at 31.2% for the old netlist through 3,400 iterations, and both runs were stopped. The figures below are therefore from the heap placer, and 104 MHz with the static placer is not shown.
 
 .. list-table::
    :header-rows: 1
@@ -328,47 +364,43 @@ The remaining steps each took one path off the critical list: the loader in four
    * - Netlist
      - LUT4
      - CCU2C
-     - FF
      - LUT RAM
+     - LUT4 equivalents
+     - FF
      - DP16KD
      - Fmax
-   * - first
-     - 5,355
-     - 882
-     - 3,587
-     - 175
-     - 16
-     - 61.5 MHz (static)
-   * - queues in LUT RAM
-     - 3,616
-     - 307
-     - 2,654
-     - 221
-     - 16
-     - 67.7 MHz (static)
-   * - final
+   * - before
      - 3,721
      - 337
-     - 3,087
      - 221
+     - 4,837
+     - 3,087
      - 16
-     - 104.6 MHz (heap), 106.7 MHz (heap, seed 2)
-
-The final netlist places in 5,943 of 83,640 LUT4 sites (7%, LUT RAM included), 3,087 flip-flops, 16 of 208 DP16KD and no multiplier. Its last worst path runs from a reader's state through the slot grant into the store's read address (9.56 ns of the 9.62 ns period), so the margin is small. A static-placer run of the final netlist had not finished placement after 44 minutes and was stopped, so the unit has no static-placer figure. It needs to be repeated before the 104 MHz target counts as met.
+     - 104.6 MHz (heap)
+   * - after
+     - 2,759
+     - 243
+     - 127
+     - 3,499
+     - 2,222
+     - 17
+     - 107.5 MHz (heap), 111.2 MHz (heap, seed 2)
 
 Limits and open points
 ----------------------
 
-- 104 MHz is met out of context with the heap placer only (104.6 and 106.7 MHz on two seeds), and the worst path has 0.06 ns of slack. The static placer was not run to completion on the final netlist.
-- The unit uses 16 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the frame info and the two queue blocks do not fit in one block.
-- The unit takes about 3,700 LUT4 and 340 carry cells, near three times the plan's 1,400 LUTs per buffer, so eight buffers need about 30,000 LUTs where the plan has 11,200. The 27 head lengths (parallel outputs), the three readers with their header words, the SECDED decoder and the LUT RAM tables dominate. The queues alone went from 2,250 to 660 LUT4 when their state moved to LUT RAM.
-- The cut-through ring takes 31 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
+- The unit takes 3,499 LUT4 equivalents and 2,222 flip-flops, against a target of 2,400 and 1,600. Eight buffers take about 28,000 LUT4 equivalents, down from 38,700. Of the flip-flops, 324 are the head registers of the 27 queues (``sf_head_valid`` and ``sf_head_len``), which the port list fixes, and about 270 are the read pipeline and ``xout``. The LUTs are spread over the writer, admission, the three readers with the slot grant, the SECDED encoder and decoder (about 300 LUT4), the queues (645 LUT4 equivalents with the head registers) and the free list (about 180). The queues were not rebuilt as linked lists of frame descriptors, because their LUT cost is in the pointers, cell sums and head loading, not in the entry store, which is already in two block RAMs.
+- The unit uses 17 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the frame info, the frame lengths and the two queue blocks do not share a block.
+- ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core``. The specification keeps the configuration registers of the port blocks over a core reset, so the unit needs ``arst`` as the classifier has it (see below). The unit test's ``core_reset`` case fails on this.
+- The reference count is still a LUT RAM of 384 entries (about 100 LUT4 equivalents with its read select), because no block RAM is left.
+- The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
-- A classification result may arrive at most one frame early. A second early result overwrites the first and stops simulation with an assertion.
+- A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
 - The lane contract is assumed: every ``sof`` is followed by one ``eof``. A ``sof`` inside a frame stops simulation with an assertion and is not recovered.
 
 Changes needed in the contracts:
 
-- ``cls_t`` in ``tsn_pkg`` has a field named ``release``, a SystemVerilog keyword. Verilator rejects ``cls.release``, so the buffer takes the field by position (bits 63:32). The field should be renamed, for example to ``release_tick``.
-- The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1 and where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted.
+- ``ingress_buffer`` needs ``input logic arst`` (the global reset, as on ``classifier``), connected in ``switch_core``, so that ``SCHED_RESERVE`` and ``QUEUE_CAP`` are reset by ``arst`` only.
+- The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
+- The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).

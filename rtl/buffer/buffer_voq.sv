@@ -21,6 +21,7 @@ module buffer_voq
   input  logic              start,           // takes the head of start_queue
   input  logic [4:0]        start_queue,
   output logic [CELL_W-1:0] start_frame,
+  output logic [LEN_W-1:0]  start_len,
 
   input  logic [4:0]        scan_queue,
   output logic [9:0]        scan_cells,      // cells held by scan_queue
@@ -34,14 +35,14 @@ module buffer_voq
   // queue are kept as two running sums, added at enqueue and removed at start, so the
   // two updates of one cycle never share a write port.
   logic [CELL_W-1:0]  entry_mem [NQ << DEPTH_W];
-  (* ram_style = "distributed" *)
-  logic [LEN_W-1:0]   len_mem [NCELLS];
+  logic [LEN_W-1:0]   len_mem [512];         // one block, read with the loader's step 1
   logic [DEPTH_W-1:0] wr_mem [32];
   logic [DEPTH_W-1:0] rd_mem [32];
   logic [9:0]         added_mem [32];
   logic [9:0]         removed_mem [32];
   logic [CELL_W-1:0]  frame_mem [32];        // head frame of each queue
   logic [5:0]         cells_mem [32];        // and its cells
+  logic [LEN_W-1:0]   head_len_mem [32];     // copy of head_len, read by queue number
   logic [CELL_W-1:0]  entry_q;
   logic [NQ-1:0]      waiting;               // entries behind the head
 
@@ -50,7 +51,8 @@ module buffer_voq
   logic               load_issue, load_busy;
   logic [4:0]         load_pick, load_queue;
   logic [DEPTH_W-1:0] rd_pick, wr_enq;
-  logic [LEN_W-1:0]   load_len;
+  logic [LEN_W-1:0]   len_q;
+  logic [CELL_W-1:0]  load_frame;
 
   assign rd_pick = rd_mem[load_pick];
   assign wr_enq  = wr_mem[enq_queue];
@@ -60,14 +62,14 @@ module buffer_voq
     entry_q <= entry_mem[{load_pick, rd_pick}];
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (len_we) len_mem[len_frame] <= len_bytes;
+    len_q <= len_mem[load_frame];
+  end
 
   // HEAD LOADER
-  // One load at a time in four registered steps (entry read, entry, length, head), so
-  // the block RAM output and the length LUT RAM never share a cycle.
+  // One load at a time in four registered steps (entry read, entry, length read, head).
   logic [2:0]        load_step;
-  logic [CELL_W-1:0] load_frame;
 
   // The pick is registered and checked again when it is used, because the priority
   // encoder over 27 queues is too deep to share a cycle with the pointer RAMs.
@@ -128,7 +130,8 @@ module buffer_voq
     end
     if (load_step[2]) begin
       frame_mem[load_queue] <= load_frame;
-      cells_mem[load_queue] <= 6'(({1'b0, load_len} + 12'd63) >> 6);
+      cells_mem[load_queue] <= 6'(({1'b0, len_q} + 12'd63) >> 6);
+      head_len_mem[load_queue] <= len_q;
     end
   end
 
@@ -140,7 +143,6 @@ module buffer_voq
       load_step  <= '0;
       load_queue <= '0;
       load_frame <= '0;
-      load_len   <= '0;
     end else begin
       load_step <= {load_step[1:0], load_issue};
       if (load_issue) begin
@@ -148,16 +150,16 @@ module buffer_voq
         waiting[load_pick] <= (rd_pick + 1'b1) != wr_mem[load_pick];
       end
       if (load_step[0]) load_frame <= entry_q;
-      if (load_step[1]) load_len   <= len_mem[load_frame];
       if (enq_valid) waiting[enq_queue] <= 1'b1;
       if (start) head_valid[start_queue] <= 1'b0;
       if (load_step[2]) begin
         head_valid[load_queue] <= 1'b1;
-        head_len[load_queue]   <= load_len;
+        head_len[load_queue]   <= len_q;
       end
     end
 
   assign start_frame = frame_mem[start_queue];
+  assign start_len   = head_len_mem[start_queue];
   assign scan_cells  = added_mem[scan_queue] - removed_mem[scan_queue];
 
 `ifndef SYNTHESIS

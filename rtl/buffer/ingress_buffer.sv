@@ -40,7 +40,7 @@ module ingress_buffer
 );
 
   localparam int NQ      = 27;
-  localparam int CT_W    = 5;                // 32 cut-through entries
+  localparam int CT_W    = 4;                // 16 cut-through entries
   localparam int MAX_WORDS = 255;            // longer frames are cut and end with err
 
   typedef logic [CELL_W-1:0] cell_t;
@@ -61,19 +61,25 @@ module ingress_buffer
   assign rst = rst_core;
 
   // CONFIGURATION AND COUNTERS
-  logic [31:0] sched_reserve, queue_cap;
-  logic [9:0]  reserve_limit, cap_limit;
+  logic [9:0]  sched_reserve, queue_cap;    // written values above 1023 saturate
+  logic [9:0]  cap_limit;
   logic [1:0]  inj_mode;
   logic [11:0] inj_n, inj_count;
-  logic [6:0][31:0] counter;
   logic [6:0]  count_event;
   logic [CELL_W:0] free_cells;
 
   // INPUT REGISTERS
+  // The lane passes two stages. The classification result is held in one register
+  // from its arrival until it has been bound and copied into the ring, which the
+  // result spacing allows (a frame's result never arrives within a cycle of the
+  // previous frame's binding).
   logic       i_valid, i_cls_valid, i_drop;
   lane_t      i_lane;
   rx_status_t i_status;
-  cls_t       i_cls;
+  // the buffer has no use for the drop reason, the hit flag or the stream number
+  /* verilator lint_off UNUSEDSIGNAL */
+  cls_t       r_cls;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -88,11 +94,11 @@ module ingress_buffer
     i_lane   <= in_lane;
     i_status <= in_status;
     i_drop   <= in_drop;
-    i_cls    <= cls;
+    if (cls_valid) r_cls <= cls;
   end
 
-  // Admission is decided a stage ahead of binding, for the arriving result and for the
-  // waiting one, so that binding only chooses between two registered decisions.
+  // Admission is decided a stage ahead of binding, so binding only reads a registered
+  // decision.
   typedef struct packed {
     logic ct;                                // queued for cut-through
     logic sf;                                // admitted for store and forward
@@ -127,8 +133,7 @@ module ingress_buffer
   logic       j_valid, j_cls_valid, j_drop;
   lane_t      j_lane;
   rx_status_t j_status;
-  cls_t       j_cls;
-  adm_t       j_adm;
+  adm_t       r_adm;                         // for r_cls, at most one cycle old
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -143,8 +148,7 @@ module ingress_buffer
     j_lane   <= i_lane;
     j_status <= i_status;
     j_drop   <= i_drop;
-    j_cls    <= i_cls;
-    j_adm    <= admit(i_cls, ring_full_q, free_cells <= reserve_limit, at_cap);
+    r_adm    <= admit(r_cls, ring_full_q, free_cells <= sched_reserve, at_cap);
   end
 
   // FREE LIST
@@ -187,6 +191,7 @@ module ingress_buffer
   logic [NQ-1:0]               head_valid;
   logic [NQ-1:0][LEN_W-1:0]    head_len;
   cell_t                       start_frame;
+  logic [LEN_W-1:0]            start_len;
   logic [4:0]                  cap_scan;
   logic [9:0]                  scan_cells;
 
@@ -194,7 +199,7 @@ module ingress_buffer
     .clk, .rst,
     .len_we, .len_frame, .len_bytes,
     .enq_valid, .enq_queue, .enq_frame, .enq_cells,
-    .start(voq_start), .start_queue(voq_queue), .start_frame,
+    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
     .scan_queue(cap_scan), .scan_cells,
     .head_valid, .head_len
   );
@@ -254,18 +259,12 @@ module ingress_buffer
   logic [1:0]  a_class, a_role;
   logic [8:0]  a_mask;
   ticks_t      a_ts;
-  logic        p_valid;
-  cls_t        p_cls;
+  logic        p_valid;                      // r_cls waits for the next frame
 
   logic        sof, word, eof, frame_ctx, cur_bound;
   logic        bind_pend, bind_in, bind_now, to_pend;
-  // the buffer has no use for the drop reason, the hit flag or the stream number
-  /* verilator lint_off UNUSEDSIGNAL */
-  cls_t        bc;
-  /* verilator lint_on UNUSEDSIGNAL */
-  ticks_t      bc_release;                   // field named by a keyword, taken by position
   logic [8:0]  b_mask;
-  adm_t        ba, p_adm;
+  adm_t        ba;
   logic        b_ct, b_sf;
   logic        f_ct, f_sf;
   logic [CT_W-1:0] f_ct_idx;
@@ -296,10 +295,8 @@ module ingress_buffer
     bind_in   = frame_ctx && !cur_bound && !p_valid && j_cls_valid;
     bind_now  = bind_pend || bind_in;
     to_pend   = j_cls_valid && !bind_in;
-    bc        = bind_pend ? p_cls : j_cls;
-    ba        = bind_pend ? p_adm : j_adm;
-    bc_release = bc[63:32];
-    b_mask    = bc.mask | {bc.trap, 8'b0};
+    ba        = r_adm;
+    b_mask    = r_cls.mask | {r_cls.trap, 8'b0};
     b_ct      = ba.ct;
     b_sf      = ba.sf;
 
@@ -307,14 +304,14 @@ module ingress_buffer
     f_ct     = bind_now ? b_ct : (!sof && a_ct);
     f_sf     = bind_now ? b_sf : (!sof && a_sf);
     f_ct_idx = bind_now ? ct_wr[CT_W-1:0] : a_ct_idx;
-    f_class  = bind_now ? bc.tclass : a_class;
+    f_class  = bind_now ? r_cls.tclass : a_class;
     f_mask   = bind_now ? b_mask : a_mask;
-    f_ts     = bind_now ? bc.ts_ticks : a_ts;
-    f_role   = bind_now ? bc.cb_role : a_role;
+    f_ts     = bind_now ? r_cls.ts_ticks : a_ts;
+    f_role   = bind_now ? r_cls.cb_role : a_role;
 
     // packing, first byte in bits 7:0
     lane_idx   = sof ? 2'd0 : a_lane;
-    asm_next   = sof ? 64'b0 : a_asm;
+    asm_next   = (lane_idx == 2'd0) ? 64'b0 : a_asm;
     asm_next[16 * lane_idx +: 16] = j_lane.data;
     bytes_next = (sof ? '0 : a_bytes);
     if (bytes_next < LEN_W'(2046)) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
@@ -403,15 +400,10 @@ module ingress_buffer
       if (to_pend)   p_valid <= 1'b1;
     end
 
+  // a_asm keeps a full word through the next cycle, which writes it to the store
   always_ff @(posedge clk) begin
-    if (to_pend) begin
-      p_cls <= j_cls;
-      p_adm <= j_adm;
-    end else begin
-      p_adm <= admit(p_cls, ring_full_q, free_cells <= reserve_limit, at_cap);
-    end
     if (word) begin
-      a_asm  <= full ? 64'b0 : asm_next;
+      a_asm  <= asm_next;
       a_head <= head_next;
       a_tail <= tail_next;
     end
@@ -428,14 +420,10 @@ module ingress_buffer
   logic        t_write, t_first, t_sof, t_live, t_eof, t_ct, t_sf_ok, t_free, t_err;
   cell_t       t_cell, t_head, t_tail;
   logic [2:0]  t_widx, t_last_bytes;
-  logic [63:0] t_data;
-  logic [CT_W-1:0] t_live_idx, t_ct_idx;
+  logic [CT_W-1:0] t_ct_idx;
   logic [7:0]  t_words;
   logic [5:0]  t_ncells;
   logic [LEN_W-1:0] t_len;
-  logic [8:0]  t_mask;
-  logic [1:0]  t_class, t_role;
-  ticks_t      t_ts;
   logic        t_queued_ct, t_cap_drop, t_res_drop, t_cls_drop;
 
   always_ff @(posedge clk or posedge rst)
@@ -463,8 +451,6 @@ module ingress_buffer
     t_first      <= widx == 8'd0;
     t_cell       <= cell_w;
     t_widx       <= widx[2:0];
-    t_data       <= asm_next;
-    t_live_idx   <= f_ct_idx;
     t_ct         <= f_ct;
     t_ct_idx     <= f_ct_idx;
     t_sf_ok      <= f_sf && clean && has_cells;
@@ -476,10 +462,6 @@ module ingress_buffer
     t_head       <= head_next;
     t_tail       <= tail_next;
     t_ncells     <= ncells_next;
-    t_mask       <= f_mask;
-    t_class      <= f_class;
-    t_role       <= f_role;
-    t_ts         <= f_ts;
   end
 
   // store write with error injection
@@ -497,7 +479,7 @@ module ingress_buffer
       inj_flip[5] = 1'b1;
       inj_flip[6] = inj_mode == 2'd2;
     end
-    store_wdata = {encode(t_data), t_data ^ inj_flip};
+    store_wdata = {encode(a_asm), a_asm ^ inj_flip};
   end
 
   always_ff @(posedge clk) begin
@@ -519,7 +501,7 @@ module ingress_buffer
       b_head      <= '0;
     end else begin
       b_live <= t_live;
-      b_idx  <= t_live_idx;
+      b_idx  <= t_ct_idx;
       if (t_write) begin
         b_committed <= t_first ? 8'd1 : b_committed + 8'd1;
         if (t_first) b_head <= t_cell;
@@ -540,9 +522,11 @@ module ingress_buffer
   logic        refcnt_init;
   logic [3:0]  copies;
 
+  // The frame's mask, class, timestamp and role are read from the a_ registers in the
+  // cycle after its end, because the next frame binds no earlier than that cycle.
   always_comb begin
     copies = '0;
-    for (int d = 0; d < NDEST; d++) copies = copies + 4'(t_mask[d]);
+    for (int d = 0; d < NDEST; d++) copies = copies + 4'(a_mask[d]);
   end
 
   assign ct_final_we    = t_eof && t_ct;
@@ -558,7 +542,7 @@ module ingress_buffer
   assign wfree_cells    = t_ncells;
 
   always_ff @(posedge clk) begin
-    if (info_we) info_mem[t_head] <= {t_role, t_ts};
+    if (info_we) info_mem[t_head] <= {a_role, a_ts};
     info_q <= info_mem[info_raddr];
   end
 
@@ -592,7 +576,7 @@ module ingress_buffer
       seq_mask <= '0;
     end else if (t_eof && t_sf_ok) begin
       seq_busy <= 1'b1;
-      seq_mask <= t_mask;
+      seq_mask <= a_mask;
     end else if (seq_busy) begin
       seq_mask[seq_dest] <= 1'b0;
       seq_busy <= (seq_mask & ~(9'd1 << seq_dest)) != '0;
@@ -600,7 +584,7 @@ module ingress_buffer
 
   always_ff @(posedge clk)
     if (t_eof && t_sf_ok) begin
-      seq_class <= t_class;
+      seq_class <= a_class;
       seq_frame <= t_head;
       seq_cells <= t_ncells;
     end
@@ -614,24 +598,19 @@ module ingress_buffer
   // cycle after that, so the binding logic never drives the LUT RAM write directly.
   logic            ring_we;
   logic [CT_W-1:0] ring_widx;
-  ct_static_t      ring_static;
-  logic [8:0]      ring_mask;
   logic [CT_W:0]   ct_wr_seen;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) ring_we <= 1'b0;
     else     ring_we <= bind_now && b_ct;
 
-  always_ff @(posedge clk) begin
-    ring_widx   <= ct_wr[CT_W-1:0];
-    ring_static <= {bc_release, bc.deadline, bc.ts_ticks, bc.cb_role};
-    ring_mask   <= b_mask;
-  end
+  always_ff @(posedge clk)
+    ring_widx <= ct_wr[CT_W-1:0];
 
   always_ff @(posedge clk)
     if (ring_we) begin
-      ct_static_mem[ring_widx] <= ring_static;
-      ct_mask_mem[ring_widx]   <= ring_mask;
+      ct_static_mem[ring_widx] <= {r_cls.release_tick, r_cls.deadline, r_cls.ts_ticks, r_cls.cb_role};
+      ct_mask_mem[ring_widx]   <= r_cls.mask | {r_cls.trap, 8'b0};
     end
 
   always_ff @(posedge clk)
@@ -686,10 +665,12 @@ module ingress_buffer
   cell_t [2:0]           rd_head;
   logic [2:0][LEN_W-1:0] rd_len;
   logic [2:0][1:0]       rd_class;
-  logic [2:0][1:0]       rd_role;
-  ticks_t [2:0]          rd_ts;
+  logic [2:1][1:0]       rd_role;
+  ticks_t [2:1]          rd_ts;
+  logic [2:0][1:0]       hdr_role;
+  ticks_t [2:0]          hdr_ts;
   logic [2:0]            rd_info_ok;
-  ticks_t                ctr_release, ctr_deadline;
+  ct_static_t            ctr_static;        // ring entry of the cut-through reader
   logic [CT_W-1:0]       ctr_entry;
 
   // frame view of each reader, registered; it only grows while a frame is read, and the
@@ -697,46 +678,86 @@ module ingress_buffer
   ct_final_t  ct_fin;
   logic       ct_live;
   logic [2:0] v_done;
-  logic [2:0][7:0] v_total, v_avail, v_last_idx;
+  logic [2:0][7:0] n_total, n_avail, n_last_idx;
+  logic [2:0] n_done;
+  logic [2:0] f_end, f_ok, f_last, f_zero;      // rd_idx against the frame view, registered
   logic [2:0][5:0] v_cells;
   logic [2:0][2:0] v_last_bytes;
   logic [2:0] v_err;
   cell_t [2:0] v_head;
   logic [LEN_W-1:0] v_ct_len;
 
-  assign ct_fin  = ct_final_mem[ctr_entry];
+  assign ct_fin     = ct_final_mem[ctr_entry];
+  assign ctr_static = ct_static_mem[ctr_entry];
+  assign hdr_ts     = {rd_ts[2], rd_ts[1], ctr_static.ts};
+  assign hdr_role   = {rd_role[2], rd_role[1], ctr_static.role};
   assign ct_live = b_live && b_idx == ctr_entry;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       v_done       <= '0;
-      v_total      <= '0;
-      v_last_idx   <= '0;
       v_cells      <= '0;
-      v_avail      <= '0;
       v_last_bytes <= '0;
       v_err        <= '0;
       v_head       <= '0;
       v_ct_len     <= '0;
     end else begin
-      v_done[0]       <= ct_finished[ctr_entry];
-      v_total[0]      <= ct_fin.words;
-      v_last_idx[0]   <= ct_fin.words - 8'd1;
+      v_done          <= n_done;
       v_cells[0]      <= 6'(({1'b0, ct_fin.words} + 9'd7) >> 3);
-      v_avail[0]      <= ct_live ? b_committed : (ct_finished[ctr_entry] ? ct_fin.words : 8'd0);
       v_last_bytes[0] <= ct_fin.last_bytes;
       v_err[0]        <= ct_fin.err;
       v_head[0]       <= ct_live ? b_head : ct_fin.head;
       v_ct_len        <= ct_fin.len;
       for (int r = 1; r < 3; r++) begin
-        v_done[r]       <= 1'b1;
-        v_total[r]      <= 8'(({1'b0, rd_len[r]} + 12'd7) >> 3);
-        v_last_idx[r]   <= 8'(({1'b0, rd_len[r]} + 12'd7) >> 3) - 8'd1;
         v_cells[r]      <= 6'(({1'b0, rd_len[r]} + 12'd63) >> 6);
-        v_avail[r]      <= 8'(({1'b0, rd_len[r]} + 12'd7) >> 3);
         v_last_bytes[r] <= 3'(rd_len[r]);
         v_err[r]        <= 1'b0;
         v_head[r]       <= rd_head[r];
+      end
+    end
+
+  always_comb begin
+    n_done[0]     = ct_finished[ctr_entry];
+    n_total[0]    = ct_fin.words;
+    n_last_idx[0] = ct_fin.words - 8'd1;
+    n_avail[0]    = ct_live ? b_committed : (ct_finished[ctr_entry] ? ct_fin.words : 8'd0);
+    for (int r = 1; r < 3; r++) begin
+      n_done[r]     = 1'b1;
+      n_total[r]    = 8'(({1'b0, rd_len[r]} + 12'd7) >> 3);
+      n_last_idx[r] = n_total[r] - 8'd1;
+      n_avail[r]    = n_total[r];
+    end
+  end
+
+  // The word index compares are made a cycle ahead for the index that follows this
+  // cycle's slot, so the slot grant starts from registered flags.
+  logic [2:0] advance, restart;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      f_end  <= '0;
+      f_ok   <= '0;
+      f_last <= '0;
+      f_zero <= '1;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        logic [7:0] step;
+        step = rd_idx[r] + 8'd1;
+        if (restart[r]) begin
+          f_ok[r]   <= n_avail[r] != 8'd0;
+          f_end[r]  <= n_done[r] && n_total[r] == 8'd0;
+          f_last[r] <= n_done[r] && n_last_idx[r] == 8'd0;
+          f_zero[r] <= 1'b1;
+        end else if (advance[r]) begin
+          f_ok[r]   <= step < n_avail[r];
+          f_end[r]  <= n_done[r] && step == n_total[r];
+          f_last[r] <= n_done[r] && step == n_last_idx[r];
+          f_zero[r] <= 1'b0;
+        end else begin
+          f_ok[r]   <= rd_idx[r] < n_avail[r];
+          f_end[r]  <= n_done[r] && rd_idx[r] == n_total[r];
+          f_last[r] <= n_done[r] && rd_idx[r] == n_last_idx[r];
+        end
       end
     end
 
@@ -744,7 +765,6 @@ module ingress_buffer
   logic [8:0]  lane_ok_q;
   logic [2:0]  can, is_last, needs_ram, lanes_ok, elig;
   logic [2:0][1:0]  kind;
-  logic [2:0][63:0] hdr_data;
   cell_t [2:0] cell_use;
   logic [2:0]  lreq;
   logic        rel_space;
@@ -753,12 +773,12 @@ module ingress_buffer
   always_comb
     for (int r = 0; r < 3; r++) begin
       logic at_end, word_ok, cell_ready;
-      cell_use[r]   = (rd_idx[r] == 8'd0) ? v_head[r] : rd_cur[r];
-      cell_ready    = (rd_idx[r] == 8'd0) || rd_cell_ok[r];
-      at_end        = v_done[r] && rd_idx[r] == v_total[r];
-      word_ok       = rd_idx[r] < v_avail[r] && cell_ready;
+      cell_use[r]   = f_zero[r] ? v_head[r] : rd_cur[r];
+      cell_ready    = f_zero[r] || rd_cell_ok[r];
+      at_end        = f_end[r];
+      word_ok       = f_ok[r] && cell_ready;
 
-      hdr1[r] = {rd_ts[r], 8'b0, 4'(PORT), rd_role[r],
+      hdr1[r] = {hdr_ts[r], 8'b0, 4'(PORT), hdr_role[r],
                  (v_done[r] ? (r == 0 ? v_ct_len : rd_len[r]) : LEN_W'(0)),
                  r == 0, (r == 0 ? 2'(CLASS_SCHED) : rd_class[r])};
 
@@ -766,17 +786,14 @@ module ingress_buffer
       is_last[r]   = 1'b0;
       needs_ram[r] = 1'b0;
       kind[r]      = XK_DATA;
-      hdr_data[r]  = '0;
       case (rd_phase[r])
         PH_HDR0: begin
           can[r]      = rd_busy[r];
           kind[r]     = XK_HDR0;
-          hdr_data[r] = (r == 0) ? {ctr_deadline, ctr_release} : 64'b0;
         end
         PH_HDR1: begin
           can[r]      = rd_busy[r] && (r == 0 || rd_info_ok[r]);
           kind[r]     = XK_HDR1;
-          hdr_data[r] = 64'(hdr1[r]);
         end
         default: begin
           if (at_end) begin
@@ -786,7 +803,7 @@ module ingress_buffer
           end else if (word_ok) begin
             can[r]       = rd_busy[r];
             needs_ram[r] = 1'b1;
-            is_last[r]   = v_done[r] && rd_idx[r] == v_last_idx[r];
+            is_last[r]   = f_last[r];
             kind[r]      = is_last[r] ? XK_LAST : XK_DATA;
           end
         end
@@ -794,8 +811,8 @@ module ingress_buffer
 
       lanes_ok[r] = (rd_mask[r] & ~lane_ok_q) == '0;
       elig[r]     = can[r] && lanes_ok[r] && (!is_last[r] || rel_space);
-      lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && rd_idx[r] != 8'd0 && !rd_cell_ok[r] &&
-                    !rd_lwait[r] && rd_idx[r] < v_avail[r];
+      lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && !f_zero[r] && !rd_cell_ok[r] &&
+                    !rd_lwait[r] && f_ok[r];
     end
 
   // slot arbitration: cut-through first, then round robin
@@ -817,7 +834,6 @@ module ingress_buffer
   // pick, which saves a level on the slot path.
   logic [11:0] g_raddr;
   logic        g_bypass, g_last;
-  logic [63:0] g_hdr;
   meta_t       g_meta;
   release_t    g_rel;
 
@@ -825,7 +841,6 @@ module ingress_buffer
     g_raddr  = '0;
     g_bypass = 1'b0;
     g_last   = 1'b0;
-    g_hdr    = '0;
     g_meta   = '0;
     g_rel    = '0;
     for (int r = 0; r < 3; r++)
@@ -833,7 +848,6 @@ module ingress_buffer
         g_raddr  |= {cell_use[r], 3'(rd_idx[r])};
         g_bypass |= !needs_ram[r];
         g_last   |= is_last[r];
-        g_hdr    |= hdr_data[r];
         g_meta   |= {2'(r), rd_mask[r], kind[r],
                      is_last[r] ? v_last_bytes[r] : 3'd0,
                      is_last[r] && (v_err[r] || !needs_ram[r] && rd_phase[r] == PH_DATA)};
@@ -972,6 +986,12 @@ module ingress_buffer
 
   assign sf_reader = sf_free1 ? 2'd1 : 2'd2;
 
+  always_comb
+    for (int r = 0; r < 3; r++) begin
+      advance[r] = gnt[r] && rd_phase[r] == PH_DATA && needs_ram[r];
+      restart[r] = (r == 0) ? ct_start : (sf_start && sf_reader == 2'(r));
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rd_busy    <= '0;
@@ -983,8 +1003,6 @@ module ingress_buffer
       rd_class   <= '0;
       rd_role    <= '0;
       rd_ts      <= '0;
-      ctr_release  <= '0;
-      ctr_deadline <= '0;
       ctr_entry    <= '0;
       rd_cell_ok <= '0;
       rd_lwait   <= '0;
@@ -1045,7 +1063,6 @@ module ingress_buffer
         rd_cell_ok[0] <= 1'b0;
         ctr_entry     <= ct_head[CT_W-1:0];
         rd_mask[0]    <= ct_head_mask;
-        {ctr_release, ctr_deadline, rd_ts[0], rd_role[0]} <= ct_static_mem[ct_head[CT_W-1:0]];
       end
       if (sf_start) begin
         rd_busy[sf_reader]    <= 1'b1;
@@ -1054,7 +1071,7 @@ module ingress_buffer
         rd_cell_ok[sf_reader] <= 1'b0;
         rd_info_ok[sf_reader] <= 1'b0;
         rd_head[sf_reader]    <= start_frame;
-        rd_len[sf_reader]     <= head_len[sq];
+        rd_len[sf_reader]     <= start_len;
         rd_class[sf_reader]   <= st_class;
         rd_mask[sf_reader]    <= 9'd1 << st_dest;
       end
@@ -1064,6 +1081,15 @@ module ingress_buffer
   logic        p1_valid, p1_bypass, p2_valid, p2_bypass;
   meta_t       p1_meta, p2_meta, d_meta;
   logic [63:0] p1_hdr;
+
+  // Header words are formed a cycle after their slot, from the reader's fields,
+  // which hold until its next start.
+  always_comb
+    case (p1_meta.kind)
+      XK_HDR0: p1_hdr = (p1_meta.reader == 2'd0) ? {ctr_static.deadline, ctr_static.release_tick} : 64'b0;
+      XK_HDR1: p1_hdr = 64'(hdr1[p1_meta.reader]);
+      default: p1_hdr = 64'b0;
+    endcase
   logic [71:0] p2_word;
   logic        d_valid, d_corrected, d_uncorrectable;
   logic [63:0] d_data;
@@ -1080,7 +1106,6 @@ module ingress_buffer
 
   always_ff @(posedge clk) begin
     p1_bypass <= g_bypass;
-    p1_hdr    <= g_hdr;
     p1_meta   <= g_meta;
     p2_bypass <= p1_bypass;
     p2_meta   <= p1_meta;
@@ -1124,15 +1149,23 @@ module ingress_buffer
   assign count_event[6] = d_valid && d_meta.kind == XK_LAST &&
                           (d_meta.err || sticky[d_meta.reader] || d_uncorrectable);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) counter <= '0;
-    else for (int k = 0; k < 7; k++) counter[k] <= counter[k] + 32'(count_event[k]);
+  logic        cnt_req, cnt_ack;
+  logic [31:0] cnt_value;
+  logic        listed;
+
+  assign listed  = reg_addr >= 16'h0010 && reg_addr <= 16'h0016;
+  assign cnt_req = reg_req && !reg_we && listed;
+
+  counter_bank #(.COUNT(7)) u_counters (
+    .clk, .rst,
+    .event_in(count_event),
+    .rd_req(cnt_req), .rd_index(reg_addr[2:0]), .rd_ack(cnt_ack), .rd_value(cnt_value)
+  );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      sched_reserve <= 32'd52;
-      queue_cap     <= 32'd96;
-      reserve_limit <= 10'd52;
+      sched_reserve <= 10'd52;
+      queue_cap     <= 10'd96;
       cap_limit     <= 10'd96;
       inj_mode      <= '0;
       inj_n         <= '0;
@@ -1147,15 +1180,14 @@ module ingress_buffer
 
       // A queue holds at most 127 frames and every frame takes a cell. A cap of 120 cells
       // leaves room for frames admitted while the scan of the caps is up to 27 cycles old.
-      reserve_limit <= (sched_reserve > 32'd1023) ? 10'd1023 : sched_reserve[9:0];
-      cap_limit     <= (queue_cap > 32'd120) ? 10'd120 : queue_cap[9:0];
+      cap_limit <= (queue_cap > 10'd120) ? 10'd120 : queue_cap;
 
-      reg_ack   <= reg_req;
-      reg_rdata <= '0;
+      reg_ack   <= (reg_req && !cnt_req) || cnt_ack;
+      reg_rdata <= cnt_ack ? cnt_value : '0;
       if (reg_req && reg_we)
         case (reg_addr)
-          16'h0000: sched_reserve <= reg_wdata;
-          16'h0001: queue_cap     <= reg_wdata;
+          16'h0000: sched_reserve <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
+          16'h0001: queue_cap     <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
           16'h0002: begin
             inj_mode  <= reg_wdata[1:0];
             inj_n     <= reg_wdata[15:4];
@@ -1165,12 +1197,10 @@ module ingress_buffer
         endcase
       if (reg_req && !reg_we)
         case (reg_addr)
-          16'h0000: reg_rdata <= sched_reserve;
-          16'h0001: reg_rdata <= queue_cap;
+          16'h0000: reg_rdata <= 32'(sched_reserve);
+          16'h0001: reg_rdata <= 32'(queue_cap);
           16'h0002: reg_rdata <= {16'b0, inj_n, 2'b0, inj_mode};
           16'h0003: reg_rdata <= 32'(free_cells);
-          16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0016:
-            reg_rdata <= counter[reg_addr[2:0]];
           default: ;
         endcase
     end
@@ -1190,6 +1220,8 @@ module ingress_buffer
         else $error("ingress_buffer %0d: store-and-forward start not expected", PORT);
       assert (!(to_pend && p_valid && !bind_pend))
         else $error("ingress_buffer %0d: classification result overrun", PORT);
+      assert (!(cls_valid && (i_cls_valid || p_valid || to_pend || bind_now || ring_we)))
+        else $error("ingress_buffer %0d: classification result replaced before it was used", PORT);
       assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
       assert (!(t_eof && t_sf_ok && seq_busy)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
     end
