@@ -396,6 +396,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
 .. code-block:: systemverilog
 
    input  logic        clk_core, rst_core,
+   input  logic        arst,             // keeps SCHED_RESERVE and QUEUE_CAP over a core reset
    input  logic        in_valid, input lane_t in_lane, input rx_status_t in_status,
    input  logic        cls_valid, input cls_t cls,
    input  logic        in_drop,          // with eof: treat like a bad status

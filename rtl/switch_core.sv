@@ -220,7 +220,7 @@ module switch_core
     );
 
     ingress_buffer #(.PORT(p)) u_buf (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core, .arst,
       .in_valid(buf_valid[p]), .in_lane(buf_lane[p]), .in_status(buf_status[p]),
       .cls_valid(cls_valid[p]), .cls(cls[p]), .in_drop(buf_drop[p]),
       .sf_head_valid(sf_head_valid[p]), .sf_head_len(sf_head_len[p]),

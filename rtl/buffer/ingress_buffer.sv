@@ -7,6 +7,7 @@ module ingress_buffer
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        arst,                 // keeps the configuration over a core reset
 
   input  logic        in_valid,
   input  lane_t       in_lane,
@@ -1162,10 +1163,25 @@ module ingress_buffer
     .rd_req(cnt_req), .rd_index(reg_addr[2:0]), .rd_ack(cnt_ack), .rd_value(cnt_value)
   );
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // CONFIGURATION
+  logic rst_config;
+
+  reset_sync u_rst_config (.clk(clk), .arst(arst), .rst(rst_config));
+
+  always_ff @(posedge clk or posedge rst_config)
+    if (rst_config) begin
       sched_reserve <= 10'd52;
       queue_cap     <= 10'd96;
+    end else if (reg_req && reg_we && !rst) begin
+      case (reg_addr)
+        16'h0000: sched_reserve <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
+        16'h0001: queue_cap     <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       cap_limit     <= 10'd96;
       inj_mode      <= '0;
       inj_n         <= '0;
@@ -1186,8 +1202,6 @@ module ingress_buffer
       reg_rdata <= cnt_ack ? cnt_value : '0;
       if (reg_req && reg_we)
         case (reg_addr)
-          16'h0000: sched_reserve <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
-          16'h0001: queue_cap     <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
           16'h0002: begin
             inj_mode  <= reg_wdata[1:0];
             inj_n     <= reg_wdata[15:4];

@@ -7,7 +7,7 @@ RTL="${BUFFER_RTL:-rtl/buffer}"
 mkdir -p "$OUT"
 
 # BUILD
-SOURCES="rtl/tsn_pkg.sv rtl/common/counter_bank.sv $RTL/buffer_ecc_pkg.sv $RTL/buffer_secded_dec.sv $RTL/buffer_freelist.sv $RTL/buffer_voq.sv
+SOURCES="rtl/tsn_pkg.sv rtl/common/reset_sync.sv rtl/common/counter_bank.sv $RTL/buffer_ecc_pkg.sv $RTL/buffer_secded_dec.sv $RTL/buffer_freelist.sv $RTL/buffer_voq.sv
   $RTL/ingress_buffer.sv tests/unit/ingress_buffer/tb_ingress_buffer.sv"
 
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale-override 1ns/1ps -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

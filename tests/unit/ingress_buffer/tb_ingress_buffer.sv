@@ -46,6 +46,7 @@ module tb_ingress_buffer;
   end
 
   logic        rst_core = 1'b1;
+  logic        arst = 1'b1;
   logic        in_valid = 1'b0;
   lane_t       in_lane = '0;
   rx_status_t  in_status = '0;
@@ -73,7 +74,7 @@ module tb_ingress_buffer;
   logic [31:0] reg_rdata;
 
   ingress_buffer #(.PORT(PORT)) dut (
-    .clk_core(clk), .rst_core,
+    .clk_core(clk), .rst_core, .arst,
     .in_valid, .in_lane, .in_status, .cls_valid, .cls, .in_drop,
     .sf_head_valid, .sf_head_len, .ct_head_valid, .ct_head_mask,
     .start_valid, .start_sched, .start_dest, .start_class, .ct_done, .sf_done,
@@ -1169,6 +1170,7 @@ module tb_ingress_buffer;
     cycle   = 0;
     reset_models();
     repeat (8) @(negedge clk);
+    arst     <= 1'b0;
     rst_core <= 1'b0;
     repeat (4) @(negedge clk);
 
