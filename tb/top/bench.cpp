@@ -405,7 +405,7 @@ extern "C" int tb_idle(long long now) {
   for (auto &q : bench->rx_queue)
     if (!q.empty()) return 0;
   for (auto &item : bench->items)
-    if (item.started && !item.done) return 0;
+    if ((item.taken || item.started) && !item.done) return 0;
   return (now - bench->last_tx_fs) >= bench->current.arg ? 1 : 0;
 }
 
@@ -418,6 +418,7 @@ extern "C" int tb_rx_next(int port, long long tick, long long tick_fs, long long
   note_time(tick, tick_fs, now);
   RxItem &item = bench->items[bench->rx_queue[port].front()];
   bench->rx_queue[port].pop_front();
+  item.taken = true;
   *slot = item.slot;
   *stop_fs = item.stop_fs;
   if (item.clock_stop) {

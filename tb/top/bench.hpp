@@ -89,6 +89,7 @@ struct RxItem {
   int ecc = 0;
   std::string tag;                  // case label in reports
   bool guard = false;               // subject to the guard-band refusal check
+  bool taken = false;               // handed to the receive model, which may hold it for its start
   bool started = false, done = false;
   int64_t sfd_fs = 0, end_fs = 0;
   uint64_t sfd_tick = 0;
