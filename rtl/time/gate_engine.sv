@@ -181,9 +181,11 @@ module gate_engine
 
   always_comb
     for (int lane = 0; lane < 2; lane++) begin
-      if (!y_open[lane] || y_remaining[lane][33]) y_result[lane] = '{open: y_open[lane], close: y_ticks};
-      else if (y_far)                             y_result[lane] = '{open: 1'b1, close: y_ticks + FAR_TICKS};
-      else                                        y_result[lane] = '{open: 1'b1, close: y_ticks + {2'd0, y_remaining[lane][32:3]}};
+      // Without a schedule the remaining time means nothing, so the far close is taken first.
+      if (!y_open[lane])                 y_result[lane] = '{open: 1'b0, close: y_ticks};
+      else if (y_far)                    y_result[lane] = '{open: 1'b1, close: y_ticks + FAR_TICKS};
+      else if (y_remaining[lane][33])    y_result[lane] = '{open: 1'b1, close: y_ticks};
+      else                               y_result[lane] = '{open: 1'b1, close: y_ticks + {2'd0, y_remaining[lane][32:3]}};
     end
 
   always_ff @(posedge clk_tx or posedge xrst_tx)
