@@ -201,7 +201,7 @@ The time base keeps PTP time as 64-bit nanoseconds with a 32-bit fraction and ad
 
 The free-running tick count is 32 bits and wraps every 34 s. Release times and deadlines are tick counts, compared modulo 2^32 (``ticks_before``). Nothing ever waits for a time more than 2^31 ticks away.
 
-The cycle timer starts when the host enables the schedule, with the first cycle at the base time. A base time in the past puts the first cycle at the next start on the base time's grid, and no schedule runs before it. It produces the cycle phase in ns and the cycle number. A later step of PTP time moves the cycle starts with it: after a step the timer moves its cycle start by whole cycle times, one per tick, until the phase is in range again. The host must set a base time no more than 65,536 cycles in the past.
+The cycle timer starts when the host enables the schedule, with the first cycle at the base time. A base time in the past puts the first cycle at the next start on the base time's grid, and no schedule runs before it. The host enables a schedule at least 32 us before its first cycle. While no schedule is enabled, the look-ahead reports every class open for 3,900 ticks, which covers the fabric's commitment horizon. While an enabled schedule waits for its first cycle, it reports no room, so store-and-forward frames wait for the start. It produces the cycle phase in ns and the cycle number. A later step of PTP time moves the cycle starts with it: after a step the timer moves its cycle start by whole cycle times, one per tick, until the phase is in range again. The host must set a base time no more than 65,536 cycles in the past.
 
 The core's copy of time is a tick count advanced by the exact 8/5 ratio (1 or 2 ticks a core cycle in the pattern 2,1,2,1,2 over five cycles) and reloaded from a snapshot every 8 ticks. Its error against ``clk_tx`` stays within ``CORE_ERR_TICKS`` (4 ticks, 32 ns), which the guard band adds to every test.
 

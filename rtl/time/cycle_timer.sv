@@ -21,6 +21,7 @@ module cycle_timer (
   output logic        wrap,                  // phase is the first of a new cycle
   output logic        run,
   output logic        open_all,              // no schedule yet: every gate open
+  output logic        idle,                  // schedule disabled, no start pending
   output logic        resync,                // one cycle: the engines start over
   output logic        bank,
   output logic [31:0] cycle_time,            // in force
@@ -55,7 +56,7 @@ module cycle_timer (
   logic [32:0] upcoming;                     // cycle time from the next cycle start on
   logic [31:0] phase_out;
   logic        near_start;                   // phase within the margin of the cycle start, a tick old
-  logic        wrap_out, run_out, open_out, resync_out, resync_now;
+  logic        wrap_out, run_out, open_out, idle_out, resync_out, resync_now;
   logic [31:0] cycle_times [2];
 
   // PHASE DATAPATH
@@ -139,6 +140,7 @@ module cycle_timer (
   // follow one tick later, so the outputs are registered once more to line up.
   assign run               = run_out;
   assign open_all          = open_out;
+  assign idle              = idle_out;
   assign phase             = phase_out;
   assign phase_early       = phase_acc[31:0];
   assign wrap              = wrap_out;
@@ -196,6 +198,7 @@ module cycle_timer (
       wrap_out        <= 1'b0;
       run_out         <= 1'b0;
       open_out        <= 1'b1;
+      idle_out        <= 1'b1;
       resync_out      <= 1'b0;
     end else begin
       wrapped      <= 1'b0;
@@ -211,6 +214,7 @@ module cycle_timer (
       wrap_out   <= wrapped;
       run_out    <= state == S_RUN || carry_on;
       open_out   <= state == S_OFF || (start_mode && state != S_RUN);
+      idle_out   <= state == S_OFF;
       resync_out <= resync_now;
 
       // bookkeeping of the wrap one tick before

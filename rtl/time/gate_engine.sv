@@ -16,6 +16,7 @@ module gate_engine
   input  logic                timer_wrap,
   input  logic                timer_run,
   input  logic                timer_open_all,
+  input  logic                timer_idle,
   input  logic                timer_resync,
   input  logic                timer_bank,
   input  logic [31:0]         timer_cycle_time,
@@ -105,10 +106,13 @@ module gate_engine
   // ticks and converts two classes per tick. The selected view is registered
   // before it is taken, because the port multiplexer spans all eight engines,
   // and the phase, cycle time and tick count are delayed to match.
-  localparam ticks_t FAR_TICKS = 32'h4000_0000;
+  // Without a schedule an open class is reported closing 3,900 ticks ahead. The
+  // host enables a schedule at least 32 us (4,000 ticks) before its base time, and
+  // the fabric never needs more room than its 3,200-tick commitment horizon.
+  localparam ticks_t FAR_TICKS = 32'd3900;
 
   logic [31:0] phase_q, phase_d, phase_dd, cycle_time_q, cycle_time_d, cycle_time_dd;
-  logic        open_q, open_d, open_dd;
+  logic        open_q, open_d, open_dd, idle_q, idle_d, idle_dd;
   ticks_t      ticks_lead;
 
   // The engines work GATE_LEAD_TICKS ahead of ticks_tx, so close ticks are
@@ -126,6 +130,9 @@ module gate_engine
       open_q        <= 1'b1;
       open_d        <= 1'b1;
       open_dd       <= 1'b1;
+      idle_q        <= 1'b1;
+      idle_d        <= 1'b1;
+      idle_dd       <= 1'b1;
     end else begin
       phase_q       <= timer_phase;
       phase_d       <= phase_q;
@@ -136,6 +143,9 @@ module gate_engine
       open_q        <= timer_open_all;
       open_d        <= open_q;
       open_dd       <= open_d;
+      idle_q        <= timer_idle;
+      idle_d        <= idle_q;
+      idle_dd       <= idle_d;
     end
 
   typedef struct packed {
@@ -157,15 +167,15 @@ module gate_engine
   logic [3:0][1:0]  capture_slot;            // per class, the slot where its run ends
   logic [31:0]      capture_phase, capture_cycle_time;
   ticks_t           capture_ticks;
-  logic             capture_far;
+  logic             capture_far, capture_waiting;
 
-  logic             x_valid, x_high, x_far;
+  logic             x_valid, x_high, x_far, x_waiting;
   logic [2:0]       x_port;
   ticks_t           x_ticks;
   logic [1:0]       x_open;
   logic [1:0][33:0] x_difference;
   logic [1:0][31:0] x_offset;
-  logic             y_valid, y_high, y_far;
+  logic             y_valid, y_high, y_far, y_waiting;
   logic [2:0]       y_port;
   ticks_t           y_ticks;
   logic [1:0]       y_open;
@@ -181,10 +191,12 @@ module gate_engine
 
   always_comb
     for (int lane = 0; lane < 2; lane++) begin
-      // Without a schedule the remaining time means nothing, so the far close is taken first.
-      if (!y_open[lane])                 y_result[lane] = '{open: 1'b0, close: y_ticks};
-      else if (y_far)                    y_result[lane] = '{open: 1'b1, close: y_ticks + FAR_TICKS};
-      else if (y_remaining[lane][33])    y_result[lane] = '{open: 1'b1, close: y_ticks};
+      // Without a schedule the remaining time means nothing. A disabled schedule gives
+      // the far close, and one waiting for its start gives no room at all, because
+      // its gates may change at the start.
+      if (!y_open[lane])                       y_result[lane] = '{open: 1'b0, close: y_ticks};
+      else if (y_far)                          y_result[lane] = '{open: 1'b1, close: y_ticks + FAR_TICKS};
+      else if (y_waiting || y_remaining[lane][33]) y_result[lane] = '{open: 1'b1, close: y_ticks};
       else                               y_result[lane] = '{open: 1'b1, close: y_ticks + {2'd0, y_remaining[lane][32:3]}};
     end
 
@@ -201,9 +213,11 @@ module gate_engine
       capture_cycle_time <= '0;
       capture_ticks      <= '0;
       capture_far        <= 1'b1;
+      capture_waiting    <= 1'b0;
       x_valid            <= 1'b0;
       x_high             <= 1'b0;
       x_far              <= 1'b0;
+      x_waiting          <= 1'b0;
       x_port             <= '0;
       x_ticks            <= '0;
       x_open             <= '0;
@@ -212,6 +226,7 @@ module gate_engine
       y_valid            <= 1'b0;
       y_high             <= 1'b0;
       y_far              <= 1'b0;
+      y_waiting          <= 1'b0;
       y_port             <= '0;
       y_ticks            <= '0;
       y_open             <= '0;
@@ -230,7 +245,8 @@ module gate_engine
         capture_phase      <= phase_dd;
         capture_cycle_time <= cycle_time_dd;
         capture_ticks      <= ticks_lead;
-        capture_far        <= open_dd;
+        capture_far        <= idle_dd;
+        capture_waiting    <= open_dd && !idle_dd;
         for (int c = 0; c < NCLASS; c++) begin
           if (!view_next.run[1][c])      capture_slot[c] <= 2'd0;
           else if (!view_next.run[2][c]) capture_slot[c] <= 2'd1;
@@ -244,6 +260,7 @@ module gate_engine
       x_high  <= sweep[0];
       x_port  <= capture_port;
       x_far   <= capture_far;
+      x_waiting <= capture_waiting;
       x_ticks <= capture_ticks;
       for (int lane = 0; lane < 2; lane++) begin
         logic [32:0] finish;
@@ -257,6 +274,7 @@ module gate_engine
       y_high  <= x_high;
       y_port  <= x_port;
       y_far   <= x_far;
+      y_waiting <= x_waiting;
       y_ticks <= x_ticks;
       y_open  <= x_open;
       for (int lane = 0; lane < 2; lane++) y_remaining[lane] <= x_difference[lane] + {2'b00, x_offset[lane]};
