@@ -36,14 +36,14 @@ A scheduled frame's SFD leaves the transmit pins exactly ``CT_DELAY`` ticks afte
      - 792 ns
      -
 
-The figures per unit are the units' own (``doc/units``). The 208 ns left before a 1.0 us release is the margin. The host may lower ``CT_DELAY`` only while the margin stays positive, and the top-level testbench flags any frame dropped as late.
+The figures per unit are the units' own (``doc/units``), except two lines that the units measured higher: the receive path takes about 118 ns to the first lane word, and the transmit port needs the header words 26 ticks (208 ns) before the release. With those the total is about 908 ns, and the margin before a 1.0 us release is about 92 ns. The top-level testbench measured 994 to 1,002 ns pin to pin over 596 frames at every phase of the window (``sched_phase``, full length, commit 463d2a4), and no frame was dropped as late. The host may lower ``CT_DELAY`` only while the margin stays positive, and the top-level testbench flags any frame dropped as late.
 
 After the header, every byte keeps its distance from the release, because each stage moves at least 1.25 Gb/s against 1 Gb/s arriving. The slowest step is packing eight bytes into one buffer word before it is written, which holds a byte back by at most 64 ns, inside the margin.
 
 Latency variation
 -----------------
 
-The transmit SFD is placed on the release tick, so nothing between the pins varies the latency but the timestamp. The SFD toggle is sampled by a two-flop synchronizer in ``clk_tx`` against a receive clock that drifts by up to 100 ppm, which puts the captured tick up to two ticks (16 ns) from the true SFD time after the fixed correction. The transmit side adds no variation, because the release tick and the transmit pins share ``clk_tx``. The variation is therefore at most 16 ns, against the specification's limit of 100 ns.
+The transmit SFD is placed on the release tick, so nothing between the pins varies the latency but the timestamp. The SFD toggle is sampled by a two-flop synchronizer in ``clk_tx`` against a receive clock that drifts by up to 100 ppm, which puts the captured tick up to two ticks (16 ns) from the true SFD time after the fixed correction. The transmit side adds no variation, because the release tick and the transmit pins share ``clk_tx``. The variation is therefore at most 16 ns, against the specification's limit of 100 ns. The same run measured 8 ns.
 
 Grant-to-wire latency and the guard band
 ----------------------------------------
