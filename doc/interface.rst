@@ -303,17 +303,17 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      - ``SCHED_RESERVE``
      - RW
      - 52
-     - cells that only scheduled frames may take
+     - bits 9:0, cells that only scheduled frames may take. Written values above 1023 read back as 1023
    * - u=2, 0x01
      - ``QUEUE_CAP``
      - RW
      - 96
-     - cells per store-and-forward queue
+     - bits 9:0, cells per store-and-forward queue. Values above 120 act as 120, because a queue holds at most 127 frames
    * - u=2, 0x02
      - ``ECC_INJECT``
      - RW
      - 0
-     - bits 1:0 mode (1 one bit, 2 two bits), bits 15:4 n. The n-th buffer word written after this write gets the error (bit 5, or bits 5 and 6, of its data). The mode clears when it has been applied
+     - bits 1:0 mode (1 one bit, 2 two bits), bits 15:4 n. The n-th buffer word written after this write gets the error (bit 5, or bits 5 and 6, of its data), counting from 1. The mode clears when it has been applied
    * - u=2, 0x03
      - ``FREE_CELLS``
      - RO
