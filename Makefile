@@ -145,7 +145,7 @@ test-common:
 	BUILD=$(abspath $(BUILD)) bash tests/common/run.sh
 
 faults:
-	$(PYTHON) scripts/plant_faults.py run --checks pinout,flow,test-common,unit-host_if --work $(BUILD)/faults
+	$(PYTHON) scripts/plant_faults.py run --checks pinout,flow,test-common,lint,unit-host_if --work $(BUILD)/faults
 
 CI_STEPS := lint test synth pack-check check-pinout check-flow faults
 
