@@ -16,27 +16,27 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - The arbiter waited for the class 3 gate at grant time, so a frame that arrived at its window open left about 230 ns after its release while later ones left on time (about 250 ns of variation), and a maximum-length guard test refused short frames late in a window.
      - critical
      - Scheduled frames are granted as soon as they are queued, with no gate or guard test. The transmit MAC checks the class 3 gate at the release tick and the deadline bounds any overrun (specification, Fabric and Transmit path).
-     - top-level scenario 1 (every phase of the window, latency and variation pin to pin)
+     - top-level ``sched_phase`` (every phase of the window, latency and variation pin to pin): passes
    * - 2
      - Three store-and-forward readers of 1,522-byte frames held every reader slot of an ingress buffer for 9.7 us, so a scheduled frame behind them left about 8 us late.
      - critical
      - One cut-through reader per buffer with priority in every word slot, two store-and-forward readers, and one read feeding every copy of a scheduled frame through the crossbar mask.
-     - top-level scenario 5 (command behind three video frames, stream to four ports)
+     - top-level ``video_blocking``: passes
    * - 3
      - With one free list for all queues, best-effort frames held behind a closed gate filled all 384 cells within about 200 us, and scheduled frames on the same port were then dropped inside their window.
      - critical
      - A reserve of cells for scheduled frames and a cap per store-and-forward queue, with the drop taken at the frame's start. The reference model applies the same rules.
-     - top-level scenario 6 (congested best-effort egress with scheduled traffic from the same ingress)
+     - top-level ``congestion``: passes
    * - 4
      - The guard band used the core time at the grant, so a frame already committed to the transmit FIFO, the grant-to-wire latency and the pick-ahead let a frame through that then ran past the gate close.
      - major
      - The guard band is tested against the projected wire start, the later of core time plus the grant-to-wire latency and the end of the committed frames, plus the core-time error bound.
-     - top-level scenario 3 (frames of 100 to 1,518 bytes ending at every offset around a gate close)
+     - top-level ``guard_band``: fails at full length (listed); fabric unit test guard-band cases pass
    * - 5
      - Timestamps and release referred to different points of the frame, about 96 ns apart, so a 64-byte frame that ended 50 ns before its window close was cut, and the policer misjudged starts near the edges.
      - major
      - Timestamps are referred to the receive pins by a fixed correction, and release and deadline refer to the SFD at the transmit pins.
-     - top-level scenario 4 (one byte inside and outside each window edge)
+     - top-level ``window_edges``: passes
    * - 6
      - An R-tag added 48 ns to each redundant copy, so a frame ending in the last 48 ns of its window was stomped on both paths, and the far side saw 1,528-byte frames as oversize.
      - major
@@ -46,17 +46,17 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - A reset of one domain reset only its half of each crossing FIFO, so a core reset during transmission left the transmit MAC reading stale words as a new frame.
      - critical
      - Every crossing FIFO and handshake is reset as a unit, the frame in progress is stomped, and both halves are released together (specification, Resets).
-     - top-level reset scenarios (each domain alone in mid-traffic, an access and a frame in the first cycle after)
+     - top-level ``reset_core``, ``reset_tx``, ``reset_rx``: pass; transmit-port unit test reset cases pass
    * - 8
      - The QSPI shift logic was released synchronously to SCK, which runs only while CS_N is low, so the first two edges of every transaction were lost.
      - critical
      - CS_N clears the shift logic with asynchronous assertion and release. The host's CS_N-to-SCK setup is an assumed figure of the QSPI budget.
-     - top-level scenario 9 (first transaction after power-up at 50 MHz), host-interface unit test
+     - top-level ``qspi_first`` and the host-interface unit test: pass
    * - 9
      - A host step of the time base moved the release time of every frame in flight, so a -1.2 ms step stopped a port for 1.2 ms.
      - major
      - Release times and deadlines are carried in the free-running tick count, which no step, rate change or ``clk_tx`` soft reset touches.
-     - top-level scenario 8 (positive and negative steps with frames waiting for release)
+     - top-level ``time_step``: passes
    * - 10
      - 802.1CB: a cut-through copy records its sequence number at the R-tag, before its FCS is known. If that copy is then cut (path severed at byte 40), the intact second copy on the other port is eliminated, and no valid frame reaches the receiver.
      - major
@@ -66,7 +66,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - The arrival windows were single-buffered in the stream table while the cycle tables swapped at a cycle start, so no order of host writes avoided dropping valid frames when a schedule moved a window.
      - major
      - The windows are double-buffered and swap with the cycle tables. The policer takes the bank from the frame's timestamp record, captured at its SFD. The block RAM that holds the stream table has room for both banks.
-     - top-level swap scenario with a moved window (scheduled frames on both sides of the swap)
+     - top-level ``table_swap`` (stream A moves its window): passes
    * - 12
      - Store-and-forward multicast: port 0 receives 64-byte frames at line rate with a default mask of ports 1 to 7. Each copy is a separate read, so the seven copies need 56 word slots per frame where the read port has 52.5, and two readers cover fewer than half of the copies.
      - major
@@ -76,7 +76,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - A ``clk_tx`` soft reset cleared the tick count, so a frame queued with a release near 10^9 ticks waited about 8 s and blocked its port.
      - major
      - The free-running tick count is reset only by the global reset, which also clears the queues.
-     - top-level ``clk_tx`` reset scenario with a scheduled frame queued
+     - time-unit test (tick count restarts only with arst) and top-level ``reset_tx``: pass
    * - 14
      - The R-tag correction shifted the whole deadline. A removed tag let a frame that was still arriving at its window close leave whole, and an inserted tag let a frame run 48 ns past its egress gate close.
      - major
@@ -86,32 +86,32 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - A swap requested 2 us before a cycle start closed a best-effort gate under a 1,522-byte frame admitted 3 us before against the old table, so a scheduled frame due 1 us after the start left 8 us late.
      - major
      - A swap takes effect at the first cycle start at or after both the requested time and 32 us after the request, and the look-ahead reads the table that will be in force across a cycle start.
-     - time-unit unit test (deferral), top-level swap scenario
+     - time-unit test (swap deferred 32 us) and top-level ``table_swap``: pass
    * - 16
      - Clock loss in mid-frame: the receive FIFO was reset as a unit and its core half held in reset, so no ``eof`` reached the buffer. A cut-through reader of a 1,500-byte frame to ports 5 and 6 waited at the writer for as long as the PHY clock was absent, and both lanes stayed bound.
      - critical
      - The core half ends the frame with an ``eof`` marked ``truncated`` before it idles, a side without a clock counts as having seen the reset, the watchdog fires within 64 ticks, and the transmit MAC stomps a frame that runs out of data (specification, Resets).
-     - receive-port unit test (clock stopped in mid-frame); top-level clock-stop scenario with other traffic to the same egress ports
+     - receive-port unit test and top-level ``rx_clock_stop``: pass
    * - 17
      - A swap 32 us after its request closed a gate under a frame committed earlier: a full transmit FIFO (2,352 ticks), a bound 1,518-byte frame and a picked-ahead one put a frame on the wire from 31.2 to 43.5 us.
      - major
      - The fabric commits no store-and-forward frame whose projected end lies more than 3,200 ticks after the core time, which keeps every commitment inside the 32 us deferral.
-     - fabric unit test (horizon); top-level swap scenario under line-rate best-effort load
+     - fabric unit test (commitment horizon): passes
    * - 18
      - Frames accepted in the last cut-through delay of a cycle under the old windows were released in the next cycle under the new gates, dropped as gate closed or cut at the cycle start.
      - major
      - The gate engines change bank ``CT_DELAY`` ticks after the windows do.
-     - top-level swap scenario with frames in the last 1 us of the cycle
+     - time-unit test (gates change ct_delay after the windows) and top-level ``table_swap``: pass
    * - 19
      - The transmit MAC decides the preamble 10 ticks before the SFD reaches the pins, so the gate read at that moment was the gate 10 ticks before the release, and a frame released in the first ticks of its gate was dropped.
      - major
      - ``gate_tx`` runs ``GATE_LEAD_TICKS`` (10) ahead of ``ticks_tx``.
-     - transmit-port unit test (release on the first tick of the gate)
+     - transmit-port unit test (gate opening on the release tick): passes
    * - 20
      - A store-and-forward frame admitted to end with its interframe gap exactly at a gate close left 5 bytes of gap before a scheduled preamble that starts 7 ticks before the release at that close.
      - major
      - The guard band keeps 8 more ticks before the close.
-     - top-level scenario 3 with a scheduled frame released at the close
+     - fabric unit test (guard band one tick inside and outside): passes
    * - 21
      - An inserted R-tag made a copy 6 bytes longer than the frame policed against its window, so the live class 3 gate, opened for the window shifted by the cut-through delay, cut both redundant copies of a frame that ended at its window close.
      - major
@@ -121,22 +121,22 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - The BAG test compared 32-bit tick counts, which wrap every 34 s, so the first frame of a stream silent for 17 to 34 s was dropped as a rate violation.
      - major
      - A stream silent for 2^28 ticks or more is marked aged by a background sweep and always passes.
-     - classifier unit test (long idle)
+     - classifier unit test (rate-state ageing): passes
    * - 23
      - 280 counters of 32 bits with their own adders need about 9,000 LUTs and 9,000 flip-flops, which the resource estimate did not carry.
      - major
-     - Open: the synthesized figures decide. A counter block in block RAM with narrow pre-counters is the fix if the design does not close.
-     - full synthesis utilization (runs/)
+     - Counters now sit in distributed RAM with narrow pre-counters (``counter_bank``). The design still does not fit, mostly because of distributed RAM (``runs/``).
+     - ``runs/2026-12-21-first-full-pnr.md``: the design does not fit
    * - 24
      - A class open all cycle through alternating entries that cannot be merged (2 us each) never showed a run longer than the four-entry look-ahead (8 us), so a 1,518-byte frame (1,594 ticks with the margins) was never admitted and its queue blocked.
      - minor
      - The look-ahead extends a run that is still open past its fourth entry (unit note of the gate engine), or the limit is listed.
-     - time-unit unit test (long open run through short entries)
+     - none: the limit is stated in the time unit's note
    * - 25
      - Stream entries 32 to 63 and cycle entries 128 to 255 set address bit 8, which the port block decodes as the unit, so half of each table was out of the host's reach.
      - minor
      - The stream and cycle blocks have no unit field: bits 11:0 are the offset.
-     - top-level configuration writes and reads back the last entry of each table
+     - classifier unit test (entries 32 to 63) and time-unit test (entries 128 and 255): pass
    * - 26
      - 802.1CB: a copy held behind a provisional first copy keeps its own release tick. When a long first copy ends with a bad FCS at its last byte, more than about 125 ticks after the second copy arrived, the second copy is released after its release tick and the transmit MAC drops it as late, so the frame is lost on both paths.
      - major
