@@ -46,7 +46,7 @@ Figures name the commit they come from. A full place and route of the whole swit
 | Top-level scenarios, full length | all pass | 17 of 18 pass, `guard_band` fails | 463d2a4 |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 463d2a4 |
 | Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 29/29, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 463d2a4 |
-| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203 | 3ca5169 |
+| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 121% of the logic cells (`TRELLIS_COMB 101560/83640`), 57% of the flip-flops, 168 of 208 block RAMs | 3ca5169 |
 | Place and route, grade 8 | every clock met | not reached: the design does not fit (`runs/2026-12-21-first-full-pnr.md`) | 3ca5169 |
 | Out of context, a third above each clock | met | see `runs/2026-12-21-unit-area-and-timing.md`: time_unit (92.9 MHz on clk_tx) and fabric (97.8 MHz) miss, rx_port misses by 0.2% | various |
