@@ -744,42 +744,16 @@ module classifier
       endcase
   end
 
-  // The counters live in distributed RAM behind one adder, which adds each counter's pre-counter
-  // in turn. A read takes the adder for its own counter in the request cycle, so it is answered in
-  // the next cycle. Requests are at least two cycles apart, so every counter is flushed within
-  // 2 * NCOUNT cycles and a five-bit pre-counter cannot overflow.
-  logic [4:0]        count_pending [NCOUNT];
-  logic [31:0]       count_ram [16];
-  logic [NCOUNT-1:0] count_seen;           // flushed since the reset, else the RAM word reads as zero
-  logic [3:0]        flush_next, flush_index;
-  logic [4:0]        flush_add;
-  logic [31:0]       count_base, count_sum;
+  // A counter read takes the bank's adder in its request cycle and is answered
+  // in the next; requests are at least two cycles apart.
+  logic        count_ack;
+  logic [31:0] count_value;
 
-  assign flush_index = count_read ? read_index : flush_next;
-  assign count_base  = count_seen[flush_index] ? count_ram[flush_index] : 32'd0;
-  assign count_sum   = count_base + 32'(flush_add);
-
-  always_comb begin
-    flush_add = '0;
-    for (int i = 0; i < NCOUNT; i++)
-      if (4'(i) == flush_index) flush_add = count_pending[i];
-  end
-
-  always_ff @(posedge clk_core)
-    count_ram[flush_index] <= count_sum;
-
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
-      for (int i = 0; i < NCOUNT; i++) count_pending[i] <= '0;
-      count_seen <= '0;
-      flush_next <= '0;
-    end else begin
-      for (int i = 0; i < NCOUNT; i++)
-        if (4'(i) == flush_index) count_pending[i] <= 5'(count_inc[i]);
-        else if (count_inc[i])    count_pending[i] <= count_pending[i] + 5'd1;
-      if (flush_index < 4'(NCOUNT)) count_seen[flush_index] <= 1'b1;
-      if (!count_read) flush_next <= (flush_next == 4'(NCOUNT - 1)) ? 4'd0 : flush_next + 4'd1;
-    end
+  counter_bank #(.COUNT(NCOUNT), .READ_NOW(1'b1)) u_counters (
+    .clk(clk_core), .rst(rst_core),
+    .event_in(count_inc),
+    .rd_req(count_read), .rd_index(read_index), .rd_ack(count_ack), .rd_value(count_value)
+  );
 
   // PORT UNIT 0 REGISTERS
   logic rst_config;
@@ -803,18 +777,22 @@ module classifier
     end
   /* verilator lint_on SYNCASYNCNET */
 
+  logic [31:0] port_rdata_q;
+
+  assign port_reg_rdata = count_ack ? count_value : port_rdata_q;
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       port_reg_ack   <= 1'b0;
-      port_reg_rdata <= '0;
+      port_rdata_q   <= '0;
     end else begin
       port_reg_ack <= port_reg_req;
       if (port_reg_req && !port_reg_we)
         case (port_reg_addr[7:0])
-          8'h00: port_reg_rdata <= {30'h0, port_ctrl};
-          8'h01: port_reg_rdata <= {23'h0, default_mask};
-          8'h02: port_reg_rdata <= {20'h0, default_vid};
-          default: port_reg_rdata <= count_read ? count_sum : 32'd0;
+          8'h00: port_rdata_q <= {30'h0, port_ctrl};
+          8'h01: port_rdata_q <= {23'h0, default_mask};
+          8'h02: port_rdata_q <= {20'h0, default_vid};
+          default: port_rdata_q <= 32'd0;
         endcase
     end
 
