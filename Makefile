@@ -147,14 +147,32 @@ test-common:
 faults:
 	$(PYTHON) scripts/plant_faults.py run --checks pinout,flow,test-common,lint,unit-host_if --work $(BUILD)/faults
 
-CI_STEPS := lint test synth pack-check check-pinout check-flow faults
+# Synthesis and the pack check take longest, so they run beside the other steps.
+CI_STEPS      := lint test check-pinout check-flow faults
+CI_BACKGROUND := synth pack-check
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/*.status $(BUILD)/ci/*.log; \
+	( for step in $(CI_BACKGROUND); do \
+	    begin=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then status=0; else status=1; fi; \
+	    echo "$$status $$(( $$(date +%s) - begin ))" > $(BUILD)/ci/$$step.status; \
+	    [ $$status -eq 0 ] || break; \
+	  done ) & \
+	background=$$!; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	wait $$background; \
+	for step in $(CI_BACKGROUND); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	  if [ -f $(BUILD)/ci/$$step.log ]; then cat $(BUILD)/ci/$$step.log; fi; \
+	  if [ -f $(BUILD)/ci/$$step.status ] && read -r status seconds < $(BUILD)/ci/$$step.status && [ "$$status" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed in $$seconds s"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED (or did not run)"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -5,7 +5,7 @@ The image is built with Yosys (``read_slang`` and ``synth_ecp5``), nextpnr-ecp5 
 
    make ci
 
-It lints the design, runs the tests, synthesizes the whole chip, checks that the netlist packs onto the device with its pin constraints, runs the pin plan and flow checks, and plants faults in copies of the tree to show that those checks catch them. It ends with a line ``N passed, M failed`` and fails if any step failed. ``.ci/run`` installs what the steps need and then runs it.
+It lints the design, runs the tests, synthesizes the whole chip, checks that the netlist packs onto the device with its pin constraints, runs the pin plan and flow checks, and plants faults in copies of the tree to show that those checks catch them. The synthesis and the pack check run in the background beside the other steps, each with its log in ``build/ci``, and their logs are printed when the rest has finished. Every step reports its time. It ends with a line ``N passed, M failed`` and fails if any step failed or did not run. ``.ci/run`` installs what the steps need and then runs it.
 
 Stages
 ------
@@ -103,7 +103,7 @@ Planted faults
 
 ``plant_faults.py run`` finds each row's line again by its anchor, so a fault follows its line when the line moves, and falls back to the most similar line of the file when the line was rewritten. It copies the tree under ``build/faults``, plants the fault, runs the row's check in the copy and expects it to fail. Each check first runs once on an unchanged copy and must pass there. A row whose line cannot be found, whose check cannot run, or whose fault is not caught fails the run.
 
-Rows are only added. A row leaves the table only when its line no longer builds or its logic is deleted. A fault that is shown to be equivalent stays, with ``equivalent`` in its status column and the reason in its note, and another row is drawn in its place. CI plants every active row whose check is in its list (``pinout``, ``flow`` and ``test-common`` for now). Rows for the units will be drawn when the unit tests and the top-level testbench exist.
+Rows are only added. A row leaves the table only when its line no longer builds or its logic is deleted. A fault that is shown to be equivalent stays, with ``equivalent`` in its status column and the reason in its note, and another row is drawn in its place. CI plants every active row whose check is in its list (``pinout``, ``flow``, ``test-common``, ``lint`` and ``unit-host_if``).
 
 Not built yet
 -------------
