@@ -20,7 +20,7 @@ Stages
      - ``verilator --lint-only -Wall`` on every file of ``rtl/`` and the primitive models of ``sim/prims``
      - ``build/lint``
    * - ``synth``
-     - ``flow/synth.tcl``: ``read_slang`` of the design, ``synth_ecp5``, and a utilization summary
+     - ``flow/synth.tcl``: ``read_slang`` of the design with its hierarchy, ``synth_ecp5`` up to memory mapping per module, then flattened and mapped to LUTs as one, and a utilization summary
      - ``build/synth``
    * - ``synth-ooc``
      - each unit synthesized, placed and routed out of context at a third above its clock

@@ -170,9 +170,16 @@ def main():
         if not matches:
             fault("%s: no synth_ecp5 command" % script)
         for line in matches:
-            flags = sorted(w for w in line.split() if w.startswith("-") and w not in ("-top", "-json", "-run"))
+            flags = sorted(w for w in line.split() if w.startswith("-") and w not in ("-top", "-json", "-run", "-noflatten"))
             if flags != sorted(want["synthesis options"].split()):
                 fault("%s: synth_ecp5 options %s, the settings say %s" % (script, " ".join(flags), want["synthesis options"]))
+        # A part run without flattening must be followed by a flatten before LUT mapping.
+        if re.search(r"^\s*yosys\s+synth_ecp5\s.*-noflatten", text, re.M):
+            rest = text[re.search(r"^\s*yosys\s+synth_ecp5\s.*-noflatten.*$", text, re.M).end():]
+            flatten = re.search(r"^\s*yosys\s+flatten\b", rest, re.M)
+            mapping = re.search(r"^\s*yosys\s+(abc9|synth_ecp5\s.*map_luts)", rest, re.M)
+            if not flatten or (mapping and mapping.start() < flatten.start()):
+                fault("%s: synth_ecp5 -noflatten without a flatten before LUT mapping" % script)
         if "-nowidelut" in want["synthesis options"].split():
             for line in re.findall(r"^\s*yosys\s+abc9\s+(.*)$", text, re.M):
                 if "-maxlut 4" not in line:
