@@ -52,6 +52,7 @@ module gate_engine
   logic [1:0]  delay_same;
   logic [18:0] switch_ns;
   logic        switch_past_end;             // in step with the engines' next_cycle_time_q
+  logic        switch_reached;              // timer_phase_early >= switch_ns, a tick old
 
   sync_bit #(.WIDTH(16)) u_ct_delay (.clk(clk_tx), .rst(rst_tx), .d(ct_delay), .q(delay_sync));
 
@@ -68,8 +69,13 @@ module gate_engine
     end
 
   always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) switch_past_end <= 1'b0;
-    else switch_past_end <= {13'd0, switch_ns} >= timer_next_cycle_time;
+    if (rst_tx) begin
+      switch_past_end <= 1'b0;
+      switch_reached  <= 1'b0;
+    end else begin
+      switch_past_end <= {13'd0, switch_ns} >= timer_next_cycle_time;
+      switch_reached  <= timer_phase_early >= {13'd0, switch_ns};
+    end
 
   // HOST PORT SIGNALS
   logic [7:0]  host_we;
@@ -79,6 +85,7 @@ module gate_engine
 
   // ENGINES
   look_view_t [7:0] views;
+  logic [3:0]       sweep;                   // {port, classes 3 and 2} read in this tick
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [8:0]  engine_addr;
@@ -96,16 +103,19 @@ module gate_engine
       .resync(timer_resync), .bank(timer_bank), .cycle_time(timer_cycle_time),
       .next_valid(timer_next_valid), .next_bank(timer_next_bank),
       .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_past_end(switch_past_end),
+      .switch_reached(switch_reached),
       .table_addr(engine_addr), .table_data(engine_data),
-      .gate(gate_tx[p]), .view(views[p])
+      .gate(gate_tx[p]),
+      .look_take(sweep[3:1] == 3'(p)), .look_half(sweep[0]), .view(views[p])
     );
   end
 
   // LOOK-AHEAD CONVERTER
-  // One converter serves every engine. It takes the view of one port every two
-  // ticks and converts two classes per tick. The selected view is registered
-  // before it is taken, because the port multiplexer spans all eight engines,
-  // and the phase, cycle time and tick count are delayed to match.
+  // One converter serves every engine. It reads one half of a port's view per
+  // tick, two classes, so each port is read every 16 ticks. Every engine
+  // registers its view and clears it unless it is read, so the views meet in an
+  // OR rather than a multiplexer, and the result is registered once more. The
+  // phase, cycle time and tick count are delayed to match.
   // Without a schedule an open class is reported closing 3,900 ticks ahead. The
   // host enables a schedule at least 32 us (4,000 ticks) before its base time, and
   // the fabric never needs more room than its 3,200-tick commitment horizon.
@@ -158,13 +168,11 @@ module gate_engine
     look_t [3:0]     lookahead;
   } look_entry_t;
 
-  logic [3:0]       sweep;                   // {port, second half of the port}
-  logic             sweep_full;              // one port taken since the reset
-  look_view_t       view_next;               // views[sweep port] of the tick before
-  logic [2:0]       capture_port;
-  logic [3:0]       capture_open;
-  logic [3:0][32:0] capture_finish;
-  logic [3:0][1:0]  capture_slot;            // per class, the slot where its run ends
+  look_view_t       views_any;               // OR of the registered views
+  logic [3:0]       sweep_d;                 // sweep of the views now registered
+  logic [3:0]       capture_sweep;
+  logic             capture_valid;
+  look_view_t       capture;
   logic [31:0]      capture_phase, capture_cycle_time;
   ticks_t           capture_ticks;
   logic             capture_far, capture_waiting;
@@ -189,6 +197,11 @@ module gate_engine
   look_entry_t      look_ring [8];
   logic [3:0]       write_bin, write_gray, write_gray_core, write_gray_late, read_bin;
 
+  always_comb begin
+    views_any = '0;
+    for (int p = 0; p < NPORTS; p++) views_any = views_any | views[p];
+  end
+
   always_comb
     for (int lane = 0; lane < 2; lane++) begin
       // Without a schedule the remaining time means nothing. A disabled schedule gives
@@ -203,12 +216,10 @@ module gate_engine
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
       sweep              <= '0;
-      sweep_full         <= 1'b0;
-      view_next          <= '0;
-      capture_port       <= '0;
-      capture_open       <= '0;
-      capture_finish     <= '0;
-      capture_slot       <= '0;
+      sweep_d            <= '0;
+      capture_sweep      <= '0;
+      capture_valid      <= 1'b0;
+      capture            <= '0;
       capture_phase      <= '0;
       capture_cycle_time <= '0;
       capture_ticks      <= '0;
@@ -233,41 +244,30 @@ module gate_engine
       y_remaining        <= '0;
       low_pair           <= '0;
     end else begin
-      sweep     <= sweep + 4'd1;
-      view_next <= views[sweep[3:1]];
+      sweep   <= sweep + 4'd1;
+      sweep_d <= sweep;
 
-      // take a view
-      if (sweep[0]) begin
-        sweep_full         <= 1'b1;
-        capture_port       <= sweep[3:1];
-        capture_open       <= view_next.open;
-        capture_finish     <= view_next.finish;
-        capture_phase      <= phase_dd;
-        capture_cycle_time <= cycle_time_dd;
-        capture_ticks      <= ticks_lead;
-        capture_far        <= idle_dd;
-        capture_waiting    <= open_dd && !idle_dd;
-        for (int c = 0; c < NCLASS; c++) begin
-          if (!view_next.run[1][c])      capture_slot[c] <= 2'd0;
-          else if (!view_next.run[2][c]) capture_slot[c] <= 2'd1;
-          else if (!view_next.run[3][c]) capture_slot[c] <= 2'd2;
-          else                           capture_slot[c] <= 2'd3;
-        end
-      end
+      // take a view, the engine state of two ticks before
+      capture_valid      <= capture_valid || sweep == 4'd1;
+      capture_sweep      <= sweep_d;
+      capture            <= views_any;
+      capture_phase      <= phase_dd;
+      capture_cycle_time <= cycle_time_dd;
+      capture_ticks      <= ticks_lead;
+      capture_far        <= idle_dd;
+      capture_waiting    <= open_dd && !idle_dd;
 
-      // remaining run in ns, classes 1:0 then 3:2
-      x_valid <= sweep_full;
-      x_high  <= sweep[0];
-      x_port  <= capture_port;
-      x_far   <= capture_far;
+      // remaining run in ns
+      x_valid   <= capture_valid;
+      x_high    <= capture_sweep[0];
+      x_port    <= capture_sweep[3:1];
+      x_far     <= capture_far;
       x_waiting <= capture_waiting;
-      x_ticks <= capture_ticks;
+      x_ticks   <= capture_ticks;
+      x_open    <= capture.open;
       for (int lane = 0; lane < 2; lane++) begin
-        logic [32:0] finish;
-        finish = capture_finish[capture_slot[{sweep[0], 1'(lane)}]];
-        x_open[lane]       <= capture_open[{sweep[0], 1'(lane)}];
-        x_offset[lane]     <= finish[32] ? capture_cycle_time : 32'd0;
-        x_difference[lane] <= {2'b00, finish[31:0]} - {2'b00, capture_phase};
+        x_offset[lane]     <= capture.finish[lane][32] ? capture_cycle_time : 32'd0;
+        x_difference[lane] <= {2'b00, capture.finish[lane][31:0]} - {2'b00, capture_phase};
       end
 
       y_valid <= x_valid;
@@ -288,6 +288,10 @@ module gate_engine
   // writer needs no full flag. The write pointer takes a third flop, because a
   // view describes the tick GATE_LEAD_TICKS ahead and must not reach the core
   // before that tick, or a gate about to open would be reported open too early.
+  // Classes 3 and 2 are read a tick after classes 1 and 0, so the pointer moves
+  // a tick after the word is written to give them the same margin.
+  logic ring_written;
+
   assign ring_write = y_valid && y_high;
   assign ring_in    = '{port: y_port, lookahead: {y_result, low_pair}};
 
@@ -296,11 +300,15 @@ module gate_engine
 
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
-      write_bin  <= '0;
-      write_gray <= '0;
-    end else if (ring_write) begin
-      write_bin  <= write_bin + 4'd1;
-      write_gray <= (write_bin + 4'd1) ^ ((write_bin + 4'd1) >> 1);
+      ring_written <= 1'b0;
+      write_bin    <= '0;
+      write_gray   <= '0;
+    end else begin
+      ring_written <= ring_write;
+      if (ring_written) begin
+        write_bin  <= write_bin + 4'd1;
+        write_gray <= (write_bin + 4'd1) ^ ((write_bin + 4'd1) >> 1);
+      end
     end
 
   sync_bit #(.WIDTH(4)) u_look_pointer (.clk(clk_core), .rst(xrst_core), .d(write_gray), .q(write_gray_core));

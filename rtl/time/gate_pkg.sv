@@ -1,10 +1,10 @@
 // Types shared by the gate engines and their look-ahead converter.
 package gate_pkg;
 
+  // One half of a port's view: two classes, taken at one tick.
   typedef struct packed {
-    logic [3:0]       open;                  // gates in force
-    logic [3:1][3:0]  run;                   // gates of slots 1 to 3, closed if empty
-    logic [3:0][32:0] finish;                // {next, finish} of slots 0 to 3
+    logic [1:0]       open;                  // gates in force
+    logic [1:0][32:0] finish;                // {next, finish} of the slot where each run ends
   } look_view_t;
 
 endpackage

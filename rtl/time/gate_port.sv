@@ -19,6 +19,7 @@ module gate_port
   input  logic [31:0]  next_cycle_time,
   input  logic [18:0]  switch_ns,            // CT_DELAY in ns, quasi-static
   input  logic         switch_past_end,      // switch_ns >= next_cycle_time
+  input  logic         switch_reached,       // phase_early >= switch_ns, registered
 
   // cycle table
   output logic [8:0]   table_addr,           // {bank, entry}
@@ -27,7 +28,11 @@ module gate_port
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]   gate,
-  output look_view_t   view                  // window and gates for the shared look-ahead
+
+  // shared look-ahead
+  input  logic         look_take,            // this port is read in this tick
+  input  logic         look_half,            // classes 3 and 2, else 1 and 0
+  output look_view_t   view                  // registered, zero unless taken
 );
 
   localparam int SLOTS = 5;
@@ -88,10 +93,17 @@ module gate_port
   } stored_t;
 
   segment_t [3:0]       window;
-  logic [31:0]          ring_0 [8], ring_1 [8], ring_2 [8];   // finishes only
-  stored_t              ring_3 [8];
-  logic [2:0][31:0]     slot_finish;
-  stored_t              slot_3;
+  typedef struct packed {
+    logic        parity;
+    logic        last;
+    logic [3:0]  gates;
+  } flags_t;
+
+  logic [31:0]          ring_0 [8], ring_1 [8];                // finishes of slots 0 and 1
+  flags_t               ring_3 [8];
+  logic [31:0]          look_ring_0 [8], look_ring_1 [8];      // finishes for the look-ahead
+  logic [1:0][31:0]     slot_finish;
+  flags_t               slot_3;
   stored_t              stored;
   logic [2:0]           tail;
   logic [3:0][2:0]      slot_addr;           // head + j, kept as registers to shorten the read
@@ -137,18 +149,19 @@ module gate_port
 
   assign slot_finish[0] = ring_0[slot_addr[0]];
   assign slot_finish[1] = ring_1[slot_addr[1]];
-  assign slot_finish[2] = ring_2[slot_addr[2]];
   assign slot_3         = ring_3[slot_addr[3]];
   assign tail    = slot_addr[0] + count;
 
   // Slots 0 to 2 keep their flags and gates in registers as well, because the
   // stepping decision cannot afford the read of the ring.
+  // Only the finishes of slots 0 and 1 are used by the stepping decision. The
+  // look-ahead reads the others from its own copies of the ring.
   always_comb begin
     for (int j = 0; j < 3; j++)
       window[j] = '{valid: count > 3'(j), next: front_parity[j] != cycle_parity, last: front_last[j],
-                    gates: front_gates[j], finish: slot_finish[j]};
+                    gates: front_gates[j], finish: (j < 2) ? slot_finish[j % 2] : 32'd0};
     window[3] = '{valid: count > 3'd3, next: slot_3.parity != cycle_parity, last: slot_3.last,
-                  gates: slot_3.gates, finish: slot_3.finish};
+                  gates: slot_3.gates, finish: 32'd0};
   end
 
   assign count_moved = count - {2'b00, shift};
@@ -173,7 +186,6 @@ module gate_port
   logic [31:0] hold_finish;             // below the cycle time unless hold_cut
   logic        hold_early;              // ends at or before the bank change
   logic        hold_reached;            // phase_ahead >= hold_finish, found a tick ahead
-  logic        limit_reached;           // phase_ahead >= limit, likewise
   logic [3:0]  sum_gates, hold_gates;
   logic        sum_zero;
   logic [2:0]  outstanding;
@@ -234,7 +246,9 @@ module gate_port
   // slot 0 next, which keeps the carry chain out of the stepping path.
   assign reach_stay = phase_ahead >= window[0].finish;
   assign reach_next = phase_ahead >= window[1].finish;
-  assign reach_new  = emit_last ? limit_reached : hold_reached;
+  // A last entry ends only at the wrap, so the limit matters only where the old
+  // table of a bank change ends at switch_ns, which is compared once for all ports.
+  assign reach_new  = emit_last ? switch_reached : hold_reached;
 
   assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || end_cycle || bridge_switch;
   assign do_issue   = fetching && !fetch_stop && !flush_pipe && !flush_next &&
@@ -281,7 +295,6 @@ module gate_port
       hold_cut    <= 1'b0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
-      limit_reached <= 1'b0;
       sum_gates   <= '0;
       hold_gates  <= '0;
       sum_zero    <= 1'b0;
@@ -290,7 +303,6 @@ module gate_port
       // stay off the window write enable and the reach flag. The limit is set
       // at least four ticks before the last entry of its list is emitted.
       hold_reached  <= phase_early >= ((take && !flush_pipe) ? total[31:0] : hold_finish);
-      limit_reached <= phase_early >= limit;
 
       // gate state of the next tick
       if (count_moved == 3'd0 && !discard) reach <= reach_new;
@@ -430,16 +442,40 @@ module gate_port
   always_ff @(posedge clk) begin
     ring_0[tail] <= stored.finish;
     ring_1[tail] <= stored.finish;
-    ring_2[tail] <= stored.finish;
-    ring_3[tail] <= stored;
+    ring_3[tail] <= '{parity: stored.parity, last: stored.last, gates: stored.gates};
+    look_ring_0[tail] <= stored.finish;
+    look_ring_1[tail] <= stored.finish;
   end
 
   // LOOK-AHEAD VIEW
-  // While skip is set, slot 0 is stale, so the view shows every gate closed.
-  always_comb begin
-    view.open = (skip || seeking) ? 4'h0 : gate;
-    for (int j = 0; j < 4; j++) view.finish[j] = {window[j].next, window[j].finish};
-    for (int j = 1; j < 4; j++) view.run[j] = window[j].valid ? window[j].gates : 4'h0;
-  end
+  // For each class the run ends at the last slot, counting from 0, whose gate is
+  // open with all slots before it, and no further than the slots fetched. While
+  // skip is set, slot 0 is stale, so the view shows every gate closed.
+  logic [3:0]      view_open;
+  logic [1:0][1:0] end_slot;
+  logic [1:0][2:0] look_addr;
+  logic [1:0]      end_next;
+
+  assign view_open = (skip || seeking) ? 4'h0 : gate;
+
+  always_comb
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0] c;
+      c = {look_half, 1'(lane)};
+      if (!(window[1].valid && window[1].gates[c]))      end_slot[lane] = 2'd0;
+      else if (!(window[2].valid && window[2].gates[c])) end_slot[lane] = 2'd1;
+      else if (!(window[3].valid && window[3].gates[c])) end_slot[lane] = 2'd2;
+      else                                               end_slot[lane] = 2'd3;
+      look_addr[lane] = slot_addr[0] + 3'(end_slot[lane]);
+      end_next[lane]  = window[end_slot[lane]].next;
+    end
+
+  always_ff @(posedge clk)
+    if (!look_take) view <= '0;
+    else begin
+      view.open <= look_half ? view_open[3:2] : view_open[1:0];
+      view.finish[0] <= {end_next[0], look_ring_0[look_addr[0]]};
+      view.finish[1] <= {end_next[1], look_ring_1[look_addr[1]]};
+    end
 
 endmodule
