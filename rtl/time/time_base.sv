@@ -184,8 +184,8 @@ module time_base
       pps_aligned  <= pps_pulse;
     end
 
-  // The delay lines are 16-word distributed RAMs read one tick ahead of the
-  // output register, so either lag must lie between 2 and 17 ticks.
+  // The delay line is a 16-word distributed RAM read one tick ahead of the
+  // output register, so the lag must lie between 2 and 17 ticks.
   typedef struct packed {
     logic        swap_done;
     logic        pps;
@@ -204,39 +204,34 @@ module time_base
   } moment_t;
 
   official_t   official_now, official;
-  moment_t     moment_now, pin_moment;
+  moment_t     moment_now;
   logic [3:0]  delay_addr;
-  logic [4:0]  delay_fill;                   // delay lines hold only fresh state once it reaches 17
+  logic [4:0]  delay_fill;                   // the delay line and the log hold only fresh state once it reaches 17
   logic [63:0] official_ns;
   logic [31:0] official_frac;
   logic        official_bank, official_pending;
   logic [63:0] official_ns_d;
 
   official_t official_line [16];
-  moment_t   moment_line [16];
 
   assign official_now = '{swap_done: swap_done, pps: pps_aligned, pending: swap_pending, bank: bank,
                           frac: frac_aligned, ns: ns_aligned};
   assign moment_now   = '{sched_on: timer_run, bank: bank, cycle: cycle[15:0],
                           phase: timer_run ? timer_phase : 32'd0, ptp_ns: ns_aligned[31:0]};
 
-  always_ff @(posedge clk_tx) begin
+  always_ff @(posedge clk_tx)
     official_line[delay_addr] <= official_now;
-    moment_line[delay_addr]   <= moment_now;
-  end
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
       delay_addr    <= '0;
       delay_fill    <= '0;
       official      <= '0;
-      pin_moment    <= '0;
       official_ns_d <= '0;
     end else begin
       delay_addr <= delay_addr + 4'd1;
       if (delay_fill != 5'd17) delay_fill <= delay_fill + 5'd1;
       official   <= (delay_fill >= 5'(OFFICIAL_LAG)) ? official_line[delay_addr - 4'(OFFICIAL_LAG - 1)] : '0;
-      pin_moment <= (delay_fill >= 5'(PIN_LAG)) ? moment_line[delay_addr - 4'(PIN_LAG - 1)] : '0;
       official_ns_d <= official_ns;
     end
 
@@ -531,20 +526,72 @@ module time_base
                           .clk_dst(clk_core), .rst_dst(xrst_core), .pulse_dst(err_cycle_time_dropped));
 
   // SFD TIMESTAMPS
-  // Records are pin-referred: their fields come from the timer state PIN_LAG
-  // ticks back.
+  // The timer state of every tick goes into a 512-word log in block RAM, at the
+  // address that equals the low bits of the pin-referred tick count of a record
+  // taken PIN_LAG ticks later. The timestamp FIFOs carry only the tag and the
+  // tick count, and the core side reads the rest of each record from the log
+  // when the record reaches the head of its FIFO.
+  localparam int LOG_EXPIRY = 64;            // core cycles a loaded head waits for its pop
+
+  logic [8:0] log_write_addr;
+  moment_t    moment_log [512];
+
+  always_ff @(posedge clk_tx or posedge rst_tx_hard)
+    if (rst_tx_hard) log_write_addr <= 9'(PIN_LAG - RX_LATENCY_TICKS);
+    else log_write_addr <= log_write_addr + 9'd1;
+
+  always_ff @(posedge clk_tx)
+    moment_log[log_write_addr] <= moment_now;
+
+  // A record is overwritten in the log 500 ticks after its pin tick. A head is
+  // loaded within 10 core cycles and dropped LOG_EXPIRY cycles after that if it
+  // is not taken, so a record of a full FIFO reaches the log after at most
+  // 3 x 74 + 10 core cycles (371 ticks). Every record with a frame behind it is
+  // taken within 20 cycles of its SFD, so only orphans expire.
+  logic [7:0]      load_request, head_loaded, fifo_empty, expire;
+  logic [7:0][3:0] stored_tag;
+  ticks_t [7:0]    stored_ticks;
+  logic [7:0]      stored_zero;
+  logic [2:0]      load_port, loaded_port;
+  logic            load_valid, loaded_valid;
+  logic [8:0]      log_read_addr;
+  moment_t         log_read_data;
+
+  always_comb begin
+    load_valid = 1'b0;
+    load_port  = '0;
+    for (int p = NPORTS - 1; p >= 0; p--)
+      if (load_request[p]) begin
+        load_valid = 1'b1;
+        load_port  = 3'(p);
+      end
+  end
+
+  assign log_read_addr = stored_ticks[load_port][8:0];
+
+  always_ff @(posedge clk_core)
+    log_read_data <= moment_log[log_read_addr];
+
+  always_ff @(posedge clk_core or posedge xrst_core)
+    if (xrst_core) begin
+      loaded_valid <= 1'b0;
+      loaded_port  <= '0;
+    end else begin
+      loaded_valid <= load_valid;
+      loaded_port  <= load_port;
+    end
+
   for (genvar p = 0; p < NPORTS; p++) begin : g_capture
-    logic    toggle_tx, toggle_last, fifo_empty;
+    logic    toggle_tx, toggle_last;
     // A record that finds the FIFO full is lost, and the classifier then drops
     // the frame for a missing timestamp.
     /* verilator lint_off UNUSEDSIGNAL */
     logic    fifo_full;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] settle;
-    logic [3:0] stored_tag;
-    moment_t    stored_moment;
-    ticks_t     stored_ticks;
     logic [2:0] unused_level;
+    logic [5:0] waited;
+    moment_t    head;
 
     sync_bit u_sfd (.clk(clk_tx), .rst(xrst_tx), .d(sfd_toggle[p]), .q(toggle_tx));
 
@@ -558,20 +605,41 @@ module time_base
         if (settle != 2'd3) settle <= settle + 2'd1;
       end
 
-    async_fifo #(.WIDTH(4 + $bits(moment_t) + 32), .DEPTH_LOG2(2)) u_fifo (
+    // zero marks a record whose log word was written before rst_tx ended
+    async_fifo #(.WIDTH(1 + 4 + 32), .DEPTH_LOG2(2)) u_fifo (
       .clk_wr(clk_tx), .rst_wr(xrst_tx),
       .wr_en(settle == 2'd3 && toggle_tx != toggle_last),
-      .wr_data({sfd_tag[p], pin_moment, ticks_lagged}),
+      .wr_data({delay_fill < 5'(PIN_LAG), sfd_tag[p], ticks_lagged}),
       .full(fifo_full), .wr_level(unused_level),
       .clk_rd(clk_core), .rst_rd(xrst_core),
-      .rd_en(ts_pop[p]), .rd_data({stored_tag, stored_moment, stored_ticks}), .empty(fifo_empty)
+      .rd_en(ts_pop[p] || expire[p]), .rd_data({stored_zero[p], stored_tag[p], stored_ticks[p]}),
+      .empty(fifo_empty[p])
     );
 
-    assign ts_rec[p] = '{tag: stored_tag, sched_on: stored_moment.sched_on, bank: stored_moment.bank,
-                         cycle: stored_moment.cycle, phase: stored_moment.phase, ticks: stored_ticks,
-                         ptp_ns: stored_moment.ptp_ns};
+    assign load_request[p] = !fifo_empty[p] && !head_loaded[p] && !(loaded_valid && loaded_port == 3'(p));
+    assign expire[p]       = head_loaded[p] && waited == 6'(LOG_EXPIRY - 1);
 
-    assign ts_valid[p] = !fifo_empty;
+    always_ff @(posedge clk_core or posedge xrst_core)
+      if (xrst_core) begin
+        head_loaded[p] <= 1'b0;
+        waited         <= '0;
+      end else if (ts_pop[p] || expire[p]) begin
+        head_loaded[p] <= 1'b0;
+        waited         <= '0;
+      end else if (loaded_valid && loaded_port == 3'(p)) begin
+        head_loaded[p] <= 1'b1;
+      end else if (head_loaded[p]) begin
+        waited <= waited + 6'd1;
+      end
+
+    always_ff @(posedge clk_core)
+      if (loaded_valid && loaded_port == 3'(p)) head <= stored_zero[p] ? '0 : log_read_data;
+
+    assign ts_rec[p] = '{tag: stored_tag[p], sched_on: head.sched_on, bank: head.bank,
+                         cycle: head.cycle, phase: head.phase, ticks: stored_ticks[p],
+                         ptp_ns: head.ptp_ns};
+
+    assign ts_valid[p] = head_loaded[p];
   end
 
 endmodule
