@@ -42,7 +42,8 @@ module cycle_timer (
   localparam int   MIN_CYCLE_NS  = 1000;
   localparam int   RESET_CYCLE_NS = 1_000_000;
   localparam int   SWAP_GUARD_NS = 32_000;
-  localparam int   PLACE_MARGIN_NS = 512;    // time the engines get to fetch the first cycle
+  localparam int   PLACE_MARGIN_NS = 512;    // time the engines get to fetch the first cycle, a power of two
+  localparam int   MARGIN_BITS = $clog2(PLACE_MARGIN_NS);
 
   typedef enum logic [3:0] {
     S_OFF, S_SAMPLE, S_SUBTRACT, S_CHECK, S_DECIDE, S_ABSOLUTE, S_DIVIDE,
@@ -87,6 +88,17 @@ module cycle_timer (
   logic        divide_start, divide_done;
   logic [31:0] divide_quotient, divide_remainder;
   logic [63:0] difference;
+  logic [33:0] remainder_left;               // cycle time less the remainder
+  logic        quotient_down, number_carry;
+  logic [31:0] number_divided;
+
+  // The cycle number after the division is the reference cycle plus or minus the
+  // quotient, and one more or less, all through one adder.
+  assign remainder_left = {2'b00, cycle_time} - {2'b00, divide_remainder};
+  assign quotient_down  = negative;
+  assign number_carry   = carry_on ? (negative && divide_remainder == '0) : 1'b1;
+  assign number_divided = reference_cycle + (quotient_down ? ~divide_quotient : divide_quotient) +
+                          32'(number_carry);
 
   // NEW PLACE AFTER A JUMP
   logic [19:0]        elapsed;               // ns since the sample, while carry_on
@@ -117,6 +129,7 @@ module cycle_timer (
   logic [63:0] add_base;
   logic [32:0] add_value, add_low;
   logic [31:0] add_high_base;
+  logic        add_high_carry;
 
   // SWAP DECISION
   logic [63:0] request_time, effective;
@@ -208,7 +221,8 @@ module cycle_timer (
       phase_acc    <= sum_plain;
       elapsed      <= elapsed + 20'(ns_inc);
       upcoming     <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
-      near_start   <= phase_acc + 34'(PLACE_MARGIN_NS) > 0;
+      // phase_acc > -PLACE_MARGIN_NS, without a carry chain
+      near_start   <= !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
 
       phase_out  <= phase_acc[31:0];
       wrap_out   <= wrapped;
@@ -307,28 +321,21 @@ module cycle_timer (
 
           S_DIVIDE:
             if (divide_done && carry_on) begin
-              if (!negative) begin
-                offset      <= {2'b00, divide_remainder};
-                next_number <= reference_cycle + divide_quotient;
-              end else if (divide_remainder == '0) begin
-                offset      <= '0;
-                next_number <= reference_cycle - divide_quotient;
-              end else begin
-                offset      <= {2'b00, cycle_time} - {2'b00, divide_remainder};
-                next_number <= reference_cycle - divide_quotient - 32'd1;
-              end
-              state <= S_ADJUST;
+              if (!negative)                   offset <= {2'b00, divide_remainder};
+              else if (divide_remainder == '0) offset <= '0;
+              else                             offset <= remainder_left;
+              next_number <= number_divided;
+              state       <= S_ADJUST;
             end else if (divide_done) begin
               if (negative) begin
-                subtrahend  <= {1'b0, divide_remainder};
-                distance    <= {1'b0, divide_remainder};
-                next_number <= reference_cycle - divide_quotient;
+                subtrahend <= {1'b0, divide_remainder};
+                distance   <= {1'b0, divide_remainder};
               end else begin
-                subtrahend  <= {1'b0, cycle_time} - {1'b0, divide_remainder};
-                distance    <= {1'b0, cycle_time} - {1'b0, divide_remainder};
-                next_number <= reference_cycle + divide_quotient + 32'd1;
+                subtrahend <= remainder_left[32:0];
+                distance   <= remainder_left[32:0];
               end
-              state <= S_PLACE;
+              next_number <= number_divided;
+              state       <= S_PLACE;
             end
 
           // phase_acc becomes the (negative) phase of the next cycle start
@@ -416,16 +423,19 @@ module cycle_timer (
       add_busy      <= 1'b0;
       add_low       <= '0;
       add_high_base <= '0;
+      add_high_carry <= 1'b0;
       next_start    <= '0;
       next_start_ok <= 1'b0;
     end else begin
       if (add_start) begin
         add_low       <= {1'b0, add_base[31:0]} + {1'b0, add_value[31:0]};
-        add_high_base <= add_base[63:32] + {31'd0, add_value[32]};
+        add_high_base <= add_base[63:32];
+        add_high_carry <= add_value[32];
         add_busy      <= 1'b1;
         next_start_ok <= 1'b0;
       end else if (add_busy) begin
-        next_start    <= {add_high_base + {31'd0, add_carry_in}, add_low[31:0]};
+        next_start    <= {add_high_base + {30'd0, add_high_carry && add_carry_in, add_high_carry ^ add_carry_in},
+                          add_low[31:0]};
         add_busy      <= 1'b0;
         next_start_ok <= 1'b1;
       end

@@ -420,7 +420,7 @@ module gate_port
         if (take) begin
           hold_valid  <= 1'b1;
           hold_cut    <= sum_cut;
-          hold_early  <= total <= {14'd0, switch_ns};
+          hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
           hold_finish <= total[31:0];
           hold_gates  <= sum_gates;
           hold_final  <= sum_final;
