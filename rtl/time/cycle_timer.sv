@@ -378,12 +378,9 @@ module cycle_timer (
           // While carry_on, bring the new phase into the cycle, one cycle time a
           // tick, and then take it over in place of the old one.
           S_ADJUST:
-            if (offset_under) begin
-              offset      <= offset + $signed({2'b00, cycle_time});
-              next_number <= next_number - 32'd1;
-            end else if (offset_over) begin
-              offset      <= offset - $signed({2'b00, cycle_time});
-              next_number <= next_number + 32'd1;
+            if (offset_under || offset_over) begin
+              offset      <= offset_under ? offset + $signed({2'b00, cycle_time}) : offset - $signed({2'b00, cycle_time});
+              next_number <= next_number + {{31{offset_under}}, 1'b1};
             end else begin
               state <= S_LAND;
             end

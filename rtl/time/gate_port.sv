@@ -36,7 +36,7 @@ module gate_port
 );
 
   localparam int SLOTS = 5;
-  localparam logic [27:0] MIN_INTERVAL_NS = 28'd64;
+  localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
 
   // TIMER COPY
   logic [31:0] phase_ahead, next_cycle_time_q;
@@ -191,6 +191,7 @@ module gate_port
   logic [2:0]  outstanding;
 
   logic [27:0] interval, clamped;
+  logic        interval_short, interval_zero;
   logic        sum_cut, hold_cut, emit, emit_last, end_cycle, take;  // hold_cut is registered
   logic [3:0]  emit_gates;
   logic        flush_pipe, fetching, do_issue;
@@ -201,7 +202,13 @@ module gate_port
   assign fetching    = fetch == F_CURRENT || fetch == F_NEXT;
 
   assign interval = data_word[27:0];
-  assign clamped  = (interval == '0) ? '0 : ((interval < MIN_INTERVAL_NS) ? MIN_INTERVAL_NS : interval);
+  // Short intervals become the minimum, zero stays zero. The bits above the
+  // minimum are zero in both cases, so they pass unchanged.
+  assign interval_short = interval[27:MIN_INTERVAL_BITS] == '0;
+  assign interval_zero  = interval_short && interval[MIN_INTERVAL_BITS-1:0] == '0;
+  assign clamped = {interval[27:MIN_INTERVAL_BITS+1],
+                    interval[MIN_INTERVAL_BITS] || (interval_short && !interval_zero),
+                    interval_short ? MIN_INTERVAL_BITS'(0) : interval[MIN_INTERVAL_BITS-1:0]};
   assign sum_cut  = total >= {1'b0, limit};
 
   // An entry is passed on once the next one has been read, because a zero
@@ -414,7 +421,7 @@ module gate_port
         if (data_valid) begin
           total     <= total + {5'd0, clamped};
           sum_gates <= data_word[31:28];
-          sum_zero  <= interval == '0;
+          sum_zero  <= interval_zero;
           sum_final <= data_final;
         end
         if (take) begin
