@@ -85,7 +85,7 @@ module gate_engine
 
   // ENGINES
   look_view_t [7:0] views;
-  logic [3:0]       sweep;                   // {port, classes 3 and 2} read in this tick
+  logic [4:0]       sweep;                   // {port, class} read in this tick
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [8:0]  engine_addr;
@@ -106,16 +106,16 @@ module gate_engine
       .switch_reached(switch_reached),
       .table_addr(engine_addr), .table_data(engine_data),
       .gate(gate_tx[p]),
-      .look_take(sweep[3:1] == 3'(p)), .look_half(sweep[0]), .view(views[p])
+      .look_take(sweep[4:2] == 3'(p)), .look_class(sweep[1:0]), .view(views[p])
     );
   end
 
   // LOOK-AHEAD CONVERTER
-  // One converter serves every engine. It reads one half of a port's view per
-  // tick, two classes, so each port is read every 16 ticks. Every engine
-  // registers its view and clears it unless it is read, so the views meet in an
-  // OR rather than a multiplexer, and the result is registered once more. The
-  // phase, cycle time and tick count are delayed to match.
+  // One converter serves every engine. It reads one class of one port per tick,
+  // so each class is read every 32 ticks. Every engine registers its view and
+  // clears it unless it is read, so the views meet in an OR rather than a
+  // multiplexer, and the result is registered once more. The phase, cycle time
+  // and tick count are delayed to match.
   // Without a schedule an open class is reported closing 3,900 ticks ahead. The
   // host enables a schedule at least 32 us (4,000 ticks) before its base time, and
   // the fabric never needs more room than its 3,200-tick commitment horizon.
@@ -165,32 +165,31 @@ module gate_engine
 
   typedef struct packed {
     logic [2:0]      port;
-    look_t [3:0]     lookahead;
+    logic            high;                   // classes 3 and 2, else 1 and 0
+    look_t [1:0]     lookahead;
   } look_entry_t;
 
   look_view_t       views_any;               // OR of the registered views
-  logic [3:0]       sweep_d;                 // sweep of the views now registered
-  logic [3:0]       capture_sweep;
+  logic [4:0]       sweep_d;                 // sweep of the views now registered
+  logic [4:0]       capture_sweep;
   logic             capture_valid;
   look_view_t       capture;
   logic [31:0]      capture_phase, capture_cycle_time;
   ticks_t           capture_ticks;
   logic             capture_far, capture_waiting;
 
-  logic             x_valid, x_high, x_far, x_waiting;
-  logic [2:0]       x_port;
+  logic             x_valid, x_far, x_waiting, x_open;
+  logic [4:0]       x_sweep;
   ticks_t           x_ticks;
-  logic [1:0]       x_open;
-  logic [1:0][33:0] x_difference;
-  logic [1:0][31:0] x_offset;
-  logic             y_valid, y_high, y_far, y_waiting;
-  logic [2:0]       y_port;
+  logic [33:0]      x_difference;
+  logic [31:0]      x_offset;
+  logic             y_valid, y_far, y_waiting, y_open;
+  logic [4:0]       y_sweep;
   ticks_t           y_ticks;
-  logic [1:0]       y_open;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0][33:0] y_remaining;             // bits 2:0 are below one tick
+  logic [33:0]      y_remaining;             // bits 2:0 are below one tick
   /* verilator lint_on UNUSEDSIGNAL */
-  look_t [1:0]      y_result, low_pair;
+  look_t            y_result, first_result;
 
   logic             ring_write;
   look_entry_t      ring_in, ring_out;
@@ -202,16 +201,14 @@ module gate_engine
     for (int p = 0; p < NPORTS; p++) views_any = views_any | views[p];
   end
 
+  // Without a schedule the remaining time means nothing. A disabled schedule gives
+  // the far close, and one waiting for its start gives no room at all, because
+  // its gates may change at the start.
   always_comb
-    for (int lane = 0; lane < 2; lane++) begin
-      // Without a schedule the remaining time means nothing. A disabled schedule gives
-      // the far close, and one waiting for its start gives no room at all, because
-      // its gates may change at the start.
-      if (!y_open[lane])                       y_result[lane] = '{open: 1'b0, close: y_ticks};
-      else if (y_far)                          y_result[lane] = '{open: 1'b1, close: y_ticks + FAR_TICKS};
-      else if (y_waiting || y_remaining[lane][33]) y_result[lane] = '{open: 1'b1, close: y_ticks};
-      else                               y_result[lane] = '{open: 1'b1, close: y_ticks + {2'd0, y_remaining[lane][32:3]}};
-    end
+    if (!y_open)                          y_result = '{open: 1'b0, close: y_ticks};
+    else if (y_far)                       y_result = '{open: 1'b1, close: y_ticks + FAR_TICKS};
+    else if (y_waiting || y_remaining[33]) y_result = '{open: 1'b1, close: y_ticks};
+    else                                  y_result = '{open: 1'b1, close: y_ticks + {2'd0, y_remaining[32:3]}};
 
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
@@ -226,29 +223,27 @@ module gate_engine
       capture_far        <= 1'b1;
       capture_waiting    <= 1'b0;
       x_valid            <= 1'b0;
-      x_high             <= 1'b0;
+      x_sweep            <= '0;
       x_far              <= 1'b0;
       x_waiting          <= 1'b0;
-      x_port             <= '0;
       x_ticks            <= '0;
-      x_open             <= '0;
+      x_open             <= 1'b0;
       x_difference       <= '0;
       x_offset           <= '0;
       y_valid            <= 1'b0;
-      y_high             <= 1'b0;
+      y_sweep            <= '0;
       y_far              <= 1'b0;
       y_waiting          <= 1'b0;
-      y_port             <= '0;
       y_ticks            <= '0;
-      y_open             <= '0;
+      y_open             <= 1'b0;
       y_remaining        <= '0;
-      low_pair           <= '0;
+      first_result       <= '0;
     end else begin
-      sweep   <= sweep + 4'd1;
+      sweep   <= sweep + 5'd1;
       sweep_d <= sweep;
 
       // take a view, the engine state of two ticks before
-      capture_valid      <= capture_valid || sweep == 4'd1;
+      capture_valid      <= capture_valid || sweep == 5'd1;
       capture_sweep      <= sweep_d;
       capture            <= views_any;
       capture_phase      <= phase_dd;
@@ -258,42 +253,38 @@ module gate_engine
       capture_waiting    <= open_dd && !idle_dd;
 
       // remaining run in ns
-      x_valid   <= capture_valid;
-      x_high    <= capture_sweep[0];
-      x_port    <= capture_sweep[3:1];
-      x_far     <= capture_far;
-      x_waiting <= capture_waiting;
-      x_ticks   <= capture_ticks;
-      x_open    <= capture.open;
-      for (int lane = 0; lane < 2; lane++) begin
-        x_offset[lane]     <= capture.finish[lane][32] ? capture_cycle_time : 32'd0;
-        x_difference[lane] <= {2'b00, capture.finish[lane][31:0]} - {2'b00, capture_phase};
-      end
+      x_valid      <= capture_valid;
+      x_sweep      <= capture_sweep;
+      x_far        <= capture_far;
+      x_waiting    <= capture_waiting;
+      x_ticks      <= capture_ticks;
+      x_open       <= capture.open;
+      x_offset     <= capture.finish[32] ? capture_cycle_time : 32'd0;
+      x_difference <= {2'b00, capture.finish[31:0]} - {2'b00, capture_phase};
 
-      y_valid <= x_valid;
-      y_high  <= x_high;
-      y_port  <= x_port;
-      y_far   <= x_far;
-      y_waiting <= x_waiting;
-      y_ticks <= x_ticks;
-      y_open  <= x_open;
-      for (int lane = 0; lane < 2; lane++) y_remaining[lane] <= x_difference[lane] + {2'b00, x_offset[lane]};
+      y_valid     <= x_valid;
+      y_sweep     <= x_sweep;
+      y_far       <= x_far;
+      y_waiting   <= x_waiting;
+      y_ticks     <= x_ticks;
+      y_open      <= x_open;
+      y_remaining <= x_difference + {2'b00, x_offset};
 
-      if (y_valid && !y_high) low_pair <= y_result;
+      if (y_valid && !y_sweep[0]) first_result <= y_result;
     end
 
   // GATE SNAPSHOT INTO CLK_CORE
-  // Each port's four classes cross as one word of a ring in distributed RAM, one
-  // port every two ticks. The core drains the ring faster than it fills, so the
-  // writer needs no full flag. The write pointer takes a third flop, because a
-  // view describes the tick GATE_LEAD_TICKS ahead and must not reach the core
-  // before that tick, or a gate about to open would be reported open too early.
-  // Classes 3 and 2 are read a tick after classes 1 and 0, so the pointer moves
-  // a tick after the word is written to give them the same margin.
+  // Two classes of a port cross as one word of a ring in distributed RAM, every
+  // two ticks. The core drains the ring faster than it fills, so the writer
+  // needs no full flag. A view describes the tick GATE_LEAD_TICKS ahead and must
+  // not reach the core before that tick, or a gate about to open would be
+  // reported open too early. The write pointer therefore takes a third flop in
+  // clk_core, and it moves a tick after the word is written, because the second
+  // class of the word is read a tick after the first.
   logic ring_written;
 
-  assign ring_write = y_valid && y_high;
-  assign ring_in    = '{port: y_port, lookahead: {y_result, low_pair}};
+  assign ring_write = y_valid && y_sweep[0];
+  assign ring_in    = '{port: y_sweep[4:2], high: y_sweep[1], lookahead: {y_result, first_result}};
 
   always_ff @(posedge clk_tx)
     if (ring_write) look_ring[write_bin[2:0]] <= ring_in;
@@ -329,9 +320,9 @@ module gate_engine
       gate_open  <= '1;
       gate_close <= '0;
     end else if ((read_bin ^ (read_bin >> 1)) != write_gray_late) begin
-      for (int c = 0; c < NCLASS; c++) begin
-        gate_open[ring_out.port][c]  <= ring_out.lookahead[c].open;
-        gate_close[ring_out.port][c] <= ring_out.lookahead[c].close;
+      for (int c = 0; c < 2; c++) begin
+        gate_open[ring_out.port][{ring_out.high, 1'(c)}]  <= ring_out.lookahead[c].open;
+        gate_close[ring_out.port][{ring_out.high, 1'(c)}] <= ring_out.lookahead[c].close;
       end
     end
 

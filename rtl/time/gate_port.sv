@@ -31,7 +31,7 @@ module gate_port
 
   // shared look-ahead
   input  logic         look_take,            // this port is read in this tick
-  input  logic         look_half,            // classes 3 and 2, else 1 and 0
+  input  logic [1:0]   look_class,
   output look_view_t   view                  // registered, zero unless taken
 );
 
@@ -101,7 +101,7 @@ module gate_port
 
   logic [31:0]          ring_0 [8], ring_1 [8];                // finishes of slots 0 and 1
   flags_t               ring_3 [8];
-  logic [31:0]          look_ring_0 [8], look_ring_1 [8];      // finishes for the look-ahead
+  logic [31:0]          look_ring [8];                         // finishes for the look-ahead
   logic [1:0][31:0]     slot_finish;
   flags_t               slot_3;
   stored_t              stored;
@@ -450,39 +450,27 @@ module gate_port
     ring_0[tail] <= stored.finish;
     ring_1[tail] <= stored.finish;
     ring_3[tail] <= '{parity: stored.parity, last: stored.last, gates: stored.gates};
-    look_ring_0[tail] <= stored.finish;
-    look_ring_1[tail] <= stored.finish;
+    look_ring[tail] <= stored.finish;
   end
 
   // LOOK-AHEAD VIEW
-  // For each class the run ends at the last slot, counting from 0, whose gate is
+  // The run of a class ends at the last slot, counting from 0, whose gate is
   // open with all slots before it, and no further than the slots fetched. While
   // skip is set, slot 0 is stale, so the view shows every gate closed.
-  logic [3:0]      view_open;
-  logic [1:0][1:0] end_slot;
-  logic [1:0][2:0] look_addr;
-  logic [1:0]      end_next;
+  logic [1:0] end_slot;
+  logic [2:0] look_addr;
 
-  assign view_open = (skip || seeking) ? 4'h0 : gate;
-
-  always_comb
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [1:0] c;
-      c = {look_half, 1'(lane)};
-      if (!(window[1].valid && window[1].gates[c]))      end_slot[lane] = 2'd0;
-      else if (!(window[2].valid && window[2].gates[c])) end_slot[lane] = 2'd1;
-      else if (!(window[3].valid && window[3].gates[c])) end_slot[lane] = 2'd2;
-      else                                               end_slot[lane] = 2'd3;
-      look_addr[lane] = slot_addr[0] + 3'(end_slot[lane]);
-      end_next[lane]  = window[end_slot[lane]].next;
-    end
+  always_comb begin
+    if (!(window[1].valid && window[1].gates[look_class]))      end_slot = 2'd0;
+    else if (!(window[2].valid && window[2].gates[look_class])) end_slot = 2'd1;
+    else if (!(window[3].valid && window[3].gates[look_class])) end_slot = 2'd2;
+    else                                                        end_slot = 2'd3;
+    look_addr = slot_addr[0] + 3'(end_slot);
+  end
 
   always_ff @(posedge clk)
     if (!look_take) view <= '0;
-    else begin
-      view.open <= look_half ? view_open[3:2] : view_open[1:0];
-      view.finish[0] <= {end_next[0], look_ring_0[look_addr[0]]};
-      view.finish[1] <= {end_next[1], look_ring_1[look_addr[1]]};
-    end
+    else view <= '{open: gate[look_class] && !skip && !seeking,
+                   finish: {window[end_slot].next, look_ring[look_addr]}};
 
 endmodule
