@@ -172,7 +172,7 @@ module gate_port
   fetch_t      fetch;
   logic        fetch_bank, fetch_stop;
   logic        list_bank;                    // bank of the cycle being fetched
-  logic [31:0] fetch_time;
+  logic [31:0] fetch_time;                   // cycle time of the list being read
   logic [31:0] limit;                        // cut of the list being read
   logic        bridge_old, bridge_new;       // first cycle after a swap, old or new table
   logic        bridge_end;                   // the switch point is at or past the cycle end
@@ -209,6 +209,8 @@ module gate_port
   assign clamped = {interval[27:MIN_INTERVAL_BITS+1],
                     interval[MIN_INTERVAL_BITS] || (interval_short && !interval_zero),
                     interval_short ? MIN_INTERVAL_BITS'(0) : interval[MIN_INTERVAL_BITS-1:0]};
+  // The old table of a bank change is cut at switch_ns unless that lies past the end.
+  assign limit    = (bridge_old && !bridge_end) ? {13'd0, switch_ns} : fetch_time;
   assign sum_cut  = total >= {1'b0, limit};
 
   // An entry is passed on once the next one has been read, because a zero
@@ -279,7 +281,6 @@ module gate_port
       fetch_bank  <= 1'b0;
       list_bank   <= 1'b0;
       fetch_time  <= '0;
-      limit       <= '0;
       bridge_old  <= 1'b0;
       bridge_new  <= 1'b0;
       bridge_end  <= 1'b0;
@@ -361,7 +362,6 @@ module gate_port
         fetch_bank <= bank;
         list_bank  <= bank;
         fetch_time <= cycle_time;
-        limit      <= cycle_time;
       end else if (flush_all) begin
         fetch <= F_GAP;
       end else if (wrap_q) begin
@@ -376,13 +376,11 @@ module gate_port
         fetch_bank <= next_bank_q;
         list_bank  <= next_bank_q;
         fetch_time <= next_cycle_time_q;
-        limit      <= next_cycle_time_q;
         // a bank change under a running schedule starts with the old table
         if (synced && next_bank_q != list_bank && switch_ns != '0) begin
           fetch_bank   <= list_bank;
           bridge_old   <= 1'b1;
           bridge_end   <= switch_past_end;
-          if (!switch_past_end) limit <= {13'd0, switch_ns};
         end
       end
 
@@ -394,7 +392,6 @@ module gate_port
         bridge_old <= 1'b0;
         bridge_new <= 1'b1;
         fetch_bank <= list_bank;
-        limit      <= fetch_time;
       end
 
       // table reads, two cycles to data_word
