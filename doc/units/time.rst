@@ -11,7 +11,7 @@ Time base and gate engine
    * - ``time_unit.sv``
      - crossing resets, the two halves, ``err_shadow_write``
    * - ``time_base.sv``
-     - tick count, register block 0x04 on both sides, official time, SFD capture, PPS input, holdover, time snapshot and ``core_now``
+     - tick count, register block 0x04 on both sides, official time, SFD capture and record log, PPS input, holdover, time snapshot and ``core_now``
    * - ``ptp_clock.sv``
      - the 96-bit PTP adder
    * - ``cycle_timer.sv``
@@ -25,7 +25,7 @@ Time base and gate engine
    * - ``gate_port.sv``
      - the engine of one port
    * - ``gate_pkg.sv``
-     - the view that an engine gives the look-ahead converter
+     - the view of one class that an engine gives the look-ahead converter
    * - ``table_ram.sv``
      - one port's 512 x 36 table, both banks
    * - ``handshake_cdc.sv``
@@ -75,18 +75,22 @@ Official time
 
 The gate engine needs two ticks (``GATE_LAG``) to turn a phase into a gate, and ``gate_tx`` must run ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``. Every other consumer therefore uses the timer state delayed by ``OFFICIAL_LAG`` = 12 ticks, called the official time here. At any tick the official bank, swap flag and PTP time, ``ticks_tx`` and ``pps_out`` describe the same instant, and ``gate_tx`` describes the instant 10 ticks later. Timestamp records, ``TIME_CAPTURE``, ``PPS_IN`` and the time snapshot use the official time.
 
-The delay is a 16-word ring in distributed RAM, written every tick and read one tick ahead of an output register, so any lag from 2 to 17 ticks costs the same. One ring holds ``{swap_done, pps, pending, bank, frac, ns}`` for the official time (25 DPR16X4), so ``irq_swap_done`` is raised at the official cycle start of the swap. A second ring holds the fields of the timestamp records and is read 17 ticks back (21 DPR16X4). Both outputs read zero until the rings have filled after ``rst_tx``, so no record or capture sees state from before the reset.
+The delay is a 16-word ring in distributed RAM, written every tick and read one tick ahead of an output register, so any lag from 2 to 17 ticks costs the same. It holds ``{swap_done, pps, pending, bank, frac, ns}`` (25 DPR16X4), so ``irq_swap_done`` is raised at the official cycle start of the swap. The output reads zero until the ring has filled after ``rst_tx``, so no capture sees state from before the reset. The fields of the timestamp records come from the record log instead (Timestamps).
 
 Timestamps
 ----------
 
-Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes a record into that port's ``async_fifo`` (depth 4), and the tag is sampled in the same cycle, at least two ticks after it became stable. The record is pin-referred by taking every field from the second delay ring, ``RX_LATENCY_TICKS`` ticks behind the official time, and ``ticks`` from a second counter that runs ``RX_LATENCY_TICKS`` behind ``ticks_tx``.
+Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes an entry into that port's ``async_fifo`` (depth 4), and the tag is sampled in the same cycle, at least two ticks after it became stable. ``ticks`` comes from a second counter that runs ``RX_LATENCY_TICKS`` behind ``ticks_tx``, so the record is pin-referred.
 
-The FIFO stores the 118 bits of ``ts_rec_t`` (30 DPR16X4 per port).
+The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 bits) are the same for every record of one tick, so they are not stored per record. The timer state of every tick is written into a 512-word record log in block RAM (three DP16KD), at an address that equals bits 8:0 of the pin tick whose record needs it, which is 17 ticks (``OFFICIAL_LAG + RX_LATENCY_TICKS``) after the state was current. The FIFO entry holds only the tag, ``ticks`` and a flag for a record taken before the log had filled after ``rst_tx`` (37 bits, 10 DPR16X4 per port).
+
+On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port, the lowest port number wins, and the word is loaded one core cycle after the grant. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least two core cycles, and for up to nine while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
+
+A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). A record then reaches the log at most 3 x 74 + 10 core cycles (371 ticks) after its pin tick, even behind three older records in a full FIFO. The classifier takes a record within 18 cycles of the frame's first lane word, so only records without a frame expire, and the classifier discards those anyway.
 
 ``RX_LATENCY_TICKS`` is 5. It assumes three ``rx_clk`` cycles from the SFD at the receive pins to the ``sfd_toggle`` register, plus the two synchronizer ticks. The second part was measured in the smoke test (a toggle seen in tick n gives a record with ``ticks`` n - 3). The first part is the receive port's and is an assumption until the top-level simulation measures it. The sampling adds up to one tick of uncertainty, as the specification allows.
 
-A record that finds its FIFO full is lost, and the classifier then drops the frame with ``DROP_NO_TS``. A toggle level present when the crossing reset ends is taken as the start state and makes no record.
+A record that finds its FIFO full, or that expires, is lost, and the classifier then drops the frame with ``DROP_NO_TS``. A toggle level present when the crossing reset ends is taken as the start state and makes no record.
 
 Core copy of time
 -----------------
@@ -124,7 +128,7 @@ Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The addres
 
 The engine keeps a window of up to five segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slot 4 keeps the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
-The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 3. A DPR16X4 has one read port, so each slot that is read has its own copy: the finishes of slots 0 to 2 and the whole segment of slot 3 (34 DPR16X4 per port). The parity, ``last`` flag and gates of slots 0 to 2 are also kept in registers, loaded from the emitted segment or from slot 3 as the window moves, because the stepping decision cannot afford a RAM read. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
+The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 3. A DPR16X4 has one read port, so each read has its own copy: the finishes of slots 0 and 1 for stepping, the parity, ``last`` flag and gates of slot 3, and one copy of the finishes for the look-ahead (26 DPR16X4 per port). The parity, ``last`` flag and gates of slots 0 to 2 are also kept in registers, loaded from the emitted segment or from slot 3 as the window moves, because the stepping decision cannot afford a RAM read. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
 
 Stepping
 ~~~~~~~~
@@ -162,18 +166,18 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. Each engine gives a view of its gates (forced closed while the skip flag or a seek is set), the gates of slots 1 to 3 (closed where a slot is empty) and the finishes of slots 0 to 3. A free-running sweep takes the view of one port every two ticks, so each port is taken every 16 ticks, with the phase and cycle time of the same tick and the tick count plus ``GATE_LEAD_TICKS``. The port multiplexer spans all eight engines, so the selected view is registered first and taken one tick later with equally delayed phase, cycle time and tick count. For each class the run ends at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. Two lanes convert classes 1 and 0 in the first tick and classes 3 and 2 in the second: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``, and an open engine without schedule reports ``ticks + 2^30``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set) and the finish of that slot with its next-cycle flag, 34 bits read from its look-ahead copy of the ring. Every other engine clears the same register, so the eight views meet in an OR. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
 Gate snapshot
 ~~~~~~~~~~~~~
 
-The four results of a port cross into ``clk_core`` as one 135-bit word (port, then gate state and close for each class) through an eight-word ring in distributed RAM. The write pointer is Gray coded and crosses through ``sync_bit`` and one more flop. The core side copies one word per core cycle into the ``gate_open`` and ``gate_close`` entries of its port. The core drains 0.625 words a tick against 0.5 written, so the ring holds at most a word or two and the writer needs no full flag. The crossing is reset as a unit with the others.
+Two results cross into ``clk_core`` as one 70-bit word (port, class pair, then gate state and close of each class) through an eight-word ring in distributed RAM (18 DPR16X4). The write pointer is Gray coded and crosses through ``sync_bit`` and one more flop. The core side copies one word per core cycle into the ``gate_open`` and ``gate_close`` entries of its port and class pair. The core drains 0.625 words a tick against 0.5 written, so the ring holds at most a word or two and the writer needs no full flag. The crossing is reset as a unit with the others.
 
-The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is taken, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. With the third flop a copy lands 10 to 12 ticks after its view was taken.
+The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is read, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. The second class of a word is read a tick after the first, so the pointer moves a tick after the word is written. A copy of the second class then lands 10 to 12 ticks after its view was read, and one of the first class 11 to 13 ticks after.
 
-Each port is taken every 16 ticks and its copy lands at most 12 ticks later, so the snapshot in ``clk_core`` describes a tick at most 16 + 12 - 9 = 19 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
+Each class is read every 32 ticks and its copy lands at most 13 ticks later, so the snapshot in ``clk_core`` describes a tick at most 32 + 13 - 9 = 36 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
 
 Cycle table slave
 ~~~~~~~~~~~~~~~~~
@@ -213,14 +217,16 @@ Latencies
      - 12 ticks
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
+   * - new head to ``ts_valid``
+     - 2 to 9 core cycles, with the record log read
    * - time register access, request to acknowledge
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
      - 4 core cycles for a read, 5 for a write
-   * - look-ahead view taken to its copy in ``clk_core``
-     - 10 to 12 ticks
-   * - gate snapshot refresh, every port
-     - 16 ticks
+   * - look-ahead view read to its copy in ``clk_core``
+     - 10 to 13 ticks
+   * - gate snapshot refresh, every port and class
+     - 32 ticks
    * - wrap to ``next_valid`` for the next cycle
      - about 5 ticks
    * - realignment after enable
@@ -235,7 +241,7 @@ Latencies
 Resources and timing
 --------------------
 
-Out of context on the LFE5U-85F, CABGA554, speed grade 8, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --placer static`` on one thread. Both clocks were constrained to 167 MHz. LUT4 equivalents count a CCU2C and a DPR16X4 as two LUT4 each.
+Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost column counts the logic cells that each primitive blocks in the packer: LUT4 + 2 x CCU2C + 6 x DPR16X4. Timing is out of context on the LFE5U-85F, CABGA554, speed grade 8, from ``make build/ooc/time_unit/done`` (``nextpnr-ecp5 --placer static``, seed 1, one thread), with ``clk_tx`` constrained to 166.7 MHz and ``clk_core`` to 104.2 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -244,91 +250,99 @@ Out of context on the LFE5U-85F, CABGA554, speed grade 8, with ``synth_ecp5 -now
      - LUT4
      - CCU2C
      - DPR16X4
-     - LUT4 equivalents
      - FF
+     - DP16KD
+     - cost
      - Fmax ``clk_tx``
      - Fmax ``clk_core``
-   * - before the step and snapshot rework
-     - 7,686
-     - 1,754
-     - 576
-     - 12,346
-     - 7,696
-     - 117.9 MHz
-     - 115.2 MHz
-   * - this version
-     - 9,281
-     - 1,973
+   * - before the area rework
+     - 9,221
+     - 1,988
      - 592
-     - 14,411
-     - 7,988
+     - 7,995
+     - 16
+     - 16,749
      - 92.9 MHz
      - 117.7 MHz
+   * - views in an OR, shared ``switch_ns`` compare
+     - 8,543
+     - 1,874
+     - 592
+     - 8,290
+     - 16
+     - 15,843
+     -
+     -
+   * - record log in block RAM
+     - 8,618
+     - 1,903
+     - 411
+     - 8,938
+     - 19
+     - 14,890
+     -
+     -
+   * - fewer short carry chains
+     - 8,472
+     - 1,682
+     - 411
+     - 8,939
+     - 19
+     - 14,302
+     - 108.4 MHz
+     - 110.1 MHz
+   * - one look-ahead lane, one class a tick
+     - 8,263
+     - 1,635
+     - 331
+     - 8,507
+     - 19
+     - 13,519
+     -
+     -
+   * - this version, list cut without a register
+     - 7,491
+     - 1,635
+     - 331
+     - 8,251
+     - 19
+     - 12,747
+     - 99.9 MHz
+     - 117.6 MHz
 
-``time_unit`` also uses 16 DP16KD for the tables. ``gate_port`` and ``time_base`` were not timed alone in this version. Alone they measured 159.9 MHz and 144.1 MHz before it.
+Alone, ``gate_port`` now costs 755 (411 LUT4, 94 CCU2C, 26 DPR16X4) against 972 before, so the eight engines are 6,040 of the total. ``time_base`` with the cycle timer costs 5,847, of which the cycle timer is 3,067.
 
-The unit grew by 2,065 LUT4 equivalents and 292 FF:
+The savings came from structure:
 
-- The converter has a second lane, so that each port is taken every 16 ticks instead of every 32, and the snapshot ring is 135 bits wide (34 DPR16X4 against 18 for the former look-ahead RAM). The core-side walk and its handshake are gone.
-- The cycle timer has the step path (``S_STEP``, ``S_ADJUST``, ``S_LAND``) with six 34-bit adders and compares.
-- Each engine has the seek flag and the registered compares ``hold_reached`` and ``limit_reached``, which replace the former compare behind ``reach_new``.
-- Each engine keeps its own copy of the six timer flags (42 FF). Synthesis had merged them, and with them about 220 LUT4 of logic shared between engines.
-- The 512-cycle table clear and its address counter are gone.
+- The look-ahead converter took a 148-bit view from one of eight engines through a multiplexer of about 1,000 LUT4. Each engine now registers a 34-bit view of one class, cleared unless it is read, and the eight registers meet in an OR. The engine reads the finish of the slot where the run ends from one look-ahead copy of its ring, and the copies of slots 2 and 3 are gone.
+- One converter lane reads one class a tick, and the snapshot word carries two classes, so the snapshot ring is 18 DPR16X4 instead of 34. The price is a snapshot up to 36 ticks old instead of 19.
+- The timestamp FIFOs held all 118 bits of every record (240 DPR16X4) and a 21-DPR16X4 ring delayed the timer state for them. The timer state now goes into the record log in three of the unit's block RAMs, and the FIFOs hold 37 bits.
+- The compare of the phase with ``switch_ns`` is made once for all engines, and the cut of the list being read is a multiplexer of the cycle time register and ``switch_ns`` instead of a register with four loading paths.
+- Compares against constants (start margin, minimum interval, the low bits of ``switch_ns``) use the bits themselves, and sums that chose between several adders (cycle number after a division or during a step, high word of the next cycle start) go through one.
 
-The earlier reductions against the first version of the unit (15,668 LUT4 equivalents and 13,802 FF) came from structure:
+``clk_tx`` still does not close, and the spread between runs (108.4 and 99.9 MHz for two versions that differ little in the timed paths) is as large as the gain of any single change. The worst paths of the last two runs were:
 
-- The gate snapshot was held four times (engine outputs, handshake payload, destination register and ``gate_close``). Only ``gate_close`` and ``gate_open`` remain as registers.
-- One look-ahead converter serves the eight engines instead of one each.
-- The window is a ring in distributed RAM instead of five shifting registers.
-- The official-time lag and the record history are delay rings in distributed RAM instead of register chains.
-- The index of every fetch stage is reduced to a flag for entry 255, and the bank-change point is shared by the engines.
-- The handshakes of the register block and the time snapshot have no destination register.
+- This version, 10.0 ns (3.2 ns logic, 6.8 ns routing): the cycle timer's phase step. The carry-save stage and the 34-bit ``sum_less`` chain decide ``reached``, which then selects all 34 bits of ``phase_acc`` in the same tick. Deciding the wrap a tick ahead needs ``ns_inc`` of the next tick, which ``ptp_clock`` has one register earlier.
+- The version before, 9.2 ns (3.1 ns logic, 6.1 ns routing): from a ring read of one engine through the emission decision (``stored``, ``flush_pipe``) into the operand multiplexer of the ``hold_reached`` compare and its 32-bit carry chain. Comparing against both operands and selecting the registered results would take the decision out of the chain, for 16 more CCU2C per engine.
 
-``clk_tx`` does not close at 167 MHz. The worst path of the whole unit has stayed the stepping and emission decision of one engine. It runs from the slot flags or the timer flags through ``passed``, the fetch state and ``write_window`` into the clock enables of the slot registers, six LUT levels with 1.8 ns of logic and 8.6 ns of routing. The runs on the way to this version were:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Version
-     - Fmax ``clk_tx``
-     - Worst path
-   * - before the rework
-     - 117.9 MHz
-     - emission decision into the slot clock enables, 1.7 ns logic, 6.8 ns routing
-   * - seek drop compared in the same tick
-     - 96.0 MHz
-     - ``reach_new`` compare into ``write_window``
-   * - drop compare a tick ahead
-     - 96.6 MHz
-     - emission decision, 1.8 ns logic, 8.5 ns routing
-   * - ``reach_new`` from registered compares only
-     - 95.3 MHz
-     - emission decision, 1.8 ns logic, 8.7 ns routing
-   * - own timer flags per engine
-     - 95.9 MHz
-     - emission decision, 1.8 ns logic, 8.6 ns routing
-   * - ring written every tick
-     - 92.9 MHz
-     - cycle time in force through the ``S_ADJUST`` compare, 3.3 ns logic, 7.5 ns routing
-
-``write_window`` drove the write enables of the engine's 34 ring DPR16X4 as well as the slot registers, and that fanout spread each engine over a large area. The ring is now written at its tail every tick, so only the slot registers hang on the decision. The worst path then moved into the cycle timer. It runs from the cycle time in force through the compare of ``landed`` against it in ``S_ADJUST`` into the state and offset registers. That compare only matters while a step is taken over, so it can be made a tick ahead from a registered ``landed``, at the cost of two ticks per cycle time in the step. This has not been done yet. The changes after the second row moved Fmax by 1.3 to 3 MHz each, less than placement is known to vary on this unit, so none of them is proven by its own run.
+The cycle timer's ``S_ADJUST`` compare, which led before the area rework, can be made from registered sign bits by keeping ``landed`` and ``landed`` minus the cycle time as two registers. None of the three has been done yet.
 
 Grade 7 has not been run.
 
 Limits
 ------
 
-- The unit is 14,054 LUT4 equivalents, 5,050 over the target of 9,000 and 5,350 over the mission estimates (7,200 for the gate engines and 1,500 for the time base). The flip-flops (7,946) are within the target of 8,000. The time base is the largest part, mostly the realignment dividers, the register file and its crossing, and the timestamp FIFOs (240 DPR16X4).
-- ``clk_tx`` does not close at 167 MHz out of context, and is below the 125 MHz that the device needs (see above).
+- The unit costs 12,747 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context, and is below the 125 MHz that the device needs (see above).
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (3 ticks plus one per cycle time in the step, or about 75 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry. Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
-- ``gate_close`` can describe a tick up to 19 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
+- ``gate_close`` can describe a tick up to 36 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
 - A view taken while the skip flag is set (the tick after a double end at a cut) reports every class closed.
 - The bank change is placed by phase, so with a rate offset it moves by the offset times ``CT_DELAY`` (under one tick for 100 ppm and delays below 10,000 ticks). The old table is not restarted when P exceeds the old cycle time, and its last gates hold until P instead. A delay longer than the new cycle time is cut to one new cycle.
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
-- Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset.
+- Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset, and a head record that is not popped within 64 core cycles expires.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
 - The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons. Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
