@@ -1,10 +1,10 @@
 // Types shared by the gate engines and their look-ahead converter.
 package gate_pkg;
 
+  // One class of a port's view, taken at one tick.
   typedef struct packed {
-    logic [3:0]       open;                  // gates in force
-    logic [3:1][3:0]  run;                   // gates of slots 1 to 3, closed if empty
-    logic [3:0][32:0] finish;                // {next, finish} of slots 0 to 3
+    logic        open;                       // gate in force
+    logic [32:0] finish;                     // {next, finish} of the slot where the run ends
   } look_view_t;
 
 endpackage

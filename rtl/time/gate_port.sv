@@ -19,6 +19,7 @@ module gate_port
   input  logic [31:0]  next_cycle_time,
   input  logic [18:0]  switch_ns,            // CT_DELAY in ns, quasi-static
   input  logic         switch_past_end,      // switch_ns >= next_cycle_time
+  input  logic         switch_reached,       // phase_early >= switch_ns, registered
 
   // cycle table
   output logic [8:0]   table_addr,           // {bank, entry}
@@ -27,11 +28,15 @@ module gate_port
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]   gate,
-  output look_view_t   view                  // window and gates for the shared look-ahead
+
+  // shared look-ahead
+  input  logic         look_take,            // this port is read in this tick
+  input  logic [1:0]   look_class,
+  output look_view_t   view                  // registered, zero unless taken
 );
 
   localparam int SLOTS = 5;
-  localparam logic [27:0] MIN_INTERVAL_NS = 28'd64;
+  localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
 
   // TIMER COPY
   logic [31:0] phase_ahead, next_cycle_time_q;
@@ -88,10 +93,17 @@ module gate_port
   } stored_t;
 
   segment_t [3:0]       window;
-  logic [31:0]          ring_0 [8], ring_1 [8], ring_2 [8];   // finishes only
-  stored_t              ring_3 [8];
-  logic [2:0][31:0]     slot_finish;
-  stored_t              slot_3;
+  typedef struct packed {
+    logic        parity;
+    logic        last;
+    logic [3:0]  gates;
+  } flags_t;
+
+  logic [31:0]          ring_0 [8], ring_1 [8];                // finishes of slots 0 and 1
+  flags_t               ring_3 [8];
+  logic [31:0]          look_ring [8];                         // finishes for the look-ahead
+  logic [1:0][31:0]     slot_finish;
+  flags_t               slot_3;
   stored_t              stored;
   logic [2:0]           tail;
   logic [3:0][2:0]      slot_addr;           // head + j, kept as registers to shorten the read
@@ -137,18 +149,19 @@ module gate_port
 
   assign slot_finish[0] = ring_0[slot_addr[0]];
   assign slot_finish[1] = ring_1[slot_addr[1]];
-  assign slot_finish[2] = ring_2[slot_addr[2]];
   assign slot_3         = ring_3[slot_addr[3]];
   assign tail    = slot_addr[0] + count;
 
   // Slots 0 to 2 keep their flags and gates in registers as well, because the
   // stepping decision cannot afford the read of the ring.
+  // Only the finishes of slots 0 and 1 are used by the stepping decision. The
+  // look-ahead reads the others from its own copies of the ring.
   always_comb begin
     for (int j = 0; j < 3; j++)
       window[j] = '{valid: count > 3'(j), next: front_parity[j] != cycle_parity, last: front_last[j],
-                    gates: front_gates[j], finish: slot_finish[j]};
+                    gates: front_gates[j], finish: (j < 2) ? slot_finish[j % 2] : 32'd0};
     window[3] = '{valid: count > 3'd3, next: slot_3.parity != cycle_parity, last: slot_3.last,
-                  gates: slot_3.gates, finish: slot_3.finish};
+                  gates: slot_3.gates, finish: 32'd0};
   end
 
   assign count_moved = count - {2'b00, shift};
@@ -159,7 +172,7 @@ module gate_port
   fetch_t      fetch;
   logic        fetch_bank, fetch_stop;
   logic        list_bank;                    // bank of the cycle being fetched
-  logic [31:0] fetch_time;
+  logic [31:0] fetch_time;                   // cycle time of the list being read
   logic [31:0] limit;                        // cut of the list being read
   logic        bridge_old, bridge_new;       // first cycle after a swap, old or new table
   logic        bridge_end;                   // the switch point is at or past the cycle end
@@ -173,12 +186,12 @@ module gate_port
   logic [31:0] hold_finish;             // below the cycle time unless hold_cut
   logic        hold_early;              // ends at or before the bank change
   logic        hold_reached;            // phase_ahead >= hold_finish, found a tick ahead
-  logic        limit_reached;           // phase_ahead >= limit, likewise
   logic [3:0]  sum_gates, hold_gates;
   logic        sum_zero;
   logic [2:0]  outstanding;
 
   logic [27:0] interval, clamped;
+  logic        interval_short, interval_zero;
   logic        sum_cut, hold_cut, emit, emit_last, end_cycle, take;  // hold_cut is registered
   logic [3:0]  emit_gates;
   logic        flush_pipe, fetching, do_issue;
@@ -189,7 +202,15 @@ module gate_port
   assign fetching    = fetch == F_CURRENT || fetch == F_NEXT;
 
   assign interval = data_word[27:0];
-  assign clamped  = (interval == '0) ? '0 : ((interval < MIN_INTERVAL_NS) ? MIN_INTERVAL_NS : interval);
+  // Short intervals become the minimum, zero stays zero. The bits above the
+  // minimum are zero in both cases, so they pass unchanged.
+  assign interval_short = interval[27:MIN_INTERVAL_BITS] == '0;
+  assign interval_zero  = interval_short && interval[MIN_INTERVAL_BITS-1:0] == '0;
+  assign clamped = {interval[27:MIN_INTERVAL_BITS+1],
+                    interval[MIN_INTERVAL_BITS] || (interval_short && !interval_zero),
+                    interval_short ? MIN_INTERVAL_BITS'(0) : interval[MIN_INTERVAL_BITS-1:0]};
+  // The old table of a bank change is cut at switch_ns unless that lies past the end.
+  assign limit    = (bridge_old && !bridge_end) ? {13'd0, switch_ns} : fetch_time;
   assign sum_cut  = total >= {1'b0, limit};
 
   // An entry is passed on once the next one has been read, because a zero
@@ -234,7 +255,9 @@ module gate_port
   // slot 0 next, which keeps the carry chain out of the stepping path.
   assign reach_stay = phase_ahead >= window[0].finish;
   assign reach_next = phase_ahead >= window[1].finish;
-  assign reach_new  = emit_last ? limit_reached : hold_reached;
+  // A last entry ends only at the wrap, so the limit matters only where the old
+  // table of a bank change ends at switch_ns, which is compared once for all ports.
+  assign reach_new  = emit_last ? switch_reached : hold_reached;
 
   assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || end_cycle || bridge_switch;
   assign do_issue   = fetching && !fetch_stop && !flush_pipe && !flush_next &&
@@ -258,7 +281,6 @@ module gate_port
       fetch_bank  <= 1'b0;
       list_bank   <= 1'b0;
       fetch_time  <= '0;
-      limit       <= '0;
       bridge_old  <= 1'b0;
       bridge_new  <= 1'b0;
       bridge_end  <= 1'b0;
@@ -281,7 +303,6 @@ module gate_port
       hold_cut    <= 1'b0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
-      limit_reached <= 1'b0;
       sum_gates   <= '0;
       hold_gates  <= '0;
       sum_zero    <= 1'b0;
@@ -290,7 +311,6 @@ module gate_port
       // stay off the window write enable and the reach flag. The limit is set
       // at least four ticks before the last entry of its list is emitted.
       hold_reached  <= phase_early >= ((take && !flush_pipe) ? total[31:0] : hold_finish);
-      limit_reached <= phase_early >= limit;
 
       // gate state of the next tick
       if (count_moved == 3'd0 && !discard) reach <= reach_new;
@@ -342,7 +362,6 @@ module gate_port
         fetch_bank <= bank;
         list_bank  <= bank;
         fetch_time <= cycle_time;
-        limit      <= cycle_time;
       end else if (flush_all) begin
         fetch <= F_GAP;
       end else if (wrap_q) begin
@@ -357,13 +376,11 @@ module gate_port
         fetch_bank <= next_bank_q;
         list_bank  <= next_bank_q;
         fetch_time <= next_cycle_time_q;
-        limit      <= next_cycle_time_q;
         // a bank change under a running schedule starts with the old table
         if (synced && next_bank_q != list_bank && switch_ns != '0) begin
           fetch_bank   <= list_bank;
           bridge_old   <= 1'b1;
           bridge_end   <= switch_past_end;
-          if (!switch_past_end) limit <= {13'd0, switch_ns};
         end
       end
 
@@ -375,7 +392,6 @@ module gate_port
         bridge_old <= 1'b0;
         bridge_new <= 1'b1;
         fetch_bank <= list_bank;
-        limit      <= fetch_time;
       end
 
       // table reads, two cycles to data_word
@@ -402,13 +418,13 @@ module gate_port
         if (data_valid) begin
           total     <= total + {5'd0, clamped};
           sum_gates <= data_word[31:28];
-          sum_zero  <= interval == '0;
+          sum_zero  <= interval_zero;
           sum_final <= data_final;
         end
         if (take) begin
           hold_valid  <= 1'b1;
           hold_cut    <= sum_cut;
-          hold_early  <= total <= {14'd0, switch_ns};
+          hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
           hold_finish <= total[31:0];
           hold_gates  <= sum_gates;
           hold_final  <= sum_final;
@@ -430,16 +446,28 @@ module gate_port
   always_ff @(posedge clk) begin
     ring_0[tail] <= stored.finish;
     ring_1[tail] <= stored.finish;
-    ring_2[tail] <= stored.finish;
-    ring_3[tail] <= stored;
+    ring_3[tail] <= '{parity: stored.parity, last: stored.last, gates: stored.gates};
+    look_ring[tail] <= stored.finish;
   end
 
   // LOOK-AHEAD VIEW
-  // While skip is set, slot 0 is stale, so the view shows every gate closed.
+  // The run of a class ends at the last slot, counting from 0, whose gate is
+  // open with all slots before it, and no further than the slots fetched. While
+  // skip is set, slot 0 is stale, so the view shows every gate closed.
+  logic [1:0] end_slot;
+  logic [2:0] look_addr;
+
   always_comb begin
-    view.open = (skip || seeking) ? 4'h0 : gate;
-    for (int j = 0; j < 4; j++) view.finish[j] = {window[j].next, window[j].finish};
-    for (int j = 1; j < 4; j++) view.run[j] = window[j].valid ? window[j].gates : 4'h0;
+    if (!(window[1].valid && window[1].gates[look_class]))      end_slot = 2'd0;
+    else if (!(window[2].valid && window[2].gates[look_class])) end_slot = 2'd1;
+    else if (!(window[3].valid && window[3].gates[look_class])) end_slot = 2'd2;
+    else                                                        end_slot = 2'd3;
+    look_addr = slot_addr[0] + 3'(end_slot);
   end
+
+  always_ff @(posedge clk)
+    if (!look_take) view <= '0;
+    else view <= '{open: gate[look_class] && !skip && !seeking,
+                   finish: {window[end_slot].next, look_ring[look_addr]}};
 
 endmodule
