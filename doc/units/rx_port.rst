@@ -111,7 +111,7 @@ The first lane word (bytes 0 and 1) leaves ``rx_port`` 110 ns after the SFD was 
 Counters
 --------
 
-The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_core`` only. The events counted in the first four core cycles after ``rst_core`` ends are dropped, because a ``pulse_sync`` whose source toggle is still set gives one false pulse after its destination reset.
+The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_core`` only. After ``rst_core`` ends, events are dropped until the bank has cleared every counter, which takes 16 core cycles plus 2 for every read served in that time. This also drops the false pulse that a ``pulse_sync`` gives after its destination reset when its source toggle is still set.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,9 @@ The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_cor
      - clock losses
      - the watchdog declaring the clock lost (``pulse_sync`` from ``clk_tx``)
 
-The counters are kept in distributed RAM by ``counter_bank`` (``rtl/common``), which flushes one small pre-counter a cycle into its 32-bit word. A counter read waits for its word's flush and is acknowledged 3 to 11 cycles after ``reg_req``. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
+The counters are kept by ``port_counters`` as 16-bit halves in one 16 x 16 distributed RAM, with a 5-bit pre-counter for each counter and one 16-bit adder. The bank runs a round of 16 slots. Slot 2i adds the pre-counter of counter i to its low half and clears it, and slot 2i + 1 adds the carry of that sum to the high half. A read takes the next pair of slots for its own counter while the round waits, so it sees both halves of one flush and is acknowledged 3 or 4 cycles after ``reg_req``.
+
+A read request can come at most every four cycles, so at most 32 cycles pass between two flushes of one counter. Every event of the port is at least two core cycles from the next of its kind (the ``pulse_sync`` outputs at least three), so a pre-counter never holds more than 16 events. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
 
 Results
 -------

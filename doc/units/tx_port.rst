@@ -150,7 +150,7 @@ The figures are for header and data words offered back to back. The pop of ``XK_
 Counters
 --------
 
-Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves at least eight ticks between two events of the same kind, which keeps pulses at least three core cycles apart. The counters are cleared by ``rst_core`` only, and events in the first four core cycles after ``rst_core`` ends are dropped, as in the receive port.
+Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves at least eight ticks between two events of the same kind, which keeps pulses at least three core cycles apart. The counters are cleared by ``rst_core`` only. After ``rst_core`` ends, events are dropped for 12 core cycles plus 2 for every read served in that time, while the bank clears every counter.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves a
      - cut at a gate close
      - any frame cut by its gate
 
-The counters are kept in distributed RAM by ``counter_bank`` (``rtl/common``). A counter read is acknowledged 3 to 9 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
+The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, as in the receive port, with a round of 12 slots and 4-bit pre-counters. A pre-counter holds at most the 8 events of 24 cycles. A counter read is acknowledged 3 or 4 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
 
 Results
 -------

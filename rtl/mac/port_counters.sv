@@ -1,10 +1,10 @@
-// Bank of 32-bit event counters behind a read-only register slave.
+// Bank of 32-bit event counters in distributed RAM behind a read-only register slave.
 module port_counters #(
-  parameter int COUNT = 8
+  parameter int COUNT = 8                        // at most 8
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic [COUNT-1:0] event_in,         // one-cycle pulses, any number per cycle
+  input  logic [COUNT-1:0] event_in,             // one-cycle pulses, each source at most every other cycle
 
   input  logic             reg_req,
   input  logic             reg_we,
@@ -14,49 +14,121 @@ module port_counters #(
   output logic [31:0]      reg_rdata
 );
 
-  logic [2:0]  settle;
+  localparam int ROUND = 2 * COUNT;              // one slot per counter half
+  localparam int SW    = $clog2(ROUND);
+  localparam int PW    = $clog2(ROUND + 1);      // pre-counter width
 
-  // A pulse_sync whose source toggle was left high by an earlier event gives one
-  // false pulse two cycles after this reset ends, so events are ignored for the
-  // first four cycles.
+  // SLOTS
+  // Slot 2i adds counter i's pre-counter to its low half, and slot 2i + 1 adds the
+  // carry of that sum to its high half. A read takes the next pair of slots for its
+  // own counter while the round waits, so it is answered within four cycles.
+  logic [SW-1:0] slot;                           // position of the round
+  logic [SW-1:0] active;                         // half updated in this cycle
+  logic [2:0]    index;
+  logic          upper;
+  logic          waiting;                        // read accepted, its pair not yet begun
+  logic          read_low;
+  logic          read_high;
+  logic [2:0]    want;
+  logic          started;                        // every half cleared since reset
+
+  assign read_low = waiting && !slot[0];
+  assign active   = read_low ? SW'({want, 1'b0}) : read_high ? SW'({want, 1'b1}) : slot;
+  assign index    = 3'(active >> 1);
+  assign upper    = active[0];
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) settle <= '0;
-    else if (settle != 3'd4) settle <= settle + 3'd1;
+    if (rst) begin
+      slot    <= '0;
+      started <= 1'b0;
+    end else if (!read_low && !read_high) begin
+      slot <= (ROUND != (1 << SW) && slot == SW'(ROUND - 1)) ? '0 : slot + 1'b1;
+      if (slot == SW'(ROUND - 1)) started <= 1'b1;
+    end
 
-  // COUNTERS
-  localparam int IW = $clog2(COUNT);
+  // PRE-COUNTERS
+  // Events are taken only once the first round has cleared every half. This also
+  // drops the false pulse that a pulse_sync gives two cycles after this reset when
+  // its source toggle was left high. The increment is written out bit by bit,
+  // because a carry chain of five bits costs more than the LUTs.
+  logic [PW-1:0] pending [COUNT];
 
-  logic          rd_req;
-  logic          rd_ack;
-  logic [31:0]   rd_value;
-  logic          listed;
+  function automatic logic [PW-1:0] ripple_increment(logic [PW-1:0] value);
+    logic carry_in;
+    carry_in = 1'b1;
+    for (int b = 0; b < PW; b++) begin
+      ripple_increment[b] = value[b] ^ carry_in;
+      carry_in            = carry_in & value[b];
+    end
+  endfunction
 
-  assign listed = reg_addr < 16'(COUNT) && !reg_we;
-  assign rd_req = reg_req && listed;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int i = 0; i < COUNT; i++) pending[i] <= '0;
+    end else begin
+      for (int i = 0; i < COUNT; i++)
+        if (active == SW'(2 * i)) pending[i] <= PW'(event_in[i] && started);
+        else if (event_in[i] && started) pending[i] <= ripple_increment(pending[i]);
+    end
 
-  counter_bank #(.COUNT(COUNT)) u_bank (
-    .clk, .rst,
-    .event_in(settle == 3'd4 ? event_in : '0),
-    .rd_req, .rd_index(IW'(reg_addr)), .rd_ack, .rd_value
-  );
+  // HALVES
+  logic [15:0]   ram [ROUND];
+  logic [15:0]   base;
+  logic [PW-1:0] add;
+  logic [16:0]   sum;
+  logic          carry;
+
+  always_comb begin
+    add = '0;
+    for (int i = 0; i < COUNT; i++)
+      if (3'(i) == index) add = pending[i];
+    if (upper) add = PW'(carry);
+  end
+
+  assign base = started ? ram[active] : 16'd0;
+  assign sum  = {1'b0, base} + 17'(add);
+
+  always_ff @(posedge clk)
+    ram[active] <= sum[15:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) carry <= 1'b0;
+    else     carry <= sum[16];
 
   // REGISTER SLAVE
   // The counters are read-only, so writes are acknowledged and ignored.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        write_ignored;
   logic [31:0] wdata_ignored;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign write_ignored = reg_we;
   assign wdata_ignored = reg_wdata;
+
+  logic listed;
+
+  assign listed = !reg_we && reg_addr[15:3] == '0 && {1'b0, reg_addr[2:0]} < 4'(COUNT);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      waiting   <= 1'b0;
+      want      <= '0;
+      read_high <= 1'b0;
       reg_ack   <= 1'b0;
-      reg_rdata <= '0;
     end else begin
-      reg_ack <= (reg_req && !listed) || rd_ack;
-      if (reg_req && !listed) reg_rdata <= '0;
-      else if (rd_ack)        reg_rdata <= rd_value;
+      if (reg_req && listed) begin
+        waiting <= 1'b1;
+        want    <= reg_addr[2:0];
+      end else if (read_low) begin
+        waiting <= 1'b0;
+      end
+      read_high <= read_low;
+      reg_ack   <= (reg_req && !listed) || read_high;
+    end
+
+  // The read data is only looked at with reg_ack, so it has no reset.
+  always_ff @(posedge clk)
+    if (reg_req && !listed) reg_rdata <= '0;
+    else begin
+      if (read_low)  reg_rdata[15:0]  <= sum[15:0];
+      if (read_high) reg_rdata[31:16] <= sum[15:0];
     end
 
 endmodule
