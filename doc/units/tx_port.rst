@@ -59,7 +59,7 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register and keeps one spare register behind it. A fetch then depends only on registered state, and the MAC's pop only selects the next head. Both levels are two cycles old. The converter writes only while the writer's level is at most 508, which leaves room for the three words that can be on their way.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register and keeps one spare register behind it. A fetch then depends only on registered state, and the MAC's pop only selects the next head. The FIFO gives each side one flag instead of a level, both two cycles old. The writer's ``wr_room`` is set while at most 508 words are in use, and the converter writes only then, which leaves room for the three words that can be on their way. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the three output registers.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
@@ -68,18 +68,18 @@ The count of frame ends written also crosses, as an 8-bit Gray code taken two co
 Transmit MAC
 ------------
 
-The MAC takes one frame at a time. It reads ``TF_FLAGS``, ``TF_RELEASE`` and ``TF_DEADLINE`` and then waits. The two time words are popped without a check of their code, because the converter always writes the three header words together and the FIFO is only flushed whole. One subtractor turns both into their compare points (``release - 11`` and ``deadline - 4``).
+The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. The time words are taken without a check of their code, because the converter always writes the three header words together and the FIFO is only flushed whole. One register (``target``) holds the release while the MAC waits and is loaded with the deadline when the frame starts, and one subtractor forms ``target - ticks_tx``. Each test is a compare of that difference with a small constant, modulo 2^32.
 
 The frame then starts as follows:
 
 - A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate. The wire is free when the release is at least n + 20 ticks after the previous SFD at the pins, n being the bytes that followed that SFD (FCS included). This is the SFD tick itself, n bytes, 12 idle bytes and 7 preamble bytes, so 84 ticks after a minimum frame and 120 ticks after a 100-byte frame. One tick less is dropped as late.
-- A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO or its last word has been written.
+- A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO (``rd_plenty``, which also counts ``TF_DEADLINE``) or its last word has been written.
 
 A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word.
 
-A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC compares ``ticks_tx`` with ``release - 11`` and registers the result, and ``ticks_before`` gives the late test, so both work across the wrap of the tick count.
+A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers whether ``release - ticks_tx`` is exactly 11 (the start tick is next) or, as a signed number, below 11 (late), so both work across the wrap of the tick count.
 
-While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test compares ``ticks_tx`` with ``deadline - 4``. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
+While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test is met when ``deadline - ticks_tx`` is at most 4 as a signed number. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
 
 Cuts and stomped ends
 ~~~~~~~~~~~~~~~~~~~~~

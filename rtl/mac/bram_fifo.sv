@@ -2,20 +2,21 @@
 // Both sides must be reset together, rst_wr and rst_rd being one request synchronized into each clock.
 module bram_fifo #(
   parameter int WIDTH      = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter int PLENTY     = 5                   // rd_plenty threshold, at most 7
 ) (
   input  logic                  clk_wr,
   input  logic                  rst_wr,
   input  logic                  wr_en,
   input  logic [WIDTH-1:0]      wr_data,
-  output logic [DEPTH_LOG2:0]   wr_level,        // words in use as seen by the writer, two cycles old
+  output logic                  wr_room,         // at most DEPTH - 4 words in use as seen by the writer, two cycles old
 
   input  logic                  clk_rd,
   input  logic                  rst_rd,
   input  logic                  rd_pop,
   output logic                  rd_valid,
   output logic [WIDTH-1:0]      rd_data,
-  output logic [DEPTH_LOG2:0]   rd_level         // words present as seen by the reader, two cycles old
+  output logic                  rd_plenty        // at least PLENTY words present as seen by the reader, two cycles old
 );
 
   localparam int PW = DEPTH_LOG2 + 1;
@@ -34,6 +35,8 @@ module bram_fifo #(
   logic [PW-1:0] wr_bin, wr_gray, rd_gray_at_wr;
   logic [PW-1:0] rd_bin, rd_gray, wr_gray_at_rd;
   logic [PW-1:0] rd_bin_at_wr, wr_bin_at_rd;     // decoded a cycle after the synchronizers
+  logic [PW-1:0] wr_level;
+  logic [PW-1:0] unread;                         // written but not yet fetched from the RAM
   logic          full;
   logic          write;
   logic          fetch;
@@ -45,14 +48,15 @@ module bram_fifo #(
 
   // WRITE SIDE
 
-  assign full  = wr_gray == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
-  assign write = wr_en && !full && !rst_wr;
+  assign full     = wr_gray == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
+  assign write    = wr_en && !full && !rst_wr;
+  assign wr_level = wr_bin - rd_bin_at_wr;
 
   always_ff @(posedge clk_wr or posedge rst_wr)
     if (rst_wr) begin
       wr_bin   <= '0;
       wr_gray  <= '0;
-      wr_level <= '0;
+      wr_room  <= 1'b0;
       rd_bin_at_wr <= '0;
     end else begin
       if (write) begin
@@ -60,7 +64,8 @@ module bram_fifo #(
         wr_gray <= to_gray(wr_bin + 1'b1);
       end
       rd_bin_at_wr <= from_gray(rd_gray_at_wr);
-      wr_level     <= wr_bin - rd_bin_at_wr;
+      // no more than DEPTH - 4 words, tested on the bits to keep it off a carry chain
+      wr_room      <= !wr_level[PW-1] && !(&wr_level[PW-2:2] && |wr_level[1:0]);
     end
 
   sync_bit #(.WIDTH(PW)) u_rd_to_wr (.clk(clk_wr), .rst(rst_wr), .d(rd_gray), .q(rd_gray_at_wr));
@@ -81,6 +86,17 @@ module bram_fifo #(
   );
 
   // READ SIDE
+  // The level of the reader counts the words still in the RAM and those in the
+  // three output registers. A table of the small cases replaces the adders.
+  function automatic logic [63:0] plenty_cases();
+    for (int i = 0; i < 64; i++)
+      plenty_cases[i] = (i >> 3) + (i & 1) + ((i >> 1) & 1) + ((i >> 2) & 1) >= PLENTY;
+  endfunction
+
+  localparam logic [63:0] PLENTY_TABLE = plenty_cases();
+
+  assign unread = wr_bin_at_rd - rd_bin;
+
   // The block RAM output has a long clock-to-out, so every word is copied into a
   // fabric register before the reader sees it. A spare register behind the head lets
   // words move and fetch on registered state alone, so rd_pop only selects the next
@@ -98,7 +114,7 @@ module bram_fifo #(
       spare_valid <= 1'b0;
       spare_data  <= '0;
       wr_bin_at_rd <= '0;
-      rd_level    <= '0;
+      rd_plenty   <= 1'b0;
     end else begin
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
@@ -119,7 +135,7 @@ module bram_fifo #(
       end
 
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
-      rd_level     <= wr_bin_at_rd - rd_bin + PW'(ram_valid) + PW'(rd_valid) + PW'(spare_valid);
+      rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid, spare_valid}];
     end
 
   sync_bit #(.WIDTH(PW)) u_wr_to_rd (.clk(clk_rd), .rst(rst_rd), .d(wr_gray), .q(wr_gray_at_rd));

@@ -1,16 +1,14 @@
 // Egress lane: crossbar words into transmit FIFO words, with the lane input FIFO and lane_ready.
 module tx_lane
   import tsn_pkg::*;
-#(
-  parameter int TF_LOG2 = 9                      // transmit FIFO depth
-) (
+(
   input  logic               clk_core,
   input  logic               rst_core,
   input  xword_t             xin,
   output logic               lane_ready,
 
   input  logic               tf_reset,           // write side of the transmit FIFO in reset, covers rst_core
-  input  logic [TF_LOG2:0]   tf_level,
+  input  logic               tf_room,            // the transmit FIFO can take three more words
   output logic               tf_write,
   output logic [35:0]        tf_word,            // {control, data}
   output logic               frame_end           // with the write of a last word
@@ -109,9 +107,9 @@ module tx_lane
   tf_flags_t   flags;
   logic [3:0]  last_bytes;
 
-  // The level is two cycles old and the output register holds one more word, so
-  // up to three words can be on their way when a write is decided.
-  assign room = tf_level <= (TF_LOG2+1)'((1 << TF_LOG2) - 4);
+  // The room flag is two cycles old and the output register holds one more word,
+  // so up to three words can be on their way when a write is decided.
+  assign room = tf_room;
 
   assign peek       = state == C_HEADER && step == 2'd0;
   assign hdr1       = head.data[$bits(xhdr1_t)-1:0];

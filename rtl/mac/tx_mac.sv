@@ -6,9 +6,8 @@ module tx_mac
   parameter int PIN_TICKS       = 1,             // tx_data register to the pins (ODDR)
   // The parameter shadows the package constant so that a testbench can set it.
   /* verilator lint_off VARHIDDEN */
-  parameter int GATE_LEAD_TICKS = tsn_pkg::GATE_LEAD_TICKS,  // gate_tx describes this many ticks ahead of ticks_tx
+  parameter int GATE_LEAD_TICKS = tsn_pkg::GATE_LEAD_TICKS   // gate_tx describes this many ticks ahead of ticks_tx
   /* verilator lint_on VARHIDDEN */
-  parameter int TF_LOG2         = 9
 ) (
   input  logic               clk_tx,
   input  logic               rst_tx,
@@ -16,7 +15,7 @@ module tx_mac
   input  logic               tf_reset,           // read side of the transmit FIFO in reset
   input  logic               tf_valid,
   input  logic [35:0]        tf_word,
-  input  logic [TF_LOG2:0]   tf_level,
+  input  logic               tf_plenty,          // the frame's first four words are in the transmit FIFO
   input  logic               ends_pending,       // a last word is in the transmit FIFO
   output logic               tf_pop,
   output logic               ends_pop,
@@ -39,7 +38,6 @@ module tx_mac
   localparam int TX_LEAD       = PREAMBLE_LEN + PIPE_TICKS;   // first preamble decision to the SFD at the pins
   localparam int GATE_DELAY    = GATE_LEAD_TICKS > PIPE_TICKS ? GATE_LEAD_TICKS - PIPE_TICKS : 0;
   localparam int MIN_DATA      = MIN_FRAME - 4;
-  localparam int SF_START_WORDS = 4;
   localparam int EVENT_GAP     = 6;
 
   typedef enum logic [3:0] {
@@ -51,7 +49,6 @@ module tx_mac
   logic [31:0] data;
   logic        is_data;
   logic        is_last;
-  logic [2:0]  word_bytes;
   // The MAC needs only sched and the class from the flags word.
   /* verilator lint_off UNUSEDSIGNAL */
   tf_flags_t   word_flags;
@@ -61,21 +58,21 @@ module tx_mac
   assign word_flags   = data;
   assign is_data      = ctrl == TF_DATA;
   assign is_last      = ctrl[3];
-  assign word_bytes   = is_data ? 3'd4 : (ctrl[3:2] == 2'b10 ? {1'b0, ctrl[1:0]} + 3'd1 : 3'd0);
 
   // FRAME STATE
   mstate_t     state;
   logic        sched;
   logic [1:0]  tclass;
-  ticks_t      start_m1;                         // release - TX_LEAD - 1
-  ticks_t      deadline_m1;                      // deadline - PIPE_TICKS - 1
-  ticks_t      header_time;                      // release or deadline word, moved to its compare point
+  ticks_t      target;                           // release while waiting, deadline once started
+  ticks_t      remaining;                        // target - ticks_tx
+  logic        deadline_now;                     // deadline_reached as it will be registered
   logic        hit;                              // this tick is release - TX_LEAD
   logic        late;                             // release - TX_LEAD has passed
   logic        deadline_reached;                 // a symbol decided now reaches the pins at or after the deadline
   logic [2:0]  pre_count;
   logic [1:0]  byte_index;
   logic [5:0]  data_count;                       // saturates above MIN_DATA
+  logic [5:0]  data_count_next;
   logic        padded;
   logic        stomp;
   logic        need_drop;
@@ -84,7 +81,8 @@ module tx_mac
   logic        gap_zero;
   logic        data_ready;
 
-  assign data_ready = ends_pending || tf_level >= (TF_LOG2+1)'(SF_START_WORDS);
+  assign data_count_next = 6'(ripple_up(8'(data_count)));
+  assign data_ready      = ends_pending || tf_plenty;
 
   // GATE AT THE PINS
   // The cut decision is registered from the gate one stage before the end of the
@@ -114,11 +112,28 @@ module tx_mac
 
     always_ff @(posedge clk_tx or posedge rst_tx)
       if (rst_tx) cut_now <= 1'b0;
-      else        cut_now <= (sched && !ticks_before(ticks_tx, deadline_m1)) || !gate_ahead;
+      else        cut_now <= (sched && deadline_now) || !gate_ahead;
   end
 
-  // One subtractor serves both header words, which arrive in consecutive states.
-  assign header_time = data - (state == M_RELEASE ? 32'(TX_LEAD + 1) : 32'(PIPE_TICKS + 1));
+  // TIME COMPARES
+  // One subtractor serves the release and the deadline, because target holds the
+  // release until the frame starts and the deadline from then on. The compares
+  // against ticks_tx moved to the compare point, modulo 2^32, reduce to tests of
+  // the difference against small constants: ticks_tx == release - START_AHEAD for
+  // hit, release - START_AHEAD before ticks_tx for late, and deadline - CUT_AHEAD
+  // not after ticks_tx for the deadline.
+  localparam int START_AHEAD = TX_LEAD + 1;
+  localparam int CUT_AHEAD   = PIPE_TICKS + 1;
+
+  // The low bits are compared on their own, because a carry chain over all 31
+  // bits would cost more than the zero test of the upper ones.
+  localparam int LOW_W = $clog2(START_AHEAD + 1);
+
+  logic upper_zero;
+
+  assign remaining    = target - ticks_tx;
+  assign upper_zero   = remaining[30:LOW_W] == '0;
+  assign deadline_now = remaining[31] ^ (upper_zero && remaining[LOW_W-1:0] <= LOW_W'(CUT_AHEAD));
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
@@ -126,9 +141,9 @@ module tx_mac
       late             <= 1'b0;
       deadline_reached <= 1'b0;
     end else begin
-      hit              <= ticks_tx == start_m1;
-      late             <= ticks_before(start_m1, ticks_tx);
-      deadline_reached <= !ticks_before(ticks_tx, deadline_m1);
+      hit              <= remaining == 32'(START_AHEAD);
+      late             <= remaining[31] ^ (upper_zero && remaining[LOW_W-1:0] < LOW_W'(START_AHEAD));
+      deadline_reached <= deadline_now;
     end
 
   // POP
@@ -136,6 +151,8 @@ module tx_mac
   // tf_reset are left out of the pop term to shorten the path into the FIFO. The
   // converter always writes TF_FLAGS, TF_RELEASE and TF_DEADLINE together and the
   // FIFO is only ever flushed whole, so the two time words are popped unchecked.
+  // TF_DEADLINE stays at the head until the first preamble tick, where it is
+  // loaded into target and popped.
   logic word_end;                                // the byte issued now is the last of the head word
   logic err_end;                                 // TF_LAST_ERR at the head, where the FCS goes
 
@@ -149,7 +166,7 @@ module tx_mac
     case (state)
       M_IDLE:     tf_pop = gap_zero;
       M_RELEASE:  tf_pop = 1'b1;
-      M_DEADLINE: tf_pop = 1'b1;
+      M_PRE:      tf_pop = pre_count == 3'd1;
       // A word is popped after its last byte even when that byte is cut, because the
       // rest of a cut frame is dropped anyway. This keeps the cut decision off the pop path.
       M_DATA:     tf_pop = word_end;
@@ -166,8 +183,7 @@ module tx_mac
       state           <= M_IDLE;
       sched           <= 1'b0;
       tclass          <= '0;
-      start_m1        <= '0;
-      deadline_m1     <= '0;
+      target          <= '0;
       pre_count       <= '0;
       byte_index      <= '0;
       data_count      <= '0;
@@ -188,7 +204,7 @@ module tx_mac
       ev_drop_late    <= 1'b0;
       ev_cut_deadline <= 1'b0;
       ev_cut_gate     <= 1'b0;
-      if (gap != '0) gap <= gap - 3'd1;
+      if (gap != '0) gap <= 3'(ripple_down(8'(gap)));
       gap_zero <= gap <= 3'd1;
 
       case (state)
@@ -203,17 +219,14 @@ module tx_mac
         M_RELEASE: begin
           if (tf_reset) state <= M_IDLE;
           else if (tf_valid) begin
-            start_m1 <= header_time;
-            state    <= ctrl == TF_RELEASE ? M_DEADLINE : M_IDLE;
+            target <= data;
+            state  <= ctrl == TF_RELEASE ? M_DEADLINE : M_IDLE;
           end
         end
 
         M_DEADLINE: begin
           if (tf_reset) state <= M_IDLE;
-          else if (tf_valid) begin
-            deadline_m1 <= header_time;
-            state       <= ctrl == TF_DEADLINE ? M_WAIT : M_IDLE;
-          end
+          else if (tf_valid) state <= ctrl == TF_DEADLINE ? M_WAIT : M_IDLE;
         end
 
         M_WAIT: begin
@@ -237,10 +250,12 @@ module tx_mac
               state        <= M_DROP;
             end else if (hit) begin
               sym.kind <= SYM_PRE;
+              target   <= data;
               state    <= M_PRE;
             end
           end else if (!wire_busy && gate_tx[tclass] && data_ready) begin
             sym.kind <= SYM_PRE;
+            target   <= data;
             state    <= M_PRE;
           end
         end
@@ -252,7 +267,7 @@ module tx_mac
             state    <= M_DATA;
           end else begin
             sym.kind  <= SYM_PRE;
-            pre_count <= pre_count + 3'd1;
+            pre_count <= 3'(ripple_up(8'(pre_count)));
           end
         end
 
@@ -266,7 +281,7 @@ module tx_mac
             // exempt from the cut, so cut_now is not tested here.
             sym.kind   <= SYM_DATA;
             sym.data   <= 8'h00;
-            data_count <= data_count + 6'd1;
+            data_count <= data_count_next;
             stomp      <= 1'b1;
             padded     <= 1'b1;
             need_drop  <= 1'b0;
@@ -288,8 +303,8 @@ module tx_mac
           end else begin
             sym.kind <= SYM_DATA;
             sym.data <= data[8*byte_index +: 8];
-            if (data_count <= 6'(MIN_DATA)) data_count <= data_count + 6'd1;
-            if ({1'b0, byte_index} == word_bytes - 3'd1) begin
+            if (data_count <= 6'(MIN_DATA)) data_count <= data_count_next;
+            if (word_end) begin
               byte_index <= '0;
               if (is_last) begin
                 need_drop <= 1'b0;
@@ -298,7 +313,7 @@ module tx_mac
                 state     <= data_count < 6'(MIN_DATA - 1) ? M_PAD : M_FCS;
               end
             end else begin
-              byte_index <= byte_index + 2'd1;
+              byte_index <= 2'(ripple_up(8'(byte_index)));
             end
           end
         end
@@ -306,7 +321,7 @@ module tx_mac
         M_PAD: begin
           sym.kind   <= SYM_DATA;
           sym.data   <= 8'h00;
-          data_count <= data_count + 6'd1;
+          data_count <= data_count_next;
           if (data_count == 6'(MIN_DATA - 1)) state <= M_FCS;
         end
 
@@ -314,7 +329,7 @@ module tx_mac
           sym.kind  <= SYM_FCS;
           sym.index <= fcs_index;
           sym.stomp <= stomp;
-          fcs_index <= fcs_index + 2'd1;
+          fcs_index <= 2'(ripple_up(8'(fcs_index)));
           if (!padded && !stomp && cut_now) begin
             sym.stomp       <= 1'b1;
             stomp           <= 1'b1;

@@ -31,6 +31,7 @@ module tx_port
 );
 
   localparam int TF_LOG2 = 9;                   // one 512x36 block
+  localparam int SF_START_WORDS = 4;            // store-and-forward start, unless the last word is in
   localparam int ENDS_W  = 8;
 
   // The port number is kept for a uniform instance list; every port is built alike.
@@ -58,14 +59,14 @@ module tx_port
   // EGRESS LANE
   logic               tf_write;
   logic [35:0]        tf_wdata;
-  logic [TF_LOG2:0]   tf_wr_level;
+  logic               tf_wr_room;
   logic               frame_end;
 
-  tx_lane #(.TF_LOG2(TF_LOG2)) u_lane (
+  tx_lane u_lane (
     .clk_core, .rst_core,
     .xin, .lane_ready,
     .tf_reset  (rst_tf_wr),
-    .tf_level  (tf_wr_level),
+    .tf_room   (tf_wr_room),
     .tf_write,
     .tf_word   (tf_wdata),
     .frame_end
@@ -75,23 +76,25 @@ module tx_port
   logic               tf_pop;
   logic               tf_valid;
   logic [35:0]        tf_rdata;
-  logic [TF_LOG2:0]   tf_rd_level;
+  logic               tf_plenty;
 
+  // The MAC keeps TF_DEADLINE at the head while it waits, so the threshold counts it.
   bram_fifo #(
     .WIDTH      (36),
-    .DEPTH_LOG2 (TF_LOG2)
+    .DEPTH_LOG2 (TF_LOG2),
+    .PLENTY     (SF_START_WORDS + 1)
   ) u_fifo (
     .clk_wr   (clk_core),
     .rst_wr   (rst_tf_wr),
     .wr_en    (tf_write),
     .wr_data  (tf_wdata),
-    .wr_level (tf_wr_level),
+    .wr_room  (tf_wr_room),
     .clk_rd   (clk_tx),
     .rst_rd   (rst_tf_rd),
     .rd_pop   (tf_pop),
     .rd_valid (tf_valid),
     .rd_data  (tf_rdata),
-    .rd_level (tf_rd_level)
+    .rd_plenty (tf_plenty)
   );
 
   // FRAME ENDS IN THE FIFO
@@ -143,14 +146,13 @@ module tx_port
 
   tx_mac #(
     .PIN_TICKS       (PIN_TICKS),
-    .GATE_LEAD_TICKS (GATE_LEAD_TICKS),
-    .TF_LOG2         (TF_LOG2)
+    .GATE_LEAD_TICKS (GATE_LEAD_TICKS)
   ) u_mac (
     .clk_tx, .rst_tx,
     .tf_reset     (rst_tf_rd),
     .tf_valid,
     .tf_word      (tf_rdata),
-    .tf_level     (tf_rd_level),
+    .tf_plenty,
     .ends_pending,
     .tf_pop,
     .ends_pop,
