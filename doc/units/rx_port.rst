@@ -77,13 +77,15 @@ Resets and clock loss
    * - core side
      - ``rst_core``
      - already synchronous
-     - lane registers, counters, register slave
+     - ``lane_valid``, counters, register slave
 
 The watchdog runs in ``clk_tx``. A three-bit counter in ``rx_clk`` runs free, and its top bit changes every four cycles. It is synchronized into ``clk_tx``, and when no change has been seen for 64 ticks the clock is taken as lost. The receive side is then reset asynchronously, together with both halves of the receive FIFO. The first change seen again clears the loss. The receive side is released after the release synchronizer and 32 further ``rx_clk`` cycles, so it starts on a clock that has run for at least 34 of its own cycles. The watchdog is reset by ``arst`` only, with the clock marked lost until its first heartbeat. A transmit soft reset therefore never touches the receive side. For this reason ``rst_tx`` is an input that is not used.
 
 A stop of ``rx_clk`` is seen 64 to 70 ticks after the last edge. ``rx_clock_ok`` is the inverse of the loss flag, synchronized into ``clk_core``, and follows it two core cycles later.
 
 When the FIFO's read side goes into reset while the lane has a frame open (a ``sof`` without its ``eof``), the core side closes the frame with one word: ``eof`` and ``half`` set, a filler byte of 0x00, and status ``truncated``. This happens for clock loss, ``host_rx_reset`` and the receive side's own ``arst``, so readers downstream never wait for a frame end. The MAC drops the frame in progress when the FIFO's write side is reset, and writes nothing until the next SFD, so the lane never sees the tail of a frame without its ``sof``. A reset of ``rst_core`` alone flushes the FIFO and clears the lane, and the classifier and buffer are in the same reset.
+
+The lane word (``lane``, ``lane_tag``, ``lane_status``) and the framer's byte and CRC registers have no reset. The lane word takes the closing word in every cycle of a FIFO reset, which ``rst_core`` always causes, and the framer clears its registers in ``S_IDLE``, where a receive-side reset holds it while ``rx_clk`` runs. Only values that ``lane_valid`` or the framer state qualify are left undefined after power-up.
 
 Latency
 -------

@@ -23,7 +23,6 @@ module rx_mac
   output logic                  overflow         // one pulse per frame lost or cut for room
 );
 
-  localparam int DEPTH    = 1 << DEPTH_LOG2;
   localparam int SFD_HOLD = 18;                  // 16 ticks and the clock offset
 
   // register value after a good frame and its own FCS
@@ -50,7 +49,7 @@ module rx_mac
   logic        er_seen;
   logic        cut_pending;                      // oversize, end on the next cycle
   logic [7:0]  hold [4];                         // FCS hold-back, hold[0] oldest
-  logic [2:0]  fill;
+  logic [3:0]  fill;                             // one bit per byte held, from bit 0
   logic [7:0]  lo_byte;
   logic        lo_valid;
   logic [15:0] pend_word;
@@ -73,7 +72,7 @@ module rx_mac
                       (state == S_IDLE || state == S_PRE);
   assign sfd_accept = sfd_seen && sfd_spacing == '0 && room && !fifo_flush;
   assign byte_in    = state == S_FRAME && in_dv && !cut_pending && !fifo_flush;
-  assign pop        = byte_in && fill == 3'd4;
+  assign pop        = byte_in && fill[3];
   assign pop_byte   = hold[0];
   assign frame_end  = state == S_FRAME && !fifo_flush && (!in_dv || cut_pending);
   assign word_write = pop && pend_valid && room;
@@ -86,7 +85,7 @@ module rx_mac
 
   always_comb begin
     end_status          = '0;
-    end_status.runt     = count < 11'(MIN_FRAME);
+    end_status.runt     = (count >> $clog2(MIN_FRAME)) == '0;   // MIN_FRAME is a power of two
     end_status.oversize = cut_pending;
     end_status.fcs_bad  = !cut_pending && crc != CRC_RESIDUE;
     end_status.rx_err   = er_seen;
@@ -117,26 +116,15 @@ module rx_mac
   // FRAMER
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
-      state       <= S_IDLE;
-      pre_count   <= '0;
-      count       <= '0;
-      crc         <= '1;
-      er_seen     <= 1'b0;
-      cut_pending <= 1'b0;
-      for (int i = 0; i < 4; i++) hold[i] <= '0;
-      fill        <= '0;
-      lo_byte     <= '0;
-      lo_valid    <= 1'b0;
-      pend_word   <= '0;
-      pend_valid  <= 1'b0;
-      sof_written <= 1'b0;
-      room        <= 1'b0;
-      overflow    <= 1'b0;
+      state    <= S_IDLE;
+      room     <= 1'b0;
+      overflow <= 1'b0;
     end else begin
       // The level is a cycle old and misses the word written in that cycle, so
       // two slots are kept back: one for that word and one for a closing eof.
-      room       <= fifo_level <= (DEPTH_LOG2+1)'(DEPTH - 3);
-      overflow   <= 1'b0;
+      // The test for at most DEPTH - 3 words is written on the bits.
+      room     <= !(fifo_level[DEPTH_LOG2] || &fifo_level[DEPTH_LOG2-1:1]);
+      overflow <= 1'b0;
 
       case (state)
         S_IDLE, S_PRE: begin
@@ -151,46 +139,11 @@ module rx_mac
                        (state == S_PRE && pre_count == 3'(PREAMBLE_LEN)))
             state <= S_DISCARD;
           else state <= S_PRE;
-
-          pre_count   <= state == S_IDLE ? 3'd1 : pre_count + 3'd1;
-          count       <= '0;
-          crc         <= '1;
-          er_seen     <= 1'b0;
-          cut_pending <= 1'b0;
-          fill        <= '0;
-          lo_valid    <= 1'b0;
-          pend_valid  <= 1'b0;
-          sof_written <= 1'b0;
         end
 
         S_FRAME: begin
           if (fifo_flush) state <= S_DISCARD;
           else if (frame_end) state <= in_dv ? S_DISCARD : S_IDLE;
-
-          if (byte_in) begin
-            for (int i = 0; i < 3; i++) hold[i] <= hold[i+1];
-            hold[3] <= in_byte;
-            if (fill != 3'd4) fill <= fill + 3'd1;
-
-            count   <= count + 11'd1;
-            crc     <= crc32_byte(crc, in_byte);
-            er_seen <= er_seen | in_er;
-            if (count == 11'(MAX_LEN)) cut_pending <= 1'b1;
-          end
-
-          // pack lane words, one complete word held until the next byte shows it is not the last
-          if (pop) begin
-            if (lo_valid) begin
-              pend_word  <= {pop_byte, lo_byte};
-              pend_valid <= 1'b1;
-              lo_valid   <= 1'b0;
-            end else begin
-              lo_byte    <= pop_byte;
-              lo_valid   <= 1'b1;
-              pend_valid <= 1'b0;
-            end
-          end
-          if (word_write) sof_written <= 1'b1;
 
           if (word_cut) begin
             state    <= S_DISCARD;
@@ -202,6 +155,54 @@ module rx_mac
       endcase
     end
 
+  // FRAME DATAPATH
+  // No reset here, because every frame starts from S_IDLE or S_PRE, where these
+  // registers are cleared, and a receive-side reset holds the framer in S_IDLE
+  // while rx_clk runs.
+  always_ff @(posedge rx_clk)
+    case (state)
+      S_IDLE, S_PRE: begin
+        pre_count   <= state == S_IDLE ? 3'd1 : 3'(ripple_up(8'(pre_count)));
+        count       <= '0;
+        crc         <= '1;
+        er_seen     <= 1'b0;
+        cut_pending <= 1'b0;
+        fill        <= '0;
+        lo_valid    <= 1'b0;
+        pend_valid  <= 1'b0;
+        sof_written <= 1'b0;
+      end
+
+      S_FRAME: begin
+        if (byte_in) begin
+          for (int i = 0; i < 3; i++) hold[i] <= hold[i+1];
+          hold[3] <= in_byte;
+          fill    <= {fill[2:0], 1'b1};
+
+          count   <= count + 11'd1;
+          crc     <= crc32_byte(crc, in_byte);
+          er_seen <= er_seen | in_er;
+          if (count == 11'(MAX_LEN)) cut_pending <= 1'b1;
+        end
+
+        // pack lane words, one complete word held until the next byte shows it is not the last
+        if (pop) begin
+          if (lo_valid) begin
+            pend_word  <= {pop_byte, lo_byte};
+            pend_valid <= 1'b1;
+            lo_valid   <= 1'b0;
+          end else begin
+            lo_byte    <= pop_byte;
+            lo_valid   <= 1'b1;
+            pend_valid <= 1'b0;
+          end
+        end
+        if (word_write) sof_written <= 1'b1;
+      end
+
+      default: ;
+    endcase
+
   // SFD EVENT
   always_ff @(posedge rx_clk or posedge rst_keep)
     if (rst_keep) begin
@@ -209,11 +210,11 @@ module rx_mac
       sfd_tag     <= '0;
       sfd_spacing <= '0;
     end else if (sfd_accept) begin
-      sfd_tag     <= sfd_tag + 4'd1;
+      sfd_tag     <= 4'(ripple_up(8'(sfd_tag)));
       sfd_toggle  <= ~sfd_toggle;
       sfd_spacing <= 5'(SFD_HOLD);
     end else if (sfd_spacing != '0) begin
-      sfd_spacing <= sfd_spacing - 5'd1;
+      sfd_spacing <= 5'(ripple_down(8'(sfd_spacing)));
     end
 
 endmodule

@@ -175,27 +175,30 @@ module rx_port
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      lane_valid  <= 1'b0;
-      lane        <= '0;
-      lane_tag    <= '0;
-      lane_status <= '0;
-      in_frame    <= 1'b0;
+      lane_valid <= 1'b0;
+      in_frame   <= 1'b0;
     end else if (rst_fifo_rd) begin
-      lane_valid            <= in_frame;
+      lane_valid <= in_frame;
+      in_frame   <= 1'b0;
+    end else begin
+      lane_valid <= fifo_read;
+      if (fifo_read) in_frame <= !head_lane.eof;
+    end
+
+  // The lane word has no reset of its own. rst_core also resets the FIFO, so the
+  // closing word is loaded in every cycle of rst_core and the lane is defined when
+  // the reset ends.
+  always_ff @(posedge clk_core)
+    if (rst_fifo_rd) begin
       lane                  <= '0;
       lane.eof              <= 1'b1;
       lane.half             <= 1'b1;
       lane_status           <= '0;
       lane_status.truncated <= 1'b1;
-      in_frame              <= 1'b0;
-    end else begin
-      lane_valid <= fifo_read;
-      if (fifo_read) begin
-        lane        <= head_lane;
-        lane_tag    <= head_tag;
-        lane_status <= head_status;
-        in_frame    <= !head_lane.eof;
-      end
+    end else if (fifo_read) begin
+      lane        <= head_lane;
+      lane_tag    <= head_tag;
+      lane_status <= head_status;
     end
 
   // COUNTERS
