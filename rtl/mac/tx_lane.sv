@@ -48,10 +48,11 @@ module tx_lane
 
   // A word that finds the FIFO full is lost. The lane_ready bound of the fabric
   // keeps at least two words free, so this does not happen in operation.
-  assign in_push    = xin.valid && in_count != (IN_LOG2+1)'(IN_DEPTH);
+  // The count never passes IN_DEPTH, so its top bit alone means full.
+  assign in_push    = xin.valid && !in_count[IN_LOG2];
   assign head_addr  = peek ? in_rd_behind : in_rd;
   assign head       = in_mem[head_addr];
-  assign head_valid = peek ? in_count > (IN_LOG2+1)'(1) : in_count != '0;
+  assign head_valid = peek ? |in_count[IN_LOG2:1] : |in_count;
 
   always_ff @(posedge clk_core)
     if (in_push) in_mem[in_wr] <= '{kind: xin.kind, bytes: xin.bytes, err: xin.err, data: xin.data};
@@ -76,13 +77,19 @@ module tx_lane
   // lane_ready falls at once with the transmit FIFO reset, which rst_core also
   // asserts, so the fabric offers no word that the converter would have to drop.
   // The compare of in_count_next is split on the pop to keep the input FIFO read
-  // at the end of its path.
+  // at the end of its path. READY_LEVEL is 16, so the compares are on the bits.
+  logic below_ready;                             // in_count < READY_LEVEL
+  logic at_ready;                                // in_count == READY_LEVEL
+  logic above_ready;                             // in_count == READY_LEVEL + 1
+
+  assign below_ready = in_count[IN_LOG2:4] == '0;
+  assign at_ready    = in_count == (IN_LOG2+1)'(READY_LEVEL);
+  assign above_ready = in_count == (IN_LOG2+1)'(READY_LEVEL + 1);
+
   always_ff @(posedge clk_core or posedge tf_reset)
     if (tf_reset)     lane_ready <= 1'b0;
-    else if (in_push) lane_ready <= in_count < (IN_LOG2+1)'(READY_LEVEL) ||
-                                    (in_pop && in_count == (IN_LOG2+1)'(READY_LEVEL));
-    else              lane_ready <= in_count <= (IN_LOG2+1)'(READY_LEVEL) ||
-                                    (in_pop && in_count == (IN_LOG2+1)'(READY_LEVEL + 1));
+    else if (in_push) lane_ready <= below_ready || (in_pop && at_ready);
+    else              lane_ready <= below_ready || at_ready || (in_pop && above_ready);
 
   // CONVERTER
   // XK_HDR0 stays at the head of the input FIFO until the TF_DEADLINE word is
@@ -191,7 +198,7 @@ module tx_lane
           end else if (head.kind == XK_LAST && head.err) begin
             // Whole four-byte groups go out, the rest is left off, since the frame is stomped.
             if (step < last_bytes[3:2]) begin
-              step_next = step + 2'd1;
+              step_next = 2'(step + 2'd1);
             end else begin
               emit_ctrl  = TF_LAST_ERR;
               emit_end   = 1'b1;
@@ -203,7 +210,8 @@ module tx_lane
             if (last_bytes > 4'd4 && !step[0]) begin
               step_next = 2'd1;
             end else begin
-              emit_ctrl  = TF_LAST1 | 4'(step[0] ? last_bytes - 4'd5 : last_bytes - 4'd1);
+              // n - 1 and n - 5 agree in their two low bits
+              emit_ctrl  = TF_LAST1 | {2'b00, head.bytes[1:0] - 2'd1};
               emit_end   = 1'b1;
               in_pop     = 1'b1;
               step_next  = '0;

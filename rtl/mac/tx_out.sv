@@ -19,7 +19,8 @@ module tx_out
 
   ostate_t     state;
   logic [31:0] crc;
-  logic [31:0] fcs;
+  logic        frame_byte;                       // a data byte goes out now
+  logic [7:0]  crc_byte;
   logic [1:0]  index;
   logic        forced;                           // the MAC went away, every further byte is stomped
   logic        stomped;
@@ -30,7 +31,6 @@ module tx_out
   // Stomping is done by the FCS alone, so TX_ER is never driven.
   assign tx_err = 1'b0;
 
-  assign fcs          = ~crc;
   assign fcs_expected = sym.kind == SYM_FCS && sym.index == index;
   assign fcs_stomp    = forced || !fcs_expected || sym.stomp;
   assign wire_busy    = state != O_OFF || ifg > 4'd1;
@@ -40,7 +40,6 @@ module tx_out
       state      <= O_OFF;
       tx_data    <= '0;
       tx_en      <= 1'b0;
-      crc        <= '1;
       index      <= '0;
       forced     <= 1'b0;
       stomped    <= 1'b0;
@@ -50,7 +49,7 @@ module tx_out
     end else begin
       ev_sent    <= 1'b0;
       ev_stomped <= 1'b0;
-      if (ifg != '0) ifg <= ifg - 4'd1;
+      if (ifg != '0) ifg <= 4'(ripple_down(8'(ifg)));
 
       case (state)
         O_OFF, O_PRE: begin
@@ -60,7 +59,6 @@ module tx_out
             state   <= O_PRE;
           end else if (sym.kind == SYM_SFD && state == O_PRE) begin
             tx_data <= SFD_BYTE;
-            crc     <= '1;
             index   <= '0;
             forced  <= 1'b0;
             stomped <= 1'b0;
@@ -77,14 +75,13 @@ module tx_out
         end
 
         default: begin
-          if (state == O_FRAME && sym.kind == SYM_DATA) begin
+          if (frame_byte) begin
             tx_data <= sym.data;
-            crc     <= crc32_byte(crc, sym.data);
           end else begin
-            tx_data <= fcs[8*index +: 8] ^ {8{fcs_stomp}};
+            tx_data <= ~crc[7:0] ^ {8{fcs_stomp}};
             stomped <= stomped | fcs_stomp;
             forced  <= forced | !fcs_expected;
-            index   <= index + 2'd1;
+            index   <= 2'(ripple_up(8'(index)));
             state   <= O_FCS;
             if (index == 2'd3) begin
               ifg        <= 4'(IFG_TICKS);
@@ -96,5 +93,16 @@ module tx_out
         end
       endcase
     end
+
+  // FCS
+  // The CRC register needs no reset, because the SFD presets it. Each FCS byte
+  // is taken from its low byte, and the same byte step fed with that byte shifts
+  // the register right by eight, which brings up the next FCS byte.
+  assign frame_byte = state == O_FRAME && sym.kind == SYM_DATA;
+  assign crc_byte   = frame_byte ? sym.data : crc[7:0];
+
+  always_ff @(posedge clk_tx)
+    if (state != O_FRAME && state != O_FCS) crc <= '1;
+    else                                    crc <= crc32_byte(crc, crc_byte);
 
 endmodule
