@@ -59,7 +59,7 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register and keeps one spare register behind it. A fetch then depends only on registered state, and the MAC's pop only selects the next head. The FIFO gives each side one flag instead of a level, both two cycles old. The writer's ``wr_room`` is set while at most 508 words are in use, and the converter writes only then, which leaves room for the three words that can be on their way. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the three output registers.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register, so the RAM's long clock-to-out ends at that register. The RAM's own output is the second stage, and a pop advances both stages and fetches the next word in the same cycle. The FIFO gives each side one flag instead of a level, both two cycles old. The writer's ``wr_room`` is set while at most 508 words are in use, and the converter writes only then, which leaves room for the three words that can be on their way. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output stages.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
