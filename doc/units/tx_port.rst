@@ -177,7 +177,7 @@ Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves a
      - cut at a gate close
      - any frame cut by its gate
 
-The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, as in the receive port, with a round of 12 slots and 4-bit pre-counters. A pre-counter holds at most the 8 events of 24 cycles. A counter read is acknowledged 3 or 4 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
+The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, as in the receive port, with a round of 12 slots and 3-bit pre-counters. Two events of one kind are at least eight ticks apart, which is at least four core cycles after the crossing, so a pre-counter holds at most 6 events in the 24 cycles between two flushes. The round leaves entry 15 of the RAM unused. It keeps its initial zero and is read in place of the counters during the first round, which needs no masking of the sum. A counter read is acknowledged 3 or 4 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
 
 Results
 -------

@@ -1,10 +1,11 @@
 // Bank of 32-bit event counters in distributed RAM behind a read-only register slave.
 module port_counters #(
-  parameter int COUNT = 8                        // at most 8
+  parameter int COUNT   = 8,                     // at most 8
+  parameter int SPACING = 2                      // least cycles between two events of one counter
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic [COUNT-1:0] event_in,             // one-cycle pulses, each source at most every other cycle
+  input  logic [COUNT-1:0] event_in,             // one-cycle pulses, SPACING cycles apart per counter
 
   input  logic             reg_req,
   input  logic             reg_we,
@@ -16,7 +17,11 @@ module port_counters #(
 
   localparam int ROUND = 2 * COUNT;              // one slot per counter half
   localparam int SW    = $clog2(ROUND);
-  localparam int PW    = $clog2(ROUND + 1);      // pre-counter width
+  localparam int ZERO  = (1 << SW) - 1;          // entry that is never written, if the round leaves one free
+
+  // Reads come at most every four cycles and take two slots each, so two flushes
+  // of one counter are at most 2 * ROUND cycles apart.
+  localparam int PW = $clog2((2 * ROUND + SPACING - 1) / SPACING + 1);
 
   // SLOTS
   // Slot 2i adds counter i's pre-counter to its low half, and slot 2i + 1 adds the
@@ -72,7 +77,7 @@ module port_counters #(
     end
 
   // HALVES
-  logic [15:0]   ram [ROUND];
+  logic [15:0]   ram [1 << SW];
   logic [15:0]   base;
   logic [PW-1:0] add;
   logic [16:0]   sum;
@@ -85,7 +90,14 @@ module port_counters #(
     if (upper) add = PW'(carry);
   end
 
-  assign base = started ? ram[active] : 16'd0;
+  // The first round writes zeros. Where the round leaves an entry free, that
+  // entry stays at its initial zero and is read instead of masking the sum.
+  if (ROUND < (1 << SW)) begin : g_zero_entry
+    initial ram[ZERO] = '0;
+    assign base = ram[started ? active : SW'(ZERO)];
+  end else begin : g_zero_mask
+    assign base = started ? ram[active] : 16'd0;
+  end
   assign sum  = {1'b0, base} + 17'(add);
 
   always_ff @(posedge clk)

@@ -184,7 +184,8 @@ module tx_port
     );
   end
 
-  port_counters #(.COUNT(6)) u_counters (
+  // Events of one kind are at least eight ticks apart, four core cycles after the crossing.
+  port_counters #(.COUNT(6), .SPACING(4)) u_counters (
     .clk (clk_core), .rst (rst_core), .event_in (events),
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
