@@ -37,7 +37,6 @@ module bram_fifo #(
   logic [PW-1:0] rd_bin_at_wr, wr_bin_at_rd;     // decoded a cycle after the synchronizers
   logic [PW-1:0] wr_level;
   logic [PW-1:0] unread;                         // written but not yet fetched from the RAM
-  logic          full;
   logic          write;
   logic          fetch;
   logic          advance;
@@ -46,8 +45,8 @@ module bram_fifo #(
 
   // WRITE SIDE
 
-  assign full     = wr_gray == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
-  assign write    = wr_en && !full && !rst_wr;
+  // The writer tests wr_room before every write, so the FIFO is never full here.
+  assign write    = wr_en && !rst_wr;
   assign wr_level = wr_bin - rd_bin_at_wr;
 
   always_ff @(posedge clk_wr or posedge rst_wr)
