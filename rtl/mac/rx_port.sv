@@ -1,6 +1,7 @@
 // Receive port: receive MAC, receive FIFO into clk_core, clock-loss watchdog and counters.
 module rx_port
   import tsn_pkg::*;
+  import mac_pkg::*;
 #(
   parameter int PORT = 0
 ) (
@@ -69,7 +70,7 @@ module rx_port
       settle <= '0;
       rst_rx <= 1'b1;
     end else begin
-      if (!settle[SETTLE_LOG2]) settle <= settle + 1'b1;
+      if (!settle[SETTLE_LOG2]) settle <= (SETTLE_LOG2+1)'(ripple_up(8'(settle)));
       rst_rx <= !settle[SETTLE_LOG2];
     end
 
@@ -88,7 +89,7 @@ module rx_port
 
   always_ff @(posedge rx_clk or posedge rst_keep)
     if (rst_keep) heartbeat <= '0;
-    else heartbeat <= heartbeat + 3'd1;
+    else heartbeat <= 3'(ripple_up(8'(heartbeat)));
 
   sync_bit u_heartbeat (.clk(clk_tx), .rst(rst_tx_keep), .d(heartbeat[2]), .q(heartbeat_tx));
 
@@ -106,7 +107,7 @@ module rx_port
         silence    <= '0;
         clock_lost <= 1'b0;
       end else if (silence != 7'(LOSS_TICKS - 1)) begin
-        silence <= silence + 7'd1;
+        silence <= 7'(ripple_up(8'(silence)));
       end else begin
         clock_lost <= 1'b1;
       end
