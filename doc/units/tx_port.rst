@@ -30,7 +30,7 @@ The ports are those of the switch specification (Unit ports) with one addition, 
 Egress lane
 -----------
 
-Every word of ``xin`` with ``valid`` set is written into the input FIFO (kind, bytes, err and data, 70 bits of distributed RAM). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, the fabric can still deliver 12 words plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. A word that found the FIFO full would be lost, which this bound rules out.
+Every word of ``xin`` with ``valid`` set is written into the input FIFO, 32 entries of 68 bits in two banks of 17 DPR16X4. An entry holds the kind, ``err``, the data and a flag for an ``XK_LAST`` word of fewer than eight bytes, whose byte count goes into the unused top byte of the data (bits 58:56). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, the fabric can still deliver 12 words plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. A word that found the FIFO full would be lost, which this bound rules out.
 
 ``lane_ready`` is also held low while the write side of the transmit FIFO is in reset (see Resets). Its register is cleared asynchronously by that reset, so it is low in the same cycle as the reset and rises only after the converter has left it.
 

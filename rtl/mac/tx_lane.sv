@@ -20,12 +20,18 @@ module tx_lane
   localparam int READY_LEVEL = IN_DEPTH - READY_MIN;
 
   // INPUT FIFO
+  // An entry is 68 bits, 17 DPR16X4 a bank. An XK_LAST word of fewer than eight
+  // bytes has a free top byte, which carries the byte count, so the entry needs
+  // only a flag for it.
   typedef struct packed {
     logic [1:0]  kind;
-    logic [2:0]  bytes;
     logic        err;
+    logic        partial;                        // XK_LAST of 1 to 7 bytes, count in data[58:56]
     logic [63:0] data;
   } entry_t;
+
+  entry_t              in_entry;
+  logic [2:0]          head_bytes;               // as in xword_t, 0 means 8
 
   entry_t              in_mem [IN_DEPTH];
   logic [IN_LOG2-1:0]  in_wr;
@@ -55,7 +61,14 @@ module tx_lane
   assign head_valid = peek ? |in_count[IN_LOG2:1] : |in_count;
 
   always_ff @(posedge clk_core)
-    if (in_push) in_mem[in_wr] <= '{kind: xin.kind, bytes: xin.bytes, err: xin.err, data: xin.data};
+    if (in_push) in_mem[in_wr] <= in_entry;
+
+  always_comb begin
+    in_entry       = '{kind: xin.kind, err: xin.err, partial: xin.kind == XK_LAST && xin.bytes != '0, data: xin.data};
+    if (in_entry.partial) in_entry.data[58:56] = xin.bytes;
+  end
+
+  assign head_bytes = head.partial ? head.data[58:56] : 3'd0;
 
   assign in_count_next = in_count + (IN_LOG2+1)'(in_push) - (IN_LOG2+1)'(in_pop);
 
@@ -120,7 +133,7 @@ module tx_lane
 
   assign peek       = state == C_HEADER && step == 2'd0;
   assign hdr1       = head.data[$bits(xhdr1_t)-1:0];
-  assign last_bytes = head.bytes == 3'd0 ? 4'd8 : {1'b0, head.bytes};
+  assign last_bytes = head.partial ? {1'b0, head_bytes} : 4'd8;
 
   always_comb begin
     flags               = '0;
@@ -211,7 +224,7 @@ module tx_lane
               step_next = 2'd1;
             end else begin
               // n - 1 and n - 5 agree in their two low bits
-              emit_ctrl  = TF_LAST1 | {2'b00, head.bytes[1:0] - 2'd1};
+              emit_ctrl  = TF_LAST1 | {2'b00, head_bytes[1:0] - 2'd1};
               emit_end   = 1'b1;
               in_pop     = 1'b1;
               step_next  = '0;
