@@ -59,7 +59,7 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register, so the RAM's long clock-to-out ends at that register. The RAM's own output is the second stage, and a pop advances both stages and fetches the next word in the same cycle. The FIFO gives each side one flag instead of a level, both two cycles old. The writer's ``wr_room`` is set while at most 508 words are in use, and the converter writes only then, which leaves room for the three words that can be on their way. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output stages.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register, so the RAM's long clock-to-out ends at that register. The RAM's own output is the second stage, and a pop advances both stages and fetches the next word in the same cycle. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output stages, two cycles old.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 

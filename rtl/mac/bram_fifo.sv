@@ -9,7 +9,7 @@ module bram_fifo #(
   input  logic                  rst_wr,
   input  logic                  wr_en,
   input  logic [WIDTH-1:0]      wr_data,
-  output logic                  wr_room,         // at most DEPTH - 4 words in use as seen by the writer, two cycles old
+  output logic                  wr_room,         // room for the writes that can be on their way, see below
 
   input  logic                  clk_rd,
   input  logic                  rst_rd,
@@ -32,11 +32,11 @@ module bram_fifo #(
     return b;
   endfunction
 
-  logic [PW-1:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic [PW-1:0] wr_bin, wr_gray;
   logic [PW-1:0] rd_bin, rd_gray, wr_gray_at_rd;
-  logic [PW-1:0] rd_bin_at_wr, wr_bin_at_rd;     // decoded a cycle after the synchronizers
-  logic [PW-1:0] wr_level;
+  logic [PW-1:0] wr_bin_at_rd;                   // decoded a cycle after the synchronizer
   logic [PW-1:0] unread;                         // written but not yet fetched from the RAM
+  logic          room_at_rd;
   logic          write;
   logic          fetch;
   logic          advance;
@@ -44,28 +44,21 @@ module bram_fifo #(
   logic [WIDTH-1:0] ram_data;
 
   // WRITE SIDE
-
-  // The writer tests wr_room before every write, so the FIFO is never full here.
-  assign write    = wr_en && !rst_wr;
-  assign wr_level = wr_bin - rd_bin_at_wr;
+  // The reader judges the room and sends one bit, so the writer keeps no copy of
+  // the read pointer. The writer tests wr_room before every write, so the FIFO is
+  // never full here.
+  assign write = wr_en && !rst_wr;
 
   always_ff @(posedge clk_wr or posedge rst_wr)
     if (rst_wr) begin
-      wr_bin   <= '0;
-      wr_gray  <= '0;
-      wr_room  <= 1'b0;
-      rd_bin_at_wr <= '0;
-    end else begin
-      if (write) begin
-        wr_bin  <= wr_bin + 1'b1;
-        wr_gray <= to_gray(wr_bin + 1'b1);
-      end
-      rd_bin_at_wr <= from_gray(rd_gray_at_wr);
-      // no more than DEPTH - 4 words, tested on the bits to keep it off a carry chain
-      wr_room      <= !wr_level[PW-1] && !(&wr_level[PW-2:2] && |wr_level[1:0]);
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
     end
 
-  sync_bit #(.WIDTH(PW)) u_rd_to_wr (.clk(clk_wr), .rst(rst_wr), .d(rd_gray), .q(rd_gray_at_wr));
+  sync_bit u_room (.clk(clk_wr), .rst(rst_wr), .d(room_at_rd), .q(wr_room));
 
   // STORAGE
   ram_sdp #(
@@ -110,6 +103,7 @@ module bram_fifo #(
       rd_data     <= '0;
       wr_bin_at_rd <= '0;
       rd_plenty   <= 1'b0;
+      room_at_rd  <= 1'b0;
     end else begin
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
@@ -125,6 +119,10 @@ module bram_fifo #(
 
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
       rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid}];
+      // Room while the reader sees fewer than DEPTH - 16 words in the RAM. Writes
+      // that it cannot see yet, from the pointer crossing, this register, the bit's
+      // own crossing and the writer's output register, are at most seven.
+      room_at_rd   <= !unread[PW-1] && !(&unread[PW-2:4]);
     end
 
   sync_bit #(.WIDTH(PW)) u_wr_to_rd (.clk(clk_rd), .rst(rst_rd), .d(wr_gray), .q(wr_gray_at_rd));

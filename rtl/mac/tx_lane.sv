@@ -127,8 +127,7 @@ module tx_lane
   tf_flags_t   flags;
   logic [3:0]  last_bytes;
 
-  // The room flag is two cycles old and the output register holds one more word,
-  // so up to three words can be on their way when a write is decided.
+  // The transmit FIFO's reader leaves room for the words still on their way.
   assign room = tf_room;
 
   assign peek       = state == C_HEADER && step == 2'd0;
