@@ -63,7 +63,7 @@ The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request sy
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
-The count of frame ends written also crosses, as an 8-bit Gray code taken two core cycles after the write of each last word. The MAC uses it to know that a whole frame is in the FIFO.
+The count of frame ends written also crosses, as a 7-bit Gray code taken two core cycles after the write of each last word. The RAM and the two output stages hold at most 505 words, so at most 126 frames of four or more words, which 7 bits tell apart. The MAC uses it to know that a whole frame is in the FIFO.
 
 Transmit MAC
 ------------
@@ -112,7 +112,7 @@ The gate of the frame's class is taken one stage before the end of the delay lin
 Output stage and resets
 -----------------------
 
-The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap counter, and is reset by ``arst`` only. It follows the MAC's symbols, and if the symbols stop in the middle of a frame after the SFD, it sends the rest of the FCS by itself, every byte inverted. This is what happens when ``rst_tx`` resets the MAC, or when a FIFO reset removes the frame's words. A frame whose preamble is cut before its SFD simply ends, because no receiver takes it for a frame. The gap counter runs through a reset, so the next frame keeps its 12 idle ticks.
+The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap counter, and is reset by ``arst`` only. ``tx_data`` and the CRC register have no reset. ``tx_data`` is cleared in every idle cycle, which ``arst`` forces, and the CRC register is preset before every SFD. It follows the MAC's symbols, and if the symbols stop in the middle of a frame after the SFD, it sends the rest of the FCS by itself, every byte inverted. This is what happens when ``rst_tx`` resets the MAC, or when a FIFO reset removes the frame's words. A frame whose preamble is cut before its SFD simply ends, because no receiver takes it for a frame. The gap counter runs through a reset, so the next frame keeps its 12 idle ticks.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,7 @@
 // Egress lane: crossbar words into transmit FIFO words, with the lane input FIFO and lane_ready.
 module tx_lane
   import tsn_pkg::*;
+  import mac_pkg::*;
 (
   input  logic               clk_core,
   input  logic               rst_core,
@@ -79,10 +80,10 @@ module tx_lane
       in_rd_behind <= IN_LOG2'(1);
       in_count     <= '0;
     end else begin
-      if (in_push) in_wr <= in_wr + 1'b1;
+      if (in_push) in_wr <= IN_LOG2'(ripple_up(8'(in_wr)));
       if (in_pop) begin
         in_rd        <= in_rd_behind;
-        in_rd_behind <= in_rd_behind + 1'b1;
+        in_rd_behind <= IN_LOG2'(ripple_up(8'(in_rd_behind)));
       end
       in_count <= in_count_next;
     end
@@ -210,7 +211,7 @@ module tx_lane
           end else if (head.kind == XK_LAST && head.err) begin
             // Whole four-byte groups go out, the rest is left off, since the frame is stomped.
             if (step < last_bytes[3:2]) begin
-              step_next = 2'(step + 2'd1);
+              step_next = {step[1] ^ step[0], !step[0]};
             end else begin
               emit_ctrl  = TF_LAST_ERR;
               emit_end   = 1'b1;
@@ -223,7 +224,7 @@ module tx_lane
               step_next = 2'd1;
             end else begin
               // n - 1 and n - 5 agree in their two low bits
-              emit_ctrl  = TF_LAST1 | {2'b00, head_bytes[1:0] - 2'd1};
+              emit_ctrl  = TF_LAST1 | {2'b00, head_bytes[1] ^ !head_bytes[0], !head_bytes[0]};
               emit_end   = 1'b1;
               in_pop     = 1'b1;
               step_next  = '0;

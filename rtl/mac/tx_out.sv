@@ -38,7 +38,6 @@ module tx_out
   always_ff @(posedge clk_tx or posedge rst)
     if (rst) begin
       state      <= O_OFF;
-      tx_data    <= '0;
       tx_en      <= 1'b0;
       index      <= '0;
       forced     <= 1'b0;
@@ -55,10 +54,8 @@ module tx_out
         O_OFF, O_PRE: begin
           if (sym.kind == SYM_PRE) begin
             tx_en   <= 1'b1;
-            tx_data <= PREAMBLE_BYTE;
             state   <= O_PRE;
           end else if (sym.kind == SYM_SFD && state == O_PRE) begin
-            tx_data <= SFD_BYTE;
             index   <= '0;
             forced  <= 1'b0;
             stomped <= 1'b0;
@@ -66,7 +63,6 @@ module tx_out
           end else begin
             // a preamble without its SFD is simply dropped
             tx_en   <= 1'b0;
-            tx_data <= '0;
             if (state == O_PRE) begin
               ifg   <= 4'(IFG_TICKS);
               state <= O_OFF;
@@ -75,10 +71,7 @@ module tx_out
         end
 
         default: begin
-          if (frame_byte) begin
-            tx_data <= sym.data;
-          end else begin
-            tx_data <= ~crc[7:0] ^ {8{fcs_stomp}};
+          if (!frame_byte) begin
             stomped <= stomped | fcs_stomp;
             forced  <= forced | !fcs_expected;
             index   <= 2'(ripple_up(8'(index)));
@@ -92,6 +85,20 @@ module tx_out
           end
         end
       endcase
+    end
+
+  // DATA OUTPUT
+  // tx_data has no reset. It is cleared in every idle cycle, which arst forces,
+  // and the PHY ignores it while tx_en is low.
+  always_ff @(posedge clk_tx)
+    if (state == O_OFF || state == O_PRE) begin
+      if (sym.kind == SYM_PRE)                        tx_data <= PREAMBLE_BYTE;
+      else if (sym.kind == SYM_SFD && state == O_PRE) tx_data <= SFD_BYTE;
+      else                                            tx_data <= '0;
+    end else if (frame_byte) begin
+      tx_data <= sym.data;
+    end else begin
+      tx_data <= ~crc[7:0] ^ {8{fcs_stomp}};
     end
 
   // FCS

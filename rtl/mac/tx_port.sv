@@ -32,7 +32,7 @@ module tx_port
 
   localparam int TF_LOG2 = 9;                   // one 512x36 block
   localparam int SF_START_WORDS = 4;            // store-and-forward start, unless the last word is in
-  localparam int ENDS_W  = 8;
+  localparam int ENDS_W  = 7;                   // the RAM holds at most 126 frames of four or more words
 
   // The port number is kept for a uniform instance list; every port is built alike.
   /* verilator lint_off UNUSEDPARAM */
