@@ -77,13 +77,15 @@ Resets and clock loss
    * - core side
      - ``rst_core``
      - already synchronous
-     - lane registers, counters, register slave
+     - ``lane_valid``, counters, register slave
 
 The watchdog runs in ``clk_tx``. A three-bit counter in ``rx_clk`` runs free, and its top bit changes every four cycles. It is synchronized into ``clk_tx``, and when no change has been seen for 64 ticks the clock is taken as lost. The receive side is then reset asynchronously, together with both halves of the receive FIFO. The first change seen again clears the loss. The receive side is released after the release synchronizer and 32 further ``rx_clk`` cycles, so it starts on a clock that has run for at least 34 of its own cycles. The watchdog is reset by ``arst`` only, with the clock marked lost until its first heartbeat. A transmit soft reset therefore never touches the receive side. For this reason ``rst_tx`` is an input that is not used.
 
 A stop of ``rx_clk`` is seen 64 to 70 ticks after the last edge. ``rx_clock_ok`` is the inverse of the loss flag, synchronized into ``clk_core``, and follows it two core cycles later.
 
 When the FIFO's read side goes into reset while the lane has a frame open (a ``sof`` without its ``eof``), the core side closes the frame with one word: ``eof`` and ``half`` set, a filler byte of 0x00, and status ``truncated``. This happens for clock loss, ``host_rx_reset`` and the receive side's own ``arst``, so readers downstream never wait for a frame end. The MAC drops the frame in progress when the FIFO's write side is reset, and writes nothing until the next SFD, so the lane never sees the tail of a frame without its ``sof``. A reset of ``rst_core`` alone flushes the FIFO and clears the lane, and the classifier and buffer are in the same reset.
+
+The lane word (``lane``, ``lane_tag``, ``lane_status``) and the framer's byte and CRC registers have no reset. The lane word takes the closing word in every cycle of a FIFO reset, which ``rst_core`` always causes, and the framer clears its registers in ``S_IDLE``, where a receive-side reset holds it while ``rx_clk`` runs. Only values that ``lane_valid`` or the framer state qualify are left undefined after power-up.
 
 Latency
 -------
@@ -111,7 +113,7 @@ The first lane word (bytes 0 and 1) leaves ``rx_port`` 110 ns after the SFD was 
 Counters
 --------
 
-The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_core`` only. The events counted in the first four core cycles after ``rst_core`` ends are dropped, because a ``pulse_sync`` whose source toggle is still set gives one false pulse after its destination reset.
+The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_core`` only. After ``rst_core`` ends, events are dropped until the bank has cleared every counter, which takes 16 core cycles plus 2 for every read served in that time. This also drops the false pulse that a ``pulse_sync`` gives after its destination reset when its source toggle is still set.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +146,9 @@ The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_cor
      - clock losses
      - the watchdog declaring the clock lost (``pulse_sync`` from ``clk_tx``)
 
-The counters are kept in distributed RAM by ``counter_bank`` (``rtl/common``), which flushes one small pre-counter a cycle into its 32-bit word. A counter read waits for its word's flush and is acknowledged 3 to 11 cycles after ``reg_req``. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
+The counters are kept by ``port_counters`` as 16-bit halves in one 16 x 16 distributed RAM, with a 5-bit pre-counter for each counter and one 16-bit adder. The bank runs a round of 16 slots. Slot 2i adds the pre-counter of counter i to its low half and clears it, and slot 2i + 1 adds the carry of that sum to the high half. A read takes the next pair of slots for its own counter while the round waits, so it sees both halves of one flush and is acknowledged 3 or 4 cycles after ``reg_req``.
+
+A read request can come at most every four cycles, so at most 32 cycles pass between two flushes of one counter. Every event of the port is at least two core cycles from the next of its kind (the ``pulse_sync`` outputs at least three), so a pre-counter never holds more than 16 events. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
 
 Results
 -------

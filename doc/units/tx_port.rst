@@ -30,7 +30,7 @@ The ports are those of the switch specification (Unit ports) with one addition, 
 Egress lane
 -----------
 
-Every word of ``xin`` with ``valid`` set is written into the input FIFO (kind, bytes, err and data, 70 bits of distributed RAM). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, the fabric can still deliver 12 words plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. A word that found the FIFO full would be lost, which this bound rules out.
+Every word of ``xin`` with ``valid`` set is written into the input FIFO, 32 entries of 68 bits in two banks of 17 DPR16X4. An entry holds the kind, ``err``, the data and a flag for an ``XK_LAST`` word of fewer than eight bytes, whose byte count goes into the unused top byte of the data (bits 58:56). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, the fabric can still deliver 12 words plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. A word that found the FIFO full would be lost, which this bound rules out.
 
 ``lane_ready`` is also held low while the write side of the transmit FIFO is in reset (see Resets). Its register is cleared asynchronously by that reset, so it is low in the same cycle as the reset and rises only after the converter has left it.
 
@@ -59,27 +59,27 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register and keeps one spare register behind it. A fetch then depends only on registered state, and the MAC's pop only selects the next head. Both levels are two cycles old. The converter writes only while the writer's level is at most 508, which leaves room for the three words that can be on their way.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register, so the RAM's long clock-to-out ends at that register. The RAM's own output is the second stage, and a pop advances both stages and fetches the next word in the same cycle. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output stages, two cycles old.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
-The count of frame ends written also crosses, as an 8-bit Gray code taken two core cycles after the write of each last word. The MAC uses it to know that a whole frame is in the FIFO.
+The count of frame ends written also crosses, as a 7-bit Gray code taken two core cycles after the write of each last word. The RAM and the two output stages hold at most 505 words, so at most 126 frames of four or more words, which 7 bits tell apart. The MAC uses it to know that a whole frame is in the FIFO.
 
 Transmit MAC
 ------------
 
-The MAC takes one frame at a time. It reads ``TF_FLAGS``, ``TF_RELEASE`` and ``TF_DEADLINE`` and then waits. The two time words are popped without a check of their code, because the converter always writes the three header words together and the FIFO is only flushed whole. One subtractor turns both into their compare points (``release - 11`` and ``deadline - 4``).
+The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. The time words are taken without a check of their code, because the converter always writes the three header words together and the FIFO is only flushed whole. One register (``target``) holds the release while the MAC waits and is loaded with the deadline when the frame starts, and one subtractor forms ``target - ticks_tx``. Each test is a compare of that difference with a small constant, modulo 2^32.
 
 The frame then starts as follows:
 
 - A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate. The wire is free when the release is at least n + 20 ticks after the previous SFD at the pins, n being the bytes that followed that SFD (FCS included). This is the SFD tick itself, n bytes, 12 idle bytes and 7 preamble bytes, so 84 ticks after a minimum frame and 120 ticks after a 100-byte frame. One tick less is dropped as late.
-- A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO or its last word has been written.
+- A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO (``rd_plenty``, which also counts ``TF_DEADLINE``) or its last word has been written.
 
 A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word.
 
-A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC compares ``ticks_tx`` with ``release - 11`` and registers the result, and ``ticks_before`` gives the late test, so both work across the wrap of the tick count.
+A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers whether ``release - ticks_tx`` is exactly 11 (the start tick is next) or, as a signed number, below 11 (late), so both work across the wrap of the tick count.
 
-While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test compares ``ticks_tx`` with ``deadline - 4``. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
+While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test is met when ``deadline - ticks_tx`` is at most 4 as a signed number. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
 
 Cuts and stomped ends
 ~~~~~~~~~~~~~~~~~~~~~
@@ -112,7 +112,7 @@ The gate of the frame's class is taken one stage before the end of the delay lin
 Output stage and resets
 -----------------------
 
-The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap counter, and is reset by ``arst`` only. It follows the MAC's symbols, and if the symbols stop in the middle of a frame after the SFD, it sends the rest of the FCS by itself, every byte inverted. This is what happens when ``rst_tx`` resets the MAC, or when a FIFO reset removes the frame's words. A frame whose preamble is cut before its SFD simply ends, because no receiver takes it for a frame. The gap counter runs through a reset, so the next frame keeps its 12 idle ticks.
+The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap counter, and is reset by ``arst`` only. ``tx_data`` and the CRC register have no reset. ``tx_data`` is cleared in every idle cycle, which ``arst`` forces, and the CRC register is preset before every SFD. It follows the MAC's symbols, and if the symbols stop in the middle of a frame after the SFD, it sends the rest of the FCS by itself, every byte inverted. This is what happens when ``rst_tx`` resets the MAC, or when a FIFO reset removes the frame's words. A frame whose preamble is cut before its SFD simply ends, because no receiver takes it for a frame. The gap counter runs through a reset, so the next frame keeps its 12 idle ticks.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ The figures are for header and data words offered back to back. The pop of ``XK_
 Counters
 --------
 
-Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves at least eight ticks between two events of the same kind, which keeps pulses at least three core cycles apart. The counters are cleared by ``rst_core`` only, and events in the first four core cycles after ``rst_core`` ends are dropped, as in the receive port.
+Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves at least eight ticks between two events of the same kind, which keeps pulses at least three core cycles apart. The counters are cleared by ``rst_core`` only. After ``rst_core`` ends, events are dropped for 12 core cycles plus 2 for every read served in that time, while the bank clears every counter.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves a
      - cut at a gate close
      - any frame cut by its gate
 
-The counters are kept in distributed RAM by ``counter_bank`` (``rtl/common``). A counter read is acknowledged 3 to 9 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
+The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, as in the receive port, with a round of 12 slots and 3-bit pre-counters. Two events of one kind are at least eight ticks apart, which is at least four core cycles after the crossing, so a pre-counter holds at most 6 events in the 24 cycles between two flushes. The round leaves entry 15 of the RAM unused. It keeps its initial zero and is read in place of the counters during the first round, which needs no masking of the sum. A counter read is acknowledged 3 or 4 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
 
 Results
 -------

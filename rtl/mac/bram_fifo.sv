@@ -2,20 +2,21 @@
 // Both sides must be reset together, rst_wr and rst_rd being one request synchronized into each clock.
 module bram_fifo #(
   parameter int WIDTH      = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter int PLENTY     = 5                   // rd_plenty threshold, at most 7
 ) (
   input  logic                  clk_wr,
   input  logic                  rst_wr,
   input  logic                  wr_en,
   input  logic [WIDTH-1:0]      wr_data,
-  output logic [DEPTH_LOG2:0]   wr_level,        // words in use as seen by the writer, two cycles old
+  output logic                  wr_room,         // room for the writes that can be on their way, see below
 
   input  logic                  clk_rd,
   input  logic                  rst_rd,
   input  logic                  rd_pop,
   output logic                  rd_valid,
   output logic [WIDTH-1:0]      rd_data,
-  output logic [DEPTH_LOG2:0]   rd_level         // words present as seen by the reader, two cycles old
+  output logic                  rd_plenty        // at least PLENTY words present as seen by the reader, two cycles old
 );
 
   localparam int PW = DEPTH_LOG2 + 1;
@@ -31,39 +32,33 @@ module bram_fifo #(
     return b;
   endfunction
 
-  logic [PW-1:0] wr_bin, wr_gray, rd_gray_at_wr;
+  logic [PW-1:0] wr_bin, wr_gray;
   logic [PW-1:0] rd_bin, rd_gray, wr_gray_at_rd;
-  logic [PW-1:0] rd_bin_at_wr, wr_bin_at_rd;     // decoded a cycle after the synchronizers
-  logic          full;
+  logic [PW-1:0] wr_bin_at_rd;                   // decoded a cycle after the synchronizer
+  logic [PW-1:0] unread;                         // written but not yet fetched from the RAM
+  logic          room_at_rd;
   logic          write;
   logic          fetch;
-  logic          move;
+  logic          advance;
   logic          ram_valid;
   logic [WIDTH-1:0] ram_data;
-  logic          spare_valid;
-  logic [WIDTH-1:0] spare_data;
 
   // WRITE SIDE
-
-  assign full  = wr_gray == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
-  assign write = wr_en && !full && !rst_wr;
+  // The reader judges the room and sends one bit, so the writer keeps no copy of
+  // the read pointer. The writer tests wr_room before every write, so the FIFO is
+  // never full here.
+  assign write = wr_en && !rst_wr;
 
   always_ff @(posedge clk_wr or posedge rst_wr)
     if (rst_wr) begin
-      wr_bin   <= '0;
-      wr_gray  <= '0;
-      wr_level <= '0;
-      rd_bin_at_wr <= '0;
-    end else begin
-      if (write) begin
-        wr_bin  <= wr_bin + 1'b1;
-        wr_gray <= to_gray(wr_bin + 1'b1);
-      end
-      rd_bin_at_wr <= from_gray(rd_gray_at_wr);
-      wr_level     <= wr_bin - rd_bin_at_wr;
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
     end
 
-  sync_bit #(.WIDTH(PW)) u_rd_to_wr (.clk(clk_wr), .rst(rst_wr), .d(rd_gray), .q(rd_gray_at_wr));
+  sync_bit u_room (.clk(clk_wr), .rst(rst_wr), .d(room_at_rd), .q(wr_room));
 
   // STORAGE
   ram_sdp #(
@@ -81,12 +76,23 @@ module bram_fifo #(
   );
 
   // READ SIDE
+  // The level of the reader counts the words still in the RAM and those in the
+  // two output registers. A table of the small cases replaces the adders.
+  function automatic logic [31:0] plenty_cases();
+    for (int i = 0; i < 32; i++)
+      plenty_cases[i] = (i >> 2) + (i & 1) + ((i >> 1) & 1) >= PLENTY;
+  endfunction
+
+  localparam logic [31:0] PLENTY_TABLE = plenty_cases();
+
+  assign unread = wr_bin_at_rd - rd_bin;
+
   // The block RAM output has a long clock-to-out, so every word is copied into a
-  // fabric register before the reader sees it. A spare register behind the head lets
-  // words move and fetch on registered state alone, so rd_pop only selects the next
-  // head. rd_bin counts words fetched into the RAM output register, which frees their slots.
-  assign move  = ram_valid && !spare_valid;
-  assign fetch = rd_gray != wr_gray_at_rd && (!ram_valid || move) && !rst_rd;
+  // fabric register (the head) before the reader sees it. The RAM output register
+  // is the second stage, and both advance together on a pop. rd_bin counts words
+  // fetched into the RAM output register, which frees their slots.
+  assign advance = !rd_valid || rd_pop;
+  assign fetch   = rd_gray != wr_gray_at_rd && (!ram_valid || advance) && !rst_rd;
 
   always_ff @(posedge clk_rd or posedge rst_rd)
     if (rst_rd) begin
@@ -95,31 +101,28 @@ module bram_fifo #(
       ram_valid   <= 1'b0;
       rd_valid    <= 1'b0;
       rd_data     <= '0;
-      spare_valid <= 1'b0;
-      spare_data  <= '0;
       wr_bin_at_rd <= '0;
-      rd_level    <= '0;
+      rd_plenty   <= 1'b0;
+      room_at_rd  <= 1'b0;
     end else begin
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
       if (fetch) ram_valid <= 1'b1;
-      else if (move) ram_valid <= 1'b0;
+      else if (advance) ram_valid <= 1'b0;
 
-      if (!rd_valid || rd_pop) begin
-        rd_valid <= spare_valid || move;
-        rd_data  <= spare_valid ? spare_data : ram_data;
-      end
-      if (rd_valid && !rd_pop && move) begin
-        spare_valid <= 1'b1;
-        spare_data  <= ram_data;
-      end else if (!rd_valid || rd_pop) begin
-        spare_valid <= 1'b0;
+      if (advance) begin
+        rd_valid <= ram_valid;
+        rd_data  <= ram_data;
       end
 
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
-      rd_level     <= wr_bin_at_rd - rd_bin + PW'(ram_valid) + PW'(rd_valid) + PW'(spare_valid);
+      rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid}];
+      // Room while the reader sees fewer than DEPTH - 16 words in the RAM. Writes
+      // that it cannot see yet, from the pointer crossing, this register, the bit's
+      // own crossing and the writer's output register, are at most seven.
+      room_at_rd   <= !unread[PW-1] && !(&unread[PW-2:4]);
     end
 
   sync_bit #(.WIDTH(PW)) u_wr_to_rd (.clk(clk_rd), .rst(rst_rd), .d(wr_gray), .q(wr_gray_at_rd));

@@ -1,16 +1,15 @@
 // Egress lane: crossbar words into transmit FIFO words, with the lane input FIFO and lane_ready.
 module tx_lane
   import tsn_pkg::*;
-#(
-  parameter int TF_LOG2 = 9                      // transmit FIFO depth
-) (
+  import mac_pkg::*;
+(
   input  logic               clk_core,
   input  logic               rst_core,
   input  xword_t             xin,
   output logic               lane_ready,
 
   input  logic               tf_reset,           // write side of the transmit FIFO in reset, covers rst_core
-  input  logic [TF_LOG2:0]   tf_level,
+  input  logic               tf_room,            // the transmit FIFO can take three more words
   output logic               tf_write,
   output logic [35:0]        tf_word,            // {control, data}
   output logic               frame_end           // with the write of a last word
@@ -22,12 +21,18 @@ module tx_lane
   localparam int READY_LEVEL = IN_DEPTH - READY_MIN;
 
   // INPUT FIFO
+  // An entry is 68 bits, 17 DPR16X4 a bank. An XK_LAST word of fewer than eight
+  // bytes has a free top byte, which carries the byte count, so the entry needs
+  // only a flag for it.
   typedef struct packed {
     logic [1:0]  kind;
-    logic [2:0]  bytes;
     logic        err;
+    logic        partial;                        // XK_LAST of 1 to 7 bytes, count in data[58:56]
     logic [63:0] data;
   } entry_t;
+
+  entry_t              in_entry;
+  logic [2:0]          head_bytes;               // as in xword_t, 0 means 8
 
   entry_t              in_mem [IN_DEPTH];
   logic [IN_LOG2-1:0]  in_wr;
@@ -50,13 +55,21 @@ module tx_lane
 
   // A word that finds the FIFO full is lost. The lane_ready bound of the fabric
   // keeps at least two words free, so this does not happen in operation.
-  assign in_push    = xin.valid && in_count != (IN_LOG2+1)'(IN_DEPTH);
+  // The count never passes IN_DEPTH, so its top bit alone means full.
+  assign in_push    = xin.valid && !in_count[IN_LOG2];
   assign head_addr  = peek ? in_rd_behind : in_rd;
   assign head       = in_mem[head_addr];
-  assign head_valid = peek ? in_count > (IN_LOG2+1)'(1) : in_count != '0;
+  assign head_valid = peek ? |in_count[IN_LOG2:1] : |in_count;
 
   always_ff @(posedge clk_core)
-    if (in_push) in_mem[in_wr] <= '{kind: xin.kind, bytes: xin.bytes, err: xin.err, data: xin.data};
+    if (in_push) in_mem[in_wr] <= in_entry;
+
+  always_comb begin
+    in_entry       = '{kind: xin.kind, err: xin.err, partial: xin.kind == XK_LAST && xin.bytes != '0, data: xin.data};
+    if (in_entry.partial) in_entry.data[58:56] = xin.bytes;
+  end
+
+  assign head_bytes = head.partial ? head.data[58:56] : 3'd0;
 
   assign in_count_next = in_count + (IN_LOG2+1)'(in_push) - (IN_LOG2+1)'(in_pop);
 
@@ -67,10 +80,10 @@ module tx_lane
       in_rd_behind <= IN_LOG2'(1);
       in_count     <= '0;
     end else begin
-      if (in_push) in_wr <= in_wr + 1'b1;
+      if (in_push) in_wr <= IN_LOG2'(ripple_up(8'(in_wr)));
       if (in_pop) begin
         in_rd        <= in_rd_behind;
-        in_rd_behind <= in_rd_behind + 1'b1;
+        in_rd_behind <= IN_LOG2'(ripple_up(8'(in_rd_behind)));
       end
       in_count <= in_count_next;
     end
@@ -78,13 +91,19 @@ module tx_lane
   // lane_ready falls at once with the transmit FIFO reset, which rst_core also
   // asserts, so the fabric offers no word that the converter would have to drop.
   // The compare of in_count_next is split on the pop to keep the input FIFO read
-  // at the end of its path.
+  // at the end of its path. READY_LEVEL is 16, so the compares are on the bits.
+  logic below_ready;                             // in_count < READY_LEVEL
+  logic at_ready;                                // in_count == READY_LEVEL
+  logic above_ready;                             // in_count == READY_LEVEL + 1
+
+  assign below_ready = in_count[IN_LOG2:4] == '0;
+  assign at_ready    = in_count == (IN_LOG2+1)'(READY_LEVEL);
+  assign above_ready = in_count == (IN_LOG2+1)'(READY_LEVEL + 1);
+
   always_ff @(posedge clk_core or posedge tf_reset)
     if (tf_reset)     lane_ready <= 1'b0;
-    else if (in_push) lane_ready <= in_count < (IN_LOG2+1)'(READY_LEVEL) ||
-                                    (in_pop && in_count == (IN_LOG2+1)'(READY_LEVEL));
-    else              lane_ready <= in_count <= (IN_LOG2+1)'(READY_LEVEL) ||
-                                    (in_pop && in_count == (IN_LOG2+1)'(READY_LEVEL + 1));
+    else if (in_push) lane_ready <= below_ready || (in_pop && at_ready);
+    else              lane_ready <= below_ready || at_ready || (in_pop && above_ready);
 
   // CONVERTER
   // XK_HDR0 stays at the head of the input FIFO until the TF_DEADLINE word is
@@ -109,13 +128,12 @@ module tx_lane
   tf_flags_t   flags;
   logic [3:0]  last_bytes;
 
-  // The level is two cycles old and the output register holds one more word, so
-  // up to three words can be on their way when a write is decided.
-  assign room = tf_level <= (TF_LOG2+1)'((1 << TF_LOG2) - 4);
+  // The transmit FIFO's reader leaves room for the words still on their way.
+  assign room = tf_room;
 
   assign peek       = state == C_HEADER && step == 2'd0;
   assign hdr1       = head.data[$bits(xhdr1_t)-1:0];
-  assign last_bytes = head.bytes == 3'd0 ? 4'd8 : {1'b0, head.bytes};
+  assign last_bytes = head.partial ? {1'b0, head_bytes} : 4'd8;
 
   always_comb begin
     flags               = '0;
@@ -193,7 +211,7 @@ module tx_lane
           end else if (head.kind == XK_LAST && head.err) begin
             // Whole four-byte groups go out, the rest is left off, since the frame is stomped.
             if (step < last_bytes[3:2]) begin
-              step_next = step + 2'd1;
+              step_next = {step[1] ^ step[0], !step[0]};
             end else begin
               emit_ctrl  = TF_LAST_ERR;
               emit_end   = 1'b1;
@@ -205,7 +223,8 @@ module tx_lane
             if (last_bytes > 4'd4 && !step[0]) begin
               step_next = 2'd1;
             end else begin
-              emit_ctrl  = TF_LAST1 | 4'(step[0] ? last_bytes - 4'd5 : last_bytes - 4'd1);
+              // n - 1 and n - 5 agree in their two low bits
+              emit_ctrl  = TF_LAST1 | {2'b00, head_bytes[1] ^ !head_bytes[0], !head_bytes[0]};
               emit_end   = 1'b1;
               in_pop     = 1'b1;
               step_next  = '0;
