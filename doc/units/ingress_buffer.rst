@@ -54,23 +54,18 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - 2 DP16KD
      - copy sequencer
      - head loader
-   * - frame length
-     - 512 x 11
+   * - frame table
+     - 512 x 15
      - 1 DP16KD
-     - end of a queued store-and-forward frame
-     - head loader
-   * - reference count
-     - 384 x 4
-     - LUT RAM
-     - end of a queued frame, release engine
-     - release engine
+     - end of a queued store-and-forward frame, release engine
+     - head loader, release engine
    * - cut-through ring
      - 16 x 98, 16 x 9, 16 x 32
      - LUT RAM
      - classification, frame end
      - cut-through reader, head output
-   * - queue pointers, cell sums, head frame, cells and length
-     - 32 x 7 (2), 32 x 10 (2), 32 x 9, 32 x 6, 32 x 11
+   * - queue pointers, cell sums, head frame and length
+     - 32 x 7 (2), 32 x 10 (2), 32 x 9, 32 x 11
      - LUT RAM
      - enqueue, head load, start
      - enqueue, head load, start, cap scan
@@ -120,10 +115,8 @@ Word and descriptor formats
      - Fields
    * - frame info
      - ingress timestamp (31:0), 802.1CB role (33:32)
-   * - frame length
-     - bytes without FCS
-   * - reference count
-     - copies not yet read, 1 to 9
+   * - frame table
+     - bytes without FCS (10:0), copies not yet read (14:11, 1 to 9)
 
 Write side
 ----------
@@ -151,7 +144,7 @@ The cut-through ring is 16 entries in arrival order with three pointers: the nex
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame, cells and length are also written to LUT RAMs indexed by queue, so that a start reads them by queue number instead of selecting one of the 27 length registers. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. A scan compares one queue a cycle with ``QUEUE_CAP``, so the cap flags are at most 27 cycles old.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to LUT RAMs indexed by queue, so that a start reads them by queue number instead of selecting one of the 27 length registers, and the start takes the head's cells from that length. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads both sums through the update ports in cycles with neither an enqueue nor a start. The scan compares one queue a cycle with ``QUEUE_CAP`` and holds in the other cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
 Read port
 ---------
@@ -187,7 +180,7 @@ Cells that were never used are handed out by a counter after reset. After that t
 
 A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
 
-Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. The release engine latches one event with its reference count and acts on it in the following cycles, so it takes at most one event every two cycles and the count it reads always follows the last write. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
+Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. The release engine pops one event, reads its frame table word and latches the count a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It pops no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
 
 Registers
 ---------
@@ -205,7 +198,7 @@ Port unit 2. The configuration registers are acknowledged in the cycle after the
      - 10 bits. A written value over 1023 is kept and read back as 1023. Cleared by ``rst_core``
    * - 0x01
      - ``QUEUE_CAP``
-     - 10 bits, written values saturate at 1023 as above. Values over 120 act as 120, because a queue holds at most 127 frames and the cap flags may be 27 cycles old. Cleared by ``rst_core``
+     - 10 bits, written values saturate at 1023 as above. Values over 120 act as 120, because a queue holds at most 127 frames and the cap flags may be one scan round old. Cleared by ``rst_core``
    * - 0x02
      - ``ECC_INJECT``
      - n counts from 1 (n = 0 acts as 1). Reads back n and the mode, which returns to 0 once applied
@@ -286,7 +279,7 @@ What they leave out:
 - Sizes: at most three frames alive, frames of one or two cells, one class, two destinations.
 - The protocol model queues all copies of a frame in one step, where the RTL writes one per cycle, and treats the free list as atomic. Header words, lane flow control and the crossbar are not modelled. An uncorrectable word is drawn once at the end of a cut-through frame because it changes no control state.
 - Bad FCS, ``in_drop``, clock loss and the other status bits are one kind of unclean end. Truncation at the window close happens at the transmit MAC, after the buffer, so the model's readers simply read the whole frame.
-- A classification result that arrives before ``sof``, the cap scan that is up to 27 cycles old, the ring-full flag that is one cycle late, the counter of unused cells after reset and frames longer than the store are not modelled.
+- A classification result that arrives before ``sof``, the cap scan that is up to one round old, the ring-full flag that is one cycle late, the counter of unused cells after reset and frames longer than the store are not modelled.
 - The free-list model leaves out the reference count (read when an event is latched and written back before the next event is latched, with the writer's initial write first), the queue head loader, and the readers' link reads, which are issued only after the writer has committed the next word and so never meet a write to the same link. It also lets the writer take the allocation register and write its link in one cycle, where the RTL has a prefetched cell in the writer and writes the link a cycle later. A link is followed no earlier than two cycles after the word that needs it.
 - Liveness is "can end" (every state can reach an idle state), not "will end" under a fairness assumption about ``lane_ready``.
 
@@ -390,9 +383,8 @@ Limits and open points
 ----------------------
 
 - The unit takes 3,499 LUT4 equivalents and 2,222 flip-flops, against a target of 2,400 and 1,600. Eight buffers take about 28,000 LUT4 equivalents, down from 38,700. Of the flip-flops, 324 are the head registers of the 27 queues (``sf_head_valid`` and ``sf_head_len``), which the port list fixes, and about 270 are the read pipeline and ``xout``. The LUTs are spread over the writer, admission, the three readers with the slot grant, the SECDED encoder and decoder (about 300 LUT4), the queues (645 LUT4 equivalents with the head registers) and the free list (about 180). The queues were not rebuilt as linked lists of frame descriptors, because their LUT cost is in the pointers, cell sums and head loading, not in the entry store, which is already in two block RAMs.
-- The unit uses 17 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the frame info, the frame lengths and the two queue blocks do not share a block.
+- The unit uses 17 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the frame info, the frame table and the two queue blocks do not share a block.
 - ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core``. The specification keeps the configuration registers of the port blocks over a core reset, so the unit needs ``arst`` as the classifier has it (see below). The unit test's ``core_reset`` case fails on this.
-- The reference count is still a LUT RAM of 384 entries (about 100 LUT4 equivalents with its read select), because no block RAM is left.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.

@@ -8,10 +8,10 @@ module buffer_voq
   input  logic              clk,
   input  logic              rst,
 
-  // frame lengths, written before the frame is queued
-  input  logic              len_we,
-  input  logic [CELL_W-1:0] len_frame,
-  input  logic [LEN_W-1:0]  len_bytes,
+  // frame length table, data in the cycle after a read
+  output logic              len_read,
+  output logic [CELL_W-1:0] len_frame,
+  input  logic [LEN_W-1:0]  len_q,
 
   input  logic              enq_valid,
   input  logic [4:0]        enq_queue,
@@ -23,25 +23,25 @@ module buffer_voq
   output logic [CELL_W-1:0] start_frame,
   output logic [LEN_W-1:0]  start_len,
 
-  input  logic [4:0]        scan_queue,
-  output logic [9:0]        scan_cells,      // cells held by scan_queue
+  output logic              scan_valid,      // scan_cells holds the cells of scan_queue
+  output logic [4:0]        scan_queue,
+  output logic [9:0]        scan_cells,
 
   output logic [NQ-1:0]             head_valid,
   output logic [NQ-1:0][LEN_W-1:0]  head_len
 );
 
   // STORAGE
-  // Per-queue state sits in small LUT RAMs with one write port each. The cells of a
-  // queue are kept as two running sums, added at enqueue and removed at start, so the
-  // two updates of one cycle never share a write port.
+  // Per-queue state sits in small LUT RAMs with one write port and one read port each.
+  // The cells of a queue are kept as two running sums, added at enqueue and removed at
+  // start, so the two updates of one cycle never share a write port. The cap scan reads
+  // the sums through the same ports in cycles without an update.
   logic [CELL_W-1:0]  entry_mem [NQ << DEPTH_W];
-  logic [LEN_W-1:0]   len_mem [512];         // one block, read with the loader's step 1
   logic [DEPTH_W-1:0] wr_mem [32];
   logic [DEPTH_W-1:0] rd_mem [32];
   logic [9:0]         added_mem [32];
   logic [9:0]         removed_mem [32];
   logic [CELL_W-1:0]  frame_mem [32];        // head frame of each queue
-  logic [5:0]         cells_mem [32];        // and its cells
   logic [LEN_W-1:0]   head_len_mem [32];     // copy of head_len, read by queue number
   logic [CELL_W-1:0]  entry_q;
   logic [NQ-1:0]      waiting;               // entries behind the head
@@ -50,22 +50,27 @@ module buffer_voq
   logic [4:0]         clear_index;
   logic               load_issue, load_busy;
   logic [4:0]         load_pick, load_queue;
-  logic [DEPTH_W-1:0] rd_pick, wr_enq;
-  logic [LEN_W-1:0]   len_q;
+  logic [DEPTH_W-1:0] rd_pick, wr_read;
+  logic [4:0]         wr_addr, added_addr, removed_addr;
+  logic [9:0]         added_q, removed_q;
+  logic [LEN_W-1:0]   start_bytes;
+  logic [5:0]         start_cells;
   logic [CELL_W-1:0]  load_frame;
 
-  assign rd_pick = rd_mem[load_pick];
-  assign wr_enq  = wr_mem[enq_queue];
+  assign wr_addr      = enq_valid ? enq_queue : load_pick;
+  assign added_addr   = enq_valid ? enq_queue : scan_queue;
+  assign removed_addr = start ? start_queue : scan_queue;
+  assign rd_pick      = rd_mem[load_pick];
+  assign wr_read      = wr_mem[wr_addr];
+  assign added_q      = added_mem[added_addr];
+  assign removed_q    = removed_mem[removed_addr];
 
   always_ff @(posedge clk) begin
-    if (enq_valid) entry_mem[{enq_queue, wr_enq}] <= enq_frame;
+    if (enq_valid) entry_mem[{enq_queue, wr_read}] <= enq_frame;
     entry_q <= entry_mem[{load_pick, rd_pick}];
   end
 
-  always_ff @(posedge clk) begin
-    if (len_we) len_mem[len_frame] <= len_bytes;
-    len_q <= len_mem[load_frame];
-  end
+  assign len_frame = load_frame;
 
   // HEAD LOADER
   // One load at a time in four registered steps (entry read, entry, length read, head).
@@ -97,10 +102,12 @@ module buffer_voq
       load_pick  <= pick_next;
     end
 
-  assign load_issue = pick_valid && !load_busy && !clearing &&
+  // the loader shares the read port of the write pointers with the enqueue
+  assign load_issue = pick_valid && !load_busy && !clearing && !enq_valid &&
                       !head_valid[load_pick] && waiting[load_pick];
 
   assign load_busy = load_step != '0;
+  assign len_read  = load_step[1];
 
   // QUEUE STATE
   // The LUT RAMs keep their contents through a reset, so the pointers and sums are
@@ -114,6 +121,10 @@ module buffer_voq
       if (clear_index == 5'd31) clearing <= 1'b0;
     end
 
+  // cells of the head frame, from its length
+  assign start_bytes = head_len_mem[start_queue];
+  assign start_cells = {1'b0, start_bytes[10:6]} + 6'(start_bytes[5:0] != '0);
+
   always_ff @(posedge clk) begin
     if (clearing) begin
       wr_mem[clear_index]      <= '0;
@@ -122,18 +133,29 @@ module buffer_voq
       removed_mem[clear_index] <= '0;
     end else begin
       if (enq_valid) begin
-        wr_mem[enq_queue]    <= wr_enq + 1'b1;
-        added_mem[enq_queue] <= added_mem[enq_queue] + 10'(enq_cells);
+        wr_mem[enq_queue]    <= wr_read + 1'b1;
+        added_mem[enq_queue] <= added_q + 10'(enq_cells);
       end
       if (load_issue) rd_mem[load_pick] <= rd_pick + 1'b1;
-      if (start) removed_mem[start_queue] <= removed_mem[start_queue] + 10'(cells_mem[start_queue]);
+      if (start) removed_mem[start_queue] <= removed_q + 10'(start_cells);
     end
     if (load_step[2]) begin
-      frame_mem[load_queue] <= load_frame;
-      cells_mem[load_queue] <= 6'(({1'b0, len_q} + 12'd63) >> 6);
+      frame_mem[load_queue]    <= load_frame;
       head_len_mem[load_queue] <= len_q;
     end
   end
+
+  // CAP SCAN
+  // One queue a cycle, held while an enqueue or a start uses the read ports.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scan_queue <= '0;
+    end else if (!enq_valid && !start) begin
+      scan_queue <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
+    end
+
+  assign scan_valid = !enq_valid && !start && !clearing;
+  assign scan_cells = added_q - removed_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -147,7 +169,7 @@ module buffer_voq
       load_step <= {load_step[1:0], load_issue};
       if (load_issue) begin
         load_queue         <= load_pick;
-        waiting[load_pick] <= (rd_pick + 1'b1) != wr_mem[load_pick];
+        waiting[load_pick] <= (rd_pick + 1'b1) != wr_read;
       end
       if (load_step[0]) load_frame <= entry_q;
       if (enq_valid) waiting[enq_queue] <= 1'b1;
@@ -159,8 +181,7 @@ module buffer_voq
     end
 
   assign start_frame = frame_mem[start_queue];
-  assign start_len   = head_len_mem[start_queue];
-  assign scan_cells  = added_mem[scan_queue] - removed_mem[scan_queue];
+  assign start_len   = start_bytes;
 
 `ifndef SYNTHESIS
   logic checks_on;
@@ -172,7 +193,7 @@ module buffer_voq
   always_ff @(posedge clk)
     if (checks_on) begin
       assert (!(start && !head_valid[start_queue])) else $error("buffer_voq: start of an empty queue");
-      assert (!(enq_valid && wr_enq + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
+      assert (!(enq_valid && wr_read + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
       assert (!(clearing && (enq_valid || start))) else $error("buffer_voq: queue used while clearing");
     end
 `endif

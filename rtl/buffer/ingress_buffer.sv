@@ -46,15 +46,14 @@ module ingress_buffer
 
   typedef logic [CELL_W-1:0] cell_t;
 
-  // queue of a destination and class, written as a table to keep it off the multipliers
+  // queue of a destination and class, a table so that no adder is built for it
   function automatic logic [4:0] queue_of(logic [3:0] dest, logic [1:0] tclass);
-    logic [4:0] base;
-    case (dest)
-      4'd0: base = 5'd0;   4'd1: base = 5'd3;   4'd2: base = 5'd6;
-      4'd3: base = 5'd9;   4'd4: base = 5'd12;  4'd5: base = 5'd15;
-      4'd6: base = 5'd18;  4'd7: base = 5'd21;  default: base = 5'd24;
-    endcase
-    return base + 5'(tclass);
+    logic [4:0] queue;
+    queue = '0;
+    for (int d = 0; d < NDEST; d++)
+      for (int c = 0; c < 3; c++)
+        if (dest == 4'(d) && tclass == 2'(c)) queue = 5'(3 * d + c);
+    return queue;
   endfunction
 
   logic clk, rst;
@@ -121,7 +120,8 @@ module ingress_buffer
     sched = c.tclass == 2'(CLASS_SCHED);
     over  = 1'b0;
     for (int d = 0; d < NDEST; d++)
-      if (mask[d] && capped[queue_of(4'(d), c.tclass)]) over = 1'b1;
+      for (int k = 0; k < 3; k++)
+        if (mask[d] && c.tclass == 2'(k) && capped[3 * d + k]) over = 1'b1;
     a.ct       = !c.drop && sched && mask != '0 && !ring_full;
     a.sf       = !c.drop && !sched && mask != '0 && !reserve_hit && !over;
     a.cap_drop = !c.drop && mask != '0 && (sched ? ring_full : (!reserve_hit && over));
@@ -180,9 +180,9 @@ module ingress_buffer
   );
 
   // QUEUES
-  logic              len_we;
+  logic              len_read;
   cell_t             len_frame;
-  logic [LEN_W-1:0]  len_bytes;
+  logic [LEN_W-1:0]  len_q;
   logic              enq_valid;
   logic [4:0]        enq_queue;
   cell_t             enq_frame;
@@ -193,15 +193,16 @@ module ingress_buffer
   logic [NQ-1:0][LEN_W-1:0]    head_len;
   cell_t                       start_frame;
   logic [LEN_W-1:0]            start_len;
-  logic [4:0]                  cap_scan;
+  logic                        scan_valid;
+  logic [4:0]                  scan_queue;
   logic [9:0]                  scan_cells;
 
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
-    .len_we, .len_frame, .len_bytes,
+    .len_read, .len_frame, .len_q,
     .enq_valid, .enq_queue, .enq_frame, .enq_cells,
     .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
-    .scan_queue(cap_scan), .scan_cells,
+    .scan_valid, .scan_queue, .scan_cells,
     .head_valid, .head_len
   );
 
@@ -234,15 +235,13 @@ module ingress_buffer
   logic [(1 << CT_W)-1:0] ct_finished;
   logic [CT_W:0] ct_wr, ct_head, ct_tail;
 
-  // queue caps, one queue compared each cycle
+  // queue caps, one queue compared in each cycle of the scan
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       at_cap      <= '0;
-      cap_scan    <= '0;
       ring_full_q <= 1'b0;
     end else begin
-      at_cap[cap_scan] <= scan_cells >= cap_limit;
-      cap_scan         <= (cap_scan == 5'(NQ - 1)) ? 5'd0 : cap_scan + 5'd1;
+      if (scan_valid) at_cap[scan_queue] <= scan_cells >= cap_limit;
       // one short of the ring size, because the flag is a cycle late
       ring_full_q      <= (ct_wr - ct_tail) >= (CT_W+1)'((1 << CT_W) - 1);
     end
@@ -312,8 +311,8 @@ module ingress_buffer
 
     // packing, first byte in bits 7:0
     lane_idx   = sof ? 2'd0 : a_lane;
-    asm_next   = (lane_idx == 2'd0) ? 64'b0 : a_asm;
-    asm_next[16 * lane_idx +: 16] = j_lane.data;
+    for (int l = 0; l < 4; l++)
+      asm_next[16 * l +: 16] = (lane_idx == 2'(l)) ? j_lane.data : (lane_idx == 2'd0 ? 16'b0 : a_asm[16 * l +: 16]);
     bytes_next = (sof ? '0 : a_bytes);
     if (bytes_next < LEN_W'(2046)) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
     widx       = sof ? 8'd0 : a_words;
@@ -518,8 +517,6 @@ module ingress_buffer
   logic [33:0] info_mem [512];
   logic [33:0] info_q;
   cell_t       info_raddr;
-  (* ram_style = "distributed" *)
-  logic [3:0]  refcnt_mem [NCELLS];
   logic        refcnt_init;
   logic [3:0]  copies;
 
@@ -534,9 +531,6 @@ module ingress_buffer
   assign ct_final_wdata = {t_words, t_last_bytes, t_err, t_len, t_head};
   assign info_we        = t_eof && t_sf_ok;
   assign refcnt_init    = t_eof && t_sf_ok;
-  assign len_we         = t_eof && t_sf_ok;
-  assign len_frame      = t_head;
-  assign len_bytes      = t_len;
   assign wfree_valid    = t_eof && t_free;
   assign wfree_head     = t_head;
   assign wfree_tail     = t_tail;
@@ -907,14 +901,12 @@ module ingress_buffer
   logic [2:0] rel_count;
   logic       rel_push, rel_pop;
   release_t   rel_in, rel_head;
-  logic [3:0] refcnt_q;
 
   // pushed a cycle after the XK_LAST issue, so the space test keeps one entry spare
   release_t   rel_in_q;
 
   assign rel_space = rel_count <= 3'd2;
   assign rel_head  = rel_fifo[rel_rd];
-  assign refcnt_q  = refcnt_mem[rel_head.head];
 
   assign rel_in = g_rel;
 
@@ -929,13 +921,13 @@ module ingress_buffer
   release_t   ev;
   logic       ev_valid;
   logic [3:0] ev_refs;
-  logic       ev_done, dec_we;
+  logic       ev_done, dec_we, ev_load;
 
   always_comb begin
     rfree_valid = 1'b0;
     dec_we      = 1'b0;
     ev_done     = 1'b0;
-    if (ev_valid) begin
+    if (ev_valid && !ev_load) begin
       if (ev.cells == '0) begin
         ev_done = 1'b1;
       end else if (ev.is_ct || ev_refs == 4'd1) begin
@@ -948,14 +940,35 @@ module ingress_buffer
     end
   end
 
-  assign rel_pop     = !ev_valid && rel_count != '0;
+  assign rel_pop     = !ev_valid && rel_count != '0 && !len_read;
   assign rfree_head  = ev.head;
   assign rfree_tail  = ev.tail;
   assign rfree_cells = ev.cells;
 
+  // FRAME TABLE
+  // Length and reference count of a store-and-forward frame by head cell, in one block.
+  // The writer's initial write and the release engine's write back share the write port.
+  // The head loader's length read has the read port when it needs it, and the release
+  // engine pops an event only in the other cycles.
+  logic [LEN_W+3:0] frame_table [512];
+  logic             table_we;
+  cell_t            table_waddr, table_raddr;
+  logic [LEN_W+3:0] table_wdata, table_q;
+  logic [LEN_W-1:0] ev_len;
+
+  assign table_we    = refcnt_init || dec_we;
+  assign table_waddr = refcnt_init ? t_head : ev.head;
+  assign table_wdata = refcnt_init ? {copies, t_len} : {ev_refs - 4'd1, ev_len};
+  assign table_raddr = len_read ? len_frame : rel_head.head;
+  assign len_q       = table_q[LEN_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (table_we) frame_table[table_waddr] <= table_wdata;
+    table_q <= frame_table[table_raddr];
+  end
+
   always_ff @(posedge clk)
-    if (refcnt_init)  refcnt_mem[t_head] <= copies;
-    else if (dec_we)  refcnt_mem[ev.head] <= ev_refs - 4'd1;
+    if (ev_load) {ev_refs, ev_len} <= table_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -963,18 +976,18 @@ module ingress_buffer
       rel_wr    <= '0;
       rel_count <= '0;
       ev_valid  <= 1'b0;
+      ev_load   <= 1'b0;
       ev        <= '0;
-      ev_refs   <= '0;
       rel_push  <= 1'b0;
     end else begin
       rel_push <= g_last;
       if (rel_push) rel_wr <= rel_wr + 2'd1;
       if (rel_pop)  rel_rd <= rel_rd + 2'd1;
       rel_count <= rel_count + 3'(rel_push) - 3'(rel_pop);
+      ev_load <= rel_pop;
       if (rel_pop) begin
         ev_valid <= 1'b1;
         ev       <= rel_head;
-        ev_refs  <= refcnt_q;
       end else if (ev_done) begin
         ev_valid <= 1'b0;
       end
@@ -1154,7 +1167,7 @@ module ingress_buffer
   logic [31:0] cnt_value;
   logic        listed;
 
-  assign listed  = reg_addr >= 16'h0010 && reg_addr <= 16'h0016;
+  assign listed  = reg_addr[15:3] == 13'h0002 && reg_addr[2:0] != 3'd7;
   assign cnt_req = reg_req && !reg_we && listed;
 
   counter_bank #(.COUNT(7)) u_counters (
@@ -1174,8 +1187,8 @@ module ingress_buffer
       queue_cap     <= 10'd96;
     end else if (reg_req && reg_we && !rst) begin
       case (reg_addr)
-        16'h0000: sched_reserve <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
-        16'h0001: queue_cap     <= (reg_wdata > 32'd1023) ? 10'd1023 : reg_wdata[9:0];
+        16'h0000: sched_reserve <= (|reg_wdata[31:10]) ? 10'd1023 : reg_wdata[9:0];
+        16'h0001: queue_cap     <= (|reg_wdata[31:10]) ? 10'd1023 : reg_wdata[9:0];
         default: ;
       endcase
     end
@@ -1196,7 +1209,7 @@ module ingress_buffer
 
       // A queue holds at most 127 frames and every frame takes a cell. A cap of 120 cells
       // leaves room for frames admitted while the scan of the caps is up to 27 cycles old.
-      cap_limit <= (queue_cap > 10'd120) ? 10'd120 : queue_cap;
+      cap_limit <= (queue_cap[9:7] != '0 || queue_cap[6:0] > 7'd120) ? 10'd120 : queue_cap;
 
       reg_ack   <= (reg_req && !cnt_req) || cnt_ack;
       reg_rdata <= cnt_ack ? cnt_value : '0;
