@@ -33,15 +33,9 @@ module fabric
   output logic   [31:0]                reg_rdata
 );
 
-  // Core time is sampled 7 cycles before the start it decides, and
-  // advances by at most 12 ticks in 7 cycles (pattern 2,1,2,1,2). The
-  // guard tail is added here once for all lanes.
-  localparam ticks_t LAG_TICKS  = ticks_t'(12);
-  localparam ticks_t GUARD_TAIL = ticks_t'(4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS);
   localparam logic [2:0] CT_HOLD = 3'd5;
 
   // INPUT REGISTERS
-  ticks_t                       now_a, now_b;
   logic   [8:0][3:0]            open_a;
   ticks_t [8:0][3:0]            close_a;
   logic   [8:0]                 ct_valid_a;
@@ -65,16 +59,40 @@ module fabric
       sf_done_a    <= sf_done;
     end
 
+  always_ff @(posedge clk_core) ct_mask_a <= ct_head_mask;
+
+  // CORE TIME
+  // The arbiters keep each lane's committed end as a backlog relative to
+  // now_3 + G2W_TICKS + 12, where now_3 is core time three cycles old. Core
+  // time is then 7 cycles old at the start it decides, and advances by at
+  // most 12 ticks in 7 cycles (pattern 2,1,2,1,2), hence the 12. Every
+  // other time term is derived here once for all lanes.
+  localparam int LAG_TICKS  = 12;
+  localparam int GUARD_TAIL = 4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS;
+  localparam int SCHED_TAIL = 4 + 12 + 1;    // release - 7 + 24, less max(n, 60)
+
+  ticks_t     now_1, now_2;
+  ticks_t     close_base, end_base;
+  logic [5:0] now_3, now_3_d1, now_3_d2;     // low bits of now_3 and of its two previous values
+  logic [5:0] step, book_shift;
+
   always_ff @(posedge clk_core) begin
-    now_a      <= core_now;
-    now_b      <= now_a + ticks_t'(G2W_TICKS) + LAG_TICKS + GUARD_TAIL;
-    ct_mask_a  <= ct_head_mask;
+    now_1      <= core_now;
+    now_2      <= now_1;
+    now_3      <= now_2[5:0];
+    now_3_d1   <= now_3;
+    now_3_d2   <= now_3_d1;
+    close_base <= now_2 + ticks_t'(G2W_TICKS + LAG_TICKS + GUARD_TAIL);
+    end_base   <= core_now + ticks_t'(G2W_TICKS + LAG_TICKS - SCHED_TAIL);
+    step       <= now_1[5:0] - now_2[5:0];
+    book_shift <= now_1[5:0] - now_3_d2 - 6'(4 + WIRE_OVERHEAD);
   end
 
   // EGRESS ARBITERS
   logic   [8:0]      lane_free, lane_settled;
-  logic   [8:0]      end_valid;
-  ticks_t [8:0]      end_ticks;
+  logic   [8:0]            end_valid;
+  ticks_t [8:0]            end_release;
+  logic   [8:0][LEN_W-1:0] end_len;
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
@@ -109,25 +127,29 @@ module fabric
       end
 
     fabric_arbiter #(.GUARD(e != HOST)) u_arbiter (
-      .clk          (clk_core),
-      .rst          (rst_core),
-      .now_b        (now_b),
-      .open_a       (open_a[e][2:0]),
-      .close_a      (close_a[e][2:0]),
-      .head_valid   (lane_head_valid),
-      .head_len     (lane_head_len),
+      .clk            (clk_core),
+      .rst            (rst_core),
+      .close_base     (close_base),
+      .end_base       (end_base),
+      .step           (step),
+      .book_shift     (book_shift),
+      .open_a         (open_a[e][2:0]),
+      .close_a        (close_a[e][2:0]),
+      .head_valid     (lane_head_valid),
+      .head_len       (lane_head_len),
       .reader_was_free(reader_was_free),
-      .end_valid    (end_valid[e]),
-      .end_ticks    (end_ticks[e]),
-      .settled      (lane_settled[e]),
-      .rescan       (rescan),
-      .grant        (sf_grant[e]),
-      .grant_ingress(chosen_ingress[e]),
-      .grant_class  (chosen_class[e]),
-      .prop_valid   (prop_valid[e]),
-      .prop_ingress (prop_ingress[e]),
-      .prop_class   (prop_class[e]),
-      .refused      (refusals[e])
+      .end_valid      (end_valid[e]),
+      .end_release    (end_release[e]),
+      .end_len        (end_len[e]),
+      .settled        (lane_settled[e]),
+      .rescan         (rescan),
+      .grant          (sf_grant[e]),
+      .grant_ingress  (chosen_ingress[e]),
+      .grant_class    (chosen_class[e]),
+      .prop_valid     (prop_valid[e]),
+      .prop_ingress   (prop_ingress[e]),
+      .prop_class     (prop_class[e]),
+      .refused        (refusals[e])
     );
   end
 
@@ -338,6 +360,11 @@ module fabric
     end
 
   // CROSSBAR
+  // The host lane has no scheduled end to book.
+  assign end_valid[HOST]   = 1'b0;
+  assign end_release[HOST] = '0;
+  assign end_len[HOST]     = '0;
+
   // Binding takes effect at the same edge as the start, so the next cycle
   // already sees the lane taken.
   logic   [8:0]      bind_valid;
@@ -361,8 +388,9 @@ module fabric
     .bind_sched     (sched_bind),
     .lane_free      (lane_free),
     .lane_settled   (lane_settled),
-    .end_valid      (end_valid),
-    .end_ticks      (end_ticks)
+    .end_valid      (end_valid[7:0]),
+    .end_release    (end_release[7:0]),
+    .end_len        (end_len[7:0])
   );
 
   // COUNTERS

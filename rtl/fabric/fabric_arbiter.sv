@@ -7,15 +7,19 @@ module fabric_arbiter
   input  logic                         clk,
   input  logic                         rst,
 
-  input  ticks_t                       now_b,        // projected wire start without queueing
+  input  ticks_t                       close_base,   // idle start plus the guard tail, as the backlog
+  input  ticks_t                       end_base,     // the same two cycles ahead, less the scheduled tail
+  input  logic   [5:0]                 step,         // ticks the backlog loses at the next edge
+  input  logic   [5:0]                 book_shift,   // ticks since the granted test, less the frame tail
   input  logic   [2:0]                 open_a,
   input  ticks_t [2:0]                 close_a,
   input  logic   [8:0][2:0]            head_valid,   // [ingress][class]
   input  logic   [8:0][2:0][LEN_W-1:0] head_len,
   input  logic   [8:0]                 reader_was_free, // a store-and-forward reader free, one cycle old
 
-  input  logic                         end_valid,    // a scheduled frame left the crossbar
-  input  ticks_t                       end_ticks,    // its end on the wire
+  input  logic                         end_valid,    // a scheduled frame passed its XK_LAST
+  input  ticks_t                       end_release,
+  input  logic   [LEN_W-1:0]           end_len,
   input  logic                         settled,      // pipeline holds no stale result
   input  logic                         rescan,       // retest refused heads
   input  logic                         grant,        // the proposal of the cycle before was started
@@ -29,10 +33,13 @@ module fabric_arbiter
 );
 
   localparam int MIN_DATA = MIN_FRAME - 4;
+  localparam int Q_W      = 18;
 
-  // Horizon room when the lane is idle: core time + 3200 - 24 against a
-  // start of core time + G2W_TICKS + the 12-tick lag, both with the guard
-  // tail added.
+  // The backlog q is the committed end of the lane less the idle start, core
+  // time + G2W_TICKS + 12, in ticks. It may fall below zero to follow a
+  // small backward step of core time, and stops near Q_IDLE.
+  localparam logic signed [Q_W-1:0] Q_IDLE = Q_W'(-64);
+  localparam logic signed [Q_W-1:0] Q_STOP = Q_W'(-48);
   localparam int HORIZON_ROOM = 3200 - (4 + WIRE_OVERHEAD) - G2W_TICKS - 12;
 
   function automatic logic [8:0] lowest_one(logic [8:0] x);
@@ -47,174 +54,152 @@ module fabric_arbiter
   endfunction
 
   // PICK
-  // Heads are tested in priority order, a new one every cycle, skipping
-  // those still in the test pipeline and those refused since the sweep
-  // began. The first head that passes is found, and from then on only it
-  // and the heads of higher classes are tested, so that its proposal
-  // carries fresh time and a higher class that passes takes its place.
-  // The sweep starts again when the lane is granted, when the found head
-  // fails, when no head is left, and every 32 cycles.
-  //
-  // A grant or a rescan drops the picks and tests in flight. After a grant
-  // they were made against the old committed end and round-robin pointer,
-  // and after a rescan they would find the old head again ahead of the
-  // higher ones.
-  logic [8:0][2:0] skip, candidate, in_flight;
-  logic [8:0][2:0] found_pick;
-  logic            found, promote, hit_t2, flush;
-  logic [1:0]      found_class;
+  // The pick takes the highest class with a candidate, and within it the
+  // first ingress port after the last grant of that class. A head stays
+  // picked and is tested every cycle until it is granted or refused, so the
+  // proposal of a passing head always carries core time of a fixed age. A
+  // refused head is skipped until the sweep starts again: at a grant, when
+  // no candidate is left, and every 32 cycles.
+  logic [8:0][2:0] skip, candidate;
   logic [2:0]      class_any;
   logic [1:0]      pick_class;
-  logic [8:0]      upper, pick, pick_ingress;
+  logic [8:0]      row, upper, pick;
   logic [2:0][8:0] rr_mask;                   // ingress ports after the last grant
   logic [8:0][2:0] pick_t1, pick_t2;          // one-hot [ingress][class]
   logic [1:0]      class_t1, class_t2;
-  logic            any_t1;
-
-  assign flush = grant || rescan;
 
   always_comb begin
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++)
-        candidate[i][c] = head_valid[i][c] && open_a[c] && reader_was_free[i] && !skip[i][c] &&
-                          ((found && found_pick[i][c]) || (!in_flight[i][c] && (!found || 2'(c) > found_class)));
+        candidate[i][c] = head_valid[i][c] && open_a[c] && reader_was_free[i] && !skip[i][c];
 
-    for (int c = 0; c < 3; c++) begin
-      class_any[c] = 1'b0;
-      for (int i = 0; i < 9; i++) class_any[c] |= candidate[i][c];
-    end
+    for (int c = 0; c < 3; c++) class_any[c] = |{candidate[8][c], candidate[7][c], candidate[6][c],
+                                                 candidate[5][c], candidate[4][c], candidate[3][c],
+                                                 candidate[2][c], candidate[1][c], candidate[0][c]};
 
-    pick_class = 2'd0;
-    for (int c = 0; c < 3; c++)
-      if (class_any[c]) pick_class = 2'(c);
-
-    for (int i = 0; i < 9; i++) pick_ingress[i] = candidate[i][pick_class];
-    upper = pick_ingress & rr_mask[pick_class];
-    pick  = upper != '0 ? lowest_one(upper) : lowest_one(pick_ingress);
+    pick_class = class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
+    for (int i = 0; i < 9; i++) row[i] = candidate[i][pick_class];
+    upper = row & rr_mask[pick_class];
+    pick  = upper != '0 ? lowest_one(upper) : lowest_one(row);
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pick_t1  <= '0;
+      pick_t2  <= '0;
       class_t1 <= '0;
-      any_t1   <= 1'b0;
+      class_t2 <= '0;
       rr_mask  <= '1;
     end else begin
       for (int i = 0; i < 9; i++)
         for (int c = 0; c < 3; c++)
-          pick_t1[i][c] <= pick[i] && pick_class == 2'(c) && class_any[c] && !flush;
+          pick_t1[i][c] <= pick[i] && pick_class == 2'(c) && !grant;
+      pick_t2  <= grant ? '0 : pick_t1;
       class_t1 <= pick_class;
-      any_t1   <= |class_any;
+      class_t2 <= class_t1;
       if (grant)
         for (int i = 0; i < 9; i++)
           rr_mask[grant_class][i] <= (grant_ingress & ((9'd1 << i) - 9'd1)) != '0;
     end
 
-  // HEAD SELECT
-  logic             valid_t1;
-  logic [LEN_W-1:0] len_t1;
-
-  always_comb begin
-    valid_t1 = 1'b0;
-    len_t1   = '0;
-    for (int i = 0; i < 9; i++)
-      for (int c = 0; c < 3; c++) begin
-        valid_t1 |= pick_t1[i][c] && head_valid[i][c];
-        len_t1   |= pick_t1[i][c] ? head_len[i][c] : '0;
-      end
-  end
-
   // GUARD BAND
-  // Every time here carries the guard tail already added, so the test is
-  // max(n, 60) <= close - start and max(n, 60) <= horizon - start.
+  // With m = max(q, 0) the tests are m + max(n, 60) <= close - close_base and
+  // m + max(n, 60) <= 3116, the second one conservative by the 12-tick lag.
   logic pass_t2, fail_t2;
 
   if (GUARD) begin : g_guard
-    ticks_t           committed_end, backlog, start_next;
-    ticks_t           prop_end, prop_end_d;
-    logic             primed;
-    ticks_t           start_t1, start_t2;
-    logic [11:0]      queued_t1;              // committed end past the idle start, saturated
-    ticks_t           room_t1;
-    logic             room_neg_t2, room_big_t2;
-    logic [LEN_W-1:0] room_t2, len60_t2;
-    logic [12:0]      horizon_t2;
-    logic             valid_t2, open_t2;
-    logic [LEN_W-1:0] len60_t1;
-    logic             fit_close, fit_horizon;
+    logic signed [Q_W-1:0] q;
+    logic [11:0]           backlog;           // m, valid while not far
+    logic                  far;               // m of 4096 or more, past the horizon
+    logic [LEN_W-1:0]      len_t1, len60_t1;
+    logic [12:0]           need_t1;
+    ticks_t                room_t1;
+    logic [12:0]           need_t2, need_p, need_g, room_t2;
+    logic                  far_t2, open_t2, room_neg_t2, room_big_t2;
+    logic                  fit_close, fit_horizon;
 
-    assign backlog    = committed_end - now_b;
-    assign start_next = backlog[31] ? now_b : committed_end;
+    // HEAD SELECT
+    always_comb begin
+      len_t1 = '0;
+      for (int i = 0; i < 9; i++)
+        for (int c = 0; c < 3; c++)
+          len_t1 |= pick_t1[i][c] ? head_len[i][c] : '0;
+    end
 
-    // Committed end, kept up with the projected start so that a lane idle
-    // for 2^31 ticks cannot look booked far into the future. After reset it
-    // is loaded from core time, because a cleared value can look later than
-    // a core time just below the wrap.
+    assign len60_t1 = len_t1 < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : len_t1;
+    assign backlog  = q[Q_W-1] ? '0 : q[11:0];
+    assign far      = !q[Q_W-1] && |q[Q_W-2:12];
+    assign need_t1  = 13'(backlog) + 13'(len60_t1);
+    assign room_t1  = close_a[class_t1] - close_base;
+
+    always_ff @(posedge clk) begin
+      need_t2     <= need_t1;
+      far_t2      <= far;
+      room_neg_t2 <= room_t1[31];
+      room_big_t2 <= |room_t1[30:13];
+      room_t2     <= room_t1[12:0];
+      open_t2     <= open_a[class_t1];
+      need_p      <= need_t2;
+      need_g      <= need_p;
+    end
+
+    assign fit_close   = !room_neg_t2 && (room_big_t2 || need_t2 <= room_t2);
+    assign fit_horizon = !far_t2 && need_t2 <= 13'(HORIZON_ROOM);
+    assign pass_t2     = pick_t2 != '0 && open_t2 && fit_close && fit_horizon;
+    assign fail_t2     = pick_t2 != '0 && open_t2 && !(fit_close && fit_horizon);
+
+    // SCHEDULED END
+    // A scheduled frame ends at release - 7 + max(n, 60) + 24. Its backlog
+    // is found over two cycles against end_base, which is aligned with q
+    // in the cycle that compares them.
+    ticks_t                ahead;
+    logic signed [16:0]    ahead_sat, ahead_1;
+    logic [LEN_W-1:0]      len60_1;
+    logic signed [Q_W-1:0] sched_q;
+    logic                  sched_1, sched_2, later;
+
+    assign ahead = end_release - end_base;
+
+    always_comb
+      if (!ahead[31] && |ahead[30:16])     ahead_sat = 17'sh0FFFF;
+      else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
+      else                                  ahead_sat = ahead[16:0];
+
+    always_ff @(posedge clk) begin
+      ahead_1 <= ahead_sat;
+      len60_1 <= end_len < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : end_len;
+      sched_q <= Q_W'(ahead_1) + Q_W'(len60_1);
+    end
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        committed_end <= '0;
-        primed        <= 1'b0;
+        sched_1 <= 1'b0;
+        sched_2 <= 1'b0;
       end else begin
-        primed <= 1'b1;
-        if (!primed)
-          committed_end <= now_b;
-        else if (grant)
-          committed_end <= prop_end_d;
-        else if (end_valid && ticks_before(committed_end, end_ticks))
-          committed_end <= end_ticks;
-        else
-          committed_end <= start_next;
+        sched_1 <= end_valid;
+        sched_2 <= sched_1;
       end
 
-    assign room_t1  = close_a[class_t1] - start_t1;
-    assign len60_t1 = len_t1 < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : len_t1;
-
-    always_ff @(posedge clk) begin
-      start_t1  <= start_next;
-      queued_t1 <= backlog[31] ? '0 : (|backlog[30:12] ? '1 : backlog[11:0]);
-
-      start_t2    <= start_t1;
-      room_neg_t2 <= room_t1[31];
-      room_big_t2 <= |room_t1[30:LEN_W];
-      room_t2     <= room_t1[LEN_W-1:0];
-      horizon_t2  <= 13'(HORIZON_ROOM) - {1'b0, queued_t1};
-      len60_t2    <= len60_t1;
-      valid_t2    <= valid_t1 && !flush;
-      open_t2     <= open_a[class_t1];
-    end
-
-    assign fit_close   = !room_neg_t2 && (room_big_t2 || len60_t2 <= room_t2);
-    assign fit_horizon = !horizon_t2[12] && 12'(len60_t2) <= horizon_t2[11:0];
-    assign pass_t2     = valid_t2 && open_t2 && fit_close && fit_horizon;
-    assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
-
-    // end of the proposed frame, booked at its grant
-    always_ff @(posedge clk) begin
-      prop_end   <= start_t2 + ticks_t'(len60_t2) + ticks_t'(4 + WIRE_OVERHEAD);
-      prop_end_d <= prop_end;
-    end
-  end else begin : g_open
-    logic valid_t2;
+    // BACKLOG
+    // A grant books the tested frame, moved by the ticks since its test. The
+    // backlog stops near Q_IDLE while core time advances, so that an idle
+    // lane never wraps.
+    assign later = sched_2 && sched_q > q;
 
     always_ff @(posedge clk or posedge rst)
-      if (rst) valid_t2 <= 1'b0;
-      else     valid_t2 <= valid_t1 && !flush;
-
-    assign pass_t2 = valid_t2;
+      if (rst)
+        q <= Q_IDLE;
+      else if (grant)
+        q <= Q_W'(need_g) - Q_W'($signed(book_shift));
+      else if (later || q > Q_STOP || step[5])
+        q <= (later ? sched_q : q) - Q_W'($signed(step));
+  end else begin : g_open
+    assign pass_t2 = pick_t2 != '0;
     assign fail_t2 = 1'b0;
 
     logic unused;
-    assign unused = ^{now_b, open_a, close_a, len_t1, end_valid, end_ticks};
+    assign unused = ^{close_base, end_base, step, book_shift, close_a, head_len, end_valid, end_release, end_len};
   end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pick_t2  <= '0;
-      class_t2 <= '0;
-    end else begin
-      pick_t2  <= flush ? '0 : pick_t1;
-      class_t2 <= class_t1;
-    end
 
   // PROPOSAL
   always_ff @(posedge clk or posedge rst)
@@ -223,17 +208,17 @@ module fabric_arbiter
       prop_ingress <= '0;
       prop_class   <= '0;
     end else begin
-      prop_valid <= promote || (pass_t2 && hit_t2);
+      prop_valid <= pass_t2 && !grant;
       for (int i = 0; i < 9; i++) prop_ingress[i] <= |pick_t2[i];
       prop_class <= class_t2;
     end
 
   // REFUSALS
   // A refused head is skipped by the pick and counted once, the first time.
-  // The result waits one cycle, so that a test which ran while the lane was
-  // being granted is dropped with the settle that follows the grant. Both
-  // are also held off while the lane settles, because the queue just
-  // started may still show its old head against the new committed end.
+  // The result waits one cycle and is dropped if that cycle holds a grant,
+  // because the head may fail a test one cycle younger than the one that
+  // won. It is also dropped while the lane settles, because the queue just
+  // started may still show its old head against the new backlog.
   logic [8:0][2:0] counted, pick_t3;
   logic            fail_t3, refuse, clear;
 
@@ -242,28 +227,12 @@ module fabric_arbiter
       fail_t3 <= 1'b0;
       pick_t3 <= '0;
     end else begin
-      fail_t3 <= fail_t2 && !flush;
-      pick_t3 <= flush ? '0 : pick_t2;
+      fail_t3 <= fail_t2 && !grant;
+      pick_t3 <= grant ? '0 : pick_t2;
     end
 
-  assign refuse    = fail_t3 && settled && !grant;
-  assign clear     = rescan || grant || !any_t1;
-  assign in_flight = pick_t1 | pick_t2 | pick_t3;
-  assign hit_t2    = (pick_t2 & found_pick) != '0;
-  assign promote   = pass_t2 && (!found || class_t2 > found_class);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      found       <= 1'b0;
-      found_pick  <= '0;
-      found_class <= '0;
-    end else if (clear || (found && hit_t2 && fail_t2))
-      found <= 1'b0;
-    else if (promote) begin
-      found       <= 1'b1;
-      found_pick  <= pick_t2;
-      found_class <= class_t2;
-    end
+  assign refuse = fail_t3 && settled && !grant;
+  assign clear  = rescan || grant || class_any == '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

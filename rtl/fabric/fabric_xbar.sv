@@ -2,53 +2,92 @@
 module fabric_xbar
   import tsn_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic                  clk,
+  input  logic                  rst,
 
-  input  xword_t [8:0]        xin,
-  output xword_t [8:0]        xout,
-  input  logic   [8:0]        lane_ready_in,
-  output logic   [8:0]        lane_ready_out,
+  input  xword_t [8:0]          xin,
+  output xword_t [8:0]          xout,
+  input  logic   [8:0]          lane_ready_in,
+  output logic   [8:0]          lane_ready_out,
 
-  input  logic   [8:0]        bind_valid,
-  input  logic   [8:0][8:0]   bind_source,    // [lane] one-hot ingress
-  input  logic   [8:0]        bind_sched,
+  input  logic   [8:0]          bind_valid,
+  input  logic   [8:0][8:0]     bind_source,  // [lane] one-hot ingress
+  input  logic   [8:0]          bind_sched,
 
-  output logic   [8:0]        lane_free,
-  output logic   [8:0]        lane_settled,   // arbiter results are current
-  output logic   [8:0]        end_valid,      // scheduled frames only
-  output ticks_t [8:0]        end_ticks
+  output logic   [8:0]          lane_free,
+  output logic   [8:0]          lane_settled, // arbiter results are current
+  output logic   [7:0]          end_valid,    // a scheduled frame passed its XK_LAST
+  output ticks_t [7:0]          end_release,  // its release, held until the next XK_HDR0
+  output logic   [7:0][LEN_W-1:0] end_len     // its length without FCS
 );
 
   // Load values of the settle counter. A proposal used at a grant saw the
-  // committed end 5 cycles earlier, and the buffer needs up to 3 cycles to
+  // committed end 4 cycles earlier, and the buffer needs up to 3 cycles to
   // show a new head. A store-and-forward end is booked at its grant, so only
-  // a scheduled frame needs the hold after its XK_LAST. After reset the
-  // arbiters need one cycle to load the committed end and one to project it.
+  // a scheduled frame needs the hold after its XK_LAST, until the arbiter
+  // has booked its end.
   localparam logic [3:0] HOLD_GRANT   = 4'd6;
   localparam logic [3:0] HOLD_RELEASE = 4'd7;
   localparam logic [3:0] HOLD_RESET   = 4'd4;
 
-  // A scheduled frame's preamble starts 7 ticks before its release. The
-  // arbiters keep committed ends with the guard tail added.
-  localparam int     GUARD_TAIL = 4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS;
-  localparam ticks_t TAIL_SCHED = ticks_t'(4 + 12 + 1 + GUARD_TAIL);
-  localparam int     MIN_DATA   = MIN_FRAME - 4;
-
   typedef enum logic [1:0] {FREE, GRANTED, BOUND} lane_state_t;
 
+  // The head of a word steers the lane, the body is only carried.
   typedef struct packed {
-    logic [1:0]  kind;
+    logic       lane;                        // the word may be taken by this lane
+    logic [1:0] kind;
+  } head_t;
+
+  typedef struct packed {
     logic [2:0]  bytes;
     logic        err;
     logic [63:0] data;
-  } payload_t;
+  } body_t;
+
+  // SELECT CODE
+  // A lane selects its source with two chains of two 4-input stages, over
+  // sources 0 to 3 and 4 to 7, and a join that also takes source 8. A chain
+  // that is not selected passes a select bit on to the stage after it. The
+  // body's join is placed after the lane register, so that the mapper keeps
+  // the chains at 2 LUT4s each and a body bit costs 5 LUT4s in all. Each
+  // stage has its own code bit, because a bit shared by two stages turns
+  // the chain into a plain 4:1 multiplexer, which the mapper builds from 3.
+  typedef struct packed {
+    logic a_low;                             // second source of a pair, or the bit passed on
+    logic a_pass;                            // first A stage passes a_low on
+    logic a_high;                            // second A stage takes sources 2 and 3
+    logic b_low;
+    logic b_pass;
+    logic b_high;
+    logic upper;                             // sources 4 to 8
+  } select_t;
+
+  function automatic select_t select_code(logic [8:0] source);
+    select_t code;
+    code.a_low  = source[1] || source[3] || source[8];
+    code.a_pass = !(source[0] || source[1]);
+    code.a_high = source[2] || source[3];
+    code.b_low  = source[5] || source[7];
+    code.b_pass = source[6] || source[7] || source[8];
+    code.b_high = source[6] || source[7];
+    code.upper  = |source[8:4];
+    return code;
+  endfunction
+
+  // one chain: take a pair, or pass the bit on, then take the next pair
+  function automatic body_t chain(logic pass, logic low, logic high, body_t d0, body_t d1, body_t d2, body_t d3);
+    body_t first;
+    first = pass ? {$bits(body_t){low}} : (low ? d1 : d0);
+    return high ? (first & d3) | (~first & d2) : first;
+  endfunction
 
   // SOURCE REGISTERS
   // The mask is kept as the lanes that may take the word, so each lane
   // selects one bit of it instead of the whole field.
-  logic     [8:0][8:0] source_lanes;              // [source][lane]
-  payload_t [8:0]      source_word;
+  logic  [8:0][8:0] source_lanes;            // [source][lane]
+  logic  [8:0][1:0] source_kind;
+  body_t [8:0]      source_body;
+  body_t            late_body;               // source 8 one cycle later, for the joins
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -56,51 +95,52 @@ module fabric_xbar
     else
       for (int s = 0; s < 9; s++) source_lanes[s] <= xin[s].valid ? xin[s].mask : '0;
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < 9; s++)
-      source_word[s] <= '{kind: xin[s].kind, bytes: xin[s].bytes, err: xin[s].err, data: xin[s].data};
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 9; s++) begin
+      source_kind[s] <= xin[s].kind;
+      source_body[s] <= '{bytes: xin[s].bytes, err: xin[s].err, data: xin[s].data};
+    end
+    late_body <= source_body[8];
+  end
 
   // LANES
-  logic     [8:0] mid_valid;
-  payload_t [8:0] mid_word;
-
   for (genvar e = 0; e < 9; e++) begin : g_lane
     lane_state_t state;
-    logic [8:0]  source;                     // one-hot, registered at the bind
+    select_t     select;                     // registered at the bind
     logic [3:0]  hold;
     logic        sched;
-    payload_t    word;
-    logic        word_valid, take, leaving;
-
-    // The select is split by hand into four source pairs and a three-input
-    // join, so that every bit takes 6 LUT4s. Left to itself the mapper
-    // spends 7 on each of the 639 selected bits.
-    (* keep *) logic [3:0][$bits(payload_t):0] pair;
-    (* keep *) logic      [$bits(payload_t):0] first;
-    logic [8:0][$bits(payload_t):0] entry;
+    head_t [8:0] heads;
+    head_t       head;
+    logic        take, leaving;
+    body_t       body_a, body_b, joined;
+    logic        upper_mid;
+    logic [1:0]  kind_mid;
+    logic        valid_mid;
 
     always_comb begin
-      for (int s = 0; s < 9; s++) entry[s] = source[s] ? {source_lanes[s][e], source_word[s]} : '0;
-      for (int k = 0; k < 4; k++) pair[k] = entry[2 * k] | entry[2 * k + 1];
-      first = pair[0] | pair[1] | entry[8];
-      {word_valid, word} = first | pair[2] | pair[3];
+      for (int s = 0; s < 9; s++) heads[s] = '{lane: source_lanes[s][e], kind: source_kind[s]};
+      head = select.upper ? (select.a_low  ? heads[8] :
+                             select.b_high ? (select.b_low ? heads[7] : heads[6])
+                                           : (select.b_low ? heads[5] : heads[4]))
+                          : (select.a_high ? (select.a_low ? heads[3] : heads[2])
+                                           : (select.a_low ? heads[1] : heads[0]));
 
-      take = word_valid && (state == BOUND || (state == GRANTED && word.kind == XK_HDR0));
-      leaving = take && state == BOUND && word.kind == XK_LAST;
+      take    = head.lane && (state == BOUND || (state == GRANTED && head.kind == XK_HDR0));
+      leaving = take && state == BOUND && head.kind == XK_LAST;
     end
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         state  <= FREE;
-        source <= '0;
+        select <= '0;
         sched  <= 1'b0;
         hold   <= HOLD_RESET;
       end else begin
         if (bind_valid[e]) begin
           state  <= GRANTED;
-          source <= bind_source[e];
+          select <= select_code(bind_source[e]);
           sched  <= bind_sched[e];
-        end else if (take && word.kind == XK_HDR0)
+        end else if (take && head.kind == XK_HDR0)
           state <= BOUND;
         else if (leaving)
           state <= FREE;
@@ -113,72 +153,62 @@ module fabric_xbar
           hold <= hold - 4'd1;
       end
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        mid_valid[e] <= 1'b0;
-      else
-        mid_valid[e] <= take;
-
-    always_ff @(posedge clk) mid_word[e] <= word;
-
     assign lane_free[e]    = state == FREE;
     assign lane_settled[e] = hold == 4'd0;
 
-    // SCHEDULED END
-    // Length is counted as the words pass, because a cut-through frame
-    // does not know it at its start.
-    if (e != HOST) begin : g_wire
-      ticks_t           anchor;
-      logic [11:0]      count;
-      logic             done;
-      logic [LEN_W-1:0] done_len, wire_len;
+    // LANE REGISTERS
+    always_ff @(posedge clk) begin
+      body_a    <= chain(select.a_pass, select.a_low, select.a_high,
+                         source_body[0], source_body[1], source_body[2], source_body[3]);
+      body_b    <= chain(select.b_pass, select.b_low, select.b_high,
+                         source_body[4], source_body[5], source_body[6], source_body[7]);
+      upper_mid <= select.upper;
+      kind_mid  <= head.kind;
+    end
 
-      assign wire_len = done_len < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : done_len;
+    always_ff @(posedge clk or posedge rst)
+      if (rst) valid_mid <= 1'b0;
+      else     valid_mid <= take;
+
+    assign joined = upper_mid ? (body_a & late_body) | (~body_a & body_b) : body_a;
+
+    // OUTPUT REGISTERS
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        xout[e] <= '0;
+      else begin
+        xout[e].valid <= valid_mid;
+        xout[e].mask  <= valid_mid ? 9'(1 << e) : '0;
+        xout[e].kind  <= kind_mid;
+        xout[e].bytes <= joined.bytes;
+        xout[e].err   <= joined.err;
+        xout[e].data  <= joined.data;
+      end
+
+    // SCHEDULED END
+    // The length is counted in words as they pass, because a cut-through
+    // frame does not know it at its start.
+    if (e != HOST) begin : g_sched
+      logic [8:0] words;                     // XK_DATA words, stops at 256
+      logic [8:0] eights;                    // with a full last word
+
+      assign eights = words + 9'(joined.bytes == 3'd0);
 
       always_ff @(posedge clk) begin
-        if (take && word.kind == XK_HDR0)
-          anchor <= word.data[31:0];
+        if (valid_mid && kind_mid == XK_HDR0) begin
+          end_release[e] <= joined.data[31:0];
+          words          <= '0;
+        end else if (valid_mid && kind_mid == XK_DATA && !words[8])
+          words <= words + 9'd1;
 
-        if (take && word.kind == XK_HDR0)
-          count <= '0;
-        else if (take && word.kind == XK_DATA && !count[11])
-          count <= count + 12'd8;
-
-        if (count[11])
-          done_len <= '1;
-        else
-          done_len <= count[LEN_W-1:0] + LEN_W'(word.bytes == 3'd0 ? 4'd8 : {1'b0, word.bytes});
-
-        end_ticks[e] <= anchor + TAIL_SCHED + ticks_t'(wire_len);
+        end_len[e] <= eights[8] ? '1 : {eights[7:0], joined.bytes};
       end
 
       always_ff @(posedge clk or posedge rst)
-        if (rst) begin
-          done         <= 1'b0;
-          end_valid[e] <= 1'b0;
-        end else begin
-          done         <= leaving && sched;
-          end_valid[e] <= done;
-        end
-    end else begin : g_host
-      assign end_valid[e] = 1'b0;
-      assign end_ticks[e] = '0;
+        if (rst) end_valid[e] <= 1'b0;
+        else     end_valid[e] <= valid_mid && kind_mid == XK_LAST && sched;
     end
   end
-
-  // LANE REGISTERS
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      xout <= '0;
-    else
-      for (int e = 0; e < 9; e++) begin
-        xout[e].valid <= mid_valid[e];
-        xout[e].mask  <= mid_valid[e] ? 9'(1 << e) : '0;
-        xout[e].kind  <= mid_word[e].kind;
-        xout[e].bytes <= mid_word[e].bytes;
-        xout[e].err   <= mid_word[e].err;
-        xout[e].data  <= mid_word[e].data;
-      end
 
   // READY RETURN
   logic [8:0] ready_near_lane;
