@@ -262,14 +262,14 @@ module fabric
       sched_go_r <= sched_go;
 
   // STORE-AND-FORWARD CHOICE
-  // Lanes that propose the same ingress port in one cycle are served in
-  // turn, starting after the lane that port served last. The proposal's
-  // class gate is tested again here. The choice is registered and checked
-  // against the lane, reader and scheduled state of the next cycle before
-  // it becomes a start.
-  logic [8:0]      eligible;
+  // Lanes that propose the same ingress port in one cycle are served from a
+  // lane pointer that every port shares and that moves on each cycle, so a
+  // lane that keeps proposing waits at most 8 cycles for its turn. The
+  // proposal's class gate is tested again here. The choice is registered
+  // and checked against the lane, reader and scheduled state of the next
+  // cycle before it becomes a start.
+  logic [8:0]      eligible, turn;            // turn: lanes from the pointer up
   logic [8:0][8:0] wanted, pick;              // [ingress][lane]
-  logic [8:0][8:0] lane_turn;                 // [ingress] lanes after the last one served
 
   function automatic logic [8:0] lowest_one(logic [8:0] x);
     logic [8:0] y;
@@ -282,6 +282,10 @@ module fabric
     return y;
   endfunction
 
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) turn <= '1;
+    else          turn <= turn[8] ? '1 : {turn[7:0], 1'b0};
+
   always_comb begin
     for (int e = 0; e < 9; e++)
       eligible[e] = prop_valid[e] && lane_free[e] && lane_settled[e] && !sched_wait[e] &&
@@ -290,7 +294,7 @@ module fabric
     for (int i = 0; i < 9; i++) begin
       logic [8:0] upper;
       for (int e = 0; e < 9; e++) wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i];
-      upper   = wanted[i] & lane_turn[i];
+      upper   = wanted[i] & turn;
       pick[i] = upper != '0 ? lowest_one(upper) : lowest_one(wanted[i]);
     end
   end
@@ -335,15 +339,6 @@ module fabric
       sf_start[i] = sf_lanes[i] != '0;
     end
   end
-
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)
-      lane_turn <= '1;
-    else
-      for (int i = 0; i < 9; i++)
-        if (sf_start[i])
-          for (int e = 0; e < 9; e++)
-            lane_turn[i][e] <= (sf_lanes[i] & ((9'd1 << e) - 9'd1)) != '0;
 
   // START OUTPUTS
   always_ff @(posedge clk_core or posedge rst_core)

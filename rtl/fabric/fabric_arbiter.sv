@@ -36,11 +36,25 @@ module fabric_arbiter
   localparam int Q_W      = 18;
 
   // The backlog q is the committed end of the lane less the idle start, core
-  // time + G2W_TICKS + 12, in ticks. It may fall below zero to follow a
-  // small backward step of core time, and stops near Q_IDLE.
+  // time + G2W_TICKS + 12, in ticks. It goes below zero to follow a small
+  // backward step of core time, and stops once below -32.
   localparam logic signed [Q_W-1:0] Q_IDLE = Q_W'(-64);
-  localparam logic signed [Q_W-1:0] Q_STOP = Q_W'(-48);
   localparam int HORIZON_ROOM = 3200 - (4 + WIRE_OVERHEAD) - G2W_TICKS - 12;
+
+  // Short compares and max(n, 60) are written as plain logic, because the
+  // mapper would give each its own carry chain.
+  function automatic logic [LEN_W-1:0] wire_bytes(logic [LEN_W-1:0] n);
+    logic short;
+    short = n[LEN_W-1:6] == '0 && n[5:2] != 4'b1111;
+    return short ? LEN_W'(MIN_DATA) : n;
+  endfunction
+
+  function automatic logic at_most(logic [12:0] x, logic [12:0] limit);
+    logic below;
+    below = 1'b1;
+    for (int k = 0; k < 13; k++) below = limit[k] ? !x[k] || below : !x[k] && below;
+    return below;
+  endfunction
 
   function automatic logic [8:0] lowest_one(logic [8:0] x);
     logic [8:0] y;
@@ -126,7 +140,7 @@ module fabric_arbiter
           len_t1 |= pick_t1[i][c] ? head_len[i][c] : '0;
     end
 
-    assign len60_t1 = len_t1 < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : len_t1;
+    assign len60_t1 = wire_bytes(len_t1);
     assign backlog  = q[Q_W-1] ? '0 : q[11:0];
     assign far      = !q[Q_W-1] && |q[Q_W-2:12];
     assign need_t1  = 13'(backlog) + 13'(len60_t1);
@@ -144,7 +158,7 @@ module fabric_arbiter
     end
 
     assign fit_close   = !room_neg_t2 && (room_big_t2 || need_t2 <= room_t2);
-    assign fit_horizon = !far_t2 && need_t2 <= 13'(HORIZON_ROOM);
+    assign fit_horizon = !far_t2 && at_most(need_t2, 13'(HORIZON_ROOM));
     assign pass_t2     = pick_t2 != '0 && open_t2 && fit_close && fit_horizon;
     assign fail_t2     = pick_t2 != '0 && open_t2 && !(fit_close && fit_horizon);
 
@@ -167,7 +181,7 @@ module fabric_arbiter
 
     always_ff @(posedge clk) begin
       ahead_1 <= ahead_sat;
-      len60_1 <= end_len < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : end_len;
+      len60_1 <= wire_bytes(end_len);
       sched_q <= Q_W'(ahead_1) + Q_W'(len60_1);
     end
 
@@ -186,13 +200,17 @@ module fabric_arbiter
     // lane never wraps.
     assign later = sched_2 && sched_q > q;
 
+    logic signed [Q_W-1:0] q_in;
+    logic [5:0]            q_shift;
+
+    assign q_in    = grant ? Q_W'(need_g) : later ? sched_q : q;
+    assign q_shift = grant ? book_shift : step;
+
     always_ff @(posedge clk or posedge rst)
       if (rst)
         q <= Q_IDLE;
-      else if (grant)
-        q <= Q_W'(need_g) - Q_W'($signed(book_shift));
-      else if (later || q > Q_STOP || step[5])
-        q <= (later ? sched_q : q) - Q_W'($signed(step));
+      else if (grant || later || !q[Q_W-1] || &q[Q_W-2:5] || step[5])
+        q <= q_in - Q_W'($signed(q_shift));
   end else begin : g_open
     assign pass_t2 = pick_t2 != '0;
     assign fail_t2 = 1'b0;

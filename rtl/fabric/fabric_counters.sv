@@ -15,6 +15,10 @@ module fabric_counters (
   output logic [31:0]      reg_rdata
 );
 
+  // The 27 counters are kept in one distributed RAM, indexed 9 x register +
+  // port, and flushed from 5-bit pre-counters in turn, one a cycle.
+  localparam int COUNT = 27;
+
   logic [3:0] port;
   logic [7:0] index;
   logic       listed;
@@ -23,44 +27,74 @@ module fabric_counters (
   assign index  = reg_addr[7:0];
   assign listed = !reg_we && port <= 4'd8 && index <= 8'h02;
 
-  // START COUNTERS
-  logic        sched_ack, sf_ack;
-  logic [31:0] sched_value, sf_value;
+  // PRE-COUNTERS
+  // The increment is written out bit by bit, because 27 short adders would
+  // each take a carry chain.
+  logic [COUNT-1:0]      events, turn;       // turn: one-hot copy of slot
+  logic [COUNT-1:0][4:0] pending;
+  logic [4:0]            slot;
+  logic                  first_round;        // the RAM holds no value yet
 
-  counter_bank #(.COUNT(9)) u_sched (
-    .clk, .rst, .event_in(sched_inc),
-    .rd_req(reg_req && listed && index == 8'h00), .rd_index(port),
-    .rd_ack(sched_ack), .rd_value(sched_value)
-  );
+  assign events = {refusals, sf_inc, sched_inc};
 
-  counter_bank #(.COUNT(9)) u_sf (
-    .clk, .rst, .event_in(sf_inc),
-    .rd_req(reg_req && listed && index == 8'h01), .rd_index(port),
-    .rd_ack(sf_ack), .rd_value(sf_value)
-  );
+  function automatic logic [4:0] increment(logic [4:0] x);
+    return x ^ {&x[3:0], &x[2:0], &x[1:0], x[0], 1'b1};
+  endfunction
 
-  // REFUSAL COUNTERS
-  logic        ref_ack;
-  logic [31:0] ref_value;
-
-  counter_bank #(.COUNT(9)) u_refusals (
-    .clk, .rst, .event_in(refusals),
-    .rd_req(reg_req && listed && index == 8'h02), .rd_index(port),
-    .rd_ack(ref_ack), .rd_value(ref_value)
-  );
-
-  // REGISTER SLAVE
-  // The counters are read-only, so a write is acknowledged and dropped.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      pending     <= '0;
+      slot        <= '0;
+      turn        <= COUNT'(1);
+      first_round <= 1'b1;
+    end else begin
+      for (int k = 0; k < COUNT; k++)
+        if (turn[k]) pending[k] <= 5'(events[k]);
+        else if (events[k]) pending[k] <= increment(pending[k]);
+      slot <= turn[COUNT-1] ? '0 : slot + 5'd1;
+      turn <= {turn[COUNT-2:0], turn[COUNT-1]};
+      if (turn[COUNT-1]) first_round <= 1'b0;
+    end
+
+  // FLUSH
+  logic [31:0] ram [32];
+  logic [31:0] sum;
+  logic [4:0]  add;
+
+  always_comb begin
+    add = '0;
+    for (int k = 0; k < COUNT; k++) add |= turn[k] ? pending[k] : '0;
+  end
+
+  assign sum = (first_round ? 32'd0 : ram[slot]) + 32'(add);
+
+  always_ff @(posedge clk) ram[slot] <= sum;
+
+  // REGISTER SLAVE
+  // A read waits for the flush of its counter and returns the value written
+  // then. The counters are read-only, so a write is acknowledged and dropped.
+  logic       waiting;
+  logic [4:0] want;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      waiting   <= 1'b0;
+      want      <= '0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= (reg_req && !listed) || sched_ack || sf_ack || ref_ack;
-      if (reg_req && !listed) reg_rdata <= '0;
-      else if (sched_ack)     reg_rdata <= sched_value;
-      else if (sf_ack)        reg_rdata <= sf_value;
-      else if (ref_ack)       reg_rdata <= ref_value;
+      reg_ack <= 1'b0;
+      if (reg_req && !listed) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= '0;
+      end else if (reg_req) begin
+        waiting <= 1'b1;
+        want    <= 5'({index[1:0], 3'b000} + 5'(index[1:0]) + 5'(port));
+      end else if (waiting && slot == want) begin
+        waiting   <= 1'b0;
+        reg_ack   <= 1'b1;
+        reg_rdata <= sum;
+      end
     end
 
   logic unused;
