@@ -68,6 +68,7 @@ module fabric
   // most 12 ticks in 7 cycles (pattern 2,1,2,1,2), hence the 12. Every
   // other time term is derived here once for all lanes.
   localparam int LAG_TICKS  = 12;
+  localparam int BACKLOG_W  = 18;
   localparam int GUARD_TAIL = 4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS;
   localparam int SCHED_TAIL = 4 + 12 + 1;    // release - 7 + 24, less max(n, 60)
 
@@ -90,9 +91,11 @@ module fabric
 
   // EGRESS ARBITERS
   logic   [8:0]      lane_free, lane_settled;
-  logic   [8:0]            end_valid;
-  ticks_t [8:0]            end_release;
-  logic   [8:0][LEN_W-1:0] end_len;
+  logic   [7:0]            end_valid;
+  ticks_t [7:0]            end_release;
+  logic   [7:0][LEN_W-1:0] end_len;
+  logic   [8:0]            sched_load;
+  logic   [BACKLOG_W-1:0]  sched_end;
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
@@ -126,11 +129,10 @@ module fabric
         lane_head_len[i]   = sf_head_len[i][e];
       end
 
-    fabric_arbiter #(.GUARD(e != HOST)) u_arbiter (
+    fabric_arbiter #(.GUARD(e != HOST), .Q_W(BACKLOG_W)) u_arbiter (
       .clk            (clk_core),
       .rst            (rst_core),
       .close_base     (close_base),
-      .end_base       (end_base),
       .step           (step),
       .book_shift     (book_shift),
       .open_a         (open_a[e][2:0]),
@@ -138,9 +140,8 @@ module fabric
       .head_valid     (lane_head_valid),
       .head_len       (lane_head_len),
       .reader_was_free(reader_was_free),
-      .end_valid      (end_valid[e]),
-      .end_release    (end_release[e]),
-      .end_len        (end_len[e]),
+      .sched_load     (sched_load[e]),
+      .sched_end      (sched_end),
       .settled        (lane_settled[e]),
       .rescan         (rescan),
       .grant          (sf_grant[e]),
@@ -152,6 +153,57 @@ module fabric
       .refused        (refusals[e])
     );
   end
+
+  // SCHEDULED ENDS
+  // One unit books the ends of scheduled frames for the eight lanes, which
+  // it visits in turn, one a cycle. A frame of n bytes ends at release - 7
+  // + max(n, 60) + 24. Its backlog is found over two cycles against
+  // end_base, which matches the backlog of the cycle in which the lane
+  // compares it with its own. The lane's settle hold covers the wait.
+  localparam int MIN_DATA = MIN_FRAME - 4;
+
+  logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
+  ticks_t                 end_release_sel, ahead;
+  logic [LEN_W-1:0]       end_len_sel, end_len60;
+  logic signed [16:0]     ahead_sat, ahead_1;
+  logic [LEN_W-1:0]       end_len60_1;
+
+  always_comb begin
+    end_visit       = (end_pending | end_valid) & end_turn;
+    end_release_sel = '0;
+    end_len_sel     = '0;
+    for (int e = 0; e < 8; e++) begin
+      end_release_sel |= end_turn[e] ? end_release[e] : '0;
+      end_len_sel     |= end_turn[e] ? end_len[e] : '0;
+    end
+    ahead     = end_release_sel - end_base;
+    end_len60 = end_len_sel[LEN_W-1:6] == '0 && end_len_sel[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len_sel;
+
+    if (!ahead[31] && |ahead[30:16])        ahead_sat = 17'sh0FFFF;
+    else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
+    else                                    ahead_sat = ahead[16:0];
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      end_pending <= '0;
+      end_turn    <= 8'd1;
+      end_visit_1 <= '0;
+      end_visit_2 <= '0;
+    end else begin
+      end_pending <= (end_pending | end_valid) & ~end_turn;
+      end_turn    <= {end_turn[6:0], end_turn[7]};
+      end_visit_1 <= end_visit;
+      end_visit_2 <= end_visit_1;
+    end
+
+  always_ff @(posedge clk_core) begin
+    ahead_1     <= ahead_sat;
+    end_len60_1 <= end_len60;
+    sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_len60_1);
+  end
+
+  assign sched_load = {1'b0, end_visit_2};
 
   // READERS
   logic [8:0]      ct_free;
@@ -355,11 +407,6 @@ module fabric
     end
 
   // CROSSBAR
-  // The host lane has no scheduled end to book.
-  assign end_valid[HOST]   = 1'b0;
-  assign end_release[HOST] = '0;
-  assign end_len[HOST]     = '0;
-
   // Binding takes effect at the same edge as the start, so the next cycle
   // already sees the lane taken.
   logic   [8:0]      bind_valid;
@@ -383,9 +430,9 @@ module fabric
     .bind_sched     (sched_bind),
     .lane_free      (lane_free),
     .lane_settled   (lane_settled),
-    .end_valid      (end_valid[7:0]),
-    .end_release    (end_release[7:0]),
-    .end_len        (end_len[7:0])
+    .end_valid      (end_valid),
+    .end_release    (end_release),
+    .end_len        (end_len)
   );
 
   // COUNTERS

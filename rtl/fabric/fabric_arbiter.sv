@@ -2,13 +2,13 @@
 module fabric_arbiter
   import tsn_pkg::*;
 #(
-  parameter bit GUARD = 1'b1                  // 0 on the host lane, which has no gate
+  parameter bit GUARD = 1'b1,                 // 0 on the host lane, which has no gate
+  parameter int Q_W   = 18                    // backlog width
 ) (
   input  logic                         clk,
   input  logic                         rst,
 
   input  ticks_t                       close_base,   // idle start plus the guard tail, as the backlog
-  input  ticks_t                       end_base,     // the same two cycles ahead, less the scheduled tail
   input  logic   [5:0]                 step,         // ticks the backlog loses at the next edge
   input  logic   [5:0]                 book_shift,   // ticks since the granted test, less the frame tail
   input  logic   [2:0]                 open_a,
@@ -17,9 +17,8 @@ module fabric_arbiter
   input  logic   [8:0][2:0][LEN_W-1:0] head_len,
   input  logic   [8:0]                 reader_was_free, // a store-and-forward reader free, one cycle old
 
-  input  logic                         end_valid,    // a scheduled frame passed its XK_LAST
-  input  ticks_t                       end_release,
-  input  logic   [LEN_W-1:0]           end_len,
+  input  logic                         sched_load,   // sched_end is for this lane
+  input  logic   [Q_W-1:0]             sched_end,    // backlog of a scheduled frame's end
   input  logic                         settled,      // pipeline holds no stale result
   input  logic                         rescan,       // retest refused heads
   input  logic                         grant,        // the proposal of the cycle before was started
@@ -33,7 +32,6 @@ module fabric_arbiter
 );
 
   localparam int MIN_DATA = MIN_FRAME - 4;
-  localparam int Q_W      = 18;
 
   // The backlog q is the committed end of the lane less the idle start, core
   // time + G2W_TICKS + 12, in ticks. It goes below zero to follow a small
@@ -162,48 +160,18 @@ module fabric_arbiter
     assign pass_t2     = pick_t2 != '0 && open_t2 && fit_close && fit_horizon;
     assign fail_t2     = pick_t2 != '0 && open_t2 && !(fit_close && fit_horizon);
 
-    // SCHEDULED END
-    // A scheduled frame ends at release - 7 + max(n, 60) + 24. Its backlog
-    // is found over two cycles against end_base, which is aligned with q
-    // in the cycle that compares them.
-    ticks_t                ahead;
-    logic signed [16:0]    ahead_sat, ahead_1;
-    logic [LEN_W-1:0]      len60_1;
-    logic signed [Q_W-1:0] sched_q;
-    logic                  sched_1, sched_2, later;
-
-    assign ahead = end_release - end_base;
-
-    always_comb
-      if (!ahead[31] && |ahead[30:16])     ahead_sat = 17'sh0FFFF;
-      else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
-      else                                  ahead_sat = ahead[16:0];
-
-    always_ff @(posedge clk) begin
-      ahead_1 <= ahead_sat;
-      len60_1 <= wire_bytes(end_len);
-      sched_q <= Q_W'(ahead_1) + Q_W'(len60_1);
-    end
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        sched_1 <= 1'b0;
-        sched_2 <= 1'b0;
-      end else begin
-        sched_1 <= end_valid;
-        sched_2 <= sched_1;
-      end
-
     // BACKLOG
     // A grant books the tested frame, moved by the ticks since its test. The
     // backlog stops near Q_IDLE while core time advances, so that an idle
     // lane never wraps.
-    assign later = sched_2 && sched_q > q;
+    logic later;
+
+    assign later = sched_load && $signed(sched_end) > q;
 
     logic signed [Q_W-1:0] q_in;
     logic [5:0]            q_shift;
 
-    assign q_in    = grant ? Q_W'(need_g) : later ? sched_q : q;
+    assign q_in    = grant ? Q_W'(need_g) : later ? $signed(sched_end) : q;
     assign q_shift = grant ? book_shift : step;
 
     always_ff @(posedge clk or posedge rst)
@@ -216,7 +184,7 @@ module fabric_arbiter
     assign fail_t2 = 1'b0;
 
     logic unused;
-    assign unused = ^{close_base, end_base, step, book_shift, close_a, head_len, end_valid, end_release, end_len};
+    assign unused = ^{close_base, step, book_shift, close_a, head_len, sched_load, sched_end};
   end
 
   // PROPOSAL

@@ -18,16 +18,16 @@ module fabric_xbar
   output logic   [8:0]          lane_settled, // arbiter results are current
   output logic   [7:0]          end_valid,    // a scheduled frame passed its XK_LAST
   output ticks_t [7:0]          end_release,  // its release, held until the next XK_HDR0
-  output logic   [7:0][LEN_W-1:0] end_len     // its length without FCS
+  output logic   [7:0][LEN_W-1:0] end_len     // its length without FCS, held like the release
 );
 
   // Load values of the settle counter. A proposal used at a grant saw the
-  // committed end 4 cycles earlier, and the buffer needs up to 3 cycles to
-  // show a new head. A store-and-forward end is booked at its grant, so only
-  // a scheduled frame needs the hold after its XK_LAST, until the arbiter
-  // has booked its end.
+  // backlog 3 cycles earlier, and the buffer needs up to 3 cycles to show a
+  // new head. A store-and-forward end is booked at its grant, so only a
+  // scheduled frame needs the hold after its XK_LAST: its end is booked up
+  // to 12 cycles later, and the next proposal must have seen it.
   localparam logic [3:0] HOLD_GRANT   = 4'd6;
-  localparam logic [3:0] HOLD_RELEASE = 4'd7;
+  localparam logic [3:0] HOLD_RELEASE = 4'd13;
   localparam logic [3:0] HOLD_RESET   = 4'd4;
 
   typedef enum logic [1:0] {FREE, GRANTED, BOUND} lane_state_t;
@@ -201,7 +201,8 @@ module fabric_xbar
         end else if (valid_mid && kind_mid == XK_DATA && !words[8])
           words <= words + 9'd1;
 
-        end_len[e] <= eights[8] ? '1 : {eights[7:0], joined.bytes};
+        if (valid_mid && kind_mid == XK_LAST)
+          end_len[e] <= eights[8] ? '1 : {eights[7:0], joined.bytes};
       end
 
       always_ff @(posedge clk or posedge rst)
