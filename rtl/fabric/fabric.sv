@@ -33,15 +33,9 @@ module fabric
   output logic   [31:0]                reg_rdata
 );
 
-  // Core time is sampled 7 cycles before the start it decides, and
-  // advances by at most 12 ticks in 7 cycles (pattern 2,1,2,1,2). The
-  // guard tail is added here once for all lanes.
-  localparam ticks_t LAG_TICKS  = ticks_t'(12);
-  localparam ticks_t GUARD_TAIL = ticks_t'(4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS);
   localparam logic [2:0] CT_HOLD = 3'd5;
 
   // INPUT REGISTERS
-  ticks_t                       now_a, now_b;
   logic   [8:0][3:0]            open_a;
   ticks_t [8:0][3:0]            close_a;
   logic   [8:0]                 ct_valid_a;
@@ -65,16 +59,43 @@ module fabric
       sf_done_a    <= sf_done;
     end
 
+  always_ff @(posedge clk_core) ct_mask_a <= ct_head_mask;
+
+  // CORE TIME
+  // The arbiters keep each lane's committed end as a backlog relative to
+  // now_3 + G2W_TICKS + 12, where now_3 is core time three cycles old. Core
+  // time is then 7 cycles old at the start it decides, and advances by at
+  // most 12 ticks in 7 cycles (pattern 2,1,2,1,2), hence the 12. Every
+  // other time term is derived here once for all lanes.
+  localparam int LAG_TICKS  = 12;
+  localparam int BACKLOG_W  = 18;
+  localparam int GUARD_TAIL = 4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS;
+  localparam int SCHED_TAIL = 4 + 12 + 1;    // release - 7 + 24, less max(n, 60)
+
+  ticks_t     now_1, now_2;
+  ticks_t     close_base, end_base;
+  logic [5:0] now_3, now_3_d1, now_3_d2;     // low bits of now_3 and of its two previous values
+  logic [5:0] step, book_shift;
+
   always_ff @(posedge clk_core) begin
-    now_a      <= core_now;
-    now_b      <= now_a + ticks_t'(G2W_TICKS) + LAG_TICKS + GUARD_TAIL;
-    ct_mask_a  <= ct_head_mask;
+    now_1      <= core_now;
+    now_2      <= now_1;
+    now_3      <= now_2[5:0];
+    now_3_d1   <= now_3;
+    now_3_d2   <= now_3_d1;
+    close_base <= now_2 + ticks_t'(G2W_TICKS + LAG_TICKS + GUARD_TAIL);
+    end_base   <= core_now + ticks_t'(G2W_TICKS + LAG_TICKS - SCHED_TAIL);
+    step       <= now_1[5:0] - now_2[5:0];
+    book_shift <= now_1[5:0] - now_3_d2 - 6'(4 + WIRE_OVERHEAD);
   end
 
   // EGRESS ARBITERS
   logic   [8:0]      lane_free, lane_settled;
-  logic   [8:0]      end_valid;
-  ticks_t [8:0]      end_ticks;
+  logic   [7:0]            end_valid;
+  ticks_t [7:0]            end_release;
+  logic   [7:0][LEN_W-1:0] end_len;
+  logic   [8:0]            sched_load;
+  logic   [BACKLOG_W-1:0]  sched_end;
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
@@ -108,28 +129,81 @@ module fabric
         lane_head_len[i]   = sf_head_len[i][e];
       end
 
-    fabric_arbiter #(.GUARD(e != HOST)) u_arbiter (
-      .clk          (clk_core),
-      .rst          (rst_core),
-      .now_b        (now_b),
-      .open_a       (open_a[e][2:0]),
-      .close_a      (close_a[e][2:0]),
-      .head_valid   (lane_head_valid),
-      .head_len     (lane_head_len),
+    fabric_arbiter #(.GUARD(e != HOST), .Q_W(BACKLOG_W)) u_arbiter (
+      .clk            (clk_core),
+      .rst            (rst_core),
+      .close_base     (close_base),
+      .step           (step),
+      .book_shift     (book_shift),
+      .open_a         (open_a[e][2:0]),
+      .close_a        (close_a[e][2:0]),
+      .head_valid     (lane_head_valid),
+      .head_len       (lane_head_len),
       .reader_was_free(reader_was_free),
-      .end_valid    (end_valid[e]),
-      .end_ticks    (end_ticks[e]),
-      .settled      (lane_settled[e]),
-      .rescan       (rescan),
-      .grant        (sf_grant[e]),
-      .grant_ingress(chosen_ingress[e]),
-      .grant_class  (chosen_class[e]),
-      .prop_valid   (prop_valid[e]),
-      .prop_ingress (prop_ingress[e]),
-      .prop_class   (prop_class[e]),
-      .refused      (refusals[e])
+      .sched_load     (sched_load[e]),
+      .sched_end      (sched_end),
+      .settled        (lane_settled[e]),
+      .rescan         (rescan),
+      .grant          (sf_grant[e]),
+      .grant_ingress  (chosen_ingress[e]),
+      .grant_class    (chosen_class[e]),
+      .prop_valid     (prop_valid[e]),
+      .prop_ingress   (prop_ingress[e]),
+      .prop_class     (prop_class[e]),
+      .refused        (refusals[e])
     );
   end
+
+  // SCHEDULED ENDS
+  // One unit books the ends of scheduled frames for the eight lanes, which
+  // it visits in turn, one a cycle. A frame of n bytes ends at release - 7
+  // + max(n, 60) + 24. Its backlog is found over two cycles against
+  // end_base, which matches the backlog of the cycle in which the lane
+  // compares it with its own. The lane's settle hold covers the wait.
+  localparam int MIN_DATA = MIN_FRAME - 4;
+
+  logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
+  ticks_t                 end_release_sel, ahead;
+  logic [LEN_W-1:0]       end_len_sel, end_len60;
+  logic signed [16:0]     ahead_sat, ahead_1;
+  logic [LEN_W-1:0]       end_len60_1;
+
+  always_comb begin
+    end_visit       = (end_pending | end_valid) & end_turn;
+    end_release_sel = '0;
+    end_len_sel     = '0;
+    for (int e = 0; e < 8; e++) begin
+      end_release_sel |= end_turn[e] ? end_release[e] : '0;
+      end_len_sel     |= end_turn[e] ? end_len[e] : '0;
+    end
+    ahead     = end_release_sel - end_base;
+    end_len60 = end_len_sel[LEN_W-1:6] == '0 && end_len_sel[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len_sel;
+
+    if (!ahead[31] && |ahead[30:16])        ahead_sat = 17'sh0FFFF;
+    else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
+    else                                    ahead_sat = ahead[16:0];
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      end_pending <= '0;
+      end_turn    <= 8'd1;
+      end_visit_1 <= '0;
+      end_visit_2 <= '0;
+    end else begin
+      end_pending <= (end_pending | end_valid) & ~end_turn;
+      end_turn    <= {end_turn[6:0], end_turn[7]};
+      end_visit_1 <= end_visit;
+      end_visit_2 <= end_visit_1;
+    end
+
+  always_ff @(posedge clk_core) begin
+    ahead_1     <= ahead_sat;
+    end_len60_1 <= end_len60;
+    sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_len60_1);
+  end
+
+  assign sched_load = {1'b0, end_visit_2};
 
   // READERS
   logic [8:0]      ct_free;
@@ -240,14 +314,14 @@ module fabric
       sched_go_r <= sched_go;
 
   // STORE-AND-FORWARD CHOICE
-  // Lanes that propose the same ingress port in one cycle are served in
-  // turn, starting after the lane that port served last. The proposal's
-  // class gate is tested again here. The choice is registered and checked
-  // against the lane, reader and scheduled state of the next cycle before
-  // it becomes a start.
-  logic [8:0]      eligible;
+  // Lanes that propose the same ingress port in one cycle are served from a
+  // lane pointer that every port shares and that moves on each cycle, so a
+  // lane that keeps proposing waits at most 8 cycles for its turn. The
+  // proposal's class gate is tested again here. The choice is registered
+  // and checked against the lane, reader and scheduled state of the next
+  // cycle before it becomes a start.
+  logic [8:0]      eligible, turn;            // turn: lanes from the pointer up
   logic [8:0][8:0] wanted, pick;              // [ingress][lane]
-  logic [8:0][8:0] lane_turn;                 // [ingress] lanes after the last one served
 
   function automatic logic [8:0] lowest_one(logic [8:0] x);
     logic [8:0] y;
@@ -260,6 +334,10 @@ module fabric
     return y;
   endfunction
 
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) turn <= '1;
+    else          turn <= turn[8] ? '1 : {turn[7:0], 1'b0};
+
   always_comb begin
     for (int e = 0; e < 9; e++)
       eligible[e] = prop_valid[e] && lane_free[e] && lane_settled[e] && !sched_wait[e] &&
@@ -268,7 +346,7 @@ module fabric
     for (int i = 0; i < 9; i++) begin
       logic [8:0] upper;
       for (int e = 0; e < 9; e++) wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i];
-      upper   = wanted[i] & lane_turn[i];
+      upper   = wanted[i] & turn;
       pick[i] = upper != '0 ? lowest_one(upper) : lowest_one(wanted[i]);
     end
   end
@@ -314,15 +392,6 @@ module fabric
     end
   end
 
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)
-      lane_turn <= '1;
-    else
-      for (int i = 0; i < 9; i++)
-        if (sf_start[i])
-          for (int e = 0; e < 9; e++)
-            lane_turn[i][e] <= (sf_lanes[i] & ((9'd1 << e) - 9'd1)) != '0;
-
   // START OUTPUTS
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -362,7 +431,8 @@ module fabric
     .lane_free      (lane_free),
     .lane_settled   (lane_settled),
     .end_valid      (end_valid),
-    .end_ticks      (end_ticks)
+    .end_release    (end_release),
+    .end_len        (end_len)
   );
 
   // COUNTERS
