@@ -1,7 +1,7 @@
 Classifier
 ==========
 
-The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``), with its stream table parameters in one 512x36 block RAM (``rtl/classify/stream_ram.sv``) and its keys in distributed RAM (``rtl/classify/stream_keys.sv``).
+The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``), with its stream table parameters in one 512x36 block RAM (``rtl/classify/stream_ram.sv``), its keys in distributed RAM (``rtl/classify/stream_keys.sv``) and its counters in a second block RAM.
 
 Design
 ------
@@ -175,7 +175,7 @@ After every core reset the key store clears its bitmaps and copy in 16 cycles, a
 Rate state
 ~~~~~~~~~~
 
-The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 core cycles (3.4 s) a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. A write to the entry's key also clears the state.
+The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 - 1 core cycles (3.4 s), counted by a maximal-length LFSR, a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. A write to the entry's key also clears the state.
 
 Host access
 -----------
@@ -197,7 +197,7 @@ The lookup owns the block RAM's read port for its six reads and the policer owns
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``. They are kept in a 16 x 32 distributed RAM with a five-bit pre-counter each and one adder, which adds one pre-counter to its RAM word per cycle in turn. A counter read takes the adder for its own counter in the request cycle and returns the sum, so it is answered in the next cycle and sees the value before the events of that cycle. While reads take the adder the turn waits, and because register requests are at least two cycles apart every counter is flushed within 22 cycles, which its pre-counter holds:
+The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter and a word in a 16 x 32 block RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the block RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the block RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle would return an undefined word, so that write waits one cycle and the read returns the word before it. Until its first flush after a reset a counter reads as 0:
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +237,9 @@ Out of context on the LFE5U-85F (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out
      - 107.2 MHz
      - port register through the length check into ``out_drop``
 
-Neither the key compare nor the key store writes are among the worst paths. The compare is one distributed RAM read, an AND and the group encoders after the key register, and every key store write starts from registers. The length check compares the byte count before the eof word with ``MAX_LEN`` less the word and the FCS, both registers, so no add lies in front of it.
+Neither the key compare nor the key store writes are among the worst paths. The compare is one distributed RAM read, an AND and the group encoders after the key register, and every key store write starts from registers. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
 
-The unit uses 1,229 LUT4, 182 CCU2C, 92 TRELLIS_DPR16X4, 855 flip-flops and one DP16KD, which is 1,777 LUT4 equivalents (LUT4 plus two per CCU2C and per DPR16X4). The bitmaps and the copy of the key store take 80 of the distributed RAMs, the counters 8 and the ages 4. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,148 LUT4, 157 CCU2C, 84 TRELLIS_DPR16X4, 832 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,966 logic cells. The bitmaps and the copy of the key store take 80 of the distributed RAMs and the ages 4. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
 
 Limits
 ------

@@ -53,6 +53,39 @@ module classifier
 
   // CONSTANTS
   localparam int NSTREAMS = 64;
+
+  // Feedback taps of a maximal-length XNOR LFSR for each epoch width
+  function automatic logic [31:0] lfsr_taps(int width);
+    case (width)
+      8:  return 32'h0000_00B8;
+      9:  return 32'h0000_0110;
+      10: return 32'h0000_0240;
+      11: return 32'h0000_0500;
+      12: return 32'h0000_0829;
+      13: return 32'h0000_100D;
+      14: return 32'h0000_2015;
+      15: return 32'h0000_6000;
+      16: return 32'h0000_D008;
+      17: return 32'h0001_2000;
+      18: return 32'h0002_0400;
+      19: return 32'h0004_0023;
+      20: return 32'h0009_0000;
+      21: return 32'h0014_0000;
+      22: return 32'h0030_0000;
+      23: return 32'h0042_0000;
+      24: return 32'h00E1_0000;
+      25: return 32'h0120_0000;
+      26: return 32'h0200_0023;
+      27: return 32'h0400_0013;
+      28: return 32'h0900_0000;
+      29: return 32'h1400_0000;
+      30: return 32'h2000_0029;
+      31: return 32'h4800_0000;
+      default: return 32'h8020_0003;
+    endcase
+  endfunction
+
+  localparam logic [AGE_LOG2-1:0] EPOCH_TAPS = AGE_LOG2'(lfsr_taps(AGE_LOG2));
   localparam int REC_WAIT = 16;            // pairs records up to 18 cycles after the sof word enters
 
   localparam logic [2:0] ROW_KEY    = 3'd0;   // key in bits 15:0, action in bits 31:18
@@ -122,7 +155,7 @@ module classifier
   logic        in_sof, in_word, in_eof;
   logic [3:0]  word_count;                 // frame words before this one, saturates at 15
   logic [3:0]  word_index;
-  logic [11:0] byte_count;                 // bytes before this word, sticks at 2048 or more
+  logic [11:0] byte_count;                 // bytes before this word plus 5, sticks at 2048 or more
   logic [11:0] frame_bytes;
 
   assign in_sof     = in_valid && in_lane.sof;
@@ -131,7 +164,7 @@ module classifier
   assign word_index = in_sof ? 4'd0 : word_count;
 
   always_comb begin
-    frame_bytes = in_sof ? 12'd0 : byte_count;
+    frame_bytes = in_sof ? 12'd5 : byte_count;
     if (!frame_bytes[11]) frame_bytes = frame_bytes + (in_lane.half ? 12'd1 : 12'd2);
   end
 
@@ -139,7 +172,7 @@ module classifier
     if (rst_core) begin
       in_frame   <= 1'b0;
       word_count <= '0;
-      byte_count <= '0;
+      byte_count <= 12'd5;
     end else if (in_word) begin
       in_frame   <= !in_lane.eof;
       word_count <= (word_index == 4'hf) ? 4'hf : word_index + 4'd1;
@@ -328,7 +361,7 @@ module classifier
   logic [1:0]          age [NSTREAMS];     // 0 this epoch, 1 last epoch, 2 or 3 none
   logic [1:0]          age_now;
   logic [5:0]          age_addr;
-  logic [AGE_LOG2-1:0] epoch_count;
+  logic [AGE_LOG2-1:0] epoch_count;       // maximal-length LFSR, period 2^AGE_LOG2 - 1
   logic                epoch_tick;
   logic [6:0]          sweep_pos;          // entry being swept, 64 when idle
   logic                sweep_clear;        // the sweep after a reset
@@ -339,7 +372,7 @@ module classifier
   logic [5:0]          host_entry;
   logic                key_op;             // cycle after a host key write
 
-  assign epoch_tick = &epoch_count;
+  assign epoch_tick = epoch_count == AGE_LOG2'(1);
   assign age_addr   = (lk_step == 4'd7) ? idx_q : sweep_pos[5:0];
   assign age_now    = age[age_addr];
   assign sweep_step = !sweep_pos[6] && lk_step != 4'd7 && !host_key_write && !state_wr;
@@ -355,7 +388,7 @@ module classifier
       sweep_pos   <= '0;
       sweep_clear <= 1'b1;
     end else begin
-      epoch_count <= epoch_count + 1'b1;
+      epoch_count <= {epoch_count[AGE_LOG2-2:0], ~^(epoch_count & EPOCH_TAPS)};
       if (sweep_step) sweep_pos <= sweep_pos + 7'd1;
       if (sweep_pos[6]) sweep_clear <= 1'b0;
       if (epoch_tick) sweep_pos <= '0;
@@ -368,7 +401,7 @@ module classifier
   logic [31:0]  ram_q;
   logic         lt_close, ge_open, rate_bad, rate_short, maxlen_ok;
   ticks_t       deadline_q, limit_q;
-  logic signed [12:0] limit_full, limit_half;   // MAX_LEN less the FCS and this word's bytes
+  logic [10:0]  max_len;
   action_t      act;
 
   // (ticks - BAG) - last is negative exactly when less than the BAG has passed
@@ -399,8 +432,7 @@ module classifier
     end
     if (lk_step == 4'd3) act      <= action_t'(rd_data[31:18]);
     if (lk_step == 4'd5) begin
-      limit_full <= 13'(ram_q[10:0]) - 13'sd6;
-      limit_half <= 13'(ram_q[10:0]) - 13'sd5;
+      max_len <= ram_q[10:0];
     end
     if (lk_step == 4'd6) limit_q  <= rec.ticks - ticks_t'(ram_q[23:0]);
     if (lk_step == 4'd7) rate_bad <= rate_short && !age_now[1];
@@ -412,6 +444,9 @@ module classifier
   // A frame that ends before its lookup is done is dropped at its eof word as a receive error.
   logic        enabled, looked, rate_path, fire, pending;
   logic        ptp_trap, hit_now, trap_now, armed_now, len_armed, over_length;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [12:0] length_left;                // only its sign is used
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0]  tclass_now;
   logic [8:0]  mask_now;
   logic [3:0]  reason_now;
@@ -450,9 +485,10 @@ module classifier
     else                                                                  reason_now = 4'(DROP_NONE);
 
     armed_now   = reason_now == 4'(DROP_NONE) && tclass_now != 2'd0;
-    // The frame is over its maximum when the bytes before this word, plus the word and the FCS,
-    // pass MAX_LEN. Comparing the byte count before the word keeps the add off this path.
-    over_length = $signed({1'b0, byte_count}) > (in_lane.half ? limit_half : limit_full);
+    // The frame with its FCS is over MAX_LEN when MAX_LEN - (bytes before the word + 5) - 1 +
+    // half is negative. The offset of 5 is carried in the byte count, so one carry chain decides.
+    length_left = {2'b00, max_len} + ~{1'b0, byte_count} + 13'(in_lane.half);
+    over_length = length_left[12];
   end
 
   assign accept_rate = fire && reason_now == 4'(DROP_NONE) && (tclass_now == 2'd1 || tclass_now == 2'd2);
@@ -744,16 +780,58 @@ module classifier
       endcase
   end
 
-  // A counter read takes the bank's adder in its request cycle and is answered
-  // in the next; requests are at least two cycles apart.
-  logic        count_ack;
-  logic [31:0] count_value;
+  // Each counter has a five-bit pre-counter, which is added to its word in block RAM once in every
+  // round of eleven flush slots. A register request takes the block RAM read of its cycle, so that a
+  // counter read is answered in the next cycle from the block RAM alone. A request that is not a
+  // counter read sets the read word to zero for the OR into port_reg_rdata.
+  logic [4:0]        count_pend [NCOUNT];
+  logic [3:0]        count_turn;           // next counter to flush
+  logic [NCOUNT-1:0] count_seen;           // written since the reset, else reads as zero
+  logic              count_flush, count_zero, count_hold;
+  logic [3:0]        count_addr;
+  logic [31:0]       count_word;           // block RAM read word
+  logic              flush_q;
+  logic [3:0]        flush_slot;
+  logic [4:0]        flush_add;
 
-  counter_bank #(.COUNT(NCOUNT), .READ_NOW(1'b1)) u_counters (
-    .clk(clk_core), .rst(rst_core),
-    .event_in(count_inc),
-    .rd_req(count_read), .rd_index(read_index), .rd_ack(count_ack), .rd_value(count_value)
-  );
+  (* ram_style = "block", no_rw_check *) logic [31:0] count_mem [16];
+
+  // A counter read of the word being written would return an undefined word, so that write waits
+  // one cycle. The read returns the old word, the write then adds to the same word, and the
+  // cycle after a request never has another.
+  assign count_hold  = flush_q && count_read && read_index == flush_slot;
+  assign count_flush = !port_reg_req;
+  assign count_addr  = port_reg_req ? read_index : count_turn;
+  assign count_zero  = (port_reg_req && !count_read) || !count_seen[count_addr];
+
+  always_ff @(posedge clk_core)
+    if (count_zero) count_word <= '0;
+    else            count_word <= count_mem[count_addr];
+
+  always_ff @(posedge clk_core)
+    if (flush_q && !count_hold) count_mem[flush_slot] <= count_word + 32'(flush_add);
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      for (int i = 0; i < NCOUNT; i++) count_pend[i] <= '0;
+      count_turn <= '0;
+      count_seen <= '0;
+      flush_q    <= 1'b0;
+      flush_slot <= '0;
+      flush_add  <= '0;
+    end else begin
+      for (int i = 0; i < NCOUNT; i++)
+        if (count_flush && count_turn == 4'(i)) count_pend[i] <= 5'(count_inc[i]);
+        else if (count_inc[i])                  count_pend[i] <= count_pend[i] + 5'd1;
+      if (count_flush) count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
+      if (flush_q && !count_hold) count_seen[flush_slot] <= 1'b1;
+
+      if (!count_hold) begin
+        flush_q    <= count_flush;
+        flush_slot <= count_turn;
+        flush_add  <= count_pend[count_turn];
+      end
+    end
 
   // PORT UNIT 0 REGISTERS
   logic rst_config;
@@ -777,9 +855,9 @@ module classifier
     end
   /* verilator lint_on SYNCASYNCNET */
 
-  logic [31:0] port_rdata_q;
+  logic [11:0] port_rdata_q;               // zero for counter reads
 
-  assign port_reg_rdata = count_ack ? count_value : port_rdata_q;
+  assign port_reg_rdata = count_word | 32'(port_rdata_q);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -789,10 +867,10 @@ module classifier
       port_reg_ack <= port_reg_req;
       if (port_reg_req && !port_reg_we)
         case (port_reg_addr[7:0])
-          8'h00: port_rdata_q <= {30'h0, port_ctrl};
-          8'h01: port_rdata_q <= {23'h0, default_mask};
-          8'h02: port_rdata_q <= {20'h0, default_vid};
-          default: port_rdata_q <= 32'd0;
+          8'h00: port_rdata_q <= {10'h0, port_ctrl};
+          8'h01: port_rdata_q <= {3'h0, default_mask};
+          8'h02: port_rdata_q <= default_vid;
+          default: port_rdata_q <= '0;
         endcase
     end
 
