@@ -10,7 +10,7 @@ Every lane word is registered once on entry and once more on the way out, so ``o
 
 The parser counts the words of the frame and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100.
 
-The key is registered from the lane input together with the key word, and in the next cycle the key store gives a match bit for each of the 64 entries (see Stream table). The lowest matching entry is resolved in two halves: inside each group of eight entries in the compare cycle, and across the groups in the first read cycle, where it becomes the block RAM address. The lookup then reads six words of that entry, one per cycle, and registers each once before it is used:
+The key is registered from the lane input together with the key word, and in the next cycle the key store gives a match bit for each of the 64 entries (see Stream table). The lowest matching entry is resolved in two halves: inside each group of four entries (one distributed RAM word) in the compare cycle, and across the 16 groups in the first read cycle, where it becomes the block RAM address. The lookup then reads six words of that entry, one per cycle, and registers each once before it is used:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ The lookup owns the block RAM's read port for its six reads and the policer owns
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter and a word in a 16 x 32 block RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the block RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the block RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle would return an undefined word, so that write waits one cycle and the read returns the word before it. Until its first flush after a reset a counter reads as 0:
+The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter in LUTs and a word in a 16 x 32 block RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the block RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the block RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle would return an undefined word, so that write waits one cycle and the read returns the word before it. Until its first flush after a reset a counter reads as 0:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Out of context on the LFE5U-85F (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out
 
 Neither the key compare nor the key store writes are among the worst paths. The compare is one distributed RAM read, an AND and the group encoders after the key register, and every key store write starts from registers. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,148 LUT4, 157 CCU2C, 84 TRELLIS_DPR16X4, 832 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,966 logic cells. The bitmaps and the copy of the key store take 80 of the distributed RAMs and the ages 4. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,118 LUT4, 124 CCU2C, 84 TRELLIS_DPR16X4, 848 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,870 logic cells. The bitmaps and the copy of the key store take 80 of the distributed RAMs and the ages 4. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
 
 Limits
 ------

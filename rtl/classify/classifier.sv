@@ -111,11 +111,21 @@ module classifier
   typedef enum logic [1:0] {TS_IDLE, TS_WAIT, TS_HAVE, TS_NONE} ts_state_t;
   typedef enum logic [2:0] {H_IDLE, H_READ, H_READ_DATA, H_WRITE, H_NULL, H_NULL_ACK} host_state_t;
 
-  function automatic logic [2:0] lowest8(logic [7:0] v);
-    logic [2:0] index;
-    index = '0;
-    for (int b = 7; b >= 0; b--) if (v[b]) index = 3'(b);
-    return index;
+  function automatic logic [1:0] lowest4(logic [3:0] v);
+    if (v[0])      return 2'd0;
+    else if (v[1]) return 2'd1;
+    else if (v[2]) return 2'd2;
+    else           return 2'd3;
+  endfunction
+
+  // Written out bit by bit so that a pre-counter maps onto LUTs rather than a carry chain
+  function automatic logic [4:0] bump(logic [4:0] value, logic up);
+    logic carry;
+    carry = up;
+    for (int b = 0; b < 5; b++) begin
+      bump[b] = value[b] ^ carry;
+      carry   = carry && value[b];
+    end
   endfunction
 
   function automatic logic [2:0] field_row(logic [2:0] field, logic shadow);
@@ -223,8 +233,8 @@ module classifier
   logic        tagged_next;
   logic        key_event, key_done, key_retry, key_take, key_flux;
   logic [63:0] match;
-  logic [7:0]       group_hit;             // per group of eight entries, registered at the key
-  logic [7:0][2:0]  group_low;             // lowest matching entry inside each group
+  logic [15:0]      group_hit;             // per group of four entries, registered at the key
+  logic [15:0][1:0] group_low;             // lowest matching entry inside each group
 
   assign tagged_next = !in_sof && (vlan_tagged ||
                        (at_type && field_now == 16'h8100 && !rtag_seen));
@@ -250,9 +260,9 @@ module classifier
   // and across groups in the first read cycle, to split the priority encoder over two cycles.
   always_ff @(posedge clk_core)
     if (key_take)
-      for (int g = 0; g < 8; g++) begin
-        group_hit[g] <= |match[g*8 +: 8];
-        group_low[g] <= lowest8(match[g*8 +: 8]);
+      for (int g = 0; g < 16; g++) begin
+        group_hit[g] <= |match[g*4 +: 4];
+        group_low[g] <= lowest4(match[g*4 +: 4]);
       end
 
   // TIMESTAMP PAIRING
@@ -311,9 +321,16 @@ module classifier
   logic [8:0]  lk_addr;
 
   always_comb begin
-    logic [2:0] group_index;
-    group_index = lowest8(group_hit);
-    first = {|group_hit, group_index, group_low[group_index]};
+    logic [3:0]      quad_hit;
+    logic [3:0][1:0] quad_low;
+    logic [3:0]      group_index;
+    for (int q = 0; q < 4; q++) begin
+      quad_hit[q] = |group_hit[q*4 +: 4];
+      quad_low[q] = lowest4(group_hit[q*4 +: 4]);
+    end
+    group_index[3:2] = lowest4(quad_hit);
+    group_index[1:0] = quad_low[group_index[3:2]];
+    first = {|quad_hit, group_index, group_low[group_index]};
   end
 
   assign bank_now   = ts_state == TS_HAVE && rec.bank;
@@ -822,7 +839,7 @@ module classifier
     end else begin
       for (int i = 0; i < NCOUNT; i++)
         if (count_flush && count_turn == 4'(i)) count_pend[i] <= 5'(count_inc[i]);
-        else if (count_inc[i])                  count_pend[i] <= count_pend[i] + 5'd1;
+        else                                    count_pend[i] <= bump(count_pend[i], count_inc[i]);
       if (count_flush) count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
       if (flush_q && !count_hold) count_seen[flush_slot] <= 1'b1;
 

@@ -75,7 +75,7 @@ module stream_keys (
     end else begin
       first  <= load && ready;
       second <= first && op_replace;
-      if (load) begin
+      if (load && ready) begin
         op_replace <= replace;
         op_entry   <= load_entry;
         op_key     <= load_key;
@@ -85,8 +85,10 @@ module stream_keys (
     end
 
   // One write port per memory, with the clear folded in, so that each maps onto plain LUT RAM.
+  // The load registers hold their reset value of zero until the clear is done, so the clear
+  // writes zeros through the ordinary data path.
   assign copy_addr = ready ? (first ? op_group : load_entry[5:2]) : clear_row[3:0];
-  assign copy_data = ready ? op_key : '0;
+  assign copy_data = op_key;
 
   always_comb
     for (int s = 0; s < 4; s++) copy_we[s] = !ready || (first && op_slot == 2'(s));
@@ -123,7 +125,7 @@ module stream_keys (
   always_comb begin
     for (int c = 0; c < NCHUNKS; c++) begin
       bits_addr[c] = ready ? wr_addr[c] : clear_row[3:0];
-      bits_data[c] = ready ? wr_bits[c] : 4'd0;
+      bits_data[c] = wr_bits[c];
     end
     for (int g = 0; g < NGROUPS; g++) bits_we[g] = !ready || ((first || second) && op_group == 4'(g));
   end
