@@ -216,30 +216,33 @@ The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-co
 Timing and resources
 --------------------
 
-Out of context on the LFE5U-85F (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static --freq 104``):
+Out of context on the LFE5U-85F (``make build/ooc/classifier/done``, which runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --placer static`` with ``clk_core`` at 104.2 MHz):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Fmax
+     - Packed logic cells
      - Critical path
-   * - grade 8, seed 1
-     - 123.9 MHz
-     - decision inputs into the verdict registers
-   * - grade 8, seed 2
-     - 122.4 MHz
-     - decision inputs into the verdict registers
-   * - grade 7, seed 1
-     - 108.2 MHz
-     - counter flush pointer through the counter RAM and the adder into ``port_reg_rdata``
-   * - grade 7, seed 2
-     - 107.2 MHz
-     - port register through the length check into ``out_drop``
+   * - grade 8, seed 1, counters in distributed RAM
+     - 120.2 MHz
+     - 2,262
+     - counter flush pointer through the counter RAM and the adder into the RAM write data
+   * - grade 8, seed 1, this version
+     - 122.5 MHz
+     - 1,925
+     - registered group hits through the priority encoder into the block RAM read address
+   * - grade 8, seed 2, this version
+     - 127.8 MHz
+     - 1,925
+     - the same
 
-Neither the key compare nor the key store writes are among the worst paths. The compare is one distributed RAM read, an AND and the group encoders after the key register, and every key store write starts from registers. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
+Grade 7 has not been run again since the counters moved. On the earlier design it gave 108.2 and 107.2 MHz on seeds 1 and 2.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,118 LUT4, 124 CCU2C, 84 TRELLIS_DPR16X4, 848 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,870 logic cells. The bitmaps and the copy of the key store take 80 of the distributed RAMs and the ages 4. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
+Every key store write starts from registers. The counter write adds the pre-counter to the block RAM output and writes the sum in the same cycle, one carry chain between the two ports of the counter RAM. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
+
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,118 LUT4, 124 CCU2C, 84 TRELLIS_DPR16X4, 848 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,870 logic cells, against 2,146 before the rework and a target of 1,300. The target is not met. The key store alone takes 763 (its 80 distributed RAMs 480) and the counters 243. The compare has one cycle after the key register before the first block RAM read, because the latency given under Latency is fixed, and a 36-bit block RAM port cannot deliver the 256 bitmap bits of a 64-entry compare in that cycle. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
 
 Limits
 ------

@@ -111,12 +111,15 @@ module classifier
   typedef enum logic [1:0] {TS_IDLE, TS_WAIT, TS_HAVE, TS_NONE} ts_state_t;
   typedef enum logic [2:0] {H_IDLE, H_READ, H_READ_DATA, H_WRITE, H_NULL, H_NULL_ACK} host_state_t;
 
+  // Bit 3 is never tested, since an empty group is flagged apart.
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic [1:0] lowest4(logic [3:0] v);
     if (v[0])      return 2'd0;
     else if (v[1]) return 2'd1;
     else if (v[2]) return 2'd2;
     else           return 2'd3;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // Written out bit by bit so that a pre-counter maps onto LUTs rather than a carry chain
   function automatic logic [4:0] bump(logic [4:0] value, logic up);
