@@ -94,18 +94,18 @@ With its record at the head of the timestamp FIFO in time and words arriving bac
      - Classes 1 and 2
    * - 802.1Q tag
      - 8 (bytes 16, 17)
-     - 6 (76.8 ns)
-     - 10
+     - 8 (102.4 ns)
+     - 12
    * - untagged
      - 6
-     - 7
-     - 11
+     - 9
+     - 13
    * - 802.1Q tag and R-tag
      - 11 (bytes 22, 23)
-     - 3
-     - 7
+     - 5
+     - 9
 
-In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 7 and H + 3 for classes 0 and 3, and of K + 11 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 1 delays both by the difference. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 6.
+In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 9 and H + 3 for classes 0 and 3, and of K + 13 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 1 delays both by the difference. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 8. The two cycles after the key word beyond the first seven give the key match its block RAM reads.
 
 A key that meets the key store between the two writes of a host key write (see Stream table) is compared again in the next cycle, and that frame's result comes one cycle later. This happens at most once per host key write.
 
