@@ -1,7 +1,7 @@
 Classifier
 ==========
 
-The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``), with its stream table parameters in one 512x36 block RAM (``rtl/classify/stream_ram.sv``), its keys in distributed RAM (``rtl/classify/stream_keys.sv``) and its counters in a second block RAM.
+The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``). Its stream table and the match bitmaps of its keys share two 512x32 block RAMs (``rtl/classify/stream_ram.sv``), the key match is in ``rtl/classify/stream_keys.sv`` and the counters are in distributed RAM.
 
 Design
 ------
@@ -10,32 +10,31 @@ Every lane word is registered once on entry and once more on the way out, so ``o
 
 The parser counts the words of the frame and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100.
 
-The key is registered from the lane input together with the key word, and in the next cycle the key store gives a match bit for each of the 64 entries (see Stream table). The lowest matching entry is resolved in two halves: inside each group of four entries (one distributed RAM word) in the compare cycle, and across the 16 groups in the first read cycle, where it becomes the block RAM address. The lookup then reads six words of that entry, one per cycle, and registers each once before it is used:
+The key is registered from the lane input together with the key word. In that cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the next cycle those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. The lowest matching entry across the 16 groups is resolved in the first read cycle, where it becomes the block RAM address. The lookup then reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
 
 .. list-table::
    :header-rows: 1
 
    * - Read cycle
-     - Row
+     - Block RAM 0
+     - Block RAM 1
      - Used in
    * - 0
-     - close of the record's bank
-     - ``phase < close`` and the deadline, cycle 2
-   * - 1
-     - open of the record's bank
-     - ``phase >= open``, cycle 3
-   * - 2
      - key and action
-     - decision for classes 0 and 3, cycle 4
-   * - 3
+     - close of the record's bank
+     - ``phase < close`` and the deadline in cycle 2, decision for classes 0 and 3 in cycle 4
+   * - 1
      - maximum length
-     - length check at the eof word, from cycle 6
-   * - 4
+     - open of the record's bank
+     - ``phase >= open`` in cycle 3, length check at the eof word from cycle 6
+   * - 2
      - BAG
-     - ``ticks - BAG``, cycle 6
-   * - 5
+     -
+     - ``ticks - BAG``, cycle 4
+   * - 3
      - last accepted timestamp
-     - rate check, cycle 7, decision for classes 1 and 2 in cycle 8
+     -
+     - rate check in cycles 5 and 7, decision for classes 1 and 2 in cycle 8
 
 One subtractor forms ``edge + ~phase`` for both window words, so each stage of the window check is one carry chain between registers. Its carry out is ``phase < edge``. At the close its sum, ``close - phase - 1``, is registered, and in the next cycle the deadline is formed as ``release + (sum >> 3)``, plus one when the low three bits of the sum are all ones. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close`` (``release = ticks + ct_delay``, registered after the record is paired).
 
@@ -56,10 +55,10 @@ The first reason that applies is given:
      - Condition
    * - 1
      - ``DROP_DISABLED``
-     - ``PORT_CTRL`` bit 0 clear, or the key store is still being reloaded after a core reset
+     - ``PORT_CTRL`` bit 0 clear, or lookups have not yet started after a core reset (see Key store)
    * - 2
      - ``DROP_RX``
-     - the frame ended before its decision, or its eof word is on the lane input in the decision cycle (the cycle before ``cls_valid``) with runt, oversize or RX_ER. An eof that arrives with ``cls_valid`` or later is left to the buffer, which drops a frame with a bad status
+     - the frame ended before its lookup was done, that is, its eof word entered before the cycle before ``cls_valid``. An eof that enters in that cycle or later is left to the buffer, which drops a frame with a bad status
    * - 3
      - ``DROP_NO_TS``
      - no record paired
@@ -105,9 +104,9 @@ With its record at the head of the timestamp FIFO in time and words arriving bac
      - 5
      - 9
 
-In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 9 and H + 3 for classes 0 and 3, and of K + 13 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 1 delays both by the difference. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 8. The two cycles after the key word beyond the first seven give the key match its block RAM reads.
+In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 9 and H + 3 for classes 0 and 3, and of K + 13 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 3 delays both by the difference. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 8. The two cycles after the key word beyond the first seven give the key match its block RAM reads.
 
-A key that meets the key store between the two writes of a host key write (see Stream table) is compared again in the next cycle, and that frame's result comes one cycle later. This happens at most once per host key write.
+A host key write holds the block RAMs for at most 8 cycles (see Key store). A frame whose compare or lookup would start in that time starts when it ends, so its result comes up to 8 cycles later. This happens at most once per host key write.
 
 Timestamp pairing
 -----------------
@@ -119,58 +118,82 @@ The wait is bounded: a record must be at the FIFO head no later than 18 cycles (
 Stream table
 ------------
 
-The block RAM holds eight 36-bit rows per entry at address ``entry * 8 + row``:
+Each block RAM holds parameter rows in its lower half and bitmap rows in its upper half:
 
 .. list-table::
    :header-rows: 1
 
-   * - Row
+   * - Block RAM
+     - Address
      - Bits
      - Contents
    * - 0
+     - ``entry * 4``
      - 15:0, 31:18
      - key, action (31 trap, 30:29 role, 28:27 class, 26:18 mask)
-   * - 1
+   * - 0
+     - ``entry * 4 + 1``
      - 10:0
      - ``MAX_LEN``
-   * - 2
+   * - 0
+     - ``entry * 4 + 2``
      - 23:0
      - ``BAG``
-   * - 3
+   * - 0
+     - ``entry * 4 + 3``
      - 31:0
      - last accepted timestamp (classes 1 and 2, written by the policer)
-   * - 4, 5
+   * - 1
+     - ``entry * 4 + bank * 2``
      - 31:0
-     - ``WIN_OPEN``, ``WIN_CLOSE`` of bank 0
-   * - 6, 7
+     - ``WIN_OPEN`` of the bank
+   * - 1
+     - ``entry * 4 + bank * 2 + 1``
      - 31:0
-     - ``WIN_OPEN``, ``WIN_CLOSE`` of bank 1
+     - ``WIN_CLOSE`` of the bank
+   * - 0
+     - ``256 + half * 128 + key[6:0]``
+     - 31:0
+     - bitmap of key bits 6:0, bit i for entry ``half * 32 + i``
+   * - 1
+     - ``256 + half * 128 + key[13:7]``
+     - 31:0
+     - bitmap of key bits 13:7, bit i for entry ``half * 32 + i``
 
-Key and action share row 0 and are written through separate 9-bit byte lanes. The block RAM is never reset, so the stream configuration survives a core reset, and it powers up with every key invalid. Host reads of every field come from the block RAM.
+Key and action share a row and are written through separate byte lanes. The block RAMs are never reset, so the stream configuration survives a core reset, and they power up with every key invalid and every bitmap clear. Host reads of every field come from the block RAMs.
 
 Key store
 ~~~~~~~~~
 
-The compare needs all 64 keys at once, so the key store keeps them a second time in a form that a single distributed RAM read can match. The 15-bit key ``{PCP, VID}`` is cut into four chunks: VID bits 3:0, 7:4 and 11:8, and the PCP. Each chunk has a 16 x 64 bitmap addressed by the chunk value, in which bit e is set when entry e is valid and has that chunk value. The compare reads the four bitmaps at the four chunks of the frame's key and ANDs them, so entry e matches exactly when all four chunks agree. Each bitmap is made of 16 memories of 16 x 4 bits, one per group of four entries, so that one write changes only the group of its entry.
+The compare needs all 64 keys at once. The 15-bit key ``{PCP, VID}`` is cut into two seven-bit chunks, bits 6:0 and bits 13:7, each with a bitmap of 128 rows by 64 entries, and bit 14 (PCP bit 2). A bitmap bit is set when the entry is valid and has that chunk value, and bit 14 of every key is kept in 64 flip-flops. Entry e matches when its bit is set in both rows read at the frame's chunks and its bit 14 equals the frame's. Each block RAM holds one bitmap, so one read cycle returns both rows of one half of the entries.
 
-A copy of the keys, four to a row of 16 x 64 bits, gives every bitmap write its whole nibble. A write at chunk address a sets bit i of the group's nibble when key i of the group is valid and has chunk value a. This nibble is correct at any address, so no bitmap is ever read back. A load reads its copy row in its own cycle and registers it, and the writes start from those registers:
+A key write changes one bit in each bitmap row of the old key and of the new key. The rows are read and written back with the bit changed, one byte lane wide:
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Cycle after the load
-     - Second cycle after the load
-   * - reload (after a reset)
-     - copy slot, bitmaps at the new key's chunks
+   * - Cycle
+     - Reads
+     - Writes
+   * - 0
+     - key row
      -
-   * - host key write
-     - copy slot, bitmaps at the old key's chunks
-     - bitmaps at the new key's chunks
+   * - 1
+     -
+     - key row, bit 14, rate state cleared
+   * - 2
+     - rows of the old key
+     -
+   * - 3
+     - rows of the new key
+     - rows of the old key, bit cleared
+   * - 4
+     -
+     - rows of the new key, bit set
 
-Between the two writes of a host key write the entry matches nothing. That cycle is flagged, and a key compared in it is compared again in the next cycle, when the entry matches its new key. A key compared in the cycle of the acknowledge or earlier sees the old key, and one compared later sees the new key, as with a key register that is written in the cycle after the acknowledge. Writing the old address first means that no key made of chunks from both the old and the new key can ever match. Loads are at least two cycles apart, and three after a host key write, because a copy row is read before the previous load has written it.
+When the old and the new key share a row, cycle 3 writes its final value and cycle 4 leaves it alone, so the read of that row in cycle 3, which meets its write, is never used. An invalid old key has no bits to clear and an invalid new key none to set. The write is acknowledged after cycle 4, 6 cycles after the request when the block RAMs are free. From the request to cycle 4 no compare and no lookup starts, and one already reading runs to its end first, which takes at most 3 cycles. A compare or lookup thus sees every key either before or after the write.
 
-After every core reset the key store clears its bitmaps and copy in 16 cycles, and the classifier then reloads it from row 0 of each entry, one entry every other cycle. A reset can cut a host key write short between the block RAM and the key store, and the reload makes them agree again. The reload ends 145 cycles after the reset when the host does not access the table meanwhile. Frames whose header completes before it ends are dropped with ``DROP_DISABLED``.
+The update registers (entry, old and new key, and a busy flag) are not reset, because a reset can cut an update short while the block RAMs and the bit 14 flip-flops keep their contents. The key row, bit 14 and the busy flag are written in the same cycle, so after any reset the busy flag tells whether the bitmaps may disagree with the key rows. In that case the update runs again from cycle 2 before the first lookup, which makes them agree. Lookups start once the age sweep after the reset is done (see Rate state), 66 cycles after the reset. Frames whose header completes before then are dropped with ``DROP_DISABLED``.
 
 Rate state
 ~~~~~~~~~~
@@ -193,11 +216,11 @@ Host access
      - 7:0
      - next cycle
 
-The lookup owns the block RAM's read port for its six reads and the policer owns the write port for one cycle after accepting a class 1 or 2 frame, so a host access waits for at most both. A host read has priority over the reload. The reload does not read while a host write is requested or waiting, because the block RAM returns an undefined word when one address is read and written in one cycle, and a host write waits one cycle after each reload load to keep the key store loads apart.
+The compare owns the read ports for two cycles and the lookup for four, and host accesses wait for them. A host write also waits for the policer's write of the last accepted timestamp, which waits in turn while a key write uses the write port of block RAM 0. A host write never meets a read of its own row, because the block RAM returns an undefined word when one address is read and written in one cycle.
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter in LUTs and a word in a 16 x 32 block RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the block RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the block RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle would return an undefined word, so that write waits one cycle and the read returns the word before it. Until its first flush after a reset a counter reads as 0:
+The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter in LUTs and a word in a 16 x 32 distributed RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle returns the word before the write. Until its first flush after a reset a counter reads as 0:
 
 .. list-table::
    :header-rows: 1
@@ -225,24 +248,20 @@ Out of context on the LFE5U-85F (``make build/ooc/classifier/done``, which runs 
      - Fmax
      - Packed logic cells
      - Critical path
-   * - grade 8, seed 1, counters in distributed RAM
-     - 120.2 MHz
-     - 2,262
-     - counter flush pointer through the counter RAM and the adder into the RAM write data
-   * - grade 8, seed 1, this version
+   * - grade 8, seed 1, keys in distributed RAM
      - 122.5 MHz
      - 1,925
      - registered group hits through the priority encoder into the block RAM read address
-   * - grade 8, seed 2, this version
-     - 127.8 MHz
-     - 1,925
-     - the same
+   * - grade 8, seed 1, keys in block RAM
+     - 126.2 MHz
+     - 1,513
+     - the same, 7.9 ns
 
-Grade 7 has not been run again since the counters moved. On the earlier design it gave 108.2 and 107.2 MHz on seeds 1 and 2.
+Seed 2 and grade 7 have not been run on this version.
 
-Every key store write starts from registers. The counter write adds the pre-counter to the block RAM output and writes the sum in the same cycle, one carry chain between the two ports of the counter RAM. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
+The bitmap writes take the row from the block RAM output in the cycle it arrives and change one bit, one LUT level before the write port. The counter write adds the pre-counter to the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,118 LUT4, 124 CCU2C, 84 TRELLIS_DPR16X4, 848 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,870 logic cells, against 2,146 before the rework and a target of 1,300. The target is not met. The key store alone takes 763 (its 80 distributed RAMs 480) and the counters 243. The compare has one cycle after the key register before the first block RAM read, because the latency given under Latency is fixed, and a 36-bit block RAM port cannot deliver the 256 bitmap bits of a 64-entry compare in that cycle. The budget's estimate of 1,200 LUTs per classifier is still exceeded.
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,162 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 918 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,468 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 245, the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 110.
 
 Limits
 ------

@@ -88,11 +88,12 @@ module classifier
   localparam logic [AGE_LOG2-1:0] EPOCH_TAPS = AGE_LOG2'(lfsr_taps(AGE_LOG2));
   localparam int REC_WAIT = 16;            // pairs records up to 18 cycles after the sof word enters
 
-  localparam logic [2:0] ROW_KEY    = 3'd0;   // key in bits 15:0, action in bits 31:18
-  localparam logic [2:0] ROW_MAXLEN = 3'd1;
-  localparam logic [2:0] ROW_BAG    = 3'd2;
-  localparam logic [2:0] ROW_LAST   = 3'd3;   // last accepted timestamp, classes 1 and 2
-                                              // rows 4 to 7: open, close of bank 0, then bank 1
+  // Block RAM 0 holds four rows per entry at entry * 4 + row and the bitmaps of key bits 6:0.
+  // Block RAM 1 holds the windows at entry * 4 + bank * 2 + edge and the bitmaps of key bits 13:7.
+  localparam logic [1:0] ROW_KEY    = 2'd0;   // key in bits 15:0, action in bits 31:18
+  localparam logic [1:0] ROW_MAXLEN = 2'd1;
+  localparam logic [1:0] ROW_BAG    = 2'd2;
+  localparam logic [1:0] ROW_LAST   = 2'd3;   // last accepted timestamp, classes 1 and 2
 
   localparam logic [2:0] F_KEY    = 3'd0;
   localparam logic [2:0] F_ACTION = 3'd1;
@@ -109,7 +110,7 @@ module classifier
   } action_t;
 
   typedef enum logic [1:0] {TS_IDLE, TS_WAIT, TS_HAVE, TS_NONE} ts_state_t;
-  typedef enum logic [2:0] {H_IDLE, H_READ, H_READ_DATA, H_WRITE, H_NULL, H_NULL_ACK} host_state_t;
+  typedef enum logic [2:0] {H_IDLE, H_READ, H_READ_DATA, H_WRITE, H_LOAD, H_KEY, H_NULL, H_NULL_ACK} host_state_t;
 
   // Bit 3 is never tested, since an empty group is flagged apart.
   // verilator lint_off UNUSEDSIGNAL
@@ -131,13 +132,11 @@ module classifier
     end
   endfunction
 
-  function automatic logic [2:0] field_row(logic [2:0] field, logic shadow);
+  function automatic logic [1:0] field_row(logic [2:0] field);
     case (field)
-      F_OPEN:  return {1'b1, shadow, 1'b0};
-      F_CLOSE: return {1'b1, shadow, 1'b1};
-      F_BAG:   return ROW_BAG;
+      F_BAG:    return ROW_BAG;
       F_MAXLEN: return ROW_MAXLEN;
-      default: return ROW_KEY;
+      default:  return ROW_KEY;
     endcase
   endfunction
 
@@ -229,44 +228,46 @@ module classifier
     end
 
   // KEY COMPARE
-  // The key register is loaded from the lane input, so the compare starts from a register. A key
-  // that arrives while the key store is between the two writes of a host key write is compared
-  // again in the next cycle, because the entry being written matches nothing in that cycle.
-  logic [14:0] key_q;                      // {PCP, VID} for the word now on in_lane
-  logic        tagged_next;
-  logic        key_event, key_done, key_retry, key_take, key_flux;
-  logic [63:0] match;
-  logic [15:0]      group_hit;             // per group of four entries, registered at the key
+  // The key register is loaded from the lane input, so the compare starts from a register. The
+  // bitmap rows of entries 0 to 31 are read from both block RAMs in the cycle after the key word
+  // enters, and those of entries 32 to 63 in the next. A key store update owns the block RAMs from
+  // the host write until it ends, and a key that arrives meanwhile is compared after it.
+  logic [14:0]      key_q;                 // {PCP, VID} for the word now on in_lane
+  logic             tagged_next;
+  logic             key_event, key_wait, key_done;
+  logic             cmp_lower, cmp_upper, cmp_end;
+  logic             table_hold;            // a key store update is waiting or running
+  logic [15:0]      group_hit;             // per group of four entries
   logic [15:0][1:0] group_low;             // lowest matching entry inside each group
+  logic [31:0]      rd_data0, rd_data1;    // block RAM read words
 
   assign tagged_next = !in_sof && (vlan_tagged ||
                        (at_type && field_now == 16'h8100 && !rtag_seen));
   assign key_event   = (at_type && word_index == 4'd6 && field_now != 16'h8100) ||
                        (in_word && !in_sof && vlan_tagged && !key_done && word_index == 4'd7);
-  assign key_take    = (key_event && !key_flux) || (key_retry && !in_sof);
+  assign cmp_lower   = (key_event || key_wait) && !table_hold;
 
   always_ff @(posedge clk_core)
-    if (!(key_event && key_flux))
+    if (!(key_event || key_wait || cmp_upper || cmp_end))
       key_q <= tagged_next ? {lane.data[7:5], lane.data[3:0], lane.data[15:8]} : {3'd0, default_vid};
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
+      key_wait  <= 1'b0;
+      cmp_upper <= 1'b0;
+      cmp_end   <= 1'b0;
       key_done  <= 1'b0;
-      key_retry <= 1'b0;
+    end else if (in_sof) begin
+      key_wait  <= 1'b0;
+      cmp_upper <= 1'b0;
+      cmp_end   <= 1'b0;
+      key_done  <= 1'b0;
     end else begin
-      key_retry <= key_event && key_flux;
-      if (in_sof)        key_done <= 1'b0;
-      else if (key_take) key_done <= 1'b1;
+      key_wait  <= (key_event || key_wait) && table_hold;
+      cmp_upper <= cmp_lower;
+      cmp_end   <= cmp_upper;
+      if (cmp_end) key_done <= 1'b1;
     end
-
-  // The lowest matching entry wins. Its index is resolved inside each group in the compare cycle
-  // and across groups in the first read cycle, to split the priority encoder over two cycles.
-  always_ff @(posedge clk_core)
-    if (key_take)
-      for (int g = 0; g < 16; g++) begin
-        group_hit[g] <= |match[g*4 +: 4];
-        group_low[g] <= lowest4(match[g*4 +: 4]);
-      end
 
   // TIMESTAMP PAIRING
   ts_state_t  ts_state;
@@ -312,8 +313,9 @@ module classifier
     release_q <= rec.ticks + ticks_t'(rec_delay);
 
   // LOOKUP SEQUENCE
-  // Step 0 reads the close word of the record's bank, then open, key and action, maximum length,
-  // BAG and last accepted timestamp. Each word is registered once after the block RAM.
+  // Step 0 reads the key and action row and the close word of the record's bank, step 1 the
+  // maximum length and the open word, then the BAG and the last accepted timestamp. Each word is
+  // registered once after the block RAM.
   logic        loaded;
   logic        cls_done;
   logic        lk_start, lk_started, lk_reading;
@@ -321,7 +323,7 @@ module classifier
   logic [6:0]  first;
   logic [5:0]  idx_q;
   logic        hit_q, bank_q, bank_now;
-  logic [8:0]  lk_addr;
+  logic [8:0]  lk_addr0, lk_addr1;
 
   always_comb begin
     logic [3:0]      quad_hit;
@@ -338,8 +340,8 @@ module classifier
 
   assign bank_now   = ts_state == TS_HAVE && rec.bank;
   assign lk_start   = key_done && (ts_state == TS_HAVE || ts_state == TS_NONE) && loaded &&
-                      !lk_started && !cls_done;
-  assign lk_reading = lk_start || (lk_step >= 4'd1 && lk_step <= 4'd5);
+                      !lk_started && !cls_done && !table_hold;
+  assign lk_reading = lk_start || (lk_step >= 4'd1 && lk_step <= 4'd3);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -361,15 +363,15 @@ module classifier
       lk_step <= lk_step + 4'd1;
     end
 
-  always_comb
-    case (lk_step)
-      4'd1:    lk_addr = {idx_q, 1'b1, bank_q, 1'b0};
-      4'd2:    lk_addr = {idx_q, ROW_KEY};
-      4'd3:    lk_addr = {idx_q, ROW_MAXLEN};
-      4'd4:    lk_addr = {idx_q, ROW_BAG};
-      4'd5:    lk_addr = {idx_q, ROW_LAST};
-      default: lk_addr = {first[5:0], 1'b1, bank_now, 1'b1};
-    endcase
+  // Steps 1 to 3 read rows 1 to 3 of block RAM 0.
+  always_comb begin
+    lk_addr0 = {1'b0, idx_q, lk_step[1:0]};
+    lk_addr1 = {1'b0, idx_q, bank_q, 1'b0};
+    if (lk_step == 4'd0) begin
+      lk_addr0 = {1'b0, first[5:0], ROW_KEY};
+      lk_addr1 = {1'b0, first[5:0], bank_now, 1'b1};
+    end
+  end
 
   // STREAM STATE
   // Every epoch ages each stream's rate state by one step, and a state two epochs old counts as none.
@@ -387,20 +389,20 @@ module classifier
   logic                sweep_clear;        // the sweep after a reset
   logic                sweep_step;
   logic                accept_rate;
-  logic                state_wr;           // accepted class 1 or 2 frame, cycle after the decision
-  logic                host_key_write;
+  logic                state_write;        // last accepted timestamp to block RAM 0
+  logic [5:0]          state_entry;
+  logic                key_write;          // key row and bit 14 written, rate state cleared
   logic [5:0]          host_entry;
-  logic                key_op;             // cycle after a host key write
 
   assign epoch_tick = epoch_count == AGE_LOG2'(1);
   assign age_addr   = (lk_step == 4'd7) ? idx_q : sweep_pos[5:0];
   assign age_now    = age[age_addr];
-  assign sweep_step = !sweep_pos[6] && lk_step != 4'd7 && !host_key_write && !state_wr;
+  assign sweep_step = !sweep_pos[6] && lk_step != 4'd7 && !key_write && !state_write;
 
   always_ff @(posedge clk_core)
-    if (host_key_write)  age[host_entry]     <= 2'd2;
-    else if (state_wr)   age[idx_q]          <= 2'd0;
-    else if (sweep_step) age[sweep_pos[5:0]] <= (sweep_clear || age_now != 2'd0) ? 2'd2 : 2'd1;
+    if (key_write)        age[host_entry]     <= 2'd2;
+    else if (state_write) age[state_entry]    <= 2'd0;
+    else if (sweep_step)  age[sweep_pos[5:0]] <= (sweep_clear || age_now != 2'd0) ? 2'd2 : 2'd1;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -415,20 +417,16 @@ module classifier
     end
 
   // POLICER STAGES
-  // verilator lint_off UNUSEDSIGNAL
-  logic [35:0]  rd_data;                   // bits 35:32 are never written
-  // verilator lint_on UNUSEDSIGNAL
-  logic [31:0]  ram_q;
+  logic [31:0]  ram_q0, ram_q1;
   logic         lt_close, ge_open, rate_bad, rate_short, maxlen_ok;
   ticks_t       deadline_q, limit_q;
   logic [10:0]  max_len;
   action_t      act;
 
-  // (ticks - BAG) - last is negative exactly when less than the BAG has passed
-  assign rate_short = ticks_before(limit_q, ram_q);
-
-  always_ff @(posedge clk_core)
-    ram_q <= rd_data[31:0];
+  always_ff @(posedge clk_core) begin
+    ram_q0 <= rd_data0;
+    ram_q1 <= rd_data1;
+  end
 
   // The action word is taken straight from the block RAM so that the decision starts from a register.
   // One subtractor serves both window edges, close in step 2 and open in step 3. Its carry out
@@ -438,10 +436,11 @@ module classifier
   logic [31:0] left_q;
   logic        phase_below;
 
-  assign edge_gap    = {1'b0, ram_q} + {1'b0, ~rec.phase};
+  assign edge_gap    = {1'b0, ram_q1} + {1'b0, ~rec.phase};
   assign phase_below = edge_gap[32];
 
   always_ff @(posedge clk_core) begin
+    if (lk_step == 4'd1) act <= action_t'(rd_data0[31:18]);
     if (lk_step == 4'd2) begin
       lt_close <= phase_below;
       left_q   <= edge_gap[31:0];
@@ -449,13 +448,12 @@ module classifier
     if (lk_step == 4'd3) begin
       ge_open    <= !phase_below;
       deadline_q <= release_q + ticks_t'(left_q[31:3]) + ticks_t'(&left_q[2:0]);
+      max_len    <= ram_q0[10:0];
     end
-    if (lk_step == 4'd3) act      <= action_t'(rd_data[31:18]);
-    if (lk_step == 4'd5) begin
-      max_len <= ram_q[10:0];
-    end
-    if (lk_step == 4'd6) limit_q  <= rec.ticks - ticks_t'(ram_q[23:0]);
-    if (lk_step == 4'd7) rate_bad <= rate_short && !age_now[1];
+    if (lk_step == 4'd4) limit_q    <= rec.ticks - ticks_t'(ram_q0[23:0]);
+    // (ticks - BAG) - last is negative exactly when less than the BAG has passed
+    if (lk_step == 4'd5) rate_short <= ticks_before(limit_q, ram_q0);
+    if (lk_step == 4'd7) rate_bad   <= rate_short && !age_now[1];
   end
 
   assign maxlen_ok = lk_step >= 4'd6;
@@ -478,12 +476,6 @@ module classifier
   assign pending   = in_sof || !cls_done;
   assign fire      = pending && ((!in_sof && hdr_done && (looked || !enabled)) || in_eof);
 
-  // An eof on the lane input in the decision cycle belongs to the frame being
-  // decided, so a bad end that arrives there still counts.
-  logic lane_bad_end;
-  assign lane_bad_end = lane_valid && lane.eof && !in_eof &&
-                        (lane_status.runt || lane_status.oversize || lane_status.rx_err);
-
   always_comb begin
     hit_now    = hit_q && looked;
     tclass_now = (hit_now && !ptp_trap) ? act.tclass : 2'd0;
@@ -495,8 +487,6 @@ module classifier
 
     if (!enabled)                                                         reason_now = 4'(DROP_DISABLED);
     else if (in_sof || !hdr_done || !looked)                              reason_now = 4'(DROP_RX);
-    else if (in_eof && (in_status.runt || in_status.oversize || in_status.rx_err)) reason_now = 4'(DROP_RX);
-    else if (lane_bad_end)                                                reason_now = 4'(DROP_RX);
     else if (ts_state != TS_HAVE)                                         reason_now = 4'(DROP_NO_TS);
     else if (mask_now == '0)                                              reason_now = 4'(DROP_NO_ROUTE);
     else if (tclass_now == 2'd3 && !rec.sched_on)                         reason_now = 4'(DROP_NO_SCHED);
@@ -587,129 +577,196 @@ module classifier
   end
 
   // HOST ACCESS TO THE STREAM TABLE
-  // The lookup owns the read port for its six reads, and host accesses wait for it. After every
-  // core reset the key store is cleared and reloaded from row 0 of each entry, because a reset
-  // can cut a key store write short while the block RAM keeps the configuration.
+  // The lookup owns the read ports for its compare and its four reads, and host accesses wait for
+  // it. Host writes also wait for the state write, which may take the write port of block RAM 0.
   host_state_t host_state;
   logic [2:0]  host_field;
-  logic [2:0]  host_row;
-  logic [31:0] host_wdata;
+  logic [31:0] host_word;                  // write data in the table's own layout
+  logic        host_window;                // window field, block RAM 1
   logic        host_rd_issue, host_wr_go, host_window_drop;
-  logic [6:0]  reload_next;                // next entry to read, 64 when all are read
-  logic        reload_read, reload_flight, reload_last;
-  logic [5:0]  reload_entry;
-  logic        keys_ready;                 // key store cleared after the reset
-  logic        reload_gap;                 // a reload load went to the key store in the last cycle
-  logic [8:0]  rd_addr;
-  logic [3:0]  wr_lanes;
-  logic [8:0]  wr_addr;
-  logic [35:0] wr_data;
 
-  assign host_row         = field_row(host_field, !core_bank);
-  assign host_rd_issue    = host_state == H_READ && !lk_reading;
-  // The reload reads every other cycle at most, and never while a host write is requested or
-  // waits, so it cannot read a row in the cycle it is written and its key store loads keep their
-  // distance from each other and from a host key load.
-  assign reload_read      = !loaded && keys_ready && !reload_next[6] && !lk_reading && !host_rd_issue &&
-                            host_state != H_WRITE && !(host_state == H_IDLE && st_reg_req) && !key_op &&
-                            !reload_flight;
-  assign host_window_drop = host_state == H_WRITE && (host_field == F_OPEN || host_field == F_CLOSE) &&
-                            core_swap_pending;
-  assign host_wr_go       = host_state == H_WRITE && !host_window_drop && !state_wr && !lk_reading &&
-                            !reload_gap;
-  assign host_key_write   = host_wr_go && host_field == F_KEY;
+  function automatic logic [31:0] table_word(logic [2:0] field, logic [31:0] value);
+    case (field)
+      F_KEY:    return {16'h0, value[31], value[14:0]};
+      F_ACTION: return {value[20], value[17:16], value[13:12], value[8:0], 18'h0};
+      F_BAG:    return {8'h0, value[23:0]};
+      F_MAXLEN: return {21'h0, value[10:0]};
+      default:  return value;
+    endcase
+  endfunction
 
-  always_comb
-    if (lk_reading)         rd_addr = lk_addr;
-    else if (host_rd_issue) rd_addr = {host_entry, host_row};
-    else                    rd_addr = {reload_next[5:0], ROW_KEY};
+  assign host_window      = host_field == F_OPEN || host_field == F_CLOSE;
+  assign host_window_drop = host_state == H_WRITE && host_window && core_swap_pending;
 
+  // KEY STORE UPDATE
+  // A key write reads the old key, then writes the new key row while the update takes the old
+  // key. The update then clears the entry's bit in the bitmap rows of the old key and sets it in
+  // those of the new key, reading each row in the cycle before it is written:
+  //   start        read the rows of the old key
+  //   clear        write the old rows, read the rows of the new key
+  //   set          write the new rows
+  // When both keys share a row, the clear writes its final value and the set leaves it alone, so
+  // the read of that row in the clear cycle is never used. The update state is not reset, because
+  // a reset can stop an update halfway while the block RAMs keep their contents. The update is run
+  // again from the start after the reset, which leaves the bitmaps as the key rows say.
+  logic        op_active;                  // update waiting or running, kept over every reset
+  logic [5:0]  op_entry;
+  logic [14:0] op_new, op_old;             // {valid, key bits 13:0}, bit 14 has no bitmap
+  logic [1:0]  op_step;
+  logic        op_start, key_read_go;
+  logic        same_low, same_high;        // old and new key share a bitmap row
+  logic        put_bit;
+  logic [3:0]  put_lane;                   // byte lane holding the entry's bit
+  logic [7:0]  put_select;                 // the entry's bit inside that byte
+
+  localparam logic [1:0] OP_CLEAR = 2'd1;
+  localparam logic [1:0] OP_SET   = 2'd2;
+
+  initial op_active = 1'b0;
+
+  assign table_hold  = op_active || host_state == H_LOAD || (host_state == H_WRITE && host_field == F_KEY);
+  assign key_read_go = host_state == H_WRITE && host_field == F_KEY && !op_active && !cmp_upper &&
+                       !(lk_step >= 4'd1 && lk_step <= 4'd3);
+  assign op_start    = op_active && op_step == 2'd0 && !cmp_upper && !(lk_step >= 4'd1 && lk_step <= 4'd3);
+  assign key_write   = host_state == H_LOAD;
+  assign same_low    = op_old[6:0] == op_new[6:0];
+  assign same_high   = op_old[13:7] == op_new[13:7];
+  assign put_bit     = op_step == OP_SET || op_new[14];
+  assign put_lane    = 4'b0001 << op_entry[4:3];
+  assign put_select  = 8'b0000_0001 << op_entry[2:0];
+
+  always_ff @(posedge clk_core) begin
+    if (key_write) begin
+      op_active <= 1'b1;
+      op_entry  <= host_entry;
+      op_new    <= {host_word[15], host_word[13:0]};
+      op_old    <= {rd_data0[15], rd_data0[13:0]};
+    end
+    if (op_step == OP_SET) op_active <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)                 op_step <= 2'd0;
+    else if (op_start)            op_step <= OP_CLEAR;
+    else if (op_step == OP_CLEAR) op_step <= OP_SET;
+    else                          op_step <= 2'd0;
+
+  // BLOCK RAM PORTS
+  logic [8:0]  rd_addr0, rd_addr1, wr_addr0, wr_addr1;
+  logic [3:0]  wr_lanes0, wr_lanes1;
+  logic [31:0] wr_data0, wr_data1;
+  logic        old_low_write, old_high_write, new_low_write, new_high_write;
+  logic [6:0]  op_low, op_high;            // bitmap rows written, of the old key when clearing
+  ticks_t      state_ticks;
+  logic        state_pending;
+
+  assign host_rd_issue  = host_state == H_READ && !lk_reading && !cmp_lower && !cmp_upper && !op_active;
+  assign host_wr_go     = host_state == H_WRITE && host_field != F_KEY && !host_window_drop &&
+                          !state_write && !lk_reading && !op_active;
+  assign state_write    = state_pending && op_step == 2'd0 && !key_write;
+  assign old_low_write  = op_step == OP_CLEAR && op_old[14];
+  assign old_high_write = old_low_write;
+  assign new_low_write  = op_step == OP_SET && op_new[14] && !(op_old[14] && same_low);
+  assign new_high_write = op_step == OP_SET && op_new[14] && !(op_old[14] && same_high);
+  assign op_low         = (op_step == OP_CLEAR) ? op_old[6:0] : op_new[6:0];
+  assign op_high        = (op_step == OP_CLEAR) ? op_old[13:7] : op_new[13:7];
+
+  // A key write reads the old key on the host's own address.
   always_comb begin
-    wr_lanes = '0;
-    wr_addr  = {host_entry, host_row};
-    wr_data  = '0;
-    if (state_wr) begin
-      wr_lanes = 4'hf;
-      wr_addr  = {idx_q, ROW_LAST};
-      wr_data  = {4'h0, rec.ticks};
-    end else if (host_wr_go) begin
-      case (host_field)
-        F_KEY: begin
-          wr_lanes = 4'b0011;
-          wr_data  = {20'h0, host_wdata[31], host_wdata[14:0]};
-        end
-        F_ACTION: begin
-          wr_lanes = 4'b1100;
-          wr_data  = {4'h0, host_wdata[20], host_wdata[17:16], host_wdata[13:12], host_wdata[8:0], 18'h0};
-        end
-        F_BAG: begin
-          wr_lanes = 4'hf;
-          wr_data  = {12'h0, host_wdata[23:0]};
-        end
-        F_MAXLEN: begin
-          wr_lanes = 4'hf;
-          wr_data  = {25'h0, host_wdata[10:0]};
-        end
-        default: begin
-          wr_lanes = 4'hf;
-          wr_data  = {4'h0, host_wdata};
-        end
-      endcase
+    rd_addr0 = {1'b0, host_entry, field_row(host_field)};
+    rd_addr1 = {1'b0, host_entry, !core_bank, host_field == F_CLOSE};
+    if (lk_reading) begin
+      rd_addr0 = lk_addr0;
+      rd_addr1 = lk_addr1;
+    end else if (cmp_lower || cmp_upper) begin
+      rd_addr0 = {1'b1, cmp_upper, key_q[6:0]};
+      rd_addr1 = {1'b1, cmp_upper, key_q[13:7]};
+    end else if (op_start || op_step == OP_CLEAR) begin
+      rd_addr0 = {1'b1, op_entry[5], op_start ? op_old[6:0] : op_new[6:0]};
+      rd_addr1 = {1'b1, op_entry[5], op_start ? op_old[13:7] : op_new[13:7]};
     end
   end
 
-  stream_ram u_ram (
+  always_comb begin
+    wr_lanes0 = '0;
+    wr_addr0  = {1'b0, host_entry, field_row(host_field)};
+    wr_data0  = host_word;
+    if (old_low_write || new_low_write) begin
+      wr_lanes0 = put_lane;
+      wr_addr0  = {1'b1, op_entry[5], op_low};
+      for (int i = 0; i < 32; i++) wr_data0[i] = put_select[i % 8] ? put_bit : rd_data0[i];
+    end else if (state_write) begin
+      wr_lanes0 = 4'hf;
+      wr_addr0  = {1'b0, state_entry, ROW_LAST};
+      wr_data0  = state_ticks;
+    end else if (key_write) begin
+      wr_lanes0 = 4'b0011;
+    end else if (host_wr_go && !host_window) begin
+      wr_lanes0 = (host_field == F_ACTION) ? 4'b1100 : 4'hf;
+    end
+  end
+
+  always_comb begin
+    wr_lanes1 = '0;
+    wr_addr1  = {1'b0, host_entry, !core_bank, host_field == F_CLOSE};
+    wr_data1  = host_word;
+    if (old_high_write || new_high_write) begin
+      wr_lanes1 = put_lane;
+      wr_addr1  = {1'b1, op_entry[5], op_high};
+      for (int i = 0; i < 32; i++) wr_data1[i] = put_select[i % 8] ? put_bit : rd_data1[i];
+    end else if (host_wr_go && host_window) begin
+      wr_lanes1 = 4'hf;
+    end
+  end
+
+  stream_ram u_ram0 (
     .clk      (clk_core),
-    .wr_lanes (wr_lanes),
-    .wr_addr  (wr_addr),
-    .wr_data  (wr_data),
-    .rd_addr  (rd_addr),
-    .rd_data  (rd_data)
+    .wr_lanes (wr_lanes0),
+    .wr_addr  (wr_addr0),
+    .wr_data  (wr_data0),
+    .rd_addr  (rd_addr0),
+    .rd_data  (rd_data0)
   );
 
-  // The record and the entry index of an accepted frame hold for at least two cycles after its
-  // decision, so the state write takes them from there.
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) state_wr <= 1'b0;
-    else          state_wr <= accept_rate;
-
-  // key store reload
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
-      reload_next   <= '0;
-      reload_flight <= 1'b0;
-      reload_gap    <= 1'b0;
-      reload_entry  <= '0;
-      reload_last   <= 1'b0;
-      loaded        <= 1'b0;
-    end else begin
-      reload_flight <= reload_read;
-      reload_gap    <= reload_flight;
-      reload_entry  <= reload_next[5:0];
-      if (reload_read) reload_next <= reload_next + 7'd1;
-      if (reload_flight && reload_entry == 6'd63) reload_last <= 1'b1;
-      if (reload_last && !sweep_clear) loaded <= 1'b1;
-    end
-
-  // key store
-  // No reload load is in flight while a host write waits, so the entry and key can be selected on
-  // the host state alone, which keeps the write decision off the copy read.
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) key_op <= 1'b0;
-    else          key_op <= host_key_write;
+  stream_ram u_ram1 (
+    .clk      (clk_core),
+    .wr_lanes (wr_lanes1),
+    .wr_addr  (wr_addr1),
+    .wr_data  (wr_data1),
+    .rd_addr  (rd_addr1),
+    .rd_data  (rd_data1)
+  );
 
   stream_keys u_keys (
     .clk        (clk_core),
-    .rst        (rst_core),
-    .key        (key_q),
-    .match      (match),
-    .flux       (key_flux),
-    .ready      (keys_ready),
-    .load       (host_key_write || reload_flight),
-    .replace    (host_key_write),
-    .load_entry (host_state == H_WRITE ? host_entry : reload_entry),
-    .load_key   (host_state == H_WRITE ? {host_wdata[31], host_wdata[14:0]} : rd_data[15:0])
+    .row_low    (rd_data0),
+    .row_high   (rd_data1),
+    .key_top    (key_q[14]),
+    .take_lower (cmp_upper),
+    .take_upper (cmp_end),
+    .group_hit  (group_hit),
+    .group_low  (group_low),
+    .top_we     (key_write),
+    .top_entry  (host_entry),
+    .top_value  (host_word[14])
   );
+
+  // An accepted class 1 or 2 frame writes its timestamp as the entry's last accepted one. The
+  // write waits while the key store update holds the write port.
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) state_pending <= 1'b0;
+    else          state_pending <= accept_rate || (state_pending && !state_write);
+
+  always_ff @(posedge clk_core)
+    if (accept_rate) begin
+      state_entry <= idx_q;
+      state_ticks <= rec.ticks;
+    end
+
+  // After a reset the lookups wait for the age sweep and for an update that the reset cut short.
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)                        loaded <= 1'b0;
+    else if (!sweep_clear && !op_active) loaded <= 1'b1;
 
   // host request
   always_ff @(posedge clk_core or posedge rst_core)
@@ -717,7 +774,7 @@ module classifier
       host_state       <= H_IDLE;
       host_entry       <= '0;
       host_field       <= '0;
-      host_wdata       <= '0;
+      host_word        <= '0;
       st_reg_ack       <= 1'b0;
       st_reg_rdata     <= '0;
       err_shadow_write <= 1'b0;
@@ -729,7 +786,7 @@ module classifier
           if (st_reg_req) begin
             host_entry <= st_reg_addr[8:3];
             host_field <= st_reg_addr[2:0];
-            host_wdata <= st_reg_wdata;
+            host_word  <= table_word(st_reg_addr[2:0], st_reg_wdata);
             if (st_reg_addr[11:9] != 3'd0 || st_reg_addr[2:0] > F_MAXLEN) begin
               st_reg_rdata <= '0;
               host_state   <= H_NULL;            // acknowledged on the third cycle like a table access
@@ -743,12 +800,12 @@ module classifier
           if (host_rd_issue) host_state <= H_READ_DATA;
         H_READ_DATA: begin
           case (host_field)
-            F_KEY:    st_reg_rdata <= {rd_data[15], 16'h0, rd_data[14:0]};
-            F_ACTION: st_reg_rdata <= {11'h0, rd_data[31], 2'b00, rd_data[30:29], 2'b00, rd_data[28:27],
-                                       3'b000, rd_data[26:18]};
-            F_BAG:    st_reg_rdata <= {8'h0, rd_data[23:0]};
-            F_MAXLEN: st_reg_rdata <= {21'h0, rd_data[10:0]};
-            default:  st_reg_rdata <= rd_data[31:0];
+            F_KEY:    st_reg_rdata <= {rd_data0[15], 16'h0, rd_data0[14:0]};
+            F_ACTION: st_reg_rdata <= {11'h0, rd_data0[31], 2'b00, rd_data0[30:29], 2'b00, rd_data0[28:27],
+                                       3'b000, rd_data0[26:18]};
+            F_BAG:    st_reg_rdata <= {8'h0, rd_data0[23:0]};
+            F_MAXLEN: st_reg_rdata <= {21'h0, rd_data0[10:0]};
+            default:  st_reg_rdata <= rd_data1;
           endcase
           st_reg_ack <= 1'b1;
           host_state <= H_IDLE;
@@ -760,10 +817,19 @@ module classifier
           host_state <= H_IDLE;
         end
         H_WRITE:
-          if (host_window_drop || host_wr_go) begin
+          if (host_field == F_KEY) begin
+            if (key_read_go) host_state <= H_LOAD;
+          end else if (host_window_drop || host_wr_go) begin
             err_shadow_write <= host_window_drop;
             st_reg_ack       <= 1'b1;
             host_state       <= H_IDLE;
+          end
+        H_LOAD:
+          host_state <= H_KEY;
+        H_KEY:
+          if (op_step == OP_SET) begin
+            st_reg_ack <= 1'b1;
+            host_state <= H_IDLE;
           end
         default: host_state <= H_IDLE;
       endcase
@@ -800,36 +866,32 @@ module classifier
       endcase
   end
 
-  // Each counter has a five-bit pre-counter, which is added to its word in block RAM once in every
-  // round of eleven flush slots. A register request takes the block RAM read of its cycle, so that a
-  // counter read is answered in the next cycle from the block RAM alone. A request that is not a
-  // counter read sets the read word to zero for the OR into port_reg_rdata.
+  // Each counter has a five-bit pre-counter, which is added to its word in distributed RAM once in
+  // every round of eleven flush slots. A register request takes the RAM read of its cycle, so a
+  // counter read is answered in the next cycle with the word as it stands in the RAM. A request
+  // that is not a counter read sets the read word to zero for the OR into port_reg_rdata.
   logic [4:0]        count_pend [NCOUNT];
   logic [3:0]        count_turn;           // next counter to flush
   logic [NCOUNT-1:0] count_seen;           // written since the reset, else reads as zero
-  logic              count_flush, count_zero, count_hold;
+  logic              count_flush, count_zero;
   logic [3:0]        count_addr;
-  logic [31:0]       count_word;           // block RAM read word
+  logic [31:0]       count_word;           // RAM word read in the last cycle
   logic              flush_q;
   logic [3:0]        flush_slot;
   logic [4:0]        flush_add;
+  logic [31:0]       count_mem [16];
 
-  (* ram_style = "block", no_rw_check *) logic [31:0] count_mem [16];
-
-  // A counter read of the word being written would return an undefined word, so that write waits
-  // one cycle. The read returns the old word, the write then adds to the same word, and the
-  // cycle after a request never has another.
-  assign count_hold  = flush_q && count_read && read_index == flush_slot;
   assign count_flush = !port_reg_req;
   assign count_addr  = port_reg_req ? read_index : count_turn;
   assign count_zero  = (port_reg_req && !count_read) || !count_seen[count_addr];
 
+  // A read of the word being written returns the word before the write.
   always_ff @(posedge clk_core)
     if (count_zero) count_word <= '0;
     else            count_word <= count_mem[count_addr];
 
   always_ff @(posedge clk_core)
-    if (flush_q && !count_hold) count_mem[flush_slot] <= count_word + 32'(flush_add);
+    if (flush_q) count_mem[flush_slot] <= count_word + 32'(flush_add);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -844,13 +906,10 @@ module classifier
         if (count_flush && count_turn == 4'(i)) count_pend[i] <= 5'(count_inc[i]);
         else                                    count_pend[i] <= bump(count_pend[i], count_inc[i]);
       if (count_flush) count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
-      if (flush_q && !count_hold) count_seen[flush_slot] <= 1'b1;
-
-      if (!count_hold) begin
-        flush_q    <= count_flush;
-        flush_slot <= count_turn;
-        flush_add  <= count_pend[count_turn];
-      end
+      if (flush_q) count_seen[flush_slot] <= 1'b1;
+      flush_q    <= count_flush;
+      flush_slot <= count_turn;
+      flush_add  <= count_pend[count_turn];
     end
 
   // PORT UNIT 0 REGISTERS
