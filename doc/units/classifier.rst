@@ -259,9 +259,9 @@ Out of context on the LFE5U-85F (``make build/ooc/classifier/done``, which runs 
 
 Seed 2 and grade 7 have not been run on this version.
 
-The bitmap writes take the row from the block RAM output in the cycle it arrives and change one bit, one LUT level before the write port. The counter write adds the pre-counter to the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
+The bitmap writes take the row from the block RAM output in the cycle it arrives and change one bit. Each write data bit is one LUT of the host word, the read word and a code registered a cycle ahead (block RAM 0 adds the last accepted timestamp in a second LUT), so the write needs no decode of its own. The counter write adds the pre-counter to the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,162 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 918 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,468 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 245, the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 110.
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,135 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 950 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,441 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 245, the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 105.
 
 Limits
 ------

@@ -615,9 +615,9 @@ module classifier
   logic [1:0]  op_step;
   logic        op_start, key_read_go;
   logic        same_low, same_high;        // old and new key share a bitmap row
-  logic        put_bit;
   logic [3:0]  put_lane;                   // byte lane holding the entry's bit
   logic [7:0]  put_select;                 // the entry's bit inside that byte
+  logic [1:0]  put_code0 [8], put_code1 [8];   // write data of each bit place, see blend
 
   localparam logic [1:0] OP_CLEAR = 2'd1;
   localparam logic [1:0] OP_SET   = 2'd2;
@@ -631,7 +631,6 @@ module classifier
   assign key_write   = host_state == H_LOAD;
   assign same_low    = op_old[6:0] == op_new[6:0];
   assign same_high   = op_old[13:7] == op_new[13:7];
-  assign put_bit     = op_step == OP_SET || op_new[14];
   assign put_lane    = 4'b0001 << op_entry[4:3];
   assign put_select  = 8'b0000_0001 << op_entry[2:0];
 
@@ -644,6 +643,21 @@ module classifier
     end
     if (op_step == OP_SET) op_active <= 1'b0;
   end
+
+  // The codes are registered a cycle ahead so that each write data bit takes one LUT.
+  always_ff @(posedge clk_core)
+    for (int k = 0; k < 8; k++) begin
+      put_code0[k] <= 2'd0;
+      put_code1[k] <= 2'd0;
+      if (op_start && op_old[14]) begin
+        put_code0[k] <= put_select[k] ? {1'b1, same_low && op_new[14]} : 2'd1;
+        put_code1[k] <= put_select[k] ? {1'b1, same_high && op_new[14]} : 2'd1;
+      end
+      if (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_low))
+        put_code0[k] <= put_select[k] ? 2'd3 : 2'd1;
+      if (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_high))
+        put_code1[k] <= put_select[k] ? 2'd3 : 2'd1;
+    end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)                 op_step <= 2'd0;
@@ -687,18 +701,26 @@ module classifier
     end
   end
 
+  // Each write data bit is the host word (code 0), the read word (1), or a fixed 0 or 1 (2, 3).
+  function automatic logic [31:0] blend(logic [31:0] word, logic [31:0] read, logic [1:0] code [8]);
+    for (int i = 0; i < 32; i++)
+      case (code[i % 8])
+        2'd0:    blend[i] = word[i];
+        2'd1:    blend[i] = read[i];
+        default: blend[i] = code[i % 8][0];
+      endcase
+  endfunction
+
   always_comb begin
     wr_lanes0 = '0;
     wr_addr0  = {1'b0, host_entry, field_row(host_field)};
-    wr_data0  = host_word;
+    wr_data0  = state_write ? state_ticks : blend(host_word, rd_data0, put_code0);
     if (old_low_write || new_low_write) begin
       wr_lanes0 = put_lane;
       wr_addr0  = {1'b1, op_entry[5], op_low};
-      for (int i = 0; i < 32; i++) wr_data0[i] = put_select[i % 8] ? put_bit : rd_data0[i];
     end else if (state_write) begin
       wr_lanes0 = 4'hf;
       wr_addr0  = {1'b0, state_entry, ROW_LAST};
-      wr_data0  = state_ticks;
     end else if (key_write) begin
       wr_lanes0 = 4'b0011;
     end else if (host_wr_go && !host_window) begin
@@ -709,11 +731,10 @@ module classifier
   always_comb begin
     wr_lanes1 = '0;
     wr_addr1  = {1'b0, host_entry, !core_bank, host_field == F_CLOSE};
-    wr_data1  = host_word;
+    wr_data1  = blend(host_word, rd_data1, put_code1);
     if (old_high_write || new_high_write) begin
       wr_lanes1 = put_lane;
       wr_addr1  = {1'b1, op_entry[5], op_high};
-      for (int i = 0; i < 32; i++) wr_data1[i] = put_select[i % 8] ? put_bit : rd_data1[i];
     end else if (host_wr_go && host_window) begin
       wr_lanes1 = 4'hf;
     end
