@@ -10,7 +10,7 @@ Every lane word is registered once on entry and once more on the way out, so ``o
 
 The parser counts the words of the frame and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100.
 
-The key is registered from the lane input together with the key word. In that cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the next cycle those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. The lowest matching entry across the 16 groups is resolved in the first read cycle, where it becomes the block RAM address. The lookup then reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
+The key is registered from the lane input together with the key word. In the next cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the cycle after that those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. The lowest matching entry across the 16 groups is resolved in the first read cycle, where it becomes the block RAM address. The lookup then reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ The compare owns the read ports for two cycles and the lookup for four, and host
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter in LUTs and a word in a 16 x 32 distributed RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle returns the word before the write. Until its first flush after a reset a counter reads as 0:
+The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter in LUTs and a word in a 16 x 32 distributed RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle returns the word before the write. Until the first round of flushes after a reset has ended, every counter reads as 0:
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +256,20 @@ Out of context on the LFE5U-85F (``make build/ooc/classifier/done``, which runs 
      - 126.2 MHz
      - 1,513
      - the same, 7.9 ns
+   * - grade 8, seed 1, this version
+     - 118.0 MHz
+     - 1,474
+     - lane input register through the key event and the read port arbitration into the address of block RAM 0, 8.5 ns
+   * - grade 8, seed 2, this version
+     - 126.0 MHz
+     - 1,474
+     - registered group hits through the priority encoder into the block RAM read address, 7.9 ns
 
-Seed 2 and grade 7 have not been run on this version.
+Grade 7 has not been run on the block RAM versions.
 
 The bitmap writes take the row from the block RAM output in the cycle it arrives and change one bit. Each write data bit is one LUT of the host word, the read word and a code registered a cycle ahead (block RAM 0 adds the last accepted timestamp in a second LUT), so the write needs no decode of its own. The counter write adds the pre-counter to the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,135 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 950 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,441 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 245, the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 105.
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,114 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 940 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,420 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 230 (the unit without them is 1,190), the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 105.
 
 Limits
 ------

@@ -893,7 +893,7 @@ module classifier
   // that is not a counter read sets the read word to zero for the OR into port_reg_rdata.
   logic [4:0]        count_pend [NCOUNT];
   logic [3:0]        count_turn;           // next counter to flush
-  logic [NCOUNT-1:0] count_seen;           // written since the reset, else reads as zero
+  logic              count_fresh;          // first round after a reset, every word reads as zero
   logic              count_flush, count_zero;
   logic [3:0]        count_addr;
   logic [31:0]       count_word;           // RAM word read in the last cycle
@@ -904,7 +904,7 @@ module classifier
 
   assign count_flush = !port_reg_req;
   assign count_addr  = port_reg_req ? read_index : count_turn;
-  assign count_zero  = (port_reg_req && !count_read) || !count_seen[count_addr];
+  assign count_zero  = (port_reg_req && !count_read) || count_fresh;
 
   // A read of the word being written returns the word before the write.
   always_ff @(posedge clk_core)
@@ -917,20 +917,20 @@ module classifier
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       for (int i = 0; i < NCOUNT; i++) count_pend[i] <= '0;
-      count_turn <= '0;
-      count_seen <= '0;
-      flush_q    <= 1'b0;
-      flush_slot <= '0;
-      flush_add  <= '0;
+      count_turn  <= '0;
+      count_fresh <= 1'b1;
+      flush_q     <= 1'b0;
+      flush_slot  <= '0;
+      flush_add   <= '0;
     end else begin
       for (int i = 0; i < NCOUNT; i++)
         if (count_flush && count_turn == 4'(i)) count_pend[i] <= 5'(count_inc[i]);
         else                                    count_pend[i] <= bump(count_pend[i], count_inc[i]);
       if (count_flush) count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
-      if (flush_q) count_seen[flush_slot] <= 1'b1;
-      flush_q    <= count_flush;
-      flush_slot <= count_turn;
-      flush_add  <= count_pend[count_turn];
+      if (count_flush && count_turn == 4'(NCOUNT - 1)) count_fresh <= 1'b0;
+      flush_q     <= count_flush;
+      flush_slot  <= count_turn;
+      flush_add   <= count_pend[count_turn];
     end
 
   // PORT UNIT 0 REGISTERS
