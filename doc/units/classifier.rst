@@ -252,24 +252,36 @@ Out of context on the LFE5U-85F (``make build/ooc/classifier/done``, which runs 
      - 122.5 MHz
      - 1,925
      - registered group hits through the priority encoder into the block RAM read address
-   * - grade 8, seed 1, keys in block RAM
+   * - grade 8, seed 1, keys in block RAM, first version
      - 126.2 MHz
      - 1,513
      - the same, 7.9 ns
-   * - grade 8, seed 1, this version
+   * - grade 8, seed 1, after the counter and write data changes
      - 118.0 MHz
      - 1,474
      - lane input register through the key event and the read port arbitration into the address of block RAM 0, 8.5 ns
-   * - grade 8, seed 2, this version
+   * - grade 8, seed 2, after the counter and write data changes
      - 126.0 MHz
      - 1,474
      - registered group hits through the priority encoder into the block RAM read address, 7.9 ns
+   * - grade 8, seed 1, this version
+     - 129.1 MHz
+     - 1,460
+     - the same, 7.7 ns
+   * - grade 8, seed 2, this version
+     - 123.8 MHz
+     - 1,460
+     - lane input register through the key event into the address of block RAM 1, 8.1 ns
+   * - grade 7, seed 1, this version
+     - 111.6 MHz
+     - 1,460
+     - the same, 9.0 ns
 
-Grade 7 has not been run on the block RAM versions.
+The type fields are compared on the lane input and registered with the word, and the write data of the last accepted timestamp follow the frame until a write is pending, which shortens the two paths that limited seed 1 to 118.0 MHz before.
 
 The bitmap writes take the row from the block RAM output in the cycle it arrives and change one bit. Each write data bit is one LUT of the host word, the read word and a code registered a cycle ahead (block RAM 0 adds the last accepted timestamp in a second LUT), so the write needs no decode of its own. The counter write adds the pre-counter to the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,114 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 940 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,420 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 230 (the unit without them is 1,190), the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 105.
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,106 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 943 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,412 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 229 (the unit without them is 1,183), the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 105.
 
 Limits
 ------

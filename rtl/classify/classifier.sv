@@ -150,15 +150,20 @@ module classifier
   lane_t      in_lane;
   logic [3:0] in_tag;
   rx_status_t in_status;
+  logic       in_vlan, in_rtag, in_ptp;  // type field values of the word on in_lane
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) in_valid <= 1'b0;
     else          in_valid <= lane_valid;
 
+  // The type compares are made on the lane input, so that the key event starts from flip-flops.
   always_ff @(posedge clk_core) begin
     in_lane   <= lane;
     in_tag    <= lane_tag;
     in_status <= lane_status;
+    in_vlan   <= {lane.data[7:0], lane.data[15:8]} == 16'h8100;
+    in_rtag   <= {lane.data[7:0], lane.data[15:8]} == 16'hF1C1;
+    in_ptp    <= {lane.data[7:0], lane.data[15:8]} == 16'h88F7;
   end
 
   // FRAME TRACKING
@@ -193,12 +198,10 @@ module classifier
 
   // HEADER PARSE
   // Type fields are checked at word 6, then 8 after an 802.1Q tag, then 3 words on after an R-tag.
-  logic [15:0] field_now;                  // current word in wire byte order
   logic        vlan_tagged, rtag_seen, hdr_done, ptp;
   logic [3:0]  type_index;
   logic        at_type;
 
-  assign field_now = {in_lane.data[7:0], in_lane.data[15:8]};
   assign at_type   = in_word && !in_sof && !hdr_done && word_index == type_index;
 
   always_ff @(posedge clk_core or posedge rst_core)
@@ -215,15 +218,15 @@ module classifier
       ptp         <= 1'b0;
       type_index  <= 4'd6;
     end else if (at_type) begin
-      if (field_now == 16'h8100 && !vlan_tagged && !rtag_seen) begin
+      if (in_vlan && !vlan_tagged && !rtag_seen) begin
         vlan_tagged <= 1'b1;
         type_index  <= type_index + 4'd2;
-      end else if (field_now == 16'hF1C1 && !rtag_seen) begin
+      end else if (in_rtag && !rtag_seen) begin
         rtag_seen  <= 1'b1;
         type_index <= type_index + 4'd3;
       end else begin
         hdr_done <= 1'b1;
-        ptp      <= field_now == 16'h88F7;
+        ptp      <= in_ptp;
       end
     end
 
@@ -242,8 +245,8 @@ module classifier
   logic [31:0]      rd_data0, rd_data1;    // block RAM read words
 
   assign tagged_next = !in_sof && (vlan_tagged ||
-                       (at_type && field_now == 16'h8100 && !rtag_seen));
-  assign key_event   = (at_type && word_index == 4'd6 && field_now != 16'h8100) ||
+                       (at_type && in_vlan && !rtag_seen));
+  assign key_event   = (at_type && word_index == 4'd6 && !in_vlan) ||
                        (in_word && !in_sof && vlan_tagged && !key_done && word_index == 4'd7);
   assign cmp_lower   = (key_event || key_wait) && !table_hold;
 
@@ -778,8 +781,9 @@ module classifier
     if (rst_core) state_pending <= 1'b0;
     else          state_pending <= accept_rate || (state_pending && !state_write);
 
+  // The write data follow the frame until a write is pending, which keeps the decision off their enable.
   always_ff @(posedge clk_core)
-    if (accept_rate) begin
+    if (!state_pending) begin
       state_entry <= idx_q;
       state_ticks <= rec.ticks;
     end
