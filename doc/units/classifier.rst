@@ -58,7 +58,7 @@ The first reason that applies is given:
      - ``PORT_CTRL`` bit 0 clear, or lookups have not yet started after a core reset (see Key store)
    * - 2
      - ``DROP_RX``
-     - the frame ended before its lookup was done, that is, its eof word entered before the cycle before ``cls_valid``. An eof that enters in that cycle or later is left to the buffer, which drops a frame with a bad status
+     - the frame ended before its lookup was done, that is, its eof word reached the lane input two or more cycles before the decision cycle of a complete frame (the cycle before its ``cls_valid``, see Latency). An eof that arrives later is left to the buffer, which drops a frame with a bad status
    * - 3
      - ``DROP_NO_TS``
      - no record paired

@@ -781,7 +781,8 @@ module classifier
     if (rst_core) state_pending <= 1'b0;
     else          state_pending <= accept_rate || (state_pending && !state_write);
 
-  // The write data follow the frame until a write is pending, which keeps the decision off their enable.
+  // The write data follow the frame until a write is pending, which keeps the decision off
+  // their enable.
   always_ff @(posedge clk_core)
     if (!state_pending) begin
       state_entry <= idx_q;
