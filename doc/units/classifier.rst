@@ -77,7 +77,7 @@ The first reason that applies is given:
 
 ``release_tick`` and ``deadline`` are filled for every decided frame and mean something only for class 3. A frame that ends before its decision reports no hit.
 
-``out_drop`` marks the eof word of a frame of a hit stream in classes 1 to 3 that was not dropped and whose length with FCS (lane bytes plus 4) is over ``MAX_LEN``. It is counted as ``DROP_LENGTH``. The maximum length is known from lookup cycle 6, so a frame that ends earlier (at most about 30 bytes, a runt) is not checked.
+``out_drop`` marks the eof word of a frame of a hit stream in classes 1 to 3 that was not dropped and whose length with FCS (lane bytes plus 4) is over ``MAX_LEN``. It is counted as ``DROP_LENGTH``. The maximum length is known from lookup cycle 6, so a frame that ends earlier (at most about 32 bytes, a runt) is not checked.
 
 Latency
 -------
