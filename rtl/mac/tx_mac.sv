@@ -65,7 +65,7 @@ module tx_mac
   logic [1:0]  tclass;
   ticks_t      target;                           // release while waiting, deadline once started
   ticks_t      remaining;                        // target - ticks_tx
-  logic        deadline_now;                     // deadline_reached as it will be registered
+  logic        deadline_next;                    // deadline_reached on the next tick
   logic        hit;                              // this tick is release - TX_LEAD
   logic        late;                             // release - TX_LEAD has passed
   logic        deadline_reached;                 // a symbol decided now reaches the pins at or after the deadline
@@ -112,39 +112,49 @@ module tx_mac
 
     always_ff @(posedge clk_tx or posedge rst_tx)
       if (rst_tx) cut_now <= 1'b0;
-      else        cut_now <= (sched && deadline_now) || !gate_ahead;
+      else        cut_now <= (sched && deadline_next) || !gate_ahead;
   end
 
   // TIME COMPARES
   // One subtractor serves the release and the deadline, because target holds the
-  // release until the frame starts and the deadline from then on. The compares
-  // against ticks_tx moved to the compare point, modulo 2^32, reduce to tests of
-  // the difference against small constants: ticks_tx == release - START_AHEAD for
-  // hit, release - START_AHEAD before ticks_tx for late, and deadline - CUT_AHEAD
-  // not after ticks_tx for the deadline.
+  // release until the frame starts and the deadline after. Each compare with
+  // ticks_tx, modulo 2^32, becomes a test of the difference against a small
+  // constant. The difference is registered as its sign, zero flags of three
+  // groups of its upper bits and its low bits, and the tests are made from these
+  // one tick later. The zero test is split so that each flag is a short tree
+  // behind the carry chain. ticks_tx advances by one a tick, so the cut test of
+  // the next tick uses the constant one higher.
   localparam int START_AHEAD = TX_LEAD + 1;
   localparam int CUT_AHEAD   = PIPE_TICKS + 1;
+  localparam int LOW_W       = $clog2(START_AHEAD + 2);
+  localparam int SPLIT       = LOW_W + (31 - LOW_W) / 3;
+  localparam int SPLIT2      = LOW_W + 2 * (31 - LOW_W) / 3;
 
-  // The low bits are compared on their own, because a carry chain over all 31
-  // bits would cost more than the zero test of the upper ones.
-  localparam int LOW_W = $clog2(START_AHEAD + 1);
+  logic             behind;                      // sign of the difference
+  logic [2:0]       zero_parts;                  // groups of bits 30 to LOW_W that are zero
+  logic             near;                        // bits 30 to LOW_W of the difference are zero
+  logic [LOW_W-1:0] low;
 
-  logic upper_zero;
-
-  assign remaining    = target - ticks_tx;
-  assign upper_zero   = remaining[30:LOW_W] == '0;
-  assign deadline_now = remaining[31] ^ (upper_zero && remaining[LOW_W-1:0] <= LOW_W'(CUT_AHEAD));
+  assign remaining = target - ticks_tx;
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      hit              <= 1'b0;
-      late             <= 1'b0;
-      deadline_reached <= 1'b0;
+      behind     <= 1'b0;
+      zero_parts <= '0;
+      low        <= '0;
     end else begin
-      hit              <= remaining == 32'(START_AHEAD);
-      late             <= remaining[31] ^ (upper_zero && remaining[LOW_W-1:0] < LOW_W'(START_AHEAD));
-      deadline_reached <= deadline_now;
+      behind     <= remaining[31];
+      zero_parts <= {remaining[30:SPLIT2] == '0, remaining[SPLIT2-1:SPLIT] == '0,
+                     remaining[SPLIT-1:LOW_W] == '0};
+      low        <= remaining[LOW_W-1:0];
     end
+
+  assign near = &zero_parts;
+
+  assign hit              = !behind && near && low == LOW_W'(START_AHEAD);
+  assign late             = behind ^ (near && low < LOW_W'(START_AHEAD));
+  assign deadline_reached = behind ^ (near && low <= LOW_W'(CUT_AHEAD));
+  assign deadline_next    = behind ^ (near && low <= LOW_W'(CUT_AHEAD + 1));
 
   // POP
   // The FIFO ignores a pop while its output is empty or in reset, so tf_valid and
