@@ -39,9 +39,11 @@ module bram_fifo #(
   logic          room_at_rd;
   logic          write;
   logic          fetch;
-  logic          advance;
+  logic          move;
   logic          ram_valid;
   logic [WIDTH-1:0] ram_data;
+  logic          spare_valid;
+  logic [WIDTH-1:0] spare_data;
 
   // WRITE SIDE
   // The reader judges the room and sends one bit, so the writer keeps no copy of
@@ -77,22 +79,22 @@ module bram_fifo #(
 
   // READ SIDE
   // The level of the reader counts the words still in the RAM and those in the
-  // two output registers. A table of the small cases replaces the adders.
-  function automatic logic [31:0] plenty_cases();
-    for (int i = 0; i < 32; i++)
-      plenty_cases[i] = (i >> 2) + (i & 1) + ((i >> 1) & 1) >= PLENTY;
+  // three output registers. A table of the small cases replaces the adders.
+  function automatic logic [63:0] plenty_cases();
+    for (int i = 0; i < 64; i++)
+      plenty_cases[i] = (i >> 3) + (i & 1) + ((i >> 1) & 1) + ((i >> 2) & 1) >= PLENTY;
   endfunction
 
-  localparam logic [31:0] PLENTY_TABLE = plenty_cases();
+  localparam logic [63:0] PLENTY_TABLE = plenty_cases();
 
   assign unread = wr_bin_at_rd - rd_bin;
 
   // The block RAM output has a long clock-to-out, so every word is copied into a
-  // fabric register (the head) before the reader sees it. The RAM output register
-  // is the second stage, and both advance together on a pop. rd_bin counts words
-  // fetched into the RAM output register, which frees their slots.
-  assign advance = !rd_valid || rd_pop;
-  assign fetch   = rd_gray != wr_gray_at_rd && (!ram_valid || advance) && !rst_rd;
+  // fabric register before the reader sees it. A spare register behind the head lets
+  // words move and fetch on registered state alone, so rd_pop only selects the next
+  // head. rd_bin counts words fetched into the RAM output register, which frees their slots.
+  assign move  = ram_valid && !spare_valid;
+  assign fetch = rd_gray != wr_gray_at_rd && (!ram_valid || move) && !rst_rd;
 
   always_ff @(posedge clk_rd or posedge rst_rd)
     if (rst_rd) begin
@@ -101,6 +103,8 @@ module bram_fifo #(
       ram_valid   <= 1'b0;
       rd_valid    <= 1'b0;
       rd_data     <= '0;
+      spare_valid <= 1'b0;
+      spare_data  <= '0;
       wr_bin_at_rd <= '0;
       rd_plenty   <= 1'b0;
       room_at_rd  <= 1'b0;
@@ -110,15 +114,21 @@ module bram_fifo #(
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
       if (fetch) ram_valid <= 1'b1;
-      else if (advance) ram_valid <= 1'b0;
+      else if (move) ram_valid <= 1'b0;
 
-      if (advance) begin
-        rd_valid <= ram_valid;
-        rd_data  <= ram_data;
+      if (!rd_valid || rd_pop) begin
+        rd_valid <= spare_valid || move;
+        rd_data  <= spare_valid ? spare_data : ram_data;
+      end
+      if (rd_valid && !rd_pop && move) begin
+        spare_valid <= 1'b1;
+        spare_data  <= ram_data;
+      end else if (!rd_valid || rd_pop) begin
+        spare_valid <= 1'b0;
       end
 
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
-      rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid}];
+      rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid, spare_valid}];
       // Room while the reader sees fewer than DEPTH - 16 words in the RAM. Writes
       // that it cannot see yet, from the pointer crossing, this register, the bit's
       // own crossing and the writer's output register, are at most seven.
