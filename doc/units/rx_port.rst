@@ -153,7 +153,7 @@ A read request can come at most every four cycles, so at most 32 cycles pass bet
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``, where LUT4-equivalents count a CCU2C and a DPR16X4 as two LUT4 each. Fmax is from nextpnr-ecp5, out of context, grade 8, seed 1, ``--placer static``, with the constraints of ``flow/ooc/rx_port.lpf``.
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, because a DPR16X4 takes four cells in RAM mode and the write-port slice. Fmax is from ``make build/ooc/rx_port/done`` (nextpnr-ecp5, out of context, grade 8, seed 1, ``--placer static``, constraints of ``flow/ooc/rx_port.lpf``). The area before is from commit bb24b1c, and the Fmax before is from the record "Unit area and out-of-context timing, speed grade 8".
 
 .. list-table::
    :header-rows: 1
@@ -163,24 +163,30 @@ Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut``, where LUT4-equi
      - After
    * - LUT4, CCU2C, DPR16X4
      - 411, 51, 15
-     - 409, 51, 15
-   * - LUT4-equivalents
-     - 543
-     - 541
+     - 352, 24, 11
+   * - Cost
+     - 603
+     - 466
    * - TRELLIS_FF
      - 361
-     - 361
+     - 330
    * - ``rx_clk``, ``clk_tx``, ``clk_core``
-     - 203.0, 334.3, 140.3 MHz
-     - 178.3, 353.0, 149.8 MHz
-   * - ``verilator --lint-only -Wall``
+     - 166.4, 318.3, 144.5 MHz
+     - 206.6, 329.3, 138.5 MHz
+   * - ``make lint``
      - no finding
      - no finding
    * - ``tests/unit/rx_port/run.sh``
      - 18 of 18
      - 18 of 18
 
-Yosys had already merged the duplicate tag register, so removing it from the source saved no cells. The change of ``rx_clk`` comes from placement alone. The counter bank (eight counters, about 200 LUT4-equivalents) and the CRC-32 byte step are the largest parts, and the receive FIFO and the watchdog have no wide state left to trim.
+The saving came from three changes:
+
+- The counters (cost 279 to 201). ``counter_bank`` kept eight 32-bit words in eight DPR16X4 with a 32-bit adder. ``port_counters`` now keeps 16-bit halves in four DPR16X4 with a 16-bit adder (see Counters).
+- The framer (cost 189 to 153). Its byte, count and CRC registers lost their reset and are cleared by the flip-flops' synchronous reset in ``S_IDLE``, which removes a LUT in front of many of them. The hold-back fill count is a shift register, and the runt and room tests are written on the bits instead of carry chains.
+- Short counters (watchdog, heartbeat, settle, SFD spacing and tag) are written as LUTs, because a carry chain of three to seven bits costs more cells.
+
+The faster ``rx_clk`` follows from the shorter framer paths. The receive FIFO (seven DPR16X4), the counters and the CRC-32 byte step (about 50 LUT4) are the largest parts left.
 
 Limits
 ------
@@ -188,3 +194,4 @@ Limits
 - The lane's closing word for a reset or an overflow cut holds a filler byte (0x00) that was never received. The frame is marked ``truncated``, so it is dropped or stomped downstream and the filler never reaches the wire with a good FCS.
 - Bursts of eight or more preamble bytes are ignored, as are SFDs less than 18 cycles after the previous one. Neither case is counted.
 - The first-word latency is above the budget line (see Latency).
+- The 5-bit pre-counters rely on the spacing of the port's events (see Counters), which no check in the testbench covers.

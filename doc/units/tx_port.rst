@@ -182,54 +182,71 @@ The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, 
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` with ``GATE_LEAD_TICKS = 10``, as ``switch_core`` builds the port. LUT4-equivalents count a CCU2C and a DPR16X4 as two LUT4 each. Fmax is from nextpnr-ecp5, out of context, grade 8, ``--placer static``, with the constraints of ``flow/ooc/tx_port.lpf`` (``clk_tx`` 167 MHz, ``clk_core`` 104 MHz).
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone, with ``GATE_LEAD_TICKS = 10`` as ``switch_core`` builds the port. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Fmax is from ``make build/ooc/tx_port/done`` (nextpnr-ecp5, out of context, grade 8, seed 1, ``--placer static``, constraints of ``flow/ooc/tx_port.lpf``, ``clk_tx`` 167 MHz and ``clk_core`` 104 MHz). The area before is from commit bb24b1c, and the Fmax before is from the record "Unit area and out-of-context timing, speed grade 8".
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Before the ``err`` end rule
+     - Before
      - After
    * - LUT4, CCU2C, DPR16X4
-     - 765, 125, 44
-     - 766, 125, 44
-   * - LUT4-equivalents
-     - 1,103
-     - 1,104
+     - 768, 125, 44
+     - 657, 54, 38
+   * - Cost
+     - 1,282
+     - 993
    * - TRELLIS_FF
      - 623
-     - 623
+     - 509
    * - DP16KD
      - 1
      - 1
-   * - ``clk_tx``, seeds 1, 2 and 3
-     - 178.7, 166.5 and 172.0 MHz
-     - 170.5, 176.7 and 173.4 MHz
-   * - ``clk_core``, seeds 1, 2 and 3
-     - 119.7, 113.9 and 118.9 MHz
-     - 114.4, 113.4 and 105.6 MHz
-   * - ``verilator --lint-only -Wall``
+   * - ``clk_tx``, ``clk_core``
+     - 174.1, 123.2 MHz
+     - 171.7, 123.6 MHz
+   * - ``make lint``
      - no finding
      - no finding
    * - ``tests/unit/tx_port/run.sh``
      - 15 of 15
      - 15 of 15
-   * - ``tests/unit/rx_port/run.sh``
-     - 18 of 18
-     - 18 of 18
 
-The ``err`` end rule (see Cuts and stomped ends) costs one LUT4 in the MAC and does not touch a ``clk_core`` path, so the spread on ``clk_core`` is placement. The worst ``clk_tx`` path of seed 1 (5.87 ns) starts at the output stage's state register and reaches the MAC sequencer through ``wire_busy``. The seed 2 and 3 figures before the change are those of the earlier run, and seed 1 was run again with the same result.
+The cost of 993 is above the port's budget of 950. The parts after the rework:
 
-The area of the port came from four earlier changes:
+.. list-table::
+   :header-rows: 1
 
-- The release and deadline are no longer held in the lane (64 flip-flops and the wide multiplexer in front of the transmit FIFO word), because the header words are read from the input FIFO in place.
-- The data half of a transmit FIFO word is selected from the converter state alone.
-- One subtractor moves both header words of the MAC to their compare points.
-- The gate delay line ends in the one-bit cut decision instead of four gate bits.
+   * - Part
+     - Before
+     - After
+   * - egress lane (``tx_lane``)
+     - 429
+     - 404
+   * - transmit MAC (``tx_mac``)
+     - 301
+     - 212
+   * - transmit counters (``port_counters``, six)
+     - 232
+     - 125
+   * - transmit FIFO (``bram_fifo``)
+     - 161
+     - 121
+   * - output stage (``tx_out``)
+     - 127
+     - 104
 
-The receive and transmit counters, the input FIFO multiplexer (32 words in two banks of DPR16X4) and the two CRC-32 byte steps are the largest parts left. The counters are ``counter_bank`` from ``rtl/common``.
+The changes:
 
-The first routed run of the port gave 103 MHz on ``clk_tx``. Its path started at the block RAM output, with a clock-to-out of 4.3 ns, and went through the MAC's pop decision back into the RAM's read enable. The fabric output register raised it to 160 MHz, and keeping the cut decision and ``tf_valid`` out of the pop, the spare register and decoding the Gray pointers a cycle early gave 172 to 180 MHz. With the real gate lead of 10 ticks the port then reached only 163 MHz on seed 1, through the gate selection and the pop into the enable of the FIFO output register. Popping the two time words without a check, a flat ``word_end`` term and the registered cut decision give the figures above. On ``clk_core`` the header read address adds a multiplexer in front of the input FIFO, and ``lane_ready`` is computed from the pop in the last step only, to keep that path inside 104 MHz.
+- One subtractor serves the release and the deadline (see Transmit MAC), in place of the header subtractor and two 32-bit magnitude compares.
+- The counters keep 16-bit halves in four DPR16X4 with 3-bit pre-counters, and the first round reads a never-written RAM entry instead of masking the sum.
+- The transmit FIFO gives flags instead of levels, judges the room on the read side and sends it as one bit, and has no full test.
+- The output stage shifts the FCS out of its CRC register, and ``tx_data`` and the CRC register have no reset.
+- The lane's input FIFO entry is 68 bits (two DPR16X4 fewer), and short counters and compares are written as LUTs.
+
+The lane's input FIFO is the largest part left. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is 3 LUT4 a bit. The specification fixes its 32 words (Fabric, lane flow control).
+
+A two-stage read side of the transmit FIFO, without the spare register, saved 41 and brought the port to 946. The MAC's pop then reached the RAM's read enable and the read pointer through seven LUT levels, and ``clk_tx`` reached 164.5 and 164.9 MHz on two runs, so the spare register was put back. The path from the time subtractor through the 27-bit zero test into the cut decision gave 161.6 MHz until the difference was registered in its short form.
 
 Not built
 ---------
@@ -245,3 +262,5 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
+- The cost is 993 against a budget of 950 (see Results).
+- The 3-bit pre-counters rely on the MAC's spacing of events of one kind, which no check in the testbench covers.
