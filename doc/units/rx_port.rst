@@ -148,7 +148,7 @@ The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_cor
 
 The counters are kept by ``port_counters`` as 16-bit halves in one 16 x 16 distributed RAM, with a 5-bit pre-counter for each counter and one 16-bit adder. The bank runs a round of 16 slots. Slot 2i adds the pre-counter of counter i to its low half and clears it, and slot 2i + 1 adds the carry of that sum to the high half. A read takes the next pair of slots for its own counter while the round waits, so it sees both halves of one flush and is acknowledged 3 or 4 cycles after ``reg_req``.
 
-A read request can come at most every four cycles, so at most 32 cycles pass between two flushes of one counter. Every event of the port is at least two core cycles from the next of its kind (the ``pulse_sync`` outputs at least three), so a pre-counter never holds more than 16 events. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
+A read request can come at most every four cycles, so at most 32 cycles pass between two flushes of one counter. Frame ends on the lane are normally at least ten core cycles apart, and the ``pulse_sync`` outputs at least three. After ``clk_core`` has stopped, the FIFO can deliver up to 16 one-word frames back to back, and at most 2 more frames end in the rest of the 32 cycles. A pre-counter holds 31, above both cases. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
 
 Results
 -------

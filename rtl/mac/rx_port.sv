@@ -228,6 +228,8 @@ module rx_port
                    lane_end && lane_status.fcs_bad,
                    lane_end};
 
+  // The default spacing gives 5-bit pre-counters. They hold 31 events, above the 18
+  // that a FIFO full of one-word frames can give between two flushes.
   port_counters #(.COUNT(8)) u_counters (
     .clk (clk_core), .rst (rst_core), .event_in (events),
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
