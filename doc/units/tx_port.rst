@@ -59,11 +59,11 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register, so the RAM's long clock-to-out ends at that register. The RAM's own output is the second stage, and a pop advances both stages and fetches the next word in the same cycle. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output stages, two cycles old.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register and keeps one spare register behind it. A fetch then depends only on registered state, and the MAC's pop only selects the next head. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the three output registers, two cycles old.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
-The count of frame ends written also crosses, as a 7-bit Gray code taken two core cycles after the write of each last word. The RAM and the two output stages hold at most 505 words, so at most 126 frames of four or more words, which 7 bits tell apart. The MAC uses it to know that a whole frame is in the FIFO.
+The count of frame ends written also crosses, as a 7-bit Gray code taken two core cycles after the write of each last word. The RAM and the three output registers hold at most 506 words, so at most 126 frames of four or more words, which 7 bits tell apart. The MAC uses it to know that a whole frame is in the FIFO.
 
 Transmit MAC
 ------------
@@ -77,9 +77,9 @@ The frame then starts as follows:
 
 A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word.
 
-A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers whether ``release - ticks_tx`` is exactly 11 (the start tick is next) or, as a signed number, below 11 (late), so both work across the wrap of the tick count.
+A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers ``release - ticks_tx`` in a short form (its sign, whether bits 30 to 4 are zero, and bits 3 to 0) and tests it in the next tick. Exactly 11 means that this tick is ``release - 10``, and below 11 as a signed number means late. Both work across the wrap of the tick count.
 
-While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test is met when ``deadline - ticks_tx`` is at most 4 as a signed number. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
+While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test is met when ``deadline - ticks_tx`` is at most 4 as a signed number. The registered cut decision takes the difference of the tick before and compares it with 5, which is the same test because ``ticks_tx`` advances by one every tick. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
 
 Cuts and stomped ends
 ~~~~~~~~~~~~~~~~~~~~~
@@ -182,54 +182,71 @@ The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, 
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` with ``GATE_LEAD_TICKS = 10``, as ``switch_core`` builds the port. LUT4-equivalents count a CCU2C and a DPR16X4 as two LUT4 each. Fmax is from nextpnr-ecp5, out of context, grade 8, ``--placer static``, with the constraints of ``flow/ooc/tx_port.lpf`` (``clk_tx`` 167 MHz, ``clk_core`` 104 MHz).
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone, with ``GATE_LEAD_TICKS = 10`` as ``switch_core`` builds the port. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Fmax is from ``make build/ooc/tx_port/done`` (nextpnr-ecp5, out of context, grade 8, seed 1, ``--placer static``, constraints of ``flow/ooc/tx_port.lpf``, ``clk_tx`` 167 MHz and ``clk_core`` 104 MHz). The area before is from commit bb24b1c, and the Fmax before is from the record "Unit area and out-of-context timing, speed grade 8".
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Before the ``err`` end rule
+     - Before
      - After
    * - LUT4, CCU2C, DPR16X4
-     - 765, 125, 44
-     - 766, 125, 44
-   * - LUT4-equivalents
-     - 1,103
-     - 1,104
+     - 768, 125, 44
+     - 657, 54, 38
+   * - Cost
+     - 1,282
+     - 993
    * - TRELLIS_FF
      - 623
-     - 623
+     - 509
    * - DP16KD
      - 1
      - 1
-   * - ``clk_tx``, seeds 1, 2 and 3
-     - 178.7, 166.5 and 172.0 MHz
-     - 170.5, 176.7 and 173.4 MHz
-   * - ``clk_core``, seeds 1, 2 and 3
-     - 119.7, 113.9 and 118.9 MHz
-     - 114.4, 113.4 and 105.6 MHz
-   * - ``verilator --lint-only -Wall``
+   * - ``clk_tx``, ``clk_core``
+     - 174.1, 123.2 MHz
+     - 171.7, 123.6 MHz
+   * - ``make lint``
      - no finding
      - no finding
    * - ``tests/unit/tx_port/run.sh``
      - 15 of 15
      - 15 of 15
-   * - ``tests/unit/rx_port/run.sh``
-     - 18 of 18
-     - 18 of 18
 
-The ``err`` end rule (see Cuts and stomped ends) costs one LUT4 in the MAC and does not touch a ``clk_core`` path, so the spread on ``clk_core`` is placement. The worst ``clk_tx`` path of seed 1 (5.87 ns) starts at the output stage's state register and reaches the MAC sequencer through ``wire_busy``. The seed 2 and 3 figures before the change are those of the earlier run, and seed 1 was run again with the same result.
+The cost of 993 is above the port's budget of 950. The parts after the rework:
 
-The area of the port came from four earlier changes:
+.. list-table::
+   :header-rows: 1
 
-- The release and deadline are no longer held in the lane (64 flip-flops and the wide multiplexer in front of the transmit FIFO word), because the header words are read from the input FIFO in place.
-- The data half of a transmit FIFO word is selected from the converter state alone.
-- One subtractor moves both header words of the MAC to their compare points.
-- The gate delay line ends in the one-bit cut decision instead of four gate bits.
+   * - Part
+     - Before
+     - After
+   * - egress lane (``tx_lane``)
+     - 429
+     - 404
+   * - transmit MAC (``tx_mac``)
+     - 301
+     - 212
+   * - transmit counters (``port_counters``, six)
+     - 232
+     - 125
+   * - transmit FIFO (``bram_fifo``)
+     - 161
+     - 121
+   * - output stage (``tx_out``)
+     - 127
+     - 104
 
-The receive and transmit counters, the input FIFO multiplexer (32 words in two banks of DPR16X4) and the two CRC-32 byte steps are the largest parts left. The counters are ``counter_bank`` from ``rtl/common``.
+The changes:
 
-The first routed run of the port gave 103 MHz on ``clk_tx``. Its path started at the block RAM output, with a clock-to-out of 4.3 ns, and went through the MAC's pop decision back into the RAM's read enable. The fabric output register raised it to 160 MHz, and keeping the cut decision and ``tf_valid`` out of the pop, the spare register and decoding the Gray pointers a cycle early gave 172 to 180 MHz. With the real gate lead of 10 ticks the port then reached only 163 MHz on seed 1, through the gate selection and the pop into the enable of the FIFO output register. Popping the two time words without a check, a flat ``word_end`` term and the registered cut decision give the figures above. On ``clk_core`` the header read address adds a multiplexer in front of the input FIFO, and ``lane_ready`` is computed from the pop in the last step only, to keep that path inside 104 MHz.
+- One subtractor serves the release and the deadline (see Transmit MAC), in place of the header subtractor and two 32-bit magnitude compares.
+- The counters keep 16-bit halves in four DPR16X4 with 3-bit pre-counters, and the first round reads a never-written RAM entry instead of masking the sum.
+- The transmit FIFO gives flags instead of levels, judges the room on the read side and sends it as one bit, and has no full test.
+- The output stage shifts the FCS out of its CRC register, and ``tx_data`` and the CRC register have no reset.
+- The lane's input FIFO entry is 68 bits (two DPR16X4 fewer), and short counters and compares are written as LUTs.
+
+The lane's input FIFO is the largest part left. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is 3 LUT4 a bit. The specification fixes its 32 words (Fabric, lane flow control).
+
+A two-stage read side of the transmit FIFO, without the spare register, saved 41 and brought the port to 946. The MAC's pop then reached the RAM's read enable and the read pointer through seven LUT levels, and ``clk_tx`` reached 164.5 and 164.9 MHz on two runs, so the spare register was put back. The path from the time subtractor through the 27-bit zero test into the cut decision gave 161.6 MHz until the difference was registered in its short form.
 
 Not built
 ---------
@@ -245,3 +262,5 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
+- The cost is 993 against a budget of 950 (see Results).
+- The 3-bit pre-counters rely on the MAC's spacing of events of one kind, which no check in the testbench covers.
