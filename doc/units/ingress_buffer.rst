@@ -35,20 +35,20 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - Written
      - Read
    * - data store
-     - 3072 x 72
+     - 3 x 1024 x 72
      - 12 DP16KD
      - writer, one word per cycle at most
      - read port, one word per cycle
+   * - header words
+     - 512 x 64
+     - 2 DP16KD
+     - end of a queued store-and-forward frame, the two cycles after a cut-through binding
+     - read port, header slots
    * - link RAM
      - 512 x 9
      - 1 DP16KD
      - writer (next cell), free-list splice
      - free-list pop, readers at cell boundaries
-   * - frame info
-     - 512 x 34
-     - 1 DP16KD
-     - end of a queued store-and-forward frame
-     - start of a store-and-forward reader
    * - queue entries
      - 27 x 128 x 9
      - 2 DP16KD
@@ -60,7 +60,7 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - end of a queued store-and-forward frame, release engine
      - head loader, release engine
    * - cut-through ring
-     - 16 x 98, 16 x 9, 16 x 32
+     - 16 x 9, 16 x 32
      - LUT RAM
      - classification, frame end
      - cut-through reader, head output
@@ -98,9 +98,12 @@ Word and descriptor formats
    * - Part
      - Fields
      - Written
-   * - static
-     - release, deadline, ingress timestamp, 802.1CB role, egress mask
-     - when the classification result is bound to the frame
+   * - mask
+     - egress mask
+     - in the cycle after binding
+   * - header words
+     - ``XK_HDR0`` (release, deadline) and ``XK_HDR1`` (ingress timestamp, port, 802.1CB role, class, ``sched``), at 384 + 2i and 385 + 2i of the header block
+     - in the two cycles after binding
    * - final
      - words (8 bits), valid bytes of the last word, err, length (11 bits), head cell
      - at the frame's end
@@ -113,8 +116,8 @@ Word and descriptor formats
 
    * - Table
      - Fields
-   * - frame info
-     - ingress timestamp (31:0), 802.1CB role (33:32)
+   * - header words
+     - ``XK_HDR1`` as it is sent, with the length
    * - frame table
      - bytes without FCS (10:0), copies not yet read (14:11, 1 to 9)
 
@@ -140,7 +143,7 @@ When no cell is free at a cell boundary the rest of the frame is not stored. A s
 Queues
 ------
 
-The cut-through ring is 16 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written from the result register in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly. The cut-through reader reads its release, deadline, timestamp and role from its ring entry whenever it forms a header word, because the entry is not reused before the reader retires it.
+The cut-through ring is 16 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written from the result register in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly. The cut-through reader reads its header words from the entry's place in the header block, which is not reused before the reader retires the entry. The second header word is written two cycles after binding, from the result register, which the next result cannot replace before then.
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
@@ -151,7 +154,7 @@ Read port
 
 Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot like a data word, but its data is formed in the next cycle from the reader's fields, which hold until its next start. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
 The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed in the cycle after the reader issued its ``XK_LAST`` word.
 
@@ -163,7 +166,7 @@ The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only
    * - 0
      - slot given to a reader, store address presented
    * - 1
-     - store output, header words formed and merged in
+     - store rows and header block merged (a block that is not read outputs zero), the length of a cut-through frame added to its ``XK_HDR1``
    * - 2
      - syndrome and overall parity
    * - 3
@@ -383,7 +386,7 @@ Limits and open points
 ----------------------
 
 - The unit takes 3,499 LUT4 equivalents and 2,222 flip-flops, against a target of 2,400 and 1,600. Eight buffers take about 28,000 LUT4 equivalents, down from 38,700. Of the flip-flops, 324 are the head registers of the 27 queues (``sf_head_valid`` and ``sf_head_len``), which the port list fixes, and about 270 are the read pipeline and ``xout``. The LUTs are spread over the writer, admission, the three readers with the slot grant, the SECDED encoder and decoder (about 300 LUT4), the queues (645 LUT4 equivalents with the head registers) and the free list (about 180). The queues were not rebuilt as linked lists of frame descriptors, because their LUT cost is in the pointers, cell sums and head loading, not in the entry store, which is already in two block RAMs.
-- The unit uses 17 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the frame info, the frame table and the two queue blocks do not share a block.
+- The unit uses 18 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table and the two queue blocks do not share a block.
 - ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core``. The specification keeps the configuration registers of the port blocks over a core reset, so the unit needs ``arst`` as the classifier has it (see below). The unit test's ``core_reset`` case fails on this.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.

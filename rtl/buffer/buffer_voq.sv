@@ -36,7 +36,7 @@ module buffer_voq
   // The cells of a queue are kept as two running sums, added at enqueue and removed at
   // start, so the two updates of one cycle never share a write port. The cap scan reads
   // the sums through the same ports in cycles without an update.
-  logic [CELL_W-1:0]  entry_mem [NQ << DEPTH_W];
+  (* no_rw_check *) logic [CELL_W-1:0] entry_mem [NQ << DEPTH_W];  // never read and written in one cycle
   logic [DEPTH_W-1:0] wr_mem [32];
   logic [DEPTH_W-1:0] rd_mem [32];
   logic [9:0]         added_mem [32];

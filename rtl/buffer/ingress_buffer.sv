@@ -215,13 +215,6 @@ module ingress_buffer
 
   // cut-through ring, one entry from classification to the end of its read
   typedef struct packed {
-    ticks_t     release_tick;
-    ticks_t     deadline;
-    ticks_t     ts;
-    logic [1:0] role;
-  } ct_static_t;
-
-  typedef struct packed {
     logic [7:0]       words;
     logic [2:0]       last_bytes;
     logic             err;
@@ -229,7 +222,6 @@ module ingress_buffer
     cell_t            head;
   } ct_final_t;
 
-  ct_static_t ct_static_mem [1 << CT_W];
   logic [8:0] ct_mask_mem [1 << CT_W];
   ct_final_t  ct_final_mem [1 << CT_W];
   logic [(1 << CT_W)-1:0] ct_finished;
@@ -465,9 +457,9 @@ module ingress_buffer
   end
 
   // store write with error injection
-  logic [71:0] store_mem [BUF_WORDS];
   logic [71:0] store_q, store_wdata;
   logic [11:0] store_raddr;
+  logic        store_re;
   logic        inj_hit;
   logic [63:0] inj_flip;
 
@@ -482,10 +474,22 @@ module ingress_buffer
     store_wdata = {encode(a_asm), a_asm ^ inj_flip};
   end
 
-  always_ff @(posedge clk) begin
-    if (t_write) store_mem[{t_cell, t_widx}] <= store_wdata;
-    store_q <= store_mem[store_raddr];
+  // The store is three rows of 1024 words. A row that is not read outputs zero through
+  // its block RAM's output reset, so the rows and the header words merge with an OR
+  // instead of a select. A word is never read in the cycle it is written.
+  logic [2:0][71:0] row_q;
+
+  for (genvar b = 0; b < 3; b++) begin : g_row
+    (* no_rw_check *) logic [71:0] row_mem [1024];
+
+    always_ff @(posedge clk) begin
+      if (t_write && t_cell[8:7] == 2'(b)) row_mem[{t_cell[6:0], t_widx}] <= store_wdata;
+      if (!(store_re && store_raddr[11:10] == 2'(b))) row_q[b] <= '0;
+      else row_q[b] <= row_mem[store_raddr[9:0]];
+    end
   end
+
+  assign store_q = row_q[0] | row_q[1] | row_q[2];
 
   // live state of the frame being written, as the cut-through reader sees it
   logic        b_live;
@@ -514,9 +518,6 @@ module ingress_buffer
   logic        ct_final_we;
   ct_final_t   ct_final_wdata;
   logic        info_we;
-  logic [33:0] info_mem [512];
-  logic [33:0] info_q;
-  cell_t       info_raddr;
   logic        refcnt_init;
   logic [3:0]  copies;
 
@@ -535,11 +536,6 @@ module ingress_buffer
   assign wfree_head     = t_head;
   assign wfree_tail     = t_tail;
   assign wfree_cells    = t_ncells;
-
-  always_ff @(posedge clk) begin
-    if (info_we) info_mem[t_head] <= {a_role, a_ts};
-    info_q <= info_mem[info_raddr];
-  end
 
   // copy sequencer, one destination a cycle
   logic        seq_busy;
@@ -600,13 +596,40 @@ module ingress_buffer
     else     ring_we <= bind_now && b_ct;
 
   always_ff @(posedge clk)
-    ring_widx <= ct_wr[CT_W-1:0];
+    if (bind_now && b_ct) ring_widx <= ct_wr[CT_W-1:0];
 
   always_ff @(posedge clk)
-    if (ring_we) begin
-      ct_static_mem[ring_widx] <= {r_cls.release_tick, r_cls.deadline, r_cls.ts_ticks, r_cls.cb_role};
-      ct_mask_mem[ring_widx]   <= r_cls.mask | {r_cls.trap, 8'b0};
-    end
+    if (ring_we) ct_mask_mem[ring_widx] <= r_cls.mask | {r_cls.trap, 8'b0};
+
+  // HEADER WORDS
+  // XK_HDR0 and XK_HDR1 are kept in a block RAM as they are sent, so a header slot reads
+  // its word like a data word. A store-and-forward frame has XK_HDR1 at its head cell and
+  // no XK_HDR0 (it reads as zero). Ring entry i has XK_HDR0 at 384 + 2i and XK_HDR1 above
+  // it, written in the two cycles after binding, while r_cls and the writer's per-frame
+  // registers still hold the bound result.
+  localparam logic [3:0] HDR_RING = 4'b1100;
+
+  (* no_rw_check *) logic [63:0] hdr_mem [512];
+  logic        ring_we2;
+  logic        hdr_we, hdr_re;
+  cell_t       hdr_waddr, hdr_raddr;
+  logic [63:0] hdr_wdata, hdr_q;
+  xhdr1_t      hdr1_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ring_we2 <= 1'b0;
+    else     ring_we2 <= ring_we;
+
+  assign hdr1_word = {a_ts, 8'b0, 4'(PORT), a_role, ring_we2 ? LEN_W'(0) : t_len, &a_class, a_class};
+  assign hdr_we    = ring_we || ring_we2 || info_we;
+  assign hdr_waddr = (ring_we || ring_we2) ? {HDR_RING, ring_widx, ring_we2} : t_head;
+  assign hdr_wdata = ring_we ? {r_cls.deadline, r_cls.release_tick} : 64'(hdr1_word);
+
+  always_ff @(posedge clk) begin
+    if (hdr_we) hdr_mem[hdr_waddr] <= hdr_wdata;
+    if (!hdr_re) hdr_q <= '0;
+    else         hdr_q <= hdr_mem[hdr_raddr];
+  end
 
   always_ff @(posedge clk)
     if (ct_final_we) ct_final_mem[t_ct_idx] <= ct_final_wdata;
@@ -659,20 +682,13 @@ module ingress_buffer
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
   logic [2:0][LEN_W-1:0] rd_len;
-  logic [2:0][1:0]       rd_class;
-  logic [2:1][1:0]       rd_role;
-  ticks_t [2:1]          rd_ts;
-  logic [2:0][1:0]       hdr_role;
-  ticks_t [2:0]          hdr_ts;
-  logic [2:0]            rd_info_ok;
-  ct_static_t            ctr_static;        // ring entry of the cut-through reader
   logic [CT_W-1:0]       ctr_entry;
 
   // frame view of each reader, registered; it only grows while a frame is read, and the
   // two header words cover the cycle in which it still shows the previous frame
   ct_final_t  ct_fin;
   logic       ct_live;
-  logic [2:0] v_done;
+  logic       v_ct_done;
   logic [2:0][7:0] n_total, n_avail, n_last_idx;
   logic [2:0] n_done;
   logic [2:0] f_end, f_ok, f_last, f_zero;      // rd_idx against the frame view, registered
@@ -683,21 +699,18 @@ module ingress_buffer
   logic [LEN_W-1:0] v_ct_len;
 
   assign ct_fin     = ct_final_mem[ctr_entry];
-  assign ctr_static = ct_static_mem[ctr_entry];
-  assign hdr_ts     = {rd_ts[2], rd_ts[1], ctr_static.ts};
-  assign hdr_role   = {rd_role[2], rd_role[1], ctr_static.role};
   assign ct_live = b_live && b_idx == ctr_entry;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      v_done       <= '0;
+      v_ct_done    <= 1'b0;
       v_cells      <= '0;
       v_last_bytes <= '0;
       v_err        <= '0;
       v_head       <= '0;
       v_ct_len     <= '0;
     end else begin
-      v_done          <= n_done;
+      v_ct_done       <= n_done[0];
       v_cells[0]      <= 6'(({1'b0, ct_fin.words} + 9'd7) >> 3);
       v_last_bytes[0] <= ct_fin.last_bytes;
       v_err[0]        <= ct_fin.err;
@@ -763,7 +776,8 @@ module ingress_buffer
   cell_t [2:0] cell_use;
   logic [2:0]  lreq;
   logic        rel_space;
-  xhdr1_t [2:0] hdr1;
+  cell_t [2:0] hdr_cell;
+  logic [2:0]  hdr_read;
 
   always_comb
     for (int r = 0; r < 3; r++) begin
@@ -773,9 +787,8 @@ module ingress_buffer
       at_end        = f_end[r];
       word_ok       = f_ok[r] && cell_ready;
 
-      hdr1[r] = {hdr_ts[r], 8'b0, 4'(PORT), hdr_role[r],
-                 (v_done[r] ? (r == 0 ? v_ct_len : rd_len[r]) : LEN_W'(0)),
-                 r == 0, (r == 0 ? 2'(CLASS_SCHED) : rd_class[r])};
+      hdr_cell[r] = (r == 0) ? {HDR_RING, ctr_entry, rd_phase[r] == PH_HDR1} : rd_head[r];
+      hdr_read[r] = rd_phase[r] == PH_HDR1 || (r == 0 && rd_phase[r] == PH_HDR0);
 
       can[r]       = 1'b0;
       is_last[r]   = 1'b0;
@@ -787,7 +800,7 @@ module ingress_buffer
           kind[r]     = XK_HDR0;
         end
         PH_HDR1: begin
-          can[r]      = rd_busy[r] && (r == 0 || rd_info_ok[r]);
+          can[r]      = rd_busy[r];
           kind[r]     = XK_HDR1;
         end
         default: begin
@@ -828,12 +841,15 @@ module ingress_buffer
   // The picked reader's fields are selected by the one-hot grant, not by the encoded
   // pick, which saves a level on the slot path.
   logic [11:0] g_raddr;
-  logic        g_bypass, g_last;
+  cell_t       g_haddr;
+  logic        g_bypass, g_last, g_hread;
   meta_t       g_meta;
   release_t    g_rel;
 
   always_comb begin
     g_raddr  = '0;
+    g_haddr  = '0;
+    g_hread  = 1'b0;
     g_bypass = 1'b0;
     g_last   = 1'b0;
     g_meta   = '0;
@@ -841,6 +857,8 @@ module ingress_buffer
     for (int r = 0; r < 3; r++)
       if (gnt[r]) begin
         g_raddr  |= {cell_use[r], 3'(rd_idx[r])};
+        g_haddr  |= hdr_cell[r];
+        g_hread  |= hdr_read[r];
         g_bypass |= !needs_ram[r];
         g_last   |= is_last[r];
         g_meta   |= {2'(r), rd_mask[r], kind[r],
@@ -852,6 +870,9 @@ module ingress_buffer
   end
 
   assign store_raddr = g_raddr;
+  assign store_re    = issue && !g_bypass;
+  assign hdr_raddr   = g_haddr;
+  assign hdr_re      = issue && g_hread;
 
   // link reads at cell boundaries
   logic [1:0] lpick;
@@ -893,7 +914,6 @@ module ingress_buffer
                      head_valid[sq] && !(rd_busy[1] && rd_busy[2]);
   assign voq_start = sf_start;
   assign voq_queue = sq;
-  assign info_raddr = start_frame;
 
   // release events, pushed with a LAST word
   release_t   rel_fifo [4];
@@ -933,7 +953,7 @@ module ingress_buffer
       end else if (ev.is_ct || ev_refs == 4'd1) begin
         rfree_valid = 1'b1;
         ev_done     = rfree_ready;
-      end else if (!refcnt_init) begin
+      end else if (!refcnt_init && !len_read) begin
         dec_we  = 1'b1;
         ev_done = 1'b1;
       end
@@ -949,8 +969,9 @@ module ingress_buffer
   // Length and reference count of a store-and-forward frame by head cell, in one block.
   // The writer's initial write and the release engine's write back share the write port.
   // The head loader's length read has the read port when it needs it, and the release
-  // engine pops an event only in the other cycles.
-  logic [LEN_W+3:0] frame_table [512];
+  // engine pops an event only in the other cycles. A write back also waits for a cycle
+  // without a length read, so no word is read in the cycle it is written.
+  (* no_rw_check *) logic [LEN_W+3:0] frame_table [512];
   logic             table_we;
   cell_t            table_waddr, table_raddr;
   logic [LEN_W+3:0] table_wdata, table_q;
@@ -1014,14 +1035,10 @@ module ingress_buffer
       rd_cur     <= '0;
       rd_head    <= '0;
       rd_len     <= '0;
-      rd_class   <= '0;
-      rd_role    <= '0;
-      rd_ts      <= '0;
       ctr_entry    <= '0;
       rd_cell_ok <= '0;
       rd_lwait   <= '0;
       rd_idx     <= '0;
-      rd_info_ok <= '0;
       rr         <= 1'b0;
       lvalid     <= 1'b0;
       lowner     <= '0;
@@ -1042,14 +1059,6 @@ module ingress_buffer
         rd_cell_ok[lowner] <= 1'b1;
         rd_lwait[lowner]   <= 1'b0;
       end
-
-      // store-and-forward info arrives a cycle after the start
-      for (int r = 1; r < 3; r++)
-        if (rd_busy[r] && !rd_info_ok[r]) begin
-          rd_info_ok[r] <= 1'b1;
-          rd_ts[r]      <= info_q[31:0];
-          rd_role[r]    <= info_q[33:32];
-        end
 
       // issue, each reader updates only itself
       if (gnt[1]) rr <= 1'b1;
@@ -1083,31 +1092,24 @@ module ingress_buffer
         rd_phase[sf_reader]   <= PH_HDR0;
         rd_idx[sf_reader]     <= '0;
         rd_cell_ok[sf_reader] <= 1'b0;
-        rd_info_ok[sf_reader] <= 1'b0;
         rd_head[sf_reader]    <= start_frame;
         rd_len[sf_reader]     <= start_len;
-        rd_class[sf_reader]   <= st_class;
         rd_mask[sf_reader]    <= 9'd1 << st_dest;
       end
     end
 
   // READ PIPELINE
+  // Header words arrive from their block RAM in the cycle of the store output. Only the
+  // length of a cut-through frame is added then, once the frame has ended.
   logic        p1_valid, p1_bypass, p2_valid, p2_bypass;
   meta_t       p1_meta, p2_meta, d_meta;
-  logic [63:0] p1_hdr;
-
-  // Header words are formed a cycle after their slot, from the reader's fields,
-  // which hold until its next start.
-  always_comb
-    case (p1_meta.kind)
-      XK_HDR0: p1_hdr = (p1_meta.reader == 2'd0) ? {ctr_static.deadline, ctr_static.release_tick} : 64'b0;
-      XK_HDR1: p1_hdr = 64'(hdr1[p1_meta.reader]);
-      default: p1_hdr = 64'b0;
-    endcase
+  logic [LEN_W-1:0] p1_len;
   logic [71:0] p2_word;
   logic        d_valid, d_corrected, d_uncorrectable;
   logic [63:0] d_data;
   logic [2:0]  sticky;
+
+  assign p1_len = (p1_meta.reader == 2'd0 && p1_meta.kind == XK_HDR1 && v_ct_done) ? v_ct_len : '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1123,7 +1125,7 @@ module ingress_buffer
     p1_meta   <= g_meta;
     p2_bypass <= p1_bypass;
     p2_meta   <= p1_meta;
-    p2_word   <= p1_bypass ? {8'b0, p1_hdr} : store_q;
+    p2_word   <= store_q | {8'b0, hdr_q} | {58'b0, p1_len, 3'b0};
   end
 
   buffer_secded_dec #(.META_W($bits(meta_t))) u_dec (
