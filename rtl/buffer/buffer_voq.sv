@@ -22,6 +22,7 @@ module buffer_voq
   input  logic [4:0]        start_queue,
   output logic [CELL_W-1:0] start_frame,
   output logic [LEN_W-1:0]  start_len,
+  output logic [5:0]        start_cells,
 
   output logic              scan_valid,      // scan_cells holds the cells of scan_queue
   output logic [4:0]        scan_queue,
@@ -54,7 +55,6 @@ module buffer_voq
   logic [4:0]         wr_addr, added_addr, removed_addr;
   logic [9:0]         added_q, removed_q;
   logic [LEN_W-1:0]   start_bytes;
-  logic [5:0]         start_cells;
   logic [CELL_W-1:0]  load_frame;
 
   assign wr_addr      = enq_valid ? enq_queue : load_pick;

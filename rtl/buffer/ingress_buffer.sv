@@ -193,6 +193,7 @@ module ingress_buffer
   logic [NQ-1:0][LEN_W-1:0]    head_len;
   cell_t                       start_frame;
   logic [LEN_W-1:0]            start_len;
+  logic [5:0]                  start_cells;
   logic                        scan_valid;
   logic [4:0]                  scan_queue;
   logic [9:0]                  scan_cells;
@@ -201,7 +202,7 @@ module ingress_buffer
     .clk, .rst,
     .len_read, .len_frame, .len_q,
     .enq_valid, .enq_queue, .enq_frame, .enq_cells,
-    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
+    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len, .start_cells,
     .scan_valid, .scan_queue, .scan_cells,
     .head_valid, .head_len
   );
@@ -678,68 +679,74 @@ module ingress_buffer
   logic [2:0]            rd_busy, rd_cell_ok, rd_lwait;
   logic [2:0][1:0]       rd_phase;
   logic [2:0][8:0]       rd_mask;
-  logic [2:0][7:0]       rd_idx;
+  logic [7:0]            ct_idx;            // words issued by the cut-through reader
+  logic [2:1][2:0]       sf_word;           // word within the current cell
+  logic [2:1][7:0]       sf_left;           // words still to issue
+  logic [2:1][5:0]       sf_cells;
+  logic [2:1][2:0]       sf_last_bytes;
+  logic [2:0][2:0]       rd_word;
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
-  logic [2:0][LEN_W-1:0] rd_len;
   logic [CT_W-1:0]       ctr_entry;
 
-  // frame view of each reader, registered; it only grows while a frame is read, and the
-  // two header words cover the cycle in which it still shows the previous frame
+  // Frame view of the cut-through reader, registered. It only grows while a frame is
+  // read, and the two header words cover the cycle in which it still shows the previous
+  // frame. The store-and-forward readers know their frame at the start and count down.
   ct_final_t  ct_fin;
   logic       ct_live;
   logic       v_ct_done;
-  logic [2:0][7:0] n_total, n_avail, n_last_idx;
-  logic [2:0] n_done;
-  logic [2:0] f_end, f_ok, f_last, f_zero;      // rd_idx against the frame view, registered
+  logic [7:0] n_total, n_avail, n_last_idx;
+  logic       n_done;
+  logic [2:0] f_end, f_ok, f_last, f_zero;      // word against the frame view, registered
+  logic [5:0] v_ct_cells;
+  logic [2:0] v_ct_last_bytes;
+  logic       v_ct_err;
+  cell_t      v_ct_head;
+  logic [LEN_W-1:0] v_ct_len;
   logic [2:0][5:0] v_cells;
   logic [2:0][2:0] v_last_bytes;
   logic [2:0] v_err;
   cell_t [2:0] v_head;
-  logic [LEN_W-1:0] v_ct_len;
 
-  assign ct_fin     = ct_final_mem[ctr_entry];
+  assign ct_fin  = ct_final_mem[ctr_entry];
   assign ct_live = b_live && b_idx == ctr_entry;
+
+  assign rd_word      = {sf_word[2], sf_word[1], ct_idx[2:0]};
+  assign v_cells      = {sf_cells[2], sf_cells[1], v_ct_cells};
+  assign v_last_bytes = {sf_last_bytes[2], sf_last_bytes[1], v_ct_last_bytes};
+  assign v_err        = {2'b00, v_ct_err};
+  assign v_head       = {rd_head[2], rd_head[1], v_ct_head};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      v_ct_done    <= 1'b0;
-      v_cells      <= '0;
-      v_last_bytes <= '0;
-      v_err        <= '0;
-      v_head       <= '0;
-      v_ct_len     <= '0;
+      v_ct_done       <= 1'b0;
+      v_ct_cells      <= '0;
+      v_ct_last_bytes <= '0;
+      v_ct_err        <= 1'b0;
+      v_ct_head       <= '0;
+      v_ct_len        <= '0;
     end else begin
-      v_ct_done       <= n_done[0];
-      v_cells[0]      <= 6'(({1'b0, ct_fin.words} + 9'd7) >> 3);
-      v_last_bytes[0] <= ct_fin.last_bytes;
-      v_err[0]        <= ct_fin.err;
-      v_head[0]       <= ct_live ? b_head : ct_fin.head;
+      v_ct_done       <= n_done;
+      v_ct_cells      <= 6'(({1'b0, ct_fin.words} + 9'd7) >> 3);
+      v_ct_last_bytes <= ct_fin.last_bytes;
+      v_ct_err        <= ct_fin.err;
+      v_ct_head       <= ct_live ? b_head : ct_fin.head;
       v_ct_len        <= ct_fin.len;
-      for (int r = 1; r < 3; r++) begin
-        v_cells[r]      <= 6'(({1'b0, rd_len[r]} + 12'd63) >> 6);
-        v_last_bytes[r] <= 3'(rd_len[r]);
-        v_err[r]        <= 1'b0;
-        v_head[r]       <= rd_head[r];
-      end
     end
 
   always_comb begin
-    n_done[0]     = ct_finished[ctr_entry];
-    n_total[0]    = ct_fin.words;
-    n_last_idx[0] = ct_fin.words - 8'd1;
-    n_avail[0]    = ct_live ? b_committed : (ct_finished[ctr_entry] ? ct_fin.words : 8'd0);
-    for (int r = 1; r < 3; r++) begin
-      n_done[r]     = 1'b1;
-      n_total[r]    = 8'(({1'b0, rd_len[r]} + 12'd7) >> 3);
-      n_last_idx[r] = n_total[r] - 8'd1;
-      n_avail[r]    = n_total[r];
-    end
+    n_done     = ct_finished[ctr_entry];
+    n_total    = ct_fin.words;
+    n_last_idx = ct_fin.words - 8'd1;
+    n_avail    = ct_live ? b_committed : (n_done ? ct_fin.words : 8'd0);
   end
 
   // The word index compares are made a cycle ahead for the index that follows this
   // cycle's slot, so the slot grant starts from registered flags.
   logic [2:0] advance, restart;
+  logic [7:0] ct_step;
+
+  assign ct_step = ct_idx + 8'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -748,25 +755,39 @@ module ingress_buffer
       f_last <= '0;
       f_zero <= '1;
     end else begin
-      for (int r = 0; r < 3; r++) begin
-        logic [7:0] step;
-        step = rd_idx[r] + 8'd1;
+      if (restart[0]) begin
+        f_ok[0]   <= n_avail != 8'd0;
+        f_end[0]  <= n_done && n_total == 8'd0;
+        f_last[0] <= n_done && n_last_idx == 8'd0;
+        f_zero[0] <= 1'b1;
+      end else if (advance[0]) begin
+        f_ok[0]   <= ct_step < n_avail;
+        f_end[0]  <= n_done && ct_step == n_total;
+        f_last[0] <= n_done && ct_step == n_last_idx;
+        f_zero[0] <= 1'b0;
+      end else begin
+        f_ok[0]   <= ct_idx < n_avail;
+        f_end[0]  <= n_done && ct_idx == n_total;
+        f_last[0] <= n_done && ct_idx == n_last_idx;
+      end
+
+      // the flags of a start are made again in its header slots
+      for (int r = 1; r < 3; r++)
         if (restart[r]) begin
-          f_ok[r]   <= n_avail[r] != 8'd0;
-          f_end[r]  <= n_done[r] && n_total[r] == 8'd0;
-          f_last[r] <= n_done[r] && n_last_idx[r] == 8'd0;
+          f_ok[r]   <= 1'b0;
+          f_end[r]  <= 1'b0;
+          f_last[r] <= 1'b0;
           f_zero[r] <= 1'b1;
         end else if (advance[r]) begin
-          f_ok[r]   <= step < n_avail[r];
-          f_end[r]  <= n_done[r] && step == n_total[r];
-          f_last[r] <= n_done[r] && step == n_last_idx[r];
+          f_ok[r]   <= sf_left[r] != 8'd1;
+          f_end[r]  <= sf_left[r] == 8'd1;
+          f_last[r] <= sf_left[r] == 8'd2;
           f_zero[r] <= 1'b0;
         end else begin
-          f_ok[r]   <= rd_idx[r] < n_avail[r];
-          f_end[r]  <= n_done[r] && rd_idx[r] == n_total[r];
-          f_last[r] <= n_done[r] && rd_idx[r] == n_last_idx[r];
+          f_ok[r]   <= sf_left[r] != 8'd0;
+          f_end[r]  <= sf_left[r] == 8'd0;
+          f_last[r] <= sf_left[r] == 8'd1;
         end
-      end
     end
 
   // what each reader would issue
@@ -856,7 +877,7 @@ module ingress_buffer
     g_rel    = '0;
     for (int r = 0; r < 3; r++)
       if (gnt[r]) begin
-        g_raddr  |= {cell_use[r], 3'(rd_idx[r])};
+        g_raddr  |= {cell_use[r], rd_word[r]};
         g_haddr  |= hdr_cell[r];
         g_hread  |= hdr_read[r];
         g_bypass |= !needs_ram[r];
@@ -1034,11 +1055,14 @@ module ingress_buffer
       rd_mask    <= '0;
       rd_cur     <= '0;
       rd_head    <= '0;
-      rd_len     <= '0;
+      sf_left    <= '0;
+      sf_cells   <= '0;
+      sf_last_bytes <= '0;
       ctr_entry    <= '0;
       rd_cell_ok <= '0;
       rd_lwait   <= '0;
-      rd_idx     <= '0;
+      ct_idx     <= '0;
+      sf_word    <= '0;
       rr         <= 1'b0;
       lvalid     <= 1'b0;
       lowner     <= '0;
@@ -1070,19 +1094,25 @@ module ingress_buffer
             PH_HDR1: rd_phase[r] <= PH_DATA;
             default: begin
               if (needs_ram[r]) begin
-                rd_idx[r]     <= rd_idx[r] + 8'd1;
                 rd_cur[r]     <= cell_use[r];
-                rd_cell_ok[r] <= 3'(rd_idx[r]) != 3'd7;
+                rd_cell_ok[r] <= rd_word[r] != 3'd7;
               end
               if (is_last[r]) rd_busy[r] <= 1'b0;
             end
           endcase
 
+      if (advance[0]) ct_idx <= ct_step;
+      for (int r = 1; r < 3; r++)
+        if (advance[r]) begin
+          sf_word[r] <= sf_word[r] + 3'd1;
+          sf_left[r] <= sf_left[r] - 8'd1;
+        end
+
       // starts
       if (ct_start) begin
         rd_busy[0]    <= 1'b1;
         rd_phase[0]   <= PH_HDR0;
-        rd_idx[0]     <= '0;
+        ct_idx        <= '0;
         rd_cell_ok[0] <= 1'b0;
         ctr_entry     <= ct_head[CT_W-1:0];
         rd_mask[0]    <= ct_head_mask;
@@ -1090,10 +1120,12 @@ module ingress_buffer
       if (sf_start) begin
         rd_busy[sf_reader]    <= 1'b1;
         rd_phase[sf_reader]   <= PH_HDR0;
-        rd_idx[sf_reader]     <= '0;
         rd_cell_ok[sf_reader] <= 1'b0;
         rd_head[sf_reader]    <= start_frame;
-        rd_len[sf_reader]     <= start_len;
+        sf_word[sf_reader]    <= '0;
+        sf_left[sf_reader]    <= start_len[10:3] + 8'(start_len[2:0] != '0);
+        sf_cells[sf_reader]   <= start_cells;
+        sf_last_bytes[sf_reader] <= start_len[2:0];
         rd_mask[sf_reader]    <= 9'd1 << st_dest;
       end
     end
