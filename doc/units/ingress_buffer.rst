@@ -55,20 +55,25 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - copy sequencer
      - head loader
    * - frame table
-     - 512 x 15
+     - 512 x 31
      - 1 DP16KD
-     - end of a queued store-and-forward frame, release engine
+     - end of a queued store-and-forward frame or of a cut-through frame with cells, release engine (count only)
      - head loader, release engine
    * - cut-through ring
      - 16 x 9, 16 x 32
      - LUT RAM
      - classification, frame end
      - cut-through reader, head output
-   * - queue pointers, cell sums, head frame and length
-     - 32 x 7 (2), 32 x 10 (2), 32 x 9, 32 x 11
+   * - queue pointers and cell sums
+     - 32 x 7 (2), 32 x 10 (2)
      - LUT RAM
      - enqueue, head load, start
      - enqueue, head load, start, cap scan
+   * - head lookup
+     - 32 x 20
+     - 1 DP16KD
+     - head load
+     - every start request
    * - counters
      - 8 x 32
      - LUT RAM
@@ -111,15 +116,15 @@ Word and descriptor formats
      - one bit per entry
      - cleared when the entry is taken, set at the frame's end
 
-.. list-table:: Store-and-forward frame, by head cell
+.. list-table:: Frame, by head cell
    :header-rows: 1
 
    * - Table
      - Fields
    * - header words
-     - ``XK_HDR1`` as it is sent, with the length
+     - ``XK_HDR1`` as it is sent, with the length (store and forward only)
    * - frame table
-     - bytes without FCS (10:0), copies not yet read (14:11, 1 to 9)
+     - bytes without FCS (10:0), tail cell (19:11), cells (25:20), copies not yet read (30:27, 1 to 9). Bit 26 is unused, so that the count has a byte of its own for the write back
 
 Write side
 ----------
@@ -136,7 +141,7 @@ The classification result is bound to the frame that is in progress and has none
 
 The ``trap`` bit adds the host (bit 8) to the mask.
 
-At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean). An admitted clean store-and-forward frame writes its length, timestamp, role and reference count (the number of destinations) and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
+At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
 
 When no cell is free at a cell boundary the rest of the frame is not stored. A scheduled frame then ends with err at the point where it was cut, and a store-and-forward frame is dropped at its end. Frames over 255 words (2,040 bytes) are cut the same way.
 
@@ -147,7 +152,7 @@ The cut-through ring is 16 entries in arrival order with three pointers: the nex
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to LUT RAMs indexed by queue, so that a start reads them by queue number instead of selecting one of the 27 length registers, and the start takes the head's cells from that length. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads both sums through the update ports in cycles with neither an enqueue nor a start. The scan compares one queue a cycle with ``QUEUE_CAP`` and holds in the other cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds its head's frame and length registered in the cycle that takes it, instead of selecting one of the 27 length registers, and takes the head's cells from that length. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads both sums through the update ports in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
 Read port
 ---------
@@ -183,7 +188,7 @@ Cells that were never used are handed out by a counter after reset. After that t
 
 A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
 
-Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. The release engine pops one event, reads its frame table word and latches the count a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It pops no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
+Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. An event is the head cell, a cut-through flag and a flag for a cut-through frame that stored no word. The release engine pops one event, reads its frame table word and latches the count, tail and cells a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It pops no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
 
 Registers
 ---------
@@ -386,7 +391,7 @@ Limits and open points
 ----------------------
 
 - The unit takes 3,499 LUT4 equivalents and 2,222 flip-flops, against a target of 2,400 and 1,600. Eight buffers take about 28,000 LUT4 equivalents, down from 38,700. Of the flip-flops, 324 are the head registers of the 27 queues (``sf_head_valid`` and ``sf_head_len``), which the port list fixes, and about 270 are the read pipeline and ``xout``. The LUTs are spread over the writer, admission, the three readers with the slot grant, the SECDED encoder and decoder (about 300 LUT4), the queues (645 LUT4 equivalents with the head registers) and the free list (about 180). The queues were not rebuilt as linked lists of frame descriptors, because their LUT cost is in the pointers, cell sums and head loading, not in the entry store, which is already in two block RAMs.
-- The unit uses 18 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table and the two queue blocks do not share a block.
+- The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core``. The specification keeps the configuration registers of the port blocks over a core reset, so the unit needs ``arst`` as the classifier has it (see below). The unit test's ``core_reset`` case fails on this.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.

@@ -18,14 +18,15 @@ module buffer_voq
   input  logic [CELL_W-1:0] enq_frame,
   input  logic [5:0]        enq_cells,
 
+  input  logic [4:0]        lookup_queue,    // queue of a start request, the cycle before start
+  input  logic              start_request,   // a start of start_queue may come this cycle
   input  logic              start,           // takes the head of start_queue
   input  logic [4:0]        start_queue,
   output logic [CELL_W-1:0] start_frame,
   output logic [LEN_W-1:0]  start_len,
-  output logic [5:0]        start_cells,
 
-  output logic              scan_valid,      // scan_cells holds the cells of scan_queue
-  output logic [4:0]        scan_queue,
+  output logic              scan_valid,      // registered, scan_cells holds the cells of scan_index
+  output logic [4:0]        scan_index,
   output logic [9:0]        scan_cells,
 
   output logic [NQ-1:0]             head_valid,
@@ -42,8 +43,6 @@ module buffer_voq
   logic [DEPTH_W-1:0] rd_mem [32];
   logic [9:0]         added_mem [32];
   logic [9:0]         removed_mem [32];
-  logic [CELL_W-1:0]  frame_mem [32];        // head frame of each queue
-  logic [LEN_W-1:0]   head_len_mem [32];     // copy of head_len, read by queue number
   logic [CELL_W-1:0]  entry_q;
   logic [NQ-1:0]      waiting;               // entries behind the head
 
@@ -52,14 +51,15 @@ module buffer_voq
   logic               load_issue, load_busy;
   logic [4:0]         load_pick, load_queue;
   logic [DEPTH_W-1:0] rd_pick, wr_read;
-  logic [4:0]         wr_addr, added_addr, removed_addr;
+  logic [4:0]         wr_addr, added_addr, removed_addr, scan_queue;
   logic [9:0]         added_q, removed_q;
   logic [LEN_W-1:0]   start_bytes;
+  logic [5:0]         start_cells;
   logic [CELL_W-1:0]  load_frame;
 
   assign wr_addr      = enq_valid ? enq_queue : load_pick;
   assign added_addr   = enq_valid ? enq_queue : scan_queue;
-  assign removed_addr = start ? start_queue : scan_queue;
+  assign removed_addr = start_request ? start_queue : scan_queue;
   assign rd_pick      = rd_mem[load_pick];
   assign wr_read      = wr_mem[wr_addr];
   assign added_q      = added_mem[added_addr];
@@ -122,7 +122,19 @@ module buffer_voq
     end
 
   // cells of the head frame, from its length
-  assign start_bytes = head_len_mem[start_queue];
+  // HEAD LOOKUP
+  // The head's frame and length by queue number, in a block RAM read with the queue of
+  // the start request, so that they are ready in the cycle that takes the start. A head
+  // is written before its queue shows valid, so a start never reads it while it is written.
+  (* ram_style = "block", no_rw_check *) logic [CELL_W+LEN_W-1:0] head_mem [32];
+  logic [CELL_W+LEN_W-1:0] head_q;
+
+  always_ff @(posedge clk) begin
+    if (load_step[2]) head_mem[load_queue] <= {load_frame, len_q};
+    head_q <= head_mem[lookup_queue];
+  end
+
+  assign {start_frame, start_bytes} = head_q;
   assign start_cells = {1'b0, start_bytes[10:6]} + 6'(start_bytes[5:0] != '0);
 
   always_ff @(posedge clk) begin
@@ -139,23 +151,25 @@ module buffer_voq
       if (load_issue) rd_mem[load_pick] <= rd_pick + 1'b1;
       if (start) removed_mem[start_queue] <= removed_q + 10'(start_cells);
     end
-    if (load_step[2]) begin
-      frame_mem[load_queue]    <= load_frame;
-      head_len_mem[load_queue] <= len_q;
-    end
   end
 
   // CAP SCAN
-  // One queue a cycle, held while an enqueue or a start uses the read ports.
+  // One queue a cycle, held while an enqueue or a start request uses the read ports. The
+  // cells are registered, because the port select depends on the start request.
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       scan_queue <= '0;
-    end else if (!enq_valid && !start) begin
-      scan_queue <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
+      scan_valid <= 1'b0;
+      scan_index <= '0;
+      scan_cells <= '0;
+    end else begin
+      scan_valid <= !enq_valid && !start_request && !clearing;
+      scan_index <= scan_queue;
+      scan_cells <= added_q - removed_q;
+      if (!enq_valid && !start_request)
+        scan_queue <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
     end
-
-  assign scan_valid = !enq_valid && !start && !clearing;
-  assign scan_cells = added_q - removed_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -180,7 +194,6 @@ module buffer_voq
       end
     end
 
-  assign start_frame = frame_mem[start_queue];
   assign start_len   = start_bytes;
 
 `ifndef SYNTHESIS
@@ -195,6 +208,7 @@ module buffer_voq
       assert (!(start && !head_valid[start_queue])) else $error("buffer_voq: start of an empty queue");
       assert (!(enq_valid && wr_read + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
       assert (!(clearing && (enq_valid || start))) else $error("buffer_voq: queue used while clearing");
+      assert (!(start && !start_request)) else $error("buffer_voq: start without a request");
     end
 `endif
 

@@ -187,23 +187,24 @@ module ingress_buffer
   logic [4:0]        enq_queue;
   cell_t             enq_frame;
   logic [5:0]        enq_cells;
-  logic              voq_start;
+  logic              voq_request, voq_start;
   logic [4:0]        voq_queue;
   logic [NQ-1:0]               head_valid;
   logic [NQ-1:0][LEN_W-1:0]    head_len;
   cell_t                       start_frame;
   logic [LEN_W-1:0]            start_len;
-  logic [5:0]                  start_cells;
   logic                        scan_valid;
-  logic [4:0]                  scan_queue;
+  logic [4:0]                  scan_index;
   logic [9:0]                  scan_cells;
 
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
     .len_read, .len_frame, .len_q,
     .enq_valid, .enq_queue, .enq_frame, .enq_cells,
-    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len, .start_cells,
-    .scan_valid, .scan_queue, .scan_cells,
+    .lookup_queue(queue_of(start_dest, start_class)),
+    .start_request(voq_request),
+    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
+    .scan_valid, .scan_index, .scan_cells,
     .head_valid, .head_len
   );
 
@@ -234,7 +235,7 @@ module ingress_buffer
       at_cap      <= '0;
       ring_full_q <= 1'b0;
     end else begin
-      if (scan_valid) at_cap[scan_queue] <= scan_cells >= cap_limit;
+      if (scan_valid) at_cap[scan_index] <= scan_cells >= cap_limit;
       // one short of the ring size, because the flag is a cycle late
       ring_full_q      <= (ct_wr - ct_tail) >= (CT_W+1)'((1 << CT_W) - 1);
     end
@@ -532,7 +533,7 @@ module ingress_buffer
   assign ct_final_we    = t_eof && t_ct;
   assign ct_final_wdata = {t_words, t_last_bytes, t_err, t_len, t_head};
   assign info_we        = t_eof && t_sf_ok;
-  assign refcnt_init    = t_eof && t_sf_ok;
+  assign refcnt_init    = t_eof && (t_sf_ok || (t_ct && t_ncells != '0));
   assign wfree_valid    = t_eof && t_free;
   assign wfree_head     = t_head;
   assign wfree_tail     = t_tail;
@@ -669,9 +670,8 @@ module ingress_buffer
 
   typedef struct packed {
     logic       is_ct;
+    logic       empty;                       // no word was stored
     cell_t      head;
-    cell_t      tail;
-    logic [5:0] cells;
   } release_t;
 
   localparam logic [1:0] PH_HDR0 = 2'd0, PH_HDR1 = 2'd1, PH_DATA = 2'd2;
@@ -682,7 +682,6 @@ module ingress_buffer
   logic [7:0]            ct_idx;            // words issued by the cut-through reader
   logic [2:1][2:0]       sf_word;           // word within the current cell
   logic [2:1][7:0]       sf_left;           // words still to issue
-  logic [2:1][5:0]       sf_cells;
   logic [2:1][2:0]       sf_last_bytes;
   logic [2:0][2:0]       rd_word;
   cell_t [2:0]           rd_cur;
@@ -698,12 +697,11 @@ module ingress_buffer
   logic [7:0] n_total, n_avail, n_last_idx;
   logic       n_done;
   logic [2:0] f_end, f_ok, f_last, f_zero;      // word against the frame view, registered
-  logic [5:0] v_ct_cells;
+  logic       v_ct_empty;
   logic [2:0] v_ct_last_bytes;
   logic       v_ct_err;
   cell_t      v_ct_head;
   logic [LEN_W-1:0] v_ct_len;
-  logic [2:0][5:0] v_cells;
   logic [2:0][2:0] v_last_bytes;
   logic [2:0] v_err;
   cell_t [2:0] v_head;
@@ -712,7 +710,6 @@ module ingress_buffer
   assign ct_live = b_live && b_idx == ctr_entry;
 
   assign rd_word      = {sf_word[2], sf_word[1], ct_idx[2:0]};
-  assign v_cells      = {sf_cells[2], sf_cells[1], v_ct_cells};
   assign v_last_bytes = {sf_last_bytes[2], sf_last_bytes[1], v_ct_last_bytes};
   assign v_err        = {2'b00, v_ct_err};
   assign v_head       = {rd_head[2], rd_head[1], v_ct_head};
@@ -720,14 +717,14 @@ module ingress_buffer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       v_ct_done       <= 1'b0;
-      v_ct_cells      <= '0;
+      v_ct_empty      <= 1'b0;
       v_ct_last_bytes <= '0;
       v_ct_err        <= 1'b0;
       v_ct_head       <= '0;
       v_ct_len        <= '0;
     end else begin
       v_ct_done       <= n_done;
-      v_ct_cells      <= 6'(({1'b0, ct_fin.words} + 9'd7) >> 3);
+      v_ct_empty      <= ct_fin.words == 8'd0;
       v_ct_last_bytes <= ct_fin.last_bytes;
       v_ct_err        <= ct_fin.err;
       v_ct_head       <= ct_live ? b_head : ct_fin.head;
@@ -885,8 +882,7 @@ module ingress_buffer
         g_meta   |= {2'(r), rd_mask[r], kind[r],
                      is_last[r] ? v_last_bytes[r] : 3'd0,
                      is_last[r] && (v_err[r] || !needs_ram[r] && rd_phase[r] == PH_DATA)};
-        g_rel    |= {r == 0, (r == 0) ? v_head[0] : rd_head[r],
-                     needs_ram[r] ? cell_use[r] : rd_cur[r], v_cells[r]};
+        g_rel    |= {r == 0, r == 0 && v_ct_empty, v_head[r]};
       end
   end
 
@@ -933,7 +929,8 @@ module ingress_buffer
   assign ct_start  = st_valid && st_sched && !rd_busy[0] && ct_head != ct_wr_seen;
   assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
                      head_valid[sq] && !(rd_busy[1] && rd_busy[2]);
-  assign voq_start = sf_start;
+  assign voq_request = st_valid && !st_sched;
+  assign voq_start   = sf_start;
   assign voq_queue = sq;
 
   // release events, pushed with a LAST word
@@ -969,7 +966,7 @@ module ingress_buffer
     dec_we      = 1'b0;
     ev_done     = 1'b0;
     if (ev_valid && !ev_load) begin
-      if (ev.cells == '0) begin
+      if (ev.empty) begin
         ev_done = 1'b1;
       end else if (ev.is_ct || ev_refs == 4'd1) begin
         rfree_valid = 1'b1;
@@ -983,34 +980,51 @@ module ingress_buffer
 
   assign rel_pop     = !ev_valid && rel_count != '0 && !len_read;
   assign rfree_head  = ev.head;
-  assign rfree_tail  = ev.tail;
-  assign rfree_cells = ev.cells;
 
   // FRAME TABLE
-  // Length and reference count of a store-and-forward frame by head cell, in one block.
-  // The writer's initial write and the release engine's write back share the write port.
-  // The head loader's length read has the read port when it needs it, and the release
-  // engine pops an event only in the other cycles. A write back also waits for a cycle
-  // without a length read, so no word is read in the cycle it is written.
-  (* no_rw_check *) logic [LEN_W+3:0] frame_table [512];
-  logic             table_we;
-  cell_t            table_waddr, table_raddr;
-  logic [LEN_W+3:0] table_wdata, table_q;
-  logic [LEN_W-1:0] ev_len;
+  // Length, tail, cells and reference count of a frame by head cell, in one block. A
+  // store-and-forward frame writes its word when it is queued, a cut-through frame with
+  // cells at its end, so a release event needs only the head cell. The writer's initial
+  // write and the release engine's count write back share the write port, and the write
+  // back touches only the byte of the count. The head loader's length read has the read
+  // port when it needs it, and the release engine pops an event only in the other
+  // cycles. A write back also waits for a cycle without a length read, so no word is
+  // read in the cycle it is written.
+  typedef struct packed {
+    logic [3:0]       refs;                  // copies not yet read, alone in the top byte
+    logic             spare;
+    logic [5:0]       cells;
+    cell_t            tail;
+    logic [LEN_W-1:0] len;
+  } frame_word_t;
 
-  assign table_we    = refcnt_init || dec_we;
+  (* no_rw_check *) frame_word_t frame_table [512];
+  cell_t            table_waddr, table_raddr;
+  frame_word_t      table_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  frame_word_t      table_q;                 // the spare bit is never read
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]       ev_cells;
+
   assign table_waddr = refcnt_init ? t_head : ev.head;
-  assign table_wdata = refcnt_init ? {copies, t_len} : {ev_refs - 4'd1, ev_len};
+  assign table_wdata = {refcnt_init ? copies : ev_refs - 4'd1, 1'b0, t_ncells, t_tail, t_len};
   assign table_raddr = len_read ? len_frame : rel_head.head;
-  assign len_q       = table_q[LEN_W-1:0];
+  assign len_q       = table_q.len;
 
   always_ff @(posedge clk) begin
-    if (table_we) frame_table[table_waddr] <= table_wdata;
+    if (refcnt_init) frame_table[table_waddr] <= table_wdata;
+    else if (dec_we) frame_table[table_waddr].refs <= table_wdata.refs;
     table_q <= frame_table[table_raddr];
   end
 
   always_ff @(posedge clk)
-    if (ev_load) {ev_refs, ev_len} <= table_q;
+    if (ev_load) begin
+      ev_refs    <= table_q.refs;
+      rfree_tail <= table_q.tail;
+      ev_cells   <= table_q.cells;
+    end
+
+  assign rfree_cells = ev_cells;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1056,7 +1070,6 @@ module ingress_buffer
       rd_cur     <= '0;
       rd_head    <= '0;
       sf_left    <= '0;
-      sf_cells   <= '0;
       sf_last_bytes <= '0;
       ctr_entry    <= '0;
       rd_cell_ok <= '0;
@@ -1124,7 +1137,6 @@ module ingress_buffer
         rd_head[sf_reader]    <= start_frame;
         sf_word[sf_reader]    <= '0;
         sf_left[sf_reader]    <= start_len[10:3] + 8'(start_len[2:0] != '0);
-        sf_cells[sf_reader]   <= start_cells;
         sf_last_bytes[sf_reader] <= start_len[2:0];
         rd_mask[sf_reader]    <= 9'd1 << st_dest;
       end
