@@ -64,8 +64,8 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - LUT RAM
      - classification, frame end
      - cut-through reader, head output
-   * - queue pointers and cell sums
-     - 32 x 7 (2), 32 x 10 (2)
+   * - queue pointers and cells held
+     - 32 x 7 (2), 32 x 10
      - LUT RAM
      - enqueue, head load, start
      - enqueue, head load, start, cap scan
@@ -152,12 +152,12 @@ The cut-through ring is 16 entries in arrival order with three pointers: the nex
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds its head's frame and length registered in the cycle that takes it, instead of selecting one of the 27 length registers, and takes the head's cells from that length. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads both sums through the update ports in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds its head's frame and length registered in the cycle that takes it, instead of selecting one of the 27 length registers, and takes the head's cells from that length. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are one count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads the count through the update port in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
 Read port
 ---------
 
-Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
+Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
 Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes its word count, cells and last-word bytes from the head length at its start and counts its words down, while the cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 

@@ -12,14 +12,16 @@ module buffer_voq
   output logic              len_read,
   output logic [CELL_W-1:0] len_frame,
   input  logic [LEN_W-1:0]  len_q,
+  input  logic [5:0]        len_cells,       // cells of that frame
 
   input  logic              enq_valid,
+  output logic              enq_stall,       // enq_valid and its fields must hold
   input  logic [4:0]        enq_queue,
   input  logic [CELL_W-1:0] enq_frame,
   input  logic [5:0]        enq_cells,
 
   input  logic [4:0]        lookup_queue,    // queue of a start request, the cycle before start
-  input  logic              start_request,   // a start of start_queue may come this cycle
+  input  logic              start_request,   // a start of start_queue may come, enqueues wait
   input  logic              start,           // takes the head of start_queue
   input  logic [4:0]        start_queue,
   output logic [CELL_W-1:0] start_frame,
@@ -35,14 +37,13 @@ module buffer_voq
 
   // STORAGE
   // Per-queue state sits in small LUT RAMs with one write port and one read port each.
-  // The cells of a queue are kept as two running sums, added at enqueue and removed at
-  // start, so the two updates of one cycle never share a write port. The cap scan reads
-  // the sums through the same ports in cycles without an update.
+  // The cells a queue holds are added at enqueue and removed at start. A start request
+  // holds the enqueue of its cycle, so the two never meet on the one port. The cap scan
+  // reads the cells through the same port in cycles with neither.
   (* no_rw_check *) logic [CELL_W-1:0] entry_mem [NQ << DEPTH_W];  // never read and written in one cycle
   logic [DEPTH_W-1:0] wr_mem [32];
   logic [DEPTH_W-1:0] rd_mem [32];
-  logic [9:0]         added_mem [32];
-  logic [9:0]         removed_mem [32];
+  logic [9:0]         held_mem [32];
   logic [CELL_W-1:0]  entry_q;
   logic [NQ-1:0]      waiting;               // entries behind the head
 
@@ -51,22 +52,23 @@ module buffer_voq
   logic               load_issue, load_busy;
   logic [4:0]         load_pick, load_queue;
   logic [DEPTH_W-1:0] rd_pick, wr_read;
-  logic [4:0]         wr_addr, added_addr, removed_addr, scan_queue;
-  logic [9:0]         added_q, removed_q;
+  logic [4:0]         wr_addr, held_addr, scan_queue;
+  logic [9:0]         held_q;
+  logic               enq_go;
   logic [LEN_W-1:0]   start_bytes;
   logic [5:0]         start_cells;
   logic [CELL_W-1:0]  load_frame;
 
   assign wr_addr      = enq_valid ? enq_queue : load_pick;
-  assign added_addr   = enq_valid ? enq_queue : scan_queue;
-  assign removed_addr = start_request ? start_queue : scan_queue;
+  assign held_addr    = start_request ? start_queue : (enq_valid ? enq_queue : scan_queue);
+  assign enq_go       = enq_valid && !start_request;
+  assign enq_stall    = enq_valid && start_request;
   assign rd_pick      = rd_mem[load_pick];
   assign wr_read      = wr_mem[wr_addr];
-  assign added_q      = added_mem[added_addr];
-  assign removed_q    = removed_mem[removed_addr];
+  assign held_q       = held_mem[held_addr];
 
   always_ff @(posedge clk) begin
-    if (enq_valid) entry_mem[{enq_queue, wr_read}] <= enq_frame;
+    if (enq_go) entry_mem[{enq_queue, wr_read}] <= enq_frame;
     entry_q <= entry_mem[{load_pick, rd_pick}];
   end
 
@@ -123,33 +125,30 @@ module buffer_voq
 
   // cells of the head frame, from its length
   // HEAD LOOKUP
-  // The head's frame and length by queue number, in a block RAM read with the queue of
-  // the start request, so that they are ready in the cycle that takes the start. A head
-  // is written before its queue shows valid, so a start never reads it while it is written.
-  (* ram_style = "block", no_rw_check *) logic [CELL_W+LEN_W-1:0] head_mem [32];
-  logic [CELL_W+LEN_W-1:0] head_q;
+  // The head's frame, length and cells by queue number, in a block RAM read with the
+  // queue of the start request, so that they are ready in the cycle that takes the start.
+  // A head is written before its queue shows valid, so a start never reads it while it is
+  // written.
+  (* ram_style = "block", no_rw_check *) logic [CELL_W+LEN_W+5:0] head_mem [32];
+  logic [CELL_W+LEN_W+5:0] head_q;
 
   always_ff @(posedge clk) begin
-    if (load_step[2]) head_mem[load_queue] <= {load_frame, len_q};
+    if (load_step[2]) head_mem[load_queue] <= {load_frame, len_q, len_cells};
     head_q <= head_mem[lookup_queue];
   end
 
-  assign {start_frame, start_bytes} = head_q;
-  assign start_cells = {1'b0, start_bytes[10:6]} + 6'(start_bytes[5:0] != '0);
+  assign {start_frame, start_bytes, start_cells} = head_q;
 
   always_ff @(posedge clk) begin
     if (clearing) begin
-      wr_mem[clear_index]      <= '0;
-      added_mem[clear_index]   <= '0;
-      rd_mem[clear_index]      <= '0;
-      removed_mem[clear_index] <= '0;
+      wr_mem[clear_index]   <= '0;
+      held_mem[clear_index] <= '0;
+      rd_mem[clear_index]   <= '0;
     end else begin
-      if (enq_valid) begin
-        wr_mem[enq_queue]    <= wr_read + 1'b1;
-        added_mem[enq_queue] <= added_q + 10'(enq_cells);
-      end
+      if (enq_go) wr_mem[enq_queue] <= wr_read + 1'b1;
+      if (start)       held_mem[start_queue] <= held_q - 10'(start_cells);
+      else if (enq_go) held_mem[enq_queue] <= held_q + 10'(enq_cells);
       if (load_issue) rd_mem[load_pick] <= rd_pick + 1'b1;
-      if (start) removed_mem[start_queue] <= removed_q + 10'(start_cells);
     end
   end
 
@@ -166,7 +165,7 @@ module buffer_voq
     end else begin
       scan_valid <= !enq_valid && !start_request && !clearing;
       scan_index <= scan_queue;
-      scan_cells <= added_q - removed_q;
+      scan_cells <= held_q;
       if (!enq_valid && !start_request)
         scan_queue <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
     end
@@ -186,7 +185,7 @@ module buffer_voq
         waiting[load_pick] <= (rd_pick + 1'b1) != wr_read;
       end
       if (load_step[0]) load_frame <= entry_q;
-      if (enq_valid) waiting[enq_queue] <= 1'b1;
+      if (enq_go) waiting[enq_queue] <= 1'b1;
       if (start) head_valid[start_queue] <= 1'b0;
       if (load_step[2]) begin
         head_valid[load_queue] <= 1'b1;
@@ -206,7 +205,7 @@ module buffer_voq
   always_ff @(posedge clk)
     if (checks_on) begin
       assert (!(start && !head_valid[start_queue])) else $error("buffer_voq: start of an empty queue");
-      assert (!(enq_valid && wr_read + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
+      assert (!(enq_go && wr_read + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
       assert (!(clearing && (enq_valid || start))) else $error("buffer_voq: queue used while clearing");
       assert (!(start && !start_request)) else $error("buffer_voq: start without a request");
     end

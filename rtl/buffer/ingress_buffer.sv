@@ -183,11 +183,13 @@ module ingress_buffer
   logic              len_read;
   cell_t             len_frame;
   logic [LEN_W-1:0]  len_q;
-  logic              enq_valid;
+  logic [5:0]        len_cells;
+  logic              enq_valid, enq_stall;
   logic [4:0]        enq_queue;
   cell_t             enq_frame;
   logic [5:0]        enq_cells;
   logic              voq_request, voq_start;
+  logic [4:0]        lookup_queue;
   logic [4:0]        voq_queue;
   logic [NQ-1:0]               head_valid;
   logic [NQ-1:0][LEN_W-1:0]    head_len;
@@ -199,9 +201,9 @@ module ingress_buffer
 
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
-    .len_read, .len_frame, .len_q,
-    .enq_valid, .enq_queue, .enq_frame, .enq_cells,
-    .lookup_queue(queue_of(start_dest, start_class)),
+    .len_read, .len_frame, .len_q, .len_cells,
+    .enq_valid, .enq_stall, .enq_queue, .enq_frame, .enq_cells,
+    .lookup_queue,
     .start_request(voq_request),
     .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
     .scan_valid, .scan_index, .scan_cells,
@@ -553,15 +555,17 @@ module ingress_buffer
       if (seq_mask[d]) seq_dest = 4'(d);
   end
 
+  // An enqueue held by a start request keeps its fields, and the sequencer waits.
   always_ff @(posedge clk or posedge rst)
-    if (rst) enq_valid <= 1'b0;
-    else     enq_valid <= seq_busy;
+    if (rst)             enq_valid <= 1'b0;
+    else if (!enq_stall) enq_valid <= seq_busy;
 
-  always_ff @(posedge clk) begin
-    enq_queue <= queue_of(seq_dest, seq_class);
-    enq_frame <= seq_frame;
-    enq_cells <= seq_cells;
-  end
+  always_ff @(posedge clk)
+    if (!enq_stall) begin
+      enq_queue <= queue_of(seq_dest, seq_class);
+      enq_frame <= seq_frame;
+      enq_cells <= seq_cells;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -570,7 +574,7 @@ module ingress_buffer
     end else if (t_eof && t_sf_ok) begin
       seq_busy <= 1'b1;
       seq_mask <= a_mask;
-    end else if (seq_busy) begin
+    end else if (seq_busy && !enq_stall) begin
       seq_mask[seq_dest] <= 1'b0;
       seq_busy <= (seq_mask & ~(9'd1 << seq_dest)) != '0;
     end
@@ -909,7 +913,8 @@ module ingress_buffer
   logic [4:0] sq;
   logic       sf_free1;
 
-  // Starts are taken a cycle late, which keeps the head update within three cycles.
+  // Starts are taken a cycle late, which keeps the head update within three cycles. The
+  // queue number is registered with the request.
   logic       st_valid, st_sched;
   logic [3:0] st_dest;
   logic [1:0] st_class;
@@ -922,14 +927,15 @@ module ingress_buffer
     st_sched <= start_sched;
     st_dest  <= start_dest;
     st_class <= start_class;
+    sq       <= lookup_queue;
   end
 
-  assign sq        = queue_of(st_dest, st_class);
   assign sf_free1  = !rd_busy[1];
   assign ct_start  = st_valid && st_sched && !rd_busy[0] && ct_head != ct_wr_seen;
   assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
                      head_valid[sq] && !(rd_busy[1] && rd_busy[2]);
-  assign voq_request = st_valid && !st_sched;
+  assign lookup_queue = queue_of(start_dest, start_class);
+  assign voq_request  = st_valid && !st_sched;
   assign voq_start   = sf_start;
   assign voq_queue = sq;
 
@@ -1010,6 +1016,7 @@ module ingress_buffer
   assign table_wdata = {refcnt_init ? copies : ev_refs - 4'd1, 1'b0, t_ncells, t_tail, t_len};
   assign table_raddr = len_read ? len_frame : rel_head.head;
   assign len_q       = table_q.len;
+  assign len_cells   = table_q.cells;
 
   always_ff @(posedge clk) begin
     if (refcnt_init) frame_table[table_waddr] <= table_wdata;
