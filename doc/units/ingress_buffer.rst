@@ -35,40 +35,45 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - Written
      - Read
    * - data store
-     - 3072 x 72
+     - 3 x 1024 x 72
      - 12 DP16KD
      - writer, one word per cycle at most
      - read port, one word per cycle
+   * - header words
+     - 512 x 64
+     - 2 DP16KD
+     - end of a queued store-and-forward frame, the two cycles after a cut-through binding
+     - read port, header slots
    * - link RAM
      - 512 x 9
      - 1 DP16KD
      - writer (next cell), free-list splice
      - free-list pop, readers at cell boundaries
-   * - frame info
-     - 512 x 34
-     - 1 DP16KD
-     - end of a queued store-and-forward frame
-     - start of a store-and-forward reader
    * - queue entries
      - 27 x 128 x 9
      - 2 DP16KD
      - copy sequencer
      - head loader
    * - frame table
-     - 512 x 15
+     - 512 x 31
      - 1 DP16KD
-     - end of a queued store-and-forward frame, release engine
+     - end of a queued store-and-forward frame or of a cut-through frame with cells, release engine (count only)
      - head loader, release engine
    * - cut-through ring
-     - 16 x 98, 16 x 9, 16 x 32
+     - 16 x 9, 16 x 32
      - LUT RAM
      - classification, frame end
      - cut-through reader, head output
-   * - queue pointers, cell sums, head frame and length
-     - 32 x 7 (2), 32 x 10 (2), 32 x 9, 32 x 11
+   * - queue pointers and cells held
+     - 32 x 7 (2), 32 x 10
      - LUT RAM
      - enqueue, head load, start
      - enqueue, head load, start, cap scan
+   * - head lookup
+     - 32 x 20
+     - 1 DP16KD
+     - head load
+     - every start request
    * - counters
      - 8 x 32
      - LUT RAM
@@ -98,9 +103,12 @@ Word and descriptor formats
    * - Part
      - Fields
      - Written
-   * - static
-     - release, deadline, ingress timestamp, 802.1CB role, egress mask
-     - when the classification result is bound to the frame
+   * - mask
+     - egress mask
+     - in the cycle after binding
+   * - header words
+     - ``XK_HDR0`` (release, deadline) and ``XK_HDR1`` (ingress timestamp, port, 802.1CB role, class, ``sched``), at 384 + 2i and 385 + 2i of the header block
+     - in the two cycles after binding
    * - final
      - words (8 bits), valid bytes of the last word, err, length (11 bits), head cell
      - at the frame's end
@@ -108,15 +116,15 @@ Word and descriptor formats
      - one bit per entry
      - cleared when the entry is taken, set at the frame's end
 
-.. list-table:: Store-and-forward frame, by head cell
+.. list-table:: Frame, by head cell
    :header-rows: 1
 
    * - Table
      - Fields
-   * - frame info
-     - ingress timestamp (31:0), 802.1CB role (33:32)
+   * - header words
+     - ``XK_HDR1`` as it is sent, with the length (store and forward only)
    * - frame table
-     - bytes without FCS (10:0), copies not yet read (14:11, 1 to 9)
+     - bytes without FCS (10:0), tail cell (19:11), cells (25:20), copies not yet read (30:27, 1 to 9). Bit 26 is unused, so that the count has a byte of its own for the write back
 
 Write side
 ----------
@@ -133,25 +141,25 @@ The classification result is bound to the frame that is in progress and has none
 
 The ``trap`` bit adds the host (bit 8) to the mask.
 
-At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean). An admitted clean store-and-forward frame writes its length, timestamp, role and reference count (the number of destinations) and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
+At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
 
 When no cell is free at a cell boundary the rest of the frame is not stored. A scheduled frame then ends with err at the point where it was cut, and a store-and-forward frame is dropped at its end. Frames over 255 words (2,040 bytes) are cut the same way.
 
 Queues
 ------
 
-The cut-through ring is 16 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written from the result register in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly. The cut-through reader reads its release, deadline, timestamp and role from its ring entry whenever it forms a header word, because the entry is not reused before the reader retires it.
+The cut-through ring is 16 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written from the result register in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly. The cut-through reader reads its header words from the entry's place in the header block, which is not reused before the reader retires the entry. The second header word is written two cycles after binding, from the result register, which the next result cannot replace before then.
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to LUT RAMs indexed by queue, so that a start reads them by queue number instead of selecting one of the 27 length registers, and the start takes the head's cells from that length. The cells held by a queue are kept as two running sums (added at enqueue, removed at start), each in its own LUT RAM, so the enqueue and the start of one cycle never share a write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads both sums through the update ports in cycles with neither an enqueue nor a start. The scan compares one queue a cycle with ``QUEUE_CAP`` and holds in the other cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds its head's frame and length registered in the cycle that takes it, instead of selecting one of the 27 length registers, and takes the head's cells from that length. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are one count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads the count through the update port in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
 Read port
 ---------
 
-Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
+Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot like a data word, but its data is formed in the next cycle from the reader's fields, which hold until its next start. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes its word count, cells and last-word bytes from the head length at its start and counts its words down, while the cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
 The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed in the cycle after the reader issued its ``XK_LAST`` word.
 
@@ -163,7 +171,7 @@ The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only
    * - 0
      - slot given to a reader, store address presented
    * - 1
-     - store output, header words formed and merged in
+     - store rows and header block merged (a block that is not read outputs zero), the length of a cut-through frame added to its ``XK_HDR1``
    * - 2
      - syndrome and overall parity
    * - 3
@@ -180,7 +188,7 @@ Cells that were never used are handed out by a counter after reset. After that t
 
 A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
 
-Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. The release engine pops one event, reads its frame table word and latches the count a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It pops no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
+Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. An event is the head cell, a cut-through flag and a flag for a cut-through frame that stored no word. The release engine pops one event, reads its frame table word and latches the count, tail and cells a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It pops no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
 
 Registers
 ---------
@@ -383,7 +391,7 @@ Limits and open points
 ----------------------
 
 - The unit takes 3,499 LUT4 equivalents and 2,222 flip-flops, against a target of 2,400 and 1,600. Eight buffers take about 28,000 LUT4 equivalents, down from 38,700. Of the flip-flops, 324 are the head registers of the 27 queues (``sf_head_valid`` and ``sf_head_len``), which the port list fixes, and about 270 are the read pipeline and ``xout``. The LUTs are spread over the writer, admission, the three readers with the slot grant, the SECDED encoder and decoder (about 300 LUT4), the queues (645 LUT4 equivalents with the head registers) and the free list (about 180). The queues were not rebuilt as linked lists of frame descriptors, because their LUT cost is in the pointers, cell sums and head loading, not in the entry store, which is already in two block RAMs.
-- The unit uses 17 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the frame info, the frame table and the two queue blocks do not share a block.
+- The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core``. The specification keeps the configuration registers of the port blocks over a core reset, so the unit needs ``arst`` as the classifier has it (see below). The unit test's ``core_reset`` case fails on this.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.

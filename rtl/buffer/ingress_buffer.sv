@@ -183,26 +183,30 @@ module ingress_buffer
   logic              len_read;
   cell_t             len_frame;
   logic [LEN_W-1:0]  len_q;
-  logic              enq_valid;
+  logic [5:0]        len_cells;
+  logic              enq_valid, enq_stall;
   logic [4:0]        enq_queue;
   cell_t             enq_frame;
   logic [5:0]        enq_cells;
-  logic              voq_start;
+  logic              voq_request, voq_start;
+  logic [4:0]        lookup_queue;
   logic [4:0]        voq_queue;
   logic [NQ-1:0]               head_valid;
   logic [NQ-1:0][LEN_W-1:0]    head_len;
   cell_t                       start_frame;
   logic [LEN_W-1:0]            start_len;
   logic                        scan_valid;
-  logic [4:0]                  scan_queue;
+  logic [4:0]                  scan_index;
   logic [9:0]                  scan_cells;
 
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
-    .len_read, .len_frame, .len_q,
-    .enq_valid, .enq_queue, .enq_frame, .enq_cells,
+    .len_read, .len_frame, .len_q, .len_cells,
+    .enq_valid, .enq_stall, .enq_queue, .enq_frame, .enq_cells,
+    .lookup_queue,
+    .start_request(voq_request),
     .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
-    .scan_valid, .scan_queue, .scan_cells,
+    .scan_valid, .scan_index, .scan_cells,
     .head_valid, .head_len
   );
 
@@ -215,13 +219,6 @@ module ingress_buffer
 
   // cut-through ring, one entry from classification to the end of its read
   typedef struct packed {
-    ticks_t     release_tick;
-    ticks_t     deadline;
-    ticks_t     ts;
-    logic [1:0] role;
-  } ct_static_t;
-
-  typedef struct packed {
     logic [7:0]       words;
     logic [2:0]       last_bytes;
     logic             err;
@@ -229,7 +226,6 @@ module ingress_buffer
     cell_t            head;
   } ct_final_t;
 
-  ct_static_t ct_static_mem [1 << CT_W];
   logic [8:0] ct_mask_mem [1 << CT_W];
   ct_final_t  ct_final_mem [1 << CT_W];
   logic [(1 << CT_W)-1:0] ct_finished;
@@ -241,7 +237,7 @@ module ingress_buffer
       at_cap      <= '0;
       ring_full_q <= 1'b0;
     end else begin
-      if (scan_valid) at_cap[scan_queue] <= scan_cells >= cap_limit;
+      if (scan_valid) at_cap[scan_index] <= scan_cells >= cap_limit;
       // one short of the ring size, because the flag is a cycle late
       ring_full_q      <= (ct_wr - ct_tail) >= (CT_W+1)'((1 << CT_W) - 1);
     end
@@ -465,9 +461,9 @@ module ingress_buffer
   end
 
   // store write with error injection
-  logic [71:0] store_mem [BUF_WORDS];
   logic [71:0] store_q, store_wdata;
   logic [11:0] store_raddr;
+  logic        store_re;
   logic        inj_hit;
   logic [63:0] inj_flip;
 
@@ -482,10 +478,22 @@ module ingress_buffer
     store_wdata = {encode(a_asm), a_asm ^ inj_flip};
   end
 
-  always_ff @(posedge clk) begin
-    if (t_write) store_mem[{t_cell, t_widx}] <= store_wdata;
-    store_q <= store_mem[store_raddr];
+  // The store is three rows of 1024 words. A row that is not read outputs zero through
+  // its block RAM's output reset, so the rows and the header words merge with an OR
+  // instead of a select. A word is never read in the cycle it is written.
+  logic [2:0][71:0] row_q;
+
+  for (genvar b = 0; b < 3; b++) begin : g_row
+    (* no_rw_check *) logic [71:0] row_mem [1024];
+
+    always_ff @(posedge clk) begin
+      if (t_write && t_cell[8:7] == 2'(b)) row_mem[{t_cell[6:0], t_widx}] <= store_wdata;
+      if (!(store_re && store_raddr[11:10] == 2'(b))) row_q[b] <= '0;
+      else row_q[b] <= row_mem[store_raddr[9:0]];
+    end
   end
+
+  assign store_q = row_q[0] | row_q[1] | row_q[2];
 
   // live state of the frame being written, as the cut-through reader sees it
   logic        b_live;
@@ -514,9 +522,6 @@ module ingress_buffer
   logic        ct_final_we;
   ct_final_t   ct_final_wdata;
   logic        info_we;
-  logic [33:0] info_mem [512];
-  logic [33:0] info_q;
-  cell_t       info_raddr;
   logic        refcnt_init;
   logic [3:0]  copies;
 
@@ -530,16 +535,11 @@ module ingress_buffer
   assign ct_final_we    = t_eof && t_ct;
   assign ct_final_wdata = {t_words, t_last_bytes, t_err, t_len, t_head};
   assign info_we        = t_eof && t_sf_ok;
-  assign refcnt_init    = t_eof && t_sf_ok;
+  assign refcnt_init    = t_eof && (t_sf_ok || (t_ct && t_ncells != '0));
   assign wfree_valid    = t_eof && t_free;
   assign wfree_head     = t_head;
   assign wfree_tail     = t_tail;
   assign wfree_cells    = t_ncells;
-
-  always_ff @(posedge clk) begin
-    if (info_we) info_mem[t_head] <= {a_role, a_ts};
-    info_q <= info_mem[info_raddr];
-  end
 
   // copy sequencer, one destination a cycle
   logic        seq_busy;
@@ -555,15 +555,17 @@ module ingress_buffer
       if (seq_mask[d]) seq_dest = 4'(d);
   end
 
+  // An enqueue held by a start request keeps its fields, and the sequencer waits.
   always_ff @(posedge clk or posedge rst)
-    if (rst) enq_valid <= 1'b0;
-    else     enq_valid <= seq_busy;
+    if (rst)             enq_valid <= 1'b0;
+    else if (!enq_stall) enq_valid <= seq_busy;
 
-  always_ff @(posedge clk) begin
-    enq_queue <= queue_of(seq_dest, seq_class);
-    enq_frame <= seq_frame;
-    enq_cells <= seq_cells;
-  end
+  always_ff @(posedge clk)
+    if (!enq_stall) begin
+      enq_queue <= queue_of(seq_dest, seq_class);
+      enq_frame <= seq_frame;
+      enq_cells <= seq_cells;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -572,7 +574,7 @@ module ingress_buffer
     end else if (t_eof && t_sf_ok) begin
       seq_busy <= 1'b1;
       seq_mask <= a_mask;
-    end else if (seq_busy) begin
+    end else if (seq_busy && !enq_stall) begin
       seq_mask[seq_dest] <= 1'b0;
       seq_busy <= (seq_mask & ~(9'd1 << seq_dest)) != '0;
     end
@@ -600,13 +602,40 @@ module ingress_buffer
     else     ring_we <= bind_now && b_ct;
 
   always_ff @(posedge clk)
-    ring_widx <= ct_wr[CT_W-1:0];
+    if (bind_now && b_ct) ring_widx <= ct_wr[CT_W-1:0];
 
   always_ff @(posedge clk)
-    if (ring_we) begin
-      ct_static_mem[ring_widx] <= {r_cls.release_tick, r_cls.deadline, r_cls.ts_ticks, r_cls.cb_role};
-      ct_mask_mem[ring_widx]   <= r_cls.mask | {r_cls.trap, 8'b0};
-    end
+    if (ring_we) ct_mask_mem[ring_widx] <= r_cls.mask | {r_cls.trap, 8'b0};
+
+  // HEADER WORDS
+  // XK_HDR0 and XK_HDR1 are kept in a block RAM as they are sent, so a header slot reads
+  // its word like a data word. A store-and-forward frame has XK_HDR1 at its head cell and
+  // no XK_HDR0 (it reads as zero). Ring entry i has XK_HDR0 at 384 + 2i and XK_HDR1 above
+  // it, written in the two cycles after binding, while r_cls and the writer's per-frame
+  // registers still hold the bound result.
+  localparam logic [3:0] HDR_RING = 4'b1100;
+
+  (* no_rw_check *) logic [63:0] hdr_mem [512];
+  logic        ring_we2;
+  logic        hdr_we, hdr_re;
+  cell_t       hdr_waddr, hdr_raddr;
+  logic [63:0] hdr_wdata, hdr_q;
+  xhdr1_t      hdr1_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ring_we2 <= 1'b0;
+    else     ring_we2 <= ring_we;
+
+  assign hdr1_word = {a_ts, 8'b0, 4'(PORT), a_role, ring_we2 ? LEN_W'(0) : t_len, &a_class, a_class};
+  assign hdr_we    = ring_we || ring_we2 || info_we;
+  assign hdr_waddr = (ring_we || ring_we2) ? {HDR_RING, ring_widx, ring_we2} : t_head;
+  assign hdr_wdata = ring_we ? {r_cls.deadline, r_cls.release_tick} : 64'(hdr1_word);
+
+  always_ff @(posedge clk) begin
+    if (hdr_we) hdr_mem[hdr_waddr] <= hdr_wdata;
+    if (!hdr_re) hdr_q <= '0;
+    else         hdr_q <= hdr_mem[hdr_raddr];
+  end
 
   always_ff @(posedge clk)
     if (ct_final_we) ct_final_mem[t_ct_idx] <= ct_final_wdata;
@@ -645,9 +674,8 @@ module ingress_buffer
 
   typedef struct packed {
     logic       is_ct;
+    logic       empty;                       // no word was stored
     cell_t      head;
-    cell_t      tail;
-    logic [5:0] cells;
   } release_t;
 
   localparam logic [1:0] PH_HDR0 = 2'd0, PH_HDR1 = 2'd1, PH_DATA = 2'd2;
@@ -655,78 +683,71 @@ module ingress_buffer
   logic [2:0]            rd_busy, rd_cell_ok, rd_lwait;
   logic [2:0][1:0]       rd_phase;
   logic [2:0][8:0]       rd_mask;
-  logic [2:0][7:0]       rd_idx;
+  logic [7:0]            ct_idx;            // words issued by the cut-through reader
+  logic [2:1][2:0]       sf_word;           // word within the current cell
+  logic [2:1][7:0]       sf_left;           // words still to issue
+  logic [2:1][2:0]       sf_last_bytes;
+  logic [2:0][2:0]       rd_word;
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
-  logic [2:0][LEN_W-1:0] rd_len;
-  logic [2:0][1:0]       rd_class;
-  logic [2:1][1:0]       rd_role;
-  ticks_t [2:1]          rd_ts;
-  logic [2:0][1:0]       hdr_role;
-  ticks_t [2:0]          hdr_ts;
-  logic [2:0]            rd_info_ok;
-  ct_static_t            ctr_static;        // ring entry of the cut-through reader
   logic [CT_W-1:0]       ctr_entry;
 
-  // frame view of each reader, registered; it only grows while a frame is read, and the
-  // two header words cover the cycle in which it still shows the previous frame
+  // Frame view of the cut-through reader, registered. It only grows while a frame is
+  // read, and the two header words cover the cycle in which it still shows the previous
+  // frame. The store-and-forward readers know their frame at the start and count down.
   ct_final_t  ct_fin;
   logic       ct_live;
-  logic [2:0] v_done;
-  logic [2:0][7:0] n_total, n_avail, n_last_idx;
-  logic [2:0] n_done;
-  logic [2:0] f_end, f_ok, f_last, f_zero;      // rd_idx against the frame view, registered
-  logic [2:0][5:0] v_cells;
+  logic       v_ct_done;
+  logic [7:0] n_total, n_avail, n_last_idx;
+  logic       n_done;
+  logic [2:0] f_end, f_ok, f_last, f_zero;      // word against the frame view, registered
+  logic       v_ct_empty;
+  logic [2:0] v_ct_last_bytes;
+  logic       v_ct_err;
+  cell_t      v_ct_head;
+  logic [LEN_W-1:0] v_ct_len;
   logic [2:0][2:0] v_last_bytes;
   logic [2:0] v_err;
   cell_t [2:0] v_head;
-  logic [LEN_W-1:0] v_ct_len;
 
-  assign ct_fin     = ct_final_mem[ctr_entry];
-  assign ctr_static = ct_static_mem[ctr_entry];
-  assign hdr_ts     = {rd_ts[2], rd_ts[1], ctr_static.ts};
-  assign hdr_role   = {rd_role[2], rd_role[1], ctr_static.role};
+  assign ct_fin  = ct_final_mem[ctr_entry];
   assign ct_live = b_live && b_idx == ctr_entry;
+
+  assign rd_word      = {sf_word[2], sf_word[1], ct_idx[2:0]};
+  assign v_last_bytes = {sf_last_bytes[2], sf_last_bytes[1], v_ct_last_bytes};
+  assign v_err        = {2'b00, v_ct_err};
+  assign v_head       = {rd_head[2], rd_head[1], v_ct_head};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      v_done       <= '0;
-      v_cells      <= '0;
-      v_last_bytes <= '0;
-      v_err        <= '0;
-      v_head       <= '0;
-      v_ct_len     <= '0;
+      v_ct_done       <= 1'b0;
+      v_ct_empty      <= 1'b0;
+      v_ct_last_bytes <= '0;
+      v_ct_err        <= 1'b0;
+      v_ct_head       <= '0;
+      v_ct_len        <= '0;
     end else begin
-      v_done          <= n_done;
-      v_cells[0]      <= 6'(({1'b0, ct_fin.words} + 9'd7) >> 3);
-      v_last_bytes[0] <= ct_fin.last_bytes;
-      v_err[0]        <= ct_fin.err;
-      v_head[0]       <= ct_live ? b_head : ct_fin.head;
+      v_ct_done       <= n_done;
+      v_ct_empty      <= ct_fin.words == 8'd0;
+      v_ct_last_bytes <= ct_fin.last_bytes;
+      v_ct_err        <= ct_fin.err;
+      v_ct_head       <= ct_live ? b_head : ct_fin.head;
       v_ct_len        <= ct_fin.len;
-      for (int r = 1; r < 3; r++) begin
-        v_cells[r]      <= 6'(({1'b0, rd_len[r]} + 12'd63) >> 6);
-        v_last_bytes[r] <= 3'(rd_len[r]);
-        v_err[r]        <= 1'b0;
-        v_head[r]       <= rd_head[r];
-      end
     end
 
   always_comb begin
-    n_done[0]     = ct_finished[ctr_entry];
-    n_total[0]    = ct_fin.words;
-    n_last_idx[0] = ct_fin.words - 8'd1;
-    n_avail[0]    = ct_live ? b_committed : (ct_finished[ctr_entry] ? ct_fin.words : 8'd0);
-    for (int r = 1; r < 3; r++) begin
-      n_done[r]     = 1'b1;
-      n_total[r]    = 8'(({1'b0, rd_len[r]} + 12'd7) >> 3);
-      n_last_idx[r] = n_total[r] - 8'd1;
-      n_avail[r]    = n_total[r];
-    end
+    n_done     = ct_finished[ctr_entry];
+    n_total    = ct_fin.words;
+    n_last_idx = ct_fin.words - 8'd1;
+    n_avail    = ct_live ? b_committed : (n_done ? ct_fin.words : 8'd0);
   end
 
   // The word index compares are made a cycle ahead for the index that follows this
   // cycle's slot, so the slot grant starts from registered flags.
   logic [2:0] advance, restart;
+  logic [7:0] ct_step;
+
+  assign ct_step = ct_idx + 8'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -735,25 +756,39 @@ module ingress_buffer
       f_last <= '0;
       f_zero <= '1;
     end else begin
-      for (int r = 0; r < 3; r++) begin
-        logic [7:0] step;
-        step = rd_idx[r] + 8'd1;
+      if (restart[0]) begin
+        f_ok[0]   <= n_avail != 8'd0;
+        f_end[0]  <= n_done && n_total == 8'd0;
+        f_last[0] <= n_done && n_last_idx == 8'd0;
+        f_zero[0] <= 1'b1;
+      end else if (advance[0]) begin
+        f_ok[0]   <= ct_step < n_avail;
+        f_end[0]  <= n_done && ct_step == n_total;
+        f_last[0] <= n_done && ct_step == n_last_idx;
+        f_zero[0] <= 1'b0;
+      end else begin
+        f_ok[0]   <= ct_idx < n_avail;
+        f_end[0]  <= n_done && ct_idx == n_total;
+        f_last[0] <= n_done && ct_idx == n_last_idx;
+      end
+
+      // the flags of a start are made again in its header slots
+      for (int r = 1; r < 3; r++)
         if (restart[r]) begin
-          f_ok[r]   <= n_avail[r] != 8'd0;
-          f_end[r]  <= n_done[r] && n_total[r] == 8'd0;
-          f_last[r] <= n_done[r] && n_last_idx[r] == 8'd0;
+          f_ok[r]   <= 1'b0;
+          f_end[r]  <= 1'b0;
+          f_last[r] <= 1'b0;
           f_zero[r] <= 1'b1;
         end else if (advance[r]) begin
-          f_ok[r]   <= step < n_avail[r];
-          f_end[r]  <= n_done[r] && step == n_total[r];
-          f_last[r] <= n_done[r] && step == n_last_idx[r];
+          f_ok[r]   <= sf_left[r] != 8'd1;
+          f_end[r]  <= sf_left[r] == 8'd1;
+          f_last[r] <= sf_left[r] == 8'd2;
           f_zero[r] <= 1'b0;
         end else begin
-          f_ok[r]   <= rd_idx[r] < n_avail[r];
-          f_end[r]  <= n_done[r] && rd_idx[r] == n_total[r];
-          f_last[r] <= n_done[r] && rd_idx[r] == n_last_idx[r];
+          f_ok[r]   <= sf_left[r] != 8'd0;
+          f_end[r]  <= sf_left[r] == 8'd0;
+          f_last[r] <= sf_left[r] == 8'd1;
         end
-      end
     end
 
   // what each reader would issue
@@ -763,7 +798,8 @@ module ingress_buffer
   cell_t [2:0] cell_use;
   logic [2:0]  lreq;
   logic        rel_space;
-  xhdr1_t [2:0] hdr1;
+  cell_t [2:0] hdr_cell;
+  logic [2:0]  hdr_read;
 
   always_comb
     for (int r = 0; r < 3; r++) begin
@@ -773,9 +809,8 @@ module ingress_buffer
       at_end        = f_end[r];
       word_ok       = f_ok[r] && cell_ready;
 
-      hdr1[r] = {hdr_ts[r], 8'b0, 4'(PORT), hdr_role[r],
-                 (v_done[r] ? (r == 0 ? v_ct_len : rd_len[r]) : LEN_W'(0)),
-                 r == 0, (r == 0 ? 2'(CLASS_SCHED) : rd_class[r])};
+      hdr_cell[r] = (r == 0) ? {HDR_RING, ctr_entry, rd_phase[r] == PH_HDR1} : rd_head[r];
+      hdr_read[r] = rd_phase[r] == PH_HDR1 || (r == 0 && rd_phase[r] == PH_HDR0);
 
       can[r]       = 1'b0;
       is_last[r]   = 1'b0;
@@ -787,7 +822,7 @@ module ingress_buffer
           kind[r]     = XK_HDR0;
         end
         PH_HDR1: begin
-          can[r]      = rd_busy[r] && (r == 0 || rd_info_ok[r]);
+          can[r]      = rd_busy[r];
           kind[r]     = XK_HDR1;
         end
         default: begin
@@ -828,30 +863,37 @@ module ingress_buffer
   // The picked reader's fields are selected by the one-hot grant, not by the encoded
   // pick, which saves a level on the slot path.
   logic [11:0] g_raddr;
-  logic        g_bypass, g_last;
+  cell_t       g_haddr;
+  logic        g_bypass, g_last, g_hread;
   meta_t       g_meta;
   release_t    g_rel;
 
   always_comb begin
     g_raddr  = '0;
+    g_haddr  = '0;
+    g_hread  = 1'b0;
     g_bypass = 1'b0;
     g_last   = 1'b0;
     g_meta   = '0;
     g_rel    = '0;
     for (int r = 0; r < 3; r++)
       if (gnt[r]) begin
-        g_raddr  |= {cell_use[r], 3'(rd_idx[r])};
+        g_raddr  |= {cell_use[r], rd_word[r]};
+        g_haddr  |= hdr_cell[r];
+        g_hread  |= hdr_read[r];
         g_bypass |= !needs_ram[r];
         g_last   |= is_last[r];
         g_meta   |= {2'(r), rd_mask[r], kind[r],
                      is_last[r] ? v_last_bytes[r] : 3'd0,
                      is_last[r] && (v_err[r] || !needs_ram[r] && rd_phase[r] == PH_DATA)};
-        g_rel    |= {r == 0, (r == 0) ? v_head[0] : rd_head[r],
-                     needs_ram[r] ? cell_use[r] : rd_cur[r], v_cells[r]};
+        g_rel    |= {r == 0, r == 0 && v_ct_empty, v_head[r]};
       end
   end
 
   assign store_raddr = g_raddr;
+  assign store_re    = issue && !g_bypass;
+  assign hdr_raddr   = g_haddr;
+  assign hdr_re      = issue && g_hread;
 
   // link reads at cell boundaries
   logic [1:0] lpick;
@@ -871,7 +913,8 @@ module ingress_buffer
   logic [4:0] sq;
   logic       sf_free1;
 
-  // Starts are taken a cycle late, which keeps the head update within three cycles.
+  // Starts are taken a cycle late, which keeps the head update within three cycles. The
+  // queue number is registered with the request.
   logic       st_valid, st_sched;
   logic [3:0] st_dest;
   logic [1:0] st_class;
@@ -884,16 +927,17 @@ module ingress_buffer
     st_sched <= start_sched;
     st_dest  <= start_dest;
     st_class <= start_class;
+    sq       <= lookup_queue;
   end
 
-  assign sq        = queue_of(st_dest, st_class);
   assign sf_free1  = !rd_busy[1];
   assign ct_start  = st_valid && st_sched && !rd_busy[0] && ct_head != ct_wr_seen;
   assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
                      head_valid[sq] && !(rd_busy[1] && rd_busy[2]);
-  assign voq_start = sf_start;
+  assign lookup_queue = queue_of(start_dest, start_class);
+  assign voq_request  = st_valid && !st_sched;
+  assign voq_start   = sf_start;
   assign voq_queue = sq;
-  assign info_raddr = start_frame;
 
   // release events, pushed with a LAST word
   release_t   rel_fifo [4];
@@ -928,12 +972,12 @@ module ingress_buffer
     dec_we      = 1'b0;
     ev_done     = 1'b0;
     if (ev_valid && !ev_load) begin
-      if (ev.cells == '0) begin
+      if (ev.empty) begin
         ev_done = 1'b1;
       end else if (ev.is_ct || ev_refs == 4'd1) begin
         rfree_valid = 1'b1;
         ev_done     = rfree_ready;
-      end else if (!refcnt_init) begin
+      end else if (!refcnt_init && !len_read) begin
         dec_we  = 1'b1;
         ev_done = 1'b1;
       end
@@ -942,33 +986,52 @@ module ingress_buffer
 
   assign rel_pop     = !ev_valid && rel_count != '0 && !len_read;
   assign rfree_head  = ev.head;
-  assign rfree_tail  = ev.tail;
-  assign rfree_cells = ev.cells;
 
   // FRAME TABLE
-  // Length and reference count of a store-and-forward frame by head cell, in one block.
-  // The writer's initial write and the release engine's write back share the write port.
-  // The head loader's length read has the read port when it needs it, and the release
-  // engine pops an event only in the other cycles.
-  logic [LEN_W+3:0] frame_table [512];
-  logic             table_we;
-  cell_t            table_waddr, table_raddr;
-  logic [LEN_W+3:0] table_wdata, table_q;
-  logic [LEN_W-1:0] ev_len;
+  // Length, tail, cells and reference count of a frame by head cell, in one block. A
+  // store-and-forward frame writes its word when it is queued, a cut-through frame with
+  // cells at its end, so a release event needs only the head cell. The writer's initial
+  // write and the release engine's count write back share the write port, and the write
+  // back touches only the byte of the count. The head loader's length read has the read
+  // port when it needs it, and the release engine pops an event only in the other
+  // cycles. A write back also waits for a cycle without a length read, so no word is
+  // read in the cycle it is written.
+  typedef struct packed {
+    logic [3:0]       refs;                  // copies not yet read, alone in the top byte
+    logic             spare;
+    logic [5:0]       cells;
+    cell_t            tail;
+    logic [LEN_W-1:0] len;
+  } frame_word_t;
 
-  assign table_we    = refcnt_init || dec_we;
+  (* no_rw_check *) frame_word_t frame_table [512];
+  cell_t            table_waddr, table_raddr;
+  frame_word_t      table_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  frame_word_t      table_q;                 // the spare bit is never read
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]       ev_cells;
+
   assign table_waddr = refcnt_init ? t_head : ev.head;
-  assign table_wdata = refcnt_init ? {copies, t_len} : {ev_refs - 4'd1, ev_len};
+  assign table_wdata = {refcnt_init ? copies : ev_refs - 4'd1, 1'b0, t_ncells, t_tail, t_len};
   assign table_raddr = len_read ? len_frame : rel_head.head;
-  assign len_q       = table_q[LEN_W-1:0];
+  assign len_q       = table_q.len;
+  assign len_cells   = table_q.cells;
 
   always_ff @(posedge clk) begin
-    if (table_we) frame_table[table_waddr] <= table_wdata;
+    if (refcnt_init) frame_table[table_waddr] <= table_wdata;
+    else if (dec_we) frame_table[table_waddr].refs <= table_wdata.refs;
     table_q <= frame_table[table_raddr];
   end
 
   always_ff @(posedge clk)
-    if (ev_load) {ev_refs, ev_len} <= table_q;
+    if (ev_load) begin
+      ev_refs    <= table_q.refs;
+      rfree_tail <= table_q.tail;
+      ev_cells   <= table_q.cells;
+    end
+
+  assign rfree_cells = ev_cells;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1013,15 +1076,13 @@ module ingress_buffer
       rd_mask    <= '0;
       rd_cur     <= '0;
       rd_head    <= '0;
-      rd_len     <= '0;
-      rd_class   <= '0;
-      rd_role    <= '0;
-      rd_ts      <= '0;
+      sf_left    <= '0;
+      sf_last_bytes <= '0;
       ctr_entry    <= '0;
       rd_cell_ok <= '0;
       rd_lwait   <= '0;
-      rd_idx     <= '0;
-      rd_info_ok <= '0;
+      ct_idx     <= '0;
+      sf_word    <= '0;
       rr         <= 1'b0;
       lvalid     <= 1'b0;
       lowner     <= '0;
@@ -1043,14 +1104,6 @@ module ingress_buffer
         rd_lwait[lowner]   <= 1'b0;
       end
 
-      // store-and-forward info arrives a cycle after the start
-      for (int r = 1; r < 3; r++)
-        if (rd_busy[r] && !rd_info_ok[r]) begin
-          rd_info_ok[r] <= 1'b1;
-          rd_ts[r]      <= info_q[31:0];
-          rd_role[r]    <= info_q[33:32];
-        end
-
       // issue, each reader updates only itself
       if (gnt[1]) rr <= 1'b1;
       if (gnt[2]) rr <= 1'b0;
@@ -1061,19 +1114,25 @@ module ingress_buffer
             PH_HDR1: rd_phase[r] <= PH_DATA;
             default: begin
               if (needs_ram[r]) begin
-                rd_idx[r]     <= rd_idx[r] + 8'd1;
                 rd_cur[r]     <= cell_use[r];
-                rd_cell_ok[r] <= 3'(rd_idx[r]) != 3'd7;
+                rd_cell_ok[r] <= rd_word[r] != 3'd7;
               end
               if (is_last[r]) rd_busy[r] <= 1'b0;
             end
           endcase
 
+      if (advance[0]) ct_idx <= ct_step;
+      for (int r = 1; r < 3; r++)
+        if (advance[r]) begin
+          sf_word[r] <= sf_word[r] + 3'd1;
+          sf_left[r] <= sf_left[r] - 8'd1;
+        end
+
       // starts
       if (ct_start) begin
         rd_busy[0]    <= 1'b1;
         rd_phase[0]   <= PH_HDR0;
-        rd_idx[0]     <= '0;
+        ct_idx        <= '0;
         rd_cell_ok[0] <= 1'b0;
         ctr_entry     <= ct_head[CT_W-1:0];
         rd_mask[0]    <= ct_head_mask;
@@ -1081,33 +1140,27 @@ module ingress_buffer
       if (sf_start) begin
         rd_busy[sf_reader]    <= 1'b1;
         rd_phase[sf_reader]   <= PH_HDR0;
-        rd_idx[sf_reader]     <= '0;
         rd_cell_ok[sf_reader] <= 1'b0;
-        rd_info_ok[sf_reader] <= 1'b0;
         rd_head[sf_reader]    <= start_frame;
-        rd_len[sf_reader]     <= start_len;
-        rd_class[sf_reader]   <= st_class;
+        sf_word[sf_reader]    <= '0;
+        sf_left[sf_reader]    <= start_len[10:3] + 8'(start_len[2:0] != '0);
+        sf_last_bytes[sf_reader] <= start_len[2:0];
         rd_mask[sf_reader]    <= 9'd1 << st_dest;
       end
     end
 
   // READ PIPELINE
+  // Header words arrive from their block RAM in the cycle of the store output. Only the
+  // length of a cut-through frame is added then, once the frame has ended.
   logic        p1_valid, p1_bypass, p2_valid, p2_bypass;
   meta_t       p1_meta, p2_meta, d_meta;
-  logic [63:0] p1_hdr;
-
-  // Header words are formed a cycle after their slot, from the reader's fields,
-  // which hold until its next start.
-  always_comb
-    case (p1_meta.kind)
-      XK_HDR0: p1_hdr = (p1_meta.reader == 2'd0) ? {ctr_static.deadline, ctr_static.release_tick} : 64'b0;
-      XK_HDR1: p1_hdr = 64'(hdr1[p1_meta.reader]);
-      default: p1_hdr = 64'b0;
-    endcase
+  logic [LEN_W-1:0] p1_len;
   logic [71:0] p2_word;
   logic        d_valid, d_corrected, d_uncorrectable;
   logic [63:0] d_data;
   logic [2:0]  sticky;
+
+  assign p1_len = (p1_meta.reader == 2'd0 && p1_meta.kind == XK_HDR1 && v_ct_done) ? v_ct_len : '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1123,7 +1176,7 @@ module ingress_buffer
     p1_meta   <= g_meta;
     p2_bypass <= p1_bypass;
     p2_meta   <= p1_meta;
-    p2_word   <= p1_bypass ? {8'b0, p1_hdr} : store_q;
+    p2_word   <= store_q | {8'b0, hdr_q} | {58'b0, p1_len, 3'b0};
   end
 
   buffer_secded_dec #(.META_W($bits(meta_t))) u_dec (
