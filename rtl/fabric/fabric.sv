@@ -95,7 +95,7 @@ module fabric
   ticks_t [7:0]            end_release;
   logic   [7:0][LEN_W-1:0] end_len;
   logic   [8:0]            sched_load;
-  logic   [BACKLOG_W-1:0]  sched_end;
+  logic   [BACKLOG_W-1:0]  sched_end, sched_next;
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
@@ -142,6 +142,7 @@ module fabric
       .reader_was_free(reader_was_free),
       .sched_load     (sched_load[e]),
       .sched_end      (sched_end),
+      .sched_next     (sched_next),
       .settled        (lane_settled[e]),
       .rescan         (rescan),
       .grant          (sf_grant[e]),
@@ -159,7 +160,8 @@ module fabric
   // it visits in turn, one a cycle. A frame of n bytes ends at release - 7
   // + max(n, 60) + 24. Its backlog is found over two cycles against
   // end_base, which matches the backlog of the cycle in which the lane
-  // compares it with its own. The lane's settle hold covers the wait.
+  // compares it with its own. The lane takes sched_next in the cycle after
+  // the compare. Its settle hold covers the wait.
   localparam int MIN_DATA = MIN_FRAME - 4;
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
@@ -201,6 +203,7 @@ module fabric
     ahead_1     <= ahead_sat;
     end_len60_1 <= end_len60;
     sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_len60_1);
+    sched_next  <= sched_end - BACKLOG_W'($signed(step));
   end
 
   assign sched_load = {1'b0, end_visit_2};
@@ -232,12 +235,15 @@ module fabric
           ct_hold[i] <= ct_hold[i] - 3'd1;
       end
 
-  // The reader count follows the registered start, so an ingress port that
-  // started in the cycle before is held off for one cycle instead. The
-  // arbiters pick with a copy one cycle old to keep the count out of the
-  // pick path, and the choice and the grant test the current one.
+  // The reader count follows the registered start, so it is one cycle late
+  // after a start. The choice therefore skips an ingress port that it chose
+  // in the cycle before, and the grant tests the count alone, which keeps
+  // the start out of its own path. The arbiters pick with a copy one cycle
+  // old to keep the count out of the pick path.
+  logic [8:0] chosen_port;                    // ingress ports chosen in the cycle before
+
   always_comb
-    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0 && !start_valid[i];
+    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) reader_was_free <= '0;
@@ -345,21 +351,25 @@ module fabric
 
     for (int i = 0; i < 9; i++) begin
       logic [8:0] upper;
-      for (int e = 0; e < 9; e++) wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i];
+      for (int e = 0; e < 9; e++)
+        wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i] && !chosen_port[i];
       upper   = wanted[i] & turn;
       pick[i] = upper != '0 ? lowest_one(upper) : lowest_one(wanted[i]);
     end
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)
-      chosen <= '0;
-    else
+    if (rst_core) begin
+      chosen      <= '0;
+      chosen_port <= '0;
+    end else begin
+      for (int i = 0; i < 9; i++) chosen_port[i] <= pick[i] != '0;
       for (int e = 0; e < 9; e++) begin
         chosen[e] <= 1'b0;
         for (int i = 0; i < 9; i++)
           if (pick[i][e]) chosen[e] <= 1'b1;
       end
+    end
 
   always_ff @(posedge clk_core) begin
     chosen_ingress <= prop_ingress;

@@ -19,6 +19,7 @@ module fabric_arbiter
 
   input  logic                         sched_load,   // sched_end is for this lane
   input  logic   [Q_W-1:0]             sched_end,    // backlog of a scheduled frame's end
+  input  logic   [Q_W-1:0]             sched_next,   // the same one cycle later
   input  logic                         settled,      // pipeline holds no stale result
   input  logic                         rescan,       // retest refused heads
   input  logic                         grant,        // the proposal of the cycle before was started
@@ -73,26 +74,30 @@ module fabric_arbiter
   // refused head is skipped until the sweep starts again: at a grant, when
   // no candidate is left, and every 32 cycles.
   logic [8:0][2:0] skip, candidate;
-  logic [2:0]      class_any;
-  logic [1:0]      pick_class;
-  logic [8:0]      row, upper, pick;
+  logic [2:0]      class_any, class_pick;     // class_pick: one-hot, the highest class with a candidate
+  logic [2:0][8:0] row, pick;
   logic [2:0][8:0] rr_mask;                   // ingress ports after the last grant
   logic [8:0][2:0] pick_t1, pick_t2;          // one-hot [ingress][class]
   logic [1:0]      class_t1, class_t2;
+  logic            any_t1, valid_t2;          // a head is in T1, in T2 and not dropped by a grant
+  logic            flush_t1;                  // the pick in T1 was made in a grant cycle
 
+  // The round-robin pick of each class is found side by side, and the class
+  // is chosen afterwards, which keeps the pick path short.
   always_comb begin
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++)
         candidate[i][c] = head_valid[i][c] && open_a[c] && reader_was_free[i] && !skip[i][c];
 
-    for (int c = 0; c < 3; c++) class_any[c] = |{candidate[8][c], candidate[7][c], candidate[6][c],
-                                                 candidate[5][c], candidate[4][c], candidate[3][c],
-                                                 candidate[2][c], candidate[1][c], candidate[0][c]};
+    for (int c = 0; c < 3; c++) begin
+      logic [8:0] upper;
+      for (int i = 0; i < 9; i++) row[c][i] = candidate[i][c];
+      upper      = row[c] & rr_mask[c];
+      pick[c]    = upper != '0 ? lowest_one(upper) : lowest_one(row[c]);
+      class_any[c] = row[c] != '0;
+    end
 
-    pick_class = class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
-    for (int i = 0; i < 9; i++) row[i] = candidate[i][pick_class];
-    upper = row & rr_mask[pick_class];
-    pick  = upper != '0 ? lowest_one(upper) : lowest_one(row);
+    class_pick = {class_any[2], class_any[1] && !class_any[2], class_any[0] && !class_any[1] && !class_any[2]};
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -101,13 +106,19 @@ module fabric_arbiter
       pick_t2  <= '0;
       class_t1 <= '0;
       class_t2 <= '0;
+      any_t1   <= 1'b0;
+      valid_t2 <= 1'b0;
+      flush_t1 <= 1'b0;
       rr_mask  <= '1;
     end else begin
       for (int i = 0; i < 9; i++)
         for (int c = 0; c < 3; c++)
-          pick_t1[i][c] <= pick[i] && pick_class == 2'(c) && !grant;
-      pick_t2  <= grant ? '0 : pick_t1;
-      class_t1 <= pick_class;
+          pick_t1[i][c] <= pick[c][i] && class_pick[c];
+      any_t1   <= class_any != '0;
+      flush_t1 <= grant;
+      valid_t2 <= any_t1 && !grant && !flush_t1;
+      pick_t2  <= pick_t1;
+      class_t1 <= class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
       class_t2 <= class_t1;
       if (grant)
         for (int i = 0; i < 9; i++)
@@ -157,21 +168,25 @@ module fabric_arbiter
 
     assign fit_close   = !room_neg_t2 && (room_big_t2 || need_t2 <= room_t2);
     assign fit_horizon = !far_t2 && at_most(need_t2, 13'(HORIZON_ROOM));
-    assign pass_t2     = pick_t2 != '0 && open_t2 && fit_close && fit_horizon;
-    assign fail_t2     = pick_t2 != '0 && open_t2 && !(fit_close && fit_horizon);
+    assign pass_t2     = valid_t2 && open_t2 && fit_close && fit_horizon;
+    assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
     // BACKLOG
     // A grant books the tested frame, moved by the ticks since its test. The
     // backlog stops near Q_IDLE while core time advances, so that an idle
     // lane never wraps.
+    // The compare with a scheduled end is registered, and the end is then
+    // taken one cycle later, to keep the broadcast out of the adder's path.
     logic later;
 
-    assign later = sched_load && $signed(sched_end) > q;
+    always_ff @(posedge clk or posedge rst)
+      if (rst) later <= 1'b0;
+      else     later <= sched_load && $signed(sched_end) > q;
 
     logic signed [Q_W-1:0] q_in;
     logic [5:0]            q_shift;
 
-    assign q_in    = grant ? Q_W'(need_g) : later ? $signed(sched_end) : q;
+    assign q_in    = grant ? Q_W'(need_g) : later ? $signed(sched_next) : q;
     assign q_shift = grant ? book_shift : step;
 
     always_ff @(posedge clk or posedge rst)
@@ -180,11 +195,11 @@ module fabric_arbiter
       else if (grant || later || !q[Q_W-1] || &q[Q_W-2:5] || step[5])
         q <= q_in - Q_W'($signed(q_shift));
   end else begin : g_open
-    assign pass_t2 = pick_t2 != '0;
+    assign pass_t2 = valid_t2;
     assign fail_t2 = 1'b0;
 
     logic unused;
-    assign unused = ^{close_base, step, book_shift, close_a, head_len, sched_load, sched_end};
+    assign unused = ^{close_base, step, book_shift, close_a, head_len, sched_load, sched_end, sched_next};
   end
 
   // PROPOSAL
@@ -214,7 +229,7 @@ module fabric_arbiter
       pick_t3 <= '0;
     end else begin
       fail_t3 <= fail_t2 && !grant;
-      pick_t3 <= grant ? '0 : pick_t2;
+      pick_t3 <= pick_t2;
     end
 
   assign refuse = fail_t3 && settled && !grant;

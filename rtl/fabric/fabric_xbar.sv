@@ -25,9 +25,9 @@ module fabric_xbar
   // backlog 3 cycles earlier, and the buffer needs up to 3 cycles to show a
   // new head. A store-and-forward end is booked at its grant, so only a
   // scheduled frame needs the hold after its XK_LAST: its end is booked up
-  // to 12 cycles later, and the next proposal must have seen it.
+  // to 13 cycles later, and the next proposal must have seen it.
   localparam logic [3:0] HOLD_GRANT   = 4'd6;
-  localparam logic [3:0] HOLD_RELEASE = 4'd13;
+  localparam logic [3:0] HOLD_RELEASE = 4'd14;
   localparam logic [3:0] HOLD_RESET   = 4'd4;
 
   typedef enum logic [1:0] {FREE, GRANTED, BOUND} lane_state_t;
