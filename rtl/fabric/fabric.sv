@@ -93,7 +93,8 @@ module fabric
   logic   [8:0]      lane_free, lane_settled;
   logic   [7:0]            end_valid;
   ticks_t [7:0]            end_release;
-  logic   [7:0][LEN_W-1:0] end_len;
+  logic   [7:0][8:0]       end_words;
+  logic   [7:0][2:0]       end_bytes;
   logic   [8:0]            sched_load;
   logic   [BACKLOG_W-1:0]  sched_end, sched_next;
   logic   [8:0]      prop_valid;
@@ -166,21 +167,29 @@ module fabric
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
   ticks_t                 end_release_sel, ahead;
-  logic [LEN_W-1:0]       end_len_sel, end_len60;
+  logic [8:0]             end_words_sel, end_eights;
+  logic [2:0]             end_bytes_sel;
+  logic [LEN_W-1:0]       end_len, end_len60;
   logic signed [16:0]     ahead_sat, ahead_1;
   logic [LEN_W-1:0]       end_len60_1;
 
   always_comb begin
     end_visit       = (end_pending | end_valid) & end_turn;
     end_release_sel = '0;
-    end_len_sel     = '0;
+    end_words_sel   = '0;
+    end_bytes_sel   = '0;
     for (int e = 0; e < 8; e++) begin
       end_release_sel |= end_turn[e] ? end_release[e] : '0;
-      end_len_sel     |= end_turn[e] ? end_len[e] : '0;
+      end_words_sel   |= end_turn[e] ? end_words[e] : '0;
+      end_bytes_sel   |= end_turn[e] ? end_bytes[e] : '0;
     end
-    ahead     = end_release_sel - end_base;
-    end_len60 = end_len_sel[LEN_W-1:6] == '0 && end_len_sel[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len_sel;
 
+    // n = 8 x words + bytes, with 0 bytes meaning 8, saturated at 2,047
+    end_eights = end_words_sel + 9'(end_bytes_sel == 3'd0);
+    end_len    = end_words_sel[8] || end_eights[8] ? '1 : {end_eights[7:0], end_bytes_sel};
+    end_len60  = end_len[LEN_W-1:6] == '0 && end_len[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len;
+
+    ahead = end_release_sel - end_base;
     if (!ahead[31] && |ahead[30:16])        ahead_sat = 17'sh0FFFF;
     else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
     else                                    ahead_sat = ahead[16:0];
@@ -382,7 +391,9 @@ module fabric
   logic [8:0][8:0] sf_lanes;                  // [ingress] lane granted
 
   // Lanes being bound for a scheduled frame need no test here: the port was
-  // still requesting in the cycle before, so they are all in sched_wait.
+  // still requesting in the cycle before, so they are all in sched_wait. An
+  // ingress port has at most one granted lane, so its lane and class are
+  // gathered with ORs.
   always_comb begin
     for (int e = 0; e < 9; e++)
       sf_grant[e] = chosen[e] && lane_free[e] && !sched_wait[e] &&
@@ -393,10 +404,8 @@ module fabric
       sf_class[i] = '0;
       for (int e = 0; e < 9; e++) begin
         sf_lanes[i][e] = sf_grant[e] && chosen_ingress[e][i];
-        if (sf_lanes[i][e]) begin
-          sf_dest[i]  = 4'(e);
-          sf_class[i] = chosen_class[e];
-        end
+        sf_dest[i]    |= sf_lanes[i][e] ? 4'(e) : '0;
+        sf_class[i]   |= sf_lanes[i][e] ? chosen_class[e] : '0;
       end
       sf_start[i] = sf_lanes[i] != '0;
     end
@@ -442,7 +451,8 @@ module fabric
     .lane_settled   (lane_settled),
     .end_valid      (end_valid),
     .end_release    (end_release),
-    .end_len        (end_len)
+    .end_words      (end_words),
+    .end_bytes      (end_bytes)
   );
 
   // COUNTERS

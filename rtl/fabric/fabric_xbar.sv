@@ -17,8 +17,9 @@ module fabric_xbar
   output logic   [8:0]          lane_free,
   output logic   [8:0]          lane_settled, // arbiter results are current
   output logic   [7:0]          end_valid,    // a scheduled frame passed its XK_LAST
-  output ticks_t [7:0]          end_release,  // its release, held until the next XK_HDR0
-  output logic   [7:0][LEN_W-1:0] end_len     // its length without FCS, held like the release
+  output ticks_t [7:0]          end_release,  // its release, held until the next end
+  output logic   [7:0][8:0]     end_words,    // its XK_DATA words, 256 meaning 256 or more
+  output logic   [7:0][2:0]     end_bytes     // bytes of its XK_LAST, 0 meaning 8
 );
 
   // Load values of the settle counter. A proposal used at a grant saw the
@@ -189,20 +190,23 @@ module fabric_xbar
     // The length is counted in words as they pass, because a cut-through
     // frame does not know it at its start.
     if (e != HOST) begin : g_sched
+      ticks_t     release_tick;
       logic [8:0] words;                     // XK_DATA words, stops at 256
-      logic [8:0] eights;                    // with a full last word
 
-      assign eights = words + 9'(joined.bytes == 3'd0);
-
+      // The end is copied at XK_LAST, so that the next frame's XK_HDR0 can
+      // never change it before it has been booked.
       always_ff @(posedge clk) begin
         if (valid_mid && kind_mid == XK_HDR0) begin
-          end_release[e] <= joined.data[31:0];
-          words          <= '0;
+          release_tick <= joined.data[31:0];
+          words        <= '0;
         end else if (valid_mid && kind_mid == XK_DATA && !words[8])
           words <= words + 9'd1;
 
-        if (valid_mid && kind_mid == XK_LAST)
-          end_len[e] <= eights[8] ? '1 : {eights[7:0], joined.bytes};
+        if (valid_mid && kind_mid == XK_LAST) begin
+          end_release[e] <= release_tick;
+          end_words[e]   <= words;
+          end_bytes[e]   <= joined.bytes;
+        end
       end
 
       always_ff @(posedge clk or posedge rst)
