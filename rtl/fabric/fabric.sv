@@ -329,13 +329,14 @@ module fabric
       sched_go_r <= sched_go;
 
   // STORE-AND-FORWARD CHOICE
-  // Lanes that propose the same ingress port in one cycle are served from a
-  // lane pointer that every port shares and that moves on each cycle, so a
-  // lane that keeps proposing waits at most 8 cycles for its turn. The
-  // proposal's class gate is tested again here. The choice is registered
-  // and checked against the lane, reader and scheduled state of the next
-  // cycle before it becomes a start.
-  logic [8:0]      eligible, turn;            // turn: lanes from the pointer up
+  // Of the lanes that propose the same ingress port in one cycle, the lane
+  // named by a pointer wins, and otherwise the lowest-numbered one. The
+  // pointer is shared by every port and moves on each cycle, so a lane that
+  // keeps proposing waits at most 8 cycles for its turn. The proposal's
+  // class gate is tested again here. The choice is registered and checked
+  // against the lane, reader and scheduled state of the next cycle before
+  // it becomes a start.
+  logic [8:0]      eligible, turn;            // turn: one-hot pointer
   logic [8:0][8:0] wanted, pick;              // [ingress][lane]
 
   function automatic logic [8:0] lowest_one(logic [8:0] x);
@@ -350,8 +351,8 @@ module fabric
   endfunction
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) turn <= '1;
-    else          turn <= turn[8] ? '1 : {turn[7:0], 1'b0};
+    if (rst_core) turn <= 9'd1;
+    else          turn <= {turn[7:0], turn[8]};
 
   always_comb begin
     for (int e = 0; e < 9; e++)
@@ -359,11 +360,9 @@ module fabric
                     open_a[e][prop_class[e]];
 
     for (int i = 0; i < 9; i++) begin
-      logic [8:0] upper;
       for (int e = 0; e < 9; e++)
         wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i] && !chosen_port[i];
-      upper   = wanted[i] & turn;
-      pick[i] = upper != '0 ? lowest_one(upper) : lowest_one(wanted[i]);
+      pick[i] = (wanted[i] & turn) != '0 ? turn : lowest_one(wanted[i]);
     end
   end
 
