@@ -235,25 +235,32 @@ module fabric_arbiter
   assign refuse = fail_t3 && settled && !grant;
   assign clear  = rescan || grant || class_any == '0;
 
+  // The flags are cleared synchronously, so that the clear and the set use
+  // the flip-flops' own reset and enable. primed holds them clear through
+  // reset, because the clock runs through rst_core.
+  logic primed;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      skip    <= '0;
-      counted <= '0;
+      primed  <= 1'b0;
       refused <= 1'b0;
     end else begin
+      primed  <= 1'b1;
       refused <= refuse && (pick_t3 & counted) == '0;
-      for (int i = 0; i < 9; i++)
-        for (int c = 0; c < 3; c++) begin
-          if (clear || !head_valid[i][c])
-            skip[i][c] <= 1'b0;
-          else if (refuse && pick_t3[i][c])
-            skip[i][c] <= 1'b1;
-
-          if (!head_valid[i][c] || (grant && grant_ingress[i] && grant_class == 2'(c)))
-            counted[i][c] <= 1'b0;
-          else if (refuse && pick_t3[i][c])
-            counted[i][c] <= 1'b1;
-        end
     end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 9; i++)
+      for (int c = 0; c < 3; c++) begin
+        if (!primed || clear || !head_valid[i][c])
+          skip[i][c] <= 1'b0;
+        else if (refuse && pick_t3[i][c])
+          skip[i][c] <= 1'b1;
+
+        if (!primed || !head_valid[i][c] || (grant && grant_ingress[i] && grant_class == 2'(c)))
+          counted[i][c] <= 1'b0;
+        else if (refuse && pick_t3[i][c])
+          counted[i][c] <= 1'b1;
+      end
 
 endmodule
