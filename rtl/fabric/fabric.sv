@@ -73,7 +73,7 @@ module fabric
   localparam int SCHED_TAIL = 4 + 12 + 1;    // release - 7 + 24, less max(n, 60)
 
   ticks_t     now_1, now_2;
-  ticks_t     close_base, end_base;
+  ticks_t     close_base;
   logic [5:0] now_3, now_3_d1, now_3_d2;     // low bits of now_3 and of its two previous values
   logic [5:0] step, book_shift;
 
@@ -84,7 +84,6 @@ module fabric
     now_3_d1   <= now_3;
     now_3_d2   <= now_3_d1;
     close_base <= now_2 + ticks_t'(G2W_TICKS + LAG_TICKS + GUARD_TAIL);
-    end_base   <= core_now + ticks_t'(G2W_TICKS + LAG_TICKS - SCHED_TAIL);
     step       <= now_1[5:0] - now_2[5:0];
     book_shift <= now_1[5:0] - now_3_d2 - 6'(4 + WIRE_OVERHEAD);
   end
@@ -159,19 +158,20 @@ module fabric
   // SCHEDULED ENDS
   // One unit books the ends of scheduled frames for the eight lanes, which
   // it visits in turn, one a cycle. A frame of n bytes ends at release - 7
-  // + max(n, 60) + 24. Its backlog is found over two cycles against
-  // end_base, which matches the backlog of the cycle in which the lane
-  // compares it with its own. The lane takes sched_next in the cycle after
-  // the compare. Its settle hold covers the wait.
+  // + max(n, 60) + 24. Its backlog, release - now_1 + max(n, 60) - 43, is
+  // found over two cycles and then matches the backlog of the cycle in
+  // which the lane compares it with its own, since now_1 is then now_3.
+  // The lane takes sched_next in the cycle after the compare. Its settle
+  // hold covers the wait.
   localparam int MIN_DATA = MIN_FRAME - 4;
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
   ticks_t                 end_release_sel, ahead;
   logic [8:0]             end_words_sel, end_eights;
   logic [2:0]             end_bytes_sel;
-  logic [LEN_W-1:0]       end_len, end_len60;
+  logic [LEN_W-1:0]       end_len, end_len60, end_less;
   logic signed [16:0]     ahead_sat, ahead_1;
-  logic [LEN_W-1:0]       end_len60_1;
+  logic [LEN_W-1:0]       end_less_1;
 
   always_comb begin
     end_visit       = (end_pending | end_valid) & end_turn;
@@ -188,8 +188,9 @@ module fabric
     end_eights = end_words_sel + 9'(end_bytes_sel == 3'd0);
     end_len    = end_words_sel[8] || end_eights[8] ? '1 : {end_eights[7:0], end_bytes_sel};
     end_len60  = end_len[LEN_W-1:6] == '0 && end_len[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len;
+    end_less   = end_len60 - LEN_W'(G2W_TICKS + LAG_TICKS - SCHED_TAIL);
 
-    ahead = end_release_sel - end_base;
+    ahead = end_release_sel - now_1;
     if (!ahead[31] && |ahead[30:16])        ahead_sat = 17'sh0FFFF;
     else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
     else                                    ahead_sat = ahead[16:0];
@@ -210,8 +211,8 @@ module fabric
 
   always_ff @(posedge clk_core) begin
     ahead_1     <= ahead_sat;
-    end_len60_1 <= end_len60;
-    sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_len60_1);
+    end_less_1  <= end_less;
+    sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_less_1);
     sched_next  <= sched_end - BACKLOG_W'($signed(step));
   end
 
