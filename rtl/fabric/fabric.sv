@@ -73,7 +73,7 @@ module fabric
   localparam int SCHED_TAIL = 4 + 12 + 1;    // release - 7 + 24, less max(n, 60)
 
   ticks_t     now_1, now_2;
-  ticks_t     close_base, end_base;
+  ticks_t     close_base;
   logic [5:0] now_3, now_3_d1, now_3_d2;     // low bits of now_3 and of its two previous values
   logic [5:0] step, book_shift;
 
@@ -84,7 +84,6 @@ module fabric
     now_3_d1   <= now_3;
     now_3_d2   <= now_3_d1;
     close_base <= now_2 + ticks_t'(G2W_TICKS + LAG_TICKS + GUARD_TAIL);
-    end_base   <= core_now + ticks_t'(G2W_TICKS + LAG_TICKS - SCHED_TAIL);
     step       <= now_1[5:0] - now_2[5:0];
     book_shift <= now_1[5:0] - now_3_d2 - 6'(4 + WIRE_OVERHEAD);
   end
@@ -93,9 +92,10 @@ module fabric
   logic   [8:0]      lane_free, lane_settled;
   logic   [7:0]            end_valid;
   ticks_t [7:0]            end_release;
-  logic   [7:0][LEN_W-1:0] end_len;
+  logic   [7:0][8:0]       end_words;
+  logic   [7:0][2:0]       end_bytes;
   logic   [8:0]            sched_load;
-  logic   [BACKLOG_W-1:0]  sched_end;
+  logic   [BACKLOG_W-1:0]  sched_end, sched_next;
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
@@ -142,6 +142,7 @@ module fabric
       .reader_was_free(reader_was_free),
       .sched_load     (sched_load[e]),
       .sched_end      (sched_end),
+      .sched_next     (sched_next),
       .settled        (lane_settled[e]),
       .rescan         (rescan),
       .grant          (sf_grant[e]),
@@ -157,28 +158,39 @@ module fabric
   // SCHEDULED ENDS
   // One unit books the ends of scheduled frames for the eight lanes, which
   // it visits in turn, one a cycle. A frame of n bytes ends at release - 7
-  // + max(n, 60) + 24. Its backlog is found over two cycles against
-  // end_base, which matches the backlog of the cycle in which the lane
-  // compares it with its own. The lane's settle hold covers the wait.
+  // + max(n, 60) + 24. Its backlog, release - now_1 + max(n, 60) - 43, is
+  // found over two cycles and then matches the backlog of the cycle in
+  // which the lane compares it with its own, since now_1 is then now_3.
+  // The lane takes sched_next in the cycle after the compare. Its settle
+  // hold covers the wait.
   localparam int MIN_DATA = MIN_FRAME - 4;
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
   ticks_t                 end_release_sel, ahead;
-  logic [LEN_W-1:0]       end_len_sel, end_len60;
+  logic [8:0]             end_words_sel, end_eights;
+  logic [2:0]             end_bytes_sel;
+  logic [LEN_W-1:0]       end_len, end_len60, end_less;
   logic signed [16:0]     ahead_sat, ahead_1;
-  logic [LEN_W-1:0]       end_len60_1;
+  logic [LEN_W-1:0]       end_less_1;
 
   always_comb begin
     end_visit       = (end_pending | end_valid) & end_turn;
     end_release_sel = '0;
-    end_len_sel     = '0;
+    end_words_sel   = '0;
+    end_bytes_sel   = '0;
     for (int e = 0; e < 8; e++) begin
       end_release_sel |= end_turn[e] ? end_release[e] : '0;
-      end_len_sel     |= end_turn[e] ? end_len[e] : '0;
+      end_words_sel   |= end_turn[e] ? end_words[e] : '0;
+      end_bytes_sel   |= end_turn[e] ? end_bytes[e] : '0;
     end
-    ahead     = end_release_sel - end_base;
-    end_len60 = end_len_sel[LEN_W-1:6] == '0 && end_len_sel[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len_sel;
 
+    // n = 8 x words + bytes, with 0 bytes meaning 8, saturated at 2,047
+    end_eights = end_words_sel + 9'(end_bytes_sel == 3'd0);
+    end_len    = end_words_sel[8] || end_eights[8] ? '1 : {end_eights[7:0], end_bytes_sel};
+    end_len60  = end_len[LEN_W-1:6] == '0 && end_len[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len;
+    end_less   = end_len60 - LEN_W'(G2W_TICKS + LAG_TICKS - SCHED_TAIL);
+
+    ahead = end_release_sel - now_1;
     if (!ahead[31] && |ahead[30:16])        ahead_sat = 17'sh0FFFF;
     else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
     else                                    ahead_sat = ahead[16:0];
@@ -199,8 +211,9 @@ module fabric
 
   always_ff @(posedge clk_core) begin
     ahead_1     <= ahead_sat;
-    end_len60_1 <= end_len60;
-    sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_len60_1);
+    end_less_1  <= end_less;
+    sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_less_1);
+    sched_next  <= sched_end - BACKLOG_W'($signed(step));
   end
 
   assign sched_load = {1'b0, end_visit_2};
@@ -232,12 +245,15 @@ module fabric
           ct_hold[i] <= ct_hold[i] - 3'd1;
       end
 
-  // The reader count follows the registered start, so an ingress port that
-  // started in the cycle before is held off for one cycle instead. The
-  // arbiters pick with a copy one cycle old to keep the count out of the
-  // pick path, and the choice and the grant test the current one.
+  // The reader count follows the registered start, so it is one cycle late
+  // after a start. The choice therefore skips an ingress port that it chose
+  // in the cycle before, and the grant tests the count alone, which keeps
+  // the start out of its own path. The arbiters pick with a copy one cycle
+  // old to keep the count out of the pick path.
+  logic [8:0] chosen_port;                    // ingress ports chosen in the cycle before
+
   always_comb
-    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0 && !start_valid[i];
+    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) reader_was_free <= '0;
@@ -314,13 +330,14 @@ module fabric
       sched_go_r <= sched_go;
 
   // STORE-AND-FORWARD CHOICE
-  // Lanes that propose the same ingress port in one cycle are served from a
-  // lane pointer that every port shares and that moves on each cycle, so a
-  // lane that keeps proposing waits at most 8 cycles for its turn. The
-  // proposal's class gate is tested again here. The choice is registered
-  // and checked against the lane, reader and scheduled state of the next
-  // cycle before it becomes a start.
-  logic [8:0]      eligible, turn;            // turn: lanes from the pointer up
+  // Of the lanes that propose the same ingress port in one cycle, the lane
+  // named by a pointer wins, and otherwise the lowest-numbered one. The
+  // pointer is shared by every port and moves on each cycle, so a lane that
+  // keeps proposing waits at most 8 cycles for its turn. The proposal's
+  // class gate is tested again here. The choice is registered and checked
+  // against the lane, reader and scheduled state of the next cycle before
+  // it becomes a start.
+  logic [8:0]      eligible, turn;            // turn: one-hot pointer
   logic [8:0][8:0] wanted, pick;              // [ingress][lane]
 
   function automatic logic [8:0] lowest_one(logic [8:0] x);
@@ -335,8 +352,8 @@ module fabric
   endfunction
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) turn <= '1;
-    else          turn <= turn[8] ? '1 : {turn[7:0], 1'b0};
+    if (rst_core) turn <= 9'd1;
+    else          turn <= {turn[7:0], turn[8]};
 
   always_comb begin
     for (int e = 0; e < 9; e++)
@@ -344,22 +361,24 @@ module fabric
                     open_a[e][prop_class[e]];
 
     for (int i = 0; i < 9; i++) begin
-      logic [8:0] upper;
-      for (int e = 0; e < 9; e++) wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i];
-      upper   = wanted[i] & turn;
-      pick[i] = upper != '0 ? lowest_one(upper) : lowest_one(wanted[i]);
+      for (int e = 0; e < 9; e++)
+        wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i] && !chosen_port[i];
+      pick[i] = (wanted[i] & turn) != '0 ? turn : lowest_one(wanted[i]);
     end
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)
-      chosen <= '0;
-    else
+    if (rst_core) begin
+      chosen      <= '0;
+      chosen_port <= '0;
+    end else begin
+      for (int i = 0; i < 9; i++) chosen_port[i] <= pick[i] != '0;
       for (int e = 0; e < 9; e++) begin
         chosen[e] <= 1'b0;
         for (int i = 0; i < 9; i++)
           if (pick[i][e]) chosen[e] <= 1'b1;
       end
+    end
 
   always_ff @(posedge clk_core) begin
     chosen_ingress <= prop_ingress;
@@ -372,7 +391,9 @@ module fabric
   logic [8:0][8:0] sf_lanes;                  // [ingress] lane granted
 
   // Lanes being bound for a scheduled frame need no test here: the port was
-  // still requesting in the cycle before, so they are all in sched_wait.
+  // still requesting in the cycle before, so they are all in sched_wait. An
+  // ingress port has at most one granted lane, so its lane and class are
+  // gathered with ORs.
   always_comb begin
     for (int e = 0; e < 9; e++)
       sf_grant[e] = chosen[e] && lane_free[e] && !sched_wait[e] &&
@@ -383,10 +404,8 @@ module fabric
       sf_class[i] = '0;
       for (int e = 0; e < 9; e++) begin
         sf_lanes[i][e] = sf_grant[e] && chosen_ingress[e][i];
-        if (sf_lanes[i][e]) begin
-          sf_dest[i]  = 4'(e);
-          sf_class[i] = chosen_class[e];
-        end
+        sf_dest[i]    |= sf_lanes[i][e] ? 4'(e) : '0;
+        sf_class[i]   |= sf_lanes[i][e] ? chosen_class[e] : '0;
       end
       sf_start[i] = sf_lanes[i] != '0;
     end
@@ -432,7 +451,8 @@ module fabric
     .lane_settled   (lane_settled),
     .end_valid      (end_valid),
     .end_release    (end_release),
-    .end_len        (end_len)
+    .end_words      (end_words),
+    .end_bytes      (end_bytes)
   );
 
   // COUNTERS
