@@ -1371,23 +1371,23 @@ module tb_classifier;
     f.status.runt = 1'b1;
     f.ends_early = 1'b1;
     q.push_back(f);
-    // The decision is taken in the cycle before cls_valid, so the 28-byte frame's eof is on the lane
-    // input in the decision cycle and a 30-byte frame's eof only arrives with cls_valid.
-    f = want(tagged_frame("runt of 28 bytes, eof in the decision cycle", 5, 100, 28), DROP_RX, -2);
+    // The decision is taken in the cycle before cls_valid. A 28-byte frame's eof is on the lane input
+    // two cycles before it, a 30-byte frame's one cycle before it, and a 32-byte frame's in it.
+    f = want(tagged_frame("runt of 28 bytes, eof two cycles before the decision", 5, 100, 28), DROP_RX, -2);
     f.status.runt = 1'b1;
     f.ends_early = 1'b1;
     q.push_back(f);
-    f = want(tagged_frame("RX_ER of 28 bytes, eof in the decision cycle", 5, 100, 28), DROP_RX, -2);
+    f = want(tagged_frame("RX_ER of 28 bytes, eof two cycles before the decision", 5, 100, 28), DROP_RX, -2);
     f.status.rx_err = 1'b1;
     f.ends_early = 1'b1;
     q.push_back(f);
-    f = want(tagged_frame("runt of 30 bytes, eof with cls_valid", 5, 100, 30), -1, 0);
+    f = want(tagged_frame("runt of 30 bytes, eof one cycle before the decision", 5, 100, 30), -1, 0);
     f.status.runt = 1'b1;
     q.push_back(f);
-    f = want(tagged_frame("RX_ER of 30 bytes, eof with cls_valid", 5, 100, 30), -1, 0);
+    f = want(tagged_frame("RX_ER of 30 bytes, eof one cycle before the decision", 5, 100, 30), -1, 0);
     f.status.rx_err = 1'b1;
     q.push_back(f);
-    f = want(tagged_frame("runt of 32 bytes, eof after the decision", 5, 100, 32), -1, 0);
+    f = want(tagged_frame("runt of 32 bytes, eof in the decision cycle", 5, 100, 32), -1, 0);
     f.status.runt = 1'b1;
     q.push_back(f);
     f = want(tagged_frame("RX_ER on a long frame", 5, 100, 200), -1, 0);
