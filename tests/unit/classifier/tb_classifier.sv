@@ -137,6 +137,8 @@ module tb_classifier;
     ticks_t release_tick, deadline;
     bit     out_drop;
     int     lat_word, lat_cycles;
+    int     lat_slack;                     // extra cycles allowed on top of lat_cycles
+    Expect  alt;                           // other result the documents allow, or null
     string  name;
   endclass
 
@@ -154,6 +156,7 @@ module tb_classifier;
     bit           any;
     int           gap;                     // idle cycles, or extra wire bytes at line rate
     int           lat_word, lat_cycles;
+    int           lat_slack;
     int           want_reason = -2;        // what the case means to send, -1 forwarded, -2 not stated
     int           want_entry = -2;         // -1 miss
     string        name;
@@ -240,6 +243,7 @@ module tb_classifier;
     x.name = f.name;
     x.lat_word = f.lat_word;
     x.lat_cycles = f.lat_cycles;
+    x.lat_slack = f.lat_slack;
     if (f.any) begin
       x.any = 1'b1;
       return x;
@@ -378,11 +382,8 @@ module tb_classifier;
                      c.ts_ticks, c.release_tick, c.deadline);
   endfunction
 
-  function automatic void check_result(input int d, input int k, input cls_t c, input Expect x);
-    string where;
-    bit    bad;
-    if (x.any) return;
-    where = $sformatf("unit %0d frame %0d (%s)", d, k, x.name);
+  function automatic bit result_bad(input cls_t c, input Expect x);
+    bit bad;
     bad = c.drop !== x.drop || (x.drop && c.reason !== 4'(x.reason));
     if (!x.drop) begin
       if (x.check_class && (c.tclass !== 2'(x.tclass) || c.mask !== 9'(x.mask))) bad = 1'b1;
@@ -392,7 +393,14 @@ module tb_classifier;
       if (x.check_times && (c.release_tick !== x.release_tick || c.deadline !== x.deadline)) bad = 1'b1;
     end
     if (x.check_hit && (c.hit !== x.hit || (x.hit && c.stream !== 6'(x.stream)))) bad = 1'b1;
-    if (bad)
+    return bad;
+  endfunction
+
+  function automatic void check_result(input int d, input int k, input cls_t c, input Expect x);
+    string where;
+    if (x.any) return;
+    where = $sformatf("unit %0d frame %0d (%s)", d, k, x.name);
+    if (result_bad(c, x))
       fail($sformatf("%s: expected drop %0d reason %0d hit %0d stream %0d class %0d mask %03h role %0d trap %0d ts %08h release %08h deadline %08h, seen %s",
                      where, x.drop, x.reason, x.hit, x.stream, x.tclass, x.mask, x.role, x.trap,
                      x.ts, x.release_tick, x.deadline, show_cls(c)));
@@ -403,6 +411,7 @@ module tb_classifier;
     pipe_t incoming;
     bit    ack, req;
     int    latency;
+    Expect x;
 
     // reset: every valid and ack output low, state cleared
     if (rst_core) begin
@@ -439,13 +448,15 @@ module tb_classifier;
       else if (cls_count[d] >= exp_q[d].size())
         fail($sformatf("unit %0d: result for frame %0d, which has no expectation", d, cls_count[d]));
       else begin
-        check_result(d, cls_count[d], cls[d], exp_q[d][cls_count[d]]);
-        if (exp_q[d][cls_count[d]].lat_word >= 0) begin
+        x = exp_q[d][cls_count[d]];
+        if (x.alt != null && result_bad(cls[d], x) && !result_bad(cls[d], x.alt)) x = x.alt;
+        check_result(d, cls_count[d], cls[d], x);
+        if (x.lat_word >= 0) begin
           latency = cycle - mark_cycle[d][cls_count[d] % MAXF];
-          if (latency != exp_q[d][cls_count[d]].lat_cycles)
-            fail($sformatf("unit %0d frame %0d (%s): cls_valid %0d cycles after word %0d, expected %0d",
-                           d, cls_count[d], exp_q[d][cls_count[d]].name, latency,
-                           exp_q[d][cls_count[d]].lat_word, exp_q[d][cls_count[d]].lat_cycles));
+          if (latency < x.lat_cycles || latency > x.lat_cycles + x.lat_slack)
+            fail($sformatf("unit %0d frame %0d (%s): cls_valid %0d cycles after word %0d, expected %0d%s",
+                           d, cls_count[d], x.name, latency, x.lat_word, x.lat_cycles,
+                           x.lat_slack > 0 ? $sformatf(" to %0d", x.lat_cycles + x.lat_slack) : ""));
         end
       end
       cls_count[d]++;
@@ -748,6 +759,10 @@ module tb_classifier;
     int latency [NDUT];
     reg_access(ST, 1'b1, entry * 8 + field, data, rdata, latency);
     check_latency($sformatf("stream write %0d.%0d", entry, field), latency, 2, 9);
+    model_write(entry, field, data);
+  endtask
+
+  function automatic void model_write(input int entry, input int field, input logic [31:0] data);
     if (entry < 64 && field < 6)
       case (field)
         F_KEY: begin
@@ -767,7 +782,7 @@ module tb_classifier;
         F_BAG:    bag[entry] = data[23:0];
         default:  max_len[entry] = data[10:0];
       endcase
-  endtask
+  endfunction
 
   task automatic st_read(input int entry, input int field, output logic [31:0] rdata [NDUT]);
     int latency [NDUT];
@@ -1679,9 +1694,230 @@ module tb_classifier;
     end_case();
   endtask
 
+  // KEY WRITES MET BY FRAMES AND RESETS
+  function automatic logic [31:0] key_word(input int key);
+    return {key[15], 16'd0, key[14:0]};
+  endfunction
+
+  function automatic string key_text(input int key);
+    return $sformatf("%0d/%03h", key[14:12], key[11:0]);
+  endfunction
+
+  // Tagged frame classes 0 and 3 are decided 8 cycles after word 8, classes 1 and 2 after 12.
+  function automatic int tagged_latency(input int entry);
+    return entry >= 0 && (act_class[entry] == 2'd1 || act_class[entry] == 2'd2) ? 12 : 8;
+  endfunction
+
+  // Result of a frame under a model state it is not sent with, leaving counters and rate state alone.
+  function automatic Expect predict_aside(input Frame f, input int d);
+    Expect  x;
+    int     classified, hit_lo, hit_hi, trapped;
+    int     drops [9];
+    bit     valid [64];
+    ticks_t last [64];
+    classified = cnt_classified[d];
+    hit_lo = cnt_hit_lo[d];
+    hit_hi = cnt_hit_hi[d];
+    trapped = cnt_trapped[d];
+    drops = cnt_drop[d];
+    valid = rate_valid[d];
+    last = rate_last[d];
+    x = predict(f, d);
+    cnt_classified[d] = classified;
+    cnt_hit_lo[d] = hit_lo;
+    cnt_hit_hi[d] = hit_hi;
+    cnt_trapped[d] = trapped;
+    cnt_drop[d] = drops;
+    rate_valid[d] = valid;
+    rate_last[d] = last;
+    return x;
+  endfunction
+
+  // Host key write of entry e from key A to key B, requested in cycle K + offset, K being the cycle
+  // of a frame's key word. Entry h above e also holds A and entry g holds B, so the entry hit shows
+  // which table the compare saw. Entry f shares bitmap rows with both keys and is never written.
+  // A compare that starts in the request cycle itself may see either table, because the documents
+  // do not place that cycle.
+  task automatic case_key_write_traffic();
+    int    layouts [2][4] = '{'{26, 27, 58, 25}, '{36, 39, 61, 37}};   // e, g, h, f
+    int    key_a, key_b;
+    int    keys [5];
+    string kinds [5] = '{"old key", "new key", "key left alone", "old rows, new bit 14", "new rows, old bit 14"};
+    int    e, g, h, f, old_entry, new_entry, request_at, waited, words;
+    int    entries_before [5], entries_after [5];
+    Frame  lead, frame, trail;
+    logic [31:0] rdata [NDUT];
+    int    latency [NDUT];
+    begin_case("key_write_during_traffic");
+    key_a = {1'b1, 3'd3, 12'h6A1};
+    key_b = {1'b1, 3'd7, 12'h7A2};
+    keys = '{key_a, key_b, {1'b1, 3'd3, 12'h7A1}, {1'b1, 3'd7, 12'h6A1}, {1'b1, 3'd3, 12'h7A2}};
+    port_write(1, 32'h0000_0080);
+    foreach (layouts[l]) begin
+      e = layouts[l][0];
+      g = layouts[l][1];
+      h = layouts[l][2];
+      f = layouts[l][3];
+      set_stream(e, 3, 'h6A1, 1, 9'h001, 1);
+      set_stream(g, 7, 'h7A2, 3, 9'h002, 2, 1'b0, 0, 1522, 0, 32'd50000, 0, 32'd50000);
+      set_stream(h, 3, 'h6A1, 0, 9'h004, 3);
+      set_stream(f, 3, 'h7A1, 2, 9'h008);
+      entries_before = '{e, g, f, -1, -1};
+      entries_after = '{h, e, f, -1, -1};
+
+      for (int offset = -12; offset <= 14; offset++)
+        for (int k = 0; k < 5; k++) begin
+          st_write(e, F_KEY, key_word(key_a));
+
+          // three frames back to back, the write meeting the middle one
+          lead = want(tagged_frame($sformatf("frame ahead of a write at key word %0d", offset), 3, 'h7A1, 64), -1, f);
+          frame = tagged_frame($sformatf("%s %s, write at key word %0d", kinds[k], key_text(keys[k]), offset),
+                               keys[k][14:12], keys[k][11:0], 64);
+          trail = want(tagged_frame($sformatf("frame behind a write at key word %0d", offset), 3, 'h7A1, 64), -1, f);
+          lead.lat_word = 8;
+          lead.lat_cycles = 12;
+          frame.lat_word = 8;
+          frame.lat_slack = (offset >= -7 && offset <= 4) ? 8 : 0;
+          trail.lat_word = 8;
+          trail.lat_cycles = 12;
+          expect_frame(lead);
+
+          // the middle frame sees key B in entry e if its compare starts after the request
+          old_entry = entries_before[k];
+          new_entry = entries_after[k];
+          model_write(e, F_KEY, key_word(offset <= 0 ? key_b : key_a));
+          frame.lat_cycles = tagged_latency(offset <= 0 ? new_entry : old_entry);
+          void'(want(frame, -1, offset <= 0 ? new_entry : old_entry));
+          expect_frame(frame);
+          if (offset == 1) begin
+            model_write(e, F_KEY, key_word(key_b));
+            frame.lat_cycles = tagged_latency(new_entry);
+            frame.want_entry = new_entry;
+            for (int d = 0; d < NDUT; d++) exp_q[d][exp_q[d].size() - 1].alt = predict_aside(frame, d);
+          end
+          model_write(e, F_KEY, key_word(key_b));
+          expect_frame(trail);
+
+          // drive, counting cycles from the middle frame's sof word
+          push_record(lead.rec);
+          push_record(frame.rec);
+          push_record(trail.rec);
+          request_at = 7 + offset;
+          words = word_count(frame);
+          for (int c = -words; c < 2 * words; c++) begin
+            tick();
+            if (c < 0) drive_word(lead, c + words);
+            else if (c < words) drive_word(frame, c);
+            else drive_word(trail, c - words);
+            if (c == request_at) begin
+              request_now(ST, 1'b1, e * 8 + F_KEY, key_word(key_b));
+              waited = 0;
+            end
+            waited++;
+          end
+          tick();
+          drive_idle();
+          collect(ST, e * 8 + F_KEY, 1'b1, waited, rdata, latency);
+          if (offset <= 0 || offset >= 8)
+            check_latency($sformatf("key write with the block RAMs free (offset %0d)", offset), latency, 6, 6);
+          else
+            check_latency($sformatf("key write meeting a compare or lookup (offset %0d)", offset), latency, 2, 9);
+          settle(0, 30);
+        end
+
+      for (int i = 0; i < 4; i++) st_write(layouts[l][i], F_KEY, 32'h0);
+    end
+    check_counters("after the key writes");
+    end_case();
+  endtask
+
+  // Core reset in every cycle of a host key write, from its request to after its acknowledge, then
+  // a key write on a shared bitmap row in the first cycle after the reset. The cut write must leave
+  // the table as the key row reads, which is the new key once cycle 1 (two cycles after the request
+  // with the block RAMs free) has written it, and the old key before.
+  task automatic case_reset_key_write();
+    int    olds [6], news [6];
+    string pairs [6] = '{"both rows and bit 14 change", "low row kept", "high row kept", "bit 14 only",
+                         "valid set", "valid cleared"};
+    int    entry, lane_mate, row_mate, mate_key, first_key, late_key, in_force, owner;
+    int    probes [$];
+    string probe_names [$];
+    int    holders [3], held [3];
+    Frame  q [$];
+    logic [31:0] rdata [NDUT];
+    int    latency [NDUT];
+    begin_case("core_reset_during_key_write");
+    olds = '{{1'b1, 3'd1, 12'h501}, {1'b1, 3'd2, 12'h523}, {1'b1, 3'd3, 12'h540},
+             {1'b1, 3'd1, 12'h555}, {1'b0, 3'd2, 12'h566}, {1'b1, 3'd3, 12'h577}};
+    news = '{{1'b1, 3'd6, 12'h602}, {1'b1, 3'd2, 12'h623}, {1'b1, 3'd3, 12'h541},
+             {1'b1, 3'd5, 12'h555}, {1'b1, 3'd2, 12'h566}, {1'b0, 3'd3, 12'h577}};
+    port_write(1, 32'h0000_0080);
+    foreach (olds[p]) begin
+      entry = p % 2 ? 45 : 13;
+      lane_mate = entry ^ 1;                                 // same bitmap rows and byte lane
+      row_mate = entry ^ 2;
+      mate_key = (olds[p] ^ 'h0080) | 'h8000;                // shares the old key's low row
+      first_key = (news[p] ^ 'h0002) | 'h8000;               // shares the new key's high row
+      late_key = (news[p] ^ 'h0004) | 'h8000;
+      st_write(entry, F_ACTION, 32'h0000_0001);
+      st_write(lane_mate, F_ACTION, 32'h0000_0002);
+      st_write(row_mate, F_ACTION, 32'h0000_0004);
+
+      for (int offset = 0; offset < 8; offset++) begin
+        in_force = offset >= 3 ? news[p] : olds[p];
+        st_write(entry, F_KEY, key_word(olds[p]));
+        st_write(lane_mate, F_KEY, key_word(mate_key));
+        st_write(row_mate, F_KEY, key_word(first_key));
+
+        // cut write, reset asserted in cycle request + offset
+        request_now(ST, 1'b1, entry * 8 + F_KEY, key_word(news[p]));
+        repeat (offset) tick();
+        rst_core = 1'b1;
+        wait_cycles(3);
+        rst_core = 1'b0;
+        model_reset();
+        model_write(entry, F_KEY, key_word(in_force));
+
+        // first cycle after the reset
+        request_now(ST, 1'b1, row_mate * 8 + F_KEY, key_word(late_key));
+        tick();
+        collect(ST, row_mate * 8 + F_KEY, 1'b1, 1, rdata, latency);
+        check_latency("key write in the first cycle after the reset", latency, 2, 9);
+        model_write(row_mate, F_KEY, key_word(late_key));
+        tick();
+
+        wait_cycles(100);
+        st_expect(entry, F_KEY, key_word(in_force), FIELD_BITS[F_KEY]);
+        st_expect(lane_mate, F_KEY, key_word(mate_key), FIELD_BITS[F_KEY]);
+        st_expect(row_mate, F_KEY, key_word(late_key), FIELD_BITS[F_KEY]);
+
+        // lookups of every key written and of the two row mixtures of old and new
+        probes = '{olds[p], news[p], mate_key, first_key, late_key,
+                   (news[p] & 'h7F80) | (olds[p] & 'h007F), (olds[p] & 'h7F80) | (news[p] & 'h007F)};
+        probe_names = '{"old key", "new key", "lane mate", "row mate before", "row mate after",
+                        "new high row, old low row", "old high row, new low row"};
+        holders = '{entry, lane_mate, row_mate};
+        held = '{in_force, mate_key, late_key};
+        q.delete();
+        foreach (probes[i]) begin
+          owner = -1;
+          for (int j = 2; j >= 0; j--)
+            if (held[j][15] && held[j][14:0] == probes[i][14:0] && (owner < 0 || holders[j] < owner))
+              owner = holders[j];
+          q.push_back(want(tagged_frame($sformatf("%s, %s %s, reset %0d cycles after the request", pairs[p], probe_names[i],
+                                                  key_text(probes[i]), offset),
+                                        probes[i][14:12], probes[i][11:0]), -1, owner));
+        end
+        run_traffic(q);
+      end
+    end
+    check_counters("after the cut key writes");
+    end_case();
+  endtask
+
   // SEQUENCE
   initial begin
-    $display("PLAN 29");
+    $display("PLAN 31");
     model_reset();
     drive_idle();
     for (int e = 0; e < 64; e++) begin
@@ -1724,6 +1960,8 @@ module tb_classifier;
     case_counters();
     case_reset_counter_access();
     case_reset_table_access();
+    case_key_write_traffic();
+    case_reset_key_write();
 
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
     $display("DONE");
