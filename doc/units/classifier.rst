@@ -191,7 +191,7 @@ A key write changes one bit in each bitmap row of the old key and of the new key
      -
      - rows of the new key, bit set
 
-When the old and the new key share a row, cycle 3 writes its final value and cycle 4 leaves it alone, so the read of that row in cycle 3, which meets its write, is never used. An invalid old key has no bits to clear and an invalid new key none to set. The write is acknowledged after cycle 4, 6 cycles after the request when the block RAMs are free. From the request to cycle 4 no compare and no lookup starts, and one already reading runs to its end first, which takes at most 3 cycles. A compare or lookup thus sees every key either before or after the write.
+When the old and the new key share a row, cycle 3 writes its final value and cycle 4 leaves it alone, so the read of that row in cycle 3, which meets its write, is never used. An invalid old key has no bits to clear and an invalid new key none to set. The write is acknowledged after cycle 4, 6 cycles after the request when the block RAMs are free. From the cycle after the request to cycle 4 no compare and no lookup starts, and one already reading runs to its end first, which takes at most 3 cycles. A compare that starts in the request cycle itself still sees the old key, and the write is then acknowledged one cycle later, 7 cycles after the request. A compare or lookup thus sees every key either before or after the write.
 
 The update registers (entry, old and new key, and a busy flag) are not reset, because a reset can cut an update short while the block RAMs and the bit 14 flip-flops keep their contents. The key row, bit 14 and the busy flag are written in the same cycle, so after any reset the busy flag tells whether the bitmaps may disagree with the key rows. In that case the update runs again from cycle 2 before the first lookup, which makes them agree. Lookups start once the age sweep after the reset is done (see Rate state), 66 cycles after the reset. Frames whose header completes before then are dropped with ``DROP_DISABLED``.
 
