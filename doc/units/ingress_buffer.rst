@@ -141,7 +141,7 @@ The classification result is bound to the frame that is in progress and has none
 
 The ``trap`` bit adds the host (bit 8) to the mask.
 
-At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer, which writes one queue entry per cycle, lowest destination first. Every other frame returns its cells to the free list.
+At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer. The sequencer steps through the destinations from 0 to the highest one in the mask, one a cycle, and writes a queue entry for every destination in the mask, so a frame takes at most nine cycles. Every other frame returns its cells to the free list.
 
 When no cell is free at a cell boundary the rest of the frame is not stored. A scheduled frame then ends with err at the point where it was cut, and a store-and-forward frame is dropped at its end. Frames over 255 words (2,040 bytes) are cut the same way.
 
@@ -152,7 +152,7 @@ The cut-through ring is 16 entries in arrival order with three pointers: the nex
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds its head's frame and length registered in the cycle that takes it, instead of selecting one of the 27 length registers, and takes the head's cells from that length. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are one count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads the count through the update port in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. Whether more entries wait behind the new head is settled in the same cycle as the head, with an enqueue in between counted. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds its head's frame and length registered in the cycle that takes it, instead of selecting one of the 27 length registers, and takes the head's cells from that length. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are one count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads the count through the update port in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
 Read port
 ---------
@@ -186,7 +186,7 @@ Release of cells
 
 Cells that were never used are handed out by a counter after reset. After that the free cells are a linked list through the link RAM with a head, a tail and a count. The allocation register always holds one free cell when one exists. It is refilled from the list head in the cycle after the writer takes it, and the new head arrives from the link RAM one cycle later, so a cell can be taken every second cycle (two lane words is the shortest frame). The writer's prefetched cell adds one more cell of buffering in front of it.
 
-A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
+``FREE_CELLS`` is a count that the writer's use of a cell lowers and a splice raises, because the other moves of a cell (counter, list, allocation register, the writer's prefetched cell) keep it free. A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
 
 Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. An event is the head cell, a cut-through flag and a flag for a cut-through frame that stored no word. The release engine pops one event, reads its frame table word and latches the count, tail and cells a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It pops no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
 

@@ -34,6 +34,8 @@ module buffer_freelist
   output logic              lrd_grant,
   output logic [CELL_W-1:0] lrd_data,
 
+  // cells free, in the list, the allocation register, the writer's cell and never used
+  input  logic              used,            // the writer stored into its prefetched cell
   output logic [CELL_W:0]   free_cells
 );
 
@@ -153,9 +155,11 @@ module buffer_freelist
       end
     end
 
+  // A cell stops being free when the writer uses it and is free again when its chain is
+  // spliced, so the count follows those two events only.
   always_ff @(posedge clk or posedge rst)
     if (rst) free_cells <= (CELL_W+1)'(NCELLS);
-    else free_cells <= (CELL_W+1)'(NCELLS) - {1'b0, fresh} + fl_count + {{CELL_W{1'b0}}, alloc_valid};
+    else free_cells <= free_cells - (CELL_W+1)'(used) + (CELL_W+1)'(splice ? s_cells : 6'd0);
 
 `ifndef SYNTHESIS
   logic checks_on;

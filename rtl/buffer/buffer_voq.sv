@@ -51,6 +51,7 @@ module buffer_voq
   logic [4:0]         clear_index;
   logic               load_issue, load_busy;
   logic [4:0]         load_pick, load_queue;
+  logic               load_more;             // entries behind the head being loaded
   logic [DEPTH_W-1:0] rd_pick, wr_read;
   logic [4:0]         wr_addr, held_addr, scan_queue;
   logic [9:0]         held_q;
@@ -177,20 +178,27 @@ module buffer_voq
       head_len   <= '0;
       load_step  <= '0;
       load_queue <= '0;
+      load_more  <= 1'b0;
       load_frame <= '0;
     end else begin
       load_step <= {load_step[1:0], load_issue};
       if (load_issue) begin
-        load_queue         <= load_pick;
-        waiting[load_pick] <= (rd_pick + 1'b1) != wr_read;
+        load_queue <= load_pick;
+        load_more  <= (rd_pick + 1'b1) != wr_read;
+      end else if (enq_go && enq_queue == load_queue) begin
+        load_more  <= 1'b1;
       end
       if (load_step[0]) load_frame <= entry_q;
-      if (enq_go) waiting[enq_queue] <= 1'b1;
-      if (start) head_valid[start_queue] <= 1'b0;
+
+      // The queue's waiting flag is settled with its head, so that one decoder of
+      // load_queue serves both. The loader takes no other queue in between.
       if (load_step[2]) begin
+        waiting[load_queue]    <= load_more;
         head_valid[load_queue] <= 1'b1;
         head_len[load_queue]   <= len_q;
       end
+      if (enq_go) waiting[enq_queue] <= 1'b1;
+      if (start) head_valid[start_queue] <= 1'b0;
     end
 
   assign start_len   = start_bytes;

@@ -159,7 +159,6 @@ module ingress_buffer
   cell_t       wlink_cell, wlink_next;
   logic        next_valid, use_cell;         // the writer's own prefetched cell
   cell_t       next_cell;
-  logic [CELL_W:0] list_cells;
   logic        wfree_valid;
   cell_t       wfree_head, wfree_tail;
   logic [5:0]  wfree_cells;
@@ -176,7 +175,7 @@ module ingress_buffer
     .wfree_valid, .wfree_head, .wfree_tail, .wfree_cells,
     .rfree_valid, .rfree_ready, .rfree_head, .rfree_tail, .rfree_cells,
     .lrd_req, .lrd_cell, .lrd_grant, .lrd_data,
-    .free_cells(list_cells)
+    .used(use_cell), .free_cells
   );
 
   // QUEUES
@@ -346,7 +345,6 @@ module ingress_buffer
       wlink_valid <= 1'b0;
       wlink_cell  <= '0;
       wlink_next  <= '0;
-      free_cells  <= (CELL_W+1)'(NCELLS);
     end else begin
       if (take) begin
         next_valid <= 1'b1;
@@ -357,7 +355,6 @@ module ingress_buffer
       wlink_valid <= use_cell && widx != 8'd0;
       wlink_cell  <= a_tail;
       wlink_next  <= next_cell;
-      free_cells  <= list_cells + (CELL_W+1)'(next_valid);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -542,27 +539,22 @@ module ingress_buffer
   assign wfree_cells    = t_ncells;
 
   // copy sequencer, one destination a cycle
+  // The mask is shifted out from destination 0 while the queue number steps by three, so
+  // no encoder is needed. A frame takes one cycle per destination up to its highest.
   logic        seq_busy;
   logic [8:0]  seq_mask;
-  logic [1:0]  seq_class;
+  logic [4:0]  seq_queue;
   cell_t       seq_frame;
   logic [5:0]  seq_cells;
-  logic [3:0]  seq_dest;
-
-  always_comb begin
-    seq_dest = '0;
-    for (int d = NDEST - 1; d >= 0; d--)
-      if (seq_mask[d]) seq_dest = 4'(d);
-  end
 
   // An enqueue held by a start request keeps its fields, and the sequencer waits.
   always_ff @(posedge clk or posedge rst)
     if (rst)             enq_valid <= 1'b0;
-    else if (!enq_stall) enq_valid <= seq_busy;
+    else if (!enq_stall) enq_valid <= seq_busy && seq_mask[0];
 
   always_ff @(posedge clk)
     if (!enq_stall) begin
-      enq_queue <= queue_of(seq_dest, seq_class);
+      enq_queue <= seq_queue;
       enq_frame <= seq_frame;
       enq_cells <= seq_cells;
     end
@@ -575,15 +567,17 @@ module ingress_buffer
       seq_busy <= 1'b1;
       seq_mask <= a_mask;
     end else if (seq_busy && !enq_stall) begin
-      seq_mask[seq_dest] <= 1'b0;
-      seq_busy <= (seq_mask & ~(9'd1 << seq_dest)) != '0;
+      seq_mask <= seq_mask >> 1;
+      seq_busy <= seq_mask[8:1] != '0;
     end
 
   always_ff @(posedge clk)
     if (t_eof && t_sf_ok) begin
-      seq_class <= a_class;
+      seq_queue <= 5'(a_class);
       seq_frame <= t_head;
       seq_cells <= t_ncells;
+    end else if (seq_busy && !enq_stall) begin
+      seq_queue <= seq_queue + 5'd3;
     end
 
   // CUT-THROUGH RING
@@ -798,18 +792,18 @@ module ingress_buffer
   cell_t [2:0] cell_use;
   logic [2:0]  lreq;
   logic        rel_space;
-  cell_t [2:0] hdr_cell;
   logic [2:0]  hdr_read;
+  cell_t [2:0] hdr_cell;
 
   always_comb
     for (int r = 0; r < 3; r++) begin
       logic at_end, word_ok, cell_ready;
       cell_use[r]   = f_zero[r] ? v_head[r] : rd_cur[r];
+      hdr_cell[r]   = (r == 0) ? {HDR_RING, ctr_entry, rd_phase[r] == PH_HDR1} : rd_head[r];
       cell_ready    = f_zero[r] || rd_cell_ok[r];
       at_end        = f_end[r];
       word_ok       = f_ok[r] && cell_ready;
 
-      hdr_cell[r] = (r == 0) ? {HDR_RING, ctr_entry, rd_phase[r] == PH_HDR1} : rd_head[r];
       hdr_read[r] = rd_phase[r] == PH_HDR1 || (r == 0 && rd_phase[r] == PH_HDR0);
 
       can[r]       = 1'b0;
