@@ -11,11 +11,11 @@ The RTL is in ``rtl/buffer``:
    * - File
      - Contents
    * - ``ingress_buffer.sv``
-     - top level: writer, admission, cut-through ring, copy sequencer, readers, read pipeline, release engine, registers (counters in ``rtl/common/counter_bank.sv``)
+     - top level: writer, admission, cut-through ring, header words, frame table, copy sequencer, readers, read pipeline, release engine, registers (counters in ``rtl/common/counter_bank.sv``)
    * - ``buffer_freelist.sv``
      - allocation register, linked free list, link RAM
    * - ``buffer_voq.sv``
-     - the 27 store-and-forward queues, the frame lengths and the head registers
+     - the 27 store-and-forward queues, the head registers and the head lookup
    * - ``buffer_secded_dec.sv``
      - syndrome stage and correction of the read path
    * - ``buffer_ecc_pkg.sv``
@@ -70,7 +70,7 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - enqueue, head load, start
      - enqueue, head load, start, cap scan
    * - head lookup
-     - 32 x 20
+     - 32 x 26
      - 1 DP16KD
      - head load
      - every start request
@@ -141,7 +141,7 @@ The classification result is bound to the frame that is in progress and has none
 
 The ``trap`` bit adds the host (bit 8) to the mask.
 
-At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer. The sequencer steps through the destinations from 0 to the highest one in the mask, one a cycle, and writes a queue entry for every destination in the mask, so a frame takes at most nine cycles. Every other frame returns its cells to the free list.
+At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer. The sequencer steps through the destinations from 0 to the highest one in the mask, one a cycle, and writes a queue entry for every destination in the mask, so a frame takes at most nine cycles, plus one for every start request that holds an enqueue. Every other frame returns its cells to the free list.
 
 When no cell is free at a cell boundary the rest of the frame is not stored. A scheduled frame then ends with err at the point where it was cut, and a store-and-forward frame is dropped at its end. Frames over 255 words (2,040 bytes) are cut the same way.
 
@@ -152,7 +152,7 @@ The cut-through ring is 16 entries in arrival order with three pointers: the nex
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. Whether more entries wait behind the new head is settled in the same cycle as the head, with an enqueue in between counted. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame and length are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds its head's frame and length registered in the cycle that takes it, instead of selecting one of the 27 length registers, and takes the head's cells from that length. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are one count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads the count through the update port in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. Whether more entries wait behind the new head is settled in the same cycle as the head, with an enqueue in between counted. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame, length and cells (from the frame table) are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it, instead of selecting one of the 27 length registers. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are one count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads the count through the update port in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
 Read port
 ---------
@@ -203,10 +203,10 @@ Port unit 2. The configuration registers are acknowledged in the cycle after the
      - Behaviour as built
    * - 0x00
      - ``SCHED_RESERVE``
-     - 10 bits. A written value over 1023 is kept and read back as 1023. Cleared by ``rst_core``
+     - 10 bits. A written value over 1023 is kept and read back as 1023. Reset by ``arst``, kept over ``rst_core``
    * - 0x01
      - ``QUEUE_CAP``
-     - 10 bits, written values saturate at 1023 as above. Values over 120 act as 120, because a queue holds at most 127 frames and the cap flags may be one scan round old. Cleared by ``rst_core``
+     - 10 bits, written values saturate at 1023 as above. Values over 120 act as 120, because a queue holds at most 127 frames and the cap flags may be one scan round old. Reset by ``arst``, kept over ``rst_core``
    * - 0x02
      - ``ECC_INJECT``
      - n counts from 1 (n = 0 acts as 1). Reads back n and the mode, which returns to 0 once applied
@@ -313,13 +313,17 @@ The first case is at the unit ports. The second needs the list nearly empty at a
 Verification run
 ----------------
 
-The committed unit test is ``tests/unit/ingress_buffer/run.sh``. Its file list includes ``rtl/common/counter_bank.sv``. The other runs below used testbenches outside the repository and are recorded for what they showed.
+The committed unit test is ``tests/unit/ingress_buffer/run.sh``. Its file list includes ``rtl/common/counter_bank.sv``, so the buffer's RTL stays in its five files.
 
-- Unit test (Verilator 5.046): 13 of 14 cases pass on the current RTL. ``core_reset`` fails because ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core`` (see the limits below). The netlist before the area changes gives the same result.
-- Port-level smoke test (Verilator 5.046): store-and-forward frames of 60 to 1,518 bytes in every class and to every destination, multicast to nine destinations, cut-through frames with the classification early and late, bad-status and ``in_drop`` frames of both kinds, injected single and double errors on cut-through and store-and-forward frames with ``n`` at every word from 1 to 70 at line rate, and 300 random frames under random ``lane_ready``. Every copy is checked byte by byte with its header and err bit, ``FREE_CELLS`` must return to 384 after each phase, the counters are read, and no word may reach ``xout`` for a lane more than four cycles after its ``lane_ready`` fell. It passes on the current RTL.
-- Four-state check (Icarus Verilog 13, ``-g2012``): no unknown value on the head, done, error, register acknowledge or ``xout`` valid and mask outputs from the second cycle of reset through 200 idle cycles and a counter read. It passes, and it fails on a copy in which ``ct_done`` is not reset.
-- Top-level testbench (the switch as it stands, with the idle fix described below in a copy of the bench): 17 of the 18 scenarios of the short list pass with this RTL. ``no_schedule`` fails with a store-and-forward frame missing at port 4, as it did before the change.
-- Protocol models: both models and their broken variants give the results in the table above.
+Every step of the second area round (below) was checked with:
+
+- the unit test (Verilator 5.046): 14 of 14 cases pass;
+- the short top-level list (``make -C tb/top ci``): ``qspi_first``, ``ci_smoke``, ``no_schedule`` and ``window_edges`` pass;
+- ``make lint``: clean.
+
+The assertions added in that round were each seen to fire on a broken copy of the RTL run through the unit test (``BUFFER_RTL``): the header-word collision check when cut-through frames also wrote a stored frame's ``XK_HDR1`` at their end (``ct_cut_through``), and the start check of ``buffer_voq`` when requests of class 1 were dropped (``sf_lengths``).
+
+The port-level smoke test and the four-state check of the first round used testbenches outside the repository and were not run again. The protocol models were not run again either, because no rule that they model changed: the queues are still rings of frame numbers, the free list is unchanged, and a reference count is still read before its write back.
 
 Not run: gate-level simulation and coverage.
 
@@ -342,22 +346,29 @@ The fix belongs to ``tb/top/bench.cpp`` and ``bench.hpp``. ``RxItem`` gets a fla
 Timing and resources
 --------------------
 
-The unit was run out of context on the LFE5U-85F, speed grade 8, CABGA554, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context --freq 104`` on one thread. The target is 104 MHz, a third above ``clk_core``. LUT4 equivalents count a carry cell and a LUT RAM cell as two LUT4 each.
+Area is measured on the unit alone with ``synth_ecp5 -nowidelut``. The cost figure counts the logic cells that the packer needs: one per LUT4, two per CCU2C, and six per DPR16X4, because a LUT RAM blocks four cells in RAM mode and the slice of its write port. Timing is from ``make build/ooc/ingress_buffer/done``: LFE5U-85F, speed grade 8, CABGA554, static placer, seed 1, one thread, ``clk_core`` constrained to 104.2 MHz, a third above its rate.
 
-The area went down in these steps, each checked with the unit test and the smoke test:
+The first area round (counters in ``counter_bank``, one copy of the classification result, head lengths from a table, a ring of 16 entries) took the unit from 4,837 to 3,499 LUT4 equivalents, counting a LUT RAM as two cells, and to 107.5 MHz with the heap placer. The static placer did not converge on that netlist.
 
-- The seven counters moved into one ``counter_bank`` (LUT RAM and one shared adder) from seven 32-bit registers with their own adders.
-- The classification result is held once instead of three times (two input stages and the waiting register), and the cut-through ring is written from it directly.
-- The cut-through reader reads its release, deadline, timestamp and role from the ring instead of copying them at its start, and header words are formed a cycle after their slot, so their 64 data bits need no register.
-- The store write takes its data from the assembly register, and the frame-end actions take the frame's mask, class, timestamp and role from the writer's per-frame registers, so the copies of the write stage are gone.
-- The frame lengths moved from a LUT RAM of 384 entries into the 17th block RAM.
-- A start reads the head length from a LUT RAM indexed by queue, not through a 27-way select of the head registers. This step alone saved 230 LUT4 equivalents.
-- The cut-through ring has 16 entries instead of 32.
-- ``SCHED_RESERVE`` and ``QUEUE_CAP`` are 10-bit registers.
+The second round went for the LUT RAMs and the wide selects:
 
-The first heap-placed run of the smaller netlist reached 97 to 100 MHz. Its worst path ran, as before, from a reader's word index through an 8-bit compare, the slot grant and the read address to the twelve data blocks, with 8 ns of its 10 ns in routing. The compares of each reader's word index with the frame view are now registered. They are computed a cycle ahead for both the index that follows a slot and the one that stays, and the grant picks between them, so the grant starts from flags. The worst path then moved to the writer (lane ``sof`` through the cell-edge and no-cell decision into the head cell register, 9.31 ns).
+- The reference counts joined the frame lengths in one block, which then grew into the frame table (tail, cells, length and count), so a release event is the head cell with two flags.
+- ``XK_HDR0`` and ``XK_HDR1`` are written once into their own block and read in their slot. The ring's 16 x 98 LUT RAM, the frame info block, the readers' timestamp registers and the header select are gone.
+- The store is read as three rows whose outputs are held at zero when not read, using the block RAM output reset, so rows and header words merge with an OR. In a test of the store on its own, the row select took 234 LUT4 and the OR takes 78.
+- Memories whose ports never meet on one address carry ``no_rw_check``, which drops the bypass registers that Yosys adds for a read during a write.
+- The store-and-forward readers count their words down from values taken at the start.
+- The head frame, length and cells of each queue sit in a block read with the queue of the start request. Each queue keeps one cell count, and every per-queue LUT RAM has one read port, shared with the cap scan and the head loader.
+- ``FREE_CELLS`` is one count, and the copy sequencer shifts its mask instead of encoding it.
+- Compares with constants, the ``ECC_INJECT`` count and the register decodes build no carry chains.
 
-The static placer does not converge on this unit, before or after the changes. Its block RAM overlap stayed at 29.4% from the start through 10,200 iterations (17 minutes), and at 31.2% for the old netlist through 3,400 iterations, and both runs were stopped. The figures below are therefore from the heap placer, and 104 MHz with the static placer is not shown.
+The static placer converged on every netlist of this round. One intermediate netlist failed at 100.2 MHz on a path from the registered start through the queue decode and the two cell sums into the LUT RAM write. Registering the queue number with the start and taking the head's cells from the lookup block fixed it. The final run reports:
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clk_core': 112.37 MHz (PASS at 104.21 MHz)
+   Info: 2.28 ns logic, 6.61 ns routing
+
+Its worst path runs from the registered ``lane_ready`` through the slot grant to the output reset of a store row.
 
 .. list-table::
    :header-rows: 1
@@ -365,34 +376,35 @@ The static placer does not converge on this unit, before or after the changes. I
    * - Netlist
      - LUT4
      - CCU2C
-     - LUT RAM
-     - LUT4 equivalents
+     - DPR16X4
+     - Cost
      - FF
      - DP16KD
      - Fmax
-   * - before
-     - 3,721
-     - 337
-     - 221
-     - 4,837
-     - 3,087
-     - 16
-     - 104.6 MHz (heap)
-   * - after
-     - 2,759
-     - 243
+   * - before the second round
+     - 2,764
+     - 246
      - 127
-     - 3,499
-     - 2,222
+     - 4,018
+     - 2,224
      - 17
-     - 107.5 MHz (heap), 111.2 MHz (heap, seed 2)
+     - 107.5 MHz (heap)
+   * - after
+     - 2,019
+     - 138
+     - 36
+     - 2,511
+     - 1,804
+     - 19
+     - 112.37 MHz (static)
+
+Eight buffers now cost about 20,100 cells, down from 32,100.
 
 Limits and open points
 ----------------------
 
-- The unit takes 3,499 LUT4 equivalents and 2,222 flip-flops, against a target of 2,400 and 1,600. Eight buffers take about 28,000 LUT4 equivalents, down from 38,700. Of the flip-flops, 324 are the head registers of the 27 queues (``sf_head_valid`` and ``sf_head_len``), which the port list fixes, and about 270 are the read pipeline and ``xout``. The LUTs are spread over the writer, admission, the three readers with the slot grant, the SECDED encoder and decoder (about 300 LUT4), the queues (645 LUT4 equivalents with the head registers) and the free list (about 180). The queues were not rebuilt as linked lists of frame descriptors, because their LUT cost is in the pointers, cell sums and head loading, not in the entry store, which is already in two block RAMs.
+- The unit costs 2,511 cells against a target of 2,400. Taking a part out of the netlist and synthesizing again gives its share: the cut-through reader with its ring about 310, the two store-and-forward readers about 315, the SECDED decoder 188 and encoder 87. On their own, the queues cost 538 (of which 55 are the priority encoder of the head loader, and the 297 flip-flops of ``sf_head_len`` take no LUTs), the free list 184 and ``counter_bank`` 228. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
-- ``SCHED_RESERVE`` and ``QUEUE_CAP`` are cleared by ``rst_core``. The specification keeps the configuration registers of the port blocks over a core reset, so the unit needs ``arst`` as the classifier has it (see below). The unit test's ``core_reset`` case fails on this.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
@@ -401,6 +413,5 @@ Limits and open points
 
 Changes needed in the contracts:
 
-- ``ingress_buffer`` needs ``input logic arst`` (the global reset, as on ``classifier``), connected in ``switch_core``, so that ``SCHED_RESERVE`` and ``QUEUE_CAP`` are reset by ``arst`` only.
 - The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).

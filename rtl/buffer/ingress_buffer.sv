@@ -64,7 +64,7 @@ module ingress_buffer
   logic [9:0]  sched_reserve, queue_cap;    // written values above 1023 saturate
   logic [9:0]  cap_limit;
   logic [1:0]  inj_mode;
-  logic [11:0] inj_n, inj_count;
+  logic [11:0] inj_n, inj_left;            // inj_left counts the words still to pass
   logic [6:0]  count_event;
   logic [CELL_W:0] free_cells;
 
@@ -309,7 +309,7 @@ module ingress_buffer
     for (int l = 0; l < 4; l++)
       asm_next[16 * l +: 16] = (lane_idx == 2'(l)) ? j_lane.data : (lane_idx == 2'd0 ? 16'b0 : a_asm[16 * l +: 16]);
     bytes_next = (sof ? '0 : a_bytes);
-    if (bytes_next < LEN_W'(2046)) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
+    if (bytes_next[LEN_W-1:1] != '1) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
     widx       = sof ? 8'd0 : a_words;
     full       = word && ((!sof && a_lane == 2'd3) || j_lane.eof);
 
@@ -465,8 +465,7 @@ module ingress_buffer
   logic [63:0] inj_flip;
 
   always_comb begin
-    inj_hit  = t_write && inj_mode != 2'd0 &&
-               inj_count + 12'd1 == (inj_n == 12'd0 ? 12'd1 : inj_n);
+    inj_hit  = t_write && inj_mode != 2'd0 && inj_left[11:1] == '0;
     inj_flip = '0;
     if (inj_hit) begin
       inj_flip[5] = 1'b1;
@@ -750,10 +749,11 @@ module ingress_buffer
       f_last <= '0;
       f_zero <= '1;
     end else begin
+      // the flags of a start are made again in its header slots
       if (restart[0]) begin
-        f_ok[0]   <= n_avail != 8'd0;
-        f_end[0]  <= n_done && n_total == 8'd0;
-        f_last[0] <= n_done && n_last_idx == 8'd0;
+        f_ok[0]   <= 1'b0;
+        f_end[0]  <= 1'b0;
+        f_last[0] <= 1'b0;
         f_zero[0] <= 1'b1;
       end else if (advance[0]) begin
         f_ok[0]   <= ct_step < n_avail;
@@ -766,7 +766,6 @@ module ingress_buffer
         f_last[0] <= n_done && ct_idx == n_last_idx;
       end
 
-      // the flags of a start are made again in its header slots
       for (int r = 1; r < 3; r++)
         if (restart[r]) begin
           f_ok[r]   <= 1'b0;
@@ -1245,17 +1244,17 @@ module ingress_buffer
       cap_limit     <= 10'd96;
       inj_mode      <= '0;
       inj_n         <= '0;
-      inj_count     <= '0;
+      inj_left      <= '0;
       reg_ack       <= 1'b0;
       reg_rdata     <= '0;
     end else begin
       if (t_write && inj_mode != 2'd0) begin
-        inj_count <= inj_count + 12'd1;
+        inj_left <= inj_left - 12'd1;
         if (inj_hit) inj_mode <= '0;
       end
 
       // A queue holds at most 127 frames and every frame takes a cell. A cap of 120 cells
-      // leaves room for frames admitted while the scan of the caps is up to 27 cycles old.
+      // leaves room for frames admitted while the scan of the caps is up to a round old.
       cap_limit <= (queue_cap[9:7] != '0 || queue_cap[6:0] > 7'd120) ? 10'd120 : queue_cap;
 
       reg_ack   <= (reg_req && !cnt_req) || cnt_ack;
@@ -1265,7 +1264,7 @@ module ingress_buffer
           16'h0002: begin
             inj_mode  <= reg_wdata[1:0];
             inj_n     <= reg_wdata[15:4];
-            inj_count <= '0;
+            inj_left  <= reg_wdata[15:4];
           end
           default: ;
         endcase
@@ -1298,6 +1297,8 @@ module ingress_buffer
         else $error("ingress_buffer %0d: classification result replaced before it was used", PORT);
       assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
       assert (!(t_eof && t_sf_ok && seq_busy)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
+      assert (!(info_we && (ring_we || ring_we2)))
+        else $error("ingress_buffer %0d: header word of a stored frame met a ring write", PORT);
     end
 `endif
 
