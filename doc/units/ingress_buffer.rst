@@ -159,7 +159,7 @@ Read port
 
 Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes its word count, cells and last-word bytes from the head length at its start and counts its words down, while the cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes its word count and last-word bytes from the head length at its start, starts with its head cell as its current cell, and counts its words down, while the cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
 The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed in the cycle after the reader issued its ``XK_LAST`` word.
 
@@ -356,19 +356,19 @@ The second round went for the LUT RAMs and the wide selects:
 - ``XK_HDR0`` and ``XK_HDR1`` are written once into their own block and read in their slot. The ring's 16 x 98 LUT RAM, the frame info block, the readers' timestamp registers and the header select are gone.
 - The store is read as three rows whose outputs are held at zero when not read, using the block RAM output reset, so rows and header words merge with an OR. In a test of the store on its own, the row select took 234 LUT4 and the OR takes 78.
 - Memories whose ports never meet on one address carry ``no_rw_check``, which drops the bypass registers that Yosys adds for a read during a write.
-- The store-and-forward readers count their words down from values taken at the start.
+- The store-and-forward readers count their words down from values taken at the start, and start on their head cell, so only the cut-through reader selects a first cell.
 - The head frame, length and cells of each queue sit in a block read with the queue of the start request. Each queue keeps one cell count, and every per-queue LUT RAM has one read port, shared with the cap scan and the head loader.
 - ``FREE_CELLS`` is one count, and the copy sequencer shifts its mask instead of encoding it.
 - Compares with constants, the ``ECC_INJECT`` count and the register decodes build no carry chains.
 
-The static placer converged on every netlist of this round. One intermediate netlist failed at 100.2 MHz on a path from the registered start through the queue decode and the two cell sums into the LUT RAM write. Registering the queue number with the start and taking the head's cells from the lookup block fixed it. The final run reports:
+The static placer converged on every netlist of this round. Two intermediate netlists failed. One reached 100.2 MHz on a path from the registered start through the queue decode and the two cell sums into the LUT RAM write, which registering the queue number with the start and taking the head's cells from the lookup block fixed. The other reached 99.1 MHz from a reader's state through the slot grant and the selected address to the output reset of a store row, with 7.45 ns of its 10.09 ns in routing. Each row's read enable is now made from every reader's own row and its grant. The final run reports:
 
 .. code-block:: text
 
-   Info: Max frequency for clock 'clk_core': 112.37 MHz (PASS at 104.21 MHz)
-   Info: 2.28 ns logic, 6.61 ns routing
+   Info: Max frequency for clock 'clk_core': 108.20 MHz (PASS at 104.21 MHz)
+   Info: 2.19 ns logic, 7.05 ns routing
 
-Its worst path runs from the registered ``lane_ready`` through the slot grant to the output reset of a store row.
+Its worst path runs from the registered start queue through the cell count's read port and adder into the count's LUT RAM.
 
 .. list-table::
    :header-rows: 1
@@ -390,20 +390,20 @@ Its worst path runs from the registered ``lane_ready`` through the slot grant to
      - 17
      - 107.5 MHz (heap)
    * - after
-     - 2,019
-     - 138
+     - 2,007
+     - 141
      - 36
-     - 2,511
-     - 1,804
+     - 2,505
+     - 1,802
      - 19
-     - 112.37 MHz (static)
+     - 108.20 MHz (static)
 
-Eight buffers now cost about 20,100 cells, down from 32,100.
+Eight buffers now cost about 20,000 cells, down from 32,100.
 
 Limits and open points
 ----------------------
 
-- The unit costs 2,511 cells against a target of 2,400. Taking a part out of the netlist and synthesizing again gives its share: the cut-through reader with its ring about 310, the two store-and-forward readers about 315, the SECDED decoder 188 and encoder 87. On their own, the queues cost 538 (of which 55 are the priority encoder of the head loader, and the 297 flip-flops of ``sf_head_len`` take no LUTs), the free list 184 and ``counter_bank`` 228. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- The unit costs 2,505 cells against a target of 2,400. Taking a part out of the netlist and synthesizing again gives its share: the cut-through reader with its ring about 310, the two store-and-forward readers about 315, the SECDED decoder 188 and encoder 87. On their own, the queues cost 538 (of which 55 are the priority encoder of the head loader, and the 297 flip-flops of ``sf_head_len`` take no LUTs), the free list 184 and ``counter_bank`` 228. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.

@@ -459,8 +459,8 @@ module ingress_buffer
 
   // store write with error injection
   logic [71:0] store_q, store_wdata;
-  logic [11:0] store_raddr;
-  logic        store_re;
+  logic [9:0]  store_raddr;                // word within the row
+  logic [2:0]  row_re;                     // row read in this slot
   logic        inj_hit;
   logic [63:0] inj_flip;
 
@@ -484,8 +484,8 @@ module ingress_buffer
 
     always_ff @(posedge clk) begin
       if (t_write && t_cell[8:7] == 2'(b)) row_mem[{t_cell[6:0], t_widx}] <= store_wdata;
-      if (!(store_re && store_raddr[11:10] == 2'(b))) row_q[b] <= '0;
-      else row_q[b] <= row_mem[store_raddr[9:0]];
+      if (!row_re[b]) row_q[b] <= '0;
+      else row_q[b] <= row_mem[store_raddr];
     end
   end
 
@@ -693,7 +693,8 @@ module ingress_buffer
   logic       v_ct_done;
   logic [7:0] n_total, n_avail, n_last_idx;
   logic       n_done;
-  logic [2:0] f_end, f_ok, f_last, f_zero;      // word against the frame view, registered
+  logic [2:0] f_end, f_ok, f_last;              // word against the frame view, registered
+  logic       ct_first;                         // the cut-through reader's next word is its first
   logic       v_ct_empty;
   logic [2:0] v_ct_last_bytes;
   logic       v_ct_err;
@@ -747,19 +748,19 @@ module ingress_buffer
       f_end  <= '0;
       f_ok   <= '0;
       f_last <= '0;
-      f_zero <= '1;
+      ct_first <= 1'b1;
     end else begin
       // the flags of a start are made again in its header slots
       if (restart[0]) begin
         f_ok[0]   <= 1'b0;
         f_end[0]  <= 1'b0;
         f_last[0] <= 1'b0;
-        f_zero[0] <= 1'b1;
+        ct_first  <= 1'b1;
       end else if (advance[0]) begin
         f_ok[0]   <= ct_step < n_avail;
         f_end[0]  <= n_done && ct_step == n_total;
         f_last[0] <= n_done && ct_step == n_last_idx;
-        f_zero[0] <= 1'b0;
+        ct_first  <= 1'b0;
       end else begin
         f_ok[0]   <= ct_idx < n_avail;
         f_end[0]  <= n_done && ct_idx == n_total;
@@ -771,12 +772,10 @@ module ingress_buffer
           f_ok[r]   <= 1'b0;
           f_end[r]  <= 1'b0;
           f_last[r] <= 1'b0;
-          f_zero[r] <= 1'b1;
         end else if (advance[r]) begin
           f_ok[r]   <= sf_left[r] != 8'd1;
           f_end[r]  <= sf_left[r] == 8'd1;
           f_last[r] <= sf_left[r] == 8'd2;
-          f_zero[r] <= 1'b0;
         end else begin
           f_ok[r]   <= sf_left[r] != 8'd0;
           f_end[r]  <= sf_left[r] == 8'd0;
@@ -797,9 +796,11 @@ module ingress_buffer
   always_comb
     for (int r = 0; r < 3; r++) begin
       logic at_end, word_ok, cell_ready;
-      cell_use[r]   = f_zero[r] ? v_head[r] : rd_cur[r];
+      // A store-and-forward reader starts on its head cell, the cut-through reader takes
+      // its head cell from the frame view for the first word.
+      cell_use[r]   = (r == 0 && ct_first) ? v_head[0] : rd_cur[r];
       hdr_cell[r]   = (r == 0) ? {HDR_RING, ctr_entry, rd_phase[r] == PH_HDR1} : rd_head[r];
-      cell_ready    = f_zero[r] || rd_cell_ok[r];
+      cell_ready    = (r == 0 && ct_first) || rd_cell_ok[r];
       at_end        = f_end[r];
       word_ok       = f_ok[r] && cell_ready;
 
@@ -834,7 +835,7 @@ module ingress_buffer
 
       lanes_ok[r] = (rd_mask[r] & ~lane_ok_q) == '0;
       elig[r]     = can[r] && lanes_ok[r] && (!is_last[r] || rel_space);
-      lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && !f_zero[r] && !rd_cell_ok[r] &&
+      lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && !(r == 0 && ct_first) && !rd_cell_ok[r] &&
                     !rd_lwait[r] && f_ok[r];
     end
 
@@ -857,14 +858,13 @@ module ingress_buffer
   // pick, which saves a level on the slot path.
   logic [11:0] g_raddr;
   cell_t       g_haddr;
-  logic        g_bypass, g_last, g_hread;
+  logic        g_bypass, g_last;
   meta_t       g_meta;
   release_t    g_rel;
 
   always_comb begin
     g_raddr  = '0;
     g_haddr  = '0;
-    g_hread  = 1'b0;
     g_bypass = 1'b0;
     g_last   = 1'b0;
     g_meta   = '0;
@@ -873,7 +873,6 @@ module ingress_buffer
       if (gnt[r]) begin
         g_raddr  |= {cell_use[r], rd_word[r]};
         g_haddr  |= hdr_cell[r];
-        g_hread  |= hdr_read[r];
         g_bypass |= !needs_ram[r];
         g_last   |= is_last[r];
         g_meta   |= {2'(r), rd_mask[r], kind[r],
@@ -883,10 +882,19 @@ module ingress_buffer
       end
   end
 
-  assign store_raddr = g_raddr;
-  assign store_re    = issue && !g_bypass;
+  assign store_raddr = g_raddr[9:0];
+
+  // The row enables come from each reader's own row and the grant, not from the
+  // selected address, which keeps them two levels after the grant.
+  always_comb
+    for (int b = 0; b < 3; b++) begin
+      row_re[b] = 1'b0;
+      for (int r = 0; r < 3; r++)
+        if (gnt[r] && needs_ram[r] && cell_use[r][CELL_W-1:CELL_W-2] == 2'(b)) row_re[b] = 1'b1;
+    end
+
   assign hdr_raddr   = g_haddr;
-  assign hdr_re      = issue && g_hread;
+  assign hdr_re      = |(gnt & hdr_read);
 
   // link reads at cell boundaries
   logic [1:0] lpick;
@@ -1107,7 +1115,7 @@ module ingress_buffer
             PH_HDR1: rd_phase[r] <= PH_DATA;
             default: begin
               if (needs_ram[r]) begin
-                rd_cur[r]     <= cell_use[r];
+                if (r == 0) rd_cur[r] <= cell_use[r];
                 rd_cell_ok[r] <= rd_word[r] != 3'd7;
               end
               if (is_last[r]) rd_busy[r] <= 1'b0;
@@ -1133,7 +1141,8 @@ module ingress_buffer
       if (sf_start) begin
         rd_busy[sf_reader]    <= 1'b1;
         rd_phase[sf_reader]   <= PH_HDR0;
-        rd_cell_ok[sf_reader] <= 1'b0;
+        rd_cell_ok[sf_reader] <= 1'b1;
+        rd_cur[sf_reader]     <= start_frame;
         rd_head[sf_reader]    <= start_frame;
         sf_word[sf_reader]    <= '0;
         sf_left[sf_reader]    <= start_len[10:3] + 8'(start_len[2:0] != '0);
