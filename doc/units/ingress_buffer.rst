@@ -112,9 +112,9 @@ Word and descriptor formats
    * - final
      - words (8 bits), valid bytes of the last word, err, length (11 bits), head cell
      - at the frame's end
-   * - finished flag
-     - one bit per entry
-     - cleared when the entry is taken, set at the frame's end
+   * - ended count
+     - one count for the ring, entries whose frame has ended
+     - raised at every frame's end
 
 .. list-table:: Frame, by head cell
    :header-rows: 1
@@ -148,7 +148,7 @@ When no cell is free at a cell boundary the rest of the frame is not stored. A s
 Queues
 ------
 
-The cut-through ring is 16 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. The entry is written from the result register in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly. The cut-through reader reads its header words from the entry's place in the header block, which is not reused before the reader retires the entry. The second header word is written two cycles after binding, from the result register, which the next result cannot replace before then.
+The cut-through ring is 16 entries in arrival order with three pointers: the next entry to fill, the next to start (its mask is ``ct_head_mask``) and the oldest, which the reader retires with its ``XK_LAST`` word. A fourth count passes every entry whose frame has ended. Frames end in ring order and only the newest entry can still be written, so the reader's frame has ended exactly when the count has passed its entry. An assertion checks the order in simulation. The entry is written from the result register in the cycle after binding and shows on ``ct_head_valid`` in the cycle after that, so the binding logic never drives the LUT RAM directly. The cut-through reader reads its header words from the entry's place in the header block, which is not reused before the reader retires the entry. The second header word is written two cycles after binding, from the result register, which the next result cannot replace before then.
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
@@ -321,7 +321,7 @@ Every step of the second area round (below) was checked with:
 - the short top-level list (``make -C tb/top ci``): ``qspi_first``, ``ci_smoke``, ``no_schedule`` and ``window_edges`` pass;
 - ``make lint``: clean.
 
-The assertions added in that round were each seen to fire on a broken copy of the RTL run through the unit test (``BUFFER_RTL``): the header-word collision check when cut-through frames also wrote a stored frame's ``XK_HDR1`` at their end (``ct_cut_through``), and the start check of ``buffer_voq`` when requests of class 1 were dropped (``sf_lengths``).
+The assertions added in that round were each seen to fire on a broken copy of the RTL run through the unit test (``BUFFER_RTL``): the header-word collision check when cut-through frames also wrote a stored frame's ``XK_HDR1`` at their end (``ct_cut_through``), the start check of ``buffer_voq`` when requests of class 1 were dropped (``sf_lengths``), and the ring order check when a frame's ring index was off by one (``ct_bad_status``).
 
 The port-level smoke test and the four-state check of the first round used testbenches outside the repository and were not run again. The protocol models were not run again either, because no rule that they model changed: the queues are still rings of frame numbers, the free list is unchanged, and a reference count is still read before its write back.
 
@@ -357,6 +357,7 @@ The second round went for the LUT RAMs and the wide selects:
 - The store is read as three rows whose outputs are held at zero when not read, using the block RAM output reset, so rows and header words merge with an OR. In a test of the store on its own, the row select took 234 LUT4 and the OR takes 78.
 - Memories whose ports never meet on one address carry ``no_rw_check``, which drops the bypass registers that Yosys adds for a read during a write.
 - The store-and-forward readers count their words down from values taken at the start, and start on their head cell, so only the cut-through reader selects a first cell.
+- The cut-through reader knows that its frame has ended from one count of ended entries, in place of a flag per ring entry.
 - The head frame, length and cells of each queue sit in a block read with the queue of the start request. Each queue keeps one cell count, and every per-queue LUT RAM has one read port, shared with the cap scan and the head loader.
 - ``FREE_CELLS`` is one count, and the copy sequencer shifts its mask instead of encoding it.
 - Compares with constants, the ``ECC_INJECT`` count and the register decodes build no carry chains.
@@ -365,8 +366,8 @@ The static placer converged on every netlist of this round. Two intermediate net
 
 .. code-block:: text
 
-   Info: Max frequency for clock 'clk_core': 108.20 MHz (PASS at 104.21 MHz)
-   Info: 2.19 ns logic, 7.05 ns routing
+   Info: Max frequency for clock 'clk_core': 112.01 MHz (PASS at 104.21 MHz)
+   Info: 2.19 ns logic, 6.73 ns routing
 
 Its worst path runs from the registered start queue through the cell count's read port and adder into the count's LUT RAM.
 
@@ -390,20 +391,20 @@ Its worst path runs from the registered start queue through the cell count's rea
      - 17
      - 107.5 MHz (heap)
    * - after
-     - 2,007
-     - 141
+     - 1,971
+     - 144
      - 36
-     - 2,505
-     - 1,802
+     - 2,475
+     - 1,792
      - 19
-     - 108.20 MHz (static)
+     - 112.01 MHz (static)
 
-Eight buffers now cost about 20,000 cells, down from 32,100.
+Eight buffers now cost about 19,800 cells, down from 32,100.
 
 Limits and open points
 ----------------------
 
-- The unit costs 2,505 cells against a target of 2,400. Taking a part out of the netlist and synthesizing again gives its share: the cut-through reader with its ring about 310, the two store-and-forward readers about 315, the SECDED decoder 188 and encoder 87. On their own, the queues cost 538 (of which 55 are the priority encoder of the head loader, and the 297 flip-flops of ``sf_head_len`` take no LUTs), the free list 184 and ``counter_bank`` 228. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- The unit costs 2,475 cells against a target of 2,400. Taking a part out of the netlist and synthesizing again gives its share: the cut-through reader with its ring about 310, the two store-and-forward readers about 315, the SECDED decoder 188 and encoder 87. On their own, the queues cost 538 (of which 55 are the priority encoder of the head loader, and the 297 flip-flops of ``sf_head_len`` take no LUTs), the free list 184 and ``counter_bank`` 228. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.

@@ -227,7 +227,7 @@ module ingress_buffer
 
   logic [8:0] ct_mask_mem [1 << CT_W];
   ct_final_t  ct_final_mem [1 << CT_W];
-  logic [(1 << CT_W)-1:0] ct_finished;
+  logic [CT_W:0] ct_ended;                  // entries whose frame has ended, in ring order
   logic [CT_W:0] ct_wr, ct_head, ct_tail;
 
   // queue caps, one queue compared in each cycle of the scan
@@ -640,7 +640,7 @@ module ingress_buffer
       ct_wr         <= '0;
       ct_head       <= '0;
       ct_tail       <= '0;
-      ct_finished   <= '0;
+      ct_ended      <= '0;
       ct_head_valid <= 1'b0;
       ct_head_mask  <= '0;
       ct_wr_seen    <= '0;
@@ -649,8 +649,7 @@ module ingress_buffer
       ct_wr   <= ct_wr + (CT_W+1)'(bind_now && b_ct);
       ct_head <= ct_head_next;
       ct_tail <= ct_tail + (CT_W+1)'(ct_retire);
-      if (bind_now && b_ct) ct_finished[ct_wr[CT_W-1:0]] <= 1'b0;
-      if (ct_final_we) ct_finished[t_ct_idx] <= 1'b1;
+      if (ct_final_we) ct_ended <= ct_ended + 1'b1;
       ct_head_valid <= ct_head_next != ct_wr_seen;
       ct_head_mask  <= ct_mask_mem[ct_head_next[CT_W-1:0]];
     end
@@ -684,6 +683,7 @@ module ingress_buffer
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
   logic [CT_W-1:0]       ctr_entry;
+  logic                  ctr_lap;           // ring lap of ctr_entry
 
   // Frame view of the cut-through reader, registered. It only grows while a frame is
   // read, and the two header words cover the cycle in which it still shows the previous
@@ -730,7 +730,9 @@ module ingress_buffer
     end
 
   always_comb begin
-    n_done     = ct_finished[ctr_entry];
+    // Frames end in ring order and only the newest entry can still be written, so the
+    // reader's frame has ended once the count of ended entries has passed it.
+    n_done     = {ctr_lap, ctr_entry} != ct_ended;
     n_total    = ct_fin.words;
     n_last_idx = ct_fin.words - 8'd1;
     n_avail    = ct_live ? b_committed : (n_done ? ct_fin.words : 8'd0);
@@ -1080,6 +1082,7 @@ module ingress_buffer
       sf_left    <= '0;
       sf_last_bytes <= '0;
       ctr_entry    <= '0;
+      ctr_lap      <= 1'b0;
       rd_cell_ok <= '0;
       rd_lwait   <= '0;
       ct_idx     <= '0;
@@ -1136,6 +1139,7 @@ module ingress_buffer
         ct_idx        <= '0;
         rd_cell_ok[0] <= 1'b0;
         ctr_entry     <= ct_head[CT_W-1:0];
+        ctr_lap       <= ct_head[CT_W];
         rd_mask[0]    <= ct_head_mask;
       end
       if (sf_start) begin
@@ -1306,6 +1310,8 @@ module ingress_buffer
         else $error("ingress_buffer %0d: classification result replaced before it was used", PORT);
       assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
       assert (!(t_eof && t_sf_ok && seq_busy)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
+      assert (!(ct_final_we && t_ct_idx != ct_ended[CT_W-1:0]))
+        else $error("ingress_buffer %0d: cut-through frame ended out of ring order", PORT);
       assert (!(info_we && (ring_we || ring_we2)))
         else $error("ingress_buffer %0d: header word of a stored frame met a ring write", PORT);
     end
