@@ -24,7 +24,7 @@ The RTL is in ``rtl/buffer``:
 Storage
 -------
 
-The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cell, word}`` with a 9-bit cell and a 3-bit word. A cell is eight words, so there are 384 cells. The store has one write port for the writer and one registered read port for the readers.
+The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cell, word}`` with a 9-bit cell and a 3-bit word. A cell is eight words, so there are 384 cells. The store has one write port for the writer and one registered read port for the readers. It is built as three rows of 1024 words. A row that is not read in a slot holds its output at zero through the block RAM output reset, so the rows and the header block merge with an OR instead of a select. No word is read in the cycle it is written, so the store and the other block RAMs whose ports never meet on one address carry ``no_rw_check``, and Yosys adds no bypass for a read during a write.
 
 .. list-table::
    :header-rows: 1
