@@ -64,7 +64,7 @@ module ingress_buffer
   logic [9:0]  sched_reserve, queue_cap;    // written values above 1023 saturate
   logic [9:0]  cap_limit;
   logic [1:0]  inj_mode;
-  logic [11:0] inj_n, inj_count;
+  logic [11:0] inj_n, inj_left;            // inj_left counts the words still to pass
   logic [6:0]  count_event;
   logic [CELL_W:0] free_cells;
 
@@ -159,7 +159,6 @@ module ingress_buffer
   cell_t       wlink_cell, wlink_next;
   logic        next_valid, use_cell;         // the writer's own prefetched cell
   cell_t       next_cell;
-  logic [CELL_W:0] list_cells;
   logic        wfree_valid;
   cell_t       wfree_head, wfree_tail;
   logic [5:0]  wfree_cells;
@@ -176,7 +175,7 @@ module ingress_buffer
     .wfree_valid, .wfree_head, .wfree_tail, .wfree_cells,
     .rfree_valid, .rfree_ready, .rfree_head, .rfree_tail, .rfree_cells,
     .lrd_req, .lrd_cell, .lrd_grant, .lrd_data,
-    .free_cells(list_cells)
+    .used(use_cell), .free_cells
   );
 
   // QUEUES
@@ -228,7 +227,7 @@ module ingress_buffer
 
   logic [8:0] ct_mask_mem [1 << CT_W];
   ct_final_t  ct_final_mem [1 << CT_W];
-  logic [(1 << CT_W)-1:0] ct_finished;
+  logic [CT_W:0] ct_ended;                  // entries whose frame has ended, in ring order
   logic [CT_W:0] ct_wr, ct_head, ct_tail;
 
   // queue caps, one queue compared in each cycle of the scan
@@ -310,7 +309,7 @@ module ingress_buffer
     for (int l = 0; l < 4; l++)
       asm_next[16 * l +: 16] = (lane_idx == 2'(l)) ? j_lane.data : (lane_idx == 2'd0 ? 16'b0 : a_asm[16 * l +: 16]);
     bytes_next = (sof ? '0 : a_bytes);
-    if (bytes_next < LEN_W'(2046)) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
+    if (bytes_next[LEN_W-1:1] != '1) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
     widx       = sof ? 8'd0 : a_words;
     full       = word && ((!sof && a_lane == 2'd3) || j_lane.eof);
 
@@ -346,7 +345,6 @@ module ingress_buffer
       wlink_valid <= 1'b0;
       wlink_cell  <= '0;
       wlink_next  <= '0;
-      free_cells  <= (CELL_W+1)'(NCELLS);
     end else begin
       if (take) begin
         next_valid <= 1'b1;
@@ -357,7 +355,6 @@ module ingress_buffer
       wlink_valid <= use_cell && widx != 8'd0;
       wlink_cell  <= a_tail;
       wlink_next  <= next_cell;
-      free_cells  <= list_cells + (CELL_W+1)'(next_valid);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -462,14 +459,13 @@ module ingress_buffer
 
   // store write with error injection
   logic [71:0] store_q, store_wdata;
-  logic [11:0] store_raddr;
-  logic        store_re;
+  logic [9:0]  store_raddr;                // word within the row
+  logic [2:0]  row_re;                     // row read in this slot
   logic        inj_hit;
   logic [63:0] inj_flip;
 
   always_comb begin
-    inj_hit  = t_write && inj_mode != 2'd0 &&
-               inj_count + 12'd1 == (inj_n == 12'd0 ? 12'd1 : inj_n);
+    inj_hit  = t_write && inj_mode != 2'd0 && inj_left[11:1] == '0;
     inj_flip = '0;
     if (inj_hit) begin
       inj_flip[5] = 1'b1;
@@ -488,8 +484,8 @@ module ingress_buffer
 
     always_ff @(posedge clk) begin
       if (t_write && t_cell[8:7] == 2'(b)) row_mem[{t_cell[6:0], t_widx}] <= store_wdata;
-      if (!(store_re && store_raddr[11:10] == 2'(b))) row_q[b] <= '0;
-      else row_q[b] <= row_mem[store_raddr[9:0]];
+      if (!row_re[b]) row_q[b] <= '0;
+      else row_q[b] <= row_mem[store_raddr];
     end
   end
 
@@ -542,27 +538,22 @@ module ingress_buffer
   assign wfree_cells    = t_ncells;
 
   // copy sequencer, one destination a cycle
+  // The mask is shifted out from destination 0 while the queue number steps by three, so
+  // no encoder is needed. A frame takes one cycle per destination up to its highest.
   logic        seq_busy;
   logic [8:0]  seq_mask;
-  logic [1:0]  seq_class;
+  logic [4:0]  seq_queue;
   cell_t       seq_frame;
   logic [5:0]  seq_cells;
-  logic [3:0]  seq_dest;
-
-  always_comb begin
-    seq_dest = '0;
-    for (int d = NDEST - 1; d >= 0; d--)
-      if (seq_mask[d]) seq_dest = 4'(d);
-  end
 
   // An enqueue held by a start request keeps its fields, and the sequencer waits.
   always_ff @(posedge clk or posedge rst)
     if (rst)             enq_valid <= 1'b0;
-    else if (!enq_stall) enq_valid <= seq_busy;
+    else if (!enq_stall) enq_valid <= seq_busy && seq_mask[0];
 
   always_ff @(posedge clk)
     if (!enq_stall) begin
-      enq_queue <= queue_of(seq_dest, seq_class);
+      enq_queue <= seq_queue;
       enq_frame <= seq_frame;
       enq_cells <= seq_cells;
     end
@@ -575,15 +566,17 @@ module ingress_buffer
       seq_busy <= 1'b1;
       seq_mask <= a_mask;
     end else if (seq_busy && !enq_stall) begin
-      seq_mask[seq_dest] <= 1'b0;
-      seq_busy <= (seq_mask & ~(9'd1 << seq_dest)) != '0;
+      seq_mask <= seq_mask >> 1;
+      seq_busy <= seq_mask[8:1] != '0;
     end
 
   always_ff @(posedge clk)
     if (t_eof && t_sf_ok) begin
-      seq_class <= a_class;
+      seq_queue <= 5'(a_class);
       seq_frame <= t_head;
       seq_cells <= t_ncells;
+    end else if (seq_busy && !enq_stall) begin
+      seq_queue <= seq_queue + 5'd3;
     end
 
   // CUT-THROUGH RING
@@ -647,7 +640,7 @@ module ingress_buffer
       ct_wr         <= '0;
       ct_head       <= '0;
       ct_tail       <= '0;
-      ct_finished   <= '0;
+      ct_ended      <= '0;
       ct_head_valid <= 1'b0;
       ct_head_mask  <= '0;
       ct_wr_seen    <= '0;
@@ -656,8 +649,7 @@ module ingress_buffer
       ct_wr   <= ct_wr + (CT_W+1)'(bind_now && b_ct);
       ct_head <= ct_head_next;
       ct_tail <= ct_tail + (CT_W+1)'(ct_retire);
-      if (bind_now && b_ct) ct_finished[ct_wr[CT_W-1:0]] <= 1'b0;
-      if (ct_final_we) ct_finished[t_ct_idx] <= 1'b1;
+      if (ct_final_we) ct_ended <= ct_ended + 1'b1;
       ct_head_valid <= ct_head_next != ct_wr_seen;
       ct_head_mask  <= ct_mask_mem[ct_head_next[CT_W-1:0]];
     end
@@ -691,6 +683,7 @@ module ingress_buffer
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
   logic [CT_W-1:0]       ctr_entry;
+  logic                  ctr_lap;           // ring lap of ctr_entry
 
   // Frame view of the cut-through reader, registered. It only grows while a frame is
   // read, and the two header words cover the cycle in which it still shows the previous
@@ -700,7 +693,8 @@ module ingress_buffer
   logic       v_ct_done;
   logic [7:0] n_total, n_avail, n_last_idx;
   logic       n_done;
-  logic [2:0] f_end, f_ok, f_last, f_zero;      // word against the frame view, registered
+  logic [2:0] f_end, f_ok, f_last;              // word against the frame view, registered
+  logic       ct_first;                         // the cut-through reader's next word is its first
   logic       v_ct_empty;
   logic [2:0] v_ct_last_bytes;
   logic       v_ct_err;
@@ -736,7 +730,9 @@ module ingress_buffer
     end
 
   always_comb begin
-    n_done     = ct_finished[ctr_entry];
+    // Frames end in ring order and only the newest entry can still be written, so the
+    // reader's frame has ended once the count of ended entries has passed it.
+    n_done     = {ctr_lap, ctr_entry} != ct_ended;
     n_total    = ct_fin.words;
     n_last_idx = ct_fin.words - 8'd1;
     n_avail    = ct_live ? b_committed : (n_done ? ct_fin.words : 8'd0);
@@ -754,36 +750,34 @@ module ingress_buffer
       f_end  <= '0;
       f_ok   <= '0;
       f_last <= '0;
-      f_zero <= '1;
+      ct_first <= 1'b1;
     end else begin
+      // the flags of a start are made again in its header slots
       if (restart[0]) begin
-        f_ok[0]   <= n_avail != 8'd0;
-        f_end[0]  <= n_done && n_total == 8'd0;
-        f_last[0] <= n_done && n_last_idx == 8'd0;
-        f_zero[0] <= 1'b1;
+        f_ok[0]   <= 1'b0;
+        f_end[0]  <= 1'b0;
+        f_last[0] <= 1'b0;
+        ct_first  <= 1'b1;
       end else if (advance[0]) begin
         f_ok[0]   <= ct_step < n_avail;
         f_end[0]  <= n_done && ct_step == n_total;
         f_last[0] <= n_done && ct_step == n_last_idx;
-        f_zero[0] <= 1'b0;
+        ct_first  <= 1'b0;
       end else begin
         f_ok[0]   <= ct_idx < n_avail;
         f_end[0]  <= n_done && ct_idx == n_total;
         f_last[0] <= n_done && ct_idx == n_last_idx;
       end
 
-      // the flags of a start are made again in its header slots
       for (int r = 1; r < 3; r++)
         if (restart[r]) begin
           f_ok[r]   <= 1'b0;
           f_end[r]  <= 1'b0;
           f_last[r] <= 1'b0;
-          f_zero[r] <= 1'b1;
         end else if (advance[r]) begin
           f_ok[r]   <= sf_left[r] != 8'd1;
           f_end[r]  <= sf_left[r] == 8'd1;
           f_last[r] <= sf_left[r] == 8'd2;
-          f_zero[r] <= 1'b0;
         end else begin
           f_ok[r]   <= sf_left[r] != 8'd0;
           f_end[r]  <= sf_left[r] == 8'd0;
@@ -798,18 +792,20 @@ module ingress_buffer
   cell_t [2:0] cell_use;
   logic [2:0]  lreq;
   logic        rel_space;
-  cell_t [2:0] hdr_cell;
   logic [2:0]  hdr_read;
+  cell_t [2:0] hdr_cell;
 
   always_comb
     for (int r = 0; r < 3; r++) begin
       logic at_end, word_ok, cell_ready;
-      cell_use[r]   = f_zero[r] ? v_head[r] : rd_cur[r];
-      cell_ready    = f_zero[r] || rd_cell_ok[r];
+      // A store-and-forward reader starts on its head cell, the cut-through reader takes
+      // its head cell from the frame view for the first word.
+      cell_use[r]   = (r == 0 && ct_first) ? v_head[0] : rd_cur[r];
+      hdr_cell[r]   = (r == 0) ? {HDR_RING, ctr_entry, rd_phase[r] == PH_HDR1} : rd_head[r];
+      cell_ready    = (r == 0 && ct_first) || rd_cell_ok[r];
       at_end        = f_end[r];
       word_ok       = f_ok[r] && cell_ready;
 
-      hdr_cell[r] = (r == 0) ? {HDR_RING, ctr_entry, rd_phase[r] == PH_HDR1} : rd_head[r];
       hdr_read[r] = rd_phase[r] == PH_HDR1 || (r == 0 && rd_phase[r] == PH_HDR0);
 
       can[r]       = 1'b0;
@@ -841,7 +837,7 @@ module ingress_buffer
 
       lanes_ok[r] = (rd_mask[r] & ~lane_ok_q) == '0;
       elig[r]     = can[r] && lanes_ok[r] && (!is_last[r] || rel_space);
-      lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && !f_zero[r] && !rd_cell_ok[r] &&
+      lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && !(r == 0 && ct_first) && !rd_cell_ok[r] &&
                     !rd_lwait[r] && f_ok[r];
     end
 
@@ -864,14 +860,13 @@ module ingress_buffer
   // pick, which saves a level on the slot path.
   logic [11:0] g_raddr;
   cell_t       g_haddr;
-  logic        g_bypass, g_last, g_hread;
+  logic        g_bypass, g_last;
   meta_t       g_meta;
   release_t    g_rel;
 
   always_comb begin
     g_raddr  = '0;
     g_haddr  = '0;
-    g_hread  = 1'b0;
     g_bypass = 1'b0;
     g_last   = 1'b0;
     g_meta   = '0;
@@ -880,7 +875,6 @@ module ingress_buffer
       if (gnt[r]) begin
         g_raddr  |= {cell_use[r], rd_word[r]};
         g_haddr  |= hdr_cell[r];
-        g_hread  |= hdr_read[r];
         g_bypass |= !needs_ram[r];
         g_last   |= is_last[r];
         g_meta   |= {2'(r), rd_mask[r], kind[r],
@@ -890,10 +884,19 @@ module ingress_buffer
       end
   end
 
-  assign store_raddr = g_raddr;
-  assign store_re    = issue && !g_bypass;
+  assign store_raddr = g_raddr[9:0];
+
+  // The row enables come from each reader's own row and the grant, not from the
+  // selected address, which keeps them two levels after the grant.
+  always_comb
+    for (int b = 0; b < 3; b++) begin
+      row_re[b] = 1'b0;
+      for (int r = 0; r < 3; r++)
+        if (gnt[r] && needs_ram[r] && cell_use[r][CELL_W-1:CELL_W-2] == 2'(b)) row_re[b] = 1'b1;
+    end
+
   assign hdr_raddr   = g_haddr;
-  assign hdr_re      = issue && g_hread;
+  assign hdr_re      = |(gnt & hdr_read);
 
   // link reads at cell boundaries
   logic [1:0] lpick;
@@ -1079,6 +1082,7 @@ module ingress_buffer
       sf_left    <= '0;
       sf_last_bytes <= '0;
       ctr_entry    <= '0;
+      ctr_lap      <= 1'b0;
       rd_cell_ok <= '0;
       rd_lwait   <= '0;
       ct_idx     <= '0;
@@ -1114,7 +1118,7 @@ module ingress_buffer
             PH_HDR1: rd_phase[r] <= PH_DATA;
             default: begin
               if (needs_ram[r]) begin
-                rd_cur[r]     <= cell_use[r];
+                if (r == 0) rd_cur[r] <= cell_use[r];
                 rd_cell_ok[r] <= rd_word[r] != 3'd7;
               end
               if (is_last[r]) rd_busy[r] <= 1'b0;
@@ -1135,12 +1139,14 @@ module ingress_buffer
         ct_idx        <= '0;
         rd_cell_ok[0] <= 1'b0;
         ctr_entry     <= ct_head[CT_W-1:0];
+        ctr_lap       <= ct_head[CT_W];
         rd_mask[0]    <= ct_head_mask;
       end
       if (sf_start) begin
         rd_busy[sf_reader]    <= 1'b1;
         rd_phase[sf_reader]   <= PH_HDR0;
-        rd_cell_ok[sf_reader] <= 1'b0;
+        rd_cell_ok[sf_reader] <= 1'b1;
+        rd_cur[sf_reader]     <= start_frame;
         rd_head[sf_reader]    <= start_frame;
         sf_word[sf_reader]    <= '0;
         sf_left[sf_reader]    <= start_len[10:3] + 8'(start_len[2:0] != '0);
@@ -1251,17 +1257,17 @@ module ingress_buffer
       cap_limit     <= 10'd96;
       inj_mode      <= '0;
       inj_n         <= '0;
-      inj_count     <= '0;
+      inj_left      <= '0;
       reg_ack       <= 1'b0;
       reg_rdata     <= '0;
     end else begin
       if (t_write && inj_mode != 2'd0) begin
-        inj_count <= inj_count + 12'd1;
+        inj_left <= inj_left - 12'd1;
         if (inj_hit) inj_mode <= '0;
       end
 
       // A queue holds at most 127 frames and every frame takes a cell. A cap of 120 cells
-      // leaves room for frames admitted while the scan of the caps is up to 27 cycles old.
+      // leaves room for frames admitted while the scan of the caps is up to a round old.
       cap_limit <= (queue_cap[9:7] != '0 || queue_cap[6:0] > 7'd120) ? 10'd120 : queue_cap;
 
       reg_ack   <= (reg_req && !cnt_req) || cnt_ack;
@@ -1271,7 +1277,7 @@ module ingress_buffer
           16'h0002: begin
             inj_mode  <= reg_wdata[1:0];
             inj_n     <= reg_wdata[15:4];
-            inj_count <= '0;
+            inj_left  <= reg_wdata[15:4];
           end
           default: ;
         endcase
@@ -1304,6 +1310,10 @@ module ingress_buffer
         else $error("ingress_buffer %0d: classification result replaced before it was used", PORT);
       assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
       assert (!(t_eof && t_sf_ok && seq_busy)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
+      assert (!(ct_final_we && t_ct_idx != ct_ended[CT_W-1:0]))
+        else $error("ingress_buffer %0d: cut-through frame ended out of ring order", PORT);
+      assert (!(info_we && (ring_we || ring_we2)))
+        else $error("ingress_buffer %0d: header word of a stored frame met a ring write", PORT);
     end
 `endif
 
