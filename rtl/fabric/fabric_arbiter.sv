@@ -237,22 +237,26 @@ module fabric_arbiter
 
   // The flags are cleared synchronously, so that the clear and the set use
   // the flip-flops' own reset and enable. primed holds them clear through
-  // reset, because the clock runs through rst_core.
-  logic primed;
+  // reset, because the clock runs through rst_core. The sweep restart acts
+  // on the skip flags one cycle late, to keep the pick out of their reset
+  // path. A refusal lost to that cycle is found again.
+  logic primed, clear_r;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       primed  <= 1'b0;
       refused <= 1'b0;
+      clear_r <= 1'b0;
     end else begin
       primed  <= 1'b1;
       refused <= refuse && (pick_t3 & counted) == '0;
+      clear_r <= clear;
     end
 
   always_ff @(posedge clk)
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++) begin
-        if (!primed || clear || !head_valid[i][c])
+        if (!primed || clear_r || !head_valid[i][c])
           skip[i][c] <= 1'b0;
         else if (refuse && pick_t3[i][c])
           skip[i][c] <= 1'b1;
