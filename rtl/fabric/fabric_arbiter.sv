@@ -136,9 +136,10 @@ module fabric_arbiter
     logic                  far;               // m of 4096 or more, past the horizon
     logic [LEN_W-1:0]      len_t1, len60_t1;
     logic [12:0]           need_t1;
-    ticks_t                close_t1, room_t1;
+    ticks_t                room_t1;
     logic [12:0]           need_t2, need_p, need_g, room_t2;
-    logic                  open_t1, far_t2, open_t2, room_neg_t2, room_big_t2;
+    logic [30:13]          room_high_t2;
+    logic                  far_t2, open_t2, room_neg_t2;
     logic                  fit_close, fit_horizon;
 
     // HEAD SELECT
@@ -153,38 +154,32 @@ module fabric_arbiter
     assign backlog  = q[Q_W-1] ? '0 : q[11:0];
     assign far      = !q[Q_W-1] && |q[Q_W-2:12];
     assign need_t1  = 13'(backlog) + 13'(len60_t1);
-    assign room_t1  = close_t1 - close_base;
-
-    // The gate of the picked class is read at the pick, open and close in
-    // the same cycle, so that T1 holds only the subtraction.
-    always_ff @(posedge clk) begin
-      close_t1 <= (class_pick[2] ? close_a[2] : '0) | (class_pick[1] ? close_a[1] : '0) |
-                  (class_pick[0] ? close_a[0] : '0);
-      open_t1  <= |(class_pick & open_a);
-    end
+    assign room_t1  = close_a[class_t1] - close_base;
 
     always_ff @(posedge clk) begin
-      need_t2     <= need_t1;
-      far_t2      <= far;
-      room_neg_t2 <= room_t1[31];
-      room_big_t2 <= |room_t1[30:13];
-      room_t2     <= room_t1[12:0];
-      open_t2     <= open_t1;
-      need_p      <= need_t2;
-      need_g      <= need_p;
+      need_t2      <= need_t1;
+      far_t2       <= far;
+      room_neg_t2  <= room_t1[31];
+      room_high_t2 <= room_t1[30:13];
+      room_t2      <= room_t1[12:0];
+      open_t2      <= open_a[class_t1];
+      need_p       <= need_t2;
+      need_g       <= need_p;
     end
 
-    assign fit_close   = !room_neg_t2 && (room_big_t2 || need_t2 <= room_t2);
+    // A room of 8,192 or more takes any frame. Its flag is formed in T2 to
+    // keep it out of the subtraction's path.
+    assign fit_close   = !room_neg_t2 && (room_high_t2 != '0 || need_t2 <= room_t2);
     assign fit_horizon = !far_t2 && at_most(need_t2, 13'(HORIZON_ROOM));
     assign pass_t2     = valid_t2 && open_t2 && fit_close && fit_horizon;
     assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
     // BACKLOG
     // A grant books the tested frame, moved by the ticks since its test. The
-    // backlog stops near Q_IDLE while core time advances, so that an idle
-    // lane never wraps.
-    // The compare with a scheduled end is registered, and the end is then
-    // taken one cycle later, to keep the broadcast out of the adder's path.
+    // backlog stops below -32 while core time advances, so that an idle
+    // lane never wraps. The compare with a scheduled end is registered, and
+    // the end is then taken one cycle later, to keep the broadcast out of
+    // the adder's path.
     logic later;
 
     always_ff @(posedge clk or posedge rst)
