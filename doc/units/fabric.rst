@@ -11,16 +11,16 @@ Fabric
      - Contents
    * - ``fabric``
      - 1
-     - input registers, reader counts, scheduled allocation, store-and-forward grants, start outputs
+     - input registers, core-time terms shared by the lanes, reader counts, scheduled allocation, scheduled-end booking, store-and-forward choice and grants, start outputs
    * - ``fabric_arbiter``
      - 9, one per egress lane
-     - committed end, one guard-band test a cycle over the lane's heads in priority order, refusal detection
+     - backlog of the lane, one guard-band test a cycle over the lane's heads in priority order, refusal detection
    * - ``fabric_xbar``
      - 1
-     - three crossbar register stages, lane binding, scheduled-frame end, ``lane_ready`` return path
+     - three crossbar register stages, lane binding, release and length of scheduled frames, ``lane_ready`` return path
    * - ``fabric_counters``
      - 1
-     - three ``counter_bank`` instances and the port unit 4 register slave
+     - the 27 counters in one distributed RAM and the port unit 4 register slave
 
 The ports are those of the switch specification (Unit ports), with the register slave written out as ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack`` and ``reg_rdata[31:0]``. Lane 8 and source 8 are the host. The host source is served like any other and is tied off at the top level for now.
 
@@ -30,17 +30,21 @@ Crossbar
 A word passes three registers from ``xin`` to ``xout``:
 
 - the source register, to be placed next to its ingress buffer,
-- the lane register, which selects the bound source with a one-hot AND-OR, to be placed near the centre line,
+- the lane register, to be placed near the centre line,
 - the output register, to be placed next to the egress lane.
 
-The latency is 3 cycles for every source and lane, so the crossbar adds no variation. The source register keeps the word's ``valid`` and ``mask`` as the set of lanes that may take it, so each lane selects 71 bits (its own lane bit, ``kind``, ``bytes``, ``err`` and ``data``) with the one-hot source register of its binding. The select of every bit is split by hand into four source pairs and a three-input join, 6 LUT4s a bit, because the mapper left to itself spends 7. ``lane_ready_in`` comes back through two registers, one near the lane and one near the centre, to ``lane_ready_out``.
+The latency is 3 cycles for every source and lane, so the crossbar adds no variation. The source register keeps the word's ``valid`` and ``mask`` as the set of lanes that may take it. A lane splits the word into a head (its own lane bit and ``kind``) and a body (``bytes``, ``err`` and ``data``, 68 bits).
 
-Each lane has three states. A start moves it from free to granted and records the source. The source's next ``XK_HDR0`` with the lane's mask bit binds it. Every later word of that source with the lane's bit set is passed up to and including ``XK_LAST``, which frees the lane. All other words leave the lane with ``valid`` low. ``xout[e].mask`` carries only bit e, because the lane has no use for the other copies' bits.
+The body is selected by two chains over sources 0 to 3 and 4 to 7, each of two 4-input stages, and a join that takes source 8. A chain that is not selected passes a bit of the lane's select code on to its next stage, so every stage is one LUT4 and a body bit costs 5 LUT4s. The chains end in the lane register and the join sits in front of the output register, with source 8 delayed by one register that all lanes share. Given the whole select in one cycle, the mapper rebuilds it with 6 or 7 LUT4s a bit. Each stage also has its own code bit, because two stages that share one make a plain 4:1 multiplexer, which the mapper builds from 3 LUT4s. The head is selected in full before the lane register, since the lane's state needs it in that cycle.
+
+Each lane has three states. A start moves it from free to granted and records the select code of the source. The source's next ``XK_HDR0`` with the lane's mask bit binds it. Every later word of that source with the lane's bit set is passed up to and including ``XK_LAST``, which frees the lane. All other words leave the lane with ``valid`` low. ``xout[e].mask`` carries only bit e, because the lane has no use for the other copies' bits. ``lane_ready_in`` comes back through two registers, one near the lane and one near the centre, to ``lane_ready_out``.
+
+A lane bound to a scheduled frame keeps the release from ``XK_HDR0`` and counts the ``XK_DATA`` words, because a cut-through frame does not know its length at its start. At ``XK_LAST`` it copies the release, the count and the ``bytes`` of ``XK_LAST`` into registers that only the next ``XK_LAST`` changes, and reports the end for one cycle. The next frame's ``XK_HDR0`` therefore cannot alter an end before it is booked, whatever the depth of the buffer's read pipeline.
 
 Reader starts
 -------------
 
-The fabric counts the free readers of each ingress buffer: one cut-through reader, decremented by a scheduled start and set again by ``ct_done``, and two store-and-forward readers, decremented by the registered store-and-forward start and incremented by ``sf_done``. Both done pulses are registered once. Because the count follows the registered start, an ingress port that started in the cycle before shows no free reader for that one cycle. An ingress port gets at most one start per cycle. A scheduled start wins over a store-and-forward start to the same port, which then tries again in the next cycle.
+The fabric counts the free readers of each ingress buffer: one cut-through reader, decremented by a scheduled start and set again by ``ct_done``, and two store-and-forward readers, decremented by the registered store-and-forward start and incremented by ``sf_done``. Both done pulses are registered once. The count follows the registered start, so it is one cycle late after a start. The choice therefore skips an ingress port that it chose in the cycle before, and the grant tests the count alone. An ingress port gets at most one start per cycle. A scheduled start wins over a store-and-forward start to the same port, which then tries again in the next cycle.
 
 Scheduled allocation
 ~~~~~~~~~~~~~~~~~~~~
@@ -52,22 +56,19 @@ In the allocation cycle every free lane offers itself to the lowest-numbered req
 Store-and-forward arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane's arbiter tests one head per cycle against the guard band. The 27 heads of a lane (3 classes by 9 ingress ports) are taken in priority order: the highest class first, and within a class the ingress ports after the one granted last. A head is a candidate while it is valid, its class gate is open, its ingress port had a store-and-forward reader free in the cycle before, and it has not been refused since the sweep began. The reader state is a cycle old to keep the reader count out of the pick path, and the choice and the grant test the current one. The pick takes the first candidate that is not already in the test pipeline, so a sweep moves on by one head every cycle.
+Each lane's arbiter tests one head per cycle against the guard band. A head of the lane's 27 (3 classes by 9 ingress ports) is a candidate while it is valid, its class gate is open, its ingress port had a store-and-forward reader free in the cycle before, and it has not been refused since the sweep began. The reader state is a cycle old to keep the reader count out of the pick path, and the choice and the grant test the current count. The pick takes the highest class with a candidate, and within it the first ingress port after the one granted last in that class. The round-robin pick of every class is found side by side and the class is chosen afterwards.
 
-The first head that passes is found. From then on the pick offers only the found head and the candidates of higher classes, so the found head is tested again every cycle and its proposal always carries core time of a fixed age. A higher-class head that passes takes the place of the found one. A refused head is skipped and counted (see Refusals).
+The picked head is tested every cycle for as long as it stays the pick, and every passing test is a proposal for one cycle. A proposal therefore always carries core time of a fixed age. A head that fails is refused and skipped, and the pick moves on to the next candidate. A new candidate ahead of the pick in priority order takes the pick at once.
 
-The sweep starts again, with the skipped heads cleared, in these cases:
+The sweep starts again, with no head skipped, in these cases:
 
 - the lane is granted,
-- the found head fails,
 - no candidate is left,
-- every 32 cycles (``rescan``), so that a higher class whose run has been extended, or whose room has grown under the horizon, is seen while the lane holds a proposal for a long frame.
+- every 32 cycles (``rescan``), so that a higher class whose run has been extended, or whose room has grown under the horizon, is seen while the lane proposes a lower one.
 
-A grant or a rescan also drops the picks and tests in flight. After a grant they were made against the old committed end and round-robin pointer, and after a rescan they would find the old head again ahead of a higher one.
+The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again.
 
-The proposals are resolved per ingress port. When several lanes propose the same port, the port serves the next lane after the one it served last. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again.
-
-The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 6 cycles after a store-and-forward start and 7 cycles after the ``XK_LAST`` of a scheduled frame. The first hold keeps a start from using the old head of the queue just started (the buffer updates it within 3 cycles) and keeps a queue from being started twice within 4 cycles. The second covers the committed-end update that a scheduled ``XK_LAST`` causes. A store-and-forward frame books its end at its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
+The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 6 cycles after a store-and-forward start and 14 cycles after the ``XK_LAST`` of a scheduled frame. The first hold keeps a start from using the old head of the queue just started (the buffer updates it within 3 cycles) and keeps a queue from being started twice within 4 cycles. The second covers the booking of the scheduled frame's end (see Booking). A store-and-forward frame books its end at its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
 
 Guard band
 ----------
@@ -79,47 +80,57 @@ A store-and-forward frame of n bytes (without FCS) is admitted to class c of egr
 
 where start is the later of ``core_now`` + ``G2W_TICKS`` and the committed end of the lane. All terms are ticks, compared modulo 2^32. The specification's 6r term for an inserted R-tag is 0, because R-tags are not built.
 
-We add the constant tail 4 + 20 + 8 + ``CORE_ERR_TICKS`` = 36 ticks once, to core time and to every committed end. The close test is then max(n, 60) <= close - start. With the projection P = ``core_now`` + 48 + 12 + 36 and the backlog q = committed end - P (0 when negative), the horizon test becomes max(n, 60) <= 3116 - q, a 13-bit subtraction. The horizon uses core time as sampled, without the lag term, so it is conservative by at most 12 ticks.
+Backlog
+~~~~~~~
+
+Each arbiter keeps the committed end of its lane as a backlog q, in ticks after the idle start now_3 + ``G2W_TICKS`` + 12. now_3 is ``core_now`` three cycles old, and 12 is the lag term below. q has 18 bits and a sign. With m = max(q, 0) the two tests become
+
+    m + max(n, 60) <= gate_close[e][c] - (now_3 + 96)
+    m + max(n, 60) <= 3116
+
+The subtraction in the first test is the only 32-bit operation of a test. Its base now_3 + 96 is formed once for all lanes, and the result is reduced to 13 bits, a sign and a flag for 8,192 or more, which T2 forms. An m of 4,096 or more fails the horizon without a compare. The horizon uses core time as sampled, without the lag term, so it is conservative by at most 12 ticks.
+
+Every cycle q loses the advance of now_3 at the next edge, which the fabric forms once from the low 6 bits of core time. Below zero q goes on following core time, so that a small backward step of core time is followed to the tick, and it stops once it is below -32, so an idle lane never wraps.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-   * - A, B
-     - input register of ``core_now``, then the projection P shared by all lanes
-   * - P
-     - pick of one head, start = later of P and the committed end, backlog q saturated to 12 bits
+   * - pick
+     - candidates, round-robin pick of each class, class choice
    * - T1
-     - length and valid of the picked head (27-way select), close of its class minus start, max(n, 60), horizon room 3116 - q
+     - length of the picked head (27-way select), max(n, 60), m + max(n, 60), close of its class less now_3 + 96
    * - T2
-     - close and horizon compares, pass or fail, end of the proposed frame = start + max(n, 60) + 24
+     - flag for a room of 8,192 or more, close and horizon tests, pass or fail, proposal register
    * - choice
-     - proposal register, per-port choice with the gate recheck
+     - per-port choice with the gate recheck
    * - grant
-     - check against lane, readers and scheduled state, start register
+     - check against lane, readers and scheduled state, start register, booking
 
 Core time is sampled 7 cycles before the start that uses it. In 7 cycles true time advances 7 x 8 / 5 = 11.2 ticks, and the pattern of core-time steps gives at most 12. We add 12 ticks (``LAG_TICKS``). The pessimism is then at most 1 tick when the lane is idle, and none when the start comes from the committed end.
 
 The gate snapshot is read at T1, open and close in the same cycle, so they always describe the same run. Any snapshot taken before the start is safe, because it describes an open run that lasts until its close.
 
-Committed end
-~~~~~~~~~~~~~
+Booking
+~~~~~~~
 
 Both kinds of frame are anchored at the tick of their first preamble byte. A frame of n bytes then occupies max(n, 60) + 4 + 20 ticks including its interframe gap, and the next frame can start at
 
     end = anchor + max(n, 60) + 24
 
-A store-and-forward frame is booked at its grant, with the end that its last test computed. A scheduled frame's SFD is on the wire at its release, so its preamble starts at release - 7, and
+A grant books the store-and-forward frame that its test passed, q = m + max(n, 60) + 24 less the advance of now_3 from T1 to the cycle after the grant. The fabric forms that advance once for all lanes.
+
+A scheduled frame's SFD is on the wire at its release, so its preamble starts at release - 7, and
 
     end = release - 7 + max(n, 60) + 24 = release + max(n, 60) + 4 + 12 + 1
 
-The release is snooped from ``XK_HDR0`` as the frame binds the lane. The length is counted from the words as they pass (8 bytes per ``XK_DATA``, ``bytes`` of ``XK_LAST`` with 0 meaning 8), because a cut-through frame does not know it at its start. The end is computed two cycles after ``XK_LAST`` and raises the committed end if it is later. Between these updates the committed end follows the projected start, so that a lane idle for more than 2^31 ticks cannot look booked into the future. After reset it is loaded from core time.
+One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) less now_1 + 43, in two cycles. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. The lane compares it with its own q in that cycle and takes it in the next if it is later, moved on by one step. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
 
 Refusals
 ~~~~~~~~
 
-A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2, and it is dropped when that cycle holds a grant or the lane is settling, because such a test may have seen the old head of the queue just started or the committed end before the booking. Every head is counted once, the first time it is refused, and is counted again only after it has been started or has left the head. A lane refuses at most one head a cycle.
+A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2. It is dropped when that cycle holds a grant, because a head that is still picked may fail a test one cycle younger than the one that won, and while the lane settles, because the queue just started may still show its old head against the new backlog. A refused head is skipped from the fourth cycle after it was first picked. Every head is counted once, the first time it is refused, and is counted again only after it has been started or has left the head. A lane refuses at most one head a cycle.
 
 Deadlock
 --------
@@ -131,7 +142,7 @@ Scheduled allocation cannot deadlock, for these reasons:
 - A freed lane of p cannot be taken by anyone else. Store-and-forward starts are blocked on every requested lane, and a higher-numbered port gets no offer from it. So p's lanes become free together and p starts, unless a lower-numbered port starts requesting first. In that case the same argument applies to that port.
 - Readers wait only on their own lanes and on their buffer's writer, never on another reader's lane, so a frame in progress always ends.
 
-The lowest-numbered rule is a fixed priority. Under scheduled traffic that keeps a lane busier than the schedule allows, a higher-numbered port can wait without bound. That is starvation, not deadlock, and a valid schedule never creates it. The testbenches assert both properties: no scheduled request may wait more than 4,000 cycles, and no lane may start a store-and-forward frame while a scheduled request for it has waited more than 8 cycles.
+The lowest-numbered rule is a fixed priority. Under scheduled traffic that keeps a lane busier than the schedule allows, a higher-numbered port can wait without bound. That is starvation, not deadlock, and a valid schedule never creates it. The unit test asserts both properties: no scheduled request may wait more than 4,000 cycles, and no lane may start a store-and-forward frame while a scheduled request for it has waited more than 8 cycles.
 
 Latency
 -------
@@ -148,7 +159,7 @@ Latency
    * - new store-and-forward head to ``start_valid``, lane free and settled, no head refused ahead of it
      - 5
    * - each head refused ahead of it in the sweep
-     - 1 more
+     - 4 more
    * - start to the first word on ``xout``, with B cycles from the start to ``xin`` in the buffer
      - B + 3
    * - ``lane_ready_in`` to ``lane_ready_out``
@@ -156,9 +167,9 @@ Latency
    * - ``XK_LAST`` selected by a lane to the next ``start_valid`` on that lane, after a store-and-forward frame
      - 3
    * - the same after a scheduled frame
-     - 10
+     - 17
    * - counter read, ``reg_req`` to ``reg_ack``
-     - 3 to 12
+     - 2 to 28
 
 Lane flow control
 ~~~~~~~~~~~~~~~~~
@@ -181,12 +192,12 @@ The specification allows 12 cycles from a change of ``lane_ready`` to the last w
    * - 5 + B
      - the lane FIFO writes the word
 
-The loop is 5 + B edges. The fabric's share is 5 (2 on the return path and 3 forward), so the buffer may take up to B = 7. With B = 5 the testbench measures 10.
+The loop is 5 + B edges. The fabric's share is 5 (2 on the return path and 3 forward), so the buffer may take up to B = 7.
 
 Registers
 ---------
 
-Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). Port 8 is the host lane. The counters are 32 bits, read-only and wrap. Writes and reads of other registers are acknowledged in the next cycle, writes are dropped and other registers read as 0. Each register is one ``counter_bank`` instance of 9 counters, so a counter read is acknowledged 3 to 12 cycles after ``reg_req``.
+Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). Port 8 is the host lane. The counters are 32 bits, read-only and wrap. Writes and reads of other registers are acknowledged in the next cycle, writes are dropped and other registers read as 0. The 27 counters are kept in one distributed RAM at 9 x register + p and are flushed in turn from 5-bit pre-counters, one a cycle. A read waits for the flush of its counter, so it is acknowledged 2 to 28 cycles after ``reg_req``.
 
 .. list-table::
    :header-rows: 1
@@ -203,80 +214,160 @@ Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). P
 Results
 -------
 
-Two testbenches were run. The unit test ``tests/unit/fabric`` is written from the specification. The smoke testbench used during the redesign is not part of the repository. It drives nine behavioural buffers (read pipeline of 5 registers, head update 2 cycles after a start, readers that issue only while every lane of their mask is ready, random slot losses) and nine lanes that drain one word per 5 cycles, with 2,400 store-and-forward and 300 scheduled frames per run. One scheduled frame in four is released 1,900 to 3,100 ticks ahead, so that the horizon limits the lanes behind it. Lanes 4 to 7 run gate cycles that close every class in turn. At every store-and-forward start it checks the guard band with the 8-tick term and the horizon against core time of that cycle, the gate, the readers, the 4-cycle restart rule, scheduled blocking, and that no higher class had a head that fitted with 60 ticks to spare while its reader, head and gate run had been stable for 40 cycles. It also checks frame integrity and order per lane, the ``lane_ready`` loop, waits of scheduled requests, idle lanes that ignore a fitting head, and the counters. At the end it floods every lane with 60-byte frames.
+The unit test ``tests/unit/fabric`` is written from the specification. The top-level runs are those of ``tb/top``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Commit
      - Result
-   * - unit test, 18 cases
+   * - unit test, 18 cases (``bash tests/unit/fabric/run.sh``)
+     - 1f1d39d
      - 18 pass
-   * - smoke testbench, seeds 1, 2, 3
-     - each seed fails with one class-priority error (a class 0 or 1 start while a higher-class head had fitted for 40 cycles, one start in about 3,500) and nothing else
-   * - 60-byte frames from eight ports to each of lanes 0 to 7, gates open
-     - 49.2 to 49.3 cycles a frame on every lane (line rate 52.5, lane model 50)
-   * - 60-byte frames from one port to lane 2
-     - 48.8 cycles a frame
-   * - 60-byte frames from nine ports to host lane 8 (drains every 2 cycles)
-     - 19.7 cycles a frame
-   * - ``lane_ready`` loop
-     - 10 edges in the smoke testbench, 12 in the unit test (buffer of 7 registers), limit 12
+   * - top-level CI (``make -C tb/top ci``): model tests, stub faults, scenarios
+     - 3eb7954, 4b148af, 53cdac5
+     - 131 of 131, 5 of 5, 4 of 4 pass each time
+   * - the same
+     - 1f1d39d
+     - 131 of 131, 5 of 5, 4 of 4 pass
+   * - top-level ``guard_band``, full length
+     - 3eb7954, 4b148af, 53cdac5
+     - passes each time, 71 of 71 frames sent
+   * - the same
+     - 1f1d39d
+     - passes, 71 of 71 frames sent
+   * - the same, previous fabric
+     - bb24b1c
+     - fails, 67 of 71 frames sent, frames 22, 23, 24 and 46 (class 0 to port 2) still queued at the end
 
-Planted faults, each in a copy of the RTL, must make the smoke testbench fail:
+Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make the unit test fail:
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - Outcome
+   * - scheduled end booked one tick early
+     - caught, "committed end after a scheduled frame: one tick outside" fails
+   * - settle hold after a scheduled ``XK_LAST`` cut from 14 to 3 cycles
+     - caught, 4 cases fail
    * - 8-tick term left out of the guard tail
-     - caught, 11 frames end past the gate close (seed 2)
+     - caught, 2 cases fail (one tick outside after a scheduled frame, mixed traffic)
    * - horizon test always passing
-     - caught, 217 frames committed past the horizon (seed 2), and 4 of the 18 unit test cases fail
+     - caught, 4 cases fail
 
-Out-of-context size (``synth_ecp5 -nowidelut``) and timing (nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static`` at 104 MHz, one thread). LUT4 equivalents count a CCU2C and a DPR16X4 as 2 LUT4 each. Hold was not checked. The first row's size was synthesized again, and its Fmax is from the run made when the horizon was added.
+Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CCU2C as 2 LUT4 and a DPR16X4 as 6, the logic cells that each blocks in the packer. Fmax is from ``make build/ooc/fabric/done`` (nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static``, seed 1, one thread, clock at 104.2 MHz). Hold was not checked.
 
 .. list-table::
    :header-rows: 1
 
-   * - Version
+   * - Commit
+     - Change
      - LUT4
      - CCU2C
      - DPR16X4
-     - LUT4 equivalents
      - FF
-     - Fmax
-   * - all 27 heads tested every cycle
-     - 13,940
-     - 2,491
-     - 24
-     - 18,970
-     - 8,160
-     - 103.6 MHz
-   * - one head a cycle, retested until refused
-     - 13,268
+     - Cost
+     - Fmax MHz
+   * - bb24b1c
+     - previous version
+     - 13,893
      - 990
      - 24
-     - 15,296
-     - 6,974
-     - 95.2 MHz
-   * - one head a cycle in a sweep, found head, split crossbar select
-     - 13,947
-     - 990
-     - 24
-     - 15,975
-     - 7,272
-     - 93.5 MHz
-   * - as above, the pick with a reader copy one cycle old (final)
-     - 13,914
-     - 990
-     - 24
-     - 15,942
      - 7,281
-     - 96.1 MHz
+     - 16,017
+     - 97.8
+   * - 7672c70
+     - relative backlog, crossbar join after the lane register
+     - 11,448
+     - 962
+     - 24
+     - 6,533
+     - 13,516
+     -
+   * - b2e7106
+     - one counter store, plain-logic short compares
+     - 11,542
+     - 720
+     - 16
+     - 6,597
+     - 13,078
+     - 98.6
+   * - 278adeb
+     - shared scheduled-end unit
+     - 11,573
+     - 545
+     - 16
+     - 6,291
+     - 12,759
+     -
+   * - 421c8a8
+     - registered reader count in the grant, class chosen after the round-robin picks
+     - 11,326
+     - 554
+     - 16
+     - 6,353
+     - 12,530
+     - 109.3
+   * - c86296a
+     - ends copied at ``XK_LAST``, start encoders as ORs
+     - 11,309
+     - 519
+     - 16
+     - 6,617
+     - 12,443
+     -
+   * - 3eb7954
+     - pointer lane or lowest lane at the choice
+     - 11,147
+     - 519
+     - 16
+     - 6,617
+     - 12,281
+     - 112.6
+   * - 386b220
+     - skip and refusal flags cleared synchronously
+     - 10,984
+     - 519
+     - 16
+     - 6,618
+     - 12,118
+     -
+   * - 4b148af
+     - 43-tick tail folded into the length
+     - 10,833
+     - 509
+     - 16
+     - 6,586
+     - 11,947
+     - 100.9
+   * - 53cdac5
+     - sweep restart registered before the skip flags
+     - 10,815
+     - 509
+     - 16
+     - 6,594
+     - 11,929
+     - 100.4
+   * - 829e7de
+     - gate of the picked class read at the pick (undone)
+     - 10,824
+     - 509
+     - 16
+     - 6,858
+     - 11,938
+     - 90.9
+   * - 1f1d39d
+     - gate read in T1, far flag of the room formed in T2
+     - 10,830
+     - 509
+     - 16
+     - 6,730
+     - 11,944
+     - 107.1
 
-The parts, each synthesized alone in the final version:
+The parts, each synthesized alone at 1f1d39d:
 
 .. list-table::
    :header-rows: 1
@@ -285,30 +376,40 @@ The parts, each synthesized alone in the final version:
      - LUT4
      - CCU2C
      - FF
+     - Cost
    * - ``fabric_xbar``
-     - 4,382
-     - 232
-     - 2,848
+     - 3,613
+     - 40
+     - 3,519
+     - 3,693
    * - ``fabric_arbiter`` (one gated lane)
-     - 928
-     - 86
-     - 423
+     - 659
+     - 47
+     - 277
+     - 753
+   * - ``fabric_arbiter`` (host lane)
+     - 184
+     - 0
+     - 100
+     - 184
    * - ``fabric_counters``
-     - 566
-     - 51 (and 24 DPR16X4)
-     - 294
+     - 366
+     - 25 (and 16 DPR16X4)
+     - 207
+     - 512
 
-The second version missed 104 MHz on the loop from the store-and-forward reader count through the grants of nine lanes and the per-port start back into the count, 10.5 ns of which 8.1 ns was routing. The reader count now follows the registered start, and the gate recheck moved from the grant to the choice, which takes the grant out of the loop. The third version then failed on the pick, from the reader count through the candidates, the class choice, the ingress select of the chosen class and the round-robin encoder into the pick register. The final version picks with a reader copy one cycle old, which takes the reader count out of that path.
+The rest, about 1,500, is in ``fabric`` itself: the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms. Out of context at 1f1d39d the packer counts 12,236 ``TRELLIS_COMB``, 16 ``TRELLIS_RAMW`` and no DP16KD.
 
-The final critical path, 10.4 ns of which 8.2 ns is routing, still runs through the pick of one arbiter (candidates, class choice, ingress select, round-robin encoder) into the pick register, about 11 LUT4 levels. 104 MHz is not met. Computing the round-robin pick of the three classes side by side and choosing among them afterwards would take two or three levels off this path for about 60 LUT4 a lane. It is not built.
+The previous version missed 104 MHz on the pick of one arbiter and on the loop from a start through the reader count and the grants back into the start. On the way we met more: the broadcast of a scheduled end into each lane's compare and backlog adder (99.5 MHz) and the pick again (102.9 MHz), both in runs between 278adeb and 421c8a8, then the sweep restart driving the skip flags' synchronous reset (100.9 MHz), and the close select, subtraction and far flag of T1 (100.4 MHz). The grant now tests the registered reader count alone, the scheduled-end compare and the sweep restart are registered, the class is chosen after the round-robin pick of each class, and the far flag is formed in T2. Reading the gate at the pick instead, which loads the class choice with a 96-bit select, made it worse (90.9 MHz) and was undone. The last run's critical path, 9.3 ns of which 6.2 ns is routing, runs through the length arithmetic of the shared scheduled-end unit. The figures vary by some megahertz from one netlist to the next with the static placer, so the margin at 1f1d39d (2.8%) is thin.
+
+We traced the previous version's ``guard_band`` failure on lane 2. Its arbiter restarted the sweep whenever no head was a candidate, and a head with a test in flight was not a candidate. With two heads in the lane and three tests in flight, the restart came every third cycle, so a found head was dropped again within two cycles and its proposals came as short pulses. The starts on lane 2 of both runs take the same ports in the same order up to 305 us. There the previous version started a cycle later and from the other port, and in the window at 325 us it did not start a frame that fitted after the window's first one. Long class-0 heads then piled up in both queues, a scheduled frame took the start of every later window, and one long frame left per window until the run ended with four frames still behind them. The reworked arbiter keeps testing its pick every cycle and restarts only when no candidate is left at all, and it sends all 71 frames.
 
 Limits
 ------
 
-- Size. The fabric is about 16,000 LUT4 equivalents against a target of 10,000 and the 4,000 estimated for the crossbar and the guard-band arbiter, and 7,281 flip-flops against a target of 7,000. Neither target is met. The crossbar select alone is 639 bits of a 9-way one-hot select at 6 LUT4s a bit, about 3,800 LUT4, and the crossbar with its binding and scheduled-frame ends is about 4,850 LUT4 equivalents. A gated arbiter is about 1,100, of which the 27-way select of the picked head's length and valid takes about 230 (the 297 length and valid bits of a lane each enter one LUT4 input pair), the pick in priority order about 150, and the time arithmetic (backlog, close room, horizon room, booked end, scheduled end) about 290. Testing one head a cycle saved the 27 length compares of each lane, about 1,500 CCU2C over the fabric, but the sweep state (skip, found head, in-flight picks) gave part of it back.
-- Timing. The final version reaches 96.1 MHz out of context against 104 MHz (see Results).
-- The ways left to the size target are in the arbiters: keeping the committed end and the start as a 13-bit backlog relative to the projection instead of 32-bit times (about 70 LUT4 equivalents and 60 flip-flops a lane), serving two lanes with one test pipeline on alternate cycles, and narrowing the scheduled-frame end in the crossbar. None is built.
-- Class priority after a change. A head refused since the sweep began, or one that was not a candidate when the sweep passed it (its reader was busy for a cycle), is tested again only at the next sweep, at most 32 cycles later. The smoke testbench still reports one or two starts in 3,500 where a higher class had fitted for 40 cycles. The cause is not yet found.
+- Size. The fabric costs 11,944 against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body alone is 612 bits at 5 LUT4s, 3,060, and every lane's 27-way select of head lengths is about 219 LUT4. Both are set by the ports. The close test is the only 32-bit operation left in an arbiter and costs about 120 (3-way select of ``gate_close`` and a subtract). A relative room per port and class from the time unit, or fewer heads per lane from the buffer, would be needed to go much lower.
+- Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 4 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 36 cycles to a lower class that passes. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
+- The choice gives a lane its turn every 9 cycles, but a turn is lost when the port has no free reader or was chosen in the cycle before.
 - The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre line, output registers at the lanes). Out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.
 - Scheduled allocation is a fixed priority (see Deadlock).
 - A frame whose ``XK_LAST`` never arrives holds its lane and reader for good. The fabric relies on the buffer ending every frame.
