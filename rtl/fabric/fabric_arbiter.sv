@@ -138,7 +138,8 @@ module fabric_arbiter
     logic [12:0]           need_t1;
     ticks_t                room_t1;
     logic [12:0]           need_t2, need_p, need_g, room_t2;
-    logic                  far_t2, open_t2, room_neg_t2, room_big_t2;
+    logic [30:13]          room_high_t2;
+    logic                  far_t2, open_t2, room_neg_t2;
     logic                  fit_close, fit_horizon;
 
     // HEAD SELECT
@@ -156,27 +157,29 @@ module fabric_arbiter
     assign room_t1  = close_a[class_t1] - close_base;
 
     always_ff @(posedge clk) begin
-      need_t2     <= need_t1;
-      far_t2      <= far;
-      room_neg_t2 <= room_t1[31];
-      room_big_t2 <= |room_t1[30:13];
-      room_t2     <= room_t1[12:0];
-      open_t2     <= open_a[class_t1];
-      need_p      <= need_t2;
-      need_g      <= need_p;
+      need_t2      <= need_t1;
+      far_t2       <= far;
+      room_neg_t2  <= room_t1[31];
+      room_high_t2 <= room_t1[30:13];
+      room_t2      <= room_t1[12:0];
+      open_t2      <= open_a[class_t1];
+      need_p       <= need_t2;
+      need_g       <= need_p;
     end
 
-    assign fit_close   = !room_neg_t2 && (room_big_t2 || need_t2 <= room_t2);
+    // A room of 8,192 or more takes any frame. Its flag is formed in T2 to
+    // keep it out of the subtraction's path.
+    assign fit_close   = !room_neg_t2 && (room_high_t2 != '0 || need_t2 <= room_t2);
     assign fit_horizon = !far_t2 && at_most(need_t2, 13'(HORIZON_ROOM));
     assign pass_t2     = valid_t2 && open_t2 && fit_close && fit_horizon;
     assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
     // BACKLOG
     // A grant books the tested frame, moved by the ticks since its test. The
-    // backlog stops near Q_IDLE while core time advances, so that an idle
-    // lane never wraps.
-    // The compare with a scheduled end is registered, and the end is then
-    // taken one cycle later, to keep the broadcast out of the adder's path.
+    // backlog stops below -32 while core time advances, so that an idle
+    // lane never wraps. The compare with a scheduled end is registered, and
+    // the end is then taken one cycle later, to keep the broadcast out of
+    // the adder's path.
     logic later;
 
     always_ff @(posedge clk or posedge rst)
@@ -237,22 +240,26 @@ module fabric_arbiter
 
   // The flags are cleared synchronously, so that the clear and the set use
   // the flip-flops' own reset and enable. primed holds them clear through
-  // reset, because the clock runs through rst_core.
-  logic primed;
+  // reset, because the clock runs through rst_core. The sweep restart acts
+  // on the skip flags one cycle late, to keep the pick out of their reset
+  // path. A refusal lost to that cycle is found again.
+  logic primed, clear_r;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       primed  <= 1'b0;
       refused <= 1'b0;
+      clear_r <= 1'b0;
     end else begin
       primed  <= 1'b1;
       refused <= refuse && (pick_t3 & counted) == '0;
+      clear_r <= clear;
     end
 
   always_ff @(posedge clk)
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++) begin
-        if (!primed || clear || !head_valid[i][c])
+        if (!primed || clear_r || !head_valid[i][c])
           skip[i][c] <= 1'b0;
         else if (refuse && pick_t3[i][c])
           skip[i][c] <= 1'b1;
