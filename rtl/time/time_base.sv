@@ -532,6 +532,7 @@ module time_base
   // tick count, and the core side reads the rest of each record from the log
   // when the record reaches the head of its FIFO.
   localparam int LOG_EXPIRY = 64;            // core cycles a loaded head waits for its pop
+  localparam int TICK_BITS  = 11;            // low bits of the tick count kept per record
 
   logic [8:0] log_write_addr;
   moment_t    moment_log [512];
@@ -550,7 +551,7 @@ module time_base
   // taken within 20 cycles of its SFD, so only orphans expire.
   logic [7:0]      load_request, head_loaded, fifo_empty, expire;
   logic [7:0][3:0] stored_tag;
-  ticks_t [7:0]    stored_ticks;
+  logic [7:0][TICK_BITS-1:0] stored_ticks;
   logic [7:0]      stored_zero;
   logic [2:0]      load_port, loaded_port;
   logic            load_valid, loaded_valid;
@@ -569,6 +570,17 @@ module time_base
 
   assign log_read_addr = stored_ticks[load_port][8:0];
 
+  // The FIFOs carry only the low bits of the tick count. A record is at most
+  // about 400 ticks old when its head is loaded, and core_now is within two
+  // ticks of ticks_tx, so the full count is the latest one at or before core_now
+  // with the same low bits.
+  logic [TICK_BITS-1:0] grant_low, tick_age;  // the record's low bits, taken at the grant
+  ticks_t               grant_now;           // core_now at the grant
+  ticks_t               loaded_ticks;
+
+  assign tick_age     = grant_now[TICK_BITS-1:0] - grant_low;
+  assign loaded_ticks = grant_now - ticks_t'(tick_age);
+
   always_ff @(posedge clk_core)
     log_read_data <= moment_log[log_read_addr];
 
@@ -576,9 +588,13 @@ module time_base
     if (xrst_core) begin
       loaded_valid <= 1'b0;
       loaded_port  <= '0;
+      grant_low    <= '0;
+      grant_now    <= '0;
     end else begin
       loaded_valid <= load_valid;
       loaded_port  <= load_port;
+      grant_low    <= stored_ticks[load_port];
+      grant_now    <= core_now;
     end
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_capture
@@ -592,6 +608,7 @@ module time_base
     logic [2:0] unused_level;
     logic [5:0] waited;
     moment_t    head;
+    ticks_t     head_ticks;
 
     sync_bit u_sfd (.clk(clk_tx), .rst(xrst_tx), .d(sfd_toggle[p]), .q(toggle_tx));
 
@@ -606,10 +623,10 @@ module time_base
       end
 
     // zero marks a record whose log word was written before rst_tx ended
-    async_fifo #(.WIDTH(1 + 4 + 32), .DEPTH_LOG2(2)) u_fifo (
+    async_fifo #(.WIDTH(1 + 4 + TICK_BITS), .DEPTH_LOG2(2)) u_fifo (
       .clk_wr(clk_tx), .rst_wr(xrst_tx),
       .wr_en(settle == 2'd3 && toggle_tx != toggle_last),
-      .wr_data({delay_fill < 5'(PIN_LAG), sfd_tag[p], ticks_lagged}),
+      .wr_data({delay_fill < 5'(PIN_LAG), sfd_tag[p], ticks_lagged[TICK_BITS-1:0]}),
       .full(fifo_full), .wr_level(unused_level),
       .clk_rd(clk_core), .rst_rd(xrst_core),
       .rd_en(ts_pop[p] || expire[p]), .rd_data({stored_zero[p], stored_tag[p], stored_ticks[p]}),
@@ -633,10 +650,13 @@ module time_base
       end
 
     always_ff @(posedge clk_core)
-      if (loaded_valid && loaded_port == 3'(p)) head <= stored_zero[p] ? '0 : log_read_data;
+      if (loaded_valid && loaded_port == 3'(p)) begin
+        head       <= stored_zero[p] ? '0 : log_read_data;
+        head_ticks <= loaded_ticks;
+      end
 
     assign ts_rec[p] = '{tag: stored_tag[p], sched_on: head.sched_on, bank: head.bank,
-                         cycle: head.cycle, phase: head.phase, ticks: stored_ticks[p],
+                         cycle: head.cycle, phase: head.phase, ticks: head_ticks,
                          ptp_ns: head.ptp_ns};
 
     assign ts_valid[p] = head_loaded[p];
