@@ -204,11 +204,15 @@ module gate_engine
   // Without a schedule the remaining time means nothing. A disabled schedule gives
   // the far close, and one waiting for its start gives no room at all, because
   // its gates may change at the start.
-  always_comb
-    if (!y_open)                          y_result = '{open: 1'b0, close: y_ticks};
-    else if (y_far)                       y_result = '{open: 1'b1, close: y_ticks + FAR_TICKS};
-    else if (y_waiting || y_remaining[33]) y_result = '{open: 1'b1, close: y_ticks};
-    else                                  y_result = '{open: 1'b1, close: y_ticks + {2'd0, y_remaining[32:3]}};
+  ticks_t y_room;                            // close - ticks, one adder for every case
+
+  always_comb begin
+    if (!y_open)                           y_room = '0;
+    else if (y_far)                        y_room = FAR_TICKS;
+    else if (y_waiting || y_remaining[33]) y_room = '0;
+    else                                   y_room = {2'd0, y_remaining[32:3]};
+    y_result = '{open: y_open, close: y_ticks + y_room};
+  end
 
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin

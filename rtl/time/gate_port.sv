@@ -35,7 +35,6 @@ module gate_port
   output look_view_t   view                  // registered, zero unless taken
 );
 
-  localparam int SLOTS = 5;
   localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
 
   // TIMER COPY
@@ -75,7 +74,7 @@ module gate_port
   // WINDOW
   // Slot 0 is the entry in force, slots 1 to 3 feed the look-ahead, and the
   // rest keep the fetch ahead. The slots are a ring in distributed RAM, one copy
-  // per slot that is read. An entry belongs to the next cycle while its parity
+  // per read port. An entry belongs to the next cycle while its parity
   // differs from cycle_parity, which flips at every wrap.
   typedef struct packed {
     logic        valid;
@@ -99,19 +98,21 @@ module gate_port
     logic [3:0]  gates;
   } flags_t;
 
-  logic [31:0]          ring_0 [8], ring_1 [8];                // finishes of slots 0 and 1
-  flags_t               ring_3 [8];
+  logic [31:0]          ring_1 [8];                            // finishes of slot 1
+  logic [31:0]          front_finish;                          // finish of slot 0
+  flags_t               ring_4 [8];
   logic [31:0]          look_ring [8];                         // finishes for the look-ahead
   logic [1:0][31:0]     slot_finish;
-  flags_t               slot_3;
+  flags_t               slot_4;
   stored_t              stored;
   logic [2:0]           tail;
-  logic [3:0][2:0]      slot_addr;           // head + j, kept as registers to shorten the read
-  logic [2:0]           front_parity, front_last;
-  logic [2:0][3:0]      front_gates;
+  logic [4:0][2:0]      slot_addr;           // head + j, kept as registers to shorten the read
+  logic [3:0]           front_next, front_last;  // front_next: of the next cycle
+  logic [3:0][3:0]      front_gates;
   logic                 write_window;
   logic                 cycle_parity;
   logic [2:0]           count, count_moved, count_next;
+  logic [3:0]           filled;              // count > j
   logic                 synced, skip;
   logic                 seeking;             // rejoining in mid-cycle after a resync
   logic                 reach;               // phase >= window[0].finish, found a tick ahead
@@ -147,24 +148,24 @@ module gate_port
   assign in_step   = run_q && current_ok && (synced || wrap_q);
   assign flush_all = resync_q || (run_q && !in_step && (synced || wrap_q));
 
-  assign slot_finish[0] = ring_0[slot_addr[0]];
+  assign slot_finish[0] = front_finish;
   assign slot_finish[1] = ring_1[slot_addr[1]];
-  assign slot_3         = ring_3[slot_addr[3]];
-  assign tail    = slot_addr[0] + count;
+  assign slot_4         = ring_4[slot_addr[4]];
+  assign tail    = 3'(small_sum({1'b0, slot_addr[0]}, {1'b0, count}, 1'b0));
 
-  // Slots 0 to 2 keep their flags and gates in registers as well, because the
-  // stepping decision cannot afford the read of the ring.
-  // Only the finishes of slots 0 and 1 are used by the stepping decision. The
-  // look-ahead reads the others from its own copies of the ring.
-  always_comb begin
-    for (int j = 0; j < 3; j++)
-      window[j] = '{valid: count > 3'(j), next: front_parity[j] != cycle_parity, last: front_last[j],
+  // Slots 0 to 3 keep their flags and gates in registers, because neither the
+  // stepping decision nor the look-ahead address can afford a read of the ring.
+  // The ring copy of the flags is read at slot 4 to refill slot 3. The stepping
+  // decision uses the finishes of slots 0 and 1 only. Slot 0 keeps its finish in
+  // a register refilled from the ring copy read at slot 1, and the look-ahead
+  // reads the others from its own copy of the ring.
+  always_comb
+    for (int j = 0; j < 4; j++)
+      window[j] = '{valid: filled[j], next: front_next[j], last: front_last[j],
                     gates: front_gates[j], finish: (j < 2) ? slot_finish[j % 2] : 32'd0};
-    window[3] = '{valid: count > 3'd3, next: slot_3.parity != cycle_parity, last: slot_3.last,
-                  gates: slot_3.gates, finish: 32'd0};
-  end
 
-  assign count_moved = count - {2'b00, shift};
+  assign count_moved = 3'(small_sum({1'b0, count}, {1'b0, {3{shift}}}, 1'b0));
+  assign filled      = {count[2], count[2] | (count[1] & count[0]), count[2] | count[1], |count};
 
   // FETCH
   typedef enum logic [1:0] {F_GAP, F_CURRENT, F_NEXT, F_FULL} fetch_t;
@@ -189,16 +190,20 @@ module gate_port
   logic [3:0]  sum_gates, hold_gates;
   logic        sum_zero;
   logic [2:0]  outstanding;
+  logic [3:0]  occupied;                // window and pipeline
 
   logic [27:0] interval, clamped;
   logic        interval_short, interval_zero;
   logic        sum_cut, hold_cut, emit, emit_last, end_cycle, take;  // hold_cut is registered
   logic [3:0]  emit_gates;
-  logic        flush_pipe, fetching, do_issue;
+  logic        flush_pipe, fetching, do_issue, issue_ready;
+  logic        total_clear;                  // the flush of the tick before
   logic        emitted_next;
 
   assign flush_next  = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
-  assign outstanding = 3'(issue_valid) + 3'(ram_valid) + 3'(data_valid) + 3'(sum_valid) + 3'(hold_valid);
+  assign outstanding = 3'(small_sum(small_sum({3'd0, issue_valid}, {3'd0, ram_valid}, data_valid),
+                                    {3'd0, sum_valid}, hold_valid));
+  assign occupied    = small_sum({1'b0, count}, {1'b0, outstanding}, 1'b0);
   assign fetching    = fetch == F_CURRENT || fetch == F_NEXT;
 
   assign interval = data_word[27:0];
@@ -260,15 +265,17 @@ module gate_port
   assign reach_new  = emit_last ? switch_reached : hold_reached;
 
   assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || end_cycle || bridge_switch;
-  assign do_issue   = fetching && !fetch_stop && !flush_pipe && !flush_next &&
-                      ({1'b0, count} + {1'b0, outstanding} < 4'(SLOTS));
+  assign issue_ready = fetching && !fetch_stop && !flush_next &&
+                       !(occupied[3] || (occupied[2] && (occupied[1] || occupied[0])));  // fewer than five
+  assign do_issue    = issue_ready && !flush_pipe;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int j = 0; j < 4; j++) slot_addr[j] <= 3'(j);
-      front_parity <= '0;
+      for (int j = 0; j < 5; j++) slot_addr[j] <= 3'(j);
+      front_next   <= '0;
       front_last   <= '0;
       front_gates  <= '0;
+      front_finish <= '0;
       count        <= '0;
       count_next   <= '0;
       cycle_parity <= 1'b0;
@@ -303,6 +310,7 @@ module gate_port
       hold_cut    <= 1'b0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
+      total_clear <= 1'b0;
       sum_gates   <= '0;
       hold_gates  <= '0;
       sum_zero    <= 1'b0;
@@ -310,7 +318,9 @@ module gate_port
       // Both compares for an emitted entry are made a tick ahead, so that they
       // stay off the window write enable and the reach flag. The limit is set
       // at least four ticks before the last entry of its list is emitted.
-      hold_reached  <= phase_early >= ((take && !flush_pipe) ? total[31:0] : hold_finish);
+      // The operand follows take alone: after a flush the hold stage is empty and
+      // is loaded again, with this compare, before anything is emitted from it.
+      hold_reached  <= phase_early >= (take ? total[31:0] : hold_finish);
 
       // gate state of the next tick
       if (count_moved == 3'd0 && !discard) reach <= reach_new;
@@ -331,27 +341,33 @@ module gate_port
       // window
       // The entry that leaves is never of the next cycle, so a flush of the
       // next cycle keeps count_moved - count_next entries.
-      for (int j = 0; j < 4; j++) slot_addr[j] <= slot_addr[j] + 3'(shift);
-      for (int j = 0; j < 3; j++)
+      for (int j = 0; j < 5; j++) slot_addr[j] <= 3'(small_sum({1'b0, slot_addr[j]}, 4'd0, shift));
+      if (write_window && count_moved == 3'd0) front_finish <= stored.finish;
+      else if (shift) front_finish <= slot_finish[1];
+      // The registers hold whether a slot belongs to the next cycle, so they
+      // flip with cycle_parity at every wrap. The ring keeps the parity itself.
+      for (int j = 0; j < 4; j++)
         if (write_window && count_moved == 3'(j)) begin
-          front_parity[j] <= stored.parity;
-          front_last[j]   <= stored.last;
-          front_gates[j]  <= stored.gates;
+          front_next[j]  <= emitted_next;
+          front_last[j]  <= stored.last;
+          front_gates[j] <= stored.gates;
         end else if (shift) begin
-          front_parity[j] <= (j == 2) ? slot_3.parity : front_parity[(j + 1) % 3];
-          front_last[j]   <= (j == 2) ? slot_3.last : front_last[(j + 1) % 3];
-          front_gates[j]  <= (j == 2) ? slot_3.gates : front_gates[(j + 1) % 3];
+          front_next[j]  <= ((j == 3) ? (slot_4.parity ^ cycle_parity) : front_next[(j + 1) % 4]) ^ wrap_q;
+          front_last[j]  <= (j == 3) ? slot_4.last : front_last[(j + 1) % 4];
+          front_gates[j] <= (j == 3) ? slot_4.gates : front_gates[(j + 1) % 4];
+        end else begin
+          front_next[j]  <= front_next[j] ^ wrap_q;
         end
       if (wrap_q) cycle_parity <= ~cycle_parity;
       if (flush_all) begin
         count      <= '0;
         count_next <= '0;
       end else if (flush_next) begin
-        count      <= wrap_q ? count_moved : count_moved - count_next;
+        count      <= wrap_q ? count_moved : 3'(small_sum({1'b0, count_moved}, {1'b1, ~count_next}, 1'b1));
         count_next <= '0;
       end else begin
-        count      <= count_moved + 3'(emit && !discard);
-        count_next <= wrap_q ? 3'd0 : count_next + 3'(emit && !discard && emitted_next);
+        count      <= 3'(small_sum({1'b0, count_moved}, 4'd0, emit && !discard));
+        count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, emit && !discard && emitted_next));
       end
 
       // fetch state
@@ -401,7 +417,6 @@ module gate_port
         data_valid  <= 1'b0;
         sum_valid   <= 1'b0;
         hold_valid  <= 1'b0;
-        total       <= '0;
         fetch_index <= '0;
         fetch_stop  <= 1'b0;
       end else begin
@@ -410,27 +425,34 @@ module gate_port
         data_valid  <= ram_valid;
         sum_valid   <= data_valid;
         if (do_issue) begin
-          table_addr  <= {fetch_bank, fetch_index};
-          issue_final <= fetch_index == 8'd255;
           fetch_index <= fetch_index + 8'd1;
           if (fetch_index == 8'd255) fetch_stop <= 1'b1;
         end
-        if (data_valid) begin
-          total     <= total + {5'd0, clamped};
-          sum_gates <= data_word[31:28];
-          sum_zero  <= interval_zero;
-          sum_final <= data_final;
-        end
-        if (take) begin
-          hold_valid  <= 1'b1;
-          hold_cut    <= sum_cut;
-          hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
-          hold_finish <= total[31:0];
-          hold_gates  <= sum_gates;
-          hold_final  <= sum_final;
-        end else if (emit) begin
-          hold_valid <= 1'b0;
-        end
+        if (take) hold_valid <= 1'b1;
+        else if (emit) hold_valid <= 1'b0;
+      end
+
+      // A flush clears only the valid flags, so the data stages load without it.
+      // The running start is cleared a tick after the flush, before the first
+      // entry of the new list can reach the sum stage.
+      total_clear <= flush_pipe;
+      if (issue_ready) begin
+        table_addr  <= {fetch_bank, fetch_index};
+        issue_final <= fetch_index == 8'd255;
+      end
+      if (total_clear) total <= '0;
+      else if (data_valid) total <= total + {5'd0, clamped};
+      if (data_valid) begin
+        sum_gates <= data_word[31:28];
+        sum_zero  <= interval_zero;
+        sum_final <= data_final;
+      end
+      if (take) begin
+        hold_cut    <= sum_cut;
+        hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
+        hold_finish <= total[31:0];
+        hold_gates  <= sum_gates;
+        hold_final  <= sum_final;
       end
       ram_final  <= issue_final;
       data_final <= ram_final;
@@ -441,12 +463,11 @@ module gate_port
 
   // The ring is written every tick. The word at the tail lies outside the
   // window unless the emitted entry is counted, so a write of anything else is
-  // harmless, and the write enables of the 34 DPR16X4 stay off the emission
+  // harmless, and the write enables of the 18 DPR16X4 stay off the emission
   // decision.
   always_ff @(posedge clk) begin
-    ring_0[tail] <= stored.finish;
     ring_1[tail] <= stored.finish;
-    ring_3[tail] <= '{parity: stored.parity, last: stored.last, gates: stored.gates};
+    ring_4[tail] <= '{parity: stored.parity, last: stored.last, gates: stored.gates};
     look_ring[tail] <= stored.finish;
   end
 
@@ -462,7 +483,7 @@ module gate_port
     else if (!(window[2].valid && window[2].gates[look_class])) end_slot = 2'd1;
     else if (!(window[3].valid && window[3].gates[look_class])) end_slot = 2'd2;
     else                                                        end_slot = 2'd3;
-    look_addr = slot_addr[0] + 3'(end_slot);
+    look_addr = slot_addr[end_slot];
   end
 
   always_ff @(posedge clk)
