@@ -5,6 +5,8 @@ module cycle_timer (
   input  logic        rst_keep,              // arst only: banks and cycle times
   input  logic [63:0] ns,
   input  logic [8:0]  ns_inc,
+  input  logic [8:0]  ns_inc_next,           // increment of the edge after next
+  input  logic [8:0]  ns_inc_later,          // and of the edge after that
   input  logic        ns_jump,
   input  logic        jump_is_step,          // the jump is STEP, not SET
   input  logic [63:0] step_ns,
@@ -47,7 +49,7 @@ module cycle_timer (
 
   typedef enum logic [3:0] {
     S_OFF, S_SAMPLE, S_SUBTRACT, S_CHECK, S_DECIDE, S_ABSOLUTE, S_DIVIDE,
-    S_PLACE, S_PLACE_WAIT, S_FIT, S_WAIT, S_RUN, S_STEP, S_ADJUST, S_LAND
+    S_PLACE, S_PLACE_WAIT, S_FIT, S_WAIT, S_RUN, S_STEP, S_OFFSET, S_ADJUST, S_LAND
   } state_t;
 
   state_t      state;
@@ -61,21 +63,31 @@ module cycle_timer (
   logic [31:0] cycle_times [2];
 
   // PHASE DATAPATH
-  // Phase plus increment, and phase plus increment minus a subtrahend through a
-  // carry-save stage, so that each result is one carry chain.
+  // Phase plus increment, and phase plus increment minus the subtrahend, each one
+  // carry chain from registers. The second operand of the minus sum is prepared a
+  // tick ahead from a registered negation, so it holds only once the subtrahend
+  // has been still for two ticks (settled).
   logic signed [33:0] phase_acc;
   logic [32:0]        subtrahend;
-  logic [33:0]        delta, inverted, save_sum, save_carry, sum_plain, sum_less;
-  logic               reached;
+  logic [33:0]        delta, negated, less_addend, due_addend, sum_plain, sum_less;
+  logic [33:0]        due_sum, due_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0]        phase_due, land_due;   // only the signs are used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]         settle;
+  logic               settled;
+  logic               wrap_due;              // sum_less is not negative, found a tick ahead
 
-  assign delta      = {25'd0, ns_inc};
-  assign inverted   = ~{1'b0, subtrahend};
-  assign save_sum   = phase_acc ^ delta ^ inverted;
-  assign save_carry = {(phase_acc[32:0] & delta[32:0]) | (phase_acc[32:0] & inverted[32:0]) |
-                       (delta[32:0] & inverted[32:0]), 1'b1};
-  assign sum_plain  = phase_acc + delta;
-  assign sum_less   = save_sum + save_carry;
-  assign reached    = !sum_less[33];
+  assign delta     = {25'd0, ns_inc};
+  assign settled   = settle == 2'd2;
+  assign sum_plain = phase_acc + delta;
+  assign sum_less  = phase_acc + less_addend;
+
+  // ns_inc_next + ns_inc_later - subtrahend, through a carry-save stage
+  assign due_sum   = {25'd0, ns_inc_next} ^ {25'd0, ns_inc_later} ^ negated;
+  assign due_carry = {({24'd0, ns_inc_next} & {24'd0, ns_inc_later}) |
+                      ({24'd0, ns_inc_next} & negated[32:0]) |
+                      ({24'd0, ns_inc_later} & negated[32:0]), 1'b0};
 
   // REALIGNMENT
   logic [63:0] sample, reference, dividend;
@@ -86,35 +98,95 @@ module cycle_timer (
   logic        high_ones;                    // high difference is -1, registered for the decision
   logic [32:0] distance;
   logic        divide_start, divide_done;
+  logic        divided, remainder_zero;      // divide_done and a zero remainder, a tick later
+  logic        distance_taken;               // S_PLACE has loaded the subtrahend
   logic [31:0] divide_quotient, divide_remainder;
   logic [63:0] difference;
   logic [33:0] remainder_left;               // cycle time less the remainder
   logic        quotient_down, number_carry;
-  logic [31:0] number_divided;
+  logic [31:0] number_divided, number_step;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] number_sum;                   // bit 0 carries the carry in
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // The cycle number after the division is the reference cycle plus or minus the
   // quotient, and one more or less, all through one adder.
   assign remainder_left = {2'b00, cycle_time} - {2'b00, divide_remainder};
   assign quotient_down  = negative;
-  assign number_carry   = carry_on ? (negative && divide_remainder == '0) : 1'b1;
-  assign number_divided = reference_cycle + (quotient_down ? ~divide_quotient : divide_quotient) +
-                          32'(number_carry);
+  assign number_carry   = carry_on ? (negative && remainder_zero) : 1'b1;
+  assign number_sum     = {reference_cycle, 1'b1} + {quotient_down ? ~divide_quotient : divide_quotient, number_carry};
+  assign number_divided = number_sum[32:1];
 
   // NEW PLACE AFTER A JUMP
+  // landed is the new phase at this tick and landed_less that minus the cycle
+  // time, both kept as registers so that bringing the new phase into the cycle
+  // tests their sign bits only. landed_less follows landed a tick later
+  // (measured) after a step or a division. The cycle time is taken from the
+  // subtrahend, which holds the cycle time in force while a step is placed.
   logic [19:0]        elapsed;               // ns since the sample, while carry_on
   logic signed [33:0] offset;                // new phase at the sample, while carry_on
-  logic signed [33:0] landed;                // new phase now
-  logic               offset_over, offset_under, step_small;
+  logic signed [33:0] landed, landed_less;
+  logic               offset_over, offset_under, step_small, measured;
+  logic               at_step, at_offset;    // the state is S_STEP or S_OFFSET
+  logic [33:0]        land_x, land_y, less_x, less_y;
+  logic [33:0]        land_save, land_keep, less_save, less_keep, landed_next, less_next;
+  logic [33:0]        land_phase;            // the phase that the take-over loads
 
-  assign landed       = offset + $signed({14'd0, elapsed});
-  assign offset_over  = landed >= $signed({2'b00, cycle_time});
   assign offset_under = landed[33];
+  assign offset_over  = !landed_less[33];
+  assign number_step  = next_number + {{31{state == S_ADJUST && offset_under}}, 1'b1};
 
   // Steps under 2^22 ns move the grid by the step itself, found again one cycle
   // time a tick. Larger steps and every SET go through the divider instead,
   // which bounds the time on the old phase to about 75 ticks.
   assign step_small = step_ns[63:22] == '0 || step_ns[63:22] == '1;
 
+  // OPERANDS OF THE NEW PLACE
+  always_comb begin
+    land_x = landed;
+    land_y = '0;
+    less_x = landed_less;
+    less_y = '0;
+    if (at_step) begin
+      land_x = phase_acc;
+      land_y = step_ns[33:0];
+    end else if (at_offset) begin
+      land_x = offset;
+      land_y = {14'd0, elapsed};
+    end else if (!measured) begin
+      less_x = landed;
+      less_y = negated;
+    end else if (offset_under) begin
+      land_y = {1'b0, subtrahend};
+      less_x = landed;
+    end else if (offset_over) begin
+      land_x = landed_less;
+      less_y = negated;
+    end
+  end
+
+  assign land_save   = land_x ^ land_y ^ delta;
+  assign land_keep   = {(land_x[32:0] & land_y[32:0]) | (land_x[32:0] & delta[32:0]) |
+                        (land_y[32:0] & delta[32:0]), 1'b0};
+  assign less_save   = less_x ^ less_y ^ delta;
+  assign less_keep   = {(less_x[32:0] & less_y[32:0]) | (less_x[32:0] & delta[32:0]) |
+                        (less_y[32:0] & delta[32:0]), 1'b0};
+  assign landed_next = land_save + land_keep;
+  assign land_phase  = landed + delta;
+  assign less_next   = less_save + less_keep;
+
+  // The wrap of the next tick, from the phase that this tick moves on normally or
+  // from the new place taken over in this tick. A cycle lasts 16 ticks or more,
+  // so no wrap follows a wrap, and the subtrahend has settled long before.
+  assign phase_due = phase_acc + due_addend;
+  assign land_due  = landed + due_addend;
+
+  // sample minus reference, high word, with the borrow as the carry in
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] high_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign high_sum   = {sample[63:32], 1'b1} + {~reference[63:32], !low_difference[32]};
   assign difference = {high_difference, low_difference[31:0]};
 
   long_divider u_divider (
@@ -126,26 +198,42 @@ module cycle_timer (
   // next_start is the PTP time of the next cycle start, added in two halves.
   logic [63:0] next_start;
   logic        next_start_ok, add_busy, add_start, add_carry_in;
+  logic        add_one;                      // one more into the low half
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] add_sum;                      // bit 0 carries add_one
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] add_base;
   logic [32:0] add_value, add_low;
   logic [31:0] add_high_base;
   logic        add_high_carry;
 
   // SWAP DECISION
-  logic [63:0] request_time, effective;
+  // The swap takes the first cycle start at or after both the requested time
+  // and the request plus the guard, so next_start is compared with each.
+  logic [63:0] request_time, swap_hold;
   logic [32:0] guard_low;
   logic [63:0] guard_time;
-  logic [2:0]  effective_step;
-  logic        effective_ok;
-  logic        later_high, equal_high, later_low, decision;
-  logic        guard_high, guard_equal, guard_low_ge;
+  logic [1:0]  effective_step;
+  logic        effective_ok;               // guard_time is final
+  logic        swap_later_high, swap_equal_high, swap_later_low;
+  logic        guard_later_high, guard_equal_high, guard_later_low, decision;
   logic [1:0]  stable;
 
   // CONTROL EVENTS
   logic active, do_enable, do_swap, do_request;
 
+  logic wrap_take, phase_moves;
+
   assign active     = state != S_OFF;
   assign do_enable  = state == S_OFF && enable;
+
+  // The wrap of the old phase while a step is being placed, or of a running
+  // schedule whose tick is taken by no other event.
+  assign wrap_take  = wrap_due && (((carry_on || (state == S_RUN && ns_jump)) && state != S_LAND) ||
+                                   ((state == S_WAIT || state == S_RUN) && enable && !ns_jump));
+
+  // The phase leaves its regular step only here, and no wrap is due right after.
+  assign phase_moves = !carry_on && (state == S_SAMPLE || state == S_PLACE || state == S_FIT);
   assign do_swap    = wrapped && swap_at_wrap;
   assign do_request = swap_request && active && !swap_pending;
 
@@ -184,8 +272,18 @@ module cycle_timer (
       carry_on        <= 1'b0;
       elapsed         <= '0;
       offset          <= '0;
+      landed          <= '0;
+      landed_less     <= '0;
+      measured        <= 1'b1;
+      at_step         <= 1'b0;
+      at_offset       <= 1'b0;
       phase_acc       <= '0;
       subtrahend      <= '0;
+      negated         <= '0;
+      less_addend     <= '0;
+      due_addend      <= '0;
+      settle          <= '0;
+      wrap_due        <= 1'b0;
       sample          <= '0;
       reference       <= '0;
       reference_cycle <= '0;
@@ -197,7 +295,11 @@ module cycle_timer (
       distance        <= '0;
       dividend        <= '0;
       divide_start    <= 1'b0;
+      divided         <= 1'b0;
+      remainder_zero  <= 1'b0;
+      distance_taken  <= 1'b0;
       add_start       <= 1'b0;
+      add_one         <= 1'b0;
       add_value       <= '0;
       add_base        <= '0;
       cycle           <= '0;
@@ -217,9 +319,24 @@ module cycle_timer (
       wrapped      <= 1'b0;
       resync_now   <= 1'b0;
       divide_start <= 1'b0;
+      divided      <= divide_done;
+      remainder_zero <= divide_remainder == '0;
       add_start    <= 1'b0;
+      if (add_start) add_one <= 1'b0;
       phase_acc    <= sum_plain;
       elapsed      <= elapsed + 20'(ns_inc);
+      landed       <= landed_next;
+      landed_less  <= less_next;
+      measured     <= 1'b1;
+      at_step      <= 1'b0;
+      at_offset    <= 1'b0;
+      negated      <= ~{1'b0, subtrahend} + 34'd1;
+      less_addend  <= {25'd0, ns_inc_next} + negated;
+      due_addend   <= due_sum + due_carry;
+      if (!settled) settle <= settle + 2'd1;
+
+      if (state == S_LAND && enable && !ns_jump) wrap_due <= !land_due[33];
+      else wrap_due <= settled && !wrap_take && !phase_moves && !phase_due[33];
       upcoming     <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
       // phase_acc > -PLACE_MARGIN_NS, without a carry chain
       near_start   <= !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
@@ -245,9 +362,10 @@ module cycle_timer (
 
       // A step under a running schedule keeps the old phase, gates and records
       // until the new place is known, so no gate closes on account of the step.
-      if ((carry_on || (state == S_RUN && ns_jump)) && reached && state != S_LAND) begin
+      if (wrap_take) begin
         phase_acc         <= sum_less;
         subtrahend        <= upcoming;
+        settle            <= '0;
         wrapped           <= 1'b1;
         wrapped_from_wait <= 1'b0;
         swap_at_wrap      <= next_valid && decision;
@@ -262,7 +380,10 @@ module cycle_timer (
         if (state == S_RUN || carry_on) begin
           carry_on   <= 1'b1;
           start_mode <= 1'b0;
-          if (jump_is_step && step_small) state <= S_STEP;
+          if (jump_is_step && step_small) begin
+            state   <= S_STEP;
+            at_step <= 1'b1;
+          end
         end else begin
           resync_now <= 1'b1;
         end
@@ -287,7 +408,7 @@ module cycle_timer (
           end
 
           S_SUBTRACT: begin
-            high_difference <= sample[63:32] - reference[63:32] - {31'd0, low_difference[32]};
+            high_difference <= high_sum[32:1];
             state           <= S_CHECK;
           end
 
@@ -301,9 +422,9 @@ module cycle_timer (
             if (start_mode && high_difference[31]) begin
               // first start still ahead: wait for it if it is within 2^32 ns
               if (high_ones) begin
-                distance    <= ~{high_difference[0], low_difference[31:0]} + 33'd1;
-                subtrahend  <= ~{high_difference[0], low_difference[31:0]} + 33'd1;
-                next_number <= reference_cycle;
+                distance       <= ~{high_difference[0], low_difference[31:0]} + 33'd1;
+                distance_taken <= 1'b0;
+                next_number    <= reference_cycle;
                 state       <= S_PLACE;
               end else begin
                 state <= S_SAMPLE;
@@ -320,37 +441,40 @@ module cycle_timer (
           end
 
           S_DIVIDE:
-            if (divide_done && carry_on) begin
-              if (!negative)                   offset <= {2'b00, divide_remainder};
-              else if (divide_remainder == '0) offset <= '0;
-              else                             offset <= remainder_left;
+            if (divided && carry_on) begin
+              if (!negative)           offset <= {2'b00, divide_remainder};
+              else if (remainder_zero) offset <= '0;
+              else                     offset <= remainder_left;
               next_number <= number_divided;
-              state       <= S_ADJUST;
-            end else if (divide_done) begin
-              if (negative) begin
-                subtrahend <= {1'b0, divide_remainder};
-                distance   <= {1'b0, divide_remainder};
-              end else begin
-                subtrahend <= remainder_left[32:0];
-                distance   <= remainder_left[32:0];
-              end
-              next_number <= number_divided;
-              state       <= S_PLACE;
+              state       <= S_OFFSET;
+              at_offset   <= 1'b1;
+            end else if (divided) begin
+              distance       <= negative ? {1'b0, divide_remainder} : remainder_left[32:0];
+              distance_taken <= 1'b0;
+              next_number    <= number_divided;
+              state          <= S_PLACE;
             end
 
-          // phase_acc becomes the (negative) phase of the next cycle start
-          S_PLACE: begin
-            phase_acc  <= sum_less;
-            add_base   <= sample;
-            add_value  <= distance;
-            add_start  <= 1'b1;
-            subtrahend <= {1'b0, cycle_time};
-            state      <= S_PLACE_WAIT;
-          end
+          // phase_acc becomes the (negative) phase of the next cycle start, once
+          // the distance has settled as the subtrahend
+          S_PLACE:
+            if (!distance_taken) begin
+              subtrahend     <= distance;
+              settle         <= '0;
+              distance_taken <= 1'b1;
+            end else if (settled) begin
+              phase_acc  <= sum_less;
+              add_base   <= sample;
+              add_value  <= distance;
+              add_start  <= 1'b1;
+              subtrahend <= {1'b0, cycle_time};
+              settle     <= '0;
+              state      <= S_PLACE_WAIT;
+            end
 
           // one tick more, so near_start has seen the placed phase
           S_PLACE_WAIT:
-            if (!add_start && !add_busy && next_start_ok) state <= S_FIT;
+            if (!add_start && !add_busy && next_start_ok && settled) state <= S_FIT;
 
           S_FIT:
             if (near_start) begin
@@ -358,38 +482,43 @@ module cycle_timer (
               add_base    <= next_start;
               add_value   <= {1'b0, cycle_time};
               add_start   <= 1'b1;
-              next_number <= next_number + 32'd1;
+              next_number <= number_step;
               state       <= S_PLACE_WAIT;
             end else begin
               subtrahend <= '0;
+              settle     <= '0;
               state      <= S_WAIT;
             end
 
           // The old phase runs on exactly across the jump, so the new one is the
           // old one plus the step from here on.
           S_STEP: begin
-            sample      <= ns;
-            elapsed     <= 20'(ns_inc);
-            offset      <= phase_acc + $signed(step_ns[33:0]);
             next_number <= wrapped ? cycle + 32'd1 : cycle;
+            measured    <= 1'b0;
             state       <= S_ADJUST;
           end
 
+          // after the division landed takes the new phase here
+          S_OFFSET: begin
+            measured <= 1'b0;
+            state    <= S_ADJUST;
+          end
+
           // While carry_on, bring the new phase into the cycle, one cycle time a
-          // tick, and then take it over in place of the old one.
+          // tick, and then take it over in place of the old one. The take-over
+          // waits until the subtrahend has settled, so the wrap after it is known.
           S_ADJUST:
-            if (offset_under || offset_over) begin
-              offset      <= offset_under ? offset + $signed({2'b00, cycle_time}) : offset - $signed({2'b00, cycle_time});
-              next_number <= next_number + {{31{offset_under}}, 1'b1};
-            end else begin
+            if (measured && (offset_under || offset_over))
+              next_number <= number_step;
+            else if (measured && settled)
               state <= S_LAND;
-            end
 
           S_LAND: begin
-            phase_acc  <= landed + $signed(delta);
+            phase_acc  <= land_phase;
             cycle      <= next_number;
-            add_base   <= sample;
-            add_value  <= 33'({2'b00, cycle_time} - offset);
+            add_base   <= ns;
+            add_value  <= ~landed_less[32:0];    // plus add_one: the cycle time less landed
+            add_one    <= 1'b1;
             add_start  <= 1'b1;
             carry_on   <= 1'b0;
             resync_now <= 1'b1;
@@ -397,7 +526,7 @@ module cycle_timer (
           end
 
           S_WAIT, S_RUN:
-            if (reached) begin
+            if (wrap_due) begin
               phase_acc         <= sum_less;
               subtrahend        <= upcoming;
               wrapped           <= 1'b1;
@@ -414,6 +543,7 @@ module cycle_timer (
 
   // NEXT START ADDER
   assign add_carry_in = add_low[32];
+  assign add_sum      = {1'b0, add_base[31:0], 1'b1} + {1'b0, add_value[31:0], add_one};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -425,7 +555,7 @@ module cycle_timer (
       next_start_ok <= 1'b0;
     end else begin
       if (add_start) begin
-        add_low       <= {1'b0, add_base[31:0]} + {1'b0, add_value[31:0]};
+        add_low       <= add_sum[33:1];
         add_high_base <= add_base[63:32];
         add_high_carry <= add_value[32];
         add_busy      <= 1'b1;
@@ -449,14 +579,11 @@ module cycle_timer (
       swap_refused      <= 1'b0;
       shadow_dropped    <= 1'b0;
       request_time      <= '0;
+      swap_hold         <= '0;
       guard_low         <= '0;
       guard_time        <= '0;
-      effective         <= '0;
       effective_step    <= '0;
       effective_ok      <= 1'b0;
-      guard_high        <= 1'b0;
-      guard_equal       <= 1'b0;
-      guard_low_ge      <= 1'b0;
     end else begin
       swap_done      <= do_swap;
       swap_refused   <= swap_request && !do_request;
@@ -474,49 +601,48 @@ module cycle_timer (
         swap_done_flag    <= 1'b0;
         swap_refused_flag <= 1'b0;
         request_time      <= ns;
+        swap_hold         <= swap_time;
         effective_ok      <= 1'b0;
-        effective_step    <= 3'd1;
+        effective_step    <= 2'd1;
       end else begin
-        // effective = max(swap_time, request_time + 32 us), one half per cycle
+        // request_time + 32 us, one half per cycle
         case (effective_step)
-          3'd1: begin
+          2'd1: begin
             guard_low      <= {1'b0, request_time[31:0]} + 33'(SWAP_GUARD_NS);
-            effective_step <= 3'd2;
+            effective_step <= 2'd2;
           end
-          3'd2: begin
+          2'd2: begin
             guard_time     <= {request_time[63:32] + {31'd0, guard_low[32]}, guard_low[31:0]};
-            effective_step <= 3'd3;
-          end
-          3'd3: begin
-            guard_high     <= guard_time[63:32] > swap_time[63:32];
-            guard_equal    <= guard_time[63:32] == swap_time[63:32];
-            guard_low_ge   <= guard_time[31:0] >= swap_time[31:0];
-            effective_step <= 3'd4;
-          end
-          3'd4: begin
-            effective      <= (guard_high || (guard_equal && guard_low_ge)) ? guard_time : swap_time;
             effective_ok   <= 1'b1;
-            effective_step <= 3'd0;
+            effective_step <= 2'd0;
           end
           default: ;
         endcase
       end
     end
 
-  // The decision is a two-stage compare of next_start against effective; stable
-  // counts the cycles for which both inputs have been final.
+  // The decision is a two-stage compare of next_start against both times.
+  // stable counts the cycles for which all inputs have been final.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      later_high <= 1'b0;
-      equal_high <= 1'b0;
-      later_low  <= 1'b0;
-      decision   <= 1'b0;
-      stable     <= '0;
+      swap_later_high  <= 1'b0;
+      swap_equal_high  <= 1'b0;
+      swap_later_low   <= 1'b0;
+      guard_later_high <= 1'b0;
+      guard_equal_high <= 1'b0;
+      guard_later_low  <= 1'b0;
+      decision         <= 1'b0;
+      stable           <= '0;
     end else begin
-      later_high <= next_start[63:32] > effective[63:32];
-      equal_high <= next_start[63:32] == effective[63:32];
-      later_low  <= next_start[31:0] >= effective[31:0];
-      decision   <= swap_pending && effective_ok && (later_high || (equal_high && later_low));
+      swap_later_high  <= next_start[63:32] > swap_hold[63:32];
+      swap_equal_high  <= next_start[63:32] == swap_hold[63:32];
+      swap_later_low   <= next_start[31:0] >= swap_hold[31:0];
+      guard_later_high <= next_start[63:32] > guard_time[63:32];
+      guard_equal_high <= next_start[63:32] == guard_time[63:32];
+      guard_later_low  <= next_start[31:0] >= guard_time[31:0];
+      decision         <= swap_pending && effective_ok &&
+                          (swap_later_high || (swap_equal_high && swap_later_low)) &&
+                          (guard_later_high || (guard_equal_high && guard_later_low));
       if (wrapped || do_enable || do_request || add_start || add_busy || !next_start_ok ||
           (swap_pending && !effective_ok) || !(state == S_WAIT || state == S_RUN || carry_on))
         stable <= '0;

@@ -4,6 +4,8 @@ module pps_generator (
   input  logic        rst,
   input  logic [63:0] ns,
   input  logic [8:0]  ns_inc,
+  input  logic [8:0]  ns_inc_next,           // increment of the edge after next
+  input  logic [8:0]  ns_inc_later,          // and of the edge after that
   input  logic        ns_jump,
   output logic        pulse                  // same stage as ns
 );
@@ -15,19 +17,31 @@ module pps_generator (
 
   state_t             state;
   logic signed [32:0] position;              // ns since the last second
-  logic [32:0]        subtrahend;            // 10^9, or minus the remainder while placing
-  logic [32:0]        delta, inverted, save_sum, save_carry, sum_plain, sum_less;
+  logic [32:0]        delta, sum_plain, sum_less;
+  logic [32:0]        less_addend;           // ns_inc minus 10^9, or plus the remainder while placing
+  logic [9:0]         two_inc;               // ns_inc plus ns_inc_next
+  logic [32:0]        second_term, width_term;
+  logic               second_due, width_due; // found a tick ahead
   logic               divide_done;
   logic [31:0]        remainder;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]        unused_quotient;
+  logic [32:0]        second_sum, width_sum; // only the signs are used
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign delta      = {24'd0, ns_inc};
-  assign inverted   = ~subtrahend;
-  assign save_sum   = position ^ delta ^ inverted;
-  assign save_carry = {(position[31:0] & delta[31:0]) | (position[31:0] & inverted[31:0]) |
-                       (delta[31:0] & inverted[31:0]), 1'b1};
-  assign sum_plain  = position + delta;
-  assign sum_less   = save_sum + save_carry;
+  assign delta     = {24'd0, ns_inc};
+  assign sum_plain = position + delta;
+  assign sum_less  = position + less_addend;
+
+  // The second start and the pulse end of the next tick, position + ns_inc +
+  // ns_inc_next against 10^9 and 10^8, through a carry-save stage each. While
+  // placing, the terms also carry the remainder that the placing adds.
+  function automatic logic [32:0] save_add(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    return (a ^ b ^ c) + {(a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]), 1'b0};
+  endfunction
+
+  assign second_sum = save_add(position, {23'd0, two_inc}, second_term);
+  assign width_sum  = save_add(position, {23'd0, two_inc}, width_term);
 
   long_divider u_divider (
     .clk(clk), .rst(rst), .start(state == P_SAMPLE && !ns_jump), .dividend(ns), .divisor(SECOND_NS),
@@ -36,12 +50,23 @@ module pps_generator (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state      <= P_SAMPLE;
-      position   <= '0;
-      subtrahend <= {1'b0, SECOND_NS};
-      pulse      <= 1'b0;
+      state       <= P_SAMPLE;
+      position    <= '0;
+      less_addend <= '0;
+      two_inc     <= '0;
+      second_term <= -{1'b0, SECOND_NS};
+      width_term  <= -{1'b0, WIDTH_NS};
+      second_due  <= 1'b0;
+      width_due   <= 1'b0;
+      pulse       <= 1'b0;
     end else begin
-      position <= sum_plain;
+      position    <= sum_plain;
+      two_inc     <= {1'b0, ns_inc_next} + {1'b0, ns_inc_later};
+      less_addend <= {24'd0, ns_inc_next} - {1'b0, SECOND_NS};
+      second_term <= -{1'b0, SECOND_NS};
+      width_term  <= -{1'b0, WIDTH_NS};
+      second_due  <= !second_sum[32] && (state == P_PLACE || (state == P_RUN && !second_due));
+      width_due   <= !width_sum[32] && (state == P_PLACE || (state == P_RUN && !second_due));
       if (ns_jump) begin
         state <= P_SAMPLE;
         pulse <= 1'b0;
@@ -53,19 +78,20 @@ module pps_generator (
           end
           P_DIVIDE:
             if (divide_done) begin
-              subtrahend <= ~{1'b0, remainder} + 33'd1;
-              state      <= P_PLACE;
+              less_addend <= {24'd0, ns_inc_next} + {1'b0, remainder};
+              second_term <= {1'b0, remainder} - {1'b0, SECOND_NS};
+              width_term  <= {1'b0, remainder} - {1'b0, WIDTH_NS};
+              state       <= P_PLACE;
             end
           P_PLACE: begin
-            position   <= sum_less;
-            subtrahend <= {1'b0, SECOND_NS};
-            state      <= P_RUN;
+            position <= sum_less;
+            state    <= P_RUN;
           end
           P_RUN:
-            if (!sum_less[32]) begin
+            if (second_due) begin
               position <= sum_less;
               pulse    <= 1'b1;
-            end else if (sum_plain >= {1'b0, WIDTH_NS}) begin
+            end else if (width_due) begin
               pulse <= 1'b0;
             end
         endcase

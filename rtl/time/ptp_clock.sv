@@ -11,8 +11,10 @@ module ptp_clock (
   output logic [63:0] ns,
   output logic [31:0] frac,
   output logic [8:0]  ns_inc,                // ns grows by this at the next edge...
-  output logic        ns_jump                // ...unless a step or set lands there, and
+  output logic        ns_jump,               // ...unless a step or set lands there, and
                                              // then grows by ns_inc plus the step
+  output logic [8:0]  ns_inc_next,           // regular increment of the edge after next
+  output logic [8:0]  ns_inc_later           // and of the edge after that
 );
 
   // The 96-bit sum is cut into three 32-bit segments. Segment i adds its part of
@@ -79,6 +81,17 @@ module ptp_clock (
   logic [8:0]  inc_d;
   logic        jump_dd;
 
+  // The carry in rides on an extra low bit, so each segment is one carry chain.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] low_sum;                      // bit 0 of each sum is only the carry in
+  logic [32:0] high_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign low_sum      = {1'b0, seg_low, 1'b1} + {1'b0, add_low_d, carry_frac};
+  assign high_sum     = {seg_high, 1'b1} + {add_high_dd, carry_low};
+  assign ns_inc_next  = inc_d;
+  assign ns_inc_later = {1'b0, incr_d} + {8'd0, carry_frac};
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       seg_frac   <= '0;
@@ -119,7 +132,7 @@ module ptp_clock (
 
       // edge t+1
       if (set_d) {carry_low, seg_low} <= {1'b0, set_low_d};
-      else {carry_low, seg_low} <= {1'b0, seg_low} + {1'b0, add_low_d} + {32'd0, carry_frac};
+      else {carry_low, seg_low} <= low_sum[33:1];
       add_high_dd <= add_high_d;
       set_dd      <= set_d;
       set_high_dd <= set_high_d;
@@ -128,7 +141,7 @@ module ptp_clock (
 
       // edge t+2
       if (set_dd) seg_high <= set_high_dd;
-      else seg_high <= seg_high + add_high_dd + {31'd0, carry_low};
+      else seg_high <= high_sum[32:1];
 
       // readout, aligned
       frac_d  <= seg_frac;

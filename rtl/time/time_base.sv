@@ -126,7 +126,7 @@ module time_base
   // PTP CLOCK
   logic [63:0] ns;
   logic [31:0] frac;
-  logic [8:0]  ns_inc;
+  logic [8:0]  ns_inc, ns_inc_next, ns_inc_later;
   logic        ns_jump;
 
   ptp_clock u_clock (
@@ -134,7 +134,8 @@ module time_base
     .incr_ns(incr_ns), .incr_frac(incr_frac),
     .step_go(step_go), .step_ns(step_value),
     .set_go(set_go), .set_ns(set_value),
-    .ns(ns), .frac(frac), .ns_inc(ns_inc), .ns_jump(ns_jump)
+    .ns(ns), .frac(frac), .ns_inc(ns_inc), .ns_jump(ns_jump),
+    .ns_inc_next(ns_inc_next), .ns_inc_later(ns_inc_later)
   );
 
   // CYCLE TIMER
@@ -144,7 +145,8 @@ module time_base
 
   cycle_timer u_timer (
     .clk(clk_tx), .rst(rst_tx), .rst_keep(rst_tx_hard),
-    .ns(ns), .ns_inc(ns_inc), .ns_jump(ns_jump), .jump_is_step(jump_is_step), .step_ns(step_value),
+    .ns(ns), .ns_inc(ns_inc), .ns_inc_next(ns_inc_next), .ns_inc_later(ns_inc_later),
+    .ns_jump(ns_jump), .jump_is_step(jump_is_step), .step_ns(step_value),
     .enable(sched_enable), .base(base_time),
     .cycle_time_write(cycle_time_write), .cycle_time_value(request_wdata),
     .swap_request(swap_request), .swap_time(swap_time),
@@ -164,7 +166,8 @@ module time_base
   logic pps_pulse;
 
   pps_generator u_pps (
-    .clk(clk_tx), .rst(rst_tx), .ns(ns), .ns_inc(ns_inc), .ns_jump(ns_jump), .pulse(pps_pulse)
+    .clk(clk_tx), .rst(rst_tx), .ns(ns), .ns_inc(ns_inc), .ns_inc_next(ns_inc_next),
+    .ns_inc_later(ns_inc_later), .ns_jump(ns_jump), .pulse(pps_pulse)
   );
 
   // OFFICIAL TIME
