@@ -34,16 +34,18 @@ Time base and gate engine
 PTP clock
 ---------
 
-Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values.
+Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain.
 
 A step writes ``INCR_NS + STEP`` into the addend for exactly one tick, computed in two halves beforehand. A set loads each segment at its own edge and clears the fraction.
 
 Cycle timer
 -----------
 
-The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc`` and ``phase + ns_inc - subtrahend`` in parallel, the second through a carry-save stage, so each is one carry chain. In ``RUN`` the subtrahend is the cycle time in force, and the second sum becoming non-negative is the cycle start. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later, and the outputs to the gate engines are registered once more so that all of them line up.
+The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc`` and ``phase + ns_inc - subtrahend`` in parallel, each one carry chain from registers. The second operand of the minus sum (``less_addend``) is prepared a tick ahead from a registered negation of the subtrahend. In ``RUN`` the subtrahend is the cycle time in force, and the second sum becoming non-negative is the cycle start.
 
-The next cycle start is kept as a 64-bit PTP time (``next_start``), added in two halves after each wrap. The swap decision compares it with ``max(SWAP, t_request + 32 us)`` in two stages. It is final (``next_valid``) about five ticks after each wrap and about ten ticks after a request, and it can only change from no swap to swap while a cycle runs.
+The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later, and the outputs to the gate engines are registered once more so that all of them line up.
+
+The next cycle start is kept as a 64-bit PTP time (``next_start``), added in two halves after each wrap. The swap decision compares it with ``SWAP`` (sampled at the request) and with ``t_request + 32 us``, each in two stages, and needs both to be reached. It is final (``next_valid``) about five ticks after each wrap and about eight ticks after a request, and it can only change from no swap to swap while a cycle runs.
 
 Realignment
 ~~~~~~~~~~~
@@ -53,13 +55,17 @@ Setting ``SCHED_CTRL`` bit 0 makes the shadow bank the bank in force and samples
 - If ``BASE`` is ahead by less than 2^32 ns, the phase is set to minus the distance and the timer waits (``WAIT``) with every gate open. The first cycle starts exactly at ``BASE``, and the gate engines have the first entries ready by then. A ``BASE`` further ahead is sampled again until it comes within range.
 - Otherwise the distance from the grid reference (``BASE``, or the start of the cycle of the last swap) is divided by the cycle time. This takes 64 ticks whatever the distance, and gives the cycle number and the time to the next grid point. The timer then waits for that cycle start with every gate open and records marked ``sched_on = 0``, because no schedule runs before its first cycle. A start less than 512 ns away is pushed on by one cycle time, so the engines can fetch their first entries.
 
+In both cases the distance is loaded into the subtrahend and the phase is placed once it has settled, three ticks later.
+
 Step under a running schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A step or set while the schedule runs keeps the grid, and the schedule never stops. The timer keeps the old phase, cycle number, gates and records running (``carry_on``) until it knows the new place, and then takes the new phase over in one tick:
 
-- A step of less than 2^22 ns (about 4.2 ms) either way moves the phase by the step itself. Because ``ns_inc`` keeps the regular increment at the jump, the old phase runs on exactly, and the new phase is the old one plus the step. The timer brings it into the cycle by one cycle time a tick and counts the cycle number with it, so the take-over comes three ticks after the jump plus one tick per cycle time in the step.
-- A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 75 ticks after the jump whatever the distance.
+- A step of less than 2^22 ns (about 4.2 ms) either way moves the phase by the step itself. Because ``ns_inc`` keeps the regular increment at the jump, the old phase runs on exactly, and the new phase is the old one plus the step. The timer brings it into the cycle by one cycle time a tick and counts the cycle number with it, so the take-over comes four ticks after the jump plus one tick per cycle time in the step.
+- A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 77 ticks after the jump whatever the distance.
+
+The new phase is kept in two registers, ``landed`` and ``landed_less`` (``landed`` minus the cycle time), so that the test for the cycle reads their sign bits only. ``landed_less`` follows a tick after the step or the division. The take-over also waits until the subtrahend has settled, which adds up to two ticks when the old phase has just wrapped.
 
 At the take-over the timer pulses ``resync`` and computes the next cycle start again, so a pending swap is decided against the new time. The gate engines then find their new place in mid-cycle (Seek). Frames already accepted keep their release and deadline, because these are tick counts.
 
@@ -82,7 +88,9 @@ Timestamps
 
 Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes an entry into that port's ``async_fifo`` (depth 4), and the tag is sampled in the same cycle, at least two ticks after it became stable. ``ticks`` comes from a second counter that runs ``RX_LATENCY_TICKS`` behind ``ticks_tx``, so the record is pin-referred.
 
-The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 bits) are the same for every record of one tick, so they are not stored per record. The timer state of every tick is written into a 512-word record log in block RAM (three DP16KD), at an address that equals bits 8:0 of the pin tick whose record needs it, which is 17 ticks (``OFFICIAL_LAG + RX_LATENCY_TICKS``) after the state was current. The FIFO entry holds only the tag, ``ticks`` and a flag for a record taken before the log had filled after ``rst_tx`` (37 bits, 10 DPR16X4 per port).
+The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 bits) are the same for every record of one tick, so they are not stored per record. The timer state of every tick is written into a 512-word record log in block RAM (three DP16KD), at an address that equals bits 8:0 of the pin tick whose record needs it, which is 17 ticks (``OFFICIAL_LAG + RX_LATENCY_TICKS``) after the state was current. The FIFO entry holds only the tag, bits 10:0 of ``ticks`` and a flag for a record taken before the log had filled after ``rst_tx`` (16 bits, 4 DPR16X4 per port).
+
+The full ``ticks`` is rebuilt when the head is loaded, as the latest count at or before ``core_now`` with the same low bits. A record is at most about 400 ticks old at that moment and ``core_now`` is within two ticks of ``ticks_tx``, far inside the 2,048 ticks that 11 bits cover.
 
 On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port, the lowest port number wins, and the word is loaded one core cycle after the grant. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least two core cycles, and for up to nine while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
 
@@ -112,7 +120,7 @@ The handshakes of the register block and of the time snapshot have no destinatio
 PPS
 ---
 
-PPS_OUT follows the PTP time through its own position within the second, kept like the phase with two parallel sums. It rises in the tick whose official time first reaches a multiple of 10^9 ns and falls once the position reaches 10^8 ns. After a step or set the position is found again by division, which takes 66 ticks, and no pulse starts until the next whole second is crossed.
+PPS_OUT follows the PTP time through its own position within the second, kept like the phase with two parallel sums. The second start and the end of the pulse are both found a tick ahead, from the position, ``ns_inc + ns_inc_next`` and a constant through a carry-save stage each. While the position is placed after a division, the constants also carry the remainder. It rises in the tick whose official time first reaches a multiple of 10^9 ns and falls once the position reaches 10^8 ns. After a step or set the position is found again by division, which takes 66 ticks, and no pulse starts until the next whole second is crossed.
 
 A rising edge on PPS_IN is synchronized and placed at the tick of the first synchronizer flop. ``PPS_IN_LO/HI`` hold the official PTP time of that tick, and ``irq_pps_in`` pulses.
 
@@ -128,7 +136,7 @@ Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The addres
 
 The engine keeps a window of up to five segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slot 4 keeps the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
-The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 3. A DPR16X4 has one read port, so each read has its own copy: the finishes of slots 0 and 1 for stepping, the parity, ``last`` flag and gates of slot 3, and one copy of the finishes for the look-ahead (26 DPR16X4 per port). The parity, ``last`` flag and gates of slots 0 to 2 are also kept in registers, loaded from the emitted segment or from slot 3 as the window moves, because the stepping decision cannot afford a RAM read. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
+The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 4. A DPR16X4 has one read port, so each read has its own copy: the finish of slot 1, the parity, ``last`` flag and gates of slot 4, and one copy of the finishes for the look-ahead (18 DPR16X4 per port). The ``last`` flag, gates and next-cycle flag of slots 0 to 3 and the finish of slot 0 are kept in registers, loaded from the emitted segment or from the next slot as the window moves, because neither the stepping decision nor the look-ahead address can afford a RAM read. The registers hold whether a slot belongs to the next cycle rather than its parity, so they flip at every wrap. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
 
 Stepping
 ~~~~~~~~
@@ -147,7 +155,7 @@ A seek that reaches the cycle end before it finds its entry rejoins at the follo
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. Reads are issued only while the window and the pipeline together hold fewer than five entries.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. Reads are issued only while the window and the pipeline together hold fewer than five entries. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
 
 Bank change
 ~~~~~~~~~~~
@@ -230,11 +238,11 @@ Latencies
    * - wrap to ``next_valid`` for the next cycle
      - about 5 ticks
    * - realignment after enable
-     - up to 71 ticks, then the next cycle start
+     - up to 75 ticks, then the next cycle start
    * - step under 2^22 ns, jump to take-over
-     - 3 ticks plus one per cycle time in the step
+     - 4 ticks plus one per cycle time in the step, up to 2 more right after a wrap
    * - set or larger step, jump to take-over
-     - about 75 ticks
+     - about 77 ticks
    * - seek after the take-over
      - about 5 ticks plus 1.3 per entry before the new place
 
@@ -300,7 +308,7 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 13,519
      -
      -
-   * - this version, list cut without a register
+   * - list cut without a register
      - 7,491
      - 1,635
      - 331
@@ -309,8 +317,17 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 12,747
      - 99.9 MHz
      - 117.6 MHz
+   * - this version, wrap a tick ahead, 16-bit record FIFOs, slot 0 finish in a register
+     - 8,085
+     - 1,669
+     - 219
+     - 9,137
+     - 19
+     - 12,737
+     - 115.7 MHz
+     - 110.2 MHz
 
-Alone, ``gate_port`` now costs 755 (411 LUT4, 94 CCU2C, 26 DPR16X4) against 972 before, so the eight engines are 6,040 of the total. ``time_base`` with the cycle timer costs 5,847, of which the cycle timer is 3,067.
+With seed 2 this version reaches 104.8 MHz on ``clk_tx`` and 111.8 MHz on ``clk_core``, against 108.4 and 106.7 MHz for the version before it, so the gain on ``clk_tx`` is within the spread between seeds. Alone, ``gate_port`` costs 763 (467 LUT4, 94 CCU2C, 18 DPR16X4), so the eight engines are 6,104 of the total, and the cycle timer costs 3,162.
 
 The savings came from structure:
 
@@ -320,22 +337,29 @@ The savings came from structure:
 - The compare of the phase with ``switch_ns`` is made once for all engines, and the cut of the list being read is a multiplexer of the cycle time register and ``switch_ns`` instead of a register with four loading paths.
 - Compares against constants (start margin, minimum interval, the low bits of ``switch_ns``) use the bits themselves, and sums that chose between several adders (cycle number after a division or during a step, high word of the next cycle start) go through one.
 
-``clk_tx`` still does not close, and the spread between runs (108.4 and 99.9 MHz for two versions that differ little in the timed paths) is as large as the gain of any single change. The worst paths of the last two runs were:
+The last rework took the three worst paths of the version before it apart, and paid for the new registers with area found elsewhere:
 
-- This version, 10.0 ns (3.2 ns logic, 6.8 ns routing): the cycle timer's phase step. The carry-save stage and the 34-bit ``sum_less`` chain decide ``reached``, which then selects all 34 bits of ``phase_acc`` in the same tick. Deciding the wrap a tick ahead needs ``ns_inc`` of the next tick, which ``ptp_clock`` has one register earlier.
-- The version before, 9.2 ns (3.1 ns logic, 6.1 ns routing): from a ring read of one engine through the emission decision (``stored``, ``flush_pipe``) into the operand multiplexer of the ``hold_reached`` compare and its 32-bit carry chain. Comparing against both operands and selecting the registered results would take the decision out of the chain, for 16 more CCU2C per engine.
+- The cycle timer's wrap is decided a tick ahead (``wrap_due``), from registered addends, so the wrap only selects between two sums that are each one carry chain from registers. The PPS position does the same for the second start and the end of the pulse.
+- A step is placed with ``landed`` and ``landed_less`` as registers, so ``S_ADJUST`` reads two sign bits instead of an adder and a compare in series.
+- The engine's ``hold_reached`` compare selects its operand by the hand-over of the sum stage alone, without the flush, which takes the emission decision out of the compare's chain at no cost in area.
+- The look-ahead address no longer depends on a ring read, because slots 0 to 3 keep their flags in registers and the ring copy of the flags is read at slot 4.
+- A flush clears only the valid flags of the fetch pipeline, so the data stages load without it.
+- The swap decision compares the next cycle start with ``SWAP`` and with the request plus 32 us and needs both, which drops the register that held their maximum and its multiplexer.
+- The timestamp FIFOs hold 11 bits of the tick count (4 DPR16X4 per port instead of 10), and the finish of slot 0 sits in a register instead of its own ring copy (18 DPR16X4 per engine instead of 26).
 
-The cycle timer's ``S_ADJUST`` compare, which led before the area rework, can be made from registered sign bits by keeping ``landed`` and ``landed`` minus the cycle time as two registers. None of the three has been done yet.
+``clk_tx`` still does not close. The worst path of this version on seed 1 is 8.6 ns (2.0 ns logic, 6.6 ns routing) inside one engine: from its window flags through the stepping decision (``passed``, ``current_ok``, ``flush_all``) and ``flush_pipe`` into the enables of the fetch registers, ten LUT levels in all. The slack histogram of that run shows about 2,000 endpoints with negative slack, the worst at -2.6 ns, most of them in the eight engines, so closing the clock needs the engine's stepping decision itself to be registered, not another local fix. Alone, with ``clk`` at 166.7 MHz and the same placer, one engine reaches 140.7 and 148.3 MHz on seeds 1 and 2, and the cycle timer 153.0 and 162.2 MHz.
+
+We tried clearing the read index a tick after a flush as well, which took one engine alone to 153.0 MHz. It costs one read tick after every flush, and the step case of the unit test then reported 2,716 errors instead of 2,311, so it was not kept.
 
 Grade 7 has not been run.
 
 Limits
 ------
 
-- The unit costs 12,747 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context, and is below the 125 MHz that the device needs (see above).
+- The unit costs 12,737 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (115.7 MHz on seed 1, 104.8 MHz on seed 2), and is below the 125 MHz that the device needs (see above).
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
-- After a step or set the gates and records follow the old grid until the take-over (3 ticks plus one per cycle time in the step, or about 75 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
+- After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry. Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
@@ -345,4 +369,4 @@ Limits
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
 - Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset, and a head record that is not popped within 64 core cycles expires.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
-- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons. Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
+- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons, with 2,311 errors (2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
