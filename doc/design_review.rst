@@ -31,7 +31,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - The guard band used the core time at the grant, so a frame already committed to the transmit FIFO, the grant-to-wire latency and the pick-ahead let a frame through that then ran past the gate close.
      - major
      - The guard band is tested against the projected wire start, the later of core time plus the grant-to-wire latency and the end of the committed frames, plus the core-time error bound.
-     - top-level ``guard_band``: fails at full length (listed); fabric unit test guard-band cases pass
+     - top-level ``guard_band``: passes at full length, 71 of 71 frames (56b3983); fabric unit test guard-band cases pass
    * - 5
      - Timestamps and release referred to different points of the frame, about 96 ns apart, so a 64-byte frame that ended 50 ns before its window close was cut, and the policer misjudged starts near the edges.
      - major
