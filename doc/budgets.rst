@@ -109,7 +109,7 @@ Resources
      - 53,300
      - 144 of 208
 
-The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. The measured figures are in ``runs/``.
+The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``.
 
 Pins
 ----

@@ -125,8 +125,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 23
      - 280 counters of 32 bits with their own adders need about 9,000 LUTs and 9,000 flip-flops, which the resource estimate did not carry.
      - major
-     - Counters now sit in distributed RAM with narrow pre-counters (``counter_bank``). The design still does not fit, mostly because of distributed RAM (``runs/``).
-     - ``runs/2026-12-21-first-full-pnr.md``: the design does not fit
+     - Counters sit in distributed RAM or block RAM with narrow pre-counters, flushed through one adder per unit.
+     - ``runs/2026-12-21-area-rework-and-routing.md``: the whole switch fits, 86% of the logic cells at 56b3983
    * - 24
      - A class open all cycle through alternating entries that cannot be merged (2 us each) never showed a run longer than the four-entry look-ahead (8 us), so a 1,518-byte frame (1,594 ticks with the margins) was never admitted and its queue blocked.
      - minor

@@ -36,24 +36,25 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. A full place and route of the whole switch has not yet succeeded, so no clock is shown met on the device.
+Figures name the commit they come from. The whole switch now fits the device and places, but no routed result exists yet, so no clock is shown met on the device.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 463d2a4 |
-| Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 463d2a4 |
-| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 463d2a4 |
-| Top-level scenarios, full length | all pass | 17 of 18 pass, `guard_band` fails | 463d2a4 |
-| Top-level scenarios in CI (short) | all pass | 4 of 4 | 463d2a4 |
-| Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 29/29, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 463d2a4 |
+| Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 56b3983 |
+| Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 56b3983 |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 56b3983 |
+| Top-level scenarios, full length | all pass | 18 of 18 | 56b3983 |
+| Top-level scenarios in CI (short) | all pass | 4 of 4 | 045b8fb |
+| Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 56b3983 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
-| Logic on the device | fits | 121% of the logic cells (`TRELLIS_COMB 101560/83640`), 57% of the flip-flops, 168 of 208 block RAMs | 3ca5169 |
-| Place and route, grade 8 | every clock met | not reached: the design does not fit (`runs/2026-12-21-first-full-pnr.md`) | 3ca5169 |
-| Out of context, a third above each clock | met | see `runs/2026-12-21-unit-area-and-timing.md`: time_unit (92.9 MHz on clk_tx) and fabric (97.8 MHz) miss, rx_port misses by 0.2% | various |
-| Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 463d2a4 |
+| Logic on the device | fits | 86% of the logic cells (`TRELLIS_COMB 71970/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 56b3983 |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 still had 42,000 to 48,000 overused wires after 6 to 9 iterations (`runs/2026-12-21-area-rework-and-routing.md`) | 56b3983 |
+| Out of context, a third above each clock | met | time_unit misses on clk_tx (109.35 MHz against 166.7), fabric by 1% (103.19 against 104.2), the rest met (`runs/2026-12-21-area-rework-and-routing.md`) | 045b8fb |
+| Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
+| `make ci` | about 20 minutes | 575 s on a clean clone with an empty HOME | 045b8fb |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 463d2a4:
+The scenarios of the top-level testbench, each run full length at 56b3983:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -61,7 +62,7 @@ The scenarios of the top-level testbench, each run full length at 463d2a4:
 | `no_schedule` | store-and-forward traffic while no schedule runs | pass |
 | `sched_phase` | scheduled frames at every phase of their window, latency and variation | pass |
 | `line_rate` | minimum frames back to back on all ports, all to all | pass |
-| `guard_band` | best-effort frames of 100 to 1,518 bytes ending at every offset around a gate close | fail |
+| `guard_band` | best-effort frames of 100 to 1,518 bytes ending at every offset around a gate close | pass |
 | `window_edges` | frames one byte inside and outside each window edge, at open and at close | pass |
 | `video_blocking` | a scheduled command behind three video frames, and a stream to four ports | pass |
 | `congestion` | a congested best-effort egress with scheduled traffic from the same ingress | pass |
@@ -84,17 +85,20 @@ Parts not yet built:
 
 Misses:
 
-- The design does not fit the LFE5U-85F: the packer counts 121% of the logic cells. The LUT-RAM cells cost about seven logic cells each in the packer (2,739 of them), and the fabric (15,942 LUT4-equivalents against an estimate of 4,000), the ingress buffers (3,499 each against 1,400) and the time unit (14,411 against 8,700) are above their estimates. No routed result exists yet.
-- `time_unit` reaches 92.9 MHz on `clk_tx` out of context against 167 MHz, and would miss 125 MHz on the device. The fabric reaches 97.8 MHz against 104 MHz.
-- Top-level `guard_band` (full length): four best-effort frames near the end of the run never leave port 2. The cause is not found. The fabric's own testbench also showed, about once in 3,500 starts, a lower class started while a higher-class head had fitted for 40 cycles.
+- No routed result of the whole switch. It fits (86% of the logic cells) and places legally, but the router does not converge: router1 had 324,000 of 329,000 arcs left after 1,000 s, and router2 still had 42,000 to 48,000 overused wires after 6 to 9 iterations on two seeds and both placers. The overuse is spread over the die, with the heaviest single nets the core reset (15,629 sinks on general routing) and the crossbar selects. After placement nextpnr estimates 51.6 MHz for `clk_core` and 71.9 MHz for `clk_tx`. The record and the plan are in `runs/2026-12-21-area-rework-and-routing.md`.
+- `time_unit` reaches 109.35 MHz on `clk_tx` out of context against 166.7 MHz, and would miss 125 MHz on the device. The gate engine's stepping decision is ten LUT levels between registers. The fabric reaches 103.19 MHz against 104.2 MHz.
+- The units are above the estimates of the requirements: fabric 11,944 logic cells against 4,000 LUTs, time unit 12,737 against 8,700, ingress buffer 2,475 against 1,400 per port, classifier 1,412 against 1,200 per port. The whole switch synthesizes to 63,126 LUT4 positions against an estimate of 53,300.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
-- `make ci` takes about 40 minutes, mostly the whole-chip synthesis, against an aim of 20.
 
 Weaknesses found and not yet fixed:
 
-- After a step, SET or a large step the cycle timer finds its place by division in about 75 ticks, during which gates and records follow the old grid.
+- After a step, SET or a large step the cycle timer finds its place by division in about 77 ticks, during which gates and records follow the old grid.
 - The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so one frame can take up to 24 reserved cells.
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
 - A held 802.1CB copy may be released after its own release tick and dropped as late (row 26).
+- A refused higher-class head is tested again only at the fabric's next 32-cycle sweep restart, plus 4 cycles for each refused head ahead of it, so a lower class can start while a higher-class head has fitted for up to about 40 cycles (`doc/units/fabric.rst`).
+- The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
+- The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
+- Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
