@@ -34,8 +34,8 @@ module switch_core
 );
 
   // RESETS AND CONFIGURATION
-  logic        rst_core;
-  logic        rst_tx;
+  logic        rst_core, rst_core_local;
+  logic        rst_tx, rst_tx_local;
   logic [7:0]  host_rx_reset;
   logic [15:0] ct_delay;
 
@@ -101,7 +101,7 @@ module switch_core
   host_if u_host (
     .qspi_sck, .qspi_cs_n, .qspi_io_i, .qspi_io_o, .qspi_io_oe,
     .arst, .clk_core, .clk_tx, .rx_clk,
-    .rst_core, .rst_tx, .host_rx_reset,
+    .rst_core(rst_core_local), .rst_tx(rst_tx_local), .host_rx_reset,
     .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata,
     .ct_delay, .phy_reset_n, .phy_int_n, .rx_clock_ok,
     .holdover, .irq_pps_in, .irq_swap_done,
@@ -110,6 +110,13 @@ module switch_core
     .err_uncorrectable(|buf_err_uncorrectable),
     .host_irq_n, .mdc, .mdio_o, .mdio_oe, .mdio_i
   );
+
+  // RESET DISTRIBUTION
+  // The core and transmit resets reach about 15,600 and 6,300 flip-flops. They
+  // are driven onto global networks, because on general routing they were the
+  // nets with the most overused wires of the whole chip.
+  DCCA u_rst_core_global (.CLKI(rst_core_local), .CE(1'b1), .CLKO(rst_core));
+  DCCA u_rst_tx_global   (.CLKI(rst_tx_local),   .CE(1'b1), .CLKO(rst_tx));
 
   // REGISTER DECODER
   // Requests and replies are registered once each way, so the slaves see a
