@@ -112,7 +112,7 @@ module gate_port
   logic                 write_window;
   logic                 cycle_parity;
   logic [2:0]           count, count_moved, count_next;
-  logic [3:0]           filled;              // count > j
+  logic [4:0]           filled;              // count > j
   logic                 synced, skip;
   logic                 seeking;             // rejoining in mid-cycle after a resync
   logic                 reach;               // phase >= window[0].finish, found a tick ahead
@@ -121,7 +121,9 @@ module gate_port
 
   logic       passed, double, shift;
   logic [3:0] current_gates;
-  logic       current_ok, in_step, flush_all, flush_next;
+  logic       current_ok, in_step, flush_all;
+  logic       next_changed, flush_next;      // flush_next is registered
+  logic       lost, flush_lost;              // out of step, flushed in the next tick
 
   // A wrap ends every entry of the old cycle; otherwise an entry ends when the
   // phase reaches its finish. When the cycle end cuts the entry after a short
@@ -145,8 +147,11 @@ module gate_port
     end
   end
 
-  assign in_step   = run_q && current_ok && (synced || wrap_q);
-  assign flush_all = resync_q || (run_q && !in_step && (synced || wrap_q));
+  // An engine that loses its place flushes a tick later, which keeps the
+  // stepping decision off the fetch enables. It shows closed gates meanwhile.
+  assign in_step   = run_q && !flush_lost && current_ok && (synced || wrap_q);
+  assign lost      = run_q && !flush_lost && !current_ok && (synced || wrap_q);
+  assign flush_all = resync_q || flush_lost;
 
   assign slot_finish[0] = front_finish;
   assign slot_finish[1] = ring_1[slot_addr[1]];
@@ -165,7 +170,8 @@ module gate_port
                     gates: front_gates[j], finish: (j < 2) ? slot_finish[j % 2] : 32'd0};
 
   assign count_moved = 3'(small_sum({1'b0, count}, {1'b0, {3{shift}}}, 1'b0));
-  assign filled      = {count[2], count[2] | (count[1] & count[0]), count[2] | count[1], |count};
+  assign filled      = {count[2] & (count[1] | count[0]), count[2], count[2] | (count[1] & count[0]),
+                        count[2] | count[1], |count};
 
   // FETCH
   typedef enum logic [1:0] {F_GAP, F_CURRENT, F_NEXT, F_FULL} fetch_t;
@@ -177,30 +183,33 @@ module gate_port
   logic [31:0] limit;                        // cut of the list being read
   logic        bridge_old, bridge_new;       // first cycle after a swap, old or new table
   logic        bridge_end;                   // the switch point is at or past the cycle end
-  logic        bridge_switch, discard;
+  logic        bridge_switch, discard, keep;
   logic [7:0]  fetch_index;
 
   logic        issue_valid, ram_valid, data_valid, sum_valid, hold_valid;
-  logic        issue_final, ram_final, data_final, sum_final, hold_final;  // entry 255
+  logic        issue_final, ram_final, data_final, sum_final;  // entry 255
   logic [31:0] data_word;             // classes 3 to 0 and the interval
   logic [32:0] total;
-  logic [31:0] hold_finish;             // below the cycle time unless hold_cut
+  logic [31:0] hold_finish;             // below the cycle time unless hold_last
   logic        hold_early;              // ends at or before the bank change
   logic        hold_reached;            // phase_ahead >= hold_finish, found a tick ahead
   logic [3:0]  sum_gates, hold_gates;
-  logic        sum_zero;
+  logic        sum_end, sum_more;       // summed entry with a zero or a non-zero interval
+  logic        hold_last;               // held entry ends its list
   logic [2:0]  outstanding;
   logic [3:0]  occupied;                // window and pipeline
 
   logic [27:0] interval, clamped;
   logic        interval_short, interval_zero;
-  logic        sum_cut, hold_cut, emit, emit_last, end_cycle, take;  // hold_cut is registered
+  logic        sum_cut, emit, emit_last, end_cycle, take;
   logic [3:0]  emit_gates;
   logic        flush_pipe, fetching, do_issue, issue_ready;
   logic        total_clear;                  // the flush of the tick before
   logic        emitted_next;
 
-  assign flush_next  = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
+  // A late swap decision comes at least five ticks after a wrap, so its flush
+  // can wait a tick, and the next cycle's segments emitted meanwhile are counted.
+  assign next_changed = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
   assign outstanding = 3'(small_sum(small_sum({3'd0, issue_valid}, {3'd0, ram_valid}, data_valid),
                                     {3'd0, sum_valid}, hold_valid));
   assign occupied    = small_sum({1'b0, count}, {1'b0, outstanding}, 1'b0);
@@ -219,37 +228,20 @@ module gate_port
   assign sum_cut  = total >= {1'b0, limit};
 
   // An entry is passed on once the next one has been read, because a zero
-  // interval there makes it the last entry of the cycle.
+  // interval there makes it the last entry of the cycle. A zero interval right
+  // after a flush makes the summed entry itself the last one.
   // In the first cycle after a swap the old table is read up to the bank change
   // (bridge_old), and then the new one from its first entry (bridge_new), whose
   // entries that end before the change are discarded.
-  always_comb begin
-    emit       = 1'b0;
-    emit_last  = 1'b0;
-    emit_gates = hold_gates;
-    take       = 1'b0;
-    if (hold_valid) begin
-      if (hold_cut || hold_final || (sum_valid && sum_zero)) begin
-        emit      = 1'b1;
-        emit_last = 1'b1;
-      end else if (sum_valid) begin
-        emit = 1'b1;
-        take = 1'b1;
-      end
-    end else if (sum_valid) begin
-      if (sum_zero) begin
-        emit       = 1'b1;
-        emit_last  = 1'b1;
-        emit_gates = sum_gates;
-      end else begin
-        take = 1'b1;
-      end
-    end
-  end
+  assign emit_last  = hold_last || sum_end;
+  assign emit       = emit_last || (hold_valid && sum_valid);
+  assign take       = sum_more && !hold_last;
+  assign emit_gates = hold_valid ? hold_gates : sum_gates;
 
   assign bridge_switch = emit_last && bridge_old && !bridge_end;
   assign end_cycle     = emit_last && !bridge_switch;
   assign discard       = ((bridge_new && hold_early) || (seeking && hold_reached)) && !emit_last;
+  assign keep          = emit && !discard;
 
   assign emitted_finish = emit_last ? limit : hold_finish;
   assign emitted_next = fetch == F_NEXT && !wrap_q;
@@ -264,7 +256,7 @@ module gate_port
   // table of a bank change ends at switch_ns, which is compared once for all ports.
   assign reach_new  = emit_last ? switch_reached : hold_reached;
 
-  assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || end_cycle || bridge_switch;
+  assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || emit_last;
   assign issue_ready = fetching && !fetch_stop && !flush_next &&
                        !(occupied[3] || (occupied[2] && (occupied[1] || occupied[0])));  // fewer than five
   assign do_issue    = issue_ready && !flush_pipe;
@@ -280,6 +272,7 @@ module gate_port
       count_next   <= '0;
       cycle_parity <= 1'b0;
       synced      <= 1'b0;
+      flush_lost  <= 1'b0;
       seeking     <= 1'b0;
       skip        <= 1'b0;
       reach       <= 1'b0;
@@ -303,17 +296,18 @@ module gate_port
       ram_final   <= 1'b0;
       data_final  <= 1'b0;
       sum_final   <= 1'b0;
-      hold_final  <= 1'b0;
+      hold_last   <= 1'b0;
       data_word   <= '0;
       total       <= '0;
       hold_finish <= '0;
-      hold_cut    <= 1'b0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
       total_clear <= 1'b0;
       sum_gates   <= '0;
       hold_gates  <= '0;
-      sum_zero    <= 1'b0;
+      sum_end     <= 1'b0;
+      sum_more    <= 1'b0;
+      flush_next  <= 1'b0;
     end else begin
       // Both compares for an emitted entry are made a tick ahead, so that they
       // stay off the window write enable and the reach flag. The limit is set
@@ -323,9 +317,10 @@ module gate_port
       hold_reached  <= phase_early >= (take ? total[31:0] : hold_finish);
 
       // gate state of the next tick
-      if (count_moved == 3'd0 && !discard) reach <= reach_new;
-      else if (shift) reach <= reach_next;
-      else reach <= reach_stay;
+      // A slot that stays empty takes the emitted entry's values whether or not
+      // it is kept, so no slot register waits for the emission decision.
+      if (shift) reach <= filled[1] ? reach_next : reach_new;
+      else reach <= filled[0] ? reach_stay : reach_new;
 
       // A seek holds the gates of the old place, which is at most a few ticks
       // out, rather than closing them under a frame on the wire.
@@ -333,6 +328,7 @@ module gate_port
       else if (in_step) gate <= current_gates;
       else if (!seeking) gate <= 4'h0;
       synced <= (in_step && !flush_all) || (seeking && write_window);
+      flush_lost <= lost && !resync_q;
 
       if (flush_all) seeking <= resync_q && run_q;
       else if (write_window) seeking <= 1'b0;
@@ -342,12 +338,12 @@ module gate_port
       // The entry that leaves is never of the next cycle, so a flush of the
       // next cycle keeps count_moved - count_next entries.
       for (int j = 0; j < 5; j++) slot_addr[j] <= 3'(small_sum({1'b0, slot_addr[j]}, 4'd0, shift));
-      if (write_window && count_moved == 3'd0) front_finish <= stored.finish;
-      else if (shift) front_finish <= slot_finish[1];
+      if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
+      else if (!filled[0]) front_finish <= stored.finish;
       // The registers hold whether a slot belongs to the next cycle, so they
       // flip with cycle_parity at every wrap. The ring keeps the parity itself.
       for (int j = 0; j < 4; j++)
-        if (write_window && count_moved == 3'(j)) begin
+        if (shift ? !filled[j + 1] : !filled[j]) begin
           front_next[j]  <= emitted_next;
           front_last[j]  <= stored.last;
           front_gates[j] <= stored.gates;
@@ -359,6 +355,7 @@ module gate_port
           front_next[j]  <= front_next[j] ^ wrap_q;
         end
       if (wrap_q) cycle_parity <= ~cycle_parity;
+      flush_next <= next_changed && !flush_next && !flush_all;
       if (flush_all) begin
         count      <= '0;
         count_next <= '0;
@@ -366,8 +363,8 @@ module gate_port
         count      <= wrap_q ? count_moved : 3'(small_sum({1'b0, count_moved}, {1'b1, ~count_next}, 1'b1));
         count_next <= '0;
       end else begin
-        count      <= 3'(small_sum({1'b0, count_moved}, 4'd0, emit && !discard));
-        count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, emit && !discard && emitted_next));
+        count      <= 3'(small_sum({1'b0, count_moved}, 4'd0, keep));
+        count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
       end
 
       // fetch state
@@ -417,6 +414,9 @@ module gate_port
         data_valid  <= 1'b0;
         sum_valid   <= 1'b0;
         hold_valid  <= 1'b0;
+        hold_last   <= 1'b0;
+        sum_end     <= 1'b0;
+        sum_more    <= 1'b0;
         fetch_index <= '0;
         fetch_stop  <= 1'b0;
       end else begin
@@ -428,8 +428,15 @@ module gate_port
           fetch_index <= fetch_index + 8'd1;
           if (fetch_index == 8'd255) fetch_stop <= 1'b1;
         end
-        if (take) hold_valid <= 1'b1;
-        else if (emit) hold_valid <= 1'b0;
+        sum_end     <= data_valid && interval_zero;
+        sum_more    <= data_valid && !interval_zero;
+        if (take) begin
+          hold_valid <= 1'b1;
+          hold_last  <= sum_cut || sum_final;
+        end else if (emit) begin
+          hold_valid <= 1'b0;
+          hold_last  <= 1'b0;
+        end
       end
 
       // A flush clears only the valid flags, so the data stages load without it.
@@ -444,15 +451,12 @@ module gate_port
       else if (data_valid) total <= total + {5'd0, clamped};
       if (data_valid) begin
         sum_gates <= data_word[31:28];
-        sum_zero  <= interval_zero;
         sum_final <= data_final;
       end
       if (take) begin
-        hold_cut    <= sum_cut;
         hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
         hold_finish <= total[31:0];
         hold_gates  <= sum_gates;
-        hold_final  <= sum_final;
       end
       ram_final  <= issue_final;
       data_final <= ram_final;
