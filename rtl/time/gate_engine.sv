@@ -85,7 +85,7 @@ module gate_engine
 
   // ENGINES
   look_view_t [7:0] views;
-  logic [4:0]       sweep;                   // {port, class} read in this tick
+  logic [4:0]       sweep, sweep_next;       // {port, class} read in this tick and the next
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [8:0]  engine_addr;
@@ -106,56 +106,64 @@ module gate_engine
       .switch_reached(switch_reached),
       .table_addr(engine_addr), .table_data(engine_data),
       .gate(gate_tx[p]),
-      .look_take(sweep[4:2] == 3'(p)), .look_class(sweep[1:0]), .view(views[p])
+      .look_take_next(sweep_next[4:2] == 3'(p)), .look_class_next(sweep_next[1:0]), .view(views[p])
     );
   end
 
   // LOOK-AHEAD CONVERTER
   // One converter serves every engine. It reads one class of one port per tick,
-  // so each class is read every 32 ticks. Every engine registers its view and
-  // clears it unless it is read, so the views meet in an OR rather than a
-  // multiplexer, and the result is registered once more. The phase, cycle time
-  // and tick count are delayed to match.
+  // so each class is read every 32 ticks. Every engine registers its view two
+  // ticks after the read and clears it unless it is read, so the views meet in
+  // an OR rather than a multiplexer, and the result is registered once more. The
+  // phase, cycle time and tick count are delayed to match.
   // Without a schedule an open class is reported closing 3,900 ticks ahead. The
   // host enables a schedule at least 32 us (4,000 ticks) before its base time, and
   // the fabric never needs more room than its 3,200-tick commitment horizon.
   localparam ticks_t FAR_TICKS = 32'd3900;
 
-  logic [31:0] phase_q, phase_d, phase_dd, cycle_time_q, cycle_time_d, cycle_time_dd;
-  logic        open_q, open_d, open_dd, idle_q, idle_d, idle_dd;
+  logic [31:0] phase_q, phase_d, phase_dd, phase_late, cycle_time_q, cycle_time_d, cycle_time_dd, cycle_time_late;
+  logic        open_q, open_d, open_dd, open_late, idle_q, idle_d, idle_dd, idle_late;
   ticks_t      ticks_lead;
 
   // The engines work GATE_LEAD_TICKS ahead of ticks_tx, so close ticks are
   // counted from the tick that their phase describes.
-  assign ticks_lead = ticks_tx + ticks_t'(GATE_LEAD_TICKS - 1);
+  assign ticks_lead = ticks_tx + ticks_t'(GATE_LEAD_TICKS - 2);
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      phase_q       <= '0;
-      phase_d       <= '0;
-      phase_dd      <= '0;
-      cycle_time_q  <= '0;
-      cycle_time_d  <= '0;
-      cycle_time_dd <= '0;
-      open_q        <= 1'b1;
-      open_d        <= 1'b1;
-      open_dd       <= 1'b1;
-      idle_q        <= 1'b1;
-      idle_d        <= 1'b1;
-      idle_dd       <= 1'b1;
+      phase_q         <= '0;
+      phase_d         <= '0;
+      phase_dd        <= '0;
+      cycle_time_q    <= '0;
+      cycle_time_d    <= '0;
+      cycle_time_dd   <= '0;
+      open_q          <= 1'b1;
+      open_d          <= 1'b1;
+      open_dd         <= 1'b1;
+      idle_q          <= 1'b1;
+      idle_d          <= 1'b1;
+      idle_dd         <= 1'b1;
+      phase_late      <= '0;
+      cycle_time_late <= '0;
+      open_late       <= 1'b1;
+      idle_late       <= 1'b1;
     end else begin
-      phase_q       <= timer_phase;
-      phase_d       <= phase_q;
-      phase_dd      <= phase_d;
-      cycle_time_q  <= timer_cycle_time;
-      cycle_time_d  <= cycle_time_q;
-      cycle_time_dd <= cycle_time_d;
-      open_q        <= timer_open_all;
-      open_d        <= open_q;
-      open_dd       <= open_d;
-      idle_q        <= timer_idle;
-      idle_d        <= idle_q;
-      idle_dd       <= idle_d;
+      phase_q         <= timer_phase;
+      phase_d         <= phase_q;
+      phase_dd        <= phase_d;
+      cycle_time_q    <= timer_cycle_time;
+      cycle_time_d    <= cycle_time_q;
+      cycle_time_dd   <= cycle_time_d;
+      open_q          <= timer_open_all;
+      open_d          <= open_q;
+      open_dd         <= open_d;
+      idle_q          <= timer_idle;
+      idle_d          <= idle_q;
+      idle_dd         <= idle_d;
+      phase_late      <= phase_dd;
+      cycle_time_late <= cycle_time_dd;
+      open_late       <= open_dd;
+      idle_late       <= idle_dd;
     end
 
   typedef struct packed {
@@ -170,7 +178,7 @@ module gate_engine
   } look_entry_t;
 
   look_view_t       views_any;               // OR of the registered views
-  logic [4:0]       sweep_d;                 // sweep of the views now registered
+  logic [4:0]       sweep_d, sweep_dd;       // sweep_dd: sweep of the views now registered
   logic [4:0]       capture_sweep;
   logic             capture_valid;
   look_view_t       capture;
@@ -217,7 +225,9 @@ module gate_engine
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
       sweep              <= '0;
+      sweep_next         <= 5'd1;
       sweep_d            <= '0;
+      sweep_dd           <= '0;
       capture_sweep      <= '0;
       capture_valid      <= 1'b0;
       capture            <= '0;
@@ -243,18 +253,20 @@ module gate_engine
       y_remaining        <= '0;
       first_result       <= '0;
     end else begin
-      sweep   <= sweep + 5'd1;
-      sweep_d <= sweep;
+      sweep      <= sweep + 5'd1;
+      sweep_next <= sweep_next + 5'd1;
+      sweep_d    <= sweep;
+      sweep_dd   <= sweep_d;
 
-      // take a view, the engine state of two ticks before
-      capture_valid      <= capture_valid || sweep == 5'd1;
-      capture_sweep      <= sweep_d;
+      // take a view, the engine state of three ticks before
+      capture_valid      <= capture_valid || sweep == 5'd2;
+      capture_sweep      <= sweep_dd;
       capture            <= views_any;
-      capture_phase      <= phase_dd;
-      capture_cycle_time <= cycle_time_dd;
+      capture_phase      <= phase_late;
+      capture_cycle_time <= cycle_time_late;
       capture_ticks      <= ticks_lead;
-      capture_far        <= idle_dd;
-      capture_waiting    <= open_dd && !idle_dd;
+      capture_far        <= idle_late;
+      capture_waiting    <= open_late && !idle_late;
 
       // remaining run in ns
       x_valid      <= capture_valid;

@@ -30,9 +30,9 @@ module gate_port
   output logic [3:0]   gate,
 
   // shared look-ahead
-  input  logic         look_take,            // this port is read in this tick
-  input  logic [1:0]   look_class,
-  output look_view_t   view                  // registered, zero unless taken
+  input  logic         look_take_next,       // this port is read in the next tick
+  input  logic [1:0]   look_class_next,
+  output look_view_t   view                  // two ticks after the read, zero unless taken
 );
 
   localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
@@ -189,6 +189,8 @@ module gate_port
   logic        issue_valid, ram_valid, data_valid, sum_valid, hold_valid;
   logic        issue_final, ram_final, data_final, sum_final;  // entry 255
   logic [31:0] data_word;             // classes 3 to 0 and the interval
+  logic [5:0]  data_high_zero;        // groups of interval bits 27:6 at zero
+  logic [1:0]  data_low_zero;         // groups of interval bits 5:0 at zero
   logic [32:0] total;
   logic [31:0] hold_finish;             // below the cycle time unless hold_last
   logic        hold_early;              // ends at or before the bank change
@@ -217,9 +219,11 @@ module gate_port
 
   assign interval = data_word[27:0];
   // Short intervals become the minimum, zero stays zero. The bits above the
-  // minimum are zero in both cases, so they pass unchanged.
-  assign interval_short = interval[27:MIN_INTERVAL_BITS] == '0;
-  assign interval_zero  = interval_short && interval[MIN_INTERVAL_BITS-1:0] == '0;
+  // minimum are zero in both cases, so they pass unchanged. The zero tests are
+  // split into groups that are registered with the table word, so the clamp
+  // costs few levels in front of the running sum.
+  assign interval_short = &data_high_zero;
+  assign interval_zero  = interval_short && &data_low_zero;
   assign clamped = {interval[27:MIN_INTERVAL_BITS+1],
                     interval[MIN_INTERVAL_BITS] || (interval_short && !interval_zero),
                     interval_short ? MIN_INTERVAL_BITS'(0) : interval[MIN_INTERVAL_BITS-1:0]};
@@ -298,6 +302,8 @@ module gate_port
       sum_final   <= 1'b0;
       hold_last   <= 1'b0;
       data_word   <= '0;
+      data_high_zero <= '0;
+      data_low_zero  <= '0;
       total       <= '0;
       hold_finish <= '0;
       hold_early  <= 1'b0;
@@ -461,6 +467,9 @@ module gate_port
       ram_final  <= issue_final;
       data_final <= ram_final;
       data_word  <= table_data[31:0];
+      data_high_zero <= {table_data[27:26] == '0, table_data[25:22] == '0, table_data[21:18] == '0,
+                         table_data[17:14] == '0, table_data[13:10] == '0, table_data[9:6] == '0};
+      data_low_zero  <= {table_data[5:3] == '0, table_data[2:0] == '0};
     end
 
   assign write_window = !flush_all && !flush_next && emit && !discard;
@@ -479,8 +488,12 @@ module gate_port
   // The run of a class ends at the last slot, counting from 0, whose gate is
   // open with all slots before it, and no further than the slots fetched. While
   // skip is set, slot 0 is stale, so the view shows every gate closed.
-  logic [1:0] end_slot;
-  logic [2:0] look_addr;
+  // The slot is chosen in the tick of the read and its finish is read from the
+  // ring a tick later. The ring is written only beyond the slots in use, so the
+  // word stays in place.
+  logic [1:0] end_slot, look_class;
+  logic [2:0] look_addr, look_addr_q;
+  logic       look_take, look_taken, look_open, look_next;
 
   always_comb begin
     if (!(window[1].valid && window[1].gates[look_class]))      end_slot = 2'd0;
@@ -490,9 +503,23 @@ module gate_port
     look_addr = slot_addr[end_slot];
   end
 
-  always_ff @(posedge clk)
-    if (!look_take) view <= '0;
-    else view <= '{open: gate[look_class] && !skip && !seeking,
-                   finish: {window[end_slot].next, look_ring[look_addr]}};
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      look_take  <= 1'b0;
+      look_class <= '0;
+      look_taken <= 1'b0;
+    end else begin
+      look_take  <= look_take_next;
+      look_class <= look_class_next;
+      look_taken <= look_take;
+    end
+
+  always_ff @(posedge clk) begin
+    look_addr_q <= look_addr;
+    look_open   <= gate[look_class] && !skip && !seeking;
+    look_next   <= window[end_slot].next;
+    if (!look_taken) view <= '0;
+    else view <= '{open: look_open, finish: {look_next, look_ring[look_addr_q]}};
+  end
 
 endmodule
