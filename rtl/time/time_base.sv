@@ -548,11 +548,12 @@ module time_base
     moment_log[log_write_addr] <= moment_now;
 
   // A record is overwritten in the log 500 ticks after its pin tick. A head is
-  // loaded within 10 core cycles and dropped LOG_EXPIRY cycles after that if it
+  // loaded within 11 core cycles and dropped LOG_EXPIRY cycles after that if it
   // is not taken, so a record of a full FIFO reaches the log after at most
-  // 3 x 74 + 10 core cycles (371 ticks). Every record with a frame behind it is
+  // 3 x 75 + 11 core cycles (378 ticks). Every record with a frame behind it is
   // taken within 20 cycles of its SFD, so only orphans expire.
   logic [7:0]      load_request, head_loaded, fifo_empty, expire;
+  logic [7:0]      load_ready;               // load_request of the next cycle, from its own terms
   logic [7:0][3:0] stored_tag;
   logic [7:0][TICK_BITS-1:0] stored_ticks;
   logic [7:0]      stored_zero;
@@ -560,6 +561,12 @@ module time_base
   logic            load_valid, loaded_valid;
   logic [8:0]      log_read_addr;
   moment_t         log_read_data;
+
+  // The requests are registered, so the FIFO flags stay off the log address.
+  // A head that has just arrived or moved up waits one more cycle for it.
+  always_ff @(posedge clk_core or posedge xrst_core)
+    if (xrst_core) load_request <= '0;
+    else load_request <= load_ready;
 
   always_comb begin
     load_valid = 1'b0;
@@ -636,7 +643,8 @@ module time_base
       .empty(fifo_empty[p])
     );
 
-    assign load_request[p] = !fifo_empty[p] && !head_loaded[p] && !(loaded_valid && loaded_port == 3'(p));
+    assign load_ready[p] = !fifo_empty[p] && !head_loaded[p] &&
+                           !(loaded_valid && loaded_port == 3'(p)) && !(load_valid && load_port == 3'(p));
     assign expire[p]       = head_loaded[p] && waited == 6'(LOG_EXPIRY - 1);
 
     always_ff @(posedge clk_core or posedge xrst_core)
