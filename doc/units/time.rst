@@ -92,9 +92,9 @@ The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 b
 
 The full ``ticks`` is rebuilt when the head is loaded, as the latest count at or before ``core_now`` with the same low bits. A record is at most about 400 ticks old at that moment and ``core_now`` is within two ticks of ``ticks_tx``, far inside the 2,048 ticks that 11 bits cover.
 
-On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port, the lowest port number wins, and the word is loaded one core cycle after the grant. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least two core cycles, and for up to nine while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
+On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port a cycle later, the lowest port number wins, and the word is loaded one core cycle after the grant. The requests are registered so that the FIFO flags stay off the log address. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least three core cycles, and for up to ten while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
 
-A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). A record then reaches the log at most 3 x 74 + 10 core cycles (371 ticks) after its pin tick, even behind three older records in a full FIFO. The classifier takes a record within 18 cycles of the frame's first lane word, so only records without a frame expire, and the classifier discards those anyway.
+A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). A record then reaches the log at most 3 x 75 + 11 core cycles (378 ticks) after its pin tick, even behind three older records in a full FIFO. The classifier takes a record within 18 cycles of the frame's first lane word, so only records without a frame expire, and the classifier discards those anyway.
 
 ``RX_LATENCY_TICKS`` is 5. It assumes three ``rx_clk`` cycles from the SFD at the receive pins to the ``sfd_toggle`` register, plus the two synchronizer ticks. The second part was measured in the smoke test (a toggle seen in tick n gives a record with ``ticks`` n - 3). The first part is the receive port's and is an assumption until the top-level simulation measures it. The sampling adds up to one tick of uncertainty, as the specification allows.
 
@@ -143,7 +143,9 @@ Stepping
 
 The engine works ``GATE_LEAD_TICKS`` ahead of ``ticks_tx``, because it follows the timer directly while the rest of the unit follows the official time. The segment in slot 0 ends when the phase reaches its finish, or at the wrap if it is the last one. The compare against the finish is made one tick ahead on ``phase_early`` for every segment that can be in slot 0 next, so stepping only uses a registered flag. When the cycle end cuts a segment right after a short one, both end at the wrap. The window then moves by one, the gates come from slot 2, and a skip flag drops the second segment in the next tick.
 
-``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, flushes and rejoins at the following cycle start.
+``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, closes its gates at once, flushes in the next tick and rejoins at the following cycle start. The flush waits a tick so that the stepping decision never reaches the fetch enables.
+
+The slot registers never wait for the emission decision. A slot that is empty after the move takes the emitted segment whether or not it is kept, because only the count says which slots hold segments.
 
 Seek
 ~~~~
@@ -155,7 +157,9 @@ A seek that reaches the cycle end before it finds its entry rejoins at the follo
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. Reads are issued only while the window and the pipeline together hold fewer than five entries. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together hold fewer than five entries. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+
+The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The zero tests of the interval are made in six groups over bits 27:6 and two over bits 5:0, registered with the table word, so the clamp to 64 ns costs two LUT levels in front of the running sum.
 
 Bank change
 ~~~~~~~~~~~
@@ -174,7 +178,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set) and the finish of that slot with its next-cycle flag, 34 bits read from its look-ahead copy of the ring. Every other engine clears the same register, so the eight views meet in an OR. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the ring address of that slot and its next-cycle flag in the tick of the read. A tick later it registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine registers the port and class of the read a tick ahead from its own copy of the sweep. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -183,9 +187,9 @@ Gate snapshot
 
 Two results cross into ``clk_core`` as one 70-bit word (port, class pair, then gate state and close of each class) through an eight-word ring in distributed RAM (18 DPR16X4). The write pointer is Gray coded and crosses through ``sync_bit`` and one more flop. The core side copies one word per core cycle into the ``gate_open`` and ``gate_close`` entries of its port and class pair. The core drains 0.625 words a tick against 0.5 written, so the ring holds at most a word or two and the writer needs no full flag. The crossing is reset as a unit with the others.
 
-The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is read, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. The second class of a word is read a tick after the first, so the pointer moves a tick after the word is written. A copy of the second class then lands 10 to 12 ticks after its view was read, and one of the first class 11 to 13 ticks after.
+The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is read, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. The second class of a word is read a tick after the first, so the pointer moves a tick after the word is written. A copy of the second class then lands 11 to 13 ticks after its view was read, and one of the first class 12 to 14 ticks after.
 
-Each class is read every 32 ticks and its copy lands at most 13 ticks later, so the snapshot in ``clk_core`` describes a tick at most 32 + 13 - 9 = 36 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
+Each class is read every 32 ticks and its copy lands at most 14 ticks later, so the snapshot in ``clk_core`` describes a tick at most 32 + 14 - 9 = 37 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
 
 Cycle table slave
 ~~~~~~~~~~~~~~~~~
@@ -226,13 +230,13 @@ Latencies
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
    * - new head to ``ts_valid``
-     - 2 to 9 core cycles, with the record log read
+     - 3 to 10 core cycles, with the record log read
    * - time register access, request to acknowledge
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
      - 4 core cycles for a read, 5 for a write
    * - look-ahead view read to its copy in ``clk_core``
-     - 10 to 13 ticks
+     - 11 to 14 ticks
    * - gate snapshot refresh, every port and class
      - 32 ticks
    * - wrap to ``next_valid`` for the next cycle
@@ -363,7 +367,7 @@ Limits
 - After the take-over each engine seeks its place at about 1.3 ticks an entry. Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
-- ``gate_close`` can describe a tick up to 36 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
+- ``gate_close`` can describe a tick up to 37 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
 - A view taken while the skip flag is set (the tick after a double end at a cut) reports every class closed.
 - The bank change is placed by phase, so with a rate offset it moves by the offset times ``CT_DELAY`` (under one tick for 100 ppm and delays below 10,000 ticks). The old table is not restarted when P exceeds the old cycle time, and its last gates hold until P instead. A delay longer than the new cycle time is cut to one new cycle.
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
