@@ -40,6 +40,7 @@ module gate_port
   // TIMER COPY
   logic [31:0] phase_ahead, next_cycle_time_q;
   logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q;
+  logic        wrap_step;                    // copy of wrap_q for the stepping decision
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -57,6 +58,7 @@ module gate_port
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       wrap_q       <= 1'b0;
+      wrap_step    <= 1'b0;
       run_q        <= 1'b0;
       open_q       <= 1'b1;
       resync_q     <= 1'b0;
@@ -64,6 +66,7 @@ module gate_port
       next_bank_q  <= 1'b0;
     end else begin
       wrap_q       <= wrap;
+      wrap_step    <= wrap;
       run_q        <= run;
       open_q       <= open_all;
       resync_q     <= resync;
@@ -111,16 +114,19 @@ module gate_port
   logic [3:0][3:0]      front_gates;
   logic                 write_window;
   logic                 cycle_parity;
-  logic [2:0]           count, count_moved, count_next;
+  logic [2:0]           count, count_moved, count_next, count_new;
+  logic [2:0]           count_step;          // copy of count for the stepping decision
   logic [4:0]           filled;              // count > j
+  logic [2:0]           filled_step;
   logic                 synced, skip;
   logic                 seeking;             // rejoining in mid-cycle after a resync
   logic                 reach;               // phase >= window[0].finish, found a tick ahead
   logic                 reach_stay, reach_next, reach_new;
   logic [31:0]          emitted_finish;
 
-  logic       passed, double, shift;
-  logic [3:0] current_gates;
+  logic       double, shift;
+  logic       pass_run, pass_wrap, ok_run, ok_wrap;
+  logic [3:0] current_gates, gates_run, gates_wrap;
   logic       current_ok, in_step, flush_all;
   logic       next_changed, flush_next;      // flush_next is registered
   logic       lost, flush_lost;              // out of step, flushed in the next tick
@@ -129,28 +135,46 @@ module gate_port
   // phase reaches its finish. When the cycle end cuts the entry after a short
   // one, both end at the wrap. The window then moves by one, the gates come
   // from slot 2, and skip drops the second entry in the next tick.
-  assign passed        = skip || (window[0].valid && !window[0].next &&
-                                  (wrap_q || (!window[0].last && reach)));
-  assign double        = wrap_q && passed && window[1].valid && !window[1].next;
-  assign shift         = passed;
+  // The window moves on shift, from count and wrap_q. The gates and the step
+  // state follow the same decision taken from copies of both, so that neither
+  // cone drives the other's loads.
+  assign shift = skip || (filled[0] && !front_next[0] && (wrap_q || (!front_last[0] && reach)));
+
+  // STEPPING DECISION
+  // The outcome is formed for a wrap and for a running tick side by side, and
+  // the wrap flag picks one at the end.
+  assign filled_step = {count_step[2] | (count_step[1] & count_step[0]), count_step[2] | count_step[1],
+                        |count_step};
+  assign pass_run    = skip || (filled_step[0] && !front_next[0] && !front_last[0] && reach);
+  assign pass_wrap   = skip || (filled_step[0] && !front_next[0]);
+  assign double      = wrap_step && pass_wrap && filled_step[1] && !front_next[1];
 
   always_comb begin
-    if (double) begin
-      current_gates = window[2].gates;
-      current_ok    = window[2].valid && window[2].next;
-    end else if (passed) begin
-      current_gates = window[1].gates;
-      current_ok    = window[1].valid && (wrap_q ? window[1].next : !window[1].next);
+    if (pass_run) begin
+      gates_run = front_gates[1];
+      ok_run    = filled_step[1] && !front_next[1];
     end else begin
-      current_gates = window[0].gates;
-      current_ok    = window[0].valid && (wrap_q ? window[0].next : !window[0].next);
+      gates_run = front_gates[0];
+      ok_run    = filled_step[0] && !front_next[0];
     end
+    if (!pass_wrap) begin
+      gates_wrap = front_gates[0];
+      ok_wrap    = filled_step[0] && front_next[0];
+    end else if (filled_step[1] && !front_next[1]) begin
+      gates_wrap = front_gates[2];
+      ok_wrap    = filled_step[2] && front_next[2];
+    end else begin
+      gates_wrap = front_gates[1];
+      ok_wrap    = filled_step[1] && front_next[1];
+    end
+    current_gates = wrap_step ? gates_wrap : gates_run;
+    current_ok    = wrap_step ? ok_wrap : ok_run;
   end
 
   // An engine that loses its place flushes a tick later, which keeps the
   // stepping decision off the fetch enables. It shows closed gates meanwhile.
-  assign in_step   = run_q && !flush_lost && current_ok && (synced || wrap_q);
-  assign lost      = run_q && !flush_lost && !current_ok && (synced || wrap_q);
+  assign in_step   = run_q && !flush_lost && current_ok && (synced || wrap_step);
+  assign lost      = run_q && !flush_lost && !current_ok && (synced || wrap_step);
   assign flush_all = resync_q || flush_lost;
 
   assign slot_finish[0] = front_finish;
@@ -362,16 +386,9 @@ module gate_port
         end
       if (wrap_q) cycle_parity <= ~cycle_parity;
       flush_next <= next_changed && !flush_next && !flush_all;
-      if (flush_all) begin
-        count      <= '0;
-        count_next <= '0;
-      end else if (flush_next) begin
-        count      <= wrap_q ? count_moved : 3'(small_sum({1'b0, count_moved}, {1'b1, ~count_next}, 1'b1));
-        count_next <= '0;
-      end else begin
-        count      <= 3'(small_sum({1'b0, count_moved}, 4'd0, keep));
-        count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
-      end
+      count      <= count_new;
+      if (flush_all || flush_next) count_next <= '0;
+      else count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
 
       // fetch state
       // A resync under a running schedule reads the current list again from
@@ -473,6 +490,16 @@ module gate_port
     end
 
   assign write_window = !flush_all && !flush_next && emit && !discard;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) count_step <= '0;
+    else count_step <= count_new;
+
+  always_comb
+    if (flush_all)       count_new = '0;
+    else if (flush_next) count_new = wrap_q ? count_moved : 3'(small_sum({1'b0, count_moved}, {1'b1, ~count_next}, 1'b1));
+    else                 count_new = 3'(small_sum({1'b0, count_moved}, 4'd0, keep));
 
   // The ring is written every tick. The word at the tail lies outside the
   // window unless the emitted entry is counted, so a write of anything else is
