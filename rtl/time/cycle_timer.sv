@@ -224,8 +224,14 @@ module cycle_timer (
 
   logic wrap_take, phase_moves;
 
-  assign active     = state != S_OFF;
-  assign do_enable  = state == S_OFF && enable;
+  // The state leaves S_OFF exactly in the tick after enable is seen and returns
+  // in the tick after it is cleared, so active is enable a tick late. A register
+  // of its own keeps the state decode out of every control term.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) active <= 1'b0;
+    else active <= enable;
+
+  assign do_enable  = !active && enable;
 
   // The wrap of the old phase while a step is being placed, or of a running
   // schedule whose tick is taken by no other event.
