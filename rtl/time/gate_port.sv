@@ -208,6 +208,7 @@ module gate_port
   logic        bridge_old, bridge_new;       // first cycle after a swap, old or new table
   logic        bridge_end;                   // the switch point is at or past the cycle end
   logic        bridge_switch, discard, keep;
+  logic        bridge_due;                   // the next list starts a bank change under a running schedule
   logic [7:0]  fetch_index;
 
   logic        issue_valid, ram_valid, data_valid, sum_valid, hold_valid;
@@ -236,6 +237,7 @@ module gate_port
   // A late swap decision comes at least five ticks after a wrap, so its flush
   // can wait a tick, and the next cycle's segments emitted meanwhile are counted.
   assign next_changed = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
+  assign bridge_due  = synced && next_bank_q != list_bank && switch_ns != '0;
   assign outstanding = 3'(small_sum(small_sum({3'd0, issue_valid}, {3'd0, ram_valid}, data_valid),
                                     {3'd0, sum_valid}, hold_valid));
   assign occupied    = small_sum({1'b0, count}, {1'b0, outstanding}, 1'b0);
@@ -395,9 +397,7 @@ module gate_port
       // entry 0 and drops the entries that have already ended.
       if (flush_all && resync_q && run_q) begin
         fetch      <= F_CURRENT;
-        fetch_bank <= bank;
         list_bank  <= bank;
-        fetch_time <= cycle_time;
       end else if (flush_all) begin
         fetch <= F_GAP;
       end else if (wrap_q) begin
@@ -409,15 +409,23 @@ module gate_port
         fetch <= (fetch == F_NEXT) ? F_FULL : F_GAP;
       end else if (fetch == F_GAP && next_valid_q) begin
         fetch      <= F_NEXT;
-        fetch_bank <= next_bank_q;
         list_bank  <= next_bank_q;
-        fetch_time <= next_cycle_time_q;
         // a bank change under a running schedule starts with the old table
-        if (synced && next_bank_q != list_bank && switch_ns != '0) begin
-          fetch_bank   <= list_bank;
+        if (bridge_due) begin
           bridge_old   <= 1'b1;
           bridge_end   <= switch_past_end;
         end
+      end
+
+      // Nothing is read or emitted while the fetch waits in F_GAP, so the bank
+      // and cycle time of the next list load there in every tick, which keeps
+      // the transition out of their 33 enables.
+      if (resync_q && run_q) begin
+        fetch_bank <= bank;
+        fetch_time <= cycle_time;
+      end else if (fetch == F_GAP) begin
+        fetch_bank <= bridge_due ? list_bank : next_bank_q;
+        fetch_time <= next_cycle_time_q;
       end
 
       // bank change of the bridge, or the end of the list
