@@ -45,6 +45,8 @@ The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc
 
 The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later, and the outputs to the gate engines are registered once more so that all of them line up.
 
+The state leaves ``S_OFF`` in the tick after ``SCHED_CTRL`` bit 0 is seen set and returns in the tick after it is seen clear. The timer therefore keeps ``active`` as a register of that bit a tick late instead of decoding the state, which takes the decode out of every control term.
+
 The next cycle start is kept as a 64-bit PTP time (``next_start``), added in two halves after each wrap. The swap decision compares it with ``SWAP`` (sampled at the request) and with ``t_request + 32 us``, each in two stages, and needs both to be reached. It is final (``next_valid``) about five ticks after each wrap and about eight ticks after a request, and it can only change from no swap to swap while a cycle runs.
 
 Realignment
@@ -145,6 +147,8 @@ The engine works ``GATE_LEAD_TICKS`` ahead of ``ticks_tx``, because it follows t
 
 ``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, closes its gates at once, flushes in the next tick and rejoins at the following cycle start. The flush waits a tick so that the stepping decision never reaches the fetch enables.
 
+The stepping outcome is formed for a wrap and for a running tick side by side, and the wrap flag picks one at the end. The gates and the step state use their own copies of the count and the wrap flag (``count_step``, ``wrap_step``), while the window moves on the same decision taken from the originals, so neither cone drives the other's loads.
+
 The slot registers never wait for the emission decision. A slot that is empty after the move takes the emitted segment whether or not it is kept, because only the count says which slots hold segments.
 
 Seek
@@ -157,7 +161,7 @@ A seek that reaches the cycle end before it finds its entry rejoins at the follo
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together hold fewer than five entries. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together hold fewer than five entries. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
 
 The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The zero tests of the interval are made in six groups over bits 27:6 and two over bits 5:0, registered with the table word, so the clamp to 64 ns costs two LUT levels in front of the running sum.
 
@@ -321,7 +325,7 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 12,747
      - 99.9 MHz
      - 117.6 MHz
-   * - this version, wrap a tick ahead, 16-bit record FIFOs, slot 0 finish in a register
+   * - wrap a tick ahead, 16-bit record FIFOs, slot 0 finish in a register
      - 8,085
      - 1,669
      - 219
@@ -330,8 +334,17 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 12,737
      - 115.7 MHz
      - 110.2 MHz
+   * - this version, stepping and emission off the fetch enables, two-tick look-ahead view
+     - 8,088
+     - 1,671
+     - 219
+     - 9,380
+     - 19
+     - 12,744
+     - 140.8 MHz
+     - 118.4 MHz
 
-With seed 2 this version reaches 104.8 MHz on ``clk_tx`` and 111.8 MHz on ``clk_core``, against 108.4 and 106.7 MHz for the version before it, so the gain on ``clk_tx`` is within the spread between seeds. Alone, ``gate_port`` costs 763 (467 LUT4, 94 CCU2C, 18 DPR16X4), so the eight engines are 6,104 of the total, and the cycle timer costs 3,162.
+With seed 2 the version before this one reached 104.8 MHz on ``clk_tx`` and 111.8 MHz on ``clk_core``, against 108.4 and 106.7 MHz for the version before it, so that gain on ``clk_tx`` was within the spread between seeds. Alone, ``gate_port`` costs 763 (467 LUT4, 94 CCU2C, 18 DPR16X4), so the eight engines are 6,104 of the total, and the cycle timer costs 3,162.
 
 The savings came from structure:
 
@@ -351,7 +364,55 @@ The last rework took the three worst paths of the version before it apart, and p
 - The swap decision compares the next cycle start with ``SWAP`` and with the request plus 32 us and needs both, which drops the register that held their maximum and its multiplexer.
 - The timestamp FIFOs hold 11 bits of the tick count (4 DPR16X4 per port instead of 10), and the finish of slot 0 sits in a register instead of its own ring copy (18 DPR16X4 per engine instead of 26).
 
-``clk_tx`` still does not close. The worst path of this version on seed 1 is 8.6 ns (2.0 ns logic, 6.6 ns routing) inside one engine: from its window flags through the stepping decision (``passed``, ``current_ok``, ``flush_all``) and ``flush_pipe`` into the enables of the fetch registers, ten LUT levels in all. The slack histogram of that run shows about 2,000 endpoints with negative slack, the worst at -2.6 ns, most of them in the eight engines, so closing the clock needs the engine's stepping decision itself to be registered, not another local fix. Alone, with ``clk`` at 166.7 MHz and the same placer, one engine reaches 140.7 and 148.3 MHz on seeds 1 and 2, and the cycle timer 153.0 and 162.2 MHz.
+The version before this one did not close ``clk_tx``. Its worst path on seed 1 was 8.6 ns (2.0 ns logic, 6.6 ns routing) inside one engine, from the window flags through the stepping decision (``passed``, ``current_ok``, ``flush_all``) and ``flush_pipe`` into the enables of the fetch registers, ten LUT levels in all, with about 2,000 endpoints below zero slack. The timing rework took each decision off the loads that did not need it in the same tick:
+
+- A lost engine closes its gates at once and flushes a tick later, and a swap decided after the next cycle was fetched flushes a tick later too, so neither decision reaches the fetch enables.
+- The sum and hold stages keep end-of-list flags, so emission is one LUT from registers, and a slot that stays empty takes the emitted segment whether or not it is kept, so the slot registers and ``reach`` never wait for the emission decision.
+- The stepping outcome is formed for a wrap and for a running tick side by side, from copies of the count and the wrap flag, while the window moves on the originals.
+- The look-ahead view chooses its slot in the tick of the read and reads the ring a tick later, from a port and class that each engine registers a tick ahead.
+- The interval zero tests are registered in groups with the table word, and the bank and cycle time of the next list load in every tick that the fetch waits.
+- The timestamp log requests are registered, which takes the FIFO flags off the log address on ``clk_core``.
+- The cycle timer keeps ``active`` as a register instead of a state decode.
+
+The area stayed within 7 logic cells of the version before, and FF grew by 243. Alone, ``gate_port`` now costs 769 (473 LUT4, 94 CCU2C, 18 DPR16X4) and reaches 179.2 MHz on seed 1, and the cycle timer costs 3,160 and reaches 163.3 and 155.6 MHz on seeds 1 and 2.
+
+Each step of the rework was run with ``make build/ooc/time_unit/done`` (seed 1) and with the same ``nextpnr-ecp5`` command and ``--seed 2`` on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``time_unit``
+     - ``clk_tx`` seed 1
+     - ``clk_tx`` seed 2
+     - ``clk_core`` seed 1
+     - ``clk_core`` seed 2
+   * - before the timing rework
+     - 115.7 MHz
+     - 104.8 MHz
+     - 110.2 MHz
+     - 111.8 MHz
+   * - delayed flushes, emission from stage flags
+     - 122.3 MHz
+     - 118.3 MHz
+     - 103.0 MHz
+     - 111.9 MHz
+   * - two-tick look-ahead view, grouped zero tests, registered log requests
+     - 126.0 MHz
+     - 134.6 MHz
+     - 124.5 MHz
+     - 117.5 MHz
+   * - stepping side by side, ``active`` register in the timer
+     - 135.9 MHz
+     - 134.7 MHz
+     - 121.0 MHz
+     - 116.6 MHz
+   * - next list loaded while the fetch waits (this version)
+     - 140.8 MHz
+     - 144.8 MHz
+     - 118.4 MHz
+     - 122.8 MHz
+
+``clk_tx`` now passes 140 MHz out of context on both seeds, which leaves the device its margin over 125 MHz, but not the 166.7 MHz of the constraint. The worst path on seed 1 is 7.1 ns (1.65 ns logic, 5.45 ns routing) inside one engine, from the window count into ``fetch_bank``, with one route of 2.7 ns. On seed 2 it is 6.9 ns through the cycle timer's state decode into the operands of the next-start adder. The worst slack is -1.1 ns on seed 1 and -0.9 ns on seed 2. The first ``clk_core`` run of the rework failed at 103.0 MHz on seed 1, through the FIFO flags and the log request priority into the record log address, which the registered requests fixed.
 
 We tried clearing the read index a tick after a flush as well, which took one engine alone to 153.0 MHz. It costs one read tick after every flush, and the step case of the unit test then reported 2,716 errors instead of 2,311, so it was not kept.
 
@@ -360,8 +421,8 @@ Grade 7 has not been run.
 Limits
 ------
 
-- The unit costs 12,737 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (115.7 MHz on seed 1, 104.8 MHz on seed 2), and is below the 125 MHz that the device needs (see above).
+- The unit costs 12,744 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (140.8 MHz on seed 1, 144.8 MHz on seed 2). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet (see above).
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry. Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
