@@ -374,7 +374,7 @@ The version before this one did not close ``clk_tx``. Its worst path on seed 1 w
 - The timestamp log requests are registered, which takes the FIFO flags off the log address on ``clk_core``.
 - The cycle timer keeps ``active`` as a register instead of a state decode.
 
-The area stayed within 7 logic cells of the version before, and FF grew by 243. Alone, ``gate_port`` now costs 769 (473 LUT4, 94 CCU2C, 18 DPR16X4) and reaches 179.2 MHz on seed 1, and the cycle timer costs 3,160 and reaches 163.3 and 155.6 MHz on seeds 1 and 2.
+The area stayed within 7 logic cells of the version before, and FF grew by 243. Alone, with ``clk`` at 166.7 MHz and the same placer, ``gate_port`` now costs 769 (473 LUT4, 94 CCU2C, 18 DPR16X4) and reaches 181.5 and 172.2 MHz on seeds 1 and 2, and the cycle timer costs 3,160 and reaches 163.3 and 155.6 MHz.
 
 Each step of the rework was run with ``make build/ooc/time_unit/done`` (seed 1) and with the same ``nextpnr-ecp5`` command and ``--seed 2`` on the same netlist.
 
