@@ -45,6 +45,8 @@ The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc
 
 The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later, and the outputs to the gate engines are registered once more so that all of them line up.
 
+The state leaves ``S_OFF`` in the tick after ``SCHED_CTRL`` bit 0 is seen set and returns in the tick after it is seen clear. The timer therefore keeps ``active`` as a register of that bit a tick late instead of decoding the state, which takes the decode out of every control term.
+
 The next cycle start is kept as a 64-bit PTP time (``next_start``), added in two halves after each wrap. The swap decision compares it with ``SWAP`` (sampled at the request) and with ``t_request + 32 us``, each in two stages, and needs both to be reached. It is final (``next_valid``) about five ticks after each wrap and about eight ticks after a request, and it can only change from no swap to swap while a cycle runs.
 
 Realignment
@@ -92,9 +94,9 @@ The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 b
 
 The full ``ticks`` is rebuilt when the head is loaded, as the latest count at or before ``core_now`` with the same low bits. A record is at most about 400 ticks old at that moment and ``core_now`` is within two ticks of ``ticks_tx``, far inside the 2,048 ticks that 11 bits cover.
 
-On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port, the lowest port number wins, and the word is loaded one core cycle after the grant. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least two core cycles, and for up to nine while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
+On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port a cycle later, the lowest port number wins, and the word is loaded one core cycle after the grant. The requests are registered so that the FIFO flags stay off the log address. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least three core cycles, and for up to ten while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
 
-A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). A record then reaches the log at most 3 x 74 + 10 core cycles (371 ticks) after its pin tick, even behind three older records in a full FIFO. The classifier takes a record within 18 cycles of the frame's first lane word, so only records without a frame expire, and the classifier discards those anyway.
+A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). A record then reaches the log at most 3 x 75 + 11 core cycles (378 ticks) after its pin tick, even behind three older records in a full FIFO. The classifier takes a record within 18 cycles of the frame's first lane word, so only records without a frame expire, and the classifier discards those anyway.
 
 ``RX_LATENCY_TICKS`` is 5. It assumes three ``rx_clk`` cycles from the SFD at the receive pins to the ``sfd_toggle`` register, plus the two synchronizer ticks. The second part was measured in the smoke test (a toggle seen in tick n gives a record with ``ticks`` n - 3). The first part is the receive port's and is an assumption until the top-level simulation measures it. The sampling adds up to one tick of uncertainty, as the specification allows.
 
@@ -143,7 +145,11 @@ Stepping
 
 The engine works ``GATE_LEAD_TICKS`` ahead of ``ticks_tx``, because it follows the timer directly while the rest of the unit follows the official time. The segment in slot 0 ends when the phase reaches its finish, or at the wrap if it is the last one. The compare against the finish is made one tick ahead on ``phase_early`` for every segment that can be in slot 0 next, so stepping only uses a registered flag. When the cycle end cuts a segment right after a short one, both end at the wrap. The window then moves by one, the gates come from slot 2, and a skip flag drops the second segment in the next tick.
 
-``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, flushes and rejoins at the following cycle start.
+``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, closes its gates at once, flushes in the next tick and rejoins at the following cycle start. The flush waits a tick so that the stepping decision never reaches the fetch enables.
+
+The stepping outcome is formed for a wrap and for a running tick side by side, and the wrap flag picks one at the end. The gates and the step state use their own copies of the count and the wrap flag (``count_step``, ``wrap_step``), while the window moves on the same decision taken from the originals, so neither cone drives the other's loads.
+
+The slot registers never wait for the emission decision. A slot that is empty after the move takes the emitted segment whether or not it is kept, because only the count says which slots hold segments.
 
 Seek
 ~~~~
@@ -155,7 +161,9 @@ A seek that reaches the cycle end before it finds its entry rejoins at the follo
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. Reads are issued only while the window and the pipeline together hold fewer than five entries. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together hold fewer than five entries. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+
+The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The zero tests of the interval are made in six groups over bits 27:6 and two over bits 5:0, registered with the table word, so the clamp to 64 ns costs two LUT levels in front of the running sum.
 
 Bank change
 ~~~~~~~~~~~
@@ -174,7 +182,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set) and the finish of that slot with its next-cycle flag, 34 bits read from its look-ahead copy of the ring. Every other engine clears the same register, so the eight views meet in an OR. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the ring address of that slot and its next-cycle flag in the tick of the read. A tick later it registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine registers the port and class of the read a tick ahead from its own copy of the sweep. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -183,9 +191,9 @@ Gate snapshot
 
 Two results cross into ``clk_core`` as one 70-bit word (port, class pair, then gate state and close of each class) through an eight-word ring in distributed RAM (18 DPR16X4). The write pointer is Gray coded and crosses through ``sync_bit`` and one more flop. The core side copies one word per core cycle into the ``gate_open`` and ``gate_close`` entries of its port and class pair. The core drains 0.625 words a tick against 0.5 written, so the ring holds at most a word or two and the writer needs no full flag. The crossing is reset as a unit with the others.
 
-The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is read, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. The second class of a word is read a tick after the first, so the pointer moves a tick after the word is written. A copy of the second class then lands 10 to 12 ticks after its view was read, and one of the first class 11 to 13 ticks after.
+The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is read, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. The second class of a word is read a tick after the first, so the pointer moves a tick after the word is written. A copy of the second class then lands 11 to 13 ticks after its view was read, and one of the first class 12 to 14 ticks after.
 
-Each class is read every 32 ticks and its copy lands at most 13 ticks later, so the snapshot in ``clk_core`` describes a tick at most 32 + 13 - 9 = 36 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
+Each class is read every 32 ticks and its copy lands at most 14 ticks later, so the snapshot in ``clk_core`` describes a tick at most 32 + 14 - 9 = 37 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
 
 Cycle table slave
 ~~~~~~~~~~~~~~~~~
@@ -226,13 +234,13 @@ Latencies
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
    * - new head to ``ts_valid``
-     - 2 to 9 core cycles, with the record log read
+     - 3 to 10 core cycles, with the record log read
    * - time register access, request to acknowledge
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
      - 4 core cycles for a read, 5 for a write
    * - look-ahead view read to its copy in ``clk_core``
-     - 10 to 13 ticks
+     - 11 to 14 ticks
    * - gate snapshot refresh, every port and class
      - 32 ticks
    * - wrap to ``next_valid`` for the next cycle
@@ -317,7 +325,7 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 12,747
      - 99.9 MHz
      - 117.6 MHz
-   * - this version, wrap a tick ahead, 16-bit record FIFOs, slot 0 finish in a register
+   * - wrap a tick ahead, 16-bit record FIFOs, slot 0 finish in a register
      - 8,085
      - 1,669
      - 219
@@ -326,8 +334,17 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 12,737
      - 115.7 MHz
      - 110.2 MHz
+   * - this version, stepping and emission off the fetch enables, two-tick look-ahead view
+     - 8,088
+     - 1,671
+     - 219
+     - 9,380
+     - 19
+     - 12,744
+     - 140.8 MHz
+     - 118.4 MHz
 
-With seed 2 this version reaches 104.8 MHz on ``clk_tx`` and 111.8 MHz on ``clk_core``, against 108.4 and 106.7 MHz for the version before it, so the gain on ``clk_tx`` is within the spread between seeds. Alone, ``gate_port`` costs 763 (467 LUT4, 94 CCU2C, 18 DPR16X4), so the eight engines are 6,104 of the total, and the cycle timer costs 3,162.
+With seed 2 the version before this one reached 104.8 MHz on ``clk_tx`` and 111.8 MHz on ``clk_core``, against 108.4 and 106.7 MHz for the version before it, so that gain on ``clk_tx`` was within the spread between seeds. Alone, ``gate_port`` costs 763 (467 LUT4, 94 CCU2C, 18 DPR16X4), so the eight engines are 6,104 of the total, and the cycle timer costs 3,162.
 
 The savings came from structure:
 
@@ -347,7 +364,55 @@ The last rework took the three worst paths of the version before it apart, and p
 - The swap decision compares the next cycle start with ``SWAP`` and with the request plus 32 us and needs both, which drops the register that held their maximum and its multiplexer.
 - The timestamp FIFOs hold 11 bits of the tick count (4 DPR16X4 per port instead of 10), and the finish of slot 0 sits in a register instead of its own ring copy (18 DPR16X4 per engine instead of 26).
 
-``clk_tx`` still does not close. The worst path of this version on seed 1 is 8.6 ns (2.0 ns logic, 6.6 ns routing) inside one engine: from its window flags through the stepping decision (``passed``, ``current_ok``, ``flush_all``) and ``flush_pipe`` into the enables of the fetch registers, ten LUT levels in all. The slack histogram of that run shows about 2,000 endpoints with negative slack, the worst at -2.6 ns, most of them in the eight engines, so closing the clock needs the engine's stepping decision itself to be registered, not another local fix. Alone, with ``clk`` at 166.7 MHz and the same placer, one engine reaches 140.7 and 148.3 MHz on seeds 1 and 2, and the cycle timer 153.0 and 162.2 MHz.
+The version before this one did not close ``clk_tx``. Its worst path on seed 1 was 8.6 ns (2.0 ns logic, 6.6 ns routing) inside one engine, from the window flags through the stepping decision (``passed``, ``current_ok``, ``flush_all``) and ``flush_pipe`` into the enables of the fetch registers, ten LUT levels in all, with about 2,000 endpoints below zero slack. The timing rework took each decision off the loads that did not need it in the same tick:
+
+- A lost engine closes its gates at once and flushes a tick later, and a swap decided after the next cycle was fetched flushes a tick later too, so neither decision reaches the fetch enables.
+- The sum and hold stages keep end-of-list flags, so emission is one LUT from registers, and a slot that stays empty takes the emitted segment whether or not it is kept, so the slot registers and ``reach`` never wait for the emission decision.
+- The stepping outcome is formed for a wrap and for a running tick side by side, from copies of the count and the wrap flag, while the window moves on the originals.
+- The look-ahead view chooses its slot in the tick of the read and reads the ring a tick later, from a port and class that each engine registers a tick ahead.
+- The interval zero tests are registered in groups with the table word, and the bank and cycle time of the next list load in every tick that the fetch waits.
+- The timestamp log requests are registered, which takes the FIFO flags off the log address on ``clk_core``.
+- The cycle timer keeps ``active`` as a register instead of a state decode.
+
+The area stayed within 7 logic cells of the version before, and FF grew by 243. Alone, with ``clk`` at 166.7 MHz and the same placer, ``gate_port`` now costs 769 (473 LUT4, 94 CCU2C, 18 DPR16X4) and reaches 181.5 and 172.2 MHz on seeds 1 and 2, and the cycle timer costs 3,160 and reaches 163.3 and 155.6 MHz.
+
+Each step of the rework was run with ``make build/ooc/time_unit/done`` (seed 1) and with the same ``nextpnr-ecp5`` command and ``--seed 2`` on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``time_unit``
+     - ``clk_tx`` seed 1
+     - ``clk_tx`` seed 2
+     - ``clk_core`` seed 1
+     - ``clk_core`` seed 2
+   * - before the timing rework
+     - 115.7 MHz
+     - 104.8 MHz
+     - 110.2 MHz
+     - 111.8 MHz
+   * - delayed flushes, emission from stage flags
+     - 122.3 MHz
+     - 118.3 MHz
+     - 103.0 MHz
+     - 111.9 MHz
+   * - two-tick look-ahead view, grouped zero tests, registered log requests
+     - 126.0 MHz
+     - 134.6 MHz
+     - 124.5 MHz
+     - 117.5 MHz
+   * - stepping side by side, ``active`` register in the timer
+     - 135.9 MHz
+     - 134.7 MHz
+     - 121.0 MHz
+     - 116.6 MHz
+   * - next list loaded while the fetch waits (this version)
+     - 140.8 MHz
+     - 144.8 MHz
+     - 118.4 MHz
+     - 122.8 MHz
+
+``clk_tx`` now passes 140 MHz out of context on both seeds, which leaves the device its margin over 125 MHz, but not the 166.7 MHz of the constraint. The worst path on seed 1 is 7.1 ns (1.65 ns logic, 5.45 ns routing) inside one engine, from the window count into ``fetch_bank``, with one route of 2.7 ns. On seed 2 it is 6.9 ns through the cycle timer's state decode into the operands of the next-start adder. The worst slack is -1.1 ns on seed 1 and -0.9 ns on seed 2. The first ``clk_core`` run of the rework failed at 103.0 MHz on seed 1, through the FIFO flags and the log request priority into the record log address, which the registered requests fixed.
 
 We tried clearing the read index a tick after a flush as well, which took one engine alone to 153.0 MHz. It costs one read tick after every flush, and the step case of the unit test then reported 2,716 errors instead of 2,311, so it was not kept.
 
@@ -356,14 +421,14 @@ Grade 7 has not been run.
 Limits
 ------
 
-- The unit costs 12,737 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (115.7 MHz on seed 1, 104.8 MHz on seed 2), and is below the 125 MHz that the device needs (see above).
+- The unit costs 12,744 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (140.8 MHz on seed 1, 144.8 MHz on seed 2). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet (see above).
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry. Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
-- ``gate_close`` can describe a tick up to 36 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
+- ``gate_close`` can describe a tick up to 37 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
 - A view taken while the skip flag is set (the tick after a double end at a cut) reports every class closed.
 - The bank change is placed by phase, so with a rate offset it moves by the offset times ``CT_DELAY`` (under one tick for 100 ppm and delays below 10,000 ticks). The old table is not restarted when P exceeds the old cycle time, and its last gates hold until P instead. A delay longer than the new cycle time is cut to one new cycle.
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.

@@ -30,9 +30,9 @@ module gate_port
   output logic [3:0]   gate,
 
   // shared look-ahead
-  input  logic         look_take,            // this port is read in this tick
-  input  logic [1:0]   look_class,
-  output look_view_t   view                  // registered, zero unless taken
+  input  logic         look_take_next,       // this port is read in the next tick
+  input  logic [1:0]   look_class_next,
+  output look_view_t   view                  // two ticks after the read, zero unless taken
 );
 
   localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
@@ -40,6 +40,7 @@ module gate_port
   // TIMER COPY
   logic [31:0] phase_ahead, next_cycle_time_q;
   logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q;
+  logic        wrap_step;                    // copy of wrap_q for the stepping decision
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -57,6 +58,7 @@ module gate_port
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       wrap_q       <= 1'b0;
+      wrap_step    <= 1'b0;
       run_q        <= 1'b0;
       open_q       <= 1'b1;
       resync_q     <= 1'b0;
@@ -64,6 +66,7 @@ module gate_port
       next_bank_q  <= 1'b0;
     end else begin
       wrap_q       <= wrap;
+      wrap_step    <= wrap;
       run_q        <= run;
       open_q       <= open_all;
       resync_q     <= resync;
@@ -111,42 +114,68 @@ module gate_port
   logic [3:0][3:0]      front_gates;
   logic                 write_window;
   logic                 cycle_parity;
-  logic [2:0]           count, count_moved, count_next;
-  logic [3:0]           filled;              // count > j
+  logic [2:0]           count, count_moved, count_next, count_new;
+  logic [2:0]           count_step;          // copy of count for the stepping decision
+  logic [4:0]           filled;              // count > j
+  logic [2:0]           filled_step;
   logic                 synced, skip;
   logic                 seeking;             // rejoining in mid-cycle after a resync
   logic                 reach;               // phase >= window[0].finish, found a tick ahead
   logic                 reach_stay, reach_next, reach_new;
   logic [31:0]          emitted_finish;
 
-  logic       passed, double, shift;
-  logic [3:0] current_gates;
-  logic       current_ok, in_step, flush_all, flush_next;
+  logic       double, shift;
+  logic       pass_run, pass_wrap, ok_run, ok_wrap;
+  logic [3:0] current_gates, gates_run, gates_wrap;
+  logic       current_ok, in_step, flush_all;
+  logic       next_changed, flush_next;      // flush_next is registered
+  logic       lost, flush_lost;              // out of step, flushed in the next tick
 
   // A wrap ends every entry of the old cycle; otherwise an entry ends when the
   // phase reaches its finish. When the cycle end cuts the entry after a short
   // one, both end at the wrap. The window then moves by one, the gates come
   // from slot 2, and skip drops the second entry in the next tick.
-  assign passed        = skip || (window[0].valid && !window[0].next &&
-                                  (wrap_q || (!window[0].last && reach)));
-  assign double        = wrap_q && passed && window[1].valid && !window[1].next;
-  assign shift         = passed;
+  // The window moves on shift, from count and wrap_q. The gates and the step
+  // state follow the same decision taken from copies of both, so that neither
+  // cone drives the other's loads.
+  assign shift = skip || (filled[0] && !front_next[0] && (wrap_q || (!front_last[0] && reach)));
+
+  // STEPPING DECISION
+  // The outcome is formed for a wrap and for a running tick side by side, and
+  // the wrap flag picks one at the end.
+  assign filled_step = {count_step[2] | (count_step[1] & count_step[0]), count_step[2] | count_step[1],
+                        |count_step};
+  assign pass_run    = skip || (filled_step[0] && !front_next[0] && !front_last[0] && reach);
+  assign pass_wrap   = skip || (filled_step[0] && !front_next[0]);
+  assign double      = wrap_step && pass_wrap && filled_step[1] && !front_next[1];
 
   always_comb begin
-    if (double) begin
-      current_gates = window[2].gates;
-      current_ok    = window[2].valid && window[2].next;
-    end else if (passed) begin
-      current_gates = window[1].gates;
-      current_ok    = window[1].valid && (wrap_q ? window[1].next : !window[1].next);
+    if (pass_run) begin
+      gates_run = front_gates[1];
+      ok_run    = filled_step[1] && !front_next[1];
     end else begin
-      current_gates = window[0].gates;
-      current_ok    = window[0].valid && (wrap_q ? window[0].next : !window[0].next);
+      gates_run = front_gates[0];
+      ok_run    = filled_step[0] && !front_next[0];
     end
+    if (!pass_wrap) begin
+      gates_wrap = front_gates[0];
+      ok_wrap    = filled_step[0] && front_next[0];
+    end else if (filled_step[1] && !front_next[1]) begin
+      gates_wrap = front_gates[2];
+      ok_wrap    = filled_step[2] && front_next[2];
+    end else begin
+      gates_wrap = front_gates[1];
+      ok_wrap    = filled_step[1] && front_next[1];
+    end
+    current_gates = wrap_step ? gates_wrap : gates_run;
+    current_ok    = wrap_step ? ok_wrap : ok_run;
   end
 
-  assign in_step   = run_q && current_ok && (synced || wrap_q);
-  assign flush_all = resync_q || (run_q && !in_step && (synced || wrap_q));
+  // An engine that loses its place flushes a tick later, which keeps the
+  // stepping decision off the fetch enables. It shows closed gates meanwhile.
+  assign in_step   = run_q && !flush_lost && current_ok && (synced || wrap_step);
+  assign lost      = run_q && !flush_lost && !current_ok && (synced || wrap_step);
+  assign flush_all = resync_q || flush_lost;
 
   assign slot_finish[0] = front_finish;
   assign slot_finish[1] = ring_1[slot_addr[1]];
@@ -165,7 +194,8 @@ module gate_port
                     gates: front_gates[j], finish: (j < 2) ? slot_finish[j % 2] : 32'd0};
 
   assign count_moved = 3'(small_sum({1'b0, count}, {1'b0, {3{shift}}}, 1'b0));
-  assign filled      = {count[2], count[2] | (count[1] & count[0]), count[2] | count[1], |count};
+  assign filled      = {count[2] & (count[1] | count[0]), count[2], count[2] | (count[1] & count[0]),
+                        count[2] | count[1], |count};
 
   // FETCH
   typedef enum logic [1:0] {F_GAP, F_CURRENT, F_NEXT, F_FULL} fetch_t;
@@ -177,30 +207,37 @@ module gate_port
   logic [31:0] limit;                        // cut of the list being read
   logic        bridge_old, bridge_new;       // first cycle after a swap, old or new table
   logic        bridge_end;                   // the switch point is at or past the cycle end
-  logic        bridge_switch, discard;
+  logic        bridge_switch, discard, keep;
+  logic        bridge_due;                   // the next list starts a bank change under a running schedule
   logic [7:0]  fetch_index;
 
   logic        issue_valid, ram_valid, data_valid, sum_valid, hold_valid;
-  logic        issue_final, ram_final, data_final, sum_final, hold_final;  // entry 255
+  logic        issue_final, ram_final, data_final, sum_final;  // entry 255
   logic [31:0] data_word;             // classes 3 to 0 and the interval
+  logic [5:0]  data_high_zero;        // groups of interval bits 27:6 at zero
+  logic [1:0]  data_low_zero;         // groups of interval bits 5:0 at zero
   logic [32:0] total;
-  logic [31:0] hold_finish;             // below the cycle time unless hold_cut
+  logic [31:0] hold_finish;             // below the cycle time unless hold_last
   logic        hold_early;              // ends at or before the bank change
   logic        hold_reached;            // phase_ahead >= hold_finish, found a tick ahead
   logic [3:0]  sum_gates, hold_gates;
-  logic        sum_zero;
+  logic        sum_end, sum_more;       // summed entry with a zero or a non-zero interval
+  logic        hold_last;               // held entry ends its list
   logic [2:0]  outstanding;
   logic [3:0]  occupied;                // window and pipeline
 
   logic [27:0] interval, clamped;
   logic        interval_short, interval_zero;
-  logic        sum_cut, hold_cut, emit, emit_last, end_cycle, take;  // hold_cut is registered
+  logic        sum_cut, emit, emit_last, end_cycle, take;
   logic [3:0]  emit_gates;
   logic        flush_pipe, fetching, do_issue, issue_ready;
   logic        total_clear;                  // the flush of the tick before
   logic        emitted_next;
 
-  assign flush_next  = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
+  // A late swap decision comes at least five ticks after a wrap, so its flush
+  // can wait a tick, and the next cycle's segments emitted meanwhile are counted.
+  assign next_changed = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
+  assign bridge_due  = synced && next_bank_q != list_bank && switch_ns != '0;
   assign outstanding = 3'(small_sum(small_sum({3'd0, issue_valid}, {3'd0, ram_valid}, data_valid),
                                     {3'd0, sum_valid}, hold_valid));
   assign occupied    = small_sum({1'b0, count}, {1'b0, outstanding}, 1'b0);
@@ -208,9 +245,11 @@ module gate_port
 
   assign interval = data_word[27:0];
   // Short intervals become the minimum, zero stays zero. The bits above the
-  // minimum are zero in both cases, so they pass unchanged.
-  assign interval_short = interval[27:MIN_INTERVAL_BITS] == '0;
-  assign interval_zero  = interval_short && interval[MIN_INTERVAL_BITS-1:0] == '0;
+  // minimum are zero in both cases, so they pass unchanged. The zero tests are
+  // split into groups that are registered with the table word, so the clamp
+  // costs few levels in front of the running sum.
+  assign interval_short = &data_high_zero;
+  assign interval_zero  = interval_short && &data_low_zero;
   assign clamped = {interval[27:MIN_INTERVAL_BITS+1],
                     interval[MIN_INTERVAL_BITS] || (interval_short && !interval_zero),
                     interval_short ? MIN_INTERVAL_BITS'(0) : interval[MIN_INTERVAL_BITS-1:0]};
@@ -219,37 +258,20 @@ module gate_port
   assign sum_cut  = total >= {1'b0, limit};
 
   // An entry is passed on once the next one has been read, because a zero
-  // interval there makes it the last entry of the cycle.
+  // interval there makes it the last entry of the cycle. A zero interval right
+  // after a flush makes the summed entry itself the last one.
   // In the first cycle after a swap the old table is read up to the bank change
   // (bridge_old), and then the new one from its first entry (bridge_new), whose
   // entries that end before the change are discarded.
-  always_comb begin
-    emit       = 1'b0;
-    emit_last  = 1'b0;
-    emit_gates = hold_gates;
-    take       = 1'b0;
-    if (hold_valid) begin
-      if (hold_cut || hold_final || (sum_valid && sum_zero)) begin
-        emit      = 1'b1;
-        emit_last = 1'b1;
-      end else if (sum_valid) begin
-        emit = 1'b1;
-        take = 1'b1;
-      end
-    end else if (sum_valid) begin
-      if (sum_zero) begin
-        emit       = 1'b1;
-        emit_last  = 1'b1;
-        emit_gates = sum_gates;
-      end else begin
-        take = 1'b1;
-      end
-    end
-  end
+  assign emit_last  = hold_last || sum_end;
+  assign emit       = emit_last || (hold_valid && sum_valid);
+  assign take       = sum_more && !hold_last;
+  assign emit_gates = hold_valid ? hold_gates : sum_gates;
 
   assign bridge_switch = emit_last && bridge_old && !bridge_end;
   assign end_cycle     = emit_last && !bridge_switch;
   assign discard       = ((bridge_new && hold_early) || (seeking && hold_reached)) && !emit_last;
+  assign keep          = emit && !discard;
 
   assign emitted_finish = emit_last ? limit : hold_finish;
   assign emitted_next = fetch == F_NEXT && !wrap_q;
@@ -264,7 +286,7 @@ module gate_port
   // table of a bank change ends at switch_ns, which is compared once for all ports.
   assign reach_new  = emit_last ? switch_reached : hold_reached;
 
-  assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || end_cycle || bridge_switch;
+  assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || emit_last;
   assign issue_ready = fetching && !fetch_stop && !flush_next &&
                        !(occupied[3] || (occupied[2] && (occupied[1] || occupied[0])));  // fewer than five
   assign do_issue    = issue_ready && !flush_pipe;
@@ -280,6 +302,7 @@ module gate_port
       count_next   <= '0;
       cycle_parity <= 1'b0;
       synced      <= 1'b0;
+      flush_lost  <= 1'b0;
       seeking     <= 1'b0;
       skip        <= 1'b0;
       reach       <= 1'b0;
@@ -303,17 +326,20 @@ module gate_port
       ram_final   <= 1'b0;
       data_final  <= 1'b0;
       sum_final   <= 1'b0;
-      hold_final  <= 1'b0;
+      hold_last   <= 1'b0;
       data_word   <= '0;
+      data_high_zero <= '0;
+      data_low_zero  <= '0;
       total       <= '0;
       hold_finish <= '0;
-      hold_cut    <= 1'b0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
       total_clear <= 1'b0;
       sum_gates   <= '0;
       hold_gates  <= '0;
-      sum_zero    <= 1'b0;
+      sum_end     <= 1'b0;
+      sum_more    <= 1'b0;
+      flush_next  <= 1'b0;
     end else begin
       // Both compares for an emitted entry are made a tick ahead, so that they
       // stay off the window write enable and the reach flag. The limit is set
@@ -323,9 +349,10 @@ module gate_port
       hold_reached  <= phase_early >= (take ? total[31:0] : hold_finish);
 
       // gate state of the next tick
-      if (count_moved == 3'd0 && !discard) reach <= reach_new;
-      else if (shift) reach <= reach_next;
-      else reach <= reach_stay;
+      // A slot that stays empty takes the emitted entry's values whether or not
+      // it is kept, so no slot register waits for the emission decision.
+      if (shift) reach <= filled[1] ? reach_next : reach_new;
+      else reach <= filled[0] ? reach_stay : reach_new;
 
       // A seek holds the gates of the old place, which is at most a few ticks
       // out, rather than closing them under a frame on the wire.
@@ -333,6 +360,7 @@ module gate_port
       else if (in_step) gate <= current_gates;
       else if (!seeking) gate <= 4'h0;
       synced <= (in_step && !flush_all) || (seeking && write_window);
+      flush_lost <= lost && !resync_q;
 
       if (flush_all) seeking <= resync_q && run_q;
       else if (write_window) seeking <= 1'b0;
@@ -342,12 +370,12 @@ module gate_port
       // The entry that leaves is never of the next cycle, so a flush of the
       // next cycle keeps count_moved - count_next entries.
       for (int j = 0; j < 5; j++) slot_addr[j] <= 3'(small_sum({1'b0, slot_addr[j]}, 4'd0, shift));
-      if (write_window && count_moved == 3'd0) front_finish <= stored.finish;
-      else if (shift) front_finish <= slot_finish[1];
+      if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
+      else if (!filled[0]) front_finish <= stored.finish;
       // The registers hold whether a slot belongs to the next cycle, so they
       // flip with cycle_parity at every wrap. The ring keeps the parity itself.
       for (int j = 0; j < 4; j++)
-        if (write_window && count_moved == 3'(j)) begin
+        if (shift ? !filled[j + 1] : !filled[j]) begin
           front_next[j]  <= emitted_next;
           front_last[j]  <= stored.last;
           front_gates[j] <= stored.gates;
@@ -359,25 +387,17 @@ module gate_port
           front_next[j]  <= front_next[j] ^ wrap_q;
         end
       if (wrap_q) cycle_parity <= ~cycle_parity;
-      if (flush_all) begin
-        count      <= '0;
-        count_next <= '0;
-      end else if (flush_next) begin
-        count      <= wrap_q ? count_moved : 3'(small_sum({1'b0, count_moved}, {1'b1, ~count_next}, 1'b1));
-        count_next <= '0;
-      end else begin
-        count      <= 3'(small_sum({1'b0, count_moved}, 4'd0, emit && !discard));
-        count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, emit && !discard && emitted_next));
-      end
+      flush_next <= next_changed && !flush_next && !flush_all;
+      count      <= count_new;
+      if (flush_all || flush_next) count_next <= '0;
+      else count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
 
       // fetch state
       // A resync under a running schedule reads the current list again from
       // entry 0 and drops the entries that have already ended.
       if (flush_all && resync_q && run_q) begin
         fetch      <= F_CURRENT;
-        fetch_bank <= bank;
         list_bank  <= bank;
-        fetch_time <= cycle_time;
       end else if (flush_all) begin
         fetch <= F_GAP;
       end else if (wrap_q) begin
@@ -389,15 +409,23 @@ module gate_port
         fetch <= (fetch == F_NEXT) ? F_FULL : F_GAP;
       end else if (fetch == F_GAP && next_valid_q) begin
         fetch      <= F_NEXT;
-        fetch_bank <= next_bank_q;
         list_bank  <= next_bank_q;
-        fetch_time <= next_cycle_time_q;
         // a bank change under a running schedule starts with the old table
-        if (synced && next_bank_q != list_bank && switch_ns != '0) begin
-          fetch_bank   <= list_bank;
+        if (bridge_due) begin
           bridge_old   <= 1'b1;
           bridge_end   <= switch_past_end;
         end
+      end
+
+      // Nothing is read or emitted while the fetch waits in F_GAP, so the bank
+      // and cycle time of the next list load there in every tick, which keeps
+      // the transition out of their 33 enables.
+      if (resync_q && run_q) begin
+        fetch_bank <= bank;
+        fetch_time <= cycle_time;
+      end else if (fetch == F_GAP) begin
+        fetch_bank <= bridge_due ? list_bank : next_bank_q;
+        fetch_time <= next_cycle_time_q;
       end
 
       // bank change of the bridge, or the end of the list
@@ -417,6 +445,9 @@ module gate_port
         data_valid  <= 1'b0;
         sum_valid   <= 1'b0;
         hold_valid  <= 1'b0;
+        hold_last   <= 1'b0;
+        sum_end     <= 1'b0;
+        sum_more    <= 1'b0;
         fetch_index <= '0;
         fetch_stop  <= 1'b0;
       end else begin
@@ -428,8 +459,15 @@ module gate_port
           fetch_index <= fetch_index + 8'd1;
           if (fetch_index == 8'd255) fetch_stop <= 1'b1;
         end
-        if (take) hold_valid <= 1'b1;
-        else if (emit) hold_valid <= 1'b0;
+        sum_end     <= data_valid && interval_zero;
+        sum_more    <= data_valid && !interval_zero;
+        if (take) begin
+          hold_valid <= 1'b1;
+          hold_last  <= sum_cut || sum_final;
+        end else if (emit) begin
+          hold_valid <= 1'b0;
+          hold_last  <= 1'b0;
+        end
       end
 
       // A flush clears only the valid flags, so the data stages load without it.
@@ -444,22 +482,32 @@ module gate_port
       else if (data_valid) total <= total + {5'd0, clamped};
       if (data_valid) begin
         sum_gates <= data_word[31:28];
-        sum_zero  <= interval_zero;
         sum_final <= data_final;
       end
       if (take) begin
-        hold_cut    <= sum_cut;
         hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
         hold_finish <= total[31:0];
         hold_gates  <= sum_gates;
-        hold_final  <= sum_final;
       end
       ram_final  <= issue_final;
       data_final <= ram_final;
       data_word  <= table_data[31:0];
+      data_high_zero <= {table_data[27:26] == '0, table_data[25:22] == '0, table_data[21:18] == '0,
+                         table_data[17:14] == '0, table_data[13:10] == '0, table_data[9:6] == '0};
+      data_low_zero  <= {table_data[5:3] == '0, table_data[2:0] == '0};
     end
 
   assign write_window = !flush_all && !flush_next && emit && !discard;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) count_step <= '0;
+    else count_step <= count_new;
+
+  always_comb
+    if (flush_all)       count_new = '0;
+    else if (flush_next) count_new = wrap_q ? count_moved : 3'(small_sum({1'b0, count_moved}, {1'b1, ~count_next}, 1'b1));
+    else                 count_new = 3'(small_sum({1'b0, count_moved}, 4'd0, keep));
 
   // The ring is written every tick. The word at the tail lies outside the
   // window unless the emitted entry is counted, so a write of anything else is
@@ -475,8 +523,12 @@ module gate_port
   // The run of a class ends at the last slot, counting from 0, whose gate is
   // open with all slots before it, and no further than the slots fetched. While
   // skip is set, slot 0 is stale, so the view shows every gate closed.
-  logic [1:0] end_slot;
-  logic [2:0] look_addr;
+  // The slot is chosen in the tick of the read and its finish is read from the
+  // ring a tick later. The ring is written only beyond the slots in use, so the
+  // word stays in place.
+  logic [1:0] end_slot, look_class;
+  logic [2:0] look_addr, look_addr_q;
+  logic       look_take, look_taken, look_open, look_next;
 
   always_comb begin
     if (!(window[1].valid && window[1].gates[look_class]))      end_slot = 2'd0;
@@ -486,9 +538,23 @@ module gate_port
     look_addr = slot_addr[end_slot];
   end
 
-  always_ff @(posedge clk)
-    if (!look_take) view <= '0;
-    else view <= '{open: gate[look_class] && !skip && !seeking,
-                   finish: {window[end_slot].next, look_ring[look_addr]}};
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      look_take  <= 1'b0;
+      look_class <= '0;
+      look_taken <= 1'b0;
+    end else begin
+      look_take  <= look_take_next;
+      look_class <= look_class_next;
+      look_taken <= look_take;
+    end
+
+  always_ff @(posedge clk) begin
+    look_addr_q <= look_addr;
+    look_open   <= gate[look_class] && !skip && !seeking;
+    look_next   <= window[end_slot].next;
+    if (!look_taken) view <= '0;
+    else view <= '{open: look_open, finish: {look_next, look_ring[look_addr_q]}};
+  end
 
 endmodule
