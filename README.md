@@ -40,21 +40,21 @@ Figures name the commit they come from. The whole switch now fits the device and
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 56b3983 |
-| Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 56b3983 |
-| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 56b3983 |
-| Top-level scenarios, full length | all pass | 18 of 18 | 56b3983 |
+| Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 069b382 |
+| Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 069b382 |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 069b382 |
+| Top-level scenarios, full length | all pass | 18 of 18 | 069b382 |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 045b8fb |
-| Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 56b3983 |
+| Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 069b382 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 86% of the logic cells (`TRELLIS_COMB 71970/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 56b3983 |
 | Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 still had 42,000 to 48,000 overused wires after 6 to 9 iterations (`runs/2026-12-21-area-rework-and-routing.md`) | 56b3983 |
-| Out of context, a third above each clock | met | time_unit misses on clk_tx (109.35 MHz against 166.7), fabric by 1% (103.19 against 104.2), the rest met (`runs/2026-12-21-area-rework-and-routing.md`) | 045b8fb |
+| Out of context, a third above each clock | met | time_unit misses on clk_tx (129.67 MHz against 166.7 at 069b382, 109.35 at 045b8fb), fabric by 1% (103.19 against 104.2 at 045b8fb), the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md`) | 069b382, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 575 s on a clean clone with an empty HOME | 045b8fb |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 56b3983:
+The scenarios of the top-level testbench, each run full length at 069b382:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -86,8 +86,8 @@ Parts not yet built:
 Misses:
 
 - No routed result of the whole switch. It fits (86% of the logic cells) and places legally, but the router does not converge: router1 had 324,000 of 329,000 arcs left after 1,000 s, and router2 still had 42,000 to 48,000 overused wires after 6 to 9 iterations on two seeds and both placers. The overuse is spread over the die, with the heaviest single nets the core reset (15,629 sinks on general routing) and the crossbar selects. After placement nextpnr estimates 51.6 MHz for `clk_core` and 71.9 MHz for `clk_tx`. The record and the plan are in `runs/2026-12-21-area-rework-and-routing.md`.
-- `time_unit` reaches 109.35 MHz on `clk_tx` out of context against 166.7 MHz, and would miss 125 MHz on the device. The gate engine's stepping decision is ten LUT levels between registers. The fabric reaches 103.19 MHz against 104.2 MHz.
-- The units are above the estimates of the requirements: fabric 11,944 logic cells against 4,000 LUTs, time unit 12,737 against 8,700, ingress buffer 2,475 against 1,400 per port, classifier 1,412 against 1,200 per port. The whole switch synthesizes to 63,126 LUT4 positions against an estimate of 53,300.
+- `time_unit` reaches 129.67 MHz on `clk_tx` out of context against 166.7 MHz at 069b382 (seed 1 of `make synth-ooc`). The worst paths run inside one gate engine from its window count into the bank select, and through the cycle timer's state decode into its next-start adder. The fabric reaches 103.19 MHz against 104.2 MHz.
+- The units are above the estimates of the requirements: fabric 11,944 logic cells against 4,000 LUTs, time unit 12,744 against 8,700, ingress buffer 2,475 against 1,400 per port, classifier 1,412 against 1,200 per port. The whole switch synthesizes to 63,126 LUT4 positions against an estimate of 53,300.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).

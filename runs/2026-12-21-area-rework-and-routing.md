@@ -60,7 +60,14 @@ Synthesis of the flat switch spent 1,025 of its 1,528 seconds in `memory_libmap`
 | host_if | clk_core | 104.2 | 142.45 | met |
 | host_if | qspi_sck | 66.7 | 141.74 | met |
 
-The time unit's worst paths run from a gate engine's window flags through its stepping decision into the enables of its fetch registers, ten LUT levels, mostly routing.
+At 045b8fb the time unit's worst paths ran from a gate engine's window flags through its stepping decision into the enables of its fetch registers, ten LUT levels, mostly routing. The engines then took their loss and late-swap flushes a tick later, formed the stepping outcome for a wrap and for a running tick side by side, and loaded the next list while the fetch waits. At 069b382 the same run gives:
+
+| Unit | Clock | Target MHz | Achieved MHz | Result |
+|---|---|---|---|---|
+| time_unit | clk_tx | 166.7 | 129.67 | missed |
+| time_unit | clk_core | 104.2 | 118.74 | met |
+
+The unit's own runs of that rework, on its branch, gave 140.8 and 144.8 MHz on seeds 1 and 2, so the spread between netlists and seeds is about 15 MHz.
 
 ## Placement and routing
 
