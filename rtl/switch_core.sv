@@ -113,8 +113,8 @@ module switch_core
 
   // RESET DISTRIBUTION
   // The core and transmit resets reach about 15,600 and 6,300 flip-flops. They
-  // are driven onto global networks, because on general routing they were the
-  // nets with the most overused wires of the whole chip.
+  // go through global buffers so that they can take global networks, because on
+  // general routing they were the nets with the most overused wires of the chip.
   DCCA u_rst_core_global (.CLKI(rst_core_local), .CE(1'b1), .CLKO(rst_core));
   DCCA u_rst_tx_global   (.CLKI(rst_tx_local),   .CE(1'b1), .CLKO(rst_tx));
 

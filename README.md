@@ -48,7 +48,7 @@ Figures name the commit they come from. The whole switch now fits the device and
 | Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 069b382 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 86% of the logic cells (`TRELLIS_COMB 71970/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 56b3983 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 still had 42,000 to 48,000 overused wires after 6 to 9 iterations (`runs/2026-12-21-area-rework-and-routing.md`) | 56b3983 |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 levelled off at 32,000 to 52,000 overused wires, with `clk_core` and `clk_tx` left off the global networks (`runs/2026-12-21-area-rework-and-routing.md`) | 56b3983, c3f2933 |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (129.67 MHz against 166.7 at 069b382, 109.35 at 045b8fb), fabric by 1% (103.19 against 104.2 at 045b8fb), the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md`) | 069b382, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 575 s on a clean clone with an empty HOME | 045b8fb |
@@ -85,7 +85,7 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. It fits (86% of the logic cells) and places legally, but the router does not converge: router1 had 324,000 of 329,000 arcs left after 1,000 s, and router2 still had 42,000 to 48,000 overused wires after 6 to 9 iterations on two seeds and both placers. The overuse is spread over the die, with the heaviest single nets the core reset (15,629 sinks on general routing) and the crossbar selects. After placement nextpnr estimates 51.6 MHz for `clk_core` and 71.9 MHz for `clk_tx`. The record and the plan are in `runs/2026-12-21-area-rework-and-routing.md`.
+- No routed result of the whole switch. It fits (86% of the logic cells) and places legally, but the router does not converge: router1 had 324,000 of 329,000 arcs left after 1,000 s, and router2 levelled off between 32,000 and 52,000 overused wires on every seed and placer tried. In every run nextpnr's global router put only the ten clocks that drive flip-flops alone on global networks, on the eight globals that can also reach logic and two more, so `clk_core` (36,109 loads) and `clk_tx` (10,271), which also clock block RAMs, and the two resets were left to the general router. That is the first fix to make. After placement nextpnr estimates 51.6 MHz for `clk_core` and 71.9 MHz for `clk_tx`. The record and the plan are in `runs/2026-12-21-area-rework-and-routing.md`.
 - `time_unit` reaches 129.67 MHz on `clk_tx` out of context against 166.7 MHz at 069b382 (seed 1 of `make synth-ooc`). The worst paths run inside one gate engine from its window count into the bank select, and through the cycle timer's state decode into its next-start adder. The fabric reaches 103.19 MHz against 104.2 MHz.
 - The units are above the estimates of the requirements: fabric 11,944 logic cells against 4,000 LUTs, time unit 12,744 against 8,700, ingress buffer 2,475 against 1,400 per port, classifier 1,412 against 1,200 per port. The whole switch synthesizes to 63,126 LUT4 positions against an estimate of 53,300.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.

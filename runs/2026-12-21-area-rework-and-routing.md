@@ -83,6 +83,9 @@ All runs used nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 8`, the com
 | 56b3983, 86% | static | router2 | 2 | 48,091 overused wires at iteration 6 |
 | 56b3983, 86% | heap, density 0.75 | router2 | 1 | 50,180 overused wires at iteration 7 |
 | 56b3983, 86% | heap, ports 0 to 3 held left of column 63 and ports 4 to 7 right of column 66 | router2 | 1 | failed in placement: a classifier cell found no legal site in its region |
+| 56b3983, 86% | static, the same regions | router2 | 1 | still in strict legalisation after 35 minutes, stopped |
+| c3f2933, 86%, resets through DCCA | static | router2 | 1 | 36,889 overused wires at iteration 6, 37,279 at iteration 7 |
+| c3f2933, 86%, resets through DCCA | static | router2 | 2 | 31,869 overused wires at iteration 7, rising to 35,050 at iteration 10 |
 
 ```
 Info:     iter=1 wires=1301677 overused=112060 overuse=137137 archfail=NA
@@ -106,9 +109,22 @@ Info: Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 123.23 MHz (
 
 The other receive clocks were estimated at 134.5 to 199.2 MHz and `qspi_sck` at 140.8 MHz. These are placement estimates. No routed delay exists.
 
+## Global networks
+
+The global router of nextpnr routed only ten of the promoted nets onto global networks in every run: `clk_tx90`, `qspi_sck` and the eight receive clocks, on globals 0 to 9.
+
+```
+Info:     routing clock net $glbnet$clk_tx90 using global 0
+Info:     routing clock net $glbnet$qspi_sck$TRELLIS_IO_IN using global 1
+...
+Info:     routing clock net $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN using global 9
+```
+
+`clk_core`, `clk_tx` and, at c3f2933, the two resets were promoted but never routed on a global network. nextpnr gives a net that drives anything other than a flip-flop clock (here the block RAM clock pins and the flip-flop resets) only one of globals 0 to 7, and those were already taken by the ten clocks that drive flip-flops alone. The two main clocks, with 36,109 and 10,271 loads, were therefore left to the general router. This was found after the runs above and is the first thing to fix: the pure clocks must take globals 8 to 15, for example by buffering them in the RTL so that the global router meets them after the four nets that need fabric globals. The lower overuse at c3f2933 cannot be credited to the reset buffers for the same reason.
+
 ## Plan
 
-- Routing demand. The resets go onto the four free global networks through DCCA buffers, the fabric is held in a central region with each port's units on its own side (regions sized to the block RAM rows at Y 22, 46, 70 and 82), and the head lengths cross as one length per lane and cycle instead of 27.
+- Routing demand. `clk_core`, `clk_tx` and the two resets onto globals 0 to 7, the pure clocks onto 8 to 15, the fabric held in a central region with each port's units on its own side (regions sized to the block RAM rows at Y 22, 46, 70 and 82), and the head lengths cross as one length per lane and cycle instead of 27.
 - Area, towards 75% of the logic cells: the 16-word transmit lane FIFO, the classifier counters in a shared block, and the remaining gate-engine and fabric reductions.
 - `clk_tx`: the gate engine's stepping decision registered a tick ahead (one engine alone reaches 140.7 MHz).
 - `clk_core`: pipeline registers on the buses between the buffers, the fabric and the transmit ports, with latency added where the budgets have room.
