@@ -51,7 +51,7 @@ Figures name the commit they come from. The whole switch now fits the device and
 | Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 levelled off at 32,000 to 52,000 overused wires, with `clk_core` and `clk_tx` left off the global networks (`runs/2026-12-21-area-rework-and-routing.md`) | 56b3983, c3f2933 |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (129.67 MHz against 166.7 at 069b382, 109.35 at 045b8fb), fabric by 1% (103.19 against 104.2 at 045b8fb), the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md`) | 069b382, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 575 s on a clean clone with an empty HOME | 045b8fb |
+| `make ci` | about 20 minutes | 495 s on a clean clone with an empty HOME, 8 passed, 0 failed | a86e49e |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, each run full length at 069b382:

@@ -122,7 +122,7 @@ Info:     routing clock net $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN using global 9
 
 `clk_core`, `clk_tx` and, at c3f2933, the two resets were promoted but never routed on a global network. nextpnr gives a net that drives anything other than a flip-flop clock (here the block RAM clock pins and the flip-flop resets) only one of globals 0 to 7, and those were already taken by the ten clocks that drive flip-flops alone. The two main clocks, with 36,109 and 10,271 loads, were therefore left to the general router. This was found after the runs above and is the first thing to fix: the pure clocks must take globals 8 to 15, for example by buffering them in the RTL so that the global router meets them after the four nets that need fabric globals. The lower overuse at c3f2933 cannot be credited to the reset buffers for the same reason.
 
-A small design of ten clocks driving flip-flops and one clock driving flip-flops and a block RAM shows the same: the ten take globals 0 to 9 and the eleventh is promoted but not routed on a global. A DCCA in the RTL does not change it, because nextpnr promotes the buffer's output again. With `--no-promote-globals` and a DCCA in the RTL for every clock, all eleven were routed on globals, the block RAM clock on global 2 by the order of the cells, but router2 then failed to route one flip-flop clock from its DCC (`Failed to route arc 0.0 of net 'ckg[5]', from X0/Y0/G_CLKO_RDCC4`). The global assignment therefore needs its own small study before the next full run.
+A small design of ten clocks driving flip-flops and one clock driving flip-flops and a block RAM shows the same: the ten take globals 0 to 9 and the eleventh is promoted but not routed on a global. A DCCA in the RTL does not change it, because nextpnr promotes the buffer's output again. With `--no-promote-globals` and a DCCA in the RTL for every clock, all eleven were routed on globals, the block RAM clock on global 2 by the order of the cells, but router2 then failed to route one flip-flop clock from its DCC (`Failed to route arc 0.0 of net 'ckg[5]', from X0/Y0/G_CLKO_RDCC4`). The global assignment therefore needs its own small study before the next full run. Routing the seed 1 placement of 56b3983 again with the two main clock buffers moved to the head of the netlist's cell list did not change the order either (the receive clocks took globals 0 to 7 again), so the order does not follow the netlist file.
 
 ## Plan
 
