@@ -155,5 +155,36 @@ package tsn_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Short counters are written out bit by bit, because a carry chain costs more
+  // cells than the LUTs for a counter of a few bits. Callers cut the result to
+  // their own width.
+  function automatic logic [7:0] ripple_up(logic [7:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      ripple_up[i] = value[i] ^ carry;
+      carry        = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic [7:0] ripple_down(logic [7:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      ripple_down[i] = value[i] ^ borrow;
+      borrow         = borrow & !value[i];
+    end
+  endfunction
+
+  // Lowest set bit of four. Bit 3 is never tested, so an empty input must be flagged apart.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [1:0] lowest4(logic [3:0] v);
+    if (v[0])      return 2'd0;
+    else if (v[1]) return 2'd1;
+    else if (v[2]) return 2'd2;
+    else           return 2'd3;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
 endpackage
 /* verilator lint_on UNUSEDPARAM */

@@ -112,26 +112,6 @@ module classifier
   typedef enum logic [1:0] {TS_IDLE, TS_WAIT, TS_HAVE, TS_NONE} ts_state_t;
   typedef enum logic [2:0] {H_IDLE, H_READ, H_READ_DATA, H_WRITE, H_LOAD, H_KEY, H_NULL, H_NULL_ACK} host_state_t;
 
-  // Bit 3 is never tested, since an empty group is flagged apart.
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic logic [1:0] lowest4(logic [3:0] v);
-    if (v[0])      return 2'd0;
-    else if (v[1]) return 2'd1;
-    else if (v[2]) return 2'd2;
-    else           return 2'd3;
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
-
-  // Written out bit by bit so that a pre-counter maps onto LUTs rather than a carry chain
-  function automatic logic [4:0] bump(logic [4:0] value, logic up);
-    logic carry;
-    carry = up;
-    for (int b = 0; b < 5; b++) begin
-      bump[b] = value[b] ^ carry;
-      carry   = carry && value[b];
-    end
-  endfunction
-
   function automatic logic [1:0] field_row(logic [2:0] field);
     case (field)
       F_BAG:    return ROW_BAG;
@@ -930,7 +910,7 @@ module classifier
     end else begin
       for (int i = 0; i < NCOUNT; i++)
         if (count_flush && count_turn == 4'(i)) count_pend[i] <= 5'(count_inc[i]);
-        else                                    count_pend[i] <= bump(count_pend[i], count_inc[i]);
+        else if (count_inc[i])                  count_pend[i] <= 5'(ripple_up(8'(count_pend[i])));
       if (count_flush) count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
       if (count_flush && count_turn == 4'(NCOUNT - 1)) count_fresh <= 1'b0;
       flush_q     <= count_flush;

@@ -1,5 +1,7 @@
 // Key match of one port's stream table from the bitmap rows of its two block RAMs.
-module stream_keys (
+module stream_keys
+  import tsn_pkg::*;
+(
   input  logic             clk,
 
   input  logic [31:0]      row_low,          // bitmap row of key bits 6:0, one half of the entries
@@ -14,16 +16,6 @@ module stream_keys (
   input  logic [5:0]       top_entry,
   input  logic             top_value
 );
-
-  // Bit 3 is never tested, since an empty group is flagged apart.
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic logic [1:0] lowest4(logic [3:0] v);
-    if (v[0])      return 2'd0;
-    else if (v[1]) return 2'd1;
-    else if (v[2]) return 2'd2;
-    else           return 2'd3;
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
 
   // KEY BIT 14
   // The two bitmaps hold key bits 13:0, and the last bit of every key is kept here. Like the

@@ -1,5 +1,7 @@
 // Per-egress start and refusal counters behind the fabric's register slave.
-module fabric_counters (
+module fabric_counters
+  import tsn_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
 
@@ -37,10 +39,6 @@ module fabric_counters (
 
   assign events = {refusals, sf_inc, sched_inc};
 
-  function automatic logic [4:0] increment(logic [4:0] x);
-    return x ^ {&x[3:0], &x[2:0], &x[1:0], x[0], 1'b1};
-  endfunction
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pending     <= '0;
@@ -50,7 +48,7 @@ module fabric_counters (
     end else begin
       for (int k = 0; k < COUNT; k++)
         if (turn[k]) pending[k] <= 5'(events[k]);
-        else if (events[k]) pending[k] <= increment(pending[k]);
+        else if (events[k]) pending[k] <= 5'(ripple_up(8'(pending[k])));
       slot <= turn[COUNT-1] ? '0 : slot + 5'd1;
       turn <= {turn[COUNT-2:0], turn[COUNT-1]};
       if (turn[COUNT-1]) first_round <= 1'b0;

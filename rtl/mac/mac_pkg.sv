@@ -30,25 +30,4 @@ package mac_pkg;
     return c;
   endfunction
 
-  // SHORT COUNTERS
-  // Written out bit by bit, because a carry chain costs more cells than the LUTs
-  // for a counter of a few bits. Callers cut the result to their own width.
-  function automatic logic [7:0] ripple_up(logic [7:0] value);
-    logic carry;
-    carry = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      ripple_up[i] = value[i] ^ carry;
-      carry        = carry & value[i];
-    end
-  endfunction
-
-  function automatic logic [7:0] ripple_down(logic [7:0] value);
-    logic borrow;
-    borrow = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      ripple_down[i] = value[i] ^ borrow;
-      borrow         = borrow & !value[i];
-    end
-  endfunction
-
 endpackage

@@ -1,5 +1,7 @@
 // Bank of 32-bit event counters in distributed RAM behind a read-only register slave.
-module port_counters #(
+module port_counters
+  import tsn_pkg::*;
+#(
   parameter int COUNT   = 8,                     // at most 8
   parameter int SPACING = 2                      // least cycles between two events of one counter
 ) (
@@ -54,18 +56,8 @@ module port_counters #(
   // PRE-COUNTERS
   // Events are taken only once the first round has cleared every half. This also
   // drops the false pulse that a pulse_sync gives two cycles after this reset when
-  // its source toggle was left high. The increment is written out bit by bit,
-  // because a carry chain of five bits costs more than the LUTs.
+  // its source toggle was left high.
   logic [PW-1:0] pending [COUNT];
-
-  function automatic logic [PW-1:0] ripple_increment(logic [PW-1:0] value);
-    logic carry_in;
-    carry_in = 1'b1;
-    for (int b = 0; b < PW; b++) begin
-      ripple_increment[b] = value[b] ^ carry_in;
-      carry_in            = carry_in & value[b];
-    end
-  endfunction
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -73,7 +65,7 @@ module port_counters #(
     end else begin
       for (int i = 0; i < COUNT; i++)
         if (active == SW'(2 * i)) pending[i] <= PW'(event_in[i] && started);
-        else if (event_in[i] && started) pending[i] <= ripple_increment(pending[i]);
+        else if (event_in[i] && started) pending[i] <= PW'(ripple_up(8'(pending[i])));
     end
 
   // HALVES

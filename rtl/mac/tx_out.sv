@@ -1,5 +1,6 @@
 // Transmit output stage: tx_data registers, FCS generation and the stomped end of a frame that loses its MAC.
 module tx_out
+  import tsn_pkg::*;
   import mac_pkg::*;
 (
   input  logic        clk_tx,
