@@ -174,8 +174,9 @@ def main():
             if flags != sorted(want["synthesis options"].split()):
                 fault("%s: synth_ecp5 options %s, the settings say %s" % (script, " ".join(flags), want["synthesis options"]))
         # A part run without flattening must be followed by a flatten before LUT mapping.
-        if re.search(r"^\s*yosys\s+synth_ecp5\s.*-noflatten", text, re.M):
-            rest = text[re.search(r"^\s*yosys\s+synth_ecp5\s.*-noflatten.*$", text, re.M).end():]
+        unflattened = re.search(r"^\s*yosys\s+synth_ecp5\s.*-noflatten.*$", text, re.M)
+        if unflattened:
+            rest = text[unflattened.end():]
             flatten = re.search(r"^\s*yosys\s+flatten\b", rest, re.M)
             mapping = re.search(r"^\s*yosys\s+(abc9|synth_ecp5\s.*map_luts)", rest, re.M)
             if not flatten or (mapping and mapping.start() < flatten.start()):
