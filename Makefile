@@ -91,22 +91,38 @@ synth-ooc:
 	$(PYTHON) scripts/timing_report.py --ooc $(foreach u,$(UNITS),--run $(u)=$(BUILD)/ooc/$(u) --lpf $(u)=flow/ooc/$(u).lpf)
 
 # PLACE AND ROUTE
-$(BUILD)/pnr/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
-	$(call stamp,$< $(LPF),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL))
+# Every clock has its own DCCA, so global promotion is off. The buffers get their sites and a name
+# order that makes nextpnr give the logic-driving networks first pick (scripts/clock_globals.py).
+GLOBAL_FILES := flow/clock_buffers.tsv scripts/clock_globals.py flow/nextpnr_globals.py
+PNR_FLAGS    := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(LPF) --no-promote-globals
+
+$(BUILD)/globals/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES),)
+
+$(BUILD)/globals/$(TOP).json: $(BUILD)/globals/inputs.sha
+	$(PYTHON) scripts/clock_globals.py --json $(BUILD)/synth/$(TOP).json --top $(TOP) --table flow/clock_buffers.tsv \
+	  --lpf $(LPF) --out $@ --aliases $(@D)/clock_aliases.txt > $(@D)/globals.txt
+
+$(BUILD)/pnr/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL))
 
 # A seed that fails still leaves its log, so every seed is reported.
 $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	@mkdir -p $(@D)
 	rm -f $(@D)/$(TOP).config $(@D)/report.json
-	$(NEXTPNR) $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
-	  --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
-	  --report $(@D)/report.json --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json -l $(@D)/nextpnr.log > /dev/null 2>&1 \
-	  && echo 0 > $(@D)/status || echo $$? > $(@D)/status
+	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
+	  --pre-place flow/nextpnr_globals.py --pre-route flow/nextpnr_globals.py \
+	  --placer static --router router2 --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	  --report $(@D)/report.json --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json -l $(@D)/nextpnr.log \
+	  > $(@D)/console.txt 2>&1 && echo 0 > $(@D)/status || echo $$? > $(@D)/status
 	touch $@
 
-pnr: $(BUILD)/synth/$(TOP).json
+pnr: $(BUILD)/globals/$(TOP).json
 	$(MAKE) --no-print-directory -j$(PNR_JOBS) $(SEEDS:%=$(BUILD)/pnr/seed%/done)
+	$(foreach s,$(SEEDS),$(PYTHON) scripts/clock_globals.py --json $(BUILD)/globals/$(TOP).json --top $(TOP) \
+	  --log $(BUILD)/pnr/seed$(s)/nextpnr.log;)
 	$(PYTHON) scripts/timing_report.py --lpf all=$(LPF) --idle $(IDLE_CLOCKS) --committed $(SEED) \
+	  --aliases $(BUILD)/globals/clock_aliases.txt \
 	  $(if $(TIMING_ALLOW_FAIL),--allow-fail) $(foreach s,$(SEEDS),--run $(s)=$(BUILD)/pnr/seed$(s))
 
 # BITSTREAM
@@ -117,13 +133,14 @@ $(BUILD)/pack/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/done
 
 pack: $(BUILD)/pack/$(TOP).bit
 
-# Pins, I/O types and primitives are legal for the device without placing the design.
-$(BUILD)/packcheck/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
-	$(call stamp,$< $(LPF),$(shell $(NEXTPNR) --version 2>&1) $(SPEED))
+# Pins, I/O types, primitives and the global network plan are legal for the device without
+# placing the design.
+$(BUILD)/packcheck/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES) flow/pack_check.py,$(shell $(NEXTPNR) --version 2>&1) $(SPEED))
 
 $(BUILD)/packcheck/done: $(BUILD)/packcheck/inputs.sha
-	$(NEXTPNR) $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
-	  --pack-only --threads 1 -l $(@D)/nextpnr.log > /dev/null 2>&1 || { tail -n 20 $(@D)/nextpnr.log; exit 1; }
+	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json --run flow/pack_check.py --threads 1 \
+	  -l $(@D)/nextpnr.log > $(@D)/console.txt 2>&1 || { tail -n 20 $(@D)/console.txt; exit 1; }
 	touch $@
 
 pack-check: $(BUILD)/packcheck/done
@@ -191,4 +208,4 @@ release:
 	$(MAKE) --no-print-directory pnr pack sim-long gate-smoke four-state coverage
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,lint synth ooc pnr pack packcheck faults tests)
+	rm -rf $(addprefix $(BUILD)/,lint synth globals ooc pnr pack packcheck faults tests)

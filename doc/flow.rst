@@ -26,13 +26,13 @@ Stages
      - each unit synthesized, placed and routed out of context at a third above its clock
      - ``build/ooc/<unit>``
    * - ``pnr``
-     - nextpnr-ecp5 on every seed of ``SEEDS``, two at a time and one core each, then the timing summary
-     - ``build/pnr/seed<n>``
+     - ``scripts/clock_globals.py`` on the netlist (see Global clocks), then nextpnr-ecp5 on every seed of ``SEEDS``, two at a time and one core each, then the global network check and the timing summary
+     - ``build/globals``, ``build/pnr/seed<n>``
    * - ``pack``
      - ecppack of the committed seed's routed result
      - ``build/pack``
    * - ``pack-check``
-     - nextpnr-ecp5 ``--pack-only`` with the LPF, which proves that pins, I/O types and primitives are legal
+     - nextpnr-ecp5 with the LPF on the prepared netlist, packing only (``flow/pack_check.py``), which proves that pins, I/O types and primitives are legal and that every global buffer finds a global network
      - ``build/packcheck``
    * - ``check-pinout``
      - ``scripts/check_pinout.py`` on the LPF and the pin table of ``doc/pinout.rst``
@@ -70,6 +70,7 @@ Settings
    speed, place and route, ``8``
    constraints, place and route, ``constraints/marsala.lpf``
    placer, place and route, ``static``
+   router, place and route, ``router2``
    committed seed, place and route, ``1``
    seeds, place and route, ``1 2 3 4``
    threads, place and route, ``1``
@@ -86,6 +87,20 @@ The clock targets are the ``FREQUENCY`` lines of ``constraints/marsala.lpf``. ``
 nextpnr times each clock domain on its own. It reports the delays between domains but never checks them, and it ignores ``set_false_path``, so every crossing has to be safe by construction (see the clock crossing table of the specification). The bound on the routed delay of each crossing is a release item that is not built yet. The nextpnr build in use reports no hold analysis for the ECP5 either.
 
 ``TIMING_ALLOW_FAIL=1`` passes ``--timing-allow-fail`` to nextpnr and lets ``pnr`` pass with a missed clock. It is meant for the first exploratory run only. ``make release`` stops at once when it is set.
+
+Global clocks
+-------------
+
+Each clock enters its global network through a DCCA instantiated in the chip top, and the reset trees of ``clk_core`` and ``clk_tx`` through the two in ``switch_core``. nextpnr runs with ``--no-promote-globals``, so it adds no buffer of its own. The ECP5 has 16 global networks per quadrant, and nextpnr lets only networks 0 to 7 reach logic inputs, block RAM clock pins and set/reset pins. It hands out networks in the reverse order of its cell table, which follows cell names, and gives a network that carries only flip-flop clocks the lowest free number. With automatic promotion the eight receive clocks, ``qspi_sck`` and ``clk_tx90`` took networks 0 to 9 first, so ``clk_core`` and ``clk_tx`` (which clock block RAMs) and the resets were left to general routing, and the router never converged.
+
+``scripts/clock_globals.py`` prepares the netlist for nextpnr:
+
+- It counts the buffers, and fails on more than 16, or on more than 8 that drive anything other than flip-flop, LUT RAM write and DDR register clocks.
+- It renames the buffers so that they sort ahead of every other cell, with the logic-driving ones last, so that those are served first. Packing never moves cells at the head of the table.
+- It marks each buffer output as a global net (``ECP5_IS_GLOBAL``). Without that mark the router treats the pre-routed global net as an ordinary one and fails on it.
+- It fixes the site of the PLL and of each buffer fed by a pin or a PLL output from ``flow/clock_buffers.tsv``. Each site must have a dedicated input from its source in the DCC input multiplexers of the Trellis tiles ``LMID_0``, ``RMID_0`` and ``TMID_0``, and the script checks that against the database and the pin's ``PCLKT`` function. The reset buffers are placed by nextpnr.
+
+``flow/nextpnr_globals.py`` runs inside nextpnr before placement and again before routing. It replays the assignment on the packed design and stops the run when a buffer would find no network, or when a net with five or more clock loads has no buffer. After each seed, ``clock_globals.py --log`` fails unless the log shows every buffer routed on a network of its own.
 
 Out-of-context units
 --------------------

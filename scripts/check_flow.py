@@ -12,6 +12,7 @@ DRY = "build/.flow-check"                     # never written, make only prints 
 # Clocks of the specification and the margin of the out-of-context runs.
 CLOCK_MHZ = {"clk_core": 78.125, "clk_tx": 125.0, "rx_clk": 125.0, "qspi_sck": 50.0}
 OOC_FACTOR = 4.0 / 3.0
+GLOBAL_HOOK = "flow/nextpnr_globals.py"
 
 faults = []
 
@@ -104,7 +105,7 @@ def main():
         print("flow: run from the repository top, Makefile and %s are needed" % DOC)
         return 1
     want = settings()
-    needed = ("device", "package", "speed", "constraints", "placer", "committed seed", "seeds", "threads",
+    needed = ("device", "package", "speed", "constraints", "placer", "router", "committed seed", "seeds", "threads",
               "synthesis options", "lint options")
     for key in needed:
         if key not in want:
@@ -130,10 +131,17 @@ def main():
 
     # PLACE AND ROUTE
     words = command("%s/pnr/seed%s/done" % (DRY, seed), "nextpnr-ecp5")
-    check_nextpnr(words, want, "pnr", ("--report", "--textcfg"))
+    check_nextpnr(words, want, "pnr", ("--report", "--textcfg", "--no-promote-globals"))
     if words:
         if option(words, "--placer") != want["placer"]:
             fault("pnr: placer is %s, the settings say %s" % (option(words, "--placer"), want["placer"]))
+        if option(words, "--router") != want["router"]:
+            fault("pnr: router is %s, the settings say %s" % (option(words, "--router"), want["router"]))
+        for flag in ("--pre-place", "--pre-route"):
+            if option(words, flag) != GLOBAL_HOOK:
+                fault("pnr: %s is %s, not %s" % (flag, option(words, flag), GLOBAL_HOOK))
+        if option(words, "--json") != "%s/globals/marsala_top.json" % DRY:
+            fault("pnr: the netlist is %s, not the one prepared for the global networks" % option(words, "--json"))
         if option(words, "--seed") != seed:
             fault("pnr: seed is %s, the committed seed is %s" % (option(words, "--seed"), seed))
         if option(words, "--threads") != want["threads"]:
@@ -150,7 +158,9 @@ def main():
 
     # PACK CHECK
     words = command("%s/packcheck/done" % DRY, "nextpnr-ecp5")
-    check_nextpnr(words, want, "pack-check", ("--pack-only",))
+    check_nextpnr(words, want, "pack-check", ("--no-promote-globals",))
+    if words and option(words, "--run") != "flow/pack_check.py":
+        fault("pack-check: --run is %s, not flow/pack_check.py" % option(words, "--run"))
 
     # RELEASE GUARD
     status, _ = make("-n", "release", "TIMING_ALLOW_FAIL=1")

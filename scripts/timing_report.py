@@ -31,14 +31,28 @@ def clock_name(raw):
     return name
 
 
-def achieved(run_dir):
+def read_aliases(path):
+    """Buffered clock nets named after the pin that feeds them: one 'net pin' pair per line."""
+    aliases = {}
+    if path:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 2:
+                    sys.exit("timing: %s:%d: expected a net and a pin" % (path, number))
+                aliases[fields[0]] = fields[1]
+    return aliases
+
+
+def achieved(run_dir, aliases):
     """Fmax per clock from the JSON report, or from the log when nextpnr stopped before writing it."""
     report = os.path.join(run_dir, "report.json")
     result = {}
     if os.path.exists(report):
         with open(report) as handle:
             for raw, entry in json.load(handle).get("fmax", {}).items():
-                result[clock_name(raw)] = entry["achieved"]
+                name = clock_name(raw)
+                result[aliases.get(name, name)] = entry["achieved"]
         return result, "report"
     log = os.path.join(run_dir, "nextpnr.log")
     if os.path.exists(log):
@@ -46,7 +60,8 @@ def achieved(run_dir):
             for line in handle:
                 match = LOG_FMAX.search(line)
                 if match:
-                    result[clock_name(match.group(1))] = float(match.group(2))
+                    name = clock_name(match.group(1))
+                    result[aliases.get(name, name)] = float(match.group(2))
         if result:
             return result, "log"
     return None, "missing"
@@ -60,7 +75,9 @@ def main():
     parser.add_argument("--committed", help="label of the committed seed")
     parser.add_argument("--ooc", action="store_true", help="every run must meet its own targets")
     parser.add_argument("--allow-fail", action="store_true")
+    parser.add_argument("--aliases", help="file of buffered clock nets and the pins that feed them")
     args = parser.parse_args()
+    aliases = read_aliases(args.aliases)
 
     runs = dict(item.split("=", 1) for item in args.run)
     lpfs = dict(item.split("=", 1) for item in args.lpf)
@@ -69,7 +86,7 @@ def main():
     verdict = {}
     for label, run_dir in runs.items():
         want = targets(lpfs.get(label, lpfs.get("all")))
-        got, source = achieved(run_dir)
+        got, source = achieved(run_dir, aliases)
         print("== %s (%s, %s)" % (label, run_dir, source))
         if got is None:
             print("   no timing result")

@@ -23,9 +23,12 @@ module marsala_top #(
 );
 
   // CLOCKS
-  logic clk_tx;                                // 125 MHz, CLKOP and PLL feedback
-  logic clk_tx90;                              // 125 MHz, 90 degrees after clk_tx
-  logic clk_core;                              // 78.125 MHz
+  logic clk_tx_pll;                            // 125 MHz, CLKOP and PLL feedback
+  logic clk_tx90_pll;                          // 125 MHz, 90 degrees after clk_tx
+  logic clk_core_pll;                          // 78.125 MHz
+  logic clk_tx;
+  logic clk_tx90;
+  logic clk_core;
   logic pll_lock;
   logic arst;
 
@@ -59,7 +62,7 @@ module marsala_top #(
   ) u_pll (
     /* verilator lint_off PINCONNECTEMPTY */    // CLKOS3 and the internal lock and feedback outputs are unused
     .CLKI         (clk_ref),
-    .CLKFB        (clk_tx),
+    .CLKFB        (clk_tx_pll),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -72,9 +75,9 @@ module marsala_top #(
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .CLKOP        (clk_tx),
-    .CLKOS        (clk_tx90),
-    .CLKOS2       (clk_core),
+    .CLKOP        (clk_tx_pll),
+    .CLKOS        (clk_tx90_pll),
+    .CLKOS2       (clk_core_pll),
     .CLKOS3       (),
     .LOCK         (pll_lock),
     .INTLOCK      (),
@@ -82,6 +85,13 @@ module marsala_top #(
     .CLKINTFB     ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
+
+  // GLOBAL CLOCK BUFFERS
+  // Every clock enters its global network through a buffer of its own, so that the flow can fix
+  // the buffer sites and the order of global assignment (flow/clock_buffers.tsv).
+  DCCA u_glb_clk_tx   (.CLKI(clk_tx_pll),   .CE(1'b1), .CLKO(clk_tx));
+  DCCA u_glb_clk_tx90 (.CLKI(clk_tx90_pll), .CE(1'b1), .CLKO(clk_tx90));
+  DCCA u_glb_clk_core (.CLKI(clk_core_pll), .CE(1'b1), .CLKO(clk_core));
 
   // GLOBAL RESET
   assign arst = !reset_n || !pll_lock;
@@ -92,7 +102,9 @@ module marsala_top #(
   logic [7:0]      rx_dv;
   logic [7:0]      rx_ctl_fall;
 
-  assign rx_clk = rgmii_rxc;
+  for (genvar p = 0; p < 8; p++) begin : g_rx_clk
+    DCCA u_glb (.CLKI(rgmii_rxc[p]), .CE(1'b1), .CLKO(rx_clk[p]));
+  end
 
   for (genvar p = 0; p < 8; p++) begin : g_rx
     logic [4:0] pad;
@@ -161,6 +173,7 @@ module marsala_top #(
   end
 
   // MDIO AND QSPI PADS
+  logic       qspi_sck_global;
   logic [1:0] mdio_o, mdio_oe, mdio_i;
   logic [3:0] qspi_io_o, qspi_io_i;
   logic       qspi_io_oe;
@@ -168,6 +181,8 @@ module marsala_top #(
   for (genvar m = 0; m < 2; m++) begin : g_mdio
     BB u_pad (.I(mdio_o[m]), .T(!mdio_oe[m]), .O(mdio_i[m]), .B(mdio[m]));
   end
+
+  DCCA u_glb_qspi_sck (.CLKI(qspi_sck), .CE(1'b1), .CLKO(qspi_sck_global));
 
   for (genvar q = 0; q < 4; q++) begin : g_qspi
     BB u_pad (.I(qspi_io_o[q]), .T(!qspi_io_oe), .O(qspi_io_i[q]), .B(qspi_io[q]));
@@ -191,7 +206,7 @@ module marsala_top #(
     .mdio_o      (mdio_o),
     .mdio_oe     (mdio_oe),
     .mdio_i      (mdio_i),
-    .qspi_sck    (qspi_sck),
+    .qspi_sck    (qspi_sck_global),
     .qspi_cs_n   (qspi_cs_n),
     .qspi_io_i   (qspi_io_i),
     .qspi_io_o   (qspi_io_o),

@@ -30,6 +30,40 @@ expect fail timing-all-others-missed $TIMING --committed 1 --run 1=$CASES/met --
 expect fail timing-unconstrained-clock $TIMING --committed 1 --run 1=$CASES/unconstrained
 expect fail timing-no-result $TIMING --committed 1 --run 1=$CASES/does-not-exist
 expect pass timing-allow-fail $TIMING --committed 1 --allow-fail --run 1=$CASES/missed
+# the met report with the clocks named after their global buffers
+mkdir -p "$OUT/buffered"
+sed -e 's/\$glbnet\$rgmii_rxc\[\([0-7]\)\]\$TRELLIS_IO_IN/rx_clk[\1]/' \
+    -e 's/\$glbnet\$qspi_sck\$TRELLIS_IO_IN/qspi_sck_global/' $CASES/met/report.json > "$OUT/buffered/report.json"
+expect pass timing-buffered-clocks $TIMING --committed 1 --aliases $CASES/buffered_aliases.txt --run 1=$OUT/buffered
+expect fail timing-buffered-without-aliases $TIMING --committed 1 --run 1=$OUT/buffered
+
+# GLOBAL NETWORK PLAN
+GLB=tests/cases/globals
+GLB_OUT="$OUT/globals"
+prepare() {
+  $PY scripts/clock_globals.py --json "$GLB_OUT/$1.json" --top marsala_top --table "$GLB/$2.tsv" \
+    --lpf constraints/marsala.lpf --out "$GLB_OUT/$1-$2.json"
+}
+routed_log() {
+  $PY scripts/clock_globals.py --json "$GLB_OUT/good.json" --top marsala_top --log "$GLB/$1.log"
+}
+replay() {
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/marsala.lpf --no-promote-globals \
+    --json "$GLB_OUT/$1" --run flow/pack_check.py
+}
+expect pass globals-netlists $PY $GLB/make_netlists.py "$GLB_OUT"
+expect pass globals-good prepare good sites
+expect fail globals-site-off-route prepare good wrong_site
+expect fail globals-wrong-source prepare good wrong_source
+expect fail globals-logic-buffer-with-site prepare good logic_buffer_with_site
+expect fail globals-too-many-logic-buffers prepare too_many_logic_buffers sites
+expect fail globals-pin-buffer-without-site prepare pin_buffer_without_site sites
+expect pass globals-log-routed routed_log routed
+expect fail globals-log-one-left-off routed_log one_left_off
+expect fail globals-log-shared-network routed_log shared_network
+expect pass globals-unbuffered-prepared prepare unbuffered_clock sites
+expect pass globals-replay-good replay good-sites.json
+expect fail globals-replay-unbuffered-clock replay unbuffered_clock-sites.json
 
 # FLOW SETTINGS
 expect pass flow-settings $PY scripts/check_flow.py
