@@ -99,6 +99,7 @@ Each clock enters its global network through a DCCA instantiated in the chip top
 - It renames the buffers so that they sort ahead of every other cell, with the logic-driving ones last, so that those are served first. Packing never moves cells at the head of the table.
 - It marks each buffer output as a global net (``ECP5_IS_GLOBAL``). Without that mark the router treats the pre-routed global net as an ordinary one and fails on it.
 - It fixes the site of the PLL and of each buffer fed by a pin or a PLL output from ``flow/clock_buffers.tsv``. Each site must have a dedicated input from its source in the DCC input multiplexers of the Trellis tiles ``LMID_0``, ``RMID_0`` and ``TMID_0``, and the script checks that against the database and the pin's ``PCLKT`` function. The reset buffers are placed by nextpnr.
+- A row ``net:<name>`` of the same table puts a DCCA on a net that the RTL leaves unbuffered. It is used for the two reset trees of the time unit and the host interface with more than 1,500 loads each, which were among the nets with the most overused wires in the first routing iterations. The buffer is a physical directive only and has no behaviour of its own, so simulation does not see it.
 
 ``flow/nextpnr_globals.py`` runs inside nextpnr before placement and again before routing. It replays the assignment on the packed design and stops the run when a buffer would find no network, or when a net with five or more clock loads has no buffer. After each seed, ``clock_globals.py --log`` fails unless the log shows every buffer routed on a network of its own.
 

@@ -113,12 +113,41 @@ class Netlist:
     def loads(self, bit):
         return [(self.cells[name]["type"], pin) for name, pin in self.users.get(bit, [])]
 
+    def insert_buffer(self, net_name):
+        """Puts a DCCA between a net's driver and all of its loads."""
+        entry = self.module["netnames"].get(net_name)
+        if entry is None or len(entry["bits"]) != 1 or not isinstance(entry["bits"][0], int):
+            fail("net %s is not a one-bit net of the netlist" % net_name)
+        bit = entry["bits"][0]
+        if self.drivers.get(bit, ("none",))[0] != "cell":
+            fail("net %s is not driven by a cell" % net_name)
+        name = net_name + "$global"
+        if name in self.cells:
+            fail("net %s is buffered twice" % net_name)
+        output = max(b for e in self.module["netnames"].values() for b in e["bits"] if isinstance(b, int)) + 1
+        for cell_name, pin in self.users.get(bit, []):
+            bits = self.cells[cell_name]["connections"][pin]
+            self.cells[cell_name]["connections"][pin] = [output if b == bit else b for b in bits]
+        self.cells[name] = {"type": "DCCA", "port_directions": {"CLKI": "input", "CE": "input", "CLKO": "output"},
+                            "connections": {"CLKI": [bit], "CE": ["1"], "CLKO": [output]}, "attributes": {}}
+        self.module["netnames"][name] = {"bits": [output], "hide_name": 0}
+        self.users[output] = self.users.pop(bit, [])
+        self.users[bit] = [(name, "CLKI")]
+        self.drivers[output] = ("cell", name, "CLKO")
+
 
 def prepare(args):
     rows = read_table(args.table)
     pins = read_lpf(args.lpf)
     functions = pin_functions(args.db)
     net = Netlist(args.json, args.top)
+
+    # Rows named net:<name> ask for a buffer on a net that the RTL leaves unbuffered.
+    for name in [row for row in rows if row.startswith("net:")]:
+        site, source, number = rows.pop(name)
+        if site != "-" or source != "-":
+            fail("%s:%d: a buffered net takes no site or source" % (args.table, number))
+        net.insert_buffer(name[len("net:"):])
 
     buffers = sorted(name for name, cell in net.cells.items() if cell["type"] == "DCCA")
     if not buffers:

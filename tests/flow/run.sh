@@ -61,8 +61,12 @@ expect fail globals-pin-buffer-without-site prepare pin_buffer_without_site site
 expect pass globals-log-routed routed_log routed
 expect fail globals-log-one-left-off routed_log one_left_off
 expect fail globals-log-shared-network routed_log shared_network
+expect pass globals-buffered-net prepare good buffered_net
+expect fail globals-unknown-net prepare good unknown_net
+expect fail globals-buffered-net-with-site prepare good buffered_net_with_site
 expect pass globals-unbuffered-prepared prepare unbuffered_clock sites
 expect pass globals-replay-good replay good-sites.json
+expect pass globals-replay-buffered-net replay good-buffered_net.json
 expect fail globals-replay-unbuffered-clock replay unbuffered_clock-sites.json
 
 # FLOW SETTINGS

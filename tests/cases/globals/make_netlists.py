@@ -55,6 +55,7 @@ def good():
     clock = design.buffer("g_rx_clk[0].u_glb", design.pin("rgmii_rxc[0]"))
     reset = design.buffer("u_rst_global", design.register("reset_local"))
     design.flops("rx", clock, 6, reset)
+    design.flops("spare", clock, 2, design.register("spare_reset"))
     return design
 
 
