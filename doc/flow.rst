@@ -93,7 +93,9 @@ Global clocks
 
 Each clock enters its global network through a DCCA instantiated in the chip top, and the reset trees of ``clk_core`` and ``clk_tx`` through the two in ``switch_core``. nextpnr runs with ``--no-promote-globals``, so it adds no buffer of its own. The ECP5 has 16 global networks per quadrant, and nextpnr lets only networks 0 to 7 reach logic inputs, block RAM clock pins and set/reset pins. It hands out networks in the reverse order of its cell table, which follows cell names, and gives a network that carries only flip-flop clocks the lowest free number. With automatic promotion the eight receive clocks, ``qspi_sck`` and ``clk_tx90`` took networks 0 to 9 first, so ``clk_core`` and ``clk_tx`` (which clock block RAMs) and the resets were left to general routing, and the router never converged.
 
-``scripts/clock_globals.py`` prepares the netlist for nextpnr:
+Before that, ``scripts/local_constants.py`` gives every constant pin that nextpnr cannot fold into a truth table a LUT of its own instance as driver, one LUT for up to 32 pins. Those pins are the write enable and the address bits of LUT RAMs, the carry operands of CCU2C cells and the data inputs of flip-flops. Otherwise nextpnr ties them all to one chip-wide constant net with a single driver, which at d391730 had 2,403 and 1,901 loads and was the net with the most overused wires. The constant carry inputs at the head of a chain (655 pins) stay on that net, because the carry chain cannot take a LUT output there.
+
+``scripts/clock_globals.py`` then prepares the netlist for nextpnr:
 
 - It counts the buffers, and fails on more than 16, or on more than 8 that drive anything other than flip-flop, LUT RAM write and DDR register clocks.
 - It renames the buffers so that they sort ahead of every other cell, with the logic-driving ones last, so that those are served first. Packing never moves cells at the head of the table.

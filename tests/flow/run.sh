@@ -65,6 +65,17 @@ expect pass globals-buffered-net prepare good buffered_net
 expect fail globals-unknown-net prepare good unknown_net
 expect fail globals-buffered-net-with-site prepare good buffered_net_with_site
 expect pass globals-unbuffered-prepared prepare unbuffered_clock sites
+constants_folded() {
+  $PY scripts/local_constants.py --json "$GLB_OUT/good.json" --top marsala_top --out "$GLB_OUT/constants.json" &&
+  $PY - "$GLB_OUT/constants.json" <<'CHECK'
+import json, sys
+cells = json.load(open(sys.argv[1]))["modules"]["marsala_top"]["cells"]
+left = [n for n, c in cells.items() if c["type"] == "TRELLIS_FF" and c["connections"]["DI"][0] in ("0", "1")]
+drivers = [n for n, c in cells.items() if "$const" in n]
+sys.exit("constant DI left on %s" % left if left or not drivers else 0)
+CHECK
+}
+expect pass globals-local-constants constants_folded
 expect pass globals-replay-good replay good-sites.json
 expect pass globals-replay-buffered-net replay good-buffered_net.json
 expect fail globals-replay-unbuffered-clock replay unbuffered_clock-sites.json
