@@ -92,13 +92,14 @@ module fabric
   logic   [8:0]      lane_free, lane_settled;
   logic   [7:0]            end_valid;
   ticks_t [7:0]            end_release;
-  logic   [7:0][8:0]       end_words;
+  logic   [7:0][8:0]       end_eights;
   logic   [7:0][2:0]       end_bytes;
   logic   [8:0]            sched_load;
   logic   [BACKLOG_W-1:0]  sched_end, sched_next;
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
+  logic   [8:0][3:0] prop_index;
   logic   [8:0]      refusals;
   logic   [8:0]      sf_grant;
   logic   [8:0]      reader_free, reader_was_free;
@@ -151,6 +152,7 @@ module fabric
       .prop_valid     (prop_valid[e]),
       .prop_ingress   (prop_ingress[e]),
       .prop_class     (prop_class[e]),
+      .prop_index     (prop_index[e]),
       .refused        (refusals[e])
     );
   end
@@ -164,31 +166,42 @@ module fabric
   // The lane takes sched_next in the cycle after the compare. Its settle
   // hold covers the wait.
   localparam int MIN_DATA = MIN_FRAME - 4;
+  localparam int END_BASE = G2W_TICKS + LAG_TICKS - SCHED_TAIL;
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
   ticks_t                 end_release_sel, ahead;
-  logic [8:0]             end_words_sel, end_eights;
+  logic [8:0]             end_eights_sel;
   logic [2:0]             end_bytes_sel;
-  logic [LEN_W-1:0]       end_len, end_len60, end_less;
+  logic [LEN_W-1:0]       end_len, end_less;
+  logic                   end_short;
   logic signed [16:0]     ahead_sat, ahead_1;
   logic [LEN_W-1:0]       end_less_1;
 
   always_comb begin
-    end_visit       = (end_pending | end_valid) & end_turn;
-    end_release_sel = '0;
-    end_words_sel   = '0;
-    end_bytes_sel   = '0;
-    for (int e = 0; e < 8; e++) begin
-      end_release_sel |= end_turn[e] ? end_release[e] : '0;
-      end_words_sel   |= end_turn[e] ? end_words[e] : '0;
-      end_bytes_sel   |= end_turn[e] ? end_bytes[e] : '0;
+    end_visit = (end_pending | end_valid) & end_turn;
+
+    for (int b = 0; b < 32; b++) begin
+      logic [7:0] term;
+      for (int e = 0; e < 8; e++) term[e] = end_turn[e] && end_release[e][b];
+      end_release_sel[b] = |term;
+    end
+    for (int b = 0; b < 9; b++) begin
+      logic [7:0] term;
+      for (int e = 0; e < 8; e++) term[e] = end_turn[e] && end_eights[e][b];
+      end_eights_sel[b] = |term;
+    end
+    for (int b = 0; b < 3; b++) begin
+      logic [7:0] term;
+      for (int e = 0; e < 8; e++) term[e] = end_turn[e] && end_bytes[e][b];
+      end_bytes_sel[b] = |term;
     end
 
-    // n = 8 x words + bytes, with 0 bytes meaning 8, saturated at 2,047
-    end_eights = end_words_sel + 9'(end_bytes_sel == 3'd0);
-    end_len    = end_words_sel[8] || end_eights[8] ? '1 : {end_eights[7:0], end_bytes_sel};
-    end_len60  = end_len[LEN_W-1:6] == '0 && end_len[5:2] != 4'b1111 ? LEN_W'(MIN_DATA) : end_len;
-    end_less   = end_len60 - LEN_W'(G2W_TICKS + LAG_TICKS - SCHED_TAIL);
+    // n = 8 x eights + bytes, saturated at 2,047. The constant is taken off
+    // n beside the max(n, 60) test, so that the two do not follow each other.
+    end_len   = {end_eights_sel[7:0], end_bytes_sel};
+    end_short = end_len[LEN_W-1:6] == '0 && end_len[5:2] != 4'b1111;
+    end_less  = end_eights_sel[8] ? LEN_W'(2047 - END_BASE) :
+                end_short         ? LEN_W'(MIN_DATA - END_BASE) : end_len - LEN_W'(END_BASE);
 
     ahead = end_release_sel - now_1;
     if (!ahead[31] && |ahead[30:16])        ahead_sat = 17'sh0FFFF;
@@ -220,16 +233,22 @@ module fabric
 
   // READERS
   logic [8:0]      ct_free;
-  logic [8:0][1:0] sf_free;
+  logic [8:0][1:0] sf_free, sf_free_next;
   logic [8:0][2:0] ct_hold;
   logic [8:0]      sched_go, sched_go_r;
   logic [8:0]      sf_start;
 
+  always_comb
+    for (int i = 0; i < 9; i++)
+      sf_free_next[i] = sf_free[i] - 2'(start_valid[i] && !start_sched[i]) + 2'(sf_done_a[i]);
+
+  // reader_free is sf_free != 0, kept in its own flip-flop
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      ct_free <= '1;
-      sf_free <= {9{2'd2}};
-      ct_hold <= '0;
+      ct_free     <= '1;
+      sf_free     <= {9{2'd2}};
+      reader_free <= '1;
+      ct_hold     <= '0;
     end else
       for (int i = 0; i < 9; i++) begin
         if (sched_go_r[i])
@@ -237,7 +256,8 @@ module fabric
         else if (ct_done_a[i])
           ct_free[i] <= 1'b1;
 
-        sf_free[i] <= sf_free[i] - 2'(start_valid[i] && !start_sched[i]) + 2'(sf_done_a[i]);
+        sf_free[i]     <= sf_free_next[i];
+        reader_free[i] <= sf_free_next[i] != 2'd0;
 
         if (sched_go_r[i])
           ct_hold[i] <= CT_HOLD;
@@ -251,9 +271,6 @@ module fabric
   // the start out of its own path. The arbiters pick with a copy one cycle
   // old to keep the count out of the pick path.
   logic [8:0] chosen_port;                    // ingress ports chosen in the cycle before
-
-  always_comb
-    for (int i = 0; i < 9; i++) reader_free[i] = sf_free[i] != 2'd0;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) reader_was_free <= '0;
@@ -278,9 +295,9 @@ module fabric
     end else begin
       request_r <= request;
       for (int e = 0; e < 9; e++) begin
-        sched_wait[e] <= 1'b0;
-        for (int i = 0; i < 9; i++)
-          if (request[i] && ct_mask_a[i][e]) sched_wait[e] <= 1'b1;
+        logic [8:0] asking;
+        for (int i = 0; i < 9; i++) asking[i] = request[i] && ct_mask_a[i][e];
+        sched_wait[e] <= |asking;
       end
     end
 
@@ -290,36 +307,33 @@ module fabric
   // An ingress port is chosen in one cycle and its lanes are bound in the
   // next. The mask of a chosen port cannot change before its start reaches
   // the buffer, so the lanes to bind are read back from the same register.
-  logic [8:0]      live, lane_open;
-  logic [8:0][8:0] offer;                     // [lane] one-hot ingress
+  // A lane offers itself to the lowest-numbered live port whose mask holds
+  // it, and a port goes when every lane of its mask offers itself.
+  logic [8:0]      live;
   logic [8:0]      sched_bind;
   logic [8:0][8:0] sched_bind_source;
 
+  // A lane is held from port i by a port that is being bound to it or by a
+  // lower-numbered live port whose mask holds it. Both are gathered in one
+  // OR per lane and port.
   always_comb begin
     for (int e = 0; e < 9; e++) begin
       for (int i = 0; i < 9; i++)
         sched_bind_source[e][i] = sched_go_r[i] && request_mask_r[i][e];
-      sched_bind[e] = sched_bind_source[e] != '0;
-      lane_open[e]  = lane_free[e] && !sched_bind[e];
+      sched_bind[e] = |sched_bind_source[e];
     end
 
     for (int i = 0; i < 9; i++) live[i] = request_r[i] && ct_free[i] && !sched_go_r[i];
 
-    for (int e = 0; e < 9; e++) begin
-      logic taken;
-      taken    = 1'b0;
-      offer[e] = '0;
-      for (int i = 0; i < 9; i++)
-        if (live[i] && request_mask_r[i][e] && !taken) begin
-          offer[e][i] = lane_open[e];
-          taken       = 1'b1;
-        end
-    end
-
     for (int i = 0; i < 9; i++) begin
-      sched_go[i] = live[i];
-      for (int e = 0; e < 9; e++)
-        if (request_mask_r[i][e] && !offer[e][i]) sched_go[i] = 1'b0;
+      logic [8:0] blocked;
+      for (int e = 0; e < 9; e++) begin
+        logic [8:0] holder;
+        for (int k = 0; k < 9; k++)
+          holder[k] = request_mask_r[k][e] && (sched_go_r[k] || (k < i && live[k]));
+        blocked[e] = request_mask_r[i][e] && (!lane_free[e] || |holder);
+      end
+      sched_go[i] = live[i] && !(|blocked);
     end
   end
 
@@ -336,20 +350,11 @@ module fabric
   // keeps proposing waits at most 8 cycles for its turn. The proposal's
   // class gate is tested again here. The choice is registered and checked
   // against the lane, reader and scheduled state of the next cycle before
-  // it becomes a start.
-  logic [8:0]      eligible, turn;            // turn: one-hot pointer
-  logic [8:0][8:0] wanted, pick;              // [ingress][lane]
-
-  function automatic logic [8:0] lowest_one(logic [8:0] x);
-    logic [8:0] y;
-    logic       seen;
-    seen = 1'b0;
-    for (int k = 0; k < 9; k++) begin
-      y[k] = x[k] && !seen;
-      seen = seen || x[k];
-    end
-    return y;
-  endfunction
+  // it becomes a start. A lane is chosen unless another eligible lane
+  // proposes the same port and has the turn or a lower number. The ports are
+  // compared by index, which keeps the choice to a few levels of logic.
+  logic [8:0] eligible, avail, choose, choose_port;
+  logic [8:0] turn;                           // one-hot pointer
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) turn <= 9'd1;
@@ -360,10 +365,20 @@ module fabric
       eligible[e] = prop_valid[e] && lane_free[e] && lane_settled[e] && !sched_wait[e] &&
                     open_a[e][prop_class[e]];
 
+    for (int i = 0; i < 9; i++) avail[i] = reader_free[i] && !chosen_port[i];
+
+    for (int e = 0; e < 9; e++) begin
+      logic [8:0] free_port, rival;
+      for (int i = 0; i < 9; i++) free_port[i] = prop_ingress[e][i] && avail[i];
+      for (int f = 0; f < 9; f++)
+        rival[f] = f != e && eligible[f] && prop_index[f] == prop_index[e] && (f < e || turn[f]);
+      choose[e] = eligible[e] && |free_port && (turn[e] || !(|rival));
+    end
+
     for (int i = 0; i < 9; i++) begin
-      for (int e = 0; e < 9; e++)
-        wanted[i][e] = eligible[e] && prop_ingress[e][i] && reader_free[i] && !chosen_port[i];
-      pick[i] = (wanted[i] & turn) != '0 ? turn : lowest_one(wanted[i]);
+      logic [8:0] wanted;
+      for (int e = 0; e < 9; e++) wanted[e] = eligible[e] && prop_ingress[e][i];
+      choose_port[i] = avail[i] && |wanted;
     end
   end
 
@@ -372,12 +387,8 @@ module fabric
       chosen      <= '0;
       chosen_port <= '0;
     end else begin
-      for (int i = 0; i < 9; i++) chosen_port[i] <= pick[i] != '0;
-      for (int e = 0; e < 9; e++) begin
-        chosen[e] <= 1'b0;
-        for (int i = 0; i < 9; i++)
-          if (pick[i][e]) chosen[e] <= 1'b1;
-      end
+      chosen      <= choose;
+      chosen_port <= choose_port;
     end
 
   always_ff @(posedge clk_core) begin
@@ -386,28 +397,39 @@ module fabric
   end
 
   // STORE-AND-FORWARD GRANTS
+  logic [8:0]      port_ok, lane_ok;
   logic [8:0][3:0] sf_dest;
   logic [8:0][1:0] sf_class;
-  logic [8:0][8:0] sf_lanes;                  // [ingress] lane granted
 
   // Lanes being bound for a scheduled frame need no test here: the port was
   // still requesting in the cycle before, so they are all in sched_wait. An
-  // ingress port has at most one granted lane, so its lane and class are
+  // ingress port has at most one chosen lane, so the port's own test is
+  // applied once after its lanes are gathered, and its lane and class are
   // gathered with ORs.
   always_comb begin
-    for (int e = 0; e < 9; e++)
-      sf_grant[e] = chosen[e] && lane_free[e] && !sched_wait[e] &&
-                    (chosen_ingress[e] & reader_free & ~sched_go_r) != '0;
+    for (int i = 0; i < 9; i++) port_ok[i] = reader_free[i] && !sched_go_r[i];
+
+    for (int e = 0; e < 9; e++) begin
+      logic [8:0] ready_port;
+      lane_ok[e] = chosen[e] && lane_free[e] && !sched_wait[e];
+      for (int i = 0; i < 9; i++) ready_port[i] = chosen_ingress[e][i] && port_ok[i];
+      sf_grant[e] = lane_ok[e] && |ready_port;
+    end
 
     for (int i = 0; i < 9; i++) begin
-      sf_dest[i]  = '0;
-      sf_class[i] = '0;
-      for (int e = 0; e < 9; e++) begin
-        sf_lanes[i][e] = sf_grant[e] && chosen_ingress[e][i];
-        sf_dest[i]    |= sf_lanes[i][e] ? 4'(e) : '0;
-        sf_class[i]   |= sf_lanes[i][e] ? chosen_class[e] : '0;
+      logic [8:0] lanes;
+      for (int e = 0; e < 9; e++) lanes[e] = lane_ok[e] && chosen_ingress[e][i];
+      sf_start[i] = port_ok[i] && |lanes;
+      for (int b = 0; b < 4; b++) begin
+        logic [8:0] term;
+        for (int e = 0; e < 9; e++) term[e] = lanes[e] && (e & (1 << b)) != 0;
+        sf_dest[i][b] = port_ok[i] && |term;
       end
-      sf_start[i] = sf_lanes[i] != '0;
+      for (int b = 0; b < 2; b++) begin
+        logic [8:0] term;
+        for (int e = 0; e < 9; e++) term[e] = lanes[e] && chosen_class[e][b];
+        sf_class[i][b] = port_ok[i] && |term;
+      end
     end
   end
 
@@ -451,7 +473,7 @@ module fabric
     .lane_settled   (lane_settled),
     .end_valid      (end_valid),
     .end_release    (end_release),
-    .end_words      (end_words),
+    .end_eights     (end_eights),
     .end_bytes      (end_bytes)
   );
 

@@ -29,6 +29,7 @@ module fabric_arbiter
   output logic                         prop_valid,
   output logic   [8:0]                 prop_ingress, // one-hot
   output logic   [1:0]                 prop_class,
+  output logic   [3:0]                 prop_index,   // prop_ingress as a number
   output logic                         refused       // a head refused for the first time
 );
 
@@ -48,24 +49,6 @@ module fabric_arbiter
     return short ? LEN_W'(MIN_DATA) : n;
   endfunction
 
-  function automatic logic at_most(logic [12:0] x, logic [12:0] limit);
-    logic below;
-    below = 1'b1;
-    for (int k = 0; k < 13; k++) below = limit[k] ? !x[k] || below : !x[k] && below;
-    return below;
-  endfunction
-
-  function automatic logic [8:0] lowest_one(logic [8:0] x);
-    logic [8:0] y;
-    logic       seen;
-    seen = 1'b0;
-    for (int k = 0; k < 9; k++) begin
-      y[k] = x[k] && !seen;
-      seen = seen || x[k];
-    end
-    return y;
-  endfunction
-
   // PICK
   // The pick takes the highest class with a candidate, and within it the
   // first ingress port after the last grant of that class. A head stays
@@ -83,18 +66,26 @@ module fabric_arbiter
   logic            flush_t1;                  // the pick in T1 was made in a grant cycle
 
   // The round-robin pick of each class is found side by side, and the class
-  // is chosen afterwards, which keeps the pick path short.
+  // and its gate are applied afterwards, which keeps the pick path short. A
+  // port after the last grant is picked if no candidate lies between, and a
+  // port up to it only if no candidate lies after the grant or below the
+  // port. Each of these is one OR of the ports in question.
   always_comb begin
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++)
-        candidate[i][c] = head_valid[i][c] && open_a[c] && reader_was_free[i] && !skip[i][c];
+        candidate[i][c] = head_valid[i][c] && reader_was_free[i] && !skip[i][c];
 
     for (int c = 0; c < 3; c++) begin
       logic [8:0] upper;
       for (int i = 0; i < 9; i++) row[c][i] = candidate[i][c];
-      upper      = row[c] & rr_mask[c];
-      pick[c]    = upper != '0 ? lowest_one(upper) : lowest_one(row[c]);
-      class_any[c] = row[c] != '0;
+      upper = row[c] & rr_mask[c];
+      for (int i = 0; i < 9; i++) begin
+        logic [8:0] below;
+        below      = (9'd1 << i) - 9'd1;
+        pick[c][i] = rr_mask[c][i] ? upper[i] && !(|(upper & below))
+                                   : row[c][i] && !(|(row[c] & below)) && !(|upper);
+      end
+      class_any[c] = open_a[c] && |row[c];
     end
 
     class_pick = {class_any[2], class_any[1] && !class_any[2], class_any[0] && !class_any[1] && !class_any[2]};
@@ -134,8 +125,8 @@ module fabric_arbiter
     logic signed [Q_W-1:0] q;
     logic [11:0]           backlog;           // m, valid while not far
     logic                  far;               // m of 4096 or more, past the horizon
-    logic [LEN_W-1:0]      len_t1, len60_t1;
-    logic [12:0]           need_t1;
+    logic [LEN_W-1:0]      len_t1, len60_t2;
+    logic [11:0]           backlog_t2;
     ticks_t                room_t1;
     logic [12:0]           need_t2, need_p, need_g, room_t2;
     logic [30:13]          room_high_t2;
@@ -143,21 +134,25 @@ module fabric_arbiter
     logic                  fit_close, fit_horizon;
 
     // HEAD SELECT
-    always_comb begin
-      len_t1 = '0;
-      for (int i = 0; i < 9; i++)
-        for (int c = 0; c < 3; c++)
-          len_t1 |= pick_t1[i][c] ? head_len[i][c] : '0;
-    end
+    // Each bit is one OR over the 27 heads, because an OR accumulated
+    // head by head is mapped as a chain.
+    always_comb
+      for (int b = 0; b < LEN_W; b++) begin
+        logic [26:0] term;
+        for (int i = 0; i < 9; i++)
+          for (int c = 0; c < 3; c++) term[3*i+c] = pick_t1[i][c] && head_len[i][c][b];
+        len_t1[b] = |term;
+      end
 
-    assign len60_t1 = wire_bytes(len_t1);
-    assign backlog  = q[Q_W-1] ? '0 : q[11:0];
-    assign far      = !q[Q_W-1] && |q[Q_W-2:12];
-    assign need_t1  = 13'(backlog) + 13'(len60_t1);
-    assign room_t1  = close_a[class_t1] - close_base;
+    assign backlog = q[Q_W-1] ? '0 : q[11:0];
+    assign far     = !q[Q_W-1] && |q[Q_W-2:12];
+    assign room_t1 = close_a[class_t1] - close_base;
 
+    // The sum m + max(n, 60) is formed in T2, whose compares are short, to
+    // keep the adder out of the select path.
     always_ff @(posedge clk) begin
-      need_t2      <= need_t1;
+      len60_t2     <= wire_bytes(len_t1);
+      backlog_t2   <= backlog;
       far_t2       <= far;
       room_neg_t2  <= room_t1[31];
       room_high_t2 <= room_t1[30:13];
@@ -167,10 +162,22 @@ module fabric_arbiter
       need_g       <= need_p;
     end
 
+    // The two compares are written as subtractions, so that each is a carry
+    // chain behind the adder's chain rather than a tree of LUTs. Only their
+    // borrows are used.
+    logic [13:0] close_left, horizon_left;
+    logic        unused;
+
+    assign unused = ^{close_left[12:0], horizon_left[12:0]};
+
+    assign need_t2      = 13'(backlog_t2) + 13'(len60_t2);
+    assign close_left   = {1'b0, room_t2} - {1'b0, need_t2};
+    assign horizon_left = 14'(HORIZON_ROOM) - {1'b0, need_t2};
+
     // A room of 8,192 or more takes any frame. Its flag is formed in T2 to
     // keep it out of the subtraction's path.
-    assign fit_close   = !room_neg_t2 && (room_high_t2 != '0 || need_t2 <= room_t2);
-    assign fit_horizon = !far_t2 && at_most(need_t2, 13'(HORIZON_ROOM));
+    assign fit_close   = !room_neg_t2 && (room_high_t2 != '0 || !close_left[13]);
+    assign fit_horizon = !far_t2 && !horizon_left[13];
     assign pass_t2     = valid_t2 && open_t2 && fit_close && fit_horizon;
     assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
@@ -206,15 +213,29 @@ module fabric_arbiter
   end
 
   // PROPOSAL
+  logic [8:0] ingress_t2;
+  logic [3:0] index_t2;
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) ingress_t2[i] = |pick_t2[i];
+    for (int b = 0; b < 4; b++) begin
+      logic [8:0] term;
+      for (int i = 0; i < 9; i++) term[i] = ingress_t2[i] && (i & (1 << b)) != 0;
+      index_t2[b] = |term;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       prop_valid   <= 1'b0;
       prop_ingress <= '0;
       prop_class   <= '0;
+      prop_index   <= '0;
     end else begin
-      prop_valid <= pass_t2 && !grant;
-      for (int i = 0; i < 9; i++) prop_ingress[i] <= |pick_t2[i];
-      prop_class <= class_t2;
+      prop_valid   <= pass_t2 && !grant;
+      prop_ingress <= ingress_t2;
+      prop_class   <= class_t2;
+      prop_index   <= index_t2;
     end
 
   // REFUSALS

@@ -34,7 +34,7 @@ module fabric_counters
   // each take a carry chain.
   logic [COUNT-1:0]      events, turn;       // turn: one-hot copy of slot
   logic [COUNT-1:0][4:0] pending;
-  logic [4:0]            slot;
+  logic [4:0]            slot, slot_next;
   logic                  first_round;        // the RAM holds no value yet
 
   assign events = {refusals, sf_inc, sched_inc};
@@ -49,22 +49,36 @@ module fabric_counters
       for (int k = 0; k < COUNT; k++)
         if (turn[k]) pending[k] <= 5'(events[k]);
         else if (events[k]) pending[k] <= 5'(ripple_up(8'(pending[k])));
-      slot <= turn[COUNT-1] ? '0 : slot + 5'd1;
+      slot <= slot_next;
       turn <= {turn[COUNT-2:0], turn[COUNT-1]};
       if (turn[COUNT-1]) first_round <= 1'b0;
     end
 
   // FLUSH
+  // The counter of the next slot is read a cycle ahead into a register, so
+  // that the 32-bit add starts from a flip-flop. The next slot was last
+  // written 26 cycles before.
   logic [31:0] ram [32];
-  logic [31:0] sum;
+  logic [31:0] stored, sum;
   logic [4:0]  add;
+
+  assign slot_next = turn[COUNT-1] ? '0 : slot + 5'd1;
 
   always_comb begin
     add = '0;
-    for (int k = 0; k < COUNT; k++) add |= turn[k] ? pending[k] : '0;
+    for (int b = 0; b < 5; b++) begin
+      logic [COUNT-1:0] term;
+      for (int k = 0; k < COUNT; k++) term[k] = turn[k] && pending[k][b];
+      add[b] = |term;
+    end
   end
 
-  assign sum = (first_round ? 32'd0 : ram[slot]) + 32'(add);
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                  stored <= '0;
+    else if (first_round && !turn[COUNT-1])   stored <= '0;
+    else                                      stored <= ram[slot_next];
+
+  assign sum = stored + 32'(add);
 
   always_ff @(posedge clk) ram[slot] <= sum;
 

@@ -18,7 +18,7 @@ module fabric_xbar
   output logic   [8:0]          lane_settled, // arbiter results are current
   output logic   [7:0]          end_valid,    // a scheduled frame passed its XK_LAST
   output ticks_t [7:0]          end_release,  // its release, held until the next end
-  output logic   [7:0][8:0]     end_words,    // its XK_DATA words, 256 meaning 256 or more
+  output logic   [7:0][8:0]     end_eights,   // its words of 8 bytes, 256 meaning 256 or more
   output logic   [7:0][2:0]     end_bytes     // bytes of its XK_LAST, 0 meaning 8
 );
 
@@ -130,12 +130,16 @@ module fabric_xbar
       leaving = take && state == BOUND && head.kind == XK_LAST;
     end
 
+    // lane_free and lane_settled are kept in flip-flops of their own, as
+    // state == FREE and hold == 0, because the choice uses them first.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        state  <= FREE;
-        select <= '0;
-        sched  <= 1'b0;
-        hold   <= HOLD_RESET;
+        state           <= FREE;
+        select          <= '0;
+        sched           <= 1'b0;
+        hold            <= HOLD_RESET;
+        lane_free[e]    <= 1'b1;
+        lane_settled[e] <= 1'b0;
       end else begin
         if (bind_valid[e]) begin
           state  <= GRANTED;
@@ -146,16 +150,20 @@ module fabric_xbar
         else if (leaving)
           state <= FREE;
 
+        if (bind_valid[e])
+          lane_free[e] <= 1'b0;
+        else if (leaving)
+          lane_free[e] <= 1'b1;
+
         if (bind_valid[e] && !bind_sched[e])
           hold <= HOLD_GRANT;
         else if (leaving && sched)
           hold <= HOLD_RELEASE;
         else if (hold != 4'd0)
           hold <= hold - 4'd1;
-      end
 
-    assign lane_free[e]    = state == FREE;
-    assign lane_settled[e] = hold == 4'd0;
+        lane_settled[e] <= !(bind_valid[e] && !bind_sched[e]) && !(leaving && sched) && hold <= 4'd1;
+      end
 
     // LANE REGISTERS
     always_ff @(posedge clk) begin
@@ -191,20 +199,24 @@ module fabric_xbar
     // frame does not know it at its start.
     if (e != HOST) begin : g_sched
       ticks_t     release_tick;
-      logic [8:0] words;                     // XK_DATA words, stops at 256
+      logic [8:0] words, words_next;         // XK_DATA words, stops at 256
+
+      assign words_next = words + 9'd1;
 
       // The end is copied at XK_LAST, so that the next frame's XK_HDR0 can
-      // never change it before it has been booked.
+      // never change it before it has been booked. A last word of 8 bytes
+      // is counted with the full words here, which keeps the increment out
+      // of the booking unit.
       always_ff @(posedge clk) begin
         if (valid_mid && kind_mid == XK_HDR0) begin
           release_tick <= joined.data[31:0];
           words        <= '0;
         end else if (valid_mid && kind_mid == XK_DATA && !words[8])
-          words <= words + 9'd1;
+          words <= words_next;
 
         if (valid_mid && kind_mid == XK_LAST) begin
           end_release[e] <= release_tick;
-          end_words[e]   <= words;
+          end_eights[e]  <= joined.bytes == 3'd0 ? words_next : words;
           end_bytes[e]   <= joined.bytes;
         end
       end
