@@ -74,7 +74,7 @@ module fabric
 
   ticks_t     now_1, now_2;
   ticks_t     close_base;
-  logic [5:0] now_3, now_3_d1, now_3_d2;     // low bits of now_3 and of its two previous values
+  logic [5:0] now_3, now_3_d1, now_3_d2, now_3_d3; // low bits of now_3 and of its three previous values
   logic [5:0] step, book_shift;
 
   always_ff @(posedge clk_core) begin
@@ -83,16 +83,17 @@ module fabric
     now_3      <= now_2[5:0];
     now_3_d1   <= now_3;
     now_3_d2   <= now_3_d1;
+    now_3_d3   <= now_3_d2;
     close_base <= now_2 + ticks_t'(G2W_TICKS + LAG_TICKS + GUARD_TAIL);
     step       <= now_1[5:0] - now_2[5:0];
-    book_shift <= now_1[5:0] - now_3_d2 - 6'(4 + WIRE_OVERHEAD);
+    book_shift <= now_1[5:0] - now_3_d3 - 6'(4 + WIRE_OVERHEAD);
   end
 
   // EGRESS ARBITERS
   logic   [8:0]      lane_free, lane_settled;
   logic   [7:0]            end_valid;
   ticks_t [7:0]            end_release;
-  logic   [7:0][8:0]       end_eights;
+  logic   [7:0][8:0]       end_words;
   logic   [7:0][2:0]       end_bytes;
   logic   [8:0]            sched_load;
   logic   [BACKLOG_W-1:0]  sched_end, sched_next;
@@ -102,7 +103,7 @@ module fabric
   logic   [8:0][3:0] prop_index;
   logic   [8:0]      refusals;
   logic   [8:0]      sf_grant;
-  logic   [8:0]      reader_free, reader_was_free;
+  logic   [8:0]      reader_free;
   logic   [8:0]      chosen;
   logic   [8:0][8:0] chosen_ingress;
   logic   [8:0][1:0] chosen_class;
@@ -140,7 +141,7 @@ module fabric
       .close_a        (close_a[e][2:0]),
       .head_valid     (lane_head_valid),
       .head_len       (lane_head_len),
-      .reader_was_free(reader_was_free),
+      .reader_free    (reader_free),
       .sched_load     (sched_load[e]),
       .sched_end      (sched_end),
       .sched_next     (sched_next),
@@ -169,12 +170,12 @@ module fabric
   localparam int END_BASE = G2W_TICKS + LAG_TICKS - SCHED_TAIL;
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
-  ticks_t                 end_release_sel, ahead;
-  logic [8:0]             end_eights_sel;
+  ticks_t                 end_release_sel, ahead_1;
+  logic [8:0]             end_words_sel;
   logic [2:0]             end_bytes_sel;
   logic [LEN_W-1:0]       end_len, end_less;
-  logic                   end_short;
-  logic signed [16:0]     ahead_sat, ahead_1;
+  logic                   end_full, end_saturated, end_short;
+  logic signed [16:0]     ahead_sat;
   logic [LEN_W-1:0]       end_less_1;
 
   always_comb begin
@@ -187,8 +188,8 @@ module fabric
     end
     for (int b = 0; b < 9; b++) begin
       logic [7:0] term;
-      for (int e = 0; e < 8; e++) term[e] = end_turn[e] && end_eights[e][b];
-      end_eights_sel[b] = |term;
+      for (int e = 0; e < 8; e++) term[e] = end_turn[e] && end_words[e][b];
+      end_words_sel[b] = |term;
     end
     for (int b = 0; b < 3; b++) begin
       logic [7:0] term;
@@ -196,17 +197,22 @@ module fabric
       end_bytes_sel[b] = |term;
     end
 
-    // n = 8 x eights + bytes, saturated at 2,047. The constant is taken off
-    // n beside the max(n, 60) test, so that the two do not follow each other.
-    end_len   = {end_eights_sel[7:0], end_bytes_sel};
-    end_short = end_len[LEN_W-1:6] == '0 && end_len[5:2] != 4'b1111;
-    end_less  = end_eights_sel[8] ? LEN_W'(2047 - END_BASE) :
-                end_short         ? LEN_W'(MIN_DATA - END_BASE) : end_len - LEN_W'(END_BASE);
+    // n = 8 x words + bytes, with 0 bytes meaning 8, saturated at 2,047.
+    // The 8 of a full last word is folded into the constant taken off n,
+    // and the saturation and max(n, 60) tests are made on the words and
+    // bytes, so that no increment and no test follows another.
+    end_full      = end_bytes_sel == 3'd0;
+    end_len       = {end_words_sel[7:0], end_bytes_sel};
+    end_saturated = end_words_sel[8] || (end_full && &end_words_sel[7:0]);
+    end_short     = end_words_sel[7:3] == '0 && (end_words_sel[2:0] != 3'd7 || (!end_full && !end_bytes_sel[2]));
+    end_less      = end_saturated ? LEN_W'(2047 - END_BASE) :
+                    end_short     ? LEN_W'(MIN_DATA - END_BASE) :
+                    end_len - LEN_W'(end_full ? END_BASE - 8 : END_BASE);
 
-    ahead = end_release_sel - now_1;
-    if (!ahead[31] && |ahead[30:16])        ahead_sat = 17'sh0FFFF;
-    else if (ahead[31] && !(&ahead[30:16])) ahead_sat = 17'sh10000;
-    else                                    ahead_sat = ahead[16:0];
+    // release - now_1 is saturated in the second cycle, after its carry chain
+    if (!ahead_1[31] && |ahead_1[30:16])        ahead_sat = 17'sh0FFFF;
+    else if (ahead_1[31] && !(&ahead_1[30:16])) ahead_sat = 17'sh10000;
+    else                                        ahead_sat = ahead_1[16:0];
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
@@ -223,9 +229,9 @@ module fabric
     end
 
   always_ff @(posedge clk_core) begin
-    ahead_1     <= ahead_sat;
+    ahead_1     <= end_release_sel - now_1;
     end_less_1  <= end_less;
-    sched_end   <= BACKLOG_W'(ahead_1) + BACKLOG_W'(end_less_1);
+    sched_end   <= BACKLOG_W'(ahead_sat) + BACKLOG_W'(end_less_1);
     sched_next  <= sched_end - BACKLOG_W'($signed(step));
   end
 
@@ -269,12 +275,8 @@ module fabric
   // after a start. The choice therefore skips an ingress port that it chose
   // in the cycle before, and the grant tests the count alone, which keeps
   // the start out of its own path. The arbiters pick with a copy one cycle
-  // old to keep the count out of the pick path.
+  // old, each its own, to keep the count out of the pick path.
   logic [8:0] chosen_port;                    // ingress ports chosen in the cycle before
-
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) reader_was_free <= '0;
-    else          reader_was_free <= reader_free;
 
   // SCHEDULED REQUESTS
   // Requests are registered once, and the same registered set both drives
@@ -473,7 +475,7 @@ module fabric
     .lane_settled   (lane_settled),
     .end_valid      (end_valid),
     .end_release    (end_release),
-    .end_eights     (end_eights),
+    .end_words      (end_words),
     .end_bytes      (end_bytes)
   );
 

@@ -10,12 +10,12 @@ module fabric_arbiter
 
   input  ticks_t                       close_base,   // idle start plus the guard tail, as the backlog
   input  logic   [5:0]                 step,         // ticks the backlog loses at the next edge
-  input  logic   [5:0]                 book_shift,   // ticks since the granted test, less the frame tail
+  input  logic   [5:0]                 book_shift,   // ticks from the granted test to the booking, less the frame tail
   input  logic   [2:0]                 open_a,
   input  ticks_t [2:0]                 close_a,
   input  logic   [8:0][2:0]            head_valid,   // [ingress][class]
   input  logic   [8:0][2:0][LEN_W-1:0] head_len,
-  input  logic   [8:0]                 reader_was_free, // a store-and-forward reader free, one cycle old
+  input  logic   [8:0]                 reader_free,  // a store-and-forward reader free
 
   input  logic                         sched_load,   // sched_end is for this lane
   input  logic   [Q_W-1:0]             sched_end,    // backlog of a scheduled frame's end
@@ -64,6 +64,16 @@ module fabric_arbiter
   logic [1:0]      class_t1, class_t2;
   logic            any_t1, valid_t2;          // a head is in T1, in T2 and not dropped by a grant
   logic            flush_t1;                  // the pick in T1 was made in a grant cycle
+
+  // Each arbiter keeps its own copy of the reader flags, one cycle old. A
+  // shared copy drove 243 pick inputs spread over the die, and keep stops
+  // the copies being merged again.
+  logic [8:0] reader_was_free;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reader_was_free <= '0;
+    else     reader_was_free <= reader_free;
 
   // The round-robin pick of each class is found side by side, and the class
   // and its gate are applied afterwards, which keeps the pick path short. A
@@ -128,7 +138,7 @@ module fabric_arbiter
     logic [LEN_W-1:0]      len_t1, len60_t2;
     logic [11:0]           backlog_t2;
     ticks_t                room_t1;
-    logic [12:0]           need_t2, need_p, need_g, room_t2;
+    logic [12:0]           need_t2, need_p, need_g, need_b, room_t2;
     logic [30:13]          room_high_t2;
     logic                  far_t2, open_t2, room_neg_t2;
     logic                  fit_close, fit_horizon;
@@ -160,6 +170,7 @@ module fabric_arbiter
       open_t2      <= open_a[class_t1];
       need_p       <= need_t2;
       need_g       <= need_p;
+      need_b       <= need_g;
     end
 
     // The two compares are written as subtractions, so that each is a carry
@@ -182,12 +193,18 @@ module fabric_arbiter
     assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
     // BACKLOG
-    // A grant books the tested frame, moved by the ticks since its test. The
-    // backlog stops below -32 while core time advances, so that an idle
-    // lane never wraps. The compare with a scheduled end is registered, and
-    // the end is then taken one cycle later, to keep the broadcast out of
-    // the adder's path.
-    logic later;
+    // A grant books the tested frame one cycle later, from a registered copy
+    // of the grant, moved by the ticks since its test. The settle hold keeps
+    // the next test for 6 cycles, so it still sees the booking, and the
+    // grant's fan-out stays out of the adder's path. The backlog stops below
+    // -32 while core time advances, so that an idle lane never wraps. The
+    // compare with a scheduled end is registered, and the end is then taken
+    // one cycle later, to keep the broadcast out of the adder's path.
+    logic later, booking;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) booking <= 1'b0;
+      else     booking <= grant;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) later <= 1'b0;
@@ -196,13 +213,13 @@ module fabric_arbiter
     logic signed [Q_W-1:0] q_in;
     logic [5:0]            q_shift;
 
-    assign q_in    = grant ? Q_W'(need_g) : later ? $signed(sched_next) : q;
-    assign q_shift = grant ? book_shift : step;
+    assign q_in    = booking ? Q_W'(need_b) : later ? $signed(sched_next) : q;
+    assign q_shift = booking ? book_shift : step;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
         q <= Q_IDLE;
-      else if (grant || later || !q[Q_W-1] || &q[Q_W-2:5] || step[5])
+      else if (booking || later || !q[Q_W-1] || &q[Q_W-2:5] || step[5])
         q <= q_in - Q_W'($signed(q_shift));
   end else begin : g_open
     assign pass_t2 = valid_t2;

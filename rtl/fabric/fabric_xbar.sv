@@ -18,7 +18,7 @@ module fabric_xbar
   output logic   [8:0]          lane_settled, // arbiter results are current
   output logic   [7:0]          end_valid,    // a scheduled frame passed its XK_LAST
   output ticks_t [7:0]          end_release,  // its release, held until the next end
-  output logic   [7:0][8:0]     end_eights,   // its words of 8 bytes, 256 meaning 256 or more
+  output logic   [7:0][8:0]     end_words,    // its XK_DATA words, 256 meaning 256 or more
   output logic   [7:0][2:0]     end_bytes     // bytes of its XK_LAST, 0 meaning 8
 );
 
@@ -36,7 +36,9 @@ module fabric_xbar
   // The head of a word steers the lane, the body is only carried.
   typedef struct packed {
     logic       lane;                        // the word may be taken by this lane
-    logic [1:0] kind;
+    logic       first;                       // kind is XK_HDR0
+    logic       last;                        // kind is XK_LAST
+    logic       kind_high;                   // kind[1], which with the flags gives kind
   } head_t;
 
   typedef struct packed {
@@ -86,7 +88,7 @@ module fabric_xbar
   // The mask is kept as the lanes that may take the word, so each lane
   // selects one bit of it instead of the whole field.
   logic  [8:0][8:0] source_lanes;            // [source][lane]
-  logic  [8:0][1:0] source_kind;
+  logic  [8:0]      source_first, source_last, source_kind_high;
   body_t [8:0]      source_body;
   body_t            late_body;               // source 8 one cycle later, for the joins
 
@@ -98,7 +100,9 @@ module fabric_xbar
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 9; s++) begin
-      source_kind[s] <= xin[s].kind;
+      source_first[s]     <= xin[s].kind == XK_HDR0;
+      source_last[s]      <= xin[s].kind == XK_LAST;
+      source_kind_high[s] <= xin[s].kind[1];
       source_body[s] <= '{bytes: xin[s].bytes, err: xin[s].err, data: xin[s].data};
     end
     late_body <= source_body[8];
@@ -119,15 +123,16 @@ module fabric_xbar
     logic        valid_mid;
 
     always_comb begin
-      for (int s = 0; s < 9; s++) heads[s] = '{lane: source_lanes[s][e], kind: source_kind[s]};
+      for (int s = 0; s < 9; s++)
+        heads[s] = '{lane: source_lanes[s][e], first: source_first[s], last: source_last[s], kind_high: source_kind_high[s]};
       head = select.upper ? (select.a_low  ? heads[8] :
                              select.b_high ? (select.b_low ? heads[7] : heads[6])
                                            : (select.b_low ? heads[5] : heads[4]))
                           : (select.a_high ? (select.a_low ? heads[3] : heads[2])
                                            : (select.a_low ? heads[1] : heads[0]));
 
-      take    = head.lane && (state == BOUND || (state == GRANTED && head.kind == XK_HDR0));
-      leaving = take && state == BOUND && head.kind == XK_LAST;
+      take    = head.lane && (state == BOUND || (state == GRANTED && head.first));
+      leaving = take && state == BOUND && head.last;
     end
 
     // lane_free and lane_settled are kept in flip-flops of their own, as
@@ -145,7 +150,7 @@ module fabric_xbar
           state  <= GRANTED;
           select <= select_code(bind_source[e]);
           sched  <= bind_sched[e];
-        end else if (take && head.kind == XK_HDR0)
+        end else if (take && head.first)
           state <= BOUND;
         else if (leaving)
           state <= FREE;
@@ -172,7 +177,7 @@ module fabric_xbar
       body_b    <= chain(select.b_pass, select.b_low, select.b_high,
                          source_body[4], source_body[5], source_body[6], source_body[7]);
       upper_mid <= select.upper;
-      kind_mid  <= head.kind;
+      kind_mid  <= {head.kind_high, head.last || (!head.first && !head.kind_high)};
     end
 
     always_ff @(posedge clk or posedge rst)
@@ -199,24 +204,20 @@ module fabric_xbar
     // frame does not know it at its start.
     if (e != HOST) begin : g_sched
       ticks_t     release_tick;
-      logic [8:0] words, words_next;         // XK_DATA words, stops at 256
-
-      assign words_next = words + 9'd1;
+      logic [8:0] words;                     // XK_DATA words, stops at 256
 
       // The end is copied at XK_LAST, so that the next frame's XK_HDR0 can
-      // never change it before it has been booked. A last word of 8 bytes
-      // is counted with the full words here, which keeps the increment out
-      // of the booking unit.
+      // never change it before it has been booked.
       always_ff @(posedge clk) begin
         if (valid_mid && kind_mid == XK_HDR0) begin
           release_tick <= joined.data[31:0];
           words        <= '0;
         end else if (valid_mid && kind_mid == XK_DATA && !words[8])
-          words <= words_next;
+          words <= words + 9'd1;
 
         if (valid_mid && kind_mid == XK_LAST) begin
           end_release[e] <= release_tick;
-          end_eights[e]  <= joined.bytes == 3'd0 ? words_next : words;
+          end_words[e]   <= words;
           end_bytes[e]   <= joined.bytes;
         end
       end
