@@ -14,7 +14,7 @@ Fabric
      - input registers, core-time terms shared by the lanes, reader counts, scheduled allocation, scheduled-end booking, store-and-forward choice and grants, start outputs
    * - ``fabric_arbiter``
      - 9, one per egress lane
-     - backlog of the lane, one guard-band test a cycle over the lane's heads in priority order, refusal detection
+     - its own copy of the reader flags, backlog of the lane, one guard-band test a cycle over the lane's heads in priority order, refusal detection
    * - ``fabric_xbar``
      - 1
      - three crossbar register stages, lane binding, release and length of scheduled frames, ``lane_ready`` return path
@@ -33,7 +33,7 @@ A word passes three registers from ``xin`` to ``xout``:
 - the lane register, to be placed near the centre line,
 - the output register, to be placed next to the egress lane.
 
-The latency is 3 cycles for every source and lane, so the crossbar adds no variation. The source register keeps the word's ``valid`` and ``mask`` as the set of lanes that may take it. A lane splits the word into a head (its own lane bit and ``kind``) and a body (``bytes``, ``err`` and ``data``, 68 bits).
+The latency is 3 cycles for every source and lane, so the crossbar adds no variation. The source register keeps the word's ``valid`` and ``mask`` as the set of lanes that may take it, and ``kind`` as two flags for ``XK_HDR0`` and ``XK_LAST`` and its high bit. A lane splits the word into a head (its own lane bit, the two flags and the high bit) and a body (``bytes``, ``err`` and ``data``, 68 bits). The flags are decoded before the source register so that the lane's state logic starts from them.
 
 The body is selected by two chains over sources 0 to 3 and 4 to 7, each of two 4-input stages, and a join that takes source 8. A chain that is not selected passes a bit of the lane's select code on to its next stage, so every stage is one LUT4 and a body bit costs 5 LUT4s. The chains end in the lane register and the join sits in front of the output register, with source 8 delayed by one register that all lanes share. Given the whole select in one cycle, the mapper rebuilds it with 6 or 7 LUT4s a bit. Each stage also has its own code bit, because two stages that share one make a plain 4:1 multiplexer, which the mapper builds from 3 LUT4s. The head is selected in full before the lane register, since the lane's state needs it in that cycle.
 
@@ -56,7 +56,7 @@ In the allocation cycle every free lane offers itself to the lowest-numbered req
 Store-and-forward arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane's arbiter tests one head per cycle against the guard band. A head of the lane's 27 (3 classes by 9 ingress ports) is a candidate while it is valid, its class gate is open, its ingress port had a store-and-forward reader free in the cycle before, and it has not been refused since the sweep began. The reader state is a cycle old to keep the reader count out of the pick path, and the choice and the grant test the current count. The pick takes the highest class with a candidate, and within it the first ingress port after the one granted last in that class. The round-robin pick of every class is found side by side and the class is chosen afterwards.
+Each lane's arbiter tests one head per cycle against the guard band. A head of the lane's 27 (3 classes by 9 ingress ports) is a candidate while it is valid, its class gate is open, its ingress port had a store-and-forward reader free in the cycle before, and it has not been refused since the sweep began. The reader state is a cycle old to keep the reader count out of the pick path, and every arbiter keeps its own copy, because one shared register would drive the candidates of all nine. The choice and the grant test the current count. The pick takes the highest class with a candidate, and within it the first ingress port after the one granted last in that class. The round-robin pick of every class is found side by side, and the class, with its gate, is chosen afterwards. A port after the last grant is picked if no candidate lies between the two, and a port up to the last grant only if no candidate lies after the grant or below the port.
 
 The picked head is tested every cycle for as long as it stays the pick, and every passing test is a proposal for one cycle. A proposal therefore always carries core time of a fixed age. A head that fails is refused and skipped, and the pick moves on to the next candidate. A new candidate ahead of the pick in priority order takes the pick at once.
 
@@ -66,9 +66,9 @@ The sweep starts again, with no head skipped, in these cases:
 - no candidate is left,
 - every 32 cycles (``rescan``), so that a higher class whose run has been extended, or whose room has grown under the horizon, is seen while the lane proposes a lower one.
 
-The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again.
+The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. Each arbiter also gives the port of its proposal as a number, and a lane is chosen unless another eligible lane proposes the same number and has the turn or a lower number. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again.
 
-The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 6 cycles after a store-and-forward start and 14 cycles after the ``XK_LAST`` of a scheduled frame. The first hold keeps a start from using the old head of the queue just started (the buffer updates it within 3 cycles) and keeps a queue from being started twice within 4 cycles. The second covers the booking of the scheduled frame's end (see Booking). A store-and-forward frame books its end at its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
+The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 6 cycles after a store-and-forward start and 14 cycles after the ``XK_LAST`` of a scheduled frame. The first hold keeps a start from using the old head of the queue just started (the buffer updates it within 3 cycles) and keeps a queue from being started twice within 4 cycles. The second covers the booking of the scheduled frame's end (see Booking). A store-and-forward frame books its end in the cycle after its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
 
 Guard band
 ----------
@@ -100,11 +100,11 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
    * - pick
      - candidates, round-robin pick of each class, class choice
    * - T1
-     - length of the picked head (27-way select), max(n, 60), m + max(n, 60), close of its class less now_3 + 96
+     - length of the picked head (27-way select), max(n, 60), close of its class less now_3 + 96
    * - T2
-     - flag for a room of 8,192 or more, close and horizon tests, pass or fail, proposal register
+     - m + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail, proposal register
    * - choice
-     - per-port choice with the gate recheck
+     - choice among rival lanes with the gate recheck
    * - grant
      - check against lane, readers and scheduled state, start register, booking
 
@@ -119,13 +119,13 @@ Both kinds of frame are anchored at the tick of their first preamble byte. A fra
 
     end = anchor + max(n, 60) + 24
 
-A grant books the store-and-forward frame that its test passed, q = m + max(n, 60) + 24 less the advance of now_3 from T1 to the cycle after the grant. The fabric forms that advance once for all lanes.
+A grant books the store-and-forward frame that its test passed, one cycle after the grant from a registered copy of it, q = m + max(n, 60) + 24 less the advance of now_3 from T1 to the second cycle after the grant. The fabric forms that advance once for all lanes. The delay keeps the grant's fan-out out of the backlog's adder, and the 6-cycle settle hold keeps every later test from reading the backlog before the booking.
 
 A scheduled frame's SFD is on the wire at its release, so its preamble starts at release - 7, and
 
     end = release - 7 + max(n, 60) + 24 = release + max(n, 60) + 4 + 12 + 1
 
-One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) less now_1 + 43, in two cycles. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. The lane compares it with its own q in that cycle and takes it in the next if it is later, moved on by one step. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
+One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) less now_1 + 43, in two cycles. The 8 bytes of a full last word are folded into the constant taken off n, and the saturation and the max(n, 60) test are decided from the count and the bytes directly, so that no add follows another in the first cycle. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits in the second cycle, ahead of the add. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. The lane compares it with its own q in that cycle and takes it in the next if it is later, moved on by one step. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
 
 Refusals
 ~~~~~~~~
@@ -231,6 +231,9 @@ The unit test ``tests/unit/fabric`` is written from the specification. The top-l
    * - the same
      - 1f1d39d
      - 131 of 131, 5 of 5, 4 of 4 pass
+   * - unit test and top-level CI
+     - e8804a9, 24c9d7b
+     - 18 pass, 131 of 131, 5 of 5, 4 of 4 pass each time
    * - top-level ``guard_band``, full length
      - 3eb7954, 4b148af, 53cdac5
      - passes each time, 71 of 71 frames sent
@@ -366,8 +369,32 @@ Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CC
      - 6,730
      - 11,944
      - 107.1
+   * - 529c724
+     - the same fabric, measured again
+     - 10,816
+     - 509
+     - 16
+     - 6,730
+     - 11,930
+     - 101.6
+   * - e8804a9
+     - reductions in place of chains, choice among rival lanes, sum of the guard band in T2
+     - 10,953
+     - 568
+     - 16
+     - 6,887
+     - 12,185
+     - 119.0
+   * - 24c9d7b
+     - reader copy per arbiter, kind flags at the source, booking a cycle after the grant
+     - 10,955
+     - 568
+     - 16
+     - 7,093
+     - 12,187
+     - 127.1
 
-The parts, each synthesized alone at 1f1d39d:
+The parts, each synthesized alone at 24c9d7b:
 
 .. list-table::
    :header-rows: 1
@@ -378,36 +405,72 @@ The parts, each synthesized alone at 1f1d39d:
      - FF
      - Cost
    * - ``fabric_xbar``
-     - 3,613
+     - 3,716
      - 40
-     - 3,519
-     - 3,693
+     - 3,537
+     - 3,796
    * - ``fabric_arbiter`` (one gated lane)
-     - 659
-     - 47
-     - 277
-     - 753
+     - 662
+     - 55
+     - 312
+     - 772
    * - ``fabric_arbiter`` (host lane)
-     - 184
+     - 194
      - 0
-     - 100
-     - 184
+     - 112
+     - 194
    * - ``fabric_counters``
-     - 366
+     - 365
      - 25 (and 16 DPR16X4)
-     - 207
-     - 512
+     - 239
+     - 511
 
-The rest, about 1,500, is in ``fabric`` itself: the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms. Out of context at 1f1d39d the packer counts 12,236 ``TRELLIS_COMB``, 16 ``TRELLIS_RAMW`` and no DP16KD.
+The rest, about 1,500, is in ``fabric`` itself: the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms. Out of context at 24c9d7b the packer counts 12,468 ``TRELLIS_COMB``, 16 ``TRELLIS_RAMW`` and no DP16KD.
 
 The previous version missed 104 MHz on the pick of one arbiter and on the loop from a start through the reader count and the grants back into the start. On the way we met more: the broadcast of a scheduled end into each lane's compare and backlog adder (99.5 MHz) and the pick again (102.9 MHz), both in runs between 278adeb and 421c8a8, then the sweep restart driving the skip flags' synchronous reset (100.9 MHz), and the close select, subtraction and far flag of T1 (100.4 MHz). The grant now tests the registered reader count alone, the scheduled-end compare and the sweep restart are registered, the class is chosen after the round-robin pick of each class, and the far flag is formed in T2. Reading the gate at the pick instead, which loads the class choice with a 96-bit select, made it worse (90.9 MHz) and was undone. The last run's critical path, 9.3 ns of which 6.2 ns is routing, runs through the length arithmetic of the shared scheduled-end unit. The figures vary by some megahertz from one netlist to the next with the static placer, so the margin at 1f1d39d (2.8%) is thin.
+
+At 529c724 the same fabric reached 101.6, 101.9 and 105.7 MHz on seeds 1 to 3, and the worst paths ran 11 or 12 LUTs deep, about 2.4 ns of logic and 7.5 ns of routing:
+
+::
+
+    Info:      logic  0.18  9.73 Source u_xbar.g_lane[2].take_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1_DI_LUT4_Z.F
+    Info: 2.38 ns logic, 7.47 ns routing
+    Warning: Max frequency for clock 'clk_core': 101.57 MHz (FAIL at 104.21 MHz)
+
+The cause was the mapper, not the functions. ABC kept every OR that a loop gathered with ``|=`` and every first-set-bit search written with a running flag as a chain, one LUT per element, and the paths that were not critical in its own model were then stretched in area recovery to the depth of the deepest one. The choice with its per-port pick and 9-way OR per lane, the start outputs, the scheduled offers, the 27-way length select and the booking unit's selects were such chains. At e8804a9 each of them is one reduction or a search by ports before and after the last grant, the choice compares the proposals' port numbers, and the guard band's sum moved from T1 to T2 with both compares written as borrows of subtractions. At 24c9d7b the arbiters keep their own reader copies, the source register decodes ``kind``, a grant books its frame a cycle later, and the booking unit no longer adds twice in one cycle. No latency at the ports changed. We checked the later booking by recording every lane's backlog in each cycle of the unit test, for 24c9d7b and for e8804a9. The two differ in 1,186 samples, each in the cycle after a booking. The same recording with the time shift left one cycle short differs in 329,908 samples that are not of that kind. The unit test passes with that fault in place, because no case puts a frame at the limit behind a store-and-forward frame, and the recording is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - 529c724
+     - 101.57
+     - 101.85
+     - 105.72
+     - not run
+   * - e8804a9
+     - 118.95
+     - 120.98
+     - 118.79
+     - not run
+   * - 24c9d7b
+     - 127.10
+     - 124.63
+     - 119.72
+     - 127.99
+
+At 24c9d7b the worst path of seeds 1, 2 and 4 is the guard band's T2: the sum m + max(n, 60), the borrow of a compare and three LUTs to the pass or fail register, 7.8 to 8.0 ns. On seed 3 it is a grant driving the reset of a lane's refusal flags, 8.35 ns with one 2.5 ns hop. In the mapped netlist the next ones are the pick from a lane's reader copy and the scheduled offers, 8 or 9 LUTs deep. Hold was not checked.
 
 We traced the previous version's ``guard_band`` failure on lane 2. Its arbiter restarted the sweep whenever no head was a candidate, and a head with a test in flight was not a candidate. With two heads in the lane and three tests in flight, the restart came every third cycle, so a found head was dropped again within two cycles and its proposals came as short pulses. The starts on lane 2 of both runs take the same ports in the same order up to 305 us. There the previous version started a cycle later and from the other port, and in the window at 325 us it did not start a frame that fitted after the window's first one. Long class-0 heads then piled up in both queues, a scheduled frame took the start of every later window, and one long frame left per window until the run ended with four frames still behind them. The reworked arbiter keeps testing its pick every cycle and restarts only when no candidate is left at all, and it sends all 71 frames.
 
 Limits
 ------
 
-- Size. The fabric costs 11,944 against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body alone is 612 bits at 5 LUT4s, 3,060, and every lane's 27-way select of head lengths is about 219 LUT4. Both are set by the ports. The close test is the only 32-bit operation left in an arbiter and costs about 120 (3-way select of ``gate_close`` and a subtract). A relative room per port and class from the time unit, or fewer heads per lane from the buffer, would be needed to go much lower.
+- Size. The fabric costs 12,187 at 24c9d7b (11,944 at 1f1d39d) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body alone is 612 bits at 5 LUT4s, 3,060, and every lane's 27-way select of head lengths is about 219 LUT4. Both are set by the ports. The close test is the only 32-bit operation left in an arbiter and costs about 120 (3-way select of ``gate_close`` and a subtract). A relative room per port and class from the time unit, or fewer heads per lane from the buffer, would be needed to go much lower.
 - Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 4 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 36 cycles to a lower class that passes. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
 - The choice gives a lane its turn every 9 cycles, but a turn is lost when the port has no free reader or was chosen in the cycle before.
 - The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre line, output registers at the lanes). Out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.

@@ -24,9 +24,10 @@ module fabric_xbar
 
   // Load values of the settle counter. A proposal used at a grant saw the
   // backlog 3 cycles earlier, and the buffer needs up to 3 cycles to show a
-  // new head. A store-and-forward end is booked at its grant, so only a
-  // scheduled frame needs the hold after its XK_LAST: its end is booked up
-  // to 13 cycles later, and the next proposal must have seen it.
+  // new head. A store-and-forward end is booked in the cycle after its
+  // grant, well inside that hold, so only a scheduled frame needs the hold
+  // after its XK_LAST: its end is booked up to 13 cycles later, and the
+  // next proposal must have seen it.
   localparam logic [3:0] HOLD_GRANT   = 4'd6;
   localparam logic [3:0] HOLD_RELEASE = 4'd14;
   localparam logic [3:0] HOLD_RESET   = 4'd4;
