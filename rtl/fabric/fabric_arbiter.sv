@@ -65,6 +65,23 @@ module fabric_arbiter
   logic            any_t1, valid_t2;          // a head is in T1, in T2 and not dropped by a grant
   logic            flush_t1;                  // the pick in T1 was made in a grant cycle
 
+  // GRANT COPY
+  // The round-robin pointer, the refusal counts and the backlog take the
+  // grant a cycle late from this copy, to keep the grant's fan-out short.
+  // The lane's 6-cycle settle hold keeps every test and refusal behind it.
+  logic       started;
+  logic [8:0] started_ingress;
+  logic [1:0] started_class;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) started <= 1'b0;
+    else     started <= grant;
+
+  always_ff @(posedge clk) begin
+    started_ingress <= grant_ingress;
+    started_class   <= grant_class;
+  end
+
   // Each arbiter keeps its own copy of the reader flags, one cycle old. A
   // shared copy drove 243 pick inputs spread over the die, and keep stops
   // the copies being merged again.
@@ -121,9 +138,9 @@ module fabric_arbiter
       pick_t2  <= pick_t1;
       class_t1 <= class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
       class_t2 <= class_t1;
-      if (grant)
+      if (started)
         for (int i = 0; i < 9; i++)
-          rr_mask[grant_class][i] <= (grant_ingress & ((9'd1 << i) - 9'd1)) != '0;
+          rr_mask[started_class][i] <= (started_ingress & ((9'd1 << i) - 9'd1)) != '0;
     end
 
   // GUARD BAND
@@ -193,18 +210,12 @@ module fabric_arbiter
     assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
     // BACKLOG
-    // A grant books the tested frame one cycle later, from a registered copy
-    // of the grant, moved by the ticks since its test. The settle hold keeps
-    // the next test for 6 cycles, so it still sees the booking, and the
-    // grant's fan-out stays out of the adder's path. The backlog stops below
-    // -32 while core time advances, so that an idle lane never wraps. The
-    // compare with a scheduled end is registered, and the end is then taken
-    // one cycle later, to keep the broadcast out of the adder's path.
-    logic later, booking;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) booking <= 1'b0;
-      else     booking <= grant;
+    // A grant books the tested frame one cycle later, from the grant copy,
+    // moved by the ticks since its test. The backlog stops below -32 while
+    // core time advances, so that an idle lane never wraps. The compare with
+    // a scheduled end is registered, and the end is then taken one cycle
+    // later, to keep the broadcast out of the adder's path.
+    logic later;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) later <= 1'b0;
@@ -213,13 +224,13 @@ module fabric_arbiter
     logic signed [Q_W-1:0] q_in;
     logic [5:0]            q_shift;
 
-    assign q_in    = booking ? Q_W'(need_b) : later ? $signed(sched_next) : q;
-    assign q_shift = booking ? book_shift : step;
+    assign q_in    = started ? Q_W'(need_b) : later ? $signed(sched_next) : q;
+    assign q_shift = started ? book_shift : step;
 
     always_ff @(posedge clk or posedge rst)
       if (rst)
         q <= Q_IDLE;
-      else if (booking || later || !q[Q_W-1] || &q[Q_W-2:5] || step[5])
+      else if (started || later || !q[Q_W-1] || &q[Q_W-2:5] || step[5])
         q <= q_in - Q_W'($signed(q_shift));
   end else begin : g_open
     assign pass_t2 = valid_t2;
@@ -302,7 +313,7 @@ module fabric_arbiter
         else if (refuse && pick_t3[i][c])
           skip[i][c] <= 1'b1;
 
-        if (!primed || !head_valid[i][c] || (grant && grant_ingress[i] && grant_class == 2'(c)))
+        if (!primed || !head_valid[i][c] || (started && started_ingress[i] && started_class == 2'(c)))
           counted[i][c] <= 1'b0;
         else if (refuse && pick_t3[i][c])
           counted[i][c] <= 1'b1;
