@@ -232,7 +232,7 @@ The unit test ``tests/unit/fabric`` is written from the specification. The top-l
      - 1f1d39d
      - 131 of 131, 5 of 5, 4 of 4 pass
    * - unit test and top-level CI
-     - e8804a9, 24c9d7b
+     - e8804a9, 24c9d7b, 3470947
      - 18 pass, 131 of 131, 5 of 5, 4 of 4 pass each time
    * - top-level ``guard_band``, full length
      - 3eb7954, 4b148af, 53cdac5
@@ -393,6 +393,14 @@ Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CC
      - 7,093
      - 12,187
      - 127.1
+   * - 3470947
+     - pointer, refusal counts and backlog from a grant copy a cycle late
+     - 11,051
+     - 568
+     - 16
+     - 7,191
+     - 12,283
+     - 131.5
 
 The parts, each synthesized alone at 24c9d7b:
 
@@ -462,15 +470,20 @@ The cause was the mapper, not the functions. ABC kept every OR that a loop gathe
      - 124.63
      - 119.72
      - 127.99
+   * - 3470947
+     - 131.51
+     - not run
+     - 127.10
+     - not run
 
-At 24c9d7b the worst path of seeds 1, 2 and 4 is the guard band's T2: the sum m + max(n, 60), the borrow of a compare and three LUTs to the pass or fail register, 7.8 to 8.0 ns. On seed 3 it is a grant driving the reset of a lane's refusal flags, 8.35 ns with one 2.5 ns hop. In the mapped netlist the next ones are the pick from a lane's reader copy and the scheduled offers, 8 or 9 LUTs deep. Hold was not checked.
+At 24c9d7b the worst path of seeds 1, 2 and 4 is the guard band's T2: the sum m + max(n, 60), the borrow of a compare and three LUTs to the pass or fail register, 7.8 to 8.0 ns. On seed 3 it is a grant driving the reset of a lane's refusal flags, 8.35 ns with one 2.5 ns hop. At 3470947 the round-robin pointer, the refusal counts and the backlog take the grant a cycle late from a registered copy in each arbiter, which the 6-cycle settle hold allows, and the unit test's port outputs are the same as at 24c9d7b in every cycle. In the mapped netlist the next ones are the pick from a lane's reader copy and the scheduled offers, 8 or 9 LUTs deep. Hold was not checked.
 
 We traced the previous version's ``guard_band`` failure on lane 2. Its arbiter restarted the sweep whenever no head was a candidate, and a head with a test in flight was not a candidate. With two heads in the lane and three tests in flight, the restart came every third cycle, so a found head was dropped again within two cycles and its proposals came as short pulses. The starts on lane 2 of both runs take the same ports in the same order up to 305 us. There the previous version started a cycle later and from the other port, and in the window at 325 us it did not start a frame that fitted after the window's first one. Long class-0 heads then piled up in both queues, a scheduled frame took the start of every later window, and one long frame left per window until the run ended with four frames still behind them. The reworked arbiter keeps testing its pick every cycle and restarts only when no candidate is left at all, and it sends all 71 frames.
 
 Limits
 ------
 
-- Size. The fabric costs 12,187 at 24c9d7b (11,944 at 1f1d39d) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body alone is 612 bits at 5 LUT4s, 3,060, and every lane's 27-way select of head lengths is about 219 LUT4. Both are set by the ports. The close test is the only 32-bit operation left in an arbiter and costs about 120 (3-way select of ``gate_close`` and a subtract). A relative room per port and class from the time unit, or fewer heads per lane from the buffer, would be needed to go much lower.
+- Size. The fabric costs 12,283 at 3470947 (11,944 at 1f1d39d) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body alone is 612 bits at 5 LUT4s, 3,060, and every lane's 27-way select of head lengths is about 219 LUT4. Both are set by the ports. The close test is the only 32-bit operation left in an arbiter and costs about 120 (3-way select of ``gate_close`` and a subtract). A relative room per port and class from the time unit, or fewer heads per lane from the buffer, would be needed to go much lower.
 - Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 4 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 36 cycles to a lower class that passes. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
 - The choice gives a lane its turn every 9 cycles, but a turn is lost when the port has no free reader or was chosen in the cycle before.
 - The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre line, output registers at the lanes). Out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.
