@@ -24,9 +24,10 @@ module fabric_xbar
 
   // Load values of the settle counter. A proposal used at a grant saw the
   // backlog 3 cycles earlier, and the buffer needs up to 3 cycles to show a
-  // new head. A store-and-forward end is booked at its grant, so only a
-  // scheduled frame needs the hold after its XK_LAST: its end is booked up
-  // to 13 cycles later, and the next proposal must have seen it.
+  // new head. A store-and-forward end is booked in the cycle after its
+  // grant, well inside that hold, so only a scheduled frame needs the hold
+  // after its XK_LAST: its end is booked up to 13 cycles later, and the
+  // next proposal must have seen it.
   localparam logic [3:0] HOLD_GRANT   = 4'd6;
   localparam logic [3:0] HOLD_RELEASE = 4'd14;
   localparam logic [3:0] HOLD_RESET   = 4'd4;
@@ -36,7 +37,9 @@ module fabric_xbar
   // The head of a word steers the lane, the body is only carried.
   typedef struct packed {
     logic       lane;                        // the word may be taken by this lane
-    logic [1:0] kind;
+    logic       first;                       // kind is XK_HDR0
+    logic       last;                        // kind is XK_LAST
+    logic       kind_high;                   // kind[1], which with the flags gives kind
   } head_t;
 
   typedef struct packed {
@@ -86,7 +89,7 @@ module fabric_xbar
   // The mask is kept as the lanes that may take the word, so each lane
   // selects one bit of it instead of the whole field.
   logic  [8:0][8:0] source_lanes;            // [source][lane]
-  logic  [8:0][1:0] source_kind;
+  logic  [8:0]      source_first, source_last, source_kind_high;
   body_t [8:0]      source_body;
   body_t            late_body;               // source 8 one cycle later, for the joins
 
@@ -98,7 +101,9 @@ module fabric_xbar
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 9; s++) begin
-      source_kind[s] <= xin[s].kind;
+      source_first[s]     <= xin[s].kind == XK_HDR0;
+      source_last[s]      <= xin[s].kind == XK_LAST;
+      source_kind_high[s] <= xin[s].kind[1];
       source_body[s] <= '{bytes: xin[s].bytes, err: xin[s].err, data: xin[s].data};
     end
     late_body <= source_body[8];
@@ -119,32 +124,42 @@ module fabric_xbar
     logic        valid_mid;
 
     always_comb begin
-      for (int s = 0; s < 9; s++) heads[s] = '{lane: source_lanes[s][e], kind: source_kind[s]};
+      for (int s = 0; s < 9; s++)
+        heads[s] = '{lane: source_lanes[s][e], first: source_first[s], last: source_last[s], kind_high: source_kind_high[s]};
       head = select.upper ? (select.a_low  ? heads[8] :
                              select.b_high ? (select.b_low ? heads[7] : heads[6])
                                            : (select.b_low ? heads[5] : heads[4]))
                           : (select.a_high ? (select.a_low ? heads[3] : heads[2])
                                            : (select.a_low ? heads[1] : heads[0]));
 
-      take    = head.lane && (state == BOUND || (state == GRANTED && head.kind == XK_HDR0));
-      leaving = take && state == BOUND && head.kind == XK_LAST;
+      take    = head.lane && (state == BOUND || (state == GRANTED && head.first));
+      leaving = take && state == BOUND && head.last;
     end
 
+    // lane_free and lane_settled are kept in flip-flops of their own, as
+    // state == FREE and hold == 0, because the choice uses them first.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        state  <= FREE;
-        select <= '0;
-        sched  <= 1'b0;
-        hold   <= HOLD_RESET;
+        state           <= FREE;
+        select          <= '0;
+        sched           <= 1'b0;
+        hold            <= HOLD_RESET;
+        lane_free[e]    <= 1'b1;
+        lane_settled[e] <= 1'b0;
       end else begin
         if (bind_valid[e]) begin
           state  <= GRANTED;
           select <= select_code(bind_source[e]);
           sched  <= bind_sched[e];
-        end else if (take && head.kind == XK_HDR0)
+        end else if (take && head.first)
           state <= BOUND;
         else if (leaving)
           state <= FREE;
+
+        if (bind_valid[e])
+          lane_free[e] <= 1'b0;
+        else if (leaving)
+          lane_free[e] <= 1'b1;
 
         if (bind_valid[e] && !bind_sched[e])
           hold <= HOLD_GRANT;
@@ -152,10 +167,9 @@ module fabric_xbar
           hold <= HOLD_RELEASE;
         else if (hold != 4'd0)
           hold <= hold - 4'd1;
-      end
 
-    assign lane_free[e]    = state == FREE;
-    assign lane_settled[e] = hold == 4'd0;
+        lane_settled[e] <= !(bind_valid[e] && !bind_sched[e]) && !(leaving && sched) && hold <= 4'd1;
+      end
 
     // LANE REGISTERS
     always_ff @(posedge clk) begin
@@ -164,7 +178,7 @@ module fabric_xbar
       body_b    <= chain(select.b_pass, select.b_low, select.b_high,
                          source_body[4], source_body[5], source_body[6], source_body[7]);
       upper_mid <= select.upper;
-      kind_mid  <= head.kind;
+      kind_mid  <= {head.kind_high, head.last || (!head.first && !head.kind_high)};
     end
 
     always_ff @(posedge clk or posedge rst)
