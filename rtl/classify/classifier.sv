@@ -872,50 +872,57 @@ module classifier
       endcase
   end
 
-  // Each counter has a five-bit pre-counter, which is added to its word in distributed RAM once in
-  // every round of eleven flush slots. A register request takes the RAM read of its cycle, so a
-  // counter read is answered in the next cycle with the word as it stands in the RAM. A request
-  // that is not a counter read sets the read word to zero for the OR into port_reg_rdata.
-  logic [4:0]        count_pend [NCOUNT];
-  logic [3:0]        count_turn;           // next counter to flush
-  logic              count_fresh;          // first round after a reset, every word reads as zero
-  logic              count_flush, count_zero;
-  logic [3:0]        count_addr;
-  logic [31:0]       count_word;           // RAM word read in the last cycle
-  logic              flush_q;
-  logic [3:0]        flush_slot;
-  logic [4:0]        flush_add;
-  logic [31:0]       count_mem [16];
+  // Each counter keeps its low five bits in a free-running pre-counter, and its word in distributed
+  // RAM holds the count at its last flush. A flush reads the word and writes it back in the next
+  // cycle with the pre-counter as its low bits, the upper bits stepped on when the pre-counter has
+  // wrapped since. One counter is flushed in every cycle without a register request, and a counter
+  // read flushes the counter it reads, so every counter is flushed within 22 cycles. That is well
+  // inside the 32 events its pre-counter tells apart, and it also covers a flush whose read met the
+  // write of the flush before, since that read's word is older by one flush only. The first round
+  // after a reset takes every word as zero, and so does the cycle after it, in which the last word
+  // of the round is still being written.
+  logic [4:0]  count_low [NCOUNT];         // events modulo 32
+  logic [3:0]  count_turn;                 // next counter of the round
+  logic [3:0]  count_slot;
+  logic        count_fresh;                // first round after a reset, every word taken as zero
+  logic        round_done;
+  logic        count_flush, flush_q;
+  logic [3:0]  flush_slot;
+  logic [4:0]  flush_low;
+  logic [31:0] count_word;                 // RAM word read in the last cycle, zero for other requests
+  logic [31:0] count_mem [16];
 
-  assign count_flush = !port_reg_req;
-  assign count_addr  = port_reg_req ? read_index : count_turn;
-  assign count_zero  = (port_reg_req && !count_read) || count_fresh;
+  assign count_flush = !port_reg_req || count_read;
+  assign count_slot  = port_reg_req ? read_index : count_turn;
 
-  // A read of the word being written returns the word before the write.
   always_ff @(posedge clk_core)
-    if (count_zero) count_word <= '0;
-    else            count_word <= count_mem[count_addr];
+    if (count_fresh || !count_flush) count_word <= '0;
+    else                             count_word <= count_mem[count_slot];
 
   always_ff @(posedge clk_core)
-    if (flush_q) count_mem[flush_slot] <= count_word + 32'(flush_add);
+    if (flush_q)
+      count_mem[flush_slot] <= {count_word[31:5] + 27'(flush_low < count_word[4:0]), flush_low};
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      for (int i = 0; i < NCOUNT; i++) count_pend[i] <= '0;
+      for (int i = 0; i < NCOUNT; i++) count_low[i] <= '0;
       count_turn  <= '0;
       count_fresh <= 1'b1;
+      round_done  <= 1'b0;
       flush_q     <= 1'b0;
       flush_slot  <= '0;
-      flush_add   <= '0;
+      flush_low   <= '0;
     end else begin
       for (int i = 0; i < NCOUNT; i++)
-        if (count_flush && count_turn == 4'(i)) count_pend[i] <= 5'(count_inc[i]);
-        else if (count_inc[i])                  count_pend[i] <= 5'(ripple_up(8'(count_pend[i])));
-      if (count_flush) count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
-      if (count_flush && count_turn == 4'(NCOUNT - 1)) count_fresh <= 1'b0;
-      flush_q     <= count_flush;
-      flush_slot  <= count_turn;
-      flush_add   <= count_pend[count_turn];
+        if (count_inc[i]) count_low[i] <= 5'(ripple_up(8'(count_low[i])));
+      if (!port_reg_req) begin
+        count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
+        if (count_turn == 4'(NCOUNT - 1)) round_done <= 1'b1;
+      end
+      if (round_done) count_fresh <= 1'b0;
+      flush_q    <= count_flush;
+      flush_slot <= count_slot;
+      flush_low  <= count_low[count_slot];
     end
 
   // PORT UNIT 0 REGISTERS
