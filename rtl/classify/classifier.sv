@@ -150,39 +150,29 @@ module classifier
   // Words outside a frame, as after a reset in mid-frame, are not passed on.
   logic        in_frame;
   logic        in_sof, in_word, in_eof;
-  logic [3:0]  word_count;                 // frame words before this one, saturates at 15
-  logic [3:0]  word_index;
-  logic [11:0] byte_count;                 // bytes before this word plus 5, sticks at 2048 or more
-  logic [11:0] frame_bytes;
+  logic [10:0] word_pos;                   // frame words before this one plus 2, sticks at 1024 or more
 
-  assign in_sof     = in_valid && in_lane.sof;
-  assign in_word    = in_valid && (in_lane.sof || in_frame);
-  assign in_eof     = in_word && in_lane.eof;
-  assign word_index = in_sof ? 4'd0 : word_count;
-
-  always_comb begin
-    frame_bytes = in_sof ? 12'd5 : byte_count;
-    if (!frame_bytes[11]) frame_bytes = frame_bytes + (in_lane.half ? 12'd1 : 12'd2);
-  end
+  assign in_sof  = in_valid && in_lane.sof;
+  assign in_word = in_valid && (in_lane.sof || in_frame);
+  assign in_eof  = in_word && in_lane.eof;
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
-      in_frame   <= 1'b0;
-      word_count <= '0;
-      byte_count <= 12'd5;
-    end else if (in_word) begin
-      in_frame   <= !in_lane.eof;
-      word_count <= (word_index == 4'hf) ? 4'hf : word_index + 4'd1;
-      byte_count <= frame_bytes;
-    end
+    if (rst_core)     in_frame <= 1'b0;
+    else if (in_word) in_frame <= !in_lane.eof;
+
+  // Every use of the position skips the sof word, so it is loaded for the word after it.
+  always_ff @(posedge clk_core)
+    if (in_sof)                        word_pos <= 11'd3;
+    else if (in_word && !word_pos[10]) word_pos <= word_pos + 11'd1;
 
   // HEADER PARSE
   // Type fields are checked at word 6, then 8 after an 802.1Q tag, then 3 words on after an R-tag.
+  // Their positions are kept with the offset of word_pos.
   logic        vlan_tagged, rtag_seen, hdr_done, ptp;
-  logic [3:0]  type_index;
+  logic [3:0]  type_pos;
   logic        at_type;
 
-  assign at_type   = in_word && !in_sof && !hdr_done && word_index == type_index;
+  assign at_type = in_word && !in_sof && !hdr_done && word_pos == 11'(type_pos);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -190,20 +180,20 @@ module classifier
       rtag_seen   <= 1'b0;
       hdr_done    <= 1'b0;
       ptp         <= 1'b0;
-      type_index  <= 4'd6;
+      type_pos    <= 4'd8;
     end else if (in_sof) begin
       vlan_tagged <= 1'b0;
       rtag_seen   <= 1'b0;
       hdr_done    <= 1'b0;
       ptp         <= 1'b0;
-      type_index  <= 4'd6;
+      type_pos    <= 4'd8;
     end else if (at_type) begin
       if (in_vlan && !vlan_tagged && !rtag_seen) begin
         vlan_tagged <= 1'b1;
-        type_index  <= type_index + 4'd2;
+        type_pos    <= type_pos + 4'd2;
       end else if (in_rtag && !rtag_seen) begin
         rtag_seen  <= 1'b1;
-        type_index <= type_index + 4'd3;
+        type_pos   <= type_pos + 4'd3;
       end else begin
         hdr_done <= 1'b1;
         ptp      <= in_ptp;
@@ -226,8 +216,8 @@ module classifier
 
   assign tagged_next = !in_sof && (vlan_tagged ||
                        (at_type && in_vlan && !rtag_seen));
-  assign key_event   = (at_type && word_index == 4'd6 && !in_vlan) ||
-                       (in_word && !in_sof && vlan_tagged && !key_done && word_index == 4'd7);
+  assign key_event   = (at_type && word_pos == 11'd8 && !in_vlan) ||
+                       (in_word && !in_sof && vlan_tagged && !key_done && word_pos == 11'd9);
   assign cmp_lower   = (key_event || key_wait) && !table_hold;
 
   always_ff @(posedge clk_core)
@@ -445,9 +435,6 @@ module classifier
   // A frame that ends before its lookup is done is dropped at its eof word as a receive error.
   logic        enabled, looked, rate_path, fire, pending;
   logic        ptp_trap, hit_now, trap_now, armed_now, len_armed, over_length;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [12:0] length_left;                // only its sign is used
-  // verilator lint_on UNUSEDSIGNAL
   logic [1:0]  tclass_now;
   logic [8:0]  mask_now;
   logic [3:0]  reason_now;
@@ -478,10 +465,9 @@ module classifier
     else                                                                  reason_now = 4'(DROP_NONE);
 
     armed_now   = reason_now == 4'(DROP_NONE) && tclass_now != 2'd0;
-    // The frame with its FCS is over MAX_LEN when MAX_LEN - (bytes before the word + 5) - 1 +
-    // half is negative. The offset of 5 is carried in the byte count, so one carry chain decides.
-    length_left = {2'b00, max_len} + ~{1'b0, byte_count} + 13'(in_lane.half);
-    over_length = length_left[12];
+    // The frame with its FCS is over MAX_LEN when its length minus one, 2 * word_pos + 1 - half at
+    // the eof word, reaches MAX_LEN.
+    over_length = {word_pos, !in_lane.half} >= {1'b0, max_len};
   end
 
   assign accept_rate = fire && reason_now == 4'(DROP_NONE) && (tclass_now == 2'd1 || tclass_now == 2'd2);
@@ -967,3 +953,4 @@ module classifier
     end
 
 endmodule
+
