@@ -412,6 +412,18 @@ module classifier
   assign edge_gap    = {1'b0, ram_q1} + {1'b0, ~rec.phase};
   assign phase_below = edge_gap[32];
 
+  // The rate check subtracts the BAG from the timestamp in step 4 and the last accepted timestamp
+  // from that in step 5, both words coming from block RAM 0. The upper byte of the BAG row is zero.
+  ticks_t rate_diff;
+
+  rate_subtract u_rate (
+    .pick (lk_step == 4'd5),
+    .a0   (rec.ticks),
+    .a1   (limit_q),
+    .b    (ram_q0),
+    .diff (rate_diff)
+  );
+
   always_ff @(posedge clk_core) begin
     if (lk_step == 4'd1) act <= action_t'(rd_data0[31:18]);
     if (lk_step == 4'd2) begin
@@ -423,9 +435,9 @@ module classifier
       deadline_q <= release_q + ticks_t'(left_q[31:3]) + ticks_t'(&left_q[2:0]);
       max_len    <= ram_q0[10:0];
     end
-    if (lk_step == 4'd4) limit_q    <= rec.ticks - ticks_t'(ram_q0[23:0]);
     // (ticks - BAG) - last is negative exactly when less than the BAG has passed
-    if (lk_step == 4'd5) rate_short <= ticks_before(limit_q, ram_q0);
+    if (lk_step == 4'd4) limit_q    <= rate_diff;
+    if (lk_step == 4'd5) rate_short <= rate_diff[31];
     if (lk_step == 4'd7) rate_bad   <= rate_short && !age_now[1];
   end
 
@@ -954,3 +966,52 @@ module classifier
 
 endmodule
 
+// Subtractor of the rate check, with the choice between its two minuends folded into the carry chain.
+module rate_subtract (
+  input  logic        pick,                // take a1
+  input  logic [31:0] a0,
+  input  logic [31:0] a1,
+  input  logic [31:0] b,
+  output logic [31:0] diff
+);
+
+`ifdef SYNTHESIS
+  // Each bit's LUT forms (pick ? a1 : a0) ^ ~b as the propagate term. With C and D low it gives ~b,
+  // which is the generate term the chain takes whenever the propagate term is low, so the choice
+  // costs no LUT of its own.
+  localparam logic [15:0] BIT_INIT = 16'hA965;
+  logic [16:0] carry;
+
+  assign carry[0] = 1'b1;
+
+  for (genvar i = 0; i < 16; i++) begin : g_slice
+    CCU2C #(.INIT0(BIT_INIT), .INIT1(BIT_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")) u_slice (
+      .CIN  (carry[i]),
+      .A0   (b[2*i]),     .B0 (pick), .C0 (a0[2*i]),     .D0 (a1[2*i]),
+      .A1   (b[2*i + 1]), .B1 (pick), .C1 (a0[2*i + 1]), .D1 (a1[2*i + 1]),
+      .S0   (diff[2*i]),
+      .S1   (diff[2*i + 1]),
+      .COUT (carry[i + 1])
+    );
+  end
+`else
+  assign diff = (pick ? a1 : a0) - b;
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// Port list of the ECP5 carry cell, which the flow's cell library does not declare.
+(* blackbox *)
+module CCU2C #(
+  parameter logic [15:0] INIT0     = 16'h0000,
+  parameter logic [15:0] INIT1     = 16'h0000,
+  parameter string       INJECT1_0 = "YES",
+  parameter string       INJECT1_1 = "YES"
+) (
+  input  logic CIN,
+  input  logic A0, B0, C0, D0, A1, B1, C1, D1,
+  output logic S0, S1, COUT
+);
+endmodule
+`endif
