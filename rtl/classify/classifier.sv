@@ -250,10 +250,11 @@ module classifier
   // verilator lint_off UNUSEDSIGNAL
   ts_rec_t    rec;                         // cycle number and PTP time are not used here
   // verilator lint_on UNUSEDSIGNAL
-  logic [15:0] rec_delay;
+  logic       paired;
 
   assign tag_age = frame_tag - ts_rec.tag;
   assign ts_pop  = ts_state == TS_WAIT && ts_valid && !tag_age[3];
+  assign paired  = ts_state == TS_WAIT && ts_valid && tag_age == 4'd0 && !in_sof;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -261,29 +262,21 @@ module classifier
       frame_tag <= '0;
       ts_wait   <= '0;
       rec       <= '0;
-      rec_delay <= '0;
     end else if (in_sof) begin
       ts_state  <= TS_WAIT;
       frame_tag <= in_tag;
       ts_wait   <= '0;
     end else if (ts_state == TS_WAIT) begin
       ts_wait <= ts_wait + 5'd1;
-      if (ts_valid && tag_age == 4'd0) begin
-        ts_state  <= TS_HAVE;
-        rec       <= ts_rec;
-        rec_delay <= ct_delay;
+      if (paired) begin
+        ts_state <= TS_HAVE;
+        rec      <= ts_rec;
       end else if (ts_valid && tag_age[3]) begin
         ts_state <= TS_NONE;
       end else if (ts_wait == 5'(REC_WAIT)) begin
         ts_state <= TS_NONE;
       end
     end
-
-  // RELEASE
-  ticks_t release_q;
-
-  always_ff @(posedge clk_core)
-    release_q <= rec.ticks + ticks_t'(rec_delay);
 
   // LOOKUP SEQUENCE
   // Step 0 reads the key and action row and the close word of the record's bank, step 1 the
@@ -392,7 +385,7 @@ module classifier
   // POLICER STAGES
   logic [31:0]  ram_q0, ram_q1;
   logic         lt_close, ge_open, rate_bad, rate_short, maxlen_ok;
-  ticks_t       deadline_q, limit_q;
+  ticks_t       release_q, deadline_q, limit_q;
   logic [10:0]  max_len;
   action_t      act;
 
@@ -403,36 +396,59 @@ module classifier
 
   // The action word is taken straight from the block RAM so that the decision starts from a register.
   // One subtractor serves both window edges, close in step 2 and open in step 3. Its carry out
-  // is phase < edge, and at the close its sum is the time left minus one ns, from which step 3
-  // forms the deadline as release + floor((close - phase) / 8).
+  // is phase < edge, and at the close its sum is the time left minus one ns.
   logic [32:0] edge_gap;                   // {phase < edge, edge - phase - 1}
-  logic [31:0] left_q;
   logic        phase_below;
 
   assign edge_gap    = {1'b0, ram_q1} + {1'b0, ~rec.phase};
   assign phase_below = edge_gap[32];
 
+  // One adder forms the release, ticks + ct_delay, from the pairing to step 2, and the deadline in
+  // step 3 as release + floor((close - phase) / 8). Its addend holds ct_delay from the pairing and
+  // (close - phase - 1) / 8 from step 2, with a carry in when the three bits shifted out are all
+  // ones. The release register holds from step 3 until the next frame's lookup.
+  logic [28:0] time_add;
+  logic        time_carry;
+  ticks_t      time_sum;
+
+  always_ff @(posedge clk_core)
+    if (paired) begin
+      time_add   <= 29'(ct_delay);
+      time_carry <= 1'b0;
+    end else if (lk_step == 4'd2) begin
+      time_add   <= edge_gap[31:3];
+      time_carry <= &edge_gap[2:0];
+    end
+
+  pick_add u_time (
+    .pick     (lk_step == 4'd3),
+    .a0       (rec.ticks),
+    .a1       (release_q),
+    .b        (32'(time_add)),
+    .carry_in (time_carry),
+    .sum      (time_sum)
+  );
+
   // The rate check subtracts the BAG from the timestamp in step 4 and the last accepted timestamp
   // from that in step 5, both words coming from block RAM 0. The upper byte of the BAG row is zero.
   ticks_t rate_diff;
 
-  rate_subtract u_rate (
-    .pick (lk_step == 4'd5),
-    .a0   (rec.ticks),
-    .a1   (limit_q),
-    .b    (ram_q0),
-    .diff (rate_diff)
+  pick_add #(.SUBTRACT(1'b1)) u_rate (
+    .pick     (lk_step == 4'd5),
+    .a0       (rec.ticks),
+    .a1       (limit_q),
+    .b        (ram_q0),
+    .carry_in (1'b1),
+    .sum      (rate_diff)
   );
 
   always_ff @(posedge clk_core) begin
     if (lk_step == 4'd1) act <= action_t'(rd_data0[31:18]);
-    if (lk_step == 4'd2) begin
-      lt_close <= phase_below;
-      left_q   <= edge_gap[31:0];
-    end
+    if (lk_step < 4'd3)  release_q <= time_sum;
+    if (lk_step == 4'd2) lt_close  <= phase_below;
     if (lk_step == 4'd3) begin
       ge_open    <= !phase_below;
-      deadline_q <= release_q + ticks_t'(left_q[31:3]) + ticks_t'(&left_q[2:0]);
+      deadline_q <= time_sum;
       max_len    <= ram_q0[10:0];
     end
     // (ticks - BAG) - last is negative exactly when less than the BAG has passed
@@ -966,36 +982,39 @@ module classifier
 
 endmodule
 
-// Subtractor of the rate check, with the choice between its two minuends folded into the carry chain.
-module rate_subtract (
+// Adder or subtractor with the choice between its two first operands folded into the carry chain.
+module pick_add #(
+  parameter bit SUBTRACT = 1'b0            // sum = a - b - 1 + carry_in
+) (
   input  logic        pick,                // take a1
   input  logic [31:0] a0,
   input  logic [31:0] a1,
   input  logic [31:0] b,
-  output logic [31:0] diff
+  input  logic        carry_in,
+  output logic [31:0] sum
 );
 
 `ifdef SYNTHESIS
-  // Each bit's LUT forms (pick ? a1 : a0) ^ ~b as the propagate term. With C and D low it gives ~b,
-  // which is the generate term the chain takes whenever the propagate term is low, so the choice
-  // costs no LUT of its own.
-  localparam logic [15:0] BIT_INIT = 16'hA965;
+  // Each bit's LUT forms (pick ? a1 : a0) ^ b, or ^ ~b to subtract, as the propagate term. With
+  // C and D low it gives b or ~b, which is the generate term that the chain takes whenever the
+  // propagate term is low, so the choice costs no LUT of its own.
+  localparam logic [15:0] BIT_INIT = SUBTRACT ? 16'hA965 : 16'h569A;
   logic [16:0] carry;
 
-  assign carry[0] = 1'b1;
+  assign carry[0] = carry_in;
 
   for (genvar i = 0; i < 16; i++) begin : g_slice
     CCU2C #(.INIT0(BIT_INIT), .INIT1(BIT_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")) u_slice (
       .CIN  (carry[i]),
       .A0   (b[2*i]),     .B0 (pick), .C0 (a0[2*i]),     .D0 (a1[2*i]),
       .A1   (b[2*i + 1]), .B1 (pick), .C1 (a0[2*i + 1]), .D1 (a1[2*i + 1]),
-      .S0   (diff[2*i]),
-      .S1   (diff[2*i + 1]),
+      .S0   (sum[2*i]),
+      .S1   (sum[2*i + 1]),
       .COUT (carry[i + 1])
     );
   end
 `else
-  assign diff = (pick ? a1 : a0) - b;
+  assign sum = (pick ? a1 : a0) + (SUBTRACT ? ~b : b) + 32'(carry_in);
 `endif
 
 endmodule
