@@ -895,7 +895,7 @@ module classifier
   // write of the flush before, since that read's word is older by one flush only. The first round
   // after a reset takes every word as zero, and so does the cycle after it, in which the last word
   // of the round is still being written.
-  logic [4:0]  count_low [NCOUNT];         // events modulo 32
+  logic [4:0]  count_low [NCOUNT];         // events modulo 32, as a state of low_step
   logic [3:0]  count_turn;                 // next counter of the round
   logic [3:0]  count_slot;
   logic        count_fresh;                // first round after a reset, every word taken as zero
@@ -905,6 +905,26 @@ module classifier
   logic [4:0]  flush_low;
   logic [31:0] count_word;                 // RAM word read in the last cycle, zero for other requests
   logic [31:0] count_mem [16];
+
+  // The pre-counters step through the 32 states of a maximal LFSR with the all-zero state added,
+  // which takes two LUTs a counter where a binary count takes six. The flush turns the state of
+  // the counter it takes into its count.
+  function automatic logic [4:0] low_step(logic [4:0] state);
+    return {state[3:0], state[4] ^ state[2] ^ (state[3:0] == 4'd0)};
+  endfunction
+
+  typedef logic [4:0] low_table_t [32];
+
+  function automatic low_table_t low_table();
+    logic [4:0] walk;
+    walk = '0;
+    for (int n = 0; n < 32; n++) begin
+      low_table[walk] = 5'(n);
+      walk            = low_step(walk);
+    end
+  endfunction
+
+  localparam low_table_t LOW_COUNT = low_table();
 
   assign count_flush = !port_reg_req || count_read;
   assign count_slot  = port_reg_req ? read_index : count_turn;
@@ -928,7 +948,7 @@ module classifier
       flush_low   <= '0;
     end else begin
       for (int i = 0; i < NCOUNT; i++)
-        if (count_inc[i]) count_low[i] <= 5'(ripple_up(8'(count_low[i])));
+        if (count_inc[i]) count_low[i] <= low_step(count_low[i]);
       if (!port_reg_req) begin
         count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
         if (count_turn == 4'(NCOUNT - 1)) round_done <= 1'b1;
@@ -936,7 +956,7 @@ module classifier
       if (round_done) count_fresh <= 1'b0;
       flush_q    <= count_flush;
       flush_slot <= count_slot;
-      flush_low  <= count_low[count_slot];
+      flush_low  <= LOW_COUNT[count_low[count_slot]];
     end
 
   // PORT UNIT 0 REGISTERS
