@@ -18,21 +18,39 @@ module stream_keys
 );
 
   // KEY BIT 14
-  // The two bitmaps hold key bits 13:0, and the last bit of every key is kept here. Like the
-  // block RAM, these flip-flops keep their contents over every reset.
-  logic [63:0] top;
+  // The two bitmaps hold key bits 13:0, and the last bit of every key is kept in distributed RAM,
+  // which like the block RAM keeps its contents over every reset. Word 0 of RAM k holds entries
+  // 4k to 4k + 3 and word 1 entries 32 + 4k to 35 + 4k. A write changes one bit of the word that
+  // it reads in the same cycle, which no compare needs then.
+  logic [31:0] top;                         // key bit 14 of the half being matched
+  logic        top_half;
 
-  initial top = '0;
+  assign top_half = top_we ? top_entry[5] : take_upper;
 
-  always_ff @(posedge clk)
-    if (top_we) top[top_entry] <= top_value;
+  for (genvar k = 0; k < 8; k++) begin : g_top
+    (* ram_style = "distributed" *) logic [3:0] top_ram [16];
+    logic [3:0] word, word_next;
+
+    initial
+      for (int w = 0; w < 16; w++) top_ram[w] = '0;
+
+    assign word = top_ram[{3'd0, top_half}];
+
+    always_comb begin
+      word_next = word;
+      word_next[top_entry[1:0]] = top_value;
+    end
+
+    always_ff @(posedge clk)
+      if (top_we && top_entry[4:2] == 3'(k)) top_ram[{3'd0, top_half}] <= word_next;
+
+    assign top[4*k +: 4] = word;
+  end
 
   // MATCH
   logic [31:0] match;
 
-  always_comb
-    for (int i = 0; i < 32; i++)
-      match[i] = row_low[i] && row_high[i] && ((take_upper ? top[32 + i] : top[i]) == key_top);
+  assign match = row_low & row_high & ~(top ^ {32{key_top}});
 
   always_ff @(posedge clk)
     for (int g = 0; g < 8; g++) begin
