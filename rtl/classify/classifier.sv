@@ -288,7 +288,7 @@ module classifier
   logic [3:0]  lk_step;                    // cycles since the start, saturates at 15
   logic [6:0]  first;
   logic [5:0]  idx_q;
-  logic        hit_q, bank_q, bank_now;
+  logic        hit_q, bank_now;
   logic [8:0]  lk_addr0, lk_addr1;
 
   always_comb begin
@@ -315,7 +315,6 @@ module classifier
       lk_step    <= '0;
       idx_q      <= '0;
       hit_q      <= 1'b0;
-      bank_q     <= 1'b0;
     end else if (in_sof) begin
       lk_started <= 1'b0;
       lk_step    <= '0;
@@ -324,20 +323,14 @@ module classifier
       lk_step    <= 4'd1;
       idx_q      <= first[5:0];
       hit_q      <= first[6];
-      bank_q     <= bank_now;
     end else if (lk_step != 4'd0 && lk_step != 4'hf) begin
       lk_step <= lk_step + 4'd1;
     end
 
-  // Steps 1 to 3 read rows 1 to 3 of block RAM 0.
-  always_comb begin
-    lk_addr0 = {1'b0, idx_q, lk_step[1:0]};
-    lk_addr1 = {1'b0, idx_q, bank_q, 1'b0};
-    if (lk_step == 4'd0) begin
-      lk_addr0 = {1'b0, first[5:0], ROW_KEY};
-      lk_addr1 = {1'b0, first[5:0], bank_now, 1'b1};
-    end
-  end
+  // Step n reads row n of block RAM 0. The group hits and the record hold until the next frame's
+  // sof word, which ends the lookup, so every step takes its entry and bank from them.
+  assign lk_addr0 = {1'b0, first[5:0], lk_step[1:0]};
+  assign lk_addr1 = {1'b0, first[5:0], bank_now, lk_step == 4'd0};
 
   // STREAM STATE
   // Every epoch ages each stream's rate state by one step, and a state two epochs old counts as none.
@@ -667,7 +660,7 @@ module classifier
   logic [3:0]  wr_lanes0, wr_lanes1;
   logic [31:0] wr_data0, wr_data1;
   logic        old_low_write, old_high_write, new_low_write, new_high_write;
-  logic [6:0]  op_low, op_high;            // bitmap rows written, of the old key when clearing
+  logic [8:0]  rd_addr0_q, rd_addr1_q;     // a bitmap row is written back to the address read before
   ticks_t      state_ticks;
   logic        state_pending;
 
@@ -679,8 +672,6 @@ module classifier
   assign old_high_write = old_low_write;
   assign new_low_write  = op_step == OP_SET && op_new[14] && !(op_old[14] && same_low);
   assign new_high_write = op_step == OP_SET && op_new[14] && !(op_old[14] && same_high);
-  assign op_low         = (op_step == OP_CLEAR) ? op_old[6:0] : op_new[6:0];
-  assign op_high        = (op_step == OP_CLEAR) ? op_old[13:7] : op_new[13:7];
 
   // A key write reads the old key on the host's own address.
   always_comb begin
@@ -696,6 +687,11 @@ module classifier
       rd_addr0 = {1'b1, op_entry[5], op_start ? op_old[6:0] : op_new[6:0]};
       rd_addr1 = {1'b1, op_entry[5], op_start ? op_old[13:7] : op_new[13:7]};
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rd_addr0_q <= rd_addr0;
+    rd_addr1_q <= rd_addr1;
   end
 
   // Each write data bit is the host word (code 0), the read word (1), or a fixed 0 or 1 (2, 3).
@@ -714,7 +710,7 @@ module classifier
     wr_data0  = state_write ? state_ticks : blend(host_word, rd_data0, put_code0);
     if (old_low_write || new_low_write) begin
       wr_lanes0 = put_lane;
-      wr_addr0  = {1'b1, op_entry[5], op_low};
+      wr_addr0  = rd_addr0_q;
     end else if (state_write) begin
       wr_lanes0 = 4'hf;
       wr_addr0  = {1'b0, state_entry, ROW_LAST};
@@ -731,7 +727,7 @@ module classifier
     wr_data1  = blend(host_word, rd_data1, put_code1);
     if (old_high_write || new_high_write) begin
       wr_lanes1 = put_lane;
-      wr_addr1  = {1'b1, op_entry[5], op_high};
+      wr_addr1  = rd_addr1_q;
     end else if (host_wr_go && host_window) begin
       wr_lanes1 = 4'hf;
     end
