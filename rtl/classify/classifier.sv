@@ -526,29 +526,31 @@ module classifier
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       cls_valid <= 1'b0;
-      verdict   <= '0;
       cls_done  <= 1'b0;
       len_armed <= 1'b0;
     end else begin
       cls_valid <= fire;
-      if (pending) begin
-        verdict.drop    <= reason_now != 4'(DROP_NONE);
-        verdict.reason  <= reason_now;
-        verdict.hit     <= hit_now;
-        verdict.stream  <= hit_now ? idx_q : 6'd0;
-        verdict.tclass  <= tclass_now;
-        verdict.mask    <= mask_now;
-        verdict.cb_role <= hit_now ? act.cb_role : 2'd0;
-        verdict.trap    <= trap_now;
-        len_armed       <= armed_now;
-      end
-      if (pending && reason_now == 4'(DROP_RX)) begin
-        verdict        <= '0;                  // a frame that ends before its decision reports no hit
-        verdict.drop   <= 1'b1;
-        verdict.reason <= 4'(DROP_RX);
-      end
-      if (fire)        cls_done <= 1'b1;
-      else if (in_sof) cls_done <= 1'b0;
+      if (pending)     len_armed <= armed_now;
+      if (fire)        cls_done  <= 1'b1;
+      else if (in_sof) cls_done  <= 1'b0;
+    end
+
+  // The verdict has no reset, so that the result of a frame that ends first is a synchronous
+  // clear. It follows the decision inputs from the first cycle after a reset.
+  always_ff @(posedge clk_core)
+    if (pending && reason_now == 4'(DROP_RX)) begin
+      verdict        <= '0;                    // a frame that ends before its decision reports no hit
+      verdict.drop   <= 1'b1;
+      verdict.reason <= 4'(DROP_RX);
+    end else if (pending) begin
+      verdict.drop    <= reason_now != 4'(DROP_NONE);
+      verdict.reason  <= reason_now;
+      verdict.hit     <= hit_now;
+      verdict.stream  <= hit_now ? idx_q : 6'd0;
+      verdict.tclass  <= tclass_now;
+      verdict.mask    <= mask_now;
+      verdict.cb_role <= hit_now ? act.cb_role : 2'd0;
+      verdict.trap    <= trap_now;
     end
 
   // OUTPUT STAGE
