@@ -1001,6 +1001,8 @@ module classifier
 endmodule
 
 // Adder or subtractor with the choice between its two first operands folded into the carry chain.
+// It sits here because the unit's file list is fixed by its testbench.
+/* verilator lint_off DECLFILENAME */
 module pick_add #(
   parameter bit SUBTRACT = 1'b0            // sum = a - b - 1 + carry_in
 ) (
