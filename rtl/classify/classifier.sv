@@ -151,6 +151,7 @@ module classifier
   logic        in_frame;
   logic        in_sof, in_word, in_eof;
   logic [10:0] word_pos;                   // frame words before this one plus 2, sticks at 1024 or more
+  logic        pos_short;                  // word_pos below 16, for the header compares
 
   assign in_sof  = in_valid && in_lane.sof;
   assign in_word = in_valid && (in_lane.sof || in_frame);
@@ -165,6 +166,10 @@ module classifier
     if (in_sof)                        word_pos <= 11'd3;
     else if (in_word && !word_pos[10]) word_pos <= word_pos + 11'd1;
 
+  always_ff @(posedge clk_core)
+    if (in_sof)                               pos_short <= 1'b1;
+    else if (in_word && word_pos[3:0] == 4'hf) pos_short <= 1'b0;
+
   // HEADER PARSE
   // Type fields are checked at word 6, then 8 after an 802.1Q tag, then 3 words on after an R-tag.
   // Their positions are kept with the offset of word_pos.
@@ -172,7 +177,7 @@ module classifier
   logic [3:0]  type_pos;
   logic        at_type;
 
-  assign at_type = in_word && !in_sof && !hdr_done && word_pos == 11'(type_pos);
+  assign at_type = in_word && !in_sof && !hdr_done && pos_short && word_pos[3:0] == type_pos;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -216,8 +221,8 @@ module classifier
 
   assign tagged_next = !in_sof && (vlan_tagged ||
                        (at_type && in_vlan && !rtag_seen));
-  assign key_event   = (at_type && word_pos == 11'd8 && !in_vlan) ||
-                       (in_word && !in_sof && vlan_tagged && !key_done && word_pos == 11'd9);
+  assign key_event   = (at_type && word_pos[3:0] == 4'd8 && !in_vlan) ||
+                       (in_word && !in_sof && vlan_tagged && !key_done && pos_short && word_pos[3:0] == 4'd9);
   assign cmp_lower   = (key_event || key_wait) && !table_hold;
 
   always_ff @(posedge clk_core)
