@@ -1,16 +1,16 @@
 Classifier
 ==========
 
-The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``). Its stream table and the match bitmaps of its keys share two 512x32 block RAMs (``rtl/classify/stream_ram.sv``), the key match is in ``rtl/classify/stream_keys.sv`` and the counters are in distributed RAM.
+The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``). Its stream table and the match bitmaps of its keys share two 512x32 block RAMs (``rtl/classify/stream_ram.sv``), and the key match is in ``rtl/classify/stream_keys.sv``. Bit 14 of the keys, the rate state ages and the counters are in distributed RAM.
 
 Design
 ------
 
 Every lane word is registered once on entry and once more on the way out, so ``out_lane`` is the input delayed by exactly two cycles. Words that arrive outside a frame, for example after a core reset in mid-frame, are not passed on.
 
-The parser counts the words of the frame and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100.
+The parser counts the words of the frame (plus 2, which the length check needs) and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100.
 
-The key is registered from the lane input together with the key word. In the next cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the cycle after that those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. The lowest matching entry across the 16 groups is resolved in the first read cycle, where it becomes the block RAM address. The lookup then reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
+The key is registered from the lane input together with the key word. In the next cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the cycle after that those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. The lowest matching entry across the 16 groups is resolved in every read cycle of the lookup and becomes the block RAM address, because the group hits and the record hold until the next frame's sof word ends the lookup. The lookup reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The key is registered from the lane input together with the key word. In the nex
      -
      - rate check in cycles 5 and 7, decision for classes 1 and 2 in cycle 8
 
-One subtractor forms ``edge + ~phase`` for both window words, so each stage of the window check is one carry chain between registers. Its carry out is ``phase < edge``. At the close its sum, ``close - phase - 1``, is registered, and in the next cycle the deadline is formed as ``release + (sum >> 3)``, plus one when the low three bits of the sum are all ones. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close`` (``release = ticks + ct_delay``, registered after the record is paired).
+One subtractor forms ``edge + ~phase`` for both window words, so each stage of the window check is one carry chain between registers. Its carry out is ``phase < edge``. At the close its sum, ``close - phase - 1``, is shifted right by three and registered as the addend of the time adder, which until then holds ``ct_delay``. The time adder forms the release, ``ticks + ct_delay``, in every cycle from the one after the record is paired to read cycle 2, and the deadline in cycle 3 as ``release + (sum >> 3)``, plus one when the low three bits of the sum are all ones. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close``. The release register then holds until the next frame's lookup. The rate check also has one subtractor, which forms ``ticks - BAG`` in cycle 4 and subtracts the last accepted timestamp from that in cycle 5. Both adders take their first operand from one of two registers, and the choice is made by the LUTs of their own carry cells (see Timing and resources).
 
 The decision itself starts from registers only. It fires when the header is complete and the lookup has reached cycle 4 (cycle 8 for classes 1 and 2), or at once when the port is disabled. A frame whose eof word arrives first is decided in its eof cycle. The result registers follow the decision inputs until the frame is decided and then hold, so ``cls_valid`` never comes after the frame's eof word on ``out_lane``.
 
@@ -165,7 +165,7 @@ Key and action share a row and are written through separate byte lanes. The bloc
 Key store
 ~~~~~~~~~
 
-The compare needs all 64 keys at once. The 15-bit key ``{PCP, VID}`` is cut into two seven-bit chunks, bits 6:0 and bits 13:7, each with a bitmap of 128 rows by 64 entries, and bit 14 (PCP bit 2). A bitmap bit is set when the entry is valid and has that chunk value, and bit 14 of every key is kept in 64 flip-flops. Entry e matches when its bit is set in both rows read at the frame's chunks and its bit 14 equals the frame's. Each block RAM holds one bitmap, so one read cycle returns both rows of one half of the entries.
+The compare needs all 64 keys at once. The 15-bit key ``{PCP, VID}`` is cut into two seven-bit chunks, bits 6:0 and bits 13:7, each with a bitmap of 128 rows by 64 entries, and bit 14 (PCP bit 2). A bitmap bit is set when the entry is valid and has that chunk value, and bit 14 of every key is kept in eight 16x4 distributed RAMs. Word 0 of RAM k holds entries 4k to 4k + 3 and word 1 entries 32 + 4k to 35 + 4k, so one read of all eight gives the half that the block RAMs return. A write reads its word and changes one bit in the same cycle, which is free of compares. Entry e matches when its bit is set in both rows read at the frame's chunks and its bit 14 equals the frame's. Each block RAM holds one bitmap, so one read cycle returns both rows of one half of the entries.
 
 A key write changes one bit in each bitmap row of the old key and of the new key. The rows are read and written back with the bit changed, one byte lane wide:
 
@@ -193,7 +193,7 @@ A key write changes one bit in each bitmap row of the old key and of the new key
 
 When the old and the new key share a row, cycle 3 writes its final value and cycle 4 leaves it alone, so the read of that row in cycle 3, which meets its write, is never used. An invalid old key has no bits to clear and an invalid new key none to set. The write is acknowledged after cycle 4, 6 cycles after the request when the block RAMs are free. From the cycle after the request to cycle 4 no compare and no lookup starts, and one already reading runs to its end first, which takes at most 3 cycles. A compare that starts in the request cycle itself still sees the old key, and the write is then acknowledged one cycle later, 7 cycles after the request. A compare or lookup thus sees every key either before or after the write.
 
-The update registers (entry, old and new key, and a busy flag) are not reset, because a reset can cut an update short while the block RAMs and the bit 14 flip-flops keep their contents. The key row, bit 14 and the busy flag are written in the same cycle, so after any reset the busy flag tells whether the bitmaps may disagree with the key rows. In that case the update runs again from cycle 2 before the first lookup, which makes them agree. Lookups start once the age sweep after the reset is done (see Rate state), 66 cycles after the reset. Frames whose header completes before then are dropped with ``DROP_DISABLED``.
+The update registers (entry, old and new key, and a busy flag) are not reset, because a reset can cut an update short while the block RAMs and the bit 14 RAMs keep their contents. The key row, bit 14 and the busy flag are written in the same cycle, so after any reset the busy flag tells whether the bitmaps may disagree with the key rows. In that case the update runs again from cycle 2 before the first lookup, which makes them agree. Lookups start once the age sweep after the reset is done (see Rate state), 66 cycles after the reset. Frames whose header completes before then are dropped with ``DROP_DISABLED``.
 
 Rate state
 ~~~~~~~~~~
@@ -220,7 +220,7 @@ The compare owns the read ports for two cycles and the lookup for four, and host
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``. Each has a five-bit pre-counter in LUTs and a word in a 16 x 32 distributed RAM. One counter is flushed per free cycle in turn: its word is read, and in the next cycle its pre-counter is added and the sum written back. A register request takes the RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, which its pre-counter holds, and a read leaves out at most the events of the last 25 cycles. A counter read of the word being written in that cycle returns the word before the write. Until the first round of flushes after a reset has ended, every counter reads as 0:
+The counters are 32 bits and cleared by ``rst_core``. Each has a free-running five-bit pre-counter and a word in a 16 x 32 distributed RAM, which holds the count at the counter's last flush. The pre-counter steps through the 32 states of a maximal LFSR with the all-zero state added, which takes two LUTs where a binary count takes six. A flush reads the word and in the next cycle writes back the pre-counter's count, looked up from its state, as the low five bits, and the upper bits stepped on by one when that count is below the old low bits. One counter is flushed in every cycle without a register request, in turn, and a counter read flushes the counter it reads. A register request takes the RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, fewer than the 32 events its pre-counter tells apart, and a read leaves out at most the events of the last 25 cycles. A flush whose read meets the write of the flush before takes the older word, which is still within 32 events, so the later write is right. Until the first round of flushes after a reset has ended, and in the cycle after it, every word is taken as zero and every counter reads as 0:
 
 .. list-table::
    :header-rows: 1
@@ -264,24 +264,76 @@ Out of context on the LFE5U-85F (``make build/ooc/classifier/done``, which runs 
      - 126.0 MHz
      - 1,474
      - registered group hits through the priority encoder into the block RAM read address, 7.9 ns
-   * - grade 8, seed 1, this version
+   * - grade 8, seed 1, before the area rework
      - 129.1 MHz
      - 1,460
      - the same, 7.7 ns
-   * - grade 8, seed 2, this version
+   * - grade 8, seed 2, before the area rework
      - 123.8 MHz
      - 1,460
      - lane input register through the key event into the address of block RAM 1, 8.1 ns
-   * - grade 7, seed 1, this version
+   * - grade 7, seed 1, before the area rework
      - 111.6 MHz
      - 1,460
      - the same, 9.0 ns
+   * - grade 8, seed 1, before the area rework, run again at a667cb2
+     - 124.1 MHz
+     - 1,460
+     - registered group hits through the priority encoder into the block RAM read address
+   * - grade 8, seed 2, before the area rework, run again at a667cb2
+     - 123.1 MHz
+     - 1,460
+     - the same
+   * - grade 8, seed 1, area rework with the 11-bit word position compare (20e9323)
+     - 127.4 MHz
+     - 1,276
+     - word position through the key event into the address of block RAM 0, 7.3 ns
+   * - grade 8, seed 2, area rework with the 11-bit word position compare (20e9323)
+     - 121.8 MHz
+     - 1,276
+     - the same, 7.6 ns
+   * - grade 8, seed 1, this version
+     - 125.0 MHz
+     - 1,277
+     - registered group hits through the priority encoder into the address of block RAM 1, 8.0 ns
+   * - grade 8, seed 2, this version
+     - 121.7 MHz
+     - 1,277
+     - the same, 8.2 ns
 
 The type fields are compared on the lane input and registered with the word, and the write data of the last accepted timestamp follow the frame until a write is pending, which shortens the two paths that limited seed 1 to 118.0 MHz before.
 
-The bitmap writes take the row from the block RAM output in the cycle it arrives and change one bit. Each write data bit is one LUT of the host word, the read word and a code registered a cycle ahead (block RAM 0 adds the last accepted timestamp in a second LUT), so the write needs no decode of its own. The counter write adds the pre-counter to the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``MAX_LEN`` against the byte count before the eof word, which is kept 5 ahead so that the word and the FCS need no add of their own.
+The bitmap writes take the row from the block RAM output in the cycle it arrives, change one bit and write it back to the read address registered a cycle before. Each write data bit is one LUT of the host word, the read word and a code registered a cycle ahead (block RAM 0 adds the last accepted timestamp in a second LUT), so the write needs no decode of its own. The counter write adds the wrap to the upper bits of the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``{word position, !half}`` against ``MAX_LEN``, which is the frame length with its FCS minus one because the word position is kept 2 ahead, so the eof word and the FCS need no add of their own. The header compares use the low four bits of the word position and a registered flag that it is below 16, which keeps the 11-bit compare off the key event's path.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 1,106 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 943 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,412 logic cells, against 1,870 with the keys in distributed RAM and a target of 1,300. The target is not met. The counters take 229 (the unit without them is 1,183), the key match 176 (of which the bit 14 flip-flops and their write decode 71) and the read-modify-write data paths of the bitmap rows about 105.
+The time adder and the rate subtractor are 16 CCU2C cells each, instantiated under ``SYNTHESIS`` with their LUTs set to ``(pick ? a1 : a0) ^ b`` (or ``^ ~b``) on inputs D, C, B and A. With C and D low that function gives ``b`` (or ``~b``), which is the generate term the carry takes whenever the propagate term is low, so the operand choice needs no LUT of its own. Simulation uses the plain expression, so the unit test script does not exercise the cells. We compared the two by random simulation of 300,000 operand sets each, adding and subtracting, against the Yosys model of the cell, with no mismatch, and a wrong LUT mask failed that comparison. The unit testbench, compiled by hand with ``SYNTHESIS`` defined and a model of the cell, also passed all 31 cases, and with a wrong mask in the time adder 11 cases failed. The flow's cell library does not declare CCU2C, so the file declares its ports for synthesis.
+
+Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 941 LUT4, 84 CCU2C, 20 TRELLIS_DPR16X4, 873 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,229 logic cells, against 1,419 before the area rework (1,113 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 943 flip-flops, synthesized again at a667cb2) and a target of 1,150. The target is not met. Taking each part out of the synthesis in turn, the counters take 203, the bitmap and timestamp write data 142, key bit 14 with its RAMs 98, the host read data 59 and the rate state ages 50. Single changes of about 10 cells or less are within the spread that ABC gives for one design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells after
+   * - before the area rework
+     - 1,419
+   * - pre-counters that give the counter words their low bits
+     - 1,389
+   * - length check on the word position
+     - 1,344
+   * - rate check on one subtractor with the operand choice in its carry cells
+     - 1,317
+   * - release and deadline on one adder
+     - 1,303
+   * - pre-counters as 32-state shift sequences
+     - 1,274
+   * - key bit 14 in distributed RAM
+     - 1,258
+   * - lookup addresses from the group hits, bitmap writes to the registered read address
+     - 1,245
+   * - verdict without reset
+     - 1,237
+   * - header compares on four bits of the word position
+     - 1,229
 
 Limits
 ------
