@@ -150,39 +150,34 @@ module classifier
   // Words outside a frame, as after a reset in mid-frame, are not passed on.
   logic        in_frame;
   logic        in_sof, in_word, in_eof;
-  logic [3:0]  word_count;                 // frame words before this one, saturates at 15
-  logic [3:0]  word_index;
-  logic [11:0] byte_count;                 // bytes before this word plus 5, sticks at 2048 or more
-  logic [11:0] frame_bytes;
+  logic [10:0] word_pos;                   // frame words before this one plus 2, sticks at 1024 or more
+  logic        pos_short;                  // word_pos below 16, for the header compares
 
-  assign in_sof     = in_valid && in_lane.sof;
-  assign in_word    = in_valid && (in_lane.sof || in_frame);
-  assign in_eof     = in_word && in_lane.eof;
-  assign word_index = in_sof ? 4'd0 : word_count;
-
-  always_comb begin
-    frame_bytes = in_sof ? 12'd5 : byte_count;
-    if (!frame_bytes[11]) frame_bytes = frame_bytes + (in_lane.half ? 12'd1 : 12'd2);
-  end
+  assign in_sof  = in_valid && in_lane.sof;
+  assign in_word = in_valid && (in_lane.sof || in_frame);
+  assign in_eof  = in_word && in_lane.eof;
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
-      in_frame   <= 1'b0;
-      word_count <= '0;
-      byte_count <= 12'd5;
-    end else if (in_word) begin
-      in_frame   <= !in_lane.eof;
-      word_count <= (word_index == 4'hf) ? 4'hf : word_index + 4'd1;
-      byte_count <= frame_bytes;
-    end
+    if (rst_core)     in_frame <= 1'b0;
+    else if (in_word) in_frame <= !in_lane.eof;
+
+  // Every use of the position skips the sof word, so it is loaded for the word after it.
+  always_ff @(posedge clk_core)
+    if (in_sof)                        word_pos <= 11'd3;
+    else if (in_word && !word_pos[10]) word_pos <= word_pos + 11'd1;
+
+  always_ff @(posedge clk_core)
+    if (in_sof)                               pos_short <= 1'b1;
+    else if (in_word && word_pos[3:0] == 4'hf) pos_short <= 1'b0;
 
   // HEADER PARSE
   // Type fields are checked at word 6, then 8 after an 802.1Q tag, then 3 words on after an R-tag.
+  // Their positions are kept with the offset of word_pos.
   logic        vlan_tagged, rtag_seen, hdr_done, ptp;
-  logic [3:0]  type_index;
+  logic [3:0]  type_pos;
   logic        at_type;
 
-  assign at_type   = in_word && !in_sof && !hdr_done && word_index == type_index;
+  assign at_type = in_word && !in_sof && !hdr_done && pos_short && word_pos[3:0] == type_pos;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -190,20 +185,20 @@ module classifier
       rtag_seen   <= 1'b0;
       hdr_done    <= 1'b0;
       ptp         <= 1'b0;
-      type_index  <= 4'd6;
+      type_pos    <= 4'd8;
     end else if (in_sof) begin
       vlan_tagged <= 1'b0;
       rtag_seen   <= 1'b0;
       hdr_done    <= 1'b0;
       ptp         <= 1'b0;
-      type_index  <= 4'd6;
+      type_pos    <= 4'd8;
     end else if (at_type) begin
       if (in_vlan && !vlan_tagged && !rtag_seen) begin
         vlan_tagged <= 1'b1;
-        type_index  <= type_index + 4'd2;
+        type_pos    <= type_pos + 4'd2;
       end else if (in_rtag && !rtag_seen) begin
         rtag_seen  <= 1'b1;
-        type_index <= type_index + 4'd3;
+        type_pos   <= type_pos + 4'd3;
       end else begin
         hdr_done <= 1'b1;
         ptp      <= in_ptp;
@@ -226,8 +221,8 @@ module classifier
 
   assign tagged_next = !in_sof && (vlan_tagged ||
                        (at_type && in_vlan && !rtag_seen));
-  assign key_event   = (at_type && word_index == 4'd6 && !in_vlan) ||
-                       (in_word && !in_sof && vlan_tagged && !key_done && word_index == 4'd7);
+  assign key_event   = (at_type && word_pos[3:0] == 4'd8 && !in_vlan) ||
+                       (in_word && !in_sof && vlan_tagged && !key_done && pos_short && word_pos[3:0] == 4'd9);
   assign cmp_lower   = (key_event || key_wait) && !table_hold;
 
   always_ff @(posedge clk_core)
@@ -260,10 +255,11 @@ module classifier
   // verilator lint_off UNUSEDSIGNAL
   ts_rec_t    rec;                         // cycle number and PTP time are not used here
   // verilator lint_on UNUSEDSIGNAL
-  logic [15:0] rec_delay;
+  logic       paired;
 
   assign tag_age = frame_tag - ts_rec.tag;
   assign ts_pop  = ts_state == TS_WAIT && ts_valid && !tag_age[3];
+  assign paired  = ts_state == TS_WAIT && ts_valid && tag_age == 4'd0 && !in_sof;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -271,29 +267,21 @@ module classifier
       frame_tag <= '0;
       ts_wait   <= '0;
       rec       <= '0;
-      rec_delay <= '0;
     end else if (in_sof) begin
       ts_state  <= TS_WAIT;
       frame_tag <= in_tag;
       ts_wait   <= '0;
     end else if (ts_state == TS_WAIT) begin
       ts_wait <= ts_wait + 5'd1;
-      if (ts_valid && tag_age == 4'd0) begin
-        ts_state  <= TS_HAVE;
-        rec       <= ts_rec;
-        rec_delay <= ct_delay;
+      if (paired) begin
+        ts_state <= TS_HAVE;
+        rec      <= ts_rec;
       end else if (ts_valid && tag_age[3]) begin
         ts_state <= TS_NONE;
       end else if (ts_wait == 5'(REC_WAIT)) begin
         ts_state <= TS_NONE;
       end
     end
-
-  // RELEASE
-  ticks_t release_q;
-
-  always_ff @(posedge clk_core)
-    release_q <= rec.ticks + ticks_t'(rec_delay);
 
   // LOOKUP SEQUENCE
   // Step 0 reads the key and action row and the close word of the record's bank, step 1 the
@@ -305,7 +293,7 @@ module classifier
   logic [3:0]  lk_step;                    // cycles since the start, saturates at 15
   logic [6:0]  first;
   logic [5:0]  idx_q;
-  logic        hit_q, bank_q, bank_now;
+  logic        hit_q, bank_now;
   logic [8:0]  lk_addr0, lk_addr1;
 
   always_comb begin
@@ -332,7 +320,6 @@ module classifier
       lk_step    <= '0;
       idx_q      <= '0;
       hit_q      <= 1'b0;
-      bank_q     <= 1'b0;
     end else if (in_sof) begin
       lk_started <= 1'b0;
       lk_step    <= '0;
@@ -341,20 +328,14 @@ module classifier
       lk_step    <= 4'd1;
       idx_q      <= first[5:0];
       hit_q      <= first[6];
-      bank_q     <= bank_now;
     end else if (lk_step != 4'd0 && lk_step != 4'hf) begin
       lk_step <= lk_step + 4'd1;
     end
 
-  // Steps 1 to 3 read rows 1 to 3 of block RAM 0.
-  always_comb begin
-    lk_addr0 = {1'b0, idx_q, lk_step[1:0]};
-    lk_addr1 = {1'b0, idx_q, bank_q, 1'b0};
-    if (lk_step == 4'd0) begin
-      lk_addr0 = {1'b0, first[5:0], ROW_KEY};
-      lk_addr1 = {1'b0, first[5:0], bank_now, 1'b1};
-    end
-  end
+  // Step n reads row n of block RAM 0. The group hits and the record hold until the next frame's
+  // sof word, which ends the lookup, so every step takes its entry and bank from them.
+  assign lk_addr0 = {1'b0, first[5:0], lk_step[1:0]};
+  assign lk_addr1 = {1'b0, first[5:0], bank_now, lk_step == 4'd0};
 
   // STREAM STATE
   // Every epoch ages each stream's rate state by one step, and a state two epochs old counts as none.
@@ -402,7 +383,7 @@ module classifier
   // POLICER STAGES
   logic [31:0]  ram_q0, ram_q1;
   logic         lt_close, ge_open, rate_bad, rate_short, maxlen_ok;
-  ticks_t       deadline_q, limit_q;
+  ticks_t       release_q, deadline_q, limit_q;
   logic [10:0]  max_len;
   action_t      act;
 
@@ -413,29 +394,64 @@ module classifier
 
   // The action word is taken straight from the block RAM so that the decision starts from a register.
   // One subtractor serves both window edges, close in step 2 and open in step 3. Its carry out
-  // is phase < edge, and at the close its sum is the time left minus one ns, from which step 3
-  // forms the deadline as release + floor((close - phase) / 8).
+  // is phase < edge, and at the close its sum is the time left minus one ns.
   logic [32:0] edge_gap;                   // {phase < edge, edge - phase - 1}
-  logic [31:0] left_q;
   logic        phase_below;
 
   assign edge_gap    = {1'b0, ram_q1} + {1'b0, ~rec.phase};
   assign phase_below = edge_gap[32];
 
+  // One adder forms the release, ticks + ct_delay, from the pairing to step 2, and the deadline in
+  // step 3 as release + floor((close - phase) / 8). Its addend holds ct_delay from the pairing and
+  // (close - phase - 1) / 8 from step 2, with a carry in when the three bits shifted out are all
+  // ones. The release register holds from step 3 until the next frame's lookup.
+  logic [28:0] time_add;
+  logic        time_carry;
+  ticks_t      time_sum;
+
+  always_ff @(posedge clk_core)
+    if (paired) begin
+      time_add   <= 29'(ct_delay);
+      time_carry <= 1'b0;
+    end else if (lk_step == 4'd2) begin
+      time_add   <= edge_gap[31:3];
+      time_carry <= &edge_gap[2:0];
+    end
+
+  pick_add u_time (
+    .pick     (lk_step == 4'd3),
+    .a0       (rec.ticks),
+    .a1       (release_q),
+    .b        (32'(time_add)),
+    .carry_in (time_carry),
+    .sum      (time_sum)
+  );
+
+  // The rate check subtracts the BAG from the timestamp in step 4 and the last accepted timestamp
+  // from that in step 5, both words coming from block RAM 0. The upper byte of the BAG row is zero.
+  ticks_t rate_diff;
+
+  pick_add #(.SUBTRACT(1'b1)) u_rate (
+    .pick     (lk_step == 4'd5),
+    .a0       (rec.ticks),
+    .a1       (limit_q),
+    .b        (ram_q0),
+    .carry_in (1'b1),
+    .sum      (rate_diff)
+  );
+
   always_ff @(posedge clk_core) begin
     if (lk_step == 4'd1) act <= action_t'(rd_data0[31:18]);
-    if (lk_step == 4'd2) begin
-      lt_close <= phase_below;
-      left_q   <= edge_gap[31:0];
-    end
+    if (lk_step < 4'd3)  release_q <= time_sum;
+    if (lk_step == 4'd2) lt_close  <= phase_below;
     if (lk_step == 4'd3) begin
       ge_open    <= !phase_below;
-      deadline_q <= release_q + ticks_t'(left_q[31:3]) + ticks_t'(&left_q[2:0]);
+      deadline_q <= time_sum;
       max_len    <= ram_q0[10:0];
     end
-    if (lk_step == 4'd4) limit_q    <= rec.ticks - ticks_t'(ram_q0[23:0]);
     // (ticks - BAG) - last is negative exactly when less than the BAG has passed
-    if (lk_step == 4'd5) rate_short <= ticks_before(limit_q, ram_q0);
+    if (lk_step == 4'd4) limit_q    <= rate_diff;
+    if (lk_step == 4'd5) rate_short <= rate_diff[31];
     if (lk_step == 4'd7) rate_bad   <= rate_short && !age_now[1];
   end
 
@@ -445,9 +461,6 @@ module classifier
   // A frame that ends before its lookup is done is dropped at its eof word as a receive error.
   logic        enabled, looked, rate_path, fire, pending;
   logic        ptp_trap, hit_now, trap_now, armed_now, len_armed, over_length;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [12:0] length_left;                // only its sign is used
-  // verilator lint_on UNUSEDSIGNAL
   logic [1:0]  tclass_now;
   logic [8:0]  mask_now;
   logic [3:0]  reason_now;
@@ -478,10 +491,9 @@ module classifier
     else                                                                  reason_now = 4'(DROP_NONE);
 
     armed_now   = reason_now == 4'(DROP_NONE) && tclass_now != 2'd0;
-    // The frame with its FCS is over MAX_LEN when MAX_LEN - (bytes before the word + 5) - 1 +
-    // half is negative. The offset of 5 is carried in the byte count, so one carry chain decides.
-    length_left = {2'b00, max_len} + ~{1'b0, byte_count} + 13'(in_lane.half);
-    over_length = length_left[12];
+    // The frame with its FCS is over MAX_LEN when its length minus one, 2 * word_pos + 1 - half at
+    // the eof word, reaches MAX_LEN.
+    over_length = {word_pos, !in_lane.half} >= {1'b0, max_len};
   end
 
   assign accept_rate = fire && reason_now == 4'(DROP_NONE) && (tclass_now == 2'd1 || tclass_now == 2'd2);
@@ -519,29 +531,31 @@ module classifier
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       cls_valid <= 1'b0;
-      verdict   <= '0;
       cls_done  <= 1'b0;
       len_armed <= 1'b0;
     end else begin
       cls_valid <= fire;
-      if (pending) begin
-        verdict.drop    <= reason_now != 4'(DROP_NONE);
-        verdict.reason  <= reason_now;
-        verdict.hit     <= hit_now;
-        verdict.stream  <= hit_now ? idx_q : 6'd0;
-        verdict.tclass  <= tclass_now;
-        verdict.mask    <= mask_now;
-        verdict.cb_role <= hit_now ? act.cb_role : 2'd0;
-        verdict.trap    <= trap_now;
-        len_armed       <= armed_now;
-      end
-      if (pending && reason_now == 4'(DROP_RX)) begin
-        verdict        <= '0;                  // a frame that ends before its decision reports no hit
-        verdict.drop   <= 1'b1;
-        verdict.reason <= 4'(DROP_RX);
-      end
-      if (fire)        cls_done <= 1'b1;
-      else if (in_sof) cls_done <= 1'b0;
+      if (pending)     len_armed <= armed_now;
+      if (fire)        cls_done  <= 1'b1;
+      else if (in_sof) cls_done  <= 1'b0;
+    end
+
+  // The verdict has no reset, so that the result of a frame that ends first is a synchronous
+  // clear. It follows the decision inputs from the first cycle after a reset.
+  always_ff @(posedge clk_core)
+    if (pending && reason_now == 4'(DROP_RX)) begin
+      verdict        <= '0;                    // a frame that ends before its decision reports no hit
+      verdict.drop   <= 1'b1;
+      verdict.reason <= 4'(DROP_RX);
+    end else if (pending) begin
+      verdict.drop    <= reason_now != 4'(DROP_NONE);
+      verdict.reason  <= reason_now;
+      verdict.hit     <= hit_now;
+      verdict.stream  <= hit_now ? idx_q : 6'd0;
+      verdict.tclass  <= tclass_now;
+      verdict.mask    <= mask_now;
+      verdict.cb_role <= hit_now ? act.cb_role : 2'd0;
+      verdict.trap    <= trap_now;
     end
 
   // OUTPUT STAGE
@@ -653,7 +667,7 @@ module classifier
   logic [3:0]  wr_lanes0, wr_lanes1;
   logic [31:0] wr_data0, wr_data1;
   logic        old_low_write, old_high_write, new_low_write, new_high_write;
-  logic [6:0]  op_low, op_high;            // bitmap rows written, of the old key when clearing
+  logic [8:0]  rd_addr0_q, rd_addr1_q;     // a bitmap row is written back to the address read before
   ticks_t      state_ticks;
   logic        state_pending;
 
@@ -665,8 +679,6 @@ module classifier
   assign old_high_write = old_low_write;
   assign new_low_write  = op_step == OP_SET && op_new[14] && !(op_old[14] && same_low);
   assign new_high_write = op_step == OP_SET && op_new[14] && !(op_old[14] && same_high);
-  assign op_low         = (op_step == OP_CLEAR) ? op_old[6:0] : op_new[6:0];
-  assign op_high        = (op_step == OP_CLEAR) ? op_old[13:7] : op_new[13:7];
 
   // A key write reads the old key on the host's own address.
   always_comb begin
@@ -682,6 +694,11 @@ module classifier
       rd_addr0 = {1'b1, op_entry[5], op_start ? op_old[6:0] : op_new[6:0]};
       rd_addr1 = {1'b1, op_entry[5], op_start ? op_old[13:7] : op_new[13:7]};
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rd_addr0_q <= rd_addr0;
+    rd_addr1_q <= rd_addr1;
   end
 
   // Each write data bit is the host word (code 0), the read word (1), or a fixed 0 or 1 (2, 3).
@@ -700,7 +717,7 @@ module classifier
     wr_data0  = state_write ? state_ticks : blend(host_word, rd_data0, put_code0);
     if (old_low_write || new_low_write) begin
       wr_lanes0 = put_lane;
-      wr_addr0  = {1'b1, op_entry[5], op_low};
+      wr_addr0  = rd_addr0_q;
     end else if (state_write) begin
       wr_lanes0 = 4'hf;
       wr_addr0  = {1'b0, state_entry, ROW_LAST};
@@ -717,7 +734,7 @@ module classifier
     wr_data1  = blend(host_word, rd_data1, put_code1);
     if (old_high_write || new_high_write) begin
       wr_lanes1 = put_lane;
-      wr_addr1  = {1'b1, op_entry[5], op_high};
+      wr_addr1  = rd_addr1_q;
     end else if (host_wr_go && host_window) begin
       wr_lanes1 = 4'hf;
     end
@@ -872,50 +889,77 @@ module classifier
       endcase
   end
 
-  // Each counter has a five-bit pre-counter, which is added to its word in distributed RAM once in
-  // every round of eleven flush slots. A register request takes the RAM read of its cycle, so a
-  // counter read is answered in the next cycle with the word as it stands in the RAM. A request
-  // that is not a counter read sets the read word to zero for the OR into port_reg_rdata.
-  logic [4:0]        count_pend [NCOUNT];
-  logic [3:0]        count_turn;           // next counter to flush
-  logic              count_fresh;          // first round after a reset, every word reads as zero
-  logic              count_flush, count_zero;
-  logic [3:0]        count_addr;
-  logic [31:0]       count_word;           // RAM word read in the last cycle
-  logic              flush_q;
-  logic [3:0]        flush_slot;
-  logic [4:0]        flush_add;
-  logic [31:0]       count_mem [16];
+  // Each counter keeps its low five bits in a free-running pre-counter, and its word in distributed
+  // RAM holds the count at its last flush. A flush reads the word and writes it back in the next
+  // cycle with the pre-counter as its low bits, the upper bits stepped on when the pre-counter has
+  // wrapped since. One counter is flushed in every cycle without a register request, and a counter
+  // read flushes the counter it reads, so every counter is flushed within 22 cycles. That is well
+  // inside the 32 events its pre-counter tells apart, and it also covers a flush whose read met the
+  // write of the flush before, since that read's word is older by one flush only. The first round
+  // after a reset takes every word as zero, and so does the cycle after it, in which the last word
+  // of the round is still being written.
+  logic [4:0]  count_low [NCOUNT];         // events modulo 32, as a state of low_step
+  logic [3:0]  count_turn;                 // next counter of the round
+  logic [3:0]  count_slot;
+  logic        count_fresh;                // first round after a reset, every word taken as zero
+  logic        round_done;
+  logic        count_flush, flush_q;
+  logic [3:0]  flush_slot;
+  logic [4:0]  flush_low;
+  logic [31:0] count_word;                 // RAM word read in the last cycle, zero for other requests
+  logic [31:0] count_mem [16];
 
-  assign count_flush = !port_reg_req;
-  assign count_addr  = port_reg_req ? read_index : count_turn;
-  assign count_zero  = (port_reg_req && !count_read) || count_fresh;
+  // The pre-counters step through the 32 states of a maximal LFSR with the all-zero state added,
+  // which takes two LUTs a counter where a binary count takes six. The flush turns the state of
+  // the counter it takes into its count.
+  function automatic logic [4:0] low_step(logic [4:0] state);
+    return {state[3:0], state[4] ^ state[2] ^ (state[3:0] == 4'd0)};
+  endfunction
 
-  // A read of the word being written returns the word before the write.
+  typedef logic [4:0] low_table_t [32];
+
+  function automatic low_table_t low_table();
+    logic [4:0] walk;
+    walk = '0;
+    for (int n = 0; n < 32; n++) begin
+      low_table[walk] = 5'(n);
+      walk            = low_step(walk);
+    end
+  endfunction
+
+  localparam low_table_t LOW_COUNT = low_table();
+
+  assign count_flush = !port_reg_req || count_read;
+  assign count_slot  = port_reg_req ? read_index : count_turn;
+
   always_ff @(posedge clk_core)
-    if (count_zero) count_word <= '0;
-    else            count_word <= count_mem[count_addr];
+    if (count_fresh || !count_flush) count_word <= '0;
+    else                             count_word <= count_mem[count_slot];
 
   always_ff @(posedge clk_core)
-    if (flush_q) count_mem[flush_slot] <= count_word + 32'(flush_add);
+    if (flush_q)
+      count_mem[flush_slot] <= {count_word[31:5] + 27'(flush_low < count_word[4:0]), flush_low};
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      for (int i = 0; i < NCOUNT; i++) count_pend[i] <= '0;
+      for (int i = 0; i < NCOUNT; i++) count_low[i] <= '0;
       count_turn  <= '0;
       count_fresh <= 1'b1;
+      round_done  <= 1'b0;
       flush_q     <= 1'b0;
       flush_slot  <= '0;
-      flush_add   <= '0;
+      flush_low   <= '0;
     end else begin
       for (int i = 0; i < NCOUNT; i++)
-        if (count_flush && count_turn == 4'(i)) count_pend[i] <= 5'(count_inc[i]);
-        else if (count_inc[i])                  count_pend[i] <= 5'(ripple_up(8'(count_pend[i])));
-      if (count_flush) count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
-      if (count_flush && count_turn == 4'(NCOUNT - 1)) count_fresh <= 1'b0;
-      flush_q     <= count_flush;
-      flush_slot  <= count_turn;
-      flush_add   <= count_pend[count_turn];
+        if (count_inc[i]) count_low[i] <= low_step(count_low[i]);
+      if (!port_reg_req) begin
+        count_turn <= (count_turn == 4'(NCOUNT - 1)) ? '0 : count_turn + 4'd1;
+        if (count_turn == 4'(NCOUNT - 1)) round_done <= 1'b1;
+      end
+      if (round_done) count_fresh <= 1'b0;
+      flush_q    <= count_flush;
+      flush_slot <= count_slot;
+      flush_low  <= LOW_COUNT[count_low[count_slot]];
     end
 
   // PORT UNIT 0 REGISTERS
@@ -960,3 +1004,58 @@ module classifier
     end
 
 endmodule
+
+// Adder or subtractor with the choice between its two first operands folded into the carry chain.
+// It sits here because the unit's file list is fixed by its testbench.
+/* verilator lint_off DECLFILENAME */
+module pick_add #(
+  parameter bit SUBTRACT = 1'b0            // sum = a - b - 1 + carry_in
+) (
+  input  logic        pick,                // take a1
+  input  logic [31:0] a0,
+  input  logic [31:0] a1,
+  input  logic [31:0] b,
+  input  logic        carry_in,
+  output logic [31:0] sum
+);
+
+`ifdef SYNTHESIS
+  // Each bit's LUT forms (pick ? a1 : a0) ^ b, or ^ ~b to subtract, as the propagate term. With
+  // C and D low it gives b or ~b, which is the generate term that the chain takes whenever the
+  // propagate term is low, so the choice costs no LUT of its own.
+  localparam logic [15:0] BIT_INIT = SUBTRACT ? 16'hA965 : 16'h569A;
+  logic [16:0] carry;
+
+  assign carry[0] = carry_in;
+
+  for (genvar i = 0; i < 16; i++) begin : g_slice
+    CCU2C #(.INIT0(BIT_INIT), .INIT1(BIT_INIT), .INJECT1_0("NO"), .INJECT1_1("NO")) u_slice (
+      .CIN  (carry[i]),
+      .A0   (b[2*i]),     .B0 (pick), .C0 (a0[2*i]),     .D0 (a1[2*i]),
+      .A1   (b[2*i + 1]), .B1 (pick), .C1 (a0[2*i + 1]), .D1 (a1[2*i + 1]),
+      .S0   (sum[2*i]),
+      .S1   (sum[2*i + 1]),
+      .COUT (carry[i + 1])
+    );
+  end
+`else
+  assign sum = (pick ? a1 : a0) + (SUBTRACT ? ~b : b) + 32'(carry_in);
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// Port list of the ECP5 carry cell, which the flow's cell library does not declare.
+(* blackbox *)
+module CCU2C #(
+  parameter logic [15:0] INIT0     = 16'h0000,
+  parameter logic [15:0] INIT1     = 16'h0000,
+  parameter string       INJECT1_0 = "YES",
+  parameter string       INJECT1_1 = "YES"
+) (
+  input  logic CIN,
+  input  logic A0, B0, C0, D0, A1, B1, C1, D1,
+  output logic S0, S1, COUT
+);
+endmodule
+`endif
