@@ -234,6 +234,11 @@ Self-check of the testbench
 
 The stand-in core loops port p to port p xor 1 at a fixed delay and answers the host. ``make -C tb/top stub-faults`` runs it clean and with four planted faults (a corrupted byte, a dropped frame, a release two ticks late, a frame cut short), and passes only if the clean run passes and every fault fails.
 
+Carry cells
+-----------
+
+The classifier builds its rate, release and deadline adders from CCU2C cells when ``SYNTHESIS`` is defined, with the choice of the first operand inside the cells' truth tables, and from plain expressions otherwise. Every other simulation sees the plain expressions, so ``tests/carry/run.sh`` runs the classifier's unit testbench once more with ``SYNTHESIS`` defined and the ECP5 cell models of Yosys in place of the classifier's own port list of the cell. It fails unless the build contains the classifier's carry cells and every case passes. With one truth table changed by one bit, 11 of its 31 cases fail.
+
 Not covered yet
 ---------------
 
