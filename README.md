@@ -21,11 +21,11 @@ The test command is
 
     make ci
 
-which lints the design, runs the unit tests and the short top-level testbench, synthesizes the whole chip, packs it onto the device with its pin constraints (`nextpnr --pack-only`), checks the pin plan and the flow settings, and plants faults from `faults/table.csv` in copies of the tree. `.ci/run` installs what it needs and runs it. Other targets:
+which lints the design, runs the unit tests and the short top-level testbench, synthesizes the whole chip, packs it onto the device with its pin constraints and replays the assignment of the global networks (`flow/pack_check.py`), checks the pin plan and the flow settings, and plants faults from `faults/table.csv` in copies of the tree. `.ci/run` installs what it needs and runs it. Other targets:
 
 | Target | Runs |
 |---|---|
-| `make pnr` | place and route on seeds 1 to 4, two at a time, with a timing summary per clock |
+| `make pnr` | the netlist prepared for the global networks, then place and route on seeds 1 to 4, two at a time, with a check of the global networks and a timing summary per clock |
 | `make pack` | the bitstream of the committed seed |
 | `make synth-ooc` | every unit placed and routed out of context at a third above its clock |
 | `make model` | the Murphi protocol models (Debian's `rumur`) |
@@ -36,7 +36,7 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch now fits the device and places, but no routed result exists yet, so no clock is shown met on the device.
+Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge, so no routed result exists and no clock is shown met on the device.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
@@ -47,9 +47,10 @@ Figures name the commit they come from. The whole switch now fits the device and
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 045b8fb |
 | Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 069b382 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
-| Logic on the device | fits | 86% of the logic cells (`TRELLIS_COMB 71970/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 56b3983 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 levelled off at 32,000 to 52,000 overused wires, with `clk_core` and `clk_tx` left off the global networks (`runs/2026-12-21-area-rework-and-routing.md`) | 56b3983, c3f2933 |
-| Out of context, a third above each clock | met | time_unit misses on clk_tx (129.67 MHz against 166.7 at 069b382, 109.35 at 045b8fb), fabric by 1% (103.19 against 104.2 at 045b8fb), the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md`) | 069b382, 045b8fb |
+| Logic on the device | fits | 84% of the logic cells (`TRELLIS_COMB 70538/83640`, 85% with the local constant drivers), 52% of the flip-flops, 195 of 208 block RAMs | 89f6a97 |
+| Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,571 to 46,171 overused wires after 6 to 8 iterations and then diverges; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, b186339 |
+| Out of context, a third above each clock | met | time_unit misses on clk_tx (129.67 MHz against 166.7 at 069b382); fabric 131.51 MHz (seed 1, 3470947) and classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51) on their branches; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md`, `doc/units/fabric.rst`, `doc/units/classifier.rst`) | 069b382, 3470947, f2b9e51, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 495 s on a clean clone with an empty HOME, 8 passed, 0 failed | a86e49e |
 | Grade 7 | same pins and rates | not started | |
@@ -85,9 +86,10 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. It fits (86% of the logic cells) and places legally, but the router does not converge: router1 had 324,000 of 329,000 arcs left after 1,000 s, and router2 levelled off between 32,000 and 52,000 overused wires on every seed and placer tried. In every run nextpnr's global router put only the ten clocks that drive flip-flops alone on global networks, on the eight globals that can also reach logic and two more, so `clk_core` (36,109 loads) and `clk_tx` (10,271), which also clock block RAMs, and the two resets were left to the general router. That is the first fix to make. After placement nextpnr estimates 51.6 MHz for `clk_core` and 71.9 MHz for `clk_tx`. The record and the plan are in `runs/2026-12-21-area-rework-and-routing.md`.
+- No routed result of the whole switch. Since a667cb2 every clock and the main reset trees are on global networks, but router2 still diverges after 6 to 8 iterations, at 28,571 overused wires at best. The overuse is spread evenly over the die, because 84 to 86% of the logic cells are used and the wiring demand exceeds the supply almost everywhere. After placement nextpnr estimates 44.7 to 50.6 MHz for `clk_core` and 61.6 to 88.3 MHz for `clk_tx`. ABC maps the whole switch as one network, and its deepest path (13,468 ps in ABC's model) sets the depth to which every other path may grow. The record and the plan are in `runs/2026-12-22-global-networks-and-congestion.md`.
 - `time_unit` reaches 129.67 MHz on `clk_tx` out of context against 166.7 MHz at 069b382 (seed 1 of `make synth-ooc`). The worst paths run inside one gate engine from its window count into the bank select, and through the cycle timer's state decode into its next-start adder. The fabric reaches 103.19 MHz against 104.2 MHz.
-- The units are above the estimates of the requirements: fabric 11,944 logic cells against 4,000 LUTs, time unit 12,744 against 8,700, ingress buffer 2,475 against 1,400 per port, classifier 1,412 against 1,200 per port. The whole switch synthesizes to 63,126 LUT4 positions against an estimate of 53,300.
+- The units are above the estimates of the requirements: fabric 12,283 logic cells against 4,000 LUTs (3470947), time unit 12,744 against 8,700, ingress buffer 2,475 against 1,400 per port, classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 61,310 LUT4 positions against an estimate of 53,300 (89f6a97).
+- The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
