@@ -8,10 +8,12 @@ module cycle_timer (
   input  logic [8:0]  ns_inc_next,           // increment of the edge after next
   input  logic [8:0]  ns_inc_later,          // and of the edge after that
   input  logic        ns_jump,
+  input  logic        ns_jump_next,          // ns_jump of the next tick
   input  logic        jump_is_step,          // the jump is STEP, not SET
   input  logic [63:0] step_ns,
 
   input  logic        enable,                // SCHED_CTRL bit 0
+  input  logic        enable_next,           // enable of the next tick
   input  logic [63:0] base,
   input  logic        cycle_time_write,      // to the shadow bank
   input  logic [31:0] cycle_time_value,
@@ -19,7 +21,7 @@ module cycle_timer (
   input  logic [63:0] swap_time,
 
   output logic [31:0] phase,                 // ns since the cycle start, while run
-  output logic [31:0] phase_early,           // phase one tick ahead
+  output logic [1:0][31:0] phase_early,      // phase one tick ahead, copies for ports 0 to 3 and 4 to 7
   output logic        wrap,                  // phase is the first of a new cycle
   output logic        run,
   output logic        open_all,              // no schedule yet: every gate open
@@ -123,13 +125,16 @@ module cycle_timer (
   // tests their sign bits only. landed_less follows landed a tick later
   // (measured) after a step or a division. The cycle time is taken from the
   // subtrahend, which holds the cycle time in force while a step is placed.
-  logic [19:0]        elapsed;               // ns since the sample, while carry_on
+  logic [19:0]        elapsed;               // ns since the sample plus the next increment, while carry_on
   logic signed [33:0] offset;                // new phase at the sample, while carry_on
   logic signed [33:0] landed, landed_less;
   logic               offset_over, offset_under, step_small, measured;
   logic               at_step, at_offset;    // the state is S_STEP or S_OFFSET
-  logic [33:0]        land_x, land_y, less_x, less_y;
-  logic [33:0]        land_save, land_keep, less_save, less_keep, landed_next, less_next;
+  logic [33:0]        plus_addend;           // subtrahend plus the next increment
+  logic [33:0]        step_addend;           // step plus the next increment
+  logic [33:0]        keep_sum, keep_less_sum, raise_sum, measure_sum, lower_sum, place_sum;
+  logic               place, measure, raise, lower;
+  logic [33:0]        landed_next, less_next;
   logic [33:0]        land_phase;            // the phase that the take-over loads
 
   assign offset_under = landed[33];
@@ -139,41 +144,40 @@ module cycle_timer (
   // Steps under 2^22 ns move the grid by the step itself, found again one cycle
   // time a tick. Larger steps and every SET go through the divider instead,
   // which bounds the time on the old phase to about 75 ticks.
-  assign step_small = step_ns[63:22] == '0 || step_ns[63:22] == '1;
+  // The step register is written many ticks before the jump that uses it, so
+  // its range test is registered.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) step_small <= 1'b1;
+    else step_small <= step_ns[63:22] == '0 || step_ns[63:22] == '1;
 
-  // OPERANDS OF THE NEW PLACE
+  // CANDIDATES OF THE NEW PLACE
+  // Every candidate is one carry chain from registers, and the sign bits only
+  // pick one behind the chains. The moves by one cycle time use the prepared
+  // addends, so they wait until the subtrahend has settled.
+  assign keep_sum      = landed + delta;
+  assign keep_less_sum = landed_less + delta;
+  assign raise_sum     = landed + plus_addend;
+  assign measure_sum   = landed + less_addend;
+  assign lower_sum     = landed_less + less_addend;
+  assign place_sum     = (at_step ? phase_acc : offset) + (at_step ? step_addend : {14'd0, elapsed});
+
+  assign place   = at_step || at_offset;
+  assign measure = !place && !measured && settled;
+  assign raise   = !place && measured && settled && offset_under;
+  assign lower   = !place && measured && settled && !offset_under && offset_over;
+
   always_comb begin
-    land_x = landed;
-    land_y = '0;
-    less_x = landed_less;
-    less_y = '0;
-    if (at_step) begin
-      land_x = phase_acc;
-      land_y = step_ns[33:0];
-    end else if (at_offset) begin
-      land_x = offset;
-      land_y = {14'd0, elapsed};
-    end else if (!measured) begin
-      less_x = landed;
-      less_y = negated;
-    end else if (offset_under) begin
-      land_y = {1'b0, subtrahend};
-      less_x = landed;
-    end else if (offset_over) begin
-      land_x = landed_less;
-      less_y = negated;
-    end
+    if (place)      landed_next = place_sum;
+    else if (raise) landed_next = raise_sum;
+    else if (lower) landed_next = keep_less_sum;
+    else            landed_next = keep_sum;
+    if (measure)    less_next = measure_sum;
+    else if (raise) less_next = keep_sum;
+    else if (lower) less_next = lower_sum;
+    else            less_next = keep_less_sum;
   end
 
-  assign land_save   = land_x ^ land_y ^ delta;
-  assign land_keep   = {(land_x[32:0] & land_y[32:0]) | (land_x[32:0] & delta[32:0]) |
-                        (land_y[32:0] & delta[32:0]), 1'b0};
-  assign less_save   = less_x ^ less_y ^ delta;
-  assign less_keep   = {(less_x[32:0] & less_y[32:0]) | (less_x[32:0] & delta[32:0]) |
-                        (less_y[32:0] & delta[32:0]), 1'b0};
-  assign landed_next = land_save + land_keep;
-  assign land_phase  = landed + delta;
-  assign less_next   = less_save + less_keep;
+  assign land_phase = keep_sum;
 
   // The wrap of the next tick, from the phase that this tick moves on normally or
   // from the new place taken over in this tick. A cycle lasts 16 ticks or more,
@@ -221,27 +225,127 @@ module cycle_timer (
 
   // CONTROL EVENTS
   logic active, do_enable, do_swap, do_request;
+  logic go;                                  // neither a disable nor a jump takes the tick
+  logic run_on;                              // enable and no jump in this tick
+  logic go_next, run_on_next, near_start_next;
 
   logic wrap_take, phase_moves;
 
   // The state leaves S_OFF exactly in the tick after enable is seen and returns
   // in the tick after it is cleared, so active is enable a tick late. A register
   // of its own keeps the state decode out of every control term.
+  // go and run_on are registered a tick ahead from the next enable and jump,
+  // which keeps those two inputs out of the state decode.
+  assign go_next     = !(enable && (!enable_next || ns_jump_next));
+  assign run_on_next = enable_next && !ns_jump_next;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) active <= 1'b0;
-    else active <= enable;
+    if (rst) begin
+      active <= 1'b0;
+      go     <= 1'b1;
+      run_on <= 1'b0;
+    end else begin
+      active <= enable;
+      go     <= go_next;
+      run_on <= run_on_next;
+    end
 
   assign do_enable  = !active && enable;
 
   // The wrap of the old phase while a step is being placed, or of a running
   // schedule whose tick is taken by no other event.
   assign wrap_take  = wrap_due && (((carry_on || (state == S_RUN && ns_jump)) && state != S_LAND) ||
-                                   ((state == S_WAIT || state == S_RUN) && enable && !ns_jump));
+                                   ((state == S_WAIT || state == S_RUN) && run_on));
 
   // The phase leaves its regular step only here, and no wrap is due right after.
   assign phase_moves = !carry_on && (state == S_SAMPLE || state == S_PLACE || state == S_FIT);
   assign do_swap    = wrapped && swap_at_wrap;
   assign do_request = swap_request && active && !swap_pending;
+
+  // EVENTS OF THE TICK
+  // The events that move the phase or start the next-start adder are
+  // registered a tick ahead, from the state and flags that the state machine
+  // will load, so the phase is a plain multiplexer behind them. The terms
+  // follow the transitions of the state machine below and must change with it.
+  logic ev_place, ev_fit, ev_land, ev_start;  // S_PLACE, S_FIT, S_LAND and S_SAMPLE act
+  logic wrap_free;                           // a due wrap moves the phase in this tick
+  logic ev_less;                             // the phase takes sum_less
+  logic carry_next, run_next, wait_next, land_next;
+
+  assign near_start_next = !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
+  assign carry_next = go ? (carry_on && state != S_LAND) : (enable && (carry_on || state == S_RUN));
+  assign run_next   = go && (state == S_LAND || state == S_RUN || (state == S_WAIT && wrap_due));
+  assign wait_next  = go && ((state == S_FIT && !near_start) || (state == S_WAIT && !wrap_due));
+  assign land_next  = go && state == S_ADJUST && !raise && !lower && measured && settled;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ev_place  <= 1'b0;
+      ev_fit    <= 1'b0;
+      ev_land   <= 1'b0;
+      ev_start  <= 1'b0;
+      wrap_free <= 1'b0;
+    end else begin
+      ev_place  <= go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
+      ev_fit    <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
+                   settled && near_start_next;
+      ev_land   <= go_next && land_next;
+      ev_start  <= go_next && !carry_on &&
+                   ((!go && enable && state != S_RUN) || (go && state == S_OFF && enable) ||
+                    (go && state == S_DECIDE && start_mode && high_difference[31] && !high_ones));
+      wrap_free <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
+                   ((wait_next || run_next) && (run_on_next || go_next));
+    end
+
+  assign ev_less = (wrap_due && wrap_free) || ev_place || ev_fit;
+
+`ifndef SYNTHESIS
+  // the registered events against the decode of the tick itself
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (ev_place == (go && state == S_PLACE && distance_taken && settled))
+        else $error("cycle_timer: ev_place");
+      assert (ev_fit == (go && state == S_FIT && near_start)) else $error("cycle_timer: ev_fit");
+      assert (ev_land == (go && state == S_LAND)) else $error("cycle_timer: ev_land");
+      assert (ev_start == (go && state == S_SAMPLE && !carry_on)) else $error("cycle_timer: ev_start");
+      assert (wrap_free == ((((carry_on || (state == S_RUN && ns_jump)) && state != S_LAND)) ||
+                            ((state == S_WAIT || state == S_RUN) && (run_on || go))))
+        else $error("cycle_timer: wrap_free");
+    end
+`endif
+
+  // PHASE OF THE NEXT TICK
+  // The phase is chosen in one place, so that the engines get copies of their
+  // own and their compares do not load the accumulator. One copy for each half
+  // of the ports halves the spread that each copy has to reach. The events
+  // never meet.
+  logic signed [33:0] phase_next;
+
+  // Written as an AND-OR of exclusive terms, because a multiplexer of the two
+  // sums would be folded into one adder with the select in front of its chain.
+  assign phase_next = ({34{ev_land}} & land_phase) | ({34{ev_start}} & delta) | ({34{ev_less}} & sum_less) |
+                      ({34{!(ev_land || ev_start || ev_less)}} & sum_plain);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) phase_acc <= '0;
+    else phase_acc <= phase_next;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) phase_early <= '0;
+    else phase_early <= {2{phase_next[31:0]}};
+
+  // at_step and at_offset equal the state bits of S_STEP and S_OFFSET. Copies
+  // of their own keep the 68 operand multiplexers off the state decode.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_step   <= 1'b0;
+      at_offset <= 1'b0;
+    end else begin
+      at_step   <= !go && enable && (state == S_RUN || carry_on) && jump_is_step && step_small;
+      at_offset <= go && state == S_DIVIDE && divided && carry_on;
+    end
 
   // The wrap itself only moves the phase. Cycle number, bank and the next start
   // follow one tick later, so the outputs are registered once more to line up.
@@ -249,7 +353,6 @@ module cycle_timer (
   assign open_all          = open_out;
   assign idle              = idle_out;
   assign phase             = phase_out;
-  assign phase_early       = phase_acc[31:0];
   assign wrap              = wrap_out;
   assign resync            = resync_out;
   assign cycle_time        = cycle_times[bank];
@@ -280,10 +383,9 @@ module cycle_timer (
       offset          <= '0;
       landed          <= '0;
       landed_less     <= '0;
+      plus_addend     <= '0;
+      step_addend     <= '0;
       measured        <= 1'b1;
-      at_step         <= 1'b0;
-      at_offset       <= 1'b0;
-      phase_acc       <= '0;
       subtrahend      <= '0;
       negated         <= '0;
       less_addend     <= '0;
@@ -329,13 +431,12 @@ module cycle_timer (
       remainder_zero <= divide_remainder == '0;
       add_start    <= 1'b0;
       if (add_start) add_one <= 1'b0;
-      phase_acc    <= sum_plain;
-      elapsed      <= elapsed + 20'(ns_inc);
+      elapsed      <= elapsed + 20'(ns_inc_next);
       landed       <= landed_next;
       landed_less  <= less_next;
-      measured     <= 1'b1;
-      at_step      <= 1'b0;
-      at_offset    <= 1'b0;
+      plus_addend  <= {1'b0, subtrahend} + {25'd0, ns_inc_next};
+      step_addend  <= step_ns[33:0] + {25'd0, ns_inc_next};
+      measured     <= measured || settled;
       negated      <= ~{1'b0, subtrahend} + 34'd1;
       less_addend  <= {25'd0, ns_inc_next} + negated;
       due_addend   <= due_sum + due_carry;
@@ -345,7 +446,7 @@ module cycle_timer (
       else wrap_due <= settled && !wrap_take && !phase_moves && !phase_due[33];
       upcoming     <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
       // phase_acc > -PLACE_MARGIN_NS, without a carry chain
-      near_start   <= !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
+      near_start   <= near_start_next;
 
       phase_out  <= phase_acc[31:0];
       wrap_out   <= wrapped;
@@ -369,7 +470,6 @@ module cycle_timer (
       // A step under a running schedule keeps the old phase, gates and records
       // until the new place is known, so no gate closes on account of the step.
       if (wrap_take) begin
-        phase_acc         <= sum_less;
         subtrahend        <= upcoming;
         settle            <= '0;
         wrapped           <= 1'b1;
@@ -377,19 +477,17 @@ module cycle_timer (
         swap_at_wrap      <= next_valid && decision;
       end
 
-      if (active && !enable) begin
+      // !go is a disable, or else a jump, seen while active
+      if (!go && !enable) begin
         state      <= S_OFF;
         carry_on   <= 1'b0;
         resync_now <= 1'b1;
-      end else if (active && ns_jump) begin
+      end else if (!go) begin
         state <= S_SAMPLE;
         if (state == S_RUN || carry_on) begin
           carry_on   <= 1'b1;
           start_mode <= 1'b0;
-          if (jump_is_step && step_small) begin
-            state   <= S_STEP;
-            at_step <= 1'b1;
-          end
+          if (jump_is_step && step_small) state <= S_STEP;
         end else begin
           resync_now <= 1'b1;
         end
@@ -407,8 +505,7 @@ module cycle_timer (
           // phase_acc counts the ns elapsed since the sample from here on
           S_SAMPLE: begin
             sample         <= ns;
-            elapsed        <= 20'(ns_inc);
-            if (!carry_on) phase_acc <= delta;
+            elapsed        <= 20'(ns_inc) + 20'(ns_inc_next);
             low_difference <= {1'b0, ns[31:0]} - {1'b0, reference[31:0]};
             state          <= S_SUBTRACT;
           end
@@ -453,7 +550,6 @@ module cycle_timer (
               else                     offset <= remainder_left;
               next_number <= number_divided;
               state       <= S_OFFSET;
-              at_offset   <= 1'b1;
             end else if (divided) begin
               distance       <= negative ? {1'b0, divide_remainder} : remainder_left[32:0];
               distance_taken <= 1'b0;
@@ -469,10 +565,6 @@ module cycle_timer (
               settle         <= '0;
               distance_taken <= 1'b1;
             end else if (settled) begin
-              phase_acc  <= sum_less;
-              add_base   <= sample;
-              add_value  <= distance;
-              add_start  <= 1'b1;
               subtrahend <= {1'b0, cycle_time};
               settle     <= '0;
               state      <= S_PLACE_WAIT;
@@ -484,10 +576,6 @@ module cycle_timer (
 
           S_FIT:
             if (near_start) begin
-              phase_acc   <= sum_less;
-              add_base    <= next_start;
-              add_value   <= {1'b0, cycle_time};
-              add_start   <= 1'b1;
               next_number <= number_step;
               state       <= S_PLACE_WAIT;
             end else begin
@@ -514,18 +602,13 @@ module cycle_timer (
           // tick, and then take it over in place of the old one. The take-over
           // waits until the subtrahend has settled, so the wrap after it is known.
           S_ADJUST:
-            if (measured && (offset_under || offset_over))
+            if (raise || lower)
               next_number <= number_step;
             else if (measured && settled)
               state <= S_LAND;
 
           S_LAND: begin
-            phase_acc  <= land_phase;
             cycle      <= next_number;
-            add_base   <= ns;
-            add_value  <= ~landed_less[32:0];    // plus add_one: the cycle time less landed
-            add_one    <= 1'b1;
-            add_start  <= 1'b1;
             carry_on   <= 1'b0;
             resync_now <= 1'b1;
             state      <= S_RUN;
@@ -533,7 +616,6 @@ module cycle_timer (
 
           S_WAIT, S_RUN:
             if (wrap_due) begin
-              phase_acc         <= sum_less;
               subtrahend        <= upcoming;
               wrapped           <= 1'b1;
               wrapped_from_wait <= state == S_WAIT;
@@ -544,6 +626,22 @@ module cycle_timer (
 
           default: state <= S_OFF;
         endcase
+      end
+
+      // operands of the next start, after the placement, a fit or the take-over
+      if (ev_place) begin
+        add_base  <= sample;
+        add_value <= distance;
+        add_start <= 1'b1;
+      end else if (ev_fit) begin
+        add_base  <= next_start;
+        add_value <= {1'b0, cycle_time};
+        add_start <= 1'b1;
+      end else if (ev_land) begin
+        add_base  <= ns;
+        add_value <= ~landed_less[32:0];        // plus add_one: the cycle time less landed
+        add_one   <= 1'b1;
+        add_start <= 1'b1;
       end
     end
 

@@ -12,7 +12,7 @@ module gate_engine
   input  logic                xrst_core,
 
   input  logic [31:0]         timer_phase,
-  input  logic [31:0]         timer_phase_early,
+  input  logic [1:0][31:0]    timer_phase_early,  // copies for ports 0 to 3 and 4 to 7
   input  logic                timer_wrap,
   input  logic                timer_run,
   input  logic                timer_open_all,
@@ -51,8 +51,9 @@ module gate_engine
   logic [15:0] delay_sync, delay_last;
   logic [1:0]  delay_same;
   logic [18:0] switch_ns;
+  logic        switch_nonzero;
   logic        switch_past_end;             // in step with the engines' next_cycle_time_q
-  logic        switch_reached;              // timer_phase_early >= switch_ns, a tick old
+  logic        switch_reached;              // timer_phase_early[0] >= switch_ns, a tick old
 
   sync_bit #(.WIDTH(16)) u_ct_delay (.clk(clk_tx), .rst(rst_tx), .d(ct_delay), .q(delay_sync));
 
@@ -61,11 +62,15 @@ module gate_engine
       delay_last <= '0;
       delay_same <= '0;
       switch_ns  <= 19'(CT_DELAY_RESET * TICK_NS);
+      switch_nonzero <= CT_DELAY_RESET != 0;
     end else begin
       delay_last <= delay_sync;
       if (delay_sync != delay_last) delay_same <= '0;
       else if (delay_same != 2'd3) delay_same <= delay_same + 2'd1;
-      else switch_ns <= {delay_sync, 3'b000};
+      else begin
+        switch_ns      <= {delay_sync, 3'b000};
+        switch_nonzero <= delay_sync != '0;
+      end
     end
 
   always_ff @(posedge clk_tx or posedge rst_tx)
@@ -74,7 +79,7 @@ module gate_engine
       switch_reached  <= 1'b0;
     end else begin
       switch_past_end <= {13'd0, switch_ns} >= timer_next_cycle_time;
-      switch_reached  <= timer_phase_early >= {13'd0, switch_ns};
+      switch_reached  <= timer_phase_early[0] >= {13'd0, switch_ns};
     end
 
   // HOST PORT SIGNALS
@@ -85,11 +90,19 @@ module gate_engine
 
   // ENGINES
   look_view_t [7:0] views;
-  logic [4:0]       sweep, sweep_next;       // {port, class} read in this tick and the next
+  logic [4:0]       sweep;                   // {port, class} read in this tick
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     logic [8:0]  engine_addr;
     logic [35:0] engine_data;
+    logic [4:0]  port_sweep;                 // {port, class} read in the next tick
+
+    // Every engine counts the sweep itself, so no shared counter has to reach
+    // all eight across the die.
+    (* keep *)
+    always_ff @(posedge clk_tx or posedge xrst_tx)
+      if (xrst_tx) port_sweep <= 5'd1;
+      else port_sweep <= port_sweep + 5'd1;
 
     table_ram u_table (
       .clk_host(clk_core), .host_we(host_we[p]), .host_addr(host_addr),
@@ -99,14 +112,14 @@ module gate_engine
 
     gate_port u_engine (
       .clk(clk_tx), .rst(rst_tx),
-      .phase_early(timer_phase_early), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
+      .phase_early(timer_phase_early[p / 4]), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
       .resync(timer_resync), .bank(timer_bank), .cycle_time(timer_cycle_time),
       .next_valid(timer_next_valid), .next_bank(timer_next_bank),
-      .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_past_end(switch_past_end),
+      .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_nonzero(switch_nonzero), .switch_past_end(switch_past_end),
       .switch_reached(switch_reached),
       .table_addr(engine_addr), .table_data(engine_data),
       .gate(gate_tx[p]),
-      .look_take_next(sweep_next[4:2] == 3'(p)), .look_class_next(sweep_next[1:0]), .view(views[p])
+      .look_take_next(port_sweep[4:2] == 3'(p)), .look_class_next(port_sweep[1:0]), .view(views[p])
     );
   end
 
@@ -191,11 +204,11 @@ module gate_engine
   ticks_t           x_ticks;
   logic [33:0]      x_difference;
   logic [31:0]      x_offset;
-  logic             y_valid, y_far, y_waiting, y_open;
+  logic             y_valid, y_open;
   logic [4:0]       y_sweep;
   ticks_t           y_ticks;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0]      y_remaining;             // bits 2:0 are below one tick
+  logic [33:0]      x_remaining;             // bits 2:0 are below one tick
   /* verilator lint_on UNUSEDSIGNAL */
   look_t            y_result, first_result;
 
@@ -211,21 +224,24 @@ module gate_engine
 
   // Without a schedule the remaining time means nothing. A disabled schedule gives
   // the far close, and one waiting for its start gives no room at all, because
-  // its gates may change at the start.
-  ticks_t y_room;                            // close - ticks, one adder for every case
+  // its gates may change at the start. The room is registered, so the close is
+  // one adder from registers in front of the snapshot ring.
+  ticks_t x_room, y_room;                    // close - ticks, one adder for every case
+
+  assign x_remaining = x_difference + {2'b00, x_offset};
 
   always_comb begin
-    if (!y_open)                           y_room = '0;
-    else if (y_far)                        y_room = FAR_TICKS;
-    else if (y_waiting || y_remaining[33]) y_room = '0;
-    else                                   y_room = {2'd0, y_remaining[32:3]};
-    y_result = '{open: y_open, close: y_ticks + y_room};
+    if (!x_open)                           x_room = '0;
+    else if (x_far)                        x_room = FAR_TICKS;
+    else if (x_waiting || x_remaining[33]) x_room = '0;
+    else                                   x_room = {2'd0, x_remaining[32:3]};
   end
+
+  assign y_result = '{open: y_open, close: y_ticks + y_room};
 
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
       sweep              <= '0;
-      sweep_next         <= 5'd1;
       sweep_d            <= '0;
       sweep_dd           <= '0;
       capture_sweep      <= '0;
@@ -246,15 +262,12 @@ module gate_engine
       x_offset           <= '0;
       y_valid            <= 1'b0;
       y_sweep            <= '0;
-      y_far              <= 1'b0;
-      y_waiting          <= 1'b0;
       y_ticks            <= '0;
       y_open             <= 1'b0;
-      y_remaining        <= '0;
+      y_room             <= '0;
       first_result       <= '0;
     end else begin
       sweep      <= sweep + 5'd1;
-      sweep_next <= sweep_next + 5'd1;
       sweep_d    <= sweep;
       sweep_dd   <= sweep_d;
 
@@ -280,11 +293,9 @@ module gate_engine
 
       y_valid     <= x_valid;
       y_sweep     <= x_sweep;
-      y_far       <= x_far;
-      y_waiting   <= x_waiting;
       y_ticks     <= x_ticks;
       y_open      <= x_open;
-      y_remaining <= x_difference + {2'b00, x_offset};
+      y_room      <= x_room;
 
       if (y_valid && !y_sweep[0]) first_result <= y_result;
     end

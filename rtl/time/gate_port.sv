@@ -18,13 +18,14 @@ module gate_port
   input  logic         next_bank,
   input  logic [31:0]  next_cycle_time,
   input  logic [18:0]  switch_ns,            // CT_DELAY in ns, quasi-static
+  input  logic         switch_nonzero,       // switch_ns != 0
   input  logic         switch_past_end,      // switch_ns >= next_cycle_time
   input  logic         switch_reached,       // phase_early >= switch_ns, registered
 
   // cycle table
-  output logic [8:0]   table_addr,           // {bank, entry}
+  output logic [8:0]   table_addr,           // {bank, entry}, read at every edge
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  table_data,           // one cycle after table_addr, classes 7 to 4 unused
+  input  logic [35:0]  table_data,           // two cycles after table_addr, classes 7 to 4 unused
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]   gate,
@@ -205,6 +206,7 @@ module gate_port
   logic        list_bank;                    // bank of the cycle being fetched
   logic [31:0] fetch_time;                   // cycle time of the list being read
   logic [31:0] limit;                        // cut of the list being read
+  logic [31:0] limit_q;                      // limit a tick late, for the cut compare
   logic        bridge_old, bridge_new;       // first cycle after a swap, old or new table
   logic        bridge_end;                   // the switch point is at or past the cycle end
   logic        bridge_switch, discard, keep;
@@ -213,9 +215,9 @@ module gate_port
 
   logic        issue_valid, ram_valid, data_valid, sum_valid, hold_valid;
   logic        issue_final, ram_final, data_final, sum_final;  // entry 255
-  logic [31:0] data_word;             // classes 3 to 0 and the interval
-  logic [5:0]  data_high_zero;        // groups of interval bits 27:6 at zero
-  logic [1:0]  data_low_zero;         // groups of interval bits 5:0 at zero
+  logic [3:0]  data_gates;            // classes 3 to 0
+  logic [27:0] data_interval;         // clamped to the minimum unless zero
+  logic        data_zero;             // the interval is zero
   logic [32:0] total;
   logic [31:0] hold_finish;             // below the cycle time unless hold_last
   logic        hold_early;              // ends at or before the bank change
@@ -231,31 +233,33 @@ module gate_port
   logic        sum_cut, emit, emit_last, end_cycle, take;
   logic [3:0]  emit_gates;
   logic        flush_pipe, fetching, do_issue, issue_ready;
+  logic        room;                         // fewer than five in the tick before, less any issue
   logic        total_clear;                  // the flush of the tick before
   logic        emitted_next;
 
   // A late swap decision comes at least five ticks after a wrap, so its flush
   // can wait a tick, and the next cycle's segments emitted meanwhile are counted.
   assign next_changed = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
-  assign bridge_due  = synced && next_bank_q != list_bank && switch_ns != '0;
+  assign bridge_due  = synced && next_bank_q != list_bank && switch_nonzero;
   assign outstanding = 3'(small_sum(small_sum({3'd0, issue_valid}, {3'd0, ram_valid}, data_valid),
                                     {3'd0, sum_valid}, hold_valid));
   assign occupied    = small_sum({1'b0, count}, {1'b0, outstanding}, 1'b0);
   assign fetching    = fetch == F_CURRENT || fetch == F_NEXT;
 
-  assign interval = data_word[27:0];
+  assign interval = table_data[27:0];
   // Short intervals become the minimum, zero stays zero. The bits above the
-  // minimum are zero in both cases, so they pass unchanged. The zero tests are
-  // split into groups that are registered with the table word, so the clamp
-  // costs few levels in front of the running sum.
-  assign interval_short = &data_high_zero;
-  assign interval_zero  = interval_short && &data_low_zero;
+  // minimum are zero in both cases, so they pass unchanged. The clamp is made
+  // on the registered table word, so the running sum adds a register.
+  assign interval_short = interval[27:MIN_INTERVAL_BITS] == '0;
+  assign interval_zero  = interval_short && interval[MIN_INTERVAL_BITS-1:0] == '0;
   assign clamped = {interval[27:MIN_INTERVAL_BITS+1],
                     interval[MIN_INTERVAL_BITS] || (interval_short && !interval_zero),
                     interval_short ? MIN_INTERVAL_BITS'(0) : interval[MIN_INTERVAL_BITS-1:0]};
   // The old table of a bank change is cut at switch_ns unless that lies past the end.
   assign limit    = (bridge_old && !bridge_end) ? {13'd0, switch_ns} : fetch_time;
-  assign sum_cut  = total >= {1'b0, limit};
+  // The limit changes only between lists, and the first entry of a list reaches
+  // the sum stage at least four ticks later, so the compare takes it registered.
+  assign sum_cut  = total >= {1'b0, limit_q};
 
   // An entry is passed on once the next one has been read, because a zero
   // interval there makes it the last entry of the cycle. A zero interval right
@@ -287,8 +291,7 @@ module gate_port
   assign reach_new  = emit_last ? switch_reached : hold_reached;
 
   assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || emit_last;
-  assign issue_ready = fetching && !fetch_stop && !flush_next &&
-                       !(occupied[3] || (occupied[2] && (occupied[1] || occupied[0])));  // fewer than five
+  assign issue_ready = fetching && !fetch_stop && !flush_next && room;
   assign do_issue    = issue_ready && !flush_pipe;
 
   always_ff @(posedge clk or posedge rst)
@@ -316,7 +319,6 @@ module gate_port
       bridge_end  <= 1'b0;
       fetch_index <= '0;
       fetch_stop  <= 1'b0;
-      table_addr  <= '0;
       issue_valid <= 1'b0;
       ram_valid   <= 1'b0;
       data_valid  <= 1'b0;
@@ -327,14 +329,16 @@ module gate_port
       data_final  <= 1'b0;
       sum_final   <= 1'b0;
       hold_last   <= 1'b0;
-      data_word   <= '0;
-      data_high_zero <= '0;
-      data_low_zero  <= '0;
+      data_gates    <= '0;
+      data_interval <= '0;
+      data_zero     <= 1'b0;
       total       <= '0;
       hold_finish <= '0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
+      limit_q      <= '0;
       total_clear <= 1'b0;
+      room        <= 1'b1;
       sum_gates   <= '0;
       hold_gates  <= '0;
       sum_end     <= 1'b0;
@@ -347,6 +351,7 @@ module gate_port
       // The operand follows take alone: after a flush the hold stage is empty and
       // is loaded again, with this compare, before anything is emitted from it.
       hold_reached  <= phase_early >= (take ? total[31:0] : hold_finish);
+      limit_q       <= limit;
 
       // gate state of the next tick
       // A slot that stays empty takes the emitted entry's values whether or not
@@ -459,8 +464,8 @@ module gate_port
           fetch_index <= fetch_index + 8'd1;
           if (fetch_index == 8'd255) fetch_stop <= 1'b1;
         end
-        sum_end     <= data_valid && interval_zero;
-        sum_more    <= data_valid && !interval_zero;
+        sum_end     <= data_valid && data_zero;
+        sum_more    <= data_valid && !data_zero;
         if (take) begin
           hold_valid <= 1'b1;
           hold_last  <= sum_cut || sum_final;
@@ -474,14 +479,12 @@ module gate_port
       // The running start is cleared a tick after the flush, before the first
       // entry of the new list can reach the sum stage.
       total_clear <= flush_pipe;
-      if (issue_ready) begin
-        table_addr  <= {fetch_bank, fetch_index};
-        issue_final <= fetch_index == 8'd255;
-      end
+      if (issue_ready) issue_final <= fetch_index == 8'd255;
+      room <= !(occupied[3] || (occupied[2] && (occupied[1] || (occupied[0] && do_issue))));
       if (total_clear) total <= '0;
-      else if (data_valid) total <= total + {5'd0, clamped};
+      else if (data_valid) total <= total + {5'd0, data_interval};
       if (data_valid) begin
-        sum_gates <= data_word[31:28];
+        sum_gates <= data_gates;
         sum_final <= data_final;
       end
       if (take) begin
@@ -491,11 +494,24 @@ module gate_port
       end
       ram_final  <= issue_final;
       data_final <= ram_final;
-      data_word  <= table_data[31:0];
-      data_high_zero <= {table_data[27:26] == '0, table_data[25:22] == '0, table_data[21:18] == '0,
-                         table_data[17:14] == '0, table_data[13:10] == '0, table_data[9:6] == '0};
-      data_low_zero  <= {table_data[5:3] == '0, table_data[2:0] == '0};
+      data_gates    <= table_data[31:28];
+      data_interval <= clamped;
+      data_zero     <= interval_zero;
     end
+
+  // The table address is fetch_bank and a copy of fetch_index, loaded on the
+  // same terms. It stands in for an address register, which leaves a tick for
+  // the register behind the block RAM output, and as a copy of its own it sits
+  // at the block RAM while the original stays with the fetch logic.
+  logic [7:0] table_index;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) table_index <= '0;
+    else if (flush_pipe) table_index <= '0;
+    else if (do_issue) table_index <= fetch_index + 8'd1;
+
+  assign table_addr = {fetch_bank, table_index};
 
   assign write_window = !flush_all && !flush_next && emit && !discard;
 
@@ -523,20 +539,19 @@ module gate_port
   // The run of a class ends at the last slot, counting from 0, whose gate is
   // open with all slots before it, and no further than the slots fetched. While
   // skip is set, slot 0 is stale, so the view shows every gate closed.
-  // The slot is chosen in the tick of the read and its finish is read from the
-  // ring a tick later. The ring is written only beyond the slots in use, so the
-  // word stays in place.
-  logic [1:0] end_slot, look_class;
-  logic [2:0] look_addr, look_addr_q;
-  logic       look_take, look_taken, look_open, look_next;
+  // The slot is chosen in the tick of the read, and a tick later its ring
+  // address is formed from the head and its finish is read. The ring is written
+  // only beyond the slots in use, so the word stays in place.
+  logic [1:0] end_slot, end_slot_q, look_class;
+  logic [2:0] look_head;                     // slot 0 in the tick of the read
+  logic [3:0] look_next;                     // next-cycle flags of slots 0 to 3 then
+  logic       look_take, look_taken, look_open;
 
-  always_comb begin
+  always_comb
     if (!(window[1].valid && window[1].gates[look_class]))      end_slot = 2'd0;
     else if (!(window[2].valid && window[2].gates[look_class])) end_slot = 2'd1;
     else if (!(window[3].valid && window[3].gates[look_class])) end_slot = 2'd2;
     else                                                        end_slot = 2'd3;
-    look_addr = slot_addr[end_slot];
-  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -550,11 +565,13 @@ module gate_port
     end
 
   always_ff @(posedge clk) begin
-    look_addr_q <= look_addr;
-    look_open   <= gate[look_class] && !skip && !seeking;
-    look_next   <= window[end_slot].next;
+    end_slot_q <= end_slot;
+    look_head  <= slot_addr[0];
+    look_next  <= front_next;
+    look_open  <= gate[look_class] && !skip && !seeking;
     if (!look_taken) view <= '0;
-    else view <= '{open: look_open, finish: {look_next, look_ring[look_addr_q]}};
+    else view <= '{open: look_open,
+                   finish: {look_next[end_slot_q], look_ring[3'(small_sum({1'b0, look_head}, {2'b00, end_slot_q}, 1'b0))]}};
   end
 
 endmodule

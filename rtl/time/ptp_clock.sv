@@ -13,6 +13,7 @@ module ptp_clock (
   output logic [8:0]  ns_inc,                // ns grows by this at the next edge...
   output logic        ns_jump,               // ...unless a step or set lands there, and
                                              // then grows by ns_inc plus the step
+  output logic        ns_jump_next,          // ns_jump of the next tick
   output logic [8:0]  ns_inc_next,           // regular increment of the edge after next
   output logic [8:0]  ns_inc_later           // and of the edge after that
 );
@@ -90,6 +91,7 @@ module ptp_clock (
   assign low_sum      = {1'b0, seg_low, 1'b1} + {1'b0, add_low_d, carry_frac};
   assign high_sum     = {seg_high, 1'b1} + {add_high_dd, carry_low};
   assign ns_inc_next  = inc_d;
+  assign ns_jump_next = jump_dd;
   assign ns_inc_later = {1'b0, incr_d} + {8'd0, carry_frac};
 
   always_ff @(posedge clk or posedge rst)

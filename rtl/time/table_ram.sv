@@ -8,7 +8,7 @@ module table_ram (
 
   input  logic        clk_engine,
   input  logic [8:0]  engine_addr,
-  output logic [35:0] engine_rdata           // one cycle after engine_addr
+  output logic [35:0] engine_rdata           // two cycles after engine_addr
 );
 
   logic [35:0] mem [512];
@@ -18,7 +18,13 @@ module table_ram (
     host_rdata <= mem[host_addr];
   end
 
-  always_ff @(posedge clk_engine)
-    engine_rdata <= mem[engine_addr];
+  // The block RAM has no output register in this mapping and its clock to
+  // output is over 4 ns, so the word is registered once in the fabric.
+  logic [35:0] engine_read;
+
+  always_ff @(posedge clk_engine) begin
+    engine_read  <= mem[engine_addr];
+    engine_rdata <= engine_read;
+  end
 
 endmodule

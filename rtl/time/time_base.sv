@@ -41,7 +41,7 @@ module time_base
 
   // cycle timer to the gate engine, clk_tx
   output logic [31:0]       timer_phase,
-  output logic [31:0]       timer_phase_early,
+  output logic [1:0][31:0]  timer_phase_early,  // copies for ports 0 to 3 and 4 to 7
   output logic              timer_wrap,
   output logic              timer_run,
   output logic              timer_open_all,
@@ -115,6 +115,7 @@ module time_base
   logic [31:0] incr_frac;
   logic [63:0] step_value, set_value, base_time, swap_time;
   logic        step_go, set_go, sched_enable, swap_request, cycle_time_write;
+  logic        sched_enable_next;            // sched_enable after the next edge
   logic [15:0] holdover_interval;
   logic [63:0] capture_ns, pps_in_ns;
   logic [31:0] capture_frac;
@@ -127,14 +128,14 @@ module time_base
   logic [63:0] ns;
   logic [31:0] frac;
   logic [8:0]  ns_inc, ns_inc_next, ns_inc_later;
-  logic        ns_jump;
+  logic        ns_jump, ns_jump_next;
 
   ptp_clock u_clock (
     .clk(clk_tx), .rst(rst_tx),
     .incr_ns(incr_ns), .incr_frac(incr_frac),
     .step_go(step_go), .step_ns(step_value),
     .set_go(set_go), .set_ns(set_value),
-    .ns(ns), .frac(frac), .ns_inc(ns_inc), .ns_jump(ns_jump),
+    .ns(ns), .frac(frac), .ns_inc(ns_inc), .ns_jump(ns_jump), .ns_jump_next(ns_jump_next),
     .ns_inc_next(ns_inc_next), .ns_inc_later(ns_inc_later)
   );
 
@@ -146,8 +147,8 @@ module time_base
   cycle_timer u_timer (
     .clk(clk_tx), .rst(rst_tx), .rst_keep(rst_tx_hard),
     .ns(ns), .ns_inc(ns_inc), .ns_inc_next(ns_inc_next), .ns_inc_later(ns_inc_later),
-    .ns_jump(ns_jump), .jump_is_step(jump_is_step), .step_ns(step_value),
-    .enable(sched_enable), .base(base_time),
+    .ns_jump(ns_jump), .ns_jump_next(ns_jump_next), .jump_is_step(jump_is_step), .step_ns(step_value),
+    .enable(sched_enable), .enable_next(sched_enable_next), .base(base_time),
     .cycle_time_write(cycle_time_write), .cycle_time_value(request_wdata),
     .swap_request(swap_request), .swap_time(swap_time),
     .phase(timer_phase), .phase_early(timer_phase_early), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all), .idle(timer_idle),
@@ -247,19 +248,23 @@ module time_base
   // HOLDOVER
   logic [15:0] holdover_prescale, holdover_units;
   logic        holdover_tx;
+  logic        prescale_full;                // holdover_prescale is all ones
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
       holdover_prescale <= '0;
       holdover_units    <= '0;
+      prescale_full     <= 1'b0;
       holdover_tx       <= 1'b0;
     end else begin
       if (wrote_rate) begin
         holdover_prescale <= '0;
         holdover_units    <= '0;
+        prescale_full     <= 1'b0;
       end else begin
         holdover_prescale <= holdover_prescale + 1'b1;
-        if (holdover_prescale == '1 && holdover_units != '1) holdover_units <= holdover_units + 1'b1;
+        prescale_full     <= holdover_prescale == 16'hFFFE;
+        if (prescale_full && holdover_units != '1) holdover_units <= holdover_units + 1'b1;
       end
       holdover_tx <= holdover_units >= holdover_interval;
     end
@@ -313,7 +318,8 @@ module time_base
     endcase
 
   logic do_write;
-  assign do_write = request_valid && request_we;
+  assign do_write          = request_valid && request_we;
+  assign sched_enable_next = (do_write && request_addr == A_SCHED_CTRL) ? request_wdata[0] : sched_enable;
 
   // Rate, step and set, the schedule control and the captures are reset by rst_tx.
   always_ff @(posedge clk_tx or posedge rst_tx)

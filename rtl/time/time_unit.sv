@@ -61,7 +61,8 @@ module time_unit
   reset_sync u_xrst_core     (.clk(clk_core), .arst(crossing_reset), .rst(xrst_core));
 
   // TIME BASE
-  logic [31:0] timer_phase, timer_phase_early, timer_cycle_time, timer_next_cycle_time;
+  logic [31:0] timer_phase, timer_cycle_time, timer_next_cycle_time;
+  logic [1:0][31:0] timer_phase_early;
   logic        timer_wrap, timer_run, timer_open_all, timer_idle, timer_resync, timer_bank;
   logic        timer_next_valid, timer_next_bank;
   logic        err_cycle_time_dropped, err_table_dropped;
