@@ -34,7 +34,7 @@ Time base and gate engine
 PTP clock
 ---------
 
-Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain.
+Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Both are registers. ``ns_inc_later`` is formed a tick early from ``INCR_NS`` and the carry of the fraction sum, so no increment adder sits in front of the timer's carry-save stage. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain. The clock also gives ``ns_jump`` a tick early (``ns_jump_next``).
 
 A step writes ``INCR_NS + STEP`` into the addend for exactly one tick, computed in two halves beforehand. A set loads each segment at its own edge and clears the fraction.
 
@@ -46,6 +46,10 @@ The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc
 The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later, and the outputs to the gate engines are registered once more so that all of them line up.
 
 The state leaves ``S_OFF`` in the tick after ``SCHED_CTRL`` bit 0 is seen set and returns in the tick after it is seen clear. The timer therefore keeps ``active`` as a register of that bit a tick late instead of decoding the state, which takes the decode out of every control term.
+
+The events that move the phase are registered a tick ahead, because a decode of the state in the same tick put four levels of logic in front of the phase multiplexer. The register block gives the value that ``SCHED_CTRL`` bit 0 takes at the next edge and the PTP clock gives ``ns_jump_next``, so ``go`` (no disable or jump takes the tick) and ``run_on`` are registers. The placement, the fit, the take-over, the sample and the permission of a due wrap are registered from the state and flags that the state machine loads in the same edge. Their terms repeat the transitions of the state machine, and simulation assertions compare each of them with the decode of its own tick. The phase is then an AND-OR of ``phase + ns_inc``, ``phase + ns_inc - subtrahend``, the take-over phase and ``ns_inc`` behind registered selects. It is written as an AND-OR, because Yosys folds a multiplexer of the two sums into one adder with the select in front of its carry chain.
+
+The phase goes to the engines as two copies (``phase_early``), one for ports 0 to 3 and one for ports 4 to 7, loaded from the same next value as the accumulator. A single copy drove nine compares and 256 flops across the die, and eight copies put the long routes in front of them instead.
 
 The next cycle start is kept as a 64-bit PTP time (``next_start``), added in two halves after each wrap. The swap decision compares it with ``SWAP`` (sampled at the request) and with ``t_request + 32 us``, each in two stages, and needs both to be reached. It is final (``next_valid``) about five ticks after each wrap and about eight ticks after a request, and it can only change from no swap to swap while a cycle runs.
 
@@ -67,7 +71,7 @@ A step or set while the schedule runs keeps the grid, and the schedule never sto
 - A step of less than 2^22 ns (about 4.2 ms) either way moves the phase by the step itself. Because ``ns_inc`` keeps the regular increment at the jump, the old phase runs on exactly, and the new phase is the old one plus the step. The timer brings it into the cycle by one cycle time a tick and counts the cycle number with it, so the take-over comes four ticks after the jump plus one tick per cycle time in the step.
 - A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 77 ticks after the jump whatever the distance.
 
-The new phase is kept in two registers, ``landed`` and ``landed_less`` (``landed`` minus the cycle time), so that the test for the cycle reads their sign bits only. ``landed_less`` follows a tick after the step or the division. The take-over also waits until the subtrahend has settled, which adds up to two ticks when the old phase has just wrapped.
+The new phase is kept in two registers, ``landed`` and ``landed_less`` (``landed`` minus the cycle time), so that the test for the cycle reads their sign bits only. ``landed_less`` follows a tick after the step or the division. Each tick both registers take one of a few candidate sums, each one carry chain from registers: either register plus ``ns_inc``, ``landed`` plus the cycle time, either register minus the cycle time, and the new place itself. The sign bits only select behind the chains. The moves by one cycle time use addends prepared a tick ahead (``subtrahend + ns_inc_next`` and ``less_addend``), so they, the measurement of ``landed_less`` and the take-over all wait until the subtrahend has settled, which adds up to two ticks when the old phase has just wrapped. The range test of the step (below 2^22 ns) is registered, because the step register is written long before the jump.
 
 At the take-over the timer pulses ``resync`` and computes the next cycle start again, so a pending swap is decided against the new time. The gate engines then find their new place in mid-cycle (Seek). Frames already accepted keep their release and deadline, because these are tick counts.
 
@@ -134,9 +138,9 @@ A counter of 65,536-tick units restarts at every write to ``INCR_NS``, ``INCR_FR
 Gate engine
 -----------
 
-Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The address is ``{bank, entry}``. Port A is the cycle table slave on ``clk_core``, and port B is the engine's read port on ``clk_tx``.
+Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The address is ``{bank, entry}``. Port A is the cycle table slave on ``clk_core``, and port B is the engine's read port on ``clk_tx``. The block RAM has no output register in this mapping and its clock-to-output delay is over 4 ns, so the word read on port B is registered once more in the fabric, next to the block RAM.
 
-The engine keeps a window of up to five segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slot 4 keeps the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
+The engine keeps a window of up to six segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slots 4 and 5 keep the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
 The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 4. A DPR16X4 has one read port, so each read has its own copy: the finish of slot 1, the parity, ``last`` flag and gates of slot 4, and one copy of the finishes for the look-ahead (18 DPR16X4 per port). The ``last`` flag, gates and next-cycle flag of slots 0 to 3 and the finish of slot 0 are kept in registers, loaded from the emitted segment or from the next slot as the window moves, because neither the stepping decision nor the look-ahead address can afford a RAM read. The registers hold whether a slot belongs to the next cycle rather than its parity, so they flip at every wrap. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
 
@@ -154,16 +158,16 @@ The slot registers never wait for the emission decision. A slot that is empty af
 Seek
 ~~~~
 
-A ``resync`` under a running schedule makes the engine seek. It flushes its window, reads the list in force from entry 0 with the cycle time in force, and drops every entry that has ended by the time it would enter slot 0. The first entry kept enters slot 0, and the engine is in step again from the next tick. The drop compares the entry's finish with the phase a tick ahead, like the stepping compare, so the compare stays off the window write enable. The fetch keeps at most four reads in flight while the window is empty, so a seek takes about five ticks plus 1.3 ticks for each entry before the new place (about 50 ticks for 40 entries). Meanwhile ``gate_tx`` holds the gates of the old place rather than closing them under a frame on the wire, and the view to the look-ahead shows every class closed.
+A ``resync`` under a running schedule makes the engine seek. It flushes its window, reads the list in force from entry 0 with the cycle time in force, and drops every entry that has ended by the time it would enter slot 0. The first entry kept enters slot 0, and the engine is in step again from the next tick. The drop compares the entry's finish with the phase a tick ahead, like the stepping compare, so the compare stays off the window write enable. The fetch keeps at most five reads in flight while the window is empty. With the issue rule before this version (at most four in flight, decided in the same tick) a seek took about five ticks plus 1.3 ticks for each entry before the new place (about 50 ticks for 40 entries). The rate has not been measured again, but the step case of the unit test reports about as many errors as before (2,293 against 2,311). Meanwhile ``gate_tx`` holds the gates of the old place rather than closing them under a frame on the wire, and the view to the look-ahead shows every class closed.
 
 A seek that reaches the cycle end before it finds its entry rejoins at the following cycle start. A seek in the first cycle after a swap reads only the new table, so before the bank change the new table's gates are shown instead of the old one's.
 
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (issue, table, data register, sum, hold). The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together hold fewer than five entries. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (block RAM read, table register, data register, sum, hold). The block RAM takes its address at every edge from ``fetch_bank`` and a copy of ``fetch_index`` that is loaded on the same terms. The copy sits at the block RAM while the original stays with the fetch logic, and it stands in for an address register, so the data register is loaded two ticks after the read as before the table register was added. The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together held fewer than six entries in the tick before, counting a read issued then. The decision is a register, so the issue logic no longer adds up the count and the valid flags in front of the fetch enables, and the window holds at most six segments, which its ring of eight words allows. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
 
-The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The zero tests of the interval are made in six groups over bits 27:6 and two over bits 5:0, registered with the table word, so the clamp to 64 ns costs two LUT levels in front of the running sum.
+The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The interval is clamped to 64 ns between the table register and the data register, so the running sum adds a register. The cut compare takes the limit a tick late, because the limit changes only between lists and the first entry of a list reaches the sum stage at least four ticks later.
 
 Bank change
 ~~~~~~~~~~~
@@ -182,7 +186,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the ring address of that slot and its next-cycle flag in the tick of the read. A tick later it registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine registers the port and class of the read a tick ahead from its own copy of the sweep. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine counts its own copy of the sweep and registers the port and class of the read a tick ahead from it, so no shared counter has to reach all eight engines. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -334,7 +338,7 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 12,737
      - 115.7 MHz
      - 110.2 MHz
-   * - this version, stepping and emission off the fetch enables, two-tick look-ahead view
+   * - stepping and emission off the fetch enables, two-tick look-ahead view
      - 8,088
      - 1,671
      - 219
@@ -343,6 +347,15 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 12,744
      - 140.8 MHz
      - 118.4 MHz
+   * - this version, timing rework on ``clk_tx`` (see below)
+     - 7,696
+     - 1,815
+     - 219
+     - 9,955
+     - 19
+     - 12,640
+     - 159.5 MHz
+     - 108.7 MHz
 
 With seed 2 the version before this one reached 104.8 MHz on ``clk_tx`` and 111.8 MHz on ``clk_core``, against 108.4 and 106.7 MHz for the version before it, so that gain on ``clk_tx`` was within the spread between seeds. Alone, ``gate_port`` costs 763 (467 LUT4, 94 CCU2C, 18 DPR16X4), so the eight engines are 6,104 of the total, and the cycle timer costs 3,162.
 
@@ -416,16 +429,84 @@ Each step of the rework was run with ``make build/ooc/time_unit/done`` (seed 1) 
 
 We tried clearing the read index a tick after a flush as well, which took one engine alone to 153.0 MHz. It costs one read tick after every flush, and the step case of the unit test then reported 2,716 errors instead of 2,311, so it was not kept.
 
+Timing rework on ``clk_tx``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Our own runs of ``make build/ooc/time_unit/done`` on the version before this one gave 129.67 MHz on ``clk_tx`` with seed 1 and 138.81 MHz with seed 2 (118.74 and 121.42 MHz on ``clk_core``), below the figures of the table above, which came from an earlier run. The worst paths had these causes:
+
+- The new place after a step was formed through a carry-save stage behind a four-way operand select that decoded ``at_step``, ``measured`` and the sign bits, so four LUT levels sat in front of the 34-bit chain of ``landed_less`` (7.7 ns on seed 1).
+- The phase and the next-start operands were selected by a decode of the state, ``enable`` and ``ns_jump`` that reached six LUT levels, and Yosys folded the multiplexer of the two phase sums into one adder with the select in front of its chain.
+- The accumulator itself drove nine compares and the phase registers of all eight engines.
+- The table word was taken from the block RAM output (4.1 to 4.3 ns clock to output) through the interval zero tests, and the clamp and the running sum sat in series behind it.
+- In the engines the issue decision added the count and five valid flags in front of the fetch enables, and the fetch index sat at the block RAM, far from that logic.
+- ``ns_inc_later`` was an adder in front of the timer's carry-save stage.
+
+The rework keeps every port and every gate edge where it was. The changes are described in their sections above (Cycle timer, Step under a running schedule, Table, Fetch, Look-ahead). In short, every wide sum is now one carry chain from registers with its selects behind it, every select of the phase and the new place is a register or one LUT from registers, the phase reaches the engines through two copies, and the table word is registered at the block RAM. The step case of the unit test went from 2,311 to 2,293 errors with the new issue rule, and every other case passes. Simulation assertions in ``cycle_timer`` compare each registered event with the decode of its own tick. A planted fault in one of them (the settle count of the placement) made the unit test stop with the assertion.
+
+Each step was run with the ``nextpnr-ecp5`` command of the make target and ``--detailed-timing-report``, on seeds 1 and 2, and the last two with the make target itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``time_unit``
+     - cost
+     - ``clk_tx`` seed 1
+     - ``clk_tx`` seed 2
+     - ``clk_core`` seed 1
+     - ``clk_core`` seed 2
+   * - before the rework (make)
+     - 12,744
+     - 129.67 MHz
+     - 138.81 MHz
+     - 118.74 MHz
+     - 121.42 MHz
+   * - candidate sums, registered table word, registered selects of the phase, engine copies
+     - 12,625
+     - 138.95 MHz
+     - 162.21 MHz
+     - 109.84 MHz
+     - 114.27 MHz
+   * - ``ns_inc_later`` registered
+     - 12,593
+     - 153.02 MHz
+     - 144.97 MHz
+     - 122.25 MHz
+     - 116.54 MHz
+   * - subtrahend and settling from registered events (make)
+     - 12,593
+     - 145.82 MHz
+     - 150.26 MHz
+     - 112.08 MHz
+     - 122.64 MHz
+   * - step and offset sums apart (make)
+     - 12,620
+     - 157.68 MHz
+     - 144.61 MHz
+     - 117.90 MHz
+     - 120.71 MHz
+   * - cycle number of the step from two sums (make, this version)
+     - 12,640
+     - 159.52 MHz
+     - 145.58 MHz
+     - 108.71 MHz
+     - 120.76 MHz
+
+Seed 3 gave 145.50 MHz and 147.69 MHz on the third and fourth rows. The spread between seeds is about 10%, larger than the gain of most single steps, so only the whole rework is a measured gain. An attempt that also kept the finish of slot 1 in a register took the stepping compares off the ring read, but it cost 90 logic cells per engine, which the area limit of the unit does not allow, so it was not kept.
+
+``clk_tx`` still does not close at 166.7 MHz. The worst path on seed 1 is 6.27 ns inside the cycle timer, from a state flop through a route of 1.76 ns and one LUT into the chain of the cycle number of a step (``number_step``), where Yosys had again moved the select in front of the chain, and two LUT levels behind it into ``next_number``. On seed 2 it is 6.87 ns, from a phase flop through a route of 1.53 ns and five LUT levels of ``near_start`` and the state decode into a state flop. Both are dominated by routing (5.4 ns of 6.9 ns on seed 2), because the timer and each engine are spread over twenty or more rows of the die. The slack histogram of seed 1 has about 40 endpoints below zero, against about 200 before the rework.
+
+Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``always_ff`` block does not stop it, because it does not reach the cells. In this version the table address copy is merged with ``fetch_index``, the copies of ``at_step`` and ``at_offset`` with their state bits, and the phase copy of ports 4 to 7 with the accumulator. The copies of the engine flags (``wrap_step``, ``count_step``) of the version before were merged the same way. A copy that must stay apart needs inputs of its own, for example inverted data.
+
 Grade 7 has not been run.
 
 Limits
 ------
 
-- The unit costs 12,744 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (140.8 MHz on seed 1, 144.8 MHz on seed 2). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet (see above).
+- The unit costs 12,640 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (159.5 MHz on seed 1, 145.6 MHz on seed 2, see Timing rework on ``clk_tx``). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
-- After the take-over each engine seeks its place at about 1.3 ticks an entry. Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
+- After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
 - ``gate_close`` can describe a tick up to 37 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
@@ -434,4 +515,4 @@ Limits
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
 - Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset, and a head record that is not popped within 64 core cycles expires.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
-- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons, with 2,311 errors (2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
+- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons, with 2,293 errors (2,311 with the issue rule before this version, 2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.

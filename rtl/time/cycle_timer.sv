@@ -106,7 +106,7 @@ module cycle_timer (
   logic [63:0] difference;
   logic [33:0] remainder_left;               // cycle time less the remainder
   logic        quotient_down, number_carry;
-  logic [31:0] number_divided, number_step;
+  logic [31:0] number_divided, number_step, number_up, number_down;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] number_sum;                   // bit 0 carries the carry in
   /* verilator lint_on UNUSEDSIGNAL */
@@ -132,14 +132,17 @@ module cycle_timer (
   logic               at_step, at_offset;    // the state is S_STEP or S_OFFSET
   logic [33:0]        plus_addend;           // subtrahend plus the next increment
   logic [33:0]        step_addend;           // step plus the next increment
-  logic [33:0]        keep_sum, keep_less_sum, raise_sum, measure_sum, lower_sum, place_sum;
+  logic [33:0]        keep_sum, keep_less_sum, raise_sum, measure_sum, lower_sum, step_sum, offset_sum;
   logic               place, measure, raise, lower;
   logic [33:0]        landed_next, less_next;
   logic [33:0]        land_phase;            // the phase that the take-over loads
 
   assign offset_under = landed[33];
   assign offset_over  = !landed_less[33];
-  assign number_step  = next_number + {{31{state == S_ADJUST && offset_under}}, 1'b1};
+  // one cycle number back while a step is brought up into the cycle, else on
+  assign number_up    = next_number + 32'd1;
+  assign number_down  = next_number - 32'd1;
+  assign number_step  = (state == S_ADJUST && offset_under) ? number_down : number_up;
 
   // Steps under 2^22 ns move the grid by the step itself, found again one cycle
   // time a tick. Larger steps and every SET go through the divider instead,
@@ -159,7 +162,8 @@ module cycle_timer (
   assign raise_sum     = landed + plus_addend;
   assign measure_sum   = landed + less_addend;
   assign lower_sum     = landed_less + less_addend;
-  assign place_sum     = (at_step ? phase_acc : offset) + (at_step ? step_addend : {14'd0, elapsed});
+  assign step_sum      = phase_acc + step_addend;
+  assign offset_sum    = offset + {14'd0, elapsed};
 
   assign place   = at_step || at_offset;
   assign measure = !place && !measured && settled;
@@ -167,7 +171,8 @@ module cycle_timer (
   assign lower   = !place && measured && settled && !offset_under && offset_over;
 
   always_comb begin
-    if (place)      landed_next = place_sum;
+    if (at_step)    landed_next = step_sum;
+    else if (at_offset) landed_next = offset_sum;
     else if (raise) landed_next = raise_sum;
     else if (lower) landed_next = keep_less_sum;
     else            landed_next = keep_sum;
@@ -230,6 +235,7 @@ module cycle_timer (
   logic go_next, run_on_next, near_start_next;
 
   logic wrap_take, phase_moves;
+  logic wrap_ok;                             // a due wrap is taken by wrap_take in this tick
 
   // The state leaves S_OFF exactly in the tick after enable is seen and returns
   // in the tick after it is cleared, so active is enable a tick late. A register
@@ -254,8 +260,7 @@ module cycle_timer (
 
   // The wrap of the old phase while a step is being placed, or of a running
   // schedule whose tick is taken by no other event.
-  assign wrap_take  = wrap_due && (((carry_on || (state == S_RUN && ns_jump)) && state != S_LAND) ||
-                                   ((state == S_WAIT || state == S_RUN) && run_on));
+  assign wrap_take  = wrap_due && wrap_ok;
 
   // The phase leaves its regular step only here, and no wrap is due right after.
   assign phase_moves = !carry_on && (state == S_SAMPLE || state == S_PLACE || state == S_FIT);
@@ -268,6 +273,8 @@ module cycle_timer (
   // will load, so the phase is a plain multiplexer behind them. The terms
   // follow the transitions of the state machine below and must change with it.
   logic ev_place, ev_fit, ev_land, ev_start;  // S_PLACE, S_FIT, S_LAND and S_SAMPLE act
+  logic ev_load, ev_wait;                    // S_PLACE loads the distance, S_FIT goes to S_WAIT
+  logic wrap_move;                           // a wrap moves the phase in this tick
   logic wrap_free;                           // a due wrap moves the phase in this tick
   logic ev_less;                             // the phase takes sum_less
   logic carry_next, run_next, wait_next, land_next;
@@ -284,7 +291,10 @@ module cycle_timer (
       ev_fit    <= 1'b0;
       ev_land   <= 1'b0;
       ev_start  <= 1'b0;
+      ev_load   <= 1'b0;
+      ev_wait   <= 1'b0;
       wrap_free <= 1'b0;
+      wrap_ok   <= 1'b0;
     end else begin
       ev_place  <= go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
       ev_fit    <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
@@ -293,11 +303,18 @@ module cycle_timer (
       ev_start  <= go_next && !carry_on &&
                    ((!go && enable && state != S_RUN) || (go && state == S_OFF && enable) ||
                     (go && state == S_DECIDE && start_mode && high_difference[31] && !high_ones));
+      ev_load   <= go_next && go && ((state == S_DECIDE && start_mode && high_difference[31] && high_ones) ||
+                                     (state == S_DIVIDE && divided && !carry_on));
+      ev_wait   <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
+                   settled && !near_start_next;
       wrap_free <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
                    ((wait_next || run_next) && (run_on_next || go_next));
+      wrap_ok   <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
+                   ((wait_next || run_next) && run_on_next);
     end
 
-  assign ev_less = (wrap_due && wrap_free) || ev_place || ev_fit;
+  assign wrap_move = wrap_due && wrap_free;
+  assign ev_less   = wrap_move || ev_place || ev_fit;
 
 `ifndef SYNTHESIS
   // the registered events against the decode of the tick itself
@@ -308,6 +325,11 @@ module cycle_timer (
       assert (ev_fit == (go && state == S_FIT && near_start)) else $error("cycle_timer: ev_fit");
       assert (ev_land == (go && state == S_LAND)) else $error("cycle_timer: ev_land");
       assert (ev_start == (go && state == S_SAMPLE && !carry_on)) else $error("cycle_timer: ev_start");
+      assert (ev_load == (go && state == S_PLACE && !distance_taken)) else $error("cycle_timer: ev_load");
+      assert (ev_wait == (go && state == S_FIT && !near_start)) else $error("cycle_timer: ev_wait");
+      assert (wrap_ok == ((((carry_on || (state == S_RUN && ns_jump)) && state != S_LAND)) ||
+                          ((state == S_WAIT || state == S_RUN) && run_on)))
+        else $error("cycle_timer: wrap_ok");
       assert (wrap_free == ((((carry_on || (state == S_RUN && ns_jump)) && state != S_LAND)) ||
                             ((state == S_WAIT || state == S_RUN) && (run_on || go))))
         else $error("cycle_timer: wrap_free");
@@ -336,7 +358,7 @@ module cycle_timer (
     else phase_early <= {2{phase_next[31:0]}};
 
   // at_step and at_offset equal the state bits of S_STEP and S_OFFSET. Copies
-  // of their own keep the 68 operand multiplexers off the state decode.
+  // of their own keep the selects of the new place off the state decode.
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -469,13 +491,21 @@ module cycle_timer (
 
       // A step under a running schedule keeps the old phase, gates and records
       // until the new place is known, so no gate closes on account of the step.
-      if (wrap_take) begin
+      // Both kinds of wrap load the next cycle time, the one of the state
+      // machine from S_WAIT or S_RUN. Only wrap_take restarts the settling.
+      if (wrap_move) begin
         subtrahend        <= upcoming;
-        settle            <= '0;
         wrapped           <= 1'b1;
-        wrapped_from_wait <= 1'b0;
+        wrapped_from_wait <= state == S_WAIT;
         swap_at_wrap      <= next_valid && decision;
       end
+      if (wrap_take) settle <= '0;
+
+      // subtrahend of the placement, from the registered events
+      if (ev_load) subtrahend <= distance;
+      if (ev_place) subtrahend <= {1'b0, cycle_time};
+      if (ev_wait) subtrahend <= '0;
+      if (ev_load || ev_place || ev_wait) settle <= '0;
 
       // !go is a disable, or else a jump, seen while active
       if (!go && !enable) begin
@@ -560,15 +590,8 @@ module cycle_timer (
           // phase_acc becomes the (negative) phase of the next cycle start, once
           // the distance has settled as the subtrahend
           S_PLACE:
-            if (!distance_taken) begin
-              subtrahend     <= distance;
-              settle         <= '0;
-              distance_taken <= 1'b1;
-            end else if (settled) begin
-              subtrahend <= {1'b0, cycle_time};
-              settle     <= '0;
-              state      <= S_PLACE_WAIT;
-            end
+            if (!distance_taken) distance_taken <= 1'b1;
+            else if (settled) state <= S_PLACE_WAIT;
 
           // one tick more, so near_start has seen the placed phase
           S_PLACE_WAIT:
@@ -579,9 +602,7 @@ module cycle_timer (
               next_number <= number_step;
               state       <= S_PLACE_WAIT;
             end else begin
-              subtrahend <= '0;
-              settle     <= '0;
-              state      <= S_WAIT;
+              state <= S_WAIT;
             end
 
           // The old phase runs on exactly across the jump, so the new one is the
@@ -616,12 +637,8 @@ module cycle_timer (
 
           S_WAIT, S_RUN:
             if (wrap_due) begin
-              subtrahend        <= upcoming;
-              wrapped           <= 1'b1;
-              wrapped_from_wait <= state == S_WAIT;
-              swap_at_wrap      <= next_valid && decision;
-              start_mode        <= 1'b0;
-              state             <= S_RUN;
+              start_mode <= 1'b0;
+              state      <= S_RUN;
             end
 
           default: state <= S_OFF;

@@ -75,7 +75,6 @@ module ptp_clock (
   logic [31:0] seg_frac, seg_low, seg_high;
   logic        carry_frac, carry_low;
   logic [31:0] add_low_d, add_high_d, add_high_dd;
-  logic [7:0]  incr_d;
   logic        set_d, set_dd, jump_d;
   logic [31:0] set_low_d, set_high_d, set_high_dd;
   logic [31:0] frac_d, frac_dd, low_d;
@@ -92,7 +91,16 @@ module ptp_clock (
   assign high_sum     = {seg_high, 1'b1} + {add_high_dd, carry_low};
   assign ns_inc_next  = inc_d;
   assign ns_jump_next = jump_dd;
-  assign ns_inc_later = {1'b0, incr_d} + {8'd0, carry_frac};
+
+  // The fraction sum is formed once. Its carry and the increment give the
+  // increment after next a tick early, so ns_inc_later is a register.
+  logic [32:0] frac_sum;
+  logic        carry_next;
+  logic [8:0]  inc_later;
+
+  assign frac_sum     = {1'b0, seg_frac} + {1'b0, add_frac};
+  assign carry_next   = !apply_set && frac_sum[32];
+  assign ns_inc_later = inc_later;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -102,7 +110,6 @@ module ptp_clock (
       carry_frac <= 1'b0;
       carry_low  <= 1'b0;
       add_low_d  <= '0;
-      incr_d     <= '0;
       add_high_d <= '0;
       add_high_dd <= '0;
       set_d      <= 1'b0;
@@ -115,6 +122,7 @@ module ptp_clock (
       frac_dd    <= '0;
       low_d      <= '0;
       inc_d      <= '0;
+      inc_later  <= '0;
       jump_dd    <= 1'b0;
       ns         <= '0;
       frac       <= '0;
@@ -123,9 +131,9 @@ module ptp_clock (
     end else begin
       // edge t
       if (apply_set) {carry_frac, seg_frac} <= 33'd0;
-      else {carry_frac, seg_frac} <= {1'b0, seg_frac} + {1'b0, add_frac};
+      else {carry_frac, seg_frac} <= frac_sum;
+      inc_later  <= carry_next ? {1'b0, incr_ns} + 9'd1 : {1'b0, incr_ns};
       add_low_d  <= add_low;
-      incr_d     <= incr_ns;
       add_high_d <= add_high;
       set_d      <= apply_set;
       jump_d     <= apply_set || apply_step;
@@ -138,7 +146,7 @@ module ptp_clock (
       add_high_dd <= add_high_d;
       set_dd      <= set_d;
       set_high_dd <= set_high_d;
-      inc_d       <= {1'b0, incr_d} + {8'd0, carry_frac};
+      inc_d       <= inc_later;
       jump_dd     <= jump_d;
 
       // edge t+2
