@@ -49,7 +49,7 @@ The state leaves ``S_OFF`` in the tick after ``SCHED_CTRL`` bit 0 is seen set an
 
 The events that move the phase are registered a tick ahead, because a decode of the state in the same tick put four levels of logic in front of the phase multiplexer. The register block gives the value that ``SCHED_CTRL`` bit 0 takes at the next edge and the PTP clock gives ``ns_jump_next``, so ``go`` (no disable or jump takes the tick) and ``run_on`` are registers. The placement, the fit, the take-over, the sample and the permission of a due wrap are registered from the state and flags that the state machine loads in the same edge. Their terms repeat the transitions of the state machine, and simulation assertions compare each of them with the decode of its own tick. The phase is then an AND-OR of ``phase + ns_inc``, ``phase + ns_inc - subtrahend``, the take-over phase and ``ns_inc`` behind registered selects. It is written as an AND-OR, because Yosys folds a multiplexer of the two sums into one adder with the select in front of its carry chain.
 
-The phase goes to the engines as two copies (``phase_early``), one for ports 0 to 3 and one for ports 4 to 7, loaded from the same next value as the accumulator. A single copy drove nine compares and 256 flops across the die, and eight copies put the long routes in front of them instead.
+The phase goes to the engines as two copies (``phase_early_n``), one for ports 0 to 3 and one for ports 4 to 7, loaded from the same next value as the accumulator. A single copy drove nine compares and 256 flops across the die, and eight copies put the long routes in front of them instead. The copies hold the phase inverted, because Yosys merges flops with equal inputs and a plain copy became the accumulator itself. The engines test ``phase >= finish`` as the absence of a carry out of ``phase_early_n + finish``, which needs no inverter.
 
 The next cycle start is kept as a 64-bit PTP time (``next_start``), added in two halves after each wrap. The swap decision compares it with ``SWAP`` (sampled at the request) and with ``t_request + 32 us``, each in two stages, and needs both to be reached. It is final (``next_valid``) about five ticks after each wrap and about eight ticks after a request, and it can only change from no swap to swap while a cycle runs.
 
@@ -348,14 +348,14 @@ Area is measured on ``time_unit`` alone with ``synth_ecp5 -nowidelut``. The cost
      - 140.8 MHz
      - 118.4 MHz
    * - this version, timing rework on ``clk_tx`` (see below)
-     - 7,696
-     - 1,815
+     - 7,754
+     - 1,840
      - 219
-     - 9,955
+     - 10,019
      - 19
-     - 12,640
-     - 159.5 MHz
-     - 108.7 MHz
+     - 12,748
+     - 142.4 MHz
+     - 121.9 MHz
 
 With seed 2 the version before this one reached 104.8 MHz on ``clk_tx`` and 111.8 MHz on ``clk_core``, against 108.4 and 106.7 MHz for the version before it, so that gain on ``clk_tx`` was within the spread between seeds. Alone, ``gate_port`` costs 763 (467 LUT4, 94 CCU2C, 18 DPR16X4), so the eight engines are 6,104 of the total, and the cycle timer costs 3,162.
 
@@ -484,26 +484,34 @@ Each step was run with the ``nextpnr-ecp5`` command of the make target and ``--d
      - 144.61 MHz
      - 117.90 MHz
      - 120.71 MHz
-   * - cycle number of the step from two sums (make, this version)
+   * - cycle number of the step from two sums (make)
      - 12,640
      - 159.52 MHz
      - 145.58 MHz
      - 108.71 MHz
      - 120.76 MHz
+   * - phase copies inverted, cycle number of the step as an AND-OR (make, this version)
+     - 12,748
+     - 142.41 MHz
+     - 151.93 MHz
+     - 121.94 MHz
+     - 120.70 MHz
 
 Seed 3 gave 145.50 MHz and 147.69 MHz on the third and fourth rows. The spread between seeds is about 10%, larger than the gain of most single steps, so only the whole rework is a measured gain. An attempt that also kept the finish of slot 1 in a register took the stepping compares off the ring read, but it cost 90 logic cells per engine, which the area limit of the unit does not allow, so it was not kept.
 
-``clk_tx`` still does not close at 166.7 MHz. The worst path on seed 1 is 6.27 ns inside the cycle timer, from a state flop through a route of 1.76 ns and one LUT into the chain of the cycle number of a step (``number_step``), where Yosys had again moved the select in front of the chain, and two LUT levels behind it into ``next_number``. On seed 2 it is 6.87 ns, from a phase flop through a route of 1.53 ns and five LUT levels of ``near_start`` and the state decode into a state flop. Both are dominated by routing (5.4 ns of 6.9 ns on seed 2), because the timer and each engine are spread over twenty or more rows of the die. The slack histogram of seed 1 has about 40 endpoints below zero, against about 200 before the rework.
+``clk_tx`` still does not close at 166.7 MHz. In the version before the last step the worst path on seed 1 was 6.27 ns inside the cycle timer, from a state flop into the chain of the cycle number of a step (``number_step``), where Yosys had again moved the select in front of the chain, and on seed 2 it was 6.87 ns from the accumulator, which Yosys had merged with the phase copy of ports 4 to 7, through ``near_start`` and the state decode. The last step removed both causes. In this version the worst path on seed 1 is 7.02 ns inside engine 4, from a fetch flop through routes of 1.50 and 1.98 ns and five LUT levels of the list end and the flush into ``issue_final``. On seed 2 it is 6.58 ns in the cycle timer, from ``bank`` through the select of the cycle time in force (routes of 1.29 and 1.08 ns) into the chain of ``cycle time - remainder`` behind the division. Every path left is dominated by routing (5.4 ns of 7.0 ns on seed 1), because the timer and each engine are spread over twenty or more rows of the die, and which path is worst changes with the seed.
 
-Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``always_ff`` block does not stop it, because it does not reach the cells. In this version the table address copy is merged with ``fetch_index``, the copies of ``at_step`` and ``at_offset`` with their state bits, and the phase copy of ports 4 to 7 with the accumulator. The copies of the engine flags (``wrap_step``, ``count_step``) of the version before were merged the same way. A copy that must stay apart needs inputs of its own, for example inverted data.
+The next steps we see are a registered copy of the cycle time in force beside ``bank``, and an issue decision that takes the flushes registered as well. The second costs a read tick after every flush, which the seek time has to absorb.
+
+Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``always_ff`` block does not stop it, because it does not reach the cells. In this version the table address copy is merged with ``fetch_index`` and the copies of ``at_step`` and ``at_offset`` with their state bits, and before the phase copies were inverted, the copy of ports 4 to 7 was merged with the accumulator. The copies of the engine flags (``wrap_step``, ``count_step``) of the version before were merged the same way. A copy that must stay apart needs inputs of its own, as the inverted phase copies have.
 
 Grade 7 has not been run.
 
 Limits
 ------
 
-- The unit costs 12,640 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (159.5 MHz on seed 1, 145.6 MHz on seed 2, see Timing rework on ``clk_tx``). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- The unit costs 12,748 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.

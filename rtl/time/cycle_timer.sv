@@ -21,7 +21,7 @@ module cycle_timer (
   input  logic [63:0] swap_time,
 
   output logic [31:0] phase,                 // ns since the cycle start, while run
-  output logic [1:0][31:0] phase_early,      // phase one tick ahead, copies for ports 0 to 3 and 4 to 7
+  output logic [1:0][31:0] phase_early_n,    // phase one tick ahead, inverted, for ports 0 to 3 and 4 to 7
   output logic        wrap,                  // phase is the first of a new cycle
   output logic        run,
   output logic        open_all,              // no schedule yet: every gate open
@@ -107,6 +107,7 @@ module cycle_timer (
   logic [33:0] remainder_left;               // cycle time less the remainder
   logic        quotient_down, number_carry;
   logic [31:0] number_divided, number_step, number_up, number_down;
+  logic        number_back;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] number_sum;                   // bit 0 carries the carry in
   /* verilator lint_on UNUSEDSIGNAL */
@@ -139,10 +140,12 @@ module cycle_timer (
 
   assign offset_under = landed[33];
   assign offset_over  = !landed_less[33];
-  // one cycle number back while a step is brought up into the cycle, else on
+  // One cycle number back while a step is brought up into the cycle, else on.
+  // The AND-OR keeps the select behind the two chains (see the phase below).
   assign number_up    = next_number + 32'd1;
   assign number_down  = next_number - 32'd1;
-  assign number_step  = (state == S_ADJUST && offset_under) ? number_down : number_up;
+  assign number_back  = state == S_ADJUST && offset_under;
+  assign number_step  = ({32{number_back}} & number_down) | ({32{!number_back}} & number_up);
 
   // Steps under 2^22 ns move the grid by the step itself, found again one cycle
   // time a tick. Larger steps and every SET go through the divider instead,
@@ -338,9 +341,11 @@ module cycle_timer (
 
   // PHASE OF THE NEXT TICK
   // The phase is chosen in one place, so that the engines get copies of their
-  // own and their compares do not load the accumulator. One copy for each half
-  // of the ports halves the spread that each copy has to reach. The events
-  // never meet.
+  // own and their compares do not load the accumulator. The copies hold the
+  // phase inverted, because Yosys merges flops with equal inputs whatever their
+  // attributes, and a plain copy became the accumulator itself. The engines
+  // compare through the carry of a sum, so the inversion costs no logic. The
+  // events never meet.
   logic signed [33:0] phase_next;
 
   // Written as an AND-OR of exclusive terms, because a multiplexer of the two
@@ -354,8 +359,8 @@ module cycle_timer (
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)
-    if (rst) phase_early <= '0;
-    else phase_early <= {2{phase_next[31:0]}};
+    if (rst) phase_early_n <= '1;
+    else phase_early_n <= {2{~phase_next[31:0]}};
 
   // at_step and at_offset equal the state bits of S_STEP and S_OFFSET. Copies
   // of their own keep the selects of the new place off the state decode.

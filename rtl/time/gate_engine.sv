@@ -12,7 +12,7 @@ module gate_engine
   input  logic                xrst_core,
 
   input  logic [31:0]         timer_phase,
-  input  logic [1:0][31:0]    timer_phase_early,  // copies for ports 0 to 3 and 4 to 7
+  input  logic [1:0][31:0]    timer_phase_early_n,  // inverted copies for ports 0 to 3 and 4 to 7
   input  logic                timer_wrap,
   input  logic                timer_run,
   input  logic                timer_open_all,
@@ -53,7 +53,12 @@ module gate_engine
   logic [18:0] switch_ns;
   logic        switch_nonzero;
   logic        switch_past_end;             // in step with the engines' next_cycle_time_q
-  logic        switch_reached;              // timer_phase_early[0] >= switch_ns, a tick old
+  logic        switch_reached;              // the phase a tick ahead >= switch_ns, a tick old
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] switch_sum;                  // only the carry is used, clear while the phase is at or past switch_ns
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign switch_sum = {1'b0, timer_phase_early_n[0]} + {14'd0, switch_ns};
 
   sync_bit #(.WIDTH(16)) u_ct_delay (.clk(clk_tx), .rst(rst_tx), .d(ct_delay), .q(delay_sync));
 
@@ -79,7 +84,7 @@ module gate_engine
       switch_reached  <= 1'b0;
     end else begin
       switch_past_end <= {13'd0, switch_ns} >= timer_next_cycle_time;
-      switch_reached  <= timer_phase_early[0] >= {13'd0, switch_ns};
+      switch_reached  <= !switch_sum[32];
     end
 
   // HOST PORT SIGNALS
@@ -112,7 +117,7 @@ module gate_engine
 
     gate_port u_engine (
       .clk(clk_tx), .rst(rst_tx),
-      .phase_early(timer_phase_early[p / 4]), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
+      .phase_early_n(timer_phase_early_n[p / 4]), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
       .resync(timer_resync), .bank(timer_bank), .cycle_time(timer_cycle_time),
       .next_valid(timer_next_valid), .next_bank(timer_next_bank),
       .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_nonzero(switch_nonzero), .switch_past_end(switch_past_end),

@@ -7,7 +7,7 @@ module gate_port
   input  logic         rst,
 
   // cycle timer
-  input  logic [31:0]  phase_early,          // one tick ahead of phase
+  input  logic [31:0]  phase_early_n,        // one tick ahead of phase, inverted
   input  logic         wrap,
   input  logic         run,
   input  logic         open_all,
@@ -20,7 +20,7 @@ module gate_port
   input  logic [18:0]  switch_ns,            // CT_DELAY in ns, quasi-static
   input  logic         switch_nonzero,       // switch_ns != 0
   input  logic         switch_past_end,      // switch_ns >= next_cycle_time
-  input  logic         switch_reached,       // phase_early >= switch_ns, registered
+  input  logic         switch_reached,       // phase_early_n shows the phase at or past switch_ns, registered
 
   // cycle table
   output logic [8:0]   table_addr,           // {bank, entry}, read at every edge
@@ -39,16 +39,16 @@ module gate_port
   localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
 
   // TIMER COPY
-  logic [31:0] phase_ahead, next_cycle_time_q;
+  logic [31:0] phase_ahead_n, next_cycle_time_q;   // phase_ahead_n: phase_early_n a tick later
   logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q;
   logic        wrap_step;                    // copy of wrap_q for the stepping decision
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      phase_ahead       <= '0;
+      phase_ahead_n     <= '1;
       next_cycle_time_q <= '0;
     end else begin
-      phase_ahead       <= phase_early;
+      phase_ahead_n     <= phase_early_n;
       next_cycle_time_q <= next_cycle_time;
     end
 
@@ -221,7 +221,10 @@ module gate_port
   logic [32:0] total;
   logic [31:0] hold_finish;             // below the cycle time unless hold_last
   logic        hold_early;              // ends at or before the bank change
-  logic        hold_reached;            // phase_ahead >= hold_finish, found a tick ahead
+  logic        hold_reached;            // phase >= hold_finish, found a tick ahead
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] stay_sum, next_sum, hold_sum;  // only the carry is used, clear while the phase is at or past the finish
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  sum_gates, hold_gates;
   logic        sum_end, sum_more;       // summed entry with a zero or a non-zero interval
   logic        hold_last;               // held entry ends its list
@@ -284,8 +287,11 @@ module gate_port
 
   // The compare for slot 0 is made a tick ahead on every entry that can be in
   // slot 0 next, which keeps the carry chain out of the stepping path.
-  assign reach_stay = phase_ahead >= window[0].finish;
-  assign reach_next = phase_ahead >= window[1].finish;
+  // The phase comes inverted, so phase >= finish is a sum without carry.
+  assign stay_sum   = {1'b0, phase_ahead_n} + {1'b0, window[0].finish};
+  assign next_sum   = {1'b0, phase_ahead_n} + {1'b0, window[1].finish};
+  assign reach_stay = !stay_sum[32];
+  assign reach_next = !next_sum[32];
   // A last entry ends only at the wrap, so the limit matters only where the old
   // table of a bank change ends at switch_ns, which is compared once for all ports.
   assign reach_new  = emit_last ? switch_reached : hold_reached;
@@ -350,7 +356,7 @@ module gate_port
       // at least four ticks before the last entry of its list is emitted.
       // The operand follows take alone: after a flush the hold stage is empty and
       // is loaded again, with this compare, before anything is emitted from it.
-      hold_reached  <= phase_early >= (take ? total[31:0] : hold_finish);
+      hold_reached  <= !hold_sum[32];
       limit_q       <= limit;
 
       // gate state of the next tick
@@ -512,6 +518,8 @@ module gate_port
     else if (do_issue) table_index <= fetch_index + 8'd1;
 
   assign table_addr = {fetch_bank, table_index};
+
+  assign hold_sum = {1'b0, phase_early_n} + {1'b0, take ? total[31:0] : hold_finish};
 
   assign write_window = !flush_all && !flush_next && emit && !discard;
 

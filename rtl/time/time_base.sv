@@ -41,7 +41,7 @@ module time_base
 
   // cycle timer to the gate engine, clk_tx
   output logic [31:0]       timer_phase,
-  output logic [1:0][31:0]  timer_phase_early,  // copies for ports 0 to 3 and 4 to 7
+  output logic [1:0][31:0]  timer_phase_early_n,  // inverted copies for ports 0 to 3 and 4 to 7
   output logic              timer_wrap,
   output logic              timer_run,
   output logic              timer_open_all,
@@ -151,7 +151,7 @@ module time_base
     .enable(sched_enable), .enable_next(sched_enable_next), .base(base_time),
     .cycle_time_write(cycle_time_write), .cycle_time_value(request_wdata),
     .swap_request(swap_request), .swap_time(swap_time),
-    .phase(timer_phase), .phase_early(timer_phase_early), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all), .idle(timer_idle),
+    .phase(timer_phase), .phase_early_n(timer_phase_early_n), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all), .idle(timer_idle),
     .resync(timer_resync), .bank(bank), .cycle_time(timer_cycle_time),
     .shadow_cycle_time(shadow_cycle_time),
     .next_valid(timer_next_valid), .next_bank(timer_next_bank),

@@ -62,7 +62,7 @@ module time_unit
 
   // TIME BASE
   logic [31:0] timer_phase, timer_cycle_time, timer_next_cycle_time;
-  logic [1:0][31:0] timer_phase_early;
+  logic [1:0][31:0] timer_phase_early_n;
   logic        timer_wrap, timer_run, timer_open_all, timer_idle, timer_resync, timer_bank;
   logic        timer_next_valid, timer_next_bank;
   logic        err_cycle_time_dropped, err_table_dropped;
@@ -79,7 +79,7 @@ module time_unit
     .pps_out(pps_out), .pps_in(pps_in),
     .reg_req(time_reg_req), .reg_we(time_reg_we), .reg_addr(time_reg_addr),
     .reg_wdata(time_reg_wdata), .reg_ack(time_reg_ack), .reg_rdata(time_reg_rdata),
-    .timer_phase(timer_phase), .timer_phase_early(timer_phase_early), .timer_wrap(timer_wrap),
+    .timer_phase(timer_phase), .timer_phase_early_n(timer_phase_early_n), .timer_wrap(timer_wrap),
     .timer_run(timer_run), .timer_open_all(timer_open_all), .timer_idle(timer_idle), .timer_resync(timer_resync),
     .timer_bank(timer_bank),
     .timer_cycle_time(timer_cycle_time), .timer_next_valid(timer_next_valid),
@@ -90,7 +90,7 @@ module time_unit
   gate_engine u_gate_engine (
     .clk_tx(clk_tx), .rst_tx(rst_tx), .xrst_tx(xrst_tx),
     .clk_core(clk_core), .rst_core(rst_core), .rst_core_hard(rst_core_hard), .xrst_core(xrst_core),
-    .timer_phase(timer_phase), .timer_phase_early(timer_phase_early), .timer_wrap(timer_wrap),
+    .timer_phase(timer_phase), .timer_phase_early_n(timer_phase_early_n), .timer_wrap(timer_wrap),
     .timer_run(timer_run), .timer_open_all(timer_open_all), .timer_idle(timer_idle), .timer_resync(timer_resync),
     .timer_bank(timer_bank),
     .timer_cycle_time(timer_cycle_time), .timer_next_valid(timer_next_valid),
