@@ -497,13 +497,13 @@ Each step was run with the ``nextpnr-ecp5`` command of the make target and ``--d
      - 121.94 MHz
      - 120.70 MHz
 
-Seed 3 gave 145.50 MHz and 147.69 MHz on the third and fourth rows. The spread between seeds is about 10%, larger than the gain of most single steps, so only the whole rework is a measured gain. An attempt that also kept the finish of slot 1 in a register took the stepping compares off the ring read, but it cost 90 logic cells per engine, which the area limit of the unit does not allow, so it was not kept.
+Seed 3 gave 145.50 MHz and 147.69 MHz on the third and fourth rows. This version reached 150.24 MHz on seed 3 and 153.66 MHz on seed 4 (``clk_core`` 123.46 and 114.76 MHz), so seed 1 is the lowest of the four. The spread between seeds is about 10%, larger than the gain of most single steps, so only the whole rework is a measured gain. An attempt that also kept the finish of slot 1 in a register took the stepping compares off the ring read, but it cost 90 logic cells per engine, which the area limit of the unit does not allow, so it was not kept.
 
 ``clk_tx`` still does not close at 166.7 MHz. In the version before the last step the worst path on seed 1 was 6.27 ns inside the cycle timer, from a state flop into the chain of the cycle number of a step (``number_step``), where Yosys had again moved the select in front of the chain, and on seed 2 it was 6.87 ns from the accumulator, which Yosys had merged with the phase copy of ports 4 to 7, through ``near_start`` and the state decode. The last step removed both causes. In this version the worst path on seed 1 is 7.02 ns inside engine 4, from a fetch flop through routes of 1.50 and 1.98 ns and five LUT levels of the list end and the flush into ``issue_final``. On seed 2 it is 6.58 ns in the cycle timer, from ``bank`` through the select of the cycle time in force (routes of 1.29 and 1.08 ns) into the chain of ``cycle time - remainder`` behind the division. Every path left is dominated by routing (5.4 ns of 7.0 ns on seed 1), because the timer and each engine are spread over twenty or more rows of the die, and which path is worst changes with the seed.
 
 The next steps we see are a registered copy of the cycle time in force beside ``bank``, and an issue decision that takes the flushes registered as well. The second costs a read tick after every flush, which the seek time has to absorb.
 
-Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``always_ff`` block does not stop it, because it does not reach the cells. In this version the table address copy is merged with ``fetch_index`` and the copies of ``at_step`` and ``at_offset`` with their state bits, and before the phase copies were inverted, the copy of ports 4 to 7 was merged with the accumulator. The copies of the engine flags (``wrap_step``, ``count_step``) of the version before were merged the same way. A copy that must stay apart needs inputs of its own, as the inverted phase copies have.
+Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``always_ff`` block of the copy does not stop it. In the synthesized netlist of this version the table address copy has the same flops as ``fetch_index``, and before the phase copies were inverted the copy of ports 4 to 7 had the same flops as the accumulator. A copy that must stay apart needs inputs of its own, as the inverted phase copies have. The other copies (``at_step``, ``at_offset``, the engine flags) have not been checked.
 
 Grade 7 has not been run.
 
