@@ -25,11 +25,17 @@ package buffer_ecc_pkg;
     return check;
   endfunction
 
+  // Data bits whose position has an even weight. The parity over a word and its Hamming
+  // bits reduces to these, because every other data bit enters it an even number of times.
+  function automatic logic [63:0] even_weight();
+    logic [63:0] mask;
+    for (int k = 0; k < 64; k++) mask[k] = !(^data_pos(k));
+    return mask;
+  endfunction
+
   // check bits 6:0 are the Hamming bits, bit 7 the parity over all 71 others
   function automatic logic [7:0] encode(logic [63:0] data);
-    logic [6:0] check;
-    check = hamming(data);
-    return {^{data, check}, check};
+    return {^(data & even_weight()), hamming(data)};
   endfunction
 
 endpackage

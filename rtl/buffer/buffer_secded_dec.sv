@@ -27,30 +27,43 @@ module buffer_secded_dec
   logic [6:0]        s_syndrome;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) s_valid <= 1'b0;
-    else     s_valid <= in_valid;
+    if (rst) begin
+      s_valid <= 1'b0;
+      s_meta  <= '0;
+    end else begin
+      s_valid <= in_valid;
+      s_meta  <= in_meta;
+    end
 
   always_ff @(posedge clk) begin
     s_bypass   <= in_bypass;
-    s_meta     <= in_meta;
     s_data     <= in_word[63:0];
     s_syndrome <= in_word[70:64] ^ hamming(in_word[63:0]);
     s_parity   <= ^in_word;
   end
 
   // CORRECTION
+  // The syndrome is decoded in two halves, and each data bit flips on one pair of them.
   logic [63:0] flip;
+  logic [7:0]  low_hit;
+  logic [8:0]  high_hit;                     // positions end at 71
   logic        double_error, beyond;
+  logic [6:0]  pos;
 
   always_comb begin
-    for (int k = 0; k < 64; k++) flip[k] = s_parity && (s_syndrome == data_pos(k));
+    for (int i = 0; i < 8; i++) low_hit[i] = s_parity && !s_bypass && s_syndrome[2:0] == 3'(i);
+    for (int j = 0; j < 9; j++) high_hit[j] = s_syndrome[6:3] == 4'(j);
+    for (int k = 0; k < 64; k++) begin
+      pos     = data_pos(k);
+      flip[k] = low_hit[pos[2:0]] && high_hit[pos[6:3]];
+    end
     double_error = !s_parity && (s_syndrome != '0);
     beyond       = s_parity && (s_syndrome > 7'd71);
   end
 
   assign out_valid         = s_valid;
   assign out_meta          = s_meta;
-  assign out_data          = s_bypass ? s_data : s_data ^ flip;
+  assign out_data          = s_data ^ flip;
   assign out_corrected     = s_valid && !s_bypass && s_parity && !beyond;
   assign out_uncorrectable = s_valid && !s_bypass && (double_error || beyond);
 
