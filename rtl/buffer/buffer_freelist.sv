@@ -55,7 +55,7 @@ module buffer_freelist
   logic [CELL_W-1:0] fresh;                  // cells never used yet are handed out in order
   logic              fresh_left;
   logic [CELL_W-1:0] fl_head, fl_tail;
-  logic [CELL_W:0]   fl_count;
+  logic              fl_any;                 // the list holds a cell
   logic              head_ok, rd_pending;
 
   logic              wpend;
@@ -65,16 +65,17 @@ module buffer_freelist
   assign fresh_left = (fresh != CELL_W'(NCELLS));
 
   // DECISIONS
-  logic              pop_fresh, pop_list;
-  logic [CELL_W:0]   after;
+  logic              pop_fresh, pop_list, last_pop;
   logic              src_writer, src_reader, splice, empty_case;
   logic [CELL_W-1:0] s_head, s_tail;
   logic [5:0]        s_cells;
 
   always_comb begin
     pop_fresh  = !alloc_valid && fresh_left;
-    pop_list   = !alloc_valid && !fresh_left && head_ok && (fl_count != '0);
-    after      = fl_count - {{CELL_W{1'b0}}, pop_list};
+    pop_list   = !alloc_valid && !fresh_left && head_ok && fl_any;
+
+    // With the head known, the list holds one cell exactly when the head is the tail.
+    last_pop   = pop_list && fl_head == fl_tail;
 
     src_writer = wpend;
     src_reader = !wpend && rfree_valid;
@@ -84,7 +85,7 @@ module buffer_freelist
 
     // A list emptied by this cycle's pop is reloaded from the chain itself, because the
     // pop read of the old tail's link would return a stale head.
-    empty_case = (after == '0);
+    empty_case = !fl_any || last_pop;
     splice     = (src_writer || src_reader) && (empty_case || !wlink_valid);
 
     link_we    = wlink_valid || (splice && !empty_case);
@@ -103,7 +104,7 @@ module buffer_freelist
       fresh       <= '0;
       fl_head     <= '0;
       fl_tail     <= '0;
-      fl_count    <= '0;
+      fl_any      <= 1'b0;
       head_ok     <= 1'b0;
       rd_pending  <= 1'b0;
       alloc_valid <= 1'b0;
@@ -133,18 +134,18 @@ module buffer_freelist
         head_ok     <= 1'b0;
       end
 
-      fl_count <= after;
+      if (last_pop) fl_any <= 1'b0;
       if (splice && empty_case) begin
-        fl_head  <= s_head;
-        fl_tail  <= s_tail;
-        fl_count <= {{(CELL_W-5){1'b0}}, s_cells};
-        head_ok  <= 1'b1;
+        fl_head <= s_head;
+        fl_tail <= s_tail;
+        fl_any  <= 1'b1;
+        head_ok <= 1'b1;
       end else if (splice) begin
-        fl_tail  <= s_tail;
-        fl_count <= after + {{(CELL_W-5){1'b0}}, s_cells};
+        fl_tail <= s_tail;
+        fl_any  <= 1'b1;
       end
 
-      if (pop_list && !(splice && empty_case) && after != '0) rd_pending <= 1'b1;
+      if (pop_list && !(splice && empty_case) && !last_pop) rd_pending <= 1'b1;
 
       if (src_writer && splice) wpend <= 1'b0;
       if (wfree_valid) begin
@@ -173,12 +174,12 @@ module buffer_freelist
 
   always_ff @(posedge clk or posedge rst)
     if (rst) empty_cycles <= 0;
-    else if (alloc_valid || (!fresh_left && fl_count == '0)) empty_cycles <= 0;
+    else if (alloc_valid || (!fresh_left && !fl_any)) empty_cycles <= 0;
     else empty_cycles <= empty_cycles + 1;
 
   always_ff @(posedge clk)
     if (checks_on) begin
-      assert (empty_cycles < 3) else $error("buffer_freelist: no allocation with %0d cells listed", fl_count);
+      assert (empty_cycles < 3) else $error("buffer_freelist: no allocation while cells are listed");
       assert (!(wfree_valid && wpend && !(src_writer && splice)))
         else $error("buffer_freelist: dropped chain arrived before the last was spliced");
       assert (!(take && !alloc_valid)) else $error("buffer_freelist: take with no cell");
