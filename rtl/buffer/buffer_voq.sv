@@ -27,9 +27,8 @@ module buffer_voq
   output logic [CELL_W-1:0] start_frame,
   output logic [LEN_W-1:0]  start_len,
 
-  output logic              scan_valid,      // registered, scan_cells holds the cells of scan_index
-  output logic [4:0]        scan_index,
-  output logic [9:0]        scan_cells,
+  input  logic [9:0]        cap_limit,
+  output logic [NQ-1:0]     capped,          // cells at or above cap_limit, up to a scan round old
 
   output logic [NQ-1:0]             head_valid,
   output logic [NQ-1:0][LEN_W-1:0]  head_len
@@ -43,18 +42,18 @@ module buffer_voq
   (* no_rw_check *) logic [CELL_W-1:0] entry_mem [NQ << DEPTH_W];  // never read and written in one cycle
   logic [DEPTH_W-1:0] wr_mem [32];
   logic [DEPTH_W-1:0] rd_mem [32];
-  logic [9:0]         held_mem [32];
+  logic [7:0]         held_mem [32];     // see the cap scan for the bound
   logic [CELL_W-1:0]  entry_q;
   logic [NQ-1:0]      waiting;               // entries behind the head
 
   logic               clearing;
   logic [4:0]         clear_index;
   logic               load_issue, load_busy;
-  logic [4:0]         load_pick, load_queue;
+  logic [4:0]         load_pick;
   logic               load_more;             // entries behind the head being loaded
   logic [DEPTH_W-1:0] rd_pick, wr_read;
   logic [4:0]         wr_addr, held_addr, scan_queue;
-  logic [9:0]         held_q;
+  logic [7:0]         held_q;
   logic               enq_go;
   logic [LEN_W-1:0]   start_bytes;
   logic [5:0]         start_cells;
@@ -76,41 +75,28 @@ module buffer_voq
   assign len_frame = load_frame;
 
   // HEAD LOADER
-  // One load at a time in four registered steps (entry read, entry, length read, head).
-  logic [2:0]        load_step;
+  // The loader visits the queues in turn and stays on a queue that has entries but no
+  // head until it has loaded one, in four registered steps (entry read, entry, length
+  // read, head). Its one-hot position enables that queue's flags and head length, so
+  // no decoder is needed.
+  logic [2:0]    load_step;
+  logic [NQ-1:0] load_hot;
+  logic          load_want;
 
-  // The pick is registered and checked again when it is used, because the priority
-  // encoder over 27 queues is too deep to share a cycle with the pointer RAMs.
-  logic [4:0] pick_next;
-  logic       pick_found;
-
-  always_comb begin
-    pick_next  = '0;
-    pick_found = 1'b0;
-    for (int q = NQ - 1; q >= 0; q--)
-      if (!head_valid[q] && waiting[q]) begin
-        pick_next  = 5'(q);
-        pick_found = 1'b1;
-      end
-  end
-
-  logic pick_valid;
+  assign load_want  = |(load_hot & ~head_valid & waiting);
+  assign load_busy  = load_step != '0;
+  // the loader shares the read port of the write pointers with the enqueue
+  assign load_issue = load_want && !load_busy && !clearing && !enq_valid;
+  assign len_read   = load_step[1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pick_valid <= 1'b0;
-      load_pick  <= '0;
-    end else begin
-      pick_valid <= pick_found;
-      load_pick  <= pick_next;
+      load_pick <= '0;
+      load_hot  <= NQ'(1);
+    end else if (!load_busy && !load_want) begin
+      load_pick <= (load_pick == 5'(NQ - 1)) ? 5'd0 : load_pick + 5'd1;
+      load_hot  <= {load_hot[NQ-2:0], load_hot[NQ-1]};
     end
-
-  // the loader shares the read port of the write pointers with the enqueue
-  assign load_issue = pick_valid && !load_busy && !clearing && !enq_valid &&
-                      !head_valid[load_pick] && waiting[load_pick];
-
-  assign load_busy = load_step != '0;
-  assign len_read  = load_step[1];
 
   // QUEUE STATE
   // The LUT RAMs keep their contents through a reset, so the pointers and sums are
@@ -134,7 +120,7 @@ module buffer_voq
   logic [CELL_W+LEN_W+5:0] head_q;
 
   always_ff @(posedge clk) begin
-    if (load_step[2]) head_mem[load_queue] <= {load_frame, len_q, len_cells};
+    if (load_step[2]) head_mem[load_pick] <= {load_frame, len_q, len_cells};
     head_q <= head_mem[lookup_queue];
   end
 
@@ -147,29 +133,45 @@ module buffer_voq
       rd_mem[clear_index]   <= '0;
     end else begin
       if (enq_go) wr_mem[enq_queue] <= wr_read + 1'b1;
-      if (start)       held_mem[start_queue] <= held_q - 10'(start_cells);
-      else if (enq_go) held_mem[enq_queue] <= held_q + 10'(enq_cells);
+      if (start)       held_mem[start_queue] <= held_q - 8'(start_cells);
+      else if (enq_go) held_mem[enq_queue] <= held_q + 8'(enq_cells);
       if (load_issue) rd_mem[load_pick] <= rd_pick + 1'b1;
     end
   end
 
   // CAP SCAN
+  // A queue takes a frame only while its flag is clear, and a flag is at most one round
+  // old. A round is shorter than a minimum frame, so no more than two frames of at most
+  // 24 cells pass a cap of 120 cells, and the cells of a queue fit in eight bits.
+  //
   // One queue a cycle, held while an enqueue or a start request uses the read ports. The
-  // cells are registered, because the port select depends on the start request.
+  // cells read are registered with a one-hot copy of their queue number, which enables
+  // that queue's flag directly, so the flags need no decoder. A held scan writes the
+  // same flag again from the same cells.
+  logic          scan_step, scan_started;
+  logic [NQ-1:0] scan_hot;
+  logic [7:0]    scan_cells;
+
+  assign scan_step = !enq_valid && !start_request && !clearing;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      scan_queue <= '0;
-      scan_valid <= 1'b0;
-      scan_index <= '0;
-      scan_cells <= '0;
-    end else begin
-      scan_valid <= !enq_valid && !start_request && !clearing;
-      scan_index <= scan_queue;
-      scan_cells <= held_q;
-      if (!enq_valid && !start_request)
-        scan_queue <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
+      scan_queue   <= '0;
+      scan_cells   <= '0;
+      scan_hot     <= '0;
+      scan_started <= 1'b0;
+    end else if (scan_step) begin
+      scan_queue   <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
+      scan_cells   <= held_q;
+      scan_hot     <= {scan_hot[NQ-2:0], scan_hot[NQ-1] || !scan_started};
+      scan_started <= 1'b1;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) capped <= '0;
+    else
+      for (int q = 0; q < NQ; q++)
+        if (scan_hot[q]) capped[q] <= 10'(scan_cells) >= cap_limit;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -177,26 +179,25 @@ module buffer_voq
       head_valid <= '0;
       head_len   <= '0;
       load_step  <= '0;
-      load_queue <= '0;
       load_more  <= 1'b0;
       load_frame <= '0;
     end else begin
       load_step <= {load_step[1:0], load_issue};
       if (load_issue) begin
-        load_queue <= load_pick;
         load_more  <= (rd_pick + 1'b1) != wr_read;
-      end else if (enq_go && enq_queue == load_queue) begin
+      end else if (enq_go && enq_queue == load_pick) begin
         load_more  <= 1'b1;
       end
       if (load_step[0]) load_frame <= entry_q;
 
-      // The queue's waiting flag is settled with its head, so that one decoder of
-      // load_queue serves both. The loader takes no other queue in between.
-      if (load_step[2]) begin
-        waiting[load_queue]    <= load_more;
-        head_valid[load_queue] <= 1'b1;
-        head_len[load_queue]   <= len_q;
-      end
+      // The queue's waiting flag is settled with its head. The loader stays on the
+      // queue until then.
+      for (int q = 0; q < NQ; q++)
+        if (load_step[2] && load_hot[q]) begin
+          waiting[q]    <= load_more;
+          head_valid[q] <= 1'b1;
+          head_len[q]   <= len_q;
+        end
       if (enq_go) waiting[enq_queue] <= 1'b1;
       if (start) head_valid[start_queue] <= 1'b0;
     end
@@ -216,6 +217,8 @@ module buffer_voq
       assert (!(enq_go && wr_read + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
       assert (!(clearing && (enq_valid || start))) else $error("buffer_voq: queue used while clearing");
       assert (!(start && !start_request)) else $error("buffer_voq: start without a request");
+      assert (!(enq_go && !start && 9'(held_q) + 9'(enq_cells) > 9'd255))
+        else $error("buffer_voq: cells of queue %0d overflow", enq_queue);
     end
 `endif
 

@@ -64,7 +64,8 @@ module ingress_buffer
   logic [9:0]  sched_reserve, queue_cap;    // written values above 1023 saturate
   logic [9:0]  cap_limit;
   logic [1:0]  inj_mode;
-  logic [11:0] inj_n, inj_left;            // inj_left counts the words still to pass
+  logic [11:0] inj_n, inj_count;           // inj_count numbers the words written since, from 1
+  logic        inj_zero;                   // n = 0 acts as 1
   logic [6:0]  count_event;
   logic [CELL_W:0] free_cells;
 
@@ -194,9 +195,6 @@ module ingress_buffer
   logic [NQ-1:0][LEN_W-1:0]    head_len;
   cell_t                       start_frame;
   logic [LEN_W-1:0]            start_len;
-  logic                        scan_valid;
-  logic [4:0]                  scan_index;
-  logic [9:0]                  scan_cells;
 
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
@@ -205,7 +203,7 @@ module ingress_buffer
     .lookup_queue,
     .start_request(voq_request),
     .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
-    .scan_valid, .scan_index, .scan_cells,
+    .cap_limit, .capped(at_cap),
     .head_valid, .head_len
   );
 
@@ -221,7 +219,6 @@ module ingress_buffer
     logic [7:0]       words;
     logic [2:0]       last_bytes;
     logic             err;
-    logic [LEN_W-1:0] len;
     cell_t            head;
   } ct_final_t;
 
@@ -230,16 +227,10 @@ module ingress_buffer
   logic [CT_W:0] ct_ended;                  // entries whose frame has ended, in ring order
   logic [CT_W:0] ct_wr, ct_head, ct_tail;
 
-  // queue caps, one queue compared in each cycle of the scan
+  // one short of the ring size, because the flag is a cycle late
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      at_cap      <= '0;
-      ring_full_q <= 1'b0;
-    end else begin
-      if (scan_valid) at_cap[scan_index] <= scan_cells >= cap_limit;
-      // one short of the ring size, because the flag is a cycle late
-      ring_full_q      <= (ct_wr - ct_tail) >= (CT_W+1)'((1 << CT_W) - 1);
-    end
+    if (rst) ring_full_q <= 1'b0;
+    else     ring_full_q <= (ct_wr - ct_tail) >= (CT_W+1)'((1 << CT_W) - 1);
 
   // WRITER, ASSEMBLY AND ALLOCATION
   logic        a_active, a_bound, a_nocell, a_over, a_ct, a_sf;
@@ -465,7 +456,7 @@ module ingress_buffer
   logic [63:0] inj_flip;
 
   always_comb begin
-    inj_hit  = t_write && inj_mode != 2'd0 && inj_left[11:1] == '0;
+    inj_hit  = t_write && inj_mode != 2'd0 && (inj_count == inj_n || inj_zero);
     inj_flip = '0;
     if (inj_hit) begin
       inj_flip[5] = 1'b1;
@@ -529,7 +520,7 @@ module ingress_buffer
   end
 
   assign ct_final_we    = t_eof && t_ct;
-  assign ct_final_wdata = {t_words, t_last_bytes, t_err, t_len, t_head};
+  assign ct_final_wdata = {t_words, t_last_bytes, t_err, t_head};
   assign info_we        = t_eof && t_sf_ok;
   assign refcnt_init    = t_eof && (t_sf_ok || (t_ct && t_ncells != '0));
   assign wfree_valid    = t_eof && t_free;
@@ -690,16 +681,14 @@ module ingress_buffer
   // frame. The store-and-forward readers know their frame at the start and count down.
   ct_final_t  ct_fin;
   logic       ct_live;
-  logic       v_ct_done;
-  logic [7:0] n_total, n_avail, n_last_idx;
-  logic       n_done;
+  logic [7:0] n_avail, n_left;
+  logic       n_done, n_known;
   logic [2:0] f_end, f_ok, f_last;              // word against the frame view, registered
   logic       ct_first;                         // the cut-through reader's next word is its first
   logic       v_ct_empty;
   logic [2:0] v_ct_last_bytes;
   logic       v_ct_err;
   cell_t      v_ct_head;
-  logic [LEN_W-1:0] v_ct_len;
   logic [2:0][2:0] v_last_bytes;
   logic [2:0] v_err;
   cell_t [2:0] v_head;
@@ -714,28 +703,27 @@ module ingress_buffer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      v_ct_done       <= 1'b0;
       v_ct_empty      <= 1'b0;
       v_ct_last_bytes <= '0;
       v_ct_err        <= 1'b0;
       v_ct_head       <= '0;
-      v_ct_len        <= '0;
     end else begin
-      v_ct_done       <= n_done;
       v_ct_empty      <= ct_fin.words == 8'd0;
       v_ct_last_bytes <= ct_fin.last_bytes;
       v_ct_err        <= ct_fin.err;
       v_ct_head       <= ct_live ? b_head : ct_fin.head;
-      v_ct_len        <= ct_fin.len;
     end
 
   always_comb begin
     // Frames end in ring order and only the newest entry can still be written, so the
     // reader's frame has ended once the count of ended entries has passed it.
     n_done     = {ctr_lap, ctr_entry} != ct_ended;
-    n_total    = ct_fin.words;
-    n_last_idx = ct_fin.words - 8'd1;
-    n_avail    = ct_live ? b_committed : (n_done ? ct_fin.words : 8'd0);
+    n_known    = ct_live || n_done;
+
+    // A live frame is never ended in the same cycle, so one difference serves both the
+    // words ready and, once the frame has ended, the words left.
+    n_avail    = ct_live ? b_committed : ct_fin.words;
+    n_left     = n_avail - ct_idx;
   end
 
   // The word index compares are made a cycle ahead for the index that follows this
@@ -759,30 +747,25 @@ module ingress_buffer
         f_last[0] <= 1'b0;
         ct_first  <= 1'b1;
       end else if (advance[0]) begin
-        f_ok[0]   <= ct_step < n_avail;
-        f_end[0]  <= n_done && ct_step == n_total;
-        f_last[0] <= n_done && ct_step == n_last_idx;
+        f_ok[0]   <= n_known && n_left[7:1] != '0;
+        f_end[0]  <= n_done && n_left == 8'd1;
+        f_last[0] <= n_done && n_left == 8'd2;
         ct_first  <= 1'b0;
       end else begin
-        f_ok[0]   <= ct_idx < n_avail;
-        f_end[0]  <= n_done && ct_idx == n_total;
-        f_last[0] <= n_done && ct_idx == n_last_idx;
+        f_ok[0]   <= n_known && n_left != '0;
+        f_end[0]  <= n_done && n_left == 8'd0;
+        f_last[0] <= n_done && n_left == 8'd1;
       end
 
-      for (int r = 1; r < 3; r++)
-        if (restart[r]) begin
-          f_ok[r]   <= 1'b0;
-          f_end[r]  <= 1'b0;
-          f_last[r] <= 1'b0;
-        end else if (advance[r]) begin
-          f_ok[r]   <= sf_left[r] != 8'd1;
-          f_end[r]  <= sf_left[r] == 8'd1;
-          f_last[r] <= sf_left[r] == 8'd2;
-        end else begin
-          f_ok[r]   <= sf_left[r] != 8'd0;
-          f_end[r]  <= sf_left[r] == 8'd0;
-          f_last[r] <= sf_left[r] == 8'd1;
-        end
+      // A stored frame has at least one word and its reader stops at XK_LAST, so a
+      // store-and-forward reader always has a word while it reads data.
+      for (int r = 1; r < 3; r++) begin
+        f_ok[r]  <= 1'b1;
+        f_end[r] <= 1'b0;
+        if (restart[r])      f_last[r] <= 1'b0;
+        else if (advance[r]) f_last[r] <= sf_left[r] == 8'd2;
+        else                 f_last[r] <= sf_left[r] == 8'd1;
+      end
     end
 
   // what each reader would issue
@@ -791,7 +774,6 @@ module ingress_buffer
   logic [2:0][1:0]  kind;
   cell_t [2:0] cell_use;
   logic [2:0]  lreq;
-  logic        rel_space;
   logic [2:0]  hdr_read;
   cell_t [2:0] hdr_cell;
 
@@ -836,7 +818,7 @@ module ingress_buffer
       endcase
 
       lanes_ok[r] = (rd_mask[r] & ~lane_ok_q) == '0;
-      elig[r]     = can[r] && lanes_ok[r] && (!is_last[r] || rel_space);
+      elig[r]     = can[r] && lanes_ok[r];
       lreq[r]     = rd_busy[r] && rd_phase[r] == PH_DATA && !(r == 0 && ct_first) && !rd_cell_ok[r] &&
                     !rd_lwait[r] && f_ok[r];
     end
@@ -860,27 +842,22 @@ module ingress_buffer
   // pick, which saves a level on the slot path.
   logic [11:0] g_raddr;
   cell_t       g_haddr;
-  logic        g_bypass, g_last;
+  logic        g_bypass;
   meta_t       g_meta;
-  release_t    g_rel;
 
   always_comb begin
     g_raddr  = '0;
     g_haddr  = '0;
     g_bypass = 1'b0;
-    g_last   = 1'b0;
     g_meta   = '0;
-    g_rel    = '0;
     for (int r = 0; r < 3; r++)
       if (gnt[r]) begin
         g_raddr  |= {cell_use[r], rd_word[r]};
         g_haddr  |= hdr_cell[r];
         g_bypass |= !needs_ram[r];
-        g_last   |= is_last[r];
         g_meta   |= {2'(r), rd_mask[r], kind[r],
                      is_last[r] ? v_last_bytes[r] : 3'd0,
                      is_last[r] && (v_err[r] || !needs_ram[r] && rd_phase[r] == PH_DATA)};
-        g_rel    |= {r == 0, r == 0 && v_ct_empty, v_head[r]};
       end
   end
 
@@ -933,34 +910,29 @@ module ingress_buffer
     sq       <= lookup_queue;
   end
 
-  assign sf_free1  = !rd_busy[1];
-  assign ct_start  = st_valid && st_sched && !rd_busy[0] && ct_head != ct_wr_seen;
+  // A reader is free again once the release engine has taken the event of its last frame.
+  logic [2:0] rel_wait;                     // event of the reader's last frame not yet taken
+  logic [2:0] rd_free;
+
+  assign rd_free   = ~(rd_busy | rel_wait);
+  assign sf_free1  = rd_free[1];
+  assign ct_start  = st_valid && st_sched && rd_free[0] && ct_head != ct_wr_seen;
   assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
-                     head_valid[sq] && !(rd_busy[1] && rd_busy[2]);
+                     head_valid[sq] && (rd_free[1] || rd_free[2]);
   assign lookup_queue = queue_of(start_dest, start_class);
   assign voq_request  = st_valid && !st_sched;
   assign voq_start   = sf_start;
   assign voq_queue = sq;
 
-  // release events, pushed with a LAST word
-  release_t   rel_fifo [4];
-  logic [1:0] rel_rd, rel_wr;
-  logic [2:0] rel_count;
-  logic       rel_push, rel_pop;
-  release_t   rel_in, rel_head;
+  // release events
+  // A reader keeps its frame's head cell until the engine takes its event, and the
+  // cut-through reader's event goes first.
+  logic       rel_pop;
+  logic [1:0] rel_pick;
+  release_t   rel_head;
 
-  // pushed a cycle after the XK_LAST issue, so the space test keeps one entry spare
-  release_t   rel_in_q;
-
-  assign rel_space = rel_count <= 3'd2;
-  assign rel_head  = rel_fifo[rel_rd];
-
-  assign rel_in = g_rel;
-
-  always_ff @(posedge clk) begin
-    rel_in_q <= rel_in;
-    if (rel_push) rel_fifo[rel_wr] <= rel_in_q;
-  end
+  assign rel_pick = rel_wait[0] ? 2'd0 : (rel_wait[1] ? 2'd1 : 2'd2);
+  assign rel_head = {rel_pick == 2'd0, rel_pick == 2'd0 && v_ct_empty, v_head[rel_pick]};
 
   // release engine: a cut-through frame or the last copy goes back to the free list
   // An event is latched with its reference count and acted on in the next cycles. The
@@ -987,7 +959,7 @@ module ingress_buffer
     end
   end
 
-  assign rel_pop     = !ev_valid && rel_count != '0 && !len_read;
+  assign rel_pop     = !ev_valid && rel_wait != '0 && !len_read;
   assign rfree_head  = ev.head;
 
   // FRAME TABLE
@@ -1038,18 +1010,18 @@ module ingress_buffer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rel_rd    <= '0;
-      rel_wr    <= '0;
-      rel_count <= '0;
+      rel_wait  <= '0;
       ev_valid  <= 1'b0;
       ev_load   <= 1'b0;
       ev        <= '0;
-      rel_push  <= 1'b0;
+      ct_done   <= 1'b0;
+      sf_done   <= 1'b0;
     end else begin
-      rel_push <= g_last;
-      if (rel_push) rel_wr <= rel_wr + 2'd1;
-      if (rel_pop)  rel_rd <= rel_rd + 2'd1;
-      rel_count <= rel_count + 3'(rel_push) - 3'(rel_pop);
+      for (int r = 0; r < 3; r++)
+        if (gnt[r] && is_last[r])                rel_wait[r] <= 1'b1;
+        else if (rel_pop && rel_pick == 2'(r))   rel_wait[r] <= 1'b0;
+      ct_done <= rel_pop && rel_pick == 2'd0;
+      sf_done <= rel_pop && rel_pick != 2'd0;
       ev_load <= rel_pop;
       if (rel_pop) begin
         ev_valid <= 1'b1;
@@ -1077,7 +1049,6 @@ module ingress_buffer
       rd_busy    <= '0;
       rd_phase   <= '0;
       rd_mask    <= '0;
-      rd_cur     <= '0;
       rd_head    <= '0;
       sf_left    <= '0;
       sf_last_bytes <= '0;
@@ -1091,19 +1062,14 @@ module ingress_buffer
       lvalid     <= 1'b0;
       lowner     <= '0;
       lane_ok_q  <= '0;
-      ct_done    <= 1'b0;
-      sf_done    <= 1'b0;
     end else begin
       lane_ok_q <= lane_ready;
-      ct_done   <= issue && pick == 2'd0 && is_last[0];
-      sf_done   <= (gnt[1] && is_last[1]) || (gnt[2] && is_last[2]);
 
       // link results
       lvalid <= lrd_req && lrd_grant;
       lowner <= lpick;
       if (lrd_req && lrd_grant) rd_lwait[lpick] <= 1'b1;
       if (lvalid) begin
-        rd_cur[lowner]     <= lrd_data;
         rd_cell_ok[lowner] <= 1'b1;
         rd_lwait[lowner]   <= 1'b0;
       end
@@ -1117,10 +1083,7 @@ module ingress_buffer
             PH_HDR0: rd_phase[r] <= PH_HDR1;
             PH_HDR1: rd_phase[r] <= PH_DATA;
             default: begin
-              if (needs_ram[r]) begin
-                if (r == 0) rd_cur[r] <= cell_use[r];
-                rd_cell_ok[r] <= rd_word[r] != 3'd7;
-              end
+              if (needs_ram[r]) rd_cell_ok[r] <= rd_word[r] != 3'd7;
               if (is_last[r]) rd_busy[r] <= 1'b0;
             end
           endcase
@@ -1146,7 +1109,6 @@ module ingress_buffer
         rd_busy[sf_reader]    <= 1'b1;
         rd_phase[sf_reader]   <= PH_HDR0;
         rd_cell_ok[sf_reader] <= 1'b1;
-        rd_cur[sf_reader]     <= start_frame;
         rd_head[sf_reader]    <= start_frame;
         sf_word[sf_reader]    <= '0;
         sf_left[sf_reader]    <= start_len[10:3] + 8'(start_len[2:0] != '0);
@@ -1155,34 +1117,48 @@ module ingress_buffer
       end
     end
 
+  // Current cell of each reader. A link result never arrives for a reader that is idle
+  // or waits for its first word, so the busy and first-word flags choose the source.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rd_cur <= '0;
+    else begin
+      if ((lvalid && lowner == 2'd0) || (advance[0] && ct_first))
+        rd_cur[0] <= ct_first ? v_ct_head : lrd_data;
+      for (int r = 1; r < 3; r++)
+        if ((lvalid && lowner == 2'(r)) || restart[r])
+          rd_cur[r] <= rd_busy[r] ? lrd_data : start_frame;
+    end
+
   // READ PIPELINE
-  // Header words arrive from their block RAM in the cycle of the store output. Only the
-  // length of a cut-through frame is added then, once the frame has ended.
+  // Header words arrive from their block RAM in the cycle of the store output. The meta
+  // fields are zero in a cycle without a word, so the outputs need no valid gate.
   logic        p1_valid, p1_bypass, p2_valid, p2_bypass;
   meta_t       p1_meta, p2_meta, d_meta;
-  logic [LEN_W-1:0] p1_len;
   logic [71:0] p2_word;
   logic        d_valid, d_corrected, d_uncorrectable;
   logic [63:0] d_data;
   logic [2:0]  sticky;
+  logic        last_err;
 
-  assign p1_len = (p1_meta.reader == 2'd0 && p1_meta.kind == XK_HDR1 && v_ct_done) ? v_ct_len : '0;
+  assign last_err = d_meta.kind == XK_LAST && (d_meta.err || sticky[d_meta.reader] || d_uncorrectable);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
+      p1_meta  <= '0;
+      p2_meta  <= '0;
     end else begin
       p1_valid <= issue;
       p2_valid <= p1_valid;
+      p1_meta  <= g_meta;
+      p2_meta  <= p1_meta;
     end
 
   always_ff @(posedge clk) begin
     p1_bypass <= g_bypass;
-    p1_meta   <= g_meta;
     p2_bypass <= p1_bypass;
-    p2_meta   <= p1_meta;
-    p2_word   <= store_q | {8'b0, hdr_q} | {58'b0, p1_len, 3'b0};
+    p2_word   <= store_q | {8'b0, hdr_q};
   end
 
   buffer_secded_dec #(.META_W($bits(meta_t))) u_dec (
@@ -1199,17 +1175,14 @@ module ingress_buffer
       err_uncorrectable <= 1'b0;
     end else begin
       xout.valid <= d_valid;
-      xout.mask  <= d_valid ? d_meta.mask : '0;
+      xout.mask  <= d_meta.mask;
       xout.kind  <= d_meta.kind;
       xout.bytes <= d_meta.bytes;
-      xout.err   <= d_valid && d_meta.kind == XK_LAST &&
-                    (d_meta.err || sticky[d_meta.reader] || d_uncorrectable);
+      xout.err   <= last_err;
       xout.data  <= d_data;
       err_uncorrectable <= d_uncorrectable;
-      if (d_valid) begin
-        if (d_meta.kind == XK_LAST)  sticky[d_meta.reader] <= 1'b0;
-        else if (d_uncorrectable)    sticky[d_meta.reader] <= 1'b1;
-      end
+      if (d_meta.kind == XK_LAST)  sticky[d_meta.reader] <= 1'b0;
+      else if (d_uncorrectable)    sticky[d_meta.reader] <= 1'b1;
     end
 
   // REGISTERS AND COUNTERS
@@ -1219,8 +1192,7 @@ module ingress_buffer
   assign count_event[3] = t_cls_drop;
   assign count_event[4] = d_corrected;
   assign count_event[5] = d_uncorrectable;
-  assign count_event[6] = d_valid && d_meta.kind == XK_LAST &&
-                          (d_meta.err || sticky[d_meta.reader] || d_uncorrectable);
+  assign count_event[6] = last_err;
 
   logic        cnt_req, cnt_ack;
   logic [31:0] cnt_value;
@@ -1257,12 +1229,13 @@ module ingress_buffer
       cap_limit     <= 10'd96;
       inj_mode      <= '0;
       inj_n         <= '0;
-      inj_left      <= '0;
+      inj_count     <= 12'd1;
+      inj_zero      <= 1'b0;
       reg_ack       <= 1'b0;
       reg_rdata     <= '0;
     end else begin
       if (t_write && inj_mode != 2'd0) begin
-        inj_left <= inj_left - 12'd1;
+        inj_count <= inj_count + 12'd1;
         if (inj_hit) inj_mode <= '0;
       end
 
@@ -1277,7 +1250,8 @@ module ingress_buffer
           16'h0002: begin
             inj_mode  <= reg_wdata[1:0];
             inj_n     <= reg_wdata[15:4];
-            inj_left  <= reg_wdata[15:4];
+            inj_count <= 12'd1;
+            inj_zero  <= reg_wdata[15:4] == '0;
           end
           default: ;
         endcase
