@@ -13,6 +13,7 @@ module buffer_voq
   output logic [CELL_W-1:0] len_frame,
   input  logic [LEN_W-1:0]  len_q,
   input  logic [5:0]        len_cells,       // cells of that frame
+  input  logic [CELL_W-1:0] len_tail,        // its last cell
 
   input  logic              enq_valid,
   output logic              enq_stall,       // enq_valid and its fields must hold
@@ -25,7 +26,9 @@ module buffer_voq
   input  logic              start,           // takes the head of start_queue
   input  logic [4:0]        start_queue,
   output logic [CELL_W-1:0] start_frame,
-  output logic [LEN_W-1:0]  start_len,
+  output logic [5:0]        start_tail_bytes, // bytes in the last cell, 0 for a full one
+  output logic [CELL_W-1:0] start_tail,
+  output logic [5:0]        start_cells,
 
   input  logic [9:0]        cap_limit,
   output logic [NQ-1:0]     capped,          // cells at or above cap_limit, up to a scan round old
@@ -55,8 +58,6 @@ module buffer_voq
   logic [4:0]         wr_addr, held_addr, scan_queue;
   logic [7:0]         held_q;
   logic               enq_go;
-  logic [LEN_W-1:0]   start_bytes;
-  logic [5:0]         start_cells;
   logic [CELL_W-1:0]  load_frame;
 
   assign wr_addr      = enq_valid ? enq_queue : load_pick;
@@ -112,19 +113,19 @@ module buffer_voq
 
   // cells of the head frame, from its length
   // HEAD LOOKUP
-  // The head's frame, length and cells by queue number, in a block RAM read with the
-  // queue of the start request, so that they are ready in the cycle that takes the start.
-  // A head is written before its queue shows valid, so a start never reads it while it is
-  // written.
-  (* ram_style = "block", no_rw_check *) logic [CELL_W+LEN_W+5:0] head_mem [32];
-  logic [CELL_W+LEN_W+5:0] head_q;
+  // The head's frame, cells, tail and the bytes in its tail by queue number, in a block
+  // RAM read with the queue of the start request, so that they are ready in the cycle
+  // that takes the start. A head is written before its queue shows valid, so a start
+  // never reads it while it is written.
+  (* ram_style = "block", no_rw_check *) logic [2*CELL_W+11:0] head_mem [32];
+  logic [2*CELL_W+11:0] head_q;
 
   always_ff @(posedge clk) begin
-    if (load_step[2]) head_mem[load_pick] <= {load_frame, len_q, len_cells};
+    if (load_step[2]) head_mem[load_pick] <= {load_frame, len_q[5:0], len_cells, len_tail};
     head_q <= head_mem[lookup_queue];
   end
 
-  assign {start_frame, start_bytes, start_cells} = head_q;
+  assign {start_frame, start_tail_bytes, start_cells, start_tail} = head_q;
 
   always_ff @(posedge clk) begin
     if (clearing) begin
@@ -202,7 +203,6 @@ module buffer_voq
       if (start) head_valid[start_queue] <= 1'b0;
     end
 
-  assign start_len   = start_bytes;
 
 `ifndef SYNTHESIS
   logic checks_on;
@@ -219,6 +219,7 @@ module buffer_voq
       assert (!(start && !start_request)) else $error("buffer_voq: start without a request");
       assert (!(enq_go && !start && 9'(held_q) + 9'(enq_cells) > 9'd255))
         else $error("buffer_voq: cells of queue %0d overflow", enq_queue);
+      assert (load_hot == NQ'(1) << load_pick) else $error("buffer_voq: loader position lost");
     end
 `endif
 

@@ -121,8 +121,7 @@ module ingress_buffer
     sched = c.tclass == 2'(CLASS_SCHED);
     over  = 1'b0;
     for (int d = 0; d < NDEST; d++)
-      for (int k = 0; k < 3; k++)
-        if (mask[d] && c.tclass == 2'(k) && capped[3 * d + k]) over = 1'b1;
+      over |= mask[d] && (c.tclass[1] ? capped[3 * d + 2] : capped[3 * d + c.tclass[0]]);
     a.ct       = !c.drop && sched && mask != '0 && !ring_full;
     a.sf       = !c.drop && !sched && mask != '0 && !reserve_hit && !over;
     a.cap_drop = !c.drop && mask != '0 && (sched ? ring_full : (!reserve_hit && over));
@@ -184,6 +183,7 @@ module ingress_buffer
   cell_t             len_frame;
   logic [LEN_W-1:0]  len_q;
   logic [5:0]        len_cells;
+  cell_t             len_tail;
   logic              enq_valid, enq_stall;
   logic [4:0]        enq_queue;
   cell_t             enq_frame;
@@ -194,15 +194,17 @@ module ingress_buffer
   logic [NQ-1:0]               head_valid;
   logic [NQ-1:0][LEN_W-1:0]    head_len;
   cell_t                       start_frame;
-  logic [LEN_W-1:0]            start_len;
+  logic [5:0]                  start_tail_bytes;
+  cell_t                       start_tail;
+  logic [5:0]                  start_cells;
 
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
-    .len_read, .len_frame, .len_q, .len_cells,
+    .len_read, .len_frame, .len_q, .len_cells, .len_tail,
     .enq_valid, .enq_stall, .enq_queue, .enq_frame, .enq_cells,
     .lookup_queue,
     .start_request(voq_request),
-    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_len,
+    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_tail_bytes, .start_tail, .start_cells,
     .cap_limit, .capped(at_cap),
     .head_valid, .head_len
   );
@@ -668,8 +670,12 @@ module ingress_buffer
   logic [2:0][8:0]       rd_mask;
   logic [7:0]            ct_idx;            // words issued by the cut-through reader
   logic [2:1][2:0]       sf_word;           // word within the current cell
-  logic [2:1][7:0]       sf_left;           // words still to issue
   logic [2:1][2:0]       sf_last_bytes;
+  cell_t [2:1]           sf_tail;           // last cell of the frame
+  logic [2:1][2:0]       sf_last_word;      // last word within it
+  logic [2:1]            sf_in_tail;        // the current cell is the last
+  logic                  lvalid;            // link result for reader lowner
+  logic [1:0]            lowner;
   logic [2:0][2:0]       rd_word;
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
@@ -758,13 +764,19 @@ module ingress_buffer
       end
 
       // A stored frame has at least one word and its reader stops at XK_LAST, so a
-      // store-and-forward reader always has a word while it reads data.
+      // store-and-forward reader always has a word while it reads data. Its last word is
+      // found by cell and word, and a new cell from the link RAM starts at word 0.
       for (int r = 1; r < 3; r++) begin
         f_ok[r]  <= 1'b1;
         f_end[r] <= 1'b0;
-        if (restart[r])      f_last[r] <= 1'b0;
-        else if (advance[r]) f_last[r] <= sf_left[r] == 8'd2;
-        else                 f_last[r] <= sf_left[r] == 8'd1;
+        if (restart[r])
+          f_last[r] <= 1'b0;
+        else if (lvalid && lowner == 2'(r))
+          f_last[r] <= lrd_data == sf_tail[r] && sf_last_word[r] == 3'd0;
+        else if (advance[r])
+          f_last[r] <= sf_in_tail[r] && sf_word[r] != 3'd7 && sf_word[r] + 3'd1 == sf_last_word[r];
+        else
+          f_last[r] <= sf_in_tail[r] && sf_word[r] == sf_last_word[r];
       end
     end
 
@@ -877,8 +889,6 @@ module ingress_buffer
 
   // link reads at cell boundaries
   logic [1:0] lpick;
-  logic       lvalid;
-  logic [1:0] lowner;
 
   always_comb begin
     lpick = 2'd0;
@@ -992,6 +1002,7 @@ module ingress_buffer
   assign table_raddr = len_read ? len_frame : rel_head.head;
   assign len_q       = table_q.len;
   assign len_cells   = table_q.cells;
+  assign len_tail    = table_q.tail;
 
   always_ff @(posedge clk) begin
     if (refcnt_init) frame_table[table_waddr] <= table_wdata;
@@ -1050,8 +1061,10 @@ module ingress_buffer
       rd_phase   <= '0;
       rd_mask    <= '0;
       rd_head    <= '0;
-      sf_left    <= '0;
       sf_last_bytes <= '0;
+      sf_tail       <= '0;
+      sf_last_word  <= '0;
+      sf_in_tail    <= '0;
       ctr_entry    <= '0;
       ctr_lap      <= 1'b0;
       rd_cell_ok <= '0;
@@ -1073,6 +1086,8 @@ module ingress_buffer
         rd_cell_ok[lowner] <= 1'b1;
         rd_lwait[lowner]   <= 1'b0;
       end
+      for (int r = 1; r < 3; r++)
+        if (lvalid && lowner == 2'(r)) sf_in_tail[r] <= lrd_data == sf_tail[r];
 
       // issue, each reader updates only itself
       if (gnt[1]) rr <= 1'b1;
@@ -1092,7 +1107,6 @@ module ingress_buffer
       for (int r = 1; r < 3; r++)
         if (advance[r]) begin
           sf_word[r] <= sf_word[r] + 3'd1;
-          sf_left[r] <= sf_left[r] - 8'd1;
         end
 
       // starts
@@ -1111,8 +1125,10 @@ module ingress_buffer
         rd_cell_ok[sf_reader] <= 1'b1;
         rd_head[sf_reader]    <= start_frame;
         sf_word[sf_reader]    <= '0;
-        sf_left[sf_reader]    <= start_len[10:3] + 8'(start_len[2:0] != '0);
-        sf_last_bytes[sf_reader] <= start_len[2:0];
+        sf_last_bytes[sf_reader] <= start_tail_bytes[2:0];
+        sf_tail[sf_reader]       <= start_tail;
+        sf_last_word[sf_reader]  <= start_tail_bytes[5:3] - 3'(start_tail_bytes[2:0] == '0);
+        sf_in_tail[sf_reader]    <= start_cells == 6'd1;
         rd_mask[sf_reader]    <= 9'd1 << st_dest;
       end
     end
@@ -1232,7 +1248,6 @@ module ingress_buffer
       inj_count     <= 12'd1;
       inj_zero      <= 1'b0;
       reg_ack       <= 1'b0;
-      reg_rdata     <= '0;
     end else begin
       if (t_write && inj_mode != 2'd0) begin
         inj_count <= inj_count + 12'd1;
@@ -1244,7 +1259,6 @@ module ingress_buffer
       cap_limit <= (queue_cap[9:7] != '0 || queue_cap[6:0] > 7'd120) ? 10'd120 : queue_cap;
 
       reg_ack   <= (reg_req && !cnt_req) || cnt_ack;
-      reg_rdata <= cnt_ack ? cnt_value : '0;
       if (reg_req && reg_we)
         case (reg_addr)
           16'h0002: begin
@@ -1255,15 +1269,29 @@ module ingress_buffer
           end
           default: ;
         endcase
-      if (reg_req && !reg_we)
-        case (reg_addr)
-          16'h0000: reg_rdata <= 32'(sched_reserve);
-          16'h0001: reg_rdata <= 32'(queue_cap);
-          16'h0002: reg_rdata <= {16'b0, inj_n, 2'b0, inj_mode};
-          16'h0003: reg_rdata <= 32'(free_cells);
-          default: ;
-        endcase
     end
+
+  // Read data counts only with reg_ack, so it has no reset, and its zeros come from the
+  // flip-flops' synchronous reset. The configuration registers fill the low half only.
+  logic        cfg_read;
+  logic [15:0] cfg_value;
+
+  assign cfg_read = reg_req && !reg_we && reg_addr[15:2] == '0;
+
+  always_comb
+    case (reg_addr[1:0])
+      2'd0:    cfg_value = 16'(sched_reserve);
+      2'd1:    cfg_value = 16'(queue_cap);
+      2'd2:    cfg_value = {inj_n, 2'b0, inj_mode};
+      default: cfg_value = 16'(free_cells);
+    endcase
+
+  always_ff @(posedge clk) begin
+    if (!cnt_ack) reg_rdata[31:16] <= '0;
+    else          reg_rdata[31:16] <= cnt_value[31:16];
+    if (!cnt_ack && !cfg_read) reg_rdata[15:0] <= '0;
+    else                       reg_rdata[15:0] <= cnt_ack ? cnt_value[15:0] : cfg_value;
+  end
 
 `ifndef SYNTHESIS
   logic checks_on;
