@@ -177,8 +177,19 @@ module buffer_freelist
     else if (alloc_valid || (!fresh_left && !fl_any)) empty_cycles <= 0;
     else empty_cycles <= empty_cycles + 1;
 
+  // length of the list, kept in simulation only to check the flag and the last-cell test
+  int listed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) listed <= 0;
+    else if (splice && empty_case) listed <= int'(s_cells);
+    else listed <= listed - int'(pop_list) + (splice ? int'(s_cells) : 0);
+
   always_ff @(posedge clk)
     if (checks_on) begin
+      assert (fl_any == (listed != 0)) else $error("buffer_freelist: list flag wrong with %0d cells", listed);
+      assert (!(head_ok && fl_any) || ((fl_head == fl_tail) == (listed == 1)))
+        else $error("buffer_freelist: head and tail disagree with %0d cells listed", listed);
       assert (empty_cycles < 3) else $error("buffer_freelist: no allocation while cells are listed");
       assert (!(wfree_valid && wpend && !(src_writer && splice)))
         else $error("buffer_freelist: dropped chain arrived before the last was spliced");
