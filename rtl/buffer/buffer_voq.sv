@@ -47,13 +47,11 @@ module buffer_voq
   logic [DEPTH_W-1:0] rd_mem [32];
   logic [7:0]         held_mem [32];     // see the cap scan for the bound
   logic [CELL_W-1:0]  entry_q;
-  logic [NQ-1:0]      waiting;               // entries behind the head
 
   logic               clearing;
   logic [4:0]         clear_index;
   logic               load_issue, load_busy;
   logic [4:0]         load_pick;
-  logic               load_more;             // entries behind the head being loaded
   logic [DEPTH_W-1:0] rd_pick, wr_read;
   logic [4:0]         wr_addr, held_addr, scan_queue;
   logic [7:0]         held_q;
@@ -78,15 +76,17 @@ module buffer_voq
   // HEAD LOADER
   // The loader visits the queues in turn and stays on a queue that has entries but no
   // head until it has loaded one, in four registered steps (entry read, entry, length
-  // read, head). Its one-hot position enables that queue's flags and head length, so
-  // no decoder is needed.
+  // read, head). Entries wait behind the head while the two pointers differ, because the
+  // read pointer passes an entry when its load starts. The loader reads the write
+  // pointer through the enqueue's port, so it neither loads nor moves in a cycle with
+  // an enqueue. Its one-hot position enables that queue's flag and head length, so no
+  // decoder is needed.
   logic [2:0]    load_step;
   logic [NQ-1:0] load_hot;
   logic          load_want;
 
-  assign load_want  = |(load_hot & ~head_valid & waiting);
+  assign load_want  = !(|(load_hot & head_valid)) && rd_pick != wr_read;
   assign load_busy  = load_step != '0;
-  // the loader shares the read port of the write pointers with the enqueue
   assign load_issue = load_want && !load_busy && !clearing && !enq_valid;
   assign len_read   = load_step[1];
 
@@ -94,7 +94,7 @@ module buffer_voq
     if (rst) begin
       load_pick <= '0;
       load_hot  <= NQ'(1);
-    end else if (!load_busy && !load_want) begin
+    end else if (!load_busy && !enq_valid && !load_want) begin
       load_pick <= (load_pick == 5'(NQ - 1)) ? 5'd0 : load_pick + 5'd1;
       load_hot  <= {load_hot[NQ-2:0], load_hot[NQ-1]};
     end
@@ -176,30 +176,19 @@ module buffer_voq
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      waiting    <= '0;
       head_valid <= '0;
       head_len   <= '0;
       load_step  <= '0;
-      load_more  <= 1'b0;
       load_frame <= '0;
     end else begin
       load_step <= {load_step[1:0], load_issue};
-      if (load_issue) begin
-        load_more  <= (rd_pick + 1'b1) != wr_read;
-      end else if (enq_go && enq_queue == load_pick) begin
-        load_more  <= 1'b1;
-      end
       if (load_step[0]) load_frame <= entry_q;
 
-      // The queue's waiting flag is settled with its head. The loader stays on the
-      // queue until then.
       for (int q = 0; q < NQ; q++)
         if (load_step[2] && load_hot[q]) begin
-          waiting[q]    <= load_more;
           head_valid[q] <= 1'b1;
           head_len[q]   <= len_q;
         end
-      if (enq_go) waiting[enq_queue] <= 1'b1;
       if (start) head_valid[start_queue] <= 1'b0;
     end
 
