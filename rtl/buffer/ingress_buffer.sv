@@ -46,14 +46,10 @@ module ingress_buffer
 
   typedef logic [CELL_W-1:0] cell_t;
 
-  // queue of a destination and class, a table so that no adder is built for it
+  // Queue of a destination and class. Out-of-range starts are refused by their own
+  // test, so the number needs no range check here.
   function automatic logic [4:0] queue_of(logic [3:0] dest, logic [1:0] tclass);
-    logic [4:0] queue;
-    queue = '0;
-    for (int d = 0; d < NDEST; d++)
-      for (int c = 0; c < 3; c++)
-        if (dest == 4'(d) && tclass == 2'(c)) queue = 5'(3 * d + c);
-    return queue;
+    return 5'({dest, 1'b0} + dest + 4'(tclass));
   endfunction
 
   logic clk, rst;
@@ -403,7 +399,7 @@ module ingress_buffer
   end
 
   // WRITER, STORE WRITE AND FRAME END
-  logic        t_write, t_first, t_sof, t_live, t_eof, t_ct, t_sf_ok, t_free, t_err;
+  logic        t_write, t_live, t_eof, t_ct, t_sf_ok, t_free, t_err;
   cell_t       t_cell, t_head, t_tail;
   logic [2:0]  t_widx, t_last_bytes;
   logic [CT_W-1:0] t_ct_idx;
@@ -415,7 +411,6 @@ module ingress_buffer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       t_write     <= 1'b0;
-      t_sof       <= 1'b0;
       t_live      <= 1'b0;
       t_eof       <= 1'b0;
       t_queued_ct <= 1'b0;
@@ -424,7 +419,6 @@ module ingress_buffer
       t_cls_drop  <= 1'b0;
     end else begin
       t_write     <= do_write;
-      t_sof       <= sof;
       t_live      <= frame_ctx && !eof && f_ct;
       t_eof       <= eof;
       t_queued_ct <= bind_now && b_ct;
@@ -434,7 +428,6 @@ module ingress_buffer
     end
 
   always_ff @(posedge clk) begin
-    t_first      <= widx == 8'd0;
     t_cell       <= cell_w;
     t_widx       <= widx[2:0];
     t_ct         <= f_ct;
@@ -485,6 +478,8 @@ module ingress_buffer
   assign store_q = row_q[0] | row_q[1] | row_q[2];
 
   // live state of the frame being written, as the cut-through reader sees it
+  // The word count and head cell follow the writer's registered values a cycle late, so
+  // a word counts as committed only once the store holds it.
   logic        b_live;
   logic [CT_W-1:0] b_idx;
   logic [7:0]  b_committed;
@@ -497,14 +492,10 @@ module ingress_buffer
       b_committed <= '0;
       b_head      <= '0;
     end else begin
-      b_live <= t_live;
-      b_idx  <= t_ct_idx;
-      if (t_write) begin
-        b_committed <= t_first ? 8'd1 : b_committed + 8'd1;
-        if (t_first) b_head <= t_cell;
-      end else if (t_sof) begin
-        b_committed <= '0;
-      end
+      b_live      <= t_live;
+      b_idx       <= t_ct_idx;
+      b_committed <= t_words;
+      b_head      <= t_head;
     end
 
   // frame end
