@@ -60,17 +60,17 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - end of a queued store-and-forward frame or of a cut-through frame with cells, release engine (count only)
      - head loader, release engine
    * - cut-through ring
-     - 16 x 9, 16 x 32
+     - 16 x 9, 16 x 21
      - LUT RAM
      - classification, frame end
      - cut-through reader, head output
    * - queue pointers and cells held
-     - 32 x 7 (2), 32 x 10
+     - 32 x 7 (2), 32 x 8
      - LUT RAM
      - enqueue, head load, start
-     - enqueue, head load, start, cap scan
+     - enqueue, head loader, start, cap scan
    * - head lookup
-     - 32 x 26
+     - 32 x 30
      - 1 DP16KD
      - head load
      - every start request
@@ -110,7 +110,7 @@ Word and descriptor formats
      - ``XK_HDR0`` (release, deadline) and ``XK_HDR1`` (ingress timestamp, port, 802.1CB role, class, ``sched``), at 384 + 2i and 385 + 2i of the header block
      - in the two cycles after binding
    * - final
-     - words (8 bits), valid bytes of the last word, err, length (11 bits), head cell
+     - words (8 bits), valid bytes of the last word, err, head cell
      - at the frame's end
    * - ended count
      - one count for the ring, entries whose frame has ended
@@ -131,7 +131,7 @@ Write side
 
 The lane words, status and ``in_drop`` pass two register stages. The classification result is loaded into one register when it arrives and stays there until it has been bound and copied into the cut-through ring, and its admission decision is computed from that register every cycle, so a decision is at most one cycle old when it is used. The result reaches binding in the same cycle as a lane word that arrived with it. The register can serve as the only copy because two results are always more than eight cycles apart (the preamble, SFD and interframe gap between two frames alone take 20 byte times), and a waiting result binds at the next ``sof``, before the result of the frame after it can arrive. An assertion checks in simulation that no result arrives while the previous one waits, binds or is being copied into the ring.
 
-The writer packs lane words into a 64-bit assembly register, four to a word, and commits a word when it is full or when the lane word carries ``eof``. The register is cleared when the first lane word of a word arrives, not when the word is committed, so it still holds the committed word in the next cycle, when the word is encoded and written to the store. The count of committed words that the cut-through reader watches is updated in the same edge as the store write. The first word of every cell takes the writer's prefetched cell, which is refilled from the allocation register of the free list in the next cycle. Except for a frame's first cell, the writer then writes the new cell's number into the link of the previous cell, one cycle later. The writer never stalls the lane.
+The writer packs lane words into a 64-bit assembly register, four to a word, and commits a word when it is full or when the lane word carries ``eof``. The register is cleared when the first lane word of a word arrives, not when the word is committed, so it still holds the committed word in the next cycle, when the word is encoded and written to the store. The cut-through reader watches a copy of the writer's registered word count and head cell, taken in the same edge as the store write, so a word counts as committed from the cycle after it is stored. The first word of every cell takes the writer's prefetched cell, which is refilled from the allocation register of the free list in the next cycle. Except for a frame's first cell, the writer then writes the new cell's number into the link of the previous cell, one cycle later. The writer never stalls the lane.
 
 The classification result is bound to the frame that is in progress and has none yet. A result that arrives while no such frame exists (before ``sof``, or while the previous frame is still ending) waits and binds at the next ``sof``. The decisions are:
 
@@ -141,7 +141,7 @@ The classification result is bound to the frame that is in progress and has none
 
 The ``trap`` bit adds the host (bit 8) to the mask.
 
-At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, length, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer. The sequencer steps through the destinations from 0 to the highest one in the mask, one a cycle, and writes a queue entry for every destination in the mask, so a frame takes at most nine cycles, plus one for every start request that holds an enqueue. Every other frame returns its cells to the free list.
+At the frame's end the writer decides its fate. The frame's mask, class, timestamp and role are taken from the writer's per-frame registers in the cycle after ``eof``, which the next frame cannot yet have overwritten. The frame is clean if its status has no bit set, ``in_drop`` is low and no word was lost for want of a cell or for length. A scheduled frame finalizes its ring entry with its word count, last-word bytes, head cell and err (not clean), and writes its frame table word if it has cells. An admitted clean store-and-forward frame writes its frame table word (length, tail, cells and the number of destinations as reference count) and its ``XK_HDR1`` and hands its head cell to the copy sequencer. The sequencer steps through the destinations from 0 to the highest one in the mask, one a cycle, and writes a queue entry for every destination in the mask, so a frame takes at most nine cycles, plus one for every start request that holds an enqueue. Every other frame returns its cells to the free list.
 
 When no cell is free at a cell boundary the rest of the frame is not stored. A scheduled frame then ends with err at the point where it was cut, and a store-and-forward frame is dropped at its end. Frames over 255 words (2,040 bytes) are cut the same way.
 
@@ -152,16 +152,22 @@ The cut-through ring is 16 entries in arrival order with three pointers: the nex
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM. A head loader moves the oldest entry of a queue whose head register is empty into that register. The queue is picked (lowest number first) and registered, then the entry is read, registered, the frame's length read from its block RAM, and the head loaded, one load every four cycles. Whether more entries wait behind the new head is settled in the same cycle as the head, with an enqueue in between counted. ``sf_head_valid`` and ``sf_head_len`` are the head registers. The head's frame, length and cells (from the frame table) are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it, instead of selecting one of the 27 length registers. A head is written before its queue shows valid, so no start reads a head while it is written. The cells held by a queue are one count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The loader waits for a cycle without an enqueue to read a write pointer, and the cap scan reads the count through the update port in cycles with neither an enqueue nor a start request. The scan reads one queue a cycle and holds in the other cycles, and its read is registered before the compare with ``QUEUE_CAP``, so a flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` and ``sf_head_len`` are the head registers.
+
+The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. A one-hot copy of its position enables the head register and ``sf_head_valid`` of that queue, so no queue decoder is needed. The head's frame, cells, tail cell and the bytes in its tail cell are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it. A head is written before its queue shows valid, so no start reads a head while it is written.
+
+The cells held by a queue are one 8-bit count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The cap scan reads the count through the update port in cycles with neither an enqueue nor a start request, one queue a cycle, and holds in the other cycles. The count read is registered with a one-hot copy of its queue number, which enables that queue's flag, and the flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
+
+Eight bits hold every count the queue can reach. A frame is admitted only while its queue's flag is clear, and the flag is at most one round old. The writer admits one frame at a time, and a frame of one cell already takes 40 cycles on the lane, so at most two frames are admitted on a flag that is out of date. With ``QUEUE_CAP`` limited to 120 and a queued frame at most 24 cells (1,528 bytes), a queue holds at most 119 + 3 x 24 = 191 cells. An assertion stops simulation if an enqueue would take a count past 255.
 
 Read port
 ---------
 
 Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched``, and the length once the frame has ended (always for store and forward). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes its word count and last-word bytes from the head length at its start, starts with its head cell as its current cell, and counts its words down, while the cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched`` and, for a store-and-forward frame, the length. A cut-through frame sends length 0, the value the specification gives for a length not yet known, because its reader usually starts before the frame has ended and no unit reads the field of a scheduled frame. A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
-The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed in the cycle after the reader issued its ``XK_LAST`` word.
+The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed when the release engine takes the reader's release event (see Release of cells), at the earliest two cycles after the reader issued its ``XK_LAST`` word. The reader takes no start before its pulse.
 
 .. list-table:: Read pipeline
    :header-rows: 1
@@ -171,7 +177,7 @@ The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only
    * - 0
      - slot given to a reader, store address presented
    * - 1
-     - store rows and header block merged (a block that is not read outputs zero), the length of a cut-through frame added to its ``XK_HDR1``
+     - store rows and header block merged (a block that is not read outputs zero)
    * - 2
      - syndrome and overall parity
    * - 3
@@ -179,16 +185,16 @@ The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only
    * - 4
      - ``xout`` valid
 
-A change of ``lane_ready`` in cycle c is used for issue from cycle c + 1. The last word issued against the old value is on ``xout`` in cycle c + 4, which leaves 8 of the 12 cycles that the specification allows for the fabric. After a start in cycle t the head signals of that queue change in cycle t + 2 (valid low, or the next entry of the cut-through ring), and a following store-and-forward head shows from cycle t + 7.
+A change of ``lane_ready`` in cycle c is used for issue from cycle c + 1. The last word issued against the old value is on ``xout`` in cycle c + 4, which leaves 8 of the 12 cycles that the specification allows for the fabric. After a start in cycle t the head signals of that queue change in cycle t + 2 (valid low, or the next entry of the cut-through ring). A following store-and-forward head shows from cycle t + 6 if the loader stands on that queue, and otherwise once the loader reaches it, which is at most 27 steps away plus four cycles for every other head it loads on the way. That is within 40 cycles when no other queue loads, and well before a minimum frame of the same queue has left the egress (52.5 cycles), so the egress sees no gap.
 
 Release of cells
 ----------------
 
-Cells that were never used are handed out by a counter after reset. After that the free cells are a linked list through the link RAM with a head, a tail and a count. The allocation register always holds one free cell when one exists. It is refilled from the list head in the cycle after the writer takes it, and the new head arrives from the link RAM one cycle later, so a cell can be taken every second cycle (two lane words is the shortest frame). The writer's prefetched cell adds one more cell of buffering in front of it.
+Cells that were never used are handed out by a counter after reset. After that the free cells are a linked list through the link RAM with a head, a tail and a flag that the list holds a cell. Once the head is known, the list holds exactly one cell when the head is the tail, which decides whether a pop empties it. The allocation register always holds one free cell when one exists. It is refilled from the list head in the cycle after the writer takes it, and the new head arrives from the link RAM one cycle later, so a cell can be taken every second cycle (two lane words is the shortest frame). The writer's prefetched cell adds one more cell of buffering in front of it.
 
 ``FREE_CELLS`` is a count that the writer's use of a cell lowers and a splice raises, because the other moves of a cell (counter, list, allocation register, the writer's prefetched cell) keep it free. A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
 
-Readers post their ``XK_LAST`` events into a four-entry release queue, one cycle after the word, and a reader does not issue ``XK_LAST`` while the queue holds three or more. An event is the head cell, a cut-through flag and a flag for a cut-through frame that stored no word. The release engine pops one event, reads its frame table word and latches the count, tail and cells a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It pops no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
+Each reader holds the release event of its last frame from its ``XK_LAST`` word until the release engine takes it, and the engine takes the cut-through reader's event first. An event is the head cell, a cut-through flag and a flag for a cut-through frame that stored no word, all of them registers that the reader keeps until its next start. The reader's done pulse is sent when its event is taken, so the fabric cannot start it before. When all three readers end at once, the last is free about nine cycles after its ``XK_LAST`` word. The release engine takes one event, reads its frame table word and latches the count, tail and cells a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It takes no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
 
 Registers
 ---------
@@ -282,6 +288,8 @@ What the models decided:
 
 The area changes left the cell protocol as it was (the queues are still rings of frame numbers and the free list is unchanged), so the models were run again unchanged. The new parts that touch ordering are the single result register and the readers' registered index compares, and these are covered by assertions and the unit tests instead.
 
+The third area round changed three things that the models touch, and none of the rules. A reader now holds its own release event until the engine takes it, where the free-list model has a two-entry release queue, and its done pulse waits for that, which the protocol model's late free-reader count already allows. The free list decides an empty list by a flag and a head-equals-tail test in place of its count, and simulation checks both against a length that it keeps. The head loader visits the queues in turn, which the protocol model does not model. The models were run again unchanged and pass as before (772,277 and 2,677 states, both variants fail).
+
 What they leave out:
 
 - Sizes: at most three frames alive, frames of one or two cells, one class, two destinations.
@@ -323,7 +331,9 @@ Every step of the second area round (below) was checked with:
 
 The assertions added in that round were each seen to fire on a broken copy of the RTL run through the unit test (``BUFFER_RTL``): the header-word collision check when cut-through frames also wrote a stored frame's ``XK_HDR1`` at their end (``ct_cut_through``), the start check of ``buffer_voq`` when requests of class 1 were dropped (``sf_lengths``), and the ring order check when a frame's ring index was off by one (``ct_bad_status``).
 
-The port-level smoke test and the four-state check of the first round used testbenches outside the repository and were not run again. The protocol models were not run again either, because no rule that they model changed: the queues are still rings of frame numbers, the free list is unchanged, and a reference count is still read before its write back.
+The port-level smoke test and the four-state check of the first round used testbenches outside the repository and were not run again. The protocol models were not run again in the second round, because no rule that they model changed.
+
+Every step of the third round was checked the same way, with the unit test at every change and the short top-level list at every commit. Its new assertions were seen to fire on broken copies: the queue cell check when enqueues added 60 cells too many with the cap flags held low, and the loader check when the one-hot position stopped at queue 13. The free-list checks did not fire in the unit test on a copy whose last-cell test ignored bit 0, because traffic at the ports never leaves the list near empty. A testbench of ``buffer_freelist`` alone, outside the repository, ran the new and the previous free list side by side for 400,000 cycles of random allocation and release, with the list holding 0 to 2 cells in 13,708 of them. Every output matched, no cell was allocated twice, and the broken copy tripped the list-flag check within 1,500 cycles.
 
 Not run: gate-level simulation and coverage.
 
@@ -399,14 +409,70 @@ Its worst path runs from the registered start queue through the cell count's rea
      - 19
      - 112.01 MHz (static)
 
-Eight buffers now cost about 19,800 cells, down from 32,100.
+Eight buffers then cost about 19,800 cells, down from 32,100.
+
+The third round worked from a breakdown of the netlist by the register or memory that each LUT feeds. It went for state that can be derived from other state, and for decoders that a one-hot register makes unnecessary:
+
+- The head loader visits the queues in turn instead of picking the lowest one with a priority encoder, and it sees waiting entries from the queue's two pointers. The 27 waiting flags, their enqueue decoder, the registered pick and the load-queue decoder are gone, and a one-hot copy of the loader's position enables the head registers. The cap scan enables its flags the same way.
+- The queue cell counts are 8 bits.
+- A store-and-forward reader finds its last word by tail cell and word index, with the tail and the bytes in the tail cell from the head lookup, so it keeps no word counter. The cut-through reader's three word flags come from one difference between the words it may read and its index.
+- Each reader holds its release event until the engine takes it, so the release queue (three LUT RAMs) and its space test on the slot path are gone.
+- A cut-through frame's ``XK_HDR1`` keeps length 0, so the ring entry drops its length (two LUT RAMs) and the read pipeline adds nothing to header words.
+- The free list replaces its count by a flag and a head-equals-tail test.
+- The cut-through reader's committed count and head cell are copies of the writer's registered values.
+- The SECDED encoder takes the overall parity from the data bits of even position weight, and the decoder decodes the syndrome in two halves and flips each data bit on one pair of them.
+- ``ECC_INJECT`` counts the words written up from 1 against n, the read data has no reset and takes its zeros from the flip-flops' synchronous reset, the queue number of a start is ``3 * destination + class`` by an adder, and the cap test selects one flag per destination by class.
+
+Yosys and ABC move the cost of a netlist by up to about 20 cells for a change that removes nothing, so a step smaller than that was kept only where the logic it removes can be named. Three steps went the wrong way and were dropped: the decoder's overall parity taken from its syndrome (13 cells more on the decoder alone), a shared decode of the configuration reads with the read data still reset (11 more) and one signed step for ``FREE_CELLS`` (3 more).
+
+.. code-block:: text
+
+   seed 1: Info: Max frequency for clock 'clk_core': 119.10 MHz (PASS at 104.21 MHz)
+   seed 1: Info: 5.34 ns logic, 3.05 ns routing
+   seed 2: Info: Max frequency for clock 'clk_core': 109.27 MHz (PASS at 104.21 MHz)
+   seed 2: Info: 5.52 ns logic, 3.63 ns routing
+
+The worst path now runs from the link RAM's read port (4.26 ns clock to output without the output register) through the store-and-forward reader's compare of the new cell with its tail into its last-word flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Cost
+     - FF
+     - DP16KD
+     - Fmax, seeds 1 and 2
+   * - before the third round (a667cb2)
+     - 1,971
+     - 144
+     - 36
+     - 2,475
+     - 1,792
+     - 19
+     - 108.77, 111.45 MHz
+   * - after
+     - 1,664
+     - 111
+     - 29
+     - 2,060
+     - 1,774
+     - 19
+     - 119.10, 109.27 MHz
+
+On their own, the queues now cost 343 (478 before), the free list 159 (184) and the SECDED decoder 175 (190). Eight buffers cost about 16,500 cells, down from 19,800. A buffer's netlist also has 12,751 cell input connections against 13,797 before (same synthesis, clock and reset included), about 8,400 fewer for the eight.
 
 Limits and open points
 ----------------------
 
-- The unit costs 2,475 cells against a target of 2,400. Taking a part out of the netlist and synthesizing again gives its share: the cut-through reader with its ring about 310, the two store-and-forward readers about 315, the SECDED decoder 188 and encoder 87. On their own, the queues cost 538 (of which 55 are the priority encoder of the head loader, and the 297 flip-flops of ``sf_head_len`` take no LUTs), the free list 184 and ``counter_bank`` 228. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- The unit costs 2,060 cells against a target of 1,900. By the register or memory that each LUT feeds, about 330 cells are the path that every word takes (the encoder about 85, the OR of the rows and header words 72, syndrome and parity about 85, correction about 90), 228 are ``counter_bank``, 343 the queues and 159 the free list. The write data select of the header block takes about 64 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
+- A cut-through frame's ``XK_HDR1`` always has length 0.
+- A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
+- A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
@@ -416,3 +482,5 @@ Changes needed in the contracts:
 
 - The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).
+- The switch specification (section Data formats, ``xhdr1_t``) could say that a cut-through frame's ``XK_HDR1`` carries length 0, which is what the buffer sends and no unit reads.
+- The specification's unit ports could let the fabric take a store-and-forward head length through a lookup instead of the 297 lines of ``sf_head_len``. The buffer already keeps every head in its head lookup block, so the 297 head length flip-flops and their wiring across the die would go.
