@@ -431,8 +431,10 @@ Yosys and ABC move the cost of a netlist by up to about 20 cells for a change th
    seed 1: Info: 5.34 ns logic, 3.05 ns routing
    seed 2: Info: Max frequency for clock 'clk_core': 109.27 MHz (PASS at 104.21 MHz)
    seed 2: Info: 5.52 ns logic, 3.63 ns routing
+   seed 3: Info: Max frequency for clock 'clk_core': 111.63 MHz (PASS at 104.21 MHz)
+   seed 3: Info: 2.01 ns logic, 6.95 ns routing
 
-The worst path now runs from the link RAM's read port (4.26 ns clock to output without the output register) through the store-and-forward reader's compare of the new cell with its tail into its last-word flag.
+On seeds 1 and 2 the worst path runs from the link RAM's read port (4.26 ns clock to output without the output register) through the store-and-forward reader's compare of the new cell with its tail into its last-word flag. On seed 3 it is the slot path again, from a reader's state through the grant to a store row's address, with most of its delay in routing.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,7 @@ module buffer_voq
   (* no_rw_check *) logic [CELL_W-1:0] entry_mem [NQ << DEPTH_W];  // never read and written in one cycle
   logic [DEPTH_W-1:0] wr_mem [32];
   logic [DEPTH_W-1:0] rd_mem [32];
-  logic [7:0]         held_mem [32];     // see the cap scan for the bound
+  logic [7:0]         held_mem [32];         // see the cap scan for the bound
   logic [CELL_W-1:0]  entry_q;
 
   logic               clearing;
@@ -142,8 +142,9 @@ module buffer_voq
 
   // CAP SCAN
   // A queue takes a frame only while its flag is clear, and a flag is at most one round
-  // old. A round is shorter than a minimum frame, so no more than two frames of at most
-  // 24 cells pass a cap of 120 cells, and the cells of a queue fit in eight bits.
+  // old. A round is shorter than a minimum frame, so a queue holds at most its cap plus
+  // three frames of at most 24 cells (191 cells for a cap of 120), and its count fits in
+  // eight bits.
   //
   // One queue a cycle, held while an enqueue or a start request uses the read ports. The
   // cells read are registered with a one-hot copy of their queue number, which enables
