@@ -423,7 +423,7 @@ The third round worked from a breakdown of the netlist by the register or memory
 - The SECDED encoder takes the overall parity from the data bits of even position weight, and the decoder decodes the syndrome in two halves and flips each data bit on one pair of them.
 - ``ECC_INJECT`` counts the words written up from 1 against n, the read data has no reset and takes its zeros from the flip-flops' synchronous reset, the queue number of a start is ``3 * destination + class`` by an adder, and the cap test selects one flag per destination by class.
 
-Yosys and ABC move the cost of a netlist by up to about 20 cells for a change that removes nothing, so a step smaller than that was kept only where the logic it removes can be named. Three steps went the wrong way and were dropped: the decoder's overall parity taken from its syndrome (13 cells more on the decoder alone), a shared decode of the configuration reads with the read data still reset (11 more) and one signed step for ``FREE_CELLS`` (3 more).
+Yosys and ABC move the cost of a netlist by up to about 20 cells for a change that removes nothing, so a step smaller than that was kept only where the logic it removes can be named. Three steps went the wrong way and were dropped: the decoder's overall parity taken from its syndrome (13 cells more on the decoder alone), a shared decode of the configuration reads with the read data still reset (11 more) and one signed step for ``FREE_CELLS`` (3 more). The netlist of commit f0e22be reports:
 
 .. code-block:: text
 
@@ -455,7 +455,7 @@ On seeds 1 and 2 the worst path runs from the link RAM's read port (4.26 ns cloc
      - 1,792
      - 19
      - 108.77, 111.45 MHz
-   * - after
+   * - after (f0e22be)
      - 1,664
      - 111
      - 29
