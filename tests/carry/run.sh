@@ -37,11 +37,11 @@ code=$?
 planned=$(sed -n 's/^PLAN \([0-9]*\)$/\1/p' "$OUT/run.log" | head -1)
 passed=$(grep -c '^PASS ' "$OUT/run.log")
 failed=$(grep -c '^FAIL ' "$OUT/run.log")
-grep -E '^FAIL ' "$OUT/run.log"
+grep -E '^(PASS|FAIL) ' "$OUT/run.log"
 if [ -z "$planned" ] || ! grep -qx DONE "$OUT/run.log" || [ $code -ne 0 ] \
    || [ $((passed + failed)) -ne "$planned" ]; then
   echo "FAIL testbench did not finish (exit code $code, $((passed + failed)) of ${planned:-?} cases reported)"
   failed=$((failed + 1))
 fi
-echo "classifier with carry cells: $passed passed, $failed failed"
+echo "carry: $passed passed, $failed failed"
 [ $failed -eq 0 ]
