@@ -93,17 +93,14 @@ synth-ooc:
 # PLACE AND ROUTE
 # Every clock has its own DCCA, so global promotion is off. The buffers get their sites and a name
 # order that makes nextpnr give the logic-driving networks first pick (scripts/clock_globals.py).
-GLOBAL_FILES := flow/clock_buffers.tsv scripts/clock_globals.py flow/nextpnr_globals.py scripts/local_constants.py
+GLOBAL_FILES := flow/clock_buffers.tsv scripts/clock_globals.py flow/nextpnr_globals.py
 PNR_FLAGS    := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(LPF) --no-promote-globals
 
 $(BUILD)/globals/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
 	$(call stamp,$< $(LPF) $(GLOBAL_FILES),)
 
-# Constant pins that nextpnr cannot fold get a driver per instance first (scripts/local_constants.py).
 $(BUILD)/globals/$(TOP).json: $(BUILD)/globals/inputs.sha
-	$(PYTHON) scripts/local_constants.py --json $(BUILD)/synth/$(TOP).json --top $(TOP) --out $(@D)/constants.json \
-	  > $(@D)/constants.txt
-	$(PYTHON) scripts/clock_globals.py --json $(@D)/constants.json --top $(TOP) --table flow/clock_buffers.tsv \
+	$(PYTHON) scripts/clock_globals.py --json $(BUILD)/synth/$(TOP).json --top $(TOP) --table flow/clock_buffers.tsv \
 	  --lpf $(LPF) --out $@ --aliases $(@D)/clock_aliases.txt > $(@D)/globals.txt
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE

@@ -93,14 +93,12 @@ Global clocks
 
 Each clock enters its global network through a DCCA instantiated in the chip top, and the reset trees of ``clk_core`` and ``clk_tx`` through the two in ``switch_core``. nextpnr runs with ``--no-promote-globals``, so it adds no buffer of its own. The ECP5 has 16 global networks per quadrant, and nextpnr lets only networks 0 to 7 reach logic inputs, block RAM clock pins and set/reset pins. It hands out networks in the reverse order of its cell table, which follows cell names, and gives a network that carries only flip-flop clocks the lowest free number. With automatic promotion the eight receive clocks, ``qspi_sck`` and ``clk_tx90`` took networks 0 to 9 first, so ``clk_core`` and ``clk_tx`` (which clock block RAMs) and the resets were left to general routing, and the router never converged.
 
-Before that, ``scripts/local_constants.py`` gives every constant pin that nextpnr cannot fold into a truth table a LUT of its own instance as driver, one LUT for up to 32 pins. Those pins are the write enable and the address bits of LUT RAMs, the carry operands of CCU2C cells and the data inputs of flip-flops. Otherwise nextpnr ties them all to one chip-wide constant net with a single driver, which at d391730 had 2,403 and 1,901 loads and was the net with the most overused wires. The constant carry inputs at the head of a chain (655 pins) stay on that net, because the carry chain cannot take a LUT output there.
-
-``scripts/clock_globals.py`` then prepares the netlist for nextpnr:
+``scripts/clock_globals.py`` prepares the netlist for nextpnr:
 
 - It counts the buffers, and fails on more than 16, or on more than 8 that drive anything other than flip-flop, LUT RAM write and DDR register clocks.
 - It renames the buffers so that they sort ahead of every other cell, with the logic-driving ones last, so that those are served first. Packing never moves cells at the head of the table.
 - It marks each buffer output as a global net (``ECP5_IS_GLOBAL``). Without that mark the router treats the pre-routed global net as an ordinary one and fails on it.
-- It fixes the site of the PLL and of each buffer fed by a pin or a PLL output from ``flow/clock_buffers.tsv``. Each site must have a dedicated input from its source in the DCC input multiplexers of the Trellis tiles ``LMID_0``, ``RMID_0`` and ``TMID_0``, and the script checks that against the database and the pin's ``PCLKT`` function. The reset buffers are placed by nextpnr.
+- It fixes the site of the PLL and of each buffer fed by a pin or a PLL output from ``flow/clock_buffers.tsv``. Each site must have a dedicated input from its source in the DCC input multiplexers of the Trellis tiles ``LMID_0``, ``RMID_0`` and ``TMID_0``, and the script checks that against the database and the pin's ``PCLKT`` function. The buffers of the reset trees, which are driven from logic, get fixed sites too (source ``CIB``). Each must have an input from the fabric, and no two of them may share a fabric entry wire, because a run that left the site to nextpnr put ``rst_core`` on a site that its router could not reach (``Failed to route arc 0.0 of net 'u_core.rst_core_local' ... to X0/Y0/G_CLKI_TDCC6``).
 - A row ``net:<name>`` of the same table puts a DCCA on a net that the RTL leaves unbuffered. It is used for the two reset trees of the time unit and the host interface with more than 1,500 loads each, which were among the nets with the most overused wires in the first routing iterations. The buffer is a physical directive only and has no behaviour of its own, so simulation does not see it.
 
 ``flow/nextpnr_globals.py`` runs inside nextpnr before placement and again before routing. It replays the assignment on the packed design and stops the run when a buffer would find no network, or when a net with five or more clock loads has no buffer. After each seed, ``clock_globals.py --log`` fails unless the log shows every buffer routed on a network of its own.

@@ -134,6 +134,7 @@ class Netlist:
         self.users[output] = self.users.pop(bit, [])
         self.users[bit] = [(name, "CLKI")]
         self.drivers[output] = ("cell", name, "CLKO")
+        return name
 
 
 def prepare(args):
@@ -145,9 +146,7 @@ def prepare(args):
     # Rows named net:<name> ask for a buffer on a net that the RTL leaves unbuffered.
     for name in [row for row in rows if row.startswith("net:")]:
         site, source, number = rows.pop(name)
-        if site != "-" or source != "-":
-            fail("%s:%d: a buffered net takes no site or source" % (args.table, number))
-        net.insert_buffer(name[len("net:"):])
+        rows[net.insert_buffer(name[len("net:"):])] = (site, source, number)
 
     buffers = sorted(name for name, cell in net.cells.items() if cell["type"] == "DCCA")
     if not buffers:
@@ -157,18 +156,24 @@ def prepare(args):
             fail("%s from %s is not in the netlist" % (name, args.table))
 
     fabric, clock_only = [], []
-    aliases = []
     for name in buffers:
-        cell = net.cells[name]
-        output = cell["connections"]["CLKO"]
+        output = net.cells[name]["connections"]["CLKO"]
         if len(output) != 1 or not isinstance(output[0], int):
             fail("%s: CLKO is not connected" % name)
         loads = net.loads(output[0])
         if not loads:
             fail("%s drives nothing" % name)
-        drives_fabric = any(load not in CLOCK_PINS for load in loads)
-        (fabric if drives_fabric else clock_only).append(name)
+        (fabric if any(load not in CLOCK_PINS for load in loads) else clock_only).append(name)
+    if len(buffers) > GLOBALS:
+        fail("%d global buffers for %d global networks" % (len(buffers), GLOBALS))
+    if len(fabric) > FABRIC_GLOBALS:
+        fail("%d buffers drive logic or block RAM, only %d networks can" % (len(fabric), FABRIC_GLOBALS))
 
+    aliases = []
+    entries = {}
+    for name in buffers:
+        cell = net.cells[name]
+        output = cell["connections"]["CLKO"]
         driver = net.drivers.get(cell["connections"]["CLKI"][0])
         if driver is None:
             fail("%s: CLKI has no driver" % name)
@@ -202,9 +207,21 @@ def prepare(args):
         else:
             source = None
 
+        # A buffer driven from logic enters through one of the few fabric entry wires of its
+        # site, so the sites are fixed too and no two of them share an entry.
         if source is None:
-            if name in rows:
-                fail("%s: driven from logic, so it takes no fixed site" % name)
+            if name not in rows:
+                fail("%s: driven from logic, but has no site in %s" % (name, args.table))
+            site, listed, number = rows[name]
+            if listed != "CIB":
+                fail("%s:%d: %s is driven from logic, so its source is CIB, not %s" % (args.table, number, name, listed))
+            entries[name] = {wire for wire in dcc_inputs(args.db, site) if "PCLKCIB" in wire}
+            if not entries[name]:
+                fail("%s:%d: %s has no input from logic" % (args.table, number, site))
+            for other, wires in entries.items():
+                if other != name and wires & entries[name]:
+                    fail("%s:%d: %s shares the fabric entry %s with %s" % (
+                        args.table, number, site, " ".join(sorted(wires & entries[name])), other))
             continue
         if name not in rows:
             fail("%s: driven by %s with a dedicated route, but has no site in %s" % (name, source, args.table))
@@ -213,11 +230,6 @@ def prepare(args):
             fail("%s:%d: %s is driven by %s, not %s" % (args.table, number, name, source, listed))
         if source not in dcc_inputs(args.db, site):
             fail("%s:%d: %s cannot reach %s on its dedicated route" % (args.table, number, source, site))
-
-    if len(buffers) > GLOBALS:
-        fail("%d global buffers for %d global networks" % (len(buffers), GLOBALS))
-    if len(fabric) > FABRIC_GLOBALS:
-        fail("%d buffers drive logic or block RAM, only %d networks can" % (len(fabric), FABRIC_GLOBALS))
 
     # nextpnr-ecp5 assigns global networks in the reverse order of its cell table, where a cell is
     # inserted in the order of its name. The renamed buffers sort ahead of every other cell, so

@@ -55,7 +55,9 @@ expect pass globals-netlists $PY $GLB/make_netlists.py "$GLB_OUT"
 expect pass globals-good prepare good sites
 expect fail globals-site-off-route prepare good wrong_site
 expect fail globals-wrong-source prepare good wrong_source
-expect fail globals-logic-buffer-with-site prepare good logic_buffer_with_site
+expect fail globals-logic-buffer-pin-source prepare good logic_buffer_pin_source
+expect fail globals-logic-buffer-without-site prepare good logic_buffer_without_site
+expect fail globals-shared-fabric-entry prepare good shared_entry
 expect fail globals-too-many-logic-buffers prepare too_many_logic_buffers sites
 expect fail globals-pin-buffer-without-site prepare pin_buffer_without_site sites
 expect pass globals-log-routed routed_log routed
@@ -63,19 +65,8 @@ expect fail globals-log-one-left-off routed_log one_left_off
 expect fail globals-log-shared-network routed_log shared_network
 expect pass globals-buffered-net prepare good buffered_net
 expect fail globals-unknown-net prepare good unknown_net
-expect fail globals-buffered-net-with-site prepare good buffered_net_with_site
+expect fail globals-buffered-net-without-cib prepare good buffered_net_without_cib
 expect pass globals-unbuffered-prepared prepare unbuffered_clock sites
-constants_folded() {
-  $PY scripts/local_constants.py --json "$GLB_OUT/good.json" --top marsala_top --out "$GLB_OUT/constants.json" &&
-  $PY - "$GLB_OUT/constants.json" <<'CHECK'
-import json, sys
-cells = json.load(open(sys.argv[1]))["modules"]["marsala_top"]["cells"]
-left = [n for n, c in cells.items() if c["type"] == "TRELLIS_FF" and c["connections"]["DI"][0] in ("0", "1")]
-drivers = [n for n, c in cells.items() if "$const" in n]
-sys.exit("constant DI left on %s" % left if left or not drivers else 0)
-CHECK
-}
-expect pass globals-local-constants constants_folded
 expect pass globals-replay-good replay good-sites.json
 expect pass globals-replay-buffered-net replay good-buffered_net.json
 expect fail globals-replay-unbuffered-clock replay unbuffered_clock-sites.json

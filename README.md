@@ -47,10 +47,11 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 045b8fb |
 | Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 069b382 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
-| Logic on the device | fits | 84% of the logic cells (`TRELLIS_COMB 70538/83640`, 85% with the local constant drivers), 52% of the flip-flops, 195 of 208 block RAMs | 89f6a97 |
+| Logic on the device | fits | 84% of the logic cells (`TRELLIS_COMB 70538/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 89f6a97 |
+| Logic after synthesis | about 53,300 LUTs | 58,299 LUT4 positions (4,719 CCU2C counted twice), 1,033 LUT RAMs, 44,319 flip-flops | ea710b3 |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,571 to 46,171 overused wires after 6 to 8 iterations and then diverges; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, b186339 |
-| Out of context, a third above each clock | met | time_unit misses on clk_tx (129.67 MHz against 166.7 at 069b382); fabric 131.51 MHz (seed 1, 3470947) and classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51) on their branches; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md`, `doc/units/fabric.rst`, `doc/units/classifier.rst`) | 069b382, 3470947, f2b9e51, 045b8fb |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,571 to 41,878 overused wires after 6 to 8 iterations and then diverges; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, 89f6a97 |
+| Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 495 s on a clean clone with an empty HOME, 8 passed, 0 failed | a86e49e |
 | Grade 7 | same pins and rates | not started | |
@@ -87,8 +88,8 @@ Parts not yet built:
 Misses:
 
 - No routed result of the whole switch. Since a667cb2 every clock and the main reset trees are on global networks, but router2 still diverges after 6 to 8 iterations, at 28,571 overused wires at best. The overuse is spread evenly over the die, because 84 to 86% of the logic cells are used and the wiring demand exceeds the supply almost everywhere. After placement nextpnr estimates 44.7 to 50.6 MHz for `clk_core` and 61.6 to 88.3 MHz for `clk_tx`. ABC maps the whole switch as one network, and its deepest path (13,468 ps in ABC's model) sets the depth to which every other path may grow. The record and the plan are in `runs/2026-12-22-global-networks-and-congestion.md`.
-- `time_unit` reaches 129.67 MHz on `clk_tx` out of context against 166.7 MHz at 069b382 (seed 1 of `make synth-ooc`). The worst paths run inside one gate engine from its window count into the bank select, and through the cycle timer's state decode into its next-start adder. The fabric reaches 103.19 MHz against 104.2 MHz.
-- The units are above the estimates of the requirements: fabric 12,283 logic cells against 4,000 LUTs (3470947), time unit 12,744 against 8,700, ingress buffer 2,475 against 1,400 per port, classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 61,310 LUT4 positions against an estimate of 53,300 (89f6a97).
+- `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
+- The units are above the estimates of the requirements: fabric 12,283 logic cells against 4,000 LUTs (3470947), time unit 12,748 against 8,700 (e910c08), ingress buffer 2,060 against 1,400 per port (f0e22be), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 58,299 LUT4 positions against an estimate of 53,300 (ea710b3).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
@@ -103,4 +104,7 @@ Weaknesses found and not yet fixed:
 - A refused higher-class head is tested again only at the fabric's next 32-cycle sweep restart, plus 4 cycles for each refused head ahead of it, so a lower class can start while a higher-class head has fitted for up to about 40 cycles (`doc/units/fabric.rst`).
 - The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
+- Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
+- The ingress buffer's note refers to a test of `buffer_freelist` alone for the near-empty counterexample, and no such test is in the repository. The unit test never drives the free list near empty.
+- The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
