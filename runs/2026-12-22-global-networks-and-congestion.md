@@ -39,6 +39,10 @@ At d391730 the 16 networks are all used, 6 of them by nets that reach logic.
 | a667cb2 | static, not timing-driven | | 1 | | | placer not converged after 5,400 iterations, stopped |
 | d391730, two more reset buffers | static | router2 | 3 | 106,242 | 28,571 (7) | 32,552 (11) |
 | b186339, local constants | static | router2 | 3 | 115,439 | 46,171 (6) | 47,050 (7) |
+| 89f6a97 | static | router2 | 1 | 106,823 | 33,244 (6) | 33,385 (7) |
+| 89f6a97 | static | router2 | 2 | 104,213 | 31,210 (7) | 31,745 (8) |
+| 89f6a97, local constants | static | router2 | 1 | | | failed: `rst_core` buffer placed on TDCC6, unreachable from the fabric |
+| 89f6a97, local constants | static | router2 | 2 | 110,270 | | 46,421 (4), stopped |
 
 Router2 brings the overuse down for six to eight iterations and then lets it grow again while the total wire count keeps rising (1.37 to 1.55 million on seed 3 of a667cb2). Nets detour around congestion and the detours congest other tiles, so demand exceeds supply. Iterations took about one minute at first and five minutes at iteration 13.
 
@@ -59,7 +63,15 @@ The nets with the most overused wires in iteration 1 were:
 | merged core hard reset (`rst_host`) | 1,723 | 368 | on a global | on a global |
 | time unit `xrst_core` | 630 | 214 | 206 | 231 |
 
-The two reset buffers of d391730 took those nets off general routing. The local constant drivers of b186339 (567 LUTs, 6,277 loads) cut the constant one net from 737 to 230, but the run on its own placement was the worst of all, and one seed cannot tell the change from the spread between placements (29,165 to 41,878 on a667cb2). The two netlists are compared on two more seeds each before the change is kept or taken out.
+The two reset buffers of d391730 took those nets off general routing. The local constant drivers of b186339 (567 LUTs, 6,277 loads) cut the constant one net from 737 to 230 overused wires, but every run with them was worse than the same netlist and seed without them: on 89f6a97, seed 2, 46,421 against 37,359 overused wires at iteration 4. The one chip-wide constant net is a single routing tree, and 600 local nets with their own trees in the same congested tiles cost more wire than they save. The drivers were taken out again (5a1222e).
+
+Seed 1 of 89f6a97 with the local constants stopped in routing:
+
+```
+ERROR: Failed to route arc 0.0 of net 'u_core.rst_core_local', from X95/Y3/Q4_SLICE to X0/Y0/G_CLKI_TDCC6.
+```
+
+nextpnr had placed the reset buffer on TDCC6, and the router found no path from the fabric to that site's input. The buffers driven from logic therefore get fixed sites as well, each with fabric entry wires that no other buffer uses (5a1222e, `doc/flow.rst`).
 
 ## Timing estimates after placement
 
@@ -71,6 +83,9 @@ The two reset buffers of d391730 took those nets off general routing. The local 
 | a667cb2, 4 | 50.47 | 73.32 | 90.67 to 191.83 | 120.15 |
 | d391730, 3 | 44.74 | 88.28 | | |
 | b186339, 3 | 49.24 | 61.61 | 111.25 to 217.16 | 120.98 |
+| 89f6a97, 1 | 49.54 | 90.16 | | |
+| 89f6a97, 2 | 44.87 | 89.17 | | |
+| 89f6a97 mapped per module, 1 | 48.35 | 71.37 | | |
 
 These are nextpnr's estimates before routing. No critical path report exists without a routed result.
 
@@ -91,6 +106,8 @@ The placement of b186339, seed 3 (fabric red, ingress buffers blue, classifiers 
 
 ## Plan
 
-- Area. The logic must come down from 86% to about 75% of the device before routing can converge. The classifier rework (f66e49c) takes about 1,460 logic cells off, the fabric's timing rework (a1917f1) adds about 350, and the ingress buffer rework is under way. The largest remaining gaps to the estimates of the requirements are the fabric (12,283 against 4,000) and the time unit (12,744 against 8,700).
-- Shared counters. The classifier counters moved to one counter store save about 1,200 logic cells net.
-- Logic depth. Each module mapped by ABC on its own, so that one deep path does not set the depth of the whole switch.
+- Area. The logic must come down from 84% to about 75% of the device before routing can converge. Since 89f6a97 the ingress buffer rework (1da4026) takes off about 3,300 logic cells, so ea710b3 synthesizes to 58,299 LUT4 positions against 61,310. The largest remaining gaps to the estimates of the requirements are the fabric (12,283 against 4,000) and the time unit (12,748 against 8,700).
+- Shared counters. The classifier counters moved to one counter store save about 1,200 logic cells net, and storing the classifier's KEY and ACTION registers in the table's own bit layout about 460 more. The second changes the register map, so it has to come before the first release.
+- Head lengths. Replacing the 297-bit `sf_head_len` bus of each buffer by a length lookup in the block RAM that already holds the heads saves 297 flip-flops per buffer and about 2,400 wires across the die.
+- Timing. The estimates after placement (45 to 51 MHz for `clk_core`, 62 to 90 MHz for `clk_tx`) show that the nets between units dominate. The first routed result will give the critical paths. Pipeline registers on the buses between the buffers, the fabric and the transmit ports, and regions that keep each port's units together, come after it.
+- Register copies. Yosys merges flip-flops with equal inputs even under `(* keep *)`, so fanout copies must be built with inputs that differ, or kept apart in the flow.
