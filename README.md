@@ -45,7 +45,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 069b382 |
 | Top-level scenarios, full length | all pass | 18 of 18 | 069b382 |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 045b8fb |
-| Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31, ingress_buffer 14/14, fabric 18/18, time_unit 18/19 | 069b382 |
+| Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31 (and 31/31 with its carry cells), ingress_buffer 14/14, buffer_freelist 9/9, fabric 18/18, time_unit 18/19 | 5a1222e and the merge of the free-list test |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 84% of the logic cells (`TRELLIS_COMB 70538/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 89f6a97 |
 | Logic after synthesis | about 53,300 LUTs | 58,299 LUT4 positions (4,719 CCU2C counted twice), 1,033 LUT RAMs, 44,319 flip-flops | ea710b3 |
@@ -105,6 +105,6 @@ Weaknesses found and not yet fixed:
 - The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
-- The ingress buffer's note refers to a test of `buffer_freelist` alone for the near-empty counterexample, and no such test is in the repository. The unit test never drives the free list near empty.
+- The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
