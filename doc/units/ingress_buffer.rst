@@ -333,7 +333,7 @@ The assertions added in that round were each seen to fire on a broken copy of th
 
 The port-level smoke test and the four-state check of the first round used testbenches outside the repository and were not run again. The protocol models were not run again in the second round, because no rule that they model changed.
 
-Every step of the third round was checked the same way, with the unit test at every change and the short top-level list at every commit. Its new assertions were seen to fire on broken copies: the queue cell check when enqueues added 60 cells too many with the cap flags held low, and the loader check when the one-hot position stopped at queue 13. The free-list checks did not fire in the unit test on a copy whose last-cell test ignored bit 0, because traffic at the ports never leaves the list near empty. A testbench of ``buffer_freelist`` alone, outside the repository, ran the new and the previous free list side by side for 400,000 cycles of random allocation and release, with the list holding 0 to 2 cells in 13,708 of them. Every output matched, no cell was allocated twice, and the broken copy tripped the list-flag check within 1,500 cycles.
+Every step of the third round was checked the same way, with the unit test at every change and the short top-level list at every commit. Its new assertions were seen to fire on broken copies: the queue cell check when enqueues added 60 cells too many with the cap flags held low, and the loader check when the one-hot position stopped at queue 13. The free-list checks did not fire in the unit test on a copy whose last-cell test ignored bit 0, because traffic at the ports never leaves the list near empty. A testbench of ``buffer_freelist`` alone, outside the repository, ran the new and the previous free list side by side for 400,000 cycles of random allocation and release, with the list holding 0 to 2 cells in 13,708 of them. Every output matched, no cell was allocated twice, and the broken copy tripped the list-flag check within 1,500 cycles. The unit test ``tests/unit/buffer_freelist`` now covers the same ground in the repository, with the list holding 0 to 3 cells in 67% of 250,000 random cycles and the model's counterexample at chain lengths 1, 2, 3 and 5.
 
 Not run: gate-level simulation and coverage.
 

@@ -43,6 +43,12 @@ At d391730 the 16 networks are all used, 6 of them by nets that reach logic.
 | 89f6a97 | static | router2 | 2 | 104,213 | 31,210 (7) | 31,745 (8) |
 | 89f6a97, local constants | static | router2 | 1 | | | failed: `rst_core` buffer placed on TDCC6, unreachable from the fabric |
 | 89f6a97, local constants | static | router2 | 2 | 110,270 | | 46,421 (4), stopped |
+| 5a1222e (netlist of ea710b3, 80% of the logic cells), `make pnr` | static | router2 | 1 | 103,807 | 30,935 (7) | 31,305 (8) |
+| 5a1222e, `make pnr` | static | router2 | 2 | 104,005 | 36,145 (6) | 36,145 (6) |
+| 5a1222e, `make pnr` | static | router2 | 3 | 100,963 | 28,270 (7) | 29,464 (9) |
+| 5a1222e, `make pnr` | static | router2 | 4 | 106,653 | 41,593 (5) | 41,593 (5) |
+
+The last four runs are `make pnr TIMING_ALLOW_FAIL=1` of the committed flow on the netlist after the buffer, classifier, fabric and time unit reworks, with 67,063 of 83,640 logic cells (80%). They were still routing when this record was written. Four points less utilization lowered the best overuse by about a tenth (28,270 against 29,165 to 31,210), so the margin needed is larger than that.
 
 Router2 brings the overuse down for six to eight iterations and then lets it grow again while the total wire count keeps rising (1.37 to 1.55 million on seed 3 of a667cb2). Nets detour around congestion and the detours congest other tiles, so demand exceeds supply. Iterations took about one minute at first and five minutes at iteration 13.
 
@@ -86,6 +92,7 @@ nextpnr had placed the reset buffer on TDCC6, and the router found no path from 
 | 89f6a97, 1 | 49.54 | 90.16 | | |
 | 89f6a97, 2 | 44.87 | 89.17 | | |
 | 89f6a97 mapped per module, 1 | 48.35 | 71.37 | | |
+| 5a1222e, 1 to 4 | 46.55 to 48.21 | 73.69 to 84.14 | | |
 
 These are nextpnr's estimates before routing. No critical path report exists without a routed result.
 
@@ -106,7 +113,7 @@ The placement of b186339, seed 3 (fabric red, ingress buffers blue, classifiers 
 
 ## Plan
 
-- Area. The logic must come down from 84% to about 75% of the device before routing can converge. Since 89f6a97 the ingress buffer rework (1da4026) takes off about 3,300 logic cells, so ea710b3 synthesizes to 58,299 LUT4 positions against 61,310. The largest remaining gaps to the estimates of the requirements are the fabric (12,283 against 4,000) and the time unit (12,748 against 8,700).
+- Area. The logic must come down to about 75% of the device or below before routing can converge; 80% at 5a1222e is not enough. Since 89f6a97 the ingress buffer rework (1da4026) takes off about 3,300 logic cells, so ea710b3 synthesizes to 58,299 LUT4 positions against 61,310. The largest remaining gaps to the estimates of the requirements are the fabric (12,283 against 4,000) and the time unit (12,748 against 8,700).
 - Shared counters. The classifier counters moved to one counter store save about 1,200 logic cells net, and storing the classifier's KEY and ACTION registers in the table's own bit layout about 460 more. The second changes the register map, so it has to come before the first release.
 - Head lengths. Replacing the 297-bit `sf_head_len` bus of each buffer by a length lookup in the block RAM that already holds the heads saves 297 flip-flops per buffer and about 2,400 wires across the die.
 - Timing. The estimates after placement (45 to 51 MHz for `clk_core`, 62 to 90 MHz for `clk_tx`) show that the nets between units dominate. The first routed result will give the critical paths. Pipeline registers on the buses between the buffers, the fabric and the transmit ports, and regions that keep each port's units together, come after it.
