@@ -40,11 +40,11 @@ Figures name the commit they come from. The whole switch fits the device and pla
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 069b382 |
-| Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 069b382 |
-| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 069b382 |
-| Top-level scenarios, full length | all pass | 18 of 18 | 069b382 |
-| Top-level scenarios in CI (short) | all pass | 4 of 4 | 045b8fb |
+| Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
+| Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
+| Top-level scenarios, full length | all pass | 17 of 18: `rx_clock_stop` fails since the ingress buffer rework (passes at 473952a, before it) | 1da4026 |
+| Top-level scenarios in CI (short) | all pass | 4 of 4 | 45320a1 |
 | Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31 (and 31/31 with its carry cells), ingress_buffer 14/14, buffer_freelist 9/9, fabric 18/18, time_unit 18/19 | 5a1222e and the merge of the free-list test |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 80% of the logic cells (`TRELLIS_COMB 67063/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 5a1222e |
@@ -53,10 +53,10 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,270 to 41,878 overused wires after 5 to 8 iterations and then diverges, at 80% of the logic cells as at 86%; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, 89f6a97, 5a1222e |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 635 s on a clean clone with an empty HOME, 8 passed, 0 failed, with five nextpnr runs on the same machine | 5a1222e |
+| `make ci` | about 20 minutes | 555 s on a clean clone with an empty HOME, 8 passed, 0 failed, with four nextpnr runs on the same machine | 45320a1 |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 069b382:
+The scenarios of the top-level testbench, each run full length at 1da4026 (the RTL of the current head):
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -70,7 +70,7 @@ The scenarios of the top-level testbench, each run full length at 069b382:
 | `congestion` | a congested best-effort egress with scheduled traffic from the same ingress | pass |
 | `ecc` | single and double SECDED errors in the middle of cut-through and stored frames | pass |
 | `time_step` | positive and negative time steps while scheduled frames wait for release | pass |
-| `rx_clock_stop` | a receive clock stopped and restarted in mid-frame | pass |
+| `rx_clock_stop` | a receive clock stopped and restarted in mid-frame | fail: a scheduled frame after the stopped cut-through frame is lost |
 | `reset_core`, `reset_tx`, `reset_rx` | each domain reset alone in mid-traffic | pass |
 | `table_swap` | a table swap under traffic | pass |
 | `holdover` | the host stops writing the increment | pass |
@@ -88,6 +88,7 @@ Parts not yet built:
 Misses:
 
 - No routed result of the whole switch. Since a667cb2 every clock and the main reset trees are on global networks, but router2 still diverges after 5 to 8 iterations, at 28,270 overused wires at best. The overuse is spread evenly over the die, because 80 to 86% of the logic cells are used and the wiring demand exceeds the supply almost everywhere. After placement nextpnr estimates 44.7 to 50.6 MHz for `clk_core` and 61.6 to 90.2 MHz for `clk_tx`. Mapping each module on its own in ABC did not raise these estimates, so the nets between units are the first suspect. The record and the plan are in `runs/2026-12-22-global-networks-and-congestion.md`.
+- The full-length `rx_clock_stop` scenario fails since the ingress buffer's area rework (1da4026): after port 3's receive clock stops inside a scheduled cut-through frame, one of the four scheduled frames that follow it (frame 110, to port 4) is neither sent nor counted as dropped, where the model forwards it. At 473952a, before that rework, the scenario passes. The short CI set does not contain this scenario.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 12,283 logic cells against 4,000 LUTs (3470947), time unit 12,748 against 8,700 (e910c08), ingress buffer 2,060 against 1,400 per port (f0e22be), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 58,299 LUT4 positions against an estimate of 53,300 (ea710b3).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
