@@ -240,10 +240,16 @@ def prepare(args):
     for group, names in (("0", clock_only), ("1", fabric)):
         for index, name in enumerate(names):
             renamed[name] = "!glb%s%02d.%s" % (group, index, name)
+    # The mark goes only on names whose every bit is a buffer output, since nextpnr would carry it
+    # to the other bits of a wider name as well.
     output_bits = {net.cells[name]["connections"]["CLKO"][0] for name in buffers}
+    marked = set()
     for entry in net.module["netnames"].values():
-        if any(bit in output_bits for bit in entry["bits"]):
+        if entry["bits"] and all(bit in output_bits for bit in entry["bits"]):
             entry.setdefault("attributes", {})["ECP5_IS_GLOBAL"] = "1"
+            marked.update(entry["bits"])
+    if marked != output_bits:
+        fail("no net name of its own for the output of %d buffers" % len(output_bits - marked))
     net.module["cells"] = {renamed.get(name, name): cell for name, cell in net.cells.items()}
 
     with open(args.out, "w") as handle:

@@ -66,6 +66,7 @@ expect fail globals-log-shared-network routed_log shared_network
 expect pass globals-buffered-net prepare good buffered_net
 expect fail globals-unknown-net prepare good unknown_net
 expect fail globals-buffered-net-without-cib prepare good buffered_net_without_cib
+expect fail globals-clock-without-own-name prepare clock_without_own_name sites
 expect pass globals-unbuffered-prepared prepare unbuffered_clock sites
 expect pass globals-replay-good replay good-sites.json
 expect pass globals-replay-buffered-net replay good-buffered_net.json

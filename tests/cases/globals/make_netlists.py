@@ -81,10 +81,18 @@ def unbuffered_clock():
     return design
 
 
+def clock_without_own_name():
+    design = good()
+    clock = design.netnames.pop("g_rx_clk[0].u_glb_global")["bits"][0]
+    design.netnames["rx_bundle"] = {"bits": [clock, design.netnames["rx_q0"]["bits"][0]], "hide_name": 0}
+    return design
+
+
 def main():
     out = sys.argv[1]
     os.makedirs(out, exist_ok=True)
-    for name in ("good", "too_many_logic_buffers", "pin_buffer_without_site", "unbuffered_clock"):
+    for name in ("good", "too_many_logic_buffers", "pin_buffer_without_site", "unbuffered_clock",
+                 "clock_without_own_name"):
         globals()[name]().save(os.path.join(out, name + ".json"))
 
 

@@ -26,6 +26,8 @@ Info:     routing clock net rx_clk[0] using global 13
 
 At d391730 the 16 networks are all used, 6 of them by nets that reach logic.
 
+From d391730 the global-net mark also reached three ordinary nets, because it was put on two four-bit net names of the ingress buffer in which only one bit is a buffer output (the merged core hard reset). Whether nextpnr then treated those three nets as global was not checked, so the routing runs of d391730, 89f6a97 and 5a1222e below carry that doubt. The mark now goes only on names whose every bit is a buffer output, and the script fails if a buffer output has no such name.
+
 ## Routing runs
 
 | Netlist | Placer | Router | Seed | Overused wires, iteration 1 | Lowest (iteration) | Last seen |
