@@ -50,7 +50,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Logic on the device | fits | 80% of the logic cells (`TRELLIS_COMB 67063/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 5a1222e |
 | Logic after synthesis | about 53,300 LUTs | 58,299 LUT4 positions (4,719 CCU2C counted twice), 1,033 LUT RAMs, 44,319 flip-flops | ea710b3 |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,270 to 41,878 overused wires after 5 to 8 iterations and then diverges, at 80% of the logic cells as at 86%; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, 89f6a97, 5a1222e |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,270 to 41,878 overused wires after 6 to 8 iterations and then diverges, at 80% of the logic cells as at 86%; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, 89f6a97, 5a1222e |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 555 s on a clean clone with an empty HOME, 8 passed, 0 failed, with four nextpnr runs on the same machine | 45320a1 |
@@ -87,7 +87,7 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. Since a667cb2 every clock and the main reset trees are on global networks, but router2 still diverges after 5 to 8 iterations, at 28,270 overused wires at best. The overuse is spread evenly over the die, because 80 to 86% of the logic cells are used and the wiring demand exceeds the supply almost everywhere. After placement nextpnr estimates 44.7 to 50.6 MHz for `clk_core` and 61.6 to 90.2 MHz for `clk_tx`. Mapping each module on its own in ABC did not raise these estimates, so the nets between units are the first suspect. The record and the plan are in `runs/2026-12-22-global-networks-and-congestion.md`.
+- No routed result of the whole switch. Since a667cb2 every clock and the main reset trees are on global networks, but router2 still diverges after 6 to 8 iterations, at 28,270 overused wires at best. The overuse is spread evenly over the die, because 80 to 86% of the logic cells are used and the wiring demand exceeds the supply almost everywhere. After placement nextpnr estimates 44.7 to 50.6 MHz for `clk_core` and 61.6 to 90.2 MHz for `clk_tx`. Mapping each module on its own in ABC did not raise these estimates, so the nets between units are the first suspect. The record and the plan are in `runs/2026-12-22-global-networks-and-congestion.md`.
 - The full-length `rx_clock_stop` scenario fails since the ingress buffer's area rework (1da4026): after port 3's receive clock stops inside a scheduled cut-through frame, one of the four scheduled frames that follow it (frame 110, to port 4) is neither sent nor counted as dropped, where the model forwards it. At 473952a, before that rework, the scenario passes. The short CI set does not contain this scenario.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 12,283 logic cells against 4,000 LUTs (3470947), time unit 12,748 against 8,700 (e910c08), ingress buffer 2,060 against 1,400 per port (f0e22be), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 58,299 LUT4 positions against an estimate of 53,300 (ea710b3).

@@ -45,12 +45,12 @@ From d391730 the global-net mark also reached three ordinary nets, because it wa
 | 89f6a97 | static | router2 | 2 | 104,213 | 31,210 (7) | 31,745 (8) |
 | 89f6a97, local constants | static | router2 | 1 | | | failed: `rst_core` buffer placed on TDCC6, unreachable from the fabric |
 | 89f6a97, local constants | static | router2 | 2 | 110,270 | | 46,421 (4), stopped |
-| 5a1222e (netlist of ea710b3, 80% of the logic cells), `make pnr` | static | router2 | 1 | 103,807 | 30,935 (7) | 31,305 (8) |
-| 5a1222e, `make pnr` | static | router2 | 2 | 104,005 | 36,145 (6) | 36,145 (6) |
-| 5a1222e, `make pnr` | static | router2 | 3 | 100,963 | 28,270 (7) | 29,464 (9) |
-| 5a1222e, `make pnr` | static | router2 | 4 | 106,653 | 41,593 (5) | 41,593 (5) |
+| 5a1222e (netlist of ea710b3, 80% of the logic cells), `make pnr` | static | router2 | 1 | 103,807 | 30,935 (7) | 45,540 (13) |
+| 5a1222e, `make pnr` | static | router2 | 2 | 104,005 | 36,145 (6) | 38,964 (9) |
+| 5a1222e, `make pnr` | static | router2 | 3 | 100,963 | 28,270 (7) | 40,907 (15) |
+| 5a1222e, `make pnr` | static | router2 | 4 | 106,653 | 40,989 (6) | 44,192 (8) |
 
-The last four runs are `make pnr TIMING_ALLOW_FAIL=1` of the committed flow on the netlist after the buffer, classifier, fabric and time unit reworks, with 67,063 of 83,640 logic cells (80%). They were still routing when this record was written. Four points less utilization lowered the best overuse by about a tenth (28,270 against 29,165 to 31,210), so the margin needed is larger than that.
+The last four runs are `make pnr TIMING_ALLOW_FAIL=1` of the committed flow on the netlist after the buffer, classifier, fabric and time unit reworks, with 67,063 of 83,640 logic cells (80%). All four diverge like the others. Four points less utilization lowered the best overuse by about a tenth (28,270 against 29,165 to 31,210), so the margin needed is larger than that.
 
 Router2 brings the overuse down for six to eight iterations and then lets it grow again while the total wire count keeps rising (1.37 to 1.55 million on seed 3 of a667cb2). Nets detour around congestion and the detours congest other tiles, so demand exceeds supply. Iterations took about one minute at first and five minutes at iteration 13.
 
