@@ -53,7 +53,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,270 to 41,878 overused wires after 6 to 8 iterations and then diverges, at 80% of the logic cells as at 86%; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, 89f6a97, 5a1222e |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 555 s on a clean clone with an empty HOME, 8 passed, 0 failed, with four nextpnr runs on the same machine | 45320a1 |
+| `make ci` | about 20 minutes | 566 s on a clean clone with an empty HOME, 8 passed, 0 failed, with four nextpnr runs on the same machine | 2a63da8 |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, each run full length at 1da4026 (the RTL of the current head):
