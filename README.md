@@ -43,7 +43,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 17 of 18: `rx_clock_stop` fails since the ingress buffer rework (passes at 473952a, before it) | 1da4026 |
+| Top-level scenarios, full length | all pass | 17 of 18: `rx_clock_stop` fails since the ingress buffer rework (passes at 473952a, before it); a scheduled frame is dropped late behind a discarded frame | 1da4026 |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 45320a1 |
 | Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31 (and 31/31 with its carry cells), ingress_buffer 14/14, buffer_freelist 9/9, fabric 18/18, time_unit 18/19 | 5a1222e and the merge of the free-list test |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
@@ -70,7 +70,7 @@ The scenarios of the top-level testbench, each run full length at 1da4026 (the R
 | `congestion` | a congested best-effort egress with scheduled traffic from the same ingress | pass |
 | `ecc` | single and double SECDED errors in the middle of cut-through and stored frames | pass |
 | `time_step` | positive and negative time steps while scheduled frames wait for release | pass |
-| `rx_clock_stop` | a receive clock stopped and restarted in mid-frame | fail: a scheduled frame after the stopped cut-through frame is lost |
+| `rx_clock_stop` | a receive clock stopped and restarted in mid-frame | fail: a scheduled frame is dropped late by the transmit MAC where the model forwards it |
 | `reset_core`, `reset_tx`, `reset_rx` | each domain reset alone in mid-traffic | pass |
 | `table_swap` | a table swap under traffic | pass |
 | `holdover` | the host stops writing the increment | pass |
@@ -88,7 +88,7 @@ Parts not yet built:
 Misses:
 
 - No routed result of the whole switch. Since a667cb2 every clock and the main reset trees are on global networks, but router2 still diverges after 6 to 8 iterations, at 28,270 overused wires at best. The overuse is spread evenly over the die, because 80 to 86% of the logic cells are used and the wiring demand exceeds the supply almost everywhere. After placement nextpnr estimates 44.7 to 50.6 MHz for `clk_core` and 61.6 to 90.2 MHz for `clk_tx`. Mapping each module on its own in ABC did not raise these estimates, so the nets between units are the first suspect. The record and the plan are in `runs/2026-12-22-global-networks-and-congestion.md`.
-- The full-length `rx_clock_stop` scenario fails since the ingress buffer's area rework (1da4026): after port 3's receive clock stops inside a scheduled cut-through frame, one of the four scheduled frames that follow it (frame 110, to port 4) is neither sent nor counted as dropped, where the model forwards it. At 473952a, before that rework, the scenario passes. The short CI set does not contain this scenario.
+- The full-length `rx_clock_stop` scenario fails since the ingress buffer's area rework (1da4026), and passes at 473952a just before it. Frame 110 (scheduled, port 3 to port 4) is dropped as late by port 4's transmit MAC, where the model forwards it, and the checker reports it as missing. Traced in debug builds outside the repository: the buffer's new round-robin head loader makes a store-and-forward head of port 5 valid 16 cycles after its enqueue instead of 6, that frame ends on port 4 128 ns later, and the transmit MAC is still discarding the late-dropped frame 109 (400 ns) when frame 110 reaches its release. Before the rework the margin was under 48 ns. Two things are open: the loader could jump to a queue that an enqueue finds empty (about 30 to 40 cells, not tried), and neither the model nor the checker's late-release rule counts the time the transmit MAC spends discarding a dropped frame.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 12,283 logic cells against 4,000 LUTs (3470947), time unit 12,748 against 8,700 (e910c08), ingress buffer 2,060 against 1,400 per port (f0e22be), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 58,299 LUT4 positions against an estimate of 53,300 (ea710b3).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
