@@ -97,7 +97,7 @@ Each clock enters its global network through a DCCA instantiated in the chip top
 
 - It counts the buffers, and fails on more than 16, or on more than 8 that drive anything other than flip-flop, LUT RAM write and DDR register clocks.
 - It renames the buffers so that they sort ahead of every other cell, with the logic-driving ones last, so that those are served first. Packing never moves cells at the head of the table.
-- It marks each buffer output as a global net (``ECP5_IS_GLOBAL``). Without that mark the router treats the pre-routed global net as an ordinary one and fails on it.
+- It marks each buffer output as a global net (``ECP5_IS_GLOBAL``), on the net names whose every bit is a buffer output, and fails if an output has no such name. Without that mark the router treats the pre-routed global net as an ordinary one and fails on it.
 - It fixes the site of the PLL and of each buffer fed by a pin or a PLL output from ``flow/clock_buffers.tsv``. Each site must have a dedicated input from its source in the DCC input multiplexers of the Trellis tiles ``LMID_0``, ``RMID_0`` and ``TMID_0``, and the script checks that against the database and the pin's ``PCLKT`` function. The buffers of the reset trees, which are driven from logic, get fixed sites too (source ``CIB``). Each must have an input from the fabric, and no two of them may share a fabric entry wire, because a run that left the site to nextpnr put ``rst_core`` on a site that its router could not reach (``Failed to route arc 0.0 of net 'u_core.rst_core_local' ... to X0/Y0/G_CLKI_TDCC6``).
 - A row ``net:<name>`` of the same table puts a DCCA on a net that the RTL leaves unbuffered. It is used for the two reset trees of the time unit and the host interface with more than 1,500 loads each, which were among the nets with the most overused wires in the first routing iterations. The buffer is a physical directive only and has no behaviour of its own, so simulation does not see it.
 
