@@ -272,7 +272,7 @@ module fabric_arbiter
   // because the head may fail a test one cycle younger than the one that
   // won. It is also dropped while the lane settles, because the queue just
   // started may still show its old head against the new backlog.
-  logic [8:0][2:0] counted, pick_t3;
+  logic [8:0][2:0] counted, pick_t3, pick_t4, started_head;
   logic            fail_t3, refuse, clear;
 
   always_ff @(posedge clk or posedge rst)
@@ -284,14 +284,22 @@ module fabric_arbiter
       pick_t3 <= pick_t2;
     end
 
+  // The granted head is the one picked three cycles before the grant.
+  always_ff @(posedge clk) begin
+    pick_t4      <= pick_t3;
+    started_head <= grant ? pick_t4 : '0;
+  end
+
   assign refuse = fail_t3 && settled && !grant;
   assign clear  = rescan || grant || class_any == '0;
 
-  // The flags are cleared synchronously, so that the clear and the set use
-  // the flip-flops' own reset and enable. primed holds them clear through
-  // reset, because the clock runs through rst_core. The sweep restart acts
-  // on the skip flags one cycle late, to keep the pick out of their reset
-  // path. A refusal lost to that cycle is found again.
+  // Both sets of flags are cleared synchronously, the skip flags at every
+  // sweep restart and the counts when their head is started. A head leaves
+  // its queue only through a start on this lane, so neither needs the head
+  // valid. primed holds them clear through reset, because the clock runs
+  // through rst_core. The sweep restart acts on the skip flags one cycle
+  // late, to keep the pick out of their reset path. A refusal lost to that
+  // cycle is found again.
   logic primed, clear_r;
 
   always_ff @(posedge clk or posedge rst)
@@ -306,17 +314,11 @@ module fabric_arbiter
     end
 
   always_ff @(posedge clk)
-    for (int i = 0; i < 9; i++)
-      for (int c = 0; c < 3; c++) begin
-        if (!primed || clear_r || !head_valid[i][c])
-          skip[i][c] <= 1'b0;
-        else if (refuse && pick_t3[i][c])
-          skip[i][c] <= 1'b1;
+    if (!primed || clear_r) skip <= '0;
+    else                    skip <= skip | (refuse ? pick_t3 : '0);
 
-        if (!primed || !head_valid[i][c] || (started && started_ingress[i] && started_class == 2'(c)))
-          counted[i][c] <= 1'b0;
-        else if (refuse && pick_t3[i][c])
-          counted[i][c] <= 1'b1;
-      end
+  always_ff @(posedge clk)
+    if (!primed) counted <= '0;
+    else         counted <= (counted | (refuse ? pick_t3 : '0)) & ~started_head;
 
 endmodule
