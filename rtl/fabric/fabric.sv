@@ -89,10 +89,15 @@ module fabric
     book_shift <= now_1[5:0] - now_3_d3 - 6'(4 + WIRE_OVERHEAD);
   end
 
+  // Releases are booked from their low 20 bits, which is exact while a
+  // scheduled frame's XK_LAST passes its lane less than 2^19 ticks (4.2 ms)
+  // after its release. A later one would be booked as a release ahead.
+  localparam int RELEASE_W = 20;
+
   // EGRESS ARBITERS
   logic   [8:0]      lane_free, lane_settled;
   logic   [7:0]            end_valid;
-  ticks_t [7:0]            end_release;
+  logic   [7:0][RELEASE_W-1:0] end_release;
   logic   [7:0][8:0]       end_words;
   logic   [7:0][2:0]       end_bytes;
   logic   [8:0]            sched_load;
@@ -170,7 +175,7 @@ module fabric
   localparam int END_BASE = G2W_TICKS + LAG_TICKS - SCHED_TAIL;
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
-  ticks_t                 end_release_sel, ahead_1;
+  logic [RELEASE_W-1:0]   end_release_sel, ahead_1;
   logic [8:0]             end_words_sel;
   logic [2:0]             end_bytes_sel;
   logic [LEN_W-1:0]       end_len, end_less;
@@ -181,7 +186,7 @@ module fabric
   always_comb begin
     end_visit = (end_pending | end_valid) & end_turn;
 
-    for (int b = 0; b < 32; b++) begin
+    for (int b = 0; b < RELEASE_W; b++) begin
       logic [7:0] term;
       for (int e = 0; e < 8; e++) term[e] = end_turn[e] && end_release[e][b];
       end_release_sel[b] = |term;
@@ -210,8 +215,8 @@ module fabric
                     end_len - LEN_W'(end_full ? END_BASE - 8 : END_BASE);
 
     // release - now_1 is saturated in the second cycle, after its carry chain
-    if (!ahead_1[31] && |ahead_1[30:16])        ahead_sat = 17'sh0FFFF;
-    else if (ahead_1[31] && !(&ahead_1[30:16])) ahead_sat = 17'sh10000;
+    if (!ahead_1[RELEASE_W-1] && |ahead_1[RELEASE_W-2:16])        ahead_sat = 17'sh0FFFF;
+    else if (ahead_1[RELEASE_W-1] && !(&ahead_1[RELEASE_W-2:16])) ahead_sat = 17'sh10000;
     else                                        ahead_sat = ahead_1[16:0];
   end
 
@@ -229,7 +234,7 @@ module fabric
     end
 
   always_ff @(posedge clk_core) begin
-    ahead_1     <= end_release_sel - now_1;
+    ahead_1     <= end_release_sel - now_1[RELEASE_W-1:0];
     end_less_1  <= end_less;
     sched_end   <= BACKLOG_W'(ahead_sat) + BACKLOG_W'(end_less_1);
     sched_next  <= sched_end - BACKLOG_W'($signed(step));
@@ -461,7 +466,7 @@ module fabric
       bind_source[e] = sched_bind[e] ? sched_bind_source[e] : chosen_ingress[e];
     end
 
-  fabric_xbar u_xbar (
+  fabric_xbar #(.RELEASE_W(RELEASE_W)) u_xbar (
     .clk            (clk_core),
     .rst            (rst_core),
     .xin            (xin),

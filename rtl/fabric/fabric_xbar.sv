@@ -1,7 +1,9 @@
 // Nine-by-nine crossbar with per-lane frame binding and the lane_ready return path.
 module fabric_xbar
   import tsn_pkg::*;
-(
+#(
+  parameter int RELEASE_W = 20                // low bits of a release kept for the booking
+) (
   input  logic                  clk,
   input  logic                  rst,
 
@@ -17,7 +19,7 @@ module fabric_xbar
   output logic   [8:0]          lane_free,
   output logic   [8:0]          lane_settled, // arbiter results are current
   output logic   [7:0]          end_valid,    // a scheduled frame passed its XK_LAST
-  output ticks_t [7:0]          end_release,  // its release, held until the next end
+  output logic   [7:0][RELEASE_W-1:0] end_release,  // low bits of its release, held until the next end
   output logic   [7:0][8:0]     end_words,    // its XK_DATA words, 256 meaning 256 or more
   output logic   [7:0][2:0]     end_bytes     // bytes of its XK_LAST, 0 meaning 8
 );
@@ -204,14 +206,14 @@ module fabric_xbar
     // The length is counted in words as they pass, because a cut-through
     // frame does not know it at its start.
     if (e != HOST) begin : g_sched
-      ticks_t     release_tick;
+      logic [RELEASE_W-1:0] release_tick;
       logic [8:0] words;                     // XK_DATA words, stops at 256
 
       // The end is copied at XK_LAST, so that the next frame's XK_HDR0 can
       // never change it before it has been booked.
       always_ff @(posedge clk) begin
         if (valid_mid && kind_mid == XK_HDR0) begin
-          release_tick <= joined.data[31:0];
+          release_tick <= joined.data[RELEASE_W-1:0];
           words        <= '0;
         end else if (valid_mid && kind_mid == XK_DATA && !words[8])
           words <= words + 9'd1;
