@@ -299,32 +299,24 @@ module fabric_arbiter
   assign refuse = fail_t3 && settled && !grant;
   assign clear  = rescan || grant || class_any == '0;
 
-  // Both sets of flags are cleared synchronously, the skip flags at every
-  // sweep restart and the counts when their head is started. A head leaves
-  // its queue only through a start on this lane, so neither needs the head
-  // valid. primed holds them clear through reset, because the clock runs
-  // through rst_core. The sweep restart acts on the skip flags one cycle
-  // late, to keep the pick out of their reset path. A refusal lost to that
-  // cycle is found again.
-  logic primed, clear_r;
+  // The skip flags are cleared at every sweep restart and the counts when
+  // their head is started. A head leaves its queue only through a start on
+  // this lane, so neither needs the head valid. The restart acts on the skip
+  // flags one cycle late, to keep the pick out of their clear path. A
+  // refusal lost to that cycle is found again.
+  logic clear_r;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      primed  <= 1'b0;
       refused <= 1'b0;
       clear_r <= 1'b0;
+      skip    <= '0;
+      counted <= '0;
     end else begin
-      primed  <= 1'b1;
       refused <= refuse && (pick_t3 & counted) == '0;
       clear_r <= clear;
+      skip    <= clear_r ? '0 : skip | (refuse ? pick_t3 : '0);
+      counted <= (counted | (refuse ? pick_t3 : '0)) & ~started_head;
     end
-
-  always_ff @(posedge clk)
-    if (!primed || clear_r) skip <= '0;
-    else                    skip <= skip | (refuse ? pick_t3 : '0);
-
-  always_ff @(posedge clk)
-    if (!primed) counted <= '0;
-    else         counted <= (counted | (refuse ? pick_t3 : '0)) & ~started_head;
 
 endmodule
