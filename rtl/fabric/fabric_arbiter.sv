@@ -58,8 +58,7 @@ module fabric_arbiter
   // no candidate is left, and every 32 cycles.
   logic [8:0][2:0] skip, candidate;
   logic [2:0]      class_any, class_pick;     // class_pick: one-hot, the highest class with a candidate
-  logic [2:0][8:0] row;
-  logic [8:0]      row_pick, rr_pick, upper, pick;  // the chosen class only
+  logic [2:0][8:0] row, pick;
   logic [2:0][8:0] rr_mask;                   // ingress ports after the last grant
   logic [8:0][2:0] pick_t1, pick_t2;          // one-hot [ingress][class]
   logic [1:0]      class_t1, class_t2;
@@ -93,35 +92,30 @@ module fabric_arbiter
     if (rst) reader_was_free <= '0;
     else     reader_was_free <= reader_free;
 
-  // The class is chosen first, and one round-robin pick is made over the
-  // ports of that class. A port after the last grant is picked if no
-  // candidate lies between, and a port up to it only if no candidate lies
-  // after the grant or below the port. Each of these is one OR of the ports
-  // in question.
+  // The round-robin pick of each class is found side by side, and the class
+  // and its gate are applied afterwards, which keeps the pick path short. A
+  // port after the last grant is picked if no candidate lies between, and a
+  // port up to it only if no candidate lies after the grant or below the
+  // port. Each of these is one OR of the ports in question.
   always_comb begin
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++)
         candidate[i][c] = head_valid[i][c] && reader_was_free[i] && !skip[i][c];
 
     for (int c = 0; c < 3; c++) begin
+      logic [8:0] upper;
       for (int i = 0; i < 9; i++) row[c][i] = candidate[i][c];
+      upper = row[c] & rr_mask[c];
+      for (int i = 0; i < 9; i++) begin
+        logic [8:0] below;
+        below      = (9'd1 << i) - 9'd1;
+        pick[c][i] = rr_mask[c][i] ? upper[i] && !(|(upper & below))
+                                   : row[c][i] && !(|(row[c] & below)) && !(|upper);
+      end
       class_any[c] = open_a[c] && |row[c];
     end
 
     class_pick = {class_any[2], class_any[1] && !class_any[2], class_any[0] && !class_any[1] && !class_any[2]};
-
-    for (int i = 0; i < 9; i++) begin
-      row_pick[i] = |(class_pick & {row[2][i], row[1][i], row[0][i]});
-      rr_pick[i]  = |(class_pick & {rr_mask[2][i], rr_mask[1][i], rr_mask[0][i]});
-    end
-
-    upper = row_pick & rr_pick;
-    for (int i = 0; i < 9; i++) begin
-      logic [8:0] below;
-      below   = (9'd1 << i) - 9'd1;
-      pick[i] = rr_pick[i] ? upper[i] && !(|(upper & below))
-                           : row_pick[i] && !(|(row_pick & below)) && !(|upper);
-    end
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -137,7 +131,7 @@ module fabric_arbiter
     end else begin
       for (int i = 0; i < 9; i++)
         for (int c = 0; c < 3; c++)
-          pick_t1[i][c] <= pick[i] && class_pick[c];
+          pick_t1[i][c] <= pick[c][i] && class_pick[c];
       any_t1   <= class_any != '0;
       flush_t1 <= grant;
       valid_t2 <= any_t1 && !grant && !flush_t1;
