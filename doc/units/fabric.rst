@@ -127,10 +127,14 @@ A scheduled frame's SFD is on the wire at its release, so its preamble starts at
 
 One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) less now_1 + 43, in two cycles. The 8 bytes of a full last word are folded into the constant taken off n, and the saturation and the max(n, 60) test are decided from the count and the bytes directly, so that no add follows another in the first cycle. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits in the second cycle, ahead of the add. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. The lane compares it with its own q in that cycle and takes it in the next if it is later, moved on by one step. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
 
+The lanes keep only the low 20 bits of a release, and the difference to now_1 is taken in 20 bits. This is exact while ``XK_LAST`` passes the lane less than 2^19 ticks (4.2 ms) after the release. In normal operation a scheduled frame passes its lane within microseconds of its release, because its words enter the transmit FIFO ahead of the wire. A frame that passed later would be booked as if its release lay ahead, and the lane would then hold back store-and-forward frames for up to 65,535 ticks. Scheduled frames are never held back by a booking.
+
 Refusals
 ~~~~~~~~
 
-A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2. It is dropped when that cycle holds a grant, because a head that is still picked may fail a test one cycle younger than the one that won, and while the lane settles, because the queue just started may still show its old head against the new backlog. A refused head is skipped from the fourth cycle after it was first picked. Every head is counted once, the first time it is refused, and is counted again only after it has been started or has left the head. A lane refuses at most one head a cycle.
+A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2. It is dropped when that cycle holds a grant, because a head that is still picked may fail a test one cycle younger than the one that won, and while the lane settles, because the queue just started may still show its old head against the new backlog. A refused head is skipped from the fourth cycle after it was first picked. Every head is counted once, the first time it is refused, and is counted again only after it has been started. A lane refuses at most one head a cycle.
+
+Each head of a lane has a skip flag and a count flag. The skip flags are cleared at every sweep restart, and a count flag when its head is started, which the arbiter takes from its pick three cycles before the grant. Neither is cleared when a head is not valid, because a head leaves its queue only through a start on its own lane. Both are on the asynchronous reset, so every flag costs one LUT4.
 
 Deadlock
 --------

@@ -30,28 +30,58 @@ module fabric_counters
   assign listed = !reg_we && port <= 4'd8 && index <= 8'h02;
 
   // PRE-COUNTERS
-  // The increment is written out bit by bit, because 27 short adders would
-  // each take a carry chain.
+  // Each pre-counter is a 5-bit shift register with XNOR feedback, which
+  // steps through 31 states from zero, so that an event costs a shift and
+  // only the feedback bit needs a LUT. The flushed state is turned into a
+  // count once, after the select. The clear at the counter's turn and at
+  // reset is the flip-flops' own synchronous reset.
+  function automatic logic [4:0] shift_up(logic [4:0] state);
+    return {state[3:0], !(state[4] ^ state[2])};
+  endfunction
+
+  function automatic logic [4:0] shift_count(logic [4:0] state);
+    logic [4:0] step = '0;
+    shift_count = '0;
+    for (int n = 0; n < 31; n++) begin
+      if (step == state) shift_count = 5'(n);
+      step = shift_up(step);
+    end
+  endfunction
+
   logic [COUNT-1:0]      events, turn;       // turn: one-hot copy of slot
   logic [COUNT-1:0][4:0] pending;
   logic [4:0]            slot, slot_next;
   logic                  first_round;        // the RAM holds no value yet
+  logic                  clearing;           // pre-counters cleared through reset
 
   assign events = {refusals, sf_inc, sched_inc};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pending     <= '0;
       slot        <= '0;
       turn        <= COUNT'(1);
       first_round <= 1'b1;
+      clearing    <= 1'b1;
     end else begin
-      for (int k = 0; k < COUNT; k++)
-        if (turn[k]) pending[k] <= 5'(events[k]);
-        else if (events[k]) pending[k] <= 5'(ripple_up(8'(pending[k])));
-      slot <= slot_next;
-      turn <= {turn[COUNT-2:0], turn[COUNT-1]};
+      slot     <= slot_next;
+      turn     <= {turn[COUNT-2:0], turn[COUNT-1]};
+      clearing <= 1'b0;
       if (turn[COUNT-1]) first_round <= 1'b0;
+    end
+
+  // The event of a turn cycle starts the next count. No event comes while
+  // clearing is set, because every source of one is reset with rst_core.
+  always_ff @(posedge clk)
+    for (int k = 0; k < COUNT; k++) begin
+      if (turn[k] || clearing)
+        pending[k][4:1] <= '0;
+      else if (events[k])
+        pending[k][4:1] <= pending[k][3:0];
+
+      if (turn[k] || clearing)
+        pending[k][0] <= events[k];
+      else if (events[k])
+        pending[k][0] <= shift_up(pending[k])[0];
     end
 
   // FLUSH
@@ -65,12 +95,13 @@ module fabric_counters
   assign slot_next = turn[COUNT-1] ? '0 : slot + 5'd1;
 
   always_comb begin
-    add = '0;
+    logic [4:0] state;
     for (int b = 0; b < 5; b++) begin
       logic [COUNT-1:0] term;
       for (int k = 0; k < COUNT; k++) term[k] = turn[k] && pending[k][b];
-      add[b] = |term;
+      state[b] = |term;
     end
+    add = shift_count(state);
   end
 
   always_ff @(posedge clk or posedge rst)
