@@ -49,12 +49,14 @@ module fabric_counters
   endfunction
 
   logic [COUNT-1:0]      events, turn;       // turn: one-hot copy of slot
+  logic [COUNT-1:0]      turn_next;          // turn of the next slot
   logic [COUNT-1:0][4:0] pending;
   logic [4:0]            slot, slot_next;
   logic                  first_round;        // the RAM holds no value yet
   logic                  clearing;           // pre-counters cleared through reset
 
-  assign events = {refusals, sf_inc, sched_inc};
+  assign events    = {refusals, sf_inc, sched_inc};
+  assign turn_next = {turn[COUNT-2:0], turn[COUNT-1]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -69,40 +71,42 @@ module fabric_counters
       if (turn[COUNT-1]) first_round <= 1'b0;
     end
 
-  // The event of a turn cycle starts the next count. No event comes while
-  // clearing is set, because every source of one is reset with rst_core.
+  // A pre-counter is taken a cycle before its flush, and the event of that
+  // cycle starts the next count. No event comes while clearing is set,
+  // because every source of one is reset with rst_core.
   always_ff @(posedge clk)
     for (int k = 0; k < COUNT; k++) begin
-      if (turn[k] || clearing)
+      if (turn_next[k] || clearing)
         pending[k][4:1] <= '0;
       else if (events[k])
         pending[k][4:1] <= pending[k][3:0];
 
-      if (turn[k] || clearing)
+      if (turn_next[k] || clearing)
         pending[k][0] <= events[k];
       else if (events[k])
         pending[k][0] <= shift_up(pending[k])[0];
     end
 
   // FLUSH
-  // The counter of the next slot is read a cycle ahead into a register, so
-  // that the 32-bit add starts from a flip-flop. The next slot was last
-  // written 26 cycles before.
+  // The counter and the pre-counter of the next slot are read a cycle ahead
+  // into registers, so that the count and the 32-bit add start from
+  // flip-flops. The next slot was last written 26 cycles before.
   logic [31:0] ram [32];
   logic [31:0] stored, sum;
-  logic [4:0]  add;
+  logic [4:0]  taken, add;
 
   assign slot_next = turn[COUNT-1] ? '0 : slot + 5'd1;
 
-  always_comb begin
-    logic [4:0] state;
-    for (int b = 0; b < 5; b++) begin
-      logic [COUNT-1:0] term;
-      for (int k = 0; k < COUNT; k++) term[k] = turn[k] && pending[k][b];
-      state[b] = |term;
-    end
-    add = shift_count(state);
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) taken <= '0;
+    else
+      for (int b = 0; b < 5; b++) begin
+        logic [COUNT-1:0] term;
+        for (int k = 0; k < COUNT; k++) term[k] = turn_next[k] && pending[k][b];
+        taken[b] <= |term;
+      end
+
+  assign add = shift_count(taken);
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                                  stored <= '0;
