@@ -272,7 +272,7 @@ module fabric_arbiter
   // because the head may fail a test one cycle younger than the one that
   // won. It is also dropped while the lane settles, because the queue just
   // started may still show its old head against the new backlog.
-  logic [8:0][2:0] counted, pick_t3, pick_t4, started_head;
+  logic [8:0][2:0] counted, pick_t3, pick_t4, pick_t5, started_head;
   logic            fail_t3, refuse, clear;
 
   always_ff @(posedge clk or posedge rst)
@@ -284,10 +284,13 @@ module fabric_arbiter
       pick_t3 <= pick_t2;
     end
 
-  // The granted head is the one picked three cycles before the grant.
+  // The granted head is the one picked three cycles before the grant. Its
+  // count is cleared from the grant copy, two cycles after the grant and
+  // inside the settle hold, which drops every refusal before it.
   always_ff @(posedge clk) begin
     pick_t4      <= pick_t3;
-    started_head <= grant ? pick_t4 : '0;
+    pick_t5      <= pick_t4;
+    started_head <= started ? pick_t5 : '0;
   end
 
   assign refuse = fail_t3 && settled && !grant;
