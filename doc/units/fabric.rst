@@ -66,7 +66,7 @@ The sweep starts again, with no head skipped, in these cases:
 - no candidate is left,
 - every 32 cycles (``rescan``), so that a higher class whose run has been extended, or whose room has grown under the horizon, is seen while the lane proposes a lower one.
 
-The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. Each arbiter also gives the port of its proposal as a number, and a lane is chosen unless another eligible lane proposes the same number and has the turn or a lower number. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again.
+The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. Each arbiter also gives the port of its proposal as a number, and a lane is chosen unless another eligible lane proposes the same number and has the turn or a lower number. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again. A lane that is not chosen registers no port, so the destination and class of a start are gathered from the chosen lanes alone. ``start_dest`` and ``start_class`` are therefore valid only while ``start_valid`` is set, and they can be nonzero in other cycles.
 
 The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 6 cycles after a store-and-forward start and 14 cycles after the ``XK_LAST`` of a scheduled frame. The first hold keeps a start from using the old head of the queue just started (the buffer updates it within 3 cycles) and keeps a queue from being started twice within 4 cycles. The second covers the booking of the scheduled frame's end (see Booking). A store-and-forward frame books its end in the cycle after its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
 
@@ -201,7 +201,7 @@ The loop is 5 + B edges. The fabric's share is 5 (2 on the return path and 3 for
 Registers
 ---------
 
-Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). Port 8 is the host lane. The counters are 32 bits, read-only and wrap. Writes and reads of other registers are acknowledged in the next cycle, writes are dropped and other registers read as 0. The 27 counters are kept in one distributed RAM at 9 x register + p and are flushed in turn from 5-bit pre-counters, one a cycle. A read waits for the flush of its counter, so it is acknowledged 2 to 28 cycles after ``reg_req``.
+Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). Port 8 is the host lane. The counters are 32 bits, read-only and wrap. Writes and reads of other registers are acknowledged in the next cycle, writes are dropped and other registers read as 0. The 27 counters are kept in one distributed RAM at 9 x register + p and are flushed in turn from 5-bit pre-counters, one a cycle. A pre-counter is a shift register with XNOR feedback, which steps through 31 states from zero, and its state is turned into a count after the flush select. A pre-counter sees at most 27 events between flushes. A read waits for the flush of its counter, so it is acknowledged 2 to 28 cycles after ``reg_req``.
 
 .. list-table::
    :header-rows: 1
@@ -405,39 +405,122 @@ Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CC
      - 7,191
      - 12,283
      - 131.5
+   * - 7104805
+     - skip flags without the head valid, counts cleared at their start
+     - 10,784
+     - 568
+     - 16
+     - 7,615
+     - 12,016
+     - -
+   * - 2a08f64
+     - class chosen before one round-robin pick (undone)
+     - 10,544
+     - 568
+     - 16
+     - 7,615
+     - 11,776
+     - -
+   * - cbe9bc8
+     - releases booked from 20 bits
+     - 10,473
+     - 562
+     - 16
+     - 7,411
+     - 11,693
+     - 115.9
+   * - 17cf0a3
+     - flags on the asynchronous reset
+     - 10,443
+     - 562
+     - 16
+     - 7,410
+     - 11,663
+     - -
+   * - e2ff72b
+     - round-robin pick of each class again
+     - 10,660
+     - 562
+     - 16
+     - 7,410
+     - 11,880
+     - 137.8
+   * - d10c382
+     - shift-register pre-counters
+     - 10,458
+     - 562
+     - 16
+     - 7,411
+     - 11,678
+     - -
+   * - 217f2c6
+     - a lane keeps its port only when chosen
+     - 10,387
+     - 562
+     - 16
+     - 7,402
+     - 11,607
+     - 96.0
+   * - be8d87d
+     - pre-counter taken a cycle ahead
+     - 10,555
+     - 562
+     - 16
+     - 7,407
+     - 11,775
+     - 126.2
+   * - 9b19416
+     - count clear from the grant copy
+     - 10,548
+     - 562
+     - 16
+     - 7,623
+     - 11,768
+     - 118.7
 
-The parts, each synthesized alone at 24c9d7b:
+The parts, each synthesized alone, at 24c9d7b and at 9b19416. The last row is ``fabric`` itself with the hierarchy kept (``synth_ecp5 -noflatten``), so it holds the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms.
 
 .. list-table::
    :header-rows: 1
 
    * - Module
+     - Cost at 24c9d7b
      - LUT4
      - CCU2C
      - FF
-     - Cost
+     - Cost at 9b19416
    * - ``fabric_xbar``
-     - 3,716
-     - 40
-     - 3,537
      - 3,796
+     - 3,727
+     - 40
+     - 3,345
+     - 3,807
    * - ``fabric_arbiter`` (one gated lane)
-     - 662
-     - 55
-     - 312
      - 772
+     - 628
+     - 55
+     - 402
+     - 738
    * - ``fabric_arbiter`` (host lane)
      - 194
+     - 188
      - 0
-     - 112
-     - 194
+     - 122
+     - 188
    * - ``fabric_counters``
-     - 365
-     - 25 (and 16 DPR16X4)
-     - 239
      - 511
+     - 306
+     - 25 (and 16 DPR16X4)
+     - 245
+     - 452
+   * - ``fabric`` top level
+     - about 1,500
+     - 1,544
+     - 57
+     - 700
+     - 1,658
 
-The rest, about 1,500, is in ``fabric`` itself: the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms. Out of context at 24c9d7b the packer counts 12,468 ``TRELLIS_COMB``, 16 ``TRELLIS_RAMW`` and no DP16KD.
+Out of context at 24c9d7b the packer counts 12,468 ``TRELLIS_COMB``, 16 ``TRELLIS_RAMW`` and no DP16KD.
 
 The previous version missed 104 MHz on the pick of one arbiter and on the loop from a start through the reader count and the grants back into the start. On the way we met more: the broadcast of a scheduled end into each lane's compare and backlog adder (99.5 MHz) and the pick again (102.9 MHz), both in runs between 278adeb and 421c8a8, then the sweep restart driving the skip flags' synchronous reset (100.9 MHz), and the close select, subtraction and far flag of T1 (100.4 MHz). The grant now tests the registered reader count alone, the scheduled-end compare and the sweep restart are registered, the class is chosen after the round-robin pick of each class, and the far flag is formed in T2. Reading the gate at the pick instead, which loads the class choice with a 96-bit select, made it worse (90.9 MHz) and was undone. The last run's critical path, 9.3 ns of which 6.2 ns is routing, runs through the length arithmetic of the shared scheduled-end unit. The figures vary by some megahertz from one netlist to the next with the static placer, so the margin at 1f1d39d (2.8%) is thin.
 
@@ -479,15 +562,101 @@ The cause was the mapper, not the functions. ABC kept every OR that a loop gathe
      - not run
      - 127.10
      - not run
+   * - cbe9bc8
+     - 115.92
+     - not run
+     - not run
+     - not run
+   * - e2ff72b
+     - 137.82
+     - 131.27
+     - not run
+     - not run
+   * - 217f2c6
+     - 95.96
+     - 92.44
+     - not run
+     - not run
+   * - be8d87d
+     - 126.15
+     - 127.39
+     - not run
+     - not run
+   * - 9b19416
+     - 118.69
+     - 129.08
+     - 126.77
+     - 125.39
 
 At 24c9d7b the worst path of seeds 1, 2 and 4 is the guard band's T2: the sum m + max(n, 60), the borrow of a compare and three LUTs to the pass or fail register, 7.8 to 8.0 ns. On seed 3 it is a grant driving the reset of a lane's refusal flags, 8.35 ns with one 2.5 ns hop. At 3470947 the round-robin pointer, the refusal counts and the backlog take the grant a cycle late from a registered copy in each arbiter, which the 6-cycle settle hold allows, and the unit test's port outputs are the same as at 24c9d7b in every cycle. In the mapped netlist the next ones are the pick from a lane's reader copy and the scheduled offers, 8 or 9 LUTs deep. Hold was not checked.
 
 We traced the previous version's ``guard_band`` failure on lane 2. Its arbiter restarted the sweep whenever no head was a candidate, and a head with a test in flight was not a candidate. With two heads in the lane and three tests in flight, the restart came every third cycle, so a found head was dropped again within two cycles and its proposals came as short pulses. The starts on lane 2 of both runs take the same ports in the same order up to 305 us. There the previous version started a cycle later and from the other port, and in the window at 325 us it did not start a frame that fitted after the window's first one. Long class-0 heads then piled up in both queues, a scheduled frame took the start of every later window, and one long frame left per window until the run ended with four frames still behind them. The reworked arbiter keeps testing its pick every cycle and restarts only when no candidate is left at all, and it sends all 71 frames.
 
+
+Cost rework
+~~~~~~~~~~~
+
+At 3470947 the fabric cost 12,283 against a target of 9,000. We took parts out of copies of the RTL and synthesized each copy alone, to see where the cost lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part taken out
+     - Unit
+     - Saving
+   * - 27-way select of the head lengths
+     - gated arbiter, 775
+     - 206
+   * - skip and count flags
+     - gated arbiter
+     - 126
+   * - close select and subtraction of T1
+     - gated arbiter
+     - 111
+   * - round-robin pick, a fixed priority in its place
+     - gated arbiter, 743 at 7104805
+     - 116
+   * - backlog subtraction
+     - gated arbiter
+     - 40
+   * - booking arithmetic of the scheduled-end unit
+     - top level, 1,787
+     - 294
+   * - blocking terms of the scheduled allocation
+     - top level
+     - 211
+   * - choice among rival lanes
+     - top level
+     - 190
+
+The crossbar body is 612 bits at 5 LUT4s, which is the least a 9-to-1 select takes in LUT4s, and its control costs about 67 a lane. The length select is one AND-OR per bit over 27 heads, which is also close to the least for 297 input bits.
+
+These changes were kept:
+
+- The skip flags are no longer cleared when a head is not valid, and a count flag is cleared when its own head is started, from a copy of the pick. Both sets are on the asynchronous reset, so each flag is one LUT4 (7104805, 17cf0a3, 9b19416). The gated arbiter went from 775 to 701, and to 738 with the later copy of the pick, whose 27 flip-flops keep the grant off the clear of every count flag.
+- The lanes and the booking unit keep 20 bits of a release (cbe9bc8). The top level went from 1,787 to 1,713, with 192 flip-flops fewer in the lanes.
+- The pre-counters of the counter store are shift registers with XNOR feedback on the flip-flops' own clear (d10c382, be8d87d), 511 to 452. A copy with a wrong count decode fails 13 of the 18 unit cases.
+- A lane keeps the port of its proposal only when it is chosen, so a start's destination and class are ORs of the chosen lanes and the choice flag goes (217f2c6). The top level went from 1,713 to 1,658.
+
+Two steps failed and were changed:
+
+- Choosing the class before a single round-robin pick over its ports saved about 30 a lane (2a08f64), but it put the class choice, a 3-way select and the pick in series, 12 LUTs deep, and seed 1 fell to 115.92 MHz at cbe9bc8. It was undone at e2ff72b.
+- The first shift-register counters turned the flushed state into a count between the flush select and the 32-bit add. That path of 10.4 ns missed 104 MHz on both seeds at 217f2c6 (95.96 and 92.44 MHz). At be8d87d the pre-counter of the next slot is taken into a register a cycle ahead, and its next count starts in that cycle, so no event is lost and the read latency is unchanged.
+
+The fabric costs 11,768 at 9b19416, 515 less than at 3470947, and the target of 9,000 is not met. The figure moves by up to 170 between netlists that differ only in one part: 217f2c6 and be8d87d give 11,607 and 11,775 flattened, while every part of the two is within 3 of the other with the hierarchy kept. At 9b19416 the worst paths are the guard band's T2 on seeds 2 and 3 (7.75 and 7.89 ns), the choice of a lane into the clear of its registered port on seed 1 (8.42 ns, of which 6.48 ns is routing), and the count decode and 32-bit add of the counter store into ``reg_rdata`` on seed 4 (7.98 ns).
+
+In a chip netlist synthesized from 7104805 with ``flow/synth.tcl``, no net named after ``sf_class`` has more than 21 loads, so the 385-load net of the earlier routing runs is gone since the grants were rebuilt at e8804a9. The fabric nets with the most loads were the register address bits from the host (229 and 222), a clear of the count flags that the merged reset flags of the arbiters drove (192, gone at 17cf0a3), and the select registers of the crossbar lanes (144 each).
+
 Limits
 ------
 
-- Size. The fabric costs 12,283 at 3470947 (11,944 at 1f1d39d) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body alone is 612 bits at 5 LUT4s, 3,060, and every lane's 27-way select of head lengths is about 219 LUT4. Both are set by the ports. The close test is the only 32-bit operation left in an arbiter and costs about 120 (3-way select of ``gate_close`` and a subtract). A relative room per port and class from the time unit, or fewer heads per lane from the buffer, would be needed to go much lower.
+- Size. The fabric costs 11,768 at 9b19416 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body (612 bits at 5 LUT4s, 3,060) and the eight length selects (about 206 each) are set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
+
+  - A room per port and class relative to core time from the time unit, 15 bits in place of the 32-bit close, brings a lane to 654. With the 32-bit base adder this saves about 600 in all.
+  - Head lengths in 8-byte words, 8 bits in place of 11, bring a lane to 681, about 360 in all. The guard band would then refuse frames up to 7 ticks early, which the specification's rule does not allow as written.
+  - One head per ingress port on each lane, of a class that the lane asks the buffers for, brings a lane to 348. That is about 3,000 in all and would bring the fabric under 9,000, with a sweep over classes that waits for the buffers' answer.
+
+- A scheduled frame whose ``XK_LAST`` passes its lane more than 2^19 ticks after its release is booked as if its release lay ahead (see Booking).
 - Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 4 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 36 cycles to a lower class that passes. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
 - The choice gives a lane its turn every 9 cycles, but a turn is lost when the port has no free reader or was chosen in the cycle before.
 - The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre line, output registers at the lanes). Out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.
