@@ -109,6 +109,7 @@ module fabric
   logic   [8:0]      refusals;
   logic   [8:0]      sf_grant;
   logic   [8:0]      reader_free;
+  logic   [8:0]      chosen;
   logic   [8:0][8:0] chosen_ingress;
   logic   [8:0][1:0] chosen_class;
   logic   [4:0]      rescan_count;
@@ -389,14 +390,17 @@ module fabric
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) chosen_port <= '0;
-    else          chosen_port <= choose_port;
+    if (rst_core) begin
+      chosen      <= '0;
+      chosen_port <= '0;
+    end else begin
+      chosen      <= choose;
+      chosen_port <= choose_port;
+    end
 
-  // A lane that is not chosen keeps no port, so a port's lane and class
-  // can be gathered without the choice.
   always_ff @(posedge clk_core) begin
-    for (int e = 0; e < 9; e++) chosen_ingress[e] <= choose[e] ? prop_ingress[e] : '0;
-    chosen_class <= prop_class;
+    chosen_ingress <= prop_ingress;
+    chosen_class   <= prop_class;
   end
 
   // STORE-AND-FORWARD GRANTS
@@ -407,15 +411,14 @@ module fabric
   // Lanes being bound for a scheduled frame need no test here: the port was
   // still requesting in the cycle before, so they are all in sched_wait. An
   // ingress port has at most one chosen lane, so the port's own test is
-  // applied once after its lanes are gathered. Its lane and class are
-  // gathered with ORs of the chosen lanes alone, because they are read only
-  // with start_valid.
+  // applied once after its lanes are gathered, and its lane and class are
+  // gathered with ORs.
   always_comb begin
     for (int i = 0; i < 9; i++) port_ok[i] = reader_free[i] && !sched_go_r[i];
 
     for (int e = 0; e < 9; e++) begin
       logic [8:0] ready_port;
-      lane_ok[e] = lane_free[e] && !sched_wait[e];
+      lane_ok[e] = chosen[e] && lane_free[e] && !sched_wait[e];
       for (int i = 0; i < 9; i++) ready_port[i] = chosen_ingress[e][i] && port_ok[i];
       sf_grant[e] = lane_ok[e] && |ready_port;
     end
@@ -426,13 +429,13 @@ module fabric
       sf_start[i] = port_ok[i] && |lanes;
       for (int b = 0; b < 4; b++) begin
         logic [8:0] term;
-        for (int e = 0; e < 9; e++) term[e] = chosen_ingress[e][i] && (e & (1 << b)) != 0;
-        sf_dest[i][b] = |term;
+        for (int e = 0; e < 9; e++) term[e] = lanes[e] && (e & (1 << b)) != 0;
+        sf_dest[i][b] = port_ok[i] && |term;
       end
       for (int b = 0; b < 2; b++) begin
         logic [8:0] term;
-        for (int e = 0; e < 9; e++) term[e] = chosen_ingress[e][i] && chosen_class[e][b];
-        sf_class[i][b] = |term;
+        for (int e = 0; e < 9; e++) term[e] = lanes[e] && chosen_class[e][b];
+        sf_class[i][b] = port_ok[i] && |term;
       end
     end
   end
