@@ -88,25 +88,25 @@ module fabric_counters
     end
 
   // FLUSH
-  // The counter and the pre-counter of the next slot are read a cycle ahead
-  // into registers, so that the count and the 32-bit add start from
-  // flip-flops. The next slot was last written 26 cycles before.
+  // The counter and the count of the next slot are read a cycle ahead into
+  // registers, so that the 32-bit add starts from flip-flops. The next slot
+  // was last written 26 cycles before.
   logic [31:0] ram [32];
   logic [31:0] stored, sum;
   logic [4:0]  taken, add;
 
   assign slot_next = turn[COUNT-1] ? '0 : slot + 5'd1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) taken <= '0;
-    else
-      for (int b = 0; b < 5; b++) begin
-        logic [COUNT-1:0] term;
-        for (int k = 0; k < COUNT; k++) term[k] = turn_next[k] && pending[k][b];
-        taken[b] <= |term;
-      end
+  always_comb
+    for (int b = 0; b < 5; b++) begin
+      logic [COUNT-1:0] term;
+      for (int k = 0; k < COUNT; k++) term[k] = turn_next[k] && pending[k][b];
+      taken[b] = |term;
+    end
 
-  assign add = shift_count(taken);
+  always_ff @(posedge clk or posedge rst)
+    if (rst) add <= '0;
+    else     add <= shift_count(taken);
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                                  stored <= '0;
