@@ -66,7 +66,7 @@ The sweep starts again, with no head skipped, in these cases:
 - no candidate is left,
 - every 32 cycles (``rescan``), so that a higher class whose run has been extended, or whose room has grown under the horizon, is seen while the lane proposes a lower one.
 
-The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. Each arbiter also gives the port of its proposal as a number, and a lane is chosen unless another eligible lane proposes the same number and has the turn or a lower number. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again. A lane that is not chosen registers no port, so the destination and class of a start are gathered from the chosen lanes alone. ``start_dest`` and ``start_class`` are therefore valid only while ``start_valid`` is set, and they can be nonzero in other cycles.
+The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. Each arbiter also gives the port of its proposal as a number, and a lane is chosen unless another eligible lane proposes the same number and has the turn or a lower number. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again.
 
 The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 6 cycles after a store-and-forward start and 14 cycles after the ``XK_LAST`` of a scheduled frame. The first hold keeps a start from using the old head of the queue just started (the buffer updates it within 3 cycles) and keeps a queue from being started twice within 4 cycles. The second covers the booking of the scheduled frame's end (see Booking). A store-and-forward frame books its end in the cycle after its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
 
@@ -477,8 +477,24 @@ Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CC
      - 7,623
      - 11,768
      - 118.7
+   * - b9ddc56
+     - choice flag and ungated port registers again
+     - 10,654
+     - 562
+     - 16
+     - 7,632
+     - 11,874
+     - -
+   * - 54b3ee0
+     - count decoded before its register
+     - 10,589
+     - 562
+     - 16
+     - 7,632
+     - 11,809
+     - 126.4
 
-The parts, each synthesized alone, at 24c9d7b and at 9b19416. The last row is ``fabric`` itself with the hierarchy kept (``synth_ecp5 -noflatten``), so it holds the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms.
+The parts, each synthesized alone, at 24c9d7b and at 54b3ee0. The last row is ``fabric`` itself with the hierarchy kept (``synth_ecp5 -noflatten``), so it holds the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +504,7 @@ The parts, each synthesized alone, at 24c9d7b and at 9b19416. The last row is ``
      - LUT4
      - CCU2C
      - FF
-     - Cost at 9b19416
+     - Cost at 54b3ee0
    * - ``fabric_xbar``
      - 3,796
      - 3,727
@@ -497,10 +513,10 @@ The parts, each synthesized alone, at 24c9d7b and at 9b19416. The last row is ``
      - 3,807
    * - ``fabric_arbiter`` (one gated lane)
      - 772
-     - 628
+     - 622
      - 55
      - 402
-     - 738
+     - 732
    * - ``fabric_arbiter`` (host lane)
      - 194
      - 188
@@ -509,16 +525,16 @@ The parts, each synthesized alone, at 24c9d7b and at 9b19416. The last row is ``
      - 188
    * - ``fabric_counters``
      - 511
-     - 306
+     - 304
      - 25 (and 16 DPR16X4)
      - 245
-     - 452
+     - 450
    * - ``fabric`` top level
      - about 1,500
-     - 1,544
+     - 1,599
      - 57
-     - 700
-     - 1,658
+     - 709
+     - 1,713
 
 Out of context at 24c9d7b the packer counts 12,468 ``TRELLIS_COMB``, 16 ``TRELLIS_RAMW`` and no DP16KD.
 
@@ -559,9 +575,9 @@ The cause was the mapper, not the functions. ABC kept every OR that a loop gathe
      - 127.99
    * - 3470947
      - 131.51
-     - not run
+     - 131.48
      - 127.10
-     - not run
+     - 127.84
    * - cbe9bc8
      - 115.92
      - not run
@@ -587,6 +603,11 @@ The cause was the mapper, not the functions. ABC kept every OR that a loop gathe
      - 129.08
      - 126.77
      - 125.39
+   * - 54b3ee0
+     - 126.42
+     - 126.44
+     - 132.28
+     - 126.73
 
 At 24c9d7b the worst path of seeds 1, 2 and 4 is the guard band's T2: the sum m + max(n, 60), the borrow of a compare and three LUTs to the pass or fail register, 7.8 to 8.0 ns. On seed 3 it is a grant driving the reset of a lane's refusal flags, 8.35 ns with one 2.5 ns hop. At 3470947 the round-robin pointer, the refusal counts and the backlog take the grant a cycle late from a registered copy in each arbiter, which the 6-cycle settle hold allows, and the unit test's port outputs are the same as at 24c9d7b in every cycle. In the mapped netlist the next ones are the pick from a lane's reader copy and the scheduled offers, 8 or 9 LUTs deep. Hold was not checked.
 
@@ -635,22 +656,24 @@ These changes were kept:
 
 - The skip flags are no longer cleared when a head is not valid, and a count flag is cleared when its own head is started, from a copy of the pick. Both sets are on the asynchronous reset, so each flag is one LUT4 (7104805, 17cf0a3, 9b19416). The gated arbiter went from 775 to 701, and to 738 with the later copy of the pick, whose 27 flip-flops keep the grant off the clear of every count flag.
 - The lanes and the booking unit keep 20 bits of a release (cbe9bc8). The top level went from 1,787 to 1,713, with 192 flip-flops fewer in the lanes.
-- The pre-counters of the counter store are shift registers with XNOR feedback on the flip-flops' own clear (d10c382, be8d87d), 511 to 452. A copy with a wrong count decode fails 13 of the 18 unit cases.
-- A lane keeps the port of its proposal only when it is chosen, so a start's destination and class are ORs of the chosen lanes and the choice flag goes (217f2c6). The top level went from 1,713 to 1,658.
+- The pre-counters of the counter store are shift registers with XNOR feedback on the flip-flops' own clear (d10c382, be8d87d, 54b3ee0), 511 to 454. The pre-counter of the next slot is taken and its state decoded into a count a cycle before the flush, and its next count starts in that cycle, so no event is lost and the read latency is unchanged. A copy with a wrong count decode fails 13 of the 18 unit cases.
 
-Two steps failed and were changed:
+Three steps failed and were changed:
 
 - Choosing the class before a single round-robin pick over its ports saved about 30 a lane (2a08f64), but it put the class choice, a 3-way select and the pick in series, 12 LUTs deep, and seed 1 fell to 115.92 MHz at cbe9bc8. It was undone at e2ff72b.
-- The first shift-register counters turned the flushed state into a count between the flush select and the 32-bit add. That path of 10.4 ns missed 104 MHz on both seeds at 217f2c6 (95.96 and 92.44 MHz). At be8d87d the pre-counter of the next slot is taken into a register a cycle ahead, and its next count starts in that cycle, so no event is lost and the read latency is unchanged.
+- The first shift-register counters turned the flushed state into a count between the flush select and the 32-bit add. That path of 10.4 ns missed 104 MHz on both seeds at 217f2c6 (95.96 and 92.44 MHz). At be8d87d the state is taken into a register a cycle ahead, and at 54b3ee0 it is also decoded before that register, after the decode and add were the worst path of seed 4 at 9b19416 (7.98 ns).
+- A lane that kept the port of its proposal only when chosen made a start's destination and class plain ORs and saved 55 in the top level (217f2c6). The choice then drove the clear of nine port flip-flops in every lane, which was the worst path of seed 1 at 9b19416 (8.42 ns, 118.69 MHz). The choice flag and the ungated port registers are back at b9ddc56.
 
-The fabric costs 11,768 at 9b19416, 515 less than at 3470947, and the target of 9,000 is not met. The figure moves by up to 170 between netlists that differ only in one part: 217f2c6 and be8d87d give 11,607 and 11,775 flattened, while every part of the two is within 3 of the other with the hierarchy kept. At 9b19416 the worst paths are the guard band's T2 on seeds 2 and 3 (7.75 and 7.89 ns), the choice of a lane into the clear of its registered port on seed 1 (8.42 ns, of which 6.48 ns is routing), and the count decode and 32-bit add of the counter store into ``reg_rdata`` on seed 4 (7.98 ns).
+The fabric costs 11,809 at 54b3ee0, 474 less than at 3470947, and the target of 9,000 is not met. The figure moves by up to 170 between netlists that differ only in one part: 217f2c6 and be8d87d give 11,607 and 11,775 flattened, while every part of the two is within 3 of the other with the hierarchy kept. At 9b19416 the worst paths are the guard band's T2 on seeds 2 and 3 (7.75 and 7.89 ns), the choice of a lane into the clear of its registered port on seed 1 (8.42 ns, of which 6.48 ns is routing), and the count decode and 32-bit add of the counter store into ``reg_rdata`` on seed 4 (7.98 ns).
+
+At 54b3ee0 the four seeds give 126.42 to 132.28 MHz against 127.10 to 131.51 MHz at 3470947, whose seeds 2 and 4 we ran for this comparison. The lowest seed is 0.7 MHz below the lowest of 3470947 and the mean is 1.5 MHz lower. The worst paths are of the kinds that 3470947 has on its own seeds: a crossbar lane's head select into the enable of its state (seed 1, 7.91 ns), the guard band's T2 (seeds 2 and 4, 7.91 and 7.89 ns), and on seed 3 the flush select and count decode of the counter store (7.56 ns). Hold was not checked.
 
 In a chip netlist synthesized from 7104805 with ``flow/synth.tcl``, no net named after ``sf_class`` has more than 21 loads, so the 385-load net of the earlier routing runs is gone since the grants were rebuilt at e8804a9. The fabric nets with the most loads were the register address bits from the host (229 and 222), a clear of the count flags that the merged reset flags of the arbiters drove (192, gone at 17cf0a3), and the select registers of the crossbar lanes (144 each).
 
 Limits
 ------
 
-- Size. The fabric costs 11,768 at 9b19416 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body (612 bits at 5 LUT4s, 3,060) and the eight length selects (about 206 each) are set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
+- Size. The fabric costs 11,809 at 54b3ee0 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body (612 bits at 5 LUT4s, 3,060) and the eight length selects (about 206 each) are set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
 
   - A room per port and class relative to core time from the time unit, 15 bits in place of the 32-bit close, brings a lane to 654. With the 32-bit base adder this saves about 600 in all.
   - Head lengths in 8-byte words, 8 bits in place of 11, bring a lane to 681, about 360 in all. The guard band would then refuse frames up to 7 ticks early, which the specification's rule does not allow as written.
