@@ -88,6 +88,7 @@ module gate_engine
     end
 
   // HOST PORT SIGNALS
+  logic [2:0]  port_sel;
   logic [7:0]  host_we;
   logic [8:0]  host_addr;
   logic [35:0] host_wdata;
@@ -110,7 +111,7 @@ module gate_engine
       else port_sweep <= port_sweep + 5'd1;
 
     table_ram u_table (
-      .clk_host(clk_core), .host_we(host_we[p]), .host_addr(host_addr),
+      .clk_host(clk_core), .host_select(port_sel == 3'(p)), .host_we(host_we[p]), .host_addr(host_addr),
       .host_wdata(host_wdata), .host_rdata(host_rdata[p]),
       .clk_engine(clk_tx), .engine_addr(engine_addr), .engine_rdata(engine_data)
     );
@@ -364,7 +365,6 @@ module gate_engine
   typedef enum logic [2:0] {T_IDLE, T_READ, T_MERGE, T_WRITE, T_DONE} table_state_t;
 
   table_state_t table_state;
-  logic [2:0]   port_sel;
   logic         half_sel, write_sel;
   logic [27:0]  wdata_sel;
   logic [8:0]   slave_addr;
@@ -372,7 +372,11 @@ module gate_engine
   logic         slave_we;
   logic [35:0]  word;
 
-  assign word        = host_rdata[port_sel];
+  always_comb begin
+    word = '0;
+    for (int p = 0; p < NPORTS; p++) word = word | host_rdata[p];
+  end
+
   assign host_addr   = slave_addr;
   assign host_wdata  = slave_wdata;
 
