@@ -94,6 +94,26 @@ module gate_engine
   logic [35:0] host_wdata;
   logic [7:0][35:0] host_rdata;
 
+  // CYCLE TIME OF THE NEXT LIST
+  // One multiplexer for all engines. A resync makes them read the list in force
+  // again, in every other tick they wait for the next one.
+  logic [31:0] list_time;
+
+  assign list_time = timer_resync ? timer_cycle_time : timer_next_cycle_time;
+
+`ifndef SYNTHESIS
+  // The engines load the cycle time in force a tick after the resync.
+  logic        resync_seen;
+  logic [31:0] resync_time;
+
+  always_ff @(posedge clk_tx) begin
+    resync_seen <= timer_resync && !rst_tx;
+    resync_time <= timer_cycle_time;
+    if (resync_seen && !rst_tx)
+      assert (resync_time == timer_cycle_time) else $error("gate_engine: cycle time changed after a resync");
+  end
+`endif
+
   // ENGINES
   look_view_t [7:0] views;
   logic [4:0]       sweep;                   // {port, class} read in this tick
@@ -119,9 +139,9 @@ module gate_engine
     gate_port u_engine (
       .clk(clk_tx), .rst(rst_tx),
       .phase_early_n(timer_phase_early_n[p / 4]), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
-      .resync(timer_resync), .bank(timer_bank), .cycle_time(timer_cycle_time),
+      .resync(timer_resync), .bank(timer_bank),
       .next_valid(timer_next_valid), .next_bank(timer_next_bank),
-      .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_nonzero(switch_nonzero), .switch_past_end(switch_past_end),
+      .list_time(list_time), .switch_ns(switch_ns), .switch_nonzero(switch_nonzero), .switch_past_end(switch_past_end),
       .switch_reached(switch_reached),
       .table_addr(engine_addr), .table_data(engine_data),
       .gate(gate_tx[p]),

@@ -12,11 +12,10 @@ module gate_port
   input  logic         run,
   input  logic         open_all,
   input  logic         resync,
-  input  logic         bank,                 // bank and cycle time in force
-  input  logic [31:0]  cycle_time,
+  input  logic         bank,                 // bank in force
   input  logic         next_valid,
   input  logic         next_bank,
-  input  logic [31:0]  next_cycle_time,
+  input  logic [31:0]  list_time,            // cycle time in force while resync, else of the next cycle
   input  logic [18:0]  switch_ns,            // CT_DELAY in ns, quasi-static
   input  logic         switch_nonzero,       // switch_ns != 0
   input  logic         switch_past_end,      // switch_ns >= next_cycle_time
@@ -39,17 +38,17 @@ module gate_port
   localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
 
   // TIMER COPY
-  logic [31:0] phase_ahead_n, next_cycle_time_q;   // phase_ahead_n: phase_early_n a tick later
+  logic [31:0] phase_ahead_n, list_time_q;   // phase_ahead_n: phase_early_n a tick later
   logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q;
   logic        wrap_step;                    // copy of wrap_q for the stepping decision
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       phase_ahead_n     <= '1;
-      next_cycle_time_q <= '0;
+      list_time_q       <= '0;
     end else begin
       phase_ahead_n     <= phase_early_n;
-      next_cycle_time_q <= next_cycle_time;
+      list_time_q       <= list_time;
     end
 
   // Each engine keeps its own copy of the timer flags. Merged into one, they
@@ -431,13 +430,11 @@ module gate_port
       // Nothing is read or emitted while the fetch waits in F_GAP, so the bank
       // and cycle time of the next list load there in every tick, which keeps
       // the transition out of their 33 enables.
-      if (resync_q && run_q) begin
-        fetch_bank <= bank;
-        fetch_time <= cycle_time;
-      end else if (fetch == F_GAP) begin
-        fetch_bank <= bridge_due ? list_bank : next_bank_q;
-        fetch_time <= next_cycle_time_q;
-      end
+      // list_time_q carries the cycle time in force in the tick of a resync, so
+      // fetch_time takes it without a multiplexer of its own.
+      if (resync_q && run_q) fetch_bank <= bank;
+      else if (fetch == F_GAP) fetch_bank <= bridge_due ? list_bank : next_bank_q;
+      if ((resync_q && run_q) || fetch == F_GAP) fetch_time <= list_time_q;
 
       // bank change of the bridge, or the end of the list
       if (flush_all || flush_next || end_cycle) begin
