@@ -289,6 +289,41 @@ module time_base
 
   // REGISTER ACCESS
   logic [31:0] read_value;
+  logic do_write;
+  assign do_write          = request_valid && request_we;
+
+  // The nine full-width words that only the host writes (INCR_FRAC, STEP, SET,
+  // BASE, SWAP) are read back from a copy in distributed RAM, which takes them
+  // out of the read multiplexer. A word reads zero, its reset value, until it is
+  // written after the reset of its register. Address bits 4, 2, 1 and 0 tell
+  // the nine apart.
+  logic        copy_hit, copy_write;
+  logic [3:0]  copy_index;
+  logic [4:0]  copy_written_tx;              // INCR_FRAC, STEP and SET, in the order below
+  logic [3:0]  copy_written_hard;            // BASE and SWAP
+  logic [8:0]  copy_word;                    // request_addr as a one-hot word select
+  logic [31:0] copy_ram [16];
+  logic [31:0] copy_value;
+
+  assign copy_word  = {request_addr == A_SWAP_HI, request_addr == A_SWAP_LO, request_addr == A_BASE_HI,
+                       request_addr == A_BASE_LO, request_addr == A_SET_HI, request_addr == A_SET_LO,
+                       request_addr == A_STEP_HI, request_addr == A_STEP_LO, request_addr == A_INCR_FRAC};
+  assign copy_hit   = |(copy_word & {copy_written_hard, copy_written_tx});
+  assign copy_index = {request_addr[4], request_addr[2:0]};
+  assign copy_write = do_write && |copy_word;
+  assign copy_value = copy_hit ? copy_ram[copy_index] : 32'd0;
+
+  always_ff @(posedge clk_tx)
+    if (copy_write) copy_ram[copy_index] <= request_wdata;
+
+  // INCR_FRAC, STEP and SET are reset by rst_tx, BASE and SWAP by arst only.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) copy_written_tx <= '0;
+    else if (do_write) copy_written_tx <= copy_written_tx | copy_word[4:0];
+
+  always_ff @(posedge clk_tx or posedge rst_tx_hard)
+    if (rst_tx_hard) copy_written_hard <= '0;
+    else if (do_write) copy_written_hard <= copy_written_hard | copy_word[8:5];
 
   always_comb
     case (request_addr)
@@ -297,28 +332,17 @@ module time_base
       A_TIME_FRAC:    read_value = capture_frac;
       A_TIME_TICKS:   read_value = capture_ticks;
       A_INCR_NS:      read_value = {24'd0, incr_ns};
-      A_INCR_FRAC:    read_value = incr_frac;
-      A_STEP_LO:      read_value = step_value[31:0];
-      A_STEP_HI:      read_value = step_value[63:32];
-      A_SET_LO:       read_value = set_value[31:0];
-      A_SET_HI:       read_value = set_value[63:32];
       A_SCHED_CTRL:   read_value = {31'd0, sched_enable};
-      A_BASE_LO:      read_value = base_time[31:0];
-      A_BASE_HI:      read_value = base_time[63:32];
       A_CYCLE_TIME:   read_value = shadow_cycle_time;
       A_CYCLE_ACTIVE: read_value = timer_cycle_time;
-      A_SWAP_LO:      read_value = swap_time[31:0];
-      A_SWAP_HI:      read_value = swap_time[63:32];
       A_SWAP_CTRL:    read_value = {23'd0, bank, 5'd0, swap_refused_flag, swap_done_flag, swap_pending};
       A_CYCLE_COUNT:  read_value = cycle;
       A_HOLDOVER:     read_value = {16'd0, holdover_interval};
       A_PPS_IN_LO:    read_value = pps_in_ns[31:0];
       A_PPS_IN_HI:    read_value = pps_in_ns[63:32];
-      default:        read_value = 32'd0;
+      default:        read_value = copy_value;
     endcase
 
-  logic do_write;
-  assign do_write          = request_valid && request_we;
   assign sched_enable_next = (do_write && request_addr == A_SCHED_CTRL) ? request_wdata[0] : sched_enable;
 
   // Rate, step and set, the schedule control and the captures are reset by rst_tx.
