@@ -55,10 +55,11 @@ module gate_engine
   logic        switch_past_end;             // in step with the engines' next_cycle_time_q
   logic        switch_reached;              // the phase a tick ahead >= switch_ns, a tick old
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] switch_sum;                  // only the carry is used, clear while the phase is at or past switch_ns
+  logic [19:0] switch_sum;                  // only the carry is used, clear while the low phase bits are at or past switch_ns
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign switch_sum = {1'b0, timer_phase_early_n[0]} + {14'd0, switch_ns};
+  // switch_ns has 19 bits, so the high phase bits only need a zero test
+  assign switch_sum = {1'b0, timer_phase_early_n[0][18:0]} + {1'b0, switch_ns};
 
   sync_bit #(.WIDTH(16)) u_ct_delay (.clk(clk_tx), .rst(rst_tx), .d(ct_delay), .q(delay_sync));
 
@@ -83,8 +84,8 @@ module gate_engine
       switch_past_end <= 1'b0;
       switch_reached  <= 1'b0;
     end else begin
-      switch_past_end <= {13'd0, switch_ns} >= timer_next_cycle_time;
-      switch_reached  <= !switch_sum[32];
+      switch_past_end <= timer_next_cycle_time[31:19] == '0 && switch_ns >= timer_next_cycle_time[18:0];
+      switch_reached  <= !(&timer_phase_early_n[0][31:19]) || !switch_sum[19];
     end
 
   // HOST PORT SIGNALS
@@ -382,7 +383,7 @@ module gate_engine
   // CYCLE TABLE SLAVE
   // Address bits 15:12 are the port, 8:1 the entry and 0 the half. Writes go
   // through a read of the whole word, since one entry holds both halves.
-  typedef enum logic [2:0] {T_IDLE, T_READ, T_MERGE, T_WRITE, T_DONE} table_state_t;
+  typedef enum logic [2:0] {T_IDLE, T_READ, T_LATCH, T_MERGE, T_WRITE, T_DONE} table_state_t;
 
   table_state_t table_state;
   logic         half_sel, write_sel;
@@ -390,12 +391,17 @@ module gate_engine
   logic [8:0]   slave_addr;
   logic [35:0]  slave_wdata;
   logic         slave_we;
-  logic [35:0]  word;
+  logic [35:0]  word, word_q;
 
   always_comb begin
     word = '0;
     for (int p = 0; p < NPORTS; p++) word = word | host_rdata[p];
   end
+
+  // The block RAM output is over 4 ns late, so the combined word is registered
+  // before the merge.
+  always_ff @(posedge clk_core)
+    word_q <= word;
 
   assign host_addr   = slave_addr;
   assign host_wdata  = slave_wdata;
@@ -440,11 +446,13 @@ module gate_engine
             end
           end
         T_READ:
+          table_state <= T_LATCH;
+        T_LATCH:
           table_state <= T_MERGE;
         T_MERGE: begin
-          reg_rdata <= half_sel ? {24'd0, word[35:28]} : {4'd0, word[27:0]};
+          reg_rdata <= half_sel ? {24'd0, word_q[35:28]} : {4'd0, word_q[27:0]};
           if (write_sel) begin
-            slave_wdata <= half_sel ? {wdata_sel[7:0], word[27:0]} : {word[35:28], wdata_sel[27:0]};
+            slave_wdata <= half_sel ? {wdata_sel[7:0], word_q[27:0]} : {word_q[35:28], wdata_sel[27:0]};
             slave_we    <= 1'b1;
             table_state <= T_WRITE;
           end else begin
