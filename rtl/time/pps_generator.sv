@@ -15,33 +15,37 @@ module pps_generator (
 
   typedef enum logic [1:0] {P_SAMPLE, P_DIVIDE, P_PLACE, P_RUN} state_t;
 
+  // Positions stay below 10^9 + 2^7 and differences above -10^9, so 31 bits
+  // with the sign hold every sum.
   state_t             state;
-  logic signed [32:0] position;              // ns since the last second
-  logic [32:0]        delta, sum_plain, sum_less;
-  logic [32:0]        less_addend;           // ns_inc minus 10^9, or plus the remainder while placing
+  logic signed [30:0] position;              // ns since the last second
+  logic [30:0]        delta, sum_plain, sum_less;
+  logic [30:0]        less_addend;           // ns_inc minus 10^9, or plus the remainder while placing
   logic [9:0]         two_inc;               // ns_inc plus ns_inc_next
-  logic [32:0]        second_term, width_term;
+  logic [30:0]        second_term;
   logic               second_due, width_due; // found a tick ahead
   logic               divide_done;
-  logic [31:0]        remainder;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]        remainder;             // below 10^9, bit 31 is zero
   logic [31:0]        unused_quotient;
-  logic [32:0]        second_sum, width_sum; // only the signs are used
+  logic [30:0]        second_sum, width_sum; // only the signs are used
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign delta     = {24'd0, ns_inc};
+  assign delta     = {22'd0, ns_inc};
   assign sum_plain = position + delta;
   assign sum_less  = position + less_addend;
 
   // The second start and the pulse end of the next tick, position + ns_inc +
   // ns_inc_next against 10^9 and 10^8, through a carry-save stage each. While
-  // placing, the terms also carry the remainder that the placing adds.
-  function automatic logic [32:0] save_add(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
-    return (a ^ b ^ c) + {(a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]), 1'b0};
+  // placing, the second term also carries the remainder that the placing adds.
+  // The pulse is low until the first second after a placement, so the end term
+  // needs no remainder.
+  function automatic logic [30:0] save_add(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    return (a ^ b ^ c) + {(a[29:0] & b[29:0]) | (a[29:0] & c[29:0]) | (b[29:0] & c[29:0]), 1'b0};
   endfunction
 
-  assign second_sum = save_add(position, {23'd0, two_inc}, second_term);
-  assign width_sum  = save_add(position, {23'd0, two_inc}, width_term);
+  assign second_sum = save_add(position, {21'd0, two_inc}, second_term);
+  assign width_sum  = save_add(position, {21'd0, two_inc}, -31'(WIDTH_NS));
 
   long_divider u_divider (
     .clk(clk), .rst(rst), .start(state == P_SAMPLE && !ns_jump), .dividend(ns), .divisor(SECOND_NS),
@@ -54,19 +58,17 @@ module pps_generator (
       position    <= '0;
       less_addend <= '0;
       two_inc     <= '0;
-      second_term <= -{1'b0, SECOND_NS};
-      width_term  <= -{1'b0, WIDTH_NS};
+      second_term <= -31'(SECOND_NS);
       second_due  <= 1'b0;
       width_due   <= 1'b0;
       pulse       <= 1'b0;
     end else begin
       position    <= sum_plain;
       two_inc     <= {1'b0, ns_inc_next} + {1'b0, ns_inc_later};
-      less_addend <= {24'd0, ns_inc_next} - {1'b0, SECOND_NS};
-      second_term <= -{1'b0, SECOND_NS};
-      width_term  <= -{1'b0, WIDTH_NS};
-      second_due  <= !second_sum[32] && (state == P_PLACE || (state == P_RUN && !second_due));
-      width_due   <= !width_sum[32] && (state == P_PLACE || (state == P_RUN && !second_due));
+      less_addend <= {22'd0, ns_inc_next} - 31'(SECOND_NS);
+      second_term <= -31'(SECOND_NS);
+      second_due  <= !second_sum[30] && (state == P_PLACE || (state == P_RUN && !second_due));
+      width_due   <= !width_sum[30] && (state == P_PLACE || (state == P_RUN && !second_due));
       if (ns_jump) begin
         state <= P_SAMPLE;
         pulse <= 1'b0;
@@ -78,9 +80,8 @@ module pps_generator (
           end
           P_DIVIDE:
             if (divide_done) begin
-              less_addend <= {24'd0, ns_inc_next} + {1'b0, remainder};
-              second_term <= {1'b0, remainder} - {1'b0, SECOND_NS};
-              width_term  <= {1'b0, remainder} - {1'b0, WIDTH_NS};
+              less_addend <= {22'd0, ns_inc_next} + remainder[30:0];
+              second_term <= remainder[30:0] - 31'(SECOND_NS);
               state       <= P_PLACE;
             end
           P_PLACE: begin
