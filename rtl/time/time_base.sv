@@ -466,12 +466,12 @@ module time_base
       pattern           <= '0;
     end else begin
       pattern <= (pattern == 3'd4) ? 3'd0 : pattern + 3'd1;
+      // one adder for the reload and the advance
+      core_now <= (snapshot_valid ? snapshot_core[31:0] : core_now) +
+                  (snapshot_valid ? ticks_t'(CORE_COMP_TICKS) : (pattern[0] ? 32'd1 : 32'd2));
       if (snapshot_valid) begin
-        core_now          <= snapshot_core[31:0] + ticks_t'(CORE_COMP_TICKS);
         core_bank         <= snapshot_core[32];
         core_swap_pending <= snapshot_core[33];
-      end else begin
-        core_now <= core_now + ((pattern[0] == 1'b0) ? 32'd2 : 32'd1);
       end
     end
 
@@ -564,7 +564,7 @@ module time_base
   // taken PIN_LAG ticks later. The timestamp FIFOs carry only the tag and the
   // tick count, and the core side reads the rest of each record from the log
   // when the record reaches the head of its FIFO.
-  localparam int LOG_EXPIRY = 64;            // core cycles a loaded head waits for its pop
+  localparam int LOG_EXPIRY = 64;            // most core cycles a loaded head waits for its pop
   localparam int TICK_BITS  = 11;            // low bits of the tick count kept per record
 
   logic [8:0] log_write_addr;
@@ -591,6 +591,19 @@ module time_base
   logic            load_valid, loaded_valid;
   logic [8:0]      log_read_addr;
   moment_t         log_read_data;
+
+  // EXPIRY
+  // One counter times the expiry of every head. A head expires at the end of
+  // the second period that ends while it is loaded, 32 to LOG_EXPIRY - 1 core
+  // cycles after the load.
+  logic [$clog2(LOG_EXPIRY / 2)-1:0] expiry_count;
+  logic       expiry_period;                 // the last cycle of a period of LOG_EXPIRY / 2
+
+  assign expiry_period = &expiry_count;
+
+  always_ff @(posedge clk_core or posedge xrst_core)
+    if (xrst_core) expiry_count <= '0;
+    else expiry_count <= expiry_count + 1'b1;
 
   // The requests are registered, so the FIFO flags stay off the log address.
   // A head that has just arrived or moved up waits one more cycle for it.
@@ -646,7 +659,7 @@ module time_base
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] settle;
     logic [2:0] unused_level;
-    logic [5:0] waited;
+    logic       waited;                      // a period has ended since the load
     moment_t    head;
     ticks_t     head_ticks;
 
@@ -675,7 +688,7 @@ module time_base
 
     assign load_ready[p] = !fifo_empty[p] && !head_loaded[p] &&
                            !(loaded_valid && loaded_port == 3'(p)) && !(load_valid && load_port == 3'(p));
-    assign expire[p]       = head_loaded[p] && waited == 6'(LOG_EXPIRY - 1);
+    assign expire[p]       = head_loaded[p] && waited && expiry_period;
 
     always_ff @(posedge clk_core or posedge xrst_core)
       if (xrst_core) begin
@@ -686,8 +699,8 @@ module time_base
         waited         <= '0;
       end else if (loaded_valid && loaded_port == 3'(p)) begin
         head_loaded[p] <= 1'b1;
-      end else if (head_loaded[p]) begin
-        waited <= waited + 6'd1;
+      end else if (head_loaded[p] && expiry_period) begin
+        waited <= 1'b1;
       end
 
     always_ff @(posedge clk_core)
