@@ -62,7 +62,7 @@ module cycle_timer (
   logic [31:0] phase_out;
   logic        near_start;                   // phase within the margin of the cycle start, a tick old
   logic        wrap_out, run_out, open_out, idle_out, resync_out, resync_now;
-  logic [31:0] cycle_times [2];
+  logic [31:0] active_time, shadow_time;     // cycle times of the bank in force and of the other one
 
   // PHASE DATAPATH
   // Phase plus increment, and phase plus increment minus the subtrahend, each one
@@ -320,6 +320,13 @@ module cycle_timer (
   assign ev_less   = wrap_move || ev_place || ev_fit;
 
 `ifndef SYNTHESIS
+  // A swap blocks shadow writes, and an enable follows its register write by
+  // more than a handshake, so a flip never meets a cycle time write.
+  always_ff @(posedge clk)
+    if (!rst && !rst_keep)
+      assert (!((do_enable || do_swap) && cycle_time_write && !swap_pending))
+        else $error("cycle_timer: cycle time write in the tick of a bank flip");
+
   // the registered events against the decode of the tick itself
   always_ff @(posedge clk)
     if (!rst) begin
@@ -382,22 +389,28 @@ module cycle_timer (
   assign phase             = phase_out;
   assign wrap              = wrap_out;
   assign resync            = resync_out;
-  assign cycle_time        = cycle_times[bank];
-  assign shadow_cycle_time = cycle_times[~bank];
+  assign cycle_time        = active_time;
+  assign shadow_cycle_time = shadow_time;
   assign next_valid        = stable == 2'd3 && (state == S_WAIT || state == S_RUN || carry_on);
   assign next_bank         = decision ? ~bank : bank;
-  assign next_cycle_time   = cycle_times[next_bank];
+  assign next_cycle_time   = decision ? shadow_time : active_time;
 
   // BANKS AND CYCLE TIMES
   always_ff @(posedge clk or posedge rst_keep)
     if (rst_keep) begin
       bank           <= 1'b0;
-      cycle_times[0] <= RESET_CYCLE_NS;
-      cycle_times[1] <= RESET_CYCLE_NS;
+      active_time    <= RESET_CYCLE_NS;
+      shadow_time    <= RESET_CYCLE_NS;
     end else begin
-      if (do_enable || do_swap) bank <= ~bank;
-      if (cycle_time_write && !swap_pending)
-        cycle_times[~bank] <= (cycle_time_value < MIN_CYCLE_NS) ? MIN_CYCLE_NS : cycle_time_value;
+      // The two times trade places when the bank flips. A flip comes from an
+      // enable or a swap, and no write can fall in the same tick (see below).
+      if (do_enable || do_swap) begin
+        bank        <= ~bank;
+        active_time <= shadow_time;
+        shadow_time <= active_time;
+      end else if (cycle_time_write && !swap_pending) begin
+        shadow_time <= (cycle_time_value < MIN_CYCLE_NS) ? MIN_CYCLE_NS : cycle_time_value;
+      end
     end
 
   // STATE MACHINE
