@@ -419,17 +419,9 @@ module cycle_timer (
       state           <= S_OFF;
       start_mode      <= 1'b0;
       carry_on        <= 1'b0;
-      elapsed         <= '0;
       offset          <= '0;
-      landed          <= '0;
-      landed_less     <= '0;
-      plus_addend     <= '0;
-      step_addend     <= '0;
       measured        <= 1'b1;
       subtrahend      <= '0;
-      negated         <= '0;
-      less_addend     <= '0;
-      due_addend      <= '0;
       settle          <= '0;
       wrap_due        <= 1'b0;
       sample          <= '0;
@@ -454,7 +446,6 @@ module cycle_timer (
       wrapped         <= 1'b0;
       wrapped_from_wait <= 1'b0;
       swap_at_wrap    <= 1'b0;
-      upcoming        <= '0;
       near_start      <= 1'b0;
       resync_now      <= 1'b0;
       phase_out       <= '0;
@@ -471,20 +462,11 @@ module cycle_timer (
       remainder_zero <= divide_remainder == '0;
       add_start    <= 1'b0;
       if (add_start) add_one <= 1'b0;
-      elapsed      <= elapsed + 20'(ns_inc_next);
-      landed       <= landed_next;
-      landed_less  <= less_next;
-      plus_addend  <= {1'b0, subtrahend} + {25'd0, ns_inc_next};
-      step_addend  <= step_ns[33:0] + {25'd0, ns_inc_next};
       measured     <= measured || settled;
-      negated      <= ~{1'b0, subtrahend} + 34'd1;
-      less_addend  <= {25'd0, ns_inc_next} + negated;
-      due_addend   <= due_sum + due_carry;
       if (!settled) settle <= settle + 2'd1;
 
       if (state == S_LAND && enable && !ns_jump) wrap_due <= !land_due[33];
       else wrap_due <= settled && !wrap_take && !phase_moves && !phase_due[33];
-      upcoming     <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
       // phase_acc > -PLACE_MARGIN_NS, without a carry chain
       near_start   <= near_start_next;
 
@@ -553,7 +535,6 @@ module cycle_timer (
           // phase_acc counts the ns elapsed since the sample from here on
           S_SAMPLE: begin
             sample         <= ns;
-            elapsed        <= 20'(ns_inc) + 20'(ns_inc_next);
             low_difference <= {1'b0, ns[31:0]} - {1'b0, reference[31:0]};
             state          <= S_SUBTRACT;
           end
@@ -679,6 +660,22 @@ module cycle_timer (
         add_start <= 1'b1;
       end
     end
+
+  // OPERANDS OF THE TICK
+  // Recomputed in every tick from registers, and used only once the state and
+  // settle show them valid, so they take no reset.
+  always_ff @(posedge clk) begin
+    if (go && state == S_SAMPLE) elapsed <= 20'(ns_inc) + 20'(ns_inc_next);
+    else elapsed <= elapsed + 20'(ns_inc_next);
+    landed      <= landed_next;
+    landed_less <= less_next;
+    plus_addend <= {1'b0, subtrahend} + {25'd0, ns_inc_next};
+    step_addend <= step_ns[33:0] + {25'd0, ns_inc_next};
+    negated     <= ~{1'b0, subtrahend} + 34'd1;
+    less_addend <= {25'd0, ns_inc_next} + negated;
+    due_addend  <= due_sum + due_carry;
+    upcoming    <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
+  end
 
   // NEXT START ADDER
   assign add_carry_in = add_low[32];

@@ -169,39 +169,36 @@ module gate_engine
   // counted from the tick that their phase describes.
   assign ticks_lead = ticks_tx + ticks_t'(GATE_LEAD_TICKS - 2);
 
+  // The converter's data registers take no reset. The first view is taken once
+  // the delay lines hold values from after the reset (capture_valid).
+  always_ff @(posedge clk_tx) begin
+    phase_q         <= timer_phase;
+    phase_d         <= phase_q;
+    phase_dd        <= phase_d;
+    phase_late      <= phase_dd;
+    cycle_time_q    <= timer_cycle_time;
+    cycle_time_d    <= cycle_time_q;
+    cycle_time_dd   <= cycle_time_d;
+    cycle_time_late <= cycle_time_dd;
+  end
+
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      phase_q         <= '0;
-      phase_d         <= '0;
-      phase_dd        <= '0;
-      cycle_time_q    <= '0;
-      cycle_time_d    <= '0;
-      cycle_time_dd   <= '0;
       open_q          <= 1'b1;
       open_d          <= 1'b1;
       open_dd         <= 1'b1;
       idle_q          <= 1'b1;
       idle_d          <= 1'b1;
       idle_dd         <= 1'b1;
-      phase_late      <= '0;
-      cycle_time_late <= '0;
       open_late       <= 1'b1;
       idle_late       <= 1'b1;
     end else begin
-      phase_q         <= timer_phase;
-      phase_d         <= phase_q;
-      phase_dd        <= phase_d;
-      cycle_time_q    <= timer_cycle_time;
-      cycle_time_d    <= cycle_time_q;
-      cycle_time_dd   <= cycle_time_d;
       open_q          <= timer_open_all;
       open_d          <= open_q;
       open_dd         <= open_d;
       idle_q          <= timer_idle;
       idle_d          <= idle_q;
       idle_dd         <= idle_d;
-      phase_late      <= phase_dd;
-      cycle_time_late <= cycle_time_dd;
       open_late       <= open_dd;
       idle_late       <= idle_dd;
     end
@@ -273,38 +270,24 @@ module gate_engine
       sweep_dd           <= '0;
       capture_sweep      <= '0;
       capture_valid      <= 1'b0;
-      capture            <= '0;
-      capture_phase      <= '0;
-      capture_cycle_time <= '0;
-      capture_ticks      <= '0;
       capture_far        <= 1'b1;
       capture_waiting    <= 1'b0;
       x_valid            <= 1'b0;
       x_sweep            <= '0;
       x_far              <= 1'b0;
       x_waiting          <= 1'b0;
-      x_ticks            <= '0;
       x_open             <= 1'b0;
-      x_difference       <= '0;
-      x_offset           <= '0;
       y_valid            <= 1'b0;
       y_sweep            <= '0;
-      y_ticks            <= '0;
       y_open             <= 1'b0;
-      y_room             <= '0;
-      first_result       <= '0;
     end else begin
       sweep      <= sweep + 5'd1;
       sweep_d    <= sweep;
       sweep_dd   <= sweep_d;
 
       // take a view, the engine state of three ticks before
-      capture_valid      <= capture_valid || sweep == 5'd2;
+      capture_valid      <= capture_valid || sweep == 5'd6;
       capture_sweep      <= sweep_dd;
-      capture            <= views_any;
-      capture_phase      <= phase_late;
-      capture_cycle_time <= cycle_time_late;
-      capture_ticks      <= ticks_lead;
       capture_far        <= idle_late;
       capture_waiting    <= open_late && !idle_late;
 
@@ -313,19 +296,25 @@ module gate_engine
       x_sweep      <= capture_sweep;
       x_far        <= capture_far;
       x_waiting    <= capture_waiting;
-      x_ticks      <= capture_ticks;
       x_open       <= capture.open;
-      x_offset     <= capture.finish[32] ? capture_cycle_time : 32'd0;
-      x_difference <= {2'b00, capture.finish[31:0]} - {2'b00, capture_phase};
 
       y_valid     <= x_valid;
       y_sweep     <= x_sweep;
-      y_ticks     <= x_ticks;
       y_open      <= x_open;
-      y_room      <= x_room;
-
-      if (y_valid && !y_sweep[0]) first_result <= y_result;
     end
+
+  always_ff @(posedge clk_tx) begin
+    capture            <= views_any;
+    capture_phase      <= phase_late;
+    capture_cycle_time <= cycle_time_late;
+    capture_ticks      <= ticks_lead;
+    x_ticks            <= capture_ticks;
+    x_offset           <= capture.finish[32] ? capture_cycle_time : 32'd0;
+    x_difference       <= {2'b00, capture.finish[31:0]} - {2'b00, capture_phase};
+    y_ticks            <= x_ticks;
+    y_room             <= x_room;
+    if (y_valid && !y_sweep[0]) first_result <= y_result;
+  end
 
   // GATE SNAPSHOT INTO CLK_CORE
   // Two classes of a port cross as one word of a ring in distributed RAM, every

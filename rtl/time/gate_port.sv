@@ -42,14 +42,12 @@ module gate_port
   logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q;
   logic        wrap_step;                    // copy of wrap_q for the stepping decision
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      phase_ahead_n     <= '1;
-      list_time_q       <= '0;
-    end else begin
-      phase_ahead_n     <= phase_early_n;
-      list_time_q       <= list_time;
-    end
+  // Data registers that are loaded before they are used take no reset, which
+  // keeps them off the reset net.
+  always_ff @(posedge clk) begin
+    phase_ahead_n <= phase_early_n;
+    list_time_q   <= list_time;
+  end
 
   // Each engine keeps its own copy of the timer flags. Merged into one, they
   // let synthesis share the logic behind them across engines, and the shared
@@ -305,7 +303,6 @@ module gate_port
       front_next   <= '0;
       front_last   <= '0;
       front_gates  <= '0;
-      front_finish <= '0;
       count        <= '0;
       count_next   <= '0;
       cycle_parity <= 1'b0;
@@ -318,7 +315,6 @@ module gate_port
       fetch       <= F_GAP;
       fetch_bank  <= 1'b0;
       list_bank   <= 1'b0;
-      fetch_time  <= '0;
       bridge_old  <= 1'b0;
       bridge_new  <= 1'b0;
       bridge_end  <= 1'b0;
@@ -334,18 +330,11 @@ module gate_port
       data_final  <= 1'b0;
       sum_final   <= 1'b0;
       hold_last   <= 1'b0;
-      data_gates    <= '0;
-      data_interval <= '0;
       data_zero     <= 1'b0;
-      total       <= '0;
-      hold_finish <= '0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
-      limit_q      <= '0;
       total_clear <= 1'b0;
       room        <= 1'b1;
-      sum_gates   <= '0;
-      hold_gates  <= '0;
       sum_end     <= 1'b0;
       sum_more    <= 1'b0;
       flush_next  <= 1'b0;
@@ -356,7 +345,6 @@ module gate_port
       // The operand follows take alone: after a flush the hold stage is empty and
       // is loaded again, with this compare, before anything is emitted from it.
       hold_reached  <= !hold_sum[32];
-      limit_q       <= limit;
 
       // gate state of the next tick
       // A slot that stays empty takes the emitted entry's values whether or not
@@ -380,8 +368,6 @@ module gate_port
       // The entry that leaves is never of the next cycle, so a flush of the
       // next cycle keeps count_moved - count_next entries.
       for (int j = 0; j < 5; j++) slot_addr[j] <= 3'(small_sum({1'b0, slot_addr[j]}, 4'd0, shift));
-      if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
-      else if (!filled[0]) front_finish <= stored.finish;
       // The registers hold whether a slot belongs to the next cycle, so they
       // flip with cycle_parity at every wrap. The ring keeps the parity itself.
       for (int j = 0; j < 4; j++)
@@ -434,7 +420,6 @@ module gate_port
       // fetch_time takes it without a multiplexer of its own.
       if (resync_q && run_q) fetch_bank <= bank;
       else if (fetch == F_GAP) fetch_bank <= bridge_due ? list_bank : next_bank_q;
-      if ((resync_q && run_q) || fetch == F_GAP) fetch_time <= list_time_q;
 
       // bank change of the bridge, or the end of the list
       if (flush_all || flush_next || end_cycle) begin
@@ -484,23 +469,32 @@ module gate_port
       total_clear <= flush_pipe;
       if (issue_ready) issue_final <= fetch_index == 8'd255;
       room <= !(occupied[3] || (occupied[2] && (occupied[1] || (occupied[0] && do_issue))));
-      if (total_clear) total <= '0;
-      else if (data_valid) total <= total + {5'd0, data_interval};
-      if (data_valid) begin
-        sum_gates <= data_gates;
-        sum_final <= data_final;
-      end
-      if (take) begin
-        hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
-        hold_finish <= total[31:0];
-        hold_gates  <= sum_gates;
-      end
+      if (data_valid) sum_final <= data_final;
+      if (take) hold_early <= total[32:19] == '0 && total[18:0] <= switch_ns;
       ram_final  <= issue_final;
       data_final <= ram_final;
-      data_gates    <= table_data[31:28];
-      data_interval <= clamped;
       data_zero     <= interval_zero;
     end
+
+  // DATA REGISTERS
+  // The finishes, times and gates below are read only where a count or valid
+  // flag says they hold an entry, and total is cleared by every flush, so they
+  // take no reset.
+  always_ff @(posedge clk) begin
+    limit_q <= limit;
+    if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
+    else if (!filled[0]) front_finish <= stored.finish;
+    if ((resync_q && run_q) || fetch == F_GAP) fetch_time <= list_time_q;
+    if (total_clear) total <= '0;
+    else if (data_valid) total <= total + {5'd0, data_interval};
+    if (data_valid) sum_gates <= data_gates;
+    if (take) begin
+      hold_finish <= total[31:0];
+      hold_gates  <= sum_gates;
+    end
+    data_gates    <= table_data[31:28];
+    data_interval <= clamped;
+  end
 
   // The table address is fetch_bank and a copy of fetch_index, loaded on the
   // same terms. It stands in for an address register, which leaves a tick for

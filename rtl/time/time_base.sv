@@ -638,17 +638,15 @@ module time_base
     log_read_data <= moment_log[log_read_addr];
 
   always_ff @(posedge clk_core or posedge xrst_core)
-    if (xrst_core) begin
-      loaded_valid <= 1'b0;
-      loaded_port  <= '0;
-      grant_low    <= '0;
-      grant_now    <= '0;
-    end else begin
-      loaded_valid <= load_valid;
-      loaded_port  <= load_port;
-      grant_low    <= stored_ticks[load_port];
-      grant_now    <= core_now;
-    end
+    if (xrst_core) loaded_valid <= 1'b0;
+    else loaded_valid <= load_valid;
+
+  // used only with loaded_valid, so without reset
+  always_ff @(posedge clk_core) begin
+    loaded_port <= load_port;
+    grant_low   <= stored_ticks[load_port];
+    grant_now   <= core_now;
+  end
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_capture
     logic    toggle_tx, toggle_last;
