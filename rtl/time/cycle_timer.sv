@@ -714,10 +714,6 @@ module cycle_timer (
       swap_done         <= 1'b0;
       swap_refused      <= 1'b0;
       shadow_dropped    <= 1'b0;
-      request_time      <= '0;
-      swap_hold         <= '0;
-      guard_low         <= '0;
-      guard_time        <= '0;
       effective_step    <= '0;
       effective_ok      <= 1'b0;
     end else begin
@@ -736,19 +732,13 @@ module cycle_timer (
         swap_pending      <= 1'b1;
         swap_done_flag    <= 1'b0;
         swap_refused_flag <= 1'b0;
-        request_time      <= ns;
-        swap_hold         <= swap_time;
         effective_ok      <= 1'b0;
         effective_step    <= 2'd1;
       end else begin
         // request_time + 32 us, one half per cycle
         case (effective_step)
-          2'd1: begin
-            guard_low      <= {1'b0, request_time[31:0]} + 33'(SWAP_GUARD_NS);
-            effective_step <= 2'd2;
-          end
+          2'd1: effective_step <= 2'd2;
           2'd2: begin
-            guard_time     <= {request_time[63:32] + {31'd0, guard_low[32]}, guard_low[31:0]};
             effective_ok   <= 1'b1;
             effective_step <= 2'd0;
           end
@@ -756,6 +746,16 @@ module cycle_timer (
         endcase
       end
     end
+
+  // The request times are read only behind swap_pending and effective_ok.
+  always_ff @(posedge clk) begin
+    if (do_request) begin
+      request_time <= ns;
+      swap_hold    <= swap_time;
+    end
+    if (!do_request && effective_step == 2'd1) guard_low <= {1'b0, request_time[31:0]} + 33'(SWAP_GUARD_NS);
+    if (!do_request && effective_step == 2'd2) guard_time <= {request_time[63:32] + {31'd0, guard_low[32]}, guard_low[31:0]};
+  end
 
   // The decision is a two-stage compare of next_start against both times.
   // stable counts the cycles for which all inputs have been final.

@@ -392,6 +392,17 @@ module gate_engine
   always_ff @(posedge clk_core)
     word_q <= word;
 
+  // access data, used only behind table_state and slave_we
+  always_ff @(posedge clk_core) begin
+    if (table_state == T_IDLE && reg_req) begin
+      half_sel   <= reg_addr[0];
+      wdata_sel  <= reg_wdata[27:0];
+      slave_addr <= {~core_bank, reg_addr[8:1]};
+    end
+    if (table_state == T_MERGE)
+      slave_wdata <= half_sel ? {wdata_sel[7:0], word_q[27:0]} : {word_q[35:28], wdata_sel[27:0]};
+  end
+
   assign host_addr   = slave_addr;
   assign host_wdata  = slave_wdata;
 
@@ -403,11 +414,7 @@ module gate_engine
     if (rst_core) begin
       table_state       <= T_IDLE;
       port_sel          <= '0;
-      half_sel          <= 1'b0;
       write_sel         <= 1'b0;
-      wdata_sel         <= '0;
-      slave_addr        <= '0;
-      slave_wdata       <= '0;
       slave_we          <= 1'b0;
       reg_ack           <= 1'b0;
       reg_rdata         <= '0;
@@ -420,10 +427,7 @@ module gate_engine
         T_IDLE:
           if (reg_req) begin
             port_sel   <= reg_addr[14:12];
-            half_sel   <= reg_addr[0];
             write_sel  <= reg_we;
-            wdata_sel  <= reg_wdata[27:0];
-            slave_addr <= {~core_bank, reg_addr[8:1]};
             if (reg_addr[15] || reg_addr[11:9] != '0) begin
               reg_rdata   <= '0;
               table_state <= T_DONE;
@@ -441,7 +445,6 @@ module gate_engine
         T_MERGE: begin
           reg_rdata <= half_sel ? {24'd0, word_q[35:28]} : {4'd0, word_q[27:0]};
           if (write_sel) begin
-            slave_wdata <= half_sel ? {wdata_sel[7:0], word_q[27:0]} : {word_q[35:28], wdata_sel[27:0]};
             slave_we    <= 1'b1;
             table_state <= T_WRITE;
           end else begin

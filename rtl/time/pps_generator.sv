@@ -52,21 +52,27 @@ module pps_generator (
     .done(divide_done), .quotient(unused_quotient), .remainder(remainder)
   );
 
+  // Operands, recomputed in every tick and read only in P_PLACE and P_RUN
+  always_ff @(posedge clk) begin
+    two_inc <= {1'b0, ns_inc_next} + {1'b0, ns_inc_later};
+    if (!ns_jump && state == P_DIVIDE && divide_done) begin
+      less_addend <= {22'd0, ns_inc_next} + remainder[30:0];
+      second_term <= remainder[30:0] - 31'(SECOND_NS);
+    end else begin
+      less_addend <= {22'd0, ns_inc_next} - 31'(SECOND_NS);
+      second_term <= -31'(SECOND_NS);
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state       <= P_SAMPLE;
       position    <= '0;
-      less_addend <= '0;
-      two_inc     <= '0;
-      second_term <= -31'(SECOND_NS);
       second_due  <= 1'b0;
       width_due   <= 1'b0;
       pulse       <= 1'b0;
     end else begin
       position    <= sum_plain;
-      two_inc     <= {1'b0, ns_inc_next} + {1'b0, ns_inc_later};
-      less_addend <= {22'd0, ns_inc_next} - 31'(SECOND_NS);
-      second_term <= -31'(SECOND_NS);
       second_due  <= !second_sum[30] && (state == P_PLACE || (state == P_RUN && !second_due));
       width_due   <= !width_sum[30] && (state == P_PLACE || (state == P_RUN && !second_due));
       if (ns_jump) begin
@@ -79,11 +85,7 @@ module pps_generator (
             state    <= P_DIVIDE;
           end
           P_DIVIDE:
-            if (divide_done) begin
-              less_addend <= {22'd0, ns_inc_next} + remainder[30:0];
-              second_term <= remainder[30:0] - 31'(SECOND_NS);
-              state       <= P_PLACE;
-            end
+            if (divide_done) state <= P_PLACE;
           P_PLACE: begin
             position <= sum_less;
             state    <= P_RUN;

@@ -34,27 +34,25 @@ module ptp_clock (
       step_pending <= 1'b0;
       step_ready   <= 1'b0;
       set_ready    <= 1'b0;
-      step_low     <= '0;
-      step_high    <= '0;
-      step_hold    <= '0;
-      set_hold     <= '0;
     end else begin
       step_ready <= 1'b0;
       set_ready  <= 1'b0;
       if (step_go) begin
-        step_hold    <= step_ns;
         step_pending <= 1'b1;
       end else if (step_pending) begin
-        step_low     <= {1'b0, step_hold[31:0]} + {25'd0, incr_ns};
         step_pending <= 1'b0;
         step_ready   <= 1'b1;
       end
-      if (step_ready) step_high <= step_hold[63:32] + {31'd0, step_low[32]};
-      if (set_go) begin
-        set_hold  <= set_ns;
-        set_ready <= 1'b1;
-      end
+      if (set_go) set_ready <= 1'b1;
     end
+
+  // values used only behind the flags above
+  always_ff @(posedge clk) begin
+    if (step_go) step_hold <= step_ns;
+    else if (step_pending) step_low <= {1'b0, step_hold[31:0]} + {25'd0, incr_ns};
+    if (step_ready) step_high <= step_hold[63:32] + {31'd0, step_low[32]};
+    if (set_go) set_hold <= set_ns;
+  end
 
   // ADDEND OF THE TICK
   logic        apply_step, apply_set;
@@ -80,6 +78,13 @@ module ptp_clock (
   logic [31:0] frac_d, frac_dd, low_d;
   logic [8:0]  inc_d;
   logic        jump_dd;
+
+  // The set value follows its flags set_d and set_dd without a reset.
+  always_ff @(posedge clk) begin
+    set_low_d   <= set_hold[31:0];
+    set_high_d  <= set_hold[63:32];
+    set_high_dd <= set_high_d;
+  end
 
   // The carry in rides on an extra low bit, so each segment is one carry chain.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -115,9 +120,6 @@ module ptp_clock (
       set_d      <= 1'b0;
       set_dd     <= 1'b0;
       jump_d     <= 1'b0;
-      set_low_d  <= '0;
-      set_high_d <= '0;
-      set_high_dd <= '0;
       frac_d     <= '0;
       frac_dd    <= '0;
       low_d      <= '0;
@@ -137,15 +139,12 @@ module ptp_clock (
       add_high_d <= add_high;
       set_d      <= apply_set;
       jump_d     <= apply_set || apply_step;
-      set_low_d  <= set_hold[31:0];
-      set_high_d <= set_hold[63:32];
 
       // edge t+1
       if (set_d) {carry_low, seg_low} <= {1'b0, set_low_d};
       else {carry_low, seg_low} <= low_sum[33:1];
       add_high_dd <= add_high_d;
       set_dd      <= set_d;
-      set_high_dd <= set_high_d;
       inc_d       <= inc_later;
       jump_dd     <= jump_d;
 

@@ -230,14 +230,16 @@ module time_base
     if (rst_tx) begin
       delay_addr    <= '0;
       delay_fill    <= '0;
-      official      <= '0;
-      official_ns_d <= '0;
     end else begin
       delay_addr <= delay_addr + 4'd1;
       if (delay_fill != 5'd17) delay_fill <= delay_fill + 5'd1;
-      official   <= (delay_fill >= 5'(OFFICIAL_LAG)) ? official_line[delay_addr - 4'(OFFICIAL_LAG - 1)] : '0;
-      official_ns_d <= official_ns;
     end
+
+  // delay_fill holds the output at zero through rst_tx, so it needs no reset of its own
+  always_ff @(posedge clk_tx) begin
+    official      <= (delay_fill >= 5'(OFFICIAL_LAG)) ? official_line[delay_addr - 4'(OFFICIAL_LAG - 1)] : '0;
+    official_ns_d <= official_ns;
+  end
 
   assign official_ns      = official.ns;
   assign official_frac    = official.frac;
@@ -364,7 +366,6 @@ module time_base
       wrote_rate       <= 1'b0;
       jump_is_step     <= 1'b0;
       reply_pending    <= 1'b0;
-      reply_data       <= '0;
     end else begin
       step_go          <= do_write && request_addr == A_STEP_GO && request_wdata[0];
       set_go           <= do_write && request_addr == A_SET_GO && request_wdata[0];
@@ -392,13 +393,13 @@ module time_base
         capture_frac  <= official_frac;
         capture_ticks <= ticks_tx;
       end
-      if (request_valid) begin
-        reply_pending <= 1'b1;
-        reply_data    <= request_we ? 32'd0 : read_value;
-      end else if (!reply_busy) begin
-        reply_pending <= 1'b0;
-      end
+      if (request_valid) reply_pending <= 1'b1;
+      else if (!reply_busy) reply_pending <= 1'b0;
     end
+
+  // the reply crosses only behind reply_pending
+  always_ff @(posedge clk_tx)
+    if (request_valid) reply_data <= request_we ? 32'd0 : read_value;
 
   // Base, swap time and the holdover interval survive rst_tx, like the tables.
   always_ff @(posedge clk_tx or posedge rst_tx_hard)
@@ -487,6 +488,10 @@ module time_base
 
   assign core_send = core_state == C_SEND && !crossing_held;
 
+  // the request crosses only behind core_send
+  always_ff @(posedge clk_core)
+    if (core_state == C_IDLE && reg_req) core_request <= {reg_we, reg_addr[4:0], reg_wdata};
+
   // A request taken just after rst_core waits a few cycles for the crossing reset
   // to end. If the clk_tx side is in reset, or goes into reset while the request
   // is out, the request is dropped without an acknowledge.
@@ -499,7 +504,6 @@ module time_base
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       core_state     <= C_IDLE;
-      core_request   <= '0;
       wait_snapshots <= 1'b0;
       snapshots_seen <= '0;
       send_wait      <= '0;
@@ -513,7 +517,6 @@ module time_base
       case (core_state)
         C_IDLE:
           if (reg_req) begin
-            core_request   <= {reg_we, reg_addr[4:0], reg_wdata};
             wait_snapshots <= reg_we && (reg_addr[4:0] == A_SCHED_CTRL || reg_addr[4:0] == A_SWAP_CTRL ||
                                          reg_addr[4:0] == A_STEP_GO || reg_addr[4:0] == A_SET_GO);
             if (reg_addr[15:5] != '0) begin
