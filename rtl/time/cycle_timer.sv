@@ -419,9 +419,7 @@ module cycle_timer (
       state           <= S_OFF;
       start_mode      <= 1'b0;
       carry_on        <= 1'b0;
-      offset          <= '0;
       measured        <= 1'b1;
-      subtrahend      <= '0;
       settle          <= '0;
       wrap_due        <= 1'b0;
       sample          <= '0;
@@ -494,17 +492,12 @@ module cycle_timer (
       // Both kinds of wrap load the next cycle time, the one of the state
       // machine from S_WAIT or S_RUN. Only wrap_take restarts the settling.
       if (wrap_move) begin
-        subtrahend        <= upcoming;
         wrapped           <= 1'b1;
         wrapped_from_wait <= state == S_WAIT;
         swap_at_wrap      <= next_valid && decision;
       end
       if (wrap_take) settle <= '0;
 
-      // subtrahend of the placement, from the registered events
-      if (ev_load) subtrahend <= distance;
-      if (ev_place) subtrahend <= {1'b0, cycle_time};
-      if (ev_wait) subtrahend <= '0;
       if (ev_load || ev_place || ev_wait) settle <= '0;
 
       // !go is a disable, or else a jump, seen while active
@@ -574,9 +567,6 @@ module cycle_timer (
 
           S_DIVIDE:
             if (divided && carry_on) begin
-              if (!negative)           offset <= {2'b00, divide_remainder};
-              else if (remainder_zero) offset <= '0;
-              else                     offset <= remainder_left;
               next_number <= number_divided;
               state       <= S_OFFSET;
             end else if (divided) begin
@@ -660,6 +650,22 @@ module cycle_timer (
         add_start <= 1'b1;
       end
     end
+
+  // SUBTRAHEND AND OFFSET
+  // The subtrahend is loaded by a wrap or by the placement events, and the
+  // offset as the division ends under carry_on. Settle and the state machine
+  // keep both unread until then, so neither takes a reset.
+  always_ff @(posedge clk) begin
+    if (wrap_move) subtrahend <= upcoming;
+    if (ev_load) subtrahend <= distance;
+    if (ev_place) subtrahend <= {1'b0, cycle_time};
+    if (ev_wait) subtrahend <= '0;
+    if (go && state == S_DIVIDE && divided && carry_on) begin
+      if (!negative)           offset <= {2'b00, divide_remainder};
+      else if (remainder_zero) offset <= '0;
+      else                     offset <= remainder_left;
+    end
+  end
 
   // OPERANDS OF THE TICK
   // Recomputed in every tick from registers, and used only once the state and

@@ -304,7 +304,6 @@ module gate_port
       front_last   <= '0;
       front_gates  <= '0;
       count        <= '0;
-      count_next   <= '0;
       cycle_parity <= 1'b0;
       synced      <= 1'b0;
       flush_lost  <= 1'b0;
@@ -318,7 +317,6 @@ module gate_port
       bridge_old  <= 1'b0;
       bridge_new  <= 1'b0;
       bridge_end  <= 1'b0;
-      fetch_index <= '0;
       fetch_stop  <= 1'b0;
       issue_valid <= 1'b0;
       ram_valid   <= 1'b0;
@@ -385,8 +383,6 @@ module gate_port
       if (wrap_q) cycle_parity <= ~cycle_parity;
       flush_next <= next_changed && !flush_next && !flush_all;
       count      <= count_new;
-      if (flush_all || flush_next) count_next <= '0;
-      else count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
 
       // fetch state
       // A resync under a running schedule reads the current list again from
@@ -441,17 +437,13 @@ module gate_port
         hold_last   <= 1'b0;
         sum_end     <= 1'b0;
         sum_more    <= 1'b0;
-        fetch_index <= '0;
         fetch_stop  <= 1'b0;
       end else begin
         issue_valid <= do_issue;
         ram_valid   <= issue_valid;
         data_valid  <= ram_valid;
         sum_valid   <= data_valid;
-        if (do_issue) begin
-          fetch_index <= fetch_index + 8'd1;
-          if (fetch_index == 8'd255) fetch_stop <= 1'b1;
-        end
+        if (do_issue && fetch_index == 8'd255) fetch_stop <= 1'b1;
         sum_end     <= data_valid && data_zero;
         sum_more    <= data_valid && !data_zero;
         if (take) begin
@@ -502,10 +494,19 @@ module gate_port
   // at the block RAM while the original stays with the fetch logic.
   logic [7:0] table_index;
 
+  // The indexes and the next-cycle count take no reset. Every list starts
+  // behind a flush, which clears them through the flop's own reset input, and
+  // a flush also comes with every resync that starts a schedule.
+  always_ff @(posedge clk) begin
+    if (flush_pipe) fetch_index <= '0;
+    else if (do_issue) fetch_index <= fetch_index + 8'd1;
+    if (flush_all || flush_next) count_next <= '0;
+    else count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
+  end
+
   (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst) table_index <= '0;
-    else if (flush_pipe) table_index <= '0;
+  always_ff @(posedge clk)
+    if (flush_pipe) table_index <= '0;
     else if (do_issue) table_index <= fetch_index + 8'd1;
 
   assign table_addr = {fetch_bank, table_index};
