@@ -364,10 +364,14 @@ module cycle_timer (
     if (rst) phase_acc <= '0;
     else phase_acc <= phase_next;
 
+  // The copies and the phase output are refreshed in every tick, also through
+  // rst_tx, so they take no reset.
   (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst) phase_early_n <= '1;
-    else phase_early_n <= {2{~phase_next[31:0]}};
+  always_ff @(posedge clk)
+    phase_early_n <= {2{~phase_next[31:0]}};
+
+  always_ff @(posedge clk)
+    phase_out <= phase_acc[31:0];
 
   // at_step and at_offset equal the state bits of S_STEP and S_OFFSET. Copies
   // of their own keep the selects of the new place off the state decode.
@@ -423,8 +427,6 @@ module cycle_timer (
       settle          <= '0;
       wrap_due        <= 1'b0;
       sample          <= '0;
-      reference       <= '0;
-      reference_cycle <= '0;
       next_number     <= '0;
       low_difference  <= '0;
       high_difference <= '0;
@@ -446,7 +448,6 @@ module cycle_timer (
       swap_at_wrap    <= 1'b0;
       near_start      <= 1'b0;
       resync_now      <= 1'b0;
-      phase_out       <= '0;
       wrap_out        <= 1'b0;
       run_out         <= 1'b0;
       open_out        <= 1'b1;
@@ -468,7 +469,6 @@ module cycle_timer (
       // phase_acc > -PLACE_MARGIN_NS, without a carry chain
       near_start   <= near_start_next;
 
-      phase_out  <= phase_acc[31:0];
       wrap_out   <= wrapped;
       run_out    <= state == S_RUN || carry_on;
       open_out   <= state == S_OFF || (start_mode && state != S_RUN);
@@ -481,10 +481,6 @@ module cycle_timer (
         add_base   <= next_start;
         add_value  <= subtrahend;
         add_start  <= 1'b1;
-        if (do_swap) begin
-          reference       <= next_start;
-          reference_cycle <= wrapped_from_wait ? next_number : cycle + 32'd1;
-        end
       end
 
       // A step under a running schedule keeps the old phase, gates and records
@@ -518,8 +514,6 @@ module cycle_timer (
         case (state)
           S_OFF:
             if (enable) begin
-              reference       <= base;
-              reference_cycle <= '0;
               start_mode      <= 1'b1;
               state           <= S_SAMPLE;
               resync_now      <= 1'b1;
@@ -649,6 +643,18 @@ module cycle_timer (
         add_one   <= 1'b1;
         add_start <= 1'b1;
       end
+    end
+
+  // GRID REFERENCE
+  // Set when the schedule is enabled and moved by every swap, read only after
+  // that, so without a reset.
+  always_ff @(posedge clk)
+    if (go && state == S_OFF && enable) begin
+      reference       <= base;
+      reference_cycle <= '0;
+    end else if (wrapped && do_swap) begin
+      reference       <= next_start;
+      reference_cycle <= wrapped_from_wait ? next_number : cycle + 32'd1;
     end
 
   // SUBTRAHEND AND OFFSET
