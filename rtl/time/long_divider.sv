@@ -27,29 +27,32 @@ module long_divider (
       active    <= 1'b0;
       done      <= 1'b0;
       remaining <= '0;
-      remainder <= '0;
-      quotient  <= '0;
-      shifter   <= '0;
-      divisor_q <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         active    <= 1'b1;
         remaining <= 7'd64;
-        remainder <= '0;
-        quotient  <= '0;
-        shifter   <= dividend;
-        divisor_q <= divisor;
       end else if (active) begin
-        shifter  <= {shifter[62:0], 1'b0};
-        quotient <= {quotient[30:0], !trial[33]};
-        remainder <= trial[33] ? widened[31:0] : trial[31:0];
         remaining <= remaining - 1'b1;
         if (remaining == 7'd1) begin
           active <= 1'b0;
           done   <= 1'b1;
         end
       end
+    end
+
+  // The results are read only after done, so the data registers take no reset
+  // and the clear at start uses the flop's own reset input.
+  always_ff @(posedge clk)
+    if (start) begin
+      remainder <= '0;
+      quotient  <= '0;
+      shifter   <= dividend;
+      divisor_q <= divisor;
+    end else if (active) begin
+      shifter   <= {shifter[62:0], 1'b0};
+      quotient  <= {quotient[30:0], !trial[33]};
+      remainder <= trial[33] ? widened[31:0] : trial[31:0];
     end
 
 endmodule
