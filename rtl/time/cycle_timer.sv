@@ -280,13 +280,23 @@ module cycle_timer (
   logic wrap_move;                           // a wrap moves the phase in this tick
   logic wrap_free;                           // a due wrap moves the phase in this tick
   logic ev_less;                             // the phase takes sum_less
+  logic ev_less_early;                       // ev_less, registered from the terms of the tick before
   logic carry_next, run_next, wait_next, land_next;
+  logic due_next, free_next, place_next, fit_next;  // what wrap_due, wrap_free, ev_place and ev_fit load
 
   assign near_start_next = !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
   assign carry_next = go ? (carry_on && state != S_LAND) : (enable && (carry_on || state == S_RUN));
   assign run_next   = go && (state == S_LAND || state == S_RUN || (state == S_WAIT && wrap_due));
   assign wait_next  = go && ((state == S_FIT && !near_start) || (state == S_WAIT && !wrap_due));
   assign land_next  = go && state == S_ADJUST && !raise && !lower && measured && settled;
+
+  assign due_next   = (state == S_LAND && enable && !ns_jump) ? !land_due[33] :
+                      (settled && !wrap_take && !phase_moves && !phase_due[33]);
+  assign free_next  = ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
+                      ((wait_next || run_next) && (run_on_next || go_next));
+  assign place_next = go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
+  assign fit_next   = go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
+                      settled && near_start_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -298,10 +308,10 @@ module cycle_timer (
       ev_wait   <= 1'b0;
       wrap_free <= 1'b0;
       wrap_ok   <= 1'b0;
+      ev_less_early <= 1'b0;
     end else begin
-      ev_place  <= go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
-      ev_fit    <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
-                   settled && near_start_next;
+      ev_place  <= place_next;
+      ev_fit    <= fit_next;
       ev_land   <= go_next && land_next;
       ev_start  <= go_next && !carry_on &&
                    ((!go && enable && state != S_RUN) || (go && state == S_OFF && enable) ||
@@ -310,8 +320,9 @@ module cycle_timer (
                                      (state == S_DIVIDE && divided && !carry_on));
       ev_wait   <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
                    settled && !near_start_next;
-      wrap_free <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
-                   ((wait_next || run_next) && (run_on_next || go_next));
+      wrap_free <= free_next;
+      // The phase select is a register, so wrap_move and its fanout stay off the phase.
+      ev_less_early <= (due_next && free_next) || place_next || fit_next;
       wrap_ok   <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
                    ((wait_next || run_next) && run_on_next);
     end
@@ -334,6 +345,7 @@ module cycle_timer (
         else $error("cycle_timer: ev_place");
       assert (ev_fit == (go && state == S_FIT && near_start)) else $error("cycle_timer: ev_fit");
       assert (ev_land == (go && state == S_LAND)) else $error("cycle_timer: ev_land");
+      assert (ev_less_early == ev_less) else $error("cycle_timer: ev_less_early");
       assert (ev_start == (go && state == S_SAMPLE && !carry_on)) else $error("cycle_timer: ev_start");
       assert (ev_load == (go && state == S_PLACE && !distance_taken)) else $error("cycle_timer: ev_load");
       assert (ev_wait == (go && state == S_FIT && !near_start)) else $error("cycle_timer: ev_wait");
@@ -357,8 +369,8 @@ module cycle_timer (
 
   // Written as an AND-OR of exclusive terms, because a multiplexer of the two
   // sums would be folded into one adder with the select in front of its chain.
-  assign phase_next = ({34{ev_land}} & land_phase) | ({34{ev_start}} & delta) | ({34{ev_less}} & sum_less) |
-                      ({34{!(ev_land || ev_start || ev_less)}} & sum_plain);
+  assign phase_next = ({34{ev_land}} & land_phase) | ({34{ev_start}} & delta) | ({34{ev_less_early}} & sum_less) |
+                      ({34{!(ev_land || ev_start || ev_less_early)}} & sum_plain);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) phase_acc <= '0;
@@ -464,8 +476,7 @@ module cycle_timer (
       measured     <= measured || settled;
       if (!settled) settle <= settle + 2'd1;
 
-      if (state == S_LAND && enable && !ns_jump) wrap_due <= !land_due[33];
-      else wrap_due <= settled && !wrap_take && !phase_moves && !phase_due[33];
+      wrap_due     <= due_next;
       // phase_acc > -PLACE_MARGIN_NS, without a carry chain
       near_start   <= near_start_next;
 
