@@ -211,6 +211,7 @@ module time_base
   moment_t     moment_now;
   logic [3:0]  delay_addr;
   logic [4:0]  delay_fill;                   // the delay line and the log hold only fresh state once it reaches 17
+  logic        log_unfilled;                 // delay_fill is below PIN_LAG, as a register for the eight FIFOs
   logic [63:0] official_ns;
   logic [31:0] official_frac;
   logic        official_bank, official_pending;
@@ -226,13 +227,20 @@ module time_base
   always_ff @(posedge clk_tx)
     official_line[delay_addr] <= official_now;
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_tx)
+    if (!rst_tx) assert (log_unfilled == (delay_fill < 5'(PIN_LAG))) else $error("time_base: log_unfilled");
+`endif
+
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
       delay_addr    <= '0;
       delay_fill    <= '0;
+      log_unfilled  <= 1'b1;
     end else begin
       delay_addr <= delay_addr + 4'd1;
       if (delay_fill != 5'd17) delay_fill <= delay_fill + 5'd1;
+      log_unfilled <= delay_fill < 5'(PIN_LAG - 1);
     end
 
   // delay_fill holds the output at zero through rst_tx, so it needs no reset of its own
@@ -680,7 +688,7 @@ module time_base
     async_fifo #(.WIDTH(1 + 4 + TICK_BITS), .DEPTH_LOG2(2)) u_fifo (
       .clk_wr(clk_tx), .rst_wr(xrst_tx),
       .wr_en(settle == 2'd3 && toggle_tx != toggle_last),
-      .wr_data({delay_fill < 5'(PIN_LAG), sfd_tag[p], ticks_lagged[TICK_BITS-1:0]}),
+      .wr_data({log_unfilled, sfd_tag[p], ticks_lagged[TICK_BITS-1:0]}),
       .full(fifo_full), .wr_level(unused_level),
       .clk_rd(clk_core), .rst_rd(xrst_core),
       .rd_en(ts_pop[p] || expire[p]), .rd_data({stored_zero[p], stored_tag[p], stored_ticks[p]}),
