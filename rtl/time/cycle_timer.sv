@@ -62,7 +62,7 @@ module cycle_timer (
   logic [31:0] phase_out;
   logic        near_start;                   // phase within the margin of the cycle start, a tick old
   logic        wrap_out, run_out, open_out, idle_out, resync_out, resync_now;
-  logic [31:0] cycle_times [2];
+  logic [31:0] active_time, shadow_time;     // cycle times of the bank in force and of the other one
 
   // PHASE DATAPATH
   // Phase plus increment, and phase plus increment minus the subtrahend, each one
@@ -280,13 +280,23 @@ module cycle_timer (
   logic wrap_move;                           // a wrap moves the phase in this tick
   logic wrap_free;                           // a due wrap moves the phase in this tick
   logic ev_less;                             // the phase takes sum_less
+  logic ev_less_early;                       // ev_less, registered from the terms of the tick before
   logic carry_next, run_next, wait_next, land_next;
+  logic due_next, free_next, place_next, fit_next;  // what wrap_due, wrap_free, ev_place and ev_fit load
 
   assign near_start_next = !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
   assign carry_next = go ? (carry_on && state != S_LAND) : (enable && (carry_on || state == S_RUN));
   assign run_next   = go && (state == S_LAND || state == S_RUN || (state == S_WAIT && wrap_due));
   assign wait_next  = go && ((state == S_FIT && !near_start) || (state == S_WAIT && !wrap_due));
   assign land_next  = go && state == S_ADJUST && !raise && !lower && measured && settled;
+
+  assign due_next   = (state == S_LAND && enable && !ns_jump) ? !land_due[33] :
+                      (settled && !wrap_take && !phase_moves && !phase_due[33]);
+  assign free_next  = ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
+                      ((wait_next || run_next) && (run_on_next || go_next));
+  assign place_next = go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
+  assign fit_next   = go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
+                      settled && near_start_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -298,10 +308,10 @@ module cycle_timer (
       ev_wait   <= 1'b0;
       wrap_free <= 1'b0;
       wrap_ok   <= 1'b0;
+      ev_less_early <= 1'b0;
     end else begin
-      ev_place  <= go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
-      ev_fit    <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
-                   settled && near_start_next;
+      ev_place  <= place_next;
+      ev_fit    <= fit_next;
       ev_land   <= go_next && land_next;
       ev_start  <= go_next && !carry_on &&
                    ((!go && enable && state != S_RUN) || (go && state == S_OFF && enable) ||
@@ -310,8 +320,9 @@ module cycle_timer (
                                      (state == S_DIVIDE && divided && !carry_on));
       ev_wait   <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
                    settled && !near_start_next;
-      wrap_free <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
-                   ((wait_next || run_next) && (run_on_next || go_next));
+      wrap_free <= free_next;
+      // The phase select is a register, so wrap_move and its fanout stay off the phase.
+      ev_less_early <= (due_next && free_next) || place_next || fit_next;
       wrap_ok   <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
                    ((wait_next || run_next) && run_on_next);
     end
@@ -320,6 +331,13 @@ module cycle_timer (
   assign ev_less   = wrap_move || ev_place || ev_fit;
 
 `ifndef SYNTHESIS
+  // A swap blocks shadow writes, and an enable follows its register write by
+  // more than a handshake, so a flip never meets a cycle time write.
+  always_ff @(posedge clk)
+    if (!rst && !rst_keep)
+      assert (!((do_enable || do_swap) && cycle_time_write && !swap_pending))
+        else $error("cycle_timer: cycle time write in the tick of a bank flip");
+
   // the registered events against the decode of the tick itself
   always_ff @(posedge clk)
     if (!rst) begin
@@ -327,6 +345,7 @@ module cycle_timer (
         else $error("cycle_timer: ev_place");
       assert (ev_fit == (go && state == S_FIT && near_start)) else $error("cycle_timer: ev_fit");
       assert (ev_land == (go && state == S_LAND)) else $error("cycle_timer: ev_land");
+      assert (ev_less_early == ev_less) else $error("cycle_timer: ev_less_early");
       assert (ev_start == (go && state == S_SAMPLE && !carry_on)) else $error("cycle_timer: ev_start");
       assert (ev_load == (go && state == S_PLACE && !distance_taken)) else $error("cycle_timer: ev_load");
       assert (ev_wait == (go && state == S_FIT && !near_start)) else $error("cycle_timer: ev_wait");
@@ -350,17 +369,21 @@ module cycle_timer (
 
   // Written as an AND-OR of exclusive terms, because a multiplexer of the two
   // sums would be folded into one adder with the select in front of its chain.
-  assign phase_next = ({34{ev_land}} & land_phase) | ({34{ev_start}} & delta) | ({34{ev_less}} & sum_less) |
-                      ({34{!(ev_land || ev_start || ev_less)}} & sum_plain);
+  assign phase_next = ({34{ev_land}} & land_phase) | ({34{ev_start}} & delta) | ({34{ev_less_early}} & sum_less) |
+                      ({34{!(ev_land || ev_start || ev_less_early)}} & sum_plain);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) phase_acc <= '0;
     else phase_acc <= phase_next;
 
+  // The copies and the phase output are refreshed in every tick, also through
+  // rst_tx, so they take no reset.
   (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst) phase_early_n <= '1;
-    else phase_early_n <= {2{~phase_next[31:0]}};
+  always_ff @(posedge clk)
+    phase_early_n <= {2{~phase_next[31:0]}};
+
+  always_ff @(posedge clk)
+    phase_out <= phase_acc[31:0];
 
   // at_step and at_offset equal the state bits of S_STEP and S_OFFSET. Copies
   // of their own keep the selects of the new place off the state decode.
@@ -382,22 +405,28 @@ module cycle_timer (
   assign phase             = phase_out;
   assign wrap              = wrap_out;
   assign resync            = resync_out;
-  assign cycle_time        = cycle_times[bank];
-  assign shadow_cycle_time = cycle_times[~bank];
+  assign cycle_time        = active_time;
+  assign shadow_cycle_time = shadow_time;
   assign next_valid        = stable == 2'd3 && (state == S_WAIT || state == S_RUN || carry_on);
   assign next_bank         = decision ? ~bank : bank;
-  assign next_cycle_time   = cycle_times[next_bank];
+  assign next_cycle_time   = decision ? shadow_time : active_time;
 
   // BANKS AND CYCLE TIMES
   always_ff @(posedge clk or posedge rst_keep)
     if (rst_keep) begin
       bank           <= 1'b0;
-      cycle_times[0] <= RESET_CYCLE_NS;
-      cycle_times[1] <= RESET_CYCLE_NS;
+      active_time    <= RESET_CYCLE_NS;
+      shadow_time    <= RESET_CYCLE_NS;
     end else begin
-      if (do_enable || do_swap) bank <= ~bank;
-      if (cycle_time_write && !swap_pending)
-        cycle_times[~bank] <= (cycle_time_value < MIN_CYCLE_NS) ? MIN_CYCLE_NS : cycle_time_value;
+      // The two times trade places when the bank flips. A flip comes from an
+      // enable or a swap, and no write can fall in the same tick (see below).
+      if (do_enable || do_swap) begin
+        bank        <= ~bank;
+        active_time <= shadow_time;
+        shadow_time <= active_time;
+      end else if (cycle_time_write && !swap_pending) begin
+        shadow_time <= (cycle_time_value < MIN_CYCLE_NS) ? MIN_CYCLE_NS : cycle_time_value;
+      end
     end
 
   // STATE MACHINE
@@ -406,22 +435,10 @@ module cycle_timer (
       state           <= S_OFF;
       start_mode      <= 1'b0;
       carry_on        <= 1'b0;
-      elapsed         <= '0;
-      offset          <= '0;
-      landed          <= '0;
-      landed_less     <= '0;
-      plus_addend     <= '0;
-      step_addend     <= '0;
       measured        <= 1'b1;
-      subtrahend      <= '0;
-      negated         <= '0;
-      less_addend     <= '0;
-      due_addend      <= '0;
       settle          <= '0;
       wrap_due        <= 1'b0;
       sample          <= '0;
-      reference       <= '0;
-      reference_cycle <= '0;
       next_number     <= '0;
       low_difference  <= '0;
       high_difference <= '0;
@@ -441,10 +458,8 @@ module cycle_timer (
       wrapped         <= 1'b0;
       wrapped_from_wait <= 1'b0;
       swap_at_wrap    <= 1'b0;
-      upcoming        <= '0;
       near_start      <= 1'b0;
       resync_now      <= 1'b0;
-      phase_out       <= '0;
       wrap_out        <= 1'b0;
       run_out         <= 1'b0;
       open_out        <= 1'b1;
@@ -458,24 +473,13 @@ module cycle_timer (
       remainder_zero <= divide_remainder == '0;
       add_start    <= 1'b0;
       if (add_start) add_one <= 1'b0;
-      elapsed      <= elapsed + 20'(ns_inc_next);
-      landed       <= landed_next;
-      landed_less  <= less_next;
-      plus_addend  <= {1'b0, subtrahend} + {25'd0, ns_inc_next};
-      step_addend  <= step_ns[33:0] + {25'd0, ns_inc_next};
       measured     <= measured || settled;
-      negated      <= ~{1'b0, subtrahend} + 34'd1;
-      less_addend  <= {25'd0, ns_inc_next} + negated;
-      due_addend   <= due_sum + due_carry;
       if (!settled) settle <= settle + 2'd1;
 
-      if (state == S_LAND && enable && !ns_jump) wrap_due <= !land_due[33];
-      else wrap_due <= settled && !wrap_take && !phase_moves && !phase_due[33];
-      upcoming     <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
+      wrap_due     <= due_next;
       // phase_acc > -PLACE_MARGIN_NS, without a carry chain
       near_start   <= near_start_next;
 
-      phase_out  <= phase_acc[31:0];
       wrap_out   <= wrapped;
       run_out    <= state == S_RUN || carry_on;
       open_out   <= state == S_OFF || (start_mode && state != S_RUN);
@@ -488,10 +492,6 @@ module cycle_timer (
         add_base   <= next_start;
         add_value  <= subtrahend;
         add_start  <= 1'b1;
-        if (do_swap) begin
-          reference       <= next_start;
-          reference_cycle <= wrapped_from_wait ? next_number : cycle + 32'd1;
-        end
       end
 
       // A step under a running schedule keeps the old phase, gates and records
@@ -499,17 +499,12 @@ module cycle_timer (
       // Both kinds of wrap load the next cycle time, the one of the state
       // machine from S_WAIT or S_RUN. Only wrap_take restarts the settling.
       if (wrap_move) begin
-        subtrahend        <= upcoming;
         wrapped           <= 1'b1;
         wrapped_from_wait <= state == S_WAIT;
         swap_at_wrap      <= next_valid && decision;
       end
       if (wrap_take) settle <= '0;
 
-      // subtrahend of the placement, from the registered events
-      if (ev_load) subtrahend <= distance;
-      if (ev_place) subtrahend <= {1'b0, cycle_time};
-      if (ev_wait) subtrahend <= '0;
       if (ev_load || ev_place || ev_wait) settle <= '0;
 
       // !go is a disable, or else a jump, seen while active
@@ -530,8 +525,6 @@ module cycle_timer (
         case (state)
           S_OFF:
             if (enable) begin
-              reference       <= base;
-              reference_cycle <= '0;
               start_mode      <= 1'b1;
               state           <= S_SAMPLE;
               resync_now      <= 1'b1;
@@ -540,7 +533,6 @@ module cycle_timer (
           // phase_acc counts the ns elapsed since the sample from here on
           S_SAMPLE: begin
             sample         <= ns;
-            elapsed        <= 20'(ns_inc) + 20'(ns_inc_next);
             low_difference <= {1'b0, ns[31:0]} - {1'b0, reference[31:0]};
             state          <= S_SUBTRACT;
           end
@@ -580,9 +572,6 @@ module cycle_timer (
 
           S_DIVIDE:
             if (divided && carry_on) begin
-              if (!negative)           offset <= {2'b00, divide_remainder};
-              else if (remainder_zero) offset <= '0;
-              else                     offset <= remainder_left;
               next_number <= number_divided;
               state       <= S_OFFSET;
             end else if (divided) begin
@@ -667,6 +656,50 @@ module cycle_timer (
       end
     end
 
+  // GRID REFERENCE
+  // Set when the schedule is enabled and moved by every swap, read only after
+  // that, so without a reset.
+  always_ff @(posedge clk)
+    if (go && state == S_OFF && enable) begin
+      reference       <= base;
+      reference_cycle <= '0;
+    end else if (wrapped && do_swap) begin
+      reference       <= next_start;
+      reference_cycle <= wrapped_from_wait ? next_number : cycle + 32'd1;
+    end
+
+  // SUBTRAHEND AND OFFSET
+  // The subtrahend is loaded by a wrap or by the placement events, and the
+  // offset as the division ends under carry_on. Settle and the state machine
+  // keep both unread until then, so neither takes a reset.
+  always_ff @(posedge clk) begin
+    if (wrap_move) subtrahend <= upcoming;
+    if (ev_load) subtrahend <= distance;
+    if (ev_place) subtrahend <= {1'b0, cycle_time};
+    if (ev_wait) subtrahend <= '0;
+    if (go && state == S_DIVIDE && divided && carry_on) begin
+      if (!negative)           offset <= {2'b00, divide_remainder};
+      else if (remainder_zero) offset <= '0;
+      else                     offset <= remainder_left;
+    end
+  end
+
+  // OPERANDS OF THE TICK
+  // Recomputed in every tick from registers, and used only once the state and
+  // settle show them valid, so they take no reset.
+  always_ff @(posedge clk) begin
+    if (go && state == S_SAMPLE) elapsed <= 20'(ns_inc) + 20'(ns_inc_next);
+    else elapsed <= elapsed + 20'(ns_inc_next);
+    landed      <= landed_next;
+    landed_less <= less_next;
+    plus_addend <= {1'b0, subtrahend} + {25'd0, ns_inc_next};
+    step_addend <= step_ns[33:0] + {25'd0, ns_inc_next};
+    negated     <= ~{1'b0, subtrahend} + 34'd1;
+    less_addend <= {25'd0, ns_inc_next} + negated;
+    due_addend  <= due_sum + due_carry;
+    upcoming    <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
+  end
+
   // NEXT START ADDER
   assign add_carry_in = add_low[32];
   assign add_sum      = {1'b0, add_base[31:0], 1'b1} + {1'b0, add_value[31:0], add_one};
@@ -704,10 +737,6 @@ module cycle_timer (
       swap_done         <= 1'b0;
       swap_refused      <= 1'b0;
       shadow_dropped    <= 1'b0;
-      request_time      <= '0;
-      swap_hold         <= '0;
-      guard_low         <= '0;
-      guard_time        <= '0;
       effective_step    <= '0;
       effective_ok      <= 1'b0;
     end else begin
@@ -726,19 +755,13 @@ module cycle_timer (
         swap_pending      <= 1'b1;
         swap_done_flag    <= 1'b0;
         swap_refused_flag <= 1'b0;
-        request_time      <= ns;
-        swap_hold         <= swap_time;
         effective_ok      <= 1'b0;
         effective_step    <= 2'd1;
       end else begin
         // request_time + 32 us, one half per cycle
         case (effective_step)
-          2'd1: begin
-            guard_low      <= {1'b0, request_time[31:0]} + 33'(SWAP_GUARD_NS);
-            effective_step <= 2'd2;
-          end
+          2'd1: effective_step <= 2'd2;
           2'd2: begin
-            guard_time     <= {request_time[63:32] + {31'd0, guard_low[32]}, guard_low[31:0]};
             effective_ok   <= 1'b1;
             effective_step <= 2'd0;
           end
@@ -746,6 +769,16 @@ module cycle_timer (
         endcase
       end
     end
+
+  // The request times are read only behind swap_pending and effective_ok.
+  always_ff @(posedge clk) begin
+    if (do_request) begin
+      request_time <= ns;
+      swap_hold    <= swap_time;
+    end
+    if (!do_request && effective_step == 2'd1) guard_low <= {1'b0, request_time[31:0]} + 33'(SWAP_GUARD_NS);
+    if (!do_request && effective_step == 2'd2) guard_time <= {request_time[63:32] + {31'd0, guard_low[32]}, guard_low[31:0]};
+  end
 
   // The decision is a two-stage compare of next_start against both times.
   // stable counts the cycles for which all inputs have been final.

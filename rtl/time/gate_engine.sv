@@ -55,10 +55,11 @@ module gate_engine
   logic        switch_past_end;             // in step with the engines' next_cycle_time_q
   logic        switch_reached;              // the phase a tick ahead >= switch_ns, a tick old
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] switch_sum;                  // only the carry is used, clear while the phase is at or past switch_ns
+  logic [19:0] switch_sum;                  // only the carry is used, clear while the low phase bits are at or past switch_ns
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign switch_sum = {1'b0, timer_phase_early_n[0]} + {14'd0, switch_ns};
+  // switch_ns has 19 bits, so the high phase bits only need a zero test
+  assign switch_sum = {1'b0, timer_phase_early_n[0][18:0]} + {1'b0, switch_ns};
 
   sync_bit #(.WIDTH(16)) u_ct_delay (.clk(clk_tx), .rst(rst_tx), .d(ct_delay), .q(delay_sync));
 
@@ -83,15 +84,36 @@ module gate_engine
       switch_past_end <= 1'b0;
       switch_reached  <= 1'b0;
     end else begin
-      switch_past_end <= {13'd0, switch_ns} >= timer_next_cycle_time;
-      switch_reached  <= !switch_sum[32];
+      switch_past_end <= timer_next_cycle_time[31:19] == '0 && switch_ns >= timer_next_cycle_time[18:0];
+      switch_reached  <= !(&timer_phase_early_n[0][31:19]) || !switch_sum[19];
     end
 
   // HOST PORT SIGNALS
+  logic [2:0]  port_sel;
   logic [7:0]  host_we;
   logic [8:0]  host_addr;
   logic [35:0] host_wdata;
   logic [7:0][35:0] host_rdata;
+
+  // CYCLE TIME OF THE NEXT LIST
+  // One multiplexer for all engines. A resync makes them read the list in force
+  // again, in every other tick they wait for the next one.
+  logic [31:0] list_time;
+
+  assign list_time = timer_resync ? timer_cycle_time : timer_next_cycle_time;
+
+`ifndef SYNTHESIS
+  // The engines load the cycle time in force a tick after the resync.
+  logic        resync_seen;
+  logic [31:0] resync_time;
+
+  always_ff @(posedge clk_tx) begin
+    resync_seen <= timer_resync && !rst_tx;
+    resync_time <= timer_cycle_time;
+    if (resync_seen && !rst_tx)
+      assert (resync_time == timer_cycle_time) else $error("gate_engine: cycle time changed after a resync");
+  end
+`endif
 
   // ENGINES
   look_view_t [7:0] views;
@@ -110,7 +132,7 @@ module gate_engine
       else port_sweep <= port_sweep + 5'd1;
 
     table_ram u_table (
-      .clk_host(clk_core), .host_we(host_we[p]), .host_addr(host_addr),
+      .clk_host(clk_core), .host_select(port_sel == 3'(p)), .host_we(host_we[p]), .host_addr(host_addr),
       .host_wdata(host_wdata), .host_rdata(host_rdata[p]),
       .clk_engine(clk_tx), .engine_addr(engine_addr), .engine_rdata(engine_data)
     );
@@ -118,9 +140,9 @@ module gate_engine
     gate_port u_engine (
       .clk(clk_tx), .rst(rst_tx),
       .phase_early_n(timer_phase_early_n[p / 4]), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
-      .resync(timer_resync), .bank(timer_bank), .cycle_time(timer_cycle_time),
+      .resync(timer_resync), .bank(timer_bank),
       .next_valid(timer_next_valid), .next_bank(timer_next_bank),
-      .next_cycle_time(timer_next_cycle_time), .switch_ns(switch_ns), .switch_nonzero(switch_nonzero), .switch_past_end(switch_past_end),
+      .list_time(list_time), .switch_ns(switch_ns), .switch_nonzero(switch_nonzero), .switch_past_end(switch_past_end),
       .switch_reached(switch_reached),
       .table_addr(engine_addr), .table_data(engine_data),
       .gate(gate_tx[p]),
@@ -147,39 +169,36 @@ module gate_engine
   // counted from the tick that their phase describes.
   assign ticks_lead = ticks_tx + ticks_t'(GATE_LEAD_TICKS - 2);
 
+  // The converter's data registers take no reset. The first view is taken once
+  // the delay lines hold values from after the reset (capture_valid).
+  always_ff @(posedge clk_tx) begin
+    phase_q         <= timer_phase;
+    phase_d         <= phase_q;
+    phase_dd        <= phase_d;
+    phase_late      <= phase_dd;
+    cycle_time_q    <= timer_cycle_time;
+    cycle_time_d    <= cycle_time_q;
+    cycle_time_dd   <= cycle_time_d;
+    cycle_time_late <= cycle_time_dd;
+  end
+
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      phase_q         <= '0;
-      phase_d         <= '0;
-      phase_dd        <= '0;
-      cycle_time_q    <= '0;
-      cycle_time_d    <= '0;
-      cycle_time_dd   <= '0;
       open_q          <= 1'b1;
       open_d          <= 1'b1;
       open_dd         <= 1'b1;
       idle_q          <= 1'b1;
       idle_d          <= 1'b1;
       idle_dd         <= 1'b1;
-      phase_late      <= '0;
-      cycle_time_late <= '0;
       open_late       <= 1'b1;
       idle_late       <= 1'b1;
     end else begin
-      phase_q         <= timer_phase;
-      phase_d         <= phase_q;
-      phase_dd        <= phase_d;
-      cycle_time_q    <= timer_cycle_time;
-      cycle_time_d    <= cycle_time_q;
-      cycle_time_dd   <= cycle_time_d;
       open_q          <= timer_open_all;
       open_d          <= open_q;
       open_dd         <= open_d;
       idle_q          <= timer_idle;
       idle_d          <= idle_q;
       idle_dd         <= idle_d;
-      phase_late      <= phase_dd;
-      cycle_time_late <= cycle_time_dd;
       open_late       <= open_dd;
       idle_late       <= idle_dd;
     end
@@ -251,38 +270,24 @@ module gate_engine
       sweep_dd           <= '0;
       capture_sweep      <= '0;
       capture_valid      <= 1'b0;
-      capture            <= '0;
-      capture_phase      <= '0;
-      capture_cycle_time <= '0;
-      capture_ticks      <= '0;
       capture_far        <= 1'b1;
       capture_waiting    <= 1'b0;
       x_valid            <= 1'b0;
       x_sweep            <= '0;
       x_far              <= 1'b0;
       x_waiting          <= 1'b0;
-      x_ticks            <= '0;
       x_open             <= 1'b0;
-      x_difference       <= '0;
-      x_offset           <= '0;
       y_valid            <= 1'b0;
       y_sweep            <= '0;
-      y_ticks            <= '0;
       y_open             <= 1'b0;
-      y_room             <= '0;
-      first_result       <= '0;
     end else begin
       sweep      <= sweep + 5'd1;
       sweep_d    <= sweep;
       sweep_dd   <= sweep_d;
 
       // take a view, the engine state of three ticks before
-      capture_valid      <= capture_valid || sweep == 5'd2;
+      capture_valid      <= capture_valid || sweep == 5'd6;
       capture_sweep      <= sweep_dd;
-      capture            <= views_any;
-      capture_phase      <= phase_late;
-      capture_cycle_time <= cycle_time_late;
-      capture_ticks      <= ticks_lead;
       capture_far        <= idle_late;
       capture_waiting    <= open_late && !idle_late;
 
@@ -291,19 +296,25 @@ module gate_engine
       x_sweep      <= capture_sweep;
       x_far        <= capture_far;
       x_waiting    <= capture_waiting;
-      x_ticks      <= capture_ticks;
       x_open       <= capture.open;
-      x_offset     <= capture.finish[32] ? capture_cycle_time : 32'd0;
-      x_difference <= {2'b00, capture.finish[31:0]} - {2'b00, capture_phase};
 
       y_valid     <= x_valid;
       y_sweep     <= x_sweep;
-      y_ticks     <= x_ticks;
       y_open      <= x_open;
-      y_room      <= x_room;
-
-      if (y_valid && !y_sweep[0]) first_result <= y_result;
     end
+
+  always_ff @(posedge clk_tx) begin
+    capture            <= views_any;
+    capture_phase      <= phase_late;
+    capture_cycle_time <= cycle_time_late;
+    capture_ticks      <= ticks_lead;
+    x_ticks            <= capture_ticks;
+    x_offset           <= capture.finish[32] ? capture_cycle_time : 32'd0;
+    x_difference       <= {2'b00, capture.finish[31:0]} - {2'b00, capture_phase};
+    y_ticks            <= x_ticks;
+    y_room             <= x_room;
+    if (y_valid && !y_sweep[0]) first_result <= y_result;
+  end
 
   // GATE SNAPSHOT INTO CLK_CORE
   // Two classes of a port cross as one word of a ring in distributed RAM, every
@@ -361,18 +372,37 @@ module gate_engine
   // CYCLE TABLE SLAVE
   // Address bits 15:12 are the port, 8:1 the entry and 0 the half. Writes go
   // through a read of the whole word, since one entry holds both halves.
-  typedef enum logic [2:0] {T_IDLE, T_READ, T_MERGE, T_WRITE, T_DONE} table_state_t;
+  typedef enum logic [2:0] {T_IDLE, T_READ, T_LATCH, T_MERGE, T_WRITE, T_DONE} table_state_t;
 
   table_state_t table_state;
-  logic [2:0]   port_sel;
   logic         half_sel, write_sel;
   logic [27:0]  wdata_sel;
   logic [8:0]   slave_addr;
   logic [35:0]  slave_wdata;
   logic         slave_we;
-  logic [35:0]  word;
+  logic [35:0]  word, word_q;
 
-  assign word        = host_rdata[port_sel];
+  always_comb begin
+    word = '0;
+    for (int p = 0; p < NPORTS; p++) word = word | host_rdata[p];
+  end
+
+  // The block RAM output is over 4 ns late, so the combined word is registered
+  // before the merge.
+  always_ff @(posedge clk_core)
+    word_q <= word;
+
+  // access data, used only behind table_state and slave_we
+  always_ff @(posedge clk_core) begin
+    if (table_state == T_IDLE && reg_req) begin
+      half_sel   <= reg_addr[0];
+      wdata_sel  <= reg_wdata[27:0];
+      slave_addr <= {~core_bank, reg_addr[8:1]};
+    end
+    if (table_state == T_MERGE)
+      slave_wdata <= half_sel ? {wdata_sel[7:0], word_q[27:0]} : {word_q[35:28], wdata_sel[27:0]};
+  end
+
   assign host_addr   = slave_addr;
   assign host_wdata  = slave_wdata;
 
@@ -384,11 +414,7 @@ module gate_engine
     if (rst_core) begin
       table_state       <= T_IDLE;
       port_sel          <= '0;
-      half_sel          <= 1'b0;
       write_sel         <= 1'b0;
-      wdata_sel         <= '0;
-      slave_addr        <= '0;
-      slave_wdata       <= '0;
       slave_we          <= 1'b0;
       reg_ack           <= 1'b0;
       reg_rdata         <= '0;
@@ -401,10 +427,7 @@ module gate_engine
         T_IDLE:
           if (reg_req) begin
             port_sel   <= reg_addr[14:12];
-            half_sel   <= reg_addr[0];
             write_sel  <= reg_we;
-            wdata_sel  <= reg_wdata[27:0];
-            slave_addr <= {~core_bank, reg_addr[8:1]};
             if (reg_addr[15] || reg_addr[11:9] != '0) begin
               reg_rdata   <= '0;
               table_state <= T_DONE;
@@ -416,11 +439,12 @@ module gate_engine
             end
           end
         T_READ:
+          table_state <= T_LATCH;
+        T_LATCH:
           table_state <= T_MERGE;
         T_MERGE: begin
-          reg_rdata <= half_sel ? {24'd0, word[35:28]} : {4'd0, word[27:0]};
+          reg_rdata <= half_sel ? {24'd0, word_q[35:28]} : {4'd0, word_q[27:0]};
           if (write_sel) begin
-            slave_wdata <= half_sel ? {wdata_sel[7:0], word[27:0]} : {word[35:28], wdata_sel[27:0]};
             slave_we    <= 1'b1;
             table_state <= T_WRITE;
           end else begin

@@ -12,11 +12,10 @@ module gate_port
   input  logic         run,
   input  logic         open_all,
   input  logic         resync,
-  input  logic         bank,                 // bank and cycle time in force
-  input  logic [31:0]  cycle_time,
+  input  logic         bank,                 // bank in force
   input  logic         next_valid,
   input  logic         next_bank,
-  input  logic [31:0]  next_cycle_time,
+  input  logic [31:0]  list_time,            // cycle time in force while resync, else of the next cycle
   input  logic [18:0]  switch_ns,            // CT_DELAY in ns, quasi-static
   input  logic         switch_nonzero,       // switch_ns != 0
   input  logic         switch_past_end,      // switch_ns >= next_cycle_time
@@ -39,18 +38,16 @@ module gate_port
   localparam int MIN_INTERVAL_BITS = 6;      // 64 ns
 
   // TIMER COPY
-  logic [31:0] phase_ahead_n, next_cycle_time_q;   // phase_ahead_n: phase_early_n a tick later
+  logic [31:0] phase_ahead_n, list_time_q;   // phase_ahead_n: phase_early_n a tick later
   logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q;
   logic        wrap_step;                    // copy of wrap_q for the stepping decision
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      phase_ahead_n     <= '1;
-      next_cycle_time_q <= '0;
-    end else begin
-      phase_ahead_n     <= phase_early_n;
-      next_cycle_time_q <= next_cycle_time;
-    end
+  // Data registers that are loaded before they are used take no reset, which
+  // keeps them off the reset net.
+  always_ff @(posedge clk) begin
+    phase_ahead_n <= phase_early_n;
+    list_time_q   <= list_time;
+  end
 
   // Each engine keeps its own copy of the timer flags. Merged into one, they
   // let synthesis share the logic behind them across engines, and the shared
@@ -306,9 +303,7 @@ module gate_port
       front_next   <= '0;
       front_last   <= '0;
       front_gates  <= '0;
-      front_finish <= '0;
       count        <= '0;
-      count_next   <= '0;
       cycle_parity <= 1'b0;
       synced      <= 1'b0;
       flush_lost  <= 1'b0;
@@ -319,11 +314,9 @@ module gate_port
       fetch       <= F_GAP;
       fetch_bank  <= 1'b0;
       list_bank   <= 1'b0;
-      fetch_time  <= '0;
       bridge_old  <= 1'b0;
       bridge_new  <= 1'b0;
       bridge_end  <= 1'b0;
-      fetch_index <= '0;
       fetch_stop  <= 1'b0;
       issue_valid <= 1'b0;
       ram_valid   <= 1'b0;
@@ -335,18 +328,11 @@ module gate_port
       data_final  <= 1'b0;
       sum_final   <= 1'b0;
       hold_last   <= 1'b0;
-      data_gates    <= '0;
-      data_interval <= '0;
       data_zero     <= 1'b0;
-      total       <= '0;
-      hold_finish <= '0;
       hold_early  <= 1'b0;
       hold_reached <= 1'b0;
-      limit_q      <= '0;
       total_clear <= 1'b0;
       room        <= 1'b1;
-      sum_gates   <= '0;
-      hold_gates  <= '0;
       sum_end     <= 1'b0;
       sum_more    <= 1'b0;
       flush_next  <= 1'b0;
@@ -357,7 +343,6 @@ module gate_port
       // The operand follows take alone: after a flush the hold stage is empty and
       // is loaded again, with this compare, before anything is emitted from it.
       hold_reached  <= !hold_sum[32];
-      limit_q       <= limit;
 
       // gate state of the next tick
       // A slot that stays empty takes the emitted entry's values whether or not
@@ -381,8 +366,6 @@ module gate_port
       // The entry that leaves is never of the next cycle, so a flush of the
       // next cycle keeps count_moved - count_next entries.
       for (int j = 0; j < 5; j++) slot_addr[j] <= 3'(small_sum({1'b0, slot_addr[j]}, 4'd0, shift));
-      if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
-      else if (!filled[0]) front_finish <= stored.finish;
       // The registers hold whether a slot belongs to the next cycle, so they
       // flip with cycle_parity at every wrap. The ring keeps the parity itself.
       for (int j = 0; j < 4; j++)
@@ -400,8 +383,6 @@ module gate_port
       if (wrap_q) cycle_parity <= ~cycle_parity;
       flush_next <= next_changed && !flush_next && !flush_all;
       count      <= count_new;
-      if (flush_all || flush_next) count_next <= '0;
-      else count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
 
       // fetch state
       // A resync under a running schedule reads the current list again from
@@ -431,13 +412,10 @@ module gate_port
       // Nothing is read or emitted while the fetch waits in F_GAP, so the bank
       // and cycle time of the next list load there in every tick, which keeps
       // the transition out of their 33 enables.
-      if (resync_q && run_q) begin
-        fetch_bank <= bank;
-        fetch_time <= cycle_time;
-      end else if (fetch == F_GAP) begin
-        fetch_bank <= bridge_due ? list_bank : next_bank_q;
-        fetch_time <= next_cycle_time_q;
-      end
+      // list_time_q carries the cycle time in force in the tick of a resync, so
+      // fetch_time takes it without a multiplexer of its own.
+      if (resync_q && run_q) fetch_bank <= bank;
+      else if (fetch == F_GAP) fetch_bank <= bridge_due ? list_bank : next_bank_q;
 
       // bank change of the bridge, or the end of the list
       if (flush_all || flush_next || end_cycle) begin
@@ -459,17 +437,13 @@ module gate_port
         hold_last   <= 1'b0;
         sum_end     <= 1'b0;
         sum_more    <= 1'b0;
-        fetch_index <= '0;
         fetch_stop  <= 1'b0;
       end else begin
         issue_valid <= do_issue;
         ram_valid   <= issue_valid;
         data_valid  <= ram_valid;
         sum_valid   <= data_valid;
-        if (do_issue) begin
-          fetch_index <= fetch_index + 8'd1;
-          if (fetch_index == 8'd255) fetch_stop <= 1'b1;
-        end
+        if (do_issue && fetch_index == 8'd255) fetch_stop <= 1'b1;
         sum_end     <= data_valid && data_zero;
         sum_more    <= data_valid && !data_zero;
         if (take) begin
@@ -487,23 +461,32 @@ module gate_port
       total_clear <= flush_pipe;
       if (issue_ready) issue_final <= fetch_index == 8'd255;
       room <= !(occupied[3] || (occupied[2] && (occupied[1] || (occupied[0] && do_issue))));
-      if (total_clear) total <= '0;
-      else if (data_valid) total <= total + {5'd0, data_interval};
-      if (data_valid) begin
-        sum_gates <= data_gates;
-        sum_final <= data_final;
-      end
-      if (take) begin
-        hold_early  <= total[32:19] == '0 && total[18:0] <= switch_ns;
-        hold_finish <= total[31:0];
-        hold_gates  <= sum_gates;
-      end
+      if (data_valid) sum_final <= data_final;
+      if (take) hold_early <= total[32:19] == '0 && total[18:0] <= switch_ns;
       ram_final  <= issue_final;
       data_final <= ram_final;
-      data_gates    <= table_data[31:28];
-      data_interval <= clamped;
       data_zero     <= interval_zero;
     end
+
+  // DATA REGISTERS
+  // The finishes, times and gates below are read only where a count or valid
+  // flag says they hold an entry, and total is cleared by every flush, so they
+  // take no reset.
+  always_ff @(posedge clk) begin
+    limit_q <= limit;
+    if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
+    else if (!filled[0]) front_finish <= stored.finish;
+    if ((resync_q && run_q) || fetch == F_GAP) fetch_time <= list_time_q;
+    if (total_clear) total <= '0;
+    else if (data_valid) total <= total + {5'd0, data_interval};
+    if (data_valid) sum_gates <= data_gates;
+    if (take) begin
+      hold_finish <= total[31:0];
+      hold_gates  <= sum_gates;
+    end
+    data_gates    <= table_data[31:28];
+    data_interval <= clamped;
+  end
 
   // The table address is fetch_bank and a copy of fetch_index, loaded on the
   // same terms. It stands in for an address register, which leaves a tick for
@@ -511,10 +494,19 @@ module gate_port
   // at the block RAM while the original stays with the fetch logic.
   logic [7:0] table_index;
 
+  // The indexes and the next-cycle count take no reset. Every list starts
+  // behind a flush, which clears them through the flop's own reset input, and
+  // a flush also comes with every resync that starts a schedule.
+  always_ff @(posedge clk) begin
+    if (flush_pipe) fetch_index <= '0;
+    else if (do_issue) fetch_index <= fetch_index + 8'd1;
+    if (flush_all || flush_next) count_next <= '0;
+    else count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
+  end
+
   (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst) table_index <= '0;
-    else if (flush_pipe) table_index <= '0;
+  always_ff @(posedge clk)
+    if (flush_pipe) table_index <= '0;
     else if (do_issue) table_index <= fetch_index + 8'd1;
 
   assign table_addr = {fetch_bank, table_index};

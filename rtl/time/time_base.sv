@@ -211,6 +211,7 @@ module time_base
   moment_t     moment_now;
   logic [3:0]  delay_addr;
   logic [4:0]  delay_fill;                   // the delay line and the log hold only fresh state once it reaches 17
+  logic        log_unfilled;                 // delay_fill is below PIN_LAG, as a register for the eight FIFOs
   logic [63:0] official_ns;
   logic [31:0] official_frac;
   logic        official_bank, official_pending;
@@ -226,18 +227,27 @@ module time_base
   always_ff @(posedge clk_tx)
     official_line[delay_addr] <= official_now;
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_tx)
+    if (!rst_tx) assert (log_unfilled == (delay_fill < 5'(PIN_LAG))) else $error("time_base: log_unfilled");
+`endif
+
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
       delay_addr    <= '0;
       delay_fill    <= '0;
-      official      <= '0;
-      official_ns_d <= '0;
+      log_unfilled  <= 1'b1;
     end else begin
       delay_addr <= delay_addr + 4'd1;
       if (delay_fill != 5'd17) delay_fill <= delay_fill + 5'd1;
-      official   <= (delay_fill >= 5'(OFFICIAL_LAG)) ? official_line[delay_addr - 4'(OFFICIAL_LAG - 1)] : '0;
-      official_ns_d <= official_ns;
+      log_unfilled <= delay_fill < 5'(PIN_LAG - 1);
     end
+
+  // delay_fill holds the output at zero through rst_tx, so it needs no reset of its own
+  always_ff @(posedge clk_tx) begin
+    official      <= (delay_fill >= 5'(OFFICIAL_LAG)) ? official_line[delay_addr - 4'(OFFICIAL_LAG - 1)] : '0;
+    official_ns_d <= official_ns;
+  end
 
   assign official_ns      = official.ns;
   assign official_frac    = official.frac;
@@ -289,6 +299,41 @@ module time_base
 
   // REGISTER ACCESS
   logic [31:0] read_value;
+  logic do_write;
+  assign do_write          = request_valid && request_we;
+
+  // The nine full-width words that only the host writes (INCR_FRAC, STEP, SET,
+  // BASE, SWAP) are read back from a copy in distributed RAM, which takes them
+  // out of the read multiplexer. A word reads zero, its reset value, until it is
+  // written after the reset of its register. Address bits 4, 2, 1 and 0 tell
+  // the nine apart.
+  logic        copy_hit, copy_write;
+  logic [3:0]  copy_index;
+  logic [4:0]  copy_written_tx;              // INCR_FRAC, STEP and SET, in the order below
+  logic [3:0]  copy_written_hard;            // BASE and SWAP
+  logic [8:0]  copy_word;                    // request_addr as a one-hot word select
+  logic [31:0] copy_ram [16];
+  logic [31:0] copy_value;
+
+  assign copy_word  = {request_addr == A_SWAP_HI, request_addr == A_SWAP_LO, request_addr == A_BASE_HI,
+                       request_addr == A_BASE_LO, request_addr == A_SET_HI, request_addr == A_SET_LO,
+                       request_addr == A_STEP_HI, request_addr == A_STEP_LO, request_addr == A_INCR_FRAC};
+  assign copy_hit   = |(copy_word & {copy_written_hard, copy_written_tx});
+  assign copy_index = {request_addr[4], request_addr[2:0]};
+  assign copy_write = do_write && |copy_word;
+  assign copy_value = copy_hit ? copy_ram[copy_index] : 32'd0;
+
+  always_ff @(posedge clk_tx)
+    if (copy_write) copy_ram[copy_index] <= request_wdata;
+
+  // INCR_FRAC, STEP and SET are reset by rst_tx, BASE and SWAP by arst only.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) copy_written_tx <= '0;
+    else if (do_write) copy_written_tx <= copy_written_tx | copy_word[4:0];
+
+  always_ff @(posedge clk_tx or posedge rst_tx_hard)
+    if (rst_tx_hard) copy_written_hard <= '0;
+    else if (do_write) copy_written_hard <= copy_written_hard | copy_word[8:5];
 
   always_comb
     case (request_addr)
@@ -297,28 +342,17 @@ module time_base
       A_TIME_FRAC:    read_value = capture_frac;
       A_TIME_TICKS:   read_value = capture_ticks;
       A_INCR_NS:      read_value = {24'd0, incr_ns};
-      A_INCR_FRAC:    read_value = incr_frac;
-      A_STEP_LO:      read_value = step_value[31:0];
-      A_STEP_HI:      read_value = step_value[63:32];
-      A_SET_LO:       read_value = set_value[31:0];
-      A_SET_HI:       read_value = set_value[63:32];
       A_SCHED_CTRL:   read_value = {31'd0, sched_enable};
-      A_BASE_LO:      read_value = base_time[31:0];
-      A_BASE_HI:      read_value = base_time[63:32];
       A_CYCLE_TIME:   read_value = shadow_cycle_time;
       A_CYCLE_ACTIVE: read_value = timer_cycle_time;
-      A_SWAP_LO:      read_value = swap_time[31:0];
-      A_SWAP_HI:      read_value = swap_time[63:32];
       A_SWAP_CTRL:    read_value = {23'd0, bank, 5'd0, swap_refused_flag, swap_done_flag, swap_pending};
       A_CYCLE_COUNT:  read_value = cycle;
       A_HOLDOVER:     read_value = {16'd0, holdover_interval};
       A_PPS_IN_LO:    read_value = pps_in_ns[31:0];
       A_PPS_IN_HI:    read_value = pps_in_ns[63:32];
-      default:        read_value = 32'd0;
+      default:        read_value = copy_value;
     endcase
 
-  logic do_write;
-  assign do_write          = request_valid && request_we;
   assign sched_enable_next = (do_write && request_addr == A_SCHED_CTRL) ? request_wdata[0] : sched_enable;
 
   // Rate, step and set, the schedule control and the captures are reset by rst_tx.
@@ -340,7 +374,6 @@ module time_base
       wrote_rate       <= 1'b0;
       jump_is_step     <= 1'b0;
       reply_pending    <= 1'b0;
-      reply_data       <= '0;
     end else begin
       step_go          <= do_write && request_addr == A_STEP_GO && request_wdata[0];
       set_go           <= do_write && request_addr == A_SET_GO && request_wdata[0];
@@ -368,13 +401,13 @@ module time_base
         capture_frac  <= official_frac;
         capture_ticks <= ticks_tx;
       end
-      if (request_valid) begin
-        reply_pending <= 1'b1;
-        reply_data    <= request_we ? 32'd0 : read_value;
-      end else if (!reply_busy) begin
-        reply_pending <= 1'b0;
-      end
+      if (request_valid) reply_pending <= 1'b1;
+      else if (!reply_busy) reply_pending <= 1'b0;
     end
+
+  // the reply crosses only behind reply_pending
+  always_ff @(posedge clk_tx)
+    if (request_valid) reply_data <= request_we ? 32'd0 : read_value;
 
   // Base, swap time and the holdover interval survive rst_tx, like the tables.
   always_ff @(posedge clk_tx or posedge rst_tx_hard)
@@ -442,12 +475,12 @@ module time_base
       pattern           <= '0;
     end else begin
       pattern <= (pattern == 3'd4) ? 3'd0 : pattern + 3'd1;
+      // one adder for the reload and the advance
+      core_now <= (snapshot_valid ? snapshot_core[31:0] : core_now) +
+                  (snapshot_valid ? ticks_t'(CORE_COMP_TICKS) : (pattern[0] ? 32'd1 : 32'd2));
       if (snapshot_valid) begin
-        core_now          <= snapshot_core[31:0] + ticks_t'(CORE_COMP_TICKS);
         core_bank         <= snapshot_core[32];
         core_swap_pending <= snapshot_core[33];
-      end else begin
-        core_now <= core_now + ((pattern[0] == 1'b0) ? 32'd2 : 32'd1);
       end
     end
 
@@ -463,6 +496,10 @@ module time_base
 
   assign core_send = core_state == C_SEND && !crossing_held;
 
+  // the request crosses only behind core_send
+  always_ff @(posedge clk_core)
+    if (core_state == C_IDLE && reg_req) core_request <= {reg_we, reg_addr[4:0], reg_wdata};
+
   // A request taken just after rst_core waits a few cycles for the crossing reset
   // to end. If the clk_tx side is in reset, or goes into reset while the request
   // is out, the request is dropped without an acknowledge.
@@ -475,7 +512,6 @@ module time_base
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       core_state     <= C_IDLE;
-      core_request   <= '0;
       wait_snapshots <= 1'b0;
       snapshots_seen <= '0;
       send_wait      <= '0;
@@ -489,7 +525,6 @@ module time_base
       case (core_state)
         C_IDLE:
           if (reg_req) begin
-            core_request   <= {reg_we, reg_addr[4:0], reg_wdata};
             wait_snapshots <= reg_we && (reg_addr[4:0] == A_SCHED_CTRL || reg_addr[4:0] == A_SWAP_CTRL ||
                                          reg_addr[4:0] == A_STEP_GO || reg_addr[4:0] == A_SET_GO);
             if (reg_addr[15:5] != '0) begin
@@ -540,7 +575,7 @@ module time_base
   // taken PIN_LAG ticks later. The timestamp FIFOs carry only the tag and the
   // tick count, and the core side reads the rest of each record from the log
   // when the record reaches the head of its FIFO.
-  localparam int LOG_EXPIRY = 64;            // core cycles a loaded head waits for its pop
+  localparam int LOG_EXPIRY = 64;            // most core cycles a loaded head waits for its pop
   localparam int TICK_BITS  = 11;            // low bits of the tick count kept per record
 
   logic [8:0] log_write_addr;
@@ -567,6 +602,19 @@ module time_base
   logic            load_valid, loaded_valid;
   logic [8:0]      log_read_addr;
   moment_t         log_read_data;
+
+  // EXPIRY
+  // One counter times the expiry of every head. A head expires at the end of
+  // the second period that ends while it is loaded, 32 to LOG_EXPIRY - 1 core
+  // cycles after the load.
+  logic [$clog2(LOG_EXPIRY / 2)-1:0] expiry_count;
+  logic       expiry_period;                 // the last cycle of a period of LOG_EXPIRY / 2
+
+  assign expiry_period = &expiry_count;
+
+  always_ff @(posedge clk_core or posedge xrst_core)
+    if (xrst_core) expiry_count <= '0;
+    else expiry_count <= expiry_count + 1'b1;
 
   // The requests are registered, so the FIFO flags stay off the log address.
   // A head that has just arrived or moved up waits one more cycle for it.
@@ -601,17 +649,15 @@ module time_base
     log_read_data <= moment_log[log_read_addr];
 
   always_ff @(posedge clk_core or posedge xrst_core)
-    if (xrst_core) begin
-      loaded_valid <= 1'b0;
-      loaded_port  <= '0;
-      grant_low    <= '0;
-      grant_now    <= '0;
-    end else begin
-      loaded_valid <= load_valid;
-      loaded_port  <= load_port;
-      grant_low    <= stored_ticks[load_port];
-      grant_now    <= core_now;
-    end
+    if (xrst_core) loaded_valid <= 1'b0;
+    else loaded_valid <= load_valid;
+
+  // used only with loaded_valid, so without reset
+  always_ff @(posedge clk_core) begin
+    loaded_port <= load_port;
+    grant_low   <= stored_ticks[load_port];
+    grant_now   <= core_now;
+  end
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_capture
     logic    toggle_tx, toggle_last;
@@ -622,7 +668,7 @@ module time_base
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] settle;
     logic [2:0] unused_level;
-    logic [5:0] waited;
+    logic       waited;                      // a period has ended since the load
     moment_t    head;
     ticks_t     head_ticks;
 
@@ -642,7 +688,7 @@ module time_base
     async_fifo #(.WIDTH(1 + 4 + TICK_BITS), .DEPTH_LOG2(2)) u_fifo (
       .clk_wr(clk_tx), .rst_wr(xrst_tx),
       .wr_en(settle == 2'd3 && toggle_tx != toggle_last),
-      .wr_data({delay_fill < 5'(PIN_LAG), sfd_tag[p], ticks_lagged[TICK_BITS-1:0]}),
+      .wr_data({log_unfilled, sfd_tag[p], ticks_lagged[TICK_BITS-1:0]}),
       .full(fifo_full), .wr_level(unused_level),
       .clk_rd(clk_core), .rst_rd(xrst_core),
       .rd_en(ts_pop[p] || expire[p]), .rd_data({stored_zero[p], stored_tag[p], stored_ticks[p]}),
@@ -651,7 +697,7 @@ module time_base
 
     assign load_ready[p] = !fifo_empty[p] && !head_loaded[p] &&
                            !(loaded_valid && loaded_port == 3'(p)) && !(load_valid && load_port == 3'(p));
-    assign expire[p]       = head_loaded[p] && waited == 6'(LOG_EXPIRY - 1);
+    assign expire[p]       = head_loaded[p] && waited && expiry_period;
 
     always_ff @(posedge clk_core or posedge xrst_core)
       if (xrst_core) begin
@@ -662,8 +708,8 @@ module time_base
         waited         <= '0;
       end else if (loaded_valid && loaded_port == 3'(p)) begin
         head_loaded[p] <= 1'b1;
-      end else if (head_loaded[p]) begin
-        waited <= waited + 6'd1;
+      end else if (head_loaded[p] && expiry_period) begin
+        waited <= 1'b1;
       end
 
     always_ff @(posedge clk_core)
