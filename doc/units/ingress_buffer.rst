@@ -154,7 +154,9 @@ Fifteen waiting scheduled frames are far more than the latency allows. A schedul
 
 There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` and ``sf_head_len`` are the head registers.
 
-The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. A one-hot copy of its position enables the head register and ``sf_head_valid`` of that queue, so no queue decoder is needed. The head's frame, cells, tail cell and the bytes in its tail cell are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it. A head is written before its queue shows valid, so no start reads a head while it is written.
+The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. The loaded queue and the started queue are each decoded in two parts (bits 1:0 and 4:2), and the parts enable the head register and ``sf_head_valid`` of that queue.
+
+An enqueue that finds its queue holding no cells leaves a jump, and the loader takes it in place of its next step. A frame queued alone therefore shows its head six cycles after its enqueue, which is nine cycles after the ``eof`` lane word has passed the input registers. The loader finishes a load in progress before it jumps, which adds up to four cycles. Only the first of several such enqueues jumps. The copy sequencer enqueues in rising queue order, so the loader's round from the first copy reaches the others a few steps later. The head's frame, cells, tail cell and the bytes in its tail cell are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it. A head is written before its queue shows valid, so no start reads a head while it is written.
 
 The cells held by a queue are one 8-bit count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The cap scan reads the count through the update port in cycles with neither an enqueue nor a start request, one queue a cycle, and holds in the other cycles. The count read is registered with a one-hot copy of its queue number, which enables that queue's flag, and the flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
@@ -353,6 +355,33 @@ The buffer is not at fault. The scenario waits with ``drain`` between a frame an
 
 The fix belongs to ``tb/top/bench.cpp`` and ``bench.hpp``. ``RxItem`` gets a flag that ``tb_rx_next`` sets when it hands the item to the receive model, and ``tb_idle`` returns 0 while any item has that flag or ``started`` set and ``done`` clear.
 
+Head loader and the rx_clock_stop scenario
+------------------------------------------
+
+The full-length ``rx_clock_stop`` scenario failed from the third area round on (commit 1da4026) and passed before it. Frame 110, a scheduled frame from port 3 to port 4, was dropped as late by port 4's transmit MAC where the reference model forwards it:
+
+.. code-block:: text
+
+   ERROR frame 110 after-ct port 3 SFD 140.933 us tick 17490 len 200 class 3: port 4: missing (whole) (model: forward, phase 15896)
+   RESULT rx_clock_stop FAIL
+
+The round-robin head loader of that round showed a store-and-forward head about 16 cycles after its enqueue, against 6 with the priority encoder before it. A store-and-forward frame of port 5 therefore ended on port 4 about 128 ns later, and port 4's transmit MAC was still discarding the late-dropped frame 109 when frame 110 reached its release time. The buffer is within its contract either way. The scenario is sensitive to the slower head because neither the reference model nor the checker counts the time the transmit MAC spends discarding a late frame.
+
+The loader now jumps to a queue that an enqueue finds empty (see Queues), which costs 4 cells on the unit alone (2,060 to 2,064). In the unit test, 153 of the 194 heads of frames queued into an empty queue show six cycles after their enqueue, and the mean is 9.6 cycles where it was 20.6. The remaining ones wait behind the loads of other queues, mostly the other copies of a multicast frame. The full-length runs at this step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Before
+     - After
+   * - ``rx_clock_stop``
+     - fails (frame 110)
+     - passes, 108 copies checked
+   * - ``no_schedule``, ``congestion``, ``line_rate``, ``guard_band``, ``launcher_mix``
+     - pass
+     - pass
+
 Timing and resources
 --------------------
 
@@ -474,7 +503,7 @@ Limits and open points
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - A cut-through frame's ``XK_HDR1`` always has length 0.
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
-- A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder.
+- A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.

@@ -79,24 +79,39 @@ module buffer_voq
   // read, head). Entries wait behind the head while the two pointers differ, because the
   // read pointer passes an entry when its load starts. The loader reads the write
   // pointer through the enqueue's port, so it neither loads nor moves in a cycle with
-  // an enqueue. Its one-hot position enables that queue's flag and head length, so no
-  // decoder is needed.
-  logic [2:0]    load_step;
-  logic [NQ-1:0] load_hot;
-  logic          load_want;
+  // an enqueue.
+  //
+  // An enqueue that finds its queue empty leaves a jump, which the loader takes in place
+  // of its next step, so a lone frame shows its head six cycles after its enqueue and
+  // not after a round of the queues. Only the first of several such enqueues jumps. The
+  // sequencer enqueues a frame's copies in rising queue order, so the round that goes
+  // on from the first copy reaches the others a few steps later.
+  logic [2:0] load_step;
+  logic       load_want;
+  logic       jump_valid;
+  logic [4:0] jump_queue;
 
-  assign load_want  = !(|(load_hot & head_valid)) && rd_pick != wr_read;
+  assign load_want  = !head_valid[load_pick] && rd_pick != wr_read;
   assign load_busy  = load_step != '0;
   assign load_issue = load_want && !load_busy && !clearing && !enq_valid;
   assign len_read   = load_step[1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      load_pick <= '0;
-      load_hot  <= NQ'(1);
-    end else if (!load_busy && !enq_valid && !load_want) begin
-      load_pick <= (load_pick == 5'(NQ - 1)) ? 5'd0 : load_pick + 5'd1;
-      load_hot  <= {load_hot[NQ-2:0], load_hot[NQ-1]};
+      load_pick  <= '0;
+      jump_valid <= 1'b0;
+      jump_queue <= '0;
+    end else begin
+      if (!load_busy && !enq_valid && !load_want) begin
+        if (jump_valid)                  load_pick <= jump_queue;
+        else if (load_pick == 5'(NQ - 1)) load_pick <= '0;
+        else                             load_pick <= load_pick + 5'd1;
+        jump_valid <= 1'b0;
+      end
+      if (enq_go && held_q == '0 && !jump_valid) begin
+        jump_valid <= 1'b1;
+        jump_queue <= enq_queue;
+      end
     end
 
   // QUEUE STATE
@@ -111,7 +126,6 @@ module buffer_voq
       if (clear_index == 5'd31) clearing <= 1'b0;
     end
 
-  // cells of the head frame, from its length
   // HEAD LOOKUP
   // The head's frame, cells, tail and the bytes in its tail by queue number, in a block
   // RAM read with the queue of the start request, so that they are ready in the cycle
@@ -175,6 +189,26 @@ module buffer_voq
       for (int q = 0; q < NQ; q++)
         if (scan_hot[q]) capped[q] <= 10'(scan_cells) >= cap_limit;
 
+  // HEAD REGISTERS
+  // The loaded queue and the started queue are decoded in two parts, bits 1:0 with the
+  // strobe and bits 4:2 alone, so each head flag takes one cell. A queue is never loaded
+  // and started in one cycle, because a start needs its head and a load its absence.
+  logic [3:0] set_low, clear_low;
+  logic [6:0] set_high, clear_high;
+  logic [NQ-1:0] head_set;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      set_low[i]   = load_step[2] && load_pick[1:0] == 2'(i);
+      clear_low[i] = start && start_queue[1:0] == 2'(i);
+    end
+    for (int i = 0; i < 7; i++) begin
+      set_high[i]   = load_pick[4:2] == 3'(i);
+      clear_high[i] = start_queue[4:2] == 3'(i);
+    end
+    for (int q = 0; q < NQ; q++) head_set[q] = set_low[q % 4] && set_high[q / 4];
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       head_valid <= '0;
@@ -185,12 +219,10 @@ module buffer_voq
       load_step <= {load_step[1:0], load_issue};
       if (load_step[0]) load_frame <= entry_q;
 
-      for (int q = 0; q < NQ; q++)
-        if (load_step[2] && load_hot[q]) begin
-          head_valid[q] <= 1'b1;
-          head_len[q]   <= len_q;
-        end
-      if (start) head_valid[start_queue] <= 1'b0;
+      for (int q = 0; q < NQ; q++) begin
+        if (head_set[q]) head_len[q] <= len_q;
+        if (head_set[q] || (clear_low[q % 4] && clear_high[q / 4])) head_valid[q] <= head_set[q];
+      end
     end
 
 
@@ -209,7 +241,8 @@ module buffer_voq
       assert (!(start && !start_request)) else $error("buffer_voq: start without a request");
       assert (!(enq_go && !start && 9'(held_q) + 9'(enq_cells) > 9'd255))
         else $error("buffer_voq: cells of queue %0d overflow", enq_queue);
-      assert (load_hot == NQ'(1) << load_pick) else $error("buffer_voq: loader position lost");
+      assert (!(enq_go && held_q == '0 && (head_valid[enq_queue] || rd_mem[enq_queue] != wr_read)))
+        else $error("buffer_voq: queue %0d holds no cells but is not empty", enq_queue);
     end
 `endif
 
