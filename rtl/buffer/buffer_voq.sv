@@ -49,7 +49,6 @@ module buffer_voq
   logic [CELL_W-1:0]  entry_q;
 
   logic               clearing;
-  logic [4:0]         clear_index;
   logic               load_issue, load_busy;
   logic [4:0]         load_pick;
   logic [DEPTH_W-1:0] rd_pick, wr_read;
@@ -102,7 +101,7 @@ module buffer_voq
       jump_valid <= 1'b0;
       jump_queue <= '0;
     end else begin
-      if (!load_busy && !enq_valid && !load_want) begin
+      if (clearing || (!load_busy && !enq_valid && !load_want)) begin
         if (jump_valid)                  load_pick <= jump_queue;
         else if (load_pick == 5'(NQ - 1)) load_pick <= '0;
         else                             load_pick <= load_pick + 5'd1;
@@ -116,15 +115,12 @@ module buffer_voq
 
   // QUEUE STATE
   // The LUT RAMs keep their contents through a reset, so the pointers and sums are
-  // cleared in the first 32 cycles after it, before any frame can be queued.
+  // cleared in the first 27 cycles after it, before any frame can be queued. The loader
+  // and the cap scan step together through the queues meanwhile, and each RAM is
+  // cleared through the address it already uses.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      clearing    <= 1'b1;
-      clear_index <= '0;
-    end else if (clearing) begin
-      clear_index <= clear_index + 5'd1;
-      if (clear_index == 5'd31) clearing <= 1'b0;
-    end
+    if (rst)                                     clearing <= 1'b1;
+    else if (clearing && load_pick == 5'(NQ - 1)) clearing <= 1'b0;
 
   // HEAD LOOKUP
   // The head's frame, cells, tail and the bytes in its tail by queue number, in a block
@@ -142,16 +138,10 @@ module buffer_voq
   assign {start_frame, start_tail_bytes, start_cells, start_tail} = head_q;
 
   always_ff @(posedge clk) begin
-    if (clearing) begin
-      wr_mem[clear_index]   <= '0;
-      held_mem[clear_index] <= '0;
-      rd_mem[clear_index]   <= '0;
-    end else begin
-      if (enq_go) wr_mem[enq_queue] <= wr_read + 1'b1;
-      if (start)       held_mem[start_queue] <= held_q - 8'(start_cells);
-      else if (enq_go) held_mem[enq_queue] <= held_q + 8'(enq_cells);
-      if (load_issue) rd_mem[load_pick] <= rd_pick + 1'b1;
-    end
+    if (clearing || enq_go)         wr_mem[wr_addr]     <= clearing ? '0 : wr_read + 1'b1;
+    if (clearing || load_issue)     rd_mem[load_pick]   <= clearing ? '0 : rd_pick + 1'b1;
+    if (clearing || start || enq_go)
+      held_mem[held_addr] <= clearing ? '0 : (start ? held_q - 8'(start_cells) : held_q + 8'(enq_cells));
   end
 
   // CAP SCAN
@@ -176,11 +166,13 @@ module buffer_voq
       scan_cells   <= '0;
       scan_hot     <= '0;
       scan_started <= 1'b0;
-    end else if (scan_step) begin
-      scan_queue   <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
-      scan_cells   <= held_q;
-      scan_hot     <= {scan_hot[NQ-2:0], scan_hot[NQ-1] || !scan_started};
-      scan_started <= 1'b1;
+    end else begin
+      if (clearing || scan_step) scan_queue <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
+      if (scan_step) begin
+        scan_cells   <= held_q;
+        scan_hot     <= {scan_hot[NQ-2:0], scan_hot[NQ-1] || !scan_started};
+        scan_started <= 1'b1;
+      end
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -237,7 +229,8 @@ module buffer_voq
     if (checks_on) begin
       assert (!(start && !head_valid[start_queue])) else $error("buffer_voq: start of an empty queue");
       assert (!(enq_go && wr_read + 1'b1 == rd_mem[enq_queue])) else $error("buffer_voq: queue overflow");
-      assert (!(clearing && (enq_valid || start))) else $error("buffer_voq: queue used while clearing");
+      assert (!(clearing && (enq_valid || start_request))) else $error("buffer_voq: queue used while clearing");
+      assert (!(clearing && scan_queue != load_pick)) else $error("buffer_voq: clearing addresses differ");
       assert (!(start && !start_request)) else $error("buffer_voq: start without a request");
       assert (!(enq_go && !start && 9'(held_q) + 9'(enq_cells) > 9'd255))
         else $error("buffer_voq: cells of queue %0d overflow", enq_queue);
