@@ -11,7 +11,7 @@ The RTL is in ``rtl/buffer``:
    * - File
      - Contents
    * - ``ingress_buffer.sv``
-     - top level: writer, admission, cut-through ring, header words, frame table, copy sequencer, readers, read pipeline, release engine, registers (counters in ``rtl/common/counter_bank.sv``)
+     - top level: writer, admission, cut-through ring, header words, frame table, copy sequencer, readers, read pipeline, release engine, registers and counters
    * - ``buffer_freelist.sv``
      - allocation register, linked free list, link RAM
    * - ``buffer_voq.sv``
@@ -75,10 +75,10 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - head load
      - every start request
    * - counters
-     - 8 x 32
+     - 16 x 32
      - LUT RAM
-     - ``counter_bank`` flush
-     - register read
+     - flush, one counter a cycle
+     - flush, register read
 
 A frame is named by its first cell (its head cell) from the moment it has one until its last reader is done, so per-frame tables are indexed by the head cell and need no allocator of their own.
 
@@ -201,7 +201,7 @@ Each reader holds the release event of its last frame from its ``XK_LAST`` word 
 Registers
 ---------
 
-Port unit 2. The configuration registers are acknowledged in the cycle after the request. The counters are one ``counter_bank`` of seven, so a counter read is acknowledged 3 to 10 cycles after the request.
+Port unit 2. The configuration registers are acknowledged in the cycle after the request. The seven counters are 32-bit words in a LUT RAM. Each counter has a 3-bit pre-counter that takes every event, and the pre-counters are added into the RAM in turn, one a cycle, so a pre-counter holds at most seven events. A counter read waits for the flush of its counter and returns the sum written then, so it is acknowledged 2 to 8 cycles after the request. The RAM is never cleared. Its entry 15 is never written and holds the zero it is configured with, and each counter adds to that entry instead of its own until its first flush after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ The first case is at the unit ports. The second needs the list nearly empty at a
 Verification run
 ----------------
 
-The committed unit test is ``tests/unit/ingress_buffer/run.sh``. Its file list includes ``rtl/common/counter_bank.sv``, so the buffer's RTL stays in its five files.
+The committed unit test is ``tests/unit/ingress_buffer/run.sh``. Its file list includes ``rtl/common/counter_bank.sv``, which the buffer no longer uses, and the buffer's RTL stays in its five files.
 
 Every step of the second area round (below) was checked with:
 

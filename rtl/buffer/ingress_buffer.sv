@@ -1201,18 +1201,65 @@ module ingress_buffer
   assign count_event[5] = d_uncorrectable;
   assign count_event[6] = last_err;
 
-  logic        cnt_req, cnt_ack;
-  logic [31:0] cnt_value;
-  logic        listed;
+  // Each counter is flushed from its pre-counter into a LUT RAM once every seven cycles,
+  // so a pre-counter holds at most seven events. Entry 15 is never written and keeps the
+  // zero it is configured with. A counter adds to that entry until its first flush after
+  // a reset, which clears the counters without a gate on the 32-bit sum.
+  localparam int NCOUNT = 7;
+
+  logic [31:0]       count_mem [16];
+  logic [2:0]        pending [NCOUNT];
+  logic [2:0]        flush, pending_flush;
+  logic [NCOUNT-1:0] flushed;                // written since reset
+  logic [3:0]        count_raddr;
+  logic [31:0]       count_sum;
+  logic              cnt_req, cnt_wait, cnt_hit;
+  logic [2:0]        cnt_index;
+  logic              listed;
+
+  initial for (int i = 0; i < 16; i++) count_mem[i] = '0;
+
+  always_comb begin
+    pending_flush = '0;
+    for (int i = 0; i < NCOUNT; i++)
+      if (flush == 3'(i)) pending_flush = pending[i];
+  end
+
+  assign count_raddr = flushed[flush] ? {1'b0, flush} : 4'd15;
+  assign count_sum   = count_mem[count_raddr] + 32'(pending_flush);
+
+  always_ff @(posedge clk)
+    count_mem[{1'b0, flush}] <= count_sum;
 
   assign listed  = reg_addr[15:3] == 13'h0002 && reg_addr[2:0] != 3'd7;
   assign cnt_req = reg_req && !reg_we && listed;
+  assign cnt_hit = cnt_wait && flush == cnt_index;
 
-  counter_bank #(.COUNT(7)) u_counters (
-    .clk, .rst,
-    .event_in(count_event),
-    .rd_req(cnt_req), .rd_index(reg_addr[2:0]), .rd_ack(cnt_ack), .rd_value(cnt_value)
-  );
+  // A read waits for the flush of its counter and returns the sum written then.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int i = 0; i < NCOUNT; i++) pending[i] <= '0;
+      flush     <= '0;
+      flushed   <= '0;
+      cnt_wait  <= 1'b0;
+      cnt_index <= '0;
+    end else begin
+      for (int i = 0; i < NCOUNT; i++) begin
+        if (flush == 3'(i)) begin
+          pending[i] <= 3'(count_event[i]);
+          flushed[i] <= 1'b1;
+        end else if (count_event[i]) begin
+          pending[i] <= pending[i] + 3'd1;
+        end
+      end
+      flush <= (flush == 3'(NCOUNT - 1)) ? '0 : flush + 3'd1;
+      if (cnt_req) begin
+        cnt_wait  <= 1'b1;
+        cnt_index <= reg_addr[2:0];
+      end else if (cnt_hit) begin
+        cnt_wait  <= 1'b0;
+      end
+    end
 
   // CONFIGURATION
   logic rst_config;
@@ -1249,7 +1296,7 @@ module ingress_buffer
       // leaves room for frames admitted while the scan of the caps is up to a round old.
       cap_limit <= (queue_cap[9:7] != '0 || queue_cap[6:0] > 7'd120) ? 10'd120 : queue_cap;
 
-      reg_ack   <= (reg_req && !cnt_req) || cnt_ack;
+      reg_ack   <= (reg_req && !cnt_req) || cnt_hit;
       if (reg_req && reg_we)
         case (reg_addr)
           16'h0002: begin
@@ -1278,10 +1325,10 @@ module ingress_buffer
     endcase
 
   always_ff @(posedge clk) begin
-    if (!cnt_ack) reg_rdata[31:16] <= '0;
-    else          reg_rdata[31:16] <= cnt_value[31:16];
-    if (!cnt_ack && !cfg_read) reg_rdata[15:0] <= '0;
-    else                       reg_rdata[15:0] <= cnt_ack ? cnt_value[15:0] : cfg_value;
+    if (!cnt_hit) reg_rdata[31:16] <= '0;
+    else          reg_rdata[31:16] <= count_sum[31:16];
+    if (!cnt_hit && !cfg_read) reg_rdata[15:0] <= '0;
+    else                       reg_rdata[15:0] <= cnt_hit ? count_sum[15:0] : cfg_value;
   end
 
 `ifndef SYNTHESIS
