@@ -60,8 +60,7 @@ module ingress_buffer
   logic [9:0]  sched_reserve, queue_cap;    // written values above 1023 saturate
   logic [9:0]  cap_limit;
   logic [1:0]  inj_mode;
-  logic [11:0] inj_n, inj_count;           // inj_count numbers the words written since, from 1
-  logic        inj_zero;                   // n = 0 acts as 1
+  logic [11:0] inj_n, inj_left;            // inj_left counts down to the word that takes the error
   logic [6:0]  count_event;
   logic [CELL_W:0] free_cells;
 
@@ -234,7 +233,7 @@ module ingress_buffer
   logic        a_active, a_bound, a_nocell, a_over, a_ct, a_sf;
   logic [1:0]  a_lane;
   logic [63:0] a_asm;
-  logic [LEN_W-1:0] a_bytes;
+  logic [2:0]  a_bytes;                      // bytes in the last word, modulo 8
   logic [7:0]  a_words, a_words_plus;
   logic [5:0]  a_ncells, a_ncells_plus;
   logic        a_at_max, a_cell_edge;        // a_words is 255, a_words is a multiple of 8
@@ -257,7 +256,7 @@ module ingress_buffer
   ticks_t      f_ts;
   logic [1:0]  lane_idx;
   logic [63:0] asm_next;
-  logic [LEN_W-1:0] bytes_next;
+  logic [2:0]  bytes_next;
   logic [7:0]  widx, words_next;
   logic        full, over_now, nocell_before, nocell_now, need_cell, do_write, clean;
   logic [5:0]  ncells_next;
@@ -297,8 +296,7 @@ module ingress_buffer
     lane_idx   = sof ? 2'd0 : a_lane;
     for (int l = 0; l < 4; l++)
       asm_next[16 * l +: 16] = (lane_idx == 2'(l)) ? j_lane.data : (lane_idx == 2'd0 ? 16'b0 : a_asm[16 * l +: 16]);
-    bytes_next = (sof ? '0 : a_bytes);
-    if (bytes_next[LEN_W-1:1] != '1) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
+    bytes_next = (sof ? 3'd0 : a_bytes) + (j_lane.half ? 3'd1 : 3'd2);
     widx       = sof ? 8'd0 : a_words;
     full       = word && ((!sof && a_lane == 2'd3) || j_lane.eof);
 
@@ -436,8 +434,9 @@ module ingress_buffer
     t_free       <= !f_ct && !(f_sf && clean) && has_cells;
     t_err        <= !clean;
     t_words      <= words_next;
-    t_last_bytes <= do_write ? bytes_next[2:0] : 3'd0;
-    t_len        <= bytes_next;
+    t_last_bytes <= do_write ? bytes_next : 3'd0;
+    // Exact for a frame stored whole, the only kind whose length is read.
+    t_len        <= {bytes_next != '0 ? widx : words_next, bytes_next};
     t_head       <= head_next;
     t_tail       <= tail_next;
     t_ncells     <= ncells_next;
@@ -451,7 +450,7 @@ module ingress_buffer
   logic [63:0] inj_flip;
 
   always_comb begin
-    inj_hit  = t_write && inj_mode != 2'd0 && (inj_count == inj_n || inj_zero);
+    inj_hit  = t_write && inj_mode != 2'd0 && inj_left[11:1] == '0;   // n = 0 acts as 1
     inj_flip = '0;
     if (inj_hit) begin
       inj_flip[5] = 1'b1;
@@ -1283,12 +1282,11 @@ module ingress_buffer
       cap_limit     <= 10'd96;
       inj_mode      <= '0;
       inj_n         <= '0;
-      inj_count     <= 12'd1;
-      inj_zero      <= 1'b0;
+      inj_left      <= '0;
       reg_ack       <= 1'b0;
     end else begin
       if (t_write && inj_mode != 2'd0) begin
-        inj_count <= inj_count + 12'd1;
+        inj_left <= inj_left - 12'd1;
         if (inj_hit) inj_mode <= '0;
       end
 
@@ -1302,8 +1300,7 @@ module ingress_buffer
           16'h0002: begin
             inj_mode  <= reg_wdata[1:0];
             inj_n     <= reg_wdata[15:4];
-            inj_count <= 12'd1;
-            inj_zero  <= reg_wdata[15:4] == '0;
+            inj_left  <= reg_wdata[15:4];
           end
           default: ;
         endcase
