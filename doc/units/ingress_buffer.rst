@@ -167,7 +167,7 @@ Read port
 
 Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched`` and, for a store-and-forward frame, the length. A cut-through frame sends length 0, the value the specification gives for a length not yet known, because its reader usually starts before the frame has ended and no unit reads the field of a scheduled frame. A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched`` and, for a store-and-forward frame, the length. A cut-through frame sends length 0, the value the specification gives for a length not yet known, because its reader usually starts before the frame has ended and no unit reads the field of a scheduled frame. A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives, and the result is registered before the reader uses the cell, because the link RAM has no output register and its data arrive late in the cycle. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs the cut-through reader two cycles and a store-and-forward reader three. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
 The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed when the release engine takes the reader's release event (see Release of cells), at the earliest two cycles after the reader issued its ``XK_LAST`` word. The reader takes no start before its pulse.
 
@@ -245,7 +245,7 @@ Bandwidth
 
 The lane brings at most one 16-bit word per cycle, 1.25 Gb/s at 78.125 MHz, so the writer commits at most one buffer word in four cycles and uses a quarter of the write port. At 1 Gb/s on the wire it is one word in five cycles.
 
-The read port delivers 64 bits a cycle, 5 Gb/s. An egress lane drains 16 bits a cycle, so a reader held back by ``lane_ready`` uses at most one slot in four, and three readers use at most 75%. Header words add two slots per frame. A minimum frame (60 bytes without FCS, 84 bytes with preamble and gap) is 52.5 cycles on the wire and takes 10 slots, so a reader keeping pace with it uses 19% of the slots. A 1,514-byte frame is 961 cycles on the wire and takes 192 slots, 20%. The two cycles a reader loses at each cell boundary cost it 25% of its own rate, still four times the lane. The release engine and the copy sequencer use no read slots.
+The read port delivers 64 bits a cycle, 5 Gb/s. An egress lane drains 16 bits a cycle, so a reader held back by ``lane_ready`` uses at most one slot in four, and three readers use at most 75%. Header words add two slots per frame. A minimum frame (60 bytes without FCS, 84 bytes with preamble and gap) is 52.5 cycles on the wire and takes 10 slots, so a reader keeping pace with it uses 19% of the slots. A 1,514-byte frame is 961 cycles on the wire and takes 192 slots, 20%. The two cycles the cut-through reader loses at each cell boundary cost it 20% of its own rate, and the three of a store-and-forward reader 27%, so every reader still runs at more than twice the rate of the lane. The release engine and the copy sequencer use no read slots.
 
 The link RAM has one read port for the allocation register (one read every two cycles at most) and the readers' cell boundaries (one per eight words per reader), with the allocation first.
 

@@ -666,6 +666,9 @@ module ingress_buffer
   logic [2:1]            sf_in_tail;        // the current cell is the last
   logic                  lvalid;            // link result for reader lowner
   logic [1:0]            lowner;
+  logic                  lvalid_sf;         // link result of the cycle before, store and forward
+  logic [1:0]            lowner_sf;
+  logic [2:1]            ltail_sf;          // that cell is the reader's tail
   logic [2:0][2:0]       rd_word;
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
@@ -755,14 +758,16 @@ module ingress_buffer
 
       // A stored frame has at least one word and its reader stops at XK_LAST, so a
       // store-and-forward reader always has a word while it reads data. Its last word is
-      // found by cell and word, and a new cell from the link RAM starts at word 0.
+      // found by cell and word, and a new cell from the link RAM starts at word 0. The
+      // compare of a new cell with the tail is registered before it is used, because the
+      // link RAM has no output register and its data arrive late in the cycle.
       for (int r = 1; r < 3; r++) begin
         f_ok[r]  <= 1'b1;
         f_end[r] <= 1'b0;
         if (restart[r])
           f_last[r] <= 1'b0;
-        else if (lvalid && lowner == 2'(r))
-          f_last[r] <= lrd_data == sf_tail[r] && sf_last_word[r] == 3'd0;
+        else if (lvalid_sf && lowner_sf == 2'(r))
+          f_last[r] <= ltail_sf[r] && sf_last_word[r] == 3'd0;
         else if (advance[r])
           f_last[r] <= sf_in_tail[r] && sf_word[r] != 3'd7 && sf_word[r] + 3'd1 == sf_last_word[r];
         else
@@ -1064,6 +1069,9 @@ module ingress_buffer
       rr         <= 1'b0;
       lvalid     <= 1'b0;
       lowner     <= '0;
+      lvalid_sf  <= 1'b0;
+      lowner_sf  <= '0;
+      ltail_sf   <= '0;
       lane_ok_q  <= '0;
     end else begin
       lane_ok_q <= lane_ready;
@@ -1072,12 +1080,21 @@ module ingress_buffer
       lvalid <= lrd_req && lrd_grant;
       lowner <= lpick;
       if (lrd_req && lrd_grant) rd_lwait[lpick] <= 1'b1;
-      if (lvalid) begin
-        rd_cell_ok[lowner] <= 1'b1;
-        rd_lwait[lowner]   <= 1'b0;
+      lvalid_sf <= lvalid && lowner != 2'd0;
+      lowner_sf <= lowner;
+      for (int r = 1; r < 3; r++) ltail_sf[r] <= lrd_data == sf_tail[r];
+
+      // A store-and-forward reader takes its new cell a cycle after the link result.
+      if (lvalid && lowner == 2'd0) begin
+        rd_cell_ok[0] <= 1'b1;
+        rd_lwait[0]   <= 1'b0;
+      end
+      if (lvalid_sf) begin
+        rd_cell_ok[lowner_sf] <= 1'b1;
+        rd_lwait[lowner_sf]   <= 1'b0;
       end
       for (int r = 1; r < 3; r++)
-        if (lvalid && lowner == 2'(r)) sf_in_tail[r] <= lrd_data == sf_tail[r];
+        if (lvalid_sf && lowner_sf == 2'(r)) sf_in_tail[r] <= ltail_sf[r];
 
       // issue, each reader updates only itself
       if (gnt[1]) rr <= 1'b1;
