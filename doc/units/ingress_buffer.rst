@@ -337,6 +337,8 @@ The port-level smoke test and the four-state check of the first round used testb
 
 Every step of the third round was checked the same way, with the unit test at every change and the short top-level list at every commit. Its new assertions were seen to fire on broken copies: the queue cell check when enqueues added 60 cells too many with the cap flags held low, and the loader check when the one-hot position stopped at queue 13. The free-list checks did not fire in the unit test on a copy whose last-cell test ignored bit 0, because traffic at the ports never leaves the list near empty. A testbench of ``buffer_freelist`` alone, outside the repository, ran the new and the previous free list side by side for 400,000 cycles of random allocation and release, with the list holding 0 to 2 cells in 13,708 of them. Every output matched, no cell was allocated twice, and the broken copy tripped the list-flag check within 1,500 cycles. The unit test ``tests/unit/buffer_freelist`` now covers the same ground in the repository, with the list holding 0 to 3 cells in 67% of 250,000 random cycles and the model's counterexample at chain lengths 1, 2, 3 and 5.
 
+Every step of the fourth round passed the unit test (14 of 14) and ``make lint``. The short top-level list passed at 00c24d1, 60b2a25 and 1712bbf, and the full list (``make -C tb/top full``, 18 scenarios at full length) passed 18 of 18 at 00c24d1 and at 1712bbf. Its new assertions were seen to fire on broken copies: the check that a queue holding no cells is empty when enqueues added no cells, and the check that the loader and the cap scan clear the same queue when the scan did not step while clearing. A copy whose counters added to their own entries from the first flush after a reset failed ``core_reset`` with seven counters read as nonzero. The protocol models were not run again, because the cell protocol and the free list are unchanged.
+
 Not run: gate-level simulation and coverage.
 
 ECC injection on cut-through frames
@@ -495,10 +497,135 @@ On seeds 1 and 2 the worst path runs from the link RAM's read port (4.26 ns cloc
 
 On their own, the queues now cost 343 (478 before), the free list 159 (184) and the SECDED decoder 175 (190). Eight buffers cost about 16,500 cells, down from 19,800. A buffer's netlist also has 12,751 cell input connections against 13,797 before (same synthesis, clock and reset included), about 8,400 fewer for the eight.
 
+The fourth round started from a measure of what each function costs, taken by synthesizing the unit with that function removed (netlist of e89774a, 2,039 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Removed
+     - Cells saved
+   * - ``counter_bank`` and the counter reads
+     - 226
+   * - the cut-through reader
+     - 201
+   * - the second store-and-forward reader
+     - 135
+   * - the ``XK_HDR0`` write select of the header block
+     - 62
+   * - ``ECC_INJECT``
+     - 56
+   * - the cap scan
+     - 42
+
+Only the counters could go far inside the unit's contract. The round made these changes:
+
+- An enqueue that finds its queue empty makes the head loader jump to it (see Head loader and the rx_clock_stop scenario). The head flags are set and cleared through two-part decoders of the loader position and the start queue, in place of the one-hot copy of the loader position.
+- The queue RAMs are cleared after a reset through the addresses they already use, while the loader and the cap scan step together through the queues, so the clear counter and its address selects are gone.
+- The counters are the buffer's own. Each has a 3-bit pre-counter, and the 32-bit words sit in a LUT RAM whose entry 15 is never written. A counter adds to that entry until its first flush after a reset, which replaces the 32-bit gate of ``counter_bank`` on the sum. Reads are answered from the flush sum without a second result register.
+- The writer keeps only the bytes of its last word, and a stored frame's length is formed from its word count at its end, in place of an 11-bit saturating byte count.
+- ``ECC_INJECT`` counts down from n, so no 12-bit compare is needed.
+- A store-and-forward reader registers the compare of a new cell with its tail before using it (see Read port).
+
+Each step was measured on the unit alone. Five other attempts were measured and dropped: an overall-parity flag for the decoder's correction (no change on the decoder), one adder for the queue cell count (7 cells more on the unit), register decodes on bits 7:0 only (2 more), a count of cells left in place of the tail compare (33 more, because each reader needs a decrementer) and one signed step for ``FREE_CELLS`` (1 fewer on the free list, not worth its sign handling).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - LUT4
+     - CCU2C
+     - Cost
+     - FF
+   * - ca6af75
+     - start of the round
+     - 1,664
+     - 111
+     - 2,060
+     - 1,774
+   * - 00c24d1
+     - head loader jump, decoded head flags
+     - 1,668
+     - 111
+     - 2,064
+     - 1,753
+   * - e89774a
+     - queue RAMs cleared through their own addresses
+     - 1,649
+     - 108
+     - 2,039
+     - 1,748
+   * - 5077884
+     - counters in the buffer
+     - 1,588
+     - 108
+     - 1,978
+     - 1,708
+   * - 60b2a25
+     - byte count of the last word, ``ECC_INJECT`` count-down
+     - 1,575
+     - 102
+     - 1,953
+     - 1,699
+   * - 1712bbf
+     - registered tail compare
+     - 1,579
+     - 102
+     - 1,957
+     - 1,704
+
+Every netlist of the round keeps 29 DPR16X4 and 19 DP16KD. Out of context, 60b2a25 reached 106.67 MHz on seed 1, 110.38 MHz on seed 2 and 103.55 MHz on seed 3. Seed 1 failed on the slot path, with 7.55 of its 9.38 ns in routing, and seed 3 on the link RAM's read port through seven levels into a store-and-forward reader's last-word flag:
+
+.. code-block:: text
+
+   seed 3: Warning: Max frequency for clock 'clk_core': 103.55 MHz (FAIL at 104.21 MHz)
+   seed 3: Info: 5.52 ns logic, 4.13 ns routing
+
+Registering the tail compare took that path away. The netlist of 1712bbf reports:
+
+.. code-block:: text
+
+   seed 1: Info: Max frequency for clock 'clk_core': 120.18 MHz (PASS at 104.21 MHz)
+   seed 1: Info: 5.16 ns logic, 3.16 ns routing
+   seed 2: Info: Max frequency for clock 'clk_core': 116.24 MHz (PASS at 104.21 MHz)
+
+On seed 3 the static placer did not converge on this netlist. Its block RAM overlap stayed at 21.1%, and the run was stopped after 5,100 iterations (about ten minutes), where the other seeds place in about 440. Seed 4 reaches 120.53 MHz, against 106.97 MHz for ca6af75 on the same seed. The start of the round is ca6af75, whose buffer logic is that of f0e22be. Its seeds 1, 3 and 4 were run again with the same tools (119.10, 111.63 and 106.97 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Cost
+     - FF
+     - DP16KD
+     - Fmax, seeds 1, 2 and 3
+   * - before the fourth round (ca6af75)
+     - 1,664
+     - 111
+     - 29
+     - 2,060
+     - 1,774
+     - 19
+     - 119.10, 109.27, 111.63 MHz
+   * - after (1712bbf)
+     - 1,579
+     - 102
+     - 29
+     - 1,957
+     - 1,704
+     - 19
+     - 120.18, 116.24 MHz, seed 3 not placed
+
+Eight buffers cost about 15,660 cells, down from 16,480.
+
 Limits and open points
 ----------------------
 
-- The unit costs 2,060 cells against a target of 1,900. By the register or memory that each LUT feeds, about 330 cells are the path that every word takes (the encoder about 85, the OR of the rows and header words 72, syndrome and parity about 85, correction about 90), 228 are ``counter_bank``, 343 the queues and 159 the free list. The write data select of the header block takes about 64 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- The unit costs 1,957 cells against a target of 1,750. About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- On seed 3 the static placer does not converge on the netlist of 1712bbf (see Timing and resources).
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - A cut-through frame's ``XK_HDR1`` always has length 0.
@@ -514,4 +641,6 @@ Changes needed in the contracts:
 - The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).
 - The switch specification (section Data formats, ``xhdr1_t``) could say that a cut-through frame's ``XK_HDR1`` carries length 0, which is what the buffer sends and no unit reads.
-- The specification's unit ports could let the fabric take a store-and-forward head length through a lookup instead of the 297 lines of ``sf_head_len``. The buffer already keeps every head in its head lookup block, so the 297 head length flip-flops and their wiring across the die would go.
+- The specification's unit ports could let the fabric take a store-and-forward head length through a lookup instead of the 297 lines of ``sf_head_len``. The buffer already keeps every head in its head lookup block, so the 297 head length flip-flops, the 27 cells that enable them and their wiring across the die would go.
+- A read port with one store-and-forward reader would save 135 cells a buffer (netlist of e89774a), but the specification gives it two, and the fabric counts on both.
+- ``counter_bank`` in ``rtl/common`` could clear its counters the way the buffer now does, by reading an entry that is never written until each counter's first flush after a reset, instead of gating the 32-bit sum. For a bank of seven counters that takes it from 134 to 102 LUT4 on its own.
