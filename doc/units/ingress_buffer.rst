@@ -156,7 +156,9 @@ There is one store-and-forward queue per destination and class, 27 in all, numbe
 
 The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. The loaded queue and the started queue are each decoded in two parts (bits 1:0 and 4:2), and the parts enable the head register and ``sf_head_valid`` of that queue.
 
-An enqueue that finds its queue holding no cells leaves a jump, and the loader takes it in place of its next step. A frame queued alone therefore shows its head six cycles after its enqueue, which is nine cycles after the ``eof`` lane word has passed the input registers. The loader finishes a load in progress before it jumps, which adds up to four cycles. Only the first of several such enqueues jumps. The copy sequencer enqueues in rising queue order, so the loader's round from the first copy reaches the others a few steps later. The head's frame, cells, tail cell and the bytes in its tail cell are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it. A head is written before its queue shows valid, so no start reads a head while it is written.
+The head's frame, cells, tail cell and the bytes in its tail cell are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it. A head is written before its queue shows valid, so no start reads a head while it is written.
+
+An enqueue that finds its queue holding no cells leaves a jump, and the loader takes it in place of its next step. A frame queued alone therefore shows its head six cycles after its enqueue. For a frame to destination d that is 9 + d cycles after its ``eof`` lane word has passed the input registers, because the copy sequencer steps through the destinations from 0, and a start request that holds the enqueue adds its cycle. The loader finishes a load in progress before it jumps, which adds up to four cycles. Only the first of several such enqueues jumps. The copy sequencer enqueues in rising queue order, so the loader's round from the first copy reaches the others a few steps later.
 
 The cells held by a queue are one 8-bit count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The cap scan reads the count through the update port in cycles with neither an enqueue nor a start request, one queue a cycle, and holds in the other cycles. The count read is registered with a one-hot copy of its queue number, which enables that queue's flag, and the flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
