@@ -11,7 +11,7 @@ The RTL is in ``rtl/buffer``:
    * - File
      - Contents
    * - ``ingress_buffer.sv``
-     - top level: writer, admission, cut-through ring, header words, frame table, copy sequencer, readers, read pipeline, release engine, registers (counters in ``rtl/common/counter_bank.sv``)
+     - top level: writer, admission, cut-through ring, header words, frame table, copy sequencer, readers, read pipeline, release engine, registers and counters
    * - ``buffer_freelist.sv``
      - allocation register, linked free list, link RAM
    * - ``buffer_voq.sv``
@@ -75,10 +75,10 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - head load
      - every start request
    * - counters
-     - 8 x 32
+     - 16 x 32
      - LUT RAM
-     - ``counter_bank`` flush
-     - register read
+     - flush, one counter a cycle
+     - flush, register read
 
 A frame is named by its first cell (its head cell) from the moment it has one until its last reader is done, so per-frame tables are indexed by the head cell and need no allocator of their own.
 
@@ -154,7 +154,11 @@ Fifteen waiting scheduled frames are far more than the latency allows. A schedul
 
 There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` and ``sf_head_len`` are the head registers.
 
-The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. A one-hot copy of its position enables the head register and ``sf_head_valid`` of that queue, so no queue decoder is needed. The head's frame, cells, tail cell and the bytes in its tail cell are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it. A head is written before its queue shows valid, so no start reads a head while it is written.
+The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. The loaded queue and the started queue are each decoded in two parts (bits 1:0 and 4:2), and the parts enable the head register and ``sf_head_valid`` of that queue.
+
+The head's frame, cells, tail cell and the bytes in its tail cell are also written to the head lookup block by queue number. The block is read with the queue of every start request, so a start finds them registered in the cycle that takes it. A head is written before its queue shows valid, so no start reads a head while it is written.
+
+An enqueue that finds its queue holding no cells leaves a jump, and the loader takes it in place of its next step. A frame queued alone therefore shows its head six cycles after its enqueue. For a frame to destination d that is 9 + d cycles after its ``eof`` lane word has passed the input registers, because the copy sequencer steps through the destinations from 0, and a start request that holds the enqueue adds its cycle. The loader finishes a load in progress before it jumps, which adds up to four cycles. Only the first of several such enqueues jumps. The copy sequencer enqueues in rising queue order, so the loader's round from the first copy reaches the others a few steps later.
 
 The cells held by a queue are one 8-bit count in a LUT RAM, raised at enqueue and lowered at start. A start request holds the enqueue of its cycle, and the copy sequencer waits with it, so the two updates never meet on the one write port. Every per-queue LUT RAM has a single read port. The cap scan reads the count through the update port in cycles with neither an enqueue nor a start request, one queue a cycle, and holds in the other cycles. The count read is registered with a one-hot copy of its queue number, which enables that queue's flag, and the flag follows its read by two cycles. A minimum frame takes 40 cycles on the lane with its gap, and in that time it brings at most nine enqueues and the two readers at most two starts, so a round of 27 queues takes under 40 cycles at line rate.
 
@@ -165,7 +169,7 @@ Read port
 
 Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched`` and, for a store-and-forward frame, the length. A cut-through frame sends length 0, the value the specification gives for a length not yet known, because its reader usually starts before the frame has ended and no unit reads the field of a scheduled frame. A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs it two cycles. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched`` and, for a store-and-forward frame, the length. A cut-through frame sends length 0, the value the specification gives for a length not yet known, because its reader usually starts before the frame has ended and no unit reads the field of a scheduled frame. A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives, and the result is registered before the reader uses the cell, because the link RAM has no output register and its data arrive late in the cycle. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs the cut-through reader two cycles and a store-and-forward reader three. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
 The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed when the release engine takes the reader's release event (see Release of cells), at the earliest two cycles after the reader issued its ``XK_LAST`` word. The reader takes no start before its pulse.
 
@@ -199,7 +203,7 @@ Each reader holds the release event of its last frame from its ``XK_LAST`` word 
 Registers
 ---------
 
-Port unit 2. The configuration registers are acknowledged in the cycle after the request. The counters are one ``counter_bank`` of seven, so a counter read is acknowledged 3 to 10 cycles after the request.
+Port unit 2. The configuration registers are acknowledged in the cycle after the request. The seven counters are 32-bit words in a LUT RAM. Each counter has a 3-bit pre-counter that takes every event, and the pre-counters are added into the RAM in turn, one a cycle, so a pre-counter holds at most seven events. A counter read waits for the flush of its counter and returns the sum written then, so it is acknowledged 2 to 8 cycles after the request. The RAM is never cleared. Its entry 15 is never written and holds the zero it is configured with, and each counter adds to that entry instead of its own until its first flush after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +247,7 @@ Bandwidth
 
 The lane brings at most one 16-bit word per cycle, 1.25 Gb/s at 78.125 MHz, so the writer commits at most one buffer word in four cycles and uses a quarter of the write port. At 1 Gb/s on the wire it is one word in five cycles.
 
-The read port delivers 64 bits a cycle, 5 Gb/s. An egress lane drains 16 bits a cycle, so a reader held back by ``lane_ready`` uses at most one slot in four, and three readers use at most 75%. Header words add two slots per frame. A minimum frame (60 bytes without FCS, 84 bytes with preamble and gap) is 52.5 cycles on the wire and takes 10 slots, so a reader keeping pace with it uses 19% of the slots. A 1,514-byte frame is 961 cycles on the wire and takes 192 slots, 20%. The two cycles a reader loses at each cell boundary cost it 25% of its own rate, still four times the lane. The release engine and the copy sequencer use no read slots.
+The read port delivers 64 bits a cycle, 5 Gb/s. An egress lane drains 16 bits a cycle, so a reader held back by ``lane_ready`` uses at most one slot in four, and three readers use at most 75%. Header words add two slots per frame. A minimum frame (60 bytes without FCS, 84 bytes with preamble and gap) is 52.5 cycles on the wire and takes 10 slots, so a reader keeping pace with it uses 19% of the slots. A 1,514-byte frame is 961 cycles on the wire and takes 192 slots, 20%. The two cycles the cut-through reader loses at each cell boundary cost it 20% of its own rate, and the three of a store-and-forward reader 27%, so every reader still runs at more than twice the rate of the lane. The release engine and the copy sequencer use no read slots.
 
 The link RAM has one read port for the allocation register (one read every two cycles at most) and the readers' cell boundaries (one per eight words per reader), with the allocation first.
 
@@ -321,7 +325,7 @@ The first case is at the unit ports. The second needs the list nearly empty at a
 Verification run
 ----------------
 
-The committed unit test is ``tests/unit/ingress_buffer/run.sh``. Its file list includes ``rtl/common/counter_bank.sv``, so the buffer's RTL stays in its five files.
+The committed unit test is ``tests/unit/ingress_buffer/run.sh``. Its file list includes ``rtl/common/counter_bank.sv``, which the buffer no longer uses, and the buffer's RTL stays in its five files.
 
 Every step of the second area round (below) was checked with:
 
@@ -334,6 +338,8 @@ The assertions added in that round were each seen to fire on a broken copy of th
 The port-level smoke test and the four-state check of the first round used testbenches outside the repository and were not run again. The protocol models were not run again in the second round, because no rule that they model changed.
 
 Every step of the third round was checked the same way, with the unit test at every change and the short top-level list at every commit. Its new assertions were seen to fire on broken copies: the queue cell check when enqueues added 60 cells too many with the cap flags held low, and the loader check when the one-hot position stopped at queue 13. The free-list checks did not fire in the unit test on a copy whose last-cell test ignored bit 0, because traffic at the ports never leaves the list near empty. A testbench of ``buffer_freelist`` alone, outside the repository, ran the new and the previous free list side by side for 400,000 cycles of random allocation and release, with the list holding 0 to 2 cells in 13,708 of them. Every output matched, no cell was allocated twice, and the broken copy tripped the list-flag check within 1,500 cycles. The unit test ``tests/unit/buffer_freelist`` now covers the same ground in the repository, with the list holding 0 to 3 cells in 67% of 250,000 random cycles and the model's counterexample at chain lengths 1, 2, 3 and 5.
+
+Every step of the fourth round passed the unit test (14 of 14) and ``make lint``. The short top-level list passed at 00c24d1, 60b2a25 and 1712bbf, and the full list (``make -C tb/top full``, 18 scenarios at full length) passed 18 of 18 at 00c24d1 and at 1712bbf. Its new assertions were seen to fire on broken copies: the check that a queue holding no cells is empty when enqueues added no cells, and the check that the loader and the cap scan clear the same queue when the scan did not step while clearing. A copy whose counters added to their own entries from the first flush after a reset failed ``core_reset`` with seven counters read as nonzero. The protocol models were not run again, because the cell protocol and the free list are unchanged.
 
 Not run: gate-level simulation and coverage.
 
@@ -352,6 +358,33 @@ The top-level ``ecc`` scenario failed with the modes of its two cut-through case
 The buffer is not at fault. The scenario waits with ``drain`` between a frame and the next register write, and ``drain`` takes the bench as idle while a frame that the receive model has already taken sits waiting for its start time. Scheduled frames are sent at a fixed phase of a 20 us cycle, so the wait ended before the frame left. The store-and-forward cases passed only because their writes happened to fall after their frames. With ``tb_idle`` also counting a frame that has been handed to the receive model and not yet finished, the scenario passes on the current RTL (five frames checked, counters as expected).
 
 The fix belongs to ``tb/top/bench.cpp`` and ``bench.hpp``. ``RxItem`` gets a flag that ``tb_rx_next`` sets when it hands the item to the receive model, and ``tb_idle`` returns 0 while any item has that flag or ``started`` set and ``done`` clear.
+
+Head loader and the rx_clock_stop scenario
+------------------------------------------
+
+The full-length ``rx_clock_stop`` scenario failed from the third area round on (commit 1da4026) and passed before it. Frame 110, a scheduled frame from port 3 to port 4, was dropped as late by port 4's transmit MAC where the reference model forwards it:
+
+.. code-block:: text
+
+   ERROR frame 110 after-ct port 3 SFD 140.933 us tick 17490 len 200 class 3: port 4: missing (whole) (model: forward, phase 15896)
+   RESULT rx_clock_stop FAIL
+
+The round-robin head loader of that round showed a store-and-forward head about 16 cycles after its enqueue, against 6 with the priority encoder before it. A store-and-forward frame of port 5 therefore ended on port 4 about 128 ns later, and port 4's transmit MAC was still discarding the late-dropped frame 109 when frame 110 reached its release time. The buffer is within its contract either way. The scenario is sensitive to the slower head because neither the reference model nor the checker counts the time the transmit MAC spends discarding a late frame.
+
+The loader now jumps to a queue that an enqueue finds empty (see Queues), which costs 4 cells on the unit alone (2,060 to 2,064). In the unit test, 153 of the 194 heads of frames queued into an empty queue show six cycles after their enqueue, and the mean is 9.6 cycles where it was 20.6. The remaining ones wait behind the loads of other queues, mostly the other copies of a multicast frame. The full-length runs at this step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Before
+     - After
+   * - ``rx_clock_stop``
+     - fails (frame 110)
+     - passes, 108 copies checked
+   * - ``no_schedule``, ``congestion``, ``line_rate``, ``guard_band``, ``launcher_mix``
+     - pass
+     - pass
 
 Timing and resources
 --------------------
@@ -466,15 +499,140 @@ On seeds 1 and 2 the worst path runs from the link RAM's read port (4.26 ns cloc
 
 On their own, the queues now cost 343 (478 before), the free list 159 (184) and the SECDED decoder 175 (190). Eight buffers cost about 16,500 cells, down from 19,800. A buffer's netlist also has 12,751 cell input connections against 13,797 before (same synthesis, clock and reset included), about 8,400 fewer for the eight.
 
+The fourth round started from a measure of what each function costs, taken by synthesizing the unit with that function removed (netlist of e89774a, 2,039 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Removed
+     - Cells saved
+   * - ``counter_bank`` and the counter reads
+     - 226
+   * - the cut-through reader
+     - 201
+   * - the second store-and-forward reader
+     - 135
+   * - the ``XK_HDR0`` write select of the header block
+     - 62
+   * - ``ECC_INJECT``
+     - 56
+   * - the cap scan
+     - 42
+
+Only the counters could go far inside the unit's contract. The round made these changes:
+
+- An enqueue that finds its queue empty makes the head loader jump to it (see Head loader and the rx_clock_stop scenario). The head flags are set and cleared through two-part decoders of the loader position and the start queue, in place of the one-hot copy of the loader position.
+- The queue RAMs are cleared after a reset through the addresses they already use, while the loader and the cap scan step together through the queues, so the clear counter and its address selects are gone.
+- The counters are the buffer's own. Each has a 3-bit pre-counter, and the 32-bit words sit in a LUT RAM whose entry 15 is never written. A counter adds to that entry until its first flush after a reset, which replaces the 32-bit gate of ``counter_bank`` on the sum. Reads are answered from the flush sum without a second result register.
+- The writer keeps only the bytes of its last word, and a stored frame's length is formed from its word count at its end, in place of an 11-bit saturating byte count.
+- ``ECC_INJECT`` counts down from n, so no 12-bit compare is needed.
+- A store-and-forward reader registers the compare of a new cell with its tail before using it (see Read port).
+
+Each step was measured on the unit alone. Five other attempts were measured and dropped: an overall-parity flag for the decoder's correction (no change on the decoder), one adder for the queue cell count (7 cells more on the unit), register decodes on bits 7:0 only (2 more), a count of cells left in place of the tail compare (33 more, because each reader needs a decrementer) and one signed step for ``FREE_CELLS`` (1 fewer on the free list, not worth its sign handling).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - LUT4
+     - CCU2C
+     - Cost
+     - FF
+   * - ca6af75
+     - start of the round
+     - 1,664
+     - 111
+     - 2,060
+     - 1,774
+   * - 00c24d1
+     - head loader jump, decoded head flags
+     - 1,668
+     - 111
+     - 2,064
+     - 1,753
+   * - e89774a
+     - queue RAMs cleared through their own addresses
+     - 1,649
+     - 108
+     - 2,039
+     - 1,748
+   * - 5077884
+     - counters in the buffer
+     - 1,588
+     - 108
+     - 1,978
+     - 1,708
+   * - 60b2a25
+     - byte count of the last word, ``ECC_INJECT`` count-down
+     - 1,575
+     - 102
+     - 1,953
+     - 1,699
+   * - 1712bbf
+     - registered tail compare
+     - 1,579
+     - 102
+     - 1,957
+     - 1,704
+
+Every netlist of the round keeps 29 DPR16X4 and 19 DP16KD. Out of context, 60b2a25 reached 106.67 MHz on seed 1, 110.38 MHz on seed 2 and 103.55 MHz on seed 3. Seed 1 failed on the slot path, with 7.55 of its 9.38 ns in routing, and seed 3 on the link RAM's read port through seven levels into a store-and-forward reader's last-word flag:
+
+.. code-block:: text
+
+   seed 3: Warning: Max frequency for clock 'clk_core': 103.55 MHz (FAIL at 104.21 MHz)
+   seed 3: Info: 5.52 ns logic, 4.13 ns routing
+
+Registering the tail compare took that path away. The netlist of 1712bbf reports:
+
+.. code-block:: text
+
+   seed 1: Info: Max frequency for clock 'clk_core': 120.18 MHz (PASS at 104.21 MHz)
+   seed 1: Info: 5.16 ns logic, 3.16 ns routing
+   seed 2: Info: Max frequency for clock 'clk_core': 116.24 MHz (PASS at 104.21 MHz)
+
+On seed 3 the static placer did not converge on this netlist. Its block RAM overlap stayed at 21.1%, and the run was stopped after 5,100 iterations (about ten minutes), where the other seeds place in about 440. Seed 4 reaches 120.53 MHz, against 106.97 MHz for ca6af75 on the same seed. The start of the round is ca6af75, whose buffer logic is that of f0e22be. Its seeds 1, 3 and 4 were run again with the same tools (119.10, 111.63 and 106.97 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Cost
+     - FF
+     - DP16KD
+     - Fmax, seeds 1, 2 and 3
+   * - before the fourth round (ca6af75)
+     - 1,664
+     - 111
+     - 29
+     - 2,060
+     - 1,774
+     - 19
+     - 119.10, 109.27, 111.63 MHz
+   * - after (1712bbf)
+     - 1,579
+     - 102
+     - 29
+     - 1,957
+     - 1,704
+     - 19
+     - 120.18, 116.24 MHz, seed 3 not placed
+
+Eight buffers cost about 15,660 cells, down from 16,480.
+
 Limits and open points
 ----------------------
 
-- The unit costs 2,060 cells against a target of 1,900. By the register or memory that each LUT feeds, about 330 cells are the path that every word takes (the encoder about 85, the OR of the rows and header words 72, syndrome and parity about 85, correction about 90), 228 are ``counter_bank``, 343 the queues and 159 the free list. The write data select of the header block takes about 64 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- The unit costs 1,957 cells against a target of 1,750. About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- On seed 3 the static placer does not converge on the netlist of 1712bbf (see Timing and resources).
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
 - A cut-through frame's ``XK_HDR1`` always has length 0.
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
-- A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder.
+- A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
@@ -485,4 +643,6 @@ Changes needed in the contracts:
 - The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).
 - The switch specification (section Data formats, ``xhdr1_t``) could say that a cut-through frame's ``XK_HDR1`` carries length 0, which is what the buffer sends and no unit reads.
-- The specification's unit ports could let the fabric take a store-and-forward head length through a lookup instead of the 297 lines of ``sf_head_len``. The buffer already keeps every head in its head lookup block, so the 297 head length flip-flops and their wiring across the die would go.
+- The specification's unit ports could let the fabric take a store-and-forward head length through a lookup instead of the 297 lines of ``sf_head_len``. The buffer already keeps every head in its head lookup block, so the 297 head length flip-flops, the 27 cells that enable them and their wiring across the die would go.
+- A read port with one store-and-forward reader would save 135 cells a buffer (netlist of e89774a), but the specification gives it two, and the fabric counts on both.
+- ``counter_bank`` in ``rtl/common`` could clear its counters the way the buffer now does, by reading an entry that is never written until each counter's first flush after a reset, instead of gating the 32-bit sum. For a bank of seven counters that takes it from 134 to 102 LUT4 on its own.

@@ -60,8 +60,7 @@ module ingress_buffer
   logic [9:0]  sched_reserve, queue_cap;    // written values above 1023 saturate
   logic [9:0]  cap_limit;
   logic [1:0]  inj_mode;
-  logic [11:0] inj_n, inj_count;           // inj_count numbers the words written since, from 1
-  logic        inj_zero;                   // n = 0 acts as 1
+  logic [11:0] inj_n, inj_left;            // inj_left counts down to the word that takes the error
   logic [6:0]  count_event;
   logic [CELL_W:0] free_cells;
 
@@ -234,7 +233,7 @@ module ingress_buffer
   logic        a_active, a_bound, a_nocell, a_over, a_ct, a_sf;
   logic [1:0]  a_lane;
   logic [63:0] a_asm;
-  logic [LEN_W-1:0] a_bytes;
+  logic [2:0]  a_bytes;                      // bytes in the last word, modulo 8
   logic [7:0]  a_words, a_words_plus;
   logic [5:0]  a_ncells, a_ncells_plus;
   logic        a_at_max, a_cell_edge;        // a_words is 255, a_words is a multiple of 8
@@ -257,7 +256,7 @@ module ingress_buffer
   ticks_t      f_ts;
   logic [1:0]  lane_idx;
   logic [63:0] asm_next;
-  logic [LEN_W-1:0] bytes_next;
+  logic [2:0]  bytes_next;
   logic [7:0]  widx, words_next;
   logic        full, over_now, nocell_before, nocell_now, need_cell, do_write, clean;
   logic [5:0]  ncells_next;
@@ -297,8 +296,7 @@ module ingress_buffer
     lane_idx   = sof ? 2'd0 : a_lane;
     for (int l = 0; l < 4; l++)
       asm_next[16 * l +: 16] = (lane_idx == 2'(l)) ? j_lane.data : (lane_idx == 2'd0 ? 16'b0 : a_asm[16 * l +: 16]);
-    bytes_next = (sof ? '0 : a_bytes);
-    if (bytes_next[LEN_W-1:1] != '1) bytes_next = bytes_next + (j_lane.half ? LEN_W'(1) : LEN_W'(2));
+    bytes_next = (sof ? 3'd0 : a_bytes) + (j_lane.half ? 3'd1 : 3'd2);
     widx       = sof ? 8'd0 : a_words;
     full       = word && ((!sof && a_lane == 2'd3) || j_lane.eof);
 
@@ -436,8 +434,9 @@ module ingress_buffer
     t_free       <= !f_ct && !(f_sf && clean) && has_cells;
     t_err        <= !clean;
     t_words      <= words_next;
-    t_last_bytes <= do_write ? bytes_next[2:0] : 3'd0;
-    t_len        <= bytes_next;
+    t_last_bytes <= do_write ? bytes_next : 3'd0;
+    // Exact for a frame stored whole, the only kind whose length is read.
+    t_len        <= {bytes_next != '0 ? widx : words_next, bytes_next};
     t_head       <= head_next;
     t_tail       <= tail_next;
     t_ncells     <= ncells_next;
@@ -451,7 +450,7 @@ module ingress_buffer
   logic [63:0] inj_flip;
 
   always_comb begin
-    inj_hit  = t_write && inj_mode != 2'd0 && (inj_count == inj_n || inj_zero);
+    inj_hit  = t_write && inj_mode != 2'd0 && inj_left[11:1] == '0;   // n = 0 acts as 1
     inj_flip = '0;
     if (inj_hit) begin
       inj_flip[5] = 1'b1;
@@ -667,6 +666,9 @@ module ingress_buffer
   logic [2:1]            sf_in_tail;        // the current cell is the last
   logic                  lvalid;            // link result for reader lowner
   logic [1:0]            lowner;
+  logic                  lvalid_sf;         // link result of the cycle before, store and forward
+  logic [1:0]            lowner_sf;
+  logic [2:1]            ltail_sf;          // that cell is the reader's tail
   logic [2:0][2:0]       rd_word;
   cell_t [2:0]           rd_cur;
   cell_t [2:0]           rd_head;
@@ -756,14 +758,16 @@ module ingress_buffer
 
       // A stored frame has at least one word and its reader stops at XK_LAST, so a
       // store-and-forward reader always has a word while it reads data. Its last word is
-      // found by cell and word, and a new cell from the link RAM starts at word 0.
+      // found by cell and word, and a new cell from the link RAM starts at word 0. The
+      // compare of a new cell with the tail is registered before it is used, because the
+      // link RAM has no output register and its data arrive late in the cycle.
       for (int r = 1; r < 3; r++) begin
         f_ok[r]  <= 1'b1;
         f_end[r] <= 1'b0;
         if (restart[r])
           f_last[r] <= 1'b0;
-        else if (lvalid && lowner == 2'(r))
-          f_last[r] <= lrd_data == sf_tail[r] && sf_last_word[r] == 3'd0;
+        else if (lvalid_sf && lowner_sf == 2'(r))
+          f_last[r] <= ltail_sf[r] && sf_last_word[r] == 3'd0;
         else if (advance[r])
           f_last[r] <= sf_in_tail[r] && sf_word[r] != 3'd7 && sf_word[r] + 3'd1 == sf_last_word[r];
         else
@@ -1065,6 +1069,9 @@ module ingress_buffer
       rr         <= 1'b0;
       lvalid     <= 1'b0;
       lowner     <= '0;
+      lvalid_sf  <= 1'b0;
+      lowner_sf  <= '0;
+      ltail_sf   <= '0;
       lane_ok_q  <= '0;
     end else begin
       lane_ok_q <= lane_ready;
@@ -1073,12 +1080,21 @@ module ingress_buffer
       lvalid <= lrd_req && lrd_grant;
       lowner <= lpick;
       if (lrd_req && lrd_grant) rd_lwait[lpick] <= 1'b1;
-      if (lvalid) begin
-        rd_cell_ok[lowner] <= 1'b1;
-        rd_lwait[lowner]   <= 1'b0;
+      lvalid_sf <= lvalid && lowner != 2'd0;
+      lowner_sf <= lowner;
+      for (int r = 1; r < 3; r++) ltail_sf[r] <= lrd_data == sf_tail[r];
+
+      // A store-and-forward reader takes its new cell a cycle after the link result.
+      if (lvalid && lowner == 2'd0) begin
+        rd_cell_ok[0] <= 1'b1;
+        rd_lwait[0]   <= 1'b0;
+      end
+      if (lvalid_sf) begin
+        rd_cell_ok[lowner_sf] <= 1'b1;
+        rd_lwait[lowner_sf]   <= 1'b0;
       end
       for (int r = 1; r < 3; r++)
-        if (lvalid && lowner == 2'(r)) sf_in_tail[r] <= lrd_data == sf_tail[r];
+        if (lvalid_sf && lowner_sf == 2'(r)) sf_in_tail[r] <= ltail_sf[r];
 
       // issue, each reader updates only itself
       if (gnt[1]) rr <= 1'b1;
@@ -1201,18 +1217,65 @@ module ingress_buffer
   assign count_event[5] = d_uncorrectable;
   assign count_event[6] = last_err;
 
-  logic        cnt_req, cnt_ack;
-  logic [31:0] cnt_value;
-  logic        listed;
+  // Each counter is flushed from its pre-counter into a LUT RAM once every seven cycles,
+  // so a pre-counter holds at most seven events. Entry 15 is never written and keeps the
+  // zero it is configured with. A counter adds to that entry until its first flush after
+  // a reset, which clears the counters without a gate on the 32-bit sum.
+  localparam int NCOUNT = 7;
+
+  logic [31:0]       count_mem [16];
+  logic [2:0]        pending [NCOUNT];
+  logic [2:0]        flush, pending_flush;
+  logic [NCOUNT-1:0] flushed;                // written since reset
+  logic [3:0]        count_raddr;
+  logic [31:0]       count_sum;
+  logic              cnt_req, cnt_wait, cnt_hit;
+  logic [2:0]        cnt_index;
+  logic              listed;
+
+  initial for (int i = 0; i < 16; i++) count_mem[i] = '0;
+
+  always_comb begin
+    pending_flush = '0;
+    for (int i = 0; i < NCOUNT; i++)
+      if (flush == 3'(i)) pending_flush = pending[i];
+  end
+
+  assign count_raddr = flushed[flush] ? {1'b0, flush} : 4'd15;
+  assign count_sum   = count_mem[count_raddr] + 32'(pending_flush);
+
+  always_ff @(posedge clk)
+    count_mem[{1'b0, flush}] <= count_sum;
 
   assign listed  = reg_addr[15:3] == 13'h0002 && reg_addr[2:0] != 3'd7;
   assign cnt_req = reg_req && !reg_we && listed;
+  assign cnt_hit = cnt_wait && flush == cnt_index;
 
-  counter_bank #(.COUNT(7)) u_counters (
-    .clk, .rst,
-    .event_in(count_event),
-    .rd_req(cnt_req), .rd_index(reg_addr[2:0]), .rd_ack(cnt_ack), .rd_value(cnt_value)
-  );
+  // A read waits for the flush of its counter and returns the sum written then.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int i = 0; i < NCOUNT; i++) pending[i] <= '0;
+      flush     <= '0;
+      flushed   <= '0;
+      cnt_wait  <= 1'b0;
+      cnt_index <= '0;
+    end else begin
+      for (int i = 0; i < NCOUNT; i++) begin
+        if (flush == 3'(i)) begin
+          pending[i] <= 3'(count_event[i]);
+          flushed[i] <= 1'b1;
+        end else if (count_event[i]) begin
+          pending[i] <= pending[i] + 3'd1;
+        end
+      end
+      flush <= (flush == 3'(NCOUNT - 1)) ? '0 : flush + 3'd1;
+      if (cnt_req) begin
+        cnt_wait  <= 1'b1;
+        cnt_index <= reg_addr[2:0];
+      end else if (cnt_hit) begin
+        cnt_wait  <= 1'b0;
+      end
+    end
 
   // CONFIGURATION
   logic rst_config;
@@ -1236,12 +1299,11 @@ module ingress_buffer
       cap_limit     <= 10'd96;
       inj_mode      <= '0;
       inj_n         <= '0;
-      inj_count     <= 12'd1;
-      inj_zero      <= 1'b0;
+      inj_left      <= '0;
       reg_ack       <= 1'b0;
     end else begin
       if (t_write && inj_mode != 2'd0) begin
-        inj_count <= inj_count + 12'd1;
+        inj_left <= inj_left - 12'd1;
         if (inj_hit) inj_mode <= '0;
       end
 
@@ -1249,14 +1311,13 @@ module ingress_buffer
       // leaves room for frames admitted while the scan of the caps is up to a round old.
       cap_limit <= (queue_cap[9:7] != '0 || queue_cap[6:0] > 7'd120) ? 10'd120 : queue_cap;
 
-      reg_ack   <= (reg_req && !cnt_req) || cnt_ack;
+      reg_ack   <= (reg_req && !cnt_req) || cnt_hit;
       if (reg_req && reg_we)
         case (reg_addr)
           16'h0002: begin
             inj_mode  <= reg_wdata[1:0];
             inj_n     <= reg_wdata[15:4];
-            inj_count <= 12'd1;
-            inj_zero  <= reg_wdata[15:4] == '0;
+            inj_left  <= reg_wdata[15:4];
           end
           default: ;
         endcase
@@ -1278,10 +1339,10 @@ module ingress_buffer
     endcase
 
   always_ff @(posedge clk) begin
-    if (!cnt_ack) reg_rdata[31:16] <= '0;
-    else          reg_rdata[31:16] <= cnt_value[31:16];
-    if (!cnt_ack && !cfg_read) reg_rdata[15:0] <= '0;
-    else                       reg_rdata[15:0] <= cnt_ack ? cnt_value[15:0] : cfg_value;
+    if (!cnt_hit) reg_rdata[31:16] <= '0;
+    else          reg_rdata[31:16] <= count_sum[31:16];
+    if (!cnt_hit && !cfg_read) reg_rdata[15:0] <= '0;
+    else                       reg_rdata[15:0] <= cnt_hit ? count_sum[15:0] : cfg_value;
   end
 
 `ifndef SYNTHESIS
