@@ -102,12 +102,14 @@ module tx_mac
     if (GATE_DELAY == 1) begin : g_one
       assign gate_ahead = gate_tx[gate_class];
     end else begin : g_line
-      logic [3:0] gate_line [GATE_DELAY - 1];
+      // Only the frame's own gate is delayed. The class is set at least ten ticks
+      // before the first cut test, so the line is refilled by then.
+      logic gate_line [GATE_DELAY - 1];
       always_ff @(posedge clk_tx) begin
-        gate_line[0] <= gate_tx;
+        gate_line[0] <= gate_tx[gate_class];
         for (int i = 1; i < GATE_DELAY - 1; i++) gate_line[i] <= gate_line[i-1];
       end
-      assign gate_ahead = gate_line[GATE_DELAY-2][gate_class];
+      assign gate_ahead = gate_line[GATE_DELAY-2];
     end
 
     always_ff @(posedge clk_tx or posedge rst_tx)

@@ -32,7 +32,7 @@ module tx_port
 
   localparam int TF_LOG2 = 9;                   // one 512x36 block
   localparam int SF_START_WORDS = 4;            // store-and-forward start, unless the last word is in
-  localparam int ENDS_W  = 7;                   // the RAM holds at most 126 frames of four or more words
+  localparam int ENDS_W  = 3;                   // see FRAME ENDS IN THE FIFO
 
   // The port number is kept for a uniform instance list; every port is built alike.
   /* verilator lint_off UNUSEDPARAM */
@@ -99,7 +99,10 @@ module tx_port
 
   // FRAME ENDS IN THE FIFO
   // The count of last words written crosses in Gray code. It is taken two cycles
-  // after the write, so the word is always visible before its count.
+  // after the write, so the word is always visible before its count. The MAC looks
+  // at it only while rd_plenty is low, when the FIFO held at most four words two
+  // ticks before, so fewer than eight last words are unread and a count modulo 8
+  // tells them apart.
   logic [1:0]        end_delay;
   logic [ENDS_W-1:0] ends_written;
   logic [ENDS_W-1:0] ends_gray;
@@ -117,8 +120,8 @@ module tx_port
     end else begin
       end_delay <= {end_delay[0], frame_end};
       if (end_delay[1]) begin
-        ends_written <= ends_written + 1'b1;
-        ends_gray    <= (ends_written + 1'b1) ^ ((ends_written + 1'b1) >> 1);
+        ends_written <= ENDS_W'(ripple_up(8'(ends_written)));
+        ends_gray    <= ENDS_W'(ripple_up(8'(ends_written)) ^ (ripple_up(8'(ends_written)) >> 1));
       end
     end
 
@@ -134,7 +137,7 @@ module tx_port
       ends_read    <= '0;
       ends_pending <= 1'b0;
     end else begin
-      if (ends_pop) ends_read <= ends_read + 1'b1;
+      if (ends_pop) ends_read <= ENDS_W'(ripple_up(8'(ends_read)));
       ends_pending <= ends_written_tx != ends_read;
     end
 
