@@ -25,13 +25,6 @@ module bram_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [PW-1:0] from_gray(logic [PW-1:0] g);
-    logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
   logic [PW-1:0] wr_bin, wr_gray;
   logic [PW-1:0] rd_bin, rd_gray, wr_gray_at_rd;
   logic [PW-1:0] wr_bin_at_rd;                   // decoded a cycle after the synchronizer
@@ -42,8 +35,6 @@ module bram_fifo #(
   logic          move;
   logic          ram_valid;
   logic [WIDTH-1:0] ram_data;
-  logic          spare_valid;
-  logic [WIDTH-1:0] spare_data;
 
   // WRITE SIDE
   // The reader judges the room and sends one bit, so the writer keeps no copy of
@@ -79,22 +70,39 @@ module bram_fifo #(
 
   // READ SIDE
   // The level of the reader counts the words still in the RAM and those in the
-  // three output registers. A table of the small cases replaces the adders.
-  function automatic logic [63:0] plenty_cases();
-    for (int i = 0; i < 64; i++)
-      plenty_cases[i] = (i >> 3) + (i & 1) + ((i >> 1) & 1) + ((i >> 2) & 1) >= PLENTY;
+  // two output registers. A table of the small cases replaces the adders.
+  function automatic logic [31:0] plenty_cases();
+    for (int i = 0; i < 32; i++)
+      plenty_cases[i] = (i >> 2) + (i & 1) + ((i >> 1) & 1) >= PLENTY;
   endfunction
 
-  localparam logic [63:0] PLENTY_TABLE = plenty_cases();
+  localparam logic [31:0] PLENTY_TABLE = plenty_cases();
 
   assign unread = wr_bin_at_rd - rd_bin;
 
+  // GRAY DECODE
+  // Bit i is the parity of Gray bits PW-1 to i. Every third bit is kept as a net and
+  // the bits below it start from there, because the mapper otherwise builds one
+  // chain of PW - 1 XORs, which was the longest clk_tx path.
+  (* keep *) logic [PW-1:0] wr_decoded;
+
+  for (genvar i = 0; i < PW; i++) begin : g_decode
+    localparam int ANCHOR = (i / 3 + 1) * 3;
+    if (ANCHOR >= PW) begin : g_top
+      assign wr_decoded[i] = ^wr_gray_at_rd[PW-1:i];
+    end else begin : g_step
+      assign wr_decoded[i] = wr_decoded[ANCHOR] ^ (^wr_gray_at_rd[ANCHOR-1:i]);
+    end
+  end
+
   // The block RAM output has a long clock-to-out, so every word is copied into a
-  // fabric register before the reader sees it. A spare register behind the head lets
-  // words move and fetch on registered state alone, so rd_pop only selects the next
-  // head. rd_bin counts words fetched into the RAM output register, which frees their slots.
-  assign move  = ram_valid && !spare_valid;
-  assign fetch = rd_gray != wr_gray_at_rd && (!ram_valid || move) && !rst_rd;
+  // fabric register before the reader sees it. A fetch waits until the RAM output
+  // register is empty, so it depends on registered state alone and rd_pop only
+  // moves the next word to the head. Words then follow each other at most every
+  // second cycle, which the reader allows for. rd_bin counts words fetched into the
+  // RAM output register, which frees their slots.
+  assign move  = ram_valid && (!rd_valid || rd_pop);
+  assign fetch = rd_gray != wr_gray_at_rd && !ram_valid && !rst_rd;
 
   always_ff @(posedge clk_rd or posedge rst_rd)
     if (rst_rd) begin
@@ -103,8 +111,6 @@ module bram_fifo #(
       ram_valid   <= 1'b0;
       rd_valid    <= 1'b0;
       rd_data     <= '0;
-      spare_valid <= 1'b0;
-      spare_data  <= '0;
       wr_bin_at_rd <= '0;
       rd_plenty   <= 1'b0;
       room_at_rd  <= 1'b0;
@@ -116,19 +122,11 @@ module bram_fifo #(
       if (fetch) ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
 
-      if (!rd_valid || rd_pop) begin
-        rd_valid <= spare_valid || move;
-        rd_data  <= spare_valid ? spare_data : ram_data;
-      end
-      if (rd_valid && !rd_pop && move) begin
-        spare_valid <= 1'b1;
-        spare_data  <= ram_data;
-      end else if (!rd_valid || rd_pop) begin
-        spare_valid <= 1'b0;
-      end
+      if (!rd_valid || rd_pop) rd_valid <= ram_valid;
+      if (move) rd_data <= ram_data;
 
-      wr_bin_at_rd <= from_gray(wr_gray_at_rd);
-      rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid, spare_valid}];
+      wr_bin_at_rd <= wr_decoded;
+      rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid}];
       // Room while the reader sees fewer than DEPTH - 16 words in the RAM. Writes
       // that it cannot see yet, from the pointer crossing, this register, the bit's
       // own crossing and the writer's output register, are at most seven.

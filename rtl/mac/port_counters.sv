@@ -68,6 +68,15 @@ module port_counters
         else if (event_in[i] && started) pending[i] <= PW'(ripple_up(8'(pending[i])));
     end
 
+`ifndef SYNTHESIS
+  // An event that finds its pre-counter full is lost, which the spacing rules out.
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int i = 0; i < COUNT; i++)
+        assert (!(event_in[i] && started && active != SW'(2 * i) && &pending[i]))
+          else $error("port_counters: pre-counter %0d overflows", i);
+`endif
+
   // HALVES
   logic [15:0]   ram [1 << SW];
   logic [15:0]   base;

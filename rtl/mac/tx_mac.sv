@@ -236,9 +236,12 @@ module tx_mac
           end
         end
 
+        // The time compares need this tick after TF_RELEASE. The converter writes the
+        // three header words in consecutive core cycles, so TF_DEADLINE is at the
+        // head by the first tick of M_WAIT although the FIFO moves a word every
+        // second tick.
         M_DEADLINE: begin
-          if (tf_reset) state <= M_IDLE;
-          else if (tf_valid) state <= ctrl == TF_DEADLINE ? M_WAIT : M_IDLE;
+          state <= tf_reset ? M_IDLE : M_WAIT;
         end
 
         M_WAIT: begin
@@ -262,17 +265,18 @@ module tx_mac
               state        <= M_DROP;
             end else if (hit) begin
               sym.kind <= SYM_PRE;
-              target   <= data;
               state    <= M_PRE;
             end
           end else if (!wire_busy && gate_tx[tclass] && data_ready) begin
             sym.kind <= SYM_PRE;
-            target   <= data;
             state    <= M_PRE;
           end
         end
 
+        // The deadline is loaded on the first preamble tick, where it is still at the
+        // head, so that the start decision does not reach the enable of target.
         M_PRE: begin
+          if (pre_count == 3'd1) target <= data;
           if (tf_reset) state <= M_IDLE;
           else if (pre_count == 3'(PREAMBLE_LEN)) begin
             sym.kind <= SYM_SFD;

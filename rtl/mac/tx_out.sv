@@ -34,7 +34,6 @@ module tx_out
 
   assign fcs_expected = sym.kind == SYM_FCS && sym.index == index;
   assign fcs_stomp    = forced || !fcs_expected || sym.stomp;
-  assign wire_busy    = state != O_OFF || ifg > 4'd1;
 
   always_ff @(posedge clk_tx or posedge rst)
     if (rst) begin
@@ -46,9 +45,13 @@ module tx_out
       ifg        <= '0;
       ev_sent    <= 1'b0;
       ev_stomped <= 1'b0;
+      wire_busy  <= 1'b0;
     end else begin
       ev_sent    <= 1'b0;
       ev_stomped <= 1'b0;
+      // Registered ahead, to be exactly state != O_OFF || ifg > 1 of the next tick.
+      // Leaving O_PRE or the FCS loads the gap, so only an idle wire can fall free.
+      wire_busy  <= !(state == O_OFF && sym.kind != SYM_PRE && ifg <= 4'd2);
       if (ifg != '0) ifg <= 4'(ripple_down(8'(ifg)));
 
       case (state)
@@ -112,5 +115,12 @@ module tx_out
   always_ff @(posedge clk_tx)
     if (state != O_FRAME && state != O_FCS) crc <= '1;
     else                                    crc <= crc32_byte(crc, crc_byte);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_tx)
+    if (!rst)
+      assert (wire_busy == (state != O_OFF || ifg > 4'd1))
+        else $error("tx_out: registered wire_busy differs from the wire state");
+`endif
 
 endmodule

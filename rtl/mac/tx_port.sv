@@ -141,6 +141,26 @@ module tx_port
       ends_pending <= ends_written_tx != ends_read;
     end
 
+`ifndef SYNTHESIS
+  // The modulo-8 count holds while no more than seven last words are unread when
+  // rd_plenty is low. Ends are counted here from their write, which is earlier.
+  int ends_total_written;
+  int ends_total_read;
+
+  always_ff @(posedge clk_core or posedge rst_tf_wr)
+    if (rst_tf_wr)   ends_total_written <= 0;
+    else if (frame_end && tf_write) ends_total_written <= ends_total_written + 1;
+
+  always_ff @(posedge clk_tx or posedge rst_tf_rd)
+    if (rst_tf_rd) ends_total_read <= 0;
+    else begin
+      if (ends_pop) ends_total_read <= ends_total_read + 1;
+      assert (tf_plenty || ends_total_written - ends_total_read < (1 << ENDS_W))
+        else $error("tx_port: %0d frame ends unread with rd_plenty low",
+                    ends_total_written - ends_total_read);
+    end
+`endif
+
   // TRANSMIT MAC
   tx_sym_t sym;
   logic    wire_busy;
