@@ -28,6 +28,25 @@ module rx_mac
   // register value after a good frame and its own FCS
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
+  // BYTE COUNT
+  // The byte count is an 11-bit LFSR (x^11 + x^9 + 1, period 2047), because it is
+  // only compared with two lengths and an adder costs more. The compares use the
+  // states that those lengths reach from the start value.
+  localparam logic [10:0] COUNT_START = 11'd1;
+
+  function automatic logic [10:0] count_step(logic [10:0] value);
+    return {value[9:0], value[10] ^ value[8]};
+  endfunction
+
+  function automatic logic [10:0] count_after(int bytes);
+    logic [10:0] value = COUNT_START;
+    for (int i = 0; i < bytes; i++) value = count_step(value);
+    return value;
+  endfunction
+
+  localparam logic [10:0] COUNT_MIN_LAST = count_after(MIN_FRAME - 1);
+  localparam logic [10:0] COUNT_MAX      = count_after(MAX_LEN);
+
   typedef enum logic [1:0] {S_IDLE, S_PRE, S_FRAME, S_DISCARD} state_t;
 
   // INPUT REGISTERS
@@ -44,7 +63,8 @@ module rx_mac
   // FRAMER STATE
   state_t      state;
   logic [2:0]  pre_count;
-  logic [10:0] count;                            // bytes after the SFD, FCS included
+  logic [10:0] count;                            // bytes after the SFD, FCS included, as LFSR states
+  logic        long_enough;                      // MIN_FRAME bytes or more
   logic [31:0] crc;
   logic        er_seen;
   logic        cut_pending;                      // oversize, end on the next cycle
@@ -85,7 +105,7 @@ module rx_mac
 
   always_comb begin
     end_status          = '0;
-    end_status.runt     = (count >> $clog2(MIN_FRAME)) == '0;   // MIN_FRAME is a power of two
+    end_status.runt     = !long_enough;
     end_status.oversize = cut_pending;
     end_status.fcs_bad  = !cut_pending && crc != CRC_RESIDUE;
     end_status.rx_err   = er_seen;
@@ -163,7 +183,8 @@ module rx_mac
     case (state)
       S_IDLE, S_PRE: begin
         pre_count   <= state == S_IDLE ? 3'd1 : 3'(ripple_up(8'(pre_count)));
-        count       <= '0;
+        count       <= COUNT_START;
+        long_enough <= 1'b0;
         crc         <= '1;
         er_seen     <= 1'b0;
         cut_pending <= 1'b0;
@@ -179,10 +200,11 @@ module rx_mac
           hold[3] <= in_byte;
           fill    <= {fill[2:0], 1'b1};
 
-          count   <= count + 11'd1;
+          count   <= count_step(count);
           crc     <= crc32_byte(crc, in_byte);
           er_seen <= er_seen | in_er;
-          if (count == 11'(MAX_LEN)) cut_pending <= 1'b1;
+          if (count == COUNT_MIN_LAST) long_enough <= 1'b1;
+          if (count == COUNT_MAX) cut_pending <= 1'b1;
         end
 
         // pack lane words, one complete word held until the next byte shows it is not the last
