@@ -82,6 +82,26 @@ module tx_mac
   logic        data_ready;
 
   assign data_count_next = 6'(ripple_up(8'(data_count)));
+
+  // The padding tests are built from the bits, since a compare with a constant
+  // otherwise becomes a carry chain whose carry-out feeds logic.
+  function automatic logic count_below(logic [5:0] value, logic [5:0] limit);
+    logic below = 1'b0;
+    logic equal = 1'b1;
+    for (int i = 5; i >= 0; i--) begin
+      below = below | (equal & !value[i] & limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return below;
+  endfunction
+
+  logic pad_after_last;                          // data_count < MIN_DATA - 1
+  logic err_padded;                              // data_count < MIN_DATA
+  logic still_counting;                          // data_count <= MIN_DATA
+
+  assign pad_after_last = count_below(data_count, 6'(MIN_DATA - 1));
+  assign err_padded     = count_below(data_count, 6'(MIN_DATA));
+  assign still_counting = count_below(data_count, 6'(MIN_DATA + 1));
   assign data_ready      = ends_pending || tf_plenty;
 
   // GATE AT THE PINS
@@ -291,7 +311,7 @@ module tx_mac
           fcs_index <= 2'd1;
           if (tf_reset) begin
             state <= M_IDLE;                     // the output stage ends the frame stomped
-          end else if (err_end && data_count < 6'(MIN_DATA)) begin
+          end else if (err_end && err_padded) begin
             // A short err frame is still padded, then stomped. The first pad byte goes
             // out in this cycle to keep the symbol stream without a hole. Padding is
             // exempt from the cut, so cut_now is not tested here.
@@ -319,14 +339,14 @@ module tx_mac
           end else begin
             sym.kind <= SYM_DATA;
             sym.data <= data[8*byte_index +: 8];
-            if (data_count <= 6'(MIN_DATA)) data_count <= data_count_next;
+            if (still_counting) data_count <= data_count_next;
             if (word_end) begin
               byte_index <= '0;
               if (is_last) begin
                 need_drop <= 1'b0;
                 fcs_index <= '0;
-                padded    <= data_count < 6'(MIN_DATA - 1);
-                state     <= data_count < 6'(MIN_DATA - 1) ? M_PAD : M_FCS;
+                padded    <= pad_after_last;
+                state     <= pad_after_last ? M_PAD : M_FCS;
               end
             end else begin
               byte_index <= 2'(ripple_up(8'(byte_index)));
