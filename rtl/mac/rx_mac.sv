@@ -120,10 +120,11 @@ module rx_mac
     end else if (frame_end) begin
       out_lane.eof = 1'b1;
       out_status   = end_status;
+      // The byte above a half word is not part of the frame and keeps the held word.
       if (pend_valid) out_lane.data = pend_word;
       else begin
         out_lane.half = 1'b1;
-        out_lane.data = {8'h00, lo_valid ? lo_byte : 8'h00};
+        out_lane.data = {pend_word[15:8], lo_valid ? lo_byte : 8'h00};
       end
     end else begin
       out_lane.data = pend_word;
