@@ -34,7 +34,7 @@ module rx_port
   localparam int FIFO_LOG2   = 4;
   localparam int LOSS_TICKS  = 64;              // clk_tx ticks without an rx_clk heartbeat
   localparam int SETTLE_LOG2 = 5;               // rx_clk cycles of clock before release
-  localparam int EOF_PAUSE   = 7;               // core cycles without a read after an eof
+  localparam int EOF_PAUSE   = 4;               // core cycles without a read after an eof
 
   // The watchdog is reset by arst alone, because a transmit soft reset must not
   // reset the receive side or count a clock loss.
@@ -171,14 +171,16 @@ module rx_port
   rx_status_t head_status;
   logic [3:0] head_tag;
   logic       in_frame;
-  logic [2:0] eof_pause;                        // read holds left after an eof
+  logic [EOF_PAUSE-1:0] eof_pause;              // one bit per read held after an eof
 
   assign {head_tag, head_status, head_lane} = fifo_head;
-  assign fifo_read = !fifo_empty && !rst_fifo_rd && eof_pause == '0;
+  assign fifo_read = !fifo_empty && !rst_fifo_rd && !eof_pause[0];
 
-  // Every eof on the lane, the closing word included, is followed by seven cycles
-  // without a read. Frame ends are then at least eight cycles apart, which keeps the
-  // pre-counters at three bits, and the reader still outruns the writer (see the note).
+  // Every eof on the lane, the closing word included, is followed by four cycles
+  // without a read. Frame ends are then at least five cycles apart, which keeps the
+  // pre-counters at three bits. A frame of w words takes at least 2w + 5 rx_clk
+  // cycles after the previous frame end, and SFDs are 18 apart, so the reader still
+  // keeps up with any burst the MAC accepts.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       lane_valid <= 1'b0;
@@ -193,8 +195,8 @@ module rx_port
         if (fifo_read) in_frame <= !head_lane.eof;
       end
 
-      if ((fifo_read && head_lane.eof) || (rst_fifo_rd && in_frame)) eof_pause <= 3'(EOF_PAUSE);
-      else if (eof_pause != '0) eof_pause <= 3'(ripple_down(8'(eof_pause)));
+      if ((fifo_read && head_lane.eof) || (rst_fifo_rd && in_frame)) eof_pause <= '1;
+      else eof_pause <= eof_pause >> 1;
     end
 
   // The lane word has no reset of its own. rst_core also resets the FIFO, so the
@@ -239,8 +241,8 @@ module rx_port
                    lane_end && lane_status.fcs_bad,
                    lane_end};
 
-  // Frame ends are eight cycles apart after the pause, and the two crossed events far
-  // more, so the pre-counters need three bits.
+  // Frame ends are five cycles apart after the pause, and the two crossed events more,
+  // so the pre-counters need three bits.
   port_counters #(.COUNT(8), .SPACING(EOF_PAUSE + 1)) u_counters (
     .clk (clk_core), .rst (rst_core), .event_in (events),
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
