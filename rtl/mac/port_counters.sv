@@ -28,11 +28,11 @@ module port_counters
   // SLOTS
   // Slot 2i adds counter i's pre-counter to its low half, and slot 2i + 1 adds the
   // carry of that sum to its high half. A read takes the next pair of slots for its
-  // own counter while the round waits, so it is answered within four cycles.
+  // own counter while the round waits, so it is answered within five cycles. A slot
+  // is chosen in one cycle and its half updated in the next.
   logic [SW-1:0] slot;                           // position of the round
   logic [SW-1:0] active;                         // half updated in this cycle
   logic [2:0]    index;
-  logic          upper;
   logic          waiting;                        // read accepted, its pair not yet begun
   logic          read_low;
   logic          read_high;
@@ -42,7 +42,6 @@ module port_counters
   assign read_low = waiting && !slot[0];
   assign active   = read_low ? SW'({want, 1'b0}) : read_high ? SW'({want, 1'b1}) : slot;
   assign index    = 3'(active >> 1);
-  assign upper    = active[0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -78,31 +77,52 @@ module port_counters
 `endif
 
   // HALVES
+  // The chosen slot and its pre-counter are registered, which keeps the slot
+  // choice and the pre-counter select out of the path into the adder.
   logic [15:0]   ram [1 << SW];
   logic [15:0]   base;
+  logic [PW-1:0] picked;
+  logic [SW-1:0] update;                         // half updated in this cycle
+  logic          update_started;
+  logic          update_low_read;
+  logic          update_high_read;
   logic [PW-1:0] add;
   logic [16:0]   sum;
   logic          carry;
 
   always_comb begin
-    add = '0;
+    picked = '0;
     for (int i = 0; i < COUNT; i++)
-      if (3'(i) == index) add = pending[i];
-    if (upper) add = PW'(carry);
+      if (3'(i) == index) picked = pending[i];
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      update           <= '0;
+      update_started   <= 1'b0;
+      update_low_read  <= 1'b0;
+      update_high_read <= 1'b0;
+      add              <= '0;
+    end else begin
+      update           <= active;
+      update_started   <= started;
+      update_low_read  <= read_low;
+      update_high_read <= read_high;
+      add              <= picked;
+    end
 
   // The first round writes zeros. Where the round leaves an entry free, that
   // entry stays at its initial zero and is read instead of masking the sum.
   if (ROUND < (1 << SW)) begin : g_zero_entry
     initial ram[ZERO] = '0;
-    assign base = ram[started ? active : SW'(ZERO)];
+    assign base = ram[update_started ? update : SW'(ZERO)];
   end else begin : g_zero_mask
-    assign base = started ? ram[active] : 16'd0;
+    assign base = update_started ? ram[update] : 16'd0;
   end
-  assign sum  = {1'b0, base} + 17'(add);
+  assign sum  = {1'b0, base} + 17'(update[0] ? PW'(carry) : add);
 
   always_ff @(posedge clk)
-    ram[active] <= sum[15:0];
+    ram[update] <= sum[15:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) carry <= 1'b0;
@@ -133,15 +153,15 @@ module port_counters
         waiting <= 1'b0;
       end
       read_high <= read_low;
-      reg_ack   <= (reg_req && !listed) || read_high;
+      reg_ack   <= (reg_req && !listed) || update_high_read;
     end
 
   // The read data is only looked at with reg_ack, so it has no reset.
   always_ff @(posedge clk)
     if (reg_req && !listed) reg_rdata <= '0;
     else begin
-      if (read_low)  reg_rdata[15:0]  <= sum[15:0];
-      if (read_high) reg_rdata[31:16] <= sum[15:0];
+      if (update_low_read)  reg_rdata[15:0]  <= sum[15:0];
+      if (update_high_read) reg_rdata[31:16] <= sum[15:0];
     end
 
 endmodule
