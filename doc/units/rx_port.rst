@@ -17,7 +17,9 @@ Receive MAC
 
 At an accepted SFD the MAC increments the frame tag and toggles ``sfd_toggle``. The tag register is ``sfd_tag`` itself, and the receive FIFO words take it from there. Both are registers in ``rx_clk`` and are reset by ``arst`` alone, so a receive-side reset never makes a false toggle. The MAC accepts no SFD within 18 ``rx_clk`` cycles of the previous toggle. That keeps the tag stable for 16 ticks after every toggle even when ``rx_clk`` runs 200 ppm faster than ``clk_tx``. A burst refused in this way produces neither a toggle nor lane words. With a legal interframe gap two SFDs are at least 84 cycles apart, so the rule never applies to conforming traffic.
 
-After the SFD every byte goes through a CRC-32 register and a four-byte hold-back. A byte leaves the hold-back when the fourth byte after it arrives, so the four bytes left when ``rx_dv`` falls are the FCS and never reach the lane. The FCS is good when the register holds the residue 0xDEBB20E3 after the last byte. The bytes that leave the hold-back are packed in pairs, first byte in bits 7:0. A complete word is held one more cycle, because only the next byte shows that it is not the last one.
+After the SFD every byte goes through a CRC-32 register and a four-byte hold-back. A byte leaves the hold-back when the fourth byte after it arrives, so the four bytes left when ``rx_dv`` falls are the FCS and never reach the lane. The FCS is good when the register holds the residue 0xDEBB20E3 after the last byte. The bytes that leave the hold-back are packed in pairs, first byte in bits 7:0. A complete word is held one more cycle, because only the next byte shows that it is not the last one. In an ``eof`` word with ``half`` set, bits 15:8 are not part of the frame. They keep the upper byte of the last complete word, which can be of an earlier frame, because a forced zero costs a LUT on each of the eight bits.
+
+The byte count runs as an 11-bit LFSR (x^11 + x^9 + 1) instead of a binary counter, because it is only compared with two lengths. The MAC compares it with the states reached after 63 bytes and after the port's limit, and a flag set on the 64th byte gives ``runt``. The period of 2,047 is above the 1,529 bytes that the count can reach.
 
 The ``eof`` word carries the status:
 
@@ -37,16 +39,18 @@ The ``eof`` word carries the status:
    * - ``truncated``
      - the frame was cut for FIFO room, or closed by a reset (see below)
 
-An oversize frame is ended by the MAC itself. When byte ``limit + 1`` arrives, the lane frame is closed with ``oversize`` after its first ``limit - 3`` bytes, and the rest of the burst is ignored. A jabbering PHY therefore cannot hold a frame open. A frame with four bytes or fewer after the SFD still has one word with ``sof`` and ``eof``, which holds one filler byte (0x00) with ``half`` set, and is marked ``runt``.
+An oversize frame is ended by the MAC itself. When byte ``limit + 1`` arrives, the lane frame is closed with ``oversize`` after its first ``limit - 3`` bytes, and the rest of the burst is ignored. A jabbering PHY therefore cannot hold a frame open. A frame with four bytes or fewer after the SFD still has one word with ``sof`` and ``eof``, which holds one filler byte (0x00) in bits 7:0 with ``half`` set, and is marked ``runt``.
 
 Receive FIFO
 ------------
 
-The FIFO word is ``{tag, status, lane}``, 4 + 5 + 19 bits. Every word carries the tag, but only the ``sof`` word's tag and only the ``eof`` word's status are used. ``clk_core`` reads a word in every cycle in which the FIFO is not empty and registers it onto the lane, so the lane is never back-pressured.
+The FIFO word is ``{tag, status, lane}``, 4 + 5 + 19 bits. Every word carries the tag, but only the ``sof`` word's tag and only the ``eof`` word's status are used. ``clk_core`` reads a word in every cycle in which the FIFO is not empty, except the four cycles after each ``eof`` word, and registers it onto the lane, so the lane is never back-pressured. The pause keeps frame ends at least five core cycles apart for the counters (see Counters).
 
 We use the common ``async_fifo`` with 16 words of distributed RAM rather than a block RAM. The writer adds at most one word every two ``rx_clk`` cycles, 62.5 M words/s, and the reader removes 78.125 M words/s. The occupancy can only grow while a written word crosses to the reader, which takes two ``clk_core`` cycles in the synchronizer and one to read. In that time (about 38 ns) fewer than three words arrive. The writer sees the read pointer two ``rx_clk`` cycles late, so its level can read three or four words high, and 16 words give more than twice that margin. The core side would keep up even at half its clock rate.
 
-The writer judges room from ``wr_level`` of the cycle before. A non-``eof`` word is written only while the level is at most 13, which keeps one slot for the word in flight and one for a closing ``eof``. If a word finds no room, it is written as the ``eof`` with ``truncated`` instead and the rest of the frame is dropped. An SFD that finds no room is refused, and the frame is dropped without a toggle. Both cases count as one receive FIFO overflow. Because the reader never stalls, this is only reached if ``clk_core`` stops.
+The pause does not let the FIFO grow from frame to frame. A frame of w words ends at least 2w + 5 ``rx_clk`` cycles (1.25w + 3.1 core cycles) after the frame before it, and the reader needs w + 4 cycles for it, which fits for w of 4 or more. Shorter frames are bounded by the 18-cycle SFD rule, 11.25 core cycles a frame against at most 7 needed. With a legal gap of 12 idle bytes and the preamble, the next frame's first word is written about 16 core cycles after the ``eof``, so the pause never delays a word of conforming traffic.
+
+The writer judges room from ``wr_level`` of the cycle before. A non-``eof`` word is written only while the level is at most 13, which keeps one slot for the word in flight and one for a closing ``eof``. If a word finds no room, it is written as the ``eof`` with ``truncated`` instead and the rest of the frame is dropped. An SFD that finds no room is refused, and the frame is dropped without a toggle. Both cases count as one receive FIFO overflow. Because the reader keeps up, this is only reached if ``clk_core`` stops.
 
 Resets and clock loss
 ---------------------
@@ -106,7 +110,7 @@ The lane delay of every byte is its hold-back and packing delay in ``rx_clk`` pl
    * - Pairing and holding the complete word
      - 2 to 3 ticks
    * - FIFO write to lane register in ``clk_core``
-     - 3 to 4 core cycles (38 to 51 ns)
+     - 3 to 4 core cycles (38 to 51 ns), and up to 4 more behind an ``eof`` closer than a legal gap
 
 The first lane word (bytes 0 and 1) leaves ``rx_port`` 110 ns after the SFD was registered from ``rx_data`` in the smoke testbench, and about 118 ns after the SFD at the pins. This is about 28 ns above the 90 ns line of the scheduled latency budget, and it is taken from that budget's margin.
 
@@ -146,33 +150,39 @@ The counters are 32 bits, wrap, and are read-only. They are cleared by ``rst_cor
      - clock losses
      - the watchdog declaring the clock lost (``pulse_sync`` from ``clk_tx``)
 
-The counters are kept by ``port_counters`` as 16-bit halves in one 16 x 16 distributed RAM, with a 5-bit pre-counter for each counter and one 16-bit adder. The bank runs a round of 16 slots. Slot 2i adds the pre-counter of counter i to its low half and clears it, and slot 2i + 1 adds the carry of that sum to the high half. A read takes the next pair of slots for its own counter while the round waits, so it sees both halves of one flush and is acknowledged 3 or 4 cycles after ``reg_req``.
+The counters are kept by ``port_counters`` as 16-bit halves in one 16 x 16 distributed RAM, with a 3-bit pre-counter for each counter and one 16-bit adder. The bank runs a round of 16 slots. Slot 2i adds the pre-counter of counter i to its low half and clears it, and slot 2i + 1 adds the carry of that sum to the high half. A slot is chosen in one cycle, with its pre-counter registered, and its half is updated in the next, which keeps the choice out of the adder's path. A read takes the next pair of slots for its own counter while the round waits, so it sees both halves of one flush and is acknowledged 4 or 5 cycles after ``reg_req``.
 
-A read request can come at most every four cycles, so at most 32 cycles pass between two flushes of one counter. Frame ends on the lane are normally at least ten core cycles apart, and the ``pulse_sync`` outputs at least three. After ``clk_core`` has stopped, the FIFO can deliver up to 16 one-word frames back to back, and at most 2 more frames end in the rest of the 32 cycles. A pre-counter holds 31, above both cases. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
+A read request can come at most every four cycles, so at most 32 cycles pass between two flushes of one counter. Frame ends on the lane are at least five core cycles apart because of the reader's pause, so at most 7 fall into 32 cycles, which a pre-counter holds. Clock losses are more than 64 ticks apart. Overflow events come closer only while ``clk_core`` is stopped, when the ``pulse_sync`` cannot count them either. A simulation assertion in ``port_counters`` reports any event that finds its pre-counter full. The slave decodes the whole 16-bit local address, so only 0x0000 to 0x0007 return a counter, and every other address reads 0 after one cycle. Writes are acknowledged after one cycle and ignored.
 
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, because a DPR16X4 takes four cells in RAM mode and the write-port slice. Fmax is from ``make build/ooc/rx_port/done`` (nextpnr-ecp5, out of context, grade 8, seed 1, ``--placer static``, constraints of ``flow/ooc/rx_port.lpf``). The area before is from commit bb24b1c, and the Fmax before is from the record "Unit area and out-of-context timing, speed grade 8".
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, because a DPR16X4 takes four cells in RAM mode and the write-port slice. Fmax is from ``make build/ooc/rx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/rx_port.lpf``) on seeds 1 and 2. Before is commit ca6af75 and after is commit a4099a6, both run again with the same tools. The earlier figures of this note (466 and 206.6 MHz) came from an older run, and ca6af75 missed ``rx_clk`` on seed 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Before
-     - After
+     - Before (ca6af75)
+     - After (a4099a6)
    * - LUT4, CCU2C, DPR16X4
-     - 411, 51, 15
-     - 352, 24, 11
+     - 354, 24, 11
+     - 304, 18, 11
    * - Cost
-     - 603
-     - 466
+     - 468
+     - 406
    * - TRELLIS_FF
-     - 361
      - 330
-   * - ``rx_clk``, ``clk_tx``, ``clk_core``
-     - 166.4, 318.3, 144.5 MHz
-     - 206.6, 329.3, 138.5 MHz
+     - 328
+   * - ``rx_clk``, seeds 1 and 2
+     - 164.77, 170.27 MHz
+     - 225.53, 224.82 MHz
+   * - ``clk_tx``, seeds 1 and 2
+     - 288.52, 256.41 MHz
+     - 297.80, 296.91 MHz
+   * - ``clk_core``, seeds 1 and 2
+     - 144.53, 135.30 MHz
+     - 202.27, 207.00 MHz
    * - ``make lint``
      - no finding
      - no finding
@@ -180,13 +190,14 @@ Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alon
      - 18 of 18
      - 18 of 18
 
-The saving came from three changes:
+The saving came from four changes:
 
-- The counters (cost 279 to 201). ``counter_bank`` kept eight 32-bit words in eight DPR16X4 with a 32-bit adder. ``port_counters`` now keeps 16-bit halves in four DPR16X4 with a 16-bit adder (see Counters).
-- The framer (cost 189 to 153). Its byte, count and CRC registers lost their reset and are cleared by the flip-flops' synchronous reset in ``S_IDLE``, which removes a LUT in front of many of them. The hold-back fill count is a shift register, and the runt and room tests are written on the bits instead of carry chains.
-- Short counters (watchdog, heartbeat, settle, SFD spacing and tag) are written as LUTs, because a carry chain of three to seven bits costs more cells.
+- The reader's pause after every ``eof`` (see Receive FIFO) keeps frame ends five cycles apart, so the eight pre-counters need three bits instead of five. The counter bank went from 201 to about 150.
+- The byte count is an LFSR (see Receive MAC), which removes an 11-bit carry chain.
+- Bits 15:8 of a ``half`` word are no longer forced to zero.
+- The counter bank registers the chosen slot and its pre-counter (see Counters). This is for ``clk_core``, whose path at ca6af75 ran from the round's slot through the pre-counter select and the 16-bit adder.
 
-The faster ``rx_clk`` follows from the shorter framer paths. The receive FIFO (seven DPR16X4), the counters and the CRC-32 byte step (about 50 LUT4) are the largest parts left.
+The critical ``rx_clk`` path at both commits runs from the input registers through the SFD test into the framer's state, and it is shorter now on both seeds. The receive FIFO (seven DPR16X4), the counters and the CRC-32 byte step (about 50 LUT4) are the largest parts left.
 
 Limits
 ------
@@ -194,4 +205,5 @@ Limits
 - The lane's closing word for a reset or an overflow cut holds a filler byte (0x00) that was never received. The frame is marked ``truncated``, so it is dropped or stomped downstream and the filler never reaches the wire with a good FCS.
 - Bursts of eight or more preamble bytes are ignored, as are SFDs less than 18 cycles after the previous one. Neither case is counted.
 - The first-word latency is above the budget line (see Latency).
-- The 5-bit pre-counters rely on the spacing of the port's events (see Counters), which no check in the testbench covers.
+- Bits 15:8 of a ``half`` word carry the byte before. The classifier reads them for frames short enough that the EtherType or a tag ends in that word, all of them runts, which are stomped or dropped whatever their parse.
+- The 3-bit pre-counters rely on the spacing of the port's events (see Counters). An assertion checks it in simulation, but no testbench case brings frame ends closer than a legal gap.

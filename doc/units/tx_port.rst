@@ -59,23 +59,23 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side copies each word from the block RAM into a fabric register and keeps one spare register behind it. A fetch then depends only on registered state, and the MAC's pop only selects the next head. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the three output registers, two cycles old.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side has two registers, the block RAM's own output register and a fabric register that holds the head word, because the RAM's clock-to-out is long. A fetch waits until the RAM output register is empty, so it depends only on registered state, and the MAC's pop only moves the next word to the head. Words therefore reach the head at most every second tick. The MAC pops four-byte words every fourth tick, and the header schedule below allows for it, so only the discard of a dropped frame runs at this rate. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output registers, two cycles old.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
-The count of frame ends written also crosses, as a 7-bit Gray code taken two core cycles after the write of each last word. The RAM and the three output registers hold at most 506 words, so at most 126 frames of four or more words, which 7 bits tell apart. The MAC uses it to know that a whole frame is in the FIFO.
+The count of frame ends written also crosses, as a 3-bit Gray code taken two core cycles after the write of each last word. The MAC uses it to know that a whole frame is in the FIFO, and only while ``rd_plenty`` is low. At that time the FIFO held at most four words two ticks before, and every counted end is a word still in the FIFO, so fewer than eight ends are unread and a count modulo 8 tells them apart. A simulation assertion in ``tx_port`` checks this bound.
 
 Transmit MAC
 ------------
 
-The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. The time words are taken without a check of their code, because the converter always writes the three header words together and the FIFO is only flushed whole. One register (``target``) holds the release while the MAC waits and is loaded with the deadline when the frame starts, and one subtractor forms ``target - ticks_tx``. Each test is a compare of that difference with a small constant, modulo 2^32.
+The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. ``TF_DEADLINE`` reaches the head one tick after the pop of ``TF_RELEASE``. The MAC spends that tick in ``M_DEADLINE``, which the time compares need anyway, so ``M_WAIT`` still begins three ticks after the pop of ``TF_FLAGS``. The time words are taken without a check of their code, because the converter always writes the three header words together, in consecutive core cycles, and the FIFO is only flushed whole. One register (``target``) holds the release while the MAC waits and is loaded with the deadline on the first preamble tick, and one subtractor forms ``target - ticks_tx``. Each test is a compare of that difference with a small constant, modulo 2^32.
 
 The frame then starts as follows:
 
 - A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate. The wire is free when the release is at least n + 20 ticks after the previous SFD at the pins, n being the bytes that followed that SFD (FCS included). This is the SFD tick itself, n bytes, 12 idle bytes and 7 preamble bytes, so 84 ticks after a minimum frame and 120 ticks after a 100-byte frame. One tick less is dropped as late.
 - A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO (``rd_plenty``, which also counts ``TF_DEADLINE``) or its last word has been written.
 
-A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word.
+A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word, one word every second tick.
 
 A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers ``release - ticks_tx`` in a short form (its sign, whether bits 30 to 4 are zero, and bits 3 to 0) and tests it in the next tick. Exactly 11 means that this tick is ``release - 10``, and below 11 as a signed number means late. Both work across the wrap of the tick count.
 
@@ -100,19 +100,21 @@ A frame whose last word is ``TF_LAST_ERR`` loses the bytes of its last crossbar 
 
 Every frame that ends with an inverted FCS byte counts once as stomped. A cut counts once, at the deadline when the deadline test was met and at a gate close otherwise.
 
-After a cut the rest of the frame is read from the FIFO and discarded at one word per tick, starting when the stomped FCS has been issued. The next frame's header is read only after that. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
+After a cut the rest of the frame is read from the FIFO and discarded at one word every second tick, starting when the stomped FCS has been issued. The next frame's header is read only after that. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. The discard of the r bytes left takes r / 2 ticks, while the wire would have taken r. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
 
 Gates
 ~~~~~
 
 The release gate test reads ``gate_tx[3]`` in tick ``release - 10``, and the cut test reads the gate ``GATE_LEAD_TICKS - 3`` ticks late. Both are exact because ``gate_tx`` gives the state of tick ``ticks_tx + 10`` (``GATE_LEAD_TICKS = 10``, the default taken from ``tsn_pkg``). With a smaller lead the release gate test is made early, and a frame released in the first ticks after its gate opens is dropped.
 
-The gate of the frame's class is taken one stage before the end of the delay line and registered together with the deadline compare into the cut decision. The class is fixed at ``TF_FLAGS``, long before the first byte is checked, so the registered decision equals the one made from the end of the line.
+Only the gate of the frame's class enters the delay line, and its last stage is registered together with the deadline compare into the cut decision. The class is fixed at ``TF_FLAGS``, at least ten ticks before the first byte is checked, so by then the line holds only the gates of that class.
 
 Output stage and resets
 -----------------------
 
 The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap counter, and is reset by ``arst`` only. ``tx_data`` and the CRC register have no reset. ``tx_data`` is cleared in every idle cycle, which ``arst`` forces, and the CRC register is preset before every SFD. It follows the MAC's symbols, and if the symbols stop in the middle of a frame after the SFD, it sends the rest of the FCS by itself, every byte inverted. This is what happens when ``rst_tx`` resets the MAC, or when a FIFO reset removes the frame's words. A frame whose preamble is cut before its SFD simply ends, because no receiver takes it for a frame. The gap counter runs through a reset, so the next frame keeps its 12 idle ticks.
+
+``wire_busy`` (a frame or its gap on the wire) goes to the MAC's start decision. It is a register loaded one tick ahead with the value that ``state != O_OFF || ifg > 1`` takes in the next tick, because the combinational form put the output stage at the head of the longest ``clk_tx`` path. Leaving the preamble or the FCS always loads the gap, so only an idle wire can turn free. The register is therefore loaded low only in ``O_OFF``, when no preamble symbol arrives and the gap counter is at most 2. A simulation assertion compares it with the combinational form in every tick.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +147,7 @@ Latency
    * - First preamble symbol to the SFD at the pins
      - 10 ticks
 
-The figures are for header and data words offered back to back. The pop of ``XK_HDR1`` after the header costs the store-and-forward start one core cycle (21 ticks before), while ``TF_DEADLINE`` is written in the same cycle as before, so the scheduled figure is unchanged. A scheduled frame's ``XK_HDR0`` must therefore reach the lane at least 26 ticks (208 ns) before its release when the transmit FIFO is empty. The scheduled latency budget allows 120 ns for this stage, so the port takes about 90 ns of that budget's margin. In the grant-to-wire bound, the port's share is 23 ticks, inside the 48 ticks of ``G2W_TICKS`` together with the reader start.
+The figures are for header and data words offered back to back. They were measured before the transmit FIFO lost its spare register and were not measured again. With the three header words in the FIFO, the MAC's schedule is the same tick for tick. When the header is still arriving, the writes of one word per core cycle set the pace, and ``TF_DEADLINE`` is at the head by the first tick of ``M_WAIT``. The pop of ``XK_HDR1`` after the header costs the store-and-forward start one core cycle (21 ticks before), while ``TF_DEADLINE`` is written in the same cycle as before, so the scheduled figure is unchanged. A scheduled frame's ``XK_HDR0`` must therefore reach the lane at least 26 ticks (208 ns) before its release when the transmit FIFO is empty. The scheduled latency budget allows 120 ns for this stage, so the port takes about 90 ns of that budget's margin. In the grant-to-wire bound, the port's share is 23 ticks, inside the 48 ticks of ``G2W_TICKS`` together with the reader start.
 
 Counters
 --------
@@ -177,34 +179,37 @@ Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves a
      - cut at a gate close
      - any frame cut by its gate
 
-The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, as in the receive port, with a round of 12 slots and 3-bit pre-counters. Two events of one kind are at least eight ticks apart, which is at least four core cycles after the crossing, so a pre-counter holds at most 6 events in the 24 cycles between two flushes. The round leaves entry 15 of the RAM unused. It keeps its initial zero and is read in place of the counters during the first round, which needs no masking of the sum. A counter read is acknowledged 3 or 4 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
+The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, as in the receive port, with a round of 12 slots and 3-bit pre-counters. Two events of one kind are at least eight ticks apart, which is at least four core cycles after the crossing, so a pre-counter holds at most 6 events in the 24 cycles between two flushes. The round leaves entry 15 of the RAM unused. It keeps its initial zero and is read in place of the counters during the first round, which needs no masking of the sum. A counter read is acknowledged 4 or 5 cycles after ``reg_req``. The slave decodes the whole local address, so only 0x0000 to 0x0005 return a counter. Every other address reads 0 and writes are ignored, both acknowledged after one cycle.
 
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone, with ``GATE_LEAD_TICKS = 10`` as ``switch_core`` builds the port. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Fmax is from ``make build/ooc/tx_port/done`` (nextpnr-ecp5, out of context, grade 8, seed 1, ``--placer static``, constraints of ``flow/ooc/tx_port.lpf``, ``clk_tx`` 167 MHz and ``clk_core`` 104 MHz). The area before is from commit bb24b1c, and the Fmax before is from the record "Unit area and out-of-context timing, speed grade 8".
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone, with ``GATE_LEAD_TICKS = 10`` as ``switch_core`` builds the port. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Fmax is from ``make build/ooc/tx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/tx_port.lpf``, ``clk_tx`` 167 MHz and ``clk_core`` 104 MHz) on seeds 1 and 2. Before is commit ca6af75 and after is commit a4099a6, both run again with the same tools. The earlier figures of this note (993, 171.7 and 123.6 MHz) came from an older run.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Before
-     - After
+     - Before (ca6af75)
+     - After (a4099a6)
    * - LUT4, CCU2C, DPR16X4
-     - 768, 125, 44
-     - 657, 54, 38
+     - 656, 54, 38
+     - 611, 43, 38
    * - Cost
-     - 1,282
-     - 993
+     - 992
+     - 925
    * - TRELLIS_FF
-     - 623
      - 509
+     - 447
    * - DP16KD
      - 1
      - 1
-   * - ``clk_tx``, ``clk_core``
-     - 174.1, 123.2 MHz
-     - 171.7, 123.6 MHz
+   * - ``clk_tx``, seeds 1 and 2
+     - 172.74, 167.67 MHz
+     - 174.55, 167.79 MHz
+   * - ``clk_core``, seeds 1 and 2
+     - 113.91, 117.98 MHz
+     - 116.48, 118.79 MHz
    * - ``make lint``
      - no finding
      - no finding
@@ -212,7 +217,7 @@ Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alon
      - 15 of 15
      - 15 of 15
 
-The cost of 993 is above the port's budget of 950. The parts after the rework:
+The parts, each synthesized with its hierarchy kept, which counts a little more than the flat run:
 
 .. list-table::
    :header-rows: 1
@@ -221,32 +226,35 @@ The cost of 993 is above the port's budget of 950. The parts after the rework:
      - Before
      - After
    * - egress lane (``tx_lane``)
-     - 429
      - 404
+     - 403
    * - transmit MAC (``tx_mac``)
-     - 301
-     - 212
+     - 218
+     - 198
    * - transmit counters (``port_counters``, six)
-     - 232
      - 125
+     - 120
    * - transmit FIFO (``bram_fifo``)
-     - 161
      - 121
+     - 83
    * - output stage (``tx_out``)
-     - 127
-     - 104
+     - 110
+     - 108
+   * - frame-end crossing and glue (``tx_port``)
+     - 37
+     - 14
 
 The changes:
 
-- One subtractor serves the release and the deadline (see Transmit MAC), in place of the header subtractor and two 32-bit magnitude compares.
-- The counters keep 16-bit halves in four DPR16X4 with 3-bit pre-counters, and the first round reads a never-written RAM entry instead of masking the sum.
-- The transmit FIFO gives flags instead of levels, judges the room on the read side and sends it as one bit, and has no full test.
-- The output stage shifts the FCS out of its CRC register, and ``tx_data`` and the CRC register have no reset.
-- The lane's input FIFO entry is 68 bits (two DPR16X4 fewer), and short counters and compares are written as LUTs.
+- The FIFO's read side has two registers instead of three (see Transmit FIFO). The spare register and the select in front of the head (36 flip-flops and 36 LUT4) are gone. The fetch no longer depends on the MAC's pop, so the pop reaches only the head register's enable.
+- The frame-end count crosses in 3 bits instead of 7, with ripple counters instead of carry chains.
+- The gate delay line holds the frame's own class only (18 flip-flops fewer).
+- The padding tests are built from the bits of ``data_count``, which removes a carry chain whose carry-out fed logic.
+- The counter bank registers the chosen slot and its pre-counter, so the counter reads take one cycle more (see Counters).
 
-The lane's input FIFO is the largest part left. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is 3 LUT4 a bit. The specification fixes its 32 words (Fabric, lane flow control).
+Three changes are for timing. The first runs with the new read side reached only 156.5 and 157.5 MHz on ``clk_tx`` (seeds 1 and 2). The paths ran from ``wire_busy`` through the start decision into the enables of the 32 ``target`` flip-flops, and from the write pointer's Gray decode, a chain of nine XORs, into ``wr_bin_at_rd``. The decode now starts every third bit from a kept net, three LUT levels deep, ``wire_busy`` is registered ahead (see Output stage and resets), and the deadline is loaded on the first preamble tick instead of on the start decision. The critical ``clk_tx`` path after these is in the MAC's sequencer, and the ``clk_core`` path runs from the converter's step through the input FIFO count.
 
-A two-stage read side of the transmit FIFO, without the spare register, saved 41 and brought the port to 946. The MAC's pop then reached the RAM's read enable and the read pointer through seven LUT levels, and ``clk_tx`` reached 164.5 and 164.9 MHz on two runs, so the spare register was put back. The path from the time subtractor through the 27-bit zero test into the cut decision gave 161.6 MHz until the difference was registered in its short form.
+The lane's input FIFO is still the largest part. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is 3 LUT4 a bit. The specification fixes its 32 words (Fabric, lane flow control). The CRC-32 byte step of the output stage takes about 50 LUT4.
 
 Not built
 ---------
@@ -262,5 +270,5 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
-- The cost is 993 against a budget of 950 (see Results).
-- The 3-bit pre-counters rely on the MAC's spacing of events of one kind, which no check in the testbench covers.
+- The cost is 925 against a budget of 950 (see Results).
+- The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.
