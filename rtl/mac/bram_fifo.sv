@@ -122,8 +122,12 @@ module bram_fifo #(
       if (fetch) ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
 
-      if (!rd_valid || rd_pop) rd_valid <= ram_valid;
-      if (move) rd_data <= ram_data;
+      // The head loads whenever it is free, a word or not, so that the pop reaches
+      // its enables through one LUT. rd_valid marks what it holds.
+      if (!rd_valid || rd_pop) begin
+        rd_valid <= ram_valid;
+        rd_data  <= ram_data;
+      end
 
       wr_bin_at_rd <= wr_decoded;
       rd_plenty    <= |unread[PW-1:3] || PLENTY_TABLE[{unread[2:0], ram_valid, rd_valid}];
