@@ -157,7 +157,7 @@ A read request can come at most every four cycles, so at most 32 cycles pass bet
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, because a DPR16X4 takes four cells in RAM mode and the write-port slice. Fmax is from ``make build/ooc/rx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/rx_port.lpf``) on seeds 1 and 2. Before is commit ca6af75 and after is commit a4099a6, both run again with the same tools. The earlier figures of this note (466 and 206.6 MHz) came from an older run, and ca6af75 missed ``rx_clk`` on seed 1.
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, because a DPR16X4 takes four cells in RAM mode and the write-port slice. Fmax is from ``make build/ooc/rx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/rx_port.lpf``) on seeds 1 to 3. Before is commit ca6af75 and after is commit a4099a6 (the receive port is unchanged after it), both run again with the same tools. The earlier figures of this note (466 and 206.6 MHz) came from an older run, and ca6af75 missed ``rx_clk`` on seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +174,15 @@ Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alon
    * - TRELLIS_FF
      - 330
      - 328
-   * - ``rx_clk``, seeds 1 and 2
-     - 164.77, 170.27 MHz
-     - 225.53, 224.82 MHz
-   * - ``clk_tx``, seeds 1 and 2
-     - 288.52, 256.41 MHz
-     - 297.80, 296.91 MHz
-   * - ``clk_core``, seeds 1 and 2
-     - 144.53, 135.30 MHz
-     - 202.27, 207.00 MHz
+   * - ``rx_clk``, seeds 1 to 3
+     - 164.77, 170.27, 204.75 MHz
+     - 225.53, 224.82, 246.85 MHz
+   * - ``clk_tx``, seeds 1 to 3
+     - 288.52, 256.41, 290.87 MHz
+     - 297.80, 296.91, 270.56 MHz
+   * - ``clk_core``, seeds 1 to 3
+     - 144.53, 135.30, 134.05 MHz
+     - 202.27, 207.00, 212.45 MHz
    * - ``make lint``
      - no finding
      - no finding

@@ -59,7 +59,7 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side has two registers, the block RAM's own output register and a fabric register that holds the head word, because the RAM's clock-to-out is long. A fetch waits until the RAM output register is empty, so it depends only on registered state, and the MAC's pop only moves the next word to the head. Words therefore reach the head at most every second tick. The MAC pops four-byte words every fourth tick, and the header schedule below allows for it, so only the discard of a dropped frame runs at this rate. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output registers, two cycles old.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side has two registers, the block RAM's own output register and a fabric register that holds the head word, because the RAM's clock-to-out is long. A fetch waits until the RAM output register is empty, so it depends only on registered state. The head loads whenever it is free or popped, with ``rd_valid`` marking whether a word came, so the MAC's pop reaches its enables through one LUT. Words reach the head at most every second tick. The MAC pops four-byte words every fourth tick, and the header schedule below allows for it, so only the discard of a dropped frame runs at this rate. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output registers, two cycles old.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
@@ -184,32 +184,32 @@ The counters are kept by ``port_counters`` as 16-bit halves in distributed RAM, 
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone, with ``GATE_LEAD_TICKS = 10`` as ``switch_core`` builds the port. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Fmax is from ``make build/ooc/tx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/tx_port.lpf``, ``clk_tx`` 167 MHz and ``clk_core`` 104 MHz) on seeds 1 and 2. Before is commit ca6af75 and after is commit a4099a6, both run again with the same tools. The earlier figures of this note (993, 171.7 and 123.6 MHz) came from an older run.
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone, with ``GATE_LEAD_TICKS = 10`` as ``switch_core`` builds the port. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. Fmax is from ``make build/ooc/tx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/tx_port.lpf``, ``clk_tx`` 167 MHz and ``clk_core`` 104 MHz) on seeds 1 to 3. Before is commit ca6af75 and after is commit e9916ae, both run again with the same tools. The earlier figures of this note (993, 171.7 and 123.6 MHz) came from an older run.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Before (ca6af75)
-     - After (a4099a6)
+     - After (e9916ae)
    * - LUT4, CCU2C, DPR16X4
      - 656, 54, 38
-     - 611, 43, 38
+     - 613, 43, 38
    * - Cost
      - 992
-     - 925
+     - 927
    * - TRELLIS_FF
      - 509
      - 447
    * - DP16KD
      - 1
      - 1
-   * - ``clk_tx``, seeds 1 and 2
-     - 172.74, 167.67 MHz
-     - 174.55, 167.79 MHz
-   * - ``clk_core``, seeds 1 and 2
-     - 113.91, 117.98 MHz
-     - 116.48, 118.79 MHz
+   * - ``clk_tx``, seeds 1 to 3
+     - 172.74, 167.67, 159.97 MHz
+     - 183.59, 180.34, 182.55 MHz
+   * - ``clk_core``, seeds 1 to 3
+     - 113.91, 117.98, 118.91 MHz
+     - 120.21, 120.02, 119.73 MHz
    * - ``make lint``
      - no finding
      - no finding
@@ -236,7 +236,7 @@ The parts, each synthesized with its hierarchy kept, which counts a little more 
      - 120
    * - transmit FIFO (``bram_fifo``)
      - 121
-     - 83
+     - 82
    * - output stage (``tx_out``)
      - 110
      - 108
@@ -246,13 +246,13 @@ The parts, each synthesized with its hierarchy kept, which counts a little more 
 
 The changes:
 
-- The FIFO's read side has two registers instead of three (see Transmit FIFO). The spare register and the select in front of the head (36 flip-flops and 36 LUT4) are gone. The fetch no longer depends on the MAC's pop, so the pop reaches only the head register's enable.
+- The FIFO's read side has two registers instead of three (see Transmit FIFO). The spare register and the select in front of the head (36 flip-flops and 36 LUT4) are gone. The fetch no longer depends on the MAC's pop. The head loads whenever it is free, word or not, so the pop reaches the head's enables through one LUT.
 - The frame-end count crosses in 3 bits instead of 7, with ripple counters instead of carry chains.
 - The gate delay line holds the frame's own class only (18 flip-flops fewer).
 - The padding tests are built from the bits of ``data_count``, which removes a carry chain whose carry-out fed logic.
 - The counter bank registers the chosen slot and its pre-counter, so the counter reads take one cycle more (see Counters).
 
-Three changes are for timing. The first runs with the new read side reached only 156.5 and 157.5 MHz on ``clk_tx`` (seeds 1 and 2). The paths ran from ``wire_busy`` through the start decision into the enables of the 32 ``target`` flip-flops, and from the write pointer's Gray decode, a chain of nine XORs, into ``wr_bin_at_rd``. The decode now starts every third bit from a kept net, three LUT levels deep, ``wire_busy`` is registered ahead (see Output stage and resets), and the deadline is loaded on the first preamble tick instead of on the start decision. The critical ``clk_tx`` path after these is in the MAC's sequencer, and the ``clk_core`` path runs from the converter's step through the input FIFO count.
+Four changes are for timing. The first runs with the new read side reached only 156.5 and 157.5 MHz on ``clk_tx`` (seeds 1 and 2). The paths ran from ``wire_busy`` through the start decision into the enables of the 32 ``target`` flip-flops, and from the write pointer's Gray decode, a chain of nine XORs, into ``wr_bin_at_rd``. The decode now starts every third bit from a kept net, three LUT levels deep, ``wire_busy`` is registered ahead (see Output stage and resets), and the deadline is loaded on the first preamble tick instead of on the start decision. After that, seed 2 reached 167.79 MHz on a path from the MAC's sequencer through the pop and the head's valid logic into the RAM output register's enable, which the head's free load shortened. A flag for the first preamble tick, in place of the ``pre_count`` test in the pop, was tried as well and lost 10 to 20 MHz on three seeds, so it was not kept. The ``clk_core`` path runs from the converter's step through the input FIFO count, as at ca6af75.
 
 The lane's input FIFO is still the largest part. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is 3 LUT4 a bit. The specification fixes its 32 words (Fabric, lane flow control). The CRC-32 byte step of the output stage takes about 50 LUT4.
 
@@ -270,5 +270,5 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
-- The cost is 925 against a budget of 950 (see Results).
+- The cost is 927 against a budget of 950 (see Results).
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.
