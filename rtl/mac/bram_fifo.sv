@@ -97,10 +97,10 @@ module bram_fifo #(
 
   // The block RAM output has a long clock-to-out, so every word is copied into a
   // fabric register before the reader sees it. A fetch waits until the RAM output
-  // register is empty, so it depends on registered state alone and rd_pop only
-  // moves the next word to the head. Words then follow each other at most every
-  // second cycle, which the reader allows for. rd_bin counts words fetched into the
-  // RAM output register, which frees their slots.
+  // register is empty, so it depends on registered state alone and never on rd_pop.
+  // Words then follow each other at most every second cycle, which the reader allows
+  // for. rd_bin counts words fetched into the RAM output register, which frees their
+  // slots.
   assign move  = ram_valid && (!rd_valid || rd_pop);
   assign fetch = rd_gray != wr_gray_at_rd && !ram_valid && !rst_rd;
 
