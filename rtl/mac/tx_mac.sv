@@ -82,6 +82,26 @@ module tx_mac
   logic        data_ready;
 
   assign data_count_next = 6'(ripple_up(8'(data_count)));
+
+  // The padding tests are built from the bits, since a compare with a constant
+  // otherwise becomes a carry chain whose carry-out feeds logic.
+  function automatic logic count_below(logic [5:0] value, logic [5:0] limit);
+    logic below = 1'b0;
+    logic equal = 1'b1;
+    for (int i = 5; i >= 0; i--) begin
+      below = below | (equal & !value[i] & limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return below;
+  endfunction
+
+  logic pad_after_last;                          // data_count < MIN_DATA - 1
+  logic err_padded;                              // data_count < MIN_DATA
+  logic still_counting;                          // data_count <= MIN_DATA
+
+  assign pad_after_last = count_below(data_count, 6'(MIN_DATA - 1));
+  assign err_padded     = count_below(data_count, 6'(MIN_DATA));
+  assign still_counting = count_below(data_count, 6'(MIN_DATA + 1));
   assign data_ready      = ends_pending || tf_plenty;
 
   // GATE AT THE PINS
@@ -102,12 +122,14 @@ module tx_mac
     if (GATE_DELAY == 1) begin : g_one
       assign gate_ahead = gate_tx[gate_class];
     end else begin : g_line
-      logic [3:0] gate_line [GATE_DELAY - 1];
+      // Only the frame's own gate is delayed. The class is set at least ten ticks
+      // before the first cut test, so the line is refilled by then.
+      logic gate_line [GATE_DELAY - 1];
       always_ff @(posedge clk_tx) begin
-        gate_line[0] <= gate_tx;
+        gate_line[0] <= gate_tx[gate_class];
         for (int i = 1; i < GATE_DELAY - 1; i++) gate_line[i] <= gate_line[i-1];
       end
-      assign gate_ahead = gate_line[GATE_DELAY-2][gate_class];
+      assign gate_ahead = gate_line[GATE_DELAY-2];
     end
 
     always_ff @(posedge clk_tx or posedge rst_tx)
@@ -234,9 +256,12 @@ module tx_mac
           end
         end
 
+        // The time compares need this tick after TF_RELEASE. The converter writes the
+        // three header words in consecutive core cycles, so TF_DEADLINE is at the
+        // head by the first tick of M_WAIT although the FIFO moves a word every
+        // second tick.
         M_DEADLINE: begin
-          if (tf_reset) state <= M_IDLE;
-          else if (tf_valid) state <= ctrl == TF_DEADLINE ? M_WAIT : M_IDLE;
+          state <= tf_reset ? M_IDLE : M_WAIT;
         end
 
         M_WAIT: begin
@@ -260,17 +285,18 @@ module tx_mac
               state        <= M_DROP;
             end else if (hit) begin
               sym.kind <= SYM_PRE;
-              target   <= data;
               state    <= M_PRE;
             end
           end else if (!wire_busy && gate_tx[tclass] && data_ready) begin
             sym.kind <= SYM_PRE;
-            target   <= data;
             state    <= M_PRE;
           end
         end
 
+        // The deadline is loaded on the first preamble tick, where it is still at the
+        // head, so that the start decision does not reach the enable of target.
         M_PRE: begin
+          if (pre_count == 3'd1) target <= data;
           if (tf_reset) state <= M_IDLE;
           else if (pre_count == 3'(PREAMBLE_LEN)) begin
             sym.kind <= SYM_SFD;
@@ -285,7 +311,7 @@ module tx_mac
           fcs_index <= 2'd1;
           if (tf_reset) begin
             state <= M_IDLE;                     // the output stage ends the frame stomped
-          end else if (err_end && data_count < 6'(MIN_DATA)) begin
+          end else if (err_end && err_padded) begin
             // A short err frame is still padded, then stomped. The first pad byte goes
             // out in this cycle to keep the symbol stream without a hole. Padding is
             // exempt from the cut, so cut_now is not tested here.
@@ -313,14 +339,14 @@ module tx_mac
           end else begin
             sym.kind <= SYM_DATA;
             sym.data <= data[8*byte_index +: 8];
-            if (data_count <= 6'(MIN_DATA)) data_count <= data_count_next;
+            if (still_counting) data_count <= data_count_next;
             if (word_end) begin
               byte_index <= '0;
               if (is_last) begin
                 need_drop <= 1'b0;
                 fcs_index <= '0;
-                padded    <= data_count < 6'(MIN_DATA - 1);
-                state     <= data_count < 6'(MIN_DATA - 1) ? M_PAD : M_FCS;
+                padded    <= pad_after_last;
+                state     <= pad_after_last ? M_PAD : M_FCS;
               end
             end else begin
               byte_index <= 2'(ripple_up(8'(byte_index)));
