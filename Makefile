@@ -111,7 +111,7 @@ $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	@mkdir -p $(@D)
 	rm -f $(@D)/$(TOP).config $(@D)/report.json
 	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
-	  --pre-place flow/nextpnr_globals.py --pre-route flow/nextpnr_globals.py \
+	  --pre-place flow/nextpnr_globals.py --pre-route flow/nextpnr_globals.py --router2-alt-weights \
 	  --placer static --router router2 --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
 	  --report $(@D)/report.json --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json -l $(@D)/nextpnr.log \
 	  > $(@D)/console.txt 2>&1 && echo 0 > $(@D)/status || echo $$? > $(@D)/status

@@ -71,6 +71,7 @@ Settings
    constraints, place and route, ``constraints/marsala.lpf``
    placer, place and route, ``static``
    router, place and route, ``router2``
+   router weights, place and route, ``--router2-alt-weights``
    committed seed, place and route, ``1``
    seeds, place and route, ``1 2 3 4``
    threads, place and route, ``1``
@@ -78,6 +79,8 @@ Settings
    lint options, lint, ``--lint-only -Wall``
 
 The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 2) sets how many nextpnr runs go side by side.
+
+Router2 runs with its alternate weights (``--router2-alt-weights``). With the default weights the cost of present congestion doubles every iteration, and on the whole switch at 80% of the logic cells the overuse fell for six to eight iterations and then grew again on every seed. With the alternate weights that cost stays constant and the history cost grows, so the overuse falls slowly but without turning back: on the same placement (5a1222e, seed 3) it fell from 63,787 overused wires in the first iteration to 23,423 in the thirtieth, while the default weights reached 28,270 at best (``runs/2026-12-22-router-weights-and-area.md``).
 
 Timing
 ------

@@ -105,7 +105,7 @@ def main():
         print("flow: run from the repository top, Makefile and %s are needed" % DOC)
         return 1
     want = settings()
-    needed = ("device", "package", "speed", "constraints", "placer", "router", "committed seed", "seeds", "threads",
+    needed = ("device", "package", "speed", "constraints", "placer", "router", "router weights", "committed seed", "seeds", "threads",
               "synthesis options", "lint options")
     for key in needed:
         if key not in want:
@@ -137,6 +137,8 @@ def main():
             fault("pnr: placer is %s, the settings say %s" % (option(words, "--placer"), want["placer"]))
         if option(words, "--router") != want["router"]:
             fault("pnr: router is %s, the settings say %s" % (option(words, "--router"), want["router"]))
+        if want["router weights"] not in words:
+            fault("pnr: %s missing" % want["router weights"])
         for flag in ("--pre-place", "--pre-route"):
             if option(words, flag) != GLOBAL_HOOK:
                 fault("pnr: %s is %s, not %s" % (flag, option(words, flag), GLOBAL_HOOK))
