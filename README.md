@@ -36,27 +36,27 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge, so no routed result exists and no clock is shown met on the device.
+Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge at 8d5cd9e either, so no routed result exists and no clock is shown met on the device.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 17 of 18: `rx_clock_stop` fails since the ingress buffer rework (passes at 473952a, before it); a scheduled frame is dropped late behind a discarded frame | 1da4026 |
+| Top-level scenarios, full length | all pass | 17 of 18: `rx_clock_stop` fails, a scheduled frame is dropped late behind a discarded frame (see Known issues) | ec7af1f (RTL of 8d5cd9e) |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 45320a1 |
-| Unit tests | all pass | host_if 30/30, rx_port 18/18, tx_port 15/15, classifier 31/31 (and 31/31 with its carry cells), ingress_buffer 14/14, buffer_freelist 9/9, fabric 18/18, time_unit 18/19 | 5a1222e and the merge of the free-list test |
+| Unit tests | all pass | 233 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | ec7af1f (RTL of 8d5cd9e) |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
-| Logic on the device | fits | 80% of the logic cells (`TRELLIS_COMB 67063/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 5a1222e |
-| Logic after synthesis | about 53,300 LUTs | 58,299 LUT4 positions (4,719 CCU2C counted twice), 1,033 LUT RAMs, 44,319 flip-flops | ea710b3 |
+| Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63338/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 8d5cd9e |
+| Logic after synthesis | about 53,300 LUTs | 54,758 LUT4 positions (4,434 CCU2C counted twice), 1,041 LUT RAMs, 43,570 flip-flops | 8d5cd9e |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged: router2 reaches 28,270 to 41,878 overused wires after 6 to 8 iterations and then diverges, at 80% of the logic cells as at 86%; congestion is even over the whole die (`runs/2026-12-22-global-networks-and-congestion.md`) | a667cb2, d391730, 89f6a97, 5a1222e |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged: with the alternate router2 weights the overuse falls to 5,853 to 10,984 overused wires on seeds 1 to 4 after 146 to 324 iterations and stalls; the default weights diverge after 11 or 12 iterations (`runs/2026-12-22-router-weights-and-area.md`); estimates after placement 46.14 to 49.86 MHz for `clk_core`, 77.44 to 89.19 MHz for `clk_tx` | 8d5cd9e |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 566 s on a clean clone with an empty HOME, 8 passed, 0 failed, with four nextpnr runs on the same machine | 2a63da8 |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 1da4026 (the RTL of the current head):
+The scenarios of the top-level testbench, each run full length at ec7af1f, whose RTL is that of 8d5cd9e:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -87,10 +87,10 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. Since a667cb2 every clock and the main reset trees are on global networks, but router2 still diverges after 6 to 8 iterations, at 28,270 overused wires at best. The overuse is spread evenly over the die, because 80 to 86% of the logic cells are used and the wiring demand exceeds the supply almost everywhere. After placement nextpnr estimates 44.7 to 50.6 MHz for `clk_core` and 61.6 to 90.2 MHz for `clk_tx`. Mapping each module on its own in ABC did not raise these estimates, so the nets between units are the first suspect. The record and the plan are in `runs/2026-12-22-global-networks-and-congestion.md`.
-- The full-length `rx_clock_stop` scenario fails since the ingress buffer's area rework (1da4026), and passes at 473952a just before it. Frame 110 (scheduled, port 3 to port 4) is dropped as late by port 4's transmit MAC, where the model forwards it, and the checker reports it as missing. Traced in debug builds outside the repository: the buffer's new round-robin head loader makes a store-and-forward head of port 5 valid 16 cycles after its enqueue instead of 6, that frame ends on port 4 128 ns later, and the transmit MAC is still discarding the late-dropped frame 109 (400 ns) when frame 110 reaches its release. Before the rework the margin was under 48 ns. Two things are open: the loader could jump to a queue that an enqueue finds empty (about 30 to 40 cells, not tried), and neither the model nor the checker's late-release rule counts the time the transmit MAC spends discarding a dropped frame.
+- No routed result of the whole switch. At 8d5cd9e (76% of the logic cells) router2 with its alternate weights brings the overuse down to 5,853 to 10,984 overused wires on seeds 1 to 4 and then stalls. Its present-congestion cost is scaled by 1 - c² of the arc's criticality, and with `clk_core` estimated at 46 to 50 MHz many long arcs are near 1, so they ignore congestion. Routing a written placement with timing off is the next step. The record and the plan are in `runs/2026-12-22-router-weights-and-area.md`.
+- The full-length `rx_clock_stop` scenario fails at 8d5cd9e. Frame 110 (scheduled, port 3 to port 4) is dropped as late by port 4's transmit MAC, where the model forwards it, because the MAC is still discarding the late-dropped frame 109 when frame 110 reaches its release. The ingress buffer's head loader now jumps to a queue that an enqueue finds empty (00c24d1), which gave back the margin lost at 1da4026, but since the transmit FIFO rework (4b3807a, e9916ae) the FIFO fetches a word only when its RAM output register is empty, so the MAC discards at one word every second tick and the margin is gone again (found by reading `rtl/mac/bram_fifo.sv`, not by a trace). A faster discard (a fetch while the output register empties during a drop, or a skip by the frame-end count) is not built, and neither the model nor the checker counts the discard time.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
-- The units are above the estimates of the requirements: fabric 12,283 logic cells against 4,000 LUTs (3470947), time unit 12,748 against 8,700 (e910c08), ingress buffer 2,060 against 1,400 per port (f0e22be), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 58,299 LUT4 positions against an estimate of 53,300 (ea710b3).
+- The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit about 11,240 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
@@ -108,4 +108,5 @@ Weaknesses found and not yet fixed:
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
 - The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
+- The transmit MAC's `M_DEADLINE` state does not check that the word at the head is `TF_DEADLINE`, and the 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The receive MAC leaves bytes 15:8 of a runt's held word stale (`rtl/mac/rx_mac.sv`); they are not part of the frame.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
