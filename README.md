@@ -53,7 +53,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Place and route, grade 8 | every clock met | placement legal, routing not converged: with the alternate router2 weights the overuse falls to 5,853 to 10,984 overused wires on seeds 1 to 4 after 146 to 324 iterations and stalls; the default weights diverge after 11 or 12 iterations (`runs/2026-12-22-router-weights-and-area.md`); estimates after placement 46.14 to 49.86 MHz for `clk_core`, 77.44 to 89.19 MHz for `clk_tx` | 8d5cd9e |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 566 s on a clean clone with an empty HOME, 8 passed, 0 failed, with four nextpnr runs on the same machine | 2a63da8 |
+| `make ci` | about 20 minutes | 165 s on a clean clone with an empty HOME, 8 passed, 0 failed | 9b9ea27 |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, each run full length at ec7af1f, whose RTL is that of 8d5cd9e:
