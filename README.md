@@ -109,4 +109,5 @@ Weaknesses found and not yet fixed:
 - The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
 - The transmit MAC's `M_DEADLINE` state does not check that the word at the head is `TF_DEADLINE`, and the 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The receive MAC leaves bytes 15:8 of a runt's held word stale (`rtl/mac/rx_mac.sv`); they are not part of the frame.
+- A classifier counter read answers from the RAM word as it stands, without the events still in the counter's pre-counter, so it can leave out the events of the last 25 cycles (`doc/units/classifier.rst`, found by reading the RTL). That is looser than the rule of `doc/interface.rst` (Register map) that a read returns the count before or after the increment of an event in the same cycle.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
