@@ -90,7 +90,7 @@ Misses:
 - No routed result of the whole switch. At 8d5cd9e (76% of the logic cells) router2 with its alternate weights brings the overuse down to 5,853 to 10,984 overused wires on seeds 1 to 4 and then stalls. Its present-congestion cost is scaled by 1 - c² of the arc's criticality, and with `clk_core` estimated at 46 to 50 MHz many long arcs are near 1, so they ignore congestion. Routing a written placement with timing off is the next step. The record and the plan are in `runs/2026-12-22-router-weights-and-area.md`.
 - The full-length `rx_clock_stop` scenario fails at 8d5cd9e. Frame 110 (scheduled, port 3 to port 4) is dropped as late by port 4's transmit MAC, where the model forwards it, because the MAC is still discarding the late-dropped frame 109 when frame 110 reaches its release. The ingress buffer's head loader now jumps to a queue that an enqueue finds empty (00c24d1), which gave back the margin lost at 1da4026, but since the transmit FIFO rework (4b3807a, e9916ae) the FIFO fetches a word only when its RAM output register is empty, so the MAC discards at one word every second tick and the margin is gone again (found by reading `rtl/mac/bram_fifo.sv`, not by a trace). A faster discard (a fetch while the output register empties during a drop, or a skip by the frame-end count) is not built, and neither the model nor the checker counts the discard time.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
-- The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit about 11,240 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).
+- The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit 11,242 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).

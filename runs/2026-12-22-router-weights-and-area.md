@@ -17,7 +17,7 @@ With its default weights router2 doubles the weight of present congestion every 
 | default | 1 | 93,880 | 13,448 (11) | 35,032 (22), stopped | 49.86 | 77.44 |
 | default | 3 | 93,539 | 11,003 (12) | 28,860 (25), stopped | 47.65 | 80.73 |
 
-The frequencies are nextpnr's estimates after placement. Four points less utilization cut the lowest overuse of the default weights from 28,270 to 11,003 and that of the alternate weights on seed 3 from 22,883 at iteration 38 to 9,579 at iteration 40. With the alternate weights the overuse still falls, but after iteration 150 it moves up and down by several hundred around a slow decline, so these runs will not converge in useful time. The runs were stopped with the session after about four and a half hours. No routed netlist was written, so this record has no placement picture and no critical path report.
+The frequencies are nextpnr's estimates after placement. Four points less utilization cut the lowest overuse of the default weights from 28,270 to 11,003 and that of the alternate weights on seed 3 from 22,883 at iteration 38 to 9,579 at iteration 40. With the alternate weights the overuse still falls, but after iteration 150 it moves up and down by several hundred around a slow decline, so these runs will not converge in useful time. The four runs were stopped by hand after about four and a half hours, and the two default-weight runs once they had diverged. No routed netlist was written, so this record has no placement picture and no critical path report.
 
 ## Cause
 
