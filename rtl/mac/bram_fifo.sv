@@ -14,6 +14,7 @@ module bram_fifo #(
   input  logic                  clk_rd,
   input  logic                  rst_rd,
   input  logic                  rd_pop,
+  input  logic                  rd_drain,        // registered: the head is popped in every cycle while set
   output logic                  rd_valid,
   output logic [WIDTH-1:0]      rd_data,
   output logic                  rd_plenty        // at least PLENTY words present as seen by the reader, two cycles old
@@ -101,8 +102,11 @@ module bram_fifo #(
   // Words then follow each other at most every second cycle, which the reader allows
   // for. rd_bin counts words fetched into the RAM output register, which frees their
   // slots.
+  // While rd_drain is set the reader pops the head in every cycle, so a fetch need
+  // not wait for the RAM output register to empty and words move one a cycle.
+  // rd_drain is a register, so rd_pop still stays off the fetch.
   assign move  = ram_valid && (!rd_valid || rd_pop);
-  assign fetch = rd_gray != wr_gray_at_rd && !ram_valid && !rst_rd;
+  assign fetch = rd_gray != wr_gray_at_rd && (!ram_valid || rd_drain) && !rst_rd;
 
   always_ff @(posedge clk_rd or posedge rst_rd)
     if (rst_rd) begin
@@ -136,6 +140,14 @@ module bram_fifo #(
       // own crossing and the writer's output register, are at most seven.
       room_at_rd   <= !unread[PW-1] && !(&unread[PW-2:4]);
     end
+
+`ifndef SYNTHESIS
+  // A fetch into a full RAM output register that does not move loses a word.
+  always_ff @(posedge clk_rd or posedge rst_rd)
+    if (!rst_rd)
+      assert (!(fetch && ram_valid && !move))
+        else $error("bram_fifo: word fetched over one that did not move (rd_drain without a pop)");
+`endif
 
   sync_bit #(.WIDTH(PW)) u_wr_to_rd (.clk(clk_rd), .rst(rst_rd), .d(wr_gray), .q(wr_gray_at_rd));
 

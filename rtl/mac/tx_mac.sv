@@ -18,6 +18,7 @@ module tx_mac
   input  logic               tf_plenty,          // the frame's first four words are in the transmit FIFO
   input  logic               ends_pending,       // a last word is in the transmit FIFO
   output logic               tf_pop,
+  output logic               tf_drain,           // M_DROP as a register, the FIFO moves a word a tick
   output logic               ends_pop,
 
   input  ticks_t             ticks_tx,
@@ -185,6 +186,8 @@ module tx_mac
   // FIFO is only ever flushed whole, so the two time words are popped unchecked.
   // TF_DEADLINE stays at the head until the first preamble tick, where it is
   // loaded into target and popped.
+  // M_DROP pops in every tick, which tf_drain promises the FIFO. Every frame in the
+  // FIFO ends with a last word, so the drop never reaches the next TF_FLAGS.
   logic word_end;                                // the byte issued now is the last of the head word
   logic err_end;                                 // TF_LAST_ERR at the head, where the FCS goes
 
@@ -202,7 +205,7 @@ module tx_mac
       // A word is popped after its last byte even when that byte is cut, because the
       // rest of a cut frame is dropped anyway. This keeps the cut decision off the pop path.
       M_DATA:     tf_pop = word_end;
-      M_DROP:     tf_pop = ctrl != TF_FLAGS;
+      M_DROP:     tf_pop = 1'b1;
       default:    tf_pop = 1'b0;
     endcase
   end
@@ -213,6 +216,7 @@ module tx_mac
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
       state           <= M_IDLE;
+      tf_drain        <= 1'b0;
       sched           <= 1'b0;
       tclass          <= '0;
       target          <= '0;
@@ -278,11 +282,13 @@ module tx_mac
               gap          <= 3'(EVENT_GAP);
               gap_zero     <= 1'b0;
               state        <= M_DROP;
+              tf_drain     <= 1'b1;
             end else if (hit && !gate_tx[CLASS_SCHED]) begin
               ev_drop_gate <= 1'b1;
               gap          <= 3'(EVENT_GAP);
               gap_zero     <= 1'b0;
               state        <= M_DROP;
+              tf_drain     <= 1'b1;
             end else if (hit) begin
               sym.kind <= SYM_PRE;
               state    <= M_PRE;
@@ -374,15 +380,37 @@ module tx_mac
             gap             <= 3'(EVENT_GAP);
             gap_zero        <= 1'b0;
           end
-          if (fcs_index == 2'd3) state <= need_drop ? M_DROP : M_IDLE;
+          if (fcs_index == 2'd3) begin
+            state    <= need_drop ? M_DROP : M_IDLE;
+            tf_drain <= need_drop;
+          end
         end
 
         M_DROP: begin
-          if (tf_reset || (tf_valid && (ctrl == TF_FLAGS || is_last))) state <= M_IDLE;
+          if (tf_reset || (tf_valid && is_last)) begin
+            state    <= M_IDLE;
+            tf_drain <= 1'b0;
+          end
         end
 
-        default: state <= M_IDLE;
+        default: begin
+          state    <= M_IDLE;
+          tf_drain <= 1'b0;
+        end
       endcase
     end
+
+`ifndef SYNTHESIS
+  // TF_DEADLINE is taken unchecked on the first preamble tick. It cannot be tested in
+  // M_DEADLINE, where the head is still empty after the pop of TF_RELEASE.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (!rst_tx && !tf_reset) begin
+      assert (tf_drain == (state == M_DROP))
+        else $error("tx_mac: tf_drain %b in state %s", tf_drain, state.name());
+      assert (!(state == M_PRE && pre_count == 3'd1) || (tf_valid && ctrl == TF_DEADLINE))
+        else $error("tx_mac: head is %s code %b on the first preamble tick, not TF_DEADLINE",
+                    tf_valid ? "valid" : "empty", ctrl);
+    end
+`endif
 
 endmodule

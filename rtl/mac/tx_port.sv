@@ -74,6 +74,7 @@ module tx_port
 
   // TRANSMIT FIFO
   logic               tf_pop;
+  logic               tf_drain;
   logic               tf_valid;
   logic [35:0]        tf_rdata;
   logic               tf_plenty;
@@ -92,6 +93,7 @@ module tx_port
     .clk_rd   (clk_tx),
     .rst_rd   (rst_tf_rd),
     .rd_pop   (tf_pop),
+    .rd_drain (tf_drain),
     .rd_valid (tf_valid),
     .rd_data  (tf_rdata),
     .rd_plenty (tf_plenty)
@@ -178,6 +180,7 @@ module tx_port
     .tf_plenty,
     .ends_pending,
     .tf_pop,
+    .tf_drain,
     .ends_pop,
     .ticks_tx, .gate_tx,
     .wire_busy,

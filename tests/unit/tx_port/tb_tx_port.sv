@@ -665,8 +665,33 @@ module tb_tx_port;
     end_case();
   endtask
 
-  task automatic case_store_forward();
+  // A store-and-forward frame held by its closed gate starts when the gate opens, two ticks of slack allowed.
+  task automatic send_held(int length, int tclass, ticks_t open_at, string what);
+    TxFrame f = new_frame(length, what, 1'b0, tclass);
+    close_gate(tclass, ticks_tx - 32'd10, open_at);
+    f.sfd_min = open_at;
+    f.sfd_max = open_at + 32'd2;
+    send(f);
+  endtask
+
+  // The 101 words of the dropped frame take 101 ticks at one word a tick and 202 at one
+  // every second tick, and the release behind them falls between the two.
+  task automatic case_discard();
     TxFrame f;
+    ticks_t open_at;
+    begin_case("frame dropped late discarded at a word a tick, next release 140 ticks after the wire frees");
+    @(negedge clk_core);
+    open_at = ticks_tx + 32'd400;
+    send_held(1000, 0, open_at, "class 0 frame held until its gate opens");
+    f = sched_frame(400, open_at + 32'd600, 600, "scheduled, released while the wire is busy");
+    f.on_wire = 1'b0;
+    counter_delta[C_LATE_DROP]++;
+    send(f);
+    send(sched_frame(64, open_at + 32'd1004 + 32'd20 + 32'd140, 200, "scheduled behind the dropped frame"));
+    end_case();
+  endtask
+
+  task automatic case_store_forward();
     ticks_t open_at;
     begin_case("store and forward: classes 0 to 2, gate closed at the start, gate close cuts");
     for (int c = 0; c < 3; c++) send(new_frame(300 + c, $sformatf("class %0d", c), 1'b0, c));
@@ -675,22 +700,13 @@ module tb_tx_port;
     // gate closed when the frame is ready, SFD must wait for the open tick
     @(negedge clk_core);
     open_at = ticks_tx + 32'd400;
-    close_gate(1, ticks_tx - 32'd10, open_at);
-    f = new_frame(200, "class 1 waits for its gate", 1'b0, 1);
-    // starts as soon as the gate opens; two ticks of slack are allowed
-    f.sfd_min = open_at;
-    f.sfd_max = open_at + 32'd2;
-    send(f);
+    send_held(200, 1, open_at, "class 1 waits for its gate");
     wait_quiet(50);
 
     @(negedge clk_core);
     open_at = ticks_tx + 32'd400;
-    close_gate(0, ticks_tx - 32'd10, open_at);
     close_gate(0, open_at + 32'd150, open_at + 32'd2000);
-    f = new_frame(1000, "class 0 cut by its gate close", 1'b0, 0);
-    f.sfd_min = open_at;
-    f.sfd_max = open_at + 32'd2;
-    send(f);
+    send_held(1000, 0, open_at, "class 0 cut by its gate close");
     wait_quiet(50);
     end_case();
   endtask
@@ -905,7 +921,7 @@ module tb_tx_port;
   initial begin
     total_pass = 0;
     total_fail = 0;
-    $display("PLAN 15");
+    $display("PLAN 16");
     #100ns;
     case_startup();
     case_wrap();
@@ -913,6 +929,7 @@ module tb_tx_port;
     case_deadline();
     case_gate();
     case_late();
+    case_discard();
     case_store_forward();
     case_err();
     case_padding();
