@@ -120,7 +120,8 @@ module rx_mac
     end else if (frame_end) begin
       out_lane.eof = 1'b1;
       out_status   = end_status;
-      // The byte above a half word is not part of the frame and keeps the held word.
+      // The byte above a half word is not part of the frame and keeps the held word,
+      // which is cleared between frames, so a runt never shows an earlier frame's byte.
       if (pend_valid) out_lane.data = pend_word;
       else begin
         out_lane.half = 1'b1;
@@ -191,6 +192,7 @@ module rx_mac
         cut_pending <= 1'b0;
         fill        <= '0;
         lo_valid    <= 1'b0;
+        pend_word   <= '0;
         pend_valid  <= 1'b0;
         sof_written <= 1'b0;
       end

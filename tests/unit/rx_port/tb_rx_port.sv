@@ -225,6 +225,7 @@ module tb_rx_port;
   realtime toggle_times[$];
   realtime sfd_drive_times[$];
   int   eof_count [NDUT][NCOUNT];             // observed eof words by status, since rst_core
+  logic [7:0] half_upper [NDUT][$];           // bits 15:8 of every eof word with half set
 
   for (genvar g = 0; g < NDUT; g++) begin : g_mon
     Frame open_frame;
@@ -249,6 +250,7 @@ module tb_rx_port;
           if (!(lane[g].eof && lane[g].half)) open_frame.data.push_back(lane[g].data[15:8]);
           if (lane[g].half && !lane[g].eof) error($sformatf("port %0d half set without eof", g));
           if (lane[g].eof) begin
+            if (lane[g].half) half_upper[g].push_back(lane[g].data[15:8]);
             open_frame.status = lane_status[g];
             received[g].push_back(open_frame);
             is_open = 1'b0;
@@ -566,6 +568,38 @@ module tb_rx_port;
     end_case();
   endtask
 
+  // Bits 15:8 of a half word are not frame data, but the classifier parses them for runts,
+  // so they must come from the frame itself: the upper byte of its last complete word, or
+  // zero when it has none. Each runt follows a long frame that would leave its bytes there.
+  task automatic case_half_word();
+    logic [7:0] bytes[$];
+    logic [7:0] want[$];
+    int lengths[] = '{5, 4, 1, 7, 65, 2};
+    begin_case("byte above a half eof word from the frame itself or zero, never from the frame before");
+    for (int d = 0; d < NDUT; d++) half_upper[d] = {};
+    foreach (lengths[i]) begin
+      int data_bytes = lengths[i] - 4;
+      good_frame(1000, "long frame before the runt");
+      make_frame(bytes, lengths[i]);
+      expect_all(bytes, 1'b1, 1'b0, $sformatf("%0d-byte runt", lengths[i]));
+      send_burst(bytes, 7, -1, 24);
+      if (data_bytes <= 1) want.push_back(8'h00);
+      else if (data_bytes % 2 == 1) want.push_back(bytes[data_bytes - 2]);
+    end
+    idle(40);
+    repeat (20) @(negedge clk_core);
+    for (int d = 0; d < NDUT; d++) begin
+      if (half_upper[d].size() != want.size())
+        error($sformatf("port %0d %0d half eof words, expected %0d", d, half_upper[d].size(), want.size()));
+      else
+        foreach (want[i])
+          if (half_upper[d][i] !== want[i])
+            error($sformatf("port %0d half word %0d has 0x%02h above its byte, expected 0x%02h",
+                            d, i, half_upper[d][i], want[i]));
+    end
+    end_case();
+  endtask
+
   task automatic case_oversize();
     logic [7:0] bytes[$];
     int lengths[] = '{1522, 1523, 1528, 1529, 2100};
@@ -876,7 +910,7 @@ module tb_rx_port;
     total_fail = 0;
     exp_losses = 0;
     exp_overflows = 0;
-    $display("PLAN 18");
+    $display("PLAN 19");
     #100ns;
     case_startup();
     case_lengths();
@@ -884,6 +918,7 @@ module tb_rx_port;
     case_preamble();
     case_bad_fcs();
     case_runts();
+    case_half_word();
     case_oversize();
     case_rx_er();
     case_back_to_back(100.0, 150);
