@@ -17,7 +17,7 @@ Receive MAC
 
 At an accepted SFD the MAC increments the frame tag and toggles ``sfd_toggle``. The tag register is ``sfd_tag`` itself, and the receive FIFO words take it from there. Both are registers in ``rx_clk`` and are reset by ``arst`` alone, so a receive-side reset never makes a false toggle. The MAC accepts no SFD within 18 ``rx_clk`` cycles of the previous toggle. That keeps the tag stable for 16 ticks after every toggle even when ``rx_clk`` runs 200 ppm faster than ``clk_tx``. A burst refused in this way produces neither a toggle nor lane words. With a legal interframe gap two SFDs are at least 84 cycles apart, so the rule never applies to conforming traffic.
 
-After the SFD every byte goes through a CRC-32 register and a four-byte hold-back. A byte leaves the hold-back when the fourth byte after it arrives, so the four bytes left when ``rx_dv`` falls are the FCS and never reach the lane. The FCS is good when the register holds the residue 0xDEBB20E3 after the last byte. The bytes that leave the hold-back are packed in pairs, first byte in bits 7:0. A complete word is held one more cycle, because only the next byte shows that it is not the last one. In an ``eof`` word with ``half`` set, bits 15:8 are not part of the frame. They keep the upper byte of the last complete word, which can be of an earlier frame, because a forced zero costs a LUT on each of the eight bits.
+After the SFD every byte goes through a CRC-32 register and a four-byte hold-back. A byte leaves the hold-back when the fourth byte after it arrives, so the four bytes left when ``rx_dv`` falls are the FCS and never reach the lane. The FCS is good when the register holds the residue 0xDEBB20E3 after the last byte. The bytes that leave the hold-back are packed in pairs, first byte in bits 7:0. A complete word is held one more cycle, because only the next byte shows that it is not the last one. In an ``eof`` word with ``half`` set, bits 15:8 are not part of the frame. They keep the upper byte of the frame's last complete word, or 0 when the frame has none, because the held word is cleared between frames. The classifier parses these bits for runts, so they must not carry a byte of an earlier frame. Clearing the register costs no LUT, where a forced zero in the ``eof`` word costs one on each of the eight bits.
 
 The byte count runs as an 11-bit LFSR (x^11 + x^9 + 1) instead of a binary counter, because it is only compared with two lengths. The MAC compares it with the states reached after 63 bytes and after the port's limit, and a flag set on the 64th byte gives ``runt``. The period of 2,047 is above the 1,529 bytes that the count can reach.
 
@@ -39,7 +39,7 @@ The ``eof`` word carries the status:
    * - ``truncated``
      - the frame was cut for FIFO room, or closed by a reset (see below)
 
-An oversize frame is ended by the MAC itself. When byte ``limit + 1`` arrives, the lane frame is closed with ``oversize`` after its first ``limit - 3`` bytes, and the rest of the burst is ignored. A jabbering PHY therefore cannot hold a frame open. A frame with four bytes or fewer after the SFD still has one word with ``sof`` and ``eof``, which holds one filler byte (0x00) in bits 7:0 with ``half`` set, and is marked ``runt``.
+An oversize frame is ended by the MAC itself. When byte ``limit + 1`` arrives, the lane frame is closed with ``oversize`` after its first ``limit - 3`` bytes, and the rest of the burst is ignored. A jabbering PHY therefore cannot hold a frame open. A frame with four bytes or fewer after the SFD still has one word with ``sof`` and ``eof``, which holds one filler byte (0x00) in bits 7:0 and 0 in bits 15:8 with ``half`` set, and is marked ``runt``.
 
 Receive FIFO
 ------------
@@ -157,7 +157,7 @@ A read request can come at most every four cycles, so at most 32 cycles pass bet
 Results
 -------
 
-Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, because a DPR16X4 takes four cells in RAM mode and the write-port slice. Fmax is from ``make build/ooc/rx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/rx_port.lpf``) on seeds 1 to 3. Before is commit ca6af75 and after is commit a4099a6 (the receive port is unchanged after it), both run again with the same tools. The earlier figures of this note (466 and 206.6 MHz) came from an older run, and ca6af75 missed ``rx_clk`` on seed 1.
+Area is from Yosys ``read_slang`` and ``synth_ecp5 -nowidelut`` on the unit alone. The cost counts the logic cells that the packer blocks: LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, because a DPR16X4 takes four cells in RAM mode and the write-port slice. Fmax is from ``make build/ooc/rx_port/done`` (nextpnr-ecp5, out of context, grade 8, ``--placer static``, constraints of ``flow/ooc/rx_port.lpf``) on seeds 1 to 3. Before is commit ca6af75 and after is commit a4099a6 (the receive port was unchanged from there to 88f1ed7, see Byte above a half word for the change after), both run again with the same tools. The earlier figures of this note (466 and 206.6 MHz) came from an older run, and ca6af75 missed ``rx_clk`` on seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +199,52 @@ The saving came from four changes:
 
 The critical ``rx_clk`` path at both commits runs from the input registers through the SFD test into the framer's state, and it is shorter now on both seeds. The receive FIFO (seven DPR16X4), the counters and the CRC-32 byte step (about 50 LUT4) are the largest parts left.
 
+Byte above a half word
+~~~~~~~~~~~~~~~~~~~~~~
+
+Until commit 88f1ed7 the held word kept its value from one frame to the next. A runt of five bytes or fewer, which fills no word, then carried the upper byte of an earlier frame's last word above its half byte, and after power-up an unknown byte, which the classifier parsed. The held word is now cleared in ``S_IDLE`` and ``S_PRE`` with the other frame registers. The unit case "byte above a half eof word from the frame itself or zero" sends runts of 5, 4, 1, 7, 65 and 2 bytes, each behind a 1,000-byte frame, and checks bits 15:8 of every ``half`` word. It found 32 stale bytes at 88f1ed7 (four runts on eight ports) and passes at 46f70ed.
+
+The same result can be had by forcing the byte to 0 in the ``eof`` word while ``sof_written`` is low. Both were run out of context on seeds 1 to 3 with the flow of Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (88f1ed7)
+     - Cleared register (46f70ed)
+     - Forced byte (not kept)
+   * - LUT4, CCU2C, DPR16X4
+     - 308, 18, 11
+     - 301, 18, 11
+     - 315, 18, 11
+   * - Cost
+     - 410
+     - 403
+     - 417
+   * - TRELLIS_FF
+     - 328
+     - 328
+     - 328
+   * - ``rx_clk``, seeds 1 to 3
+     - 225.53, 224.82, 246.85 MHz
+     - 199.12, 197.32, 193.39 MHz
+     - 237.02, 234.80, 234.74 MHz
+   * - ``clk_tx``, seeds 1 to 3
+     - 297.80, 296.91, 270.56 MHz
+     - 270.78, 286.12, 266.38 MHz
+     - 260.15, 284.17, 251.57 MHz
+   * - ``clk_core``, seeds 1 to 3
+     - 202.27, 207.00, 212.45 MHz
+     - 204.96, 193.95, 206.61 MHz
+     - 185.60, 204.92, 191.28 MHz
+
+We kept the cleared register, which is the cheapest and meets 166.7 MHz with about 16% to spare. Its worst ``rx_clk`` path runs from the input registers through the SFD test into the framer's state, as before, but the mapping puts seven LUTs on it on all three seeds, where it had five or six. The forced byte kept the worst path at five LUTs. If ``rx_clk`` becomes tight in the whole chip, the forced byte is the fallback, at 14 logic cells a port.
+
 Limits
 ------
 
 - The lane's closing word for a reset or an overflow cut holds a filler byte (0x00) that was never received. The frame is marked ``truncated``, so it is dropped or stomped downstream and the filler never reaches the wire with a good FCS.
 - Bursts of eight or more preamble bytes are ignored, as are SFDs less than 18 cycles after the previous one. Neither case is counted.
 - The first-word latency is above the budget line (see Latency).
-- Bits 15:8 of a ``half`` word carry the byte before. The classifier reads them for frames short enough that the EtherType or a tag ends in that word, all of them runts, which are stomped or dropped whatever their parse.
+- Bits 15:8 of a ``half`` word carry the byte before it in the same frame, or 0. The classifier reads them for frames short enough that the EtherType or a tag ends in that word, all of them runts, which are stomped or dropped whatever their parse.
 - The 3-bit pre-counters rely on the spacing of the port's events (see Counters). An assertion checks it in simulation, but no testbench case brings frame ends closer than a legal gap.

@@ -59,7 +59,7 @@ An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or
 Transmit FIFO
 -------------
 
-The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side has two registers, the block RAM's own output register and a fabric register that holds the head word, because the RAM's clock-to-out is long. A fetch waits until the RAM output register is empty, so it depends only on registered state. The head loads whenever it is free or popped, with ``rd_valid`` marking whether a word came, so the MAC's pop reaches its enables through one LUT. Words reach the head at most every second tick. The MAC pops four-byte words every fourth tick, and the header schedule below allows for it, so only the discard of a dropped frame runs at this rate. The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output registers, two cycles old.
+The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request synchronized into each clock. Its read side has two registers, the block RAM's own output register and a fabric register that holds the head word, because the RAM's clock-to-out is long. A fetch waits until the RAM output register is empty, so it depends only on registered state. The head loads whenever it is free or popped, with ``rd_valid`` marking whether a word came, so the MAC's pop reaches its enables through one LUT. Words reach the head at most every second tick. The MAC pops four-byte words every fourth tick, and the header schedule below allows for it. The discard of a dropped frame needs more, so the MAC raises ``rd_drain`` (``tf_drain``) while it discards. It is a register and promises a pop in every tick, so the FIFO also fetches while the RAM output register is full, because that register is emptied in the same tick. Words then reach the head one a tick (see Discarding a dropped frame). The FIFO gives each side one flag instead of a level. The reader sets ``room_at_rd`` while it sees fewer than 496 words in the RAM, and the flag crosses to the writer through a two-flop synchronizer as ``wr_room``. The converter writes only while ``wr_room`` is set. At most seven writes can be unseen by the reader when a write is decided: those behind the pointer crossing (three ``clk_tx`` edges), the flag's register and crossing (up to three core cycles) and the converter's output register. The RAM therefore never holds more than 503 words, and the writer needs no copy of the read pointer. The reader's ``rd_plenty`` is set while at least five words are present, counting those in the two output registers, two cycles old.
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
@@ -68,14 +68,14 @@ The count of frame ends written also crosses, as a 3-bit Gray code taken two cor
 Transmit MAC
 ------------
 
-The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. ``TF_DEADLINE`` reaches the head one tick after the pop of ``TF_RELEASE``. The MAC spends that tick in ``M_DEADLINE``, which the time compares need anyway, so ``M_WAIT`` still begins three ticks after the pop of ``TF_FLAGS``. The time words are taken without a check of their code, because the converter always writes the three header words together, in consecutive core cycles, and the FIFO is only flushed whole. One register (``target``) holds the release while the MAC waits and is loaded with the deadline on the first preamble tick, and one subtractor forms ``target - ticks_tx``. Each test is a compare of that difference with a small constant, modulo 2^32.
+The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. ``TF_DEADLINE`` reaches the head in the second tick after the pop of ``TF_RELEASE``. The MAC spends the tick between in ``M_DEADLINE``, which the time compares need anyway, so ``M_WAIT`` still begins three ticks after the pop of ``TF_FLAGS``. The time words are taken without a check of their code, because the converter always writes the three header words together, in consecutive core cycles, and the FIFO is only flushed whole. A test of the code in ``M_DEADLINE`` would find the head empty in every frame, since ``TF_DEADLINE`` is not there yet. With such a test added, every unit case failed. A simulation assertion checks instead that ``TF_DEADLINE`` is at the head on the first preamble tick, where it is loaded and popped. One register (``target``) holds the release while the MAC waits and is loaded with the deadline on the first preamble tick, and one subtractor forms ``target - ticks_tx``. Each test is a compare of that difference with a small constant, modulo 2^32.
 
 The frame then starts as follows:
 
 - A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate. The wire is free when the release is at least n + 20 ticks after the previous SFD at the pins, n being the bytes that followed that SFD (FCS included). This is the SFD tick itself, n bytes, 12 idle bytes and 7 preamble bytes, so 84 ticks after a minimum frame and 120 ticks after a 100-byte frame. One tick less is dropped as late.
 - A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO (``rd_plenty``, which also counts ``TF_DEADLINE``) or its last word has been written.
 
-A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word, one word every second tick.
+A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word, one word a tick.
 
 A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers ``release - ticks_tx`` in a short form (its sign, whether bits 30 to 4 are zero, and bits 3 to 0) and tests it in the next tick. Exactly 11 means that this tick is ``release - 10``, and below 11 as a signed number means late. Both work across the wrap of the tick count.
 
@@ -100,7 +100,30 @@ A frame whose last word is ``TF_LAST_ERR`` loses the bytes of its last crossbar 
 
 Every frame that ends with an inverted FCS byte counts once as stomped. A cut counts once, at the deadline when the deadline test was met and at a gate close otherwise.
 
-After a cut the rest of the frame is read from the FIFO and discarded at one word every second tick, starting when the stomped FCS has been issued. The next frame's header is read only after that. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. The discard of the r bytes left takes r / 2 ticks, while the wire would have taken r. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
+After a cut the rest of the frame is read from the FIFO and discarded at one word a tick, starting when the stomped FCS has been issued. The next frame's header is read only after that. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. The discard of the r bytes left takes about r / 4 ticks, while the wire would have taken r. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
+
+Discarding a dropped frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame dropped at its start (late or gate closed) and the rest of a cut frame stay in the FIFO ahead of the next frame's header, so the MAC reads them out in ``M_DROP``. It pops in every tick there and leaves after the pop of the frame's last word. Every frame in the FIFO ends with a last word, because the converter closes an interrupted frame with ``TF_LAST_ERR`` and the FIFO is flushed only whole, so the discard never reaches the next ``TF_FLAGS``. ``tf_drain`` is set exactly while the MAC is in ``M_DROP`` and lets the FIFO fetch one word a tick (see Transmit FIFO). A simulation assertion in ``bram_fifo`` reports a fetch over a RAM output word that did not move.
+
+When the drop is decided in tick d and the w words left of the frame (``TF_DEADLINE`` included) are already in the FIFO, the last of them is popped in tick d + w and the MAC reaches ``M_WAIT`` for the next frame in tick d + w + 4. A scheduled frame behind it therefore leaves on time when its release is at least d + w + 14. A frame that is still arriving is discarded as its words come in. A frame dropped on its own start tick (d = release - 10) is always gone in time for a frame released after it by the wire rule (n + 20 ticks), since w is at most about n / 4. The margin matters when the MAC reaches the frame after its start tick, because the frame before it was still on the wire.
+
+That happened in the full-length ``rx_clock_stop`` scenario, which we traced with prints in the MAC that were not kept. A store-and-forward frame held port 4's wire until its FCS ended in tick 17542. The MAC reached frame 109 (scheduled, port 3 to port 4, release 17395) only then and dropped it as late in tick 17546. Frame 110 followed it from the same ingress port with its release in tick 17615, so its start tick was 17605. At one word every second tick the discard of the 50 words of frame 109 ended in tick 17644, and frame 110 was dropped as late as well, where the reference model forwards it:
+
+.. code-block:: text
+
+   ERROR frame 110 after-ct port 3 SFD 140.933 us tick 17490 len 200 class 3: port 4: missing (whole) (model: forward, phase 15896)
+   RESULT rx_clock_stop FAIL
+
+At one word a tick the discard ends in tick 17596, frame 110 starts on tick 17605 and the scenario passes. The margin is 5 ticks (d + w + 14 = 17610 against the release in tick 17615).
+
+Two ways of speeding up the discard were weighed:
+
+- A fetch while the RAM output register is being emptied, allowed by a registered drain input. It costs one flip-flop and one more input to the fetch term, and the fetch still depends on registers alone, so the ``clk_tx`` path that the read side was rebuilt for stays short. The pop in ``M_DROP`` becomes a constant, which also takes the ``TF_FLAGS`` compare off the pop.
+- A skip of the whole frame by the frame-end count (``ends_pending``, ``ends_pop``). The count says that a last word is in the FIFO, not where it is, and it is exact only while ``rd_plenty`` is low. A skip would need the read pointer to jump past the frame's last word, so the writer would have to pass the address of every frame end across the crossing, which is a second small dual-clock FIFO. A cut-through frame that is dropped is often not fully written yet, so the jump would wait for its end anyway.
+
+We built the first. The unit case "frame dropped late discarded at a word a tick" places a 1,000-byte store-and-forward frame on the wire over the release of a 400-byte scheduled frame (101 words left when it is dropped) and releases a minimum scheduled frame 140 ticks after the wire is free. It fails on the two-tick discard and passes now. Moving that release in a copy of the testbench shows the limit. The frame leaves at 96 ticks after the wire is free and is dropped at 95, where the two-tick discard needed 198 ticks and failed at 197. The difference of 102 ticks is the 101 words with one tick of rounding.
 
 Gates
 ~~~~~
@@ -256,6 +279,41 @@ Four changes are for timing. The first runs with the new read side reached only 
 
 The lane's input FIFO is still the largest part. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is 3 LUT4 a bit. The specification fixes its 32 words (Fabric, lane flow control). The CRC-32 byte step of the output stage takes about 50 LUT4.
 
+Discard rate
+~~~~~~~~~~~~
+
+The drain input was measured against its parent commit with the same tools and flow as above, seeds 1 to 3. Before is commit 88f1ed7 and after is commit 7493021.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (88f1ed7)
+     - After (7493021)
+   * - LUT4, CCU2C, DPR16X4
+     - 608, 43, 38
+     - 611, 43, 38
+   * - Cost
+     - 922
+     - 925
+   * - TRELLIS_FF
+     - 448
+     - 449
+   * - ``clk_tx``, seeds 1 to 3
+     - 183.59, 180.34, 182.55 MHz
+     - 190.99, 181.36, 191.98 MHz
+   * - ``clk_core``, seeds 1 to 3
+     - 120.21, 120.02, 119.73 MHz
+     - 126.61, 119.19, 109.25 MHz
+   * - ``tests/unit/tx_port/run.sh``
+     - 15 of 16 (the discard case fails)
+     - 16 of 16
+   * - full-length scenarios (``tests/cases/full.list``)
+     - 17 of 18 (``rx_clock_stop`` fails)
+     - 18 of 18
+
+The ``clk_core`` logic did not change, so its spread (109.25 MHz on seed 3) is placement. Its worst path runs from the converter's step into the input FIFO count on every run. On ``clk_tx`` the worst path of seeds 1 and 2 now runs from the write pointer's synchronizer through the Gray decode into the reader's level, and that of seed 3 from the block RAM output into the head. Before, seeds 2 and 3 ended at the enable of ``ram_valid``, from the MAC's state through the pop, and seed 1 ran from the registered time compare into the sequencer. The full-length runs after the change used commit 7493021 together with the receive MAC change of 46f70ed.
+
 Not built
 ---------
 
@@ -270,5 +328,6 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
-- The cost is 927 against a budget of 950 (see Results).
+- The cost is 925 against a budget of 950 (see Discard rate).
+- A scheduled frame released less than w + 14 ticks after a frame ahead of it was dropped (w words of that frame left in the FIFO) is dropped as late too, while the reference model and the checker take the discard as instantaneous. This needs the MAC to reach the dropped frame after its start tick. ``rx_clock_stop`` passes with 5 ticks to spare (see Discarding a dropped frame).
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.
