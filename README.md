@@ -43,9 +43,9 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 17 of 18: `rx_clock_stop` fails, a scheduled frame is dropped late behind a discarded frame (see Known issues) | ec7af1f (RTL of 8d5cd9e) |
+| Top-level scenarios, full length | all pass | 18 of 18, `rx_clock_stop` with 5 ticks to spare (see Known issues) | 46f70ed |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 45320a1 |
-| Unit tests | all pass | 233 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | ec7af1f (RTL of 8d5cd9e) |
+| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 46f70ed |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63338/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 8d5cd9e |
 | Logic after synthesis | about 53,300 LUTs | 54,758 LUT4 positions (4,434 CCU2C counted twice), 1,041 LUT RAMs, 43,570 flip-flops | 8d5cd9e |
@@ -56,7 +56,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | `make ci` | about 20 minutes | 165 s on a clean clone with an empty HOME, 8 passed, 0 failed | 9b9ea27 |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at ec7af1f, whose RTL is that of 8d5cd9e:
+The scenarios of the top-level testbench, each run full length at 46f70ed:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -70,7 +70,7 @@ The scenarios of the top-level testbench, each run full length at ec7af1f, whose
 | `congestion` | a congested best-effort egress with scheduled traffic from the same ingress | pass |
 | `ecc` | single and double SECDED errors in the middle of cut-through and stored frames | pass |
 | `time_step` | positive and negative time steps while scheduled frames wait for release | pass |
-| `rx_clock_stop` | a receive clock stopped and restarted in mid-frame | fail: a scheduled frame is dropped late by the transmit MAC where the model forwards it |
+| `rx_clock_stop` | a receive clock stopped and restarted in mid-frame | pass |
 | `reset_core`, `reset_tx`, `reset_rx` | each domain reset alone in mid-traffic | pass |
 | `table_swap` | a table swap under traffic | pass |
 | `holdover` | the host stops writing the increment | pass |
@@ -88,7 +88,7 @@ Parts not yet built:
 Misses:
 
 - No routed result of the whole switch. At 8d5cd9e (76% of the logic cells) router2 with its alternate weights brings the overuse down to 5,853 to 10,984 overused wires on seeds 1 to 4 and then stalls. Its present-congestion cost is scaled by 1 - c² of the arc's criticality, and with `clk_core` estimated at 46 to 50 MHz many long arcs are near 1, so they ignore congestion. Routing a written placement with timing off is the next step. The record and the plan are in `runs/2026-12-22-router-weights-and-area.md`.
-- The full-length `rx_clock_stop` scenario fails at 8d5cd9e. Frame 110 (scheduled, port 3 to port 4) is dropped as late by port 4's transmit MAC, where the model forwards it, because the MAC is still discarding the late-dropped frame 109 when frame 110 reaches its release. The ingress buffer's head loader now jumps to a queue that an enqueue finds empty (00c24d1), which gave back the margin lost at 1da4026, but since the transmit FIFO rework (4b3807a, e9916ae) the FIFO fetches a word only when its RAM output register is empty, so the MAC discards at one word every second tick and the margin is gone again (found by reading `rtl/mac/bram_fifo.sv`, not by a trace). A faster discard (a fetch while the output register empties during a drop, or a skip by the frame-end count) is not built, and neither the model nor the checker counts the discard time.
+- The reference model and the checker treat the discard of a dropped frame as instant. The transmit MAC discards one word a tick (7493021), so a scheduled frame whose release comes less than w + 14 ticks after a late drop of a frame with w words still in the transmit FIFO is lost where the model forwards it (`doc/units/tx_port.rst`). `rx_clock_stop` passes with 5 ticks to spare at 46f70ed.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit 11,242 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
@@ -108,6 +108,6 @@ Weaknesses found and not yet fixed:
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
 - The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
-- The transmit MAC's `M_DEADLINE` state does not check that the word at the head is `TF_DEADLINE`, and the 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The receive MAC leaves bytes 15:8 of a runt's held word stale (`rtl/mac/rx_mac.sv`); they are not part of the frame.
+- The 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The `TF_DEADLINE` word is checked by a simulation assertion on the first preamble tick, where it is used, since the head is still empty in `M_DEADLINE` (`doc/units/tx_port.rst`).
 - A classifier counter read answers from the RAM word as it stands, without the events still in the counter's pre-counter, so it can leave out the events of the last 25 cycles (`doc/units/classifier.rst`, found by reading the RTL). That is looser than the rule of `doc/interface.rst` (Register map) that a read returns the count before or after the increment of an event in the same cycle.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
