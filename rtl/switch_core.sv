@@ -144,6 +144,37 @@ module switch_core
     endcase
   end
 
+  // REPLY GATHERING
+  // The replies are ORed under sel_held, one group per port and one for the
+  // time and cycle blocks, instead of a priority chain over all slaves. The
+  // group terms are kept so that the mapper cannot fold the 50 slaves back into
+  // one long chain, which set the slowest clk_core path of the whole chip.
+  (* keep *) logic [NPORTS:0]       reply_ack;
+  (* keep *) logic [NPORTS:0][31:0] reply_rdata;
+
+  always_comb begin
+    reply_ack   = '0;
+    reply_rdata = '0;
+    for (int p = 0; p < NPORTS; p++) begin
+      for (int u = 0; u < 5; u++) begin
+        reply_ack[p]   = reply_ack[p] | (s_ack[5*p+u] & sel_held[5*p+u]);
+        reply_rdata[p] = reply_rdata[p] | (s_rdata[5*p+u] & {32{sel_held[5*p+u]}});
+      end
+      reply_ack[p]   = reply_ack[p] | (s_ack[SL_STREAM+p] & sel_held[SL_STREAM+p]);
+      reply_rdata[p] = reply_rdata[p] | (s_rdata[SL_STREAM+p] & {32{sel_held[SL_STREAM+p]}});
+    end
+    reply_ack[NPORTS]   = (s_ack[SL_CYCLE] & sel_held[SL_CYCLE]) | (s_ack[SL_TIME] & sel_held[SL_TIME]);
+    reply_rdata[NPORTS] = (s_rdata[SL_CYCLE] & {32{sel_held[SL_CYCLE]}})
+                        | (s_rdata[SL_TIME] & {32{sel_held[SL_TIME]}});
+  end
+
+  logic [31:0] reply_word;
+
+  always_comb begin
+    reply_word = '0;
+    for (int g = 0; g <= NPORTS; g++) reply_word |= reply_rdata[g];
+  end
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       s_req    <= '0;
@@ -172,12 +203,10 @@ module switch_core
           pending  <= 1'b1;
         end
       end
-      if (pending && |(s_ack & sel_held)) begin
+      if (pending && |reply_ack) begin
         pending <= 1'b0;
         m_ack   <= 1'b1;
-        m_rdata <= '0;
-        for (int i = 0; i < NSLAVE; i++)
-          if (sel_held[i]) m_rdata <= s_rdata[i];
+        m_rdata <= reply_word;
       end
     end
 
