@@ -93,7 +93,9 @@ synth-ooc:
 # PLACE AND ROUTE
 # Every clock has its own DCCA, so global promotion is off. The buffers get their sites and a name
 # order that makes nextpnr give the logic-driving networks first pick (scripts/clock_globals.py).
+# The block RAMs are fixed by port before placement (flow/nextpnr_floorplan.py).
 GLOBAL_FILES := flow/clock_buffers.tsv scripts/clock_globals.py flow/nextpnr_globals.py
+PLAN_FILES   := flow/block_ram_plan.tsv flow/nextpnr_floorplan.py flow/nextpnr_rebind.py scripts/route_settings.py
 PNR_FLAGS    := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(LPF) --no-promote-globals
 
 $(BUILD)/globals/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
@@ -104,17 +106,26 @@ $(BUILD)/globals/$(TOP).json: $(BUILD)/globals/inputs.sha
 	  --lpf $(LPF) --out $@ --aliases $(@D)/clock_aliases.txt > $(@D)/globals.txt
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
-	$(call stamp,$< $(LPF) $(GLOBAL_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL))
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL))
 
+# Placement is timing-driven and routing is not: router2 lets a critical arc ignore congestion,
+# and with clk_core far from its target that stalled every one-run route. The routing run loads
+# the written placement with timing_driven cleared (scripts/route_settings.py).
 # A seed that fails still leaves its log, so every seed is reported.
 $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	@mkdir -p $(@D)
-	rm -f $(@D)/$(TOP).config $(@D)/report.json
-	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
-	  --pre-place flow/nextpnr_globals.py --pre-route flow/nextpnr_globals.py --router2-alt-weights \
-	  --placer static --router router2 --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
-	  --report $(@D)/report.json --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json -l $(@D)/nextpnr.log \
-	  > $(@D)/console.txt 2>&1 && echo 0 > $(@D)/status || echo $$? > $(@D)/status
+	rm -f $(@D)/$(TOP).config $(@D)/report.json $(@D)/placed.json
+	( $(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
+	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py \
+	    --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	    --no-route --write $(@D)/placed.json -l $(@D)/place.log > $(@D)/place.txt 2>&1 && \
+	  $(PYTHON) scripts/route_settings.py $(@D)/placed.json $(@D)/route_in.json && \
+	  $(NEXTPNR) $(PNR_FLAGS) --json $(@D)/route_in.json --no-pack --no-place \
+	    --pre-route flow/nextpnr_rebind.py --pre-route flow/nextpnr_globals.py \
+	    --router router2 --router2-alt-weights --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	    --report $(@D)/report.json --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json -l $(@D)/nextpnr.log \
+	    > $(@D)/console.txt 2>&1 ) && echo 0 > $(@D)/status || echo $$? > $(@D)/status
+	rm -f $(@D)/route_in.json
 	touch $@
 
 pnr: $(BUILD)/globals/$(TOP).json
@@ -136,7 +147,7 @@ pack: $(BUILD)/pack/$(TOP).bit
 # Pins, I/O types, primitives and the global network plan are legal for the device without
 # placing the design.
 $(BUILD)/packcheck/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
-	$(call stamp,$< $(LPF) $(GLOBAL_FILES) flow/pack_check.py,$(shell $(NEXTPNR) --version 2>&1) $(SPEED))
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES) flow/pack_check.py,$(shell $(NEXTPNR) --version 2>&1) $(SPEED))
 
 $(BUILD)/packcheck/done: $(BUILD)/packcheck/inputs.sha
 	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json --run flow/pack_check.py --threads 1 \

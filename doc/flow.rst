@@ -26,7 +26,7 @@ Stages
      - each unit synthesized, placed and routed out of context at a third above its clock
      - ``build/ooc/<unit>``
    * - ``pnr``
-     - ``scripts/clock_globals.py`` on the netlist (see Global clocks), then nextpnr-ecp5 on every seed of ``SEEDS``, two at a time and one core each, then the global network check and the timing summary
+     - ``scripts/clock_globals.py`` on the netlist (see Global clocks), then on every seed of ``SEEDS``, two at a time and one core each, a placement run and a routing run of nextpnr-ecp5 (see Settings), then the global network check and the timing summary
      - ``build/globals``, ``build/pnr/seed<n>``
    * - ``pack``
      - ecppack of the committed seed's routed result
@@ -72,6 +72,9 @@ Settings
    placer, place and route, ``static``
    router, place and route, ``router2``
    router weights, place and route, ``--router2-alt-weights``
+   floorplan, place and route, ``flow/nextpnr_floorplan.py``
+   rebind, place and route, ``flow/nextpnr_rebind.py``
+   route settings, place and route, ``scripts/route_settings.py``
    committed seed, place and route, ``1``
    seeds, place and route, ``1 2 3 4``
    threads, place and route, ``1``
@@ -81,6 +84,13 @@ Settings
 The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 2) sets how many nextpnr runs go side by side.
 
 Router2 runs with its alternate weights (``--router2-alt-weights``). With the default weights the cost of present congestion doubles every iteration, and on the whole switch at 80% of the logic cells the overuse fell for six to eight iterations and then grew again on every seed. With the alternate weights that cost stays constant and the history cost grows, so the overuse falls slowly but without turning back: on the same placement (5a1222e, seed 3) it fell from 63,787 overused wires in the first iteration to 23,423 in the thirtieth, while the default weights reached 28,270 at best (``runs/2026-12-22-router-weights-and-area.md``).
+
+Each seed is placed and routed in two nextpnr runs. The first places with timing and writes the placement. ``scripts/route_settings.py`` clears ``timing_driven`` in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse after 36 iterations fell from 9,579 wires with timing on to 7,517 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``). Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches.
+
+Floorplan
+---------
+
+Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the sites of ``flow/block_ram_plan.tsv``. Each port takes the outer 24 sites of one half of a block RAM row, the half on the side of its pins and the row nearest them, in the order transmit FIFO, gate table, classifier tables, buffer header and frame tables, buffer rows, queue and free-list memories. The time base takes three inner sites of row 46 on the left. The script stops the run if a block RAM matches no rule or a half row overflows, and ``make pack-check`` runs it in CI. Left to the placer, each buffer's 19 block RAMs were spread over two or three rows and up to 90 columns, and the half-perimeter wirelength after legalisation was 750,240 on seed 3; with the plan it is 621,296 (88f1ed7).
 
 Timing
 ------

@@ -59,19 +59,34 @@ def variable(name):
     return output.strip()
 
 
-def command(target, program, extra=()):
+def commands(target, program, extra=()):
+    """Every run of program in the recipe of target, each as a list of words."""
     status, output = make("-n", "-B", "BUILD=" + DRY, *extra, target)
     if status != 0:
         fault("make -n %s failed: %s" % (target, output.strip()[-400:]))
         return []
     joined = output.replace("\\\n", " ")
+    runs = []
     for line in joined.splitlines():
-        words = shlex.split(line, posix=True) if line.strip() else []
-        words = [w for w in words if "=" not in w or w.startswith("-")] if words else []
-        if words and os.path.basename(words[0]) == program:
-            return words
-    fault("make -n %s runs no %s" % (target, program))
-    return []
+        words = shlex.split(line.replace("(", " ").replace(")", " "), posix=True) if line.strip() else []
+        # A recipe line may chain several commands with &&.
+        current = []
+        for word in words + ["&&"]:
+            if word in ("&&", "||", ";"):
+                current = [w for w in current if "=" not in w or w.startswith("-")]
+                if current and os.path.basename(current[0]) == program:
+                    runs.append(current)
+                current = []
+            else:
+                current.append(word)
+    if not runs:
+        fault("make -n %s runs no %s" % (target, program))
+    return runs
+
+
+def command(target, program, extra=()):
+    runs = commands(target, program, extra)
+    return runs[0] if runs else []
 
 
 def option(words, flag):
@@ -106,7 +121,7 @@ def main():
         return 1
     want = settings()
     needed = ("device", "package", "speed", "constraints", "placer", "router", "router weights", "committed seed", "seeds", "threads",
-              "synthesis options", "lint options")
+              "floorplan", "rebind", "route settings", "synthesis options", "lint options")
     for key in needed:
         if key not in want:
             fault("%s: setting '%s' missing" % (DOC, key))
@@ -130,24 +145,46 @@ def main():
         fault("TIMING_ALLOW_FAIL is set by default")
 
     # PLACE AND ROUTE
-    words = command("%s/pnr/seed%s/done" % (DRY, seed), "nextpnr-ecp5")
-    check_nextpnr(words, want, "pnr", ("--report", "--textcfg", "--no-promote-globals"))
-    if words:
-        if option(words, "--placer") != want["placer"]:
-            fault("pnr: placer is %s, the settings say %s" % (option(words, "--placer"), want["placer"]))
-        if option(words, "--router") != want["router"]:
-            fault("pnr: router is %s, the settings say %s" % (option(words, "--router"), want["router"]))
-        if want["router weights"] not in words:
+    # The seed's recipe places in one run and routes the written placement in a second.
+    runs = commands("%s/pnr/seed%s/done" % (DRY, seed), "nextpnr-ecp5")
+    place = next((r for r in runs if "--no-route" in r), [])
+    route = next((r for r in runs if "--no-place" in r), [])
+    if runs and not place:
+        fault("pnr: no placement run (--no-route)")
+    if runs and not route:
+        fault("pnr: no routing run (--no-place)")
+    check_nextpnr(place, want, "pnr placement", ("--write", "--no-promote-globals"))
+    check_nextpnr(route, want, "pnr routing", ("--report", "--textcfg", "--no-promote-globals", "--no-pack"))
+    if place:
+        if option(place, "--placer") != want["placer"]:
+            fault("pnr: placer is %s, the settings say %s" % (option(place, "--placer"), want["placer"]))
+        hooks = [place[i + 1] for i, w in enumerate(place[:-1]) if w == "--pre-place"]
+        if hooks != [GLOBAL_HOOK, want["floorplan"]]:
+            fault("pnr: --pre-place runs %s, not %s and %s" % (hooks, GLOBAL_HOOK, want["floorplan"]))
+        if option(place, "--json") != "%s/globals/marsala_top.json" % DRY:
+            fault("pnr: the netlist is %s, not the one prepared for the global networks" % option(place, "--json"))
+        if option(place, "--seed") != seed:
+            fault("pnr: seed is %s, the committed seed is %s" % (option(place, "--seed"), seed))
+        if "--no-tmdriv" in place:
+            fault("pnr: placement must be timing-driven")
+    if route:
+        if option(route, "--router") != want["router"]:
+            fault("pnr: router is %s, the settings say %s" % (option(route, "--router"), want["router"]))
+        if want["router weights"] not in route:
             fault("pnr: %s missing" % want["router weights"])
-        for flag in ("--pre-place", "--pre-route"):
-            if option(words, flag) != GLOBAL_HOOK:
-                fault("pnr: %s is %s, not %s" % (flag, option(words, flag), GLOBAL_HOOK))
-        if option(words, "--json") != "%s/globals/marsala_top.json" % DRY:
-            fault("pnr: the netlist is %s, not the one prepared for the global networks" % option(words, "--json"))
-        if option(words, "--seed") != seed:
-            fault("pnr: seed is %s, the committed seed is %s" % (option(words, "--seed"), seed))
-        if option(words, "--threads") != want["threads"]:
-            fault("pnr: threads is %s, the settings say %s" % (option(words, "--threads"), want["threads"]))
+        hooks = [route[i + 1] for i, w in enumerate(route[:-1]) if w == "--pre-route"]
+        if hooks != [want["rebind"], GLOBAL_HOOK]:
+            fault("pnr: --pre-route runs %s, not %s and %s" % (hooks, want["rebind"], GLOBAL_HOOK))
+        if place and option(route, "--json") == option(place, "--write"):
+            fault("pnr: the routing run reads the placement as written, with timing_driven still set")
+    if place and route:
+        status, output = make("-n", "-B", "BUILD=" + DRY, "%s/pnr/seed%s/done" % (DRY, seed))
+        step = "%s %s %s" % (want["route settings"], option(place, "--write"), option(route, "--json"))
+        if status == 0 and step not in output:
+            fault("pnr: '%s' is not run between placement and routing" % step)
+    for what, words in (("placement", place), ("routing", route)):
+        if words and option(words, "--threads") != want["threads"]:
+            fault("pnr %s: threads is %s, the settings say %s" % (what, option(words, "--threads"), want["threads"]))
 
     # OUT-OF-CONTEXT RUNS
     words = command("%s/ooc/classifier/done" % DRY, "nextpnr-ecp5")
