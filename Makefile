@@ -110,7 +110,8 @@ $(BUILD)/pnr/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
 
 # Placement is timing-driven and routing is not: router2 lets a critical arc ignore congestion,
 # and with clk_core far from its target that stalled every one-run route. The routing run loads
-# the written placement with timing_driven cleared (scripts/route_settings.py).
+# the written placement with timing_driven cleared (scripts/route_settings.py). nextpnr takes the
+# settings stored in a netlist over its command line, so the router settings go to both runs.
 # A seed that fails still leaves its log, so every seed is reported.
 $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	@mkdir -p $(@D)
@@ -118,6 +119,7 @@ $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	( $(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
 	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py \
 	    --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	    --router router2 --router2-alt-weights \
 	    --no-route --write $(@D)/placed.json -l $(@D)/place.log > $(@D)/place.txt 2>&1 && \
 	  $(PYTHON) scripts/route_settings.py $(@D)/placed.json $(@D)/route_in.json && \
 	  $(NEXTPNR) $(PNR_FLAGS) --json $(@D)/route_in.json --no-pack --no-place \

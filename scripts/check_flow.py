@@ -167,6 +167,11 @@ def main():
             fault("pnr: seed is %s, the committed seed is %s" % (option(place, "--seed"), seed))
         if "--no-tmdriv" in place:
             fault("pnr: placement must be timing-driven")
+    for what, words in (("placement", place), ("routing", route)):
+        if words and option(words, "--router") != want["router"]:
+            fault("pnr %s: router is %s, the settings say %s" % (what, option(words, "--router"), want["router"]))
+        if words and want["router weights"] not in words:
+            fault("pnr %s: %s missing" % (what, want["router weights"]))
     if route:
         if option(route, "--router") != want["router"]:
             fault("pnr: router is %s, the settings say %s" % (option(route, "--router"), want["router"]))

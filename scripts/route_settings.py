@@ -26,6 +26,8 @@ def main():
             print("route_settings: %s has no '%s' setting, so it is not a placed nextpnr netlist" % (args.placed, key))
             return 1
     settings["timing_driven"] = OFF
+    print("route_settings: router %s, alternate weights %s" % (
+        settings.get("router", "not set"), "on" if "router2/alt-weights" in settings else "off"))
 
     with open(args.out, "w") as handle:
         json.dump(design, handle)
