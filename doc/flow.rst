@@ -85,7 +85,7 @@ The speed grade is the ``SPEED`` variable, so that release 2 can run ``make rele
 
 Router2 runs with its alternate weights (``--router2-alt-weights``). With the default weights the cost of present congestion doubles every iteration, and on the whole switch at 80% of the logic cells the overuse fell for six to eight iterations and then grew again on every seed. With the alternate weights that cost stays constant and the history cost grows, so the overuse falls slowly but without turning back: on the same placement (5a1222e, seed 3) it fell from 63,787 overused wires in the first iteration to 23,423 in the thirtieth, while the default weights reached 28,270 at best (``runs/2026-12-22-router-weights-and-area.md``).
 
-Each seed is placed and routed in two nextpnr runs. The first places with timing and writes the placement. ``scripts/route_settings.py`` clears ``timing_driven`` in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. For the same reason the router settings are given to the placement run too. Without them the routing run of 86eb766 used router1, the default stored by the placement. router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse was 9,579 wires at iteration 40 with timing on and 7,517 at iteration 36 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``). Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches.
+Each seed is placed and routed in two nextpnr runs. The first places with timing and writes the placement. ``scripts/route_settings.py`` clears ``timing_driven`` in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. For the same reason the router settings are given to the placement run too. Without them the routing runs of the flow at 08b5285 used router1, the default stored by the placement. router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse was 9,579 wires at iteration 40 with timing on and 7,517 at iteration 36 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``). Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches.
 
 Floorplan
 ---------
