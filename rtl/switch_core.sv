@@ -50,12 +50,10 @@ module switch_core
   localparam int SL_TIME   = SL_CYCLE + 1;
 
   logic [NSLAVE-1:0]       s_req;
-  localparam int GR_TIME   = NPORTS;          // request copies: one per port, then time and cycle, then fabric
-  localparam int GR_FABRIC = NPORTS + 1;
-  logic [NPORTS+1:0]             s_we;
-  logic [NPORTS+1:0][15:0]       s_addr;
-  logic [3:0]                    s_port;       // port of a port-block access, for the fabric
-  logic [NPORTS+1:0][31:0]       s_wdata;
+  logic                    s_we;
+  logic [15:0]             s_addr;
+  logic [3:0]              s_port;             // port of a port-block access, for the fabric
+  logic [31:0]             s_wdata;
   logic [NSLAVE-1:0]       s_ack;
   logic [NSLAVE-1:0][31:0] s_rdata;
 
@@ -146,21 +144,6 @@ module switch_core
     endcase
   end
 
-  // REQUEST COPIES
-  // Each group of slaves has its own copy of the write enable, address and data,
-  // loaded only for requests to that group. The copies differ, so synthesis
-  // cannot merge the address decoders of the eight ports into shared cells,
-  // which had put a cross-chip net on the counter read path of every classifier.
-  logic [NPORTS+1:0] group_hit;
-
-  always_comb begin
-    for (int p = 0; p < NPORTS; p++)
-      group_hit[p] = (|sel[5*p +: 4]) | sel[SL_STREAM+p];
-    group_hit[GR_TIME]   = sel[SL_CYCLE] | sel[SL_TIME];
-    group_hit[GR_FABRIC] = 1'b0;
-    for (int p = 0; p < NPORTS; p++) group_hit[GR_FABRIC] |= sel[5*p+4];
-  end
-
   // REPLY GATHERING
   // The replies are ORed under sel_held, one group per port and one for the
   // time and cycle blocks, instead of a priority chain over all slaves. The
@@ -195,7 +178,7 @@ module switch_core
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       s_req    <= '0;
-      s_we     <= '0;
+      s_we     <= 1'b0;
       s_addr   <= '0;
       s_port   <= '0;
       s_wdata  <= '0;
@@ -207,13 +190,10 @@ module switch_core
       s_req <= '0;
       m_ack <= 1'b0;
       if (m_req && !pending) begin
-        for (int g = 0; g <= GR_FABRIC; g++)
-          if (group_hit[g]) begin
-            s_we[g]    <= m_we;
-            s_wdata[g] <= m_wdata;
-            s_addr[g]  <= (m_addr[23:16] == BLK_PORT) ? {8'd0, m_addr[7:0]} : m_addr[15:0];
-          end
-        if (group_hit[GR_FABRIC]) s_port <= m_addr[15:12];
+        s_we    <= m_we;
+        s_wdata <= m_wdata;
+        s_addr  <= (m_addr[23:16] == BLK_PORT) ? {8'd0, m_addr[7:0]} : m_addr[15:0];
+        s_port  <= m_addr[15:12];
         if (miss) begin
           m_ack   <= 1'b1;
           m_rdata <= '0;
@@ -242,11 +222,9 @@ module switch_core
     .err_swap_refused(time_err_swap_refused),
     .err_shadow_write(time_err_shadow_write),
     .pps_out, .pps_in,
-    .time_reg_req(s_req[SL_TIME]), .time_reg_we(s_we[GR_TIME]), .time_reg_addr(s_addr[GR_TIME]),
-    .time_reg_wdata(s_wdata[GR_TIME]),
+    .time_reg_req(s_req[SL_TIME]), .time_reg_we(s_we), .time_reg_addr(s_addr), .time_reg_wdata(s_wdata),
     .time_reg_ack(s_ack[SL_TIME]), .time_reg_rdata(s_rdata[SL_TIME]),
-    .cyc_reg_req(s_req[SL_CYCLE]), .cyc_reg_we(s_we[GR_TIME]), .cyc_reg_addr(s_addr[GR_TIME]),
-    .cyc_reg_wdata(s_wdata[GR_TIME]),
+    .cyc_reg_req(s_req[SL_CYCLE]), .cyc_reg_we(s_we), .cyc_reg_addr(s_addr), .cyc_reg_wdata(s_wdata),
     .cyc_reg_ack(s_ack[SL_CYCLE]), .cyc_reg_rdata(s_rdata[SL_CYCLE])
   );
 
@@ -259,7 +237,7 @@ module switch_core
       .sfd_toggle(sfd_toggle[p]), .sfd_tag(sfd_tag[p]),
       .lane_valid(lane_valid[p]), .lane(lane[p]), .lane_tag(lane_tag[p]), .lane_status(lane_status[p]),
       .rx_clock_ok(rx_clock_ok[p]),
-      .reg_req(s_req[5*p+1]), .reg_we(s_we[p]), .reg_addr(s_addr[p]), .reg_wdata(s_wdata[p]),
+      .reg_req(s_req[5*p+1]), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
       .reg_ack(s_ack[5*p+1]), .reg_rdata(s_rdata[5*p+1])
     );
 
@@ -271,9 +249,9 @@ module switch_core
       .out_valid(buf_valid[p]), .out_lane(buf_lane[p]), .out_status(buf_status[p]),
       .cls_valid(cls_valid[p]), .cls(cls[p]), .out_drop(buf_drop[p]),
       .err_shadow_write(cls_err_shadow_write[p]),
-      .st_reg_req(s_req[SL_STREAM+p]), .st_reg_we(s_we[p]), .st_reg_addr(s_addr[p]), .st_reg_wdata(s_wdata[p]),
+      .st_reg_req(s_req[SL_STREAM+p]), .st_reg_we(s_we), .st_reg_addr(s_addr), .st_reg_wdata(s_wdata),
       .st_reg_ack(s_ack[SL_STREAM+p]), .st_reg_rdata(s_rdata[SL_STREAM+p]),
-      .port_reg_req(s_req[5*p]), .port_reg_we(s_we[p]), .port_reg_addr(s_addr[p]), .port_reg_wdata(s_wdata[p]),
+      .port_reg_req(s_req[5*p]), .port_reg_we(s_we), .port_reg_addr(s_addr), .port_reg_wdata(s_wdata),
       .port_reg_ack(s_ack[5*p]), .port_reg_rdata(s_rdata[5*p])
     );
 
@@ -288,7 +266,7 @@ module switch_core
       .ct_done(ct_done[p]), .sf_done(sf_done[p]),
       .lane_ready(lane_ready_out), .xout(xin[p]),
       .err_uncorrectable(buf_err_uncorrectable[p]),
-      .reg_req(s_req[5*p+2]), .reg_we(s_we[p]), .reg_addr(s_addr[p]), .reg_wdata(s_wdata[p]),
+      .reg_req(s_req[5*p+2]), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
       .reg_ack(s_ack[5*p+2]), .reg_rdata(s_rdata[5*p+2])
     );
 
@@ -297,7 +275,7 @@ module switch_core
       .xin(xout[p]), .lane_ready(lane_ready_in[p]),
       .ticks_tx, .gate_tx(gate_tx[p]),
       .tx_data(tx_data[p]), .tx_en(tx_en[p]), .tx_err(tx_err[p]),
-      .reg_req(s_req[5*p+3]), .reg_we(s_we[p]), .reg_addr(s_addr[p]), .reg_wdata(s_wdata[p]),
+      .reg_req(s_req[5*p+3]), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
       .reg_ack(s_ack[5*p+3]), .reg_rdata(s_rdata[5*p+3])
     );
   end
@@ -341,8 +319,7 @@ module switch_core
     .start_valid, .start_sched, .start_dest, .start_class,
     .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out,
-    .reg_req(fabric_req), .reg_we(s_we[GR_FABRIC]), .reg_addr({s_port, 4'd0, s_addr[GR_FABRIC][7:0]}),
-    .reg_wdata(s_wdata[GR_FABRIC]),
+    .reg_req(fabric_req), .reg_we(s_we), .reg_addr({s_port, 4'd0, s_addr[7:0]}), .reg_wdata(s_wdata),
     .reg_ack(fabric_ack), .reg_rdata(fabric_rdata)
   );
 
