@@ -36,7 +36,7 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge at 8d5cd9e either, so no routed result exists and no clock is shown met on the device.
+Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge at 86eb766 either, so no routed result exists and no clock is shown met on the device.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
@@ -45,12 +45,12 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
 | Top-level scenarios, full length | all pass | 18 of 18, `rx_clock_stop` with 5 ticks to spare (see Known issues) | 46f70ed |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 45320a1 |
-| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 46f70ed |
+| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 86eb766 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
-| Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63338/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 8d5cd9e |
-| Logic after synthesis | about 53,300 LUTs | 54,758 LUT4 positions (4,434 CCU2C counted twice), 1,041 LUT RAMs, 43,570 flip-flops | 8d5cd9e |
+| Logic on the device | fits | 75% of the logic cells (`TRELLIS_COMB 62963/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 86eb766 |
+| Logic after synthesis | about 53,300 LUTs | 54,383 LUT4 positions (4,434 CCU2C counted twice), 1,041 LUT RAMs, 43,578 flip-flops | 86eb766 |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged: with the alternate router2 weights the overuse falls to 5,853 to 10,984 overused wires on seeds 1 to 4 after 146 to 324 iterations and stalls; the default weights diverge after 11 or 12 iterations (`runs/2026-12-22-router-weights-and-area.md`); estimates after placement 46.14 to 49.86 MHz for `clk_core`, 77.44 to 89.19 MHz for `clk_tx` | 8d5cd9e |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged. With the block RAMs fixed by port and routing without timing, the overuse falls to 1,052 to 1,620 overused wires after 332 to 552 iterations on four runs and was still falling slowly when last read (`runs/2026-12-22-floorplan-and-timing-off-routing.md`). Estimates after placement 51.93 and 52.28 MHz for `clk_core`, 77.44 and 82.98 MHz for `clk_tx` (seeds 1 and 3) | 86eb766 (flow of 08b5285) |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 165 s on a clean clone with an empty HOME, 8 passed, 0 failed | 9b9ea27 |
@@ -87,7 +87,7 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. At 8d5cd9e (76% of the logic cells) router2 with its alternate weights brings the overuse down to 5,853 to 10,984 overused wires on seeds 1 to 4 and then stalls. Its present-congestion cost is scaled by 1 - c² of the arc's criticality, and with `clk_core` estimated at 46 to 50 MHz many long arcs are near 1, so they ignore congestion. Routing a written placement with timing off is the next step. The record and the plan are in `runs/2026-12-22-router-weights-and-area.md`.
+- No routed result of the whole switch. The flow now fixes the block RAMs by port before placement and routes a written placement without timing (08b5285, 4172e20). On the RTL of 46f70ed and 86eb766, runs with the floorplan and placement without timing reached 1,052 to 1,620 overused wires after 332 to 552 iterations and still fall slowly. The flow's timing-driven placement routed worse with the floorplan (6,013 and 6,834 after about 50 iterations, against 4,905 to 5,160). A heat map puts most of the remaining overuse where the placer stacks the fabric's eight egress arbiters, fed by 2,376 wires of buffer head lengths. The record and the plan are in `runs/2026-12-22-floorplan-and-timing-off-routing.md`.
 - The reference model and the checker treat the discard of a dropped frame as instant. The transmit MAC discards one word a tick (7493021), so a scheduled frame whose release comes less than w + 14 ticks after a late drop of a frame with w words still in the transmit FIFO is lost where the model forwards it (`doc/units/tx_port.rst`). `rx_clock_stop` passes with 5 ticks to spare at 46f70ed.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit 11,242 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).
@@ -110,4 +110,6 @@ Weaknesses found and not yet fixed:
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
 - The 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The `TF_DEADLINE` word is checked by a simulation assertion on the first preamble tick, where it is used, since the head is still empty in `M_DEADLINE` (`doc/units/tx_port.rst`).
 - A classifier counter read answers from the RAM word as it stands, without the events still in the counter's pre-counter, so it can leave out the events of the last 25 cycles (`doc/units/classifier.rst`, found by reading the RTL). That is looser than the rule of `doc/interface.rst` (Register map) that a read returns the count before or after the increment of an event in the same cycle.
+- The register bus is a single-cycle star: the decoder in `switch_core` drives every slave's request and gathers every reply in one `clk_core` cycle each way, across the chip. After the reply chain was replaced by an AND-OR (86eb766) these are among the slowest paths of the placement estimates. Synthesis merges the eight classifiers' identical address decoders into shared cells, which puts a cross-chip net on each classifier's counter read. Per-group request copies made the estimate worse and were reverted (8a74b4b). A register stage per slave group each way adds two cycles to every access and must be checked against the read turnaround budget (`doc/units/host_if.rst`).
+- A placement written by nextpnr and read back for routing needs every logic cell bound again (`flow/nextpnr_rebind.py`), or the routing run stops on an arc into a LUT input. The state that the read-back leaves was not traced in nextpnr's source.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
