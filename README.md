@@ -43,7 +43,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 18 of 18, `rx_clock_stop` with 5 ticks to spare (see Known issues) | 46f70ed |
+| Top-level scenarios, full length | all pass | 18 of 18 (`rx_clock_stop` had 5 ticks to spare at 46f70ed, see Known issues) | 86eb766 |
 | Top-level scenarios in CI (short) | all pass | 4 of 4 | 45320a1 |
 | Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 86eb766 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
@@ -53,10 +53,10 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Place and route, grade 8 | every clock met | placement legal, routing not converged. With the block RAMs fixed by port and routing without timing, the overuse falls to 1,052 to 1,620 overused wires after 332 to 552 iterations on four runs and was still falling slowly when last read (`runs/2026-12-22-floorplan-and-timing-off-routing.md`). Estimates after placement 51.93 and 52.28 MHz for `clk_core`, 77.44 and 82.98 MHz for `clk_tx` (seeds 1 and 3) | 86eb766 (flow of 08b5285) |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 165 s on a clean clone with an empty HOME, 8 passed, 0 failed | 9b9ea27 |
+| `make ci` | about 20 minutes | 682 s on a clean clone with an empty HOME while seven place-and-route runs shared the machine, 8 passed, 0 failed | f7b7bfa |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 46f70ed:
+The scenarios of the top-level testbench, each run full length at f7b7bfa, whose RTL is that of 86eb766:
 
 | Scenario | Checks | Result |
 |---|---|---|
