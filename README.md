@@ -50,7 +50,7 @@ Figures name the commit they come from. The whole switch fits the device and pla
 | Logic on the device | fits | 75% of the logic cells (`TRELLIS_COMB 62963/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 86eb766 |
 | Logic after synthesis | about 53,300 LUTs | 54,383 LUT4 positions (4,434 CCU2C counted twice), 1,041 LUT RAMs, 43,578 flip-flops | 86eb766 |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged. With the block RAMs fixed by port and routing without timing, the overuse falls to 1,052 to 1,620 overused wires after 332 to 552 iterations on four runs and was still falling slowly when last read (`runs/2026-12-22-floorplan-and-timing-off-routing.md`). Estimates after placement 51.93 and 52.28 MHz for `clk_core`, 77.44 and 82.98 MHz for `clk_tx` (seeds 1 and 3) | 86eb766 (flow of 08b5285) |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged. With the block RAMs fixed by port and routing without timing, the overuse falls to 1,052 to 1,581 overused wires at its lowest after 385 to 552 iterations on four runs and then moves between about 1,000 and 1,800 (`runs/2026-12-22-floorplan-and-timing-off-routing.md`). Estimates after placement 51.93 and 52.28 MHz for `clk_core`, 77.44 and 82.98 MHz for `clk_tx` (seeds 1 and 3) | 86eb766 (flow of 08b5285) |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 682 s on a clean clone with an empty HOME while seven place-and-route runs shared the machine, 8 passed, 0 failed | f7b7bfa |
@@ -87,7 +87,7 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. The flow now fixes the block RAMs by port before placement and routes a written placement without timing (08b5285, 4172e20). On the RTL of 46f70ed and 86eb766, runs with the floorplan and placement without timing reached 1,052 to 1,620 overused wires after 332 to 552 iterations and still fall slowly. The flow's timing-driven placement routed worse with the floorplan (6,013 and 6,834 after about 50 iterations, against 4,905 to 5,160). A heat map puts most of the remaining overuse where the placer stacks the fabric's eight egress arbiters, fed by 2,376 wires of buffer head lengths. The record and the plan are in `runs/2026-12-22-floorplan-and-timing-off-routing.md`.
+- No routed result of the whole switch. The flow now fixes the block RAMs by port before placement and routes a written placement without timing (08b5285, 4172e20). On the RTL of 46f70ed and 86eb766, runs with the floorplan and placement without timing reached 1,052 to 1,581 overused wires at their lowest after 385 to 552 iterations and then moved between about 1,000 and 1,800. The flow's timing-driven placement routed worse with the floorplan (6,013 and 6,834 after about 50 iterations, against 4,905 to 5,160). Holding the arbiters to regions near their ports did not help. A heat map puts most of the remaining overuse where the placer stacks the fabric's eight egress arbiters, fed by 2,376 wires of buffer head lengths. The record and the plan are in `runs/2026-12-22-floorplan-and-timing-off-routing.md`.
 - The reference model and the checker treat the discard of a dropped frame as instant. The transmit MAC discards one word a tick (7493021), so a scheduled frame whose release comes less than w + 14 ticks after a late drop of a frame with w words still in the transmit FIFO is lost where the model forwards it (`doc/units/tx_port.rst`). `rx_clock_stop` passes with 5 ticks to spare at 46f70ed.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit 11,242 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).

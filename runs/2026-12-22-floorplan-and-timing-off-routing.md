@@ -29,7 +29,7 @@ Without criticality the alternate weights gain about a fifth at equal iterations
 
 ## Block RAM floorplan
 
-Left to the placer, each buffer's 19 block RAMs were spread over two or three block RAM rows and up to 90 columns, so the buffer's own nets averaged about 40 tiles between driver and sink. `flow/nextpnr_floorplan.py` fixes every block RAM before placement, each port on the outer 24 sites of the half row nearest its pins (`flow/block_ram_plan.tsv`, `doc/flow.rst`).
+Left to the placer, each buffer's 19 block RAMs were spread over two or three block RAM rows and up to 90 columns, and the buffer's own arcs longer than 20 tiles averaged about 40 tiles from driver to sink (88f1ed7, seed 3). `flow/nextpnr_floorplan.py` fixes every block RAM before placement, each port on the outer 24 sites of the half row nearest its pins (`flow/block_ram_plan.tsv`, `doc/flow.rst`).
 
 | Netlist, seed, placement | HPWL after legalisation | Wire length after refinement | `clk_core` MHz (78.125) | `clk_tx` MHz (125) |
 |---|---|---|---|---|
@@ -45,12 +45,13 @@ The floorplan cuts the wire length by a tenth to a fifth but does not move the t
 
 | Netlist, seed | Placement | Overused at 67 to 79 | Lowest (iteration) | Last seen (iteration) |
 |---|---|---|---|---|
-| 46f70ed, 1 | `--no-tmdriv`, floorplan, one run | 4,234 (67) | 1,052 (552) | 1,139 (555), running |
-| 46f70ed, 3 | `--no-tmdriv`, floorplan, one run | 4,150 (79) | 1,581 (385) | 1,819 (390), running |
-| 86eb766, 2 | `--no-tmdriv`, floorplan, one run | 4,176 (74) | 1,620 (332) | 1,666 (333), running |
-| 86eb766, 4 | `--no-tmdriv`, floorplan, one run | 3,905 (82) | 1,398 (361) | 1,398 (361), running |
+| 88f1ed7, 2 | `--no-tmdriv`, no floorplan, one run | 7,339 (63) | 5,763 (129) | 6,086 (145), stopped |
+| 46f70ed, 1 | `--no-tmdriv`, floorplan, one run | 4,234 (67) | 1,052 (552) | 1,316 (624), running |
+| 46f70ed, 3 | `--no-tmdriv`, floorplan, one run | 4,150 (79) | 1,581 (385) | 1,819 (431), running |
+| 86eb766, 2 | `--no-tmdriv`, floorplan, one run | 4,176 (74) | 1,466 (399) | 1,653 (416), running |
+| 86eb766, 4 | `--no-tmdriv`, floorplan, one run | 3,905 (82) | 1,326 (399) | 1,452 (455), running |
 
-With the floorplan, the timing-driven placements of 86eb766 (seeds 1 and 3, routed without timing) had 6,013 and 6,834 overused wires after 53 and 50 iterations, against 4,905 to 5,160 for the placements without timing at iteration 53. The flow keeps timing-driven placement for now, since placement without timing gives up the timing that the ports need later; if regions do not close the gap, the flow's placement goes without timing until the design routes.
+With the floorplan, the timing-driven placements of 86eb766 (seeds 1 and 3, routed without timing) had 6,013 and 6,834 overused wires after 53 and 50 iterations, against 4,905 to 5,160 for the placements without timing at iteration 53, and 3,881 and 4,617 at their lowest after about 100 iterations, where the placements without timing had 3,428 to 3,686 at iteration 104. The flow keeps timing-driven placement for now, since placement without timing gives up the timing that the ports need later; if regions do not close the gap, the flow's placement goes without timing until the design routes.
 
 The heap placer with a density limit of 0.7 (`--placer-heap-beta 0.7`, floorplan, 46f70ed seed 1) routed worse, 16,650 overused wires at its lowest after 25 iterations, and was stopped.
 
@@ -78,12 +79,12 @@ The placement of 86eb766, seed 1, with the floorplan (time unit orange, fabric r
 
 ## Plan
 
-- Routing. The floorplan brought the lowest overuse from 4,533 to 1,052 wires, still falling by a few hundred per hundred iterations. A heat map of the routing of the timing-driven placement of 46f70ed, seed 2, without timing (`--router2-heatmap`, 8,280 overused wires at its lowest after 46 iterations) puts most of the overuse at x 32 to 56, y 24 to 48. That is where the placer put all eight egress arbiters of the fabric, and the nets with the most overuse are the arbiters' binding state and the buffers' head lengths (`len_q`). Each arbiter takes 264 bits of head lengths from the eight buffers, so the eight side by side draw 2,376 wires into one patch. A run with each arbiter held to a region between its own port's buffer and the centre (86eb766, seed 2, `--no-tmdriv`) was started and had reached only its second iteration (37,763 overused wires against 36,679 without regions). Replacing the head-length buses by a length lookup in the buffers' head memory would remove most of those wires.
+- Routing. The floorplan brought the lowest overuse from 4,533 to 1,052 wires. Since then it has moved between about 1,000 and 1,800 without a clear trend. A heat map of the routing of the timing-driven placement of 46f70ed, seed 2, without timing (`--router2-heatmap`, the map of iteration 31 with 9,968 overused wires) puts most of the overuse at x 32 to 56, y 24 to 48. That is where the placer put all eight egress arbiters of the fabric, and the nets with the most overuse are the arbiters' binding state and the buffers' head lengths (`len_q`). Each arbiter takes 264 bits of head lengths from the eight buffers, so the eight side by side draw 2,376 wires into one patch. A run with each arbiter held to a region between its own port's buffer and the centre (86eb766, seed 2, `--no-tmdriv`) routed no better: 5,515 overused wires at iteration 50 against 5,160 without regions, and 4,539 against 4,538 at iteration 70. The congestion moves with the arbiters, so their inputs have to shrink. Replacing the head-length buses by a length lookup in the buffers' head memory would remove most of those wires.
 - Regions. The time unit and the fabric's egress arbiters have no block RAM to hold them: the gate engine and time base spread over the whole top edge, and all eight arbiters sit left of centre. Regions for the time unit, the arbiters next to their transmit ports and the crossbar between the buffer rows come next.
 - `clk_core`. After the reply fix the estimate is 51.93 and 52.28 MHz (86eb766, seeds 1 and 3). The register bus needs a register stage next to each slave group in both directions, which adds two cycles to every register access and has to be checked against the read turnaround budget of `doc/units/host_if.rst`. Pipeline registers between the crossbar and the buffers' read addresses, and inside the time base's request path, come with the regions.
 - `clk_tx`. The gate engine and time base paths need the regions first; the unit alone missed 166.7 MHz out of context at 142 to 154 MHz (e910c08).
 - Area. 76% of the logic cells is still high for this router. The lane input FIFOs take 272 of the 1,041 LUT RAMs, and the counter stores 208; one block RAM per port for all of a port's counters would free about 1,250 logic cells and use 8 of the 13 free block RAMs.
 
-The placements of 86eb766, seeds 1 and 3, from the two-run flow at 08b5285 were routed again without timing and with router2 once the router setting was found: 6,013 and 6,834 overused wires after 53 and 50 iterations, when this record was written. The two-run flow with the router settings in both runs (4172e20) placed seeds 1 and 2 of edc88b2 and was stopped when that RTL was reverted.
+The placements of 86eb766, seeds 1 and 3, from the two-run flow at 08b5285 were routed again without timing and with router2 once the router setting was found: 3,881 and 4,617 overused wires at their lowest after 104 and 102 iterations, still running when this record was written. The two-run flow with the router settings in both runs (4172e20) placed seeds 1 and 2 of edc88b2 and was stopped when that RTL was reverted.
 
 Not run: none of these runs has a routed result, so no critical path report from nextpnr, no hold figure and no bitstream exist. The runs marked running were still going when this record was written.
