@@ -79,7 +79,7 @@ The placement of 86eb766, seed 1, with the floorplan (time unit orange, fabric r
 
 ## Plan
 
-- Routing. The floorplan brought the lowest overuse from 4,533 to 1,052 wires. Since then it has moved between about 1,000 and 1,800 without a clear trend. A heat map of the routing of the timing-driven placement of 46f70ed, seed 2, without timing (`--router2-heatmap`, the map of iteration 31 with 9,968 overused wires) puts most of the overuse at x 32 to 56, y 24 to 48. That is where the placer put all eight egress arbiters of the fabric, and the nets with the most overuse are the arbiters' binding state and the buffers' head lengths (`len_q`). Each arbiter takes 264 bits of head lengths from the eight buffers, so the eight side by side draw 2,376 wires into one patch. A run with each arbiter held to a region between its own port's buffer and the centre (86eb766, seed 2, `--no-tmdriv`, regions set by a pre-place script that was not committed) routed no better: 5,515 overused wires at iteration 50 against 5,160 without regions, and 4,539 against 4,538 at iteration 70. The congestion moves with the arbiters, so their inputs have to shrink. Replacing the head-length buses by a length lookup in the buffers' head memory would remove most of those wires.
+- Routing. The floorplan brought the lowest overuse from 4,533 to 1,052 wires. Since then it has moved between about 1,000 and 1,800 without a clear trend. A heat map of the routing of the timing-driven placement of 46f70ed, seed 2, without timing (`--router2-heatmap`, the map of iteration 31 with 9,968 overused wires) puts most of the overuse at x 32 to 56, y 24 to 48. That is where the placer put all eight egress arbiters of the fabric, and the nets with the most overuse are the arbiters' binding state and the buffers' head lengths (`len_q`). Each arbiter takes 264 bits of head lengths from the eight buffers, so the eight side by side draw 2,376 wires into one patch. A run with each arbiter held to a region between its own port's buffer and the centre (86eb766, seed 2, `--no-tmdriv`, regions set by a pre-place script that was not committed) routed no better: 5,515 overused wires at iteration 50 against 5,160 without regions, and 4,539 against 4,538 at iteration 70. No heat map of that run was taken. Since moving the arbiters did not lower the overuse, their inputs are the next thing to shrink. Replacing the head-length buses by a length lookup in the buffers' head memory would remove most of those wires.
 - Regions. The time unit and the fabric's egress arbiters have no block RAM to hold them: the gate engine and time base spread over the whole top edge, and all eight arbiters sit left of centre. Regions for the time unit, the arbiters next to their transmit ports and the crossbar between the buffer rows come next.
 - `clk_core`. After the reply fix the estimate is 51.93 and 52.28 MHz (86eb766, seeds 1 and 3). The register bus needs a register stage next to each slave group in both directions, which adds two cycles to every register access and has to be checked against the read turnaround budget of `doc/units/host_if.rst`. Pipeline registers between the crossbar and the buffers' read addresses, and inside the time base's request path, come with the regions.
 - `clk_tx`. The gate engine and time base paths need the regions first; the unit alone missed 166.7 MHz out of context at 142 to 154 MHz (e910c08).
