@@ -59,13 +59,21 @@ def variable(name):
     return output.strip()
 
 
-def commands(target, program, extra=()):
-    """Every run of program in the recipe of target, each as a list of words."""
+def recipe(target, extra=()):
+    """The commands that make would run for target, or None."""
     status, output = make("-n", "-B", "BUILD=" + DRY, *extra, target)
     if status != 0:
         fault("make -n %s failed: %s" % (target, output.strip()[-400:]))
+        return None
+    return output.replace("\\\n", " ")
+
+
+def commands(target, program, extra=(), joined=None):
+    """Every run of program in the recipe of target, each as a list of words."""
+    if joined is None:
+        joined = recipe(target, extra)
+    if joined is None:
         return []
-    joined = output.replace("\\\n", " ")
     runs = []
     for line in joined.splitlines():
         words = shlex.split(line.replace("(", " ").replace(")", " "), posix=True) if line.strip() else []
@@ -146,7 +154,9 @@ def main():
 
     # PLACE AND ROUTE
     # The seed's recipe places in one run and routes the written placement in a second.
-    runs = commands("%s/pnr/seed%s/done" % (DRY, seed), "nextpnr-ecp5")
+    pnr_target = "%s/pnr/seed%s/done" % (DRY, seed)
+    pnr_recipe = recipe(pnr_target)
+    runs = commands(pnr_target, "nextpnr-ecp5", joined=pnr_recipe) if pnr_recipe is not None else []
     place = next((r for r in runs if "--no-route" in r), [])
     route = next((r for r in runs if "--no-place" in r), [])
     if runs and not place:
@@ -167,29 +177,26 @@ def main():
             fault("pnr: seed is %s, the committed seed is %s" % (option(place, "--seed"), seed))
         if "--no-tmdriv" in place:
             fault("pnr: placement must be timing-driven")
+    # nextpnr takes the settings stored in the placement over the routing run's command line.
     for what, words in (("placement", place), ("routing", route)):
-        if words and option(words, "--router") != want["router"]:
+        if not words:
+            continue
+        if option(words, "--router") != want["router"]:
             fault("pnr %s: router is %s, the settings say %s" % (what, option(words, "--router"), want["router"]))
-        if words and want["router weights"] not in words:
+        if want["router weights"] not in words:
             fault("pnr %s: %s missing" % (what, want["router weights"]))
+        if option(words, "--threads") != want["threads"]:
+            fault("pnr %s: threads is %s, the settings say %s" % (what, option(words, "--threads"), want["threads"]))
     if route:
-        if option(route, "--router") != want["router"]:
-            fault("pnr: router is %s, the settings say %s" % (option(route, "--router"), want["router"]))
-        if want["router weights"] not in route:
-            fault("pnr: %s missing" % want["router weights"])
         hooks = [route[i + 1] for i, w in enumerate(route[:-1]) if w == "--pre-route"]
         if hooks != [want["rebind"], GLOBAL_HOOK]:
             fault("pnr: --pre-route runs %s, not %s and %s" % (hooks, want["rebind"], GLOBAL_HOOK))
         if place and option(route, "--json") == option(place, "--write"):
             fault("pnr: the routing run reads the placement as written, with timing_driven still set")
     if place and route:
-        status, output = make("-n", "-B", "BUILD=" + DRY, "%s/pnr/seed%s/done" % (DRY, seed))
         step = "%s %s %s" % (want["route settings"], option(place, "--write"), option(route, "--json"))
-        if status == 0 and step not in output:
+        if step not in pnr_recipe:
             fault("pnr: '%s' is not run between placement and routing" % step)
-    for what, words in (("placement", place), ("routing", route)):
-        if words and option(words, "--threads") != want["threads"]:
-            fault("pnr %s: threads is %s, the settings say %s" % (what, option(words, "--threads"), want["threads"]))
 
     # OUT-OF-CONTEXT RUNS
     words = command("%s/ooc/classifier/done" % DRY, "nextpnr-ecp5")
