@@ -33,6 +33,9 @@ SEED     := 1
 SEEDS    ?= $(SEED) 2 3 4
 PNR_JOBS ?= 2
 
+# Step by which router2's present-congestion cost grows each iteration (doc/flow.rst).
+PRESENT_GROWTH := 0.02
+
 # Exploratory runs only. The release target refuses it.
 TIMING_ALLOW_FAIL ?=
 
@@ -106,22 +109,23 @@ $(BUILD)/globals/$(TOP).json: $(BUILD)/globals/inputs.sha
 	  --lpf $(LPF) --out $@ --aliases $(@D)/clock_aliases.txt > $(@D)/globals.txt
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
-	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL))
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL) $(PRESENT_GROWTH))
 
-# Placement is timing-driven and routing is not: router2 lets a critical arc ignore congestion,
-# and with clk_core far from its target that stalled every one-run route. The routing run loads
-# the written placement with timing_driven cleared (scripts/route_settings.py). nextpnr takes the
-# settings stored in a netlist over its command line, so the router settings go to both runs.
-# A seed that fails still leaves its log, so every seed is reported.
+# Neither placement nor routing is timing-driven until the design routes: router2 lets a critical
+# arc ignore congestion, and with the floorplan the timing-driven placement routed worse. The
+# routing run loads the written placement with timing_driven cleared and the congestion growth set
+# (scripts/route_settings.py). nextpnr takes the settings stored in a netlist over its command
+# line, so the router settings go to both runs. A seed that fails still leaves its log, so every
+# seed is reported.
 $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	@mkdir -p $(@D)
 	rm -f $(@D)/$(TOP).config $(@D)/report.json $(@D)/placed.json
 	( $(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
 	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py \
-	    --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	    --placer static --no-tmdriv --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
 	    --router router2 --router2-alt-weights \
 	    --no-route --write $(@D)/placed.json -l $(@D)/place.log > $(@D)/place.txt 2>&1 && \
-	  $(PYTHON) scripts/route_settings.py $(@D)/placed.json $(@D)/route_in.json && \
+	  $(PYTHON) scripts/route_settings.py --present-growth $(PRESENT_GROWTH) $(@D)/placed.json $(@D)/route_in.json && \
 	  $(NEXTPNR) $(PNR_FLAGS) --json $(@D)/route_in.json --no-pack --no-place \
 	    --pre-route flow/nextpnr_rebind.py --pre-route flow/nextpnr_globals.py \
 	    --router router2 --router2-alt-weights --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \

@@ -72,6 +72,8 @@ Settings
    placer, place and route, ``static``
    router, place and route, ``router2``
    router weights, place and route, ``--router2-alt-weights``
+   present-congestion growth, place and route, ``0.02``
+   placement timing, place and route, ``--no-tmdriv``
    floorplan, place and route, ``flow/nextpnr_floorplan.py``
    rebind, place and route, ``flow/nextpnr_rebind.py``
    route settings, place and route, ``scripts/route_settings.py``
@@ -83,14 +85,14 @@ Settings
 
 The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 2) sets how many nextpnr runs go side by side.
 
-Router2 runs with its alternate weights (``--router2-alt-weights``). With the default weights the cost of present congestion doubles every iteration, and on the whole switch at 80% of the logic cells the overuse fell for six to eight iterations and then grew again on every seed. With the alternate weights that cost stays constant and the history cost grows, so the overuse falls slowly but without turning back: on the same placement (5a1222e, seed 3) it fell from 63,787 overused wires in the first iteration to 23,423 in the thirtieth, while the default weights reached 28,270 at best (``runs/2026-12-22-router-weights-and-area.md``).
+Router2 runs with its alternate weights (``--router2-alt-weights``). With the default weights the cost of present congestion starts at 0.5 and grows by 2 every iteration, and on the whole switch at 80% of the logic cells the overuse fell for six to eight iterations and then grew again on every seed. The alternate weights start that cost at 5 and keep it there while the history cost grows, so the overuse falls slowly but without turning back: on the same placement (5a1222e, seed 3) it fell from 63,787 overused wires in the first iteration to 23,423 in the thirtieth, while the default weights reached 28,270 at best (``runs/2026-12-22-router-weights-and-area.md``). With a constant cost, though, the overuse stopped falling at 1,000 to 1,800 wires and stayed there for hundreds of iterations. The flow therefore lets the present cost grow by 0.02 an iteration (``router2/currCongWeightMult``, set in the routing netlist by ``scripts/route_settings.py``). On the placement of 86eb766, seed 1, that gave 1,953 overused wires at iteration 100 against 3,396 with a constant cost (``runs/2026-12-23-congestion-growth-and-row-order.md``).
 
-Each seed is placed and routed in two nextpnr runs. The first places with timing and writes the placement. ``scripts/route_settings.py`` clears ``timing_driven`` in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. For the same reason the router settings are given to the placement run too. Without them the routing runs of the flow at 08b5285 used router1, the default stored by the placement. router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse was 9,579 wires at iteration 40 with timing on and 7,517 at iteration 36 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``). Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches.
+Each seed is placed and routed in two nextpnr runs. The first places and writes the placement. ``scripts/route_settings.py`` clears ``timing_driven`` in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. For the same reason the router settings are given to the placement run too. Without them the routing runs of the flow at 08b5285 used router1, the default stored by the placement. router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse was 9,579 wires at iteration 40 with timing on and 7,517 at iteration 36 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``). Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches. Placement runs without timing too (``--no-tmdriv``). With the floorplan, the timing-driven placements of 86eb766 routed worse than the placements without timing, with 6,013 and 6,834 overused wires after about 50 iterations against 4,905 to 5,160, and on 86eb766 seed 1 at 5,002 against 4,458 after 75 iterations. Timing-driven placement comes back once the design routes.
 
 Floorplan
 ---------
 
-Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the sites of ``flow/block_ram_plan.tsv``. Each port takes the outer 24 sites of one half of a block RAM row, the half on the side of its pins and the row nearest them, in the order transmit FIFO, gate table, classifier tables, buffer header and frame tables, buffer rows, queue and free-list memories. The time base takes three inner sites of row 46 on the left. The script stops the run if a block RAM matches no rule or a half row overflows, and ``make pack-check`` runs it in CI. Left to the placer, each buffer's 19 block RAMs were spread over two or three rows and up to 90 columns, and the half-perimeter wirelength after legalisation was 750,240 on seed 3; with the plan it is 621,296 (88f1ed7).
+Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the sites of ``flow/block_ram_plan.tsv``. Each port takes the outer 24 sites of one half of a block RAM row, the half on the side of its pins and the row nearest them, in the order transmit FIFO, gate table, classifier tables, buffer header and frame tables, buffer rows, queue and free-list memories. The buffer's three rows of four blocks are interleaved by width slice, so the three blocks that hold the same 18 bits of a word sit side by side. A data bit is then written to, and read from, three neighbouring sites instead of sites up to eight apart. On the placements of 86eb766 without timing, seed 2 had 7,577 overused wires at iteration 18 with the interleaved rows against 9,143 without them, and seed 1 had 11,316 against 12,291 at iteration 10. The time base takes three inner sites of row 46 on the left. The script stops the run if a block RAM matches no rule or a half row overflows, and ``make pack-check`` runs it in CI. Left to the placer, each buffer's 19 block RAMs were spread over two or three rows and up to 90 columns, and the half-perimeter wirelength after legalisation was 750,240 on seed 3; with the plan it is 621,296 (88f1ed7).
 
 Timing
 ------

@@ -8,12 +8,17 @@ PLAN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "block_ram_plan.
 CENTRE = 66
 
 # ORDER WITHIN A PORT, OUTER FIRST
+# The three store rows are interleaved by width slice, so that each data bit is written to
+# and read from three neighbouring sites instead of three sites up to eight apart.
 PORT_ORDER = [
     r"u_core\.g_port\[{p}\]\.u_tx\.",
     r"u_core\.u_time\.u_gate_engine\.g_port\[{p}\]\.",
     r"u_core\.g_port\[{p}\]\.u_cls\.",
     r"u_core\.g_port\[{p}\]\.u_buf\.(frame_table|hdr_mem)",
-    r"u_core\.g_port\[{p}\]\.u_buf\.g_row",
+    r"u_core\.g_port\[{p}\]\.u_buf\.g_row\[\d\]\.row_mem\.0\.0$",
+    r"u_core\.g_port\[{p}\]\.u_buf\.g_row\[\d\]\.row_mem\.0\.1$",
+    r"u_core\.g_port\[{p}\]\.u_buf\.g_row\[\d\]\.row_mem\.0\.2$",
+    r"u_core\.g_port\[{p}\]\.u_buf\.g_row\[\d\]\.row_mem\.0\.3$",
     r"u_core\.g_port\[{p}\]\.u_buf\.u_voq\.",
     r"u_core\.g_port\[{p}\]\.u_buf\.u_freelist\.",
 ]

@@ -129,7 +129,8 @@ def main():
         return 1
     want = settings()
     needed = ("device", "package", "speed", "constraints", "placer", "router", "router weights", "committed seed", "seeds", "threads",
-              "floorplan", "rebind", "route settings", "synthesis options", "lint options")
+              "floorplan", "rebind", "route settings", "present-congestion growth", "placement timing",
+              "synthesis options", "lint options")
     for key in needed:
         if key not in want:
             fault("%s: setting '%s' missing" % (DOC, key))
@@ -175,8 +176,10 @@ def main():
             fault("pnr: the netlist is %s, not the one prepared for the global networks" % option(place, "--json"))
         if option(place, "--seed") != seed:
             fault("pnr: seed is %s, the committed seed is %s" % (option(place, "--seed"), seed))
-        if "--no-tmdriv" in place:
-            fault("pnr: placement must be timing-driven")
+        if want["placement timing"] == "--no-tmdriv" and "--no-tmdriv" not in place:
+            fault("pnr: placement is timing-driven, the settings say --no-tmdriv")
+        if want["placement timing"] != "--no-tmdriv" and "--no-tmdriv" in place:
+            fault("pnr: placement is not timing-driven, the settings say %s" % want["placement timing"])
     # nextpnr takes the settings stored in the placement over the routing run's command line.
     for what, words in (("placement", place), ("routing", route)):
         if not words:
@@ -194,7 +197,8 @@ def main():
         if place and option(route, "--json") == option(place, "--write"):
             fault("pnr: the routing run reads the placement as written, with timing_driven still set")
     if place and route:
-        step = "%s %s %s" % (want["route settings"], option(place, "--write"), option(route, "--json"))
+        step = "%s --present-growth %s %s %s" % (want["route settings"], want["present-congestion growth"],
+                                                 option(place, "--write"), option(route, "--json"))
         if step not in pnr_recipe:
             fault("pnr: '%s' is not run between placement and routing" % step)
 

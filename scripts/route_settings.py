@@ -4,12 +4,14 @@ import json
 import sys
 
 # nextpnr keeps its settings in the written netlist and reads them back over the command line's,
-# so the routing run is made non-timing-driven here.
+# so the routing run is made non-timing-driven here, and router2's present-congestion cost is set
+# to grow by the given step every iteration.
 OFF = "0" * 32
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--present-growth", type=float, required=True)
     parser.add_argument("placed")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -25,9 +27,14 @@ def main():
         if key not in settings:
             print("route_settings: %s has no '%s' setting, so it is not a placed nextpnr netlist" % (args.placed, key))
             return 1
+    if args.present_growth < 0:
+        print("route_settings: a present-congestion growth of %g is below zero" % args.present_growth)
+        return 1
     settings["timing_driven"] = OFF
-    print("route_settings: router %s, alternate weights %s" % (
-        settings.get("router", "not set"), "on" if "router2/alt-weights" in settings else "off"))
+    settings["router2/currCongWeightMult"] = "%f" % args.present_growth
+    print("route_settings: router %s, alternate weights %s, present-congestion growth %s" % (
+        settings.get("router", "not set"), "on" if "router2/alt-weights" in settings else "off",
+        settings["router2/currCongWeightMult"]))
 
     with open(args.out, "w") as handle:
         json.dump(design, handle)
