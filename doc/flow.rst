@@ -89,6 +89,8 @@ Router2 runs with its alternate weights (``--router2-alt-weights``). With the de
 
 Each seed is placed and routed in two nextpnr runs. The first places and writes the placement. ``scripts/route_settings.py`` clears ``timing_driven`` in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. For the same reason the router settings are given to the placement run too. Without them the routing runs of the flow at 08b5285 used router1, the default stored by the placement. router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse was 9,579 wires at iteration 40 with timing on and 7,517 at iteration 36 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``). Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches. Placement runs without timing too (``--no-tmdriv``). With the floorplan, the timing-driven placements of 86eb766 routed worse than the placements without timing, with 6,013 and 6,834 overused wires after about 50 iterations against 4,905 to 5,160, and on 86eb766 seed 1 at 5,002 against 4,458 after 75 iterations. Timing-driven placement comes back once the design routes.
 
+Two scripts help to read a run that has not converged. ``scripts/congestion_report.py`` sums one iteration of router2's heat maps (``--router2-heatmap``) by wire type, by region and by unit of the design. Wire type NONE there holds the tiles' own input, output and bounce wires, so its overuse means pin access rather than a lack of tracks. ``scripts/path_estimate.py`` ranks the register paths of a written placement with a distance model, since nextpnr reports no paths before routing.
+
 Floorplan
 ---------
 
