@@ -177,6 +177,65 @@ bool guard_admits(uint64_t start, unsigned bytes_no_fcs, bool rtag, uint64_t clo
          close;
 }
 
+// TRANSMIT MAC
+unsigned transmit_words(unsigned length, bool stomp) {
+  unsigned data = length > 4 ? length - 4 : 0;
+  return 1 + (stomp ? data / 4 + 1 : std::max(1u, (data + 3) / 4));
+}
+
+TickRange last_word_range(uint64_t rx_sfd_tick, uint64_t release, unsigned length, bool stomp) {
+  unsigned data_words = transmit_words(length, stomp) - 1;
+  TickRange r;
+  r.lo = rx_sfd_tick + length + 1;
+  r.hi = release + 1 + 4 * uint64_t(data_words - 1) - kMacPipeTicks;
+  r.hi = std::max(r.hi, r.lo);
+  return r;
+}
+
+static TickRange later(TickRange a, TickRange b) { return {std::max(a.lo, b.lo), std::max(a.hi, b.hi)}; }
+
+void TransmitMac::sent(uint64_t sfd_tick, unsigned bytes) {
+  uint64_t end = sfd_tick + bytes;
+  wire_free_ = std::max(wire_free_, end + kWireOverhead);
+  uint64_t next = end - kMacPipeTicks + kNextFrameTicks;
+  ready_ = later(ready_, {next, next});
+}
+
+TickRange TransmitMac::decision(uint64_t release) const {
+  uint64_t start = release > kStartLeadTicks ? release - kStartLeadTicks : 0;
+  return later(ready_, {start, start});
+}
+
+Start TransmitMac::start(uint64_t release) const {
+  if (release < wire_free_ || ready_.lo + kStartLeadTicks > release) return Start::kLate;
+  if (ready_.hi + kStartLeadTicks > release) return Start::kEither;
+  return Start::kOnTime;
+}
+
+void TransmitMac::dropped(uint64_t release, unsigned words, TickRange last_word) {
+  TickRange d = decision(release);
+  TickRange next;
+  next.lo = std::max(std::max(d.lo + words, last_word.lo) + kNextFrameTicks, d.lo + kEventGapTicks);
+  next.hi = std::max(std::max(d.hi + words, last_word.hi) + kNextFrameTicks, d.hi + kEventGapTicks);
+  ready_ = later(ready_, next);
+}
+
+void TransmitMac::cut(uint64_t end_tick, unsigned words_left, TickRange last_word) {
+  // The rest is read from the tick after the last stomped FCS symbol, and the cut event
+  // was raised with the first one, three ticks before.
+  uint64_t last_symbol = end_tick - kMacPipeTicks;
+  uint64_t event = last_symbol - 3;
+  TickRange pop = {last_symbol + words_left, last_symbol + words_left};
+  if (words_left) pop = later(pop, last_word);
+  TickRange next = {pop.lo + kNextFrameTicks, pop.hi + kNextFrameTicks};
+  ready_ = later(ready_, later(next, {event + kEventGapTicks, event + kEventGapTicks}));
+}
+
+void TransmitMac::either(const TransmitMac &other) {
+  wire_free_ = std::min(wire_free_, other.wire_free_);
+  ready_ = {std::min(ready_.lo, other.ready_.lo), std::max(ready_.hi, other.ready_.hi)};
+}
+
 // MODEL
 Model::Model() {
   for (auto &pc : port) pc = PortConfig{};
@@ -481,6 +540,15 @@ PortExpect Model::sched_transmit(int p, uint64_t release, uint64_t deadline, uns
     e.wire = Wire::kCut;
     e.cut_bytes = unsigned(cut > release ? cut - release - 1 : 0);
     e.end_tick = cut - 1;
+
+    // words left behind the cut byte, which is popped when it ends its word
+    unsigned data = length > 4 ? length - 4 : 0;
+    unsigned tested = stomp ? data / 4 * 4 : data;
+    unsigned k = e.cut_bytes;
+    if (k < tested) {
+      bool word_end = k % 4 == 3 || (!stomp && k + 1 == data);
+      e.left_words = transmit_words(length, stomp) - 1 - k / 4 - (word_end ? 1 : 0);
+    }
   } else {
     e.wire = stomp ? Wire::kStomped : Wire::kWhole;
     e.end_tick = release + std::max(length, kMinFrame);
@@ -564,6 +632,8 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
     f.release = f.recorded_tick + ct_delay;
     f.deadline = f.release + (close - *ph) / kTickNs;
     bool stomp = f.status_bad || f.out_drop || a.ecc == 2;
+    f.words = transmit_words(n, stomp);
+    f.last_word = last_word_range(a.sfd_tick, f.release, n, stomp);
     for (int p = 0; p < kPorts; p++) {
       if (!((f.mask >> p) & 1)) continue;
       f.port[p] = sched_transmit(p, f.release, f.deadline, n, stomp);

@@ -168,6 +168,52 @@ struct PortExpect {
   unsigned cut_bytes = 0;           // kCut: bytes of data and fresh FCS sent before the stomp
   uint64_t sfd_tick = 0;            // scheduled: the release
   uint64_t end_tick = 0;            // scheduled: tick of the last byte before any stomp
+  unsigned left_words = 0;          // kCut: transmit FIFO words of the frame still to discard
+};
+
+// TRANSMIT MAC
+constexpr uint64_t kStartLeadTicks = 10;     // start decision to the release
+constexpr uint64_t kMacPipeTicks = 3;        // symbol decision to the pins
+constexpr uint64_t kNextFrameTicks = 4;      // last pop of a frame to the start decision of the next
+constexpr uint64_t kEventGapTicks = 10;      // drop or cut event to the next start decision, at least
+
+struct TickRange {
+  uint64_t lo = 0, hi = 0;
+};
+
+enum class Start { kOnTime, kLate, kEither };
+
+// Transmit FIFO words of a frame after TF_RELEASE: TF_DEADLINE and the data words, ending with
+// TF_LAST_ERR when the frame is stomped.
+unsigned transmit_words(unsigned length, bool stomp);
+
+// Ticks at which the last word of a scheduled frame can first be at the head of the transmit FIFO:
+// after its last byte at the receive pins, and no later than the tick at which that word's first byte
+// would be issued if the frame were sent whole.
+TickRange last_word_range(uint64_t rx_sfd_tick, uint64_t release, unsigned length, bool stomp);
+
+// One port's transmit MAC as the start of the next scheduled frame sees it. The MAC takes frames in
+// transmit FIFO order and reads out a dropped frame, or the rest of a cut one, at one word a tick,
+// but never ahead of its words' arrival.
+class TransmitMac {
+ public:
+  // A frame on the wire: SFD tick and bytes after it at the pins, FCS included.
+  void sent(uint64_t sfd_tick, unsigned bytes);
+  // A scheduled frame dropped at its start decision, late or for its gate.
+  void dropped(uint64_t release, unsigned words, TickRange last_word);
+  // A scheduled frame cut, whose stomped FCS ends at the pins on end_tick.
+  void cut(uint64_t end_tick, unsigned words_left, TickRange last_word);
+  // Either this state or the other, for a frame whose fate at the port is not certain.
+  void either(const TransmitMac &other);
+
+  Start start(uint64_t release) const;
+  TickRange decision(uint64_t release) const;   // tick of the start decision
+  TickRange ready() const { return ready_; }    // earliest start decision of the next frame
+  uint64_t wire_free() const { return wire_free_; }
+
+ private:
+  uint64_t wire_free_ = 0;                     // earliest release with the wire and its gap free
+  TickRange ready_;
 };
 
 struct Fate {
@@ -187,6 +233,8 @@ struct Fate {
   uint64_t phase = 0;
   uint64_t release = 0;
   uint64_t deadline = 0;
+  unsigned words = 0;               // scheduled: transmit FIFO words after TF_RELEASE
+  TickRange last_word;              // scheduled: first tick of the last word at the head of the transmit FIFO
   std::array<PortExpect, kPorts> port{};
 
   bool same_outcome(const Fate &other) const;

@@ -100,14 +100,36 @@ A frame whose last word is ``TF_LAST_ERR`` loses the bytes of its last crossbar 
 
 Every frame that ends with an inverted FCS byte counts once as stomped. A cut counts once, at the deadline when the deadline test was met and at a gate close otherwise.
 
-After a cut the rest of the frame is read from the FIFO and discarded at one word a tick, starting when the stomped FCS has been issued. The next frame's header is read only after that. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. The discard of the r bytes left takes about r / 4 ticks, while the wire would have taken r. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
+After a cut the rest of the frame is read from the FIFO and discarded, starting in the tick after the last stomped FCS symbol (see Discarding a dropped frame). The next frame's header is read only after that. A scheduled frame is cut while it is still arriving, so the words behind the cut reach the FIFO at the receive line rate and the discard ends only when the last of them has come in. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
 
 Discarding a dropped frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame dropped at its start (late or gate closed) and the rest of a cut frame stay in the FIFO ahead of the next frame's header, so the MAC reads them out in ``M_DROP``. It pops in every tick there and leaves after the pop of the frame's last word. Every frame in the FIFO ends with a last word, because the converter closes an interrupted frame with ``TF_LAST_ERR`` and the FIFO is flushed only whole, so the discard never reaches the next ``TF_FLAGS``. ``tf_drain`` is set exactly while the MAC is in ``M_DROP`` and lets the FIFO fetch one word a tick (see Transmit FIFO). A simulation assertion in ``bram_fifo`` reports a fetch over a RAM output word that did not move.
 
-When the drop is decided in tick d and the w words left of the frame (``TF_DEADLINE`` included) are already in the FIFO, the last of them is popped in tick d + w and the MAC reaches ``M_WAIT`` for the next frame in tick d + w + 4. A scheduled frame behind it therefore leaves on time when its release is at least d + w + 14. A frame that is still arriving is discarded as its words come in. A frame dropped on its own start tick (d = release - 10) is always gone in time for a frame released after it by the wire rule (n + 20 ticks), since w is at most about n / 4. The margin matters when the MAC reaches the frame after its start tick, because the frame before it was still on the wire.
+The MAC takes the start decision of a scheduled frame in tick d. This is ``release - 10`` when the MAC has reached the frame by then, and otherwise the tick in which it reaches it, so the frame is late. After a frame sent whole the MAC reaches the next one in the tick after that frame's last FCS byte is at the pins. After a discard it reaches it 4 ticks after the pop of the discarded frame's last word (``M_IDLE``, ``M_RELEASE``, ``M_DEADLINE``), and no sooner than 10 ticks after the drop or cut event, because the event gap holds ``M_IDLE`` for 6 ticks. A scheduled frame behind it leaves on time when the MAC reaches it by ``release - 10`` and the wire rule holds.
+
+The discard pops one word a tick but never ahead of the words' arrival. With w words to discard, the last of them at the head of the FIFO from tick a on, and the first pop in tick p, the last pop is in tick max(p + w - 1, a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Discard
+     - First pop
+     - Last pop
+     - Next start decision, at least
+   * - frame dropped in tick d
+     - d + 1
+     - max(d + w, a)
+     - d + 10
+   * - rest of a cut frame whose stomped FCS ends at the pins in tick x
+     - x - 2
+     - max(x - 3 + w, a)
+     - x + 4
+
+So a scheduled frame behind a dropped frame leaves on time when its release is at least max(d + w, a) + 14, and behind a cut frame when it is at least max(x - 3 + w, a) + 14, as well as after the wire rule. For a frame of L bytes without the FCS, w counts ``TF_DEADLINE`` and the ceil(L / 4) data words, or floor(L / 4) + 1 data words when the frame ends with ``TF_LAST_ERR``. A cut at data byte k leaves the words after the one that holds byte k, and that word as well unless byte k is its last, because the MAC pops a word with its last byte.
+
+The tick a cannot be seen at the pins. It comes after the frame's last byte at the receive pins, because the receive MAC holds back the FCS. It comes no later than the tick at which the last word's first byte would be issued if the frame were sent whole, ``release + 4 W - 6`` for W data words, because a scheduled frame never runs the FIFO empty (Budgets, Scheduled latency). A frame dropped on its own start tick is therefore gone in time for the next frame of its ingress port, whose release is at least n + 20 ticks later for a frame of n bytes. The bound matters for a frame of another ingress port, and when the MAC reaches a frame after its start tick, because the frame before it was still on the wire. The frame is then usually all in the FIFO, so d + w decides.
 
 That happened in the full-length ``rx_clock_stop`` scenario, which we traced with prints in the MAC that were not kept. A store-and-forward frame held port 4's wire until its FCS ended in tick 17542. The MAC reached frame 109 (scheduled, port 3 to port 4, release 17395) only then and dropped it as late in tick 17546. Frame 110 followed it from the same ingress port with its release in tick 17615, so its start tick was 17605. At one word every second tick the discard of the 50 words of frame 109 ended in tick 17644, and frame 110 was dropped as late as well, where the reference model forwards it:
 
@@ -329,5 +351,5 @@ Limits
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
 - The cost is 925 against a budget of 950 (see Discard rate).
-- A scheduled frame released less than w + 14 ticks after a frame ahead of it was dropped (w words of that frame left in the FIFO) is dropped as late too, while the reference model and the checker take the discard as instantaneous. This needs the MAC to reach the dropped frame after its start tick. ``rx_clock_stop`` passes with 5 ticks to spare (see Discarding a dropped frame).
+- The tick at which the last word of a dropped or cut frame that is still arriving reaches the head of the FIFO is bounded only by its arrival at the receive pins and by the release schedule, about 115 ticks apart. The testbench accepts either fate of a scheduled frame whose start decision falls between the two.
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.
