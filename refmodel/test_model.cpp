@@ -40,7 +40,7 @@ static void add_stream(Model &m, int port, int entry, unsigned vid, unsigned pcp
   m.reg_write(stream_addr(port, entry, 5), max_len);
 }
 
-static Model setup() {
+static Model open_gates() {
   Model m;
   m.time().anchor(0, {0, kBase, 0, 8, 0});
   m.reg_write(0x040011, uint32_t(kBase));
@@ -50,6 +50,11 @@ static Model setup() {
     m.reg_write(cycle_addr(p, 0, 0), kCycle);
     m.reg_write(cycle_addr(p, 0, 1), 0xFF);
   }
+  return m;
+}
+
+static Model setup() {
+  Model m = open_gates();
   add_stream(m, 1, 0, 100, 5, 3, 1u << 2, kOpen, kClose);
   m.sched_enable(0, 0);
   return m;
@@ -548,6 +553,170 @@ static void test_time_unknown() {
   check(m.phase(t).value_or(1) == (ptp - kBase) % kCycle, "phase follows the stepped time");
 }
 
+// DISCARD IN THE TRANSMIT MAC
+// Port 2 closes class 3 for 64 ns at 30 us, ticks 3750 to 3757. Ports 3, 5 and 6 take every phase.
+static Model setup_discard() {
+  Model m = open_gates();
+  m.reg_write(cycle_addr(2, 0, 0), 30000);
+  m.reg_write(cycle_addr(2, 1, 0), 64);
+  m.reg_write(cycle_addr(2, 1, 1), 0xF7);
+  m.reg_write(cycle_addr(2, 2, 0), kCycle - 30064);
+  m.reg_write(cycle_addr(2, 2, 1), 0xFF);
+  add_stream(m, 1, 0, 100, 5, 3, 1u << 2, kOpen, kClose);
+  add_stream(m, 3, 0, 200, 5, 3, 1u << 2, 0, kCycle);
+  add_stream(m, 5, 0, 300, 5, 3, 1u << 2, 0, kCycle);
+  add_stream(m, 6, 0, 400, 5, 3, 1u << 2 | 1u << 3, 0, kCycle);
+  m.sched_enable(0, 0);
+  return m;
+}
+
+static bool range_is(const TickRange &r, uint64_t lo, uint64_t hi) { return r.lo == lo && r.hi == hi; }
+
+static void test_discard_after_late_drop() {
+  Model m = setup_discard();
+  RateState none;
+  TransmitMac mac;
+
+  // Frame ahead on the wire
+  Fate ahead = m.decide(frame_at(1, 1300, 1000), 0, none);
+  check(ahead.port[2].wire == Wire::kWhole && ahead.port[2].sfd_tick == 1425, "late drop: frame ahead sent at 1425");
+  check(mac.start(1425) == Start::kOnTime, "late drop: frame ahead starts on time");
+  mac.sent(1425, 1000);
+
+  // Dropped frame, all in the FIFO
+  Fate late = m.decide(frame_at(3, 1400, 404, 200), 0, none);
+  check(late.release == 1525 && late.words == 101, "late drop: 400 data bytes are 101 words with TF_DEADLINE");
+  check(range_is(late.last_word, 1805, 1919), "late drop: last word after the receive FCS, by release + 4 W - 6");
+  check(mac.start(late.release) == Start::kLate, "late drop: released under the frame ahead");
+  check(range_is(mac.decision(late.release), 2426, 2426), "late drop: decided in the tick after the last FCS byte");
+  mac.dropped(late.release, late.words, late.last_word);
+
+  // Pops in 2427 to 2527 and reaches the next frame in 2531, 96 ticks after the wire rule's 2445
+  check(range_is(mac.ready(), 2531, 2531), "late drop: next decision 4 ticks after the last pop");
+  check(mac.wire_free() == 2445, "late drop: wire free n + 20 after the SFD");
+  Fate next = m.decide(frame_at(5, 2416, 64, 300), 0, none);
+  check(next.release == 2541 && mac.start(next.release) == Start::kOnTime, "late drop: released at d + w + 14 leaves");
+  next = m.decide(frame_at(5, 2415, 64, 300), 0, none);
+  check(mac.start(next.release) == Start::kLate, "late drop: released at d + w + 13 is late");
+  check(mac.start(2445) == Start::kLate, "late drop: wire rule alone is not enough");
+
+  Arrival bad = frame_at(3, 1400, 404, 200);
+  bad.bytes.back() ^= 1;
+  check(m.decide(bad, 0, none).words == 102, "late drop: TF_LAST_ERR frame has floor(L / 4) + 1 data words");
+}
+
+static void test_discard_after_gate_drop() {
+  Model m = setup_discard();
+  RateState none;
+  check(m.gate(2, 3, 3749).value_or(false) && !m.gate(2, 3, 3750).value_or(true), "gate drop: class 3 closes at 3750");
+  check(!m.gate(2, 3, 3757).value_or(true) && m.gate(2, 3, 3758).value_or(false), "gate drop: class 3 opens at 3758");
+
+  Fate closed = m.decide(frame_at(3, 3625, 64, 200), 0, none);
+  check(closed.release == 3750 && closed.port[2].drop == kDropGateClosed, "gate drop: dropped at its release");
+  check(closed.words == 16 && range_is(closed.last_word, 3690, 3804), "gate drop: 16 words, last one 3690 to 3804");
+
+  // Last word in the FIFO by the drop
+  TransmitMac known;
+  check(known.start(3750) == Start::kOnTime, "gate drop: reached by its start tick");
+  check(range_is(known.decision(3750), 3740, 3740), "gate drop: decided at release - 10");
+  known.dropped(3750, closed.words, {3740, 3740});
+  check(range_is(known.ready(), 3760, 3760), "gate drop: pops 3741 to 3756, next decision 3760");
+  check(known.start(3770) == Start::kOnTime, "gate drop: released at d + w + 14 leaves");
+  check(known.start(3769) == Start::kLate, "gate drop: released at d + w + 13 is late");
+
+  // Last word anywhere in the model's band, so the last pop is 3756 to 3804
+  TransmitMac arriving;
+  arriving.dropped(3750, closed.words, closed.last_word);
+  check(range_is(arriving.ready(), 3760, 3808), "gate drop band: next decision 3760 to 3808");
+  check(arriving.start(3769) == Start::kLate, "gate drop band: before the band is late");
+  check(arriving.start(3770) == Start::kEither, "gate drop band: first release in the band");
+  check(arriving.start(3817) == Start::kEither, "gate drop band: last release in the band");
+  check(arriving.start(3818) == Start::kOnTime, "gate drop band: after the band leaves");
+}
+
+static void test_discard_after_cut() {
+  Model m = setup_discard();
+  RateState none;
+
+  // Deadline 321 ticks after the release, so byte 320 would reach the pins on the deadline
+  Fate cut = m.decide(frame_at(1, 2179, 404), 0, none);
+  check(cut.release == 2304 && cut.deadline == 2625, "cut: release and deadline");
+  check(cut.port[2].wire == Wire::kCut && cut.port[2].cut_bytes == 320, "cut: 320 data bytes sent");
+  check(cut.port[2].left_words == 20, "cut: words 80 to 99 left");
+  check(range_is(cut.last_word, 2584, 2698), "cut: last word 2584 to 2698");
+
+  // Stomped FCS at the pins in 2625 to 2628, first pop in 2626
+  uint64_t fcs_end = cut.release + cut.port[2].cut_bytes + 4;
+  TransmitMac known;
+  check(known.start(cut.release) == Start::kOnTime, "cut: starts on time");
+  known.sent(cut.release, cut.port[2].cut_bytes + 4);
+  known.cut(fcs_end, cut.port[2].left_words, {2600, 2600});
+  check(range_is(known.ready(), 2649, 2649), "cut: pops 2626 to 2645, next decision 2649");
+  check(known.wire_free() == 2648, "cut: wire free 20 after the stomped FCS");
+  check(known.start(2659) == Start::kOnTime, "cut: released at x - 3 + w + 14 leaves");
+  check(known.start(2658) == Start::kLate, "cut: released at x - 3 + w + 13 is late");
+
+  // Rest still arriving, last pop 2645 to 2698
+  TransmitMac arriving;
+  arriving.sent(cut.release, cut.port[2].cut_bytes + 4);
+  arriving.cut(fcs_end, cut.port[2].left_words, cut.last_word);
+  check(range_is(arriving.ready(), 2649, 2702), "cut band: next decision 2649 to 2702");
+  check(arriving.start(2658) == Start::kLate, "cut band: before the band is late");
+  check(arriving.start(2659) == Start::kEither, "cut band: first release in the band");
+  check(arriving.start(2711) == Start::kEither, "cut band: last release in the band");
+  check(arriving.start(2712) == Start::kOnTime, "cut band: after the band leaves");
+  check(arriving.start(2304 + 404 + 20) == Start::kOnTime, "cut band: next frame of the same ingress leaves");
+
+  // Byte 323 is the last of word 80, which goes with it
+  Fate word_end = m.decide(frame_at(1, 2176, 404), 0, none);
+  check(word_end.port[2].cut_bytes == 323 && word_end.port[2].left_words == 19, "cut: on a word's last byte, 19 left");
+}
+
+static void test_discard_still_arriving() {
+  Model m = setup_discard();
+  RateState none;
+
+  // 1,000 data bytes still arriving at the drop: FCS at the receive pins up to 4629
+  Fate closed = m.decide(frame_at(3, 3625, 1004, 200), 0, none);
+  check(closed.port[2].drop == kDropGateClosed && closed.words == 251, "arriving: dropped for the gate, 251 words");
+  check(range_is(closed.last_word, 4630, 4744), "arriving: last word 4630 to release + 4 * 250 - 6");
+
+  // d + w = 3991 is passed by the arrival, so the last pop is 4630 to 4744
+  TransmitMac mac;
+  mac.dropped(closed.release, closed.words, closed.last_word);
+  check(range_is(mac.ready(), 4634, 4748), "arriving: next decision 4634 to 4748");
+  check(mac.start(4643) == Start::kLate, "arriving: released before the receive end + 14 is late");
+  check(mac.start(4644) == Start::kEither, "arriving: first release in the band");
+  check(mac.start(4757) == Start::kEither, "arriving: last release in the band");
+  check(mac.start(4758) == Start::kOnTime, "arriving: released after the band leaves");
+  check(mac.start(3991 + 14) == Start::kLate, "arriving: d + w + 14 is not enough");
+  check(mac.start(3750 + 1004 + 20) == Start::kOnTime, "arriving: next frame by the wire rule leaves");
+}
+
+static void test_discard_other_port() {
+  Model m = setup_discard();
+  RateState none;
+  std::array<TransmitMac, kPorts> mac;
+
+  Fate ahead = m.decide(frame_at(1, 1300, 1000), 0, none);
+  mac[2].sent(ahead.port[2].sfd_tick, 1000);
+
+  // Ports 2 and 3: late on 2 under the frame ahead, sent on 3
+  Fate both = m.decide(frame_at(6, 1400, 404, 400), 0, none);
+  check(both.port[2].wire == Wire::kWhole && both.port[3].wire == Wire::kWhole, "other port: mask of ports 2 and 3");
+  check(mac[2].start(both.release) == Start::kLate, "other port: late on port 2");
+  check(mac[3].start(both.release) == Start::kOnTime, "other port: on time on port 3");
+  mac[2].dropped(both.release, both.words, both.last_word);
+  mac[3].sent(both.release, 404);
+
+  // Same limit of 2541 on port 2 as behind the late drop alone
+  Fate next = m.decide(frame_at(6, 2415, 64, 400), 0, none);
+  check(next.release == 2540 && mac[2].start(next.release) == Start::kLate, "other port: port 2 still discarding");
+  check(mac[3].start(next.release) == Start::kOnTime, "other port: port 3 not held by port 2's discard");
+  check(range_is(mac[3].ready(), 1930, 1930), "other port: port 3 ready after its own frame");
+  check(mac[4].start(2430) == Start::kOnTime, "other port: idle port unaffected");
+}
+
 int main() {
   test_crc_and_frames();
   test_effective_table();
@@ -568,6 +737,11 @@ int main() {
   test_register_decode();
   test_band();
   test_time_unknown();
+  test_discard_after_late_drop();
+  test_discard_after_gate_drop();
+  test_discard_after_cut();
+  test_discard_still_arriving();
+  test_discard_other_port();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
