@@ -46,6 +46,7 @@ struct Checker {
   std::map<int, Fate> chosen;
 
   int frames = 0, copies = 0, dropped = 0, excused = 0, band = 0, admission_either = 0, unchecked_gate = 0;
+  int discards_dropped = 0, discards_cut = 0, discard_either = 0;
   std::map<std::string, int> drops_by_reason;
   std::map<std::string, int> band_cases;
   std::map<std::string, std::map<std::string, int>> outcomes;
@@ -317,34 +318,68 @@ struct Checker {
   }
 
   // LATE AND CONFLICTING RELEASES
-  // A release is late when the previous frame's SFD, its bytes after the SFD, the 12-byte gap and
-  // the 7-byte preamble do not fit before it, which is n + 20 ticks from SFD to SFD.
-  std::vector<Fate> with_conflicts(const Fate &f, const RxItem &item) const {
+  // The transmit MAC of a port as a scheduled frame released on a tick finds it: the discards
+  // decided so far and the last frame on the wire before that tick, other than the frame itself.
+  std::array<TransmitMac, kPorts> macs;
+
+  TransmitMac mac_before(int p, uint64_t release, uint32_t id) const {
+    TransmitMac mac = macs[size_t(p)];
+    int t = previous(p, release);
+    if (t >= 0) {
+      const TxRecord &r = b.tx[size_t(t)];
+      auto seen = frame_id(r.bytes);
+      if (!(seen && *seen == id)) mac.sent(r.sfd_tick, unsigned(r.bytes.size()));
+    }
+    return mac;
+  }
+
+  // A start decision that comes after release - 10, or finds the wire busy on that tick, drops the
+  // frame as late, ahead of the gate test.
+  std::vector<Fate> with_conflicts(const Fate &f, const RxItem &item) {
     std::vector<Fate> out = {f};
     if (!f.sched || f.drop) return out;
     for (int p = 0; p < kPorts; p++) {
-      if (f.port[p].wire == Wire::kNone) continue;
-      uint64_t release = f.port[p].sfd_tick;
-      int verdict = 0;
-      int t = previous(p, release);
-      if (t >= 0) {
-        const TxRecord &r = b.tx[size_t(t)];
-        auto id = frame_id(r.bytes);
-        uint64_t needed = r.sfd_tick + r.bytes.size() + kWireOverhead;
-        if (!(id && *id == item.id) && needed > release) verdict = 2;
-      }
-      if (verdict == 0) continue;
+      if (f.port[p].wire == Wire::kNone && f.port[p].drop != kDropGateClosed) continue;
+      TransmitMac mac = mac_before(p, f.port[p].sfd_tick, item.id);
+      Start start = mac.start(f.port[p].sfd_tick);
+      if (b.trace && start != Start::kOnTime)
+        std::printf("  trace frame %u port %d release %llu: wire free %llu, MAC ready %llu to %llu\n", item.id, p,
+                    (unsigned long long)f.port[p].sfd_tick, (unsigned long long)mac.wire_free(),
+                    (unsigned long long)mac.ready().lo, (unsigned long long)mac.ready().hi);
+      if (start == Start::kOnTime) continue;
+      if (start == Start::kEither) discard_either++;
       std::vector<Fate> next;
       for (const Fate &g : out) {
         Fate late = g;
         late.port[p] = PortExpect{};
+        late.port[p].sfd_tick = g.port[p].sfd_tick;
         late.port[p].drop = kDropLate;
         next.push_back(late);
-        if (verdict == 1) next.push_back(g);
+        if (start == Start::kEither) next.push_back(g);
       }
       out = next;
     }
     return out;
+  }
+
+  // The chosen fate of a scheduled frame leaves its discards to the frames behind it. A frame inside a
+  // disturbance may also have been lost before it reached the port, so its discard widens the range.
+  void discard(const Fate &f, uint32_t id, bool uncertain) {
+    if (!f.sched || f.drop) return;
+    for (int p = 0; p < kPorts; p++) {
+      const PortExpect &e = f.port[p];
+      TransmitMac before = macs[size_t(p)];
+      TransmitMac &mac = macs[size_t(p)];
+      if (e.drop == kDropLate || e.drop == kDropGateClosed) {
+        mac = mac_before(p, e.sfd_tick, id);
+        mac.dropped(e.sfd_tick, f.words, f.last_word);
+        discards_dropped++;
+      } else if (e.wire == Wire::kCut) {
+        mac.cut(e.end_tick + 4, e.left_words, f.last_word);
+        if (e.left_words) discards_cut++;
+      }
+      if (uncertain) mac.either(before);
+    }
   }
 
   // COUNTERS
@@ -493,6 +528,7 @@ struct Checker {
 
     const Fate &f = matching[0];
     chosen[item.slot] = f;
+    discard(f, item.id, disturbed(item, obs));
     if (b.trace)
       std::printf("  trace frame %u %s port %d tick %llu phase %llu offset %d drop %s release %llu deadline %llu\n",
                   item.id, item.tag.c_str(), item.port, (unsigned long long)item.sfd_tick,
@@ -737,6 +773,8 @@ int Checker::run() {
               b.tx.size(), copies, dropped, excused);
   for (auto &kv : drops_by_reason) std::printf("  dropped: %s %d\n", kv.first.c_str(), kv.second);
   std::printf("  band cases %d, admission either way %d, gate unchecked %d\n", band, admission_either, unchecked_gate);
+  std::printf("  discards: %d dropped, %d cut; start decisions inside a discard band %d\n", discards_dropped,
+              discards_cut, discard_either);
   for (auto &kv : band_cases) std::printf("  band: %s %d\n", kv.first.c_str(), kv.second);
   for (auto &kv : outcomes) {
     std::printf("  %-16s", kv.first.c_str());
