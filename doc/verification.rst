@@ -210,6 +210,9 @@ Scenarios
    * - ``rx_clock_stop``
      - receive clock of port 3 stopped inside a store-and-forward frame, inside a scheduled frame and between frames, background on the other ports
      - port 3 resumes without a reset, the other ports lose nothing
+   * - ``discard_sweep``
+     - a 1,500-byte store-and-forward frame on port 2 over the release of a 200-byte scheduled frame, which is dropped as late, and a 64-byte scheduled frame from another port released 4 (12 in the full run) ticks either side of the end of the discard
+     - late drop after the wire frame, discard at one word a tick, the frame behind it sent or dropped as late on each side
    * - ``reset_core``, ``reset_tx``, ``reset_rx``
      - each soft reset alone under traffic on all ports
      - register access and frames right after the reset, no wrong frame ever
@@ -248,4 +251,5 @@ Not covered yet
 - The host frame path (trapped gPTP frames, the host transmit buffer) and the host interrupt, because their registers are not in the register map yet.
 - MDIO, PPS_OUT and PPS_IN at the pins.
 - The model does not yet know that a store-and-forward frame longer than every open run of its class can never be admitted. Such a frame blocks its queue, so scenarios keep every open run longer than a maximum-length frame with its guard terms.
+- A frame excused by a disturbance leaves no discard in the model's transmit MAC, so a scheduled frame of another ingress port released soon after it on the same egress port is checked as if that port were free.
 - The full set (``make -C tb/top full``) has been run only in part. The short set runs every scenario.

@@ -140,12 +140,16 @@ That happened in the full-length ``rx_clock_stop`` scenario, which we traced wit
 
 At one word a tick the discard ends in tick 17596, frame 110 starts on tick 17605 and the scenario passes. The margin is 5 ticks (d + w + 14 = 17610 against the release in tick 17615).
 
+Frame 108 (release 17175) came between the stopped frame and frame 109, while port 3 was still rejoining after its clock stop. Port 4's fabric counter shows 4 scheduled starts for the five frames 107 to 111, so frame 108 never reached port 4. The pins cannot show this, so the checker accepts both fates of frame 110, whose start decision falls between 17600 (frame 108 lost) and 17654 (frame 108 dropped ahead of frame 109).
+
 Two ways of speeding up the discard were weighed:
 
 - A fetch while the RAM output register is being emptied, allowed by a registered drain input. It costs one flip-flop and one more input to the fetch term, and the fetch still depends on registers alone, so the ``clk_tx`` path that the read side was rebuilt for stays short. The pop in ``M_DROP`` becomes a constant, which also takes the ``TF_FLAGS`` compare off the pop.
 - A skip of the whole frame by the frame-end count (``ends_pending``, ``ends_pop``). The count says that a last word is in the FIFO, not where it is, and it is exact only while ``rd_plenty`` is low. A skip would need the read pointer to jump past the frame's last word, so the writer would have to pass the address of every frame end across the crossing, which is a second small dual-clock FIFO. A cut-through frame that is dropped is often not fully written yet, so the jump would wait for its end anyway.
 
 We built the first. The unit case "frame dropped late discarded at a word a tick" places a 1,000-byte store-and-forward frame on the wire over the release of a 400-byte scheduled frame (101 words left when it is dropped) and releases a minimum scheduled frame 140 ticks after the wire is free. It fails on the two-tick discard and passes now. Moving that release in a copy of the testbench shows the limit. The frame leaves at 96 ticks after the wire is free and is dropped at 95, where the two-tick discard needed 198 ticks and failed at 197. The difference of 102 ticks is the 101 words with one tick of rounding.
+
+The top-level scenario ``discard_sweep`` checks the same limit through the whole switch. A 1,500-byte store-and-forward frame holds port 2 over the release of a 200-byte scheduled frame (50 words), which is dropped as late, and a 64-byte scheduled frame from another ingress port follows with its release swept across d + w + 14. In the full run every release from 12 ticks to 1 tick before the limit was dropped as late and every one from the limit to 19 ticks after it left, 25 rounds in all.
 
 Gates
 ~~~~~
@@ -351,5 +355,5 @@ Limits
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
 - The cost is 925 against a budget of 950 (see Discard rate).
-- The tick at which the last word of a dropped or cut frame that is still arriving reaches the head of the FIFO is bounded only by its arrival at the receive pins and by the release schedule, about 115 ticks apart. The testbench accepts either fate of a scheduled frame whose start decision falls between the two.
+- The tick at which the last word of a dropped or cut frame that is still arriving reaches the head of the FIFO is bounded only by its arrival at the receive pins and by the release schedule, about 115 ticks apart. The testbench accepts either fate of a scheduled frame whose start decision falls between the two. The upper bound also assumes that the frame reached the egress lane within its budget, which an earlier cut-through frame to the same port, still arriving, can prevent.
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.

@@ -414,6 +414,37 @@ struct RxClockStop : Scenario {
   }
 };
 
+// SCHEDULED FRAME BEHIND A LATE DROP
+// A 200-byte scheduled frame is dropped as late behind a long store-and-forward frame on port 2, and a
+// 64-byte one from another port follows with its release swept across the end of the discard.
+struct DiscardSweep : Scenario {
+  explicit DiscardSweep(bool full) : span(full ? 12 : 4) {}
+  int span;
+  static constexpr uint32_t kCycleSweep = 40000;
+  // The first release of the frame from port 3 that leaves, counted from the SFD of the long frame at
+  // the receive pins, in a traced run. The long frame's start moves by a few ticks from round to round.
+  static constexpr int64_t kBoundary = 3151;
+
+  void start(Bench &b) override {
+    bring_up(b);
+    all_to_all_streams(b);
+    b.stream(1, 0, 420, 6, 3, 1u << 2, 0, kCycleSweep);
+    b.stream(3, 0, 421, 6, 3, 1u << 2, 0, kCycleSweep);
+    open_schedule(b, kCycleSweep);
+    b.then([this, &b] {
+      uint64_t first = b.next_cycle_tick(b.now_tick + 500, 0);
+      for (int k = 0; k <= 2 * span; k++) {
+        uint64_t at = first + uint64_t(k) * ticks_of(kCycleSweep) + 100;
+        b.send_at_tick(5, frame(202, 0, 1500, 2), at).tag = "long";
+        b.send_at_tick(1, frame(420, 6, 200, 2), at + 1600).tag = "dropped";
+        uint64_t release = at + uint64_t(kBoundary + k - span);
+        b.send_at_tick(3, frame(421, 6, 64, 2), release - b.model.ct_delay).tag = "behind";
+      }
+    });
+    finish(b, {1, 2, 3, 5});
+  }
+};
+
 // EACH DOMAIN RESET ALONE IN MID-TRAFFIC
 struct DomainReset : Scenario {
   enum Kind { kCore, kTx, kRx } kind;
@@ -780,6 +811,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["ecc"] = [](bool) { return std::make_unique<Ecc>(); };
   list["time_step"] = [](bool) { return std::make_unique<TimeStep>(); };
   list["rx_clock_stop"] = [](bool) { return std::make_unique<RxClockStop>(); };
+  list["discard_sweep"] = [](bool full) { return std::make_unique<DiscardSweep>(full); };
   list["reset_core"] = [](bool) { return std::make_unique<DomainReset>(DomainReset::kCore); };
   list["reset_tx"] = [](bool) { return std::make_unique<DomainReset>(DomainReset::kTx); };
   list["reset_rx"] = [](bool) { return std::make_unique<DomainReset>(DomainReset::kRx); };
