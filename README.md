@@ -36,27 +36,27 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge at 86eb766 either, so no routed result exists and no clock is shown met on the device.
+Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge on the RTL of 86eb766 with the flow of 4335497 either, so no routed result exists and no clock is shown met on the device.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 18 of 18 (`rx_clock_stop` had 5 ticks to spare at 46f70ed, see Known issues) | 86eb766 |
-| Top-level scenarios in CI (short) | all pass | 4 of 4 | 45320a1 |
+| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 09c2cc1 (RTL of 86eb766) |
+| Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
 | Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 86eb766 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 75% of the logic cells (`TRELLIS_COMB 62963/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 86eb766 |
 | Logic after synthesis | about 53,300 LUTs | 54,383 LUT4 positions (4,434 CCU2C counted twice), 1,041 LUT RAMs, 43,578 flip-flops | 86eb766 |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged. With the block RAMs fixed by port and routing without timing, the overuse falls to 1,052 to 1,581 overused wires at its lowest after 385 to 552 iterations on four runs and then moves between about 1,000 and 1,800 (`runs/2026-12-22-floorplan-and-timing-off-routing.md`). Estimates after placement 51.93 and 52.28 MHz for `clk_core`, 77.44 and 82.98 MHz for `clk_tx` (seeds 1 and 3) | 86eb766 (flow of 08b5285) |
+| Place and route, grade 8 | every clock met | placement legal, routing not converged. With placement without timing, the store rows interleaved in the floorplan and a growing present-congestion cost, the four seeds reach 549 to 883 overused wires at their lowest after 233 to 350 iterations and then move between about 550 and 1,100, the rest where the eight egress arbiters sit (`runs/2026-12-23-congestion-growth-and-row-order.md`). Estimates after timing-driven placement 51.93 and 52.28 MHz for `clk_core`, 77.44 and 82.98 MHz for `clk_tx` (seeds 1 and 3, 86eb766 with the flow of 08b5285) | 86eb766 (flow of 4335497) |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 682 s on a clean clone with an empty HOME while seven place-and-route runs shared the machine, 8 passed, 0 failed | f7b7bfa |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at f7b7bfa, whose RTL is that of 86eb766:
+The scenarios of the top-level testbench, each run full length at 09c2cc1, whose RTL is that of 86eb766:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -76,6 +76,7 @@ The scenarios of the top-level testbench, each run full length at f7b7bfa, whose
 | `holdover` | the host stops writing the increment | pass |
 | `launcher_mix` | commands, housekeeping and video over background traffic | pass |
 | `ci_smoke` | short frames, stalls, errors and a reset on drifting clocks | pass |
+| `discard_sweep` | a scheduled frame released across the limit behind a frame dropped as late | pass |
 
 ## Known issues
 
@@ -87,8 +88,7 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. The flow now fixes the block RAMs by port before placement and routes a written placement without timing (08b5285, 4172e20). On the RTL of 46f70ed and 86eb766, runs with the floorplan and placement without timing reached 1,052 to 1,581 overused wires at their lowest after 385 to 552 iterations and then moved between about 1,000 and 1,800. The flow's timing-driven placement routed worse with the floorplan (6,013 and 6,834 after about 50 iterations, against 4,905 to 5,160). Holding the arbiters to regions near their ports did not help. A heat map puts most of the remaining overuse where the placer stacks the fabric's eight egress arbiters, fed by 2,376 wires of buffer head lengths. The record and the plan are in `runs/2026-12-22-floorplan-and-timing-off-routing.md`.
-- The reference model and the checker treat the discard of a dropped frame as instant. The transmit MAC discards one word a tick (7493021), so a scheduled frame whose release comes less than w + 14 ticks after a late drop of a frame with w words still in the transmit FIFO is lost where the model forwards it (`doc/units/tx_port.rst`). `rx_clock_stop` passes with 5 ticks to spare at 46f70ed.
+- No routed result of the whole switch. Since 4335497 the flow places without timing, interleaves each buffer's store rows by width slice in the block RAM floorplan, and lets router2's present-congestion cost grow by 0.02 an iteration. On the RTL of 86eb766 the four seeds then fell to 549 to 883 overused wires and stayed between about 550 and 1,100 from iteration 200 on. Heat maps put the rest where the placer stacks the eight egress arbiters: each buffer's length bus and head-load strobes reach all eight, because the 27 head-length registers of every buffer sit next to the arbiters' 27-way length selects. Moving that select into the buffers is the next step. The record and the plan are in `runs/2026-12-23-congestion-growth-and-row-order.md`.
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit 11,242 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
@@ -108,6 +108,8 @@ Weaknesses found and not yet fixed:
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
 - The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
+- The checker accepts either fate for a scheduled frame whose start decision falls inside the band in which an earlier dropped frame's last word may reach the transmit FIFO, about 115 ticks wide, because that arrival cannot be seen at the pins. In `rx_clock_stop` frame 110 falls in such a band, so that scenario alone no longer checks the 5-tick margin it had at 46f70ed. `discard_sweep` checks the limit with the arrival known (`doc/units/tx_port.rst`, Discarding a dropped frame).
+- The reference model does not time the discard of a frame excused by a disturbance, the late end of a frame whose receive clock stopped, or a discard after an underrun.
 - The 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The `TF_DEADLINE` word is checked by a simulation assertion on the first preamble tick, where it is used, since the head is still empty in `M_DEADLINE` (`doc/units/tx_port.rst`).
 - A classifier counter read answers from the RAM word as it stands, without the events still in the counter's pre-counter, so it can leave out the events of the last 25 cycles (`doc/units/classifier.rst`, found by reading the RTL). That is looser than the rule of `doc/interface.rst` (Register map) that a read returns the count before or after the increment of an event in the same cycle.
 - The register bus is a single-cycle star: the decoder in `switch_core` drives every slave's request and gathers every reply in one `clk_core` cycle each way, across the chip. After the reply chain was replaced by an AND-OR (86eb766) these are among the slowest paths of the placement estimates. Synthesis merges the eight classifiers' identical address decoders into shared cells, which puts a cross-chip net on each classifier's counter read. Per-group request copies made the estimate worse and were reverted (8a74b4b). A register stage per slave group each way adds two cycles to every access and must be checked against the read turnaround budget (`doc/units/host_if.rst`).
