@@ -34,7 +34,10 @@ module buffer_voq
   output logic [NQ-1:0]     capped,          // cells at or above cap_limit, up to a scan round old
 
   output logic [NQ-1:0]             head_valid,
-  output logic [NQ-1:0][LEN_W-1:0]  head_len
+  output logic [NQ-1:0][LEN_W-1:0]  head_len,
+
+  input  logic [NPORTS-1:0][2:0]            pick,      // [lane][class], one-hot or zero
+  output logic [NPORTS-1:0][LEN_W-1:0]      pick_len   // length of the picked head, a cycle later
 );
 
   // STORAGE
@@ -217,6 +220,13 @@ module buffer_voq
       end
     end
 
+  // PICKED LENGTHS
+  // Each gated lane's arbiter names one class of this port, and gets the
+  // length of that head back from a register placed with the heads.
+  always_ff @(posedge clk)
+    for (int e = 0; e < NPORTS; e++)
+      for (int b = 0; b < LEN_W; b++)
+        pick_len[e][b] <= |(pick[e] & {head_len[3 * e + 2][b], head_len[3 * e + 1][b], head_len[3 * e][b]});
 
 `ifndef SYNTHESIS
   logic checks_on;

@@ -17,7 +17,11 @@ module ingress_buffer
   input  logic        in_drop,
 
   output logic [8:0][2:0]        sf_head_valid,
-  output logic [8:0][2:0][10:0]  sf_head_len,
+`ifndef SYNTHESIS
+  output logic [8:0][2:0][10:0]  sf_head_len,    // for the fabric's length check only
+`endif
+  input  logic [7:0][2:0]        sf_pick,        // [lane][class]
+  output logic [7:0][10:0]       sf_pick_len,
   output logic        ct_head_valid,
   output logic [8:0]  ct_head_mask,
 
@@ -201,13 +205,16 @@ module ingress_buffer
     .start_request(voq_request),
     .start(voq_start), .start_queue(voq_queue), .start_frame, .start_tail_bytes, .start_tail, .start_cells,
     .cap_limit, .capped(at_cap),
-    .head_valid, .head_len
+    .head_valid, .head_len,
+    .pick(sf_pick), .pick_len(sf_pick_len)
   );
 
   for (genvar d = 0; d < NDEST; d++) begin : g_head
     for (genvar c = 0; c < 3; c++) begin : g_class
       assign sf_head_valid[d][c] = head_valid[d * 3 + c];
+`ifndef SYNTHESIS
       assign sf_head_len[d][c]   = head_len[d * 3 + c];
+`endif
     end
   end
 

@@ -10,7 +10,11 @@ module fabric
   input  ticks_t [7:0][3:0]            gate_close,
 
   input  logic   [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
-  input  logic   [8:0][8:0][2:0][10:0] sf_head_len,
+`ifndef SYNTHESIS
+  input  logic   [8:0][8:0][2:0][10:0] sf_head_len,     // for the length check only
+`endif
+  output logic   [8:0][7:0][2:0]       sf_pick,         // [ingress][lane][class], head under test
+  input  logic   [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane], its length a cycle later
   input  logic   [8:0]                 ct_head_valid,
   input  logic   [8:0][8:0]            ct_head_mask,
   output logic   [8:0]                 start_valid,
@@ -126,15 +130,24 @@ module fabric
       rescan       <= rescan_count == '1;
     end
 
+  logic [8:0][8:0][2:0] lane_pick;           // [lane][ingress][class]
+
   for (genvar e = 0; e < 9; e++) begin : g_arb
     logic   [8:0][2:0]            lane_head_valid;
-    logic   [8:0][2:0][LEN_W-1:0] lane_head_len;
+    logic   [8:0][LEN_W-1:0]      lane_pick_len;
 
     always_comb
       for (int i = 0; i < 9; i++) begin
         lane_head_valid[i] = sf_head_valid[i][e];
-        lane_head_len[i]   = sf_head_len[i][e];
+        lane_pick_len[i]   = (e == HOST) ? '0 : sf_pick_len[i][e % 8];
       end
+
+`ifndef SYNTHESIS
+    logic   [8:0][2:0][LEN_W-1:0] lane_head_len;
+
+    always_comb
+      for (int i = 0; i < 9; i++) lane_head_len[i] = sf_head_len[i][e];
+`endif
 
     fabric_arbiter #(.GUARD(e != HOST), .Q_W(BACKLOG_W)) u_arbiter (
       .clk            (clk_core),
@@ -145,7 +158,11 @@ module fabric
       .open_a         (open_a[e][2:0]),
       .close_a        (close_a[e][2:0]),
       .head_valid     (lane_head_valid),
+`ifndef SYNTHESIS
       .head_len       (lane_head_len),
+`endif
+      .pick_head      (lane_pick[e]),
+      .pick_len       (lane_pick_len),
       .reader_free    (reader_free),
       .sched_load     (sched_load[e]),
       .sched_end      (sched_end),
@@ -162,6 +179,14 @@ module fabric
       .refused        (refusals[e])
     );
   end
+
+  // The host lane has no guard band and asks for no length.
+  always_comb
+    for (int i = 0; i < 9; i++)
+      for (int e = 0; e < 8; e++) sf_pick[i][e] = lane_pick[e][i];
+
+  logic pick_unused;
+  assign pick_unused = ^lane_pick[HOST];
 
   // SCHEDULED ENDS
   // One unit books the ends of scheduled frames for the eight lanes, which

@@ -14,7 +14,11 @@ module fabric_arbiter
   input  logic   [2:0]                 open_a,
   input  ticks_t [2:0]                 close_a,
   input  logic   [8:0][2:0]            head_valid,   // [ingress][class]
-  input  logic   [8:0][2:0][LEN_W-1:0] head_len,
+`ifndef SYNTHESIS
+  input  logic   [8:0][2:0][LEN_W-1:0] head_len,     // for the length check only
+`endif
+  output logic   [8:0][2:0]            pick_head,    // pick_t1, to the buffers
+  input  logic   [8:0][LEN_W-1:0]      pick_len,     // registered by the buffers, 0 where not picked
   input  logic   [8:0]                 reader_free,  // a store-and-forward reader free
 
   input  logic                         sched_load,   // sched_end is for this lane
@@ -52,17 +56,17 @@ module fabric_arbiter
   // PICK
   // The pick takes the highest class with a candidate, and within it the
   // first ingress port after the last grant of that class. A head stays
-  // picked and is tested every cycle until it is granted or refused, so the
-  // proposal of a passing head always carries core time of a fixed age. A
-  // refused head is skipped until the sweep starts again: at a grant, when
-  // no candidate is left, and every 32 cycles.
+  // picked until it is granted or refused and is tested in every cycle but
+  // its first in T2, so the proposal of a passing head always carries core
+  // time of a fixed age. A refused head is skipped until the sweep starts
+  // again: at a grant, when no candidate is left, and every 32 cycles.
   logic [8:0][2:0] skip, candidate;
   logic [2:0]      class_any, class_pick;     // class_pick: one-hot, the highest class with a candidate
   logic [2:0][8:0] row, pick;
   logic [2:0][8:0] rr_mask;                   // ingress ports after the last grant
-  logic [8:0][2:0] pick_t1, pick_t2;          // one-hot [ingress][class]
+  logic [8:0][2:0] pick_t1, pick_t2, pick_t3; // one-hot [ingress][class]
   logic [1:0]      class_t1, class_t2;
-  logic            any_t1, valid_t2;          // a head is in T1, in T2 and not dropped by a grant
+  logic            any_t1, valid_t2;          // a head is in T1, in T2 with its length and not dropped by a grant
   logic            flush_t1;                  // the pick in T1 was made in a grant cycle
 
   // GRANT COPY
@@ -122,6 +126,7 @@ module fabric_arbiter
     if (rst) begin
       pick_t1  <= '0;
       pick_t2  <= '0;
+      pick_t3  <= '0;
       class_t1 <= '0;
       class_t2 <= '0;
       any_t1   <= 1'b0;
@@ -134,8 +139,9 @@ module fabric_arbiter
           pick_t1[i][c] <= pick[c][i] && class_pick[c];
       any_t1   <= class_any != '0;
       flush_t1 <= grant;
-      valid_t2 <= any_t1 && !grant && !flush_t1;
+      valid_t2 <= any_t1 && !grant && !flush_t1 && pick_t1 == pick_t2;
       pick_t2  <= pick_t1;
+      pick_t3  <= pick_t2;
       class_t1 <= class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
       class_t2 <= class_t1;
       if (started)
@@ -152,7 +158,7 @@ module fabric_arbiter
     logic signed [Q_W-1:0] q;
     logic [11:0]           backlog;           // m, valid while not far
     logic                  far;               // m of 4096 or more, past the horizon
-    logic [LEN_W-1:0]      len_t1, len60_t2;
+    logic [LEN_W-1:0]      len_returned, len60_t2;
     logic [11:0]           backlog_t2;
     ticks_t                room_t1;
     logic [12:0]           need_t2, need_p, need_g, need_b, room_t2;
@@ -160,15 +166,18 @@ module fabric_arbiter
     logic                  far_t2, open_t2, room_neg_t2;
     logic                  fit_close, fit_horizon;
 
-    // HEAD SELECT
-    // Each bit is one OR over the 27 heads, because an OR accumulated
-    // head by head is mapped as a chain.
+    // HEAD LENGTH
+    // The buffers select the length of the head in pick_t1 and register it,
+    // so len60_t2 holds the length of pick_t3's head. A test is valid only
+    // while pick_t2 equals pick_t3, which valid_t2 takes from T1. Each bit
+    // is one OR over the nine ingress ports.
+    assign pick_head = pick_t1;
+
     always_comb
       for (int b = 0; b < LEN_W; b++) begin
-        logic [26:0] term;
-        for (int i = 0; i < 9; i++)
-          for (int c = 0; c < 3; c++) term[3*i+c] = pick_t1[i][c] && head_len[i][c][b];
-        len_t1[b] = |term;
+        logic [8:0] term;
+        for (int i = 0; i < 9; i++) term[i] = pick_len[i][b];
+        len_returned[b] = |term;
       end
 
     assign backlog = q[Q_W-1] ? '0 : q[11:0];
@@ -178,7 +187,7 @@ module fabric_arbiter
     // The sum m + max(n, 60) is formed in T2, whose compares are short, to
     // keep the adder out of the select path.
     always_ff @(posedge clk) begin
-      len60_t2     <= wire_bytes(len_t1);
+      len60_t2     <= wire_bytes(len_returned);
       backlog_t2   <= backlog;
       far_t2       <= far;
       room_neg_t2  <= room_t1[31];
@@ -209,6 +218,31 @@ module fabric_arbiter
     assign pass_t2     = valid_t2 && open_t2 && fit_close && fit_horizon;
     assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
+`ifndef SYNTHESIS
+    // LENGTH CHECK
+    // The reference is selected from the heads in the cycle of the pick,
+    // because a buffer may replace a started head without an invalid cycle.
+    logic [LEN_W-1:0] check_len, check_len_t1, check_len_t2;
+
+    always_comb begin
+      check_len = '0;
+      for (int i = 0; i < 9; i++)
+        for (int c = 0; c < 3; c++)
+          if (pick[c][i] && class_pick[c]) check_len |= head_len[i][c];
+    end
+
+    always_ff @(posedge clk) begin
+      check_len_t1 <= check_len;
+      check_len_t2 <= check_len_t1;
+    end
+
+    always_ff @(posedge clk)
+      if (pass_t2 || fail_t2)
+        assert (len60_t2 == wire_bytes(check_len_t2))
+          else $error("fabric_arbiter: head tested with length %0d, its own gives %0d",
+                      len60_t2, wire_bytes(check_len_t2));
+`endif
+
     // BACKLOG
     // A grant books the tested frame one cycle later, from the grant copy,
     // moved by the ticks since its test. The backlog stops below -32 while
@@ -233,11 +267,16 @@ module fabric_arbiter
       else if (started || later || !q[Q_W-1] || &q[Q_W-2:5] || step[5])
         q <= q_in - Q_W'($signed(q_shift));
   end else begin : g_open
-    assign pass_t2 = valid_t2;
-    assign fail_t2 = 1'b0;
+    assign pass_t2   = valid_t2;
+    assign fail_t2   = 1'b0;
+    assign pick_head = '0;
 
     logic unused;
-    assign unused = ^{close_base, step, book_shift, close_a, head_len, sched_load, sched_end, sched_next};
+    assign unused = ^{close_base, step, book_shift, close_a, pick_len, sched_load, sched_end, sched_next};
+`ifndef SYNTHESIS
+    logic unused_check;
+    assign unused_check = ^head_len;
+`endif
   end
 
   // PROPOSAL
@@ -272,17 +311,12 @@ module fabric_arbiter
   // because the head may fail a test one cycle younger than the one that
   // won. It is also dropped while the lane settles, because the queue just
   // started may still show its old head against the new backlog.
-  logic [8:0][2:0] counted, pick_t3, pick_t4, pick_t5, started_head;
+  logic [8:0][2:0] counted, pick_t4, pick_t5, started_head;
   logic            fail_t3, refuse, clear;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      fail_t3 <= 1'b0;
-      pick_t3 <= '0;
-    end else begin
-      fail_t3 <= fail_t2 && !grant;
-      pick_t3 <= pick_t2;
-    end
+    if (rst) fail_t3 <= 1'b0;
+    else     fail_t3 <= fail_t2 && !grant;
 
   // The granted head is the one picked three cycles before the grant. Its
   // count is cleared from the grant copy, two cycles after the grant and

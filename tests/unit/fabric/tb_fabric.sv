@@ -70,6 +70,8 @@ module tb_fabric;
   ticks_t [7:0][3:0]            gate_close;
   logic   [8:0][8:0][2:0]       sf_head_valid = '0;
   logic   [8:0][8:0][2:0][10:0] sf_head_len = '0;
+  logic   [8:0][7:0][2:0]       sf_pick;
+  logic   [8:0][7:0][10:0]      sf_pick_len = '0;
   logic   [8:0]                 ct_head_valid = '0;
   logic   [8:0][8:0]            ct_head_mask = '0;
   logic   [8:0]                 start_valid, start_sched;
@@ -90,7 +92,7 @@ module tb_fabric;
 
   fabric dut (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
-    .sf_head_valid, .sf_head_len, .ct_head_valid, .ct_head_mask,
+    .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .start_valid, .start_sched, .start_dest, .start_class, .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
@@ -279,6 +281,19 @@ module tb_fabric;
       lane_ready_in[i] <= !rst_core && lane_ready[i];
     end
   end
+
+  // PICKED LENGTHS
+  // The buffer models return the length of each lane's picked head from a
+  // register, as the buffers do, so this input changes at the rising edge.
+  always @(posedge clk_core)
+    for (int i = 0; i < NSRC; i++)
+      for (int e = 0; e < 8; e++) begin
+        logic [10:0] len;
+        len = '0;
+        for (int c = 0; c < 3; c++)
+          if (sf_pick[i][e][c]) len |= sf_head_len[i][e][c];
+        sf_pick_len[i][e] <= len;
+      end
 
   // MODEL RESET
   task automatic reset_models();
@@ -824,9 +839,9 @@ module tb_fabric;
 
     // The close is set well before the head arrives, because a reported
     // close never moves earlier while its gate stays open. Inside, the rule
-    // holds by one tick at the documented start 5 cycles after the head
+    // holds by one tick at the documented start 6 cycles after the head
     // appears. Outside, it fails by one tick as the head appears.
-    if (fits) close = now_ahead(20 + 5) + ticks_t'(G2W_TICKS + len + GUARD_TAIL + 1);
+    if (fits) close = now_ahead(20 + 6) + ticks_t'(G2W_TICKS + len + GUARD_TAIL + 1);
     else      close = now_ahead(20) + ticks_t'(G2W_TICKS + len + GUARD_TAIL - 1);
     gate_close[2][1] = close;
     step(20);

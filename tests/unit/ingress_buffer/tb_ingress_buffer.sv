@@ -55,6 +55,8 @@ module tb_ingress_buffer;
   logic        in_drop = 1'b0;
   logic [8:0][2:0]        sf_head_valid;
   logic [8:0][2:0][10:0]  sf_head_len;
+  logic [7:0][2:0]        sf_pick = '0;
+  logic [7:0][10:0]       sf_pick_len;
   logic        ct_head_valid;
   logic [8:0]  ct_head_mask;
   logic        start_valid = 1'b0;
@@ -76,7 +78,7 @@ module tb_ingress_buffer;
   ingress_buffer #(.PORT(PORT)) dut (
     .clk_core(clk), .rst_core, .arst,
     .in_valid, .in_lane, .in_status, .cls_valid, .cls, .in_drop,
-    .sf_head_valid, .sf_head_len, .ct_head_valid, .ct_head_mask,
+    .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .start_valid, .start_sched, .start_dest, .start_class, .ct_done, .sf_done,
     .lane_ready, .xout, .err_uncorrectable,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
@@ -93,6 +95,29 @@ module tb_ingress_buffer;
     if (case_errors < 12) $display("    %s: %s (cycle %0d)", case_name, msg, cycle);
     case_errors++;
   endfunction
+
+  // PICKED LENGTHS
+  // Every lane picks a random class, or none, at each falling edge, and the
+  // length that the buffer registers for it is checked at the next one. A
+  // core reset clears the heads under a registered pick, so no check is
+  // made while it is asserted.
+  logic [7:0][10:0] pick_expected;
+  bit               pick_armed = 1'b0;
+
+  always @(negedge clk) begin
+    if (pick_armed && !rst_core)
+      for (int e = 0; e < 8; e++)
+        if (sf_pick_len[e] != pick_expected[e])
+          error($sformatf("lane %0d: sf_pick_len %0d, expected %0d", e, sf_pick_len[e], pick_expected[e]));
+
+    for (int e = 0; e < 8; e++) begin
+      int c;
+      c = $urandom_range(0, 3);
+      sf_pick[e]       <= (c == 3) ? 3'b000 : 3'(1 << c);
+      pick_expected[e]  = (c == 3) ? 11'd0 : sf_head_len[e][c];
+    end
+    pick_armed = 1'b1;
+  end
 
   // FRAMES
   int          next_id;
