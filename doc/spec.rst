@@ -401,7 +401,8 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    input  logic        cls_valid, input cls_t cls,
    input  logic        in_drop,          // with eof: treat like a bad status
    output logic [8:0][2:0]        sf_head_valid,   // per destination and class 0..2
-   output logic [8:0][2:0][10:0]  sf_head_len,     // bytes without FCS
+   input  logic [7:0][2:0]        sf_pick,         // per egress lane 0..7, one class or none
+   output logic [7:0][10:0]       sf_pick_len,     // bytes without FCS, registered
    output logic        ct_head_valid,
    output logic [8:0]  ct_head_mask,
    input  logic        start_valid,
@@ -417,6 +418,8 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
 
 After a start the buffer updates the head signals of that queue within 3 cycles, and the fabric does not start the same queue again for 4 cycles.
 
+``sf_pick[e]`` names at most one class. In the next cycle ``sf_pick_len[e]`` holds the length of that class's head for destination e as it stood in the cycle of the pick, and 0 when no class was named. The host destination has no guard band and takes no length.
+
 ``fabric`` (one instance):
 
 .. code-block:: systemverilog
@@ -426,7 +429,8 @@ After a start the buffer updates the head signals of that queue within 3 cycles,
    input  logic   [7:0][3:0] gate_open,
    input  ticks_t [7:0][3:0] gate_close,
    input  logic [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
-   input  logic [8:0][8:0][2:0][10:0] sf_head_len,
+   output logic [8:0][7:0][2:0]       sf_pick,         // [ingress][lane][class]
+   input  logic [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane]
    input  logic [8:0]                 ct_head_valid,
    input  logic [8:0][8:0]            ct_head_mask,
    output logic [8:0]                 start_valid, start_sched,

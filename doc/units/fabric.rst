@@ -22,7 +22,7 @@ Fabric
      - 1
      - the 27 counters in one distributed RAM and the port unit 4 register slave
 
-The ports are those of the switch specification (Unit ports), with the register slave written out as ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack`` and ``reg_rdata[31:0]``. Lane 8 and source 8 are the host. The host source is served like any other and is tied off at the top level for now.
+The ports are those of the switch specification (Unit ports), with the register slave written out as ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack`` and ``reg_rdata[31:0]``. In simulation the fabric also takes every head length of the buffers on ``sf_head_len``, for the length check of the arbiters only. Lane 8 and source 8 are the host. The host source is served like any other and is tied off at the top level for now.
 
 Crossbar
 --------
@@ -58,7 +58,7 @@ Store-and-forward arbitration
 
 Each lane's arbiter tests one head per cycle against the guard band. A head of the lane's 27 (3 classes by 9 ingress ports) is a candidate while it is valid, its class gate is open, its ingress port had a store-and-forward reader free in the cycle before, and it has not been refused since the sweep began. The reader state is a cycle old to keep the reader count out of the pick path, and every arbiter keeps its own copy, because one shared register would drive the candidates of all nine. The choice and the grant test the current count. The pick takes the highest class with a candidate, and within it the first ingress port after the one granted last in that class. The round-robin pick of every class is found side by side, and the class, with its gate, is chosen afterwards. A port after the last grant is picked if no candidate lies between the two, and a port up to the last grant only if no candidate lies after the grant or below the port.
 
-The picked head is tested every cycle for as long as it stays the pick, and every passing test is a proposal for one cycle. A proposal therefore always carries core time of a fixed age. A head that fails is refused and skipped, and the pick moves on to the next candidate. A new candidate ahead of the pick in priority order takes the pick at once.
+The picked head is tested in every cycle but its first for as long as it stays the pick (see Head lengths), and every passing test is a proposal for one cycle. A proposal therefore always carries core time of a fixed age. A head that fails is refused and skipped, and the pick moves on to the next candidate. A new candidate ahead of the pick in priority order takes the pick at once.
 
 The sweep starts again, with no head skipped, in these cases:
 
@@ -100,9 +100,9 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
    * - pick
      - candidates, round-robin pick of each class, class choice
    * - T1
-     - length of the picked head (27-way select), max(n, 60), close of its class less now_3 + 96
+     - pick sent to the buffers, which register the length of its head, OR of the nine lengths of the pick before and max(n, 60), close of its class less now_3 + 96, compare of the pick with the pick before
    * - T2
-     - m + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail, proposal register
+     - m + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail only if the pick equals the pick before, proposal register
    * - choice
      - choice among rival lanes with the gate recheck
    * - grant
@@ -111,6 +111,39 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
 Core time is sampled 7 cycles before the start that uses it. In 7 cycles true time advances 7 x 8 / 5 = 11.2 ticks, and the pattern of core-time steps gives at most 12. We add 12 ticks (``LAG_TICKS``). The pessimism is then at most 1 tick when the lane is idle, and none when the start comes from the committed end.
 
 The gate snapshot is read at T1, open and close in the same cycle, so they always describe the same run. Any snapshot taken before the start is safe, because it describes an open run that lasts until its close.
+
+Head lengths
+~~~~~~~~~~~~
+
+The head lengths stay in the buffers. Each gated arbiter sends its registered pick (``pick_t1``, one-hot by ingress port and class) on ``sf_pick``, so buffer i receives, for each lane, the three class bits of port i. The buffer selects the length of that head with an AND-OR over its three heads of the lane and registers it (``sf_pick_len``, 8 x 11 flip-flops placed with the head registers). In the next cycle the arbiter ORs the nine lengths, of which at most one is not zero, and registers max(n, 60) for T2. That register therefore holds the length of the head picked one cycle before the head in T2, which is the head of ``pick_t3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Arbiter
+     - Buffer
+   * - t - 2
+     - pick of ``pick_t2`` made from the valid flags of this cycle, ``pick_t3`` in ``pick_t1``
+     - length of the head in ``pick_t1``, from the head registers of this cycle
+   * - t - 1
+     - OR of the nine lengths, max(n, 60), ``pick_t1`` compared with ``pick_t2``
+     - ``sf_pick_len`` register
+   * - t
+     - T2 of ``pick_t2`` with the length of ``pick_t3``
+     -
+
+A test is valid only while ``pick_t2`` equals ``pick_t3``. The compare is made in T1 on ``pick_t1`` and ``pick_t2`` and folded into ``valid_t2``, so T2 gains no logic. The pick is sticky, so the two differ only in the first cycle after the pick moves, and that cycle neither passes nor fails. A newly picked head is therefore tested one cycle later than when the arbiter selected the length itself.
+
+No frame is proposed with another head's length:
+
+- When ``pick_t2`` equals ``pick_t3``, the length was read in cycle t - 2 from the queue that ``pick_t2`` names, in the same cycle as the valid flag from which ``pick_t2`` was made. Flag and length come from one head even where a buffer replaces a head without an invalid cycle, which the specification allows. The old select read the length one cycle after the flag.
+- Every other operand of T2 (backlog, room, gate, far flag) is taken in T1 as before. The buffers as built show no head for at least four cycles after a start, so a head length never changes while its valid flag is set. A valid test is therefore one that the previous arbiter made in the same cycle with the same operands, and only the first test of each pick is lost.
+- The grant flush (``flush_t1`` and the grant term of ``valid_t2``), the settle hold and the refusal gating act on the same cycles as before. The first test that a grant can use after an earlier grant on the lane is in T2 six cycles after it, and it reads its length four cycles after the grant. The buffer shows the next head 3 cycles after ``start_valid``, which is 4 cycles after the grant, so the hold of 6 cycles still covers the length and needs no change.
+
+A head is still refused and counted once. A fail needs the same valid test, and the refused head is ``pick_t3`` in the cycle after the fail, which is then also the head whose length failed. Its skip flag keeps the pick off it until the sweep restarts, and its count flag stays set until that head is started, so a later fail of the same head after a restart is not counted again. The refusal is dropped in a grant cycle and while the lane settles, as before. A sweep restart that moves the pick costs the new pick its first cycle, and so does every refusal: each head refused ahead of a head in the sweep now costs 5 cycles where it cost 4.
+
+The simulation model of each gated arbiter checks every valid test. It selects a reference length in the pick cycle from a copy of all the lane's head lengths (``sf_head_len``, a port of the buffers and the fabric that exists only in simulation), carries it to T2 and compares max(n, 60) of it with the register used by the test.
 
 Booking
 ~~~~~~~
@@ -161,9 +194,9 @@ Latency
    * - ``ct_head_valid`` to ``start_sched``, lanes free
      - 4
    * - new store-and-forward head to ``start_valid``, lane free and settled, no head refused ahead of it
-     - 5
+     - 6
    * - each head refused ahead of it in the sweep
-     - 4 more
+     - 5 more
    * - start to the first word on ``xout``, with B cycles from the start to ``xin`` in the buffer
      - B + 3
    * - ``lane_ready_in`` to ``lane_ready_out``
@@ -247,6 +280,12 @@ The unit test ``tests/unit/fabric`` is written from the specification. The top-l
    * - the same, previous fabric
      - bb24b1c
      - fails, 67 of 71 frames sent, frames 22, 23, 24 and 46 (class 0 to port 2) still queued at the end
+   * - unit test, short top-level list (``tb/top/run_list.sh`` with ``tests/cases/ci.list``)
+     - 0dbb3d8
+     - 18 pass, 4 of 4 pass
+   * - top-level full list (``tests/cases/full.list``), full length
+     - 0dbb3d8
+     - 18 of 18 pass, 71 of 71 frames sent in ``guard_band``, 16,000 of 16,000 in ``line_rate``
 
 Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make the unit test fail:
 
@@ -263,6 +302,8 @@ Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make
      - caught, 2 cases fail (one tick outside after a scheduled frame, mixed traffic)
    * - horizon test always passing
      - caught, 4 cases fail
+   * - at 0dbb3d8, ``valid_t2`` compares ``pick_t1`` with itself, so the first test of a new pick uses the length of the pick before
+     - caught by the length check in the third case (lane 6 tested with 60 bytes for a head of 1,500), which stops the simulation. With the check taken out as well, 4 cases fail (one tick outside on an idle lane and after a scheduled frame, the ``lane_ready`` loop, mixed traffic)
 
 Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CCU2C as 2 LUT4 and a DPR16X4 as 6, the logic cells that each blocks in the packer. Fmax is from ``make build/ooc/fabric/done`` (nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static``, seed 1, one thread, clock at 104.2 MHz). Hold was not checked.
 
@@ -493,6 +534,22 @@ Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CC
      - 7,632
      - 11,809
      - 126.4
+   * - 933e764
+     - the same fabric, measured again
+     - 10,616
+     - 562
+     - 16
+     - 7,633
+     - 11,836
+     - 126.4
+   * - 0dbb3d8
+     - head lengths selected in the buffers
+     - 9,517
+     - 562
+     - 16
+     - 7,633
+     - 10,737
+     - 131.7
 
 The parts, each synthesized alone, at 24c9d7b and at 54b3ee0. The last row is ``fabric`` itself with the hierarchy kept (``synth_ecp5 -noflatten``), so it holds the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms.
 
@@ -670,17 +727,73 @@ At 54b3ee0 the four seeds give 126.42 to 132.28 MHz against 127.10 to 131.51 MHz
 
 In a chip netlist synthesized from 7104805 with ``flow/synth.tcl``, no net named after ``sf_class`` has more than 21 loads, so the 385-load net of the earlier routing runs is gone since the grants were rebuilt at e8804a9. The fabric nets with the most loads were the register address bits from the host (229 and 222), a clear of the count flags that the merged reset flags of the arbiters drove (192, gone at 17cf0a3), and the select registers of the crossbar lanes (144 each).
 
+Head lengths in the buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Router2 did not route the whole switch, and its heat maps put the remaining overuse where the placer stacked the eight arbiters, on the buffers' ``len_q`` and ``head_set`` nets and on ``pick_t1``. The 297 head length flip-flops of each buffer were placed next to the arbiters that read them, so every buffer's length and load enable crossed the die to all eight. At 0dbb3d8 each buffer keeps its lengths and returns one registered length per gated lane (see Head lengths). A gated arbiter now takes 88 length lines from the eight port buffers and sends them 24 pick lines, where it took 264 lines of lengths, and its 27-way select became an OR of nine. Over the switch, 704 registered lengths and 192 pick lines replace 2,376 head length lines.
+
+Both units alone, seed 1, with the flow of Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Commit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - Cost
+     - Fmax MHz
+   * - ``fabric``
+     - 933e764
+     - 10,616
+     - 562
+     - 16
+     - 7,633
+     - 11,836
+     - 126.42
+   * - ``fabric``
+     - 0dbb3d8
+     - 9,517
+     - 562
+     - 16
+     - 7,633
+     - 10,737
+     - 131.68
+   * - ``ingress_buffer``
+     - 933e764
+     - 1,590
+     - 105
+     - 29
+     - 1,704
+     - 1,974
+     - 120.18
+   * - ``ingress_buffer``
+     - 0dbb3d8
+     - 1,762
+     - 105
+     - 29
+     - 1,759
+     - 2,146
+     - 122.58
+
+The fabric loses 1,099 and each buffer gains 172, so the switch grows by about 280 cells. The buffer's flip-flops grow by 55, which is the 88 picked lengths less the 33 head lengths of the host destination, whose lengths no lane asks for. The fabric's worst path at 933e764 was a crossbar lane's select into its state (7.91 ns) and at 0dbb3d8 it is the counter store's flush into its sum (7.60 ns). The buffer's worst path is unchanged, from the head lookup block's output through the cell count adder.
+
+Out of context the new lines are ports, so the two paths that now cross the die are not timed there: ``pick_t1`` through a buffer's AND-OR into its length register, and a buffer's length register through the arbiter's OR and max(n, 60) into ``len60_t2``. Each is one register to register hop with two or three LUTs. Whether the whole switch now routes was not run.
+
 Limits
 ------
 
-- Size. The fabric costs 11,809 at 54b3ee0 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. The crossbar body (612 bits at 5 LUT4s, 3,060) and the eight length selects (about 206 each) are set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
+- Size. The fabric costs 11,809 at 54b3ee0 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. At 0dbb3d8 the fabric costs 10,737 (see Head lengths in the buffers). The crossbar body (612 bits at 5 LUT4s, 3,060) is set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
 
   - A room per port and class relative to core time from the time unit, 15 bits in place of the 32-bit close, brings a lane to 654. With the 32-bit base adder this saves about 600 in all.
   - Head lengths in 8-byte words, 8 bits in place of 11, bring a lane to 681, about 360 in all. The guard band would then refuse frames up to 7 ticks early, which the specification's rule does not allow as written.
   - One head per ingress port on each lane, of a class that the lane asks the buffers for, brings a lane to 348. That is about 3,000 in all and would bring the fabric under 9,000, with a sweep over classes that waits for the buffers' answer.
 
 - A scheduled frame whose ``XK_LAST`` passes its lane more than 2^19 ticks after its release is booked as if its release lay ahead (see Booking).
-- Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 4 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 36 cycles to a lower class that passes. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
+- Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 5 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 37 cycles to a lower class that passes.
+- Sweep depth. Without a grant the sweep restarts every 32 cycles in the same order. If every head keeps failing, a sweep tests seven heads before the restart takes the pick back to the first (eight with the length select in the arbiter). A frame that would fit behind seven heads that do not waits until one of them is started or leaves the candidates, for instance when its reader is busy. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
 - The choice gives a lane its turn every 9 cycles, but a turn is lost when the port has no free reader or was chosen in the cycle before.
 - The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre line, output registers at the lanes). Out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.
 - Scheduled allocation is a fixed priority (see Deadlock).

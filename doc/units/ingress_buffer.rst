@@ -15,7 +15,7 @@ The RTL is in ``rtl/buffer``:
    * - ``buffer_freelist.sv``
      - allocation register, linked free list, link RAM
    * - ``buffer_voq.sv``
-     - the 27 store-and-forward queues, the head registers and the head lookup
+     - the 27 store-and-forward queues, the head registers, the picked lengths and the head lookup
    * - ``buffer_secded_dec.sv``
      - syndrome stage and correction of the read path
    * - ``buffer_ecc_pkg.sv``
@@ -152,7 +152,9 @@ The cut-through ring is 16 entries in arrival order with three pointers: the nex
 
 Fifteen waiting scheduled frames are far more than the latency allows. A scheduled frame that waits in the ring longer than the cut-through delay minus the path to the pins (about 500 ns) leaves late anyway, and minimum frames arrive 672 ns apart.
 
-There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` and ``sf_head_len`` are the head registers.
+There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` shows the valid flags of the head registers.
+
+The head lengths stay in the buffer. For each gated lane e the fabric names one class on ``sf_pick[e]``, and the buffer selects that head's length with an AND-OR over the lane's three heads and registers it on ``sf_pick_len[e]`` (8 x 11 flip-flops, 0 when no class is named). The registers sit with the head registers, where the length written by the head loader arrives, and only the 88 registered lengths go to the fabric. The length therefore reaches the lane's arbiter a cycle after the pick, and the arbiter tests a newly picked head one cycle later than when it took every head length at its ports (fabric note, Head lengths). The host destination has no guard band and no picked length. In simulation the buffer also shows its head lengths on ``sf_head_len``, which feeds only the fabric's length check.
 
 The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. The loaded queue and the started queue are each decoded in two parts (bits 1:0 and 4:2), and the parts enable the head register and ``sf_head_valid`` of that queue.
 
@@ -340,6 +342,8 @@ The port-level smoke test and the four-state check of the first round used testb
 Every step of the third round was checked the same way, with the unit test at every change and the short top-level list at every commit. Its new assertions were seen to fire on broken copies: the queue cell check when enqueues added 60 cells too many with the cap flags held low, and the loader check when the one-hot position stopped at queue 13. The free-list checks did not fire in the unit test on a copy whose last-cell test ignored bit 0, because traffic at the ports never leaves the list near empty. A testbench of ``buffer_freelist`` alone, outside the repository, ran the new and the previous free list side by side for 400,000 cycles of random allocation and release, with the list holding 0 to 2 cells in 13,708 of them. Every output matched, no cell was allocated twice, and the broken copy tripped the list-flag check within 1,500 cycles. The unit test ``tests/unit/buffer_freelist`` now covers the same ground in the repository, with the list holding 0 to 3 cells in 67% of 250,000 random cycles and the model's counterexample at chain lengths 1, 2, 3 and 5.
 
 Every step of the fourth round passed the unit test (14 of 14) and ``make lint``. The short top-level list passed at 00c24d1, 60b2a25 and 1712bbf, and the full list (``make -C tb/top full``, 18 scenarios at full length) passed 18 of 18 at 00c24d1 and at 1712bbf. Its new assertions were seen to fire on broken copies: the check that a queue holding no cells is empty when enqueues added no cells, and the check that the loader and the cap scan clear the same queue when the scan did not step while clearing. A copy whose counters added to their own entries from the first flush after a reset failed ``core_reset`` with seven counters read as nonzero. The protocol models were not run again, because the cell protocol and the free list are unchanged.
+
+The picked lengths (0dbb3d8) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` at the next one with the head length it named, except while ``rst_core`` is asserted. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
 
 Not run: gate-level simulation and coverage.
 
@@ -623,10 +627,42 @@ On seed 3 the static placer did not converge on this netlist. Its block RAM over
 
 Eight buffers cost about 15,660 cells, down from 16,480.
 
+At 0dbb3d8 the fabric names one head per gated lane and the buffer returns its registered length (see Queues). Seed 1, out of context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Cost
+     - FF
+     - DP16KD
+     - Fmax
+   * - before (933e764)
+     - 1,590
+     - 105
+     - 29
+     - 1,974
+     - 1,704
+     - 19
+     - 120.18 MHz
+   * - after (0dbb3d8)
+     - 1,762
+     - 105
+     - 29
+     - 2,146
+     - 1,759
+     - 19
+     - 122.58 MHz
+
+The eight selects and their 88 registers cost 172 cells. The 33 head length flip-flops of the host destination are gone, because no lane asks for them. Eight buffers cost about 17,170 cells, and the fabric 1,099 less than before.
+
 Limits and open points
 ----------------------
 
-- The unit costs 1,957 cells against a target of 1,750. About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues, which the port list fixes.
+- The unit costs 1,957 cells against a target of 1,750. About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues and 88 the picked lengths of the eight gated lanes.
 - On seed 3 the static placer does not converge on the netlist of 1712bbf (see Timing and resources).
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
@@ -643,6 +679,6 @@ Changes needed in the contracts:
 - The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).
 - The switch specification (section Data formats, ``xhdr1_t``) could say that a cut-through frame's ``XK_HDR1`` carries length 0, which is what the buffer sends and no unit reads.
-- The specification's unit ports could let the fabric take a store-and-forward head length through a lookup instead of the 297 lines of ``sf_head_len``. The buffer already keeps every head in its head lookup block, so the 297 head length flip-flops, the 27 cells that enable them and their wiring across the die would go.
+- The 297 head length flip-flops could go into a lookup, but eight lanes can name a head in one cycle and the head lookup block has one read port. They no longer drive lines across the die, because the fabric now takes one registered length per lane (see Queues).
 - A read port with one store-and-forward reader would save 135 cells a buffer (netlist of e89774a), but the specification gives it two, and the fabric counts on both.
 - ``counter_bank`` in ``rtl/common`` could clear its counters the way the buffer now does, by reading an entry that is never written until each counter's first flush after a reset, instead of gating the 32-bit sum. For a bank of seven counters that takes it from 134 to 102 LUT4 on its own.
