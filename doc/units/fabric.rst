@@ -665,6 +665,16 @@ The cause was the mapper, not the functions. ABC kept every OR that a loop gathe
      - 126.44
      - 132.28
      - 126.73
+   * - 933e764
+     - 126.42
+     - 126.44
+     - 132.28
+     - not run
+   * - 0dbb3d8
+     - 131.68
+     - 125.45
+     - 130.26
+     - not run
 
 At 24c9d7b the worst path of seeds 1, 2 and 4 is the guard band's T2: the sum m + max(n, 60), the borrow of a compare and three LUTs to the pass or fail register, 7.8 to 8.0 ns. On seed 3 it is a grant driving the reset of a lane's refusal flags, 8.35 ns with one 2.5 ns hop. At 3470947 the round-robin pointer, the refusal counts and the backlog take the grant a cycle late from a registered copy in each arbiter, which the 6-cycle settle hold allows, and the unit test's port outputs are the same as at 24c9d7b in every cycle. In the mapped netlist the next ones are the pick from a lane's reader copy and the scheduled offers, 8 or 9 LUTs deep. Hold was not checked.
 
@@ -777,6 +787,8 @@ Both units alone, seed 1, with the flow of Results:
      - 1,759
      - 2,146
      - 122.58
+
+Seeds 2 and 3, run with the same nextpnr options on the same netlists, give 126.44 and 132.28 MHz at 933e764 and 125.45 and 130.26 MHz at 0dbb3d8 (see the seed table in Results). On seed 3 the worst path of 0dbb3d8 is the guard band's T2 from ``len60_t2`` (7.68 ns), and on seed 2 the counter store again.
 
 The fabric loses 1,099 and each buffer gains 172, so the switch grows by about 280 cells. The buffer's flip-flops grow by 55, which is the 88 picked lengths less the 33 head lengths of the host destination, whose lengths no lane asks for. The fabric's worst path at 933e764 was a crossbar lane's select into its state (7.91 ns) and at 0dbb3d8 it is the counter store's flush into its sum (7.60 ns). The buffer's worst path is unchanged, from the head lookup block's output through the cell count adder.
 

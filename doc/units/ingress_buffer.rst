@@ -657,7 +657,7 @@ At 0dbb3d8 the fabric names one head per gated lane and the buffer returns its r
      - 19
      - 122.58 MHz
 
-The eight selects and their 88 registers cost 172 cells. The 33 head length flip-flops of the host destination are gone, because no lane asks for them. Eight buffers cost about 17,170 cells, and the fabric 1,099 less than before.
+Seed 2 on the same netlists gives 116.24 MHz before and 120.71 MHz after. The eight selects and their 88 registers cost 172 cells. The 33 head length flip-flops of the host destination are gone, because no lane asks for them. Eight buffers cost about 17,170 cells, and the fabric 1,099 less than before.
 
 Limits and open points
 ----------------------

@@ -36,8 +36,8 @@ module buffer_voq
   output logic [NQ-1:0]             head_valid,
   output logic [NQ-1:0][LEN_W-1:0]  head_len,
 
-  input  logic [NPORTS-1:0][2:0]            pick,      // [lane][class], one-hot or zero
-  output logic [NPORTS-1:0][LEN_W-1:0]      pick_len   // length of the picked head, a cycle later
+  input  logic [NPORTS-1:0][2:0]        pick,     // [lane][class], one-hot or zero
+  output logic [NPORTS-1:0][LEN_W-1:0]  pick_len  // length of the picked head, a cycle later
 );
 
   // STORAGE
