@@ -281,10 +281,10 @@ The unit test ``tests/unit/fabric`` is written from the specification. The top-l
      - bb24b1c
      - fails, 67 of 71 frames sent, frames 22, 23, 24 and 46 (class 0 to port 2) still queued at the end
    * - unit test, short top-level list (``tb/top/run_list.sh`` with ``tests/cases/ci.list``)
-     - 0dbb3d8
+     - 960803b
      - 18 pass, 4 of 4 pass
    * - top-level full list (``tests/cases/full.list``), full length
-     - 0dbb3d8
+     - 960803b
      - 18 of 18 pass, 71 of 71 frames sent in ``guard_band``, 16,000 of 16,000 in ``line_rate``
 
 Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make the unit test fail:
@@ -302,7 +302,7 @@ Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make
      - caught, 2 cases fail (one tick outside after a scheduled frame, mixed traffic)
    * - horizon test always passing
      - caught, 4 cases fail
-   * - at 0dbb3d8, ``valid_t2`` compares ``pick_t1`` with itself, so the first test of a new pick uses the length of the pick before
+   * - at 960803b, ``valid_t2`` compares ``pick_t1`` with itself, so the first test of a new pick uses the length of the pick before
      - caught by the length check in the third case (lane 6 tested with 60 bytes for a head of 1,500), which stops the simulation. With the check taken out as well, 4 cases fail (one tick outside on an idle lane and after a scheduled frame, the ``lane_ready`` loop, mixed traffic)
 
 Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CCU2C as 2 LUT4 and a DPR16X4 as 6, the logic cells that each blocks in the packer. Fmax is from ``make build/ooc/fabric/done`` (nextpnr-ecp5 ``--85k --package CABGA554 --speed 8 --out-of-context --placer static``, seed 1, one thread, clock at 104.2 MHz). Hold was not checked.
@@ -542,7 +542,7 @@ Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CC
      - 7,633
      - 11,836
      - 126.4
-   * - 0dbb3d8
+   * - 960803b
      - head lengths selected in the buffers
      - 9,517
      - 562
@@ -670,7 +670,7 @@ The cause was the mapper, not the functions. ABC kept every OR that a loop gathe
      - 126.44
      - 132.28
      - not run
-   * - 0dbb3d8
+   * - 960803b
      - 131.68
      - 125.45
      - 130.26
@@ -740,9 +740,9 @@ In a chip netlist synthesized from 7104805 with ``flow/synth.tcl``, no net named
 Head lengths in the buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Router2 did not route the whole switch, and its heat maps put the remaining overuse where the placer stacked the eight arbiters, on the buffers' ``len_q`` and ``head_set`` nets and on ``pick_t1``. The 297 head length flip-flops of each buffer were placed next to the arbiters that read them, so every buffer's length and load enable crossed the die to all eight. At 0dbb3d8 each buffer keeps its lengths and returns one registered length per gated lane (see Head lengths). A gated arbiter now takes 88 length lines from the eight port buffers and sends them 24 pick lines, where it took 264 lines of lengths, and its 27-way select became an OR of nine. Over the switch, 704 registered lengths and 192 pick lines replace 2,376 head length lines.
+Router2 did not route the whole switch, and its heat maps put the remaining overuse where the placer stacked the eight arbiters, on the buffers' ``len_q`` and ``head_set`` nets and on ``pick_t1``. The 297 head length flip-flops of each buffer were placed next to the arbiters that read them, so every buffer's length and load enable crossed the die to all eight. At 960803b each buffer keeps its lengths and returns one registered length per gated lane (see Head lengths). A gated arbiter now takes 88 length lines from the eight port buffers and sends them 24 pick lines, where it took 264 lines of lengths, and its 27-way select became an OR of nine. Over the switch, 704 registered lengths and 192 pick lines replace 2,376 head length lines.
 
-Both units alone, seed 1, with the flow of Results:
+Both units alone, seed 1, with the out-of-context flow described under Results:
 
 .. list-table::
    :header-rows: 1
@@ -764,7 +764,7 @@ Both units alone, seed 1, with the flow of Results:
      - 11,836
      - 126.42
    * - ``fabric``
-     - 0dbb3d8
+     - 960803b
      - 9,517
      - 562
      - 16
@@ -780,7 +780,7 @@ Both units alone, seed 1, with the flow of Results:
      - 1,974
      - 120.18
    * - ``ingress_buffer``
-     - 0dbb3d8
+     - 960803b
      - 1,762
      - 105
      - 29
@@ -788,16 +788,16 @@ Both units alone, seed 1, with the flow of Results:
      - 2,146
      - 122.58
 
-Seeds 2 and 3, run with the same nextpnr options on the same netlists, give 126.44 and 132.28 MHz at 933e764 and 125.45 and 130.26 MHz at 0dbb3d8 (see the seed table in Results). On seed 3 the worst path of 0dbb3d8 is the guard band's T2 from ``len60_t2`` (7.68 ns), and on seed 2 the counter store again.
+Seeds 2 and 3, run with the same nextpnr options on the same netlists, give 126.44 and 132.28 MHz at 933e764 and 125.45 and 130.26 MHz at 960803b (see the seed table in Results). On seed 3 the worst path of 960803b is the guard band's T2 from ``len60_t2`` (7.68 ns), and on seed 2 the counter store again.
 
-The fabric loses 1,099 and each buffer gains 172, so the switch grows by about 280 cells. The buffer's flip-flops grow by 55, which is the 88 picked lengths less the 33 head lengths of the host destination, whose lengths no lane asks for. The fabric's worst path at 933e764 was a crossbar lane's select into its state (7.91 ns) and at 0dbb3d8 it is the counter store's flush into its sum (7.60 ns). The buffer's worst path is unchanged, from the head lookup block's output through the cell count adder.
+The fabric loses 1,099 and each buffer gains 172, so the switch grows by about 280 cells. The buffer's flip-flops grow by 55, which is the 88 picked lengths less the 33 head lengths of the host destination, whose lengths no lane asks for. The fabric's worst path at 933e764 was a crossbar lane's select into its state (7.91 ns) and at 960803b it is the counter store's flush into its sum (7.60 ns). The buffer's worst path is unchanged, from the head lookup block's output through the cell count adder.
 
 Out of context the new lines are ports, so the two paths that now cross the die are not timed there: ``pick_t1`` through a buffer's AND-OR into its length register, and a buffer's length register through the arbiter's OR and max(n, 60) into ``len60_t2``. Each is one register to register hop with two or three LUTs. Whether the whole switch now routes was not run.
 
 Limits
 ------
 
-- Size. The fabric costs 11,809 at 54b3ee0 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. At 0dbb3d8 the fabric costs 10,737 (see Head lengths in the buffers). The crossbar body (612 bits at 5 LUT4s, 3,060) is set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
+- Size. The fabric costs 11,809 at 54b3ee0 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. At 960803b the fabric costs 10,737 (see Head lengths in the buffers). The crossbar body (612 bits at 5 LUT4s, 3,060) is set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
 
   - A room per port and class relative to core time from the time unit, 15 bits in place of the 32-bit close, brings a lane to 654. With the 32-bit base adder this saves about 600 in all.
   - Head lengths in 8-byte words, 8 bits in place of 11, bring a lane to 681, about 360 in all. The guard band would then refuse frames up to 7 ticks early, which the specification's rule does not allow as written.

@@ -343,7 +343,7 @@ Every step of the third round was checked the same way, with the unit test at ev
 
 Every step of the fourth round passed the unit test (14 of 14) and ``make lint``. The short top-level list passed at 00c24d1, 60b2a25 and 1712bbf, and the full list (``make -C tb/top full``, 18 scenarios at full length) passed 18 of 18 at 00c24d1 and at 1712bbf. Its new assertions were seen to fire on broken copies: the check that a queue holding no cells is empty when enqueues added no cells, and the check that the loader and the cap scan clear the same queue when the scan did not step while clearing. A copy whose counters added to their own entries from the first flush after a reset failed ``core_reset`` with seven counters read as nonzero. The protocol models were not run again, because the cell protocol and the free list are unchanged.
 
-The picked lengths (0dbb3d8) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` at the next one with the head length it named, except while ``rst_core`` is asserted. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
+The picked lengths (960803b) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` at the next one with the head length it named, except while ``rst_core`` is asserted. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
 
 Not run: gate-level simulation and coverage.
 
@@ -627,7 +627,7 @@ On seed 3 the static placer did not converge on this netlist. Its block RAM over
 
 Eight buffers cost about 15,660 cells, down from 16,480.
 
-At 0dbb3d8 the fabric names one head per gated lane and the buffer returns its registered length (see Queues). Seed 1, out of context:
+At 960803b the fabric names one head per gated lane and the buffer returns its registered length (see Queues). Seed 1, out of context:
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +648,7 @@ At 0dbb3d8 the fabric names one head per gated lane and the buffer returns its r
      - 1,704
      - 19
      - 120.18 MHz
-   * - after (0dbb3d8)
+   * - after (960803b)
      - 1,762
      - 105
      - 29
