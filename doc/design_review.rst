@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), and row 26 from the protocol models of 802.1CB. A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, and rows 27 to 30 from the review of the head lengths selected in the buffers (960803b). A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,23 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - major
      - Open. The recovery models show no loss inside the eliminator. The held copy's fate at the transmit MAC needs a rule (for example a release taken from the first copy, or a path-skew limit in the schedule) before the unit is built.
      - not built yet (802.1CB), listed in the unit note
+   * - 27
+     - Nine heads of one class on a lane, eight of which keep failing the guard band. A failing head is refused in up to four cycles after its first valid test and only the refusal in the restart cycle is lost, so heads start the next sweep already skipped. The note said a sweep tests seven heads in the same order. Worked cycle by cycle, a fitting head behind seven or eight failing heads starts within about 74 cycles, and one behind nine is never tested.
+     - minor
+     - The limit is restated in the fabric note (Limits, Sweep depth) and listed in the known issues. Dropping the refusals whose T1 came before the restart would make the depth exact. Not built.
+     - none; the figures come from a cycle model of the rules that is not in the repository
+   * - 28
+     - A head first picked in cycle j has its first valid test in j + 3 and is skipped from j + 5, where the note still said the fourth cycle.
+     - minor
+     - Note corrected (fabric, Refusals).
+     - fabric unit test: passes
+   * - 29
+     - The returned length passes the OR of nine and max(n, 60) on its way into ``len60_t2``. max(n, 60) tests bits 2 to 10, an OR of 81 register outputs, which is at least four LUT4s after a wire from the die edge. The note said two or three, and the out-of-context figures do not time it because it starts at a port.
+     - minor
+     - Stated in the fabric note. Loading max(n, 60) into the head register at the head load would leave only the OR of nine in the arbiter. Not built.
+     - not timed yet; no routed result of the whole switch
+   * - 30
+     - The ingress buffer note still gave 1,957 cells and 324 head flip-flops, where 960803b has 2,146 cells and 291 (the 33 lengths of the host destination are no longer read).
+     - minor
+     - Note corrected. The host lane also takes the pick compare, which it does not need, and so loses one test on every pick change. Left as is.
+     - out-of-context run of ``ingress_buffer`` at 960803b

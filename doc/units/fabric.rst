@@ -165,7 +165,7 @@ The lanes keep only the low 20 bits of a release, and the difference to now_1 is
 Refusals
 ~~~~~~~~
 
-A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2. It is dropped when that cycle holds a grant, because a head that is still picked may fail a test one cycle younger than the one that won, and while the lane settles, because the queue just started may still show its old head against the new backlog. A refused head is skipped from the fourth cycle after it was first picked. Every head is counted once, the first time it is refused, and is counted again only after it has been started. A lane refuses at most one head a cycle.
+A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2. It is dropped when that cycle holds a grant, because a head that is still picked may fail a test one cycle younger than the one that won, and while the lane settles, because the queue just started may still show its old head against the new backlog. A refused head is skipped from the fifth cycle after it was first picked (the fourth before 960803b). Every head is counted once, the first time it is refused, and is counted again only after it has been started. A lane refuses at most one head a cycle.
 
 Each head of a lane has a skip flag and a count flag. The skip flags are cleared at every sweep restart, and a count flag when its head is started, which the arbiter takes from its pick three cycles before the grant. Neither is cleared when a head is not valid, because a head leaves its queue only through a start on its own lane. Both are on the asynchronous reset, so every flag costs one LUT4.
 
@@ -792,7 +792,7 @@ Seeds 2 and 3, run with the same nextpnr options on the same netlists, give 126.
 
 The fabric loses 1,099 and each buffer gains 172, so the switch grows by about 280 cells. The buffer's flip-flops grow by 55, which is the 88 picked lengths less the 33 head lengths of the host destination, whose lengths no lane asks for. The fabric's worst path at 933e764 was a crossbar lane's select into its state (7.91 ns) and at 960803b it is the counter store's flush into its sum (7.60 ns). The buffer's worst path is unchanged, from the head lookup block's output through the cell count adder.
 
-Out of context the new lines are ports, so the two paths that now cross the die are not timed there: ``pick_t1`` through a buffer's AND-OR into its length register, and a buffer's length register through the arbiter's OR and max(n, 60) into ``len60_t2``. Each is one register to register hop with two or three LUTs. Whether the whole switch now routes was not run.
+Out of context the new lines are ports, so the two paths that now cross the die are not timed there: ``pick_t1`` through a buffer's AND-OR into its length register, and a buffer's length register through the arbiter's OR and max(n, 60) into ``len60_t2``. Each is one register to register hop. The second is at least four LUT4s deep, because max(n, 60) tests bits 2 to 10 of the length, and each of them is an OR of nine returned bits, 81 inputs in all. Before, that depth was local to the arbiter. Loading max(n, 60) into the buffer's head register when the head is loaded would leave only the OR of nine. Neither path has been timed on a routed design.
 
 Limits
 ------
@@ -805,7 +805,7 @@ Limits
 
 - A scheduled frame whose ``XK_LAST`` passes its lane more than 2^19 ticks after its release is booked as if its release lay ahead (see Booking).
 - Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 5 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 37 cycles to a lower class that passes.
-- Sweep depth. Without a grant the sweep restarts every 32 cycles in the same order. If every head keeps failing, a sweep tests seven heads before the restart takes the pick back to the first (eight with the length select in the arbiter). A frame that would fit behind seven heads that do not waits until one of them is started or leaves the candidates, for instance when its reader is busy. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
+- Sweep depth. Without a grant the sweep restarts every 32 cycles. A head that keeps failing is refused in up to four cycles after its first valid test, and only the refusal in the cycle of the restart is lost, so some heads start the next sweep already skipped and the order differs from sweep to sweep. Worked through cycle by cycle over every phase of the rescan, a head that fits reaches its first test within about 71 cycles (about 74 to its start) behind seven or eight heads that keep failing, and is never tested behind nine. With the length select in the arbiter a head behind eight was always reached, and one behind nine in some phases. The figures come from a cycle model of the pick, skip and refusal rules written for the review of 960803b, which is not in the repository, and no test covers them. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
 - The choice gives a lane its turn every 9 cycles, but a turn is lost when the port has no free reader or was chosen in the cycle before.
 - The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre line, output registers at the lanes). Out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.
 - Scheduled allocation is a fixed priority (see Deadlock).

@@ -662,7 +662,7 @@ Seed 2 on the same netlists gives 116.24 MHz before and 120.71 MHz after. The ei
 Limits and open points
 ----------------------
 
-- The unit costs 1,957 cells against a target of 1,750. About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 324 are the head registers of the 27 queues and 88 the picked lengths of the eight gated lanes.
+- The unit costs 2,146 cells at 960803b (1,957 at 1712bbf) against a target of 1,750. About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 291 are the head registers of the 27 queues (27 valid flags and the 24 lengths that a gated lane can ask for) and 88 the picked lengths of the eight gated lanes.
 - On seed 3 the static placer does not converge on the netlist of 1712bbf (see Timing and resources).
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.
@@ -679,6 +679,6 @@ Changes needed in the contracts:
 - The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).
 - The switch specification (section Data formats, ``xhdr1_t``) could say that a cut-through frame's ``XK_HDR1`` carries length 0, which is what the buffer sends and no unit reads.
-- The 297 head length flip-flops could go into a lookup, but eight lanes can name a head in one cycle and the head lookup block has one read port. They no longer drive lines across the die, because the fabric now takes one registered length per lane (see Queues).
+- The 264 head length flip-flops could go into a lookup, but eight lanes can name a head in one cycle and the head lookup block has one read port. They no longer drive lines across the die, because the fabric now takes one registered length per lane (see Queues).
 - A read port with one store-and-forward reader would save 135 cells a buffer (netlist of e89774a), but the specification gives it two, and the fabric counts on both.
 - ``counter_bank`` in ``rtl/common`` could clear its counters the way the buffer now does, by reading an entry that is never written until each counter's first flush after a reset, instead of gating the 32-bit sum. For a bank of seven counters that takes it from 134 to 102 LUT4 on its own.
