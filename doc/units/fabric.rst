@@ -792,7 +792,7 @@ Seeds 2 and 3, run with the same nextpnr options on the same netlists, give 126.
 
 The fabric loses 1,099 and each buffer gains 172, so the switch grows by about 280 cells. The buffer's flip-flops grow by 55, which is the 88 picked lengths less the 33 head lengths of the host destination, whose lengths no lane asks for. The fabric's worst path at 933e764 was a crossbar lane's select into its state (7.91 ns) and at 960803b it is the counter store's flush into its sum (7.60 ns). The buffer's worst path is unchanged, from the head lookup block's output through the cell count adder.
 
-Out of context the new lines are ports, so the two paths that now cross the die are not timed there: ``pick_t1`` through a buffer's AND-OR into its length register, and a buffer's length register through the arbiter's OR and max(n, 60) into ``len60_t2``. Each is one register to register hop. The second is at least four LUT4s deep, because max(n, 60) tests bits 2 to 10 of the length, and each of them is an OR of nine returned bits, 81 inputs in all. Before, that depth was local to the arbiter. Loading max(n, 60) into the buffer's head register when the head is loaded would leave only the OR of nine. Neither path has been timed on a routed design.
+Out of context the new lines are ports, so the two paths that now cross the die are not timed there: ``pick_t1`` through a buffer's AND-OR into its length register, and a buffer's length register through the arbiter's OR and max(n, 60) into ``len60_t2``. Each is one register to register hop. The second is at least four LUT4s deep, because max(n, 60) tests bits 2 to 10 of the length, and each of them is an OR of nine returned bits, 81 inputs in all. Before, that depth was local to the arbiter. Loading max(n, 60) into the buffer's head register when the head is loaded would leave only the OR of nine. In the first routed design (960803b, routed without timing, ``runs/2026-12-23-first-routed-result.md``) neither is among the worst ``clk_core`` paths, which are limited elsewhere to about 41 to 44 MHz, so neither is yet shown to meet 78.125 MHz.
 
 Limits
 ------

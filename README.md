@@ -36,27 +36,27 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch fits the device and places, and every clock and the four largest reset trees run on global networks, but the router does not converge on the RTL of 86eb766 with the flow of 4335497 either, so no routed result exists and no clock is shown met on the device.
+Figures name the commit they come from. The whole switch fits the device, places and routes on grade 8 (960803b, three seeds), and every clock and the four largest reset trees run on global networks. The receive and QSPI clocks meet their targets, but `clk_core` reaches about 41 to 44 MHz of 78.125 and `clk_tx` about 69 to 72 MHz of 125, so the design is not closed.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 09c2cc1 (RTL of 86eb766) |
+| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 296750c (RTL of 960803b) |
 | Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
-| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 86eb766 |
+| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 960803b |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
-| Logic on the device | fits | 75% of the logic cells (`TRELLIS_COMB 62963/83640`), 52% of the flip-flops, 195 of 208 block RAMs | 86eb766 |
-| Logic after synthesis | about 53,300 LUTs | 54,383 LUT4 positions (4,434 CCU2C counted twice), 1,041 LUT RAMs, 43,578 flip-flops | 86eb766 |
+| Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
+| Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met | placement legal, routing not converged. With placement without timing, the store rows interleaved in the floorplan and a growing present-congestion cost, the four seeds reach 549 to 883 overused wires at their lowest after 233 to 350 iterations and then move between about 550 and 1,100, the rest where the eight egress arbiters sit (`runs/2026-12-23-congestion-growth-and-row-order.md`). Estimates after timing-driven placement 51.93 and 52.28 MHz for `clk_core`, 77.44 and 82.98 MHz for `clk_tx` (seeds 1 and 3, 86eb766 with the flow of 08b5285) | 86eb766 (flow of 4335497) |
+| Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 682 s on a clean clone with an empty HOME while seven place-and-route runs shared the machine, 8 passed, 0 failed | f7b7bfa |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 09c2cc1, whose RTL is that of 86eb766:
+The scenarios of the top-level testbench, each run full length at 296750c, whose RTL is that of 960803b:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -88,9 +88,10 @@ Parts not yet built:
 
 Misses:
 
-- No routed result of the whole switch. Since 4335497 the flow places without timing, interleaves each buffer's store rows by width slice in the block RAM floorplan, and lets router2's present-congestion cost grow by 0.02 an iteration. On the RTL of 86eb766 the four seeds then fell to 549 to 883 overused wires and stayed between about 550 and 1,100 from iteration 200 on. Heat maps put the rest where the placer stacks the eight egress arbiters: each buffer's length bus and head-load strobes reach all eight, because the 27 head-length registers of every buffer sit next to the arbiters' 27-way length selects. Moving that select into the buffers is the next step. The record and the plan are in `runs/2026-12-23-congestion-growth-and-row-order.md`.
+- `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
+- The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
-- The units are above the estimates of the requirements: fabric 11,809 logic cells against 4,000 LUTs (54b3ee0), time unit 11,242 against 8,700 (01c74f8), ingress buffer 1,957 against 1,400 per port (1712bbf), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,758 LUT4 positions against an estimate of 53,300 (8d5cd9e).
+- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
@@ -103,7 +104,7 @@ Weaknesses found and not yet fixed:
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
 - A held 802.1CB copy may be released after its own release tick and dropped as late (row 26).
 - A refused higher-class head is tested again only at the fabric's next 32-cycle sweep restart, plus 5 cycles for each refused head ahead of it (4 before 960803b), so a lower class can start while a higher-class head has fitted for up to about 37 cycles. A head that fits waits up to about 74 cycles for its start behind seven or eight heads of its class that keep failing, and is never tested behind nine. These figures come from cycle-by-cycle working of the rules (`doc/units/fabric.rst`, Limits) and no test covers them.
-- Since 960803b a newly picked head is tested one cycle later, and the two paths that now cross the die for the guard band (an arbiter's pick into a buffer's length register, and that register into the arbiter's `len60_t2`) have not been timed on a routed design.
+- Since 960803b a newly picked head is tested one cycle later, and the two paths that now cross the die for the guard band (an arbiter's pick into a buffer's length register, and that register into the arbiter's `len60_t2`) are not yet shown to meet `clk_core` on a routed design: the first routed result is limited to about 41 to 44 MHz by other paths.
 - The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).

@@ -72,4 +72,6 @@ The placement of seed 1 at 4335497 (time unit orange, fabric red, buffers blue, 
 - Area. Below 70% of the logic cells the static placer spreads the design. That needs about 4,400 logic cells less, for example the counters of each port in one block RAM (about 1,250 cells) and the lane input FIFOs.
 - Timing-driven placement and routing come back once the design routes.
 
+The first item was built at 960803b, and with it the whole switch routed on three seeds (`runs/2026-12-23-first-routed-result.md`).
+
 Not run: no routed result, so no timing report, hold figure or bitstream. The runs of the flow were still routing when this record was written.
