@@ -53,7 +53,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 682 s on a clean clone with an empty HOME while seven place-and-route runs shared the machine, 8 passed, 0 failed | f7b7bfa |
+| `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, each run full length at 296750c, whose RTL is that of 960803b:
