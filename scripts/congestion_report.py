@@ -22,11 +22,11 @@ def read_rows(path):
     return rows
 
 
-def counts(row, path):
+def counts(values, path, line):
     try:
-        return [int(value) for value in row if value != ""]
+        return [int(value) for value in values if value != ""]
     except ValueError:
-        raise ValueError("%s: unparsed line %s" % (path, ",".join(row)))
+        raise ValueError("%s: unparsed line %s" % (path, ",".join(line)))
 
 
 def by_wire_type(path):
@@ -35,10 +35,7 @@ def by_wire_type(path):
         raise ValueError("%s: no header line" % path)
     result = []
     for row in rows[1:]:
-        try:
-            bound = [int(value) for value in row[1:] if value != ""]
-        except ValueError:
-            raise ValueError("%s: unparsed line %s" % (path, ",".join(row)))
+        bound = counts(row[1:], path, row)
         overuse = sum(wires * (users - 1) for users, wires in enumerate(bound) if users > 1)
         used = sum(wires for users, wires in enumerate(bound) if users > 0)
         result.append((overuse, row[0], used, sum(bound)))
@@ -46,7 +43,7 @@ def by_wire_type(path):
 
 
 def by_region(path, size):
-    grid = [counts(row, path) for row in read_rows(path)]
+    grid = [counts(row, path, row) for row in read_rows(path)]
     regions = collections.Counter()
     for x, column in enumerate(grid):
         for y, value in enumerate(column):
@@ -60,7 +57,7 @@ def by_net(path):
         if len(row) < 2:
             raise ValueError("%s: unparsed line %s" % (path, ",".join(row)))
         name = ",".join(row[:-1])
-        value = counts(row[-1:], path)[0]
+        value = counts(row[-1:], path, row)[0]
         match = UNIT.match(name)
         unit = (match.group(2) + ("." + match.group(5) if match.group(5) else "")) if match else "top"
         units[unit] += value
