@@ -167,7 +167,7 @@ A read status byte of 0xA5 means that the data word that follows is valid. Any o
    * - 0x53
      - an earlier read is still outstanding
 
-A read of the address of the last read request is answered from that request when its data was never delivered with 0xA5, no write came in between, and it is still pending or has completed with valid data. A retry therefore never repeats a read on the register bus. Registers that take up to 48 core cycles to answer (the time block) need one retry at 50 MHz.
+A read of the address of the last read request is answered from that request when its data was never delivered with 0xA5, no write came in between, and it is still pending or has completed with valid data. A retry therefore never repeats a read on the register bus. At 50 MHz one retry is needed by the time block, which takes up to 48 core cycles to answer, and by a fabric counter in most reads, because it waits up to 28 cycles for its flush. Every other register is valid on the first attempt (``doc/units/host_if.rst``, Read turnaround budget).
 
 The status command's byte:
 

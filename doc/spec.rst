@@ -46,7 +46,11 @@ Units
    * - Host interface
      - ``host_if``
      - ``qspi_sck``, ``clk_core``
-     - QSPI slave, register bus, global registers, resets, MDIO masters
+     - QSPI slave, register bus master, global registers, resets, MDIO masters
+   * - Register tree
+     - ``register_tree``
+     - ``clk_core``
+     - request and reply registers at each group of slaves, slave decode, answer to unmapped addresses
    * - 802.1CB
      - ``frer``
      - ``clk_core``
@@ -301,7 +305,7 @@ Not built yet. The rules that the unit must follow:
 Register bus
 ------------
 
-The host interface is the only master. ``switch_core`` decodes the block (address bits 23:16) and, in per-port blocks, the port (bits 15:12) and unit (bits 11:8), and gives every unit its own slave port with a local word address. A per-port unit of the port block sees the register number in bits 7:0 and zeros above. The fabric serves unit 4 of every port and sees the port in bits 15:12 as well:
+The host interface is the only master. ``register_tree`` takes each request from the master, carries it to the unit that owns the address and brings the reply back. Every unit has its own slave port with a local word address. A per-port unit of the port block sees the register number in bits 7:0 and zeros above. A stream table sees its port in bits 15:12 and the offset in bits 11:0. The fabric serves unit 4 of every port and sees the port in bits 15:12 and the register in bits 7:0. The cycle and time blocks see address bits 15:0:
 
 .. code-block:: systemverilog
 
@@ -312,7 +316,120 @@ The host interface is the only master. ``switch_core`` decodes the block (addres
    output logic        reg_ack,     // one cycle, 1 to 48 cycles after reg_req, once per request
    output logic [31:0] reg_rdata    // valid with reg_ack
 
-The master issues no request before the previous one is acknowledged, and gives up after 64 cycles. A slave in reset does not acknowledge. All slaves run on ``clk_core``.
+The master issues no request before the previous one is acknowledged or has timed out, and gives up after 64 cycles. A slave in reset does not acknowledge. All slaves run on ``clk_core``.
+
+Register tree
+~~~~~~~~~~~~~
+
+The slaves are split into ten groups. Each group has a request stage and a reply stage of its own, so that both can be placed next to its units and only registered signals cross the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slaves
+     - Addresses
+   * - port p (0 to 7)
+     - classifier port unit (unit 0), ``rx_port`` (unit 1), ``ingress_buffer`` (unit 2), ``tx_port`` (unit 3), stream table
+     - block 0x01 with port p and unit 0 to 3, block 0x02 with port p
+   * - fabric
+     - ``fabric``
+     - block 0x01 with port 0 to 7 and unit 4
+   * - time
+     - cycle tables, time registers
+     - blocks 0x03 and 0x04
+
+In the cycle of ``m_req`` every group compares ``m_addr`` with its own addresses. The group that is addressed loads its request registers (request, write enable, address and write data), and the other groups keep theirs. The group then decodes the slave from its own registered address and raises that slave's ``reg_req`` for one cycle. No two groups share a request register or a decoder, so the address of a slave never leaves its group. Yosys merges flip-flops with equal inputs even under ``(* keep *)``, and loading only the addressed group gives each group's registers their own enable, which keeps them apart. ``scripts/regbus_netlist.py --json <build>/synth/marsala_top.json`` checks this in the synthesized netlist. It finds the flip-flops whose D input is a bit of ``m_addr``, groups them by clock enable, and fails unless there are ten groups with the expected address bits and no LUT or carry cell is fed, directly or through other logic, by the address flip-flops of two groups.
+
+Each group also keeps an active flag, loaded at every ``m_req`` with whether that request addressed the group. The group gathers the acknowledges and read data of its slaves in an AND-OR under the slave decoded from its held address and the active flag, and registers the result. The root ORs the ten registered replies into ``m_ack`` and ``m_rdata``, which are registers too. An acknowledge from any slave other than the target of the last request is therefore dropped.
+
+With ``m_req`` asserted in cycle 0 and a slave that acknowledges L cycles after its request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - the slave's ``reg_req``, with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+     - 1
+   * - the slave's ``reg_ack`` and ``reg_rdata``
+     - 1 + L
+   * - ``m_ack``, with ``m_rdata``
+     - 3 + L
+   * - ``m_ack`` for a miss, with ``m_rdata`` zero
+     - 1
+
+The single-cycle decoder that the tree replaced took L + 2 cycles. Its request and reply crossed the die in one cycle each, and synthesis shared the address decoders of the eight classifiers.
+
+``m_rdata`` changes only in a cycle in which ``m_ack`` is asserted and holds its value otherwise. ``m_ack`` follows each acknowledge of the target slave, one cycle for one. The tree reads ``m_we``, ``m_addr`` and ``m_wdata`` only in the cycle of ``m_req``, so the master may change them afterwards. It takes a request in any cycle, and only the master's rule of one outstanding request keeps the replies apart. A request that comes before the previous one is answered moves the active flags, and the earlier reply is then dropped unless it comes from the new target or its ``reg_ack`` falls in the cycle of the new ``m_req``.
+
+A request that addresses no group is a miss: a block other than 0x01 to 0x04, a port above 7 in blocks 0x01 and 0x02, or a unit above 4 in block 0x01. The root acknowledges it in the next cycle with ``m_rdata`` zero, and no slave sees it, so a write to such an address is dropped. A miss clears the active flag of every group.
+
+Every register of the tree is cleared by ``rst_core``, so ``m_ack``, ``m_rdata`` and every ``*_req`` output are zero during and right after the reset. While ``rst_core`` is asserted the tree takes no request and gives no acknowledge. A request in the first cycle after ``rst_core`` is released is taken and carried like any other. The time registers may then wait up to 8 more cycles for their crossing reset (``doc/units/time.rst``, Registers). The host interface itself raises no ``m_req`` while ``rst_core`` is asserted.
+
+The tree holds no pending state, so a slave that never answers cannot block it. The master gives up after 64 cycles and reports a time-out, and its next request is carried as usual. If that slave acknowledges later, the acknowledge reaches the master only when the slave is the target of the last request, where it can be taken for the acknowledge of that request. The replaced decoder stayed pending after such a request and dropped every later request until a core reset.
+
+Ports of ``register_tree`` (``rtl/host/register_tree.sv``), all on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk_core``, ``rst_core``
+     - in
+     - 1
+     - clock and asynchronous reset
+   * - ``m_req``, ``m_we``, ``m_addr``, ``m_wdata``
+     - in
+     - 1, 1, 24, 32
+     - request from ``host_if``. ``m_req`` is a one-cycle pulse
+   * - ``m_ack``, ``m_rdata``
+     - out
+     - 1, 32
+     - registered reply to ``host_if``
+   * - ``port_req[p][u]``
+     - out
+     - 8 x 5
+     - request of port p's unit u (0 to 3) and of its stream table (u = 4)
+   * - ``port_we[p]``, ``port_wdata[p]``
+     - out
+     - 8 x 1, 8 x 32
+     - shared by the five slaves of port p
+   * - ``port_addr[p]``
+     - out
+     - 8 x 16
+     - ``{8'd0, register}`` for units 0 to 3
+   * - ``stream_addr[p]``
+     - out
+     - 8 x 16
+     - ``{p, offset}`` for the stream table
+   * - ``port_ack[p][u]``, ``port_rdata[p][u]``
+     - in
+     - 8 x 5, 8 x 5 x 32
+     - replies of port p's slaves
+   * - ``fabric_req``, ``fabric_we``, ``fabric_addr``, ``fabric_wdata``
+     - out
+     - 1, 1, 16, 32
+     - fabric request, address ``{p, 4'd0, register}``
+   * - ``fabric_ack``, ``fabric_rdata``
+     - in
+     - 1, 32
+     - fabric reply
+   * - ``cycle_req``, ``time_req``
+     - out
+     - 1, 1
+     - requests of the cycle tables (block 0x03) and the time registers (block 0x04)
+   * - ``time_group_we``, ``time_group_addr``, ``time_group_wdata``
+     - out
+     - 1, 16, 32
+     - shared by both, address bits 15:0 of ``m_addr``
+   * - ``cycle_ack``, ``cycle_rdata``, ``time_ack``, ``time_rdata``
+     - in
+     - 1, 32, 1, 32
+     - replies of the time group
 
 Unit ports
 ----------
@@ -483,7 +600,7 @@ After a start the buffer updates the head signals of that queue within 3 cycles,
    output logic [1:0]  mdc, mdio_o, mdio_oe,
    input  logic [1:0]  mdio_i
 
-``switch_core`` holds every unit and the register decoder. The chip top ``marsala_top`` holds only the PLL, the I/O primitives and ``switch_core``:
+``switch_core`` holds every unit and the register tree. The chip top ``marsala_top`` holds only the PLL, the I/O primitives and ``switch_core``:
 
 .. code-block:: systemverilog
 

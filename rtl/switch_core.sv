@@ -1,4 +1,4 @@
-// Every unit of the switch and the register decoder between them.
+// Every unit of the switch and the register bus between them.
 module switch_core
   import tsn_pkg::*;
 (
@@ -44,18 +44,17 @@ module switch_core
   logic [23:0] m_addr;
   logic [31:0] m_wdata, m_rdata;
 
-  localparam int NSLAVE = 5 * NPORTS + 8 + 2;  // five port units, stream tables, cycle and time blocks
-  localparam int SL_STREAM = 5 * NPORTS;
-  localparam int SL_CYCLE  = SL_STREAM + NPORTS;
-  localparam int SL_TIME   = SL_CYCLE + 1;
-
-  logic [NSLAVE-1:0]       s_req;
-  logic                    s_we;
-  logic [15:0]             s_addr;
-  logic [3:0]              s_port;             // port of a port-block access, for the fabric
-  logic [31:0]             s_wdata;
-  logic [NSLAVE-1:0]       s_ack;
-  logic [NSLAVE-1:0][31:0] s_rdata;
+  logic [NPORTS-1:0][4:0]       port_req, port_ack;   // port units 0 to 3, then the stream table
+  logic [NPORTS-1:0]            port_we;
+  logic [NPORTS-1:0][15:0]      port_addr, stream_addr;
+  logic [NPORTS-1:0][31:0]      port_wdata;
+  logic [NPORTS-1:0][4:0][31:0] port_rdata;
+  logic                         fabric_req, fabric_we, fabric_ack;
+  logic [15:0]                  fabric_addr;
+  logic [31:0]                  fabric_wdata, fabric_rdata;
+  logic                         cycle_req, time_req, time_group_we, cycle_ack, time_ack;
+  logic [15:0]                  time_group_addr;
+  logic [31:0]                  time_group_wdata, cycle_rdata, time_rdata;
 
   // DATAPATH
   logic   [7:0]        sfd_toggle;
@@ -122,97 +121,15 @@ module switch_core
   DCCA u_rst_core_global (.CLKI(rst_core_local), .CE(1'b1), .CLKO(rst_core));
   DCCA u_rst_tx_global   (.CLKI(rst_tx_local),   .CE(1'b1), .CLKO(rst_tx));
 
-  // REGISTER DECODER
-  // Requests and replies are registered once each way, so the slaves see a
-  // request one cycle after the master and the master an ack one cycle late.
-  logic [NSLAVE-1:0] sel;
-  logic [NSLAVE-1:0] sel_held;
-  logic              miss;
-  logic              pending;
-
-  always_comb begin
-    sel  = '0;
-    miss = 1'b0;
-    unique case (m_addr[23:16])
-      BLK_PORT:
-        if (m_addr[15:12] < 4'(NPORTS) && m_addr[11:8] < 4'd5)
-          sel[5 * m_addr[14:12] + 32'(m_addr[10:8])] = 1'b1;
-        else
-          miss = 1'b1;
-      BLK_STREAM:
-        if (m_addr[15:12] < 4'(NPORTS)) sel[SL_STREAM + 32'(m_addr[14:12])] = 1'b1;
-        else miss = 1'b1;
-      BLK_CYCLE: sel[SL_CYCLE] = 1'b1;
-      BLK_TIME:  sel[SL_TIME]  = 1'b1;
-      default:   miss = 1'b1;
-    endcase
-  end
-
-  // REPLY GATHERING
-  // The replies are ORed under sel_held, one group per port and one for the
-  // time and cycle blocks, instead of a priority chain over all slaves. The
-  // group terms are kept so that the mapper cannot fold the 50 slaves back into
-  // one long chain, which set the slowest clk_core path of the whole chip.
-  (* keep *) logic [NPORTS:0]       reply_ack;
-  (* keep *) logic [NPORTS:0][31:0] reply_rdata;
-
-  always_comb begin
-    reply_ack   = '0;
-    reply_rdata = '0;
-    for (int p = 0; p < NPORTS; p++) begin
-      for (int u = 0; u < 5; u++) begin
-        reply_ack[p]   = reply_ack[p] | (s_ack[5*p+u] & sel_held[5*p+u]);
-        reply_rdata[p] = reply_rdata[p] | (s_rdata[5*p+u] & {32{sel_held[5*p+u]}});
-      end
-      reply_ack[p]   = reply_ack[p] | (s_ack[SL_STREAM+p] & sel_held[SL_STREAM+p]);
-      reply_rdata[p] = reply_rdata[p] | (s_rdata[SL_STREAM+p] & {32{sel_held[SL_STREAM+p]}});
-    end
-    reply_ack[NPORTS]   = (s_ack[SL_CYCLE] & sel_held[SL_CYCLE]) | (s_ack[SL_TIME] & sel_held[SL_TIME]);
-    reply_rdata[NPORTS] = (s_rdata[SL_CYCLE] & {32{sel_held[SL_CYCLE]}})
-                        | (s_rdata[SL_TIME] & {32{sel_held[SL_TIME]}});
-  end
-
-  logic [31:0] reply_word;
-
-  always_comb begin
-    reply_word = '0;
-    for (int g = 0; g <= NPORTS; g++) reply_word |= reply_rdata[g];
-  end
-
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
-      s_req    <= '0;
-      s_we     <= 1'b0;
-      s_addr   <= '0;
-      s_port   <= '0;
-      s_wdata  <= '0;
-      sel_held <= '0;
-      pending  <= 1'b0;
-      m_ack    <= 1'b0;
-      m_rdata  <= '0;
-    end else begin
-      s_req <= '0;
-      m_ack <= 1'b0;
-      if (m_req && !pending) begin
-        s_we    <= m_we;
-        s_wdata <= m_wdata;
-        s_addr  <= (m_addr[23:16] == BLK_PORT) ? {8'd0, m_addr[7:0]} : m_addr[15:0];
-        s_port  <= m_addr[15:12];
-        if (miss) begin
-          m_ack   <= 1'b1;
-          m_rdata <= '0;
-        end else begin
-          s_req    <= sel;
-          sel_held <= sel;
-          pending  <= 1'b1;
-        end
-      end
-      if (pending && |reply_ack) begin
-        pending <= 1'b0;
-        m_ack   <= 1'b1;
-        m_rdata <= reply_word;
-      end
-    end
+  // REGISTER BUS TREE
+  register_tree u_regs (
+    .clk_core, .rst_core,
+    .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata,
+    .port_req, .port_we, .port_addr, .stream_addr, .port_wdata, .port_ack, .port_rdata,
+    .fabric_req, .fabric_we, .fabric_addr, .fabric_wdata, .fabric_ack, .fabric_rdata,
+    .cycle_req, .time_req, .time_group_we, .time_group_addr, .time_group_wdata,
+    .cycle_ack, .time_ack, .cycle_rdata, .time_rdata
+  );
 
   // TIME AND SCHEDULE
   time_unit u_time (
@@ -226,10 +143,10 @@ module switch_core
     .err_swap_refused(time_err_swap_refused),
     .err_shadow_write(time_err_shadow_write),
     .pps_out, .pps_in,
-    .time_reg_req(s_req[SL_TIME]), .time_reg_we(s_we), .time_reg_addr(s_addr), .time_reg_wdata(s_wdata),
-    .time_reg_ack(s_ack[SL_TIME]), .time_reg_rdata(s_rdata[SL_TIME]),
-    .cyc_reg_req(s_req[SL_CYCLE]), .cyc_reg_we(s_we), .cyc_reg_addr(s_addr), .cyc_reg_wdata(s_wdata),
-    .cyc_reg_ack(s_ack[SL_CYCLE]), .cyc_reg_rdata(s_rdata[SL_CYCLE])
+    .time_reg_req(time_req), .time_reg_we(time_group_we), .time_reg_addr(time_group_addr),
+    .time_reg_wdata(time_group_wdata), .time_reg_ack(time_ack), .time_reg_rdata(time_rdata),
+    .cyc_reg_req(cycle_req), .cyc_reg_we(time_group_we), .cyc_reg_addr(time_group_addr),
+    .cyc_reg_wdata(time_group_wdata), .cyc_reg_ack(cycle_ack), .cyc_reg_rdata(cycle_rdata)
   );
 
   // PORTS
@@ -241,8 +158,8 @@ module switch_core
       .sfd_toggle(sfd_toggle[p]), .sfd_tag(sfd_tag[p]),
       .lane_valid(lane_valid[p]), .lane(lane[p]), .lane_tag(lane_tag[p]), .lane_status(lane_status[p]),
       .rx_clock_ok(rx_clock_ok[p]),
-      .reg_req(s_req[5*p+1]), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
-      .reg_ack(s_ack[5*p+1]), .reg_rdata(s_rdata[5*p+1])
+      .reg_req(port_req[p][1]), .reg_we(port_we[p]), .reg_addr(port_addr[p]), .reg_wdata(port_wdata[p]),
+      .reg_ack(port_ack[p][1]), .reg_rdata(port_rdata[p][1])
     );
 
     classifier #(.PORT(p)) u_cls (
@@ -253,10 +170,10 @@ module switch_core
       .out_valid(buf_valid[p]), .out_lane(buf_lane[p]), .out_status(buf_status[p]),
       .cls_valid(cls_valid[p]), .cls(cls[p]), .out_drop(buf_drop[p]),
       .err_shadow_write(cls_err_shadow_write[p]),
-      .st_reg_req(s_req[SL_STREAM+p]), .st_reg_we(s_we), .st_reg_addr(s_addr), .st_reg_wdata(s_wdata),
-      .st_reg_ack(s_ack[SL_STREAM+p]), .st_reg_rdata(s_rdata[SL_STREAM+p]),
-      .port_reg_req(s_req[5*p]), .port_reg_we(s_we), .port_reg_addr(s_addr), .port_reg_wdata(s_wdata),
-      .port_reg_ack(s_ack[5*p]), .port_reg_rdata(s_rdata[5*p])
+      .st_reg_req(port_req[p][4]), .st_reg_we(port_we[p]), .st_reg_addr(stream_addr[p]),
+      .st_reg_wdata(port_wdata[p]), .st_reg_ack(port_ack[p][4]), .st_reg_rdata(port_rdata[p][4]),
+      .port_reg_req(port_req[p][0]), .port_reg_we(port_we[p]), .port_reg_addr(port_addr[p]),
+      .port_reg_wdata(port_wdata[p]), .port_reg_ack(port_ack[p][0]), .port_reg_rdata(port_rdata[p][0])
     );
 
     ingress_buffer #(.PORT(p)) u_buf (
@@ -274,8 +191,8 @@ module switch_core
       .ct_done(ct_done[p]), .sf_done(sf_done[p]),
       .lane_ready(lane_ready_out), .xout(xin[p]),
       .err_uncorrectable(buf_err_uncorrectable[p]),
-      .reg_req(s_req[5*p+2]), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
-      .reg_ack(s_ack[5*p+2]), .reg_rdata(s_rdata[5*p+2])
+      .reg_req(port_req[p][2]), .reg_we(port_we[p]), .reg_addr(port_addr[p]), .reg_wdata(port_wdata[p]),
+      .reg_ack(port_ack[p][2]), .reg_rdata(port_rdata[p][2])
     );
 
     tx_port #(.PORT(p), .GATE_LEAD_TICKS(GATE_LEAD_TICKS)) u_tx (
@@ -283,8 +200,8 @@ module switch_core
       .xin(xout[p]), .lane_ready(lane_ready_in[p]),
       .ticks_tx, .gate_tx(gate_tx[p]),
       .tx_data(tx_data[p]), .tx_en(tx_en[p]), .tx_err(tx_err[p]),
-      .reg_req(s_req[5*p+3]), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
-      .reg_ack(s_ack[5*p+3]), .reg_rdata(s_rdata[5*p+3])
+      .reg_req(port_req[p][3]), .reg_we(port_we[p]), .reg_addr(port_addr[p]), .reg_wdata(port_wdata[p]),
+      .reg_ack(port_ack[p][3]), .reg_rdata(port_rdata[p][3])
     );
   end
 
@@ -311,20 +228,6 @@ module switch_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   // FABRIC
-  // One slave serves unit 4 of every port, so the per-port requests are merged.
-  logic fabric_req, fabric_ack;
-  logic [31:0] fabric_rdata;
-
-  always_comb begin
-    fabric_req = 1'b0;
-    for (int p = 0; p < NPORTS; p++) fabric_req |= s_req[5*p+4];
-  end
-
-  for (genvar p = 0; p < NPORTS; p++) begin : g_fabric_reply
-    assign s_ack[5*p+4]   = fabric_ack;
-    assign s_rdata[5*p+4] = fabric_rdata;
-  end
-
   fabric u_fabric (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
     .sf_head_valid,
@@ -335,7 +238,7 @@ module switch_core
     .start_valid, .start_sched, .start_dest, .start_class,
     .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out,
-    .reg_req(fabric_req), .reg_we(s_we), .reg_addr({s_port, 4'd0, s_addr[7:0]}), .reg_wdata(s_wdata),
+    .reg_req(fabric_req), .reg_we(fabric_we), .reg_addr(fabric_addr), .reg_wdata(fabric_wdata),
     .reg_ack(fabric_ack), .reg_rdata(fabric_rdata)
   );
 

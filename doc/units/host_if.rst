@@ -171,7 +171,7 @@ In ``clk_core`` the path from R to the reply toggle is at most (6 + k) Tc for a 
 - k Tc in the slave
 - 1 Tc to register the reply and flip the toggle
 
-A local read (blocks 0x00 and 0x05) takes 5 Tc. The routed crossing delays are at most 3.60 ns (below). The register decoder in ``switch_core`` registers the request and the acknowledge once each, so k is the slave's own latency plus 2.
+A local read (blocks 0x00 and 0x05) takes 5 Tc. The routed crossing delays are at most 3.60 ns (below). The register tree (``doc/spec.rst``, Register bus) registers the request once, at the slave's group, and the reply twice, at the group and at the root, so k is L + 3 for a slave that acknowledges L cycles after its ``reg_req``. The single decoder before it gave L + 2.
 
 .. list-table::
    :header-rows: 1
@@ -179,28 +179,80 @@ A local read (blocks 0x00 and 0x05) takes 5 Tc. The routed crossing delays are a
    * - Case at 50 MHz
      - Window
      - Largest k answered with 0xA5
-     - Largest slave latency
+     - Largest L, tree
+     - Largest L, single decoder
    * - first word of a read
      - 13 Ts = 260 ns
      - 14 cycles ((6 + 14) x 12.8 + 3.6 = 259.6 ns)
+     - 11 cycles
      - 12 cycles
    * - later words of a burst
      - 12 Ts = 240 ns
      - 12 cycles (234 ns)
+     - 9 cycles
      - 10 cycles
    * - global and MDIO blocks
-     - 
+     -
      - always (64 ns)
-     - 
+     -
+     -
 
-A slave that uses up to 48 cycles, such as the time block, gives k = 50 and needs (6 + 50) x 12.8 + 3.6 = 720 ns. That is valid on the first attempt only with SCK at or below 18.0 MHz (first word), or 16.6 MHz in a burst. At 50 MHz the first attempt returns 0x50 and the host reads the same address again. The retry is served from the first attempt's request, which has completed by then. Even a host that stops after the status byte needs 18 + 8 + 16 = 42 SCK periods (840 ns) to reach the retry's decision edge, and by then the reply has been visible for 840 - 720 - 3 x 20 = 60 ns. One retry is therefore enough, unless writes waiting in the FIFO hold the read back. Each queued write occupies the master for k + 3 cycles. A host that does not retry the same address, or that writes between the attempts, starts a new read that is late again.
+The read latency L of each slave, taken from its RTL, and the attempt that returns 0xA5 at 50 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slave
+     - L (``reg_req`` to ``reg_ack``)
+     - Single decoder
+     - Tree
+   * - classifier port unit (unit 0), registers and counters
+     - 1
+     - first
+     - first
+   * - ``rx_port`` (unit 1), counters
+     - 4 or 5 (1 for other addresses)
+     - first
+     - first
+   * - ``ingress_buffer`` (unit 2), configuration
+     - 1
+     - first
+     - first
+   * - ``ingress_buffer`` (unit 2), counters
+     - 2 to 8
+     - first
+     - first
+   * - ``tx_port`` (unit 3), counters
+     - 4 or 5 (1 for other addresses)
+     - first
+     - first
+   * - ``fabric`` (unit 4), counters
+     - 2 to 28, set by the flush turn of the counter
+     - first for L up to 12 (10 in a burst), else retry
+     - first for L up to 11 (9 in a burst), else retry
+   * - stream table (block 0x02)
+     - 3 to 9 (3 for an unused field)
+     - first
+     - first, in a burst at the limit for L = 9
+   * - cycle table (block 0x03)
+     - 5 (2 for an unused address)
+     - first
+     - first
+   * - time registers (block 0x04)
+     - up to 48, 30 measured
+     - retry
+     - retry
+
+The tree moves no slave from the first attempt to the retry as a whole. A fabric counter read depends on where the flush turn of its 27 counters stands, and with the tree it needs the retry in one more of the 27 turns (17 of 27 for a first word, 19 of 27 in a burst, against 16 and 18 before). That slave already needed a retry in most turns, and the host must retry it either way. A stream table read in a burst now takes exactly the 12 cycles that the window allows.
+
+A slave that uses up to 48 cycles, such as the time block, gives k = 51 and needs (6 + 51) x 12.8 + 3.6 = 733 ns. That is valid on the first attempt only with SCK at or below 17.7 MHz (first word), or 16.4 MHz in a burst. At 50 MHz the first attempt returns 0x50 and the host reads the same address again. The retry is served from the first attempt's request, which has completed by then. Even a host that stops after the status byte needs 18 + 8 + 16 = 42 SCK periods (840 ns) to reach the retry's decision edge, and by then the reply has been visible for 840 - 733 - 3 x 20 = 47 ns. One retry is therefore enough, unless writes waiting in the FIFO hold the read back. Each queued write occupies the master for k + 3 cycles. A host that does not retry the same address, or that writes between the attempts, starts a new read that is late again.
 
 The smoke testbench drives ``m_*`` directly. In simulation without metastability, values of k up to 16 cycles were read with 0xA5 on the first attempt, and 17 to 24 cycles on the second, which agrees with the bound.
 
 Write FIFO depth
 ----------------
 
-A write word arrives every 8 Ts = 160 ns. A write occupies the master for (k + 3) Tc, with k counted at ``m_*`` as above. Values of k up to 9 cycles (154 ns), that is slaves of up to 7 cycles behind the decoder, never let the FIFO grow. For 48-cycle slaves (k = 50, 678 ns a word) the 16 entries plus the word in the master fill after 16 / (1 - 160 / 678) = 20 words of one burst. Later words are dropped and reported as described above. In simulation, with k = 48 at ``m_*``, 26 of 40 back-to-back writes were carried out.
+A write word arrives every 8 Ts = 160 ns. A write occupies the master for (k + 3) Tc, with k counted at ``m_*`` as above. Values of k up to 9 cycles (154 ns) never let the FIFO grow. Behind the tree that is a slave write latency of up to 6 cycles, against 7 behind the single decoder. Writes to the port block take 1 cycle, and a cycle table write takes 6 (k = 9, 153.6 ns a word), so a burst of cycle table words still never grows the FIFO. A stream table write takes 2 to 9 cycles. A long burst of 9-cycle writes (k = 12, 192 ns a word) fills the FIFO after 16 / (1 - 160 / 192) = 96 words, against 149 behind the single decoder. For 48-cycle slaves (k = 51, 691 ns a word) the 16 entries plus the word in the master fill after 16 / (1 - 160 / 691) = 20 words of one burst, as before. Later words are dropped and reported as described above. In simulation, with k = 48 at ``m_*``, 26 of 40 back-to-back writes were carried out.
 
 Crossing timing exception
 -------------------------
@@ -329,7 +381,7 @@ Limits
 
 - ``rtl/tsn_pkg.sv`` does not parse in Verilator or read_slang, because ``cls_t`` has a field named ``release``, which is a keyword. The unit therefore does not import the package, and ``host_pkg`` carries the three values it needs (block numbers 0x00 and 0x05, ``CT_DELAY`` reset 125).
 - The ``rx_clk`` input is not used, because the receive resets leave the unit as ``clk_core`` levels.
-- The 64-cycle time-out is counted at ``m_req`` and ``m_ack``, so the two register stages of the ``switch_core`` decoder count against it. A 48-cycle slave still leaves 14 cycles of margin.
+- The 64-cycle time-out is counted at ``m_req`` and ``m_ack``, so the three register stages of the register tree count against it. A 48-cycle slave still leaves 13 cycles of margin.
 - An acknowledge that comes after the master has given up can be taken as the acknowledge of the next request.
 - The reply code and data enter the status and retry logic next to the synchronized reply toggle, which masks them while the reply is outstanding. The result is a mux synchronizer with a wider select function. We rely on synthesis keeping the masking in the LUT that drives each flop, and no structural constraint enforces that.
 - A read cut short by CS_N after its request has been issued is still carried out.

@@ -1,0 +1,227 @@
+// Register bus from the host interface to the slave groups, registered at each group both ways.
+module register_tree
+  import tsn_pkg::*;
+(
+  input  logic                         clk_core,
+  input  logic                         rst_core,
+
+  input  logic                         m_req,
+  input  logic                         m_we,
+  input  logic [23:0]                  m_addr,
+  input  logic [31:0]                  m_wdata,
+  output logic                         m_ack,
+  output logic [31:0]                  m_rdata,
+
+  output logic [NPORTS-1:0][4:0]       port_req,      // port units 0 to 3, then the stream table
+  output logic [NPORTS-1:0]            port_we,
+  output logic [NPORTS-1:0][15:0]      port_addr,     // register number in bits 7:0
+  output logic [NPORTS-1:0][15:0]      stream_addr,   // port in bits 15:12, offset in bits 11:0
+  output logic [NPORTS-1:0][31:0]      port_wdata,
+  input  logic [NPORTS-1:0][4:0]       port_ack,
+  input  logic [NPORTS-1:0][4:0][31:0] port_rdata,
+
+  output logic                         fabric_req,
+  output logic                         fabric_we,
+  output logic [15:0]                  fabric_addr,   // port in bits 15:12, register in bits 7:0
+  output logic [31:0]                  fabric_wdata,
+  input  logic                         fabric_ack,
+  input  logic [31:0]                  fabric_rdata,
+
+  output logic                         cycle_req,
+  output logic                         time_req,
+  output logic                         time_group_we,
+  output logic [15:0]                  time_group_addr,
+  output logic [31:0]                  time_group_wdata,
+  input  logic                         cycle_ack,
+  input  logic                         time_ack,
+  input  logic [31:0]                  cycle_rdata,
+  input  logic [31:0]                  time_rdata
+);
+
+  localparam int GROUPS = NPORTS + 2;
+  localparam int FABRIC = NPORTS;
+  localparam int TIME   = NPORTS + 1;
+
+  logic [GROUPS-1:0]       reply_ack;
+  logic [GROUPS-1:0][31:0] reply_rdata;
+
+  // GROUP HITS
+  logic              port_block, stream_block, time_block;
+  logic [NPORTS-1:0] port_hit;
+  logic              fabric_hit, time_hit, miss;
+
+  assign port_block   = m_addr[23:16] == BLK_PORT && m_addr[15:12] < 4'(NPORTS);
+  assign stream_block = m_addr[23:16] == BLK_STREAM && m_addr[15:12] < 4'(NPORTS);
+  assign time_block   = m_addr[23:16] == BLK_CYCLE || m_addr[23:16] == BLK_TIME;
+
+  always_comb
+    for (int p = 0; p < NPORTS; p++)
+      port_hit[p] = m_addr[14:12] == 3'(p) && ((port_block && m_addr[11:8] < 4'd4) || stream_block);
+
+  assign fabric_hit = port_block && m_addr[11:8] == 4'd4;
+  assign time_hit   = time_block;
+  assign miss       = !(|port_hit || fabric_hit || time_hit);
+
+  // PORT GROUPS
+  // Every group loads its request registers only when it is addressed, so no
+  // two groups have registers with equal inputs that synthesis could merge,
+  // and each slave decodes from its own group's address.
+  for (genvar p = 0; p < NPORTS; p++) begin : g_port
+    logic        load, req, we, stream, active;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [4:0]  select;
+    logic        ack;
+    logic [31:0] rdata;
+
+    assign load = m_req && port_hit[p];
+
+    always_ff @(posedge clk_core or posedge rst_core)
+      if (rst_core) begin
+        req    <= 1'b0;
+        we     <= 1'b0;
+        stream <= 1'b0;
+        addr   <= '0;
+        wdata  <= '0;
+        active <= 1'b0;
+      end else begin
+        req <= load;
+        if (m_req) active <= port_hit[p];
+        if (load) begin
+          we     <= m_we;
+          stream <= m_addr[23:16] == BLK_STREAM;
+          addr   <= m_addr[11:0];
+          wdata  <= m_wdata;
+        end
+      end
+
+    // A port-block address reaches the group only with a unit below 4, so
+    // bits 11:10 are zero and bits 9:8 give the unit.
+    always_comb begin
+      for (int u = 0; u < 4; u++) select[u] = !stream && addr[9:8] == 2'(u);
+      select[4] = stream;
+    end
+
+    assign port_req[p]    = select & {5{req}};
+    assign port_we[p]     = we;
+    assign port_addr[p]   = {8'd0, addr[7:0]};
+    assign stream_addr[p] = {4'(p), addr};
+    assign port_wdata[p]  = wdata;
+
+    // reply
+    logic [4:0] target;
+
+    assign target = select & {5{active}};
+
+    always_comb begin
+      ack   = 1'b0;
+      rdata = '0;
+      for (int u = 0; u < 5; u++) begin
+        ack   = ack | (port_ack[p][u] & target[u]);
+        rdata = rdata | (port_rdata[p][u] & {32{target[u]}});
+      end
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core)
+      if (rst_core) begin
+        reply_ack[p]   <= 1'b0;
+        reply_rdata[p] <= '0;
+      end else begin
+        reply_ack[p]   <= ack;
+        reply_rdata[p] <= rdata;
+      end
+  end
+
+  // FABRIC GROUP
+  logic       fabric_load, fabric_active;
+  logic [2:0] fabric_port;
+  logic [7:0] fabric_register;
+
+  assign fabric_load = m_req && fabric_hit;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      fabric_req      <= 1'b0;
+      fabric_we       <= 1'b0;
+      fabric_port     <= '0;
+      fabric_register <= '0;
+      fabric_wdata    <= '0;
+      fabric_active   <= 1'b0;
+    end else begin
+      fabric_req <= fabric_load;
+      if (m_req) fabric_active <= fabric_hit;
+      if (fabric_load) begin
+        fabric_we       <= m_we;
+        fabric_port     <= m_addr[14:12];
+        fabric_register <= m_addr[7:0];
+        fabric_wdata    <= m_wdata;
+      end
+    end
+
+  assign fabric_addr = {1'b0, fabric_port, 4'd0, fabric_register};
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      reply_ack[FABRIC]   <= 1'b0;
+      reply_rdata[FABRIC] <= '0;
+    end else begin
+      reply_ack[FABRIC]   <= fabric_ack && fabric_active;
+      reply_rdata[FABRIC] <= fabric_active ? fabric_rdata : '0;
+    end
+
+  // TIME GROUP
+  logic time_load, time_group_req, time_group_cycle, time_active;
+
+  assign time_load = m_req && time_hit;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      time_group_req   <= 1'b0;
+      time_group_we    <= 1'b0;
+      time_group_cycle <= 1'b0;
+      time_group_addr  <= '0;
+      time_group_wdata <= '0;
+      time_active      <= 1'b0;
+    end else begin
+      time_group_req <= time_load;
+      if (m_req) time_active <= time_hit;
+      if (time_load) begin
+        time_group_we    <= m_we;
+        time_group_cycle <= m_addr[23:16] == BLK_CYCLE;
+        time_group_addr  <= m_addr[15:0];
+        time_group_wdata <= m_wdata;
+      end
+    end
+
+  assign cycle_req = time_group_req && time_group_cycle;
+  assign time_req  = time_group_req && !time_group_cycle;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      reply_ack[TIME]   <= 1'b0;
+      reply_rdata[TIME] <= '0;
+    end else begin
+      reply_ack[TIME]   <= time_active && (time_group_cycle ? cycle_ack : time_ack);
+      reply_rdata[TIME] <= !time_active ? '0 : time_group_cycle ? cycle_rdata : time_rdata;
+    end
+
+  // ROOT
+  // A miss is answered here in the cycle after m_req, with zero data.
+  logic [31:0] gathered;
+
+  always_comb begin
+    gathered = '0;
+    for (int g = 0; g < GROUPS; g++) gathered |= reply_rdata[g];
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      m_ack   <= 1'b0;
+      m_rdata <= '0;
+    end else begin
+      m_ack <= (m_req && miss) || |reply_ack;
+      if (m_req && miss)   m_rdata <= '0;
+      else if (|reply_ack) m_rdata <= gathered;
+    end
+
+endmodule
