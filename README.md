@@ -43,20 +43,20 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 296750c (RTL of 960803b) |
-| Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
-| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 960803b |
+| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit (`runs/2026-12-23-register-tree.md`) | b6e1d8b |
+| Top-level scenarios in CI (short) | all pass | 5 of 5 | b6e1d8b |
+| Unit tests | all pass | 236 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | b6e1d8b |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
-| Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
+| Logic after synthesis | about 53,300 LUTs | 55,171 LUT4 positions (4,433 CCU2C counted twice), 1,041 LUT RAMs, 44,908 flip-flops, against 54,851 and 44,282 with the single register decoder (960803b) | b6e1d8b |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
-| Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
+| Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; register_tree 296.91 MHz (seed 1, b6e1d8b); the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, b6e1d8b, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 296750c, whose RTL is that of 960803b:
+The scenarios of the top-level testbench, each run full length at b6e1d8b:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -88,10 +88,10 @@ Parts not yet built:
 
 Misses:
 
-- `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
+- `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The register tree of b6e1d8b replaces that decoder and has not been routed yet. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
-- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
+- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 55,171 LUT4 positions against an estimate of 53,300 (b6e1d8b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
@@ -107,13 +107,15 @@ Weaknesses found and not yet fixed:
 - Since 960803b a newly picked head is tested one cycle later, and the two paths that now cross the die for the guard band (an arbiter's pick into a buffer's length register, and that register into the arbiter's `len60_t2`) are not yet shown to meet `clk_core` on a routed design: the first routed result is limited to about 41 to 44 MHz by other paths.
 - The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
-- Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
+- Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies, the register tree's group registers, each loaded only when its group is addressed).
 - The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
 - The checker accepts either fate for a scheduled frame whose start decision falls inside the band in which an earlier dropped frame's last word may reach the transmit FIFO, about 115 ticks wide, because that arrival cannot be seen at the pins. In `rx_clock_stop` frame 110 falls in such a band, so that scenario alone no longer checks the 5-tick margin it had at 46f70ed. `discard_sweep` checks the limit with the arrival known (`doc/units/tx_port.rst`, Discarding a dropped frame).
 - The reference model does not time the discard of a frame excused by a disturbance, the late end of a frame whose receive clock stopped, or a discard after an underrun.
 - The 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The `TF_DEADLINE` word is checked by a simulation assertion on the first preamble tick, where it is used, since the head is still empty in `M_DEADLINE` (`doc/units/tx_port.rst`).
 - A classifier counter read answers from the RAM word as it stands, without the events still in the counter's pre-counter, so it can leave out the events of the last 25 cycles (`doc/units/classifier.rst`, found by reading the RTL). That is looser than the rule of `doc/interface.rst` (Register map) that a read returns the count before or after the increment of an event in the same cycle.
-- The register bus is a single-cycle star: the decoder in `switch_core` drives every slave's request and gathers every reply in one `clk_core` cycle each way, across the chip. After the reply chain was replaced by an AND-OR (86eb766) these are among the slowest paths of the placement estimates. Synthesis merges the eight classifiers' identical address decoders into shared cells, which puts a cross-chip net on each classifier's counter read. Per-group request copies made the estimate worse and were reverted (8a74b4b). A register stage per slave group each way adds two cycles to every access and must be checked against the read turnaround budget (`doc/units/host_if.rst`).
+- The register bus is a tree since b6e1d8b (`register_tree`, `doc/spec.rst`, Register tree). Each slave group registers its own request and its reply, and the root registers the reply again, so an access takes one cycle more than behind the single decoder and the classifiers' address decoders are no longer shared (`scripts/regbus_netlist.py`). The tree has not been routed in the whole switch, so its effect on `clk_core` is not measured. In a placement without timing (seed 1) the register bus no longer leads the `clk_core` estimate, and the tree's worst path is a group's load enable, decoded from `m_addr` in six LUTs (24.01 ns estimated, against 34.55 ns for the worst path of the single decoder, `runs/2026-12-23-register-tree.md`). It has no unit testbench yet, and it has not been through a design review of its own. A fabric counter read now needs the QSPI retry in 17 of its 27 flush turns (16 before), and a stream table read in a burst takes exactly the 12 cycles that the read window allows (`doc/units/host_if.rst`, Read turnaround budget).
+- A slave that acknowledges after the master has timed out is passed on when it is the target of the next request, or when its acknowledge falls in the cycle of the next request, and can then be taken for that request's acknowledge.
+- The PPS case of `tests/unit/time_unit` needs about 50 s of processor time and is stopped at 55 s. On a machine with a load average of about 45 it timed out in two `make test` runs at b6e1d8b with four groups at a time, and passed alone and with `TEST_JOBS=2`.
 - A placement written by nextpnr and read back for routing needs every logic cell bound again (`flow/nextpnr_rebind.py`), or the routing run stops on an arc into a LUT input. The state that the read-back leaves was not traced in nextpnr's source.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
