@@ -339,7 +339,7 @@ The slaves are split into ten groups. Each group has a request stage and a reply
      - cycle tables, time registers
      - blocks 0x03 and 0x04
 
-In the cycle of ``m_req`` every group compares ``m_addr`` with its own addresses. The group that is addressed loads its request registers (request, write enable, address and write data), and the other groups keep theirs. The group then decodes the slave from its own registered address and raises that slave's ``reg_req`` for one cycle. No two groups share a request register or a decoder, so the address of a slave never leaves its group. Yosys merges flip-flops with equal inputs even under ``(* keep *)``, and loading only the addressed group gives each group's registers their own enable, which keeps them apart. ``scripts/regbus_netlist.py --json <build>/synth/marsala_top.json`` checks this in the synthesized netlist. It finds the flip-flops whose D input is a bit of ``m_addr``, groups them by clock enable, and fails unless there are ten groups with the expected address bits and no LUT or carry cell is fed, directly or through other logic, by the address flip-flops of two groups.
+The root compares ``m_addr`` with the addresses of every group in every cycle and registers the hits. The master sets ``m_addr`` at least one cycle before it raises ``m_req`` and holds it until the acknowledge, so in the cycle of ``m_req`` the registered hits belong to the request, and only the AND of ``m_req`` with a registered hit crosses the die. A simulation assertion in ``register_tree`` fails if ``m_addr`` changes in the cycle of ``m_req``. The group that is addressed loads its request registers (request, write enable, address and write data), and the other groups keep theirs. The group then decodes the slave from its own registered address and raises that slave's ``reg_req`` for one cycle. No two groups share a request register or a decoder, so the address of a slave never leaves its group. Yosys merges flip-flops with equal inputs even under ``(* keep *)``, and loading only the addressed group gives each group's registers their own enable, which keeps them apart. ``scripts/regbus_netlist.py --json <build>/synth/marsala_top.json`` checks this in the synthesized netlist. It finds the flip-flops whose D input is a bit of ``m_addr``, groups them by clock enable, and fails unless there are ten groups with the expected address bits and no LUT or carry cell is fed, directly or through other logic, by the address flip-flops of two groups.
 
 Each group also keeps an active flag, loaded at every ``m_req`` with whether that request addressed the group. The group gathers the acknowledges and read data of its slaves in an AND-OR under the slave decoded from its held address and the active flag, and registers the result. The root ORs the ten registered replies into ``m_ack`` and ``m_rdata``, which are registers too. An acknowledge from any slave other than the target of the last request is therefore dropped.
 
@@ -361,7 +361,7 @@ With ``m_req`` asserted in cycle 0 and a slave that acknowledges L cycles after 
 
 The single-cycle decoder that the tree replaced took L + 2 cycles. Its request and reply crossed the die in one cycle each, and synthesis shared the address decoders of the eight classifiers.
 
-``m_rdata`` changes only in a cycle in which ``m_ack`` is asserted and holds its value otherwise. ``m_ack`` follows each acknowledge of the target slave, one cycle for one. The tree reads ``m_we``, ``m_addr`` and ``m_wdata`` only in the cycle of ``m_req``, so the master may change them afterwards. It takes a request in any cycle, and only the master's rule of one outstanding request keeps the replies apart. A request that comes before the previous one is answered moves the active flags, and the earlier reply is then dropped unless it comes from the new target or its ``reg_ack`` falls in the cycle of the new ``m_req``.
+``m_rdata`` changes only in a cycle in which ``m_ack`` is asserted and holds its value otherwise. ``m_ack`` follows each acknowledge of the target slave, one cycle for one. The tree reads ``m_we`` and ``m_wdata`` only in the cycle of ``m_req``, and ``m_addr`` in that cycle and the one before, so the master may change them afterwards. It takes a request in any cycle, and only the master's rule of one outstanding request keeps the replies apart. A request that comes before the previous one is answered moves the active flags, and the earlier reply is then dropped unless it comes from the new target or its ``reg_ack`` falls in the cycle of the new ``m_req``.
 
 A request that addresses no group is a miss: a block other than 0x01 to 0x04, a port above 7 in blocks 0x01 and 0x02, or a unit above 4 in block 0x01. The root acknowledges it in the next cycle with ``m_rdata`` zero, and no slave sees it, so a write to such an address is dropped. A miss clears the active flag of every group.
 

@@ -62,6 +62,30 @@ module register_tree
   assign time_hit   = time_block;
   assign miss       = !(|port_hit || fabric_hit || time_hit);
 
+  // The master sets m_addr at least one cycle before it raises m_req and holds
+  // it until the acknowledge, so the hits are registered from the address and
+  // only an AND with m_req reaches the groups across the die.
+  logic [NPORTS-1:0] port_hit_q;
+  logic              fabric_hit_q, time_hit_q, miss_q;
+
+  always_ff @(posedge clk_core) begin
+    port_hit_q   <= port_hit;
+    fabric_hit_q <= fabric_hit;
+    time_hit_q   <= time_hit;
+    miss_q       <= miss;
+  end
+
+`ifndef SYNTHESIS
+  logic [23:0] m_addr_last;
+
+  always_ff @(posedge clk_core) m_addr_last <= m_addr;
+
+  always_ff @(posedge clk_core)
+    if (!rst_core && m_req)
+      assert (m_addr == m_addr_last)
+        else $error("register_tree: m_addr changed in the cycle of m_req");
+`endif
+
   // PORT GROUPS
   // Every group loads its request registers only when it is addressed, so no
   // two groups have registers with equal inputs that synthesis could merge,
@@ -74,7 +98,7 @@ module register_tree
     logic        ack;
     logic [31:0] rdata;
 
-    assign load = m_req && port_hit[p];
+    assign load = m_req && port_hit_q[p];
 
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) begin
@@ -86,7 +110,7 @@ module register_tree
         active <= 1'b0;
       end else begin
         req <= load;
-        if (m_req) active <= port_hit[p];
+        if (m_req) active <= port_hit_q[p];
         if (load) begin
           we     <= m_we;
           stream <= m_addr[23:16] == BLK_STREAM;
@@ -137,7 +161,7 @@ module register_tree
   logic [2:0] fabric_port;
   logic [7:0] fabric_register;
 
-  assign fabric_load = m_req && fabric_hit;
+  assign fabric_load = m_req && fabric_hit_q;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -149,7 +173,7 @@ module register_tree
       fabric_active   <= 1'b0;
     end else begin
       fabric_req <= fabric_load;
-      if (m_req) fabric_active <= fabric_hit;
+      if (m_req) fabric_active <= fabric_hit_q;
       if (fabric_load) begin
         fabric_we       <= m_we;
         fabric_port     <= m_addr[14:12];
@@ -172,7 +196,7 @@ module register_tree
   // TIME GROUP
   logic time_load, time_group_req, time_group_cycle, time_active;
 
-  assign time_load = m_req && time_hit;
+  assign time_load = m_req && time_hit_q;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -184,7 +208,7 @@ module register_tree
       time_active      <= 1'b0;
     end else begin
       time_group_req <= time_load;
-      if (m_req) time_active <= time_hit;
+      if (m_req) time_active <= time_hit_q;
       if (time_load) begin
         time_group_we    <= m_we;
         time_group_cycle <= m_addr[23:16] == BLK_CYCLE;
@@ -219,8 +243,8 @@ module register_tree
       m_ack   <= 1'b0;
       m_rdata <= '0;
     end else begin
-      m_ack <= (m_req && miss) || |reply_ack;
-      if (m_req && miss)   m_rdata <= '0;
+      m_ack <= (m_req && miss_q) || |reply_ack;
+      if (m_req && miss_q) m_rdata <= '0;
       else if (|reply_ack) m_rdata <= gathered;
     end
 
