@@ -214,13 +214,15 @@ Host access
      - reads 3 to 9 cycles, writes 2 to 9 cycles
    * - ``port_reg``
      - 7:0
-     - next cycle
+     - counter reads 2 cycles, other accesses next cycle
 
 The compare owns the read ports for two cycles and the lookup for four, and host accesses wait for them. A host write also waits for the policer's write of the last accepted timestamp, which waits in turn while a key write uses the write port of block RAM 0. A host write never meets a read of its own row, because the block RAM returns an undefined word when one address is read and written in one cycle.
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``. Each has a free-running five-bit pre-counter and a word in a 16 x 32 distributed RAM, which holds the count at the counter's last flush. The pre-counter steps through the 32 states of a maximal LFSR with the all-zero state added, which takes two LUTs where a binary count takes six. A flush reads the word and in the next cycle writes back the pre-counter's count, looked up from its state, as the low five bits, and the upper bits stepped on by one when that count is below the old low bits. One counter is flushed in every cycle without a register request, in turn, and a counter read flushes the counter it reads. A register request takes the RAM read of its cycle, so a counter read is answered in the next cycle with the word as it stands in the RAM. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, fewer than the 32 events its pre-counter tells apart, and a read leaves out at most the events of the last 25 cycles. A flush whose read meets the write of the flush before takes the older word, which is still within 32 events, so the later write is right. Until the first round of flushes after a reset has ended, and in the cycle after it, every word is taken as zero and every counter reads as 0:
+The counters are 32 bits and cleared by ``rst_core``. Each has a free-running five-bit pre-counter and a word in a 16 x 32 distributed RAM, which holds the count at the counter's last flush. The pre-counter steps through the 32 states of a maximal LFSR with the all-zero state added, which takes two LUTs where a binary count takes six. A flush reads the word and in the next cycle writes back the pre-counter's count, looked up from its state, as the low five bits, and the upper bits stepped on by one when that count is below the old low bits. One counter is flushed in every cycle without a register request, in turn, and a counter read flushes the counter it reads. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, fewer than the 32 events its pre-counter tells apart. A flush whose read meets the write of the flush before takes the older word, which is still within 32 events, so the later write is right.
+
+A counter read is answered with the sum that its own flush writes back. The sum is registered in the cycle after the request, so a counter read is acknowledged two cycles after its request, and every other read and every write in the next cycle. The answer holds every event up to the cycle before the request and none of the request cycle, which is the count before the increment of an event in that cycle (see the interface note, Register map). Until the first round of flushes after a reset has ended, and in the cycle after it, every word is taken as zero, so a read in that time returns the events since the reset, which are all still in the pre-counter:
 
 .. list-table::
    :header-rows: 1

@@ -200,6 +200,10 @@ Cells that were never used are handed out by a counter after reset. After that t
 
 ``FREE_CELLS`` is a count that the writer's use of a cell lowers and a splice raises, because the other moves of a cell (counter, list, allocation register, the writer's prefetched cell) keep it free. A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
 
+The free list shares ``rst`` with the rest of the buffer and takes no transfer while it is asserted. ``rfree_ready`` and ``lrd_grant`` are held low by ``rst`` itself, not by a register, and a link write from ``wlink_valid`` is ignored, because the link RAM is not reset and would otherwise keep it. The allocation register is empty in reset, so no take can happen, and ``used`` and ``wfree_valid`` change no state. In the first cycle after the reset both ports take a transfer as usual. The allocation register is filled from the counter in that cycle and is valid from the next.
+
+The allocation register is empty for at most one cycle at a time while the counter or the list holds a cell, which is the cycle after a take (or the first cycle after a reset, or the cycle after a chain goes into an empty list). A simulation assertion in ``buffer_freelist`` stops on a second empty cycle.
+
 Each reader holds the release event of its last frame from its ``XK_LAST`` word until the release engine takes it, and the engine takes the cut-through reader's event first. An event is the head cell, a cut-through flag and a flag for a cut-through frame that stored no word, all of them registers that the reader keeps until its next start. The reader's done pulse is sent when its event is taken, so the fabric cannot start it before. When all three readers end at once, the last is free about nine cycles after its ``XK_LAST`` word. The release engine takes one event, reads its frame table word and latches the count, tail and cells a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It takes no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
 
 Registers
@@ -322,7 +326,7 @@ These are the cases that the broken variants failed on, kept as tests of the RTL
    * - A store-and-forward queue with one frame is started, and its head signals are watched for the next three cycles.
      - ``sf_head_valid`` of that queue is low by the second cycle after the start, and no second start of it is taken
 
-The first case is at the unit ports. The second needs the list nearly empty at an exact cycle, which traffic at the ports rarely reaches, so it is a test of ``buffer_freelist`` alone with the list held near empty. The RTL asserts (in simulation) that the allocation register is refilled within two cycles while the list holds cells, which is the model's invariant. The third is checked by the fabric's hold and the buffer's assertion on unexpected starts.
+The first case is at the unit ports. The second needs the list nearly empty at an exact cycle, which traffic at the ports rarely reaches, so it is a test of ``buffer_freelist`` alone with the list held near empty. The RTL asserts in simulation that the allocation register is never empty for two cycles in a row while a cell is free, which is the model's invariant. The third is checked by the fabric's hold and the buffer's assertion on unexpected starts.
 
 Verification run
 ----------------
