@@ -88,15 +88,18 @@ module buffer_freelist
     empty_case = !fl_any || last_pop;
     splice     = (src_writer || src_reader) && (empty_case || !wlink_valid);
 
-    link_we    = wlink_valid || (splice && !empty_case);
+    // The link RAM has no reset, so a link write in reset is dropped here.
+    link_we    = !rst && (wlink_valid || (splice && !empty_case));
     link_waddr = wlink_valid ? wlink_cell : fl_tail;
     link_wdata = wlink_valid ? wlink_next : s_head;
 
     link_raddr = pop_list ? fl_head : lrd_cell;
   end
 
-  assign rfree_ready = src_reader && splice;
-  assign lrd_grant   = lrd_req && !pop_list;
+  // Both handshakes take rst itself, so a transfer is refused in reset and taken in the first
+  // cycle after it.
+  assign rfree_ready = !rst && src_reader && splice;
+  assign lrd_grant   = !rst && lrd_req && !pop_list;
 
   // UPDATE
   always_ff @(posedge clk or posedge rst)
@@ -169,7 +172,7 @@ module buffer_freelist
     if (rst) checks_on <= 1'b0;
     else     checks_on <= 1'b1;
 
-  // the allocation register is refilled within two cycles while the list holds cells
+  // the allocation register is empty for one cycle at most while a cell is free
   int empty_cycles;
 
   always_ff @(posedge clk or posedge rst)
@@ -190,7 +193,7 @@ module buffer_freelist
       assert (fl_any == (listed != 0)) else $error("buffer_freelist: list flag wrong with %0d cells", listed);
       assert (!(head_ok && fl_any) || ((fl_head == fl_tail) == (listed == 1)))
         else $error("buffer_freelist: head and tail disagree with %0d cells listed", listed);
-      assert (empty_cycles < 3) else $error("buffer_freelist: no allocation while cells are listed");
+      assert (empty_cycles < 2) else $error("buffer_freelist: allocation register empty for %0d cycles while cells are free", empty_cycles);
       assert (!(wfree_valid && wpend && !(src_writer && splice)))
         else $error("buffer_freelist: dropped chain arrived before the last was spliced");
       assert (!(take && !alloc_valid)) else $error("buffer_freelist: take with no cell");
