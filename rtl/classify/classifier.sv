@@ -897,7 +897,8 @@ module classifier
   // inside the 32 events its pre-counter tells apart, and it also covers a flush whose read met the
   // write of the flush before, since that read's word is older by one flush only. The first round
   // after a reset takes every word as zero, and so does the cycle after it, in which the last word
-  // of the round is still being written.
+  // of the round is still being written. A counter read is answered with the sum of its own flush,
+  // registered, so the answer holds every event before the request cycle.
   logic [4:0]  count_low [NCOUNT];         // events modulo 32, as a state of low_step
   logic [3:0]  count_turn;                 // next counter of the round
   logic [3:0]  count_slot;
@@ -906,7 +907,10 @@ module classifier
   logic        count_flush, flush_q;
   logic [3:0]  flush_slot;
   logic [4:0]  flush_low;
-  logic [31:0] count_word;                 // RAM word read in the last cycle, zero for other requests
+  logic [31:0] count_word;                 // RAM word read in the last cycle
+  logic [31:0] count_sum;
+  logic        count_read_q;               // a counter read waits for its sum
+  logic [31:0] count_answer;               // zero but in the cycle of a counter read's ack
   logic [31:0] count_mem [16];
 
   // The pre-counters step through the 32 states of a maximal LFSR with the all-zero state added,
@@ -933,22 +937,29 @@ module classifier
   assign count_slot  = port_reg_req ? read_index : count_turn;
 
   always_ff @(posedge clk_core)
-    if (count_fresh || !count_flush) count_word <= '0;
-    else                             count_word <= count_mem[count_slot];
+    if (count_fresh) count_word <= '0;
+    else             count_word <= count_mem[count_slot];
+
+  assign count_sum = {count_word[31:5] + 27'(flush_low < count_word[4:0]), flush_low};
 
   always_ff @(posedge clk_core)
-    if (flush_q)
-      count_mem[flush_slot] <= {count_word[31:5] + 27'(flush_low < count_word[4:0]), flush_low};
+    if (flush_q) count_mem[flush_slot] <= count_sum;
+
+  // The answer register has no reset, because it is cleared in every cycle without an answer
+  // and the clear then maps onto the flip-flops' own synchronous reset.
+  always_ff @(posedge clk_core)
+    count_answer <= count_read_q ? count_sum : '0;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       for (int i = 0; i < NCOUNT; i++) count_low[i] <= '0;
-      count_turn  <= '0;
-      count_fresh <= 1'b1;
-      round_done  <= 1'b0;
-      flush_q     <= 1'b0;
-      flush_slot  <= '0;
-      flush_low   <= '0;
+      count_turn   <= '0;
+      count_fresh  <= 1'b1;
+      round_done   <= 1'b0;
+      flush_q      <= 1'b0;
+      flush_slot   <= '0;
+      flush_low    <= '0;
+      count_read_q <= 1'b0;
     end else begin
       for (int i = 0; i < NCOUNT; i++)
         if (count_inc[i]) count_low[i] <= low_step(count_low[i]);
@@ -957,10 +968,33 @@ module classifier
         if (count_turn == 4'(NCOUNT - 1)) round_done <= 1'b1;
       end
       if (round_done) count_fresh <= 1'b0;
-      flush_q    <= count_flush;
-      flush_slot <= count_slot;
-      flush_low  <= LOW_COUNT[count_low[count_slot]];
+      flush_q      <= count_flush;
+      flush_slot   <= count_slot;
+      flush_low    <= LOW_COUNT[count_low[count_slot]];
+      count_read_q <= count_read;
     end
+
+`ifndef SYNTHESIS
+  // shadow counts, compared with every counter answer
+  logic [31:0] shadow_count [NCOUNT];
+  logic [31:0] shadow_expect;
+  logic        answer_due;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      for (int i = 0; i < NCOUNT; i++) shadow_count[i] <= '0;
+      shadow_expect <= '0;
+      answer_due    <= 1'b0;
+    end else begin
+      for (int i = 0; i < NCOUNT; i++)
+        if (count_inc[i]) shadow_count[i] <= shadow_count[i] + 32'd1;
+      if (count_read) shadow_expect <= shadow_count[read_index];
+      answer_due <= count_read_q;
+      assert (!answer_due || !port_reg_ack || port_reg_rdata == shadow_expect)
+        else $error("classifier: counter read answered %0d where %0d events came before the request",
+                    port_reg_rdata, shadow_expect);
+    end
+`endif
 
   // PORT UNIT 0 REGISTERS
   logic rst_config;
@@ -986,14 +1020,14 @@ module classifier
 
   logic [11:0] port_rdata_q;               // zero for counter reads
 
-  assign port_reg_rdata = count_word | 32'(port_rdata_q);
+  assign port_reg_rdata = count_answer | 32'(port_rdata_q);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       port_reg_ack   <= 1'b0;
       port_rdata_q   <= '0;
     end else begin
-      port_reg_ack <= port_reg_req;
+      port_reg_ack <= (port_reg_req && !count_read) || count_read_q;
       if (port_reg_req && !port_reg_we)
         case (port_reg_addr[7:0])
           8'h00: port_rdata_q <= {10'h0, port_ctrl};

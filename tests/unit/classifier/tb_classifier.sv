@@ -1621,7 +1621,7 @@ module tb_classifier;
     send_now(first);
     collect(PR, 8'h10, 1'b0, 64, rdata, latency);
     settle(-1, 20);
-    check_latency("counter read after the reset", latency, 1, 1);
+    check_latency("counter read after the reset", latency, 2, 2);
     for (int d = 0; d < NDUT; d++) begin
       if (rdata[d] !== 32'd0)
         fail($sformatf("unit %0d: frames classified reads %0d in the first cycle after the reset, expected 0", d, rdata[d]));
