@@ -222,7 +222,9 @@ Window fields reach the shadow bank (``!core_bank``), for reads and writes. Whil
 
 The counters are 32 bits and cleared by ``rst_core``. Each has a free-running five-bit pre-counter and a word in a 16 x 32 distributed RAM, which holds the count at the counter's last flush. The pre-counter steps through the 32 states of a maximal LFSR with the all-zero state added, which takes two LUTs where a binary count takes six. A flush reads the word and in the next cycle writes back the pre-counter's count, looked up from its state, as the low five bits, and the upper bits stepped on by one when that count is below the old low bits. One counter is flushed in every cycle without a register request, in turn, and a counter read flushes the counter it reads. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, fewer than the 32 events its pre-counter tells apart. A flush whose read meets the write of the flush before takes the older word, which is still within 32 events, so the later write is right.
 
-A counter read is answered with the sum that its own flush writes back. The sum is registered in the cycle after the request, so a counter read is acknowledged two cycles after its request, and every other read and every write in the next cycle. The answer holds every event up to the cycle before the request and none of the request cycle, which is the count before the increment of an event in that cycle (see the interface note, Register map). Until the first round of flushes after a reset has ended, and in the cycle after it, every word is taken as zero, so a read in that time returns the events since the reset, which are all still in the pre-counter:
+A counter read is answered with the sum that its own flush writes back. The sum is registered in the cycle after the request, so a counter read is acknowledged two cycles after its request, and every other read and every write in the next cycle. The answer holds every event up to the cycle before the request and none of the request cycle, which is the count before the increment of an event in that cycle (see the interface note, Register map). Until the first round of flushes after a reset has ended, and in the cycle after it, every word is taken as zero, so a read in that time returns the events since the reset, which are all still in the pre-counter. In simulation every answer is compared with a shadow count of the events before the request. On a copy of 9d98965 that answered with the RAM word, 300 counter reads during the line-rate case of the unit testbench tripped that check 40 times over the testbench's two instances, and never on 9d98965 itself. The committed testbench reads counters only while no frame arrives.
+
+The counters are:
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +304,16 @@ Out of context on the LFE5U-85F (``make build/ooc/classifier/done``, which runs 
      - 121.7 MHz
      - 1,277
      - the same, 8.2 ns
+   * - grade 8, seed 1, counter answer register (9d98965)
+     - 131.3 MHz
+     - 1,284
+     - block RAM 1 output through the key match into a group hit register, 7.6 ns
+   * - grade 8, seed 2, counter answer register (9d98965)
+     - 129.2 MHz
+     - 1,284
+     - registered group hits through the priority encoder into the address of block RAM 1, 7.7 ns
+
+The last four rows are from one pair of runs with the same tools, before (b2c2493, seeds 1 and 2 at 124.95 and 121.70 MHz) and after the counter answer register (9d98965). The register takes the sum that the flush already forms for its write-back, so it adds no logic level, and no counter path is among the worst paths of either run. It costs 33 flip-flops (the 32-bit answer and the delayed read flag) and 7 LUT4, so the unit goes from 951 to 958 LUT4 and from 873 to 906 flip-flops, and from 1,239 to 1,246 logic cells counted as below.
 
 The type fields are compared on the lane input and registered with the word, and the write data of the last accepted timestamp follow the frame until a write is pending, which shortens the two paths that limited seed 1 to 118.0 MHz before.
 

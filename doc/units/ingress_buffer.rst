@@ -349,6 +349,8 @@ Every step of the fourth round passed the unit test (14 of 14) and ``make lint``
 
 The picked lengths (960803b) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` at the next one with the head length it named, except while ``rst_core`` is asserted. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
 
+At 73c92f3 the free-list assertion on the allocation register fired on a copy that refills the register a cycle late after a take from the list, which the earlier bound of two empty cycles let pass, and the free-list unit test passed 9 of 9 and the buffer unit test 14 of 14.
+
 Not run: gate-level simulation and coverage.
 
 ECC injection on cut-through frames
@@ -673,7 +675,7 @@ Limits and open points
 - A cut-through frame's ``XK_HDR1`` always has length 0.
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
 - A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
-- The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
+- The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take 23 reserved cells, and with the default 52 cells 29 remain. That is exactly what conforming traffic needs at a ``CT_DELAY`` of 211 to 267 ticks, and two cells more than it needs at the default of 125 ticks, so no scheduled frame is dropped for want of cells within the specification's latency limit (budgets note, Scheduled reserve). A lower ``SCHED_RESERVE``, a transmit reset, a time step backwards while scheduled frames wait, or the 802.1CB hold of a second copy can use up the remaining cells.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
 - The lane contract is assumed: every ``sof`` is followed by one ``eof``. A ``sof`` inside a frame stops simulation with an assertion and is not recovered.

@@ -91,7 +91,7 @@ Misses:
 - `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
-- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
+- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51, 1,246 with the counter answer register at 9d98965). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
@@ -100,7 +100,7 @@ Misses:
 Weaknesses found and not yet fixed:
 
 - After a step, SET or a large step the cycle timer finds its place by division in about 77 ticks, during which gates and records follow the old grid.
-- The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so one frame can take up to 24 reserved cells.
+- The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so an admitted frame can leave 29 free cells of the 52 reserved. That is exactly what conforming scheduled traffic needs at a `CT_DELAY` of 211 to 267 ticks, so no cell is to spare at the 2 us limit (`doc/budgets.rst`, Scheduled reserve). The bound rests on the release engine's figure of about nine cycles, which no test measures, and does not hold through a transmit reset, a backward time step while frames wait for their release, or a `SCHED_RESERVE` below 52.
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
 - A held 802.1CB copy may be released after its own release tick and dropped as late (row 26).
 - A refused higher-class head is tested again only at the fabric's next 32-cycle sweep restart, plus 5 cycles for each refused head ahead of it (4 before 960803b), so a lower class can start while a higher-class head has fitted for up to about 37 cycles. A head that fits waits up to about 74 cycles for its start behind seven or eight heads of its class that keep failing, and is never tested behind nine. These figures come from cycle-by-cycle working of the rules (`doc/units/fabric.rst`, Limits) and no test covers them.
@@ -108,12 +108,12 @@ Weaknesses found and not yet fixed:
 - The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
-- The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
+- The free list refuses a release and a link read in reset since 73c92f3, but no unit test yet drives either during its reset or checks the first cycle after it. Its `take`, `used` and `wfree_valid` inputs have no handshake and are ignored in reset, which relies on the buffer driving them from registers on the same reset.
 - The read data registers of the ingress buffer and the verdict register of the classifier have no reset, so they are unknown until their first load in a four-state run. Both are sampled only with their valid or acknowledge.
 - The checker accepts either fate for a scheduled frame whose start decision falls inside the band in which an earlier dropped frame's last word may reach the transmit FIFO, about 115 ticks wide, because that arrival cannot be seen at the pins. In `rx_clock_stop` frame 110 falls in such a band, so that scenario alone no longer checks the 5-tick margin it had at 46f70ed. `discard_sweep` checks the limit with the arrival known (`doc/units/tx_port.rst`, Discarding a dropped frame).
 - The reference model does not time the discard of a frame excused by a disturbance, the late end of a frame whose receive clock stopped, or a discard after an underrun.
 - The 3-bit frame-end count of the transmit FIFO is guarded only by a simulation assertion (7fb12e2). The `TF_DEADLINE` word is checked by a simulation assertion on the first preamble tick, where it is used, since the head is still empty in `M_DEADLINE` (`doc/units/tx_port.rst`).
-- A classifier counter read answers from the RAM word as it stands, without the events still in the counter's pre-counter, so it can leave out the events of the last 25 cycles (`doc/units/classifier.rst`, found by reading the RTL). That is looser than the rule of `doc/interface.rst` (Register map) that a read returns the count before or after the increment of an event in the same cycle.
+- A classifier counter read returns the count of its request cycle since 9d98965 and is acknowledged two cycles after the request. A simulation check compares every answer with a shadow count, but the unit testbench reads the counters only while no frame arrives, so no committed test reads a counter with events still in its pre-counter.
 - The register bus is a single-cycle star: the decoder in `switch_core` drives every slave's request and gathers every reply in one `clk_core` cycle each way, across the chip. After the reply chain was replaced by an AND-OR (86eb766) these are among the slowest paths of the placement estimates. Synthesis merges the eight classifiers' identical address decoders into shared cells, which puts a cross-chip net on each classifier's counter read. Per-group request copies made the estimate worse and were reverted (8a74b4b). A register stage per slave group each way adds two cycles to every access and must be checked against the read turnaround budget (`doc/units/host_if.rst`).
 - A placement written by nextpnr and read back for routing needs every logic cell bound again (`flow/nextpnr_rebind.py`), or the routing run stops on an arc into a LUT input. The state that the read-back leaves was not traced in nextpnr's source.
 - Synthesis reads the design with `read_slang --keep-hierarchy`, which Yosys marks experimental. The netlist has the same cell counts as the flat read, but no gate-level simulation of it has been run.
