@@ -349,7 +349,23 @@ Every step of the fourth round passed the unit test (14 of 14) and ``make lint``
 
 The picked lengths (960803b) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` at the next one with the head length it named, except while ``rst_core`` is asserted. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
 
-At 73c92f3 the free-list assertion on the allocation register fired on a copy that refills the register a cycle late after a take from the list, which the earlier bound of two empty cycles let pass, and the free-list unit test passed 9 of 9 and the buffer unit test 14 of 14.
+At 73c92f3 the free-list assertion on the allocation register fired on a copy that refills the register a cycle late after a take from the list, which the earlier bound of two empty cycles let pass, and the free-list unit test passed 9 of 9 and the buffer unit test 14 of 14. Gating the two handshakes and the link write with ``rst`` adds 19 LUT4 to the unit (cost 2,146 at b2c2493, 2,165 at 73c92f3), about the spread that ABC gives for one design. Out of context, with the same tools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - b2c2493
+     - 73c92f3
+     - Worst path at 73c92f3
+   * - 1
+     - 122.58 MHz
+     - 116.95 MHz
+     - a reader's ``lane_ready`` state through the slot grant into a store row's output reset, 6.27 of 8.55 ns in routing
+   * - 2
+     - 120.71 MHz
+     - 120.83 MHz
+     - the link RAM's read port into a reader's cell register
 
 Not run: gate-level simulation and coverage.
 
