@@ -70,10 +70,10 @@ The reserve is tested once per store-and-forward frame, when its classification 
 A port receives one frame at a time. A refused or dropped frame returns its cells at its end, so beyond the frame being written only scheduled frames hold cells, from their first word until their reader is done. No frame takes more than 24 cells, because the receive MAC ends an oversize frame after 1,525 bytes at most. We bound the return of a scheduled frame's cells from e, the time of its last byte at the receive pins:
 
 - Its last byte leaves the transmit pins ``CT_DELAY`` after e, plus up to 2 ticks of SFD capture error (see Latency variation).
-- Its ``XK_LAST`` word was read at least 14.2 ticks before that: 4 core cycles of read pipeline and the transmit FIFO crossing of 3 core cycles and 3 ticks.
+- Its ``XK_LAST`` word was read at least 14.6 ticks before that: 4 core cycles of read pipeline, 2 through the egress lane's input FIFO and the converter's output register, and 5 ticks through the transmit FIFO's pointer crossing and its two read registers.
 - The chain is back in the free list at most 14 core cycles (22.4 ticks) after that read. The release engine takes the reader's event within about nine cycles even when all three readers end together, acts two cycles later, and the free list splices it within three cycles behind a dropped chain and a link write.
 
-The cells are therefore back by e + ``CT_DELAY`` + 10.2 ticks. Taking e as the end of the oldest frame still held, every other held cell was taken after e, so at most 24 cells plus those taken by the following frames before that return are held at once. A byte reaches the writer at least 15.2 ticks after it is at the receive pins (the 4-byte FCS hold-back, 3 core cycles of receive FIFO crossing, and the two register stages each of the classifier and the buffer). A cell is taken when its first 8-byte word is complete, or at the frame's end. The next SFD is at least 20 ticks after e, with a 12-byte gap and a 7-byte preamble. The densest traffic is frames of 65 bytes without FCS sent back to back. Each takes its cells at its bytes 8 and 65, and the frames are 89 ticks apart, so the cells come at 20 + 89j + 8 + 15.2 and 20 + 89j + 65 + 15.2 ticks after e. A longer frame takes only one cell per 64 bytes, a minimum frame one cell per 84 ticks, and a runt takes a cell no sooner and returns it at its end. The earliest time at which the k-th cell after e can be taken is then:
+The cells are therefore back by e + ``CT_DELAY`` + 9.8 ticks. Taking e as the end of the oldest frame still held, every other held cell was taken after e, so at most 24 cells plus those taken by the following frames before that return are held at once. A byte reaches the writer at least 15.2 ticks after it is at the receive pins (the 4-byte FCS hold-back, 3 core cycles of receive FIFO crossing, and the two register stages each of the classifier and the buffer). A cell is taken when its first 8-byte word is complete, or at the frame's end. The next SFD is at least 20 ticks after e, with a 12-byte gap and a 7-byte preamble. The densest traffic is frames of 65 bytes without FCS sent back to back. Each takes its cells at its bytes 8 and 65, and the frames are 89 ticks apart, so the cells come at 20 + 89j + 8 + 15.2 and 20 + 89j + 65 + 15.2 ticks after e. A longer frame takes only one cell per 64 bytes, a minimum frame one cell per 84 ticks, and a runt takes a cell no sooner and returns it at its end. The earliest time at which the k-th cell after e can be taken is then:
 
 .. list-table::
    :header-rows: 1
@@ -83,24 +83,24 @@ The cells are therefore back by e + ``CT_DELAY`` + 10.2 ticks. Taking e as the e
      - Taken before the return while ``CT_DELAY`` is at least
    * - 1
      - 43.2
-     - 33
+     - 34
    * - 2
      - 100.2
-     - 90
+     - 91
    * - 3
      - 132.2
-     - 122
+     - 123
    * - 4
      - 189.2
-     - 179
+     - 180
    * - 5
      - 221.2
-     - 211
+     - 212
    * - 6
      - 278.2
-     - 268
+     - 269
 
-At most 24 + 5 = 29 cells are then needed while ``CT_DELAY`` is at most 267 ticks, which covers the 250 ticks (2 us) of the specification's latency limit. A scheduled frame is therefore never dropped for want of cells in this case. The bound is met with no cell to spare from a ``CT_DELAY`` of 211 ticks, and with 18 ticks to spare in time at 250. At the default of 125 ticks 27 cells are needed, two fewer than are left.
+At most 24 + 5 = 29 cells are then needed while ``CT_DELAY`` is at most 268 ticks, which covers the 250 ticks (2 us) of the specification's latency limit. A scheduled frame is therefore never dropped for want of cells in this case. The bound is met with no cell to spare from a ``CT_DELAY`` of 212 ticks, and with 18 ticks to spare in time at 250. At the default of 125 ticks 27 cells are needed, two fewer than are left.
 
 The bound assumes conforming traffic (a 12-byte gap and a 7-byte preamble), ``SCHED_RESERVE`` of at least 52, and a scheduled frame that is read out by the time its bytes leave, or are discarded at, the transmit pins. A transmit reset, a lane held low, or a time step backwards while frames wait for their release holds cells for longer, and 802.1CB hold of a second copy (not built) will add its frame. The figure of nine cycles for the release engine comes from the ingress buffer note and is not measured by any test.
 

@@ -100,7 +100,7 @@ Misses:
 Weaknesses found and not yet fixed:
 
 - After a step, SET or a large step the cycle timer finds its place by division in about 77 ticks, during which gates and records follow the old grid.
-- The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so an admitted frame can leave 29 free cells of the 52 reserved. That is exactly what conforming scheduled traffic needs at a `CT_DELAY` of 211 to 267 ticks, so no cell is to spare at the 2 us limit (`doc/budgets.rst`, Scheduled reserve). The bound rests on the release engine's figure of about nine cycles, which no test measures, and does not hold through a transmit reset, a backward time step while frames wait for their release, or a `SCHED_RESERVE` below 52.
+- The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so an admitted frame can leave 29 free cells of the 52 reserved. That is exactly what conforming scheduled traffic needs at a `CT_DELAY` of 212 to 268 ticks, so no cell is to spare at the 2 us limit (`doc/budgets.rst`, Scheduled reserve). The bound rests on the release engine's figure of about nine cycles, which no test measures, and does not hold through a transmit reset, a backward time step while frames wait for their release, or a `SCHED_RESERVE` below 52.
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
 - A held 802.1CB copy may be released after its own release tick and dropped as late (row 26).
 - A refused higher-class head is tested again only at the fabric's next 32-cycle sweep restart, plus 5 cycles for each refused head ahead of it (4 before 960803b), so a lower class can start while a higher-class head has fitted for up to about 37 cycles. A head that fits waits up to about 74 cycles for its start behind seven or eight heads of its class that keep failing, and is never tested behind nine. These figures come from cycle-by-cycle working of the rules (`doc/units/fabric.rst`, Limits) and no test covers them.
