@@ -200,6 +200,10 @@ Cells that were never used are handed out by a counter after reset. After that t
 
 ``FREE_CELLS`` is a count that the writer's use of a cell lowers and a splice raises, because the other moves of a cell (counter, list, allocation register, the writer's prefetched cell) keep it free. A frame goes back in one step: its chain is spliced onto the tail of the list by writing the tail's link. The writer's link write has priority over a splice. A splice in the cycle that pops the last listed cell loads the head and the tail from the chain itself and cancels the pop's link read. This is the case that the free-list model was written for (see below).
 
+The free list shares ``rst`` with the rest of the buffer and takes no transfer while it is asserted. ``rfree_ready`` and ``lrd_grant`` are held low by ``rst`` itself, not by a register, and a link write from ``wlink_valid`` is ignored, because the link RAM is not reset and would otherwise keep it. The allocation register is empty in reset, so no take can happen, and ``used`` and ``wfree_valid`` change no state. In the first cycle after the reset both ports take a transfer as usual. The allocation register is filled from the counter in that cycle and is valid from the next.
+
+The allocation register is empty for at most one cycle at a time while the counter or the list holds a cell, which is the cycle after a take (or the first cycle after a reset, or the cycle after a chain goes into an empty list). A simulation assertion in ``buffer_freelist`` stops on a second empty cycle.
+
 Each reader holds the release event of its last frame from its ``XK_LAST`` word until the release engine takes it, and the engine takes the cut-through reader's event first. An event is the head cell, a cut-through flag and a flag for a cut-through frame that stored no word, all of them registers that the reader keeps until its next start. The reader's done pulse is sent when its event is taken, so the fabric cannot start it before. When all three readers end at once, the last is free about nine cycles after its ``XK_LAST`` word. The release engine takes one event, reads its frame table word and latches the count, tail and cells a cycle later, then acts on it, so it takes at most one event every three cycles and the count it reads always follows the last write. It takes no event in a cycle in which the head loader reads a length, because both reads use the one read port of the frame table. It returns a cut-through frame at once. For a store-and-forward copy it returns the frame if this was the last copy and otherwise writes the count back one lower. The writer's initial count write has priority over a decrement. The writer's own returns (dropped frames) wait in one register in the free list and are served before reader returns.
 
 Registers
@@ -322,7 +326,7 @@ These are the cases that the broken variants failed on, kept as tests of the RTL
    * - A store-and-forward queue with one frame is started, and its head signals are watched for the next three cycles.
      - ``sf_head_valid`` of that queue is low by the second cycle after the start, and no second start of it is taken
 
-The first case is at the unit ports. The second needs the list nearly empty at an exact cycle, which traffic at the ports rarely reaches, so it is a test of ``buffer_freelist`` alone with the list held near empty. The RTL asserts (in simulation) that the allocation register is refilled within two cycles while the list holds cells, which is the model's invariant. The third is checked by the fabric's hold and the buffer's assertion on unexpected starts.
+The first case is at the unit ports. The second needs the list nearly empty at an exact cycle, which traffic at the ports rarely reaches, so it is a test of ``buffer_freelist`` alone with the list held near empty. The RTL asserts in simulation that the allocation register is never empty for two cycles in a row while a cell is free, which is the model's invariant. The third is checked by the fabric's hold and the buffer's assertion on unexpected starts.
 
 Verification run
 ----------------
@@ -344,6 +348,24 @@ Every step of the third round was checked the same way, with the unit test at ev
 Every step of the fourth round passed the unit test (14 of 14) and ``make lint``. The short top-level list passed at 00c24d1, 60b2a25 and 1712bbf, and the full list (``make -C tb/top full``, 18 scenarios at full length) passed 18 of 18 at 00c24d1 and at 1712bbf. Its new assertions were seen to fire on broken copies: the check that a queue holding no cells is empty when enqueues added no cells, and the check that the loader and the cap scan clear the same queue when the scan did not step while clearing. A copy whose counters added to their own entries from the first flush after a reset failed ``core_reset`` with seven counters read as nonzero. The protocol models were not run again, because the cell protocol and the free list are unchanged.
 
 The picked lengths (960803b) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` at the next one with the head length it named, except while ``rst_core`` is asserted. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
+
+At 73c92f3 the free-list assertion on the allocation register fired on a copy that refills the register a cycle late after a take from the list, which the earlier bound of two empty cycles let pass, and the free-list unit test passed 9 of 9 and the buffer unit test 14 of 14. Gating the two handshakes and the link write with ``rst`` adds 19 LUT4 to the unit (cost 2,146 at b2c2493, 2,165 at 73c92f3), about the spread that ABC gives for one design. Out of context, with the same tools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - b2c2493
+     - 73c92f3
+     - Worst path at 73c92f3
+   * - 1
+     - 122.58 MHz
+     - 116.95 MHz
+     - a reader's ``lane_ready`` state through the slot grant into a store row's output reset, 6.27 of 8.55 ns in routing
+   * - 2
+     - 120.71 MHz
+     - 120.83 MHz
+     - the link RAM's read port into a reader's cell register
 
 Not run: gate-level simulation and coverage.
 
@@ -669,7 +691,7 @@ Limits and open points
 - A cut-through frame's ``XK_HDR1`` always has length 0.
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
 - A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
-- The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take up to 24 reserved cells. With the default 52 cells, 28 remain for scheduled frames.
+- The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take 23 reserved cells, and with the default 52 cells 29 remain. That is exactly what conforming traffic needs at a ``CT_DELAY`` of 212 to 268 ticks, and two cells more than it needs at the default of 125 ticks, so no scheduled frame is dropped for want of cells within the specification's latency limit (budgets note, Scheduled reserve). A lower ``SCHED_RESERVE``, a transmit reset, a time step backwards while scheduled frames wait, or the 802.1CB hold of a second copy can use up the remaining cells.
 - A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
 - The lane contract is assumed: every ``sof`` is followed by one ``eof``. A ``sof`` inside a frame stops simulation with an assertion and is not recovered.
