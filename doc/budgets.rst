@@ -52,6 +52,41 @@ Grant-to-wire latency and the guard band
 
 The core's copy of time is reloaded from a snapshot every 8 ticks and advanced at the exact ratio between the two clocks, so its error comes only from the snapshot's crossing. The crossing delay is known to within one core cycle (2 ticks) and compensated, and ``CORE_ERR_TICKS`` adds 4 ticks (32 ns) to every guard-band test.
 
+802.1CB hold lead
+-----------------
+
+A scheduled copy held behind a provisional first copy leaves on its own release tick only if the first copy's end is known early enough. ``CB_HOLD_LEAD`` is the time from the first copy's last byte at the receive pins to the latest moment at which the held copy's ``XK_HDR0`` can reach its egress lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst case
+     - Basis
+   * - Last byte at the receive pins to the ``eof`` word at the classifier output
+     - 118 ns
+     - the receive path measured to the first lane word, FCS hold-back included
+   * - ``eof`` to the end request at the elimination unit
+     - 25.6 ns
+     - 2 core cycles (``doc/units/frer.rst``)
+   * - Request register, arbiter wait, issue, read, decide, release register
+     - 89.6 ns
+     - 7 core cycles, of which 3 are the longest wait behind port 0
+   * - Release to the reader start
+     - 102.4 ns
+     - 2 core cycles to the head of the cut-through queue, then the 6 of the latency budget
+   * - Read pipeline with SECDED, crossbar, egress lane
+     - 130 ns
+     - latency budget
+   * - ``XK_HDR0`` at the lane ahead of the release
+     - 208 ns
+     - 26 ticks (``doc/units/tx_port.rst``)
+   * - Total
+     - 673.6 ns
+     - 84.2 ticks
+
+We set ``CB_HOLD_LEAD`` to 96 ticks (768 ns), which keeps about 94 ns for a read slot taken by another reader and the round trip of ``lane_ready``. No part of this chain is built yet, so the figure is a budget and not a measurement. A copy that ends by clock loss ends up to 64 ticks after its last byte, which the specification adds on top.
+
 Ingress buffer bandwidth
 ------------------------
 

@@ -140,8 +140,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 26
      - 802.1CB: a copy held behind a provisional first copy keeps its own release tick. When a long first copy ends with a bad FCS at its last byte, more than about 125 ticks after the second copy arrived, the second copy is released after its release tick and the transmit MAC drops it as late, so the frame is lost on both paths.
      - major
-     - Open. The recovery models show no loss inside the eliminator. The held copy's fate at the transmit MAC needs a rule (for example a release taken from the first copy, or a path-skew limit in the schedule) before the unit is built.
-     - not built yet (802.1CB), listed in the unit note
+     - The held copy keeps its own release tick and is dropped as late when it is released too late, because a later release would take the egress slot of other frames. Two copies less than n + 20 ticks apart overlap on the egress wire, so no rule can send the later one after a first copy that ends bad at its last byte. The specification states when a held copy leaves on time (``CB_HOLD_LEAD``, 96 ticks) and the interface gives the path-skew limits as schedule constraints, the lower one for streams that must survive such a copy.
+     - reference model tests of the held copy on both sides of the lead (``make test``). Unit and top-level tests not built yet (802.1CB)
    * - 27
      - Nine heads of one class on a lane, eight of which keep failing the guard band. A failing head is refused in up to four cycles after its first valid test and only the refusal in the restart cycle is lost, so heads start the next sweep already skipped. The note said a sweep tests seven heads in the same order. Worked cycle by cycle, a fitting head behind seven or eight failing heads starts within about 74 cycles, and one behind nine is never tested.
      - minor

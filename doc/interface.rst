@@ -464,6 +464,37 @@ MDIO block (0x05)
 
 ``0x050000`` serves the left PHYs and ``0x050010`` the right ones. Writing starts a management frame: bits 31:30 are the operation (01 write, 10 read), bits 29:25 the PHY address, bits 24:20 the register, and bits 15:0 the write data. Reading gives bit 31 busy and bits 15:0 the last read data. A write while busy is dropped.
 
+802.1CB schedule constraints
+----------------------------
+
+The host's schedule must keep the two copies of a redundant stream inside the limits below. The skew s is the time from the SFD of a frame's earlier copy to the SFD of its later copy at the receive pins of ports 0 and 4, n is the longest frame of the stream on the redundant ports in bytes (FCS and R-tag included), and P is the shortest interval between two frames of the stream on one port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Limit
+     - At the defaults
+     - If broken
+   * - Entry number
+     - the same stream-table entry on ports 0 and 4, role 2 on both
+     -
+     - the copies update different entries and both pass
+   * - Skew inside the history
+     - ``s <= (CB_HISTORY - 1) * P``
+     - 15 P
+     - a later copy falls behind the history and is discarded as a rogue, so a frame whose first copy ended bad is lost
+   * - Skew inside the reset time
+     - ``s + n`` ticks below ``3 * CB_RESET_INTERVAL * 1024`` core cycles
+     - ``s`` below 1.010 ms for 1,528-byte frames
+     - the entry is reset between the copies and both pass
+   * - Skew for a copy that ends bad at its last byte
+     - ``s >= n + max(20, 96 - CT_DELAY)`` ticks
+     - ``n + 20``, 1,548 ticks (12.4 us) for 1,528-byte frames
+     - the frame is lost when its first copy ends bad after its R-tag and is not cut early (specification, 802.1CB)
+
+The first three limits must always hold. The last is needed only where a stream must survive a first copy that ends bad at full length. Without it the stream still survives the loss of a copy before its R-tag, and an earlier copy cut after k bytes when ``s >= k + 24`` and the cut is known at least 96 ticks before the later copy's release.
+
 Outcomes where requests meet
 ----------------------------
 

@@ -298,6 +298,28 @@ Not built yet. The rules that the unit must follow:
 - The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends with a good FCS and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
 - When ports 0 and 4 present the same stream in one cycle, port 0's lookup is taken first and port 4's sees its result.
 
+Every stream of a port's stream table has one recovery entry, and ports 0 and 4 share the 64 entries, so a redundant stream must have the same entry number in both ports' tables. The history holds ``CB_HISTORY`` numbers (1 to 16, default 16), ``recov`` and the ``CB_HISTORY - 1`` numbers behind it. A number outside that range is a rogue and is discarded. A stream whose last passed copy is 3 to 4 sweep intervals old is reset, and its next copy passes whatever its number. The interval is ``CB_RESET_INTERVAL`` units of 1,024 core cycles, by default 26 units (340.8 us), which resets a stream after 1.02 to 1.36 ms. A stream that a port is handling is never reset, and a core reset resets every entry.
+
+Held copies
+~~~~~~~~~~~
+
+A held copy keeps its own release tick and deadline, taken from its own timestamp and window. It is never given a later release, because a later start would take the egress wire from the frames that the schedule placed behind it, and the deadline would cut it in any case. When the first copy ends bad and the held copy is released for forwarding, the transmit MAC treats it like any other scheduled frame: it starts on its release tick if it has reached the MAC in time and the wire is free, and otherwise it is dropped as late and counted (transmit counter 0x03). A held store-and-forward copy is simply forwarded after its release.
+
+A scheduled copy released for forwarding leaves on its release tick when both of these hold:
+
+- The first copy ended at the receive pins at least ``CB_HOLD_LEAD`` ticks (96) before the held copy's release tick. A copy that ends by the loss of its receive clock counts as ending 64 ticks after its last byte, the limit of the clock-loss watchdog. The figure is derived in ``doc/budgets.rst``.
+- If the first copy was sent to the same egress port, the wire is free again: a first copy cut after k bytes leaves the wire, with its stomped FCS, gap and the next preamble, k + 24 ticks after its own release.
+
+Path skew
+~~~~~~~~~
+
+The skew s of a frame is the time from the SFD of its earlier copy to the SFD of its later copy at the receive pins of ports 0 and 4, in ticks. For a stream with frames of at most n bytes (FCS and R-tag included) to the same egress port on both paths:
+
+- With ``s >= n + max(20, CB_HOLD_LEAD - CT_DELAY)`` the copies do not overlap on the egress wire. The later copy's R-tag is complete 22 bytes after its SFD, at least 42 ticks after the first copy's last byte, and both take the same receive path, so the first copy's end reaches the elimination unit before the later copy's lookup. No copy is held, and the frame leaves once if either copy is good, whatever the first copy's fault. At the default ``CT_DELAY`` of 125 ticks the bound is ``n + 20``.
+- With a smaller skew the later copy is held while the first is provisional. The frame then survives the loss of a copy before its R-tag, and a first copy cut after k bytes when ``s >= k + 24`` and the cut is known ``CB_HOLD_LEAD`` ticks before the later copy's release. A first copy that ends bad at its last byte loses the frame on both paths, because the later copy's slot on the egress wire has passed. This is the price of cutting through, and no rule inside the switch can recover it.
+
+The skew also has an upper limit, so that the later copy still falls inside the history and the entry is not reset between the two copies. The limits are schedule constraints of the host's schedule and are given in ``doc/interface.rst`` (802.1CB schedule constraints).
+
 Register bus
 ------------
 

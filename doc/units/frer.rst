@@ -78,6 +78,8 @@ A lookup whose number is provisional on the other port does not look at the entr
      - discarded
      - discarded, the bit is cleared
 
+The unit gives a held copy no new release. A scheduled copy released for forwarding reaches its egress with its own release tick and deadline, and leaves only if the first copy ended at least ``CB_HOLD_LEAD`` (96) ticks before that release and the wire is free. Otherwise the transmit MAC drops it as late. A first copy that ends bad at its last byte therefore loses the frame whenever the two copies overlap on the egress wire, and a schedule that must survive that keeps the copies at least n + 20 ticks apart, at which no copy is ever held.
+
 A port with a held copy takes no further lookup until that copy is released. Its later frames keep arriving and wait behind it in the cut-through queue, so their lookups are queued in arrival order. The end of the held copy itself is taken while it is held.
 
 The timeout sets ``take_any`` and leaves ``recov`` and ``hist`` undefined. Because every passed copy restarts the timer and the reset time is far longer than a frame, the timer never fires while a copy of the stream is provisional or held.
@@ -201,7 +203,7 @@ Each counterexample is a test case for the unit testbench. Numbers are 16 bits i
 What the models leave out
 -------------------------
 
-- Time. The hold is safe in the protocol, but a held copy keeps its own release tick (its SFD plus ``CT_DELAY``). If the first copy ends more than the cut-through delay after the second copy's SFD, the released copy reaches the transmit MAC after its release and is dropped as late. A path cut early (clock stop, RX_ER) ends the first copy within about 100 ticks and is covered. A long first copy that ends with a bad FCS at its last byte is not, and that frame is then lost on both paths. This is not fixed by the unit and stays open.
+- Time. The models decide which copy leaves, not when. A held copy keeps its own release tick, and if it is released too late the transmit MAC drops it as late (specification, 802.1CB, Held copies). Whether it is late depends on the path skew, which the models do not bound in time. The skew limits are schedule constraints (``doc/interface.rst``).
 - The timeout in the pipeline. The timer is checked only in the message model, where it fires while both paths are quiet and level. Checking it as a third writer multiplied the pipeline model's states by more than eight and ran past five minutes, so it was taken out. In the RTL the timer must enter through the same arbiter, after port 4, and take the same bypass.
 - Sizes. The models use 2 streams and numbers of 3 bits, where the RTL has 64 streams and numbers of 16 bits. The rogue case is never reached because the models keep the path skew inside the history. The depth of the queue of lookups behind a held copy is not modelled.
 - The replication side, R-tag insertion and removal, and the deadline shift for an inserted tag.
