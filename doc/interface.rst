@@ -351,7 +351,7 @@ Address ``0x02_p_0_0`` plus ``entry * 8 + field``, entry 0 to 63.
      - bit 31 valid, bits 14:12 PCP, bits 11:0 VID
    * - 1
      - ``ACTION``
-     - bits 8:0 egress mask, bits 13:12 class, bits 17:16 802.1CB role, bit 20 trap to the host
+     - bits 8:0 egress mask, bits 13:12 class, bits 17:16 802.1CB role (0 none, 1 replicate, 2 eliminate, 3 as 0), bit 20 trap to the host
    * - 2
      - ``WIN_OPEN``
      - arrival window open, ns after the cycle start, shadow bank
@@ -464,6 +464,55 @@ MDIO block (0x05)
 
 ``0x050000`` serves the left PHYs and ``0x050010`` the right ones. Writing starts a management frame: bits 31:30 are the operation (01 write, 10 read), bits 29:25 the PHY address, bits 24:20 the register, and bits 15:0 the write data. Reading gives bit 31 busy and bits 15:0 the last read data. A write while busy is dropped.
 
+802.1CB block (0x06)
+~~~~~~~~~~~~~~~~~~~~
+
+Offsets 0x0000 to 0x0FFF belong to the elimination unit and 0x1000 to 0x1FFF to the replication unit. An access to a recovery entry or a sequence counter goes through the unit's pipeline behind the frames' own operations, so it answers within 16 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x060000
+     - ``CB_HISTORY``
+     - RW
+     - 16
+     - bits 4:0, history length. 0 acts as 1 and values above 16 act as 16, and the register reads back what was written
+   * - 0x060001
+     - ``CB_RESET_INTERVAL``
+     - RW
+     - 26
+     - bits 15:0, reset sweep interval in units of 1,024 core cycles (13.1 us). A stream with no passed copy for 3 to 4 intervals is reset. 0 stops the sweep
+   * - 0x060010 to 0x060017
+     - elimination counters
+     - RO
+     -
+     - 0x10 copies passed at the lookup, 0x11 duplicates discarded, 0x12 rogues discarded, 0x13 copies held, 0x14 held copies forwarded, 0x15 held copies discarded, 0x16 numbers withdrawn, 0x17 streams reset by the sweep
+   * - 0x060100 + 2s
+     - ``CB_ENTRY``
+     - RW
+     -
+     - recovery entry of stream s (0 to 63). Read: bit 31 ``take_any``, bits 17:16 age in sweep intervals, bits 15:0 ``recov``, and the history is captured for ``CB_ENTRY_HIST``. Write with bit 31 set: the stream is reset. Other writes are ignored
+   * - 0x060101 + 2s
+     - ``CB_ENTRY_HIST``
+     - RO
+     -
+     - bits 15:0, the history captured by the last read of any ``CB_ENTRY``, bit i for ``recov - i``
+   * - 0x061000 + 64p + s
+     - ``CB_SEQ``
+     - RW
+     -
+     - bits 15:0, the next sequence number of stream s of ingress port p (p 0 to 7). Kept over a core reset, 0 after configuration
+   * - 0x061200
+     - ``CB_NUMBERED``
+     - RO
+     -
+     - frames numbered by the replication unit
+
 802.1CB schedule constraints
 ----------------------------
 
@@ -514,6 +563,8 @@ Outcomes where requests meet
    * - Host write to a stream field during a lookup
      - the frame sees the old or the new value of each field, and the order is free
    * - Both redundant ports on one recovery state
-     - port 0 is served first and port 4 sees its result (802.1CB, not built yet)
+     - port 0 is served first and port 4 sees its result (802.1CB, not wired in yet)
+   * - Host access to a recovery entry or sequence counter while frames use it
+     - the access is one operation of the unit's pipeline, ordered after every frame operation offered in the same cycle. A read returns the entry or counter between two operations, never a mix, and a write takes effect for every later operation
    * - QSPI read during a core reset
      - status byte other than 0xA5

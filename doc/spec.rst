@@ -191,6 +191,35 @@ Cell
 Crossbar word
    ``xword_t``. A frame is two header words (``XK_HDR0`` with the release in bits 31:0 and the deadline in bits 63:32, then ``XK_HDR1`` with ``xhdr1_t``), data words, and one ``XK_LAST`` word. ``mask`` names every egress lane that takes the word.
 
+Second header word
+   ``xhdr1_t`` is changed for 802.1CB when the units are wired in. The sequence number drawn by the replication unit takes the place of ``length``, which no unit reads (the fabric takes its lengths from ``sf_pick_len``):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 63:32
+        - ``ts_ticks``, ingress timestamp
+      * - 31:25
+        - reserved, 0
+      * - 24:21
+        - ``ingress``
+      * - 20:19
+        - ``cb_role``
+      * - 18:3
+        - ``rtag_seq``, sequence number of a frame of role 1, else 0
+      * - 2
+        - ``sched``
+      * - 1:0
+        - ``tclass``
+
+802.1CB role
+   ``cb_role`` of the stream table: 0 none, 1 replicate (numbered at ingress, R-tag inserted by the egress lanes of ports 0 and 4), 2 eliminate (recovery on ports 0 and 4, R-tag removed by every egress lane), 3 reserved and treated as 0.
+
+R-tag
+   Six bytes after the 802.1Q tag, or after the source address of an untagged frame: EtherType 0xF1C1, two reserved bytes sent as 0 and ignored on receipt, then the sequence number, most significant byte first. As a 48-bit word with the first byte in bits 7:0 it is ``{seq[7:0], seq[15:8], 16'h0000, 8'hC1, 8'hF1}`` (``rtag_word`` in ``rtl/frer/frer_pkg.sv``).
+
 Transmit FIFO word
    32 data bits and a 4-bit control code, in one 512x36 block. A frame is ``TF_FLAGS``, ``TF_RELEASE``, ``TF_DEADLINE``, then ``TF_DATA`` words and one ``TF_LASTn`` word, or ``TF_LAST_ERR`` when it must end stomped.
 

@@ -1,7 +1,9 @@
 802.1CB unit
 ============
 
-The elimination side of the ``frer`` unit runs the vector recovery algorithm (IEEE Std 802.1CB-2017, clause 7.4.3.4) for streams that arrive on ports 0 and 4. Because scheduled frames are cut through, a copy is forwarded before its FCS is known, so the unit keeps a sequence number provisional until its copy ends. The RTL is not built yet. The rules below are the ones that the two Murphi models in ``model/`` decide, and the RTL must follow them.
+The elimination side of the ``frer`` unit runs the vector recovery algorithm (IEEE Std 802.1CB-2017, clause 7.4.3.4) for streams that arrive on ports 0 and 4. Because scheduled frames are cut through, a copy is forwarded before its FCS is known, so the unit keeps a sequence number provisional until its copy ends. The replication side numbers the frames of the streams that are sent to both redundant ports. The rules below are the ones that the two Murphi models in ``model/`` decide, and the RTL must follow them.
+
+The unit is two modules on ``clk_core``, ``frer_eliminate`` and ``frer_replicate``. Both are standalone and not yet wired into ``switch_core``.
 
 Recovery state
 --------------
@@ -135,6 +137,142 @@ Issue rules:
 - A port can present the end of its copy at any time after its lookup request has been taken.
 
 From a lookup request to its result takes at least 3 cycles and at most 6 (38 to 77 ns). The models do not check this figure.
+
+Ports of frer_eliminate
+-----------------------
+
+The two redundant ports are indexed 0 (port 0) and 1 (port 4). Each has one request register for its lookups and copy ends, which the port fills in arrival order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core``
+     - in
+     - 1
+     - clock and its reset, asynchronous assertion
+   * - ``rq_valid``
+     - in
+     - [1:0]
+     - a request of that port is offered. It is held with its fields until ``rq_ready``
+   * - ``rq_end``
+     - in
+     - [1:0]
+     - 0 for the lookup at the R-tag, 1 for the end of the copy that was last looked up
+   * - ``rq_stream``
+     - in
+     - [1:0][5:0]
+     - lookup only, the stream number from the port's stream table (``cls_t.stream``)
+   * - ``rq_seq``
+     - in
+     - [1:0][15:0]
+     - lookup only, the sequence number of the R-tag
+   * - ``rq_good``
+     - in
+     - [1:0]
+     - end only, the copy ended with no ``rx_status_t`` bit set and ``out_drop`` low
+   * - ``rq_ready``
+     - out
+     - [1:0]
+     - the request register is free. A request is taken in a cycle with ``rq_valid`` and ``rq_ready``. Low in reset
+   * - ``res_valid``
+     - out
+     - [1:0]
+     - one-cycle result of the port's lookup, 4 to 7 cycles after it was taken
+   * - ``res_code``
+     - out
+     - [1:0][1:0]
+     - with ``res_valid``: ``CB_PASS`` (0) forward, ``CB_DROP`` (1) discard as duplicate or rogue, ``CB_HOLD`` (2) keep the copy in the ingress buffer until its release
+   * - ``rel_valid``
+     - out
+     - [1:0]
+     - one-cycle release of the port's held copy, 4 to 7 cycles after the other port's end was taken
+   * - ``rel_forward``
+     - out
+     - [1:0]
+     - with ``rel_valid``: 1 forward the copy, 0 discard it
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     -
+     - register slave of block 0x06, offsets 0x0000 to 0x0FFF (``doc/interface.rst``)
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     -
+     - acknowledge 1 to 16 cycles after ``reg_req``
+
+A lookup stays in its request register, and ``rq_ready`` stays low, until the result of the port's previous lookup has come back and the port holds no copy. The end of a held copy is taken while it is held. A port must offer the end of a copy only after that copy's lookup was taken, and must offer no lookup for a frame without an R-tag or for a stream whose role is not eliminate. A copy of an eliminated stream that has no R-tag is forwarded without a lookup.
+
+The receive side of a redundant port applies the results as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Cut-through copy
+     - Stored copy
+   * - ``CB_PASS``
+     - forwarded, provisional until its end
+     - queued at its end if its status is clean
+   * - ``CB_DROP``
+     - never started, its cells are returned
+     - dropped at its end
+   * - ``CB_HOLD``
+     - not started until ``rel_valid``
+     - not queued until ``rel_valid``
+   * - ``rel_valid`` with ``rel_forward``
+     - started as usual, with its own release and deadline
+     - queued at its end if its status is clean, or at once if it has ended
+   * - ``rel_valid`` without ``rel_forward``
+     - discarded
+     - discarded
+
+The end request should be offered no later than 2 cycles after the copy's ``eof`` word leaves the classifier, and the lookup as soon as the stream number is known, in parallel with the policer. A result waited for after the classifier's verdict would add up to 7 core cycles (90 ns) to every frame of a redundant stream, about the whole margin of the latency budget.
+
+Ports of frer_replicate
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core``
+     - in
+     - 1
+     - clock and its reset
+   * - ``cls_valid``
+     - in
+     - [7:0]
+     - classification result of each port, once per frame
+   * - ``cls``
+     - in
+     - ``cls_t`` [7:0]
+     - the result. A frame is numbered when ``hit`` is set, ``drop`` is clear and ``cb_role`` is 1
+   * - ``seq_valid``
+     - out
+     - [7:0]
+     - one cycle per numbered frame, 4 to 12 cycles after its ``cls_valid``, in the port's frame order
+   * - ``seq``
+     - out
+     - [7:0][15:0]
+     - with ``seq_valid``, the frame's sequence number, to ``XK_HDR1.rtag_seq``
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     -
+     - register slave of block 0x06, offsets 0x1000 to 0x1FFF
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     -
+     - acknowledge 1 to 16 cycles after ``reg_req``
+
+Each port and stream has its own counter of the next number, 512 in all. The counters sit in one block RAM and are not cleared by a core reset, so the numbers run on across it. A port's ``cls_valid`` must be at least 12 cycles after its previous one, which a frame of 18 bytes or more always is. Frames dropped later, for the queue cap or a bad status, leave a gap in the numbers, which the receiver's recovery accepts as a lost frame.
+
+The egress lane of ports 0 and 4 inserts the R-tag into a frame of role 1 after the 802.1Q tag, or after the source address of an untagged frame, using ``rtag_word(rtag_seq)`` of ``rtl/frer/frer_pkg.sv``. It sets ``rtag_inserted`` in the flags, adds 6 ticks to the deadline and lets the MAC apply the class 3 gate close 6 ticks late. The egress lane of every port removes the R-tag of a frame of role 2, sets ``rtag_removed`` and takes 6 ticks from the deadline. Both are specified in ``doc/spec.rst`` (Transmit path) and are not built.
 
 Model runs
 ----------
