@@ -1,0 +1,1 @@
+FREQUENCY PORT "clk_core" 104.2 MHZ;
