@@ -61,7 +61,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - 802.1CB: a cut-through copy records its sequence number at the R-tag, before its FCS is known. If that copy is then cut (path severed at byte 40), the intact second copy on the other port is eliminated, and no valid frame reaches the receiver.
      - major
      - A sequence number stays provisional until its copy ends with a good FCS and is withdrawn otherwise. A second copy that arrives while the first is provisional waits in its ingress buffer for the first copy's end (specification, 802.1CB).
-     - not built yet (802.1CB): the case is in the test plan
+     - ``frer_eliminate`` built standalone (2874667). Test cases 1 to 3 of the unit note and the reference model tests of provisional numbers. No unit test yet
    * - 11
      - The arrival windows were single-buffered in the stream table while the cycle tables swapped at a cycle start, so no order of host writes avoided dropping valid frames when a schedule moved a window.
      - major

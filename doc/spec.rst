@@ -50,7 +50,7 @@ Units
    * - 802.1CB
      - ``frer``
      - ``clk_core``
-     - sequence generation and vector recovery for ports 0 and 4 (not built yet)
+     - sequence generation and vector recovery for ports 0 and 4 (built as standalone modules, not wired in yet)
 
 Clocks
 ------
@@ -321,7 +321,7 @@ Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by d
 802.1CB
 -------
 
-Not built yet. The rules that the unit must follow:
+The two modules of the unit are built (``rtl/frer``, ``doc/units/frer.rst``) but not yet wired into ``switch_core``, and R-tag insertion and removal in the egress lane are not built. The rules:
 
 - Ports 0 and 4 are the redundant pair. The replication unit numbers each stream's frames and sends them to both with an R-tag.
 - The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends with a good FCS and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.

@@ -136,7 +136,83 @@ Issue rules:
 - A port presents its next lookup only after the result of its previous lookup has come back and none of its copies is held.
 - A port can present the end of its copy at any time after its lookup request has been taken.
 
-From a lookup request to its result takes at least 3 cycles and at most 6 (38 to 77 ns). The models do not check this figure.
+A request is taken into the port's request register in cycle t and can issue in t + 1, so its result or release is at the outputs in t + 4 at the earliest and t + 7 at the latest (51 to 90 ns). The models do not check this figure.
+
+RTL pipeline
+------------
+
+``frer_eliminate`` builds the pipeline above with two further requesters behind the ports: the host's access to an entry, then the reset sweep. Both enter the same arbiter and take the same bypass, so the timeout and the host see and change the entry exactly as a frame operation does. Because the two ports together issue at most about six operations in a row, the host waits a few cycles at most, and ``reg_ack`` comes within 16 cycles.
+
+The entry is 35 bits (``cb_entry_t`` in ``rtl/frer/frer_pkg.sv``): ``take_any``, a 2-bit age, ``recov`` and 16 history bits. The 64 entries fill one DP16KD. A vector of 64 flip-flops marks the entries written since the last core reset, and an entry that is not marked reads as ``take_any``, so a core reset resets every stream at once without clearing the RAM.
+
+Two changes from the plain form keep the decide stage inside one cycle. They change neither the sources of the table nor their priority:
+
+- The bypass from ``old1`` and ``old2`` is selected in the read stage, from ``wr`` and ``old1``, which hold the same entries one cycle earlier. The chosen word is registered beside the RAM word, so the decide stage picks one of three: ``wr``, the RAM word, or the early word.
+- The position of the number against ``recov`` (ahead or behind by less than the history length, and by how much) is worked out in the read stage for the early word and for ``wr``, once with ``recov`` moved to the previous operation's number and once with it left as it was. The decide stage computes it only for the RAM word, which is registered. No subtractor is left in the loop from ``wr`` through the decision back to ``wr``.
+
+With the bypass multiplexer ahead of the subtractors, the unit reached 98.9 to 104.9 MHz out of context over four seeds. The figures of the present form are under Results.
+
+The sweep counts ``CB_RESET_INTERVAL`` units of 1,024 cycles and then issues one operation for each of the 64 streams. A stream that is not ``take_any`` and that no port is handling gets its age advanced, and is reset when its age already was 3. Every passed copy, and every held copy released to be forwarded, clears the age. A stream is therefore reset between 3 and 4 intervals after its last passed copy.
+
+Simulation checks
+-----------------
+
+Both modules carry assertions that are compiled out in synthesis. The block RAM model returns X for an entry read in the cycle in which it is written, so a missing bypass cannot pass unseen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Check
+   * - ``frer_eliminate``
+     - a lookup decided while the port's copy is not ``IDLE``
+   * - ``frer_eliminate``
+     - an end decided while the port's copy is ``IDLE``, ``HELD_GOOD`` or ``HELD_BAD``
+   * - ``frer_eliminate``
+     - an end whose stream and number differ from the port's copy
+   * - ``frer_eliminate``
+     - a held copy whose other port has no provisional copy of the same number
+   * - ``frer_eliminate``
+     - a decision on an entry that differs from a shadow copy of all 64 entries, updated at every decision (the ``truth`` of the pipeline model)
+   * - ``frer_replicate``
+     - a number drawn from a word that differs from a shadow copy of the counters
+   * - ``frer_replicate``
+     - a port classified again before its previous number was drawn
+
+Results
+-------
+
+Out of context at 104.2 MHz on ``clk_core``, at 2874667. Seed 1 is the run of ``make synth-ooc``. Seeds 2 to 4 were placed and routed from the same netlist with the same options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Logic cells
+     - Flip-flops
+     - DP16KD
+   * - ``frer_eliminate``
+     - 111.99 MHz
+     - 112.35 MHz
+     - 112.78 MHz
+     - 110.12 MHz
+     - 1,522
+     - 687
+     - 1
+   * - ``frer_replicate``
+     - 115.19 MHz
+     - 114.35 MHz
+     - 113.52 MHz
+     - 113.60 MHz
+     - 424
+     - 437
+     - 1
+
+The worst path of ``frer_eliminate`` runs from the decide-stage number through the position of the RAM word into ``wr_data``. Together the units take 1,946 logic cells against the estimate of 2,400 and 2 block RAMs against 4. No unit testbench exists yet.
 
 Ports of frer_eliminate
 -----------------------
@@ -256,7 +332,7 @@ Ports of frer_replicate
    * - ``seq_valid``
      - out
      - [7:0]
-     - one cycle per numbered frame, 4 to 12 cycles after its ``cls_valid``, in the port's frame order
+     - one cycle per numbered frame, 4 to 11 cycles after its ``cls_valid``, in the port's frame order
    * - ``seq``
      - out
      - [7:0][15:0]
