@@ -406,13 +406,32 @@ Broken variants
 Test cases
 ----------
 
-Each counterexample is a test case for the unit testbench. Numbers are 16 bits in the RTL, so the cases use the same numbers in a 16-bit space with the history length set to the model's.
+Each counterexample of a broken variant is a test case for the unit testbench of ``frer_eliminate``. The models count modulo 8 and the RTL modulo 65,536, so the model's numbers 7 and 0 become 65,535 and 0, which keeps the wrap between them. ``CB_HISTORY`` is set to the model's history length first. "Taken in cycle t" means ``rq_valid`` and ``rq_ready`` are both high in cycle t, and every lookup below waits for the result of the one before it on the same port. Every case must end with no simulation check firing.
 
-1. Cut first copy, second copy overlapping (variants 1 and 2 of ``frer_recovery``). The entry holds ``recov`` 7 with only bit 0 set. Port 0 looks up number 0 and forwards it. Port 4 looks up number 0 while port 0's copy is still arriving. Port 0's copy ends with a bad FCS, then port 4's copy ends good. Number 0 must leave exactly once, from port 4.
-2. Cut first copy, second copy after it (withdrawal without a held copy, also failed by variant 1). As case 1, but port 0's copy ends bad before port 4's R-tag. Port 4's copy must be forwarded.
-3. Release on withdrawal (variant 3). As case 1 up to the bad end on port 0. Port 4's copy must leave, and port 4's next lookup must then be taken.
-4. Both ports on one stream in one cycle (variant 2 of ``frer_pipeline``). Stream 1 with ``take_any`` set. Port 0 and port 4 present the lookup of number 3 in the same cycle, and again with port 4 one cycle later. Port 0's copy passes and port 4's copy is held.
-5. Read in the write cycle (variant 1 of ``frer_pipeline``). Stream 0 with ``take_any`` set. A second operation on stream 0 is issued exactly three cycles after the first and must see its result. In the counterexample these are port 4's lookup of number 7 and the end of that copy. The testbench also runs port 0's lookup of number 7 with port 4's lookup of number 7 three cycles later, which must be held.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Case and source
+     - Inputs
+     - Expected
+   * - 1. ``frer_recovery`` variant 1, number committed at the R-tag
+     - ``CB_HISTORY`` 4. Stream 0 brought to ``recov`` 65,535 with only bit 0 set (port 0 looks up 65,535 and ends good). Then port 0 looks up 0, port 4 looks up 0, port 0 ends bad, port 4 ends good
+     - port 0 ``CB_PASS``, port 4 ``CB_HOLD``, one ``rel_valid`` on port 4 with ``rel_forward`` 4 to 7 cycles after port 0's end was taken, nothing after port 4's end. ``CB_ENTRY`` of stream 0 reads 0x00000000 and ``CB_ENTRY_HIST`` 0x0003. Counters: 2 passed, 1 held, 1 held forwarded, no withdrawal
+   * - 2. ``frer_recovery`` variant 2, no hold
+     - ``CB_HISTORY`` 4. Stream 0 fresh after a core reset. Port 0 looks up 0, port 4 looks up 0, port 0 ends bad, port 4 ends good
+     - as case 1, with ``CB_ENTRY`` 0x00000000 and ``CB_ENTRY_HIST`` 0x0001
+   * - 3. ``frer_recovery`` variant 3, a held copy released only by a commit
+     - as case 1 up to port 0's bad end, then port 4 ends good and offers the lookup of 1
+     - ``rel_valid`` with ``rel_forward`` on port 4 after port 0's end. The lookup of 1 is taken after port 4's end and gives ``CB_PASS``
+   * - 4. ``frer_pipeline`` variant 2, no bypass
+     - ``CB_HISTORY`` 2. Stream 0 fresh. Port 4's lookup of 65,535 taken in cycle t and its good end in t + 2, so that the end issues two cycles after the lookup. Then port 0 looks up 65,535
+     - port 4 ``CB_PASS``, port 0 ``CB_DROP``. ``CB_ENTRY`` 0x0000FFFF, ``CB_ENTRY_HIST`` 0x0001. The same with port 0's lookup of 65,535 and port 4's in the same cycle, and one cycle later: port 0 ``CB_PASS`` and port 4 ``CB_HOLD``
+   * - 5. ``frer_pipeline`` variant 1, no bypass from ``old2``
+     - ``CB_HISTORY`` 2. Stream 0 fresh. Port 4's lookup of 65,535 taken in cycle t and its good end in t + 3, so that the end reads the RAM in the cycle of the lookup's write. Then port 0 looks up 65,535
+     - as case 4. Also port 0's lookup of 65,535 with port 4's lookup of 65,535 taken three cycles later: port 4 ``CB_HOLD``
+
+In the counterexample of case 5 the model's port 4 first loses the frame of stream 1, which gives no request. The expected outputs of all five cases were checked on the RTL of 2874667 with a throwaway bench that is not in the repository.
 
 What the models leave out
 -------------------------
