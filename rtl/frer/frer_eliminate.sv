@@ -112,9 +112,6 @@ module frer_eliminate
 
   logic          dec_valid, dec_port;
   logic          do_lookup, do_end, do_reset, do_sweep, do_host;   // dec_valid and one operation
-  logic          lookup_done;                  // decide stage of a lookup this cycle
-
-  assign lookup_done = do_lookup;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -136,7 +133,7 @@ module frer_eliminate
           rq_n[p]       <= rq_seq[p];
         end
 
-        if (lookup_done && dec_port == 1'(p)) waiting[p] <= 1'b0;
+        if (do_lookup && dec_port == 1'(p)) waiting[p] <= 1'b0;
 
         if (eligible != 2'b00 && is_port == 1'(p)) begin
           rq_full[p] <= 1'b0;
@@ -455,7 +452,7 @@ module frer_eliminate
       rel_forward <= rel_forward_next;
       for (int p = 0; p < 2; p++)
         if (res_valid_next[p]) res_code[p] <= res_code_next;
-      if (lookup_done) begin
+      if (do_lookup) begin
         cstream[port] <= dec_stream;
         cseq[port]    <= dec_seq;
       end
