@@ -146,7 +146,7 @@ Resources
 
 The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``.
 
-The 802.1CB units are not in that count, because they are not wired in. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4. The chip uses 195 of the 208 blocks at 960803b, so wiring them in brings it to 197 and leaves 11. Out of context they take 1,946 logic cells (1,522 for elimination and 424 for replication) against the estimate of 2,400, at 2874667 (``doc/units/frer.rst``).
+The 802.1CB units are not in that count, because they are not wired in. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4. The chip uses 195 of the 208 blocks at 960803b, so wiring them in brings it to 197 and leaves 11. Out of context they take 1,945 logic cells (1,521 for elimination and 424 for replication) against the estimate of 2,400, at 937e21b (``doc/units/frer.rst``).
 
 Pins
 ----

@@ -41,7 +41,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - An R-tag added 48 ns to each redundant copy, so a frame ending in the last 48 ns of its window was stomped on both paths, and the far side saw 1,528-byte frames as oversize.
      - major
      - The ingress term of the deadline moves by 48 ns for an inserted tag (row 14 corrects the rule), and ports 0 and 4 accept 1,528 bytes.
-     - oversize limit: receive-port unit test. Replicated maximum-length frame: not built yet (802.1CB)
+     - oversize limit: receive-port unit test. 1,528-byte R-tagged frames on ports 0 and 4 and their 1,522-byte copies: reference model test. Replicated maximum-length frame at the ports: not built yet (802.1CB)
    * - 7
      - A reset of one domain reset only its half of each crossing FIFO, so a core reset during transmission left the transmit MAC reading stale words as a new frame.
      - critical
@@ -81,7 +81,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - The R-tag correction shifted the whole deadline. A removed tag let a frame that was still arriving at its window close leave whole, and an inserted tag let a frame run 48 ns past its egress gate close.
      - major
      - Only the ingress term moves (+48 ns inserted, -48 ns removed), padding is not counted against it, and the egress gate close is applied by the transmit MAC from the live gate state.
-     - gate term: top-level scenario 4 and transmit-port unit test. Tag shifts: not built yet (802.1CB)
+     - gate term: top-level scenario 4 and transmit-port unit test. Tag shifts: reference model tests of an inserted and a removed tag on both sides of the window close. The egress lane's tag handling is not built (802.1CB)
    * - 15
      - A swap requested 2 us before a cycle start closed a best-effort gate under a 1,522-byte frame admitted 3 us before against the old table, so a scheduled frame due 1 us after the start left 8 us late.
      - major
@@ -116,7 +116,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - An inserted R-tag made a copy 6 bytes longer than the frame policed against its window, so the live class 3 gate, opened for the window shifted by the cut-through delay, cut both redundant copies of a frame that ended at its window close.
      - major
      - The MAC applies the class 3 gate close 6 ticks late for a copy with an inserted tag.
-     - not built yet (802.1CB)
+     - reference model test: a replicated frame ending at its window close leaves whole on ports 0 and 4 and is cut without the late close. The MAC's term is not built (802.1CB)
    * - 22
      - The BAG test compared 32-bit tick counts, which wrap every 34 s, so the first frame of a stream silent for 17 to 34 s was dropped as a rate violation.
      - major

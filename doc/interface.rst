@@ -467,7 +467,7 @@ MDIO block (0x05)
 802.1CB block (0x06)
 ~~~~~~~~~~~~~~~~~~~~
 
-Offsets 0x0000 to 0x0FFF belong to the elimination unit and 0x1000 to 0x1FFF to the replication unit. An access to a recovery entry or a sequence counter goes through the unit's pipeline behind the frames' own operations, so it answers within 16 core cycles.
+Offsets 0x0000 to 0x0FFF belong to the elimination unit and 0x1000 to 0x1FFF to the replication unit. An access to a recovery entry or a sequence counter goes through the unit's pipeline behind the frames' own operations, so it answers within 16 core cycles. A core reset returns the registers of the block to their reset values and resets every recovery entry, but keeps the sequence counters.
 
 .. list-table::
    :header-rows: 1

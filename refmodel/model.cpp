@@ -236,6 +236,172 @@ void TransmitMac::either(const TransmitMac &other) {
   ready_ = {std::min(ready_.lo, other.ready_.lo), std::max(ready_.hi, other.ready_.hi)};
 }
 
+// 802.1CB
+int rtag_change(unsigned cb_role, bool has_rtag, int egress) {
+  if (cb_role == kRoleReplicate && (egress == 0 || egress == 4)) return 1;
+  if (cb_role == kRoleEliminate && has_rtag) return -1;
+  return 0;
+}
+
+// Offset of the R-tag in a frame, after the 802.1Q tag or the source address.
+static size_t rtag_offset(const std::vector<uint8_t> &b) {
+  return (b.size() >= 16 && b[12] == 0x81 && b[13] == 0x00) ? 16 : 12;
+}
+
+static std::vector<uint8_t> with_fcs(std::vector<uint8_t> body) {
+  uint32_t crc = crc32(body.data(), body.size());
+  for (int i = 0; i < 4; i++) body.push_back(uint8_t(crc >> (8 * i)));
+  return body;
+}
+
+std::vector<uint8_t> insert_rtag(const std::vector<uint8_t> &frame, uint16_t seq) {
+  std::vector<uint8_t> body(frame.begin(), frame.end() - 4);
+  size_t at = rtag_offset(body);
+  const uint8_t tag[kRtagBytes] = {0xF1, 0xC1, 0x00, 0x00, uint8_t(seq >> 8), uint8_t(seq)};
+  body.insert(body.begin() + long(at), tag, tag + kRtagBytes);
+  return with_fcs(body);
+}
+
+std::vector<uint8_t> remove_rtag(const std::vector<uint8_t> &frame) {
+  if (!rtag_seq(frame)) return frame;
+  std::vector<uint8_t> body(frame.begin(), frame.end() - 4);
+  size_t at = rtag_offset(body);
+  body.erase(body.begin() + long(at), body.begin() + long(at + kRtagBytes));
+  return with_fcs(body);
+}
+
+std::optional<uint16_t> rtag_seq(const std::vector<uint8_t> &frame) {
+  size_t at = rtag_offset(frame);
+  if (frame.size() < at + kRtagBytes + 4 || frame[at] != 0xF1 || frame[at + 1] != 0xC1) return std::nullopt;
+  return uint16_t(frame[at + 4] << 8 | frame[at + 5]);
+}
+
+bool Recovery::in_history(const Entry &e, uint16_t seq, unsigned *behind) const {
+  uint16_t back = uint16_t(e.recov - seq);
+  *behind = back;
+  return back < history;
+}
+
+void Recovery::withdraw(Entry &e, uint16_t seq) {
+  count.withdrawn++;
+  unsigned back;
+  if (!e.take_any && in_history(e, seq, &back)) e.hist &= uint16_t(~(1u << back));
+}
+
+CbResult Recovery::lookup(int red, int stream, uint16_t seq) {
+  int other = 1 - red;
+  if (copy_[red] != CbCopy::kIdle) count.protocol_errors++;
+  cstream_[red] = stream;
+  cseq_[red] = seq;
+
+  if (copy_[other] == CbCopy::kPassing && cstream_[other] == stream && cseq_[other] == seq) {
+    copy_[red] = CbCopy::kHeldRx;
+    count.held++;
+    return CbResult::kHold;
+  }
+
+  Entry &e = entries_[stream];
+  unsigned mask = (1u << history) - 1;
+  uint16_t ahead = uint16_t(seq - e.recov);
+  unsigned back;
+  bool pass = true;
+  if (e.take_any) {
+    e.take_any = false;
+    e.recov = seq;
+    e.hist = 1;
+  } else if (ahead != 0 && ahead < history) {
+    e.recov = seq;
+    e.hist = uint16_t(((unsigned(e.hist) << ahead) | 1u) & mask);
+  } else if (in_history(e, seq, &back) && !((e.hist >> back) & 1)) {
+    e.hist |= uint16_t(1u << back);
+  } else {
+    pass = false;
+    if (in_history(e, seq, &back)) count.duplicates++;
+    else count.rogues++;
+  }
+  if (!pass) {
+    copy_[red] = CbCopy::kDropping;
+    return CbResult::kDrop;
+  }
+  e.age = 0;
+  copy_[red] = CbCopy::kPassing;
+  count.passed++;
+  return CbResult::kPass;
+}
+
+CbRelease Recovery::finish(int red, bool good) {
+  int other = 1 - red;
+  CbRelease r;
+  switch (copy_[red]) {
+    case CbCopy::kPassing: {
+      Entry &e = entries_[cstream_[red]];
+      bool held = copy_[other] == CbCopy::kHeldRx || copy_[other] == CbCopy::kHeldGood ||
+                  copy_[other] == CbCopy::kHeldBad;
+      copy_[red] = CbCopy::kIdle;
+      if (held && cstream_[other] == cstream_[red] && cseq_[other] == cseq_[red]) {
+        r.valid = true;
+        r.red = other;
+        if (good) {
+          copy_[other] = copy_[other] == CbCopy::kHeldRx ? CbCopy::kDropping : CbCopy::kIdle;
+          count.held_discarded++;
+        } else if (copy_[other] == CbCopy::kHeldBad) {
+          copy_[other] = CbCopy::kIdle;
+          withdraw(e, cseq_[red]);
+          count.held_discarded++;
+        } else {
+          copy_[other] = copy_[other] == CbCopy::kHeldRx ? CbCopy::kPassing : CbCopy::kIdle;
+          r.forward = true;
+          e.age = 0;
+          count.held_forwarded++;
+        }
+      } else if (!good) {
+        withdraw(e, cseq_[red]);
+      }
+      break;
+    }
+    case CbCopy::kDropping:
+      copy_[red] = CbCopy::kIdle;
+      break;
+    case CbCopy::kHeldRx:
+      copy_[red] = good ? CbCopy::kHeldGood : CbCopy::kHeldBad;
+      break;
+    default:
+      count.protocol_errors++;
+      break;
+  }
+  return r;
+}
+
+void Recovery::sweep() {
+  for (int s = 0; s < kStreams; s++) {
+    Entry &e = entries_[s];
+    bool active = (copy_[0] != CbCopy::kIdle && cstream_[0] == s) || (copy_[1] != CbCopy::kIdle && cstream_[1] == s);
+    if (e.take_any || active) continue;
+    if (e.age == 3) {
+      e.take_any = true;
+      count.resets++;
+    } else {
+      e.age++;
+    }
+  }
+}
+
+void Recovery::host_reset(int stream) {
+  entries_[stream].take_any = true;
+  entries_[stream].age = 0;
+}
+
+void Recovery::core_reset() {
+  *this = Recovery{};
+}
+
+Start held_copy_start(uint64_t first_end_tick, bool clock_loss, uint64_t release) {
+  uint64_t end = first_end_tick + (clock_loss ? kClockLossTicks : 0);
+  if (end + kHoldLeadTicks <= release) return Start::kOnTime;
+  if (end >= release) return Start::kLate;
+  return Start::kEither;
+}
+
 // MODEL
 Model::Model() {
   for (auto &pc : port) pc = PortConfig{};
@@ -516,9 +682,18 @@ std::optional<uint64_t> Model::lookahead_close(int p, unsigned tclass, uint64_t 
   return time_.first_tick_at(close_ns, tick);
 }
 
-PortExpect Model::sched_transmit(int p, uint64_t release, uint64_t deadline, unsigned length, bool stomp) const {
+PortExpect Model::sched_transmit(int p, uint64_t release, uint64_t deadline, unsigned length, bool stomp,
+                                 int rtag) const {
   PortExpect e;
   e.sfd_tick = release;
+  e.rtag = rtag;
+  if (rtag > 0) {
+    length += kRtagBytes;
+    deadline += kRtagBytes;
+  } else if (rtag < 0) {
+    length -= kRtagBytes;
+    deadline -= kRtagBytes;
+  }
   auto g = gate(p, kClassSched, release);
   if (!g) {
     e.drop = -1;
@@ -535,6 +710,8 @@ PortExpect Model::sched_transmit(int p, uint64_t release, uint64_t deadline, uns
     e.drop = -1;
     return e;
   }
+  // The copy with an inserted tag is 6 bytes longer than the frame policed against its window.
+  if (rtag > 0 && *change != kNever) *change += kRtagBytes;
   cut = std::min(cut, *change);
   if (cut <= last) {
     e.wire = Wire::kCut;
@@ -636,7 +813,7 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
     f.last_word = last_word_range(a.sfd_tick, f.release, n, stomp);
     for (int p = 0; p < kPorts; p++) {
       if (!((f.mask >> p) & 1)) continue;
-      f.port[p] = sched_transmit(p, f.release, f.deadline, n, stomp);
+      f.port[p] = sched_transmit(p, f.release, f.deadline, n, stomp, rtag_change(s->cb_role, h.rtag, p));
       if (f.port[p].drop < 0) {
         f.indeterminate = true;
         f.why = "PTP time unknown at the release";
@@ -661,7 +838,10 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
     return f;
   }
   for (int p = 0; p < kPorts; p++)
-    if ((f.mask >> p) & 1) f.port[p].wire = a.ecc == 2 ? Wire::kStomped : Wire::kWhole;
+    if ((f.mask >> p) & 1) {
+      f.port[p].wire = a.ecc == 2 ? Wire::kStomped : Wire::kWhole;
+      f.port[p].rtag = s ? rtag_change(s->cb_role, h.rtag, p) : 0;
+    }
   return f;
 }
 

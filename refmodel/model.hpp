@@ -169,6 +169,7 @@ struct PortExpect {
   uint64_t sfd_tick = 0;            // scheduled: the release
   uint64_t end_tick = 0;            // scheduled: tick of the last byte before any stomp
   unsigned left_words = 0;          // kCut: transmit FIFO words of the frame still to discard
+  int rtag = 0;                     // 1 R-tag inserted, -1 removed
 };
 
 // TRANSMIT MAC
@@ -261,6 +262,86 @@ unsigned wire_ticks(unsigned length_with_fcs, bool rtag);
 // Guard-band test of the fabric, all terms in ticks.
 bool guard_admits(uint64_t start, unsigned bytes_no_fcs, bool rtag, uint64_t close);
 
+// 802.1CB
+constexpr unsigned kRtagBytes = 6;
+constexpr unsigned kRoleReplicate = 1;
+constexpr unsigned kRoleEliminate = 2;
+constexpr int kHistoryMax = 16;
+constexpr uint64_t kHoldLeadTicks = 96;      // first copy's end to the held copy's release, on time
+constexpr uint64_t kClockLossTicks = 64;     // a copy ended by clock loss ends this much after its last byte
+
+// R-tag change made by the egress lane of a port for a stream's role: 1 inserted, -1 removed, 0 none.
+int rtag_change(unsigned cb_role, bool has_rtag, int egress);
+
+// Frames with FCS: the R-tag after the 802.1Q tag or the source address, FCS computed afresh.
+std::vector<uint8_t> insert_rtag(const std::vector<uint8_t> &frame, uint16_t seq);
+std::vector<uint8_t> remove_rtag(const std::vector<uint8_t> &frame);
+std::optional<uint16_t> rtag_seq(const std::vector<uint8_t> &frame);
+
+// Next sequence number of every port and stream, from 0 and modulo 2^16.
+class SequenceGenerator {
+ public:
+  uint16_t next(int port, int stream) { return counter_[port][stream]++; }
+  void set(int port, int stream, uint16_t value) { counter_[port][stream] = value; }
+  uint16_t peek(int port, int stream) const { return counter_[port][stream]; }
+
+ private:
+  std::array<std::array<uint16_t, kStreams>, kPorts> counter_{};
+};
+
+enum class CbResult { kPass, kDrop, kHold };
+enum class CbCopy { kIdle, kPassing, kDropping, kHeldRx, kHeldGood, kHeldBad };
+
+struct CbRelease {
+  bool valid = false;
+  int red = 0;                      // 0 for port 0, 1 for port 4
+  bool forward = false;
+};
+
+// Vector recovery of the streams arriving on ports 0 and 4, with numbers provisional until their
+// copy ends and copies held behind a provisional copy of the same number on the other port.
+class Recovery {
+ public:
+  struct Entry {
+    bool take_any = true;
+    uint16_t recov = 0;
+    uint16_t hist = 0;              // bit i is recov - i
+    unsigned age = 0;               // sweep visits since the last passed copy
+  };
+
+  struct Counters {
+    unsigned passed = 0, duplicates = 0, rogues = 0, held = 0;
+    unsigned held_forwarded = 0, held_discarded = 0, withdrawn = 0, resets = 0;
+    unsigned protocol_errors = 0;   // a message that the copy state does not expect
+  };
+
+  CbResult lookup(int red, int stream, uint16_t seq);
+  CbRelease finish(int red, bool good);
+  void sweep();                     // one visit of every stream by the reset sweep
+  void host_reset(int stream);
+  void core_reset();
+
+  const Entry &entry(int stream) const { return entries_[stream]; }
+  CbCopy copy(int red) const { return copy_[red]; }
+
+  unsigned history = kHistoryMax;   // CB_HISTORY, 1 to 16
+  Counters count;
+
+ private:
+  bool in_history(const Entry &e, uint16_t seq, unsigned *behind) const;
+  void withdraw(Entry &e, uint16_t seq);
+
+  std::array<Entry, kStreams> entries_{};
+  CbCopy copy_[2] = {CbCopy::kIdle, CbCopy::kIdle};
+  int cstream_[2] = {0, 0};
+  uint16_t cseq_[2] = {0, 0};
+};
+
+// Start of a held scheduled copy that is released for forwarding, from the end of the first copy at
+// the receive pins: on time with at least kHoldLeadTicks to spare, late when the first copy ended at
+// or after the release, either in between. The wire is the TransmitMac's concern.
+Start held_copy_start(uint64_t first_end_tick, bool clock_loss, uint64_t release);
+
 // MODEL
 class Model {
  public:
@@ -292,8 +373,11 @@ class Model {
 
   // Fate of one frame for a recorded tick offset; rate state is read, not written.
   Fate decide(const Arrival &arrival, int offset, const RateState &rate) const;
-  // Scheduled transmit on one port, from release and deadline.
-  PortExpect sched_transmit(int port, uint64_t release, uint64_t deadline, unsigned length, bool stomp) const;
+  // Scheduled transmit on one port, from release and deadline. rtag is 1 when the egress lane inserts
+  // an R-tag and -1 when it removes one, which moves the length and the deadline by 6 and, for an
+  // inserted tag, applies the class 3 gate close 6 ticks late.
+  PortExpect sched_transmit(int port, uint64_t release, uint64_t deadline, unsigned length, bool stomp,
+                            int rtag = 0) const;
 
   uint32_t ct_delay = kCtDelayReset;
   std::array<PortConfig, kPorts> port{};

@@ -717,6 +717,258 @@ static void test_discard_other_port() {
   check(mac[4].start(2430) == Start::kOnTime, "other port: idle port unaffected");
 }
 
+// 802.1CB
+static void set_role(Model &m, int port, int entry, unsigned tclass, unsigned mask, unsigned role) {
+  m.reg_write(stream_addr(port, entry, 1), role << 16 | tclass << 12 | mask);
+}
+
+static void test_rtag_words() {
+  FrameSpec spec;
+  spec.id = 3;
+  spec.length = 100;
+  spec.vid = 100;
+  spec.pcp = 5;
+  std::vector<uint8_t> plain = build_frame(spec);
+  std::vector<uint8_t> tagged = insert_rtag(plain, 0x1234);
+  check(tagged.size() == 106, "R-tag adds six bytes");
+  check(tagged[16] == 0xF1 && tagged[17] == 0xC1 && tagged[18] == 0 && tagged[19] == 0 && tagged[20] == 0x12 &&
+            tagged[21] == 0x34,
+        "R-tag after the 802.1Q tag, number most significant byte first");
+  check(fcs_good(tagged, tagged.size()), "FCS computed afresh after insertion");
+  Header h = parse_header(tagged);
+  check(h.rtag && h.ethertype == kEtherTest && h.vid == 100, "parser sees the R-tag and the EtherType behind it");
+  check(rtag_seq(tagged).value_or(0) == 0x1234, "number read back");
+  check(remove_rtag(tagged) == plain, "removal gives the frame back");
+  check(frame_id(tagged).value_or(0) == 3, "test frame id found behind the R-tag");
+  check(!rtag_seq(plain) && remove_rtag(plain) == plain, "a frame without an R-tag is left alone");
+
+  spec.tagged = false;
+  plain = build_frame(spec);
+  tagged = insert_rtag(plain, 7);
+  check(tagged[12] == 0xF1 && tagged[13] == 0xC1 && tagged[17] == 7, "untagged frame: R-tag after the source address");
+}
+
+static void test_sequence_generator() {
+  SequenceGenerator g;
+  check(g.next(1, 5) == 0 && g.next(1, 5) == 1 && g.next(1, 5) == 2, "numbers run from 0");
+  check(g.next(2, 5) == 0 && g.next(1, 6) == 0, "each port and stream has its own counter");
+  g.set(3, 0, 65535);
+  check(g.next(3, 0) == 65535 && g.next(3, 0) == 0, "numbers wrap at 2^16");
+  check(g.peek(1, 5) == 3, "next number read back");
+}
+
+// Stream on port 1 replicated to ports 0 and 4 and to port 2 without a tag. The class 3 gates of
+// ports 0 and 4 are open for the window shifted by the cut-through delay.
+static Model replicated_setup() {
+  Model m = open_gates();
+  add_stream(m, 1, 0, 100, 5, 3, 1u << 0 | 1u << 2 | 1u << 4, kOpen, kClose);
+  set_role(m, 1, 0, 3, 1u << 0 | 1u << 2 | 1u << 4, kRoleReplicate);
+  uint32_t ct_ns = kCtDelayReset * kTickNs;
+  for (int p : {0, 4}) {
+    m.reg_write(cycle_addr(p, 0, 0), kOpen + ct_ns);
+    m.reg_write(cycle_addr(p, 0, 1), 0x07);
+    m.reg_write(cycle_addr(p, 1, 0), kClose - kOpen);
+    m.reg_write(cycle_addr(p, 1, 1), 0x0F);
+    m.reg_write(cycle_addr(p, 2, 0), kCycle - kClose - ct_ns);
+    m.reg_write(cycle_addr(p, 2, 1), 0x07);
+  }
+  m.sched_enable(0, 0);
+  return m;
+}
+
+static void test_rtag_insert_deadline() {
+  Model m = replicated_setup();
+  RateState none;
+  unsigned n = 100;
+  uint64_t close_tick = kClose / 8;
+  uint64_t last_whole = close_tick - 1 - n;
+  Fate f = m.decide(frame_at(1, last_whole, n), 0, none);
+  check(f.port[0].rtag == 1 && f.port[4].rtag == 1 && f.port[2].rtag == 0, "tag inserted on ports 0 and 4 only");
+  check(f.port[0].wire == Wire::kWhole && f.port[4].wire == Wire::kWhole && f.port[2].wire == Wire::kWhole,
+        "replicated frame ending at its window close leaves whole on every port");
+  check(f.port[0].end_tick == f.release + n + 6, "inserted copy is six bytes longer");
+  f = m.decide(frame_at(1, last_whole + 1, n), 0, none);
+  check(f.port[0].wire == Wire::kCut && f.port[0].cut_bytes == n + 5, "one tick later the inserted copy is cut");
+  check(f.port[2].wire == Wire::kCut && f.port[2].cut_bytes == n - 1, "and so is the copy without a tag");
+
+  // without the two terms the inserted copy of a frame that fits would be cut
+  f = m.decide(frame_at(1, last_whole, n), 0, none);
+  PortExpect plain = m.sched_transmit(0, f.release, f.deadline, n + 6, false, 0);
+  check(plain.wire == Wire::kCut, "a copy 6 bytes longer without the deadline term is cut");
+  PortExpect no_late_close = m.sched_transmit(0, f.release, f.deadline + 6, n + 6, false, 0);
+  check(no_late_close.wire == Wire::kCut, "with the deadline term but the gate close on time it is still cut");
+  check(m.sched_transmit(0, f.release, f.deadline, n, false, 1).wire == Wire::kWhole,
+        "the class 3 close applied 6 ticks late lets it through");
+}
+
+static void test_rtag_remove_deadline() {
+  Model m = open_gates();
+  add_stream(m, 0, 3, 100, 5, 3, 1u << 2, kOpen, kClose, 0, 1528);
+  set_role(m, 0, 3, 3, 1u << 2, kRoleEliminate);
+  m.sched_enable(0, 0);
+  RateState none;
+  unsigned n = 106;                              // with the R-tag
+  uint64_t close_tick = kClose / 8;
+  uint64_t last_whole = close_tick - 1 - n;
+  Arrival a = frame_at(0, last_whole, n - 6);
+  a.bytes = insert_rtag(a.bytes, 9);
+  Fate f = m.decide(a, 0, none);
+  check(f.port[2].rtag == -1 && f.port[2].wire == Wire::kWhole, "tag removed, frame ending at its close is whole");
+  check(f.port[2].end_tick == f.release + n - 6, "removed copy is six bytes shorter");
+  a = frame_at(0, last_whole + 1, n - 6);
+  a.bytes = insert_rtag(a.bytes, 9);
+  f = m.decide(a, 0, none);
+  check(f.port[2].wire == Wire::kCut && f.port[2].cut_bytes == n - 7, "still arriving at its close, cut");
+  check(m.sched_transmit(2, f.release, f.deadline, n - 6, false, 0).wire == Wire::kWhole,
+        "without the -6 term that frame would leave whole");
+
+  a = frame_at(0, last_whole, n - 6);
+  f = m.decide(a, 0, none);
+  check(f.port[2].rtag == 0, "a frame of the stream without an R-tag keeps its length");
+}
+
+static void test_redundant_length() {
+  Model m = open_gates();
+  add_stream(m, 0, 1, 300, 0, 0, 1u << 2, 0, 0, 0, 1528);
+  set_role(m, 0, 1, 0, 1u << 2, kRoleEliminate);
+  add_stream(m, 4, 1, 300, 0, 0, 1u << 2, 0, 0, 0, 1528);
+  set_role(m, 4, 1, 0, 1u << 2, kRoleEliminate);
+  RateState none;
+  for (int port : {0, 4}) {
+    Arrival a = frame_at(port, 5000, 1522, 300, 0);
+    a.bytes = insert_rtag(a.bytes, 1);
+    Fate f = m.decide(a, 0, none);
+    check(a.bytes.size() == 1528 && f.drop == kDropNone && f.port[2].wire == Wire::kWhole,
+          "1,528-byte R-tagged frame accepted on a redundant port");
+    check(f.port[2].rtag == -1 && remove_rtag(a.bytes).size() == 1522, "it leaves port 2 at 1,522 bytes");
+    a.bytes.push_back(0);
+    check(m.decide(a, 0, none).drop == kDropRxStatus, "1,529 bytes is oversize on a redundant port");
+  }
+}
+
+static void test_vector_recovery() {
+  Recovery r;
+  r.history = 4;
+  check(r.lookup(0, 0, 10) == CbResult::kPass, "fresh stream takes any number");
+  r.finish(0, true);
+  check(r.lookup(0, 0, 12) == CbResult::kPass, "two ahead passes");
+  r.finish(0, true);
+  check(r.entry(0).recov == 12 && r.entry(0).hist == 0x5, "history shifted by two");
+  check(r.lookup(0, 0, 11) == CbResult::kPass, "gap inside the history passes");
+  r.finish(0, true);
+  check(r.lookup(1, 0, 11) == CbResult::kDrop && r.count.duplicates == 1, "duplicate discarded");
+  r.finish(1, true);
+  check(r.lookup(1, 0, 9) == CbResult::kPass, "three behind inside a history of four passes");
+  r.finish(1, true);
+  check(r.lookup(1, 0, 8) == CbResult::kDrop && r.count.rogues == 1, "four behind is a rogue");
+  r.finish(1, true);
+  check(r.lookup(1, 0, 16) == CbResult::kDrop && r.count.rogues == 2, "four ahead is a rogue");
+  r.finish(1, true);
+  check(r.lookup(0, 1, 65535) == CbResult::kPass && (r.finish(0, true), r.lookup(0, 1, 0)) == CbResult::kPass,
+        "65,535 then 0 is one ahead");
+  r.finish(0, true);
+  check(r.entry(1).recov == 0 && r.entry(1).hist == 0x3, "wrap keeps the history");
+  r.history = 1;
+  check(r.lookup(0, 1, 65535) == CbResult::kDrop, "history of one: one behind is a rogue");
+  r.finish(0, true);
+  check(r.count.protocol_errors == 0, "no unexpected message");
+}
+
+static void test_provisional_numbers() {
+  // first copy cut, second copy overlapping (model case 1)
+  Recovery r;
+  r.history = 4;
+  r.lookup(0, 0, 65535);
+  r.finish(0, true);
+  check(r.lookup(0, 0, 0) == CbResult::kPass, "first copy passes, provisional");
+  check(r.lookup(1, 0, 0) == CbResult::kHold, "second copy held behind it");
+  CbRelease rel = r.finish(0, false);
+  check(rel.valid && rel.red == 1 && rel.forward, "bad end releases the held copy to be forwarded");
+  check(r.copy(1) == CbCopy::kPassing, "released copy is now provisional itself");
+  check(!r.finish(1, true).valid && r.entry(0).hist == 0x3, "its good end commits the number");
+
+  // first copy ends bad before the second copy's R-tag (withdrawal)
+  r.lookup(0, 0, 1);
+  r.finish(0, false);
+  check(r.count.withdrawn == 1 && r.entry(0).hist == 0x6, "bad end withdraws the number");
+  check(r.lookup(1, 0, 1) == CbResult::kPass, "later second copy is forwarded");
+  r.finish(1, true);
+
+  // committed first copy: the second copy is discarded, held or not
+  r.lookup(0, 0, 2);
+  r.finish(0, true);
+  check(r.lookup(1, 0, 2) == CbResult::kDrop, "copy after a commit is a duplicate");
+  r.finish(1, true);
+  r.lookup(0, 0, 3);
+  r.lookup(1, 0, 3);
+  r.finish(1, true);
+  check(r.copy(1) == CbCopy::kHeldGood, "held copy ended good while held");
+  rel = r.finish(0, true);
+  check(rel.valid && rel.red == 1 && !rel.forward && r.copy(1) == CbCopy::kIdle, "commit discards the held copy");
+
+  // held copy ends good, first copy ends bad: the whole held frame is forwarded
+  r.lookup(0, 0, 4);
+  r.lookup(1, 0, 4);
+  r.finish(1, true);
+  rel = r.finish(0, false);
+  check(rel.valid && rel.forward && r.count.held_forwarded == 2, "held whole frame forwarded after a bad first copy");
+  check((r.entry(0).hist & 1) == 1, "its number stays set");
+
+  // both copies bad: the held one is discarded and the number withdrawn
+  r.lookup(0, 0, 5);
+  r.lookup(1, 0, 5);
+  r.finish(1, false);
+  rel = r.finish(0, false);
+  check(rel.valid && !rel.forward, "bad held copy discarded");
+  check((r.entry(0).hist & 1) == 0, "number withdrawn when both copies ended bad");
+  check(r.lookup(0, 0, 5) == CbResult::kPass, "a third copy of it would still pass");
+  r.finish(0, true);
+
+  // a held port takes no lookup, and a lookup there is an error
+  r.lookup(0, 0, 6);
+  r.lookup(1, 0, 6);
+  r.lookup(1, 0, 7);
+  check(r.count.protocol_errors == 1, "lookup while the port holds a copy is an error");
+  Recovery q;
+  q.finish(0, true);
+  check(q.count.protocol_errors == 1, "end without a copy is an error");
+}
+
+static void test_reset_sweep() {
+  Recovery r;
+  r.lookup(0, 2, 40);
+  r.finish(0, true);
+  for (int i = 0; i < 3; i++) r.sweep();
+  check(!r.entry(2).take_any && r.entry(2).age == 3, "three visits age the stream");
+  r.sweep();
+  check(r.entry(2).take_any && r.count.resets == 1, "the fourth visit resets it");
+  check(r.lookup(0, 2, 7) == CbResult::kPass, "reset stream takes any number");
+  for (int i = 0; i < 6; i++) r.sweep();
+  check(!r.entry(2).take_any, "a stream that a port is handling is never reset");
+  r.finish(0, true);
+  r.host_reset(3);
+  check(r.entry(3).take_any, "host reset");
+  r.core_reset();
+  check(r.entry(2).take_any && r.copy(0) == CbCopy::kIdle, "core reset resets every stream and copy");
+}
+
+static void test_held_copy_timing() {
+  uint64_t release = 10000;
+  check(held_copy_start(release - kHoldLeadTicks, false, release) == Start::kOnTime, "first copy ended 96 ticks ahead");
+  check(held_copy_start(release - kHoldLeadTicks + 1, false, release) == Start::kEither, "95 ticks ahead is not sure");
+  check(held_copy_start(release, false, release) == Start::kLate, "first copy ended at the release: late");
+  check(held_copy_start(release - kHoldLeadTicks - kClockLossTicks, true, release) == Start::kOnTime,
+        "clock loss counts 64 ticks later");
+  check(held_copy_start(release - kHoldLeadTicks, true, release) != Start::kOnTime, "and then 96 ticks is not enough");
+
+  // two copies to one egress: the later one needs the wire free, s >= n + 20
+  unsigned n = 200;
+  TransmitMac mac;
+  mac.sent(5000, n);
+  check(mac.start(5000 + n + 19) == Start::kLate, "later copy overlapping the first on the wire is late");
+  check(mac.start(5000 + n + 20) == Start::kOnTime, "n + 20 ticks apart it leaves on time");
+}
+
 int main() {
   test_crc_and_frames();
   test_effective_table();
@@ -742,6 +994,15 @@ int main() {
   test_discard_after_cut();
   test_discard_still_arriving();
   test_discard_other_port();
+  test_rtag_words();
+  test_sequence_generator();
+  test_rtag_insert_deadline();
+  test_rtag_remove_deadline();
+  test_redundant_length();
+  test_vector_recovery();
+  test_provisional_numbers();
+  test_reset_sweep();
+  test_held_copy_timing();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -21,6 +21,8 @@ Each stream has one entry in block RAM. It is read and written only through the 
      - RecovSeqNum, the highest number recorded. Undefined while ``take_any`` is set
    * - ``hist``
      - history bits, bit i stands for ``recov - i``
+   * - ``age``
+     - reset-sweep visits since the last passed copy, 0 to 3
 
 Each redundant port also has one set of registers for the copy that it is handling. A port carries one frame at a time, so these registers are per port and not per stream.
 
@@ -182,7 +184,7 @@ Both modules carry assertions that are compiled out in synthesis. The block RAM 
 Results
 -------
 
-Out of context at 104.2 MHz on ``clk_core``, at 2874667. Seed 1 is the run of ``make synth-ooc``. Seeds 2 to 4 were placed and routed from the same netlist with the same options.
+Out of context at 104.2 MHz on ``clk_core``, at 937e21b. Seed 1 is the run of ``make synth-ooc``. Seeds 2 to 4 were placed and routed from the same netlist with the same options. At 2874667, whose RTL differs only by a signal alias, ``frer_eliminate`` reached 111.99, 112.35, 112.78 and 110.12 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -196,11 +198,11 @@ Out of context at 104.2 MHz on ``clk_core``, at 2874667. Seed 1 is the run of ``
      - Flip-flops
      - DP16KD
    * - ``frer_eliminate``
-     - 111.99 MHz
-     - 112.35 MHz
-     - 112.78 MHz
-     - 110.12 MHz
-     - 1,522
+     - 112.03 MHz
+     - 112.99 MHz
+     - 106.41 MHz
+     - 114.10 MHz
+     - 1,521
      - 687
      - 1
    * - ``frer_replicate``
@@ -212,7 +214,7 @@ Out of context at 104.2 MHz on ``clk_core``, at 2874667. Seed 1 is the run of ``
      - 437
      - 1
 
-The worst path of ``frer_eliminate`` runs from the decide-stage number through the position of the RAM word into ``wr_data``. Together the units take 1,946 logic cells against the estimate of 2,400 and 2 block RAMs against 4. No unit testbench exists yet.
+The worst paths of ``frer_eliminate`` run from the port registers through the arbiter into the early select of the read stage (seed 1), and from the decide-stage number through the position of the RAM word into ``wr_data`` (seed 3). Both are about three quarters routing. Together the units take 1,945 logic cells against the estimate of 2,400 and 2 block RAMs against 4. No unit testbench exists yet.
 
 Ports of frer_eliminate
 -----------------------
@@ -431,7 +433,19 @@ Each counterexample of a broken variant is a test case for the unit testbench of
      - ``CB_HISTORY`` 2. Stream 0 fresh. Port 4's lookup of 65,535 taken in cycle t and its good end in t + 3, so that the end reads the RAM in the cycle of the lookup's write. Then port 0 looks up 65,535
      - as case 4. Also port 0's lookup of 65,535 with port 4's lookup of 65,535 taken three cycles later: port 4 ``CB_HOLD``
 
-In the counterexample of case 5 the model's port 4 first loses the frame of stream 1, which gives no request. The expected outputs of all five cases were checked on the RTL of 2874667 with a throwaway bench that is not in the repository.
+In the counterexample of case 5 the model's port 4 first loses the frame of stream 1, which gives no request. The expected outputs of all five cases were checked on the RTL of 2874667 (the same logic as 937e21b) with a throwaway bench that is not in the repository.
+
+Reference model
+---------------
+
+The reference model (``refmodel/``) has the unit's rules in the same terms as this note:
+
+- ``Recovery`` runs the vector recovery with provisional numbers, held copies, the reset sweep, the host reset and the core reset, and counts what the counters of ``frer_eliminate`` count. It follows the message model, one message at a time.
+- ``SequenceGenerator`` numbers each port's streams from 0, modulo 2^16.
+- ``insert_rtag`` and ``remove_rtag`` build the copies, and ``Model::decide`` gives every egress port its tag change (``PortExpect::rtag``). A scheduled copy with an inserted tag is 6 bytes longer, has 6 ticks more to its deadline and sees the class 3 close 6 ticks late. A removed tag takes 6 bytes and 6 ticks off.
+- ``held_copy_start`` says whether a held copy released for forwarding leaves on time, from the first copy's end, with the 64 ticks of a clock loss. It gives either fate in the 96 ticks before the release, where the figure is a budget. Whether the wire is free is the ``TransmitMac``'s answer.
+
+``make test`` runs the model's tests of each rule. ``Model::decide`` stays one frame at a time, so the fate of a copy at the eliminator is not part of it and the top-level checker does not use ``Recovery`` yet. The transmit FIFO word count of a copy whose tag is inserted or removed is not adjusted in the ``TransmitMac`` timing.
 
 What the models leave out
 -------------------------
@@ -439,5 +453,5 @@ What the models leave out
 - Time. The models decide which copy leaves, not when. A held copy keeps its own release tick, and if it is released too late the transmit MAC drops it as late (specification, 802.1CB, Held copies). Whether it is late depends on the path skew, which the models do not bound in time. The skew limits are schedule constraints (``doc/interface.rst``).
 - The timeout in the pipeline. The timer is checked only in the message model, where it fires while both paths are quiet and level. Checking it as a third writer multiplied the pipeline model's states by more than eight and ran past five minutes, so it was taken out. In the RTL the timer must enter through the same arbiter, after port 4, and take the same bypass.
 - Sizes. The models use 2 streams and numbers of 3 bits, where the RTL has 64 streams and numbers of 16 bits. The rogue case is never reached because the models keep the path skew inside the history. The depth of the queue of lookups behind a held copy is not modelled.
-- The replication side, R-tag insertion and removal, and the deadline shift for an inserted tag.
+- The replication side, R-tag insertion and removal, and the deadline shift for an inserted tag. These are in the reference model.
 - Resets of ``clk_core`` and of a receive side in the middle of a copy. A copy truncated by a receive reset ends bad and is covered as a bad end, but a core reset that clears the port registers and the entries together is not modelled.
