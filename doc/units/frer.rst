@@ -159,7 +159,7 @@ The sweep counts ``CB_RESET_INTERVAL`` units of 1,024 cycles and then issues one
 Simulation checks
 -----------------
 
-Both modules carry assertions that are compiled out in synthesis. The block RAM model returns X for an entry read in the cycle in which it is written, so a missing bypass cannot pass unseen.
+Both modules carry assertions that are compiled out in synthesis. The block RAM model returns X for an entry read in the cycle in which it is written, so a missing bypass gives a wrong or unknown entry, which the shadow check reports. On copies of ``frer_eliminate`` with the early ``old1`` select removed (the model's variant 1) or the ``wr`` bypass removed, the shadow check fired in cases 5 and 4 of the throwaway bench.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ What the models leave out
 -------------------------
 
 - Time. The models decide which copy leaves, not when. A held copy keeps its own release tick, and if it is released too late the transmit MAC drops it as late (specification, 802.1CB, Held copies). Whether it is late depends on the path skew, which the models do not bound in time. The skew limits are schedule constraints (``doc/interface.rst``).
-- The timeout in the pipeline. The timer is checked only in the message model, where it fires while both paths are quiet and level. Checking it as a third writer multiplied the pipeline model's states by more than eight and ran past five minutes, so it was taken out. In the RTL the timer must enter through the same arbiter, after port 4, and take the same bypass.
+- The timeout in the pipeline. The timer is checked only in the message model, where it fires while both paths are quiet and level. Checking it as a third writer multiplied the pipeline model's states by more than eight and ran past five minutes, so it was taken out. In the RTL the sweep enters through the same arbiter, after port 4 and the host, and takes the same bypass. The host's accesses to the entries are not modelled either.
 - Sizes. The models use 2 streams and numbers of 3 bits, where the RTL has 64 streams and numbers of 16 bits. The rogue case is never reached because the models keep the path skew inside the history. The depth of the queue of lookups behind a held copy is not modelled.
 - The replication side, R-tag insertion and removal, and the deadline shift for an inserted tag. These are in the reference model.
 - Resets of ``clk_core`` and of a receive side in the middle of a copy. A copy truncated by a receive reset ends bad and is covered as a bad end, but a core reset that clears the port registers and the entries together is not modelled.
