@@ -52,6 +52,41 @@ Grant-to-wire latency and the guard band
 
 The core's copy of time is reloaded from a snapshot every 8 ticks and advanced at the exact ratio between the two clocks, so its error comes only from the snapshot's crossing. The crossing delay is known to within one core cycle (2 ticks) and compensated, and ``CORE_ERR_TICKS`` adds 4 ticks (32 ns) to every guard-band test.
 
+802.1CB hold lead
+-----------------
+
+A scheduled copy held behind a provisional first copy leaves on its own release tick only if the first copy's end is known early enough. ``CB_HOLD_LEAD`` is the time from the first copy's last byte at the receive pins to the latest moment at which the held copy's ``XK_HDR0`` can reach its egress lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst case
+     - Basis
+   * - Last byte at the receive pins to the ``eof`` word at the classifier output
+     - 118 ns
+     - the receive path measured to the first lane word, FCS hold-back included
+   * - ``eof`` to the end request at the elimination unit
+     - 25.6 ns
+     - 2 core cycles (``doc/units/frer.rst``)
+   * - Request register, arbiter wait, issue, read, decide, release register
+     - 89.6 ns
+     - 7 core cycles, of which 3 are the longest wait behind port 0
+   * - Release to the reader start
+     - 102.4 ns
+     - 2 core cycles to the head of the cut-through queue, then the 6 of the latency budget
+   * - Read pipeline with SECDED, crossbar, egress lane
+     - 130 ns
+     - latency budget
+   * - ``XK_HDR0`` at the lane ahead of the release
+     - 208 ns
+     - 26 ticks (``doc/units/tx_port.rst``)
+   * - Total
+     - 673.6 ns
+     - 84.2 ticks
+
+We set ``CB_HOLD_LEAD`` to 96 ticks (768 ns), which keeps about 94 ns for a read slot taken by another reader and the round trip of ``lane_ready``. No part of this chain is built yet, so the figure is a budget and not a measurement. A copy that ends by clock loss ends up to 64 ticks after its last byte, which the specification adds on top.
+
 Ingress buffer bandwidth
 ------------------------
 
@@ -152,6 +187,8 @@ Resources
      - 144 of 208
 
 The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``.
+
+The 802.1CB units are not in that count, because they are not wired in. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4. The chip uses 195 of the 208 blocks at 960803b, so wiring them in brings it to 197 and leaves 11. Out of context they take 1,945 logic cells (1,521 for elimination and 424 for replication) against the estimate of 2,400, at 937e21b (``doc/units/frer.rst``).
 
 Pins
 ----

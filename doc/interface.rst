@@ -351,7 +351,7 @@ Address ``0x02_p_0_0`` plus ``entry * 8 + field``, entry 0 to 63.
      - bit 31 valid, bits 14:12 PCP, bits 11:0 VID
    * - 1
      - ``ACTION``
-     - bits 8:0 egress mask, bits 13:12 class, bits 17:16 802.1CB role, bit 20 trap to the host
+     - bits 8:0 egress mask, bits 13:12 class, bits 17:16 802.1CB role (0 none, 1 replicate, 2 eliminate, 3 as 0), bit 20 trap to the host
    * - 2
      - ``WIN_OPEN``
      - arrival window open, ns after the cycle start, shadow bank
@@ -464,6 +464,86 @@ MDIO block (0x05)
 
 ``0x050000`` serves the left PHYs and ``0x050010`` the right ones. Writing starts a management frame: bits 31:30 are the operation (01 write, 10 read), bits 29:25 the PHY address, bits 24:20 the register, and bits 15:0 the write data. Reading gives bit 31 busy and bits 15:0 the last read data. A write while busy is dropped.
 
+802.1CB block (0x06)
+~~~~~~~~~~~~~~~~~~~~
+
+Offsets 0x0000 to 0x0FFF belong to the elimination unit and 0x1000 to 0x1FFF to the replication unit. An access to a recovery entry or a sequence counter goes through the unit's pipeline behind the frames' own operations, so it answers within 16 core cycles. A core reset returns the registers of the block to their reset values and resets every recovery entry, but keeps the sequence counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x060000
+     - ``CB_HISTORY``
+     - RW
+     - 16
+     - bits 4:0, history length. 0 acts as 1 and values above 16 act as 16, and the register reads back what was written
+   * - 0x060001
+     - ``CB_RESET_INTERVAL``
+     - RW
+     - 26
+     - bits 15:0, reset sweep interval in units of 1,024 core cycles (13.1 us). A stream with no passed copy for 3 to 4 intervals is reset. 0 stops the sweep
+   * - 0x060010 to 0x060017
+     - elimination counters
+     - RO
+     -
+     - 0x10 copies passed at the lookup, 0x11 duplicates discarded, 0x12 rogues discarded, 0x13 copies held, 0x14 held copies forwarded, 0x15 held copies discarded, 0x16 numbers withdrawn, 0x17 streams reset by the sweep
+   * - 0x060100 + 2s
+     - ``CB_ENTRY``
+     - RW
+     -
+     - recovery entry of stream s (0 to 63). Read: bit 31 ``take_any``, bits 17:16 age in sweep intervals, bits 15:0 ``recov``, and the history is captured for ``CB_ENTRY_HIST``. Write with bit 31 set: the stream is reset. Other writes are ignored
+   * - 0x060101 + 2s
+     - ``CB_ENTRY_HIST``
+     - RO
+     -
+     - bits 15:0, the history captured by the last read of any ``CB_ENTRY``, bit i for ``recov - i``
+   * - 0x061000 + 64p + s
+     - ``CB_SEQ``
+     - RW
+     -
+     - bits 15:0, the next sequence number of stream s of ingress port p (p 0 to 7). Kept over a core reset, 0 after configuration
+   * - 0x061200
+     - ``CB_NUMBERED``
+     - RO
+     -
+     - frames numbered by the replication unit
+
+802.1CB schedule constraints
+----------------------------
+
+The host's schedule must keep the two copies of a redundant stream inside the limits below. The skew s is the time from the SFD of a frame's earlier copy to the SFD of its later copy at the receive pins of ports 0 and 4, n is the longest frame of the stream on the redundant ports in bytes (FCS and R-tag included), and P is the shortest interval between two frames of the stream on one port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Limit
+     - At the defaults
+     - If broken
+   * - Entry number
+     - the same stream-table entry on ports 0 and 4, role 2 on both
+     -
+     - the copies update different entries and both pass
+   * - Skew inside the history
+     - ``s <= (CB_HISTORY - 1) * P``
+     - 15 P
+     - a later copy falls behind the history and is discarded as a rogue, so a frame whose first copy ended bad is lost
+   * - Skew inside the reset time
+     - ``s + n`` ticks below ``3 * CB_RESET_INTERVAL * 1024`` core cycles
+     - ``s`` below 1.010 ms for 1,528-byte frames
+     - the entry is reset between the copies and both pass
+   * - Skew for a copy that ends bad at its last byte
+     - ``s >= n + max(20, 96 - CT_DELAY)`` ticks
+     - ``n + 20``, 1,548 ticks (12.4 us) for 1,528-byte frames
+     - the frame is lost when its first copy ends bad after its R-tag and is not cut early (specification, 802.1CB)
+
+The first three limits must always hold. The last is needed only where a stream must survive a first copy that ends bad at full length. Without it the stream still survives the loss of a copy before its R-tag, and an earlier copy cut after k bytes when ``s >= k + 24`` and the cut is known at least 96 ticks before the later copy's release.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -483,6 +563,8 @@ Outcomes where requests meet
    * - Host write to a stream field during a lookup
      - the frame sees the old or the new value of each field, and the order is free
    * - Both redundant ports on one recovery state
-     - port 0 is served first and port 4 sees its result (802.1CB, not built yet)
+     - port 0 is served first and port 4 sees its result (802.1CB, not wired in yet)
+   * - Host access to a recovery entry or sequence counter while frames use it
+     - the access is one operation of the unit's pipeline, ordered after every frame operation offered in the same cycle. A read returns the entry or counter between two operations, never a mix, and a write takes effect for every later operation
    * - QSPI read during a core reset
      - status byte other than 0xA5

@@ -54,7 +54,7 @@ Units
    * - 802.1CB
      - ``frer``
      - ``clk_core``
-     - sequence generation and vector recovery for ports 0 and 4 (not built yet)
+     - sequence generation and vector recovery for ports 0 and 4 (built as standalone modules, not wired in yet)
 
 Clocks
 ------
@@ -195,6 +195,35 @@ Cell
 Crossbar word
    ``xword_t``. A frame is two header words (``XK_HDR0`` with the release in bits 31:0 and the deadline in bits 63:32, then ``XK_HDR1`` with ``xhdr1_t``), data words, and one ``XK_LAST`` word. ``mask`` names every egress lane that takes the word.
 
+Second header word
+   ``xhdr1_t`` is changed for 802.1CB when the units are wired in. The sequence number drawn by the replication unit takes the place of ``length``, which no unit reads (the fabric takes its lengths from ``sf_pick_len``):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+      * - 63:32
+        - ``ts_ticks``, ingress timestamp
+      * - 31:25
+        - reserved, 0
+      * - 24:21
+        - ``ingress``
+      * - 20:19
+        - ``cb_role``
+      * - 18:3
+        - ``rtag_seq``, sequence number of a frame of role 1, else 0
+      * - 2
+        - ``sched``
+      * - 1:0
+        - ``tclass``
+
+802.1CB role
+   ``cb_role`` of the stream table: 0 none, 1 replicate (numbered at ingress, R-tag inserted by the egress lanes of ports 0 and 4), 2 eliminate (recovery on ports 0 and 4, R-tag removed by every egress lane), 3 reserved and treated as 0.
+
+R-tag
+   Six bytes after the 802.1Q tag, or after the source address of an untagged frame: EtherType 0xF1C1, two reserved bytes sent as 0 and ignored on receipt, then the sequence number, most significant byte first. As a 48-bit word with the first byte in bits 7:0 it is ``{seq[7:0], seq[15:8], 16'h0000, 8'hC1, 8'hF1}`` (``rtag_word`` in ``rtl/frer/frer_pkg.sv``).
+
 Transmit FIFO word
    32 data bits and a 4-bit control code, in one 512x36 block. A frame is ``TF_FLAGS``, ``TF_RELEASE``, ``TF_DEADLINE``, then ``TF_DATA`` words and one ``TF_LASTn`` word, or ``TF_LAST_ERR`` when it must end stomped.
 
@@ -296,11 +325,33 @@ Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by d
 802.1CB
 -------
 
-Not built yet. The rules that the unit must follow:
+The two modules of the unit are built (``rtl/frer``, ``doc/units/frer.rst``) but not yet wired into ``switch_core``, and R-tag insertion and removal in the egress lane are not built. The rules:
 
 - Ports 0 and 4 are the redundant pair. The replication unit numbers each stream's frames and sends them to both with an R-tag.
 - The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends with a good FCS and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
 - When ports 0 and 4 present the same stream in one cycle, port 0's lookup is taken first and port 4's sees its result.
+
+Every stream of a port's stream table has one recovery entry, and ports 0 and 4 share the 64 entries, so a redundant stream must have the same entry number in both ports' tables. The history holds ``CB_HISTORY`` numbers (1 to 16, default 16), ``recov`` and the ``CB_HISTORY - 1`` numbers behind it. A number outside that range is a rogue and is discarded. A stream whose last passed copy is 3 to 4 sweep intervals old is reset, and its next copy passes whatever its number. The interval is ``CB_RESET_INTERVAL`` units of 1,024 core cycles, by default 26 units (340.8 us), which resets a stream after 1.02 to 1.36 ms. A stream that a port is handling is never reset, and a core reset resets every entry.
+
+Held copies
+~~~~~~~~~~~
+
+A held copy keeps its own release tick and deadline, taken from its own timestamp and window. It is never given a later release, because a later start would take the egress wire from the frames that the schedule placed behind it, and the deadline would cut it in any case. When the first copy ends bad and the held copy is released for forwarding, the transmit MAC treats it like any other scheduled frame: it starts on its release tick if it has reached the MAC in time and the wire is free, and otherwise it is dropped as late and counted (transmit counter 0x03). A held store-and-forward copy is simply forwarded after its release.
+
+A scheduled copy released for forwarding leaves on its release tick when both of these hold:
+
+- The first copy ended at the receive pins at least ``CB_HOLD_LEAD`` ticks (96) before the held copy's release tick. A copy that ends by the loss of its receive clock counts as ending 64 ticks after its last byte, the limit of the clock-loss watchdog. The figure is derived in ``doc/budgets.rst``.
+- If the first copy was sent to the same egress port, the wire is free again: a first copy cut after k bytes leaves the wire, with its stomped FCS, gap and the next preamble, k + 24 ticks after its own release.
+
+Path skew
+~~~~~~~~~
+
+The skew s of a frame is the time from the SFD of its earlier copy to the SFD of its later copy at the receive pins of ports 0 and 4, in ticks. For a stream with frames of at most n bytes (FCS and R-tag included) to the same egress port on both paths:
+
+- With ``s >= n + max(20, CB_HOLD_LEAD - CT_DELAY)`` the copies do not overlap on the egress wire. The later copy's R-tag is complete 22 bytes after its SFD, at least 42 ticks after the first copy's last byte, and both take the same receive path, so the first copy's end reaches the elimination unit before the later copy's lookup. No copy is held, and the frame leaves once if either copy is good, whatever the first copy's fault. At the default ``CT_DELAY`` of 125 ticks the bound is ``n + 20``.
+- With a smaller skew the later copy is held while the first is provisional. The frame then survives the loss of a copy before its R-tag, and a first copy cut after k bytes when ``s >= k + 24`` and the cut is known ``CB_HOLD_LEAD`` ticks before the later copy's release. A first copy that ends bad at its last byte loses the frame on both paths, because the later copy's slot on the egress wire has passed. This is the price of cutting through, and no rule inside the switch can recover it.
+
+The skew also has an upper limit, so that the later copy still falls inside the history and the entry is not reset between the two copies. The limits are schedule constraints of the host's schedule and are given in ``doc/interface.rst`` (802.1CB schedule constraints).
 
 Register bus
 ------------

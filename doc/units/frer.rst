@@ -1,7 +1,9 @@
 802.1CB unit
 ============
 
-The elimination side of the ``frer`` unit runs the vector recovery algorithm (IEEE Std 802.1CB-2017, clause 7.4.3.4) for streams that arrive on ports 0 and 4. Because scheduled frames are cut through, a copy is forwarded before its FCS is known, so the unit keeps a sequence number provisional until its copy ends. The RTL is not built yet. The rules below are the ones that the two Murphi models in ``model/`` decide, and the RTL must follow them.
+The elimination side of the ``frer`` unit runs the vector recovery algorithm (IEEE Std 802.1CB-2017, clause 7.4.3.4) for streams that arrive on ports 0 and 4. Because scheduled frames are cut through, a copy is forwarded before its FCS is known, so the unit keeps a sequence number provisional until its copy ends. The replication side numbers the frames of the streams that are sent to both redundant ports. The rules below are the ones that the two Murphi models in ``model/`` decide, and the RTL must follow them.
+
+The unit is two modules on ``clk_core``, ``frer_eliminate`` and ``frer_replicate``. Both are standalone and not yet wired into ``switch_core``.
 
 Recovery state
 --------------
@@ -19,6 +21,8 @@ Each stream has one entry in block RAM. It is read and written only through the 
      - RecovSeqNum, the highest number recorded. Undefined while ``take_any`` is set
    * - ``hist``
      - history bits, bit i stands for ``recov - i``
+   * - ``age``
+     - reset-sweep visits since the last passed copy, 0 to 3
 
 Each redundant port also has one set of registers for the copy that it is handling. A port carries one frame at a time, so these registers are per port and not per stream.
 
@@ -78,6 +82,8 @@ A lookup whose number is provisional on the other port does not look at the entr
      - discarded
      - discarded, the bit is cleared
 
+The unit gives a held copy no new release. A scheduled copy released for forwarding reaches its egress with its own release tick and deadline, and leaves only if the first copy ended at least ``CB_HOLD_LEAD`` (96) ticks before that release and the wire is free. Otherwise the transmit MAC drops it as late. A first copy that ends bad at its last byte therefore loses the frame whenever the two copies overlap on the egress wire, and a schedule that must survive that keeps the copies at least n + 20 ticks apart, at which no copy is ever held.
+
 A port with a held copy takes no further lookup until that copy is released. Its later frames keep arriving and wait behind it in the cut-through queue, so their lookups are queued in arrival order. The end of the held copy itself is taken while it is held.
 
 The timeout sets ``take_any`` and leaves ``recov`` and ``hist`` undefined. Because every passed copy restarts the timer and the reset time is far longer than a frame, the timer never fires while a copy of the stream is provisional or held.
@@ -132,7 +138,219 @@ Issue rules:
 - A port presents its next lookup only after the result of its previous lookup has come back and none of its copies is held.
 - A port can present the end of its copy at any time after its lookup request has been taken.
 
-From a lookup request to its result takes at least 3 cycles and at most 6 (38 to 77 ns). The models do not check this figure.
+A request is taken into the port's request register in cycle t and can issue in t + 1, so its result or release is at the outputs in t + 4 at the earliest and t + 7 at the latest (51 to 90 ns). The models do not check this figure.
+
+RTL pipeline
+------------
+
+``frer_eliminate`` builds the pipeline above with two further requesters behind the ports: the host's access to an entry, then the reset sweep. Both enter the same arbiter and take the same bypass, so the timeout and the host see and change the entry exactly as a frame operation does. Because the two ports together issue at most about six operations in a row, the host waits a few cycles at most, and ``reg_ack`` comes within 16 cycles.
+
+The entry is 35 bits (``cb_entry_t`` in ``rtl/frer/frer_pkg.sv``): ``take_any``, a 2-bit age, ``recov`` and 16 history bits. The 64 entries fill one DP16KD. A vector of 64 flip-flops marks the entries written since the last core reset, and an entry that is not marked reads as ``take_any``, so a core reset resets every stream at once without clearing the RAM.
+
+Two changes from the plain form keep the decide stage inside one cycle. They change neither the sources of the table nor their priority:
+
+- The bypass from ``old1`` and ``old2`` is selected in the read stage, from ``wr`` and ``old1``, which hold the same entries one cycle earlier. The chosen word is registered beside the RAM word, so the decide stage picks one of three: ``wr``, the RAM word, or the early word.
+- The position of the number against ``recov`` (ahead or behind by less than the history length, and by how much) is worked out in the read stage for the early word and for ``wr``, once with ``recov`` moved to the previous operation's number and once with it left as it was. The decide stage computes it only for the RAM word, which is registered. No subtractor is left in the loop from ``wr`` through the decision back to ``wr``.
+
+With the bypass multiplexer ahead of the subtractors, the unit reached 98.9 to 104.9 MHz out of context over four seeds. The figures of the present form are under Results.
+
+The sweep counts ``CB_RESET_INTERVAL`` units of 1,024 cycles and then issues one operation for each of the 64 streams. A stream that is not ``take_any`` and that no port is handling gets its age advanced, and is reset when its age already was 3. Every passed copy, and every held copy released to be forwarded, clears the age. A stream is therefore reset between 3 and 4 intervals after its last passed copy.
+
+Simulation checks
+-----------------
+
+Both modules carry assertions that are compiled out in synthesis. The block RAM model returns X for an entry read in the cycle in which it is written, so a missing bypass gives a wrong or unknown entry, which the shadow check reports. On copies of ``frer_eliminate`` with the early ``old1`` select removed (the model's variant 1) or the ``wr`` bypass removed, the shadow check fired in cases 5 and 4 of the throwaway bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Check
+   * - ``frer_eliminate``
+     - a lookup decided while the port's copy is not ``IDLE``
+   * - ``frer_eliminate``
+     - an end decided while the port's copy is ``IDLE``, ``HELD_GOOD`` or ``HELD_BAD``
+   * - ``frer_eliminate``
+     - an end whose stream and number differ from the port's copy
+   * - ``frer_eliminate``
+     - a held copy whose other port has no provisional copy of the same number
+   * - ``frer_eliminate``
+     - a decision on an entry that differs from a shadow copy of all 64 entries, updated at every decision (the ``truth`` of the pipeline model)
+   * - ``frer_replicate``
+     - a number drawn from a word that differs from a shadow copy of the counters
+   * - ``frer_replicate``
+     - a port classified again before its previous number was drawn
+
+Results
+-------
+
+Out of context at 104.2 MHz on ``clk_core``, at 937e21b. Seed 1 is the run of ``make synth-ooc``. Seeds 2 to 4 were placed and routed from the same netlist with the same options. At 2874667, whose RTL differs only by a signal alias, ``frer_eliminate`` reached 111.99, 112.35, 112.78 and 110.12 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Logic cells
+     - Flip-flops
+     - DP16KD
+   * - ``frer_eliminate``
+     - 112.03 MHz
+     - 112.99 MHz
+     - 106.41 MHz
+     - 114.10 MHz
+     - 1,521
+     - 687
+     - 1
+   * - ``frer_replicate``
+     - 115.19 MHz
+     - 114.35 MHz
+     - 113.52 MHz
+     - 113.60 MHz
+     - 424
+     - 437
+     - 1
+
+The worst paths of ``frer_eliminate`` run from the port registers through the arbiter into the early select of the read stage (seed 1), and from the decide-stage number through the position of the RAM word into ``wr_data`` (seed 3). Both are about three quarters routing. Together the units take 1,945 logic cells against the estimate of 2,400 and 2 block RAMs against 4. No unit testbench exists yet.
+
+Ports of frer_eliminate
+-----------------------
+
+The two redundant ports are indexed 0 (port 0) and 1 (port 4). Each has one request register for its lookups and copy ends, which the port fills in arrival order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core``
+     - in
+     - 1
+     - clock and its reset, asynchronous assertion
+   * - ``rq_valid``
+     - in
+     - [1:0]
+     - a request of that port is offered. It is held with its fields until ``rq_ready``
+   * - ``rq_end``
+     - in
+     - [1:0]
+     - 0 for the lookup at the R-tag, 1 for the end of the copy that was last looked up
+   * - ``rq_stream``
+     - in
+     - [1:0][5:0]
+     - lookup only, the stream number from the port's stream table (``cls_t.stream``)
+   * - ``rq_seq``
+     - in
+     - [1:0][15:0]
+     - lookup only, the sequence number of the R-tag
+   * - ``rq_good``
+     - in
+     - [1:0]
+     - end only, the copy ended with no ``rx_status_t`` bit set and ``out_drop`` low
+   * - ``rq_ready``
+     - out
+     - [1:0]
+     - the request register is free. A request is taken in a cycle with ``rq_valid`` and ``rq_ready``. Low in reset
+   * - ``res_valid``
+     - out
+     - [1:0]
+     - one-cycle result of the port's lookup, 4 to 7 cycles after it was taken
+   * - ``res_code``
+     - out
+     - [1:0][1:0]
+     - with ``res_valid``: ``CB_PASS`` (0) forward, ``CB_DROP`` (1) discard as duplicate or rogue, ``CB_HOLD`` (2) keep the copy in the ingress buffer until its release
+   * - ``rel_valid``
+     - out
+     - [1:0]
+     - one-cycle release of the port's held copy, 4 to 7 cycles after the other port's end was taken
+   * - ``rel_forward``
+     - out
+     - [1:0]
+     - with ``rel_valid``: 1 forward the copy, 0 discard it
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     -
+     - register slave of block 0x06, offsets 0x0000 to 0x0FFF (``doc/interface.rst``)
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     -
+     - acknowledge 1 to 16 cycles after ``reg_req``
+
+A lookup stays in its request register, and ``rq_ready`` stays low, until the result of the port's previous lookup has come back and the port holds no copy. The end of a held copy is taken while it is held. A port must offer the end of a copy only after that copy's lookup was taken, and must offer no lookup for a frame without an R-tag or for a stream whose role is not eliminate. A copy of an eliminated stream that has no R-tag is forwarded without a lookup.
+
+The receive side of a redundant port applies the results as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Cut-through copy
+     - Stored copy
+   * - ``CB_PASS``
+     - forwarded, provisional until its end
+     - queued at its end if its status is clean
+   * - ``CB_DROP``
+     - never started, its cells are returned
+     - dropped at its end
+   * - ``CB_HOLD``
+     - not started until ``rel_valid``
+     - not queued until ``rel_valid``
+   * - ``rel_valid`` with ``rel_forward``
+     - started as usual, with its own release and deadline
+     - queued at its end if its status is clean, or at once if it has ended
+   * - ``rel_valid`` without ``rel_forward``
+     - discarded
+     - discarded
+
+The end request should be offered no later than 2 cycles after the copy's ``eof`` word leaves the classifier, and the lookup as soon as the stream number is known, in parallel with the policer. A result waited for after the classifier's verdict would add up to 7 core cycles (90 ns) to every frame of a redundant stream, about the whole margin of the latency budget.
+
+Ports of frer_replicate
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core``
+     - in
+     - 1
+     - clock and its reset
+   * - ``cls_valid``
+     - in
+     - [7:0]
+     - classification result of each port, once per frame
+   * - ``cls``
+     - in
+     - ``cls_t`` [7:0]
+     - the result. A frame is numbered when ``hit`` is set, ``drop`` is clear and ``cb_role`` is 1
+   * - ``seq_valid``
+     - out
+     - [7:0]
+     - one cycle per numbered frame, 4 to 11 cycles after its ``cls_valid``, in the port's frame order
+   * - ``seq``
+     - out
+     - [7:0][15:0]
+     - with ``seq_valid``, the frame's sequence number, to ``XK_HDR1.rtag_seq``
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     -
+     - register slave of block 0x06, offsets 0x1000 to 0x1FFF
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     -
+     - acknowledge 1 to 16 cycles after ``reg_req``
+
+Each port and stream has its own counter of the next number, 512 in all. The counters sit in one block RAM and are not cleared by a core reset, so the numbers run on across it. A port's ``cls_valid`` must be at least 12 cycles after its previous one, which a frame of 18 bytes or more always is. Frames dropped later, for the queue cap or a bad status, leave a gap in the numbers, which the receiver's recovery accepts as a lost frame.
+
+The egress lane of ports 0 and 4 inserts the R-tag into a frame of role 1 after the 802.1Q tag, or after the source address of an untagged frame, using ``rtag_word(rtag_seq)`` of ``rtl/frer/frer_pkg.sv``. It sets ``rtag_inserted`` in the flags, adds 6 ticks to the deadline and lets the MAC apply the class 3 gate close 6 ticks late. The egress lane of every port removes the R-tag of a frame of role 2, sets ``rtag_removed`` and takes 6 ticks from the deadline. Both are specified in ``doc/spec.rst`` (Transmit path) and are not built.
 
 Model runs
 ----------
@@ -190,19 +408,50 @@ Broken variants
 Test cases
 ----------
 
-Each counterexample is a test case for the unit testbench. Numbers are 16 bits in the RTL, so the cases use the same numbers in a 16-bit space with the history length set to the model's.
+Each counterexample of a broken variant is a test case for the unit testbench of ``frer_eliminate``. The models count modulo 8 and the RTL modulo 65,536, so the model's numbers 7 and 0 become 65,535 and 0, which keeps the wrap between them. ``CB_HISTORY`` is set to the model's history length first. "Taken in cycle t" means ``rq_valid`` and ``rq_ready`` are both high in cycle t, and every lookup below waits for the result of the one before it on the same port. Every case must end with no simulation check firing.
 
-1. Cut first copy, second copy overlapping (variants 1 and 2 of ``frer_recovery``). The entry holds ``recov`` 7 with only bit 0 set. Port 0 looks up number 0 and forwards it. Port 4 looks up number 0 while port 0's copy is still arriving. Port 0's copy ends with a bad FCS, then port 4's copy ends good. Number 0 must leave exactly once, from port 4.
-2. Cut first copy, second copy after it (withdrawal without a held copy, also failed by variant 1). As case 1, but port 0's copy ends bad before port 4's R-tag. Port 4's copy must be forwarded.
-3. Release on withdrawal (variant 3). As case 1 up to the bad end on port 0. Port 4's copy must leave, and port 4's next lookup must then be taken.
-4. Both ports on one stream in one cycle (variant 2 of ``frer_pipeline``). Stream 1 with ``take_any`` set. Port 0 and port 4 present the lookup of number 3 in the same cycle, and again with port 4 one cycle later. Port 0's copy passes and port 4's copy is held.
-5. Read in the write cycle (variant 1 of ``frer_pipeline``). Stream 0 with ``take_any`` set. A second operation on stream 0 is issued exactly three cycles after the first and must see its result. In the counterexample these are port 4's lookup of number 7 and the end of that copy. The testbench also runs port 0's lookup of number 7 with port 4's lookup of number 7 three cycles later, which must be held.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Case and source
+     - Inputs
+     - Expected
+   * - 1. ``frer_recovery`` variant 1, number committed at the R-tag
+     - ``CB_HISTORY`` 4. Stream 0 brought to ``recov`` 65,535 with only bit 0 set (port 0 looks up 65,535 and ends good). Then port 0 looks up 0, port 4 looks up 0, port 0 ends bad, port 4 ends good
+     - port 0 ``CB_PASS``, port 4 ``CB_HOLD``, one ``rel_valid`` on port 4 with ``rel_forward`` 4 to 7 cycles after port 0's end was taken, nothing after port 4's end. ``CB_ENTRY`` of stream 0 reads 0x00000000 and ``CB_ENTRY_HIST`` 0x0003. Counters: 2 passed, 1 held, 1 held forwarded, no withdrawal
+   * - 2. ``frer_recovery`` variant 2, no hold
+     - ``CB_HISTORY`` 4. Stream 0 fresh after a core reset. Port 0 looks up 0, port 4 looks up 0, port 0 ends bad, port 4 ends good
+     - as case 1, with ``CB_ENTRY`` 0x00000000 and ``CB_ENTRY_HIST`` 0x0001
+   * - 3. ``frer_recovery`` variant 3, a held copy released only by a commit
+     - as case 1 up to port 0's bad end, then port 4 ends good and offers the lookup of 1
+     - ``rel_valid`` with ``rel_forward`` on port 4 after port 0's end. The lookup of 1 is taken after port 4's end and gives ``CB_PASS``
+   * - 4. ``frer_pipeline`` variant 2, no bypass
+     - ``CB_HISTORY`` 2. Stream 0 fresh. Port 4's lookup of 65,535 taken in cycle t and its good end in t + 2, so that the end issues two cycles after the lookup. Then port 0 looks up 65,535
+     - port 4 ``CB_PASS``, port 0 ``CB_DROP``. ``CB_ENTRY`` 0x0000FFFF, ``CB_ENTRY_HIST`` 0x0001. The same with port 0's lookup of 65,535 and port 4's in the same cycle, and one cycle later: port 0 ``CB_PASS`` and port 4 ``CB_HOLD``
+   * - 5. ``frer_pipeline`` variant 1, no bypass from ``old2``
+     - ``CB_HISTORY`` 2. Stream 0 fresh. Port 4's lookup of 65,535 taken in cycle t and its good end in t + 3, so that the end reads the RAM in the cycle of the lookup's write. Then port 0 looks up 65,535
+     - as case 4. Also port 0's lookup of 65,535 with port 4's lookup of 65,535 taken three cycles later: port 4 ``CB_HOLD``
+
+In the counterexample of case 5 the model's port 4 first loses the frame of stream 1, which gives no request. The expected outputs of all five cases were checked on the RTL of 2874667 (the same logic as 937e21b) with a throwaway bench that is not in the repository.
+
+Reference model
+---------------
+
+The reference model (``refmodel/``) has the unit's rules in the same terms as this note:
+
+- ``Recovery`` runs the vector recovery with provisional numbers, held copies, the reset sweep, the host reset and the core reset, and counts what the counters of ``frer_eliminate`` count. It follows the message model, one message at a time.
+- ``SequenceGenerator`` numbers each port's streams from 0, modulo 2^16.
+- ``insert_rtag`` and ``remove_rtag`` build the copies, and ``Model::decide`` gives every egress port its tag change (``PortExpect::rtag``). A scheduled copy with an inserted tag is 6 bytes longer, has 6 ticks more to its deadline and sees the class 3 close 6 ticks late. A removed tag takes 6 bytes and 6 ticks off.
+- ``held_copy_start`` says whether a held copy released for forwarding leaves on time, from the first copy's end, with the 64 ticks of a clock loss. It gives either fate in the 96 ticks before the release, where the figure is a budget. Whether the wire is free is the ``TransmitMac``'s answer.
+
+``make test`` runs the model's tests of each rule. ``Model::decide`` stays one frame at a time, so the fate of a copy at the eliminator is not part of it and the top-level checker does not use ``Recovery`` yet. The transmit FIFO word count of a copy whose tag is inserted or removed is not adjusted in the ``TransmitMac`` timing.
 
 What the models leave out
 -------------------------
 
-- Time. The hold is safe in the protocol, but a held copy keeps its own release tick (its SFD plus ``CT_DELAY``). If the first copy ends more than the cut-through delay after the second copy's SFD, the released copy reaches the transmit MAC after its release and is dropped as late. A path cut early (clock stop, RX_ER) ends the first copy within about 100 ticks and is covered. A long first copy that ends with a bad FCS at its last byte is not, and that frame is then lost on both paths. This is not fixed by the unit and stays open.
-- The timeout in the pipeline. The timer is checked only in the message model, where it fires while both paths are quiet and level. Checking it as a third writer multiplied the pipeline model's states by more than eight and ran past five minutes, so it was taken out. In the RTL the timer must enter through the same arbiter, after port 4, and take the same bypass.
+- Time. The models decide which copy leaves, not when. A held copy keeps its own release tick, and if it is released too late the transmit MAC drops it as late (specification, 802.1CB, Held copies). Whether it is late depends on the path skew, which the models do not bound in time. The skew limits are schedule constraints (``doc/interface.rst``).
+- The timeout in the pipeline. The timer is checked only in the message model, where it fires while both paths are quiet and level. Checking it as a third writer multiplied the pipeline model's states by more than eight and ran past five minutes, so it was taken out. In the RTL the sweep enters through the same arbiter, after port 4 and the host, and takes the same bypass. The host's accesses to the entries are not modelled either.
 - Sizes. The models use 2 streams and numbers of 3 bits, where the RTL has 64 streams and numbers of 16 bits. The rogue case is never reached because the models keep the path skew inside the history. The depth of the queue of lookups behind a held copy is not modelled.
-- The replication side, R-tag insertion and removal, and the deadline shift for an inserted tag.
+- The replication side, R-tag insertion and removal, and the deadline shift for an inserted tag. These are in the reference model.
 - Resets of ``clk_core`` and of a receive side in the middle of a copy. A copy truncated by a receive reset ends bad and is covered as a bad end, but a core reset that clears the port registers and the entries together is not modelled.
