@@ -976,6 +976,99 @@ module tb_buffer_freelist;
     end_case();
   endtask
 
+  // RESET AND REFILL RULES
+  // Cases added for the reset rule of the specification (no port accepts a transfer while
+  // its logic is in reset) and the refill rule of the ingress buffer note.
+
+  // A reader's chain and a link read are offered when rst rises and stay offered through
+  // the reset. Neither rfree_ready nor lrd_grant may be high while rst is asserted. After
+  // the reset the cells come from the counter again, from cell 0, with the first take in
+  // the first cycle that alloc_valid allows.
+  task automatic case_reset_handshakes();
+    chain_t chain;
+    int     accepted;
+    int     granted;
+    int     offered;
+    begin_case("reset_refuses_release_and_link_read");
+    take_everything();
+    release_chain(3, 1'b1, chain);
+    read_busy = 1'b1;
+    read_cell = chain.head;
+    accepted  = 0;
+    granted   = 0;
+    offered   = 0;
+    rst = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      tick();
+      if (rfree_valid || lrd_req) offered++;
+      if (rfree_valid && rfree_ready) accepted++;
+      if (lrd_req && lrd_grant) granted++;
+
+      // the model's refusal limit is for a running unit
+      read_denied = 0;
+      read_busy   = 1'b1;
+    end
+    if (offered == 0) error("setup: nothing was offered during the reset");
+    if (accepted > 0) error($sformatf("rfree_ready high in %0d of 6 cycles of reset with a chain offered", accepted));
+    if (granted > 0) error($sformatf("lrd_grant high in %0d of 6 cycles of reset with a link read requested", granted));
+
+    // first cycle after the reset
+    model_reset();
+    read_busy = 1'b0;
+    rst = 1'b0;
+    take_everything();
+    if (taken_count != NCELLS) error($sformatf("%0d cells handed out after the reset, expected %0d", taken_count, NCELLS));
+    for (int i = 0; i < 4 && i < taken_log.size(); i++)
+      if (taken_log[i] != i) error($sformatf("take %0d after the reset got cell %0d, the counter gives %0d", i, taken_log[i], i));
+    finish_case();
+    end_case();
+  endtask
+
+  // Every take is followed by at most one empty cycle of the allocation register while a
+  // cell is free. Single-cell chains are listed, then taken back to back while a link read
+  // is asked for in every cycle, and each take is checked on its own.
+  task automatic case_refill_after_take();
+    chain_t chain;
+    int     takes;
+    int     late;
+    int     since;
+    begin_case("allocation_register_empty_one_cycle_after_take");
+    size_pattern = '{1};
+    take_everything();
+    takes = 0;
+    late  = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 12; k++) release_chain(1, (k + round) % 2 == 0, chain);
+      wait_returned();
+      idle(3);
+      frame_target = 1;
+      take_auto    = 1'b1;
+      take_percent = 100;
+      read_percent = 100;
+      since = -1;
+      for (int n = 0; n < 60; n++) begin
+        tick();
+        if (since >= 0) since++;
+        if (since == 2 && !alloc_valid && listed > 0) begin
+          late++;
+          error($sformatf("allocation register still empty two cycles after a take, %0d cells listed", listed));
+        end
+        if (prev_take) begin
+          since = 0;
+          takes++;
+        end
+      end
+      take_auto    = 1'b0;
+      read_percent = 0;
+      close_frame();
+      idle(4);
+    end
+    $display("    %0d takes checked, %0d refilled late", takes, late);
+    if (takes < 40) error($sformatf("setup: only %0d takes", takes));
+    finish_case();
+    end_case();
+  endtask
+
   // MAIN
   // +case=name runs one case alone.
   string only;
@@ -985,10 +1078,11 @@ module tb_buffer_freelist;
   endfunction
 
   initial begin
-    string names [9] = '{"fresh_cells_after_reset", "empty_list_holds_no_cell", "release_while_empty",
-                         "last_cell_popped_as_chain_returns", "release_at_every_offset_around_a_take",
-                         "writer_link_meets_release", "dropped_chains_back_to_back", "reset_in_traffic",
-                         "random_near_empty"};
+    string names [11] = '{"fresh_cells_after_reset", "empty_list_holds_no_cell", "release_while_empty",
+                          "last_cell_popped_as_chain_returns", "release_at_every_offset_around_a_take",
+                          "writer_link_meets_release", "dropped_chains_back_to_back", "reset_in_traffic",
+                          "random_near_empty", "reset_refuses_release_and_link_read",
+                          "allocation_register_empty_one_cycle_after_take"};
     int planned;
     if (!$value$plusargs("case=%s", only)) only = "";
     planned = 0;
@@ -1011,6 +1105,8 @@ module tb_buffer_freelist;
     if (wanted(names[6])) case_drop_register();
     if (wanted(names[7])) case_reset_in_traffic();
     if (wanted(names[8])) case_random();
+    if (wanted(names[9])) case_reset_handshakes();
+    if (wanted(names[10])) case_refill_after_take();
     $display("DONE");
     $finish;
   end

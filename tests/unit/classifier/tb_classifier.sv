@@ -1694,6 +1694,65 @@ module tb_classifier;
     end_case();
   endtask
 
+  // COUNTER READS WITH EVENTS IN FLIGHT
+  // Added for the register map rule that a counter read returns the count before or after
+  // the increment of an event in the same cycle. Minimum frames give a cls_valid every 32
+  // cycles, and the frames-classified counter is read at every spacing from 2 to 8 cycles.
+  // The read is judged against the cls_valid pulses seen at the port, whatever the pre-counter
+  // still holds, and its acknowledge is awaited rather than timed.
+  bit          probe_on = 1'b0;
+  bit          probe_busy = 1'b0;
+  int          probe_before [NDUT];
+  int          probe_after [NDUT];
+  int          probe_short [NDUT];
+  logic [31:0] probe_data [NDUT];
+  int          probe_latency [NDUT];
+
+  initial begin
+    int spacing;
+    spacing = 0;
+    forever begin
+      tick();
+      if (probe_on) begin
+        probe_busy = 1'b1;
+        for (int d = 0; d < NDUT; d++) probe_before[d] = cls_count[d];
+        request_now(PR, 1'b0, 8'h10, 32'h0);
+        tick();
+        for (int d = 0; d < NDUT; d++) probe_after[d] = cls_count[d];
+        collect(PR, 8'h10, 1'b0, 1, probe_data, probe_latency);
+        for (int d = 0; d < NDUT; d++)
+          if (int'(probe_data[d]) < probe_before[d] || int'(probe_data[d]) > probe_after[d]) begin
+            if (probe_before[d] - int'(probe_data[d]) > probe_short[d])
+              probe_short[d] = probe_before[d] - int'(probe_data[d]);
+            fail($sformatf("unit %0d: frames classified reads %0d with %0d results before the request and %0d after its cycle",
+                           d, probe_data[d], probe_before[d], probe_after[d]));
+          end
+        repeat (spacing % 7) tick();
+        spacing++;
+        probe_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic case_counter_read_in_flight();
+    Frame q [$];
+    Frame f;
+    begin_case("counter_read_counts_events_in_pre_counter");
+    for (int k = 0; k < 60; k++) begin
+      f = untagged_frame($sformatf("frame %0d", k));
+      f.gap = 2;
+      q.push_back(f);
+    end
+    for (int d = 0; d < NDUT; d++) probe_short[d] = 0;
+    probe_on = 1'b1;
+    run_traffic(q, 1'b0, 0, 40);
+    probe_on = 1'b0;
+    while (probe_busy) tick();
+    for (int d = 0; d < NDUT; d++)
+      if (probe_short[d] > 0) $display("    unit %0d: a read left out up to %0d results", d, probe_short[d]);
+    end_case();
+  endtask
+
   // KEY WRITES MET BY FRAMES AND RESETS
   function automatic logic [31:0] key_word(input int key);
     return {key[15], 16'd0, key[14:0]};
@@ -1917,7 +1976,7 @@ module tb_classifier;
 
   // SEQUENCE
   initial begin
-    $display("PLAN 31");
+    $display("PLAN 32");
     model_reset();
     drive_idle();
     for (int e = 0; e < 64; e++) begin
@@ -1962,6 +2021,7 @@ module tb_classifier;
     case_reset_table_access();
     case_key_write_traffic();
     case_reset_key_write();
+    case_counter_read_in_flight();
 
     $display("%0d passed, %0d failed", cases_passed, cases_failed);
     $display("DONE");
