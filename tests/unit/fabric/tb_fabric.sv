@@ -1042,6 +1042,61 @@ module tb_fabric;
       error($sformatf("store-and-forward frame started %0d cycles after the reset", f_start[sf] - released));
   endtask
 
+  // FIRST CYCLE AFTER A CORE RESET
+  // Added for the reset rule of the specification. Every buffer's xin carries words while
+  // rst_core is asserted and in the first cycle after it, when no reader has been started,
+  // and none of them may reach a lane. In that first cycle a scheduled head, a
+  // store-and-forward head and every lane_ready are already up, and both frames must be
+  // started and delivered. Only the handshakes are awaited, so no start latency is assumed.
+  // A register request made in the reset must never be acknowledged.
+  task automatic put_stale_words(int n);
+    xword_t stale;
+    stale = '0;
+    stale.valid = 1'b1;
+    stale.mask = '1;
+    stale.kind = 2'(n % 4);
+    stale.data = {32'hDEAD_0000 | 32'(n), 32'hBEEF_0000};
+    for (int i = 0; i < NSRC; i++) xin[i] = stale;
+  endtask
+
+  task automatic case_reset_first_cycle();
+    int sched, sf;
+    begin_case("rst_core: xin words in reset and in the first cycle after reach no lane, heads of that cycle started");
+    open_all_gates();
+    #2;
+    rst_core = 1'b1;
+    epoch++;
+    for (int n = 0; n < 12; n++) begin
+      @(negedge clk_core);
+      #0.5;
+      put_stale_words(n);
+      reg_req = n == 4;
+      reg_we = 1'b0;
+      reg_addr = {4'd2, 4'h0, 8'(C_SF)};
+    end
+
+    // first cycle after the reset
+    @(negedge clk_core);
+    #0.5;
+    rst_core = 1'b0;
+    put_stale_words(12);
+    sched = add_ct(1, 9'b0_0001_1000, 100, core_now + 32'd800);
+    sf = add_sf(0, 6, 0, 60);
+    ct_head_valid[1] = 1'b1;
+    ct_head_mask[1] = f_mask[sched];
+    sf_head_valid[0][6][0] = 1'b1;
+    sf_head_len[0][6][0] = 11'(f_len[sf]);
+    for (int i = 0; i < NSRC; i++) lane_ready_in[i] = lane_ready[i];
+    for (int n = 0; n < 64; n++) begin
+      step();
+      if (reg_ack) error($sformatf("register request made in the reset acknowledged %0d cycles after it", n + 1));
+    end
+    wait_started(sched, 200);
+    wait_started(sf, 200);
+    if (f_start[sched] < 0) error("scheduled head of the first cycle after the reset not started in 200 cycles");
+    if (f_start[sf] < 0) error("store-and-forward head of the first cycle after the reset not started in 200 cycles");
+  endtask
+
   // SEQUENCE
   initial begin
     total_pass = 0;
@@ -1052,8 +1107,8 @@ module tb_fabric;
     case_errors = 0;
     for (int e = 0; e < 8; e++)
       for (int c = 0; c < 4; c++) gate_close[e][c] = core_now + 32'h2000_0000;
-    $display("PLAN 18");
-    for (int n = 0; n < 18; n++) begin
+    $display("PLAN 19");
+    for (int n = 0; n < 19; n++) begin
       case (n)
         0: begin
           begin_case("outputs low while rst_core is asserted");
@@ -1078,7 +1133,8 @@ module tb_fabric;
         14: case_ready_loop();
         15: case_mixed();
         16: case_registers();
-        default: case_core_reset();
+        17: case_core_reset();
+        default: case_reset_first_cycle();
       endcase
       end_case();
     end

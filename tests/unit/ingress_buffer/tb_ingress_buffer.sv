@@ -239,6 +239,10 @@ module tb_ingress_buffer;
   endfunction
 
   // LANE SOURCE
+  // With release_with_sof the first word is driven just after a falling edge together with
+  // the end of rst_core, so that it is on the lane in the first cycle after the reset.
+  bit release_with_sof = 1'b0;
+
   task automatic send(int id, int pace, int cls_at);
     int words;
     int slot;
@@ -259,7 +263,12 @@ module tb_ingress_buffer;
         in_valid  <= 1'b0;
         cls_valid <= 1'b0;
       end
-      @(negedge clk);
+      if (w == 0 && release_with_sof) begin
+        @(negedge clk);
+        #0.5;
+        rst_core = 1'b0;
+      end else
+        @(negedge clk);
       if (abort_lane) begin
         in_valid  <= 1'b0;
         cls_valid <= 1'b0;
@@ -1165,6 +1174,65 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
+  // FIRST CYCLE AFTER A CORE RESET
+  // Added for the reset rule of the specification. The lane words of a whole scheduled
+  // frame with its classification, a scheduled start every fifth cycle and a register read
+  // are offered while rst_core is asserted, and must leave no head, no read, no count and no
+  // acknowledge behind. The sof word of a scheduled frame and its classification are then on
+  // the lane in the first cycle after the reset, a store-and-forward frame follows, and both
+  // must be read whole.
+  task automatic case_core_reset_first_cycle();
+    int id;
+    int words;
+    begin_case("core_reset_first_cycle");
+    @(negedge clk);
+    rst_core <= 1'b1;
+    repeat (2) @(negedge clk);
+    id = new_frame(200, CLASS_SCHED, 9'b000000010);
+    expect_dropped(id);
+    words = f_len[id] / 2;
+    for (int w = 0; w < words; w++) begin
+      @(negedge clk);
+      #0.5;
+      in_valid      = 1'b1;
+      in_lane.sof   = w == 0;
+      in_lane.eof   = w == words - 1;
+      in_lane.half  = 1'b0;
+      in_lane.data  = {fbyte(id, 2 * w + 1), fbyte(id, 2 * w)};
+      in_status     = '0;
+      cls_valid     = w == 1;
+      cls           = f_cls[id];
+      start_valid   = w % 5 == 2;
+      start_sched   = 1'b1;
+      reg_req       = w == 4;
+      reg_we        = 1'b0;
+      reg_addr      = 16'(R_FREE);
+    end
+    @(negedge clk);
+    #0.5;
+    in_valid    = 1'b0;
+    cls_valid   = 1'b0;
+    start_valid = 1'b0;
+    repeat (3) @(negedge clk);
+
+    id = clean_frame(300, CLASS_SCHED, 9'b000000010);
+    release_with_sof = 1'b1;
+    fork
+      send(id, PACE_WIRE, 0);
+      repeat (66) begin
+        @(negedge clk);
+        if (reg_ack && !rst_core) error("register request made in the reset acknowledged after it");
+      end
+    join
+    release_with_sof = 1'b0;
+    for (int c = 0; c < NCOUNT; c++) cnt_base[c] = 0;
+    gap();
+    id = clean_frame(200, 0, 9'b000001000);
+    send(id, PACE_WIRE, 14);
+    drain();
+    end_case();
+  endtask
+
   // Random lengths, classes, masks and pacing, with ready lanes and held lanes mixed.
   task automatic case_mixed_traffic();
     int id;
@@ -1189,7 +1257,7 @@ module tb_ingress_buffer;
   initial begin
     int planned;
     int timeout;
-    planned = 14;
+    planned = 15;
     $display("PLAN %0d", planned);
     next_id = 0;
     cycle   = 0;
@@ -1213,6 +1281,7 @@ module tb_ingress_buffer;
     case_clock_loss();
     case_core_reset();
     case_mixed_traffic();
+    case_core_reset_first_cycle();
     $display("largest lane FIFO fill %0d of %0d words", max_fifo, LANE_FIFO);
     $display("DONE");
     $finish;

@@ -765,6 +765,60 @@ module tb_rx_port;
     end_case(1'b0);
   endtask
 
+  // FIRST CYCLE AFTER A RECEIVE-SIDE RESET
+  // Added for the reset rule of the specification. A burst sent while host_rx_reset holds
+  // the receive side in reset makes neither a toggle nor a lane word, and a burst whose first
+  // byte is on rx_data in the first rx_clk cycle after the receive side leaves its reset is
+  // received whole. That cycle is found on the unit's own rst_rx, because the 32 settling
+  // cycles of the note (Resets and clock loss) are inside the unit. Every port runs on the
+  // one rx_clk and reset, so port 0 stands for all.
+  task automatic hold_rx_reset(bit with_burst);
+    logic [7:0] bytes[$];
+    @(negedge clk_core);
+    host_rx_reset <= 1'b1;
+    wait (g_dut[0].dut.rst_rx === 1'b1);
+    if (with_burst) begin
+      make_frame(bytes, 64);
+      send_burst(bytes);
+    end else
+      idle(20);
+    @(negedge clk_core);
+    host_rx_reset <= 1'b0;
+    @(negedge g_dut[0].dut.rst_rx);
+  endtask
+
+  task automatic case_rx_reset_first_cycle();
+    logic [7:0] bytes[$];
+    begin_case("receive-side reset: burst in reset ignored, preamble from the first rx_clk cycle after it received whole");
+    hold_rx_reset(1'b1);
+    make_frame(bytes, 100);
+    expect_all(bytes, 1'b1, 1'b0, "seven preamble bytes from the first cycle after the reset");
+    send_burst(bytes, 7);
+    good_frame(64, "frame after it");
+    end_case();
+  endtask
+
+  // The note takes a frame with no preamble at all, so the SFD itself is placed in each of
+  // the first four rx_clk cycles after the reset.
+  task automatic case_rx_reset_first_sfd();
+    logic [7:0] bytes[$];
+    begin_case("receive-side reset: SFD without preamble in each of the first four rx_clk cycles after it received whole");
+    for (int offset = 0; offset < 4; offset++) begin
+      int errors_before = case_errors;
+      hold_rx_reset(1'b0);
+      idle(offset);
+      make_frame(bytes, 100);
+      expect_all(bytes, 1'b1, 1'b0, $sformatf("SFD in cycle %0d after the reset", offset + 1));
+      send_burst(bytes, 0);
+      good_frame(64, "frame after it");
+      idle(40);
+      repeat (20) @(negedge clk_core);
+      compare_frames();
+      if (case_errors != errors_before) $display("    SFD in cycle %0d after the reset: frame not received as sent", offset + 1);
+    end
+    end_case();
+  endtask
+
   // The first received frame must be a prefix of the burst closed by one filler byte with truncated.
   function automatic void expect_cut(logic [7:0] bytes[$], string what, bit filler);
     for (int d = 0; d < NDUT; d++) begin
@@ -910,7 +964,7 @@ module tb_rx_port;
     total_fail = 0;
     exp_losses = 0;
     exp_overflows = 0;
-    $display("PLAN 19");
+    $display("PLAN 21");
     #100ns;
     case_startup();
     case_lengths();
@@ -931,6 +985,8 @@ module tb_rx_port;
     case_core_reset();
     case_global_reset();
     case_registers();
+    case_rx_reset_first_cycle();
+    case_rx_reset_first_sfd();
     $display("DONE");
     $finish;
   end

@@ -1395,6 +1395,16 @@ module tb_time_unit;
     end_case();
   endtask
 
+  // rst_tx rises at a tick, where the time and the gates stop being known
+  task automatic raise_rst_tx();
+    next_tick();
+    rst_tx = 1'b1;
+    push_cycle_epoch(now_tick() - 1, EPOCH_UNKNOWN);
+    gate_check = 1'b0;
+    lookahead_check = 1'b0;
+    core_bank_check = 1'b0;
+  endtask
+
   task automatic case_tx_reset();
     access_t     r;
     capture_t    c;
@@ -1406,12 +1416,7 @@ module tb_time_unit;
     time_write(R_INCR_FRAC, 32'h1234);
     sfd_round();
     repeat (8) next_core();
-    next_tick();
-    rst_tx = 1'b1;
-    push_cycle_epoch(now_tick() - 1, EPOCH_UNKNOWN);
-    gate_check = 1'b0;
-    lookahead_check = 1'b0;
-    core_bank_check = 1'b0;
+    raise_rst_tx();
     for (int p = 0; p < 8; p++) expected[p] = {};
     records_on = 1'b0;
     repeat (2) next_core();
@@ -1436,6 +1441,47 @@ module tb_time_unit;
     time_known = 1'b1;
     push_cycle_epoch(now_tick(), EPOCH_OFF);
     records_on = 1'b1;
+    sfd_round();
+    drain_records();
+    end_case();
+  endtask
+
+  // FIRST CYCLE AFTER A CLK_TX RESET
+  // Added for the reset rule of the specification. rst_tx resets neither the cycle table
+  // slave nor the tables, so a table write and read while rst_tx is asserted are answered,
+  // and a read made in the first core cycle after rst_tx returns the written entry. An SFD
+  // toggled in the first tick after rst_tx gives its exact record, or none while the
+  // timestamp crossing is still in reset (note, Timestamp records). The next round of SFDs
+  // must give every record.
+  task automatic case_tx_reset_first_cycle();
+    access_t r;
+    begin_case("rst_tx alone: cycle table served in reset and in the first core cycle after, SFD in the first tick after");
+    records_on = 1'b1;
+    consume = 1'b1;
+    forget_time();
+    raise_rst_tx();
+    repeat (2) next_core();
+    cyc_access(1'b1, table_addr(5, 7, 0), 32'h0C0F_FEE0, r);
+    cyc_access(1'b0, table_addr(5, 7, 0), '0, r);
+    if (r.acked && r.data[27:0] !== 28'hC0F_FEE0)
+      error($sformatf("shadow entry reads 0x%07h while rst_tx is asserted", r.data[27:0]));
+    cyc_access(1'b1, table_addr(5, 7, 0), 32'h0000_1F40, r);
+    wait_ticks(40);
+
+    next_tick();
+    rst_tx = 1'b0;
+    fork
+      cyc_access(1'b0, table_addr(5, 7, 0), '0, r, 1'b1);
+      sfd(0);
+    join
+    if (r.acked && r.data[27:0] !== 28'h000_1F40)
+      error($sformatf("shadow entry reads 0x%07h in the first core cycle after rst_tx", r.data[27:0]));
+    repeat (60) next_core();
+    if (expected[0].size() == 1) begin
+      $display("    %s: no record of the SFD in the first tick after rst_tx, which the note allows", case_name);
+      expected[0] = {};
+    end
+    push_cycle_epoch(now_tick(), EPOCH_OFF);
     sfd_round();
     drain_records();
     end_case();
@@ -1477,7 +1523,7 @@ module tb_time_unit;
       $finish;
     end
 
-    $display("PLAN 18");
+    $display("PLAN 19");
     case_startup();
     case_time_rate();
     case_step_set();
@@ -1494,6 +1540,7 @@ module tb_time_unit;
     case_core_time();
     case_record_cycle();
     case_arst_ticks();
+    case_tx_reset_first_cycle();
     $display("DONE");
     $finish;
   end

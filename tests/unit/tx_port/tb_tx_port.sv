@@ -905,6 +905,73 @@ module tb_tx_port;
     report();
   endtask
 
+  // FIRST CYCLE AFTER A RESET OF EITHER CLOCK
+  // Added for the reset rule of the specification. lane_ready must be low in every core
+  // cycle in which rst_tx or rst_core is asserted. A whole frame pushed onto xin in that
+  // time, whatever lane_ready shows, never reaches the pins. The next frame is offered from
+  // the first cycle in which lane_ready is high again and must leave whole, so the test
+  // follows the handshake and not the two cycles of the note.
+  task automatic push_unasked(TxFrame f);
+    xword_t word;
+    xhdr1_t hdr;
+    int words = (f.data.size() + 7) / 8;
+    word = '0;
+    word.valid = 1'b1;
+    word.mask = 9'(1) << PORT;
+    word.kind = XK_HDR0;
+    @(negedge clk_core);
+    xin <= word;
+    hdr = '0;
+    hdr.ingress = 4'd1;
+    hdr.length = LEN_W'(f.data.size());
+    word.kind = XK_HDR1;
+    word.data = 64'(hdr);
+    @(negedge clk_core);
+    xin <= word;
+    for (int w = 0; w < words; w++) begin
+      word.kind = (w == words - 1) ? XK_LAST : XK_DATA;
+      word.data = {32'(w), 32'h5A5A_0000};
+      @(negedge clk_core);
+      xin <= word;
+    end
+    @(negedge clk_core);
+    xin <= '0;
+  endtask
+
+  task automatic case_reset_handshake(bit core);
+    logic [31:0] value;
+    bit acked;
+    int high_cycles;
+    begin_case(core ? "rst_core: lane_ready low in reset, frame pushed in reset never sent, frame offered as lane_ready rises sent"
+                    : "rst_tx: lane_ready low in reset, frame pushed in reset never sent, frame offered as lane_ready rises sent");
+    high_cycles = 0;
+    @(negedge clk_core);
+    if (core) rst_core = 1'b1;
+    else rst_tx = 1'b1;
+    fork
+      push_unasked(new_frame(120, "pushed during the reset"));
+      repeat (24) begin
+        @(negedge clk_core);
+        if (lane_ready !== 1'b0) high_cycles++;
+      end
+      if (!core) begin
+        reg_read(16'(C_SENT), value, acked);
+        if (!acked) error("counter read during rst_tx not acknowledged");
+      end
+    join
+    if (high_cycles > 0) error($sformatf("lane_ready high in %0d of 24 core cycles of the reset", high_cycles));
+    if (core) begin
+      @(negedge clk_core);
+      rst_core = 1'b0;
+      for (int c = 0; c < NCOUNT; c++) counter_base[c] = 0;
+    end else begin
+      @(negedge clk_tx);
+      rst_tx = 1'b0;
+    end
+    send_now(new_frame(90, "offered as lane_ready rises"), new_frame(64, "second frame"));
+    end_case();
+  endtask
+
   task automatic case_registers();
     logic [31:0] value;
     bit acked;
@@ -921,7 +988,7 @@ module tb_tx_port;
   initial begin
     total_pass = 0;
     total_fail = 0;
-    $display("PLAN 16");
+    $display("PLAN 18");
     #100ns;
     case_startup();
     case_wrap();
@@ -939,6 +1006,8 @@ module tb_tx_port;
     case_tx_reset();
     case_core_reset();
     case_registers();
+    case_reset_handshake(1'b0);
+    case_reset_handshake(1'b1);
     $display("DONE");
     $finish;
   end
