@@ -1025,7 +1025,7 @@ module tb_buffer_freelist;
   endtask
 
   // Every take is followed by at most one empty cycle of the allocation register while a
-  // cell is free. Single-cell chains are listed, then taken back to back while a link read
+  // cell is free (ingress buffer note, Release of cells). Single-cell chains are listed, then taken back to back while a link read
   // is asked for in every cycle, and each take is checked on its own.
   task automatic case_refill_after_take();
     chain_t chain;

@@ -1048,7 +1048,9 @@ module tb_fabric;
   // and none of them may reach a lane. In that first cycle a scheduled head, a
   // store-and-forward head and every lane_ready are already up, and both frames must be
   // started and delivered. Only the handshakes are awaited, so no start latency is assumed.
-  // A register request made in the reset must never be acknowledged.
+  // A register request made in the reset must not be acknowledged within the 64 cycles after
+  // which the master gives up (specification, Register bus). The 200 cycles allowed for a
+  // start are a bound of the testbench only.
   task automatic put_stale_words(int n);
     xword_t stale;
     stale = '0;

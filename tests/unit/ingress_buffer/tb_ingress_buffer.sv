@@ -1180,7 +1180,8 @@ module tb_ingress_buffer;
   // are offered while rst_core is asserted, and must leave no head, no read, no count and no
   // acknowledge behind. The sof word of a scheduled frame and its classification are then on
   // the lane in the first cycle after the reset, a store-and-forward frame follows, and both
-  // must be read whole.
+  // must be read whole. The late acknowledge is watched for the 64 cycles of the master's
+  // give-up (specification, Register bus) and two more.
   task automatic case_core_reset_first_cycle();
     int id;
     int words;

@@ -1451,8 +1451,9 @@ module tb_time_unit;
   // slave nor the tables, so a table write and read while rst_tx is asserted are answered,
   // and a read made in the first core cycle after rst_tx returns the written entry. An SFD
   // toggled in the first tick after rst_tx gives its exact record, or none while the
-  // timestamp crossing is still in reset (note, Timestamp records). The next round of SFDs
-  // must give every record.
+  // timestamp crossing is still in reset (note, Timestamp records). It is awaited for the
+  // 236 core cycles (3 x 75 + 11) within which the same note puts a record in the log. The
+  // next round of SFDs must give every record.
   task automatic case_tx_reset_first_cycle();
     access_t r;
     begin_case("rst_tx alone: cycle table served in reset and in the first core cycle after, SFD in the first tick after");
@@ -1476,7 +1477,7 @@ module tb_time_unit;
     join
     if (r.acked && r.data[27:0] !== 28'h000_1F40)
       error($sformatf("shadow entry reads 0x%07h in the first core cycle after rst_tx", r.data[27:0]));
-    repeat (60) next_core();
+    repeat (236) next_core();
     if (expected[0].size() == 1) begin
       $display("    %s: no record of the SFD in the first tick after rst_tx, which the note allows", case_name);
       expected[0] = {};
