@@ -245,6 +245,135 @@ Carry cells
 
 The classifier builds its rate, release and deadline adders from CCU2C cells when ``SYNTHESIS`` is defined, with the choice of the first operand inside the cells' truth tables, and from plain expressions otherwise. Every other simulation sees the plain expressions, so ``tests/carry/run.sh`` runs the classifier's unit testbench once more with ``SYNTHESIS`` defined and the ECP5 cell models of Yosys in place of the classifier's own port list of the cell. It fails unless the build contains the classifier's carry cells and every case passes. With one truth table changed by one bit, 11 of its 31 cases fail.
 
+Resets in the unit tests
+------------------------
+
+The reset rule of the specification has two sides. While the logic behind a port is in reset, the port takes no transfer, so its ready, acknowledge and valid outputs stay low and nothing offered to it leaves a trace. In the first cycle after the reset ends, a transfer is handled as the unit note says for any other cycle. We test both sides in the unit testbenches, where a transfer can be put into a chosen cycle. The cases wait for the handshake of each port (valid and ready, request and acknowledge) rather than count cycles, so a change of latency in a unit does not break them. Where a case uses a number from a note, its comment names the note.
+
+Results are for the tests of 1b6fb28 on the RTL of b2c2493, and on the RTL of 9d98965, which gates the free list's handshakes with its reset and counts the pre-counter in a classifier counter read. Cases added for this table are marked (new). The others were already in the testbenches and check the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Port
+     - Domain
+     - Test
+     - b2c2493
+     - 9d98965
+   * - free list
+     - ``rfree``, ``lrd``
+     - ``clk_core``
+     - ``reset_refuses_release_and_link_read`` (new): a chain and a link read offered through 6 reset cycles are neither accepted nor granted, and the counter hands out cell 0 first after the reset
+     - fail
+     - pass
+   * - free list
+     - ``take``
+     - ``clk_core``
+     - ``allocation_register_empty_one_cycle_after_take`` (new): after each of 48 takes from the list, with a link read asked for in every cycle, the register is full again by the second cycle
+     - pass
+     - pass
+   * - classifier
+     - ``port_reg``
+     - ``clk_core``
+     - ``counter_read_counts_events_in_pre_counter`` (new): a read of the frames-classified counter returns the count of ``cls_valid`` pulses before its request cycle or including it, at read spacings of 2 to 8 cycles under minimum frames
+     - fail
+     - pass
+   * - classifier
+     - lane, ``st_reg``, ``port_reg``
+     - ``clk_core``
+     - ``core_reset_mid_frame_counter_access``, ``core_reset_table_access``, ``core_reset_during_key_write``: no acknowledge of a request made in reset, a frame with its sof in the first cycle dropped as ``DROP_DISABLED``, a counter read, a table read and a key write in the first cycle
+     - pass
+     - pass
+   * - ingress buffer
+     - lane, ``cls``, ``start``, ``reg``
+     - ``clk_core``
+     - ``core_reset_first_cycle`` (new): a frame with its classification, starts and a register read offered in reset leave no head, read, count or acknowledge, and a scheduled sof with its classification in the first cycle is read whole. ``core_reset``: a register read in the first cycle
+     - pass
+     - pass
+   * - fabric
+     - ``xin``, heads, ``lane_ready_in``, ``reg``
+     - ``clk_core``
+     - ``rst_core: xin words in reset ...`` (new): words on every ``xin`` in reset and in the first cycle reach no lane, heads raised in the first cycle are started and delivered, a request made in reset is not acknowledged in 64 cycles. ``outputs low while rst_core is asserted`` and ``rst_core in mid-traffic, access and start in the first cycle after``
+     - pass
+     - pass
+   * - transmit port
+     - ``xin``, ``lane_ready``
+     - ``clk_tx``
+     - ``rst_tx: lane_ready low in reset ...`` (new): ``lane_ready`` low in 24 of 24 reset cycles, a frame pushed onto ``xin`` in reset never at the pins, the frame offered when ``lane_ready`` rises sent whole. ``rst_tx mid-frame: ... frame in the first cycle after sent whole``
+     - pass
+     - pass
+   * - transmit port
+     - ``xin``, ``lane_ready``, ``reg``
+     - ``clk_core``
+     - ``rst_core: lane_ready low in reset ...`` (new), as above for ``rst_core``. ``startup`` and ``rst_core mid-frame``: no acknowledge in reset, a counter read and a frame in the first cycle
+     - pass
+     - pass
+   * - receive port
+     - ``rx_data``
+     - ``rx_clk``
+     - ``receive-side reset: burst in reset ignored ...`` (new): a burst during ``host_rx_reset`` makes no toggle and no lane word, a burst with seven preamble bytes from the first ``rx_clk`` cycle after ``rst_rx`` falls is received whole
+     - pass
+     - pass
+   * - receive port
+     - ``rx_data``
+     - ``rx_clk``
+     - ``receive-side reset: SFD without preamble ...`` (new): a burst with no preamble and its SFD in cycle 1, 2, 3 or 4 after ``rst_rx`` falls is received whole
+     - fail in cycle 1
+     - fail in cycle 1
+   * - receive port
+     - lane, ``reg``
+     - ``clk_core``
+     - ``startup``, ``rst_core mid-frame``: ``lane_valid`` low in reset, no acknowledge in reset, a counter read in the first cycle
+     - pass
+     - pass
+   * - time unit
+     - ``cyc_reg``, ``sfd_toggle``
+     - ``clk_tx``
+     - ``rst_tx alone: cycle table served ...`` (new): table write and read answered during ``rst_tx``, a read in the first core cycle after it returns the entry, an SFD in the first tick after it gives its exact record or none. ``rst_tx alone: tick count runs on ...``: time block dropped in reset, served in the first core cycle after
+     - pass
+     - pass
+   * - time unit
+     - ``time_reg``, ``cyc_reg``, ``ts_pop``
+     - ``clk_core``
+     - ``rst_core alone`` and the two ``arst`` cases: ``ts_valid`` low in reset, no acknowledge in reset, both slaves served in the first cycle
+     - pass
+     - pass
+   * - host interface
+     - QSPI
+     - ``qspi_sck``
+     - ``power_up_first_read``, ``_status``, ``_write``, ``_burst``: the first transaction 2, 18 and 300 ns after ``arst``, with SCK 10 ns after CS_N
+     - pass
+     - pass
+   * - host interface
+     - QSPI, ``m_req``, local blocks
+     - ``clk_core``
+     - ``core_reset``, ``core_reset_read_sweep``, ``core_reset_write_sweep``: reads answered 0x52 and writes dropped in reset, reads and writes swept across the end of the reset
+     - pass
+     - pass
+
+One-off mutations of the RTL were run against the new cases that pass on b2c2493 (tests of 8d5faf5), each in a copy of ``rtl/`` given to the runner. Each case failed on its mutation:
+
+- the free list refilled a cycle late after a take (``allocation_register_empty_one_cycle_after_take``, 471 errors),
+- ``lane_ready`` set instead of cleared by the transmit FIFO reset (both new transmit port cases),
+- the first lane word after a core reset dropped by the buffer (``core_reset_first_cycle``),
+- the cycle table slave held by the crossing reset, which ``rst_tx`` also asserts (the new time unit case),
+- the receive MAC held only by ``arst`` and taking an SFD while the FIFO is flushed (the new receive port case),
+- every crossbar lane bound to source 0 by the reset (the new fabric case, while the older core reset case of the same testbench still passed).
+
+Where the first cycle is not reached:
+
+- The host interface sees ``rst_core`` end asynchronously to QSPI. Its cases sweep the start of a transaction across the end of the reset in steps of about 1 ns and find the earliest bus request within 3 cycles of the release, but no case puts it into a chosen cycle.
+- The transmit FIFO is inside ``tx_port``, so its words are reached only through ``xin`` and ``lane_ready``. The read side after ``rst_tx`` is seen at the pins only.
+- A receive-side reset started by clock loss uses the same ``rst_rx`` as ``host_rx_reset``, but only ``host_rx_reset`` starts it in the new cases.
+- The top-level scenarios ``reset_core``, ``reset_tx`` and ``reset_rx`` do not reach the first cycle, because the host model reaches the switch only through QSPI and each reset is started by a register write. No top-level case was added.
+
+Limits of the new cases:
+
+- The receive port cases find the end of the receive-side reset on ``rst_rx`` inside ``rx_port``, so a change of that name breaks their build.
+- The time unit case accepts a missing record for the SFD of the first tick after ``rst_tx``, as the note allows, and so cannot tell a lost record from a late crossing reset.
+- The refill case passes on b2c2493 as well. There the allocation register was already refilled in the cycle after a take, and only the free list's own assertion allowed a second empty cycle.
+
 Not covered yet
 ---------------
 
