@@ -318,7 +318,7 @@ Results are for the tests of 1b6fb28 on the RTL of b2c2493, and on the RTL of 9d
    * - receive port
      - ``rx_data``
      - ``rx_clk``
-     - ``receive-side reset: SFD without preamble ...`` (new): a burst with no preamble and its SFD in cycle 1, 2, 3 or 4 after ``rst_rx`` falls is received whole
+     - ``receive-side reset: SFD without preamble ...`` (new): a burst with no preamble and its SFD in cycle 1, 2, 3 or 4 after ``rst_rx`` falls is received whole. It passes since the MAC leaves its reset on the same edge as the FIFO's write side
      - fail in cycle 1
      - fail in cycle 1
    * - receive port

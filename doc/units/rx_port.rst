@@ -87,7 +87,7 @@ The watchdog runs in ``clk_tx``. A three-bit counter in ``rx_clk`` runs free, an
 
 A stop of ``rx_clk`` is seen 64 to 70 ticks after the last edge. ``rx_clock_ok`` is the inverse of the loss flag, synchronized into ``clk_core``, and follows it two core cycles later.
 
-When the FIFO's read side goes into reset while the lane has a frame open (a ``sof`` without its ``eof``), the core side closes the frame with one word: ``eof`` and ``half`` set, a filler byte of 0x00, and status ``truncated``. This happens for clock loss, ``host_rx_reset`` and the receive side's own ``arst``, so readers downstream never wait for a frame end. The MAC drops the frame in progress when the FIFO's write side is reset, and writes nothing until the next SFD, so the lane never sees the tail of a frame without its ``sof``. A reset of ``rst_core`` alone flushes the FIFO and clears the lane, and the classifier and buffer are in the same reset.
+When the FIFO's read side goes into reset while the lane has a frame open (a ``sof`` without its ``eof``), the core side closes the frame with one word: ``eof`` and ``half`` set, a filler byte of 0x00, and status ``truncated``. This happens for clock loss, ``host_rx_reset`` and the receive side's own ``arst``, so readers downstream never wait for a frame end. The MAC drops the frame in progress when the FIFO's write side is reset, and writes nothing until the next SFD, so the lane never sees the tail of a frame without its ``sof``. The MAC's own reset is released through a synchronizer of the same depth as the FIFO's write side, from the end of the settling count, so after a receive-side reset both leave reset on the same ``rx_clk`` edge and an SFD in the first cycle after it is written. A reset of ``rst_core`` alone flushes the FIFO and clears the lane, and the classifier and buffer are in the same reset.
 
 The lane word (``lane``, ``lane_tag``, ``lane_status``) and the framer's byte and CRC registers have no reset. The lane word takes the closing word in every cycle of a FIFO reset, which ``rst_core`` always causes, and the framer clears its registers in ``S_IDLE``, where a receive-side reset holds it while ``rx_clk`` runs. Only values that ``lane_valid`` or the framer state qualify are left undefined after power-up.
 

@@ -49,6 +49,7 @@ module rx_port
   logic clock_lost;
   logic rx_reset_request;
   logic rst_rx_early;
+  logic rst_settle;
   logic rst_rx;
   logic [SETTLE_LOG2:0] settle;
   logic fifo_reset_request;
@@ -68,18 +69,23 @@ module rx_port
   // hold the receive side in reset until the clock has run for 32 cycles
   always_ff @(posedge rx_clk or posedge rst_rx_early)
     if (rst_rx_early) begin
-      settle <= '0;
-      rst_rx <= 1'b1;
+      settle     <= '0;
+      rst_settle <= 1'b1;
     end else begin
       if (!settle[SETTLE_LOG2]) settle <= (SETTLE_LOG2+1)'(ripple_up(8'(settle)));
-      rst_rx <= !settle[SETTLE_LOG2];
+      rst_settle <= !settle[SETTLE_LOG2];
     end
 
   // The receive FIFO is reset as one unit by either side.
-  assign fifo_reset_request = rst_rx | rst_core;
+  assign fifo_reset_request = rst_settle | rst_core;
 
   reset_sync u_rst_fifo_wr (.clk(rx_clk),   .arst(fifo_reset_request), .rst(rst_fifo_wr));
   reset_sync u_rst_fifo_rd (.clk(clk_core), .arst(fifo_reset_request), .rst(rst_fifo_rd));
+
+  // The MAC leaves its reset through a synchronizer of the same depth as the
+  // FIFO's write side, so both are out of reset on the same edge and an SFD in
+  // the first cycle after the reset is written.
+  reset_sync u_rst_mac (.clk(rx_clk), .arst(rst_settle), .rst(rst_rx));
 
   // CLOCK-LOSS WATCHDOG
   logic [2:0] heartbeat;

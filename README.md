@@ -95,7 +95,6 @@ Misses:
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51, 1,246 with the counter answer register at 9d98965). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
-- A frame with no preamble whose SFD is on `rx_data` in the first `rx_clk` cycle after a receive-side reset ends is lost without a toggle or a count, because the write side of the receive FIFO leaves its reset two cycles later and the MAC refuses an SFD until then. With two or more preamble bytes the frame is received. The unit test is listed in `tests/known_failures.txt`.
 - The free list's handshakes in reset and the classifier's counter read (both under weaknesses below) fail their unit tests at b2c2493 and are listed in `tests/known_failures.txt`, the counter read also in the carry-cell run.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
