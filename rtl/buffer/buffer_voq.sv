@@ -34,11 +34,15 @@ module buffer_voq
   output logic [NQ-1:0]     capped,          // cells at or above cap_limit, up to a scan round old
 
   output logic [NQ-1:0]             head_valid,
-  output logic [NQ-1:0][LEN_W-1:0]  head_len,
+`ifndef SYNTHESIS
+  output logic [NQ-1:0][LEN_W-1:0]  head_len,     // bytes, for the fabric's length check only
+`endif
 
   input  logic [NPORTS-1:0][2:0]        pick,     // [lane][class], one-hot or zero
-  output logic [NPORTS-1:0][LEN_W-1:0]  pick_len  // length of the picked head, a cycle later
+  output logic [NPORTS-1:0][LEN_W-1:0]  pick_len  // max(n, 60) of the picked head, two cycles later
 );
+
+  localparam int MIN_DATA = MIN_FRAME - 4;
 
   // STORAGE
   // Per-queue state sits in small LUT RAMs with one write port and one read port each.
@@ -204,10 +208,17 @@ module buffer_voq
     for (int q = 0; q < NQ; q++) head_set[q] = set_low[q % 4] && set_high[q / 4];
   end
 
+  // A head register holds max(n, 60), the bytes that the guard band counts, so that
+  // no compare follows the returned length on its way across the die.
+  logic [NQ-1:0][LEN_W-1:0] head_wire;
+  logic [LEN_W-1:0]         len_wire;
+
+  assign len_wire = (len_q[LEN_W-1:6] == '0 && len_q[5:2] != 4'b1111) ? LEN_W'(MIN_DATA) : len_q;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       head_valid <= '0;
-      head_len   <= '0;
+      head_wire  <= '0;
       load_step  <= '0;
       load_frame <= '0;
     end else begin
@@ -215,18 +226,31 @@ module buffer_voq
       if (load_step[0]) load_frame <= entry_q;
 
       for (int q = 0; q < NQ; q++) begin
-        if (head_set[q]) head_len[q] <= len_q;
+        if (head_set[q]) head_wire[q] <= len_wire;
         if (head_set[q] || (clear_low[q % 4] && clear_high[q / 4])) head_valid[q] <= head_set[q];
       end
     end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (rst) head_len <= '0;
+    else
+      for (int q = 0; q < NQ; q++)
+        if (head_set[q]) head_len[q] <= len_q;
+`endif
+
   // PICKED LENGTHS
   // Each gated lane's arbiter names one class of this port, and gets the
-  // length of that head back from a register placed with the heads.
-  always_ff @(posedge clk)
+  // length of that head back from a register placed with the heads. The
+  // pick is registered as it enters, because it comes from across the die.
+  logic [NPORTS-1:0][2:0] pick_in;
+
+  always_ff @(posedge clk) begin
+    pick_in <= pick;
     for (int e = 0; e < NPORTS; e++)
       for (int b = 0; b < LEN_W; b++)
-        pick_len[e][b] <= |(pick[e] & {head_len[3 * e + 2][b], head_len[3 * e + 1][b], head_len[3 * e][b]});
+        pick_len[e][b] <= |(pick_in[e] & {head_wire[3 * e + 2][b], head_wire[3 * e + 1][b], head_wire[3 * e][b]});
+  end
 
 `ifndef SYNTHESIS
   logic checks_on;

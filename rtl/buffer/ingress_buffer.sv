@@ -191,7 +191,9 @@ module ingress_buffer
   logic [4:0]        lookup_queue;
   logic [4:0]        voq_queue;
   logic [NQ-1:0]               head_valid;
+`ifndef SYNTHESIS
   logic [NQ-1:0][LEN_W-1:0]    head_len;
+`endif
   cell_t                       start_frame;
   logic [5:0]                  start_tail_bytes;
   cell_t                       start_tail;
@@ -205,7 +207,10 @@ module ingress_buffer
     .start_request(voq_request),
     .start(voq_start), .start_queue(voq_queue), .start_frame, .start_tail_bytes, .start_tail, .start_cells,
     .cap_limit, .capped(at_cap),
-    .head_valid, .head_len,
+    .head_valid,
+`ifndef SYNTHESIS
+    .head_len,
+`endif
     .pick(sf_pick), .pick_len(sf_pick_len)
   );
 
@@ -905,21 +910,34 @@ module ingress_buffer
   logic [4:0] sq;
   logic       sf_free1;
 
-  // Starts are taken a cycle late, which keeps the head update within three cycles. The
-  // queue number is registered with the request.
+  // A start is registered as it enters, with nothing in front, because its source is
+  // across the die. The queue lookup follows that register, and the start is taken a
+  // cycle later with the queue number registered beside it, which keeps the head update
+  // within three cycles of the input register.
+  logic       start_valid_in, start_sched_in;
+  logic [3:0] start_dest_in;
+  logic [1:0] start_class_in;
   logic       st_valid, st_sched;
   logic [3:0] st_dest;
   logic [1:0] st_class;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) st_valid <= 1'b0;
-    else     st_valid <= start_valid;
+    if (rst) begin
+      start_valid_in <= 1'b0;
+      st_valid       <= 1'b0;
+    end else begin
+      start_valid_in <= start_valid;
+      st_valid       <= start_valid_in;
+    end
 
   always_ff @(posedge clk) begin
-    st_sched <= start_sched;
-    st_dest  <= start_dest;
-    st_class <= start_class;
-    sq       <= lookup_queue;
+    start_sched_in <= start_sched;
+    start_dest_in  <= start_dest;
+    start_class_in <= start_class;
+    st_sched       <= start_sched_in;
+    st_dest        <= start_dest_in;
+    st_class       <= start_class_in;
+    sq             <= lookup_queue;
   end
 
   // A reader is free again once the release engine has taken the event of its last frame.
@@ -931,7 +949,7 @@ module ingress_buffer
   assign ct_start  = st_valid && st_sched && rd_free[0] && ct_head != ct_wr_seen;
   assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
                      head_valid[sq] && (rd_free[1] || rd_free[2]);
-  assign lookup_queue = queue_of(start_dest, start_class);
+  assign lookup_queue = queue_of(start_dest_in, start_class_in);
   assign voq_request  = st_valid && !st_sched;
   assign voq_start   = sf_start;
   assign voq_queue = sq;

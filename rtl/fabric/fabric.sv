@@ -14,7 +14,7 @@ module fabric
   input  logic   [8:0][8:0][2:0][10:0] sf_head_len,     // for the length check only
 `endif
   output logic   [8:0][7:0][2:0]       sf_pick,         // [ingress][lane][class], head under test
-  input  logic   [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane], its length a cycle later
+  input  logic   [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane], max(n, 60) of the picked head
   input  logic   [8:0]                 ct_head_valid,
   input  logic   [8:0][8:0]            ct_head_mask,
   output logic   [8:0]                 start_valid,
@@ -40,30 +40,37 @@ module fabric
   localparam logic [2:0] CT_HOLD = 3'd5;
 
   // INPUT REGISTERS
+  // Every input from the ports and the time unit is registered as it
+  // enters, with no logic in front, so that each crossing of the die is one
+  // wire between two registers. The heads and their lengths are registered
+  // in the arbiters and the lane words in the crossbar.
   logic   [8:0][3:0]            open_a;
   ticks_t [8:0][3:0]            close_a;
   logic   [8:0]                 ct_valid_a;
   logic   [8:0][8:0]            ct_mask_a;
   logic   [8:0]                 ct_done_a, sf_done_a;
 
-  // The gate snapshot and the heads are used straight from their source
-  // registers. Open and close must come from one sample, and both are
-  // older than the start they decide, which is safe.
-  assign open_a  = {4'b1111, gate_open};
-  assign close_a = {{4{ticks_t'(0)}}, gate_close};
-
+  // Open and close come from one sample, so they describe the same run.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
+      open_a[7:0]  <= '0;
       ct_valid_a   <= '0;
       ct_done_a    <= '0;
       sf_done_a    <= '0;
     end else begin
+      open_a[7:0]  <= gate_open;
       ct_valid_a   <= ct_head_valid;
       ct_done_a    <= ct_done;
       sf_done_a    <= sf_done;
     end
 
-  always_ff @(posedge clk_core) ct_mask_a <= ct_head_mask;
+  always_ff @(posedge clk_core) begin
+    close_a[7:0] <= gate_close;
+    ct_mask_a    <= ct_head_mask;
+  end
+
+  assign open_a[HOST]  = '1;
+  assign close_a[HOST] = '0;
 
   // CORE TIME
   // The arbiters keep each lane's committed end as a backlog relative to
@@ -136,17 +143,21 @@ module fabric
     logic   [8:0][2:0]            lane_head_valid;
     logic   [8:0][LEN_W-1:0]      lane_pick_len;
 
-    always_comb
-      for (int i = 0; i < 9; i++) begin
-        lane_head_valid[i] = sf_head_valid[i][e];
-        lane_pick_len[i]   = (e == HOST) ? '0 : sf_pick_len[i][e % 8];
-      end
+    always_ff @(posedge clk_core or posedge rst_core)
+      if (rst_core)
+        lane_head_valid <= '0;
+      else
+        for (int i = 0; i < 9; i++) lane_head_valid[i] <= sf_head_valid[i][e];
+
+    always_ff @(posedge clk_core)
+      for (int i = 0; i < 9; i++) lane_pick_len[i] <= (e == HOST) ? '0 : sf_pick_len[i][e % 8];
 
 `ifndef SYNTHESIS
+    // in step with the valid flags
     logic   [8:0][2:0][LEN_W-1:0] lane_head_len;
 
-    always_comb
-      for (int i = 0; i < 9; i++) lane_head_len[i] = sf_head_len[i][e];
+    always_ff @(posedge clk_core)
+      for (int i = 0; i < 9; i++) lane_head_len[i] <= sf_head_len[i][e];
 `endif
 
     fabric_arbiter #(.GUARD(e != HOST), .Q_W(BACKLOG_W)) u_arbiter (

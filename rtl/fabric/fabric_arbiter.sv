@@ -18,7 +18,7 @@ module fabric_arbiter
   input  logic   [8:0][2:0][LEN_W-1:0] head_len,     // for the length check only
 `endif
   output logic   [8:0][2:0]            pick_head,    // pick_t1, to the buffers
-  input  logic   [8:0][LEN_W-1:0]      pick_len,     // registered by the buffers, 0 where not picked
+  input  logic   [8:0][LEN_W-1:0]      pick_len,     // max(n, 60) from the buffers, 0 where not picked
   input  logic   [8:0]                 reader_free,  // a store-and-forward reader free
 
   input  logic                         sched_load,   // sched_end is for this lane
@@ -46,7 +46,8 @@ module fabric_arbiter
   localparam int HORIZON_ROOM = 3200 - (4 + WIRE_OVERHEAD) - G2W_TICKS - 12;
 
   // Short compares and max(n, 60) are written as plain logic, because the
-  // mapper would give each its own carry chain.
+  // mapper would give each its own carry chain. The buffers apply max(n, 60)
+  // to the lengths they return, so here it serves the length check only.
   function automatic logic [LEN_W-1:0] wire_bytes(logic [LEN_W-1:0] n);
     logic short;
     short = n[LEN_W-1:6] == '0 && n[5:2] != 4'b1111;
@@ -68,6 +69,7 @@ module fabric_arbiter
   logic [1:0]      class_t1, class_t2;
   logic            any_t1, valid_t2;          // a head is in T1, in T2 with its length and not dropped by a grant
   logic            flush_t1;                  // the pick in T1 was made in a grant cycle
+  logic [1:0]      steady;                    // pick_t1 equalled pick_t2 one and two cycles ago
 
   // GRANT COPY
   // The round-robin pointer, the refusal counts and the backlog take the
@@ -132,6 +134,7 @@ module fabric_arbiter
       any_t1   <= 1'b0;
       valid_t2 <= 1'b0;
       flush_t1 <= 1'b0;
+      steady   <= '0;
       rr_mask  <= '1;
     end else begin
       for (int i = 0; i < 9; i++)
@@ -139,7 +142,8 @@ module fabric_arbiter
           pick_t1[i][c] <= pick[c][i] && class_pick[c];
       any_t1   <= class_any != '0;
       flush_t1 <= grant;
-      valid_t2 <= any_t1 && !grant && !flush_t1 && pick_t1 == pick_t2;
+      valid_t2 <= any_t1 && !grant && !flush_t1 && pick_t1 == pick_t2 && &steady;
+      steady   <= {steady[0], pick_t1 == pick_t2};
       pick_t2  <= pick_t1;
       pick_t3  <= pick_t2;
       class_t1 <= class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
@@ -167,10 +171,12 @@ module fabric_arbiter
     logic                  fit_close, fit_horizon;
 
     // HEAD LENGTH
-    // The buffers select the length of the head in pick_t1 and register it,
-    // so len60_t2 holds the length of pick_t3's head. A test is valid only
-    // while pick_t2 equals pick_t3, which valid_t2 takes from T1. Each bit
-    // is one OR over the nine ingress ports.
+    // The buffers register the pick as it enters, select max(n, 60) of its
+    // head and register that, and the fabric registers it again as it
+    // enters, so len60_t2 holds the length of pick_t5's head. A test is
+    // valid only while pick_t2 to pick_t5 are equal, which valid_t2 takes
+    // from T1 and the two steady flags. Each bit is one OR over the nine
+    // ingress ports.
     assign pick_head = pick_t1;
 
     always_comb
@@ -187,7 +193,7 @@ module fabric_arbiter
     // The sum m + max(n, 60) is formed in T2, whose compares are short, to
     // keep the adder out of the select path.
     always_ff @(posedge clk) begin
-      len60_t2     <= wire_bytes(len_returned);
+      len60_t2     <= len_returned;
       backlog_t2   <= backlog;
       far_t2       <= far;
       room_neg_t2  <= room_t1[31];
@@ -220,8 +226,10 @@ module fabric_arbiter
 
 `ifndef SYNTHESIS
     // LENGTH CHECK
-    // The reference is selected from the heads in the cycle of the pick,
-    // because a buffer may replace a started head without an invalid cycle.
+    // The reference is selected in the cycle of the pick from the head
+    // lengths registered with the valid flags, because a buffer may replace
+    // a started head without an invalid cycle. It is compared when the same
+    // head is tested, with pick_t2 then equal to pick_t5.
     logic [LEN_W-1:0] check_len, check_len_t1, check_len_t2;
 
     always_comb begin

@@ -1,4 +1,4 @@
-// Nine-by-nine crossbar with per-lane frame binding and the lane_ready return path.
+// Nine-by-nine crossbar with a register stage on each side of the die, lane binding and the lane_ready return.
 module fabric_xbar
   import tsn_pkg::*;
 #(
@@ -24,13 +24,14 @@ module fabric_xbar
   output logic   [7:0][2:0]     end_bytes     // bytes of its XK_LAST, 0 meaning 8
 );
 
-  // Load values of the settle counter. A proposal used at a grant saw the
-  // backlog 3 cycles earlier, and the buffer needs up to 3 cycles to show a
-  // new head. A store-and-forward end is booked in the cycle after its
-  // grant, well inside that hold, so only a scheduled frame needs the hold
-  // after its XK_LAST: its end is booked up to 13 cycles later, and the
-  // next proposal must have seen it.
-  localparam logic [3:0] HOLD_GRANT   = 4'd6;
+  // Load values of the settle counter. The arbiters see the started queue's
+  // head cleared 4 cycles after the bind, and the last test of the old head
+  // is refused 2 cycles later, so a grant holds the lane for 8. A
+  // store-and-forward end is booked in the cycle after its grant, well
+  // inside that hold, so only a scheduled frame needs the hold after its
+  // XK_LAST: its end is booked up to 13 cycles later, and the next proposal
+  // must have seen it.
+  localparam logic [3:0] HOLD_GRANT   = 4'd8;
   localparam logic [3:0] HOLD_RELEASE = 4'd14;
   localparam logic [3:0] HOLD_RESET   = 4'd4;
 
@@ -54,7 +55,7 @@ module fabric_xbar
   // A lane selects its source with two chains of two 4-input stages, over
   // sources 0 to 3 and 4 to 7, and a join that also takes source 8. A chain
   // that is not selected passes a select bit on to the stage after it. The
-  // body's join is placed after the lane register, so that the mapper keeps
+  // body's join is placed after the side registers, so that the mapper keeps
   // the chains at 2 LUT4s each and a body bit costs 5 LUT4s in all. Each
   // stage has its own code bit, because a bit shared by two stages turns
   // the chain into a plain 4:1 multiplexer, which the mapper builds from 3.
@@ -87,28 +88,78 @@ module fabric_xbar
     return high ? (first & d3) | (~first & d2) : first;
   endfunction
 
-  // SOURCE REGISTERS
-  // The mask is kept as the lanes that may take the word, so each lane
-  // selects one bit of it instead of the whole field.
-  logic  [8:0][8:0] source_lanes;            // [source][lane]
-  logic  [8:0]      source_first, source_last, source_kind_high;
-  body_t [8:0]      source_body;
-  body_t            late_body;               // source 8 one cycle later, for the joins
+  // SIDE STAGES
+  // Side 0 takes sources 0 to 3 and side 1 sources 4 to 7 with the host,
+  // whose pins are in bank 1 on the right half of the top edge. Each side
+  // registers its sources as they arrive, then for every lane the head and
+  // body of the source that the lane selects among its own. A lane joins
+  // the two sides after that, so only register outputs cross the die. The
+  // sides copy the select codes a cycle after the bind, which is safe
+  // because the buffer's first word of the bound frame reaches the input
+  // registers at least 7 cycles after it.
+  select_t [8:0]      lane_select;
+  head_t   [1:0][8:0] side_head;             // [side][lane]
+  body_t   [1:0][8:0] side_body;             // [side][lane], a cycle after side_head
+  body_t              late_body;             // source 8, in step with side_body
+  logic    [1:0][8:0] ready_side;            // lane_ready_in of the lanes on each side
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      source_lanes <= '0;
-    else
-      for (int s = 0; s < 9; s++) source_lanes[s] <= xin[s].valid ? xin[s].mask : '0;
+  for (genvar k = 0; k < 2; k++) begin : g_side
+    localparam int FIRST = 4 * k;
+    localparam int LAST  = k ? 8 : 3;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 9; s++) begin
-      source_first[s]     <= xin[s].kind == XK_HDR0;
-      source_last[s]      <= xin[s].kind == XK_LAST;
-      source_kind_high[s] <= xin[s].kind[1];
-      source_body[s] <= '{bytes: xin[s].bytes, err: xin[s].err, data: xin[s].data};
+    xword_t  [LAST:FIRST] word;              // input registers
+    body_t   [LAST:FIRST] body;              // source bodies a cycle later
+    select_t [8:0]        select;            // lane select codes, a cycle after the bind
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        word          <= '0;
+        select        <= '0;
+        ready_side[k] <= '0;
+      end else begin
+        word          <= xin[LAST:FIRST];
+        select        <= lane_select;
+        ready_side[k] <= lane_ready_in & (k ? 9'h1F0 : 9'h00F);
+      end
+
+    always_ff @(posedge clk)
+      for (int s = FIRST; s <= LAST; s++)
+        body[s] <= '{bytes: word[s].bytes, err: word[s].err, data: word[s].data};
+
+    for (genvar e = 0; e < 9; e++) begin : g_pick
+      head_t [LAST:FIRST] heads;
+
+      always_comb
+        for (int s = FIRST; s <= LAST; s++)
+          heads[s] = '{lane: word[s].valid && word[s].mask[e], first: word[s].kind == XK_HDR0,
+                       last: word[s].kind == XK_LAST, kind_high: word[s].kind[1]};
+
+      head_t head;
+      body_t chained;
+
+      if (k == 0) begin : g_left
+        assign head    = select[e].a_high ? (select[e].a_low ? heads[3] : heads[2])
+                                          : (select[e].a_low ? heads[1] : heads[0]);
+        assign chained = chain(select[e].a_pass, select[e].a_low, select[e].a_high,
+                               body[0], body[1], body[2], body[3]);
+      end else begin : g_right
+        assign head    = select[e].a_low  ? heads[8] :
+                         select[e].b_high ? (select[e].b_low ? heads[7] : heads[6])
+                                          : (select[e].b_low ? heads[5] : heads[4]);
+        assign chained = chain(select[e].b_pass, select[e].b_low, select[e].b_high,
+                               body[4], body[5], body[6], body[7]);
+      end
+
+      always_ff @(posedge clk or posedge rst)
+        if (rst) side_head[k][e] <= '0;
+        else     side_head[k][e] <= head;
+
+      always_ff @(posedge clk) side_body[k][e] <= chained;
     end
-    late_body <= source_body[8];
+
+    if (k == 1) begin : g_host
+      always_ff @(posedge clk) late_body <= body[8];
+    end
   end
 
   // LANES
@@ -117,23 +168,17 @@ module fabric_xbar
     select_t     select;                     // registered at the bind
     logic [3:0]  hold;
     logic        sched;
-    head_t [8:0] heads;
     head_t       head;
     logic        take, leaving;
-    body_t       body_a, body_b, joined;
     logic        upper_mid;
     logic [1:0]  kind_mid;
     logic        valid_mid;
+    body_t       joined;
+
+    assign lane_select[e] = select;
 
     always_comb begin
-      for (int s = 0; s < 9; s++)
-        heads[s] = '{lane: source_lanes[s][e], first: source_first[s], last: source_last[s], kind_high: source_kind_high[s]};
-      head = select.upper ? (select.a_low  ? heads[8] :
-                             select.b_high ? (select.b_low ? heads[7] : heads[6])
-                                           : (select.b_low ? heads[5] : heads[4]))
-                          : (select.a_high ? (select.a_low ? heads[3] : heads[2])
-                                           : (select.a_low ? heads[1] : heads[0]));
-
+      head    = select.upper ? side_head[1][e] : side_head[0][e];
       take    = head.lane && (state == BOUND || (state == GRANTED && head.first));
       leaving = take && state == BOUND && head.last;
     end
@@ -175,10 +220,6 @@ module fabric_xbar
 
     // LANE REGISTERS
     always_ff @(posedge clk) begin
-      body_a    <= chain(select.a_pass, select.a_low, select.a_high,
-                         source_body[0], source_body[1], source_body[2], source_body[3]);
-      body_b    <= chain(select.b_pass, select.b_low, select.b_high,
-                         source_body[4], source_body[5], source_body[6], source_body[7]);
       upper_mid <= select.upper;
       kind_mid  <= {head.kind_high, head.last || (!head.first && !head.kind_high)};
     end
@@ -187,7 +228,8 @@ module fabric_xbar
       if (rst) valid_mid <= 1'b0;
       else     valid_mid <= take;
 
-    assign joined = upper_mid ? (body_a & late_body) | (~body_a & body_b) : body_a;
+    assign joined = upper_mid ? (side_body[0][e] & late_body) | (~side_body[0][e] & side_body[1][e])
+                              : side_body[0][e];
 
     // OUTPUT REGISTERS
     always_ff @(posedge clk or posedge rst)
@@ -232,15 +274,8 @@ module fabric_xbar
   end
 
   // READY RETURN
-  logic [8:0] ready_near_lane;
-
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ready_near_lane <= '0;
-      lane_ready_out  <= '0;
-    end else begin
-      ready_near_lane <= lane_ready_in;
-      lane_ready_out  <= ready_near_lane;
-    end
+    if (rst) lane_ready_out <= '0;
+    else     lane_ready_out <= ready_side[0] | ready_side[1];
 
 endmodule

@@ -47,16 +47,25 @@ module tx_lane
   logic                peek;                     // head shows the word behind the oldest one
   logic [IN_LOG2-1:0]  head_addr;
 
+  // INPUT REGISTER
+  // The words come from the far side of the die, so they are registered
+  // before anything looks at them.
+  xword_t word;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) word <= '0;
+    else          word <= xin;
+
   // The fabric selects this lane's words, so the mask is not looked at again.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0] mask_unused;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign mask_unused = xin.mask;
+  assign mask_unused = word.mask;
 
   // A word that finds the FIFO full is lost. The lane_ready bound of the fabric
   // keeps at least two words free, so this does not happen in operation.
   // The count never passes IN_DEPTH, so its top bit alone means full.
-  assign in_push    = xin.valid && !in_count[IN_LOG2];
+  assign in_push    = word.valid && !in_count[IN_LOG2];
   assign head_addr  = peek ? in_rd_behind : in_rd;
   assign head       = in_mem[head_addr];
   assign head_valid = peek ? |in_count[IN_LOG2:1] : |in_count;
@@ -65,8 +74,8 @@ module tx_lane
     if (in_push) in_mem[in_wr] <= in_entry;
 
   always_comb begin
-    in_entry       = '{kind: xin.kind, err: xin.err, partial: xin.kind == XK_LAST && xin.bytes != '0, data: xin.data};
-    if (in_entry.partial) in_entry.data[58:56] = xin.bytes;
+    in_entry       = '{kind: word.kind, err: word.err, partial: word.kind == XK_LAST && word.bytes != '0, data: word.data};
+    if (in_entry.partial) in_entry.data[58:56] = word.bytes;
   end
 
   assign head_bytes = head.partial ? head.data[58:56] : 3'd0;

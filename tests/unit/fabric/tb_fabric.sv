@@ -6,12 +6,12 @@ module tb_fabric;
   localparam realtime CORE_PERIOD = 12.8;
   localparam int NSRC         = 9;
   localparam int NLANE        = 9;
-  localparam int READ_STAGES  = 7;           // the most the 12-cycle lane_ready loop leaves the buffer
-  localparam int HEAD_DELAY   = 3;
+  localparam int READ_STAGES  = 5;           // the most the 12-cycle lane_ready loop leaves the buffer
+  localparam int HEAD_DELAY   = 4;
   localparam int LANE_DEPTH   = 32;
   localparam int READY_FREE   = 16;
   localparam int DRAIN_CYCLES = 4;
-  localparam int LOOP_LIMIT   = 12;
+  localparam int LOOP_LIMIT   = 11;          // the lane's input register takes the twelfth
   localparam int SCHED_WAIT   = 8;           // cycles a scheduled request may wait before its lanes block
   localparam int STARVE_LIMIT = 4000;
   localparam int RESTART_GAP  = 4;
@@ -283,17 +283,22 @@ module tb_fabric;
   end
 
   // PICKED LENGTHS
-  // The buffer models return the length of each lane's picked head from a
-  // register, as the buffers do, so this input changes at the rising edge.
-  always @(posedge clk_core)
+  // The buffer models register the pick as it enters and return max(n, 60)
+  // of the head it names from a second register, as the buffers do, so this
+  // input changes at the rising edge two cycles after the pick.
+  logic [8:0][7:0][2:0] pick_in = '0;
+
+  always @(posedge clk_core) begin
     for (int i = 0; i < NSRC; i++)
       for (int e = 0; e < 8; e++) begin
         logic [10:0] len;
         len = '0;
         for (int c = 0; c < 3; c++)
-          if (sf_pick[i][e][c]) len |= sf_head_len[i][e][c];
+          if (pick_in[i][e][c]) len |= 11'(max60(int'(sf_head_len[i][e][c])));
         sf_pick_len[i][e] <= len;
       end
+    pick_in <= sf_pick;
+  end
 
   // MODEL RESET
   task automatic reset_models();
@@ -839,9 +844,9 @@ module tb_fabric;
 
     // The close is set well before the head arrives, because a reported
     // close never moves earlier while its gate stays open. Inside, the rule
-    // holds by one tick at the documented start 6 cycles after the head
+    // holds by one tick at the documented start 9 cycles after the head
     // appears. Outside, it fails by one tick as the head appears.
-    if (fits) close = now_ahead(20 + 6) + ticks_t'(G2W_TICKS + len + GUARD_TAIL + 1);
+    if (fits) close = now_ahead(20 + 9) + ticks_t'(G2W_TICKS + len + GUARD_TAIL + 1);
     else      close = now_ahead(20) + ticks_t'(G2W_TICKS + len + GUARD_TAIL - 1);
     gate_close[2][1] = close;
     step(20);

@@ -97,26 +97,35 @@ module tb_ingress_buffer;
   endfunction
 
   // PICKED LENGTHS
-  // Every lane picks a random class, or none, at each falling edge, and the
-  // length that the buffer registers for it is checked at the next one. A
-  // core reset clears the heads under a registered pick, so no check is
-  // made while it is asserted.
+  // Every lane picks a random class, or none, at each falling edge. The
+  // buffer registers the pick as it enters and then max(n, 60) of the head
+  // it names, so the expected length is formed from the heads one edge
+  // later and checked at the edge after that. A core reset clears the heads
+  // under a registered pick, so no check is made while it is asserted.
   logic [7:0][10:0] pick_expected;
-  bit               pick_armed = 1'b0;
+  logic [7:0][1:0]  pick_class;               // 3 for no pick
+  int               pick_armed = 0;
+
+  // a head register never loaded holds 0
+  function automatic logic [10:0] wire_len(logic [10:0] n);
+    return (n == '0) ? '0 : (n < 11'd60) ? 11'd60 : n;
+  endfunction
 
   always @(negedge clk) begin
-    if (pick_armed && !rst_core)
+    if (pick_armed >= 2 && !rst_core)
       for (int e = 0; e < 8; e++)
         if (sf_pick_len[e] != pick_expected[e])
           error($sformatf("lane %0d: sf_pick_len %0d, expected %0d", e, sf_pick_len[e], pick_expected[e]));
 
     for (int e = 0; e < 8; e++) begin
       int c;
+      if (pick_armed >= 1)
+        pick_expected[e] = (pick_class[e] == 2'd3) ? 11'd0 : wire_len(sf_head_len[e][pick_class[e]]);
       c = $urandom_range(0, 3);
-      sf_pick[e]       <= (c == 3) ? 3'b000 : 3'(1 << c);
-      pick_expected[e]  = (c == 3) ? 11'd0 : sf_head_len[e][c];
+      sf_pick[e]    <= (c == 3) ? 3'b000 : 3'(1 << c);
+      pick_class[e]  = 2'(c);
     end
-    pick_armed = 1'b1;
+    if (pick_armed < 2) pick_armed++;
   end
 
   // FRAMES
@@ -514,14 +523,14 @@ module tb_ingress_buffer;
         else sf_busy--;
       end
 
-      // head signals three cycles after a start
-      if (pending_q >= 0 && cycle == pending_at + 4) begin
+      // head signals three cycles after a start, the first behind the input register
+      if (pending_q >= 0 && cycle == pending_at + 3) begin
         if (sf_head_valid[pending_q / 3][pending_q % 3] && sfq_tail[pending_q] == sfq_head[pending_q]
             && sfq_pushes[pending_q] == pending_pushes)
           error($sformatf("queue %0d still shows a head three cycles after its last frame was started", pending_q));
         pending_q = -1;
       end
-      if (pending_ct_at >= 0 && cycle == pending_ct_at + 4) begin
+      if (pending_ct_at >= 0 && cycle == pending_ct_at + 3) begin
         if (ct_head_valid && ctq_tail == ctq_head && ct_pushes == pending_ct_pushes)
           error("ct_head_valid three cycles after the last scheduled frame was started");
         pending_ct_at = -1;
