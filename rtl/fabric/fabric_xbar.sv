@@ -110,16 +110,23 @@ module fabric_xbar
     xword_t  [LAST:FIRST] word;              // input registers
     body_t   [LAST:FIRST] body;              // source bodies a cycle later
     select_t [8:0]        select;            // lane select codes, a cycle after the bind
+    head_t   [8:0]        head_q;            // [lane]
+    body_t   [8:0]        body_q;            // [lane]
+    logic    [8:0]        ready;             // lane_ready_in of this side's lanes
+
+    assign side_head[k]  = head_q;
+    assign side_body[k]  = body_q;
+    assign ready_side[k] = ready;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        word          <= '0;
-        select        <= '0;
-        ready_side[k] <= '0;
+        word   <= '0;
+        select <= '0;
+        ready  <= '0;
       end else begin
-        word          <= xin[LAST:FIRST];
-        select        <= lane_select;
-        ready_side[k] <= lane_ready_in & (k ? 9'h1F0 : 9'h00F);
+        word   <= xin[LAST:FIRST];
+        select <= lane_select;
+        ready  <= lane_ready_in & (k ? 9'h1F0 : 9'h00F);
       end
 
     always_ff @(posedge clk)
@@ -151,14 +158,18 @@ module fabric_xbar
       end
 
       always_ff @(posedge clk or posedge rst)
-        if (rst) side_head[k][e] <= '0;
-        else     side_head[k][e] <= head;
+        if (rst) head_q[e] <= '0;
+        else     head_q[e] <= head;
 
-      always_ff @(posedge clk) side_body[k][e] <= chained;
+      always_ff @(posedge clk) body_q[e] <= chained;
     end
 
     if (k == 1) begin : g_host
-      always_ff @(posedge clk) late_body <= body[8];
+      body_t late;
+
+      always_ff @(posedge clk) late <= body[8];
+
+      assign late_body = late;
     end
   end
 

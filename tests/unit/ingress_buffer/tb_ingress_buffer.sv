@@ -10,10 +10,11 @@ module tb_ingress_buffer;
   localparam int      QDEPTH      = 256;
   localparam int      CT_SLOTS    = 64;
 
-  // Lane flow control loop. The fabric's share of the 12 cycles is modelled as 4 cycles on
-  // lane_ready and 4 on the words, which leaves the buffer exactly the 4 cycles of its note.
-  localparam int READY_DELAY = 4;
-  localparam int WORD_DELAY  = 4;
+  // Lane flow control loop. The fabric and the egress lane take 2 cycles of the 12 on
+  // lane_ready and 6 on the words (four crossbar registers, the lane's input register and
+  // its FIFO write), which leaves the buffer exactly the 4 cycles of its note.
+  localparam int READY_DELAY = 2;
+  localparam int WORD_DELAY  = 6;
   localparam int LANE_LOOP   = 12;
   localparam int LANE_FIFO   = 32;
   localparam int LANE_DRAIN  = 4;            // cycles per 64-bit word
