@@ -123,17 +123,19 @@ module fabric
   logic   [8:0]      chosen;
   logic   [8:0][8:0] chosen_ingress;
   logic   [8:0][1:0] chosen_class;
-  logic   [4:0]      rescan_count;
+  logic   [5:0]      rescan_count;
   logic              rescan;
 
-  // Refused heads are tested again every 32 cycles, so that a run that
-  // has been extended is seen while the lane holds another proposal.
+  // Refused heads are tested again every 64 cycles, so that a run that
+  // has been extended is seen while the lane holds another proposal. A
+  // refusal costs 7 cycles, so a shorter period would leave a fitting head
+  // behind six refused ones untested in some phases of the restart.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       rescan_count <= '0;
       rescan       <= 1'b0;
     end else begin
-      rescan_count <= rescan_count + 5'd1;
+      rescan_count <= rescan_count + 6'd1;
       rescan       <= rescan_count == '1;
     end
 

@@ -60,7 +60,7 @@ module fabric_arbiter
   // picked until it is granted or refused and is tested in every cycle but
   // its first in T2, so the proposal of a passing head always carries core
   // time of a fixed age. A refused head is skipped until the sweep starts
-  // again: at a grant, when no candidate is left, and every 32 cycles.
+  // again: at a grant, when no candidate is left, and every 64 cycles.
   logic [8:0][2:0] skip, candidate;
   logic [2:0]      class_any, class_pick;     // class_pick: one-hot, the highest class with a candidate
   logic [2:0][8:0] row, pick;

@@ -6,35 +6,43 @@ OUT="${BUILD:-build}/test_fabric"
 RTL="${FABRIC_RTL:-rtl/fabric}"
 mkdir -p "$OUT"
 
-# BUILD
-SOURCES="rtl/tsn_pkg.sv rtl/common/*.sv $RTL/*.sv tests/unit/fabric/tb_fabric.sv"
+passed=0
+failed=0
 
-if ! timeout 100 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
-     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-     --top-module tb_fabric --Mdir "$OUT/obj" -o tb_fabric $SOURCES > "$OUT/build.log" 2>&1; then
-  echo "FAIL build"
-  grep -m 20 -E "%Error" "$OUT/build.log" | sed 's/^/    /'
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+# Each testbench is built, run and counted alone. A failed build, a crash, a
+# time-out or a missing case counts as a failure.
+for bench in tb_fabric tb_sweep; do
+  # BUILD
+  sources="rtl/tsn_pkg.sv rtl/common/*.sv $RTL/*.sv tests/unit/fabric/$bench.sv"
+  if ! timeout 300 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+       --top-module "$bench" --Mdir "$OUT/obj_$bench" -o "$bench" $sources > "$OUT/build_$bench.log" 2>&1; then
+    echo "FAIL build of $bench"
+    grep -m 20 -E "%Error" "$OUT/build_$bench.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+    continue
+  fi
 
-# RUN
-timeout 90 "$OUT/obj/tb_fabric" > "$OUT/run.log" 2>&1
-code=$?
+  # RUN
+  log="$OUT/run_$bench.log"
+  timeout 90 "$OUT/obj_$bench/$bench" > "$log" 2>&1
+  code=$?
 
-planned=$(sed -n 's/^PLAN \([0-9]*\)$/\1/p' "$OUT/run.log" | head -1)
-passed=$(grep -c '^PASS ' "$OUT/run.log")
-failed=$(grep -c '^FAIL ' "$OUT/run.log")
-grep -E '^(PASS|FAIL) ' "$OUT/run.log"
+  planned=$(sed -n 's/^PLAN \([0-9]*\)$/\1/p' "$log" | head -1)
+  bench_passed=$(grep -c '^PASS ' "$log")
+  bench_failed=$(grep -c '^FAIL ' "$log")
+  grep -E '^(PASS|FAIL) ' "$log"
 
-# a crash, a time-out or a missing case is a failure
-if [ -z "$planned" ] || ! grep -qx DONE "$OUT/run.log" || [ $code -ne 0 ] \
-   || [ $((passed + failed)) -ne "$planned" ]; then
-  echo "FAIL testbench did not finish (exit code $code, $((passed + failed)) of ${planned:-?} cases reported)"
-  tail -5 "$OUT/run.log" | sed 's/^/    /'
-  failed=$((failed + 1))
-fi
+  if [ -z "$planned" ] || ! grep -qx DONE "$log" || [ $code -ne 0 ] \
+     || [ $((bench_passed + bench_failed)) -ne "$planned" ]; then
+    echo "FAIL $bench did not finish (exit code $code, $((bench_passed + bench_failed)) of ${planned:-?} cases reported)"
+    tail -5 "$log" | sed 's/^/    /'
+    bench_failed=$((bench_failed + 1))
+  fi
+  [ $bench_failed -gt 0 ] && echo "details in $log"
+  passed=$((passed + bench_passed))
+  failed=$((failed + bench_failed))
+done
 
-[ $failed -gt 0 ] && echo "details in $OUT/run.log"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
