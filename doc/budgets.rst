@@ -24,33 +24,33 @@ A scheduled frame's SFD leaves the transmit pins exactly ``CT_DELAY`` ticks afte
      - 180 ns
      - 14 core cycles
    * - Enqueue, scheduled allocation, reader start
-     - 80 ns
-     - 6 core cycles
+     - 90 ns
+     - 7 core cycles, one of them the buffer's start input register
    * - Read pipeline with SECDED, crossbar, egress lane
-     - 130 ns
-     - 10 core cycles
+     - 155 ns
+     - 12 core cycles, with the crossbar's side stage and the egress lane's input register
    * - Transmit FIFO crossing, frame header words, preamble ahead of the SFD
      - 120 ns
      - 3 core cycles, 3 ticks, 7 preamble ticks
    * - Total before the release
-     - 792 ns
+     - 827 ns
      -
 
-The figures per unit are the units' own (``doc/units``), except two lines that the units measured higher: the receive path takes about 118 ns to the first lane word, and the transmit port needs the header words 26 ticks (208 ns) before the release. With those the total is about 908 ns, and the margin before a 1.0 us release is about 92 ns. The top-level testbench measured 994 to 1,002 ns pin to pin over 596 frames at every phase of the window (``sched_phase``, full length, commit 463d2a4), and no frame was dropped as late. The host may lower ``CT_DELAY`` only while the margin stays positive, and the top-level testbench flags any frame dropped as late.
+The figures per unit are the units' own (``doc/units``), except two lines that the units measured higher: the receive path takes about 118 ns to the first lane word, and the transmit port needs the header words 26 ticks (208 ns) before the release. With those the total is about 946 ns, and the margin before a 1.0 us release is about 54 ns. The registers at both ends of the port-to-fabric signals added three core cycles (38 ns) to this path, and the margin was about 92 ns before them. The top-level testbench measured 994 to 1,002 ns pin to pin over 596 frames at every phase of the window (``sched_phase``, full length, commit 977787c, as at 463d2a4), and no frame was dropped as late. The host may lower ``CT_DELAY`` only while the margin stays positive, and the top-level testbench flags any frame dropped as late.
 
 After the header, every byte keeps its distance from the release, because each stage moves at least 1.25 Gb/s against 1 Gb/s arriving. The slowest step is packing eight bytes into one buffer word before it is written, which holds a byte back by at most 64 ns, inside the margin.
 
 Latency variation
 -----------------
 
-The transmit SFD is placed on the release tick, so nothing between the pins varies the latency but the timestamp. The SFD toggle is sampled by a two-flop synchronizer in ``clk_tx`` against a receive clock that drifts by up to 100 ppm, which puts the captured tick up to two ticks (16 ns) from the true SFD time after the fixed correction. The transmit side adds no variation, because the release tick and the transmit pins share ``clk_tx``. The variation is therefore at most 16 ns, against the specification's limit of 100 ns. The same run measured 8 ns.
+The transmit SFD is placed on the release tick, so nothing between the pins varies the latency but the timestamp. The SFD toggle is sampled by a two-flop synchronizer in ``clk_tx`` against a receive clock that drifts by up to 100 ppm, which puts the captured tick up to two ticks (16 ns) from the true SFD time after the fixed correction. The transmit side adds no variation, because the release tick and the transmit pins share ``clk_tx``. The variation is therefore at most 16 ns, against the specification's limit of 100 ns. The registers between the ports and the fabric lie before the release and add none. The same run measured 8 ns, and ``launcher_mix`` 7 ns (977787c).
 
 Grant-to-wire latency and the guard band
 ----------------------------------------
 
-``G2W_TICKS`` bounds the time from a store-and-forward grant to the frame's preamble at the transmit pins when the wire is free: reader start and the first words (10 core cycles), egress lane and transmit FIFO (3 core cycles and 3 ticks), the MAC's start and output registers (4 ticks). That is 166 ns plus 56 ns, or 28 ticks. ``G2W_TICKS`` is 48 ticks (384 ns), which leaves room for a read slot taken by the cut-through reader and for the round trip of ``lane_ready``.
+``G2W_TICKS`` bounds the time from a store-and-forward grant to the frame's preamble at the transmit pins when the wire is free: reader start and the first words (12 core cycles, with the buffer's start input register and the crossbar's four stages), egress lane and transmit FIFO (4 core cycles, with the lane's input register, and 3 ticks), the MAC's start and output registers (4 ticks). That is 205 ns plus 56 ns, or 33 ticks, where it was 28 ticks before the registers at both ends. ``G2W_TICKS`` is 48 ticks (384 ns), which leaves 15 ticks for a read slot taken by the cut-through reader and for the round trip of ``lane_ready``, and it is unchanged.
 
-The core's copy of time is reloaded from a snapshot every 8 ticks and advanced at the exact ratio between the two clocks, so its error comes only from the snapshot's crossing. The crossing delay is known to within one core cycle (2 ticks) and compensated, and ``CORE_ERR_TICKS`` adds 4 ticks (32 ns) to every guard-band test.
+The core's copy of time is reloaded from a snapshot every 8 ticks and advanced at the exact ratio between the two clocks, so its error comes only from the snapshot's crossing. The crossing delay is known to within one core cycle (2 ticks) and compensated, and ``CORE_ERR_TICKS`` adds 4 ticks (32 ns) to every guard-band test. The fabric takes ``core_now`` through one input register, as before, so core time is still 7 cycles old at the start it decides and the 12-tick lag term of the guard band is unchanged. The gate snapshot passes one more register at the fabric's input, which makes it at most 39 ticks old at the arbiters against the specification's 40, and an older snapshot is still exact for the run it describes.
 
 Ingress buffer bandwidth
 ------------------------

@@ -145,20 +145,20 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 27
      - Nine heads of one class on a lane, eight of which keep failing the guard band. A failing head is refused in up to four cycles after its first valid test and only the refusal in the restart cycle is lost, so heads start the next sweep already skipped. The note said a sweep tests seven heads in the same order. Worked cycle by cycle, a fitting head behind seven or eight failing heads starts within about 74 cycles, and one behind nine is never tested.
      - minor
-     - The limit is restated in the fabric note (Limits, Sweep depth) and listed in the known issues. Dropping the refusals whose T1 came before the restart would make the depth exact. Not built.
-     - none; the figures come from a cycle model of the rules that is not in the repository
+     - The limit is restated in the fabric note (Limits, Sweep depth) and listed in the known issues. Dropping the refusals whose T1 came before the restart would make the depth exact. Not built. Since the registers at both ends a refusal costs 7 cycles, and the restart is every 64 cycles (a510374), which reaches a fitting head behind up to nine failing heads.
+     - fabric unit test ``tb_sweep``: passes (a510374), fails with a 32-cycle restart
    * - 28
      - A head first picked in cycle j has its first valid test in j + 3 and is skipped from j + 5, where the note still said the fourth cycle.
      - minor
-     - Note corrected (fabric, Refusals).
+     - Note corrected (fabric, Refusals). With the registers at both ends (977787c) the first valid test is in j + 5 and the skip from j + 7.
      - fabric unit test: passes
    * - 29
      - The returned length passes the OR of nine and max(n, 60) on its way into ``len60_t2``. max(n, 60) tests bits 2 to 10, an OR of 81 register outputs, which is at least four LUT4s after a wire from the die edge. The note said two or three, and the out-of-context figures do not time it because it starts at a port.
      - minor
-     - Stated in the fabric note. Loading max(n, 60) into the head register at the head load would leave only the OR of nine in the arbiter. Not built.
-     - not timed yet; no routed result of the whole switch
+     - Fixed at 977787c. The buffer loads max(n, 60) into its head register, and every port-to-fabric signal is registered at both ends, so the length crosses the die from a register to the fabric's input register and only the OR of nine follows it into ``len60_t2``. The length arrives two cycles later, and a test needs the pick unchanged for four cycles (fabric note, Head lengths).
+     - fabric and buffer unit tests and the arbiters' length check: pass; not timed on a routed design of the whole switch
    * - 30
      - The ingress buffer note still gave 1,957 cells and 324 head flip-flops, where 960803b has 2,146 cells and 291 (the 33 lengths of the host destination are no longer read).
      - minor
-     - Note corrected. The host lane also takes the pick compare, which it does not need, and so loses one test on every pick change. Left as is.
+     - Note corrected. The host lane also takes the pick compare, which it does not need, and so loses one test on every pick change (three since 977787c). Left as is.
      - out-of-context run of ``ingress_buffer`` at 960803b

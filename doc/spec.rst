@@ -232,7 +232,7 @@ Gate engine
 The gate engine runs on ``clk_tx`` against the exact cycle phase. While no schedule runs, every gate is open. For every port and class it gives two things:
 
 - ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``, to the transmit MAC in the same clock. The MAC decides each byte 10 ticks before it reaches the pins, so the gate it sees then is the gate in force when that byte leaves.
-- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The snapshot is never more than 40 ticks old. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it.
+- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The snapshot is never more than 40 ticks old where the fabric's arbiters use it, after the fabric's input register. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it.
 
 Receive path
 ------------
@@ -269,7 +269,9 @@ The fabric tracks every ingress buffer's readers and every egress lane. It start
 
 The guard band admits a store-and-forward frame of n bytes if ``start + max(n, 60) + 4 + 20 + 8 + 6r + CORE_ERR_TICKS <= close`` and ``start + max(n, 60) + 24 <= core_now + 3200``. ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. The 20 ticks are the preamble, SFD and interframe gap of the frame itself. The 8 ticks keep the interframe gap whole when a scheduled frame's preamble, which starts 7 ticks before its release, follows the close. The horizon of 3,200 ticks bounds the commitment that a swap must wait for (Cycle tables). All terms are ticks.
 
-Crossbar buses carry a fixed number of pipeline registers. A lane stays bound to one source from a frame's ``XK_HDR0`` word to its ``XK_LAST`` word.
+Crossbar buses carry a fixed number of pipeline registers. A lane stays bound to one source from a frame's ``XK_HDR0`` word to its ``XK_LAST`` word. The crossbar has a register stage on each side of the die, one for the sources of ports 0 to 3 and one for ports 4 to 7 and the host.
+
+Every signal between a port's ingress buffer or transmit port and the fabric leaves its unit from a register and enters the other unit through a register, with no logic between the two. This holds for the heads, picks and picked lengths, starts, done pulses, lane words and ``lane_ready``, and for ``gate_open``, ``gate_close`` and ``core_now`` where they enter the fabric.
 
 Lane flow control: every egress lane has an input FIFO of at least 32 words and asserts ``lane_ready`` while at least 16 are free. The time from a change of ``lane_ready`` to the last word issued against the old value reaching the lane FIFO is at most 12 cycles.
 
@@ -402,7 +404,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    input  logic        in_drop,          // with eof: treat like a bad status
    output logic [8:0][2:0]        sf_head_valid,   // per destination and class 0..2
    input  logic [7:0][2:0]        sf_pick,         // per egress lane 0..7, one class or none
-   output logic [7:0][10:0]       sf_pick_len,     // bytes without FCS, registered
+   output logic [7:0][10:0]       sf_pick_len,     // max(n, 60), n bytes without FCS, registered
    output logic        ct_head_valid,
    output logic [8:0]  ct_head_mask,
    input  logic        start_valid,
@@ -416,9 +418,9 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    output logic        err_uncorrectable,
    input  logic reg_req, ...             // port unit 2
 
-After a start the buffer updates the head signals of that queue within 3 cycles, and the fabric does not start the same queue again for 4 cycles.
+After a start in cycle t the buffer shows the new head signals of that queue from cycle t + 3 at the latest, and the fabric does not start the same queue again for 4 cycles.
 
-``sf_pick[e]`` names at most one class. In the next cycle ``sf_pick_len[e]`` holds the length of that class's head for destination e as it stood in the cycle of the pick, and 0 when no class was named. The host destination has no guard band and takes no length.
+``sf_pick[e]`` names at most one class. Two cycles later ``sf_pick_len[e]`` holds max(n, 60) of that class's head for destination e, where n is its length without FCS, as the head stood in the cycle after the pick, and 0 when no class was named. The host destination has no guard band and takes no length.
 
 ``fabric`` (one instance):
 
@@ -430,7 +432,7 @@ After a start the buffer updates the head signals of that queue within 3 cycles,
    input  ticks_t [7:0][3:0] gate_close,
    input  logic [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
    output logic [8:0][7:0][2:0]       sf_pick,         // [ingress][lane][class]
-   input  logic [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane]
+   input  logic [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane], max(n, 60)
    input  logic [8:0]                 ct_head_valid,
    input  logic [8:0][8:0]            ct_head_mask,
    output logic [8:0]                 start_valid, start_sched,

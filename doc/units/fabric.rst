@@ -11,13 +11,13 @@ Fabric
      - Contents
    * - ``fabric``
      - 1
-     - input registers, core-time terms shared by the lanes, reader counts, scheduled allocation, scheduled-end booking, store-and-forward choice and grants, start outputs
+     - input registers of the gate snapshot and the scheduled heads, core-time terms shared by the lanes, reader counts, scheduled allocation, scheduled-end booking, store-and-forward choice and grants, start outputs
    * - ``fabric_arbiter``
      - 9, one per egress lane
      - its own copy of the reader flags, backlog of the lane, one guard-band test a cycle over the lane's heads in priority order, refusal detection
    * - ``fabric_xbar``
      - 1
-     - three crossbar register stages, lane binding, release and length of scheduled frames, ``lane_ready`` return path
+     - input registers, a side stage on each half of the die, lane and output registers, lane binding, release and length of scheduled frames, ``lane_ready`` return path
    * - ``fabric_counters``
      - 1
      - the 27 counters in one distributed RAM and the port unit 4 register slave
@@ -27,17 +27,46 @@ The ports are those of the switch specification (Unit ports), with the register 
 Crossbar
 --------
 
-A word passes three registers from ``xin`` to ``xout``:
+Every signal between the fabric and a port's ingress buffer or transmit port leaves a register in one unit and enters a register in the other, with no logic between them, so each crossing of the die is a plain wire from register to register. The table lists the fabric's end of every crossing.
 
-- the source register, to be placed next to its ingress buffer,
-- the lane register, to be placed near the centre line,
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Fabric register
+   * - ``xin``
+     - ``u_xbar.g_side[k].word``
+   * - ``lane_ready_in``
+     - ``u_xbar.g_side[k].ready``
+   * - ``sf_head_valid``, ``sf_pick_len`` (and ``sf_head_len`` in simulation)
+     - ``g_arb[e].lane_head_valid``, ``g_arb[e].lane_pick_len``
+   * - ``ct_head_valid``, ``ct_head_mask``, ``ct_done``, ``sf_done``
+     - ``ct_valid_a``, ``ct_mask_a``, ``ct_done_a``, ``sf_done_a``
+   * - ``gate_open``, ``gate_close``
+     - ``open_a``, ``close_a``
+   * - ``core_now``
+     - ``now_1``
+   * - ``sf_pick``, ``start_valid``, ``start_sched``, ``start_dest``, ``start_class``
+     - ``pick_t1`` of the arbiters and the start registers (outputs)
+   * - ``xout``, ``lane_ready_out``
+     - output registers of the lanes and of the return path
+
+The crossbar has a register stage on each side of the die. Ports 0 to 3 are on the left edge and ports 4 to 7 on the right, and each buffer and transmit port is placed in its port's half. ``g_side[0]`` holds sources 0 to 3 and ``g_side[1]`` sources 4 to 7 and the host. The host goes with the right side because its pins are in bank 1, on the right half of the top edge. A floorplan can place the two stages by these names (``u_core.u_fabric.u_xbar.g_side[0]`` and ``g_side[1]``). A word passes four registers from ``xin`` to ``xout``:
+
+- the input register of its side (``word``), a plain copy of ``xin``,
+- the side register (``head_q`` and ``body_q``), one per lane on each side, with the head and body of the source that the lane selects among the sources of that side,
+- the lane register (``valid_mid``, ``kind_mid``), after the lane's state,
 - the output register, to be placed next to the egress lane.
 
-The latency is 3 cycles for every source and lane, so the crossbar adds no variation. The source register keeps the word's ``valid`` and ``mask`` as the set of lanes that may take it, and ``kind`` as two flags for ``XK_HDR0`` and ``XK_LAST`` and its high bit. A lane splits the word into a head (its own lane bit, the two flags and the high bit) and a body (``bytes``, ``err`` and ``data``, 68 bits). The flags are decoded before the source register so that the lane's state logic starts from them.
+The body takes one more plain register (``body``) between the input register and its select, so that it meets the head at the output register. The side registers are the only crossbar registers whose outputs cross the die, to the lanes' state and to the join in front of the output register.
 
-The body is selected by two chains over sources 0 to 3 and 4 to 7, each of two 4-input stages, and a join that takes source 8. A chain that is not selected passes a bit of the lane's select code on to its next stage, so every stage is one LUT4 and a body bit costs 5 LUT4s. The chains end in the lane register and the join sits in front of the output register, with source 8 delayed by one register that all lanes share. Given the whole select in one cycle, the mapper rebuilds it with 6 or 7 LUT4s a bit. Each stage also has its own code bit, because two stages that share one make a plain 4:1 multiplexer, which the mapper builds from 3 LUT4s. The head is selected in full before the lane register, since the lane's state needs it in that cycle.
+The latency is 4 cycles for every source and lane, so the crossbar adds no variation. A lane splits the word into a head (its own lane bit, flags for ``XK_HDR0`` and ``XK_LAST`` and the high bit of ``kind``) and a body (``bytes``, ``err`` and ``data``, 68 bits). The head flags are decoded after the input register, in the same cycle as the side's head select.
 
-Each lane has three states. A start moves it from free to granted and records the select code of the source. The source's next ``XK_HDR0`` with the lane's mask bit binds it. Every later word of that source with the lane's bit set is passed up to and including ``XK_LAST``, which frees the lane. All other words leave the lane with ``valid`` low. ``xout[e].mask`` carries only bit e, because the lane has no use for the other copies' bits. ``lane_ready_in`` comes back through two registers, one near the lane and one near the centre, to ``lane_ready_out``.
+The body is selected by two chains over sources 0 to 3 and 4 to 7, each of two 4-input stages, and a join that takes source 8. A chain that is not selected passes a bit of the lane's select code on to its next stage, so every stage is one LUT4 and a body bit costs 5 LUT4s. The chains end in the side registers and the join sits in front of the output register, with source 8 delayed by one register that all lanes share (``g_side[1].g_host.late``). Given the whole select in one cycle, the mapper rebuilds it with 6 or 7 LUT4s a bit. Each stage also has its own code bit, because two stages that share one make a plain 4:1 multiplexer, which the mapper builds from 3 LUT4s. The head is selected within each side before the side register, and the lane takes the head of its side in front of its state.
+
+Each side keeps a copy of every lane's select code, loaded from the lane's register one cycle after the bind. That is safe because a frame's first word reaches the input registers at least 7 cycles after its bind: the buffer registers the start, takes it a cycle later and needs four more registers to ``xout``.
+
+Each lane has three states. A start moves it from free to granted and records the select code of the source. The source's next ``XK_HDR0`` with the lane's mask bit binds it. Every later word of that source with the lane's bit set is passed up to and including ``XK_LAST``, which frees the lane. All other words leave the lane with ``valid`` low. ``xout[e].mask`` carries only bit e, because the lane has no use for the other copies' bits. ``lane_ready_in`` comes back through two registers, the input register of the lane's side and one near the centre, to ``lane_ready_out``.
 
 A lane bound to a scheduled frame keeps the release from ``XK_HDR0`` and counts the ``XK_DATA`` words, because a cut-through frame does not know its length at its start. At ``XK_LAST`` it copies the release, the count and the ``bytes`` of ``XK_LAST`` into registers that only the next ``XK_LAST`` changes, and reports the end for one cycle. The next frame's ``XK_HDR0`` therefore cannot alter an end before it is booked, whatever the depth of the buffer's read pipeline.
 
@@ -64,11 +93,11 @@ The sweep starts again, with no head skipped, in these cases:
 
 - the lane is granted,
 - no candidate is left,
-- every 32 cycles (``rescan``), so that a higher class whose run has been extended, or whose room has grown under the horizon, is seen while the lane proposes a lower one.
+- every 64 cycles (``rescan``), so that a higher class whose run has been extended, or whose room has grown under the horizon, is seen while the lane proposes a lower one. The period was 32 cycles until each refusal cost 7 cycles (see Limits, Sweep depth).
 
 The proposals are resolved per ingress port. When several lanes propose the same port, the lane named by a pointer wins, and otherwise the lowest-numbered one. Each arbiter also gives the port of its proposal as a number, and a lane is chosen unless another eligible lane proposes the same number and has the turn or a lower number. The pointer is shared by all ports and moves on by one lane every cycle, so a lane that keeps proposing has its turn every 9 cycles. A port chosen in one cycle is not chosen in the next. The proposal's class gate (``gate_open``) is tested again at this choice. The choice is registered, and in the following cycle it is checked against the lane, the free readers and the scheduled state of that cycle before it becomes a start. A choice that fails the check is dropped and made again.
 
-The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 6 cycles after a store-and-forward start and 14 cycles after the ``XK_LAST`` of a scheduled frame. The first hold keeps a start from using the old head of the queue just started (the buffer updates it within 3 cycles) and keeps a queue from being started twice within 4 cycles. The second covers the booking of the scheduled frame's end (see Booking). A store-and-forward frame books its end in the cycle after its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
+The arbiters run all the time, so the next frame is found while the current one is still moving and is started as soon as its lane is free and settled. A lane settles 8 cycles after a store-and-forward start and 14 cycles after the ``XK_LAST`` of a scheduled frame. The first hold covers the old head of the queue just started. The arbiters see that head cleared 4 cycles after the grant's start register (the buffer's input register, its start register and the head register, then the fabric's input register), and the last test made on the old head is refused 2 cycles after that, so the lane settles 2 cycles later still. A lane is bound for much longer than the hold in any case, because even a minimum frame takes at least 14 cycles from its start to its ``XK_LAST`` at the lane. The second covers the booking of the scheduled frame's end (see Booking). A store-and-forward frame books its end in the cycle after its grant and needs no hold after ``XK_LAST``. The host lane has no gate and no guard band, and its arbiter proposes every valid head in the same order.
 
 Guard band
 ----------
@@ -100,9 +129,9 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
    * - pick
      - candidates, round-robin pick of each class, class choice
    * - T1
-     - pick sent to the buffers, which register the length of its head, OR of the nine lengths of the pick before and max(n, 60), close of its class less now_3 + 96, compare of the pick with the pick before
+     - pick sent to the buffers, OR of the nine lengths returned for the pick four cycles earlier, close of its class less now_3 + 96, compare of the pick with the pick before
    * - T2
-     - m + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail only if the pick equals the pick before, proposal register
+     - m + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail only if the pick has been the same for four cycles, proposal register
    * - choice
      - choice among rival lanes with the gate recheck
    * - grant
@@ -110,12 +139,12 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
 
 Core time is sampled 7 cycles before the start that uses it. In 7 cycles true time advances 7 x 8 / 5 = 11.2 ticks, and the pattern of core-time steps gives at most 12. We add 12 ticks (``LAG_TICKS``). The pessimism is then at most 1 tick when the lane is idle, and none when the start comes from the committed end.
 
-The gate snapshot is read at T1, open and close in the same cycle, so they always describe the same run. Any snapshot taken before the start is safe, because it describes an open run that lasts until its close.
+The gate snapshot is registered as it enters the fabric (``open_a``, ``close_a``) and read at T1, open and close from the same sample, so they always describe the same run. Any snapshot taken before the start is safe, because it describes an open run that lasts until its close. The input register makes the snapshot one core cycle older at the arbiters, so the time unit's bound of 37 ticks becomes 37 + 1.6, or 39 ticks, against the specification's 40. ``core_now`` enters through ``now_1``, which was already a plain register, so the age of core time at the start and ``LAG_TICKS`` are unchanged.
 
 Head lengths
 ~~~~~~~~~~~~
 
-The head lengths stay in the buffers. Each gated arbiter sends its registered pick (``pick_t1``, one-hot by ingress port and class) on ``sf_pick``, so buffer i receives, for each lane, the three class bits of port i. The buffer selects the length of that head with an AND-OR over its three heads of the lane and registers it (``sf_pick_len``, 8 x 11 flip-flops placed with the head registers). In the next cycle the arbiter ORs the nine lengths, of which at most one is not zero, and registers max(n, 60) for T2. That register therefore holds the length of the head picked one cycle before the head in T2, which is the head of ``pick_t3``.
+The head lengths stay in the buffers. Each gated arbiter sends its registered pick (``pick_t1``, one-hot by ingress port and class) on ``sf_pick``, so buffer i receives, for each lane, the three class bits of port i. The buffer registers the pick as it enters, selects the head of the lane and class it names with an AND-OR over its three heads of the lane and registers that (``sf_pick_len``, 8 x 11 flip-flops placed with the head registers). A head register already holds max(n, 60), formed when the head is loaded, so the returned length needs no compare. The fabric registers the nine lengths of each lane as they enter (``lane_pick_len``), and the arbiter ORs them, of which at most one is not zero, into ``len60_t2``. That register therefore holds the length of the head picked three cycles before the head in T2, which is the head of ``pick_t5``.
 
 .. list-table::
    :header-rows: 1
@@ -123,27 +152,36 @@ The head lengths stay in the buffers. Each gated arbiter sends its registered pi
    * - Cycle
      - Arbiter
      - Buffer
+   * - t - 5
+     - pick made from the valid flags, which the fabric registered from the buffer's flags of cycle t - 6
+     -
+   * - t - 4
+     - the pick in ``pick_t1``
+     -
+   * - t - 3
+     -
+     - pick input register, length of the head it names from the head registers of this cycle
    * - t - 2
-     - pick of ``pick_t2`` made from the valid flags of this cycle, ``pick_t3`` in ``pick_t1``
-     - length of the head in ``pick_t1``, from the head registers of this cycle
-   * - t - 1
-     - OR of the nine lengths, max(n, 60), ``pick_t1`` compared with ``pick_t2``
+     -
      - ``sf_pick_len`` register
+   * - t - 1
+     - input register, OR of the nine lengths, ``pick_t1`` compared with ``pick_t2``
+     -
    * - t
-     - T2 of ``pick_t2`` with the length of ``pick_t3``
+     - T2 of ``pick_t2`` with the length of ``pick_t5``, which is the pick of cycle t - 5
      -
 
-A test is valid only while ``pick_t2`` equals ``pick_t3``. The compare is made in T1 on ``pick_t1`` and ``pick_t2`` and folded into ``valid_t2``, so T2 gains no logic. The pick is sticky, so the two differ only in the first cycle after the pick moves, and that cycle neither passes nor fails. A newly picked head is therefore tested one cycle later than when the arbiter selected the length itself.
+A test is valid only while ``pick_t2`` to ``pick_t5`` are equal. The compare of ``pick_t1`` with ``pick_t2`` is made in T1, and its results of the two cycles before are kept in two flags (``steady``), so ``valid_t2`` takes all three and T2 gains no logic. The pick is sticky, so they differ only in the first three cycles after the pick moves, and those cycles neither pass nor fail. A newly picked head is therefore tested three cycles later than when the arbiter selected the length itself, and two cycles later than at 960803b.
 
 No frame is proposed with another head's length:
 
-- When ``pick_t2`` equals ``pick_t3``, the length was read in cycle t - 2 from the queue that ``pick_t2`` names, in the same cycle as the valid flag from which ``pick_t2`` was made. Flag and length come from one head even where a buffer replaces a head without an invalid cycle, which the specification allows. The old select read the length one cycle after the flag.
-- Every other operand of T2 (backlog, room, gate, far flag) is taken in T1 as before. The buffers as built show no head for at least four cycles after a start, so a head length never changes while its valid flag is set. A valid test is therefore one that the previous arbiter made in the same cycle with the same operands, and only the first test of each pick is lost.
-- The grant flush (``flush_t1`` and the grant term of ``valid_t2``), the settle hold and the refusal gating act on the same cycles as before. The first test that a grant can use after an earlier grant on the lane is in T2 six cycles after it, and it reads its length four cycles after the grant. The buffer shows the next head 3 cycles after ``start_valid``, which is 4 cycles after the grant, so the hold of 6 cycles still covers the length and needs no change.
+- The four picks from cycle t - 5 to t - 2 were made from the buffer's valid flags of cycles t - 6 to t - 3, and all of them name the same queue, so its flag was set in each of those cycles. The length was read in cycle t - 3. The buffers as built show no head for at least four cycles after a start, so a head can be replaced only across a run of four cycles without a flag, which cannot fall inside that window. The length is therefore that of the head from which every pick was made, including ``pick_t2``.
+- Every other operand of T2 (backlog, room, gate, far flag) is taken in T1 as before. A valid test is one that the previous arbiter made in the same cycle with the same operands, and only the first three tests of each pick are lost.
+- The grant flush (``flush_t1`` and the grant term of ``valid_t2``) and the refusal gating act on the same cycles as before. The settle hold grows from 6 to 8 cycles, because the started head's flag now reaches the arbiter two cycles later (see Store-and-forward arbitration).
 
-A head is still refused and counted once. A fail needs the same valid test, and the refused head is ``pick_t3`` in the cycle after the fail, which is then also the head whose length failed. Its skip flag keeps the pick off it until the sweep restarts, and its count flag stays set until that head is started, so a later fail of the same head after a restart is not counted again. The refusal is dropped in a grant cycle and while the lane settles, as before. A sweep restart that moves the pick costs the new pick its first cycle, and so does every refusal: each head refused ahead of a head in the sweep now costs 5 cycles where it cost 4.
+A head is still refused and counted once. A fail needs the same valid test, and the refused head is ``pick_t3`` in the cycle after the fail, which is then also the head whose length failed. Its skip flag keeps the pick off it until the sweep restarts, and its count flag stays set until that head is started, so a later fail of the same head after a restart is not counted again. The refusal is dropped in a grant cycle and while the lane settles, as before. A sweep restart that moves the pick costs the new pick its first three cycles, and so does every refusal: each head refused ahead of a head in the sweep costs 7 cycles, where it cost 5 at 960803b and 4 before.
 
-The simulation model of each gated arbiter checks every valid test. It selects a reference length in the pick cycle from a copy of all the lane's head lengths (``sf_head_len``, a port of the buffers and the fabric that exists only in simulation), carries it to T2 and compares max(n, 60) of it with the register used by the test.
+The simulation model of each gated arbiter checks every valid test. It registers all the lane's head lengths (``sf_head_len``, a port of the buffers and the fabric that exists only in simulation) together with the valid flags, selects a reference length in the pick cycle, carries it to T2 and compares max(n, 60) of it with the register used by the test. The buffer sends its raw head lengths on this port, so the check also covers the max(n, 60) that the buffer applies. A copy of the arbiter whose ``valid_t2`` leaves out the two ``steady`` flags stops the fabric's unit test in its third case (lane 6 tested with length 0 for a head of 1,500 bytes).
 
 Booking
 ~~~~~~~
@@ -165,7 +203,7 @@ The lanes keep only the low 20 bits of a release, and the difference to now_1 is
 Refusals
 ~~~~~~~~
 
-A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2. It is dropped when that cycle holds a grant, because a head that is still picked may fail a test one cycle younger than the one that won, and while the lane settles, because the queue just started may still show its old head against the new backlog. A refused head is skipped from the fifth cycle after it was first picked (the fourth before 960803b). Every head is counted once, the first time it is refused, and is counted again only after it has been started. A lane refuses at most one head a cycle.
+A head is refused when its class gate is open and it fails the guard band or the horizon. A refusal takes effect one cycle after T2. It is dropped when that cycle holds a grant, because a head that is still picked may fail a test one cycle younger than the one that won, and while the lane settles, because the queue just started may still show its old head against the new backlog. A refused head is skipped from the seventh cycle after it was first picked (the fifth at 960803b, the fourth before). Every head is counted once, the first time it is refused, and is counted again only after it has been started. A lane refuses at most one head a cycle.
 
 Each head of a lane has a skip flag and a count flag. The skip flags are cleared at every sweep restart, and a count flag when its head is started, which the arbiter takes from its pick three cycles before the grant. Neither is cleared when a head is not valid, because a head leaves its queue only through a start on its own lane. Both are on the asynchronous reset, so every flag costs one LUT4.
 
@@ -190,15 +228,15 @@ Latency
    * - Path
      - Cycles
    * - ``xin`` to ``xout``
-     - 3
+     - 4
    * - ``ct_head_valid`` to ``start_sched``, lanes free
      - 4
    * - new store-and-forward head to ``start_valid``, lane free and settled, no head refused ahead of it
-     - 6
+     - 9
    * - each head refused ahead of it in the sweep
-     - 5 more
+     - 7 more
    * - start to the first word on ``xout``, with B cycles from the start to ``xin`` in the buffer
-     - B + 3
+     - B + 4
    * - ``lane_ready_in`` to ``lane_ready_out``
      - 2
    * - ``XK_LAST`` selected by a lane to the next ``start_valid`` on that lane, after a store-and-forward frame
@@ -211,7 +249,7 @@ Latency
 Lane flow control
 ~~~~~~~~~~~~~~~~~
 
-The specification allows 12 cycles from a change of ``lane_ready`` to the last word issued against the old value reaching the lane FIFO. Counted in clock edges from the one that changes ``lane_ready_in``:
+The specification allows 12 cycles from a change of ``lane_ready`` to the last word issued against the old value reaching the lane FIFO. Counted in clock edges from the one that changes ``lane_ready_in``, with B the buffer's cycles from a change of its ``lane_ready`` to that word on its ``xout``:
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +258,20 @@ The specification allows 12 cycles from a change of ``lane_ready`` to the last w
      - Event
    * - 0
      - ``lane_ready_in`` changes
-   * - 1, 2
-     - return registers. ``lane_ready_out`` changes at edge 2, and the buffer issues its last word against the old value in the cycle before it
-   * - 2 to 1 + B
-     - buffer read pipeline of B registers, the last one driving ``xin``
-   * - 2 + B to 4 + B
-     - crossbar registers
-   * - 5 + B
+   * - 1
+     - input register of the lane's side
+   * - 2
+     - ``lane_ready_out`` changes
+   * - 2 + B
+     - the buffer's output register holds the last word issued against the old value
+   * - 3 + B to 6 + B
+     - crossbar input, side, lane and output registers
+   * - 7 + B
+     - the transmit port's input register
+   * - 8 + B
      - the lane FIFO writes the word
 
-The loop is 5 + B edges. The fabric's share is 5 (2 on the return path and 3 forward), so the buffer may take up to B = 7.
+The loop is 8 + B edges. The fabric's share is 6 (2 on the return path and 4 forward) and the egress lane's is 2, so the buffer may take up to B = 4, which is what it takes (ingress buffer note). The loop is therefore exactly 12 cycles, where it was 10 before the input registers and side stages. The words in flight are absorbed by the lane FIFO of the transmit port, 32 words that drop ``lane_ready`` when fewer than 16 are free, so it holds at most 16 + 1 + 12 = 29 words. The buffer's unit test models this split (2 cycles on ``lane_ready``, 6 on the words) and fails with a limit of 11. The fabric's unit test counts a word when it leaves ``xout``, one edge before the transmit port's input register, so its limit is 11 with a buffer model of 5 read stages, and it measures 11.
 
 Registers
 ---------
@@ -286,6 +328,12 @@ The unit test ``tests/unit/fabric`` is written from the specification. The top-l
    * - top-level full list (``tests/cases/full.list``), full length
      - 960803b
      - 18 of 18 pass, 71 of 71 frames sent in ``guard_band``, 16,000 of 16,000 in ``line_rate``
+   * - unit tests, short and full top-level lists, registers at both ends
+     - 977787c, 207eca0
+     - 18 pass, 5 of 5, 19 of 19 each time, 71 of 71 frames sent in ``guard_band``, 16,000 of 16,000 in ``line_rate``, 596 scheduled frames at 994 to 1,002 ns in ``sched_phase``
+   * - unit tests with ``tb_sweep``, 64-cycle restart
+     - a510374
+     - 19 pass
 
 Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make the unit test fail:
 
@@ -792,7 +840,121 @@ Seeds 2 and 3, run with the same nextpnr options on the same netlists, give 126.
 
 The fabric loses 1,099 and each buffer gains 172, so the switch grows by about 280 cells. The buffer's flip-flops grow by 55, which is the 88 picked lengths less the 33 head lengths of the host destination, whose lengths no lane asks for. The fabric's worst path at 933e764 was a crossbar lane's select into its state (7.91 ns) and at 960803b it is the counter store's flush into its sum (7.60 ns). The buffer's worst path is unchanged, from the head lookup block's output through the cell count adder.
 
-Out of context the new lines are ports, so the two paths that now cross the die are not timed there: ``pick_t1`` through a buffer's AND-OR into its length register, and a buffer's length register through the arbiter's OR and max(n, 60) into ``len60_t2``. Each is one register to register hop. The second is at least four LUT4s deep, because max(n, 60) tests bits 2 to 10 of the length, and each of them is an OR of nine returned bits, 81 inputs in all. Before, that depth was local to the arbiter. Loading max(n, 60) into the buffer's head register when the head is loaded would leave only the OR of nine. In the first routed design (960803b, routed without timing, ``runs/2026-12-23-first-routed-result.md``) neither is among the worst ``clk_core`` paths, which are limited elsewhere to about 41 to 44 MHz, so neither is yet shown to meet 78.125 MHz.
+Out of context the new lines are ports, so the two paths that cross the die are not timed there: ``pick_t1`` into a buffer, and a buffer's returned length into the arbiter. At 960803b the first ran through the buffer's AND-OR into its length register, and the second through the arbiter's OR and max(n, 60) into ``len60_t2``, at least four LUT4s after a wire from the die edge, because max(n, 60) tests bits 2 to 10 of the length and each of them is an OR of nine returned bits.
+
+Registers at both ends
+~~~~~~~~~~~~~~~~~~~~~~
+
+Since then every port-to-fabric signal is registered at both ends (see Crossbar), and both paths are plain wires. The buffer registers ``sf_pick`` as it enters, and it loads max(n, 60) into its head registers when a head is loaded, so the length returns from a register without a compare. The fabric registers the returned lengths as they enter and the arbiter ORs nine of them into ``len60_t2``. The cost is two cycles more from a pick to its length, which shows as a later first test of every new pick (see Head lengths), and one cycle more in the crossbar.
+
+The relations that moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Relation
+     - Before
+     - Now
+   * - pick to its length in ``len60_t2``
+     - 2 cycles, test valid while ``pick_t2`` = ``pick_t3``
+     - 4 cycles, test valid while ``pick_t2`` to ``pick_t5`` are equal
+   * - new head at the fabric's port to ``start_valid``
+     - 6
+     - 9
+   * - cost of each head refused ahead in the sweep
+     - 5
+     - 7
+   * - ``start_valid`` to the head cleared in the buffer, seen by the arbiters
+     - 2, 2
+     - 3, 4
+   * - settle hold after a store-and-forward grant
+     - 6
+     - 8
+   * - ``xin`` to ``xout``
+     - 3
+     - 4
+   * - ``lane_ready`` loop, buffer included
+     - 10
+     - 12, the specification's limit
+   * - gate snapshot age at the arbiters
+     - 37 ticks
+     - 39 ticks
+   * - ``start_valid`` to ``ct_head_valid`` of the next frame at the fabric's input register
+     - 3
+     - 4, inside the 5-cycle ``CT_HOLD``
+
+Out of context, with the flow described under Results and seeds 1 to 3, before (b2c2493, whose RTL is that of 960803b) and after (207eca0). The figures are ``clk_core`` against the 104.2 MHz of the out-of-context constraints, and for ``tx_port`` also ``clk_tx`` against 166.7 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Commit
+     - Cost
+     - FF
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``fabric``
+     - b2c2493
+     - 10,737
+     - 7,633
+     - 131.68
+     - 125.45
+     - 130.26
+   * - ``fabric``
+     - 207eca0
+     - 10,555
+     - 10,224
+     - 126.26
+     - 125.13
+     - 133.58
+   * - ``ingress_buffer``
+     - b2c2493
+     - 2,146
+     - 1,759
+     - 122.58
+     - 120.71
+     - 121.49
+   * - ``ingress_buffer``
+     - 207eca0
+     - 2,164
+     - 1,791
+     - 121.83
+     - 105.67
+     - 121.68
+   * - ``tx_port``, ``clk_core``
+     - b2c2493
+     - 925
+     - 449
+     - 126.61
+     - 119.19
+     - 109.25
+   * - ``tx_port``, ``clk_core``
+     - 207eca0
+     - 932
+     - 520
+     - 122.29
+     - 117.10
+     - 107.84
+   * - ``tx_port``, ``clk_tx``
+     - b2c2493
+     -
+     -
+     - 190.99
+     - 181.36
+     - 191.98
+   * - ``tx_port``, ``clk_tx``
+     - 207eca0
+     -
+     -
+     - 171.82
+     - 187.30
+     - 167.11
+
+Every run meets its out-of-context constraint, a third above its clock, but the buffer on seed 2 (105.67 MHz) and the transmit port on seed 3 (107.84 and 167.11 MHz) leave less than 4%. The fabric gains 2,591 flip-flops (the input registers of the lane words, the gate snapshot, the heads and the picked lengths, and the body delay of the crossbar) and loses 182 LUT4s, since max(n, 60) left the nine arbiters. Its worst paths after the change are the guard band's T2 (seed 1, 7.92 ns, from ``backlog_t2`` through the sum and the horizon borrow), which is also the worst kind before it. The ingress buffer's worst path on seed 2 runs from the read address select into a store row's address (7.63 ns of routing in 9.46 ns), and the transmit port's from the converter's state into the lane counts or the FIFO room, both paths that the change did not touch. The spread between seeds of one netlist is as large as the change between netlists. None of the crossings that the registers at both ends create is timed here, because they begin or end at a port of the unit. Hold was not checked.
+
+The start and done handshakes keep their rules. A start reaches the buffer's start register a cycle later, and a reader count in the fabric is taken at the fabric's own start, so it still never counts a reader as free before the buffer has freed it. ``ct_done`` and ``sf_done`` were already registered at both ends. After a scheduled start the fabric holds the port's next request for 5 cycles (``CT_HOLD``), and the buffer's ``ct_head_valid`` for the next frame now reaches ``ct_valid_a`` 4 cycles after ``start_valid``, one cycle inside the hold, where it had two.
 
 Limits
 ------
@@ -804,10 +966,34 @@ Limits
   - One head per ingress port on each lane, of a class that the lane asks the buffers for, brings a lane to 348. That is about 3,000 in all and would bring the fabric under 9,000, with a sweep over classes that waits for the buffers' answer.
 
 - A scheduled frame whose ``XK_LAST`` passes its lane more than 2^19 ticks after its release is booked as if its release lay ahead (see Booking).
-- Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 32 cycles later, plus 5 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 37 cycles to a lower class that passes.
-- Sweep depth. Without a grant the sweep restarts every 32 cycles. A head that keeps failing is refused in up to four cycles after its first valid test, and only the refusal in the cycle of the restart is lost, so some heads start the next sweep already skipped and the order differs from sweep to sweep. Worked through cycle by cycle over every phase of the rescan, a head that fits reaches its first test within about 71 cycles (about 74 to its start) behind seven or eight heads that keep failing, and is never tested behind nine. With the length select in the arbiter a head behind eight was always reached, and one behind nine in some phases. The figures come from a cycle model of the pick, skip and refusal rules written for the review of 960803b, which is not in the repository, and no test covers them. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
+- Class priority after a change. A head refused since the sweep began is tested again at the next restart, at most 64 cycles later, plus 7 cycles for each refused head ahead of it. A higher class whose room has grown under the horizon can therefore lose up to about 71 cycles (0.9 us) to a lower class that passes, where it lost up to about 37 with a 32-cycle restart and 5 cycles a refusal.
+- Sweep depth. Without a grant the sweep restarts every 64 cycles. A head that keeps failing is refused 7 cycles after it is picked, and only the refusal in the cycle of the restart is lost, so some heads start the next sweep already skipped and the order differs from sweep to sweep. The unit testbench ``tb_sweep`` runs one gated arbiter with the buffer's and the fabric's registers on the length path, an idle lane, heads that fail by length ahead of one that fits, and every phase of the restart:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Failing heads ahead
+       - Proposal of the fitting head, cycles after the heads appear
+     * - 0
+       - 6
+     * - 1
+       - 13 to 23
+     * - 3
+       - 27 to 51
+     * - 5
+       - 41 to 79
+     * - 7
+       - 55 to 107
+     * - 8
+       - 62 to 121
+     * - 9
+       - 69 to 192
+     * - 10 or more
+       - never, in some phases
+
+  The test requires every phase to propose within 200 cycles behind up to nine failing heads (a510374). With the 32-cycle restart of 960803b and 5 cycles a refusal the same harness reaches a fitting head behind up to eight failing heads (72 cycles at most behind seven, 105 behind eight) and never behind nine, in line with the cycle model of the review of 960803b. With a 32-cycle restart and 7 cycles a refusal it is never reached behind six, which is why the period is now 64. The previous version's smoke testbench reported about one such start in 3,500 with a margin of 60 ticks and 40 cycles, which this bound and the 12-tick conservatism of the horizon explain. That testbench is not in the repository and was not run on this version.
 - The choice gives a lane its turn every 9 cycles, but a turn is lost when the port has no free reader or was chosen in the cycle before.
-- The crossbar registers are meant to be placed by region (sources at their buffers, lane registers at the centre line, output registers at the lanes). Out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.
+- The crossbar's side stages are meant to be placed by region (``g_side[0]`` on the left half, ``g_side[1]`` on the right half, output registers at their lanes). No floorplan places them yet, and out of context they are placed freely, so the timing figures do not include the cross-die routing of the full design.
 - Scheduled allocation is a fixed priority (see Deadlock).
 - A frame whose ``XK_LAST`` never arrives holds its lane and reader for good. The fabric relies on the buffer ending every frame.
 - A store-and-forward head longer than every window of its class is never admitted and blocks its queue.

@@ -154,7 +154,7 @@ Fifteen waiting scheduled frames are far more than the latency allows. A schedul
 
 There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` shows the valid flags of the head registers.
 
-The head lengths stay in the buffer. For each gated lane e the fabric names one class on ``sf_pick[e]``, and the buffer selects that head's length with an AND-OR over the lane's three heads and registers it on ``sf_pick_len[e]`` (8 x 11 flip-flops, 0 when no class is named). The registers sit with the head registers, where the length written by the head loader arrives, and only the 88 registered lengths go to the fabric. The length therefore reaches the lane's arbiter a cycle after the pick, and the arbiter tests a newly picked head one cycle later than when it took every head length at its ports (fabric note, Head lengths). The host destination has no guard band and no picked length. In simulation the buffer also shows its head lengths on ``sf_head_len``, which feeds only the fabric's length check.
+The head lengths stay in the buffer. A head register holds max(n, 60), the length that the guard band counts, which the loader forms from the frame table's length as it loads the head. For each gated lane e the fabric names one class on ``sf_pick[e]``. The buffer registers the pick as it enters, selects that head's length with an AND-OR over the lane's three heads and registers it on ``sf_pick_len[e]`` (8 x 11 flip-flops, 0 when no class is named). The registers sit with the head registers, where the length written by the head loader arrives, and only the 88 registered lengths go to the fabric. The length therefore leaves the buffer two cycles after the pick, and the fabric registers it once more as it enters (fabric note, Head lengths). No compare follows it on its way across the die. The host destination has no guard band and no picked length. In simulation the buffer also shows its head lengths on ``sf_head_len``, which feeds only the fabric's length check.
 
 The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. The loaded queue and the started queue are each decoded in two parts (bits 1:0 and 4:2), and the parts enable the head register and ``sf_head_valid`` of that queue.
 
@@ -191,7 +191,7 @@ The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only
    * - 4
      - ``xout`` valid
 
-A change of ``lane_ready`` in cycle c is used for issue from cycle c + 1. The last word issued against the old value is on ``xout`` in cycle c + 4, which leaves 8 of the 12 cycles that the specification allows for the fabric. After a start in cycle t the head signals of that queue change in cycle t + 2 (valid low, or the next entry of the cut-through ring). A following store-and-forward head shows from cycle t + 6 if the loader stands on that queue, and otherwise once the loader reaches it, which is at most 27 steps away plus four cycles for every other head it loads on the way. That is within 40 cycles when no other queue loads, and well before a minimum frame of the same queue has left the egress (52.5 cycles), so the egress sees no gap.
+A change of ``lane_ready`` in cycle c is used for issue from cycle c + 1. The last word issued against the old value is on ``xout`` in cycle c + 4, which leaves 8 of the 12 cycles that the specification allows for the fabric and the egress lane, and they take all 8 (2 on ``lane_ready``, 6 on the words). The start signals are registered as they enter (``start_valid_in`` and its fields), and the queue lookup follows that register. After a start in cycle t the head signals of that queue change in cycle t + 3 (valid low, or the next entry of the cut-through ring), one cycle later than without the input register. A following store-and-forward head shows from cycle t + 7 if the loader stands on that queue, and otherwise once the loader reaches it, which is at most 27 steps away plus four cycles for every other head it loads on the way. That is within 40 cycles when no other queue loads, and well before a minimum frame of the same queue has left the egress (52.5 cycles), so the egress sees no gap.
 
 Release of cells
 ----------------
@@ -343,7 +343,7 @@ Every step of the third round was checked the same way, with the unit test at ev
 
 Every step of the fourth round passed the unit test (14 of 14) and ``make lint``. The short top-level list passed at 00c24d1, 60b2a25 and 1712bbf, and the full list (``make -C tb/top full``, 18 scenarios at full length) passed 18 of 18 at 00c24d1 and at 1712bbf. Its new assertions were seen to fire on broken copies: the check that a queue holding no cells is empty when enqueues added no cells, and the check that the loader and the cap scan clear the same queue when the scan did not step while clearing. A copy whose counters added to their own entries from the first flush after a reset failed ``core_reset`` with seven counters read as nonzero. The protocol models were not run again, because the cell protocol and the free list are unchanged.
 
-The picked lengths (960803b) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` at the next one with the head length it named, except while ``rst_core`` is asserted. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
+The picked lengths (960803b) are checked by the unit test, which names a random class or none for every lane at each falling edge and compares ``sf_pick_len`` two edges later with max(n, 60) of the head it named as that head stood one edge later, except while ``rst_core`` is asserted. The test also checks that a started queue shows no head three cycles after its start, which fails when checked a cycle earlier. A copy with the class bits of the select crossed fails the unit test. The fabric's unit test and the top-level runs check the lengths again through the arbiters' length check.
 
 Not run: gate-level simulation and coverage.
 
@@ -662,7 +662,7 @@ Seed 2 on the same netlists gives 116.24 MHz before and 120.71 MHz after. The ei
 Limits and open points
 ----------------------
 
-- The unit costs 2,146 cells at 960803b (1,957 at 1712bbf) against a target of 1,750. About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 291 are the head registers of the 27 queues (27 valid flags and the 24 lengths that a gated lane can ask for) and 88 the picked lengths of the eight gated lanes.
+- The unit costs 2,164 cells at 207eca0, where the input registers of the picks and the starts added 32 flip-flops (2,146 at 960803b, 1,957 at 1712bbf), against a target of 1,750. Out of context it reaches 121.83, 105.67 and 121.68 MHz on seeds 1 to 3 at 207eca0 against 122.58, 120.71 and 121.49 MHz at b2c2493 (fabric note, Registers at both ends). About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 291 are the head registers of the 27 queues (27 valid flags and the 24 lengths that a gated lane can ask for) and 88 the picked lengths of the eight gated lanes.
 - On seed 3 the static placer does not converge on the netlist of 1712bbf (see Timing and resources).
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
 - The cut-through ring takes 15 frames and a store-and-forward queue 127 frames. A scheduled frame that finds the ring full is dropped and counted at the cap.

@@ -103,8 +103,8 @@ Weaknesses found and not yet fixed:
 - The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so one frame can take up to 24 reserved cells.
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
 - A held 802.1CB copy may be released after its own release tick and dropped as late (row 26).
-- A refused higher-class head is tested again only at the fabric's next 32-cycle sweep restart, plus 5 cycles for each refused head ahead of it (4 before 960803b), so a lower class can start while a higher-class head has fitted for up to about 37 cycles. A head that fits waits up to about 74 cycles for its start behind seven or eight heads of its class that keep failing, and is never tested behind nine. These figures come from cycle-by-cycle working of the rules (`doc/units/fabric.rst`, Limits) and no test covers them.
-- Since 960803b a newly picked head is tested one cycle later, and the two paths that now cross the die for the guard band (an arbiter's pick into a buffer's length register, and that register into the arbiter's `len60_t2`) are not yet shown to meet `clk_core` on a routed design: the first routed result is limited to about 41 to 44 MHz by other paths.
+- A refused higher-class head is tested again only at the fabric's next 64-cycle sweep restart, plus 7 cycles for each refused head ahead of it, so a lower class can start while a higher-class head has fitted for up to about 71 cycles (37 with the 32-cycle restart before a510374). A head that fits is proposed within 192 cycles behind up to nine heads that keep failing, and never behind ten in some phases of the restart (`tb_sweep` in `tests/unit/fabric`, a510374; `doc/units/fabric.rst`, Limits).
+- Every port-to-fabric signal is registered at both ends and the crossbar has a side stage on each half of the die (977787c, 207eca0), so each crossing is one wire between two registers, but no routed result of the whole switch exists for these commits and no floorplan places the side stages (`g_side[0]`, `g_side[1]`) yet. The change costs three core cycles of the scheduled path's margin before the release (about 54 ns left), a newly picked head is tested three cycles after its pick instead of one, and the `lane_ready` loop is exactly the 12 cycles that the specification allows. The gate snapshot is at most 39 ticks old at the arbiters against 40, so a register added on the time unit's side of `gate_close` would exceed the limit.
 - The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
