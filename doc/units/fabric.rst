@@ -331,9 +331,9 @@ The unit test ``tests/unit/fabric`` is written from the specification. The top-l
    * - unit tests, short and full top-level lists, registers at both ends
      - 977787c, 207eca0
      - 18 pass, 5 of 5, 19 of 19 each time, 71 of 71 frames sent in ``guard_band``, 16,000 of 16,000 in ``line_rate``, 596 scheduled frames at 994 to 1,002 ns in ``sched_phase``
-   * - unit tests with ``tb_sweep``, 64-cycle restart
+   * - unit tests with ``tb_sweep``, short and full top-level lists, 64-cycle restart
      - a510374
-     - 19 pass
+     - 19 pass, 5 of 5, 19 of 19, with the same frame counts and 994 to 1,002 ns in ``sched_phase``
 
 Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make the unit test fail:
 
@@ -952,7 +952,7 @@ Out of context, with the flow described under Results and seeds 1 to 3, before (
      - 187.30
      - 167.11
 
-Every run meets its out-of-context constraint, a third above its clock, but the buffer on seed 2 (105.67 MHz) and the transmit port on seed 3 (107.84 and 167.11 MHz) leave less than 4%. The fabric gains 2,591 flip-flops (the input registers of the lane words, the gate snapshot, the heads and the picked lengths, and the body delay of the crossbar) and loses 182 LUT4s, since max(n, 60) left the nine arbiters. Its worst paths after the change are the guard band's T2 (seed 1, 7.92 ns, from ``backlog_t2`` through the sum and the horizon borrow), which is also the worst kind before it. The ingress buffer's worst path on seed 2 runs from the read address select into a store row's address (7.63 ns of routing in 9.46 ns), and the transmit port's from the converter's state into the lane counts or the FIFO room, both paths that the change did not touch. The spread between seeds of one netlist is as large as the change between netlists. None of the crossings that the registers at both ends create is timed here, because they begin or end at a port of the unit. Hold was not checked.
+At a510374, with the 64-cycle restart, the fabric reaches 126.77 MHz on seed 1 at a cost of 10,564, and its worst path is again the guard band's T2, from ``len60_t2`` (7.89 ns). Every run meets its out-of-context constraint, a third above its clock, but the buffer on seed 2 (105.67 MHz) and the transmit port on seed 3 (107.84 and 167.11 MHz) leave less than 4%. The fabric gains 2,591 flip-flops (the input registers of the lane words, the gate snapshot, the heads and the picked lengths, and the body delay of the crossbar) and loses 182 LUT4s, since max(n, 60) left the nine arbiters. Its worst paths after the change are the guard band's T2 (seed 1, 7.92 ns, from ``backlog_t2`` through the sum and the horizon borrow), which is also the worst kind before it. The ingress buffer's worst path on seed 2 runs from the read address select into a store row's address (7.63 ns of routing in 9.46 ns), and the transmit port's from the converter's state into the lane counts or the FIFO room, both paths that the change did not touch. The spread between seeds of one netlist is as large as the change between netlists. None of the crossings that the registers at both ends create is timed here, because they begin or end at a port of the unit. Hold was not checked.
 
 The start and done handshakes keep their rules. A start reaches the buffer's start register a cycle later, and a reader count in the fabric is taken at the fabric's own start, so it still never counts a reader as free before the buffer has freed it. ``ct_done`` and ``sf_done`` were already registered at both ends. After a scheduled start the fabric holds the port's next request for 5 cycles (``CT_HOLD``), and the buffer's ``ct_head_valid`` for the next frame now reaches ``ct_valid_a`` 4 cycles after ``start_valid``, one cycle inside the hold, where it had two.
 
