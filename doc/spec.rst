@@ -229,9 +229,9 @@ The cycle time, the arrival windows of the stream table and the cycle tables swa
 Gate engine
 -----------
 
-The gate engine runs on ``clk_tx`` against the exact cycle phase. While no schedule runs, every gate is open. For every port and class it gives two things:
+The gate engine runs on ``clk_tx`` against the exact cycle phase. Each port's engine and transmit MAC sit at the port and follow copies of the timer state and the tick count that reach them through registers, with every delay compensated, so no ``clk_tx`` path crosses the die in one tick. While no schedule runs, every gate is open. For every port and class it gives two things:
 
-- ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``, to the transmit MAC in the same clock. The MAC decides each byte 10 ticks before it reaches the pins, so the gate it sees then is the gate in force when that byte leaves.
+- ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS + GATE_PIPE_TICKS`` (12) ticks ahead of ``ticks_tx``, to the transmit port in the same clock. The port registers it ``GATE_PIPE_TICKS`` (2) times, so the MAC sees the state 10 ticks ahead. The MAC decides each frame start 10 ticks before its SFD reaches the pins, so the gate it sees then is the gate in force when the SFD leaves, and it delays the gate by its own pipeline for the bytes.
 - a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The snapshot is never more than 40 ticks old. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it.
 
 Receive path

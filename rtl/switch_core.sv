@@ -278,13 +278,16 @@ module switch_core
       .reg_ack(s_ack[5*p+2]), .reg_rdata(s_rdata[5*p+2])
     );
 
-    tx_port #(.PORT(p), .GATE_LEAD_TICKS(GATE_LEAD_TICKS)) u_tx (
+    tx_port #(.PORT(p), .GATE_LEAD_TICKS(GATE_LEAD_TICKS + GATE_PIPE_TICKS)) u_tx (
       .clk_core, .rst_core, .clk_tx, .rst_tx, .arst,
       .xin(xout[p]), .lane_ready(lane_ready_in[p]),
       .ticks_tx, .gate_tx(gate_tx[p]),
       .tx_data(tx_data[p]), .tx_en(tx_en[p]), .tx_err(tx_err[p]),
       .reg_req(s_req[5*p+3]), .reg_we(s_we), .reg_addr(s_addr), .reg_wdata(s_wdata),
       .reg_ack(s_ack[5*p+3]), .reg_rdata(s_rdata[5*p+3])
+`ifndef SYNTHESIS
+      , .ticks_reference(ticks_tx)
+`endif
     );
   end
 

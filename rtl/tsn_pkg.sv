@@ -24,7 +24,11 @@ package tsn_pkg;
   localparam int CT_DELAY_RESET = 125;       // cut-through delay in ticks (1.0 us)
   localparam int G2W_TICKS      = 48;        // grant-to-wire latency bound
   localparam int CORE_ERR_TICKS = 4;         // core-time error bound
-  localparam int GATE_LEAD_TICKS = 10;       // gate_tx runs this far ahead of ticks_tx
+  localparam int GATE_LEAD_TICKS = 10;       // the gate at each transmit MAC runs this far ahead of ticks_tx
+  localparam int GATE_PIPE_TICKS  = 2;       // registers of gate_tx in front of each transmit MAC
+  localparam int PHASE_PIPE_TICKS = 2;       // cycle timer to each gate engine
+  localparam int VIEW_PIPE_TICKS  = 2;       // each gate engine's view to the look-ahead converter
+  localparam int TICKS_PIPE_TICKS = 2;       // ticks_tx to each transmit port's own copy
   typedef logic [31:0] ticks_t;              // free-running clk_tx count, compared modulo 2^32
 
   // INGRESS BUFFER

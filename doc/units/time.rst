@@ -21,7 +21,9 @@ Time base and gate engine
    * - ``long_divider.sv``
      - 64 by 32 bit restoring divider used for realignment
    * - ``gate_engine.sv``
-     - tables, cycle table slave, ``CT_DELAY`` crossing, shared look-ahead converter, gate snapshot ring into ``clk_core``
+     - cycle table slave, ``CT_DELAY`` crossing, shared look-ahead converter, gate snapshot ring into ``clk_core``
+   * - ``engine_site.sv``
+     - what sits at one port: its table, its engine, the engine's copy of the timer and the registers of its view
    * - ``gate_port.sv``
      - the engine of one port
    * - ``gate_pkg.sv``
@@ -85,9 +87,52 @@ The cycle times are double-buffered like the tables. ``CYCLE_TIME`` reads and wr
 Official time
 -------------
 
-The gate engine needs two ticks (``GATE_LAG``) to turn a phase into a gate, and ``gate_tx`` must run ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``. Every other consumer therefore uses the timer state delayed by ``OFFICIAL_LAG`` = 12 ticks, called the official time here. At any tick the official bank, swap flag and PTP time, ``ticks_tx`` and ``pps_out`` describe the same instant, and ``gate_tx`` describes the instant 10 ticks later. Timestamp records, ``TIME_CAPTURE``, ``PPS_IN`` and the time snapshot use the official time.
+The timer's state reaches each engine ``PHASE_PIPE_TICKS`` (2) ticks late, and the engine needs two more ticks to turn a phase into a gate, so ``GATE_LAG`` is 4. ``gate_tx`` then passes ``GATE_PIPE_TICKS`` (2) registers in the transmit port, and at the transmit MAC it must still run ``GATE_LEAD_TICKS`` (10) ticks ahead of ``ticks_tx``, because the MAC's start decision is made 10 ticks before the SFD reaches the pins (7 preamble ticks and 3 ticks of output pipeline). Every other consumer therefore uses the timer state delayed by ``OFFICIAL_LAG`` = ``GATE_LAG`` + ``GATE_PIPE_TICKS`` + ``GATE_LEAD_TICKS`` = 16 ticks, called the official time here. At any tick the official bank, swap flag and PTP time, ``ticks_tx`` and ``pps_out`` describe the same instant, ``gate_tx`` at the unit's output describes the instant 12 ticks later, and the gate at each MAC the instant 10 ticks later.
 
-The delay is a 16-word ring in distributed RAM, written every tick and read one tick ahead of an output register, so any lag from 2 to 17 ticks costs the same. It holds ``{swap_done, pps, pending, bank, frac, ns}`` (25 DPR16X4), so ``irq_swap_done`` is raised at the official cycle start of the swap. The output reads zero until the ring has filled after ``rst_tx``, so no capture sees state from before the reset. The fields of the timestamp records come from the record log instead (Timestamps).
+The lag was 12 ticks before the engines took their own copies of the timer. Against the official time no gate edge, release or timestamp moves, because all of them follow the official time. Against the host's writes every change of the PTP clock (rate, step, set) reaches the official time 4 ticks later than before. ``STEP_GO`` and ``SET_GO`` are acknowledged after four snapshots (at least 32 ticks), which covers the 16 ticks. A rate write is acknowledged as soon as it lands, so a ``TIME_CAPTURE`` requested right after the acknowledge can include up to 16 ticks at the old rate. The unit test therefore waits 32 ticks after its rate writes before it measures the rate.
+
+The delay is a 16-word ring in distributed RAM, written every tick and read one tick ahead of an output register, so any lag from 2 to 17 ticks costs the same. The fill count that holds the output at zero after ``rst_tx`` now runs to ``PIN_LAG`` (21) instead of 17, because the record log needs the longer fill. It holds ``{swap_done, pps, pending, bank, frac, ns}`` (25 DPR16X4), so ``irq_swap_done`` is raised at the official cycle start of the swap. The output reads zero until the ring has filled after ``rst_tx``, so no capture sees state from before the reset. The fields of the timestamp records come from the record log instead (Timestamps).
+
+Local time at the ports
+-----------------------
+
+The time base sits at the top of the die, and the ports sit on its left (0 to 3) and right (4 to 7) edges (``doc/pinout.rst``). A net from the time base to a port's logic carries about 10 ns of wire, more than a tick. No ``clk_tx`` path from the time base ends at a port's logic in the same tick any more. Each port works from copies kept in step by pipelined broadcasts of fixed delay, and every delay is compensated where the copy is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broadcast
+     - Registers
+     - Compensated by
+   * - ``ticks_tx`` to each transmit MAC
+     - ``TICKS_PIPE_TICKS`` (2), then the local adder
+     - adding 3 at the port (``tick_copy``)
+   * - timer state to each engine
+     - ``PHASE_PIPE_TICKS`` (2)
+     - ``OFFICIAL_LAG`` and the converter's delay lines
+   * - ``gate_tx`` to each transmit MAC
+     - ``GATE_PIPE_TICKS`` (2), in ``tx_port``
+     - ``OFFICIAL_LAG`` (the engines' gates run 12 ticks ahead)
+   * - each engine's view to the converter
+     - ``VIEW_PIPE_TICKS`` (2)
+     - the converter's delay lines and tick offset
+
+The local tick count is the broadcast delayed by two registers plus three, formed in a third register at the port. We chose this over a local counter that is checked against the broadcast and reloaded, because ``ticks_tx`` never jumps. It is cleared by ``arst`` alone and then advances by exactly one every tick, through ``rst_tx``, steps and sets. A delayed copy plus its delay is then equal to the count in every tick, with no state of its own. It cannot drift, needs no compare or reload path, and a wrong value (after an ``arst`` whose release reached the port a tick apart from the time base, for example) flushes out within three ticks. The stages reset with ``arst`` to the counts they hold in the first tick after it, so the copy is exact from the first tick. A checked counter would add a 32-bit compare and a reload multiplexer in front of its own carry chain and would still need the pipelined broadcast.
+
+Every engine follows its own copy of the timer state (``engine_site``). The copy is two registers of the inverted phase a tick ahead for its side of the die, the wrap, run, open, resync and next-valid flags, the bank in force, the next bank, the list time, ``switch_ns`` with its flag and ``switch_past_end``. Every field takes the same two registers, so the engine sees the timer exactly as it was two ticks before, and every gate, view and bank change moves two ticks later with it. The engine's ``switch_reached`` compare is made from its own copy instead of once for all ports. The eight lines have equal inputs, so their stages are kept, or synthesis would merge them into one line that reaches every port. In the synthesized ``engine_site`` every stage is present.
+
+Resets, steps and sets act on the copies as follows:
+
+- ``arst`` clears ``ticks_tx`` and the stages of every tick copy together, and each copy equals the count from the first tick after the reset.
+- ``rst_tx`` does not touch ``ticks_tx`` or the tick copies. It resets the timer and the engines together, and the flags in every stage of the timer copies are reset to the values that the timer holds in reset. After ``rst_tx`` the engines see the timer's reset state for two more ticks, as if the timer had left the reset two ticks later.
+- A step or ``SET`` does not touch ``ticks_tx`` or the tick copies. The timer realigns and issues ``resync``, and the resync and the new phase travel down the line together, two ticks later than before, which the official lag absorbs.
+
+Two simulation checks compare every copy with an independent reference in every simulation that includes the units (the unit tests and the top-level testbench):
+
+- ``tx_port`` compares its tick copy with the time base's count through a port that exists only in simulation (``ticks_reference``) in every tick after ``arst``. When the count did not sit at zero through ``arst``, as in the unit testbench of ``tx_port``, the check starts three ticks later.
+- ``gate_engine`` keeps its own history of the timer state of the last 16 ticks and compares each engine's copy with the entry of ``PHASE_PIPE_TICKS`` ticks before, from the second tick after ``rst_tx`` ends.
+
+The SFD capture stays with the time base. Its only input from a port is the SFD toggle on the receive clock, which crosses through a synchronizer, and it writes the time base's own delayed count into the port's timestamp FIFO, whose read side is on ``clk_core``. No ``clk_tx`` path of the capture reaches a port.
 
 Timestamps
 ----------
@@ -147,7 +192,7 @@ The window is a ring of eight words in distributed RAM, with a count and a regis
 Stepping
 ~~~~~~~~
 
-The engine works ``GATE_LEAD_TICKS`` ahead of ``ticks_tx``, because it follows the timer directly while the rest of the unit follows the official time. The segment in slot 0 ends when the phase reaches its finish, or at the wrap if it is the last one. The compare against the finish is made one tick ahead on ``phase_early`` for every segment that can be in slot 0 next, so stepping only uses a registered flag. When the cycle end cuts a segment right after a short one, both end at the wrap. The window then moves by one, the gates come from slot 2, and a skip flag drops the second segment in the next tick.
+The engine works 12 ticks ahead of ``ticks_tx`` (``GATE_LEAD_TICKS + GATE_PIPE_TICKS``), because it follows its copy of the timer while the rest of the unit follows the official time. The segment in slot 0 ends when the phase reaches its finish, or at the wrap if it is the last one. The compare against the finish is made one tick ahead on ``phase_early`` for every segment that can be in slot 0 next, so stepping only uses a registered flag. When the cycle end cuts a segment right after a short one, both end at the wrap. The window then moves by one, the gates come from slot 2, and a skip flag drops the second segment in the next tick.
 
 ``gate_tx`` is exact at every tick while the engine is in step. It is all open while no schedule is running or the schedule waits for its first start, and all closed if the engine has lost its place. An engine that finds slot 0 empty, or reaches a wrap without the next cycle's first segment, closes its gates at once, flushes in the next tick and rejoins at the following cycle start. The flush waits a tick so that the stepping decision never reaches the fetch enables.
 
@@ -186,7 +231,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine counts its own copy of the sweep and registers the port and class of the read a tick ahead from it, so no shared counter has to reach all eight engines. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus ``GATE_LEAD_TICKS``: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine counts its own copy of the sweep and registers the port and class of the read a tick ahead from it, so no shared counter has to reach all eight engines. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -195,9 +240,9 @@ Gate snapshot
 
 Two results cross into ``clk_core`` as one 70-bit word (port, class pair, then gate state and close of each class) through an eight-word ring in distributed RAM (18 DPR16X4). The write pointer is Gray coded and crosses through ``sync_bit`` and one more flop. The core side copies one word per core cycle into the ``gate_open`` and ``gate_close`` entries of its port and class pair. The core drains 0.625 words a tick against 0.5 written, so the ring holds at most a word or two and the writer needs no full flag. The crossing is reset as a unit with the others.
 
-The third pointer flop is there on purpose. A view describes the tick ``GATE_LEAD_TICKS - 1`` ahead of the tick at which it is read, and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. The second class of a word is read a tick after the first, so the pointer moves a tick after the word is written. A copy of the second class then lands 11 to 13 ticks after its view was read, and one of the first class 12 to 14 ticks after.
+The third pointer flop is there on purpose. A view describes the tick 11 ahead of the tick at which it is read (the engines' lead of 12, less one), and its copy must not reach the core before that tick, or a gate about to open would be reported open a few ticks early. The second class of a word is read a tick after the first, so the pointer moves a tick after the word is written. With the two view registers, a copy of the second class lands 13 to 15 ticks after its view was read, and one of the first class 14 to 16 ticks after, so the earliest copy still lands two ticks after the tick it describes.
 
-Each class is read every 32 ticks and its copy lands at most 14 ticks later, so the snapshot in ``clk_core`` describes a tick at most 32 + 14 - 9 = 37 ticks old, against the specification's 40. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
+Each class is read every 32 ticks and its copy lands at most 16 ticks later, so the snapshot in ``clk_core`` describes a tick at most 32 + 16 - 11 = 37 ticks old, against the specification's 40. The view registers and the engines' later timer copy add two ticks each to the landing and to the view's lead, so the bound is the same as before them. Each entry is an absolute tick, so an older entry is still exact for the run it describes. A gate that has opened since is seen up to that much later, which only delays store-and-forward frames.
 
 Cycle table slave
 ~~~~~~~~~~~~~~~~~
@@ -231,10 +276,14 @@ Latencies
 
    * - Path
      - Latency
-   * - timer phase to ``gate_tx``
-     - 2 ticks, which is 10 ticks ahead of the official time
+   * - timer state to each engine's copy
+     - 2 ticks
+   * - timer phase to ``gate_tx`` at the unit's output
+     - 4 ticks, which is 12 ticks ahead of the official time
+   * - ``gate_tx`` to the transmit MAC
+     - 2 ticks, 10 ticks ahead of the official time there
    * - timer state to official time
-     - 12 ticks
+     - 16 ticks
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
    * - new head to ``ts_valid``
@@ -244,7 +293,7 @@ Latencies
    * - cycle table access
      - 4 core cycles for a read, 5 for a write
    * - look-ahead view read to its copy in ``clk_core``
-     - 11 to 14 ticks
+     - 13 to 16 ticks
    * - gate snapshot refresh, every port and class
      - 32 ticks
    * - wrap to ``next_valid`` for the next cycle

@@ -5,11 +5,11 @@ Transmit port
 
 - the egress lane (``tx_lane``): a 32-word input FIFO, ``lane_ready``, and the converter from crossbar words to transmit FIFO words,
 - the transmit FIFO (``bram_fifo``): 512 words of 36 bits in one DP16KD, dual clock,
-- the transmit MAC (``tx_mac``) in ``clk_tx``, which decides release, gate, deadline, padding and stomping and issues one symbol per tick,
+- the transmit MAC (``tx_mac``) in ``clk_tx``, which decides release, gate, deadline, padding and stomping and issues one symbol per tick, with its own copy of the tick count (``tick_copy``) and ``gate_tx`` registered twice in front of it,
 - the output stage (``tx_out``), which owns ``tx_data``, ``tx_en`` and the FCS and is reset by ``arst`` alone,
 - the transmit counters behind the port unit 3 register slave.
 
-The ports are those of the switch specification (Unit ports) with one addition, ``arst``, which resets the output stage (see Resets).
+The ports are those of the switch specification (Unit ports) with two additions: ``arst``, which resets the output stage and the tick copy (see Resets), and ``ticks_reference``, which exists only in simulation and carries the time base's own count for the check of the tick copy (see Local time).
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,8 @@ The ports are those of the switch specification (Unit ports) with one addition, 
      - 1
      - ticks from ``tx_data`` to the pins. The ODDRX1F drives ``D0`` in the cycle after the edge that captures it
    * - ``GATE_LEAD_TICKS``
-     - ``tsn_pkg::GATE_LEAD_TICKS`` (10)
-     - how many ticks ahead of ``ticks_tx`` the state on ``gate_tx`` applies. 10 makes every gate decision exact (see Gates)
+     - ``GATE_LEAD_TICKS + GATE_PIPE_TICKS`` of ``tsn_pkg`` (12)
+     - how many ticks ahead of ``ticks_tx`` the state on ``gate_tx`` applies at the port. The MAC sees it ``GATE_PIPE_TICKS`` (2) ticks later, 10 ticks ahead, which makes every gate decision exact (see Gates)
 
 Egress lane
 -----------
@@ -154,9 +154,16 @@ The top-level scenario ``discard_sweep`` checks the same limit through the whole
 Gates
 ~~~~~
 
-The release gate test reads ``gate_tx[3]`` in tick ``release - 10``, and the cut test reads the gate ``GATE_LEAD_TICKS - 3`` ticks late. Both are exact because ``gate_tx`` gives the state of tick ``ticks_tx + 10`` (``GATE_LEAD_TICKS = 10``, the default taken from ``tsn_pkg``). With a smaller lead the release gate test is made early, and a frame released in the first ticks after its gate opens is dropped.
+``gate_tx`` comes from the port's gate engine and is registered ``GATE_PIPE_TICKS`` (2) times before the MAC sees it, so the engine works 12 ticks ahead and the MAC gets the gate 10 ticks ahead. The release gate test reads the class 3 gate in tick ``release - 10``, and the cut test reads the gate 7 ticks late (the MAC's lead less its three pipeline ticks). Both are exact because the gate at the MAC gives the state of tick ``ticks_tx + 10``. With a smaller lead at the MAC the release gate test is made early, and a frame released in the first ticks after its gate opens is dropped. A run of the unit test with the MAC given a lead of 6 failed three of its cases on gate decisions, so the registers in front of the MAC are paid for in the time unit's official lag and not in the MAC's lead.
 
 Only the gate of the frame's class enters the delay line, and its last stage is registered together with the deadline compare into the cut decision. The class is fixed at ``TF_FLAGS``, at least ten ticks before the first byte is checked, so by then the line holds only the gates of that class.
+
+Local time
+~~~~~~~~~~
+
+``ticks_tx`` comes from the time base at the top of the die. The MAC's time compares use a copy of it built in the port (``tick_copy``): the count passes ``TICKS_PIPE_TICKS`` (2) registers and a third register adds 3 to it. Because the time base's count is cleared by ``arst`` alone and then advances by exactly one every tick, that sum equals ``ticks_tx`` in every tick (``doc/units/time.rst``, Local time at the ports). The copy has no state of its own, so a wrong value can last at most three ticks. The stages are reset by ``arst`` through the port's own synchronizer to the counts they hold in the first tick after the reset, so the copy is exact from the first tick. ``rst_tx`` does not touch it, and steps and sets of the PTP clock do not move the count.
+
+The eight ports' copies have equal inputs, and their registers are kept so that synthesis does not merge them into one line that reaches every port. A simulation assertion compares the copy with ``ticks_reference`` in every tick after ``arst``, or from three ticks after ``arst`` when the reference did not sit at zero through it. The unit testbench starts its count at 0xFFFFE000 to reach the wrap early, so its check starts three ticks late. Its ``rst_tx`` case also compares the copy with the count in every tick of the reset.
 
 Output stage and resets
 -----------------------
@@ -173,7 +180,7 @@ The output stage holds ``tx_data``, ``tx_en``, the CRC register and the gap coun
    * - ``arst``
      - everything, output stage included
    * - ``rst_tx``
-     - MAC reset. The transmit FIFO is flushed as a unit. The frame on the wire ends with a stomped FCS from the output stage. ``lane_ready`` is low until the write side of the FIFO is out of reset, which is two core cycles after ``rst_tx`` ends. The fabric waits for this port during that time
+     - MAC reset, the tick copy runs on. The transmit FIFO is flushed as a unit. The frame on the wire ends with a stomped FCS from the output stage. ``lane_ready`` is low until the write side of the FIFO is out of reset, which is two core cycles after ``rst_tx`` ends. The fabric waits for this port during that time
    * - ``rst_core``
      - lane, converter and counters reset, ``lane_ready`` low during the reset and for two more core cycles. The transmit FIFO is flushed as a unit, the MAC drops its frame and the output stage stomps it if it was on the wire
 
@@ -349,7 +356,7 @@ Not built
 Limits
 ------
 
-- The gate tests are exact only with a 10-tick look-ahead on ``gate_tx`` (see Gates).
+- The gate tests are exact only with a 10-tick look-ahead at the MAC, 12 ticks on ``gate_tx`` at the port (see Gates).
 - The scheduled header must reach the lane 26 ticks ahead of the release, above the 120 ns line of the latency budget.
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.

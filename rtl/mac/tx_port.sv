@@ -7,7 +7,7 @@ module tx_port
   parameter int PIN_TICKS       = 1,             // tx_data to the pins, one tick in the ODDRX1F
   // The parameter shadows the package constant so that a testbench can set it.
   /* verilator lint_off VARHIDDEN */
-  parameter int GATE_LEAD_TICKS = tsn_pkg::GATE_LEAD_TICKS   // how far gate_tx looks ahead of ticks_tx
+  parameter int GATE_LEAD_TICKS = tsn_pkg::GATE_LEAD_TICKS + tsn_pkg::GATE_PIPE_TICKS  // how far gate_tx looks ahead of ticks_tx at the port
   /* verilator lint_on VARHIDDEN */
 ) (
   input  logic        clk_core,
@@ -17,7 +17,7 @@ module tx_port
   input  logic        arst,
   input  xword_t      xin,
   output logic        lane_ready,
-  input  ticks_t      ticks_tx,
+  input  ticks_t      ticks_tx,               // the time base's count, used through a local copy
   input  logic [3:0]  gate_tx,
   output logic [7:0]  tx_data,
   output logic        tx_en,
@@ -28,6 +28,10 @@ module tx_port
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
   output logic [31:0] reg_rdata
+`ifndef SYNTHESIS
+  ,
+  input  ticks_t      ticks_reference          // the time base's count, for the check of the copy
+`endif
 );
 
   localparam int TF_LOG2 = 9;                   // one 512x36 block
@@ -163,6 +167,38 @@ module tx_port
     end
 `endif
 
+  // LOCAL TIME
+  // ticks_tx and gate_tx come from the top of the die, so both reach the MAC
+  // through registers. The count is rebuilt and the gate's lead is shortened
+  // by its registers.
+  ticks_t                          ticks_local;
+  logic [GATE_PIPE_TICKS-1:0][3:0] gate_line;
+
+  tick_copy u_ticks (.clk_tx, .rst_keep(rst_tx_keep), .ticks_tx, .ticks_local);
+
+  always_ff @(posedge clk_tx)
+    gate_line <= {gate_line[GATE_PIPE_TICKS-2:0], gate_tx};
+
+`ifndef SYNTHESIS
+  // The copy is exact from the end of arst when the count sat at zero through
+  // it, as the time base's does. A testbench that runs its count through arst
+  // is checked once the line holds counts from after the reset.
+  int   ticks_settled;
+  logic ticks_from_zero;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_keep)
+    if (rst_tx_keep) ticks_settled <= 0;
+    else if (ticks_settled <= TICKS_PIPE_TICKS) ticks_settled <= ticks_settled + 1;
+
+  always_ff @(posedge clk_tx)
+    if (rst_tx_keep) ticks_from_zero <= ticks_reference == '0;
+
+  always_ff @(posedge clk_tx)
+    if (!rst_tx_keep && (ticks_from_zero || ticks_settled > TICKS_PIPE_TICKS))
+      assert (ticks_local == ticks_reference)
+        else $error("tx_port %0d: local tick count %0d, time base %0d", PORT, ticks_local, ticks_reference);
+`endif
+
   // TRANSMIT MAC
   tx_sym_t sym;
   logic    wire_busy;
@@ -171,7 +207,7 @@ module tx_port
 
   tx_mac #(
     .PIN_TICKS       (PIN_TICKS),
-    .GATE_LEAD_TICKS (GATE_LEAD_TICKS)
+    .GATE_LEAD_TICKS (GATE_LEAD_TICKS - GATE_PIPE_TICKS)
   ) u_mac (
     .clk_tx, .rst_tx,
     .tf_reset     (rst_tf_rd),
@@ -182,7 +218,8 @@ module tx_port
     .tf_pop,
     .tf_drain,
     .ends_pop,
-    .ticks_tx, .gate_tx,
+    .ticks_tx     (ticks_local),
+    .gate_tx      (gate_line[GATE_PIPE_TICKS-1]),
     .wire_busy,
     .sym,
     .ev_drop_gate, .ev_drop_late, .ev_cut_deadline, .ev_cut_gate

@@ -52,14 +52,7 @@ module gate_engine
   logic [1:0]  delay_same;
   logic [18:0] switch_ns;
   logic        switch_nonzero;
-  logic        switch_past_end;             // in step with the engines' next_cycle_time_q
-  logic        switch_reached;              // the phase a tick ahead >= switch_ns, a tick old
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] switch_sum;                  // only the carry is used, clear while the low phase bits are at or past switch_ns
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // switch_ns has 19 bits, so the high phase bits only need a zero test
-  assign switch_sum = {1'b0, timer_phase_early_n[0][18:0]} + {1'b0, switch_ns};
+  logic        switch_past_end;             // in step with the list time it is sent with
 
   sync_bit #(.WIDTH(16)) u_ct_delay (.clk(clk_tx), .rst(rst_tx), .d(ct_delay), .q(delay_sync));
 
@@ -80,13 +73,8 @@ module gate_engine
     end
 
   always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) begin
-      switch_past_end <= 1'b0;
-      switch_reached  <= 1'b0;
-    end else begin
-      switch_past_end <= timer_next_cycle_time[31:19] == '0 && switch_ns >= timer_next_cycle_time[18:0];
-      switch_reached  <= !(&timer_phase_early_n[0][31:19]) || !switch_sum[19];
-    end
+    if (rst_tx) switch_past_end <= 1'b0;
+    else switch_past_end <= timer_next_cycle_time[31:19] == '0 && switch_ns >= timer_next_cycle_time[18:0];
 
   // HOST PORT SIGNALS
   logic [2:0]  port_sel;
@@ -115,39 +103,73 @@ module gate_engine
   end
 `endif
 
+`ifndef SYNTHESIS
+  // TIMER HISTORY
+  timer_copy_t [7:0]      timer_seen;
+  timer_copy_t [1:0]      timer_history [16];
+  int                     history_index, history_filled;
+  int                     out_of_reset;      // ticks since rst_tx ended
+
+  initial begin
+    history_index  = 0;
+    history_filled = 0;
+    out_of_reset   = 0;
+  end
+
+  // A reset clears the flags of every stage at once, so a copy is compared
+  // only once it holds no state from before the reset.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) out_of_reset <= 0;
+    else if (out_of_reset < 16) out_of_reset <= out_of_reset + 1;
+
+  always_ff @(posedge clk_tx) begin
+    for (int side = 0; side < 2; side++)
+      timer_history[history_index & 15][side] <= '{
+        flags: '{wrap: timer_wrap, run: timer_run, open_all: timer_open_all, resync: timer_resync,
+                 next_valid: timer_next_valid},
+        data:  '{phase_early_n: timer_phase_early_n[side], bank: timer_bank, next_bank: timer_next_bank,
+                 list_time: list_time, switch_ns: switch_ns, switch_nonzero: switch_nonzero,
+                 switch_past_end: switch_past_end}};
+    history_index <= history_index + 1;
+    if (history_filled < 16) history_filled <= history_filled + 1;
+  end
+`endif
+
   // ENGINES
+  // Every engine follows its own copy of the timer, PHASE_PIPE_TICKS late, and
+  // its view reaches the converter VIEW_PIPE_TICKS after the engine formed it.
   look_view_t [7:0] views;
   logic [4:0]       sweep;                   // {port, class} read in this tick
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
-    logic [8:0]  engine_addr;
-    logic [35:0] engine_data;
-    logic [4:0]  port_sweep;                 // {port, class} read in the next tick
+    timer_copy_t timer_now;
 
-    // Every engine counts the sweep itself, so no shared counter has to reach
-    // all eight across the die.
-    (* keep *)
-    always_ff @(posedge clk_tx or posedge xrst_tx)
-      if (xrst_tx) port_sweep <= 5'd1;
-      else port_sweep <= port_sweep + 5'd1;
+    assign timer_now = '{
+      flags: '{wrap: timer_wrap, run: timer_run, open_all: timer_open_all, resync: timer_resync,
+               next_valid: timer_next_valid},
+      data:  '{phase_early_n: timer_phase_early_n[p / 4], bank: timer_bank, next_bank: timer_next_bank,
+               list_time: list_time, switch_ns: switch_ns, switch_nonzero: switch_nonzero,
+               switch_past_end: switch_past_end}};
 
-    table_ram u_table (
-      .clk_host(clk_core), .host_select(port_sel == 3'(p)), .host_we(host_we[p]), .host_addr(host_addr),
-      .host_wdata(host_wdata), .host_rdata(host_rdata[p]),
-      .clk_engine(clk_tx), .engine_addr(engine_addr), .engine_rdata(engine_data)
+    engine_site #(.PORT(p)) u_site (
+      .clk_tx(clk_tx), .rst_tx(rst_tx), .xrst_tx(xrst_tx), .clk_core(clk_core),
+      .timer(timer_now), .gate(gate_tx[p]), .view(views[p]),
+      .host_select(port_sel == 3'(p)), .host_we(host_we[p]), .host_addr(host_addr),
+      .host_wdata(host_wdata), .host_rdata(host_rdata[p])
+`ifndef SYNTHESIS
+      , .timer_seen(timer_seen[p])
+`endif
     );
 
-    gate_port u_engine (
-      .clk(clk_tx), .rst(rst_tx),
-      .phase_early_n(timer_phase_early_n[p / 4]), .wrap(timer_wrap), .run(timer_run), .open_all(timer_open_all),
-      .resync(timer_resync), .bank(timer_bank),
-      .next_valid(timer_next_valid), .next_bank(timer_next_bank),
-      .list_time(list_time), .switch_ns(switch_ns), .switch_nonzero(switch_nonzero), .switch_past_end(switch_past_end),
-      .switch_reached(switch_reached),
-      .table_addr(engine_addr), .table_data(engine_data),
-      .gate(gate_tx[p]),
-      .look_take_next(port_sweep[4:2] == 3'(p)), .look_class_next(port_sweep[1:0]), .view(views[p])
-    );
+`ifndef SYNTHESIS
+    // Each engine's copy must equal the timer's state of PHASE_PIPE_TICKS
+    // before, taken here from a history of its own.
+    always_ff @(posedge clk_tx)
+      if (history_filled >= PHASE_PIPE_TICKS && out_of_reset >= PHASE_PIPE_TICKS)
+        assert (timer_seen[p] == timer_history[(history_index - PHASE_PIPE_TICKS) & 15][p / 4])
+          else $error("gate_engine: engine %0d follows a timer state that is not the one of %0d ticks before",
+                      p, PHASE_PIPE_TICKS);
+`endif
   end
 
   // LOOK-AHEAD CONVERTER
@@ -155,53 +177,46 @@ module gate_engine
   // so each class is read every 32 ticks. Every engine registers its view two
   // ticks after the read and clears it unless it is read, so the views meet in
   // an OR rather than a multiplexer, and the result is registered once more. The
-  // phase, cycle time and tick count are delayed to match.
+  // phase, cycle time and tick count are delayed to match, including the
+  // engine's timer copy and the view's own registers.
   // Without a schedule an open class is reported closing 3,900 ticks ahead. The
   // host enables a schedule at least 32 us (4,000 ticks) before its base time, and
   // the fabric never needs more room than its 3,200-tick commitment horizon.
-  localparam ticks_t FAR_TICKS = 32'd3900;
+  localparam ticks_t FAR_TICKS  = 32'd3900;
+  localparam int     LOOK_LINE  = 4 + PHASE_PIPE_TICKS + VIEW_PIPE_TICKS;
+  localparam int     SWEEP_LINE = 2 + VIEW_PIPE_TICKS;
+  localparam int     ENGINE_LEAD = GATE_LEAD_TICKS + GATE_PIPE_TICKS;
 
-  logic [31:0] phase_q, phase_d, phase_dd, phase_late, cycle_time_q, cycle_time_d, cycle_time_dd, cycle_time_late;
-  logic        open_q, open_d, open_dd, open_late, idle_q, idle_d, idle_dd, idle_late;
-  ticks_t      ticks_lead;
+  logic [LOOK_LINE-1:0][31:0] phase_line, cycle_time_line;
+  logic [LOOK_LINE-1:0]       open_line, idle_line;
+  logic [31:0]                phase_late, cycle_time_late;
+  logic                       open_late, idle_late;
+  ticks_t                     ticks_lead;
 
-  // The engines work GATE_LEAD_TICKS ahead of ticks_tx, so close ticks are
-  // counted from the tick that their phase describes.
-  assign ticks_lead = ticks_tx + ticks_t'(GATE_LEAD_TICKS - 2);
+  // The engines' gates run ENGINE_LEAD ahead of ticks_tx, so close ticks are
+  // counted from the tick that the captured phase describes.
+  assign ticks_lead = ticks_tx + ticks_t'(ENGINE_LEAD - 2 - VIEW_PIPE_TICKS);
 
   // The converter's data registers take no reset. The first view is taken once
   // the delay lines hold values from after the reset (capture_valid).
   always_ff @(posedge clk_tx) begin
-    phase_q         <= timer_phase;
-    phase_d         <= phase_q;
-    phase_dd        <= phase_d;
-    phase_late      <= phase_dd;
-    cycle_time_q    <= timer_cycle_time;
-    cycle_time_d    <= cycle_time_q;
-    cycle_time_dd   <= cycle_time_d;
-    cycle_time_late <= cycle_time_dd;
+    phase_line      <= {phase_line[LOOK_LINE-2:0], timer_phase};
+    cycle_time_line <= {cycle_time_line[LOOK_LINE-2:0], timer_cycle_time};
   end
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      open_q          <= 1'b1;
-      open_d          <= 1'b1;
-      open_dd         <= 1'b1;
-      idle_q          <= 1'b1;
-      idle_d          <= 1'b1;
-      idle_dd         <= 1'b1;
-      open_late       <= 1'b1;
-      idle_late       <= 1'b1;
+      open_line <= '1;
+      idle_line <= '1;
     end else begin
-      open_q          <= timer_open_all;
-      open_d          <= open_q;
-      open_dd         <= open_d;
-      idle_q          <= timer_idle;
-      idle_d          <= idle_q;
-      idle_dd         <= idle_d;
-      open_late       <= open_dd;
-      idle_late       <= idle_dd;
+      open_line <= {open_line[LOOK_LINE-2:0], timer_open_all};
+      idle_line <= {idle_line[LOOK_LINE-2:0], timer_idle};
     end
+
+  assign phase_late      = phase_line[LOOK_LINE-1];
+  assign cycle_time_late = cycle_time_line[LOOK_LINE-1];
+  assign open_late       = open_line[LOOK_LINE-1];
+  assign idle_late       = idle_line[LOOK_LINE-1];
 
   typedef struct packed {
     logic   open;
@@ -215,7 +230,8 @@ module gate_engine
   } look_entry_t;
 
   look_view_t       views_any;               // OR of the registered views
-  logic [4:0]       sweep_d, sweep_dd;       // sweep_dd: sweep of the views now registered
+  logic [SWEEP_LINE-1:0][4:0] sweep_line;
+  logic [4:0]       sweep_dd;                // sweep of the views now registered
   logic [4:0]       capture_sweep;
   logic             capture_valid;
   look_view_t       capture;
@@ -240,6 +256,8 @@ module gate_engine
   look_entry_t      ring_in, ring_out;
   look_entry_t      look_ring [8];
   logic [3:0]       write_bin, write_gray, write_gray_core, write_gray_late, read_bin;
+
+  assign sweep_dd = sweep_line[SWEEP_LINE-1];
 
   always_comb begin
     views_any = '0;
@@ -266,8 +284,7 @@ module gate_engine
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
       sweep              <= '0;
-      sweep_d            <= '0;
-      sweep_dd           <= '0;
+      sweep_line         <= '0;
       capture_sweep      <= '0;
       capture_valid      <= 1'b0;
       capture_far        <= 1'b1;
@@ -282,11 +299,10 @@ module gate_engine
       y_open             <= 1'b0;
     end else begin
       sweep      <= sweep + 5'd1;
-      sweep_d    <= sweep;
-      sweep_dd   <= sweep_d;
+      sweep_line <= {sweep_line[SWEEP_LINE-2:0], sweep};
 
-      // take a view, the engine state of three ticks before
-      capture_valid      <= capture_valid || sweep == 5'd6;
+      // take a view
+      capture_valid      <= capture_valid || sweep == 5'(2 + LOOK_LINE);
       capture_sweep      <= sweep_dd;
       capture_far        <= idle_late;
       capture_waiting    <= open_late && !idle_late;
@@ -319,7 +335,7 @@ module gate_engine
   // GATE SNAPSHOT INTO CLK_CORE
   // Two classes of a port cross as one word of a ring in distributed RAM, every
   // two ticks. The core drains the ring faster than it fills, so the writer
-  // needs no full flag. A view describes the tick GATE_LEAD_TICKS ahead and must
+  // needs no full flag. A view describes a tick ENGINE_LEAD ahead and must
   // not reach the core before that tick, or a gate about to open would be
   // reported open too early. The write pointer therefore takes a third flop in
   // clk_core, and it moves a tick after the word is written, because the second

@@ -55,11 +55,13 @@ module time_base
 );
 
   // Everything a timestamp, a capture or the core sees is the cycle timer's state
-  // delayed by OFFICIAL_LAG ticks: GATE_LAG for the gate engine to turn a phase
-  // into a gate, and GATE_LEAD_TICKS because gate_tx runs that far ahead.
-  localparam int GATE_LAG    = 2;
-  localparam int OFFICIAL_LAG = GATE_LAG + GATE_LEAD_TICKS;
+  // delayed by OFFICIAL_LAG ticks: GATE_LAG for the phase to reach a gate engine
+  // and become a gate, and the lead of gate_tx, which runs GATE_LEAD_TICKS ahead
+  // at the transmit MAC after GATE_PIPE_TICKS registers.
+  localparam int GATE_LAG    = 2 + PHASE_PIPE_TICKS;
+  localparam int OFFICIAL_LAG = GATE_LAG + GATE_PIPE_TICKS + GATE_LEAD_TICKS;
   localparam int PIN_LAG     = OFFICIAL_LAG + RX_LATENCY_TICKS;
+  localparam int FILL_DONE   = PIN_LAG > 17 ? PIN_LAG : 17;
 
   // REGISTER ADDRESSES
   localparam logic [4:0] A_TIME_CAPTURE = 5'h00;
@@ -210,7 +212,7 @@ module time_base
   official_t   official_now, official;
   moment_t     moment_now;
   logic [3:0]  delay_addr;
-  logic [4:0]  delay_fill;                   // the delay line and the log hold only fresh state once it reaches 17
+  logic [4:0]  delay_fill;                   // the delay line and the log hold only fresh state once it reaches FILL_DONE
   logic        log_unfilled;                 // delay_fill is below PIN_LAG, as a register for the eight FIFOs
   logic [63:0] official_ns;
   logic [31:0] official_frac;
@@ -239,7 +241,7 @@ module time_base
       log_unfilled  <= 1'b1;
     end else begin
       delay_addr <= delay_addr + 4'd1;
-      if (delay_fill != 5'd17) delay_fill <= delay_fill + 5'd1;
+      if (delay_fill != 5'(FILL_DONE)) delay_fill <= delay_fill + 5'd1;
       log_unfilled <= delay_fill < 5'(PIN_LAG - 1);
     end
 

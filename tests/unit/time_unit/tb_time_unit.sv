@@ -10,6 +10,7 @@ module tb_time_unit;
   localparam int     BUS_GIVE_UP   = 64;
   localparam longint CLAIM_HORIZON = 64'd4000;       // ticks, beyond the fabric's 3,200
   localparam longint SNAP_AGE      = 64'd40;         // ticks a snapshot may lag ticks_tx
+  localparam longint UNIT_LEAD     = 64'(GATE_LEAD_TICKS + GATE_PIPE_TICKS);  // lead of gate_tx at the unit
 
   // The receive port registers sfd_toggle three rx_clk cycles after the SFD at the pins,
   // so a toggle that changes during tick n stamps tick n - 3.
@@ -317,7 +318,7 @@ module tb_time_unit;
   endfunction
 
   // TRUTH HISTORY
-  // truth[t] is the gate in force at the pins in tick t, computed ten ticks ahead.
+  // truth[t] is the gate in force at the pins in tick t, computed UNIT_LEAD ticks ahead.
   bit              truth_known [256];
   logic [7:0][3:0] truth_gates [256];
   logic [7:0][31:0] truth_entry [256];
@@ -365,20 +366,20 @@ module tb_time_unit;
     else if (t != last_tick + 1) error($sformatf("ticks_tx went from %0d to %0d", last_tick, t));
     last_tick = t;
 
-    // gate_tx describes the tick GATE_LEAD_TICKS ahead
+    // gate_tx describes the tick UNIT_LEAD ahead
     known = 1'b0;
-    if (gate_check) known = gates_at(t + GATE_LEAD_TICKS, gates, entry);
-    slot = int'((t + GATE_LEAD_TICKS) & 255);
+    if (gate_check) known = gates_at(t + UNIT_LEAD, gates, entry);
+    slot = int'((t + UNIT_LEAD) & 255);
     truth_known[slot] = known;
     truth_gates[slot] = gates;
     truth_entry[slot] = entry;
-    truth_tick[slot] = t + GATE_LEAD_TICKS;
+    truth_tick[slot] = t + UNIT_LEAD;
     if (known) gate_ticks_checked++;
     if (known && gate_tx !== gates) begin
       for (int p = 0; p < 8; p++)
         if (gate_tx[p] !== gates[p])
           error($sformatf("port %0d: gate_tx 0x%h at ticks_tx %0d, expected 0x%h for tick %0d",
-                          p, gate_tx[p], t, gates[p], t + GATE_LEAD_TICKS));
+                          p, gate_tx[p], t, gates[p], t + UNIT_LEAD));
     end
 
     // look-ahead claims against the truth
@@ -469,7 +470,7 @@ module tb_time_unit;
           all_open = 1'b1;
           // A closed report is also accepted when the gate closes within the lead, in case
           // the snapshot describes the tick that gate_tx shows.
-          for (longint a = t - SNAP_AGE; a <= t + GATE_LEAD_TICKS; a++)
+          for (longint a = t - SNAP_AGE; a <= t + UNIT_LEAD; a++)
             if (truth(a, p, c) != OPEN) all_open = 1'b0;
           if (gate_open[p][c]) begin
             if (truth(t, p, c) == CLOSED && close > t)
@@ -985,8 +986,11 @@ module tb_time_unit;
     capture_t    a, b;
     logic [95:0] want, got;
     begin_case("PTP time advances by INCR_NS.INCR_FRAC every tick");
+    // A rate write reaches the official time OFFICIAL_LAG ticks after it lands,
+    // so each measurement starts 32 ticks after the writes.
     time_write(R_INCR_FRAC, 32'h4000_0000);
     time_write(R_INCR_NS, 32'd8);
+    wait_ticks(32);
     capture(a);
     wait_ticks(1000);
     capture(b);
@@ -995,6 +999,7 @@ module tb_time_unit;
     if (got !== want) error($sformatf("time advanced 0x%024h over %0d ticks, expected 0x%024h", got, b.ticks - a.ticks, want));
     time_write(R_INCR_NS, 32'd9);
     time_write(R_INCR_FRAC, 32'hC000_0001);
+    wait_ticks(32);
     capture(a);
     wait_ticks(777);
     capture(b);
@@ -1005,6 +1010,7 @@ module tb_time_unit;
     expect_time_reg(R_INCR_FRAC, '1, 32'hC000_0001, "INCR_FRAC");
     time_write(R_INCR_NS, 32'd8);
     time_write(R_INCR_FRAC, 32'd0);
+    wait_ticks(32);
     end_case();
   endtask
 

@@ -5,6 +5,7 @@ module tb_tx_port;
 
   localparam int      PORT        = 2;
   localparam int      PIN_TICKS   = 1;
+  localparam int      PORT_LEAD   = GATE_LEAD_TICKS + GATE_PIPE_TICKS;  // lead of gate_tx at the port
   localparam realtime CORE_PERIOD = 12.8;
   localparam realtime TX_PERIOD   = 8.0;
 
@@ -49,11 +50,12 @@ module tb_tx_port;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
-  tx_port #(.PORT(PORT), .PIN_TICKS(PIN_TICKS), .GATE_LEAD_TICKS(GATE_LEAD_TICKS)) dut (
+  tx_port #(.PORT(PORT), .PIN_TICKS(PIN_TICKS), .GATE_LEAD_TICKS(PORT_LEAD)) dut (
     .clk_core, .rst_core, .clk_tx, .rst_tx, .arst,
     .xin, .lane_ready, .ticks_tx, .gate_tx,
     .tx_data, .tx_en, .tx_err,
-    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
+    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
+    .ticks_reference(ticks_tx)
   );
 
   // RESULT BOOKKEEPING
@@ -94,10 +96,10 @@ module tb_tx_port;
     end
   endfunction
 
-  // The time base and the gate engine. gate_tx describes tick ticks_tx + GATE_LEAD_TICKS.
+  // The time base and the gate engine. gate_tx describes tick ticks_tx + PORT_LEAD.
   always @(posedge clk_tx) begin
     ticks_tx <= ticks_tx + 32'd1;
-    for (int c = 0; c < 4; c++) gate_tx[c] <= gate_at(ticks_tx + 32'd1 + 32'(GATE_LEAD_TICKS), c);
+    for (int c = 0; c < 4; c++) gate_tx[c] <= gate_at(ticks_tx + 32'd1 + 32'(PORT_LEAD), c);
   end
 
   // CRC-32 OF THE FCS
@@ -803,7 +805,11 @@ module tb_tx_port;
     repeat (600) @(negedge clk_tx);
     if (!tx_en) error("frame not on the wire when rst_tx was asserted");
     rst_tx = 1'b1;
-    repeat (12) @(negedge clk_tx);
+    repeat (12) begin
+      @(negedge clk_tx);
+      if (dut.ticks_local !== ticks_tx)
+        error($sformatf("local tick count %0d in rst_tx, time base %0d", dut.ticks_local, ticks_tx));
+    end
     rst_tx = 1'b0;
     @(negedge clk_core);
     send_now(new_frame(100, "frame in the first cycle after rst_tx"), new_frame(64, "second frame after rst_tx"));

@@ -1,0 +1,1 @@
+FREQUENCY PORT "clk_tx" 166.7 MHZ;

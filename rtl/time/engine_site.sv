@@ -1,0 +1,115 @@
+// One port's gate engine with its table, its copy of the timer and the registers of its view.
+module engine_site
+  import tsn_pkg::*;
+  import gate_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic         clk_tx,
+  input  logic         rst_tx,
+  input  logic         xrst_tx,
+  input  logic         clk_core,
+
+  input  timer_copy_t  timer,                // the timer's state of this tick
+  output logic [3:0]   gate,
+  output look_view_t   view,                 // zero unless this port was read
+
+  input  logic         host_select,
+  input  logic         host_we,
+  input  logic [8:0]   host_addr,
+  input  logic [35:0]  host_wdata,
+  output logic [35:0]  host_rdata
+`ifndef SYNTHESIS
+  ,
+  output timer_copy_t  timer_seen            // the state the engine follows
+`endif
+);
+
+  // TIMER COPY
+  // The eight engines' lines have equal inputs, so every stage is kept, or
+  // synthesis would merge them into one line that reaches every port.
+  timer_flags_t [PHASE_PIPE_TICKS-1:0] flags_line;
+  timer_data_t  [PHASE_PIPE_TICKS-1:0] data_line;
+  timer_copy_t                         seen;
+
+  (* keep *)
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) begin
+      for (int i = 0; i < PHASE_PIPE_TICKS; i++)
+        flags_line[i] <= '{wrap: 1'b0, run: 1'b0, open_all: 1'b1, resync: 1'b0, next_valid: 1'b0};
+    end else begin
+      flags_line[0] <= timer.flags;
+      for (int i = 1; i < PHASE_PIPE_TICKS; i++) flags_line[i] <= flags_line[i-1];
+    end
+
+  (* keep *)
+  always_ff @(posedge clk_tx) begin
+    data_line[0] <= timer.data;
+    for (int i = 1; i < PHASE_PIPE_TICKS; i++) data_line[i] <= data_line[i-1];
+  end
+
+  assign seen = '{flags: flags_line[PHASE_PIPE_TICKS-1], data: data_line[PHASE_PIPE_TICKS-1]};
+
+`ifndef SYNTHESIS
+  assign timer_seen = seen;
+`endif
+
+  // SWITCH POINT REACHED
+  // The phase a tick ahead is at or past switch_ns, registered so that it is in
+  // step with the engine's own phase register. switch_ns has 19 bits, so the
+  // high phase bits only need a zero test.
+  logic        switch_reached;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] switch_sum;                   // only the carry is used
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign switch_sum = {1'b0, seen.data.phase_early_n[18:0]} + {1'b0, seen.data.switch_ns};
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) switch_reached <= 1'b0;
+    else switch_reached <= !(&seen.data.phase_early_n[31:19]) || !switch_sum[19];
+
+  // LOOK-AHEAD SWEEP
+  // Each engine counts the sweep itself, so no shared counter has to reach all
+  // eight across the die.
+  logic [4:0] port_sweep;                    // {port, class} read in the next tick
+
+  (* keep *)
+  always_ff @(posedge clk_tx or posedge xrst_tx)
+    if (xrst_tx) port_sweep <= 5'd1;
+    else port_sweep <= port_sweep + 5'd1;
+
+  // TABLE AND ENGINE
+  logic [8:0]  engine_addr;
+  logic [35:0] engine_data;
+  look_view_t  engine_view;
+
+  table_ram u_table (
+    .clk_host(clk_core), .host_select(host_select), .host_we(host_we), .host_addr(host_addr),
+    .host_wdata(host_wdata), .host_rdata(host_rdata),
+    .clk_engine(clk_tx), .engine_addr(engine_addr), .engine_rdata(engine_data)
+  );
+
+  gate_port u_engine (
+    .clk(clk_tx), .rst(rst_tx),
+    .phase_early_n(seen.data.phase_early_n), .wrap(seen.flags.wrap), .run(seen.flags.run),
+    .open_all(seen.flags.open_all), .resync(seen.flags.resync), .bank(seen.data.bank),
+    .next_valid(seen.flags.next_valid), .next_bank(seen.data.next_bank),
+    .list_time(seen.data.list_time), .switch_ns(seen.data.switch_ns), .switch_nonzero(seen.data.switch_nonzero),
+    .switch_past_end(seen.data.switch_past_end), .switch_reached(switch_reached),
+    .table_addr(engine_addr), .table_data(engine_data),
+    .gate(gate),
+    .look_take_next(port_sweep[4:2] == 3'(PORT)), .look_class_next(port_sweep[1:0]), .view(engine_view)
+  );
+
+  // VIEW TOWARD THE CONVERTER
+  look_view_t [VIEW_PIPE_TICKS-1:0] view_line;
+
+  always_ff @(posedge clk_tx) begin
+    view_line[0] <= engine_view;
+    for (int i = 1; i < VIEW_PIPE_TICKS; i++) view_line[i] <= view_line[i-1];
+  end
+
+  assign view = view_line[VIEW_PIPE_TICKS-1];
+
+endmodule
