@@ -97,8 +97,12 @@ module tb_tx_port;
   endfunction
 
   // The time base and the gate engine. gate_tx describes tick ticks_tx + PORT_LEAD.
+  // The count runs through the first arst, so that its wrap comes early, and is
+  // cleared with every later one, as the time base's is.
+  bit count_follows_arst = 1'b0;
+
   always @(posedge clk_tx) begin
-    ticks_tx <= ticks_tx + 32'd1;
+    ticks_tx <= (count_follows_arst && dut.rst_tx_keep) ? 32'd0 : ticks_tx + 32'd1;
     for (int c = 0; c < 4; c++) gate_tx[c] <= gate_at(ticks_tx + 32'd1 + 32'(PORT_LEAD), c);
   end
 
@@ -924,10 +928,35 @@ module tb_tx_port;
     end_case();
   endtask
 
+  task automatic case_arst();
+    begin_case("arst mid-run: the tick copy equals the count cleared with it from the first tick after");
+    count_follows_arst = 1'b1;
+    @(negedge clk_tx);
+    arst     = 1'b1;
+    rst_tx   = 1'b1;
+    rst_core = 1'b1;
+    repeat (8) @(negedge clk_tx);
+    arst = 1'b0;
+    while (dut.rst_tx_keep) @(negedge clk_tx);
+    repeat (8) begin
+      if (dut.ticks_local !== ticks_tx)
+        error($sformatf("local tick count %0d after arst, time base %0d", dut.ticks_local, ticks_tx));
+      @(negedge clk_tx);
+    end
+    rst_tx = 1'b0;
+    @(negedge clk_core);
+    rst_core = 1'b0;
+    for (int c = 0; c < NCOUNT; c++) begin
+      counter_base[c] = 0;
+      counter_delta[c] = 0;
+    end
+    end_case();
+  endtask
+
   initial begin
     total_pass = 0;
     total_fail = 0;
-    $display("PLAN 16");
+    $display("PLAN 17");
     #100ns;
     case_startup();
     case_wrap();
@@ -945,6 +974,7 @@ module tb_tx_port;
     case_tx_reset();
     case_core_reset();
     case_registers();
+    case_arst();
     $display("DONE");
     $finish;
   end
