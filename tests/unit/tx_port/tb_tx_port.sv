@@ -543,6 +543,14 @@ module tb_tx_port;
   endfunction
 
   // CASES
+  // The counters read zero after a reset of the core side.
+  task automatic clear_counter_model();
+    for (int c = 0; c < NCOUNT; c++) begin
+      counter_base[c] = 0;
+      counter_delta[c] = 0;
+    end
+  endtask
+
   task automatic case_startup();
     logic [31:0] value;
     bit acked;
@@ -566,10 +574,7 @@ module tb_tx_port;
     reg_read(16'(C_SENT), value, acked, 1'b1);
     if (!acked) error("read in the first cycle after rst_core not acknowledged");
     else if (value != 0) error($sformatf("frames sent reads %0d after reset", value));
-    for (int c = 0; c < NCOUNT; c++) begin
-      counter_base[c] = 0;
-      counter_delta[c] = 0;
-    end
+    clear_counter_model();
     end_case();
   endtask
 
@@ -906,10 +911,7 @@ module tb_tx_port;
       if (fcs_good(cut.payload)) error("frame cut by rst_core ended with a good FCS");
       void'(sent_frames.pop_front());
     end
-    for (int c = 0; c < NCOUNT; c++) begin
-      counter_base[c] = 0;
-      counter_delta[c] = 0;
-    end
+    clear_counter_model();
     compare_wire();
     check_counters();
     report();
@@ -946,10 +948,7 @@ module tb_tx_port;
     rst_tx = 1'b0;
     @(negedge clk_core);
     rst_core = 1'b0;
-    for (int c = 0; c < NCOUNT; c++) begin
-      counter_base[c] = 0;
-      counter_delta[c] = 0;
-    end
+    clear_counter_model();
     end_case();
   endtask
 
