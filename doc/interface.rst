@@ -459,6 +459,8 @@ Time block (0x04)
      - RO
      - PTP nanoseconds of the last PPS_IN rising edge
 
+``TIME_CAPTURE``, ``PPS_IN`` and the timestamp records read the official time, which follows every change of the PTP clock 16 ticks after the change lands. ``STEP_GO`` and ``SET_GO`` are acknowledged only once the official time shows them. A write to ``INCR_NS`` or ``INCR_FRAC`` is acknowledged when it lands, so a capture requested right after its acknowledge can include up to 16 ticks at the old rate.
+
 MDIO block (0x05)
 ~~~~~~~~~~~~~~~~~
 

@@ -556,11 +556,34 @@ Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``
 
 Grade 7 has not been run.
 
+Engines timed alone
+~~~~~~~~~~~~~~~~~~~
+
+``engine_site`` is a unit of its own in ``UNITS`` (``flow/ooc/engine_site.lpf``), so one port's engine is placed and routed alone with its table, its timer copy and its view registers. Its ``clk_core`` drives only the table's host port, whose paths start at the unit's inputs, so its constraints name ``clk_tx`` alone. At 4a27aa0 it costs 420 LUT4, 110 CCU2C, 18 DPR16X4 (748 logic cells), 696 FF and 2 DP16KD, and meets ``clk_tx`` on every seed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (RTL of 4a27aa0)
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - ``engine_site``, ``clk_tx``
+     - 189.04 MHz
+     - 195.69 MHz
+     - 176.24 MHz
+     - 189.18 MHz
+
+Seeds 5 to 8 gave 190.88, 197.01, 193.46 and 196.46 MHz. The worst path ends in the window count on seeds 1 and 5, at the register behind the block RAM output on seeds 2 and 6 (4.26 ns clock to output), and in the stepping and bank-change logic on the others. The issue decision that limited the whole unit at e910c08 is the worst path on none of the eight. Alone, the engine no longer shares its placement with seven others and the timer's phase nets, which is what spread it over twenty rows before.
+
+We also tried a registered ``fetch_index == 255`` for the issue flags, which takes the index compare out of the enables of ``issue_final`` and ``fetch_stop``. It was slower on seven of the eight seeds (168.98 to 187.76 MHz, a mean of 179.3 against 191.0 MHz), so it was not kept.
+
 Limits
 ------
 
 - The unit costs 12,748 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- ``clk_tx`` of the whole unit does not close at 166.7 MHz out of context (159.08 MHz on seed 1 at 4a27aa0, 142.4 MHz at e910c08). The worst path is in the cycle timer, from the phase accumulator through the near-start decode. One engine alone meets (Engines timed alone). No whole-chip run has placed the pipelined broadcasts yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
@@ -572,4 +595,4 @@ Limits
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
 - Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset, and a head record that is not popped within 64 core cycles expires.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
-- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons, with 2,293 errors (2,311 with the issue rule before this version, 2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
+- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons, with 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run (2,293 in an earlier run of the version before the engines' timer copies, 2,311 with the issue rule before that, 2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.

@@ -51,7 +51,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
-| Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
+| Out of context, a third above each clock | met | one port's gate engine alone (`engine_site`) meets clk_tx at 189.04, 195.69, 176.24 and 189.18 MHz on seeds 1 to 4 (4a27aa0); time_unit misses on clk_tx (159.08 MHz against 166.7 on seed 1 at 4a27aa0, worst path in the cycle timer; 142.41 MHz at e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | 4a27aa0, e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
@@ -88,24 +88,28 @@ Parts not yet built:
 
 Misses:
 
-- `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
+- `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Since 4a27aa0 each transmit port and gate engine works from its own copies of the tick count and the timer state, pipelined from the time base, but no whole-chip run has placed and routed that RTL yet. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
-- `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
+- `time_unit` reaches 159.08 MHz on `clk_tx` out of context against 166.7 MHz at 4a27aa0 (seed 1, 142.41 MHz at e910c08). Its worst path now runs inside the cycle timer, from the phase accumulator through the near-start decode, and the time base's division path is being reworked separately. One port's engine timed alone (`engine_site`) meets on every seed run (`doc/units/time.rst`, Engines timed alone). Seeds 2 to 4 of the whole unit were not run at 4a27aa0.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
-- Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
+- Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`. It reports 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run, the first of them at port 3's gate during its seek in both.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
 Weaknesses found and not yet fixed:
 
+- The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later than before. A rate write is acknowledged as soon as it lands, and a `TIME_CAPTURE` requested right after the acknowledge can still include up to 16 ticks at the old rate (`doc/units/time.rst`, Official time).
+- The pipeline registers of the tick count, the timer state, `gate_tx` and the views have no placement constraint. Placement runs without timing, so whether they spread evenly between the time base and the ports has not been seen on a routed design.
+- The SFD capture stays with the time base, fed by the receive ports' SFD toggles through synchronizers, so it works from the time base's own count and no `clk_tx` path of it reaches a port.
+- The tick copy's check in the `tx_port` unit test starts three ticks after the first `arst`, because that testbench runs its count through it. Fault F024 on the copy's reset values is caught only by the mid-run `arst` case.
 - After a step, SET or a large step the cycle timer finds its place by division in about 77 ticks, during which gates and records follow the old grid.
 - The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so one frame can take up to 24 reserved cells.
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
 - A held 802.1CB copy may be released after its own release tick and dropped as late (row 26).
 - A refused higher-class head is tested again only at the fabric's next 32-cycle sweep restart, plus 5 cycles for each refused head ahead of it (4 before 960803b), so a lower class can start while a higher-class head has fitted for up to about 37 cycles. A head that fits waits up to about 74 cycles for its start behind seven or eight heads of its class that keep failing, and is never tested behind nine. These figures come from cycle-by-cycle working of the rules (`doc/units/fabric.rst`, Limits) and no test covers them.
 - Since 960803b a newly picked head is tested one cycle later, and the two paths that now cross the die for the guard band (an arbiter's pick into a buffer's length register, and that register into the arbiter's `len60_t2`) are not yet shown to meet `clk_core` on a routed design: the first routed result is limited to about 41 to 44 MHz by other paths.
-- The time unit's per-engine look-ahead views have no reset and are unknown for one tick after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
+- The time unit's per-engine look-ahead views and their two registers toward the converter have no reset and are unknown for up to three ticks after reset in a four-state simulation. The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (the 64-cycle expiry bounds it near 400).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
 - Yosys merges flip-flops with equal inputs even under `(* keep *)`, so some register copies meant to cut fanout (the time unit's table-address copy, and possibly its older step copies) are one register in the netlist. Copies that must stay apart are built so that their inputs differ (the time unit's inverted accumulator copies, the fabric's reader copies).
 - The free list accepts a release (`rfree_ready`) and grants a link read (`lrd_grant`) while it is in reset, found by reading the RTL. Its users in the ingress buffer share its reset, so no transfer is lost, but the rule that no port accepts a transfer in reset is not kept inside the unit. Its own assertion lets the allocation register stay empty for two cycles after a take, where the unit note says one; `tests/unit/buffer_freelist` checks the one cycle.
