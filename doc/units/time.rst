@@ -130,7 +130,7 @@ Resets, steps and sets act on the copies as follows:
 Two simulation checks compare every copy with an independent reference in every simulation that includes the units (the unit tests and the top-level testbench):
 
 - ``tx_port`` compares its tick copy with the time base's count through a port that exists only in simulation (``ticks_reference``) in every tick after ``arst``. When the count did not sit at zero through ``arst``, as in the unit testbench of ``tx_port``, the check starts three ticks later.
-- ``gate_engine`` keeps its own history of the timer state of the last 16 ticks and compares each engine's copy with the entry of ``PHASE_PIPE_TICKS`` ticks before, from the second tick after ``rst_tx`` ends.
+- ``gate_engine`` keeps its own history of the timer state of the last 16 ticks and compares each engine's copy with the entry of ``PHASE_PIPE_TICKS`` ticks before, from ``PHASE_PIPE_TICKS`` ticks after ``rst_tx`` ends, when no stage holds a flag cleared by the reset any more. A one-off run with the engine's data taken from the first stage of its line stopped the unit test on this assertion at 108 ns.
 
 The SFD capture stays with the time base. Its only input from a port is the SFD toggle on the receive clock, which crosses through a synchronizer, and it writes the time base's own delayed count into the port's timestamp FIFO, whose read side is on ``clk_core``. No ``clk_tx`` path of the capture reaches a port.
 
@@ -576,6 +576,8 @@ Engines timed alone
      - 189.18 MHz
 
 Seeds 5 to 8 gave 190.88, 197.01, 193.46 and 196.46 MHz. The worst path ends in the window count on seeds 1 and 5, at the register behind the block RAM output on seeds 2 and 6 (4.26 ns clock to output), and in the stepping and bank-change logic on the others. The issue decision that limited the whole unit at e910c08 is the worst path on none of the eight. Alone, the engine no longer shares its placement with seven others and the timer's phase nets, which is what spread it over twenty rows before.
+
+The whole unit costs 11,523 logic cells (6,463 LUT4, 1,849 CCU2C, 227 DPR16X4) and 12,670 flip-flops at 4a27aa0, against 11,363 and 10,007 at b2c2493, the flip-flops being the timer copies, the view registers and the converter's longer delay lines. It reaches 159.08 MHz on ``clk_tx`` and 136.37 MHz on ``clk_core`` (seed 1, 142.41 and 121.94 MHz at e910c08). Its worst ``clk_tx`` path now runs in the cycle timer, from ``phase_acc`` through the near-start decode into ``fit_next`` (1.48 ns logic, 4.81 ns routing).
 
 We also tried a registered ``fetch_index == 255`` for the issue flags, which takes the index compare out of the enables of ``issue_final`` and ``fetch_stop``. It was slower on seven of the eight seeds (168.98 to 187.76 MHz, a mean of 179.3 against 191.0 MHz), so it was not kept.
 

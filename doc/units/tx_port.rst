@@ -163,7 +163,9 @@ Local time
 
 ``ticks_tx`` comes from the time base at the top of the die. The MAC's time compares use a copy of it built in the port (``tick_copy``): the count passes ``TICKS_PIPE_TICKS`` (2) registers and a third register adds 3 to it. Because the time base's count is cleared by ``arst`` alone and then advances by exactly one every tick, that sum equals ``ticks_tx`` in every tick (``doc/units/time.rst``, Local time at the ports). The copy has no state of its own, so a wrong value can last at most three ticks. The stages are reset by ``arst`` through the port's own synchronizer to the counts they hold in the first tick after the reset, so the copy is exact from the first tick. ``rst_tx`` does not touch it, and steps and sets of the PTP clock do not move the count.
 
-The eight ports' copies have equal inputs, and their registers are kept so that synthesis does not merge them into one line that reaches every port. A simulation assertion compares the copy with ``ticks_reference`` in every tick after ``arst``, or from three ticks after ``arst`` when the reference did not sit at zero through it. The unit testbench starts its count at 0xFFFFE000 to reach the wrap early, so its check starts three ticks late. Its ``rst_tx`` case also compares the copy with the count in every tick of the reset.
+The copy costs 16 CCU2C and 96 flip-flops per port, and the gate registers 8 more flip-flops. Out of context at 4a27aa0 the port costs 960 (614 LUT4, 59 CCU2C, 38 DPR16X4) with 553 flip-flops, against 925 and 449 at b2c2493, and reaches 177.97 MHz on ``clk_tx`` and 113.61 MHz on ``clk_core`` (seed 1). Its worst ``clk_tx`` path is the write pointer's Gray decode into the read side, as before.
+
+The eight ports' copies have equal inputs, and their registers are kept so that synthesis does not merge them into one line that reaches every port. In the synthesized switch every port has its own 64 line flip-flops. A simulation assertion compares the copy with ``ticks_reference`` in every tick after ``arst``, or from three ticks after ``arst`` when the reference did not sit at zero through it. The unit testbench starts its count at 0xFFFFE000 to reach the wrap early, so its check starts three ticks late. Its ``rst_tx`` case also compares the copy with the count in every tick of the reset, and its ``arst`` case clears the testbench's count with the reset, as the time base's is cleared, so the copy is checked from the first tick after it. The planted faults F021 (the count written into the second stage) and F024 (wrong reset values of the stages) stop the unit test on this assertion. F022 and F023 on the same lines are equivalent in simulation, with the reasons in ``faults/table.csv``.
 
 Output stage and resets
 -----------------------
@@ -361,6 +363,6 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
-- The cost is 925 against a budget of 950 (see Discard rate).
+- The cost is 960 against a budget of 950 at 4a27aa0 (925 before the tick copy, see Discard rate and Local time). The tick copy's adder is the excess. One adder in the time unit that broadcasts the count three ticks ahead would leave each port a plain delay line and bring the port back to about 928, which has not been built.
 - The tick at which the last word of a dropped or cut frame that is still arriving reaches the head of the FIFO is bounded only by its arrival at the receive pins and by the release schedule, about 115 ticks apart. The testbench accepts either fate of a scheduled frame whose start decision falls between the two. The upper bound also assumes that the frame reached the egress lane within its budget, which an earlier cut-through frame to the same port, still arriving, can prevent.
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.

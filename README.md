@@ -92,6 +92,7 @@ Misses:
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
 - `time_unit` reaches 159.08 MHz on `clk_tx` out of context against 166.7 MHz at 4a27aa0 (seed 1, 142.41 MHz at e910c08). Its worst path now runs inside the cycle timer, from the phase accumulator through the near-start decode, and the time base's division path is being reworked separately. One port's engine timed alone (`engine_site`) meets on every seed run (`doc/units/time.rst`, Engines timed alone). Seeds 2 to 4 of the whole unit were not run at 4a27aa0.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
+- The transmit port costs 960 logic cells against its budget of 950 since its tick copy (4a27aa0, 925 before), because each port's copy adds its own 32-bit carry chain.
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`. It reports 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run, the first of them at port 3's gate during its seek in both.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
@@ -101,6 +102,7 @@ Weaknesses found and not yet fixed:
 
 - The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later than before. A rate write is acknowledged as soon as it lands, and a `TIME_CAPTURE` requested right after the acknowledge can still include up to 16 ticks at the old rate (`doc/units/time.rst`, Official time).
 - The pipeline registers of the tick count, the timer state, `gate_tx` and the views have no placement constraint. Placement runs without timing, so whether they spread evenly between the time base and the ports has not been seen on a routed design.
+- The local copies at the ports and the official lag of 16 ticks (4a27aa0) change the architecture and have not yet been through a design review (`doc/design_review.rst`).
 - The SFD capture stays with the time base, fed by the receive ports' SFD toggles through synchronizers, so it works from the time base's own count and no `clk_tx` path of it reaches a port.
 - The tick copy's check in the `tx_port` unit test starts three ticks after the first `arst`, because that testbench runs its count through it. Fault F024 on the copy's reset values is caught only by the mid-run `arst` case.
 - After a step, SET or a large step the cycle timer finds its place by division in about 77 ticks, during which gates and records follow the old grid.
