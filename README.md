@@ -40,10 +40,10 @@ Figures name the commit they come from. The whole switch fits the device, places
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
-| Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
-| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 296750c (RTL of 960803b) |
+| Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length; 994 to 1,002 ns at b2c2493 in a run beside it. The testbench places frames by the captured PTP time, which now reaches a given value 4 ticks later, so the frames meet the drifting receive clocks at other phases) | 3ef7606 (RTL of 4a27aa0) |
+| Latency variation | at most 100 ns | 7 ns (`sched_phase`, 8 ns at b2c2493), 7 ns (`launcher_mix`) | 3ef7606 (RTL of 4a27aa0) |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 3ef7606 (RTL of 4a27aa0) |
+| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit; every scenario sends, drops and cuts the same frames as at b2c2493, and `window_edges` and `guard_band` report the same band cases (21 and 14) | 3ef7606 (RTL of 4a27aa0) |
 | Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
 | Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 960803b |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
@@ -56,7 +56,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 296750c, whose RTL is that of 960803b:
+The scenarios of the top-level testbench, each run full length at 3ef7606, whose RTL is that of 4a27aa0:
 
 | Scenario | Checks | Result |
 |---|---|---|

@@ -31,8 +31,20 @@ A registered `fetch_index == 255` for the issue flags was tried on top and made 
 - `tests/unit/time_unit`: 18 of 19, the known step case with 2,258 errors (2,270 at b2c2493 in the same run). The rate case now waits 32 ticks after its rate writes, because a rate change reaches the official time 16 ticks after it lands.
 - `tests/unit/tx_port`: 17 of 17, with a new case for an `arst` in mid-run.
 - Top-level short list: 5 of 5.
+- Top-level full list (`tests/cases/full.list`, built at 3ef7606 whose RTL is that of 4a27aa0, the scenarios split over four `run_list.sh` runs of one binary): 19 of 19. Every scenario sent, dropped and cut the same frames as a full run of b2c2493 made beside it, and `window_edges` and `guard_band` checked the same band cases (21 and 14, none admitted either way).
+
+| Scenario | b2c2493 | 3ef7606 |
+|---|---|---|
+| `sched_phase` latency | 994 to 1,002 ns, 8 ns | 995 to 1,002 ns, 7 ns |
+| `launcher_mix` latency | 995 to 1,002 ns, 7 ns | 995 to 1,002 ns, 7 ns |
+| `window_edges` | 33 sent, 15 dropped | 33 sent, 15 dropped |
+| `guard_band` | 71 sent, 4 refusals checked | 71 sent, 4 refusals checked |
+| `time_step` | 214 sent, 2 dropped | 214 sent, 2 dropped |
+| `line_rate` | 16,000 of 16,000 | 16,000 of 16,000 |
+
+The testbench relates PTP time to ticks only through `TIME_CAPTURE`, so with the longer official lag it places each frame 4 ticks later in simulated time, and the frames meet the drifting receive clocks at other phases. The lowest `sched_phase` latency moves by 1 ns with that.
 - Planted faults on the tick copy: F021 and F024 caught by `unit-tx_port` through the copy's assertion, F022 and F023 equivalent in simulation. A one-off mutation that took the engine's copy of the timer data from its first stage made the unit test stop on the `gate_engine` assertion at 108 ns.
 
 ## Not run
 
-No whole-chip placement and routing was run on this RTL, so the placement of the new pipeline registers between the time base and the ports has not been seen. `time_unit` was run on seed 1 only.
+No whole-chip placement and routing was run on this RTL, so the placement of the new pipeline registers between the time base and the ports has not been seen. `time_unit` was run on seed 1 only. The design review that an architecture change needs has not been held.
