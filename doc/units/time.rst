@@ -577,7 +577,7 @@ Engines timed alone
 
 Seeds 5 to 8 gave 190.88, 197.01, 193.46 and 196.46 MHz. The worst path ends in the window count on seeds 1 and 5, at the register behind the block RAM output on seeds 2 and 6 (4.26 ns clock to output), and in the stepping and bank-change logic on the others. The issue decision that limited the whole unit at e910c08 is the worst path on none of the eight. Alone, the engine no longer shares its placement with seven others and the timer's phase nets, which is what spread it over twenty rows before.
 
-The whole unit costs 11,523 logic cells (6,463 LUT4, 1,849 CCU2C, 227 DPR16X4) and 12,670 flip-flops at 4a27aa0, against 11,363 and 10,007 at b2c2493, the flip-flops being the timer copies, the view registers and the converter's longer delay lines. It reaches 159.08 MHz on ``clk_tx`` and 136.37 MHz on ``clk_core`` (seed 1, 142.41 and 121.94 MHz at e910c08). Its worst ``clk_tx`` path now runs in the cycle timer, from ``phase_acc`` through the near-start decode into ``fit_next`` (1.48 ns logic, 4.81 ns routing).
+The whole unit costs 11,523 logic cells (6,463 LUT4, 1,849 CCU2C, 227 DPR16X4) and 12,670 flip-flops at 4a27aa0, against 11,363 and 10,007 at b2c2493, the flip-flops being the timer copies, the view registers and the converter's longer delay lines. It reaches 159.08 and 154.23 MHz on ``clk_tx`` and 136.37 and 133.19 MHz on ``clk_core`` on seeds 1 and 2 (142.41, 151.93, 121.94 and 120.70 MHz at e910c08). Its worst ``clk_tx`` path now runs in the cycle timer on both seeds, from ``phase_acc`` through the near-start decode into ``fit_next`` on seed 1 (1.48 ns logic, 4.81 ns routing) and into the step's ``landed_less`` on seed 2.
 
 We also tried a registered ``fetch_index == 255`` for the issue flags, which takes the index compare out of the enables of ``issue_final`` and ``fetch_stop``. It was slower on seven of the eight seeds (168.98 to 187.76 MHz, a mean of 179.3 against 191.0 MHz), so it was not kept.
 
@@ -585,7 +585,7 @@ Limits
 ------
 
 - The unit costs 12,748 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` of the whole unit does not close at 166.7 MHz out of context (159.08 MHz on seed 1 at 4a27aa0, 142.4 MHz at e910c08). The worst path is in the cycle timer, from the phase accumulator through the near-start decode. One engine alone meets (Engines timed alone). No whole-chip run has placed the pipelined broadcasts yet.
+- ``clk_tx`` of the whole unit does not close at 166.7 MHz out of context (159.08 and 154.23 MHz on seeds 1 and 2 at 4a27aa0, 142.4 and 151.9 MHz at e910c08). The worst path is in the cycle timer, from the phase accumulator through the near-start decode. One engine alone meets (Engines timed alone). No whole-chip run has placed the pipelined broadcasts yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.

@@ -51,7 +51,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
-| Out of context, a third above each clock | met | one port's gate engine alone (`engine_site`) meets clk_tx at 189.04, 195.69, 176.24 and 189.18 MHz on seeds 1 to 4 (4a27aa0); time_unit misses on clk_tx (159.08 MHz against 166.7 on seed 1 at 4a27aa0, worst path in the cycle timer; 142.41 MHz at e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | 4a27aa0, e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
+| Out of context, a third above each clock | met | one port's gate engine alone (`engine_site`) meets clk_tx at 189.04, 195.69, 176.24 and 189.18 MHz on seeds 1 to 4 (4a27aa0); time_unit misses on clk_tx (159.08 and 154.23 MHz against 166.7 on seeds 1 and 2 at 4a27aa0, worst paths in the cycle timer; 142.41 and 151.93 MHz at e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | 4a27aa0, e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
@@ -90,7 +90,7 @@ Misses:
 
 - `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Since 4a27aa0 each transmit port and gate engine works from its own copies of the tick count and the timer state, pipelined from the time base, but no whole-chip run has placed and routed that RTL yet. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
-- `time_unit` reaches 159.08 MHz on `clk_tx` out of context against 166.7 MHz at 4a27aa0 (seed 1, 142.41 MHz at e910c08). Its worst path now runs inside the cycle timer, from the phase accumulator through the near-start decode, and the time base's division path is being reworked separately. One port's engine timed alone (`engine_site`) meets on every seed run (`doc/units/time.rst`, Engines timed alone). Seeds 2 to 4 of the whole unit were not run at 4a27aa0.
+- `time_unit` reaches 159.08 and 154.23 MHz on `clk_tx` out of context against 166.7 MHz at 4a27aa0 (seeds 1 and 2; 142.41 and 151.93 MHz at e910c08). Its worst paths now run inside the cycle timer, from the phase accumulator through the near-start decode and into the step's `landed_less`. One port's engine timed alone (`engine_site`) meets on every seed run (`doc/units/time.rst`, Engines timed alone). Seeds 3 and 4 of the whole unit were not run at 4a27aa0.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The transmit port costs 960 logic cells against its budget of 950 since its tick copy (4a27aa0, 925 before), because each port's copy adds its own 32-bit carry chain.
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.

@@ -14,6 +14,8 @@ All runs use the make target's nextpnr command (`--placer static`, one thread, g
 |---|---|---|---|---|---|
 | `time_unit`, seed 1 | e910c08 | 12,748 | | 142.41 MHz | 121.94 MHz |
 | `time_unit`, seed 1 | 4a27aa0 | 11,523 | 12,670 | 159.08 MHz | 136.37 MHz |
+| `time_unit`, seed 2 | e910c08 | 12,748 | | 151.93 MHz | 120.70 MHz |
+| `time_unit`, seed 2 | 4a27aa0 | 11,523 | 12,670 | 154.23 MHz | 133.19 MHz |
 | `engine_site`, seeds 1 to 4 | 4a27aa0 | 748 | 696 | 189.04, 195.69, 176.24, 189.18 MHz | no register paths |
 | `tx_port`, seed 1 | 4a27aa0 | 960 | 553 | 177.97 MHz | 113.61 MHz |
 
@@ -24,7 +26,7 @@ Info: Max frequency for clock 'clk_core': 136.37 MHz (PASS at 104.21 MHz)
 
 The worst `clk_tx` path of the whole unit now runs inside the cycle timer (1.48 ns logic, 4.81 ns routing), from `phase_acc[7]` through the near-start decode into `fit_next`. No engine path is among the reported ones. `engine_site` on seeds 5 to 8 gave 190.88 to 197.01 MHz.
 
-A registered `fetch_index == 255` for the issue flags was tried on top and made `engine_site` slower on seven of eight seeds (mean 179.3 against 191.0 MHz). It was not kept.
+A registered `fetch_index == 255` for the issue flags was tried on top and made `engine_site` slower on seven of eight seeds (168.98 to 187.76 MHz, mean 179.3 against 191.0 MHz, each run to the end of routing). It was not kept.
 
 ## Checks
 
@@ -47,4 +49,4 @@ The testbench relates PTP time to ticks only through `TIME_CAPTURE`, so with the
 
 ## Not run
 
-No whole-chip placement and routing was run on this RTL, so the placement of the new pipeline registers between the time base and the ports has not been seen. `time_unit` was run on seed 1 only. The design review that an architecture change needs has not been held.
+No whole-chip placement and routing was run on this RTL, so the placement of the new pipeline registers between the time base and the ports has not been seen. `time_unit` was run on seeds 1 and 2 only. On seed 2 its worst `clk_tx` path is in the time base as well, in the cycle timer's step logic (`landed_less`). The design review that an architecture change needs has not been held.
