@@ -109,7 +109,7 @@ Resources
      - 53,300
      - 144 of 208
 
-The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``.
+The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``. At 4a27aa0 it synthesizes to 55,287 LUT4 positions and 47,777 flip-flops. The local copies of the tick count and the timer state at the ports, the registers of ``gate_tx`` and of the views, and the converter's longer delay lines add about 3,500 flip-flops and 436 LUT4 positions to 960803b (``doc/units/time.rst``, Local time at the ports). No latency figure moves, because every release follows the arrival tick and every gate the official time.
 
 Pins
 ----

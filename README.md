@@ -44,11 +44,11 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Latency variation | at most 100 ns | 7 ns (`sched_phase`, 8 ns at b2c2493), 7 ns (`launcher_mix`) | 3ef7606 (RTL of 4a27aa0) |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 3ef7606 (RTL of 4a27aa0) |
 | Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit; every scenario sends, drops and cuts the same frames as at b2c2493, and `window_edges` and `guard_band` report the same band cases (21 and 14) | 3ef7606 (RTL of 4a27aa0) |
-| Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
-| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 960803b |
+| Top-level scenarios in CI (short) | all pass | 5 of 5 | 3ef7606 (RTL of 4a27aa0) |
+| Unit tests | all pass | 218 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`); on a loaded machine the fabric build and the time unit's PPS run hit their time-outs and failed, and both pass when run alone (fabric 18 of 18, time unit 18 of 19 with the known miss) | 3ef7606 (RTL of 4a27aa0) |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
-| Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
+| Logic after synthesis | about 53,300 LUTs | 55,287 LUT4 positions (4,628 CCU2C counted twice), 1,041 LUT RAMs, 47,777 flip-flops; 54,851, 4,437 and 44,282 at 960803b, before the local copies at the ports | 4a27aa0 |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
 | Out of context, a third above each clock | met | one port's gate engine alone (`engine_site`) meets clk_tx at 189.04, 195.69, 176.24 and 189.18 MHz on seeds 1 to 4 (4a27aa0); time_unit misses on clk_tx (159.08 and 154.23 MHz against 166.7 on seeds 1 and 2 at 4a27aa0, worst paths in the cycle timer; 142.41 and 151.93 MHz at e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | 4a27aa0, e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
@@ -91,7 +91,7 @@ Misses:
 - `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Since 4a27aa0 each transmit port and gate engine works from its own copies of the tick count and the timer state, pipelined from the time base, but no whole-chip run has placed and routed that RTL yet. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
 - `time_unit` reaches 159.08 and 154.23 MHz on `clk_tx` out of context against 166.7 MHz at 4a27aa0 (seeds 1 and 2; 142.41 and 151.93 MHz at e910c08). Its worst paths now run inside the cycle timer, from the phase accumulator through the near-start decode and into the step's `landed_less`. One port's engine timed alone (`engine_site`) meets on every seed run (`doc/units/time.rst`, Engines timed alone). Seeds 3 and 4 of the whole unit were not run at 4a27aa0.
-- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
+- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 55,287 LUT4 positions against an estimate of 53,300 (4a27aa0).
 - The transmit port costs 960 logic cells against its budget of 950 since its tick copy (4a27aa0, 925 before), because each port's copy adds its own 32-bit carry chain.
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`. It reports 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run, the first of them at port 3's gate during its seek in both.
