@@ -195,13 +195,16 @@ module switch_core
       .reg_ack(port_ack[p][2]), .reg_rdata(port_rdata[p][2])
     );
 
-    tx_port #(.PORT(p), .GATE_LEAD_TICKS(GATE_LEAD_TICKS)) u_tx (
+    tx_port #(.PORT(p), .GATE_LEAD_TICKS(GATE_LEAD_TICKS + GATE_PIPE_TICKS)) u_tx (
       .clk_core, .rst_core, .clk_tx, .rst_tx, .arst,
       .xin(xout[p]), .lane_ready(lane_ready_in[p]),
       .ticks_tx, .gate_tx(gate_tx[p]),
       .tx_data(tx_data[p]), .tx_en(tx_en[p]), .tx_err(tx_err[p]),
       .reg_req(port_req[p][3]), .reg_we(port_we[p]), .reg_addr(port_addr[p]), .reg_wdata(port_wdata[p]),
       .reg_ack(port_ack[p][3]), .reg_rdata(port_rdata[p][3])
+`ifndef SYNTHESIS
+      , .ticks_reference(ticks_tx)
+`endif
     );
   end
 

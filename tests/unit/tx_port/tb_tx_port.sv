@@ -5,6 +5,7 @@ module tb_tx_port;
 
   localparam int      PORT        = 2;
   localparam int      PIN_TICKS   = 1;
+  localparam int      PORT_LEAD   = GATE_LEAD_TICKS + GATE_PIPE_TICKS;  // lead of gate_tx at the port
   localparam realtime CORE_PERIOD = 12.8;
   localparam realtime TX_PERIOD   = 8.0;
 
@@ -49,11 +50,12 @@ module tb_tx_port;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
-  tx_port #(.PORT(PORT), .PIN_TICKS(PIN_TICKS), .GATE_LEAD_TICKS(GATE_LEAD_TICKS)) dut (
+  tx_port #(.PORT(PORT), .PIN_TICKS(PIN_TICKS), .GATE_LEAD_TICKS(PORT_LEAD)) dut (
     .clk_core, .rst_core, .clk_tx, .rst_tx, .arst,
     .xin, .lane_ready, .ticks_tx, .gate_tx,
     .tx_data, .tx_en, .tx_err,
-    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
+    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
+    .ticks_reference(ticks_tx)
   );
 
   // RESULT BOOKKEEPING
@@ -94,10 +96,14 @@ module tb_tx_port;
     end
   endfunction
 
-  // The time base and the gate engine. gate_tx describes tick ticks_tx + GATE_LEAD_TICKS.
+  // The time base and the gate engine. gate_tx describes tick ticks_tx + PORT_LEAD.
+  // The count runs through the first arst, so that its wrap comes early, and is
+  // cleared with every later one, as the time base's is.
+  bit count_follows_arst = 1'b0;
+
   always @(posedge clk_tx) begin
-    ticks_tx <= ticks_tx + 32'd1;
-    for (int c = 0; c < 4; c++) gate_tx[c] <= gate_at(ticks_tx + 32'd1 + 32'(GATE_LEAD_TICKS), c);
+    ticks_tx <= (count_follows_arst && dut.rst_tx_keep) ? 32'd0 : ticks_tx + 32'd1;
+    for (int c = 0; c < 4; c++) gate_tx[c] <= gate_at(ticks_tx + 32'd1 + 32'(PORT_LEAD), c);
   end
 
   // CRC-32 OF THE FCS
@@ -537,6 +543,14 @@ module tb_tx_port;
   endfunction
 
   // CASES
+  // The counters read zero after a reset of the core side.
+  task automatic clear_counter_model();
+    for (int c = 0; c < NCOUNT; c++) begin
+      counter_base[c] = 0;
+      counter_delta[c] = 0;
+    end
+  endtask
+
   task automatic case_startup();
     logic [31:0] value;
     bit acked;
@@ -560,10 +574,7 @@ module tb_tx_port;
     reg_read(16'(C_SENT), value, acked, 1'b1);
     if (!acked) error("read in the first cycle after rst_core not acknowledged");
     else if (value != 0) error($sformatf("frames sent reads %0d after reset", value));
-    for (int c = 0; c < NCOUNT; c++) begin
-      counter_base[c] = 0;
-      counter_delta[c] = 0;
-    end
+    clear_counter_model();
     end_case();
   endtask
 
@@ -803,7 +814,11 @@ module tb_tx_port;
     repeat (600) @(negedge clk_tx);
     if (!tx_en) error("frame not on the wire when rst_tx was asserted");
     rst_tx = 1'b1;
-    repeat (12) @(negedge clk_tx);
+    repeat (12) begin
+      @(negedge clk_tx);
+      if (dut.ticks_local !== ticks_tx)
+        error($sformatf("local tick count %0d in rst_tx, time base %0d", dut.ticks_local, ticks_tx));
+    end
     rst_tx = 1'b0;
     @(negedge clk_core);
     send_now(new_frame(100, "frame in the first cycle after rst_tx"), new_frame(64, "second frame after rst_tx"));
@@ -896,10 +911,7 @@ module tb_tx_port;
       if (fcs_good(cut.payload)) error("frame cut by rst_core ended with a good FCS");
       void'(sent_frames.pop_front());
     end
-    for (int c = 0; c < NCOUNT; c++) begin
-      counter_base[c] = 0;
-      counter_delta[c] = 0;
-    end
+    clear_counter_model();
     compare_wire();
     check_counters();
     report();
@@ -985,10 +997,32 @@ module tb_tx_port;
     end_case();
   endtask
 
+  task automatic case_arst();
+    begin_case("arst mid-run: the tick copy equals the count cleared with it from the first tick after");
+    count_follows_arst = 1'b1;
+    @(negedge clk_tx);
+    arst     = 1'b1;
+    rst_tx   = 1'b1;
+    rst_core = 1'b1;
+    repeat (8) @(negedge clk_tx);
+    arst = 1'b0;
+    while (dut.rst_tx_keep) @(negedge clk_tx);
+    repeat (8) begin
+      if (dut.ticks_local !== ticks_tx)
+        error($sformatf("local tick count %0d after arst, time base %0d", dut.ticks_local, ticks_tx));
+      @(negedge clk_tx);
+    end
+    rst_tx = 1'b0;
+    @(negedge clk_core);
+    rst_core = 1'b0;
+    clear_counter_model();
+    end_case();
+  endtask
+
   initial begin
     total_pass = 0;
     total_fail = 0;
-    $display("PLAN 18");
+    $display("PLAN 19");
     #100ns;
     case_startup();
     case_wrap();
@@ -1008,6 +1042,7 @@ module tb_tx_port;
     case_registers();
     case_reset_handshake(1'b0);
     case_reset_handshake(1'b1);
+    case_arst();
     $display("DONE");
     $finish;
   end
