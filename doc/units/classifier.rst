@@ -113,7 +113,9 @@ Timestamp pairing
 
 From the cycle after the sof word, the classifier looks at the timestamp FIFO head every cycle. A record whose tag is 1 to 7 behind the frame's tag is popped and discarded, a matching record is popped and kept, and a record 8 to 15 ahead means the frame's own record was lost, so the frame gets ``DROP_NO_TS`` and the record stays for its frame.
 
-The wait is bounded: a record must be at the FIFO head no later than 18 cycles (230 ns) after the cycle in which the sof word is on the lane input. The first lane word leaves the receive MAC at least 12 bytes (96 ns) after the SFD, so a record has at least 326 ns from the SFD, against the few hundred ns that the time base needs. With the record at that bound, a minimum-size frame of class 1 or 2 arriving back to back is still decided three cycles before its eof word. A record that arrives later is discarded at the next frame.
+The time base sits across the die, so ``ts_valid`` and the record tag are registered where they arrive and ``ts_pop`` leaves a register. The classifier therefore sees the FIFO head a cycle late, and it ignores the head for three cycles after each of its pops, until ``ts_valid`` has fallen. The rest of the record is taken as it stands in the cycle of the decision (``doc/units/time.rst``, Classifier handshake).
+
+The wait is bounded: a record must be at the FIFO head no later than 17 cycles (218 ns) after the cycle in which the sof word is on the lane input, so that the classifier sees it by 18. The first lane word leaves the receive MAC at least 12 bytes (96 ns) after the SFD, so a record has at least 314 ns from the SFD, against at most about 235 ns that the time base needs. With the record at that bound, a minimum-size frame of class 1 or 2 arriving back to back is still decided three cycles before its eof word. A record that arrives later is discarded at the next frame.
 
 Stream table
 ------------

@@ -96,15 +96,66 @@ Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes an entry
 
 The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 bits) are the same for every record of one tick, so they are not stored per record. The timer state of every tick is written into a 512-word record log in block RAM (three DP16KD), at an address that equals bits 8:0 of the pin tick whose record needs it, which is 17 ticks (``OFFICIAL_LAG + RX_LATENCY_TICKS``) after the state was current. The FIFO entry holds only the tag, bits 10:0 of ``ticks`` and a flag for a record taken before the log had filled after ``rst_tx`` (16 bits, 4 DPR16X4 per port).
 
-The full ``ticks`` is rebuilt when the head is loaded, as the latest count at or before ``core_now`` with the same low bits. A record is at most about 400 ticks old at that moment and ``core_now`` is within two ticks of ``ticks_tx``, far inside the 2,048 ticks that 11 bits cover.
+On the core side each port holds the log word of its head record in a register. The log read is a pipeline of four core cycles, each ending in a register:
 
-On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port a cycle later, the lowest port number wins, and the word is loaded one core cycle after the grant. The requests are registered so that the FIFO flags stay off the log address. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least three core cycles, and for up to ten while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
+- A port whose FIFO shows a head, with no head loaded and none on its way, raises its request.
+- The lowest requesting port is granted, and its tag, flag and tick bits are registered. Bits 8:0 of the tick bits are the log address.
+- The block RAM reads the word.
+- The word goes into the port's head register with the tag and the rebuilt tick count, and ``ts_valid`` rises.
 
-A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). A record then reaches the log at most 3 x 75 + 11 core cycles (378 ticks) after its pin tick, even behind three older records in a full FIFO. The classifier takes a record within 18 cycles of the frame's first lane word, so only records without a frame expire, and the classifier discards those anyway.
+Neither the FIFO flags nor the pops reach the block RAM address in the cycle that uses it. A head is loaded at the earliest four cycles after its FIFO shows it, and at most 12 cycles after the head before it was taken, because each of the seven lower ports can be granted at most once in that time. ``ts_valid`` therefore stays low for at least four cycles after a head is taken. A flagged record is delivered with the 82 bits at zero.
+
+The full ``ticks`` is rebuilt in the grant cycle, as the latest count at or before ``core_now`` with the same low bits. The record is then at least 7 ticks old (5 ticks of ``RX_LATENCY_TICKS``, the FIFO write and the pointer crossing, less the 2-tick error of ``core_now``), so its count never lies ahead of ``core_now``. It is at most about 390 ticks old (below), far inside the 2,048 ticks that 11 bits cover.
+
+A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). It expires 32 to 63 cycles after its load, so each head of a full FIFO leaves at most 12 + 63 = 75 cycles after the one before it. The fourth record is loaded at most 3 x 75 + 12 = 237 core cycles (379 ticks) after the first one became visible. With its 5 ticks of age at the FIFO write and up to 6 ticks of pointer crossing, it is read at most about 390 ticks after its pin tick, against the 500 of the log.
 
 ``RX_LATENCY_TICKS`` is 5. It assumes three ``rx_clk`` cycles from the SFD at the receive pins to the ``sfd_toggle`` register, plus the two synchronizer ticks. The second part was measured in the smoke test (a toggle seen in tick n gives a record with ``ticks`` n - 3). The first part is the receive port's and is an assumption until the top-level simulation measures it. The sampling adds up to one tick of uncertainty, as the specification allows.
 
 A record that finds its FIFO full, or that expires, is lost, and the classifier then drops the frame with ``DROP_NO_TS``. A toggle level present when the crossing reset ends is taken as the start state and makes no record.
+
+Classifier handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The classifiers sit at the ports on both edges of the die and the time base near the top. ``ts_valid``, the record tag and ``ts_pop`` therefore leave a register at one end and enter a register at the other, with no logic between. The rest of ``ts_rec`` comes from the head register and is taken by the classifier in its decision cycle without a register of its own, because it holds from the load until at least four cycles after the pop arrives. Counted from the cycle L in which a head is loaded, the fastest exchange runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Time base
+     - Classifier
+   * - L
+     - sets ``ts_valid`` and the head registers
+     -
+   * - L + 1
+     -
+     - sees ``ts_valid``, pairs or discards the record and decides to pop
+   * - L + 2
+     -
+     - drives ``ts_pop`` for one cycle and ignores the head it sees until L + 4
+   * - L + 3
+     - registers ``ts_pop``, reads the FIFO and drops the head
+     -
+   * - L + 4
+     - ``ts_valid`` is low
+     -
+   * - L + 5
+     -
+     - sees ``ts_valid`` low
+   * - L + 8
+     - loads the next head at the earliest
+     -
+
+These rules keep the two ends in step:
+
+- ``ts_valid`` falls two cycles after ``ts_pop`` rises, so the classifier ignores the head it sees for three cycles after each of its pops.
+- A pop finds either the head that the classifier saw or no head. A head that expires while the pop is on its way is taken at its expiry, and the next head cannot be loaded until five cycles later, after the pop has arrived. A pop that finds no head is ignored. A simulation assertion in ``time_base`` checks that every pop that finds a head finds one loaded at least four cycles before.
+
+Before these registers a head could be popped in the cycle of its load. Now the classifier sees it a cycle later and its pop takes effect two cycles after the decision, so a head is taken three cycles after its load at the earliest. Every record also reaches its head register one cycle later, through the registered log address. The effects on the figures above are these:
+
+- The classifier must see a record no later than 18 cycles after the cycle in which the sof word is on its lane input, so the head must be loaded by 17 cycles. Without contention a head is loaded about 150 ns after the SFD at the receive pins, and with all eight ports taking a record at once about 235 ns, against at least 96 + 17 x 12.8 = 314 ns.
+- A record that the classifier pairs leaves the FIFO three cycles later after its load than before, against an expiry that still comes 32 to 63 cycles after the load.
+- The load bound grows from 11 to 12 cycles and the longest wait in a full FIFO from 236 to 237 cycles. The figures above include both.
 
 Core copy of time
 -----------------
@@ -238,7 +289,9 @@ Latencies
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
    * - new head to ``ts_valid``
-     - 3 to 10 core cycles, with the record log read
+     - 4 to 11 core cycles, with the record log read
+   * - ``ts_valid`` to the pop taking the head
+     - at least 3 core cycles (Classifier handshake)
    * - time register access, request to acknowledge
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access

@@ -257,9 +257,33 @@ module classifier
   // verilator lint_on UNUSEDSIGNAL
   logic       paired;
 
-  assign tag_age = frame_tag - ts_rec.tag;
-  assign ts_pop  = ts_state == TS_WAIT && ts_valid && !tag_age[3];
-  assign paired  = ts_state == TS_WAIT && ts_valid && tag_age == 4'd0 && !in_sof;
+  logic       ts_seen;                     // ts_valid, registered where it arrives
+  logic [3:0] ts_seen_tag;
+  logic [1:0] pop_hold;                    // cycles in which the head seen is still the popped one
+  logic       ts_head, pop_now;
+
+  // The time base sits across the die, so ts_valid, the tag and ts_pop are
+  // registered at both ends. ts_valid falls at most two cycles after ts_pop,
+  // so the head seen is ignored for three cycles after a pop. ts_rec is held
+  // for several cycles after a pop and is taken without a register.
+  assign tag_age = frame_tag - ts_seen_tag;
+  assign ts_head = ts_seen && pop_hold == 2'd0;
+  assign pop_now = ts_state == TS_WAIT && ts_head && !tag_age[3];
+  assign paired  = ts_state == TS_WAIT && ts_head && tag_age == 4'd0 && !in_sof;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      ts_seen     <= 1'b0;
+      ts_seen_tag <= '0;
+      ts_pop      <= 1'b0;
+      pop_hold    <= '0;
+    end else begin
+      ts_seen     <= ts_valid;
+      ts_seen_tag <= ts_rec.tag;
+      ts_pop      <= pop_now;
+      if (pop_now) pop_hold <= 2'd3;
+      else if (pop_hold != 2'd0) pop_hold <= pop_hold - 2'd1;
+    end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -276,7 +300,7 @@ module classifier
       if (paired) begin
         ts_state <= TS_HAVE;
         rec      <= ts_rec;
-      end else if (ts_valid && tag_age[3]) begin
+      end else if (ts_head && tag_age[3]) begin
         ts_state <= TS_NONE;
       end else if (ts_wait == 5'(REC_WAIT)) begin
         ts_state <= TS_NONE;

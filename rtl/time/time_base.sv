@@ -589,18 +589,18 @@ module time_base
     moment_log[log_write_addr] <= moment_now;
 
   // A record is overwritten in the log 500 ticks after its pin tick. A head is
-  // loaded within 11 core cycles and dropped LOG_EXPIRY cycles after that if it
-  // is not taken, so a record of a full FIFO reaches the log after at most
-  // 3 x 75 + 11 core cycles (378 ticks). Every record with a frame behind it is
-  // taken within 20 cycles of its SFD, so only orphans expire.
-  logic [7:0]      load_request, head_loaded, fifo_empty, expire;
-  logic [7:0]      load_ready;               // load_request of the next cycle, from its own terms
+  // loaded within 12 core cycles of the one before it leaving and dropped
+  // LOG_EXPIRY cycles after that if it is not taken, so a record of a full FIFO
+  // reaches the log after at most 3 x 75 + 12 core cycles (380 ticks).
+  logic [7:0]      load_ready, load_request, load_grant, head_loaded, fifo_empty, expire, take;
+  logic [7:0]      pop_held;                 // ts_pop, registered where it arrives
+  logic [7:0]      read_select, loaded_select;
   logic [7:0][3:0] stored_tag;
   logic [7:0][TICK_BITS-1:0] stored_ticks;
   logic [7:0]      stored_zero;
-  logic [2:0]      load_port, loaded_port;
-  logic            load_valid, loaded_valid;
-  logic [8:0]      log_read_addr;
+  logic            read_valid, loaded_valid;
+  logic [3:0]      read_tag, loaded_tag;
+  logic            read_zero, loaded_zero;
   moment_t         log_read_data;
 
   // EXPIRY
@@ -616,47 +616,81 @@ module time_base
     if (xrst_core) expiry_count <= '0;
     else expiry_count <= expiry_count + 1'b1;
 
-  // The requests are registered, so the FIFO flags stay off the log address.
-  // A head that has just arrived or moved up waits one more cycle for it.
+  // POPS
+  // ts_pop comes from a register at the classifier and crosses the die, so it
+  // is registered again here. A pop that finds no head refers to a head that
+  // has expired meanwhile and is ignored. The next head cannot be loaded
+  // before the pop arrives (see the assertion below).
+  always_ff @(posedge clk_core or posedge xrst_core)
+    if (xrst_core) pop_held <= '0;
+    else pop_held <= ts_pop;
+
+  assign take = (pop_held & head_loaded) | expire;
+
+  // LOG READ
+  // Request, grant and address are each a register, so neither the FIFO flags
+  // nor the pops reach the block RAM address in the cycle that uses it. The
+  // lowest requesting port wins.
   always_ff @(posedge clk_core or posedge xrst_core)
     if (xrst_core) load_request <= '0;
     else load_request <= load_ready;
 
-  always_comb begin
-    load_valid = 1'b0;
-    load_port  = '0;
-    for (int p = NPORTS - 1; p >= 0; p--)
-      if (load_request[p]) begin
-        load_valid = 1'b1;
-        load_port  = 3'(p);
-      end
-  end
+  assign load_grant = load_request & ~(load_request - 8'd1);
 
-  assign log_read_addr = stored_ticks[load_port][8:0];
+  always_ff @(posedge clk_core or posedge xrst_core)
+    if (xrst_core) begin
+      read_valid    <= 1'b0;
+      read_select   <= '0;
+      loaded_valid  <= 1'b0;
+      loaded_select <= '0;
+    end else begin
+      read_valid    <= |load_request;
+      read_select   <= load_grant;
+      loaded_valid  <= read_valid;
+      loaded_select <= read_select;
+    end
 
   // The FIFOs carry only the low bits of the tick count. A record is at most
   // about 400 ticks old when its head is loaded, and core_now is within two
   // ticks of ticks_tx, so the full count is the latest one at or before core_now
   // with the same low bits.
-  logic [TICK_BITS-1:0] grant_low, tick_age;  // the record's low bits, taken at the grant
+  logic [TICK_BITS-1:0] grant_low;           // the record's low bits, taken at the grant
+  logic [TICK_BITS-1:0] tick_age;
   ticks_t               grant_now;           // core_now at the grant
-  ticks_t               loaded_ticks;
+  ticks_t               loaded_now;
 
-  assign tick_age     = grant_now[TICK_BITS-1:0] - grant_low;
-  assign loaded_ticks = grant_now - ticks_t'(tick_age);
+  logic [TICK_BITS-1:0] granted_low;
+  logic [3:0]           granted_tag;
+  logic                 granted_zero;
+
+  always_comb begin
+    granted_low  = '0;
+    granted_tag  = '0;
+    granted_zero = 1'b0;
+    for (int p = 0; p < NPORTS; p++)
+      if (load_grant[p]) begin
+        granted_low  = granted_low | stored_ticks[p];
+        granted_tag  = granted_tag | stored_tag[p];
+        granted_zero = granted_zero | stored_zero[p];
+      end
+  end
+
+  // used only behind read_valid and loaded_valid, so without reset
+  always_ff @(posedge clk_core) begin
+    grant_low     <= granted_low;
+    read_tag      <= granted_tag;
+    read_zero     <= granted_zero;
+    grant_now     <= core_now;
+  end
 
   always_ff @(posedge clk_core)
-    log_read_data <= moment_log[log_read_addr];
+    log_read_data <= moment_log[grant_low[8:0]];
 
-  always_ff @(posedge clk_core or posedge xrst_core)
-    if (xrst_core) loaded_valid <= 1'b0;
-    else loaded_valid <= load_valid;
-
-  // used only with loaded_valid, so without reset
   always_ff @(posedge clk_core) begin
-    loaded_port <= load_port;
-    grant_low   <= stored_ticks[load_port];
-    grant_now   <= core_now;
+    tick_age    <= grant_now[TICK_BITS-1:0] - grant_low;
+    loaded_now  <= grant_now;
+    loaded_tag  <= read_tag;
+    loaded_zero <= read_zero;
   end
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_capture
@@ -671,6 +705,7 @@ module time_base
     logic       waited;                      // a period has ended since the load
     moment_t    head;
     ticks_t     head_ticks;
+    logic [3:0] head_tag;
 
     sync_bit u_sfd (.clk(clk_tx), .rst(xrst_tx), .d(sfd_toggle[p]), .q(toggle_tx));
 
@@ -691,38 +726,56 @@ module time_base
       .wr_data({log_unfilled, sfd_tag[p], ticks_lagged[TICK_BITS-1:0]}),
       .full(fifo_full), .wr_level(unused_level),
       .clk_rd(clk_core), .rst_rd(xrst_core),
-      .rd_en(ts_pop[p] || expire[p]), .rd_data({stored_zero[p], stored_tag[p], stored_ticks[p]}),
+      .rd_en(take[p]), .rd_data({stored_zero[p], stored_tag[p], stored_ticks[p]}),
       .empty(fifo_empty[p])
     );
 
-    assign load_ready[p] = !fifo_empty[p] && !head_loaded[p] &&
-                           !(loaded_valid && loaded_port == 3'(p)) && !(load_valid && load_port == 3'(p));
-    assign expire[p]       = head_loaded[p] && waited && expiry_period;
+    assign load_ready[p] = !fifo_empty[p] && !head_loaded[p] && !load_grant[p] && !read_select[p] &&
+                           !loaded_select[p];
+    assign expire[p]     = head_loaded[p] && waited && expiry_period;
 
     always_ff @(posedge clk_core or posedge xrst_core)
       if (xrst_core) begin
         head_loaded[p] <= 1'b0;
         waited         <= '0;
-      end else if (ts_pop[p] || expire[p]) begin
+      end else if (take[p]) begin
         head_loaded[p] <= 1'b0;
         waited         <= '0;
-      end else if (loaded_valid && loaded_port == 3'(p)) begin
+      end else if (loaded_valid && loaded_select[p]) begin
         head_loaded[p] <= 1'b1;
       end else if (head_loaded[p] && expiry_period) begin
         waited <= 1'b1;
       end
 
     always_ff @(posedge clk_core)
-      if (loaded_valid && loaded_port == 3'(p)) begin
-        head       <= stored_zero[p] ? '0 : log_read_data;
-        head_ticks <= loaded_ticks;
+      if (loaded_valid && loaded_select[p]) begin
+        head       <= loaded_zero ? '0 : log_read_data;
+        head_ticks <= loaded_now - ticks_t'(tick_age);
+        head_tag   <= loaded_tag;
       end
 
-    assign ts_rec[p] = '{tag: stored_tag[p], sched_on: head.sched_on, bank: head.bank,
+    assign ts_rec[p] = '{tag: head_tag, sched_on: head.sched_on, bank: head.bank,
                          cycle: head.cycle, phase: head.phase, ticks: head_ticks,
                          ptp_ns: head.ptp_ns};
 
     assign ts_valid[p] = head_loaded[p];
+
+`ifndef SYNTHESIS
+    // A classifier pops on a view of the head one cycle old and its pop arrives
+    // here two cycles after its decision, so a head that a pop finds must have
+    // been loaded for four cycles. Anything less means the pop was meant for
+    // the head before.
+    logic [1:0] head_cycles;
+
+    always_ff @(posedge clk_core or posedge xrst_core)
+      if (xrst_core) head_cycles <= '0;
+      else if (!head_loaded[p] || take[p]) head_cycles <= '0;
+      else if (head_cycles != 2'd3) head_cycles <= head_cycles + 2'd1;
+
+    always_ff @(posedge clk_core)
+      if (!xrst_core && pop_held[p] && head_loaded[p])
+        assert (head_cycles == 2'd3) else $error("time_base: port %0d popped a head loaded %0d cycles ago", p, head_cycles);
+`endif
   end
 
 endmodule

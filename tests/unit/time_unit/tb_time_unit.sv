@@ -774,16 +774,33 @@ module tb_time_unit;
 
   bit consume = 1'b1;
 
+  // The consumer works like a classifier: it sees ts_valid through a register,
+  // drives ts_pop from a register, ignores the head for three cycles after a
+  // pop, and takes ts_rec as it stands in the cycle of its decision.
+  logic [7:0] seen_valid = '0;
+  logic [7:0] pop_next = '0;
+  int         pop_hold [8];
+
   always @(posedge clk_core) begin
     #0.4;
     if ((rst_core || rst_tx) && ts_valid !== 8'h00)
       error($sformatf("ts_valid 0x%02h while a reset is asserted", ts_valid));
     for (int p = 0; p < 8; p++) begin
-      if (ts_pop[p]) ts_pop[p] = 1'b0;
-      else if (consume && ts_valid[p] === 1'b1) begin
-        check_record(p, ts_rec[p]);
-        ts_pop[p] = 1'b1;
+      if (rst_core) begin
+        ts_pop[p]   = 1'b0;
+        pop_next[p] = 1'b0;
+        pop_hold[p] = 0;
+      end else begin
+        ts_pop[p]   = pop_next[p];
+        pop_next[p] = 1'b0;
+        if (pop_hold[p] > 0) pop_hold[p]--;
+        else if (consume && seen_valid[p] === 1'b1) begin
+          check_record(p, ts_rec[p]);
+          pop_next[p] = 1'b1;
+          pop_hold[p] = 3;
+        end
       end
+      seen_valid[p] = rst_core ? 1'b0 : ts_valid[p];
     end
   end
 
