@@ -42,7 +42,7 @@ TIMING_ALLOW_FAIL ?=
 # Clocks without register paths: clk_ref feeds only the PLL and clk_tx90 only the TXC output registers.
 IDLE_CLOCKS := clk_ref,clk_tx90
 
-UNITS := rx_port tx_port time_unit classifier ingress_buffer fabric host_if
+UNITS := rx_port tx_port time_unit time_base classifier ingress_buffer fabric host_if
 
 # A stage reruns when the hash of its inputs, tools and settings changes, never on file dates.
 define stamp

@@ -123,7 +123,7 @@ Each clock enters its global network through a DCCA instantiated in the chip top
 Out-of-context units
 --------------------
 
-``synth-ooc`` runs ``rx_port``, ``tx_port``, ``time_unit``, ``classifier``, ``ingress_buffer``, ``fabric`` and ``host_if`` each as the top, with ``--out-of-context`` and the unit's own clocks from ``flow/ooc/<unit>.lpf``. Targets are a third above the clock of the chip (104.2 MHz for ``clk_core``, 166.7 MHz for ``clk_tx`` and the receive clocks, 66.7 MHz for ``qspi_sck``). These runs use ``--timing-allow-fail`` so that every unit reports its Fmax, and the summary fails when any unit misses its target. They also use ``--lpf-allow-unconstrained``, because a unit's ports are not pins.
+``synth-ooc`` runs ``rx_port``, ``tx_port``, ``time_unit``, ``time_base``, ``classifier``, ``ingress_buffer``, ``fabric`` and ``host_if`` each as the top, with ``--out-of-context`` and the unit's own clocks from ``flow/ooc/<unit>.lpf``. Targets are a third above the clock of the chip (104.2 MHz for ``clk_core``, 166.7 MHz for ``clk_tx`` and the receive clocks, 66.7 MHz for ``qspi_sck``). These runs use ``--timing-allow-fail`` so that every unit reports its Fmax, and the summary fails when any unit misses its target. They also use ``--lpf-allow-unconstrained``, because a unit's ports are not pins. ``time_base`` is also part of ``time_unit``. It is run alone so that the figures of the time base, cycle timer, PTP clock and PPS do not depend on where the gate engines are placed.
 
 Planted faults
 --------------

@@ -34,7 +34,7 @@ Time base and gate engine
 PTP clock
 ---------
 
-Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Both are registers. ``ns_inc_later`` is formed a tick early from ``INCR_NS`` and the carry of the fraction sum, so no increment adder sits in front of the timer's carry-save stage. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain. The clock also gives ``ns_jump`` a tick early (``ns_jump_next``).
+Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Both are registers. ``ns_inc_later`` is formed a tick early from ``INCR_NS`` and the carry of the fraction sum, so no increment adder sits in front of the timer's carry-save stage. The carry picks ``INCR_NS`` or ``INCR_NS + 1`` through an AND-OR, because Yosys turns a multiplexer of the two into an adder with the carry in its chain. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain. The clock also gives ``ns_jump`` a tick early (``ns_jump_next``).
 
 A step writes ``INCR_NS + STEP`` into the addend for exactly one tick, computed in two halves beforehand. A set loads each segment at its own edge and clears the fraction.
 
@@ -43,7 +43,7 @@ Cycle timer
 
 The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc`` and ``phase + ns_inc - subtrahend`` in parallel, each one carry chain from registers. The second operand of the minus sum (``less_addend``) is prepared a tick ahead from a registered negation of the subtrahend. In ``RUN`` the subtrahend is the cycle time in force, and the second sum becoming non-negative is the cycle start.
 
-The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later, and the outputs to the gate engines are registered once more so that all of them line up.
+The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The sign of each of the two due sums (the running phase, and the new place at a take-over) is the last input of the LUT that forms ``wrap_due`` and the registered phase select, and every other term is formed beside the chains from registers. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later (the cycle number plus one is kept in a register for this, since no wrap comes in the tick after the number changes), and the outputs to the gate engines are registered once more so that all of them line up.
 
 The state leaves ``S_OFF`` in the tick after ``SCHED_CTRL`` bit 0 is seen set and returns in the tick after it is seen clear. The timer therefore keeps ``active`` as a register of that bit a tick late instead of decoding the state, which takes the decode out of every control term.
 
@@ -59,9 +59,11 @@ Realignment
 Setting ``SCHED_CTRL`` bit 0 makes the shadow bank the bank in force and samples the PTP time. The timer then places the schedule:
 
 - If ``BASE`` is ahead by less than 2^32 ns, the phase is set to minus the distance and the timer waits (``WAIT``) with every gate open. The first cycle starts exactly at ``BASE``, and the gate engines have the first entries ready by then. A ``BASE`` further ahead is sampled again until it comes within range.
-- Otherwise the distance from the grid reference (``BASE``, or the start of the cycle of the last swap) is divided by the cycle time. This takes 64 ticks whatever the distance, and gives the cycle number and the time to the next grid point. The timer then waits for that cycle start with every gate open and records marked ``sched_on = 0``, because no schedule runs before its first cycle. A start less than 512 ns away is pushed on by one cycle time, so the engines can fetch their first entries.
+- Otherwise the distance from the grid reference (``BASE``, or the start of the cycle of the last swap) is divided by the cycle time. This takes 64 ticks whatever the distance and gives the cycle number and the time to the next grid point. The timer then waits for that cycle start with every gate open and records marked ``sched_on = 0``, because no schedule runs before its first cycle. A start less than 512 ns away is pushed on by one cycle time, so the engines can fetch their first entries.
 
 In both cases the distance is loaded into the subtrahend and the phase is placed once it has settled, three ticks later.
+
+Every operand of the decision and of the division is a register. The sign and the range of the distance are registered a tick before the decision, and both halves of the negated distance are formed in the ticks before they are used, so no 64-bit chain is left. After the divider finishes, the quotient (inverted for a negative distance), the zero test of the remainder and the cycle time less the remainder are registered, and the state machine acts two ticks after the divider's ``done`` instead of one. The cycle number after the division is then one carry chain from registers, and the distance and offset are selected from registers. The extra tick lengthens every realignment by division by one tick.
 
 Step under a running schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -69,7 +71,7 @@ Step under a running schedule
 A step or set while the schedule runs keeps the grid, and the schedule never stops. The timer keeps the old phase, cycle number, gates and records running (``carry_on``) until it knows the new place, and then takes the new phase over in one tick:
 
 - A step of less than 2^22 ns (about 4.2 ms) either way moves the phase by the step itself. Because ``ns_inc`` keeps the regular increment at the jump, the old phase runs on exactly, and the new phase is the old one plus the step. The timer brings it into the cycle by one cycle time a tick and counts the cycle number with it, so the take-over comes four ticks after the jump plus one tick per cycle time in the step.
-- A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 77 ticks after the jump whatever the distance.
+- A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 78 ticks after the jump whatever the distance.
 
 The new phase is kept in two registers, ``landed`` and ``landed_less`` (``landed`` minus the cycle time), so that the test for the cycle reads their sign bits only. ``landed_less`` follows a tick after the step or the division. Each tick both registers take one of a few candidate sums, each one carry chain from registers: either register plus ``ns_inc``, ``landed`` plus the cycle time, either register minus the cycle time, and the new place itself. The sign bits only select behind the chains. The moves by one cycle time use addends prepared a tick ahead (``subtrahend + ns_inc_next`` and ``less_addend``), so they, the measurement of ``landed_less`` and the take-over all wait until the subtrahend has settled, which adds up to two ticks when the old phase has just wrapped. The range test of the step (below 2^22 ns) is registered, because the step register is written long before the jump.
 
@@ -303,11 +305,11 @@ Latencies
    * - wrap to ``next_valid`` for the next cycle
      - about 5 ticks
    * - realignment after enable
-     - up to 75 ticks, then the next cycle start
+     - up to 76 ticks, then the next cycle start
    * - step under 2^22 ns, jump to take-over
      - 4 ticks plus one per cycle time in the step, up to 2 more right after a wrap
    * - set or larger step, jump to take-over
-     - about 77 ticks
+     - about 78 ticks
    * - seek after the take-over
      - about 5 ticks plus 1.3 per entry before the new place
 
@@ -566,7 +568,7 @@ Limits
 - The unit costs 12,748 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
 - ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
-- After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
+- After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.

@@ -94,18 +94,24 @@ module cycle_timer (
   // REALIGNMENT
   logic [63:0] sample, reference, dividend;
   logic [31:0] reference_cycle, next_number;
+  logic [31:0] cycle_after;                  // cycle + 1, a tick late, read only with wrapped
   logic [32:0] low_difference;
   logic [31:0] high_difference;
   logic        negative;
-  logic        high_ones;                    // high difference is -1, registered for the decision
+  logic        start_near, start_far;        // the first start is ahead by less than 2^32 ns, or by more
+  logic [32:0] negated_low;                  // minus the low difference, its carry out in bit 32
+  logic [31:0] negated_high;                 // minus the high difference, with that carry
   logic [32:0] distance;
   logic        divide_start, divide_done;
-  logic        divided, remainder_zero;      // divide_done and a zero remainder, a tick later
+  logic        divide_ended;                 // divide_done a tick later
+  logic        divided;                      // and two ticks later, once the operands below are registers
+  logic        remainder_zero;
   logic        distance_taken;               // S_PLACE has loaded the subtrahend
   logic [31:0] divide_quotient, divide_remainder;
   logic [63:0] difference;
-  logic [33:0] remainder_left;               // cycle time less the remainder
-  logic        quotient_down, number_carry;
+  logic [33:0] remainder_left;               // cycle time less the remainder, from divided on
+  logic        number_carry;
+  logic [31:0] quotient_term;                // the quotient, inverted when it counts down
   logic [31:0] number_divided, number_step, number_up, number_down;
   logic        number_back;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -113,11 +119,8 @@ module cycle_timer (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // The cycle number after the division is the reference cycle plus or minus the
-  // quotient, and one more or less, all through one adder.
-  assign remainder_left = {2'b00, cycle_time} - {2'b00, divide_remainder};
-  assign quotient_down  = negative;
-  assign number_carry   = carry_on ? (negative && remainder_zero) : 1'b1;
-  assign number_sum     = {reference_cycle, 1'b1} + {quotient_down ? ~divide_quotient : divide_quotient, number_carry};
+  // quotient, and one more or less, all through one adder from registers.
+  assign number_sum     = {reference_cycle, 1'b1} + {quotient_term, number_carry};
   assign number_divided = number_sum[32:1];
 
   // NEW PLACE AFTER A JUMP
@@ -136,7 +139,6 @@ module cycle_timer (
   logic [33:0]        keep_sum, keep_less_sum, raise_sum, measure_sum, lower_sum, step_sum, offset_sum;
   logic               place, measure, raise, lower;
   logic [33:0]        landed_next, less_next;
-  logic [33:0]        land_phase;            // the phase that the take-over loads
 
   assign offset_under = landed[33];
   assign offset_over  = !landed_less[33];
@@ -184,8 +186,6 @@ module cycle_timer (
     else if (lower) less_next = lower_sum;
     else            less_next = keep_less_sum;
   end
-
-  assign land_phase = keep_sum;
 
   // The wrap of the next tick, from the phase that this tick moves on normally or
   // from the new place taken over in this tick. A cycle lasts 16 ticks or more,
@@ -283,6 +283,10 @@ module cycle_timer (
   logic ev_less_early;                       // ev_less, registered from the terms of the tick before
   logic carry_next, run_next, wait_next, land_next;
   logic due_next, free_next, place_next, fit_next;  // what wrap_due, wrap_free, ev_place and ev_fit load
+  logic land_due_select;                     // S_LAND with enable and no jump, so the wrap comes from land_due
+  logic due_hold;                            // settled, and nothing else moves the phase
+  logic less_by_land, less_by_phase;         // the terms of ev_less_early ahead of the two signs
+  logic fit_ready;                           // ev_fit or ev_wait follows, by near_start_next
 
   assign near_start_next = !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
   assign carry_next = go ? (carry_on && state != S_LAND) : (enable && (carry_on || state == S_RUN));
@@ -290,13 +294,18 @@ module cycle_timer (
   assign wait_next  = go && ((state == S_FIT && !near_start) || (state == S_WAIT && !wrap_due));
   assign land_next  = go && state == S_ADJUST && !raise && !lower && measured && settled;
 
-  assign due_next   = (state == S_LAND && enable && !ns_jump) ? !land_due[33] :
-                      (settled && !wrap_take && !phase_moves && !phase_due[33]);
+  // The two signs come last out of their chains, so everything else about the
+  // due wrap is formed beside them and they meet it in one LUT.
+  assign due_hold      = settled && !wrap_take && !phase_moves;
+  assign due_next      = land_due_select ? !land_due[33] : (due_hold && !phase_due[33]);
+  assign less_by_land  = land_due_select && free_next;
+  assign less_by_phase = !land_due_select && due_hold && free_next;
   assign free_next  = ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
                       ((wait_next || run_next) && (run_on_next || go_next));
   assign place_next = go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
-  assign fit_next   = go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
-                      settled && near_start_next;
+  assign fit_ready  = go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
+                      settled;
+  assign fit_next   = fit_ready && near_start_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -309,20 +318,22 @@ module cycle_timer (
       wrap_free <= 1'b0;
       wrap_ok   <= 1'b0;
       ev_less_early <= 1'b0;
+      land_due_select <= 1'b0;
     end else begin
       ev_place  <= place_next;
       ev_fit    <= fit_next;
       ev_land   <= go_next && land_next;
       ev_start  <= go_next && !carry_on &&
                    ((!go && enable && state != S_RUN) || (go && state == S_OFF && enable) ||
-                    (go && state == S_DECIDE && start_mode && high_difference[31] && !high_ones));
-      ev_load   <= go_next && go && ((state == S_DECIDE && start_mode && high_difference[31] && high_ones) ||
+                    (go && state == S_DECIDE && start_far));
+      ev_load   <= go_next && go && ((state == S_DECIDE && start_near) ||
                                      (state == S_DIVIDE && divided && !carry_on));
-      ev_wait   <= go_next && go && state == S_PLACE_WAIT && !add_start && !add_busy && next_start_ok &&
-                   settled && !near_start_next;
+      ev_wait   <= fit_ready && !near_start_next;
       wrap_free <= free_next;
       // The phase select is a register, so wrap_move and its fanout stay off the phase.
-      ev_less_early <= (due_next && free_next) || place_next || fit_next;
+      ev_less_early <= (less_by_land && !land_due[33]) || (less_by_phase && !phase_due[33]) ||
+                       place_next || (fit_ready && near_start_next);
+      land_due_select <= land_next && run_on_next;
       wrap_ok   <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
                    ((wait_next || run_next) && run_on_next);
     end
@@ -346,6 +357,8 @@ module cycle_timer (
       assert (ev_fit == (go && state == S_FIT && near_start)) else $error("cycle_timer: ev_fit");
       assert (ev_land == (go && state == S_LAND)) else $error("cycle_timer: ev_land");
       assert (ev_less_early == ev_less) else $error("cycle_timer: ev_less_early");
+      assert (land_due_select == (state == S_LAND && enable && !ns_jump)) else $error("cycle_timer: land_due_select");
+      assert (!wrapped || cycle_after == cycle + 32'd1) else $error("cycle_timer: cycle_after");
       assert (ev_start == (go && state == S_SAMPLE && !carry_on)) else $error("cycle_timer: ev_start");
       assert (ev_load == (go && state == S_PLACE && !distance_taken)) else $error("cycle_timer: ev_load");
       assert (ev_wait == (go && state == S_FIT && !near_start)) else $error("cycle_timer: ev_wait");
@@ -369,7 +382,7 @@ module cycle_timer (
 
   // Written as an AND-OR of exclusive terms, because a multiplexer of the two
   // sums would be folded into one adder with the select in front of its chain.
-  assign phase_next = ({34{ev_land}} & land_phase) | ({34{ev_start}} & delta) | ({34{ev_less_early}} & sum_less) |
+  assign phase_next = ({34{ev_land}} & keep_sum) | ({34{ev_start}} & delta) | ({34{ev_less_early}} & sum_less) |
                       ({34{!(ev_land || ev_start || ev_less_early)}} & sum_plain);
 
   always_ff @(posedge clk or posedge rst)
@@ -443,12 +456,13 @@ module cycle_timer (
       low_difference  <= '0;
       high_difference <= '0;
       negative        <= 1'b0;
-      high_ones       <= 1'b0;
+      start_near      <= 1'b0;
+      start_far       <= 1'b0;
       distance        <= '0;
       dividend        <= '0;
       divide_start    <= 1'b0;
+      divide_ended    <= 1'b0;
       divided         <= 1'b0;
-      remainder_zero  <= 1'b0;
       distance_taken  <= 1'b0;
       add_start       <= 1'b0;
       add_one         <= 1'b0;
@@ -469,8 +483,8 @@ module cycle_timer (
       wrapped      <= 1'b0;
       resync_now   <= 1'b0;
       divide_start <= 1'b0;
-      divided      <= divide_done;
-      remainder_zero <= divide_remainder == '0;
+      divide_ended <= divide_done;
+      divided      <= divide_ended;
       add_start    <= 1'b0;
       if (add_start) add_one <= 1'b0;
       measured     <= measured || settled;
@@ -488,7 +502,7 @@ module cycle_timer (
 
       // bookkeeping of the wrap one tick before
       if (wrapped) begin
-        cycle      <= wrapped_from_wait ? next_number : cycle + 32'd1;
+        cycle      <= wrapped_from_wait ? next_number : cycle_after;
         add_base   <= next_start;
         add_value  <= subtrahend;
         add_start  <= 1'b1;
@@ -542,30 +556,29 @@ module cycle_timer (
             state           <= S_CHECK;
           end
 
+          // The decision is registered here, so S_DECIDE reads two flags.
           S_CHECK: begin
-            high_ones <= &high_difference;
-            state     <= S_DECIDE;
+            negative   <= high_difference[31];
+            start_near <= start_mode && &high_difference;
+            start_far  <= start_mode && high_difference[31] && !(&high_difference);
+            state      <= S_DECIDE;
           end
 
-          S_DECIDE: begin
-            negative <= high_difference[31];
-            if (start_mode && high_difference[31]) begin
-              // first start still ahead: wait for it if it is within 2^32 ns
-              if (high_ones) begin
-                distance       <= ~{high_difference[0], low_difference[31:0]} + 33'd1;
-                distance_taken <= 1'b0;
-                next_number    <= reference_cycle;
-                state       <= S_PLACE;
-              end else begin
-                state <= S_SAMPLE;
-              end
+          // first start still ahead: wait for it if it is within 2^32 ns
+          S_DECIDE:
+            if (start_near) begin
+              distance       <= {!high_difference[0] ^ negated_low[32], negated_low[31:0]};
+              distance_taken <= 1'b0;
+              next_number    <= reference_cycle;
+              state          <= S_PLACE;
+            end else if (start_far) begin
+              state <= S_SAMPLE;
             end else begin
               state <= S_ABSOLUTE;
             end
-          end
 
           S_ABSOLUTE: begin
-            dividend     <= negative ? (~difference + 64'd1) : difference;
+            dividend     <= negative ? {negated_high, negated_low[31:0]} : difference;
             divide_start <= 1'b1;
             state        <= S_DIVIDE;
           end
@@ -602,7 +615,7 @@ module cycle_timer (
           // The old phase runs on exactly across the jump, so the new one is the
           // old one plus the step from here on.
           S_STEP: begin
-            next_number <= wrapped ? cycle + 32'd1 : cycle;
+            next_number <= wrapped ? cycle_after : cycle;
             measured    <= 1'b0;
             state       <= S_ADJUST;
           end
@@ -665,7 +678,7 @@ module cycle_timer (
       reference_cycle <= '0;
     end else if (wrapped && do_swap) begin
       reference       <= next_start;
-      reference_cycle <= wrapped_from_wait ? next_number : cycle + 32'd1;
+      reference_cycle <= wrapped_from_wait ? next_number : cycle_after;
     end
 
   // SUBTRAHEND AND OFFSET
@@ -698,6 +711,13 @@ module cycle_timer (
     less_addend <= {25'd0, ns_inc_next} + negated;
     due_addend  <= due_sum + due_carry;
     upcoming    <= next_valid ? {1'b0, next_cycle_time} : {1'b0, cycle_time};
+    remainder_left <= {2'b00, cycle_time} - {2'b00, divide_remainder};
+    remainder_zero <= divide_remainder == '0;
+    quotient_term  <= negative ? ~divide_quotient : divide_quotient;
+    number_carry   <= carry_on ? (negative && remainder_zero) : 1'b1;
+    negated_low    <= {1'b0, ~low_difference[31:0]} + 33'd1;
+    cycle_after    <= cycle + 32'd1;
+    negated_high   <= ~high_difference + {31'd0, negated_low[32]};
   end
 
   // NEXT START ADDER

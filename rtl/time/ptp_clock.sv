@@ -101,10 +101,11 @@ module ptp_clock (
   // increment after next a tick early, so ns_inc_later is a register.
   logic [32:0] frac_sum;
   logic        carry_next;
-  logic [8:0]  inc_later;
+  logic [8:0]  inc_later, inc_plus;
 
   assign frac_sum     = {1'b0, seg_frac} + {1'b0, add_frac};
   assign carry_next   = !apply_set && frac_sum[32];
+  assign inc_plus     = {1'b0, incr_ns} + 9'd1;
   assign ns_inc_later = inc_later;
 
   always_ff @(posedge clk or posedge rst)
@@ -134,7 +135,8 @@ module ptp_clock (
       // edge t
       if (apply_set) {carry_frac, seg_frac} <= 33'd0;
       else {carry_frac, seg_frac} <= frac_sum;
-      inc_later  <= carry_next ? {1'b0, incr_ns} + 9'd1 : {1'b0, incr_ns};
+      // an AND-OR, so that the carry selects behind both sums instead of entering a chain
+      inc_later  <= ({9{carry_next}} & inc_plus) | ({9{!carry_next}} & {1'b0, incr_ns});
       add_low_d  <= add_low;
       add_high_d <= add_high;
       set_d      <= apply_set;

@@ -1366,6 +1366,37 @@ module tb_time_unit;
     end_case();
   endtask
 
+  // A SET is placed by the division in every case, under carry_on while the schedule
+  // runs. The gates and the look-ahead are left unchecked here, because port 3 of
+  // the images needs longer to seek than the records take.
+  task automatic case_set_running();
+    longint      set_ns, phase, number, cycle_ns;
+    logic [31:0] value;
+    bit          bank;
+    bit          checks [3];
+    begin_case("SET while the schedule runs: cycle number and phase from the division");
+    checks = '{gate_check, lookahead_check, exact_check};
+    gate_check = 1'b0;
+    lookahead_check = 1'b0;
+    exact_check = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      wait_phase(4_000);
+      set_ns = ptp_at(now_tick()) + ((k == 0) ? 64'sd3_000_000_120 : -64'sd1_500_000_080);
+      set_time(set_ns);
+      wait_ticks(100);
+      sfd_round();
+      sfd_round();
+      wait_phase(4_000);
+      time_read(R_CYCLE_COUNT, value);
+      void'(sched_at(now_tick(), phase, number, bank, cycle_ns));
+      if (value !== 32'(number)) error($sformatf("CYCLE_COUNT %0d after SET %0d, expected %0d", value, k, number));
+      sfd_round();
+    end
+    drain_records();
+    {gate_check, lookahead_check, exact_check} = {checks[0], checks[1], checks[2]};
+    end_case();
+  endtask
+
   task automatic case_core_reset();
     access_t     r;
     logic [31:0] value;
@@ -1494,7 +1525,7 @@ module tb_time_unit;
       $finish;
     end
 
-    $display("PLAN 18");
+    $display("PLAN 19");
     case_startup();
     case_time_rate();
     case_step_set();
@@ -1506,6 +1537,7 @@ module tb_time_unit;
     case_swap_at_time();
     case_holdover();
     case_step_running();
+    case_set_running();
     case_core_reset();
     case_tx_reset();
     case_core_time();
