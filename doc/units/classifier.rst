@@ -104,7 +104,7 @@ With its record at the head of the timestamp FIFO in time and words arriving bac
      - 5
      - 9
 
-In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 9 and H + 3 for classes 0 and 3, and of K + 13 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 3 delays both by the difference. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 8. The two cycles after the key word beyond the first seven give the key match its block RAM reads.
+In general, with K the cycle of the key word and H that of the last header word, the result comes at the later of K + 9 and H + 3 for classes 0 and 3, and of K + 13 and H + 3 for classes 1 and 2. A record that reaches the FIFO head after K + 2 delays both by the difference, because the classifier sees the head a cycle late. Against the 14 cycles (180 ns) that the budget gives the classifier, a tagged scheduled frame takes 8. The two cycles after the key word beyond the first seven give the key match its block RAM reads.
 
 A host key write holds the block RAMs for at most 8 cycles (see Key store). A frame whose compare or lookup would start in that time starts when it ends, so its result comes up to 8 cycles later. This happens at most once per host key write.
 
@@ -115,7 +115,7 @@ From the cycle after the sof word, the classifier looks at the timestamp FIFO he
 
 The time base sits across the die, so ``ts_valid`` and the record tag are registered where they arrive and ``ts_pop`` leaves a register. The classifier therefore sees the FIFO head a cycle late, and it ignores the head for three cycles after each of its pops, until ``ts_valid`` has fallen. The rest of the record is taken as it stands in the cycle of the decision (``doc/units/time.rst``, Classifier handshake).
 
-The wait is bounded: a record must be at the FIFO head no later than 17 cycles (218 ns) after the cycle in which the sof word is on the lane input, so that the classifier sees it by 18. The first lane word leaves the receive MAC at least 12 bytes (96 ns) after the SFD, so a record has at least 314 ns from the SFD, against at most about 235 ns that the time base needs. With the record at that bound, a minimum-size frame of class 1 or 2 arriving back to back is still decided three cycles before its eof word. A record that arrives later is discarded at the next frame.
+The wait is bounded: a record must be at the FIFO head no later than 18 cycles (230 ns) after the cycle in which the sof word is on the lane input. The classifier waits one cycle longer than the bound (``REC_WAIT`` is 17) to cover its input register. The first lane word leaves the receive MAC at least 12 bytes (96 ns) after the SFD, so a record has at least 326 ns from the SFD, against at most about 235 ns that the time base needs. With the record at that bound, a minimum-size frame of class 1 or 2 arriving back to back is still decided two cycles before its eof word. A record that arrives later is discarded at the next frame.
 
 Stream table
 ------------

@@ -155,7 +155,7 @@ These rules keep the two ends in step:
 
 Before these registers a head could be popped in the cycle of its load. Now the classifier sees it a cycle later and its pop takes effect two cycles after the decision, so a head is taken three cycles after its load at the earliest. Every record also reaches its head register one cycle later, through the registered log address. The effects on the figures above are these:
 
-- The classifier must see a record no later than 18 cycles after the cycle in which the sof word is on its lane input, so the head must be loaded by 17 cycles. Without contention a head is loaded about 150 ns after the SFD at the receive pins, and with all eight ports taking a record at once about 235 ns, against at least 96 + 17 x 12.8 = 314 ns.
+- The classifier waits one cycle longer for a record (``REC_WAIT`` 17), so the head must still be loaded by 18 cycles after the cycle in which the sof word is on its lane input. Without contention a head is loaded about 150 ns after the SFD at the receive pins, and with all eight ports taking a record at once about 235 ns, against at least 96 + 18 x 12.8 = 326 ns. A frame whose record comes late is decided a cycle later than before.
 - A record that the classifier pairs leaves the FIFO three cycles later after its load than before, against an expiry that still comes 32 to 63 cycles after the load.
 - The load bound grows from 11 to 12 cycles and the longest wait in a full FIFO from 236 to 237 cycles. The figures above include both.
 

@@ -86,7 +86,7 @@ module classifier
   endfunction
 
   localparam logic [AGE_LOG2-1:0] EPOCH_TAPS = AGE_LOG2'(lfsr_taps(AGE_LOG2));
-  localparam int REC_WAIT = 16;            // pairs records up to 18 cycles after the sof word enters
+  localparam int REC_WAIT = 17;            // pairs records that reach the FIFO head up to 18 cycles after the sof word enters
 
   // Block RAM 0 holds four rows per entry at entry * 4 + row and the bitmaps of key bits 6:0.
   // Block RAM 1 holds the windows at entry * 4 + bank * 2 + edge and the bitmaps of key bits 13:7.
