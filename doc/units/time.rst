@@ -560,13 +560,44 @@ The next steps we see are a registered copy of the cycle time in force beside ``
 
 Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``always_ff`` block of the copy does not stop it. In the synthesized netlist of this version the table address copy has the same flops as ``fetch_index``, and before the phase copies were inverted the copy of ports 4 to 7 had the same flops as the accumulator. A copy that must stay apart needs inputs of its own, as the inverted phase copies have. The other copies (``at_step``, ``at_offset``, the engine flags) have not been checked.
 
+Time base alone
+~~~~~~~~~~~~~~~
+
+``make synth-ooc`` also runs ``time_base`` by itself (``flow/ooc/time_base.lpf``, the same two clocks), so that the figures of the time base, cycle timer, PTP clock and PPS do not move with the placement of the engines. Seeds 2 to 4 ran the nextpnr command of the make target with ``--seed n`` on the same netlist. The steps between the two rows, and what each gained, are in ``runs/2026-12-23-time-base-alone.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``time_base``
+     - LUT4
+     - CCU2C
+     - FF
+     - ``clk_tx`` seeds 1 to 4
+     - ``clk_core`` seeds 1 to 4
+   * - b2c2493
+     - 3,045
+     - 908
+     - 4,947
+     - 167.31, 158.20 MHz (3 and 4 not run)
+     - 137.72, 144.01 MHz
+   * - ab09cb8
+     - 3,167
+     - 896
+     - 5,215
+     - 169.06, 172.62, 168.83, 175.04 MHz
+     - 154.08, 154.61, 152.70, 147.62 MHz
+
+At b2c2493 the worst ``clk_core`` path (7.26 ns on seed 1) ran from the registered log request through the port priority and three LUT levels of the grant's tick bits into the log address, and the worst ``clk_tx`` path of seed 2 (6.32 ns) from the phase through the chain of the due wrap and two LUT levels into ``wrap_due``. At ab09cb8 every worst path is near 6 ns and mostly routing. On ``clk_tx`` these are the fraction sum into ``inc_later`` (5.92 ns, seed 1) and the take-over sum of ``landed`` through the phase select into the accumulator (5.92 ns, seed 3). On ``clk_core`` it is the 4.26 ns clock-to-output of the log block RAM into the head registers (6.49 to 6.77 ns).
+
+The whole unit at ab09cb8 reaches 157.33 and 154.25 MHz on ``clk_tx`` with seeds 1 and 2 (``clk_core`` 135.46 and 122.67 MHz), against 155.42 MHz on seed 1 at b2c2493, so it still misses 166.7 MHz. The division no longer appears. The worst path of seed 1 (6.36 ns) is inside engine 1, from the data register through ``take`` and a chain into ``do_issue``. That of seed 2 (6.48 ns) starts at the register request of the time block and runs through the next value of ``SCHED_CTRL`` bit 0, ``go_next`` and ``free_next`` into ``fit_next``, five LUT levels with routes of up to 1.52 ns. Registering the next value of ``SCHED_CTRL`` a tick ahead in the register block would take that cone off the events, and was not tried.
+
 Grade 7 has not been run.
 
 Limits
 ------
 
 - The unit costs 12,748 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``). It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone). The time base alone meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.

@@ -51,7 +51,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
-| Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
+| Out of context, a third above each clock | met | time_base alone 168.83 to 175.04 MHz on clk_tx and 147.62 to 154.61 MHz on clk_core (seeds 1 to 4, ab09cb8, `runs/2026-12-23-time-base-alone.md`); time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | ab09cb8, e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
@@ -90,7 +90,7 @@ Misses:
 
 - `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
-- `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
+- `time_unit` reaches 157.33 and 154.25 MHz on `clk_tx` out of context against 166.7 MHz at ab09cb8 (seeds 1 and 2; 142.41 MHz on seed 1 at e910c08, 155.42 MHz at b2c2493). The division no longer appears. The worst paths left run inside an engine from its data register into its issue decision, and from the time block's register request through the next value of `SCHED_CTRL` into the cycle timer's registered events, both mostly routing. The time base alone meets 166.7 MHz on four seeds.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. Its steps (+36,000 and -24,000 ns) are below 2^22 ns, so they are placed without the divider and taken over 6 ticks after each jump, and the division does not bear on this miss. It is listed in `tests/known_failures.txt`.
