@@ -43,9 +43,9 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Scheduled latency, pin to pin | at most 2 us | 994 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 1da4026 |
 | Latency variation | at most 100 ns | 8 ns (`sched_phase`), 7 ns (`launcher_mix`) | 1da4026 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
-| Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 296750c (RTL of 960803b) |
-| Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
-| Unit tests | all pass | 235 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`) | 960803b |
+| Top-level scenarios, full length | all pass | 19 of 19 on the RTL of ab09cb8; `time_step`, `holdover` and `table_swap` again on 7957ed0 | ab09cb8, 7957ed0 |
+| Top-level scenarios in CI (short) | all pass | 5 of 5 | 7957ed0 |
+| Unit tests | all pass | 237 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`). Under load the fabric build and the PPS case ran past their time limits in the `make test` run and passed when run again alone | 7957ed0 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
 | Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
