@@ -36,7 +36,7 @@ Time base and gate engine
 PTP clock
 ---------
 
-Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Both are registers. ``ns_inc_later`` is formed a tick early from ``INCR_NS`` and the carry of the fraction sum, so no increment adder sits in front of the timer's carry-save stage. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain. The clock also gives ``ns_jump`` a tick early (``ns_jump_next``).
+Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Both are registers. ``ns_inc_later`` is formed a tick early from ``INCR_NS`` and the carry of the fraction sum, so no increment adder sits in front of the timer's carry-save stage. The carry picks ``INCR_NS`` or ``INCR_NS + 1`` through an AND-OR, because Yosys turns a multiplexer of the two into an adder with the carry in its chain. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain. The clock also gives ``ns_jump`` a tick early (``ns_jump_next``).
 
 A step writes ``INCR_NS + STEP`` into the addend for exactly one tick, computed in two halves beforehand. A set loads each segment at its own edge and clears the fraction.
 
@@ -45,7 +45,7 @@ Cycle timer
 
 The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc`` and ``phase + ns_inc - subtrahend`` in parallel, each one carry chain from registers. The second operand of the minus sum (``less_addend``) is prepared a tick ahead from a registered negation of the subtrahend. In ``RUN`` the subtrahend is the cycle time in force, and the second sum becoming non-negative is the cycle start.
 
-The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later, and the outputs to the gate engines are registered once more so that all of them line up.
+The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The sign of each of the two due sums (the running phase, and the new place at a take-over) is the last input of the LUT that forms ``wrap_due`` and the registered phase select, and every other term is formed beside the chains from registers. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later (the cycle number plus one is kept in a register for this, since no wrap comes in the tick after the number changes), and the outputs to the gate engines are registered once more so that all of them line up.
 
 The state leaves ``S_OFF`` in the tick after ``SCHED_CTRL`` bit 0 is seen set and returns in the tick after it is seen clear. The timer therefore keeps ``active`` as a register of that bit a tick late instead of decoding the state, which takes the decode out of every control term.
 
@@ -61,9 +61,11 @@ Realignment
 Setting ``SCHED_CTRL`` bit 0 makes the shadow bank the bank in force and samples the PTP time. The timer then places the schedule:
 
 - If ``BASE`` is ahead by less than 2^32 ns, the phase is set to minus the distance and the timer waits (``WAIT``) with every gate open. The first cycle starts exactly at ``BASE``, and the gate engines have the first entries ready by then. A ``BASE`` further ahead is sampled again until it comes within range.
-- Otherwise the distance from the grid reference (``BASE``, or the start of the cycle of the last swap) is divided by the cycle time. This takes 64 ticks whatever the distance, and gives the cycle number and the time to the next grid point. The timer then waits for that cycle start with every gate open and records marked ``sched_on = 0``, because no schedule runs before its first cycle. A start less than 512 ns away is pushed on by one cycle time, so the engines can fetch their first entries.
+- Otherwise the distance from the grid reference (``BASE``, or the start of the cycle of the last swap) is divided by the cycle time. This takes 64 ticks whatever the distance and gives the cycle number and the time to the next grid point. The timer then waits for that cycle start with every gate open and records marked ``sched_on = 0``, because no schedule runs before its first cycle. A start less than 512 ns away is pushed on by one cycle time, so the engines can fetch their first entries.
 
 In both cases the distance is loaded into the subtrahend and the phase is placed once it has settled, three ticks later.
+
+Every operand of the decision and of the division is a register. The sign and the range of the distance are registered a tick before the decision, and both halves of the negated distance are formed in the ticks before they are used, so no 64-bit chain is left. After the divider finishes, the quotient (inverted for a negative distance), the zero test of the remainder and the cycle time less the remainder are registered, and the state machine acts two ticks after the divider's ``done`` instead of one. The cycle number after the division is then one carry chain from registers, and the distance and offset are selected from registers. The extra tick lengthens every realignment by division by one tick.
 
 Step under a running schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,7 +73,7 @@ Step under a running schedule
 A step or set while the schedule runs keeps the grid, and the schedule never stops. The timer keeps the old phase, cycle number, gates and records running (``carry_on``) until it knows the new place, and then takes the new phase over in one tick:
 
 - A step of less than 2^22 ns (about 4.2 ms) either way moves the phase by the step itself. Because ``ns_inc`` keeps the regular increment at the jump, the old phase runs on exactly, and the new phase is the old one plus the step. The timer brings it into the cycle by one cycle time a tick and counts the cycle number with it, so the take-over comes four ticks after the jump plus one tick per cycle time in the step.
-- A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 77 ticks after the jump whatever the distance.
+- A set, or a larger step, goes through the division from the grid reference, and the take-over comes about 78 ticks after the jump whatever the distance.
 
 The new phase is kept in two registers, ``landed`` and ``landed_less`` (``landed`` minus the cycle time), so that the test for the cycle reads their sign bits only. ``landed_less`` follows a tick after the step or the division. Each tick both registers take one of a few candidate sums, each one carry chain from registers: either register plus ``ns_inc``, ``landed`` plus the cycle time, either register minus the cycle time, and the new place itself. The sign bits only select behind the chains. The moves by one cycle time use addends prepared a tick ahead (``subtrahend + ns_inc_next`` and ``less_addend``), so they, the measurement of ``landed_less`` and the take-over all wait until the subtrahend has settled, which adds up to two ticks when the old phase has just wrapped. The range test of the step (below 2^22 ns) is registered, because the step register is written long before the jump.
 
@@ -141,15 +143,66 @@ Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes an entry
 
 The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 bits) are the same for every record of one tick, so they are not stored per record. The timer state of every tick is written into a 512-word record log in block RAM (three DP16KD), at an address that equals bits 8:0 of the pin tick whose record needs it, which is 17 ticks (``OFFICIAL_LAG + RX_LATENCY_TICKS``) after the state was current. The FIFO entry holds only the tag, bits 10:0 of ``ticks`` and a flag for a record taken before the log had filled after ``rst_tx`` (16 bits, 4 DPR16X4 per port).
 
-The full ``ticks`` is rebuilt when the head is loaded, as the latest count at or before ``core_now`` with the same low bits. A record is at most about 400 ticks old at that moment and ``core_now`` is within two ticks of ``ticks_tx``, far inside the 2,048 ticks that 11 bits cover.
+On the core side each port holds the log word of its head record in a register. The log read is a pipeline of four core cycles, each ending in a register:
 
-On the core side each port holds the log word of its head record in a register. A port whose FIFO shows a new head asks for the log read port a cycle later, the lowest port number wins, and the word is loaded one core cycle after the grant. The requests are registered so that the FIFO flags stay off the log address. ``ts_valid`` is the head register's valid flag, so after a pop it stays low for at least three core cycles, and for up to ten while every port waits for the log. A flagged record is delivered with the 82 bits at zero, as before the log was introduced.
+- A port whose FIFO shows a head, with no head loaded and none on its way, raises its request.
+- The lowest requesting port is granted, and its tag, flag and tick bits are registered. Bits 8:0 of the tick bits are the log address.
+- The block RAM reads the word.
+- The word goes into the port's head register with the tag and the rebuilt tick count, and ``ts_valid`` rises.
 
-A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). A record then reaches the log at most 3 x 75 + 11 core cycles (378 ticks) after its pin tick, even behind three older records in a full FIFO. The classifier takes a record within 18 cycles of the frame's first lane word, so only records without a frame expire, and the classifier discards those anyway.
+Neither the FIFO flags nor the pops reach the block RAM address in the cycle that uses it. A head is loaded at the earliest four cycles after its FIFO shows it, and at most 12 cycles after the head before it was taken, because each of the seven lower ports can be granted at most once in that time. ``ts_valid`` therefore stays low for at least four cycles after a head is taken. A flagged record is delivered with the 82 bits at zero.
+
+The full ``ticks`` is rebuilt in the grant cycle, as the latest count at or before ``core_now`` with the same low bits. The record is then at least 7 ticks old (5 ticks of ``RX_LATENCY_TICKS``, the FIFO write and the pointer crossing, less the 2-tick error of ``core_now``), so its count never lies ahead of ``core_now``. It is at most about 390 ticks old (below), far inside the 2,048 ticks that 11 bits cover.
+
+A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). It expires 32 to 63 cycles after its load, so each head of a full FIFO leaves at most 12 + 63 = 75 cycles after the one before it. The fourth record is loaded at most 3 x 75 + 12 = 237 core cycles (379 ticks) after the first one became visible. With its 5 ticks of age at the FIFO write and up to 6 ticks of pointer crossing, it is read at most about 390 ticks after its pin tick, against the 500 of the log.
 
 ``RX_LATENCY_TICKS`` is 5. It assumes three ``rx_clk`` cycles from the SFD at the receive pins to the ``sfd_toggle`` register, plus the two synchronizer ticks. The second part was measured in the smoke test (a toggle seen in tick n gives a record with ``ticks`` n - 3). The first part is the receive port's and is an assumption until the top-level simulation measures it. The sampling adds up to one tick of uncertainty, as the specification allows.
 
 A record that finds its FIFO full, or that expires, is lost, and the classifier then drops the frame with ``DROP_NO_TS``. A toggle level present when the crossing reset ends is taken as the start state and makes no record.
+
+Classifier handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The classifiers sit at the ports on both edges of the die and the time base near the top. ``ts_valid``, the record tag and ``ts_pop`` therefore leave a register at one end and enter a register at the other, with no logic between. The rest of ``ts_rec`` comes from the head register and is taken by the classifier in its decision cycle without a register of its own, because it holds from the load until at least four cycles after the pop arrives. Counted from the cycle L in which a head is loaded, the fastest exchange runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Time base
+     - Classifier
+   * - L
+     - sets ``ts_valid`` and the head registers
+     -
+   * - L + 1
+     -
+     - sees ``ts_valid``, pairs or discards the record and decides to pop
+   * - L + 2
+     -
+     - drives ``ts_pop`` for one cycle and ignores the head it sees until L + 4
+   * - L + 3
+     - registers ``ts_pop``, reads the FIFO and drops the head
+     -
+   * - L + 4
+     - ``ts_valid`` is low
+     -
+   * - L + 5
+     -
+     - sees ``ts_valid`` low
+   * - L + 8
+     - loads the next head at the earliest
+     -
+
+These rules keep the two ends in step:
+
+- ``ts_valid`` falls two cycles after ``ts_pop`` rises, so the classifier ignores the head it sees for three cycles after each of its pops.
+- A pop finds either the head that the classifier saw or no head. A head that expires while the pop is on its way is taken at its expiry, and the next head cannot be loaded until five cycles later, after the pop has arrived. A pop that finds no head is ignored. A simulation assertion in ``time_base`` checks that every pop that finds a head finds one loaded at least four cycles before.
+
+Before these registers a head could be popped in the cycle of its load. Now the classifier sees it a cycle later and its pop takes effect two cycles after the decision, so a head is taken three cycles after its load at the earliest. Every record also reaches its head register one cycle later, through the registered log address. The effects on the figures above are these:
+
+- The classifier waits one cycle longer for a record (``REC_WAIT`` 17), so the head must still be loaded by 18 cycles after the cycle in which the sof word is on its lane input. Without contention a head is loaded about 150 ns after the SFD at the receive pins, and with all eight ports taking a record at once about 235 ns, against at least 96 + 18 x 12.8 = 326 ns. A frame whose record comes late is decided a cycle later than before.
+- A record that the classifier pairs leaves the FIFO three cycles later after its load than before, against an expiry that still comes 32 to 63 cycles after the load.
+- The load bound grows from 11 to 12 cycles and the longest wait in a full FIFO from 236 to 237 cycles. The figures above include both.
 
 Core copy of time
 -----------------
@@ -287,7 +340,9 @@ Latencies
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
    * - new head to ``ts_valid``
-     - 3 to 10 core cycles, with the record log read
+     - 4 to 11 core cycles, with the record log read
+   * - ``ts_valid`` to the pop taking the head
+     - at least 3 core cycles (Classifier handshake)
    * - time register access, request to acknowledge
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
@@ -299,11 +354,11 @@ Latencies
    * - wrap to ``next_valid`` for the next cycle
      - about 5 ticks
    * - realignment after enable
-     - up to 75 ticks, then the next cycle start
+     - up to 76 ticks, then the next cycle start
    * - step under 2^22 ns, jump to take-over
      - 4 ticks plus one per cycle time in the step, up to 2 more right after a wrap
    * - set or larger step, jump to take-over
-     - about 77 ticks
+     - about 78 ticks
    * - seek after the take-over
      - about 5 ticks plus 1.3 per entry before the new place
 
@@ -554,6 +609,37 @@ The next steps we see are a registered copy of the cycle time in force beside ``
 
 Yosys merges flops that have the same inputs, and a ``keep`` attribute on the ``always_ff`` block of the copy does not stop it. In the synthesized netlist of this version the table address copy has the same flops as ``fetch_index``, and before the phase copies were inverted the copy of ports 4 to 7 had the same flops as the accumulator. A copy that must stay apart needs inputs of its own, as the inverted phase copies have. The other copies (``at_step``, ``at_offset``, the engine flags) have not been checked.
 
+Time base alone
+~~~~~~~~~~~~~~~
+
+``make synth-ooc`` also runs ``time_base`` by itself (``flow/ooc/time_base.lpf``, the same two clocks), so that the figures of the time base, cycle timer, PTP clock and PPS do not move with the placement of the engines. Seeds 2 to 4 ran the nextpnr command of the make target with ``--seed n`` on the same netlist. The steps between the two rows, and what each gained, are in ``runs/2026-12-23-time-base-alone.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``time_base``
+     - LUT4
+     - CCU2C
+     - FF
+     - ``clk_tx`` seeds 1 to 4
+     - ``clk_core`` seeds 1 to 4
+   * - b2c2493
+     - 3,045
+     - 908
+     - 4,947
+     - 167.31, 158.20 MHz (3 and 4 not run)
+     - 137.72, 144.01 MHz
+   * - ab09cb8
+     - 3,167
+     - 896
+     - 5,215
+     - 169.06, 172.62, 168.83, 175.04 MHz
+     - 154.08, 154.61, 152.70, 147.62 MHz
+
+At b2c2493 the worst ``clk_core`` path (7.26 ns on seed 1) ran from the registered log request through the port priority and three LUT levels of the grant's tick bits into the log address, and the worst ``clk_tx`` path of seed 2 (6.32 ns) from the phase through the chain of the due wrap and two LUT levels into ``wrap_due``. At ab09cb8 every worst path is near 6 ns and mostly routing. On ``clk_tx`` these are the fraction sum into ``inc_later`` (5.92 ns, seed 1) and the take-over sum of ``landed`` through the phase select into the accumulator (5.92 ns, seed 3). On ``clk_core`` it is the 4.26 ns clock-to-output of the log block RAM into the head registers (6.49 to 6.77 ns).
+
+The whole unit at ab09cb8 reaches 157.33 and 154.25 MHz on ``clk_tx`` with seeds 1 and 2 (``clk_core`` 135.46 and 122.67 MHz), against 155.42 MHz on seed 1 at b2c2493, so it still misses 166.7 MHz. The division no longer appears. The worst path of seed 1 (6.36 ns) is inside engine 1, from the data register through ``take`` and a chain into ``do_issue``. That of seed 2 (6.48 ns) starts at the register request of the time block and runs through the next value of ``SCHED_CTRL`` bit 0, ``go_next`` and ``free_next`` into ``fit_next``, five LUT levels with routes of up to 1.52 ns. Registering the next value of ``SCHED_CTRL`` a tick ahead in the register block would take that cone off the events, and was not tried.
+
 Grade 7 has not been run.
 
 Engines timed alone
@@ -585,9 +671,9 @@ Limits
 ------
 
 - The unit costs 12,748 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` of the whole unit does not close at 166.7 MHz out of context (159.08 and 154.23 MHz on seeds 1 and 2 at 4a27aa0, 142.4 and 151.9 MHz at e910c08). The worst path is in the cycle timer, from the phase accumulator through the near-start decode. One engine alone meets (Engines timed alone). No whole-chip run has placed the pipelined broadcasts yet.
+- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone, and 159.08 MHz at 4a27aa0 with the engines at the ports). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
-- After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 77 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
+- After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.

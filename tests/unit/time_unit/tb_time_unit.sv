@@ -775,16 +775,33 @@ module tb_time_unit;
 
   bit consume = 1'b1;
 
+  // The consumer works like a classifier: it sees ts_valid through a register,
+  // drives ts_pop from a register, ignores the head for three cycles after a
+  // pop, and takes ts_rec as it stands in the cycle of its decision.
+  logic [7:0] seen_valid = '0;
+  logic [7:0] pop_next = '0;
+  int         pop_hold [8];
+
   always @(posedge clk_core) begin
     #0.4;
     if ((rst_core || rst_tx) && ts_valid !== 8'h00)
       error($sformatf("ts_valid 0x%02h while a reset is asserted", ts_valid));
     for (int p = 0; p < 8; p++) begin
-      if (ts_pop[p]) ts_pop[p] = 1'b0;
-      else if (consume && ts_valid[p] === 1'b1) begin
-        check_record(p, ts_rec[p]);
-        ts_pop[p] = 1'b1;
+      if (rst_core) begin
+        ts_pop[p]   = 1'b0;
+        pop_next[p] = 1'b0;
+        pop_hold[p] = 0;
+      end else begin
+        ts_pop[p]   = pop_next[p];
+        pop_next[p] = 1'b0;
+        if (pop_hold[p] > 0) pop_hold[p]--;
+        else if (consume && seen_valid[p] === 1'b1) begin
+          check_record(p, ts_rec[p]);
+          pop_next[p] = 1'b1;
+          pop_hold[p] = 3;
+        end
       end
+      seen_valid[p] = rst_core ? 1'b0 : ts_valid[p];
     end
   end
 
@@ -1355,6 +1372,37 @@ module tb_time_unit;
     end_case();
   endtask
 
+  // A SET is placed by the division in every case, under carry_on while the schedule
+  // runs. The gates and the look-ahead are left unchecked here, because port 3 of
+  // the images needs longer to seek than the records take.
+  task automatic case_set_running();
+    longint      set_ns, phase, number, cycle_ns;
+    logic [31:0] value;
+    bit          bank;
+    bit          checks [3];
+    begin_case("SET while the schedule runs: cycle number and phase from the division");
+    checks = '{gate_check, lookahead_check, exact_check};
+    gate_check = 1'b0;
+    lookahead_check = 1'b0;
+    exact_check = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      wait_phase(4_000);
+      set_ns = ptp_at(now_tick()) + ((k == 0) ? 64'sd3_000_000_120 : -64'sd1_500_000_080);
+      set_time(set_ns);
+      wait_ticks(100);
+      sfd_round();
+      sfd_round();
+      wait_phase(4_000);
+      time_read(R_CYCLE_COUNT, value);
+      void'(sched_at(now_tick(), phase, number, bank, cycle_ns));
+      if (value !== 32'(number)) error($sformatf("CYCLE_COUNT %0d after SET %0d, expected %0d", value, k, number));
+      sfd_round();
+    end
+    drain_records();
+    {gate_check, lookahead_check, exact_check} = {checks[0], checks[1], checks[2]};
+    end_case();
+  endtask
+
   task automatic case_core_reset();
     access_t     r;
     logic [31:0] value;
@@ -1542,6 +1590,7 @@ module tb_time_unit;
     case_swap_at_time();
     case_holdover();
     case_step_running();
+    case_set_running();
     case_core_reset();
     case_tx_reset();
     case_core_time();

@@ -52,6 +52,9 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | a510374 |
 | Top-level scenarios in CI (short) | all pass | 5 of 5 | a510374 |
 | Unit tests | all pass | 236 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`); in the same run the time unit's PPS testbench timed out on a loaded machine, and it passed when run alone | a510374 |
+| Top-level scenarios, full length | all pass | 19 of 19 on the RTL of ab09cb8; `time_step`, `holdover` and `table_swap` again on 7957ed0 | ab09cb8, 7957ed0 |
+| Top-level scenarios in CI (short) | all pass | 5 of 5 | 7957ed0 |
+| Unit tests | all pass | 237 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`). Under load the fabric build and the PPS case ran past their time limits in the `make test` run and passed when run again alone | 7957ed0 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
 | Logic after synthesis | about 53,300 LUTs | 55,171 LUT4 positions (4,433 CCU2C counted twice), 1,041 LUT RAMs, 44,908 flip-flops, against 54,851 and 44,282 with the single register decoder (960803b) | b6e1d8b |
@@ -70,6 +73,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
 | Out of context, a third above each clock | met | one port's gate engine alone (`engine_site`) meets clk_tx at 189.04, 195.69, 176.24 and 189.18 MHz on seeds 1 to 4 (4a27aa0); time_unit misses on clk_tx (159.08 and 154.23 MHz against 166.7 on seeds 1 and 2 at 4a27aa0, worst paths in the cycle timer; 142.41 and 151.93 MHz at e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | 4a27aa0, e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
+| Out of context, a third above each clock | met | time_base alone 168.83 to 175.04 MHz on clk_tx and 147.62 to 154.61 MHz on clk_core (seeds 1 to 4, ab09cb8, `runs/2026-12-23-time-base-alone.md`); time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | ab09cb8, e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
@@ -122,6 +126,10 @@ Misses:
 - The transmit port costs 960 logic cells against its budget of 950 since its tick copy (4a27aa0, 925 before), because each port's copy adds its own 32-bit carry chain.
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`. It reports 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run, the first of them at port 3's gate during its seek in both.
+- `time_unit` reaches 157.33 and 154.25 MHz on `clk_tx` out of context against 166.7 MHz at ab09cb8 (seeds 1 and 2; 142.41 MHz on seed 1 at e910c08, 155.42 MHz at b2c2493). The division no longer appears. The worst paths left run inside an engine from its data register into its issue decision, and from the time block's register request through the next value of `SCHED_CTRL` into the cycle timer's registered events, both mostly routing. The time base alone meets 166.7 MHz on four seeds.
+- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
+- The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
+- Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. Its steps (+36,000 and -24,000 ns) are below 2^22 ns, so they are placed without the divider and taken over 6 ticks after each jump, and the division does not bear on this miss. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
@@ -134,6 +142,9 @@ Weaknesses found and not yet fixed:
 - The tick copy's check in the `tx_port` unit test starts three ticks after the first `arst`, because that testbench runs its count through it. Fault F024 on the copy's reset values is caught only by the mid-run `arst` case.
 - After a step, SET or a large step the cycle timer finds its place by division in about 77 ticks, during which gates and records follow the old grid.
 - The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so an admitted frame can leave 29 free cells of the 52 reserved. That is exactly what conforming scheduled traffic needs at a `CT_DELAY` of 212 to 268 ticks, so no cell is to spare at the 2 us limit (`doc/budgets.rst`, Scheduled reserve). The bound rests on the release engine's figure of about nine cycles, which no test measures, and does not hold through a transmit reset, a backward time step while frames wait for their release, or a `SCHED_RESERVE` below 52.
+- After a SET or a step of 2^22 ns or more the cycle timer finds its place by division in about 78 ticks, during which gates and records follow the old grid. Smaller steps are placed without the divider.
+- The division of the cycle timer with a negative distance (a SET to a time before the grid reference, or a `BASE` more than 2^32 ns ahead) is run by no test. The unit test covers a SET forward and back while the schedule runs, and the top-level scenarios the division at each schedule enable.
+- The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so one frame can take up to 24 reserved cells.
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
 - A held 802.1CB copy may be released after its own release tick and dropped as late (row 26).
 - A refused higher-class head is tested again only at the fabric's next 64-cycle sweep restart, plus 7 cycles for each refused head ahead of it, so a lower class can start while a higher-class head has fitted for up to about 71 cycles (37 with the 32-cycle restart before a510374). A head that fits is proposed within 192 cycles behind up to nine heads that keep failing, and never behind ten in some phases of the restart (`tb_sweep` in `tests/unit/fabric`, a510374; `doc/units/fabric.rst`, Limits).
