@@ -14,7 +14,7 @@ TB_SV     := tb_dpi.sv rgmii_rx_bfm.sv rgmii_tx_mon.sv host_model.sv tb_top.sv
 TB_CPP    := bench.cpp checker.cpp scenarios.cpp $(ROOT)/refmodel/model.cpp
 TB_HDR    := bench.hpp $(ROOT)/refmodel/model.hpp $(ROOT)/refmodel/frame.hpp
 
-VFLAGS := --binary --timing -j $(JOBS) --timescale-override 1ns/1fs --top-module tb_top \
+VFLAGS := --binary --timing --assert -j $(JOBS) --timescale-override 1ns/1fs --top-module tb_top \
           -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -O2 \
           -CFLAGS "-std=c++17 -O2 -I$(ROOT)/refmodel -I$(CURDIR)"
 

@@ -1578,7 +1578,7 @@ module tb_time_unit;
       $finish;
     end
 
-    $display("PLAN 19");
+    $display("PLAN 20");
     case_startup();
     case_time_rate();
     case_step_set();
