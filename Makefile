@@ -31,10 +31,11 @@ SPEED   ?= 8
 # The committed seed comes first, the others are only reported.
 SEED     := 1
 SEEDS    ?= $(SEED) 2 3 4
-PNR_JOBS ?= 2
+PNR_JOBS ?= 4
 
 # Step by which router2's present-congestion cost grows each iteration (doc/flow.rst).
 PRESENT_GROWTH := 0.02
+ROUTE_TIMING   := on
 
 # Exploratory runs only. The release target refuses it.
 TIMING_ALLOW_FAIL ?=
@@ -96,9 +97,11 @@ synth-ooc:
 # PLACE AND ROUTE
 # Every clock has its own DCCA, so global promotion is off. The buffers get their sites and a name
 # order that makes nextpnr give the logic-driving networks first pick (scripts/clock_globals.py).
-# The block RAMs are fixed by port before placement (flow/nextpnr_floorplan.py).
+# The block RAMs are fixed by port before placement (flow/nextpnr_floorplan.py), and the logic of
+# each port, the fabric and the time base is held to the regions of flow/regions.tsv.
 GLOBAL_FILES := flow/clock_buffers.tsv scripts/clock_globals.py flow/nextpnr_globals.py
-PLAN_FILES   := flow/block_ram_plan.tsv flow/nextpnr_floorplan.py flow/nextpnr_rebind.py scripts/route_settings.py
+PLAN_FILES   := flow/block_ram_plan.tsv flow/nextpnr_floorplan.py flow/regions.tsv flow/nextpnr_regions.py \
+                flow/nextpnr_rebind.py scripts/route_settings.py
 PNR_FLAGS    := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(LPF) --no-promote-globals
 
 $(BUILD)/globals/inputs.sha: $(BUILD)/synth/$(TOP).json FORCE
@@ -109,26 +112,27 @@ $(BUILD)/globals/$(TOP).json: $(BUILD)/globals/inputs.sha
 	  --lpf $(LPF) --out $@ --aliases $(@D)/clock_aliases.txt > $(@D)/globals.txt
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
-	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL) $(PRESENT_GROWTH))
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL) $(PRESENT_GROWTH) $(ROUTE_TIMING))
 
-# Neither placement nor routing is timing-driven until the design routes: router2 lets a critical
-# arc ignore congestion, and with the floorplan the timing-driven placement routed worse. The
-# routing run loads the written placement with timing_driven cleared and the congestion growth set
-# (scripts/route_settings.py). nextpnr takes the settings stored in a netlist over its command
-# line, so the router settings go to both runs. A seed that fails still leaves its log, so every
-# seed is reported.
+# Placement and routing are timing-driven. nextpnr takes the settings stored in a netlist over its
+# command line, so the router settings go to the placement run as well, and the routing run loads
+# the written placement with its timing mode and the congestion growth set by
+# scripts/route_settings.py. Router2 writes its heat maps under heat/ for scripts/congestion_report.py.
+# A seed that fails still leaves its log, so every seed is reported.
 $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
-	@mkdir -p $(@D)
-	rm -f $(@D)/$(TOP).config $(@D)/report.json $(@D)/placed.json
+	@mkdir -p $(@D)/heat
+	rm -f $(@D)/$(TOP).config $(@D)/report.json $(@D)/placed.json $(@D)/heat/*.csv
 	( $(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
-	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py \
-	    --placer static --no-tmdriv --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py --pre-place flow/nextpnr_regions.py \
+	    --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
 	    --router router2 --router2-alt-weights \
 	    --no-route --write $(@D)/placed.json -l $(@D)/place.log > $(@D)/place.txt 2>&1 && \
-	  $(PYTHON) scripts/route_settings.py --present-growth $(PRESENT_GROWTH) $(@D)/placed.json $(@D)/route_in.json && \
+	  $(PYTHON) scripts/route_settings.py --present-growth $(PRESENT_GROWTH) --timing-driven $(ROUTE_TIMING) \
+	    $(@D)/placed.json $(@D)/route_in.json && \
 	  $(NEXTPNR) $(PNR_FLAGS) --json $(@D)/route_in.json --no-pack --no-place \
 	    --pre-route flow/nextpnr_rebind.py --pre-route flow/nextpnr_globals.py \
-	    --router router2 --router2-alt-weights --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
+	    --router router2 --router2-alt-weights --router2-heatmap $(@D)/heat/router2 --threads 1 \
+	    $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
 	    --report $(@D)/report.json --textcfg $(@D)/$(TOP).config --write $(@D)/routed.json -l $(@D)/nextpnr.log \
 	    > $(@D)/console.txt 2>&1 ) && echo 0 > $(@D)/status || echo $$? > $(@D)/status
 	rm -f $(@D)/route_in.json
@@ -138,7 +142,7 @@ pnr: $(BUILD)/globals/$(TOP).json
 	$(MAKE) --no-print-directory -j$(PNR_JOBS) $(SEEDS:%=$(BUILD)/pnr/seed%/done)
 	$(foreach s,$(SEEDS),$(PYTHON) scripts/clock_globals.py --json $(BUILD)/globals/$(TOP).json --top $(TOP) \
 	  --log $(BUILD)/pnr/seed$(s)/nextpnr.log;)
-	$(PYTHON) scripts/timing_report.py --lpf all=$(LPF) --idle $(IDLE_CLOCKS) --committed $(SEED) \
+	$(PYTHON) scripts/timing_report.py --lpf all=$(LPF) --idle $(IDLE_CLOCKS) --committed $(SEED) --hold \
 	  --aliases $(BUILD)/globals/clock_aliases.txt \
 	  $(if $(TIMING_ALLOW_FAIL),--allow-fail) $(foreach s,$(SEEDS),--run $(s)=$(BUILD)/pnr/seed$(s))
 

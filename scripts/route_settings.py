@@ -4,14 +4,14 @@ import json
 import sys
 
 # nextpnr keeps its settings in the written netlist and reads them back over the command line's,
-# so the routing run is made non-timing-driven here, and router2's present-congestion cost is set
-# to grow by the given step every iteration.
-OFF = "0" * 32
+# so the routing run's timing mode and router2's present-congestion growth are set here.
+FLAG = {"on": "0" * 31 + "1", "off": "0" * 32}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--present-growth", type=float, required=True)
+    parser.add_argument("--timing-driven", choices=sorted(FLAG), required=True)
     parser.add_argument("placed")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -30,7 +30,7 @@ def main():
     if args.present_growth < 0:
         print("route_settings: a present-congestion growth of %g is below zero" % args.present_growth)
         return 1
-    settings["timing_driven"] = OFF
+    settings["timing_driven"] = FLAG[args.timing_driven]
     settings["router2/currCongWeightMult"] = "%f" % args.present_growth
     print("route_settings: router %s, alternate weights %s, present-congestion growth %s" % (
         settings.get("router", "not set"), "on" if "router2/alt-weights" in settings else "off",
@@ -38,7 +38,7 @@ def main():
 
     with open(args.out, "w") as handle:
         json.dump(design, handle)
-    print("route_settings: %s written with timing_driven off" % args.out)
+    print("route_settings: %s written with timing_driven %s" % (args.out, args.timing_driven))
     return 0
 
 
