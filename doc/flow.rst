@@ -26,13 +26,13 @@ Stages
      - each unit synthesized, placed and routed out of context at a third above its clock
      - ``build/ooc/<unit>``
    * - ``pnr``
-     - ``scripts/clock_globals.py`` on the netlist (see Global clocks), then on every seed of ``SEEDS``, two at a time and one core each, a placement run and a routing run of nextpnr-ecp5 (see Settings), then the global network check and the timing summary
+     - ``scripts/clock_globals.py`` on the netlist (see Global clocks), then on every seed of ``SEEDS``, four at a time and one core each, a placement run and a routing run of nextpnr-ecp5 (see Settings), then the global network check and the timing and hold summary
      - ``build/globals``, ``build/pnr/seed<n>``
    * - ``pack``
      - ecppack of the committed seed's routed result
      - ``build/pack``
    * - ``pack-check``
-     - nextpnr-ecp5 with the LPF on the prepared netlist, packing only (``flow/pack_check.py``), which proves that pins, I/O types and primitives are legal and that every global buffer finds a global network
+     - nextpnr-ecp5 with the LPF on the prepared netlist, packing only (``flow/pack_check.py``), which proves that pins, I/O types and primitives are legal and that every global buffer finds a global network, then ``flow/nextpnr_regions.py`` on the packed design
      - ``build/packcheck``
    * - ``check-pinout``
      - ``scripts/check_pinout.py`` on the LPF and the pin table of ``doc/pinout.rst``
@@ -73,35 +73,108 @@ Settings
    router, place and route, ``router2``
    router weights, place and route, ``--router2-alt-weights``
    present-congestion growth, place and route, ``0.02``
-   placement timing, place and route, ``--no-tmdriv``
+   placement timing, place and route, ``on``
+   routing timing, place and route, ``on``
    floorplan, place and route, ``flow/nextpnr_floorplan.py``
+   regions, place and route, ``flow/nextpnr_regions.py``
+   region table, place and route, ``flow/regions.tsv``
+   region fill limit, place and route, ``0.80``
    rebind, place and route, ``flow/nextpnr_rebind.py``
    route settings, place and route, ``scripts/route_settings.py``
    committed seed, place and route, ``1``
    seeds, place and route, ``1 2 3 4``
+   parallel seeds, place and route, ``4``
    threads, place and route, ``1``
+   hold report, place and route, ``--hold``
    synthesis options, synthesis, ``-nowidelut``
    lint options, lint, ``--lint-only -Wall``
 
-The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 2) sets how many nextpnr runs go side by side.
+The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 4) sets how many seeds are placed and routed side by side. Each run takes one core and about 4 GB.
 
 Router2 runs with its alternate weights (``--router2-alt-weights``). With the default weights the cost of present congestion starts at 0.5 and grows by 2 every iteration, and on the whole switch at 80% of the logic cells the overuse fell for six to eight iterations and then grew again on every seed. The alternate weights start that cost at 5 and keep it there while the history cost grows, so the overuse falls slowly but without turning back: on the same placement (5a1222e, seed 3) it fell from 63,787 overused wires in the first iteration to 23,423 in the thirtieth, while the default weights reached 28,270 at best (``runs/2026-12-22-router-weights-and-area.md``). With a constant cost, though, the overuse stopped falling at 1,000 to 1,800 wires and stayed there for hundreds of iterations. The flow therefore lets the present cost grow by 0.02 an iteration (``router2/currCongWeightMult``, set in the routing netlist by ``scripts/route_settings.py``). On the placement of 86eb766, seed 1, that gave 1,953 overused wires at iteration 100 against 3,396 with a constant cost (``runs/2026-12-23-congestion-growth-and-row-order.md``).
 
-Each seed is placed and routed in two nextpnr runs. The first places and writes the placement. ``scripts/route_settings.py`` clears ``timing_driven`` in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. For the same reason the router settings are given to the placement run too. Without them the routing runs of the flow at 08b5285 used router1, the default stored by the placement. router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse was 9,579 wires at iteration 40 with timing on and 7,517 at iteration 36 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``). Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches. Placement runs without timing too (``--no-tmdriv``). With the floorplan, the timing-driven placements of 86eb766 routed worse than the placements without timing, with 6,013 and 6,834 overused wires after about 50 iterations against 4,905 to 5,160, and on 86eb766 seed 1 at 5,002 against 4,458 after 75 iterations. Timing-driven placement comes back once the design routes.
+Each seed is placed and routed in two nextpnr runs. The first places and writes the placement. ``scripts/route_settings.py`` sets the timing mode of the routing run and the congestion growth in the written netlist, because nextpnr takes the settings stored there over its command line, and the second run loads it with ``--no-pack --no-place`` and routes. For the same reason the router settings are given to the placement run too. Without them the routing runs of the flow at 08b5285 used router1, the default stored by the placement. Before routing, ``flow/nextpnr_rebind.py`` binds every logic cell again, without which the routing run stopped on an arc into a LUT input that a one-run route reaches.
 
-Two scripts help to read a run that has not converged. ``scripts/congestion_report.py`` sums one iteration of router2's heat maps (``--router2-heatmap``) by wire type, by region and by unit of the design. Wire type NONE there holds the tiles' own input, output and bounce wires, so its overuse means pin access rather than a lack of tracks. ``scripts/path_estimate.py`` ranks the register paths of a written placement with a distance model, since nextpnr reports no paths before routing.
+Placement and routing are timing-driven. They ran without timing from 4335497 until the design first routed (960803b), for two reasons:
+
+- router2 weighs the present congestion of a wire by 1 - c² of the arc's criticality c, taken against the worst slack of the clock domain, so while ``clk_core`` is far from its target many long arcs have c near 1 and ignore congestion. On the placement of 88f1ed7, seed 3, the overuse was 9,579 wires at iteration 40 with timing on and 7,517 at iteration 36 with timing off (``runs/2026-12-22-floorplan-and-timing-off-routing.md``).
+- With the floorplan, the timing-driven placements of 86eb766 routed worse than the placements without timing, 5,002 against 4,458 overused wires on seed 1 after 75 iterations.
+
+Since 960803b the untimed route converges with a margin (287 to 313 iterations) and the slowest paths are cross-die hops that only a timing-driven placement shortens. The results of the timing-driven flow are in the run record named in the README.
+
+Two scripts help to read a run that has not converged. ``scripts/congestion_report.py`` sums one iteration of router2's heat maps, which every routing run writes under ``heat/`` in its seed folder (``--router2-heatmap``), by wire type, by region and by unit of the design. Wire type NONE there holds the tiles' own input, output and bounce wires, so its overuse means pin access rather than a lack of tracks. ``scripts/path_estimate.py`` ranks the register paths of a written placement with a distance model, since nextpnr reports no paths before routing.
 
 Floorplan
 ---------
 
-Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the sites of ``flow/block_ram_plan.tsv``. Each port takes the outer 24 sites of one half of a block RAM row, the half on the side of its pins and the row nearest them, in the order transmit FIFO, gate table, classifier tables, buffer header and frame tables, buffer rows, queue and free-list memories. The buffer's three rows of four blocks are interleaved by width slice, so the three blocks that hold the same 18 bits of a word sit side by side. A data bit is then written to, and read from, three neighbouring sites instead of sites up to eight apart. On the placements of 86eb766 without timing, seed 2 had 7,577 overused wires at iteration 18 with the interleaved rows against 9,143 without them, and seed 1 had 11,316 against 12,291 at iteration 10. The time base takes three inner sites of row 46 on the left. The script stops the run if a block RAM matches no rule or a half row overflows, and ``make pack-check`` runs it in CI. Left to the placer, each buffer's 19 block RAMs were spread over two or three rows and up to 90 columns, and the half-perimeter wirelength after legalisation was 750,240 on seed 3; with the plan it is 621,296 (88f1ed7).
+Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the sites of ``flow/block_ram_plan.tsv``. Each port takes the outer 24 sites of one half of a block RAM row, the half on the side of its pins and the row nearest them, in the order transmit FIFO, gate table, classifier tables, buffer header and frame tables, buffer rows, queue and free-list memories. The buffer's three rows of four blocks are interleaved by width slice, so the three blocks that hold the same 18 bits of a word sit side by side. A data bit is then written to, and read from, three neighbouring sites instead of sites up to eight apart. On the placements of 86eb766 without timing, seed 2 had 7,577 overused wires at iteration 18 with the interleaved rows against 9,143 without them, and seed 1 had 11,316 against 12,291 at iteration 10. The time base takes the three sites of row 22 left over by port 1 on the left, at x 58 to 62, which lie in its region below the top edge. The script stops the run if a block RAM matches no rule or a half row overflows, and ``make pack-check`` runs it in CI. Left to the placer, each buffer's 19 block RAMs were spread over two or three rows and up to 90 columns, and the half-perimeter wirelength after legalisation was 750,240 on seed 3; with the plan it is 621,296 (88f1ed7).
+
+Regions
+~~~~~~~
+
+After the block RAMs are fixed, ``flow/nextpnr_regions.py`` holds the logic of each port, of the fabric and of the time unit to a rectangle of ``flow/regions.tsv`` (``createRectangularRegion`` and ``constrainCellToRegion``). Without timing the placer spread the time unit along the top and down both sides of the die, and a port's logic could drift across the centre, so that both sides' paths into the fabric grew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles (x, y)
+     - Holds
+   * - ``port1``, ``port0``, ``port2``, ``port3``
+     - x 2 to 58, y 11 to 35, 33 to 59, 57 to 79 and 72 to 93
+     - ``u_core.g_port[p].`` (receive port, classifier, ingress buffer, transmit port) and ``u_core.u_time.u_gate_engine.g_port[p].``
+   * - ``port5``, ``port4``, ``port6``, ``port7``
+     - x 66 to 124, same bands
+     - the same for ports 4 to 7
+   * - ``fabric``
+     - x 38 to 90, y 24 to 93
+     - ``u_core.u_fabric.``
+   * - ``time``
+     - x 30 to 96, y 2 to 23
+     - the rest of ``u_core.u_time.`` (time base, the gate engine's shared part, resets)
+
+The logic tiles lie at x 2 to 124 and y 2 to 93, with y 0 at the top edge, and the rows at y 10, 22, 34, 46, 58, 70 and 82 hold block RAMs and multipliers. The regions are sized as follows:
+
+- The bands follow the block RAM rows of the ports (22, 46, 70 and 82) and overlap by two to eight rows, so that a port can borrow rows from its neighbour. The rows at y 70 and 82 are only 12 apart, so ports 2, 3, 6 and 7 get the shortest bands.
+- The block RAM plan sets the width. A left port's 24 block RAMs take x 4 to 55 of its row and a right port's x 69 to 120, and a region must contain its unit's block RAMs, so each port region spans its half of the die.
+- The fabric takes the centre and overlaps the inner 21 and 25 columns of the port regions, where each buffer's row memories and queues sit.
+- The time region lies along the top edge next to bank 1, which holds the host and PPS pins, and reaches down to the time base's block RAMs at y 22.
+- The host interface and the glue of ``switch_core`` are not held and go where the placer puts them.
+
+The design uses 76% of the logic cells, so no region may be tight. On the netlist of 2d6ef9f the ports hold 5,467 to 5,730 logic cells each, which fill 48 to 58% of their region's LUT positions, the fabric 9,993 (36%) and the time region 5,886 (55%). The hook stops the run when a region is more than 80% full. The port regions cover almost the whole die between them, so the fill that counts for the placer is still the design's 76%.
+
+A cell takes the region of the first row whose prefix starts its name, so a register added inside a port or the fabric follows its unit. The hook stops the run when a prefix matches no cell, when a unit names an undefined region and when a block RAM of a region lies outside it. A carry chain or a LUT RAM is placed as one block and each member is tested against its own region, so every member takes the region that most of its block has. Rows are expected to change with the RTL:
+
+- When the crossbar's per-side stages land (``u_core.u_fabric`` ... ``g_side[0]`` and ``[1]``), a row for each goes ahead of the fabric row, with a rectangle on its own side of the centre.
+- When a port's gate engine moves under ``u_core.g_port[p]``, the port's first row takes it, and the gate-engine row then matches nothing and must be deleted.
+
+Yosys names a LUT after the net it drives, and at a unit boundary that net can carry the neighbouring unit's name, so a few cells follow the unit that names their output. ``make pack-check`` runs the hook in CI on the synthesized netlist.
 
 Timing
 ------
 
 The clock targets are the ``FREQUENCY`` lines of ``constraints/marsala.lpf``. ``scripts/timing_report.py`` prints, for every seed, the achieved Fmax of each clock against its target. It reads the JSON report of nextpnr, or the log when nextpnr stopped before writing the report. ``pnr`` fails unless the committed seed and at least one other seed meet every clock. A clock that is constrained but has no register paths fails too, except ``clk_ref`` (PLL input only) and ``clk_tx90`` (TXC output registers only). A clock in the report that has no constraint also fails.
 
-nextpnr times each clock domain on its own. It reports the delays between domains but never checks them, and it ignores ``set_false_path``, so every crossing has to be safe by construction (see the clock crossing table of the specification). The bound on the routed delay of each crossing is a release item that is not built yet. The nextpnr build in use reports no hold analysis for the ECP5 either.
+nextpnr times each clock domain on its own. It reports the delays between domains but never checks them, and it ignores ``set_false_path``, so every crossing has to be safe by construction (see the clock crossing table of the specification). The bound on the routed delay of each crossing is a release item that is not built yet.
+
+Hold
+~~~~
+
+nextpnr 0.11.1 checks hold on the ECP5 after routing, with the skew of each clock's routing included, but it lists only violations, and only in the log. The JSON report has no hold section, and a clock whose paths all meet hold gets no line at all. Without ``--timing-allow-fail`` a violation is an error and the routing run fails. We tried a small design in which a register on ``clk`` feeds one on a copy of ``clk`` delayed by four LUTs, and one the other way round. The log then gave::
+
+   Info: 1 Hold/min time violations (showing 10 worst paths):
+   ERROR: Hold/min time violation for path 'posedge clk2' -> 'posedge clk$TRELLIS_IO_IN':
+   Info: clk-to-clk -0.72 -0.72 Net  (2,24) -> (3,24)
+   Info:   clk-skew -3.33 -4.05 Net  (2,24) -> (3,24)
+   Info:   clk-to-q  0.33 -3.72 Source c_TRELLIS_FF_Q.Q
+   Info:    routing  0.52 -3.20 Net c (2,24) -> (3,24)
+   Info:       hold -0.23 -3.43 Source d_TRELLIS_FF_Q.M
+
+The path listed is the one launched by the late clock, which has the more hold margin, and the path captured by the late clock, which is the real hazard, is not listed. The clock-to-clock delay of related clocks (two clocks with one common driver) is applied with the wrong sign in this version. ``switch_core`` derives no clock through logic, and every clock has its own DCCA, so within the design this affects only clocks that nextpnr takes as related. A DP16KD on ``clk`` written from registers on the delayed clock gave 18 listed violations, whose hold steps are 0.00 to 0.09 ns against 0.23 ns at a flip-flop's M input. A hold requirement scaled by the number of clock infos of a port, as has been reported upstream for another architecture, shows as a listed path whose slack is not negative or whose steps do not add up to its slack. No such path appeared.
+
+``scripts/timing_report.py --hold`` reads the log of each routing run. It requires the summary that nextpnr prints after ``Routing complete``, parses every listed violation, and prints per seed and capture clock the number of listed violations and the worst slack, or ``none listed``. It fails, even with ``TIMING_ALLOW_FAIL``, when the log or its summary is missing, when the count line and the listed paths disagree, or when a listed path is implausible as above. A seed with a listed violation misses timing. nextpnr lists at most 10 paths, so the counts per clock are those of the listed paths and the total is printed beside them.
+
+For the release, hold is met when every routing run of ``make release`` finishes without ``--timing-allow-fail`` and with no listed violation. No positive hold slack per clock is available from this version, so none is reported.
 
 ``TIMING_ALLOW_FAIL=1`` passes ``--timing-allow-fail`` to nextpnr and lets ``pnr`` pass with a missed clock. It is meant for the first exploratory run only. ``make release`` stops at once when it is set.
 

@@ -129,7 +129,8 @@ def main():
         return 1
     want = settings()
     needed = ("device", "package", "speed", "constraints", "placer", "router", "router weights", "committed seed", "seeds", "threads",
-              "floorplan", "rebind", "route settings", "present-congestion growth", "placement timing",
+              "parallel seeds", "floorplan", "regions", "region table", "region fill limit", "rebind", "route settings",
+              "present-congestion growth", "placement timing", "routing timing", "hold report",
               "synthesis options", "lint options")
     for key in needed:
         if key not in want:
@@ -152,6 +153,8 @@ def main():
         fault("SPEED is %s, the settings say %s" % (variable("SPEED"), want["speed"]))
     if variable("TIMING_ALLOW_FAIL"):
         fault("TIMING_ALLOW_FAIL is set by default")
+    if variable("PNR_JOBS") != want["parallel seeds"]:
+        fault("PNR_JOBS is %s, the settings say %s" % (variable("PNR_JOBS"), want["parallel seeds"]))
 
     # PLACE AND ROUTE
     # The seed's recipe places in one run and routes the written placement in a second.
@@ -170,16 +173,17 @@ def main():
         if option(place, "--placer") != want["placer"]:
             fault("pnr: placer is %s, the settings say %s" % (option(place, "--placer"), want["placer"]))
         hooks = [place[i + 1] for i, w in enumerate(place[:-1]) if w == "--pre-place"]
-        if hooks != [GLOBAL_HOOK, want["floorplan"]]:
-            fault("pnr: --pre-place runs %s, not %s and %s" % (hooks, GLOBAL_HOOK, want["floorplan"]))
+        if hooks != [GLOBAL_HOOK, want["floorplan"], want["regions"]]:
+            fault("pnr: --pre-place runs %s, not %s, %s and %s" % (hooks, GLOBAL_HOOK, want["floorplan"], want["regions"]))
         if option(place, "--json") != "%s/globals/marsala_top.json" % DRY:
             fault("pnr: the netlist is %s, not the one prepared for the global networks" % option(place, "--json"))
         if option(place, "--seed") != seed:
             fault("pnr: seed is %s, the committed seed is %s" % (option(place, "--seed"), seed))
-        if want["placement timing"] == "--no-tmdriv" and "--no-tmdriv" not in place:
-            fault("pnr: placement is timing-driven, the settings say --no-tmdriv")
-        if want["placement timing"] != "--no-tmdriv" and "--no-tmdriv" in place:
-            fault("pnr: placement is not timing-driven, the settings say %s" % want["placement timing"])
+        if want["placement timing"] not in ("on", "off"):
+            fault("%s: placement timing is %s, not on or off" % (DOC, want["placement timing"]))
+        elif ("--no-tmdriv" in place) != (want["placement timing"] == "off"):
+            fault("pnr: placement timing is %s, the settings say %s" % (
+                "off" if "--no-tmdriv" in place else "on", want["placement timing"]))
     # nextpnr takes the settings stored in the placement over the routing run's command line.
     for what, words in (("placement", place), ("routing", route)):
         if not words:
@@ -197,10 +201,36 @@ def main():
         if place and option(route, "--json") == option(place, "--write"):
             fault("pnr: the routing run reads the placement as written, with timing_driven still set")
     if place and route:
-        step = "%s --present-growth %s %s %s" % (want["route settings"], want["present-congestion growth"],
-                                                 option(place, "--write"), option(route, "--json"))
-        if step not in pnr_recipe:
+        step = "%s --present-growth %s --timing-driven %s %s %s" % (
+            want["route settings"], want["present-congestion growth"], want["routing timing"],
+            option(place, "--write"), option(route, "--json"))
+        if step not in " ".join(pnr_recipe.split()):
             fault("pnr: '%s' is not run between placement and routing" % step)
+
+    # REGIONS
+    # The hook names its table and fill limit itself, so both are read from its text.
+    hook = want["regions"]
+    if not os.path.isfile(hook) or not os.path.isfile(want["region table"]):
+        fault("regions: %s or %s is missing" % (hook, want["region table"]))
+    else:
+        with open(hook) as handle:
+            text = handle.read()
+        table = re.search(r'^TABLE\s*=.*"([^"]+)"\)\s*$', text, re.M)
+        if not table or os.path.join(os.path.dirname(hook), table.group(1)) != want["region table"]:
+            fault("regions: %s does not read %s" % (hook, want["region table"]))
+        limit = re.search(r"^FILL_LIMIT\s*=\s*([0-9.]+)", text, re.M)
+        if not limit or float(limit.group(1)) != float(want["region fill limit"]):
+            fault("regions: fill limit of %s is %s, the settings say %s" % (
+                hook, limit.group(1) if limit else "missing", want["region fill limit"]))
+
+    # TIMING SUMMARY
+    summary = recipe("pnr")
+    if summary is not None:
+        reports = [shlex.split(line) for line in summary.splitlines() if "scripts/timing_report.py" in line]
+        if not reports:
+            fault("make -n pnr runs no scripts/timing_report.py")
+        elif want["hold report"] not in reports[-1]:
+            fault("pnr: the timing summary runs without %s" % want["hold report"])
 
     # OUT-OF-CONTEXT RUNS
     words = command("%s/ooc/classifier/done" % DRY, "nextpnr-ecp5")
@@ -210,12 +240,15 @@ def main():
                             ("--lpf", "flow/ooc/classifier.lpf")):
             if option(words, flag) != value:
                 fault("synth-ooc: %s is %s, the settings say %s" % (flag, option(words, flag), value))
+        if ("--no-tmdriv" in words) != (want["placement timing"] == "off"):
+            fault("synth-ooc: placement timing differs from the settings (%s)" % want["placement timing"])
 
     # PACK CHECK
     words = command("%s/packcheck/done" % DRY, "nextpnr-ecp5")
     check_nextpnr(words, want, "pack-check", ("--no-promote-globals",))
-    if words and option(words, "--run") != "flow/pack_check.py":
-        fault("pack-check: --run is %s, not flow/pack_check.py" % option(words, "--run"))
+    scripts = [words[i + 1] for i, w in enumerate(words[:-1]) if w == "--run"]
+    if words and scripts != ["flow/pack_check.py", want["regions"]]:
+        fault("pack-check: --run runs %s, not flow/pack_check.py and %s" % (scripts, want["regions"]))
 
     # RELEASE GUARD
     status, _ = make("-n", "release", "TIMING_ALLOW_FAIL=1")

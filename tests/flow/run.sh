@@ -37,6 +37,15 @@ sed -e 's/\$glbnet\$rgmii_rxc\[\([0-7]\)\]\$TRELLIS_IO_IN/rx_clk[\1]/' \
 expect pass timing-buffered-clocks $TIMING --committed 1 --aliases $CASES/buffered_aliases.txt --run 1=$OUT/buffered
 expect fail timing-buffered-without-aliases $TIMING --committed 1 --run 1=$OUT/buffered
 
+# HOLD SECTION OF THE ROUTING LOG
+expect pass hold-none-listed $TIMING --committed 1 --hold --run 1=$CASES/hold_met
+expect fail hold-violated $TIMING --committed 1 --hold --run 1=$CASES/hold_violated
+expect pass hold-violated-allowed $TIMING --committed 1 --hold --allow-fail --run 1=$CASES/hold_violated
+expect fail hold-no-log $TIMING --committed 1 --hold --allow-fail --run 1=$CASES/met
+expect fail hold-no-summary $TIMING --committed 1 --hold --allow-fail --run 1=$CASES/hold_no_summary
+expect fail hold-count-unparsed $TIMING --committed 1 --hold --allow-fail --run 1=$CASES/hold_unparsed
+expect fail hold-scaled-requirement $TIMING --committed 1 --hold --allow-fail --run 1=$CASES/hold_scaled
+
 # GLOBAL NETWORK PLAN
 GLB=tests/cases/globals
 GLB_OUT="$OUT/globals"
