@@ -141,9 +141,9 @@ The logic tiles lie at x 2 to 124 and y 2 to 93, with y 0 at the top edge, and t
 - The time region lies along the top edge next to bank 1, which holds the host and PPS pins, and reaches down to the time base's block RAMs at y 22.
 - The host interface and the glue of ``switch_core`` are not held and go where the placer puts them.
 
-The design uses 76% of the logic cells, so no region may be tight. On the netlist of 2d6ef9f the ports hold 5,467 to 5,730 logic cells each, which fill 48 to 58% of their region's LUT positions, the fabric 9,993 (36%) and the time region 5,886 (55%). The hook stops the run when a region is more than 80% full. The port regions cover almost the whole die between them, so the fill that counts for the placer is still the design's 76%.
+The design uses 76% of the logic cells, so no region may be tight. On the netlist of b2c2493 (the RTL of main) the ports hold 5,518 to 5,710 logic cells each, which fill 49 to 59% of their region's LUT positions, the fabric 10,207 (37%) and the time region 5,952 (56%). The hook stops the run when a region is more than 80% full. The port regions cover almost the whole die between them, so the fill that counts for the placer is still the design's 76%.
 
-A cell takes the region of the first row whose prefix starts its name, so a register added inside a port or the fabric follows its unit. The hook stops the run when a prefix matches no cell, when a unit names an undefined region and when a block RAM of a region lies outside it. A carry chain or a LUT RAM is placed as one block and each member is tested against its own region, so every member takes the region that most of its block has. Rows are expected to change with the RTL:
+A cell takes the region of the first row whose prefix starts its name, so a register added inside a port or the fabric follows its unit. The hook stops the run when a prefix matches no cell, when a unit names an undefined region and when a block RAM of a region lies outside it. The packer ties a carry chain, a LUT RAM, and a LUT with the flip-flop that its output feeds, into one block, and the legaliser tests every member against its own region. A block split between two regions that do not overlap is never placed, and the legaliser then loops without end (all four seeds of 2d6ef9f hung there, see the run record). Every member of a block therefore takes the region that most of the block has, 3,096 cells on the netlist of b2c2493. Rows are expected to change with the RTL:
 
 - When the crossbar's per-side stages land (``u_core.u_fabric`` ... ``g_side[0]`` and ``[1]``), a row for each goes ahead of the fabric row, with a rectangle on its own side of the centre.
 - When a port's gate engine moves under ``u_core.g_port[p]``, the port's first row takes it, and the gate-engine row then matches nothing and must be deleted.

@@ -66,11 +66,23 @@ for name, cell in ctx.cells:
         if not inside(region, loc.x, loc.y):
             outside.append("%s at X%d/Y%d" % (name, loc.x, loc.y))
 
-# CARRY CHAINS AND LUT RAMS
-# The legaliser places a chain or a LUT RAM as one block and tests every member against its own
-# region, so a block whose members fall in two regions could never be placed. Members take the
-# region that most of the block has, and the packer's own feed-through cells join it.
+# PACKED BLOCKS
+# The packer ties a carry chain, a LUT RAM, and a LUT with the flip-flop its output feeds into
+# one block, and the legaliser tests every member against its own region. A block split between
+# two regions that do not overlap is never placed and the legaliser loops without end, so every
+# member takes the region that most of its block has. The packer's own cells join their block.
 parent = {}
+
+
+def ties(net, driver):
+    kind, port = str(driver.type), str(net.driver.port)
+    if kind == "TRELLIS_RAMW" or (kind == "TRELLIS_COMB" and port == "FCO"):
+        return True
+    if kind == "TRELLIS_COMB" and port == "F":
+        for user in net.users:
+            if str(user.cell.type) == "TRELLIS_FF" and str(user.port) == "DI":
+                return True
+    return False
 
 
 def root(name):
@@ -83,10 +95,13 @@ for _, net in ctx.nets:
     driver = net.driver.cell
     if driver is None:
         continue
-    if not ((str(driver.type) == "TRELLIS_COMB" and str(net.driver.port) == "FCO") or str(driver.type) == "TRELLIS_RAMW"):
+    if not ties(net, driver):
         continue
     for user in net.users:
+        if str(driver.type) == "TRELLIS_COMB" and str(net.driver.port) == "F" and str(user.port) != "DI":
+            continue
         a, b = root(str(driver.name)), root(str(user.cell.name))
+        parent.setdefault(a, a)
         if a != b:
             parent[b] = a
 
@@ -112,7 +127,7 @@ for name, region in region_of.items():
     ctx.constrainCellToRegion(name, region)
     if str(ctx.cells[name].type) == "TRELLIS_COMB":
         logic[region] += 1
-print("regions: %d cells of carry chains and LUT RAMs take the region of their block" % moved)
+print("regions: %d cells take the region of their packed block" % moved)
 
 for count, (region, prefix) in zip(matched, units):
     if count == 0:

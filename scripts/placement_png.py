@@ -36,6 +36,7 @@ def main():
     parser.add_argument("routed_json")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=3)
+    parser.add_argument("--regions", help="outline the rectangles of a region table (flow/regions.tsv)")
     args = parser.parse_args()
 
     with open(args.routed_json) as handle:
@@ -69,7 +70,23 @@ def main():
         row = []
         for x in range(width):
             row.extend([grid[y][x] or (255, 255, 255)] * scale)
-        pixels.extend([row] * scale)
+        pixels.extend([list(row) for _ in range(scale)])
+
+    # REGION OUTLINES
+    if args.regions:
+        with open(args.regions) as handle:
+            boxes = [line.split()[2:6] for line in handle if line.startswith("region")]
+        if not boxes:
+            sys.exit("no region rows in %s" % args.regions)
+        for box in boxes:
+            x0, y0, x1, y1 = (int(value) for value in box)
+            left, top = x0 * scale, y0 * scale
+            right = min((x1 + 1) * scale, width * scale) - 1
+            bottom = min((y1 + 1) * scale, height * scale) - 1
+            for px in range(left, right + 1):
+                pixels[top][px] = pixels[bottom][px] = (0, 0, 0)
+            for py in range(top, bottom + 1):
+                pixels[py][left] = pixels[py][right] = (0, 0, 0)
     write_png(args.png, width * scale, height * scale, pixels)
     print("%s: %d placed cells on a %d x %d grid" % (args.png, len(cells), width, height))
 

@@ -25,7 +25,7 @@ which lints the design, runs the unit tests and the short top-level testbench, s
 
 | Target | Runs |
 |---|---|
-| `make pnr` | the netlist prepared for the global networks, then place and route on seeds 1 to 4, two at a time, with a check of the global networks and a timing summary per clock |
+| `make pnr` | the netlist prepared for the global networks, then timing-driven place and route on seeds 1 to 4 side by side, with a check of the global networks and a summary of Fmax and listed hold violations per clock |
 | `make pack` | the bitstream of the committed seed |
 | `make synth-ooc` | every unit placed and routed out of context at a third above its clock |
 | `make model` | the Murphi protocol models (Debian's `rumur`) |
@@ -98,6 +98,8 @@ Misses:
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
 Weaknesses found and not yet fixed:
+
+- nextpnr 0.11.1 gives no hold slack for the ECP5. It checks hold after routing but lists only violations, and only in its log, so `make pnr` reports listed violations per clock and seed, or none. The release will take hold as met when every routing run finishes without `--timing-allow-fail` and lists no violation. This version applies the clock-to-clock delay of related clocks with the wrong sign, so a path captured by the later of two related clocks is never listed (`doc/flow.rst`, Hold).
 
 - After a step, SET or a large step the cycle timer finds its place by division in about 77 ticks, during which gates and records follow the old grid.
 - The ingress buffer checks the reserve only when a store-and-forward frame is admitted, so one frame can take up to 24 reserved cells.
