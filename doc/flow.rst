@@ -143,10 +143,12 @@ The logic tiles lie at x 2 to 124 and y 2 to 93, with y 0 at the top edge, and t
 
 The design uses 76% of the logic cells, so no region may be tight. On the netlist of b2c2493 (the RTL of main) the ports hold 5,518 to 5,710 logic cells each, which fill 49 to 59% of their region's LUT positions, the fabric 10,207 (37%) and the time region 5,952 (56%). The hook stops the run when a region is more than 80% full. The port regions cover almost the whole die between them, so the fill that counts for the placer is still the design's 76%.
 
-A cell takes the region of the first row whose prefix starts its name, so a register added inside a port or the fabric follows its unit. The hook stops the run when a prefix matches no cell, when a unit names an undefined region and when a block RAM of a region lies outside it. The packer ties a carry chain, a LUT RAM, and a LUT with the flip-flop that its output feeds, into one block, and the legaliser tests every member against its own region. A block split between two regions that do not overlap is never placed, and the legaliser then loops without end (all four seeds of 2d6ef9f hung there, see the run record). Every member of a block therefore takes the region that most of the block has, 3,096 cells on the netlist of b2c2493. Rows are expected to change with the RTL:
+A cell takes the region of the first row whose prefix starts its name, so a register added inside a port or the fabric follows its unit. The hook stops the run when a prefix matches no cell, when a unit names an undefined region and when a block RAM of a region lies outside it. The packer ties a carry chain, a LUT RAM, and a LUT with the flip-flop that its output feeds, into one block, and the legaliser tests every member against its own region. A block split between two regions that do not overlap is never placed, and the legaliser then loops without end (the four seeds of 2d6ef9f stayed there until they were stopped, see the run record). Every member of a block therefore takes the region that most of the block has, 3,096 cells on the netlist of b2c2493. Rows are expected to change with the RTL:
 
 - When the crossbar's per-side stages land (``u_core.u_fabric`` ... ``g_side[0]`` and ``[1]``), a row for each goes ahead of the fabric row, with a rectangle on its own side of the centre.
 - When a port's gate engine moves under ``u_core.g_port[p]``, the port's first row takes it, and the gate-engine row then matches nothing and must be deleted.
+
+The static placer's global solve does not know the regions. Only its legaliser and the annealing refinement keep to them, so a cell that the solve put outside its region is moved to the region's edge, and on the four seeds of b5d54e0 legalisation added 163,517 to 172,667 to a half-perimeter wirelength of 620,312 to 667,100.
 
 Yosys names a LUT after the net it drives, and at a unit boundary that net can carry the neighbouring unit's name, so a few cells follow the unit that names their output. ``make pack-check`` runs the hook in CI on the synthesized netlist.
 

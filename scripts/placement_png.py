@@ -80,6 +80,8 @@ def main():
             sys.exit("no region rows in %s" % args.regions)
         for box in boxes:
             x0, y0, x1, y1 = (int(value) for value in box)
+            if x0 >= width or y0 >= height:
+                continue
             left, top = x0 * scale, y0 * scale
             right = min((x1 + 1) * scale, width * scale) - 1
             bottom = min((y1 + 1) * scale, height * scale) - 1

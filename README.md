@@ -51,6 +51,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees, each on its own network in every run (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met | routed with no overuse on seeds 1 to 3 after 287 to 313 router2 iterations, routing and placement without timing, `--timing-allow-fail`. `clk_core` 44.18, 42.43, 40.90 MHz against 78.125; `clk_tx` 71.62, 68.66, 70.30 MHz against 125; receive clocks 129.12 to 175.25 MHz against 125; `qspi_sck` 91.99 to 97.62 MHz against 50; seed 4 not run; the configuration of seed 1 packs (`runs/2026-12-23-first-routed-result.md`). On the RTL of 86eb766 the same flow did not converge (`runs/2026-12-23-congestion-growth-and-row-order.md`) | 960803b (flow of 4335497) |
+| Place and route, timing-driven with regions | every clock met | all four seeds legalise with the regions since b5d54e0 (the flow of 2d6ef9f hung in the legaliser); no seed had reached routing when the record was written (`runs/2026-12-23-timing-driven-regions.md`) | b5d54e0 |
 | Out of context, a third above each clock | met | time_unit misses on clk_tx (142.41 MHz against 166.7 on seed 1, 150.24 to 153.66 on seeds 2 to 4, e910c08); fabric 131.51 MHz (seed 1, 3470947), classifier 125.0 and 121.7 MHz (seeds 1 and 2, f2b9e51), ingress buffer 119.10, 109.27 and 111.63 MHz (seeds 1 to 3, f0e22be), each on its branch before the merge; the rest met at 045b8fb (`runs/2026-12-21-area-rework-and-routing.md` and the unit notes) | e910c08, 3470947, f2b9e51, f0e22be, 045b8fb |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
@@ -88,7 +89,7 @@ Parts not yet built:
 
 Misses:
 
-- `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
+- `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. The flow is timing-driven and holds the units to regions since b5d54e0, and its first full run had not finished routing when its record was written (`runs/2026-12-23-timing-driven-regions.md`). No hold figure and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
 - `time_unit` reaches 142.41 MHz on `clk_tx` out of context against 166.7 MHz at e910c08 (seed 1; 150.24 to 153.66 MHz on seeds 2 to 4). The worst paths left run from an engine's fetch register through five LUT levels into its issue decision, and from the bank bit through the select of the cycle time in force into the division remainder, both mostly routing.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
@@ -98,6 +99,8 @@ Misses:
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
 Weaknesses found and not yet fixed:
+
+- The static placer keeps to the placement regions only when it legalises, not in its global solve, so the regions of `flow/regions.tsv` added about a quarter to the wirelength at legalisation on every seed of b5d54e0. Whether the refinement wins it back, and whether the regions help timing at all, is not yet known.
 
 - nextpnr 0.11.1 gives no hold slack for the ECP5. It checks hold after routing but lists only violations, and only in its log, so `make pnr` reports listed violations per clock and seed, or none. The release will take hold as met when every routing run finishes without `--timing-allow-fail` and lists no violation. This version applies the clock-to-clock delay of related clocks with the wrong sign, so a path captured by the later of two related clocks is never listed (`doc/flow.rst`, Hold).
 
