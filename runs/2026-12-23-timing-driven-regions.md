@@ -24,12 +24,12 @@ At b5d54e0 the hook joins a LUT and the flip-flop on its output into one block, 
 
 The second run started at 06:10 with the hook of b5d54e0. Every seed left the legaliser, in 2 to 9 minutes, and entered the annealing refinement:
 
-| Seed | Global iterations | HPWL before legalisation | HPWL after legalisation | Refinement wirelength, last line read |
+| Seed | Global iterations | HPWL before legalisation | HPWL after legalisation | Refinement wirelength at 06:58 |
 |---|---|---|---|---|
-| 1 | 551 | 620,312 | 783,828 | 693,067 (iteration 5) |
-| 2 | 583 | 654,623 | 827,290 | 722,888 (iteration 5) |
-| 3 | 583 | 667,100 | 836,365 | 834,335 (iteration 1) |
-| 4 | 583 | 644,633 | 812,192 | 810,170 (iteration 1) |
+| 1 | 551 | 620,312 | 783,828 | 651,652 (iteration 25) |
+| 2 | 583 | 654,623 | 827,290 | 674,700 (iteration 20) |
+| 3 | 583 | 667,100 | 836,365 | 684,570 (iteration 20) |
+| 4 | 583 | 644,633 | 812,192 | 666,607 (iteration 20) |
 
 ```
 Info: Strict legalising 70680 cells...
@@ -38,11 +38,11 @@ Info: Running simulated annealing placer for refinement.
 Info:   at iteration #5: temp = 0.000000, timing cost = 2000, wirelen = 693067
 ```
 
-Legalisation added 163,517 to 172,667 to the half-perimeter wirelength of every seed. The static placer's global solve does not know the regions, so it places the cells as if there were none, and only its legaliser and the annealing refinement keep to them. A cell that the solve put outside its region is moved to a site inside it found by a random search whose radius grows from the solver's position, so it lands near the region's edge. The growth is about a quarter of the wirelength, and the refinement had won back about half of it on seeds 1 and 2 by its fifth iteration. The untimed placement of the first routed result ended its refinement at a wirelength of 523,466 on seed 1 (960803b), so the placements of this run will start routing with longer nets unless the refinement closes the gap.
+Legalisation added 163,517 to 172,667 to the half-perimeter wirelength of every seed. The static placer's global solve does not know the regions, so it places the cells as if there were none, and only its legaliser and the annealing refinement keep to them. A cell that the solve put outside its region is moved to a site inside it found by a random search whose radius grows from the solver's position, so it lands near the region's edge. The growth is about a quarter of the wirelength. By 06:58 the refinement had won back 81 to 90% of it, and it was still falling by a few hundred an iteration. The untimed placement of the first routed result ended its refinement at a wirelength of 523,466 on seed 1 (960803b), so the placements of this run will start routing with longer nets unless the refinement closes the gap.
 
 The global placement stopped at 17.7 to 18.9% logic overlap and 551 to 630 iterations in both runs, where the untimed placements of the first routed result took about 17 minutes for the whole placement. With timing, the global placement took about 25 minutes of wall time in the second run at a load near 30.
 
-At the time of writing (06:46) no seed had finished placement, so nothing was routed. Whether timing-driven routing converges on this design is still open, and no router2 heat map exists for it.
+At the time of writing (06:58) no seed had finished placement, so nothing was routed. Whether timing-driven routing converges on this design is still open, and no router2 heat map exists for it.
 
 ## Utilization
 
