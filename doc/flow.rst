@@ -89,7 +89,7 @@ Settings
    synthesis options, synthesis, ``-nowidelut``
    lint options, lint, ``--lint-only -Wall``
 
-The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 4) sets how many seeds are placed and routed side by side. Each run takes one core and about 4 GB.
+The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 4) sets how many seeds are placed and routed side by side. Each run takes one core, and a placement run of the whole switch holds about 1.3 GB.
 
 Router2 runs with its alternate weights (``--router2-alt-weights``). With the default weights the cost of present congestion starts at 0.5 and grows by 2 every iteration, and on the whole switch at 80% of the logic cells the overuse fell for six to eight iterations and then grew again on every seed. The alternate weights start that cost at 5 and keep it there while the history cost grows, so the overuse falls slowly but without turning back: on the same placement (5a1222e, seed 3) it fell from 63,787 overused wires in the first iteration to 23,423 in the thirtieth, while the default weights reached 28,270 at best (``runs/2026-12-22-router-weights-and-area.md``). With a constant cost, though, the overuse stopped falling at 1,000 to 1,800 wires and stayed there for hundreds of iterations. The flow therefore lets the present cost grow by 0.02 an iteration (``router2/currCongWeightMult``, set in the routing netlist by ``scripts/route_settings.py``). On the placement of 86eb766, seed 1, that gave 1,953 overused wires at iteration 100 against 3,396 with a constant cost (``runs/2026-12-23-congestion-growth-and-row-order.md``).
 
