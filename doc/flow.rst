@@ -129,6 +129,9 @@ After the block RAMs are fixed, ``flow/nextpnr_regions.py`` holds the logic of e
    * - ``fabric``
      - x 38 to 90, y 24 to 93
      - ``u_core.u_fabric.``
+   * - ``xbar0``, ``xbar1``
+     - x 24 to 64 and x 62 to 102, y 24 to 93
+     - the crossbar's side stages ``u_core.u_fabric.u_xbar.g_side[0].`` (ports 0 to 3) and ``g_side[1].`` (ports 4 to 7)
    * - ``time``
      - x 30 to 96, y 2 to 23
      - the rest of ``u_core.u_time.`` (time base, the gate engine's shared part, resets)
@@ -138,6 +141,7 @@ The logic tiles lie at x 2 to 124 and y 2 to 93, with y 0 at the top edge, and t
 - The bands follow the block RAM rows of the ports (22, 46, 70 and 82) and overlap by two to eight rows, so that a port can borrow rows from its neighbour. The rows at y 70 and 82 are only 12 apart, so ports 2, 3, 6 and 7 get the shortest bands.
 - The block RAM plan sets the width. A left port's 24 block RAMs take x 4 to 55 of its row and a right port's x 69 to 120, and a region must contain its unit's block RAMs, so each port region spans its half of the die.
 - The fabric takes the centre and overlaps the inner 21 and 25 columns of the port regions, where each buffer's row memories and queues sit.
+- Each side stage of the crossbar takes the inner part of its side and the near half of the centre, so that a word crosses from a port's buffer to the stage and from the stage to the centre in one cycle each.
 - The time region lies along the top edge next to bank 1, which holds the host and PPS pins, and reaches down to the time base's block RAMs at y 22.
 - The host interface and the glue of ``switch_core`` are not held and go where the placer puts them.
 
