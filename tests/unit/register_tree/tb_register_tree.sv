@@ -272,6 +272,20 @@ module tb_register_tree;
       req_expected.delete(cycle);
     end
 
+    // Every register of the tree is cleared by the reset. The port bits of stream_addr are
+    // left out, because they may be a constant of the group.
+    if (rst_core) begin
+      for (int p = 0; p < NPORTS; p++)
+        if (port_we[p] !== 1'b0 || port_wdata[p] !== '0 || port_addr[p] !== '0 || stream_addr[p][11:0] !== '0)
+          error($sformatf("port %0d request fields we %b addr %h stream %h wdata %h during reset", p,
+                          port_we[p], port_addr[p], stream_addr[p], port_wdata[p]));
+      if (fabric_we !== 1'b0 || fabric_addr !== '0 || fabric_wdata !== '0)
+        error($sformatf("fabric request fields we %b addr %h wdata %h during reset", fabric_we, fabric_addr, fabric_wdata));
+      if (time_group_we !== 1'b0 || time_group_addr !== '0 || time_group_wdata !== '0)
+        error($sformatf("time group request fields we %b addr %h wdata %h during reset", time_group_we,
+                        time_group_addr, time_group_wdata));
+    end
+
     // master reply
     if (rst_core && (m_ack !== 1'b0 || m_rdata !== '0))
       error($sformatf("m_ack %b m_rdata %h during reset", m_ack, m_rdata));
@@ -689,6 +703,28 @@ module tb_register_tree;
     end_case();
   endtask
 
+  // The reset is asynchronous, so a reg_req or an m_ack in the cycle of its assertion drops
+  // at once.
+  task automatic case_reset_at_once();
+    int start;
+    begin_case("reset_clears_outputs_at_once");
+    for (int s = 0; s < NSLAVES; s++) begin
+      issue(s, edge_local(s, 1'b1), 1'b1, '1, 4, $urandom, start, 1'b0);
+      assert_reset();
+      wait_cycles(3);
+      release_reset();
+      wait_cycles(2);
+
+      issue(s, edge_local(s, 1'b1), 1'b0, '0, 2, $urandom | 32'h1, start);
+      wait_until(start + 5);
+      assert_reset();
+      wait_cycles(3);
+      release_reset();
+      wait_cycles(2);
+    end
+    end_case();
+  endtask
+
   // A request in the last cycle of reset is not taken, and one in the first cycle after is.
   task automatic case_first_cycle();
     int start;
@@ -751,12 +787,12 @@ module tb_register_tree;
   endfunction
 
   initial begin
-    string names [17] = '{"port_group_routing", "fabric_routing", "time_group_routing", "latency_3_plus_L",
+    string names [18] = '{"port_group_routing", "fabric_routing", "time_group_routing", "latency_3_plus_L",
                           "rdata_from_target_only", "miss_answered_next_cycle", "miss_clears_active_flags",
                           "back_to_back_other_groups", "back_to_back_same_group", "silent_slave_then_late_ack",
                           "late_ack_of_next_target_passes", "late_ack_in_next_request_cycle",
                           "early_request_drops_old_reply", "m_ack_for_each_target_ack", "nothing_during_reset",
-                          "request_first_cycle_after_reset", "reset_in_traffic"};
+                          "request_first_cycle_after_reset", "reset_in_traffic", "reset_clears_outputs_at_once"};
     int planned;
     int seed;
     if (!$value$plusargs("case=%s", only)) only = "";
@@ -806,6 +842,7 @@ module tb_register_tree;
     if (wanted(names[14])) case_reset_quiet();
     if (wanted(names[15])) case_first_cycle();
     if (wanted(names[16])) case_reset_mid_traffic();
+    if (wanted(names[17])) case_reset_at_once();
     $display("    %0d slave requests and %0d m_ack seen in %0d cycles", requests_seen, acks_seen, cycle);
     $display("DONE");
     $finish;
