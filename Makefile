@@ -179,7 +179,7 @@ test-common:
 	BUILD=$(abspath $(BUILD)) bash tests/common/run.sh
 
 faults:
-	$(PYTHON) scripts/plant_faults.py run --checks pinout,flow,test-common,lint,unit-host_if --work $(BUILD)/faults
+	$(PYTHON) scripts/plant_faults.py run --checks pinout,flow,test-common,lint,unit-host_if,unit-register_tree --work $(BUILD)/faults
 
 # Synthesis and the pack check take longest, so they run beside the other steps.
 CI_STEPS      := lint test check-pinout check-flow faults

@@ -29,6 +29,7 @@ CHECKS = {
     "unit-classifier": ["bash", "tests/unit/classifier/run.sh"],
     "unit-fabric": ["bash", "tests/unit/fabric/run.sh"],
     "unit-time_unit": ["bash", "tests/unit/time_unit/run.sh"],
+    "unit-register_tree": ["bash", "tests/unit/register_tree/run.sh"],
 }
 CHECK_TIMEOUT = 1200
 SKIP = {".git", "build"}
