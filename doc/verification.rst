@@ -245,6 +245,11 @@ Carry cells
 
 The classifier builds its rate, release and deadline adders from CCU2C cells when ``SYNTHESIS`` is defined, with the choice of the first operand inside the cells' truth tables, and from plain expressions otherwise. Every other simulation sees the plain expressions, so ``tests/carry/run.sh`` runs the classifier's unit testbench once more with ``SYNTHESIS`` defined and the ECP5 cell models of Yosys in place of the classifier's own port list of the cell. It fails unless the build contains the classifier's carry cells and every case passes. With one truth table changed by one bit, 11 of its 31 cases fail.
 
+Register tree
+-------------
+
+``tests/unit/register_tree`` runs ``register_tree`` alone against a model of each of its 43 slaves. Every ``reg_req`` and every ``m_ack`` must appear in the cycle that ``doc/spec.rst`` (Register tree) gives for it, with the expected address, write flag and data, and nothing else may appear. Slaves other than the target acknowledge at random and drive random read data in every cycle. The cases cover every slave at both ends of its window, latencies of 0 to 60 cycles, misses, back-to-back requests, slaves that never answer or answer late, and resets asserted under traffic and in the cycle of a request or a reply, with a request in the first cycle after release. All 18 cases pass at 8598a6e, and the planted fault F021 fails 17 of them.
+
 Not covered yet
 ---------------
 
