@@ -136,7 +136,7 @@ Planted faults
 
 ``plant_faults.py run`` finds each row's line again by its anchor, so a fault follows its line when the line moves, and falls back to the most similar line of the file when the line was rewritten. It copies the tree under ``build/faults``, plants the fault, runs the row's check in the copy and expects it to fail. Each check first runs once on an unchanged copy and must pass there. A row whose line cannot be found, whose check cannot run, or whose fault is not caught fails the run.
 
-Rows are only added. A row leaves the table only when its line no longer builds or its logic is deleted. A fault that is shown to be equivalent stays, with ``equivalent`` in its status column and the reason in its note, and another row is drawn in its place. CI plants every active row whose check is in its list (``pinout``, ``flow``, ``test-common``, ``lint`` and ``unit-host_if``).
+Rows are only added. A row leaves the table only when its line no longer builds or its logic is deleted. A fault that is shown to be equivalent stays, with ``equivalent`` in its status column and the reason in its note, and another row is drawn in its place. CI plants every active row whose check is in its list (``pinout``, ``flow``, ``test-common``, ``lint``, ``unit-host_if`` and ``unit-register_tree``).
 
 Not built yet
 -------------
