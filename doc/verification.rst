@@ -373,6 +373,10 @@ Limits of the new cases:
 - The receive port cases find the end of the receive-side reset on ``rst_rx`` inside ``rx_port``, so a change of that name breaks their build.
 - The time unit case accepts a missing record for the SFD of the first tick after ``rst_tx``, as the note allows, and so cannot tell a lost record from a late crossing reset.
 - The refill case passes on b2c2493 as well. There the allocation register was already refilled in the cycle after a take, and only the free list's own assertion allowed a second empty cycle.
+Register tree
+-------------
+
+``tests/unit/register_tree`` runs ``register_tree`` alone against a model of each of its 43 slaves. Every ``reg_req`` and every ``m_ack`` must appear in the cycle that ``doc/spec.rst`` (Register tree) gives for it, with the expected address, write flag and data, and nothing else may appear. Slaves other than the target acknowledge at random and drive random read data in every cycle. The cases cover every slave at both ends of its window, latencies of 0 to 60 cycles, misses, back-to-back requests, slaves that never answer or answer late, and resets asserted under traffic and in the cycle of a request or a reply, with a request in the first cycle after release. All 18 cases pass at 8598a6e, and the planted fault F021 fails 17 of them.
 
 Not covered yet
 ---------------
