@@ -11,6 +11,7 @@ module tb_register_tree;
   localparam int      MISS    = -1;
   localparam int      SILENT  = -1;          // latency of a slave that never answers
   localparam int      GIVE_UP = 64;          // cycles the master waits for m_ack
+  localparam int      LEAD_MAX = 4;          // most cycles between setting m_addr and m_req
 
   // CLOCK AND DUT
   logic clk = 1'b0;
@@ -237,6 +238,13 @@ module tb_register_tree;
     end
   endfunction
 
+  // MASTER ADDRESS
+  // The master sets m_addr one to LEAD_MAX cycles before m_req and holds it through the
+  // cycle of m_ack, or until the time-out for a slave that never answers.
+  bit address_held;
+  int address_set;                           // cycle in which m_addr was set
+  int lead_seen [int];                       // requests by cycles of lead
+
   // MONITOR
   logic [31:0] rdata_held;
 
@@ -311,12 +319,13 @@ module tb_register_tree;
 
     drive_slaves();
 
-    // The tree reads the request fields only with m_req.
+    // The tree reads m_we and m_wdata only with m_req, and m_addr in that cycle and the one
+    // before, so every field the master does not hold is scrambled.
     if (!m_req) begin
       m_we    = 1'($urandom);
-      m_addr  = 24'($urandom);
       m_wdata = $urandom;
     end
+    if (!address_held) m_addr = 24'($urandom);
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -335,45 +344,78 @@ module tb_register_tree;
     while (cycle < at) next_cycle();
   endtask
 
-  // Raise m_req in this cycle. The reply is expected at 3 + L unless told otherwise.
-  task automatic issue(int s, logic [15:0] local_addr, bit we, logic [31:0] wdata, int lat,
-                       logic [31:0] data, output int start, input bit answered = 1'b1);
-    latency[s]    = lat;
-    reply_data[s] = data;
+  // ADDRESS AHEAD OF REQUEST
+  function automatic int pick_lead();
+    return ($urandom % 2) ? 1 : 2 + int'($urandom % (LEAD_MAX - 1));
+  endfunction
+
+  task automatic set_address(logic [23:0] addr);
+    m_addr       = addr;
+    address_held = 1'b1;
+    address_set  = cycle;
+  endtask
+
+  task automatic free_address();
+    address_held = 1'b0;
+  endtask
+
+  task automatic pulse(bit we, logic [31:0] wdata);
+    if (!address_held || cycle <= address_set) error("testbench raised m_req without m_addr a cycle ahead");
+    else if (lead_seen.exists(cycle - address_set)) lead_seen[cycle - address_set]++;
+    else lead_seen[cycle - address_set] = 1;
     m_req   = 1'b1;
     m_we    = we;
-    m_addr  = global_addr(s, local_addr);
     m_wdata = wdata;
-    start   = cycle;
+    next_cycle();
+    m_req = 1'b0;
+  endtask
+
+  // Raise m_req in this cycle on the address already set. The reply is expected at 3 + L
+  // unless told otherwise.
+  task automatic fire(int s, logic [15:0] local_addr, bit we, logic [31:0] wdata, int lat,
+                      logic [31:0] data, output int start, input bit answered = 1'b1);
+    latency[s]    = lat;
+    reply_data[s] = data;
+    start         = cycle;
     target_before = target_now;
     target_now    = s;
     target_moved  = start;
     expect_request(start + 1, s, we, local_addr, wdata);
     if (answered && lat != SILENT) expect_ack(start + 3 + lat, data);
-    next_cycle();
-    m_req = 1'b0;
+    pulse(we, wdata);
   endtask
 
-  task automatic issue_miss(logic [23:0] addr, bit we, logic [31:0] wdata, output int start);
-    m_req   = 1'b1;
-    m_we    = we;
-    m_addr  = addr;
-    m_wdata = wdata;
-    start   = cycle;
+  task automatic fire_miss(bit we, logic [31:0] wdata, output int start);
+    start         = cycle;
     target_before = target_now;
     target_now    = MISS;
     target_moved  = start;
     expect_ack(start + 1, '0);
-    next_cycle();
-    m_req = 1'b0;
+    pulse(we, wdata);
   endtask
 
-  // One access, returning in the first cycle in which the master may issue again.
+  // Set the address and raise m_req lead cycles later, or a random lead when it is 0.
+  task automatic issue(int s, logic [15:0] local_addr, bit we, logic [31:0] wdata, int lat,
+                       logic [31:0] data, output int start, input bit answered = 1'b1,
+                       input int lead = 0);
+    set_address(global_addr(s, local_addr));
+    wait_cycles(lead > 0 ? lead : pick_lead());
+    fire(s, local_addr, we, wdata, lat, data, start, answered);
+  endtask
+
+  task automatic issue_miss(logic [23:0] addr, bit we, logic [31:0] wdata, output int start);
+    set_address(addr);
+    wait_cycles(pick_lead());
+    fire_miss(we, wdata, start);
+  endtask
+
+  // One access, returning in the first cycle in which the master may set a new address.
   task automatic access(int s, logic [15:0] local_addr, bit we, int lat);
     int start;
     issue(s, local_addr, we, $urandom, lat, $urandom, start);
     if (lat == SILENT) wait_until(start + GIVE_UP + 1);
     else wait_until(start + 4 + lat);
+    free_address();
   endtask
 
   task automatic access_random(int s, int lat);
@@ -384,6 +426,7 @@ module tb_register_tree;
     int start;
     issue_miss(addr, 1'($urandom), $urandom, start);
     wait_until(start + 2);
+    free_address();
   endtask
 
   // Load a non-zero m_rdata, so that a later zero or a moved value shows.
@@ -391,6 +434,7 @@ module tb_register_tree;
     int start;
     issue(CYCLE, 16'h0001, 1'b0, '0, 1, $urandom | 32'h1, start);
     wait_until(start + 5);
+    free_address();
   endtask
 
   // RESET
@@ -399,6 +443,7 @@ module tb_register_tree;
     rst_core = 1'b1;
     forget_from(cycle);
     clear_pending();
+    free_address();
     target_now    = MISS;
     target_before = MISS;
   endtask
@@ -407,13 +452,6 @@ module tb_register_tree;
   task automatic release_reset();
     rst_core    = 1'b0;
     garbage_all = 1'b0;
-  endtask
-
-  task automatic reset_tree(int cycles);
-    next_cycle();
-    assert_reset();
-    wait_cycles(cycles);
-    release_reset();
   endtask
 
   task automatic drain();
@@ -526,7 +564,7 @@ module tb_register_tree;
     end_case();
   endtask
 
-  // Each request is issued in the cycle after the m_ack of the one before.
+  // Each address is set in the cycle after the m_ack of the request before.
   task automatic case_back_to_back_groups();
     int group_of_last;
     begin_case("back_to_back_other_groups");
@@ -615,6 +653,7 @@ module tb_register_tree;
   task automatic case_late_in_request_cycle();
     int start;
     int other;
+    int lead;
     logic [31:0] late;
     begin_case("late_ack_in_next_request_cycle");
     for (int s = 0; s < NSLAVES; s++)
@@ -624,10 +663,11 @@ module tb_register_tree;
         else if (s == FABRIC) continue;
         else other = (s == CYCLE) ? TIME : CYCLE;
         access_random(s, SILENT);
+        lead = pick_lead();
         late = $urandom;
-        force_ack(s, cycle, late);
-        expect_ack(cycle + 2, late);
-        issue(other, random_local(other), 1'($urandom), $urandom, 3, $urandom, start);
+        force_ack(s, cycle + lead, late);
+        expect_ack(cycle + lead + 2, late);
+        issue(other, random_local(other), 1'($urandom), $urandom, 3, $urandom, start, 1'b1, lead);
         wait_until(start + 7);
       end
     end_case();
@@ -685,12 +725,10 @@ module tb_register_tree;
         next_cycle();
         if ($urandom % 3 == 0) begin
           t = int'($urandom % (NSLAVES + 1)) - 1;
-          m_req   = 1'b1;
-          m_we    = 1'($urandom);
-          m_addr  = (t == MISS) ? 24'h000001 : global_addr(t, random_local(t));
-          m_wdata = $urandom;
-          next_cycle();
-          m_req = 1'b0;
+          set_address((t == MISS) ? 24'h000001 : global_addr(t, random_local(t)));
+          wait_cycles(pick_lead());
+          pulse(1'($urandom), $urandom);
+          free_address();
         end
       end
       next_cycle();
@@ -725,6 +763,18 @@ module tb_register_tree;
     end_case();
   endtask
 
+  // Four cycles of reset, with the next address set during them. That is allowed, because the
+  // hits are registered in every cycle, reset or not.
+  task automatic reset_with_address(logic [23:0] addr);
+    int lead;
+    next_cycle();
+    assert_reset();
+    lead = pick_lead();
+    wait_cycles(4 - lead);
+    set_address(addr);
+    wait_cycles(lead);
+  endtask
+
   // A request in the last cycle of reset is not taken, and one in the first cycle after is.
   task automatic case_first_cycle();
     int start;
@@ -732,21 +782,15 @@ module tb_register_tree;
     for (int s = MISS; s < NSLAVES; s++) begin
       logic [15:0] a;
       a = (s == MISS) ? 16'h0 : random_local(s);
-      next_cycle();
-      assert_reset();
-      wait_cycles(4);
-      m_req   = 1'b1;
-      m_we    = 1'b1;
-      m_addr  = (s == MISS) ? 24'h000003 : global_addr(s, a);
-      m_wdata = $urandom;
-      next_cycle();
-      m_req = 1'b0;
+      reset_with_address((s == MISS) ? 24'h000003 : global_addr(s, a));
+      pulse(1'b1, $urandom);
       release_reset();
       wait_cycles(70);
 
-      reset_tree(4);
-      if (s == MISS) issue_miss(24'h000008, 1'b1, $urandom, start);
-      else issue(s, a, 1'($urandom), $urandom, $urandom % 4, $urandom, start);
+      reset_with_address((s == MISS) ? 24'h000008 : global_addr(s, a));
+      release_reset();
+      if (s == MISS) fire_miss(1'b1, $urandom, start);
+      else fire(s, a, 1'($urandom), $urandom, $urandom % 4, $urandom, start);
       wait_cycles(8);
     end
     end_case();
@@ -778,6 +822,31 @@ module tb_register_tree;
     end_case();
   endtask
 
+  // BROKEN ADDRESS RULE
+  // With +break_address_rule the bench moves m_addr in the cycle of m_req after a few legal
+  // accesses. The tree's assertion must stop the run at the clock edge that takes the request,
+  // whose time is printed with BREAK in picoseconds.
+  task automatic break_address_rule();
+    int s;
+    logic [15:0] local_addr;
+    begin_case("legal_accesses_before_break");
+    repeat (30) access_random($urandom % NSLAVES, $urandom % 4);
+    end_case();
+
+    case_name = "address_moved_with_m_req";
+    s = $urandom % NSLAVES;
+    do local_addr = random_local(s); while (global_addr(s, local_addr) == m_addr);
+    set_address(global_addr(s, local_addr));
+    $display("BREAK %0d", longint'(($realtime - 1.0 + PERIOD) * 1000.0));
+    m_req   = 1'b1;
+    m_we    = 1'b0;
+    m_wdata = '0;
+    next_cycle();
+    m_req = 1'b0;
+    wait_cycles(4);
+    $display("FAIL m_addr moved in the cycle of m_req and the tree went on");
+  endtask
+
   // MAIN
   // +case=name runs one case alone.
   string only;
@@ -800,6 +869,7 @@ module tb_register_tree;
     void'($urandom(seed));
     planned = 0;
     foreach (names[i]) if (wanted(names[i])) planned++;
+    if ($test$plusargs("break_address_rule")) planned = 1;
     $display("PLAN %0d", planned);
 
     cycle           = 0;
@@ -821,9 +891,17 @@ module tb_register_tree;
       slave_ack[s]   = 1'b0;
       slave_rdata[s] = '0;
     end
+    address_held    = 1'b0;
+    address_set     = 0;
     wait_cycles(6);
     release_reset();
     wait_cycles(4);
+
+    if ($test$plusargs("break_address_rule")) begin
+      break_address_rule();
+      $display("DONE");
+      $finish;
+    end
 
     if (wanted(names[0]))  case_routing(names[0], 0, FABRIC - 1);
     if (wanted(names[1]))  case_routing(names[1], FABRIC, FABRIC);
@@ -844,6 +922,7 @@ module tb_register_tree;
     if (wanted(names[16])) case_reset_mid_traffic();
     if (wanted(names[17])) case_reset_at_once();
     $display("    %0d slave requests and %0d m_ack seen in %0d cycles", requests_seen, acks_seen, cycle);
+    foreach (lead_seen[n]) $display("    %0d requests with m_addr set %0d cycles ahead", lead_seen[n], n);
     $display("DONE");
     $finish;
   end
