@@ -376,7 +376,32 @@ Limits of the new cases:
 Register tree
 -------------
 
-``tests/unit/register_tree`` runs ``register_tree`` alone against a model of each of its 43 slaves. Every ``reg_req`` and every ``m_ack`` must appear in the cycle that ``doc/spec.rst`` (Register tree) gives for it, with the expected address, write flag and data, and nothing else may appear. Slaves other than the target acknowledge at random and drive random read data in every cycle. The cases cover every slave at both ends of its window, latencies of 0 to 60 cycles, misses, back-to-back requests, slaves that never answer or answer late, and resets asserted under traffic and in the cycle of a request or a reply, with a request in the first cycle after release. All 18 cases pass at 8598a6e, and the planted fault F021 fails 17 of them.
+``tests/unit/register_tree`` runs ``register_tree`` alone against a model of each of its 43 slaves. Every ``reg_req`` and every ``m_ack`` must appear in the cycle that ``doc/spec.rst`` (Register tree) gives for it, with the expected address, write flag and data, and nothing else may appear. Slaves other than the target acknowledge at random and drive random read data in every cycle. The cases cover every slave at both ends of its window, latencies of 0 to 60 cycles, misses, back-to-back requests, slaves that never answer or answer late, and resets asserted under traffic and in the cycle of a request or a reply, with a request in the first cycle after release.
+
+The testbench master keeps the address rule of the specification. It sets ``m_addr`` 1 to 4 cycles before ``m_req``, with a lead of one cycle for about half of the requests, and holds it through the cycle of ``m_ack`` or until its 64-cycle time-out. While no request is pending, ``m_addr`` is given a random value in every cycle, and ``m_we`` and ``m_wdata`` are randomized in every cycle without ``m_req``. The next address is set in the cycle after ``m_ack`` at the earliest, so the back-to-back cases raise ``m_req`` two cycles after the previous ``m_ack``. That is one cycle sooner than ``host_if`` can. For a request in the first cycle after a reset, the address is set during the reset. The early-request case moves the address before the earlier reply on purpose, because that case lies outside the master's rule of one outstanding request.
+
+A second run with ``+break_address_rule`` makes 30 legal accesses and then changes ``m_addr`` in the cycle of ``m_req``. ``run.sh`` counts it as a pass only when the legal accesses pass, the first error of the run is the tree's address assertion, and it stops the run at the clock edge that takes the bad request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (tests of 92eec15)
+     - Result
+   * - 18 cases, seeds 1, 2 and 7
+     - all pass. Seed 1 raises 4,811 requests, 2,465 with a lead of 1 cycle and 789, 756 and 801 with 2, 3 and 4
+   * - ``+break_address_rule``, seed 1
+     - pass, the assertion stops the run at 2,952 ns
+   * - planted fault F026
+     - caught, 18 of the 19 fail (only ``time_group_routing`` passes)
+   * - copy of the tree without the address assertion
+     - ``address_moved_with_m_req_stops`` fails, the run goes on
+   * - copy of the tree with the assertion one cycle late
+     - ``address_moved_with_m_req_stops`` fails, the assertion comes one clock edge after the bad request
+
+The two copies of the tree were one-off mutations given to the runner through ``HOST_RTL`` and were not committed. Limits of the test:
+
+- The tree reads ``m_addr`` only in the cycle of ``m_req`` and the one before, and its assertion checks only that pair. An address that moves between ``m_req`` and ``m_ack`` is not detected by the tree or by this test.
+- No case sets the next address in the cycle of ``m_ack`` itself, which the words "until the acknowledge" of the specification leave open.
 
 Not covered yet
 ---------------
