@@ -1,0 +1,33 @@
+# Case results of a frer testbench, with every assertion of the unit charged to the case that
+# was running when it fired.
+/^CASE / {
+  current = $2
+  next
+}
+
+/%Error|%Warning|Assertion failed/ {
+  if (current == "") {
+    print "STRAY " $0
+  } else {
+    fired[current]++
+    if (fired[current] <= 3) first[current] = first[current] "    " $0 "\n"
+  }
+  next
+}
+
+/^(PASS|FAIL) / {
+  name = $2
+  if (fired[name] > 0) {
+    if ($1 == "PASS") print "FAIL " name " (" fired[name] " unit assertions)"
+    else print $0 " and " fired[name] " unit assertions"
+    printf "%s", first[name]
+  } else {
+    print
+  }
+  current = ""
+  next
+}
+
+/^    / {
+  print
+}
