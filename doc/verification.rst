@@ -245,6 +245,99 @@ Carry cells
 
 The classifier builds its rate, release and deadline adders from CCU2C cells when ``SYNTHESIS`` is defined, with the choice of the first operand inside the cells' truth tables, and from plain expressions otherwise. Every other simulation sees the plain expressions, so ``tests/carry/run.sh`` runs the classifier's unit testbench once more with ``SYNTHESIS`` defined and the ECP5 cell models of Yosys in place of the classifier's own port list of the cell. It fails unless the build contains the classifier's carry cells and every case passes. With one truth table changed by one bit, 11 of its 31 cases fail.
 
+802.1CB unit tests
+------------------
+
+``tests/unit/frer_eliminate`` and ``tests/unit/frer_replicate`` drive each 802.1CB module alone at its ports. They are written from ``doc/units/frer.rst``, ``doc/spec.rst`` (802.1CB) and ``doc/interface.rst`` (802.1CB block), and the RTL was read only for its port list. Expected results, entries and counter increments are written out per case from the rules of those notes. Only the random case of two paths checks properties instead: no number is delivered twice, and every number with a good copy is delivered once.
+
+Both benches build in Verilator with ``--x-assign unique`` and run with a random reset value, so the undefined word that the block RAM model returns for a read in the cycle of a write reaches the decision as a random value and not as 0. The units' own simulation checks stay on. A check that fires is charged to the case that was running (``tests/unit/frer_common/cases.awk``), and that case fails. The host side follows the register bus of ``doc/spec.rst``: one request at a time, an acknowledge within 16 cycles and exactly one per request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case of ``frer_eliminate``
+     - Checks
+   * - ``take_any_after_reset``
+     - every entry reads ``take_any`` after reset, the first copy passes whatever its number and leaves only its own bit
+   * - ``ahead_within_history``
+     - numbers 1 and 15 ahead pass and shift the history, 16 ahead is a rogue and leaves the entry unchanged
+   * - ``behind_within_history_bit_clear_and_set``
+     - numbers behind by 2 and 15 with the bit clear pass without moving ``recov``, with the bit set (and at ``recov``) they are duplicates
+   * - ``rogues_ahead_and_behind``
+     - 16 ahead, 16 behind and half the number space away are rogues, counted as such, with no change to the entry
+   * - ``sequence_number_wrap``
+     - 65,530 to 3, then behind across the wrap with the bit clear, set and out of the history, and 65,535 to 0
+   * - ``history_length_register``
+     - ``CB_HISTORY`` and ``CB_RESET_INTERVAL`` reset values, 0 acting as 1, 2, and 17 and 31 acting as 16 while reading back as written
+   * - ``provisional_commit_and_withdraw``
+     - a bad end clears the bit and leaves ``recov`` and ``take_any`` alone, a good end changes nothing, the other port then passes or drops the number
+   * - ``damaged_first_copy_held_copy_forwarded``
+     - design review row 10: the first copy ends bad while the second is held, the second is released for forwarding and its good end commits the number
+   * - ``held_rx_other_committed`` and four more
+     - each cell of the held-copy table: ``HELD_RX``, ``HELD_GOOD`` and ``HELD_BAD`` against the other copy committed or withdrawn, with the release, the entry and the counters
+   * - ``held_copy_release_follows_the_other_end``
+     - row 26: a held copy is released 4 to 7 cycles after the other copy's end whether that end comes 3, 40 or 300 cycles after the hold, and never before it
+   * - ``lookup_behind_a_held_copy``
+     - the port's next lookup, offered as soon as the held copy has ended, is decided after the release, and its result comes 4 to 7 cycles after it was taken
+   * - ``bypass_port_0_then_port_4``
+     - port 4's lookup on port 0's stream taken 0 to 5 cycles later (issued 1, 1, 2, 3, 4 and 5 cycles apart), with numbers whose result (116) or entry (105) differs on a stale entry
+   * - ``bypass_lookup_then_end``
+     - a copy's end taken 1 to 5 cycles after its lookup, good and bad, then the other port's lookup of the same number and the entry
+   * - ``both_ports_in_one_cycle_port_0_wins``
+     - the same number on both ports in one cycle gives port 0 ``CB_PASS`` and port 4 ``CB_HOLD``, and different numbers are decided in port order
+   * - ``lookup_to_result_latency_4_to_7``
+     - port 0 offers an end, a lookup and an end back to back while port 4 waits, the host reads and the sweep runs every 1,024 cycles
+   * - ``history_reset_after_silence``
+     - with ``CB_RESET_INTERVAL`` 1 the age counts the sweeps, the stream is still kept 40 cycles before 3 intervals and is reset 100 cycles after 4, and a pass clears the age
+   * - ``sweep_skips_a_stream_in_use_and_stops_at_0``
+     - a stream with a provisional or held copy is not aged over 11 intervals, it is reset 3 to 4 intervals after its release, and interval 0 stops the sweep
+   * - ``register_access_of_block_0x06``
+     - ``CB_ENTRY_HIST`` holds the history of the last ``CB_ENTRY`` read of any stream, only a write with bit 31 resets an entry, and a read or reset write offered in the cycle of a lookup is ordered after it
+   * - ``register_acknowledge_under_load``
+     - 150 counter reads while both ports run copies
+   * - ``core_reset_in_traffic_and_first_cycle_after``
+     - reset with a held copy, an end and a register read in flight, no output in reset, lookups and a read in the first cycle after it, registers and entries back to their reset values
+   * - ``note_case_1_number_committed_at_the_rtag`` to ``note_case_5_no_bypass_from_old2``
+     - the five cases of ``doc/units/frer.rst`` (Test cases) as written there
+   * - ``two_paths_at_random_deliver_each_number_once``
+     - 1,600 frames of four streams on both ports from number 65,400, 0 to 70 cycles of skew, 8% of copies lost before the R-tag and 20% ending bad, host reads, and the counters against the lookups
+   * - ``end_while_idle_fires_the_unit_check``, ``lookup_while_passing_fires_the_unit_check``
+     - an end with no copy and a second lookup before the end make the unit's own checks fire (the case fails if they stay silent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case of ``frer_replicate``
+     - Checks
+   * - ``numbers_from_0_after_configuration``
+     - the first frames of a stream are numbered from 0, per port and stream, and ``CB_NUMBERED`` counts them
+   * - ``only_role_1_hit_and_kept_frames_are_numbered``
+     - roles 0, 2 and 3, a miss and a dropped frame get no number and leave the counter alone
+   * - ``eight_ports_in_one_cycle_in_frame_order``
+     - all eight ports classified in one cycle every 12 or 13 cycles for 300 rounds, numbers in each port's frame order 4 to 11 cycles after the result, host reads beside
+   * - ``sequence_number_wrap``
+     - 65,534 and 65,535 are followed by 0
+   * - ``register_access_of_block_0x06``
+     - ``CB_SEQ`` written and read at the first and last port and stream, bits 31:16 of a write ignored
+   * - ``counter_write_between_frames``
+     - a ``CB_SEQ`` write between frames of its stream, at 12 offsets: frames up to the request keep the old count, frames after the acknowledge continue from the written value
+   * - ``core_reset_keeps_the_counters``
+     - the counters survive a quiet core reset and one with a frame in flight on every port, where at most the frames in flight are skipped
+   * - ``frame_and_access_in_the_first_cycles_after_reset``
+     - a frame classified 0, 1 and 2 cycles after the reset ends is numbered, and a register read in the first cycle is answered
+   * - ``rtag_word_bytes``
+     - ``rtag_word`` gives the bytes 0xF1, 0xC1, 0, 0 and the number most significant byte first
+   * - ``results_too_close_fire_the_unit_check``
+     - every port classified in two cycles in a row makes the unit's own spacing check fire
+
+What the cases leave open:
+
+- The notes bound every result at 4 to 7 cycles, but port 0 takes a request at most every second cycle, so the worst case of the pipeline (port 4 behind three operations of port 0) cannot be built at the ports. The longest result seen is 5 cycles.
+- The withdrawal counter (0x16) is checked only where the unit note gives its value. Whether a held copy that ended bad and is discarded against a withdrawn first copy counts a withdrawal is not stated, and neither is a held copy that ended good and takes over a withdrawn number.
+- The history bits at and above ``CB_HISTORY`` are not defined, so they are masked when the length is below 16. The fields of ``CB_ENTRY`` other than bit 31 are not checked while ``take_any`` is set, and the elimination counters are checked only by their increments, because their value after a core reset is not given.
+- The replication unit is given the offsets 0x1000 to 0x1FFF on ``reg_addr``, and the elimination unit 0x0000 to 0x0FFF. The notes do not say which bits the switch decodes ahead of the two units.
+- A held copy's own release tick and the drop as late belong to the transmit MAC (row 26), which these benches do not contain. They check only that the unit releases a held copy at the other copy's end.
+
 Not covered yet
 ---------------
 

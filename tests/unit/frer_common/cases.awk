@@ -1,7 +1,12 @@
 # Case results of a frer testbench, with every assertion of the unit charged to the case that
-# was running when it fired.
+# was running when it fired. A case announced with EXPECT must make the unit's checks fire.
 /^CASE / {
   current = $2
+  next
+}
+
+/^EXPECT / {
+  expect[$2] = 1
   next
 }
 
@@ -17,7 +22,11 @@
 
 /^(PASS|FAIL) / {
   name = $2
-  if (fired[name] > 0) {
+  if (expect[name]) {
+    if (fired[name] == 0) print "FAIL " name " (the unit's checks did not fire)"
+    else if ($1 == "PASS") print $0 " (" fired[name] " unit assertions, as expected)"
+    else print
+  } else if (fired[name] > 0) {
     if ($1 == "PASS") print "FAIL " name " (" fired[name] " unit assertions)"
     else print $0 " and " fired[name] " unit assertions"
     printf "%s", first[name]

@@ -1102,9 +1102,34 @@ module tb_frer_eliminate;
     end_case();
   endtask
 
+  // PROTOCOL CHECKS OF THE UNIT
+  // Messages that the copy state does not expect. The unit's own checks must fire, and the
+  // runner fails the case if they do not.
+  task automatic case_unexpected_end();
+    int at;
+    begin_case("end_while_idle_fires_the_unit_check");
+    $display("EXPECT %s", case_name);
+    copy_stream[0] = 6;
+    copy_seq[0]    = 6;
+    finish(0, 1'b1, at);
+    step(RESULT_MAX + 1);
+    end_case();
+  endtask
+
+  task automatic case_unexpected_lookup();
+    int at;
+    begin_case("lookup_while_passing_fires_the_unit_check");
+    $display("EXPECT %s", case_name);
+    lookup(0, 6, 10, CB_PASS);
+    offer(0, 1'b0, 6, 11, 1'b0, at);
+    step(RESULT_MAX + 1);
+    results[0].delete();
+    end_case();
+  endtask
+
   // MAIN
   initial begin
-    string names [30] = '{
+    string names [32] = '{
       "take_any_after_reset", "ahead_within_history", "behind_within_history_bit_clear_and_set",
       "rogues_ahead_and_behind", "sequence_number_wrap", "history_length_register",
       "provisional_commit_and_withdraw", "damaged_first_copy_held_copy_forwarded", "held_rx_other_committed",
@@ -1116,7 +1141,8 @@ module tb_frer_eliminate;
       "register_acknowledge_under_load", "core_reset_in_traffic_and_first_cycle_after",
       "note_case_1_number_committed_at_the_rtag", "note_case_2_no_hold",
       "note_case_3_release_only_by_a_commit", "note_case_4_no_bypass", "note_case_5_no_bypass_from_old2",
-      "two_paths_at_random_deliver_each_number_once"};
+      "two_paths_at_random_deliver_each_number_once", "end_while_idle_fires_the_unit_check",
+      "lookup_while_passing_fires_the_unit_check"};
     int planned;
     if (!$value$plusargs("case=%s", only)) only = "";
     planned = 0;
@@ -1156,6 +1182,8 @@ module tb_frer_eliminate;
     if (wanted(names[27])) case_note_4();
     if (wanted(names[28])) case_note_5();
     if (wanted(names[29])) case_random_paths();
+    if (wanted(names[30])) case_unexpected_end();
+    if (wanted(names[31])) case_unexpected_lookup();
     $display("DONE");
     $finish;
   end

@@ -462,13 +462,29 @@ module tb_frer_replicate;
     end_case();
   endtask
 
+  // Every port classified in two cycles in a row breaks the 12-cycle spacing, and the unit's
+  // own check must fire.
+  task automatic case_spacing_check();
+    begin_case("results_too_close_fire_the_unit_check");
+    $display("EXPECT %s", case_name);
+    for (int p = 0; p < NPORTS; p++) cls[p] = make_cls(2, CB_ROLE_REPLICATE);
+    cls_valid = '1;
+    step(2);
+    cls_valid = '0;
+    for (int p = 0; p < NPORTS; p++) last_cls[p] = cycle;
+    step(SEQ_MAX + 2);
+    clear_logs();
+    end_case();
+  endtask
+
   // MAIN
   initial begin
-    string names [9] = '{
+    string names [10] = '{
       "numbers_from_0_after_configuration", "only_role_1_hit_and_kept_frames_are_numbered",
       "eight_ports_in_one_cycle_in_frame_order", "sequence_number_wrap", "register_access_of_block_0x06",
       "counter_write_between_frames", "core_reset_keeps_the_counters",
-      "frame_and_access_in_the_first_cycles_after_reset", "rtag_word_bytes"};
+      "frame_and_access_in_the_first_cycles_after_reset", "rtag_word_bytes",
+      "results_too_close_fire_the_unit_check"};
     int planned;
     if (!$value$plusargs("case=%s", only)) only = "";
     planned = 0;
@@ -493,6 +509,7 @@ module tb_frer_replicate;
     if (wanted(names[6])) case_core_reset();
     if (wanted(names[7])) case_first_cycle_after_reset();
     if (wanted(names[8])) case_rtag_word();
+    if (wanted(names[9])) case_spacing_check();
     $display("DONE");
     $finish;
   end
