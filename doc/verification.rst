@@ -281,6 +281,8 @@ Both benches build in Verilator with ``--x-assign unique`` and run with a random
      - the port's next lookup, offered as soon as the held copy has ended, is decided after the release, and its result comes 4 to 7 cycles after it was taken
    * - ``bypass_port_0_then_port_4``
      - port 4's lookup on port 0's stream taken 0 to 5 cycles later (issued 1, 1, 2, 3, 4 and 5 cycles apart), with numbers whose result (116) or entry (105) differs on a stale entry
+   * - ``bypass_ignores_other_streams``
+     - the same distances with port 4 on another stream, which must be decided on its own entry
    * - ``bypass_lookup_then_end``
      - a copy's end taken 1 to 5 cycles after its lookup, good and bad, then the other port's lookup of the same number and the entry
    * - ``both_ports_in_one_cycle_port_0_wins``

@@ -513,39 +513,63 @@ module tb_frer_eliminate;
   endtask
 
   // PIPELINE
+  // Port 0 looks up first and port 4 d cycles later.
+  task automatic lookup_pair(int d, int stream0, int seq0, int stream1, int seq1, int code0, int code1);
+    int at0;
+    int at1;
+    int start;
+    start = cycle;
+    fork
+      offer(0, 1'b0, stream0, seq0, 1'b0, at0);
+      begin
+        step(d);
+        offer(1, 1'b0, stream1, seq1, 1'b0, at1);
+      end
+    join
+    if (at0 != start || at1 != start + d)
+      error($sformatf("d %0d: lookups taken at +%0d and +%0d", d, at0 - start, at1 - start));
+    check_result(0, at0, code0, $sformatf("lookup of %0d, d %0d", seq0, d));
+    check_result(1, at1, code1, $sformatf("lookup of %0d on stream %0d, d %0d", seq1, stream1, d));
+  endtask
+
+  // Both copies pass and end good.
+  task automatic passing_pair(int d, int stream0, int seq0, int stream1, int seq1);
+    lookup_pair(d, stream0, seq0, stream1, seq1, CB_PASS, CB_PASS);
+    fork
+      finish_wait(0, 1'b1);
+      finish_wait(1, 1'b1);
+    join
+  endtask
+
   // Port 4 offers its lookup d cycles after port 0's on the same stream, so that the two
   // operations issue 1, 1, 2, 3, 4 and 5 cycles apart. The numbers are chosen so that a stale
   // entry gives a different result (116) or a different entry (105).
   task automatic case_bypass_cross_port();
-    int at0;
-    int at1;
-    int start;
     begin_case("bypass_port_0_then_port_4");
     for (int d = 0; d <= 5; d++)
       for (int variant = 0; variant < 2; variant++) begin
         int stream = 2 * d + variant;
-        int second = variant == 0 ? 116 : 105;
         prime(0, stream, 100);
         step(2);
-        start = cycle;
-        fork
-          offer(0, 1'b0, stream, 110, 1'b0, at0);
-          begin
-            step(d);
-            offer(1, 1'b0, stream, second, 1'b0, at1);
-          end
-        join
-        if (at0 != start || at1 != start + d)
-          error($sformatf("d %0d: lookups taken at +%0d and +%0d", d, at0 - start, at1 - start));
-        check_result(0, at0, CB_PASS, $sformatf("lookup of 110, d %0d", d));
-        check_result(1, at1, CB_PASS, $sformatf("lookup of %0d, d %0d", second, d));
-        fork
-          finish_wait(0, 1'b1);
-          finish_wait(1, 1'b1);
-        join
+        passing_pair(d, stream, 110, stream, variant == 0 ? 116 : 105);
         if (variant == 0) check_entry(stream, 0, 116, 16'h0041);
         else check_entry(stream, 0, 110, 16'h0421);
       end
+    end_case();
+  endtask
+
+  // The same distances with port 4 on another stream: no source of the bypass may stand in
+  // for an entry of a different stream.
+  task automatic case_bypass_other_stream();
+    begin_case("bypass_ignores_other_streams");
+    for (int d = 0; d <= 5; d++) begin
+      prime(0, 2 * d, 100);
+      prime(1, 2 * d + 1, 5000);
+      step(2);
+      passing_pair(d, 2 * d, 110, 2 * d + 1, 5001);
+      check_entry(2 * d, 0, 110, 16'h0401);
+      check_entry(2 * d + 1, 0, 5001, 16'h0003);
+    end
     end_case();
   endtask
 
@@ -932,19 +956,7 @@ module tb_frer_eliminate;
 
   task automatic note_pair(int offset, int stream);
     int at0;
-    int at1;
-    int start;
-    start = cycle;
-    fork
-      offer(0, 1'b0, stream, 65535, 1'b0, at0);
-      begin
-        step(offset);
-        offer(1, 1'b0, stream, 65535, 1'b0, at1);
-      end
-    join
-    if (at1 - at0 != offset) error($sformatf("lookups taken %0d apart, planned %0d", at1 - at0, offset));
-    check_result(0, at0, CB_PASS, $sformatf("port 0 lookup, offset %0d", offset));
-    check_result(1, at1, CB_HOLD, $sformatf("port 4 lookup, offset %0d", offset));
+    lookup_pair(offset, stream, 65535, stream, 65535, CB_PASS, CB_HOLD);
     finish(0, 1'b1, at0);
     check_release(1, at0, 1'b0);
     finish_wait(1, 1'b1);
@@ -1129,7 +1141,7 @@ module tb_frer_eliminate;
 
   // MAIN
   initial begin
-    string names [32] = '{
+    string names [33] = '{
       "take_any_after_reset", "ahead_within_history", "behind_within_history_bit_clear_and_set",
       "rogues_ahead_and_behind", "sequence_number_wrap", "history_length_register",
       "provisional_commit_and_withdraw", "damaged_first_copy_held_copy_forwarded", "held_rx_other_committed",
@@ -1142,7 +1154,7 @@ module tb_frer_eliminate;
       "note_case_1_number_committed_at_the_rtag", "note_case_2_no_hold",
       "note_case_3_release_only_by_a_commit", "note_case_4_no_bypass", "note_case_5_no_bypass_from_old2",
       "two_paths_at_random_deliver_each_number_once", "end_while_idle_fires_the_unit_check",
-      "lookup_while_passing_fires_the_unit_check"};
+      "lookup_while_passing_fires_the_unit_check", "bypass_ignores_other_streams"};
     int planned;
     if (!$value$plusargs("case=%s", only)) only = "";
     planned = 0;
@@ -1184,6 +1196,7 @@ module tb_frer_eliminate;
     if (wanted(names[29])) case_random_paths();
     if (wanted(names[30])) case_unexpected_end();
     if (wanted(names[31])) case_unexpected_lookup();
+    if (wanted(names[32])) case_bypass_other_stream();
     $display("DONE");
     $finish;
   end
