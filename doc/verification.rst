@@ -250,7 +250,7 @@ The classifier builds its rate, release and deadline adders from CCU2C cells whe
 
 ``tests/unit/frer_eliminate`` and ``tests/unit/frer_replicate`` drive each 802.1CB module alone at its ports. They are written from ``doc/units/frer.rst``, ``doc/spec.rst`` (802.1CB) and ``doc/interface.rst`` (802.1CB block), and the RTL was read only for its port list. Expected results, entries and counter increments are written out per case from the rules of those notes. Only the random case of two paths checks properties instead: no number is delivered twice, and every number with a good copy is delivered once.
 
-Both benches build in Verilator with ``--x-assign unique`` and run with a random reset value, so the undefined word that the block RAM model returns for a read in the cycle of a write reaches the decision as a random value and not as 0. The units' own simulation checks stay on. A check that fires is charged to the case that was running (``tests/unit/frer_common/cases.awk``), and that case fails. The host side follows the register bus of ``doc/spec.rst``: one request at a time, an acknowledge within 16 cycles and exactly one per request.
+Both benches build in Verilator with ``--x-assign unique`` and run with a random reset value, so the undefined word that the block RAM model returns for a read in the cycle of a write reaches the decision as a random value and not as 0. The units' own simulation checks stay on. A check that fires is charged to the case that was running (``tests/unit/frer_common/cases.awk``), and that case fails. The host side follows the register bus of ``doc/spec.rst`` with one request at a time, and every request must get exactly one acknowledge within the 16 cycles of the unit note.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +331,56 @@ Both benches build in Verilator with ``--x-assign unique`` and run with a random
      - ``rtag_word`` gives the bytes 0xF1, 0xC1, 0, 0 and the number most significant byte first
    * - ``results_too_close_fire_the_unit_check``
      - every port classified in two cycles in a row makes the unit's own spacing check fire
+
+Results
+~~~~~~~
+
+At dadb45a ``make test`` gives 277 passed and 0 failed, with 3 known misses, and ``make lint`` is clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Cases
+     - Pass
+     - Known miss
+   * - ``frer_eliminate``
+     - 33
+     - 32
+     - ``lookup_behind_a_held_copy``
+   * - ``frer_replicate``
+     - 10
+     - 9
+     - ``frame_and_access_in_the_first_cycles_after_reset``
+
+The two misses are listed in ``tests/known_failures.txt``:
+
+- ``lookup_behind_a_held_copy``. The unit takes the port's next lookup into its request register while the held copy waits and decides it after the release, 26 cycles after the take. The port table of ``doc/units/frer.rst`` bounds every result at 4 to 7 cycles after the take, while the same note says that the lookup stays in its request register. One of the two rules must change.
+- ``frame_and_access_in_the_first_cycles_after_reset``. A frame classified in the first cycle after a core reset ends gets no number and leaves its counter alone. Frames 1 and 2 cycles later are numbered, and a register read in the first cycle is answered. ``cls_valid`` has no handshake, so the frame is numbered by nobody.
+
+``bypass_ignores_other_streams`` was added after fault F021, whose line was drawn from the RTL, showed that the same-stream cases of the bypass table miss a select that ignores the stream.
+
+In the random case of two paths 2,934 lookups were made and 158 copies held, no number was lost or delivered twice, and the longest result came 5 cycles after its take.
+
+We planted faults F021 to F023 of ``faults/table.csv`` with ``scripts/plant_faults.py plant`` into copies of dadb45a and ran the bench of the unit concerned. Each was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Cases that fail
+   * - F021
+     - the early ``old1`` select of ``frer_eliminate`` ignores the stream
+     - 5 besides the known miss, among them ``bypass_ignores_other_streams`` and the random case, with 1,034 firings of the unit's checks
+   * - F022
+     - ``dec_stream`` of ``frer_eliminate`` one bit narrower
+     - 6 besides the known miss
+   * - F023
+     - the run flag of ``frer_replicate`` cleared out of reset instead of in it
+     - 8 besides the known miss, ``results_too_close_fire_the_unit_check`` among them because the unit's check went silent
+
+The three rows name ``make test`` as their check, which ``make faults`` does not run, so CI does not plant them yet.
 
 What the cases leave open:
 
