@@ -1,10 +1,10 @@
-# Case results of a frer testbench, with every assertion of the unit charged to the case that
-# was running when it fired. A case announced with EXPECT must make the unit's checks fire.
+# UNIT ASSERTIONS CHARGED TO THEIR CASE
 /^CASE / {
   current = $2
   next
 }
 
+# A case announced with EXPECT must make the unit's checks fire.
 /^EXPECT / {
   expect[$2] = 1
   next

@@ -21,8 +21,6 @@ module tb_frer_eliminate;
   localparam int C_HELD      = 3;
   localparam int C_HELD_FWD  = 4;
   localparam int C_HELD_DISC = 5;
-  localparam int C_WITHDRAWN = 6;
-  localparam int C_SWEPT     = 7;
 
   // DUT
   logic [1:0]       rq_valid = '0;
@@ -47,7 +45,7 @@ module tb_frer_eliminate;
 
   // PORT MONITOR
   // Every take, result, release and acknowledge is logged with the index of the rising edge
-  // that sampled it. Inputs change only at the falling edge.
+  // that sampled it.
   typedef struct {
     int at;
     int value;
@@ -397,7 +395,6 @@ module tb_frer_eliminate;
 
   // PROVISIONAL NUMBERS
   task automatic case_commit_and_withdraw();
-    int at;
     begin_case("provisional_commit_and_withdraw");
     copy(0, 30, 700, CB_PASS, 1'b0);
     check_entry(30, 0, 700, 16'h0000);
@@ -675,7 +672,6 @@ module tb_frer_eliminate;
 
   // RESET SWEEP
   task automatic case_sweep();
-    int at;
     int passed_at;
     logic [31:0] entry;
     logic [15:0] hist;
@@ -714,11 +710,56 @@ module tb_frer_eliminate;
     end_case();
   endtask
 
+  // The sweep visit that would reset a stream meets a passing lookup on it. A calibration run
+  // finds the cycle of that visit, and every trial then repeats the same stimulus with the
+  // lookup moved 12 cycles either side of it. A pass must never be undone by the visit.
+  task automatic sweep_trial(int lookup_at, output int reset_seen, output int passed_at);
+    logic [31:0] entry;
+    logic [15:0] hist;
+    int start;
+    reset_dut();
+    start = cycle;
+    reg_write(A_INTERVAL, 32'd1);
+    prime(0, 33, 1000);
+    passed_at  = last_result_at - start;
+    reset_seen = -1;
+    if (lookup_at < 0) begin
+      while (cycle < start + 5 * CB_SWEEP_UNIT) begin
+        int asked = cycle;
+        read_entry(33, entry, hist);
+        if (entry[31]) begin
+          reset_seen = asked - start;
+          break;
+        end
+      end
+      return;
+    end
+    to_cycle(start + lookup_at);
+    copy(0, 33, 1001, CB_PASS, 1'b1);
+    read_entry(33, entry, hist);
+    if (entry[31] || entry[15:0] != 16'd1001)
+      error($sformatf("lookup %0d cycles after the start: CB_ENTRY 0x%08x after a pass of 1001", lookup_at, entry));
+    copy(1, 33, 1002, CB_PASS, 1'b1);
+  endtask
+
+  task automatic case_sweep_meets_lookup();
+    int visit;
+    int passed;
+    int unused;
+    begin_case("sweep_visit_meets_a_passing_lookup");
+    sweep_trial(-1, visit, passed);
+    if (visit < 3 * CB_SWEEP_UNIT) error($sformatf("calibration: stream reset %0d cycles after the start", visit));
+    else
+      for (int offset = -12; offset <= 12; offset++) sweep_trial(visit + offset, unused, unused);
+    $display("    passed %0d and reset by %0d cycles after the start, lookups placed from %0d to %0d", passed, visit,
+             visit - 12, visit + 12);
+    end_case();
+  endtask
+
   task automatic case_sweep_skips_handled();
     int end_at;
     logic [31:0] entry;
     logic [15:0] hist;
-    int swept [8];
     begin_case("sweep_skips_a_stream_in_use_and_stops_at_0");
     reg_write(A_INTERVAL, 32'd1);
     lookup(0, 62, 77, CB_PASS);
@@ -815,9 +856,7 @@ module tb_frer_eliminate;
   // Both ports busy with back-to-back operations while the host reads the counters.
   task automatic case_host_under_load();
     logic [31:0] word;
-    bit running;
     begin_case("register_acknowledge_under_load");
-    running = 1'b1;
     fork
       for (int round = 0; round < 60; round++) begin
         lookup(0, round % 8, round / 8 + 1, CB_PASS);
@@ -835,7 +874,6 @@ module tb_frer_eliminate;
 
   // CORE RESET
   task automatic case_core_reset();
-    int at;
     logic [31:0] word;
     begin_case("core_reset_in_traffic_and_first_cycle_after");
     reg_write(A_HISTORY, 32'd5);
@@ -1141,7 +1179,7 @@ module tb_frer_eliminate;
 
   // MAIN
   initial begin
-    string names [33] = '{
+    string names [34] = '{
       "take_any_after_reset", "ahead_within_history", "behind_within_history_bit_clear_and_set",
       "rogues_ahead_and_behind", "sequence_number_wrap", "history_length_register",
       "provisional_commit_and_withdraw", "damaged_first_copy_held_copy_forwarded", "held_rx_other_committed",
@@ -1154,7 +1192,8 @@ module tb_frer_eliminate;
       "note_case_1_number_committed_at_the_rtag", "note_case_2_no_hold",
       "note_case_3_release_only_by_a_commit", "note_case_4_no_bypass", "note_case_5_no_bypass_from_old2",
       "two_paths_at_random_deliver_each_number_once", "end_while_idle_fires_the_unit_check",
-      "lookup_while_passing_fires_the_unit_check", "bypass_ignores_other_streams"};
+      "lookup_while_passing_fires_the_unit_check", "bypass_ignores_other_streams",
+      "sweep_visit_meets_a_passing_lookup"};
     int planned;
     if (!$value$plusargs("case=%s", only)) only = "";
     planned = 0;
@@ -1197,6 +1236,7 @@ module tb_frer_eliminate;
     if (wanted(names[30])) case_unexpected_end();
     if (wanted(names[31])) case_unexpected_lookup();
     if (wanted(names[32])) case_bypass_other_stream();
+    if (wanted(names[33])) case_sweep_meets_lookup();
     $display("DONE");
     $finish;
   end

@@ -293,7 +293,6 @@ module tb_frer_replicate;
   endtask
 
   task automatic case_registers();
-    logic [31:0] word;
     begin_case("register_access_of_block_0x06");
     set_seq(0, 0, 1234);
     set_seq(7, 63, 4321);
