@@ -337,7 +337,7 @@ Both benches build in Verilator with ``--x-assign unique`` and run with a random
 Results
 ~~~~~~~
 
-At dadb45a ``make test`` gives 277 passed and 0 failed, with 3 known misses, and ``make lint`` is clean.
+At f35f5dd ``make test`` gives 278 passed and 0 failed, with 3 known misses, and ``make lint`` is clean.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +347,8 @@ At dadb45a ``make test`` gives 277 passed and 0 failed, with 3 known misses, and
      - Pass
      - Known miss
    * - ``frer_eliminate``
+     - 34
      - 33
-     - 32
      - ``lookup_behind_a_held_copy``
    * - ``frer_replicate``
      - 10
@@ -364,7 +364,7 @@ The two misses are listed in ``tests/known_failures.txt``:
 
 In the random case of two paths 2,934 lookups were made and 158 copies held, no number was lost or delivered twice, and the longest result came 5 cycles after its take.
 
-We planted faults F021 to F023 of ``faults/table.csv`` with ``scripts/plant_faults.py plant`` into copies of dadb45a and ran the bench of the unit concerned. Each was caught:
+We planted faults F021 to F023 of ``faults/table.csv`` with ``scripts/plant_faults.py plant`` into copies of f35f5dd and ran the bench of the unit concerned. Each was caught:
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +374,10 @@ We planted faults F021 to F023 of ``faults/table.csv`` with ``scripts/plant_faul
      - Cases that fail
    * - F021
      - the early ``old1`` select of ``frer_eliminate`` ignores the stream
-     - 5 besides the known miss, among them ``bypass_ignores_other_streams`` and the random case, with 1,034 firings of the unit's checks
+     - 6 besides the known miss, among them ``bypass_ignores_other_streams``, the random case and the sweep trials, with 1,043 firings of the unit's checks
    * - F022
      - ``dec_stream`` of ``frer_eliminate`` one bit narrower
-     - 6 besides the known miss
+     - 7 besides the known miss
    * - F023
      - the run flag of ``frer_replicate`` cleared out of reset instead of in it
      - 8 besides the known miss, ``results_too_close_fire_the_unit_check`` among them because the unit's check went silent

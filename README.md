@@ -45,7 +45,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 1da4026 |
 | Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 296750c (RTL of 960803b) |
 | Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
-| Unit tests | all pass | 277 checks of `make test` pass, three known misses (time_unit, frer_eliminate, frer_replicate, listed in `tests/known_failures.txt`) | dadb45a |
+| Unit tests | all pass | 278 checks of `make test` pass, three known misses (time_unit, frer_eliminate, frer_replicate, listed in `tests/known_failures.txt`) | f35f5dd |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
 | Logic after synthesis | about 53,300 LUTs | 54,851 LUT4 positions (4,437 CCU2C counted twice), 1,041 LUT RAMs, 44,282 flip-flops | 960803b |
