@@ -358,7 +358,7 @@ At f35f5dd ``make test`` gives 278 passed and 0 failed, with 3 known misses, and
 The two misses are listed in ``tests/known_failures.txt``:
 
 - ``lookup_behind_a_held_copy``. The unit takes the port's next lookup into its request register while the held copy waits and decides it after the release, 26 cycles after the take in this case. The port table of ``doc/units/frer.rst`` bounds every result at 4 to 7 cycles after the take, while the same note says that the lookup stays in its request register. One of the two rules must change.
-- ``frame_and_access_in_the_first_cycles_after_reset``. A frame classified in the first cycle after a core reset ends gets no number and leaves its counter alone. Frames 1 and 2 cycles later are numbered, and a register read in the first cycle is answered. ``cls_valid`` has no handshake, so the frame is numbered by nobody.
+- ``frame_and_access_in_the_first_cycles_after_reset``. A frame classified in the first cycle after a core reset ends gets no number and leaves its counter alone. Frames 1 and 2 cycles later are numbered, and a register read in the first cycle is answered. ``cls_valid`` has no handshake, so the sender cannot hold the frame back until the unit is ready.
 
 ``bypass_ignores_other_streams`` was added after fault F021, whose line was drawn from the RTL, showed that the same-stream cases of the bypass table miss a select that ignores the stream.
 
@@ -388,7 +388,7 @@ What the cases leave open:
 
 - The notes bound every result at 4 to 7 cycles, but port 0 takes a request at most every second cycle, so the worst case of the pipeline (port 4 behind three operations of port 0) cannot be built at the ports. The longest result seen is 5 cycles.
 - The withdrawal counter (0x16) is checked only where the unit note gives its value. Whether a held copy that ended bad and is discarded against a withdrawn first copy counts a withdrawal is not stated, and neither is a held copy that ended good and takes over a withdrawn number.
-- The notes reset a stream 3 to 4 intervals after its last passed copy. In the calibration run of ``sweep_visit_meets_a_passing_lookup`` stream 33 passed 6 cycles after the interval was set to 1 and was found reset by a read issued 4,139 cycles after it, so the reset came some 30 to 40 cycles later than 4 intervals (4,096 cycles) after the pass. The cause was not traced. The time checks of the sweep cases allow 100 cycles past 4 intervals and 40 cycles before 3.
+- The notes reset a stream 3 to 4 intervals after its last passed copy. In the calibration run of ``sweep_visit_meets_a_passing_lookup`` stream 33 passed 6 cycles after the start of the trial and was found reset by a read issued 4,139 cycles after the start, so the reset came some 25 to 40 cycles later than 4 intervals (4,096 cycles) after the pass. The cause was not traced. The time checks of the sweep cases allow 100 cycles past 4 intervals and 40 cycles before 3.
 - The history bits at and above ``CB_HISTORY`` are not defined, so they are masked when the length is below 16. The fields of ``CB_ENTRY`` other than bit 31 are not checked while ``take_any`` is set, and the elimination counters are checked only by their increments, because their value after a core reset is not given.
 - The replication unit is given the offsets 0x1000 to 0x1FFF on ``reg_addr``, and the elimination unit 0x0000 to 0x0FFF. The notes do not say which bits the switch decodes ahead of the two units.
 - A held copy's own release tick and the drop as late belong to the transmit MAC (row 26), which these benches do not contain. They check only that the unit releases a held copy at the other copy's end.
