@@ -251,6 +251,12 @@ Resets in the unit tests
 The reset rule of the specification has two sides. While the logic behind a port is in reset, the port takes no transfer, so its ready, acknowledge and valid outputs stay low and nothing offered to it leaves a trace. In the first cycle after the reset ends, a transfer is handled as the unit note says for any other cycle. We test both sides in the unit testbenches, where a transfer can be put into a chosen cycle. The cases wait for the handshake of each port (valid and ready, request and acknowledge) rather than count cycles, so a change of latency in a unit does not break them. Where a case uses a number from a note, its comment names the note.
 
 Results are for the tests of 1b6fb28 on the RTL of b2c2493, and on the RTL of 9d98965, which gates the free list's handshakes with its reset and counts the pre-counter in a classifier counter read. Cases added for this table are marked (new). The others were already in the testbenches and check the same rule.
+802.1CB unit tests
+------------------
+
+``tests/unit/frer_eliminate`` and ``tests/unit/frer_replicate`` drive each 802.1CB module alone at its ports. They are written from ``doc/units/frer.rst``, ``doc/spec.rst`` (802.1CB) and ``doc/interface.rst`` (802.1CB block), and the RTL was read only for its port list. Expected results, entries and counter increments are written out per case from the rules of those notes. Only the random case of two paths checks properties instead: no number is delivered twice, and every number with a good copy is delivered once.
+
+Both benches build in Verilator with ``--x-assign unique`` and run with a random reset value, so the undefined word that the block RAM model returns for a read in the cycle of a write reaches the decision as a random value and not as 0. The units' own simulation checks stay on. A check that fires is charged to the case that was running (``tests/unit/frer_common/cases.awk``), and that case fails. The host side follows the register bus of ``doc/spec.rst`` with one request at a time, and every request must get exactly one acknowledge within the 16 cycles of the unit note.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +387,58 @@ Register tree
 The testbench master keeps the address rule of the specification. It sets ``m_addr`` 1 to 4 cycles before ``m_req``, with a lead of one cycle for about half of the requests, and holds it through the cycle of ``m_ack`` or until its 64-cycle time-out. While no request is pending, ``m_addr`` is given a random value in every cycle, and ``m_we`` and ``m_wdata`` are randomized in every cycle without ``m_req``. The next address is set in the cycle after ``m_ack`` at the earliest, so the back-to-back cases raise ``m_req`` two cycles after the previous ``m_ack``. That is one cycle sooner than ``host_if`` can. For a request in the first cycle after a reset, the address is set during the reset. The early-request case moves the address before the earlier reply on purpose, because that case lies outside the master's rule of one outstanding request.
 
 A second run with ``+break_address_rule`` makes 30 legal accesses and then changes ``m_addr`` in the cycle of ``m_req``. ``run.sh`` counts it as a pass only when the legal accesses pass, the first error of the run is the tree's address assertion, and it stops the run at the clock edge that takes the bad request.
+   * - Case of ``frer_eliminate``
+     - Checks
+   * - ``take_any_after_reset``
+     - every entry reads ``take_any`` after reset, the first copy passes whatever its number and leaves only its own bit
+   * - ``ahead_within_history``
+     - numbers 1 and 15 ahead pass and shift the history, 16 ahead is a rogue and leaves the entry unchanged
+   * - ``behind_within_history_bit_clear_and_set``
+     - numbers behind by 2 and 15 with the bit clear pass without moving ``recov``, with the bit set (and at ``recov``) they are duplicates
+   * - ``rogues_ahead_and_behind``
+     - 16 ahead, 16 behind and half the number space away are rogues, counted as such, with no change to the entry
+   * - ``sequence_number_wrap``
+     - 65,530 to 3, then behind across the wrap with the bit clear, set and out of the history, and 65,535 to 0
+   * - ``history_length_register``
+     - ``CB_HISTORY`` and ``CB_RESET_INTERVAL`` reset values, 0 acting as 1, 2, and 17 and 31 acting as 16 while reading back as written
+   * - ``provisional_commit_and_withdraw``
+     - a bad end clears the bit and leaves ``recov`` and ``take_any`` alone, a good end changes nothing, the other port then passes or drops the number
+   * - ``damaged_first_copy_held_copy_forwarded``
+     - design review row 10: the first copy ends bad while the second is held, the second is released for forwarding and its good end commits the number
+   * - ``held_rx_other_committed`` and four more
+     - each cell of the held-copy table: ``HELD_RX``, ``HELD_GOOD`` and ``HELD_BAD`` against the other copy committed or withdrawn, with the release, the entry and the counters
+   * - ``held_copy_release_follows_the_other_end``
+     - row 26: a held copy is released 4 to 7 cycles after the other copy's end whether that end comes 3, 40 or 300 cycles after the hold, and never before it
+   * - ``lookup_behind_a_held_copy``
+     - the port's next lookup, offered as soon as the held copy has ended, is decided after the release, and its result comes 4 to 7 cycles after it was taken
+   * - ``bypass_port_0_then_port_4``
+     - port 4's lookup on port 0's stream taken 0 to 5 cycles later (issued 1, 1, 2, 3, 4 and 5 cycles apart), with numbers whose result (116) or entry (105) differs on a stale entry
+   * - ``bypass_ignores_other_streams``
+     - the same distances with port 4 on another stream, which must be decided on its own entry
+   * - ``bypass_lookup_then_end``
+     - a copy's end taken 1 to 5 cycles after its lookup, good and bad, then the other port's lookup of the same number and the entry
+   * - ``both_ports_in_one_cycle_port_0_wins``
+     - the same number on both ports in one cycle gives port 0 ``CB_PASS`` and port 4 ``CB_HOLD``, and different numbers are decided in port order
+   * - ``lookup_to_result_latency_4_to_7``
+     - port 0 offers an end, a lookup and an end back to back while port 4 waits, the host reads and the sweep runs every 1,024 cycles
+   * - ``history_reset_after_silence``
+     - with ``CB_RESET_INTERVAL`` 1 the age counts the sweeps, the stream is still kept 40 cycles before 3 intervals and is reset 100 cycles after 4, and a pass clears the age
+   * - ``sweep_visit_meets_a_passing_lookup``
+     - a calibration run finds when the sweep resets a stream, and 25 trials repeat it with a passing lookup placed 12 cycles either side of that visit, which must never undo the pass
+   * - ``sweep_skips_a_stream_in_use_and_stops_at_0``
+     - a stream with a provisional or held copy is not aged over 11 intervals, it is reset 3 to 4 intervals after its release, and interval 0 stops the sweep
+   * - ``register_access_of_block_0x06``
+     - ``CB_ENTRY_HIST`` holds the history of the last ``CB_ENTRY`` read of any stream, only a write with bit 31 resets an entry, and a read or reset write offered in the cycle of a lookup is ordered after it
+   * - ``register_acknowledge_under_load``
+     - 150 counter reads while both ports run copies
+   * - ``core_reset_in_traffic_and_first_cycle_after``
+     - reset with a held copy, an end and a register read in flight, no output in reset, lookups and a read in the first cycle after it, registers and entries back to their reset values
+   * - ``note_case_1_number_committed_at_the_rtag`` to ``note_case_5_no_bypass_from_old2``
+     - the five cases of ``doc/units/frer.rst`` (Test cases) as written there
+   * - ``two_paths_at_random_deliver_each_number_once``
+     - 1,600 frames of four streams on both ports from number 65,400, 0 to 70 cycles of skew, 8% of copies lost before the R-tag and 20% ending bad, host reads, and the counters against the lookups
+   * - ``end_while_idle_fires_the_unit_check``, ``lookup_while_passing_fires_the_unit_check``
+     - an end with no copy and a second lookup before the end make the unit's own checks fire (the case fails if they stay silent)
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +460,87 @@ The two copies of the tree were one-off mutations given to the runner through ``
 
 - The tree reads ``m_addr`` only in the cycle of ``m_req`` and the one before, and its assertion checks only that pair. An address that moves between ``m_req`` and ``m_ack`` is not detected by the tree or by this test.
 - No case sets the next address in the cycle of ``m_ack`` itself, which the words "until the acknowledge" of the specification leave open.
+   * - Case of ``frer_replicate``
+     - Checks
+   * - ``numbers_from_0_after_configuration``
+     - the first frames of a stream are numbered from 0, per port and stream, and ``CB_NUMBERED`` counts them
+   * - ``only_role_1_hit_and_kept_frames_are_numbered``
+     - roles 0, 2 and 3, a miss and a dropped frame get no number and leave the counter alone
+   * - ``eight_ports_in_one_cycle_in_frame_order``
+     - all eight ports classified in one cycle every 12 or 13 cycles for 300 rounds, numbers in each port's frame order 4 to 11 cycles after the result, host reads beside
+   * - ``sequence_number_wrap``
+     - 65,534 and 65,535 are followed by 0
+   * - ``register_access_of_block_0x06``
+     - ``CB_SEQ`` written and read at the first and last port and stream, bits 31:16 of a write ignored
+   * - ``counter_write_between_frames``
+     - a ``CB_SEQ`` write between frames of its stream, at 12 offsets: frames up to the request keep the old count, frames after the acknowledge continue from the written value
+   * - ``core_reset_keeps_the_counters``
+     - the counters survive a quiet core reset and one with a frame in flight on every port, where at most the frames in flight are skipped
+   * - ``frame_and_access_in_the_first_cycles_after_reset``
+     - a frame classified 0, 1 and 2 cycles after the reset ends is numbered, and a register read in the first cycle is answered
+   * - ``rtag_word_bytes``
+     - ``rtag_word`` gives the bytes 0xF1, 0xC1, 0, 0 and the number most significant byte first
+   * - ``results_too_close_fire_the_unit_check``
+     - every port classified in two cycles in a row makes the unit's own spacing check fire
+
+Results
+~~~~~~~
+
+At f35f5dd ``make test`` gives 278 passed and 0 failed, with 3 known misses, and ``make lint`` is clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Cases
+     - Pass
+     - Known miss
+   * - ``frer_eliminate``
+     - 34
+     - 33
+     - ``lookup_behind_a_held_copy``
+   * - ``frer_replicate``
+     - 10
+     - 9
+     - ``frame_and_access_in_the_first_cycles_after_reset``
+
+The two misses are listed in ``tests/known_failures.txt``:
+
+- ``lookup_behind_a_held_copy``. The unit takes the port's next lookup into its request register while the held copy waits and decides it after the release, 26 cycles after the take in this case. The port table of ``doc/units/frer.rst`` bounds every result at 4 to 7 cycles after the take, while the same note says that the lookup stays in its request register. One of the two rules must change.
+- ``frame_and_access_in_the_first_cycles_after_reset``. A frame classified in the first cycle after a core reset ends gets no number and leaves its counter alone. Frames 1 and 2 cycles later are numbered, and a register read in the first cycle is answered. ``cls_valid`` has no handshake, so the sender cannot hold the frame back until the unit is ready.
+
+``bypass_ignores_other_streams`` was added after fault F027, whose line was drawn from the RTL, showed that the same-stream cases of the bypass table miss a select that ignores the stream.
+
+In the random case of two paths 2,934 lookups were made and 158 copies held, no number was lost or delivered twice, and the longest result came 5 cycles after its take.
+
+We planted faults F027 to F029 of ``faults/table.csv`` with ``scripts/plant_faults.py plant`` into copies of f35f5dd and ran the bench of the unit concerned. Each was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Cases that fail
+   * - F027
+     - the early ``old1`` select of ``frer_eliminate`` ignores the stream
+     - 6 besides the known miss, among them ``bypass_ignores_other_streams``, the random case and the sweep trials, with 1,043 firings of the unit's checks
+   * - F028
+     - ``dec_stream`` of ``frer_eliminate`` one bit narrower
+     - 7 besides the known miss
+   * - F029
+     - the run flag of ``frer_replicate`` cleared out of reset instead of in it
+     - 8 besides the known miss, ``results_too_close_fire_the_unit_check`` among them because the unit's check went silent
+
+The three rows name ``make test`` as their check, which ``make faults`` does not run, so CI does not plant them yet.
+
+What the cases leave open:
+
+- The notes bound every result at 4 to 7 cycles, but port 0 takes a request at most every second cycle, so the worst case of the pipeline (port 4 behind three operations of port 0) cannot be built at the ports. The longest result seen is 5 cycles.
+- The withdrawal counter (0x16) is checked only where the unit note gives its value. Whether a held copy that ended bad and is discarded against a withdrawn first copy counts a withdrawal is not stated, and neither is a held copy that ended good and takes over a withdrawn number.
+- The notes reset a stream 3 to 4 intervals after its last passed copy. In the calibration run of ``sweep_visit_meets_a_passing_lookup`` stream 33 passed 6 cycles after the start of the trial and was found reset by a read issued 4,139 cycles after the start, so the reset came some 25 to 40 cycles later than 4 intervals (4,096 cycles) after the pass. The cause was not traced. The time checks of the sweep cases allow 100 cycles past 4 intervals and 40 cycles before 3.
+- The history bits at and above ``CB_HISTORY`` are not defined, so they are masked when the length is below 16. The fields of ``CB_ENTRY`` other than bit 31 are not checked while ``take_any`` is set, and the elimination counters are checked only by their increments, because their value after a core reset is not given.
+- The replication unit is given the offsets 0x1000 to 0x1FFF on ``reg_addr``, and the elimination unit 0x0000 to 0x0FFF. The notes do not say which bits the switch decodes ahead of the two units.
+- A held copy's own release tick and the drop as late belong to the transmit MAC (row 26), which these benches do not contain. They check only that the unit releases a held copy at the other copy's end.
 
 Not covered yet
 ---------------
