@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, and rows 27 to 30 from the review of the head lengths selected in the buffers (960803b). A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), and rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), whose worked cases follow the table. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,76 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - minor
      - Note corrected. The host lane also takes the pick compare, which it does not need, and so loses one test on every pick change (three since 977787c). Left as is.
      - out-of-context run of ``ingress_buffer`` at 960803b
+   * - 31
+     - A ``clk_tx`` soft reset while the bank in force is 1. The official delay ring reads zero until it has filled, 16 ticks after ``rst_tx`` ends, and the snapshots launched meanwhile carry that zero as the bank, so ``core_bank`` drops to 0 for about ten core cycles. The cycle table slave and the classifiers' window writes take ``~core_bank`` as the shadow bank, so a host write in that time lands in the bank in force and is lost at the next enable, which makes the other bank the one in force. At 50 MHz a cycle table write in the QSPI transaction that follows the ``CONTROL`` write of ``rst_tx`` reaches the slave about 12 core cycles after the reset ends, inside that time. A monitor added to a copy of the time-unit testbench shows ``core_bank`` at 0 against a bank in force of 1 in core cycles 8 to 17 after the reset (c429fdc, whose RTL is that of 4bb65c7). The time note says that ``core_bank`` stays valid through ``rst_tx``.
+     - major
+     - Fix required. Launch no snapshot until the ring has filled after ``rst_tx``, which the core copy of time tolerates because its error bound does not grow with skipped snapshots, or fill the ring's bank and pending fields from the timer. The window existed with the lag of 12 as well and is four ticks longer now.
+     - none yet. Directed test for the time-unit testbench: with the bank in force at 1 and the schedule off, hold ``rst_tx`` for 40 ticks, write entry 7 of port 5 (half 0, 0x1234) in core cycle 10 after the reset ends and read it back in cycle 60. Expected: ``core_bank`` at 1 in every core cycle after the reset, and the read returns 0x1234.
+   * - 32
+     - Every engine site counts its own look-ahead sweep (``port_sweep``, reset to 1 by ``xrst_tx``) beside the converter's sweep, which labels each view with its port and class, and nothing brings the nine counters back in step. ``xrst_tx`` comes from one synchronizer in the time unit, off the global networks, so its release at an engine placed at its port is a ``clk_tx`` path across the die in one tick, the kind of path the change set out to remove. A site whose release lands a tick late labels its views with the neighbouring class until the next crossing reset. A one-off copy with port 5's counter reset to 0 instead of 1 fails seven cases of the time-unit test that pass as built, the first with port 5's class 1 reported open until tick 20,682 while it closed at 18,185, so the fabric would admit against a close 2,497 ticks late. The synthesized time unit keeps a separate counter at each site (c429fdc, the RTL of 4bb65c7).
+     - major
+     - Fix required. Derive each site's sweep from the converter's through two registers at the site with the count compensated, as the tick copy is built, so that a late release flushes out in two ticks, and add a simulation assertion that every ``port_sweep`` equals the converter's sweep plus one.
+     - time-unit test with the counter slipped: fails (one-off run). With a real late release: none yet, because simulation releases every site together. Directed test after the fix: hold the reset of port 5's line one tick longer than the rest in the gate-per-tick case. Expected: the case passes.
+   * - 33
+     - The crossbar's side stages keep one copy per side of each lane's select code. Bit ``a_low`` is used on both sides (sources 1 and 3 on the left, the host source on the right), its two copies have equal inputs, and synthesis merges them. In the out-of-context synthesis of ``fabric`` (c429fdc, the RTL of 4bb65c7) each of the 63 select bits of the nine lanes has exactly one copy flip-flop, where ``a_low`` needs two. One register per lane therefore drives the head select of both sides, and the fabric note's statement that only the side registers' outputs cross the die does not hold for these nine bits.
+     - minor
+     - Fix required. Give the right side a copy with inputs of its own, for example the host flag registered from ``bind_source[e][8]`` at the bind, and add the count of copies to a netlist check like ``scripts/regbus_netlist.py``.
+     - none yet. Netlist check: fails unless every lane's ``a_low`` has two copy flip-flops whose loads are disjoint.
+   * - 34
+     - Grant-to-wire latency of a store-and-forward frame admitted at the last tick that the guard band allows. The budgets note gives the transmit port 4 core cycles and 7 ticks (13.4 ticks), but the transmit port note measured 22 to 23 ticks from ``XK_HDR0`` at ``xin`` to the first preamble byte with the wire free, before its input register added a core cycle. With the 12 core cycles (19.2 ticks) from the grant to the port, the wire start is then about 44 ticks after the grant, and about 4 of the 48 ticks of ``G2W_TICKS`` remain for read slots taken from the first words by the cut-through reader and the other store-and-forward reader, where the budget states 15. A frame whose first words lose more than about three slots starts after its projected start and runs past the gate close, where the MAC cuts it. No test measures the latency, and no failing case has been simulated.
+     - major
+     - Fix required. Derive ``G2W_TICKS`` in the budgets note from the measured port figure and the worst slot loss of the first three words, and raise it if the sum passes 48. A larger figure costs only admission room near a close.
+     - none yet. Directed top-level test: port 6 idle with its class 0 gate open, a 64-byte best-effort frame from port 1 to port 6 granted while port 1's buffer reads a scheduled frame to port 5 and has just started a 1,518-byte frame to port 7. Expected: the first preamble symbol on port 6 at most ``G2W_TICKS`` ticks after the grant.
+   * - 35
+     - Time steps of +36,000 and -24,000 ns and a SET while the schedule runs. The tick copies are untouched, and the resync and the new phase reach every engine two ticks later together, which the official lag of 16 absorbs, so by construction the gates follow the new grid as before the change. But no passing test checks a port's gate after a step or a SET. The step case of the time-unit test fails with 2,258 errors (known miss), which hides any new error, the SET case switches the gate and look-ahead checks off, and the top-level ``time_step`` checks frame fates only.
+     - minor
+     - Fix required in the test. Split the step case so that ports with short tables are checked in a case that passes, and keep port 3 and the look-ahead records in the known miss.
+     - none yet. Directed test: ports 0 and 4 with two entries (class 3 open for the first 10 us of a 20 us cycle, closed for the rest), the two steps and a SET of +3 s while the schedule runs. Expected: ``gate_tx`` of ports 0 and 4 equal to the reference for the official time plus 12 ticks in every tick from 10 ticks after the take-over, and the old grid's gates before it.
+   * - 36
+     - A scheduled frame released on the first tick of its class 3 gate. The MAC reads the class 3 gate in tick ``release - 10``. The engine runs 12 ticks ahead and the port adds two registers, so on either side of the die that is the gate in force at the SFD, and the release tick is unchanged. At the top level only egress port 2, on the left side, has such a frame (``guard_band``, release at the class 0 close).
+     - minor
+     - None needed in the design.
+     - ``guard_band`` for port 2: passes at full length (3ef7606). Right side: none yet. Directed top-level test: the table of port 2 on port 6 and stream 302 sent to port 6, one frame released on the first tick of the class 3 gate and one a tick before it. Expected: the first SFD on port 6's pins exactly on its release tick, the second frame dropped and counted in transmit counter 0x02.
+   * - 37
+     - The register tree's unit testbench drives ``m_addr`` in the same cycle as ``m_req``. The tree registers its group hits from ``m_addr`` a cycle ahead (46ffde1) and asserts in simulation that the address is stable in the cycle of ``m_req``, so the testbench stops at 136 ns in its first case, and without the assertion its requests would reach the group of the previous address. The test is not in ``tests/known_failures.txt``.
+     - major
+     - Fix required in the testbench. Its master sets ``m_addr`` a cycle before ``m_req`` and holds it, as ``host_if`` does. The planted fault of the tree can be judged only once the unchanged tree passes.
+     - ``tests/unit/register_tree``: fails, 0 of 18 cases, stopped on the assertion (4bb65c7)
+   * - 38
+     - The 802.1CB hold lead budget still takes 6 core cycles from the release to the reader start and 130 ns for the read pipeline, crossbar and egress lane, where the latency budget now gives 7 cycles and 155 ns. The total becomes about 711 ns (89 ticks) against ``CB_HOLD_LEAD`` of 96, so about 57 ns remain for a read slot and the ``lane_ready`` round trip instead of the 94 ns stated.
+     - minor
+     - Fix required in the budgets note. ``CB_HOLD_LEAD`` can stay at 96.
+     - none yet (802.1CB is not wired in)
+   * - 39
+     - Figures of the time note that the lag of 16 moved and that were not updated. A log word is written 21 ticks (``PIN_LAG``) before its record is captured, not 17, and is overwritten 496 ticks after its pin tick, not 500 (also in a comment in ``time_base``). The latency table gives 4 to 11 core cycles from a new head to ``ts_valid``, where the text gives 12, and 4 and 5 cycles for a cycle table read and write, where the RTL and the host-interface note give 5 and 6. No bound changes.
+     - minor
+     - Fix required in the time note and the comment.
+     - none needed
+   * - 40
+     - Back-pressure on lane 6 while a cut-through frame from port 1 streams through the left side stage. Every word passes each crossbar register once and is taken only by a bound lane, the sides load a new select code at least five cycles before the first word of its frame, and the loop from ``lane_ready`` to the lane FIFO is exactly the specification's 12 cycles, so the FIFO holds at most 29 of its 32 words and no word is lost or repeated. A word that finds the FIFO full would be dropped with no simulation check, and the margin is three words.
+     - minor
+     - Fix required. A simulation assertion in ``tx_lane`` on a valid word that finds the input FIFO full.
+     - fabric (loop limit 11 at ``xout``), ingress buffer (12) and transmit port (13) unit tests, each with a model of the rest of the loop. End to end: none yet. Directed fabric unit test: a 1,500-byte cut-through frame from source 1 to lane 6 with ``lane_ready_in[6]`` held low for 1 to 20 cycles at every word phase. Expected: the words on ``xout[6]`` equal the words of source 1 with mask bit 6, in order and once each.
+
+Structural timing changes
+-------------------------
+
+We worked six cases cycle by cycle through the RTL of 4bb65c7 and the notes, which describe the register tree, the registers at both ends of every port-to-fabric signal with the crossbar's side stages, the local tick count and timer copies at the ports with the official lag of 16 ticks, and the registered log read of the time base.
+
+Time step and SET at a running port
+   ``ticks_tx`` never jumps, so each port's copy (two registers plus 3) equals it through every step and SET. The timer's resync, new phase and list time travel down each engine's two-register line together, and the engine's gate still leads the official time by 12 ticks at the unit and by 10 at the MAC. A step under 2^22 ns is taken over 4 ticks after the jump plus one per cycle time, and a SET about 78 ticks after it, as before. This agrees with the specification, but no passing test shows it at a port's gate (row 35).
+
+``clk_tx`` reset with frames on the wire
+   ``rst_tx`` leaves ``ticks_tx`` and the tick copies alone, so releases of frames queued after the reset are exact from the first tick. The transmit MAC cuts the frame on the wire with a stomped FCS, the engines' flag stages reset with the timer, and the two unreset gate registers in each port hold the all-open gates of the engines in reset. The fabric keeps the last gate snapshots until the converter's first views land, which only refuses frames, because every gate is open after the reset. The core's shadow bank is wrong for about ten core cycles after the reset when the bank in force is 1 (row 31).
+
+Register access in the first cycle after a core reset
+   The root's hit registers follow ``m_addr`` through the reset, so a request in the first cycle after ``rst_core`` reaches a port group's slave in cycle 1 and is answered in cycle 3 + L, because ``rst_core`` comes off its global network at every slave in the same cycle. At the time group the register slave waits two cycles for its crossing reset and stays inside its 48 cycles. ``host_if`` raises ``m_req`` in the second cycle after the release at the earliest. At 50 MHz the time block (L up to 48, k = 51) returns 0x50 on the first attempt and 0xA5 on the retry with about 47 ns to spare, and the port group's slaves and the cycle tables answer on the first attempt. This agrees with the specification. The tree's own test of this case does not run (row 37), and the time unit's first-access cases pass (20 cases passed and the known step case failed, 4bb65c7).
+
+Gate edge at a release tick on both sides
+   The release tick is the timestamp from the time base's own count plus ``CT_DELAY``, and the MAC compares it with its tick copy, so it is unchanged. The MAC reads the class 3 gate in tick ``release - 10``, which is the gate in force at the SFD on both sides, since every port has the same two registers of ``gate_tx`` and every engine the same two-register copy of the timer. The frame leaves on the same tick at the pins as before the change, and the transmit port unit test, with its case of a gate opening on the release tick, passes (19 of 19, 4bb65c7). The right side has no top-level case at the gate edge (row 36).
+
+Guard band at its last admitted tick
+   The rule of the specification is unchanged. Core time still enters the fabric through one register and is 7 cycles old at the start, so the lag term of 12 ticks holds, and the gate snapshot is at most 39 ticks old at the arbiters against 40. Each close is an absolute tick, so an older snapshot is still exact. The arithmetic is exact as long as the wire start never comes later than ``G2W_TICKS`` after the grant, and the notes' own figures leave only about 4 ticks of that bound for lost read slots (row 34).
+
+Back-pressure on a lane under a cut-through frame
+   No word is lost or repeated in the side stages, and the ``lane_ready`` loop is exactly 12 cycles, so the lane FIFO holds at most 29 words (row 40). Synthesis merges one select bit of each lane's two side copies (row 33). The fabric and ingress buffer unit tests pass at 4bb65c7 (20 of 20 and 15 of 15).
