@@ -196,7 +196,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - The register tree's unit testbench drives ``m_addr`` in the same cycle as ``m_req``. The tree registers its group hits from ``m_addr`` a cycle ahead (46ffde1) and asserts in simulation that the address is stable in the cycle of ``m_req``, so the testbench stops at 136 ns in its first case, and without the assertion its requests would reach the group of the previous address. The test is not in ``tests/known_failures.txt``.
      - major
      - Fix required in the testbench. Its master sets ``m_addr`` a cycle before ``m_req`` and holds it, as ``host_if`` does. The planted fault of the tree can be judged only once the unchanged tree passes.
-     - ``tests/unit/register_tree``: fails, 0 of 18 cases, stopped on the assertion (4bb65c7)
+     - ``tests/unit/register_tree``: failed with 0 of 18 cases at 4bb65c7. Its master sets the address 1 to 4 cycles ahead since 92eec15, and it passes 19 of 19, with a case that breaks the rule on purpose and expects the assertion to stop the run
    * - 38
      - The 802.1CB hold lead budget still takes 6 core cycles from the release to the reader start and 130 ns for the read pipeline, crossbar and egress lane, where the latency budget now gives 7 cycles and 155 ns. The total becomes about 711 ns (89 ticks) against ``CB_HOLD_LEAD`` of 96, so about 57 ns remain for a read slot and the ``lane_ready`` round trip instead of the 94 ns stated.
      - minor
