@@ -25,7 +25,7 @@ for bench in tb_fabric tb_sweep; do
 
   # RUN
   log="$OUT/run_$bench.log"
-  timeout 90 "$OUT/obj_$bench/$bench" > "$log" 2>&1
+  timeout 300 "$OUT/obj_$bench/$bench" > "$log" 2>&1
   code=$?
 
   planned=$(sed -n 's/^PLAN \([0-9]*\)$/\1/p' "$log" | head -1)

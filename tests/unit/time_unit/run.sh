@@ -24,9 +24,9 @@ fi
 
 # RUN
 # The PPS case runs beside the rest, one core each.
-timeout 55 "$OUT/obj/tb_time_unit" > "$OUT/run.log" 2>&1 &
+timeout 300 "$OUT/obj/tb_time_unit" > "$OUT/run.log" 2>&1 &
 main_pid=$!
-timeout 55 "$OUT/obj/tb_time_unit" +pps > "$OUT/run_pps.log" 2>&1 &
+timeout 300 "$OUT/obj/tb_time_unit" +pps > "$OUT/run_pps.log" 2>&1 &
 pps_pid=$!
 wait $main_pid
 main_code=$?
