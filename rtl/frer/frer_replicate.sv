@@ -26,12 +26,6 @@ module frer_replicate
   localparam int PW = $clog2(NPORTS);
   localparam int AW = PW + $clog2(CB_STREAMS);     // counter address, port then stream
 
-  logic running;
-
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) running <= 1'b0;
-    else          running <= 1'b1;
-
   // REQUESTS
   // A port's frames are classified at least 12 cycles apart and wait at most
   // 7 cycles here, so one register per port is enough.
@@ -41,7 +35,7 @@ module frer_replicate
 
   always_comb
     for (int p = 0; p < NPORTS; p++)
-      numbered[p] = running && cls_valid[p] && cls[p].hit && !cls[p].drop && cls[p].cb_role == CB_ROLE_REPLICATE;
+      numbered[p] = cls_valid[p] && cls[p].hit && !cls[p].drop && cls[p].cb_role == CB_ROLE_REPLICATE;
 
   // HOST REQUEST
   logic          host_pend, host_we;
@@ -264,7 +258,12 @@ module frer_replicate
 
 `ifndef SYNTHESIS
   // CHECKS
+  logic        running;
   logic [15:0] shadow [1 << AW];
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) running <= 1'b0;
+    else          running <= 1'b1;
 
   initial
     for (int i = 0; i < (1 << AW); i++) shadow[i] = '0;
