@@ -57,13 +57,16 @@ module frer_eliminate
   logic [1:0][SW-1:0]  open_stream;             // last lookup issued by the port
   logic [1:0][15:0]    open_seq;
   logic [1:0]          waiting;                 // lookup issued, not yet decided
-  logic [1:0]          eligible;
+  logic [1:0]          lookup_open;             // port may hand over its next lookup
 
-  assign rq_ready = {2{running}} & ~rq_full;
-
+  // A lookup is refused while the port's previous result is outstanding or its
+  // copy is held, so every lookup that is taken issues in the next cycle or within
+  // three behind port 0. An end is taken at any time to let a held copy end.
   always_comb
-    for (int p = 0; p < 2; p++)
-      eligible[p] = rq_full[p] && (rq_is_end[p] || (!waiting[p] && !is_held(copy[p])));
+    for (int p = 0; p < 2; p++) begin
+      lookup_open[p] = !waiting[p] && !is_held(copy[p]);
+      rq_ready[p]    = running && !rq_full[p] && (rq_end[p] || lookup_open[p]);
+    end
 
   // HOST AND SWEEP REQUESTS
   logic          host_pend;
@@ -83,7 +86,7 @@ module frer_eliminate
 
   always_comb begin
     is_valid   = 1'b1;
-    is_port    = !eligible[0];
+    is_port    = !rq_full[0];
     is_op      = OP_LOOKUP;
     is_stream  = rq_s[is_port];
     is_seq     = rq_n[is_port];
@@ -91,7 +94,7 @@ module frer_eliminate
     take_host  = 1'b0;
     take_sweep = 1'b0;
 
-    if (eligible != 2'b00) begin
+    if (rq_full != 2'b00) begin
       if (rq_is_end[is_port]) begin
         is_op     = OP_END;
         is_stream = open_stream[is_port];
@@ -135,7 +138,7 @@ module frer_eliminate
 
         if (do_lookup && dec_port == 1'(p)) waiting[p] <= 1'b0;
 
-        if (eligible != 2'b00 && is_port == 1'(p)) begin
+        if (rq_full != 2'b00 && is_port == 1'(p)) begin
           rq_full[p] <= 1'b0;
           if (!rq_is_end[p]) begin
             open_stream[p] <= rq_s[p];
@@ -619,6 +622,10 @@ module frer_eliminate
       if (do_end && copy[port] != COPY_IDLE)
         assert (cstream[port] == dec_stream && cseq[port] == dec_seq)
           else $error("frer_eliminate: end on port %0d names another copy", port);
+      for (int p = 0; p < 2; p++)
+        if (rq_full[p] && !rq_is_end[p])
+          assert (lookup_open[p])
+            else $error("frer_eliminate: lookup of port %0d waits in its request register", p);
       for (int p = 0; p < 2; p++)
         if (is_held(copy[p]))
           assert (copy[1 - p] == COPY_PASSING && cstream[1 - p] == cstream[p] && cseq[1 - p] == cseq[p])
