@@ -84,7 +84,7 @@ A lookup whose number is provisional on the other port does not look at the entr
 
 The unit gives a held copy no new release. A scheduled copy released for forwarding reaches its egress with its own release tick and deadline, and leaves only if the first copy ended at least ``CB_HOLD_LEAD`` (96) ticks before that release and the wire is free. Otherwise the transmit MAC drops it as late. A first copy that ends bad at its last byte therefore loses the frame whenever the two copies overlap on the egress wire, and a schedule that must survive that keeps the copies at least n + 20 ticks apart, at which no copy is ever held.
 
-A port with a held copy takes no further lookup until that copy is released. Its later frames keep arriving and wait behind it in the cut-through queue, so their lookups are queued in arrival order. The end of the held copy itself is taken while it is held.
+A port with a held copy takes no further lookup until that copy is released. Its later frames keep arriving and wait behind it in the cut-through queue, and their lookups wait at the receive side in arrival order. The end of the held copy itself is taken while it is held.
 
 The timeout sets ``take_any`` and leaves ``recov`` and ``hist`` undefined. Because every passed copy restarts the timer and the reset time is far longer than a frame, the timer never fires while a copy of the stream is provisional or held.
 
@@ -140,6 +140,8 @@ Issue rules:
 
 A request is taken into the port's request register in cycle t and can issue in t + 1, so its result or release is at the outputs in t + 4 at the earliest and t + 7 at the latest (51 to 90 ns). The models do not check this figure.
 
+The unit enforces the second rule at the request register. A lookup is refused until the port's previous result has come back and the port holds no copy, so a lookup that is taken always issues within the bound. Both models let a port hand over a lookup only under this rule, and a lookup parked in the request register behind a held copy would be a case that neither model checks. It would also be decided long after its take (26 cycles in one unit test case), where the port table promises 4 to 7.
+
 RTL pipeline
 ------------
 
@@ -175,6 +177,8 @@ Both modules carry assertions that are compiled out in synthesis. The block RAM 
    * - ``frer_eliminate``
      - a held copy whose other port has no provisional copy of the same number
    * - ``frer_eliminate``
+     - a lookup in the request register while the port waits for a result or holds a copy
+   * - ``frer_eliminate``
      - a decision on an entry that differs from a shadow copy of all 64 entries, updated at every decision (the ``truth`` of the pipeline model)
    * - ``frer_replicate``
      - a number drawn from a word that differs from a shadow copy of the counters
@@ -184,37 +188,52 @@ Both modules carry assertions that are compiled out in synthesis. The block RAM 
 Results
 -------
 
-Out of context at 104.2 MHz on ``clk_core``, at 937e21b. Seed 1 is the run of ``make synth-ooc``. Seeds 2 to 4 were placed and routed from the same netlist with the same options. At 2874667, whose RTL differs only by a signal alias, ``frer_eliminate`` reached 111.99, 112.35, 112.78 and 110.12 MHz.
+Each unit was placed and routed alone at 104.2 MHz on ``clk_core`` with the options of ``make synth-ooc``, on seeds 1 and 2. The RTL of 0e500b5 is compared with that of 7ae763c, which gives the same figures as 937e21b.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
+     - RTL
      - Seed 1
      - Seed 2
-     - Seed 3
-     - Seed 4
      - Logic cells
      - Flip-flops
      - DP16KD
    * - ``frer_eliminate``
+     - 7ae763c
      - 112.03 MHz
      - 112.99 MHz
-     - 106.41 MHz
-     - 114.10 MHz
      - 1,521
      - 687
      - 1
+   * - ``frer_eliminate``
+     - 0e500b5
+     - 109.05 MHz
+     - 113.26 MHz
+     - 1,489
+     - 687
+     - 1
    * - ``frer_replicate``
+     - 7ae763c
      - 115.19 MHz
      - 114.35 MHz
-     - 113.52 MHz
-     - 113.60 MHz
      - 424
      - 437
      - 1
+   * - ``frer_replicate``
+     - 0e500b5
+     - 108.41 MHz
+     - 110.23 MHz
+     - 424
+     - 436
+     - 1
 
-The worst paths of ``frer_eliminate`` run from the port registers through the arbiter into the early select of the read stage (seed 1), and from the decide-stage number through the position of the RAM word into ``wr_data`` (seed 3). Both are about three quarters routing. Together the units take 1,945 logic cells against the estimate of 2,400 and 2 block RAMs against 4. No unit testbench exists yet.
+Seeds 3 and 4 were run only at 937e21b, where ``frer_eliminate`` reached 106.41 and 114.10 MHz and ``frer_replicate`` 113.52 and 113.60 MHz.
+
+Refusing a lookup at the request register takes the copy state out of the arbiter and saves 32 logic cells in ``frer_eliminate``. Its worst path on both seeds still runs from the decide-stage registers (the RAM word and the number) through the recovery decision into ``wr_data``, about three quarters routing. In ``frer_replicate`` the worst path on both seeds runs from the round-robin grant through the counter address into the block RAM. The logic of that path is the same at both commits, so its loss of 4 to 7 MHz comes from placement and routing. Together the units take 1,913 logic cells against the estimate of 2,400 and 2 block RAMs against 4.
+
+The unit testbenches (``tests/unit/frer_eliminate`` and ``tests/unit/frer_replicate``) pass 34 of 34 and 10 of 10 cases at 0e500b5.
 
 Ports of frer_eliminate
 -----------------------
@@ -255,7 +274,7 @@ The two redundant ports are indexed 0 (port 0) and 1 (port 4). Each has one requ
    * - ``rq_ready``
      - out
      - [1:0]
-     - the request register is free. A request is taken in a cycle with ``rq_valid`` and ``rq_ready``. Low in reset
+     - the request register is free and, for a lookup (``rq_end`` low), the port has no result outstanding and no held copy. A request is taken in a cycle with ``rq_valid`` and ``rq_ready``. Low in reset and in the first cycle after it
    * - ``res_valid``
      - out
      - [1:0]
@@ -281,7 +300,7 @@ The two redundant ports are indexed 0 (port 0) and 1 (port 4). Each has one requ
      -
      - acknowledge 1 to 16 cycles after ``reg_req``
 
-A lookup stays in its request register, and ``rq_ready`` stays low, until the result of the port's previous lookup has come back and the port holds no copy. The end of a held copy is taken while it is held. A port must offer the end of a copy only after that copy's lookup was taken, and must offer no lookup for a frame without an R-tag or for a stream whose role is not eliminate. A copy of an eliminated stream that has no R-tag is forwarded without a lookup.
+A lookup stays offered at the port, with its fields held, until the result of the port's previous lookup has come back and the port holds no copy. Only then is ``rq_ready`` high for it. The end of a copy is taken whenever the request register is free, so the end of a held copy is taken while it is held. Because ``rq_ready`` depends on ``rq_end`` in the same cycle, the port must drive ``rq_valid`` and ``rq_end`` without looking at ``rq_ready``. A port must offer the end of a copy only after that copy's lookup was taken, and must offer no lookup for a frame without an R-tag or for a stream whose role is not eliminate. A copy of an eliminated stream that has no R-tag is forwarded without a lookup.
 
 The receive side of a redundant port applies the results as follows:
 
@@ -326,7 +345,7 @@ Ports of frer_replicate
    * - ``cls_valid``
      - in
      - [7:0]
-     - classification result of each port, once per frame
+     - classification result of each port, once per frame. It has no handshake and is taken in every cycle out of reset, the first cycle after ``rst_core`` included. It is ignored while ``rst_core`` is asserted
    * - ``cls``
      - in
      - ``cls_t`` [7:0]
