@@ -58,6 +58,8 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 296750c (RTL of 960803b) |
 | Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
 | Unit tests | all pass | 278 checks of `make test` pass, three known misses (time_unit, frer_eliminate, frer_replicate, listed in `tests/known_failures.txt`) | f35f5dd |
+| Unit tests | all pass | 320 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`). Both 802.1CB units pass every case (34 and 10) | 455a286 |
+| 802.1CB units out of context | 104.2 MHz | `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz on seeds 1 and 2 (`doc/units/frer.rst`, Results) | 0e500b5 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
 | Logic after synthesis | about 53,300 LUTs | 55,171 LUT4 positions (4,433 CCU2C counted twice), 1,041 LUT RAMs, 44,908 flip-flops, against 54,851 and 44,282 with the single register decoder (960803b) | b6e1d8b |
