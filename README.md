@@ -58,6 +58,8 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Top-level scenarios, full length | all pass | 19 of 19, with `discard_sweep` across the transmit discard limit | 296750c (RTL of 960803b) |
 | Top-level scenarios in CI (short) | all pass | 5 of 5 | 09c2cc1 |
 | Unit tests | all pass | 278 checks of `make test` pass, three known misses (time_unit, frer_eliminate, frer_replicate, listed in `tests/known_failures.txt`) | f35f5dd |
+| Unit tests | all pass | 320 checks of `make test` pass, one known miss (time_unit, listed in `tests/known_failures.txt`). Both 802.1CB units pass every case (34 and 10) | 455a286 |
+| 802.1CB units out of context | 104.2 MHz | `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz on seeds 1 and 2 (`doc/units/frer.rst`, Results) | 0e500b5 |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203; all 7 broken variants fail | 7f76b45 |
 | Logic on the device | fits | 76% of the logic cells (`TRELLIS_COMB 63435/83640`), 53% of the flip-flops, 195 of 208 block RAMs | 960803b |
 | Logic after synthesis | about 53,300 LUTs | 55,171 LUT4 positions (4,433 CCU2C counted twice), 1,041 LUT RAMs, 44,908 flip-flops, against 54,851 and 44,282 with the single register decoder (960803b) | b6e1d8b |
@@ -136,8 +138,6 @@ Misses:
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. Its steps (+36,000 and -24,000 ns) are below 2^22 ns, so they are placed without the divider and taken over 6 ticks after each jump, and the division does not bear on this miss. It is listed in `tests/known_failures.txt`.
-- 802.1CB elimination test `lookup_behind_a_held_copy`: `frer_eliminate` takes a port's next lookup into its request register while the port's copy is held and decides it after the release, so the result comes 26 cycles after the take in this case. The port table of `doc/units/frer.rst` bounds every result at 4 to 7 cycles after the take, and the same note says that the lookup stays in its request register, so the two rules conflict. It is listed in `tests/known_failures.txt`.
-- 802.1CB replication test `frame_and_access_in_the_first_cycles_after_reset`: a frame classified in the first cycle after a core reset ends gets no number and does not advance its counter, and `cls_valid` has no handshake to hold it off. Frames one and two cycles later are numbered. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
