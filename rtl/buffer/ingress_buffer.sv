@@ -789,6 +789,14 @@ module ingress_buffer
 
   // what each reader would issue
   logic [8:0]  lane_ok_q;
+
+  // Every buffer registers the same lane_ready, so the registers are kept, or
+  // synthesis merges the eight into one that reaches every buffer across the die.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) lane_ok_q <= '0;
+    else     lane_ok_q <= lane_ready;
+
   logic [2:0]  can, is_last, needs_ram, lanes_ok, elig;
   logic [2:0][1:0]  kind;
   cell_t [2:0] cell_use;
@@ -1097,10 +1105,7 @@ module ingress_buffer
       lvalid_sf  <= 1'b0;
       lowner_sf  <= '0;
       ltail_sf   <= '0;
-      lane_ok_q  <= '0;
     end else begin
-      lane_ok_q <= lane_ready;
-
       // link results
       lvalid <= lrd_req && lrd_grant;
       lowner <= lpick;

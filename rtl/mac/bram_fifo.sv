@@ -82,17 +82,28 @@ module bram_fifo #(
   assign unread = wr_bin_at_rd - rd_bin;
 
   // GRAY DECODE
-  // Bit i is the parity of Gray bits PW-1 to i. Every third bit is kept as a net and
-  // the bits below it start from there, because the mapper otherwise builds one
-  // chain of PW - 1 XORs, which was the longest clk_tx path.
-  (* keep *) logic [PW-1:0] wr_decoded;
+  // Bit i is the parity of Gray bits PW-1 to i. The parities of whole groups of
+  // four bits from the top are kept as nets, and each bit takes the groups above
+  // its own and the bits of its own group. Keeping every decoded bit instead let
+  // the mapper rebuild one chain of PW - 1 XORs, the longest routed clk_tx path.
+  localparam int GROUPS = (PW + 3) / 4;
+
+  (* keep *) logic [GROUPS-1:0] group_parity;
+  logic [PW-1:0]                wr_decoded;
+
+  for (genvar k = 0; k < GROUPS; k++) begin : g_group
+    localparam int TOP    = PW - 1 - 4 * k;
+    localparam int BOTTOM = TOP >= 3 ? TOP - 3 : 0;
+    assign group_parity[k] = ^wr_gray_at_rd[TOP:BOTTOM];
+  end
 
   for (genvar i = 0; i < PW; i++) begin : g_decode
-    localparam int ANCHOR = (i / 3 + 1) * 3;
-    if (ANCHOR >= PW) begin : g_top
-      assign wr_decoded[i] = ^wr_gray_at_rd[PW-1:i];
-    end else begin : g_step
-      assign wr_decoded[i] = wr_decoded[ANCHOR] ^ (^wr_gray_at_rd[ANCHOR-1:i]);
+    localparam int GROUP = (PW - 1 - i) / 4;
+    localparam int TOP   = PW - 1 - 4 * GROUP;
+    if (GROUP == 0) begin : g_first
+      assign wr_decoded[i] = ^wr_gray_at_rd[TOP:i];
+    end else begin : g_later
+      assign wr_decoded[i] = (^group_parity[GROUP-1:0]) ^ (^wr_gray_at_rd[TOP:i]);
     end
   end
 
