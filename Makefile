@@ -33,6 +33,9 @@ SEED     := 1
 SEEDS    ?= $(SEED) 2 3 4
 PNR_JOBS ?= 4
 
+# The regions of flow/regions.tsv hang the placer's legaliser on the RTL since c429fdc (doc/flow.rst).
+REGIONS := off
+
 # Step by which router2's present-congestion cost grows each iteration (doc/flow.rst).
 PRESENT_GROWTH := 0.02
 ROUTE_TIMING   := on
@@ -112,7 +115,7 @@ $(BUILD)/globals/$(TOP).json: $(BUILD)/globals/inputs.sha
 	  --lpf $(LPF) --out $@ --aliases $(@D)/clock_aliases.txt > $(@D)/globals.txt
 
 $(BUILD)/pnr/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
-	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL) $(PRESENT_GROWTH) $(ROUTE_TIMING))
+	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES),$(shell $(NEXTPNR) --version 2>&1) $(SPEED) $(TIMING_ALLOW_FAIL) $(PRESENT_GROWTH) $(ROUTE_TIMING) $(REGIONS))
 
 # Placement and routing are timing-driven. nextpnr takes the settings stored in a netlist over its
 # command line, so the router settings go to the placement run as well, and the routing run loads
@@ -123,7 +126,7 @@ $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	@mkdir -p $(@D)/heat
 	rm -f $(@D)/$(TOP).config $(@D)/report.json $(@D)/placed.json $(@D)/heat/*.csv
 	( $(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
-	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py --pre-place flow/nextpnr_regions.py \
+	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py $(if $(filter on,$(REGIONS)),--pre-place flow/nextpnr_regions.py) \
 	    --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
 	    --router router2 --router2-alt-weights \
 	    --no-route --write $(@D)/placed.json -l $(@D)/place.log > $(@D)/place.txt 2>&1 && \

@@ -77,6 +77,7 @@ Settings
    routing timing, place and route, ``on``
    floorplan, place and route, ``flow/nextpnr_floorplan.py``
    regions, place and route, ``flow/nextpnr_regions.py``
+   placement regions, place and route, ``off``
    region table, place and route, ``flow/regions.tsv``
    region fill limit, place and route, ``0.80``
    rebind, place and route, ``flow/nextpnr_rebind.py``
@@ -111,6 +112,8 @@ Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the s
 
 Regions
 ~~~~~~~
+
+The regions are off in ``make pnr`` (``REGIONS := off``, setting placement regions). On the netlist of c429fdc the static placer's legaliser printed ``Strict legalising 77661 cells...`` and nothing more for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them, so the runs were stopped (``runs/2026-12-23-integrated-structure.md``). The cause was not found. The hook still runs in ``make pack-check``, which checks the table against the netlist, and ``make pnr REGIONS=on`` applies it.
 
 After the block RAMs are fixed, ``flow/nextpnr_regions.py`` holds the logic of each port, of the fabric and of the time unit to a rectangle of ``flow/regions.tsv`` (``createRectangularRegion`` and ``constrainCellToRegion``). Without timing the placer spread the time unit along the top and down both sides of the die, and a port's logic could drift across the centre, so that both sides' paths into the fabric grew.
 
