@@ -118,6 +118,9 @@ The time base sits at the top of the die, and the ports sit on its left (0 to 3)
    * - each engine's view to the converter
      - ``VIEW_PIPE_TICKS`` (2)
      - the converter's delay lines and tick offset
+   * - the converter's sweep to each engine
+     - 2, in ``engine_site``
+     - adding 3 in the second register
 
 The local tick count is the broadcast delayed by two registers plus three, formed in a third register at the port. We chose this over a local counter that is checked against the broadcast and reloaded, because ``ticks_tx`` never jumps. It is cleared by ``arst`` alone and then advances by exactly one every tick, through ``rst_tx``, steps and sets. A delayed copy plus its delay is then equal to the count in every tick, with no state of its own. It cannot drift, needs no compare or reload path, and a wrong value (after an ``arst`` whose release reached the port a tick apart from the time base, for example) flushes out within three ticks. The stages reset with ``arst`` to the counts they hold in the first tick after it, so the copy is exact from the first tick. A checked counter would add a 32-bit compare and a reload multiplexer in front of its own carry chain and would still need the pipelined broadcast.
 
@@ -129,10 +132,11 @@ Resets, steps and sets act on the copies as follows:
 - ``rst_tx`` does not touch ``ticks_tx`` or the tick copies. It resets the timer and the engines together, and the flags in every stage of the timer copies are reset to the values that the timer holds in reset. After ``rst_tx`` the engines see the timer's reset state for two more ticks, as if the timer had left the reset two ticks later.
 - A step or ``SET`` does not touch ``ticks_tx`` or the tick copies. The timer realigns and issues ``resync``, and the resync and the new phase travel down the line together, two ticks later than before, which the official lag absorbs.
 
-Two simulation checks compare every copy with an independent reference in every simulation that includes the units (the unit tests and the top-level testbench):
+Three simulation checks compare every copy with an independent reference in every simulation that includes the units (the unit tests and the top-level testbench):
 
 - ``tx_port`` compares its tick copy with the time base's count through a port that exists only in simulation (``ticks_reference``) in every tick after ``arst``. When the count did not sit at zero through ``arst``, as in the unit testbench of ``tx_port``, the check starts three ticks later.
 - ``gate_engine`` keeps its own history of the timer state of the last 16 ticks and compares each engine's copy with the entry of ``PHASE_PIPE_TICKS`` ticks before, from ``PHASE_PIPE_TICKS`` ticks after ``rst_tx`` ends, when no stage holds a flag cleared by the reset any more. A one-off run with the engine's data taken from the first stage of its line stopped the unit test on this assertion at 108 ns.
+- ``gate_engine`` checks in every tick that each site's ``port_sweep`` equals the converter's sweep plus one, from three ticks after ``xrst_tx`` ends, which leaves room for a site released one tick late (Look-ahead).
 
 The SFD capture stays with the time base. Its only input from a port is the SFD toggle on the receive clock, which crosses through a synchronizer, and it writes the time base's own delayed count into the port's timestamp FIFO, whose read side is on ``clk_core``. No ``clk_tx`` path of the capture reaches a port.
 
@@ -141,7 +145,7 @@ Timestamps
 
 Each port's ``sfd_toggle`` passes through ``sync_bit``. A change writes an entry into that port's ``async_fifo`` (depth 4), and the tag is sampled in the same cycle, at least two ticks after it became stable. ``ticks`` comes from a second counter that runs ``RX_LATENCY_TICKS`` behind ``ticks_tx``, so the record is pin-referred.
 
-The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 bits) are the same for every record of one tick, so they are not stored per record. The timer state of every tick is written into a 512-word record log in block RAM (three DP16KD), at an address that equals bits 8:0 of the pin tick whose record needs it, which is 17 ticks (``OFFICIAL_LAG + RX_LATENCY_TICKS``) after the state was current. The FIFO entry holds only the tag, bits 10:0 of ``ticks`` and a flag for a record taken before the log had filled after ``rst_tx`` (16 bits, 4 DPR16X4 per port).
+The other fields (``sched_on``, ``bank``, ``cycle``, ``phase``, ``ptp_ns``, 82 bits) are the same for every record of one tick, so they are not stored per record. The timer state of every tick is written into a 512-word record log in block RAM (three DP16KD), at an address that equals bits 8:0 of the pin tick whose record needs it. The record is captured 21 ticks (``PIN_LAG``, ``OFFICIAL_LAG + RX_LATENCY_TICKS``) after the state was current, and its pin tick is 16 ticks after it. The FIFO entry holds only the tag, bits 10:0 of ``ticks`` and a flag for a record taken before the log had filled after ``rst_tx`` (16 bits, 4 DPR16X4 per port).
 
 On the core side each port holds the log word of its head record in a register. The log read is a pipeline of four core cycles, each ending in a register:
 
@@ -154,7 +158,7 @@ Neither the FIFO flags nor the pops reach the block RAM address in the cycle tha
 
 The full ``ticks`` is rebuilt in the grant cycle, as the latest count at or before ``core_now`` with the same low bits. The record is then at least 7 ticks old (5 ticks of ``RX_LATENCY_TICKS``, the FIFO write and the pointer crossing, less the 2-tick error of ``core_now``), so its count never lies ahead of ``core_now``. It is at most about 390 ticks old (below), far inside the 2,048 ticks that 11 bits cover.
 
-A log word is overwritten 500 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). It expires 32 to 63 cycles after its load, so each head of a full FIFO leaves at most 12 + 63 = 75 cycles after the one before it. The fourth record is loaded at most 3 x 75 + 12 = 237 core cycles (379 ticks) after the first one became visible. With its 5 ticks of age at the FIFO write and up to 6 ticks of pointer crossing, it is read at most about 390 ticks after its pin tick, against the 500 of the log.
+A log word is overwritten 496 ticks after the pin tick of its record. A head that is not popped within 64 core cycles of being loaded is therefore dropped (``LOG_EXPIRY``). It expires 32 to 63 cycles after its load, so each head of a full FIFO leaves at most 12 + 63 = 75 cycles after the one before it. The fourth record is loaded at most 3 x 75 + 12 = 237 core cycles (379 ticks) after the first one became visible. With its 5 ticks of age at the FIFO write and up to 6 ticks of pointer crossing, it is read at most about 390 ticks after its pin tick, against the 496 of the log.
 
 ``RX_LATENCY_TICKS`` is 5. It assumes three ``rx_clk`` cycles from the SFD at the receive pins to the ``sfd_toggle`` register, plus the two synchronizer ticks. The second part was measured in the smoke test (a toggle seen in tick n gives a record with ``ticks`` n - 3). The first part is the receive port's and is an assumption until the top-level simulation measures it. The sampling adds up to one tick of uncertainty, as the specification allows.
 
@@ -217,7 +221,7 @@ The error bound follows from three terms:
 
 The drift after a reload therefore stays above -1.8 and below +1.8, so within one tick, and ``|core_now - ticks_tx|`` is at most 2 ticks, against ``CORE_ERR_TICKS`` of 4. The bound does not grow when snapshots are skipped or held off by a reset, because the pattern and the clocks keep the exact 8/5 ratio. The smoke test measured 0 to +1 at one core clock phase.
 
-``core_now``, ``core_bank`` and ``core_swap_pending`` are cleared by ``arst`` only, so they stay valid through ``rst_core`` and ``rst_tx``. Writes to ``SCHED_CTRL``, ``SWAP_CTRL``, ``STEP_GO`` and ``SET_GO`` are acknowledged only after four more snapshots, which cover the official delay, so when the host sees the acknowledge, ``core_bank``, ``core_swap_pending`` and ``TIME_CAPTURE`` already show the write.
+``core_now``, ``core_bank`` and ``core_swap_pending`` are cleared by ``arst`` only, so they stay valid through ``rst_core`` and ``rst_tx``. After ``rst_tx`` the official delay line reads zero until it has filled, and a snapshot taken then would carry that zero as the bank in force. No snapshot is launched until the line's output holds state from after the reset (``official_fresh``, 16 ticks), so the first one is launched 17 to 24 ticks after the reset ends, and the core keeps its last bank and pending flag until it lands. The skipped snapshots do not widen the error bound of ``core_now``. A swap that was pending when ``rst_tx`` came is still shown as pending at the core in that time, so a table write then is dropped with ``err_shadow_write``. Writes to ``SCHED_CTRL``, ``SWAP_CTRL``, ``STEP_GO`` and ``SET_GO`` are acknowledged only after four more snapshots, which cover the official delay, so when the host sees the acknowledge, ``core_bank``, ``core_swap_pending`` and ``TIME_CAPTURE`` already show the write.
 
 The handshakes of the register block and of the time snapshot have no destination register. The source holds its payload from the request toggle until the acknowledge has come back, at least two source cycles after the destination pulse, and the destination uses the payload only in the cycle of that pulse and the next.
 
@@ -284,7 +288,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine counts its own copy of the sweep and registers the port and class of the read a tick ahead from it, so no shared counter has to reach all eight engines. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each site takes the converter's sweep through two registers of its own, and the second adds 3, so the site's ``port_sweep`` is the converter's sweep plus one in every tick. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -340,13 +344,13 @@ Latencies
    * - SFD toggle to FIFO write
      - 2 to 3 ticks, then the FIFO's two core cycles
    * - new head to ``ts_valid``
-     - 4 to 11 core cycles, with the record log read
+     - 4 to 12 core cycles, with the record log read
    * - ``ts_valid`` to the pop taking the head
      - at least 3 core cycles (Classifier handshake)
    * - time register access, request to acknowledge
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
-     - 4 core cycles for a read, 5 for a write
+     - 5 core cycles for a read, 6 for a write
    * - look-ahead view read to its copy in ``clk_core``
      - 13 to 16 ticks
    * - gate snapshot refresh, every port and class

@@ -11,6 +11,7 @@ module engine_site
   input  logic         clk_core,
 
   input  timer_copy_t  timer,                // the timer's state of this tick
+  input  logic [4:0]   sweep,                // the converter's {port, class} of this tick
   output logic [3:0]   gate,
   output look_view_t   view,                 // zero unless this port was read
 
@@ -21,7 +22,8 @@ module engine_site
   output logic [35:0]  host_rdata
 `ifndef SYNTHESIS
   ,
-  output timer_copy_t  timer_seen            // the state the engine follows
+  output timer_copy_t  timer_seen,           // the state the engine follows
+  output logic [4:0]   sweep_seen            // the sweep the engine reads by
 `endif
 );
 
@@ -70,14 +72,26 @@ module engine_site
     else switch_reached <= !(&seen.data.phase_early_n[31:19]) || !switch_sum[19];
 
   // LOOK-AHEAD SWEEP
-  // Each engine counts the sweep itself, so no shared counter has to reach all
-  // eight across the die.
+  // The converter's sweep comes over in two registers, and the second adds 3 so
+  // that port_sweep is the converter's sweep plus one in every tick. Both reset
+  // to the values they hold in the first tick after xrst_tx, and a site whose
+  // release lands late is back in step two ticks after it.
+  logic [4:0] sweep_copy;                    // converter's sweep of the tick before
   logic [4:0] port_sweep;                    // {port, class} read in the next tick
 
   (* keep *)
   always_ff @(posedge clk_tx or posedge xrst_tx)
-    if (xrst_tx) port_sweep <= 5'd1;
-    else port_sweep <= port_sweep + 5'd1;
+    if (xrst_tx) begin
+      sweep_copy <= 5'd31;
+      port_sweep <= 5'd1;
+    end else begin
+      sweep_copy <= sweep;
+      port_sweep <= sweep_copy + 5'd3;
+    end
+
+`ifndef SYNTHESIS
+  assign sweep_seen = port_sweep;
+`endif
 
   // TABLE AND ENGINE
   logic [8:0]  engine_addr;

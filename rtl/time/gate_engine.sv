@@ -106,6 +106,7 @@ module gate_engine
 `ifndef SYNTHESIS
   // TIMER HISTORY
   timer_copy_t [7:0]      timer_seen;
+  logic [7:0][4:0]        sweep_seen;
   timer_copy_t [1:0]      timer_history [16];
   int                     history_index, history_filled;
   int                     out_of_reset;      // ticks since rst_tx ended
@@ -153,11 +154,11 @@ module gate_engine
 
     engine_site #(.PORT(p)) u_site (
       .clk_tx(clk_tx), .rst_tx(rst_tx), .xrst_tx(xrst_tx), .clk_core(clk_core),
-      .timer(timer_now), .gate(gate_tx[p]), .view(views[p]),
+      .timer(timer_now), .sweep(sweep), .gate(gate_tx[p]), .view(views[p]),
       .host_select(port_sel == 3'(p)), .host_we(host_we[p]), .host_addr(host_addr),
       .host_wdata(host_wdata), .host_rdata(host_rdata[p])
 `ifndef SYNTHESIS
-      , .timer_seen(timer_seen[p])
+      , .timer_seen(timer_seen[p]), .sweep_seen(sweep_seen[p])
 `endif
     );
 
@@ -171,6 +172,26 @@ module gate_engine
                       p, PHASE_PIPE_TICKS);
 `endif
   end
+
+`ifndef SYNTHESIS
+  // SWEEP COPIES
+  // A site released a tick after the converter is back in step three ticks after
+  // the converter's release, so the check starts there.
+  int sweep_running;                         // ticks since xrst_tx ended
+
+  initial sweep_running = 0;
+
+  always_ff @(posedge clk_tx or posedge xrst_tx)
+    if (xrst_tx) sweep_running <= 0;
+    else if (sweep_running < 3) sweep_running <= sweep_running + 1;
+
+  always_ff @(posedge clk_tx)
+    if (sweep_running >= 3)
+      for (int p = 0; p < NPORTS; p++)
+        assert (sweep_seen[p] == sweep + 5'd1)
+          else $error("gate_engine: engine %0d reads by sweep %0d in the tick of converter sweep %0d",
+                      p, sweep_seen[p], sweep);
+`endif
 
   // LOOK-AHEAD CONVERTER
   // One converter serves every engine. It reads one class of one port per tick,

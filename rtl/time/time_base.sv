@@ -251,6 +251,14 @@ module time_base
     official_ns_d <= official_ns;
   end
 
+  // The zero that the output holds while the line fills must not reach the
+  // core as the bank in force, so no snapshot is launched until official_fresh.
+  logic official_fresh;                      // official holds state from after rst_tx
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) official_fresh <= 1'b0;
+    else official_fresh <= delay_fill >= 5'(OFFICIAL_LAG);
+
   assign official_ns      = official.ns;
   assign official_frac    = official.frac;
   assign official_bank    = official.bank;
@@ -447,14 +455,15 @@ module time_base
 
   // TIME SNAPSHOT
   // Launched when ticks_tx[2:0] is 7, so the request toggles on a multiple of 8.
-  // A launch slot that finds the handshake busy is skipped.
+  // A launch slot that finds the handshake busy, or the official time still
+  // filling after rst_tx, is skipped.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        snapshot_busy;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        snapshot_send, snapshot_valid;
   logic [33:0] snapshot_core;
 
-  assign snapshot_send = ticks_tx[2:0] == 3'd7;
+  assign snapshot_send = ticks_tx[2:0] == 3'd7 && official_fresh;
 
   handshake_cdc #(.WIDTH(34)) u_snapshot (
     .clk_src(clk_tx), .rst_src(xrst_tx), .send(snapshot_send),
@@ -590,7 +599,7 @@ module time_base
   always_ff @(posedge clk_tx)
     moment_log[log_write_addr] <= moment_now;
 
-  // A record is overwritten in the log 500 ticks after its pin tick. A head is
+  // A record is overwritten in the log 496 ticks after its pin tick. A head is
   // loaded within 12 core cycles of the one before it leaving and dropped
   // LOG_EXPIRY cycles after that if it is not taken, so a record of a full FIFO
   // reaches the log after at most 3 x 75 + 12 core cycles (380 ticks).

@@ -23,15 +23,19 @@ if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -
 fi
 
 # RUN
-# The PPS case runs beside the rest, one core each.
+# The PPS case and the late sweep release run beside the rest, one core each.
 timeout 55 "$OUT/obj/tb_time_unit" > "$OUT/run.log" 2>&1 &
 main_pid=$!
 timeout 55 "$OUT/obj/tb_time_unit" +pps > "$OUT/run_pps.log" 2>&1 &
 pps_pid=$!
+timeout 55 "$OUT/obj/tb_time_unit" +late_sweep > "$OUT/run_late_sweep.log" 2>&1 &
+late_pid=$!
 wait $main_pid
 main_code=$?
 wait $pps_pid
 pps_code=$?
+wait $late_pid
+late_code=$?
 
 passed=0
 failed=0
@@ -55,7 +59,8 @@ check_log() {
 
 check_log "$OUT/run.log" $main_code
 check_log "$OUT/run_pps.log" $pps_code
+check_log "$OUT/run_late_sweep.log" $late_code
 
-[ $failed -gt 0 ] && echo "details in $OUT/run.log and $OUT/run_pps.log"
+[ $failed -gt 0 ] && echo "details in $OUT/run.log, $OUT/run_pps.log and $OUT/run_late_sweep.log"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1179,12 +1179,12 @@ module tb_time_unit;
   longint base_ns, base_tick;
   bit     bank_a;
 
-  task automatic case_schedule_start();
+  task automatic case_schedule_start(string condition = "");
     logic [31:0] value;
     access_t     r;
     longint      phase, number, cycle_ns;
     bit          bank;
-    begin_case("schedule starts at BASE, gates per tick, phase and CYCLE_COUNT in records");
+    begin_case({"schedule starts at BASE, gates per tick, phase and CYCLE_COUNT in records", condition});
     set_time(64'h0000_0002_0000_0000);
     time_write(R_CYCLE_TIME, 32'(CYCLE_A));
     write_image(0);
@@ -1542,6 +1542,50 @@ module tb_time_unit;
     end_case();
   endtask
 
+  // BANK IN FORCE THROUGH A CLK_TX RESET
+  // With bank 1 in force and the schedule off, rst_tx is held for 40 ticks, entry 7 of
+  // port 5 (half 0) is written with 0x1234 in core cycle 10 after the reset ends and read
+  // back in cycle 60. core_bank must read 1 in every core cycle after the reset.
+  task automatic case_tx_reset_bank();
+    access_t     r;
+    logic [31:0] value;
+    int          write_cycles;
+    begin_case("rst_tx with bank 1 in force: core_bank stays 1, a shadow write in core cycle 10 after the reset is kept");
+    records_on = 1'b0;
+    forget_time();
+    time_read(R_SWAP_CTRL, value);
+    if (!value[8]) begin
+      push_cycle_epoch(now_tick(), EPOCH_UNKNOWN);
+      time_write(R_SCHED_CTRL, 32'd1);
+      time_write(R_SCHED_CTRL, 32'd0);
+      time_read(R_SWAP_CTRL, value);
+    end
+    if (!value[8]) error("bank in force is not 1 before the reset");
+    expect_time_reg(R_SCHED_CTRL, 32'h1, 32'h0, "SCHED_CTRL before the reset");
+
+    raise_rst_tx();
+    wait_ticks(39);
+    next_tick();
+    rst_tx = 1'b0;
+    fork
+      for (int n = 1; n <= 70; n++) begin
+        next_core();
+        if (core_bank !== 1'b1) error($sformatf("core_bank %b in core cycle %0d after rst_tx", core_bank, n));
+      end
+      begin
+        repeat (10) next_core();
+        cyc_access(1'b1, table_addr(5, 7, 0), 32'h0000_1234, r, 1'b1);
+        write_cycles = r.cycles;
+        repeat (50 - write_cycles) next_core();
+        cyc_access(1'b0, table_addr(5, 7, 0), '0, r, 1'b1);
+        if (r.acked && r.data[27:0] !== 28'h000_1234)
+          error($sformatf("entry 7 of port 5 reads 0x%07h in core cycle 60 after rst_tx", r.data[27:0]));
+      end
+    join
+    push_cycle_epoch(now_tick(), EPOCH_OFF);
+    end_case();
+  endtask
+
   task automatic case_arst_ticks();
     begin_case("ticks_tx restarts only with arst");
     core_time_check = 1'b0;
@@ -1560,6 +1604,33 @@ module tb_time_unit;
     end_case();
   endtask
 
+  // LATE SWEEP RELEASE AT ONE PORT
+  logic late_hold = 1'b0;
+
+  // In the +late_sweep run the reset of port 5's sweep line is held one tick past the
+  // first release of xrst_tx. The run stops if the force missed the line or reached
+  // the others.
+  initial if ($test$plusargs("late_sweep")) begin
+    late_hold = 1'b1;
+    force dut.u_gate_engine.g_port[5].u_site.xrst_tx = late_hold;
+    @(negedge dut.xrst_tx);
+    @(posedge clk_tx);
+    #0.4;
+    late_hold = 1'b0;
+    for (int p = 0; p < 8; p++)
+      if ((dut.u_gate_engine.sweep_seen[p] == dut.u_gate_engine.sweep + 5'd1) == (p == 5)) begin
+        $display("FAIL late sweep release not applied to port 5 alone (port %0d)", p);
+        $finish;
+      end
+    @(posedge clk_tx);
+    #0.4;
+    if (dut.u_gate_engine.sweep_seen[5] != 5'd2) begin
+      $display("FAIL port 5's sweep released other than one tick late");
+      $finish;
+    end
+    release dut.u_gate_engine.g_port[5].u_site.xrst_tx;
+  end
+
   initial begin
     total_pass = 0;
     total_fail = 0;
@@ -1574,29 +1645,33 @@ module tb_time_unit;
       release_resets();
       repeat (700) next_core();
       case_pps_out();
-      $display("DONE");
-      $finish;
+    end else if ($test$plusargs("late_sweep")) begin
+      $display("PLAN 1");
+      release_resets();
+      records_on = 1'b1;
+      case_schedule_start(", port 5's sweep released a tick late");
+    end else begin
+      $display("PLAN 21");
+      case_startup();
+      case_time_rate();
+      case_step_set();
+      case_records_off();
+      case_pps_in();
+      case_table_slave();
+      case_schedule_start();
+      case_swap_deferred();
+      case_swap_at_time();
+      case_holdover();
+      case_step_running();
+      case_set_running();
+      case_core_reset();
+      case_tx_reset();
+      case_core_time();
+      case_record_cycle();
+      case_arst_ticks();
+      case_tx_reset_first_cycle();
+      case_tx_reset_bank();
     end
-
-    $display("PLAN 20");
-    case_startup();
-    case_time_rate();
-    case_step_set();
-    case_records_off();
-    case_pps_in();
-    case_table_slave();
-    case_schedule_start();
-    case_swap_deferred();
-    case_swap_at_time();
-    case_holdover();
-    case_step_running();
-    case_set_running();
-    case_core_reset();
-    case_tx_reset();
-    case_core_time();
-    case_record_cycle();
-    case_arst_ticks();
-    case_tx_reset_first_cycle();
     $display("DONE");
     $finish;
   end
