@@ -165,13 +165,13 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 31
      - A ``clk_tx`` soft reset while the bank in force is 1. The official delay ring reads zero until it has filled, 16 ticks after ``rst_tx`` ends, and the snapshots launched meanwhile carry that zero as the bank, so ``core_bank`` drops to 0 for about ten core cycles. The cycle table slave and the classifiers' window writes take ``~core_bank`` as the shadow bank, so a host write in that time lands in the bank in force and is lost at the next enable, which makes the other bank the one in force. At 50 MHz a cycle table write in the QSPI transaction that follows the ``CONTROL`` write of ``rst_tx`` reaches the slave about 12 core cycles after the reset ends, inside that time. A monitor added to a copy of the time-unit testbench shows ``core_bank`` at 0 against a bank in force of 1 in core cycles 8 to 17 after the reset (c429fdc, whose RTL is that of 4bb65c7). The time note says that ``core_bank`` stays valid through ``rst_tx``.
      - major
-     - Fix required. Launch no snapshot until the ring has filled after ``rst_tx``, which the core copy of time tolerates because its error bound does not grow with skipped snapshots, or fill the ring's bank and pending fields from the timer. The window existed with the lag of 12 as well and is four ticks longer now.
-     - none yet. Directed test for the time-unit testbench: with the bank in force at 1 and the schedule off, hold ``rst_tx`` for 40 ticks, write entry 7 of port 5 (half 0, 0x1234) in core cycle 10 after the reset ends and read it back in cycle 60. Expected: ``core_bank`` at 1 in every core cycle after the reset, and the read returns 0x1234.
+     - Fixed at 0c3c876. No snapshot is launched until the delay line's output holds state from after ``rst_tx`` (``official_fresh``, 16 ticks after the reset ends), so the core keeps its last bank and pending flag until the first snapshot, 17 to 24 ticks after the reset. The core copy of time tolerates the skipped snapshots because its error bound does not grow with them (time note, Core copy of time).
+     - Directed test for the time-unit testbench: with the bank in force at 1 and the schedule off, hold ``rst_tx`` for 40 ticks, write entry 7 of port 5 (half 0, 0x1234) in core cycle 10 after the reset ends and read it back in cycle 60. Expected: ``core_bank`` at 1 in every core cycle after the reset, and the read returns 0x1234. Written as the case ``rst_tx with bank 1 in force`` of ``tests/unit/time_unit`` with these inputs and expected values: passes at 0c3c876, and fails with the time base of 016859d (one-off run with 11 errors: ``core_bank`` at 0 from core cycle 8 after the reset in ten of them, and the read returning 0).
    * - 32
      - Every engine site counts its own look-ahead sweep (``port_sweep``, reset to 1 by ``xrst_tx``) beside the converter's sweep, which labels each view with its port and class, and nothing brings the nine counters back in step. ``xrst_tx`` comes from one synchronizer in the time unit, off the global networks, so its release at an engine placed at its port is a ``clk_tx`` path across the die in one tick, the kind of path the change set out to remove. A site whose release lands a tick late labels its views with the neighbouring class until the next crossing reset. A one-off copy with port 5's counter reset to 0 instead of 1 fails seven cases of the time-unit test that pass as built, the first with port 5's class 1 reported open until tick 20,682 while it closed at 18,185, so the fabric would admit against a close 2,497 ticks late. The synthesized time unit keeps a separate counter at each site (c429fdc, the RTL of 4bb65c7).
      - major
-     - Fix required. Derive each site's sweep from the converter's through two registers at the site with the count compensated, as the tick copy is built, so that a late release flushes out in two ticks, and add a simulation assertion that every ``port_sweep`` equals the converter's sweep plus one.
-     - time-unit test with the counter slipped: fails (one-off run). With a real late release: none yet, because simulation releases every site together. Directed test after the fix: hold the reset of port 5's line one tick longer than the rest in the gate-per-tick case. Expected: the case passes.
+     - Fixed at 0c3c876. Each site takes the converter's sweep through two registers, the second adding 3, and both reset with ``xrst_tx`` to the values of the first tick after it, so a site released late is back in step two ticks after its own release. ``gate_engine`` asserts in simulation that every ``port_sweep`` equals the converter's sweep plus one, from three ticks after ``xrst_tx`` ends. The release still reaches a site in one tick from its synchronizer, but a late release no longer leaves a lasting error. In the synthesized ``time_unit`` each of the eight sites keeps its own five flip-flops loaded from the converter's sweep. ``engine_site`` alone meets ``clk_tx`` at 183.65 and 189.18 MHz on seeds 1 and 2 (189.04 and 195.69 at 016859d).
+     - time-unit test with the counter slipped: fails (one-off run). After the fix, port 5's compensation set to 2 instead of 3 stops the unit test on the new assertion at 140 ns (one-off run). Directed test after the fix: hold the reset of port 5's line one tick longer than the rest in the gate-per-tick case. Expected: the case passes. Written as the ``+late_sweep`` run of ``tests/unit/time_unit``, which forces the reset input of port 5's site one tick past the release of ``xrst_tx`` and then runs the gate-per-tick case: passes at 0c3c876. No release skew on the device is simulated.
    * - 33
      - The crossbar's side stages keep one copy per side of each lane's select code. Bit ``a_low`` is used on both sides (sources 1 and 3 on the left, the host source on the right), its two copies have equal inputs, and synthesis merges them. In the out-of-context synthesis of ``fabric`` (c429fdc, the RTL of 4bb65c7) each of the 63 select bits of the nine lanes has exactly one copy flip-flop, where ``a_low`` needs two. One register per lane therefore drives the head select of both sides, and the fabric note's statement that only the side registers' outputs cross the die does not hold for these nine bits.
      - minor
@@ -205,7 +205,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 39
      - Figures of the time note that the lag of 16 moved and that were not updated. A log word is written 21 ticks (``PIN_LAG``) before its record is captured, not 17, and is overwritten 496 ticks after its pin tick, not 500 (also in a comment in ``time_base``). The latency table gives 4 to 11 core cycles from a new head to ``ts_valid``, where the text gives 12, and 4 and 5 cycles for a cycle table read and write, where the RTL and the host-interface note give 5 and 6. No bound changes.
      - minor
-     - Fix required in the time note and the comment.
+     - Fixed at 0c3c876 in the time note (Timestamps, Latencies) and the comment in ``time_base``.
      - none needed
    * - 40
      - Back-pressure on lane 6 while a cut-through frame from port 1 streams through the left side stage. Every word passes each crossbar register once and is taken only by a bound lane, the sides load a new select code at least five cycles before the first word of its frame, and the loop from ``lane_ready`` to the lane FIFO is exactly the specification's 12 cycles, so the FIFO holds at most 29 of its 32 words and no word is lost or repeated. A word that finds the FIFO full would be dropped with no simulation check, and the margin is three words.
