@@ -639,8 +639,22 @@ Time base alone
      - 5,215
      - 169.06, 172.62, 168.83, 175.04 MHz
      - 154.08, 154.61, 152.70, 147.62 MHz
+   * - 016859d
+     - 3,122
+     - 896
+     - 5,215
+     - 173.85, 169.49 MHz (3 and 4 not run)
+     - 156.81, 153.80 MHz
+   * - 0c3c876
+     - 3,150
+     - 896
+     - 5,216
+     - 168.80, 170.71 MHz (3 and 4 not run)
+     - 158.30, 158.05 MHz
 
 At b2c2493 the worst ``clk_core`` path (7.26 ns on seed 1) ran from the registered log request through the port priority and three LUT levels of the grant's tick bits into the log address, and the worst ``clk_tx`` path of seed 2 (6.32 ns) from the phase through the chain of the due wrap and two LUT levels into ``wrap_due``. At ab09cb8 every worst path is near 6 ns and mostly routing. On ``clk_tx`` these are the fraction sum into ``inc_later`` (5.92 ns, seed 1) and the take-over sum of ``landed`` through the phase select into the accumulator (5.92 ns, seed 3). On ``clk_core`` it is the 4.26 ns clock-to-output of the log block RAM into the head registers (6.49 to 6.77 ns).
+
+The snapshot hold-off of 0c3c876 adds one flip-flop (``official_fresh``) and one input to the launch term. Its worst ``clk_tx`` paths are in the PTP clock and the cycle timer, from ``ns_jump`` into the chain of ``less_next`` (5.92 ns, seed 1) and from the fraction segment into the low adder (5.86 ns, seed 2), so seed 1 keeps only 1.3% over 166.7 MHz. LUT4 grows by 28, more than the launch term needs, and we did not trace where.
 
 The whole unit at ab09cb8 reaches 157.33 and 154.25 MHz on ``clk_tx`` with seeds 1 and 2 (``clk_core`` 135.46 and 122.67 MHz), against 155.42 MHz on seed 1 at b2c2493, so it still misses 166.7 MHz. The division no longer appears. The worst path of seed 1 (6.36 ns) is inside engine 1, from the data register through ``take`` and a chain into ``do_issue``. That of seed 2 (6.48 ns) starts at the register request of the time block and runs through the next value of ``SCHED_CTRL`` bit 0, ``go_next`` and ``free_next`` into ``fit_next``, five LUT levels with routes of up to 1.52 ns. Registering the next value of ``SCHED_CTRL`` a tick ahead in the register block would take that cone off the events, and was not tried.
 
@@ -666,6 +680,8 @@ Engines timed alone
      - 189.18 MHz
 
 Seeds 5 to 8 gave 190.88, 197.01, 193.46 and 196.46 MHz. The worst path ends in the window count on seeds 1 and 5, at the register behind the block RAM output on seeds 2 and 6 (4.26 ns clock to output), and in the stepping and bank-change logic on the others. The issue decision that limited the whole unit at e910c08 is the worst path on none of the eight. Alone, the engine no longer shares its placement with seven others and the timer's phase nets, which is what spread it over twenty rows before.
+
+With the sweep copy of 0c3c876 ``engine_site`` has 701 FF (5 more) and the same LUT4, CCU2C and block RAMs, and it reaches 183.65 and 189.18 MHz on seeds 1 and 2, against 189.04 and 195.69 MHz at 016859d. The worst path runs inside the engine on both seeds (from ``data_final`` into ``take`` on seed 1, into a ring write on seed 2), not through the sweep registers. Seeds 3 and 4 were not run.
 
 The whole unit costs 11,523 logic cells (6,463 LUT4, 1,849 CCU2C, 227 DPR16X4) and 12,670 flip-flops at 4a27aa0, against 11,363 and 10,007 at b2c2493, the flip-flops being the timer copies, the view registers and the converter's longer delay lines. It reaches 159.08 and 154.23 MHz on ``clk_tx`` and 136.37 and 133.19 MHz on ``clk_core`` on seeds 1 and 2 (142.41, 151.93, 121.94 and 120.70 MHz at e910c08). Its worst ``clk_tx`` path now runs in the cycle timer on both seeds, from ``phase_acc`` through the near-start decode into ``fit_next`` on seed 1 (1.48 ns logic, 4.81 ns routing) and into the step's ``landed_less`` on seed 2.
 
