@@ -165,7 +165,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 31
      - A ``clk_tx`` soft reset while the bank in force is 1. The official delay ring reads zero until it has filled, 16 ticks after ``rst_tx`` ends, and the snapshots launched meanwhile carry that zero as the bank, so ``core_bank`` drops to 0 for about ten core cycles. The cycle table slave and the classifiers' window writes take ``~core_bank`` as the shadow bank, so a host write in that time lands in the bank in force and is lost at the next enable, which makes the other bank the one in force. At 50 MHz a cycle table write in the QSPI transaction that follows the ``CONTROL`` write of ``rst_tx`` reaches the slave about 12 core cycles after the reset ends, inside that time. A monitor added to a copy of the time-unit testbench shows ``core_bank`` at 0 against a bank in force of 1 in core cycles 8 to 17 after the reset (c429fdc, whose RTL is that of 4bb65c7). The time note says that ``core_bank`` stays valid through ``rst_tx``.
      - major
-     - Fixed at 0c3c876. No snapshot is launched until the delay line's output holds state from after ``rst_tx`` (``official_fresh``, 16 ticks after the reset ends), so the core keeps its last bank and pending flag until the first snapshot, 17 to 24 ticks after the reset. The core copy of time tolerates the skipped snapshots because its error bound does not grow with them (time note, Core copy of time).
+     - Fixed at 0c3c876. No snapshot is launched until the delay line's output holds state from after ``rst_tx`` (``official_fresh``, 16 ticks after the reset ends), so the core keeps its last bank and pending flag until the first snapshot, launched at the 18th to 25th edge after the reset. The core copy of time tolerates the skipped snapshots because its error bound does not grow with them (time note, Core copy of time).
      - Directed test for the time-unit testbench: with the bank in force at 1 and the schedule off, hold ``rst_tx`` for 40 ticks, write entry 7 of port 5 (half 0, 0x1234) in core cycle 10 after the reset ends and read it back in cycle 60. Expected: ``core_bank`` at 1 in every core cycle after the reset, and the read returns 0x1234. Written as the case ``rst_tx with bank 1 in force`` of ``tests/unit/time_unit`` with these inputs and expected values: passes at 0c3c876, and fails with the time base of 016859d (one-off run with 11 errors: ``core_bank`` at 0 from core cycle 8 after the reset in ten of them, and the read returning 0).
    * - 32
      - Every engine site counts its own look-ahead sweep (``port_sweep``, reset to 1 by ``xrst_tx``) beside the converter's sweep, which labels each view with its port and class, and nothing brings the nine counters back in step. ``xrst_tx`` comes from one synchronizer in the time unit, off the global networks, so its release at an engine placed at its port is a ``clk_tx`` path across the die in one tick, the kind of path the change set out to remove. A site whose release lands a tick late labels its views with the neighbouring class until the next crossing reset. A one-off copy with port 5's counter reset to 0 instead of 1 fails seven cases of the time-unit test that pass as built, the first with port 5's class 1 reported open until tick 20,682 while it closed at 18,185, so the fabric would admit against a close 2,497 ticks late. The synthesized time unit keeps a separate counter at each site (c429fdc, the RTL of 4bb65c7).

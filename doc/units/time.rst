@@ -221,7 +221,7 @@ The error bound follows from three terms:
 
 The drift after a reload therefore stays above -1.8 and below +1.8, so within one tick, and ``|core_now - ticks_tx|`` is at most 2 ticks, against ``CORE_ERR_TICKS`` of 4. The bound does not grow when snapshots are skipped or held off by a reset, because the pattern and the clocks keep the exact 8/5 ratio. The smoke test measured 0 to +1 at one core clock phase.
 
-``core_now``, ``core_bank`` and ``core_swap_pending`` are cleared by ``arst`` only, so they stay valid through ``rst_core`` and ``rst_tx``. After ``rst_tx`` the official delay line reads zero until it has filled, and a snapshot taken then would carry that zero as the bank in force. No snapshot is launched until the line's output holds state from after the reset (``official_fresh``, 16 ticks), so the first one is launched 17 to 24 ticks after the reset ends, and the core keeps its last bank and pending flag until it lands. The skipped snapshots do not widen the error bound of ``core_now``. A swap that was pending when ``rst_tx`` came is still shown as pending at the core in that time, so a table write then is dropped with ``err_shadow_write``. Writes to ``SCHED_CTRL``, ``SWAP_CTRL``, ``STEP_GO`` and ``SET_GO`` are acknowledged only after four more snapshots, which cover the official delay, so when the host sees the acknowledge, ``core_bank``, ``core_swap_pending`` and ``TIME_CAPTURE`` already show the write.
+``core_now``, ``core_bank`` and ``core_swap_pending`` are cleared by ``arst`` only, so they stay valid through ``rst_core`` and ``rst_tx``. After ``rst_tx`` the official delay line reads zero until it has filled, and a snapshot taken then would carry that zero as the bank in force. No snapshot is launched until the line's output holds state from after the reset (``official_fresh``, 16 ticks), so the first one is launched at the 18th to 25th edge after the reset ends, and the core keeps its last bank and pending flag until it lands. The skipped snapshots do not widen the error bound of ``core_now``. A swap that was pending when ``rst_tx`` came is still shown as pending at the core in that time, so a table write then is dropped with ``err_shadow_write``. Writes to ``SCHED_CTRL``, ``SWAP_CTRL``, ``STEP_GO`` and ``SET_GO`` are acknowledged only after four more snapshots, which cover the official delay, so when the host sees the acknowledge, ``core_bank``, ``core_swap_pending`` and ``TIME_CAPTURE`` already show the write.
 
 The handshakes of the register block and of the time snapshot have no destination register. The source holds its payload from the request toggle until the acknowledge has come back, at least two source cycles after the destination pulse, and the destination uses the payload only in the cycle of that pulse and the next.
 
