@@ -752,6 +752,9 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
   bool runt = n < kMinFrame;
   bool oversize = n > limit;
   f.status_bad = fcs_bad || runt || oversize || a.rx_er || a.truncated;
+  f.fcs_bad = fcs_bad;
+  f.runt = runt;
+  f.oversize = oversize;
 
   if (!pc.rx_enable) {
     f.drop = kDropDisabled;
@@ -843,6 +846,82 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
       f.port[p].rtag = s ? rtag_change(s->cb_role, h.rtag, p) : 0;
     }
   return f;
+}
+
+// COUNTERS
+CounterEvents frame_counts(const Fate &f, const Arrival &a) {
+  CounterEvents c;
+  const int in = a.port;
+  auto add = [&c](uint32_t addr, int64_t lo, int64_t hi) {
+    CountRange &r = c[addr];
+    r.lo += lo;
+    r.hi += hi;
+  };
+  auto one = [&add](uint32_t addr, bool event) {
+    if (event) add(addr, 1, 1);
+  };
+
+  // RECEIVE
+  // The MAC may take the byte under RX_ER as changed, so such a frame may count an FCS error.
+  add(counter_addr(in, kUnitReceive, 0x00), 1, 1);
+  add(counter_addr(in, kUnitReceive, 0x01), f.fcs_bad, f.fcs_bad || a.rx_er);
+  one(counter_addr(in, kUnitReceive, 0x02), f.runt);
+  one(counter_addr(in, kUnitReceive, 0x03), f.oversize);
+  one(counter_addr(in, kUnitReceive, 0x04), a.rx_er);
+  one(counter_addr(in, kUnitReceive, 0x05), a.truncated);
+
+  // CLASSIFIER
+  // A receive error known while the header is parsed drops the frame as DROP_RX, so a frame with a bad
+  // status may or may not count DROP_RX, its hit and its length drop.
+  bool classifier_drop = f.drop >= kDropWindow && f.drop <= kDropNoSched;
+  add(counter_addr(in, kUnitClassifier, 0x10), 1, 1);
+  if (f.drop == kDropDisabled)
+    add(counter_addr(in, kUnitClassifier, 0x11), 0, 1);
+  else if (f.hit)
+    add(counter_addr(in, kUnitClassifier, 0x11), f.status_bad ? 0 : 1, 1);
+  if (f.trap && !classifier_drop) add(counter_addr(in, kUnitClassifier, 0x12), f.status_bad ? 0 : 1, 1);
+  if (classifier_drop && f.drop != kDropLength) one(counter_addr(in, kUnitClassifier, 0x17 + f.drop), true);
+  if (f.drop == kDropLength || f.out_drop) add(counter_addr(in, kUnitClassifier, 0x17 + kDropLength), f.status_bad ? 0 : 1, 1);
+  if (f.status_bad) add(counter_addr(in, kUnitClassifier, 0x17 + kDropRx), 0, 1);
+
+  // BUFFER
+  bool forwarded = f.drop == kDropNone;
+  bool err_end = f.sched ? (f.status_bad || f.out_drop || a.ecc == 2) : a.ecc == 2;
+  unsigned lanes = 0;
+  for (int e = 0; e <= kFabricHost; e++) lanes += (f.mask >> e) & 1;
+  one(counter_addr(in, kUnitBuffer, 0x10), forwarded);
+  if (f.drop == kDropRxStatus) add(counter_addr(in, kUnitBuffer, 0x10), 0, 1);
+  one(counter_addr(in, kUnitBuffer, 0x11), f.drop == kDropQueueCap);
+  one(counter_addr(in, kUnitBuffer, 0x12), f.drop == kDropReserve);
+  one(counter_addr(in, kUnitBuffer, 0x13), classifier_drop);
+  if (f.status_bad && !classifier_drop) add(counter_addr(in, kUnitBuffer, 0x13), 0, 1);
+  one(counter_addr(in, kUnitBuffer, 0x14), a.ecc == 1 && forwarded);
+  one(counter_addr(in, kUnitBuffer, 0x15), a.ecc == 2 && forwarded);
+  if (forwarded && err_end) add(counter_addr(in, kUnitBuffer, 0x16), lanes, lanes);
+
+  // FABRIC AND TRANSMIT
+  // Every lane of a forwarded frame is started, also where the transmit port drops it.
+  for (int e = 0; e <= kFabricHost; e++) {
+    if (!forwarded || !((f.mask >> e) & 1)) continue;
+    one(counter_addr(e, kUnitFabric, f.sched ? 0x00 : 0x01), true);
+  }
+  for (int e = 0; e < kPorts; e++) {
+    const PortExpect &x = f.port[e];
+    bool at_deadline = x.wire == Wire::kCut && x.end_tick + 1 == f.deadline;
+    one(counter_addr(e, kUnitTransmit, 0x00), x.wire != Wire::kNone);
+    one(counter_addr(e, kUnitTransmit, 0x01), x.wire == Wire::kStomped || x.wire == Wire::kCut);
+    one(counter_addr(e, kUnitTransmit, 0x02), x.drop == kDropGateClosed);
+    one(counter_addr(e, kUnitTransmit, 0x03), x.drop == kDropLate);
+    one(counter_addr(e, kUnitTransmit, 0x04), at_deadline);
+    one(counter_addr(e, kUnitTransmit, 0x05), x.wire == Wire::kCut && !at_deadline);
+  }
+  return c;
+}
+
+CountRange clock_losses(int64_t stop_ns) {
+  if (stop_ns >= 1000) return {1, 1};
+  if (stop_ns < 400) return {0, 0};
+  return {0, 1};
 }
 
 }  // namespace marsala

@@ -2,6 +2,7 @@
 
 #include <array>
 #include <cstdint>
+#include <map>
 #include <optional>
 #include <string>
 #include <vector>
@@ -231,6 +232,7 @@ struct Fate {
   int drop = kDropNone;             // classifier drop, or store-and-forward drop at the end
   bool out_drop = false;            // over the stream's maximum length
   bool status_bad = false;          // FCS, runt, oversize, RX_ER, truncated
+  bool fcs_bad = false, runt = false, oversize = false;
   uint64_t phase = 0;
   uint64_t release = 0;
   uint64_t deadline = 0;
@@ -341,6 +343,31 @@ class Recovery {
 // the receive pins: on time with at least kHoldLeadTicks to spare, late when the first copy ended at
 // or after the release, either in between. The wire is the TransmitMac's concern.
 Start held_copy_start(uint64_t first_end_tick, bool clock_loss, uint64_t release);
+
+// COUNTERS
+// Address of counter reg of port unit u, as the register map places it.
+inline uint32_t counter_addr(int port, int unit, int reg) {
+  return 0x010000u | uint32_t(port) << 12 | uint32_t(unit) << 8 | uint32_t(reg);
+}
+
+constexpr int kUnitClassifier = 0, kUnitReceive = 1, kUnitBuffer = 2, kUnitTransmit = 3, kUnitFabric = 4;
+constexpr int kFabricHost = 8;               // the host lane's fabric counters sit at port 8
+
+struct CountRange {
+  int64_t lo = 0, hi = 0;
+};
+
+using CounterEvents = std::map<uint32_t, CountRange>;
+
+// Counter events of one received frame with the fate it took, by counter address: the receive,
+// classifier and buffer counters of its ingress port, and the fabric and transmit counters of each
+// egress port. Where the specification leaves a count open, lo and hi differ. The guard-band refusals
+// are not included, because the pins do not show how often a head was tested.
+CounterEvents frame_counts(const Fate &f, const Arrival &a);
+
+// Clock losses counted for a receive clock stopped for stop_ns: the watchdog takes 64 ticks without a
+// change of a bit that changes every four receive cycles.
+CountRange clock_losses(int64_t stop_ns);
 
 // MODEL
 class Model {

@@ -969,6 +969,75 @@ static void test_held_copy_timing() {
   check(mac.start(5000 + n + 20) == Start::kOnTime, "n + 20 ticks apart it leaves on time");
 }
 
+static bool counted(const CounterEvents &c, int port, int unit, int reg, int64_t lo, int64_t hi) {
+  auto it = c.find(counter_addr(port, unit, reg));
+  CountRange r = it == c.end() ? CountRange{} : it->second;
+  return r.lo == lo && r.hi == hi;
+}
+
+static void test_frame_counts() {
+  Model m = setup();
+  RateState none;
+  uint64_t tick = kOpen / 8 + 5;
+
+  // scheduled, whole on port 2
+  Arrival a = frame_at(1, tick, 100);
+  CounterEvents c = frame_counts(m.decide(a, 0, none), a);
+  check(counted(c, 1, kUnitReceive, 0x00, 1, 1) && counted(c, 1, kUnitReceive, 0x01, 0, 0), "frame received, good FCS");
+  check(counted(c, 1, kUnitClassifier, 0x10, 1, 1) && counted(c, 1, kUnitClassifier, 0x11, 1, 1), "classified and hit");
+  check(counted(c, 1, kUnitBuffer, 0x10, 1, 1), "scheduled frame queued at binding");
+  check(counted(c, 2, kUnitFabric, 0x00, 1, 1) && counted(c, 2, kUnitFabric, 0x01, 0, 0), "scheduled start on egress 2");
+  check(counted(c, 2, kUnitTransmit, 0x00, 1, 1) && counted(c, 2, kUnitTransmit, 0x01, 0, 0), "sent whole on 2");
+  check(c.count(counter_addr(3, kUnitTransmit, 0x00)) == 0, "nothing on a port outside the mask");
+
+  // scheduled with a bad FCS: stomped, ended with err once, DROP_RX open
+  a.bytes.back() ^= 1;
+  c = frame_counts(m.decide(a, 0, none), a);
+  check(counted(c, 1, kUnitReceive, 0x01, 1, 1), "FCS error counted");
+  check(counted(c, 1, kUnitClassifier, 0x17 + kDropRx, 0, 1), "DROP_RX left open for a bad status");
+  check(counted(c, 1, kUnitBuffer, 0x16, 1, 1), "ended with err, one lane");
+  check(counted(c, 2, kUnitTransmit, 0x01, 1, 1), "stomped on 2");
+
+  // cut at the deadline, then outside the window
+  a = frame_at(1, kClose / 8 - 20, 300);
+  Fate f = m.decide(a, 0, none);
+  c = frame_counts(f, a);
+  check(f.port[2].wire == Wire::kCut && counted(c, 2, kUnitTransmit, 0x04, 1, 1) &&
+            counted(c, 2, kUnitTransmit, 0x05, 0, 0) && counted(c, 2, kUnitTransmit, 0x01, 1, 1),
+        "cut at the deadline counts a cut and a stomp");
+  a = frame_at(1, kClose / 8 + 5, 100);
+  c = frame_counts(m.decide(a, 0, none), a);
+  check(counted(c, 1, kUnitClassifier, 0x17 + kDropWindow, 1, 1) && counted(c, 1, kUnitBuffer, 0x13, 1, 1) &&
+            counted(c, 1, kUnitBuffer, 0x10, 0, 0) && counted(c, 2, kUnitFabric, 0x00, 0, 0),
+        "window drop counted by classifier and buffer, not queued or started");
+
+  // store and forward to two ports, with an uncorrectable error
+  add_stream(m, 3, 0, 200, 0, 0, (1u << 5) | (1u << 6), 0, 0, 0, 200);
+  a = frame_at(3, tick, 100, 200, 0);
+  a.ecc = 2;
+  c = frame_counts(m.decide(a, 0, none), a);
+  check(counted(c, 3, kUnitBuffer, 0x15, 1, 1) && counted(c, 3, kUnitBuffer, 0x16, 2, 2), "uncorrectable, err per copy");
+  check(counted(c, 5, kUnitFabric, 0x01, 1, 1) && counted(c, 6, kUnitTransmit, 0x01, 1, 1),
+        "store-and-forward start and stomp per egress");
+
+  // runt, RX_ER and over the maximum length
+  a = frame_at(3, tick, 63, 200, 0);
+  c = frame_counts(m.decide(a, 0, none), a);
+  check(counted(c, 3, kUnitReceive, 0x02, 1, 1) && counted(c, 3, kUnitBuffer, 0x10, 0, 1), "runt, queued left open");
+  a = frame_at(3, tick, 100, 200, 0);
+  a.rx_er = true;
+  c = frame_counts(m.decide(a, 0, none), a);
+  check(counted(c, 3, kUnitReceive, 0x04, 1, 1) && counted(c, 3, kUnitReceive, 0x01, 0, 1), "RX_ER, FCS error open");
+  a = frame_at(3, tick, 201, 200, 0);
+  c = frame_counts(m.decide(a, 0, none), a);
+  check(counted(c, 3, kUnitClassifier, 0x17 + kDropLength, 1, 1) && counted(c, 3, kUnitBuffer, 0x13, 1, 1),
+        "length drop counted once");
+
+  check(clock_losses(2000).lo == 1 && clock_losses(2000).hi == 1, "a 2 us stop is one clock loss");
+  check(clock_losses(300).hi == 0, "a 300 ns stop is none");
+  check(clock_losses(600).lo == 0 && clock_losses(600).hi == 1, "a 600 ns stop may be one");
+}
+
 int main() {
   test_crc_and_frames();
   test_effective_table();
@@ -1003,6 +1072,7 @@ int main() {
   test_provisional_numbers();
   test_reset_sweep();
   test_held_copy_timing();
+  test_frame_counts();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
