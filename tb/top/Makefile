@@ -10,7 +10,7 @@ RTL_ALL   := $(sort $(filter-out $(PKG) $(ROOT)/rtl/switch_core.sv,$(wildcard $(
 RTL       := $(PKG) $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL)) $(ROOT)/rtl/switch_core.sv
 PRIMS     := $(sort $(wildcard $(ROOT)/sim/prims/*.sv))
 COMMON    := $(sort $(wildcard $(ROOT)/rtl/common/*.sv))
-TB_SV     := tb_dpi.sv rgmii_rx_bfm.sv rgmii_tx_mon.sv host_model.sv tb_top.sv
+TB_SV     := tb_dpi.sv rgmii_rx_bfm.sv rgmii_tx_mon.sv host_model.sv mdio_phy.sv tb_top.sv
 TB_CPP    := bench.cpp checker.cpp scenarios.cpp $(ROOT)/refmodel/model.cpp
 TB_HDR    := bench.hpp $(ROOT)/refmodel/model.hpp $(ROOT)/refmodel/frame.hpp
 

@@ -221,24 +221,107 @@ uint64_t Bench::next_cycle_tick(uint64_t after_tick, uint32_t phase_ns) const {
   return model.time().first_tick_at(target, after_tick).value_or(0);
 }
 
+// Every counter of every unit of the ports, and the host lane's fabric counters. Unlisted addresses
+// inside a burst read as 0 and are compared as such.
 void Bench::read_counters(const std::vector<int> &ports) {
-  for (int p : ports) {
-    auto keep = [this](uint32_t base) {
-      return [this, base](const HostResult &r) {
-        for (size_t i = 0; i < r.data.size(); i++) counter_values[base + uint32_t(i)] = r.data[i];
-      };
+  auto keep = [this](uint32_t base) {
+    return [this, base](const HostResult &r) {
+      for (size_t i = 0; i < r.data.size(); i++) counter_values[base + uint32_t(i)] = r.data[i];
     };
-    read(port_reg(p, 0, 0x18), 8, keep(port_reg(p, 0, 0x18)));
-    read(port_reg(p, 2, 0x11), 5, keep(port_reg(p, 2, 0x11)));
-    read(port_reg(p, 3, 0x02), 3, keep(port_reg(p, 3, 0x02)));
-    // fabric counters are not modelled, only reported
-    read(port_reg(p, 4, 0x00), 3, [this, p](const HostResult &r) {
-      char text[120];
-      std::snprintf(text, sizeof text, "port %d fabric: scheduled started %u, store and forward started %u, guard-band "
-                    "refusals %u", p, r.data[0], r.data[1], r.data[2]);
-      info(text);
-    });
+  };
+  const struct {
+    int unit, reg;
+    unsigned count;
+  } blocks[] = {{kUnitClassifier, 0x10, 16}, {kUnitReceive, 0x00, 8}, {kUnitBuffer, 0x10, 7},
+                {kUnitTransmit, 0x00, 6},    {kUnitFabric, 0x00, 3}};
+  for (int p : ports)
+    for (auto &k : blocks) read(port_reg(p, k.unit, k.reg), k.count, keep(port_reg(p, k.unit, k.reg)));
+  if (!ports.empty()) read(port_reg(kFabricHost, kUnitFabric, 0x00), 3, keep(port_reg(kFabricHost, kUnitFabric, 0x00)));
+}
+
+// PPS, INTERRUPT AND MDIO
+void Bench::pps_in_pulse(double high_ns, std::function<void(const HostResult &)> done) {
+  HostOp o;
+  o.kind = kOpPpsIn;
+  o.arg = int64_t(high_ns * kFsPerNs);
+  o.done = std::move(done);
+  op(std::move(o));
+}
+
+void Bench::expect_pps(int level, uint64_t ptp_ns, const std::string &what) {
+  pps_expect.push_back({level, ptp_ns, now_tick, what});
+}
+
+int Bench::pin_level(const std::vector<PinEdge> &edges, int64_t fs, int initial) const {
+  int level = initial;
+  for (const PinEdge &e : edges) {
+    if (e.fs > fs) break;
+    level = e.level;
   }
+  return level;
+}
+
+uint16_t phy_reset_value(int bus, int phy, int reg) {
+  return uint16_t((reg & 31) << 11 | (phy & 31) << 6 | (bus & 1) << 5 | 0x15);
+}
+
+uint16_t Bench::phy_value(int bus, int phy, int reg) const {
+  if (!((phy_present[size_t(bus)] >> phy) & 1)) return 0xFFFF;
+  auto it = phy_written.find({bus, phy, reg});
+  return it == phy_written.end() ? phy_reset_value(bus, phy, reg) : it->second;
+}
+
+// One management frame, started by a write of the master's register and finished when busy clears.
+// The PHY model's contents decide what a read must return.
+void Bench::mdio(int bus, int op_code, int phy, int reg, uint16_t data, std::function<void(uint16_t)> done) {
+  mdio_start(bus, op_code, phy, reg, data);
+  mdio_result(bus, std::move(done));
+}
+
+uint32_t mdio_command(int op_code, int phy, int reg, uint16_t data) {
+  return uint32_t(op_code) << 30 | uint32_t(phy & 31) << 25 | uint32_t(reg & 31) << 20 | data;
+}
+
+void Bench::mdio_start(int bus, int op_code, int phy, int reg, uint16_t data) {
+  write(kRegMdio + 0x10u * uint32_t(bus), mdio_command(op_code, phy, reg, data),
+        [this, bus, op_code, phy, reg, data](const HostResult &) {
+          MdioFrame f;
+          f.op = op_code;
+          f.phy = phy;
+          f.reg = reg;
+          f.data = op_code == kMdioWrite ? data : phy_value(bus, phy, reg);
+          mdio_expect[size_t(bus)].push_back(f);
+          if (op_code == kMdioWrite && ((phy_present[size_t(bus)] >> phy) & 1)) phy_written[{bus, phy, reg}] = data;
+        });
+}
+
+void Bench::mdio_result(int bus, std::function<void(uint16_t)> done, bool busy_first) {
+  mdio_wait(bus, [this, bus, done](uint32_t value) {
+    const MdioFrame &f = mdio_expect[size_t(bus)].back();
+    if (f.op == kMdioRead && (value & 0xFFFF) != f.data) {
+      char text[160];
+      std::snprintf(text, sizeof text, "MDIO %d: read of PHY %d register %d returns 0x%04X over QSPI, the PHY holds 0x%04X",
+                    bus, f.phy, f.reg, value & 0xFFFF, f.data);
+      fail(text);
+    }
+    if (done) done(uint16_t(value));
+  }, busy_first);
+}
+
+void Bench::mdio_wait(int bus, std::function<void(uint32_t)> done, bool busy_first, int polls) {
+  read(kRegMdio + 0x10u * uint32_t(bus), 1, [this, bus, done, busy_first, polls](const HostResult &r) {
+    if (!(r.data[0] >> 31)) {
+      if (busy_first && polls == kMdioPolls) fail("MDIO " + std::to_string(bus) + ": busy not set by a start");
+      if (done) done(r.data[0]);
+      return;
+    }
+    if (polls <= 0) {
+      fail("MDIO " + std::to_string(bus) + ": busy never cleared");
+      return;
+    }
+    wait_ns(2000);
+    mdio_wait(bus, done, busy_first, polls - 1);
+  });
 }
 
 // CONFIGURATION HELPERS
@@ -448,6 +531,32 @@ extern "C" void tb_rx_done(int, int slot, int sent, long long now) {
   item.done = true;
   item.sent = unsigned(sent);
   item.end_fs = now;
+}
+
+extern "C" void tb_pin_edge(int pin, int level, long long tick, long long tick_fs, long long now) {
+  if (!bench) return;
+  PinEdge e;
+  e.level = level;
+  e.tick = uint64_t(tick);
+  e.tick_fs = tick_fs;
+  e.fs = now;
+  (pin == kPinPpsOut ? bench->pps_edges : bench->irq_edges).push_back(e);
+}
+
+extern "C" int tb_phy_reset_value(int bus, int phy, int reg) { return phy_reset_value(bus, phy, reg); }
+
+extern "C" void tb_mdio_frame(int bus, int op, int phy, int reg, int data, int preamble, long long start_fs,
+                              long long end_fs) {
+  if (!bench) return;
+  MdioFrame f;
+  f.op = op;
+  f.phy = phy;
+  f.reg = reg;
+  f.data = uint32_t(data) & 0xFFFF;
+  f.preamble = preamble;
+  f.start_fs = start_fs;
+  f.end_fs = end_fs;
+  bench->mdio_seen[size_t(bus & 1)].push_back(f);
 }
 
 extern "C" double tb_rx_ppm(int port, long long now) { return bench ? bench->ppm(port, now) : 0.0; }

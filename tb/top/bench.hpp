@@ -4,6 +4,7 @@
 #include <deque>
 #include <functional>
 #include <map>
+#include <tuple>
 #include <memory>
 #include <random>
 #include <string>
@@ -21,7 +22,10 @@ constexpr int64_t kTickFs = 8 * kFsPerNs;
 
 // Host operation codes, as in tb_dpi.sv
 enum HostOpKind { kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpStatus = 3, kOpWait = 4, kOpWaitTick = 5,
-                  kOpResetPin = 6, kOpDrain = 7, kOpCall = 100 };
+                  kOpResetPin = 6, kOpDrain = 7, kOpPpsIn = 8, kOpCall = 100 };
+
+// Pins reported through tb_pin_edge, as in tb_dpi.sv
+enum PinKind { kPinPpsOut = 0, kPinIrqN = 1 };
 
 constexpr uint8_t kReadValid = 0xA5;
 
@@ -32,6 +36,8 @@ constexpr uint32_t kRegScratch = 0x000002;
 constexpr uint32_t kRegControl = 0x000003;
 constexpr uint32_t kRegStatus = 0x000004;
 constexpr uint32_t kRegError = 0x000005;
+constexpr uint32_t kRegIrqStatus = 0x000006;
+constexpr uint32_t kRegIrqMask = 0x000007;
 constexpr uint32_t kRegCtDelay = 0x000008;
 constexpr uint32_t kRegPhyReset = 0x000009;
 constexpr uint32_t kRegTimeCapture = 0x040000;
@@ -48,6 +54,8 @@ constexpr uint32_t kRegCycleTime = 0x040013;
 constexpr uint32_t kRegSwapLo = 0x040015;
 constexpr uint32_t kRegSwapCtrl = 0x040017;
 constexpr uint32_t kRegHoldover = 0x040019;
+constexpr uint32_t kRegPpsInLo = 0x04001A;
+constexpr uint32_t kRegMdio = 0x050000;         // master 0, master 1 at 0x050010
 constexpr uint32_t kIdValue = 0x4D54534E;
 
 inline uint32_t port_reg(int port, int unit, int reg) { return 0x010000u | port << 12 | unit << 8 | reg; }
@@ -114,6 +122,36 @@ struct Disturbance {
   int64_t fs_lo = 0, fs_hi = 0;
   std::string what;
 };
+
+struct PinEdge {
+  int level = 0;
+  uint64_t tick = 0;                // tick in force at the edge
+  int64_t tick_fs = 0;              // start of that tick
+  int64_t fs = 0;
+};
+
+// A PPS_OUT edge due when PTP time first reaches ptp_ns, in the time line known from from_tick on.
+struct PpsExpect {
+  int level = 1;
+  uint64_t ptp_ns = 0;
+  uint64_t from_tick = 0;
+  std::string what;
+};
+
+struct MdioFrame {
+  int op = 0, phy = 0, reg = 0;
+  uint32_t data = 0;
+  int preamble = 0;
+  int64_t start_fs = 0, end_fs = 0;
+};
+
+constexpr int kMdioWrite = 1;
+constexpr int kMdioRead = 2;
+constexpr int kMdioPolls = 100;             // a frame takes 26 us, polled every 2 us
+
+// Register contents of the PHY models after reset, shared with mdio_phy.sv.
+uint16_t phy_reset_value(int bus, int phy, int reg);
+uint32_t mdio_command(int op, int phy, int reg, uint16_t data);
 
 struct CounterCheck {
   uint32_t addr;
@@ -193,6 +231,22 @@ class Bench {
   std::map<uint32_t, uint32_t> counter_values;
   uint32_t incr_ns = 8, incr_frac = 0;
   void set_increment(uint32_t ns, uint32_t frac);
+
+  // PPS, INTERRUPT AND MDIO
+  void pps_in_pulse(double high_ns, std::function<void(const HostResult &)> done = {});
+  void expect_pps(int level, uint64_t ptp_ns, const std::string &what);
+  int pin_level(const std::vector<PinEdge> &edges, int64_t fs, int initial) const;
+  void mdio(int bus, int op, int phy, int reg, uint16_t data = 0, std::function<void(uint16_t)> done = {});
+  void mdio_start(int bus, int op, int phy, int reg, uint16_t data = 0);
+  void mdio_result(int bus, std::function<void(uint16_t)> done = {}, bool busy_first = true);
+  void mdio_wait(int bus, std::function<void(uint32_t)> done, bool busy_first, int polls = kMdioPolls);
+  uint16_t phy_value(int bus, int phy, int reg) const;
+  std::vector<PinEdge> pps_edges, irq_edges;
+  std::vector<PpsExpect> pps_expect;
+  uint64_t pps_check_from = UINT64_MAX;   // PPS_OUT edges from this tick on must all be expected
+  std::array<std::vector<MdioFrame>, 2> mdio_seen, mdio_expect;
+  std::map<std::tuple<int, int, int>, uint16_t> phy_written;
+  std::array<uint32_t, 2> phy_present = {0x0000000F, 0x000000F0};   // as tb_top places the PHY models
   void step_time(int64_t ns);
   void read_counters(const std::vector<int> &ports);
   HostOp current;

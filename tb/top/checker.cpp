@@ -383,35 +383,23 @@ struct Checker {
   }
 
   // COUNTERS
+  // The model's events of every fate that matched, as a range over the fates.
   void add_counts(const std::vector<Fate> &matching, const RxItem &item) {
+    Arrival a = arrival(item);
     std::map<uint32_t, Range> local;
     bool first = true;
     for (const Fate &f : matching) {
-      std::map<uint32_t, int> c;
-      int p = item.port;
-      if (f.drop >= 1 && f.drop <= 8) c[drop_counter(p, f.drop)]++;
-      if (f.out_drop) c[drop_counter(p, kDropLength)]++;
-      // the buffer counts every frame the classifier marked dropped
-      if (f.drop >= 1 && f.drop <= 8) c[port_reg(p, 2, 0x13)]++;
-      if (f.drop == kDropQueueCap) c[port_reg(p, 2, 0x11)]++;
-      if (f.drop == kDropReserve) c[port_reg(p, 2, 0x12)]++;
-      if (item.ecc == 1 && f.drop == kDropNone) c[port_reg(p, 2, 0x14)]++;
-      if (item.ecc == 2 && f.drop == kDropNone) c[port_reg(p, 2, 0x15)]++;
-      for (int e = 0; e < kPorts; e++) {
-        if (f.port[e].drop == kDropGateClosed) c[port_reg(e, 3, 0x02)]++;
-        if (f.port[e].drop == kDropLate) c[port_reg(e, 3, 0x03)]++;
-        if (f.port[e].wire == Wire::kCut && f.port[e].end_tick + 1 == f.deadline) c[port_reg(e, 3, 0x04)]++;
-      }
+      CounterEvents c = frame_counts(f, a);
       std::set<uint32_t> keys;
       for (auto &kv : c) keys.insert(kv.first);
       for (auto &kv : local) keys.insert(kv.first);
       for (uint32_t k : keys) {
-        int v = c.count(k) ? c[k] : 0;
+        CountRange v = c.count(k) ? c[k] : CountRange{};
         if (first) {
-          local[k] = {v, v};
+          local[k] = {v.lo, v.hi};
         } else {
-          local[k].lo = std::min<int64_t>(local[k].lo, v);
-          local[k].hi = std::max<int64_t>(local[k].hi, v);
+          local[k].lo = std::min(local[k].lo, v.lo);
+          local[k].hi = std::max(local[k].hi, v.hi);
         }
       }
       first = false;
@@ -420,10 +408,12 @@ struct Checker {
       counts[kv.first].lo += kv.second.lo;
       counts[kv.first].hi += kv.second.hi;
     }
-    // A receive error known while the header is parsed is counted as DROP_RX.
-    if (!matching.empty() && matching[0].status_bad) {
-      counts[drop_counter(item.port, kDropRx)].hi++;
-      counts[port_reg(item.port, 2, 0x13)].hi++;
+    // A head may be refused by the guard band once per copy, and only while a schedule can close its gate.
+    for (const Fate &f : matching) {
+      if (f.sched || f.drop || m.sched.size() < 2) continue;
+      for (int e = 0; e <= kFabricHost; e++)
+        if ((f.mask >> e) & 1) counts[counter_addr(e, kUnitFabric, 0x02)].hi++;
+      break;
     }
   }
 
@@ -675,6 +665,84 @@ struct Checker {
     b.info(text);
   }
 
+  // PPS_OUT
+  // Every edge from the check start on must be one of the expected ones, on the tick in which the official
+  // PTP time first reaches its mark.
+  void pps() {
+    if (b.pps_check_from == UINT64_MAX && b.pps_expect.empty()) return;
+    std::vector<bool> matched(b.pps_edges.size(), false);
+    int checked = 0;
+    int64_t worst_fs = 0;
+    for (const PpsExpect &e : b.pps_expect) {
+      auto tick = m.time().first_tick_at(e.ptp_ns, e.from_tick);
+      auto before = tick && *tick > e.from_tick ? m.time().ptp_ns(*tick - 1) : std::nullopt;
+      if (!tick || !before || *before >= e.ptp_ns) {
+        error("PPS %s: PTP time %llu ns is not reached inside a known time line", e.what.c_str(),
+              (unsigned long long)e.ptp_ns);
+        continue;
+      }
+      if (*tick > b.now_tick) {
+        error("PPS %s: the run ended at tick %llu before the edge due at tick %llu", e.what.c_str(),
+              (unsigned long long)b.now_tick, (unsigned long long)*tick);
+        continue;
+      }
+      int found = -1;
+      for (size_t i = 0; i < b.pps_edges.size(); i++)
+        if (!matched[i] && b.pps_edges[i].level == e.level && b.pps_edges[i].tick == *tick) found = int(i);
+      if (found < 0) {
+        std::string seen;
+        for (size_t i = 0; i < b.pps_edges.size(); i++)
+          if (!matched[i] && b.pps_edges[i].level == e.level && b.pps_edges[i].tick >= b.pps_check_from)
+            seen += " " + std::to_string(b.pps_edges[i].tick);
+        error("PPS %s: %s edge expected at tick %llu (PTP %llu ns there), seen at:%s", e.what.c_str(),
+              e.level ? "rising" : "falling", (unsigned long long)*tick,
+              (unsigned long long)m.time().ptp_ns(*tick).value_or(0), seen.empty() ? " none" : seen.c_str());
+        continue;
+      }
+      matched[size_t(found)] = true;
+      const PinEdge &p = b.pps_edges[size_t(found)];
+      worst_fs = std::max(worst_fs, p.fs - p.tick_fs);
+      if (p.fs - p.tick_fs >= kTickFs)
+        error("PPS %s: edge %.3f ns after the start of its tick", e.what.c_str(), double(p.fs - p.tick_fs) / kFsPerNs);
+      checked++;
+      char text[200];
+      std::snprintf(text, sizeof text, "PPS %s: %s edge at tick %llu, PTP %llu ns, %.3f ns into the tick",
+                    e.what.c_str(), e.level ? "rising" : "falling", (unsigned long long)p.tick,
+                    (unsigned long long)m.time().ptp_ns(p.tick).value_or(0), double(p.fs - p.tick_fs) / kFsPerNs);
+      b.info(text);
+    }
+    for (size_t i = 0; i < b.pps_edges.size(); i++)
+      if (!matched[i] && b.pps_edges[i].tick >= b.pps_check_from)
+        error("PPS: unexpected %s edge at tick %llu (%.3f us)", b.pps_edges[i].level ? "rising" : "falling",
+              (unsigned long long)b.pps_edges[i].tick, b.pps_edges[i].fs / 1e9);
+    char text[120];
+    std::snprintf(text, sizeof text, "PPS: %d edges checked", checked);
+    b.info(text);
+  }
+
+  // MDIO
+  // The frames seen by each bus's PHY model, in order, against the frames the host started.
+  void mdio() {
+    for (int bus = 0; bus < 2; bus++) {
+      const auto &seen = b.mdio_seen[size_t(bus)];
+      const auto &want = b.mdio_expect[size_t(bus)];
+      if (seen.empty() && want.empty()) continue;
+      size_t n = std::min(seen.size(), want.size());
+      for (size_t i = 0; i < n; i++) {
+        const MdioFrame &s = seen[i], &w = want[i];
+        if (s.op != w.op || s.phy != w.phy || s.reg != w.reg || s.data != w.data)
+          error("MDIO %d frame %zu: op %d PHY %d register %d data 0x%04X on the pins, expected op %d PHY %d register %d "
+                "data 0x%04X",
+                bus, i, s.op, s.phy, s.reg, s.data, w.op, w.phy, w.reg, w.data);
+      }
+      if (seen.size() != want.size())
+        error("MDIO %d: %zu frames on the pins, %zu started by the host", bus, seen.size(), want.size());
+      char text[120];
+      std::snprintf(text, sizeof text, "MDIO %d: %zu frames checked at the pins", bus, n);
+      b.info(text);
+    }
+  }
+
   int run();
   std::vector<std::string> errors;
 };
@@ -745,17 +813,34 @@ int Checker::run() {
   }
 
   // COUNTERS
+  // Clock losses are counted on every port, also where the stop excuses the frames, unless a core reset
+  // cleared the counters.
+  bool core_reset = false;
   for (const Disturbance &d : b.disturbances)
-    if (d.kind != Disturbance::kRxPort)
-      for (int p = 0; p < kPorts; p++) unreliable.insert(p);
+    if (d.kind != Disturbance::kRxPort) {
+      for (int p = 0; p <= kFabricHost; p++) unreliable.insert(p);
+      core_reset |= d.kind == Disturbance::kCore;
+    }
+  for (const RxItem &item : b.items) {
+    if (!item.started || (!item.clock_stop && item.stop_at < 0)) continue;
+    if (!item.clock_stop && item.stop_at >= int(item.bytes.size())) continue;
+    CountRange loss = clock_losses(item.stop_fs / kFsPerNs);
+    Range &r = counts[counter_addr(item.port, kUnitReceive, 0x07)];
+    r.lo += loss.lo;
+    r.hi += loss.hi;
+  }
   for (auto &kv : b.counter_values) {
     int p = (kv.first >> 12) & 0xF;
-    if (unreliable.count(p)) continue;
+    bool clock_loss = (kv.first & 0xFFF) == ((kUnitReceive << 8) | 0x07);
+    if (unreliable.count(p) && !(clock_loss && !core_reset)) continue;
     Range r = counts.count(kv.first) ? counts[kv.first] : Range{};
     if (int64_t(kv.second) < r.lo || int64_t(kv.second) > r.hi)
       error("counter 0x%06X reads %u, the model expects %lld to %lld", kv.first, kv.second, (long long)r.lo,
             (long long)r.hi);
   }
+
+  pps();
+  mdio();
 
   // SCHEDULED LATENCY
   if (lat_count) {
@@ -784,7 +869,24 @@ int Checker::run() {
   if (lat_count)
     std::printf("  scheduled latency over %d copies: min %.3f ns, max %.3f ns, variation %.3f ns\n", lat_count,
                 double(lat_min) / kFsPerNs, double(lat_max) / kFsPerNs, double(lat_max - lat_min) / kFsPerNs);
-  if (!b.counter_values.empty()) std::printf("  counters read %zu\n", b.counter_values.size());
+  if (!b.counter_values.empty()) {
+    size_t compared = 0, open = 0;
+    for (auto &kv : b.counter_values) {
+      int p = (kv.first >> 12) & 0xF;
+      bool clock_loss = (kv.first & 0xFFF) == ((kUnitReceive << 8) | 0x07);
+      if (unreliable.count(p) && !(clock_loss && !core_reset)) continue;
+      compared++;
+      auto it = counts.find(kv.first);
+      if (it != counts.end() && it->second.lo != it->second.hi) {
+        open++;
+        if (open <= 24)
+          std::printf("  counter 0x%06X reads %u inside %lld to %lld\n", kv.first, kv.second, (long long)it->second.lo,
+                      (long long)it->second.hi);
+      }
+    }
+    std::printf("  counters read %zu, compared %zu, of them %zu inside a range\n", b.counter_values.size(), compared,
+                open);
+  }
   size_t shown = 0;
   for (auto &e : errors)
     if (shown++ < 400) std::printf("  ERROR %s\n", e.c_str());

@@ -9,6 +9,7 @@ module host_model #(
   output logic       qspi_cs_n,
   inout  wire  [3:0] qspi_io,
   output logic       reset_n,
+  output logic       pps_in,
   input  longint     tick,
   input  longint     tick_fs
 );
@@ -146,6 +147,7 @@ module host_model #(
     io_drive  = 1'b0;
     io_out    = 4'h0;
     reset_n   = 1'b0;
+    pps_in    = 1'b0;
 
     forever begin
       op = tb_host_next(tick, tick_fs, now_fs(), addr, count, words, arg);
@@ -169,6 +171,11 @@ module host_model #(
         end
         OP_DRAIN: begin
           while (tb_idle(now_fs()) == 0) #(1000.0);
+        end
+        OP_PPS_IN: begin
+          pps_in = 1'b1;
+          #(real'(arg) * 1.0e-6);
+          pps_in = 1'b0;
         end
         default: $fatal(1, "unknown host operation %0d", op);
       endcase

@@ -410,7 +410,7 @@ struct RxClockStop : Scenario {
       b.stop_clock(3, 2000 * kFsPerNs);
       for (int i = 0; i < 4; i++) b.send(3, frame(200 + 2, 0, 64, 2)).tag = "after-idle-stop";
     });
-    finish(b, {0, 1, 2, 4, 5, 6, 7});
+    finish(b, {0, 1, 2, 3, 4, 5, 6, 7});
   }
 };
 
@@ -728,7 +728,139 @@ struct CiSmoke : Scenario {
       b.disturb(Disturbance::kRxPort, 4, r.fs_start, r.fs_end + 1000 * kFsPerNs, "receive reset");
     });
     b.expect_reg(kRegScratch, 0, 0, "access after the receive reset");
-    finish(b, {1, 2, 3, 5, 7});
+    finish(b, {0, 1, 2, 3, 4, 5, 6, 7});
+  }
+};
+
+// PPS_OUT AT EACH SECOND, AND PPS_IN
+// The time is set 30 us short of a second. The full run takes the pulse to its end at 255 ns a tick
+// and then steps to 30 us short of the next second, because a step while the pulse is high has no
+// stated outcome.
+struct Pps : Scenario {
+  explicit Pps(bool full) : full_run(full) {}
+  bool full_run;
+  static constexpr uint64_t kSecond = 1000000000ull;
+  static constexpr uint64_t kPulse = 100000000ull;
+  static constexpr uint64_t kLead = 30000;
+
+  static void wait_ptp(Bench &b, uint64_t ns) {
+    b.then([&b, ns] {
+      auto t = b.tick_of_ptp(ns);
+      if (!t) {
+        b.fail("PTP time " + std::to_string(ns) + " ns is not reached in the known time line");
+        return;
+      }
+      b.wait_tick(*t + 200);
+    });
+  }
+
+  // The sampling edge is the next clk_tx edge, and one more is allowed for a metastable first flop.
+  static void capture_in(Bench &b, const std::string &what) {
+    auto rise = std::make_shared<uint64_t>(0);
+    b.then([&b] { b.wait_tick(b.now_tick + 20); });
+    b.wait_ns(3.0);
+    b.pps_in_pulse(1000, [rise](const HostResult &r) { *rise = r.tick_start; });
+    b.wait_ns(2000);
+    b.read(kRegPpsInLo, 2, [&b, rise, what](const HostResult &r) {
+      uint64_t got = uint64_t(r.data[0]) | uint64_t(r.data[1]) << 32;
+      std::string accepted;
+      int found = -1;
+      for (int k = 0; k <= 2; k++) {
+        auto t = b.model.time().ptp_ns(*rise + uint64_t(k));
+        if (!t) continue;
+        accepted += " " + std::to_string(*t);
+        if (*t == got && found < 0) found = k;
+      }
+      if (found < 0)
+        b.fail("PPS_IN at " + what + ": captured " + std::to_string(got) + " ns, expected one of" + accepted);
+      else
+        b.info("PPS_IN at " + what + ": rose in tick " + std::to_string(*rise) + ", captured the time of tick +" +
+               std::to_string(found));
+    });
+    b.then([&b, what] {
+      if (b.pin_level(b.irq_edges, b.now_fs, 0) != 0) b.fail("HOST_IRQ_N not low after PPS_IN at " + what);
+    });
+    b.expect_reg(kRegIrqStatus, 1u << 1, 1u << 1, "IRQ_STATUS bit 1 after PPS_IN");
+    b.write(kRegIrqStatus, 1u << 1);
+    b.wait_ns(500);
+    b.then([&b, what] {
+      if (b.pin_level(b.irq_edges, b.now_fs, 0) != 1) b.fail("HOST_IRQ_N still low after IRQ_STATUS was cleared at " + what);
+    });
+  }
+
+  void start(Bench &b) override {
+    drift(b);
+    b.power_up();
+    b.wait_ns(2000);
+    b.wait_ready();
+    b.expect_reg(kRegId, kIdValue, 0xFFFFFFFF, "ID after power-up");
+    b.write(kRegIrqMask, 1u << 1);
+    b.set_time(3 * kSecond - kLead);
+    b.then([&b] {
+      b.pps_check_from = b.now_tick;
+      b.expect_pps(1, 3 * kSecond, "3 s");
+    });
+    capture_in(b, "8 ns a tick");
+    wait_ptp(b, 3 * kSecond);
+    if (!full_run) {
+      b.end();
+      return;
+    }
+
+    b.set_increment(255, 0);
+    b.then([&b] { b.expect_pps(0, 3 * kSecond + kPulse, "end of the 3 s pulse"); });
+    capture_in(b, "255 ns a tick");
+    wait_ptp(b, 3 * kSecond + kPulse);
+    b.set_increment(8, 0);
+    b.then([&b] {
+      uint64_t now = b.model.time().ptp_ns(b.now_tick).value_or(0);
+      b.step_time(int64_t(4 * kSecond - kLead) - int64_t(now));
+      b.then([&b] { b.expect_pps(1, 4 * kSecond, "4 s, after a step"); });
+      wait_ptp(b, 4 * kSecond);
+    });
+    b.end();
+  }
+};
+
+// MDIO ON BOTH MASTERS
+// Reads and writes against the PHY models, a read of an address no PHY answers, both masters at once, a
+// start while busy and the two operations that must be ignored.
+struct Mdio : Scenario {
+  void start(Bench &b) override {
+    b.power_up();
+    b.wait_ns(2000);
+    b.wait_ready();
+    for (int bus : {0, 1}) {
+      int phy = bus ? 5 : 2;
+      b.mdio(bus, kMdioRead, phy, 3);
+      b.mdio(bus, kMdioWrite, phy, 9, 0x5A3C);
+      b.mdio(bus, kMdioRead, phy, 9);
+      b.mdio(bus, kMdioWrite, phy, 31, 0x8001);
+      b.mdio(bus, kMdioRead, phy, 31);
+      b.mdio(bus, kMdioRead, bus ? 1 : 12, 0);
+    }
+
+    // both masters at once
+    b.mdio_start(0, kMdioWrite, 0, 4, 0x0F0F);
+    b.mdio_start(1, kMdioRead, 7, 17);
+    b.mdio_result(0);
+    b.mdio_result(1, {}, false);
+    b.mdio(0, kMdioRead, 0, 4);
+
+    // a start while busy is dropped, so the register keeps its value
+    b.mdio_start(0, kMdioRead, 1, 2);
+    b.write(kRegMdio, mdio_command(kMdioWrite, 1, 2, 0xDEAD));
+    b.mdio_result(0);
+    b.mdio(0, kMdioRead, 1, 2);
+
+    // operations 00 and 11 start nothing
+    b.write(kRegMdio + 0x10, mdio_command(0, 6, 1, 0x1234));
+    b.expect_reg(kRegMdio + 0x10, 0, 1u << 31, "MDIO 1 busy after operation 00");
+    b.write(kRegMdio + 0x10, mdio_command(3, 6, 1, 0x1234));
+    b.expect_reg(kRegMdio + 0x10, 0, 1u << 31, "MDIO 1 busy after operation 11");
+    b.mdio(1, kMdioRead, 6, 1);
+    b.wait_ns(2000);
+    b.end();
   }
 };
 
@@ -819,6 +951,8 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["holdover"] = [](bool) { return std::make_unique<Holdover>(); };
   list["launcher_mix"] = [](bool full) { return std::make_unique<LauncherMix>(full); };
   list["ci_smoke"] = [](bool) { return std::make_unique<CiSmoke>(); };
+  list["pps"] = [](bool full) { return std::make_unique<Pps>(full); };
+  list["mdio"] = [](bool) { return std::make_unique<Mdio>(); };
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
   list["stub_loop"] = [](bool full) { return std::make_unique<StubLoop>(full); };

@@ -11,6 +11,7 @@ package tb_dpi;
   localparam int OP_WAIT_TICK = 5;
   localparam int OP_RESET_PIN = 6;
   localparam int OP_DRAIN     = 7;
+  localparam int OP_PPS_IN    = 8;
 
   // RECEIVE WORK
   localparam int RX_NONE  = 0;
@@ -43,6 +44,17 @@ package tb_dpi;
   import "DPI-C" function void tb_tx_frame(input int port, input byte unsigned data[4096], input int length,
                                            input longint sfd_fs, input longint sfd_tick, input int preamble,
                                            input int flags);
+
+  // PPS, INTERRUPT AND MDIO PINS
+  import "DPI-C" function void tb_pin_edge(input int pin, input int level, input longint tick, input longint tick_fs,
+                                           input longint now_fs);
+  import "DPI-C" function int tb_phy_reset_value(input int bus, input int phy, input int reg_addr);
+  import "DPI-C" function void tb_mdio_frame(input int bus, input int op, input int phy, input int reg_addr,
+                                             input int data, input int preamble, input longint start_fs,
+                                             input longint end_fs);
+
+  localparam int PIN_PPS_OUT = 0;
+  localparam int PIN_IRQ_N   = 1;
 
   function automatic longint now_fs();
     return longint'($realtime * 1.0e6);

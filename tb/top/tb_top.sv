@@ -24,6 +24,7 @@ module tb_top;
   wire  [3:0]  qspi_io;
   logic        host_irq_n;
   logic        pps_out;
+  logic        pps_in;
 
   // REFERENCE CLOCK
   initial begin
@@ -79,7 +80,7 @@ module tb_top;
     .qspi_io      (qspi_io),
     .host_irq_n   (host_irq_n),
     .pps_out      (pps_out),
-    .pps_in       (1'b0)
+    .pps_in       (pps_in)
   );
 
   // PORT MODELS
@@ -106,8 +107,33 @@ module tb_top;
     .qspi_cs_n (qspi_cs_n),
     .qspi_io   (qspi_io),
     .reset_n   (reset_n),
+    .pps_in    (pps_in),
     .tick      (tick),
     .tick_fs   (tick_fs)
   );
+
+  // MANAGEMENT BUSES
+  // The left PHYs answer at the clause 22 limit of 300 ns after MDC rises, the right ones after 10 ns.
+  pullup (mdio[0]);
+  pullup (mdio[1]);
+
+  mdio_phy #(.BUS(0), .PHYS(32'h0000_000F), .DELAY_NS(300.0)) u_phy_left  (.mdc(mdc[0]), .mdio(mdio[0]));
+  mdio_phy #(.BUS(1), .PHYS(32'h0000_00F0), .DELAY_NS(10.0))  u_phy_right (.mdc(mdc[1]), .mdio(mdio[1]));
+
+  // PPS AND INTERRUPT PINS
+  // Each edge is reported a picosecond late, so the tick count of the same clk_tx edge has settled.
+  logic [1:0] watched;
+
+  assign watched[PIN_PPS_OUT] = pps_out;
+  assign watched[PIN_IRQ_N]   = host_irq_n;
+
+  for (genvar k = 0; k < 2; k++) begin : g_pin
+    always @(watched[k]) begin
+      automatic longint edge_fs = now_fs();
+      automatic logic level = watched[k];
+      #0.001;
+      tb_pin_edge(k, int'(level), tick, tick_fs, edge_fs);
+    end
+  end
 
 endmodule
