@@ -41,7 +41,7 @@ struct Checker {
   std::map<std::pair<int, uint64_t>, int> anonymous;   // (port, SFD tick) of frames without an id
   std::vector<bool> used;
   std::map<uint32_t, Range> counts;
-  std::set<int> unreliable;
+  std::set<int> unreliable_in, unreliable_out;     // ports whose ingress or egress counters are not compared
   std::map<std::pair<int, int>, RateState> rate;
   std::map<int, Fate> chosen;
 
@@ -470,12 +470,12 @@ struct Checker {
       for (const Fate &g : with_conflicts(f, item)) variants.push_back(g);
     }
 
-    // counters of every port a disturbed frame touches are not compared
+    // a disturbed frame leaves its ingress counters and those of its egress ports uncompared
     if (disturbed(item, obs)) {
-      unreliable.insert(item.port);
+      unreliable_in.insert(item.port);
       for (const Fate &f : base)
-        for (int p = 0; p < kPorts; p++)
-          if ((f.mask >> p) & 1) unreliable.insert(p);
+        for (int p = 0; p <= kFabricHost; p++)
+          if ((f.mask >> p) & 1) unreliable_out.insert(p);
     }
 
     std::vector<Fate> matching;
@@ -497,7 +497,7 @@ struct Checker {
         }
         if (clean) {
           excused++;
-          unreliable.insert(item.port);
+          unreliable_in.insert(item.port);
           for (auto &v : obs)
             for (int t : v) used[size_t(t)] = true;
           return;
@@ -818,7 +818,10 @@ int Checker::run() {
   bool core_reset = false;
   for (const Disturbance &d : b.disturbances)
     if (d.kind != Disturbance::kRxPort) {
-      for (int p = 0; p <= kFabricHost; p++) unreliable.insert(p);
+      for (int p = 0; p <= kFabricHost; p++) {
+        unreliable_in.insert(p);
+        unreliable_out.insert(p);
+      }
       core_reset |= d.kind == Disturbance::kCore;
     }
   for (const RxItem &item : b.items) {
@@ -829,10 +832,15 @@ int Checker::run() {
     r.lo += loss.lo;
     r.hi += loss.hi;
   }
+  // Receive, classifier and buffer counters belong to the ingress side, transmit and fabric counters to the egress.
+  auto compared = [&](uint32_t addr) {
+    int p = (addr >> 12) & 0xF;
+    int unit = (addr >> 8) & 0xF;
+    if ((addr & 0xFFF) == ((kUnitReceive << 8) | 0x07)) return !core_reset;
+    return unit <= kUnitBuffer ? !unreliable_in.count(p) : !unreliable_out.count(p);
+  };
   for (auto &kv : b.counter_values) {
-    int p = (kv.first >> 12) & 0xF;
-    bool clock_loss = (kv.first & 0xFFF) == ((kUnitReceive << 8) | 0x07);
-    if (unreliable.count(p) && !(clock_loss && !core_reset)) continue;
+    if (!compared(kv.first)) continue;
     Range r = counts.count(kv.first) ? counts[kv.first] : Range{};
     if (int64_t(kv.second) < r.lo || int64_t(kv.second) > r.hi)
       error("counter 0x%06X reads %u, the model expects %lld to %lld", kv.first, kv.second, (long long)r.lo,
@@ -870,12 +878,10 @@ int Checker::run() {
     std::printf("  scheduled latency over %d copies: min %.3f ns, max %.3f ns, variation %.3f ns\n", lat_count,
                 double(lat_min) / kFsPerNs, double(lat_max) / kFsPerNs, double(lat_max - lat_min) / kFsPerNs);
   if (!b.counter_values.empty()) {
-    size_t compared = 0, open = 0;
+    size_t checked = 0, open = 0;
     for (auto &kv : b.counter_values) {
-      int p = (kv.first >> 12) & 0xF;
-      bool clock_loss = (kv.first & 0xFFF) == ((kUnitReceive << 8) | 0x07);
-      if (unreliable.count(p) && !(clock_loss && !core_reset)) continue;
-      compared++;
+      if (!compared(kv.first)) continue;
+      checked++;
       auto it = counts.find(kv.first);
       if (it != counts.end() && it->second.lo != it->second.hi) {
         open++;
@@ -884,7 +890,7 @@ int Checker::run() {
                       (long long)it->second.hi);
       }
     }
-    std::printf("  counters read %zu, compared %zu, of them %zu inside a range\n", b.counter_values.size(), compared,
+    std::printf("  counters read %zu, compared %zu, of them %zu inside a range\n", b.counter_values.size(), checked,
                 open);
   }
   size_t shown = 0;
