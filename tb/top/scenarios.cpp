@@ -37,6 +37,8 @@ void bring_up(Bench &b) {
   b.wait_ready();
   b.expect_reg(kRegId, kIdValue, 0xFFFFFFFF, "ID after power-up");
   b.set_time(kStartNs);
+  // No scenario crosses a second after this, so PPS_OUT must stay low.
+  b.then([&b] { b.pps_check_from = b.now_tick; });
 }
 
 // Schedule with every gate open, started at the PTP time of bring-up.
