@@ -28,10 +28,15 @@ We chose DPI-C with the model and the scenarios in C++ for three reasons:
      - samples TXD on both edges of TXC, checks the preamble (seven 0x55) and the SFD, records TX_ER inside and outside frames, and reports each frame with the time and tick of the TXC edge that sampled its SFD
    * - Host
      - ``host_model.sv``
-     - QSPI mode 0 at 50 MHz with 10 ns CS_N setup (an assumed host figure), write, read with status byte and retry from the first word not answered with 0xA5, status command, and the RESET_N pin
+     - QSPI mode 0 at 50 MHz with 10 ns CS_N setup (an assumed host figure), write, read with status byte and retry from the first word not answered with 0xA5, status command, the RESET_N pin and pulses on PPS_IN
+   * - MDIO PHYs
+     - ``mdio_phy.sv``
+     - one model per management bus with a pull-up on MDIO, answering PHY addresses 0 to 3 on ``mdc[0]`` 300 ns after MDC rises and 4 to 7 on ``mdc[1]`` after 10 ns. It samples on the rising edge of MDC, checks the preamble, start, operation and turnaround of every frame and the clause 22 limits of MDC period, MDC pulse widths and MDIO setup and hold, and reports each frame. In a read it drives the second turnaround bit and the data, and checks that the line carries every bit it drives
    * - Stand-in core
      - ``stub/switch_core.sv``
      - replaces ``switch_core`` for checks of the testbench itself, never for results on the design
+
+PPS_OUT and HOST_IRQ_N are watched at the pins, and each edge is logged with the tick in force.
 
 The testbench reads exactly one internal signal, the free-running tick count ``ticks_tx`` of ``switch_core`` (``TB_TICKS``), to give each pin event its tick. PTP time is related to ticks only through the host's own ``TIME_CAPTURE`` reads, which latch the PTP time and the tick count together.
 
@@ -108,6 +113,9 @@ Where the specification leaves a timing free inside a stated bound, the model re
    * - Cut frame shorter than 60 bytes
      - unpadded or padded to 64 bytes
      - padding is not counted against the deadline
+   * - ``PPS_IN_LO/HI``
+     - the official time of the tick in which PPS_IN rose, or of one of the two ticks after it
+     - the first synchronizer flop samples at the next ``clk_tx`` edge, and one more edge is allowed for metastability
    * - Last word of a dropped or cut scheduled frame at the head of the transmit FIFO
      - from the tick after its last byte at the receive pins to ``release + 4 W - 6`` for W data words
      - the specification bounds the path from the receive pins to the transmit MAC only from above. A frame whose start decision falls between the two discard ends may leave or be dropped as late
@@ -160,13 +168,46 @@ A run fails on any of the following:
 - a good FCS where a stomp is expected, or a bad one where a whole frame is expected;
 - a scheduled copy whose SFD is not on its release tick;
 - a store-and-forward copy that breaks the wire rules or the guard band;
-- a counter that differs from the model's count (classifier drop reasons and the buffer's count of them, admission drops, SECDED corrections and errors, transmit gate and late drops, cuts at the deadline);
+- a counter that differs from the model's count (see Counters);
+- a PPS_OUT edge off its tick, or one that was not expected;
+- an MDIO frame on the pins that the host did not start, or that differs from the one it started;
 - a register read that is not answered or reads a wrong value;
 - a scheduled latency over 2 us or a latency variation over 100 ns;
 - a frame the model cannot decide (the scenario placed it where time is unknown);
 - a tick count that does not step by one on every ``clk_tx`` edge, soft resets included.
 
-Counters are compared only for ports that no reset or clock stop touched, on the ingress or egress side of a frame. The classifier's drop counters are read as reasons 1 to 8 at 0x18 to 0x1F, because the register map names 0x1F for both reason 7 and reason 8 and this is the only reading in which all eight fit. A frame with a bad receive status may or may not add to the ``DROP_RX`` count, because the classifier may see the status before its decision or after it.
+Counters
+~~~~~~~~
+
+After the traffic has drained, the host reads every counter of the five units of each port that the scenario names: the classifier (0x10 to 0x1F, where the unlisted 0x13 to 0x17 must read 0), the receive port, the ingress buffer, the transmit port and the fabric. The fabric counters of the host lane (port 8) are read too. The model gives the events of each frame from the fate that matched at the pins (``frame_counts`` in ``refmodel/model.cpp``), and the checker sums them over the run. Where several fates matched, a counter may take any value from the smallest to the largest of their sums.
+
+A reset or a clock stop that touched a frame leaves counters uncompared. The receive, classifier and buffer counters of the port that the frame came in on are left out, and the transmit and fabric counters of every port in its mask. After a core or ``clk_tx`` reset no counter is compared. Clock losses are the exception and are compared on every port, unless a core reset cleared them. The classifier's drop counters are read as reasons 1 to 8 at 0x18 to 0x1F, because the register map names 0x1F for both reason 7 and reason 8 and this is the only reading in which all eight fit.
+
+The model cannot give every count exactly, and the following are compared against a range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Range
+     - Reason
+   * - ``DROP_RX``, stream hits, trapped frames, length drops and the buffer's classifier drops (0x13) of a frame with a bad receive status, and its frames queued (0x10) if it is store-and-forward
+     - 0 or 1 each
+     - the classifier may see the status before its decision or after it
+   * - FCS errors of a frame with RX_ER
+     - 0 or 1
+     - the specification does not say whether the MAC keeps the byte received under RX_ER
+   * - stream hits of a frame on a disabled port
+     - 0 or 1
+     - the specification does not say whether a disabled port looks the frame up
+   * - guard-band refusals (fabric 0x02)
+     - 0 up to the number of store-and-forward copies on that egress, exactly 0 if no schedule was enabled
+     - the pins do not show when the fabric tested a head, and a schedule that waits for its first cycle refuses every head
+   * - clock losses
+     - 1 for a stop of at least 1 us, 0 for one under 400 ns, either in between
+     - the watchdog waits 64 ticks for a change of a bit that changes every fourth receive clock cycle
+
+The 802.1CB counters (block 0x06) are not read, because the unit is not in ``switch_core`` yet.
 
 Scenarios
 ---------
@@ -228,6 +269,12 @@ Scenarios
    * - ``ci_smoke``
      - short frames at window edges, background, bad FCS, RX_ER, runt, a clock stop, a receive reset, drifting clocks
      - the short CI run
+   * - ``pps``
+     - PTP time set 30 us short of 3 s and PPS_IN raised 3 ns into a tick. The full run then raises the increment to 255 ns to reach the end of the pulse, raises PPS_IN again, and steps to 30 us short of 4 s at 8 ns a tick
+     - PPS_OUT rises in the tick whose official time first reaches each second and falls in the tick that reaches 100 ms after it, with no other edge, even across the increment changes and the step. ``PPS_IN_LO/HI`` inside its band, ``IRQ_STATUS`` bit 1 and HOST_IRQ_N low until it is cleared
+   * - ``mdio``
+     - reads and writes on both masters, a read of an address that no PHY answers, a frame on each master at once, a start while busy, and operations 00 and 11
+     - each frame at the PHY pins against the one the host started, turnaround and bus timing, read data through QSPI against the PHY's register, 0xFFFF from the absent PHY, busy set by a start, no frame for a dropped or ignored start
 
 The following 802.1CB scenarios are not built, because the 802.1CB unit is not built:
 
@@ -239,6 +286,42 @@ Self-check of the testbench
 ---------------------------
 
 The stand-in core loops port p to port p xor 1 at a fixed delay and answers the host. ``make -C tb/top stub-faults`` runs it clean and with four planted faults (a corrupted byte, a dropped frame, a release two ticks late, a frame cut short), and passes only if the clean run passes and every fault fails.
+
+Mutations for the pin and counter checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PPS, MDIO and counter checks were run against one-off mutations of the RTL of d3e49b6 with the testbench of d47ecf4. The mutations were built in four copies of the tree, and where a copy holds more than one they sit in different units and fail different checks. Every check failed on its mutation, and the unmutated RTL passes all 21 scenarios of the full list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutation
+     - Scenario
+     - Check that failed
+   * - ``pps_out`` taken from the timer's pulse before the official delay
+     - ``pps``
+     - rising edge at tick 4289 where 4301 is due, and an unexpected edge
+   * - ``PPS_IN_LO/HI`` loaded from the PTP clock instead of the official time
+     - ``pps``
+     - capture 104 ns after the band
+   * - receive runt counter fed with the FCS error event
+     - ``ci_smoke``
+     - runts of ports 3 and 5
+   * - MDIO master releasing the line two bits late in a read
+     - ``mdio``
+     - second turnaround bit high on every read of a present PHY
+   * - MDIO PHY address taken from command bits 28:24
+     - ``mdio``
+     - PHY address of every frame at the pins, and the read data over QSPI
+   * - MDIO read data sampled from one bit later
+     - ``mdio``
+     - read data over QSPI, with every frame at the pins correct
+   * - transmit counters of frames sent and stomped swapped
+     - ``ci_smoke``
+     - frames sent and stomped of every egress port compared
+   * - fabric store-and-forward starts counted from the scheduled binds
+     - ``ci_smoke``
+     - store-and-forward starts of every egress port compared
 
 Carry cells
 -----------
@@ -377,8 +460,10 @@ Limits of the new cases:
 Not covered yet
 ---------------
 
-- The host frame path (trapped gPTP frames, the host transmit buffer) and the host interrupt, because their registers are not in the register map yet.
-- MDIO, PPS_OUT and PPS_IN at the pins.
+- The host frame path (trapped gPTP frames, the host transmit buffer), because its registers are not in the register map yet. HOST_IRQ_N is checked only for the PPS_IN capture.
+- PPS_OUT after a step or set made while the pulse is high, because the specification does not say whether the pulse then ends. The short ``pps`` run crosses only one second for this reason.
+- A master that still drives MDIO high in the first turnaround bit of a read, because the pull-up gives the same level at the pins.
+- The 100 ms pulse at 8 ns a tick, which would take about 12.5 million ticks. The pulse end is checked at 255 ns a tick.
 - The model does not yet know that a store-and-forward frame longer than every open run of its class can never be admitted. Such a frame blocks its queue, so scenarios keep every open run longer than a maximum-length frame with its guard terms.
 - A frame excused by a disturbance leaves no discard in the model's transmit MAC, so a scheduled frame of another ingress port released soon after it on the same egress port is checked as if that port were free.
 - The full set (``make -C tb/top full``) has been run only in part. The short set runs every scenario.
