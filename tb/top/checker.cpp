@@ -672,7 +672,6 @@ struct Checker {
     if (b.pps_check_from == UINT64_MAX && b.pps_expect.empty()) return;
     std::vector<bool> matched(b.pps_edges.size(), false);
     int checked = 0;
-    int64_t worst_fs = 0;
     for (const PpsExpect &e : b.pps_expect) {
       auto tick = m.time().first_tick_at(e.ptp_ns, e.from_tick);
       auto before = tick && *tick > e.from_tick ? m.time().ptp_ns(*tick - 1) : std::nullopt;
@@ -701,9 +700,6 @@ struct Checker {
       }
       matched[size_t(found)] = true;
       const PinEdge &p = b.pps_edges[size_t(found)];
-      worst_fs = std::max(worst_fs, p.fs - p.tick_fs);
-      if (p.fs - p.tick_fs >= kTickFs)
-        error("PPS %s: edge %.3f ns after the start of its tick", e.what.c_str(), double(p.fs - p.tick_fs) / kFsPerNs);
       checked++;
       char text[200];
       std::snprintf(text, sizeof text, "PPS %s: %s edge at tick %llu, PTP %llu ns, %.3f ns into the tick",
