@@ -290,7 +290,7 @@ The stand-in core loops port p to port p xor 1 at a fixed delay and answers the 
 Mutations for the pin and counter checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The PPS, MDIO and counter checks were run against one-off mutations of the RTL of d3e49b6 with the testbench of d47ecf4. The mutations were built in four copies of the tree, and where a copy holds more than one they sit in different units and fail different checks. Every check failed on its mutation, and the unmutated RTL passes all 21 scenarios of the full list.
+The PPS, MDIO and counter checks were run against one-off mutations of the RTL of d3e49b6 with the testbench of d47ecf4 (of 47ca569 for the last four rows). The mutations were built in six copies of the tree, and where a copy holds more than one they sit in different units and fail different checks. The MDC mutation breaks the bus timing in every scenario, so its copy was run with the limit on printed errors raised to find the other two failures. Every check failed on its mutation, and the unmutated RTL passes all 21 scenarios of the full list.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,18 @@ The PPS, MDIO and counter checks were run against one-off mutations of the RTL o
    * - fabric store-and-forward starts counted from the scheduled binds
      - ``ci_smoke``
      - store-and-forward starts of every egress port compared
+   * - MDC at ``clk_core`` / 16
+     - ``mdio``
+     - MDC period and pulse widths, MDIO setup, and the frames
+   * - MDIO start taken while busy
+     - ``mdio``
+     - the dropped write of 0xDEAD on the pins in place of the read it cut short, and the read data
+   * - ``IRQ_STATUS`` bit 1 never set
+     - ``pps``
+     - ``IRQ_STATUS`` bit 1 and HOST_IRQ_N after PPS_IN
+   * - clock-loss event of the receive counters held low
+     - ``rx_clock_stop``
+     - clock losses of port 3 (0 read, 3 expected)
 
 Carry cells
 -----------
@@ -463,6 +475,8 @@ Not covered yet
 - The host frame path (trapped gPTP frames, the host transmit buffer), because its registers are not in the register map yet. HOST_IRQ_N is checked only for the PPS_IN capture.
 - PPS_OUT after a step or set made while the pulse is high, because the specification does not say whether the pulse then ends. The short ``pps`` run crosses only one second for this reason.
 - A master that still drives MDIO high in the first turnaround bit of a read, because the pull-up gives the same level at the pins.
+- The MDIO preamble length, because the line idles high between frames. The PHY model checks only that at least 32 ones come before the start bits.
+- A master that drives MDIO low while the PHY drives a 1, because the pins resolve a fight towards 1. A master that fails to release the line drives its idle ones, which the PHY model does see.
 - The 100 ms pulse at 8 ns a tick, which would take about 12.5 million ticks. The pulse end is checked at 255 ns a tick.
 - The model does not yet know that a store-and-forward frame longer than every open run of its class can never be admitted. Such a frame blocks its queue, so scenarios keep every open run longer than a maximum-length frame with its guard terms.
 - A frame excused by a disturbance leaves no discard in the model's transmit MAC, so a scheduled frame of another ingress port released soon after it on the same egress port is checked as if that port were free.
