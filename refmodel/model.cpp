@@ -172,6 +172,52 @@ Admit admission(const Occupancy &occ, unsigned cap, unsigned reserve, int *reaso
   return Admit::kEither;
 }
 
+// Every earlier frame of one port has ended before the next SFD, so it counts on a queue until its copy
+// has left that egress and in the store until its last copy has left. Both ends are taken at their latest.
+std::vector<std::array<Occupancy, kPorts>> dedicated_egress_occupancy(const std::vector<SfArrival> &frames) {
+  struct Held {
+    std::array<uint64_t, kPorts> gone{};
+    uint64_t last_gone = 0;
+    unsigned cells = 0, mask = 0;
+  };
+  std::vector<Held> held;
+  std::array<uint64_t, kPorts> egress_free{};
+  std::vector<std::array<Occupancy, kPorts>> result;
+
+  for (const SfArrival &f : frames) {
+    uint64_t sfd = f.sfd_tick, end = f.sfd_tick + f.length;
+
+    // occupancy seen by this frame
+    std::array<Occupancy, kPorts> occ{};
+    unsigned store = 0;
+    for (const Held &h : held) {
+      if (h.last_gone > sfd) store += h.cells;
+      for (int e = 0; e < kPorts; e++)
+        if ((f.mask >> e & 1) && (h.mask >> e & 1) && h.gone[e] > sfd) occ[e].queue_hi += h.cells;
+    }
+    for (auto &o : occ) {
+      o.queue_lo = 0;
+      o.free_lo = store >= kCells ? 0 : kCells - store;
+      o.free_hi = kCells;
+    }
+    result.push_back(occ);
+
+    // departures, back to back behind the frames before it
+    Held h;
+    h.cells = frame_cells(f.length);
+    h.mask = f.mask;
+    for (int e = 0; e < kPorts; e++) {
+      if (!(f.mask >> e & 1)) continue;
+      uint64_t start = std::max(end + kIdleEgressTicks, egress_free[e]);
+      egress_free[e] = start + wire_ticks(f.length, false);
+      h.gone[e] = egress_free[e];
+      h.last_gone = std::max(h.last_gone, h.gone[e]);
+    }
+    held.push_back(h);
+  }
+  return result;
+}
+
 bool guard_admits(uint64_t start, unsigned bytes_no_fcs, bool rtag, uint64_t close) {
   return start + std::max(bytes_no_fcs, 60u) + 4 + kWireOverhead + kGuardGapTicks + (rtag ? 6 : 0) + kCoreErrTicks <=
          close;

@@ -259,6 +259,23 @@ Admit admission(const Occupancy &occ, unsigned cap, unsigned reserve, int *reaso
 unsigned frame_cells(unsigned length_with_fcs);
 unsigned wire_ticks(unsigned length_with_fcs, bool rtag);
 
+// Store-and-forward frames of one ingress port whose egress ports carry no other traffic and keep
+// their gates open. Every egress then sends its copies back to back at line rate, so the cells at
+// each admission decision are bounded from the arrivals alone, whatever the pins show.
+struct SfArrival {
+  uint64_t sfd_tick = 0;
+  unsigned length = 0;              // with FCS
+  unsigned mask = 0;                // egress ports 0 to 7
+};
+
+// Last byte at the receive pins to the preamble at an idle egress. It is loose on purpose, so that the
+// bound never fails a design that keeps up with the line.
+constexpr uint64_t kIdleEgressTicks = 1000;
+
+// Occupancy that each frame's admission may see on every egress of its mask, from its SFD on, for the
+// frames of one port in arrival order.
+std::vector<std::array<Occupancy, kPorts>> dedicated_egress_occupancy(const std::vector<SfArrival> &frames);
+
 // Guard-band test of the fabric, all terms in ticks.
 bool guard_admits(uint64_t start, unsigned bytes_no_fcs, bool rtag, uint64_t close);
 

@@ -1,6 +1,8 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 #include <string>
+#include <vector>
 
 #include "frame.hpp"
 #include "model.hpp"
@@ -969,6 +971,49 @@ static void test_held_copy_timing() {
   check(mac.start(5000 + n + 20) == Start::kOnTime, "n + 20 ticks apart it leaves on time");
 }
 
+static void test_dedicated_egress_occupancy() {
+  const unsigned mask = 0xFE;
+  std::vector<SfArrival> frames;
+  for (int i = 0; i < 1600; i++) frames.push_back({1000 + uint64_t(i) * 84, 64, mask});
+  auto occ = dedicated_egress_occupancy(frames);
+  check(occ.size() == frames.size(), "one occupancy per frame");
+  check(occ[0][1].queue_hi == 0 && occ[0][1].free_lo == kCells, "first frame sees an empty buffer");
+  check(occ[1][3].queue_hi == 1 && occ[1][0].queue_hi == 0, "second frame counts the first on the mask only");
+
+  unsigned worst_queue = 0, worst_free = kCells;
+  bool all_admitted = true;
+  for (const auto &o : occ)
+    for (int e = 1; e < kPorts; e++) {
+      worst_queue = std::max(worst_queue, o[e].queue_hi);
+      worst_free = std::min(worst_free, o[e].free_lo);
+      all_admitted &= admission(o[e], 96, 52, nullptr) == Admit::kAdmit;
+    }
+  check(all_admitted, "64-byte frames back to back to seven idle ports are all admitted");
+  check(worst_queue == 13 && worst_free == kCells - 13, "and a queue holds at most 13 cells");
+
+  // the rule still decides against a cap below the bound
+  check(admission(occ[100][1], 4, 52, nullptr) == Admit::kEither, "a cap of 4 cells may refuse");
+
+  frames.clear();
+  for (int i = 0; i < 50; i++) frames.push_back({1000 + uint64_t(i) * 1538, 1518, 0x06});
+  occ = dedicated_egress_occupancy(frames);
+  check(occ[49][1].queue_hi == 48 && occ[49][2].queue_hi == 48, "1,518-byte frames: two frames of 24 cells queued");
+  check(admission(occ[49][2], 96, 52, nullptr) == Admit::kAdmit, "and admitted at the default cap");
+
+  // a short frame behind a long one waits for the wire
+  frames = {{1000, 1518, 0x02}, {2538, 64, 0x02}, {4000, 64, 0x02}};
+  occ = dedicated_egress_occupancy(frames);
+  check(occ[2][1].queue_hi == 25, "a 64-byte frame queued behind a 1,518-byte one is still held");
+
+  // a frame that arrives after the egress has drained sees nothing
+  frames = {{1000, 64, 0x02}, {1000 + 64 + kIdleEgressTicks + 84 + 1, 64, 0x02}};
+  occ = dedicated_egress_occupancy(frames);
+  check(occ[1][1].queue_hi == 0 && occ[1][1].free_lo == kCells, "drained queue is empty");
+  frames[1].sfd_tick -= 2;
+  occ = dedicated_egress_occupancy(frames);
+  check(occ[1][1].queue_hi == 1, "one tick earlier the first copy may still be queued");
+}
+
 int main() {
   test_crc_and_frames();
   test_effective_table();
@@ -1003,6 +1048,7 @@ int main() {
   test_provisional_numbers();
   test_reset_sweep();
   test_held_copy_timing();
+  test_dedicated_egress_occupancy();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
