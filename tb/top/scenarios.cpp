@@ -686,6 +686,84 @@ struct LauncherMix : Scenario {
   }
 };
 
+// STORE-AND-FORWARD MULTICAST AT LINE RATE FROM ONE PORT
+// Port 0 sends minimum frames back to back that miss its stream table, so every one goes to the
+// default mask of ports 1 to 7, which carry nothing else. The checker takes its admission estimate
+// from the pins, which would excuse a drop at a queue that the switch let fill. Every frame is
+// therefore held to the model's bound for dedicated egress ports, and then every copy must leave.
+struct SfMulticast : Scenario {
+  explicit SfMulticast(bool full) : count(full ? 1600 : 300) {}
+  int count;
+  static constexpr unsigned kMask = 0xFE;
+  static constexpr unsigned kVid = 700;           // in no stream table
+
+  void start(Bench &b) override {
+    bring_up(b);
+    b.write(port_reg(0, 0, 1), kMask);
+    open_schedule(b);
+    b.then([this, &b] {
+      for (int i = 0; i < count; i++) b.send(0, frame(kVid, 0, 64)).tag = "multicast";
+    });
+    b.drain();
+    b.expect_reg(port_reg(0, 2, 0x11), 0, 0xFFFFFFFF, "port 0 frames dropped at the queue cap");
+    b.expect_reg(port_reg(0, 2, 0x12), 0, 0xFFFFFFFF, "port 0 frames dropped for the reserve");
+    b.then([&b] { check_copies(b); });
+    b.read_counters({0, 1, 2, 3, 4, 5, 6, 7});
+    b.end();
+  }
+
+  static void check_copies(Bench &b) {
+    std::vector<SfArrival> arrivals;
+    std::vector<const RxItem *> sent;
+    for (const RxItem &item : b.items) {
+      if (item.port != 0 || item.clock_stop) continue;
+      if (!item.started) {
+        b.fail("multicast frame " + std::to_string(item.id) + " was never sent");
+        continue;
+      }
+      arrivals.push_back({item.sfd_tick, unsigned(item.bytes.size()), kMask});
+      sent.push_back(&item);
+    }
+
+    // the model must admit every frame
+    const PortConfig &pc = b.model.port[0];
+    auto occupancy = dedicated_egress_occupancy(arrivals);
+    unsigned worst = 0;
+    for (size_t i = 0; i < sent.size(); i++)
+      for (int e = 1; e < kPorts; e++) {
+        worst = std::max(worst, occupancy[i][e].queue_hi);
+        if (admission(occupancy[i][e], pc.cap, pc.reserve, nullptr) != Admit::kAdmit) {
+          b.fail("multicast frame " + std::to_string(sent[i]->id) + ": the dedicated-egress bound does not admit it");
+          return;
+        }
+      }
+
+    // every copy on every port of the mask, once and in arrival order
+    std::array<std::map<uint32_t, int>, kPorts> seen;
+    std::array<std::vector<uint32_t>, kPorts> order;
+    for (const TxRecord &r : b.tx) {
+      auto id = frame_id(r.bytes);
+      if (!id) continue;
+      seen[r.port][*id]++;
+      order[r.port].push_back(*id);
+    }
+    int lost = 0, doubled = 0, reordered = 0;
+    for (int e = 1; e < kPorts; e++) {
+      for (const RxItem *item : sent) {
+        int n = seen[e].count(item->id) ? seen[e][item->id] : 0;
+        lost += n == 0;
+        doubled += n > 1;
+      }
+      for (size_t k = 1; k < order[e].size(); k++) reordered += order[e][k] < order[e][k - 1];
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "multicast: %zu frames to ports 1 to 7, model bound %u cells a queue, copies lost "
+                  "%d, sent twice %d, out of order %d", sent.size(), worst, lost, doubled, reordered);
+    b.info(text);
+    if (lost || doubled || reordered) b.fail(text);
+  }
+};
+
 // SHORT CONFIGURATION FOR CI
 struct CiSmoke : Scenario {
   void start(Bench &b) override {
@@ -819,6 +897,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["holdover"] = [](bool) { return std::make_unique<Holdover>(); };
   list["launcher_mix"] = [](bool full) { return std::make_unique<LauncherMix>(full); };
   list["ci_smoke"] = [](bool) { return std::make_unique<CiSmoke>(); };
+  list["sf_multicast"] = [](bool full) { return std::make_unique<SfMulticast>(full); };
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
   list["stub_loop"] = [](bool full) { return std::make_unique<StubLoop>(full); };
