@@ -188,7 +188,7 @@ Scenarios
      - no loss, order per queue
    * - ``sf_multicast``
      - 64-byte frames back to back on port 0 that miss its stream table, so they go to a ``DEFAULT_MASK`` of ports 1 to 7, which carry no other traffic. 300 frames, 1,600 in the full run
-     - every copy once on every port of the mask and in arrival order, and no drop at the queue cap or the reserve (port 0 buffer counters 0x11 and 0x12). The checker's admission estimate comes from the copies seen at the pins and would accept a drop at a queue that the switch let fill, so the scenario holds every frame to the model's bound for egress ports that serve only this port (``dedicated_egress_occupancy``, at most 13 cells a queue here). At 3d55ee5 (RTL of 7ae763c) port 0 drops 114 of 300 frames at the queue cap (858 of 1,600 in the full run), and each dropped frame loses its copy on all seven ports, so the scenario is a known failure (design review row 12). With the same frames sent at a quarter of the line rate, in a one-off run that was not committed, all 2,100 copies left and the scenario passed. A second case with one port of the mask oversubscribed is not built, because the specification does not say how a multicast frame is admitted when only some of its queues are at the cap
+     - every copy once on every port of the mask and in arrival order, and no drop at the queue cap or the reserve (port 0 buffer counters 0x11 and 0x12). The checker's admission estimate comes from the copies seen at the pins and would accept a drop at a queue that the switch let fill, so the scenario holds every frame to the model's bound for egress ports that serve only this port (``dedicated_egress_occupancy``, at most 13 cells a queue here). The bound lets each copy start up to 1,000 ticks after the frame's last byte at the receive pins, or back to back behind the copy before it. The 1,000 ticks are a loose figure of the model, not of the specification. At 3d55ee5 (RTL of 7ae763c) port 0 drops 114 of 300 frames at the queue cap (858 of 1,600 in the full run), and each dropped frame loses its copy on all seven ports, so the scenario is a known failure (design review row 12). With the same frames sent at a quarter of the line rate, in a one-off run that was not committed, all 2,100 copies left and the scenario passed. A second case with one port of the mask oversubscribed is not built, because the specification does not say how a multicast frame is admitted when only some of its queues are at the cap
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release
