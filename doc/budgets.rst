@@ -92,6 +92,21 @@ Ingress buffer bandwidth
 
 The write port needs one 64-bit word per 8 bytes, or one word every 5 core cycles at 1 Gb/s (one in four at the lane's 1.25 Gb/s). The read port delivers one word per core cycle, 5 Gb/s. One cut-through reader and two store-and-forward readers at the lane rate take three words in four cycles, 75% of the read port. A 64-byte frame takes 84 byte times, 52.5 core cycles, on the wire, which bounds how often the classifier and the arbiter see a new frame per port.
 
+Store-and-forward multicast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hard case is port 0 receiving 64-byte best-effort frames back to back with a mask of ports 1 to 7, which are otherwise idle. A frame arrives every 52.5 core cycles, and a copy of it takes 10 read slots (``XK_HDR0``, ``XK_HDR1`` and 8 data words). As built, each copy is a read of its own, so the seven copies need 70 slots per frame (56 for the data words alone) where the read port has 52.5, and the two store-and-forward readers at the lane rate of 1.25 Gb/s carry fewer than half of them. The queues then reach their cap and whole frames are dropped.
+
+With the joined start (``doc/units/fabric.rst``, Store-and-forward multicast, not built) the frame is read once for all seven lanes:
+
+- The frame is queued once on the multicast queue of its class and shows in the slots of lanes 1 to 7 in one cycle. Its joined start comes about 25 cycles after its end at the buffer (the enqueue, six cycles to the head, nine to ``start_valid``), well inside the 52.5 cycles to the next frame.
+- One read of 10 slots serves the seven copies, 19% of the read port and one store-and-forward reader.
+- Every lane sends one 84-tick frame per 84 ticks, so its backlog stays below one frame and far under the join limit of 1,536 ticks (``doc/units/tx_port.rst``, Transmit FIFO).
+
+When one port of the mask is also loaded by another ingress port beyond its line rate, its backlog passes the join limit and its copies go to its own queue at each joined start. Each frame then takes 20 slots, 38% of the read port, and the copies that its egress cannot carry are dropped at its cap, which the requirement allows for an oversubscribed egress. The other six ports stay at line rate. A closed gate on one port has the same effect for as long as it is closed.
+
+Scheduled traffic keeps its guarantees, because the cut-through reader keeps priority in every read slot, a lane with a scheduled request starts no store-and-forward frame, and every joined copy passes the guard band of its own lane.
+
 Cells
 -----
 
@@ -189,6 +204,39 @@ Resources
 The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``. At 4a27aa0 it synthesizes to 55,287 LUT4 positions and 47,777 flip-flops. The local copies of the tick count and the timer state at the ports, the registers of ``gate_tx`` and of the views, and the converter's longer delay lines add about 3,500 flip-flops and 436 LUT4 positions to 960803b (``doc/units/time.rst``, Local time at the ports). No latency figure moves, because every release follows the arrival tick and every gate the official time.
 
 The 802.1CB units are not in that count, because they are not wired in. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4. The chip uses 195 of the 208 blocks at 960803b, so wiring them in brings it to 197 and leaves 11. Out of context they take 1,945 logic cells (1,521 for elimination and 424 for replication) against the estimate of 2,400, at 937e21b (``doc/units/frer.rst``).
+
+Block RAM
+~~~~~~~~~
+
+The switch uses 195 of the 208 DP16KD at 960803b. A port's cycle table is 512 x 36 in true dual-port mode, which maps to two blocks, so the gate engines take 16 blocks and not the 8 of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Blocks
+   * - Ingress buffers, 19 each
+     - 152
+   * - Cycle tables, 2 each
+     - 16
+   * - Classifiers, 2 each
+     - 16
+   * - Transmit FIFOs, 1 each
+     - 8
+   * - Time base record log
+     - 3
+   * - Switch as built
+     - 195
+   * - 802.1CB, recovery entries and sequence counters (not wired in)
+     - 2
+   * - Host frame path (not built), the host interface figure of the table above
+     - 4
+   * - Store-and-forward multicast (not built)
+     - 0
+   * - Total
+     - 201 of 208
+
+The multicast design adds no block. Its queues fit in the queue RAMs that the buffer has, its masks take six DPR16X4 a buffer, and the transmit FIFO, at 2 KiB, is already large enough to take a whole copy behind the join limit. A separate frame buffer of one block at each egress would bring the total to 209, one more than the device has.
 
 Pins
 ----

@@ -956,6 +956,39 @@ At a510374, with the 64-cycle restart, the fabric reaches 126.77 MHz on seed 1 a
 
 The start and done handshakes keep their rules. A start reaches the buffer's start register a cycle later, and a reader count in the fabric is taken at the fabric's own start, so it still never counts a reader as free before the buffer has freed it. ``ct_done`` and ``sf_done`` were already registered at both ends. After a scheduled start the fabric holds the port's next request for 5 cycles (``CT_HOLD``), and the buffer's ``ct_head_valid`` for the next frame now reaches ``ct_valid_a`` 4 cycles after ``start_valid``, one cycle inside the hold, where it had two.
 
+Store-and-forward multicast
+---------------------------
+
+This section is a design that is not built yet. As built, every copy of a store-and-forward frame is a read of its own (see Limits).
+
+A store-and-forward frame to several ports is read once for all the lanes that can take it in the same cycle. The buffer shows a multicast head in the slot (port, class) of every lane of the frame's mask at once and flags it on ``sf_head_mc`` (ingress buffer note, Multicast queues). Lanes that are free and settled therefore pick and test it in step and propose it in the same cycle. Each lane tests the frame against its own gate, backlog and horizon, so every copy passes the same guard band as a unicast frame on its lane.
+
+The join works as follows:
+
+- T2 forms one more flag, ``join_t2``, set when m + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is the borrow of a subtraction beside the horizon test and loads only its own register.
+- At the choice, a lane that proposes a multicast head with ``join_t2`` set is no rival of another such lane that proposes the same port and class. All of them are chosen together, and the rule for other proposals is unchanged.
+- The grant check is made per lane as before. Every joined lane that passes it is granted and books its own end from its own test. A lane that fails it drops out and the others start.
+- The start carries a lane mask, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
+
+A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the joined start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. No copy waits for another lane, and in the worst case every copy is a read of its own, as today. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
+
+One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the wire rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Change
+   * - ``sf_head_mc``
+     - [8:0][7:0][2:0], by ingress port, lane and class
+     - new, from a buffer register into the fabric's input register ``mc_a``
+   * - ``start_lanes``
+     - [8:0][8:0], by ingress port
+     - replaces ``start_dest``, from the start register
+
+Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit.
+
 Limits
 ------
 
@@ -998,3 +1031,4 @@ Limits
 - A frame whose ``XK_LAST`` never arrives holds its lane and reader for good. The fabric relies on the buffer ending every frame.
 - A store-and-forward head longer than every window of its class is never admitted and blocks its queue.
 - R-tag insertion is not built, so the guard band has no 6r term and the committed end has no R-tag bytes.
+- The joined start of store-and-forward multicast (see Store-and-forward multicast) is not built. Every copy is a separate read, so a multicast stream from one port to seven idle ports at line rate loses copies (budgets note, Store-and-forward multicast).

@@ -166,6 +166,23 @@ The cells held by a queue are one 8-bit count in a LUT RAM, raised at enqueue an
 
 Eight bits hold every count the queue can reach. A frame is admitted only while its queue's flag is clear, and the flag is at most one round old. The writer admits one frame at a time, and a frame of one cell already takes 40 cycles on the lane, so at most two frames are admitted on a flag that is out of date. With ``QUEUE_CAP`` limited to 120 and a queued frame at most 24 cells (1,528 bytes), a queue holds at most 119 + 3 x 24 = 191 cells. An assertion stops simulation if an enqueue would take a count past 255.
 
+Multicast queues
+----------------
+
+This section is a design that is not built yet. As built, a store-and-forward frame to several ports is queued on every destination queue and each copy is read on its own.
+
+A frame read once for several lanes must reach all of their arbiters as one head at the same time. Copies on separate queues cannot do that, because the copy sequencer and the head loader bring their heads up one queue after another, over some 30 cycles for seven copies. The buffer therefore gets three multicast queues, one per class, numbered 27 + class.
+
+- Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 16 x 8 LUT RAM per queue (six DPR16X4 in all), at the low four bits of its write pointer, so a multicast queue takes at most 15 frames. No block RAM is added.
+- Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue by the copy sequencer as before. A frame that finds its multicast queue full or at its cap is queued per destination as before, so the fall-back is the present behaviour.
+- Slots. The fabric sees one head per lane and class. Slot (e, c) shows the multicast head of class c while e is in its mask and queue (e, c) is empty, and the queue's own head otherwise. ``sf_head_mc[e][c]`` is set while the slot shows the multicast head, and the picked length is taken from the head that the slot shows. The empty flag of a queue is set at every enqueue and cleared by the cap scan when it reads no cells, so it can be a scan round late, which only delays the multicast head on that lane.
+- A slot shows the multicast head only while its own queue is empty, so a copy never overtakes an older frame of the same stream that reached that queue through a split. A slot changes from one head to the other only after four cycles with its valid flag low, which the fabric's length path needs (fabric note, Head lengths).
+- Joined start. A start whose lane mask J names slots that show the multicast head takes that head into a store-and-forward reader with mask J. In the same step the copy sequencer queues the frame on queue (e, c) for every lane e of its mask outside J, and the multicast queue moves on. A head that no start has taken 64 cycles after it first showed is split in the same way with J empty, so lanes that stay busy or closed cannot hold the queue.
+- Cap. A multicast frame is refused for the cap only when its multicast queue is at the cap. A copy queued at a split or per destination whose own queue is at the cap is dropped and counted at the cap, and the frame keeps its other copies. It is refused only when no copy is left.
+- Release. The frame table's copy count is the number of copies queued. A reader's release event carries the number of lanes of its mask, and the release engine lowers the count by that number, or returns the frame when no copy is left. A copy dropped at a split lowers the count by one through an event of the sequencer.
+
+The joined start and the split do not change the reserve, the cut-through ring or the read slots. A joined read takes the read slots of one copy.
+
 Read port
 ---------
 
@@ -692,7 +709,7 @@ Limits and open points
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
 - A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take 23 reserved cells, and with the default 52 cells 29 remain. That is exactly what conforming traffic needs at a ``CT_DELAY`` of 212 to 268 ticks, and two cells more than it needs at the default of 125 ticks, so no scheduled frame is dropped for want of cells within the specification's latency limit (budgets note, Scheduled reserve). A lower ``SCHED_RESERVE``, a transmit reset, a time step backwards while scheduled frames wait, or the 802.1CB hold of a second copy can use up the remaining cells.
-- A multicast store-and-forward frame is dropped if any one of its queues is at its cap.
+- A multicast store-and-forward frame is dropped if any one of its queues is at its cap, and each of its copies is a read of its own. The multicast queues (see Multicast queues) are designed to change both and are not built.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
 - The lane contract is assumed: every ``sof`` is followed by one ``eof``. A ``sof`` inside a frame stops simulation with an assertion and is not recovered.
 

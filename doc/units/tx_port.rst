@@ -63,6 +63,14 @@ The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request sy
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
+The same FIFO is the egress frame buffer of the store-and-forward multicast design (fabric note, Store-and-forward multicast, not built). A lane joins a multicast read only while the FIFO can take the whole copy behind every frame committed to the lane, so that its converter never stops during the copy and no other joined lane waits for it. We derive the join limit from the backlog m that the lane's arbiter keeps (fabric note, Backlog):
+
+- A committed store-and-forward frame of n bytes takes max(n, 60) + 24 ticks on the wire and 3 + ceil(n / 4) FIFO words, which is never more than a quarter of its ticks. A scheduled frame is booked on the same terms. Bytes already sent have left the FIFO, so the words held ahead of a new copy are at most a quarter of the ticks from now to the committed end.
+- The committed end lies at most m + ``G2W_TICKS`` + ``LAG_TICKS`` = m + 60 ticks after now, and the copy adds max(n, 60) + 24 ticks.
+- With ``JOIN_TICKS`` = 1,536 a lane joins while m + max(n, 60) <= 1,536, so the FIFO then needs at most (1,536 + 84) / 4 + 1 = 406 words. The converter stops at 489 words (496 less the seven that the reader may not see yet), which leaves 83 words, or 332 ticks, for the core-time error and the words in the input FIFO.
+
+A lane with more backlog takes its copy through its own queue later, so a busy port costs a second read and never a stall of the others. A separate frame buffer per egress would need one block RAM per port, which the budget does not have (budgets note, Block RAM). The lane side of ``tx_port`` needs no change for the design, because a joined read delivers the same words as a unicast read.
+
 The count of frame ends written also crosses, as a 3-bit Gray code taken two core cycles after the write of each last word. The MAC uses it to know that a whole frame is in the FIFO, and only while ``rd_plenty`` is low. At that time the FIFO held at most four words two ticks before, and every counted end is a word still in the FIFO, so fewer than eight ends are unread and a count modulo 8 tells them apart. A simulation assertion in ``tx_port`` checks this bound.
 
 Transmit MAC

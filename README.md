@@ -138,7 +138,7 @@ Misses:
 - Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. Its steps (+36,000 and -24,000 ns) are below 2^22 ns, so they are placed without the divider and taken over 6 ticks after each jump, and the division does not bear on this miss. It is listed in `tests/known_failures.txt`.
 - 802.1CB elimination test `lookup_behind_a_held_copy`: `frer_eliminate` takes a port's next lookup into its request register while the port's copy is held and decides it after the release, so the result comes 26 cycles after the take in this case. The port table of `doc/units/frer.rst` bounds every result at 4 to 7 cycles after the take, and the same note says that the lookup stays in its request register, so the two rules conflict. It is listed in `tests/known_failures.txt`.
 - 802.1CB replication test `frame_and_access_in_the_first_cycles_after_reset`: a frame classified in the first cycle after a core reset ends gets no number and does not advance its counter, and `cls_valid` has no handshake to hold it off. Frames one and two cycles later are numbered. It is listed in `tests/known_failures.txt`.
-- Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
+- Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12). The fix, one read for every lane of the mask that can take the frame in the same cycle, is designed in `doc/units/fabric.rst` and `doc/units/ingress_buffer.rst` and is not built.
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
 Weaknesses found and not yet fixed:
