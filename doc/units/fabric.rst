@@ -969,6 +969,7 @@ The join works as follows:
 - At the choice, a lane that proposes a multicast head with ``join_t2`` set is no rival of another such lane that proposes the same port and class. All of them are chosen together, and the rule for other proposals is unchanged.
 - The grant check is made per lane as before. Every joined lane that passes it is granted and books its own end from its own test. A lane that fails it drops out and the others start.
 - The start carries a lane mask, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
+- For 8 cycles after a joined start of a port and class, no lane is chosen for a multicast proposal of that port and class. This is the settle hold of the started lanes applied to the others, because a lane outside the join can still hold a proposal of the head that has just left its slot.
 
 A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the joined start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. No copy waits for another lane, and in the worst case every copy is a read of its own, as today. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
 

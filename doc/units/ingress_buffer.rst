@@ -174,14 +174,18 @@ This section is a design that is not built yet. As built, a store-and-forward fr
 A frame read once for several lanes must reach all of their arbiters as one head at the same time. Copies on separate queues cannot do that, because the copy sequencer and the head loader bring their heads up one queue after another, over some 30 cycles for seven copies. The buffer therefore gets three multicast queues, one per class, numbered 27 + class.
 
 - Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 16 x 8 LUT RAM per queue (six DPR16X4 in all), at the low four bits of its write pointer, so a multicast queue takes at most 15 frames. No block RAM is added.
-- Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue by the copy sequencer as before. A frame that finds its multicast queue full or at its cap is queued per destination as before, so the fall-back is the present behaviour.
+- Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue by the copy sequencer as before. A frame that finds its multicast queue full or at its cap is dropped and counted at the cap. It must not be queued per destination instead, because its copy on a lane whose slot is still waiting for an older multicast frame of the same stream would leave before that frame.
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows the multicast head of class c while e is in its mask and queue (e, c) is empty, and the queue's own head otherwise. ``sf_head_mc[e][c]`` is set while the slot shows the multicast head, and the picked length is taken from the head that the slot shows. The empty flag of a queue is set at every enqueue and cleared by the cap scan when it reads no cells, so it can be a scan round late, which only delays the multicast head on that lane.
 - A slot shows the multicast head only while its own queue is empty, so a copy never overtakes an older frame of the same stream that reached that queue through a split. A slot changes from one head to the other only after four cycles with its valid flag low, which the fabric's length path needs (fabric note, Head lengths).
-- Joined start. A start whose lane mask J names slots that show the multicast head takes that head into a store-and-forward reader with mask J. In the same step the copy sequencer queues the frame on queue (e, c) for every lane e of its mask outside J, and the multicast queue moves on. A head that no start has taken 64 cycles after it first showed is split in the same way with J empty, so lanes that stay busy or closed cannot hold the queue.
-- Cap. A multicast frame is refused for the cap only when its multicast queue is at the cap. A copy queued at a split or per destination whose own queue is at the cap is dropped and counted at the cap, and the frame keeps its other copies. It is refused only when no copy is left.
-- Release. The frame table's copy count is the number of copies queued. A reader's release event carries the number of lanes of its mask, and the release engine lowers the count by that number, or returns the frame when no copy is left. A copy dropped at a split lowers the count by one through an event of the sequencer.
+- Joined start. A start whose lane mask J names slots that show the multicast head takes that head into a store-and-forward reader with mask J. In the same step the copy sequencer queues the frame on queue (e, c) for every lane e of its mask outside J, and the multicast queue moves on. A head that no start has taken 64 cycles after it first showed is taken off the slots and split 12 cycles later with J empty, so lanes that stay busy or closed cannot hold the queue. A start that was already on its way in those 12 cycles takes the head as a joined start.
+- Cap. A copy that goes to its own queue, per destination at admission or at a split, is dropped and counted at the cap when that queue is at the cap, and the frame keeps its other copies. A frame is refused for the cap only when none of its copies is left.
+- Release. The frame table's copy count is the number of copies queued. A reader's release event carries the number of lanes of its mask, and the release engine lowers the count by that number, or returns the frame when no copy is left. The copies dropped at a split lower it in one event of the sequencer.
 
 The joined start and the split do not change the reserve, the cut-through ring or the read slots. A joined read takes the read slots of one copy.
+
+``model/buffer_multicast.m`` checks these rules at frame level before any RTL is written. It has three lanes, two streams (one to all three lanes and one to lane 2 alone, which fills lane 2's queue), four frames, lane queues of two entries, a multicast queue of two and two readers. A lane carries one frame at a time, as the fabric's lane binding does. Frames arrive, start on one lane or joined on any set of lanes whose slots show the multicast head, are split when no start takes them, and end. The model checks that the copy count always equals the copies still owed, that every owed copy is queued or being read, that a free frame is nowhere, that no lane gets a copy twice or before an older frame of its stream, and that every frame can leave. It passes with 22,931 states. Each of three broken variants fails: the per-destination fall-back when the multicast queue is full and a multicast head shown over a lane queue that holds frames (both deliver a copy before an older frame of its stream), and a joined read that lowers the count by one. The first run also found that two readers on one lane reorder a stream, which the lane binding rules out and the model now follows.
+
+The model leaves out the cycle timing of the slots, the four quiet cycles, the fabric's 8-cycle hold after a joined start, the 12 cycles before a split, cells and the free list (``buffer_protocol.m`` covers those for unicast copies), and the host copy.
 
 Read port
 ---------

@@ -1,0 +1,282 @@
+const
+  NLANE   : 3;
+  NFRAME  : 4;     -- frames held in the buffer at once
+  VOQD    : 2;     -- entries per lane queue
+  MCD     : 2;     -- entries of the multicast queue
+  NREADER : 2;
+  VARIANT : 0;     -- 1 queues a frame per lane when the multicast queue is full
+                   -- 2 shows the multicast head on a lane whose own queue holds frames
+                   -- 3 lowers the copy count by one for a joined read
+
+type
+  lane_t   : 0..NLANE-1;
+  frame_t  : scalarset(NFRAME);
+  stream_t : 0..1;                 -- 0 to lanes 0, 1 and 2, 1 to lane 2 alone
+  reader_t : 0..NREADER-1;
+  join_t   : 1..7;                 -- lanes of a joined start, bit e for lane e
+  lanes_t  : array [lane_t] of boolean;
+
+  frame_r : record
+    used   : boolean;
+    stream : stream_t;
+    refs   : 0..NLANE;
+    owed   : lanes_t;              -- lanes that still get a copy
+  end;
+
+  reader_r : record
+    busy  : boolean;
+    frame : frame_t;
+    lanes : lanes_t;
+  end;
+
+var
+  fr     : array [frame_t] of frame_r;
+  voq    : array [lane_t] of array [0..VOQD-1] of frame_t;
+  voq_n  : array [lane_t] of 0..VOQD;
+  mcq    : array [0..MCD-1] of frame_t;
+  mcq_n  : 0..MCD;
+  rd     : array [reader_t] of reader_r;
+
+  -- GHOSTS
+  older  : array [frame_t] of array [frame_t] of boolean;   -- [a][b]: a came before b
+
+-- HELPERS
+function in_mask(s : stream_t; e : lane_t) : boolean;
+begin
+  return s = 0 | e = 2;
+end;
+
+function in_join(j : 0..7; e : lane_t) : boolean;
+begin
+  if e = 0 then return j % 2 = 1;
+  elsif e = 1 then return (j / 2) % 2 = 1;
+  else return j / 4 = 1;
+  endif;
+end;
+
+function owed_count(f : frame_t) : 0..NLANE;
+var n : 0..NLANE;
+begin
+  n := 0;
+  for e : lane_t do if fr[f].owed[e] then n := n + 1; endif; endfor;
+  return n;
+end;
+
+function in_voq(f : frame_t; e : lane_t) : boolean;
+begin
+  for i : 0..VOQD-1 do
+    if i < voq_n[e] then if voq[e][i] = f then return true; endif; endif;
+  endfor;
+  return false;
+end;
+
+function in_mcq(f : frame_t) : boolean;
+begin
+  for i : 0..MCD-1 do
+    if i < mcq_n then if mcq[i] = f then return true; endif; endif;
+  endfor;
+  return false;
+end;
+
+function read_for(f : frame_t; e : lane_t) : boolean;
+begin
+  for r : reader_t do
+    if rd[r].busy then if rd[r].frame = f & rd[r].lanes[e] then return true; endif; endif;
+  endfor;
+  return false;
+end;
+
+-- A lane carries one frame at a time, from its start until its reader ends.
+function lane_busy(e : lane_t) : boolean;
+begin
+  return exists r : reader_t do rd[r].busy & rd[r].lanes[e] endexists;
+end;
+
+-- The slot of a lane shows the multicast head only while its own queue is empty.
+function shows_mc(e : lane_t) : boolean;
+begin
+  if mcq_n = 0 then return false; endif;
+  return fr[mcq[0]].owed[e] & (voq_n[e] = 0 | VARIANT = 2);
+end;
+
+procedure release(f : frame_t);
+begin
+  assert owed_count(f) = 0 "frame freed while a copy is owed";
+  for g : frame_t do
+    older[f][g] := false;
+    older[g][f] := false;
+  endfor;
+  fr[f].used := false;
+  undefine fr[f].stream;
+  undefine fr[f].refs;
+  undefine fr[f].owed;
+end;
+
+procedure push_voq(f : frame_t; e : lane_t);
+begin
+  voq[e][voq_n[e]] := f;
+  voq_n[e] := voq_n[e] + 1;
+end;
+
+-- Lanes of the mask outside the start get the frame on their own queue, or lose
+-- their copy at the cap.
+procedure split(f : frame_t; j : 0..7);
+begin
+  for e : lane_t do
+    if fr[f].owed[e] & !in_join(j, e) then
+      if voq_n[e] < VOQD then
+        push_voq(f, e);
+      else
+        fr[f].owed[e] := false;
+        fr[f].refs := fr[f].refs - 1;
+      endif;
+    endif;
+  endfor;
+  for i : 0..MCD-1 do
+    if i + 1 < mcq_n then mcq[i] := mcq[i + 1]; else undefine mcq[i]; endif;
+  endfor;
+  mcq_n := mcq_n - 1;
+  if fr[f].refs = 0 then release(f); endif;
+end;
+
+-- RULES
+ruleset f : frame_t; s : stream_t do
+rule "frame arrives"
+  !fr[f].used
+==>
+begin
+  fr[f].used := true;
+  fr[f].stream := s;
+  fr[f].refs := 0;
+  for e : lane_t do fr[f].owed[e] := false; endfor;
+  for g : frame_t do
+    older[g][f] := fr[g].used & g != f & fr[g].stream = s;
+    older[f][g] := false;
+  endfor;
+
+  if s = 0 & mcq_n < MCD then
+    mcq[mcq_n] := f;
+    mcq_n := mcq_n + 1;
+    for e : lane_t do fr[f].owed[e] := true; endfor;
+    fr[f].refs := NLANE;
+  elsif s = 0 & VARIANT != 1 then
+    -- multicast queue full: dropped at the cap
+  else
+    for e : lane_t do
+      if in_mask(s, e) & voq_n[e] < VOQD then
+        push_voq(f, e);
+        fr[f].owed[e] := true;
+        fr[f].refs := fr[f].refs + 1;
+      endif;
+    endfor;
+  endif;
+
+  if fr[f].refs = 0 then release(f); endif;
+end;
+endruleset;
+
+ruleset e : lane_t; r : reader_t do
+rule "unicast start"
+  !rd[r].busy & !lane_busy(e) & voq_n[e] > 0 & !shows_mc(e)
+==>
+begin
+  rd[r].busy := true;
+  rd[r].frame := voq[e][0];
+  for l : lane_t do rd[r].lanes[l] := l = e; endfor;
+  for i : 0..VOQD-1 do
+    if i + 1 < voq_n[e] then voq[e][i] := voq[e][i + 1]; else undefine voq[e][i]; endif;
+  endfor;
+  voq_n[e] := voq_n[e] - 1;
+end;
+endruleset;
+
+ruleset j : join_t; r : reader_t do
+rule "joined start"
+  !rd[r].busy & mcq_n > 0 &
+  forall e : lane_t do !in_join(j, e) | (shows_mc(e) & !lane_busy(e)) endforall
+==>
+var h : frame_t;
+begin
+  h := mcq[0];
+  rd[r].busy := true;
+  rd[r].frame := h;
+  for e : lane_t do rd[r].lanes[e] := in_join(j, e); endfor;
+  split(h, j);
+end;
+endruleset;
+
+rule "multicast head split unstarted"
+  mcq_n > 0
+==>
+begin
+  split(mcq[0], 0);
+end;
+
+ruleset r : reader_t do
+rule "reader ends"
+  rd[r].busy
+==>
+var h : frame_t;
+    n : 0..NLANE;
+begin
+  h := rd[r].frame;
+  n := 0;
+  for e : lane_t do
+    if rd[r].lanes[e] then
+      assert fr[h].owed[e] "copy read twice for one lane";
+      for g : frame_t do
+        assert !(fr[g].used & older[g][h] & fr[g].owed[e]) "copy overtakes an older frame of its stream";
+      endfor;
+      fr[h].owed[e] := false;
+      n := n + 1;
+    endif;
+  endfor;
+  if VARIANT = 3 then fr[h].refs := fr[h].refs - 1;
+  else fr[h].refs := fr[h].refs - n;
+  endif;
+  if fr[h].refs = 0 then release(h); endif;
+  rd[r].busy := false;
+  undefine rd[r].frame;
+  undefine rd[r].lanes;
+end;
+endruleset;
+
+-- START STATE
+startstate
+begin
+  for f : frame_t do
+    fr[f].used := false;
+    undefine fr[f].stream;
+    undefine fr[f].refs;
+    undefine fr[f].owed;
+    for g : frame_t do older[f][g] := false; endfor;
+  endfor;
+  undefine voq;
+  for e : lane_t do voq_n[e] := 0; endfor;
+  undefine mcq;
+  mcq_n := 0;
+  for r : reader_t do
+    rd[r].busy := false;
+    undefine rd[r].frame;
+    undefine rd[r].lanes;
+  endfor;
+end;
+
+-- PROPERTIES
+invariant "copy count equals the copies owed"
+  forall f : frame_t do !fr[f].used | fr[f].refs = owed_count(f) endforall;
+
+invariant "every owed copy is queued or being read"
+  forall f : frame_t do
+    forall e : lane_t do
+      !fr[f].used | !fr[f].owed[e] | in_voq(f, e) | in_mcq(f) | read_for(f, e)
+    endforall
+  endforall;
+
+invariant "a free frame is in no queue and no reader"
+  forall f : frame_t do
+    fr[f].used | (!in_mcq(f) & forall e : lane_t do !in_voq(f, e) & !read_for(f, e) endforall)
+  endforall;
+
+liveness "every frame can leave"
+  mcq_n = 0 & voq_n[0] = 0 & voq_n[1] = 0 & voq_n[2] = 0 & !rd[0].busy & !rd[1].busy;
