@@ -82,6 +82,15 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
+| Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames (`sched_phase`, full length) | b9ee8fe (RTL of 7ae763c) |
+| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`) | b9ee8fe (RTL of 7ae763c) |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | b9ee8fe (RTL of 7ae763c) |
+| Top-level scenarios, full length | all pass | 19 of 19, run six at a time | b9ee8fe (RTL of 7ae763c) |
+| Top-level scenarios in CI (short) | all pass | 5 of 5 | b9ee8fe (RTL of 7ae763c) |
+| Store-and-forward multicast from one port to seven idle ports | line rate | not met: `sf_multicast` (short run, written on its own branch and run against this RTL) loses 798 of 2,100 copies, and port 0 drops 114 frames at the queue cap | b9ee8fe (RTL of 7ae763c) |
+| Protocol models (`make model`) | no error, broken variants fail | multicast queues 22,931 states with 3 of 3 broken variants failing, buffer cell protocol 772,277, free list 2,677, 802.1CB recovery 12,112; on a machine with a load average near 50 the 802.1CB pipeline gave no result within 300 s, so that run failed. Run again alone at a load near 13, it passed with 742,203 states in 59 s and both broken variants failed | b9ee8fe |
+| Unit tests | all pass | `make test` gave 266 passed and 3 failed at a load average of about 40: the fabric testbench and the 802.1CB elimination build ran past their time limits. Run again alone, the fabric passed 20 of 20 and elimination 33 of 34, with its known miss. The known misses of time_unit and frer_replicate stayed as listed | b9ee8fe (RTL of 7ae763c) |
+| Out of context, fabric, ingress buffer and transmit port | a third above each clock | seed 1: fabric 126.77 MHz, ingress buffer 115.71 MHz, transmit port 117.62 MHz on clk_core and 169.58 MHz on clk_tx, against 104.2 and 166.7 | b9ee8fe (RTL of 7ae763c) |
 
 The scenarios of the top-level testbench, each run full length at b6e1d8b:
 The scenarios of the top-level testbench, each run full length at 3ef7606, whose RTL is that of 4a27aa0:
