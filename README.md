@@ -87,7 +87,7 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | b9ee8fe (RTL of 7ae763c) |
 | Top-level scenarios, full length | all pass | 19 of 19, run six at a time | b9ee8fe (RTL of 7ae763c) |
 | Top-level scenarios in CI (short) | all pass | 5 of 5 | b9ee8fe (RTL of 7ae763c) |
-| Store-and-forward multicast from one port to seven idle ports | line rate | not met: `sf_multicast` (short run, written on its own branch and run against this RTL) loses 798 of 2,100 copies, and port 0 drops 114 frames at the queue cap | b9ee8fe (RTL of 7ae763c) |
+| Store-and-forward multicast from one port to seven idle ports | line rate | not met: `sf_multicast` (short run, written on its own branch and run against this RTL) loses 798 of 2,100 copies, and port 0 drops 114 frames at the queue cap. The full run loses 6,006 of 11,200 copies | b9ee8fe (RTL of 7ae763c) |
 | Protocol models (`make model`) | no error, broken variants fail | multicast queues 22,931 states with 3 of 3 broken variants failing, buffer cell protocol 772,277, free list 2,677, 802.1CB recovery 12,112; on a machine with a load average near 50 the 802.1CB pipeline gave no result within 300 s, so that run failed. Run again alone at a load near 13, it passed with 742,203 states in 59 s and both broken variants failed | b9ee8fe |
 | Unit tests | all pass | `make test` gave 266 passed and 3 failed at a load average of about 40: the fabric testbench and the 802.1CB elimination build ran past their time limits. Run again alone, the fabric passed 20 of 20 and elimination 33 of 34, with its known miss. The known misses of time_unit and frer_replicate stayed as listed | b9ee8fe (RTL of 7ae763c) |
 | Out of context, fabric, ingress buffer and transmit port | a third above each clock | seed 1: fabric 126.77 MHz, ingress buffer 115.71 MHz, transmit port 117.62 MHz on clk_core and 169.58 MHz on clk_tx, against 104.2 and 166.7 | b9ee8fe (RTL of 7ae763c) |
@@ -151,6 +151,8 @@ Misses:
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
 Weaknesses found and not yet fixed:
+
+- The store-and-forward multicast design (multicast queues, joined start, join limit of 1,536 ticks) has not been through a design review of its own, and its rules are in the unit notes and not yet in `doc/spec.rst`. The counterexamples of `model/buffer_multicast.m` (a per-destination fall-back when the multicast queue is full, a multicast head shown over a lane queue that holds frames, two readers on one lane) are not yet tests, because the RTL is not built. The join limit rests on the backlog bound of the transmit FIFO in `doc/units/tx_port.rst`, which no run has measured.
 
 - The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later than before. A rate write is acknowledged as soon as it lands, and a `TIME_CAPTURE` requested right after the acknowledge can still include up to 16 ticks at the old rate (`doc/units/time.rst`, Official time).
 - The pipeline registers of the tick count, the timer state, `gate_tx` and the views have no placement constraint. Placement runs without timing, so whether they spread evenly between the time base and the ports has not been seen on a routed design.
