@@ -84,6 +84,15 @@ Figures name the commit they come from. The whole switch fits the device, places
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 602 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed | 4a75b1e |
 | Grade 7 | same pins and rates | not started | |
+| Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames (`sched_phase`, full length) | b9ee8fe (RTL of 7ae763c) |
+| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`) | b9ee8fe (RTL of 7ae763c) |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | b9ee8fe (RTL of 7ae763c) |
+| Top-level scenarios, full length | all pass | 19 of 19, run six at a time | b9ee8fe (RTL of 7ae763c) |
+| Top-level scenarios in CI (short) | all pass | 5 of 5 | b9ee8fe (RTL of 7ae763c) |
+| Store-and-forward multicast from one port to seven idle ports | line rate | not met: `sf_multicast` (short run, written on its own branch and run against this RTL) loses 798 of 2,100 copies, and port 0 drops 114 frames at the queue cap. The full run loses 6,006 of 11,200 copies | b9ee8fe (RTL of 7ae763c) |
+| Protocol models (`make model`) | no error, broken variants fail | multicast queues 22,931 states with 3 of 3 broken variants failing, buffer cell protocol 772,277, free list 2,677, 802.1CB recovery 12,112; on a machine with a load average near 50 the 802.1CB pipeline gave no result within 300 s, so that run failed. Run again alone at a load near 13, it passed with 742,203 states in 59 s and both broken variants failed | b9ee8fe |
+| Unit tests | all pass | `make test` gave 266 passed and 3 failed at a load average of about 40: the fabric testbench and the 802.1CB elimination build ran past their time limits. Run again alone, the fabric passed 20 of 20 and elimination 33 of 34, with its known miss. The known misses of time_unit and frer_replicate stayed as listed | b9ee8fe (RTL of 7ae763c) |
+| Out of context, fabric, ingress buffer and transmit port | a third above each clock | seed 1: fabric 126.77 MHz, ingress buffer 115.71 MHz, transmit port 117.62 MHz on clk_core and 169.58 MHz on clk_tx, against 104.2 and 166.7 | b9ee8fe (RTL of 7ae763c) |
 
 The scenarios of the top-level testbench, each run full length at b6e1d8b:
 The scenarios of the top-level testbench, each run full length at 3ef7606, whose RTL is that of 4a27aa0:
@@ -142,9 +151,12 @@ Misses:
 - 802.1CB elimination test `lookup_behind_a_held_copy`: `frer_eliminate` takes a port's next lookup into its request register while the port's copy is held and decides it after the release, so the result comes 26 cycles after the take in this case. The port table of `doc/units/frer.rst` bounds every result at 4 to 7 cycles after the take, and the same note says that the lookup stays in its request register, so the two rules conflict. It is listed in `tests/known_failures.txt`.
 - 802.1CB replication test `frame_and_access_in_the_first_cycles_after_reset`: a frame classified in the first cycle after a core reset ends gets no number and does not advance its counter, and `cls_valid` has no handshake to hold it off. Frames one and two cycles later are numbered. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12). The top-level `sf_multicast` fails on it and is listed in `tests/known_failures.txt`. At 3d55ee5 (RTL of 7ae763c) 114 of its 300 frames are dropped at the queue cap, and 858 of 1,600 in the full run, where the model admits every frame with at most 13 cells a queue.
+- Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12). The fix, one read for every lane of the mask that can take the frame in the same cycle, is designed in `doc/units/fabric.rst` and `doc/units/ingress_buffer.rst` and is not built.
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
 
 Weaknesses found and not yet fixed:
+
+- The store-and-forward multicast design (multicast queues, joined start, join limit of 1,536 ticks) has not been through a design review of its own, and its rules are in the unit notes and not yet in `doc/spec.rst`. The counterexamples of `model/buffer_multicast.m` (a per-destination fall-back when the multicast queue is full, a multicast head shown over a lane queue that holds frames, two readers on one lane) are not yet tests, because the RTL is not built. The join limit rests on the backlog bound of the transmit FIFO in `doc/units/tx_port.rst`, which no run has measured.
 
 - The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later than before. A rate write is acknowledged as soon as it lands, and a `TIME_CAPTURE` requested right after the acknowledge can still include up to 16 ticks at the old rate (`doc/units/time.rst`, Official time).
 - The pipeline registers of the tick count, the timer state, `gate_tx` and the views have no placement constraint. Placement runs without timing, so whether they spread evenly between the time base and the ports has not been seen on a routed design.
