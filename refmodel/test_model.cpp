@@ -1038,6 +1038,8 @@ static void test_frame_counts() {
   check(clock_losses(2000).lo == 1 && clock_losses(2000).hi == 1, "a 2 us stop is one clock loss");
   check(clock_losses(300).hi == 0, "a 300 ns stop is none");
   check(clock_losses(600).lo == 0 && clock_losses(600).hi == 1, "a 600 ns stop may be one");
+}
+
 static void test_dedicated_egress_occupancy() {
   const unsigned mask = 0xFE;
   std::vector<SfArrival> frames;
