@@ -256,9 +256,24 @@ The slot registers never wait for the emission decision. A slot that is empty af
 Seek
 ~~~~
 
-A ``resync`` under a running schedule makes the engine seek. It flushes its window, reads the list in force from entry 0 with the cycle time in force, and drops every entry that has ended by the time it would enter slot 0. The first entry kept enters slot 0, and the engine is in step again from the next tick. The drop compares the entry's finish with the phase a tick ahead, like the stepping compare, so the compare stays off the window write enable. The fetch keeps at most five reads in flight while the window is empty. With the issue rule before this version (at most four in flight, decided in the same tick) a seek took about five ticks plus 1.3 ticks for each entry before the new place (about 50 ticks for 40 entries). The rate has not been measured again, but the step case of the unit test reports about as many errors as before (2,293 against 2,311). Meanwhile ``gate_tx`` holds the gates of the old place rather than closing them under a frame on the wire, and the view to the look-ahead shows every class closed.
+A ``resync`` under a running schedule makes the engine seek. It flushes its window, reads the list in force from entry 0 with the cycle time in force, and drops every entry that has ended by the time it would enter slot 0. The first entry kept enters slot 0, and the engine is in step again from the next tick. The drop compares the entry's finish with the phase a tick ahead, like the stepping compare, so the compare stays off the window write enable. Meanwhile ``gate_tx`` holds the gates of the old place rather than closing them under a frame on the wire, and the view to the look-ahead shows every class closed.
 
-A seek that reaches the cycle end before it finds its entry rejoins at the following cycle start. A seek in the first cycle after a swap reads only the new table, so before the bank change the new table's gates are shown instead of the old one's.
+While the window is empty the seek issues a read in every tick, because the entries it drops never fill the window. The room rule of the fetch applies again from the tick in which the first entry is kept. At most five reads are then in flight behind it, so the window still never holds more than six segments. Entry k (counted from 0) is kept 6 + k ticks after the flush at the latest. The rule before this version stalled one tick in about five and took about 1.2 ticks an entry.
+
+A seek that meets the cycle end before it finds its entry loses its place at the wrap. It flushes a tick later and seeks again from entry 0 of the new cycle, with the list and cycle time it already had, because the bank has not changed. It then keeps entry 0, or entry 1 if entry 0 is a minimum entry that has already ended, at most 8 ticks after the wrap. If a swap takes effect at that cycle start, the engine does not seek again. It closes its gates and rejoins at the following cycle start. A seek in the first cycle after a swap reads only the new table, so before the bank change the new table's gates are shown instead of the old one's.
+
+Bound after a step or SET
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count the bound in the instants that ``gate_tx`` describes, from the instant at which the step or SET lands in the PTP clock (``ns_jump``). Three terms add up:
+
+- The take-over (Step under a running schedule). It comes 4 + n ticks after the jump for a step below 2^22 ns, where n is the number of whole cycle times in the step, and up to 2 ticks later right after a wrap. A SET or a larger step goes through the division and is taken over 78 ticks after the jump.
+- The seek. The engine takes the ``resync`` at the same instant as the new phase, because both travel down its timer copy together. Entry k of a list of N entries is kept 6 + k ticks after the flush, and k is at most N - 1. A seek that meets the cycle end restarts and keeps its entry at most 8 ticks after the wrap, which comes before the first seek would have ended, so the seek takes at most N - 1 + 6 + 8 = N + 13 ticks.
+- One tick from the flush to the first ``gate_tx`` of the new place.
+
+For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 78 + 270 = 348 ticks (2.78 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be seeking 269 ticks after the tick that follows its ``resync``. The take-over figures are those of the cycle timer and are not checked by an assertion.
+
+The unit test's port 3 holds 256 entries of 64 ns. With the rule before this version its four seeks in the step case took 107, 112, 196 and 245 ticks, and they now take 89, 92, 161 and 201 ticks (SET case included, same run). The step case checks the gates about 130 ticks after the take-over, which is inside the bound, so it still fails (2,172 errors against 2,258 with the rule before, in runs of the same testbench on this version and on the one before).
 
 Fetch
 ~~~~~
@@ -287,6 +302,19 @@ Look-ahead
 One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each engine counts its own copy of the sweep and registers the port and class of the read a tick ahead from it, so no shared counter has to reach all eight engines. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
+
+Whole-cycle runs
+~~~~~~~~~~~~~~~~
+
+Four slots cannot show a run that is longer than four entries. A class open all cycle through entries that differ in another class (2 us each, for example) would then show at most 8 us, which is less than the 1,594 ticks (12.75 us) that a 1,518-byte frame needs with its margins, so its queue would never be served. The engine therefore learns from the list itself which classes are open in every one of its segments:
+
+- While a list is read from entry 0, outside a bank change and without a flush, each kept segment's gates are ANDed into ``list_open``. When its last segment is kept, the result, the list's bank and its cycle time become ``steady_open``, ``steady_bank`` and ``steady_time``.
+- The result stays valid while every list after it comes from the same bank without a bank change. A list from the other bank, a list that starts a bank change, a seek in the other bank, and any change of the bank in force clear ``steady_valid`` (the last one unless the new bank is the one committed). The bank in force is never written by the host, so its lists are all equal.
+- The engine tags the cycle in force with the bank of its list and whether that list is free of a bank change. The tags pass from the next cycle to the current one at the wrap, so they describe slot 0.
+
+At the read of a class that is set in ``steady_open``, with a valid result of the bank of the cycle in force and a cycle free of a bank change, the view reports the end of the next cycle (``{1, steady_time}``) when the timer's decision for the next cycle is final and keeps the bank. Before that decision, in the first ticks after each wrap, it reports the end of the cycle in force (``{0, steady_time}``), unless the window's own answer already lies in the next cycle. The report therefore moves only later while the bank stays. In the cycle before a swap the decision shows the other bank, and the view falls back to the window. That is the one place where a reported close of an open class moves earlier. It is safe because the swap comes at least 32 us after its request, beyond the fabric's commitment horizon of 3,200 ticks.
+
+After a swap, or after ``rst_tx``, the first whole list of the new bank has to be read before a class is reported to a cycle end. That is the first list read in a cycle of its own, about one cycle after the swap. A commit from another bank changes ``steady_time`` in the tick between the read and the view, so that one view falls back to the window (``steady_moved``). The cost is about 50 flip-flops and 66 LUT4 per engine (``engine_site`` below).
 
 Gate snapshot
 ~~~~~~~~~~~~~
@@ -360,7 +388,7 @@ Latencies
    * - set or larger step, jump to take-over
      - about 78 ticks
    * - seek after the take-over
-     - about 5 ticks plus 1.3 per entry before the new place
+     - 6 ticks plus one per entry before the new place, at most 269 ticks for 256 entries
 
 Resources and timing
 --------------------
@@ -674,8 +702,9 @@ Limits
 - ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone, and 159.08 MHz at 4a27aa0 with the engines at the ports). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
-- After the take-over each engine seeks its place at about 1.3 ticks an entry (measured with the issue rule before this version). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. A table with many short entries before the new place (140 entries of 64 ns, for example) takes about 200 ticks.
-- The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class that is open for the whole cycle through entries that cannot be merged (for example alternating entries of 2 us that differ in another class) never shows a run longer than four entries, 8 us in that example, so a 1,522-byte frame (about 12.3 us on the wire) is never admitted in that class. The run is not extended past the fourth entry. Tables should merge neighbouring entries with the same gates wherever they can.
+- After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 348 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start during a seek, the engine closes its gates until the following cycle start.
+- The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class open in every entry of the list is reported to the end of the cycle or of the next one (Whole-cycle runs), but a run that is open through more than four entries and closes within the cycle is still reported as ending at the fourth. Such a run is longer than 8 us only with entries longer than 2 us, or with more than four entries in it. Tables should merge neighbouring entries with the same gates wherever they can.
+- For about one cycle after a swap or ``rst_tx``, a class open all cycle is reported only as far as the four slots reach.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
 - ``gate_close`` can describe a tick up to 37 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
 - A view taken while the skip flag is set (the tick after a double end at a cut) reports every class closed.
@@ -683,4 +712,4 @@ Limits
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
 - Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset, and a head record that is not popped within 64 core cycles expires.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
-- The unit test (``tests/unit/time_unit``) passes 18 of its 19 cases. The step case fails for two reasons, with 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run (2,293 in an earlier run of the version before the engines' timer copies, 2,311 with the issue rule before that, 2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its seek needs about 200 ticks, while the test checks the gates about 130 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
+- The unit test (``tests/unit/time_unit``) passes 20 of its 21 cases. The step case fails for two reasons, with 2,172 errors since the seek issues every tick, 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run (2,293 in an earlier run of the version before the engines' timer copies, 2,311 with the issue rule before that, 2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its longest seek takes 201 ticks, while the test checks the gates about 130 ticks after the take-over, earlier than the bound of 270 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
