@@ -267,11 +267,11 @@ Bound after a step or SET
 
 We count the bound in the instants that ``gate_tx`` describes, from the instant at which the step or SET lands in the PTP clock (``ns_jump``). Three terms add up:
 
-- The take-over (Step under a running schedule). It comes 4 + n ticks after the jump for a step below 2^22 ns, where n is the number of whole cycle times in the step, and up to 2 ticks later right after a wrap. A SET or a larger step goes through the division and is taken over 78 ticks after the jump.
+- The take-over (Step under a running schedule). It comes 4 + n ticks after the jump for a step below 2^22 ns, where n is the number of whole cycle times in the step, and up to 2 ticks later right after a wrap. A SET or a larger step goes through the division and is taken over 79 ticks after the jump (measured on both SETs of the unit test's SET case, from ``ns_jump`` to ``resync`` at the timer).
 - The seek. The engine takes the ``resync`` at the same instant as the new phase, because both travel down its timer copy together. Entry k of a list of N entries is kept 6 + k ticks after the flush, and k is at most N - 1. A seek that meets the cycle end restarts and keeps its entry at most 8 ticks after the wrap, which comes before the first seek would have ended, so the seek takes at most N - 1 + 6 + 8 = N + 13 ticks.
 - One tick from the flush to the first ``gate_tx`` of the new place.
 
-For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 78 + 270 = 348 ticks (2.78 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be seeking 269 ticks after the tick that follows its ``resync``. The take-over figures are those of the cycle timer and are not checked by an assertion.
+For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 79 + 270 = 349 ticks (2.79 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be seeking 269 ticks after the tick that follows its ``resync``. The take-over figures are those of the cycle timer and are not checked by an assertion.
 
 The unit test's port 3 holds 256 entries of 64 ns. With the rule before this version its four seeks in the step case took 107, 112, 196 and 245 ticks, and they now take 89, 92, 161 and 201 ticks (SET case included, same run). The step case checks the gates about 130 ticks after the take-over, which is inside the bound, so it still fails (2,172 errors against 2,258 with the rule before, in runs of the same testbench on this version and on the one before).
 
@@ -691,6 +691,29 @@ Engines timed alone
 
 Seeds 5 to 8 gave 190.88, 197.01, 193.46 and 196.46 MHz. The worst path ends in the window count on seeds 1 and 5, at the register behind the block RAM output on seeds 2 and 6 (4.26 ns clock to output), and in the stepping and bank-change logic on the others. The issue decision that limited the whole unit at e910c08 is the worst path on none of the eight. Alone, the engine no longer shares its placement with seven others and the timer's phase nets, which is what spread it over twenty rows before.
 
+With the whole-cycle runs and the seek of this version, ``engine_site`` costs 486 LUT4, 110 CCU2C, 18 DPR16X4 (814 logic cells) and 747 FF, against 420 LUT4 and 696 FF before. It still meets ``clk_tx`` on four seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``engine_site``, ``clk_tx``
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - RTL of 4a27aa0
+     - 189.04 MHz
+     - 195.69 MHz
+     - 176.24 MHz
+     - 189.18 MHz
+   * - whole-cycle runs, seek every tick
+     - 172.62 MHz
+     - 184.57 MHz
+     - 179.21 MHz
+     - 175.62 MHz
+
+The worst path of seed 1 (5.79 ns) runs from ``slot_addr`` through the ring read of slot 1 into the chain of ``next_sum``, and those of seeds 2 to 4 start at ``switch_past_end`` (seeds 2 and 4) or ``data_final`` (seed 3) in the fetch logic. The whole unit was not placed and routed with this version.
+
 The whole unit costs 11,523 logic cells (6,463 LUT4, 1,849 CCU2C, 227 DPR16X4) and 12,670 flip-flops at 4a27aa0, against 11,363 and 10,007 at b2c2493, the flip-flops being the timer copies, the view registers and the converter's longer delay lines. It reaches 159.08 and 154.23 MHz on ``clk_tx`` and 136.37 and 133.19 MHz on ``clk_core`` on seeds 1 and 2 (142.41, 151.93, 121.94 and 120.70 MHz at e910c08). Its worst ``clk_tx`` path now runs in the cycle timer on both seeds, from ``phase_acc`` through the near-start decode into ``fit_next`` on seed 1 (1.48 ns logic, 4.81 ns routing) and into the step's ``landed_less`` on seed 2.
 
 We also tried a registered ``fetch_index == 255`` for the issue flags, which takes the index compare out of the enables of ``issue_final`` and ``fetch_stop``. It was slower on seven of the eight seeds (168.98 to 187.76 MHz, a mean of 179.3 against 191.0 MHz), so it was not kept.
@@ -702,7 +725,7 @@ Limits
 - ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone, and 159.08 MHz at 4a27aa0 with the engines at the ports). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
-- After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 348 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start during a seek, the engine closes its gates until the following cycle start.
+- After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start during a seek, the engine closes its gates until the following cycle start.
 - The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class open in every entry of the list is reported to the end of the cycle or of the next one (Whole-cycle runs), but a run that is open through more than four entries and closes within the cycle is still reported as ending at the fourth. Such a run is longer than 8 us only with entries longer than 2 us, or with more than four entries in it. Tables should merge neighbouring entries with the same gates wherever they can.
 - For about one cycle after a swap or ``rst_tx``, a class open all cycle is reported only as far as the four slots reach.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
