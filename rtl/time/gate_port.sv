@@ -128,6 +128,7 @@ module gate_port
   logic       current_ok, in_step, flush_all;
   logic       next_changed, flush_next;      // flush_next is registered
   logic       lost, flush_lost;              // out of step, flushed in the next tick
+  logic       seek_start;                    // a resync, or a wrap that ends a seek
 
   // A wrap ends every entry of the old cycle; otherwise an entry ends when the
   // phase reaches its finish. When the cycle end cuts the entry after a short
@@ -236,15 +237,22 @@ module gate_port
   logic        room;                         // fewer than five in the tick before, less any issue
   logic        total_clear;                  // the flush of the tick before
   logic        emitted_next;
+  logic        list_start;                   // the fetch starts the list of the next cycle
 
   // A late swap decision comes at least five ticks after a wrap, so its flush
   // can wait a tick, and the next cycle's segments emitted meanwhile are counted.
   assign next_changed = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
   assign bridge_due  = synced && next_bank_q != list_bank && switch_nonzero;
+
+  // A seek that meets the cycle end starts again from entry 0 of the new
+  // cycle. Without a swap at that start the list and its cycle time stay the
+  // same, so fetch_time is kept. After a swap the engine rejoins a cycle later.
+  assign seek_start = flush_all && run_q && (resync_q || (seeking && bank == list_bank));
   assign outstanding = 3'(small_sum(small_sum({3'd0, issue_valid}, {3'd0, ram_valid}, data_valid),
                                     {3'd0, sum_valid}, hold_valid));
   assign occupied    = small_sum({1'b0, count}, {1'b0, outstanding}, 1'b0);
   assign fetching    = fetch == F_CURRENT || fetch == F_NEXT;
+  assign list_start  = !flush_all && !wrap_q && !flush_next && !end_cycle && fetch == F_GAP && next_valid_q;
 
   assign interval = table_data[27:0];
   // Short intervals become the minimum, zero stays zero. The bits above the
@@ -358,7 +366,7 @@ module gate_port
       synced <= (in_step && !flush_all) || (seeking && write_window);
       flush_lost <= lost && !resync_q;
 
-      if (flush_all) seeking <= resync_q && run_q;
+      if (flush_all) seeking <= seek_start;
       else if (write_window) seeking <= 1'b0;
       skip   <= double && !flush_all;
 
@@ -387,7 +395,7 @@ module gate_port
       // fetch state
       // A resync under a running schedule reads the current list again from
       // entry 0 and drops the entries that have already ended.
-      if (flush_all && resync_q && run_q) begin
+      if (seek_start) begin
         fetch      <= F_CURRENT;
         list_bank  <= bank;
       end else if (flush_all) begin
@@ -414,7 +422,7 @@ module gate_port
       // the transition out of their 33 enables.
       // list_time_q carries the cycle time in force in the tick of a resync, so
       // fetch_time takes it without a multiplexer of its own.
-      if (resync_q && run_q) fetch_bank <= bank;
+      if (seek_start) fetch_bank <= bank;
       else if (fetch == F_GAP) fetch_bank <= bridge_due ? list_bank : next_bank_q;
 
       // bank change of the bridge, or the end of the list
@@ -460,7 +468,10 @@ module gate_port
       // entry of the new list can reach the sum stage.
       total_clear <= flush_pipe;
       if (issue_ready) issue_final <= fetch_index == 8'd255;
-      room <= !(occupied[3] || (occupied[2] && (occupied[1] || (occupied[0] && do_issue))));
+      // A seek drops what it reads, so it issues in every tick until it keeps
+      // an entry. At most five reads are then in flight behind an empty window.
+      room <= (seeking && !write_window) ||
+              !(occupied[3] || (occupied[2] && (occupied[1] || (occupied[0] && do_issue))));
       if (data_valid) sum_final <= data_final;
       if (take) hold_early <= total[32:19] == '0 && total[18:0] <= switch_ns;
       ram_final  <= issue_final;
@@ -535,6 +546,81 @@ module gate_port
     look_ring[tail] <= stored.finish;
   end
 
+  // WHOLE-CYCLE RUNS
+  // A list read whole from entry 0, outside a bank change, leaves the classes
+  // that are open in every one of its segments. Its bank stays in force, and
+  // its table unwritten, for as long as every later list comes from the same
+  // bank without a bank change, so the result holds until then.
+  logic       list_whole;                    // the list being read has lost no entry
+  logic [3:0] list_open;                     // open in every segment kept so far
+  logic       steady_valid, steady_bank;
+  logic [3:0] steady_open;
+  logic [31:0] steady_time;                  // cycle time of that list
+  logic       steady_commit, steady_moved;
+  logic       bank_before;                   // bank in force a tick ago
+  logic       next_plain, next_tag_bank;     // list of the next cycle
+  logic       current_plain, current_bank;   // list of the cycle in force
+
+  assign steady_commit = write_window && end_cycle && list_whole;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      list_whole    <= 1'b0;
+      list_open     <= '0;
+      steady_valid  <= 1'b0;
+      steady_bank   <= 1'b0;
+      steady_open   <= '0;
+      steady_moved  <= 1'b0;
+      bank_before   <= 1'b0;
+      next_plain    <= 1'b0;
+      next_tag_bank <= 1'b0;
+      current_plain <= 1'b0;
+      current_bank  <= 1'b0;
+    end else begin
+      steady_moved <= steady_commit && list_bank != steady_bank;
+      bank_before  <= bank;
+
+      if (list_start) begin
+        list_whole <= !bridge_due;
+        list_open  <= '1;
+      end else if (flush_all || flush_next) begin
+        list_whole <= 1'b0;
+      end else if (write_window) begin
+        list_open  <= list_open & stored.gates;
+      end
+
+      if (steady_commit) begin
+        steady_bank  <= list_bank;
+        steady_open  <= list_open & stored.gates;
+      end
+      if (bank != bank_before)
+        steady_valid <= (steady_commit || steady_valid) && (steady_commit ? list_bank : steady_bank) == bank;
+      else if (steady_commit)
+        steady_valid <= 1'b1;
+      else if ((list_start && (bridge_due || next_bank_q != steady_bank)) || (seek_start && bank != steady_bank))
+        steady_valid <= 1'b0;
+
+      // tags follow slot 0 across the wrap
+      if (seek_start) begin
+        current_plain <= 1'b1;
+        current_bank  <= bank;
+      end else if (flush_all) begin
+        current_plain <= 1'b0;
+      end else if (wrap_q) begin
+        current_plain <= next_plain;
+        current_bank  <= next_tag_bank;
+      end
+      if (list_start) begin
+        next_plain    <= !bridge_due;
+        next_tag_bank <= next_bank_q;
+      end else if (wrap_q || flush_all || flush_next) begin
+        next_plain    <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (steady_commit) steady_time <= stored.finish;
+
   // LOOK-AHEAD VIEW
   // The run of a class ends at the last slot, counting from 0, whose gate is
   // open with all slots before it, and no further than the slots fetched. While
@@ -546,6 +632,8 @@ module gate_port
   logic [2:0] look_head;                     // slot 0 in the tick of the read
   logic [3:0] look_next;                     // next-cycle flags of slots 0 to 3 then
   logic       look_take, look_taken, look_open;
+  logic       look_whole;                    // the class is open for the rest of the cycle
+  logic       look_extend, look_beyond;      // report the end of this cycle or of the next
 
   always_comb
     if (!(window[1].valid && window[1].gates[look_class]))      end_slot = 2'd0;
@@ -564,14 +652,47 @@ module gate_port
       look_taken <= look_take;
     end
 
+  // A class open in every segment of the list in force is open to the end of
+  // the cycle, and to the end of the next one when that cycle keeps the bank.
+  // The end of this cycle is reported only where it lies beyond the window's
+  // own answer. A commit from another bank in between may change steady_time,
+  // so that view falls back to the window.
+  assign look_whole = steady_valid && steady_open[look_class] && current_plain && current_bank == steady_bank;
+
   always_ff @(posedge clk) begin
-    end_slot_q <= end_slot;
-    look_head  <= slot_addr[0];
-    look_next  <= front_next;
-    look_open  <= gate[look_class] && !skip && !seeking;
+    end_slot_q  <= end_slot;
+    look_head   <= slot_addr[0];
+    look_next   <= front_next;
+    look_open   <= gate[look_class] && !skip && !seeking;
+    look_beyond <= next_valid_q && next_bank_q == steady_bank;
+    look_extend <= look_whole && ((next_valid_q && next_bank_q == steady_bank) || !front_next[end_slot]);
     if (!look_taken) view <= '0;
+    else if (look_extend && !steady_moved) view <= '{open: look_open, finish: {look_beyond, steady_time}};
     else view <= '{open: look_open,
                    finish: {look_next[end_slot_q], look_ring[3'(small_sum({1'b0, look_head}, {2'b00, end_slot_q}, 1'b0))]}};
   end
+
+`ifndef SYNTHESIS
+  // SEEK BOUND
+  // A seek keeps the entry in force at most 6 + 255 ticks after its flush, or
+  // 8 ticks after a wrap that restarts it, and the gate follows a tick later.
+  localparam int SEEK_LIMIT_TICKS = 269;     // from the tick after resync_q to in_step
+  int seek_ticks;
+  bit seek_open;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      seek_open  <= 1'b0;
+      seek_ticks <= 0;
+    end else if (resync_q && run_q) begin
+      seek_open  <= 1'b1;
+      seek_ticks <= 0;
+    end else if (seek_open) begin
+      seek_ticks <= seek_ticks + 1;
+      if (!seeking && (in_step || !flush_all)) seek_open <= 1'b0;
+      assert (seek_ticks <= SEEK_LIMIT_TICKS)
+        else $error("gate_port: seek still open %0d ticks after its resync", seek_ticks);
+    end
+`endif
 
 endmodule
