@@ -131,7 +131,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - A class open all cycle through alternating entries that cannot be merged (2 us each) never showed a run longer than the four-entry look-ahead (8 us), so a 1,518-byte frame (1,594 ticks with the margins) was never admitted and its queue blocked.
      - minor
      - Each engine learns from a whole list of the bank in force which classes are open in every segment, and reports such a class open to the end of the cycle or of the next one (time unit note, Whole-cycle runs). A run that closes within the cycle is still cut at the fourth entry, which the note lists.
-     - ``tests/unit/engine_runs``: 1,969 to 3,984 ticks of room in cycles of eight 2 us entries, every claim held through a swap to a table that closes the class
+     - ``tests/unit/engine_runs`` at bfb143d: 1,969 to 3,984 ticks of room in cycles of eight 2 us entries, and every claim held through a swap to a table that closes the class and through a bank rewritten out of force
    * - 25
      - Stream entries 32 to 63 and cycle entries 128 to 255 set address bit 8, which the port block decodes as the unit, so half of each table was out of the host's reach.
      - minor

@@ -316,6 +316,8 @@ At the read of a class that is set in ``steady_open``, with a valid result of th
 
 After a swap, or after ``rst_tx``, the first whole list of the new bank has to be read before a class is reported to a cycle end. That is the first list read in a cycle of its own, about one cycle after the swap. A commit from another bank changes ``steady_time`` in the tick between the read and the view, so that one view falls back to the window (``steady_moved``). The cost is about 50 flip-flops and 66 LUT4 per engine (``engine_site`` below).
 
+``tests/unit/engine_runs`` runs the time unit with cycles of eight 2 us entries. Port 0 keeps class 0 open in every entry, and port 1 closes it in entry 5. The testbench keeps every reported close as a claim until its tick and checks it against the schedule in every tick, like the fabric's committed frames. It also swaps to a table that closes the class, and it brings back a bank that was rewritten while out of force before a list of the other bank was read whole. At bfb143d port 0 class 0 reported 1,969 to 3,984 ticks of room, port 1 class 0 at most 996, and no claim failed. The RTL before this version reported at most four entries and failed the room check. A one-off run that set ``steady_open`` to all ones failed every case, and one without the clearing of ``steady_valid`` failed the rewritten-bank case with 500 claim errors.
+
 Gate snapshot
 ~~~~~~~~~~~~~
 

@@ -104,13 +104,14 @@ module tb_engine_runs;
 
   // SCHEDULE MODEL
   // Port 0 keeps class 0 open in every entry and alternates classes 1 and 3.
-  // Port 1 is the same except that class 0 closes in entry 5. In the second
-  // bank port 0 closes class 0 in entry 3.
+  // Port 1 is the same except that class 0 closes in entry 5. In version 1
+  // port 0 closes class 0 in entry 3, and in version 2 in entry 6.
   function automatic logic [3:0] table_gates(int bank_index, int port, int entry);
     logic [3:0] gates;
     gates = (entry % 2 == 0) ? 4'b0011 : 4'b1001;
     if (port == 1 && entry == 5) gates[0] = 1'b0;
     if (bank_index == 1 && port == 0 && entry == 3) gates[0] = 1'b0;
+    if (bank_index == 2 && port == 0 && entry == 6) gates[0] = 1'b0;
     return gates;
   endfunction
 
@@ -118,6 +119,7 @@ module tb_engine_runs;
   bit     time_known;
   longint swap_tick;                         // official cycle start of the swap, -1 before
   bit     swap_seen;
+  bit     rewritten;                         // version 2 runs from base_ns
 
   function automatic logic truth(longint t, int port, int c);
     longint ns, phase, start;
@@ -127,8 +129,8 @@ module tb_engine_runs;
     phase = (ns - base_ns) % CYCLE_NS;
     start = ns - phase;
     entry = int'(phase / ENTRY_NS);
-    bank_index = 0;
-    if (swap_seen && t >= swap_tick) begin
+    bank_index = rewritten ? 2 : 0;
+    if (swap_seen && !rewritten && t >= swap_tick) begin
       bank_index = 1;
       // the engines change bank CT_DELAY ticks after the cycle start
       if (t < swap_tick + CT_DELAY) bank_index = 0;
@@ -178,7 +180,7 @@ module tb_engine_runs;
   end
 
   always @(posedge clk_core)
-    if (irq_swap_done === 1'b1 && !swap_seen) begin
+    if (irq_swap_done === 1'b1 && !swap_seen && !rewritten) begin
       // the pulse comes with the official cycle start, give or take the crossing
       longint ns, phase;
       ns = anchor_ns + 8 * (longint'(ticks_tx) - anchor_tick);
@@ -217,11 +219,12 @@ module tb_engine_runs;
     errors = 0;
     claim_errors = 0;
     swap_seen = 1'b0;
+    rewritten = 1'b0;
     time_known = 1'b0;
     claims_on = 1'b0;
     for (int p = 0; p < 2; p++)
       for (int c = 0; c < 4; c++) claim_until[p][c] = -1;
-    $display("PLAN 3");
+    $display("PLAN 4");
 
     #100 arst = 1'b0;
     #100 rst_tx = 1'b0;
@@ -284,7 +287,36 @@ module tb_engine_runs;
                       room_max[0][0]));
     end_case("swap to a table that closes the class keeps every claim");
 
-    // Case 3: every claim of the run held.
+    // Case 3: the bank of a whole-list result leaves force, is rewritten as the
+    // shadow bank and comes back before a list of the other bank was read whole.
+    begin_case("a bank rewritten out of force is read whole again before its runs are reported");
+    claims_on = 1'b0;
+    time_write(R_SWAP_LO, 32'(anchor_ns + 8 * (longint'(ticks_tx) - anchor_tick) + 40_000));
+    time_write(R_SWAP_HI, 32'((anchor_ns + 8 * (longint'(ticks_tx) - anchor_tick) + 40_000) >> 32));
+    time_write(R_SWAP_CTRL, 32'd1);
+    wait_ticks(int'(8 * CYCLE_NS / 8));
+    time_write(R_SCHED_CTRL, 32'd0);
+    now_ns = anchor_ns + 8 * (longint'(ticks_tx) - anchor_tick);
+    time_write(R_BASE_LO, now_ns[31:0] + 32'd100_000);
+    time_write(R_BASE_HI, now_ns[63:32]);
+    time_write(R_SCHED_CTRL, 32'd1);
+    wait_ticks(100);
+    for (int e = 0; e < ENTRIES; e++) entry_write(0, e, ENTRY_NS, table_gates(2, 0, e));
+    time_write(R_SCHED_CTRL, 32'd0);
+    now_ns = anchor_ns + 8 * (longint'(ticks_tx) - anchor_tick);
+    base_ns = now_ns + 100_000;
+    time_write(R_BASE_LO, base_ns[31:0]);
+    time_write(R_BASE_HI, base_ns[63:32]);
+    rewritten = 1'b1;
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 4; c++) claim_until[p][c] = -1;
+    time_write(R_SCHED_CTRL, 32'd1);
+    wait_ticks(200);
+    claims_on = 1'b1;
+    wait_ticks(int'((base_ns - now_ns) / 8) + int'(4 * CYCLE_NS / 8));
+    end_case("a bank rewritten out of force is read whole again before its runs are reported");
+
+    // Case 4: every claim of the run held.
     begin_case("no claim outlived its gate");
     claims_on = 1'b0;
     case_errors = claim_errors;
