@@ -271,7 +271,7 @@ We count the bound in the instants that ``gate_tx`` describes, from the instant 
 - The seek. The engine takes the ``resync`` at the same instant as the new phase, because both travel down its timer copy together. Entry k of a list of N entries is kept 6 + k ticks after the flush, and k is at most N - 1. A seek that meets the cycle end restarts and keeps its entry at most 8 ticks after the wrap, which comes before the first seek would have ended, so the seek takes at most N - 1 + 6 + 8 = N + 13 ticks.
 - One tick from the flush to the first ``gate_tx`` of the new place.
 
-For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 79 + 270 = 349 ticks (2.79 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be seeking 269 ticks after the tick that follows its ``resync``. The take-over figures are those of the cycle timer and are not checked by an assertion.
+For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 79 + 270 = 349 ticks (2.79 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be seeking 269 ticks after the tick that follows its ``resync``. The take-over figures are those of the cycle timer and are not checked by an assertion. A one-off run with the limit at 150 ticks stopped the unit test at the seek of port 3.
 
 The unit test's port 3 holds 256 entries of 64 ns. With the rule before this version its four seeks in the step case took 107, 112, 196 and 245 ticks, and they now take 89, 92, 161 and 201 ticks (SET case included, same run). The step case checks the gates about 130 ticks after the take-over, which is inside the bound, so it still fails (2,172 errors against 2,258 with the rule before, in runs of the same testbench on this version and on the one before).
 

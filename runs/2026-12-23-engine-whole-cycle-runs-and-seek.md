@@ -26,6 +26,8 @@ From the reports of bfb143d:
     KNOWN unit/time_unit: step while the schedule runs keeps the cycle grid (2172 errors)
     322 passed, 0 failed
 
+A one-off run with `SEEK_LIMIT_TICKS` at 150 stopped the time-unit test at port 3 (`seek still open 151 ticks after its resync`), so the assertion fires.
+
 `make test` passed 322 checks with the three listed misses, and `make lint` was clean. The full top-level list passed 19 of 19 and the short list 5 of 5, run six at a time with a binary built from the working tree before bfb143d, whose RTL differs from bfb143d only in where the assignment of `seek_start` stands.
 
 ## Not checked
@@ -33,4 +35,3 @@ From the reports of bfb143d:
 - The whole `time_unit` was not placed and routed, and no whole-chip run includes this RTL.
 - The take-over of a SET (79 ticks) was measured on the two SETs of the time-unit test and is not asserted.
 - The case of a swap that takes effect while an engine is still seeking, where the engine closes its gates until the following cycle start, is not tested.
-- The SEEK_LIMIT_TICKS assertion was not seen to fire on a bad input.
