@@ -714,7 +714,7 @@ With the whole-cycle runs and the seek of this version, ``engine_site`` costs 48
      - 179.21 MHz
      - 175.62 MHz
 
-The worst path of seed 1 (5.79 ns) runs from ``slot_addr`` through the ring read of slot 1 into the chain of ``next_sum``, and those of seeds 2 to 4 start at ``switch_past_end`` (seeds 2 and 4) or ``data_final`` (seed 3) in the fetch logic. The whole unit was not placed and routed with this version.
+The worst path of seed 1 (5.79 ns) runs from ``slot_addr`` through the ring read of slot 1 into the chain of ``next_sum``, and those of seeds 2 to 4 start at ``switch_past_end`` (seeds 2 and 4) or ``data_final`` (seed 3) in the fetch logic. The whole unit at this version costs 7,161 LUT4, 1,837 CCU2C, 227 DPR16X4 (12,197 logic cells) and 13,346 FF, and reaches 161.16 and 161.47 MHz on ``clk_tx`` (``clk_core`` 135.43 and 134.08 MHz) on seeds 1 and 2, against 159.08 and 154.23 MHz at 4a27aa0. It still misses 166.7 MHz. The worst ``clk_tx`` path of seed 1 starts at ``data_final`` in the fetch of engine 4.
 
 The whole unit costs 11,523 logic cells (6,463 LUT4, 1,849 CCU2C, 227 DPR16X4) and 12,670 flip-flops at 4a27aa0, against 11,363 and 10,007 at b2c2493, the flip-flops being the timer copies, the view registers and the converter's longer delay lines. It reaches 159.08 and 154.23 MHz on ``clk_tx`` and 136.37 and 133.19 MHz on ``clk_core`` on seeds 1 and 2 (142.41, 151.93, 121.94 and 120.70 MHz at e910c08). Its worst ``clk_tx`` path now runs in the cycle timer on both seeds, from ``phase_acc`` through the near-start decode into ``fit_next`` on seed 1 (1.48 ns logic, 4.81 ns routing) and into the step's ``landed_less`` on seed 2.
 

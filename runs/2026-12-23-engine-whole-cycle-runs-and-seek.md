@@ -18,6 +18,7 @@ The engine rows come from `tests/unit/engine_runs` and the step case of `tests/u
 | seeks of time-unit port 3 (256 entries of 64 ns) | 107, 112, 196, 245 ticks | 89, 92, 161, 201 ticks |
 | step case of the time-unit test | 2,258 errors | 2,172 errors |
 | `engine_site` cells | 420 LUT4, 110 CCU2C, 18 DPR16X4, 696 FF | 486 LUT4, 110 CCU2C, 18 DPR16X4, 747 FF |
+| `time_unit` `clk_tx`, seeds 1 and 2 | 159.08, 154.23 MHz (4a27aa0) | 161.16, 161.47 MHz (65e4006) |
 | `engine_site` `clk_tx`, seeds 1 to 4 | 189.04, 195.69, 176.24, 189.18 MHz (4a27aa0) | 172.62, 184.57, 179.21, 175.62 MHz |
 
 From the reports of bfb143d:
@@ -32,6 +33,6 @@ A one-off run with `SEEK_LIMIT_TICKS` at 150 stopped the time-unit test at port 
 
 ## Not checked
 
-- The whole `time_unit` was not placed and routed, and no whole-chip run includes this RTL.
+- No whole-chip run includes this RTL. The whole `time_unit` ran on seeds 1 and 2 only (161.16 and 161.47 MHz on `clk_tx`, still below 166.7 MHz, against 159.08 and 154.23 MHz at 4a27aa0).
 - The take-over of a SET (79 ticks) was measured on the two SETs of the time-unit test and is not asserted.
 - The case of a swap that takes effect while an engine is still seeking, where the engine closes its gates until the following cycle start, is not tested.
