@@ -127,7 +127,7 @@ Misses:
 - The free list's handshakes in reset and the classifier's counter read (both under weaknesses below) fail their unit tests at b2c2493 and are listed in `tests/known_failures.txt`, the counter read also in the carry-cell run.
 - `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Since 4a27aa0 each transmit port and gate engine works from its own copies of the tick count and the timer state, pipelined from the time base, but no whole-chip run has placed and routed that RTL yet. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
-- `time_unit` reaches 159.08 and 154.23 MHz on `clk_tx` out of context against 166.7 MHz at 4a27aa0 (seeds 1 and 2; 142.41 and 151.93 MHz at e910c08). Its worst paths now run inside the cycle timer, from the phase accumulator through the near-start decode and into the step's `landed_less`. One port's engine timed alone (`engine_site`) meets on every seed run (`doc/units/time.rst`, Engines timed alone). Seeds 3 and 4 of the whole unit were not run at 4a27aa0.
+- `time_unit` reaches 159.08 and 154.23 MHz on `clk_tx` out of context against 166.7 MHz at 4a27aa0 (seeds 1 and 2; 142.41 and 151.93 MHz at e910c08). Its worst paths now run inside the cycle timer, from the phase accumulator through the near-start decode and into the step's `landed_less`. One port's engine timed alone (`engine_site`) meets on every seed run (`doc/units/time.rst`, Engines timed alone). Seeds 3 and 4 of the whole unit were not run at 4a27aa0. With the whole-cycle runs and the faster seek it reaches 161.16 and 161.47 MHz on seeds 1 and 2 (65e4006), and `engine_site` 172.62 to 184.57 MHz on seeds 1 to 4.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 55,287 LUT4 positions against an estimate of 53,300 (4a27aa0).
 - The transmit port costs 960 logic cells against its budget of 950 since its tick copy (4a27aa0, 925 before), because each port's copy adds its own 32-bit carry chain.
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
