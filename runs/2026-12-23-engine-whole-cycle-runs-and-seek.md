@@ -29,7 +29,7 @@ From the reports of bfb143d:
 
 A one-off run with `SEEK_LIMIT_TICKS` at 150 stopped the time-unit test at port 3 (`seek still open 151 ticks after its resync`), so the assertion fires.
 
-`make test` passed 322 checks with the three listed misses, and `make lint` was clean. The full top-level list passed 19 of 19 and the short list 5 of 5, run six at a time with a binary built from the working tree before bfb143d, whose RTL differs from bfb143d only in where the assignment of `seek_start` stands.
+`make test` passed 322 checks with the three listed misses, and `make lint` was clean. The full top-level list passed 19 of 19 and the short list 5 of 5, run six at a time with a binary built from the working tree before bfb143d, whose RTL differs from bfb143d only in where the assignment of `seek_start` stands. A binary built from the RTL of bfb143d (unchanged since) then passed the short list 5 of 5 and the 15 scenarios of the full list that the short list does not repeat, at full length. `qspi_first`, `no_schedule`, `window_edges` and `discard_sweep` ran full length only on the first binary.
 
 ## Not checked
 
