@@ -7,6 +7,9 @@ module reset_sync (
 
   logic meta;
 
+  // Kept, or synthesis merges every synchronizer of the same clock and source
+  // into one whose output crosses the die to each unit on general routing.
+  (* keep *)
   always_ff @(posedge clk or posedge arst)
     if (arst) begin
       meta <= 1'b1;
