@@ -345,6 +345,10 @@ module tb_time_unit;
   longint          gate_ticks_checked;
   longint          claims_made;
   longint          exact_closes;
+  longint          blind_from = -1;      // instants that gate_tx may take for either grid
+  longint          blind_until = -1;
+  longint          bound_instant = -1;   // first instant checked after the last step
+  longint          bound_ticks_checked;
 
   task automatic clear_claims();
     for (int p = 0; p < 8; p++)
@@ -368,7 +372,9 @@ module tb_time_unit;
 
     // gate_tx describes the tick UNIT_LEAD ahead
     known = 1'b0;
-    if (gate_check) known = gates_at(t + UNIT_LEAD, gates, entry);
+    if (gate_check && !(t + UNIT_LEAD >= blind_from && t + UNIT_LEAD < blind_until))
+      known = gates_at(t + UNIT_LEAD, gates, entry);
+    if (known && bound_instant >= 0 && t + UNIT_LEAD >= bound_instant) bound_ticks_checked++;
     slot = int'((t + UNIT_LEAD) & 255);
     truth_known[slot] = known;
     truth_gates[slot] = gates;
@@ -1350,23 +1356,68 @@ module tb_time_unit;
     end_case();
   endtask
 
+  // The gates follow the old grid until the take-over and the new one from the bound,
+  // both counted from the tick at which the step lands in the PTP clock. The testbench
+  // sees only the STEP_GO write, so it takes the landing at the write's acknowledge for
+  // the bound and at the call for the take-over, which makes both checks late rather
+  // than early. Figures from the time note, Bound after a step or SET:
+  //   take-over  4 + n ticks after the landing at the earliest, n whole cycle times
+  //   bound      276 + n ticks after the landing, for a step under 2^22 ns and 256 entries
+  // Between the two the engine holds the gates of the old place while it seeks, and
+  // gate_tx is not checked there. Closes reported before the step are dropped with it,
+  // because a step moves every gate edge in ticks.
+  localparam longint TAKE_OVER_TICKS = 64'd4;
+  localparam longint BOUND_TICKS     = 64'd276;
+
+  task automatic step_running(longint step_ns);
+    access_t  r;
+    capture_t c;
+    longint   phase, number, cycle_ns, cycles, bound, call_tick;
+    bit       bank;
+    void'(sched_at(now_tick(), phase, number, bank, cycle_ns));
+    cycles = (step_ns < 0 ? -step_ns : step_ns) / cycle_ns;
+
+    // open the blind window before the write can land
+    call_tick = now_tick();
+    lookahead_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    clear_claims();
+    blind_from = call_tick + TAKE_OVER_TICKS + cycles;
+    blind_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    time_write(R_STEP_LO, step_ns[31:0]);
+    time_write(R_STEP_HI, step_ns[63:32]);
+    time_access(1'b1, R_STEP_GO, 32'd1, r);
+
+    // new time from the bound on
+    bound = r.ack_tick + BOUND_TICKS + cycles;
+    anchor_ns += step_ns;
+    blind_until = bound;
+    bound_instant = bound;
+    bound_ticks_checked = 0;
+    lookahead_from = bound + SNAP_AGE;
+    wait_ticks(32);
+    capture(c);
+    if (c.ns != ptp_at(c.ticks))
+      error($sformatf("step of %0d ns: PTP time %0d at tick %0d, expected %0d", step_ns, c.ns, c.ticks, ptp_at(c.ticks)));
+    anchor_tick = c.ticks;
+    anchor_ns = c.ns;
+
+    wait_ticks(16);
+    sfd_round();
+    sfd_round();
+    wait_until(bound + CYCLE_B / 8);
+    sfd_round();
+    $display("    step of %0d ns: acknowledged at tick %0d, gates checked from instant %0d, %0d ticks after it",
+             step_ns, r.ack_tick, bound, bound_ticks_checked);
+    if (bound_ticks_checked < CYCLE_B / 8)
+      error($sformatf("only %0d ticks of gate_tx checked after the bound", bound_ticks_checked));
+    bound_instant = -1;
+  endtask
+
   task automatic case_step_running();
-    longint step_ns;
     begin_case("step while the schedule runs keeps the cycle grid");
     wait_phase(4_000);
-    for (int k = 0; k < 2; k++) begin
-      step_ns = (k == 0) ? 2 * CYCLE_B + 4000 : -(CYCLE_B + 8000);
-      forget_time();
-      time_write(R_STEP_LO, step_ns[31:0]);
-      time_write(R_STEP_HI, step_ns[63:32]);
-      time_write(R_STEP_GO, 32'd1);
-      learn_time(8);
-      wait_ticks(16);
-      sfd_round();
-      sfd_round();
-      wait_ticks(CYCLE_B / 16);
-      sfd_round();
-    end
+    step_running(2 * CYCLE_B + 4000);
+    step_running(-(CYCLE_B + 8000));
     wait_ticks(2 * CYCLE_B / 8);
     drain_records();
     end_case();
