@@ -134,7 +134,6 @@ Misses:
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 55,171 LUT4 positions against an estimate of 53,300 (b6e1d8b).
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51, 1,246 with the counter answer register at 9d98965). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
-- Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns takes up to 201 ticks in this test to find its entry, one entry per tick, and the test checks its gates 130 ticks after the switch. The specification bounds the gates at 270 ticks after the take-over, which is 349 ticks after a SET and 276 + n ticks after a step of n whole cycle times (`doc/units/time.rst`, Bound after a step or SET). The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`.
 - The free list's handshakes in reset and the classifier's counter read (both under weaknesses below) fail their unit tests at b2c2493 and are listed in `tests/known_failures.txt`, the counter read also in the carry-cell run.
 - `clk_core` and `clk_tx` miss their targets on the routed design (960803b, seeds 1 to 3: 40.90 to 44.18 MHz against 78.125, 68.66 to 71.62 MHz against 125). The worst `clk_core` paths run from the register decoder's address through the classifiers' merged address decode across the die, and from the time base's request into its record RAM. The worst `clk_tx` paths carry `ticks_tx` from the time base at the top of the die to a transmit MAC's compare. Since 4a27aa0 each transmit port and gate engine works from its own copies of the tick count and the timer state, pipelined from the time base, but no whole-chip run has placed and routed that RTL yet. Placement and routing ran without timing. The plan per clock is in `runs/2026-12-23-first-routed-result.md`. No hold analysis and no routed delay of the clock crossings exist yet.
 - The whole switch did not route on the RTL of 86eb766 with the flow of 4335497 (549 to 883 overused wires at best, then 550 to 1,100), because every buffer's head-length bus and load strobes reached all eight arbiters stacked in one patch. It routes since 960803b selects the length in the buffers (`runs/2026-12-23-congestion-growth-and-row-order.md`).
@@ -142,18 +141,15 @@ Misses:
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 55,287 LUT4 positions against an estimate of 53,300 (4a27aa0).
 - The transmit port costs 960 logic cells against its budget of 950 since its tick copy (4a27aa0, 925 before), because each port's copy adds its own 32-bit carry chain.
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
-- Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns takes up to 201 ticks in this test to find its entry, one entry per tick, and the test checks its gates 130 ticks after the switch. The specification bounds the gates at 270 ticks after the take-over, which is 349 ticks after a SET and 276 + n ticks after a step of n whole cycle times (`doc/units/time.rst`, Bound after a step or SET). The test also records look-ahead claims made before the step. It is listed in `tests/known_failures.txt`. It reports 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run, the first of them at port 3's gate during its seek in both.
 - `time_unit` reaches 157.33 and 154.25 MHz on `clk_tx` out of context against 166.7 MHz at ab09cb8 (seeds 1 and 2; 142.41 MHz on seed 1 at e910c08, 155.42 MHz at b2c2493). The division no longer appears. The worst paths left run inside an engine from its data register into its issue decision, and from the time block's register request through the next value of `SCHED_CTRL` into the cycle timer's registered events, both mostly routing. The time base alone meets 166.7 MHz on four seeds.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,242 against 8,700 (01c74f8), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,229 against 1,200 per port (f2b9e51). The whole switch synthesizes to 54,851 LUT4 positions against an estimate of 53,300 (960803b).
 - The classifier's rate, release and deadline adders are CCU2C cells with hand-set truth tables in synthesis and plain expressions in every other simulation. `tests/carry` runs the classifier's unit testbench against the Yosys cell models to cover them, and no gate-level simulation of the whole switch exists.
-- Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns needs about 200 ticks to find its entry, and the test checks its gates 130 ticks after the switch. The test also records look-ahead claims made before the step. Its steps (+36,000 and -24,000 ns) are below 2^22 ns, so they are placed without the divider and taken over 6 ticks after each jump, and the division does not bear on this miss. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
 - 802.1CB elimination test `lookup_behind_a_held_copy`: `frer_eliminate` takes a port's next lookup into its request register while the port's copy is held and decides it after the release, so the result comes 26 cycles after the take in this case. The port table of `doc/units/frer.rst` bounds every result at 4 to 7 cycles after the take, and the same note says that the lookup stays in its request register, so the two rules conflict. It is listed in `tests/known_failures.txt`.
 - 802.1CB replication test `frame_and_access_in_the_first_cycles_after_reset`: a frame classified in the first cycle after a core reset ends gets no number and does not advance its counter, and `cls_valid` has no handshake to hold it off. Frames one and two cycles later are numbered. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12). The top-level `sf_multicast` fails on it and is listed in `tests/known_failures.txt`. At 3d55ee5 (RTL of 7ae763c) 114 of its 300 frames are dropped at the queue cap, and 858 of 1,600 in the full run, where the model admits every frame with at most 13 cells a queue.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12). The fix, one read for every lane of the mask that can take the frame in the same cycle, is designed in `doc/units/fabric.rst` and `doc/units/ingress_buffer.rst` and is not built.
 - The four-entry look-ahead can block a store-and-forward queue whose class is open all cycle through short entries that cannot be merged (row 24).
-- Time-unit test "step while the schedule runs keeps the cycle grid": after a step, a port with 256 entries of 64 ns takes up to 201 ticks in this test to find its entry, one entry per tick, and the test checks its gates 130 ticks after the switch. The specification bounds the gates at 270 ticks after the take-over, which is 349 ticks after a SET and 276 + n ticks after a step of n whole cycle times (`doc/units/time.rst`, Bound after a step or SET). The test also records look-ahead claims made before the step. Its steps (+36,000 and -24,000 ns) are below 2^22 ns, so they are placed without the divider and taken over 6 ticks after each jump, and the division does not bear on this miss. It is listed in `tests/known_failures.txt`.
 - 802.1CB elimination test `lookup_behind_a_held_copy`: `frer_eliminate` takes a port's next lookup into its request register while the port's copy is held and decides it after the release, so the result comes 26 cycles after the take in this case. The port table of `doc/units/frer.rst` bounds every result at 4 to 7 cycles after the take, and the same note says that the lookup stays in its request register, so the two rules conflict. It is listed in `tests/known_failures.txt`.
 - 802.1CB replication test `frame_and_access_in_the_first_cycles_after_reset`: a frame classified in the first cycle after a core reset ends gets no number and does not advance its counter, and `cls_valid` has no handshake to hold it off. Frames one and two cycles later are numbered. It is listed in `tests/known_failures.txt`.
 - Store-and-forward multicast at line rate from one ingress port is not sustained: each copy is a separate read (`doc/design_review.rst`, row 12).
@@ -161,6 +157,7 @@ Misses:
 
 Weaknesses found and not yet fixed:
 
+- The time unit's step case checks `gate_tx` of every port against the old grid up to 4 + n ticks after the `STEP_GO` write is issued and against the new grid from 276 + n ticks after its acknowledge, because the testbench cannot see the tick at which the step lands. The gates held while an engine seeks are not checked, and neither is the look-ahead before the bound. The SET case still runs without gate and look-ahead checks, so no test shows the bound of 349 ticks.
 - The store-and-forward multicast design (multicast queues, joined start, join limit of 1,536 ticks) has not been through a design review of its own, and its rules are in the unit notes and not yet in `doc/spec.rst`. The counterexamples of `model/buffer_multicast.m` (a per-destination fall-back when the multicast queue is full, a multicast head shown over a lane queue that holds frames, two readers on one lane) are not yet tests, because the RTL is not built. The join limit rests on the backlog bound of the transmit FIFO in `doc/units/tx_port.rst`, which no run has measured.
 
 - The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later than before. A rate write is acknowledged as soon as it lands, and a `TIME_CAPTURE` requested right after the acknowledge can still include up to 16 ticks at the old rate (`doc/units/time.rst`, Official time).
