@@ -185,8 +185,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 35
      - Time steps of +36,000 and -24,000 ns and a SET while the schedule runs. The tick copies are untouched, and the resync and the new phase reach every engine two ticks later together, which the official lag of 16 absorbs, so by construction the gates follow the new grid as before the change. But no passing test checks a port's gate after a step or a SET. The step case of the time-unit test fails with 2,258 errors (known miss), which hides any new error, the SET case switches the gate and look-ahead checks off, and the top-level ``time_step`` checks frame fates only.
      - minor
-     - Fix required in the test. Split the step case so that ports with short tables are checked in a case that passes, and keep port 3 and the look-ahead records in the known miss.
-     - none yet. Directed test: ports 0 and 4 with two entries (class 3 open for the first 10 us of a 20 us cycle, closed for the rest), the two steps and a SET of +3 s while the schedule runs. Expected: ``gate_tx`` of ports 0 and 4 equal to the reference for the official time plus 12 ticks in every tick from 10 ticks after the take-over, and the old grid's gates before it.
+     - Fixed in the test at eed17fd. The step case was not split, because every port, port 3 with its 256 entries included, follows the new grid from the bound of the specification (276 + n ticks after the step lands). The testbench takes the landing at the ``STEP_GO`` acknowledge for the bound and at the write for the take-over, so both checks start late. Closes reported before a step are dropped with it, and the look-ahead is checked again from 40 ticks after the bound.
+     - ``tests/unit/time_unit``, step case: passes at eed17fd with ``gate_tx`` of all eight ports checked for 2,038 ticks from the bound after each step. One-off runs fail it with the bound 200 ticks short (68 errors, the first at port 3) and with the old grid checked until 200 ticks after the write (282 errors). The gates held during a seek are not checked. The SET case still runs without gate and look-ahead checks, so no test shows the bound of 349 ticks.
    * - 36
      - A scheduled frame released on the first tick of its class 3 gate. The MAC reads the class 3 gate in tick ``release - 10``. The engine runs 12 ticks ahead and the port adds two registers, so on either side of the die that is the gate in force at the SFD, and the release tick is unchanged. At the top level only egress port 2, on the left side, has such a frame (``guard_band``, release at the class 0 close).
      - minor

@@ -338,6 +338,16 @@ The PPS, MDIO and counter checks were run against one-off mutations of the RTL o
      - ``rx_clock_stop``
      - clock losses of port 3 (0 read, 3 expected)
 
+Time step under a running schedule
+----------------------------------
+
+The step case of ``tests/unit/time_unit`` steps the PTP time by +36,000 ns and then by -24,000 ns while the schedule runs with the 16 us cycle, so n is 2 and 1. We check ``gate_tx`` of all eight ports against the reference in two stretches:
+
+- the old grid for every instant up to 4 + n ticks after the ``STEP_GO`` write is issued, the earliest take-over,
+- the new grid for every instant from 276 + n ticks after the write is acknowledged, the bound of the specification for a step under 2^22 ns.
+
+The testbench cannot see the tick at which the step lands, only that it lies between the write and its acknowledge, so both stretches start late rather than early. Closes reported before the step are dropped, and the look-ahead is checked again from 40 ticks after the bound. At eed17fd the case passes with 2,038 ticks checked after each bound. With the bound 200 ticks short it fails with 68 errors, the first at port 3, and with the old grid checked to 200 ticks after the write it fails with 282 errors (one-off runs). The gates held while an engine seeks are not checked, and the SET case still runs without gate checks.
+
 Carry cells
 -----------
 
