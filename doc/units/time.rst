@@ -277,7 +277,7 @@ We count the bound in the instants that ``gate_tx`` describes, from the instant 
 
 For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 79 + 270 = 349 ticks (2.79 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be seeking 269 ticks after the tick that follows its ``resync``. The take-over figures are those of the cycle timer and are not checked by an assertion. A one-off run with the limit at 150 ticks stopped the unit test at the seek of port 3.
 
-The unit test's port 3 holds 256 entries of 64 ns. With the rule before this version its four seeks in the step case took 107, 112, 196 and 245 ticks, and they now take 89, 92, 161 and 201 ticks (SET case included, same run). The step case checks the gates about 130 ticks after the take-over, which is inside the bound, so it still fails (2,172 errors against 2,258 with the rule before, in runs of the same testbench on this version and on the one before).
+The unit test's port 3 holds 256 entries of 64 ns. With the rule before this version its four seeks in the step case took 107, 112, 196 and 245 ticks, and they now take 89, 92, 161 and 201 ticks (SET case included, same run). Since eed17fd the step case checks every port's ``gate_tx`` against the new grid from the bound onward and passes (the checked window is in ``doc/verification.rst``).
 
 Fetch
 ~~~~~
@@ -759,4 +759,4 @@ Limits
 - ``CT_DELAY`` must be stable while a swap is pending and during the first cycle after it.
 - Timestamp records are lost while the timestamp FIFO is full or its crossing is in reset, and a head record that is not popped within 64 core cycles expires.
 - ``RX_LATENCY_TICKS`` holds an assumed receive-port latency until the top-level simulation measures it.
-- The unit test (``tests/unit/time_unit``) passes 20 of its 21 cases. The step case fails for two reasons, with 2,172 errors since the seek issues every tick, 2,258 errors at 4a27aa0 against 2,270 at b2c2493 in the same run (2,293 in an earlier run of the version before the engines' timer copies, 2,311 with the issue rule before that, 2,309 before the take-over of a small step moved one tick later). Port 3 of the test holds 256 entries of 64 ns, and its longest seek takes 201 ticks, while the test checks the gates about 130 ticks after the take-over, earlier than the bound of 270 ticks after the take-over. The other errors of the case are look-ahead closes that the testbench recorded in the ten ticks after it forgot the time, from gate states it had computed before, and that the step then moved earlier. No design can keep those, and the testbench should make no record while the time is unknown.
+- The step case of the unit test (``tests/unit/time_unit``) failed with 2,172 errors while it checked the gates about 130 ticks after the take-over, inside the bound. Since eed17fd it checks from the bound and passes. The SET case still leaves its gate and look-ahead checks off, so no test exercises the bound of 349 ticks after a SET.
