@@ -40,7 +40,7 @@ var
   -- GHOSTS
   older  : array [frame_t] of array [frame_t] of boolean;   -- [a][b]: a came before b
 
--- HELPERS
+-- FUNCTIONS
 function in_mask(s : stream_t; e : lane_t) : boolean;
 begin
   return s = 0 | e = 2;

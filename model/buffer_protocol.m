@@ -97,7 +97,7 @@ var
   tag_used : array [tag_t] of boolean;
   bad      : array [tag_t] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 function has(m : mask_t; d : dest_t) : boolean;
 begin
   if d = 0 then return m % 2 = 1; else return m / 2 = 1; endif;

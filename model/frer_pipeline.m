@@ -77,7 +77,7 @@ var
   delivered : array [stream_t] of array [frame_t] of 0..2;
   last_fwd  : array [stream_t] of next_t;
 
--- HELPERS
+-- FUNCTIONS
 function base(st : stream_t) : seq_t;
 begin
   if st = 0 then return SEQ - 1; else return 3; endif;

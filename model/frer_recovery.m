@@ -39,7 +39,7 @@ var
   delivered : array [frame_t] of 0..2;         -- good copies forwarded
   last_fwd  : next_t;                          -- highest frame forwarded, plus one
 
--- HELPERS
+-- FUNCTIONS
 function other(p : port_t) : port_t;
 begin
   return 1 - p;

@@ -149,7 +149,7 @@ package tsn_pkg;
   localparam logic [7:0] BLK_FRER   = 8'h06;
   localparam logic [7:0] BLK_HOSTQ  = 8'h07;
 
-  // helpers
+  // functions
   // Only the sign of the difference matters, so its other bits go unused.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic ticks_before(ticks_t a, ticks_t b);  // a earlier than b

@@ -88,10 +88,10 @@ module bram_fifo #(
   // the mapper rebuild one chain of PW - 1 XORs, the longest routed clk_tx path.
   localparam int GROUPS = (PW + 3) / 4;
 
-  (* keep *) logic [GROUPS-1:0] group_parity;
+  (* keep *) logic [GROUPS-2:0] group_parity;   // the lowest group's own parity is never needed
   logic [PW-1:0]                wr_decoded;
 
-  for (genvar k = 0; k < GROUPS; k++) begin : g_group
+  for (genvar k = 0; k < GROUPS - 1; k++) begin : g_group
     localparam int TOP    = PW - 1 - 4 * k;
     localparam int BOTTOM = TOP >= 3 ? TOP - 3 : 0;
     assign group_parity[k] = ^wr_gray_at_rd[TOP:BOTTOM];

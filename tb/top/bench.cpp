@@ -324,7 +324,7 @@ void Bench::mdio_wait(int bus, std::function<void(uint32_t)> done, bool busy_fir
   });
 }
 
-// CONFIGURATION HELPERS
+// CONFIGURATION CALLS
 void Bench::stream(int port, int entry, unsigned vid, unsigned pcp, unsigned tclass, unsigned mask, uint32_t open,
                    uint32_t close, uint32_t bag, unsigned max_len) {
   write_block(stream_reg(port, entry, 0),

@@ -201,7 +201,7 @@ class Bench {
   std::optional<uint64_t> tick_of_ptp(uint64_t ns) const;
   uint64_t next_cycle_tick(uint64_t after_tick, uint32_t phase_ns) const;
 
-  // CONFIGURATION HELPERS
+  // CONFIGURATION CALLS
   void stream(int port, int entry, unsigned vid, unsigned pcp, unsigned tclass, unsigned mask,
               uint32_t open = 0, uint32_t close = 0, uint32_t bag = 0, unsigned max_len = 1522);
   void gate_table(int port, const std::vector<std::pair<uint32_t, uint8_t>> &entries);

@@ -494,7 +494,7 @@ module tb_buffer_freelist;
     repeat (cycles) tick();
   endtask
 
-  // HELPERS
+  // TASKS
   task automatic reset_dut(int cycles = 3);
     rst = 1'b1;
     model_reset();

@@ -207,7 +207,7 @@ module tb_fabric;
   bit     check_reset_outputs = 1'b0;
   bit     trace = $test$plusargs("trace");
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   // Loops that enqueue frames or wait use these run-time bounds, because a
   // constant bound gets them unrolled with every call inlined.
   int sources;

@@ -75,7 +75,7 @@ module tb_frer_eliminate;
     cycle <= cycle + 1;
   end
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic to_cycle(int target);
     if (cycle > target) error($sformatf("stimulus planned for cycle %0d is late", target));
     while (cycle < target) @(negedge clk);

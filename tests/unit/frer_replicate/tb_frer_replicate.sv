@@ -94,7 +94,7 @@ module tb_frer_replicate;
     end
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   function automatic cls_t make_cls(int stream, int role, bit hit = 1'b1, bit drop = 1'b0);
     cls_t c;
     c          = '0;

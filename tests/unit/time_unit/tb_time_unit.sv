@@ -674,7 +674,7 @@ module tb_time_unit;
     value = r.data;
   endtask
 
-  // TIME HELPERS
+  // TIME TASKS
   typedef struct {
     longint ns;
     longint frac;
@@ -927,7 +927,7 @@ module tb_time_unit;
       end
   endtask
 
-  // SCHEDULE HELPERS
+  // SCHEDULE TASKS
   task automatic wait_phase(longint want);      // next tick at this phase of the cycle
     longint phase, number, cycle_ns;
     bit     bank;
