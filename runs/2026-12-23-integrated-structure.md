@@ -70,12 +70,12 @@ clk_core  clk-to-q 0.40  u_core.u_time.u_xrst_core.rst
 
 Every unit has its own `reset_sync` for the resets it needs, placed to release next to its logic, but synchronizers with the same clock and the same asynchronous source have equal inputs, and synthesis merged them: the `clk_tx` resets of the sixteen receive and transmit ports into the time unit's `rst_tx_hard`, the transmit FIFO resets into the crossing resets `xrst_core` and `xrst_tx`, and the configuration resets of the classifiers and buffers into the core's `rst_core_hard`. One flip-flop then drove every port across the die. `reset_sync` keeps its process since 94f1e63, which stops the merge. Run E (below) places and routes that netlist.
 
-No hold violation was listed on seed 2 of C (`scripts/timing_report.py --hold`), whose routing ran timing-driven.
+No hold violation was listed on seeds 1 and 2 of C (`scripts/timing_report.py --hold`), whose routing ran timing-driven. nextpnr gives no hold slack, so no margin is known.
 
 ## Regions
 
-The regions hook stops a run when a packed block would be split between regions that do not overlap, and it legalised all four seeds of b2c2493 in 2 to 9 minutes. On c429fdc it reported fills of 50 to 60% for the port regions, 27% for the fabric and 56% for the time region, and then the legaliser made no progress in runs B and B2. We did not find the cause. Candidates are a kind of packed block that the hook does not know, or a cell type whose sites run short inside a region (the engines' LUT RAMs moved from the time region to the port regions with `engine_site`). `make pnr` therefore runs without regions since 9bafd9d, and `make pnr REGIONS=on` applies them.
+The regions hook gives every member of a packed block the region that most of the block has, and with it the legaliser finished all four seeds of b2c2493 in 2 to 9 minutes. On c429fdc it reported fills of 50 to 60% for the port regions, 27% for the fabric and 56% for the time region, and then the legaliser made no progress in runs B and B2. We did not find the cause. Candidates are a kind of packed block that the hook does not know, or a cell type whose sites run short inside a region (the engines' LUT RAMs moved from the time region to the port regions with `engine_site`). `make pnr` therefore runs without regions since 9bafd9d, and `make pnr REGIONS=on` applies them.
 
 ## Not run
 
-Seeds 3 and 4 of every flow, hold on any routed seed (nextpnr lists hold violations only in a timing-driven routing run), the routed delays of the clock crossings, `ecppack` on these results, and any run on the RTL after bb809a4 (the review fixes of 0c3c876 and the gate engine of bfb143d).
+Seeds 3 and 4 of every flow, a hold margin (nextpnr lists violations only), the routed delays of the clock crossings, `ecppack` on these results, and any run on the RTL after bb809a4 (the review fixes of 0c3c876 and the gate engine of bfb143d).
