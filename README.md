@@ -55,7 +55,7 @@ Figures name the commit they come from. The whole switch fits the device and rou
 | Hold | met | no violation listed on seeds 1 and 2 of the timing-driven flow. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
 | Out of context, a third above each clock | met | met, each on its branch before the merge: `engine_site` 183.65 and 189.18 MHz on `clk_tx` (0c3c876), `time_base` 168.80 and 170.71 MHz on `clk_tx`, 158.30 and 158.05 MHz on `clk_core` (0c3c876), `register_tree` 296.91 MHz (b6e1d8b), fabric 126.26, 125.13, 133.58 MHz, ingress buffer 121.83, 105.67, 121.68 MHz and `tx_port` 122.29, 117.10, 107.84 MHz on `clk_core` and 171.82, 187.30, 167.11 MHz on `clk_tx` (207eca0), classifier 131.27 and 129.17 MHz (9d98965), `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz (0e500b5). Missed: the whole `time_unit` on `clk_tx`, 159.08 and 154.23 MHz against 166.7 (4a27aa0). The merged tree was not run again | listed |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 1,705 s for `.ci/run` on a clean clone with an empty HOME on a machine at a load average of about 50, 7 passed and 1 failed: the time unit's PPS run hit its former 55 s limit, which is 300 s since 00d0dbc | 7ae763c |
+| `make ci` | about 20 minutes | 650 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed (`make ci` 648 s) | bfa6a03 |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, each run full length at 231c3cd with the RTL's simulation assertions on:
