@@ -60,6 +60,7 @@ module fabric_xbar
   // stage has its own code bit, because a bit shared by two stages turns
   // the chain into a plain 4:1 multiplexer, which the mapper builds from 3.
   typedef struct packed {
+    logic host;                              // source 8, the right side's own bit
     logic a_low;                             // second source of a pair, or the bit passed on
     logic a_pass;                            // first A stage passes a_low on
     logic a_high;                            // second A stage takes sources 2 and 3
@@ -71,6 +72,7 @@ module fabric_xbar
 
   function automatic select_t select_code(logic [8:0] source);
     select_t code;
+    code.host   = source[8];
     code.a_low  = source[1] || source[3] || source[8];
     code.a_pass = !(source[0] || source[1]);
     code.a_high = source[2] || source[3];
@@ -97,6 +99,9 @@ module fabric_xbar
   // sides copy the select codes a cycle after the bind, which is safe
   // because the buffer's first word of the bound frame reaches the input
   // registers at least 7 cycles after it.
+  // The right side takes the host on a code bit of its own (host), not on
+  // a_low. Synthesis merges two copies with equal inputs, and one flip-flop
+  // would then drive both halves of the die (scripts/xbar_netlist.py).
   select_t [8:0]      lane_select;
   head_t   [1:0][8:0] side_head;             // [side][lane]
   body_t   [1:0][8:0] side_body;             // [side][lane], a cycle after side_head
@@ -150,7 +155,7 @@ module fabric_xbar
         assign chained = chain(select[e].a_pass, select[e].a_low, select[e].a_high,
                                body[0], body[1], body[2], body[3]);
       end else begin : g_right
-        assign head    = select[e].a_low  ? heads[8] :
+        assign head    = select[e].host   ? heads[8] :
                          select[e].b_high ? (select[e].b_low ? heads[7] : heads[6])
                                           : (select[e].b_low ? heads[5] : heads[4]);
         assign chained = chain(select[e].b_pass, select[e].b_low, select[e].b_high,
