@@ -62,9 +62,10 @@ module tx_lane
   /* verilator lint_on UNUSEDSIGNAL */
   assign mask_unused = word.mask;
 
-  // A word that finds the FIFO full is lost. The lane_ready bound of the fabric
-  // keeps at least two words free, so this does not happen in operation.
-  // The count never passes IN_DEPTH, so its top bit alone means full.
+  // A word that finds the FIFO full is lost. The lane_ready loop of 12 cycles
+  // fills at most 29 of the 32 words, and an assertion below stops a
+  // simulation that loses one. The count never passes IN_DEPTH, so its top
+  // bit alone means full.
   assign in_push    = word.valid && !in_count[IN_LOG2];
   assign head_addr  = peek ? in_rd_behind : in_rd;
   assign head       = in_mem[head_addr];
@@ -72,6 +73,13 @@ module tx_lane
 
   always_ff @(posedge clk_core)
     if (in_push) in_mem[in_wr] <= in_entry;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core)
+    if (!rst_core)
+      assert (!(word.valid && in_count[IN_LOG2]))
+        else $error("tx_lane: word of kind %0d dropped on a full input FIFO", word.kind);
+`endif
 
   always_comb begin
     in_entry       = '{kind: word.kind, err: word.err, partial: word.kind == XK_LAST && word.bytes != '0, data: word.data};
