@@ -40,12 +40,17 @@ def main():
             raise KeyError(name)
         return nets[name]["bits"]
 
+    # The host lane's body has no load in the whole chip, so its chains are gone.
     try:
         lane_bits = [named("%s.g_lane[%d].select" % (args.xbar, lane)) for lane in range(LANES)]
         pick_of = {}                                 # select output bit -> (side, lane)
         for side in range(len(SIDES)):
             for lane in range(LANES):
-                for part in ("head", "chained"):
+                parts = [part for part in ("head", "chained")
+                         if "%s.g_side[%d].g_pick[%d].%s" % (args.xbar, side, lane, part) in nets]
+                if not parts:
+                    raise KeyError("%s.g_side[%d].g_pick[%d].head" % (args.xbar, side, lane))
+                for part in parts:
                     for bit in named("%s.g_side[%d].g_pick[%d].%s" % (args.xbar, side, lane, part)):
                         if isinstance(bit, int):
                             pick_of[bit] = (side, lane)
