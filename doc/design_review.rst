@@ -175,8 +175,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 33
      - The crossbar's side stages keep one copy per side of each lane's select code. Bit ``a_low`` is used on both sides (sources 1 and 3 on the left, the host source on the right), its two copies have equal inputs, and synthesis merges them. In the out-of-context synthesis of ``fabric`` (c429fdc, the RTL of 4bb65c7) each of the 63 select bits of the nine lanes has exactly one copy flip-flop, where ``a_low`` needs two. One register per lane therefore drives the head select of both sides, and the fabric note's statement that only the side registers' outputs cross the die does not hold for these nine bits.
      - minor
-     - Fix required. Give the right side a copy with inputs of its own, for example the host flag registered from ``bind_source[e][8]`` at the bind, and add the count of copies to a netlist check like ``scripts/regbus_netlist.py``.
-     - none yet. Netlist check: fails unless every lane's ``a_low`` has two copy flip-flops whose loads are disjoint.
+     - Fixed at 43de155. The select code has a bit of its own for source 8 (``host``), registered from ``bind_source[e][8]`` at the bind, and the right side selects the host on it in place of ``a_low``. No code bit is read on both sides, so every side copy has inputs of its own. Out of context the fabric has 18 more flip-flops and one LUT4 less.
+     - ``scripts/xbar_netlist.py``, run by hand on the netlist of ``make synth`` (not in ``make ci``). It fails on the chip netlist of 6cb5e2b, where the ``a_low`` copy of each of the nine lanes is one flip-flop reaching both sides' selects (and 229 cells of each of lanes 0 to 7 are loaded from both sides), and passes on that of the RTL of 43de155 (26 copy flip-flops on the left, 18 on the right). The out-of-context ``fabric`` netlists give the same verdicts (27 and 36 copies at 43de155). Fabric unit tests: 20 of 20 at 43de155. The routed chip was not run.
    * - 34
      - Grant-to-wire latency of a store-and-forward frame admitted at the last tick that the guard band allows. The budgets note gives the transmit port 4 core cycles and 7 ticks (13.4 ticks), but the transmit port note measured 22 to 23 ticks from ``XK_HDR0`` at ``xin`` to the first preamble byte with the wire free, before its input register added a core cycle. With the 12 core cycles (19.2 ticks) from the grant to the port, the wire start is then about 44 ticks after the grant, and about 4 of the 48 ticks of ``G2W_TICKS`` remain for read slots taken from the first words by the cut-through reader and the other store-and-forward reader, where the budget states 15. A frame whose first words lose more than about three slots starts after its projected start and runs past the gate close, where the MAC cuts it. No test measures the latency, and no failing case has been simulated.
      - major
@@ -210,8 +210,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 40
      - Back-pressure on lane 6 while a cut-through frame from port 1 streams through the left side stage. Every word passes each crossbar register once and is taken only by a bound lane, the sides load a new select code at least five cycles before the first word of its frame, and the loop from ``lane_ready`` to the lane FIFO is exactly the specification's 12 cycles, so the FIFO holds at most 29 of its 32 words and no word is lost or repeated. A word that finds the FIFO full would be dropped with no simulation check, and the margin is three words.
      - minor
-     - Fix required. A simulation assertion in ``tx_lane`` on a valid word that finds the input FIFO full.
-     - fabric (loop limit 11 at ``xout``), ingress buffer (12) and transmit port (13) unit tests, each with a model of the rest of the loop. End to end: none yet. Directed fabric unit test: a 1,500-byte cut-through frame from source 1 to lane 6 with ``lane_ready_in[6]`` held low for 1 to 20 cycles at every word phase. Expected: the words on ``xout[6]`` equal the words of source 1 with mask bit 6, in order and once each.
+     - Fixed at 90881bc. An assertion in ``tx_lane`` stops a simulation on a valid word at the lane's input register while the input FIFO holds 32 words, which is the word that would be dropped.
+     - fabric (loop limit 11 at ``xout``), ingress buffer (12) and transmit port (13) unit tests, each with a model of the rest of the loop. The transmit port test passes 19 of 19 at 90881bc with the assertion compiled in, and ``make test`` at 90881bc gives 329 passed with the one listed miss (``sf_multicast``), with no run stopped by the assertion. Two one-off runs stop the transmit port test on the assertion in its ``lane_ready`` flow-control case: ``lane_ready`` held high up to 24 words (8 free), and the fabric model's delay raised from 11 to 16 cycles. End to end: none yet. Directed fabric unit test: a 1,500-byte cut-through frame from source 1 to lane 6 with ``lane_ready_in[6]`` held low for 1 to 20 cycles at every word phase. Expected: the words on ``xout[6]`` equal the words of source 1 with mask bit 6, in order and once each. Not written.
 
 Structural timing changes
 -------------------------

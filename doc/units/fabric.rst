@@ -66,6 +66,15 @@ The body is selected by two chains over sources 0 to 3 and 4 to 7, each of two 4
 
 Each side keeps a copy of every lane's select code, loaded from the lane's register one cycle after the bind. That is safe because a frame's first word reaches the input registers at least 7 cycles after its bind: the buffer registers the start, takes it a cycle later and needs four more registers to ``xout``.
 
+No code bit is read on both sides. The left side reads ``a_low``, ``a_pass`` and ``a_high``, and the right side reads ``b_low``, ``b_pass``, ``b_high`` and ``host``, which is set for source 8 only. Two copies of a bit that both sides read have equal inputs, and synthesis merges them into one flip-flop that drives both halves of the die. That happened to ``a_low`` while the right side took the host on it (design review row 33). The code has eight bits since 43de155. Out of context the fabric gains 18 flip-flops and loses one LUT4 (10,243 and 9,343 against 10,225 and 9,344 at 6cb5e2b). On seed 1 it reaches 129.55 MHz on ``clk_core`` against 104.2 (90881bc). In the whole chip ``xin[8]`` is tied off, so ``host`` and its copies are removed and the flip-flop count is unchanged. ``scripts/xbar_netlist.py`` checks a synthesized netlist for this and is run by hand, because ``make ci`` runs no netlist check:
+
+.. code-block:: text
+
+   python3 scripts/xbar_netlist.py --json <build>/synth/marsala_top.json
+   python3 scripts/xbar_netlist.py --json <build>/ooc/fabric/fabric.json --top fabric --xbar u_xbar
+
+It finds each copy as a flip-flop loaded from a lane's select register whose loads reach, through logic only, the head or body select of a side (``g_side[k].g_pick[e]``). It fails when a lane has no copy on a side, when one flip-flop reaches both sides or another lane, or when any cell is loaded from the copies of both sides.
+
 Each lane has three states. A start moves it from free to granted and records the select code of the source. The source's next ``XK_HDR0`` with the lane's mask bit binds it. Every later word of that source with the lane's bit set is passed up to and including ``XK_LAST``, which frees the lane. All other words leave the lane with ``valid`` low. ``xout[e].mask`` carries only bit e, because the lane has no use for the other copies' bits. ``lane_ready_in`` comes back through two registers, the input register of the lane's side and one near the centre, to ``lane_ready_out``.
 
 A lane bound to a scheduled frame keeps the release from ``XK_HDR0`` and counts the ``XK_DATA`` words, because a cut-through frame does not know its length at its start. At ``XK_LAST`` it copies the release, the count and the ``bytes`` of ``XK_LAST`` into registers that only the next ``XK_LAST`` changes, and reports the end for one cycle. The next frame's ``XK_HDR0`` therefore cannot alter an end before it is booked, whatever the depth of the buffer's read pipeline.

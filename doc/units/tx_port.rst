@@ -30,7 +30,7 @@ The ports are those of the switch specification (Unit ports) with two additions:
 Egress lane
 -----------
 
-``xin`` comes from the far side of the die and is registered as it enters the lane, with no logic in front, so its crossing is a wire between the fabric's output register and this one. Every word of that register with ``valid`` set is written into the input FIFO in the next cycle, 32 entries of 68 bits in two banks of 17 DPR16X4. An entry holds the kind, ``err``, the data and a flag for an ``XK_LAST`` word of fewer than eight bytes, whose byte count goes into the unused top byte of the data (bits 58:56). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, up to 12 more words can be written, the specification's bound for the whole loop, plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. The input register is part of that loop, and the loop is exactly 12 cycles with the buffer and fabric as built (fabric note, Lane flow control). A word that found the FIFO full would be lost, which this bound rules out. The unit test feeds the port through a 12-cycle model of the fabric and buffer in front of the input register, one cycle more than the specification allows, and no word is lost. The input register adds 71 flip-flops (925 to 932 cells, 207eca0), and out of context the port reaches 122.29, 117.10 and 107.84 MHz on ``clk_core`` on seeds 1 to 3 against 126.61, 119.19 and 109.25 MHz before it (b2c2493), on paths in the converter that the register does not touch.
+``xin`` comes from the far side of the die and is registered as it enters the lane, with no logic in front, so its crossing is a wire between the fabric's output register and this one. Every word of that register with ``valid`` set is written into the input FIFO in the next cycle, 32 entries of 68 bits in two banks of 17 DPR16X4. An entry holds the kind, ``err``, the data and a flag for an ``XK_LAST`` word of fewer than eight bytes, whose byte count goes into the unused top byte of the data (bits 58:56). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, up to 12 more words can be written, the specification's bound for the whole loop, plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. The input register is part of that loop, and the loop is exactly 12 cycles with the buffer and fabric as built (fabric note, Lane flow control). A word that found the FIFO full would be lost, which this bound rules out. A simulation assertion in ``tx_lane`` stops the run on a valid word at the input register while the FIFO holds 32 words. The unit test feeds the port through a 12-cycle model of the fabric and buffer in front of the input register, one cycle more than the specification allows, and no word is lost. The input register adds 71 flip-flops (925 to 932 cells, 207eca0), and out of context the port reaches 122.29, 117.10 and 107.84 MHz on ``clk_core`` on seeds 1 to 3 against 126.61, 119.19 and 109.25 MHz before it (b2c2493), on paths in the converter that the register does not touch.
 
 ``lane_ready`` is also held low while the write side of the transmit FIFO is in reset (see Resets). Its register is cleared asynchronously by that reset, so it is low in the same cycle as the reset and rises only after the converter has left it.
 
