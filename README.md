@@ -106,12 +106,12 @@ Misses:
 
 Weaknesses found and not yet fixed:
 
-- Yosys merges flip-flops with equal inputs across units unless the register's process carries `(* keep *)`. The lane-ready input registers of the eight buffers were merged into one set that reached every buffer across the die (the worst routed `clk_core` path of c429fdc), and are kept since bb809a4. Other broadcast signals were checked by counting the ports that each flip-flop reaches in the synthesized netlist of c429fdc, but no netlist check in CI guards them. Row 33: one select bit per crossbar lane is still shared by both side stages.
+- Yosys merges flip-flops with equal inputs across units unless the register's process carries `(* keep *)`. The lane-ready input registers of the eight buffers were merged into one set that reached every buffer across the die (the worst routed `clk_core` path of c429fdc), and are kept since bb809a4. Other broadcast signals were checked by counting the ports that each flip-flop reaches in the synthesized netlist of c429fdc, but no netlist check in CI guards them. The crossbar's side stages share no select bit since 43de155 (row 33), which `scripts/xbar_netlist.py` checks on the synthesized netlist when run by hand, like `scripts/regbus_netlist.py`.
 - nextpnr 0.11.1 gives no hold slack for the ECP5. It lists violations only, in its log, and only when routing is timing-driven, so `make pnr` reports listed violations per clock and seed, or none. The release will take hold as met when every routing run of `make release` finishes without `--timing-allow-fail` and lists no violation. In this version the clock-to-clock delay between related clocks has the wrong sign.
 - No routed delay of the clock crossings was read on the routed design of c429fdc.
 - The register tree reads `m_addr` in the cycle of `m_req` and the one before, and a simulation assertion holds the master to it. An address that moves between `m_req` and `m_ack` is seen by neither the tree nor its test. A slave that acknowledges after the master has timed out is passed on when it is the target of the next request.
 - A fabric counter read needs the QSPI retry in 17 of its 27 flush turns (16 before the register tree), and a stream table read in a burst takes exactly the 12 cycles that the read window allows (`doc/units/host_if.rst`).
-- The lane-ready loop is exactly the 12 cycles that the specification allows, and the lane FIFO holds at most 29 of its 32 words with no simulation check on a word that finds it full (row 40). The gate snapshot is 39 of the 40 ticks old that the specification allows at the arbiters.
+- The lane-ready loop is exactly the 12 cycles that the specification allows, and the lane FIFO holds at most 29 of its 32 words. A simulation assertion in `tx_lane` stops a run on a word that finds it full since 90881bc (row 40), and no directed test back-pressures a lane under a long cut-through frame. The gate snapshot is 39 of the 40 ticks old that the specification allows at the arbiters.
 - A refused higher-class head is tested again only at the fabric's next 64-cycle sweep restart, plus 7 cycles for each refused head ahead of it, so a lower class can start while a higher-class head has fitted for up to about 71 cycles. A head that fits is reached within 192 cycles behind up to nine failing heads, and never in some phases behind ten or more. These figures are worked by hand (`doc/units/fabric.rst`, Limits).
 - The specification bounds the time within which gates follow a step or SET (349 ticks after a SET or a step of 2^22 ns or more, 276 + n ticks after a smaller step of n cycle times). The step case of `tests/unit/time_unit` checks every port from that bound, but not the gates while an engine seeks, and the SET case keeps its gate checks off, so the bound after a SET is run by no test. The division with a negative distance is run by no test either.
 - The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later. A `TIME_CAPTURE` right after a rate write can include up to 16 ticks at the old rate. After a `clk_tx` reset the core keeps its old swap-pending flag for 18 to 25 ticks, so a table write in that time is dropped and flagged when a swap was pending.
