@@ -51,7 +51,7 @@ Figures name the commit they come from. The whole switch fits the device and rou
 | Logic on the device | fits | 77% of the logic cells (`TRELLIS_COMB 64199/83640`), 62% of the flip-flops, 195 of 208 block RAMs | c429fdc |
 | Logic after synthesis | about 53,300 LUTs | 55,555 LUT4 positions (4,612 CCU2C counted twice), 1,041 LUT RAMs, 52,215 flip-flops; 54,851 and 44,282 at 960803b before the structural changes | c429fdc |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Timing-driven placement and routing without regions (the flow of `make pnr`): seeds 1 and 2 routed with no overuse after 478 and 412 router2 iterations, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz (met). The worst path of each clock was a reset synchronizer that synthesis had merged across units, kept since 94f1e63, which has not been routed yet. Untimed, seed 2: 51.96 and 75.17 MHz. Seeds 3 and 4 not run (`runs/2026-12-23-integrated-structure.md`) | c429fdc |
+| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Timing-driven placement and routing without regions (the flow of `make pnr`): seeds 1 and 2 routed with no overuse after 478 and 412 router2 iterations, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz (met). The worst path of each clock was a reset synchronizer that synthesis had merged across units, kept since 94f1e63. On that netlist the placer's estimate of `clk_tx` rose to about 98 MHz and that of `clk_core` fell to 52 to 58 MHz, and routing did not converge in 435 iterations (run E). Untimed, seed 2: 51.96 and 75.17 MHz. Seeds 3 and 4 not run (`runs/2026-12-23-integrated-structure.md`) | c429fdc |
 | Hold | met | no violation listed on seeds 1 and 2 of the timing-driven flow. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
 | Out of context, a third above each clock | met | met, each on its branch before the merge: `engine_site` 183.65 and 189.18 MHz on `clk_tx` (0c3c876), `time_base` 168.80 and 170.71 MHz on `clk_tx`, 158.30 and 158.05 MHz on `clk_core` (0c3c876), `register_tree` 296.91 MHz (b6e1d8b), fabric 126.26, 125.13, 133.58 MHz, ingress buffer 121.83, 105.67, 121.68 MHz and `tx_port` 122.29, 117.10, 107.84 MHz on `clk_core` and 171.82, 187.30, 167.11 MHz on `clk_tx` (207eca0), classifier 131.27 and 129.17 MHz (9d98965), `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz (0e500b5). Missed: the whole `time_unit` on `clk_tx`, 159.08 and 154.23 MHz against 166.7 (4a27aa0). The merged tree was not run again | listed |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
@@ -96,7 +96,7 @@ Parts not yet built:
 
 Misses:
 
-- `clk_core` and `clk_tx` miss their targets on the routed design: 62.04 and 58.72 MHz against 78.125, 78.24 and 87.82 MHz against 125 on seeds 1 and 2 of the timing-driven flow (c429fdc). Their worst paths ran from merged reset synchronizers across the die (fixed in 94f1e63, not routed yet). Earlier in the same runs the untimed flow showed the transmit FIFO's Gray decode built as a chain of nine LUTs and the eight buffers' lane-ready registers merged into one (fixed in bb809a4; the placer's estimate rose by 10 to 15% on both clocks). What limits the clocks after these fixes is not known yet (`runs/2026-12-23-integrated-structure.md`).
+- `clk_core` and `clk_tx` miss their targets on the routed design: 62.04 and 58.72 MHz against 78.125, 78.24 and 87.82 MHz against 125 on seeds 1 and 2 of the timing-driven flow (c429fdc). Their worst paths ran from merged reset synchronizers across the die (fixed in 94f1e63, whose routing did not converge, run E). Earlier in the same runs the untimed flow showed the transmit FIFO's Gray decode built as a chain of nine LUTs and the eight buffers' lane-ready registers merged into one (fixed in bb809a4; the placer's estimate rose by 10 to 15% on both clocks). What limits the clocks after these fixes is not known yet (`runs/2026-12-23-integrated-structure.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`). On the netlist of b2c2493 the same hook legalised in 2 to 9 minutes.
 - Store-and-forward multicast at line rate from one ingress port is not sustained, because each copy is a separate read (`doc/design_review.rst`, row 12). `sf_multicast` fails and is listed in `tests/known_failures.txt`. The rule for a multicast frame when only some of its queues are full is not in `doc/spec.rst`.
 - The whole `time_unit` misses `clk_tx` out of context (159.08 and 154.23 MHz against 166.7 at 4a27aa0). Its parts timed alone (`engine_site`, `time_base`) meet it.

@@ -25,7 +25,7 @@ The structural changes added 7,933 flip-flops (44,282 at 960803b) and about 700 
 | B2 | c429fdc | as B without the side-stage rows (the flow of the regions branch as it legalised on b2c2493) | 1, 2 | the same, stopped after 35 minutes |
 | C | c429fdc | timing-driven placement and routing, no regions | 1, 2 | seed 2 routed with no overuse after 412 iterations; seed 1 after 478 (router2 3,401 s) |
 | D | bb809a4 | as C | 1, 2 | placed; routing stopped at iterations 34 and 37 (6,125 and 4,972 overused wires) once C had shown the reset paths below, fixed in 94f1e63 |
-| E | 94f1e63 | as C | 1, 2 | started after D was stopped, not finished when this record was written |
+| E | 94f1e63 | as C | 1, 2 | placed with estimates of `clk_tx` 98.13 and 98.73 MHz and `clk_core` 52.40 and 58.26 MHz; routing did not converge: overused wires 4,399, 2,919, 3,340, 3,636 at iterations 100, 200, 300, 400 on seed 1 and 4,133, 3,026, 2,993, 4,267 on seed 2, still 4,151 and 3,842 at 416 and 435 when the session ended |
 
 ## Clocks
 
@@ -79,3 +79,7 @@ The regions hook gives every member of a packed block the region that most of th
 ## Not run
 
 Seeds 3 and 4 of every flow, a hold margin (nextpnr lists violations only), the routed delays of the clock crossings, `ecppack` on these results, and any run on the RTL after bb809a4 (the review fixes of 0c3c876 and the gate engine of bfb143d).
+
+## Run E
+
+Keeping the reset synchronizers apart raised the placer's `clk_tx` estimate from about 79 to 98 MHz, but its `clk_core` estimate fell from about 70 (D) to 52 and 58 MHz, and routing stalled at 3,000 to 4,000 overused wires after 200 iterations, where C had converged. The placer prints no critical path, so the new `clk_core` limit and the congestion were not traced. The next run must read the router2 heat maps of E (`scripts/congestion_report.py`) and the estimate's worst paths before anything else is changed.
