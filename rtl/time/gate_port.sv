@@ -634,6 +634,7 @@ module gate_port
   logic       look_take, look_taken, look_open;
   logic       look_whole;                    // the class is open for the rest of the cycle
   logic       look_extend, look_beyond;      // report the end of this cycle or of the next
+  logic       next_steady;                   // the next cycle keeps the steady bank
 
   always_comb
     if (!(window[1].valid && window[1].gates[look_class]))      end_slot = 2'd0;
@@ -658,14 +659,15 @@ module gate_port
   // own answer. A commit from another bank in between may change steady_time,
   // so that view falls back to the window.
   assign look_whole = steady_valid && steady_open[look_class] && current_plain && current_bank == steady_bank;
+  assign next_steady = next_valid_q && next_bank_q == steady_bank;
 
   always_ff @(posedge clk) begin
     end_slot_q  <= end_slot;
     look_head   <= slot_addr[0];
     look_next   <= front_next;
     look_open   <= gate[look_class] && !skip && !seeking;
-    look_beyond <= next_valid_q && next_bank_q == steady_bank;
-    look_extend <= look_whole && ((next_valid_q && next_bank_q == steady_bank) || !front_next[end_slot]);
+    look_beyond <= next_steady;
+    look_extend <= look_whole && (next_steady || !front_next[end_slot]);
     if (!look_taken) view <= '0;
     else if (look_extend && !steady_moved) view <= '{open: look_open, finish: {look_beyond, steady_time}};
     else view <= '{open: look_open,
