@@ -100,10 +100,11 @@ synth-ooc:
 # PLACE AND ROUTE
 # Every clock has its own DCCA, so global promotion is off. The buffers get their sites and a name
 # order that makes nextpnr give the logic-driving networks first pick (scripts/clock_globals.py).
-# The block RAMs are fixed by port before placement (flow/nextpnr_floorplan.py), and the logic of
+# The block RAMs are fixed by port before placement (flow/nextpnr_floorplan.py), the first stage of
+# each broadcast line between the time unit and a port half way along it (flow/nextpnr_relays.py), and the logic of
 # each port, the fabric and the time base is held to the regions of flow/regions.tsv.
 GLOBAL_FILES := flow/clock_buffers.tsv scripts/clock_globals.py flow/nextpnr_globals.py
-PLAN_FILES   := flow/block_ram_plan.tsv flow/nextpnr_floorplan.py flow/regions.tsv flow/nextpnr_regions.py \
+PLAN_FILES   := flow/block_ram_plan.tsv flow/nextpnr_floorplan.py flow/nextpnr_relays.py flow/regions.tsv flow/nextpnr_regions.py \
                 flow/nextpnr_rebind.py scripts/route_settings.py
 PNR_FLAGS    := $(DEVICE) --package $(PACKAGE) --speed $(SPEED) --lpf $(LPF) --no-promote-globals
 
@@ -126,7 +127,7 @@ $(BUILD)/pnr/seed%/done: $(BUILD)/pnr/inputs.sha
 	@mkdir -p $(@D)/heat
 	rm -f $(@D)/$(TOP).config $(@D)/report.json $(@D)/placed.json $(@D)/heat/*.csv
 	( $(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json \
-	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py $(if $(filter on,$(REGIONS)),--pre-place flow/nextpnr_regions.py) \
+	    --pre-place flow/nextpnr_globals.py --pre-place flow/nextpnr_floorplan.py --pre-place flow/nextpnr_relays.py $(if $(filter on,$(REGIONS)),--pre-place flow/nextpnr_regions.py) \
 	    --placer static --seed $* --threads 1 $(if $(TIMING_ALLOW_FAIL),--timing-allow-fail) \
 	    --router router2 --router2-alt-weights \
 	    --no-route --write $(@D)/placed.json -l $(@D)/place.log > $(@D)/place.txt 2>&1 && \

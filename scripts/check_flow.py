@@ -129,7 +129,7 @@ def main():
         return 1
     want = settings()
     needed = ("device", "package", "speed", "constraints", "placer", "router", "router weights", "committed seed", "seeds", "threads",
-              "parallel seeds", "floorplan", "regions", "placement regions", "region table", "region fill limit", "rebind", "route settings",
+              "parallel seeds", "floorplan", "relays", "regions", "placement regions", "region table", "region fill limit", "rebind", "route settings",
               "present-congestion growth", "placement timing", "routing timing", "hold report",
               "synthesis options", "lint options")
     for key in needed:
@@ -173,7 +173,7 @@ def main():
         if option(place, "--placer") != want["placer"]:
             fault("pnr: placer is %s, the settings say %s" % (option(place, "--placer"), want["placer"]))
         hooks = [place[i + 1] for i, w in enumerate(place[:-1]) if w == "--pre-place"]
-        expected = [GLOBAL_HOOK, want["floorplan"]] + ([want["regions"]] if want["placement regions"] == "on" else [])
+        expected = [GLOBAL_HOOK, want["floorplan"], want["relays"]] + ([want["regions"]] if want["placement regions"] == "on" else [])
         if want["placement regions"] not in ("on", "off"):
             fault("%s: placement regions is %s, not on or off" % (DOC, want["placement regions"]))
         elif hooks != expected:

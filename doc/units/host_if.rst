@@ -235,7 +235,7 @@ The read latency L of each slave, taken from its RTL, and the attempt that retur
      - first
      - first, in a burst at the limit for L = 9
    * - cycle table (block 0x03)
-     - 5 (2 for an unused address)
+     - 6 (2 for an unused address)
      - first
      - first
    * - time registers (block 0x04)

@@ -242,6 +242,8 @@ Gate engine
 
 Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The address is ``{bank, entry}``. Port A is the cycle table slave on ``clk_core``, and port B is the engine's read port on ``clk_tx``. The block RAM has no output register in this mapping and its clock-to-output delay is over 4 ns, so the word read on port B is registered once more in the fabric, next to the block RAM.
 
+The cycle table slave sits in the shared part of the gate engine, near the time base, while each table sits at its port. Port A's address, data, select and write enable are therefore registered at the site, and so is its read word before it crosses the die. The slave ORs the eight read words and registers the result before the merge of a half-word write. A read is acknowledged 6 cycles after its request and a write with its write enable, which reaches the table two cycles after the acknowledge. A request that follows the acknowledge reaches a table at least two cycles later, so it always sees the write. In the placement estimate of 94f1e63 the unregistered path from the table outputs through the OR took 19 ns, 1.5 clock periods (``runs/2026-12-23-relays-and-site-registers.md``).
+
 The engine keeps a window of up to six segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slots 4 and 5 keep the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
 The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 4. A DPR16X4 has one read port, so each read has its own copy: the finish of slot 1, the parity, ``last`` flag and gates of slot 4, and one copy of the finishes for the look-ahead (18 DPR16X4 per port). The ``last`` flag, gates and next-cycle flag of slots 0 to 3 and the finish of slot 0 are kept in registers, loaded from the emitted segment or from the next slot as the window moves, because neither the stepping decision nor the look-ahead address can afford a RAM read. The registers hold whether a slot belongs to the next cycle rather than its parity, so they flip at every wrap. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
@@ -380,7 +382,7 @@ Latencies
    * - time register access, request to acknowledge
      - at most 30 core cycles measured, with the snapshot wait (48 allowed)
    * - cycle table access
-     - 5 core cycles for a read, 6 for a write
+     - 6 core cycles for a read or a write
    * - look-ahead view read to its copy in ``clk_core``
      - 13 to 16 ticks
    * - gate snapshot refresh, every port and class

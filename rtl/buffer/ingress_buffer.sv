@@ -695,6 +695,10 @@ module ingress_buffer
   logic [7:0] n_avail, n_left;
   logic       n_done, n_known;
   logic [2:0] f_end, f_ok, f_last;              // word against the frame view, registered
+  logic       f_ok_ct;
+  logic [2:1] f_ok_sf;
+
+  assign f_ok = {f_ok_sf, f_ok_ct};
   logic       ct_first;                         // the cut-through reader's next word is its first
   logic       v_ct_empty;
   logic [2:0] v_ct_last_bytes;
@@ -747,23 +751,23 @@ module ingress_buffer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       f_end  <= '0;
-      f_ok   <= '0;
+      f_ok_ct <= 1'b0;
       f_last <= '0;
       ct_first <= 1'b1;
     end else begin
       // the flags of a start are made again in its header slots
       if (restart[0]) begin
-        f_ok[0]   <= 1'b0;
+        f_ok_ct   <= 1'b0;
         f_end[0]  <= 1'b0;
         f_last[0] <= 1'b0;
         ct_first  <= 1'b1;
       end else if (advance[0]) begin
-        f_ok[0]   <= n_known && n_left[7:1] != '0;
+        f_ok_ct   <= n_known && n_left[7:1] != '0;
         f_end[0]  <= n_done && n_left == 8'd1;
         f_last[0] <= n_done && n_left == 8'd2;
         ct_first  <= 1'b0;
       end else begin
-        f_ok[0]   <= n_known && n_left != '0;
+        f_ok_ct   <= n_known && n_left != '0;
         f_end[0]  <= n_done && n_left == 8'd0;
         f_last[0] <= n_done && n_left == 8'd1;
       end
@@ -774,7 +778,6 @@ module ingress_buffer
       // compare of a new cell with the tail is registered before it is used, because the
       // link RAM has no output register and its data arrive late in the cycle.
       for (int r = 1; r < 3; r++) begin
-        f_ok[r]  <= 1'b1;
         f_end[r] <= 1'b0;
         if (restart[r])
           f_last[r] <= 1'b0;
@@ -786,6 +789,14 @@ module ingress_buffer
           f_last[r] <= sf_in_tail[r] && sf_word[r] == sf_last_word[r];
       end
     end
+
+  // The store-and-forward readers' word flags are constant after the reset.
+  // Every buffer has the same two, so they are kept, or synthesis merges them
+  // into one pair that reaches every buffer across the die.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) f_ok_sf <= '0;
+    else     f_ok_sf <= '1;
 
   // what each reader would issue
   logic [8:0]  lane_ok_q;

@@ -9,6 +9,7 @@ module engine_site
   input  logic         rst_tx,
   input  logic         xrst_tx,
   input  logic         clk_core,
+  input  logic         rst_core,
 
   input  timer_copy_t  timer,                // the timer's state of this tick
   input  logic [4:0]   sweep,                // the converter's {port, class} of this tick
@@ -98,9 +99,35 @@ module engine_site
   logic [35:0] engine_data;
   look_view_t  engine_view;
 
+  // HOST PORT
+  // The table slave sits with the time base, across the die from most sites,
+  // so the request and the read word are registered here, a cycle each way.
+  // The registers of the eight sites differ only in select and enable, and
+  // are kept so that synthesis shares none of them.
+  logic        table_select, table_we;
+  logic [8:0]  table_addr;
+  logic [35:0] table_wdata, table_rdata;
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      table_select <= 1'b0;
+      table_we     <= 1'b0;
+    end else begin
+      table_select <= host_select;
+      table_we     <= host_we;
+    end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    table_addr  <= host_addr;
+    table_wdata <= host_wdata;
+    host_rdata  <= table_rdata;
+  end
+
   table_ram u_table (
-    .clk_host(clk_core), .host_select(host_select), .host_we(host_we), .host_addr(host_addr),
-    .host_wdata(host_wdata), .host_rdata(host_rdata),
+    .clk_host(clk_core), .host_select(table_select), .host_we(table_we), .host_addr(table_addr),
+    .host_wdata(table_wdata), .host_rdata(table_rdata),
     .clk_engine(clk_tx), .engine_addr(engine_addr), .engine_rdata(engine_data)
   );
 

@@ -153,7 +153,7 @@ module gate_engine
                switch_past_end: switch_past_end}};
 
     engine_site #(.PORT(p)) u_site (
-      .clk_tx(clk_tx), .rst_tx(rst_tx), .xrst_tx(xrst_tx), .clk_core(clk_core),
+      .clk_tx(clk_tx), .rst_tx(rst_tx), .xrst_tx(xrst_tx), .clk_core(clk_core), .rst_core(rst_core),
       .timer(timer_now), .sweep(sweep), .gate(gate_tx[p]), .view(views[p]),
       .host_select(port_sel == 3'(p)), .host_we(host_we[p]), .host_addr(host_addr),
       .host_wdata(host_wdata), .host_rdata(host_rdata[p])
@@ -409,7 +409,7 @@ module gate_engine
   // CYCLE TABLE SLAVE
   // Address bits 15:12 are the port, 8:1 the entry and 0 the half. Writes go
   // through a read of the whole word, since one entry holds both halves.
-  typedef enum logic [2:0] {T_IDLE, T_READ, T_LATCH, T_MERGE, T_WRITE, T_DONE} table_state_t;
+  typedef enum logic [2:0] {T_IDLE, T_READ, T_RAM, T_SITE, T_LATCH, T_MERGE, T_DONE} table_state_t;
 
   table_state_t table_state;
   logic         half_sel, write_sel;
@@ -424,8 +424,8 @@ module gate_engine
     for (int p = 0; p < NPORTS; p++) word = word | host_rdata[p];
   end
 
-  // The block RAM output is over 4 ns late, so the combined word is registered
-  // before the merge.
+  // Each site registers its read word before it crosses the die, and the
+  // combined word is registered again before the merge.
   always_ff @(posedge clk_core)
     word_q <= word;
 
@@ -476,20 +476,22 @@ module gate_engine
             end
           end
         T_READ:
+          table_state <= T_RAM;
+        T_RAM:
+          table_state <= T_SITE;
+        T_SITE:
           table_state <= T_LATCH;
         T_LATCH:
           table_state <= T_MERGE;
+        // A write is acknowledged with its write enable. The site registers it
+        // and the table takes it two cycles later, well before any request that
+        // follows the acknowledge can reach a table.
         T_MERGE: begin
-          reg_rdata <= half_sel ? {24'd0, word_q[35:28]} : {4'd0, word_q[27:0]};
-          if (write_sel) begin
-            slave_we    <= 1'b1;
-            table_state <= T_WRITE;
-          end else begin
-            table_state <= T_DONE;
-          end
+          reg_rdata   <= write_sel ? '0 : half_sel ? {24'd0, word_q[35:28]} : {4'd0, word_q[27:0]};
+          slave_we    <= write_sel;
+          reg_ack     <= 1'b1;
+          table_state <= T_IDLE;
         end
-        T_WRITE:
-          table_state <= T_DONE;
         T_DONE: begin
           if (write_sel) reg_rdata <= '0;
           reg_ack     <= 1'b1;

@@ -1,0 +1,106 @@
+# Run by nextpnr-ecp5 before placement, after flow/nextpnr_floorplan.py. A flip-flop of a port
+# that takes its input straight from a flip-flop of the time unit's shared logic, or the other
+# way round, is the first stage of a broadcast line. It is fixed half way between the time base
+# and the port, so that neither hop of the line crosses the whole die. The placer's wirelength
+# cost is the same anywhere along the line and left these stages next to their ports.
+
+import re
+
+MIN_SPAN = 50                               # tiles between the two anchors
+SPREAD = 6                                  # tiles searched around the midpoint
+
+PORT = re.compile(r"g_port\[(\d)\]")
+UNIT = re.compile(r"^(.*?g_port\[\d\]\.[^.]+\.)")
+SHARED = "u_core.u_time."
+
+
+def group(name):
+    match = PORT.search(name)
+    if match:
+        return int(match.group(1))
+    if name.startswith(SHARED):
+        return "time"
+    return None
+
+
+def unit(name):
+    match = UNIT.match(name)
+    return match.group(1) if match else None
+
+
+# ANCHORS FROM THE FIXED BLOCK RAMS
+# A port unit's anchor is the centre of its own block RAMs, or of its port's when it has none.
+sums = {}
+for name, cell in ctx.cells:
+    if str(cell.type) != "DP16KD" or cell.bel is None:
+        continue
+    name = str(name)
+    key = "time" if name.startswith(SHARED + "u_time_base.") else group(name)
+    if key is None or key == "time" and not name.startswith(SHARED + "u_time_base."):
+        continue
+    loc = ctx.getBelLocation(cell.bel)
+    for k in (key, unit(name)):
+        if k is None:
+            continue
+        total = sums.setdefault(k, [0, 0, 0])
+        total[0] += loc.x
+        total[1] += loc.y
+        total[2] += 1
+anchor = {key: (x / n, y / n) for key, (x, y, n) in sums.items()}
+missing = [key for key in ["time"] + list(range(8)) if key not in anchor]
+if missing:
+    raise RuntimeError("relays: no fixed block RAM for %s" % missing)
+
+# FIRST FLIP-FLOP OF EACH LINE
+relays = {}
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_FF":
+        continue
+    name = str(name)
+    sink = group(name)
+    if sink is None:
+        continue
+    source = None
+    for port in ("M", "DI"):
+        if port in cell.ports and cell.ports[port].net is not None:
+            driver = cell.ports[port].net.driver.cell
+            if driver is not None and str(driver.type) == "TRELLIS_FF":
+                source = group(str(driver.name))
+            break
+    if source is None or source == sink or "time" not in (source, sink):
+        continue
+    far = name if source == "time" else str(driver.name)
+    far_anchor = unit(far) if unit(far) in anchor else (sink if source == "time" else source)
+    (tx, ty), (px, py) = anchor["time"], anchor[far_anchor]
+    if abs(tx - px) + abs(ty - py) < MIN_SPAN:
+        continue
+    relays.setdefault(far_anchor, []).append(name)
+
+if not relays:
+    raise RuntimeError("relays: no line stage between the time unit and a port found")
+
+# FREE FLIP-FLOP SITES
+# Only the first flip-flop of a slice is taken, so the placer can still fill the second with
+# a flip-flop of matching clock, reset and enable.
+sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "TRELLIS_FF" and str(bel).endswith("FF0") and ctx.checkBelAvail(bel):
+        loc = ctx.getBelLocation(bel)
+        sites.setdefault((loc.x, loc.y), []).append(bel)
+
+# PLACEMENT
+for far_anchor in sorted(relays, key=str):
+    (tx, ty), (px, py) = anchor["time"], anchor[far_anchor]
+    mx, my = round((tx + px) / 2), round((ty + py) / 2)
+    ring = sorted(((x, y) for x in range(mx - SPREAD, mx + SPREAD + 1) for y in range(my - SPREAD, my + SPREAD + 1)
+                   if (x, y) in sites), key=lambda t: (abs(t[0] - mx) + abs(t[1] - my), t))
+    free = [bel for tile in ring for bel in sites[tile]]
+    names = sorted(relays[far_anchor])
+    if len(free) < len(names):
+        raise RuntimeError("relays: %s needs %d sites near X%d/Y%d, %d free" % (far_anchor, len(names), mx, my, len(free)))
+    for name, bel in zip(names, free):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+        loc = ctx.getBelLocation(bel)
+        sites[(loc.x, loc.y)].remove(bel)
+    print("relays: %s, %d line stages fixed around X%d/Y%d, anchors X%d/Y%d and X%d/Y%d"
+          % (far_anchor, len(names), mx, my, tx, ty, px, py))
