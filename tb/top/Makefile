@@ -11,7 +11,7 @@ RTL       := $(PKG) $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_AL
 PRIMS     := $(sort $(wildcard $(ROOT)/sim/prims/*.sv))
 COMMON    := $(sort $(wildcard $(ROOT)/rtl/common/*.sv))
 TB_SV     := tb_dpi.sv rgmii_rx_bfm.sv rgmii_tx_mon.sv host_model.sv mdio_phy.sv tb_top.sv
-TB_CPP    := bench.cpp checker.cpp scenarios.cpp $(ROOT)/refmodel/model.cpp
+TB_CPP    := bench.cpp checker.cpp scenarios.cpp $(sort $(wildcard scen_*.cpp)) $(ROOT)/refmodel/model.cpp
 TB_HDR    := bench.hpp $(ROOT)/refmodel/model.hpp $(ROOT)/refmodel/frame.hpp
 
 VFLAGS := --binary --timing --assert -j $(JOBS) --timescale-override 1ns/1fs --top-module tb_top \
@@ -26,7 +26,7 @@ FULL_LIST := $(ROOT)/tests/cases/full.list
 # BUILDS
 $(BUILD)/real/Vtb_top: $(RTL) $(PRIMS) $(TB_SV) $(TB_CPP) $(TB_HDR)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VFLAGS) --Mdir $(@D) -o Vtb_top $(RTL) $(PRIMS) $(TB_SV) $(TB_CPP) > $(@D)/build.log 2>&1 \
+	$(VERILATOR) $(VFLAGS) +define+TB_GRANT_PROBE --Mdir $(@D) -o Vtb_top $(RTL) $(PRIMS) $(TB_SV) $(TB_CPP) > $(@D)/build.log 2>&1 \
 	  || { tail -40 $(@D)/build.log; rm -f $@; exit 1; }
 
 # The loop stand-in replaces switch_core, for checks of the testbench itself.

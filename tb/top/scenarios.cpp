@@ -1012,6 +1012,9 @@ struct StubLoop : Scenario {
 
 }  // namespace
 
+std::unique_ptr<Scenario> make_g2w_latency(bool full);
+std::unique_ptr<Scenario> make_g2w_close(bool full);
+
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["qspi_first"] = [](bool) { return std::make_unique<QspiFirst>(); };
   list["sched_phase"] = [](bool full) { return std::make_unique<SchedPhase>(full); };
@@ -1034,6 +1037,8 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["pps"] = [](bool full) { return std::make_unique<Pps>(full); };
   list["mdio"] = [](bool) { return std::make_unique<Mdio>(); };
   list["sf_multicast"] = [](bool full) { return std::make_unique<SfMulticast>(full); };
+  list["g2w_latency"] = make_g2w_latency;
+  list["g2w_close"] = make_g2w_close;
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
   list["stub_loop"] = [](bool full) { return std::make_unique<StubLoop>(full); };

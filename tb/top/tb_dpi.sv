@@ -45,6 +45,10 @@ package tb_dpi;
                                            input longint sfd_fs, input longint sfd_tick, input int preamble,
                                            input int flags);
 
+  // FABRIC STARTS, READ BY THE GRANT PROBE OF tb_top
+  import "DPI-C" function void tb_fabric_start(input int port, input int dest, input int tclass, input int sched,
+                                               input longint tick, input longint tick_fs, input longint now_fs);
+
   // PPS, INTERRUPT AND MDIO PINS
   import "DPI-C" function void tb_pin_edge(input int pin, input int level, input longint tick, input longint tick_fs,
                                            input longint now_fs);
