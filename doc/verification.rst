@@ -38,7 +38,7 @@ We chose DPI-C with the model and the scenarios in C++ for three reasons:
 
 PPS_OUT and HOST_IRQ_N are watched at the pins, and each edge is logged with the tick in force.
 
-The testbench reads exactly one internal signal, the free-running tick count ``ticks_tx`` of ``switch_core`` (``TB_TICKS``), to give each pin event its tick. PTP time is related to ticks only through the host's own ``TIME_CAPTURE`` reads, which latch the PTP time and the tick count together.
+The testbench reads the free-running tick count ``ticks_tx`` of ``switch_core`` (``TB_TICKS``) to give each pin event its tick. The only other internal signals it reads are the fabric's start registers, for the grant-to-wire scenarios (see Grant to wire at the guard band). PTP time is related to ticks only through the host's own ``TIME_CAPTURE`` reads, which latch the PTP time and the tick count together.
 
 Frames carry a test EtherType (0x88B5), the bytes 0x4D 0x54, a 32-bit id and their length, then a fill derived from the id. The id matches every transmitted copy to its received frame. A copy cut too early to hold its id is matched by port and SFD tick against the model's expected cut.
 
@@ -337,6 +337,108 @@ The PPS, MDIO and counter checks were run against one-off mutations of the RTL o
    * - clock-loss event of the receive counters held low
      - ``rx_clock_stop``
      - clock losses of port 3 (0 read, 3 expected)
+
+Grant to wire at the guard band
+-------------------------------
+
+The guard band places the first preamble symbol of a store-and-forward frame on an idle port ``G2W_TICKS`` (48) after its grant. Two scenarios measure that latency at the pins, in the case of design review row 34: a 64-byte best-effort frame from port 1 to port 6, granted while port 1's cut-through reader reads a scheduled frame to port 5 and its other store-and-forward reader has just started a 1,518-byte frame to port 7.
+
+The grant is read by a probe in its own block of ``tb/top/tb_top.sv``, which reads ``u_fabric.start_valid``, ``start_sched``, ``start_dest`` and ``start_class`` a picosecond after every core edge. The block is compiled only into the real build (``TB_GRANT_PROBE``), because the stand-in core has no fabric. A scenario that sees no start fails. The figure of a frame is the tick of its first preamble symbol at the pins (SFD tick less the 7 preamble bytes) less the tick in force at the core edge that registered its grant. The exact time from that edge is up to a quarter tick longer, and the report gives both.
+
+Traffic
+~~~~~~~
+
+A cycle of 159,808 ns holds eight rounds of 2,497 ticks. In each round port 1 receives, in this order:
+
+- a 1,518-byte frame to port 7, which waits for the class 0 gate of port 7 to open, from 8 ticks after to 120 ticks before the opening of port 6, by round,
+- a 64-byte frame to port 6, which waits for the class 0 gate of port 6 to open 1,760 ticks into the round. One frame in four arrives 200 ticks later and is granted when it is queued, at a phase that no gate update sets,
+- a 400-byte scheduled frame to port 5, 0 to 68 ticks behind the short frame, so that its cut-through reader starts from about 85 ticks before to 45 ticks after the grant.
+
+The fabric sees a gate opening at its next gate update, every 32 ticks. The round of 2,497 ticks moves the opening by one tick against those updates from round to round and by eight from cycle to cycle, so four cycles take the grant through every phase. The first cycle carries the 64-byte frames alone. A grant is counted in the row's case when the scheduled frame is arriving at it, its cut-through reader started before the grant or at most 16 ticks after it, and the long frame started at most 100 ticks before the grant or 8 after it.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Port 6, class 0
+     - Fails when
+   * - ``g2w_latency``
+     - open from the opening to the end of the round
+     - a frame reaches the pins more than ``G2W_TICKS`` after its grant, a frame has no grant, or fewer than a quarter of the frames are in the row's case
+   * - ``g2w_close``
+     - open for a short run of 170 to 184 ticks by round, closed for 200 ticks, then open to the end of the round, where a refused frame leaves
+     - a frame granted before the close is cut or still on the wire at the close, or no frame is admitted with less than 146 ticks of room (the guard band's least room for 64 bytes is 144), or none is refused
+
+Every frame is also held to the checker's rules, so in ``g2w_close`` a frame must end with its gap and the 8 ticks before the close, less ``CORE_ERR_TICKS``, and a refusal must be within the margin (``guard_check``). The short runs use two loaded cycles for ``g2w_latency`` and eight for ``g2w_close``, the full runs thirty. The traffic of a short run is the first part of the full run's, because both draw the same random sequence.
+
+Results
+~~~~~~~
+
+Both scenarios fail at 0244c54 (RTL of fbbc72f) and are listed in ``tests/known_failures.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Grant to first preamble symbol
+     - Result
+   * - ``g2w_latency``, short (49 s)
+     - 8 idle, 16 loaded, 10 in the row's case
+     - 43 to 44 ticks idle, 36 to 58 loaded
+     - fail, 2 frames over 48
+   * - ``g2w_latency``, full (about 280 s)
+     - 8 idle, 240 loaded, 154 in the row's case
+     - 43 to 44 ticks idle, 36 to 58 loaded
+     - fail, 16 frames over 48, every one in the row's case
+   * - ``g2w_close``, short (96 s)
+     - 8 idle, 64 loaded. 24 admitted before the close, 48 refused, 5 admitted with 144 or 145 ticks of room
+     - 36 to 58 ticks, 58 among those admitted at the limit
+     - fail, no frame cut, frame 196 ends 15 ticks before the close
+   * - ``g2w_close``, full (about 290 s)
+     - 8 idle, 240 loaded. 89 admitted, 159 refused, 9 admitted with 144 or 145 ticks of room
+     - 36 to 58 ticks, 58 among those admitted at the limit
+     - fail on the same frame 196, no frame cut
+
+The loaded figures of the full ``g2w_latency`` run, in ticks with the number of frames (of them in the row's case): 36 11 (8), 37 1, 38 13 (5), 39 1, 41 1, 43 52 (35), 44 20, 45 52 (36), 46 13 (1), 47 56 (49), 48 4 (4), 50 1 (1), 51 4 (4), 53 2 (2), 55 3 (3), 56 4 (4), 58 2 (2).
+
+With port 1 idle the frame reaches the pins 43 or 44 ticks after its grant, about what the design review worked out from the notes (44 ticks). Every frame over 48 ticks was granted within 8 ticks of the start of the cut-through reader, before or after it, so its first words met the reader's catch-up on the words of the scheduled frame already written. The long frame had started 60 ticks before to 4 ticks after the grant. The worst loss is 15 ticks, about 9 read slots, where the budget of ``G2W_TICKS`` leaves 4 to 5 ticks.
+
+In ``g2w_close`` the guard band admitted frames down to exactly 144 ticks of room, its limit, and refused every frame with less. No frame was cut by the MAC at the close, because a 64-byte frame admitted at the limit is cut only if it starts more than 72 ticks after its grant. Frame 196 was admitted with 145 ticks of room and started 58 ticks after its grant, so it ended 15 ticks before the close, where its gap and the 8 ticks of the guard band need 20 (16 with ``CORE_ERR_TICKS``). A scheduled frame released on port 6 at that close would find 8 ticks of gap before its preamble and be dropped as late.
+
+One-off runs, not committed, show each check failing on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - Outcome
+   * - the testbench's bound on the figure raised from 48 to 58 ticks
+     - ``g2w_latency``, short
+     - passes, so the figure is the only failing check and the row's case is reached (10 of 24 frames)
+   * - ``G2W_TICKS`` of ``tsn_pkg`` lowered from 48 to 16 in a copy of the RTL
+     - ``g2w_close``, short
+     - fails, frames admitted with 125 ticks of room and ending 6 to 15 ticks before the close (the checker's gap rule), none cut
+   * - the close taken 16 ticks earlier in the testbench's check of the frame's end
+     - ``g2w_close``, short
+     - fails on frame 196, which ends 15 ticks before the close
+   * - short runs of 300 to 314 ticks in place of 170 to 184
+     - ``g2w_close``, short
+     - fails, every frame admitted with 148 ticks of room or more and none refused, so the sweep does not reach the limit
+   * - the testbench built with the stand-in core, which has no fabric and no probe
+     - ``g2w_latency``
+     - fails, no fabric start seen
+
+What the scenarios leave open:
+
+- Only port 1 to port 6 is measured, left side to right side, with 64-byte frames. A longer frame needs more words in the transmit FIFO before the MAC starts, which was not run.
+- A grant set by a gate opening comes at a fixed phase of the 5:8 pattern of the two clocks, because the gate updates come every 32 ticks. Only the late frames put the grant at other phases.
+- No scheduled frame is released on port 6 at the close, so the short gap of ``g2w_close`` is found by the checker's rule and not by a frame dropped as late at the pins.
+- The sweep is random within the ranges above and does not prove that the worst slot loss was reached.
 
 Time step under a running schedule
 ----------------------------------

@@ -385,10 +385,12 @@ struct G2wClose : G2wBase {
                   "later run, %d cut; least room at an admitted grant %lld ticks, least margin from the frame's end to "
                   "the close %lld ticks", admitted, refused, cut, (long long)room_admitted, (long long)margin);
     b.info(text);
-    std::snprintf(text, sizeof text, "admitted with less than %lld ticks of room (the guard band's limit is %lld): %d "
-                  "frames, grant to wire at most %lld ticks, end at least %lld ticks before the close", (long long)limit + 2,
-                  (long long)limit, at_limit, (long long)limit_figure, (long long)limit_margin);
-    b.info(text);
+    if (at_limit) {
+      std::snprintf(text, sizeof text, "admitted with less than %lld ticks of room (the guard band's limit is %lld): %d "
+                    "frames, grant to wire at most %lld ticks, end at least %lld ticks before the close",
+                    (long long)limit + 2, (long long)limit, at_limit, (long long)limit_figure, (long long)limit_margin);
+      b.info(text);
+    }
     std::string runs = "admitted and refused by the length of the short run (ticks):";
     for (auto &kv : by_run)
       runs += " " + std::to_string(kv.first) + ":" + std::to_string(kv.second.first) + "/" +
