@@ -343,7 +343,7 @@ Grant to wire at the guard band
 
 The guard band places the first preamble symbol of a store-and-forward frame on an idle port ``G2W_TICKS`` (48) after its grant. Two scenarios measure that latency at the pins, in the case of design review row 34: a 64-byte best-effort frame from port 1 to port 6, granted while port 1's cut-through reader reads a scheduled frame to port 5 and its other store-and-forward reader has just started a 1,518-byte frame to port 7.
 
-The grant is read by a probe in its own block of ``tb/top/tb_top.sv``, which reads ``u_fabric.start_valid``, ``start_sched``, ``start_dest`` and ``start_class`` a picosecond after every core edge. The block is compiled only into the real build (``TB_GRANT_PROBE``), because the stand-in core has no fabric. A scenario that sees no start fails. The figure of a frame is the tick of its first preamble symbol at the pins (SFD tick less the 7 preamble bytes) less the tick in force at the core edge that registered its grant. The exact time from that edge is up to a quarter tick longer, and the report gives both.
+The grant is read by a probe in its own block of ``tb/top/tb_top.sv``, which reads ``u_fabric.start_valid``, ``start_sched``, ``start_dest`` and ``start_class`` a picosecond after every core edge. The block is compiled only into the real build (``TB_GRANT_PROBE``), because the stand-in core has no fabric. A scenario that sees no start fails. The figure of a frame is the tick of its first preamble symbol at the pins (SFD tick less the 7 preamble bytes) less the tick in force at the core edge that registered its grant. The time measured from the edge itself differs from it by less than a tick, and the report gives both.
 
 Traffic
 ~~~~~~~
@@ -407,7 +407,7 @@ The loaded figures of the full ``g2w_latency`` run, in ticks with the number of 
 
 With port 1 idle the frame reaches the pins 43 or 44 ticks after its grant, about what the design review worked out from the notes (44 ticks). Every frame over 48 ticks was granted within 8 ticks of the start of the cut-through reader, before or after it, so its first words met the reader's catch-up on the words of the scheduled frame already written. The long frame had started 60 ticks before to 4 ticks after the grant. The worst loss is 15 ticks, about 9 read slots, where the budget of ``G2W_TICKS`` leaves 4 to 5 ticks.
 
-In ``g2w_close`` the guard band admitted frames down to exactly 144 ticks of room, its limit, and refused every frame with less. No frame was cut by the MAC at the close, because a 64-byte frame admitted at the limit is cut only if it starts more than 72 ticks after its grant. Frame 196 was admitted with 145 ticks of room and started 58 ticks after its grant, so it ended 15 ticks before the close, where its gap and the 8 ticks of the guard band need 20 (16 with ``CORE_ERR_TICKS``). A scheduled frame released on port 6 at that close would find 8 ticks of gap before its preamble and be dropped as late.
+In ``g2w_close`` the guard band admitted frames down to exactly 144 ticks of room, its limit. No frame was cut by the MAC at the close, because a 64-byte frame admitted at the limit is cut only if it starts more than 72 ticks after its grant. Frame 196 was admitted with 145 ticks of room and started 58 ticks after its grant, so it ended 15 ticks before the close, where its gap and the 8 ticks of the guard band need 20 (16 with ``CORE_ERR_TICKS``). A scheduled frame released on port 6 at that close would find 8 ticks of gap before its preamble and be dropped as late.
 
 One-off runs, not committed, show each check failing on a bad input:
 
@@ -422,7 +422,7 @@ One-off runs, not committed, show each check failing on a bad input:
      - passes, so the figure is the only failing check and the row's case is reached (10 of 24 frames)
    * - ``G2W_TICKS`` of ``tsn_pkg`` lowered from 48 to 16 in a copy of the RTL
      - ``g2w_close``, short
-     - fails, frames admitted with 125 ticks of room and ending 6 to 15 ticks before the close (the checker's gap rule), none cut
+     - fails, 11 frames admitted with down to 125 ticks of room end 6 to 15 ticks before the close (the checker's gap rule), none cut
    * - the close taken 16 ticks earlier in the testbench's check of the frame's end
      - ``g2w_close``, short
      - fails on frame 196, which ends 15 ticks before the close
