@@ -372,7 +372,7 @@ Checks
      - open for a short run of 170 to 184 ticks by round, closed for 200 ticks, then open to the end of the round, where a refused frame leaves
      - a frame granted before the close is cut or still on the wire at the close, or no frame is admitted with less than 146 ticks of room (the guard band's least room for 64 bytes is 144), or none is refused
 
-Both short runs are in ``tests/cases/ci.list``. With them the ``cases`` group of ``make test`` (model tests, stand-in faults and the short list, builds up to date) took 4 min 53 s at 48e31cc, about 145 s more than without them, and gave 7 passed with the three listed misses.
+Both short runs are in ``tests/cases/ci.list``. With them the ``cases`` group of ``make test`` (model tests, the stand-in build and its faults, and the short list, with the real build up to date) took 4 min 53 s at 48e31cc, of which the two short runs take about 145 s (49 s and 96 s when run alone), and gave 7 passed with the three listed misses.
 
 Every frame is also held to the checker's rules, so in ``g2w_close`` a frame must end with its gap and the 8 ticks before the close, less ``CORE_ERR_TICKS``, and a refusal must be within the margin (``guard_check``). The short runs use two loaded cycles for ``g2w_latency`` and eight for ``g2w_close``, the full runs thirty. The traffic of a short run is the first part of the full run's, because both draw the same random sequence.
 
