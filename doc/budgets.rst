@@ -48,7 +48,7 @@ The transmit SFD is placed on the release tick, so nothing between the pins vari
 Grant-to-wire latency and the guard band
 ----------------------------------------
 
-``G2W_TICKS`` bounds the time from a store-and-forward grant to the frame's preamble at the transmit pins when the wire is free: reader start and the first words (12 core cycles, with the buffer's start input register and the crossbar's four stages), egress lane and transmit FIFO (4 core cycles, with the lane's input register, and 3 ticks), the MAC's start and output registers (4 ticks). That is 205 ns plus 56 ns, or 33 ticks, where it was 28 ticks before the registers at both ends. ``G2W_TICKS`` is 48 ticks (384 ns), which leaves 15 ticks for a read slot taken by the cut-through reader and for the round trip of ``lane_ready``, and it is unchanged.
+``G2W_TICKS`` bounds the time from a store-and-forward grant to the frame's preamble at the transmit pins when the wire is free: reader start and the first words (12 core cycles, with the buffer's start input register and the crossbar's four stages), egress lane and transmit FIFO (4 core cycles, with the lane's input register, and 3 ticks), the MAC's start and output registers (4 ticks). That is 205 ns plus 56 ns, or 33 ticks, where it was 28 ticks before the registers at both ends. The transmit port, though, takes 22 to 23 ticks from ``XK_HDR0`` to the first preamble symbol and not 7, and the top-level scenario ``g2w_latency`` measures 43 to 44 ticks from the grant to the pins with the buffer otherwise idle (0244c54). When the grant falls within 8 ticks of the start of the buffer's cut-through reader, that reader's catch-up takes up to 9 read slots from the first words, and the frame reached the pins up to 58 ticks after its grant (16 of 240 frames over the old figure of 48). ``G2W_TICKS`` is therefore 72 ticks (576 ns): the idle 44 ticks plus 28 ticks for lost slots and the ``lane_ready`` round trip, about twice the worst loss seen. The loss is measured over a random sweep and not derived, so 72 rests on that measurement. A larger figure costs only admission room near a gate close, 24 ticks more than before.
 
 The core's copy of time is reloaded from a snapshot every 8 ticks and advanced at the exact ratio between the two clocks, so its error comes only from the snapshot's crossing. The crossing delay is known to within one core cycle (2 ticks) and compensated, and ``CORE_ERR_TICKS`` adds 4 ticks (32 ns) to every guard-band test. The fabric takes ``core_now`` through one input register, as before, so core time is still 7 cycles old at the start it decides and the 12-tick lag term of the guard band is unchanged. The gate snapshot passes one more register at the fabric's input, which makes it at most 39 ticks old at the arbiters against the specification's 40, and an older snapshot is still exact for the run it describes.
 

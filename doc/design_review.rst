@@ -180,7 +180,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 34
      - Grant-to-wire latency of a store-and-forward frame admitted at the last tick that the guard band allows. The budgets note gives the transmit port 4 core cycles and 7 ticks (13.4 ticks), but the transmit port note measured 22 to 23 ticks from ``XK_HDR0`` at ``xin`` to the first preamble byte with the wire free, before its input register added a core cycle. With the 12 core cycles (19.2 ticks) from the grant to the port, the wire start is then about 44 ticks after the grant, and about 4 of the 48 ticks of ``G2W_TICKS`` remain for read slots taken from the first words by the cut-through reader and the other store-and-forward reader, where the budget states 15. A frame whose first words lose more than about three slots starts after its projected start and runs past the gate close, where the MAC cuts it. No test measures the latency, and no failing case has been simulated.
      - major
-     - Fix required. Derive ``G2W_TICKS`` in the budgets note from the measured port figure and the worst slot loss of the first three words, and raise it if the sum passes 48. A larger figure costs only admission room near a close.
+     - Fixed by raising ``G2W_TICKS`` from 48 to 72 ticks, the idle figure of 44 ticks measured at the pins plus about twice the worst slot loss measured (``doc/budgets.rst``, Latency). The slot loss is measured and not derived, which is listed as a weakness.
      - top-level ``g2w_latency`` and ``g2w_close`` at 0244c54 (RTL of fbbc72f), both failing and listed in ``tests/known_failures.txt``. A probe reads the fabric's start registers, and the 64-byte frame from port 1 to port 6 waits for port 6's class 0 gate to open while port 1 starts a 1,518-byte frame to port 7 and reads a scheduled frame to port 5, at phases swept over 240 rounds. The first preamble symbol reaches the pins 43 or 44 ticks after the grant with port 1 idle and 36 to 58 ticks under that load, and 16 frames are over 48, each granted within 8 ticks of the cut-through reader's start. With port 6's class 0 run one tick longer each round, the guard band admits frames down to its limit of 144 ticks of room and no frame is cut at the close, but frame 196, admitted with 145 ticks, ends 15 ticks before the close, inside the 16 that its gap and guard term need. One-off runs: the bound raised to 58 passes ``g2w_latency``, and ``G2W_TICKS`` of the RTL lowered to 16 fails ``g2w_close`` (``doc/verification.rst``, Grant to wire at the guard band).
    * - 35
      - Time steps of +36,000 and -24,000 ns and a SET while the schedule runs. The tick copies are untouched, and the resync and the new phase reach every engine two ticks later together, which the official lag of 16 absorbs, so by construction the gates follow the new grid as before the change. But no passing test checks a port's gate after a step or a SET. The step case of the time-unit test fails with 2,258 errors (known miss), which hides any new error, the SET case switches the gate and look-ahead checks off, and the top-level ``time_step`` checks frame fates only.

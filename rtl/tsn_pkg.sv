@@ -22,7 +22,7 @@ package tsn_pkg;
   // TIME
   localparam int TICK_NS        = 8;         // one clk_tx period, one byte time
   localparam int CT_DELAY_RESET = 125;       // cut-through delay in ticks (1.0 us)
-  localparam int G2W_TICKS      = 48;        // grant-to-wire latency bound
+  localparam int G2W_TICKS      = 72;        // grant-to-wire latency bound
   localparam int CORE_ERR_TICKS = 4;         // core-time error bound
   localparam int GATE_LEAD_TICKS = 10;       // the gate at each transmit MAC runs this far ahead of ticks_tx
   localparam int GATE_PIPE_TICKS  = 2;       // registers of gate_tx in front of each transmit MAC

@@ -213,7 +213,7 @@ Latency
    * - First preamble symbol to the SFD at the pins
      - 10 ticks
 
-The figures are for header and data words offered back to back. They were measured before the transmit FIFO lost its spare register and were not measured again. With the three header words in the FIFO, the MAC's schedule is the same tick for tick. When the header is still arriving, the writes of one word per core cycle set the pace, and ``TF_DEADLINE`` is at the head by the first tick of ``M_WAIT``. The pop of ``XK_HDR1`` after the header costs the store-and-forward start one core cycle (21 ticks before), while ``TF_DEADLINE`` is written in the same cycle as before, so the scheduled figure is unchanged. A scheduled frame's ``XK_HDR0`` must therefore reach the lane at least 26 ticks (208 ns) before its release when the transmit FIFO is empty. The scheduled latency budget allows 120 ns for this stage, so the port takes about 90 ns of that budget's margin. In the grant-to-wire bound, the port's share is 23 ticks, inside the 48 ticks of ``G2W_TICKS`` together with the reader start.
+The figures are for header and data words offered back to back. They were measured before the transmit FIFO lost its spare register and were not measured again. With the three header words in the FIFO, the MAC's schedule is the same tick for tick. When the header is still arriving, the writes of one word per core cycle set the pace, and ``TF_DEADLINE`` is at the head by the first tick of ``M_WAIT``. The pop of ``XK_HDR1`` after the header costs the store-and-forward start one core cycle (21 ticks before), while ``TF_DEADLINE`` is written in the same cycle as before, so the scheduled figure is unchanged. A scheduled frame's ``XK_HDR0`` must therefore reach the lane at least 26 ticks (208 ns) before its release when the transmit FIFO is empty. The scheduled latency budget allows 120 ns for this stage, so the port takes about 90 ns of that budget's margin. In the grant-to-wire bound, the port's share is 23 ticks, inside the 72 ticks of ``G2W_TICKS`` together with the reader start and the slots lost to the other readers.
 
 Counters
 --------

@@ -216,10 +216,10 @@ module fabric
   logic [RELEASE_W-1:0]   end_release_sel, ahead_1;
   logic [8:0]             end_words_sel;
   logic [2:0]             end_bytes_sel;
-  logic [LEN_W-1:0]       end_len, end_less;
+  logic [LEN_W-1:0]       end_len;
+  logic signed [LEN_W:0]  end_less, end_less_1;  // below zero for short frames
   logic                   end_full, end_saturated, end_short;
   logic signed [16:0]     ahead_sat;
-  logic [LEN_W-1:0]       end_less_1;
 
   always_comb begin
     end_visit = (end_pending | end_valid) & end_turn;
@@ -248,9 +248,9 @@ module fabric
     end_len       = {end_words_sel[7:0], end_bytes_sel};
     end_saturated = end_words_sel[8] || (end_full && &end_words_sel[7:0]);
     end_short     = end_words_sel[7:3] == '0 && (end_words_sel[2:0] != 3'd7 || (!end_full && !end_bytes_sel[2]));
-    end_less      = end_saturated ? LEN_W'(2047 - END_BASE) :
-                    end_short     ? LEN_W'(MIN_DATA - END_BASE) :
-                    end_len - LEN_W'(end_full ? END_BASE - 8 : END_BASE);
+    end_less      = end_saturated ? (LEN_W+1)'(2047 - END_BASE) :
+                    end_short     ? (LEN_W+1)'(MIN_DATA - END_BASE) :
+                    $signed({1'b0, end_len}) - (LEN_W+1)'(end_full ? END_BASE - 8 : END_BASE);
 
     // release - now_1 is saturated in the second cycle, after its carry chain
     if (!ahead_1[RELEASE_W-1] && |ahead_1[RELEASE_W-2:16])        ahead_sat = 17'sh0FFFF;

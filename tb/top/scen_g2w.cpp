@@ -329,7 +329,7 @@ struct G2wLatency : G2wBase {
 // refused frame leaves in a second run later in the round.
 struct G2wClose : G2wBase {
   explicit G2wClose(bool full) : G2wBase(full ? 30 : 8, true) {}
-  static constexpr uint64_t kShortRun = 170;   // ticks, round 0
+  static constexpr uint64_t kShortRun = kG2WTicks + 122;   // ticks, round 0, follows the guard band's limit
   static constexpr uint64_t kClosedAfter = 200;
 
   static uint64_t run_of(int round) { return kShortRun + uint64_t(round) * 2; }

@@ -104,7 +104,7 @@ Misses:
 - The whole `time_unit` misses `clk_tx` out of context (159.08 and 154.23 MHz against 166.7 at 4a27aa0). Its parts timed alone (`engine_site`, `time_base`) meet it.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). Since bfb143d a class open in every entry of the list in force is reported open to the cycle end, so a class open all cycle passes a maximum frame (room of 1,969 ticks or more in `tests/unit/engine_runs`). That test came with the change, not from the note alone.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,246 against 1,200 per port (9d98965), transmit port 960 against 950 (4a27aa0, its tick copy adds a 32-bit carry chain per port). The whole switch synthesizes to 55,555 LUT4 positions against an estimate of 53,300 (c429fdc).
-- Design review row 34: the grant-to-wire budget of a store-and-forward frame gives the transmit port 13.4 ticks where its note measured 22 to 23 ticks plus a core cycle, so about 4 of the 48 ticks of `G2W_TICKS` remain for lost read slots instead of 15. `g2w_latency` measures 43 or 44 ticks from the grant to the first preamble symbol with the ingress buffer idle and up to 58 ticks when the cut-through reader starts beside the grant (16 of 240 frames over 48, full run at 0244c54). In `g2w_close` a frame admitted at the guard band's limit is not cut, but it ends 15 ticks before the class 0 close, 1 tick inside the gap and guard term. Both scenarios fail and are listed in `tests/known_failures.txt`.
+- Design review row 34: `G2W_TICKS` is 72 ticks since this change, from the 43 to 44 ticks that `g2w_latency` measures with the ingress buffer idle and the 58 ticks it measured when the cut-through reader starts beside the grant (0244c54, with 48). The slot loss is measured over a random sweep, not derived, so the bound rests on that measurement. Raising the figure made the fabric's end term of a short scheduled frame negative, which the fabric unit test caught (commitment horizon case) and which is fixed with a signed term.
 
 Weaknesses found and not yet fixed:
 
