@@ -60,13 +60,12 @@ for name, cell in ctx.cells:
     sink = group(name)
     if sink is None:
         continue
+    # Only a flip-flop on its bypass input (M) can sit in a slice whose LUTs are not its own.
     source = None
-    for port in ("M", "DI"):
-        if port in cell.ports and cell.ports[port].net is not None:
-            driver = cell.ports[port].net.driver.cell
-            if driver is not None and str(driver.type) == "TRELLIS_FF":
-                source = group(str(driver.name))
-            break
+    if "M" in cell.ports and cell.ports["M"].net is not None:
+        driver = cell.ports["M"].net.driver.cell
+        if driver is not None and str(driver.type) == "TRELLIS_FF":
+            source = group(str(driver.name))
     if source is None or source == sink or "time" not in (source, sink):
         continue
     far = name if source == "time" else str(driver.name)
@@ -79,28 +78,56 @@ for name, cell in ctx.cells:
 if not relays:
     raise RuntimeError("relays: no line stage between the time unit and a port found")
 
-# FREE FLIP-FLOP SITES
-# Only the first flip-flop of a slice is taken, so the placer can still fill the second with
-# a flip-flop of matching clock, reset and enable.
-sites = {}
+# FREE SLICES
+# Stages go in pairs of equal clock, reset and enable into both flip-flops of a slice, so that
+# the placer adds no flip-flop of its own to a slice with a fixed one.
+flip_flops = {}
 for bel in ctx.getBels():
-    if str(ctx.getBelType(bel)) == "TRELLIS_FF" and str(bel).endswith("FF0") and ctx.checkBelAvail(bel):
+    if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+        flip_flops[str(bel)] = bel
+slices = {}
+for name, bel in flip_flops.items():
+    if name.endswith("FF0") and ctx.checkBelAvail(bel):
         loc = ctx.getBelLocation(bel)
-        sites.setdefault((loc.x, loc.y), []).append(bel)
+        slices.setdefault((loc.x, loc.y), []).append((bel, flip_flops[name[:-1] + "1"]))
+
+
+def control(name):
+    cell = ctx.cells[name]
+    nets = tuple(str(cell.ports[p].net.name) if p in cell.ports and cell.ports[p].net is not None else ""
+                 for p in ("CLK", "LSR", "CE"))
+    params = tuple(str(cell.params[k]) if k in cell.params else "" for k in ("SRMODE", "GSR", "CLKMUX", "LSRMUX", "CEMUX"))
+    return nets + params
+
 
 # PLACEMENT
 for far_anchor in sorted(relays, key=str):
     (tx, ty), (px, py) = anchor["time"], anchor[far_anchor]
     mx, my = round((tx + px) / 2), round((ty + py) / 2)
     ring = sorted(((x, y) for x in range(mx - SPREAD, mx + SPREAD + 1) for y in range(my - SPREAD, my + SPREAD + 1)
-                   if (x, y) in sites), key=lambda t: (abs(t[0] - mx) + abs(t[1] - my), t))
-    free = [bel for tile in ring for bel in sites[tile]]
-    names = sorted(relays[far_anchor])
-    if len(free) < len(names):
-        raise RuntimeError("relays: %s needs %d sites near X%d/Y%d, %d free" % (far_anchor, len(names), mx, my, len(free)))
-    for name, bel in zip(names, free):
-        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
-        loc = ctx.getBelLocation(bel)
-        sites[(loc.x, loc.y)].remove(bel)
-    print("relays: %s, %d line stages fixed around X%d/Y%d, anchors X%d/Y%d and X%d/Y%d"
-          % (far_anchor, len(names), mx, my, tx, ty, px, py))
+                   if (x, y) in slices), key=lambda t: (abs(t[0] - mx) + abs(t[1] - my), t))
+    free = [pair for tile in ring for pair in slices[tile] if ctx.checkBelAvail(pair[1])]
+    groups = {}
+    for name in sorted(relays[far_anchor]):
+        groups.setdefault(control(name), []).append(name)
+    pairs = []
+    for names in groups.values():
+        pairs += [names[i:i + 2] for i in range(0, len(names), 2)]
+    placed = 0
+    for site in free:
+        if placed == len(pairs):
+            break
+        cells = pairs[placed]
+        for bel, name in zip(site, cells):
+            ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+        if not all(ctx.isBelLocationValid(bel, False) for bel in site[:len(cells)]):
+            for bel in site[:len(cells)]:
+                ctx.unbindBel(bel)
+            continue
+        loc = ctx.getBelLocation(site[0])
+        slices[(loc.x, loc.y)].remove(site)
+        placed += 1
+    if placed < len(pairs):
+        raise RuntimeError("relays: %s has %d of %d slices on legal sites" % (far_anchor, placed, len(pairs)))
+    print("relays: %s, %d line stages in %d slices around X%d/Y%d, anchors X%d/Y%d and X%d/Y%d"
+          % (far_anchor, len(relays[far_anchor]), len(pairs), mx, my, tx, ty, px, py))
