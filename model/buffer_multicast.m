@@ -7,6 +7,7 @@ const
   VARIANT : 0;     -- 1 queues a frame per lane when the multicast queue is full
                    -- 2 shows the multicast head on a lane whose own queue holds frames
                    -- 3 lowers the copy count by one for a joined read
+                   -- 4 loads the next multicast head before the split of the last is done
 
 type
   lane_t   : 0..NLANE-1;
@@ -35,6 +36,10 @@ var
   voq_n  : array [lane_t] of 0..VOQD;
   mcq    : array [0..MCD-1] of frame_t;
   mcq_n  : 0..MCD;
+  loaded : boolean;                -- the multicast head is in its head register
+  elig   : lanes_t;                -- lanes that may show it, fixed at its load
+  spl    : lanes_t;                -- copies of the last split not yet on their lane queues
+  spl_f  : frame_t;
   rd     : array [reader_t] of reader_r;
 
   -- GHOSTS
@@ -78,6 +83,16 @@ begin
   return false;
 end;
 
+function in_split(f : frame_t; e : lane_t) : boolean;
+begin
+  return spl[e] & spl_f = f;
+end;
+
+function split_busy() : boolean;
+begin
+  return exists e : lane_t do spl[e] endexists;
+end;
+
 function read_for(f : frame_t; e : lane_t) : boolean;
 begin
   for r : reader_t do
@@ -92,11 +107,11 @@ begin
   return exists r : reader_t do rd[r].busy & rd[r].lanes[e] endexists;
 end;
 
--- The slot of a lane shows the multicast head only while its own queue is empty.
+-- The lanes of a multicast head are fixed when it is loaded, so a start on its way
+-- never meets a slot that has turned back to its own queue.
 function shows_mc(e : lane_t) : boolean;
 begin
-  if mcq_n = 0 then return false; endif;
-  return fr[mcq[0]].owed[e] & (voq_n[e] = 0 | VARIANT = 2);
+  return loaded & elig[e];
 end;
 
 procedure release(f : frame_t);
@@ -118,25 +133,22 @@ begin
   voq_n[e] := voq_n[e] + 1;
 end;
 
--- Lanes of the mask outside the start get the frame on their own queue, or lose
--- their copy at the cap.
+-- Lanes of the mask outside the start are handed to the copy sequencer, which
+-- queues them one at a time (rule "split step").
 procedure split(f : frame_t; j : 0..7);
 begin
+  assert !split_busy() "split while the last one is still queued";
   for e : lane_t do
-    if fr[f].owed[e] & !in_join(j, e) then
-      if voq_n[e] < VOQD then
-        push_voq(f, e);
-      else
-        fr[f].owed[e] := false;
-        fr[f].refs := fr[f].refs - 1;
-      endif;
-    endif;
+    spl[e] := fr[f].owed[e] & !in_join(j, e);
   endfor;
+  spl_f := f;
+  if !split_busy() then undefine spl_f; endif;
   for i : 0..MCD-1 do
     if i + 1 < mcq_n then mcq[i] := mcq[i + 1]; else undefine mcq[i]; endif;
   endfor;
   mcq_n := mcq_n - 1;
-  if fr[f].refs = 0 then release(f); endif;
+  loaded := false;
+  undefine elig;
 end;
 
 -- RULES
@@ -175,6 +187,36 @@ begin
 end;
 endruleset;
 
+rule "multicast head loaded"
+  mcq_n > 0 & !loaded & (!split_busy() | VARIANT = 4)
+==>
+begin
+  loaded := true;
+  for e : lane_t do
+    elig[e] := fr[mcq[0]].owed[e] & (voq_n[e] = 0 | VARIANT = 2);
+  endfor;
+end;
+
+-- The sequencer queues one copy of the split, or drops it at the cap.
+ruleset e : lane_t do
+rule "split step"
+  spl[e]
+==>
+var f : frame_t;
+begin
+  f := spl_f;
+  spl[e] := false;
+  if voq_n[e] < VOQD then
+    push_voq(f, e);
+  else
+    fr[f].owed[e] := false;
+    fr[f].refs := fr[f].refs - 1;
+  endif;
+  if !split_busy() then undefine spl_f; endif;
+  if fr[f].refs = 0 then release(f); endif;
+end;
+endruleset;
+
 ruleset e : lane_t; r : reader_t do
 rule "unicast start"
   !rd[r].busy & !lane_busy(e) & voq_n[e] > 0 & !shows_mc(e)
@@ -192,7 +234,7 @@ endruleset;
 
 ruleset j : join_t; r : reader_t do
 rule "joined start"
-  !rd[r].busy & mcq_n > 0 &
+  !rd[r].busy & loaded &
   forall e : lane_t do !in_join(j, e) | (shows_mc(e) & !lane_busy(e)) endforall
 ==>
 var h : frame_t;
@@ -206,7 +248,7 @@ end;
 endruleset;
 
 rule "multicast head split unstarted"
-  mcq_n > 0
+  loaded
 ==>
 begin
   split(mcq[0], 0);
@@ -255,6 +297,10 @@ begin
   for e : lane_t do voq_n[e] := 0; endfor;
   undefine mcq;
   mcq_n := 0;
+  loaded := false;
+  undefine elig;
+  for e : lane_t do spl[e] := false; endfor;
+  undefine spl_f;
   for r : reader_t do
     rd[r].busy := false;
     undefine rd[r].frame;
@@ -269,14 +315,14 @@ invariant "copy count equals the copies owed"
 invariant "every owed copy is queued or being read"
   forall f : frame_t do
     forall e : lane_t do
-      !fr[f].used | !fr[f].owed[e] | in_voq(f, e) | in_mcq(f) | read_for(f, e)
+      !fr[f].used | !fr[f].owed[e] | in_voq(f, e) | in_mcq(f) | read_for(f, e) | in_split(f, e)
     endforall
   endforall;
 
 invariant "a free frame is in no queue and no reader"
   forall f : frame_t do
-    fr[f].used | (!in_mcq(f) & forall e : lane_t do !in_voq(f, e) & !read_for(f, e) endforall)
+    fr[f].used | (!in_mcq(f) & forall e : lane_t do !in_voq(f, e) & !read_for(f, e) & !in_split(f, e) endforall)
   endforall;
 
 liveness "every frame can leave"
-  mcq_n = 0 & voq_n[0] = 0 & voq_n[1] = 0 & voq_n[2] = 0 & !rd[0].busy & !rd[1].busy;
+  mcq_n = 0 & voq_n[0] = 0 & voq_n[1] = 0 & voq_n[2] = 0 & !rd[0].busy & !rd[1].busy & !split_busy();

@@ -38,15 +38,15 @@ Every signal between the fabric and a port's ingress buffer or transmit port lea
      - ``u_xbar.g_side[k].word``
    * - ``lane_ready_in``
      - ``u_xbar.g_side[k].ready``
-   * - ``sf_head_valid``, ``sf_pick_len`` (and ``sf_head_len`` in simulation)
-     - ``g_arb[e].lane_head_valid``, ``g_arb[e].lane_pick_len``
+   * - ``sf_head_valid``, ``sf_head_mc``, ``sf_pick_len`` (and ``sf_head_len`` in simulation)
+     - ``g_arb[e].lane_head_valid``, ``g_arb[e].mc_a``, ``g_arb[e].lane_pick_len``
    * - ``ct_head_valid``, ``ct_head_mask``, ``ct_done``, ``sf_done``
      - ``ct_valid_a``, ``ct_mask_a``, ``ct_done_a``, ``sf_done_a``
    * - ``gate_open``, ``gate_close``
      - ``open_a``, ``close_a``
    * - ``core_now``
      - ``now_1``
-   * - ``sf_pick``, ``start_valid``, ``start_sched``, ``start_dest``, ``start_class``
+   * - ``sf_pick``, ``start_valid``, ``start_sched``, ``start_lanes``, ``start_class``
      - ``pick_t1`` of the arbiters and the start registers (outputs)
    * - ``xout``, ``lane_ready_out``
      - output registers of the lanes and of the return path
@@ -968,19 +968,18 @@ The start and done handshakes keep their rules. A start reaches the buffer's sta
 Store-and-forward multicast
 ---------------------------
 
-This section is a design that is not built yet. As built, every copy of a store-and-forward frame is a read of its own (see Limits).
-
-A store-and-forward frame to several ports is read once for all the lanes that can take it in the same cycle. The buffer shows a multicast head in the slot (port, class) of every lane of the frame's mask at once and flags it on ``sf_head_mc`` (ingress buffer note, Multicast queues). Lanes that are free and settled therefore pick and test it in step and propose it in the same cycle. Each lane tests the frame against its own gate, backlog and horizon, so every copy passes the same guard band as a unicast frame on its lane.
+A store-and-forward frame to several ports is read once for all the lanes that can take it in the same cycle. The buffer shows a multicast head in the slot (port, class) of every lane that may take it, all at once, and flags it on ``sf_head_mc`` (ingress buffer note, Multicast queues). Lanes that are free and settled therefore pick and test it in step and propose it in the same cycle. Each lane tests the frame against its own gate, backlog and horizon, so every copy passes the same guard band as a unicast frame on its lane.
 
 The join works as follows:
 
-- T2 forms one more flag, ``join_t2``, set when m + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is the borrow of a subtraction beside the horizon test and loads only its own register.
-- At the choice, a lane that proposes a multicast head with ``join_t2`` set is no rival of another such lane that proposes the same port and class. All of them are chosen together, and the rule for other proposals is unchanged.
+- The arbiter carries the flag of its pick from T1 (``mc_t2``). A slot changes sides only after four cycles without a head, so the flag read in T1 is that of the picked head.
+- T2 forms one more flag, ``join_t2``, set when m + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is the borrow of a subtraction beside the horizon test and loads only its own register. The proposal carries ``prop_mc`` and ``prop_join``, the second set for a multicast head with ``join_t2``.
+- At the choice, a lane with ``prop_join`` is no rival of another such lane that proposes the same port and class. All of them are chosen together, and the rule for other proposals is unchanged, so a join and a single lane of the same port are never chosen in one cycle.
 - The grant check is made per lane as before. Every joined lane that passes it is granted and books its own end from its own test. A lane that fails it drops out and the others start.
-- The start carries a lane mask, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
-- For 8 cycles after a joined start of a port and class, no lane is chosen for a multicast proposal of that port and class. This is the settle hold of the started lanes applied to the others, because a lane outside the join can still hold a proposal of the head that has just left its slot.
+- The start carries the lanes, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
+- For 8 cycles after a start of a multicast head from port i, no lane is chosen for a multicast proposal of port i, of any class (``mc_hold``). This is the settle hold of the started lanes applied to the others, because a lane outside the join can still hold a proposal of the head that has just left its slot. The hold covers the three classes with one counter per port, which costs a multicast head of another class of the same port up to 8 cycles.
 
-A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the joined start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. No copy waits for another lane, and in the worst case every copy is a read of its own, as today. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
+A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. A lane above the join limit that proposes the head alone takes it alone, and the other lanes then get their copies through their own queues. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
 
 One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the lane rate.
 
@@ -989,15 +988,15 @@ One read feeds every joined lane, and a reader issues a word only while every la
 
    * - Signal
      - Width
-     - Change
+     - Source and fabric register
    * - ``sf_head_mc``
      - [8:0][7:0][2:0], by ingress port, lane and class
-     - new, from a buffer register into the fabric's input register ``mc_a``
+     - the buffer's slot side registers, into ``g_arb[e].mc_a`` beside ``lane_head_valid``
    * - ``start_lanes``
      - [8:0][8:0], by ingress port
-     - replaces ``start_dest``, from the start register
+     - the start register, in place of ``start_dest``
 
-Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit.
+Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's unit test gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. The joins are run by the top-level ``sf_multicast`` (see Results).
 
 Limits
 ------
@@ -1041,4 +1040,4 @@ Limits
 - A frame whose ``XK_LAST`` never arrives holds its lane and reader for good. The fabric relies on the buffer ending every frame.
 - A store-and-forward head longer than every window of its class is never admitted and blocks its queue.
 - R-tag insertion is not built, so the guard band has no 6r term and the committed end has no R-tag bytes.
-- The joined start of store-and-forward multicast (see Store-and-forward multicast) is not built. Every copy is a separate read, so a multicast stream from one port to seven idle ports at line rate loses copies (budgets note, Store-and-forward multicast).
+- A multicast head can leave a lane's slot through a start on other lanes. The lane's count flag for that slot then stays set, so a later head of the slot that is refused before it is started is not counted in 0x02. The skip flag is cleared at the next sweep restart as before.

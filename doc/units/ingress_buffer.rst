@@ -50,7 +50,7 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - writer (next cell), free-list splice
      - free-list pop, readers at cell boundaries
    * - queue entries
-     - 27 x 128 x 9
+     - 30 x 128 x 9
      - 2 DP16KD
      - copy sequencer
      - head loader
@@ -69,6 +69,11 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - LUT RAM
      - enqueue, head load, start
      - enqueue, head loader, start, cap scan
+   * - multicast masks
+     - 64 x 8
+     - LUT RAM
+     - enqueue on a multicast queue
+     - head loader
    * - head lookup
      - 32 x 30
      - 1 DP16KD
@@ -169,28 +174,30 @@ Eight bits hold every count the queue can reach. A frame is admitted only while 
 Multicast queues
 ----------------
 
-This section is a design that is not built yet. As built, a store-and-forward frame to several ports is queued on every destination queue and each copy is read on its own.
+A frame read once for several lanes must reach all of their arbiters as one head at the same time. Copies on separate queues cannot do that, because the copy sequencer and the head loader bring their heads up one queue after another, over some 30 cycles for seven copies. The buffer therefore has three multicast queues, one per class, numbered 27 + class.
 
-A frame read once for several lanes must reach all of their arbiters as one head at the same time. Copies on separate queues cannot do that, because the copy sequencer and the head loader bring their heads up one queue after another, over some 30 cycles for seven copies. The buffer therefore gets three multicast queues, one per class, numbered 27 + class.
-
-- Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 16 x 8 LUT RAM per queue (six DPR16X4 in all), at the low four bits of its write pointer, so a multicast queue takes at most 15 frames. No block RAM is added.
-- Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue by the copy sequencer as before. A frame that finds its multicast queue full or at its cap is dropped and counted at the cap. It must not be queued per destination instead, because its copy on a lane whose slot is still waiting for an older multicast frame of the same stream would leave before that frame.
-- Slots. The fabric sees one head per lane and class. Slot (e, c) shows the multicast head of class c while e is in its mask and queue (e, c) is empty, and the queue's own head otherwise. ``sf_head_mc[e][c]`` is set while the slot shows the multicast head, and the picked length is taken from the head that the slot shows. The empty flag of a queue is set at every enqueue and cleared by the cap scan when it reads no cells, so it can be a scan round late, which only delays the multicast head on that lane.
-- A slot shows the multicast head only while its own queue is empty, so a copy never overtakes an older frame of the same stream that reached that queue through a split. A slot changes from one head to the other only after four cycles with its valid flag low, which the fabric's length path needs (fabric note, Head lengths).
-- Joined start. A start whose lane mask J names slots that show the multicast head takes that head into a store-and-forward reader with mask J. In the same step the copy sequencer queues the frame on queue (e, c) for every lane e of its mask outside J, and the multicast queue moves on. A head that no start has taken 64 cycles after it first showed is taken off the slots and split 12 cycles later with J empty, so lanes that stay busy or closed cannot hold the queue. A start that was already on its way in those 12 cycles takes the head as a joined start.
-- Cap. A copy that goes to its own queue, per destination at admission or at a split, is dropped and counted at the cap when that queue is at the cap, and the frame keeps its other copies. A frame is refused for the cap only when none of its copies is left.
-- Release. The frame table's copy count is the number of copies queued. A reader's release event carries the number of lanes of its mask, and the release engine lowers the count by that number, or returns the frame when no copy is left. The copies dropped at a split lower it in one event of the sequencer.
+- Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 64 x 8 LUT RAM, at the queue's low two bits and the low four bits of its write pointer, so a multicast queue takes at most 15 frames behind its head. No block RAM is added.
+- Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue in the same job. The frame is refused at the cap when its multicast queue is at the cap, when the queue holds 13 frames or more behind its head (two admitted frames may still be on their way), or when its host queue is at the cap. It is never queued per destination instead, because its copy on a lane whose slot is still waiting for an older multicast frame of the same stream would leave before that frame.
+- Copy sequencer. A frame end and one split per class wait in registers of their own, and the sequencer takes one job at a time, the frame end first. A frame end therefore reaches its first enqueue one cycle later than before.
+- Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. Each queue has a held flag, set at every enqueue and cleared when a fresh read of the cap scan finds the queue without cells. A slot turns to the multicast side when its queue is not held, and back when its queue is held and the multicast head of the class is not meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
+- Lanes of a head. The lanes that may show a multicast head are fixed when it is loaded: those of its mask whose queue of the class is not held. A queue that fills while the head waits does not take the head off its slot, because a start for it may already be on its way, and a slot that turned back to its own queue would give that start another frame. A lane whose queue is held at the load gets its copy at the split.
+- Joined start. ``start_lanes`` names the lanes of a start. A start whose lanes show the multicast head in their slots takes that head into a store-and-forward reader with mask J = ``start_lanes``, and any other start takes the queue of its one lane. In the same step the lanes of the head's mask outside J go to the split register of the class, and the sequencer queues each of them on queue (e, c). The next head of the class is not loaded before that split is done, so its lanes are decided with the split copies already in their queues.
+- Time-out. A head that no start has taken 64 cycles after it was loaded is taken off the slots, and 12 cycles later it is split with J empty through the start lookup, in a cycle that brings no start. A start that was already on its way in those 12 cycles takes the head as a joined start, and the split then finds no head and does nothing. Lanes that stay busy or closed therefore never hold the queue.
+- Cap. A split copy whose queue is at the cap is dropped and counted at the cap (0x11, one count per copy), and the frame keeps its other copies.
+- Release. The frame table's copy count is the number of copies queued, host included. A reader's release event carries the number of lanes of its mask, and the release engine lowers the count by that number, or returns the frame when no copy is left. The copies dropped in a split lower it in one event of their own, which the engine takes after the readers' events and which sends no done pulse.
 
 The joined start and the split do not change the reserve, the cut-through ring or the read slots. A joined read takes the read slots of one copy.
 
-``model/buffer_multicast.m`` checks these rules at frame level before any RTL is written. It has three lanes, two streams (one to all three lanes and one to lane 2 alone, which fills lane 2's queue), four frames, lane queues of two entries, a multicast queue of two and two readers. A lane carries one frame at a time, as the fabric's lane binding does. Frames arrive, start on one lane or joined on any set of lanes whose slots show the multicast head, are split when no start takes them, and end. The model checks that the copy count always equals the copies still owed, that every owed copy is queued or being read, that a free frame is nowhere, that no lane gets a copy twice or before an older frame of its stream, and that every frame can leave. It passes with 22,931 states. Each of three broken variants fails: the per-destination fall-back when the multicast queue is full and a multicast head shown over a lane queue that holds frames (both deliver a copy before an older frame of its stream), and a joined read that lowers the count by one. The first run also found that two readers on one lane reorder a stream, which the lane binding rules out and the model now follows.
+``model/buffer_multicast.m`` checks these rules at frame level. It has three lanes, two streams (one to all three lanes and one to lane 2 alone, which fills lane 2's queue), four frames, lane queues of two entries, a multicast queue of two and two readers. A lane carries one frame at a time, as the fabric's lane binding does. Frames arrive, the multicast head is loaded with its lanes fixed, starts on one lane or joined on any set of lanes that show it, is split when no start takes it, and ends. A split hands its copies to a sequencer that queues or drops them one at a time. The model checks that the copy count always equals the copies still owed, that every owed copy is queued, being split or being read, that a free frame is nowhere, that no lane gets a copy twice or before an older frame of its stream, and that every frame can leave. It passes with 116,739 states. Each of four broken variants fails: the per-destination fall-back when the multicast queue is full and a multicast head shown over a lane queue that holds frames (both deliver a copy before an older frame of its stream), a joined read that lowers the count by one, and a head loaded before the split of the one before is done (a second split meets the first in the split register).
+
+Building the design changed three of its rules, and the model follows them. The first version let a slot show the multicast head only while its own queue was empty, decided every cycle. A start on its way could then meet a slot that had turned back to its own queue and start another frame than the one tested, so the lanes of a head are now fixed at its load. The split was one step in the model, while the sequencer queues one copy a cycle, so the next head now waits for the split. And the admission rule, which the specification left open, refuses a multicast frame only for its multicast queue and its host queue.
 
 The model leaves out the cycle timing of the slots, the four quiet cycles, the fabric's 8-cycle hold after a joined start, the 12 cycles before a split, cells and the free list (``buffer_protocol.m`` covers those for unicast copies), and the host copy.
 
 Read port
 ---------
 
-Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
+Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the queue named by its lanes and class (see Multicast queues) into the first free reader, with those lanes as its mask. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
 Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched`` and, for a store-and-forward frame, the length. A cut-through frame sends length 0, the value the specification gives for a length not yet known, because its reader usually starts before the frame has ended and no unit reads the field of a scheduled frame. A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives, and the result is registered before the reader uses the cell, because the link RAM has no output register and its data arrive late in the cycle. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs the cut-through reader two cycles and a store-and-forward reader three. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
@@ -713,13 +720,15 @@ Limits and open points
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
 - A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take 23 reserved cells, and with the default 52 cells 29 remain. That is exactly what conforming traffic needs at a ``CT_DELAY`` of 212 to 268 ticks, and two cells more than it needs at the default of 125 ticks, so no scheduled frame is dropped for want of cells within the specification's latency limit (budgets note, Scheduled reserve). A lower ``SCHED_RESERVE``, a transmit reset, a time step backwards while scheduled frames wait, or the 802.1CB hold of a second copy can use up the remaining cells.
-- A multicast store-and-forward frame is dropped if any one of its queues is at its cap, and each of its copies is a read of its own. The multicast queues (see Multicast queues) are designed to change both and are not built.
+- A multicast head whose lanes are busy or closed holds its queue for 76 cycles before it is split, and the frames behind it wait. A split copy then costs a read of its own.
+- A multicast frame is refused when its multicast queue holds 13 frames behind its head, and a split copy is dropped when its lane queue is at the cap. The cap bound of a lane queue counts split copies like admitted frames, on flags that are up to one scan round (30 queues) old. The assertion on 255 cells guards it.
+- A split drop and a frame refused at the cap in the same cycle count once in 0x11.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
 - The lane contract is assumed: every ``sof`` is followed by one ``eof``. A ``sof`` inside a frame stops simulation with an assertion and is not recovered.
 
 Changes needed in the contracts:
 
-- The switch specification (section Ingress buffer) should say how a multicast store-and-forward frame is admitted when only some of its queues are at the cap, and the interface note (port block, u=2) whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
+- The interface note (port block, u=2) should say whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).
 - The switch specification (section Data formats, ``xhdr1_t``) could say that a cut-through frame's ``XK_HDR1`` carries length 0, which is what the buffer sends and no unit reads.
 - The 264 head length flip-flops could go into a lookup, but eight lanes can name a head in one cycle and the head lookup block has one read port. They no longer drive lines across the die, because the fabric now takes one registered length per lane (see Queues).

@@ -63,7 +63,7 @@ The FIFO is reset as one unit by ``rst_core`` or ``rst_tx``, with the request sy
 
 We use 512 words (2 KiB), one block, because a frame of 1,528 bytes is 385 words with its header. The whole of a store-and-forward frame can then enter the FIFO while the previous frame is still on the wire, so the fabric's reader is released early. A scheduled frame needs far less, because it arrives at line rate and leaves at line rate, ``CT_DELAY`` later. When the FIFO fills up (a closed gate holding a frame), the converter stops, the input FIFO fills, and ``lane_ready`` falls.
 
-The same FIFO is the egress frame buffer of the store-and-forward multicast design (fabric note, Store-and-forward multicast, not built). A lane joins a multicast read only while the FIFO can take the whole copy behind every frame committed to the lane, so that its converter never stops during the copy and no other joined lane waits for it. We derive the join limit from the backlog m that the lane's arbiter keeps (fabric note, Backlog):
+The same FIFO is the egress frame buffer of the store-and-forward multicast design (fabric note, Store-and-forward multicast). A lane joins a multicast read only while the FIFO can take the whole copy behind every frame committed to the lane, so that its converter never stops during the copy and no other joined lane waits for it. We derive the join limit from the backlog m that the lane's arbiter keeps (fabric note, Backlog):
 
 - A committed store-and-forward frame of n bytes takes max(n, 60) + 24 ticks on the wire and 3 + ceil(n / 4) FIFO words, which is never more than a quarter of its ticks. A scheduled frame is booked on the same terms. Bytes already sent have left the FIFO, so the words held ahead of a new copy are at most a quarter of the ticks from now to the committed end.
 - The committed end lies at most m + ``G2W_TICKS`` + ``LAG_TICKS`` = m + 60 ticks after now, and the copy adds max(n, 60) + 24 ticks.
