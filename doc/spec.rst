@@ -288,7 +288,7 @@ Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if l
 Ingress buffer
 --------------
 
-Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue holds ``QUEUE_CAP`` cells or more or only the reserve is left. It is then still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
+Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue holds ``QUEUE_CAP`` cells or more or only the reserve is left. A frame to two or more of ports 0 to 7 is queued once on the multicast queue of its class, and is dropped at its start only for that queue or for its host queue. Its copy for a port that does not take it in one joined read goes to that port's own queue later, and is dropped alone when that queue is at the cap. It is then still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
 
 There is one virtual output queue per egress destination (eight ports and the host) and class 0 to 2, and one cut-through queue for scheduled frames in arrival order. A store-and-forward frame to several ports is queued on each, and its cells go back to the free list after the last copy has been read. A scheduled frame is read once for all ports of its mask.
 
@@ -573,13 +573,14 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    input  logic        cls_valid, input cls_t cls,
    input  logic        in_drop,          // with eof: treat like a bad status
    output logic [8:0][2:0]        sf_head_valid,   // per destination and class 0..2
+   output logic [7:0][2:0]        sf_head_mc,      // the head of a port lane's slot is a multicast head
    input  logic [7:0][2:0]        sf_pick,         // per egress lane 0..7, one class or none
    output logic [7:0][10:0]       sf_pick_len,     // max(n, 60), n bytes without FCS, registered
    output logic        ct_head_valid,
    output logic [8:0]  ct_head_mask,
    input  logic        start_valid,
    input  logic        start_sched,      // 1 cut-through reader on ct_head_mask
-   input  logic [3:0]  start_dest,       // store and forward: destination
+   input  logic [8:0]  start_lanes,      // store and forward: lanes, several only for a multicast head
    input  logic [1:0]  start_class,      // store and forward: class
    output logic        ct_done,          // pulse, cut-through reader free again
    output logic        sf_done,          // pulse, one store-and-forward reader free again
@@ -589,6 +590,8 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    input  logic reg_req, ...             // port unit 2
 
 After a start in cycle t the buffer shows the new head signals of that queue from cycle t + 3 at the latest, and the fabric does not start the same queue again for 4 cycles.
+
+A slot (port lane e, class c) shows either the queue of e and c or the multicast head of c, flagged on ``sf_head_mc[e][c]``, and changes sides only after four cycles with its valid flag low. A start whose lanes show the multicast head takes it for all of them in one read. Its other lanes lose it from their slots at t + 3 as well, and the fabric starts no multicast head of that port for 8 cycles after the start.
 
 ``sf_pick[e]`` names at most one class. Two cycles later ``sf_pick_len[e]`` holds max(n, 60) of that class's head for destination e, where n is its length without FCS, as the head stood in the cycle after the pick, and 0 when no class was named. The host destination has no guard band and takes no length.
 
@@ -601,12 +604,13 @@ After a start in cycle t the buffer shows the new head signals of that queue fro
    input  logic   [7:0][3:0] gate_open,
    input  ticks_t [7:0][3:0] gate_close,
    input  logic [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
+   input  logic [8:0][7:0][2:0]       sf_head_mc,      // [ingress][lane][class]
    output logic [8:0][7:0][2:0]       sf_pick,         // [ingress][lane][class]
    input  logic [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane], max(n, 60)
    input  logic [8:0]                 ct_head_valid,
    input  logic [8:0][8:0]            ct_head_mask,
    output logic [8:0]                 start_valid, start_sched,
-   output logic [8:0][3:0]            start_dest,
+   output logic [8:0][8:0]            start_lanes,
    output logic [8:0][1:0]            start_class,
    input  logic [8:0]                 ct_done, sf_done,
    input  xword_t [8:0]               xin,          // from the ingress buffers (8 = host, tied off)

@@ -86,6 +86,7 @@ module switch_core
   cls_t   [7:0]        cls;
 
   logic [8:0][8:0][2:0]       sf_head_valid;
+  logic [8:0][7:0][2:0]       sf_head_mc;
   logic [8:0][7:0][2:0]       sf_pick;
   logic [8:0][7:0][10:0]      sf_pick_len;
 `ifndef SYNTHESIS
@@ -94,7 +95,7 @@ module switch_core
   logic [8:0]                 ct_head_valid;
   logic [8:0][8:0]            ct_head_mask;
   logic [8:0]                 start_valid, start_sched;
-  logic [8:0][3:0]            start_dest;
+  logic [8:0][8:0]            start_lanes;
   logic [8:0][1:0]            start_class;
   logic [8:0]                 ct_done, sf_done;
   xword_t [8:0]               xin, xout;
@@ -180,14 +181,14 @@ module switch_core
       .clk_core, .rst_core, .arst,
       .in_valid(buf_valid[p]), .in_lane(buf_lane[p]), .in_status(buf_status[p]),
       .cls_valid(cls_valid[p]), .cls(cls[p]), .in_drop(buf_drop[p]),
-      .sf_head_valid(sf_head_valid[p]),
+      .sf_head_valid(sf_head_valid[p]), .sf_head_mc(sf_head_mc[p]),
 `ifndef SYNTHESIS
       .sf_head_len(sf_head_len[p]),
 `endif
       .sf_pick(sf_pick[p]), .sf_pick_len(sf_pick_len[p]),
       .ct_head_valid(ct_head_valid[p]), .ct_head_mask(ct_head_mask[p]),
       .start_valid(start_valid[p]), .start_sched(start_sched[p]),
-      .start_dest(start_dest[p]), .start_class(start_class[p]),
+      .start_lanes(start_lanes[p]), .start_class(start_class[p]),
       .ct_done(ct_done[p]), .sf_done(sf_done[p]),
       .lane_ready(lane_ready_out), .xout(xin[p]),
       .err_uncorrectable(buf_err_uncorrectable[p]),
@@ -212,6 +213,7 @@ module switch_core
   // The host's own source and lane are not built: the source never requests
   // and the lane drains whatever reaches it.
   assign sf_head_valid[HOST] = '0;
+  assign sf_head_mc[HOST]    = '0;
   assign sf_pick_len[HOST]   = '0;
 `ifndef SYNTHESIS
   assign sf_head_len[HOST]   = '0;
@@ -226,19 +228,19 @@ module switch_core
   // The host's start signals and lane words have no consumer yet.
   /* verilator lint_off UNUSEDSIGNAL */
   logic host_unused;
-  assign host_unused = ^{start_valid[HOST], start_sched[HOST], start_dest[HOST], start_class[HOST], xout[HOST],
+  assign host_unused = ^{start_valid[HOST], start_sched[HOST], start_lanes[HOST], start_class[HOST], xout[HOST],
                          sf_pick[HOST]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // FABRIC
   fabric u_fabric (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
-    .sf_head_valid,
+    .sf_head_valid, .sf_head_mc,
 `ifndef SYNTHESIS
     .sf_head_len,
 `endif
     .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .start_valid, .start_sched, .start_dest, .start_class,
+    .start_valid, .start_sched, .start_lanes, .start_class,
     .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out,
     .reg_req(fabric_req), .reg_we(fabric_we), .reg_addr(fabric_addr), .reg_wdata(fabric_wdata),

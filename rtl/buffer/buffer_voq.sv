@@ -3,7 +3,8 @@ module buffer_voq
   import tsn_pkg::*;
 #(
   parameter int NQ      = 27,                // destination * 3 + class
-  parameter int DEPTH_W = 7                  // 127 frames a queue
+  parameter int DEPTH_W = 7,                 // 127 frames a queue
+  parameter int NQT     = NQ + 3             // with the multicast queues, 27 + class
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -20,6 +21,7 @@ module buffer_voq
   input  logic [4:0]        enq_queue,
   input  logic [CELL_W-1:0] enq_frame,
   input  logic [5:0]        enq_cells,
+  input  logic [7:0]        enq_mask,        // ports of a multicast entry
 
   input  logic [4:0]        lookup_queue,    // queue of a start request, the cycle before start
   input  logic              start_request,   // a start of start_queue may come, enqueues wait
@@ -31,11 +33,22 @@ module buffer_voq
   output logic [5:0]        start_cells,
 
   input  logic [9:0]        cap_limit,
-  output logic [NQ-1:0]     capped,          // cells at or above cap_limit, up to a scan round old
+  output logic [NQT-1:0]    capped,          // cells at or above cap_limit, up to a scan round old
 
-  output logic [NQ-1:0]             head_valid,
+  output logic [NQT-1:0]            head_valid,
 `ifndef SYNTHESIS
-  output logic [NQ-1:0][LEN_W-1:0]  head_len,     // bytes, for the fabric's length check only
+  output logic [NQT-1:0][LEN_W-1:0] head_len,     // bytes, for the fabric's length check only
+`endif
+
+  // multicast heads and the slots that show them
+  input  logic [2:0]                mc_hold,      // split of the last head not done, no load
+  output logic [2:0]                mc_full,      // no room for another multicast frame
+  output logic [2:0][7:0]           mc_mask,      // ports of the head
+  output logic [2:0]                mc_split,     // head not started in time, to be split
+  output logic [7:0][2:0]           slot_valid,   // [lane][class]
+  output logic [7:0][2:0]           slot_mc,      // the slot shows the multicast head
+`ifndef SYNTHESIS
+  output logic [7:0][2:0][LEN_W-1:0] slot_len,
 `endif
 
   input  logic [NPORTS-1:0][2:0]        pick,     // [lane][class], one-hot or zero
@@ -49,7 +62,7 @@ module buffer_voq
   // The cells a queue holds are added at enqueue and removed at start. A start request
   // holds the enqueue of its cycle, so the two never meet on the one port. The cap scan
   // reads the cells through the same port in cycles with neither.
-  (* no_rw_check *) logic [CELL_W-1:0] entry_mem [NQ << DEPTH_W];  // never read and written in one cycle
+  (* no_rw_check *) logic [CELL_W-1:0] entry_mem [NQT << DEPTH_W];  // never read and written in one cycle
   logic [DEPTH_W-1:0] wr_mem [32];
   logic [DEPTH_W-1:0] rd_mem [32];
   logic [7:0]         held_mem [32];         // see the cap scan for the bound
@@ -97,7 +110,7 @@ module buffer_voq
   logic       jump_valid;
   logic [4:0] jump_queue;
 
-  assign load_want  = !head_valid[load_pick] && rd_pick != wr_read;
+  assign load_want  = !head_valid[load_pick] && rd_pick != wr_read && !(load_pick >= 5'(NQ) && mc_hold[load_pick[1:0] + 2'd1]);
   assign load_busy  = load_step != '0;
   assign load_issue = load_want && !load_busy && !clearing && !enq_valid;
   assign len_read   = load_step[1];
@@ -110,7 +123,7 @@ module buffer_voq
     end else begin
       if (clearing || (!load_busy && !enq_valid && !load_want)) begin
         if (jump_valid)                  load_pick <= jump_queue;
-        else if (load_pick == 5'(NQ - 1)) load_pick <= '0;
+        else if (load_pick == 5'(NQT - 1)) load_pick <= '0;
         else                             load_pick <= load_pick + 5'd1;
         jump_valid <= 1'b0;
       end
@@ -127,7 +140,7 @@ module buffer_voq
   // cleared through the address it already uses.
   always_ff @(posedge clk or posedge rst)
     if (rst)                                     clearing <= 1'b1;
-    else if (clearing && load_pick == 5'(NQ - 1)) clearing <= 1'b0;
+    else if (clearing && load_pick == 5'(NQT - 1)) clearing <= 1'b0;
 
   // HEAD LOOKUP
   // The head's frame, cells, tail and the bytes in its tail by queue number, in a block
@@ -162,7 +175,7 @@ module buffer_voq
   // that queue's flag directly, so the flags need no decoder. A held scan writes the
   // same flag again from the same cells.
   logic          scan_step, scan_started;
-  logic [NQ-1:0] scan_hot;
+  logic [NQT-1:0] scan_hot;
   logic [7:0]    scan_cells;
 
   assign scan_step = !enq_valid && !start_request && !clearing;
@@ -174,10 +187,10 @@ module buffer_voq
       scan_hot     <= '0;
       scan_started <= 1'b0;
     end else begin
-      if (clearing || scan_step) scan_queue <= (scan_queue == 5'(NQ - 1)) ? 5'd0 : scan_queue + 5'd1;
+      if (clearing || scan_step) scan_queue <= (scan_queue == 5'(NQT - 1)) ? 5'd0 : scan_queue + 5'd1;
       if (scan_step) begin
         scan_cells   <= held_q;
-        scan_hot     <= {scan_hot[NQ-2:0], scan_hot[NQ-1] || !scan_started};
+        scan_hot     <= {scan_hot[NQT-2:0], scan_hot[NQT-1] || !scan_started};
         scan_started <= 1'b1;
       end
     end
@@ -185,32 +198,51 @@ module buffer_voq
   always_ff @(posedge clk or posedge rst)
     if (rst) capped <= '0;
     else
-      for (int q = 0; q < NQ; q++)
+      for (int q = 0; q < NQT; q++)
         if (scan_hot[q]) capped[q] <= 10'(scan_cells) >= cap_limit;
 
+  // A queue is held from its enqueue until a fresh scan finds it without cells. An
+  // enqueue between that read and the flag's write wins over the clear, and a held scan
+  // repeats no clear, because its cells may be older than the enqueue.
+  logic          scan_fresh;
+  logic [NQ-1:0] held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scan_fresh <= 1'b0;
+      held       <= '0;
+    end else begin
+      scan_fresh <= scan_step;
+      for (int q = 0; q < NQ; q++)
+        if (enq_go && enq_queue == 5'(q))                   held[q] <= 1'b1;
+        else if (scan_fresh && scan_hot[q] && scan_cells == '0) held[q] <= 1'b0;
+    end
   // HEAD REGISTERS
   // The loaded queue and the started queue are decoded in two parts, bits 1:0 with the
   // strobe and bits 4:2 alone, so each head flag takes one cell. A queue is never loaded
   // and started in one cycle, because a start needs its head and a load its absence.
   logic [3:0] set_low, clear_low;
-  logic [6:0] set_high, clear_high;
-  logic [NQ-1:0] head_set;
+  logic [7:0] set_high, clear_high;
+  logic [NQT-1:0] head_set, head_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       set_low[i]   = load_step[2] && load_pick[1:0] == 2'(i);
       clear_low[i] = start && start_queue[1:0] == 2'(i);
     end
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       set_high[i]   = load_pick[4:2] == 3'(i);
       clear_high[i] = start_queue[4:2] == 3'(i);
     end
-    for (int q = 0; q < NQ; q++) head_set[q] = set_low[q % 4] && set_high[q / 4];
+    for (int q = 0; q < NQT; q++) begin
+      head_set[q]  = set_low[q % 4] && set_high[q / 4];
+      head_next[q] = head_set[q] || (head_valid[q] && !(clear_low[q % 4] && clear_high[q / 4]));
+    end
   end
 
   // A head register holds max(n, 60), the bytes that the guard band counts, so that
   // no compare follows the returned length on its way across the die.
-  logic [NQ-1:0][LEN_W-1:0] head_wire;
+  logic [NQT-1:0][LEN_W-1:0] head_wire;
   logic [LEN_W-1:0]         len_wire;
 
   assign len_wire = (len_q[LEN_W-1:6] == '0 && len_q[5:2] != 4'b1111) ? LEN_W'(MIN_DATA) : len_q;
@@ -225,7 +257,7 @@ module buffer_voq
       load_step <= {load_step[1:0], load_issue};
       if (load_step[0]) load_frame <= entry_q;
 
-      for (int q = 0; q < NQ; q++) begin
+      for (int q = 0; q < NQT; q++) begin
         if (head_set[q]) head_wire[q] <= len_wire;
         if (head_set[q] || (clear_low[q % 4] && clear_high[q / 4])) head_valid[q] <= head_set[q];
       end
@@ -235,8 +267,108 @@ module buffer_voq
   always_ff @(posedge clk or posedge rst)
     if (rst) head_len <= '0;
     else
-      for (int q = 0; q < NQ; q++)
+      for (int q = 0; q < NQT; q++)
         if (head_set[q]) head_len[q] <= len_q;
+`endif
+
+  // MULTICAST HEADS
+  // The ports of every queued multicast frame sit in a LUT RAM by class and the low
+  // four bits of the write pointer, so a multicast queue holds at most 15 frames
+  // besides its head. mc_count follows the entries behind the head, and a frame is
+  // refused at 13 or more because two admitted frames can still be on their way.
+  // The lanes that may show a head are fixed when it is loaded: those of its mask
+  // whose own queue of the class is not held.
+  logic [7:0]         mask_mem [16 * 4];
+  logic [7:0]         mask_q, mask_load;
+  logic [2:0][4:0]    mc_count;
+  logic [2:0][7:0]    mc_lanes;
+  logic [2:0]         hidden, hidden_next;
+  logic [2:0][6:0]    mc_age;
+
+  always_ff @(posedge clk) begin
+    if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{enq_queue[1:0], wr_read[3:0]}] <= enq_mask;
+    mask_q <= mask_mem[{load_pick[1:0], rd_pick[3:0]}];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mask_load <= '0;
+      mc_mask   <= '0;
+      mc_lanes  <= '0;
+      mc_count  <= '0;
+      mc_full   <= '0;
+    end else begin
+      if (load_step[0]) mask_load <= mask_q;
+      for (int c = 0; c < 3; c++) begin
+        if (head_set[NQ + c]) begin
+          mc_mask[c] <= mask_load;
+          for (int e = 0; e < 8; e++) mc_lanes[c][e] <= mask_load[e] && !held[3 * e + c];
+        end
+        mc_count[c] <= mc_count[c] + 5'(enq_go && enq_queue == 5'(NQ + c))
+                                   - 5'(load_issue && load_pick == 5'(NQ + c));
+        mc_full[c]  <= mc_count[c] >= 5'd13;
+      end
+    end
+
+  // A head that no start has taken 64 cycles after it first showed leaves the slots,
+  // and is split 12 cycles later, so that a start already on its way can still take it.
+  always_comb
+    for (int c = 0; c < 3; c++)
+      hidden_next[c] = head_next[NQ + c] && (hidden[c] || mc_age[c] == 7'd63);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mc_age   <= '0;
+      hidden   <= '0;
+      mc_split <= '0;
+    end else
+      for (int c = 0; c < 3; c++) begin
+        mc_age[c]   <= !head_valid[NQ + c] ? 7'd0 : (mc_age[c] == 7'd127 ? mc_age[c] : mc_age[c] + 7'd1);
+        hidden[c]   <= hidden_next[c];
+        mc_split[c] <= head_next[NQ + c] && mc_age[c] >= 7'd75;
+      end
+
+  // SLOTS
+  // Slot (lane, class) shows the queue of its own lane and class or the multicast head
+  // of the class. It turns to the multicast head once its own queue is not held, and
+  // back once its queue is held and no multicast head is meant for the lane. Either
+  // turn waits for four cycles with the slot's valid flag low, because the fabric takes
+  // a head's length four cycles after its flag. The valid flags are registered from the
+  // next state of the heads, so that they leave the buffer from a register.
+  logic [7:0][2:0]    show_next;
+  logic [7:0][2:0][2:0] quiet;
+
+  always_comb
+    for (int e = 0; e < 8; e++)
+      for (int c = 0; c < 3; c++) begin
+        logic settled, to_mc, to_own;
+        settled  = quiet[e][c] == 3'd4;
+        to_mc    = !slot_mc[e][c] && settled && !held[3 * e + c];
+        to_own   = slot_mc[e][c] && settled && held[3 * e + c] && !(head_valid[NQ + c] && mc_lanes[c][e]);
+        show_next[e][c] = slot_mc[e][c] ^ (to_mc || to_own);
+      end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_mc    <= '0;
+      slot_valid <= '0;
+      quiet      <= '0;
+    end else begin
+      slot_mc <= show_next;
+      for (int e = 0; e < 8; e++)
+        for (int c = 0; c < 3; c++) begin
+          logic mc_lane;
+          mc_lane = head_set[NQ + c] ? mask_load[e] && !held[3 * e + c] : mc_lanes[c][e];
+          slot_valid[e][c] <= show_next[e][c] ? head_next[NQ + c] && !hidden_next[c] && mc_lane
+                                              : head_next[3 * e + c];
+          quiet[e][c] <= slot_valid[e][c] ? 3'd0 : (quiet[e][c] == 3'd4 ? 3'd4 : quiet[e][c] + 3'd1);
+        end
+    end
+
+`ifndef SYNTHESIS
+  always_comb
+    for (int e = 0; e < 8; e++)
+      for (int c = 0; c < 3; c++) slot_len[e][c] = slot_mc[e][c] ? head_len[NQ + c] : head_len[3 * e + c];
 `endif
 
   // PICKED LENGTHS
@@ -249,7 +381,9 @@ module buffer_voq
     pick_in <= pick;
     for (int e = 0; e < NPORTS; e++)
       for (int b = 0; b < LEN_W; b++)
-        pick_len[e][b] <= |(pick_in[e] & {head_wire[3 * e + 2][b], head_wire[3 * e + 1][b], head_wire[3 * e][b]});
+        pick_len[e][b] <= |(pick_in[e] & {slot_mc[e][2] ? head_wire[NQ + 2][b] : head_wire[3 * e + 2][b],
+                                          slot_mc[e][1] ? head_wire[NQ + 1][b] : head_wire[3 * e + 1][b],
+                                          slot_mc[e][0] ? head_wire[NQ][b]     : head_wire[3 * e][b]});
   end
 
 `ifndef SYNTHESIS

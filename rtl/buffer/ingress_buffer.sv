@@ -17,6 +17,7 @@ module ingress_buffer
   input  logic        in_drop,
 
   output logic [8:0][2:0]        sf_head_valid,
+  output logic [7:0][2:0]        sf_head_mc,     // the slot shows the multicast head
 `ifndef SYNTHESIS
   output logic [8:0][2:0][10:0]  sf_head_len,    // for the fabric's length check only
 `endif
@@ -27,7 +28,7 @@ module ingress_buffer
 
   input  logic        start_valid,
   input  logic        start_sched,
-  input  logic [3:0]  start_dest,
+  input  logic [8:0]  start_lanes,
   input  logic [1:0]  start_class,
   output logic        ct_done,
   output logic        sf_done,
@@ -108,19 +109,26 @@ module ingress_buffer
   } adm_t;
 
   logic          ring_full_q;
-  logic [NQ-1:0] at_cap;
+  logic [NQ+2:0] at_cap;
+  logic [2:0]    mc_full;
 
   // admission reads only the drop, class, mask and trap fields
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic adm_t admit(cls_t c, logic ring_full, logic reserve_hit, logic [NQ-1:0] capped);
+  function automatic adm_t admit(cls_t c, logic ring_full, logic reserve_hit, logic [NQ+2:0] capped,
+                                 logic [2:0] mc_no_room);
     adm_t       a;
     logic [8:0] mask;
-    logic       sched, over;
+    logic       sched, over, multi;
     mask  = c.mask | {c.trap, 8'b0};
     sched = c.tclass == 2'(CLASS_SCHED);
+    multi = (mask[7:0] & (mask[7:0] - 8'd1)) != '0;
     over  = 1'b0;
+    // A multicast frame is refused only for its multicast queue and the host queue.
+    // Its copies that meet a capped queue later are dropped alone (see the split).
     for (int d = 0; d < NDEST; d++)
-      over |= mask[d] && (c.tclass[1] ? capped[3 * d + 2] : capped[3 * d + c.tclass[0]]);
+      over |= mask[d] && (d == HOST || !multi) && (c.tclass[1] ? capped[3 * d + 2] : capped[3 * d + c.tclass[0]]);
+    if (multi)
+      over |= c.tclass[1] ? capped[NQ + 2] || mc_no_room[2] : capped[NQ + c.tclass[0]] || mc_no_room[{1'b0, c.tclass[0]}];
     a.ct       = !c.drop && sched && mask != '0 && !ring_full;
     a.sf       = !c.drop && !sched && mask != '0 && !reserve_hit && !over;
     a.cap_drop = !c.drop && mask != '0 && (sched ? ring_full : (!reserve_hit && over));
@@ -148,7 +156,7 @@ module ingress_buffer
     j_lane   <= i_lane;
     j_status <= i_status;
     j_drop   <= i_drop;
-    r_adm    <= admit(r_cls, ring_full_q, free_cells <= sched_reserve, at_cap);
+    r_adm    <= admit(r_cls, ring_full_q, free_cells <= sched_reserve, at_cap, mc_full);
   end
 
   // FREE LIST
@@ -187,13 +195,21 @@ module ingress_buffer
   logic [4:0]        enq_queue;
   cell_t             enq_frame;
   logic [5:0]        enq_cells;
+  logic [7:0]        enq_mask;
   logic              voq_request, voq_start;
   logic [4:0]        lookup_queue;
   logic [4:0]        voq_queue;
-  logic [NQ-1:0]               head_valid;
+  logic [NQ+2:0]               head_valid;
 `ifndef SYNTHESIS
-  logic [NQ-1:0][LEN_W-1:0]    head_len;
+  // the port lanes take their lengths from the slots
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NQ+2:0][LEN_W-1:0]    head_len;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][2:0][LEN_W-1:0]  slot_len;
 `endif
+  logic [2:0]                  mc_hold, mc_split;
+  logic [2:0][7:0]             mc_mask;
+  logic [7:0][2:0]             slot_valid, slot_mc;
   cell_t                       start_frame;
   logic [5:0]                  start_tail_bytes;
   cell_t                       start_tail;
@@ -202,7 +218,7 @@ module ingress_buffer
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
     .len_read, .len_frame, .len_q, .len_cells, .len_tail,
-    .enq_valid, .enq_stall, .enq_queue, .enq_frame, .enq_cells,
+    .enq_valid, .enq_stall, .enq_queue, .enq_frame, .enq_cells, .enq_mask,
     .lookup_queue,
     .start_request(voq_request),
     .start(voq_start), .start_queue(voq_queue), .start_frame, .start_tail_bytes, .start_tail, .start_cells,
@@ -211,17 +227,19 @@ module ingress_buffer
 `ifndef SYNTHESIS
     .head_len,
 `endif
+    .mc_hold, .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc,
+`ifndef SYNTHESIS
+    .slot_len,
+`endif
     .pick(sf_pick), .pick_len(sf_pick_len)
   );
 
-  for (genvar d = 0; d < NDEST; d++) begin : g_head
-    for (genvar c = 0; c < 3; c++) begin : g_class
-      assign sf_head_valid[d][c] = head_valid[d * 3 + c];
+  // The eight port lanes see their slots, the host lane its own queues.
+  assign sf_head_valid = {head_valid[3 * HOST +: 3], slot_valid};
+  assign sf_head_mc    = slot_mc;
 `ifndef SYNTHESIS
-      assign sf_head_len[d][c]   = head_len[d * 3 + c];
+  assign sf_head_len   = {head_len[3 * HOST +: 3], slot_len};
 `endif
-    end
-  end
 
   // cut-through ring, one entry from classification to the end of its read
   typedef struct packed {
@@ -532,47 +550,156 @@ module ingress_buffer
   assign wfree_tail     = t_tail;
   assign wfree_cells    = t_ncells;
 
-  // copy sequencer, one destination a cycle
-  // The mask is shifted out from destination 0 while the queue number steps by three, so
-  // no encoder is needed. A frame takes one cycle per destination up to its highest.
-  logic        seq_busy;
+  // COPY SEQUENCER
+  // A frame end and the split of each multicast class wait in registers of their own,
+  // and the sequencer takes one job at a time, the frame end first. It walks the mask
+  // from destination 0, one a cycle, while the queue number steps by three, so no
+  // encoder is needed. A multicast frame (two or more of ports 0 to 7) is queued once
+  // on the multicast queue of its class before the walk, which then finds only the
+  // host. A split walks the lanes of the head's mask that its start did not take and
+  // drops a copy whose queue is at its cap, which one release event then takes off the
+  // frame's count.
+  logic        fe_pend, fe_multi;
+  logic [8:0]  fe_mask;
+  logic [1:0]  fe_class;
+  cell_t       fe_frame;
+  logic [5:0]  fe_cells;
+  logic [2:0]  sp_pend;
+  logic [2:0][7:0] sp_mask;
+  cell_t [2:0] sp_frame;
+  logic [2:0][5:0] sp_cells;
+
+  logic        seq_busy, seq_split, seq_multi;
   logic [8:0]  seq_mask;
+  logic [7:0]  seq_ports;
+  logic [1:0]  seq_class;
   logic [4:0]  seq_queue;
   cell_t       seq_frame;
   logic [5:0]  seq_cells;
+  logic [3:0]  seq_drops;
+  logic        seq_step, seq_drop, seq_done;
+  logic        seq_take_fe;
+  logic [2:0]  seq_take_sp;
+
+  logic        split_new;                    // a start or split of a multicast head
+  logic [1:0]  split_class;
+  logic [7:0]  split_rest;
+  logic        drop_event;                   // copies dropped in a split, for the release engine
+  logic [3:0]  drop_n;
+  cell_t       drop_head;
+  logic        drop_pop;
+
+  assign fe_multi = (fe_mask[7:0] & (fe_mask[7:0] - 8'd1)) != '0;
+  assign mc_hold  = sp_pend;
+
+  always_comb begin
+    seq_step    = seq_busy && !enq_stall;
+    seq_drop    = seq_step && !seq_multi && seq_split && seq_mask[0] && at_cap[seq_queue];
+    seq_done    = seq_step && !seq_multi && seq_mask[8:1] == '0;
+    seq_take_fe = !seq_busy && fe_pend;
+    seq_take_sp = '0;
+    if (!seq_busy && !fe_pend) begin
+      if (sp_pend[0])      seq_take_sp[0] = 1'b1;
+      else if (sp_pend[1]) seq_take_sp[1] = 1'b1;
+      else if (sp_pend[2]) seq_take_sp[2] = 1'b1;
+    end
+  end
 
   // An enqueue held by a start request keeps its fields, and the sequencer waits.
   always_ff @(posedge clk or posedge rst)
     if (rst)             enq_valid <= 1'b0;
-    else if (!enq_stall) enq_valid <= seq_busy && seq_mask[0];
+    else if (!enq_stall) enq_valid <= seq_busy && (seq_multi || (seq_mask[0] && !seq_drop));
 
   always_ff @(posedge clk)
     if (!enq_stall) begin
-      enq_queue <= seq_queue;
+      enq_queue <= seq_multi ? 5'(NQ) + 5'(seq_class) : seq_queue;
       enq_frame <= seq_frame;
       enq_cells <= seq_cells;
+      enq_mask  <= seq_ports;
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      seq_busy <= 1'b0;
-      seq_mask <= '0;
-    end else if (t_eof && t_sf_ok) begin
-      seq_busy <= 1'b1;
-      seq_mask <= a_mask;
-    end else if (seq_busy && !enq_stall) begin
-      seq_mask <= seq_mask >> 1;
-      seq_busy <= seq_mask[8:1] != '0;
+      fe_pend    <= 1'b0;
+      sp_pend    <= '0;
+      seq_busy   <= 1'b0;
+      seq_split  <= 1'b0;
+      seq_multi  <= 1'b0;
+      seq_mask   <= '0;
+      seq_drops  <= '0;
+      drop_event <= 1'b0;
+    end else begin
+      if (t_eof && t_sf_ok) fe_pend <= 1'b1;
+      else if (seq_take_fe) fe_pend <= 1'b0;
+
+      for (int c = 0; c < 3; c++)
+        if (split_new && split_class == 2'(c) && split_rest != '0) sp_pend[c] <= 1'b1;
+        else if (seq_done && seq_split && seq_class == 2'(c))     sp_pend[c] <= 1'b0;
+
+      if (seq_take_fe) begin
+        seq_busy  <= 1'b1;
+        seq_split <= 1'b0;
+        seq_multi <= fe_multi;
+        seq_mask  <= fe_multi ? {fe_mask[8], 8'b0} : fe_mask;
+        seq_drops <= '0;
+      end else if (seq_take_sp != '0) begin
+        seq_busy  <= 1'b1;
+        seq_split <= 1'b1;
+        seq_multi <= 1'b0;
+        seq_mask  <= {1'b0, seq_take_sp[0] ? sp_mask[0] : seq_take_sp[1] ? sp_mask[1] : sp_mask[2]};
+        seq_drops <= '0;
+      end else if (seq_step) begin
+        if (seq_multi) begin
+          seq_multi <= 1'b0;
+          seq_busy  <= seq_mask != '0;
+        end else begin
+          seq_mask  <= seq_mask >> 1;
+          seq_busy  <= seq_mask[8:1] != '0;
+          seq_drops <= seq_drops + 4'(seq_drop);
+        end
+      end
+
+      if (seq_done && seq_split && seq_drops + 4'(seq_drop) != '0) drop_event <= 1'b1;
+      else if (drop_pop)                                           drop_event <= 1'b0;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (t_eof && t_sf_ok) begin
-      seq_queue <= 5'(a_class);
-      seq_frame <= t_head;
-      seq_cells <= t_ncells;
-    end else if (seq_busy && !enq_stall) begin
+      fe_mask  <= a_mask;
+      fe_class <= a_class;
+      fe_frame <= t_head;
+      fe_cells <= t_ncells;
+    end
+    for (int c = 0; c < 3; c++)
+      if (split_new && split_class == 2'(c)) begin
+        sp_mask[c]  <= split_rest;
+        sp_frame[c] <= start_frame;
+        sp_cells[c] <= start_cells;
+      end
+
+    if (seq_take_fe) begin
+      seq_queue <= 5'(fe_class);
+      seq_class <= fe_class;
+      seq_frame <= fe_frame;
+      seq_cells <= fe_cells;
+      seq_ports <= fe_mask[7:0];
+    end else if (seq_take_sp != '0) begin
+      for (int c = 0; c < 3; c++)
+        if (seq_take_sp[c]) begin
+          seq_queue <= 5'(c);
+          seq_class <= 2'(c);
+          seq_frame <= sp_frame[c];
+          seq_cells <= sp_cells[c];
+        end
+    end else if (seq_step && !seq_multi) begin
       seq_queue <= seq_queue + 5'd3;
     end
+
+    if (seq_done && seq_split) begin
+      drop_n    <= seq_drops + 4'(seq_drop);
+      drop_head <= seq_frame;
+    end
+  end
 
   // CUT-THROUGH RING
   logic          ct_start, sf_start;
@@ -662,6 +789,7 @@ module ingress_buffer
   typedef struct packed {
     logic       is_ct;
     logic       empty;                       // no word was stored
+    logic [3:0] copies;                      // copies that the event takes off the count
     cell_t      head;
   } release_t;
 
@@ -670,6 +798,7 @@ module ingress_buffer
   logic [2:0]            rd_busy, rd_cell_ok, rd_lwait;
   logic [2:0][1:0]       rd_phase;
   logic [2:0][8:0]       rd_mask;
+  logic [2:1][3:0]       rd_copies;         // lanes of a store-and-forward reader's mask
   logic [7:0]            ct_idx;            // words issued by the cut-through reader
   logic [2:1][2:0]       sf_word;           // word within the current cell
   logic [2:1][2:0]       sf_last_bytes;
@@ -923,28 +1052,51 @@ module ingress_buffer
   // cycle later with the queue number registered beside it, which keeps the head update
   // within three cycles of the input register.
   logic       start_valid_in, start_sched_in;
-  logic [3:0] start_dest_in;
+  logic [8:0] start_lanes_in;
   logic [1:0] start_class_in;
-  logic       st_valid, st_sched;
-  logic [3:0] st_dest;
+  logic       st_valid, st_sched, st_mc, st_split;
+  logic [8:0] st_lanes;
   logic [1:0] st_class;
+
+  // A start whose lanes see the multicast head in their slots takes that head, and any
+  // other start the queue of its one lane. A head that is due to be split goes through
+  // the same lookup in a cycle that brings no start, with no lane.
+  logic [3:0] start_code;
+  logic [7:0] mc_column;
+  logic       start_mc, split_issue;
+  logic [1:0] split_pick;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [8:0] term;
+      for (int e = 0; e < 9; e++) term[e] = start_lanes_in[e] && (e & (1 << b)) != 0;
+      start_code[b] = |term;
+    end
+    for (int e = 0; e < 8; e++) mc_column[e] = slot_mc[e][start_class_in];
+    start_mc    = (start_lanes_in[7:0] & mc_column) != '0;
+    split_issue = mc_split != '0 && !start_valid_in && !st_split;
+    split_pick  = mc_split[0] ? 2'd0 : (mc_split[1] ? 2'd1 : 2'd2);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       start_valid_in <= 1'b0;
       st_valid       <= 1'b0;
+      st_split       <= 1'b0;
     end else begin
       start_valid_in <= start_valid;
       st_valid       <= start_valid_in;
+      st_split       <= split_issue;
     end
 
   always_ff @(posedge clk) begin
     start_sched_in <= start_sched;
-    start_dest_in  <= start_dest;
+    start_lanes_in <= start_lanes;
     start_class_in <= start_class;
     st_sched       <= start_sched_in;
-    st_dest        <= start_dest_in;
-    st_class       <= start_class_in;
+    st_lanes       <= split_issue ? 9'd0 : start_lanes_in;
+    st_class       <= split_issue ? split_pick : start_class_in;
+    st_mc          <= split_issue || start_mc;
     sq             <= lookup_queue;
   end
 
@@ -955,12 +1107,18 @@ module ingress_buffer
   assign rd_free   = ~(rd_busy | rel_wait);
   assign sf_free1  = rd_free[1];
   assign ct_start  = st_valid && st_sched && rd_free[0] && ct_head != ct_wr_seen;
-  assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
+  assign sf_start  = st_valid && !st_sched && st_lanes != '0 && st_class <= 2'd2 &&
                      head_valid[sq] && (rd_free[1] || rd_free[2]);
-  assign lookup_queue = queue_of(start_dest_in, start_class_in);
-  assign voq_request  = st_valid && !st_sched;
-  assign voq_start   = sf_start;
+  assign lookup_queue = split_issue ? 5'(NQ) + 5'(split_pick) :
+                        start_mc    ? 5'(NQ) + 5'(start_class_in) : queue_of(start_code, start_class_in);
+  assign voq_request  = (st_valid && !st_sched) || st_split;
+  assign voq_start   = sf_start || (st_split && head_valid[sq]);
   assign voq_queue = sq;
+
+  // the lanes of a multicast head that its start leaves, queued on their own queues
+  assign split_new   = (sf_start && st_mc) || (st_split && head_valid[sq]);
+  assign split_class = st_class;
+  assign split_rest  = mc_mask[st_class] & ~st_lanes[7:0];
 
   // release events
   // A reader keeps its frame's head cell until the engine takes its event, and the
@@ -969,8 +1127,16 @@ module ingress_buffer
   logic [1:0] rel_pick;
   release_t   rel_head;
 
-  assign rel_pick = rel_wait[0] ? 2'd0 : (rel_wait[1] ? 2'd1 : 2'd2);
-  assign rel_head = {rel_pick == 2'd0, rel_pick == 2'd0 && v_ct_empty, v_head[rel_pick]};
+  // The split's dropped copies come last, and take no reader.
+  assign rel_pick = rel_wait[0] ? 2'd0 : (rel_wait[1] ? 2'd1 : (rel_wait[2] ? 2'd2 : 2'd3));
+  always_comb
+    case (rel_pick)
+      2'd0:    rel_head = {1'b1, v_ct_empty, 4'd1, v_head[0]};
+      2'd1:    rel_head = {1'b0, 1'b0, rd_copies[1], v_head[1]};
+      2'd2:    rel_head = {1'b0, 1'b0, rd_copies[2], v_head[2]};
+      default: rel_head = {1'b0, 1'b0, drop_n, drop_head};
+    endcase
+  assign drop_pop = rel_pop && rel_pick == 2'd3;
 
   // release engine: a cut-through frame or the last copy goes back to the free list
   // An event is latched with its reference count and acted on in the next cycles. The
@@ -987,7 +1153,7 @@ module ingress_buffer
     if (ev_valid && !ev_load) begin
       if (ev.empty) begin
         ev_done = 1'b1;
-      end else if (ev.is_ct || ev_refs == 4'd1) begin
+      end else if (ev.is_ct || ev_refs == ev.copies) begin
         rfree_valid = 1'b1;
         ev_done     = rfree_ready;
       end else if (!refcnt_init && !len_read) begin
@@ -997,7 +1163,7 @@ module ingress_buffer
     end
   end
 
-  assign rel_pop     = !ev_valid && rel_wait != '0 && !len_read;
+  assign rel_pop     = !ev_valid && (rel_wait != '0 || drop_event) && !len_read;
   assign rfree_head  = ev.head;
 
   // FRAME TABLE
@@ -1026,7 +1192,7 @@ module ingress_buffer
   logic [5:0]       ev_cells;
 
   assign table_waddr = refcnt_init ? t_head : ev.head;
-  assign table_wdata = {refcnt_init ? copies : ev_refs - 4'd1, 1'b0, t_ncells, t_tail, t_len};
+  assign table_wdata = {refcnt_init ? copies : ev_refs - ev.copies, 1'b0, t_ncells, t_tail, t_len};
   assign table_raddr = len_read ? len_frame : rel_head.head;
   assign len_q       = table_q.len;
   assign len_cells   = table_q.cells;
@@ -1060,7 +1226,7 @@ module ingress_buffer
         if (gnt[r] && is_last[r])                rel_wait[r] <= 1'b1;
         else if (rel_pop && rel_pick == 2'(r))   rel_wait[r] <= 1'b0;
       ct_done <= rel_pop && rel_pick == 2'd0;
-      sf_done <= rel_pop && rel_pick != 2'd0;
+      sf_done <= rel_pop && (rel_pick == 2'd1 || rel_pick == 2'd2);
       ev_load <= rel_pop;
       if (rel_pop) begin
         ev_valid <= 1'b1;
@@ -1088,6 +1254,7 @@ module ingress_buffer
       rd_busy    <= '0;
       rd_phase   <= '0;
       rd_mask    <= '0;
+      rd_copies  <= '0;
       rd_head    <= '0;
       sf_last_bytes <= '0;
       sf_tail       <= '0;
@@ -1166,7 +1333,8 @@ module ingress_buffer
         sf_tail[sf_reader]       <= start_tail;
         sf_last_word[sf_reader]  <= start_tail_bytes[5:3] - 3'(start_tail_bytes[2:0] == '0);
         sf_in_tail[sf_reader]    <= start_cells == 6'd1;
-        rd_mask[sf_reader]    <= 9'd1 << st_dest;
+        rd_mask[sf_reader]    <= st_lanes;
+        rd_copies[sf_reader]  <= 4'($countones(st_lanes));
       end
     end
 
@@ -1240,7 +1408,7 @@ module ingress_buffer
 
   // REGISTERS AND COUNTERS
   assign count_event[0] = t_queued_ct || (t_eof && t_sf_ok);
-  assign count_event[1] = t_cap_drop;
+  assign count_event[1] = t_cap_drop || seq_drop;
   assign count_event[2] = t_res_drop;
   assign count_event[3] = t_cls_drop;
   assign count_event[4] = d_corrected;
@@ -1387,13 +1555,20 @@ module ingress_buffer
       assert (!(st_valid && st_sched && !ct_start))
         else $error("ingress_buffer %0d: cut-through start not expected", PORT);
       assert (!(st_valid && !st_sched && !sf_start))
-        else $error("ingress_buffer %0d: store-and-forward start not expected", PORT);
+        else $error("ingress_buffer %0d: store-and-forward start not expected (lanes %03x class %0d queue %0d)",
+                    PORT, st_lanes, st_class, sq);
       assert (!(to_pend && p_valid && !bind_pend))
         else $error("ingress_buffer %0d: classification result overrun", PORT);
       assert (!(cls_valid && (i_cls_valid || p_valid || to_pend || bind_now || ring_we)))
         else $error("ingress_buffer %0d: classification result replaced before it was used", PORT);
       assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
-      assert (!(t_eof && t_sf_ok && seq_busy)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
+      assert (!(t_eof && t_sf_ok && fe_pend)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
+      assert (!(split_new && split_rest != '0 && sp_pend[split_class]))
+        else $error("ingress_buffer %0d: split of class %0d overrun", PORT, split_class);
+      assert (!(seq_done && seq_split && drop_event && !drop_pop))
+        else $error("ingress_buffer %0d: dropped copies overrun", PORT);
+      assert (!(st_valid && !st_sched && (st_lanes & (st_lanes - 9'd1)) != '0 && !st_mc))
+        else $error("ingress_buffer %0d: start of several lanes without a multicast head", PORT);
       assert (!(ct_final_we && t_ct_idx != ct_ended[CT_W-1:0]))
         else $error("ingress_buffer %0d: cut-through frame ended out of ring order", PORT);
       assert (!(info_we && (ring_we || ring_we2)))

@@ -10,6 +10,7 @@ module fabric
   input  ticks_t [7:0][3:0]            gate_close,
 
   input  logic   [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
+  input  logic   [8:0][7:0][2:0]       sf_head_mc,      // [ingress][lane][class], multicast head
 `ifndef SYNTHESIS
   input  logic   [8:0][8:0][2:0][10:0] sf_head_len,     // for the length check only
 `endif
@@ -19,7 +20,7 @@ module fabric
   input  logic   [8:0][8:0]            ct_head_mask,
   output logic   [8:0]                 start_valid,
   output logic   [8:0]                 start_sched,
-  output logic   [8:0][3:0]            start_dest,
+  output logic   [8:0][8:0]            start_lanes,
   output logic   [8:0][1:0]            start_class,
   input  logic   [8:0]                 ct_done,
   input  logic   [8:0]                 sf_done,
@@ -117,6 +118,7 @@ module fabric
   logic   [8:0][8:0] prop_ingress;
   logic   [8:0][1:0] prop_class;
   logic   [8:0][3:0] prop_index;
+  logic   [8:0]      prop_mc, prop_join;
   logic   [8:0]      refusals;
   logic   [8:0]      sf_grant;
   logic   [8:0]      reader_free;
@@ -142,14 +144,18 @@ module fabric
   logic [8:0][8:0][2:0] lane_pick;           // [lane][ingress][class]
 
   for (genvar e = 0; e < 9; e++) begin : g_arb
-    logic   [8:0][2:0]            lane_head_valid;
+    logic   [8:0][2:0]            lane_head_valid, mc_a;
     logic   [8:0][LEN_W-1:0]      lane_pick_len;
 
     always_ff @(posedge clk_core or posedge rst_core)
-      if (rst_core)
+      if (rst_core) begin
         lane_head_valid <= '0;
-      else
-        for (int i = 0; i < 9; i++) lane_head_valid[i] <= sf_head_valid[i][e];
+        mc_a            <= '0;
+      end else
+        for (int i = 0; i < 9; i++) begin
+          lane_head_valid[i] <= sf_head_valid[i][e];
+          mc_a[i]            <= (e == HOST) ? 3'b000 : sf_head_mc[i][e % 8];
+        end
 
     always_ff @(posedge clk_core)
       for (int i = 0; i < 9; i++) lane_pick_len[i] <= (e == HOST) ? '0 : sf_pick_len[i][e % 8];
@@ -171,6 +177,7 @@ module fabric
       .open_a         (open_a[e][2:0]),
       .close_a        (close_a[e][2:0]),
       .head_valid     (lane_head_valid),
+      .head_mc        (mc_a),
 `ifndef SYNTHESIS
       .head_len       (lane_head_len),
 `endif
@@ -189,6 +196,8 @@ module fabric
       .prop_ingress   (prop_ingress[e]),
       .prop_class     (prop_class[e]),
       .prop_index     (prop_index[e]),
+      .prop_mc        (prop_mc[e]),
+      .prop_join      (prop_join[e]),
       .refused        (refusals[e])
     );
   end
@@ -400,6 +409,7 @@ module fabric
   // compared by index, which keeps the choice to a few levels of logic.
   logic [8:0] eligible, avail, choose, choose_port;
   logic [8:0] turn;                           // one-hot pointer
+  logic [8:0] mc_hold;                        // ports whose multicast heads are held back
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) turn <= 9'd1;
@@ -408,7 +418,7 @@ module fabric
   always_comb begin
     for (int e = 0; e < 9; e++)
       eligible[e] = prop_valid[e] && lane_free[e] && lane_settled[e] && !sched_wait[e] &&
-                    open_a[e][prop_class[e]];
+                    open_a[e][prop_class[e]] && !(prop_mc[e] && (prop_ingress[e] & mc_hold) != '0);
 
     for (int i = 0; i < 9; i++) avail[i] = reader_free[i] && !chosen_port[i];
 
@@ -416,7 +426,8 @@ module fabric
       logic [8:0] free_port, rival;
       for (int i = 0; i < 9; i++) free_port[i] = prop_ingress[e][i] && avail[i];
       for (int f = 0; f < 9; f++)
-        rival[f] = f != e && eligible[f] && prop_index[f] == prop_index[e] && (f < e || turn[f]);
+        rival[f] = f != e && eligible[f] && prop_index[f] == prop_index[e] && (f < e || turn[f]) &&
+                   !(prop_join[e] && prop_join[f] && prop_class[f] == prop_class[e]);
       choose[e] = eligible[e] && |free_port && (turn[e] || !(|rival));
     end
 
@@ -436,21 +447,25 @@ module fabric
       chosen_port <= choose_port;
     end
 
+  logic [8:0] chosen_mc;
+
   always_ff @(posedge clk_core) begin
     chosen_ingress <= prop_ingress;
     chosen_class   <= prop_class;
+    chosen_mc      <= prop_mc;
   end
 
   // STORE-AND-FORWARD GRANTS
   logic [8:0]      port_ok, lane_ok;
-  logic [8:0][3:0] sf_dest;
+  logic [8:0][8:0] sf_lanes;
   logic [8:0][1:0] sf_class;
+  logic [8:0]      sf_mc;
 
   // Lanes being bound for a scheduled frame need no test here: the port was
   // still requesting in the cycle before, so they are all in sched_wait. An
-  // ingress port has at most one chosen lane, so the port's own test is
-  // applied once after its lanes are gathered, and its lane and class are
-  // gathered with ORs.
+  // ingress port has one chosen lane, or the joined lanes of one multicast
+  // head, so the port's own test is applied once after its lanes are
+  // gathered, and its class is gathered with ORs.
   always_comb begin
     for (int i = 0; i < 9; i++) port_ok[i] = reader_free[i] && !sched_go_r[i];
 
@@ -465,11 +480,8 @@ module fabric
       logic [8:0] lanes;
       for (int e = 0; e < 9; e++) lanes[e] = lane_ok[e] && chosen_ingress[e][i];
       sf_start[i] = port_ok[i] && |lanes;
-      for (int b = 0; b < 4; b++) begin
-        logic [8:0] term;
-        for (int e = 0; e < 9; e++) term[e] = lanes[e] && (e & (1 << b)) != 0;
-        sf_dest[i][b] = port_ok[i] && |term;
-      end
+      sf_lanes[i] = port_ok[i] ? lanes : '0;
+      sf_mc[i]    = port_ok[i] && |(lanes & chosen_mc);
       for (int b = 0; b < 2; b++) begin
         logic [8:0] term;
         for (int e = 0; e < 9; e++) term[e] = lanes[e] && chosen_class[e][b];
@@ -483,14 +495,31 @@ module fabric
     if (rst_core) begin
       start_valid <= '0;
       start_sched <= '0;
-      start_dest  <= '0;
+      start_lanes <= '0;
       start_class <= '0;
     end else begin
       start_valid <= sf_start | sched_go_r;
       start_sched <= sched_go_r;
-      start_dest  <= sf_dest;
+      start_lanes <= sf_lanes;
       start_class <= sf_class;
     end
+
+  // MULTICAST HOLD
+  // After a start of a multicast head, no lane is chosen for a multicast head
+  // of that ingress port for as long as a started lane settles. A lane that
+  // did not join may still propose the head that has just left its slot.
+  logic [8:0][3:0] mc_hold_count;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      mc_hold_count <= '0;
+      mc_hold       <= '0;
+    end else
+      for (int i = 0; i < 9; i++) begin
+        if (sf_mc[i])                    mc_hold_count[i] <= 4'd8;
+        else if (mc_hold_count[i] != '0) mc_hold_count[i] <= mc_hold_count[i] - 4'd1;
+        mc_hold[i] <= sf_mc[i] || mc_hold_count[i] > 4'd1;
+      end
 
   // CROSSBAR
   // Binding takes effect at the same edge as the start, so the next cycle

@@ -14,6 +14,7 @@ module fabric_arbiter
   input  logic   [2:0]                 open_a,
   input  ticks_t [2:0]                 close_a,
   input  logic   [8:0][2:0]            head_valid,   // [ingress][class]
+  input  logic   [8:0][2:0]            head_mc,      // the head is a multicast head
 `ifndef SYNTHESIS
   input  logic   [8:0][2:0][LEN_W-1:0] head_len,     // for the length check only
 `endif
@@ -34,6 +35,8 @@ module fabric_arbiter
   output logic   [8:0]                 prop_ingress, // one-hot
   output logic   [1:0]                 prop_class,
   output logic   [3:0]                 prop_index,   // prop_ingress as a number
+  output logic                         prop_mc,      // a multicast head
+  output logic                         prop_join,    // a multicast head within the join limit
   output logic                         refused       // a head refused for the first time
 );
 
@@ -44,6 +47,7 @@ module fabric_arbiter
   // backward step of core time, and stops once below -32.
   localparam logic signed [Q_W-1:0] Q_IDLE = Q_W'(-64);
   localparam int HORIZON_ROOM = 3200 - (4 + WIRE_OVERHEAD) - G2W_TICKS - 12;
+  localparam int JOIN_TICKS   = 1536;             // the transmit FIFO takes the whole copy
 
   // Short compares and max(n, 60) are written as plain logic, because the
   // mapper would give each its own carry chain. The buffers apply max(n, 60)
@@ -70,6 +74,8 @@ module fabric_arbiter
   logic            any_t1, valid_t2;          // a head is in T1, in T2 with its length and not dropped by a grant
   logic            flush_t1;                  // the pick in T1 was made in a grant cycle
   logic [1:0]      steady;                    // pick_t1 equalled pick_t2 one and two cycles ago
+  logic            mc_t2;                     // the head in T2 is a multicast head
+  logic            join_t2;
 
   // GRANT COPY
   // The round-robin pointer, the refusal counts and the backlog take the
@@ -129,6 +135,7 @@ module fabric_arbiter
       pick_t1  <= '0;
       pick_t2  <= '0;
       pick_t3  <= '0;
+      mc_t2    <= 1'b0;
       class_t1 <= '0;
       class_t2 <= '0;
       any_t1   <= 1'b0;
@@ -148,6 +155,7 @@ module fabric_arbiter
       pick_t3  <= pick_t2;
       class_t1 <= class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
       class_t2 <= class_t1;
+      mc_t2    <= (pick_t1 & head_mc) != '0;
       if (started)
         for (int i = 0; i < 9; i++)
           rr_mask[started_class][i] <= (started_ingress & ((9'd1 << i) - 9'd1)) != '0;
@@ -208,14 +216,16 @@ module fabric_arbiter
     // The two compares are written as subtractions, so that each is a carry
     // chain behind the adder's chain rather than a tree of LUTs. Only their
     // borrows are used.
-    logic [13:0] close_left, horizon_left;
+    logic [13:0] close_left, horizon_left, join_left;
     logic        unused;
 
-    assign unused = ^{close_left[12:0], horizon_left[12:0]};
+    assign unused = ^{close_left[12:0], horizon_left[12:0], join_left[12:0]};
 
     assign need_t2      = 13'(backlog_t2) + 13'(len60_t2);
     assign close_left   = {1'b0, room_t2} - {1'b0, need_t2};
     assign horizon_left = 14'(HORIZON_ROOM) - {1'b0, need_t2};
+    assign join_left    = 14'(JOIN_TICKS) - {1'b0, need_t2};
+    assign join_t2      = !far_t2 && !join_left[13];
 
     // A room of 8,192 or more takes any frame. Its flag is formed in T2 to
     // keep it out of the subtraction's path.
@@ -278,6 +288,7 @@ module fabric_arbiter
     assign pass_t2   = valid_t2;
     assign fail_t2   = 1'b0;
     assign pick_head = '0;
+    assign join_t2   = 1'b0;                  // the host never joins
 
     logic unused;
     assign unused = ^{close_base, step, book_shift, close_a, pick_len, sched_load, sched_end, sched_next};
@@ -306,11 +317,15 @@ module fabric_arbiter
       prop_ingress <= '0;
       prop_class   <= '0;
       prop_index   <= '0;
+      prop_mc      <= 1'b0;
+      prop_join    <= 1'b0;
     end else begin
       prop_valid   <= pass_t2 && !grant;
       prop_ingress <= ingress_t2;
       prop_class   <= class_t2;
       prop_index   <= index_t2;
+      prop_mc      <= mc_t2;
+      prop_join    <= mc_t2 && join_t2;
     end
 
   // REFUSALS

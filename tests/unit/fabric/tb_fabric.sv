@@ -75,7 +75,8 @@ module tb_fabric;
   logic   [8:0]                 ct_head_valid = '0;
   logic   [8:0][8:0]            ct_head_mask = '0;
   logic   [8:0]                 start_valid, start_sched;
-  logic   [8:0][3:0]            start_dest;
+  logic   [8:0][8:0]            start_lanes;
+  logic   [8:0][3:0]            start_dest;            // the one lane of start_lanes
   logic   [8:0][1:0]            start_class;
   logic   [8:0]                 ct_done = '0;
   logic   [8:0]                 sf_done = '0;
@@ -93,10 +94,17 @@ module tb_fabric;
   fabric dut (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .start_valid, .start_sched, .start_dest, .start_class, .ct_done, .sf_done,
+    .sf_head_mc('0),
+    .start_valid, .start_sched, .start_lanes, .start_class, .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
+
+  always_comb
+    for (int i = 0; i < 9; i++) begin
+      start_dest[i] = '0;
+      for (int e = 0; e < 9; e++) if (start_lanes[i][e]) start_dest[i] = 4'(e);
+    end
 
   // RESULT BOOKKEEPING
   longint cycle = 0;                        // rising edges so far

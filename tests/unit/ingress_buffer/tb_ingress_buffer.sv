@@ -80,7 +80,7 @@ module tb_ingress_buffer;
     .clk_core(clk), .rst_core, .arst,
     .in_valid, .in_lane, .in_status, .cls_valid, .cls, .in_drop,
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .start_valid, .start_sched, .start_dest, .start_class, .ct_done, .sf_done,
+    .sf_head_mc(), .start_valid, .start_sched, .start_lanes(9'd1 << start_dest), .start_class, .ct_done, .sf_done,
     .lane_ready, .xout, .err_uncorrectable,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
@@ -140,6 +140,7 @@ module tb_ingress_buffer;
   logic [8:0]  f_mask   [MAXF];
   bit          f_sched  [MAXF];
   bit          f_queued [MAXF];              // expected to be read
+  int          f_last_start [MAXF] = '{default: -100};
   bit          f_err    [MAXF];              // XK_LAST must carry err
   bit          f_ecc2   [MAXF];              // one word may be corrupt, err required
   int          f_copies [MAXF];
@@ -581,7 +582,9 @@ module tb_ingress_buffer;
       if (fabric_on && !started && sf_busy < 2)
         for (int i = 1; i <= NQ && !started; i++) begin
           q = (sf_rr + i) % NQ;
+          // a multicast head leaves the other lanes' slots three cycles after a start
           if (sf_head_valid[q / 3][q % 3] && sf_enable[q] && cycle - last_start[q] > 4
+              && (sfq_tail[q] == sfq_head[q] || cycle - f_last_start[sfq[q][sfq_head[q] % QDEPTH]] > 4)
               && ln_id[q / 3] < 0 && !ct_wait[q / 3]) begin
             if (sfq_tail[q] == sfq_head[q]) begin
               error($sformatf("queue %0d shows a head with no frame expected", q));
@@ -598,6 +601,7 @@ module tb_ingress_buffer;
               f_starts[id]++;
               sf_busy++;
               last_start[q]  = cycle;
+              f_last_start[id] = cycle;
               pending_q      = q;
               pending_at     = cycle;
               pending_pushes = sfq_pushes[q];

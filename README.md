@@ -91,14 +91,12 @@ Parts not yet built:
 
 - 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. No top-level 802.1CB scenario exists.
 - The host frame path (trapped gPTP frames to the host, host frames to a port, egress timestamps). The host's lane drains what reaches it.
-- Store-and-forward multicast with one read for every lane of a mask: designed in the fabric, ingress buffer and transmit port notes and in `model/buffer_multicast.m`, not built.
 - Per-stream policing counters, the gate-level smoke test, the four-state run of the whole chip, coverage and the full-size seed runs of `make release` (their targets say so and fail).
 
 Misses:
 
 - `clk_core` and `clk_tx` miss their targets on the routed design: 62.04 and 58.72 MHz against 78.125, 78.24 and 87.82 MHz against 125 on seeds 1 and 2 of the timing-driven flow (c429fdc). Their worst paths ran from merged reset synchronizers across the die (fixed in 94f1e63, whose routing did not converge, run E). Earlier in the same runs the untimed flow showed the transmit FIFO's Gray decode built as a chain of nine LUTs and the eight buffers' lane-ready registers merged into one (fixed in bb809a4; the placer's estimate rose by 10 to 15% on both clocks). What limits the clocks after these fixes is not known yet (`runs/2026-12-23-integrated-structure.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`). On the netlist of b2c2493 the same hook legalised in 2 to 9 minutes.
-- Store-and-forward multicast at line rate from one ingress port is not sustained, because each copy is a separate read (`doc/design_review.rst`, row 12). `sf_multicast` fails and is listed in `tests/known_failures.txt`. The rule for a multicast frame when only some of its queues are full is not in `doc/spec.rst`.
 - The whole `time_unit` misses `clk_tx` out of context (159.08 and 154.23 MHz against 166.7 at 4a27aa0). Its parts timed alone (`engine_site`, `time_base`) meet it.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). Since bfb143d a class open in every entry of the list in force is reported open to the cycle end, so a class open all cycle passes a maximum frame (room of 1,969 ticks or more in `tests/unit/engine_runs`). That test came with the change, not from the note alone.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,246 against 1,200 per port (9d98965), transmit port 960 against 950 (4a27aa0, its tick copy adds a 32-bit carry chain per port). The whole switch synthesizes to 55,555 LUT4 positions against an estimate of 53,300 (c429fdc).
@@ -117,7 +115,7 @@ Weaknesses found and not yet fixed:
 - The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later. A `TIME_CAPTURE` right after a rate write can include up to 16 ticks at the old rate. After a `clk_tx` reset the core keeps its old swap-pending flag for 18 to 25 ticks, so a table write in that time is dropped and flagged when a swap was pending.
 - `xrst_tx` reaches each engine site in one tick from its synchronizer. A late release is harmless since 0c3c876 (row 32), but the path crosses the die.
 - The scheduled reserve of the ingress buffer is checked only at admission. An admitted store-and-forward frame can leave 29 free cells of the 52 reserved, exactly what conforming scheduled traffic needs at a `CT_DELAY` of 212 to 268 ticks, and the bound relies on a release time that no test measures (`doc/budgets.rst`).
-- A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
+- A multicast head whose lanes are busy or closed holds its multicast queue for 76 cycles before its copies go to the lane queues, and each of those copies is then a read of its own. The fabric holds every multicast head of an ingress port for 8 cycles after a multicast start of that port, whatever its class. A multicast head can leave a lane's slot through a start on other lanes, and the lane's refusal count flag for the slot then stays set, so the next head of that slot may go uncounted in fabric register 0x02. A split copy dropped at the cap and a frame refused at the cap in the same cycle count once in buffer register 0x11. None of these has a directed test.
 - 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and row 38 leaves 57 ns of it for a read slot. The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
 - The time unit's per-engine look-ahead views and their registers toward the converter have no reset and are unknown for up to three ticks after reset in a four-state simulation. The read data registers of the ingress buffer and the verdict register of the classifier have no reset either; each is sampled only with its valid or acknowledge.
 - The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (about 390 at most).
