@@ -95,17 +95,19 @@ The write port needs one 64-bit word per 8 bytes, or one word every 5 core cycle
 Store-and-forward multicast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hard case is port 0 receiving 64-byte best-effort frames back to back with a mask of ports 1 to 7, which are otherwise idle. A frame arrives every 52.5 core cycles, and a copy of it takes 10 read slots (``XK_HDR0``, ``XK_HDR1`` and 8 data words). As built, each copy is a read of its own, so the seven copies need 70 slots per frame (56 for the data words alone) where the read port has 52.5, and the two store-and-forward readers at the lane rate of 1.25 Gb/s carry fewer than half of them. The queues then reach their cap and whole frames are dropped.
+The hard case is port 0 receiving 64-byte best-effort frames back to back with a mask of ports 1 to 7, which are otherwise idle. A frame arrives every 52.5 core cycles, and a copy of it takes 10 read slots (``XK_HDR0``, ``XK_HDR1`` and 8 data words). With a read for each copy, the seven copies would need 70 slots per frame (56 for the data words alone) where the read port has 52.5, and the two store-and-forward readers at the lane rate of 1.25 Gb/s would carry fewer than half of them. Before the joined start was built the queues therefore reached their cap and whole frames were dropped (``sf_multicast`` lost 798 of 2,100 copies at 231c3cd).
 
-With the joined start (``doc/units/fabric.rst``, Store-and-forward multicast, not built) the frame is read once for all seven lanes:
+With the joined start (``doc/units/fabric.rst``, Store-and-forward multicast) the frame is read once for all seven lanes:
 
-- The frame is queued once on the multicast queue of its class and shows in the slots of lanes 1 to 7 in one cycle. Its joined start comes about 25 cycles after its end at the buffer (the enqueue, six cycles to the head, nine to ``start_valid``), well inside the 52.5 cycles to the next frame.
+- The frame is queued once on the multicast queue of its class and shows in the slots of lanes 1 to 7 in one cycle. Its joined start comes about 26 cycles after its end at the buffer (a cycle in the sequencer's job register, the enqueue, six cycles to the head, nine to ``start_valid``), well inside the 52.5 cycles to the next frame.
 - One read of 10 slots serves the seven copies, 19% of the read port and one store-and-forward reader.
 - Every lane sends one 84-tick frame per 84 ticks, so its backlog stays below one frame and far under the join limit of 1,536 ticks (``doc/units/tx_port.rst``, Transmit FIFO).
 
 When one port of the mask is also loaded by another ingress port beyond its line rate, its backlog passes the join limit and its copies go to its own queue at each joined start. Each frame then takes 20 slots, 38% of the read port, and the copies that its egress cannot carry are dropped at its cap, which the requirement allows for an oversubscribed egress. The other six ports stay at line rate. A closed gate on one port has the same effect for as long as it is closed.
 
 Scheduled traffic keeps its guarantees, because the cut-through reader keeps priority in every read slot, a lane with a scheduled request starts no store-and-forward frame, and every joined copy passes the guard band of its own lane.
+
+At 9934faf ``sf_multicast`` sends every copy once and in order, 2,100 of 2,100 in the short run and 11,200 of 11,200 at full length, with no frame dropped at the cap or for the reserve. ``sched_phase`` and ``line_rate`` give the same figures as before the change (995 to 1,002 ns and 7 ns of variation over 596 frames, 16,000 of 16,000 frames).
 
 Cells
 -----
@@ -231,12 +233,14 @@ The switch uses 195 of the 208 DP16KD at 960803b. A port's cycle table is 512 x 
      - 2
    * - Host frame path (not built), the host interface figure of the table above
      - 4
-   * - Store-and-forward multicast (not built)
+   * - Store-and-forward multicast
      - 0
    * - Total
      - 201 of 208
 
-The multicast design adds no block. Its queues fit in the queue RAMs that the buffer has, its masks take six DPR16X4 a buffer, and the transmit FIFO, at 2 KiB, is already large enough to take a whole copy behind the join limit. A separate frame buffer of one block at each egress would bring the total to 209, one more than the device has.
+The multicast design adds no block, and the switch still uses 195 of the 208 DP16KD at 9934faf. Its queues fit in the queue RAMs that the buffer has, its masks take eight DPR16X4 a buffer, and the transmit FIFO, at 2 KiB, is already large enough to take a whole copy behind the join limit. A separate frame buffer of one block at each egress would bring the total to 209, one more than the device has.
+
+It costs logic instead. Each ingress buffer grows from 2,165 to 3,157 cells and the fabric from 10,563 to 11,079, synthesized alone (fbbc72f against 9934faf, ``doc/units/ingress_buffer.rst`` and ``doc/units/fabric.rst``), about 8,450 cells for the switch. The whole switch synthesizes to 64,103 LUT4 positions (5,052 CCU2C counted twice), 1,105 DPR16X4 and 56,785 flip-flops at 9934faf, 77% of the device's LUT4s, against the estimate of 53,300.
 
 Pins
 ----

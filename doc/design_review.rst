@@ -70,8 +70,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 12
      - Store-and-forward multicast: port 0 receives 64-byte frames at line rate with a default mask of ports 1 to 7. Each copy is a separate read, so the seven copies need 56 word slots per frame where the read port has 52.5, and two readers cover fewer than half of the copies.
      - major
-     - Designed and not built. A multicast frame is queued once per class and shown to every lane of its mask in one cycle. The lanes that pass their own guard band and join limit in the same cycle are started together on one read, and every other copy is queued on its own lane's queue at that start. The transmit FIFO takes the whole copy behind the join limit, so no separate egress buffer is needed (``doc/units/fabric.rst`` and ``doc/units/ingress_buffer.rst``, Store-and-forward multicast and Multicast queues; ``doc/budgets.rst``, Store-and-forward multicast and Block RAM). Unicast store-and-forward and scheduled multicast are not affected. The design has not been through a review of its own.
-     - top-level ``sf_multicast``, listed in ``tests/known_failures.txt``. It fails on the RTL of 7ae763c with 798 of 2,100 copies lost in the short run and 6,006 of 11,200 in the full run. Listed as a known issue
+     - A multicast frame is queued once per class and shown to every lane of its mask in one cycle. The lanes that pass their own guard band and join limit in the same cycle are started together on one read, and every other copy is queued on its own lane's queue at that start. The transmit FIFO takes the whole copy behind the join limit, so no separate egress buffer is needed (``doc/units/fabric.rst`` and ``doc/units/ingress_buffer.rst``, Store-and-forward multicast and Multicast queues; ``doc/budgets.rst``, Store-and-forward multicast and Block RAM). Building it fixed the lanes of a head at its load and made the next head wait for the split of the last, both in ``model/buffer_multicast.m``. Unicast store-and-forward and scheduled multicast are not affected. The design has not been through a review of its own.
+     - top-level ``sf_multicast``. It failed on the RTL of 7ae763c with 798 of 2,100 copies lost in the short run and 6,006 of 11,200 in the full run, and passes at 9934faf with no copy lost in either. ``model/buffer_multicast.m`` passes and its four broken variants fail
    * - 13
      - A ``clk_tx`` soft reset cleared the tick count, so a frame queued with a release near 10^9 ticks waited about 8 s and blocked its port.
      - major

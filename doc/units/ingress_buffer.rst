@@ -712,6 +712,7 @@ Seed 2 on the same netlists gives 116.24 MHz before and 120.71 MHz after. The ei
 Limits and open points
 ----------------------
 
+- With the multicast queues the unit costs 3,157 cells at 9934faf against 2,165 at fbbc72f, the same RTL without them, both synthesized alone with the flow of the fabric note (LUT4 2,629 against 1,781, CCU2C 153 against 105, DPR16X4 37 against 29, flip-flops 2,248 against 1,791, 19 DP16KD either way). ``buffer_voq`` alone goes from 532 to 1,241: the 24 slots with their side flag, quiet count and valid register, the lengths selected by side, the held flags, the multicast heads and their mask RAM. The rest is the job registers of the sequencer, the start lookup, the split and the release by copies. Out of context it reaches 114.22 and 115.37 MHz on seeds 1 and 2 against 118.71 MHz on seed 1 at fbbc72f, above the 104.2 MHz of its constraint. Hold was not checked.
 - The unit costs 2,164 cells at 207eca0, where the input registers of the picks and the starts added 32 flip-flops (2,146 at 960803b, 1,957 at 1712bbf), against a target of 1,750. Out of context it reaches 121.83, 105.67 and 121.68 MHz on seeds 1 to 3 at 207eca0 against 122.58, 120.71 and 121.49 MHz at b2c2493 (fabric note, Registers at both ends). About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 291 are the head registers of the 27 queues (27 valid flags and the 24 lengths that a gated lane can ask for) and 88 the picked lengths of the eight gated lanes.
 - On seed 3 the static placer does not converge on the netlist of 1712bbf (see Timing and resources).
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.

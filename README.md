@@ -41,19 +41,19 @@ Figures name the commit they come from. The whole switch fits the device and rou
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 231c3cd |
-| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`) | 231c3cd |
-| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 231c3cd |
-| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | missed: `sf_multicast` loses 798 of 2,100 copies (short) and 6,006 of 11,200 (full length); the fix is designed, not built | 231c3cd |
-| Top-level scenarios, full length | all pass | 21 of 22 with the RTL's simulation assertions on (`--assert`); `sf_multicast` fails and is listed | 231c3cd |
-| Top-level scenarios in CI (short) | all pass | 7 of 8, the eighth the listed miss `sf_multicast` | 231c3cd |
-| Unit tests (`make test`) | all pass | 329 checks pass, with one listed miss, `sf_multicast` among the short top-level runs (`tests/known_failures.txt`) | 1d2f328 (RTL of 231c3cd) |
-| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 22,931 (design of b9ee8fe); all 10 broken variants fail | 7f76b45, b9ee8fe |
+| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`), the same at 9934faf | 231c3cd, 9934faf |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length), the same at 9934faf | 231c3cd, 9934faf |
+| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports: `sf_multicast` sends 2,100 of 2,100 copies (short) and 11,200 of 11,200 (full length), once each and in order, where 231c3cd lost 798 and 6,006. No scenario loads one port of the mask from another ingress port | 9934faf |
+| Top-level scenarios, full length | all pass | 22 of 22 with the RTL's simulation assertions on (`--assert`) | 9934faf |
+| Top-level scenarios in CI (short) | all pass | 8 of 8 | 9934faf |
+| Unit tests (`make test`) | all pass | 330 checks pass, no listed miss | 9934faf |
+| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 116,739 (the design as built); all 11 broken variants fail | 7f76b45, 0486447 |
 | Logic on the device | fits | 77% of the logic cells (`TRELLIS_COMB 64199/83640`), 62% of the flip-flops, 195 of 208 block RAMs | c429fdc |
-| Logic after synthesis | about 53,300 LUTs | 55,555 LUT4 positions (4,612 CCU2C counted twice), 1,041 LUT RAMs, 52,215 flip-flops; 54,851 and 44,282 at 960803b before the structural changes | c429fdc |
+| Logic after synthesis | about 53,300 LUTs | 64,103 LUT4 positions (5,052 CCU2C counted twice), 1,105 LUT RAMs, 56,785 flip-flops at 9934faf, with store-and-forward multicast; 55,555 LUT4 positions (4,612 CCU2C counted twice), 1,041 LUT RAMs, 52,215 flip-flops; 54,851 and 44,282 at 960803b before the structural changes | 9934faf, c429fdc |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Timing-driven placement and routing without regions (the flow of `make pnr`): seeds 1 and 2 routed with no overuse after 478 and 412 router2 iterations, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz (met). The worst path of each clock was a reset synchronizer that synthesis had merged across units, kept since 94f1e63. On that netlist the placer's estimate of `clk_tx` rose to about 98 MHz and that of `clk_core` fell to 52 to 58 MHz, and routing did not converge in 435 iterations (run E). Untimed, seed 2: 51.96 and 75.17 MHz. Seeds 3 and 4 not run (`runs/2026-12-23-integrated-structure.md`) | c429fdc |
 | Hold | met | no violation listed on seeds 1 and 2 of the timing-driven flow. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
-| Out of context, a third above each clock | met | met, each on its branch before the merge: `engine_site` 183.65 and 189.18 MHz on `clk_tx` (0c3c876), `time_base` 168.80 and 170.71 MHz on `clk_tx`, 158.30 and 158.05 MHz on `clk_core` (0c3c876), `register_tree` 296.91 MHz (b6e1d8b), fabric 126.26, 125.13, 133.58 MHz, ingress buffer 121.83, 105.67, 121.68 MHz and `tx_port` 122.29, 117.10, 107.84 MHz on `clk_core` and 171.82, 187.30, 167.11 MHz on `clk_tx` (207eca0), classifier 131.27 and 129.17 MHz (9d98965), `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz (0e500b5). Missed: the whole `time_unit` on `clk_tx`, 159.08 and 154.23 MHz against 166.7 (4a27aa0). The merged tree was not run again | listed |
+| Out of context, a third above each clock | met | met, each on its branch before the merge: `engine_site` 183.65 and 189.18 MHz on `clk_tx` (0c3c876), `time_base` 168.80 and 170.71 MHz on `clk_tx`, 158.30 and 158.05 MHz on `clk_core` (0c3c876), `register_tree` 296.91 MHz (b6e1d8b), fabric 126.26, 125.13, 133.58 MHz, ingress buffer 121.83, 105.67, 121.68 MHz and `tx_port` 122.29, 117.10, 107.84 MHz on `clk_core` and 171.82, 187.30, 167.11 MHz on `clk_tx` (207eca0), classifier 131.27 and 129.17 MHz (9d98965), with store-and-forward multicast fabric 129.42 MHz (seed 1), ingress buffer 114.22 and 115.37 MHz and `tx_port` 119.59 MHz on `clk_core` and 180.34 MHz on `clk_tx` (seed 1) (9934faf), `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz (0e500b5). Missed: the whole `time_unit` on `clk_tx`, 159.08 and 154.23 MHz against 166.7 (4a27aa0). The merged tree was not run again | listed |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 650 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed (`make ci` 648 s) | bfa6a03 |
 | Grade 7 | same pins and rates | not started | |
@@ -81,7 +81,7 @@ The scenarios of the top-level testbench, each run full length at 231c3cd with t
 | `discard_sweep` | a scheduled frame released across the limit behind a frame dropped as late | pass |
 | `pps` | PPS_OUT at each second at the pin, PPS_IN captured | pass |
 | `mdio` | clause 22 reads and writes on both masters against a PHY model at the pins | pass |
-| `sf_multicast` | 64-byte frames from port 0 to ports 1 to 7 at line rate, every copy once and in order | fail (listed miss) |
+| `sf_multicast` | 64-byte frames from port 0 to ports 1 to 7 at line rate, every copy once and in order | pass at 9934faf (failed at 231c3cd) |
 
 Every scenario that reads counters compares every unit's counters with the reference model's counts at its end (3,221 compared over 15 scenarios at 231c3cd).
 
@@ -97,9 +97,10 @@ Misses:
 
 - `clk_core` and `clk_tx` miss their targets on the routed design: 62.04 and 58.72 MHz against 78.125, 78.24 and 87.82 MHz against 125 on seeds 1 and 2 of the timing-driven flow (c429fdc). Their worst paths ran from merged reset synchronizers across the die (fixed in 94f1e63, whose routing did not converge, run E). Earlier in the same runs the untimed flow showed the transmit FIFO's Gray decode built as a chain of nine LUTs and the eight buffers' lane-ready registers merged into one (fixed in bb809a4; the placer's estimate rose by 10 to 15% on both clocks). What limits the clocks after these fixes is not known yet (`runs/2026-12-23-integrated-structure.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`). On the netlist of b2c2493 the same hook legalised in 2 to 9 minutes.
+- Store-and-forward multicast adds about 8,450 cells to the switch (each ingress buffer 2,165 to 3,157, the fabric 10,563 to 11,079, out of context at fbbc72f and 9934faf), and the whole switch synthesizes to 64,103 LUT4 positions at 9934faf. That netlist has not been placed and routed, so its fit and its clocks on the device are not known. The fabric, the ingress buffer and `tx_port` meet a third above their clocks out of context (9934faf).
 - The whole `time_unit` misses `clk_tx` out of context (159.08 and 154.23 MHz against 166.7 at 4a27aa0). Its parts timed alone (`engine_site`, `time_base`) meet it.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). Since bfb143d a class open in every entry of the list in force is reported open to the cycle end, so a class open all cycle passes a maximum frame (room of 1,969 ticks or more in `tests/unit/engine_runs`). That test came with the change, not from the note alone.
-- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b), classifier 1,246 against 1,200 per port (9d98965), transmit port 960 against 950 (4a27aa0, its tick copy adds a 32-bit carry chain per port). The whole switch synthesizes to 55,555 LUT4 positions against an estimate of 53,300 (c429fdc).
+- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b) and 11,079 with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b) and 3,157 with the multicast queues (9934faf), classifier 1,246 against 1,200 per port (9d98965), transmit port 960 against 950 (4a27aa0, its tick copy adds a 32-bit carry chain per port). The whole switch synthesizes to 55,555 LUT4 positions against an estimate of 53,300 (c429fdc).
 - Design review row 34: the grant-to-wire budget of a store-and-forward frame gives the transmit port 13.4 ticks where its note measured 22 to 23 ticks plus a core cycle, so about 4 of the 48 ticks of `G2W_TICKS` remain for lost read slots instead of 15. No test measures it.
 
 Weaknesses found and not yet fixed:
