@@ -240,7 +240,7 @@ The switch uses 195 of the 208 DP16KD at 960803b. A port's cycle table is 512 x 
 
 The multicast design adds no block, and the switch still uses 195 of the 208 DP16KD at 9934faf. Its queues fit in the queue RAMs that the buffer has, its masks take eight DPR16X4 a buffer, and the transmit FIFO, at 2 KiB, is already large enough to take a whole copy behind the join limit. A separate frame buffer of one block at each egress would bring the total to 209, one more than the device has.
 
-It costs logic instead. Each ingress buffer grows from 2,165 to 3,157 cells and the fabric from 10,563 to 11,079, synthesized alone (fbbc72f against 9934faf, ``doc/units/ingress_buffer.rst`` and ``doc/units/fabric.rst``), about 8,450 cells for the switch. The whole switch synthesizes to 64,103 LUT4 positions (5,052 CCU2C counted twice), 1,105 DPR16X4 and 56,785 flip-flops at 9934faf, 77% of the device's LUT4s, against the estimate of 53,300.
+It costs logic instead. Each ingress buffer grows from 2,165 to 3,157 cells and the fabric from 10,563 to 11,079, synthesized alone (fbbc72f against 9934faf, ``doc/units/ingress_buffer.rst`` and ``doc/units/fabric.rst``), about 8,450 cells for the switch. The whole switch synthesizes to 64,103 LUT4 positions (5,052 CCU2C counted twice), 1,105 DPR16X4 and 56,785 flip-flops at 9934faf, 77% of the device's LUT4s, against 56,176, 1,041 and 52,825 at fbbc72f and the estimate of 53,300. That netlist has not been placed and routed.
 
 Pins
 ----

@@ -998,7 +998,7 @@ One read feeds every joined lane, and a reader issues a word only while every la
 
 Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's unit test gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. The joins are run by the top-level ``sf_multicast`` (see Results).
 
-Out of context on seed 1, with the flow described under Results, the fabric costs 11,079 at 9934faf against 10,563 at fbbc72f, the same RTL without the multicast parts (LUT4 9,747 against 9,343, CCU2C 618 against 562, flip-flops 10,581 against 10,243), and reaches 129.42 MHz against 129.55 MHz. The packer counts 11,401 ``TRELLIS_COMB`` against 10,853. The cost is the side flags and their input registers, the join borrow and the proposal flags of the eight gated lanes, the join terms of the choice and the hold counters. Hold was not checked.
+Out of context on seed 1, with the flow described under Results, the fabric costs 11,079 at 9934faf against 10,563 at fbbc72f, the same RTL without the multicast parts (LUT4 9,747 against 9,343, CCU2C 618 against 562, flip-flops 10,581 against 10,243), and reaches 129.42 MHz against 129.55 MHz, and 126.98 MHz on seed 2. The packer counts 11,401 ``TRELLIS_COMB`` against 10,853. The cost is the side flags and their input registers, the join borrow and the proposal flags of the eight gated lanes, the join terms of the choice and the hold counters. Hold was not checked.
 
 .. list-table::
    :header-rows: 1

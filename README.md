@@ -53,7 +53,7 @@ Figures name the commit they come from. The whole switch fits the device and rou
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
 | Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Timing-driven placement and routing without regions (the flow of `make pnr`): seeds 1 and 2 routed with no overuse after 478 and 412 router2 iterations, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz (met). The worst path of each clock was a reset synchronizer that synthesis had merged across units, kept since 94f1e63. On that netlist the placer's estimate of `clk_tx` rose to about 98 MHz and that of `clk_core` fell to 52 to 58 MHz, and routing did not converge in 435 iterations (run E). Untimed, seed 2: 51.96 and 75.17 MHz. Seeds 3 and 4 not run (`runs/2026-12-23-integrated-structure.md`) | c429fdc |
 | Hold | met | no violation listed on seeds 1 and 2 of the timing-driven flow. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
-| Out of context, a third above each clock | met | met, each on its branch before the merge: `engine_site` 183.65 and 189.18 MHz on `clk_tx` (0c3c876), `time_base` 168.80 and 170.71 MHz on `clk_tx`, 158.30 and 158.05 MHz on `clk_core` (0c3c876), `register_tree` 296.91 MHz (b6e1d8b), fabric 126.26, 125.13, 133.58 MHz, ingress buffer 121.83, 105.67, 121.68 MHz and `tx_port` 122.29, 117.10, 107.84 MHz on `clk_core` and 171.82, 187.30, 167.11 MHz on `clk_tx` (207eca0), classifier 131.27 and 129.17 MHz (9d98965), with store-and-forward multicast fabric 129.42 MHz (seed 1), ingress buffer 114.22 and 115.37 MHz and `tx_port` 119.59 MHz on `clk_core` and 180.34 MHz on `clk_tx` (seed 1) (9934faf), `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz (0e500b5). Missed: the whole `time_unit` on `clk_tx`, 159.08 and 154.23 MHz against 166.7 (4a27aa0). The merged tree was not run again | listed |
+| Out of context, a third above each clock | met | met, each on its branch before the merge: `engine_site` 183.65 and 189.18 MHz on `clk_tx` (0c3c876), `time_base` 168.80 and 170.71 MHz on `clk_tx`, 158.30 and 158.05 MHz on `clk_core` (0c3c876), `register_tree` 296.91 MHz (b6e1d8b), fabric 126.26, 125.13, 133.58 MHz, ingress buffer 121.83, 105.67, 121.68 MHz and `tx_port` 122.29, 117.10, 107.84 MHz on `clk_core` and 171.82, 187.30, 167.11 MHz on `clk_tx` (207eca0), classifier 131.27 and 129.17 MHz (9d98965), with store-and-forward multicast fabric 129.42 and 126.98 MHz (seeds 1 and 2), ingress buffer 114.22 and 115.37 MHz and `tx_port` 119.59 MHz on `clk_core` and 180.34 MHz on `clk_tx` (seed 1) (9934faf), `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz (0e500b5). Missed: the whole `time_unit` on `clk_tx`, 159.08 and 154.23 MHz against 166.7 (4a27aa0). The merged tree was not run again | listed |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 650 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed (`make ci` 648 s) | bfa6a03 |
 | Grade 7 | same pins and rates | not started | |
@@ -97,7 +97,7 @@ Misses:
 
 - `clk_core` and `clk_tx` miss their targets on the routed design: 62.04 and 58.72 MHz against 78.125, 78.24 and 87.82 MHz against 125 on seeds 1 and 2 of the timing-driven flow (c429fdc). Their worst paths ran from merged reset synchronizers across the die (fixed in 94f1e63, whose routing did not converge, run E). Earlier in the same runs the untimed flow showed the transmit FIFO's Gray decode built as a chain of nine LUTs and the eight buffers' lane-ready registers merged into one (fixed in bb809a4; the placer's estimate rose by 10 to 15% on both clocks). What limits the clocks after these fixes is not known yet (`runs/2026-12-23-integrated-structure.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`). On the netlist of b2c2493 the same hook legalised in 2 to 9 minutes.
-- Store-and-forward multicast adds about 8,450 cells to the switch (each ingress buffer 2,165 to 3,157, the fabric 10,563 to 11,079, out of context at fbbc72f and 9934faf), and the whole switch synthesizes to 64,103 LUT4 positions at 9934faf. That netlist has not been placed and routed, so its fit and its clocks on the device are not known. The fabric, the ingress buffer and `tx_port` meet a third above their clocks out of context (9934faf).
+- Store-and-forward multicast adds about 8,450 cells to the switch (each ingress buffer 2,165 to 3,157, the fabric 10,563 to 11,079, out of context at fbbc72f and 9934faf), and the whole switch synthesizes to 64,103 LUT4 positions at 9934faf against 56,176 at fbbc72f. That netlist has not been placed and routed, so its fit and its clocks on the device are not known. The fabric, the ingress buffer and `tx_port` meet a third above their clocks out of context (9934faf).
 - The whole `time_unit` misses `clk_tx` out of context (159.08 and 154.23 MHz against 166.7 at 4a27aa0). Its parts timed alone (`engine_site`, `time_base`) meet it.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). Since bfb143d a class open in every entry of the list in force is reported open to the cycle end, so a class open all cycle passes a maximum frame (room of 1,969 ticks or more in `tests/unit/engine_runs`). That test came with the change, not from the note alone.
 - The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b) and 11,079 with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b) and 3,157 with the multicast queues (9934faf), classifier 1,246 against 1,200 per port (9d98965), transmit port 960 against 950 (4a27aa0, its tick copy adds a 32-bit carry chain per port). The whole switch synthesizes to 55,555 LUT4 positions against an estimate of 53,300 (c429fdc).
