@@ -565,7 +565,7 @@ Outcomes where requests meet
    * - Host write to a stream field during a lookup
      - the frame sees the old or the new value of each field, and the order is free
    * - Both redundant ports on one recovery state
-     - port 0 is served first and port 4 sees its result (802.1CB, not wired in yet)
+     - port 0 is served first and port 4 sees its result (802.1CB)
    * - Host access to a recovery entry or sequence counter while frames use it
      - the access is one operation of the unit's pipeline, ordered after every frame operation offered in the same cycle. A read returns the entry or counter between two operations, never a mix, and a write takes effect for every later operation
    * - QSPI read during a core reset

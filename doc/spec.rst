@@ -196,7 +196,7 @@ Crossbar word
    ``xword_t``. A frame is two header words (``XK_HDR0`` with the release in bits 31:0 and the deadline in bits 63:32, then ``XK_HDR1`` with ``xhdr1_t``), data words, and one ``XK_LAST`` word. ``mask`` names every egress lane that takes the word.
 
 Second header word
-   ``xhdr1_t`` is changed for 802.1CB when the units are wired in. The sequence number drawn by the replication unit takes the place of ``length``, which no unit reads (the fabric takes its lengths from ``sf_pick_len``):
+   ``xhdr1_t``. The sequence number drawn by the replication unit takes the place of the length, which no unit read (the fabric takes its lengths from ``sf_pick_len``). ``vlan`` and ``rtag`` tell the egress lanes where the R-tag goes and whether there is one to remove:
 
    .. list-table::
       :header-rows: 1
@@ -205,8 +205,12 @@ Second header word
         - Field
       * - 63:32
         - ``ts_ticks``, ingress timestamp
-      * - 31:25
+      * - 31:27
         - reserved, 0
+      * - 26
+        - ``vlan``, the frame carries an 802.1Q tag
+      * - 25
+        - ``rtag``, the frame carries an R-tag
       * - 24:21
         - ``ingress``
       * - 20:19
@@ -313,11 +317,11 @@ Lane flow control: every egress lane has an input FIFO of at least 32 words and 
 Transmit path
 -------------
 
-The egress lane turns crossbar words into transmit FIFO words. For a scheduled frame it writes the release and the deadline. 802.1CB tag insertion and removal are not built yet. When they are, the deadline moves by +6 ticks for an inserted R-tag and -6 ticks for a removed one, and the egress gate term is not shifted.
+The egress lane turns crossbar words into transmit FIFO words. For a scheduled frame it writes the release and the deadline. The lanes of ports 0 and 4 insert the R-tag into a frame of role 1, and every lane removes it from a frame of role 2 that carries one (``doc/units/frer.rst``, Wiring in the switch). The deadline moves by +6 ticks for an inserted R-tag and -6 ticks for a removed one, and the egress gate term is not shifted.
 
 The transmit MAC takes one frame at a time:
 
-- Scheduled: it waits until the release tick and starts the SFD at the transmit pins on it. When an R-tag is inserted (not built yet), the class 3 gate close is applied 6 ticks late, because the copy is 6 bytes longer than the frame that was policed against its window. If the class 3 gate (``gate_tx[3]``) is closed at the release, the frame is dropped and counted. If the release has already passed, the frame is dropped as late and counted. It cuts the frame and ends it with a stomped FCS at the first tick at which a byte of the frame is left to send and either the deadline has been reached or ``gate_tx[3]`` has closed. Padding is not counted against the deadline.
+- Scheduled: it waits until the release tick and starts the SFD at the transmit pins on it. When an R-tag is inserted, the class 3 gate close is applied 6 ticks late, because the copy is 6 bytes longer than the frame that was policed against its window. If the class 3 gate (``gate_tx[3]``) is closed at the release, the frame is dropped and counted. If the release has already passed, the frame is dropped as late and counted. It cuts the frame and ends it with a stomped FCS at the first tick at which a byte of the frame is left to send and either the deadline has been reached or ``gate_tx[3]`` has closed. Padding is not counted against the deadline.
 - Store and forward: it starts as soon as the wire is free and the class gate is open. A frame still being sent when its class gate closes is cut and stomped, which the guard band should never allow.
 - It pads frames to 64 bytes with the FCS, computes a fresh FCS, and sends it inverted (stomped) when the frame's last word is ``TF_LAST_ERR`` or when it is cut. The interframe gap is 12 bytes.
 
@@ -329,7 +333,7 @@ Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by d
 802.1CB
 -------
 
-The two modules of the unit are built (``rtl/frer``, ``doc/units/frer.rst``) but not yet wired into ``switch_core``, and R-tag insertion and removal in the egress lane are not built. The rules:
+The two modules of the unit (``rtl/frer``, ``doc/units/frer.rst``) sit in ``frer_unit`` in ``switch_core``. The classifiers of ports 0 and 4 make the lookups and report the ends of the copies, and the results go to the ingress buffers, where a held cut-through copy waits as its entry of the cut-through ring. The rules:
 
 - Ports 0 and 4 are the redundant pair. The replication unit numbers each stream's frames and sends them to both with an R-tag.
 - The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends with a good FCS and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
@@ -376,7 +380,7 @@ The master issues no request before the previous one is acknowledged or has time
 Register tree
 ~~~~~~~~~~~~~
 
-The slaves are split into ten groups. Each group has a request stage and a reply stage of its own, so that both can be placed next to its units and only registered signals cross the die:
+The slaves are split into eleven groups. Each group has a request stage and a reply stage of its own, so that both can be placed next to its units and only registered signals cross the die:
 
 .. list-table::
    :header-rows: 1
@@ -393,10 +397,13 @@ The slaves are split into ten groups. Each group has a request stage and a reply
    * - time
      - cycle tables, time registers
      - blocks 0x03 and 0x04
+   * - 802.1CB
+     - ``frer_eliminate`` (offsets 0x0000 to 0x0FFF), ``frer_replicate`` (0x1000 to 0x1FFF)
+     - block 0x06
 
-The root compares ``m_addr`` with the addresses of every group in every cycle and registers the hits. The master sets ``m_addr`` at least one cycle before it raises ``m_req`` and holds it until the acknowledge, so in the cycle of ``m_req`` the registered hits belong to the request, and only the AND of ``m_req`` with a registered hit crosses the die. A simulation assertion in ``register_tree`` fails if ``m_addr`` changes in the cycle of ``m_req``. The group that is addressed loads its request registers (request, write enable, address and write data), and the other groups keep theirs. The group then decodes the slave from its own registered address and raises that slave's ``reg_req`` for one cycle. No two groups share a request register or a decoder, so the address of a slave never leaves its group. Yosys merges flip-flops with equal inputs even under ``(* keep *)``, and loading only the addressed group gives each group's registers their own enable, which keeps them apart. ``scripts/regbus_netlist.py --json <build>/synth/marsala_top.json`` checks this in the synthesized netlist. It finds the flip-flops whose D input is a bit of ``m_addr``, groups them by clock enable, and fails unless there are ten groups with the expected address bits and no LUT or carry cell is fed, directly or through other logic, by the address flip-flops of two groups.
+The root compares ``m_addr`` with the addresses of every group in every cycle and registers the hits. The master sets ``m_addr`` at least one cycle before it raises ``m_req`` and holds it until the acknowledge, so in the cycle of ``m_req`` the registered hits belong to the request, and only the AND of ``m_req`` with a registered hit crosses the die. A simulation assertion in ``register_tree`` fails if ``m_addr`` changes in the cycle of ``m_req``. The group that is addressed loads its request registers (request, write enable, address and write data), and the other groups keep theirs. The group then decodes the slave from its own registered address and raises that slave's ``reg_req`` for one cycle. No two groups share a request register or a decoder, so the address of a slave never leaves its group. Yosys merges flip-flops with equal inputs even under ``(* keep *)``, and loading only the addressed group gives each group's registers their own enable, which keeps them apart. ``scripts/regbus_netlist.py --json <build>/synth/marsala_top.json`` checks this in the synthesized netlist. It finds the flip-flops whose D input is a bit of ``m_addr``, groups them by clock enable, and fails unless there are eleven groups with the expected address bits and no LUT or carry cell is fed, directly or through other logic, by the address flip-flops of two groups.
 
-Each group also keeps an active flag, loaded at every ``m_req`` with whether that request addressed the group. The group gathers the acknowledges and read data of its slaves in an AND-OR under the slave decoded from its held address and the active flag, and registers the result. The root ORs the ten registered replies into ``m_ack`` and ``m_rdata``, which are registers too. An acknowledge from any slave other than the target of the last request is therefore dropped.
+Each group also keeps an active flag, loaded at every ``m_req`` with whether that request addressed the group. The group gathers the acknowledges and read data of its slaves in an AND-OR under the slave decoded from its held address and the active flag, and registers the result. The root ORs the eleven registered replies into ``m_ack`` and ``m_rdata``, which are registers too. An acknowledge from any slave other than the target of the last request is therefore dropped.
 
 With ``m_req`` asserted in cycle 0 and a slave that acknowledges L cycles after its request:
 
@@ -418,7 +425,7 @@ The single-cycle decoder that the tree replaced took L + 2 cycles. Its request a
 
 ``m_rdata`` changes only in a cycle in which ``m_ack`` is asserted and holds its value otherwise. ``m_ack`` follows each acknowledge of the target slave, one cycle for one. The tree reads ``m_we`` and ``m_wdata`` only in the cycle of ``m_req``, and ``m_addr`` in that cycle and the one before, so the master may change them afterwards. It takes a request in any cycle, and only the master's rule of one outstanding request keeps the replies apart. A request that comes before the previous one is answered moves the active flags, and the earlier reply is then dropped unless it comes from the new target or its ``reg_ack`` falls in the cycle of the new ``m_req``.
 
-A request that addresses no group is a miss: a block other than 0x01 to 0x04, a port above 7 in blocks 0x01 and 0x02, or a unit above 4 in block 0x01. The root acknowledges it in the next cycle with ``m_rdata`` zero, and no slave sees it, so a write to such an address is dropped. A miss clears the active flag of every group.
+A request that addresses no group is a miss: a block other than 0x01 to 0x04 and 0x06, an offset of 0x2000 or more in block 0x06, a port above 7 in blocks 0x01 and 0x02, or a unit above 4 in block 0x01. The root acknowledges it in the next cycle with ``m_rdata`` zero, and no slave sees it, so a write to such an address is dropped. A miss clears the active flag of every group.
 
 Every register of the tree is cleared by ``rst_core``, so ``m_ack``, ``m_rdata`` and every ``*_req`` output are zero during and right after the reset. While ``rst_core`` is asserted the tree takes no request and gives no acknowledge. A request in the first cycle after ``rst_core`` is released is taken and carried like any other. The time registers may then wait up to 8 more cycles for their crossing reset (``doc/units/time.rst``, Registers). The host interface itself raises no ``m_req`` while ``rst_core`` is asserted.
 

@@ -3,7 +3,7 @@
 
 The elimination side of the ``frer`` unit runs the vector recovery algorithm (IEEE Std 802.1CB-2017, clause 7.4.3.4) for streams that arrive on ports 0 and 4. Because scheduled frames are cut through, a copy is forwarded before its FCS is known, so the unit keeps a sequence number provisional until its copy ends. The replication side numbers the frames of the streams that are sent to both redundant ports. The rules below are the ones that the two Murphi models in ``model/`` decide, and the RTL must follow them.
 
-The unit is two modules on ``clk_core``, ``frer_eliminate`` and ``frer_replicate``. Both are standalone and not yet wired into ``switch_core``.
+The unit is two modules on ``clk_core``, ``frer_eliminate`` and ``frer_replicate``, held with their request queues and output registers in ``frer_unit``, which ``switch_core`` places once. The wiring is described under Wiring in the switch.
 
 Recovery state
 --------------
@@ -157,6 +157,51 @@ Two changes from the plain form keep the decide stage inside one cycle. They cha
 With the bypass multiplexer ahead of the subtractors, the unit reached 98.9 to 104.9 MHz out of context over four seeds. The figures of the present form are under Results.
 
 The sweep counts ``CB_RESET_INTERVAL`` units of 1,024 cycles and then issues one operation for each of the 64 streams. A stream that is not ``take_any`` and that no port is handling gets its age advanced, and is reset when its age already was 3. Every passed copy, and every held copy released to be forwarded, clears the age. A stream is therefore reset between 3 and 4 intervals after its last passed copy.
+
+Wiring in the switch
+--------------------
+
+``frer_unit`` sits between the two redundant ports and the classifiers of all eight ports. Every signal between it and a port's classifier or ingress buffer leaves from a register and is taken into a register, because ports 0 and 4 are on opposite sides of the die.
+
+Requests. The classifier of port 0 or 4 offers the lookup and the end of a copy as one-cycle pulses:
+
+- The lookup goes out when the frame hits a stream of role 2, carries an R-tag whose sequence number has been read, and the lookup has reached step 2 (the action word is registered). It always goes out before the frame's ``cls_valid``, and never in the cycle of the frame's ``eof`` word. A frame that ends before that makes no lookup.
+- The end goes out in the cycle after the ``eof`` word of a frame that made a lookup. It is good when the status is clean, ``out_drop`` is low and the classifier did not drop the frame.
+
+``frer_unit`` keeps the pulses of each port in a queue of 32 entries, in arrival order, and presents its head to ``frer_eliminate`` as ``rq_valid`` until ``rq_ready``. The queue takes the lookups that arrive behind a held copy. Ports 0 and 4 receive at most one frame per 84 ticks, and a held copy waits for at most one frame of 1,528 bytes on the other port, so at most 20 frames (40 entries) could arrive behind it in the worst case. 32 entries cover 16 frames, and a simulation assertion stops a run whose queue overflows. The schedule constraints keep the redundant streams far below that.
+
+Results. ``res_valid`` with ``res_code`` and ``rel_valid`` with ``rel_forward`` are registered in ``frer_unit`` and go to the ingress buffer of the port, not to the classifier. The classifier does not wait for the result, so a frame's ``cls_valid`` is not delayed. ``cls_t`` carries ``cb_lookup``, set when the frame made a lookup, and the buffer pairs the results with these frames in order. A result can reach the buffer before the frame is bound (a frame classified late), and the buffer keeps one such result. It can never keep more, because the port's next lookup is made only after the frame's ``eof``.
+
+Where a held copy waits. A cut-through copy waits as its entry of the cut-through ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring entry of a copy with ``cb_lookup``
+     - Shown at the head of the ring
+   * - result not yet known
+     - no, later entries wait behind it
+   * - ``CB_PASS``, or ``rel_valid`` with ``rel_forward``
+     - yes, and it is read as usual with its own release and deadline
+   * - ``CB_HOLD``
+     - no, until ``rel_valid``
+   * - ``CB_DROP``, or ``rel_valid`` without ``rel_forward``
+     - no. When the entry reaches the head, the buffer starts its own cut-through reader on it with an empty mask, and the cells go back to the free list as after any read. No lane takes the words and no ``ct_done`` is sent to the fabric
+
+A stored copy (classes 0 to 2) takes its result at its end. It is queued if its result is ``CB_PASS`` or a release for forwarding, and its cells are returned otherwise, including when the result is still unknown or held at its end. A stored copy held at its end is therefore lost, and its number may stay committed, because the classifier has reported its end as good. Holding a stored copy after its end is not built.
+
+Numbering. ``frer_replicate`` takes ``cls_valid`` and ``cls`` of all eight classifiers through one register and returns ``seq_valid`` and ``seq`` to the buffer of the port through registers at both ends, 6 to 13 cycles after ``cls_valid``. A port's next ``cls_valid`` is at least 12 cycles later and is bound by the buffer at least 2 cycles after that, so at most one number per port is outstanding. A cut-through frame of role 1 is not shown at the head of the ring until its number has arrived. The number goes into a 16-entry table beside the ring and is merged into ``XK_HDR1`` as the reader sends it. A stored frame of role 1 takes the number into its ``XK_HDR1`` at its end, and a simulation assertion checks that the number has arrived by then.
+
+Egress lanes. Every lane reads ``cb_role``, ``vlan`` and ``rtag`` from ``XK_HDR1``:
+
+- Ports 0 and 4 insert ``rtag_word(rtag_seq)`` into a frame of role 1, after byte 16 when ``vlan`` is set and after byte 12 otherwise, and set ``rtag_inserted``. A scheduled frame's deadline is written 6 ticks later.
+- Every port removes the six bytes at byte 16 or 12 from a frame of role 2 that has ``rtag`` set, and sets ``rtag_removed``. A scheduled frame's deadline is written 6 ticks earlier.
+- The transmit MAC applies the class 3 gate close 6 ticks late for a scheduled frame with ``rtag_inserted``. The gate at the release is not shifted, and a held copy that reaches the MAC after its release is dropped as late (transmit counter 0x03).
+
+After the tag bytes every following byte is two bytes off the lane's four-byte grid, so the converter carries two bytes from each half word into the next.
+
+Registers. The block 0x06 is the eleventh group of the register tree, with its request and reply stages next to ``frer_unit``. The group decodes offsets 0x0000 to 0x0FFF to ``frer_eliminate`` and 0x1000 to 0x1FFF to ``frer_replicate``.
+
 
 Simulation checks
 -----------------
@@ -369,7 +414,7 @@ Ports of frer_replicate
 
 Each port and stream has its own counter of the next number, 512 in all. The counters sit in one block RAM and are not cleared by a core reset, so the numbers run on across it. A port's ``cls_valid`` must be at least 12 cycles after its previous one, which a frame of 18 bytes or more always is. Frames dropped later, for the queue cap or a bad status, leave a gap in the numbers, which the receiver's recovery accepts as a lost frame.
 
-The egress lane of ports 0 and 4 inserts the R-tag into a frame of role 1 after the 802.1Q tag, or after the source address of an untagged frame, using ``rtag_word(rtag_seq)`` of ``rtl/frer/frer_pkg.sv``. It sets ``rtag_inserted`` in the flags, adds 6 ticks to the deadline and lets the MAC apply the class 3 gate close 6 ticks late. The egress lane of every port removes the R-tag of a frame of role 2, sets ``rtag_removed`` and takes 6 ticks from the deadline. Both are specified in ``doc/spec.rst`` (Transmit path) and are not built.
+The egress lanes insert and remove the R-tag as described under Wiring in the switch.
 
 Model runs
 ----------
