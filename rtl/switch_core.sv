@@ -55,6 +55,9 @@ module switch_core
   logic                         cycle_req, time_req, time_group_we, cycle_ack, time_ack;
   logic [15:0]                  time_group_addr;
   logic [31:0]                  time_group_wdata, cycle_rdata, time_rdata;
+  logic                         frer_req, frer_we, frer_ack;
+  logic [15:0]                  frer_addr;
+  logic [31:0]                  frer_wdata, frer_rdata;
 
   // DATAPATH
   logic   [7:0]        sfd_toggle;
@@ -128,7 +131,8 @@ module switch_core
     .port_req, .port_we, .port_addr, .stream_addr, .port_wdata, .port_ack, .port_rdata,
     .fabric_req, .fabric_we, .fabric_addr, .fabric_wdata, .fabric_ack, .fabric_rdata,
     .cycle_req, .time_req, .time_group_we, .time_group_addr, .time_group_wdata,
-    .cycle_ack, .time_ack, .cycle_rdata, .time_rdata
+    .cycle_ack, .time_ack, .cycle_rdata, .time_rdata,
+    .frer_req, .frer_we, .frer_addr, .frer_wdata, .frer_ack, .frer_rdata
   );
 
   // TIME AND SCHEDULE
@@ -149,8 +153,42 @@ module switch_core
     .cyc_reg_wdata(time_group_wdata), .cyc_reg_ack(cycle_ack), .cyc_reg_rdata(cycle_rdata)
   );
 
+  // 802.1CB
+  // Index 0 of the request and result arrays is port 0, index 1 is port 4.
+  logic [NPORTS-1:0]        cb_lookup, cb_end, cb_good;
+  logic [NPORTS-1:0][5:0]   cb_stream;
+  logic [NPORTS-1:0][15:0]  cb_seq;
+  logic [1:0]               cb_res_valid, cb_rel_valid, cb_rel_forward;
+  logic [1:0][1:0]          cb_res_code;
+  logic [NPORTS-1:0]        cb_seq_valid;
+  logic [NPORTS-1:0][15:0]  cb_number;
+
+  frer_unit u_frer (
+    .clk_core, .rst_core,
+    .cls_valid, .cls,
+    .seq_valid(cb_seq_valid), .seq(cb_number),
+    .cb_lookup({cb_lookup[RED_PORT_B], cb_lookup[RED_PORT_A]}),
+    .cb_end   ({cb_end[RED_PORT_B],    cb_end[RED_PORT_A]}),
+    .cb_stream({cb_stream[RED_PORT_B], cb_stream[RED_PORT_A]}),
+    .cb_seq   ({cb_seq[RED_PORT_B],    cb_seq[RED_PORT_A]}),
+    .cb_good  ({cb_good[RED_PORT_B],   cb_good[RED_PORT_A]}),
+    .res_valid(cb_res_valid), .res_code(cb_res_code),
+    .rel_valid(cb_rel_valid), .rel_forward(cb_rel_forward),
+    .reg_req(frer_req), .reg_we(frer_we), .reg_addr(frer_addr), .reg_wdata(frer_wdata),
+    .reg_ack(frer_ack), .reg_rdata(frer_rdata)
+  );
+
+  // The classifiers of the other ports make no lookup.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic cb_unused;
+  assign cb_unused = ^{cb_lookup, cb_end, cb_good, cb_stream, cb_seq};
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // PORTS
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
+    localparam int RED = p == RED_PORT_A ? 0 : 1;
+    localparam bit REDUNDANT = p == RED_PORT_A || p == RED_PORT_B;
+
     rx_port #(.PORT(p)) u_rx (
       .rx_clk(rx_clk[p]), .rx_data(rx_data[p]), .rx_dv(rx_dv[p]), .rx_ctl_fall(rx_ctl_fall[p]),
       .clk_tx, .rst_tx, .arst, .clk_core, .rst_core,
@@ -170,6 +208,8 @@ module switch_core
       .out_valid(buf_valid[p]), .out_lane(buf_lane[p]), .out_status(buf_status[p]),
       .cls_valid(cls_valid[p]), .cls(cls[p]), .out_drop(buf_drop[p]),
       .err_shadow_write(cls_err_shadow_write[p]),
+      .cb_lookup(cb_lookup[p]), .cb_end(cb_end[p]), .cb_stream(cb_stream[p]), .cb_seq(cb_seq[p]),
+      .cb_good(cb_good[p]),
       .st_reg_req(port_req[p][4]), .st_reg_we(port_we[p]), .st_reg_addr(stream_addr[p]),
       .st_reg_wdata(port_wdata[p]), .st_reg_ack(port_ack[p][4]), .st_reg_rdata(port_rdata[p][4]),
       .port_reg_req(port_req[p][0]), .port_reg_we(port_we[p]), .port_reg_addr(port_addr[p]),
@@ -180,6 +220,11 @@ module switch_core
       .clk_core, .rst_core, .arst,
       .in_valid(buf_valid[p]), .in_lane(buf_lane[p]), .in_status(buf_status[p]),
       .cls_valid(cls_valid[p]), .cls(cls[p]), .in_drop(buf_drop[p]),
+      .cb_res_valid  (REDUNDANT && cb_res_valid[RED]),
+      .cb_res_code   (REDUNDANT ? cb_res_code[RED] : 2'd0),
+      .cb_rel_valid  (REDUNDANT && cb_rel_valid[RED]),
+      .cb_rel_forward(REDUNDANT && cb_rel_forward[RED]),
+      .cb_seq_valid  (cb_seq_valid[p]), .cb_seq(cb_number[p]),
       .sf_head_valid(sf_head_valid[p]),
 `ifndef SYNTHESIS
       .sf_head_len(sf_head_len[p]),

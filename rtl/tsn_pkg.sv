@@ -85,6 +85,9 @@ package tsn_pkg;
     logic [1:0]  tclass;
     logic [8:0]  mask;
     logic [1:0]  cb_role;                    // 802.1CB role of the stream
+    logic        cb_lookup;                  // a recovery lookup was made, its result goes to the buffer
+    logic        vlan;                       // the frame carries an 802.1Q tag
+    logic        rtag;                       // the frame carries an R-tag
     logic        trap;                       // copy to the host with its timestamp
     ticks_t      ts_ticks;                   // ingress timestamp
     ticks_t      release_tick;               // scheduled only
@@ -108,10 +111,12 @@ package tsn_pkg;
 
   typedef struct packed {
     ticks_t      ts_ticks;                   // ingress timestamp
-    logic [7:0]  reserved;
+    logic [4:0]  reserved;
+    logic        vlan;
+    logic        rtag;
     logic [3:0]  ingress;
     logic [1:0]  cb_role;
-    logic [LEN_W-1:0] length;                // bytes without FCS, 0 if not yet known
+    logic [15:0] rtag_seq;                   // role 1 only, else 0
     logic        sched;                      // release and deadline apply
     logic [1:0]  tclass;
   } xhdr1_t;

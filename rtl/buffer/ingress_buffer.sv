@@ -16,6 +16,13 @@ module ingress_buffer
   input  cls_t        cls,
   input  logic        in_drop,
 
+  input  logic        cb_res_valid,         // 802.1CB, from frer_unit
+  input  logic [1:0]  cb_res_code,
+  input  logic        cb_rel_valid,
+  input  logic        cb_rel_forward,
+  input  logic        cb_seq_valid,
+  input  logic [15:0] cb_seq,
+
   output logic [8:0][2:0]        sf_head_valid,
 `ifndef SYNTHESIS
   output logic [8:0][2:0][10:0]  sf_head_len,    // for the fabric's length check only
@@ -43,6 +50,8 @@ module ingress_buffer
   output logic        reg_ack,
   output logic [31:0] reg_rdata
 );
+
+  localparam logic [1:0] ROLE_REPLICATE = 2'd1;    // cb_role, as in frer_pkg
 
   localparam int NQ      = 27;
   localparam int CT_W    = 4;                // 16 cut-through entries
@@ -252,6 +261,7 @@ module ingress_buffer
   cell_t       a_head, a_tail;
   logic [CT_W-1:0] a_ct_idx;
   logic [1:0]  a_class, a_role;
+  logic [2:0]  a_cb;                         // {vlan, rtag, cb_lookup}
   logic [8:0]  a_mask;
   ticks_t      a_ts;
   logic        p_valid;                      // r_cls waits for the next frame
@@ -264,6 +274,9 @@ module ingress_buffer
   logic        f_ct, f_sf;
   logic [CT_W-1:0] f_ct_idx;
   logic [1:0]  f_class, f_role;
+  logic [2:0]  f_cb;
+  logic        cb_keep;                      // a stored copy with a lookup has passed
+  logic        sf_keep;
   logic [8:0]  f_mask;
   ticks_t      f_ts;
   logic [1:0]  lane_idx;
@@ -303,6 +316,7 @@ module ingress_buffer
     f_mask   = bind_now ? b_mask : a_mask;
     f_ts     = bind_now ? r_cls.ts_ticks : a_ts;
     f_role   = bind_now ? r_cls.cb_role : a_role;
+    f_cb     = bind_now ? {r_cls.vlan, r_cls.rtag, r_cls.cb_lookup} : a_cb;
 
     // packing, first byte in bits 7:0
     lane_idx   = sof ? 2'd0 : a_lane;
@@ -330,6 +344,7 @@ module ingress_buffer
     tail_next   = use_cell ? next_cell : a_tail;
 
     clean = !(|j_status) && !j_drop && !nocell_now && !over_now;
+    sf_keep = f_sf && clean && (!f_cb[0] || (!bind_now && cb_keep));
   end
 
   // The writer holds one cell ahead of the allocation register and writes its links a
@@ -405,6 +420,7 @@ module ingress_buffer
       a_mask   <= f_mask;
       a_ts     <= f_ts;
       a_role   <= f_role;
+      a_cb     <= f_cb;
     end
   end
 
@@ -442,8 +458,8 @@ module ingress_buffer
     t_widx       <= widx[2:0];
     t_ct         <= f_ct;
     t_ct_idx     <= f_ct_idx;
-    t_sf_ok      <= f_sf && clean && has_cells;
-    t_free       <= !f_ct && !(f_sf && clean) && has_cells;
+    t_sf_ok      <= sf_keep && has_cells;
+    t_free       <= !f_ct && !sf_keep && has_cells;
     t_err        <= !clean;
     t_words      <= words_next;
     t_last_bytes <= do_write ? bytes_next : 3'd0;
@@ -574,6 +590,13 @@ module ingress_buffer
       seq_queue <= seq_queue + 5'd3;
     end
 
+  // 802.1CB, see below
+  logic [(1 << CT_W)-1:0] ct_blocked;       // entry not shown at the head
+  logic [15:0]     number_last;
+  logic [15:0]     number_read;
+  logic            number_missing;           // the cut-through reader's entry waits for its number
+  logic discard_start, discard_busy, rd_discard;
+
   // CUT-THROUGH RING
   logic          ct_start, sf_start;
   logic [CT_W:0] ct_head_next;
@@ -614,7 +637,8 @@ module ingress_buffer
     if (rst) ring_we2 <= 1'b0;
     else     ring_we2 <= ring_we;
 
-  assign hdr1_word = {a_ts, 8'b0, 4'(PORT), a_role, ring_we2 ? LEN_W'(0) : t_len, &a_class, a_class};
+  assign hdr1_word = {a_ts, 5'b0, a_cb[2:1], 4'(PORT), a_role,
+                      (ring_we2 || a_role != ROLE_REPLICATE) ? 16'd0 : number_last, &a_class, a_class};
   assign hdr_we    = ring_we || ring_we2 || info_we;
   assign hdr_waddr = (ring_we || ring_we2) ? {HDR_RING, ring_widx, ring_we2} : t_head;
   assign hdr_wdata = ring_we ? {r_cls.deadline, r_cls.release_tick} : 64'(hdr1_word);
@@ -645,7 +669,7 @@ module ingress_buffer
       ct_head <= ct_head_next;
       ct_tail <= ct_tail + (CT_W+1)'(ct_retire);
       if (ct_final_we) ct_ended <= ct_ended + 1'b1;
-      ct_head_valid <= ct_head_next != ct_wr_seen;
+      ct_head_valid <= ct_head_next != ct_wr_seen && !ct_blocked[ct_head_next[CT_W-1:0]] && !discard_busy;
       ct_head_mask  <= ct_mask_mem[ct_head_next[CT_W-1:0]];
     end
 
@@ -827,7 +851,7 @@ module ingress_buffer
           kind[r]     = XK_HDR0;
         end
         PH_HDR1: begin
-          can[r]      = rd_busy[r];
+          can[r]      = rd_busy[r] && !(r == 0 && number_missing);
           kind[r]     = XK_HDR1;
         end
         default: begin
@@ -954,7 +978,7 @@ module ingress_buffer
 
   assign rd_free   = ~(rd_busy | rel_wait);
   assign sf_free1  = rd_free[1];
-  assign ct_start  = st_valid && st_sched && rd_free[0] && ct_head != ct_wr_seen;
+  assign ct_start  = (st_valid && st_sched && rd_free[0] && ct_head != ct_wr_seen) || discard_start;
   assign sf_start  = st_valid && !st_sched && st_dest <= 4'd8 && st_class <= 2'd2 &&
                      head_valid[sq] && (rd_free[1] || rd_free[2]);
   assign lookup_queue = queue_of(start_dest_in, start_class_in);
@@ -1059,7 +1083,7 @@ module ingress_buffer
       for (int r = 0; r < 3; r++)
         if (gnt[r] && is_last[r])                rel_wait[r] <= 1'b1;
         else if (rel_pop && rel_pick == 2'(r))   rel_wait[r] <= 1'b0;
-      ct_done <= rel_pop && rel_pick == 2'd0;
+      ct_done <= rel_pop && rel_pick == 2'd0 && !rd_discard;
       sf_done <= rel_pop && rel_pick != 2'd0;
       ev_load <= rel_pop;
       if (rel_pop) begin
@@ -1154,7 +1178,7 @@ module ingress_buffer
         rd_cell_ok[0] <= 1'b0;
         ctr_entry     <= ct_head[CT_W-1:0];
         ctr_lap       <= ct_head[CT_W];
-        rd_mask[0]    <= ct_head_mask;
+        rd_mask[0]    <= discard_start ? '0 : ct_head_mask;
       end
       if (sf_start) begin
         rd_busy[sf_reader]    <= 1'b1;
@@ -1211,7 +1235,7 @@ module ingress_buffer
   always_ff @(posedge clk) begin
     p1_bypass <= g_bypass;
     p2_bypass <= p1_bypass;
-    p2_word   <= store_q | {8'b0, hdr_q};
+    p2_word   <= store_q | {8'b0, hdr_q} | {53'b0, number_read, 3'b0};
   end
 
   buffer_secded_dec #(.META_W($bits(meta_t))) u_dec (
@@ -1375,6 +1399,221 @@ module ingress_buffer
     else                       reg_rdata[15:0] <= cnt_hit ? count_sum[15:0] : cfg_value;
   end
 
+  // 802.1CB
+  // Results, releases and sequence numbers come from frer_unit in the order of the
+  // port's frames. A cut-through entry with a lookup is kept from the head of the ring
+  // until its result passes it, and one that is discarded is read by the cut-through
+  // reader with an empty mask, so its cells go back as after any read. A stored copy
+  // with a lookup is queued at its end only if it has passed by then.
+  localparam logic [1:0] CB_PASS = 2'd0, CB_DROP = 2'd1, CB_HOLD = 2'd2;   // as in frer_pkg
+
+  typedef enum logic [1:0] {OWN_NONE, OWN_CT, OWN_SF} own_kind_t;
+
+  typedef struct packed {
+    own_kind_t       kind;
+    logic [CT_W-1:0] index;                  // ring entry, or the stored frame's tag
+  } owner_t;
+
+  typedef struct packed {
+    logic       is_release;
+    logic [1:0] code;                        // result code, or bit 0 forward for a release
+  } cb_event_t;
+
+  logic            res_in, rel_in, rel_fwd_in, number_in;
+  logic [1:0]      code_in;
+  logic [15:0]     number_q;
+  logic [CT_W-1:0] ct_blocked_set;
+  logic [(1 << CT_W)-1:0] ct_waiting, ct_discard, ct_unnumbered, ct_numbered;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      res_in    <= 1'b0;
+      rel_in    <= 1'b0;
+      number_in <= 1'b0;
+    end else begin
+      res_in    <= cb_res_valid;
+      rel_in    <= cb_rel_valid;
+      number_in <= cb_seq_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    code_in    <= cb_res_code;
+    rel_fwd_in <= cb_rel_forward;
+    number_q   <= cb_seq;
+    if (number_in) number_last <= number_q;
+  end
+
+  assign ct_blocked = ct_waiting | ct_discard;
+
+  // owners, one per frame with a lookup, in binding order
+  owner_t          owner_mem [32];
+  logic [5:0]      owner_wr, owner_rd;
+  owner_t          owner_head, owner_new;
+  logic            owner_push, owner_pop, owner_any;
+  logic [CT_W-1:0] sf_tag;                   // tag of the last stored copy bound with a lookup
+  logic            sf_open, sf_pass;         // that copy is still being written, and has passed
+
+  assign owner_push = bind_now && r_cls.cb_lookup;
+  assign owner_new  = '{kind: b_ct ? OWN_CT : (b_sf ? OWN_SF : OWN_NONE),
+                        index: b_ct ? ct_wr[CT_W-1:0] : CT_W'(sf_tag + CT_W'(1))};
+  assign owner_head = owner_mem[owner_rd[4:0]];
+  assign owner_any  = owner_wr != owner_rd;
+
+  always_ff @(posedge clk)
+    if (owner_push) owner_mem[owner_wr[4:0]] <= owner_new;
+
+  // events in arrival order, so that a release always follows the result that held its copy
+  cb_event_t [3:0] event_fifo;
+  logic [2:0]      event_count;
+  cb_event_t       event_head;
+  logic            event_do, event_result;
+  logic            held;
+  owner_t          held_owner;
+
+  assign event_head   = event_fifo[0];
+  assign event_result = event_count != '0 && !event_head.is_release;
+  assign event_do     = event_count != '0 && (event_head.is_release || owner_any);
+  assign owner_pop    = event_do && event_result;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_count <= '0;
+      event_fifo  <= '0;
+    end else begin
+      logic [2:0]      count;
+      cb_event_t [3:0] fifo;
+      fifo  = event_fifo;
+      count = event_count;
+      if (event_do) begin
+        fifo  = {cb_event_t'(0), fifo[3:1]};
+        count = count - 3'd1;
+      end
+      if (res_in) begin
+        fifo[count[1:0]] = '{is_release: 1'b0, code: code_in};
+        count            = count + 3'd1;
+      end
+      if (rel_in) begin
+        fifo[count[1:0]] = '{is_release: 1'b1, code: {1'b0, rel_fwd_in}};
+        count            = count + 3'd1;
+      end
+      event_fifo  <= fifo;
+      event_count <= count;
+    end
+
+  // outcome of the event at the head
+  logic      go_owner, go_forward, go_discard, go_hold;
+  owner_t    go_target;
+
+  always_comb begin
+    go_target  = event_head.is_release ? held_owner : owner_head;
+    go_owner   = event_do && (!event_head.is_release || held);
+    go_forward = go_owner && (event_head.is_release ? event_head.code[0] : event_head.code == CB_PASS);
+    go_discard = go_owner && (event_head.is_release ? !event_head.code[0] : event_head.code == CB_DROP);
+    go_hold    = go_owner && !event_head.is_release && event_head.code == CB_HOLD;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      owner_wr   <= '0;
+      owner_rd   <= '0;
+      held       <= 1'b0;
+      held_owner <= '0;
+      sf_tag     <= '0;
+      sf_open    <= 1'b0;
+      sf_pass    <= 1'b0;
+    end else begin
+      if (owner_push) owner_wr <= owner_wr + 6'd1;
+      if (owner_pop)  owner_rd <= owner_rd + 6'd1;
+      if (go_hold) begin
+        held       <= 1'b1;
+        held_owner <= go_target;
+      end else if (event_do && event_head.is_release) begin
+        held <= 1'b0;
+      end
+
+      // the stored copy being written takes its result until its end
+      if (owner_push && owner_new.kind == OWN_SF) begin
+        sf_tag  <= owner_new.index;
+        sf_open <= 1'b1;
+        sf_pass <= 1'b0;
+      end else begin
+        if (t_eof) sf_open <= 1'b0;
+        if (go_forward && go_target.kind == OWN_SF && go_target.index == sf_tag && sf_open) sf_pass <= 1'b1;
+      end
+    end
+
+  assign cb_keep = sf_pass;
+
+
+  // SEQUENCE NUMBERS
+  // At most one number per port is outstanding, so its frame is kept in one register.
+  logic            number_wait, number_ct;
+  logic [CT_W-1:0] number_index;
+  logic            numbered_now;
+  logic [15:0]     number_mem [1 << CT_W];
+
+  assign numbered_now = bind_now && r_cls.hit && !r_cls.drop && r_cls.cb_role == ROLE_REPLICATE;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      number_wait  <= 1'b0;
+      number_ct    <= 1'b0;
+      number_index <= '0;
+    end else if (numbered_now) begin
+      number_wait  <= 1'b1;
+      number_ct    <= b_ct;
+      number_index <= ct_wr[CT_W-1:0];
+    end else if (number_in) begin
+      number_wait  <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (number_in && number_ct) number_mem[number_index] <= number_q;
+
+  // The cut-through reader sends XK_HDR1 only once its entry has the number, which comes
+  // a few cycles after the start at worst. The flag is a cycle late, which only delays.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) number_missing <= 1'b0;
+    else     number_missing <= ct_unnumbered[ctr_entry];
+
+  // The number goes into XK_HDR1 in the cycle in which the header block's word is read.
+  always_ff @(posedge clk)
+    number_read <= (gnt[0] && rd_phase[0] == PH_HDR1 && ct_numbered[ctr_entry]) ? number_mem[ctr_entry] : '0;
+
+  // ring entry flags
+  assign ct_blocked_set = ct_wr[CT_W-1:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ct_waiting    <= '0;
+      ct_discard    <= '0;
+      ct_unnumbered <= '0;
+      ct_numbered   <= '0;
+    end else begin
+      if (bind_now && b_ct) begin
+        ct_waiting[ct_blocked_set]    <= r_cls.cb_lookup;
+        ct_discard[ct_blocked_set]    <= 1'b0;
+        ct_unnumbered[ct_blocked_set] <= numbered_now;
+        ct_numbered[ct_blocked_set]   <= numbered_now;
+      end
+      if (number_in && number_wait && number_ct) ct_unnumbered[number_index] <= 1'b0;
+      if ((go_forward || go_discard) && go_target.kind == OWN_CT) begin
+        ct_waiting[go_target.index] <= 1'b0;
+        ct_discard[go_target.index] <= go_discard;
+      end
+      if (discard_start) ct_discard[ct_head[CT_W-1:0]] <= 1'b0;
+    end
+
+  // discard reads
+
+  assign discard_start = !(st_valid && st_sched) && rd_free[0] && ct_head != ct_wr_seen &&
+                         ct_discard[ct_head[CT_W-1:0]] && !ct_waiting[ct_head[CT_W-1:0]];
+  assign discard_busy  = (rd_discard && !rd_free[0]) || discard_start;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                rd_discard <= 1'b0;
+    else if (ct_start)      rd_discard <= discard_start;
+
 `ifndef SYNTHESIS
   logic checks_on;
 
@@ -1398,6 +1637,15 @@ module ingress_buffer
         else $error("ingress_buffer %0d: cut-through frame ended out of ring order", PORT);
       assert (!(info_we && (ring_we || ring_we2)))
         else $error("ingress_buffer %0d: header word of a stored frame met a ring write", PORT);
+      assert (!(res_in && rel_in)) else $error("ingress_buffer %0d: 802.1CB result and release in one cycle", PORT);
+      assert (!((res_in || rel_in) && event_count[2])) else $error("ingress_buffer %0d: 802.1CB event queue overflows", PORT);
+      assert (!(owner_push && (owner_wr - owner_rd) == 6'd32)) else $error("ingress_buffer %0d: 802.1CB owner queue overflows", PORT);
+      assert (!(number_in && !number_wait)) else $error("ingress_buffer %0d: sequence number without a numbered frame", PORT);
+      assert (!(numbered_now && number_wait)) else $error("ingress_buffer %0d: second numbered frame before the first number", PORT);
+      assert (!(info_we && a_role == ROLE_REPLICATE && number_wait))
+        else $error("ingress_buffer %0d: stored frame of role 1 ended before its number", PORT);
+      assert (!(st_valid && st_sched && discard_start))
+        else $error("ingress_buffer %0d: cut-through start on a discarded entry", PORT);
     end
 `endif
 

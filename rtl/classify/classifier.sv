@@ -2,9 +2,7 @@
 module classifier
   import tsn_pkg::*;
 #(
-  // verilator lint_off UNUSEDPARAM
-  parameter int PORT     = 0,              // uniform with the other per-port units, no port-specific logic
-  // verilator lint_on UNUSEDPARAM
+  parameter int PORT     = 0,              // ports 0 and 4 make 802.1CB lookups
   parameter int AGE_LOG2 = 28              // rate-state epoch in core cycles (3.4 s)
 ) (
   input  logic        clk_core,
@@ -31,6 +29,12 @@ module classifier
   output cls_t        cls,
   output logic        out_drop,
   output logic        err_shadow_write,
+
+  output logic        cb_lookup,         // one-cycle requests to the elimination unit
+  output logic        cb_end,
+  output logic [5:0]  cb_stream,
+  output logic [15:0] cb_seq,
+  output logic        cb_good,           // with cb_end
 
   input  logic        st_reg_req,
   input  logic        st_reg_we,
@@ -176,6 +180,9 @@ module classifier
   logic        vlan_tagged, rtag_seen, hdr_done, ptp;
   logic [3:0]  type_pos;
   logic        at_type;
+  logic [3:0]  seq_pos;                    // word of the R-tag's sequence number
+  logic        rtag_have;
+  logic [15:0] rtag_seq;
 
   assign at_type = in_word && !in_sof && !hdr_done && pos_short && word_pos[3:0] == type_pos;
 
@@ -199,11 +206,22 @@ module classifier
       end else if (in_rtag && !rtag_seen) begin
         rtag_seen  <= 1'b1;
         type_pos   <= type_pos + 4'd3;
+        seq_pos    <= type_pos + 4'd2;
       end else begin
         hdr_done <= 1'b1;
         ptp      <= in_ptp;
       end
     end
+
+  // The sequence number is two words behind the R-tag's type field.
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)                                                              rtag_have <= 1'b0;
+    else if (in_sof)                                                           rtag_have <= 1'b0;
+    else if (in_word && rtag_seen && !rtag_have && pos_short && word_pos[3:0] == seq_pos) rtag_have <= 1'b1;
+
+  always_ff @(posedge clk_core)
+    if (in_word && rtag_seen && !rtag_have && pos_short && word_pos[3:0] == seq_pos)
+      rtag_seq <= {in_lane.data[7:0], in_lane.data[15:8]};
 
   // KEY COMPARE
   // The key register is loaded from the lane input, so the compare starts from a register. The
@@ -533,10 +551,15 @@ module classifier
     logic [1:0] tclass;
     logic [8:0] mask;
     logic [1:0] cb_role;
+    logic       cb_lookup;
+    logic       vlan;
+    logic       rtag;
     logic       trap;
   } verdict_t;
 
   verdict_t verdict;
+  logic     cb_offered, cb_offer, cb_looked;   // 802.1CB lookup of this frame, below
+  logic     length_drop, frame_dropped;
 
   always_comb begin
     cls.drop         = verdict.drop;
@@ -546,6 +569,9 @@ module classifier
     cls.tclass       = verdict.tclass;
     cls.mask         = verdict.mask;
     cls.cb_role      = verdict.cb_role;
+    cls.cb_lookup    = verdict.cb_lookup;
+    cls.vlan         = verdict.vlan;
+    cls.rtag         = verdict.rtag;
     cls.trap         = verdict.trap;
     cls.ts_ticks     = rec.ticks;
     cls.release_tick = release_q;
@@ -568,9 +594,10 @@ module classifier
   // clear. It follows the decision inputs from the first cycle after a reset.
   always_ff @(posedge clk_core)
     if (pending && reason_now == 4'(DROP_RX)) begin
-      verdict        <= '0;                    // a frame that ends before its decision reports no hit
-      verdict.drop   <= 1'b1;
-      verdict.reason <= 4'(DROP_RX);
+      verdict           <= '0;                 // a frame that ends before its decision reports no hit
+      verdict.drop      <= 1'b1;
+      verdict.reason    <= 4'(DROP_RX);
+      verdict.cb_lookup <= cb_looked;
     end else if (pending) begin
       verdict.drop    <= reason_now != 4'(DROP_NONE);
       verdict.reason  <= reason_now;
@@ -579,7 +606,43 @@ module classifier
       verdict.tclass  <= tclass_now;
       verdict.mask    <= mask_now;
       verdict.cb_role <= hit_now ? act.cb_role : 2'd0;
+      verdict.cb_lookup <= cb_looked;
+      verdict.vlan    <= vlan_tagged;
+      verdict.rtag    <= rtag_seen;
       verdict.trap    <= trap_now;
+    end
+
+  // 802.1CB REQUESTS
+  // The lookup goes out once the action word is registered and the sequence number is
+  // read, never in the cycle of the eof word, so that a frame's end always follows its
+  // lookup. A frame that makes a lookup reports its end with the eof word.
+  localparam bit         REDUNDANT      = PORT == RED_PORT_A || PORT == RED_PORT_B;
+  localparam logic [1:0] ROLE_ELIMINATE = 2'd2;    // cb_role, as in frer_pkg
+
+  assign length_drop   = in_eof && maxlen_ok && over_length && (pending ? armed_now : len_armed);
+  assign frame_dropped = pending ? reason_now != 4'(DROP_NONE) : verdict.drop;
+  assign cb_offer      = REDUNDANT && pending && !in_sof && !in_eof && !cb_offered && enabled && hit_q &&
+                         lk_step >= 4'd2 && act.cb_role == ROLE_ELIMINATE && rtag_have && !ptp_trap;
+  assign cb_looked     = cb_offered || cb_offer;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      cb_offered <= 1'b0;
+      cb_lookup  <= 1'b0;
+      cb_end     <= 1'b0;
+      cb_good    <= 1'b0;
+    end else begin
+      if (in_sof)        cb_offered <= 1'b0;
+      else if (cb_offer) cb_offered <= 1'b1;
+      cb_lookup <= cb_offer;
+      cb_end    <= in_eof && !in_sof && cb_offered;
+      cb_good   <= !(|in_status) && !length_drop && !frame_dropped;
+    end
+
+  always_ff @(posedge clk_core)
+    if (cb_offer) begin
+      cb_stream <= idx_q;
+      cb_seq    <= rtag_seq;
     end
 
   // OUTPUT STAGE
@@ -589,7 +652,7 @@ module classifier
       out_drop  <= 1'b0;
     end else begin
       out_valid <= in_word;
-      out_drop  <= in_eof && maxlen_ok && over_length && (pending ? armed_now : len_armed);
+      out_drop  <= length_drop;
     end
 
   always_ff @(posedge clk_core) begin

@@ -2,7 +2,9 @@
 module tx_lane
   import tsn_pkg::*;
   import mac_pkg::*;
-(
+#(
+  parameter bit INSERT_RTAG = 1'b0               // ports 0 and 4 insert the R-tag of role 1
+) (
   input  logic               clk_core,
   input  logic               rst_core,
   input  xword_t             xin,
@@ -14,6 +16,9 @@ module tx_lane
   output logic [35:0]        tf_word,            // {control, data}
   output logic               frame_end           // with the write of a last word
 );
+
+  localparam logic [1:0] ROLE_REPLICATE = 2'd1;    // cb_role, as in frer_pkg
+  localparam logic [1:0] ROLE_ELIMINATE = 2'd2;
 
   localparam int IN_LOG2   = 5;
   localparam int IN_DEPTH  = 1 << IN_LOG2;
@@ -125,10 +130,10 @@ module tx_lane
   // CONVERTER
   // XK_HDR0 stays at the head of the input FIFO until the TF_DEADLINE word is
   // written. The flags come first and are read from the XK_HDR1 word behind it,
-  // so the release and deadline need no registers of their own.
-  // An 802.1CB R-tag is to be inserted or removed on the words between the head of
-  // the input FIFO and this converter, with the deadline moved in the header step.
-  typedef enum logic [1:0] {C_SEEK, C_HEADER, C_SKIP, C_BODY} cstate_t;
+  // so the release needs no register of its own. The deadline is moved for an
+  // inserted or removed R-tag while XK_HDR0 is at the head.
+  typedef enum logic [2:0] {C_SEEK, C_HEADER, C_SKIP, C_BODY, C_TAIL} cstate_t;
+  typedef enum logic [1:0] {TAG_WAIT, TAG_SKIPPED, TAG_DONE} tag_t;
 
   cstate_t     state, state_next;
   logic [1:0]  step, step_next;
@@ -136,14 +141,14 @@ module tx_lane
   logic        emit;
   logic [3:0]  emit_ctrl;
   logic [31:0] emit_data;
-  logic        upper_half;
   logic        emit_end;
-  // Only the ingress port, the class and sched go on, in the flags word.
+  // Only the ingress port, the class, sched and the 802.1CB fields go on.
   /* verilator lint_off UNUSEDSIGNAL */
   xhdr1_t      hdr1;
   /* verilator lint_on UNUSEDSIGNAL */
   tf_flags_t   flags;
   logic [3:0]  last_bytes;
+  logic        insert_now, remove_now;           // from XK_HDR1 while it is peeked at
 
   // The transmit FIFO's reader leaves room for the words still on their way.
   assign room = tf_room;
@@ -151,31 +156,76 @@ module tx_lane
   assign peek       = state == C_HEADER && step == 2'd0;
   assign hdr1       = head.data[$bits(xhdr1_t)-1:0];
   assign last_bytes = head.partial ? {1'b0, head_bytes} : 4'd8;
+  assign insert_now = INSERT_RTAG && hdr1.cb_role == ROLE_REPLICATE;
+  assign remove_now = hdr1.cb_role == ROLE_ELIMINATE && hdr1.rtag;
 
   always_comb begin
     flags               = '0;
     flags.ingress       = hdr1.ingress;
     flags.sched         = hdr1.sched;
     flags.tclass        = hdr1.tclass;
+    flags.rtag_inserted = insert_now;
+    flags.rtag_removed  = remove_now;
   end
 
-  // The data half follows from the state alone. TF_LAST_ERR carries no data, so
-  // whatever half is selected goes with it.
-  assign upper_half = (state == C_BODY && step[0]) || (state == C_HEADER && step == 2'd2);
-  assign emit_data  = peek ? 32'(flags) : upper_half ? head.data[63:32] : head.data[31:0];
+  // R-TAG STATE OF THE FRAME
+  // The tag starts at byte 16 after an 802.1Q tag and at byte 12 otherwise, which is
+  // half word 4 or 3 of the frame. Behind an inserted or removed tag every byte is
+  // two bytes off the half-word grid, so two bytes are carried into the next word.
+  logic        insert_q, remove_q, sched_q;
+  logic [2:0]  tag_at;                           // half word of the tag
+  logic [15:0] seq_q;
+  logic [2:0]  half_count;                       // half words taken, saturates at 7
+  tag_t        tag_state;
+  logic        shifted;
+  logic [15:0] carry;
+  logic [1:0]  tail_bytes;
+  ticks_t      deadline_moved;
+
+  logic [31:0] half;
+  logic        take_half;                        // the head half is consumed
+  logic        carry_load;
+  logic [15:0] carry_next;
+  logic        tag_insert, tag_skip, tag_carry;
+  logic [2:0]  final_bytes;                      // bytes of the last half, 1 to 4
+  logic [1:0]  tail_next;
+  logic [47:0] tag_bytes;
+
+  // EtherType 0xF1C1, two reserved bytes, then the number, first byte in bits 7:0
+  assign tag_bytes = {seq_q[7:0], seq_q[15:8], 16'h0000, 8'hC1, 8'hF1};
+
+  assign half        = step[0] ? head.data[63:32] : head.data[31:0];
+  assign final_bytes = step[0] ? 3'(last_bytes - 4'd4) : 3'(last_bytes > 4'd4 ? 4'd4 : last_bytes);
+  assign tag_insert  = insert_q && tag_state == TAG_WAIT && half_count == tag_at;
+  assign tag_skip    = remove_q && tag_state == TAG_WAIT && half_count == tag_at;
+  assign tag_carry   = remove_q && tag_state == TAG_SKIPPED;
 
   always_comb begin
     in_pop     = 1'b0;
     emit       = 1'b0;
     emit_ctrl  = TF_DATA;
+    emit_data  = shifted ? {half[15:0], carry} : half;
     emit_end   = 1'b0;
     state_next = state;
     step_next  = step;
+    take_half  = 1'b0;
+    carry_load = 1'b0;
+    carry_next = half[31:16];
+    tail_next  = tail_bytes;
 
     if (tf_reset) begin
       in_pop     = head_valid;
       state_next = C_SEEK;
       step_next  = '0;
+    end else if (state == C_TAIL) begin
+      // the last bytes of a shifted frame, after its XK_LAST word was popped
+      if (room) begin
+        emit       = 1'b1;
+        emit_data  = {16'b0, carry};
+        emit_ctrl  = TF_LAST1 | {2'b00, tail_bytes - 2'd1};
+        emit_end   = 1'b1;
+        state_next = C_SEEK;
+      end
     end else if (head_valid && room) begin
       case (state)
         C_SEEK: begin
@@ -190,6 +240,7 @@ module tx_lane
               if (head.kind == XK_HDR1) begin
                 emit      = 1'b1;
                 emit_ctrl = TF_FLAGS;
+                emit_data = 32'(flags);
                 step_next = 2'd1;
               end else begin
                 in_pop     = 1'b1;
@@ -199,11 +250,13 @@ module tx_lane
             2'd1: begin
               emit      = 1'b1;
               emit_ctrl = TF_RELEASE;
+              emit_data = head.data[31:0];
               step_next = 2'd2;
             end
             default: begin
               emit       = 1'b1;
               emit_ctrl  = TF_DEADLINE;
+              emit_data  = deadline_moved;
               in_pop     = 1'b1;
               step_next  = '0;
               state_next = C_SKIP;
@@ -217,19 +270,31 @@ module tx_lane
         end
 
         default: begin
-          emit = 1'b1;
           if (head.kind == XK_DATA) begin
-            if (step[0]) begin
-              in_pop    = 1'b1;
-              step_next = '0;
+            if (tag_insert) begin
+              // the first four tag bytes, and the sequence number carried into the next word
+              emit       = 1'b1;
+              emit_data  = tag_bytes[31:0];
+              carry_load = 1'b1;
+              carry_next = tag_bytes[47:32];
+            end else if (tag_skip) begin
+              take_half = 1'b1;
+            end else if (tag_carry) begin
+              take_half  = 1'b1;
+              carry_load = 1'b1;
             end else begin
-              step_next = 2'd1;
+              emit       = 1'b1;
+              take_half  = 1'b1;
+              carry_load = shifted;
             end
           end else if (head.kind == XK_LAST && head.err) begin
             // Whole four-byte groups go out, the rest is left off, since the frame is stomped.
-            if (step < last_bytes[3:2]) begin
+            // A shifted frame ends at once.
+            if (!shifted && step < last_bytes[3:2]) begin
+              emit      = 1'b1;
               step_next = {step[1] ^ step[0], !step[0]};
             end else begin
+              emit       = 1'b1;
               emit_ctrl  = TF_LAST_ERR;
               emit_end   = 1'b1;
               in_pop     = 1'b1;
@@ -237,27 +302,86 @@ module tx_lane
               state_next = C_SEEK;
             end
           end else if (head.kind == XK_LAST) begin
+            emit = 1'b1;
             if (last_bytes > 4'd4 && !step[0]) begin
-              step_next = 2'd1;
-            end else begin
+              take_half  = 1'b1;
+              carry_load = shifted;
+            end else if (!shifted) begin
               // n - 1 and n - 5 agree in their two low bits
               emit_ctrl  = TF_LAST1 | {2'b00, head_bytes[1] ^ !head_bytes[0], !head_bytes[0]};
               emit_end   = 1'b1;
               in_pop     = 1'b1;
               step_next  = '0;
               state_next = C_SEEK;
+            end else if (final_bytes <= 3'd2) begin
+              emit_ctrl  = TF_LAST1 | {2'b00, 2'(final_bytes + 3'd1)};
+              emit_end   = 1'b1;
+              in_pop     = 1'b1;
+              step_next  = '0;
+              state_next = C_SEEK;
+            end else begin
+              carry_load = 1'b1;
+              tail_next  = 2'(final_bytes - 3'd2);
+              in_pop     = 1'b1;
+              step_next  = '0;
+              state_next = C_TAIL;
             end
           end else begin
             // a header inside a frame closes the open frame stomped and starts over
+            emit       = 1'b1;
             emit_ctrl  = TF_LAST_ERR;
             emit_end   = 1'b1;
             step_next  = '0;
             state_next = C_SEEK;
           end
+
+          if (take_half) begin
+            if (step[0]) begin
+              in_pop    = 1'b1;
+              step_next = '0;
+            end else begin
+              step_next = 2'd1;
+            end
+          end
         end
       endcase
     end
   end
+
+  // The tag and the deadline come from registers loaded while the header is written,
+  // so the body and the TF_DEADLINE word need no decode of XK_HDR1.
+  always_ff @(posedge clk_core) begin
+    if (peek) begin
+      insert_q <= insert_now;
+      remove_q <= remove_now;
+      sched_q  <= hdr1.sched;
+      tag_at   <= hdr1.vlan ? 3'd4 : 3'd3;
+      seq_q    <= hdr1.rtag_seq;
+    end
+    if (state == C_HEADER && step == 2'd1)
+      deadline_moved <= head.data[63:32] + ((sched_q && insert_q) ? 32'd6 : (sched_q && remove_q) ? -32'd6 : 32'd0);
+    if (carry_load) carry <= carry_next;
+    tail_bytes <= tail_next;
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      half_count <= '0;
+      tag_state  <= TAG_WAIT;
+      shifted    <= 1'b0;
+    end else if (state != C_BODY) begin
+      half_count <= '0;
+      tag_state  <= TAG_WAIT;
+      shifted    <= 1'b0;
+    end else if (head_valid && room && !tf_reset) begin
+      if (take_half && half_count != 3'd7) half_count <= half_count + 3'd1;
+      if (tag_insert || tag_carry) begin
+        tag_state <= TAG_DONE;
+        shifted   <= 1'b1;
+      end else if (tag_skip) begin
+        tag_state <= TAG_SKIPPED;
+      end
+    end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin

@@ -112,11 +112,25 @@ module tx_mac
   // first cut test.
   logic [1:0] gate_class;
   logic       cut_now;
+  logic       late_close;                        // scheduled copy with an inserted R-tag
+  logic       gate_sched_late;                   // the class 3 gate at the pins 6 ticks ago
 
   assign gate_class = sched ? 2'(CLASS_SCHED) : tclass;
 
+  // LATE CLASS 3 CLOSE
+  // A copy with an inserted R-tag is 6 bytes longer than the frame policed against its
+  // window, so the class 3 close reaches it 6 ticks late. The open is not moved.
+  localparam int LATE_LEN = (GATE_DELAY > 1 ? GATE_DELAY - 1 : 0) + 6;
+
+  logic [LATE_LEN-1:0] gate_sched_line;
+
+  always_ff @(posedge clk_tx)
+    gate_sched_line <= {gate_sched_line[LATE_LEN-2:0], gate_tx[CLASS_SCHED]};
+
+  assign gate_sched_late = gate_sched_line[LATE_LEN-1];
+
   if (GATE_DELAY == 0) begin : g_gate_now
-    assign cut_now = (sched && deadline_reached) || !gate_tx[gate_class];
+    assign cut_now = (sched && deadline_reached) || !(gate_tx[gate_class] || (late_close && gate_sched_late));
   end else begin : g_gate_delay
     logic gate_ahead;                            // the gate at the pins one tick from now
 
@@ -135,7 +149,7 @@ module tx_mac
 
     always_ff @(posedge clk_tx or posedge rst_tx)
       if (rst_tx) cut_now <= 1'b0;
-      else        cut_now <= (sched && deadline_next) || !gate_ahead;
+      else        cut_now <= (sched && deadline_next) || !(gate_ahead || (late_close && gate_sched_late));
   end
 
   // TIME COMPARES
@@ -218,6 +232,7 @@ module tx_mac
       state           <= M_IDLE;
       tf_drain        <= 1'b0;
       sched           <= 1'b0;
+      late_close      <= 1'b0;
       tclass          <= '0;
       target          <= '0;
       pre_count       <= '0;
@@ -246,8 +261,9 @@ module tx_mac
       case (state)
         M_IDLE: begin
           if (tf_valid && gap_zero && ctrl == TF_FLAGS) begin
-            sched  <= word_flags.sched;
-            tclass <= word_flags.tclass;
+            sched      <= word_flags.sched;
+            late_close <= word_flags.sched && word_flags.rtag_inserted;
+            tclass     <= word_flags.tclass;
             state  <= M_RELEASE;
           end
         end

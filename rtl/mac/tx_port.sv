@@ -66,7 +66,7 @@ module tx_port
   logic               tf_wr_room;
   logic               frame_end;
 
-  tx_lane u_lane (
+  tx_lane #(.INSERT_RTAG(PORT == RED_PORT_A || PORT == RED_PORT_B)) u_lane (
     .clk_core, .rst_core,
     .xin, .lane_ready,
     .tf_reset  (rst_tf_wr),

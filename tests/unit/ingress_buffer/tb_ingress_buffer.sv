@@ -76,9 +76,19 @@ module tb_ingress_buffer;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
+  // NUMBERING STAND-IN
+  // A frame that the replication unit would number gets the number 0, 8 cycles after
+  // its classification, inside the unit's 6 to 13.
+  logic [7:0] numbered_line = '0;
+
+  always_ff @(posedge clk)
+    numbered_line <= {numbered_line[6:0], cls_valid && cls.hit && !cls.drop && cls.cb_role == 2'd1};
+
   ingress_buffer #(.PORT(PORT)) dut (
     .clk_core(clk), .rst_core, .arst,
     .in_valid, .in_lane, .in_status, .cls_valid, .cls, .in_drop,
+    .cb_res_valid(1'b0), .cb_res_code(2'd0), .cb_rel_valid(1'b0), .cb_rel_forward(1'b0),
+    .cb_seq_valid(numbered_line[7]), .cb_seq(16'd0),
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .start_valid, .start_sched, .start_dest, .start_class, .ct_done, .sf_done,
     .lane_ready, .xout, .err_uncorrectable,
@@ -431,8 +441,8 @@ module tb_ingress_buffer;
           error($sformatf("frame %0d: XK_HDR1 ts %08x ingress %0d role %0d sched %0d class %0d, expected %08x %0d %0d %0d %0d",
                           id, h.ts_ticks, h.ingress, h.cb_role, h.sched, h.tclass,
                           f_cls[id].ts_ticks, PORT, f_cls[id].cb_role, f_sched[id], f_cls[id].tclass));
-        if (!(h.length == 11'(f_len[id]) || (f_sched[id] && h.length == 0)))
-          error($sformatf("frame %0d: XK_HDR1 length %0d, expected %0d", id, h.length, f_len[id]));
+        if (h.rtag_seq != 0)
+          error($sformatf("frame %0d: XK_HDR1 rtag_seq %0d, expected 0", id, h.rtag_seq));
         ln_state[d] = 2;
       end
       default: begin

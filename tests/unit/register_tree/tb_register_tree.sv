@@ -521,7 +521,7 @@ module tb_register_tree;
     misses.push_back(24'h00FFFF);
     misses.push_back(24'h050000);
     misses.push_back(24'h050010);
-    misses.push_back(24'h060000);
+    misses.push_back(24'h062000);
     misses.push_back(24'h7F1234);
     misses.push_back(24'h800000);
     misses.push_back(24'hFFFFFF);
@@ -534,7 +534,7 @@ module tb_register_tree;
     repeat (40) begin
       logic [23:0] a;
       a = 24'($urandom);
-      if (a[23:16] > 8'h04 || a[23:16] == 8'h00) misses.push_back(a);
+      if ((a[23:16] > 8'h04 || a[23:16] == 8'h00) && !(a[23:16] == 8'h06 && a[15:13] == '0)) misses.push_back(a);
     end
     foreach (misses[i]) begin
       prime_rdata();
@@ -808,7 +808,7 @@ module tb_register_tree;
       for (int i = 0; i < run; i++) begin
         int s;
         s = int'($urandom % (NSLAVES + 1)) - 1;
-        if (s == MISS) miss({8'h06, 16'($urandom)});
+        if (s == MISS) miss({8'h06, 1'b1, 15'($urandom)});
         else access_random(s, $urandom % 6);
       end
       target = $urandom % NSLAVES;
