@@ -38,6 +38,13 @@ A scheduled frame's SFD leaves the transmit pins exactly ``CT_DELAY`` ticks afte
 
 The figures per unit are the units' own (``doc/units``), except two lines that the units measured higher: the receive path takes about 118 ns to the first lane word, and the transmit port needs the header words 26 ticks (208 ns) before the release. With those the total is about 946 ns, and the margin before a 1.0 us release is about 54 ns. The registers at both ends of the port-to-fabric signals added three core cycles (38 ns) to this path, and the margin was about 92 ns before them. The top-level testbench measured 994 to 1,002 ns pin to pin over 596 frames at every phase of the window (``sched_phase``, full length, commit 977787c, as at 463d2a4), and no frame was dropped as late. The host may lower ``CT_DELAY`` only while the margin stays positive, and the top-level testbench flags any frame dropped as late.
 
+Two 802.1CB waits fall into this path and are not in the table. They are derived from the RTL of c3dbdb8 and not measured:
+
+- A scheduled copy of role 2 on port 0 or 4 is shown at the head of the cut-through ring only after its lookup result. The lookup leaves the classifier in lookup cycle 2 and its result reaches the buffer 8 to 11 cycles later, where the entry of a frame without a lookup would reach the head about 7 cycles after cycle 2. The copy can therefore start up to 4 core cycles (51 ns) later than a frame of another stream, inside the margin of about 54 ns but with almost nothing left.
+- A scheduled frame of role 1 holds its ``XK_HDR1`` until its sequence number is in the buffer, 7 to 14 cycles after its ``cls_valid``, where the header word is otherwise read about 11 cycles after it. That delays the frame by up to 3 core cycles (38 ns).
+
+Both can be taken back from ``CT_DELAY`` only while the margin stays positive, and the top-level testbench flags any frame dropped as late.
+
 After the header, every byte keeps its distance from the release, because each stage moves at least 1.25 Gb/s against 1 Gb/s arriving. The slowest step is packing eight bytes into one buffer word before it is written, which holds a byte back by at most 64 ns, inside the margin.
 
 Latency variation
@@ -73,8 +80,8 @@ A scheduled copy held behind a provisional first copy leaves on its own release 
      - 89.6 ns
      - 7 core cycles, of which 3 are the longest wait behind port 0
    * - Release to the reader start
-     - 102.4 ns
-     - 2 core cycles to the head of the cut-through queue, then the 6 of the latency budget
+     - 128 ns
+     - 4 core cycles to the head of the cut-through queue (the buffer's input register, its event queue, the entry's flag and ``ct_head_valid``), then the 6 of the latency budget
    * - Read pipeline with SECDED, crossbar, egress lane
      - 130 ns
      - latency budget
@@ -82,10 +89,10 @@ A scheduled copy held behind a provisional first copy leaves on its own release 
      - 208 ns
      - 26 ticks (``doc/units/tx_port.rst``)
    * - Total
-     - 673.6 ns
-     - 84.2 ticks
+     - 699.2 ns
+     - 87.4 ticks
 
-We set ``CB_HOLD_LEAD`` to 96 ticks (768 ns), which keeps about 94 ns for a read slot taken by another reader and the round trip of ``lane_ready``. No part of this chain is built yet, so the figure is a budget and not a measurement. A copy that ends by clock loss ends up to 64 ticks after its last byte, which the specification adds on top.
+We set ``CB_HOLD_LEAD`` to 96 ticks (768 ns), which keeps about 69 ns for a read slot taken by another reader and the round trip of ``lane_ready``. The chain is built since c3dbdb8, with two cycles more from the release to the head than the 2 that the first budget assumed, but no test measures it, so the figure is still a budget. A copy that ends by clock loss ends up to 64 ticks after its last byte, which the specification adds on top.
 
 Ingress buffer bandwidth
 ------------------------
@@ -152,7 +159,7 @@ The cells are therefore back by e + ``CT_DELAY`` + 9.8 ticks. Taking e as the en
 
 At most 24 + 5 = 29 cells are then needed while ``CT_DELAY`` is at most 268 ticks, which covers the 250 ticks (2 us) of the specification's latency limit. A scheduled frame is therefore never dropped for want of cells in this case. The bound is met with no cell to spare from a ``CT_DELAY`` of 212 ticks, and with 18 ticks to spare in time at 250. At the default of 125 ticks 27 cells are needed, two fewer than are left.
 
-The bound assumes conforming traffic (a 12-byte gap and a 7-byte preamble), ``SCHED_RESERVE`` of at least 52, and a scheduled frame that is read out by the time its bytes leave, or are discarded at, the transmit pins. A transmit reset, a lane held low, or a time step backwards while frames wait for their release holds cells for longer, and 802.1CB hold of a second copy (not built) will add its frame. The figure of nine cycles for the release engine comes from the ingress buffer note and is not measured by any test.
+The bound assumes conforming traffic (a 12-byte gap and a 7-byte preamble), ``SCHED_RESERVE`` of at least 52, and a scheduled frame that is read out by the time its bytes leave, or are discarded at, the transmit pins. A transmit reset, a lane held low, or a time step backwards while frames wait for their release holds cells for longer, and an 802.1CB copy held behind a provisional first copy adds its frame, up to 24 cells, which the bound does not cover. The figure of nine cycles for the release engine comes from the ingress buffer note and is not measured by any test.
 
 Resources
 ---------
@@ -203,7 +210,7 @@ Resources
 
 The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``. At 4a27aa0 it synthesizes to 55,287 LUT4 positions and 47,777 flip-flops. The local copies of the tick count and the timer state at the ports, the registers of ``gate_tx`` and of the views, and the converter's longer delay lines add about 3,500 flip-flops and 436 LUT4 positions to 960803b (``doc/units/time.rst``, Local time at the ports). No latency figure moves, because every release follows the arrival tick and every gate the official time.
 
-The 802.1CB units are not in that count, because they are not wired in. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4. The chip uses 195 of the 208 blocks at 960803b, so wiring them in brings it to 197 and leaves 11. Out of context they take 1,945 logic cells (1,521 for elimination and 424 for replication) against the estimate of 2,400, at 937e21b (``doc/units/frer.rst``).
+The 802.1CB units are wired in since c3dbdb8. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4, which brings the chip from 195 blocks at 960803b to 197 of 208. Out of context at c3dbdb8 ``frer_eliminate`` takes 1,489 logic cells and ``frer_replicate`` 424, 1,913 against the estimate of 2,400. ``frer_unit`` adds the two request queues of 32 entries in distributed RAM and the input registers of the numbering path (8 x 10 flip-flops). The wiring adds to the units that carry it, out of context at c3dbdb8: the classifier 1,293 logic cells (1,246 at 9d98965), the ingress buffer 2,665 (2,146 at 960803b, most of the difference from other changes since) and the transmit port 1,242. The whole chip was not synthesized at c3dbdb8.
 
 Block RAM
 ~~~~~~~~~
@@ -227,7 +234,7 @@ The switch uses 195 of the 208 DP16KD at 960803b. A port's cycle table is 512 x 
      - 3
    * - Switch as built
      - 195
-   * - 802.1CB, recovery entries and sequence counters (not wired in)
+   * - 802.1CB, recovery entries and sequence counters (wired in at c3dbdb8)
      - 2
    * - Host frame path (not built), the host interface figure of the table above
      - 4

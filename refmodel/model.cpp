@@ -953,7 +953,8 @@ CounterEvents frame_counts(const Fate &f, const Arrival &a) {
   }
   for (int e = 0; e < kPorts; e++) {
     const PortExpect &x = f.port[e];
-    bool at_deadline = x.wire == Wire::kCut && x.end_tick + 1 == f.deadline;
+    // An inserted or removed R-tag moves the deadline by 6 ticks on that port.
+    bool at_deadline = x.wire == Wire::kCut && x.end_tick + 1 == f.deadline + int64_t(6 * x.rtag);
     one(counter_addr(e, kUnitTransmit, 0x00), x.wire != Wire::kNone);
     one(counter_addr(e, kUnitTransmit, 0x01), x.wire == Wire::kStomped || x.wire == Wire::kCut);
     one(counter_addr(e, kUnitTransmit, 0x02), x.drop == kDropGateClosed);

@@ -108,6 +108,11 @@ In general, with K the cycle of the key word and H that of the last header word,
 
 A host key write holds the block RAMs for at most 8 cycles (see Key store). A frame whose compare or lookup would start in that time starts when it ends, so its result comes up to 8 cycles later. This happens at most once per host key write.
 
+802.1CB requests
+----------------
+
+The classifiers of ports 0 and 4 read the sequence number two words behind the R-tag's type field and make the lookups and end reports of the elimination unit as one-cycle pulses from registers (``cb_lookup``, ``cb_end``, with ``cb_stream``, ``cb_seq`` and ``cb_good``). A lookup goes out once the frame hits a stream of role 2, its number is read and the lookup has reached cycle 2, which is always before the frame's decision, and never in the cycle of the eof word. The decision sets ``cb_lookup``, ``vlan`` and ``rtag`` in ``cls_t``. The end follows the eof word by one cycle and is good when the status is clean, ``out_drop`` is low and the frame was not dropped. The classifier does not wait for the result, so its latency is unchanged. The other ports have the same logic with the requests tied off.
+
 Timestamp pairing
 -----------------
 

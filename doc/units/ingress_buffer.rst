@@ -122,7 +122,7 @@ Word and descriptor formats
    * - Table
      - Fields
    * - header words
-     - ``XK_HDR1`` as it is sent, with the length (store and forward only)
+     - ``XK_HDR1`` as it is sent, with the 802.1CB number (store and forward only)
    * - frame table
      - bytes without FCS (10:0), tail cell (19:11), cells (25:20), copies not yet read (30:27, 1 to 9). Bit 26 is unused, so that the count has a byte of its own for the write back
 
@@ -192,7 +192,7 @@ Read port
 
 Reader 0 is the cut-through reader and readers 1 and 2 are the store-and-forward readers. A start from the fabric is registered with its queue number and taken in the next cycle. A cut-through start takes the next ring entry, and a store-and-forward start takes the head of the named queue into the first free reader. A start that the buffer does not expect (reader busy, queue empty, destination or class out of range) is ignored and stops simulation with an assertion.
 
-Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, the class, ``sched`` and, for a store-and-forward frame, the length. A cut-through frame sends length 0, the value the specification gives for a length not yet known, because its reader usually starts before the frame has ended and no unit reads the field of a scheduled frame. A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives, and the result is registered before the reader uses the cell, because the link RAM has no output register and its data arrive late in the cycle. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs the cut-through reader two cycles and a store-and-forward reader three. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
+Each reader sends ``XK_HDR0``, ``XK_HDR1``, its data words and an ``XK_LAST`` word that carries the last data. For a store-and-forward frame ``XK_HDR0`` is zero. A header word takes a read slot and is read from the header block in the same way as a data word from the store. ``XK_HDR1`` carries the ingress timestamp, the port number, the 802.1CB role, ``vlan``, ``rtag``, the sequence number of a frame of role 1, the class and ``sched``. A cut-through frame's number is kept in a 16-entry table beside the ring and merged into the word as it is read (802.1CB below). A reader may issue a word when every lane of its mask showed ``lane_ready`` in the previous cycle, the word has been committed and the reader knows its cell. A store-and-forward reader takes the frame's tail cell and the bytes in it from the head lookup at its start and starts with its head cell as its current cell. Its word is the last one when its current cell is the tail cell and its word index the last word in that cell. A cell that arrives from the link RAM is compared with the tail as it arrives, and the result is registered before the reader uses the cell, because the link RAM has no output register and its data arrive late in the cycle. The cut-through reader compares its word index with the frame as it grows. At a cell boundary the reader reads the link of its current cell, which costs the cut-through reader two cycles and a store-and-forward reader three. The other readers use those slots. The cut-through reader has every slot it can use, and the store-and-forward readers alternate in the rest.
 
 The err bit of ``XK_LAST`` is set when the frame was not clean (cut-through only), when any word of the frame was uncorrectable, or when nothing was left to send after the writer stopped storing the frame. In that last case the ``XK_LAST`` word carries no data (eight zero bytes). ``ct_done`` or ``sf_done`` is pulsed when the release engine takes the reader's release event (see Release of cells), at the earliest two cycles after the reader issued its ``XK_LAST`` word. The reader takes no start before its pulse.
 
@@ -725,3 +725,15 @@ Changes needed in the contracts:
 - The 264 head length flip-flops could go into a lookup, but eight lanes can name a head in one cycle and the head lookup block has one read port. They no longer drive lines across the die, because the fabric now takes one registered length per lane (see Queues).
 - A read port with one store-and-forward reader would save 135 cells a buffer (netlist of e89774a), but the specification gives it two, and the fabric counts on both.
 - ``counter_bank`` in ``rtl/common`` could clear its counters the way the buffer now does, by reading an entry that is never written until each counter's first flush after a reset, instead of gating the 32-bit sum. For a bank of seven counters that takes it from 134 to 102 LUT4 on its own.
+
+802.1CB
+-------
+
+The buffer applies the results of the elimination unit and the numbers of the replication unit (``doc/units/frer.rst``, Wiring in the switch). All of them enter through a register.
+
+- Every bound frame with ``cb_lookup`` writes an owner into a queue of 32: its ring entry, a stored frame's tag, or none for a frame that was not admitted. Results and releases wait in arrival order in a queue of four, and the head is acted on when an owner is there for it, so a result may come before its frame is bound. A release acts on the owner of the last ``CB_HOLD``.
+- A ring entry with ``cb_lookup`` is kept from the head (``ct_head_valid`` low) until ``CB_PASS`` or a release for forwarding. ``CB_DROP`` or a release for discarding marks it discarded. When a discarded entry reaches the head and the cut-through reader is free, the buffer starts the reader itself with an empty mask, so no lane takes its words, and it sends no ``ct_done`` for that read. ``ct_head_valid`` stays low while such a read runs.
+- A stored copy with ``cb_lookup`` is queued at its end only if its own result or release for forwarding came while it was being written. Otherwise its cells are returned.
+- A frame numbered by the replication unit (hit, not dropped, role 1) is kept in one register until its number arrives, which the unit's timing allows (at most one outstanding per port). A scheduled one gets its number in the table, and its reader holds ``XK_HDR1`` back until the number is there. A stored one takes the last number into ``XK_HDR1`` at its end.
+
+Simulation assertions stop a run on a second numbered frame before the first number, a number without a frame, a stored frame of role 1 that ends before its number, an overflow of either queue, a result and a release in one cycle, and a fabric start on a discarded entry.

@@ -54,7 +54,9 @@ The converter reads one input word and writes at most one transmit FIFO word per
 
 An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or ``XK_HDR1`` inside a frame ends the open frame with ``TF_LAST_ERR``. Words outside a frame are dropped until the next ``XK_HDR0``. The data of a ``TF_LAST_ERR`` word is not defined. A 64-bit data word takes two core cycles, so the converter moves 2.5 Gb/s against the 1.25 Gb/s of the lane.
 
-802.1CB R-tag insertion and removal are not built. They belong between the head of the input FIFO and the converter, which is a plain word stream there, and the deadline adjustment belongs in the header step where ``TF_DEADLINE`` is written.
+The converter inserts and removes the 802.1CB R-tag on its way from the input FIFO to the transmit FIFO (``doc/units/frer.rst``, Wiring in the switch). The lanes of ports 0 and 4 (parameter ``INSERT_RTAG``) insert it into a frame of role 1, and every lane removes it from a frame of role 2 whose ``XK_HDR1`` has ``rtag`` set. The tag sits at half word 3 of the frame, or half word 4 after an 802.1Q tag (``vlan``). An insertion writes the first four tag bytes as an extra ``TF_DATA`` word and carries the two sequence number bytes into the next word. A removal drops the half word at the tag and keeps the upper two bytes of the next one as the carry. From there on each written word is the carry and the lower two bytes of the next half word, and a frame whose last half word leaves more than four bytes ends with one more word from the carry (state ``C_TAIL``). A frame with ``err`` that is shifted ends with ``TF_LAST_ERR`` at its ``XK_LAST`` word, without the last bytes. The flags word carries ``rtag_inserted`` and ``rtag_removed``. For a scheduled frame the deadline is registered while ``XK_HDR0`` is at the head, 6 ticks later for an inserted tag and 6 earlier for a removed one, and written as ``TF_DEADLINE`` one cycle later, so the header still takes five core cycles. An inserted tag adds one core cycle to the frame, a removed one saves one and a half.
+
+The transmit MAC takes ``rtag_inserted`` of a scheduled frame from its flags and then applies the class 3 gate close 6 ticks late: the cut test sees the gate open while either the gate at the pins or the gate 6 ticks before it is open. The class 3 gate runs through a line of its own, 6 ticks longer than the frame's gate line, so the late close needs no refill when the class changes.
 
 Transmit FIFO
 -------------
@@ -360,7 +362,6 @@ The ``clk_core`` logic did not change, so its spread (109.25 MHz on seed 3) is p
 Not built
 ---------
 
-- 802.1CB R-tag insertion and removal (see Egress lane). ``rtag_inserted`` and ``rtag_removed`` are written as 0.
 - Egress timestamps. ``tsreq`` is written as 0 and not acted on.
 
 Limits

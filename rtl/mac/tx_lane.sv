@@ -218,11 +218,12 @@ module tx_lane
       state_next = C_SEEK;
       step_next  = '0;
     end else if (state == C_TAIL) begin
-      // the last bytes of a shifted frame, after its XK_LAST word was popped
+      // the last bytes of a shifted frame, after its XK_LAST word was popped, or the
+      // end of a stomped one (tail_bytes 0)
       if (room) begin
         emit       = 1'b1;
         emit_data  = {16'b0, carry};
-        emit_ctrl  = TF_LAST1 | {2'b00, tail_bytes - 2'd1};
+        emit_ctrl  = tail_bytes == 2'd0 ? TF_LAST_ERR : TF_LAST1 | {2'b00, tail_bytes - 2'd1};
         emit_end   = 1'b1;
         state_next = C_SEEK;
       end
@@ -289,8 +290,18 @@ module tx_lane
             end
           end else if (head.kind == XK_LAST && head.err) begin
             // Whole four-byte groups go out, the rest is left off, since the frame is stomped.
-            // A shifted frame ends at once.
-            if (!shifted && step < last_bytes[3:2]) begin
+            if (shifted && last_bytes > 4'd4 && !step[0]) begin
+              emit       = 1'b1;
+              take_half  = 1'b1;
+              carry_load = 1'b1;
+            end else if (shifted && final_bytes >= 3'd2) begin
+              emit       = 1'b1;
+              carry_load = 1'b1;
+              tail_next  = 2'd0;
+              in_pop     = 1'b1;
+              step_next  = '0;
+              state_next = C_TAIL;
+            end else if (!shifted && step < last_bytes[3:2]) begin
               emit      = 1'b1;
               step_next = {step[1] ^ step[0], !step[0]};
             end else begin
