@@ -210,7 +210,7 @@ Resources
 
 The two banks of a port's cycle table fit in one 512x36 block, so the gate engines take 8 blocks instead of 16, and the stream table's block has room for both window banks. At 56b3983 the whole switch synthesized to 63,126 LUT4 positions and used 195 block RAMs, above both estimates, with the per-unit figures in ``runs/2026-12-21-area-rework-and-routing.md``. At 4a27aa0 it synthesizes to 55,287 LUT4 positions and 47,777 flip-flops. The local copies of the tick count and the timer state at the ports, the registers of ``gate_tx`` and of the views, and the converter's longer delay lines add about 3,500 flip-flops and 436 LUT4 positions to 960803b (``doc/units/time.rst``, Local time at the ports). No latency figure moves, because every release follows the arrival tick and every gate the official time.
 
-The 802.1CB units are wired in since c3dbdb8. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4, which brings the chip from 195 blocks at 960803b to 197 of 208. Out of context at c3dbdb8 ``frer_eliminate`` takes 1,489 logic cells and ``frer_replicate`` 424, 1,913 against the estimate of 2,400. ``frer_unit`` adds the two request queues of 32 entries in distributed RAM and the input registers of the numbering path (8 x 10 flip-flops). The wiring adds to the units that carry it, out of context at c3dbdb8: the classifier 1,293 logic cells (1,246 at 9d98965), the ingress buffer 2,665 (2,146 at 960803b, most of the difference from other changes since) and the transmit port 1,242. The whole chip was not synthesized at c3dbdb8.
+The 802.1CB units are wired in since c3dbdb8. They need 2 block RAMs, one for the 64 recovery entries of 35 bits and one for the 512 sequence counters of 16 bits, where the estimate allowed 4, which brings the chip from 195 blocks at 960803b to 197 of 208. Out of context at c3dbdb8 ``frer_eliminate`` takes 1,489 logic cells and ``frer_replicate`` 424, 1,913 against the estimate of 2,400. ``frer_unit`` adds the two request queues of 32 entries in distributed RAM and the input registers of the numbering path (8 x 10 flip-flops). The wiring adds to the units that carry it, out of context at c3dbdb8: the classifier 1,293 logic cells (1,246 at 9d98965), the ingress buffer 2,665 (2,146 at 960803b, most of the difference from other changes since) and the transmit port 1,283 (b474160). Their clocks out of context, seed 1 and seed 2: classifier 124.25 MHz (seed 2 not run), ingress buffer 113.77 and 110.93 MHz, transmit port 112.92 and 106.64 MHz on ``clk_core`` and 173.13 and 164.50 MHz on ``clk_tx``, the last below its 166.7 MHz. The whole chip was not synthesized at c3dbdb8.
 
 Block RAM
 ~~~~~~~~~

@@ -61,7 +61,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - 802.1CB: a cut-through copy records its sequence number at the R-tag, before its FCS is known. If that copy is then cut (path severed at byte 40), the intact second copy on the other port is eliminated, and no valid frame reaches the receiver.
      - major
      - A sequence number stays provisional until its copy ends with a good FCS and is withdrawn otherwise. A second copy that arrives while the first is provisional waits in its ingress buffer for the first copy's end (specification, 802.1CB).
-     - ``frer_eliminate`` built standalone (2874667). Test cases 1 to 3 of the unit note and the reference model tests of provisional numbers. No unit test yet
+     - ``frer_eliminate`` unit cases and the reference model tests of provisional numbers pass. Wired into the switch at c3dbdb8, with a held cut-through copy kept as its ring entry. The top-level 802.1CB scenarios are not in this tree, and a run of them against b474160 passed 4 of 6 (``doc/units/frer.rst``, Results)
    * - 11
      - The arrival windows were single-buffered in the stream table while the cycle tables swapped at a cycle start, so no order of host writes avoided dropping valid frames when a schedule moved a window.
      - major
@@ -81,7 +81,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - The R-tag correction shifted the whole deadline. A removed tag let a frame that was still arriving at its window close leave whole, and an inserted tag let a frame run 48 ns past its egress gate close.
      - major
      - Only the ingress term moves (+48 ns inserted, -48 ns removed), padding is not counted against it, and the egress gate close is applied by the transmit MAC from the live gate state.
-     - gate term: top-level scenario 4 and transmit-port unit test. Tag shifts: reference model tests of an inserted and a removed tag on both sides of the window close. The egress lane's tag handling is not built (802.1CB)
+     - gate term: top-level scenario 4 and transmit-port unit test. Tag shifts: reference model tests of an inserted and a removed tag on both sides of the window close. The egress lane's tag handling and deadline terms are built at c3dbdb8 (b474160 for stomped frames), and no unit test in this tree exercises them
    * - 15
      - A swap requested 2 us before a cycle start closed a best-effort gate under a 1,522-byte frame admitted 3 us before against the old table, so a scheduled frame due 1 us after the start left 8 us late.
      - major
@@ -116,7 +116,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - An inserted R-tag made a copy 6 bytes longer than the frame policed against its window, so the live class 3 gate, opened for the window shifted by the cut-through delay, cut both redundant copies of a frame that ended at its window close.
      - major
      - The MAC applies the class 3 gate close 6 ticks late for a copy with an inserted tag.
-     - reference model test: a replicated frame ending at its window close leaves whole on ports 0 and 4 and is cut without the late close. The MAC's term is not built (802.1CB)
+     - reference model test: a replicated frame ending at its window close leaves whole on ports 0 and 4 and is cut without the late close. The MAC's term is built at c3dbdb8, and no unit test in this tree exercises it
    * - 22
      - The BAG test compared 32-bit tick counts, which wrap every 34 s, so the first frame of a stream silent for 17 to 34 s was dropped as a rate violation.
      - major
@@ -141,7 +141,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - 802.1CB: a copy held behind a provisional first copy keeps its own release tick. When a long first copy ends with a bad FCS at its last byte, more than about 125 ticks after the second copy arrived, the second copy is released after its release tick and the transmit MAC drops it as late, so the frame is lost on both paths.
      - major
      - The held copy keeps its own release tick and is dropped as late when it is released too late, because a later release would take the egress slot of other frames. Two copies less than n + 20 ticks apart overlap on the egress wire, so no rule can send the later one after a first copy that ends bad at its last byte. The specification states when a held copy leaves on time (``CB_HOLD_LEAD``, 96 ticks) and the interface gives the path-skew limits as schedule constraints, the lower one for streams that must survive such a copy.
-     - reference model tests of the held copy on both sides of the lead (``make test``). Unit and top-level tests not built yet (802.1CB)
+     - reference model tests of the held copy on both sides of the lead (``make test``). The hold is built for cut-through copies at c3dbdb8, and a held stored copy is discarded at its end (not built). No test in this tree measures the lead
    * - 27
      - Nine heads of one class on a lane, eight of which keep failing the guard band. A failing head is refused in up to four cycles after its first valid test and only the refusal in the restart cycle is lost, so heads start the next sweep already skipped. The note said a sweep tests seven heads in the same order. Worked cycle by cycle, a fitting head behind seven or eight failing heads starts within about 74 cycles, and one behind nine is never tested.
      - minor

@@ -280,6 +280,8 @@ Refusing a lookup at the request register takes the copy state out of the arbite
 
 The unit testbenches (``tests/unit/frer_eliminate`` and ``tests/unit/frer_replicate``) pass 34 of 34 and 10 of 10 cases at 0e500b5.
 
+With the wiring (b474160) the units were placed and routed again on seed 1: ``frer_eliminate`` 109.05 MHz with 1,489 logic cells and ``frer_replicate`` 112.82 MHz with 426, on RTL unchanged but for the wider ``cls_t``. The top-level 802.1CB scenarios are kept outside this tree. A short run of them against b474160 passed ``cb_both_good``, ``cb_first_bad``, ``cb_seq_wrap`` and ``cb_rep_window``. ``cb_path_loss`` failed on the content of a first copy cut at byte 40 whose tag is removed, and ``cb_history_reset`` on the sweep counter (2 resets, 1 expected). Neither cause was found.
+
 Ports of frer_eliminate
 -----------------------
 

@@ -144,7 +144,6 @@ module tb_fabric;
     end else if (k == 1) begin
       h.ts_ticks = ticks_t'(id);             // the checker finds the frame by this field
       h.ingress  = 4'(f_src[id]);
-      h.length   = f_sched[id] ? '0 : LEN_W'(f_len[id]);
       h.sched    = f_sched[id];
       h.tclass   = 2'(f_class[id]);
       w.kind     = XK_HDR1;
