@@ -46,6 +46,7 @@ Figures name the commit they come from. The whole switch fits the device and rou
 | Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | missed: `sf_multicast` loses 798 of 2,100 copies (short) and 6,006 of 11,200 (full length); the fix is designed, not built | 231c3cd |
 | Top-level scenarios, full length | all pass | 21 of 22 with the RTL's simulation assertions on (`--assert`); `sf_multicast` fails and is listed | 231c3cd |
 | Top-level scenarios in CI (short) | all pass | 7 of 8, the eighth the listed miss `sf_multicast` | 231c3cd |
+| Top-level scenarios with 802.1CB wired in | all pass | short list 7 of 8 with the listed `sf_multicast` miss; full-length `sched_phase` 995 to 1,002 ns (7 ns variation) and `line_rate` 16,000 of 16,000 as before the wiring | b474160 |
 | Unit tests (`make test`) | all pass | 329 checks pass, with one listed miss, `sf_multicast` among the short top-level runs (`tests/known_failures.txt`) | 1d2f328 (RTL of 231c3cd) |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 22,931 (design of b9ee8fe); all 10 broken variants fail | 7f76b45, b9ee8fe |
 | Logic on the device | fits | 77% of the logic cells (`TRELLIS_COMB 64199/83640`), 62% of the flip-flops, 195 of 208 block RAMs | c429fdc |
