@@ -48,6 +48,14 @@ Figures name the commit they come from. The whole switch fits the device and rou
 | Top-level scenarios in CI (short) | all pass | 8 of 8 | 9934faf |
 | Unit tests (`make test`) | all pass | 330 checks pass, no listed miss | 9934faf |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 116,739 (the design as built); all 11 broken variants fail | 7f76b45, 0486447 |
+| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`) | 231c3cd |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 231c3cd |
+| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | missed: `sf_multicast` loses 798 of 2,100 copies (short) and 6,006 of 11,200 (full length); the fix is designed, not built | 231c3cd |
+| Top-level scenarios, full length | all pass | 21 of 22 with the RTL's simulation assertions on (`--assert`); `sf_multicast` fails and is listed | 231c3cd |
+| Top-level scenarios in CI (short) | all pass | 7 of 8, the eighth the listed miss `sf_multicast` | 231c3cd |
+| Top-level scenarios with 802.1CB wired in | all pass | short list 7 of 8 with the listed `sf_multicast` miss; full-length `sched_phase` 995 to 1,002 ns (7 ns variation) and `line_rate` 16,000 of 16,000 as before the wiring | b474160 |
+| Unit tests (`make test`) | all pass | 329 checks pass, with one listed miss, `sf_multicast` among the short top-level runs (`tests/known_failures.txt`) | 1d2f328 (RTL of 231c3cd) |
+| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 22,931 (design of b9ee8fe); all 10 broken variants fail | 7f76b45, b9ee8fe |
 | Logic on the device | fits | 77% of the logic cells (`TRELLIS_COMB 64199/83640`), 62% of the flip-flops, 195 of 208 block RAMs | c429fdc |
 | Logic after synthesis | about 53,300 LUTs | 64,103 LUT4 positions (5,052 CCU2C counted twice), 1,105 LUT RAMs, 56,785 flip-flops at 9934faf, with store-and-forward multicast; 55,555 LUT4 positions (4,612 CCU2C counted twice), 1,041 LUT RAMs, 52,215 flip-flops; 54,851 and 44,282 at 960803b before the structural changes | 9934faf, c429fdc |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
@@ -91,7 +99,7 @@ Every scenario that reads counters compares every unit's counters with the refer
 
 Parts not yet built:
 
-- 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. No top-level 802.1CB scenario exists.
+- 802.1CB in the switch is wired since c3dbdb8 (`doc/units/frer.rst`, Wiring in the switch), with these parts not built: a stored (class 0 to 2) copy that is still held or has no result at its end is discarded, and its number may stay committed because the classifier reported its end as good; a copy that the buffer drops (ring full) is reported good as well; the reference model does not model the stored-copy rule. The top-level 802.1CB scenarios are not in this tree. Run against b474160 with the test writer's scenarios merged in a scratch copy, 4 of 6 passed in the short run (`cb_both_good`, `cb_first_bad`, `cb_seq_wrap`, `cb_rep_window`); `cb_path_loss` fails on the content of a first copy cut at byte 40 whose R-tag is removed, and `cb_history_reset` on the sweep counter (2 resets where the model expects 1), whose cause was not found.
 - The host frame path (trapped gPTP frames to the host, host frames to a port, egress timestamps). The host's lane drains what reaches it.
 - Per-stream policing counters, the gate-level smoke test, the four-state run of the whole chip, coverage and the full-size seed runs of `make release` (their targets say so and fail).
 
@@ -120,6 +128,8 @@ Weaknesses found and not yet fixed:
 - The scheduled reserve of the ingress buffer is checked only at admission. An admitted store-and-forward frame can leave 29 free cells of the 52 reserved, exactly what conforming scheduled traffic needs at a `CT_DELAY` of 212 to 268 ticks, and the bound relies on a release time that no test measures (`doc/budgets.rst`).
 - A multicast head whose lanes are busy or closed holds its multicast queue for 76 cycles before its copies go to the lane queues, and each of those copies is then a read of its own. The fabric holds every multicast head of an ingress port for 8 cycles after a multicast start of that port, whatever its class. A multicast head can leave a lane's slot through a start on other lanes, and the lane's refusal count flag for the slot then stays set, so the next head of that slot may go uncounted in fabric register 0x02. A split copy dropped at the cap and a frame refused at the cap in the same cycle count once in buffer register 0x11. None of these has a directed test.
 - 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and row 38 leaves 57 ns of it for a read slot. The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
+- A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
+- 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and the built chain leaves about 69 ns of it (`doc/budgets.rst`). A scheduled copy of role 2 can reach the head of its ring up to 51 ns later, and one of role 1 send its header up to 38 ns later, than another frame, against a latency margin of about 54 ns; both are derived, not measured. The request queue of `frer_unit` holds 16 frames behind a held copy where 20 can arrive in the worst case (a simulation assertion stops a run that overflows it). `scripts/regbus_netlist.py` expects eleven groups since the 802.1CB group was added and was not run on a synthesized netlist. `tx_port` misses `clk_tx` out of context on seed 2 at b474160 (164.50 MHz against 166.7; seed 1 173.13 MHz). The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
 - The time unit's per-engine look-ahead views and their registers toward the converter have no reset and are unknown for up to three ticks after reset in a four-state simulation. The read data registers of the ingress buffer and the verdict register of the classifier have no reset either; each is sampled only with its valid or acknowledge.
 - The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (about 390 at most).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
