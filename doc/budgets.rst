@@ -45,6 +45,15 @@ Latency variation
 
 The transmit SFD is placed on the release tick, so nothing between the pins varies the latency but the timestamp. The SFD toggle is sampled by a two-flop synchronizer in ``clk_tx`` against a receive clock that drifts by up to 100 ppm, which puts the captured tick up to two ticks (16 ns) from the true SFD time after the fixed correction. The transmit side adds no variation, because the release tick and the transmit pins share ``clk_tx``. The variation is therefore at most 16 ns, against the specification's limit of 100 ns. The registers between the ports and the fabric lie before the release and add none. The same run measured 8 ns, and ``launcher_mix`` 7 ns (977787c).
 
+Host timestamps
+---------------
+
+The egress timestamp of a host frame is the PTP time of the SFD's pin tick P. The MAC raises ``host_sfd`` in tick P - 9, its first preamble tick, because the start is decided 10 ticks before the SFD reaches the pins. Three registers (``tx_port``, ``switch_core``, ``host_frames``) bring it to the host path in tick P - 6. The PTP time reaches the host path through two registers, so it is taken 8 ticks later, in tick P + 2, from the copy of tick P. Both delays are fixed counts of ``clk_tx`` registers, and the tick count at every port equals the time base's, so the timestamp has no spread at all. It drops the fraction of a nanosecond, and the output buffer and board add a constant.
+
+The ingress timestamp is the record's PTP time. The record's tick lies 0 or 1 tick after the pin tick in simulation (the reference model's ``ts_offset_lo`` and ``ts_offset_hi``), and up to 2 ticks after it on the device (Latency variation). So the ingress timestamp spreads over 8 ns in simulation and 16 ns on the device, and nothing after the record adds to it.
+
+A delay that the host measures through the switch, as t4 - t1 of a peer delay exchange, takes one ingress and one egress timestamp and varies by at most 16 ns.
+
 Grant-to-wire latency and the guard band
 ----------------------------------------
 
@@ -192,7 +201,7 @@ Resources
      - 1
      - 1,500
      - 0
-   * - Host interface
+   * - Host interface with the host frame path
      - 1
      - 3,000
      - 4
@@ -229,12 +238,14 @@ The switch uses 195 of the 208 DP16KD at 960803b. A port's cycle table is 512 x 
      - 195
    * - 802.1CB, recovery entries and sequence counters (not wired in)
      - 2
-   * - Host frame path (not built), the host interface figure of the table above
+   * - Host frame path, receive and transmit buffers of 512 x 64 bits
      - 4
    * - Store-and-forward multicast (not built)
      - 0
    * - Total
      - 201 of 208
+
+The host frame path takes 4 blocks, two for each 4 KiB buffer. A receive buffer of 4 KiB holds two maximum frames or 56 gPTP frames of 64 bytes, enough for a Sync, a Follow_Up and a Pdelay exchange on every port at once. Its logic is estimated at 1,200 LUT4 and 1,000 flip-flops (the host interface itself took 1,276 LUT4 out of context), which keeps the host line of the table at 3,000. Its figures from synthesis are in ``doc/units/host_frames.rst`` (Results).
 
 The multicast design adds no block. Its queues fit in the queue RAMs that the buffer has, its masks take six DPR16X4 a buffer, and the transmit FIFO, at 2 KiB, is already large enough to take a whole copy behind the join limit. A separate frame buffer of one block at each egress would bring the total to 209, one more than the device has.
 

@@ -237,7 +237,7 @@ Global block (0x00)
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 error, bit 1 PPS_IN captured, bit 2 swap done, bit 3 holdover, bits 15:8 PHY interrupt of ports 7 to 0
+     - bit 0 error, bit 1 PPS_IN captured, bit 2 swap done, bit 3 holdover, bit 4 host frame waiting, bit 5 egress timestamp waiting, bit 6 host frame dropped, refused or timestamp lost, bits 15:8 PHY interrupt of ports 7 to 0. Bits 4, 5 and 15:8 are set again after a clear while their cause lasts
    * - 0x000007
      - ``IRQ_MASK``
      - RW
@@ -515,6 +515,75 @@ Offsets 0x0000 to 0x0FFF belong to the elimination unit and 0x1000 to 0x1FFF to 
      -
      - frames numbered by the replication unit
 
+Host frame block (0x07)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The host's receive and transmit buffers and the egress timestamps of its frames (specification, Host frame path). Every read is free of side effects. Registers without a reset value read the state of the path, and every field not listed reads as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x070000
+     - ``HF_RX_STATUS``
+     - RO
+     - bit 0 a frame is waiting, bits 15:8 frames waiting, bits 25:16 free words of 64 bits (512 after reset)
+   * - 0x070001
+     - ``HF_RX_INFO``
+     - RO
+     - head frame: bits 10:0 length in bytes without FCS, bits 15:12 ingress port. 0 when no frame waits
+   * - 0x070002
+     - ``HF_RX_TS``
+     - RO
+     - head frame: ingress PTP time, bits 31:0 of the nanoseconds
+   * - 0x070003
+     - ``HF_RX_POP``
+     - W
+     - any write releases the head frame. Ignored when no frame waits
+   * - 0x070008
+     - ``HF_TX_STATUS``
+     - RO
+     - bit 0 a frame is queued or in flight, bits 7:4 frames queued (0 to 8), bits 15:8 sequence number of the next accepted send, bits 25:16 free words of 64 bits
+   * - 0x070009
+     - ``HF_TX_SEND``
+     - W
+     - bits 10:0 length in bytes without FCS (14 to 1,518), bits 14:12 egress port, bits 17:16 class (0 to 2). Sends the words written to ``HF_TX_DATA`` since the last send
+   * - 0x07000A
+     - ``HF_TS_STATUS``
+     - RO
+     - bit 0 a record is waiting, bits 12:8 records waiting (0 to 16)
+   * - 0x07000B
+     - ``HF_TS_INFO``
+     - RO
+     - head record: bits 7:0 sequence number, bits 11:8 egress port, bit 16 lost (no timestamp)
+   * - 0x07000C
+     - ``HF_TS_NS``
+     - RO
+     - head record: PTP time of the SFD at the transmit pins, bits 31:0 of the nanoseconds
+   * - 0x07000D
+     - ``HF_TS_POP``
+     - W
+     - any write releases the head record
+   * - 0x070010 to 0x070017
+     - counters
+     - RO
+     - 0x10 frames received, 0x11 frames dropped with the receive buffer full, 0x12 frames dropped that ended with ``err``, 0x13 host frames sent to the fabric, 0x14 sends refused, 0x15 records lost after the wait, 0x16 records dropped with the timestamp FIFO full, 0x17 ``HF_TX_DATA`` words dropped with the transmit buffer full
+   * - 0x070200 to 0x0703FF
+     - ``HF_TX_DATA``
+     - W
+     - the next 32 bits of the frame being written, first byte in bits 7:0. Every address of the window takes the next word
+   * - 0x070400 to 0x0705FF
+     - ``HF_RX_DATA``
+     - RO
+     - word i at 0x070400 + i holds bytes 4i to 4i + 3 of the head frame, first byte in bits 7:0. Bytes past the frame's end read as any value
+
+A send is refused and its words discarded when the length is out of range, when the words written since the last send are not the length in whole words rounded up, when one of them was dropped, when eight sends already wait, or when the class is 3. An accepted send gets the next sequence number, modulo 256, counted from 0 after a core reset. Each accepted send gives exactly one record, with a timestamp or marked lost.
+
+The ingress timestamp of a received frame and the egress timestamp of a sent one are the low 32 bits of the time base's PTP nanoseconds, the time that ``TIME_CAPTURE`` latches. Let P be the tick in which the SFD is at the pins and T(P) the PTP nanoseconds of that tick. The egress timestamp is T(P). The ingress timestamp is T(P) or T(P + 1), and on the device up to T(P + 2). ``doc/units/host_frames.rst`` (Accuracy at the pins) defines P and derives the figures.
+
 802.1CB schedule constraints
 ----------------------------
 
@@ -570,3 +639,11 @@ Outcomes where requests meet
      - the access is one operation of the unit's pipeline, ordered after every frame operation offered in the same cycle. A read returns the entry or counter between two operations, never a mix, and a write takes effect for every later operation
    * - QSPI read during a core reset
      - status byte other than 0xA5
+   * - ``HF_RX_POP`` while a frame arrives
+     - the pop releases the head frame. A frame still arriving becomes the head only after its end, so a pop never releases it
+   * - ``HF_TX_SEND`` while the previous host frame is in flight
+     - the send is queued behind it. Frames leave in the order of their sends, one at a time
+   * - A host frame and an ingress port's frame for the same egress port and class
+     - the arbiter's round robin among sources 0 to 8 decides, as between two ingress ports
+   * - A scheduled frame and a host frame for the same egress port
+     - the scheduled frame goes first. The host frame starts only when it passes the guard band

@@ -47,6 +47,10 @@ Units
      - ``host_if``
      - ``qspi_sck``, ``clk_core``
      - QSPI slave, register bus master, global registers, resets, MDIO masters
+   * - Host frame path
+     - ``host_frames``
+     - ``clk_core``, ``clk_tx``
+     - host receive and transmit buffers, the fabric's host source and lane, egress timestamps of host frames
    * - Register tree
      - ``register_tree``
      - ``clk_core``
@@ -139,6 +143,10 @@ Every crossing uses one of the modules in ``rtl/common``: ``sync_bit`` for level
      - register reads
      - request toggle, address held stable; reply toggle with the data held stable
    * - ``clk_tx``
+     - ``clk_core``
+     - egress timestamp record of a host frame
+     - ``pulse_sync``, payload held until the next record
+   * - ``clk_tx``
      - ``rx_clk[i]``
      - clock-loss reset
      - asynchronous assertion, release through ``reset_sync`` in ``rx_clk[i]``
@@ -204,7 +212,7 @@ Second header word
       * - Bits
         - Field
       * - 63:32
-        - ``ts_ticks``, ingress timestamp
+        - ``ts_ns``, ingress PTP time (``ptp_ns`` of the timestamp record), read only by the host path
       * - 31:25
         - reserved, 0
       * - 24:21
@@ -321,6 +329,16 @@ The transmit MAC takes one frame at a time:
 - Store and forward: it starts as soon as the wire is free and the class gate is open. A frame still being sent when its class gate closes is cut and stomped, which the guard band should never allow.
 - It pads frames to 64 bytes with the FCS, computes a fresh FCS, and sends it inverted (stomped) when the frame's last word is ``TF_LAST_ERR`` or when it is cut. The interframe gap is 12 bytes.
 
+Host frame path
+---------------
+
+The host has a port of its own into the switch, built in ``host_frames`` (``doc/units/host_frames.rst``) and reached through register block 0x07.
+
+- Every frame whose mask names the host (a trapped gPTP frame, a stream with the trap bit, or a default mask with bit 8) reaches the host lane and is written into a 4 KiB receive buffer with its ingress port, its length without FCS and its ingress PTP time. The host lane is always ready, so the host never holds back a buffer's reader. A frame that does not fit, or that ends with ``err``, is dropped whole at its end and counted.
+- The host writes a frame into a 4 KiB transmit buffer and sends it to one egress port in class 0, 1 or 2. The frame enters the fabric as a store-and-forward frame of source 8, under the same class gate, guard band and round robin as a frame of any ingress port, so it never delays a scheduled frame.
+- Every host frame returns the PTP time of the tick in which its SFD is at the transmit pins, with its egress port and the sequence number that its send was given. A host frame is started only after the previous one's timestamp has come back, or after 4,096 core cycles, when its record is marked lost.
+- Timestamps are the low 32 bits of the time base's official PTP nanoseconds (``doc/units/time.rst``). An egress timestamp is exact to the tick of the SFD at the pins. An ingress timestamp is the PTP time of the record's tick, which lies from 0 to 1 tick after the SFD's pin tick in simulation and from 0 to 2 ticks on the device (``doc/budgets.rst``, Host timestamps).
+
 Budgets
 -------
 
@@ -376,7 +394,7 @@ The master issues no request before the previous one is acknowledged or has time
 Register tree
 ~~~~~~~~~~~~~
 
-The slaves are split into ten groups. Each group has a request stage and a reply stage of its own, so that both can be placed next to its units and only registered signals cross the die:
+The slaves are split into eleven groups. Each group has a request stage and a reply stage of its own, so that both can be placed next to its units and only registered signals cross the die:
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +411,9 @@ The slaves are split into ten groups. Each group has a request stage and a reply
    * - time
      - cycle tables, time registers
      - blocks 0x03 and 0x04
+   * - host frames
+     - ``host_frames``
+     - block 0x07
 
 The root compares ``m_addr`` with the addresses of every group in every cycle and registers the hits. The master sets ``m_addr`` at least one cycle before it raises ``m_req`` and holds it until the acknowledge, so in the cycle of ``m_req`` the registered hits belong to the request, and only the AND of ``m_req`` with a registered hit crosses the die. A simulation assertion in ``register_tree`` fails if ``m_addr`` changes in the cycle of ``m_req``. The group that is addressed loads its request registers (request, write enable, address and write data), and the other groups keep theirs. The group then decodes the slave from its own registered address and raises that slave's ``reg_req`` for one cycle. No two groups share a request register or a decoder, so the address of a slave never leaves its group. Yosys merges flip-flops with equal inputs even under ``(* keep *)``, and loading only the addressed group gives each group's registers their own enable, which keeps them apart. ``scripts/regbus_netlist.py --json <build>/synth/marsala_top.json`` checks this in the synthesized netlist. It finds the flip-flops whose D input is a bit of ``m_addr``, groups them by clock enable, and fails unless there are ten groups with the expected address bits and no LUT or carry cell is fed, directly or through other logic, by the address flip-flops of two groups.
 
@@ -418,7 +439,7 @@ The single-cycle decoder that the tree replaced took L + 2 cycles. Its request a
 
 ``m_rdata`` changes only in a cycle in which ``m_ack`` is asserted and holds its value otherwise. ``m_ack`` follows each acknowledge of the target slave, one cycle for one. The tree reads ``m_we`` and ``m_wdata`` only in the cycle of ``m_req``, and ``m_addr`` in that cycle and the one before, so the master may change them afterwards. It takes a request in any cycle, and only the master's rule of one outstanding request keeps the replies apart. A request that comes before the previous one is answered moves the active flags, and the earlier reply is then dropped unless it comes from the new target or its ``reg_ack`` falls in the cycle of the new ``m_req``.
 
-A request that addresses no group is a miss: a block other than 0x01 to 0x04, a port above 7 in blocks 0x01 and 0x02, or a unit above 4 in block 0x01. The root acknowledges it in the next cycle with ``m_rdata`` zero, and no slave sees it, so a write to such an address is dropped. A miss clears the active flag of every group.
+A request that addresses no group is a miss: a block other than 0x01 to 0x04 and 0x07, a port above 7 in blocks 0x01 and 0x02, or a unit above 4 in block 0x01. The root acknowledges it in the next cycle with ``m_rdata`` zero, and no slave sees it, so a write to such an address is dropped. A miss clears the active flag of every group.
 
 Every register of the tree is cleared by ``rst_core``, so ``m_ack``, ``m_rdata`` and every ``*_req`` output are zero during and right after the reset. While ``rst_core`` is asserted the tree takes no request and gives no acknowledge. A request in the first cycle after ``rst_core`` is released is taken and carried like any other. The time registers may then wait up to 8 more cycles for their crossing reset (``doc/units/time.rst``, Registers). The host interface itself raises no ``m_req`` while ``rst_core`` is asserted.
 
@@ -485,6 +506,14 @@ Ports of ``register_tree`` (``rtl/host/register_tree.sv``), all on ``clk_core``:
      - in
      - 1, 32, 1, 32
      - replies of the time group
+   * - ``hostq_req``, ``hostq_we``, ``hostq_addr``, ``hostq_wdata``
+     - out
+     - 1, 1, 16, 32
+     - request of the host frame path (block 0x07), address bits 15:0
+   * - ``hostq_ack``, ``hostq_rdata``
+     - in
+     - 1, 32
+     - reply of the host frame path
 
 Unit ports
 ----------
@@ -609,7 +638,7 @@ After a start in cycle t the buffer shows the new head signals of that queue fro
    output logic [8:0][3:0]            start_dest,
    output logic [8:0][1:0]            start_class,
    input  logic [8:0]                 ct_done, sf_done,
-   input  xword_t [8:0]               xin,          // from the ingress buffers (8 = host, tied off)
+   input  xword_t [8:0]               xin,          // from the ingress buffers (8 = host source)
    output xword_t [8:0]               xout,         // to the egress lanes (8 = host)
    input  logic [8:0]                 lane_ready_in,   // from the egress lanes
    output logic [8:0]                 lane_ready_out,  // to the ingress buffers
@@ -628,7 +657,31 @@ After a start in cycle t the buffer shows the new head signals of that queue fro
    output logic [7:0]  tx_data,          // clk_tx, {falling nibble, rising nibble} to the ODDR
    output logic        tx_en,
    output logic        tx_err,
+   output logic        host_sfd,         // clk_tx register, a host frame's SFD reaches the pins 8 ticks later
    input  logic reg_req, ...             // port unit 3
+
+``time_unit`` has one more output, ``ptp_ns_tx`` (``clk_tx``), bits 31:0 of the official PTP nanoseconds of the instant that ``ticks_tx`` shows.
+
+``host_frames`` (one instance):
+
+.. code-block:: systemverilog
+
+   input  logic        clk_core, rst_core,
+   input  logic        clk_tx, rst_tx,
+   input  ticks_t      ticks_tx,                       // clk_tx, from the time unit
+   input  logic [31:0] ptp_ns_tx,                      // clk_tx, official PTP ns of ticks_tx
+   input  xword_t      lane_in,                        // xout[HOST]
+   output logic        lane_ready,                     // lane_ready_in[HOST]
+   output logic [8:0][2:0]  sf_head_valid,             // [dest][class], dest 8 never set
+   input  logic [7:0][2:0]  sf_pick,
+   output logic [7:0][10:0] sf_pick_len,
+   input  logic        start_valid, input logic [3:0] start_dest, input logic [1:0] start_class,
+   output logic        sf_done,
+   input  logic [8:0]  lane_ready_out,                 // from the fabric
+   output xword_t      source_out,                     // xin[HOST]
+   input  logic [7:0]  host_sfd,                       // clk_tx, one register from each tx_port
+   output logic        irq_rx, irq_ts, irq_drop,      // clk_core, to host_if
+   input  logic reg_req, ...                           // block 0x07
 
 ``host_if`` (one instance):
 
@@ -651,6 +704,7 @@ After a start in cycle t the buffer shows the new head signals of that queue fro
    input  logic [7:0]  rx_clock_ok,
    input  logic        holdover, irq_pps_in, irq_swap_done,
    input  logic        err_swap_refused, err_shadow_write, err_uncorrectable,
+   input  logic        irq_rx, irq_ts, irq_drop,      // host frame path, IRQ_STATUS bits 4 to 6
    output logic        host_irq_n,
    output logic [1:0]  mdc, mdio_o, mdio_oe,
    input  logic [1:0]  mdio_i

@@ -122,12 +122,14 @@ The global block follows ``doc/interface.rst``. ``SCRATCH``, ``IRQ_MASK``, ``CT_
      - ``irq_pps_in``, ``irq_swap_done``
    * - ``IRQ_STATUS`` bit 3
      - the rising edge of ``holdover``
+   * - ``IRQ_STATUS`` bits 4, 5, 6
+     - every cycle in which ``irq_rx``, ``irq_ts`` or ``irq_drop`` of the host frame path is high (``doc/units/host_frames.rst``, Interrupts)
    * - ``IRQ_STATUS`` bits 15:8
      - every cycle in which ``phy_int_n[i]`` (synchronized) is low, so the bit comes back after a clear until the PHY has been serviced
    * - ``STATUS``
      - bit 0 ``!rst_core``, bit 1 ``!rst_tx`` (synchronized), bit 3 ``holdover``, bits 15:8 ``rx_clock_ok``
 
-``host_irq_n`` is a register, low in the cycle after ``(IRQ_STATUS & IRQ_MASK) != 0``. ``phy_reset_n`` is the registered inverse of ``PHY_RESET``. ``IRQ_MASK`` and ``IRQ_STATUS`` implement bits 15:8 and 3:0 only.
+``host_irq_n`` is a register, low in the cycle after ``(IRQ_STATUS & IRQ_MASK) != 0``. ``phy_reset_n`` is the registered inverse of ``PHY_RESET``. ``IRQ_MASK`` and ``IRQ_STATUS`` implement bits 15:8 and 6:0 only.
 
 MDIO masters
 ~~~~~~~~~~~~
