@@ -970,4 +970,53 @@ CountRange clock_losses(int64_t stop_ns) {
   return {0, 1};
 }
 
+// HOST FRAME PATH
+bool HostReceive::arrive(unsigned bytes, bool err) {
+  if (err) {
+    dropped_err++;
+    return false;
+  }
+  unsigned need = 1 + (bytes + 7) / 8;
+  if (used_ + need > kWords) {
+    dropped_full++;
+    return false;
+  }
+  used_ += need;
+  frames_.push_back(bytes);
+  received++;
+  return true;
+}
+
+void HostReceive::pop() {
+  if (frames_.empty()) return;
+  used_ -= 1 + (frames_.front() + 7) / 8;
+  frames_.erase(frames_.begin());
+}
+
+std::optional<unsigned> HostReceive::head_length() const {
+  if (frames_.empty()) return std::nullopt;
+  return frames_.front();
+}
+
+bool host_send_accepted(unsigned length, unsigned words_written, bool word_dropped, unsigned queued,
+                        unsigned tclass) {
+  return length >= 14 && length <= 1518 && words_written == (length + 3) / 4 && !word_dropped && queued < 8 &&
+         tclass < 3;
+}
+
+std::optional<uint32_t> host_egress_stamp(const TimeLine &time, uint64_t sfd_tick) {
+  auto ns = time.ptp_ns(sfd_tick);
+  if (!ns) return std::nullopt;
+  return uint32_t(*ns);
+}
+
+std::vector<uint32_t> host_ingress_stamps(const TimeLine &time, uint64_t sfd_tick, int offset_lo, int offset_hi) {
+  std::vector<uint32_t> out;
+  for (int off = offset_lo; off <= offset_hi; off++) {
+    auto ns = time.ptp_ns(uint64_t(int64_t(sfd_tick) + off));
+    if (ns) out.push_back(uint32_t(*ns));
+  }
+  return out;
+}
+
 }  // namespace marsala

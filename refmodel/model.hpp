@@ -387,6 +387,39 @@ CounterEvents frame_counts(const Fate &f, const Arrival &a);
 CountRange clock_losses(int64_t stop_ns);
 
 // MODEL
+// HOST FRAME PATH
+// Receive buffer of 512 words of 64 bits: a frame of n bytes without FCS takes a descriptor word and
+// ceil(n / 8) data words, and is kept whole at its end or dropped and counted.
+class HostReceive {
+ public:
+  static constexpr unsigned kWords = 512;
+
+  // A frame that reached the host lane. Returns true when it is kept.
+  bool arrive(unsigned bytes, bool err);
+  // HF_RX_POP: releases the oldest kept frame, if any.
+  void pop();
+  unsigned free_words() const { return kWords - used_; }
+  size_t frames() const { return frames_.size(); }
+  std::optional<unsigned> head_length() const;
+
+  uint64_t received = 0, dropped_full = 0, dropped_err = 0;
+
+ private:
+  std::vector<unsigned> frames_;   // lengths in bytes, oldest first
+  unsigned used_ = 0;
+};
+
+// HF_TX_SEND: refused unless the length is 14 to 1,518, the words written since the last send are the
+// length in whole 32-bit words, none was dropped, fewer than eight sends wait and the class is not 3.
+bool host_send_accepted(unsigned length, unsigned words_written, bool word_dropped, unsigned queued,
+                        unsigned tclass);
+
+// Timestamps in the PTP time scale, low 32 bits of the nanoseconds. The egress stamp is the PTP time of
+// the SFD's pin tick. The ingress stamp is that of the record's tick, which is the pin tick plus an offset
+// from ts_offset_lo to ts_offset_hi (wider near a tick edge, as the checker allows).
+std::optional<uint32_t> host_egress_stamp(const TimeLine &time, uint64_t sfd_tick);
+std::vector<uint32_t> host_ingress_stamps(const TimeLine &time, uint64_t sfd_tick, int offset_lo, int offset_hi);
+
 class Model {
  public:
   Model();

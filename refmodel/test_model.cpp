@@ -1083,6 +1083,63 @@ static void test_dedicated_egress_occupancy() {
   check(occ[1][1].queue_hi == 1, "one tick earlier the first copy may still be queued");
 }
 
+static void test_host_receive() {
+  HostReceive r;
+  check(r.free_words() == 512 && r.frames() == 0 && !r.head_length(), "host receive buffer empty");
+  check(r.arrive(64, false), "gPTP frame kept");
+  check(r.free_words() == 512 - 9, "64 bytes take a descriptor and eight words");
+  check(!r.arrive(100, true), "err frame dropped");
+  check(r.dropped_err == 1 && r.frames() == 1, "err frame counted, not kept");
+  check(r.arrive(1518, false) && r.arrive(1518, false), "two maximum frames fit behind it");
+  check(r.free_words() == 512 - 9 - 2 * 191, "maximum frame takes 191 words");
+  check(!r.arrive(1000, false), "a 1,000-byte frame does not fit the 121 words left");
+  check(r.arrive(900, false), "a 900-byte frame takes 114 of them");
+  check(!r.arrive(64, false), "a frame of nine words does not fit the seven left");
+  check(r.dropped_full == 2 && r.received == 4, "full drops counted");
+  r.pop();
+  check(r.head_length().value_or(0) == 1518 && r.free_words() == 16, "pop frees the head frame's words");
+  check(r.arrive(64, false), "a frame of nine words fits after the pop");
+  check(!r.arrive(64, false), "and the next does not");
+  for (int i = 0; i < 4; i++) r.pop();
+  check(r.frames() == 0 && r.free_words() == 512, "every frame popped");
+  r.pop();
+  check(r.free_words() == 512, "a pop with no frame does nothing");
+
+  HostReceive small;
+  int kept = 0;
+  while (small.arrive(64, false)) kept++;
+  check(kept == 56, "56 gPTP frames of 64 bytes fit");
+}
+
+static void test_host_send() {
+  check(host_send_accepted(64, 16, false, 0, 0), "64-byte send accepted");
+  check(host_send_accepted(14, 4, false, 7, 2), "shortest send with seven waiting");
+  check(!host_send_accepted(13, 4, false, 0, 0), "13 bytes refused");
+  check(host_send_accepted(1518, 380, false, 0, 1), "maximum send accepted");
+  check(!host_send_accepted(1519, 380, false, 0, 0), "1,519 bytes refused");
+  check(!host_send_accepted(64, 15, false, 0, 0), "a word short refused");
+  check(!host_send_accepted(64, 17, false, 0, 0), "a word over refused");
+  check(!host_send_accepted(64, 16, true, 0, 0), "dropped word refused");
+  check(!host_send_accepted(64, 16, false, 8, 0), "ninth waiting send refused");
+  check(!host_send_accepted(64, 16, false, 0, 3), "class 3 refused");
+}
+
+static void test_host_stamps() {
+  TimeLine t;
+  t.anchor(0, {1000, 0xFFFFFF00ull, 0, 8, 0});
+  check(host_egress_stamp(t, 1000).value_or(0) == 0xFFFFFF00u, "egress stamp at the pin tick");
+  check(host_egress_stamp(t, 1040).value_or(1) == 0x40u, "egress stamp wraps in 32 bits");
+  auto in = host_ingress_stamps(t, 1000, 0, 1);
+  check(in.size() == 2 && in[0] == 0xFFFFFF00u && in[1] == 0xFFFFFF08u, "ingress stamp at the pin tick or one later");
+  in = host_ingress_stamps(t, 1000, -1, 2);
+  check(in.size() == 4 && in.front() == 0xFFFFFEF8u, "ingress stamps near a tick edge");
+  t.anchor(2000, {2000, 5000, 0x80000000u, 8, 0x40000000u});
+  check(host_egress_stamp(t, 2002).value_or(0) == 5017, "egress stamp drops the fraction");
+  t.unknown(3000);
+  check(!host_egress_stamp(t, 3001), "no stamp while time is unknown");
+  check(host_ingress_stamps(t, 3001, 0, 1).empty(), "no ingress stamp while time is unknown");
+}
+
 int main() {
   test_crc_and_frames();
   test_effective_table();
@@ -1119,6 +1176,9 @@ int main() {
   test_held_copy_timing();
   test_frame_counts();
   test_dedicated_egress_occupancy();
+  test_host_receive();
+  test_host_send();
+  test_host_stamps();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -55,6 +55,9 @@ module switch_core
   logic                         cycle_req, time_req, time_group_we, cycle_ack, time_ack;
   logic [15:0]                  time_group_addr;
   logic [31:0]                  time_group_wdata, cycle_rdata, time_rdata;
+  logic                         hostq_req, hostq_we, hostq_ack;
+  logic [15:0]                  hostq_addr;
+  logic [31:0]                  hostq_wdata, hostq_rdata;
 
   // DATAPATH
   logic   [7:0]        sfd_toggle;
@@ -72,6 +75,9 @@ module switch_core
   logic   [7:0]        cls_err_shadow_write;
   logic   [7:0]        buf_err_uncorrectable;
   logic   [7:0]        rx_clock_ok;
+  logic   [31:0]       ptp_ns_tx;
+  logic   [7:0]        host_sfd;
+  logic                host_irq_rx, host_irq_ts, host_irq_drop;
 
   logic   [7:0]        lane_valid;
   lane_t  [7:0]        lane;
@@ -108,6 +114,7 @@ module switch_core
     .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata,
     .ct_delay, .phy_reset_n, .phy_int_n, .rx_clock_ok,
     .holdover, .irq_pps_in, .irq_swap_done,
+    .irq_rx(host_irq_rx), .irq_ts(host_irq_ts), .irq_drop(host_irq_drop),
     .err_swap_refused (time_err_swap_refused),
     .err_shadow_write (time_err_shadow_write | (|cls_err_shadow_write)),
     .err_uncorrectable(|buf_err_uncorrectable),
@@ -128,7 +135,8 @@ module switch_core
     .port_req, .port_we, .port_addr, .stream_addr, .port_wdata, .port_ack, .port_rdata,
     .fabric_req, .fabric_we, .fabric_addr, .fabric_wdata, .fabric_ack, .fabric_rdata,
     .cycle_req, .time_req, .time_group_we, .time_group_addr, .time_group_wdata,
-    .cycle_ack, .time_ack, .cycle_rdata, .time_rdata
+    .cycle_ack, .time_ack, .cycle_rdata, .time_rdata,
+    .hostq_req, .hostq_we, .hostq_addr, .hostq_wdata, .hostq_ack, .hostq_rdata
   );
 
   // TIME AND SCHEDULE
@@ -142,7 +150,7 @@ module switch_core
     .holdover, .irq_pps_in, .irq_swap_done,
     .err_swap_refused(time_err_swap_refused),
     .err_shadow_write(time_err_shadow_write),
-    .pps_out, .pps_in,
+    .pps_out, .pps_in, .ptp_ns_tx,
     .time_reg_req(time_req), .time_reg_we(time_group_we), .time_reg_addr(time_group_addr),
     .time_reg_wdata(time_group_wdata), .time_reg_ack(time_ack), .time_reg_rdata(time_rdata),
     .cyc_reg_req(cycle_req), .cyc_reg_we(time_group_we), .cyc_reg_addr(time_group_addr),
@@ -200,6 +208,7 @@ module switch_core
       .xin(xout[p]), .lane_ready(lane_ready_in[p]),
       .ticks_tx, .gate_tx(gate_tx[p]),
       .tx_data(tx_data[p]), .tx_en(tx_en[p]), .tx_err(tx_err[p]),
+      .host_sfd(host_sfd[p]),
       .reg_req(port_req[p][3]), .reg_we(port_we[p]), .reg_addr(port_addr[p]), .reg_wdata(port_wdata[p]),
       .reg_ack(port_ack[p][3]), .reg_rdata(port_rdata[p][3])
 `ifndef SYNTHESIS
@@ -209,26 +218,70 @@ module switch_core
   end
 
   // HOST FRAME PATH
-  // The host's own source and lane are not built: the source never requests
-  // and the lane drains whatever reaches it.
-  assign sf_head_valid[HOST] = '0;
-  assign sf_pick_len[HOST]   = '0;
-`ifndef SYNTHESIS
-  assign sf_head_len[HOST]   = '0;
-`endif
+  // The host source shows only store-and-forward heads for the eight ports.
+  logic [8:0][2:0]   host_head_valid;
+  logic [7:0]        host_sfd_mid;
+
+  // Each port's SFD pulse gets one register between its tx_port and the host
+  // path, because the two sit at opposite edges of the die. The eight are kept
+  // apart, or synthesis would see equal inputs in ports that never send.
+  (* keep *)
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) host_sfd_mid <= '0;
+    else        host_sfd_mid <= host_sfd;
+
+  host_frames u_host_frames (
+    .clk_core, .rst_core, .clk_tx, .rst_tx,
+    .ptp_ns_tx,
+    .lane_in(xout[HOST]), .lane_ready(lane_ready_in[HOST]),
+    .sf_head_valid(host_head_valid), .sf_pick(sf_pick[HOST]), .sf_pick_len(sf_pick_len[HOST]),
+    .start_valid(start_valid[HOST]), .start_dest(start_dest[HOST]), .start_class(start_class[HOST]),
+    .sf_done(sf_done[HOST]), .lane_ready_out, .source_out(xin[HOST]),
+    .host_sfd(host_sfd_mid),
+    .irq_rx(host_irq_rx), .irq_ts(host_irq_ts), .irq_drop(host_irq_drop),
+    .reg_req(hostq_req), .reg_we(hostq_we), .reg_addr(hostq_addr), .reg_wdata(hostq_wdata),
+    .reg_ack(hostq_ack), .reg_rdata(hostq_rdata)
+  );
+
+  // The host source has no cut-through reader.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic host_unused;
+  assign host_unused = start_sched[HOST];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sf_head_valid[HOST] = host_head_valid;
   assign ct_head_valid[HOST] = 1'b0;
   assign ct_head_mask[HOST]  = '0;
   assign ct_done[HOST]       = 1'b0;
-  assign sf_done[HOST]       = 1'b0;
-  assign xin[HOST]           = '0;
-  assign lane_ready_in[HOST] = 1'b1;
 
-  // The host's start signals and lane words have no consumer yet.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic host_unused;
-  assign host_unused = ^{start_valid[HOST], start_sched[HOST], start_dest[HOST], start_class[HOST], xout[HOST],
-                         sf_pick[HOST]};
-  /* verilator lint_on UNUSEDSIGNAL */
+`ifndef SYNTHESIS
+  assign sf_head_len[HOST]   = '0;
+
+  // The host path takes the PTP time of a host frame's SFD pin tick P in tick
+  // P + 2, 11 ticks after the MAC raised host_sfd.
+  logic [10:0]       host_sfd_line;
+  logic [NPORTS-1:0] host_sfd_raised;
+
+  for (genvar p = 0; p < NPORTS; p++) begin : g_sfd_reference
+    assign host_sfd_raised[p] = g_port[p].u_tx.host_sfd_mac;
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) host_sfd_line <= '0;
+    else        host_sfd_line <= {host_sfd_line[9:0], |host_sfd_raised};
+
+  always_ff @(posedge clk_tx)
+    if (!rst_tx && !u_host_frames.xrst_tx)
+      assert (host_sfd_line[10] == u_host_frames.stamp_take)
+        else $error("switch_core: host path takes the egress time %s", host_sfd_line[10] ? "late" : "early");
+
+  // The fabric never starts a store-and-forward frame for the host's own lane
+  // from the host source, because no host head names it.
+  always_ff @(posedge clk_core)
+    if (!rst_core)
+      assert (host_head_valid[HOST] == '0)
+        else $error("switch_core: host source shows a head for the host lane");
+`endif
 
   // FABRIC
   fabric u_fabric (

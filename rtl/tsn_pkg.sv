@@ -87,6 +87,7 @@ package tsn_pkg;
     logic [1:0]  cb_role;                    // 802.1CB role of the stream
     logic        trap;                       // copy to the host with its timestamp
     ticks_t      ts_ticks;                   // ingress timestamp
+    logic [31:0] ts_ns;                      // ingress PTP ns, low word, for the host
     ticks_t      release_tick;               // scheduled only
     ticks_t      deadline;                   // scheduled only, ingress term
   } cls_t;
@@ -107,7 +108,7 @@ package tsn_pkg;
   } xword_t;
 
   typedef struct packed {
-    ticks_t      ts_ticks;                   // ingress timestamp
+    logic [31:0] ts_ns;                      // ingress PTP ns, read by the host path only
     logic [7:0]  reserved;
     logic [3:0]  ingress;
     logic [1:0]  cb_role;

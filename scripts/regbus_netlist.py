@@ -7,11 +7,11 @@ import sys
 # Names of flip-flop outputs do not survive LUT mapping reliably, so a group's address register is
 # found by its wiring instead: flip-flops whose D is a bit of m_addr, grouped by their clock enable.
 # A merged decoder shows as combinational logic that reads the address flip-flops of two groups.
-GROUPS = 10
+GROUPS = 11
 GROUP_BITS = {
     "port": set(range(12)),
     "fabric": set(range(8)) | {12, 13, 14},
-    "time": set(range(16)),
+    "time": set(range(16)),                 # the time group and the host frame group
 }
 COMBINATIONAL = ("LUT4", "CCU2C", "PFUMX", "L6MUX21")
 
@@ -62,8 +62,8 @@ def main():
         for output in bits.values():
             group_of[output] = number
         print("group %d (%s): %d address flip-flops, enable net %s" % (number, kind, len(bits), enable))
-    if len(by_enable) != GROUPS or kinds["port"] != GROUPS - 2:
-        faults.append("found %d address groups (%s), want 8 port groups, fabric and time" % (
+    if len(by_enable) != GROUPS or kinds["port"] != 8 or kinds["time"] != 2:
+        faults.append("found %d address groups (%s), want 8 port groups, fabric, time and host frames" % (
             len(by_enable), ", ".join("%s %d" % (k, n) for k, n in sorted(kinds.items(), key=str))))
 
     # DECODERS

@@ -253,7 +253,7 @@ module ingress_buffer
   logic [CT_W-1:0] a_ct_idx;
   logic [1:0]  a_class, a_role;
   logic [8:0]  a_mask;
-  ticks_t      a_ts;
+  ticks_t      a_ts;                         // ingress PTP ns, for XK_HDR1
   logic        p_valid;                      // r_cls waits for the next frame
 
   logic        sof, word, eof, frame_ctx, cur_bound;
@@ -301,7 +301,7 @@ module ingress_buffer
     f_ct_idx = bind_now ? ct_wr[CT_W-1:0] : a_ct_idx;
     f_class  = bind_now ? r_cls.tclass : a_class;
     f_mask   = bind_now ? b_mask : a_mask;
-    f_ts     = bind_now ? r_cls.ts_ticks : a_ts;
+    f_ts     = bind_now ? r_cls.ts_ns : a_ts;
     f_role   = bind_now ? r_cls.cb_role : a_role;
 
     // packing, first byte in bits 7:0

@@ -548,6 +548,7 @@ module classifier
     cls.cb_role      = verdict.cb_role;
     cls.trap         = verdict.trap;
     cls.ts_ticks     = rec.ticks;
+    cls.ts_ns        = rec.ptp_ns;
     cls.release_tick = release_q;
     cls.deadline     = deadline_q;
   end

@@ -20,6 +20,7 @@ module host_if
   input  logic [7:0]  phy_int_n,
   input  logic [7:0]  rx_clock_ok,
   input  logic        holdover, irq_pps_in, irq_swap_done,
+  input  logic        irq_rx, irq_ts, irq_drop,       // host frame path levels and pulse
   input  logic        err_swap_refused, err_shadow_write, err_uncorrectable,
   output logic        host_irq_n,
   output logic [1:0]  mdc, mdio_o, mdio_oe,
@@ -217,7 +218,8 @@ module host_if
 
   assign phy_int   = ~phy_int_n_seen;
   assign error_set = {err_uncorrectable, err_shadow_write, err_swap_refused, drop_core || drop_full, timeout};
-  assign irq_set   = {phy_int, 4'b0, holdover && !holdover_last, irq_swap_done, irq_pps_in, |error_set};
+  assign irq_set   = {phy_int, 1'b0, irq_drop, irq_ts, irq_rx, holdover && !holdover_last, irq_swap_done, irq_pps_in,
+                      |error_set};
 
   // A core soft reset clears ERROR and IRQ_STATUS when it starts, and events
   // during the reset (dropped writes) are still recorded.
@@ -234,7 +236,7 @@ module host_if
       holdover_last <= holdover;
 
       if (global_write && reg_index == REG_SCRATCH)   scratch      <= cmd_data;
-      if (global_write && reg_index == REG_IRQ_MASK)  irq_mask     <= {cmd_data[15:8], 4'b0, cmd_data[3:0]};
+      if (global_write && reg_index == REG_IRQ_MASK)  irq_mask     <= {cmd_data[15:8], 1'b0, cmd_data[6:0]};
       if (global_write && reg_index == REG_CT_DELAY)  ct_delay_reg <= cmd_data[15:0];
       if (global_write && reg_index == REG_PHY_RESET) phy_reset    <= cmd_data[7:0];
 
@@ -248,7 +250,7 @@ module host_if
       if (soft_start[0])
         irq_status <= irq_set;
       else if (global_write && reg_index == REG_IRQ_STATUS)
-        irq_status <= (irq_status & ~{cmd_data[15:8], 4'b0, cmd_data[3:0]}) | irq_set;
+        irq_status <= (irq_status & ~{cmd_data[15:8], 1'b0, cmd_data[6:0]}) | irq_set;
       else
         irq_status <= irq_status | irq_set;
     end

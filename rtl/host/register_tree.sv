@@ -35,12 +35,20 @@ module register_tree
   input  logic                         cycle_ack,
   input  logic                         time_ack,
   input  logic [31:0]                  cycle_rdata,
-  input  logic [31:0]                  time_rdata
+  input  logic [31:0]                  time_rdata,
+
+  output logic                         hostq_req,
+  output logic                         hostq_we,
+  output logic [15:0]                  hostq_addr,
+  output logic [31:0]                  hostq_wdata,
+  input  logic                         hostq_ack,
+  input  logic [31:0]                  hostq_rdata
 );
 
-  localparam int GROUPS = NPORTS + 2;
+  localparam int GROUPS = NPORTS + 3;
   localparam int FABRIC = NPORTS;
   localparam int TIME   = NPORTS + 1;
+  localparam int HOSTQ  = NPORTS + 2;
 
   logic [GROUPS-1:0]       reply_ack;
   logic [GROUPS-1:0][31:0] reply_rdata;
@@ -48,7 +56,7 @@ module register_tree
   // GROUP HITS
   logic              port_block, stream_block, time_block;
   logic [NPORTS-1:0] port_hit;
-  logic              fabric_hit, time_hit, miss;
+  logic              fabric_hit, time_hit, hostq_hit, miss;
 
   assign port_block   = m_addr[23:16] == BLK_PORT && m_addr[15:12] < 4'(NPORTS);
   assign stream_block = m_addr[23:16] == BLK_STREAM && m_addr[15:12] < 4'(NPORTS);
@@ -60,18 +68,20 @@ module register_tree
 
   assign fabric_hit = port_block && m_addr[11:8] == 4'd4;
   assign time_hit   = time_block;
-  assign miss       = !(|port_hit || fabric_hit || time_hit);
+  assign hostq_hit  = m_addr[23:16] == BLK_HOSTQ;
+  assign miss       = !(|port_hit || fabric_hit || time_hit || hostq_hit);
 
   // The master sets m_addr at least one cycle before it raises m_req and holds
   // it until the acknowledge, so the hits are registered from the address and
   // only an AND with m_req reaches the groups across the die.
   logic [NPORTS-1:0] port_hit_q;
-  logic              fabric_hit_q, time_hit_q, miss_q;
+  logic              fabric_hit_q, time_hit_q, hostq_hit_q, miss_q;
 
   always_ff @(posedge clk_core) begin
     port_hit_q   <= port_hit;
     fabric_hit_q <= fabric_hit;
     time_hit_q   <= time_hit;
+    hostq_hit_q  <= hostq_hit;
     miss_q       <= miss;
   end
 
@@ -227,6 +237,37 @@ module register_tree
     end else begin
       reply_ack[TIME]   <= time_active && (time_group_cycle ? cycle_ack : time_ack);
       reply_rdata[TIME] <= !time_active ? '0 : time_group_cycle ? cycle_rdata : time_rdata;
+    end
+
+  // HOST FRAME GROUP
+  logic hostq_load, hostq_active;
+
+  assign hostq_load = m_req && hostq_hit_q;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      hostq_req    <= 1'b0;
+      hostq_we     <= 1'b0;
+      hostq_addr   <= '0;
+      hostq_wdata  <= '0;
+      hostq_active <= 1'b0;
+    end else begin
+      hostq_req <= hostq_load;
+      if (m_req) hostq_active <= hostq_hit_q;
+      if (hostq_load) begin
+        hostq_we    <= m_we;
+        hostq_addr  <= m_addr[15:0];
+        hostq_wdata <= m_wdata;
+      end
+    end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      reply_ack[HOSTQ]   <= 1'b0;
+      reply_rdata[HOSTQ] <= '0;
+    end else begin
+      reply_ack[HOSTQ]   <= hostq_ack && hostq_active;
+      reply_rdata[HOSTQ] <= hostq_active ? hostq_rdata : '0;
     end
 
   // ROOT

@@ -29,7 +29,9 @@ module tx_mac
   output logic               ev_drop_gate,
   output logic               ev_drop_late,
   output logic               ev_cut_deadline,
-  output logic               ev_cut_gate
+  output logic               ev_cut_gate,
+
+  output logic               host_sfd          // first preamble tick of a host frame, its SFD pin tick less 9
 );
 
   // TIMING
@@ -399,6 +401,18 @@ module tx_mac
         end
       endcase
     end
+
+  // HOST FRAME SFD
+  // A frame from the host (ingress 8) reports its first preamble tick, from
+  // which the host path finds the tick of its SFD at the pins.
+  logic host_frame;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) host_frame <= 1'b0;
+    else if (state == M_IDLE && tf_valid && gap_zero && ctrl == TF_FLAGS)
+      host_frame <= word_flags.ingress == 4'(HOST);
+
+  assign host_sfd = host_frame && state == M_PRE && pre_count == 3'd1;
 
 `ifndef SYNTHESIS
   // TF_DEADLINE is taken unchecked on the first preamble tick. It cannot be tested in

@@ -22,6 +22,7 @@ module tx_port
   output logic [7:0]  tx_data,
   output logic        tx_en,
   output logic        tx_err,
+  output logic        host_sfd,               // clk_tx register, a host frame's SFD is at the pins 8 ticks later
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -204,6 +205,7 @@ module tx_port
   logic    wire_busy;
   logic    ev_drop_gate, ev_drop_late, ev_cut_deadline, ev_cut_gate;
   logic    ev_sent, ev_stomped;
+  logic    host_sfd_mac;
 
   tx_mac #(
     .PIN_TICKS       (PIN_TICKS),
@@ -222,8 +224,15 @@ module tx_port
     .gate_tx      (gate_line[GATE_PIPE_TICKS-1]),
     .wire_busy,
     .sym,
-    .ev_drop_gate, .ev_drop_late, .ev_cut_deadline, .ev_cut_gate
+    .ev_drop_gate, .ev_drop_late, .ev_cut_deadline, .ev_cut_gate,
+    .host_sfd     (host_sfd_mac)
   );
+
+  // HOST FRAME SFD
+  // Registered here, at the port, because the host path sits at the top of the die.
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) host_sfd <= 1'b0;
+    else        host_sfd <= host_sfd_mac;
 
   // The output stage is reset by arst alone, so that it can end a frame cut by rst_tx.
   tx_out u_out (

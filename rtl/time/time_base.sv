@@ -31,6 +31,7 @@ module time_base
   output logic              err_cycle_time_dropped,
   output logic              pps_out,
   input  logic              pps_in,
+  output logic [31:0]       ptp_ns_tx,            // official PTP ns of the instant of ticks_tx
 
   input  logic              reg_req,
   input  logic              reg_we,
@@ -264,6 +265,7 @@ module time_base
   assign official_bank    = official.bank;
   assign official_pending = official.pending;
   assign pps_out          = official.pps;
+  assign ptp_ns_tx        = official_ns[31:0];
 
   // HOLDOVER
   logic [15:0] holdover_prescale, holdover_units;

@@ -27,6 +27,7 @@ module time_unit
   output logic              err_shadow_write,
   output logic              pps_out,
   input  logic              pps_in,
+  output logic [31:0]       ptp_ns_tx,       // official PTP ns of the instant of ticks_tx, for the host path
   input  logic [15:0]       ct_delay,
 
   input  logic              time_reg_req,
@@ -76,7 +77,7 @@ module time_unit
     .core_swap_pending(core_swap_pending), .holdover(holdover),
     .irq_pps_in(irq_pps_in), .irq_swap_done(irq_swap_done),
     .err_swap_refused(err_swap_refused), .err_cycle_time_dropped(err_cycle_time_dropped),
-    .pps_out(pps_out), .pps_in(pps_in),
+    .pps_out(pps_out), .pps_in(pps_in), .ptp_ns_tx(ptp_ns_tx),
     .reg_req(time_reg_req), .reg_we(time_reg_we), .reg_addr(time_reg_addr),
     .reg_wdata(time_reg_wdata), .reg_ack(time_reg_ack), .reg_rdata(time_reg_rdata),
     .timer_phase(timer_phase), .timer_phase_early_n(timer_phase_early_n), .timer_wrap(timer_wrap),

@@ -142,7 +142,7 @@ module tb_fabric;
       w.kind = XK_HDR0;
       w.data = {f_deadline[id], f_release[id]};
     end else if (k == 1) begin
-      h.ts_ticks = ticks_t'(id);             // the checker finds the frame by this field
+      h.ts_ns = ticks_t'(id);             // the checker finds the frame by this field
       h.ingress  = 4'(f_src[id]);
       h.length   = f_sched[id] ? '0 : LEN_W'(f_len[id]);
       h.sched    = f_sched[id];
@@ -489,7 +489,7 @@ module tb_fabric;
       end
       XK_HDR1: begin
         xhdr1_t h = w.data[$bits(xhdr1_t)-1:0];
-        int id = int'(h.ts_ticks);
+        int id = int'(h.ts_ns);
         if (!lane_hdr0[e]) error($sformatf("XK_HDR1 on lane %0d without XK_HDR0", e));
         lane_hdr0[e] = 1'b0;
         if (id <= 0 || id >= next_id || f_epoch[id] != epoch || f_start[id] < 0) begin

@@ -84,7 +84,7 @@ module tb_host_if;
     .rst_core, .rst_tx, .host_rx_reset,
     .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata,
     .ct_delay, .phy_reset_n, .phy_int_n, .rx_clock_ok,
-    .holdover, .irq_pps_in, .irq_swap_done,
+    .holdover, .irq_pps_in, .irq_swap_done, .irq_rx(1'b0), .irq_ts(1'b0), .irq_drop(1'b0),
     .err_swap_refused, .err_shadow_write, .err_uncorrectable,
     .host_irq_n, .mdc, .mdio_o, .mdio_oe, .mdio_i
   );
@@ -656,8 +656,8 @@ module tb_host_if;
     expect_local(A_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL");
     expect_local(A_STATUS, 32'h0000_FF03, 32'h0000_FF0B, "STATUS");
     expect_local(A_ERROR, 32'h0, 32'h0000_001F, "ERROR");
-    expect_local(A_IRQ_STATUS, 32'h0, 32'h0000_FF0F, "IRQ_STATUS");
-    expect_local(A_IRQ_MASK, 32'h0, 32'h0000_FF0F, "IRQ_MASK");
+    expect_local(A_IRQ_STATUS, 32'h0, 32'h0000_FF7F, "IRQ_STATUS");
+    expect_local(A_IRQ_MASK, 32'h0, 32'h0000_FF7F, "IRQ_MASK");
     expect_local(A_CT_DELAY, 32'd125, 32'h0000_FFFF, "CT_DELAY");
     expect_local(A_PHY_RESET, 32'h0, 32'h0000_00FF, "PHY_RESET");
     expect_local(A_PHY_INT, 32'h0, 32'h0000_00FF, "PHY_INT");
@@ -696,9 +696,9 @@ module tb_host_if;
     check(ct_delay == 16'hFFFF, "ct_delay not FFFF");
     qspi_write1(A_CT_DELAY, 32'd125);
 
-    // IRQ_MASK holds bits 15:8 and 3:0
+    // IRQ_MASK holds bits 15:8 and 6:0
     qspi_write1(A_IRQ_MASK, 32'hFFFF_FFFF);
-    expect_local(A_IRQ_MASK, 32'h0000_FF0F, 32'hFFFF_FFFF, "IRQ_MASK all ones");
+    expect_local(A_IRQ_MASK, 32'h0000_FF7F, 32'hFFFF_FFFF, "IRQ_MASK all ones");
     qspi_write1(A_IRQ_MASK, 32'h0);
 
     // PHY_RESET drives phy_reset_n and the receive resets
@@ -746,7 +746,7 @@ module tb_host_if;
       logic [31:0] mask;
       mask = (i == 4) ? 32'h0000_FF0B : 32'hFFFF_FFFF;
       if (i == 5) mask = 32'h1F;
-      if (i == 6) mask = 32'hFF0F;
+      if (i == 6) mask = 32'hFF7F;
       check(rd_status[i] == ST_VALID && (rd_data[i] & mask) == (expected[i] & mask),
             $sformatf("burst word %0d: status %02h data %08h, expected %08h", i, rd_status[i],
                       rd_data[i], expected[i]));
@@ -756,7 +756,7 @@ module tb_host_if;
     words = '{32'h1111_2222, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0000_0003, 32'd77};
     qspi_write(A_SCRATCH, words);
     expect_local(A_SCRATCH, 32'h1111_2222, 32'hFFFF_FFFF, "SCRATCH from a burst");
-    expect_local(A_IRQ_MASK, 32'h3, 32'h0000_FF0F, "IRQ_MASK from a burst");
+    expect_local(A_IRQ_MASK, 32'h3, 32'h0000_FF7F, "IRQ_MASK from a burst");
     expect_local(A_CT_DELAY, 32'd77, 32'h0000_FFFF, "CT_DELAY from a burst");
     check(bus_log.size() == 0, $sformatf("%0d global accesses reached the register bus", bus_log.size()));
     end_case();

@@ -179,6 +179,7 @@ module tb_ingress_buffer;
     c.stream       = 6'(id);
     c.cb_role      = 2'(id % 3);
     c.ts_ticks     = $urandom;
+    c.ts_ns        = $urandom;
     c.release_tick = c.ts_ticks + 125;
     c.deadline     = c.release_tick + 32'(len + 40);
     f_cls[id]      = c;
@@ -426,11 +427,11 @@ module tb_ingress_buffer;
       1: begin
         h = w.data[$bits(xhdr1_t)-1:0];
         if (w.kind != XK_HDR1) error($sformatf("frame %0d on lane %0d: kind %0d where XK_HDR1 was due", id, d, w.kind));
-        if (h.ts_ticks != f_cls[id].ts_ticks || h.ingress != 4'(PORT) || h.cb_role != f_cls[id].cb_role
+        if (h.ts_ns != f_cls[id].ts_ns || h.ingress != 4'(PORT) || h.cb_role != f_cls[id].cb_role
             || h.sched != f_sched[id] || h.tclass != f_cls[id].tclass)
           error($sformatf("frame %0d: XK_HDR1 ts %08x ingress %0d role %0d sched %0d class %0d, expected %08x %0d %0d %0d %0d",
-                          id, h.ts_ticks, h.ingress, h.cb_role, h.sched, h.tclass,
-                          f_cls[id].ts_ticks, PORT, f_cls[id].cb_role, f_sched[id], f_cls[id].tclass));
+                          id, h.ts_ns, h.ingress, h.cb_role, h.sched, h.tclass,
+                          f_cls[id].ts_ns, PORT, f_cls[id].cb_role, f_sched[id], f_cls[id].tclass));
         if (!(h.length == 11'(f_len[id]) || (f_sched[id] && h.length == 0)))
           error($sformatf("frame %0d: XK_HDR1 length %0d, expected %0d", id, h.length, f_len[id]));
         ln_state[d] = 2;

@@ -4,10 +4,11 @@ module tb_register_tree;
   import tsn_pkg::*;
 
   localparam realtime PERIOD  = 12.8;
-  localparam int      NSLAVES = NPORTS * 5 + 3;
+  localparam int      NSLAVES = NPORTS * 5 + 4;
   localparam int      FABRIC  = NPORTS * 5;
   localparam int      CYCLE   = NPORTS * 5 + 1;
   localparam int      TIME    = NPORTS * 5 + 2;
+  localparam int      HOSTQ   = NPORTS * 5 + 3;
   localparam int      MISS    = -1;
   localparam int      SILENT  = -1;          // latency of a slave that never answers
   localparam int      GIVE_UP = 64;          // cycles the master waits for m_ack
@@ -50,6 +51,12 @@ module tb_register_tree;
   logic                         time_ack;
   logic [31:0]                  cycle_rdata;
   logic [31:0]                  time_rdata;
+  logic                         hostq_req;
+  logic                         hostq_we;
+  logic [15:0]                  hostq_addr;
+  logic [31:0]                  hostq_wdata;
+  logic                         hostq_ack;
+  logic [31:0]                  hostq_rdata;
 
   register_tree dut (
     .clk_core(clk), .rst_core,
@@ -57,7 +64,8 @@ module tb_register_tree;
     .port_req, .port_we, .port_addr, .stream_addr, .port_wdata, .port_ack, .port_rdata,
     .fabric_req, .fabric_we, .fabric_addr, .fabric_wdata, .fabric_ack, .fabric_rdata,
     .cycle_req, .time_req, .time_group_we, .time_group_addr, .time_group_wdata,
-    .cycle_ack, .time_ack, .cycle_rdata, .time_rdata
+    .cycle_ack, .time_ack, .cycle_rdata, .time_rdata,
+    .hostq_req, .hostq_we, .hostq_addr, .hostq_wdata, .hostq_ack, .hostq_rdata
   );
 
   // SLAVE PORTS
@@ -76,6 +84,8 @@ module tb_register_tree;
     cycle_rdata  = slave_rdata[CYCLE];
     time_ack     = slave_ack[TIME];
     time_rdata   = slave_rdata[TIME];
+    hostq_ack    = slave_ack[HOSTQ];
+    hostq_rdata  = slave_rdata[HOSTQ];
   end
 
   typedef struct packed {
@@ -94,6 +104,8 @@ module tb_register_tree;
       v.wdata = port_wdata[s / 5];
     end else if (s == FABRIC) begin
       v = {fabric_req, fabric_we, fabric_addr, fabric_wdata};
+    end else if (s == HOSTQ) begin
+      v = {hostq_req, hostq_we, hostq_addr, hostq_wdata};
     end else begin
       v = {s == CYCLE ? cycle_req : time_req, time_group_we, time_group_addr, time_group_wdata};
     end
@@ -105,6 +117,7 @@ module tb_register_tree;
     if (s == FABRIC) return "fabric";
     if (s == CYCLE)  return "cycle tables";
     if (s == TIME)   return "time registers";
+    if (s == HOSTQ)  return "host frames";
     if (s % 5 == 4)  return $sformatf("port %0d stream table", s / 5);
     return $sformatf("port %0d unit %0d", s / 5, s % 5);
   endfunction
@@ -116,6 +129,7 @@ module tb_register_tree;
     if (s == FABRIC) return {8'h01, local_addr[15:12], 4'h4, local_addr[7:0]};
     if (s == CYCLE)  return {8'h03, local_addr};
     if (s == TIME)   return {8'h04, local_addr};
+    if (s == HOSTQ)  return {8'h07, local_addr};
     if (s % 5 == 4)  return {8'h02, p, local_addr[11:0]};
     return {8'h01, p, 4'(s % 5), local_addr[7:0]};
   endfunction
@@ -124,7 +138,7 @@ module tb_register_tree;
     logic [15:0] r;
     r = 16'($urandom);
     if (s == FABRIC) return {1'b0, r[14:12], 4'd0, r[7:0]};
-    if (s == CYCLE || s == TIME) return r;
+    if (s == CYCLE || s == TIME || s == HOSTQ) return r;
     if (s % 5 == 4)  return {4'(s / 5), r[11:0]};
     return {8'd0, r[7:0]};
   endfunction
@@ -132,7 +146,7 @@ module tb_register_tree;
   // Lowest and highest local address of a slave, for the edges of its window.
   function automatic logic [15:0] edge_local(int s, bit high);
     if (s == FABRIC) return high ? 16'h70FF : 16'h0000;
-    if (s == CYCLE || s == TIME) return high ? 16'hFFFF : 16'h0000;
+    if (s == CYCLE || s == TIME || s == HOSTQ) return high ? 16'hFFFF : 16'h0000;
     if (s % 5 == 4)  return {4'(s / 5), high ? 12'hFFF : 12'h000};
     return high ? 16'h00FF : 16'h0000;
   endfunction
@@ -534,7 +548,7 @@ module tb_register_tree;
     repeat (40) begin
       logic [23:0] a;
       a = 24'($urandom);
-      if (a[23:16] > 8'h04 || a[23:16] == 8'h00) misses.push_back(a);
+      if ((a[23:16] > 8'h04 && a[23:16] != 8'h07) || a[23:16] == 8'h00) misses.push_back(a);
     end
     foreach (misses[i]) begin
       prime_rdata();
@@ -660,7 +674,7 @@ module tb_register_tree;
       for (int same = 0; same < 2; same++) begin
         if (same == 0) other = (s + 11) % NSLAVES;
         else if (s < FABRIC) other = s / 5 * 5 + (s % 5 + 2) % 5;
-        else if (s == FABRIC) continue;
+        else if (s == FABRIC || s == HOSTQ) continue;
         else other = (s == CYCLE) ? TIME : CYCLE;
         access_random(s, SILENT);
         lead = pick_lead();

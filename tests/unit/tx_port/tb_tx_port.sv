@@ -209,7 +209,7 @@ module tb_tx_port;
     put_word(word, pace);
 
     hdr = '0;
-    hdr.ts_ticks = f.release_tick - 32'd125;
+    hdr.ts_ns = f.release_tick - 32'd125;
     hdr.ingress = 4'd1;
     hdr.length = LEN_W'(length);
     hdr.sched = f.sched;
@@ -873,7 +873,7 @@ module tb_tx_port;
     xin <= word;
     @(negedge clk_core);
     word.kind = XK_HDR1;
-    word.data = 64'(xhdr1_t'{ts_ticks: 0, reserved: 0, ingress: 1, cb_role: 0, length: 200, sched: 0, tclass: 0});
+    word.data = 64'(xhdr1_t'{ts_ns: 0, reserved: 0, ingress: 1, cb_role: 0, length: 200, sched: 0, tclass: 0});
     xin <= word;
     for (int i = 0; i < 6; i++) begin
       @(negedge clk_core);
