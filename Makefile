@@ -46,7 +46,7 @@ TIMING_ALLOW_FAIL ?=
 # Clocks without register paths: clk_ref feeds only the PLL and clk_tx90 only the TXC output registers.
 IDLE_CLOCKS := clk_ref,clk_tx90
 
-UNITS := rx_port tx_port time_unit engine_site time_base classifier ingress_buffer fabric host_if register_tree frer_eliminate frer_replicate
+UNITS := rx_port tx_port time_unit engine_site time_base classifier ingress_buffer fabric host_if host_frames register_tree frer_eliminate frer_replicate
 
 # A stage reruns when the hash of its inputs, tools and settings changes, never on file dates.
 define stamp

@@ -245,7 +245,7 @@ The switch uses 195 of the 208 DP16KD at 960803b. A port's cycle table is 512 x 
    * - Total
      - 201 of 208
 
-The host frame path takes 4 blocks, two for each 4 KiB buffer. A receive buffer of 4 KiB holds two maximum frames or 56 gPTP frames of 64 bytes, enough for a Sync, a Follow_Up and a Pdelay exchange on every port at once. Its logic is estimated at 1,200 LUT4 and 1,000 flip-flops (the host interface itself took 1,276 LUT4 out of context), which keeps the host line of the table at 3,000. Its figures from synthesis are in ``doc/units/host_frames.rst`` (Results).
+The host frame path takes 4 blocks, two for each 4 KiB buffer. A receive buffer of 4 KiB holds two maximum frames or 56 gPTP frames of 64 bytes, enough for a Sync, a Follow_Up and a Pdelay exchange on every port at once. Its logic was estimated at 1,200 LUT4 and 1,000 flip-flops. Out of context it takes 1,757 LUT4 and 1,135 flip-flops (95a871a, ``doc/units/host_frames.rst``, Results), so with the host interface's 1,276 LUT4 the host line of the table comes to about 3,030 against its 3,000.
 
 The multicast design adds no block. Its queues fit in the queue RAMs that the buffer has, its masks take six DPR16X4 a buffer, and the transmit FIFO, at 2 KiB, is already large enough to take a whole copy behind the join limit. A separate frame buffer of one block at each egress would bring the total to 209, one more than the device has.
 

@@ -668,7 +668,6 @@ After a start in cycle t the buffer shows the new head signals of that queue fro
 
    input  logic        clk_core, rst_core,
    input  logic        clk_tx, rst_tx,
-   input  ticks_t      ticks_tx,                       // clk_tx, from the time unit
    input  logic [31:0] ptp_ns_tx,                      // clk_tx, official PTP ns of ticks_tx
    input  xword_t      lane_in,                        // xout[HOST]
    output logic        lane_ready,                     // lane_ready_in[HOST]

@@ -235,6 +235,9 @@ module switch_core
     .ptp_ns_tx,
     .lane_in(xout[HOST]), .lane_ready(lane_ready_in[HOST]),
     .sf_head_valid(host_head_valid), .sf_pick(sf_pick[HOST]), .sf_pick_len(sf_pick_len[HOST]),
+`ifndef SYNTHESIS
+    .sf_head_len(sf_head_len[HOST]),
+`endif
     .start_valid(start_valid[HOST]), .start_dest(start_dest[HOST]), .start_class(start_class[HOST]),
     .sf_done(sf_done[HOST]), .lane_ready_out, .source_out(xin[HOST]),
     .host_sfd(host_sfd_mid),
@@ -255,8 +258,6 @@ module switch_core
   assign ct_done[HOST]       = 1'b0;
 
 `ifndef SYNTHESIS
-  assign sf_head_len[HOST]   = '0;
-
   // The host path takes the PTP time of a host frame's SFD pin tick P in tick
   // P + 2, 11 ticks after the MAC raised host_sfd.
   logic [10:0]       host_sfd_line;

@@ -114,3 +114,38 @@ Limits
 - The receive and transmit buffers hold 4 KiB each. A host that sends a frame of 1,518 bytes can write the next one only up to the room left (about 2.5 KiB) before the first has left.
 - Only one host frame is in flight, so the host path sends at most one frame per frame time plus about 1 us. The QSPI port is slower than that.
 - The pipeline of the egress pulse is fixed by construction (one register in ``tx_port``, one in ``switch_core``, one in ``host_frames``). A simulation assertion in ``switch_core`` checks in every run with the whole switch that ``host_frames`` takes the PTP time exactly 11 ticks after the MAC raised ``host_sfd``, which is P + 2.
+
+Results
+-------
+
+Out of context on LFE5U-85F, CABGA554, grade 8 (``make synth-ooc``, seed 1, ``clk_core`` at 104.2 MHz and ``clk_tx`` at 166.7 MHz), RTL of 95a871a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``clk_core`` Fmax
+     - ``clk_tx`` Fmax
+     - Cells
+   * - ``host_frames``
+     - 137.59 MHz
+     - 373.27 MHz
+     - 1,757 LUT4, 1,135 flip-flops, 4 DP16KD (1,895 logic cells)
+   * - ``tx_port`` with ``host_sfd``
+     - 119.59 MHz
+     - 180.47 MHz
+     - 986 logic cells, 1 DP16KD
+
+Only seed 1 was run. The unit testbench (``tests/unit/host_frames``, Verilator) passes 9 of 9 cases:
+
+- reset values of every register and counter, ``lane_ready`` high after ``rst_core``
+- three frames of 60, 1,518 and 17 bytes read back whole with port, length and stamp, and pops down to empty
+- an err frame and a buffer that fills without pops, checked against the reference model's rule, then a pointer wrap
+- four frames that fill the 512 words exactly, with a frame one word too long dropped between them
+- sends of 60, 1,518 and 14 bytes to ports 4, 7 and 0, two of them with ``lane_ready_out`` toggled at random, every word checked, the picked length 2 cycles after the pick, and the stamp equal to the PTP time 7 ticks after the input pulse
+- a second frame held back until the first one's stamp, and a lost record after the wait
+- sends refused for a word too many, class 3 and 13 bytes, which leave the sequence number alone
+
+Three one-off mutations of ``host_frames.sv`` were run against it. The stamp taken a tick early (``STAMP_WAIT`` of 6) fails 4 cases, and a source output register that holds its last word fails 4. A room test that lets the buffer take a 513th word passed the first version of the testbench, which then gained the exact-fill case, and that case fails it.
+
+In the whole switch the short top-level list passed 7 of 8 and the full list 21 of 22, with ``sf_multicast`` the listed miss in both (95a871a). No scenario of those lists sends a host frame, so the ``switch_core`` assertion on the stamp tick was not exercised there.

@@ -13,6 +13,9 @@ module host_frames
   output logic              lane_ready,
 
   output logic [8:0][2:0]   sf_head_valid,   // [dest][class]
+`ifndef SYNTHESIS
+  output logic [8:0][2:0][10:0] sf_head_len, // for the fabric's length check only
+`endif
   input  logic [7:0][2:0]   sf_pick,
   output logic [7:0][10:0]  sf_pick_len,
   input  logic              start_valid,
@@ -390,6 +393,10 @@ module host_frames
       sf_head_valid <= '0;
       if (source_state == S_IDLE && queue_count != '0 && !head_start)
         sf_head_valid[head.port][head.tclass] <= 1'b1;
+`ifndef SYNTHESIS
+      sf_head_len <= '0;
+      sf_head_len[head.port][head.tclass] <= head.length;
+`endif
 
       for (int e = 0; e < 8; e++)
         sf_pick_len[e] <= (head_shown && e == int'(head.port) && pick_q[e][head.tclass]) ? head_pick_len : '0;

@@ -22,6 +22,7 @@ module tb_host_frames;
   xword_t           lane_in = '0;
   logic             lane_ready;
   logic [8:0][2:0]  sf_head_valid;
+  logic [8:0][2:0][10:0] sf_head_len;
   logic [7:0][2:0]  sf_pick = '0;
   logic [7:0][10:0] sf_pick_len;
   logic             start_valid = 1'b0;
@@ -373,6 +374,26 @@ module tb_host_frames;
     end_case();
   endtask
 
+  // 1,016 bytes take 128 words with the descriptor, so four fill the buffer exactly, and a
+  // frame of 129 words behind three is one word too long.
+  task automatic case_receive_exact();
+    logic [31:0] full_before;
+    begin_case("receive_fills_exactly_512_words");
+    reg_read(16'h0011, full_before);
+    for (int i = 0; i < 3; i++) lane_frame(4, 1016, 32'(100 + i), 40 + i, 1'b0, 0);
+    lane_frame(4, 1024, 32'hBAD, 43, 1'b0, 0);
+    lane_frame(4, 1016, 32'd103, 44, 1'b0, 0);
+    repeat (4) @(posedge clk_core);
+    expect_reg(16'h0000, {6'd0, 10'd0, 8'd4, 7'd0, 1'b1}, 32'hFFFF_FFFF, "HF_RX_STATUS full to the word");
+    expect_reg(16'h0011, full_before + 32'd1, 32'hFFFF_FFFF, "dropped with the buffer full");
+    for (int i = 0; i < 4; i++) begin
+      check_rx_head(4, 1016, 32'(100 + i), i == 3 ? 44 : 40 + i);
+      reg_write(16'h0003, 32'h0);
+      repeat (4) @(posedge clk_core);
+    end
+    end_case();
+  endtask
+
   task automatic case_send(int port, int tclass, int length, int seq, bit stall);
     string name;
     logic [31:0] stamp;
@@ -426,7 +447,7 @@ module tb_host_frames;
 
   // MAIN
   initial begin
-    planned = 8;
+    planned = 9;
     $display("PLAN %0d", planned);
     repeat (5) @(posedge clk_core);
     rst_core <= 1'b0;
@@ -436,6 +457,7 @@ module tb_host_frames;
     case_reset_values();
     case_receive();
     case_receive_drops();
+    case_receive_exact();
     case_send(4, 0, 60, 0, 1'b0);
     case_send(7, 2, 1518, 1, 1'b1);
     case_send(0, 1, 14, 2, 1'b1);

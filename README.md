@@ -57,6 +57,7 @@ Figures name the commit they come from. The whole switch fits the device and rou
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 650 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed (`make ci` 648 s) | bfa6a03 |
 | Grade 7 | same pins and rates | not started | |
+| Host frame path out of context | a third above each clock | `host_frames` 137.59 MHz on `clk_core`, 373.27 MHz on `clk_tx`, 1,757 LUT4, 4 block RAMs; `tx_port` 119.59 and 180.47 MHz, seed 1 only (`doc/units/host_frames.rst`) | 95a871a |
 
 The scenarios of the top-level testbench, each run full length at 231c3cd with the RTL's simulation assertions on:
 
@@ -90,7 +91,6 @@ Every scenario that reads counters compares every unit's counters with the refer
 Parts not yet built:
 
 - 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. No top-level 802.1CB scenario exists.
-- The host frame path (trapped gPTP frames to the host, host frames to a port, egress timestamps). The host's lane drains what reaches it.
 - Store-and-forward multicast with one read for every lane of a mask: designed in the fabric, ingress buffer and transmit port notes and in `model/buffer_multicast.m`, not built.
 - Per-stream policing counters, the gate-level smoke test, the four-state run of the whole chip, coverage and the full-size seed runs of `make release` (their targets say so and fail).
 
@@ -105,6 +105,8 @@ Misses:
 - Design review row 34: the grant-to-wire budget of a store-and-forward frame gives the transmit port 13.4 ticks where its note measured 22 to 23 ticks plus a core cycle, so about 4 of the 48 ticks of `G2W_TICKS` remain for lost read slots instead of 15. No test measures it.
 
 Weaknesses found and not yet fixed:
+
+- Host frame path: only one host frame is in flight, so a frame whose SFD is lost to a `rst_tx` holds the next one back for the 4,096-cycle wait. The egress stamp depends on a fixed count of `clk_tx` registers from `tx_mac` to `host_frames`, which a `switch_core` simulation assertion checks only in runs that send host frames. The host receive buffer keeps no frame that ends with `err`, so the host cannot see a damaged trapped frame. `host_frames` adds 1,757 LUT4 against an estimate of 1,200, and its out-of-context figures come from one seed. The time unit gains an output (`ptp_ns_tx`) for the stamp, which the whole `time_unit` out-of-context run did not see again.
 
 - Yosys merges flip-flops with equal inputs across units unless the register's process carries `(* keep *)`. The lane-ready input registers of the eight buffers were merged into one set that reached every buffer across the die (the worst routed `clk_core` path of c429fdc), and are kept since bb809a4. Other broadcast signals were checked by counting the ports that each flip-flop reaches in the synthesized netlist of c429fdc, but no netlist check in CI guards them. The crossbar's side stages share no select bit since 43de155 (row 33), which `scripts/xbar_netlist.py` checks on the synthesized netlist when run by hand, like `scripts/regbus_netlist.py`.
 - nextpnr 0.11.1 gives no hold slack for the ECP5. It lists violations only, in its log, and only when routing is timing-driven, so `make pnr` reports listed violations per clock and seed, or none. The release will take hold as met when every routing run of `make release` finishes without `--timing-allow-fail` and lists no violation. In this version the clock-to-clock delay between related clocks has the wrong sign.
