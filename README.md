@@ -106,7 +106,7 @@ Misses:
 
 Weaknesses found and not yet fixed:
 
-- Host frame path: only one host frame is in flight, so a frame whose SFD is lost to a `rst_tx` holds the next one back for the 4,096-cycle wait. The egress stamp depends on a fixed count of `clk_tx` registers from `tx_mac` to `host_frames`, which a `switch_core` simulation assertion checks only in runs that send host frames. The host receive buffer keeps no frame that ends with `err`, so the host cannot see a damaged trapped frame. `host_frames` adds 1,757 LUT4 against an estimate of 1,200, and its out-of-context figures come from one seed. The time unit gains an output (`ptp_ns_tx`) for the stamp, which the whole `time_unit` out-of-context run did not see again.
+- Host frame path: the top-level scenario `ptp_host` passes every timestamp check on this RTL but fails on a read of the fabric's start counter of the host lane (0x018401), which the register map does not give (`doc/units/host_frames.rst`, Results). Only one host frame is in flight, so a frame whose SFD is lost to a `rst_tx` holds the next one back for the 4,096-cycle wait. The egress stamp depends on a fixed count of `clk_tx` registers from `tx_mac` to `host_frames`, which a `switch_core` simulation assertion checks only in runs that send host frames. The host receive buffer keeps no frame that ends with `err`, so the host cannot see a damaged trapped frame. `host_frames` adds 1,757 LUT4 against an estimate of 1,200, and its out-of-context figures come from one seed. The time unit gains an output (`ptp_ns_tx`) for the stamp, which the whole `time_unit` out-of-context run did not see again.
 
 - Yosys merges flip-flops with equal inputs across units unless the register's process carries `(* keep *)`. The lane-ready input registers of the eight buffers were merged into one set that reached every buffer across the die (the worst routed `clk_core` path of c429fdc), and are kept since bb809a4. Other broadcast signals were checked by counting the ports that each flip-flop reaches in the synthesized netlist of c429fdc, but no netlist check in CI guards them. The crossbar's side stages share no select bit since 43de155 (row 33), which `scripts/xbar_netlist.py` checks on the synthesized netlist when run by hand, like `scripts/regbus_netlist.py`.
 - nextpnr 0.11.1 gives no hold slack for the ECP5. It lists violations only, in its log, and only when routing is timing-driven, so `make pnr` reports listed violations per clock and seed, or none. The release will take hold as met when every routing run of `make release` finishes without `--timing-allow-fail` and lists no violation. In this version the clock-to-clock delay between related clocks has the wrong sign.
