@@ -90,6 +90,7 @@ package tsn_pkg;
     logic        rtag;                       // the frame carries an R-tag
     logic        trap;                       // copy to the host with its timestamp
     ticks_t      ts_ticks;                   // ingress timestamp
+    logic [31:0] ts_ns;                      // ingress PTP ns, low word, for the host
     ticks_t      release_tick;               // scheduled only
     ticks_t      deadline;                   // scheduled only, ingress term
   } cls_t;
@@ -110,7 +111,7 @@ package tsn_pkg;
   } xword_t;
 
   typedef struct packed {
-    ticks_t      ts_ticks;                   // ingress timestamp
+    logic [31:0] ts_ns;                      // ingress PTP ns, read by the host path only
     logic [4:0]  reserved;
     logic        vlan;
     logic        rtag;

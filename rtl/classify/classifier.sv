@@ -574,6 +574,7 @@ module classifier
     cls.rtag         = verdict.rtag;
     cls.trap         = verdict.trap;
     cls.ts_ticks     = rec.ticks;
+    cls.ts_ns        = rec.ptp_ns;
     cls.release_tick = release_q;
     cls.deadline     = deadline_q;
   end
