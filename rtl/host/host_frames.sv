@@ -463,7 +463,6 @@ module host_frames
   always_comb begin
     out_hdr1         = '0;
     out_hdr1.ingress = 4'(HOST);
-    out_hdr1.length  = current.length;
     out_hdr1.tclass  = current.tclass;
   end
 
