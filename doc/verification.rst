@@ -207,7 +207,7 @@ The model cannot give every count exactly, and the following are compared agains
      - 1 for a stop of at least 1 us, 0 for one under 400 ns, either in between
      - the watchdog waits 64 ticks for a change of a bit that changes every fourth receive clock cycle
 
-The 802.1CB counters (block 0x06) are not read, because the unit is not in ``switch_core`` yet.
+The 802.1CB scenarios also read the eight elimination counters and ``CB_NUMBERED`` (block 0x06), which are compared exactly with the checker's recovery (802.1CB scenarios, below). The other scenarios do not read them.
 
 Scenarios
 ---------
@@ -279,11 +279,62 @@ Scenarios
      - reads and writes on both masters, a read of an address that no PHY answers, a frame on each master at once, a start while busy, and operations 00 and 11
      - each frame at the PHY pins against the one the host started, turnaround and bus timing, read data through QSPI against the PHY's register, 0xFFFF from the absent PHY, busy set by a start, no frame for a dropped or ignored start
 
-The following 802.1CB scenarios are not built, because the 802.1CB unit is not built:
+802.1CB scenarios
+-----------------
 
-- sever one redundant path (stop port 0 or port 4) and check that every stream still arrives once;
-- duplicate elimination with both copies, one copy late, and one copy bad;
-- a replicated maximum-length frame ending at its window close (deadline moved by the R-tag).
+The 802.1CB scenarios (``tb/top/scen_frer.cpp``) are written from ``doc/spec.rst`` (802.1CB), ``doc/units/frer.rst``, ``doc/interface.rst`` (802.1CB block and schedule constraints) and design review rows 10, 14, 21 and 26. The RTL that wires the units into ``switch_core`` was not read for them.
+
+The far side of each redundant path is played by the scenario. It sends both copies of a number with an R-tag after the 802.1Q tag, one on port 0 and one on port 4, with ids of their own, so the checker can tell which copy left. A redundant stream has the same entry number on both ports with role 2 and a maximum length of 1,528 bytes.
+
+Checker
+~~~~~~~
+
+``Model::decide`` judges one frame at a time, so the checker plans replication and elimination for the whole run before it checks any frame (``cb_plan`` in ``tb/top/checker.cpp``):
+
+- Every frame of a role 1 stream that the classifier does not drop takes the next number of its ingress port and stream from a ``SequenceGenerator`` loaded with the ``CB_SEQ`` values that the host wrote. Its copies on ports 0 and 4 must carry that number in an inserted R-tag.
+- Every copy of a role 2 stream on port 0 or 4 with an R-tag gives a lookup at its R-tag (22 bytes after the SFD for a tagged frame) and an end at its last byte, or 64 ticks after the last byte when its receive clock stopped. The events of both ports go through ``Recovery`` in the order of their ticks at the pins, port 0 first on a tie. A lookup on a port that holds a copy waits for the release.
+- Before a lookup, a stream whose last passed copy lies 4 sweep intervals back is reset, and one under 3 intervals back is kept (``cb_sweep_reset``).
+
+A copy that the recovery discards takes the fate ``eliminated`` and must not appear on any port. A held scheduled copy that is released to be forwarded leaves on its release tick or is dropped as late, as ``held_copy_start`` decides from the first copy's end. Every other copy keeps the fate of ``Model::decide``, with the R-tag inserted or removed in the expected wire image.
+
+The pins show a lookup and an end only to within the two receive pipelines. A lookup and the other port's end on the same stream closer than 42 ticks, the figure that the specification uses for the same order, are not decided, and the checker fails the run so the scenario must keep them apart.
+
+Two checks stand apart from the per-frame fates:
+
+- Every number of a role 2 stream with a good copy leaves each port of the mask exactly once with a good FCS. A number lost by a rule (a rogue, or a held copy released within ``CB_HOLD_LEAD`` of its release tick) is counted in the report instead, and so is one whose copy a disturbance touched.
+- The elimination counters 0x060010 to 0x060017 equal the recovery's counts, and ``CB_NUMBERED`` the numbers drawn.
+
+The register map does not say whether an eliminated copy counts in the ingress buffer's frames queued (0x10) or dropped (0x13), so both are compared as 0 or 1 for each such copy.
+
+Scenarios
+~~~~~~~~~
+
+Skews are in ticks at the receive pins. Commands of 64 to 128 bytes are 134 bytes at most with the R-tag, so a skew of 200 ticks keeps the copies apart on the egress wire (at least n + 20) and no copy is ever held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Traffic
+     - Checks
+   * - ``cb_path_loss``
+     - the launcher mix with two redundant command streams (A port 0 first, B port 4 first, skew 200) to ports 2 and 6, a command from port 1 replicated to ports 0 and 4, housekeeping, video and background. Port 0's path fails: for 2 cycles (10 in the full run) every frame on it is cut at byte 40, then its receive clock stops inside a copy of A for two cycles, then it returns for 2 cycles (10)
+     - every command once at its receiver, latency at most 2 us and variation at most 100 ns over every scheduled copy, replicated copies with consecutive numbers on ports 0 and 4, elimination counters
+   * - ``cb_first_bad``
+     - first copy with a bad FCS, second good: scheduled A and B at skew 200, and store-and-forward C of 300 to 1,000 bytes at skew 100, whose second copy is held until the first one's bad end. 4 cycles, 30 in the full run
+     - the first copy stomped, the second delivered once (row 10), held copy forwarded, numbers withdrawn
+   * - ``cb_both_good``
+     - both copies good: A and B at skew 200, scheduled D of 300 bytes at skew 40 (held, then discarded at the commit), stored C at skew 100 (held, discarded)
+     - one copy delivered, the other eliminated, duplicates and held copies counted
+   * - ``cb_seq_wrap``
+     - A from 65,530 for 12 numbers (40), alternating which port sends first, and a command replicated from port 1 with ``CB_SEQ`` set to 65,532
+     - every number once across the wrap, ``CB_ENTRY`` with ``recov`` and the history after the wrap, inserted numbers 65,532 to 0 and on, ``CB_SEQ`` afterwards
+   * - ``cb_history_reset``
+     - A passes 100 to 103, a rogue 30,000 after a silence under 3 sweep intervals, then 104 and 105, then a silence over 4 intervals and a restart at 40,000. ``CB_RESET_INTERVAL`` is 2 (reset after 78.6 to 104.9 us), the default 26 in the full run
+     - the rogue discarded on both paths, ``take_any`` read back after the long silence, the restart accepted, one reset counted
+   * - ``cb_rep_window``
+     - a 1,522-byte frame from port 1 replicated to ports 0 and 4 and sent untagged to port 2, ending at its window close plus d ticks for d from -2 to 2 (three rounds in the full run). Port 0's class 3 gate stays open after the shifted close, ports 2 and 4 close with it
+     - whole 1,528-byte copies up to d = 0 on ports 0 (the +6 tick deadline term) and 4 (the class 3 close applied 6 ticks late), cut copies after it (rows 6, 14 and 21)
 
 Self-check of the testbench
 ---------------------------

@@ -20,6 +20,7 @@ const char *drop_name(int drop) {
     case kDropReserve: return "reserve";
     case kDropGateClosed: return "gate closed at release";
     case kDropLate: return "late";
+    case kDropEliminated: return "eliminated";
   }
   return "?";
 }
@@ -448,6 +449,22 @@ Start held_copy_start(uint64_t first_end_tick, bool clock_loss, uint64_t release
   return Start::kEither;
 }
 
+unsigned cb_history_length(unsigned written) {
+  return std::min<unsigned>(std::max<unsigned>(written & 0x1F, 1), kHistoryMax);
+}
+
+// One interval is 1,024 core cycles of 12.8 ns, 1,638.4 ticks. A few ticks of margin cover the
+// pipeline between the pins and the unit.
+CbSweep cb_sweep_reset(uint64_t silent_ticks, unsigned interval) {
+  if (interval == 0) return CbSweep::kKept;
+  const uint64_t margin = 32;
+  uint64_t unit_x5 = uint64_t(interval) * 8192;   // five intervals in ticks
+  uint64_t silent_x5 = silent_ticks * 5;
+  if (silent_x5 + 5 * margin < 3 * unit_x5) return CbSweep::kKept;
+  if (silent_x5 >= 4 * unit_x5 + 5 * margin) return CbSweep::kReset;
+  return CbSweep::kEither;
+}
+
 // MODEL
 Model::Model() {
   for (auto &pc : port) pc = PortConfig{};
@@ -522,6 +539,17 @@ void Model::reg_write(uint32_t addr, uint32_t data) {
         table[shadow][p][entry].gates = data & 0xFF;
       break;
     }
+
+    case 0x06:
+      if (addr == 0x060000) {
+        cb_history = data & 0x1F;
+      } else if (addr == 0x060001) {
+        cb_reset_interval = data & 0xFFFF;
+      } else if (addr >= cb_seq_addr(0, 0) && addr < cb_seq_addr(kPorts, 0)) {
+        unsigned index = addr - cb_seq_addr(0, 0);
+        cb_seq.set(int(index / kStreams), int(index % kStreams), uint16_t(data));
+      }
+      break;
 
     case 0x04:
       switch (addr & 0xFFFF) {
@@ -944,6 +972,11 @@ CounterEvents frame_counts(const Fate &f, const Arrival &a) {
   one(counter_addr(in, kUnitBuffer, 0x14), a.ecc == 1 && forwarded);
   one(counter_addr(in, kUnitBuffer, 0x15), a.ecc == 2 && forwarded);
   if (forwarded && err_end) add(counter_addr(in, kUnitBuffer, 0x16), lanes, lanes);
+  // The register map does not say whether an eliminated copy counts as queued or as dropped.
+  if (f.drop == kDropEliminated) {
+    add(counter_addr(in, kUnitBuffer, 0x10), 0, 1);
+    add(counter_addr(in, kUnitBuffer, 0x13), 0, 1);
+  }
 
   // FABRIC AND TRANSMIT
   // Every lane of a forwarded frame is started, also where the transmit port drops it.

@@ -52,6 +52,7 @@ enum Drop : int {
   kDropReserve = 18,
   kDropGateClosed = 19, // scheduled, class 3 gate closed at the release
   kDropLate = 20,       // scheduled, release already passed
+  kDropEliminated = 21, // 802.1CB duplicate or rogue copy, or a held copy discarded
 };
 
 const char *drop_name(int drop);
@@ -361,6 +362,24 @@ class Recovery {
 // or after the release, either in between. The wire is the TransmitMac's concern.
 Start held_copy_start(uint64_t first_end_tick, bool clock_loss, uint64_t release);
 
+// 802.1CB REGISTERS AND RESET SWEEP
+constexpr unsigned kCbResetIntervalReset = 26;
+constexpr uint32_t kCbCounters = 0x060010;      // eight elimination counters
+constexpr uint32_t kCbNumbered = 0x061200;
+
+inline uint32_t cb_entry_addr(int stream) { return 0x060100u + 2u * uint32_t(stream); }
+inline uint32_t cb_seq_addr(int port, int stream) { return 0x061000u + 64u * uint32_t(port) + uint32_t(stream); }
+
+// CB_HISTORY as the unit applies it: 0 acts as 1 and values above 16 as 16.
+unsigned cb_history_length(unsigned written);
+
+enum class CbSweep { kKept, kReset, kEither };
+
+// Whether the reset sweep has reset a stream whose last passed copy lies silent_ticks back. The sweep
+// visits every CB_RESET_INTERVAL units of 1,024 core cycles at a phase that the pins do not show, and
+// resets on the fourth visit, so a silence of 3 to 4 intervals may go either way.
+CbSweep cb_sweep_reset(uint64_t silent_ticks, unsigned interval);
+
 // COUNTERS
 // Address of counter reg of port unit u, as the register map places it.
 inline uint32_t counter_addr(int port, int unit, int reg) {
@@ -424,6 +443,9 @@ class Model {
                             int rtag = 0) const;
 
   uint32_t ct_delay = kCtDelayReset;
+  unsigned cb_history = kHistoryMax;          // as written
+  unsigned cb_reset_interval = kCbResetIntervalReset;
+  SequenceGenerator cb_seq;                   // the counters as the host last wrote them
   std::array<PortConfig, kPorts> port{};
   std::array<std::array<std::array<GateEntry, kEntries>, kPorts>, 2> table{};
   uint32_t cycle_time[2] = {0, 0};

@@ -971,6 +971,33 @@ static void test_held_copy_timing() {
   check(mac.start(5000 + n + 20) == Start::kOnTime, "n + 20 ticks apart it leaves on time");
 }
 
+static void test_cb_registers() {
+  Model m;
+  check(m.cb_history == 16 && m.cb_reset_interval == 26, "history and sweep interval at their reset values");
+  m.reg_write(0x060000, 4);
+  m.reg_write(0x060001, 2);
+  check(cb_history_length(m.cb_history) == 4 && m.cb_reset_interval == 2, "history and interval written");
+  check(cb_history_length(0) == 1 && cb_history_length(31) == 16, "0 acts as 1, above 16 as 16");
+  m.reg_write(cb_seq_addr(1, 3), 65534);
+  m.reg_write(cb_seq_addr(7, 63), 12);
+  check(m.cb_seq.peek(1, 3) == 65534 && m.cb_seq.peek(7, 63) == 12 && m.cb_seq.peek(1, 4) == 0,
+        "CB_SEQ sets the next number of one port and stream");
+  m.reg_write(kCbNumbered, 5);
+  check(m.cb_seq.peek(0, 0) == 0, "CB_NUMBERED is no counter of numbers");
+}
+
+static void test_cb_sweep_reset() {
+  // interval 2: 3,276.8 ticks, reset between 9,830.4 and 13,107.2 ticks of silence
+  check(cb_sweep_reset(9000, 2) == CbSweep::kKept, "under three intervals the stream is kept");
+  check(cb_sweep_reset(9830, 2) == CbSweep::kEither, "three intervals may reset it");
+  check(cb_sweep_reset(13100, 2) == CbSweep::kEither, "just under four intervals may keep it");
+  check(cb_sweep_reset(13200, 2) == CbSweep::kReset, "four intervals reset it");
+  check(cb_sweep_reset(uint64_t(1) << 30, 0) == CbSweep::kKept, "interval 0 stops the sweep");
+  // default: reset after 1.02 to 1.36 ms
+  check(cb_sweep_reset(127000, 26) == CbSweep::kKept && cb_sweep_reset(171000, 26) == CbSweep::kReset,
+        "default interval resets after 1.02 to 1.36 ms");
+}
+
 static bool counted(const CounterEvents &c, int port, int unit, int reg, int64_t lo, int64_t hi) {
   auto it = c.find(counter_addr(port, unit, reg));
   CountRange r = it == c.end() ? CountRange{} : it->second;
@@ -1034,6 +1061,17 @@ static void test_frame_counts() {
   c = frame_counts(m.decide(a, 0, none), a);
   check(counted(c, 3, kUnitClassifier, 0x17 + kDropLength, 1, 1) && counted(c, 3, kUnitBuffer, 0x13, 1, 1),
         "length drop counted once");
+
+  // an eliminated copy: received and classified, queued or dropped left open, nothing at the egress
+  a = frame_at(1, tick, 100);
+  Fate eliminated = m.decide(a, 0, none);
+  eliminated.drop = kDropEliminated;
+  eliminated.port = {};
+  c = frame_counts(eliminated, a);
+  check(counted(c, 1, kUnitClassifier, 0x11, 1, 1) && counted(c, 1, kUnitBuffer, 0x10, 0, 1) &&
+            counted(c, 1, kUnitBuffer, 0x13, 0, 1) && counted(c, 2, kUnitFabric, 0x00, 0, 0) &&
+            counted(c, 2, kUnitTransmit, 0x00, 0, 0),
+        "eliminated copy never started, queued or dropped left open");
 
   check(clock_losses(2000).lo == 1 && clock_losses(2000).hi == 1, "a 2 us stop is one clock loss");
   check(clock_losses(300).hi == 0, "a 300 ns stop is none");
@@ -1117,6 +1155,8 @@ int main() {
   test_provisional_numbers();
   test_reset_sweep();
   test_held_copy_timing();
+  test_cb_registers();
+  test_cb_sweep_reset();
   test_frame_counts();
   test_dedicated_egress_occupancy();
   std::printf("%d passed, %d failed\n", passed, failed);

@@ -12,6 +12,7 @@ PRIMS     := $(sort $(wildcard $(ROOT)/sim/prims/*.sv))
 COMMON    := $(sort $(wildcard $(ROOT)/rtl/common/*.sv))
 TB_SV     := tb_dpi.sv rgmii_rx_bfm.sv rgmii_tx_mon.sv host_model.sv mdio_phy.sv tb_top.sv
 TB_CPP    := bench.cpp checker.cpp scenarios.cpp $(ROOT)/refmodel/model.cpp
+TB_CPP    += scen_frer.cpp
 TB_HDR    := bench.hpp $(ROOT)/refmodel/model.hpp $(ROOT)/refmodel/frame.hpp
 
 VFLAGS := --binary --timing --assert -j $(JOBS) --timescale-override 1ns/1fs --top-module tb_top \

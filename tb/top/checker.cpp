@@ -1,6 +1,8 @@
 #include <algorithm>
 #include <cstdarg>
 #include <cstdio>
+#include <deque>
+#include <functional>
 #include <set>
 
 #include "bench.hpp"
@@ -79,7 +81,7 @@ struct Checker {
 
   // WIRE IMAGES
   std::string content(const PortExpect &e, const Arrival &a, const TxRecord &r) const {
-    const std::vector<uint8_t> &rx = a.bytes;
+    const std::vector<uint8_t> rx = cb_image(a, e.rtag);
     std::vector<uint8_t> s = fresh(rx);
     const std::vector<uint8_t> &w = r.bytes;
     size_t data = rx.size() >= 4 ? rx.size() - 4 : 0;
@@ -138,7 +140,7 @@ struct Checker {
   }
 
   bool stomped_prefix(const Arrival &a, const TxRecord &r) const {
-    std::vector<uint8_t> s = fresh(a.bytes);
+    std::vector<uint8_t> s = fresh(cb_image(a, cb_rtag(a.id, r.port)));
     if (r.bytes == s) return true;
     if (r.bytes.size() < 4 || !fcs_stomped(r.bytes, r.bytes.size())) return false;
     for (size_t i = 0; i + 4 < r.bytes.size(); i++)
@@ -446,6 +448,7 @@ struct Checker {
               (unsigned long long)item.target_tick, f.why.c_str());
         return;
       }
+    if (!cb_fates(item, base)) return;
 
     // Every way the frame may legally go
     std::vector<Fate> variants;
@@ -739,6 +742,289 @@ struct Checker {
     }
   }
 
+  // 802.1CB
+  // The elimination unit sees copies in the order of their R-tags and ends at the unit, which the pins
+  // give only to within the pipelines of the two receive paths. Events of the two ports on one stream
+  // closer than this are taken as unordered, and the scenario must keep them apart. The specification
+  // relies on the same 42 ticks between a first copy's last byte and the later copy's R-tag.
+  static constexpr uint64_t kCbOrderTicks = 42;
+
+  struct CbPlan {
+    int role = 0;
+    bool has_rtag = false;
+    bool numbered = false;
+    uint16_t number = 0;                 // replicated: the number inserted at ports 0 and 4
+    bool looked_up = false;
+    uint16_t seq = 0;                    // eliminated stream: the number of the received R-tag
+    int stream = -1;
+    CbResult result = CbResult::kPass;
+    bool rogue = false;
+    bool released = false, forward = false;
+    uint64_t first_end = 0;              // end at the pins of the copy that released this one
+    bool first_clock_loss = false;
+    bool good = false;
+    bool may_be_late = false;            // a held copy released within CB_HOLD_LEAD of its release tick
+    std::string undecided;
+  };
+  std::map<int, CbPlan> cb;              // by slot
+  std::map<uint32_t, int> cb_slot;       // by id
+  Recovery recovery;
+  unsigned cb_numbered = 0;
+  int cb_held_late = 0;
+
+  const CbPlan *cb_of(uint32_t id) const {
+    auto it = cb_slot.find(id);
+    return it == cb_slot.end() ? nullptr : &cb.at(it->second);
+  }
+
+  int cb_rtag(uint32_t id, int port) const {
+    const CbPlan *p = cb_of(id);
+    return p ? rtag_change(unsigned(p->role), p->has_rtag, port) : 0;
+  }
+
+  // Frame as the egress lane of a port should pass it on, with a stale FCS that fresh() replaces.
+  std::vector<uint8_t> cb_image(const Arrival &a, int rtag) const {
+    if (rtag == 0) return a.bytes;
+    const CbPlan *p = cb_of(a.id);
+    if (rtag > 0) return insert_rtag(a.bytes, p ? p->number : 0);
+    return remove_rtag(a.bytes);
+  }
+
+  void cb_plan(const std::vector<int> &order) {
+    SequenceGenerator numbers = m.cb_seq;
+    recovery.history = cb_history_length(m.cb_history);
+
+    struct Event {
+      uint64_t tick;
+      int slot;
+      bool end;
+      int red;
+    };
+    std::vector<Event> events;
+    for (int s : order) {
+      const RxItem &item = b.items[size_t(s)];
+      Arrival a = arrival(item);
+      Fate f0 = m.decide(a, m.ts_offset_lo, RateState{});
+      Fate f1 = m.decide(a, m.ts_offset_hi, RateState{});
+      if (!f0.hit || f0.indeterminate) continue;
+      const StreamEntry &entry = m.port[item.port].streams[f0.stream];
+      unsigned role = entry.cb_role == 3 ? 0 : entry.cb_role;
+      if (role == 0) continue;
+      CbPlan &p = cb[s];
+      cb_slot[item.id] = s;
+      p.role = int(role);
+      p.stream = f0.stream;
+      Header h = parse_header(a.bytes);
+      p.has_rtag = h.rtag;
+      auto classifier_drop = [](const Fate &f) {
+        return f.drop >= kDropWindow && f.drop <= kDropNoSched && f.drop != kDropLength;
+      };
+      if (classifier_drop(f0) != classifier_drop(f1)) {
+        p.undecided = "the classifier's verdict depends on the recorded tick";
+        continue;
+      }
+      if (role == kRoleReplicate) {
+        if (!classifier_drop(f0)) {
+          p.numbered = true;
+          p.number = numbers.next(item.port, f0.stream);
+          cb_numbered++;
+        }
+        continue;
+      }
+      if (item.port != 0 && item.port != 4) continue;
+      if (classifier_drop(f0)) {
+        p.undecided = "a copy of an eliminated stream dropped by the classifier, whose lookup is not specified";
+        continue;
+      }
+      unsigned rtag_end = (h.tagged ? 16 : 12) + kRtagBytes;
+      if (!h.rtag || a.bytes.size() < rtag_end) continue;
+      p.looked_up = true;
+      p.seq = rtag_seq(item.bytes).value_or(0);
+      p.good = !f0.status_bad && !f0.out_drop;
+      bool clock_loss = item.stop_at >= 0 && item.stop_fs > 0 && a.truncated;
+      int red = item.port == 0 ? 0 : 1;
+      events.push_back({item.sfd_tick + rtag_end, s, false, red});
+      events.push_back({item.sfd_tick + a.bytes.size() + (clock_loss ? kClockLossTicks : 0), s, true, red});
+    }
+    std::stable_sort(events.begin(), events.end(), [](const Event &x, const Event &y) {
+      return x.tick != y.tick ? x.tick < y.tick : x.red < y.red;
+    });
+
+    // Events of the other port on the same stream too close to order
+    for (size_t i = 0; i < events.size(); i++)
+      for (size_t j = i + 1; j < events.size() && events[j].tick < events[i].tick + kCbOrderTicks; j++) {
+        const Event &x = events[i], &y = events[j];
+        if (x.red == y.red || x.end == y.end || cb[x.slot].stream != cb[y.slot].stream) continue;
+        char text[160];
+        std::snprintf(text, sizeof text, "an R-tag and the other copy's end %llu ticks apart at the pins",
+                      (unsigned long long)(y.tick - x.tick));
+        cb[x.slot].undecided = cb[y.slot].undecided = text;
+      }
+
+    std::map<int, uint64_t> last_pass;
+    std::array<std::deque<Event>, 2> waiting;
+    std::array<int, 2> copy_slot = {-1, -1};
+
+    std::function<void(const Event &)> apply = [&](const Event &e) {
+      CbPlan &p = cb[e.slot];
+      const RxItem &item = b.items[size_t(e.slot)];
+      bool held = recovery.copy(e.red) == CbCopy::kHeldRx || recovery.copy(e.red) == CbCopy::kHeldGood ||
+                  recovery.copy(e.red) == CbCopy::kHeldBad;
+      if (!e.end && (held || !waiting[size_t(e.red)].empty())) {
+        waiting[size_t(e.red)].push_back(e);
+        return;
+      }
+      if (e.end && !waiting[size_t(e.red)].empty() && copy_slot[size_t(e.red)] != e.slot) {
+        waiting[size_t(e.red)].push_back(e);
+        return;
+      }
+      if (!e.end) {
+        auto last = last_pass.find(p.stream);
+        if (last != last_pass.end() && !recovery.entry(p.stream).take_any) {
+          CbSweep sweep = cb_sweep_reset(e.tick - last->second, m.cb_reset_interval);
+          if (sweep == CbSweep::kEither) p.undecided = "the reset sweep may or may not have reset the stream";
+          if (sweep == CbSweep::kReset) {
+            recovery.host_reset(p.stream);
+            recovery.count.resets++;
+          }
+        }
+        unsigned rogues = recovery.count.rogues;
+        p.result = recovery.lookup(e.red, p.stream, p.seq);
+        p.rogue = recovery.count.rogues != rogues;
+        copy_slot[size_t(e.red)] = e.slot;
+        if (p.result == CbResult::kPass) last_pass[p.stream] = e.tick;
+        return;
+      }
+      CbRelease rel = recovery.finish(e.red, p.good);
+      if (rel.valid) {
+        int other = copy_slot[size_t(rel.red)];
+        CbPlan &q = cb[other];
+        q.released = true;
+        q.forward = rel.forward;
+        q.first_end = item.sfd_tick + arrival(item).bytes.size();
+        q.first_clock_loss = e.tick != q.first_end;
+        if (rel.forward) last_pass[q.stream] = e.tick;
+        auto queue = std::move(waiting[size_t(rel.red)]);
+        waiting[size_t(rel.red)].clear();
+        for (const Event &w : queue) apply(w);
+      }
+    };
+    for (const Event &e : events) apply(e);
+    for (auto &q : waiting)
+      for (const Event &w : q) cb[w.slot].undecided = "a lookup still waits behind a held copy at the end of the run";
+  }
+
+  // The fates of one copy after replication and elimination, or false if the plan cannot decide them.
+  bool cb_fates(const RxItem &item, std::vector<Fate> &base) {
+    auto it = cb.find(item.slot);
+    if (it == cb.end()) return true;
+    CbPlan &p = it->second;
+    if (!p.undecided.empty()) {
+      error("frame %u %s port %d at %.3f us: 802.1CB outcome not decided, %s; the scenario must avoid this", item.id,
+            item.tag.c_str(), item.port, item.sfd_fs / 1e9, p.undecided.c_str());
+      return false;
+    }
+    if (!p.looked_up) return true;
+    bool discarded = p.result == CbResult::kDrop || (p.result == CbResult::kHold && !p.forward);
+    std::vector<Fate> out;
+    for (Fate f : base) {
+      if (discarded) {
+        f.drop = kDropEliminated;
+        f.port = {};
+        out.push_back(f);
+        continue;
+      }
+      if (p.result != CbResult::kHold || !f.sched || f.drop) {
+        out.push_back(f);
+        continue;
+      }
+      Start start = held_copy_start(p.first_end, p.first_clock_loss, f.release);
+      if (start != Start::kOnTime) {
+        cb_held_late++;
+        p.may_be_late = true;
+      }
+      if (start != Start::kLate) out.push_back(f);
+      if (start == Start::kOnTime) continue;
+      Fate late = f;
+      for (int q = 0; q < kPorts; q++)
+        if (late.port[q].wire != Wire::kNone) {
+          uint64_t release = late.port[q].sfd_tick;
+          late.port[q] = PortExpect{};
+          late.port[q].sfd_tick = release;
+          late.port[q].drop = kDropLate;
+        }
+      out.push_back(late);
+    }
+    base = out;
+    return true;
+  }
+
+  // Every number of an eliminated stream that has a good copy reaches each port of its mask exactly
+  // once, unless the rules discard it (a rogue, or a held copy that may be released late). The
+  // elimination counters follow the recovery.
+  void cb_finish() {
+    std::map<std::pair<int, uint16_t>, std::vector<int>> copies;
+    for (auto &kv : cb)
+      if (kv.second.looked_up) copies[{kv.second.stream, kv.second.seq}].push_back(kv.first);
+    int numbers = 0, lost_by_rule = 0;
+    for (auto &kv : copies) {
+      bool any_good = false, excused_loss = false, undecided = false;
+      unsigned mask = 0;
+      std::set<uint32_t> ids;
+      for (int s : kv.second) {
+        const CbPlan &p = cb[s];
+        const RxItem &item = b.items[size_t(s)];
+        ids.insert(item.id);
+        any_good |= p.good;
+        undecided |= !p.undecided.empty();
+        excused_loss |= p.good && (p.rogue || p.may_be_late);
+        mask |= m.port[item.port].streams[p.stream].mask;
+        if (disturbed(item, observed(item))) excused_loss = true;
+      }
+      if (undecided || !any_good) continue;
+      numbers++;
+      for (int q = 0; q < kPorts; q++) {
+        if (!((mask >> q) & 1)) continue;
+        int delivered = 0;
+        for (uint32_t id : ids) {
+          auto t = tx_of_id.find(id);
+          if (t == tx_of_id.end()) continue;
+          for (int x : t->second)
+            if (b.tx[size_t(x)].port == q && fcs_good(b.tx[size_t(x)].bytes, b.tx[size_t(x)].bytes.size()))
+              delivered++;
+        }
+        if (delivered > 1 || (delivered == 0 && !excused_loss))
+          error("802.1CB stream %d number %u: %d good copies at port %d, exactly one expected", kv.first.first,
+                unsigned(kv.first.second), delivered, q);
+        if (delivered == 0 && excused_loss) lost_by_rule++;
+      }
+    }
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "802.1CB: %d numbers with a good copy checked for exactly one delivery, %d lost by rule, %u frames "
+                  "numbered, %d held copies released near their release tick",
+                  numbers, lost_by_rule, cb_numbered, cb_held_late);
+    b.info(text);
+    if (recovery.count.protocol_errors)
+      error("802.1CB: %u messages that the copy state does not expect, the scenario breaks the port rules",
+            recovery.count.protocol_errors);
+
+    const Recovery::Counters &c = recovery.count;
+    const unsigned expected[8] = {c.passed, c.duplicates, c.rogues, c.held, c.held_forwarded, c.held_discarded,
+                                  c.withdrawn, c.resets};
+    bool any_undecided = false;
+    for (auto &kv : cb) any_undecided |= !kv.second.undecided.empty();
+    for (int k = 0; k < 8; k++) {
+      auto v = b.counter_values.find(kCbCounters + uint32_t(k));
+      if (v == b.counter_values.end() || any_undecided) continue;
+      if (v->second != expected[k])
+        error("802.1CB counter 0x%06X reads %u, the recovery expects %u", kCbCounters + k, v->second, expected[k]);
+    }
+    auto v = b.counter_values.find(kCbNumbered);
+    if (v != b.counter_values.end() && v->second != cb_numbered)
+      error("CB_NUMBERED reads %u, %u frames were numbered", v->second, cb_numbered);
+  }
+
   int run();
   std::vector<std::string> errors;
 };
@@ -796,6 +1082,7 @@ int Checker::run() {
     order.push_back(item.slot);
   }
   std::sort(order.begin(), order.end(), [&](int x, int y) { return b.items[size_t(x)].sfd_fs < b.items[size_t(y)].sfd_fs; });
+  cb_plan(order);
   for (int s : order) frame(b.items[size_t(s)]);
 
   order_and_guard();
@@ -830,6 +1117,7 @@ int Checker::run() {
   }
   // Receive, classifier and buffer counters belong to the ingress side, transmit and fabric counters to the egress.
   auto compared = [&](uint32_t addr) {
+    if ((addr >> 16) == 0x06) return false;
     int p = (addr >> 12) & 0xF;
     int unit = (addr >> 8) & 0xF;
     if ((addr & 0xFFF) == ((kUnitReceive << 8) | 0x07)) return !core_reset;
@@ -845,6 +1133,7 @@ int Checker::run() {
 
   pps();
   mdio();
+  cb_finish();
 
   // SCHEDULED LATENCY
   if (lat_count) {

@@ -1012,6 +1012,8 @@ struct StubLoop : Scenario {
 
 }  // namespace
 
+std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
+
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["qspi_first"] = [](bool) { return std::make_unique<QspiFirst>(); };
   list["sched_phase"] = [](bool full) { return std::make_unique<SchedPhase>(full); };
@@ -1037,6 +1039,12 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
   list["stub_loop"] = [](bool full) { return std::make_unique<StubLoop>(full); };
+  list["cb_path_loss"] = [](bool full) { return frer_scenario("cb_path_loss", full); };
+  list["cb_first_bad"] = [](bool full) { return frer_scenario("cb_first_bad", full); };
+  list["cb_both_good"] = [](bool full) { return frer_scenario("cb_both_good", full); };
+  list["cb_seq_wrap"] = [](bool full) { return frer_scenario("cb_seq_wrap", full); };
+  list["cb_history_reset"] = [](bool full) { return frer_scenario("cb_history_reset", full); };
+  list["cb_rep_window"] = [](bool full) { return frer_scenario("cb_rep_window", full); };
 }
 
 }  // namespace tb
