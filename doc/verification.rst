@@ -336,6 +336,51 @@ Skews are in ticks at the receive pins. Commands of 64 to 128 bytes are 134 byte
      - a 1,522-byte frame from port 1 replicated to ports 0 and 4 and sent untagged to port 2, ending at its window close plus d ticks for d from -2 to 2 (three rounds in the full run). Port 0's class 3 gate stays open after the shifted close, ports 2 and 4 close with it
      - whole 1,528-byte copies up to d = 0 on ports 0 (the +6 tick deadline term) and 4 (the class 3 close applied 6 ticks late), cut copies after it (rows 6, 14 and 21)
 
+Results
+~~~~~~~
+
+Every scenario was first run on the RTL of main (fbbc72f), where the units are not wired into ``switch_core``, with the testbench of 326a837. Each failed there, which is its first seen failure. The failures show the checks that fire when the switch forwards both copies and passes R-tags unchanged: the wire image with the tag removed or inserted, the eliminated fate, exactly one delivery per number, the elimination counters, ``CB_NUMBERED``, ``CB_ENTRY`` and ``CB_SEQ``. Times are wall clock on the shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Short run
+     - Full run
+     - First failure on main (short run)
+   * - ``cb_path_loss``
+     - 31.9 s
+     - 84.5 s
+     - copy of A on port 2 with its R-tag (97 bytes for 91), the eliminated copies on ports 2 and 6, replicated copies without R-tag
+   * - ``cb_first_bad``
+     - 11.7 s
+     - 72.1 s
+     - good copies 6 bytes long, elimination counters 0
+   * - ``cb_both_good``
+     - 22.4 s
+     - 72.4 s
+     - both copies of every number at the egress, two good copies where one is expected
+   * - ``cb_seq_wrap``
+     - 28.8 s
+     - 79.9 s
+     - ``CB_SEQ``, ``CB_ENTRY`` and ``CB_ENTRY_HIST`` read 0
+   * - ``cb_history_reset``
+     - 28.2 s
+     - 151.5 s
+     - ``CB_ENTRY`` reads 0 before and after the silence, rogue copies delivered
+   * - ``cb_rep_window``
+     - 10.9 s
+     - 40.5 s
+     - copies on ports 0 and 4 at 1,522 bytes with no R-tag
+
+The short list of ``tests/cases/ci.list`` with the six added runs in 4 min 7 s on one binary (7 passed, 7 failed, the failures being ``sf_multicast`` and the six 802.1CB scenarios).
+
+Not covered:
+
+- Both redundant ports presenting the same stream in one cycle. The pins cannot place two lookups in one core cycle, and the checker refuses to decide copies closer than 42 ticks.
+- A held scheduled copy that leaves on time. With both copies to one egress it cannot happen: a hold needs the later R-tag before the first copy's end, and a free wire needs the skew to exceed the first copy's cut length by 24 ticks.
+- A copy dropped by the classifier on a redundant port, whose lookup the specification does not give, and a host reset of an entry through ``CB_ENTRY``.
+
 Self-check of the testbench
 ---------------------------
 
