@@ -87,9 +87,10 @@ struct Checker {
     size_t data = rx.size() >= 4 ? rx.size() - 4 : 0;
     if (r.er) return "TX_ER asserted";
 
-    auto prefix_ok = [&](size_t count, size_t protect) {
+    // With pad set, the bytes behind the data of a frame under 60 bytes are the padding, not its FCS.
+    auto prefix_ok = [&](size_t count, size_t protect, bool pad = false) {
       for (size_t i = 0; i < count && i < w.size(); i++) {
-        uint8_t want = i < s.size() ? s[i] : 0;
+        uint8_t want = i < (pad ? data : s.size()) ? s[i] : 0;
         if (w[i] != want && (a.ecc != 2 || i < protect)) return false;
       }
       return true;
@@ -107,8 +108,7 @@ struct Checker {
         if (w.size() > length || w.size() + 3 < length || (w.size() != length && data < 60 + 3))
           return "stomped frame of " + std::to_string(length) + " bytes expected, " + std::to_string(w.size()) +
                  " seen";
-        data = w.size() - 4;
-        if (!prefix_ok(data, 26)) return "stomped frame content differs";
+        if (!prefix_ok(w.size() - 4, 26, true)) return "stomped frame content differs";
         if (fcs_good(w, w.size())) return "good FCS where a stomp is expected";
         if (!fcs_stomped(w, w.size())) return "bad FCS that is not the inverted FCS";
         return "";

@@ -106,8 +106,8 @@ void read_cb_counters(Bench &b) {
 
 void wrap_up(Bench &b, const std::vector<int> &ports) {
   b.drain();
-  b.read_counters(ports);
   read_cb_counters(b);
+  b.read_counters(ports);
   b.end();
 }
 
