@@ -87,10 +87,12 @@ struct Checker {
     size_t data = rx.size() >= 4 ? rx.size() - 4 : 0;
     if (r.er) return "TX_ER asserted";
 
-    // With pad set, the bytes behind the data of a frame under 60 bytes are the padding, not its FCS.
+    // With pad set, the bytes behind the data of a frame under 60 bytes are the padding, not its FCS, and
+    // the bytes of the last transmit word, which a stomp may leave off, may be padding too.
     auto prefix_ok = [&](size_t count, size_t protect, bool pad = false) {
       for (size_t i = 0; i < count && i < w.size(); i++) {
         uint8_t want = i < (pad ? data : s.size()) ? s[i] : 0;
+        if (pad && data < 60 && i >= data / 4 * 4 && i < data && w[i] == 0) continue;
         if (w[i] != want && (a.ecc != 2 || i < protect)) return false;
       }
       return true;
