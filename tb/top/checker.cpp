@@ -145,8 +145,13 @@ struct Checker {
     std::vector<uint8_t> s = fresh(cb_image(a, cb_rtag(a.id, r.port)));
     if (r.bytes == s) return true;
     if (r.bytes.size() < 4 || !fcs_stomped(r.bytes, r.bytes.size())) return false;
-    for (size_t i = 0; i + 4 < r.bytes.size(); i++)
-      if (r.bytes[i] != (i < s.size() ? s[i] : 0)) return false;
+    // the data may end early, and a copy under 64 bytes is padded with zeros from there on
+    size_t data = s.size() - 4;
+    bool padding = false;
+    for (size_t i = 0; i + 4 < r.bytes.size(); i++) {
+      padding |= i >= data || (r.bytes.size() == 64 && r.bytes[i] != s[i]);
+      if (r.bytes[i] != (padding ? 0 : s[i])) return false;
+    }
     return true;
   }
 
