@@ -107,7 +107,8 @@ struct Checker {
       case Wire::kStomped: {
         // TF_LAST_ERR carries no data, so up to three bytes of the last transmit word may be left off
         size_t length = std::max<size_t>(data, 60) + 4;
-        if (w.size() > length || w.size() + 3 < length || (w.size() != length && data < 60 + 3))
+        size_t shortest = std::max<size_t>(data >= 3 ? data - 3 : 0, 60) + 4;
+        if (w.size() > length || w.size() < shortest)
           return "stomped frame of " + std::to_string(length) + " bytes expected, " + std::to_string(w.size()) +
                  " seen";
         if (!prefix_ok(w.size() - 4, 26, true)) return "stomped frame content differs";
