@@ -375,6 +375,14 @@ Every scenario was first run on the RTL of main (fbbc72f), where the units are n
 
 The short list of ``tests/cases/ci.list`` with the six added runs in 4 min 7 s on one binary (7 passed, 7 failed, the failures being ``sf_multicast`` and the six 802.1CB scenarios).
 
+The same testbench was run on a scratch merge of the wiring branch (RTL of b474160) with the testbench of 057660f. All six pass in their short and full runs. ``cb_path_loss`` forwards every command once with latencies of 995 to 1,002 ns (7 ns of variation) over 38 scheduled copies in the short run, and in the full runs ``cb_history_reset`` takes 142 s and the others 34 to 64 s. Three fixes of the checker came from those runs, each for a case that the earlier scenarios never produced:
+
+- A stomped copy under 60 data bytes is padded with zeros behind its data, where the expected image had its FCS (the 40-byte copies of ``cb_path_loss``).
+- The bytes of the last transmit word that a stomp leaves off may appear as padding in such a copy, and a copy of 61 or 62 data bytes may come down to 60. Both are the stated band of a stomped frame's length.
+- A copy excused by a disturbance may be a padded stomp whose data ended early.
+
+The elimination counters are read before the port counters, because with ``CB_RESET_INTERVAL`` at 2 the port counter reads took long enough for the sweep to reset the stream a second time (2 resets read for 1).
+
 Not covered:
 
 - Both redundant ports presenting the same stream in one cycle. The pins cannot place two lookups in one core cycle, and the checker refuses to decide copies closer than 42 ticks.
