@@ -101,6 +101,7 @@ Every scenario that reads counters compares every unit's counters with the refer
 Parts not yet built:
 
 - 802.1CB in the switch is wired since c3dbdb8 (`doc/units/frer.rst`, Wiring in the switch), with these parts not built: a stored (class 0 to 2) copy that is still held or has no result at its end is discarded, and its number may stay committed because the classifier reported its end as good; a copy that the buffer drops (ring full) is reported good as well; the reference model does not model the stored-copy rule. The top-level 802.1CB scenarios are not in this tree. Run against b474160 with the test writer's scenarios merged in a scratch copy, 4 of 6 passed in the short run (`cb_both_good`, `cb_first_bad`, `cb_seq_wrap`, `cb_rep_window`); `cb_path_loss` fails on the content of a first copy cut at byte 40 whose R-tag is removed, and `cb_history_reset` on the sweep counter (2 resets where the model expects 1), whose cause was not found.
+- 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. The six top-level 802.1CB scenarios (`cb_path_loss`, `cb_first_bad`, `cb_both_good`, `cb_seq_wrap`, `cb_history_reset`, `cb_rep_window`) therefore fail and are listed in `tests/known_failures.txt`.
 - The host frame path (trapped gPTP frames to the host, host frames to a port, egress timestamps). The host's lane drains what reaches it.
 - 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. No top-level 802.1CB scenario exists.
 - Store-and-forward multicast with one read for every lane of a mask: designed in the fabric, ingress buffer and transmit port notes and in `model/buffer_multicast.m`, not built.
