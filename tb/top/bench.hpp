@@ -169,6 +169,7 @@ class Scenario {
 
 using ScenarioFactory = std::function<std::unique_ptr<Scenario>(bool full)>;
 void register_scenarios(std::map<std::string, ScenarioFactory> &list);
+std::unique_ptr<Scenario> ptp_host_scenario(bool full);
 
 class Bench {
  public:

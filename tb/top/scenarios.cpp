@@ -1034,6 +1034,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["pps"] = [](bool full) { return std::make_unique<Pps>(full); };
   list["mdio"] = [](bool) { return std::make_unique<Mdio>(); };
   list["sf_multicast"] = [](bool full) { return std::make_unique<SfMulticast>(full); };
+  list["ptp_host"] = ptp_host_scenario;
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
   list["stub_loop"] = [](bool full) { return std::make_unique<StubLoop>(full); };
