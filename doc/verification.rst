@@ -272,6 +272,9 @@ Scenarios
    * - ``ci_smoke``
      - short frames at window edges, background, bad FCS, RX_ER, runt, a clock stop, a receive reset, drifting clocks
      - the short CI run
+   * - ``ptp_host``
+     - two-step Syncs sent by the host and peer-delay exchanges answered by it, over best-effort traffic on every port (Host frame path, below)
+     - timestamps against the SFD at the pins, trapped frames read once, host frames once on their named port, unchanged
    * - ``pps``
      - PTP time set 30 us short of 3 s and PPS_IN raised 3 ns into a tick. The full run then raises the increment to 255 ns to reach the end of the pulse, raises PPS_IN again, and steps to 30 us short of 4 s at 8 ns a tick
      - PPS_OUT rises in the tick whose official time first reaches each second and falls in the tick that reaches 100 ms after it, with no other edge, even across the increment changes and the step. ``PPS_IN_LO/HI`` inside its band, ``IRQ_STATUS`` bit 1 and HOST_IRQ_N low until it is cleared
@@ -337,6 +340,71 @@ The PPS, MDIO and counter checks were run against one-off mutations of the RTL o
    * - clock-loss event of the receive counters held low
      - ``rx_clock_stop``
      - clock losses of port 3 (0 read, 3 expected)
+
+Host frame path
+---------------
+
+``ptp_host`` (``tb/top/scen_host.cpp``) runs the gPTP exchanges of a time-aware relay through the host frame path (``doc/units/host_frames.rst``). The host model plays the relay's software. It writes frames into ``HF_TX_DATA`` and sends them with ``HF_TX_SEND``, and it serves the timestamp FIFO and the receive buffer whenever HOST_IRQ_N is low, with ``IRQ_MASK`` bits 4 and 5 set. After each service it clears ``IRQ_STATUS`` bits 4 and 5. The register accesses are in ``tb/top/host_frames.cpp`` and the message formats in ``tb/top/gptp.cpp``.
+
+- Sync. On each Sync port the host sends a two-step Sync of 58 bytes in class 2, waits for its record, and sends a Follow_Up in class 2 whose origin time is the egress timestamp. The host extends the 32 bits of a stamp with the upper bits of the time it knows, as it would with ``TIME_NS_HI``.
+- Peer delay. A link partner on each peer-delay port sends an untagged Pdelay_Req, padded to 64 bytes, between its background frames. The host reads it from the receive buffer and answers on the same port with a Pdelay_Resp in class 0 that carries the ingress timestamp, then with a Pdelay_Resp_Follow_Up that carries the egress timestamp of the Pdelay_Resp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Short run
+     - Full run
+   * - Sync ports
+     - 2, 6
+     - 2, 6, 0, 4
+   * - Peer-delay ports
+     - 5, 1
+     - 5, 1, 3, 7
+   * - Exchanges per port
+     - 2
+     - 10
+   * - Interval per port
+     - 60 us
+     - 150 us
+
+Every port also sends best-effort frames of 64 to 400 bytes at half the line rate to random other ports, so the host frames meet ingress frames on every egress they use. The egress gates close class 2 for the last 8 us of every 20 us cycle, so a Sync or Follow_Up sent then waits for its gate. PTP time starts 60 us before the low 32 bits of the nanoseconds wrap, so the stamps cross that wrap. ``DEFAULT_MASK`` names only the host on every port (see Weaknesses below).
+
+Let P be the pin tick of an SFD as the interface note defines it, which is the tick that the receive source and the transmit monitor report, and T(P) the PTP nanoseconds of tick P from the host's ``TIME_CAPTURE``. The scenario fails on any of the following:
+
+- a host frame that is missing, seen twice or seen on a port other than the one it was sent to, whose bytes differ from the ones written (padded to 60 bytes, with a good FCS), whose preamble is not seven bytes or which carries TX_ER, or which leaves ahead of a frame sent before it;
+- a record that is lost or names another port or sequence number than its send, or whose ``HF_TS_NS`` is not the low 32 bits of T(P) exactly;
+- a host frame whose class gate is not open from its SFD to its last byte;
+- a Pdelay_Req that reaches the host other than exactly once, from another port or with other bytes, or whose ``HF_RX_TS`` is not T(P) or T(P + 1) (T(P - 1) and T(P + 2) too for an SFD within 3 ps of a tick edge, the checker's band for the recorded tick), and any other frame at the host;
+- a gPTP frame at any transmit pin that the host did not send there. The checker's own rules cover the trapped frames (no copy on any port) and the background;
+- a Pdelay_Resp or Pdelay_Resp_Follow_Up that is missing, names another sequence number or requesting port, or leaves in the wrong order, and a Follow_Up ahead of its Sync;
+- a link delay, computed by a partner as ((t4 - t1) - (t3 - t2)) / 2 from its own SFD times at the pins and the two timestamps of the responses, that varies by more than 16 ns, the interface note's figure;
+- a Follow_Up origin time whose distance from its Sync's SFD time at the partner varies by 1 ns or more, because the egress timestamp has no spread;
+- a frame or record still waiting at the end while HOST_IRQ_N is high, ``IRQ_STATUS`` bit 6 set, a buffer not empty or ``HF_TX_STATUS`` not naming the next sequence number at the end, and a counter of block 0x07 other than frames received and sent equal to the frames read and sent, and 0 for the rest;
+- any counter of the ports against the model. The model has no host source, so the host frames' own counts (transmit 0x00, fabric 0x01, and fabric 0x02 up to one for each host frame) are taken off the values read before the checker compares them.
+
+The scenario reports the spread of every stamp against the SFD instant at the pins, in PTP time. Note that T(P) is the time at the start of the tick, so an ingress stamp lies up to 8 ns either side of the instant and an egress stamp a constant amount before it.
+
+Weaknesses of the scenario:
+
+- The reference model marks a gPTP frame as trapped but keeps the mask of its stream or ``DEFAULT_MASK``, where the classifier note sends it to the host only. The scenario therefore sets ``DEFAULT_MASK`` to the host alone, so the model's fate is right, and the override of a mask that names ports is not tested at the top level. The stream trap bit (``ACTION`` bit 20) is not used, because the model does not add the host to the mask for it either.
+- No case fills the receive buffer, sends a frame that ends with ``err`` to the host, has a send refused or a record lost, or resets a domain while host frames move, so receive counters 0x11 and 0x12, transmit counters 0x14 to 0x17 and ``IRQ_STATUS`` bit 6 are checked only at 0.
+- A host frame is checked against its gate but not against the guard band's margin, and its latency from the send is not bounded.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - RTL
+     - Run
+     - Result
+   * - 727f982
+     - fbbc72f (main)
+     - short, seed 1
+     - fails with 18 errors. Block 0x07 is a miss on the register tree, so ``HF_RX_STATUS`` and ``HF_TX_STATUS`` read 0, no host frame leaves, no record comes back and no Pdelay_Req reaches the host. The host lane's store-and-forward starts (fabric counter 0x01 of port 8) read 0 where the model counts the 4 trapped frames
 
 Time step under a running schedule
 ----------------------------------
@@ -653,7 +721,7 @@ What the cases leave open:
 Not covered yet
 ---------------
 
-- The host frame path (trapped gPTP frames, the host transmit buffer), because its registers are not in the register map yet. HOST_IRQ_N is checked only for the PPS_IN capture.
+- The host frame path beyond the gPTP exchanges of ``ptp_host`` (see Host frame path for what that scenario leaves out). HOST_IRQ_N is checked for the PPS_IN capture and for bits 4 and 5.
 - PPS_OUT after a step or set made while the pulse is high, because the specification does not say whether the pulse then ends. The short ``pps`` run crosses only one second for this reason.
 - A master that still drives MDIO high in the first turnaround bit of a read, because the pull-up gives the same level at the pins.
 - The MDIO preamble length, because the line idles high between frames. The PHY model checks only that at least 32 ones come before the start bits.
