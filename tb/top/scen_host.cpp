@@ -14,6 +14,8 @@ namespace {
 // The run crosses a wrap of the low 32 bits of PTP nanoseconds (4.294967296 s), and no second.
 constexpr uint64_t kWrapNs = 0x100000000ull;
 constexpr uint64_t kStartPtpNs = kWrapNs - 60000;
+// The clock runs 50 ppm fast, so the timestamps drop a fraction of a nanosecond.
+constexpr uint32_t kRateFrac = 1717987;
 constexpr uint32_t kCyclePtp = 20000;
 // Class 2 closes for the last 8 us of every cycle, so host frames of class 2 wait for their gate.
 constexpr uint32_t kAllOpen = 12000;
@@ -97,6 +99,8 @@ struct PtpHost : Scenario {
     b.expect_reg(kRegId, kIdValue, 0xFFFFFFFF, "ID after power-up");
     b.expect_reg(kRegHfTxStatus, 512u << 16, 0x03FFFFFF, "HF_TX_STATUS after power-up");
     b.expect_reg(kRegHfRxStatus, 512u << 16, 0x03FFFFFF, "HF_RX_STATUS after power-up");
+    b.set_increment(8, kRateFrac);
+    b.wait_ns(1000);
     b.set_time(kStartPtpNs);
     b.then([&b] { b.pps_check_from = b.now_tick; });
 
