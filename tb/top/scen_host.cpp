@@ -222,9 +222,10 @@ struct PtpHost : Scenario {
   }
 
   // The two-step follow-ups carry the egress timestamp that came back.
+  // Copies, because a send grows both lists.
   void record_back(size_t i) {
-    const HostSend &s = host->sent()[i];
-    const PtpMessage &m = sent_message[i];
+    const HostSend s = host->sent()[i];
+    const PtpMessage m = sent_message[i];
     if (s.lost) return;
     uint64_t stamp = extend_stamp(*bench, s.stamp, bench->now_tick);
     if (m.type == kPtpSync) {
@@ -241,7 +242,7 @@ struct PtpHost : Scenario {
   }
 
   void frame_in(size_t i) {
-    const HostReceived &r = host->received()[i];
+    const HostReceived r = host->received()[i];
     auto m = gptp_parse(r.bytes);
     if (!m || m->type != kPtpPdelayReq) return;
     PtpMessage resp = from_host(kPtpPdelayResp, r.port, m->sequence);
@@ -253,6 +254,14 @@ struct PtpHost : Scenario {
   // END OF THE RUN
   void wrap_up() {
     Bench &b = *bench;
+    if (!done()) {
+      std::string state;
+      for (int p : sync_ports)
+        state += " port " + std::to_string(p) + ": " + std::to_string(syncs_sent[p]) + " Syncs" +
+                 (sync_open[p] ? ", Follow_Up waiting" : "");
+      b.fail("exchanges unfinished " + std::to_string(b.now_tick - traffic_end) + " ticks after the traffic," + state +
+             ", " + std::to_string(host->unanswered()) + " sends without a record");
+    }
     b.drain();
 
     // anything still waiting was never signalled on HOST_IRQ_N
