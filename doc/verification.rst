@@ -390,6 +390,8 @@ Weaknesses of the scenario:
 - The reference model marks a gPTP frame as trapped but keeps the mask of its stream or ``DEFAULT_MASK``, where the classifier note sends it to the host only. The scenario therefore sets ``DEFAULT_MASK`` to the host alone, so the model's fate is right, and the override of a mask that names ports is not tested at the top level. The stream trap bit (``ACTION`` bit 20) is not used, because the model does not add the host to the mask for it either.
 - No case fills the receive buffer, sends a frame that ends with ``err`` to the host, has a send refused or a record lost, or resets a domain while host frames move, so receive counters 0x11 and 0x12, transmit counters 0x14 to 0x17 and ``IRQ_STATUS`` bit 6 are checked only at 0.
 - A host frame is checked against its gate but not against the guard band's margin, and its latency from the send is not bounded.
+- The timestamp checks have been seen to fail only on main, where no stamp comes back. No one-off mutation of the host path (a stamp taken a tick late, a wrong ingress tick) has been run against them yet.
+- The reference model of ``hostpath`` has its own stamp rules (``host_egress_stamp``, ``host_ingress_stamps``). The scenario keeps its own copy of the ingress band until both are on one branch.
 
 Results
 ~~~~~~~
@@ -405,6 +407,14 @@ Results
      - fbbc72f (main)
      - short, seed 1
      - fails with 18 errors. Block 0x07 is a miss on the register tree, so ``HF_RX_STATUS`` and ``HF_TX_STATUS`` read 0, no host frame leaves, no record comes back and no Pdelay_Req reaches the host. The host lane's store-and-forward starts (fabric counter 0x01 of port 8) read 0 where the model counts the 4 trapped frames
+   * - ad1314c
+     - fbbc72f (main)
+     - short, seed 1
+     - fails with the same 18 errors
+   * - 3b84a37 merged with 95a871a (``hostpath``)
+     - 95a871a
+     - short, seed 1
+     - fails. The simulation assertion of ``fabric_arbiter`` (``head tested with length 90, its own gives 60``) stops the run at 131 us on the first Follow_Up, because ``switch_core`` ties the simulation-only head lengths of the host source (``sf_head_len[HOST]``) to 0, so the check takes 60 bytes for every host frame. With ``+verilator+error+limit+1000000`` the run goes on with 120 firings, and every check of the host path passes (16 host frames each once on its port, their 16 egress stamps at T(P) exactly, 2.000 ns before the SFD at the monitor, the 4 Pdelay_Req read once with ingress stamps 5 to 0 ns before the SFD, link delays of -1.5 to 1.0 ns, 24 s for the run). One counter fails: the host lane's store-and-forward starts (fabric counter 0x01 of port 8) read 0 where the model counts the 4 trapped frames, as on main
 
 Time step under a running schedule
 ----------------------------------
