@@ -1040,6 +1040,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["sf_multicast"] = [](bool full) { return std::make_unique<SfMulticast>(full); };
   list["g2w_latency"] = make_g2w_latency;
   list["g2w_close"] = make_g2w_close;
+  list["ptp_host"] = ptp_host_scenario;
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
   list["stub_loop"] = [](bool full) { return std::make_unique<StubLoop>(full); };
