@@ -221,7 +221,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - Store-and-forward multicast, order of two frames M1 and M2 of one stream from port 0 to ports 1 to 7. Lane 7 is still bound to another frame when M1 starts in cycle t with lanes 1 to 6, so its copy is split to queue (7, 0). The copy sequencer as built serves one frame at a time, one destination a cycle, and loads a frame end ahead of anything else. With a trapped frame of port 0 ending at the buffer in t - 1 (destinations 0 to 8), the split starts in t + 10 and writes lane 7's entry in t + 18, or t + 19 behind the start request of M1. M2 shows in slot (7, 0) from t + 7 when the head loader reaches the multicast queue within two cycles of the start, queue (7, 0) is still flagged empty, and lane 7, free and settled, is started on M2 by the buffer in t + 18 (9 cycles from the head to ``start_valid``, two more to the buffer). M2 then leaves port 7 ahead of M1. The design gives no order or bound between a frame end and a split in the sequencer, and ``model/buffer_multicast.m`` makes the split one step, so the model cannot find this.
      - major
      - Fix required in the design. Set the own-queue flag of every lane of the frame's mask outside J in the cycle that takes the joined start, before any entry is written, so that no slot of those lanes shows the next multicast head until the split entry has been loaded. Give the sequencer a queue or a fixed order for a split that meets a frame end (as built, a frame end during a busy sequencer is an overrun). The model should write the split entries one at a time, with the flags set at the start.
-     - none yet (not built). Directed buffer unit test with the inputs above and the head loader's phase swept over the 30 queues. Expected: on lane 7 the copy of M1 before that of M2 in every phase. Not written.
+     - A one-off copy of ``model/buffer_multicast.m`` (not committed) that writes the split entries one lane per step and shows the multicast head while the lane's entry is still pending fails "copy overtakes an older frame of its stream" after 194 states (frame A joined on lane 1 alone, lane 2's entry pending, frame B of the same stream joined on lane 2). With the own-queue flag set at the joined start it passes, 462,854 states in 42 s on two threads. Directed buffer unit test with the inputs above and the head loader's phase swept over the 30 queues, expected on lane 7 the copy of M1 before that of M2 in every phase: not written.
    * - 43
      - Store-and-forward multicast, the row 12 case with port 0's receive clock 100 ppm above the reference, which the specification allows. Port 0 then delivers a frame every 84 x (1 - 10^-4) ticks and every lane sends one each 84 ticks, so each lane's backlog grows by 0.0084 ticks a frame. The budgets note says that it stays below one frame. After about 170,000 frames (115 ms) the backlog passes the 1,476 ticks that the join limit leaves a 64-byte frame, and all seven lanes fail ``join_t2`` in the same test, because they carry the same frames and their backlogs are equal. Their proposals still pass the guard band and are chosen by the unicast rule, so one lane starts alone and six copies go to their own queues, a state that the stream cannot leave (row 44). An excess of 10^-4 should cost about one frame in 10,000 at a cap, not a third of the copies.
      - major
