@@ -223,12 +223,12 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - Fix required in the design. Set the own-queue flag of every lane of the frame's mask outside J in the cycle that takes the joined start, before any entry is written, so that no slot of those lanes shows the next multicast head until the split entry has been loaded. Give the sequencer a queue or a fixed order for a split that meets a frame end (as built, a frame end during a busy sequencer is an overrun). The model should write the split entries one at a time, with the flags set at the start.
      - A one-off copy of ``model/buffer_multicast.m`` (not committed) that writes the split entries one lane per step and shows the multicast head while the lane's entry is still pending fails "copy overtakes an older frame of its stream" after 194 states (frame A joined on lane 1 alone, lane 2's entry pending, frame B of the same stream joined on lane 2). With the own-queue flag set at the joined start it passes, 462,854 states in 42 s on two threads. Directed buffer unit test with the inputs above and the head loader's phase swept over the 30 queues, expected on lane 7 the copy of M1 before that of M2 in every phase: not written.
    * - 43
-     - Store-and-forward multicast, the row 12 case with port 0's receive clock 100 ppm above the reference, which the specification allows. Port 0 then delivers a frame every 84 x (1 - 10^-4) ticks and every lane sends one each 84 ticks, so each lane's backlog grows by 0.0084 ticks a frame. The budgets note says that it stays below one frame. After about 170,000 frames (115 ms) the backlog passes the 1,476 ticks that the join limit leaves a 64-byte frame, and all seven lanes fail ``join_t2`` in the same test, because they carry the same frames and their backlogs are equal. Their proposals still pass the guard band and are chosen by the unicast rule, so one lane starts alone and six copies go to their own queues, a state that the stream cannot leave (row 44). An excess of 10^-4 should cost about one frame in 10,000 at a cap, not a third of the copies.
+     - Store-and-forward multicast, the row 12 case with port 0's receive clock 100 ppm above the reference, which the specification allows. Port 0 then delivers a frame every 84 x (1 - 10^-4) ticks and every lane sends one each 84 ticks, so each lane's backlog grows by 0.0084 ticks a frame. The budgets note says that it stays below one frame. After about 170,000 frames (115 ms) the backlog passes the 1,476 ticks that the join limit leaves a 64-byte frame, and all seven lanes fail ``join_t2`` in the same test, because they carry the same frames and their backlogs are equal. Their proposals still pass the guard band and are chosen by the unicast rule, so one lane starts alone and six copies go to their own queues, a state that the stream cannot leave (row 44). An excess of 10^-4 should cost about one frame in 10,000 at a cap, not half of the copies.
      - major
      - Fix required in the design. A lane proposes a multicast head only with ``join_t2`` set. When every lane that shows the head is kept out by its join limit alone, the head is neither started nor split, because each backlog falls by one tick a tick and the wait is under one frame time (52.5 cycles for 64 bytes, inside the 64-cycle limit). The excess then collects in the multicast queue and is dropped at its cap. A lane that is over its limit while others join is still split, as designed. The budgets note should derive the backlog with the 100 ppm of the receive clocks.
      - none yet (not built). Full-length top-level run outside CI: the row 12 stream for 200,000 frames with port 0's receive clock at +100 ppm. Expected: the copies lost on each port at most one in 5,000, all of them counted at the multicast queue's cap. Not written.
    * - 44
-     - Store-and-forward multicast has no way back from one read per copy while the stream keeps line rate. Row 12 traffic starts while ports 1 to 7 each have two 1,518-byte frames from other ports committed, about 3,076 ticks of backlog. For the first 19 or so multicast frames no lane is under its join limit, so their copies go to the own queues. An own queue empties only while its wire is faster than port 0, which never happens at line rate, so no slot shows the multicast head again, and every later frame costs seven reads. The port serves about 4.3 copies per frame time (``sf_multicast`` at 7ae763c, 1,302 of 2,100 copies), so the own queues reach their cap and copies are lost as in row 12, while each egress port got only two frames beyond line rate, which its 96-cell queue absorbs. The design also does not say whether the 64 cycles before a split run while the head shows on no slot. If they do, heads leave the multicast queue once in 76 cycles or more against one frame in 52.5, and if not, they never leave, so either way the multicast queue fills and whole frames are dropped. Any event that puts copies on four or more own queues at once ends in the same state, for example a class 0 gate closed on those ports together.
+     - Store-and-forward multicast has no way back from one read per copy while the stream keeps line rate. Row 12 traffic starts while ports 1 to 7 each have two 1,518-byte frames from other ports committed, about 3,076 ticks of backlog. For the first 19 or so multicast frames no lane is under its join limit, so their copies go to the own queues. An own queue empties only while its wire is faster than port 0, which never happens at line rate, so no slot shows the multicast head again, and every later frame costs seven reads. The port serves about 3.3 copies per frame time (``sf_multicast`` at 7ae763c, full run, 742 of 1,600 frames admitted and all their 5,194 copies sent), so the own queues reach their cap and copies are lost as in row 12, while each egress port got only two frames beyond line rate, which its 96-cell queue absorbs. The design also does not say whether the 64 cycles before a split run while the head shows on no slot. If they do, heads leave the multicast queue once in 76 cycles or more against one frame in 52.5, and if not, they never leave, so either way the multicast queue fills and whole frames are dropped. Any event that puts copies on three or more own queues at once ends in the same state, because the joined read and three own reads already exceed that rate, for example a class 0 gate closed on those ports together.
      - major
      - Fix required in the design. Keep each lane's place in the multicast queue in place of copying the frame to the lane's own queue. Each lane reads the multicast queue from its own position, a frame keeps the mask of the lanes still owed, and the lanes at one position join. Lanes that fall behind together then still read once, and a lane that catches up joins the others again. The 15 frames of the multicast queue bound how far a lane can fall behind, and a lane that would fall further loses its copy of the oldest frame at the cap. ``model/buffer_multicast.m`` needs the per-lane positions before the RTL is written.
      - none yet (not built). Top-level scenario: the row 12 stream of 1,600 frames started while each of ports 1 to 7 has two 1,518-byte best-effort frames from its neighbour port in flight. Expected: every copy leaves, in order, as the reference model gives with queues under the cap. Not written.
@@ -300,7 +300,7 @@ Row 12 case from idle
    A 64-byte frame ends at the buffer every 52.5 cycles. It is queued once on multicast queue 27, the loader jumps to it, and the fabric's joined start comes about 25 cycles after the end, with all seven lanes free and settled, because the previous joined copy left every lane in the same cycle. One read of 10 slots serves the seven copies, and each lane's backlog stays under one frame. The case passes as long as port 0's clock is no faster than the egress (row 43) and no lane has fallen out of the join (row 44).
 
 One lane closed or busy
-   A lane whose class 0 gate is closed, or whose backlog from a 1,518-byte frame of another port is over the join limit, does not join, and the others start together. Its copy is split to its own queue, and each frame costs two reads (20 slots, 38% of the read port), which the port sustains. At line rate that lane's queue never empties again, so it stays on its own reads until the burst ends, and its copies beyond its cap are dropped, which the requirement allows for an oversubscribed egress. Four such lanes at once exceed the read port (row 44).
+   A lane whose class 0 gate is closed, or whose backlog from a 1,518-byte frame of another port is over the join limit, does not join, and the others start together. Its copy is split to its own queue, and each frame costs two reads (20 slots, 38% of the read port), which the port sustains. At line rate that lane's queue never empties again, so it stays on its own reads until the burst ends, and its copies beyond its cap are dropped, which the requirement allows for an oversubscribed egress. Three such lanes at once exceed what the read port sustains (row 44).
 
 Scheduled frame at a lane with a multicast copy queued
    A registered scheduled request for a lane blocks every store-and-forward start on it. A joined start that names the lane loses it at the grant check, and its copy is split. A lane already bound to a joined copy is held as long as a unicast copy would be, because the join limit keeps every joined converter running, so the joined read moves at the pace of one lane. The scheduled frame's release is not affected. It costs the multicast stream one split copy on that lane.
