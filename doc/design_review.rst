@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design (not built), and rows 48 to 51 from a review of the 802.1CB held-copy rule. The worked cases of the last three reviews follow the table. A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design (not built), rows 48 to 51 from a review of the 802.1CB held-copy rule, and rows 52 to 56 from the review of the host frame path as designed at 6a7c97d (not built). The worked cases of the last four reviews follow the table. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +267,31 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - major
      - Fix required in the specification and the interface note. With a lost receive clock counted, the bound is ``s >= n + max(20, 160 - CT_DELAY)`` ticks, n + 35 at the default, 1,563 ticks for 1,528-byte frames, where 160 is the 64 ticks of the watchdog plus ``CB_HOLD_LEAD``. The budgets note should add the watchdog path to the truncated ``eof`` to the hold lead.
      - none yet (802.1CB not wired in). Top-level scenario ``rx_clock_stop`` on a redundant stream: s = n + 20, port 0's receive clock stopped after byte n - 5 of the first copy. Expected with the present bound: the frame lost (the failing case). Expected at s = n + 35: the later copy leaves on its release tick. Not written.
+   * - 52
+     - Host frame path, receive buffer shared by gPTP and other trapped frames. Port 1's default mask includes the host, and port 1 receives 100 Mb/s of 1,518-byte best-effort frames, one every 123 us. A QSPI read takes 26 clocks a word (16 turnaround, status byte, data), so at 50 MHz the host reads at most about 61 Mb/s, 198 us for one such frame. The 4 KiB buffer then holds two of them nearly all the time, and it has room for a 64-byte gPTP frame (9 words) only from a pop until the next data frame arrives, about 60 of every 200 us. About seven gPTP frames in ten from the other ports are dropped at their end as overflowed. 802.1AS gives up a link after three Pdelay responses lost in a row, so the servo loses its ports, although the requirement has the host run the servo on these frames and the design names a default mask with the host bit as a normal source.
+     - major
+     - Fix required in the design. Carry a gPTP flag in a reserved bit of ``XK_HDR1`` (set by the classifier with the trap of EtherType 0x88F7), and write any other frame only while more than a reserve of words (64, seven gPTP frames) would stay free after it, so that no amount of trapped data takes the room of gPTP frames. Count the two drops apart.
+     - none yet (not built). Top-level scenario: the data flow above on port 1 with the host reading as fast as QSPI allows, and a Sync and a Pdelay exchange every 10 ms on ports 2 to 7. Expected: every gPTP frame reaches the host with its timestamp, and data frames are dropped and counted. Not written.
+   * - 53
+     - Host frame path, a host frame that never passes the guard band. The transmit path is one queue with one frame in flight and no way to cancel a send. The host sends a frame in class 0 to port 2, whose table has no class 0 window (or only windows shorter than the frame, or a swap has just taken them away), and then Sync and Pdelay responses to ports 3 to 7. The head is never admitted, as the fabric note's limits say of any such head, so every later host frame to every port waits behind it, and the 4,096-cycle wait does not help, because it runs only from a start. The host cannot send gPTP frames again until it resets the core, which also clears the whole datapath.
+     - major
+     - Fix required in the design. Add ``HF_TX_FLUSH``, which drops the head and every queued send with a lost record each, and drop a head that has not been started within a set time (for example 4,096 core cycles after it showed) with a lost record, counted apart. Per-port queues would remove the blocking altogether at the cost of eight heads.
+     - none yet (not built). Top-level scenario: port 2 with no class 0 window, a host frame to port 2 in class 0, then one to port 5. Expected: the frame to port 5 leaves within the head limit, and the frame to port 2 returns a lost record. Not written.
+   * - 54
+     - Host frame path, a timestamp matched to the wrong frame. The record takes the sequence number of the frame in flight at the source, and the design holds that a started frame's SFD leaves within 3,200 ticks, so that after 4,096 core cycles (52.4 us) a frame can only have been flushed by ``rst_tx``. A time step breaks this. Host frame H (64 bytes, class 0, port 2) is admitted near the end of port 2's class 0 window (0 to 400 us of a 1 ms cycle) and waits in the transmit FIFO behind a 1,518-byte frame. The host's servo then steps time by +20 us, port 2's class 0 gate follows the new grid within 276 ticks and closes before H starts, and H waits for the next window, about 600 us. The source writes H's record as lost, starts H2 to port 5, which leaves, and later H3. When H's SFD finally leaves port 2, the record is taken with the number of the frame then in flight, so the host gets H's time under another frame's number, and that frame's own record follows with the same number. Two host frames are then in flight, which the OR of the eight ``host_sfd`` pulses and the record's held payload do not allow.
+     - major
+     - Fix required in the design. Carry the sequence number with the frame (bits 63:32 of ``XK_HDR1`` carry nothing for a host frame) through ``TF_FLAGS`` to the MAC, and send it with ``host_sfd``, so that every record names the frame that left. A record that comes after its frame's wait has run out is then still delivered with its own number, marked late. Keep a record per port, or a small queue, in place of the OR, for the case of two frames in flight.
+     - none yet (not built). Top-level scenario: the case above with a step of +20 us 1 us after H's start. Expected: H's record with H's number and port 2, and every record of H2 and H3 with their own numbers. Not written.
+   * - 55
+     - Host frame path, records that do not say what became of the frame. A host frame whose SFD has left returns a plain timestamp at P + 2, so a frame that ``rst_tx`` cuts later, or that the MAC cuts at a gate close (row 34), is reported as sent while the far end sees a bad FCS. A gPTP Sync lost that way still gets its Follow_Up. A record that finds the 16-record FIFO full is dropped and counted (0x16), while the interface note says that each accepted send gives exactly one record. A host frame cannot be dropped as late, because it is never a scheduled frame, so the case of a late drop does not arise.
+     - minor
+     - Mark a record whose frame ended stomped (the record can be taken at the frame's end with the time of P held), and either hold the next head while the record FIFO is full or correct the interface text.
+     - none yet (not built). Top-level case: ``rst_tx`` 20 ticks after a host frame's SFD. Expected: its record marked stomped or lost. Not written.
+   * - 56
+     - Host frame path, contracts. The register tree gets an eleventh group, while the specification still says that ``scripts/regbus_netlist.py`` fails unless it finds ten groups, and the script has ``GROUPS = 10``, so the check fails on the first netlist with ``host_frames``. The ports of ``host_frames`` take ``start_dest``, which the multicast design replaces by ``start_lanes``. The budgets note points to a Results section of ``doc/units/host_frames.rst`` that does not exist. The note does not say whether ``rst_core`` clears the count of words written since the last send.
+     - minor
+     - Update the script and the sentence with the group, give the host source ``start_lanes`` with one bit if the multicast design is built, drop the pointer to the missing section until it exists, and state that ``rst_core`` clears the word count, which the refusal of a half-written frame after a reset relies on.
+     - ``scripts/regbus_netlist.py`` on the first chip netlist with the host group. Expected: eleven groups found and no shared cell
 
 Structural timing changes
 -------------------------
@@ -339,3 +364,23 @@ Sequence number wrap
 
 Maximum copy on a redundant port
    A 1,528-byte copy takes 24 cells, the receive MAC ends an oversize frame on ports 0 and 4 after 1,525 bytes, and with its tag removed the copy leaves as 1,522 bytes. A replicated 1,522-byte frame gains its tag on ports 0 and 4 and is 385 transmit FIFO words with its header, inside the 496. This is the worst case of row 48.
+
+Host frame path
+---------------
+
+We worked the cases below through the notes that commit 6a7c97d of the host path design adds or changes (``doc/units/host_frames.rst``, the specification, the interface and budgets notes). The design is not built. Rows 52 to 56 hold the faults.
+
+Trapped gPTP frame while the receive buffer is full
+   The host lane is always ready, so the reader of the ingress buffer sends the frame at full speed and is never held, and a scheduled frame with the trap bit is not delayed. The frame finds no free word, is marked overflowed and is dropped whole at its end with receive counter 0x11 and ``IRQ_STATUS`` bit 6, and the write pointer goes back to its descriptor slot, which was never written, so the frames ahead of it are intact. That much is as designed. The room that gPTP frames get against other trapped frames is not (row 52).
+
+Host frame while the egress has scheduled traffic in its window
+   The host frame is a store-and-forward frame of source 8. Its arbiter admits it only while its class gate is open and it passes the guard band against the gate close, so it cannot delay a scheduled frame or overrun a close, and the host source's path from a start to ``xin`` is shorter than a buffer's, inside ``G2W_TICKS``. Its ``lane_ready`` loop is shorter than a buffer's as well. While the class gate is closed the frame waits as the head of the one host queue (row 53).
+
+Egress timestamp of a frame that is dropped late
+   A host frame is always of class 0 to 2, and the MAC never drops a store-and-forward frame, so it cannot be dropped as late. Its SFD leaves when the wire and its gate are free. ``host_sfd`` rises at P - 9, three registers bring it to ``host_frames`` at P - 6, and the PTP time taken at P + 2 through two registers is T(P), which the design's assertion in ``switch_core`` checks (11 ticks from the MAC). A frame cut after its SFD is the weak point (row 55).
+
+Matching a timestamp to its frame
+   On the receive side the descriptor carries the frame's own ingress time from its ``XK_HDR1``, so the match holds by construction. On the transmit side it holds while exactly one frame is in flight, which the design bases on a bound that a time step breaks (row 54). Sequence numbers count accepted sends only, and with at most 8 queued sends and 16 records, 256 numbers cannot alias.
+
+Core reset with a host frame half written
+   On the receive side the frame is lost with the buffer and the lane is freed by the fabric's own reset. On the transmit side the host's remaining words land after the reset, and its send then finds fewer words than its length and is refused, counted and discarded, so no partial frame leaves, provided that the reset clears the word count (row 56). The sequence number restarts at 0, and a record in flight is lost with the crossing, which ``xrst_tx`` resets from ``rst_core``.
