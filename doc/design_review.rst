@@ -268,7 +268,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - Fix required in the specification and the interface note. With a lost receive clock counted, the bound is ``s >= n + max(20, 160 - CT_DELAY)`` ticks, n + 35 at the default, 1,563 ticks for 1,528-byte frames, where 160 is the 64 ticks of the watchdog plus ``CB_HOLD_LEAD``. The budgets note should add the watchdog path to the truncated ``eof`` to the hold lead.
      - none yet (802.1CB not wired in). Top-level scenario ``rx_clock_stop`` on a redundant stream: s = n + 20, port 0's receive clock stopped after byte n - 5 of the first copy. Expected with the present bound: the frame lost (the failing case). Expected at s = n + 35: the later copy leaves on its release tick. Not written.
    * - 52
-     - Host frame path, receive buffer shared by gPTP and other trapped frames. Port 1's default mask includes the host, and port 1 receives 100 Mb/s of 1,518-byte best-effort frames, one every 123 us. A QSPI read takes 26 clocks a word (16 turnaround, status byte, data), so at 50 MHz the host reads at most about 61 Mb/s, 198 us for one such frame. The 4 KiB buffer then holds two of them nearly all the time, and it has room for a 64-byte gPTP frame (9 words) only from a pop until the next data frame arrives, about 60 of every 200 us. About seven gPTP frames in ten from the other ports are dropped at their end as overflowed. 802.1AS gives up a link after three Pdelay responses lost in a row, so the servo loses its ports, although the requirement has the host run the servo on these frames and the design names a default mask with the host bit as a normal source.
+     - Host frame path, receive buffer shared by gPTP and other trapped frames. Port 1's default mask includes the host, and port 1 receives 64-byte best-effort frames at half the line rate, one every 1.3 us. A QSPI read takes 26 clocks a word (16 turnaround, status byte, data), so at 50 MHz the host needs about 10 us to read and pop one such frame (15 data words with the info, timestamp and pop), and the 4 KiB buffer stays full. Each pop frees room for one frame, which the next data frame takes within 1.3 us, so a gPTP frame from another port finds room in about one tenth of the time and some nine in ten are dropped at their end as overflowed. The host lane reads every trapped frame at once whatever the room, so no queue in front of it keeps the gPTP frames either. 802.1AS stops treating a link as capable after a few Pdelay responses lost in a row (allowedLostResponses, 3 by default), so the servo loses its ports, although the requirement has the host run the servo on these frames and the design names a default mask with the host bit as a normal source.
      - major
      - Fix required in the design. Carry a gPTP flag in a reserved bit of ``XK_HDR1`` (set by the classifier with the trap of EtherType 0x88F7), and write any other frame only while more than a reserve of words (64, seven gPTP frames) would stay free after it, so that no amount of trapped data takes the room of gPTP frames. Count the two drops apart.
      - none yet (not built). Top-level scenario: the data flow above on port 1 with the host reading as fast as QSPI allows, and a Sync and a Pdelay exchange every 10 ms on ports 2 to 7. Expected: every gPTP frame reaches the host with its timestamp, and data frames are dropped and counted. Not written.
