@@ -253,7 +253,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - Fix required in the design. The buffer discards a held copy released for forwarding when core time is less than 60 ticks before its release tick (the release-to-reader, read pipeline and lane lead lines of the hold lead budget, 478 ns), and returns its cells at its end without a read. It is counted as dropped late. The specification (802.1CB, Held copies) and the reference model must say so.
      - none yet (802.1CB not wired in). Top-level scenario: the case above. Expected: F leaves on its release tick, the held copy is counted as dropped late once, and no cell is held after the held copy's end plus 30 ticks. Not written.
    * - 49
-     - 802.1CB, a frame behind a held copy when the other path's clock stops. The copies of frame A are s = 0 to 25 ticks apart with port 0 first, and port 0's receive clock stops within the last 26 - s bytes of its copy. Port 4's copy of A is held until the truncated end, which the watchdog gives up to 64 ticks after the last byte, so the release comes up to SFD + n + 93 ticks. A scheduled frame B of another redundant stream follows A back to back on port 4, and its lookup, ready about 40 ticks after its SFD, waits because port 4 holds a copy. B's result then comes up to 33 - s ticks late, against about 7 ticks of margin in the latency budget, so B is dropped as late on the one path that still carries it.
+     - 802.1CB, a frame behind a held copy when the other path's clock stops. The copies of frame A are s = 0 to 25 ticks apart with port 0 first, and port 0's receive clock stops within the last 26 - s bytes of its copy. Port 4's copy of A is held until the truncated end, which the watchdog gives up to 64 ticks after the last byte, so the release comes up to n + 93 ticks after the first copy's SFD. A scheduled frame B of another redundant stream follows A back to back on port 4, and its lookup, ready about 40 ticks after its SFD, waits because port 4 holds a copy. B's result then comes up to 33 - s ticks late, against about 7 ticks of margin in the latency budget, so B is dropped as late on the one path that still carries it.
      - minor
      - Either let a port take the lookup of another stream while its copy is held (a second set of port registers, which both models would need), or state the limit in the specification (802.1CB) and in the interface note's schedule constraints: a frame that follows a held copy on its port within 33 ticks of its end can be lost when the other path's clock stops.
      - none yet (802.1CB not wired in). Top-level scenario: streams A and B back to back on both redundant ports, s = 10, port 0's receive clock stopped at A's byte n - 10. Expected: B leaves port 4's egress on its release tick. Not written.
