@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design (not built), rows 48 to 51 from a review of the 802.1CB held-copy rule, and rows 52 to 56 from the review of the host frame path as designed at 6a7c97d (not built). The worked cases of the last four reviews follow the table. A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design of fbbc72f (since corrected and built at 9934faf, see the rows), rows 48 to 51 from a review of the 802.1CB held-copy rule, and rows 52 to 56 from the review of the host frame path as designed at 6a7c97d (not built). The worked cases of the last four reviews follow the table. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -215,37 +215,37 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 41
      - Store-and-forward multicast. A slot loses its multicast head without a start on its own lane when a frame is queued on the lane's own queue. Port 0 sends a 64-byte frame M to ports 3 and 5, port 5's class 0 gate is closed, and a 1,518-byte frame U from port 0 to port 3 alone is queued on (3, 0) in cycle u while slot (3, 0) shows M. The slot drops its valid flag in u + 1 and shows U from u + 6, when the jump has loaded it. Lane 3, free from about u - 5, passes a test of M in T2 in cycle u + 2 or u + 3, made on the buffer's flags of u - 4 to u, and the start (``start_lanes`` with bit 3 only) is taken by the buffer in u + 6 or u + 7, when the slot shows U. Nothing in the start says which head was meant, so the buffer can only start U, which was booked and guard-banded as 60 bytes. U then runs up to 1,454 ticks past its class 0 close, the MAC cuts it, and a scheduled frame released at that close finds the wire busy and is dropped as late. A start taken in u + 1 to u + 5 finds no head and is ignored as built, so lane 3 stays granted with no ``XK_HDR0`` to bind it and port 0 loses a store-and-forward reader, both until a core reset.
      - critical
-     - Fix required in the design. A slot that shows the multicast head keeps it until a start takes it or the 64-cycle limit takes it off, and an enqueue on the lane's own queue takes effect after that. The frame so queued is newer than the multicast head, so no stream is reordered. The start also carries the proposal's ``sf_head_mc`` bit, and the buffer asserts in simulation that a start finds the head that it names.
-     - none yet (not built). Directed fabric and buffer test at the unit ports: the case above with the cycle of U's end swept over 12 cycles around lane 3's first valid test of M. Expected: every start finds the head it names, M leaves on port 3 before U, U is booked at 1,538 ticks, and no simulation check fires. Not written.
+     - Fixed in the design at 0486447 and built at 9934faf. The lanes that may show a multicast head are fixed when it is loaded, and a queue that fills while the head waits no longer takes the head off its slot (``mc_lanes`` in ``buffer_voq``), which is the fix this row asked for. The frame so queued is newer than the multicast head, so no stream is reordered.
+     - No directed test. ``sf_multicast`` passes at 9934faf as that commit reports (not run here), but it sends no unicast frame of port 0 beside the stream. Directed test still needed: the case above with the cycle of U's end swept over 12 cycles around lane 3's first valid test of M. Expected: every start finds the head it names, M leaves on port 3 before U, U is booked at 1,538 ticks, and no simulation check fires. Not written.
    * - 42
      - Store-and-forward multicast, order of two frames M1 and M2 of one stream from port 0 to ports 1 to 7. Lane 7 is still bound to another frame when M1 starts in cycle t with lanes 1 to 6, so its copy is split to queue (7, 0). The copy sequencer as built serves one frame at a time, one destination a cycle, and loads a frame end ahead of anything else. With a trapped frame of port 0 ending at the buffer in t - 1 (destinations 0 to 8), the split starts in t + 10 and writes lane 7's entry in t + 18, or t + 19 behind the start request of M1. M2 shows in slot (7, 0) from t + 7 when the head loader reaches the multicast queue within two cycles of the start, queue (7, 0) is still flagged empty, and lane 7, free and settled, is started on M2 by the buffer in t + 18 (9 cycles from the head to ``start_valid``, two more to the buffer). M2 then leaves port 7 ahead of M1. The design gives no order or bound between a frame end and a split in the sequencer, and ``model/buffer_multicast.m`` makes the split one step, so the model cannot find this.
      - major
-     - Fix required in the design. Set the own-queue flag of every lane of the frame's mask outside J in the cycle that takes the joined start, before any entry is written, so that no slot of those lanes shows the next multicast head until the split entry has been loaded. Give the sequencer a queue or a fixed order for a split that meets a frame end (as built, a frame end during a busy sequencer is an overrun). The model should write the split entries one at a time, with the flags set at the start.
+     - Fixed in the design at 0486447 and built at 9934faf. The next head of a class is not loaded before the split of the last one is queued (``mc_hold``), a frame end and one split per class wait in registers of their own, and ``model/buffer_multicast.m`` writes the split one copy at a time, with a broken variant for a head loaded before the split is done. That model passes with 116,739 states in 9 s (run here on the model of 9934faf).
      - A one-off copy of ``model/buffer_multicast.m`` (not committed) that writes the split entries one lane per step and shows the multicast head while the lane's entry is still pending fails "copy overtakes an older frame of its stream" after 194 states (frame A joined on lane 1 alone, lane 2's entry pending, frame B of the same stream joined on lane 2). With the own-queue flag set at the joined start it passes, 462,854 states in 42 s on two threads. Directed buffer unit test with the inputs above and the head loader's phase swept over the 30 queues, expected on lane 7 the copy of M1 before that of M2 in every phase: not written.
    * - 43
      - Store-and-forward multicast, the row 12 case with port 0's receive clock 100 ppm above the reference, which the specification allows. Port 0 then delivers a frame every 84 x (1 - 10^-4) ticks and every lane sends one each 84 ticks, so each lane's backlog grows by 0.0084 ticks a frame. The budgets note says that it stays below one frame. After about 170,000 frames (115 ms) the backlog passes the 1,476 ticks that the join limit leaves a 64-byte frame, and all seven lanes fail ``join_t2`` in the same test, because they carry the same frames and their backlogs are equal. Their proposals still pass the guard band and are chosen by the unicast rule, so one lane starts alone and six copies go to their own queues, a state that the stream cannot leave (row 44). An excess of 10^-4 should cost about one frame in 10,000 at a cap, not half of the copies.
      - major
-     - Fix required in the design. A lane proposes a multicast head only with ``join_t2`` set. When every lane that shows the head is kept out by its join limit alone, the head is neither started nor split, because each backlog falls by one tick a tick and the wait is under one frame time (52.5 cycles for 64 bytes, inside the 64-cycle limit). The excess then collects in the multicast queue and is dropped at its cap. A lane that is over its limit while others join is still split, as designed. The budgets note should derive the backlog with the 100 ppm of the receive clocks.
+     - Fix required in the design. A lane proposes a multicast head only with ``join_t2`` set. When every lane that shows the head is kept out by its join limit alone, the head is neither started nor split, because each backlog falls by one tick a tick and the wait is under one frame time (52.5 cycles for 64 bytes, inside the 64-cycle limit). The excess then collects in the multicast queue and is dropped at its cap. A lane that is over its limit while others join is still split, as designed. The budgets note should derive the backlog with the 100 ppm of the receive clocks. The built fabric (9934faf) keeps the rule of this row: a lane above the join limit that proposes the head alone takes it alone.
      - none yet (not built). Full-length top-level run outside CI: the row 12 stream for 200,000 frames with port 0's receive clock at +100 ppm. Expected: the copies lost on each port at most one in 5,000, all of them counted at the multicast queue's cap. Not written.
    * - 44
-     - Store-and-forward multicast has no way back from one read per copy while the stream keeps line rate. Row 12 traffic starts while ports 1 to 7 each have two 1,518-byte frames from other ports committed, about 3,076 ticks of backlog. For the first 19 or so multicast frames no lane is under its join limit, so their copies go to the own queues. An own queue empties only while its wire is faster than port 0, which never happens at line rate, so no slot shows the multicast head again, and every later frame costs seven reads. The port serves about 3.3 copies per frame time (``sf_multicast`` at 7ae763c, full run, 742 of 1,600 frames admitted and all their 5,194 copies sent), so the own queues reach their cap and copies are lost as in row 12, while each egress port got only two frames beyond line rate, which its 96-cell queue absorbs. The design also does not say whether the 64 cycles before a split run while the head shows on no slot. If they do, heads leave the multicast queue once in 76 cycles or more against one frame in 52.5, and if not, they never leave, so either way the multicast queue fills and whole frames are dropped. Any event that puts copies on three or more own queues at once ends in the same state, because the joined read and three own reads already exceed that rate, for example a class 0 gate closed on those ports together.
+     - Store-and-forward multicast has no way back from one read per copy while the stream keeps line rate. Row 12 traffic starts while ports 1 to 7 each have two 1,518-byte frames from other ports committed, about 3,076 ticks of backlog. For the first 19 or so multicast frames no lane is under its join limit, so their copies go to the own queues. An own queue empties only while its wire is faster than port 0, which never happens at line rate, so no slot shows the multicast head again, and every later frame costs seven reads. The port serves about 3.3 copies per frame time (``sf_multicast`` at 7ae763c, full run, 742 of 1,600 frames admitted and all their 5,194 copies sent), so the own queues reach their cap and copies are lost as in row 12, while each egress port got only two frames beyond line rate, which its 96-cell queue absorbs. At 9934faf a head with no lane (every own queue held at its load) is split 76 cycles after its load, and the next head is loaded only after that split, so heads leave the multicast queue once in about 88 cycles or more against one frame in 52.5, the queue reaches 13 frames behind its head, and whole frames are refused. Any event that puts copies on three or more own queues at once ends in the same state, because the joined read and three own reads already exceed that rate, for example a class 0 gate closed on those ports together.
      - major
      - Fix required in the design. Keep each lane's place in the multicast queue in place of copying the frame to the lane's own queue. Each lane reads the multicast queue from its own position, a frame keeps the mask of the lanes still owed, and the lanes at one position join. Lanes that fall behind together then still read once, and a lane that catches up joins the others again. The 15 frames of the multicast queue bound how far a lane can fall behind, and a lane that would fall further loses its copy of the oldest frame at the cap. ``model/buffer_multicast.m`` needs the per-lane positions before the RTL is written.
      - none yet (not built). Top-level scenario: the row 12 stream of 1,600 frames started while each of ports 1 to 7 has two 1,518-byte best-effort frames from its neighbour port in flight. Expected: every copy leaves, in order, as the reference model gives with queues under the cap. Not written.
    * - 45
-     - Store-and-forward multicast queue at its 15 frames. Port 0 sends the row 12 stream while the class 0 gates of ports 1 to 7 are closed together for 50 us, a common place for a scheduled window. No lane joins, so each head is split 76 cycles or more after it shows, against a frame every 52.5 cycles, and the multicast queue holds 15 frames after about 30 us. Whole frames are then dropped, 8 of the 74 in the window, although no own queue holds more than about 50 cells, where the per-destination queues as built keep all 74. The design also does not say where a full multicast queue is tested. If it is tested at binding like the caps, on flags up to a scan round old, a 16th frame can be queued. Its mask is written at the low four bits of its write pointer, which is the entry of the head, so the head's copies go to the lanes of the newer frame while its copy count stays that of its own mask, and its cells are freed under a reader or never.
+     - Store-and-forward multicast queue at its 15 frames. Port 0 sends the row 12 stream while the class 0 gates of ports 1 to 7 are closed together for 50 us, a common place for a scheduled window. No lane joins, so each head is split 76 cycles after it is loaded and the next is loaded after the split, about 88 cycles a head against a frame every 52.5 cycles, and the multicast queue reaches its limit after about 23 us. Whole frames are then refused, at least 16 of the 74 in the window, although no own queue holds more than about 44 cells, where the per-destination queues of fbbc72f keep all 74 (figures worked for the design of 9934faf). The design also does not say where a full multicast queue is tested. If it is tested at binding like the caps, on flags up to a scan round old, a 16th frame can be queued. Its mask is written at the low four bits of its write pointer, which is the entry of the head, so the head's copies go to the lanes of the newer frame while its copy count stays that of its own mask, and its cells are freed under a reader or never.
      - major
-     - Fix required in the design. Test the multicast queue's frame count at the enqueue, from its two pointers, and drop a frame that finds 15 there (it is complete by then), counted at the cap. Split a head at once when every lane of its mask is closed, so that splits keep up with arrivals, or state in the budgets note that a closed window on every lane of the mask drops whole frames after 15. An assertion stops a simulation on an enqueue into a full multicast queue.
-     - none yet (not built). Buffer unit test: 20 multicast frames of alternating masks (ports 1 to 3, ports 4 to 7) with no start. Expected: 15 queued, 5 dropped and counted at the cap, and after the starts every copy on the lanes of its own mask and every cell back in the free list. Not written.
+     - The 16th frame is fixed in the design at 0486447 and built at 9934faf: a frame is refused while 13 frames wait behind the head, which leaves room for the two that may be on their way (``mc_full``). Fix still required for the rate: split a head at once when no lane of its mask can take it (every own queue held or every gate closed), so that splits keep up with arrivals, or state in the budgets note that a closed window on every lane of the mask refuses whole frames after about 14.
+     - none yet (not built). Top-level case: the row 12 stream with the class 0 gates of ports 1 to 7 closed for 50 us. Expected: no frame refused while the own queues are under their cap. Buffer unit test for the limit: 20 multicast frames of alternating masks (ports 1 to 3, ports 4 to 7) with no start, expected 14 queued, the rest refused and counted at the cap, and after the starts every copy on the lanes of its own mask and every cell back in the free list. Neither written.
    * - 46
-     - Store-and-forward multicast and a mask write. The host narrows a stream's egress mask from ports 1 to 7 to port 3 while frames of the stream wait in the multicast queue, behind a closed gate for example. Its next frames go to queue (3, c), and slot (3, c) shows its own queue whenever that queue holds frames, so they leave port 3 ahead of the older frames. As built every frame goes to its destination queues, and no mask write reorders a stream.
+     - Store-and-forward multicast and a mask write. The host narrows a stream's egress mask from ports 1 to 7 to port 3 while frames of the stream wait in the multicast queue, behind a closed gate for example. Its next frames go to queue (3, c), and slot (3, c) shows its own queue whenever that queue holds frames, so they leave port 3 ahead of the older frames. At fbbc72f every frame goes to its destination queues, and no mask write reorders a stream. At 9934faf the head waiting at the write keeps lane 3, but the older heads behind it are loaded without lane 3 (its queue is held) and reach it through a split, behind the newer frames.
      - minor
      - State in the interface note (Outcomes where requests meet) that the order of a stream's frames is free across a write of its egress mask, or let the older multicast head go first. The per-lane positions of row 44 do not change this.
      - none needed once stated
    * - 47
-     - Store-and-forward multicast, contracts. The specification (Ingress buffer, Fabric, Unit ports) still queues a store-and-forward frame on each destination, lists ``start_dest`` and no ``sf_head_mc``, and has no rule for a multicast frame when some of its queues are at the cap. The buffer note derives the cap scan for 27 queues under 40 cycles, where the design has 30 queues and, while copies are split, up to 16 enqueues and start requests in a frame time. No reset value is given for the new state (own-queue flags, the 64-cycle and 12-cycle split limits, the fabric's 8-cycle multicast hold, the mask LUT RAMs).
+     - Store-and-forward multicast, contracts. At fbbc72f the specification (Ingress buffer, Fabric, Unit ports) still queued a store-and-forward frame on each destination, listed ``start_dest`` and no ``sf_head_mc``, and had no rule for a multicast frame when some of its queues are at the cap. The buffer note derived the cap scan for 27 queues under 40 cycles, where the design has 30 queues and, while copies are split, up to 16 enqueues and start requests in a frame time. No reset value was given for the new state. At 9934faf the ports and the admission rule are in the specification, but its next paragraph still says that a frame to several ports is queued on each, and the notes still give no reset values (the RTL clears the held flags and the multicast state with ``rst``).
      - minor
-     - Write the multicast rules and ports into the specification on the branch that builds them. Redo the scan round, which stays inside a frame time (30 steps against about 36 free cycles of 52.5). State that every new flag and limit counter is cleared by ``rst_core`` and that the mask RAMs are never read before they are written. A core reset in the middle of a joined start needs nothing more (see the worked cases below).
+     - Partly fixed at 9934faf. Remove the sentence that queues a frame on each destination, state that every new flag and limit counter is cleared by ``rst_core`` and that the mask RAM is never read before it is written, and give the scan round, which stays inside a frame time (30 steps against about 36 free cycles of 52.5). A core reset in the middle of a joined start needs nothing more (see the worked cases below).
      - none needed
    * - 48
      - 802.1CB, a held copy released for forwarding after its slot has passed. The copies are 0 ticks apart and 1,528 bytes long, the first copy (port 0) ends with a bad FCS at its last byte in tick e, and port 4 receives a scheduled frame F of another stream 20 ticks after its held copy ends. The held copy is released at about e + 29 and, as the specification says, is started so that the transmit MAC can drop it as late. All its words have arrived, so the cut-through reader moves them at the converter's 2.5 Gb/s, about 590 ticks for 1,528 bytes, and F waits behind it in the ring. F's ``XK_HDR0`` reaches its lane at about e + 670, where it was due by its release less 26 ticks (e + 119), and F is dropped as late. A frame that follows back to back is lost in this way behind any held copy over about 170 bytes, and behind a 1,528-byte copy a frame whose SFD comes up to about 550 ticks after it. The held copy also keeps its 24 cells for about 660 ticks after its last byte, against the 135 ticks of the reserve bound (budgets note, Scheduled reserve), and the frames behind it keep theirs as well.
@@ -319,7 +319,7 @@ Back-pressure on a lane under a cut-through frame
 Store-and-forward multicast
 ---------------------------
 
-We worked the cases below through the fabric, ingress buffer and transmit port notes, the budgets note and ``model/buffer_multicast.m`` as committed at fbbc72f. The design is not built, so every figure is from the notes and the as-built units that it keeps. Rows 41 to 47 hold the faults.
+We worked the cases below through the fabric, ingress buffer and transmit port notes, the budgets note and ``model/buffer_multicast.m`` as committed at fbbc72f, where the design was not built, so every figure is from the notes and the units that it keeps. Rows 41 to 47 hold the faults. The design was then corrected (0486447) and built (9934faf). We read the changed notes and the multicast parts of ``buffer_voq`` at 9934faf against each row: rows 41 and 42 and the queue limit of row 45 are fixed there, and rows 43, 44, 46, the rate of row 45 and part of row 47 still hold. The built RTL was not simulated here.
 
 Row 12 case from idle
    A 64-byte frame ends at the buffer every 52.5 cycles. It is queued once on multicast queue 27, the loader jumps to it, and the fabric's joined start comes about 25 cycles after the end, with all seven lanes free and settled, because the previous joined copy left every lane in the same cycle. One read of 10 slots serves the seven copies, and each lane's backlog stays under one frame. The case passes as long as port 0's clock is no faster than the egress (row 43) and no lane has fallen out of the join (row 44).
@@ -331,13 +331,13 @@ Scheduled frame at a lane with a multicast copy queued
    A registered scheduled request for a lane blocks every store-and-forward start on it. A joined start that names the lane loses it at the grant check, and its copy is split. A lane already bound to a joined copy is held as long as a unicast copy would be, because the join limit keeps every joined converter running, so the joined read moves at the pace of one lane. The scheduled frame's release is not affected. It costs the multicast stream one split copy on that lane.
 
 Multicast queue at its cap
-   See row 45. The caps of the own queues hold, because the scan still reaches every queue within a frame time and a queue takes at most three or four frames on a stale flag, 215 cells at most against the 255 that the count holds.
+   See row 45. The caps of the own queues hold, because the scan still reaches every queue within a frame time and a queue takes at most three or four frames on a stale flag, 215 cells at most against the 255 that the count holds. The built buffer asserts on the 255.
 
 Core reset in the middle of a joined start
    ``rst_core`` comes off its global network at the fabric, every buffer and every transmit port in the same cycle. The joined start, the reader, the crossbar lanes and the lane FIFOs are cleared together, each transmit FIFO is flushed as a unit, and a copy on the wire is stomped by its output stage, as for a unicast copy. The queue RAMs are cleared through their own addresses in 30 steps, before the first enqueue can come (about 40 cycles after the reset for a 60-byte frame). Nothing new is needed, except the reset values that row 47 asks for.
 
 Two multicast frames of one stream
-   While the own queue of a lane is empty, both frames leave it in multicast queue order. Once a copy of the first is split, order rests on the split entry being in place before the second can show on that lane, which row 42 shows is not bounded. A write of the stream's mask can reorder it (row 46).
+   While the own queue of a lane is empty, both frames leave it in multicast queue order. Once a copy of the first is split, order rests on the split entry being in place before the second can show on that lane, which row 42 shows was not bounded at fbbc72f. Since 0486447 the second head is not loaded before the split is queued. A write of the stream's mask can reorder it (row 46).
 
 802.1CB held copies
 -------------------
