@@ -288,9 +288,9 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - Mark a record whose frame ended stomped (the record can be taken at the frame's end with the time of P held), and either hold the next head while the record FIFO is full or correct the interface text.
      - none yet (not built). Top-level case: ``rst_tx`` 20 ticks after a host frame's SFD. Expected: its record marked stomped or lost. Not written.
    * - 56
-     - Host frame path, contracts. The register tree gets an eleventh group, while the specification still says that ``scripts/regbus_netlist.py`` fails unless it finds ten groups, and the script has ``GROUPS = 10``, so the check fails on the first netlist with ``host_frames``. The ports of ``host_frames`` take ``start_dest``, which the multicast design replaces by ``start_lanes``. The budgets note points to a Results section of ``doc/units/host_frames.rst`` that does not exist. The note does not say whether ``rst_core`` clears the count of words written since the last send.
+     - Host frame path, contracts. The register tree gets an eleventh group, while the specification still says that ``scripts/regbus_netlist.py`` fails unless it finds ten groups, and the script has ``GROUPS = 10``, so the check fails on the first netlist with ``host_frames``. The ports of ``host_frames`` take ``start_dest``, which the built multicast design (9934faf) has replaced by ``start_lanes``. The budgets note points to a Results section of ``doc/units/host_frames.rst`` that does not exist. The note does not say whether ``rst_core`` clears the count of words written since the last send.
      - minor
-     - Update the script and the sentence with the group, give the host source ``start_lanes`` with one bit if the multicast design is built, drop the pointer to the missing section until it exists, and state that ``rst_core`` clears the word count, which the refusal of a half-written frame after a reset relies on.
+     - Update the script and the sentence with the group, give the host source ``start_lanes`` with one bit, since the multicast design is built at 9934faf, drop the pointer to the missing section until it exists, and state that ``rst_core`` clears the word count, which the refusal of a half-written frame after a reset relies on.
      - ``scripts/regbus_netlist.py`` on the first chip netlist with the host group. Expected: eleven groups found and no shared cell
 
 Structural timing changes
