@@ -290,8 +290,8 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 56
      - Host frame path, contracts. The register tree gets an eleventh group, while the specification still says that ``scripts/regbus_netlist.py`` fails unless it finds ten groups, and the script has ``GROUPS = 10``, so the check fails on the first netlist with ``host_frames``. The ports of ``host_frames`` take ``start_dest``, which the built multicast design (9934faf) has replaced by ``start_lanes``. The budgets note points to a Results section of ``doc/units/host_frames.rst`` that does not exist. The note does not say whether ``rst_core`` clears the count of words written since the last send.
      - minor
-     - Update the script and the sentence with the group, give the host source ``start_lanes`` with one bit, since the multicast design is built at 9934faf, drop the pointer to the missing section until it exists, and state that ``rst_core`` clears the word count, which the refusal of a half-written frame after a reset relies on.
-     - ``scripts/regbus_netlist.py`` on the first chip netlist with the host group. Expected: eleven groups found and no shared cell
+     - Partly fixed in the build at 95a871a: the script has ``GROUPS = 11`` and ``rst_core`` clears the word count (``tx_count``). Still needed: the specification's sentence on ten groups, ``start_lanes`` with one bit for the host source when it meets the multicast build of 9934faf (it takes ``start_dest`` there), the pointer to the missing Results section, and a note that the refusal of a half-written frame after a reset relies on the cleared count.
+     - ``scripts/regbus_netlist.py`` on the first chip netlist with the host group, expected eleven groups found and no shared cell: not run here
 
 Structural timing changes
 -------------------------
@@ -368,7 +368,7 @@ Maximum copy on a redundant port
 Host frame path
 ---------------
 
-We worked the cases below through the notes that commit 6a7c97d of the host path design adds or changes (``doc/units/host_frames.rst``, the specification, the interface and budgets notes). The design is not built. Rows 52 to 56 hold the faults.
+We worked the cases below through the notes that commit 6a7c97d of the host path design adds or changes (``doc/units/host_frames.rst``, the specification, the interface and budgets notes). Rows 52 to 56 hold the faults. The path was then built at 95a871a with the same notes. We read its ``host_frames.sv`` against each row: it keeps no room for gPTP frames (row 52), has no flush and times the wait from the start (row 53), and writes the record with the number of the frame in flight (row 54). The built RTL was not simulated here.
 
 Trapped gPTP frame while the receive buffer is full
    The host lane is always ready, so the reader of the ingress buffer sends the frame at full speed and is never held, and a scheduled frame with the trap bit is not delayed. The frame finds no free word, is marked overflowed and is dropped whole at its end with receive counter 0x11 and ``IRQ_STATUS`` bit 6, and the write pointer goes back to its descriptor slot, which was never written, so the frames ahead of it are intact. That much is as designed. The room that gPTP frames get against other trapped frames is not (row 52).
