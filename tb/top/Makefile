@@ -13,7 +13,7 @@ COMMON    := $(sort $(wildcard $(ROOT)/rtl/common/*.sv))
 TB_SV     := tb_dpi.sv rgmii_rx_bfm.sv rgmii_tx_mon.sv host_model.sv mdio_phy.sv tb_top.sv
 TB_CPP    := bench.cpp checker.cpp scenarios.cpp $(sort $(wildcard scen_*.cpp)) $(ROOT)/refmodel/model.cpp
 TB_HDR    := bench.hpp $(ROOT)/refmodel/model.hpp $(ROOT)/refmodel/frame.hpp
-TB_CPP    += scen_host.cpp host_frames.cpp gptp.cpp
+TB_CPP    += host_frames.cpp gptp.cpp
 TB_HDR    += host_frames.hpp gptp.hpp
 
 VFLAGS := --binary --timing --assert -j $(JOBS) --timescale-override 1ns/1fs --top-module tb_top \
