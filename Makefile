@@ -164,7 +164,7 @@ $(BUILD)/packcheck/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
 	$(call stamp,$< $(LPF) $(GLOBAL_FILES) $(PLAN_FILES) flow/pack_check.py,$(shell $(NEXTPNR) --version 2>&1) $(SPEED))
 
 $(BUILD)/packcheck/done: $(BUILD)/packcheck/inputs.sha
-	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json --run flow/pack_check.py --run flow/nextpnr_regions.py --threads 1 \
+	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json --run flow/pack_check.py --run flow/nextpnr_relays.py --run flow/nextpnr_regions.py --threads 1 \
 	  -l $(@D)/nextpnr.log > $(@D)/console.txt 2>&1 || { tail -n 20 $(@D)/console.txt; exit 1; }
 	touch $@
 

@@ -32,7 +32,7 @@ Stages
      - ecppack of the committed seed's routed result
      - ``build/pack``
    * - ``pack-check``
-     - nextpnr-ecp5 with the LPF on the prepared netlist, packing only (``flow/pack_check.py``), which proves that pins, I/O types and primitives are legal and that every global buffer finds a global network, then ``flow/nextpnr_regions.py`` on the packed design
+     - nextpnr-ecp5 with the LPF on the prepared netlist, packing only (``flow/pack_check.py``), which proves that pins, I/O types and primitives are legal and that every global buffer finds a global network, then ``flow/nextpnr_relays.py`` and ``flow/nextpnr_regions.py`` on the packed design
      - ``build/packcheck``
    * - ``check-pinout``
      - ``scripts/check_pinout.py`` on the LPF and the pin table of ``doc/pinout.rst``

@@ -250,8 +250,8 @@ def main():
     words = command("%s/packcheck/done" % DRY, "nextpnr-ecp5")
     check_nextpnr(words, want, "pack-check", ("--no-promote-globals",))
     scripts = [words[i + 1] for i, w in enumerate(words[:-1]) if w == "--run"]
-    if words and scripts != ["flow/pack_check.py", want["regions"]]:
-        fault("pack-check: --run runs %s, not flow/pack_check.py and %s" % (scripts, want["regions"]))
+    if words and scripts != ["flow/pack_check.py", want["relays"], want["regions"]]:
+        fault("pack-check: --run runs %s, not flow/pack_check.py, %s and %s" % (scripts, want["relays"], want["regions"]))
 
     # RELEASE GUARD
     status, _ = make("-n", "release", "TIMING_ALLOW_FAIL=1")

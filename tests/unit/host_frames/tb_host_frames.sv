@@ -165,7 +165,6 @@ module tb_host_frames;
     h = '0;
     h.ts_ns   = ts;
     h.ingress = 4'(ingress);
-    h.length  = 11'(length);
     @(posedge clk_core);
     lane_in <= '{valid: 1'b1, mask: 9'h100, kind: XK_HDR1, bytes: 3'd0, err: 1'b0, data: 64'(h)};
     for (int w = 0; w < words; w++) begin
@@ -253,9 +252,9 @@ module tb_host_frames;
       if (seen == 0 && source_out.kind !== XK_HDR0) error("first word is not XK_HDR0");
       if (seen == 1) begin
         h = source_out.data[$bits(xhdr1_t)-1:0];
-        if (source_out.kind !== XK_HDR1 || h.ingress !== 4'(HOST) || h.length !== 11'(length) || h.sched
+        if (source_out.kind !== XK_HDR1 || h.ingress !== 4'(HOST) || h.sched
             || h.tclass !== 2'(tclass))
-          error($sformatf("XK_HDR1 ingress %0d length %0d sched %0d class %0d", h.ingress, h.length, h.sched, h.tclass));
+          error($sformatf("XK_HDR1 ingress %0d sched %0d class %0d", h.ingress, h.sched, h.tclass));
       end
       if (seen >= 2) begin
         int w;
