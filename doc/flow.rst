@@ -109,7 +109,7 @@ Two scripts help to read a run that has not converged. ``scripts/congestion_repo
 Floorplan
 ---------
 
-Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the sites of ``flow/block_ram_plan.tsv``. Each port takes the outer 24 sites of one half of a block RAM row, the half on the side of its pins and the row nearest them, in the order transmit FIFO, gate table, classifier tables, buffer header and frame tables, buffer rows, queue and free-list memories. The buffer's three rows of four blocks are interleaved by width slice, so the three blocks that hold the same 18 bits of a word sit side by side. A data bit is then written to, and read from, three neighbouring sites instead of sites up to eight apart. On the placements of 86eb766 without timing, seed 2 had 7,577 overused wires at iteration 18 with the interleaved rows against 9,143 without them, and seed 1 had 11,316 against 12,291 at iteration 10. The time base takes the three sites of row 22 left over by port 1 on the left, at x 58 to 62, which lie in its region below the top edge. The script stops the run if a block RAM matches no rule or a half row overflows, and ``make pack-check`` runs it in CI. Left to the placer, each buffer's 19 block RAMs were spread over two or three rows and up to 90 columns, and the half-perimeter wirelength after legalisation was 750,240 on seed 3; with the plan it is 621,296 (88f1ed7).
+Before placement ``flow/nextpnr_floorplan.py`` fixes all 195 block RAMs on the sites of ``flow/block_ram_plan.tsv``. Each port takes the outer 24 sites of one half of a block RAM row, the half on the side of its pins and the row nearest them, in the order transmit FIFO, gate table, classifier tables, buffer header and frame tables, buffer rows, queue and free-list memories. The buffer's three rows of four blocks are interleaved by width slice, so the three blocks that hold the same 18 bits of a word sit side by side. A data bit is then written to, and read from, three neighbouring sites instead of sites up to eight apart. On the placements of 86eb766 without timing, seed 2 had 7,577 overused wires at iteration 18 with the interleaved rows against 9,143 without them, and seed 1 had 11,316 against 12,291 at iteration 10. The time base takes the three sites of row 22 left over by port 1 on the left, at x 58 to 62, which lie in its region below the top edge. The 802.1CB unit's two blocks take the sites of row 46 left over by port 0, and the host frame path's receive and transmit buffers, two blocks each, those of rows 82 and 70 on the left, the only half rows with room. The right half rows are full once their port has taken 24 sites. The script stops the run if a block RAM matches no rule or a half row overflows, and ``make pack-check`` runs it in CI. Left to the placer, each buffer's 19 block RAMs were spread over two or three rows and up to 90 columns, and the half-perimeter wirelength after legalisation was 750,240 on seed 3; with the plan it is 621,296 (88f1ed7).
 
 After the floorplan, ``flow/nextpnr_relays.py`` fixes the first stage of every broadcast line between the time unit and a port. Such a stage is a flip-flop of one side whose input comes straight from a flip-flop of the other: the tick count's line in each transmit port, the timer copy and sweep lines of each engine site, and the timestamp record of each classifier. Lines whose two anchors lie fewer than 50 tiles apart are left alone. The stage goes on the first flip-flop of free slices within 6 tiles of the midpoint between the time base's block RAMs and the block RAMs of the unit at the far end. The placer's wirelength cost is the same anywhere between the two ends of such a line, and in the placement of 94f1e63 it had left these stages next to their ports, so the first hop crossed the die: 76 to 113 tiles for the tick count and up to 142 for the sweep, about 10 ns of a ``clk_tx`` period of 8 ns. On the netlist of fbbc72f the script fixes 1,239 flip-flops in 29 groups. It stops the run when it finds no such line or too few free sites, and ``make pack-check`` runs it in CI.
 

@@ -23,6 +23,12 @@ PORT_ORDER = [
     r"u_core\.g_port\[{p}\]\.u_buf\.u_freelist\.",
 ]
 TIME_BASE = [r"u_core\.u_time\.u_time_base\."]
+SHARED = {
+    "time_base": TIME_BASE,
+    "frer": [r"u_core\.u_frer\."],
+    "host_rx": [r"u_core\.u_host_frames\.rx_mem"],
+    "host_tx": [r"u_core\.u_host_frames\.tx_mem"],
+}
 
 # SITES
 rows = {}
@@ -66,7 +72,7 @@ def assign(group, patterns, row, side):
     print("floorplan: %s takes %d block RAMs of row Y%d %s" % (group, count, row, side))
 
 
-# The time base goes last, on the inner sites left over by the ports.
+# The shared units go last, on the inner sites left over by the ports.
 plan = []
 with open(PLAN) as handle:
     for line in handle:
@@ -79,8 +85,8 @@ for group, row, side in plan:
     match = re.fullmatch(r"port(\d)", group)
     if match:
         patterns = [p.format(p=match.group(1)) for p in PORT_ORDER]
-    elif group == "time_base":
-        patterns = TIME_BASE
+    elif group in SHARED:
+        patterns = SHARED[group]
     else:
         problems.append("unknown group %s" % group)
         continue
