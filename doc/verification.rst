@@ -450,6 +450,8 @@ Grant to wire at the guard band
 
 The guard band places the first preamble symbol of a store-and-forward frame on an idle port ``G2W_TICKS`` (72, 48 before the results below) after its grant. Two scenarios measure that latency at the pins, in the case of design review row 34: a 64-byte best-effort frame from port 1 to port 6, granted while port 1's cut-through reader reads a scheduled frame to port 5 and its other store-and-forward reader has just started a 1,518-byte frame to port 7.
 
+The results below were taken with ``G2W_TICKS`` at 48. With 72 (3175cb5) both scenarios pass, short and full, on seed 1, and the testbench's grant probe reads ``start_lanes`` since the store-and-forward multicast merge (d28444f), reporting a cut-through start once with lane 15.
+
 The grant is read by a probe in its own block of ``tb/top/tb_top.sv``, which reads ``u_fabric.start_valid``, ``start_sched``, ``start_dest`` and ``start_class`` a picosecond after every core edge. The block is compiled only into the real build (``TB_GRANT_PROBE``), because the stand-in core has no fabric. A scenario that sees no start fails. The figure of a frame is the tick of its first preamble symbol at the pins (SFD tick less the 7 preamble bytes) less the tick in force at the core edge that registered its grant. The time measured from the edge itself differs from it by less than a tick, and the report gives both.
 
 Traffic

@@ -140,16 +140,21 @@ module tb_top;
   // GRANT PROBE
   // Reads the fabric's start registers (u_fabric.start_valid, start_sched, start_lanes, start_class), the
   // grant of a reader. Each start is reported a picosecond after its core edge, so the tick count of a
-  // coincident clk_tx edge has settled. A start on several lanes is reported once for each.
+  // coincident clk_tx edge has settled. A store-and-forward start on several lanes is reported once for
+  // each, and a cut-through start, which names no lane, once with lane 15.
   initial forever begin
     @(posedge dut.u_core.clk_core);
     #0.001;
     for (int i = 0; i < 8; i++)
-      if (dut.u_core.u_fabric.start_valid[i])
+      if (dut.u_core.u_fabric.start_valid[i]) begin
+        if (dut.u_core.u_fabric.start_lanes[i] == '0)
+          tb_fabric_start(i, 15, int'(dut.u_core.u_fabric.start_class[i]),
+                          int'(dut.u_core.u_fabric.start_sched[i]), tick, tick_fs, now_fs());
         for (int e = 0; e < 9; e++)
           if (dut.u_core.u_fabric.start_lanes[i][e])
             tb_fabric_start(i, e, int'(dut.u_core.u_fabric.start_class[i]),
                             int'(dut.u_core.u_fabric.start_sched[i]), tick, tick_fs, now_fs());
+      end
   end
 `endif
 

@@ -36,36 +36,28 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch fits the device and routes on grade 8, and every clock and the four largest reset trees run on global networks. The receive and QSPI clocks meet their targets. Since the structural changes of this release (register tree, registers at both ends of every port-to-fabric signal with a crossbar stage on each side of the die, local time at each port, a registered time-base request path) `clk_core` and `clk_tx` are faster on the routed design but still miss, so the design is not closed. The figures of the structural changes come from the RTL of c429fdc (`runs/2026-12-23-integrated-structure.md`).
+Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. The merged tree (d04788c) synthesizes to 72,232 LUT4 positions and 201 of 208 block RAMs and packs onto the device, but it has not been placed and routed. The design is not closed: on the last routed netlist (c429fdc) `clk_core` and `clk_tx` missed, and the placer's estimates after the fixes of this release (8e55677, without the three function merges) still miss on `clk_tx` and on three of four seeds on `clk_core` (`runs/2026-12-23-relays-and-site-registers.md`).
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length) | 231c3cd |
-| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`), the same at 9934faf | 231c3cd, 9934faf |
-| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length), the same at 9934faf | 231c3cd, 9934faf |
-| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports: `sf_multicast` sends 2,100 of 2,100 copies (short) and 11,200 of 11,200 (full length), once each and in order, where 231c3cd lost 798 and 6,006. No scenario loads one port of the mask from another ingress port | 9934faf |
-| Top-level scenarios, full length | all pass | 22 of 22 with the RTL's simulation assertions on (`--assert`) | 9934faf |
-| Top-level scenarios in CI (short) | all pass | 8 of 8 | 9934faf |
-| Unit tests (`make test`) | all pass | 330 checks pass, no listed miss | 9934faf |
+| Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length), the same with store-and-forward multicast (9934faf) and with 802.1CB wired in (b474160) | 231c3cd |
+| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`); 7 ns over the 38 redundant commands of `cb_path_loss` (short) | 231c3cd, b474160 |
+| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length), the same at 9934faf and b474160 | 231c3cd |
+| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports: `sf_multicast` sends 2,100 of 2,100 copies (short) and 11,200 of 11,200 (full length), once each and in order. No scenario loads one port of the mask from another ingress port | 9934faf |
+| 802.1CB, path loss under the launcher mix | every command once, within 2 us and 100 ns of variation | `cb_path_loss` and the five other 802.1CB scenarios pass short and full on a merge of the wiring (b474160) with the scenarios | b474160 with 488b90a |
+| Grant to wire of a store-and-forward frame | at most `G2W_TICKS` | 43 to 58 ticks measured; `G2W_TICKS` raised to 72, and `g2w_latency` and `g2w_close` pass short and full | 3175cb5 |
+| Top-level scenarios in CI (short), merged tree | all pass | see the closing run of the merged tree in the record of this release | d04788c |
+| Unit tests (`make test`), merged tree | all pass | 346 checks passed and 2 failed before two testbench fixes (`g2w_latency` lost its grant probe to the new start format, `ptp_host` below) | daf229d |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 116,739 (the design as built); all 11 broken variants fail | 7f76b45, 0486447 |
-| Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`) | 231c3cd |
-| Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length) | 231c3cd |
-| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | missed: `sf_multicast` loses 798 of 2,100 copies (short) and 6,006 of 11,200 (full length); the fix is designed, not built | 231c3cd |
-| Top-level scenarios, full length | all pass | 21 of 22 with the RTL's simulation assertions on (`--assert`); `sf_multicast` fails and is listed | 231c3cd |
-| Top-level scenarios in CI (short) | all pass | 7 of 8, the eighth the listed miss `sf_multicast` | 231c3cd |
-| Top-level scenarios with 802.1CB wired in | all pass | short list 7 of 8 with the listed `sf_multicast` miss; full-length `sched_phase` 995 to 1,002 ns (7 ns variation) and `line_rate` 16,000 of 16,000 as before the wiring | b474160 |
-| Unit tests (`make test`) | all pass | 329 checks pass, with one listed miss, `sf_multicast` among the short top-level runs (`tests/known_failures.txt`) | 1d2f328 (RTL of 231c3cd) |
-| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 22,931 (design of b9ee8fe); all 10 broken variants fail | 7f76b45, b9ee8fe |
-| Logic on the device | fits | 77% of the logic cells (`TRELLIS_COMB 64199/83640`), 62% of the flip-flops, 195 of 208 block RAMs | c429fdc |
-| Logic after synthesis | about 53,300 LUTs | 64,103 LUT4 positions (5,052 CCU2C counted twice), 1,105 LUT RAMs, 56,785 flip-flops at 9934faf, with store-and-forward multicast; 55,555 LUT4 positions (4,612 CCU2C counted twice), 1,041 LUT RAMs, 52,215 flip-flops; 54,851 and 44,282 at 960803b before the structural changes | 9934faf, c429fdc |
+| Logic after synthesis | about 53,300 LUTs | 72,232 LUT4 positions (5,619 CCU2C counted twice), 1,221 LUT RAMs, 63,254 flip-flops, 201 of 208 block RAMs with every function merged; 55,555 LUT4 positions at c429fdc | d04788c |
+| Logic on the device | fits | packs (`make pack-check`, d04788c), not placed. 77% of the logic cells at c429fdc | d04788c, c429fdc |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Timing-driven placement and routing without regions (the flow of `make pnr`): seeds 1 and 2 routed with no overuse after 478 and 412 router2 iterations, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz (met). The worst path of each clock was a reset synchronizer that synthesis had merged across units, kept since 94f1e63. On that netlist the placer's estimate of `clk_tx` rose to about 98 MHz and that of `clk_core` fell to 52 to 58 MHz, and routing did not converge in 435 iterations (run E). Untimed, seed 2: 51.96 and 75.17 MHz. Seeds 3 and 4 not run (`runs/2026-12-23-integrated-structure.md`) | c429fdc |
-| Hold | met | no violation listed on seeds 1 and 2 of the timing-driven flow. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
-| Out of context, a third above each clock | met | met, each on its branch before the merge: `engine_site` 183.65 and 189.18 MHz on `clk_tx` (0c3c876), `time_base` 168.80 and 170.71 MHz on `clk_tx`, 158.30 and 158.05 MHz on `clk_core` (0c3c876), `register_tree` 296.91 MHz (b6e1d8b), fabric 126.26, 125.13, 133.58 MHz, ingress buffer 121.83, 105.67, 121.68 MHz and `tx_port` 122.29, 117.10, 107.84 MHz on `clk_core` and 171.82, 187.30, 167.11 MHz on `clk_tx` (207eca0), classifier 131.27 and 129.17 MHz (9d98965), with store-and-forward multicast fabric 129.42 and 126.98 MHz (seeds 1 and 2), ingress buffer 114.22 and 115.37 MHz and `tx_port` 119.59 MHz on `clk_core` and 180.34 MHz on `clk_tx` (seed 1) (9934faf), `frer_eliminate` 109.05 and 113.26 MHz, `frer_replicate` 108.41 and 110.23 MHz (0e500b5). Missed: the whole `time_unit` on `clk_tx`, 159.08 and 154.23 MHz against 166.7 (4a27aa0). The merged tree was not run again | listed |
+| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 12,045 to 12,563 overused wires at iteration 39 when this was written | c429fdc, 8e55677 |
+| Hold | met | no violation listed on seeds 1 and 2 of c429fdc. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
+| Out of context, a third above each clock | met | met by every unit on its own branch: fabric 129.42 and 126.98 MHz, ingress buffer 114.22 and 115.37 MHz (9934faf), classifier 124.25 MHz, ingress buffer with 802.1CB 113.77 and 110.93 MHz (c3dbdb8), `host_frames` 137.59 and 373.27 MHz (95a871a), `frer_eliminate` 109.05 MHz, `frer_replicate` 112.82 MHz, `register_tree` 269.54 MHz. Missed: `tx_port` on `clk_tx` seed 2, 164.50 MHz against 166.7 (b474160), and the whole `time_unit` on `clk_tx`, 164.53 MHz (fbbc72f). The merged tree was not run out of context | listed |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 650 s for `.ci/run` on a clean clone with an empty HOME, 8 passed, 0 failed (`make ci` 648 s) | bfa6a03 |
+| `make ci` | about 20 minutes | 856 s for `.ci/run` on a clean clone with an empty HOME at fbbc72f | fbbc72f |
 | Grade 7 | same pins and rates | not started | |
-| Host frame path out of context | a third above each clock | `host_frames` 137.59 MHz on `clk_core`, 373.27 MHz on `clk_tx`, 1,757 LUT4, 4 block RAMs; `tx_port` 119.59 and 180.47 MHz, seed 1 only (`doc/units/host_frames.rst`) | 95a871a |
 
 The scenarios of the top-level testbench, each run full length at 231c3cd with the RTL's simulation assertions on:
 
@@ -93,6 +85,8 @@ The scenarios of the top-level testbench, each run full length at 231c3cd with t
 | `sf_multicast` | 64-byte frames from port 0 to ports 1 to 7 at line rate, every copy once and in order | pass at 9934faf (failed at 231c3cd) |
 | `g2w_latency` | a 64-byte frame from port 1 to port 6 at most `G2W_TICKS` from its grant to the pins while port 1 reads two other frames (0244c54) | pass at 3175cb5 with `G2W_TICKS` 72 (failed at 0244c54 with 48) |
 | `g2w_close` | the same frame admitted at the guard band's limit before a class 0 close leaves whole with its gap (0244c54) | pass at 3175cb5 with `G2W_TICKS` 72 (failed at 0244c54 with 48) |
+| `cb_path_loss`, `cb_first_bad`, `cb_both_good`, `cb_seq_wrap`, `cb_history_reset`, `cb_rep_window` | 802.1CB: one path severed under the launcher mix, a damaged first copy, both copies good, a sequence wrap, the history reset after silence, a replicated 1,522-byte frame at its window close | pass short and full on the wiring of b474160 with the scenarios of 488b90a |
+| `ptp_host` | two-step Sync and Pdelay exchanges through the host path, every timestamp against the pins | fails on one counter read (listed miss), every timestamp check passes (95a871a with 3b84a37) |
 
 Every scenario that reads counters compares every unit's counters with the reference model's counts at its end (3,221 compared over 15 scenarios at 231c3cd).
 
@@ -100,24 +94,19 @@ Every scenario that reads counters compares every unit's counters with the refer
 
 Parts not yet built:
 
-- 802.1CB in the switch is wired since c3dbdb8 (`doc/units/frer.rst`, Wiring in the switch), with these parts not built: a stored (class 0 to 2) copy that is still held or has no result at its end is discarded, and its number may stay committed because the classifier reported its end as good; a copy that the buffer drops (ring full) is reported good as well; the reference model does not model the stored-copy rule. The top-level 802.1CB scenarios are not in this tree. Run against b474160 with the test writer's scenarios merged in a scratch copy, 4 of 6 passed in the short run (`cb_both_good`, `cb_first_bad`, `cb_seq_wrap`, `cb_rep_window`); `cb_path_loss` fails on the content of a first copy cut at byte 40 whose R-tag is removed, and `cb_history_reset` on the sweep counter (2 resets where the model expects 1), whose cause was not found.
-- 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. The six top-level 802.1CB scenarios (`cb_path_loss`, `cb_first_bad`, `cb_both_good`, `cb_seq_wrap`, `cb_history_reset`, `cb_rep_window`) therefore fail and are listed in `tests/known_failures.txt`.
-- The host frame path (trapped gPTP frames to the host, host frames to a port, egress timestamps). The host's lane drains what reaches it.
-- 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. No top-level 802.1CB scenario exists.
-- 802.1CB in the switch. The elimination and replication units are built at full size (`rtl/frer/`), meet their clock out of context and pass their unit tests, and the reference model has the 802.1CB rules, but the units are not wired into `switch_core`: the classifier does not send lookups and ends, the buffer does not hold and release copies, and the egress lane does not insert or remove the R-tag. No top-level 802.1CB scenario exists.
-- The host frame path (trapped gPTP frames to the host, host frames to a port, egress timestamps). The host's lane drains what reaches it. The top-level scenario `ptp_host` fails for that reason and is listed in `tests/known_failures.txt` (`doc/verification.rst`, Host frame path).
-- Store-and-forward multicast with one read for every lane of a mask: designed in the fabric, ingress buffer and transmit port notes and in `model/buffer_multicast.m`, not built.
 - Per-stream policing counters, the gate-level smoke test, the four-state run of the whole chip, coverage and the full-size seed runs of `make release` (their targets say so and fail).
+- 802.1CB: a stored (class 0 to 2) copy that is still held or has no result at its end is discarded, and its number may stay committed because the classifier reported its end as good. A copy that the buffer drops when its ring is full is reported good as well. The reference model does not model the stored-copy rule.
 
 Misses:
 
-- `clk_core` and `clk_tx` miss their targets on the routed design: 62.04 and 58.72 MHz against 78.125, 78.24 and 87.82 MHz against 125 on seeds 1 and 2 of the timing-driven flow (c429fdc). Their worst paths ran from merged reset synchronizers across the die (fixed in 94f1e63, whose routing did not converge, run E). Earlier in the same runs the untimed flow showed the transmit FIFO's Gray decode built as a chain of nine LUTs and the eight buffers' lane-ready registers merged into one (fixed in bb809a4; the placer's estimate rose by 10 to 15% on both clocks). What limits the clocks after these fixes is not known yet (`runs/2026-12-23-integrated-structure.md`).
-- The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`). On the netlist of b2c2493 the same hook legalised in 2 to 9 minutes.
-- Store-and-forward multicast adds about 8,450 cells to the switch (each ingress buffer 2,165 to 3,157, the fabric 10,563 to 11,079, out of context at fbbc72f and 9934faf), and the whole switch synthesizes to 64,103 LUT4 positions at 9934faf against 56,176 at fbbc72f. That netlist has not been placed and routed, so its fit and its clocks on the device are not known. The fabric, the ingress buffer and `tx_port` meet a third above their clocks out of context (9934faf).
-- The whole `time_unit` misses `clk_tx` out of context (159.08 and 154.23 MHz against 166.7 at 4a27aa0). Its parts timed alone (`engine_site`, `time_base`) meet it.
-- A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). Since bfb143d a class open in every entry of the list in force is reported open to the cycle end, so a class open all cycle passes a maximum frame (room of 1,969 ticks or more in `tests/unit/engine_runs`). That test came with the change, not from the note alone.
-- The units are above the estimates of the requirements: fabric 10,737 logic cells against 4,000 LUTs (960803b) and 11,079 with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), ingress buffer 2,146 against 1,400 per port (960803b) and 3,157 with the multicast queues (9934faf), classifier 1,246 against 1,200 per port (9d98965), transmit port 960 against 950 (4a27aa0, its tick copy adds a 32-bit carry chain per port). The whole switch synthesizes to 55,555 LUT4 positions against an estimate of 53,300 (c429fdc).
-- Design review row 34: `G2W_TICKS` is 72 ticks since this change, from the 43 to 44 ticks that `g2w_latency` measures with the ingress buffer idle and the 58 ticks it measured when the cut-through reader starts beside the grant (0244c54, with 48). The slot loss is measured over a random sweep, not derived, so the bound rests on that measurement. Raising the figure made the fabric's end term of a short scheduled frame negative, which the fabric unit test caught (commitment horizon case) and which is fixed with a signed term.
+- Timing on grade 8 (issue of this release): `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree, 16,000 LUT4 positions larger, was not placed (`runs/2026-12-23-relays-and-site-registers.md`).
+- `ptp_host` fails on one read: the scenario expects the fabric's frame-start counter of the host lane (0x018401) to count the 4 trapped frames, and the register map gives fabric counters for egress ports 0 to 7 only. Every timestamp, trap and host-frame check passes. Listed in `tests/known_failures.txt` until the map or the scenario is settled in `doc/interface.rst`.
+- The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`).
+- The whole `time_unit` misses `clk_tx` out of context (164.53 MHz against 166.7 at fbbc72f), and `tx_port` on seed 2 with 802.1CB (164.50 MHz at b474160). Their parts timed alone meet it.
+- A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). A class open in every entry of the list in force is reported open to the cycle end since bfb143d (`tests/unit/engine_runs`, which came with the change).
+- The units are above the estimates of the requirements: fabric 11,079 logic cells against 4,000 LUTs and ingress buffer 3,157 against 1,400 per port with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), classifier 1,293 against 1,200 per port (c3dbdb8), `host_frames` 1,757 LUT4 against 1,200 (95a871a). The whole switch synthesizes to 72,232 LUT4 positions against an estimate of 53,300 (d04788c).
+- Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them a multicast stream that loses about half its copies once three or more lanes hold split copies (row 44), all seven gates closed making splits slower than arrivals (row 45), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
+- Design review row 34: `G2W_TICKS` is 72 ticks since 3175cb5, from the 43 to 44 ticks that `g2w_latency` measures with the ingress buffer idle and the 58 ticks it measured when the cut-through reader starts beside the grant (0244c54, with 48). The slot loss is measured over a random sweep, not derived, so the bound rests on that measurement.
 
 Weaknesses found and not yet fixed:
 
@@ -133,11 +122,11 @@ Weaknesses found and not yet fixed:
 - The specification bounds the time within which gates follow a step or SET (349 ticks after a SET or a step of 2^22 ns or more, 276 + n ticks after a smaller step of n cycle times). The step case of `tests/unit/time_unit` checks every port from that bound, but not the gates while an engine seeks, and the SET case keeps its gate checks off, so the bound after a SET is run by no test. The division with a negative distance is run by no test either.
 - The official time trails the cycle timer by 16 ticks since 4a27aa0 (12 before), so a rate, step or set reaches it 4 ticks later. A `TIME_CAPTURE` right after a rate write can include up to 16 ticks at the old rate. After a `clk_tx` reset the core keeps its old swap-pending flag for 18 to 25 ticks, so a table write in that time is dropped and flagged when a swap was pending.
 - `xrst_tx` reaches each engine site in one tick from its synchronizer. A late release is harmless since 0c3c876 (row 32), but the path crosses the die.
+- `flow/nextpnr_relays.py` fixes only line stages fed on their bypass input straight from a flip-flop of the other side. Timer bits that pass a LUT in the shared part of the gate engine before their line are not moved. The anchors are block RAM centres, not the placed logic.
 - The scheduled reserve of the ingress buffer is checked only at admission. An admitted store-and-forward frame can leave 29 free cells of the 52 reserved, exactly what conforming scheduled traffic needs at a `CT_DELAY` of 212 to 268 ticks, and the bound relies on a release time that no test measures (`doc/budgets.rst`).
 - A multicast head whose lanes are busy or closed holds its multicast queue for 76 cycles before its copies go to the lane queues, and each of those copies is then a read of its own. The fabric holds every multicast head of an ingress port for 8 cycles after a multicast start of that port, whatever its class. A multicast head can leave a lane's slot through a start on other lanes, and the lane's refusal count flag for the slot then stays set, so the next head of that slot may go uncounted in fabric register 0x02. A split copy dropped at the cap and a frame refused at the cap in the same cycle count once in buffer register 0x11. None of these has a directed test.
-- 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and row 38 leaves 57 ns of it for a read slot. The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
 - A multicast store-and-forward frame is dropped when any one of its queues is at its cap.
-- 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and the built chain leaves about 69 ns of it (`doc/budgets.rst`). A scheduled copy of role 2 can reach the head of its ring up to 51 ns later, and one of role 1 send its header up to 38 ns later, than another frame, against a latency margin of about 54 ns; both are derived, not measured. The request queue of `frer_unit` holds 16 frames behind a held copy where 20 can arrive in the worst case (a simulation assertion stops a run that overflows it). `scripts/regbus_netlist.py` expects eleven groups since the 802.1CB group was added and was not run on a synthesized netlist. `tx_port` misses `clk_tx` out of context on seed 2 at b474160 (164.50 MHz against 166.7; seed 1 173.13 MHz). The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
+- 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and the built chain leaves about 69 ns of it (`doc/budgets.rst`). A scheduled copy of role 2 can reach the head of its ring up to 51 ns later, and one of role 1 send its header up to 38 ns later, than another frame, against a latency margin of about 54 ns; both are derived, not measured. The request queue of `frer_unit` holds 16 frames behind a held copy where 20 can arrive in the worst case (a simulation assertion stops a run that overflows it). `scripts/regbus_netlist.py` expects twelve groups (802.1CB and host frames added) and passes on the synthesized netlist of d04788c, as does `scripts/xbar_netlist.py`. `tx_port` misses `clk_tx` out of context on seed 2 at b474160 (164.50 MHz against 166.7; seed 1 173.13 MHz). The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
 - The time unit's per-engine look-ahead views and their registers toward the converter have no reset and are unknown for up to three ticks after reset in a four-state simulation. The read data registers of the ingress buffer and the verdict register of the classifier have no reset either; each is sampled only with its valid or acknowledge.
 - The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (about 390 at most).
 - The ingress buffer's header-word write relies on the spacing of classification results, which is asserted in simulation only. The receive and transmit pre-counter widths rely on spacing between events that is argued in the unit notes and not checked.
