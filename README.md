@@ -36,7 +36,7 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. The merged tree (d04788c) synthesizes to 72,232 LUT4 positions and 201 of 208 block RAMs and packs onto the device, but it has not been placed and routed. The design is not closed: on the last routed netlist (c429fdc) `clk_core` and `clk_tx` missed, and the placer's estimates after the fixes of this release (8e55677, without the three function merges) still miss on `clk_tx` and on three of four seeds on `clk_core` (`runs/2026-12-23-relays-and-site-registers.md`).
+Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. The merged tree (d04788c) synthesizes to 72,232 LUT4 positions and 201 of 208 block RAMs and packs onto the device, but it has not been placed and routed. Its full top-level list passes 30 of 31 scenarios, the miss being one counter read of `ptp_host` (17cb92d). The design is not closed: on the last routed netlist (c429fdc) `clk_core` and `clk_tx` missed, and the placer's estimates after the fixes of this release (8e55677, without the three function merges) still miss on `clk_tx` and on three of four seeds on `clk_core` (`runs/2026-12-23-relays-and-site-registers.md`).
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
@@ -46,17 +46,17 @@ Figures name the commit they come from. The whole switch is built: cut-through a
 | Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports: `sf_multicast` sends 2,100 of 2,100 copies (short) and 11,200 of 11,200 (full length), once each and in order. No scenario loads one port of the mask from another ingress port | 9934faf |
 | 802.1CB, path loss under the launcher mix | every command once, within 2 us and 100 ns of variation | `cb_path_loss` and the five other 802.1CB scenarios pass short and full on a merge of the wiring (b474160) with the scenarios | b474160 with 488b90a |
 | Grant to wire of a store-and-forward frame | at most `G2W_TICKS` | 43 to 58 ticks measured; `G2W_TICKS` raised to 72, and `g2w_latency` and `g2w_close` pass short and full | 3175cb5 |
-| Top-level scenarios in CI (short), merged tree | all pass | see the closing run of the merged tree in the record of this release | d04788c |
-| Unit tests (`make test`), merged tree | all pass | 346 checks passed and 2 failed before two testbench fixes (`g2w_latency` lost its grant probe to the new start format, `ptp_host` below) | daf229d |
+| Top-level scenarios, merged tree | all pass | full length 30 of 31 and short (CI) 16 of 17 with the RTL's simulation assertions on; `ptp_host` is the listed miss (one counter read). `sf_multicast`, `g2w_latency`, `g2w_close` and the six 802.1CB scenarios pass | 17cb92d |
+| Unit tests (`make test`), merged tree | all pass | 347 checks pass, with `ptp_host` the one listed miss among the short top-level runs (`tests/known_failures.txt`) | 17cb92d |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 116,739 (the design as built); all 11 broken variants fail | 7f76b45, 0486447 |
 | Logic after synthesis | about 53,300 LUTs | 72,232 LUT4 positions (5,619 CCU2C counted twice), 1,221 LUT RAMs, 63,254 flip-flops, 201 of 208 block RAMs with every function merged; 55,555 LUT4 positions at c429fdc | d04788c |
 | Logic on the device | fits | packs (`make pack-check`, d04788c), not placed. 77% of the logic cells at c429fdc | d04788c, c429fdc |
 | Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
-| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 12,045 to 12,563 overused wires at iteration 39 when this was written | c429fdc, 8e55677 |
+| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | c429fdc, 8e55677 |
 | Hold | met | no violation listed on seeds 1 and 2 of c429fdc. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
 | Out of context, a third above each clock | met | met by every unit on its own branch: fabric 129.42 and 126.98 MHz, ingress buffer 114.22 and 115.37 MHz (9934faf), classifier 124.25 MHz, ingress buffer with 802.1CB 113.77 and 110.93 MHz (c3dbdb8), `host_frames` 137.59 and 373.27 MHz (95a871a), `frer_eliminate` 109.05 MHz, `frer_replicate` 112.82 MHz, `register_tree` 269.54 MHz. Missed: `tx_port` on `clk_tx` seed 2, 164.50 MHz against 166.7 (b474160), and the whole `time_unit` on `clk_tx`, 164.53 MHz (fbbc72f). The merged tree was not run out of context | listed |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 856 s for `.ci/run` on a clean clone with an empty HOME at fbbc72f | fbbc72f |
+| `make ci` | about 20 minutes | 1,489 s (24 min 49 s) for `.ci/run` on a clean clone with an empty HOME, on a machine that ran four routing jobs and six simulations at the same time; the test stage took 1,110 s of it. 856 s at fbbc72f, before the nine new short scenarios | 17cb92d |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, each run full length at 231c3cd with the RTL's simulation assertions on:

@@ -6,7 +6,7 @@ Run E (94f1e63) placed with `clk_core` estimated at 52 to 58 MHz and `clk_tx` at
 |---|---|---|
 | F | fbbc72f (E's RTL with a renamed term in `gate_port`) | placed on seeds 1 to 4; routing stopped at iterations 189 to 226 with 2,774 to 4,030 overused wires, still falling by about 10 an iteration |
 | G | 49577d3 (the fixes below, first form of the relay script) | every seed stopped after placement with `post-placement validity check failed for Bel 'X88/Y17/SLICEA.K0' (no cell)`; no estimate printed |
-| G2 | 8e55677 (relays in slice pairs, checked legal at binding) | placed on seeds 1 to 4; routing at iteration 36 to 39 with 12,045 to 12,563 overused wires when this record was written |
+| G2 | 8e55677 (relays in slice pairs, checked legal at binding) | placed on seeds 1 to 4; routing at iterations 110 to 115 with 8,341 to 9,136 overused wires, falling by about 10 an iteration, when this record was written (E had 3,000 to 4,000 at that point) |
 
 ## What the placements showed
 
@@ -42,4 +42,4 @@ A one-off count over E's placement of every flip-flop whose output travels 60 ti
 
 ## Not run
 
-Routing of G2 to the end (it was still running), seeds of G2 routed to a hold report, any run on the RTL with store-and-forward multicast, 802.1CB and the host frame path merged (72,232 LUT4 positions after synthesis, 86% of the device, 201 block RAMs; `make pack-check` passes on it). The next fixes from the list above are a registered, relayed `core_bank` in each classifier and relays for the timer copy bits behind a LUT.
+Routing of G2 to the end (still running when this record was written, and not converging). Its overuse fell more slowly than E's, so the relays' fixed slices may cost routability; that was not traced, seeds of G2 routed to a hold report, any run on the RTL with store-and-forward multicast, 802.1CB and the host frame path merged (72,232 LUT4 positions after synthesis, 86% of the device, 201 block RAMs; `make pack-check` passes on it). The next fixes from the list above are a registered, relayed `core_bank` in each classifier and relays for the timer copy bits behind a LUT.
