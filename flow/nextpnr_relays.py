@@ -12,6 +12,7 @@ SPREAD = 6                                  # tiles searched around the midpoint
 PORT = re.compile(r"g_port\[(\d)\]")
 UNIT = re.compile(r"^(.*?g_port\[\d\]\.[^.]+\.)")
 SHARED = "u_core.u_time."
+TIME_BASE = SHARED + "u_time_base."
 
 
 def group(name):
@@ -35,8 +36,8 @@ for name, cell in ctx.cells:
     if str(cell.type) != "DP16KD" or cell.bel is None:
         continue
     name = str(name)
-    key = "time" if name.startswith(SHARED + "u_time_base.") else group(name)
-    if key is None or key == "time" and not name.startswith(SHARED + "u_time_base."):
+    key = group(name)
+    if key is None or key == "time" and not name.startswith(TIME_BASE):
         continue
     loc = ctx.getBelLocation(cell.bel)
     for k in (key, unit(name)):
