@@ -167,7 +167,7 @@ A read status byte of 0xA5 means that the data word that follows is valid. Any o
    * - 0x53
      - an earlier read is still outstanding
 
-A read of the address of the last read request is answered from that request when its data was never delivered with 0xA5, no write came in between, and it is still pending or has completed with valid data. A retry therefore never repeats a read on the register bus. At 50 MHz one retry is needed by the time block, which takes up to 48 core cycles to answer, and by a fabric counter in most reads, because it waits up to 28 cycles for its flush. Every other register is valid on the first attempt (``doc/units/host_if.rst``, Read turnaround budget).
+A read of the address of the last read request is answered from that request when its data was never delivered with 0xA5, no write came in between, and it is still pending or has completed with valid data. A retry therefore never repeats a read on the register bus. At 50 MHz one retry is needed by the time block, which takes up to 48 core cycles to answer, and by a fabric counter in most reads, because it waits up to 28 cycles for its flush. Every other register is valid on the first attempt (``doc/units/host_if.rst``, Read turnaround budget), unless earlier writes to the time block, the cycle tables or the 802.1CB block are still being carried out, because the master carries out those writes before the read.
 
 The status command's byte:
 
@@ -188,7 +188,7 @@ A write word that is cut short by ``qspi_cs_n`` is discarded. A write word that 
 Register map
 ------------
 
-Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes. Counters are 32-bit, read-only and wrap, and are cleared by the reset of their domain only. Reading a counter while it is being incremented returns the value before or after the increment, never a mix.
+Registers are 32 bits wide. Unlisted addresses read as 0 and ignore writes, and so do the bits outside a register's fields. Counters are 32-bit, read-only and wrap, and are cleared by the reset of their domain only. Reading a counter while it is being incremented returns the value before or after the increment, never a mix.
 
 Address bits 23:16 select the block. In per-port blocks, bits 15:12 are the port. In the port block, bits 11:8 are the unit and bits 7:0 the register. In the stream table and cycle table blocks, bits 11:0 are the offset and there is no unit field.
 
@@ -293,7 +293,7 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      - classifier counters
      - RO
      -
-     - 0x10 frames classified, 0x11 stream hits, 0x12 trapped, 0x17 + r drops with reason r (``DROP_*``, 1 to 8)
+     - 0x10 frames classified, 0x11 stream hits, 0x12 trapped, 0x17 + r drops with reason r: 1 ``DROP_WINDOW``, 2 ``DROP_RATE``, 3 ``DROP_LENGTH``, 4 ``DROP_NO_ROUTE``, 5 ``DROP_NO_TS``, 6 ``DROP_DISABLED``, 7 ``DROP_RX``, 8 ``DROP_NO_SCHED``
    * - u=1, 0x00 to 0x0F
      - receive counters
      - RO
@@ -308,7 +308,7 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      - ``QUEUE_CAP``
      - RW
      - 96
-     - bits 9:0, cells per store-and-forward queue. Values above 120 act as 120, because a queue holds at most 127 frames
+     - bits 9:0, cells per store-and-forward queue. Written values above 1023 read back as 1023. Values above 120 act as 120, because a queue holds at most 127 frames
    * - u=2, 0x02
      - ``ECC_INJECT``
      - RW
@@ -363,7 +363,7 @@ Address ``0x02_p_0_0`` plus ``entry * 8 + field``, entry 0 to 63.
      - bits 23:0, bandwidth allocation gap in ticks
    * - 5
      - ``MAX_LEN``
-     - bits 10:0, maximum frame length with FCS
+     - bits 10:0, maximum frame length with FCS, checked for classes 1 to 3 only
 
 The windows are double-buffered with the cycle tables, and reads and writes reach the shadow bank. Writes to the other fields take effect for frames whose lookup starts after the write. A frame whose lookup runs during a write sees each field either before or after the write, and the order is free.
 
@@ -449,11 +449,11 @@ Time block (0x04)
    * - 0x040018
      - ``CYCLE_COUNT``
      - RO
-     - cycle number
+     - number of the cycle in force, 0 for the cycle that starts at ``BASE``, counted on across a swap and moved with the time by a step or SET
    * - 0x040019
      - ``HOLDOVER``
      - RW
-     - holdover interval in units of 65,536 ticks, reset 1,907 (about 1 s)
+     - bits 15:0, holdover interval in units of 65,536 ticks, reset 1,907 (about 1 s)
    * - 0x04001A, 0x04001B
      - ``PPS_IN_LO``, ``PPS_IN_HI``
      - RO

@@ -168,7 +168,7 @@ Resets
      - datapath, buffers, queues and counters cleared, tables, stream configuration and the configuration registers of the global and port blocks kept. The QSPI port answers not ready to reads and drops writes until the reset has ended
    * - ``rst_tx``
      - ``arst`` or host soft reset
-     - PTP time, cycle timer and transmit MACs. A frame being sent is cut with a stomped FCS. The free-running tick count is not reset (it restarts only with ``arst``), so release times of queued frames stay valid
+     - PTP time, which restarts at 0, cycle timer and transmit MACs. A frame being sent is cut with a stomped FCS, except under ``arst``, which also resets the output stage, so the frame ends where it is. The free-running tick count is not reset (it restarts only with ``arst``), so release times of queued frames stay valid
    * - ``rst_rx[i]``
      - ``arst``, loss of ``rx_clk[i]``, PHY reset, host
      - that port's receive side. A frame in progress ends as truncated, the receive FIFO is flushed, and the port rejoins when its clock returns
@@ -242,11 +242,11 @@ Transmit FIFO word
 Time
 ----
 
-The time base keeps PTP time as 64-bit nanoseconds with a 32-bit fraction and adds the host's increment (nominally 8 ns) every tick. A signed step is applied once on request. PPS_OUT rises when the nanoseconds pass a multiple of 10^9 and stays high for 100 ms. A rising edge on PPS_IN is timestamped for the host.
+The time base keeps PTP time as 64-bit nanoseconds with a 32-bit fraction and adds the host's increment (nominally 8 ns) every tick. A signed step is applied once on request. PPS_OUT rises when the nanoseconds pass a multiple of 10^9 and stays high for 100 ms. A step or SET ends a pulse in progress. A rising edge on PPS_IN is timestamped for the host.
 
 The free-running tick count is 32 bits and wraps every 34 s. Release times and deadlines are tick counts, compared modulo 2^32 (``ticks_before``). Nothing ever waits for a time more than 2^31 ticks away.
 
-The cycle timer starts when the host enables the schedule, with the first cycle at the base time. A base time in the past puts the first cycle at the next start on the base time's grid, and no schedule runs before it. The host enables a schedule at least 32 us before its first cycle. While no schedule is enabled, the look-ahead reports every class open for 3,900 ticks, which covers the fabric's commitment horizon. While an enabled schedule waits for its first cycle, it reports no room, so store-and-forward frames wait for the start. It produces the cycle phase in ns and the cycle number. A later step of PTP time moves the cycle starts with it: after a step the timer moves its cycle start by whole cycle times, one per tick, until the phase is in range again. The host must set a base time no more than 65,536 cycles in the past.
+The cycle timer starts when the host enables the schedule, with the first cycle at the base time. A base time in the past puts the first cycle at the next start on the base time's grid, and no schedule runs before it. The host enables a schedule at least 32 us before its first cycle. With a base time in the past, that is 32 us before the next start on its grid, and with a cycle time under 32 us the host sets the base time ahead instead. While no schedule is enabled, the look-ahead reports every class open for 3,900 ticks, which covers the fabric's commitment horizon. While an enabled schedule waits for its first cycle, it reports no room, so store-and-forward frames wait for the start. It produces the cycle phase in ns and the cycle number. A later step of PTP time moves the cycle starts with it: after a step the timer moves its cycle start by whole cycle times, one per tick, until the phase is in range again. The host must set a base time no more than 65,536 cycles in the past.
 
 The core's copy of time is a tick count advanced by the exact 8/5 ratio (1 or 2 ticks a core cycle in the pattern 2,1,2,1,2 over five cycles) and reloaded from a snapshot every 8 ticks. Its error against ``clk_tx`` stays within ``CORE_ERR_TICKS`` (4 ticks, 32 ns), which the guard band adds to every test.
 
@@ -295,7 +295,7 @@ The classifier parses the destination and source addresses, one 802.1Q tag, an o
 
 A class 3 frame is scheduled. Its arrival phase must satisfy open <= phase < close for the window of the bank in its record, else it is dropped with ``DROP_WINDOW``. It is also dropped with ``DROP_NO_SCHED`` while no schedule runs. The SFD occupies the tick ``ticks`` at the receive pins and the frame's n bytes (FCS included) the n ticks after it. The frame is whole at its window close if ``1 + n <= floor((close - phase) / 8)``. Its release is ``ticks + ct_delay`` and its deadline is ``ticks + ct_delay + floor((close - phase) / 8)``. The transmit MAC starts the SFD at the release tick and cuts the frame if a byte is left to send when the tick count reaches the deadline, so a frame is cut at the transmit pins exactly when it was still arriving at its window close at the receive pins. The division is a shift, and its error against PTP time is the rate difference over one window, under 1 ns for a 10 us window.
 
-Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if less than the BAG has passed between its timestamp and that of the stream's last accepted frame. Tick counts wrap every 34 s, so a stream that has been silent for 2^28 ticks (2.1 s, far above the largest BAG of 2^24 ticks) or more always passes: a background sweep marks such streams as aged. A frame of a stream that turns out longer than the stream's maximum is marked with ``out_drop`` at its end: a store-and-forward frame is then dropped and a scheduled frame ends stomped, and both are counted with ``DROP_LENGTH``. Class 0 is not policed.
+Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if less than the BAG has passed between its timestamp and that of the stream's last accepted frame. A frame that passes this test counts as the stream's last accepted frame even if it later ends with a receive error. Tick counts wrap every 34 s, so a stream that has been silent for 2^28 ticks (2.1 s, far above the largest BAG of 2^24 ticks) or more always passes: a background sweep marks such streams as aged. A frame of classes 1 to 3 that turns out longer than its stream's maximum is marked with ``out_drop`` at its end: a store-and-forward frame is then dropped and a scheduled frame ends stomped, and both are counted with ``DROP_LENGTH``. Class 0 is not policed.
 
 Ingress buffer
 --------------
@@ -353,11 +353,11 @@ Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by d
 
 The two modules of the unit (``rtl/frer``, ``doc/units/frer.rst``) sit in ``frer_unit`` in ``switch_core``. The classifiers of ports 0 and 4 make the lookups and report the ends of the copies, and the results go to the ingress buffers, where a held cut-through copy waits as its entry of the cut-through ring. The rules:
 
-- Ports 0 and 4 are the redundant pair. The replication unit numbers each stream's frames and sends them to both with an R-tag.
-- The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends with a good FCS and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
+- Ports 0 and 4 are the redundant pair. The replication unit numbers each stream's frames and sends them to both with an R-tag. Frames of a role 1 stream must arrive without an R-tag.
+- The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends good (clean status, within ``MAX_LEN`` and not dropped by the classifier) and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
 - When ports 0 and 4 present the same stream in one cycle, port 0's lookup is taken first and port 4's sees its result.
 
-Every stream of a port's stream table has one recovery entry, and ports 0 and 4 share the 64 entries, so a redundant stream must have the same entry number in both ports' tables. The history holds ``CB_HISTORY`` numbers (1 to 16, default 16), ``recov`` and the ``CB_HISTORY - 1`` numbers behind it. A number outside that range is a rogue and is discarded. A stream whose last passed copy is 3 to 4 sweep intervals old is reset, and its next copy passes whatever its number. The interval is ``CB_RESET_INTERVAL`` units of 1,024 core cycles, by default 26 units (340.8 us), which resets a stream after 1.02 to 1.36 ms. A stream that a port is handling is never reset, and a core reset resets every entry.
+Every stream of a port's stream table has one recovery entry, and ports 0 and 4 share the 64 entries, so a redundant stream must have the same entry number in both ports' tables. The history holds ``CB_HISTORY`` numbers (1 to 16, default 16), ``recov`` and the ``CB_HISTORY - 1`` numbers behind it. A number ``CB_HISTORY`` or more ahead of ``recov``, or more than ``CB_HISTORY - 1`` behind it, is a rogue and is discarded. A stream whose last passed copy is 3 to 4 sweep intervals old is reset, and its next copy passes whatever its number. The interval is ``CB_RESET_INTERVAL`` units of 1,024 core cycles, by default 26 units (340.8 us), which resets a stream after 1.02 to 1.36 ms. A stream that a port is handling is never reset, and a core reset resets every entry.
 
 Held copies
 ~~~~~~~~~~~

@@ -50,7 +50,7 @@ The first reason that applies is given:
 .. list-table::
    :header-rows: 1
 
-   * - Order
+   * - Precedence
      - Reason
      - Condition
    * - 1

@@ -33,7 +33,7 @@ The host lane's words enter through a register, with no logic in front. The writ
 
 The host lane is always ready. ``lane_ready_in[HOST]`` is a register that is high except in ``rst_core``, so the host never holds back a reader in a buffer, and a scheduled frame whose mask includes the host (a stream with the trap bit) is never delayed by it. The price is that the host loses frames when it does not read fast enough. A frame is kept whole or not at all, and every lost frame is counted (receive counters 0x11 and 0x12). We chose a drop at the end of the frame over a drop at its start because the length of a cut-through frame is not known at its start.
 
-The host reads the head frame through ``HF_RX_INFO``, ``HF_RX_TS`` and the data window ``HF_RX_DATA``, whose word i holds bytes 4i to 4i + 3 of the frame with the first byte in bits 7:0. Reads have no side effects, so a QSPI retry or a burst that runs past the end of the frame does no harm. A write to ``HF_RX_POP`` releases the head frame. Every read of the buffer is one block RAM read, and the slave acknowledges 3 cycles after its request (L = 3 in ``doc/units/host_if.rst``), so every read returns valid data on the first attempt.
+The host receives a frame as it arrived, an R-tag of role 2 included. It reads the head frame through ``HF_RX_INFO``, ``HF_RX_TS`` and the data window ``HF_RX_DATA``, whose word i holds bytes 4i to 4i + 3 of the frame with the first byte in bits 7:0. Reads have no side effects, so a QSPI retry or a burst that runs past the end of the frame does no harm. A write to ``HF_RX_POP`` releases the head frame. Every read of the buffer is one block RAM read, and the slave acknowledges 3 cycles after its request (L = 3 in ``doc/units/host_if.rst``), so every read returns valid data on the first attempt.
 
 Transmit buffer and source
 --------------------------
