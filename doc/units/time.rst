@@ -695,7 +695,7 @@ Grade 7 has not been run.
 Engines timed alone
 ~~~~~~~~~~~~~~~~~~~
 
-``engine_site`` is a unit of its own in ``UNITS`` (``flow/ooc/engine_site.lpf``), so one port's engine is placed and routed alone with its table, its timer copy and its view registers. Its ``clk_core`` drives only the table's host port, whose paths start at the unit's inputs, so its constraints name ``clk_tx`` alone. At 4a27aa0 it costs 420 LUT4, 110 CCU2C, 18 DPR16X4 (748 logic cells), 696 FF and 2 DP16KD, and meets ``clk_tx`` on every seed run.
+``engine_site`` is a unit of its own in ``UNITS`` (``flow/ooc/engine_site.lpf``), so one port's engine is placed and routed alone with its table, its timer copy and its view registers. Its ``clk_core`` clocks the table's host port and the cycle-table request and read word registered at the site, so its constraints name ``clk_core`` a third above its rate (104.2 MHz) beside ``clk_tx``. At 1712876 it reaches 190.77, 179.76, 189.43 and 181.79 MHz on ``clk_tx`` and 200.64, 202.63, 202.35 and 200.76 MHz on ``clk_core`` on seeds 1 to 4. At 4a27aa0 it costs 420 LUT4, 110 CCU2C, 18 DPR16X4 (748 logic cells), 696 FF and 2 DP16KD, and meets ``clk_tx`` on every seed run.
 
 .. list-table::
    :header-rows: 1
