@@ -201,7 +201,7 @@ Each clock enters its global network through a DCCA instantiated in the chip top
 - It renames the buffers so that they sort ahead of every other cell, with the logic-driving ones last, so that those are served first. Packing never moves cells at the head of the table.
 - It marks each buffer output as a global net (``ECP5_IS_GLOBAL``), on the net names whose every bit is a buffer output, and fails if an output has no such name. Without that mark the router treats the pre-routed global net as an ordinary one and fails on it.
 - It fixes the site of the PLL and of each buffer fed by a pin or a PLL output from ``flow/clock_buffers.tsv``. Each site must have a dedicated input from its source in the DCC input multiplexers of the Trellis tiles ``LMID_0``, ``RMID_0`` and ``TMID_0``, and the script checks that against the database and the pin's ``PCLKT`` function. The buffers of the reset trees, which are driven from logic, get fixed sites too (source ``CIB``). Each must have an input from the fabric, and no two of them may share a fabric entry wire, because a run that left the site to nextpnr put ``rst_core`` on a site that its router could not reach (``Failed to route arc 0.0 of net 'u_core.rst_core_local' ... to X0/Y0/G_CLKI_TDCC6``).
-- A row ``net:<name>`` of the same table puts a DCCA on a net that the RTL leaves unbuffered. It is used for the two reset trees of the time unit and the host interface with more than 1,500 loads each, which were among the nets with the most overused wires in the first routing iterations. The buffer is a physical directive only and has no behaviour of its own, so simulation does not see it.
+- A row ``net:<name>`` of the same table puts a DCCA on a net that the RTL leaves unbuffered. The rows follow the load counts: a net driven from logic with 1,500 or more set/reset loads must have a row, and a row on a net with fewer fails (``--reset-tree-loads``). In the netlist of 1712876 no such net is left: after ``rst_core`` (23,724 loads) and ``rst_tx`` (3,378), the largest reset nets are ``rst_core_hard`` of the time unit with 837 loads and ``rst_host`` with 548, so the table has no row of this kind. The buffer is a physical directive only and has no behaviour of its own, so simulation does not see it.
 
 ``flow/nextpnr_globals.py`` runs inside nextpnr before placement and again before routing. It replays the assignment on the packed design and stops the run when a buffer would find no network, or when a net with five or more clock loads has no buffer. After each seed, ``clock_globals.py --log`` fails unless the log shows every buffer routed on a network of its own.
 

@@ -113,6 +113,13 @@ class Netlist:
     def loads(self, bit):
         return [(self.cells[name]["type"], pin) for name, pin in self.users.get(bit, [])]
 
+    def reset_loads(self, net_name):
+        entry = self.module["netnames"].get(net_name)
+        if entry is None or len(entry["bits"]) != 1 or not isinstance(entry["bits"][0], int):
+            fail("net %s is not a one-bit net of the netlist" % net_name)
+        return sum(1 for cell, pin in self.users.get(entry["bits"][0], [])
+                   if (self.cells[cell]["type"], pin) == ("TRELLIS_FF", "LSR"))
+
     def insert_buffer(self, net_name):
         """Puts a DCCA between a net's driver and all of its loads."""
         entry = self.module["netnames"].get(net_name)
@@ -143,10 +150,24 @@ def prepare(args):
     functions = pin_functions(args.db)
     net = Netlist(args.json, args.top)
 
-    # Rows named net:<name> ask for a buffer on a net that the RTL leaves unbuffered.
+    # Rows named net:<name> ask for a buffer on a net that the RTL leaves unbuffered. They are
+    # derived from the load counts, so a row on a net below the bound is stale and a reset net
+    # above it without a row is missing.
     for name in [row for row in rows if row.startswith("net:")]:
         site, source, number = rows.pop(name)
-        rows[net.insert_buffer(name[len("net:"):])] = (site, source, number)
+        net_name = name[len("net:"):]
+        resets = net.reset_loads(net_name)
+        if resets < args.reset_tree_loads:
+            fail("%s:%d: %s has %d set/reset loads, fewer than %d, so it takes no buffer" % (
+                args.table, number, net_name, resets, args.reset_tree_loads))
+        rows[net.insert_buffer(net_name)] = (site, source, number)
+    for bit, users in net.users.items():
+        if net.drivers.get(bit, ("none",))[0] != "cell" or net.cells[net.drivers[bit][1]]["type"] == "DCCA":
+            continue
+        resets = sum(1 for cell, pin in users if (net.cells[cell]["type"], pin) == ("TRELLIS_FF", "LSR"))
+        if resets >= args.reset_tree_loads:
+            fail("a net driven by %s has %d set/reset loads and no buffer in %s" % (
+                net.drivers[bit][1], resets, args.table))
 
     buffers = sorted(name for name, cell in net.cells.items() if cell["type"] == "DCCA")
     if not buffers:
@@ -291,6 +312,8 @@ def main():
     parser.add_argument("--aliases", help="where to write the buffered clock nets fed by pins")
     parser.add_argument("--log", help="check a nextpnr log instead of preparing the netlist")
     parser.add_argument("--db", default=DB)
+    parser.add_argument("--reset-tree-loads", type=int, default=1500,
+                        help="set/reset loads from which a net driven by logic needs a global buffer")
     args = parser.parse_args()
     if args.log:
         check_log(args)

@@ -50,8 +50,10 @@ expect fail hold-scaled-requirement $TIMING --committed 1 --hold --allow-fail --
 GLB=tests/cases/globals
 GLB_OUT="$OUT/globals"
 prepare() {
-  $PY scripts/clock_globals.py --json "$GLB_OUT/$1.json" --top marsala_top --table "$GLB/$2.tsv" \
-    --lpf constraints/marsala.lpf --out "$GLB_OUT/$1-$2.json"
+  local netlist=$1 table=$2
+  shift 2
+  $PY scripts/clock_globals.py --json "$GLB_OUT/$netlist.json" --top marsala_top --table "$GLB/$table.tsv" \
+    --lpf constraints/marsala.lpf --out "$GLB_OUT/$netlist-$table.json" "$@"
 }
 routed_log() {
   $PY scripts/clock_globals.py --json "$GLB_OUT/good.json" --top marsala_top --log "$GLB/$1.log"
@@ -72,9 +74,11 @@ expect fail globals-pin-buffer-without-site prepare pin_buffer_without_site site
 expect pass globals-log-routed routed_log routed
 expect fail globals-log-one-left-off routed_log one_left_off
 expect fail globals-log-shared-network routed_log shared_network
-expect pass globals-buffered-net prepare good buffered_net
+expect pass globals-buffered-net prepare good buffered_net --reset-tree-loads 2
+expect fail globals-stale-net-row prepare good buffered_net --reset-tree-loads 3
+expect fail globals-reset-tree-without-row prepare good sites --reset-tree-loads 2
 expect fail globals-unknown-net prepare good unknown_net
-expect fail globals-buffered-net-without-cib prepare good buffered_net_without_cib
+expect fail globals-buffered-net-without-cib prepare good buffered_net_without_cib --reset-tree-loads 2
 expect fail globals-clock-without-own-name prepare clock_without_own_name sites
 expect pass globals-unbuffered-prepared prepare unbuffered_clock sites
 expect pass globals-replay-good replay good-sites.json

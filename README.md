@@ -51,7 +51,7 @@ Figures name the commit they come from. The whole switch is built: cut-through a
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 116,739 (the design as built); all 11 broken variants fail | 7f76b45, 0486447 |
 | Logic after synthesis | about 53,300 LUTs | 72,232 LUT4 positions (5,619 CCU2C counted twice), 1,221 LUT RAMs, 63,254 flip-flops, 201 of 208 block RAMs with every function merged; 55,555 LUT4 positions at c429fdc | d04788c |
 | Logic on the device | fits | packs (`make pack-check`, d04788c), not placed. 77% of the logic cells at c429fdc | d04788c, c429fdc |
-| Global networks | every clock on one | all 16 networks used: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and 4 reset trees (`runs/2026-12-22-global-networks-and-congestion.md`) | d391730 |
+| Global networks | every clock on one | 14 of 16 networks planned: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and the reset trees `rst_core` and `rst_tx`; no other reset net reaches 1,500 loads since the reset synchronizers are kept apart (`doc/flow.rst`, Global networks). Not placed with this plan | 1712876 |
 | Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | c429fdc, 8e55677 |
 | Hold | met | no violation listed on seeds 1 and 2 of c429fdc. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
 | Out of context, a third above each clock | met | met by every unit on its own branch: fabric 129.42 and 126.98 MHz, ingress buffer 114.22 and 115.37 MHz (9934faf), classifier 124.25 MHz, ingress buffer with 802.1CB 113.77 and 110.93 MHz (c3dbdb8), `host_frames` 137.59 and 373.27 MHz (95a871a), `frer_eliminate` 109.05 MHz, `frer_replicate` 112.82 MHz, `register_tree` 269.54 MHz. Missed: `tx_port` on `clk_tx` seed 2, 164.50 MHz against 166.7 (b474160), and the whole `time_unit` on `clk_tx`, 164.53 MHz (fbbc72f). The merged tree was not run out of context | listed |
