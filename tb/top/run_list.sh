@@ -6,30 +6,47 @@ list=$2
 logs=$3
 mkdir -p "$logs"
 
-passed=0
-failed=0
+# Scenarios run LIST_JOBS at a time, each with its own log and result file.
+jobs=${LIST_JOBS:-4}
+names=()
 while read -r name seed; do
   [[ -z "$name" || "$name" == \#* ]] && continue
+  names+=("$name")
   log="$logs/$name.log"
-  args=(+scenario="$name" +seed="${seed:-1}")
-  [[ -n "${FULL:-}" ]] && args+=(+full=1)
+  result="$logs/$name.result"
+  rm -f "$result"
   if [[ ! -x "$binary" ]]; then
-    echo "FAIL $name (no simulation binary)"
-    failed=$((failed + 1))
+    echo "FAIL $name (no simulation binary)" > "$result"
     continue
   fi
-  timeout "${SCENARIO_TIMEOUT:-3600}" "$binary" "${args[@]}" > "$log" 2>&1
-  status=$?
-  if [[ $status -eq 0 ]] && grep -q "^RESULT $name PASS" "$log"; then
-    echo "PASS $name"
+  args=(+scenario="$name" +seed="${seed:-1}")
+  [[ -n "${FULL:-}" ]] && args+=(+full=1)
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  {
+    timeout "${SCENARIO_TIMEOUT:-3600}" "$binary" "${args[@]}" > "$log" 2>&1
+    status=$?
+    if [[ $status -eq 0 ]] && grep -q "^RESULT $name PASS" "$log"; then
+      echo "PASS $name" > "$result"
+    else
+      reason=$(grep -m1 "ERROR\|%Error\|%Fatal" "$log" || true)
+      [[ $status -eq 124 ]] && reason="timed out"
+      echo "FAIL $name (exit $status) ${reason}" > "$result"
+    fi
+  } &
+done < "$list"
+wait
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  result="$logs/$name.result"
+  if [[ -f "$result" ]] && grep -q "^PASS " "$result"; then
     passed=$((passed + 1))
   else
-    reason=$(grep -m1 "ERROR\|%Error\|%Fatal" "$log" || true)
-    [[ $status -eq 124 ]] && reason="timed out"
-    echo "FAIL $name (exit $status) ${reason}"
     failed=$((failed + 1))
   fi
-done < "$list"
+  if [[ -f "$result" ]]; then cat "$result"; else echo "FAIL $name (no result)"; fi
+done
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
