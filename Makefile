@@ -3,7 +3,7 @@ SHELL         := bash
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE lint synth synth-ooc pnr pack pack-check model test test-common check-pinout check-flow \
+.PHONY: FORCE lint synth synth-ooc pnr pack pack-check pin-timing model test test-common check-pinout check-flow \
         faults ci release sim-long gate-smoke four-state coverage clean
 
 PYTHON    ?= python3
@@ -96,6 +96,30 @@ $(BUILD)/ooc/%/done: $(BUILD)/ooc/%/inputs.sha
 synth-ooc:
 	$(MAKE) --no-print-directory -j$(PNR_JOBS) -k $(UNITS:%=$(BUILD)/ooc/%/done)
 	$(PYTHON) scripts/timing_report.py --ooc $(foreach u,$(UNITS),--run $(u)=$(BUILD)/ooc/$(u) --lpf $(u)=flow/ooc/$(u).lpf)
+
+# QSPI PIN TIMING
+# The slave alone on the chip's QSPI pins, placed and routed, and its read data path from the SCK
+# pin to the IO pins checked against the host interface budget (doc/units/host_if.rst, Pin budget).
+# nextpnr models neither the clock insertion nor the output buffer, which enter as one assumed figure.
+PIN_RTL     := rtl/tsn_pkg.sv rtl/host/host_pkg.sv rtl/common/async_fifo.sv rtl/common/sync_bit.sv \
+               rtl/common/pulse_sync.sv rtl/common/reset_sync.sv rtl/host/host_qspi.sv flow/pins/qspi_pins.sv
+PIN_BUDGET  := 14.0
+PIN_ASSUMED := 9.0
+PIN_PADS    := $(foreach q,0 1 2 3,--pad 'g_qspi[$(q)].u_pad')
+
+$(BUILD)/pins/inputs.sha: FORCE
+	$(call stamp,$(PIN_RTL) flow/synth.tcl flow/ecp5_io_bb.v flow/pins/qspi_buffers.tsv $(LPF) scripts/clock_globals.py,$(shell $(YOSYS) -V; $(NEXTPNR) --version 2>&1) $(SPEED))
+
+$(BUILD)/pins/report.json: $(BUILD)/pins/inputs.sha
+	TOP=qspi_pins OUT=$(@D) RTL_FILES="$(PIN_RTL)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/synth.tcl
+	$(PYTHON) scripts/clock_globals.py --json $(@D)/qspi_pins.json --top qspi_pins --table flow/pins/qspi_buffers.tsv \
+	  --lpf $(LPF) --out $(@D)/globals.json > $(@D)/globals.txt
+	$(NEXTPNR) $(PNR_FLAGS) --json $(@D)/globals.json --placer static --router router2 --seed $(SEED) --threads 1 \
+	  --report $@.new --detailed-timing-report -l $(@D)/nextpnr.log > /dev/null 2>&1 || { tail -n 20 $(@D)/nextpnr.log; exit 1; }
+	mv -f $@.new $@
+
+pin-timing: $(BUILD)/pins/report.json
+	$(PYTHON) scripts/pin_timing.py --report $< $(PIN_PADS) --budget $(PIN_BUDGET) --assumed $(PIN_ASSUMED)
 
 # PLACE AND ROUTE
 # Every clock has its own DCCA, so global promotion is off. The buffers get their sites and a name
@@ -190,7 +214,7 @@ faults:
 	$(PYTHON) scripts/plant_faults.py run --checks pinout,flow,test-common,lint,unit-host_if,unit-register_tree --work $(BUILD)/faults
 
 # Synthesis and the pack check take longest, so they run beside the other steps.
-CI_STEPS      := lint test check-pinout check-flow faults
+CI_STEPS      := lint test check-pinout check-flow pin-timing faults
 CI_BACKGROUND := synth pack-check
 
 ci:

@@ -210,6 +210,11 @@ Out-of-context units
 
 ``synth-ooc`` runs every unit of ``UNITS`` in the Makefile each as the top (``rx_port``, ``tx_port``, ``time_unit``, ``engine_site``, ``time_base``, ``classifier``, ``ingress_buffer``, ``fabric``, ``host_if``, ``register_tree``, ``frer_eliminate`` and ``frer_replicate``), with ``--out-of-context`` and the unit's own clocks from ``flow/ooc/<unit>.lpf``. Targets are a third above the clock of the chip (104.2 MHz for ``clk_core``, 166.7 MHz for ``clk_tx`` and the receive clocks, 66.7 MHz for ``qspi_sck``). These runs use ``--timing-allow-fail`` so that every unit reports its Fmax, and the summary fails when any unit misses its target. They also use ``--lpf-allow-unconstrained``, because a unit's ports are not pins. ``engine_site`` and ``time_base`` are also parts of ``time_unit``. They are run alone so that the figures of one port's engine and of the time base, cycle timer, PTP clock and PPS do not depend on where the rest of the unit is placed.
 
+QSPI pin timing
+---------------
+
+nextpnr reads no IO timing from the LPF (it ignores every command but ``FREQUENCY``, ``LOCATE``, ``IOBUF``, ``BLOCK`` and ``SYSCONFIG``), so the constraints file gives ``qspi_sck`` a frequency only. ``make pin-timing`` (a CI step) synthesizes ``flow/pins/qspi_pins.sv``, which puts ``host_qspi`` on the chip's QSPI pins with the same pads and SCK buffer site as the chip, gives its register bus a shift register and a folded output on two spare chip pins, and places and routes it with the chip's LPF and ``--detailed-timing-report``. ``scripts/pin_timing.py`` then adds, for every data pad, the largest clock to output of the path reports and the routed delay of the net into the pad, adds the assumed clock insertion and output buffer (9.0 ns), and fails when the sum exceeds the 14 ns budget of ``doc/units/host_if.rst``, or when a pad has no routed net from a flip-flop, or when the report lacks its detailed net timings.
+
 Planted faults
 --------------
 

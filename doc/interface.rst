@@ -129,7 +129,7 @@ Ports 0 and 1 are in bank 7, 2 and 3 in bank 6, 4 and 5 in bank 2, and 6 and 7 i
 QSPI protocol
 -------------
 
-The switch is a QSPI slave in mode 0: it samples on the rising edge of ``qspi_sck`` and drives on the falling edge. Every phase uses all four data lines, most significant nibble first. A transaction starts when ``qspi_cs_n`` falls and ends when it rises. Addresses are 24-bit word addresses and data words are 32 bits.
+The switch is a QSPI slave in mode 0: it samples on the rising edge of ``qspi_sck`` and drives on the falling edge. The host samples read data (status byte and data word) at the falling edge that ends each clock, half a cycle after the mode 0 sampling edge, at every SCK rate up to 50 MHz. Each nibble then has one whole SCK period from the falling edge that launched it, and the switch holds it until after the next falling edge. A host that samples read data on the rising edge is not supported at 50 MHz (``doc/units/host_if.rst``, QSPI pin timing budget). Every phase uses all four data lines, most significant nibble first. A transaction starts when ``qspi_cs_n`` falls and ends when it rises. Addresses are 24-bit word addresses and data words are 32 bits.
 
 .. list-table::
    :header-rows: 1

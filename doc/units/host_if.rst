@@ -279,7 +279,7 @@ The write FIFO memory is written on ``qspi_sck`` and read asynchronously on ``cl
 QSPI pin timing budget
 ----------------------
 
-Figures marked (assumed) are host and board figures that the host part and the board layout must confirm. The switch figures must be read from the routed top level. The out-of-context run has no pins and does not time paths that start at a port.
+Figures marked (assumed) are device, host and board figures that the data sheets and the board layout must confirm. The switch figures must be read from a routed design with the chip's pins. The out-of-context run has no pins and does not time paths that start at a port.
 
 .. list-table::
    :header-rows: 1
@@ -310,16 +310,36 @@ Figures marked (assumed) are host and board figures that the host part and the b
      - (IO pin to flop D) - (SCK pin to flop clock) <= Ts/2 - 5 - 0.5 - tSU = 4.5 ns - tSU
    * - Host to switch hold
      - (SCK pin to flop clock) - (IO pin to flop D) <= Ts/2 - 0.5 - tH = 9.5 ns - tH
-   * - Switch to host setup (falling-edge launch)
-     - SCK pin to IO pin valid <= Ts/2 - 4 - 2 x 1 = 4 ns
+   * - Switch to host setup (falling-edge launch, host samples at the next falling edge)
+     - SCK pin to IO pin valid <= Ts - 4 - 2 x 1 = 14 ns
    * - Switch to host hold
-     - met by half a period, because the data changes on the falling edge
+     - SCK pin to IO pin change >= 1 - 2 x 1 = -1 ns, met by any delay
    * - CS_N release recovery
      - (CS_N pin to LSR of the shift flops) + tREC - (SCK pin to flop clock) <= tCSS = 10 ns
    * - Bus turnaround
      - the host stops driving after edge 8, the switch drives from the falling edge after edge 24 (15.5 Ts apart)
 
-The switch-to-host setup check is the tight one. A falling-edge launch gives the switch only half a period, and 4 ns from the SCK pin through the clock tree, the flop and the LVCMOS33 output buffer to the IO pin is unlikely in fabric flops on grade 8. Two remedies leave the protocol unchanged. The host can sample read data half a cycle later, which most QSPI controllers offer and which raises the limit to 14 ns. Otherwise SCK must come down for reads. We estimate the CS_N recovery path from the routed high-fanout resets of this unit: ``rst_sck`` reaches 56 flops in 1.76 ns and ``rst_host`` 108 flops in 1.76 ns. Adding the input buffer and the OR with ``arst`` should keep it under 5 ns, against the 10 ns assumed tCSS. Neither figure is verified until the top level is placed with its pins.
+The switch-to-host setup check is the tight one. With the host sampling on the rising edge, the falling-edge launch would leave the switch half a period less the host's setup and the flights, 4 ns, which the routed path alone exceeds. The host therefore samples read data at the falling edge that ends the clock (``doc/interface.rst``, QSPI protocol), which gives a whole period and raises the limit to 14 ns.
+
+``make pin-timing`` places and routes the slave alone on the chip's QSPI pins (``flow/pins/qspi_pins.sv``) and checks this path with ``scripts/pin_timing.py``. nextpnr 0.11.1 gives the flop's clock to output and the route to the pad. It models neither the clock insertion from the SCK pin through its input buffer, the DCCA and the global network (the global route reads 0 ns) nor the LVCMOS33 output buffer, so these enter as one figure of 9.0 ns (assumed) that the device data sheet must confirm. It reads no IO timing from the LPF either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read data path at 50 MHz, grade 8, seed 1
+     - Routed
+     - Assumed
+     - Total
+     - Limit
+   * - SCK pin to ``qspi_io[0]`` to ``qspi_io[3]``
+     - 3.05 to 3.27 ns
+     - 9.0 ns
+     - 12.27 ns
+     - 14 ns
+
+The routed part comes from the pin check, where the four output flops are placed next to their pads. In the whole chip their placement may differ, and the check has not been run on a routed chip.
+
+We estimate the CS_N recovery path from the routed high-fanout resets of this unit: ``rst_sck`` reaches 56 flops in 1.76 ns and ``rst_host`` 108 flops in 1.76 ns. Adding the input buffer and the OR with ``arst`` should keep it under 5 ns, against the 10 ns assumed tCSS. This figure is not verified until the top level is placed with its pins.
 
 Results
 -------
@@ -388,5 +408,5 @@ Limits
 - The reply code and data enter the status and retry logic next to the synchronized reply toggle, which masks them while the reply is outstanding. The result is a mux synchronizer with a wider select function. We rely on synthesis keeping the masking in the LUT that drives each flop, and no structural constraint enforces that.
 - A read cut short by CS_N after its request has been issued is still carried out.
 - The status command's bit 1 misses master drops that are an exact multiple of 256 between two status commands. ``ERROR`` bit 1 still records them.
-- Output and CS_N pin timing is not verified out of context, and the falling-edge output path is unlikely to meet 50 MHz without delayed sampling in the host (see the budget).
+- The read data path to the pins is checked on the pin check (``make pin-timing``) with 9.0 ns of assumed clock insertion and output buffer delay, not on a routed chip. The input paths and the CS_N recovery are not checked.
 - Only smoke tests were run. There is no committed unit testbench, no coverage measurement and no formal proof of the handshake.

@@ -1,4 +1,4 @@
-// Host microcontroller: QSPI master at 50 MHz in mode 0, reset pin and PPS source.
+// Host microcontroller: QSPI master at 50 MHz, reset pin and PPS source.
 `timescale 1ns / 1fs
 module host_model #(
   parameter real SCK_HALF_NS = 10.0,           // 50 MHz
@@ -45,11 +45,13 @@ module host_model #(
     qspi_sck = 1'b0;
   endtask
 
+  // Read data is sampled at the falling edge that ends the clock (doc/interface.rst, QSPI
+  // protocol), taken just before the edge, since the switch changes the lines after it.
   task automatic get_nibble(output logic [3:0] value);
     #(SCK_HALF_NS);
     qspi_sck = 1'b1;
-    value    = qspi_io;
     #(SCK_HALF_NS);
+    value    = qspi_io;
     qspi_sck = 1'b0;
   endtask
 

@@ -46,6 +46,16 @@ expect fail hold-no-summary $TIMING --committed 1 --hold --allow-fail --run 1=$C
 expect fail hold-count-unparsed $TIMING --committed 1 --hold --allow-fail --run 1=$CASES/hold_unparsed
 expect fail hold-scaled-requirement $TIMING --committed 1 --hold --allow-fail --run 1=$CASES/hold_scaled
 
+# QSPI PIN TIMING
+PINS="$PY scripts/pin_timing.py --assumed 9.0"
+PIN_PADS=(--pad 'g_qspi[0].u_pad' --pad 'g_qspi[1].u_pad' --pad 'g_qspi[2].u_pad' --pad 'g_qspi[3].u_pad')
+expect pass pins-met $PINS --budget 14.0 "${PIN_PADS[@]}" --report $CASES/pins/routed.json
+expect fail pins-rising-edge-sample $PINS --budget 4.0 "${PIN_PADS[@]}" --report $CASES/pins/routed.json
+expect fail pins-pad-missing $PINS --budget 14.0 "${PIN_PADS[@]}" --report $CASES/pins/pad_missing.json
+expect fail pins-pad-from-logic $PINS --budget 14.0 "${PIN_PADS[@]}" --report $CASES/pins/pad_from_logic.json
+expect fail pins-no-detail $PINS --budget 14.0 "${PIN_PADS[@]}" --report $CASES/pins/no_detail.json
+expect fail pins-no-report $PINS --budget 14.0 "${PIN_PADS[@]}" --report $CASES/pins/does-not-exist.json
+
 # GLOBAL NETWORK PLAN
 GLB=tests/cases/globals
 GLB_OUT="$OUT/globals"
