@@ -155,7 +155,7 @@ Some events are seen at the pins only after a delay that the specification bound
 Guard band
 ~~~~~~~~~~
 
-A store-and-forward frame that waited across a gate close is checked against the fabric's rule. If the wire was free at tick t0 and the frame was queued by then, the fabric had a chance to test it with a start no later than t0 + ``G2W_TICKS``, against a core time up to ``CORE_ERR_TICKS`` behind. The frame was refused wrongly if s + max(n, 60) + 4 + 20 + 8 + ``CORE_ERR_TICKS`` <= close with s = t0 + ``G2W_TICKS`` + ``CORE_ERR_TICKS``, where close comes from the four-entry look-ahead. A frame that runs past its gate close is caught by the wire rules above. The commitment horizon of 3,200 ticks never binds here, because the wire is free at t0.
+A store-and-forward frame that waited across a gate close is checked against the fabric's rule. If the wire was free at tick t0 and the frame was queued by then, the fabric had a chance to test it with a start no later than t0 + ``G2W_TICKS``, against a core time up to ``CORE_ERR_TICKS`` behind. The frame was refused wrongly if s + max(n, 60) + 4 + 20 + 8 + 6r + ``CORE_ERR_TICKS`` <= close with s = t0 + ``G2W_TICKS`` + ``CORE_ERR_TICKS``, where close comes from the four-entry look-ahead and r is 1 for a copy that gets an R-tag on its egress port. A frame that runs past its gate close is caught by the wire rules above. The commitment horizon of 3,200 ticks never binds here, because the wire is free at t0.
 
 Checks
 ------
@@ -233,6 +233,9 @@ Scenarios
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release
+   * - ``rtag_guard``
+     - on ports 0 and 4, 14 stored frames of 64 to 120 bytes a cycle from a stream of role 1 (R-tag inserted), queued while class 0 is closed and drained from the next cycle start, so the last frame of each run meets the guard band at the class 0 close at 12 us. A 64-byte scheduled frame from another port is released on that close. Port 2 carries the same traffic with role 0 as the control. 7 cycles of 20 us, 20 in the full run, where the chains start at a random phase from 12.1 to 12.9 us
+     - every stored frame once, in order, whole with its R-tag (numbers from 0), and the tick after its gap at least 8 ticks before the close. Every scheduled frame on its release, transmit counters 0x00 to 0x05 of each egress read back (only 0x00 non-zero), and at least 6 of the 7 runs with a frame still queued at the close. The guard-band refusal check counts the 6 ticks of an inserted R-tag. On the RTL of cf42b92 every seed from 1 to 4 fails on ports 0 and 4: chains end their gap up to 16 ticks after the close, some cut and stomped, and 1 to 2 of the 7 scheduled frames on each port are dropped as late. The control port keeps at least 48 ticks (41 in the full run) and passes
    * - ``window_edges``
      - frames at open - 2 to open + 2 ticks, and ending at close - 2 to close + 1 ticks
      - drop, whole or cut with stomp, and the cut byte

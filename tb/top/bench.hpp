@@ -275,6 +275,11 @@ class Bench {
   }
 };
 
+// Common scenario parts: a tagged test frame, and power-up with drifting receive clocks and the PTP
+// time set to 2 s.
+FrameSpec frame(unsigned vid, unsigned pcp, unsigned length, uint8_t dst = 0);
+void bring_up(Bench &b);
+
 // Post-run comparison of the pins against the model, returns the number of failures.
 int check_run(Bench &b);
 

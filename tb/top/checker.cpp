@@ -663,12 +663,13 @@ struct Checker {
         if (!close) continue;
         checked++;
         unsigned bytes = unsigned(item.bytes.size()) - 4;
-        if (guard_admits(t0 + kG2WTicks + kCoreErrTicks, bytes, false, *close))
+        bool rtag = cb_rtag(item.id, p) > 0;
+        if (guard_admits(t0 + kG2WTicks + kCoreErrTicks, bytes, rtag, *close))
           error("frame %u port %d: waited from tick %llu across the gate close at %llu, but fits with the margin "
                 "(%llu ticks to spare)",
                 item.id, p, (unsigned long long)t0, (unsigned long long)*close,
                 (unsigned long long)(*close - (t0 + kG2WTicks + kCoreErrTicks + std::max(bytes, 60u) + 4 + kWireOverhead +
-                                                kGuardGapTicks + kCoreErrTicks)));
+                                                kGuardGapTicks + (rtag ? kRtagBytes : 0) + kCoreErrTicks)));
       }
     }
     char text[120];

@@ -15,7 +15,9 @@ constexpr uint32_t kCycle = 20000;              // ns
 // Redundant and ordinary pairs used by most scenarios: ingress -> egress
 const int kPairs[4][2] = {{1, 2}, {3, 4}, {5, 6}, {7, 0}};
 
-FrameSpec frame(unsigned vid, unsigned pcp, unsigned length, uint8_t dst = 0) {
+}  // namespace
+
+FrameSpec frame(unsigned vid, unsigned pcp, unsigned length, uint8_t dst) {
   FrameSpec s;
   s.vid = vid;
   s.pcp = pcp;
@@ -24,11 +26,15 @@ FrameSpec frame(unsigned vid, unsigned pcp, unsigned length, uint8_t dst = 0) {
   return s;
 }
 
+namespace {
+
 // Drifting receive clocks: every port its own offset inside +-100 ppm and a slow wander.
 void drift(Bench &b) {
   const double offset[kPorts] = {-95, 60, 100, -40, 15, -100, 85, -70};
   for (int p = 0; p < kPorts; p++) b.set_ppm(p, offset[p] * 0.9, 8.0);
 }
+
+}  // namespace
 
 void bring_up(Bench &b) {
   drift(b);
@@ -40,6 +46,8 @@ void bring_up(Bench &b) {
   // No scenario crosses a second after this, so PPS_OUT must stay low.
   b.then([&b] { b.pps_check_from = b.now_tick; });
 }
+
+namespace {
 
 // Schedule with every gate open, started at the PTP time of bring-up.
 void open_schedule(Bench &b, uint32_t cycle = kCycle) {
@@ -1014,6 +1022,7 @@ struct StubLoop : Scenario {
 
 std::unique_ptr<Scenario> make_g2w_latency(bool full);
 std::unique_ptr<Scenario> make_g2w_close(bool full);
+std::unique_ptr<Scenario> make_rtag_guard(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
 
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
@@ -1040,6 +1049,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["sf_multicast"] = [](bool full) { return std::make_unique<SfMulticast>(full); };
   list["g2w_latency"] = make_g2w_latency;
   list["g2w_close"] = make_g2w_close;
+  list["rtag_guard"] = make_rtag_guard;
   list["ptp_host"] = ptp_host_scenario;
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
