@@ -78,6 +78,7 @@ Rules
 - A scheduled frame is dropped as late when the transmit MAC of its port has not reached it by ``release - 10``, or when the wire is still busy with another frame or its gap then, which is when the release is less than n + 20 ticks after the SFD of the frame before it, with n bytes after that SFD. A late drop is counted in place of a gate drop. The MAC reaches a frame one tick after the last FCS byte of a frame sent whole, and after a dropped or cut frame only once it has discarded that frame's words in the transmit FIFO, at one word a tick but never ahead of their arrival (``doc/units/tx_port.rst``, Discarding a dropped frame). The checker keeps one ``TransmitMac`` of the model per port, fed with the fates it chose in order of release and with the last frame seen at the pins.
 - Rate-constrained (classes 2 and 1): ``DROP_RATE`` if fewer than BAG ticks separate its recorded tick from that of the stream's last accepted frame.
 - Store and forward: dropped for a bad receive status or over its stream's maximum length (``DROP_LENGTH``). Admission drops it when its queue holds more than ``QUEUE_CAP`` cells or when no more than ``SCHED_RESERVE`` cells are free. A frame takes ceil((length - 4) / 64) cells. Otherwise it is sent whole on every port of its mask, stomped after an uncorrectable error.
+- Store-and-forward multicast (two or more of ports 0 to 7): the queue at admission is the multicast queue of the class, which holds an earlier multicast frame until its first copy has left. A copy may then be missing on one port alone if that port's own queue may have held ``QUEUE_CAP`` cells less one (the buffer's cap flag may be one scan round old) between the frame's end and its first copy on the wire. Such a copy counts in buffer register 0x11 and starts no lane. The host queue is not estimated.
 - Gates: the table of the bank in force, entries shorter than 64 ns taken as 64 ns, the list ending at its first zero interval or after entry 255, the last entry holding to the cycle end, and intervals cut at the cycle end. While no schedule runs every gate is open, and so is every gate of an empty list. The specification is silent on both, and the gate engine opens all gates while its timer is stopped.
 - Time: PTP time at tick t is the captured time plus the increment (with its 32-bit fraction) times the ticks since the capture. The cycle phase is (PTP time - cycle origin) mod cycle time, with the origin at the base time and later at each swap.
 - Swap: the windows change at the first cycle start at or after both the requested time and 32 us after the request reached the cycle timer. The gates change ``CT_DELAY`` ticks later and run the old table on the new cycle start until then. The tick of the request is bounded by the host write and 125 settling ticks, and a request whose two bounds give different cycle starts is not used.
@@ -229,7 +230,10 @@ Scenarios
      - no loss, order per queue
    * - ``sf_multicast``
      - 64-byte frames back to back on port 0 that miss its stream table, so they go to a ``DEFAULT_MASK`` of ports 1 to 7, which carry no other traffic. 300 frames, 1,600 in the full run
-     - every copy once on every port of the mask and in arrival order, and no drop at the queue cap or the reserve (port 0 buffer counters 0x11 and 0x12). The checker's admission estimate comes from the copies seen at the pins and would accept a drop at a queue that the switch let fill, so the scenario holds every frame to the model's bound for egress ports that serve only this port (``dedicated_egress_occupancy``, at most 13 cells a queue here). The bound lets each copy start up to 1,000 ticks after the frame's last byte at the receive pins, or back to back behind the copy before it. The 1,000 ticks are a loose figure of the model, not of the specification. At 3d55ee5 (RTL of 7ae763c) port 0 drops 114 of 300 frames at the queue cap (858 of 1,600 in the full run), and each dropped frame loses its copy on all seven ports, so the scenario is a known failure (design review row 12). With the same frames sent at a quarter of the line rate, in a one-off run that was not committed, all 2,100 copies left and the scenario passed. A second case with one port of the mask oversubscribed is not built, because the specification does not say how a multicast frame is admitted when only some of its queues are at the cap
+     - every copy once on every port of the mask and in arrival order, and no drop at the queue cap or the reserve (port 0 buffer counters 0x11 and 0x12). The checker's admission estimate comes from the copies seen at the pins and would accept a drop at a queue that the switch let fill, so the scenario holds every frame to the model's bound for egress ports that serve only this port (``dedicated_egress_occupancy``, at most 13 cells a queue here). The bound lets each copy start up to 1,000 ticks after the frame's last byte at the receive pins, or back to back behind the copy before it. The 1,000 ticks are a loose figure of the model, not of the specification. At 3d55ee5 (RTL of 7ae763c) port 0 drops 114 of 300 frames at the queue cap (858 of 1,600 in the full run), and each dropped frame loses its copy on all seven ports, so the scenario is a known failure (design review row 12). With the same frames sent at a quarter of the line rate, in a one-off run that was not committed, all 2,100 copies left and the scenario passed. The case with one port of the mask oversubscribed is ``mc_loaded_port``
+   * - ``mc_loaded_port``
+     - port 3 sends 160 tagged 64-byte frames back to back to all seven other ports (480 in the full run). Starting at a phase set by the seed, port 2 sends a 1,000-byte frame to port 1 once every 12 of them, so port 1 carries twice its line rate. The full run loads port 5 from port 6 in the same way
+     - every copy once, whole and in arrival order on each port that is not loaded. On a loaded port a copy may be missing only if at least ``QUEUE_CAP`` - 1 copies of earlier frames were still to leave that port at its last byte, and the port must fall behind by the join limit (1,536 ticks). Port 3's buffer counters must read 160 frames queued (0x10), the copies missing on loaded ports as drops at the cap (0x11) and no drop for the reserve. On the RTL of cf42b92 seeds 1 to 4 lose 16 to 22 whole frames on every port of the mask, and counter 0x10 reads 138 to 144. In the full run 69 to 126 copies are lost on each idle port
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release

@@ -966,6 +966,7 @@ CounterEvents frame_counts(const Fate &f, const Arrival &a) {
   one(counter_addr(in, kUnitBuffer, 0x10), forwarded);
   if (f.drop == kDropRxStatus) add(counter_addr(in, kUnitBuffer, 0x10), 0, 1);
   one(counter_addr(in, kUnitBuffer, 0x11), f.drop == kDropQueueCap);
+  for (int e = 0; e < kPorts; e++) one(counter_addr(in, kUnitBuffer, 0x11), f.port[e].drop == kDropQueueCap);
   one(counter_addr(in, kUnitBuffer, 0x12), f.drop == kDropReserve);
   one(counter_addr(in, kUnitBuffer, 0x13), classifier_drop);
   if (f.status_bad && !classifier_drop) add(counter_addr(in, kUnitBuffer, 0x13), 0, 1);
@@ -979,9 +980,10 @@ CounterEvents frame_counts(const Fate &f, const Arrival &a) {
   }
 
   // FABRIC AND TRANSMIT
-  // Every lane of a forwarded frame is started, also where the transmit port drops it.
+  // Every lane of a forwarded frame is started, also where the transmit port drops it, but not a lane whose
+  // copy was dropped alone at its queue cap.
   for (int e = 0; e <= kFabricHost; e++) {
-    if (!forwarded || !((f.mask >> e) & 1)) continue;
+    if (!forwarded || !((f.mask >> e) & 1) || (e < kPorts && f.port[e].drop == kDropQueueCap)) continue;
     one(counter_addr(e, kUnitFabric, f.sched ? 0x00 : 0x01), true);
   }
   for (int e = 0; e < kPorts; e++) {

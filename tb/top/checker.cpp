@@ -223,20 +223,22 @@ struct Checker {
     bool certain, possible;
   };
 
-  Hold holds(const RxItem &g, int egress, int64_t lo, int64_t hi, bool admitted) const {
+  // With first set, the frame is held only until its first copy has left, as on a multicast queue.
+  Hold holds(const RxItem &g, int egress, int64_t lo, int64_t hi, bool admitted, bool first = false) const {
     int64_t from = g.sfd_fs;
     int64_t until_early, until_late;
     if (!admitted) {
       until_early = until_late = g.end_fs;
     } else {
-      int64_t last_end = 0;
+      int64_t last_end = first ? INT64_MAX : 0;
       auto it = tx_of_id.find(g.id);
       bool any = false;
       if (it != tx_of_id.end())
         for (int t : it->second) {
           const TxRecord &r = b.tx[size_t(t)];
           if (egress >= 0 && r.port != egress) continue;
-          last_end = std::max(last_end, r.sfd_fs + int64_t(r.bytes.size()) * kTickFs);
+          int64_t end = r.sfd_fs + int64_t(r.bytes.size()) * kTickFs;
+          last_end = first ? std::min(last_end, end) : std::max(last_end, end);
           any = true;
         }
       if (!any) return {false, g.sfd_fs < hi};
@@ -247,43 +249,60 @@ struct Checker {
     return {queued <= lo && until_early > hi, from < hi && until_late > lo};
   }
 
-  Admit admission_of(const RxItem &item, const Fate &f, int *reason) const {
-    int64_t lo = item.sfd_fs + int64_t(kDecideLoTicks) * kTickFs;
-    int64_t hi = item.sfd_fs + int64_t(kDecideHiTicks) * kTickFs;
-    const PortConfig &pc = m.port[item.port];
-    Admit result = Admit::kAdmit;
-    *reason = kDropNone;
+  static bool multicast(unsigned mask) { return __builtin_popcount(mask & 0xFF) >= 2; }
 
-    Occupancy all;
-    unsigned held_lo = 0, held_hi = 0;
-    std::array<Occupancy, kPorts> queue{};
+  // Earlier frames of the same ingress port with a chosen fate, latest first.
+  void each_earlier(const RxItem &item, const std::function<void(const RxItem &, const Fate &)> &visit) const {
     int scanned = 0;
     for (int s = item.slot - 1; s >= 0 && scanned < 4000; s--) {
       const RxItem &g = b.items[size_t(s)];
       if (g.port != item.port || g.clock_stop || !g.started) continue;
       scanned++;
       auto c = chosen.find(g.slot);
-      if (c == chosen.end()) continue;
-      const Fate &gf = c->second;
+      if (c != chosen.end()) visit(g, c->second);
+    }
+  }
+
+  // A frame to two or more ports is admitted against the multicast queue of its class, which holds it until
+  // its joined start, and not against the queues of its lanes.
+  Admit admission_of(const RxItem &item, const Fate &f, int *reason) const {
+    int64_t lo = item.sfd_fs + int64_t(kDecideLoTicks) * kTickFs;
+    int64_t hi = item.sfd_fs + int64_t(kDecideHiTicks) * kTickFs;
+    const PortConfig &pc = m.port[item.port];
+    Admit result = Admit::kAdmit;
+    *reason = kDropNone;
+    bool joined = multicast(f.mask);
+
+    Occupancy all, group;
+    unsigned held_lo = 0, held_hi = 0;
+    std::array<Occupancy, kPorts> queue{};
+    each_earlier(item, [&](const RxItem &g, const Fate &gf) {
       unsigned cells = frame_cells(unsigned(g.bytes.size()));
       bool admitted = gf.drop == kDropNone;
       Hold any = holds(g, -1, lo, hi, admitted);
       if (any.certain) held_lo += cells;
       if (any.possible) held_hi += cells;
-      if (!admitted || gf.sched || gf.tclass != f.tclass) continue;
+      if (!admitted || gf.sched || gf.tclass != f.tclass) return;
+      if (joined) {
+        if (!multicast(gf.mask)) return;
+        Hold h = holds(g, -1, lo, hi, true, true);
+        if (h.certain) group.queue_lo += cells;
+        if (h.possible) group.queue_hi += cells;
+        return;
+      }
       for (int e = 0; e < kPorts; e++) {
-        if (!((gf.mask >> e) & 1) || !((f.mask >> e) & 1)) continue;
+        if (!((gf.mask >> e) & 1) || !((f.mask >> e) & 1) || gf.port[e].drop == kDropQueueCap) continue;
         Hold h = holds(g, e, lo, hi, true);
         if (h.certain) queue[e].queue_lo += cells;
         if (h.possible) queue[e].queue_hi += cells;
       }
-    }
+    });
     all.free_lo = held_hi >= kCells ? 0 : kCells - held_hi;
     all.free_hi = held_lo >= kCells ? 0 : kCells - held_lo;
 
     for (int e = 0; e < kPorts; e++) {
-      if (!((f.mask >> e) & 1)) continue;
-      Occupancy o = queue[e];
+      if (!((f.mask >> e) & 1) || (joined && e != __builtin_ctz(f.mask & 0xFF))) continue;
+      Occupancy o = joined ? group : queue[e];
       o.free_lo = all.free_lo;
       o.free_hi = all.free_hi;
       int why = kDropNone;
@@ -298,6 +317,33 @@ struct Checker {
       }
     }
     return result;
+  }
+
+  // A copy of a multicast frame that does not join goes to its lane's own queue and is dropped there alone at
+  // the cap. A missing copy is allowed where that queue may have held the cap, less one cell for the age of the
+  // buffer's cap flag, from the frame's end to its first copy on the wire.
+  bool lane_drops(const RxItem &item, const Fate &f, const std::array<std::vector<int>, kPorts> &obs, Fate &out) const {
+    if (f.sched || f.drop || !multicast(f.mask)) return false;
+    int64_t lo = item.end_fs, hi = INT64_MAX;
+    for (auto &v : obs)
+      for (int t : v) hi = std::min(hi, b.tx[size_t(t)].sfd_fs);
+    const PortConfig &pc = m.port[item.port];
+    out = f;
+    bool any = false;
+    for (int e = 0; e < kPorts; e++) {
+      if (!((f.mask >> e) & 1) || !obs[e].empty()) continue;
+      unsigned queue = 0;
+      each_earlier(item, [&](const RxItem &g, const Fate &gf) {
+        if (gf.drop || gf.sched || gf.tclass != f.tclass || !((gf.mask >> e) & 1) || gf.port[e].drop == kDropQueueCap)
+          return;
+        if (holds(g, e, lo, hi, true).possible) queue += frame_cells(unsigned(g.bytes.size()));
+      });
+      if (queue + 1 < pc.cap) continue;
+      out.port[e] = PortExpect{};
+      out.port[e].drop = kDropQueueCap;
+      any = true;
+    }
+    return any;
   }
 
   // DISTURBANCES
@@ -472,6 +518,8 @@ struct Checker {
           continue;
         }
         variants.push_back(f);
+        Fate split;
+        if (lane_drops(item, f, obs, split)) variants.push_back(split);
         if (adm == Admit::kEither) {
           variants.push_back(dropped);
           admission_either++;

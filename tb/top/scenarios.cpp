@@ -1023,6 +1023,7 @@ struct StubLoop : Scenario {
 std::unique_ptr<Scenario> make_g2w_latency(bool full);
 std::unique_ptr<Scenario> make_g2w_close(bool full);
 std::unique_ptr<Scenario> make_rtag_guard(bool full);
+std::unique_ptr<Scenario> make_mc_loaded_port(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
 
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
@@ -1050,6 +1051,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["g2w_latency"] = make_g2w_latency;
   list["g2w_close"] = make_g2w_close;
   list["rtag_guard"] = make_rtag_guard;
+  list["mc_loaded_port"] = make_mc_loaded_port;
   list["ptp_host"] = ptp_host_scenario;
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
