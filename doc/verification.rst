@@ -248,6 +248,9 @@ Scenarios
    * - ``time_step``
      - steps of +1.2 ms, -1.2 ms and +35 us while scheduled frames wait for release
      - frames in flight leave on their release, windows follow the new time
+   * - ``short_cycle_open``
+     - a 5 us cycle of three entries on every port with class 0 open in all three (``{0x0F, 1,000}``, ``{0x07, 2,000}``, ``{0x0F, 2,000}``), enabled 36 us before its first cycle and run for 40 us before traffic. Ports 1, 3 and 5 each send one class 0 frame to port 6 per round, of 1,000, 1,200 and 1,518 bytes, at random phases, with ten cycles after the last arrival. 3 rounds, 12 in the full run, then ``SCHED_CTRL`` is cleared
+     - every frame leaves port 6 while the schedule runs, at most one cycle time plus ``G2W_TICKS`` after it was queued (250 ticks after its last byte) and the wire was free. Fabric counter 0x01 and transmit counter 0x00 of port 6 are read before the schedule is cleared
    * - ``qspi_first``
      - read ID as the first transaction after power-up, then a status command and register accesses
      - first read answered with 0xA5 and the ID

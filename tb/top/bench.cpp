@@ -135,6 +135,18 @@ void Bench::power_up(double reset_ns) {
   op(std::move(o));
 }
 
+// Drifting receive clocks, reset, the first ID read and the PTP time set. No scenario crosses a second
+// after this, so PPS_OUT must stay low.
+void Bench::power_on(const double (&offsets)[kPorts], double wander, uint64_t epoch_ns) {
+  for (int p = 0; p < kPorts; p++) set_ppm(p, offsets[p], wander);
+  power_up();
+  wait_ns(2000);
+  wait_ready();
+  expect_reg(kRegId, kIdValue, 0xFFFFFFFF, "ID after power-up");
+  set_time(epoch_ns);
+  then([this] { pps_check_from = now_tick; });
+}
+
 void Bench::wait_ready(int polls) {
   status([this, polls](const HostResult &r) {
     if (r.status[0] & 1) return;
@@ -181,6 +193,7 @@ void Bench::capture_time(std::function<void()> done) {
     a.incr_ns = incr_ns;
     a.incr_frac = incr_frac;
     model.time().anchor(tick, a);
+    captured_tick = tick;
     char text[160];
     std::snprintf(text, sizeof text, "time captured: tick %llu at PTP %llu ns", (unsigned long long)tick,
                   (unsigned long long)a.ns);

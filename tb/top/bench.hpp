@@ -195,6 +195,7 @@ class Bench {
 
   // BRING-UP AND TIME
   void power_up(double reset_ns = 1000);
+  void power_on(const double (&offsets)[kPorts], double wander, uint64_t epoch_ns);
   void wait_ready(int polls = 200);
   void set_time(uint64_t ns);
   void capture_time(std::function<void()> done = {});
@@ -231,6 +232,7 @@ class Bench {
   std::deque<HostOp> *sink = nullptr;
   std::map<uint32_t, uint32_t> counter_values;
   uint32_t incr_ns = 8, incr_frac = 0;
+  uint64_t captured_tick = 0;        // tick of the last TIME_CAPTURE
   void set_increment(uint32_t ns, uint32_t frac);
 
   // PPS, INTERRUPT AND MDIO
@@ -274,6 +276,16 @@ class Bench {
     return item.at_tick ? edge_fs(item.target_tick) + item.target_fs : item.target_fs;
   }
 };
+
+// Tagged test frame of a stream, the last byte of its destination address naming the egress port.
+inline FrameSpec stream_frame(unsigned vid, unsigned pcp, unsigned length, int dest) {
+  FrameSpec s;
+  s.vid = vid;
+  s.pcp = pcp;
+  s.length = length;
+  s.dst_port = uint8_t(dest);
+  return s;
+}
 
 // Post-run comparison of the pins against the model, returns the number of failures.
 int check_run(Bench &b);

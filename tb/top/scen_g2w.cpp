@@ -49,15 +49,6 @@ constexpr int kIngress = 1, kSchedEgress = 5, kShortEgress = 6, kLongEgress = 7;
 // started at most 100 ticks before it or so soon after it that both ask for their first words together.
 constexpr int64_t kJustStartedTicks = 100, kStartedAfterTicks = 8, kCutThroughAfterTicks = 16;
 
-FrameSpec g2w_frame(unsigned vid, unsigned pcp, unsigned length, int dest) {
-  FrameSpec s;
-  s.vid = vid;
-  s.pcp = pcp;
-  s.length = length;
-  s.dst_port = uint8_t(dest);
-  return s;
-}
-
 uint64_t open_port7(int round) { return uint64_t(int64_t(kOpen6) - kLongLead[round]); }
 
 // One 64-byte frame to port 6, with what the probe and the pins show for it.
@@ -144,11 +135,11 @@ class G2wBase : public Scenario {
         uint64_t round = first + (uint64_t(c) * kRounds + uint64_t(r)) * kRoundTicks;
         bool loaded = c > 0;
         if (loaded)
-          b.send_at_tick(kIngress, g2w_frame(kVidLong, 0, kLongLen, kLongEgress), round + kLongSfd, subtick(b.rng))
+          b.send_at_tick(kIngress, stream_frame(kVidLong, 0, kLongLen, kLongEgress), round + kLongSfd, subtick(b.rng))
               .tag = "long";
         // one frame in four arrives after the opening, so its grant is not tied to a gate update
         uint64_t short_sfd = round + kShortSfd + short_gap(b.rng) + (late(b.rng) == 0 ? kLateShort : 0);
-        RxItem &item = b.send_at_tick(kIngress, g2w_frame(kVidShort, 0, kShortLen, kShortEgress), short_sfd,
+        RxItem &item = b.send_at_tick(kIngress, stream_frame(kVidShort, 0, kShortLen, kShortEgress), short_sfd,
                                       subtick(b.rng));
         item.tag = loaded ? "short" : "short idle";
         item.guard = close;
@@ -159,7 +150,7 @@ class G2wBase : public Scenario {
         s.round_tick = round;
         shorts.push_back(s);
         if (loaded)
-          b.send_at_tick(kIngress, g2w_frame(kVidSched, 7, kSchedLen, kSchedEgress),
+          b.send_at_tick(kIngress, stream_frame(kVidSched, 7, kSchedLen, kSchedEgress),
                          short_sfd + kShortLen + kWireOverhead + sched_gap(b.rng), subtick(b.rng))
               .tag = "scheduled";
       }

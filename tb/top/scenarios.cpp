@@ -1014,6 +1014,7 @@ struct StubLoop : Scenario {
 
 std::unique_ptr<Scenario> make_g2w_latency(bool full);
 std::unique_ptr<Scenario> make_g2w_close(bool full);
+std::unique_ptr<Scenario> make_short_cycle_open(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
 
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
@@ -1040,6 +1041,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["sf_multicast"] = [](bool full) { return std::make_unique<SfMulticast>(full); };
   list["g2w_latency"] = make_g2w_latency;
   list["g2w_close"] = make_g2w_close;
+  list["short_cycle_open"] = make_short_cycle_open;
   list["ptp_host"] = ptp_host_scenario;
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
