@@ -71,7 +71,7 @@ struct ShortCycleOpen : Scenario {
       b.model.sched_disable(r.tick_start, r.tick_end + 125);
     });
 
-    b.then([this, &b] { wait_for_copies(b, 40); });
+    b.then([this, &b] { wait_for_copies(b, 0, 0); });
     b.drain();
     b.then([this, &b] { evaluate(b); });
     b.read_counters({kIngress[0], kIngress[1], kIngress[2], kEgress});
@@ -99,14 +99,16 @@ struct ShortCycleOpen : Scenario {
     b.wait_tick(last + uint64_t(kWaitCycles) * kCycleTicks);
   }
 
-  // With the schedule off, every held frame leaves within a few frame times. The drain alone does not
-  // wait for them, because it only watches the receive side and the last copy seen.
-  void wait_for_copies(Bench &b, int polls) {
+  // With the schedule off, every held frame leaves within its own frame time, under 15 us. The drain
+  // alone does not wait for them, because it only watches the receive side and the last copy seen. A
+  // frame that the buffer dropped never comes, so the wait ends after 20 us without a new copy.
+  void wait_for_copies(Bench &b, size_t seen_before, int quiet_polls) {
     size_t seen = 0;
     for (const TxRecord &r : b.tx) seen += r.port == kEgress;
-    if (seen >= sent.size() || polls <= 0) return;
+    if (seen != seen_before) quiet_polls = 0;
+    if (seen >= sent.size() || quiet_polls >= 4) return;
     b.wait_ns(5000);
-    b.then([this, &b, polls] { wait_for_copies(b, polls - 1); });
+    b.then([this, &b, seen, quiet_polls] { wait_for_copies(b, seen, quiet_polls + 1); });
   }
 
   void evaluate(Bench &b) {
