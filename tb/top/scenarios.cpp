@@ -1015,6 +1015,7 @@ struct StubLoop : Scenario {
 std::unique_ptr<Scenario> make_g2w_latency(bool full);
 std::unique_ptr<Scenario> make_g2w_close(bool full);
 std::unique_ptr<Scenario> make_short_cycle_open(bool full);
+std::unique_ptr<Scenario> make_step_at_wrap(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
 
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
@@ -1042,6 +1043,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["g2w_latency"] = make_g2w_latency;
   list["g2w_close"] = make_g2w_close;
   list["short_cycle_open"] = make_short_cycle_open;
+  list["step_at_wrap"] = make_step_at_wrap;
   list["ptp_host"] = ptp_host_scenario;
   list["diag"] = [](bool) { return std::make_unique<Diag>(true); };
   list["no_schedule"] = [](bool) { return std::make_unique<Diag>(false); };
