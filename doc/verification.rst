@@ -252,7 +252,7 @@ Scenarios
      - a 5 us cycle of three entries on every port with class 0 open in all three (``{0x0F, 1,000}``, ``{0x07, 2,000}``, ``{0x0F, 2,000}``), enabled 36 us before its first cycle and run for 40 us before traffic. Ports 1, 3 and 5 each send one class 0 frame to port 6 per round, of 1,000, 1,200 and 1,518 bytes, at random phases, with ten cycles after the last arrival. 3 rounds, 12 in the full run, then ``SCHED_CTRL`` is cleared
      - every frame leaves port 6 while the schedule runs, at most one cycle time plus ``G2W_TICKS`` after it was queued (250 ticks after its last byte) and the wire was free. Fabric counter 0x01 and transmit counter 0x00 of port 6 are read before the schedule is cleared
    * - ``step_at_wrap``
-     - a 10 us cycle on every port with the table ``{0x07, 3,000}``, ``{0x08, 4,000}``, ``{0x00, 1,000}``, ``{0x08, 2,000}``. Each port sends scheduled frames (window 1,000 to 7,000 ns) to the next port and class 0 frames to the one after, at random phases. Six steps of 498 cycle times and a part, then six SETs, each placed so that its take-over comes 5 to 15 ticks before a cycle end of the new grid. The full run places 21 of each from 2 ticks after a cycle end to 300 ticks before it, with 3 cycles of traffic after each
+     - a 10 us cycle on every port with the table ``{0x07, 3,000}``, ``{0x08, 4,000}``, ``{0x00, 1,000}``, ``{0x08, 2,000}``. Each port sends scheduled frames (window 1,000 to 7,000 ns) to the next port and class 0 frames to the one after, at random phases. Five steps of 498 cycle times and a part, then five SETs, each placed so that its take-over comes 6 to 14 ticks before a cycle end of the new grid. The full run places 21 of each from 2 ticks after a cycle end to 300 ticks before it, with 3 cycles of traffic after each
      - from the specification's bound of 349 ticks after the change lands, every scheduled frame released where class 3 is open leaves on its release tick and every other one is dropped. Transmit counter 0x02 of every port counts the drops
    * - ``qspi_first``
      - read ID as the first transaction after power-up, then a status command and register accesses
@@ -642,7 +642,7 @@ Gate engine at short cycles and cycle ends
 
 ``step_at_wrap`` places the take-over of the cycle timer near a cycle end of the new grid. A SET lands with its own value, and its take-over comes 79 ticks later (``doc/units/time.rst``, Bound after a step or SET), so the SET value alone fixes the phase of the take-over. A step is added to the time where it lands, so the scenario starts the write of ``STEP_GO`` at a planned tick and computes the step for a landing 78 ticks later. The landing is not specified. The 78 ticks were measured with this scenario, as the landing at which steps fail at the same places before a cycle end as SETs do. If the take-over moves, the places move with it.
 
-The testbench cannot see the tick J at which a step or SET lands. It takes the tick of the ``TIME_CAPTURE`` that follows less the 16 ticks of the official lag as the latest J, and checks releases from 349 ticks after that. Frames are sent only after the capture has been read, so the first release checked comes 471 to 479 ticks after the latest J, and the 122 to 130 ticks after the bound go unchecked. The gates while an engine seeks are not checked either. Frames whose arrival or release lies within 3 ticks of a window or gate edge, and frames whose gate would cut them, are left to the model.
+The testbench cannot see the tick J at which a step or SET lands. It takes the tick of the ``TIME_CAPTURE`` that follows less the 16 ticks of the official lag as the latest J, and checks releases from 349 ticks after that. The frames of a case are placed before its write, on the time expected after the change, with their first releases 349 ticks after the latest J that the runs have shown (100 ticks after the planned write, against 89 to 96 seen). The first release checked then comes 353 to 361 ticks after the latest J. The gates while an engine seeks are not checked. Frames whose arrival or release lies within 3 ticks of a window or gate edge, and frames whose gate would cut them, are left to the model.
 
 .. list-table::
    :header-rows: 1
@@ -654,10 +654,10 @@ The testbench cannot see the tick J at which a step or SET lands. It takes the t
      - fails. Of 9 frames only the first 1,000-byte one leaves while the schedule runs. The 1,200 and 1,518-byte frames, and the 1,000-byte frames queued behind them, leave only after ``SCHED_CTRL`` is cleared, and port 6 reads 1 fabric start and 1 frame sent for 9 (22 s)
      - the same 8 frames held on every seed. The full run holds 15 of 36 frames, and the held frames fill the queues of their ports, so 20 more are dropped at ``QUEUE_CAP`` (45 s)
    * - ``step_at_wrap``
-     - fails on all 12 cases. On every port the frames released from 472 to 860 ticks after the latest J, where class 3 is open, are dropped for their closed gate (103 frames after the steps, 102 after the SETs), and transmit counter 0x02 reads 37 to 46 against 15 to 21 (49 s)
-     - every case fails on every seed, with 14 to 19 frames each. The full run fails for steps and SETs alike at 5 to 15 ticks before the cycle end and passes at -2 to 4 and 16 to 300 (2 min 46 s)
+     - fails on all 10 cases. On every port the frames released from 458 to 863 ticks after the latest J where class 3 is open are dropped for their closed gate (64 frames after the steps, 62 after the SETs). The releases before 458 ticks fall where class 3 is closed. Transmit counter 0x02 reads 24 to 40 against 13 to 23 (56 s)
+     - every case fails on every seed, with 10 to 15 frames each. The full run fails at 5 to 15 ticks before the cycle end and passes at -2 to 4 and 16 to 300, for steps and SETs alike (3 min 33 s). A step at 5 ticks fails on some runs and passes on others, so the place of a step is known to about a tick
 
-Two checks that the defects do not reach were seen to fail on one-off changes of the scenarios: the wait bound of ``short_cycle_open`` cut to 156 ticks (a 1,000-byte frame that waited 399 ticks on seed 3), and a ``STEP_GO`` write planned too close to its ``STEP_LO/HI`` write, which then started 58 ticks late (every step case, and none of those steps failed the gate check).
+Three checks that the defects do not reach were seen to fail on one-off changes of the scenarios: the wait bound of ``short_cycle_open`` cut to 156 ticks (a 1,000-byte frame that waited 399 ticks on seed 3), a ``STEP_GO`` write planned too close to its ``STEP_LO/HI`` write, which then started 58 ticks late (every step case, and none of those steps failed the gate check), and the latest landing that the traffic assumes cut to 80 ticks (every case, seen landed 89 to 96 ticks after the planned write).
 
 Carry cells
 -----------

@@ -193,7 +193,7 @@ void Bench::capture_time(std::function<void()> done) {
     a.incr_ns = incr_ns;
     a.incr_frac = incr_frac;
     model.time().anchor(tick, a);
-    captured_tick = tick;
+    captured = a;
     char text[160];
     std::snprintf(text, sizeof text, "time captured: tick %llu at PTP %llu ns", (unsigned long long)tick,
                   (unsigned long long)a.ns);

@@ -232,7 +232,7 @@ class Bench {
   std::deque<HostOp> *sink = nullptr;
   std::map<uint32_t, uint32_t> counter_values;
   uint32_t incr_ns = 8, incr_frac = 0;
-  uint64_t captured_tick = 0;        // tick of the last TIME_CAPTURE
+  TimeLine::Anchor captured;         // the last TIME_CAPTURE
   void set_increment(uint32_t ns, uint32_t frac);
 
   // PPS, INTERRUPT AND MDIO

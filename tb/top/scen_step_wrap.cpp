@@ -35,8 +35,12 @@ constexpr uint64_t kStepCycles = 498;
 constexpr uint64_t kTakeOverTicks = 79;
 constexpr uint64_t kStepLandTicks = 78;
 
+// The capture shows the landing by 89 to 96 ticks after the planned write. The traffic of a case
+// starts from 100 ticks after it plus the bound, and a case whose capture shows it later fails.
+constexpr uint64_t kLandedByTicks = 100;
+
 // Ticks from the take-over to the end of the cycle of the new grid, for each case.
-const std::vector<int> kOffsets = {5, 7, 9, 11, 13, 15};
+const std::vector<int> kOffsets = {6, 8, 10, 12, 14};
 const std::vector<int> kFullOffsets = {-2, 0, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 20, 30, 300};
 
 // A frame this close to a window or gate edge may fall on either side of it, because its recorded
@@ -119,7 +123,9 @@ struct StepAtWrap : Scenario {
     b.enable_schedule();
     b.guard_check = true;
 
-    b.then([this, &b] { traffic(b, warm_up, -1, b.now_tick + 300); });
+    b.then([this, &b] {
+      traffic(b, warm_up, -1, b.now_tick + 300, [&b](uint64_t tick) { return *b.model.time().ptp_ns(tick); });
+    });
     b.drain(kDrainNs);
     for (size_t i = 0; i < cases.size(); i++) {
       b.then([this, &b, i] { change_time(b, int(i)); });
@@ -134,36 +140,45 @@ struct StepAtWrap : Scenario {
   // CHANGE OF TIME
   // A SET lands with its own value, so its take-over phase follows from the value alone. A step is
   // added to the time at its landing, so it is computed for a write that starts at a planned tick.
+  // The traffic is placed before the write, on the time expected after it, so that the first releases
+  // come right after the bound.
   void change_time(Bench &b, int index) {
     Case &c = cases[size_t(index)];
     uint64_t planned = b.now_tick + 200;
-    uint64_t take_over = planned + kStepLandTicks + kTakeOverTicks;
-    uint64_t now_ns = b.model.time().ptp_ns(take_over).value_or(0);
-    if (!now_ns) {
+    auto old_ns = b.model.time().ptp_ns(planned + kStepLandTicks + kTakeOverTicks);
+    if (!old_ns) {
       b.fail("step_at_wrap: time unknown before the change of case " + std::to_string(index));
       return;
     }
     uint64_t place = kCycleNs - uint64_t(c.offset * kTickNs);
+    int64_t shift;                  // expected new time less the old one
     if (c.set) {
-      uint64_t cycles_ahead = (now_ns + 5000000 - kEpochNs) / kCycleNs + 1;
+      uint64_t cycles_ahead = (*old_ns + 5000000 - kEpochNs) / kCycleNs + 1;
       c.value = kEpochNs + cycles_ahead * kCycleNs + place - kTakeOverTicks * kTickNs;
+      shift = int64_t(c.value + kTakeOverTicks * kTickNs) - int64_t(*old_ns);
       b.write_block(kRegSetLo, {uint32_t(c.value), uint32_t(c.value >> 32)});
     } else {
-      uint64_t phase = (now_ns - kEpochNs) % kCycleNs;
+      uint64_t phase = (*old_ns - kEpochNs) % kCycleNs;
       c.value = kStepCycles * kCycleNs + (place + kCycleNs - phase) % kCycleNs;
+      shift = int64_t(c.value);
       b.write_block(kRegStepLo, {uint32_t(c.value), uint32_t(c.value >> 32)});
     }
     c.planned = planned;
+
+    uint64_t from = planned + kLandedByTicks + kBoundTicks - b.model.ct_delay;
+    traffic(b, c, index, from, [&b, shift](uint64_t tick) {
+      return uint64_t(int64_t(b.model.time().ptp_ns(tick).value_or(0)) + shift);
+    });
+
     b.wait_tick(planned);
     b.write(c.set ? kRegSetGo : kRegStepGo, 1, [&b, &c](const HostResult &r) {
       b.model.time().unknown(r.tick_start);
       c.write_tick = r.tick_start;
     });
-    b.capture_time([this, &b, index] {
-      Case &c = cases[size_t(index)];
-      c.landed_by = b.captured_tick - kOfficialLagTicks;
-      uint64_t from = std::max(b.now_tick + 60, c.landed_by + kBoundTicks - b.model.ct_delay + 1);
-      traffic(b, c, index, from);
+    // The capture holds for every tick from the landing on, so the model takes it from the latest landing.
+    b.capture_time([&b, &c] {
+      c.landed_by = b.captured.tick - kOfficialLagTicks;
+      b.model.time().anchor(c.landed_by, b.captured);
     });
   }
 
@@ -173,7 +188,7 @@ struct StepAtWrap : Scenario {
   // none is cut by its gate, because a copy cut inside its id cannot be told from another frame. The
   // stored frames of one port share a class 0 run of 375 ticks at their egress, so only every other
   // place carries one.
-  void traffic(Bench &b, Case &c, int index, uint64_t from) {
+  void traffic(Bench &b, Case &c, int index, uint64_t from, const std::function<uint64_t(uint64_t)> &ptp_at) {
     std::uniform_int_distribution<unsigned> sched_length(64, 160), stored_length(64, 160);
     std::bernoulli_distribution stored(0.5);
     std::uniform_int_distribution<uint64_t> gap(4, 150);
@@ -181,8 +196,7 @@ struct StepAtWrap : Scenario {
     uint64_t until = from + uint64_t(cycles) * kCycleTicks;
     for (int p = 0; p < kPorts; p++) {
       for (uint64_t tick = from + uint64_t(p) * 13; tick < until;) {
-        uint64_t ptp = b.model.time().ptp_ns(tick).value_or(0);
-        uint64_t phase = (ptp - kEpochNs) % kCycleNs;
+        uint64_t phase = (ptp_at(tick) - kEpochNs) % kCycleNs;
         unsigned length = sched_length(b.rng);
         uint64_t release_phase = (phase + b.model.ct_delay * kTickNs) % kCycleNs;
         bool in_window = phase >= kWindowOpen + 8 * kEdgeTicks &&
@@ -285,6 +299,12 @@ struct StepAtWrap : Scenario {
                     (unsigned long long)c.write_tick, (unsigned long long)c.landed_by, c.checked,
                     (long long)c.first_checked, c.failed, c.unchecked);
       b.info(text);
+      if (c.landed_by > c.planned + kLandedByTicks) {
+        std::snprintf(text, sizeof text, "step_at_wrap: %s of offset %d seen landed only %llu ticks after the planned "
+                      "write, after the %llu that its traffic assumes", c.set ? "SET" : "step", c.offset,
+                      (unsigned long long)(c.landed_by - c.planned), (unsigned long long)kLandedByTicks);
+        b.fail(text);
+      }
       if (!c.set && c.write_tick != c.planned && c.write_tick != c.planned + 1) {
         std::snprintf(text, sizeof text, "step_at_wrap: STEP_GO of offset %d written from tick %llu, not from the "
                       "planned %llu, so its take-over was not placed", c.offset, (unsigned long long)c.write_tick,
