@@ -117,7 +117,20 @@ struct ShortCycleOpen : Scenario {
       if (b.tx[t].port == kEgress)
         if (auto id = frame_id(b.tx[t].bytes)) tx_of[*id] = int(t);
 
+    // The report lists the last failure first, so the counters come before the frames.
     char text[320];
+    uint32_t expected = uint32_t(sent.size());
+    if (starts_enabled != expected) {
+      std::snprintf(text, sizeof text, "short_cycle_open: fabric counter 0x01 of port %d reads %u store-and-forward "
+                    "starts before the schedule was disabled, %u expected", kEgress, starts_enabled, expected);
+      b.fail(text);
+    }
+    if (sent_enabled != expected) {
+      std::snprintf(text, sizeof text, "short_cycle_open: transmit counter 0x00 of port %d reads %u frames sent before "
+                    "the schedule was disabled, %u expected", kEgress, sent_enabled, expected);
+      b.fail(text);
+    }
+
     int left_late = 0, held = 0;
     std::map<unsigned, uint64_t> worst_wait;
     for (const Sent &s : sent) {
@@ -167,17 +180,6 @@ struct ShortCycleOpen : Scenario {
                   left_late);
     b.info(text);
 
-    uint32_t expected = uint32_t(sent.size());
-    if (starts_enabled != expected) {
-      std::snprintf(text, sizeof text, "short_cycle_open: fabric counter 0x01 of port %d reads %u store-and-forward "
-                    "starts before the schedule was disabled, %u expected", kEgress, starts_enabled, expected);
-      b.fail(text);
-    }
-    if (sent_enabled != expected) {
-      std::snprintf(text, sizeof text, "short_cycle_open: transmit counter 0x00 of port %d reads %u frames sent before "
-                    "the schedule was disabled, %u expected", kEgress, sent_enabled, expected);
-      b.fail(text);
-    }
   }
 };
 

@@ -230,6 +230,8 @@ struct StepAtWrap : Scenario {
       if (auto id = frame_id(b.tx[t].bytes)) tx_of[*id].push_back(int(t));
       else anonymous[{b.tx[t].port, b.tx[t].sfd_tick}] = int(t);
 
+    // The report lists the last failure first, so the frames that show the gates go last.
+    std::vector<std::string> frame_errors;
     std::array<int, kPorts> gate_drops{}, gate_drops_either{};
     char text[400];
     for (const Scheduled &s : scheduled) {
@@ -279,7 +281,7 @@ struct StepAtWrap : Scenario {
                       "the new grid where class 3 is open, %s%s", egress, what, c.offset, item.id, item.port,
                       (unsigned long long)release, (unsigned long long)(release - c.landed_by),
                       (unsigned long long)release_phase, copies.empty() ? "did not leave" : "left at", seen.c_str());
-        b.fail(text);
+        frame_errors.push_back(text);
       } else if (!open) {
         gate_drops[size_t(egress)]++;
         if (!copies.empty()) {
@@ -287,7 +289,7 @@ struct StepAtWrap : Scenario {
           std::snprintf(text, sizeof text, "step_at_wrap: %s (offset %d), frame %u from port %d released at tick %llu, "
                         "phase %llu ns of the new grid where class 3 is closed, left port %d", what, c.offset, item.id,
                         item.port, (unsigned long long)release, (unsigned long long)release_phase, b.tx[size_t(copies[0])].port);
-          b.fail(text);
+          frame_errors.push_back(text);
         }
       }
     }
@@ -327,6 +329,7 @@ struct StepAtWrap : Scenario {
         b.fail(text);
       }
     }
+    for (const std::string &e : frame_errors) b.fail(e);
   }
 };
 
