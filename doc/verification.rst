@@ -638,7 +638,7 @@ Gate engine at short cycles and cycle ends
 
 ``short_cycle_open`` and ``step_at_wrap`` check two rules of the gate engine (specification, Gate engine) at the pins and in the counters, apart from the model, because the model reports the gates and the four-entry look-ahead of the same rules and would pass a design that shared a fault with it.
 
-``short_cycle_open`` keeps class 0 open in every entry of a 5 us cycle, so its look-ahead must admit a frame of any size. A frame counts as ready 250 ticks after its last byte at the receive pins, or when the copy before it on port 6 has left with its gap. It must then leave within one cycle time, ``G2W_TICKS`` and its preamble (704 ticks), and before ``SCHED_CTRL`` is cleared.
+``short_cycle_open`` keeps class 0 open in every entry of a 5 us cycle, so its look-ahead must admit a frame of any size. A frame counts as ready 250 ticks after its last byte at the receive pins, or when the copy before it on port 6 has left with its gap. It must then leave within one cycle time, ``G2W_TICKS`` and its preamble (704 ticks), and before ``SCHED_CTRL`` is cleared. Note that a report to the end of the next cycle gives at most two cycle times of room, 1,250 ticks here, while the guard band needs 1,626 ticks for a 1,518-byte frame started ``G2W_TICKS`` ahead. The scenario therefore holds the design to the rule that a class open all cycle admits a frame of any size, which the report to the next cycle end alone does not meet for cycles under about 6.5 us.
 
 ``step_at_wrap`` places the take-over of the cycle timer near a cycle end of the new grid. A SET lands with its own value, and its take-over comes 79 ticks later (``doc/units/time.rst``, Bound after a step or SET), so the SET value alone fixes the phase of the take-over. A step is added to the time where it lands, so the scenario starts the write of ``STEP_GO`` at a planned tick and computes the step for a landing 78 ticks later. The landing is not specified. The 78 ticks were measured with this scenario, as the landing at which steps fail at the same places before a cycle end as SETs do. If the take-over moves, the places move with it.
 
