@@ -22,7 +22,7 @@ We chose DPI-C with the model and the scenarios in C++ for three reasons:
      - Behaviour
    * - Receive source
      - ``rgmii_rx_bfm.sv``
-     - PHY clock at 8 ns times (1 + ppm), ppm set per port and wandering inside +-100. Data is launched on the PHY's edges and RXC follows a quarter period later (RGMII-ID), so data is centred on both edges. Seven preamble bytes, SFD, frame, at least 12 idle bytes. RX_ER at a chosen byte, and a clock stop inside a frame or between frames
+     - PHY clock at 8 ns times (1 + ppm), ppm set per port and wandering inside +-100. Data is launched on the PHY's edges and RXC follows a quarter period later (RGMII-ID), so data is centred on both edges. Seven preamble bytes, SFD, frame, at least 12 idle bytes. RX_ER at a chosen byte, and a clock stop inside a frame or between frames. A frame can be placed with its SFD on a chosen femtosecond, which needs a clock without wander: the source then holds RXC low once between frames, for less than one period, to move its clock grid
    * - Transmit monitor
      - ``rgmii_tx_mon.sv``
      - samples TXD on both edges of TXC, checks the preamble (seven 0x55) and the SFD, records TX_ER inside and outside frames, and reports each frame with the time and tick of the TXC edge that sampled its SFD
@@ -281,6 +281,9 @@ Scenarios
    * - ``mdio``
      - reads and writes on both masters, a read of an address that no PHY answers, a frame on each master at once, a start while busy, and operations 00 and 11
      - each frame at the PHY pins against the one the host started, turnaround and bus timing, read data through QSPI against the PHY's register, 0xFFFF from the absent PHY, busy set by a start, no frame for a dropped or ignored start
+   * - ``ppm_fast_sched``
+     - every receive clock 100 ppm fast, bursts of 20 scheduled 64-byte frames back to back from port 2 to port 6 with the 12-byte gap, one burst a 40 us cycle with its first SFD placed 1 us into the cycle. The SFDs slide 67.2 ps a frame against the ticks, and the first SFD is placed so that the SFD of a chosen frame is the first to cross a tick edge, 33.6 ps from it on either side, so that frame arrives 83 ticks after the one before it. 3 bursts, 12 in the full run, with the crossing at frames 1 to 19
+     - the crossing at the planned frame, every frame once on port 6, whole, latency at most 2 us and its variation at most 100 ns, at least n + 20 ticks between SFDs on port 6, transmit counters 0x00, 0x02 and 0x03 of port 6 and stream hits of port 2
 
 802.1CB scenarios
 -----------------

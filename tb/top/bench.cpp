@@ -492,6 +492,26 @@ extern "C" int tb_idle(long long now) {
   return (now - bench->last_tx_fs) >= bench->current.arg ? 1 : 0;
 }
 
+// A frame starts on its receive clock's own grid, 12 idle cycles or more after the previous work. To put
+// an SFD on a chosen femtosecond the grid is moved once, by holding RXC low for less than one period
+// between frames, which is far below the 64-tick clock-loss limit.
+static int64_t exact_pause(Bench &b, int port, const RxItem &item, int64_t now) {
+  if (b.ppm_wander[port] != 0) {
+    b.fail("port " + std::to_string(port) + ": a frame placed exactly needs a receive clock without wander");
+    return 0;
+  }
+  int64_t quarter = std::llround(2.0e6 * (1.0 + b.ppm(port, now) * 1.0e-6));
+  int64_t period = 4 * quarter;
+  int64_t start = b.item_target_fs(item) - (item.preamble * 4 + 1) * quarter;
+  int64_t lead = start - now - 12 * period;
+  if (lead < 0) {
+    b.fail("port " + std::to_string(port) + ": frame " + std::to_string(item.id) +
+           " cannot be placed exactly, its receive source is busy until too late");
+    return 0;
+  }
+  return lead % period;
+}
+
 extern "C" int tb_rx_next(int port, long long tick, long long tick_fs, long long now, unsigned char *data, int *length,
                           long long *target_fs, int *preamble, int *er_at, int *stop_at, long long *stop_fs, int *slot) {
   if (!bench || bench->rx_queue[port].empty()) {
@@ -500,6 +520,15 @@ extern "C" int tb_rx_next(int port, long long tick, long long tick_fs, long long
   }
   note_time(tick, tick_fs, now);
   RxItem &item = bench->items[bench->rx_queue[port].front()];
+  if (item.exact && !item.aligned && !item.clock_stop) {
+    item.aligned = true;
+    int64_t pause = exact_pause(*bench, port, item, now);
+    if (pause > 0) {
+      *slot = -1;
+      *stop_fs = pause;
+      return 2;
+    }
+  }
   bench->rx_queue[port].pop_front();
   item.taken = true;
   *slot = item.slot;
@@ -527,6 +556,7 @@ extern "C" void tb_rx_sfd(int, int slot, long long time_fs, long long tick, long
 }
 
 extern "C" void tb_rx_done(int, int slot, int sent, long long now) {
+  if (slot < 0) return;
   RxItem &item = bench->items[size_t(slot)];
   item.done = true;
   item.sent = unsigned(sent);

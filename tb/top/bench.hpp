@@ -90,6 +90,8 @@ struct RxItem {
   bool at_tick = false;
   uint64_t target_tick = 0;
   int64_t target_fs = 0;            // absolute, or offset from the target tick
+  bool exact = false;               // SFD on its target to the femtosecond, needs a steady clock
+  bool aligned = false;             // the receive clock has been shifted for it
   int preamble = 7;
   int er_at = -1;
   int stop_at = -1;

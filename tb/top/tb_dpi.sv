@@ -60,8 +60,12 @@ package tb_dpi;
   localparam int PIN_PPS_OUT = 0;
   localparam int PIN_IRQ_N   = 1;
 
+  // The simulator truncates $realtime to whole units when it is scaled in the same expression, so it
+  // is read into a variable first.
   function automatic longint now_fs();
-    return longint'($realtime * 1.0e6);
+    real ns;
+    ns = $realtime;
+    return longint'(ns * 1.0e6);
   endfunction
 
 endpackage
