@@ -72,7 +72,7 @@ Rules
 ~~~~~
 
 - Receive status: FCS, runt (under 64 bytes), oversize (over 1,522, or 1,528 on ports 0 and 4), RX_ER inside the frame, and truncation by a clock stop.
-- Lookup: (VID, PCP) of the 802.1Q tag, or the port's ``DEFAULT_VID`` and PCP 0 when untagged. A miss is class 0 to ``DEFAULT_MASK``. An empty mask is ``DROP_NO_ROUTE``, a disabled port ``DROP_DISABLED``.
+- Lookup: (VID, PCP) of the 802.1Q tag, or the port's ``DEFAULT_VID`` and PCP 0 when untagged. A priority-tagged frame (VID 0) is looked up under ``DEFAULT_VID`` with the PCP of its tag, as IEEE 802.1Q classifies it. A miss is class 0 to ``DEFAULT_MASK``. An empty mask is ``DROP_NO_ROUTE``, a disabled port ``DROP_DISABLED``.
 - Scheduled (class 3): ``DROP_NO_SCHED`` while no schedule runs. The phase of the recorded tick must satisfy open <= phase < close for the windows of the bank in force, else ``DROP_WINDOW``. Release is the recorded tick plus ``CT_DELAY``, the deadline adds ``floor((close - phase) / 8)``.
 - Scheduled transmit on each port of the mask: dropped if the class 3 gate of that port is closed at the release, otherwise the SFD is on the release tick. Byte k of the frame (FCS included) leaves at release + k. The frame is cut at the first tick at which a byte is left and the deadline has been reached or the class 3 gate has closed, and then ends with a stomped FCS. A frame with a bad receive status, over its stream's maximum length or with an uncorrectable SECDED error is sent whole and stomped.
 - A scheduled frame is dropped as late when the transmit MAC of its port has not reached it by ``release - 10``, or when the wire is still busy with another frame or its gap then, which is when the release is less than n + 20 ticks after the SFD of the frame before it, with n bytes after that SFD. A late drop is counted in place of a gate drop. The MAC reaches a frame one tick after the last FCS byte of a frame sent whole, and after a dropped or cut frame only once it has discarded that frame's words in the transmit FIFO, at one word a tick but never ahead of their arrival (``doc/units/tx_port.rst``, Discarding a dropped frame). The checker keeps one ``TransmitMac`` of the model per port, fed with the fates it chose in order of release and with the last frame seen at the pins.
@@ -284,6 +284,9 @@ Scenarios
    * - ``ppm_fast_sched``
      - every receive clock 100 ppm fast, bursts of 20 scheduled 64-byte frames back to back from port 2 to port 6 with the 12-byte gap, one burst a 40 us cycle with its first SFD placed 1 us into the cycle. The SFDs slide 67.2 ps a frame against the ticks, and the first SFD is placed so that the SFD of a chosen frame is the first to cross a tick edge, 33.6 ps from it on either side, so that frame arrives 83 ticks after the one before it. 3 bursts, 12 in the full run, with the crossing at frames 1 to 19
      - the crossing at the planned frame, every frame once on port 6, whole, latency at most 2 us and its variation at most 100 ns, at least n + 20 ticks between SFDs on port 6, transmit counters 0x00, 0x02 and 0x03 of port 6 and stream hits of port 2
+   * - ``priority_tag``
+     - port 3 with ``DEFAULT_VID`` 77 and entries keyed (77, 5), (77, 0) and (77, 6) to ports 5, 6 and 7 (the last scheduled), beside decoys keyed (0, 5) and (0, 6) to ports 1 and 2. Each round sends, in a random order, priority-tagged frames with PCP 5, 0 and 6, a frame tagged (77, 5) and an untagged one. 4 rounds, 40 in the full run
+     - every frame once on the port of its key (77, PCP) and on no other, unchanged with its tag, the scheduled one within a tick of ``CT_DELAY``, frames sent on ports 1, 2, 5, 6 and 7 and stream hits of port 3
 
 802.1CB scenarios
 -----------------

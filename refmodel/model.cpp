@@ -837,7 +837,8 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
 
   // LOOKUP
   Header h = parse_header(a.bytes);
-  unsigned vid = h.tagged ? h.vid : pc.default_vid;
+  // A priority tag (VID 0) carries the PCP and takes the port's VID, as 802.1Q classifies it.
+  unsigned vid = h.tagged && h.vid != 0 ? h.vid : pc.default_vid;
   unsigned pcp = h.tagged ? h.pcp : 0;
   for (int i = 0; i < kStreams; i++) {
     const StreamEntry &s = pc.streams[i];

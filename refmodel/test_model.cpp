@@ -343,6 +343,13 @@ static void test_lookup() {
   a.bytes = build_frame(s);
   check(!m.decide(a, 0, none).hit, "PCP is part of the key");
 
+  add_stream(m, 2, 7, 0, 1, 0, 1u << 1, 0, 0);
+  s.vid = 0;
+  s.pcp = 1;
+  a.bytes = build_frame(s);
+  f = m.decide(a, 0, none);
+  check(f.hit && f.stream == 6, "priority tag takes the default VID and its own PCP");
+
   m.reg_write(0x012000, 0x2);
   check(m.decide(a, 0, none).drop == kDropDisabled, "receive disabled");
 

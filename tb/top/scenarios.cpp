@@ -1016,6 +1016,7 @@ std::unique_ptr<Scenario> make_g2w_latency(bool full);
 std::unique_ptr<Scenario> make_g2w_close(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
 std::unique_ptr<Scenario> make_ppm_fast_sched(bool full);
+std::unique_ptr<Scenario> make_priority_tag(bool full);
 
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["qspi_first"] = [](bool) { return std::make_unique<QspiFirst>(); };
@@ -1052,6 +1053,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["cb_history_reset"] = [](bool full) { return frer_scenario("cb_history_reset", full); };
   list["cb_rep_window"] = [](bool full) { return frer_scenario("cb_rep_window", full); };
   list["ppm_fast_sched"] = make_ppm_fast_sched;
+  list["priority_tag"] = make_priority_tag;
 }
 
 }  // namespace tb
