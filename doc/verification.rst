@@ -28,7 +28,7 @@ We chose DPI-C with the model and the scenarios in C++ for three reasons:
      - samples TXD on both edges of TXC, checks the preamble (seven 0x55) and the SFD, records TX_ER inside and outside frames, and reports each frame with the time and tick of the TXC edge that sampled its SFD
    * - Host
      - ``host_model.sv``
-     - QSPI mode 0 at 50 MHz with 10 ns CS_N setup (an assumed host figure), write, read with status byte and retry from the first word not answered with 0xA5, status command, the RESET_N pin and pulses on PPS_IN
+     - QSPI mode 0 at 50 MHz with 10 ns CS_N setup (an assumed host figure), write, read with status byte and retry from the first word not answered with 0xA5, status command, the RESET_N pin, and pulses or a held level on PPS_IN
    * - MDIO PHYs
      - ``mdio_phy.sv``
      - one model per management bus with a pull-up on MDIO, answering PHY addresses 0 to 3 on ``mdc[0]`` 300 ns after MDC rises and 4 to 7 on ``mdc[1]`` after 10 ns. It samples on the rising edge of MDC, checks the preamble, start, operation and turnaround of every frame and the clause 22 limits of MDC period, MDC pulse widths and MDIO setup and hold, and reports each frame. In a read it drives the second turnaround bit and the data, and checks that the line carries every bit it drives
@@ -287,6 +287,9 @@ Scenarios
    * - ``priority_tag``
      - port 3 with ``DEFAULT_VID`` 77 and entries keyed (77, 5), (77, 0) and (77, 6) to ports 5, 6 and 7 (the last scheduled), beside decoys keyed (0, 5) and (0, 6) to ports 1 and 2. Each round sends, in a random order, priority-tagged frames with PCP 5, 0 and 6, a frame tagged (77, 5) and an untagged one. 4 rounds, 40 in the full run
      - every frame once on the port of its key (77, PCP) and on no other, unchanged with its tag, the scheduled one within a tick of ``CT_DELAY``, frames sent on ports 1, 2, 5, 6 and 7 and stream hits of port 3
+   * - ``pps_in_reset``
+     - PPS_IN raised before RESET_N ends and held high, ``IRQ_MASK`` 0x2, the time set, then PPS_IN lowered and raised again. With PPS_IN held high after that edge and ``IRQ_STATUS`` bit 1 cleared, a ``clk_tx`` soft reset (``CONTROL`` 0x2), the time set again, and one more edge. The checks after each reset come 2 and 6 us after it has ended (2, 4 and 6 us in the full run)
+     - after each reset ``IRQ_STATUS`` bit 1 clear and HOST_IRQ_N high, from the ``IRQ_MASK`` write or the ``CONTROL`` write on. Each real edge with ``PPS_IN_LO/HI`` inside its band, ``IRQ_STATUS`` bit 1 set and HOST_IRQ_N low until it is cleared. ``PPS_IN_LO/HI`` after the ``clk_tx`` reset is reported, not checked, because the specification does not say whether that reset clears it
 
 802.1CB scenarios
 -----------------

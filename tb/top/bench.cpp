@@ -248,6 +248,27 @@ void Bench::pps_in_pulse(double high_ns, std::function<void(const HostResult &)>
   op(std::move(o));
 }
 
+void Bench::pps_in_level(int level, std::function<void(const HostResult &)> done) {
+  HostOp o;
+  o.kind = kOpPpsLevel;
+  o.arg = level & 1;
+  o.done = std::move(done);
+  op(std::move(o));
+}
+
+// The first synchronizer flop samples PPS_IN at the next clk_tx edge, and one more edge is allowed for a
+// metastable flop, so the capture holds the official time of the rising tick or of one of the two after it.
+std::optional<int> Bench::pps_in_band(uint64_t rise_tick, uint64_t captured_ns, std::string &accepted) const {
+  std::optional<int> found;
+  for (int k = 0; k <= 2; k++) {
+    auto t = model.time().ptp_ns(rise_tick + uint64_t(k));
+    if (!t) continue;
+    accepted += " " + std::to_string(*t);
+    if (*t == captured_ns && !found) found = k;
+  }
+  return found;
+}
+
 void Bench::expect_pps(int level, uint64_t ptp_ns, const std::string &what) {
   pps_expect.push_back({level, ptp_ns, now_tick, what});
 }

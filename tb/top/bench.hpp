@@ -22,7 +22,8 @@ constexpr int64_t kTickFs = 8 * kFsPerNs;
 
 // Host operation codes, as in tb_dpi.sv
 enum HostOpKind { kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpStatus = 3, kOpWait = 4, kOpWaitTick = 5,
-                  kOpResetPin = 6, kOpDrain = 7, kOpPpsIn = 8, kOpCall = 100 };
+                  kOpResetPin = 6, kOpDrain = 7, kOpPpsIn = 8, kOpPpsLevel = 9,
+                  kOpCall = 100 };
 
 // Pins reported through tb_pin_edge, as in tb_dpi.sv
 enum PinKind { kPinPpsOut = 0, kPinIrqN = 1 };
@@ -237,6 +238,8 @@ class Bench {
 
   // PPS, INTERRUPT AND MDIO
   void pps_in_pulse(double high_ns, std::function<void(const HostResult &)> done = {});
+  void pps_in_level(int level, std::function<void(const HostResult &)> done = {});
+  std::optional<int> pps_in_band(uint64_t rise_tick, uint64_t captured_ns, std::string &accepted) const;
   void expect_pps(int level, uint64_t ptp_ns, const std::string &what);
   int pin_level(const std::vector<PinEdge> &edges, int64_t fs, int initial) const;
   void mdio(int bus, int op, int phy, int reg, uint16_t data = 0, std::function<void(uint16_t)> done = {});

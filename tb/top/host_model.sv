@@ -177,6 +177,7 @@ module host_model #(
           #(real'(arg) * 1.0e-6);
           pps_in = 1'b0;
         end
+        OP_PPS_LEVEL: pps_in = arg[0];
         default: $fatal(1, "unknown host operation %0d", op);
       endcase
       tb_host_done(op, start_tick, start_fs, tick, now_fs(), count, words, status, attempts);

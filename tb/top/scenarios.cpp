@@ -834,7 +834,6 @@ struct Pps : Scenario {
     });
   }
 
-  // The sampling edge is the next clk_tx edge, and one more is allowed for a metastable first flop.
   static void capture_in(Bench &b, const std::string &what) {
     auto rise = std::make_shared<uint64_t>(0);
     b.then([&b] { b.wait_tick(b.now_tick + 20); });
@@ -844,18 +843,12 @@ struct Pps : Scenario {
     b.read(kRegPpsInLo, 2, [&b, rise, what](const HostResult &r) {
       uint64_t got = uint64_t(r.data[0]) | uint64_t(r.data[1]) << 32;
       std::string accepted;
-      int found = -1;
-      for (int k = 0; k <= 2; k++) {
-        auto t = b.model.time().ptp_ns(*rise + uint64_t(k));
-        if (!t) continue;
-        accepted += " " + std::to_string(*t);
-        if (*t == got && found < 0) found = k;
-      }
-      if (found < 0)
+      auto found = b.pps_in_band(*rise, got, accepted);
+      if (!found)
         b.fail("PPS_IN at " + what + ": captured " + std::to_string(got) + " ns, expected one of" + accepted);
       else
         b.info("PPS_IN at " + what + ": rose in tick " + std::to_string(*rise) + ", captured the time of tick +" +
-               std::to_string(found));
+               std::to_string(*found));
     });
     b.then([&b, what] {
       if (b.pin_level(b.irq_edges, b.now_fs, 0) != 0) b.fail("HOST_IRQ_N not low after PPS_IN at " + what);
@@ -1017,6 +1010,7 @@ std::unique_ptr<Scenario> make_g2w_close(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
 std::unique_ptr<Scenario> make_ppm_fast_sched(bool full);
 std::unique_ptr<Scenario> make_priority_tag(bool full);
+std::unique_ptr<Scenario> make_pps_in_reset(bool full);
 
 void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["qspi_first"] = [](bool) { return std::make_unique<QspiFirst>(); };
@@ -1054,6 +1048,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["cb_rep_window"] = [](bool full) { return frer_scenario("cb_rep_window", full); };
   list["ppm_fast_sched"] = make_ppm_fast_sched;
   list["priority_tag"] = make_priority_tag;
+  list["pps_in_reset"] = make_pps_in_reset;
 }
 
 }  // namespace tb

@@ -12,6 +12,7 @@ package tb_dpi;
   localparam int OP_RESET_PIN = 6;
   localparam int OP_DRAIN     = 7;
   localparam int OP_PPS_IN    = 8;
+  localparam int OP_PPS_LEVEL = 9;
 
   // RECEIVE WORK
   localparam int RX_NONE  = 0;
