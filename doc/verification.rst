@@ -285,7 +285,7 @@ Scenarios
      - every receive clock 100 ppm fast, bursts of 20 scheduled 64-byte frames back to back from port 2 to port 6 with the 12-byte gap, one burst a 40 us cycle with its first SFD placed 1 us into the cycle. The SFDs slide 67.2 ps a frame against the ticks, and the first SFD is placed so that the SFD of a chosen frame is the first to cross a tick edge, 33.6 ps from it on either side, so that frame arrives 83 ticks after the one before it. 3 bursts, 12 in the full run, with the crossing at frames 1 to 19
      - the crossing at the planned frame, every frame once on port 6, whole, latency at most 2 us and its variation at most 100 ns, at least n + 20 ticks between SFDs on port 6, transmit counters 0x00, 0x02 and 0x03 of port 6 and stream hits of port 2
    * - ``priority_tag``
-     - port 3 with ``DEFAULT_VID`` 77 and entries keyed (77, 5), (77, 0) and (77, 6) to ports 5, 6 and 7 (the last scheduled), beside decoys keyed (0, 5) and (0, 6) to ports 1 and 2. Each round sends, in a random order, priority-tagged frames with PCP 5, 0 and 6, a frame tagged (77, 5) and an untagged one. 4 rounds, 40 in the full run
+     - port 3 with ``DEFAULT_VID`` 77 and entries keyed (77, 5), (77, 0) and (77, 6) to ports 5, 6 and 7 (the last scheduled), beside decoys keyed (0, 5) and (0, 6) to ports 1 and 2. Each round sends, in a random order, priority-tagged frames with PCP 5, 0 and 6, frames tagged (77, 5) and (77, 6) and an untagged one. 4 rounds, 40 in the full run
      - every frame once on the port of its key (77, PCP) and on no other, unchanged with its tag, the scheduled one within a tick of ``CT_DELAY``, frames sent on ports 1, 2, 5, 6 and 7 and stream hits of port 3
    * - ``pps_in_reset``
      - PPS_IN raised before RESET_N ends and held high, ``IRQ_MASK`` 0x2, the time set, then PPS_IN lowered and raised again. With PPS_IN held high after that edge and ``IRQ_STATUS`` bit 1 cleared, a ``clk_tx`` soft reset (``CONTROL`` 0x2), the time set again, and one more edge. The checks after each reset come 2 and 6 us after it has ended (2, 4 and 6 us in the full run)

@@ -47,6 +47,7 @@ const TagCase kCases[] = {
     {"untagged", false, 0, 0, 6, false},
     {"priority tag, PCP 0", true, 0, 0, 6, false},
     {"priority tag, PCP 6, scheduled", true, 0, 6, 7, true},
+    {"VID 77, PCP 6, scheduled", true, kDefaultVid, 6, 7, true},
 };
 constexpr int kCaseCount = int(sizeof kCases / sizeof kCases[0]);
 
@@ -84,7 +85,7 @@ struct PriorityTag : Scenario {
     b.end();
   }
 
-  // Each round is one burst of the five cases in a random order, starting 2 us into a cycle.
+  // Each round is one burst of the six cases in a random order, starting 2 us into a cycle.
   void traffic(Bench &b) {
     std::uniform_int_distribution<unsigned> length(64, 200);
     uint64_t first = b.next_cycle_tick(b.now_tick + 500, kFirstSfdNs);
