@@ -288,7 +288,7 @@ Scenarios
      - port 3 with ``DEFAULT_VID`` 77 and entries keyed (77, 5), (77, 0) and (77, 6) to ports 5, 6 and 7 (the last scheduled), beside decoys keyed (0, 5) and (0, 6) to ports 1 and 2. Each round sends, in a random order, priority-tagged frames with PCP 5, 0 and 6, frames tagged (77, 5) and (77, 6) and an untagged one. 4 rounds, 40 in the full run
      - every frame once on the port of its key (77, PCP) and on no other, unchanged with its tag, the scheduled one within a tick of ``CT_DELAY``, frames sent on ports 1, 2, 5, 6 and 7 and stream hits of port 3
    * - ``pps_in_reset``
-     - PPS_IN raised before RESET_N ends and held high, ``IRQ_MASK`` 0x2, the time set, then PPS_IN lowered and raised again. With PPS_IN held high after that edge and ``IRQ_STATUS`` bit 1 cleared, a ``clk_tx`` soft reset (``CONTROL`` 0x2), the time set again, and one more edge. The checks after each reset come 2 and 6 us after it has ended (2, 4 and 6 us in the full run)
+     - PPS_IN raised before RESET_N ends and held high, ``IRQ_MASK`` 0x2, the time set, then PPS_IN lowered and raised again. With PPS_IN held high after that edge and ``IRQ_STATUS`` bit 1 cleared, a ``clk_tx`` soft reset (``CONTROL`` 0x2), the time set again, and one more edge. The full run repeats the ``clk_tx`` reset four times. The checks after each reset come 2 and 6 us after it has ended (2, 4 and 6 us in the full run)
      - after each reset ``IRQ_STATUS`` bit 1 clear and HOST_IRQ_N high, from the ``IRQ_MASK`` write or the ``CONTROL`` write on. Each real edge with ``PPS_IN_LO/HI`` inside its band, ``IRQ_STATUS`` bit 1 set and HOST_IRQ_N low until it is cleared. ``PPS_IN_LO/HI`` after the ``clk_tx`` reset is reported, not checked, because the specification does not say whether that reset clears it
 
 802.1CB scenarios

@@ -15,8 +15,10 @@ constexpr uint64_t kSecondNs = 7000000000ull + 1000000;
 constexpr uint32_t kIrqPpsIn = 1u << 1;
 
 struct PpsInReset : Scenario {
-  explicit PpsInReset(bool full) : waits_us(full ? std::vector<int>{2, 4, 6} : std::vector<int>{2, 6}) {}
+  explicit PpsInReset(bool full)
+      : waits_us(full ? std::vector<int>{2, 4, 6} : std::vector<int>{2, 6}), tx_resets(full ? 4 : 1) {}
   std::vector<int> waits_us;        // checks after each reset, counted from the end of the reset
+  int tx_resets;
 
   void start(Bench &b) override {
     // RESET_N released with PPS_IN high
@@ -32,21 +34,24 @@ struct PpsInReset : Scenario {
     b.wait_ns(1000);
     rising_edge(b, "the first edge after RESET_N");
 
-    // clk_tx soft reset with PPS_IN still high
-    b.write(kRegControl, 1u << 1, [&b, quiet_from](const HostResult &r) {
-      b.model.time().unknown(r.tick_start);
-      *quiet_from = r.fs_start;
-    });
-    wait_tx_ready(b, 200);
-    no_capture(b, "the clk_tx reset", quiet_from);
-    b.read(kRegPpsInLo, 2, [&b](const HostResult &r) {
-      b.info("PPS_IN_LO/HI after the clk_tx reset: " + std::to_string(uint64_t(r.data[0]) | uint64_t(r.data[1]) << 32) +
-             " ns");
-    });
-    b.set_time(kSecondNs);
-    b.pps_in_level(0);
-    b.wait_ns(1000);
-    rising_edge(b, "the first edge after the clk_tx reset");
+    // clk_tx soft resets with PPS_IN still high, each after a real edge
+    for (int k = 0; k < tx_resets; k++) {
+      std::string reset = "clk_tx reset " + std::to_string(k + 1);
+      b.write(kRegControl, 1u << 1, [&b, quiet_from](const HostResult &r) {
+        b.model.time().unknown(r.tick_start);
+        *quiet_from = r.fs_start;
+      });
+      wait_tx_ready(b, 200);
+      no_capture(b, reset, quiet_from);
+      b.read(kRegPpsInLo, 2, [&b, reset](const HostResult &r) {
+        b.info("PPS_IN_LO/HI after " + reset + ": " + std::to_string(uint64_t(r.data[0]) | uint64_t(r.data[1]) << 32) +
+               " ns");
+      });
+      b.set_time(kSecondNs + uint64_t(k) * 1000000000ull);
+      b.pps_in_level(0);
+      b.wait_ns(1000);
+      rising_edge(b, "the first edge after " + reset);
+    }
 
     b.pps_in_level(0);
     b.end();
