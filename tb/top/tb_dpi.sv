@@ -12,6 +12,7 @@ package tb_dpi;
   localparam int OP_RESET_PIN = 6;
   localparam int OP_DRAIN     = 7;
   localparam int OP_PPS_IN    = 8;
+  localparam int OP_PPS_LEVEL = 9;
 
   // RECEIVE WORK
   localparam int RX_NONE  = 0;
@@ -60,8 +61,12 @@ package tb_dpi;
   localparam int PIN_PPS_OUT = 0;
   localparam int PIN_IRQ_N   = 1;
 
+  // The simulator truncates $realtime to whole units when it is scaled in the same expression, so it
+  // is read into a variable first.
   function automatic longint now_fs();
-    return longint'($realtime * 1.0e6);
+    real ns;
+    ns = $realtime;
+    return longint'(ns * 1.0e6);
   endfunction
 
 endpackage
