@@ -610,6 +610,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    input  logic        in_drop,          // with eof: treat like a bad status
    output logic [8:0][2:0]        sf_head_valid,   // per destination and class 0..2
    output logic [7:0][2:0]        sf_head_mc,      // the head of a port lane's slot is a multicast head
+   output logic [7:0][2:0]        sf_head_replicate, // the head of a port lane's slot is of role 1
    input  logic [7:0][2:0]        sf_pick,         // per egress lane 0..7, one class or none
    output logic [7:0][10:0]       sf_pick_len,     // max(n, 60), n bytes without FCS, registered
    output logic        ct_head_valid,
@@ -627,7 +628,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
 
 After a start in cycle t the buffer shows the new head signals of that queue from cycle t + 3 at the latest, and the fabric does not start the same queue again for 4 cycles.
 
-A slot (port lane e, class c) shows either the queue of e and c or the multicast head of c, flagged on ``sf_head_mc[e][c]``, and changes sides only after four cycles with its valid flag low. A start whose lanes show the multicast head takes it for all of them in one read. Its other lanes lose it from their slots at t + 3 as well, and the fabric starts no multicast head of that port for 8 cycles after the start.
+A slot (port lane e, class c) shows either the queue of e and c or the multicast head of c, flagged on ``sf_head_mc[e][c]``, and changes sides only after four cycles with its valid flag low. ``sf_head_replicate[e][c]`` flags a head of 802.1CB role 1 and is registered in the same cycle as that head's valid flag. A start whose lanes show the multicast head takes it for all of them in one read. Its other lanes lose it from their slots at t + 3 as well, and the fabric starts no multicast head of that port for 8 cycles after the start.
 
 ``sf_pick[e]`` names at most one class. Two cycles later ``sf_pick_len[e]`` holds max(n, 60) of that class's head for destination e, where n is its length without FCS, as the head stood in the cycle after the pick, and 0 when no class was named. The host destination has no guard band and takes no length.
 
@@ -641,6 +642,7 @@ A slot (port lane e, class c) shows either the queue of e and c or the multicast
    input  ticks_t [7:0][3:0] gate_close,
    input  logic [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
    input  logic [8:0][7:0][2:0]       sf_head_mc,      // [ingress][lane][class]
+   input  logic [8:0][7:0][2:0]       sf_head_replicate, // [ingress][lane][class], read for lanes 0 and 4
    output logic [8:0][7:0][2:0]       sf_pick,         // [ingress][lane][class]
    input  logic [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane], max(n, 60)
    input  logic [8:0]                 ct_head_valid,

@@ -40,6 +40,8 @@ Every signal between the fabric and a port's ingress buffer or transmit port lea
      - ``u_xbar.g_side[k].ready``
    * - ``sf_head_valid``, ``sf_head_mc``, ``sf_pick_len`` (and ``sf_head_len`` in simulation)
      - ``g_arb[e].lane_head_valid``, ``g_arb[e].mc_a``, ``g_arb[e].lane_pick_len``
+   * - ``sf_head_replicate``, lanes 0 and 4
+     - ``g_arb[e].replicate_a``
    * - ``ct_head_valid``, ``ct_head_mask``, ``ct_done``, ``sf_done``
      - ``ct_valid_a``, ``ct_mask_a``, ``ct_done_a``, ``sf_done_a``
    * - ``gate_open``, ``gate_close``
@@ -113,20 +115,24 @@ Guard band
 
 A store-and-forward frame of n bytes (without FCS) is admitted to class c of egress e if
 
-    start + max(n, 60) + 4 + 20 + 8 + CORE_ERR_TICKS <= gate_close[e][c]
+    start + max(n, 60) + 6r + 4 + 20 + 8 + CORE_ERR_TICKS <= gate_close[e][c]
     start + max(n, 60) + 24 <= core_now + 3200
 
-where start is the later of ``core_now`` + ``G2W_TICKS`` and the committed end of the lane. All terms are ticks, compared modulo 2^32. The specification's 6r term for an inserted R-tag is 0, because R-tags are not built.
+where start is the later of ``core_now`` + ``G2W_TICKS`` and the committed end of the lane, and r is 1 when the lane inserts an R-tag into the frame. All terms are ticks, compared modulo 2^32. Every committed end counts the R-tag as well (see Booking).
+
+The transmit lanes of ports 0 and 4 insert an R-tag into every frame of role 1, so r is 1 only on lanes 0 and 4 and only for such a frame. Each buffer flags the heads of role 1 on ``sf_head_replicate``, a register beside ``sf_head_valid`` written from the same next state of its heads. The arbiters of lanes 0 and 4 register the flags as they enter (``replicate_a``) and once more, so the flag read in T1 with ``pick_t1`` comes from the same buffer cycle as the valid flags from which that pick was made, which is also the cycle in which its length was read (see Head lengths). Other lanes keep no flags and take r as 0.
 
 Backlog
 ~~~~~~~
 
 Each arbiter keeps the committed end of its lane as a backlog q, in ticks after the idle start now_3 + ``G2W_TICKS`` + 12. now_3 is ``core_now`` three cycles old, and 12 is the lag term below. q has 18 bits and a sign. With m = max(q, 0) the two tests become
 
-    m + max(n, 60) <= gate_close[e][c] - (now_3 + 96)
-    m + max(n, 60) <= 3116
+    m + 6r + max(n, 60) <= gate_close[e][c] - (now_3 + 120)
+    m + max(n, 60) <= 3092
 
-The subtraction in the first test is the only 32-bit operation of a test. Its base now_3 + 96 is formed once for all lanes, and the result is reduced to 13 bits, a sign and a flag for 8,192 or more, which T2 forms. An m of 4,096 or more fails the horizon without a compare. The horizon uses core time as sampled, without the lag term, so it is conservative by at most 12 ticks.
+The subtraction in the first test is the only 32-bit operation of a test. Its base now_3 + 120 is formed once for all lanes, and the result is reduced to 13 bits, a sign and a flag for 8,192 or more, which T2 forms. An m of 4,096 or more fails the horizon without a compare. The horizon uses core time as sampled, without the lag term, so it is conservative by at most 12 ticks.
+
+T1 registers m + 6r in 13 bits in place of m, so the sum of T2, the close test, the join limit and the booking all count the R-tag. The horizon test adds 6r to its constant to take it out again, because the rule leaves it out there. The add in T1 is off the path of the 32-bit room.
 
 Every cycle q loses the advance of now_3 at the next edge, which the fabric forms once from the low 6 bits of core time. Below zero q goes on following core time, so that a small backward step of core time is followed to the tick, and it stops once it is below -32, so an idle lane never wraps.
 
@@ -140,7 +146,7 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
    * - T1
      - pick sent to the buffers, OR of the nine lengths returned for the pick four cycles earlier, close of its class less now_3 + 96, compare of the pick with the pick before
    * - T2
-     - m + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail only if the pick has been the same for four cycles, proposal register
+     - m + 6r + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail only if the pick has been the same for four cycles, proposal register
    * - choice
      - choice among rival lanes with the gate recheck
    * - grant
@@ -195,17 +201,17 @@ The simulation model of each gated arbiter checks every valid test. It registers
 Booking
 ~~~~~~~
 
-Both kinds of frame are anchored at the tick of their first preamble byte. A frame of n bytes then occupies max(n, 60) + 4 + 20 ticks including its interframe gap, and the next frame can start at
+Both kinds of frame are anchored at the tick of their first preamble byte. A frame of n bytes then occupies max(n, 60) + 6r + 4 + 20 ticks including its interframe gap, and the next frame can start at
 
-    end = anchor + max(n, 60) + 24
+    end = anchor + max(n, 60) + 6r + 24
 
-A grant books the store-and-forward frame that its test passed, one cycle after the grant from a registered copy of it, q = m + max(n, 60) + 24 less the advance of now_3 from T1 to the second cycle after the grant. The fabric forms that advance once for all lanes. The delay keeps the grant's fan-out out of the backlog's adder, and the 6-cycle settle hold keeps every later test from reading the backlog before the booking.
+A grant books the store-and-forward frame that its test passed, one cycle after the grant from a registered copy of it, q = m + 6r + max(n, 60) + 24 less the advance of now_3 from T1 to the second cycle after the grant. The fabric forms that advance once for all lanes. The delay keeps the grant's fan-out out of the backlog's adder, and the 6-cycle settle hold keeps every later test from reading the backlog before the booking.
 
 A scheduled frame's SFD is on the wire at its release, so its preamble starts at release - 7, and
 
-    end = release - 7 + max(n, 60) + 24 = release + max(n, 60) + 4 + 12 + 1
+    end = release - 7 + max(n, 60) + 6r + 24 = release + max(n, 60) + 6r + 4 + 12 + 1
 
-One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) less now_1 + 43, in two cycles. The 8 bytes of a full last word are folded into the constant taken off n, and the saturation and the max(n, 60) test are decided from the count and the bytes directly, so that no add follows another in the first cycle. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits in the second cycle, ahead of the add. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. The lane compares it with its own q in that cycle and takes it in the next if it is later, moved on by one step. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
+Lanes 0 and 4 take r from the ``cb_role`` of the frame's ``XK_HDR1`` and copy it at ``XK_LAST`` with the rest of the end. One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) + 6r less now_1 + 67, in two cycles. The 8 bytes of a full last word and the 6 of an R-tag are folded into the constant taken off n, and the saturation and the max(n, 60) test are decided from the count and the bytes directly, so that no add follows another in the first cycle. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits in the second cycle, ahead of the add. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. The lane compares it with its own q in that cycle and takes it in the next if it is later, moved on by one step. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
 
 The lanes keep only the low 20 bits of a release, and the difference to now_1 is taken in 20 bits. This is exact while ``XK_LAST`` passes the lane less than 2^19 ticks (4.2 ms) after the release. In normal operation a scheduled frame passes its lane within microseconds of its release, because its words enter the transmit FIFO ahead of the wire. A frame that passed later would be booked as if its release lay ahead, and the lane would then hold back store-and-forward frames for up to 65,535 ticks. Scheduled frames are never held back by a booking.
 
@@ -973,7 +979,7 @@ A store-and-forward frame to several ports is read once for all the lanes that c
 The join works as follows:
 
 - The arbiter carries the flag of its pick from T1 (``mc_t2``). A slot changes sides only after four cycles without a head, so the flag read in T1 is that of the picked head.
-- T2 forms one more flag, ``join_t2``, set when m + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is the borrow of a subtraction beside the horizon test and loads only its own register. The proposal carries ``prop_mc`` and ``prop_join``, the second set for a multicast head with ``join_t2``.
+- T2 forms one more flag, ``join_t2``, set when m + 6r + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is the borrow of a subtraction beside the horizon test and loads only its own register. The proposal carries ``prop_mc`` and ``prop_join``, the second set for a multicast head with ``join_t2``.
 - At the choice, a lane with ``prop_join`` is no rival of another such lane that proposes the same port and class. All of them are chosen together, and the rule for other proposals is unchanged, so a join and a single lane of the same port are never chosen in one cycle.
 - The grant check is made per lane as before. Every joined lane that passes it is granted and books its own end from its own test. A lane that fails it drops out and the others start.
 - The start carries the lanes, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
@@ -1057,5 +1063,4 @@ Limits
 - Scheduled allocation is a fixed priority (see Deadlock).
 - A frame whose ``XK_LAST`` never arrives holds its lane and reader for good. The fabric relies on the buffer ending every frame.
 - A store-and-forward head longer than every window of its class is never admitted and blocks its queue.
-- R-tag insertion is not built, so the guard band has no 6r term and the committed end has no R-tag bytes.
 - A multicast head can leave a lane's slot through a start on other lanes. The lane's count flag for that slot then stays set, so a later head of the slot that is refused before it is started is not counted in 0x02. The skip flag is cleared at the next sweep restart as before.

@@ -129,7 +129,7 @@ Word and descriptor formats
    * - header words
      - ``XK_HDR1`` as it is sent, with the 802.1CB number (store and forward only)
    * - frame table
-     - bytes without FCS (10:0), tail cell (19:11), cells (25:20), copies not yet read (30:27, 1 to 9). Bit 26 is unused, so that the count has a byte of its own for the write back
+     - bytes without FCS (10:0), tail cell (19:11), cells (25:20), 802.1CB role 1 (26), copies not yet read (30:27, 1 to 9). The count starts at bit 27, so that it has a byte of its own for the write back
 
 Write side
 ----------
@@ -159,7 +159,7 @@ Fifteen waiting scheduled frames are far more than the latency allows. A schedul
 
 There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` shows the valid flags of the head registers.
 
-The head lengths stay in the buffer. A head register holds max(n, 60), the length that the guard band counts, which the loader forms from the frame table's length as it loads the head. For each gated lane e the fabric names one class on ``sf_pick[e]``. The buffer registers the pick as it enters, selects that head's length with an AND-OR over the lane's three heads and registers it on ``sf_pick_len[e]`` (8 x 11 flip-flops, 0 when no class is named). The registers sit with the head registers, where the length written by the head loader arrives, and only the 88 registered lengths go to the fabric. The length therefore leaves the buffer two cycles after the pick, and the fabric registers it once more as it enters (fabric note, Head lengths). No compare follows it on its way across the die. The host destination has no guard band and no picked length. In simulation the buffer also shows its head lengths on ``sf_head_len``, which feeds only the fabric's length check.
+The head lengths stay in the buffer. A head register holds max(n, 60), the length that the guard band counts, which the loader forms from the frame table's length as it loads the head. For each gated lane e the fabric names one class on ``sf_pick[e]``. The buffer registers the pick as it enters, selects that head's length with an AND-OR over the lane's three heads and registers it on ``sf_pick_len[e]`` (8 x 11 flip-flops, 0 when no class is named). The registers sit with the head registers, where the length written by the head loader arrives, and only the 88 registered lengths go to the fabric. The length therefore leaves the buffer two cycles after the pick, and the fabric registers it once more as it enters (fabric note, Head lengths). No compare follows it on its way across the die. The host destination has no guard band and no picked length. In simulation the buffer also shows its head lengths on ``sf_head_len``, which feeds only the fabric's length check. The loader also copies the frame's role 1 bit into the head, and each slot shows it on ``sf_head_replicate`` from the same next state as its valid flag, because lanes 0 and 4 count an R-tag for such a head (fabric note, Guard band).
 
 The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. The loaded queue and the started queue are each decoded in two parts (bits 1:0 and 4:2), and the parts enable the head register and ``sf_head_valid`` of that queue.
 

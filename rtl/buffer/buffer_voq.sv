@@ -13,6 +13,7 @@ module buffer_voq
   output logic              len_read,
   output logic [CELL_W-1:0] len_frame,
   input  logic [LEN_W-1:0]  len_q,
+  input  logic              len_replicate,   // that frame is of role 1
   input  logic [5:0]        len_cells,       // cells of that frame
   input  logic [CELL_W-1:0] len_tail,        // its last cell
 
@@ -47,6 +48,7 @@ module buffer_voq
   output logic [2:0]                mc_split,     // head not started in time, to be split
   output logic [7:0][2:0]           slot_valid,   // [lane][class]
   output logic [7:0][2:0]           slot_mc,      // the slot shows the multicast head
+  output logic [7:0][2:0]           slot_replicate, // the slot's head is of role 1
 `ifndef SYNTHESIS
   output logic [7:0][2:0][LEN_W-1:0] slot_len,
 `endif
@@ -243,22 +245,27 @@ module buffer_voq
   // A head register holds max(n, 60), the bytes that the guard band counts, so that
   // no compare follows the returned length on its way across the die.
   logic [NQT-1:0][LEN_W-1:0] head_wire;
+  logic [NQT-1:0]           head_replicate;
   logic [LEN_W-1:0]         len_wire;
 
   assign len_wire = (len_q[LEN_W-1:6] == '0 && len_q[5:2] != 4'b1111) ? LEN_W'(MIN_DATA) : len_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      head_valid <= '0;
-      head_wire  <= '0;
-      load_step  <= '0;
-      load_frame <= '0;
+      head_valid     <= '0;
+      head_wire      <= '0;
+      head_replicate <= '0;
+      load_step      <= '0;
+      load_frame     <= '0;
     end else begin
       load_step <= {load_step[1:0], load_issue};
       if (load_step[0]) load_frame <= entry_q;
 
       for (int q = 0; q < NQT; q++) begin
-        if (head_set[q]) head_wire[q] <= len_wire;
+        if (head_set[q]) begin
+          head_wire[q]      <= len_wire;
+          head_replicate[q] <= len_replicate;
+        end
         if (head_set[q] || (clear_low[q % 4] && clear_high[q / 4])) head_valid[q] <= head_set[q];
       end
     end
@@ -350,9 +357,10 @@ module buffer_voq
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      slot_mc    <= '0;
-      slot_valid <= '0;
-      quiet      <= '0;
+      slot_mc        <= '0;
+      slot_valid     <= '0;
+      slot_replicate <= '0;
+      quiet          <= '0;
     end else begin
       slot_mc <= show_next;
       for (int e = 0; e < 8; e++)
@@ -361,6 +369,8 @@ module buffer_voq
           mc_lane = head_set[NQ + c] ? mask_load[e] && !held[3 * e + c] : mc_lanes[c][e];
           slot_valid[e][c] <= show_next[e][c] ? head_next[NQ + c] && !hidden_next[c] && mc_lane
                                               : head_next[3 * e + c];
+          slot_replicate[e][c] <= show_next[e][c] ? (head_set[NQ + c] ? len_replicate : head_replicate[NQ + c])
+                                                  : (head_set[3 * e + c] ? len_replicate : head_replicate[3 * e + c]);
           quiet[e][c] <= slot_valid[e][c] ? 3'd0 : (quiet[e][c] == 3'd4 ? 3'd4 : quiet[e][c] + 3'd1);
         end
     end

@@ -25,6 +25,7 @@ module ingress_buffer
 
   output logic [8:0][2:0]        sf_head_valid,
   output logic [7:0][2:0]        sf_head_mc,     // the slot shows the multicast head
+  output logic [7:0][2:0]        sf_head_replicate, // the slot's head is of role 1
 `ifndef SYNTHESIS
   output logic [8:0][2:0][10:0]  sf_head_len,    // for the fabric's length check only
 `endif
@@ -198,6 +199,7 @@ module ingress_buffer
   logic              len_read;
   cell_t             len_frame;
   logic [LEN_W-1:0]  len_q;
+  logic              len_replicate;
   logic [5:0]        len_cells;
   cell_t             len_tail;
   logic              enq_valid, enq_stall;
@@ -226,7 +228,7 @@ module ingress_buffer
 
   buffer_voq #(.NQ(NQ), .DEPTH_W(7)) u_voq (
     .clk, .rst,
-    .len_read, .len_frame, .len_q, .len_cells, .len_tail,
+    .len_read, .len_frame, .len_q, .len_replicate, .len_cells, .len_tail,
     .enq_valid, .enq_stall, .enq_queue, .enq_frame, .enq_cells, .enq_mask,
     .lookup_queue,
     .start_request(voq_request),
@@ -236,7 +238,7 @@ module ingress_buffer
 `ifndef SYNTHESIS
     .head_len,
 `endif
-    .mc_hold, .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc,
+    .mc_hold, .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc, .slot_replicate(sf_head_replicate),
 `ifndef SYNTHESIS
     .slot_len,
 `endif
@@ -1212,7 +1214,7 @@ module ingress_buffer
   // read in the cycle it is written.
   typedef struct packed {
     logic [3:0]       refs;                  // copies not yet read, alone in the top byte
-    logic             spare;
+    logic             replicate;             // role 1
     logic [5:0]       cells;
     cell_t            tail;
     logic [LEN_W-1:0] len;
@@ -1221,17 +1223,16 @@ module ingress_buffer
   (* no_rw_check *) frame_word_t frame_table [512];
   cell_t            table_waddr, table_raddr;
   frame_word_t      table_wdata;
-  /* verilator lint_off UNUSEDSIGNAL */
-  frame_word_t      table_q;                 // the spare bit is never read
-  /* verilator lint_on UNUSEDSIGNAL */
+  frame_word_t      table_q;
   logic [5:0]       ev_cells;
 
-  assign table_waddr = refcnt_init ? t_head : ev.head;
-  assign table_wdata = {refcnt_init ? copies : ev_refs - ev.copies, 1'b0, t_ncells, t_tail, t_len};
-  assign table_raddr = len_read ? len_frame : rel_head.head;
-  assign len_q       = table_q.len;
-  assign len_cells   = table_q.cells;
-  assign len_tail    = table_q.tail;
+  assign table_waddr   = refcnt_init ? t_head : ev.head;
+  assign table_wdata   = {refcnt_init ? copies : ev_refs - ev.copies, a_role == ROLE_REPLICATE, t_ncells, t_tail, t_len};
+  assign table_raddr   = len_read ? len_frame : rel_head.head;
+  assign len_q         = table_q.len;
+  assign len_replicate = table_q.replicate;
+  assign len_cells     = table_q.cells;
+  assign len_tail      = table_q.tail;
 
   always_ff @(posedge clk) begin
     if (refcnt_init) frame_table[table_waddr] <= table_wdata;

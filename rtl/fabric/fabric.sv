@@ -11,6 +11,7 @@ module fabric
 
   input  logic   [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
   input  logic   [8:0][7:0][2:0]       sf_head_mc,      // [ingress][lane][class], multicast head
+  input  logic   [8:0][7:0][2:0]       sf_head_replicate, // [ingress][lane][class], head of role 1
 `ifndef SYNTHESIS
   input  logic   [8:0][8:0][2:0][10:0] sf_head_len,     // for the length check only
 `endif
@@ -112,6 +113,7 @@ module fabric
   logic   [7:0][RELEASE_W-1:0] end_release;
   logic   [7:0][8:0]       end_words;
   logic   [7:0][2:0]       end_bytes;
+  logic   [7:0]            end_tag;
   logic   [8:0]            sched_load;
   logic   [BACKLOG_W-1:0]  sched_end, sched_next;
   logic   [8:0]      prop_valid;
@@ -144,17 +146,21 @@ module fabric
   logic [8:0][8:0][2:0] lane_pick;           // [lane][ingress][class]
 
   for (genvar e = 0; e < 9; e++) begin : g_arb
-    logic   [8:0][2:0]            lane_head_valid, mc_a;
+    localparam bit TAG = e == RED_PORT_A || e == RED_PORT_B;
+
+    logic   [8:0][2:0]            lane_head_valid, mc_a, replicate_a;
     logic   [8:0][LEN_W-1:0]      lane_pick_len;
 
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) begin
         lane_head_valid <= '0;
         mc_a            <= '0;
+        replicate_a     <= '0;
       end else
         for (int i = 0; i < 9; i++) begin
           lane_head_valid[i] <= sf_head_valid[i][e];
           mc_a[i]            <= (e == HOST) ? 3'b000 : sf_head_mc[i][e % 8];
+          replicate_a[i]     <= TAG ? sf_head_replicate[i][e % 8] : 3'b000;
         end
 
     always_ff @(posedge clk_core)
@@ -168,7 +174,7 @@ module fabric
       for (int i = 0; i < 9; i++) lane_head_len[i] <= sf_head_len[i][e];
 `endif
 
-    fabric_arbiter #(.GUARD(e != HOST), .Q_W(BACKLOG_W)) u_arbiter (
+    fabric_arbiter #(.GUARD(e != HOST), .TAG(TAG), .Q_W(BACKLOG_W)) u_arbiter (
       .clk            (clk_core),
       .rst            (rst_core),
       .close_base     (close_base),
@@ -178,6 +184,7 @@ module fabric
       .close_a        (close_a[e][2:0]),
       .head_valid     (lane_head_valid),
       .head_mc        (mc_a),
+      .head_replicate (replicate_a),
 `ifndef SYNTHESIS
       .head_len       (lane_head_len),
 `endif
@@ -210,16 +217,27 @@ module fabric
   logic pick_unused;
   assign pick_unused = ^lane_pick[HOST];
 
+  // Only the lanes that insert R-tags read the role flags.
+  logic replicate_unused;
+
+  always_comb begin
+    replicate_unused = 1'b0;
+    for (int i = 0; i < 9; i++)
+      for (int e = 0; e < 8; e++)
+        if (e != RED_PORT_A && e != RED_PORT_B) replicate_unused ^= ^sf_head_replicate[i][e];
+  end
+
   // SCHEDULED ENDS
   // One unit books the ends of scheduled frames for the eight lanes, which
   // it visits in turn, one a cycle. A frame of n bytes ends at release - 7
-  // + max(n, 60) + 24. Its backlog, release - now_1 + max(n, 60) - 43, is
-  // found over two cycles and then matches the backlog of the cycle in
-  // which the lane compares it with its own, since now_1 is then now_3.
-  // The lane takes sched_next in the cycle after the compare. Its settle
-  // hold covers the wait.
-  localparam int MIN_DATA = MIN_FRAME - 4;
-  localparam int END_BASE = G2W_TICKS + LAG_TICKS - SCHED_TAIL;
+  // + max(n, 60) + 6r + 24. Its backlog, release - now_1 + max(n, 60) + 6r
+  // - 67, is found over two cycles and then matches the backlog of the
+  // cycle in which the lane compares it with its own, since now_1 is then
+  // now_3. The lane takes sched_next in the cycle after the compare. Its
+  // settle hold covers the wait.
+  localparam int MIN_DATA  = MIN_FRAME - 4;
+  localparam int END_BASE  = G2W_TICKS + LAG_TICKS - SCHED_TAIL;
+  localparam int TAG_BYTES = 6;
 
   logic [7:0]             end_pending, end_turn, end_visit, end_visit_1, end_visit_2;
   logic [RELEASE_W-1:0]   end_release_sel, ahead_1;
@@ -227,7 +245,8 @@ module fabric
   logic [2:0]             end_bytes_sel;
   logic [LEN_W-1:0]       end_len;
   logic signed [LEN_W:0]  end_less, end_less_1;  // below zero for short frames
-  logic                   end_full, end_saturated, end_short;
+  logic                   end_full, end_saturated, end_short, end_tag_sel;
+  logic [LEN_W:0]         end_base_sel;
   logic signed [16:0]     ahead_sat;
 
   always_comb begin
@@ -248,18 +267,26 @@ module fabric
       for (int e = 0; e < 8; e++) term[e] = end_turn[e] && end_bytes[e][b];
       end_bytes_sel[b] = |term;
     end
+    end_tag_sel = (end_turn & end_tag) != '0;
 
     // n = 8 x words + bytes, with 0 bytes meaning 8, saturated at 2,047.
-    // The 8 of a full last word is folded into the constant taken off n,
-    // and the saturation and max(n, 60) tests are made on the words and
-    // bytes, so that no increment and no test follows another.
+    // The 8 of a full last word and the 6 of an R-tag are folded into the
+    // constant taken off n, and the saturation and max(n, 60) tests are
+    // made on the words and bytes, so that no increment and no test follows
+    // another.
     end_full      = end_bytes_sel == 3'd0;
     end_len       = {end_words_sel[7:0], end_bytes_sel};
     end_saturated = end_words_sel[8] || (end_full && &end_words_sel[7:0]);
     end_short     = end_words_sel[7:3] == '0 && (end_words_sel[2:0] != 3'd7 || (!end_full && !end_bytes_sel[2]));
-    end_less      = end_saturated ? (LEN_W+1)'(2047 - END_BASE) :
-                    end_short     ? (LEN_W+1)'(MIN_DATA - END_BASE) :
-                    $signed({1'b0, end_len}) - (LEN_W+1)'(end_full ? END_BASE - 8 : END_BASE);
+    case ({end_full, end_tag_sel})
+      2'b00:   end_base_sel = (LEN_W+1)'(END_BASE);
+      2'b01:   end_base_sel = (LEN_W+1)'(END_BASE - TAG_BYTES);
+      2'b10:   end_base_sel = (LEN_W+1)'(END_BASE - 8);
+      default: end_base_sel = (LEN_W+1)'(END_BASE - 8 - TAG_BYTES);
+    endcase
+    end_less      = end_saturated ? (LEN_W+1)'(2047 - END_BASE + (end_tag_sel ? TAG_BYTES : 0)) :
+                    end_short     ? (LEN_W+1)'(MIN_DATA - END_BASE + (end_tag_sel ? TAG_BYTES : 0)) :
+                    $signed({1'b0, end_len}) - $signed(end_base_sel);
 
     // release - now_1 is saturated in the second cycle, after its carry chain
     if (!ahead_1[RELEASE_W-1] && |ahead_1[RELEASE_W-2:16])        ahead_sat = 17'sh0FFFF;
@@ -548,7 +575,8 @@ module fabric
     .end_valid      (end_valid),
     .end_release    (end_release),
     .end_words      (end_words),
-    .end_bytes      (end_bytes)
+    .end_bytes      (end_bytes),
+    .end_tag        (end_tag)
   );
 
   // COUNTERS

@@ -3,6 +3,7 @@ module fabric_arbiter
   import tsn_pkg::*;
 #(
   parameter bit GUARD = 1'b1,                 // 0 on the host lane, which has no gate
+  parameter bit TAG   = 1'b0,                 // the lane inserts an R-tag into frames of role 1
   parameter int Q_W   = 18                    // backlog width
 ) (
   input  logic                         clk,
@@ -15,6 +16,7 @@ module fabric_arbiter
   input  ticks_t [2:0]                 close_a,
   input  logic   [8:0][2:0]            head_valid,   // [ingress][class]
   input  logic   [8:0][2:0]            head_mc,      // the head is a multicast head
+  input  logic   [8:0][2:0]            head_replicate, // the head is of role 1
 `ifndef SYNTHESIS
   input  logic   [8:0][2:0][LEN_W-1:0] head_len,     // for the length check only
 `endif
@@ -47,6 +49,7 @@ module fabric_arbiter
   // backward step of core time, and stops once below -32.
   localparam logic signed [Q_W-1:0] Q_IDLE = Q_W'(-64);
   localparam int HORIZON_ROOM = 3200 - (4 + WIRE_OVERHEAD) - G2W_TICKS - 12;
+  localparam int TAG_BYTES    = 6;
   localparam int JOIN_TICKS   = 1536;             // the transmit FIFO takes the whole copy
 
   // Short compares and max(n, 60) are written as plain logic, because the
@@ -162,8 +165,8 @@ module fabric_arbiter
     end
 
   // GUARD BAND
-  // With m = max(q, 0) the tests are m + max(n, 60) <= close - close_base and
-  // m + max(n, 60) <= 3116, the second one conservative by the 12-tick lag.
+  // With m = max(q, 0) the tests are m + max(n, 60) + 6r <= close - close_base
+  // and m + max(n, 60) <= 3092, the second one conservative by the 12-tick lag.
   logic pass_t2, fail_t2;
 
   if (GUARD) begin : g_guard
@@ -171,7 +174,8 @@ module fabric_arbiter
     logic [11:0]           backlog;           // m, valid while not far
     logic                  far;               // m of 4096 or more, past the horizon
     logic [LEN_W-1:0]      len_returned, len60_t2;
-    logic [11:0]           backlog_t2;
+    logic [12:0]           backlog_t2;        // m + 6r
+    logic                  tag_t1, tag_t2;
     ticks_t                room_t1;
     logic [12:0]           need_t2, need_p, need_g, need_b, room_t2;
     logic [30:13]          room_high_t2;
@@ -198,11 +202,31 @@ module fabric_arbiter
     assign far     = !q[Q_W-1] && |q[Q_W-2:12];
     assign room_t1 = close_a[class_t1] - close_base;
 
-    // The sum m + max(n, 60) is formed in T2, whose compares are short, to
-    // keep the adder out of the select path.
+    // R-TAG
+    // The role flags take one register more than the valid flags, so the
+    // flag read with pick_t1 is that of the head its pick was made from.
+    // The 6 bytes are added to m in T1, so that the close test, the join
+    // limit and the booking all count them. The horizon takes them back,
+    // because the rule leaves them out there.
+    if (TAG) begin : g_tag
+      logic [8:0][2:0] replicate_d;
+
+      always_ff @(posedge clk) replicate_d <= head_replicate;
+
+      assign tag_t1 = (pick_t1 & replicate_d) != '0;
+    end else begin : g_untagged
+      logic unused_replicate;
+
+      assign unused_replicate = ^head_replicate;
+      assign tag_t1           = 1'b0;
+    end
+
+    // The sum m + 6r + max(n, 60) is formed in T2, whose compares are short,
+    // to keep the adder out of the select path.
     always_ff @(posedge clk) begin
       len60_t2     <= len_returned;
-      backlog_t2   <= backlog;
+      backlog_t2   <= 13'(backlog) + (tag_t1 ? 13'(TAG_BYTES) : 13'd0);
+      tag_t2       <= tag_t1;
       far_t2       <= far;
       room_neg_t2  <= room_t1[31];
       room_high_t2 <= room_t1[30:13];
@@ -223,7 +247,7 @@ module fabric_arbiter
 
     assign need_t2      = 13'(backlog_t2) + 13'(len60_t2);
     assign close_left   = {1'b0, room_t2} - {1'b0, need_t2};
-    assign horizon_left = 14'(HORIZON_ROOM) - {1'b0, need_t2};
+    assign horizon_left = (tag_t2 ? 14'(HORIZON_ROOM + TAG_BYTES) : 14'(HORIZON_ROOM)) - {1'b0, need_t2};
     assign join_left    = 14'(JOIN_TICKS) - {1'b0, need_t2};
     assign join_t2      = !far_t2 && !join_left[13];
 
@@ -291,7 +315,7 @@ module fabric_arbiter
     assign join_t2   = 1'b0;                  // the host never joins
 
     logic unused;
-    assign unused = ^{close_base, step, book_shift, close_a, pick_len, sched_load, sched_end, sched_next};
+    assign unused = ^{close_base, step, book_shift, close_a, pick_len, sched_load, sched_end, sched_next, head_replicate};
 `ifndef SYNTHESIS
     logic unused_check;
     assign unused_check = ^head_len;

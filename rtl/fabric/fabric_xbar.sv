@@ -21,8 +21,11 @@ module fabric_xbar
   output logic   [7:0]          end_valid,    // a scheduled frame passed its XK_LAST
   output logic   [7:0][RELEASE_W-1:0] end_release,  // low bits of its release, held until the next end
   output logic   [7:0][8:0]     end_words,    // its XK_DATA words, 256 meaning 256 or more
-  output logic   [7:0][2:0]     end_bytes     // bytes of its XK_LAST, 0 meaning 8
+  output logic   [7:0][2:0]     end_bytes,    // bytes of its XK_LAST, 0 meaning 8
+  output logic   [7:0]          end_tag       // the lane inserts an R-tag into it
 );
+
+  localparam logic [1:0] ROLE_REPLICATE = 2'd1;    // cb_role, as in frer_pkg
 
   // Load values of the settle counter. The arbiters see the started queue's
   // head cleared 4 cycles after the bind, and the last test of the old head
@@ -264,8 +267,16 @@ module fabric_xbar
     // The length is counted in words as they pass, because a cut-through
     // frame does not know it at its start.
     if (e != HOST) begin : g_sched
+      localparam bit TAG = e == RED_PORT_A || e == RED_PORT_B;
+
       logic [RELEASE_W-1:0] release_tick;
       logic [8:0] words;                     // XK_DATA words, stops at 256
+      logic       tag;
+      /* verilator lint_off UNUSEDSIGNAL */
+      xhdr1_t     hdr1;                      // only the role is read
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign hdr1 = joined.data[$bits(xhdr1_t)-1:0];
 
       // The end is copied at XK_LAST, so that the next frame's XK_HDR0 can
       // never change it before it has been booked.
@@ -276,10 +287,14 @@ module fabric_xbar
         end else if (valid_mid && kind_mid == XK_DATA && !words[8])
           words <= words + 9'd1;
 
+        if (valid_mid && kind_mid == XK_HDR1)
+          tag <= TAG && hdr1.cb_role == ROLE_REPLICATE;
+
         if (valid_mid && kind_mid == XK_LAST) begin
           end_release[e] <= release_tick;
           end_words[e]   <= words;
           end_bytes[e]   <= joined.bytes;
+          end_tag[e]     <= tag;
         end
       end
 

@@ -19,8 +19,9 @@ module tb_fabric;
   localparam int SF_SLOTS     = 16;
   localparam int CT_SLOTS     = 16;
   localparam int HORIZON      = 3200;
-  localparam int GUARD_TAIL   = 4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS;   // no R-tag
+  localparam int GUARD_TAIL   = 4 + WIRE_OVERHEAD + 8 + CORE_ERR_TICKS;
   localparam int FRAME_TAIL   = 4 + WIRE_OVERHEAD;
+  localparam int TAG_BYTES    = 6;
 
   // FABRIC COUNTERS (port unit 4)
   localparam int C_SCHED  = 0;
@@ -70,6 +71,7 @@ module tb_fabric;
   ticks_t [7:0][3:0]            gate_close;
   logic   [8:0][8:0][2:0]       sf_head_valid = '0;
   logic   [8:0][8:0][2:0][10:0] sf_head_len = '0;
+  logic   [8:0][7:0][2:0]       sf_head_replicate = '0;
   logic   [8:0][7:0][2:0]       sf_pick;
   logic   [8:0][7:0][10:0]      sf_pick_len = '0;
   logic   [8:0]                 ct_head_valid = '0;
@@ -94,7 +96,7 @@ module tb_fabric;
   fabric dut (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .sf_head_mc('0),
+    .sf_head_mc('0), .sf_head_replicate,
     .start_valid, .start_sched, .start_lanes, .start_class, .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
@@ -129,6 +131,7 @@ module tb_fabric;
   logic [8:0] f_mask     [MAXF];
   int         f_src      [MAXF];
   bit         f_sched    [MAXF];
+  bit         f_replicate[MAXF];             // role 1
   int         f_class    [MAXF];
   ticks_t     f_release  [MAXF];
   ticks_t     f_deadline [MAXF];
@@ -154,6 +157,7 @@ module tb_fabric;
       h.ingress  = 4'(f_src[id]);
       h.sched    = f_sched[id];
       h.tclass   = 2'(f_class[id]);
+      h.cb_role  = f_replicate[id] ? 2'd1 : 2'd0;
       w.kind     = XK_HDR1;
       w.data     = 64'(h);
     end else begin
@@ -233,6 +237,7 @@ module tb_fabric;
     f_mask[id] = mask;
     f_src[id] = src;
     f_sched[id] = sched;
+    f_replicate[id] = 1'b0;
     f_class[id] = tclass;
     f_release[id] = ticks_t'(32'hC000_0000 + id);
     f_deadline[id] = ticks_t'(32'h5000_0000 + id * 3);
@@ -242,16 +247,23 @@ module tb_fabric;
     return id;
   endfunction
 
-  function automatic int add_sf(int src, int dest, int tclass, int len);
+  // bytes that lane e adds to frame id
+  function automatic int tag_bytes(int id, int e);
+    return (f_replicate[id] && (e == RED_PORT_A || e == RED_PORT_B)) ? TAG_BYTES : 0;
+  endfunction
+
+  function automatic int add_sf(int src, int dest, int tclass, int len, bit replicate = 1'b0);
     int id = new_frame(src, 9'(1 << dest), len, tclass, 1'b0);
+    f_replicate[id] = replicate;
     if (sf_wr[src][dest][tclass] - sf_rd[src][dest][tclass] >= SF_SLOTS) $fatal(1, "queue ring full");
     sf_ring[src][dest][tclass][sf_wr[src][dest][tclass] % SF_SLOTS] = id;
     sf_wr[src][dest][tclass]++;
     return id;
   endfunction
 
-  function automatic int add_ct(int src, logic [8:0] mask, int len, ticks_t release_tick);
+  function automatic int add_ct(int src, logic [8:0] mask, int len, ticks_t release_tick, bit replicate = 1'b0);
     int id = new_frame(src, mask, len, CLASS_SCHED, 1'b1);
+    f_replicate[id] = replicate;
     f_release[id] = release_tick;
     f_deadline[id] = release_tick + 32'd200;
     if (ct_wr[src] - ct_rd[src] >= CT_SLOTS) $fatal(1, "cut-through ring full");
@@ -273,6 +285,7 @@ module tb_fabric;
           else if (sf_rd[i][d][c] != sf_wr[i][d][c]) id = sf_ring[i][d][c][sf_rd[i][d][c] % SF_SLOTS];
           sf_head_valid[i][d][c] <= !rst_core && id != 0;
           sf_head_len[i][d][c]   <= (id != 0) ? 11'(f_len[id]) : '0;
+          if (d < 8) sf_head_replicate[i][d][c] <= id != 0 && f_replicate[id];
         end
       begin
         int id;
@@ -373,7 +386,7 @@ module tb_fabric;
         buffer_ct_starts[i]++;
         for (int e = 0; e < NLANE; e++)
           if (f_mask[id][e]) begin
-            ticks_t frame_end = f_release[id] - 32'd7 + ticks_t'(max60(f_len[id]) + FRAME_TAIL);
+            ticks_t frame_end = f_release[id] - 32'd7 + ticks_t'(max60(f_len[id]) + tag_bytes(id, e) + FRAME_TAIL);
             tally_sched[e]++;
             if (start_logs[e] < 64) start_log[e][start_logs[e]] = id;
             start_logs[e]++;
@@ -423,18 +436,19 @@ module tb_fabric;
           ticks_t start_tick = core_now + ticks_t'(G2W_TICKS);
           ticks_t close = gate_close[d][c];
           int     n = max60(f_len[id]);
+          int     tag = tag_bytes(id, d);
           if (earlier(start_tick, cend[d])) start_tick = cend[d];
           if (trace) note($sformatf("lane %0d start %0d, core_now %0d, slack %0d", d, start_tick, core_now,
-                                    int'(close - start_tick - ticks_t'(n + GUARD_TAIL))));
+                                    int'(close - start_tick - ticks_t'(n + tag + GUARD_TAIL))));
           if (!gate_open[d][c])
             error($sformatf("frame %0d started on lane %0d with class %0d closed", id, d, c));
-          if (earlier(close, start_tick + ticks_t'(n + GUARD_TAIL)))
-            error($sformatf("guard band: frame %0d of %0d bytes on lane %0d class %0d ends %0d ticks past the close",
-                            id, f_len[id], d, c, int'(start_tick + ticks_t'(n + GUARD_TAIL) - close)));
+          if (earlier(close, start_tick + ticks_t'(n + tag + GUARD_TAIL)))
+            error($sformatf("guard band: frame %0d of %0d bytes and %0d tag bytes on lane %0d class %0d ends %0d ticks past the close",
+                            id, f_len[id], tag, d, c, int'(start_tick + ticks_t'(n + tag + GUARD_TAIL) - close)));
           if (earlier(core_now + ticks_t'(HORIZON), start_tick + ticks_t'(n + FRAME_TAIL)))
             error($sformatf("horizon: frame %0d on lane %0d committed %0d ticks beyond core time + %0d",
                             id, d, int'(start_tick + ticks_t'(n + FRAME_TAIL) - core_now - ticks_t'(HORIZON)), HORIZON));
-          cend[d] = start_tick + ticks_t'(n + FRAME_TAIL);
+          cend[d] = start_tick + ticks_t'(n + tag + FRAME_TAIL);
         end
       end
     end
@@ -920,6 +934,87 @@ module tb_fabric;
     wait_quiet();
   endtask
 
+  // R-TAG
+  // Lanes 0 and 4 insert an R-tag into a frame of role 1, which the guard
+  // band and the committed end count as 6 more bytes. Other lanes add none.
+  task automatic case_guard_tag(bit fits);
+    logic [31:0] refused_before, refused_after, plain_before, plain_after;
+    int     replicated, plain;
+    int     len = 200;
+    begin_case(fits ? "guard band with an R-tag, idle lane 4: one tick inside, lane 2 adds no tag"
+                    : "guard band with an R-tag, idle lane 4: one tick outside");
+    reg_read(4, C_REFUSE, refused_before);
+    reg_read(2, C_REFUSE, plain_before);
+    step(50);
+
+    // Both sides are one tick from the rule at the documented start 9
+    // cycles after the head appears, which no start can precede, so that
+    // the frame outside would fit without its tag.
+    if (fits) begin
+      gate_close[4][1] = now_ahead(20 + 9) + ticks_t'(G2W_TICKS + len + TAG_BYTES + GUARD_TAIL + 1);
+      gate_close[2][1] = now_ahead(20 + 9) + ticks_t'(G2W_TICKS + len + GUARD_TAIL + 1);
+    end else
+      gate_close[4][1] = now_ahead(20 + 9) + ticks_t'(G2W_TICKS + len + TAG_BYTES + GUARD_TAIL - 1);
+    step(20);
+    replicated = add_sf(3, 4, 1, len, 1'b1);
+    plain  = fits ? add_sf(5, 2, 1, len, 1'b1) : 0;
+    step(300);
+    if (fits && f_start[replicated] < 0) error("frame of role 1 inside the guard band of lane 4 not started");
+    if (!fits && f_start[replicated] >= 0) error("frame of role 1 one tick outside the guard band of lane 4 started");
+    if (fits && f_start[plain] < 0) error("frame of role 1 inside the guard band of lane 2 without a tag not started");
+    reg_read(4, C_REFUSE, refused_after);
+    reg_read(2, C_REFUSE, plain_after);
+    if (refused_after - refused_before != (fits ? 0 : 1))
+      error($sformatf("refusal counter of port 4 rose by %0d", refused_after - refused_before));
+    if (plain_after != plain_before)
+      error($sformatf("refusal counter of port 2 rose by %0d", plain_after - plain_before));
+
+    gate_close[4][1] = far_close();
+    gate_close[2][1] = far_close();
+    wait_quiet();
+  endtask
+
+  // A frame of role 1 is booked with its tag, then an untagged frame of 80
+  // bytes is tested against the close behind it. The first frame is
+  // scheduled on lane 0, or stored on lane 4 behind a scheduled frame so
+  // that its start is exactly the committed end.
+  task automatic case_committed_tag(bit sched, bit fits);
+    logic [31:0] refused_before, refused_after;
+    int     lane = sched ? 0 : 4;
+    int     first, pin, id;
+    ticks_t release_tick, frame_end;
+    string  kind = sched ? "scheduled" : "stored";
+    string  where = fits ? "at the limit" : "one tick outside";
+    begin_case($sformatf("committed end after a %s frame with an R-tag on lane %0d: %s", kind, lane, where));
+    reg_read(lane, C_REFUSE, refused_before);
+    release_tick = core_now + 32'd800;
+    if (sched) begin
+      first = add_ct(4, 9'(1 << lane), 100, release_tick, 1'b1);
+      frame_end = release_tick - 32'd7 + ticks_t'(100 + TAG_BYTES + FRAME_TAIL);
+      wait_delivered(first, 300);
+    end else begin
+      pin = add_ct(6, 9'(1 << lane), 100, release_tick);
+      wait_delivered(pin, 300);
+      step(4);
+      first = add_sf(2, lane, 0, 80, 1'b1);
+      wait_started(first, 200);
+      frame_end = release_tick - 32'd7 + ticks_t'(100 + FRAME_TAIL) + ticks_t'(80 + TAG_BYTES + FRAME_TAIL);
+      if (f_start[first] < 0) error("frame of role 1 not started");
+      else if (cend[lane] != frame_end) error("frame of role 1 did not start at the committed end");
+    end
+    gate_close[lane][2] = frame_end + ticks_t'(80 + GUARD_TAIL) - (fits ? 32'd0 : 32'd1);
+    step(4);
+    id = add_sf(1, lane, 2, 80);
+    step(200);
+    if (fits && f_start[id] < 0) error("frame that fits behind the frame of role 1 not started");
+    if (!fits && f_start[id] >= 0) error("frame one tick past the close started");
+    reg_read(lane, C_REFUSE, refused_after);
+    if (refused_after - refused_before != (fits ? 0 : 1))
+      error($sformatf("refusal counter of port %0d rose by %0d", lane, refused_after - refused_before));
+    gate_close[lane][2] = far_close();
+    wait_quiet();
+  endtask
+
   // RATE AND FLOW CONTROL
   task automatic case_line_rate();
     real worst = 0.0;
@@ -986,10 +1081,11 @@ module tb_fabric;
     for (int j = 0; j < rounds[0] + 2; j++) begin
       for (int i = 0; i < sources; i++) begin
         for (int n = 0; n < rounds[1] * 2; n++)
-          void'(add_sf(i, int'($urandom_range(8)), int'($urandom_range(2)), 40 + int'($urandom_range(1474))));
+          void'(add_sf(i, int'($urandom_range(8)), int'($urandom_range(2)), 40 + int'($urandom_range(1474)),
+                       $urandom_range(3) == 0));
         if (i < 8 && j % 2 == 0)
           void'(add_ct(i, 9'(1 << $urandom_range(8)) | 9'(1 << $urandom_range(7)), 60 + int'($urandom_range(400)),
-                       core_now + 32'd2000));
+                       core_now + 32'd2000, $urandom_range(3) == 0));
       end
       step(1500);
     end
@@ -1121,8 +1217,8 @@ module tb_fabric;
     case_errors = 0;
     for (int e = 0; e < 8; e++)
       for (int c = 0; c < 4; c++) gate_close[e][c] = core_now + 32'h2000_0000;
-    $display("PLAN 19");
-    for (int n = 0; n < 19; n++) begin
+    $display("PLAN 25");
+    for (int n = 0; n < 25; n++) begin
       case (n)
         0: begin
           begin_case("outputs low while rst_core is asserted");
@@ -1143,11 +1239,17 @@ module tb_fabric;
         10: case_committed_end(1'b1);
         11: case_committed_end(1'b0);
         12: case_horizon();
-        13: case_line_rate();
-        14: case_ready_loop();
-        15: case_mixed();
-        16: case_registers();
-        17: case_core_reset();
+        13: case_guard_tag(1'b1);
+        14: case_guard_tag(1'b0);
+        15: case_committed_tag(1'b1, 1'b1);
+        16: case_committed_tag(1'b1, 1'b0);
+        17: case_committed_tag(1'b0, 1'b1);
+        18: case_committed_tag(1'b0, 1'b0);
+        19: case_line_rate();
+        20: case_ready_loop();
+        21: case_mixed();
+        22: case_registers();
+        23: case_core_reset();
         default: case_reset_first_cycle();
       endcase
       end_case();
