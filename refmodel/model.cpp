@@ -210,7 +210,7 @@ std::vector<std::array<Occupancy, kPorts>> dedicated_egress_occupancy(const std:
     for (int e = 0; e < kPorts; e++) {
       if (!(f.mask >> e & 1)) continue;
       uint64_t start = std::max(end + kIdleEgressTicks, egress_free[e]);
-      egress_free[e] = start + wire_ticks(f.length, false);
+      egress_free[e] = start + wire_ticks(f.length, rtag_change(f.cb_role, false, e) > 0);
       h.gone[e] = egress_free[e];
       h.last_gone = std::max(h.last_gone, h.gone[e]);
     }

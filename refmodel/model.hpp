@@ -269,6 +269,7 @@ struct SfArrival {
   uint64_t sfd_tick = 0;
   unsigned length = 0;              // with FCS
   unsigned mask = 0;                // egress ports 0 to 7
+  unsigned cb_role = 0;             // role 1 leaves ports 0 and 4 with an R-tag
 };
 
 // Last byte at the receive pins to the preamble at an idle egress. It is loose on purpose, so that the

@@ -1119,6 +1119,14 @@ static void test_dedicated_egress_occupancy() {
   frames[1].sfd_tick -= 2;
   occ = dedicated_egress_occupancy(frames);
   check(occ[1][1].queue_hi == 1, "one tick earlier the first copy may still be queued");
+
+  // a copy of role 1 takes its R-tag's 6 ticks more on port 0 only
+  frames = {{1000, 64, 0x03, kRoleReplicate}, {1000 + 64 + kIdleEgressTicks + 84, 64, 0x03}};
+  occ = dedicated_egress_occupancy(frames);
+  check(occ[1][1].queue_hi == 0 && occ[1][0].queue_hi == 1, "the R-tag keeps a copy of role 1 on port 0 longer");
+  frames[1].sfd_tick += 6;
+  occ = dedicated_egress_occupancy(frames);
+  check(occ[1][0].queue_hi == 0, "and gone 6 ticks later");
 }
 
 static void test_host_receive() {
