@@ -349,6 +349,15 @@ The unit test ``tests/unit/fabric`` is written from the specification. The top-l
    * - unit tests with ``tb_sweep``, short and full top-level lists, 64-cycle restart
      - a510374
      - 19 pass, 5 of 5, 19 of 19, with the same frame counts and 994 to 1,002 ns in ``sched_phase``
+   * - unit tests with the six R-tag cases, short top-level list
+     - dffe120
+     - 26 pass, 16 of 17 with ``ptp_host`` the listed miss
+   * - ``rtag_guard`` short on seeds 1 to 4, full on seed 1
+     - dffe120 with the scenario merged
+     - passes each time, least margin after the gap 42 ticks on ports 0 and 4, every scheduled frame on its release
+   * - the same short runs, previous fabric
+     - cf42b92
+     - fails on every seed, gaps ending up to 16 ticks after the close on ports 0 and 4 and 1 or 2 of 7 scheduled frames lost per port
 
 Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make the unit test fail:
 
@@ -365,6 +374,10 @@ Planted faults, each in a copy of the RTL at 1f1d39d (``FABRIC_RTL``), must make
      - caught, 2 cases fail (one tick outside after a scheduled frame, mixed traffic)
    * - horizon test always passing
      - caught, 4 cases fail
+   * - at dffe120, the fabric of cf42b92 with ``sf_head_replicate`` left unused
+     - caught, 4 cases fail (the three one-tick-outside R-tag cases, mixed traffic)
+   * - at dffe120, 6r counted on every gated lane
+     - caught, "guard band with an R-tag, idle lane 4: one tick inside, lane 2 adds no tag" fails
    * - at 960803b, ``valid_t2`` compares ``pick_t1`` with itself, so the first test of a new pick uses the length of the pick before
      - caught by the length check in the third case (lane 6 tested with 60 bytes for a head of 1,500), which stops the simulation. With the check taken out as well, 4 cases fail (one tick outside on an idle lane and after a scheduled frame, the ``lane_ready`` loop, mixed traffic)
 
@@ -613,6 +626,22 @@ Size is from ``synth_ecp5 -nowidelut`` on the fabric alone. The cost counts a CC
      - 7,633
      - 10,737
      - 131.7
+   * - cf42b92
+     - the merged fabric, measured again
+     - 9,779
+     - 619
+     - 16
+     - 10,584
+     - 11,113
+     - 125.4
+   * - dffe120
+     - R-tag counted in the guard band and the booked ends
+     - 9,862
+     - 631
+     - 16
+     - 10,700
+     - 11,220
+     - 128.6
 
 The parts, each synthesized alone, at 24c9d7b and at 54b3ee0. The last row is ``fabric`` itself with the hierarchy kept (``synth_ecp5 -noflatten``), so it holds the choice and grants, the scheduled allocation, the shared scheduled-end unit and the core-time terms.
 
