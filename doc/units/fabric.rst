@@ -144,7 +144,7 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
    * - pick
      - candidates, round-robin pick of each class, class choice
    * - T1
-     - pick sent to the buffers, OR of the nine lengths returned for the pick four cycles earlier, close of its class less now_3 + 96, compare of the pick with the pick before
+     - pick sent to the buffers, OR of the nine lengths returned for the pick four cycles earlier, close of its class less now_3 + 120, m + 6r, compare of the pick with the pick before
    * - T2
      - m + 6r + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail only if the pick has been the same for four cycles, proposal register
    * - choice
