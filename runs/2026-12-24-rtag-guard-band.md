@@ -46,6 +46,8 @@ dffe120 Info: 2.73 ns logic, 5.05 ns routing (guard band T2 of lane 6, len60_t2 
 
 The change costs 83 LUT4, 12 CCU2C and 116 flip-flops (11,220 against 11,113). The worst path is the T2 sum on both netlists, and on a lane without R-tags after the change, so the difference in Fmax is seed noise rather than a gain.
 
+The whole switch (`make synth`, ea043f0) takes 72,317 LUT4 positions, 63,478 flip-flops and 201 block RAMs, against 72,232, 63,254 and 201 in the README's figures for d04788c. Synthesis keeps the role flags only for lanes 0 and 4.
+
 ## Not checked
 
 Only seed 1 was run out of context, the whole switch was not placed and routed, and hold was not checked. The buffer's unit test passes but does not look at the new flag, so the flag is checked only through the fabric's unit test (which drives it from a model) and the top-level scenario. `rtag_guard` was run short on seeds 1 to 4 and full on seed 1 only. No case places a multicast head of role 1 on lanes 0 and 4 together, where each joined lane tests its own r.
