@@ -42,9 +42,10 @@ module tx_mac
   localparam int GATE_DELAY    = GATE_LEAD_TICKS > PIPE_TICKS ? GATE_LEAD_TICKS - PIPE_TICKS : 0;
   localparam int MIN_DATA      = MIN_FRAME - 4;
   localparam int EVENT_GAP     = 6;
+  localparam int START_WAIT    = 2;              // ticks a scheduled start may wait for the gap to end
 
   typedef enum logic [3:0] {
-    M_IDLE, M_RELEASE, M_DEADLINE, M_WAIT, M_PRE, M_DATA, M_PAD, M_FCS, M_DROP
+    M_IDLE, M_RELEASE, M_DEADLINE, M_WAIT, M_PRE, M_DATA, M_PAD, M_FCS, M_DROP, M_HOLD
   } mstate_t;
 
   // TRANSMIT FIFO WORD
@@ -71,6 +72,7 @@ module tx_mac
   logic        deadline_next;                    // deadline_reached on the next tick
   logic        hit;                              // this tick is release - TX_LEAD
   logic        late;                             // release - TX_LEAD has passed
+  logic [1:0]  delay;                            // ticks the scheduled start waited for the wire
   logic        deadline_reached;                 // a symbol decided now reaches the pins at or after the deadline
   logic [2:0]  pre_count;
   logic [1:0]  byte_index;
@@ -190,10 +192,12 @@ module tx_mac
 
   assign near = &zero_parts;
 
+  // A start that waited for the wire moves the deadline with it, so that the frame
+  // is cut exactly where it would have been on its release.
   assign hit              = !behind && near && low == LOW_W'(START_AHEAD);
   assign late             = behind ^ (near && low < LOW_W'(START_AHEAD));
-  assign deadline_reached = behind ^ (near && low <= LOW_W'(CUT_AHEAD));
-  assign deadline_next    = behind ^ (near && low <= LOW_W'(CUT_AHEAD + 1));
+  assign deadline_reached = behind ^ (near && low <= LOW_W'(CUT_AHEAD) - LOW_W'(delay));
+  assign deadline_next    = behind ^ (near && low <= LOW_W'(CUT_AHEAD + 1) - LOW_W'(delay));
 
   // POP
   // The FIFO ignores a pop while its output is empty or in reset, so tf_valid and
@@ -237,6 +241,7 @@ module tx_mac
       late_close      <= 1'b0;
       tclass          <= '0;
       target          <= '0;
+      delay           <= '0;
       pre_count       <= '0;
       byte_index      <= '0;
       data_count      <= '0;
@@ -293,14 +298,18 @@ module tx_mac
           padded     <= 1'b0;
           stomp      <= 1'b0;
           fcs_index  <= '0;
+          delay      <= '0;
           if (tf_reset) state <= M_IDLE;
           else if (sched) begin
-            if (late || (hit && wire_busy)) begin
+            if (late) begin
               ev_drop_late <= 1'b1;
               gap          <= 3'(EVENT_GAP);
               gap_zero     <= 1'b0;
               state        <= M_DROP;
               tf_drain     <= 1'b1;
+            end else if (hit && wire_busy) begin
+              delay <= 2'd1;
+              state <= M_HOLD;
             end else if (hit && !gate_tx[CLASS_SCHED]) begin
               ev_drop_gate <= 1'b1;
               gap          <= 3'(EVENT_GAP);
@@ -312,6 +321,32 @@ module tx_mac
               state    <= M_PRE;
             end
           end else if (!wire_busy && gate_tx[tclass] && data_ready) begin
+            sym.kind <= SYM_PRE;
+            state    <= M_PRE;
+          end
+        end
+
+        // The capture of the SFD can bring two releases of one ingress port up to two
+        // ticks closer than the frames were at the receive pins. A start tick that finds
+        // the wire in the last START_WAIT ticks of its gap therefore waits for the gap to
+        // end instead of dropping the frame, and the gate is tested on the tick it starts.
+        M_HOLD: begin
+          if (tf_reset) state <= M_IDLE;
+          else if (wire_busy && delay == 2'(START_WAIT)) begin
+            ev_drop_late <= 1'b1;
+            gap          <= 3'(EVENT_GAP);
+            gap_zero     <= 1'b0;
+            state        <= M_DROP;
+            tf_drain     <= 1'b1;
+          end else if (wire_busy) begin
+            delay <= 2'(ripple_up(8'(delay)));
+          end else if (!gate_tx[CLASS_SCHED]) begin
+            ev_drop_gate <= 1'b1;
+            gap          <= 3'(EVENT_GAP);
+            gap_zero     <= 1'b0;
+            state        <= M_DROP;
+            tf_drain     <= 1'b1;
+          end else begin
             sym.kind <= SYM_PRE;
             state    <= M_PRE;
           end

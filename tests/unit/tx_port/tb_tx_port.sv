@@ -135,6 +135,7 @@ module tb_tx_port;
     // expected at the pins
     bit         on_wire;
     bit         optional;                     // whole or absent
+    int         start_delay;                  // scheduled: SFD ticks after the release
     ticks_t     sfd_min;
     ticks_t     sfd_max;
   endclass
@@ -360,19 +361,20 @@ module tb_tx_port;
 
   // The first byte that the frame's deadline or gate cuts, -1 for none.
   // Bytes of padding and the FCS after padding are never cut.
+  // A scheduled start that waited for the gap moves the deadline by as many ticks.
   function automatic int cut_index(TxFrame f, ticks_t sfd);
     int length = f.data.size();
     int total = (length < MIN_FRAME - 4) ? length : length + 4;
     for (int k = 0; k < total; k++) begin
       ticks_t t = sfd + 32'd1 + 32'(k);
-      if (f.sched && !earlier(t, f.deadline)) return k;
+      if (f.sched && !earlier(t, f.deadline + 32'(f.start_delay))) return k;
       if (!gate_at(t, f.tclass)) return k;
     end
     return -1;
   endfunction
 
   function automatic bit deadline_cut(TxFrame f, ticks_t sfd, int k);
-    return f.sched && !earlier(sfd + 32'd1 + 32'(k), f.deadline);
+    return f.sched && !earlier(sfd + 32'd1 + 32'(k), f.deadline + 32'(f.start_delay));
   endfunction
 
   // Checks one frame at the pins against the rules of its kind.
@@ -383,8 +385,9 @@ module tb_tx_port;
     int length = f.data.size();
     int k;
     if (!w.preamble_ok) error($sformatf("'%s' preamble is not seven 0x55 and the SFD", f.what));
-    if (f.sched && w.sfd_tick != f.release_tick)
-      error($sformatf("'%s' SFD at tick %0d, release %0d", f.what, w.sfd_tick, f.release_tick));
+    if (f.sched && w.sfd_tick != f.release_tick + 32'(f.start_delay))
+      error($sformatf("'%s' SFD at tick %0d, release %0d, expected %0d ticks after it", f.what, w.sfd_tick,
+                      f.release_tick, f.start_delay));
     if (!f.sched && (earlier(w.sfd_tick, f.sfd_min) || earlier(f.sfd_max, w.sfd_tick)))
       error($sformatf("'%s' SFD at tick %0d, expected %0d to %0d", f.what, w.sfd_tick, f.sfd_min, f.sfd_max));
     if (!gate_at(w.sfd_tick, f.tclass))
@@ -764,7 +767,7 @@ module tb_tx_port;
   task automatic case_sched_back_to_back();
     ticks_t r;
     TxFrame f;
-    begin_case("scheduled minimum frames 84 ticks apart all sent, one 83 ticks after dropped late");
+    begin_case("scheduled minimum frames 84 ticks apart all sent, one 81 ticks after dropped late");
     r = ticks_tx + 32'd120;
     for (int i = 0; i < 20; i++) begin
       f = sched_frame(60, r, 80, $sformatf("scheduled minimum frame %0d", i));
@@ -772,12 +775,46 @@ module tb_tx_port;
       send(f);
       r += 32'd84;
     end
-    r -= 32'd1;
-    f = sched_frame(60, r, 80, "scheduled 83 ticks after the previous");
+    r -= 32'd3;
+    f = sched_frame(60, r, 80, "scheduled 81 ticks after the previous");
     f.feed_at = r - 32'd110;
     f.on_wire = 1'b0;
     counter_delta[C_LATE_DROP]++;
     send(f);
+    end_case();
+  endtask
+
+  // Releases as the SFD capture gives them from a receive clock 100 ppm fast, one or two
+  // ticks short of the 84-tick wire rule. The deadline moves with the start, so frame 1
+  // is whole with 65 ticks and frame 3 is cut in its last FCS byte with 64.
+  task automatic case_sched_gap_tail();
+    ticks_t r;
+    TxFrame f;
+    int spacing[] = '{83, 84, 83, 85, 86, 82, 83, 84, 83, 83, 90};
+    int delays[]  = '{ 1,  1,  2,  1,  0,  2, -1,  0,  1, -2,  0};
+    begin_case("scheduled minimum frames released one or two ticks inside the gap start when it ends");
+    r = ticks_tx + 32'd120;
+    f = sched_frame(60, r, 80, "scheduled minimum frame 0");
+    f.feed_at = r - 32'd110;
+    send(f);
+    foreach (spacing[i]) begin
+      r += 32'(spacing[i]);
+      f = sched_frame(60, r, i == 0 ? 65 : i == 2 ? 64 : 80,
+                      $sformatf("scheduled minimum frame %0d, %0d ticks after the previous release", i + 1, spacing[i]));
+      f.feed_at = r - 32'd110;
+      if (delays[i] >= 0) begin
+        f.start_delay = delays[i];
+      end else begin
+        f.on_wire = 1'b0;
+        if (delays[i] == -1) counter_delta[C_LATE_DROP]++;
+        else counter_delta[C_GATE_DROP]++;
+      end
+      // frame 9 finds its gate closed on its release tick and open when it starts,
+      // frame 10 the other way round
+      if (i == 8) close_gate(CLASS_SCHED, r - 32'd5, r + 32'd1);
+      if (i == 9) close_gate(CLASS_SCHED, r + 32'd1, r + 32'd60);
+      send(f);
+    end
     end_case();
   endtask
 
@@ -1020,7 +1057,7 @@ module tb_tx_port;
   initial begin
     total_pass = 0;
     total_fail = 0;
-    $display("PLAN 19");
+    $display("PLAN 20");
     #100ns;
     case_startup();
     case_wrap();
@@ -1034,6 +1071,7 @@ module tb_tx_port;
     case_padding();
     case_back_to_back();
     case_sched_back_to_back();
+    case_sched_gap_tail();
     case_flow_control();
     case_tx_reset();
     case_core_reset();
