@@ -248,13 +248,19 @@ void TransmitMac::sent(uint64_t sfd_tick, unsigned bytes) {
   ready_ = later(ready_, {next, next});
 }
 
+// A MAC that waits on the start tick decides when the gap ends, or drops the frame
+// kStartWaitTicks later.
 TickRange TransmitMac::decision(uint64_t release) const {
   uint64_t start = release > kStartLeadTicks ? release - kStartLeadTicks : 0;
-  return later(ready_, {start, start});
+  uint64_t wait = wire_free_ > release ? std::min(wire_free_ - release, kStartWaitTicks) : 0;
+  TickRange d = later(ready_, {start, start});
+  if (d.lo == start) d.lo += wait;
+  if (d.hi == start) d.hi += wait;
+  return d;
 }
 
 Start TransmitMac::start(uint64_t release) const {
-  if (release < wire_free_ || ready_.lo + kStartLeadTicks > release) return Start::kLate;
+  if (release + kStartWaitTicks < wire_free_ || ready_.lo + kStartLeadTicks > release) return Start::kLate;
   if (ready_.hi + kStartLeadTicks > release) return Start::kEither;
   return Start::kOnTime;
 }
@@ -807,6 +813,10 @@ PortExpect Model::sched_transmit(int p, uint64_t release, uint64_t deadline, uns
   return e;
 }
 
+PortExpect Model::held_transmit(int p, const Fate &f, uint64_t sfd_tick) const {
+  return sched_transmit(p, sfd_tick, f.deadline + (sfd_tick - f.release), f.length, f.stomp, f.port[p].rtag);
+}
+
 Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
   Fate f;
   f.offset = offset;
@@ -886,6 +896,8 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
     f.release = f.recorded_tick + ct_delay;
     f.deadline = f.release + (close - *ph) / kTickNs;
     bool stomp = f.status_bad || f.out_drop || a.ecc == 2;
+    f.length = n;
+    f.stomp = stomp;
     f.words = transmit_words(n, stomp);
     f.last_word = last_word_range(a.sfd_tick, f.release, n, stomp);
     for (int p = 0; p < kPorts; p++) {
@@ -986,8 +998,10 @@ CounterEvents frame_counts(const Fate &f, const Arrival &a) {
   }
   for (int e = 0; e < kPorts; e++) {
     const PortExpect &x = f.port[e];
-    // An inserted or removed R-tag moves the deadline by 6 ticks on that port.
-    bool at_deadline = x.wire == Wire::kCut && x.end_tick + 1 == f.deadline + int64_t(6 * x.rtag);
+    // An inserted or removed R-tag moves the deadline by 6 ticks on that port, and a start that
+    // waited for the gap by the wait.
+    uint64_t wait = x.sfd_tick > f.release ? x.sfd_tick - f.release : 0;
+    bool at_deadline = x.wire == Wire::kCut && x.end_tick + 1 == f.deadline + wait + int64_t(6 * x.rtag);
     one(counter_addr(e, kUnitTransmit, 0x00), x.wire != Wire::kNone);
     one(counter_addr(e, kUnitTransmit, 0x01), x.wire == Wire::kStomped || x.wire == Wire::kCut);
     one(counter_addr(e, kUnitTransmit, 0x02), x.drop == kDropGateClosed);

@@ -51,7 +51,7 @@ enum Drop : int {
   kDropQueueCap = 17,
   kDropReserve = 18,
   kDropGateClosed = 19, // scheduled, class 3 gate closed at the release
-  kDropLate = 20,       // scheduled, release already passed
+  kDropLate = 20,       // scheduled, start tick passed or the wire busy past the start wait
   kDropEliminated = 21, // 802.1CB duplicate or rogue copy, or a held copy discarded
 };
 
@@ -179,6 +179,7 @@ constexpr uint64_t kStartLeadTicks = 10;     // start decision to the release
 constexpr uint64_t kMacPipeTicks = 3;        // symbol decision to the pins
 constexpr uint64_t kNextFrameTicks = 4;      // last pop of a frame to the start decision of the next
 constexpr uint64_t kEventGapTicks = 10;      // drop or cut event to the next start decision, at least
+constexpr uint64_t kStartWaitTicks = 2;      // a start tick in the tail of the gap waits up to this long
 
 struct TickRange {
   uint64_t lo = 0, hi = 0;
@@ -210,6 +211,9 @@ class TransmitMac {
   void either(const TransmitMac &other);
 
   Start start(uint64_t release) const;
+  // SFD tick of a frame that starts: the release, or the end of the gap when the release falls in
+  // the last kStartWaitTicks of it.
+  uint64_t sfd_tick(uint64_t release) const { return std::max(release, wire_free_); }
   TickRange decision(uint64_t release) const;   // tick of the start decision
   TickRange ready() const { return ready_; }    // earliest start decision of the next frame
   uint64_t wire_free() const { return wire_free_; }
@@ -237,6 +241,8 @@ struct Fate {
   uint64_t phase = 0;
   uint64_t release = 0;
   uint64_t deadline = 0;
+  unsigned length = 0;              // scheduled: bytes with the FCS, as received
+  bool stomp = false;               // scheduled: ends with TF_LAST_ERR
   unsigned words = 0;               // scheduled: transmit FIFO words after TF_RELEASE
   TickRange last_word;              // scheduled: first tick of the last word at the head of the transmit FIFO
   std::array<PortExpect, kPorts> port{};
@@ -474,6 +480,9 @@ class Model {
   // inserted tag, applies the class 3 gate close 6 ticks late.
   PortExpect sched_transmit(int port, uint64_t release, uint64_t deadline, unsigned length, bool stomp,
                             int rtag = 0) const;
+  // The same for a frame whose start waited for the gap to end, with its SFD on sfd_tick. The gate
+  // is taken there and the deadline moves by the wait.
+  PortExpect held_transmit(int port, const Fate &f, uint64_t sfd_tick) const;
 
   uint32_t ct_delay = kCtDelayReset;
   unsigned cb_history = kHistoryMax;          // as written

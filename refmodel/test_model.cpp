@@ -720,6 +720,65 @@ static void test_discard_other_port() {
 }
 
 // 802.1CB
+static bool counted(const CounterEvents &c, int port, int unit, int reg, int64_t lo, int64_t hi) {
+  auto it = c.find(counter_addr(port, unit, reg));
+  CountRange r = it == c.end() ? CountRange{} : it->second;
+  return r.lo == lo && r.hi == hi;
+}
+
+// Minimum frames of one ingress port recorded one, two and three ticks closer than the wire rule
+static void test_start_wait() {
+  Model m = setup();
+  RateState none;
+  uint64_t tick = kOpen / 8 + 10;
+  TransmitMac mac;
+  Fate first = m.decide(frame_at(1, tick, 64), 0, none);
+  check(mac.start(first.release) == Start::kOnTime && mac.sfd_tick(first.release) == first.release,
+        "start wait: first frame on its release");
+  mac.sent(first.release, 64);
+  uint64_t free = first.release + 84;
+  check(mac.wire_free() == free, "start wait: wire free 84 ticks after a minimum frame");
+
+  Fate one = m.decide(frame_at(1, tick + 83, 64), 0, none);
+  check(mac.start(one.release) == Start::kOnTime && mac.sfd_tick(one.release) == free,
+        "start wait: one tick inside the gap starts when it ends");
+  check(range_is(mac.decision(one.release), free - 10, free - 10), "start wait: decided when the gap ends");
+  PortExpect held = m.held_transmit(2, one, free);
+  check(held.wire == Wire::kWhole && held.sfd_tick == free && held.end_tick == free + 64,
+        "start wait: sent whole from the end of the gap");
+
+  Fate two = m.decide(frame_at(1, tick + 82, 64), 0, none);
+  check(mac.start(two.release) == Start::kOnTime && mac.sfd_tick(two.release) == free,
+        "start wait: two ticks inside the gap starts when it ends");
+
+  Fate three = m.decide(frame_at(1, tick + 81, 64), 0, none);
+  check(mac.start(three.release) == Start::kLate, "start wait: three ticks inside the gap is late");
+  check(range_is(mac.decision(three.release), three.release - 8, three.release - 8),
+        "start wait: dropped two ticks after the start tick");
+
+  // the deadline moves with the start
+  uint64_t last_whole = kClose / 8 - 1 - 64;
+  TransmitMac edge;
+  Fate ahead = m.decide(frame_at(1, last_whole - 83, 64), 0, none);
+  edge.sent(ahead.release, 64);
+  Fate last = m.decide(frame_at(1, last_whole, 64), 0, none);
+  check(last.port[2].wire == Wire::kWhole && edge.sfd_tick(last.release) == last.release + 1,
+        "start wait: frame ending on its deadline waits one tick");
+  held = m.held_transmit(2, last, last.release + 1);
+  check(held.wire == Wire::kWhole && held.end_tick == last.release + 65, "start wait: still whole after the wait");
+
+  Arrival a = frame_at(1, last_whole + 1, 64);
+  Fate cut = m.decide(a, 0, none);
+  held = m.held_transmit(2, cut, cut.release + 1);
+  check(cut.port[2].wire == Wire::kCut && held.wire == Wire::kCut && held.cut_bytes == cut.port[2].cut_bytes &&
+            held.end_tick == cut.port[2].end_tick + 1,
+        "start wait: a frame still arriving at the close is cut at the same byte");
+  cut.port[2] = held;
+  CounterEvents c = frame_counts(cut, a);
+  check(counted(c, 2, kUnitTransmit, 0x04, 1, 1) && counted(c, 2, kUnitTransmit, 0x05, 0, 0),
+        "start wait: the moved deadline counts as the deadline");
+}
+
 static void set_role(Model &m, int port, int entry, unsigned tclass, unsigned mask, unsigned role) {
   m.reg_write(stream_addr(port, entry, 1), role << 16 | tclass << 12 | mask);
 }
@@ -967,8 +1026,11 @@ static void test_held_copy_timing() {
   unsigned n = 200;
   TransmitMac mac;
   mac.sent(5000, n);
-  check(mac.start(5000 + n + 19) == Start::kLate, "later copy overlapping the first on the wire is late");
-  check(mac.start(5000 + n + 20) == Start::kOnTime, "n + 20 ticks apart it leaves on time");
+  check(mac.start(5000 + n + 17) == Start::kLate, "later copy overlapping the first on the wire is late");
+  check(mac.start(5000 + n + 18) == Start::kOnTime && mac.sfd_tick(5000 + n + 18) == 5000 + n + 20,
+        "later copy in the last two ticks of the gap waits for its end");
+  check(mac.start(5000 + n + 20) == Start::kOnTime && mac.sfd_tick(5000 + n + 20) == 5000 + n + 20,
+        "n + 20 ticks apart it leaves on time");
 }
 
 static void test_cb_registers() {
@@ -996,12 +1058,6 @@ static void test_cb_sweep_reset() {
   // default: reset after 1.02 to 1.36 ms
   check(cb_sweep_reset(127000, 26) == CbSweep::kKept && cb_sweep_reset(171000, 26) == CbSweep::kReset,
         "default interval resets after 1.02 to 1.36 ms");
-}
-
-static bool counted(const CounterEvents &c, int port, int unit, int reg, int64_t lo, int64_t hi) {
-  auto it = c.find(counter_addr(port, unit, reg));
-  CountRange r = it == c.end() ? CountRange{} : it->second;
-  return r.lo == lo && r.hi == hi;
 }
 
 static void test_frame_counts() {
@@ -1203,6 +1259,7 @@ int main() {
   test_discard_after_cut();
   test_discard_still_arriving();
   test_discard_other_port();
+  test_start_wait();
   test_rtag_words();
   test_sequence_generator();
   test_rtag_insert_deadline();

@@ -343,29 +343,36 @@ struct Checker {
     return mac;
   }
 
-  // A start decision that comes after release - 10, or finds the wire busy on that tick, drops the
-  // frame as late, ahead of the gate test.
+  // A start decision that comes after release - 10, or finds the wire busy on that tick for longer
+  // than the start wait, drops the frame as late, ahead of the gate test. A shorter wait moves the
+  // frame's start, gate test and deadline.
   std::vector<Fate> with_conflicts(const Fate &f, const RxItem &item) {
     std::vector<Fate> out = {f};
     if (!f.sched || f.drop) return out;
     for (int p = 0; p < kPorts; p++) {
       if (f.port[p].wire == Wire::kNone && f.port[p].drop != kDropGateClosed) continue;
-      TransmitMac mac = mac_before(p, f.port[p].sfd_tick, item.id);
-      Start start = mac.start(f.port[p].sfd_tick);
-      if (b.trace && start != Start::kOnTime)
+      uint64_t release = f.port[p].sfd_tick;
+      TransmitMac mac = mac_before(p, release, item.id);
+      Start start = mac.start(release);
+      uint64_t sfd = mac.sfd_tick(release);
+      if (b.trace && (start != Start::kOnTime || sfd != release))
         std::printf("  trace frame %u port %d release %llu: wire free %llu, MAC ready %llu to %llu\n", item.id, p,
-                    (unsigned long long)f.port[p].sfd_tick, (unsigned long long)mac.wire_free(),
+                    (unsigned long long)release, (unsigned long long)mac.wire_free(),
                     (unsigned long long)mac.ready().lo, (unsigned long long)mac.ready().hi);
-      if (start == Start::kOnTime) continue;
+      if (start == Start::kOnTime && sfd == release) continue;
       if (start == Start::kEither) discard_either++;
       std::vector<Fate> next;
       for (const Fate &g : out) {
-        Fate late = g;
-        late.port[p] = PortExpect{};
-        late.port[p].sfd_tick = g.port[p].sfd_tick;
-        late.port[p].drop = kDropLate;
-        next.push_back(late);
-        if (start == Start::kEither) next.push_back(g);
+        Fate held = g;
+        if (sfd != release) held.port[p] = m.held_transmit(p, g, sfd);
+        if (start != Start::kOnTime) {
+          Fate late = g;
+          late.port[p] = PortExpect{};
+          late.port[p].sfd_tick = release;
+          late.port[p].drop = kDropLate;
+          next.push_back(late);
+        }
+        if (start != Start::kLate) next.push_back(held);
       }
       out = next;
     }
