@@ -6,7 +6,7 @@ All times are at the pins. A tick is 8 ns and one byte on the wire, and a core c
 Scheduled latency
 -----------------
 
-A scheduled frame's SFD leaves the transmit pins exactly ``CT_DELAY`` ticks after its SFD arrived at the receive pins, so its latency is the cut-through delay: 125 ticks (1.0 us) by default, against the specification's limit of 2 us. The delay must be longer than the worst path from the receive pins to the transmit MAC, including the preamble that the MAC sends ahead of the SFD.
+A scheduled frame's SFD leaves the transmit pins ``CT_DELAY`` ticks after its SFD arrived at the receive pins, within the variation derived below, so its latency is the cut-through delay: 125 ticks (1.0 us) by default, against the specification's limit of 2 us. The delay must be longer than the worst path from the receive pins to the transmit MAC, including the preamble that the MAC sends ahead of the SFD.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,27 @@ After the header, every byte keeps its distance from the release, because each s
 Latency variation
 -----------------
 
-The transmit SFD is placed on the release tick, so nothing between the pins varies the latency but the timestamp. The SFD toggle is sampled by a two-flop synchronizer in ``clk_tx`` against a receive clock that drifts by up to 100 ppm, which puts the captured tick up to two ticks (16 ns) from the true SFD time after the fixed correction. The transmit side adds no variation, because the release tick and the transmit pins share ``clk_tx``. The variation is therefore at most 16 ns, against the specification's limit of 100 ns. The registers between the ports and the fabric lie before the release and add none. The same run measured 8 ns, and ``launcher_mix`` 7 ns (977787c).
+The latency varies with the capture of the receive SFD and with the start wait of the transmit MAC. Nothing else between the pins adds to it, because the release tick and the transmit pins share ``clk_tx`` and the registers between the ports and the fabric lie before the release.
+
+The SFD toggle changes on an ``rx_clk`` edge at time u (in ticks) and is sampled by a two-flop synchronizer in ``clk_tx``, so the recorded tick is ceil(u) + 1, or ceil(u) + 2 when the first flop resolves a tick late. After the fixed correction the captured tick therefore lies up to two ticks (16 ns) after the true SFD time on the device, and up to one tick in simulation, where the first flop never resolves late.
+
+The capture also sets the spacing of the releases. Two frames of one ingress port sent back to back have N = n + 20 receive clocks between their SFDs, n being the first frame's bytes with the FCS, and a frame needs the same n + 20 ticks on the egress wire. With the receive clock 100 ppm fast the N clocks last N (1 - 10^-4) ticks, and over a run of back-to-back frames N is the sum of their spacings. The captured ticks are at least floor(N (1 - 10^-4)) - 1 apart, which is N - 2 while N is below 10,000 ticks (80 us, about 119 minimum frames). A release can therefore fall up to two ticks inside the gap of the frame before it, one tick in simulation, although the frames kept the gap at the receive pins.
+
+The transmit MAC lets such a frame wait up to ``START_WAIT`` (2) ticks for the gap to end (``doc/units/tx_port.rst``, Start wait). A frame that waited starts n + 20 ticks after the frame ahead of it, so its latency is that of the first frame of the run that started on its release, plus N x 10^-4 ticks. The wait takes back the capture error and does not add to it, and for frames of one ingress port the variation stays within the capture's two ticks plus under one tick of drift. A frame of another ingress port can wait behind a frame that the schedule placed two ticks too close, so the bound that holds for every frame is the capture's two ticks plus the wait's two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - At most
+   * - SFD capture
+     - 16 ns
+   * - Start wait
+     - 16 ns
+   * - Latency variation
+     - 32 ns
+
+The specification's limit is 100 ns. In simulation the capture spreads over one tick, so frames of one ingress port wait at most one tick there. The full-length ``sched_phase``, ``window_edges`` and ``launcher_mix`` runs measured 995 to 1,002 ns (7 ns) with the start wait (e19cba3), as before it. A longer run of back-to-back frames from a receive clock 100 ppm fast gains one more tick every 10,000 ticks on the egress wire. That run delivers more than the egress line rate, so the frame that would need a third tick of wait is dropped as late.
 
 Host timestamps
 ---------------
@@ -137,7 +157,7 @@ The reserve is tested once per store-and-forward frame, when its classification 
 
 A port receives one frame at a time. A refused or dropped frame returns its cells at its end, so beyond the frame being written only scheduled frames hold cells, from their first word until their reader is done. No frame takes more than 24 cells, because the receive MAC ends an oversize frame after 1,525 bytes at most. We bound the return of a scheduled frame's cells from e, the time of its last byte at the receive pins:
 
-- Its last byte leaves the transmit pins ``CT_DELAY`` after e, plus up to 2 ticks of SFD capture error (see Latency variation).
+- Its last byte leaves the transmit pins ``CT_DELAY`` after e, plus up to 2 ticks of SFD capture error (see Latency variation). A start that waits for the gap leaves up to two ticks later still. That keeps about half a word longer in the transmit FIFO and does not hold back the reader, so the read of ``XK_LAST`` is bounded as before.
 - Its ``XK_LAST`` word was read at least 14.6 ticks before that: 4 core cycles of read pipeline, 2 through the egress lane's input FIFO and the converter's output register, and 5 ticks through the transmit FIFO's pointer crossing and its two read registers.
 - The chain is back in the free list at most 14 core cycles (22.4 ticks) after that read. The release engine takes the reader's event within about nine cycles even when all three readers end together, acts two cycles later, and the free list splices it within three cycles behind a dropped chain and a link write.
 

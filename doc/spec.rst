@@ -329,7 +329,7 @@ The egress lane turns crossbar words into transmit FIFO words. For a scheduled f
 
 The transmit MAC takes one frame at a time:
 
-- Scheduled: it waits until the release tick and starts the SFD at the transmit pins on it. When an R-tag is inserted, the class 3 gate close is applied 6 ticks late, because the copy is 6 bytes longer than the frame that was policed against its window. If the class 3 gate (``gate_tx[3]``) is closed at the release, the frame is dropped and counted. If the release has already passed, the frame is dropped as late and counted. It cuts the frame and ends it with a stomped FCS at the first tick at which a byte of the frame is left to send and either the deadline has been reached or ``gate_tx[3]`` has closed. Padding is not counted against the deadline.
+- Scheduled: it waits until the release tick and starts the SFD at the transmit pins on it. When an R-tag is inserted, the class 3 gate close is applied 6 ticks late, because the copy is 6 bytes longer than the frame that was policed against its window. If the class 3 gate (``gate_tx[3]``) is closed at the release, the frame is dropped and counted. If the release has already passed, the frame is dropped as late and counted. If the wire is still in the last two ticks of the previous frame's interframe gap at the release, the frame starts when the gap ends and is treated as released that many ticks later, for the gate and the deadline. A wire busy for longer drops it as late. It cuts the frame and ends it with a stomped FCS at the first tick at which a byte of the frame is left to send and either the deadline has been reached or ``gate_tx[3]`` has closed. Padding is not counted against the deadline.
 - Store and forward: it starts as soon as the wire is free and the class gate is open. A frame still being sent when its class gate closes is cut and stomped, which the guard band should never allow.
 - It pads frames to 64 bytes with the FCS, computes a fresh FCS, and sends it inverted (stomped) when the frame's last word is ``TF_LAST_ERR`` or when it is cut. The interframe gap is 12 bytes.
 
@@ -346,7 +346,7 @@ The host has a port of its own into the switch, built in ``host_frames`` (``doc/
 Budgets
 -------
 
-Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by default, set in ticks by the global register ``CT_DELAY``. The worst internal path from the receive pins to the transmit MAC must end before the release, and the derivation is in ``doc/budgets.rst``. Latency variation comes from the timestamp capture (the SFD toggle is sampled in ``clk_tx``, two ticks of uncertainty) and nothing else, because the start is pinned to the release tick.
+Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by default, set in ticks by the global register ``CT_DELAY``. The worst internal path from the receive pins to the transmit MAC must end before the release, and the derivation is in ``doc/budgets.rst``. Latency variation comes from the timestamp capture (the SFD toggle is sampled in ``clk_tx``, two ticks of uncertainty) and from a start that waits up to two ticks for the interframe gap, and nothing else.
 
 802.1CB
 -------
@@ -362,7 +362,7 @@ Every stream of a port's stream table has one recovery entry, and ports 0 and 4 
 Held copies
 ~~~~~~~~~~~
 
-A held copy keeps its own release tick and deadline, taken from its own timestamp and window. It is never given a later release, because a later start would take the egress wire from the frames that the schedule placed behind it, and the deadline would cut it in any case. When the first copy ends bad and the held copy is released for forwarding, the transmit MAC treats it like any other scheduled frame: it starts on its release tick if it has reached the MAC in time and the wire is free, and otherwise it is dropped as late and counted (transmit counter 0x03). A held store-and-forward copy is simply forwarded after its release.
+A held copy keeps its own release tick and deadline, taken from its own timestamp and window. It is never given a later release, because a later start would take the egress wire from the frames that the schedule placed behind it, and the deadline would cut it in any case. When the first copy ends bad and the held copy is released for forwarding, the transmit MAC treats it like any other scheduled frame: it starts on its release tick if it has reached the MAC in time and the wire is free, or when the gap ends as above, and otherwise it is dropped as late and counted (transmit counter 0x03). A held store-and-forward copy is simply forwarded after its release.
 
 A scheduled copy released for forwarding leaves on its release tick when both of these hold:
 

@@ -82,7 +82,7 @@ The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and w
 
 The frame then starts as follows:
 
-- A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, or the wire is still busy with the previous frame or its gap on that tick, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate. The wire is free when the release is at least n + 20 ticks after the previous SFD at the pins, n being the bytes that followed that SFD (FCS included). This is the SFD tick itself, n bytes, 12 idle bytes and 7 preamble bytes, so 84 ticks after a minimum frame and 120 ticks after a 100-byte frame. One tick less is dropped as late.
+- A scheduled frame starts on the tick ``release - 10``. If that tick has already passed when the MAC reaches the frame, the frame is dropped as late. If ``gate_tx[3]`` is closed on that tick, it is dropped for the gate. The wire is free when the release is at least n + 20 ticks after the previous SFD at the pins, n being the bytes that followed that SFD (FCS included). This is the SFD tick itself, n bytes, 12 idle bytes and 7 preamble bytes, so 84 ticks after a minimum frame and 120 ticks after a 100-byte frame. A start tick that finds the wire still busy goes to ``M_HOLD`` (see Start wait).
 - A store-and-forward frame starts when the wire and its gap are free, ``gate_tx[class]`` is open, and either four words of the frame are in the FIFO (``rd_plenty``, which also counts ``TF_DEADLINE``) or its last word has been written.
 
 A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word, one word a tick.
@@ -110,14 +110,27 @@ A frame whose last word is ``TF_LAST_ERR`` loses the bytes of its last crossbar 
 
 Every frame that ends with an inverted FCS byte counts once as stomped. A cut counts once, at the deadline when the deadline test was met and at a gate close otherwise.
 
-After a cut the rest of the frame is read from the FIFO and discarded, starting in the tick after the last stomped FCS symbol (see Discarding a dropped frame). The next frame's header is read only after that. A scheduled frame is cut while it is still arriving, so the words behind the cut reach the FIFO at the receive line rate and the discard ends only when the last of them has come in. Two scheduled frames from one ingress port have releases at least the whole first frame plus 20 ticks apart, so the frame behind one cut at its deadline still leaves on time. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
+After a cut the rest of the frame is read from the FIFO and discarded, starting in the tick after the last stomped FCS symbol (see Discarding a dropped frame). The next frame's header is read only after that. A scheduled frame is cut while it is still arriving, so the words behind the cut reach the FIFO at the receive line rate and the discard ends only when the last of them has come in. Two scheduled frames from one ingress port have releases at least the whole first frame plus 18 ticks apart, so the frame behind one cut at its deadline still leaves on time. A frame from another ingress port whose release comes sooner after a long cut frame can be dropped as late.
+
+Start wait
+~~~~~~~~~~
+
+The capture of the SFD can bring two releases of one ingress port up to two ticks closer than the frames were at the receive pins (budgets note, Latency variation). A minimum frame that followed another at the receive pins with the 12-byte gap can therefore be released 82 or 83 ticks after it, inside its gap on the egress wire. Its start tick then finds ``wire_busy`` set, and the MAC moves to ``M_HOLD`` instead of dropping the frame. There it starts the frame on the first tick on which the wire is free, at most ``START_WAIT`` (2) ticks after ``release - 10``, and counts the ticks waited in ``delay``. If the wire is still busy on that last tick, the frame is dropped as late, so a release 81 ticks after a minimum frame is dropped. The gap on the wire stays 12 bytes.
+
+A frame that waited d ticks is sent as if it had been released d ticks later:
+
+- ``gate_tx[3]`` is tested on the tick the frame starts, and a closed gate drops it for the gate.
+- The deadline moves by d, because the deadline compares take their constants lowered by ``delay``. The frame is therefore cut at the same byte as it would have been on its release, and the specification's rule for a whole frame holds unchanged.
+- Its SFD leaves d ticks after the release, which adds at most two ticks to its latency.
+
+Only a frame that the MAC reached by its start tick waits. A frame reached later is dropped as late as before, whatever the wire.
 
 Discarding a dropped frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame dropped at its start (late or gate closed) and the rest of a cut frame stay in the FIFO ahead of the next frame's header, so the MAC reads them out in ``M_DROP``. It pops in every tick there and leaves after the pop of the frame's last word. Every frame in the FIFO ends with a last word, because the converter closes an interrupted frame with ``TF_LAST_ERR`` and the FIFO is flushed only whole, so the discard never reaches the next ``TF_FLAGS``. ``tf_drain`` is set exactly while the MAC is in ``M_DROP`` and lets the FIFO fetch one word a tick (see Transmit FIFO). A simulation assertion in ``bram_fifo`` reports a fetch over a RAM output word that did not move.
 
-The MAC takes the start decision of a scheduled frame in tick d. This is ``release - 10`` when the MAC has reached the frame by then, and otherwise the tick in which it reaches it, so the frame is late. After a frame sent whole the MAC reaches the next one in the tick after that frame's last FCS byte is at the pins. After a discard it reaches it 4 ticks after the pop of the discarded frame's last word (``M_IDLE``, ``M_RELEASE``, ``M_DEADLINE``), and no sooner than 10 ticks after the drop or cut event, because the event gap holds ``M_IDLE`` for 6 ticks. A scheduled frame behind it leaves on time when the MAC reaches it by ``release - 10`` and the wire rule holds.
+The MAC takes the start decision of a scheduled frame in tick d. This is ``release - 10`` when the MAC has reached the frame by then, up to two ticks later when it waits for the gap to end, and otherwise the tick in which it reaches it, so the frame is late. After a frame sent whole the MAC reaches the next one in the tick after that frame's last FCS byte is at the pins. After a discard it reaches it 4 ticks after the pop of the discarded frame's last word (``M_IDLE``, ``M_RELEASE``, ``M_DEADLINE``), and no sooner than 10 ticks after the drop or cut event, because the event gap holds ``M_IDLE`` for 6 ticks. A scheduled frame behind it leaves on time when the MAC reaches it by ``release - 10`` and the wire rule holds.
 
 The discard pops one word a tick but never ahead of the words' arrival. With w words to discard, the last of them at the head of the FIFO from tick a on, and the first pop in tick p, the last pop is in tick max(p + w - 1, a):
 
@@ -139,7 +152,7 @@ The discard pops one word a tick but never ahead of the words' arrival. With w w
 
 So a scheduled frame behind a dropped frame leaves on time when its release is at least max(d + w, a) + 14, and behind a cut frame when it is at least max(x - 3 + w, a) + 14, as well as after the wire rule. For a frame of L bytes without the FCS, w counts ``TF_DEADLINE`` and the ceil(L / 4) data words, or floor(L / 4) + 1 data words when the frame ends with ``TF_LAST_ERR``. A cut at data byte k leaves the words after the one that holds byte k, and that word as well unless byte k is its last, because the MAC pops a word with its last byte.
 
-The tick a cannot be seen at the pins. It comes after the frame's last byte at the receive pins, because the receive MAC holds back the FCS. It comes no later than the tick at which the last word's first byte would be issued if the frame were sent whole, ``release + 4 W - 6`` for W data words, because a scheduled frame never runs the FIFO empty (Budgets, Scheduled latency). A frame dropped on its own start tick is therefore gone in time for the next frame of its ingress port, whose release is at least n + 20 ticks later for a frame of n bytes. The bound matters for a frame of another ingress port, and when the MAC reaches a frame after its start tick, because the frame before it was still on the wire. The frame is then usually all in the FIFO, so d + w decides.
+The tick a cannot be seen at the pins. It comes after the frame's last byte at the receive pins, because the receive MAC holds back the FCS. It comes no later than the tick at which the last word's first byte would be issued if the frame were sent whole, ``release + 4 W - 6`` for W data words, because a scheduled frame never runs the FIFO empty (Budgets, Scheduled latency). A frame dropped on its own start tick, or two ticks after it in ``M_HOLD``, is therefore gone in time for the next frame of its ingress port, whose release is at least n + 18 ticks later for a frame of n bytes. The bound matters for a frame of another ingress port, and when the MAC reaches a frame after its start tick, because the frame before it was still on the wire. The frame is then usually all in the FIFO, so d + w decides.
 
 That happened in the full-length ``rx_clock_stop`` scenario, which we traced with prints in the MAC that were not kept. A store-and-forward frame held port 4's wire until its FCS ended in tick 17542. The MAC reached frame 109 (scheduled, port 3 to port 4, release 17395) only then and dropped it as late in tick 17546. Frame 110 followed it from the same ingress port with its release in tick 17615, so its start tick was 17605. At one word every second tick the discard of the 50 words of frame 109 ended in tick 17644, and frame 110 was dropped as late as well, where the reference model forwards it:
 
@@ -239,7 +252,7 @@ Events are counted in ``clk_tx`` and cross with ``pulse_sync``. The MAC leaves a
      - ``gate_tx[3]`` closed at the release
    * - 0x03
      - scheduled dropped, late
-     - release passed or wire busy at the start tick
+     - start tick passed, or the wire still busy two ticks after it
    * - 0x04
      - cut at the deadline
      - a scheduled frame cut by its deadline
@@ -359,6 +372,40 @@ The drain input was measured against its parent commit with the same tools and f
 
 The ``clk_core`` logic did not change, so its spread (109.25 MHz on seed 3) is placement. Its worst path runs from the converter's step into the input FIFO count on every run. On ``clk_tx`` the worst path of seeds 1 and 2 now runs from the write pointer's synchronizer through the Gray decode into the reader's level, and that of seed 3 from the block RAM output into the head. Before, seeds 2 and 3 ended at the enable of ``ram_valid``, from the MAC's state through the pop, and seed 1 ran from the registered time compare into the sequencer. The full-length runs after the change used commit 7493021 together with the receive MAC change of 46f70ed.
 
+Start wait
+~~~~~~~~~~
+
+The start wait was measured against its parent with the flow above, seeds 1 to 5. Before is commit cf42b92 and after is commit e19cba3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (cf42b92)
+     - After (e19cba3)
+   * - LUT4, CCU2C, DPR16X4
+     - 836, 75, 38
+     - 873, 75, 38
+   * - Cost
+     - 1,214
+     - 1,251
+   * - TRELLIS_FF
+     - 717
+     - 720
+   * - ``clk_tx``, seeds 1 to 5
+     - 174.70, 189.25, 187.09, 184.71, 178.99 MHz
+     - 184.95, 177.56, 186.50, 176.74, 184.81 MHz
+   * - ``clk_core``, seeds 1 to 5
+     - 107.50, 108.44, 115.13, 104.31, 109.52 MHz
+     - 103.06, 110.39, 106.60, 108.28, 103.81 MHz
+   * - ``tests/unit/tx_port/run.sh``
+     - 19 of 20 (the start wait case fails)
+     - 20 of 20
+
+Every seed meets 166.7 MHz on ``clk_tx`` before and after, and the lowest seed is 2 MHz higher after. The worst ``clk_tx`` path of seeds 1, 2 and 5 runs from the registered time compare into the sequencer, that of seed 3 into the CRC register and that of seed 4 from the MAC's state through the pop into the enable of ``ram_valid``. The ``clk_core`` logic did not change. Its worst path runs from the converter's step into the transmit FIFO word on every seed, with 7.33 ns of routing on seed 1, and seeds 1 and 5 fall below 104.2 MHz by placement.
+
+Two smaller forms of the wait were timed and not kept. With ``M_HOLD`` and the deadline counter's compare taken from ``deadline_next`` a tick earlier, the port has 844 LUT4 and reached 163.21 and 162.18 MHz on ``clk_tx`` on seeds 1 and 5. Waiting in ``M_WAIT`` itself as well, with the drop and start branches shared, it has 849 LUT4 and reached 165.07 and 168.83 MHz on seeds 1 and 3.
+
 Not built
 ---------
 
@@ -374,4 +421,5 @@ Limits
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
 - The cost is 960 against a budget of 950 at 4a27aa0 (925 before the tick copy, see Discard rate and Local time). The tick copy's adder is the excess. One adder in the time unit that broadcasts the count three ticks ahead would leave each port a plain delay line and bring the port back to about 928, which has not been built.
 - The tick at which the last word of a dropped or cut frame that is still arriving reaches the head of the FIFO is bounded only by its arrival at the receive pins and by the release schedule, about 115 ticks apart. The testbench accepts either fate of a scheduled frame whose start decision falls between the two. The upper bound also assumes that the frame reached the egress lane within its budget, which an earlier cut-through frame to the same port, still arriving, can prevent.
+- The start wait covers a run of back-to-back frames of one ingress port from a receive clock 100 ppm fast for up to 10,000 ticks (budgets note, Latency variation). The fabric books a scheduled frame's end from its release, so a store-and-forward frame behind a frame that waited can start up to two ticks after its booking. The 8 ticks of the guard band before a close cover this, and no test brings the two together.
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.
