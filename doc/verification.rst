@@ -22,13 +22,13 @@ We chose DPI-C with the model and the scenarios in C++ for three reasons:
      - Behaviour
    * - Receive source
      - ``rgmii_rx_bfm.sv``
-     - PHY clock at 8 ns times (1 + ppm), ppm set per port and wandering inside +-100. Data is launched on the PHY's edges and RXC follows a quarter period later (RGMII-ID), so data is centred on both edges. Seven preamble bytes, SFD, frame, at least 12 idle bytes. RX_ER at a chosen byte, and a clock stop inside a frame or between frames
+     - PHY clock at 8 ns times (1 + ppm), ppm set per port and wandering inside +-100. Data is launched on the PHY's edges and RXC follows a quarter period later (RGMII-ID), so data is centred on both edges. Seven preamble bytes, SFD, frame, at least 12 idle bytes. RX_ER at a chosen byte, and a clock stop inside a frame or between frames. A frame can be placed with its SFD on a chosen femtosecond, which needs a clock without wander: the source then holds RXC low once between frames, for less than one period, to move its clock grid
    * - Transmit monitor
      - ``rgmii_tx_mon.sv``
      - samples TXD on both edges of TXC, checks the preamble (seven 0x55) and the SFD, records TX_ER inside and outside frames, and reports each frame with the time and tick of the TXC edge that sampled its SFD
    * - Host
      - ``host_model.sv``
-     - QSPI mode 0 at 50 MHz with 10 ns CS_N setup (an assumed host figure), write, read with status byte and retry from the first word not answered with 0xA5, status command, the RESET_N pin and pulses on PPS_IN
+     - QSPI mode 0 at 50 MHz with 10 ns CS_N setup (an assumed host figure), write, read with status byte and retry from the first word not answered with 0xA5, status command, the RESET_N pin, and pulses or a held level on PPS_IN
    * - MDIO PHYs
      - ``mdio_phy.sv``
      - one model per management bus with a pull-up on MDIO, answering PHY addresses 0 to 3 on ``mdc[0]`` 300 ns after MDC rises and 4 to 7 on ``mdc[1]`` after 10 ns. It samples on the rising edge of MDC, checks the preamble, start, operation and turnaround of every frame and the clause 22 limits of MDC period, MDC pulse widths and MDIO setup and hold, and reports each frame. In a read it drives the second turnaround bit and the data, and checks that the line carries every bit it drives
@@ -72,7 +72,7 @@ Rules
 ~~~~~
 
 - Receive status: FCS, runt (under 64 bytes), oversize (over 1,522, or 1,528 on ports 0 and 4), RX_ER inside the frame, and truncation by a clock stop.
-- Lookup: (VID, PCP) of the 802.1Q tag, or the port's ``DEFAULT_VID`` and PCP 0 when untagged. A miss is class 0 to ``DEFAULT_MASK``. An empty mask is ``DROP_NO_ROUTE``, a disabled port ``DROP_DISABLED``.
+- Lookup: (VID, PCP) of the 802.1Q tag, or the port's ``DEFAULT_VID`` and PCP 0 when untagged. A priority-tagged frame (VID 0) is looked up under ``DEFAULT_VID`` with the PCP of its tag, as IEEE 802.1Q classifies it. A miss is class 0 to ``DEFAULT_MASK``. An empty mask is ``DROP_NO_ROUTE``, a disabled port ``DROP_DISABLED``.
 - Scheduled (class 3): ``DROP_NO_SCHED`` while no schedule runs. The phase of the recorded tick must satisfy open <= phase < close for the windows of the bank in force, else ``DROP_WINDOW``. Release is the recorded tick plus ``CT_DELAY``, the deadline adds ``floor((close - phase) / 8)``.
 - Scheduled transmit on each port of the mask: dropped if the class 3 gate of that port is closed at the release, otherwise the SFD is on the release tick. Byte k of the frame (FCS included) leaves at release + k. The frame is cut at the first tick at which a byte is left and the deadline has been reached or the class 3 gate has closed, and then ends with a stomped FCS. A frame with a bad receive status, over its stream's maximum length or with an uncorrectable SECDED error is sent whole and stomped.
 - A scheduled frame is dropped as late when the transmit MAC of its port has not reached it by ``release - 10``, or when the wire is still busy with another frame or its gap two ticks after that, which is when the release is less than n + 18 ticks after the SFD of the frame before it, with n bytes after that SFD. A release n + 18 or n + 19 ticks after that SFD is expected to leave n + 20 ticks after it, with its gate and deadline moved by the wait (``Model::held_transmit``). A late drop is counted in place of a gate drop. The MAC reaches a frame one tick after the last FCS byte of a frame sent whole, and after a dropped or cut frame only once it has discarded that frame's words in the transmit FIFO, at one word a tick but never ahead of their arrival (``doc/units/tx_port.rst``, Discarding a dropped frame). The checker keeps one ``TransmitMac`` of the model per port, fed with the fates it chose in order of release and with the last frame seen at the pins.
@@ -281,6 +281,15 @@ Scenarios
    * - ``mdio``
      - reads and writes on both masters, a read of an address that no PHY answers, a frame on each master at once, a start while busy, and operations 00 and 11
      - each frame at the PHY pins against the one the host started, turnaround and bus timing, read data through QSPI against the PHY's register, 0xFFFF from the absent PHY, busy set by a start, no frame for a dropped or ignored start
+   * - ``ppm_fast_sched``
+     - every receive clock 100 ppm fast, bursts of 20 scheduled 64-byte frames back to back from port 2 to port 6 with the 12-byte gap, one burst a 40 us cycle with its first SFD placed 1 us into the cycle. The SFDs slide 67.2 ps a frame against the ticks, and the first SFD is placed so that the SFD of a chosen frame is the first to cross a tick edge, 33.6 ps from it on either side, so that frame arrives 83 ticks after the one before it. 3 bursts, 12 in the full run, with the crossing at frames 1 to 19
+     - the crossing at the planned frame, every frame once on port 6, whole, latency at most 2 us and its variation at most 100 ns, at least n + 20 ticks between SFDs on port 6, transmit counters 0x00, 0x02 and 0x03 of port 6 and stream hits of port 2
+   * - ``priority_tag``
+     - port 3 with ``DEFAULT_VID`` 77 and entries keyed (77, 5), (77, 0) and (77, 6) to ports 5, 6 and 7 (the last scheduled), beside decoys keyed (0, 5) and (0, 6) to ports 1 and 2. Each round sends, in a random order, priority-tagged frames with PCP 5, 0 and 6, frames tagged (77, 5) and (77, 6) and an untagged one. 4 rounds, 40 in the full run
+     - every frame once on the port of its key (77, PCP) and on no other, unchanged with its tag, the scheduled one within a tick of ``CT_DELAY``, frames sent on ports 1, 2, 5, 6 and 7 and stream hits of port 3
+   * - ``pps_in_reset``
+     - PPS_IN raised before RESET_N ends and held high, ``IRQ_MASK`` 0x2, the time set, then PPS_IN lowered and raised again. With PPS_IN held high after that edge and ``IRQ_STATUS`` bit 1 cleared, a ``clk_tx`` soft reset (``CONTROL`` 0x2), the time set again, and one more edge. The full run repeats the ``clk_tx`` reset four times. The checks after each reset come 2 and 6 us after it has ended (2, 4 and 6 us in the full run)
+     - after each reset ``IRQ_STATUS`` bit 1 clear and HOST_IRQ_N high, from the ``IRQ_MASK`` write or the ``CONTROL`` write on. Each real edge with ``PPS_IN_LO/HI`` inside its band, ``IRQ_STATUS`` bit 1 set and HOST_IRQ_N low until it is cleared. ``PPS_IN_LO/HI`` after the ``clk_tx`` reset is reported, not checked, because the specification does not say whether that reset clears it
 
 802.1CB scenarios
 -----------------
