@@ -82,7 +82,7 @@ A lookup whose number is provisional on the other port does not look at the entr
      - discarded
      - discarded, the bit is cleared
 
-The unit gives a held copy no new release. A scheduled copy released for forwarding reaches its egress with its own release tick and deadline, and leaves only if the first copy ended at least ``CB_HOLD_LEAD`` (96) ticks before that release and the wire is free. Otherwise the transmit MAC drops it as late. A first copy that ends bad at its last byte therefore loses the frame whenever the two copies overlap on the egress wire, and a schedule that must survive that keeps the copies at least n + 20 ticks apart, at which no copy is ever held.
+The unit gives a held copy no new release. A scheduled copy released for forwarding reaches its egress with its own release tick and deadline, and leaves only if the first copy ended at least ``CB_HOLD_LEAD`` (96) ticks before that release and the wire is free by then or within the two ticks of the start wait (``doc/units/tx_port.rst``, Start wait). Otherwise the transmit MAC drops it as late. A first copy that ends bad at its last byte therefore loses the frame whenever the two copies overlap on the egress wire, and a schedule that must survive that keeps the copies at least n + 20 ticks apart, at which no copy is ever held.
 
 A port with a held copy takes no further lookup until that copy is released. Its later frames keep arriving and wait behind it in the cut-through queue, and their lookups wait at the receive side in arrival order. The end of the held copy itself is taken while it is held.
 
