@@ -457,7 +457,9 @@ Time block (0x04)
    * - 0x04001A, 0x04001B
      - ``PPS_IN_LO``, ``PPS_IN_HI``
      - RO
-     - PTP nanoseconds of the last PPS_IN rising edge
+     - PTP nanoseconds of the last PPS_IN rising edge, 0 after a ``clk_tx`` reset until the next one
+
+A PPS_IN level that is high through a ``clk_tx`` reset or RESET_N is not an edge, so it sets neither ``PPS_IN_LO/HI`` nor ``IRQ_STATUS`` bit 1, and the next rising edge is captured as usual.
 
 ``TIME_CAPTURE``, ``PPS_IN`` and the timestamp records read the official time, which follows every change of the PTP clock 16 ticks after the change lands. ``STEP_GO`` and ``SET_GO`` are acknowledged only once the official time shows them. A write to ``INCR_NS`` or ``INCR_FRAC`` is acknowledged when it lands, so a capture requested right after its acknowledge can include up to 16 ticks at the old rate.
 

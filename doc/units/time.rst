@@ -230,7 +230,7 @@ PPS
 
 PPS_OUT follows the PTP time through its own position within the second, kept like the phase with two parallel sums. The second start and the end of the pulse are both found a tick ahead, from the position, ``ns_inc + ns_inc_next`` and a constant through a carry-save stage each. While the position is placed after a division, the constants also carry the remainder. It rises in the tick whose official time first reaches a multiple of 10^9 ns and falls once the position reaches 10^8 ns. After a step or set the position is found again by division, which takes 66 ticks, and no pulse starts until the next whole second is crossed.
 
-A rising edge on PPS_IN is synchronized and placed at the tick of the first synchronizer flop. ``PPS_IN_LO/HI`` hold the official PTP time of that tick, and ``irq_pps_in`` pulses.
+A rising edge on PPS_IN is synchronized and placed at the tick of the first synchronizer flop. ``PPS_IN_LO/HI`` hold the official PTP time of that tick, and ``irq_pps_in`` pulses. ``rst_tx`` (and so ``arst``) clears ``PPS_IN_LO/HI`` and the synchronizer. For three ticks after its release no edge is taken, and the level that the synchronizer holds then is the start state, so a PPS_IN held high through the reset gives no capture and no interrupt until its next rising edge.
 
 Holdover
 --------

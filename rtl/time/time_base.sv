@@ -292,21 +292,29 @@ module time_base
     end
 
   // PPS INPUT
-  logic pps_in_tx, pps_in_last, pps_in_seen;
+  logic       pps_in_tx, pps_in_last, pps_in_seen, pps_in_rise;
+  logic [1:0] pps_in_settle;                 // ticks since rst_tx, saturates at 3
 
   sync_bit u_pps_in (.clk(clk_tx), .rst(rst_tx), .d(pps_in), .q(pps_in_tx));
+
+  // The synchronizer and pps_in_last come out of rst_tx at 0, so a level held
+  // high through the reset would read as a rise. No edge is taken until both
+  // hold samples from after the release, and the level then is the start state.
+  assign pps_in_rise = pps_in_settle == 2'd3 && pps_in_tx && !pps_in_last;
 
   // The edge is placed at the tick of the first synchronizer flop, one tick
   // before the tick at which it is seen here.
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
-      pps_in_last <= 1'b0;
-      pps_in_seen <= 1'b0;
-      pps_in_ns   <= '0;
+      pps_in_settle <= '0;
+      pps_in_last   <= 1'b0;
+      pps_in_seen   <= 1'b0;
+      pps_in_ns     <= '0;
     end else begin
+      if (pps_in_settle != 2'd3) pps_in_settle <= pps_in_settle + 2'd1;
       pps_in_last <= pps_in_tx;
-      pps_in_seen <= pps_in_tx && !pps_in_last;
-      if (pps_in_tx && !pps_in_last) pps_in_ns <= official_ns_d;
+      pps_in_seen <= pps_in_rise;
+      if (pps_in_rise) pps_in_ns <= official_ns_d;
     end
 
   // REGISTER ACCESS

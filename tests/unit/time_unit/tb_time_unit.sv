@@ -1122,25 +1122,42 @@ module tb_time_unit;
     end_case();
   endtask
 
-  task automatic case_pps_in();
+  // PPS_IN rises 1.7 ns after a tick's edge, so the stamp is that tick's time or the next one's.
+  task automatic pps_in_rise(string when, int low_ticks = 50);
     logic [31:0] lo, hi;
     longint      edge_tick, stamp;
+    pps_in = 1'b0;
+    pps_in_pulses = 0;
+    wait_ticks(low_ticks);
+    #1.3;
+    edge_tick = now_tick();
+    pps_in = 1'b1;
+    wait_ticks(100);
+    time_read(R_PPS_IN_LO, lo);
+    time_read(R_PPS_IN_HI, hi);
+    stamp = longint'({hi, lo});
+    if (stamp < ptp_at(edge_tick) || stamp > ptp_at(edge_tick + 1))
+      error($sformatf("PPS_IN edge %s in tick %0d (PTP %0d) stamped %0d", when, edge_tick, ptp_at(edge_tick), stamp));
+    if (pps_in_pulses != 1) error($sformatf("%0d irq_pps_in pulses for the edge %s", pps_in_pulses, when));
+  endtask
+
+  // The level held high through the reset must give no edge in the 6 us after it.
+  task automatic expect_no_pps_in(string reset_name);
+    logic [31:0] lo, hi;
+    wait_ticks(750);
+    if (pps_in_pulses != 0)
+      error($sformatf("%0d irq_pps_in pulses with PPS_IN held high through %s", pps_in_pulses, reset_name));
+    time_read(R_PPS_IN_LO, lo);
+    time_read(R_PPS_IN_HI, hi);
+    if ({hi, lo} !== 64'd0) error($sformatf("PPS_IN reads %0d ns after %s without an edge", {hi, lo}, reset_name));
+  endtask
+
+  task automatic case_pps_in();
     begin_case("PPS_IN rising edge timestamped, irq_pps_in once");
     for (int k = 0; k < 2; k++) begin
-      pps_in_pulses = 0;
-      wait_ticks(37 + k * 11);
-      #1.3;
-      edge_tick = now_tick();
-      pps_in = 1'b1;
-      wait_ticks(100);
+      pps_in_rise($sformatf("%0d", k), 37 + k * 11);
       pps_in = 1'b0;
       wait_ticks(100);
-      time_read(R_PPS_IN_LO, lo);
-      time_read(R_PPS_IN_HI, hi);
-      stamp = longint'({hi, lo});
-      if (stamp < ptp_at(edge_tick) || stamp > ptp_at(edge_tick + 1))
-        error($sformatf("PPS_IN edge in tick %0d (PTP %0d) stamped %0d", edge_tick, ptp_at(edge_tick), stamp));
-      if (pps_in_pulses != 1) error($sformatf("%0d irq_pps_in pulses for one edge", pps_in_pulses));
     end
     end_case();
   endtask
@@ -1637,11 +1654,8 @@ module tb_time_unit;
     end_case();
   endtask
 
-  task automatic case_arst_ticks();
-    begin_case("ticks_tx restarts only with arst");
-    core_time_check = 1'b0;
-    records_on = 1'b0;
-    next_core();
+  // arst with both domain resets, as RESET_N gives them
+  task automatic hard_reset();
     arst = 1'b1;
     rst_core = 1'b1;
     rst_tx = 1'b1;
@@ -1650,8 +1664,41 @@ module tb_time_unit;
     repeat (3) next_core();
     rst_tx = 1'b0;
     rst_core = 1'b0;
+  endtask
+
+  task automatic case_arst_ticks();
+    begin_case("ticks_tx restarts only with arst");
+    core_time_check = 1'b0;
+    records_on = 1'b0;
+    next_core();
+    hard_reset();
     repeat (20) next_tick();
     if (now_tick() > 40) error($sformatf("ticks_tx reads %0d 20 ticks after arst", now_tick()));
+    end_case();
+  endtask
+
+  // PPS_IN THROUGH A RESET
+  task automatic case_pps_in_reset(bit hard);
+    string reset_name = hard ? "arst" : "rst_tx";
+    begin_case($sformatf("PPS_IN held high through %s: no capture and no irq_pps_in until the next rising edge", reset_name));
+    records_on = 1'b0;
+    if (hard) core_time_check = 1'b0;
+    set_time(64'd5_000_000_000);
+    pps_in_rise({"before ", reset_name});
+    pps_in_pulses = 0;
+    raise_rst_tx();
+    if (hard) begin
+      hard_reset();
+    end else begin
+      wait_ticks(40);
+      next_tick();
+      rst_tx = 1'b0;
+    end
+    expect_no_pps_in(reset_name);
+    push_cycle_epoch(now_tick(), EPOCH_OFF);
+    set_time(64'd9_000_000_000);
+    pps_in_rise({"after ", reset_name});
+    pps_in = 1'b0;
     end_case();
   endtask
 
@@ -1702,7 +1749,7 @@ module tb_time_unit;
       records_on = 1'b1;
       case_schedule_start(", port 5's sweep released a tick late");
     end else begin
-      $display("PLAN 21");
+      $display("PLAN 23");
       case_startup();
       case_time_rate();
       case_step_set();
@@ -1722,6 +1769,8 @@ module tb_time_unit;
       case_arst_ticks();
       case_tx_reset_first_cycle();
       case_tx_reset_bank();
+      case_pps_in_reset(1'b0);
+      case_pps_in_reset(1'b1);
     end
     $display("DONE");
     $finish;
