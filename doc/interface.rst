@@ -288,7 +288,7 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      - ``DEFAULT_VID``
      - RW
      - 1
-     - bits 11:0, VID of untagged frames
+     - bits 11:0, VID of untagged and priority-tagged frames
    * - u=0, 0x10 to 0x1F
      - classifier counters
      - RO
@@ -339,6 +339,8 @@ Stream table block (0x02)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Address ``0x02_p_0_0`` plus ``entry * 8 + field``, entry 0 to 63.
+
+A frame is looked up under the PCP and VID of its 802.1Q tag. An untagged frame is looked up under PCP 0 and its port's ``DEFAULT_VID``, and a priority-tagged frame (VID 0) under the PCP of its tag and ``DEFAULT_VID``. An entry keyed with VID 0 is therefore hit only while ``DEFAULT_VID`` is 0.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,7 @@ Rules
 ~~~~~
 
 - Receive status: FCS, runt (under 64 bytes), oversize (over 1,522, or 1,528 on ports 0 and 4), RX_ER inside the frame, and truncation by a clock stop.
-- Lookup: (VID, PCP) of the 802.1Q tag, or the port's ``DEFAULT_VID`` and PCP 0 when untagged. A miss is class 0 to ``DEFAULT_MASK``. An empty mask is ``DROP_NO_ROUTE``, a disabled port ``DROP_DISABLED``.
+- Lookup: (VID, PCP) of the 802.1Q tag, or the port's ``DEFAULT_VID`` and PCP 0 when untagged, or ``DEFAULT_VID`` and the tag's PCP when the tag's VID is 0. A miss is class 0 to ``DEFAULT_MASK``. An empty mask is ``DROP_NO_ROUTE``, a disabled port ``DROP_DISABLED``.
 - Scheduled (class 3): ``DROP_NO_SCHED`` while no schedule runs. The phase of the recorded tick must satisfy open <= phase < close for the windows of the bank in force, else ``DROP_WINDOW``. Release is the recorded tick plus ``CT_DELAY``, the deadline adds ``floor((close - phase) / 8)``.
 - Scheduled transmit on each port of the mask: dropped if the class 3 gate of that port is closed at the release, otherwise the SFD is on the release tick. Byte k of the frame (FCS included) leaves at release + k. The frame is cut at the first tick at which a byte is left and the deadline has been reached or the class 3 gate has closed, and then ends with a stomped FCS. A frame with a bad receive status, over its stream's maximum length or with an uncorrectable SECDED error is sent whole and stomped.
 - A scheduled frame is dropped as late when the transmit MAC of its port has not reached it by ``release - 10``, or when the wire is still busy with another frame or its gap then, which is when the release is less than n + 20 ticks after the SFD of the frame before it, with n bytes after that SFD. A late drop is counted in place of a gate drop. The MAC reaches a frame one tick after the last FCS byte of a frame sent whole, and after a dropped or cut frame only once it has discarded that frame's words in the transmit FIFO, at one word a tick but never ahead of their arrival (``doc/units/tx_port.rst``, Discarding a dropped frame). The checker keeps one ``TransmitMac`` of the model per port, fed with the fates it chose in order of release and with the last frame seen at the pins.

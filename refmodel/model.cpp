@@ -837,7 +837,8 @@ Fate Model::decide(const Arrival &a, int offset, const RateState &rate) const {
 
   // LOOKUP
   Header h = parse_header(a.bytes);
-  unsigned vid = h.tagged ? h.vid : pc.default_vid;
+  // a priority-tagged frame (VID 0) takes the port's VID and keeps its PCP
+  unsigned vid = h.tagged && h.vid != 0 ? h.vid : pc.default_vid;
   unsigned pcp = h.tagged ? h.pcp : 0;
   for (int i = 0; i < kStreams; i++) {
     const StreamEntry &s = pc.streams[i];

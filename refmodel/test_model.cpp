@@ -343,6 +343,15 @@ static void test_lookup() {
   a.bytes = build_frame(s);
   check(!m.decide(a, 0, none).hit, "PCP is part of the key");
 
+  add_stream(m, 2, 4, 0, 1, 0, 1u << 2, 0, 0);
+  FrameSpec priority = s;
+  priority.vid = 0;
+  priority.pcp = 1;
+  Arrival priority_arrival = a;
+  priority_arrival.bytes = build_frame(priority);
+  f = m.decide(priority_arrival, 0, none);
+  check(f.hit && f.stream == 6, "priority-tagged frame takes the default VID and its own PCP");
+
   m.reg_write(0x012000, 0x2);
   check(m.decide(a, 0, none).drop == kDropDisabled, "receive disabled");
 

@@ -230,6 +230,7 @@ module classifier
   // the host write until it ends, and a key that arrives meanwhile is compared after it.
   logic [14:0]      key_q;                 // {PCP, VID} for the word now on in_lane
   logic             tagged_next;
+  logic             vid_zero;              // the word on the lane input has a tag VID of 0
   logic             key_event, key_wait, key_done;
   logic             cmp_lower, cmp_upper, cmp_end;
   logic             table_hold;            // a key store update is waiting or running
@@ -242,10 +243,14 @@ module classifier
   assign key_event   = (at_type && word_pos[3:0] == 4'd8 && !in_vlan) ||
                        (in_word && !in_sof && vlan_tagged && !key_done && pos_short && word_pos[3:0] == 4'd9);
   assign cmp_lower   = (key_event || key_wait) && !table_hold;
+  assign vid_zero    = {lane.data[3:0], lane.data[15:8]} == 12'd0;
 
+  // A priority-tagged frame (VID 0) is looked up under the port's VID with the PCP of its tag.
   always_ff @(posedge clk_core)
-    if (!(key_event || key_wait || cmp_upper || cmp_end))
-      key_q <= tagged_next ? {lane.data[7:5], lane.data[3:0], lane.data[15:8]} : {3'd0, default_vid};
+    if (!(key_event || key_wait || cmp_upper || cmp_end)) begin
+      key_q[14:12] <= tagged_next ? lane.data[7:5] : 3'd0;
+      key_q[11:0]  <= tagged_next && !vid_zero ? {lane.data[3:0], lane.data[15:8]} : default_vid;
+    end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin

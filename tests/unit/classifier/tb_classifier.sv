@@ -254,7 +254,8 @@ module tb_classifier;
     // header
     vlan = n >= 16 && f.data[12] == 8'h81 && f.data[13] == 8'h00;
     pcp = vlan ? f.data[14][7:5] : 3'd0;
-    vid = vlan ? {f.data[14][3:0], f.data[15]} : default_vid;
+    vid = vlan ? {f.data[14][3:0], f.data[15]} : 12'd0;
+    if (vid == 12'd0) vid = default_vid;
     at = vlan ? 16 : 12;
     etype = n >= at + 2 ? {f.data[at], f.data[at + 1]} : 16'h0;
     if (etype == 16'hF1C1) begin
@@ -1003,9 +1004,16 @@ module tb_classifier;
     q.push_back(want(tagged_frame("entry 0", 5, 100), -1, 0));
     q.push_back(want(tagged_frame("entry 63", 1, 200), -1, 63));
     q.push_back(want(tagged_frame("entry 32", 7, 4095), -1, 32));
-    q.push_back(want(tagged_frame("entry 31, VID 0", 0, 0), -1, 31));
     q.push_back(want(tagged_frame("entry 0 long", 5, 100, 1500), -1, 0));
     run_traffic(q);
+
+    // The all-zero key is reached only through a DEFAULT_VID of 0.
+    q.delete();
+    port_write(2, 32'd0);
+    q.push_back(want(tagged_frame("entry 31, priority tag, default VID 0", 0, 0), -1, 31));
+    q.push_back(want(untagged_frame("entry 31, untagged, default VID 0"), -1, 31));
+    run_traffic(q);
+    port_write(2, 32'd1);
 
     // with two equal keys the lower entry is taken
     q.delete();
@@ -1030,6 +1038,37 @@ module tb_classifier;
     q.push_back(want(make_frame("tagged VID 1 PCP 0, default 77", 1'b1, 0, 1), -1, 10));
     run_traffic(q);
     port_write(2, 32'd1);
+    end_case();
+  endtask
+
+  // A priority-tagged frame takes the port's VID with the PCP of its tag, whatever the
+  // entries keyed with VID 0 say.
+  task automatic case_priority_tag();
+    Frame q [$];
+    begin_case("priority_tag_default_vid");
+    port_write(1, 32'h0000_0101);
+    set_stream(7, 5, 0, 0, 9'h002);
+    set_stream(8, 5, 77, 0, 9'h004);
+    set_stream(9, 7, 4095, 0, 9'h008);
+    set_stream(16, 0, 0, 0, 9'h010);
+    port_write(2, 32'd77);
+    q.push_back(want(tagged_frame("VID 0 PCP 5, default 77", 5, 0), -1, 8));
+    q.push_back(want(tagged_frame("VID 77 PCP 5 for contrast", 5, 77), -1, 8));
+    q.push_back(want(tagged_frame("VID 0 PCP 0, default 77", 0, 0), -1, 11));
+    q.push_back(want(tagged_frame("VID 0 PCP 7, default 77, no entry", 7, 0), -1, -1));
+    q.push_back(want(make_frame("VID 0 PCP 5 and R-tag", 1'b1, 5, 0, 16'h0800, 64, 1'b1), -1, 8));
+    q.push_back(want(tagged_frame("VID 0 PCP 5, long", 5, 0, 1500), -1, 8));
+    run_traffic(q);
+
+    q.delete();
+    port_write(2, 32'd4095);
+    q.push_back(want(tagged_frame("VID 0 PCP 7, default 4095", 7, 0), -1, 9));
+    q.push_back(want(tagged_frame("VID 0 PCP 5, default 4095, no entry", 5, 0), -1, -1));
+    run_traffic(q);
+
+    port_write(2, 32'd1);
+    for (int e = 7; e <= 9; e++) st_write(e, F_KEY, 32'h0);
+    st_write(16, F_KEY, 32'h0);
     end_case();
   endtask
 
@@ -1979,7 +2018,7 @@ module tb_classifier;
 
   // SEQUENCE
   initial begin
-    $display("PLAN 32");
+    $display("PLAN 33");
     model_reset();
     drive_idle();
     for (int e = 0; e < 64; e++) begin
@@ -2000,6 +2039,7 @@ module tb_classifier;
     case_miss_default_mask();
     case_tagged_hits();
     case_untagged();
+    case_priority_tag();
     case_miss_cases();
     case_rtag();
     case_gptp();
