@@ -264,7 +264,7 @@ The register bus times out after 64 core cycles. A read that timed out returns a
 Port block (0x01)
 ~~~~~~~~~~~~~~~~~
 
-Address ``0x01_p_u_rr``: port p, unit u, register rr.
+Address ``0x01_p_u_rr``: port p, unit u, register rr. Ports 0 to 7 have units 0 to 4. Port 8 is the host lane (egress 8 of the fabric) and has only unit 4, its fabric counters at 0x018400 to 0x018402. Every other address with a port of 8 to 15 reads as 0.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +330,10 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      -
      - 0x00 frames sent, 0x01 frames stomped, 0x02 scheduled dropped with gate closed, 0x03 scheduled dropped late, 0x04 cut at the deadline, 0x05 cut at a gate close
    * - u=4, 0x00 to 0x0F
-     - fabric counters (egress p)
+     - fabric counters (egress p, p 0 to 8)
      - RO
      -
-     - 0x00 scheduled frames started, 0x01 store-and-forward frames started, 0x02 guard-band refusals
+     - 0x00 scheduled frames started on egress p, 0x01 store-and-forward frames started on egress p, 0x02 heads refused by the guard band of egress p (always 0 for port 8, which has no guard band). On port 8 the starts are the frames sent to the host lane
 
 Stream table block (0x02)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ import sys
 GROUPS = 12
 GROUP_BITS = {
     "port": set(range(12)),
-    "fabric": set(range(8)) | {12, 13, 14},
+    "fabric": set(range(8)) | {12, 13, 14, 15},
     "time": set(range(16)),                 # the time group and the host frame group
     "frer": set(range(13)),
 }

@@ -150,4 +150,4 @@ Three one-off mutations of ``host_frames.sv`` were run against it. The stamp tak
 
 In the whole switch the short top-level list passed 7 of 8 and the full list 21 of 22, with ``sf_multicast`` the listed miss in both (95a871a). No scenario of those lists sends a host frame, so the ``switch_core`` assertion on the stamp tick was not exercised there.
 
-The two-step Sync and Pdelay scenario ``ptp_host`` of the top-level testbench was run short, seed 1, on this RTL (791e1eb) merged with the testbench that carries it. Every timestamp check passed: 14 host frames were sent and their 14 egress stamps compared with the SFD at the pins (a constant -2.000 ns, all within the scenario's bound), 4 trapped Pdelay_Req frames were read with their ingress stamps (-5.000 to 0.000 ns), and the partners' link delay came out within -1.5 to 1.0 ns. The run fails on one counter. It reads 0x018401, the fabric's store-and-forward start counter of egress 8 (the host lane), and expects 4. ``doc/interface.rst`` gives fabric counters for egress ports 0 to 7 only, and the register tree answers port 8 as a miss, so the scenario and the register map disagree there. Neither side was changed, and the full list was not run with the scenario in it.
+The two-step Sync and Pdelay scenario ``ptp_host`` of the top-level testbench was run short, seed 1, on this RTL (791e1eb) merged with the testbench that carries it. Every timestamp check passed: 14 host frames were sent and their 14 egress stamps compared with the SFD at the pins (a constant -2.000 ns, all within the scenario's bound), 4 trapped Pdelay_Req frames were read with their ingress stamps (-5.000 to 0.000 ns), and the partners' link delay came out within -1.5 to 1.0 ns. The fabric counters of egress 8 (the host lane) are mapped at 0x018400 to 0x018402 (``doc/interface.rst``, Port block), and the scenario passes whole, with the store-and-forward start counter of the host lane (0x018401) at the 4 trapped frames.

@@ -22,7 +22,7 @@ module register_tree
 
   output logic                         fabric_req,
   output logic                         fabric_we,
-  output logic [15:0]                  fabric_addr,   // port in bits 15:12, register in bits 7:0
+  output logic [15:0]                  fabric_addr,   // egress 0 to 8 in bits 15:12, register in bits 7:0
   output logic [31:0]                  fabric_wdata,
   input  logic                         fabric_ack,
   input  logic [31:0]                  fabric_rdata,
@@ -61,19 +61,21 @@ module register_tree
   logic [GROUPS-1:0][31:0] reply_rdata;
 
   // GROUP HITS
-  logic              port_block, stream_block, time_block;
+  logic              port_block, stream_block, time_block, fabric_block;
   logic [NPORTS-1:0] port_hit;
   logic              fabric_hit, time_hit, frer_hit, hostq_hit, miss;
 
   assign port_block   = m_addr[23:16] == BLK_PORT && m_addr[15:12] < 4'(NPORTS);
   assign stream_block = m_addr[23:16] == BLK_STREAM && m_addr[15:12] < 4'(NPORTS);
   assign time_block   = m_addr[23:16] == BLK_CYCLE || m_addr[23:16] == BLK_TIME;
+  assign fabric_block = m_addr[23:16] == BLK_PORT && m_addr[15:12] <= 4'(NPORTS);
 
   always_comb
     for (int p = 0; p < NPORTS; p++)
       port_hit[p] = m_addr[14:12] == 3'(p) && ((port_block && m_addr[11:8] < 4'd4) || stream_block);
 
-  assign fabric_hit = port_block && m_addr[11:8] == 4'd4;
+  // The fabric's host lane answers as port 8, which has no other unit.
+  assign fabric_hit = fabric_block && m_addr[11:8] == 4'd4;
   assign time_hit   = time_block;
   assign frer_hit   = m_addr[23:16] == BLK_FRER && m_addr[15:13] == 3'd0;
   assign hostq_hit  = m_addr[23:16] == BLK_HOSTQ;
@@ -177,7 +179,7 @@ module register_tree
 
   // FABRIC GROUP
   logic       fabric_load, fabric_active;
-  logic [2:0] fabric_port;
+  logic [3:0] fabric_port;
   logic [7:0] fabric_register;
 
   assign fabric_load = m_req && fabric_hit_q;
@@ -195,13 +197,13 @@ module register_tree
       if (m_req) fabric_active <= fabric_hit_q;
       if (fabric_load) begin
         fabric_we       <= m_we;
-        fabric_port     <= m_addr[14:12];
+        fabric_port     <= m_addr[15:12];
         fabric_register <= m_addr[7:0];
         fabric_wdata    <= m_wdata;
       end
     end
 
-  assign fabric_addr = {1'b0, fabric_port, 4'd0, fabric_register};
+  assign fabric_addr = {fabric_port, 4'd0, fabric_register};
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin

@@ -137,7 +137,7 @@ module tb_register_tree;
   function automatic logic [15:0] random_local(int s);
     logic [15:0] r;
     r = 16'($urandom);
-    if (s == FABRIC) return {1'b0, r[14:12], 4'd0, r[7:0]};
+    if (s == FABRIC) return {4'(r[15:12] % 9), 4'd0, r[7:0]};
     if (s == CYCLE || s == TIME || s == HOSTQ) return r;
     if (s % 5 == 4)  return {4'(s / 5), r[11:0]};
     return {8'd0, r[7:0]};
@@ -145,7 +145,7 @@ module tb_register_tree;
 
   // Lowest and highest local address of a slave, for the edges of its window.
   function automatic logic [15:0] edge_local(int s, bit high);
-    if (s == FABRIC) return high ? 16'h70FF : 16'h0000;
+    if (s == FABRIC) return high ? 16'h80FF : 16'h0000;
     if (s == CYCLE || s == TIME || s == HOSTQ) return high ? 16'hFFFF : 16'h0000;
     if (s % 5 == 4)  return {4'(s / 5), high ? 12'hFFF : 12'h000};
     return high ? 16'h00FF : 16'h0000;
@@ -498,6 +498,12 @@ module tb_register_tree;
       access(s, edge_local(s, 1'b1), 1'b0, 1);
       access(s, edge_local(s, 1'b0), 1'b1, 3);
       repeat (12) access_random(s, $urandom % 4);
+
+      // the host lane's store-and-forward starts
+      if (s == FABRIC) begin
+        access(s, 16'h8001, 1'b0, 2);
+        access(s, 16'h8001, 1'b0, 27);
+      end
     end
     end_case();
   endtask
@@ -539,9 +545,11 @@ module tb_register_tree;
     misses.push_back(24'h7F1234);
     misses.push_back(24'h800000);
     misses.push_back(24'hFFFFFF);
+    // port 8 is the fabric's host lane and has no other unit
     for (int p = 8; p < 16; p++) begin
-      for (int u = 0; u < 5; u++) misses.push_back({8'h01, 4'(p), 4'(u), 8'($urandom)});
+      for (int u = 0; u < 5; u++) if (p > 8 || u != 4) misses.push_back({8'h01, 4'(p), 4'(u), 8'($urandom)});
       misses.push_back({8'h02, 4'(p), 12'($urandom)});
+      for (int u = 5; u < 16; u++) misses.push_back({8'h01, 4'(p), 4'(u), 8'($urandom)});
     end
     for (int p = 0; p < NPORTS; p++)
       for (int u = 5; u < 16; u++) misses.push_back({8'h01, 4'(p), 4'(u), 8'($urandom)});
