@@ -5,6 +5,8 @@ import sys
 
 SUMMARY = re.compile(r"^(?:\S+: )?(\d+) passed, (\d+) failed")
 CASE = re.compile(r"^(PASS|FAIL) (.*)$")
+DETAIL = re.compile(r"^    (\S.*)$")
+ERROR_COUNT = re.compile(r"\((\d+) errors?\)\s*$")
 
 
 def read_known(path):
@@ -15,16 +17,45 @@ def read_known(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            if len(fields) != 3 or not all(field.strip() for field in fields):
-                sys.exit(f"{path}:{number}: expected group, case and reason separated by tabs")
-            known.append({"group": fields[0], "case": fields[1], "reason": fields[2], "seen": False})
+            if len(fields) != 4 or not all(field.strip() for field in fields):
+                sys.exit(f"{path}:{number}: expected group, case, check and reason separated by tabs")
+            known.append({"group": fields[0], "case": fields[1], "check": fields[2], "reason": fields[3],
+                          "seen": False})
     return known
+
+
+def case_name_is(case, name):
+    return case == name or (case.startswith(name) and case[len(name)] in " :")
 
 
 def match(known, group, case):
     for entry in known:
-        if entry["group"] == group and case.startswith(entry["case"]):
+        if entry["group"] == group and case_name_is(case, entry["case"]):
             return entry
+    return None
+
+
+def failed_checks(case, name, details):
+    """Every check that the log shows failing for the case, or None when some are not shown."""
+    count = ERROR_COUNT.search(case)
+    if details:
+        checks = details
+    else:
+        text = case[:count.start()] if count else case
+        checks = [text[len(name):].lstrip(" :").rstrip()]
+    if count and int(count.group(1)) != len(checks):
+        return None
+    return [check[len("ERROR "):] if check.startswith("ERROR ") else check for check in checks]
+
+
+def excused(entry, case, details):
+    """Why a listed case's failure is not the listed one, or None when it is."""
+    checks = failed_checks(case, entry["case"], details)
+    if checks is None:
+        return "not every failed check is shown"
+    other = [check for check in checks if not check.startswith(entry["check"])]
+    if other:
+        return f"fails on another check: {other[0][:120]}"
     return None
 
 
@@ -46,8 +77,20 @@ def main():
         summary = [SUMMARY.match(line) for line in lines]
         summary = [found for found in summary if found]
         exit_line = [line for line in lines if line.startswith("exit ")]
-        cases = [CASE.match(line) for line in lines]
-        cases = [found for found in cases if found]
+
+        # A case line owns the indented detail lines right below it.
+        cases = []
+        owner = None
+        for line in lines:
+            found = CASE.match(line)
+            detail = DETAIL.match(line)
+            if found:
+                owner = (found.group(1), found.group(2), [])
+                cases.append(owner)
+            elif detail and owner:
+                owner[2].append(detail.group(1))
+            else:
+                owner = None
 
         if not summary or not exit_line or not cases:
             print(f"FAIL {group}: no case results or no summary line (see {log})")
@@ -55,7 +98,7 @@ def main():
             continue
 
         group_passed = group_failed = 0
-        for kind, case in (found.groups() for found in cases):
+        for kind, case, details in cases:
             entry = match(known, group, case)
             if kind == "PASS":
                 group_passed += 1
@@ -65,8 +108,13 @@ def main():
                     failed += 1
             elif entry:
                 entry["seen"] = True
-                expected += 1
-                print(f"KNOWN {group}: {case[:100]}")
+                why = excused(entry, case, details)
+                if why is None:
+                    expected += 1
+                    print(f"KNOWN {group}: {case[:100]}")
+                else:
+                    group_failed += 1
+                    print(f"FAIL {group}: {entry['case']} is listed for {entry['check']!r} but {why}")
             else:
                 group_failed += 1
                 print(f"FAIL {group}: {case[:160]}")

@@ -86,7 +86,7 @@ The scenarios of the top-level testbench, each run full length at 231c3cd with t
 | `g2w_latency` | a 64-byte frame from port 1 to port 6 at most `G2W_TICKS` from its grant to the pins while port 1 reads two other frames (0244c54) | pass at 3175cb5 with `G2W_TICKS` 72 (failed at 0244c54 with 48) |
 | `g2w_close` | the same frame admitted at the guard band's limit before a class 0 close leaves whole with its gap (0244c54) | pass at 3175cb5 with `G2W_TICKS` 72 (failed at 0244c54 with 48) |
 | `cb_path_loss`, `cb_first_bad`, `cb_both_good`, `cb_seq_wrap`, `cb_history_reset`, `cb_rep_window` | 802.1CB: one path severed under the launcher mix, a damaged first copy, both copies good, a sequence wrap, the history reset after silence, a replicated 1,522-byte frame at its window close | pass short and full on the wiring of b474160 with the scenarios of 488b90a |
-| `ptp_host` | two-step Sync and Pdelay exchanges through the host path, every timestamp against the pins | fails on one counter read (listed miss), every timestamp check passes (95a871a with 3b84a37) |
+| `ptp_host` | two-step Sync and Pdelay exchanges through the host path, every timestamp against the pins | pass (short, seed 1) with the host lane's fabric counters mapped at port 8; failed on the read of 0x018401 before (95a871a with 3b84a37) |
 
 Every scenario that reads counters compares every unit's counters with the reference model's counts at its end (3,221 compared over 15 scenarios at 231c3cd).
 
@@ -100,7 +100,6 @@ Parts not yet built:
 Misses:
 
 - Timing on grade 8 (issue of this release): `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree, 16,000 LUT4 positions larger, was not placed (`runs/2026-12-23-relays-and-site-registers.md`).
-- `ptp_host` fails on one read: the scenario expects the fabric's frame-start counter of the host lane (0x018401) to count the 4 trapped frames, and the register map gives fabric counters for egress ports 0 to 7 only. Every timestamp, trap and host-frame check passes. Listed in `tests/known_failures.txt` until the map or the scenario is settled in `doc/interface.rst`.
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`).
 - The whole `time_unit` misses `clk_tx` out of context (164.53 MHz against 166.7 at fbbc72f), and `tx_port` on seed 2 with 802.1CB (164.50 MHz at b474160). Their parts timed alone meet it.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). A class open in every entry of the list in force is reported open to the cycle end since bfb143d (`tests/unit/engine_runs`, which came with the change).
@@ -110,7 +109,7 @@ Misses:
 
 Weaknesses found and not yet fixed:
 
-- Host frame path: the top-level scenario `ptp_host` passes every timestamp check on this RTL but fails on a read of the fabric's start counter of the host lane (0x018401), which the register map does not give (`doc/units/host_frames.rst`, Results). Only one host frame is in flight, so a frame whose SFD is lost to a `rst_tx` holds the next one back for the 4,096-cycle wait. The egress stamp depends on a fixed count of `clk_tx` registers from `tx_mac` to `host_frames`, which a `switch_core` simulation assertion checks only in runs that send host frames. The host receive buffer keeps no frame that ends with `err`, so the host cannot see a damaged trapped frame. `host_frames` adds 1,757 LUT4 against an estimate of 1,200, and its out-of-context figures come from one seed. The time unit gains an output (`ptp_ns_tx`) for the stamp, which the whole `time_unit` out-of-context run did not see again.
+- Host frame path: only one host frame is in flight, so a frame whose SFD is lost to a `rst_tx` holds the next one back for the 4,096-cycle wait. The egress stamp depends on a fixed count of `clk_tx` registers from `tx_mac` to `host_frames`, which a `switch_core` simulation assertion checks only in runs that send host frames. The host receive buffer keeps no frame that ends with `err`, so the host cannot see a damaged trapped frame. `host_frames` adds 1,757 LUT4 against an estimate of 1,200, and its out-of-context figures come from one seed. The time unit gains an output (`ptp_ns_tx`) for the stamp, which the whole `time_unit` out-of-context run did not see again.
 
 - Yosys merges flip-flops with equal inputs across units unless the register's process carries `(* keep *)`. The lane-ready input registers of the eight buffers were merged into one set that reached every buffer across the die (the worst routed `clk_core` path of c429fdc), and are kept since bb809a4. Other broadcast signals were checked by counting the ports that each flip-flop reaches in the synthesized netlist of c429fdc, but no netlist check in CI guards them. The crossbar's side stages share no select bit since 43de155 (row 33), which `scripts/xbar_netlist.py` checks on the synthesized netlist when run by hand, like `scripts/regbus_netlist.py`.
 - nextpnr 0.11.1 gives no hold slack for the ECP5. It lists violations only, in its log, and only when routing is timing-driven, so `make pnr` reports listed violations per clock and seed, or none. The release will take hold as met when every routing run of `make release` finishes without `--timing-allow-fail` and lists no violation. In this version the clock-to-clock delay between related clocks has the wrong sign.
