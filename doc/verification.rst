@@ -63,7 +63,7 @@ Running
 
 Everything is built under ``build/tb``. Verilator builds use four jobs. Every list ends with a line ``N passed, M failed`` and exits non-zero on any failure, and a scenario that cannot run (no binary, time-out, crash) counts as failed. Below the line of a failed scenario the list prints each of its ``ERROR`` lines, any ``%Error`` or ``%Fatal`` line, and ``timed out`` or ``no RESULT line`` where they apply.
 
-A known miss in ``tests/known_failures.txt`` is one line of four tab-separated fields: the test group, the case, the check and the reason. The check is the start of the text that the failing check prints (for a scenario, what follows ``ERROR``). ``scripts/test_summary.py`` excuses a failed case of that name only when the group log shows every check that failed in it and each one starts with the listed check. Any other failure of a listed case fails, and so does one whose checks are not all shown (a case line that counts more errors than it shows, or a scenario's ``... N errors in all``). A listed case that passes or is not run fails as well. ``tests/summary`` runs the script on the inputs of ``tests/cases/summary``, among them a listed scenario that fails on another check besides the listed one.
+A known miss in ``tests/known_failures.txt`` is one line of four tab-separated fields: the test group, the case, the check and the reason. The check is the start of the text that the failing check prints (for a scenario, what follows ``ERROR``), and ``*`` in it stands for any text. A case that fails on several checks has one line for each. ``scripts/test_summary.py`` excuses a failed case of that name only when the group log shows every check that failed in it, each one is a listed check of the case, and each listed check failed. Any other failure of a listed case fails, and so does one whose checks are not all shown (a case line that counts more errors than it shows, or a scenario's ``... N errors in all``). A listed case that passes or is not run fails as well. ``tests/summary`` runs the script on the inputs of ``tests/cases/summary``, among them a listed scenario that fails on another check besides the listed one.
 
 Reference model
 ---------------

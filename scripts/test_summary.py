@@ -20,8 +20,13 @@ def read_known(path):
             if len(fields) != 4 or not all(field.strip() for field in fields):
                 sys.exit(f"{path}:{number}: expected group, case, check and reason separated by tabs")
             known.append({"group": fields[0], "case": fields[1], "check": fields[2], "reason": fields[3],
-                          "seen": False})
+                          "pattern": check_pattern(fields[2]), "seen": False})
     return known
+
+
+# A check is matched from the start of the failed check's text, and * stands for any text.
+def check_pattern(check):
+    return re.compile(".*".join(re.escape(part) for part in check.split("*")))
 
 
 def case_name_is(case, name):
@@ -29,10 +34,7 @@ def case_name_is(case, name):
 
 
 def match(known, group, case):
-    for entry in known:
-        if entry["group"] == group and case_name_is(case, entry["case"]):
-            return entry
-    return None
+    return [entry for entry in known if entry["group"] == group and case_name_is(case, entry["case"])]
 
 
 def failed_checks(case, name, details):
@@ -48,14 +50,17 @@ def failed_checks(case, name, details):
     return [check[len("ERROR "):] if check.startswith("ERROR ") else check for check in checks]
 
 
-def excused(entry, case, details):
-    """Why a listed case's failure is not the listed one, or None when it is."""
-    checks = failed_checks(case, entry["case"], details)
+def excused(entries, case, details):
+    """Why a listed case's failure is not only the listed checks, or None when it is."""
+    checks = failed_checks(case, entries[0]["case"], details)
     if checks is None:
         return "not every failed check is shown"
-    other = [check for check in checks if not check.startswith(entry["check"])]
+    other = [check for check in checks if not any(entry["pattern"].match(check) for entry in entries)]
     if other:
         return f"fails on another check: {other[0][:120]}"
+    quiet = [entry["check"] for entry in entries if not any(entry["pattern"].match(check) for check in checks)]
+    if quiet:
+        return f"no longer fails on {quiet[0]!r}"
     return None
 
 
@@ -99,22 +104,23 @@ def main():
 
         group_passed = group_failed = 0
         for kind, case, details in cases:
-            entry = match(known, group, case)
+            entries = match(known, group, case)
+            for entry in entries:
+                entry["seen"] = True
             if kind == "PASS":
                 group_passed += 1
-                if entry:
-                    entry["seen"] = True
+                if entries:
                     print(f"FAIL {group}: listed as a known miss but passes now: {case}")
                     failed += 1
-            elif entry:
-                entry["seen"] = True
-                why = excused(entry, case, details)
+            elif entries:
+                why = excused(entries, case, details)
+                listed = ", ".join(repr(entry["check"]) for entry in entries)
                 if why is None:
                     expected += 1
                     print(f"KNOWN {group}: {case[:100]}")
                 else:
                     group_failed += 1
-                    print(f"FAIL {group}: {entry['case']} is listed for {entry['check']!r} but {why}")
+                    print(f"FAIL {group}: {entries[0]['case']} is listed for {listed} but {why}")
             else:
                 group_failed += 1
                 print(f"FAIL {group}: {case[:160]}")

@@ -27,8 +27,9 @@ while read -r name seed; do
     reason=$(grep -m1 "ERROR\|%Error\|%Fatal" "$log" || true)
     [[ $status -eq 124 ]] && reason="timed out"
     echo "FAIL $name (exit $status) ${reason}"
-    # every failed check on a line of its own, for scripts/test_summary.py
-    grep -E "^  ERROR |^  \.\.\. [0-9]+ errors in all|%Error|%Fatal" "$log" | sed 's/^ */    /'
+    # Every failed check on a line of its own, for scripts/test_summary.py. The host model's
+    # stop after a failed RESULT line is how every failed run ends, so it is left out.
+    sed "/^RESULT $name /q" "$log" | grep -E "^  ERROR |^  \.\.\. [0-9]+ errors in all|%Error|%Fatal" | sed 's/^ */    /'
     [[ $status -eq 124 ]] && echo "    timed out"
     grep -q "^RESULT $name " "$log" || echo "    no RESULT line"
     failed=$((failed + 1))
