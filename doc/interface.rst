@@ -264,7 +264,7 @@ The register bus times out after 64 core cycles. A read that timed out returns a
 Port block (0x01)
 ~~~~~~~~~~~~~~~~~
 
-Address ``0x01_p_u_rr``: port p, unit u, register rr.
+Address ``0x01_p_u_rr``: port p, unit u, register rr. Ports 0 to 7 have units 0 to 4. Port 8 is the host lane (egress 8 of the fabric) and has only unit 4, its fabric counters at 0x018400 to 0x018402. Every other address with a port of 8 to 15 reads as 0.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      - ``DEFAULT_VID``
      - RW
      - 1
-     - bits 11:0, VID of untagged frames
+     - bits 11:0, VID of untagged and priority-tagged frames
    * - u=0, 0x10 to 0x1F
      - classifier counters
      - RO
@@ -330,15 +330,17 @@ Address ``0x01_p_u_rr``: port p, unit u, register rr.
      -
      - 0x00 frames sent, 0x01 frames stomped, 0x02 scheduled dropped with gate closed, 0x03 scheduled dropped late, 0x04 cut at the deadline, 0x05 cut at a gate close
    * - u=4, 0x00 to 0x0F
-     - fabric counters (egress p)
+     - fabric counters (egress p, p 0 to 8)
      - RO
      -
-     - 0x00 scheduled frames started, 0x01 store-and-forward frames started, 0x02 guard-band refusals
+     - 0x00 scheduled frames started on egress p, 0x01 store-and-forward frames started on egress p, 0x02 heads refused by the guard band of egress p (always 0 for port 8, which has no guard band). On port 8 the starts are the frames sent to the host lane
 
 Stream table block (0x02)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Address ``0x02_p_0_0`` plus ``entry * 8 + field``, entry 0 to 63.
+
+A frame is looked up under the PCP and VID of its 802.1Q tag. An untagged frame is looked up under PCP 0 and its port's ``DEFAULT_VID``, and a priority-tagged frame (VID 0) under the PCP of its tag and ``DEFAULT_VID``. An entry keyed with VID 0 is therefore hit only while ``DEFAULT_VID`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +459,9 @@ Time block (0x04)
    * - 0x04001A, 0x04001B
      - ``PPS_IN_LO``, ``PPS_IN_HI``
      - RO
-     - PTP nanoseconds of the last PPS_IN rising edge
+     - PTP nanoseconds of the last PPS_IN rising edge, 0 after a ``clk_tx`` reset until the next one
+
+A PPS_IN level that is high through a ``clk_tx`` reset or RESET_N is not an edge, so it sets neither ``PPS_IN_LO/HI`` nor ``IRQ_STATUS`` bit 1, and the next rising edge is captured as usual.
 
 ``TIME_CAPTURE``, ``PPS_IN`` and the timestamp records read the official time, which follows every change of the PTP clock 16 ticks after the change lands. ``STEP_GO`` and ``SET_GO`` are acknowledged only once the official time shows them. A write to ``INCR_NS`` or ``INCR_FRAC`` is acknowledged when it lands, so a capture requested right after its acknowledge can include up to 16 ticks at the old rate.
 

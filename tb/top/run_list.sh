@@ -30,7 +30,14 @@ while read -r name seed; do
     else
       reason=$(grep -m1 "ERROR\|%Error\|%Fatal" "$log" || true)
       [[ $status -eq 124 ]] && reason="timed out"
-      echo "FAIL $name (exit $status) ${reason}" > "$result"
+      {
+        echo "FAIL $name (exit $status) ${reason}"
+        # Every failed check on a line of its own, for scripts/test_summary.py. The host model's
+        # stop after a failed RESULT line is how every failed run ends, so it is left out.
+        sed "/^RESULT $name /q" "$log" | grep -E "^  ERROR |^  \.\.\. [0-9]+ errors in all|%Error|%Fatal" | sed 's/^ */    /'
+        [[ $status -eq 124 ]] && echo "    timed out"
+        grep -q "^RESULT $name " "$log" || echo "    no RESULT line"
+      } > "$result"
     fi
   } &
 done < "$list"
