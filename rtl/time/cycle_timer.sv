@@ -33,6 +33,7 @@ module cycle_timer (
   output logic        next_valid,            // next_bank and next_cycle_time are final
   output logic        next_bank,             // bank from the next cycle start on
   output logic [31:0] next_cycle_time,
+  output logic        swap_clear,            // no swap starts before next start plus CLEAR_NS
   output logic [31:0] cycle,
 
   output logic        swap_pending,
@@ -46,6 +47,7 @@ module cycle_timer (
   localparam int   MIN_CYCLE_NS  = 1000;
   localparam int   RESET_CYCLE_NS = 1_000_000;
   localparam int   SWAP_GUARD_NS = 32_000;
+  localparam int   CLEAR_NS      = 32_000;   // reach of the engines' far report, 31,200 ns, with a margin
   localparam int   PLACE_MARGIN_NS = 512;    // time the engines get to fetch the first cycle, a power of two
   localparam int   MARGIN_BITS = $clog2(PLACE_MARGIN_NS);
 
@@ -229,6 +231,9 @@ module cycle_timer (
   logic        effective_ok;               // guard_time is final
   logic        swap_later_high, swap_equal_high, swap_later_low;
   logic        guard_later_high, guard_equal_high, guard_later_low, decision;
+  logic [32:0] near_low;
+  logic [63:0] swap_near;                  // SWAP less CLEAR_NS, zero below
+  logic        near_later_high, near_equal_high, near_later_low;
   logic [1:0]  stable;
 
   // CONTROL EVENTS
@@ -798,6 +803,9 @@ module cycle_timer (
     end
     if (!do_request && effective_step == 2'd1) guard_low <= {1'b0, request_time[31:0]} + 33'(SWAP_GUARD_NS);
     if (!do_request && effective_step == 2'd2) guard_time <= {request_time[63:32] + {31'd0, guard_low[32]}, guard_low[31:0]};
+    if (!do_request && effective_step == 2'd1) near_low <= {1'b0, swap_hold[31:0]} - 33'(CLEAR_NS);
+    if (!do_request && effective_step == 2'd2)
+      swap_near <= (swap_hold[63:32] == '0 && near_low[32]) ? '0 : {swap_hold[63:32] - {31'd0, near_low[32]}, near_low[31:0]};
   end
 
   // The decision is a two-stage compare of next_start against both times.
@@ -812,7 +820,22 @@ module cycle_timer (
       guard_later_low  <= 1'b0;
       decision         <= 1'b0;
       stable           <= '0;
+      near_later_high  <= 1'b0;
+      near_equal_high  <= 1'b0;
+      near_later_low   <= 1'b0;
+      swap_clear       <= 1'b0;
     end else begin
+      near_later_high  <= next_start[63:32] > swap_near[63:32];
+      near_equal_high  <= next_start[63:32] == swap_near[63:32];
+      near_later_low   <= next_start[31:0] >= swap_near[31:0];
+
+      // A request or a jump clears the flag until the compare is final again.
+      // Across a wrap the old value stands, because it covers the first
+      // 100 ticks of the new cycle and the compare is final well before.
+      if (do_request || (swap_pending && ns_jump)) swap_clear <= 1'b0;
+      else if (!swap_pending) swap_clear <= 1'b1;
+      else if (stable == 2'd3) swap_clear <= !(near_later_high || (near_equal_high && near_later_low));
+
       swap_later_high  <= next_start[63:32] > swap_hold[63:32];
       swap_equal_high  <= next_start[63:32] == swap_hold[63:32];
       swap_later_low   <= next_start[31:0] >= swap_hold[31:0];

@@ -39,7 +39,7 @@ module engine_site
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
       for (int i = 0; i < PHASE_PIPE_TICKS; i++)
-        flags_line[i] <= '{wrap: 1'b0, run: 1'b0, open_all: 1'b1, resync: 1'b0, next_valid: 1'b0};
+        flags_line[i] <= '{wrap: 1'b0, run: 1'b0, open_all: 1'b1, resync: 1'b0, next_valid: 1'b0, swap_clear: 1'b0};
     end else begin
       flags_line[0] <= timer.flags;
       for (int i = 1; i < PHASE_PIPE_TICKS; i++) flags_line[i] <= flags_line[i-1];
@@ -135,7 +135,7 @@ module engine_site
     .clk(clk_tx), .rst(rst_tx),
     .phase_early_n(seen.data.phase_early_n), .wrap(seen.flags.wrap), .run(seen.flags.run),
     .open_all(seen.flags.open_all), .resync(seen.flags.resync), .bank(seen.data.bank),
-    .next_valid(seen.flags.next_valid), .next_bank(seen.data.next_bank),
+    .next_valid(seen.flags.next_valid), .next_bank(seen.data.next_bank), .swap_clear(seen.flags.swap_clear),
     .list_time(seen.data.list_time), .switch_ns(seen.data.switch_ns), .switch_nonzero(seen.data.switch_nonzero),
     .switch_past_end(seen.data.switch_past_end), .switch_reached(switch_reached),
     .table_addr(engine_addr), .table_data(engine_data),

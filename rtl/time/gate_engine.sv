@@ -23,6 +23,7 @@ module gate_engine
   input  logic                timer_next_valid,
   input  logic                timer_next_bank,
   input  logic [31:0]         timer_next_cycle_time,
+  input  logic                timer_swap_clear,
   input  ticks_t              ticks_tx,
 
   input  logic                core_bank,
@@ -127,7 +128,7 @@ module gate_engine
     for (int side = 0; side < 2; side++)
       timer_history[history_index & 15][side] <= '{
         flags: '{wrap: timer_wrap, run: timer_run, open_all: timer_open_all, resync: timer_resync,
-                 next_valid: timer_next_valid},
+                 next_valid: timer_next_valid, swap_clear: timer_swap_clear},
         data:  '{phase_early_n: timer_phase_early_n[side], bank: timer_bank, next_bank: timer_next_bank,
                  list_time: list_time, switch_ns: switch_ns, switch_nonzero: switch_nonzero,
                  switch_past_end: switch_past_end}};
@@ -147,7 +148,7 @@ module gate_engine
 
     assign timer_now = '{
       flags: '{wrap: timer_wrap, run: timer_run, open_all: timer_open_all, resync: timer_resync,
-               next_valid: timer_next_valid},
+               next_valid: timer_next_valid, swap_clear: timer_swap_clear},
       data:  '{phase_early_n: timer_phase_early_n[p / 4], bank: timer_bank, next_bank: timer_next_bank,
                list_time: list_time, switch_ns: switch_ns, switch_nonzero: switch_nonzero,
                switch_past_end: switch_past_end}};
@@ -202,7 +203,9 @@ module gate_engine
   // engine's timer copy and the view's own registers.
   // Without a schedule an open class is reported closing 3,900 ticks ahead. The
   // host enables a schedule at least 32 us (4,000 ticks) before its base time, and
-  // the fabric never needs more room than its 3,200-tick commitment horizon.
+  // the fabric never needs more room than its 3,200-tick commitment horizon. An
+  // engine flags the same report for a class open all cycle while no swap can
+  // start within 32 us after the next cycle start.
   localparam ticks_t FAR_TICKS  = 32'd3900;
   localparam int     LOOK_LINE  = 4 + PHASE_PIPE_TICKS + VIEW_PIPE_TICKS;
   localparam int     SWEEP_LINE = 2 + VIEW_PIPE_TICKS;
@@ -331,7 +334,7 @@ module gate_engine
       // remaining run in ns
       x_valid      <= capture_valid;
       x_sweep      <= capture_sweep;
-      x_far        <= capture_far;
+      x_far        <= capture_far || capture.long_run;
       x_waiting    <= capture_waiting;
       x_open       <= capture.open;
 

@@ -4,6 +4,7 @@ package gate_pkg;
   // One class of a port's view, taken at one tick.
   typedef struct packed {
     logic        open;                       // gate in force
+    logic        long_run;                   // open beyond the fabric's horizon
     logic [32:0] finish;                     // {next, finish} of the slot where the run ends
   } look_view_t;
 
@@ -15,6 +16,7 @@ package gate_pkg;
     logic        open_all;
     logic        resync;
     logic        next_valid;
+    logic        swap_clear;
   } timer_flags_t;
 
   typedef struct packed {

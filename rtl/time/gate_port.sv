@@ -15,6 +15,7 @@ module gate_port
   input  logic         bank,                 // bank in force
   input  logic         next_valid,
   input  logic         next_bank,
+  input  logic         swap_clear,           // no swap starts within 32 us after the next cycle start
   input  logic [31:0]  list_time,            // cycle time in force while resync, else of the next cycle
   input  logic [18:0]  switch_ns,            // CT_DELAY in ns, quasi-static
   input  logic         switch_nonzero,       // switch_ns != 0
@@ -39,7 +40,7 @@ module gate_port
 
   // TIMER COPY
   logic [31:0] phase_ahead_n, list_time_q;   // phase_ahead_n: phase_early_n a tick later
-  logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q;
+  logic        wrap_q, run_q, open_q, resync_q, next_valid_q, next_bank_q, swap_clear_q;
   logic        wrap_step;                    // copy of wrap_q for the stepping decision
 
   // Data registers that are loaded before they are used take no reset, which
@@ -62,6 +63,7 @@ module gate_port
       resync_q     <= 1'b0;
       next_valid_q <= 1'b0;
       next_bank_q  <= 1'b0;
+      swap_clear_q <= 1'b0;
     end else begin
       wrap_q       <= wrap;
       wrap_step    <= wrap;
@@ -70,6 +72,7 @@ module gate_port
       resync_q     <= resync;
       next_valid_q <= next_valid;
       next_bank_q  <= next_bank;
+      swap_clear_q <= swap_clear;
     end
 
   // WINDOW
@@ -634,6 +637,7 @@ module gate_port
   logic       look_take, look_taken, look_open;
   logic       look_whole;                    // the class is open for the rest of the cycle
   logic       look_extend, look_beyond;      // report the end of this cycle or of the next
+  logic       look_far;                      // report the class open beyond the fabric's horizon
   logic       next_steady;                   // the next cycle keeps the steady bank
 
   always_comb
@@ -653,11 +657,13 @@ module gate_port
       look_taken <= look_take;
     end
 
-  // A class open in every segment of the list in force is open to the end of
-  // the cycle, and to the end of the next one when that cycle keeps the bank.
-  // The end of this cycle is reported only where it lies beyond the window's
-  // own answer. A commit from another bank in between may change steady_time,
-  // so that view falls back to the window.
+  // A class open in every segment of the list in force stays open for as long
+  // as the bank does. While no swap can start within 32 us after the next cycle
+  // start it is flagged far, which the converter turns into 3,900 ticks of room.
+  // Otherwise it is open to the end of the cycle, and to the end of the next
+  // one when that cycle keeps the bank. The end of this cycle is reported only
+  // where it lies beyond the window's own answer. A commit from another bank in
+  // between may change steady_time, so that view falls back to the window.
   assign look_whole = steady_valid && steady_open[look_class] && current_plain && current_bank == steady_bank;
   assign next_steady = next_valid_q && next_bank_q == steady_bank;
 
@@ -667,10 +673,11 @@ module gate_port
     look_next   <= front_next;
     look_open   <= gate[look_class] && !skip && !seeking;
     look_beyond <= next_steady;
-    look_extend <= look_whole && (next_steady || !front_next[end_slot]);
+    look_far    <= look_whole && swap_clear_q && run_q;
+    look_extend <= look_whole && (swap_clear_q || next_steady || !front_next[end_slot]);
     if (!look_taken) view <= '0;
-    else if (look_extend && !steady_moved) view <= '{open: look_open, finish: {look_beyond, steady_time}};
-    else view <= '{open: look_open,
+    else if (look_extend && !steady_moved) view <= '{open: look_open, long_run: look_far, finish: {look_beyond, steady_time}};
+    else view <= '{open: look_open, long_run: 1'b0,
                    finish: {look_next[end_slot_q], look_ring[3'(small_sum({1'b0, look_head}, {2'b00, end_slot_q}, 1'b0))]}};
   end
 

@@ -52,7 +52,8 @@ module time_base
   output logic [31:0]       timer_cycle_time,
   output logic              timer_next_valid,
   output logic              timer_next_bank,
-  output logic [31:0]       timer_next_cycle_time
+  output logic [31:0]       timer_next_cycle_time,
+  output logic              timer_swap_clear
 );
 
   // Everything a timestamp, a capture or the core sees is the cycle timer's state
@@ -158,7 +159,7 @@ module time_base
     .resync(timer_resync), .bank(bank), .cycle_time(timer_cycle_time),
     .shadow_cycle_time(shadow_cycle_time),
     .next_valid(timer_next_valid), .next_bank(timer_next_bank),
-    .next_cycle_time(timer_next_cycle_time), .cycle(cycle),
+    .next_cycle_time(timer_next_cycle_time), .swap_clear(timer_swap_clear), .cycle(cycle),
     .swap_pending(swap_pending), .swap_done_flag(swap_done_flag),
     .swap_refused_flag(swap_refused_flag), .swap_done(swap_done),
     .swap_refused(swap_refused), .shadow_dropped(shadow_dropped)

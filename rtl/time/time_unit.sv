@@ -65,7 +65,7 @@ module time_unit
   logic [31:0] timer_phase, timer_cycle_time, timer_next_cycle_time;
   logic [1:0][31:0] timer_phase_early_n;
   logic        timer_wrap, timer_run, timer_open_all, timer_idle, timer_resync, timer_bank;
-  logic        timer_next_valid, timer_next_bank;
+  logic        timer_next_valid, timer_next_bank, timer_swap_clear;
   logic        err_cycle_time_dropped, err_table_dropped;
 
   time_base u_time_base (
@@ -84,7 +84,8 @@ module time_unit
     .timer_run(timer_run), .timer_open_all(timer_open_all), .timer_idle(timer_idle), .timer_resync(timer_resync),
     .timer_bank(timer_bank),
     .timer_cycle_time(timer_cycle_time), .timer_next_valid(timer_next_valid),
-    .timer_next_bank(timer_next_bank), .timer_next_cycle_time(timer_next_cycle_time)
+    .timer_next_bank(timer_next_bank), .timer_next_cycle_time(timer_next_cycle_time),
+    .timer_swap_clear(timer_swap_clear)
   );
 
   // GATE ENGINES
@@ -96,7 +97,7 @@ module time_unit
     .timer_bank(timer_bank),
     .timer_cycle_time(timer_cycle_time), .timer_next_valid(timer_next_valid),
     .timer_next_bank(timer_next_bank), .timer_next_cycle_time(timer_next_cycle_time),
-    .ticks_tx(ticks_tx),
+    .timer_swap_clear(timer_swap_clear), .ticks_tx(ticks_tx),
     .core_bank(core_bank), .core_swap_pending(core_swap_pending), .ct_delay(ct_delay),
     .gate_tx(gate_tx), .gate_open(gate_open), .gate_close(gate_close),
     .err_table_dropped(err_table_dropped),
