@@ -121,6 +121,10 @@ module gate_port
   logic [2:0]           filled_step;
   logic                 synced, skip;
   logic                 seeking;             // rejoining in mid-cycle after a resync
+  logic                 seek_tail;           // a seek has ended, and no wrap passed in step since
+  logic                 resume;              // a wrap after a seek starts the new cycle's list itself
+  logic                 restart;             // a wrap meets the list of a seek unfinished
+  logic                 rejoin;              // lost at a wrap while the new cycle's list is read
   logic                 reach;               // phase >= window[0].finish, found a tick ahead
   logic                 reach_stay, reach_next, reach_new;
   logic [31:0]          emitted_finish;
@@ -247,10 +251,22 @@ module gate_port
   assign next_changed = (fetch == F_NEXT || fetch == F_FULL) && next_valid_q && next_bank_q != list_bank;
   assign bridge_due  = synced && next_bank_q != list_bank && switch_nonzero;
 
-  // A seek that meets the cycle end starts again from entry 0 of the new
-  // cycle. Without a swap at that start the list and its cycle time stay the
-  // same, so fetch_time is kept. After a swap the engine rejoins a cycle later.
-  assign seek_start = flush_all && run_q && (resync_q || (seeking && bank == list_bank));
+  // A seek that ends a few ticks before the wrap, or meets it, leaves the fetch
+  // too little time for the next cycle's first entry. The engine then seeks in
+  // the new cycle's list without a flush, which keeps the bound of the seek. A
+  // list not yet started is started at the wrap, and one still being read
+  // starts again from entry 0 with the window emptied, unless a swap takes
+  // effect there. restart depends on registers only, so the stepping decision
+  // stays off the fetch enables.
+  assign resume    = (seeking || seek_tail) && bank == list_bank;
+  assign restart   = wrap_q && fetch == F_CURRENT && resume;
+  assign rejoin    = wrap_step && (fetch == F_NEXT || ((fetch == F_GAP || fetch == F_CURRENT) && resume));
+
+  // A seek that meets the cycle end, or that ended too close to it, starts
+  // again from entry 0 of the new cycle. Without a swap at that start the list
+  // and its cycle time stay the same. After a swap the engine rejoins a cycle
+  // later.
+  assign seek_start = flush_all && run_q && (resync_q || resume);
   assign outstanding = 3'(small_sum(small_sum({3'd0, issue_valid}, {3'd0, ram_valid}, data_valid),
                                     {3'd0, sum_valid}, hold_valid));
   assign occupied    = small_sum({1'b0, count}, {1'b0, outstanding}, 1'b0);
@@ -304,7 +320,7 @@ module gate_port
   // table of a bank change ends at switch_ns, which is compared once for all ports.
   assign reach_new  = emit_last ? switch_reached : hold_reached;
 
-  assign flush_pipe = flush_all || (flush_next && fetch == F_NEXT) || emit_last;
+  assign flush_pipe = flush_all || restart || (flush_next && fetch == F_NEXT) || emit_last;
   assign issue_ready = fetching && !fetch_stop && !flush_next && room;
   assign do_issue    = issue_ready && !flush_pipe;
 
@@ -319,6 +335,7 @@ module gate_port
       synced      <= 1'b0;
       flush_lost  <= 1'b0;
       seeking     <= 1'b0;
+      seek_tail   <= 1'b0;
       skip        <= 1'b0;
       reach       <= 1'b0;
       gate        <= 4'hF;
@@ -365,13 +382,17 @@ module gate_port
       // out, rather than closing them under a frame on the wire.
       if (open_q)       gate <= 4'hF;
       else if (in_step) gate <= current_gates;
-      else if (!seeking) gate <= 4'h0;
-      synced <= (in_step && !flush_all) || (seeking && write_window);
-      flush_lost <= lost && !resync_q;
+      else if (!seeking && !(lost && rejoin)) gate <= 4'h0;
+      synced <= (in_step && !flush_all) || ((seeking || (lost && rejoin)) && write_window);
+      flush_lost <= lost && !resync_q && !rejoin;
 
       if (flush_all) seeking <= seek_start;
       else if (write_window) seeking <= 1'b0;
-      skip   <= double && !flush_all;
+      else if (lost && rejoin) seeking <= 1'b1;
+      if (flush_all) seek_tail <= 1'b0;
+      else if (seeking && write_window) seek_tail <= 1'b1;
+      else if (in_step && wrap_step) seek_tail <= 1'b0;
+      skip   <= double && !flush_all && !restart;
 
       // window
       // The entry that leaves is never of the next cycle, so a flush of the
@@ -406,6 +427,7 @@ module gate_port
       end else if (wrap_q) begin
         if (fetch == F_NEXT) fetch <= end_cycle ? F_GAP : F_CURRENT;
         else if (fetch == F_FULL) fetch <= F_GAP;
+        else if (fetch == F_GAP && resume) fetch <= F_CURRENT;
       end else if (flush_next) begin
         fetch <= F_GAP;
       end else if (end_cycle) begin
@@ -425,7 +447,7 @@ module gate_port
       // the transition out of their 33 enables.
       // list_time_q carries the cycle time in force in the tick of a resync, so
       // fetch_time takes it without a multiplexer of its own.
-      if (seek_start) fetch_bank <= bank;
+      if (seek_start || (wrap_q && fetch == F_GAP && resume)) fetch_bank <= bank;
       else if (fetch == F_GAP) fetch_bank <= bridge_due ? list_bank : next_bank_q;
 
       // bank change of the bridge, or the end of the list
@@ -527,7 +549,7 @@ module gate_port
 
   assign hold_sum = {1'b0, phase_early_n} + {1'b0, take ? total[31:0] : hold_finish};
 
-  assign write_window = !flush_all && !flush_next && emit && !discard;
+  assign write_window = !flush_all && !restart && !flush_next && emit && !discard;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)
@@ -535,7 +557,7 @@ module gate_port
     else count_step <= count_new;
 
   always_comb
-    if (flush_all)       count_new = '0;
+    if (flush_all || restart) count_new = '0;
     else if (flush_next) count_new = wrap_q ? count_moved : 3'(small_sum({1'b0, count_moved}, {1'b1, ~count_next}, 1'b1));
     else                 count_new = 3'(small_sum({1'b0, count_moved}, 4'd0, keep));
 
@@ -685,6 +707,9 @@ module gate_port
   // SEEK BOUND
   // A seek keeps the entry in force at most 6 + 255 ticks after its flush, or
   // 8 ticks after a wrap that restarts it, and the gate follows a tick later.
+  // An engine that loses its place at the wrap after its seek has ended is
+  // held to the same bound, counted from the resync. Only a swap at that wrap
+  // lets it wait for the following cycle start.
   localparam int SEEK_LIMIT_TICKS = 269;     // from the tick after resync_q to in_step
   int seek_ticks;
   bit seek_open;
@@ -696,11 +721,15 @@ module gate_port
     end else if (resync_q && run_q) begin
       seek_open  <= 1'b1;
       seek_ticks <= 0;
-    end else if (seek_open) begin
-      seek_ticks <= seek_ticks + 1;
-      if (!seeking && (in_step || !flush_all)) seek_open <= 1'b0;
-      assert (seek_ticks <= SEEK_LIMIT_TICKS)
-        else $error("gate_port: seek still open %0d ticks after its resync", seek_ticks);
+    end else begin
+      if (seek_ticks <= SEEK_LIMIT_TICKS) seek_ticks <= seek_ticks + 1;
+      if (seek_open) begin
+        assert (seek_ticks <= SEEK_LIMIT_TICKS)
+          else $error("gate_port: seek still open %0d ticks after its resync", seek_ticks);
+        if ((in_step && !seeking) || !run_q || (flush_all && !seek_start && bank != list_bank)) seek_open <= 1'b0;
+      end else if (seek_tail && lost && (rejoin || bank == list_bank)) begin
+        seek_open <= 1'b1;
+      end
     end
 `endif
 

@@ -1423,6 +1423,40 @@ module tb_time_unit;
     end_case();
   endtask
 
+  // The take-over is placed from 4 to 20 ticks before a cycle end of the new
+  // grid, where a seek keeps the last entry of a short list just before the
+  // wrap. The first step finds the timer phase at which its take-over lands,
+  // and each later step moves that phase by its own difference.
+  longint takeover_phase = -1;
+
+  always @(posedge clk_tx)
+    if (dut.u_time_base.u_timer.resync === 1'b1) takeover_phase = longint'(dut.u_time_base.u_timer.phase);
+
+  task automatic case_step_cycle_end();
+    longint phase, number, cycle_ns, first_step, landed;
+    bit     bank;
+    begin_case("step whose take-over lands in the last ticks of a cycle");
+    wait_phase(4_000);
+    void'(sched_at(now_tick(), phase, number, bank, cycle_ns));
+    first_step = cycle_ns + 4_000;
+    takeover_phase = -1;
+    step_running(first_step);
+    landed = takeover_phase;
+    if (landed < 0) error("no take-over seen at the cycle timer");
+    for (longint left = 4; left <= 20 && landed >= 0; left += 2) begin
+      longint step;
+      step = first_step + ((cycle_ns - 8 * left - landed) % cycle_ns + cycle_ns) % cycle_ns;
+      wait_phase(4_000);
+      takeover_phase = -1;
+      step_running(step);
+      $display("    take-over at timer phase %0d, %0d ticks before the cycle end", takeover_phase,
+               (cycle_ns - takeover_phase) / 8);
+    end
+    wait_ticks(2 * cycle_ns / 8);
+    drain_records();
+    end_case();
+  endtask
+
   // A SET is placed by the division in every case, under carry_on while the schedule
   // runs. The gates and the look-ahead are left unchecked here, because port 3 of
   // the images needs longer to seek than the records take.
@@ -1702,7 +1736,7 @@ module tb_time_unit;
       records_on = 1'b1;
       case_schedule_start(", port 5's sweep released a tick late");
     end else begin
-      $display("PLAN 21");
+      $display("PLAN 22");
       case_startup();
       case_time_rate();
       case_step_set();
@@ -1714,6 +1748,7 @@ module tb_time_unit;
       case_swap_at_time();
       case_holdover();
       case_step_running();
+      case_step_cycle_end();
       case_set_running();
       case_core_reset();
       case_tx_reset();
