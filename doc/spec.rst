@@ -277,9 +277,9 @@ Gate engine
 The gate engine runs on ``clk_tx`` against the exact cycle phase. Each port's engine and transmit MAC sit at the port and follow copies of the timer state and the tick count that reach them through registers, with every delay compensated, so no ``clk_tx`` path crosses the die in one tick. While no schedule runs, every gate is open. For every port and class it gives two things:
 
 - ``gate_tx[c]``: the gate state ``GATE_LEAD_TICKS + GATE_PIPE_TICKS`` (12) ticks ahead of ``ticks_tx``, to the transmit port in the same clock. The port registers it ``GATE_PIPE_TICKS`` (2) times, so the MAC sees the state 10 ticks ahead. The MAC decides each frame start 10 ticks before its SFD reaches the pins, so the gate it sees then is the gate in force when the SFD leaves, and it delays the gate by its own pipeline for the bytes.
-- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The snapshot is never more than 40 ticks old where the fabric's arbiters use it, after the fabric's input register. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A class that is open in every entry of the list in force is reported open to the end of the cycle, and to the end of the next cycle once the next cycle is known to keep the bank, so a class open all cycle admits a frame of any size. Any other run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it. The cycle before a swap is an exception, because there the report of a class open all cycle falls back to the four entries once the swap is decided. The swap comes at least 32 us after its request, beyond the commitment horizon, so no committed frame depends on the earlier report.
+- a look-ahead, to the fabric through a snapshot into ``clk_core``: the gate state now and the tick at which the current open run ends. The snapshot is never more than 40 ticks old where the fabric's arbiters use it, after the fabric's input register. The look-ahead reads the current entry and the next three, and across a cycle start it reads the table that will be in force after it. A class that is open in every entry of the list in force is reported open for 3,900 ticks, as without a schedule, while no swap can take effect within 32 us after the next cycle start. Closer to a swap it is reported open to the end of the cycle, and to the end of the next cycle once the next cycle is known to keep the bank. A class open all cycle therefore admits a frame of any size at every cycle time, except that a cycle shorter than about 6.5 us holds a maximum frame back for up to 32 us and a cycle before a swap, and for about a cycle after it. Any other run that is still open at the end of the fourth entry is reported as closing there, which is safe but can refuse a frame that would fit. Tables should merge neighbouring entries with the same gate states. No report reaches past the close that the tables in force at each instant give. While a class stays open, its reported close never moves earlier, because the fabric's committed frames were admitted against it. The approach of a swap is the exception: a class open all cycle falls back from 3,900 ticks to the cycle ends when a swap can take effect within 32 us after the next cycle start, and to the four entries in the cycle before the swap once the swap is decided. The swap comes at least 32 us after its request, beyond the commitment horizon, so no committed frame depends on the earlier report.
 
-After a step or SET under a running schedule, ``gate_tx`` follows the old grid until the cycle timer takes the new place over, and then the old place until the engine has found its entry in the new one. For every instant from B ticks after the tick at which the step or SET lands in the PTP clock, ``gate_tx`` follows the new time, and the look-ahead follows it in the snapshot that describes that instant. B is 349 ticks (2.79 us) for a SET or a step of 2^22 ns or more, and 276 + n ticks for a smaller step, where n is the number of whole cycle times in the step. Both hold for tables of up to 256 entries. They are derived in the time unit's note (Bound after a step or SET). If a swap takes effect at the cycle start at which an engine is still seeking, that engine closes its gates until the following cycle start instead.
+After a step or SET under a running schedule, ``gate_tx`` follows the old grid until the cycle timer takes the new place over, and then the old place until the engine has found its entry in the new one. For every instant from B ticks after the tick at which the step or SET lands in the PTP clock, ``gate_tx`` follows the new time, and the look-ahead follows it in the snapshot that describes that instant. B is 349 ticks (2.79 us) for a SET or a step of 2^22 ns or more, and 276 + n ticks for a smaller step, where n is the number of whole cycle times in the step. Both hold for tables of up to 256 entries, wherever the new place falls in the cycle. They are derived in the time unit's note (Bound after a step or SET). If a swap takes effect at a cycle start that meets an engine's seek before the engine has started the new cycle's list, that engine closes its gates until the following cycle start instead.
 
 Receive path
 ------------

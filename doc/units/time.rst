@@ -124,7 +124,7 @@ The time base sits at the top of the die, and the ports sit on its left (0 to 3)
 
 The local tick count is the broadcast delayed by two registers plus three, formed in a third register at the port. We chose this over a local counter that is checked against the broadcast and reloaded, because ``ticks_tx`` never jumps. It is cleared by ``arst`` alone and then advances by exactly one every tick, through ``rst_tx``, steps and sets. A delayed copy plus its delay is then equal to the count in every tick, with no state of its own. It cannot drift, needs no compare or reload path, and a wrong value (after an ``arst`` whose release reached the port a tick apart from the time base, for example) flushes out within three ticks. The stages reset with ``arst`` to the counts they hold in the first tick after it, so the copy is exact from the first tick. A checked counter would add a 32-bit compare and a reload multiplexer in front of its own carry chain and would still need the pipelined broadcast.
 
-Every engine follows its own copy of the timer state (``engine_site``). The copy is two registers of the inverted phase a tick ahead for its side of the die, the wrap, run, open, resync and next-valid flags, the bank in force, the next bank, the list time, ``switch_ns`` with its flag and ``switch_past_end``. Every field takes the same two registers, so the engine sees the timer exactly as it was two ticks before, and every gate, view and bank change moves two ticks later with it. The engine's ``switch_reached`` compare is made from its own copy instead of once for all ports. The eight lines have equal inputs, so their stages are kept, or synthesis would merge them into one line that reaches every port. In the synthesized ``engine_site`` every stage is present.
+Every engine follows its own copy of the timer state (``engine_site``). The copy is two registers of the inverted phase a tick ahead for its side of the die, the wrap, run, open, resync, next-valid and swap-clear flags, the bank in force, the next bank, the list time, ``switch_ns`` with its flag and ``switch_past_end``. Every field takes the same two registers, so the engine sees the timer exactly as it was two ticks before, and every gate, view and bank change moves two ticks later with it. The engine's ``switch_reached`` compare is made from its own copy instead of once for all ports. The eight lines have equal inputs, so their stages are kept, or synthesis would merge them into one line that reaches every port. In the synthesized ``engine_site`` every stage is present.
 
 Resets, steps and sets act on the copies as follows:
 
@@ -266,7 +266,12 @@ A ``resync`` under a running schedule makes the engine seek. It flushes its wind
 
 While the window is empty the seek issues a read in every tick, because the entries it drops never fill the window. The room rule of the fetch applies again from the tick in which the first entry is kept. At most five reads are then in flight behind it, so the window still never holds more than six segments. Entry k (counted from 0) is kept 6 + k ticks after the flush at the latest. The rule before this version stalled one tick in about five and took about 1.2 ticks an entry.
 
-A seek that meets the cycle end before it finds its entry loses its place at the wrap. It flushes a tick later and seeks again from entry 0 of the new cycle, with the list and cycle time it already had, because the bank has not changed. It then keeps entry 0, or entry 1 if entry 0 is a minimum entry that has already ended, at most 8 ticks after the wrap. If a swap takes effect at that cycle start, the engine does not seek again. It closes its gates and rejoins at the following cycle start. A seek in the first cycle after a swap reads only the new table, so before the bank change the new table's gates are shown instead of the old one's.
+A seek can also meet the cycle end. Either it has not found its entry by the wrap, or it has kept the last entries of the cycle so close to the wrap that the next cycle's first entry is not yet in the window. The engine then loses its place at the wrap, and it seeks again in the new cycle without a flush. A seek is therefore followed by ``seek_tail`` until the engine passes a wrap in step. At that wrap:
+
+- If the fetch has started the next cycle's list, the engine seeks in it. The first entry that has not ended is kept as it is emitted, at most 8 ticks after the old list's last entry was kept.
+- Otherwise the fetch starts the list in force again from entry 0 at the wrap, with the list and cycle time it already had, because the bank has not changed. It empties the window and the pipeline in the same tick (``restart``), from registers only, so the stepping decision stays off the fetch enables. It keeps entry 0, or entry 1 if entry 0 is a minimum entry that has already ended, at most 7 ticks after the wrap.
+
+Meanwhile ``gate_tx`` holds the gates of the old place, as in any seek. If a swap takes effect at that cycle start and the new list has not been started, the engine does not seek again. It closes its gates and rejoins at the following cycle start. A seek in the first cycle after a swap reads only the new table, so before the bank change the new table's gates are shown instead of the old one's.
 
 Bound after a step or SET
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,12 +279,14 @@ Bound after a step or SET
 We count the bound in the instants that ``gate_tx`` describes, from the instant at which the step or SET lands in the PTP clock (``ns_jump``). Three terms add up:
 
 - The take-over (Step under a running schedule). It comes 4 + n ticks after the jump for a step below 2^22 ns, where n is the number of whole cycle times in the step, and up to 2 ticks later right after a wrap. A SET or a larger step goes through the division and is taken over 79 ticks after the jump (measured on both SETs of the unit test's SET case, from ``ns_jump`` to ``resync`` at the timer).
-- The seek. The engine takes the ``resync`` at the same instant as the new phase, because both travel down its timer copy together. Entry k of a list of N entries is kept 6 + k ticks after the flush, and k is at most N - 1. A seek that meets the cycle end restarts and keeps its entry at most 8 ticks after the wrap, which comes before the first seek would have ended, so the seek takes at most N - 1 + 6 + 8 = N + 13 ticks.
+- The seek. The engine takes the ``resync`` at the same instant as the new phase, because both travel down its timer copy together. Entry k of a list of N entries is kept 6 + k ticks after the flush, and k is at most N - 1, so the old list is through by N + 5 ticks. A wrap that meets the seek comes no later than one tick after that, and the engine then keeps an entry of the new cycle at most 7 ticks after the wrap, or, if the new list had been started, at most 8 ticks after the old list's last entry. Either way the seek takes at most N - 1 + 6 + 8 = N + 13 ticks.
 - One tick from the flush to the first ``gate_tx`` of the new place.
 
-For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 79 + 270 = 349 ticks (2.79 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be seeking 269 ticks after the tick that follows its ``resync``. The take-over figures are those of the cycle timer and are not checked by an assertion. A one-off run with the limit at 150 ticks stopped the unit test at the seek of port 3.
+For the full table of 256 entries the seek and its last tick make 270 ticks, so the bound is 79 + 270 = 349 ticks (2.79 us) for a SET or a large step, and 4 + 2 + n + 270 = 276 + n ticks for a small step. The specification states both. A simulation assertion in ``gate_port`` checks the seek part in every simulation that includes the engines: no engine may still be out of step 269 ticks after the tick that follows its ``resync``, and an engine that loses its place at the wrap after its seek is held to the same count. The take-over figures are those of the cycle timer and are not checked by an assertion. A one-off run with the limit at 150 ticks stopped the unit test at the seek of port 3.
 
-The unit test's port 3 holds 256 entries of 64 ns. With the rule before this version its four seeks in the step case took 107, 112, 196 and 245 ticks, and they now take 89, 92, 161 and 201 ticks (SET case included, same run). Since eed17fd the step case checks every port's ``gate_tx`` against the new grid from the bound onward and passes (the checked window is in ``doc/verification.rst``).
+The unit test's port 3 holds 256 entries of 64 ns. At 7542099 its seeks took 72 to 161 ticks in the step and SET cases, and 8 to 26 ticks where the take-over lands near a cycle end. The step case checks every port's ``gate_tx`` against the new grid from the bound onward (the checked window is in ``doc/verification.rst``).
+
+The case ``step whose take-over lands in the last ticks of a cycle`` finds the timer phase of one take-over, then steps ten times so that the take-over lands 2 to 18 ticks before a cycle end of the new grid, and checks the gates from the bound as the step case does. The RTL in which a seek ended at its first kept entry failed it at 2 and 6 ticks before the end, each time with four ports showing every gate at 0 for the rest of the cycle (185,752 errors). In a probed run of this version the engines rejoined 59 times (36 restarts, 21 in a started list, 2 at a wrap before the list had started), and no engine waited for a following cycle start.
 
 Fetch
 ~~~~~
@@ -305,7 +312,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 34 bits with the finish read from its look-ahead copy of the ring. The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each site takes the converter's sweep through two registers of its own, and the second adds 3, so the site's ``port_sweep`` is the converter's sweep plus one in every tick. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. The first registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` of 0c3c876 each site still has its own five. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 35 bits with the finish read from its look-ahead copy of the ring and the ``long_run`` flag (Whole-cycle runs). The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each site takes the converter's sweep through two registers of its own, and the second adds 3, so the site's ``port_sweep`` is the converter's sweep plus one in every tick. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. The first registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` of 0c3c876 each site still has its own five. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule, and for a view with ``long_run`` set, an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -318,11 +325,40 @@ Four slots cannot show a run that is longer than four entries. A class open all 
 - The result stays valid while every list after it comes from the same bank without a bank change. A list from the other bank, a list that starts a bank change, a seek in the other bank, and any change of the bank in force clear ``steady_valid`` (the last one unless the new bank is the one committed). The bank in force is never written by the host, so its lists are all equal.
 - The engine tags the cycle in force with the bank of its list and whether that list is free of a bank change. The tags pass from the next cycle to the current one at the wrap, so they describe slot 0.
 
-At the read of a class that is set in ``steady_open``, with a valid result of the bank of the cycle in force and a cycle free of a bank change, the view reports the end of the next cycle (``{1, steady_time}``) when the timer's decision for the next cycle is final and keeps the bank. Before that decision, in the first ticks after each wrap, it reports the end of the cycle in force (``{0, steady_time}``), unless the window's own answer already lies in the next cycle. The report therefore moves only later while the bank stays. In the cycle before a swap the decision shows the other bank, and the view falls back to the window. That is the one place where a reported close of an open class moves earlier. It is safe because the swap comes at least 32 us after its request, beyond the fabric's commitment horizon of 3,200 ticks.
+A class that is set in ``steady_open``, with a valid result of the bank of the cycle in force and a cycle free of a bank change, stays open for as long as that bank stays in force. The end of the next cycle is not far enough. Two cycles of 5 us give 1,250 ticks of room, and two of 1 us give 250, against the 1,626 ticks (``G2W_TICKS`` + 1,518 + 36) that the guard band needs for a maximum frame. The view therefore reports such a class in one of three ways:
+
+- While the timer's ``swap_clear`` is set, no swap can start within 32 us after the next cycle start. The view sets its ``long_run`` flag, and the converter gives the class the same 3,900 ticks of room as a class without a schedule. The 3,900 ticks (31.2 us) end before any swap can start, with 100 ticks to spare, so ``swap_clear`` may keep its old value for up to 100 ticks after a wrap while the timer compares the new next start.
+- Otherwise, when the timer's decision for the next cycle is final and keeps the bank, the view reports the end of the next cycle (``{1, steady_time}``).
+- Before that decision, in the first ticks after each wrap, it reports the end of the cycle in force (``{0, steady_time}``), unless the window's own answer already lies in the next cycle.
+
+The timer clears ``swap_clear`` at a swap request and at a jump of the PTP clock while a swap is pending, and sets it again while no swap is pending. While a swap is pending it compares the next cycle start with ``SWAP`` less 32 us, found once after the request, two stages like the swap decision, and takes the result whenever that decision is final. A pending swap whose ``SWAP`` is more than 32 us ahead of the next cycle start therefore keeps the far report. Within those 32 us a class open all cycle falls back to the end of the cycle in force or of the next one, and in the cycle before the swap to the window, whose slots then hold the first segments of the new table, so the report ends at the close that the new bank gives. A cycle shorter than about 6.5 us then cannot admit a maximum frame of that class for up to 32 us and one cycle before the swap, and for about one cycle after it.
+
+A reported close of an open class moves earlier in two places, when ``swap_clear`` falls and in the cycle before a swap. Both are safe because a swap comes at least 32 us after its request, beyond the fabric's commitment horizon of 3,200 ticks, and every close reported before is still true.
 
 After a swap, or after ``rst_tx``, the first whole list of the new bank has to be read before a class is reported to a cycle end. That is the first list read in a cycle of its own, about one cycle after the swap. A commit from another bank changes ``steady_time`` in the tick between the read and the view, so that one view falls back to the window (``steady_moved``). The cost is about 50 flip-flops and 66 LUT4 per engine (``engine_site`` below).
 
-``tests/unit/engine_runs`` runs the time unit with cycles of eight 2 us entries. Port 0 keeps class 0 open in every entry, and port 1 closes it in entry 5. The testbench keeps every reported close as a claim until its tick and checks it against the schedule in every tick, like the fabric's committed frames. It also swaps to a table that closes the class, and it brings back a bank that was rewritten while out of force before a list of the other bank was read whole. At bfb143d port 0 class 0 reported 1,969 to 3,984 ticks of room, port 1 class 0 at most 996, and no claim failed. The RTL before this version reported at most four entries and failed the room check. A one-off run that set ``steady_open`` to all ones failed every case, and one without the clearing of ``steady_valid`` failed the rewritten-bank case with 500 claim errors.
+``tests/unit/engine_runs`` runs the time unit with cycles of eight 2 us entries. Port 0 keeps class 0 open in every entry, and port 1 closes it in entry 5. The testbench keeps every reported close as a claim until its tick and checks it against the schedule in every tick, like the fabric's committed frames. It also swaps to a table that closes the class, and it brings back a bank that was rewritten while out of force before a list of the other bank was read whole. Three more cases run cycles of three entries whose neighbours differ in class 3, 5 us ({0x0F, 1,000 ns}, {0x07, 2,000 ns}, {0x0F, 2,000 ns}) and 1 us (300, 300 and 400 ns), and at 1 us a swap requested 150 us ahead to a table that closes class 0 in entry 1. Every sample of port 0 class 0 must show at least 1,710 ticks of room, until 34 us before the swap in the last case, and after the swap the room must stay within the new table's longest run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Port 0 class 0 room, ticks
+     - Port 1 class 0 room, ticks
+   * - 16 us cycle, eight entries
+     - 3,866 to 3,897
+     - at most 996
+   * - 5 us cycle
+     - 3,866 to 3,897
+     - at most 371
+   * - 1 us cycle
+     - 3,866 to 3,897
+     - at most 84
+   * - 1 us cycle, swap pending, to 34 us before it
+     - 3,866 to 3,897
+     -
+
+No claim failed. The RTL that reported at most the end of the next cycle failed the three short-cycle cases, with as little as 588 ticks at 5 us and 88 ticks at 1 us. A one-off run with ``swap_clear`` set in every tick failed both swap cases and the claim check (879 claim errors). Earlier, a one-off run that set ``steady_open`` to all ones failed every case, and one without the clearing of ``steady_valid`` failed the rewritten-bank case with 500 claim errors.
 
 Gate snapshot
 ~~~~~~~~~~~~~
@@ -744,15 +780,48 @@ The whole unit costs 11,523 logic cells (6,463 LUT4, 1,849 CCU2C, 227 DPR16X4) a
 
 We also tried a registered ``fetch_index == 255`` for the issue flags, which takes the index compare out of the enables of ``issue_final`` and ``fetch_stop``. It was slower on seven of the eight seeds (168.98 to 187.76 MHz, a mean of 179.3 against 191.0 MHz), so it was not kept.
 
+The long-run flag and the rejoin after a seek were timed against cf42b92 on the same machine, with the make target on seed 1 and the same nextpnr command with ``--seed n`` on the same netlists. ``engine_site`` grows from 445 to 471 LUT4 and from 835 to 843 FF, with the same 110 CCU2C and 18 DPR16X4. The whole unit grows from 7,126 to 7,330 LUT4, from 1,837 to 1,898 CCU2C (the two 32-bit compares of ``swap_clear`` in the timer) and from 14,053 to 14,219 FF, a cost of 12,488 logic cells against 12,162.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_tx``
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - ``time_unit``, cf42b92
+     - 153.47 MHz
+     - 165.04 MHz
+     - 161.66 MHz
+     - 159.87 MHz
+   * - ``time_unit``, 7542099
+     - 157.83 MHz
+     - 159.39 MHz
+     - 165.18 MHz
+     - 161.42 MHz
+   * - ``engine_site``, cf42b92
+     - 190.77 MHz
+     - 179.76 MHz
+     - 189.43 MHz
+     - 181.79 MHz
+   * - ``engine_site``, 7542099
+     - 172.47 MHz
+     - 168.49 MHz
+     - 178.89 MHz
+     - 184.54 MHz
+
+The unit's mean over the four seeds moves from 160.0 to 161.0 MHz, inside the spread between seeds. Its worst path on seed 1 runs in the cycle timer, from the registered next value of ``SCHED_CTRL`` bit 0 through ``place_next`` and ``free_next`` into ``fit_next`` (1.48 ns logic, 4.86 ns routing). ``engine_site`` still meets 166.7 MHz on every seed, with a mean of 176.1 MHz against 185.4 MHz. Its worst path on seeds 1 and 2 runs from ``slot_addr`` through the ring read of slot 1 and the carry chain of ``next_sum`` into the stepping logic (2.40 ns logic, 3.40 to 3.53 ns routing), the path that limited the whole-cycle version on seed 1 at 172.62 MHz.
+
 Limits
 ------
 
-- The unit costs 12,748 logic cells against the target of 10,000 (see Resources and timing). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone, and 159.08 MHz at 4a27aa0 with the engines at the ports). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- The unit costs 12,488 logic cells at 7542099 against the target of 10,000 (Engines timed alone). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone, and 159.08 MHz at 4a27aa0 with the engines at the ports, and 157.83 to 165.18 MHz on seeds 1 to 4 at 7542099). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
-- After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start during a seek, the engine closes its gates until the following cycle start.
-- The look-ahead reaches at most four segments and never beyond the end of the next cycle. A class open in every entry of the list is reported to the end of the cycle or of the next one (Whole-cycle runs), but a run that is open through more than four entries and closes within the cycle is still reported as ending at the fourth. Such a run is longer than 8 us only with entries longer than 2 us, or with more than four entries in it. Tables should merge neighbouring entries with the same gates wherever they can.
+- After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start that meets a seek before the new cycle's list has been started, the engine closes its gates until the following cycle start.
+- The look-ahead reaches at most four segments and never beyond the end of the next cycle, except for a class open in every entry of the list, which is reported with 3,900 ticks of room while no swap can start within 32 us after the next cycle start, and otherwise to the end of the cycle or of the next one (Whole-cycle runs). Within those 32 us a cycle shorter than about 6.5 us cannot admit a maximum frame of that class. A run that is open through more than four entries and closes within the cycle is still reported as ending at the fourth. Such a run is longer than 8 us only with entries longer than 2 us, or with more than four entries in it. Tables should merge neighbouring entries with the same gates wherever they can.
 - For about one cycle after a swap or ``rst_tx``, a class open all cycle is reported only as far as the four slots reach.
 - With cycles of fewer than three entries the look-ahead can refuse frames that would fit.
 - ``gate_close`` can describe a tick up to 37 ticks old, which delays the admission of store-and-forward frames after a gate opens by up to that much.
