@@ -37,7 +37,15 @@ From the reports:
 
 A probed run of the time-unit test counted 36 restarts, 21 rejoins in a started list and 2 at a wrap before the list had started, with no engine waiting for a following cycle start and at most 161 ticks from a resync to the engine in step. A one-off run with `swap_clear` set in every tick failed both swap cases of `engine_runs` with 879 claim errors.
 
-The short top-level list passed 17 of 19, with `ptp_host` the listed miss. `step_at_wrap` failed on its own count of gate drops only: every checked frame was right (0 failed in all ten cases), and the transmit counters agree with the model, but each port read 1 to 3 fewer gate drops than the scenario expects (port 2 reads 19 against 22). The model drops 11 frames of that run as late, and the scenario counts frames released where class 3 is closed as gate drops whatever their fate, which would explain the difference. At full length `step_at_wrap` shows the same: 42 cases with no frame check failed, each port 4 to 15 gate drops under the scenario's count, and 88 frames dropped as late by the model. The same two results came again on the merge at 44a59cb. `short_cycle_open` passed short (9 of 9 frames, longest wait 8 ticks) and at full length. `guard_band`, `time_step`, `table_swap` and `sched_phase` passed at full length (scheduled latency 995 to 1,002 ns in `sched_phase`).
+The short top-level list passed 17 of 19, with `ptp_host` the listed miss. `step_at_wrap` failed on its own count of gate drops only: every checked frame was right (0 failed in all ten cases), and the transmit counters agree with the model, but each port read 1 to 3 fewer gate drops than the scenario expects (port 2 reads 19 against 22). The scenario counts every frame released where class 3 is closed as a gate drop, whatever its fate. A one-off copy of the scenario that also printed transmit counter 0x03 (scheduled frames dropped as late) showed that gate and late drops together fall inside the scenario's range on every port:
+
+| Port | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| gate drops (0x02) | 12 | 19 | 19 | 22 | 22 | 22 | 22 | 16 |
+| late drops (0x03) | 3 | 1 | 3 | 0 | 1 | 1 | 1 | 1 |
+| scenario's range | 13 to 15 | 20 | 22 | 22 | 23 | 23 | 23 | 17 |
+
+The counter check of the scenario, not the RTL, is what fails there. At full length `step_at_wrap` shows the same: 42 cases with no frame check failed, each port 4 to 15 gate drops under the scenario's count, and 88 frames dropped as late by the model. The same two results came again on the merge at 44a59cb. `short_cycle_open` passed short (9 of 9 frames, longest wait 8 ticks) and at full length. `guard_band`, `time_step`, `table_swap` and `sched_phase` passed at full length (scheduled latency 995 to 1,002 ns in `sched_phase`).
 
 With the loss after a seek flushed and left waiting as before (rejoin, restart and the `seek_tail` term of `seek_start` taken out of a copy of the RTL), the seek assertion stopped the time-unit test at port 2 (`seek still open 270 ticks after its resync`).
 
