@@ -291,7 +291,7 @@ Oversize is over 1,522 bytes, and over 1,528 bytes on ports 0 and 4. A runt is u
 Classification and policing
 ---------------------------
 
-The classifier parses the destination and source addresses, one 802.1Q tag, an optional 802.1CB R-tag (EtherType 0xF1C1) and the EtherType. It looks up (VID, PCP) in the port's 64-entry stream table. An untagged frame uses the port's default VID and a PCP of 0. A hit gives the class, the egress mask, the two arrival windows, the BAG, the maximum length, the 802.1CB role and the stream number. A miss is class 0 to the port's default egress mask. gPTP frames (EtherType 0x88F7) are trapped to the host.
+The classifier parses the destination and source addresses, one 802.1Q tag, an optional 802.1CB R-tag (EtherType 0xF1C1) and the EtherType. It looks up (VID, PCP) in the port's 64-entry stream table. An untagged frame uses the port's default VID and a PCP of 0, and a priority-tagged frame (VID 0) the port's default VID and the PCP of its tag. A hit gives the class, the egress mask, the two arrival windows, the BAG, the maximum length, the 802.1CB role and the stream number. A miss is class 0 to the port's default egress mask. gPTP frames (EtherType 0x88F7) are trapped to the host.
 
 A class 3 frame is scheduled. Its arrival phase must satisfy open <= phase < close for the window of the bank in its record, else it is dropped with ``DROP_WINDOW``. It is also dropped with ``DROP_NO_SCHED`` while no schedule runs. The SFD occupies the tick ``ticks`` at the receive pins and the frame's n bytes (FCS included) the n ticks after it. The frame is whole at its window close if ``1 + n <= floor((close - phase) / 8)``. Its release is ``ticks + ct_delay`` and its deadline is ``ticks + ct_delay + floor((close - phase) / 8)``. The transmit MAC starts the SFD at the release tick and cuts the frame if a byte is left to send when the tick count reaches the deadline, so a frame is cut at the transmit pins exactly when it was still arriving at its window close at the receive pins. The division is a shift, and its error against PTP time is the rate difference over one window, under 1 ns for a 10 us window.
 

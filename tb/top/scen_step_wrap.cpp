@@ -315,17 +315,21 @@ struct StepAtWrap : Scenario {
       }
     }
 
-    // gate drops of the transmit ports, against the frames released where class 3 is closed
+    // Drops of the transmit ports, against the frames released where class 3 is closed. Such a frame
+    // is dropped for its gate, or as late when the MAC is still discarding the frame before it.
     for (int e = 0; e < kPorts; e++) {
-      auto it = b.counter_values.find(port_reg(e, kUnitTransmit, 0x02));
-      if (it == b.counter_values.end()) {
-        b.fail("step_at_wrap: transmit counter 0x02 of port " + std::to_string(e) + " not read");
+      auto gate = b.counter_values.find(port_reg(e, kUnitTransmit, 0x02));
+      auto late = b.counter_values.find(port_reg(e, kUnitTransmit, 0x03));
+      if (gate == b.counter_values.end() || late == b.counter_values.end()) {
+        b.fail("step_at_wrap: transmit counters 0x02 and 0x03 of port " + std::to_string(e) + " not read");
         continue;
       }
+      int64_t dropped = int64_t(gate->second) + int64_t(late->second);
       int64_t lo = gate_drops[size_t(e)], hi = lo + gate_drops_either[size_t(e)];
-      if (int64_t(it->second) < lo || int64_t(it->second) > hi) {
-        std::snprintf(text, sizeof text, "step_at_wrap: transmit counter 0x02 of port %d reads %u scheduled frames "
-                      "dropped with the gate closed, %lld to %lld expected", e, it->second, (long long)lo, (long long)hi);
+      if (dropped < lo || dropped > hi) {
+        std::snprintf(text, sizeof text, "step_at_wrap: transmit counters 0x02 and 0x03 of port %d read %u and %u "
+                      "scheduled frames dropped with the gate closed or late, %lld to %lld expected", e, gate->second,
+                      late->second, (long long)lo, (long long)hi);
         b.fail(text);
       }
     }
