@@ -5,7 +5,7 @@ const
   MCD     : 2;     -- entries of the multicast queue
   NREADER : 2;
   VARIANT : 0;     -- 1 queues a frame per lane when the multicast queue is full
-                   -- 2 shows the multicast head on a lane whose own queue holds frames
+                   -- 2 takes a lane as ready while its own queue holds frames
                    -- 3 lowers the copy count by one for a joined read
                    -- 4 loads the next multicast head before the split of the last is done
 
@@ -37,7 +37,9 @@ var
   mcq    : array [0..MCD-1] of frame_t;
   mcq_n  : 0..MCD;
   loaded : boolean;                -- the multicast head is in its head register
-  elig   : lanes_t;                -- lanes that may show it, fixed at its load
+  shown  : boolean;                -- and shown on the slots of its lanes
+  elig   : lanes_t;                -- lanes that may show it, set at its load, only ever narrowed
+  side   : lanes_t;                -- the lane's slot is on the multicast side
   spl    : lanes_t;                -- copies of the last split not yet on their lane queues
   spl_f  : frame_t;
   rd     : array [reader_t] of reader_r;
@@ -107,11 +109,18 @@ begin
   return exists r : reader_t do rd[r].busy & rd[r].lanes[e] endexists;
 end;
 
--- The lanes of a multicast head are fixed when it is loaded, so a start on its way
--- never meets a slot that has turned back to its own queue.
+-- The lanes of a multicast head are set when it is loaded and only narrowed after
+-- that, so a start on its way never meets a slot that has turned back to its own queue.
 function shows_mc(e : lane_t) : boolean;
 begin
-  return loaded & elig[e];
+  return loaded & shown & elig[e] & side[e];
+end;
+
+-- A lane is ready for the head once its slot has turned, its own queue is empty and
+-- no reader holds it.
+function ready(e : lane_t) : boolean;
+begin
+  return side[e] & (voq_n[e] = 0 | VARIANT = 2) & !lane_busy(e);
 end;
 
 procedure release(f : frame_t);
@@ -148,6 +157,7 @@ begin
   endfor;
   mcq_n := mcq_n - 1;
   loaded := false;
+  shown := false;
   undefine elig;
 end;
 
@@ -187,15 +197,50 @@ begin
 end;
 endruleset;
 
+-- A lane whose own queue holds more than one frame is left out at the load.
 rule "multicast head loaded"
   mcq_n > 0 & !loaded & (!split_busy() | VARIANT = 4)
 ==>
 begin
   loaded := true;
+  shown := false;
   for e : lane_t do
-    elig[e] := fr[mcq[0]].owed[e] & (voq_n[e] = 0 | VARIANT = 2);
+    elig[e] := fr[mcq[0]].owed[e] & voq_n[e] <= 1;
   endfor;
 end;
+
+rule "multicast head shown, every lane ready"
+  loaded & !shown & forall e : lane_t do !elig[e] | ready(e) endforall
+==>
+begin
+  shown := true;
+end;
+
+rule "multicast head shown after the wait"
+  loaded & !shown
+==>
+begin
+  for e : lane_t do elig[e] := elig[e] & ready(e); endfor;
+  shown := true;
+end;
+
+-- A slot turns to the multicast side once its own queue is empty, and back once its
+-- queue holds a frame and no shown head is meant for the lane.
+ruleset e : lane_t do
+rule "slot turns to the multicast head"
+  !side[e] & voq_n[e] = 0
+==>
+begin
+  side[e] := true;
+end;
+
+rule "slot turns to its own queue"
+  side[e] & voq_n[e] > 0 & !(loaded & shown & elig[e])
+==>
+begin
+  side[e] := false;
+end;
+endruleset;
 
 -- The sequencer queues one copy of the split, or drops it at the cap.
 ruleset e : lane_t do
@@ -219,7 +264,7 @@ endruleset;
 
 ruleset e : lane_t; r : reader_t do
 rule "unicast start"
-  !rd[r].busy & !lane_busy(e) & voq_n[e] > 0 & !shows_mc(e)
+  !rd[r].busy & !lane_busy(e) & voq_n[e] > 0 & !side[e]
 ==>
 begin
   rd[r].busy := true;
@@ -248,7 +293,7 @@ end;
 endruleset;
 
 rule "multicast head split unstarted"
-  loaded
+  loaded & shown
 ==>
 begin
   split(mcq[0], 0);
@@ -298,7 +343,9 @@ begin
   undefine mcq;
   mcq_n := 0;
   loaded := false;
+  shown := false;
   undefine elig;
+  for e : lane_t do side[e] := false; endfor;
   for e : lane_t do spl[e] := false; endfor;
   undefine spl_f;
   for r : reader_t do

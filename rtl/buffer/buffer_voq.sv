@@ -42,6 +42,8 @@ module buffer_voq
 
   // multicast heads and the slots that show them
   input  logic [2:0]                mc_hold,      // split of the last head not done, no load
+  input  logic [7:0]                lane_reading, // a reader of this buffer holds the lane
+  input  logic                      reader_last,  // at most one store-and-forward reader free
   output logic [2:0]                mc_full,      // no room for another multicast frame
   output logic [2:0][7:0]           mc_mask,      // ports of the head
   output logic [2:0]                mc_split,     // head not started in time, to be split
@@ -201,22 +203,36 @@ module buffer_voq
       for (int q = 0; q < NQT; q++)
         if (scan_hot[q]) capped[q] <= 10'(scan_cells) >= cap_limit;
 
-  // A queue is held from its enqueue until a fresh scan finds it without cells. An
-  // enqueue between that read and the flag's write wins over the clear, and a held scan
-  // repeats no clear, because its cells may be older than the enqueue.
-  logic          scan_fresh;
-  logic [NQ-1:0] held;
+  // QUEUE FLAGS
+  // A queue is held while it has cells, and deep while it has more than DEEP_CELLS.
+  // Both follow every write of the cell count a cycle late, from a register of the
+  // new count, so that no compare lands on the count's own write path.
+  localparam int DEEP_CELLS = 1;
+
+  logic          count_we;
+  logic [4:0]    count_queue;
+  logic [7:0]    count_new;
+  logic [NQ-1:0] held, deep;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) count_we <= 1'b0;
+    else     count_we <= (start || enq_go) && !clearing;
+
+  always_ff @(posedge clk) begin
+    count_queue <= held_addr;
+    count_new   <= start ? held_q - 8'(start_cells) : held_q + 8'(enq_cells);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      scan_fresh <= 1'b0;
-      held       <= '0;
-    end else begin
-      scan_fresh <= scan_step;
+      held <= '0;
+      deep <= '0;
+    end else
       for (int q = 0; q < NQ; q++)
-        if (enq_go && enq_queue == 5'(q))                   held[q] <= 1'b1;
-        else if (scan_fresh && scan_hot[q] && scan_cells == '0) held[q] <= 1'b0;
-    end
+        if (count_we && count_queue == 5'(q)) begin
+          held[q] <= count_new != '0;
+          deep[q] <= count_new > 8'(DEEP_CELLS);
+        end
   // HEAD REGISTERS
   // The loaded queue and the started queue are decoded in two parts, bits 1:0 with the
   // strobe and bits 4:2 alone, so each head flag takes one cell. A queue is never loaded
@@ -276,14 +292,23 @@ module buffer_voq
   // four bits of the write pointer, so a multicast queue holds at most 15 frames
   // besides its head. mc_count follows the entries behind the head, and a frame is
   // refused at 13 or more because two admitted frames can still be on their way.
-  // The lanes that may show a head are fixed when it is loaded: those of its mask
-  // whose own queue of the class is not held.
+  //
+  // The lanes of a head are those of its mask whose own queue is not deep at its load.
+  // The head is shown to all of them in one cycle, once each slot has turned to the
+  // multicast side and no reader of this buffer holds the lane, so that they are
+  // started together. A lane that is not ready MC_WAIT cycles after the load is left
+  // out, and gets its copy through the split. Lanes are only ever removed from a
+  // head after its load, because a start for it may already be on its way.
+  localparam int MC_WAIT = 48;
+
   logic [7:0]         mask_mem [16 * 4];
   logic [7:0]         mask_q, mask_load;
   logic [2:0][4:0]    mc_count;
   logic [2:0][7:0]    mc_lanes;
   logic [2:0]         hidden, hidden_next;
-  logic [2:0][6:0]    mc_age;
+  logic [2:0][6:0]    mc_age;                // wait before the head is shown, then time shown
+  logic [2:0]         mc_open, open_now, open_next;
+  logic [2:0][7:0]    lanes_next, ready;
 
   always_ff @(posedge clk) begin
     if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{enq_queue[1:0], wr_read[3:0]}] <= enq_mask;
@@ -300,43 +325,72 @@ module buffer_voq
     end else begin
       if (load_step[0]) mask_load <= mask_q;
       for (int c = 0; c < 3; c++) begin
-        if (head_set[NQ + c]) begin
-          mc_mask[c] <= mask_load;
-          for (int e = 0; e < 8; e++) mc_lanes[c][e] <= mask_load[e] && !held[3 * e + c];
-        end
+        if (head_set[NQ + c]) mc_mask[c] <= mask_load;
+        mc_lanes[c] <= lanes_next[c];
         mc_count[c] <= mc_count[c] + 5'(enq_go && enq_queue == 5'(NQ + c))
                                    - 5'(load_issue && load_pick == 5'(NQ + c));
         mc_full[c]  <= mc_count[c] >= 5'd13;
       end
     end
 
-  // A head that no start has taken 64 cycles after it first showed leaves the slots,
-  // and is split 12 cycles later, so that a start already on its way can still take it.
+  always_comb
+    for (int c = 0; c < 3; c++) begin
+      for (int e = 0; e < 8; e++) ready[c][e] = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e];
+      open_now[c]  = head_valid[NQ + c] && !mc_open[c] &&
+                     ((mc_lanes[c] & ~ready[c]) == '0 || mc_age[c] == 7'(MC_WAIT));
+      open_next[c] = head_next[NQ + c] && !head_set[NQ + c] && (mc_open[c] || open_now[c]);
+      if (head_set[NQ + c])
+        for (int e = 0; e < 8; e++) lanes_next[c][e] = mask_load[e] && !deep[3 * e + c];
+      else if (open_now[c])
+        lanes_next[c] = mc_lanes[c] & ready[c];
+
+      else
+        lanes_next[c] = mc_lanes[c];
+    end
+
+  // A head that no start has taken 64 cycles after it was shown leaves the slots, and
+  // is split 12 cycles later, so that a start already on its way can still take it. A
+  // head shown to no lane is split at once.
   always_comb
     for (int c = 0; c < 3; c++)
-      hidden_next[c] = head_next[NQ + c] && (hidden[c] || mc_age[c] == 7'd63);
+      hidden_next[c] = head_next[NQ + c] && (hidden[c] || (mc_open[c] && mc_age[c] == 7'd63));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       mc_age   <= '0;
+      mc_open  <= '0;
       hidden   <= '0;
       mc_split <= '0;
     end else
       for (int c = 0; c < 3; c++) begin
-        mc_age[c]   <= !head_valid[NQ + c] ? 7'd0 : (mc_age[c] == 7'd127 ? mc_age[c] : mc_age[c] + 7'd1);
+        if (!head_valid[NQ + c])  mc_age[c] <= 7'd0;
+        else if (open_now[c])     mc_age[c] <= lanes_next[c] == '0 ? 7'd75 : 7'd0;
+        else if (mc_age[c] != 7'd127) mc_age[c] <= mc_age[c] + 7'd1;
+        mc_open[c]  <= open_next[c];
         hidden[c]   <= hidden_next[c];
-        mc_split[c] <= head_next[NQ + c] && mc_age[c] >= 7'd75;
+        mc_split[c] <= head_next[NQ + c] && mc_open[c] && mc_age[c] >= 7'd75;
       end
 
   // SLOTS
   // Slot (lane, class) shows the queue of its own lane and class or the multicast head
   // of the class. It turns to the multicast head once its own queue is not held, and
-  // back once its queue is held and no multicast head is meant for the lane. Either
+  // back once its queue is held and no shown multicast head is meant for the lane. Either
   // turn waits for four cycles with the slot's valid flag low, because the fabric takes
   // a head's length four cycles after its flag. The valid flags are registered from the
   // next state of the heads, so that they leave the buffer from a register.
   logic [7:0][2:0]    show_next;
   logic [7:0][2:0][2:0] quiet;
+  logic               keep_reader, own_off;
+
+  // OWN HEADS HELD BACK
+  // While a multicast head is shown, the port lanes show no head of their own queues.
+  // A lane proposing its own head of this port is a rival of the joined lanes in the
+  // fabric's choice, and would take the start from every joined lane above it. While a
+  // head waits and one reader is left, only the lanes that it waits for see their own
+  // queues, so that the last reader goes to the head and not to a split copy that a
+  // backed-up lane reads at its own rate.
+  assign keep_reader = reader_last && head_valid[NQ +: 3] != '0;
+  assign own_off     = keep_reader || open_next != '0;
 
   always_comb
     for (int e = 0; e < 8; e++)
@@ -344,7 +398,7 @@ module buffer_voq
         logic settled, to_mc, to_own;
         settled  = quiet[e][c] == 3'd4;
         to_mc    = !slot_mc[e][c] && settled && !held[3 * e + c];
-        to_own   = slot_mc[e][c] && settled && held[3 * e + c] && !(head_valid[NQ + c] && mc_lanes[c][e]);
+        to_own   = slot_mc[e][c] && settled && held[3 * e + c] && !(mc_open[c] && mc_lanes[c][e]);
         show_next[e][c] = slot_mc[e][c] ^ (to_mc || to_own);
       end
 
@@ -357,10 +411,9 @@ module buffer_voq
       slot_mc <= show_next;
       for (int e = 0; e < 8; e++)
         for (int c = 0; c < 3; c++) begin
-          logic mc_lane;
-          mc_lane = head_set[NQ + c] ? mask_load[e] && !held[3 * e + c] : mc_lanes[c][e];
-          slot_valid[e][c] <= show_next[e][c] ? head_next[NQ + c] && !hidden_next[c] && mc_lane
-                                              : head_next[3 * e + c];
+          slot_valid[e][c] <= show_next[e][c] ? open_next[c] && !hidden_next[c] && lanes_next[c][e]
+                                              : head_next[3 * e + c] &&
+                                                !(own_off && !(head_valid[NQ + c] && !mc_open[c] && mc_lanes[c][e]));
           quiet[e][c] <= slot_valid[e][c] ? 3'd0 : (quiet[e][c] == 3'd4 ? 3'd4 : quiet[e][c] + 3'd1);
         end
     end

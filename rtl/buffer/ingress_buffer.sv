@@ -217,6 +217,8 @@ module ingress_buffer
   logic [7:0][2:0][LEN_W-1:0]  slot_len;
 `endif
   logic [2:0]                  mc_hold, mc_split;
+  logic [7:0]                  lane_reading;
+  logic                        reader_last;
   logic [2:0][7:0]             mc_mask;
   logic [7:0][2:0]             slot_valid, slot_mc;
   cell_t                       start_frame;
@@ -236,7 +238,7 @@ module ingress_buffer
 `ifndef SYNTHESIS
     .head_len,
 `endif
-    .mc_hold, .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc,
+    .mc_hold, .lane_reading, .reader_last, .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc,
 `ifndef SYNTHESIS
     .slot_len,
 `endif
@@ -1140,6 +1142,32 @@ module ingress_buffer
   logic [2:0] rd_free;
 
   assign rd_free   = ~(rd_busy | rel_wait);
+
+  // LANES IN USE
+  // A lane counts as in use by this buffer for 8 cycles after its reader is free, the
+  // time that its XK_LAST word takes through the crossbar to free and settle the lane in
+  // the fabric. A multicast head shown earlier would meet some of its lanes still bound,
+  // and they would be split off the joined start.
+  logic [7:0]      lane_bound;
+  logic [7:0][2:0] lane_linger;
+
+  always_comb
+    lane_bound = (rd_free[0] ? 8'd0 : rd_mask[0][7:0]) | (rd_free[1] ? 8'd0 : rd_mask[1][7:0])
+               | (rd_free[2] ? 8'd0 : rd_mask[2][7:0]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lane_linger  <= '0;
+      lane_reading <= '0;
+      reader_last  <= 1'b0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        lane_linger[e]  <= lane_bound[e] ? 3'd7 : (lane_linger[e] != '0 ? lane_linger[e] - 3'd1 : 3'd0);
+        lane_reading[e] <= lane_bound[e] || lane_linger[e] != '0;
+      end
+      reader_last <= !(rd_free[1] && rd_free[2]);
+    end
+
   assign sf_free1  = rd_free[1];
   assign ct_start  = (st_valid && st_sched && rd_free[0] && ct_head != ct_wr_seen) || discard_start;
   assign sf_start  = st_valid && !st_sched && st_lanes != '0 && st_class <= 2'd2 &&

@@ -63,6 +63,8 @@ module tb_ingress_buffer;
   logic        start_valid = 1'b0;
   logic        start_sched = 1'b0;
   logic [3:0]  start_dest = '0;
+  logic [8:0]  start_join = '0;              // lanes of a joined start, else start_dest alone
+  logic [7:0][2:0] sf_head_mc;
   logic [1:0]  start_class = '0;
   logic        ct_done;
   logic        sf_done;
@@ -90,7 +92,7 @@ module tb_ingress_buffer;
     .cb_res_valid(1'b0), .cb_res_code(2'd0), .cb_rel_valid(1'b0), .cb_rel_forward(1'b0),
     .cb_seq_valid(numbered_line[7]), .cb_seq(16'd0),
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .sf_head_mc(), .start_valid, .start_sched, .start_lanes(9'd1 << start_dest), .start_class, .ct_done, .sf_done,
+    .sf_head_mc, .start_valid, .start_sched, .start_lanes(start_join != '0 ? start_join : 9'd1 << start_dest), .start_class, .ct_done, .sf_done,
     .lane_ready, .xout, .err_uncorrectable,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
@@ -250,6 +252,8 @@ module tb_ingress_buffer;
   bit [8:0]    lane_hold = '0;               // lane FIFO not drained
   bit          lane_fast = 1'b0;             // lane FIFO drained at once
   bit          abort_lane = 1'b0;
+  bit          mc_join = 1'b0;               // start every free lane that shows a multicast head
+  int          sf_reads;                     // store-and-forward starts
 
   // COUNTER EXPECTATIONS
   int exp_lo [NCOUNT];
@@ -362,6 +366,7 @@ module tb_ingress_buffer;
 
   // LANE CHECKER, FABRIC AND EGRESS LANE MODELS
   int         ln_id    [NDEST];              // frame bound to the lane, -1 when free
+  logic [8:0] ln_mask  [NDEST];              // lanes of the start that bound it
   int         ln_state [NDEST];              // 0 HDR0, 1 HDR1, 2 data
   int         ln_bytes [NDEST];
   int         ln_bad   [NDEST];              // corrupt data words of the frame
@@ -423,7 +428,7 @@ module tb_ingress_buffer;
     logic [8:0] want_mask;
     xhdr1_t     h;
     id        = ln_id[d];
-    want_mask = f_sched[id] ? f_mask[id] : 9'(1 << d);
+    want_mask = f_sched[id] ? f_mask[id] : ln_mask[d];
     if (w.mask != want_mask)
       error($sformatf("frame %0d on lane %0d: mask %03x, expected %03x", id, d, w.mask, want_mask));
     case (ln_state[d])
@@ -584,6 +589,7 @@ module tb_ingress_buffer;
           pending_ct_pushes = ct_pushes;
           start_valid <= 1'b1;
           start_sched <= 1'b1;
+          start_join  <= '0;
           start_dest  <= '0;
           start_class <= '0;
           started = 1'b1;
@@ -592,7 +598,8 @@ module tb_ingress_buffer;
       end
       if (fabric_on && !started && sf_busy < 2)
         for (int i = 1; i <= NQ && !started; i++) begin
-          q = (sf_rr + i) % NQ;
+          // with joins the lowest lane wins, as in the fabric's choice
+          q = mc_join ? 3 * ((i - 1) / 3) + 2 - (i - 1) % 3 : (sf_rr + i) % NQ;
           // a multicast head leaves the other lanes' slots three cycles after a start
           if (sf_head_valid[q / 3][q % 3] && sf_enable[q] && cycle - last_start[q] > 4
               && (sfq_tail[q] == sfq_head[q] || cycle - f_last_start[sfq[q][sfq_head[q] % QDEPTH]] > 4)
@@ -601,17 +608,46 @@ module tb_ingress_buffer;
               error($sformatf("queue %0d shows a head with no frame expected", q));
               sf_enable[q] = 1'b0;
             end else begin
+              logic [8:0] join_lanes;
+              bit         rival_seen;
+              rival_seen = 1'b0;
               id = sfq[q][sfq_head[q] % QDEPTH];
-              sfq_head[q]++;
-              if (sf_head_len[q / 3][q % 3] != 11'(f_len[id]))
-                error($sformatf("frame %0d: sf_head_len %0d, expected %0d", id, sf_head_len[q / 3][q % 3], f_len[id]));
-              ln_id[q / 3]    = id;
-              ln_state[q / 3] = 0;
-              ln_bytes[q / 3] = 0;
-              ln_bad[q / 3]   = 0;
+              join_lanes = 9'(1 << (q / 3));
+              // Every free lane that shows the same multicast head joins, up to the first lane
+              // above that proposes a head of its own queue, which is a rival in the fabric.
+              if (mc_join && q / 3 < 8 && sf_head_mc[q / 3][q % 3])
+                for (int e = 0; e < 8; e++) begin
+                  int qe;
+                  for (int c = 0; c < 3; c++)
+                    if (e > q / 3 && sf_head_valid[e][c] && !sf_head_mc[e][c] && sf_enable[queue_of(e, c)]
+                        && cycle - last_start[queue_of(e, c)] > 4 && ln_id[e] < 0 && !ct_wait[e])
+                      rival_seen = 1'b1;
+                  if (rival_seen) break;
+                  qe = queue_of(e, q % 3);
+                  if (e != q / 3 && sf_head_valid[e][q % 3] && sf_head_mc[e][q % 3] && sf_enable[qe]
+                      && cycle - last_start[qe] > 4 && ln_id[e] < 0 && !ct_wait[e]) begin
+                    if (sfq_tail[qe] == sfq_head[qe] || sfq[qe][sfq_head[qe] % QDEPTH] != id)
+                      error($sformatf("lane %0d shows the multicast head of frame %0d out of its order", e, id));
+                    else join_lanes[e] = 1'b1;
+                  end
+                end
+              for (int e = 0; e < NDEST; e++)
+                if (join_lanes[e]) begin
+                  int qe;
+                  qe = queue_of(e, q % 3);
+                  sfq_head[qe]++;
+                  if (sf_head_len[e][q % 3] != 11'(f_len[id]))
+                    error($sformatf("frame %0d: sf_head_len %0d, expected %0d", id, sf_head_len[e][q % 3], f_len[id]));
+                  ln_id[e]      = id;
+                  ln_mask[e]    = join_lanes;
+                  ln_state[e]   = 0;
+                  ln_bytes[e]   = 0;
+                  ln_bad[e]     = 0;
+                  last_start[qe] = cycle;
+                end
               f_starts[id]++;
               sf_busy++;
-              last_start[q]  = cycle;
+              sf_reads++;
               f_last_start[id] = cycle;
               pending_q      = q;
               pending_at     = cycle;
@@ -620,6 +656,7 @@ module tb_ingress_buffer;
               start_valid <= 1'b1;
               start_sched <= 1'b0;
               start_dest  <= 4'(q / 3);
+              start_join  <= $countones(join_lanes) > 1 ? join_lanes : 9'd0;
               start_class <= 2'(q % 3);
               started = 1'b1;
             end
@@ -675,6 +712,7 @@ module tb_ingress_buffer;
       exp_hi[c] = 0;
     end
     fabric_on  = 1'b1;
+    mc_join    = 1'b0;
     ct_enable  = 1'b1;
     sf_enable  = '1;
     lane_hold  = '0;
@@ -1279,11 +1317,72 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
+  // Minimum multicast frames of class 0 back to back at 1 Gb/s.
+  task automatic multicast_stream(int count, logic [8:0] mask);
+    int id;
+    for (int i = 0; i < count; i++) begin
+      id = clean_frame(60, 0, mask);
+      send(id, PACE_WIRE, 14);
+      gap();
+    end
+  endtask
+
+  // A lane left out of joined reads while it was taken elsewhere takes the later heads
+  // of its stream with the others again once its own copies have been read, while the
+  // stream goes on at line rate.
+  task automatic case_mc_rejoin();
+    int first;
+    begin_case("mc_rejoin");
+    mc_join = 1'b1;
+    first = next_id;
+    fork
+      multicast_stream(40, 9'b000000111);
+      begin
+        sf_enable[queue_of(2, 0)] = 1'b0;
+        repeat (300) @(negedge clk);
+        sf_enable[queue_of(2, 0)] = 1'b1;
+      end
+    join
+    drain();
+    for (int f = first + 20; f < next_id; f++)
+      if (f_starts[f] != 1) error($sformatf("frame %0d read %0d times for its three lanes", f, f_starts[f]));
+    end_case();
+  endtask
+
+  // A multicast stream at line rate to lanes 0 to 4 while lane 1 is taken by other
+  // ingress ports for most of the time. Every copy leaves, and the other lanes are read
+  // once per frame, so that lane 1 costs reads only on itself.
+  task automatic case_mc_loaded_lane();
+    int first;
+    int reads;
+    begin_case("mc_loaded_lane");
+    reg_write(R_CAP, 120);
+    mc_join = 1'b1;
+    first = next_id;
+    reads = sf_reads;
+    fork
+      multicast_stream(96, 9'b000011111);
+      repeat (8) begin
+        repeat (150) @(negedge clk);
+        sf_enable[queue_of(1, 0)] = 1'b0;
+        repeat (450) @(negedge clk);
+        sf_enable[queue_of(1, 0)] = 1'b1;
+      end
+    join
+    sf_enable = '1;
+    drain();
+    for (int f = first; f < next_id; f++)
+      if (f_starts[f] > 2) error($sformatf("frame %0d read %0d times for its five lanes", f, f_starts[f]));
+    $display("    mc_loaded_lane: %0d reads for %0d frames", sf_reads - reads, next_id - first);
+    reg_write(R_CAP, 96);
+    end_case();
+  endtask
+
   // MAIN
   initial begin
     int planned;
     int timeout;
-    planned = 15;
+    planned = 17;
     $display("PLAN %0d", planned);
     next_id = 0;
     cycle   = 0;
@@ -1308,6 +1407,8 @@ module tb_ingress_buffer;
     case_core_reset();
     case_mixed_traffic();
     case_core_reset_first_cycle();
+    case_mc_rejoin();
+    case_mc_loaded_lane();
     $display("largest lane FIFO fill %0d of %0d words", max_fifo, LANE_FIFO);
     $display("DONE");
     $finish;
