@@ -300,9 +300,17 @@ Classes 2 and 1 are rate-constrained. A frame is dropped with ``DROP_RATE`` if l
 Ingress buffer
 --------------
 
-Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue holds ``QUEUE_CAP`` cells or more or only the reserve is left. A frame to two or more of ports 0 to 7 is queued once on the multicast queue of its class, and is dropped at its start only for that queue or for its host queue. Its copy for a port that does not take it in one joined read goes to that port's own queue later, and is dropped alone when that queue is at the cap. It is then still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
+Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue holds ``QUEUE_CAP`` cells or more or only the reserve is left. A dropped frame is still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
 
-There is one virtual output queue per egress destination (eight ports and the host) and class 0 to 2, and one cut-through queue for scheduled frames in arrival order. A store-and-forward frame to several ports is queued on each, and its cells go back to the free list after the last copy has been read. A scheduled frame is read once for all ports of its mask.
+There is one virtual output queue per egress destination (eight ports and the host) and class 0 to 2, one multicast queue per class, and one cut-through queue for scheduled frames in arrival order. A scheduled frame is read once for all ports of its mask. A store-and-forward frame to two or more of ports 0 to 7 is queued once on the multicast queue of its class, and its host copy on its host queue. It is dropped at its start only for those two queues, or when its multicast queue holds 13 frames behind its head. Its cells go back to the free list after its last copy has been read.
+
+The head of a multicast queue is shown to the ports of its mask together, and one read serves every port that takes it in the same start. A port whose egress is loaded from elsewhere must cost copies only on itself, which these rules give:
+
+- A port whose own queue of the class holds more than one cell when the head is loaded is left out of it.
+- The head is shown once every other port of its mask has its own queue of the class empty and is bound to no reader of the buffer, or 48 cycles after its load without the ports that are not ready by then.
+- While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads.
+
+A port of the mask that no start has taken gets its copy on its own queue when the head leaves, and that copy is dropped alone when the queue is at the cap. A head that no start takes within 64 cycles of being shown leaves with no port, and a head shown to no port leaves at once.
 
 The read port delivers one decoded word per core cycle. Slots go first to the cut-through reader and the rest round robin to the two store-and-forward readers. A reader issues a word only while every lane of its mask shows ``lane_ready``. A reader that reaches the writer of a frame still arriving waits for the next word. A frame that ends truncated, with a bad FCS or with an uncorrectable SECDED error ends with ``XK_LAST`` and ``err``. A single-bit error is corrected and counted.
 
