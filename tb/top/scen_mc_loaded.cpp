@@ -11,7 +11,7 @@ namespace {
 // TRAFFIC
 // Port 3 sends 64-byte frames back to back to the seven other ports. After every 12th of them a
 // second ingress port sends a 1,000-byte frame to one port of the mask, which is then loaded twice
-// over its line rate. The full run loads two ports of the mask.
+// over its line rate. The full run loads two ports of the mask, and mc_loaded_three loads three.
 constexpr uint64_t kStartNs = 2000000000ull;
 constexpr int kSource = 3;
 constexpr unsigned kMask = 0xFF & ~(1u << kSource);
@@ -26,10 +26,10 @@ struct Load {
   unsigned vid;
 };
 
-const Load kLoads[] = {{2, 1, 721}, {6, 5, 722}};
+const Load kLoads[] = {{2, 1, 721}, {6, 5, 722}, {0, 7, 723}};
 
 struct McLoadedPort : Scenario {
-  explicit McLoadedPort(bool full) : frames(full ? 480 : 160), loads(full ? 2 : 1) {}
+  McLoadedPort(bool full, int loaded_ports) : frames(full ? 480 : 160), loads(loaded_ports) {}
   int frames, loads;
 
   bool loaded(int port) const {
@@ -203,6 +203,7 @@ struct McLoadedPort : Scenario {
 
 }  // namespace
 
-std::unique_ptr<Scenario> make_mc_loaded_port(bool full) { return std::make_unique<McLoadedPort>(full); }
+std::unique_ptr<Scenario> make_mc_loaded_port(bool full) { return std::make_unique<McLoadedPort>(full, full ? 2 : 1); }
+std::unique_ptr<Scenario> make_mc_loaded_three(bool full) { return std::make_unique<McLoadedPort>(full, 3); }
 
 }  // namespace tb

@@ -1017,6 +1017,7 @@ std::unique_ptr<Scenario> make_g2w_latency(bool full);
 std::unique_ptr<Scenario> make_g2w_close(bool full);
 std::unique_ptr<Scenario> make_rtag_guard(bool full);
 std::unique_ptr<Scenario> make_mc_loaded_port(bool full);
+std::unique_ptr<Scenario> make_mc_loaded_three(bool full);
 std::unique_ptr<Scenario> make_short_cycle_open(bool full);
 std::unique_ptr<Scenario> make_step_at_wrap(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
@@ -1050,6 +1051,7 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["g2w_close"] = make_g2w_close;
   list["rtag_guard"] = make_rtag_guard;
   list["mc_loaded_port"] = make_mc_loaded_port;
+  list["mc_loaded_three"] = make_mc_loaded_three;
   list["short_cycle_open"] = make_short_cycle_open;
   list["step_at_wrap"] = make_step_at_wrap;
   list["ptp_host"] = ptp_host_scenario;
