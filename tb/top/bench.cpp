@@ -202,6 +202,8 @@ void Bench::capture_time(std::function<void()> done) {
   });
 }
 
+void Bench::write_base(uint64_t ns) { write_block(kRegBaseLo, {uint32_t(ns), uint32_t(ns >> 32)}); }
+
 // Whether a schedule whose base lies in the past runs before its next cycle start is not stated, so
 // the model treats the time up to that cycle start as unknown and traffic waits for it.
 void Bench::enable_schedule() {

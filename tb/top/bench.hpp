@@ -19,6 +19,7 @@ using namespace marsala;
 
 constexpr int64_t kFsPerNs = 1000000;
 constexpr int64_t kTickFs = 8 * kFsPerNs;
+constexpr uint64_t kStartNs = 2000000000ull;    // PTP time set at bring-up
 
 // Host operation codes, as in tb_dpi.sv
 enum HostOpKind { kOpEnd = 0, kOpWrite = 1, kOpRead = 2, kOpStatus = 3, kOpWait = 4, kOpWaitTick = 5,
@@ -202,6 +203,7 @@ class Bench {
   void wait_ready(int polls = 200);
   void set_time(uint64_t ns);
   void capture_time(std::function<void()> done = {});
+  void write_base(uint64_t ns);
   void enable_schedule();
   std::optional<uint64_t> tick_of_ptp(uint64_t ns) const;
   uint64_t next_cycle_tick(uint64_t after_tick, uint32_t phase_ns) const;

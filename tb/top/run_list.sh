@@ -6,7 +6,8 @@ list=$2
 logs=$3
 mkdir -p "$logs"
 
-# Scenarios run LIST_JOBS at a time, each with its own log and result file.
+# Scenarios run LIST_JOBS at a time, each with its own log and result file. A run reads
+# /dev/null, because the loop's standard input is the list.
 jobs=${LIST_JOBS:-4}
 names=()
 while read -r name seed; do
@@ -23,7 +24,7 @@ while read -r name seed; do
   [[ -n "${FULL:-}" ]] && args+=(+full=1)
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   {
-    timeout "${SCENARIO_TIMEOUT:-3600}" "$binary" "${args[@]}" > "$log" 2>&1
+    timeout "${SCENARIO_TIMEOUT:-3600}" "$binary" "${args[@]}" < /dev/null > "$log" 2>&1
     status=$?
     if [[ $status -eq 0 ]] && grep -q "^RESULT $name PASS" "$log"; then
       echo "PASS $name" > "$result"

@@ -59,7 +59,7 @@ void schedule(Bench &b, const std::map<int, std::vector<std::pair<uint32_t, uint
     auto it = tables.find(p);
     b.gate_table(p, it == tables.end() ? std::vector<std::pair<uint32_t, uint8_t>>{{kCycleNs, 0xFF}} : it->second);
   }
-  b.write_block(kRegBaseLo, {uint32_t(kEpochNs), uint32_t(kEpochNs >> 32)});
+  b.write_base(kEpochNs);
   b.enable_schedule();
 }
 

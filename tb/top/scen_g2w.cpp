@@ -30,7 +30,6 @@ std::vector<FabricStart> &fabric_starts() {
 // ahead of port 6's in each round. The fabric sees a gate opening at the next of its 32-tick gate updates,
 // so a round is 2,497 ticks long, and the opening moves by one tick against those updates from round to
 // round and by eight from cycle to cycle.
-constexpr uint64_t kStartNs = 2000000000ull;
 constexpr int kRounds = 8;
 constexpr uint64_t kRoundTicks = 2497;
 constexpr uint32_t kCycleNs = kRounds * kRoundTicks * kTickNs;
@@ -120,7 +119,7 @@ class G2wBase : public Scenario {
       else if (p == kShortEgress) b.gate_table(p, port6);
       else b.gate_table(p, {{kCycleNs, 0xFF}});
 
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.enable_schedule();
   }
 

@@ -113,7 +113,7 @@ struct PtpHost : Scenario {
     b.write(kRegIrqMask, kIrqHostFrame | kIrqHostStamp);
     b.write(kRegCycleTime, kCyclePtp);
     for (int p = 0; p < kPorts; p++) b.gate_table(p, {{kAllOpen, 0xFF}, {kCyclePtp - kAllOpen, 0xFB}});
-    b.write_block(kRegBaseLo, {uint32_t(kStartPtpNs), uint32_t(kStartPtpNs >> 32)});
+    b.write_base(kStartPtpNs);
     b.enable_schedule();
 
     b.then([this, &b] {

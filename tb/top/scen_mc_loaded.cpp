@@ -12,7 +12,6 @@ namespace {
 // Port 3 sends 64-byte frames back to back to the seven other ports. After every 12th of them a
 // second ingress port sends a 1,000-byte frame to one port of the mask, which is then loaded twice
 // over its line rate. The full run loads two ports of the mask, and mc_loaded_three loads three.
-constexpr uint64_t kStartNs = 2000000000ull;
 constexpr int kSource = 3;
 constexpr unsigned kMask = 0xFF & ~(1u << kSource);
 constexpr unsigned kVidMulticast = 720;
@@ -43,7 +42,7 @@ struct McLoadedPort : Scenario {
     b.stream(kSource, 0, kVidMulticast, 0, 0, kMask);
     for (int k = 0; k < loads; k++) b.stream(kLoads[k].ingress, 0, kLoads[k].vid, 0, 0, 1u << kLoads[k].egress);
     b.expect_reg(port_reg(kSource, kUnitBuffer, 1), kQueueCapReset, 0x3FF, "QUEUE_CAP of port 3");
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.all_gates_open(20000);
     b.enable_schedule();
 

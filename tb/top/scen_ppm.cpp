@@ -13,7 +13,6 @@ namespace {
 // 84 receive cycles, 83.99 ticks, apart at the pins. Their SFDs slide 67.2 ps earlier against the ticks
 // from frame to frame, and one of them crosses a tick edge in each burst. That frame is recorded 83 ticks
 // after the one before it, and it must still leave whole, with its gap, inside the latency limits.
-constexpr uint64_t kStartNs = 2000000000ull;
 constexpr uint32_t kCycleNs = 40000;
 constexpr uint32_t kWindowClose = 30000;
 constexpr uint32_t kFirstSfdNs = 1000;
@@ -44,7 +43,7 @@ struct PpmFastSched : Scenario {
     b.stream(kIngress, 0, kVid, kPcp, kClassSched, 1u << kEgress, 0, kWindowClose);
     b.write(kRegCycleTime, kCycleNs);
     for (int p = 0; p < kPorts; p++) b.gate_table(p, {{kCycleNs - 1000, 0x08}, {1000, 0x07}});
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.enable_schedule();
 
     // crossing frame of each burst, spread over the burst in the full run

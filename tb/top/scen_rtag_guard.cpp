@@ -13,7 +13,6 @@ namespace {
 // from the next cycle start, so the last frame of every run meets the guard band at the class 0 close.
 // A scheduled frame is released on that close. Ports 0 and 4 insert an R-tag into every stored frame,
 // port 2 carries the same traffic without one.
-constexpr uint64_t kStartNs = 2000000000ull;
 constexpr uint32_t kCycleNs = 20000;
 constexpr uint64_t kCycleTicks = kCycleNs / kTickNs;
 constexpr uint32_t kClassZeroNs = 12000;         // class 0 close, and the release of the scheduled frame
@@ -53,7 +52,7 @@ struct RtagGuard : Scenario {
     for (int p = 0; p < kPorts; p++) b.gate_table(p, {{kCycleNs, 0xFF}});
     for (const Lane &l : kLanes)
       b.gate_table(l.egress, {{kClassZeroNs, 0x01}, {4000, 0x08}, {2000, 0x00}, {2000, 0x08}});
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.enable_schedule();
     b.guard_check = true;
 

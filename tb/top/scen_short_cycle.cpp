@@ -54,7 +54,7 @@ struct ShortCycleOpen : Scenario {
     b.then([&b] {
       uint64_t now = b.model.time().ptp_ns(b.now_tick).value_or(kEpochNs);
       uint64_t base = (now + kStartLeadNs) / 1000 * 1000;
-      b.write_block(kRegBaseLo, {uint32_t(base), uint32_t(base >> 32)});
+      b.write_base(base);
       b.enable_schedule();
     });
     b.wait_ns(kSettleNs);

@@ -119,7 +119,7 @@ struct StepAtWrap : Scenario {
     }
     b.write(kRegCycleTime, kCycleNs);
     for (int p = 0; p < kPorts; p++) b.gate_table(p, kTable);
-    b.write_block(kRegBaseLo, {uint32_t(kEpochNs), uint32_t(kEpochNs >> 32)});
+    b.write_base(kEpochNs);
     b.enable_schedule();
     b.guard_check = true;
 

@@ -12,7 +12,6 @@ namespace {
 // A tag with VID 0 carries only the priority, so the frame is looked up under the port's DEFAULT_VID with
 // the tag's PCP, as 802.1Q classifies it. Decoy entries keyed with VID 0 send such a frame elsewhere if
 // the tag's VID is used, and an entry under PCP 0 catches a frame whose PCP was dropped.
-constexpr uint64_t kStartNs = 2000000000ull;
 constexpr uint32_t kCycleNs = 20000;
 constexpr uint32_t kFirstSfdNs = 2000;
 constexpr int kIngress = 3;
@@ -73,7 +72,7 @@ struct PriorityTag : Scenario {
     for (const TagEntry &e : kEntries)
       b.stream(kIngress, e.entry, e.vid, e.pcp, e.tclass, 1u << e.egress, 0, e.tclass == kClassSched ? kCycleNs : 0);
     b.expect_reg(port_reg(kIngress, kUnitClassifier, 0x02), kDefaultVid, 0xFFF, "DEFAULT_VID of the ingress port");
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.all_gates_open(kCycleNs);
     b.enable_schedule();
 

@@ -9,7 +9,6 @@ namespace tb {
 namespace {
 
 // COMMON SETUP
-constexpr uint64_t kStartNs = 2000000000ull;    // PTP time set at bring-up
 constexpr uint32_t kCycle = 20000;              // ns
 
 // Redundant and ordinary pairs used by most scenarios: ingress -> egress
@@ -51,13 +50,13 @@ namespace {
 
 // Schedule with every gate open, started at the PTP time of bring-up.
 void open_schedule(Bench &b, uint32_t cycle = kCycle) {
-  b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+  b.write_base(kStartNs);
   b.all_gates_open(cycle);
   b.enable_schedule();
 }
 
 void start_schedule(Bench &b, uint32_t cycle) {
-  b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+  b.write_base(kStartNs);
   b.write(kRegCycleTime, cycle);
   b.enable_schedule();
 }
@@ -197,7 +196,7 @@ struct GuardBand : Scenario {
     for (int p = 0; p < kPorts; p++)
       if (p != 2) b.gate_table(p, {{kCycle, 0xFF}});
     b.gate_table(2, {{kClassZeroOpen, 0x01}, {kCycle - kClassZeroOpen, 0x08}});
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.enable_schedule();
     b.guard_check = true;
     // the stream entries read back as written
@@ -484,7 +483,7 @@ struct DomainReset : Scenario {
       for (int i = 0; i < 4; i++) b.stream(kPairs[i][0], 0, 960 + i, 7, 3, 1u << kPairs[i][1], 0, kCycle);
       b.all_gates_open(kCycle);
       if (bank == 0) {
-        b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+        b.write_base(kStartNs);
         b.enable_schedule();
       }
     }
@@ -570,7 +569,7 @@ struct TableSwap : Scenario {
       for (int d : {0, 5, 6, 7})
         if (d != p) b.stream(p, 8 + d, 200 + d, 0, 0, 1u << d);
     tables(b, kCycle, 2000, 8000, false);
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.enable_schedule();
     tables(b, kNewCycle, 10000, 16000, true);
 
@@ -667,7 +666,7 @@ struct LauncherMix : Scenario {
     // egress: class 3 alone around the released commands, the rest outside with the guard band
     b.write(kRegCycleTime, kCycle);
     for (int p = 0; p < kPorts; p++) b.gate_table(p, {{1500, 0x07}, {3000, 0x08}, {kCycle - 4500, 0x07}});
-    b.write_block(kRegBaseLo, {uint32_t(kStartNs), uint32_t(kStartNs >> 32)});
+    b.write_base(kStartNs);
     b.enable_schedule();
     b.then([this, &b] {
       uint64_t first = b.next_cycle_tick(b.now_tick + 300, 0);
