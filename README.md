@@ -36,7 +36,7 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release mends the guard band of role 1 frames on ports 0 and 4 (R-tag counted), the room of a class open all cycle at short cycle times, the seek after a take-over at a cycle end, the start of a scheduled frame whose release finds the last ticks of a gap (up to 2 ticks of wait), multicast copies lost on idle ports when one or two ports of the mask are loaded from elsewhere, a false PPS_IN capture after a reset, the lookup of priority-tagged frames and the host lane's fabric counters (`runs/2026-12-24-*.md`). The tree of this release synthesizes to 74,488 LUT4 positions and 201 of 208 block RAMs and packs onto the device (98e403c), but it has not been placed and routed. Its short top-level list passes 25 of 26 scenarios, the miss being `mc_loaded_three` (three loaded ports of a multicast mask). The design is not closed: on the last routed netlist (c429fdc) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
+Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release mends the guard band of role 1 frames on ports 0 and 4 (R-tag counted), the room of a class open all cycle at short cycle times, the seek after a take-over at a cycle end, the start of a scheduled frame whose release finds the last ticks of a gap (up to 2 ticks of wait), multicast copies lost on idle ports when one or two ports of the mask are loaded from elsewhere, a false PPS_IN capture after a reset, the lookup of priority-tagged frames and the host lane's fabric counters (`runs/2026-12-24-*.md`). The tree of this release synthesizes to 74,488 LUT4 positions and 201 of 208 block RAMs and packs onto the device (98e403c), but it has not been placed and routed. Its short top-level list passes 24 of 25 scenarios, the miss being `mc_loaded_three` (three loaded ports of a multicast mask). The design is not closed: on the last routed netlist (c429fdc) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Figures name the commit they come from. The whole switch is built: cut-through a
 | Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports: `sf_multicast` sends 2,100 of 2,100 copies (short) and 11,200 of 11,200 (full length), once each and in order. No scenario loads one port of the mask from another ingress port | 9934faf |
 | 802.1CB, path loss under the launcher mix | every command once, within 2 us and 100 ns of variation | `cb_path_loss` and the five other 802.1CB scenarios pass short and full on a merge of the wiring (b474160) with the scenarios | b474160 with 488b90a |
 | Grant to wire of a store-and-forward frame | at most `G2W_TICKS` | 43 to 58 ticks measured; `G2W_TICKS` raised to 72, and `g2w_latency` and `g2w_close` pass short and full | 3175cb5 |
-| Top-level scenarios | all pass | short (CI) list 25 of 26 with the RTL's simulation assertions on, `mc_loaded_three` the listed miss (98e403c). The full-length list was not run on this tree; the scenarios were run full length on their own branches (`runs/2026-12-24-*.md`) | 98e403c |
+| Top-level scenarios | all pass | short (CI) list 24 of 25 with the RTL's simulation assertions on, `mc_loaded_three` the listed miss (98e403c). The full-length list was not run on this tree; the scenarios were run full length on their own branches (`runs/2026-12-24-*.md`) | 98e403c |
 | Unit tests (`make test`) | all pass | 392 pass, with `mc_loaded_three` the one listed miss, excused only on the checks its rows name (`tests/known_failures.txt`) | 98e403c |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 116,739 (the design as built); all 11 broken variants fail | 7f76b45, 0486447 |
 | Logic after synthesis | about 53,300 LUTs | 74,488 LUT4 positions (5,724 CCU2C counted twice), 1,221 LUT RAMs, 64,255 flip-flops, 201 of 208 block RAMs; 72,232 at d04788c | 98e403c |
