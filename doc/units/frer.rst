@@ -282,6 +282,26 @@ The unit testbenches (``tests/unit/frer_eliminate`` and ``tests/unit/frer_replic
 
 With the wiring (b474160) the units were placed and routed again on seed 1: ``frer_eliminate`` 109.05 MHz with 1,489 logic cells and ``frer_replicate`` 112.82 MHz with 426, on RTL unchanged but for the wider ``cls_t``. The top-level 802.1CB scenarios are kept outside this tree. A short run of them against b474160 passed ``cb_both_good``, ``cb_first_bad``, ``cb_seq_wrap`` and ``cb_rep_window``. ``cb_path_loss`` failed on the content of a first copy cut at byte 40 whose tag is removed, and ``cb_history_reset`` on the sweep counter (2 resets, 1 expected). Neither cause was found.
 
+The numbering pipeline of ``frer_replicate`` was rebuilt because the unit missed 104.2 MHz on seed 1. Its worst path ran on every seed from the turn and the waiting requests through the round robin, the choice of the port's stream and the host's address into the address pins of the block RAM, 9 to 10 LUT4 levels with 6.74 to 7.44 ns of routing. The grant is now registered with the address before the RAM is read, and the register behind the RAM is gone, so a number still takes the same cycles. The round robin runs as two first-bit searches side by side on the mask described under Ports of frer_replicate, and the increment moved behind the write-stage register. Both units were placed and routed alone on ``clk_core`` at 104.2 MHz with the options of ``make synth-ooc``, before at 243a913 and after with the rebuilt pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frer_replicate``
+     - Before (243a913)
+     - After
+   * - ``clk_core``, seeds 1 to 4
+     - 101.99, 109.82, 107.12, 106.35 MHz
+     - 143.58, 144.28, 142.47, 143.06 MHz
+   * - Logic cells, flip-flops, DP16KD
+     - 427, 436, 1
+     - 321, 399, 1
+   * - ``tests/unit/frer_replicate/run.sh``
+     - 10 of 10
+     - 10 of 10
+
+The worst path of every seed now starts at the RAM output, whose 4.26 ns clock-to-out is most of it, and runs through the bypass choice into the write-stage register or ``reg_rdata`` (6.93 to 7.02 ns). The outputs are unchanged cycle for cycle. A lockstep bench that is not in the repository ran the unit beside the RTL of 243a913 for 300,000 cycles on each of three seeds, with every port classifying at random at least 12 cycles apart, host reads and writes of the same counters, and core resets between bursts. It found no difference in ``seq_valid``, ``seq``, ``reg_ack`` or ``reg_rdata``. Copies without the ``wr`` or ``old1`` bypass stopped on the shadow check, and a copy without the turn mask differed in ``seq_valid``.
+
 Ports of frer_eliminate
 -----------------------
 
@@ -415,6 +435,29 @@ Ports of frer_replicate
      - acknowledge 1 to 16 cycles after ``reg_req``
 
 Each port and stream has its own counter of the next number, 512 in all. The counters sit in one block RAM and are not cleared by a core reset, so the numbers run on across it. A port's ``cls_valid`` must be at least 12 cycles after its previous one, which a frame of 18 bytes or more always is. Frames dropped later, for the queue cap or a bad status, leave a gap in the numbers, which the receiver's recovery accepts as a lost frame.
+
+The numbers are drawn in a pipeline on the one RAM, one operation a cycle. A port's request waits in its register until the round robin grants it, and the host's access goes in a cycle in which no port waits. The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - grant
+     - c
+     - round robin from the port after the last grant, the host last
+   * - issue
+     - c + 1
+     - grant and counter address registered, RAM read
+   * - decide
+     - c + 2
+     - RAM word taken without a register, or the word of an operation issued one cycle earlier (``wr``) or two cycles earlier (``old1``, whose write meets this read), number registered to ``seq``
+   * - write
+     - c + 3
+     - the word plus one for a frame, the word or the host's value for the host, written back
+
+A request with ``cls_valid`` in cycle t is granted in t + 1 at the earliest and in t + 8 behind the seven other ports, so ``seq_valid`` comes 4 to 11 cycles after ``cls_valid``. The turn is held as the mask of the ports after the last grant, and the grant is the first waiting port inside that mask, or the first waiting port when the mask holds none.
 
 The egress lanes insert and remove the R-tag as described under Wiring in the switch.
 

@@ -43,145 +43,142 @@ module frer_replicate
   logic [15:0]   host_value;
 
   // ARBITER
-  // Round robin over the ports from turn, the host last.
-  logic [PW-1:0] turn;
-  logic          grant_port, grant_host;
-  logic [PW-1:0] grant;
+  // Round robin over the ports from the one after the last grant, the host last.
+  // The turn is kept as the mask of the ports after that grant, so the grant is
+  // the first request inside the mask, or the first request at all when the mask
+  // has none. Both searches run side by side.
+  logic [NPORTS-1:0] after;
+  logic [NPORTS-1:0] ahead;
+  logic [NPORTS-1:0] first_ahead, first_any, grant_onehot;
+  logic [NPORTS-1:0] after_next;
+  logic              grant_port, grant_host;
+  logic [PW-1:0]     grant;
+  logic [5:0]        grant_stream;
+
+  assign ahead = pend & after;
 
   always_comb begin
-    grant_port = 1'b0;
-    grant      = '0;
-    for (int k = NPORTS - 1; k >= 0; k--)
-      if (pend[PW'(turn + PW'(k))]) begin
-        grant_port = 1'b1;
-        grant      = PW'(turn + PW'(k));
-      end
-    grant_host = !grant_port && host_pend;
+    logic seen_ahead, seen_any;
+    seen_ahead = 1'b0;
+    seen_any   = 1'b0;
+    for (int p = 0; p < NPORTS; p++) begin
+      first_ahead[p] = ahead[p] && !seen_ahead;
+      first_any[p]   = pend[p] && !seen_any;
+      seen_ahead     = seen_ahead || ahead[p];
+      seen_any       = seen_any || pend[p];
+    end
+  end
+
+  assign grant_onehot = |ahead ? first_ahead : first_any;
+  assign grant_port   = |pend;
+  assign grant_host   = !grant_port && host_pend;
+
+  always_comb begin
+    logic passed;
+    passed       = 1'b0;
+    grant        = '0;
+    grant_stream = '0;
+    for (int p = 0; p < NPORTS; p++) begin
+      if (grant_onehot[p]) grant = grant | PW'(p);
+      grant_stream  = grant_stream | (pend_stream[p] & {6{grant_onehot[p]}});
+      after_next[p] = passed;
+      passed        = passed || grant_onehot[p];
+    end
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       pend        <= '0;
       pend_stream <= '0;
-      turn        <= '0;
+      after       <= '1;
     end else begin
-      if (grant_port) begin
-        pend[grant] <= 1'b0;
-        turn        <= grant + 1'b1;
-      end
+      if (grant_port) after <= after_next;
+      pend <= (pend & ~grant_onehot) | numbered;
       for (int p = 0; p < NPORTS; p++)
-        if (numbered[p]) begin
-          pend[p]        <= 1'b1;
-          pend_stream[p] <= cls[p].stream;
-        end
+        if (numbered[p]) pend_stream[p] <= cls[p].stream;
     end
 
-  logic          is_valid, is_host, is_we;
-  logic [PW-1:0] is_port;
-  logic [AW-1:0] is_addr;
-  logic [15:0]   is_value;
+  // ISSUE
+  // The grant is registered before it addresses the RAM, and the decide stage
+  // takes the RAM word without a register of its own, so a number still takes
+  // four cycles from its request.
+  typedef struct packed {
+    logic          valid;
+    logic          host;
+    logic          we;
+    logic [PW-1:0] port;
+    logic [AW-1:0] addr;
+    logic [15:0]   value;                        // host write only
+  } op_t;
 
-  assign is_valid = grant_port || grant_host;
-  assign is_host  = grant_host;
-  assign is_we    = grant_host && host_we;
-  assign is_port  = grant;
-  assign is_addr  = grant_host ? host_addr : {grant, pend_stream[grant]};
-  assign is_value = host_value;
+  op_t           rd, dec;
+  logic          wr_valid;
+  logic [AW-1:0] wr_addr;
+  logic [15:0]   wr_data;
+  logic          by_wr, by_old1;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) rd <= '0;
+    else begin
+      rd.valid <= grant_port || grant_host;
+      rd.host  <= grant_host;
+      rd.we    <= grant_host && host_we;
+      rd.port  <= grant;
+      rd.addr  <= grant_host ? host_addr : {grant, grant_stream};
+      rd.value <= host_value;
+    end
 
   // COUNTER RAM
   // The counters power up at zero and keep their values over a core reset.
   // A read of the address written in the same cycle is undefined, as in the
-  // elimination unit, and the decide stage takes that word from old2.
+  // elimination unit, and the decide stage takes that word from old1.
   (* ram_style = "block", no_rw_check *) logic [15:0] mem [1 << AW];
 
   initial
     for (int i = 0; i < (1 << AW); i++) mem[i] = '0;
 
-  logic          wr_valid;
-  logic [AW-1:0] wr_addr;
-  logic [15:0]   wr_data;
-  logic [15:0]   ram_q;
+  logic [15:0] ram_q;
+  logic [15:0] ram_word;
 
   always_ff @(posedge clk_core) begin
     if (wr_valid) mem[wr_addr] <= wr_data;
-    ram_q <= mem[is_addr];
+    ram_q <= mem[rd.addr];
   end
 
-  // READ STAGE
-  logic          rd_valid, rd_host, rd_we, rd_collide;
-  logic [PW-1:0] rd_port;
-  logic [AW-1:0] rd_addr;
-  logic [15:0]   rd_value;
+`ifdef SYNTHESIS
+  assign ram_word = ram_q;
+`else
+  logic ram_collide;
 
+  always_ff @(posedge clk_core) ram_collide <= wr_valid && wr_addr == rd.addr;
+
+  assign ram_word = ram_collide ? 'x : ram_q;
+`endif
+
+  // READ STAGE
+  // The bypass selects come from the stages ahead. An operation issued one cycle
+  // earlier is in the write stage when this one decides, and one issued two
+  // cycles earlier was written in the cycle of this read.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      rd_valid   <= 1'b0;
-      rd_host    <= 1'b0;
-      rd_we      <= 1'b0;
-      rd_port    <= '0;
-      rd_addr    <= '0;
-      rd_value   <= '0;
-      rd_collide <= 1'b0;
+      by_wr   <= 1'b0;
+      by_old1 <= 1'b0;
     end else begin
-      rd_valid   <= is_valid;
-      rd_host    <= is_host;
-      rd_we      <= is_we;
-      rd_port    <= is_port;
-      rd_addr    <= is_addr;
-      rd_value   <= is_value;
-      rd_collide <= wr_valid && wr_addr == is_addr;
+      by_wr   <= dec.valid && dec.addr == rd.addr;
+      by_old1 <= wr_valid && wr_addr == rd.addr;
     end
 
   // DECIDE STAGE
-  logic          dec_valid, dec_host, dec_we;
-  logic [PW-1:0] dec_port;
-  logic [AW-1:0] dec_addr;
-  logic [15:0]   dec_value, dec_ram;
-  logic          by_wr, by_old1, by_old2;
-  logic          old1_valid;
-  logic [AW-1:0] old1_addr;
-  logic [15:0]   old1_data, old2_data;
+  logic [15:0] old1_data;
+  logic [15:0] current;
+  logic [15:0] wr_base;                          // current, or the host's value
+  logic        wr_step;                          // a frame's number advances the counter
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) begin
-      dec_valid <= 1'b0;
-      dec_host  <= 1'b0;
-      dec_we    <= 1'b0;
-      dec_port  <= '0;
-      dec_addr  <= '0;
-      dec_value <= '0;
-      by_wr     <= 1'b0;
-      by_old1   <= 1'b0;
-      by_old2   <= 1'b0;
-    end else begin
-      dec_valid <= rd_valid;
-      dec_host  <= rd_host;
-      dec_we    <= rd_we;
-      dec_port  <= rd_port;
-      dec_addr  <= rd_addr;
-      dec_value <= rd_value;
-      by_wr     <= dec_valid && dec_addr == rd_addr;
-      by_old1   <= wr_valid && wr_addr == rd_addr;
-      by_old2   <= old1_valid && old1_addr == rd_addr;
-    end
+    if (rst_core) dec <= '0;
+    else          dec <= rd;
 
-`ifdef SYNTHESIS
-  always_ff @(posedge clk_core) dec_ram <= ram_q;
-`else
-  always_ff @(posedge clk_core) dec_ram <= rd_collide ? 'x : ram_q;
-`endif
-
-  logic [15:0] current, next;
-
-  always_comb begin
-    if (by_wr)        current = wr_data;
-    else if (by_old1) current = old1_data;
-    else if (by_old2) current = old2_data;
-    else              current = dec_ram;
-
-    if (dec_host) next = dec_we ? dec_value : current;
-    else          next = current + 16'd1;
-  end
+  assign current = by_wr ? wr_data : by_old1 ? old1_data : ram_word;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -189,30 +186,30 @@ module frer_replicate
       seq       <= '0;
     end else begin
       seq_valid <= '0;
-      if (dec_valid && !dec_host) begin
-        seq_valid[dec_port] <= 1'b1;
-        seq[dec_port]       <= current;
+      if (dec.valid && !dec.host) begin
+        seq_valid[dec.port] <= 1'b1;
+        seq[dec.port]       <= current;
       end
     end
 
   // WRITE STAGE
+  // The increment is made here, behind the register, so that the RAM word
+  // reaches a register through the bypass select alone.
+  assign wr_data = wr_base + 16'(wr_step);
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      wr_valid   <= 1'b0;
-      wr_addr    <= '0;
-      wr_data    <= '0;
-      old1_valid <= 1'b0;
-      old1_addr  <= '0;
-      old1_data  <= '0;
-      old2_data  <= '0;
+      wr_valid  <= 1'b0;
+      wr_addr   <= '0;
+      wr_base   <= '0;
+      wr_step   <= 1'b0;
+      old1_data <= '0;
     end else begin
-      wr_valid   <= dec_valid;
-      wr_addr    <= dec_addr;
-      wr_data    <= next;
-      old1_valid <= wr_valid;
-      old1_addr  <= wr_addr;
-      old1_data  <= wr_data;
-      old2_data  <= old1_data;
+      wr_valid  <= dec.valid;
+      wr_addr   <= dec.addr;
+      wr_base   <= (dec.host && dec.we) ? dec.value : current;
+      wr_step   <= !dec.host;
+      old1_data <= wr_data;
     end
 
   // REGISTERS
@@ -234,7 +231,7 @@ module frer_replicate
     end else begin
       reg_ack <= 1'b0;
 
-      if (dec_valid && !dec_host) frames_numbered <= frames_numbered + 32'd1;
+      if (dec.valid && !dec.host) frames_numbered <= frames_numbered + 32'd1;
 
       if (grant_host) host_pend <= 1'b0;
 
@@ -250,9 +247,9 @@ module frer_replicate
         end
       end
 
-      if (dec_valid && dec_host) begin
+      if (dec.valid && dec.host) begin
         reg_ack   <= 1'b1;
-        reg_rdata <= dec_we ? 32'd0 : {16'd0, current};
+        reg_rdata <= dec.we ? 32'd0 : {16'd0, current};
       end
     end
 
@@ -269,13 +266,13 @@ module frer_replicate
     for (int i = 0; i < (1 << AW); i++) shadow[i] = '0;
 
   always_ff @(posedge clk_core)
-    if (dec_valid) shadow[dec_addr] <= next;
+    if (dec.valid) shadow[dec.addr] <= (dec.host && dec.we) ? dec.value : current + 16'(!dec.host);
 
   always_ff @(posedge clk_core)
     if (running) begin
-      if (dec_valid)
-        assert (current == shadow[dec_addr])
-          else $error("frer_replicate: number of port %0d stream %0d from a stale word", dec_addr[AW-1:6], dec_addr[5:0]);
+      if (dec.valid)
+        assert (current == shadow[dec.addr])
+          else $error("frer_replicate: number of port %0d stream %0d from a stale word", dec.addr[AW-1:6], dec.addr[5:0]);
       for (int p = 0; p < NPORTS; p++)
         assert (!(numbered[p] && pend[p] && !(grant_port && grant == PW'(p))))
           else $error("frer_replicate: port %0d classified a frame before its last number was drawn", p);
