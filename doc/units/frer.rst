@@ -282,14 +282,14 @@ The unit testbenches (``tests/unit/frer_eliminate`` and ``tests/unit/frer_replic
 
 With the wiring (b474160) the units were placed and routed again on seed 1: ``frer_eliminate`` 109.05 MHz with 1,489 logic cells and ``frer_replicate`` 112.82 MHz with 426, on RTL unchanged but for the wider ``cls_t``. The top-level 802.1CB scenarios are kept outside this tree. A short run of them against b474160 passed ``cb_both_good``, ``cb_first_bad``, ``cb_seq_wrap`` and ``cb_rep_window``. ``cb_path_loss`` failed on the content of a first copy cut at byte 40 whose tag is removed, and ``cb_history_reset`` on the sweep counter (2 resets, 1 expected). Neither cause was found.
 
-The numbering pipeline of ``frer_replicate`` was rebuilt because the unit missed 104.2 MHz on seed 1. Its worst path ran on every seed from the turn and the waiting requests through the round robin, the choice of the port's stream and the host's address into the address pins of the block RAM, 9 to 10 LUT4 levels with 6.74 to 7.44 ns of routing. The grant is now registered with the address before the RAM is read, and the register behind the RAM is gone, so a number still takes the same cycles. The round robin runs as two first-bit searches side by side on the mask described under Ports of frer_replicate, and the increment moved behind the write-stage register. Both units were placed and routed alone on ``clk_core`` at 104.2 MHz with the options of ``make synth-ooc``, before at 243a913 and after with the rebuilt pipeline.
+The numbering pipeline of ``frer_replicate`` was rebuilt because the unit missed 104.2 MHz on seed 1. Its worst path ran on every seed from the turn and the waiting requests through the round robin, the choice of the port's stream and the host's address into the address pins of the block RAM, 9 to 10 LUT4 levels with 6.74 to 7.44 ns of routing. The grant is now registered with the address before the RAM is read, and the register behind the RAM is gone, so a number still takes the same cycles. The round robin runs as two first-bit searches side by side on the mask described under Ports of frer_replicate, and the increment moved behind the write-stage register. Both units were placed and routed alone on ``clk_core`` at 104.2 MHz with the options of ``make synth-ooc``, before at 243a913 and after at d480f47.
 
 .. list-table::
    :header-rows: 1
 
    * - ``frer_replicate``
      - Before (243a913)
-     - After
+     - After (d480f47)
    * - ``clk_core``, seeds 1 to 4
      - 101.99, 109.82, 107.12, 106.35 MHz
      - 143.58, 144.28, 142.47, 143.06 MHz

@@ -132,6 +132,8 @@ module tb_tx_port;
     bit         paced;                        // one word every 8 ticks, as a cut-through reader
     bit         fed;
     string      what;
+    bit         with_rtag;                    // fed with an R-tag of role 2, which the lane removes
+    bit         vlan;                         // the R-tag follows an 802.1Q tag
     // expected at the pins
     bit         on_wire;
     bit         optional;                     // whole or absent
@@ -198,15 +200,27 @@ module tb_tx_port;
     xword_t word;
     xhdr1_t hdr;
     int pace = f.paced ? 4 : 0;              // 5 core cycles are 8 ticks, one word at line rate
-    int length = f.data.size();
-    int words = (length + 7) / 8;
+    logic [7:0] bytes[$] = f.data;
+    ticks_t deadline = f.deadline;
+    int length;
+    int words;
+
+    // The tag goes in where the lane takes it out, and the deadline as the buffer writes it.
+    if (f.with_rtag) begin
+      int at = f.vlan ? 16 : 12;
+      logic [7:0] tag[6] = '{8'hF1, 8'hC1, 8'h00, 8'h00, 8'(frame_id >> 8), 8'(frame_id)};
+      for (int i = 5; i >= 0; i--) bytes.insert(at, tag[i]);
+      if (f.sched) deadline = f.deadline + 32'd6;
+    end
+    length = bytes.size();
+    words = (length + 7) / 8;
     while (earlier(ticks_tx, f.feed_at)) @(negedge clk_core);
 
     word = '0;
     word.valid = 1'b1;
     word.mask = 9'(1) << PORT;
     word.kind = XK_HDR0;
-    word.data = {f.deadline, f.release_tick};
+    word.data = {deadline, f.release_tick};
     put_word(word, pace);
 
     hdr = '0;
@@ -214,6 +228,9 @@ module tb_tx_port;
     hdr.ingress = 4'd1;
     hdr.sched = f.sched;
     hdr.tclass = 2'(f.tclass);
+    hdr.cb_role = f.with_rtag ? 2'd2 : 2'd0;
+    hdr.rtag = f.with_rtag;
+    hdr.vlan = f.vlan;
     word.kind = XK_HDR1;
     word.data = 64'(hdr);
     put_word(word, pace);
@@ -221,7 +238,7 @@ module tb_tx_port;
     for (int w = 0; w < words; w++) begin
       int count = (w == words - 1) ? length - 8 * w : 8;
       word.data = '0;
-      for (int b = 0; b < count; b++) word.data[8*b +: 8] = f.data[8*w + b];
+      for (int b = 0; b < count; b++) word.data[8*b +: 8] = bytes[8*w + b];
       word.kind = (w == words - 1) ? XK_LAST : XK_DATA;
       word.bytes = (w == words - 1) ? 3'(count) : 3'd0;
       word.err = (w == words - 1) ? f.err : 1'b0;
@@ -628,6 +645,34 @@ module tb_tx_port;
     send(sched_frame(1514, r, 1519, "1514 bytes, last byte ends on the deadline"));
     r += 32'd2000;
     send(sched_frame(1514, r, 1518, "1514 bytes, one tick short"));
+    end_case();
+  endtask
+
+  // Every lane removes the R-tag of a role 2 frame, six bytes at byte 12, or at byte 16
+  // behind an 802.1Q tag, and moves a scheduled frame's deadline 6 ticks earlier. The
+  // lengths put the end of the frame at every offset of the shifted half words.
+  task automatic case_rtag_removed();
+    ticks_t r;
+    TxFrame f;
+    int lengths[] = '{60, 61, 62, 63, 64, 65, 66, 67, 68, 69, 70, 71, 100, 1000};
+    int n = 200 + 4;
+    begin_case("R-tag of role 2 removed at byte 12 or 16, scheduled deadline 6 ticks earlier");
+    foreach (lengths[i])
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        f = new_frame(lengths[i], $sformatf("%0d bytes, tag removed at byte %0d", lengths[i], vlan ? 16 : 12));
+        f.with_rtag = 1'b1;
+        f.vlan = 1'(vlan);
+        send(f);
+      end
+    r = ticks_tx + 32'd6000;                  // behind the stored frames on the wire
+    f = sched_frame(200, r, n + 1, "scheduled, tag removed, last byte ends on the moved deadline");
+    f.with_rtag = 1'b1;
+    send(f);
+    r += 32'd600;
+    f = sched_frame(200, r, n, "scheduled, tag removed, last byte ends one tick after the moved deadline");
+    f.with_rtag = 1'b1;
+    f.vlan = 1'b1;
+    send(f);
     end_case();
   endtask
 
@@ -1057,12 +1102,13 @@ module tb_tx_port;
   initial begin
     total_pass = 0;
     total_fail = 0;
-    $display("PLAN 20");
+    $display("PLAN 21");
     #100ns;
     case_startup();
     case_wrap();
     case_scheduled();
     case_deadline();
+    case_rtag_removed();
     case_gate();
     case_late();
     case_discard();
