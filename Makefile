@@ -190,6 +190,7 @@ $(BUILD)/packcheck/inputs.sha: $(BUILD)/globals/$(TOP).json FORCE
 $(BUILD)/packcheck/done: $(BUILD)/packcheck/inputs.sha
 	$(NEXTPNR) $(PNR_FLAGS) --json $(BUILD)/globals/$(TOP).json --run flow/pack_check.py --run flow/nextpnr_relays.py --run flow/nextpnr_regions.py --threads 1 \
 	  -l $(@D)/nextpnr.log > $(@D)/console.txt 2>&1 || { tail -n 20 $(@D)/console.txt; exit 1; }
+	grep '^pack_check:' $(@D)/console.txt
 	touch $@
 
 pack-check: $(BUILD)/packcheck/done

@@ -20,7 +20,7 @@ Stages
      - ``verilator --lint-only -Wall`` on every file of ``rtl/`` and the primitive models of ``sim/prims``
      - ``build/lint``
    * - ``synth``
-     - ``flow/synth.tcl``: ``read_slang`` of the design with its hierarchy, ``synth_ecp5`` up to memory mapping per module, then flattened and mapped to LUTs as one, and a utilization summary
+     - ``flow/synth.tcl``: ``read_slang`` of the design with its hierarchy, ``synth_ecp5`` up to memory mapping per module, then flattened, adders and compares of up to 10 bits taken to gates, and mapped to LUTs as one, and a utilization summary
      - ``build/synth``
    * - ``synth-ooc``
      - each unit synthesized, placed and routed out of context at a third above its clock
@@ -32,7 +32,7 @@ Stages
      - ecppack of the committed seed's routed result
      - ``build/pack``
    * - ``pack-check``
-     - nextpnr-ecp5 with the LPF on the prepared netlist, packing only (``flow/pack_check.py``), which proves that pins, I/O types and primitives are legal and that every global buffer finds a global network, then ``flow/nextpnr_relays.py`` and ``flow/nextpnr_regions.py`` on the packed design
+     - nextpnr-ecp5 with the LPF on the prepared netlist, packing only (``flow/pack_check.py``), which proves that pins, I/O types and primitives are legal, that every global buffer finds a global network and that no kind of packed cell outnumbers its sites on the device (it prints the use of each), then ``flow/nextpnr_relays.py`` and ``flow/nextpnr_regions.py`` on the packed design
      - ``build/packcheck``
    * - ``check-pinout``
      - ``scripts/check_pinout.py`` on the LPF and the pin table of ``doc/pinout.rst``
@@ -89,6 +89,7 @@ Settings
    threads, place and route, ``1``
    hold report, place and route, ``--hold``
    synthesis options, synthesis, ``-nowidelut``
+   adders in LUTs, synthesis, ``10``
    lint options, lint, ``--lint-only -Wall``
 
 The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 4) sets how many seeds are placed and routed side by side. Each run takes one core, and a placement run of the whole switch holds about 1.3 GB.
@@ -162,6 +163,11 @@ The static placer's global solve does not know the regions. Only its legaliser a
 
 Yosys names a LUT after the net it drives, and at a unit boundary that net can carry the neighbouring unit's name, so a few cells follow the unit that names their output. ``make pack-check`` runs the hook in CI on the synthesized netlist.
 
+Device fit
+----------
+
+After packing, the logic of the switch is counted in the logic cells of the ECP5 (``TRELLIS_COMB``, two per slice, 83,640 on the device). A LUT4 takes one cell and a CCU2C two, and nextpnr adds two CCU2C to every carry chain for its carry-in and carry-out. A ``TRELLIS_DPR16X4`` takes four cells in RAM mode and blocks the two cells of the slice that holds its write port. Synthesis therefore takes adders and compares of up to 10 bits to gates, since a chain of two to five CCU2C costs 8 to 14 cells before any logic around it. On the netlist of 243a913 that cut the logic cells from 85,100 to 82,283 (``runs/2026-12-24-device-fit.md``). ``make pack-check`` fails when any kind of cell outnumbers its sites, and a design that passes can still be too full to place.
+
 Timing
 ------
 
@@ -226,7 +232,7 @@ Planted faults
 
 ``plant_faults.py run`` finds each row's line again by its anchor, so a fault follows its line when the line moves, and falls back to the most similar line of the file when the line was rewritten. It copies the tree under ``build/faults``, plants the fault, runs the row's check in the copy and expects it to fail. Each check first runs once on an unchanged copy and must pass there. A row whose line cannot be found, whose check cannot run, or whose fault is not caught fails the run.
 
-Rows are only added. A row leaves the table only when its line no longer builds or its logic is deleted. A fault that is shown to be equivalent stays, with ``equivalent`` in its status column and the reason in its note, and another row is drawn in its place. CI plants every active row whose check is in its list (``pinout``, ``flow``, ``test-common``, ``lint``, ``unit-host_if`` and ``unit-register_tree``).
+A row whose note says ``written for`` was written by hand for a check that a random draw would seldom reach. Rows are only added. A row leaves the table only when its line no longer builds or its logic is deleted. A fault that is shown to be equivalent stays, with ``equivalent`` in its status column and the reason in its note, and another row is drawn in its place. CI plants every active row whose check is in its list (``pinout``, ``flow``, ``test-common``, ``lint``, ``unit-host_if`` and ``unit-register_tree``).
 
 Not built yet
 -------------
