@@ -4,6 +4,8 @@ module ptp_clock (
   input  logic        rst,
   input  logic [7:0]  incr_ns,
   input  logic [31:0] incr_frac,
+  input  logic        incr_frac_write,       // incr_frac takes incr_frac_value at the next edge
+  input  logic [31:0] incr_frac_value,
   input  logic        step_go,               // one cycle
   input  logic [63:0] step_ns,               // signed
   input  logic        set_go,                // one cycle
@@ -20,8 +22,9 @@ module ptp_clock (
 
   // The 96-bit sum is cut into three 32-bit segments. Segment i adds its part of
   // the addend of tick t at edge t+i, with the carry that segment i-1 produced at
-  // edge t+i-1, so no carry chain is longer than 32 bits. The readout delays the
-  // lower segments to match, which keeps it exact.
+  // edge t+i-1, so no carry chain is longer than 32 bits. The fraction is formed
+  // one edge earlier still (frac_ahead). The readout delays the lower segments to
+  // match, which keeps it exact.
 
   // STEP AND SET STAGING
   logic        step_pending, step_ready, set_ready;
@@ -56,7 +59,7 @@ module ptp_clock (
 
   // ADDEND OF THE TICK
   logic        apply_step, apply_set;
-  logic [31:0] add_frac, add_low, add_high;
+  logic [31:0] add_low, add_high;
   logic        step_fire;
 
   always_ff @(posedge clk or posedge rst)
@@ -65,9 +68,30 @@ module ptp_clock (
 
   assign apply_step = step_fire;
   assign apply_set  = set_ready && !step_fire;
-  assign add_frac   = incr_frac;
   assign add_low    = apply_step ? step_low[31:0] : {24'd0, incr_ns};
   assign add_high   = apply_step ? step_high : 32'd0;
+
+  // FRACTION, ONE TICK AHEAD
+  // frac_ahead and carry_ahead hold the fraction sum of the next tick, so its
+  // carry reaches ns_inc_later from a register. A write landing at this edge sets
+  // the rate of the next tick, so both sums are formed and the write decode only
+  // selects behind the chains. A set that applies in the next tick clears both.
+  logic [31:0] frac_ahead;
+  logic        carry_ahead;
+  logic [32:0] keep_sum, write_sum;
+  logic        clear_next, keep_next, write_next;
+
+  assign keep_sum   = {1'b0, frac_ahead} + {1'b0, incr_frac};
+  assign write_sum  = {1'b0, frac_ahead} + {1'b0, incr_frac_value};
+  assign clear_next = set_go && !step_ready;
+  assign keep_next  = !clear_next && !incr_frac_write;
+  assign write_next = !clear_next && incr_frac_write;
+
+  // Zero is the fraction of the first tick only because incr_frac is reset by
+  // the same rst, so the two must stay on one reset.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {carry_ahead, frac_ahead} <= 33'd0;
+    else {carry_ahead, frac_ahead} <= ({33{keep_next}} & keep_sum) | ({33{write_next}} & write_sum);
 
   // SEGMENTS
   logic [31:0] seg_frac, seg_low, seg_high;
@@ -97,14 +121,8 @@ module ptp_clock (
   assign ns_inc_next  = inc_d;
   assign ns_jump_next = jump_dd;
 
-  // The fraction sum is formed once. Its carry and the increment give the
-  // increment after next a tick early, so ns_inc_later is a register.
-  logic [32:0] frac_sum;
-  logic        carry_next;
   logic [8:0]  inc_later, inc_plus;
 
-  assign frac_sum     = {1'b0, seg_frac} + {1'b0, add_frac};
-  assign carry_next   = !apply_set && frac_sum[32];
   assign inc_plus     = {1'b0, incr_ns} + 9'd1;
   assign ns_inc_later = inc_later;
 
@@ -133,10 +151,9 @@ module ptp_clock (
       ns_jump    <= 1'b0;
     end else begin
       // edge t
-      if (apply_set) {carry_frac, seg_frac} <= 33'd0;
-      else {carry_frac, seg_frac} <= frac_sum;
+      {carry_frac, seg_frac} <= {carry_ahead, frac_ahead};
       // an AND-OR, so that the carry selects behind both sums instead of entering a chain
-      inc_later  <= ({9{carry_next}} & inc_plus) | ({9{!carry_next}} & {1'b0, incr_ns});
+      inc_later  <= ({9{carry_ahead}} & inc_plus) | ({9{!carry_ahead}} & {1'b0, incr_ns});
       add_low_d  <= add_low;
       add_high_d <= add_high;
       set_d      <= apply_set;

@@ -117,6 +117,7 @@ module time_base
 
   logic [7:0]  incr_ns;
   logic [31:0] incr_frac;
+  logic        incr_frac_write;              // INCR_FRAC lands at the next edge
   logic [63:0] step_value, set_value, base_time, swap_time;
   logic        step_go, set_go, sched_enable, swap_request, cycle_time_write;
   logic        sched_enable_next;            // sched_enable after the next edge
@@ -137,6 +138,7 @@ module time_base
   ptp_clock u_clock (
     .clk(clk_tx), .rst(rst_tx),
     .incr_ns(incr_ns), .incr_frac(incr_frac),
+    .incr_frac_write(incr_frac_write), .incr_frac_value(request_wdata),
     .step_go(step_go), .step_ns(step_value),
     .set_go(set_go), .set_ns(set_value),
     .ns(ns), .frac(frac), .ns_inc(ns_inc), .ns_jump(ns_jump), .ns_jump_next(ns_jump_next),
@@ -322,6 +324,7 @@ module time_base
   logic [31:0] read_value;
   logic do_write;
   assign do_write          = request_valid && request_we;
+  assign incr_frac_write   = do_write && request_addr == A_INCR_FRAC;
 
   // The nine full-width words that only the host writes (INCR_FRAC, STEP, SET,
   // BASE, SWAP) are read back from a copy in distributed RAM, which takes them

@@ -22,6 +22,16 @@ if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -
   exit 1
 fi
 
+# The PTP clock alone, against its own model of time
+if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale-override 1ns/1ps \
+     --top-module tb_ptp_clock --Mdir "$OUT/obj_clock" -o tb_ptp_clock \
+     $RTL/ptp_clock.sv tests/unit/time_unit/tb_ptp_clock.sv > "$OUT/build_clock.log" 2>&1; then
+  echo "FAIL build of tb_ptp_clock"
+  grep -m 20 -E "%Error" "$OUT/build_clock.log" | sed 's/^/    /'
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 # RUN
 # The PPS case and the late sweep release run beside the rest, one core each.
 timeout 300 "$OUT/obj/tb_time_unit" > "$OUT/run.log" 2>&1 &
@@ -30,6 +40,8 @@ timeout 300 "$OUT/obj/tb_time_unit" +pps > "$OUT/run_pps.log" 2>&1 &
 pps_pid=$!
 timeout 300 "$OUT/obj/tb_time_unit" +late_sweep > "$OUT/run_late_sweep.log" 2>&1 &
 late_pid=$!
+timeout 300 "$OUT/obj_clock/tb_ptp_clock" > "$OUT/run_clock.log" 2>&1
+clock_code=$?
 wait $main_pid
 main_code=$?
 wait $pps_pid
@@ -60,7 +72,8 @@ check_log() {
 check_log "$OUT/run.log" $main_code
 check_log "$OUT/run_pps.log" $pps_code
 check_log "$OUT/run_late_sweep.log" $late_code
+check_log "$OUT/run_clock.log" $clock_code
 
-[ $failed -gt 0 ] && echo "details in $OUT/run.log, $OUT/run_pps.log and $OUT/run_late_sweep.log"
+[ $failed -gt 0 ] && echo "details in $OUT/run.log, $OUT/run_pps.log, $OUT/run_late_sweep.log and $OUT/run_clock.log"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
