@@ -48,8 +48,7 @@ module cycle_timer (
   localparam int   RESET_CYCLE_NS = 1_000_000;
   localparam int   SWAP_GUARD_NS = 32_000;
   localparam int   CLEAR_NS      = 32_000;   // reach of the engines' far report, 31,200 ns, with a margin
-  localparam int   PLACE_MARGIN_NS = 512;    // time the engines get to fetch the first cycle, a power of two
-  localparam int   MARGIN_BITS = $clog2(PLACE_MARGIN_NS);
+  localparam int   PLACE_MARGIN_NS = 512;    // time the engines get to fetch the first cycle
 
   typedef enum logic [3:0] {
     S_OFF, S_SAMPLE, S_SUBTRACT, S_CHECK, S_DECIDE, S_ABSOLUTE, S_DIVIDE,
@@ -293,7 +292,13 @@ module cycle_timer (
   logic less_by_land, less_by_phase;         // the terms of ev_less_early ahead of the two signs
   logic fit_ready;                           // ev_fit or ev_wait follows, by near_start_next
 
-  assign near_start_next = !phase_acc[33] || (&phase_acc[33:MARGIN_BITS] && |phase_acc[MARGIN_BITS-1:0]);
+  // phase > -PLACE_MARGIN_NS as the sign of one carry chain, which is shorter
+  // than the three LUT levels of the wide AND
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] near_sum;                     // only the sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign near_sum        = {phase_acc[33], phase_acc} + 35'(PLACE_MARGIN_NS - 1);
+  assign near_start_next = !near_sum[34];
   assign carry_next = go ? (carry_on && state != S_LAND) : (enable && (carry_on || state == S_RUN));
   assign run_next   = go && (state == S_LAND || state == S_RUN || (state == S_WAIT && wrap_due));
   assign wait_next  = go && ((state == S_FIT && !near_start) || (state == S_WAIT && !wrap_due));
