@@ -36,7 +36,9 @@ Time base and gate engine
 PTP clock
 ---------
 
-Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Both are registers. ``ns_inc_later`` is formed a tick early from ``INCR_NS`` and the carry of the fraction sum, so no increment adder sits in front of the timer's carry-save stage. The carry picks ``INCR_NS`` or ``INCR_NS + 1`` through an AND-OR, because Yosys turns a multiplexer of the two into an adder with the carry in its chain. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain. The clock also gives ``ns_jump`` a tick early (``ns_jump_next``).
+Time is 64 bits of ns and 32 bits of fraction, and every tick adds ``INCR_NS.INCR_FRAC``. The sum is cut into three 32-bit segments (fraction, ns low, ns high). Segment i adds its part of tick t's addend at edge t+i, with the carry that segment i-1 registered one edge earlier. No carry chain is longer than 32 bits, and no adder sees more than two operands and a carry in. The readout delays the fraction by two registers and the low word by one, so ``ns`` and ``frac`` are the exact sum, three ticks after the addend was applied. Beside them the clock gives ``ns_inc``, the increment that the next edge adds (``INCR_NS`` plus the fraction carry), and ``ns_jump``, which marks an edge where a step or set lands. At that edge ``ns_inc`` still gives the regular increment, without the step, so a block can follow the time as it would have run without the jump. Every other block follows time through these two signals rather than by subtracting wide values. The clock also gives the regular increments of the two edges after the next one (``ns_inc_next``, ``ns_inc_later``), which lets the cycle timer and PPS decide a tick ahead. Both are registers. ``ns_inc_later`` is formed a tick early from ``INCR_NS`` and the carry of the fraction sum, so no increment adder sits in front of the timer's carry-save stage. The carry picks ``INCR_NS`` or ``INCR_NS + 1`` through an AND-OR, because Yosys turns a multiplexer of the two into an adder with the carry in its chain. Each segment takes its carry in as an extra low bit of its adder, so it is one carry chain.
+
+The fraction is summed one tick earlier still, in ``frac_ahead``, and the fraction segment and its carry are plain delays of it. That keeps the 32-bit chain out of the path into ``ns_inc_later``, whose flops sit beside the cycle timer and PPS. ``frac_ahead`` must add the rate of the next tick, and a write of ``INCR_FRAC`` lands at the same edge, so the time base passes the write strobe with its data. The clock forms both sums, and the strobe and a set that applies in the next tick only select behind the two chains. ``frac_ahead`` resets to zero, which is the fraction of the first tick only because ``INCR_FRAC`` is reset by the same ``rst_tx``. The outputs keep the ticks they had with the fraction summed at edge t, and ``tests/unit/time_unit`` compares every output at every tick with a 96-bit model (``tb_ptp_clock.sv``). The clock also gives ``ns_jump`` a tick early (``ns_jump_next``).
 
 A step writes ``INCR_NS + STEP`` into the addend for exactly one tick, computed in two halves beforehand. A set loads each segment at its own edge and clears the fraction.
 
@@ -719,12 +721,26 @@ Time base alone
      - 5,216
      - 168.80, 170.71 MHz (3 and 4 not run)
      - 158.30, 158.05 MHz
+   * - 243a913
+     - 3,230
+     - 957
+     - 5,319
+     - 159.18, 171.09, 165.48, 160.13 MHz
+     - 156.20, 152.35, 156.35, 154.20 MHz
+   * - 5ff4f60
+     - 3,217
+     - 992
+     - 5,352
+     - 173.13, 167.81, 167.39, 173.85 MHz
+     - 156.62, 155.71, 145.48, 149.57 MHz
 
 At b2c2493 the worst ``clk_core`` path (7.26 ns on seed 1) ran from the registered log request through the port priority and three LUT levels of the grant's tick bits into the log address, and the worst ``clk_tx`` path of seed 2 (6.32 ns) from the phase through the chain of the due wrap and two LUT levels into ``wrap_due``. At ab09cb8 every worst path is near 6 ns and mostly routing. On ``clk_tx`` these are the fraction sum into ``inc_later`` (5.92 ns, seed 1) and the take-over sum of ``landed`` through the phase select into the accumulator (5.92 ns, seed 3). On ``clk_core`` it is the 4.26 ns clock-to-output of the log block RAM into the head registers (6.49 to 6.77 ns).
 
 The snapshot hold-off of 0c3c876 adds one flip-flop (``official_fresh``) and one input to the launch term. Its worst ``clk_tx`` paths are in the PTP clock and the cycle timer, from ``ns_jump`` into the chain of ``less_next`` (5.92 ns, seed 1) and from the fraction segment into the low adder (5.86 ns, seed 2), so seed 1 keeps only 1.3% over 166.7 MHz. LUT4 grows by 28, more than the launch term needs, and we did not trace where.
 
 The whole unit at ab09cb8 reaches 157.33 and 154.25 MHz on ``clk_tx`` with seeds 1 and 2 (``clk_core`` 135.46 and 122.67 MHz), against 155.42 MHz on seed 1 at b2c2493, so it still misses 166.7 MHz. The division no longer appears. The worst path of seed 1 (6.36 ns) is inside engine 1, from the data register through ``take`` and a chain into ``do_issue``. That of seed 2 (6.48 ns) starts at the register request of the time block and runs through the next value of ``SCHED_CTRL`` bit 0, ``go_next`` and ``free_next`` into ``fit_next``, five LUT levels with routes of up to 1.52 ns. Registering the next value of ``SCHED_CTRL`` a tick ahead in the register block would take that cone off the events, and was not tried.
+
+At 243a913 the worst ``clk_tx`` path of seeds 1 and 4 ran from ``seg_frac`` through the 32-bit chain of the fraction sum and its carry into ``inc_later`` (6.28 and 6.24 ns, with a route of 1.86 to 2.16 ns to the flops of ``inc_later`` beside the cycle timer). Seed 3 missed in the cycle timer, from the state through the selects of ``less_next`` into ``landed_less`` (6.04 ns). At 5ff4f60 the fraction is summed a tick ahead (PTP clock) and ``near_start_next`` is the sign of one chain, and all four seeds meet 166.7 MHz. The worst paths left are near 5.8 to 6.0 ns in the cycle timer, into the phase accumulator (seeds 1 and 2), into the register behind ``fit_next`` (seed 3) and into ``landed_less`` (seed 4). Every seed ran through ``make``. The run is recorded in ``runs/2026-12-24-time-unit-clk-tx.md``.
 
 Grade 7 has not been run.
 
@@ -813,11 +829,38 @@ The long-run flag and the rejoin after a seek were timed against cf42b92 on the 
 
 The unit's mean over the four seeds moves from 160.0 to 161.0 MHz, inside the spread between seeds. Its worst path on seed 1 runs in the cycle timer, from the registered next value of ``SCHED_CTRL`` bit 0 through ``place_next`` and ``free_next`` into ``fit_next`` (1.48 ns logic, 4.86 ns routing). ``engine_site`` still meets 166.7 MHz on every seed, with a mean of 176.1 MHz against 185.4 MHz. Its worst path on seeds 1 and 2 runs from ``slot_addr`` through the ring read of slot 1 and the carry chain of ``next_sum`` into the stepping logic (2.40 ns logic, 3.40 to 3.53 ns routing), the path that limited the whole-cycle version on seed 1 at 172.62 MHz.
 
+Whole unit on ``clk_tx``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fraction carry was the worst ``clk_tx`` path of ``time_unit`` on seed 1 only at 243a913. Seeds 2 to 4 missed in an engine's issue decision (seed 2) and in the cycle timer, from ``phase_acc`` into ``fit_next`` (seeds 3 and 4). Both changes of the time base leave them, so the unit still misses 166.7 MHz. Every figure below comes from ``make`` with ``SEED=n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``time_unit``
+     - cost
+     - ``clk_tx`` seeds 1 to 4
+     - ``clk_core`` seeds 1 to 4
+   * - 243a913
+     - 12,459
+     - 157.23, 159.16, 159.03, 149.75 MHz
+     - 160.41, 158.25, 155.91, 155.18 MHz
+   * - fraction a tick ahead (012b9c9)
+     - 12,463
+     - 167.62, 159.95, 167.59, 156.08 MHz
+     - 163.53, 153.19, 158.43, 153.16 MHz
+   * - ``near_start_next`` from one chain (5ff4f60)
+     - 12,507
+     - 162.55, 160.62, 154.18, 154.06 MHz
+     - 159.95, 153.96, 160.88, 153.05 MHz
+
+The worst paths at 5ff4f60 are 6.15 to 6.49 ns, of which 3.75 to 5.08 ns is routing. On seed 1 it runs in engine 0, from ``data_final`` into ``next_valid``. On seeds 2 and 4 it runs from ``phase_acc`` through the chain of the due wrap and three LUT levels into the register behind ``fit_next``, although the two signs were meant to meet the other terms in one LUT. On seed 3 it runs from ``swap_pending`` through ``do_request`` into the set/reset input of ``swap_near``, with three routes of 1.1 to 1.4 ns. The last row is lower than the one before on seeds 1 and 3, but none of its worst paths passes through ``near_sum``, so we put the difference down to placement.
+
 Limits
 ------
 
 - The unit costs 12,488 logic cells at 7542099 against the target of 10,000 (Engines timed alone). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone, and 159.08 MHz at 4a27aa0 with the engines at the ports, and 157.83 to 165.18 MHz on seeds 1 to 4 at 7542099). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- ``clk_tx`` does not close at 166.7 MHz out of context (154.06 to 162.55 MHz on seeds 1 to 4 at 5ff4f60, see Whole unit on ``clk_tx``). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start that meets a seek before the new cycle's list has been started, the engine closes its gates until the following cycle start.

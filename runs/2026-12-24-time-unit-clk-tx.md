@@ -1,0 +1,87 @@
+# Time base and time unit on clk_tx, out of context
+
+Out of context every unit is timed a third above its clock, 166.7 MHz for `clk_tx` and 104.2 MHz for `clk_core`. On 243a913 `time_unit` missed `clk_tx` on seeds 1 to 4 and `time_base` on seeds 1, 3 and 4. We ran `make BUILD=<b> SEED=<s> <b>/ooc/<unit>/done` for every seed and unit, four at a time, and read the critical paths in each `nextpnr.log`.
+
+## Cause
+
+The PTP clock was the worst path of three of the seven misses (`time_unit` seed 1, `time_base` seeds 1 and 4). Each ran from the fraction segment through the 32-bit chain of `frac_sum` (`ptp_clock.sv` line 106) and the LUT of `carry_next` into `inc_later`, whose flops the placer puts beside the cycle timer and PPS that read `ns_inc_later`. The source flop is named after its fanout by Yosys. Seed 1 of `time_unit`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_time_base.u_clock.inc_later_TRELLIS_FF_Q_5_DI_..._CCU2C_S1_A0_TRELLIS_FF_Q.Q
+Info:    routing  0.91  1.31 Net u_time_base.u_clock.inc_later_..._CCU2C_S1_A0 (57,19) -> (58,20)
+Info:                               rtl/time/ptp_clock.sv:106.25-106.60
+Info:      logic  0.33  2.83 Source u_time_base.u_clock.inc_later_TRELLIS_FF_Q_5_DI_LUT4_Z_D_LUT4_Z_D_CCU2C_S0$CCU2_COMB0.F
+Info:    routing  1.50  4.33 Net u_time_base.u_clock.inc_later_TRELLIS_FF_Q_5_DI_LUT4_Z_D_LUT4_Z_D[1] (62,20) -> (54,33)
+Info:    routing  1.55  6.06 Net u_time_base.u_clock.inc_later_TRELLIS_FF_Q_5_DI_LUT4_Z_C[1] (54,33) -> (35,37)
+Info:      setup  0.00  6.36 Source u_time_base.u_clock.inc_later_TRELLIS_FF_Q.DI
+Info: 2.28 ns logic, 4.08 ns routing
+```
+
+On `time_base` the same path took 6.28 ns on seed 1 and 6.24 ns on seed 4, with a last route of 2.16 and 1.86 ns. The other misses were not in the PTP clock. `time_base` seed 3 ran from the cycle timer's state through the selects of `less_next` into `landed_less` (6.04 ns). `time_unit` seed 2 ran in engine 6 into `issue_final` (6.28 ns), and seeds 3 and 4 from `phase_acc` into the register behind `fit_next` (6.29 and 6.68 ns).
+
+With the fraction carry registered, `time_base` seed 1 missed at 155.55 MHz on a path from the phase through the three LUT levels of the near-start test (`&phase_acc[33:9] && |phase_acc[8:0]`), with two routes of 1.27 ns behind it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_timer.phase_acc_TRELLIS_FF_Q_4.Q
+Info:      logic  0.18  3.40 Source u_timer.near_start_next_LUT4_Z.F
+Info:    routing  1.27  4.68 Net u_timer.near_start_next (60,45) -> (62,63)
+Info:    routing  1.27  6.13 Net u_timer.due_next_LUT4_A_D[3] (62,63) -> (60,48)
+Info:      setup  0.00  6.43 Source u_timer.due_next_LUT4_A_Z_TRELLIS_FF_DI.DI
+Info: 1.29 ns logic, 5.13 ns routing
+```
+
+## Fix
+
+- The fraction is summed one tick ahead (`frac_ahead`, 012b9c9), and the fraction segment and its carry are plain delays of it. `inc_later` is then one LUT from registers. The sum must use the rate of the next tick, so `time_base` passes the `INCR_FRAC` write strobe with its data. Both sums are formed and the strobe only selects behind the chains. This is a look-ahead, and every output of the clock keeps its tick.
+- `near_start_next` is the sign of `phase + 511` in one 35-bit chain (5ff4f60). It equals the old test for every phase, since the sum cannot overflow.
+
+`tests/unit/time_unit` gained `tb_ptp_clock.sv`, which compares every output of the clock at every tick with a 96-bit model under rate writes, steps, sets and resets. The clock of 243a913 passes it, and so does the new one. Five planted faults each fail it (the write strobe ignored, the set clear without its step guard, `inc_later` from the delayed carry, the fraction carry dropped, the low-word carry dropped). The low-word carry is only reached by the SET, STEP and reset cases, because the first case never runs past 2^32 ns.
+
+## Results
+
+Cost is LUT4 + 2 x CCU2C + 6 x DPR16X4 from the synthesis of seed 1.
+
+| `clk_tx`, seeds 1 to 4 (MHz) | 243a913 | fraction ahead (012b9c9) | and `near_start_next` (5ff4f60) |
+|---|---|---|---|
+| `time_base` | 159.18, 171.09, 165.48, 160.13 | 155.55, 173.07, 173.25, 170.97 | 173.13, 167.81, 167.39, 173.85 |
+| `time_unit` | 157.23, 159.16, 159.03, 149.75 | 167.62, 159.95, 167.59, 156.08 | 162.55, 160.62, 154.18, 154.06 |
+
+| `clk_core`, seeds 1 to 4 (MHz) | 243a913 | fraction ahead (012b9c9) | and `near_start_next` (5ff4f60) |
+|---|---|---|---|
+| `time_base` | 156.20, 152.35, 156.35, 154.20 | 150.99, 154.85, 157.70, 163.51 | 156.62, 155.71, 145.48, 149.57 |
+| `time_unit` | 160.41, 158.25, 155.91, 155.18 | 163.53, 153.19, 158.43, 153.16 | 159.95, 153.96, 160.88, 153.05 |
+
+| Cost | 243a913 | 5ff4f60 |
+|---|---|---|
+| `time_base` LUT4, CCU2C, FF | 3,230, 957, 5,319 | 3,217, 992, 5,352 |
+| `time_unit` logic cells, FF | 12,459, 14,221 | 12,507, 14,254 |
+
+The middle column ran on the RTL of 012b9c9 without the comment that the commit adds at the reset of `frac_ahead`. A copy of 5ff4f60 without its lint comments gave the figures of the right column to the hundredth of a MHz.
+
+`time_base` now meets both clocks on all four seeds. Its worst `clk_tx` paths are 5.75 to 5.97 ns in the cycle timer. `time_unit` still misses `clk_tx` on every seed, by paths outside the PTP clock:
+
+```
+seed 1: data_final -> next_valid in engine 0           6.15 ns (4.68 ns routing)
+seed 2: phase_acc -> due chain, 3 LUTs -> fit_next reg  6.23 ns (3.75 ns routing)
+seed 3: swap_pending -> do_request -> swap_near LSR     6.49 ns (5.08 ns routing)
+seed 4: phase_acc -> due chain, 3 LUTs -> fit_next reg  6.49 ns (4.07 ns routing)
+```
+
+No PTP clock path is the worst on any seed of either unit after the change. The lower `time_unit` figures of seeds 1 and 3 in the last column come from paths that do not pass through `near_sum`, so we put them down to placement.
+
+| Check on 5ff4f60 | Result |
+|---|---|
+| `make lint` | clean |
+| `tests/unit/time_unit/run.sh` | 30 passed, 0 failed (26 of the unit, 4 of the clock) |
+| top-level short list, seed 1 | 24 passed, `mc_loaded_three` failing on its listed checks only |
+| `sched_phase`, full length, seed 1 | pass, 994.000 to 1,001.988 ns over 596 copies |
+| `ppm_fast_sched`, full length, seed 1 | pass, 1,000.757 to 1,003.243 ns over 240 copies |
+| `ptp_host`, full length, seed 1 | pass, 2,954 copies checked, 160 egress timestamps all -2.000 ns against the SFD at the pins |
+| `time_step`, full length, seed 1 | pass |
+| `step_at_wrap`, full length, seed 1 | pass, every step write started at its planned tick and no frame check failed |
+
+## Not run or not checked
+
+- `time_unit` does not meet 166.7 MHz on `clk_tx` on any seed. Its remaining paths are in the cycle timer and the gate engines, which were not changed beyond `near_start_next`.
+- The whole chip was not placed and routed with this RTL, and grade 7 was not run.
+- The clock's model in `tb_ptp_clock.sv` repeats the staging of steps and sets from the RTL, so it checks the arithmetic and the ticks of the outputs, not the staging itself. The top-level step scenarios cover that.
