@@ -288,8 +288,10 @@ module cycle_timer (
   logic carry_next, run_next, wait_next, land_next;
   logic due_next, free_next, place_next, fit_next;  // what wrap_due, wrap_free, ev_place and ev_fit load
   logic land_due_select;                     // S_LAND with enable and no jump, so the wrap comes from land_due
-  logic due_hold;                            // settled, and nothing else moves the phase
+  (* keep *) logic due_hold;                 // settled, and nothing else moves the phase
   logic less_by_land, less_by_phase;         // the terms of ev_less_early ahead of the two signs
+  logic less_other;                          // ev_less_early whatever the signs
+  (* keep *) logic pick_land, pick_phase;    // both set: less_other, else the sign that decides
   logic fit_ready;                           // ev_fit or ev_wait follows, by near_start_next
 
   // phase > -PLACE_MARGIN_NS as the sign of one carry chain, which is shorter
@@ -310,6 +312,13 @@ module cycle_timer (
   assign due_next      = land_due_select ? !land_due[33] : (due_hold && !phase_due[33]);
   assign less_by_land  = land_due_select && free_next;
   assign less_by_phase = !land_due_select && due_hold && free_next;
+
+  // due_hold, pick_land and pick_phase are kept as nets, so that the two signs
+  // meet them in one LUT each. Without the attribute ABC built ev_less_early
+  // from due_next and put three LUT levels behind the signs.
+  assign less_other    = place_next || (fit_ready && near_start_next);
+  assign pick_land     = less_other || less_by_land;
+  assign pick_phase    = less_other || less_by_phase;
   assign free_next  = ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
                       ((wait_next || run_next) && (run_on_next || go_next));
   assign place_next = go_next && go && state == S_PLACE && distance_taken && settle == 2'd1;
@@ -341,8 +350,9 @@ module cycle_timer (
       ev_wait   <= fit_ready && !near_start_next;
       wrap_free <= free_next;
       // The phase select is a register, so wrap_move and its fanout stay off the phase.
-      ev_less_early <= (less_by_land && !land_due[33]) || (less_by_phase && !phase_due[33]) ||
-                       place_next || (fit_ready && near_start_next);
+      // less_by_land and less_by_phase never meet, so the two picks encode all four cases
+      ev_less_early <= (pick_land && pick_phase) || (pick_land && !pick_phase && !land_due[33]) ||
+                       (pick_phase && !pick_land && !phase_due[33]);
       land_due_select <= land_next && run_on_next;
       wrap_ok   <= ((carry_next || (run_next && ns_jump_next)) && !land_next) ||
                    ((wait_next || run_next) && run_on_next);
