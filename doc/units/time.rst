@@ -47,7 +47,7 @@ Cycle timer
 
 The phase is a 34-bit signed accumulator. Each tick it computes ``phase + ns_inc`` and ``phase + ns_inc - subtrahend`` in parallel, each one carry chain from registers. The second operand of the minus sum (``less_addend``) is prepared a tick ahead from a registered negation of the subtrahend. In ``RUN`` the subtrahend is the cycle time in force, and the second sum becoming non-negative is the cycle start.
 
-The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The sign of each of the two due sums (the running phase, and the new place at a take-over) is the last input of the LUT that forms ``wrap_due`` and the registered phase select, and every other term is formed beside the chains from registers. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later (the cycle number plus one is kept in a register for this, since no wrap comes in the tick after the number changes), and the outputs to the gate engines are registered once more so that all of them line up.
+The wrap is decided a tick ahead. ``wrap_due`` is the sign of ``phase + ns_inc + ns_inc_next - subtrahend``, computed through a carry-save stage from registers and registered, so the wrap only selects between the two sums. A cycle lasts at least 16 ticks, so no wrap follows a wrap. The sign of each of the two due sums (the running phase, and the new place at a take-over) is the last input of the LUT that forms ``wrap_due`` and the registered phase select (``ev_less_early``), and every other term is formed beside the chains from registers. The phase select reads two terms, ``pick_land`` and ``pick_phase``, which are both set when it is taken whatever the signs and one of them when one sign decides. ``due_hold``, ``pick_land`` and ``pick_phase`` carry the ``keep`` attribute, because without it ABC formed the phase select from ``due_next`` and put three LUT levels behind the signs. The prepared operands hold only once the subtrahend has been still for two ticks (``settled``), and every load of the subtrahend waits for that or falls where no wrap can be due. The wrap only moves the phase and loads the next cycle time into the subtrahend (prepared a tick earlier in ``upcoming``). Cycle number, bank, swap flags and the next cycle start follow one tick later (the cycle number plus one is kept in a register for this, since no wrap comes in the tick after the number changes), and the outputs to the gate engines are registered once more so that all of them line up.
 
 The state leaves ``S_OFF`` in the tick after ``SCHED_CTRL`` bit 0 is seen set and returns in the tick after it is seen clear. The timer therefore keeps ``active`` as a register of that bit a tick late instead of decoding the state, which takes the decode out of every control term.
 
@@ -733,6 +733,12 @@ Time base alone
      - 5,352
      - 173.13, 167.81, 167.39, 173.85 MHz
      - 156.62, 155.71, 145.48, 149.57 MHz
+   * - e055917
+     - 3,209
+     - 992
+     - 5,352
+     - 173.55, 169.06, 171.03, 169.98 MHz
+     - 157.73, 154.58, 150.26, 151.91 MHz
 
 At b2c2493 the worst ``clk_core`` path (7.26 ns on seed 1) ran from the registered log request through the port priority and three LUT levels of the grant's tick bits into the log address, and the worst ``clk_tx`` path of seed 2 (6.32 ns) from the phase through the chain of the due wrap and two LUT levels into ``wrap_due``. At ab09cb8 every worst path is near 6 ns and mostly routing. On ``clk_tx`` these are the fraction sum into ``inc_later`` (5.92 ns, seed 1) and the take-over sum of ``landed`` through the phase select into the accumulator (5.92 ns, seed 3). On ``clk_core`` it is the 4.26 ns clock-to-output of the log block RAM into the head registers (6.49 to 6.77 ns).
 
@@ -740,7 +746,7 @@ The snapshot hold-off of 0c3c876 adds one flip-flop (``official_fresh``) and one
 
 The whole unit at ab09cb8 reaches 157.33 and 154.25 MHz on ``clk_tx`` with seeds 1 and 2 (``clk_core`` 135.46 and 122.67 MHz), against 155.42 MHz on seed 1 at b2c2493, so it still misses 166.7 MHz. The division no longer appears. The worst path of seed 1 (6.36 ns) is inside engine 1, from the data register through ``take`` and a chain into ``do_issue``. That of seed 2 (6.48 ns) starts at the register request of the time block and runs through the next value of ``SCHED_CTRL`` bit 0, ``go_next`` and ``free_next`` into ``fit_next``, five LUT levels with routes of up to 1.52 ns. Registering the next value of ``SCHED_CTRL`` a tick ahead in the register block would take that cone off the events, and was not tried.
 
-At 243a913 the worst ``clk_tx`` path of seeds 1 and 4 ran from ``seg_frac`` through the 32-bit chain of the fraction sum and its carry into ``inc_later`` (6.28 and 6.24 ns, with a route of 1.86 to 2.16 ns to the flops of ``inc_later`` beside the cycle timer). Seed 3 missed in the cycle timer, from the state through the selects of ``less_next`` into ``landed_less`` (6.04 ns). At 5ff4f60 the fraction is summed a tick ahead (PTP clock) and ``near_start_next`` is the sign of one chain, and all four seeds meet 166.7 MHz. The worst paths left are near 5.8 to 6.0 ns in the cycle timer, into the phase accumulator (seeds 1 and 2), into the register behind ``fit_next`` (seed 3) and into ``landed_less`` (seed 4). Every seed ran through ``make``. The run is recorded in ``runs/2026-12-24-time-unit-clk-tx.md``.
+At 243a913 the worst ``clk_tx`` path of seeds 1 and 4 ran from ``seg_frac`` through the 32-bit chain of the fraction sum and its carry into ``inc_later`` (6.28 and 6.24 ns, with a route of 1.86 to 2.16 ns to the flops of ``inc_later`` beside the cycle timer). Seed 3 missed in the cycle timer, from the state through the selects of ``less_next`` into ``landed_less`` (6.04 ns). At 5ff4f60 the fraction is summed a tick ahead (PTP clock) and ``near_start_next`` is the sign of one chain, and all four seeds meet 166.7 MHz. At e055917 the signs of the due sums also meet the phase select in one LUT, and the lowest seed rises from 167.39 to 169.06 MHz. Its worst paths are 5.76 to 5.91 ns, from ``reference_cycle`` into itself (seed 1), from ``two_inc`` through the carry-save stage of the PPS generator into its state (seed 2), from ``phase_acc`` into itself (seed 3) and from the timer state into the phase select (seed 4). Every seed ran through ``make``. The run is recorded in ``runs/2026-12-24-time-unit-clk-tx.md``.
 
 Grade 7 has not been run.
 
@@ -832,7 +838,7 @@ The unit's mean over the four seeds moves from 160.0 to 161.0 MHz, inside the sp
 Whole unit on ``clk_tx``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fraction carry was the worst ``clk_tx`` path of ``time_unit`` on seed 1 only at 243a913. Seeds 2 to 4 missed in an engine's issue decision (seed 2) and in the cycle timer, from ``phase_acc`` into ``fit_next`` (seeds 3 and 4). Both changes of the time base leave them, so the unit still misses 166.7 MHz. Every figure below comes from ``make`` with ``SEED=n``.
+The fraction carry was the worst ``clk_tx`` path of ``time_unit`` on seed 1 only at 243a913. Seeds 2 to 4 missed in an engine's issue decision (seed 2) and in the cycle timer, from ``phase_acc`` into the register behind ``fit_next`` (seeds 3 and 4). The changes below take the PTP clock and the phase select off the worst paths, but other paths of about the same length take their place, so the unit still misses 166.7 MHz. Every figure below comes from ``make`` with ``SEED=n``.
 
 .. list-table::
    :header-rows: 1
@@ -853,14 +859,24 @@ The fraction carry was the worst ``clk_tx`` path of ``time_unit`` on seed 1 only
      - 12,507
      - 162.55, 160.62, 154.18, 154.06 MHz
      - 159.95, 153.96, 160.88, 153.05 MHz
+   * - phase select from two kept picks (e055917)
+     - 12,506
+     - 163.72, 164.18, 161.47, 158.98 MHz
+     - 156.03, 157.38, 159.36, 161.52 MHz
 
-The worst paths at 5ff4f60 are 6.15 to 6.49 ns, of which 3.75 to 5.08 ns is routing. On seed 1 it runs in engine 0, from ``data_final`` into ``next_valid``. On seeds 2 and 4 it runs from ``phase_acc`` through the chain of the due wrap and three LUT levels into the register behind ``fit_next``, although the two signs were meant to meet the other terms in one LUT. On seed 3 it runs from ``swap_pending`` through ``do_request`` into the set/reset input of ``swap_near``, with three routes of 1.1 to 1.4 ns. The last row is lower than the one before on seeds 1 and 3, but none of its worst paths passes through ``near_sum``, so we put the difference down to placement.
+At 5ff4f60 the worst paths of seeds 2 and 4 ran from ``phase_acc`` through the chain of the due wrap and three LUT levels into the phase select (6.23 and 6.49 ns), which the kept picks of e055917 removed. At e055917 the worst paths are 6.09 to 6.29 ns, of which 3.8 to 4.8 ns is routing:
+
+- seeds 1 and 3 run from the cycle timer's state through ``free_next`` and the picks into the phase select (6.11 and 6.19 ns),
+- seed 2 runs from ``phase_acc`` through ``near_sum`` and ``fit_next`` into the phase select (6.09 ns),
+- seed 4 runs in engine 1, from ``slot_addr`` through a ring read and a chain into ``count_new`` (6.29 ns).
+
+The lower figures of 5ff4f60 on seeds 1 and 3 against 012b9c9 came from paths that do not pass through ``near_sum``, so we put them down to placement. Closing the unit needs ``free_next`` and the selects of ``landed`` and ``landed_less`` registered a tick ahead, and the engines' fetch decisions shortened, which these changes do not touch.
 
 Limits
 ------
 
 - The unit costs 12,488 logic cells at 7542099 against the target of 10,000 (Engines timed alone). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (154.06 to 162.55 MHz on seeds 1 to 4 at 5ff4f60, see Whole unit on ``clk_tx``). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- ``clk_tx`` does not close at 166.7 MHz out of context (158.98 to 164.18 MHz on seeds 1 to 4 at e055917, see Whole unit on ``clk_tx``). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start that meets a seek before the new cycle's list has been started, the engine closes its gates until the following cycle start.
