@@ -870,7 +870,7 @@ At 5ff4f60 the worst paths of seeds 2 and 4 ran from ``phase_acc`` through the c
 - seed 2 runs from ``phase_acc`` through ``near_sum`` and ``fit_next`` into the phase select (6.09 ns),
 - seed 4 runs in engine 1, from ``slot_addr`` through a ring read and a chain into ``count_new`` (6.29 ns).
 
-The lower figures of 5ff4f60 on seeds 1 and 3 against 012b9c9 came from paths that do not pass through ``near_sum``, so we put them down to placement. Closing the unit needs ``free_next`` and the selects of ``landed`` and ``landed_less`` registered a tick ahead, and the engines' fetch decisions shortened, which these changes do not touch.
+The lower figures of 5ff4f60 on seeds 1 and 3 against 012b9c9 came from paths that do not pass through ``near_sum``, so we put them down to placement. Closing the unit needs ``free_next`` and the selects of ``landed`` and ``landed_less`` registered a tick ahead, and the engines' fetch decisions shortened, which these changes do not touch. A register of the ``SCHED_CTRL`` decode of the request word, a tick before ``request_valid``, took the address decode out of ``enable_next`` but gave 152.39 to 163.56 MHz for the unit, with an engine path on seed 4, and was not kept.
 
 Limits
 ------

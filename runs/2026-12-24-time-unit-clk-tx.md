@@ -40,7 +40,7 @@ Info: 1.29 ns logic, 5.13 ns routing
 
 A copy of e055917 with the two signs swapped in the phase select stops the unit test at the cycle timer's assertion on `ev_less_early` (case 9 of the main run and the late sweep run).
 
-We also registered the zero test of the high word of `SWAP` beside `near_low`, for a path of seed 3 into the set/reset input of `swap_near`. On top of e055917 it gave 159.41, 155.69, 160.23 and 163.61 MHz for `time_unit` and 171.76, 175.69, 176.34 and 173.97 MHz for `time_base`. The unit that misses did no better, and the path it aimed at had not come back, so it was not kept.
+We also registered the zero test of the high word of `SWAP` beside `near_low`, for a path of seed 3 into the set/reset input of `swap_near`. On top of e055917 it gave 159.41, 155.69, 160.23 and 163.61 MHz for `time_unit` and 171.76, 175.69, 176.34 and 173.97 MHz for `time_base`. The unit that misses did no better, and the path it aimed at had not come back, so it was not kept. Registering the `SCHED_CTRL` decode of the request word a tick before `request_valid` (the word is held from its toggle) takes the address decode out of `enable_next`. It gave 159.90, 163.56, 160.49 and 152.39 MHz for `time_unit` (seed 4 now limited by engine 7, 6.56 ns) and 172.83 to 177.37 MHz for `time_base`, so it was not kept either.
 
 ## Results
 
@@ -89,7 +89,7 @@ No PTP clock path is the worst on any seed of either unit after the first change
 | `time_step`, full length, seed 1 | pass |
 | `step_at_wrap`, full length, seed 1 | pass, every step write started at its planned tick and no frame check failed |
 
-The same checks passed on 5ff4f60, with the same latencies.
+The same checks passed on 5ff4f60, with the same latencies. We also built the top-level testbench on 243a913 and ran the short list and the five full-length runs there. Every one of the 30 logs is identical line for line to its run on e055917, apart from Verilator's run-time lines, `mc_loaded_three` included.
 
 ## Not run or not checked
 
