@@ -434,6 +434,11 @@ module fabric
   // it becomes a start. A lane is chosen unless another eligible lane
   // proposes the same port and has the turn or a lower number. The ports are
   // compared by index, which keeps the choice to a few levels of logic.
+  //
+  // Lanes within the join limit go before every lane that proposes the
+  // same port alone, turn or not. A lane over its limit, or with a head of
+  // its own queue, would otherwise take the start from each joined lane
+  // above it and split their copies into reads of their own.
   logic [8:0] eligible, avail, choose, choose_port;
   logic [8:0] turn;                           // one-hot pointer
   logic [8:0] mc_hold;                        // ports whose multicast heads are held back
@@ -450,12 +455,14 @@ module fabric
     for (int i = 0; i < 9; i++) avail[i] = reader_free[i] && !chosen_port[i];
 
     for (int e = 0; e < 9; e++) begin
-      logic [8:0] free_port, rival;
+      logic [8:0] free_port, same, rival;
       for (int i = 0; i < 9; i++) free_port[i] = prop_ingress[e][i] && avail[i];
-      for (int f = 0; f < 9; f++)
-        rival[f] = f != e && eligible[f] && prop_index[f] == prop_index[e] && (f < e || turn[f]) &&
+      for (int f = 0; f < 9; f++) begin
+        same[f]  = f != e && eligible[f] && prop_index[f] == prop_index[e];
+        rival[f] = same[f] && (f < e || turn[f]) && (prop_join[f] || !prop_join[e]) &&
                    !(prop_join[e] && prop_join[f] && prop_class[f] == prop_class[e]);
-      choose[e] = eligible[e] && |free_port && (turn[e] || !(|rival));
+      end
+      choose[e] = eligible[e] && |free_port && (turn[e] || !(|rival)) && (prop_join[e] || !(|(same & prop_join)));
     end
 
     for (int i = 0; i < 9; i++) begin

@@ -11,7 +11,7 @@ failed=0
 
 # Each testbench is built, run and counted alone. A failed build, a crash, a
 # time-out or a missing case counts as a failure.
-for bench in tb_fabric tb_sweep; do
+for bench in tb_fabric tb_sweep tb_join; do
   # BUILD
   sources="rtl/tsn_pkg.sv rtl/common/*.sv $RTL/*.sv tests/unit/fabric/$bench.sv"
   if ! timeout 300 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \

@@ -597,9 +597,12 @@ module tb_ingress_buffer;
           ct_wait = ct_head_mask;
       end
       if (fabric_on && !started && sf_busy < 2)
-        for (int i = 1; i <= NQ && !started; i++) begin
-          // with joins the lowest lane wins, as in the fabric's choice
-          q = mc_join ? 3 * ((i - 1) / 3) + 2 - (i - 1) % 3 : (sf_rr + i) % NQ;
+        for (int i = 1; i <= 2 * NQ && !started; i++) begin
+          // With joins the multicast heads come first, as in the fabric's choice, where joined
+          // lanes go before a lane that proposes the same port alone, and then the lowest lane.
+          q = mc_join ? 3 * (((i - 1) % NQ) / 3) + 2 - (i - 1) % 3 : (sf_rr + i) % NQ;
+          if (!mc_join && i > NQ) break;
+          if (mc_join && (i <= NQ) != (q / 3 < 8 && sf_head_mc[q / 3][q % 3])) continue;
           // a multicast head leaves the other lanes' slots three cycles after a start
           if (sf_head_valid[q / 3][q % 3] && sf_enable[q] && cycle - last_start[q] > 4
               && (sfq_tail[q] == sfq_head[q] || cycle - f_last_start[sfq[q][sfq_head[q] % QDEPTH]] > 4)
@@ -609,20 +612,12 @@ module tb_ingress_buffer;
               sf_enable[q] = 1'b0;
             end else begin
               logic [8:0] join_lanes;
-              bit         rival_seen;
-              rival_seen = 1'b0;
               id = sfq[q][sfq_head[q] % QDEPTH];
               join_lanes = 9'(1 << (q / 3));
-              // Every free lane that shows the same multicast head joins, up to the first lane
-              // above that proposes a head of its own queue, which is a rival in the fabric.
+              // every free lane that shows the same multicast head joins
               if (mc_join && q / 3 < 8 && sf_head_mc[q / 3][q % 3])
                 for (int e = 0; e < 8; e++) begin
                   int qe;
-                  for (int c = 0; c < 3; c++)
-                    if (e > q / 3 && sf_head_valid[e][c] && !sf_head_mc[e][c] && sf_enable[queue_of(e, c)]
-                        && cycle - last_start[queue_of(e, c)] > 4 && ln_id[e] < 0 && !ct_wait[e])
-                      rival_seen = 1'b1;
-                  if (rival_seen) break;
                   qe = queue_of(e, q % 3);
                   if (e != q / 3 && sf_head_valid[e][q % 3] && sf_head_mc[e][q % 3] && sf_enable[qe]
                       && cycle - last_start[qe] > 4 && ln_id[e] < 0 && !ct_wait[e]) begin
