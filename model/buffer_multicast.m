@@ -197,7 +197,10 @@ begin
 end;
 endruleset;
 
--- A lane whose own queue holds more than one frame is left out at the load.
+-- A lane whose own queue holds more than one frame is left out at the load. Any other
+-- lane may be left out as well, which covers the declined lanes of the RTL (a lane shown
+-- the head before and left out of its start, not ready since).
+ruleset k : 0..7 do
 rule "multicast head loaded"
   mcq_n > 0 & !loaded & (!split_busy() | VARIANT = 4)
 ==>
@@ -205,9 +208,10 @@ begin
   loaded := true;
   shown := false;
   for e : lane_t do
-    elig[e] := fr[mcq[0]].owed[e] & voq_n[e] <= 1;
+    elig[e] := fr[mcq[0]].owed[e] & voq_n[e] <= 1 & in_join(k, e);
   endfor;
 end;
+endruleset;
 
 rule "multicast head shown, every lane ready"
   loaded & !shown & forall e : lane_t do !elig[e] | ready(e) endforall

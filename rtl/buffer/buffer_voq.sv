@@ -28,6 +28,7 @@ module buffer_voq
   input  logic              start_request,   // a start of start_queue may come, enqueues wait
   input  logic              start,           // takes the head of start_queue
   input  logic [4:0]        start_queue,
+  input  logic [7:0]        start_lanes,     // lanes of the start, none for a split
   output logic [CELL_W-1:0] start_frame,
   output logic [5:0]        start_tail_bytes, // bytes in the last cell, 0 for a full one
   output logic [CELL_W-1:0] start_tail,
@@ -306,6 +307,10 @@ module buffer_voq
   // started together. A lane that is not ready MC_WAIT cycles after the load is left
   // out, and gets its copy through the split. Lanes are only ever removed from a
   // head after its load, because a start for it may already be on its way.
+  //
+  // A lane that was shown a head and left out of its start is busy elsewhere, past its
+  // join limit or closed. It is declined, and the heads loaded before it is ready again
+  // leave it out, so that no head waits for a lane that the fabric will not join.
   localparam int MC_WAIT = 48;
 
   logic [7:0]         mask_mem [16 * 4];
@@ -316,6 +321,7 @@ module buffer_voq
   logic [2:0][6:0]    mc_age;                // wait before the head is shown, then time shown
   logic [2:0]         mc_open, open_now, open_next;
   logic [2:0][7:0]    lanes_next, ready;
+  logic [2:0][7:0]    declined, ready_was;
 
   always_ff @(posedge clk) begin
     if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{enq_queue[1:0], wr_read[3:0]}] <= enq_mask;
@@ -347,13 +353,23 @@ module buffer_voq
                      ((mc_lanes[c] & ~ready[c]) == '0 || mc_age[c] == 7'(MC_WAIT));
       open_next[c] = head_next[NQ + c] && !head_set[NQ + c] && (mc_open[c] || open_now[c]);
       if (head_set[NQ + c])
-        for (int e = 0; e < 8; e++) lanes_next[c][e] = mask_load[e] && !deep[3 * e + c];
+        for (int e = 0; e < 8; e++) lanes_next[c][e] = mask_load[e] && !deep[3 * e + c] && !declined[c][e];
       else if (open_now[c])
         lanes_next[c] = mc_lanes[c] & ready[c];
-
       else
         lanes_next[c] = mc_lanes[c];
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      declined  <= '0;
+      ready_was <= '0;
+    end else
+      for (int c = 0; c < 3; c++) begin
+        ready_was[c] <= ready[c];
+        if (start && start_queue == 5'(NQ + c)) declined[c] <= declined[c] | (mc_lanes[c] & ~start_lanes);
+        else                                    declined[c] <= declined[c] & ~(ready[c] & ~ready_was[c]);
+      end
 
   // A head that no start has taken 64 cycles after it was shown leaves the slots, and
   // is split 12 cycles later, so that a start already on its way can still take it. A
@@ -391,9 +407,9 @@ module buffer_voq
 
   // OWN HEADS HELD BACK
   // While a multicast head is shown, the port lanes show no head of their own queues.
-  // A lane proposing its own head of this port is a rival of the joined lanes in the
-  // fabric's choice, and would take the start from every joined lane above it. While a
-  // head waits and one reader is left, only the lanes that it waits for see their own
+  // The fabric puts joined lanes first only among the proposals of one cycle, and an
+  // own head proposed a cycle earlier would take a reader from the head. While a head
+  // waits and one reader is left, only the lanes that it waits for see their own
   // queues, so that the last reader goes to the head and not to a split copy that a
   // backed-up lane reads at its own rate.
   assign keep_reader = reader_last && head_valid[NQ +: 3] != '0;

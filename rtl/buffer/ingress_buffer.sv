@@ -208,6 +208,7 @@ module ingress_buffer
   logic [5:0]        enq_cells;
   logic [7:0]        enq_mask;
   logic              voq_request, voq_start;
+  logic [8:0]        st_lanes;               // lanes of the registered start
   logic [4:0]        lookup_queue;
   logic [4:0]        voq_queue;
   logic [NQ+2:0]               head_valid;
@@ -234,7 +235,7 @@ module ingress_buffer
     .enq_valid, .enq_stall, .enq_queue, .enq_frame, .enq_cells, .enq_mask,
     .lookup_queue,
     .start_request(voq_request),
-    .start(voq_start), .start_queue(voq_queue), .start_frame, .start_tail_bytes, .start_tail, .start_cells,
+    .start(voq_start), .start_queue(voq_queue), .start_lanes(st_lanes[7:0]), .start_frame, .start_tail_bytes, .start_tail, .start_cells,
     .cap_limit, .capped(at_cap),
     .head_valid,
 `ifndef SYNTHESIS
@@ -1094,7 +1095,6 @@ module ingress_buffer
   logic [8:0] start_lanes_in;
   logic [1:0] start_class_in;
   logic       st_valid, st_sched, st_mc, st_split;
-  logic [8:0] st_lanes;
   logic [1:0] st_class;
 
   // A start whose lanes see the multicast head in their slots takes that head, and any
