@@ -16,15 +16,11 @@ module tb_join;
   localparam int PHASES      = 9;            // every position of the fabric's turn pointer
 
   // CLOCK AND CORE TIME
-  logic clk_core = 1'b0;
-
-  initial begin
-    #2.1;
-    forever #(CORE_PERIOD / 2) clk_core = !clk_core;
-  end
-
+  logic   clk_core   = 1'b0;
   ticks_t core_now   = 32'h0000_1000;
   int     time_phase = 0;
+
+  always #(CORE_PERIOD / 2) clk_core = !clk_core;
 
   always @(posedge clk_core) begin
     core_now   <= core_now + ((time_phase % 2 == 0) ? 32'd2 : 32'd1);
