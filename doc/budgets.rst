@@ -139,20 +139,20 @@ With the joined start (``doc/units/fabric.rst``, Store-and-forward multicast) th
 - One read of 10 slots serves the seven copies, 19% of the read port and one store-and-forward reader.
 - Every lane sends one 84-tick frame per 84 ticks, so its backlog stays below one frame and far under the join limit of 1,536 ticks (``doc/units/tx_port.rst``, Transmit FIFO).
 
-When one port X of the mask is also loaded by another ingress port beyond its line rate, X's backlog passes the join limit and X misses a joined start. Its copy is split to its own queue, and once that queue holds more than one cell every later head leaves X out (ingress buffer note, Multicast queues). The other six ports take each head together, because a head is shown to its ports only when all of them are ready. Per frame of 52.5 cycles the buffer then has:
+When one port X of the mask is also loaded by another ingress port beyond its line rate, X's backlog passes the join limit and X misses a joined start. The fabric chooses the joined lanes before X, which proposes the head alone. X's copy is split to its own queue and X is declined, so the later heads leave X out until it has read its copies and turns ready again (ingress buffer note, Multicast queues). The other six ports take each head together, because a head is shown to its ports only when all of them are ready. Per frame of 52.5 cycles the buffer then has:
 
 - one joined read for the six ports, 10 read slots;
 - at most one read of a split copy for X, 10 slots, and only as many as X's egress takes beside the other port's frames.
 
 That is at most 20 slots, 38% of the read port, so the slots are not the limit. The readers are. A split copy to X is issued only as fast as X's lane takes it, so while X's transmit FIFO is full its reader is held for up to a frame time of X's wire (84 ticks, 52.5 cycles, for a 64-byte copy). The buffer therefore keeps a reader for the multicast head. While a head waits and at most one store-and-forward reader is free, X's own queue is not shown, and while a head is shown no own queue of the port is. The joined read holds its reader for about 22 cycles, from the start through 10 slots and the release, and its lanes count as busy 8 cycles longer. The next head is shown at the earliest when both have passed, and started about 12 cycles later, so one joined frame takes about 42 of the 52.5 cycles and one reader carries the stream. X's copies take what the other reader can carry, and those that X's egress cannot carry are dropped at X's cap, which the requirement allows for an oversubscribed egress. The other six ports stay at line rate.
 
-Two events cost a head more time. A port whose own queue holds exactly one cell at a load, usually the split copy of the frame before, is waited for up to ``MC_WAIT`` (48) cycles. An idle port reads that copy and is ready well within the wait, and a loaded X is waited for only while its queue holds one cell, after which it is left out at the load. With about 10 cycles to spare per frame, one wait of 48 cycles is made up within five frames, and the 13 frames of the multicast queue hold the frames that arrive meanwhile. Second, a port of a shown head that proposes it alone, because its backlog is above the join limit, takes the start from every port numbered above it, and their copies are split. Each of them then reads one copy of its own and joins the next head again.
+One event costs a head more time. A port whose own queue holds exactly one cell at a load, usually the split copy of the frame before, is waited for up to ``MC_WAIT`` (48) cycles unless it is declined. An idle port reads that copy and is ready well within the wait. A loaded X that is ready, is shown the head and misses its start is declined, and no head waits for it again until it has caught up. A loaded X that is not ready by the end of a wait is not declined, and it is waited for again if its queue holds one cell at the next load, which happens while it reads about one copy per head. With about 10 cycles to spare per frame, one wait of 48 cycles is made up within five frames, and the 13 frames of the multicast queue hold the frames that arrive meanwhile.
 
-With two or three loaded ports the split copies of all of them share the second reader, and the second event becomes frequent. A closed gate on one port has the same effect as a loaded port for as long as it is closed.
+With two or three loaded ports the split copies of all of them share the second reader, and those that their egress ports cannot carry are dropped at their caps. A closed gate on one port has the same effect as a loaded port for as long as it is closed.
 
 Scheduled traffic keeps its guarantees, because the cut-through reader keeps priority in every read slot, a lane with a scheduled request starts no store-and-forward frame, and every joined copy passes the guard band of its own lane.
 
-Measured at 2632664, where ``mc_loaded_port`` sends port 3's stream of 64-byte frames to the seven other ports while 1,000-byte frames of another port load port 1 (and port 5 in the full run):
+Measured at 2632664 and d5ec5a0, where ``mc_loaded_port`` sends port 3's stream of 64-byte frames to the seven other ports while 1,000-byte frames of another port load port 1 (and port 5 in the full run), and ``mc_loaded_three`` loads ports 1, 5 and 7:
 
 .. list-table::
    :header-rows: 1
@@ -166,11 +166,20 @@ Measured at 2632664, where ``mc_loaded_port`` sends port 3's stream of 64-byte f
    * - ``mc_loaded_port`` full, seed 1, two loaded ports
      - 480 of 480
      - 0
-   * - the same stream with ports 1, 4 and 6 loaded from port 2 (a run outside the scenario list)
+   * - the same stream with ports 1, 4 and 6 loaded from port 2 (a run outside the scenario list, 2632664)
      - 148 of 160
      - 12
+   * - ``mc_loaded_three`` short, seed 1, at 243a913
+     - 157 of 160
+     - 3
+   * - ``mc_loaded_three`` short, seeds 1 to 4, at d5ec5a0
+     - 160 of 160
+     - 0, 0, 3, 0 (copies dropped at port 7's cap)
+   * - ``mc_loaded_three`` full, seed 1, at d5ec5a0
+     - 480 of 480
+     - 269 (49 copies on port 5, 220 on port 7)
 
-Three loaded ports therefore still cost whole frames on the idle ports. ``sf_multicast``, ``line_rate``, ``congestion`` and ``ecc`` pass at full length on the same commit.
+At d5ec5a0 ``mc_loaded_port``, ``sf_multicast``, ``line_rate``, ``congestion``, ``ecc`` and ``rtag_guard`` also pass at full length on seed 1.
 
 At 9934faf ``sf_multicast`` sends every copy once and in order, 2,100 of 2,100 in the short run and 11,200 of 11,200 at full length, with no frame dropped at the cap or for the reserve. ``sched_phase`` and ``line_rate`` give the same figures as before the change (995 to 1,002 ns and 7 ns of variation over 596 frames, 16,000 of 16,000 frames).
 

@@ -1009,12 +1009,12 @@ The join works as follows:
 
 - The arbiter carries the flag of its pick from T1 (``mc_t2``). A slot changes sides only after four cycles without a head, so the flag read in T1 is that of the picked head.
 - T2 forms one more flag, ``join_t2``, set when m + 6r + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is the borrow of a subtraction beside the horizon test and loads only its own register. The proposal carries ``prop_mc`` and ``prop_join``, the second set for a multicast head with ``join_t2``.
-- At the choice, a lane with ``prop_join`` is no rival of another such lane that proposes the same port and class. All of them are chosen together, and the rule for other proposals is unchanged, so a join and a single lane of the same port are never chosen in one cycle.
+- At the choice, a lane with ``prop_join`` is no rival of another such lane that proposes the same port and class. All of them are chosen together. A lane without ``prop_join`` (a unicast head, or a multicast head over the join limit) is no rival of a lane with it, and is not chosen while a lane with ``prop_join`` proposes the same port, whatever the turn. Between lanes without ``prop_join`` the rule is unchanged. A join and a single lane of the same port are therefore never chosen in one cycle, and a single lane never splits a join.
 - The grant check is made per lane as before. Every joined lane that passes it is granted and books its own end from its own test. A lane that fails it drops out and the others start.
 - The start carries the lanes, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
 - For 8 cycles after a start of a multicast head from port i, no lane is chosen for a multicast proposal of port i, of any class (``mc_hold``). This is the settle hold of the started lanes applied to the others, because a lane outside the join can still hold a proposal of the head that has just left its slot. The hold covers the three classes with one counter per port, which costs a multicast head of another class of the same port up to 8 cycles.
 
-A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. A lane above the join limit that proposes the head alone takes it alone, and the other lanes then get their copies through their own queues. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
+A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. The buffer then declines the lane and leaves it out of the next heads until it has read its copies (ingress buffer note, Multicast queues). A lane above the join limit takes the head alone only when no lane within the limit proposes it in the same cycle. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
 
 One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the lane rate.
 
@@ -1031,9 +1031,11 @@ One read feeds every joined lane, and a reader issues a word only while every la
      - [8:0][8:0], by ingress port
      - the start register, in place of ``start_dest``
 
-Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's unit test gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. The joins are run by the top-level ``sf_multicast`` (see Results).
+Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's main unit test (``tb_fabric``) gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. ``tb_join`` puts lane 1 over its join limit with two 1,400-byte frames from port 2 and then shows a 60-byte multicast head of port 3 on every other lane, once at each of the 9 positions of the turn pointer. Each start must carry exactly the six lanes within the limit, and each of them must receive the frame. The joins at full rate are run by the top-level ``sf_multicast``, ``mc_loaded_port`` and ``mc_loaded_three`` (see Results).
 
 Out of context on seed 1, with the flow described under Results, the fabric costs 11,079 at 9934faf against 10,563 at fbbc72f, the same RTL without the multicast parts (LUT4 9,747 against 9,343, CCU2C 618 against 562, flip-flops 10,581 against 10,243), and reaches 129.42 MHz against 129.55 MHz, and 126.98 MHz on seed 2. The packer counts 11,401 ``TRELLIS_COMB`` against 10,853. The cost is the side flags and their input registers, the join borrow and the proposal flags of the eight gated lanes, the join terms of the choice and the hold counters. Hold was not checked.
+
+Putting joined lanes first in the choice (52a7a81) adds 122 LUT4 against 243a913 (9,862 to 9,984, with 631 CCU2C and 10,700 flip-flops either way). Out of context the fabric then reaches 125.09 and 120.66 MHz on seeds 1 and 2, against 128.55 and 130.86 MHz, above the 104.2 MHz constraint. The worst paths of both seeds start at ``backlog_t2`` in the guard band of a lane, not in the choice. Hold was not checked.
 
 .. list-table::
    :header-rows: 1
@@ -1050,6 +1052,12 @@ Out of context on seed 1, with the flow described under Results, the fabric cost
    * - ``sf_multicast`` short on a copy of 9934faf whose choice treats joined lanes as rivals
      - one-off
      - fails, 941 of 2,100 copies lost and 185 frames dropped at the cap
+   * - ``tb_join`` on the choice of 243a913, where a lane over its join limit is a rival of the joined lanes above it
+     - 243a913
+     - fails at every turn position, the start taking lane 0 or lane 1 alone, or lane 0 and the lane with the turn
+   * - ``tb_join`` with joined lanes first
+     - 52a7a81
+     - passes at all 9 turn positions
 
 Limits
 ------
