@@ -308,9 +308,12 @@ module buffer_voq
   // out, and gets its copy through the split. Lanes are only ever removed from a
   // head after its load, because a start for it may already be on its way.
   //
-  // A lane that was shown a head and left out of its start is busy elsewhere, past its
-  // join limit or closed. It is declined, and the heads loaded before it is ready again
-  // leave it out, so that no head waits for a lane that the fabric will not join.
+  // A lane that was shown a head and left out of a start of other lanes is busy
+  // elsewhere, past its join limit or closed. It is declined, and the heads loaded
+  // before it is ready again leave it out, so that no head waits for a lane that the
+  // fabric will not join. A split at the time-out declines no lane, because it also
+  // comes when both readers are held by copies of backed-up lanes, and declined idle
+  // lanes would then read every copy alone.
   localparam int MC_WAIT = 48;
 
   logic [7:0]         mask_mem [16 * 4];
@@ -367,8 +370,10 @@ module buffer_voq
     end else
       for (int c = 0; c < 3; c++) begin
         ready_was[c] <= ready[c];
-        if (start && start_queue == 5'(NQ + c)) declined[c] <= declined[c] | (mc_lanes[c] & ~start_lanes);
-        else                                    declined[c] <= declined[c] & ~(ready[c] & ~ready_was[c]);
+        if (start && start_queue == 5'(NQ + c) && start_lanes != '0)
+          declined[c] <= declined[c] | (mc_lanes[c] & ~start_lanes);
+        else
+          declined[c] <= declined[c] & ~(ready[c] & ~ready_was[c]);
       end
 
   // A head that no start has taken 64 cycles after it was shown leaves the slots, and
