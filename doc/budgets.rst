@@ -152,7 +152,7 @@ With two or three loaded ports the split copies of all of them share the second 
 
 Scheduled traffic keeps its guarantees, because the cut-through reader keeps priority in every read slot, a lane with a scheduled request starts no store-and-forward frame, and every joined copy passes the guard band of its own lane.
 
-Measured at 2632664 and d5ec5a0, where ``mc_loaded_port`` sends port 3's stream of 64-byte frames to the seven other ports while 1,000-byte frames of another port load port 1 (and port 5 in the full run), and ``mc_loaded_three`` loads ports 1, 5 and 7:
+Measured at 2632664 and 44e3ac5, where ``mc_loaded_port`` sends port 3's stream of 64-byte frames to the seven other ports while 1,000-byte frames of another port load port 1 (and port 5 in the full run), and ``mc_loaded_three`` loads ports 1, 5 and 7:
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +172,14 @@ Measured at 2632664 and d5ec5a0, where ``mc_loaded_port`` sends port 3's stream 
    * - ``mc_loaded_three`` short, seed 1, at 243a913
      - 157 of 160
      - 3
-   * - ``mc_loaded_three`` short, seeds 1 to 4, at d5ec5a0
+   * - ``mc_loaded_three`` short, seeds 1 to 4, at 44e3ac5
      - 160 of 160
      - 0, 0, 3, 0 (copies dropped at port 7's cap)
-   * - ``mc_loaded_three`` full, seed 1, at d5ec5a0
+   * - ``mc_loaded_three`` full, seed 1, at 44e3ac5
      - 480 of 480
      - 269 (49 copies on port 5, 220 on port 7)
 
-At d5ec5a0 ``mc_loaded_port``, ``sf_multicast``, ``line_rate``, ``congestion``, ``ecc`` and ``rtag_guard`` also pass at full length on seed 1.
+At 44e3ac5 ``mc_loaded_port``, ``sf_multicast``, ``line_rate``, ``congestion``, ``ecc`` and ``rtag_guard`` also pass at full length on seed 1.
 
 At 9934faf ``sf_multicast`` sends every copy once and in order, 2,100 of 2,100 in the short run and 11,200 of 11,200 at full length, with no frame dropped at the cap or for the reserve. ``sched_phase`` and ``line_rate`` give the same figures as before the change (995 to 1,002 ns and 7 ns of variation over 596 frames, 16,000 of 16,000 frames).
 

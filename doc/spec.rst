@@ -307,7 +307,7 @@ There is one virtual output queue per egress destination (eight ports and the ho
 The head of a multicast queue is shown to the ports of its mask together, and one read serves every port that takes it in the same start. A port whose egress is loaded from elsewhere must cost copies only on itself, which these rules give:
 
 - A port whose own queue of the class holds more than one cell when the head is loaded is left out of it.
-- A port that was shown a head of the class and did not take it, in a start of other ports or at the head's time-out, is declined. It is left out of the heads of the class loaded before it is next ready.
+- A port that was shown a head of the class and is not among the ports of the start that took it is declined. It is left out of the heads of the class loaded before it is next ready.
 - The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty and it is bound to no reader of the buffer, or 48 cycles after its load without the ports that are not ready by then.
 - While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.

@@ -232,13 +232,13 @@ Scenarios
      - no loss, order per queue
    * - ``sf_multicast``
      - 64-byte frames back to back on port 0 that miss its stream table, so they go to a ``DEFAULT_MASK`` of ports 1 to 7, which carry no other traffic. 300 frames, 1,600 in the full run
-     - every copy once on every port of the mask and in arrival order, and no drop at the queue cap or the reserve (port 0 buffer counters 0x11 and 0x12). The checker's admission estimate comes from the copies seen at the pins and would accept a drop at a queue that the switch let fill, so the scenario holds every frame to the model's bound for egress ports that serve only this port (``dedicated_egress_occupancy``, at most 13 cells a queue here). The bound lets each copy start up to 1,000 ticks after the frame's last byte at the receive pins, or back to back behind the copy before it. The 1,000 ticks are a loose figure of the model, not of the specification. At 3d55ee5 (RTL of 7ae763c) port 0 drops 114 of 300 frames at the queue cap (858 of 1,600 in the full run), and each dropped frame loses its copy on all seven ports, so the scenario is a known failure (design review row 12). With the same frames sent at a quarter of the line rate, in a one-off run that was not committed, all 2,100 copies left and the scenario passed. At d5ec5a0 it passes short and full (seed 1, 11,200 of 11,200 copies). The case with one port of the mask oversubscribed is ``mc_loaded_port``
+     - every copy once on every port of the mask and in arrival order, and no drop at the queue cap or the reserve (port 0 buffer counters 0x11 and 0x12). The checker's admission estimate comes from the copies seen at the pins and would accept a drop at a queue that the switch let fill, so the scenario holds every frame to the model's bound for egress ports that serve only this port (``dedicated_egress_occupancy``, at most 13 cells a queue here). The bound lets each copy start up to 1,000 ticks after the frame's last byte at the receive pins, or back to back behind the copy before it. The 1,000 ticks are a loose figure of the model, not of the specification. At 3d55ee5 (RTL of 7ae763c) port 0 drops 114 of 300 frames at the queue cap (858 of 1,600 in the full run), and each dropped frame loses its copy on all seven ports, so the scenario is a known failure (design review row 12). With the same frames sent at a quarter of the line rate, in a one-off run that was not committed, all 2,100 copies left and the scenario passed. At 44e3ac5 it passes short and full (seed 1, 11,200 of 11,200 copies). The case with one port of the mask oversubscribed is ``mc_loaded_port``
    * - ``mc_loaded_port``
      - port 3 sends 160 tagged 64-byte frames back to back to all seven other ports (480 in the full run). Starting at a phase set by the seed, port 2 sends a 1,000-byte frame to port 1 once every 12 of them, so port 1 carries twice its line rate. The full run loads port 5 from port 6 in the same way
-     - every copy once, whole and in arrival order on each port that is not loaded. On a loaded port a copy may be missing only if at least ``QUEUE_CAP`` - 1 copies of earlier frames were still to leave that port at its last byte, and the port must fall behind by the join limit (1,536 ticks). Port 3's buffer counters must read 160 frames queued (0x10), the copies missing on loaded ports as drops at the cap (0x11) and no drop for the reserve. On the RTL of cf42b92 seeds 1 to 4 lose 16 to 22 whole frames on every port of the mask, and counter 0x10 reads 138 to 144. In the full run (seed 1) 49 to 73 copies are lost on each idle port. At d5ec5a0 it passes short and full (seed 1)
+     - every copy once, whole and in arrival order on each port that is not loaded. On a loaded port a copy may be missing only if at least ``QUEUE_CAP`` - 1 copies of earlier frames were still to leave that port at its last byte, and the port must fall behind by the join limit (1,536 ticks). Port 3's buffer counters must read 160 frames queued (0x10), the copies missing on loaded ports as drops at the cap (0x11) and no drop for the reserve. On the RTL of cf42b92 seeds 1 to 4 lose 16 to 22 whole frames on every port of the mask, and counter 0x10 reads 138 to 144. In the full run (seed 1) 49 to 73 copies are lost on each idle port. At 44e3ac5 it passes short and full on seeds 1 and 2, where 243a913 loses 2 whole frames in the full run of seed 2
    * - ``mc_loaded_three``
      - ``mc_loaded_port`` with ports 1, 5 and 7 of the mask loaded, from ports 2, 6 and 0, in the short and the full run
-     - the checks of ``mc_loaded_port``. On the RTL of 243a913 seed 1 loses 3 whole frames on every idle port (counter 0x10 reads 157), seeds 2 to 4 pass, and the full run loses 3 whole frames. At d5ec5a0 seeds 1 to 4 pass short, with 0 to 3 copies dropped at port 7's cap, and the full run passes with 480 of 480 copies on every idle port and 49 and 220 copies dropped at the caps of ports 5 and 7
+     - the checks of ``mc_loaded_port``. On the RTL of 243a913 seed 1 loses 3 whole frames on every idle port (counter 0x10 reads 157), seeds 2 to 4 pass, and the full run loses 3 whole frames. At 44e3ac5 seeds 1 to 4 pass short, with 0 to 3 copies dropped at port 7's cap, and the full run passes with 480 of 480 copies on every idle port and 49 and 220 copies dropped at the caps of ports 5 and 7
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release

@@ -182,7 +182,7 @@ A frame read once for several lanes must reach all of their arbiters as one head
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. A slot turns to the multicast side when its queue is not held, and back when its queue is held and no shown multicast head of the class is meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
 - Queue flags. Each port queue has a held flag (cells not zero) and a deep flag (more than ``DEEP_CELLS``, one cell). Both are written from a register of the new cell count one cycle after each enqueue or start, so they are exact two cycles after it and no compare sits on the count's write path.
 - Lanes of a head. At its load a multicast head takes the lanes of its mask whose queue of the class is not deep and which are not declined. A lane whose queue holds one cell is kept, because that is usually the split copy of the frame before, which is read within about 30 cycles. Lanes are only ever removed from a head after its load, never added, because a start for it may already be on its way.
-- Declined lanes. A lane that was shown a head and is not among the lanes of its start, or of its split at the time-out, is declined in its class. The fabric left it out because it is bound to another port's frame, over its join limit or closed, and that usually lasts longer than one frame. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself.
+- Declined lanes. A lane that was shown a head and is not among the lanes of a start that took it is declined in its class. The fabric left it out because it is bound to another port's frame, over its join limit or closed, and that usually lasts longer than one frame. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself. A split at the time-out declines no lane, because it also comes when both readers are held by split copies of backed-up lanes, and declined idle lanes would then read every copy alone.
 - Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, and no reader of the buffer has held the lane in the last 8 cycles. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting ``MC_WAIT`` (48) cycles after its load is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
 - Own heads held back. While a multicast head is shown, the port lanes show no head of their own queues. The fabric puts joined lanes before a lane that proposes the port alone only among the proposals of one cycle, and an own head proposed a cycle earlier would take a reader from the head. While a head waits and at most one store-and-forward reader is free, only its lanes show their own heads. A split copy to a lane loaded from another port is read at that lane's wire rate, and would otherwise hold the last reader for up to a frame time.
 - Joined start. ``start_lanes`` names the lanes of a start. A start whose lanes show the multicast head in their slots takes that head into a store-and-forward reader with mask J = ``start_lanes``, and any other start takes the queue of its one lane. In the same step the lanes of the head's mask outside J go to the split register of the class, and the sequencer queues each of them on queue (e, c). The next head of the class is not loaded before that split is done, so its lanes are decided with the split copies already in their queues.
@@ -734,7 +734,7 @@ Limits and open points
 
 - With the multicast queues the unit costs 3,157 cells at 9934faf against 2,165 at fbbc72f, the same RTL without them, both synthesized alone with the flow of the fabric note (LUT4 2,629 against 1,781, CCU2C 153 against 105, DPR16X4 37 against 29, flip-flops 2,248 against 1,791, 19 DP16KD either way). ``buffer_voq`` alone goes from 532 to 1,241: the 24 slots with their side flag, quiet count and valid register, the lengths selected by side, the held flags, the multicast heads and their mask RAM. The rest is the job registers of the sequencer, the start lookup, the split and the release by copies. Out of context it reaches 114.22 and 115.37 MHz on seeds 1 and 2 against 118.71 MHz on seed 1 at fbbc72f, above the 104.2 MHz of its constraint. Hold was not checked.
 - The multicast rules of 2632664 (queue flags, heads shown together, own heads held back, the lanes in use) take the unit from 2,953 to 3,131 LUT4, 159 to 163 CCU2C and 2,421 to 2,494 flip-flops, with 19 DP16KD either way, against the buffer RTL of cf42b92 synthesized the same way. Out of context 2632664 reaches 107.97 and 111.91 MHz on seeds 1 and 2, and the RTL of cf42b92 102.18 and 109.70 MHz, missing the 104.2 MHz constraint on seed 1. The worst path of seed 1 runs from a store row's output through the reader's issue into the word metadata, 7.25 of its 9.26 ns in routing. Hold was not checked.
-- The declined lanes of d5ec5a0 (24 flags and 24 registers of the last readiness) take the unit from 3,197 to 3,274 LUT4 and from 2,545 to 2,593 flip-flops against 243a913, with 163 CCU2C and 19 DP16KD either way. Out of context d5ec5a0 reaches 107.79 and 106.77 MHz on seeds 1 and 2, and 243a913 110.10 and 117.92 MHz with the same tools. The worst paths start at the head loader's position (seed 1) and at the enqueue's queue number (seed 2), with 6.52 and 6.61 ns of about 9.3 ns in routing. Hold was not checked.
+- The declined lanes of 44e3ac5 (24 flags and 24 registers of the last readiness) take the unit from 3,197 to 3,265 LUT4 and from 2,545 to 2,593 flip-flops against 243a913, with 163 CCU2C and 19 DP16KD either way. Out of context 44e3ac5 reaches 108.54 and 109.76 MHz on seeds 1 and 2, and 243a913 110.10 and 117.92 MHz with the same tools. The worst paths start at a counter's entry register (seed 1) and at the header block's output reset (seed 2), with 6.56 and 6.47 ns of about 9.2 ns in routing. Hold was not checked.
 - The unit costs 2,164 cells at 207eca0, where the input registers of the picks and the starts added 32 flip-flops (2,146 at 960803b, 1,957 at 1712bbf), against a target of 1,750. Out of context it reaches 121.83, 105.67 and 121.68 MHz on seeds 1 to 3 at 207eca0 against 122.58, 120.71 and 121.49 MHz at b2c2493 (fabric note, Registers at both ends). About 340 cells are the path that every word takes (the encoder 93, the OR of the rows and header words 72, the decoder 175), 141 the counters, 342 the queues and 159 the free list. The write data select of the header block takes 62 more, because ``XK_HDR0`` and ``XK_HDR1`` share its one write port. Of the flip-flops, 291 are the head registers of the 27 queues (27 valid flags and the 24 lengths that a gated lane can ask for) and 88 the picked lengths of the eight gated lanes.
 - On seed 3 the static placer does not converge on the netlist of 1712bbf (see Timing and resources).
 - The unit uses 19 block RAMs where the plan counts 13 (12 for data and one for descriptors, links and queues). The link RAM, the header words (two blocks), the frame table, the head lookup and the two queue blocks do not share a block.
@@ -743,7 +743,7 @@ Limits and open points
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
 - A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take 23 reserved cells, and with the default 52 cells 29 remain. That is exactly what conforming traffic needs at a ``CT_DELAY`` of 212 to 268 ticks, and two cells more than it needs at the default of 125 ticks, so no scheduled frame is dropped for want of cells within the specification's latency limit (budgets note, Scheduled reserve). A lower ``SCHED_RESERVE``, a transmit reset, a time step backwards while scheduled frames wait, or the 802.1CB hold of a second copy can use up the remaining cells.
-- A multicast head whose lanes are busy or closed holds its queue for 76 cycles after it is shown before it is split, and a head that waits for a lane holds it up to 48 cycles more before it is shown. The frames behind it wait. A split copy then costs a read of its own. The lanes of a head split at its time-out are declined, so the heads behind it are split at once while those lanes stay busy or closed.
+- A multicast head whose lanes are busy or closed holds its queue for 76 cycles after it is shown before it is split, and a head that waits for a lane holds it up to 48 cycles more before it is shown. The frames behind it wait. A split copy then costs a read of its own.
 - While a multicast head is shown, and while one waits with at most one store-and-forward reader free, the other lanes' own heads of the port are held back, which delays unicast frames of the port by up to about 90 cycles behind a head whose lanes are closed.
 - A lane loaded from another port whose queue holds exactly one cell at a load costs the head up to ``MC_WAIT`` cycles. A lane that is ready, is shown the head and misses its start is declined and costs no further wait until it has caught up. A lane still not ready at the end of the wait is not declined, and is waited for again if its queue holds one cell at the next load. The budgets note bounds how often the multicast queue can absorb that.
 - A declined lane whose own queue never empties, because the stream keeps line rate and the lane's egress carries no more, is never taken into a head again, and every copy to it is a read of its own (design review, row 44).
