@@ -1,4 +1,4 @@
-// A transmit port's own copy of ticks_tx, rebuilt from a pipelined broadcast.
+// A transmit port's own copy of ticks_tx, three ticks old, from a pipelined broadcast.
 module tick_copy
   import tsn_pkg::*;
 #(
@@ -7,7 +7,7 @@ module tick_copy
   input  logic   clk_tx,
   input  logic   rst_keep,                   // arst only, like the time base's count
   input  ticks_t ticks_tx,                   // the time base's count
-  output ticks_t ticks_local
+  output ticks_t ticks_delayed               // ticks_tx of STAGES + 1 ticks before
 );
 
   // BROADCAST LINE
@@ -25,11 +25,12 @@ module tick_copy
       for (int i = 1; i < STAGES; i++) line[i] <= line[i-1];
     end
 
-  // COMPENSATION
-  // The count advances by one every tick, so the line's output plus its length
-  // and this register is the count of the current tick.
+  // LAST STAGE
+  // No adder brings the count up to date. The MAC adds the lag to the constants
+  // of its time compares instead, which saves a carry chain in every port.
+  (* keep *)
   always_ff @(posedge clk_tx or posedge rst_keep)
-    if (rst_keep) ticks_local <= '0;
-    else ticks_local <= line[STAGES-1] + ticks_t'(STAGES + 1);
+    if (rst_keep) ticks_delayed <= -ticks_t'(STAGES + 1);
+    else ticks_delayed <= line[STAGES-1];
 
 endmodule

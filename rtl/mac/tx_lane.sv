@@ -130,8 +130,8 @@ module tx_lane
   // CONVERTER
   // XK_HDR0 stays at the head of the input FIFO until the TF_DEADLINE word is
   // written. The flags come first and are read from the XK_HDR1 word behind it,
-  // so the release needs no register of its own. The deadline is moved for an
-  // inserted or removed R-tag while XK_HDR0 is at the head.
+  // so neither time word needs a register. The header steps are 0, 2 and 3, so
+  // that step[0] picks the half of XK_HDR0 that holds the word.
   typedef enum logic [2:0] {C_SEEK, C_HEADER, C_SKIP, C_BODY, C_TAIL} cstate_t;
   typedef enum logic [1:0] {TAG_WAIT, TAG_SKIPPED, TAG_DONE} tag_t;
 
@@ -142,11 +142,11 @@ module tx_lane
   logic [3:0]  emit_ctrl;
   logic [31:0] emit_data;
   logic        emit_end;
-  // Only the ingress port, the class, sched and the 802.1CB fields go on.
+  // Only the ingress port, sched and the 802.1CB fields are read here. The class
+  // reaches TF_FLAGS in place, because both words keep it in bits 1:0.
   /* verilator lint_off UNUSEDSIGNAL */
   xhdr1_t      hdr1;
   /* verilator lint_on UNUSEDSIGNAL */
-  tf_flags_t   flags;
   logic [3:0]  last_bytes;
   logic        insert_now, remove_now;           // from XK_HDR1 while it is peeked at
 
@@ -159,28 +159,17 @@ module tx_lane
   assign insert_now = INSERT_RTAG && hdr1.cb_role == ROLE_REPLICATE;
   assign remove_now = hdr1.cb_role == ROLE_ELIMINATE && hdr1.rtag;
 
-  always_comb begin
-    flags               = '0;
-    flags.ingress       = hdr1.ingress;
-    flags.sched         = hdr1.sched;
-    flags.tclass        = hdr1.tclass;
-    flags.rtag_inserted = insert_now;
-    flags.rtag_removed  = remove_now;
-  end
-
   // R-TAG STATE OF THE FRAME
   // The tag starts at byte 16 after an 802.1Q tag and at byte 12 otherwise, which is
   // half word 4 or 3 of the frame. Behind an inserted or removed tag every byte is
   // two bytes off the half-word grid, so two bytes are carried into the next word.
-  logic        insert_q, remove_q, sched_q;
+  logic        insert_q, remove_q;
   logic [2:0]  tag_at;                           // half word of the tag
-  logic [15:0] seq_q;
   logic [2:0]  half_count;                       // half words taken, saturates at 7
   tag_t        tag_state;
   logic        shifted;
   logic [15:0] carry;
   logic [1:0]  tail_bytes;
-  ticks_t      deadline_moved;
 
   logic [31:0] half;
   logic        take_half;                        // the head half is consumed
@@ -189,22 +178,32 @@ module tx_lane
   logic        tag_insert, tag_skip, tag_carry;
   logic [2:0]  final_bytes;                      // bytes of the last half, 1 to 4
   logic [1:0]  tail_next;
-  logic [47:0] tag_bytes;
 
-  // EtherType 0xF1C1, two reserved bytes, then the number, first byte in bits 7:0
-  assign tag_bytes = {seq_q[7:0], seq_q[15:8], 16'h0000, 8'hC1, 8'hF1};
+  // EtherType 0xF1C1 and two reserved bytes, first byte in bits 7:0
+  localparam logic [31:0] TAG_HEAD = 32'h0000_C1F1;
 
   assign half        = step[0] ? head.data[63:32] : head.data[31:0];
   assign final_bytes = step[0] ? 3'(last_bytes - 4'd4) : 3'(last_bytes > 4'd4 ? 4'd4 : last_bytes);
-  assign tag_insert  = insert_q && tag_state == TAG_WAIT && half_count == tag_at;
+  assign tag_insert  = INSERT_RTAG && insert_q && tag_state == TAG_WAIT && half_count == tag_at;
   assign tag_skip    = remove_q && tag_state == TAG_WAIT && half_count == tag_at;
   assign tag_carry   = remove_q && tag_state == TAG_SKIPPED;
+
+  // The word's data is chosen by the state alone. It is written only with emit,
+  // so the conditions of the write stay off the data path. The MAC reads only the
+  // bytes that a last word counts and only the used fields of TF_FLAGS, so the
+  // other bytes keep whatever the half word gives.
+  always_comb begin
+    emit_data = (shifted || state == C_TAIL) ? {half[15:0], carry} : half;
+    if (state == C_HEADER && step == 2'd0)
+      emit_data[15:9] = {hdr1.ingress, insert_now, remove_now, hdr1.sched};   // ingress to sched of tf_flags_t
+    else if (state == C_BODY && tag_insert && head.kind == XK_DATA)
+      emit_data = TAG_HEAD;
+  end
 
   always_comb begin
     in_pop     = 1'b0;
     emit       = 1'b0;
     emit_ctrl  = TF_DATA;
-    emit_data  = shifted ? {half[15:0], carry} : half;
     emit_end   = 1'b0;
     state_next = state;
     step_next  = step;
@@ -222,7 +221,6 @@ module tx_lane
       // end of a stomped one (tail_bytes 0)
       if (room) begin
         emit       = 1'b1;
-        emit_data  = {16'b0, carry};
         emit_ctrl  = tail_bytes == 2'd0 ? TF_LAST_ERR : TF_LAST1 | {2'b00, tail_bytes - 2'd1};
         emit_end   = 1'b1;
         state_next = C_SEEK;
@@ -241,23 +239,20 @@ module tx_lane
               if (head.kind == XK_HDR1) begin
                 emit      = 1'b1;
                 emit_ctrl = TF_FLAGS;
-                emit_data = 32'(flags);
-                step_next = 2'd1;
+                step_next = 2'd2;
               end else begin
                 in_pop     = 1'b1;
                 state_next = C_SEEK;
               end
             end
-            2'd1: begin
+            2'd2: begin
               emit      = 1'b1;
               emit_ctrl = TF_RELEASE;
-              emit_data = head.data[31:0];
-              step_next = 2'd2;
+              step_next = 2'd3;
             end
             default: begin
               emit       = 1'b1;
               emit_ctrl  = TF_DEADLINE;
-              emit_data  = deadline_moved;
               in_pop     = 1'b1;
               step_next  = '0;
               state_next = C_SKIP;
@@ -273,11 +268,8 @@ module tx_lane
         default: begin
           if (head.kind == XK_DATA) begin
             if (tag_insert) begin
-              // the first four tag bytes, and the sequence number carried into the next word
+              // the sequence number already sits in carry for the next word
               emit       = 1'b1;
-              emit_data  = tag_bytes[31:0];
-              carry_load = 1'b1;
-              carry_next = tag_bytes[47:32];
             end else if (tag_skip) begin
               take_half = 1'b1;
             end else if (tag_carry) begin
@@ -359,19 +351,18 @@ module tx_lane
     end
   end
 
-  // The tag and the deadline come from registers loaded while the header is written,
-  // so the body and the TF_DEADLINE word need no decode of XK_HDR1.
+  // The tag comes from registers loaded while the header is written, so the body
+  // needs no decode of XK_HDR1. carry is read only once a frame is shifted, so it
+  // holds the sequence number from the header until the tag goes out, first byte
+  // in bits 7:0. The deadline of a moved tag is corrected by the MAC.
   always_ff @(posedge clk_core) begin
     if (peek) begin
       insert_q <= insert_now;
       remove_q <= remove_now;
-      sched_q  <= hdr1.sched;
       tag_at   <= hdr1.vlan ? 3'd4 : 3'd3;
-      seq_q    <= hdr1.rtag_seq;
     end
-    if (state == C_HEADER && step == 2'd1)
-      deadline_moved <= head.data[63:32] + ((sched_q && insert_q) ? 32'd6 : (sched_q && remove_q) ? -32'd6 : 32'd0);
-    if (carry_load) carry <= carry_next;
+    if (INSERT_RTAG && peek)   carry <= {hdr1.rtag_seq[7:0], hdr1.rtag_seq[15:8]};
+    else if (carry_load)       carry <= carry_next;
     tail_bytes <= tail_next;
   end
 

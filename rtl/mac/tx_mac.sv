@@ -21,7 +21,7 @@ module tx_mac
   output logic               tf_drain,           // M_DROP as a register, the FIFO moves a word a tick
   output logic               ends_pop,
 
-  input  ticks_t             ticks_tx,
+  input  ticks_t             ticks_delayed,      // ticks_tx of COPY_LAG ticks before
   input  logic [3:0]         gate_tx,
   input  logic               wire_busy,
   output tx_sym_t            sym,
@@ -43,6 +43,8 @@ module tx_mac
   localparam int MIN_DATA      = MIN_FRAME - 4;
   localparam int EVENT_GAP     = 6;
   localparam int START_WAIT    = 2;              // ticks a scheduled start may wait for the gap to end
+  localparam int COPY_LAG      = TICKS_PIPE_TICKS + 1;
+  localparam int TAG_TICKS     = 6;              // an R-tag on the wire
 
   typedef enum logic [3:0] {
     M_IDLE, M_RELEASE, M_DEADLINE, M_WAIT, M_PRE, M_DATA, M_PAD, M_FCS, M_DROP, M_HOLD
@@ -68,7 +70,7 @@ module tx_mac
   logic        sched;
   logic [1:0]  tclass;
   ticks_t      target;                           // release while waiting, deadline once started
-  ticks_t      remaining;                        // target - ticks_tx
+  ticks_t      remaining;                        // target - ticks_delayed
   logic        deadline_next;                    // deadline_reached on the next tick
   logic        hit;                              // this tick is release - TX_LEAD
   logic        late;                             // release - TX_LEAD has passed
@@ -117,6 +119,7 @@ module tx_mac
   logic [1:0] gate_class;
   logic       cut_now;
   logic       late_close;                        // scheduled copy with an inserted R-tag
+  logic       early_cut;                         // scheduled frame with its R-tag removed
   logic       gate_sched_late;                   // the class 3 gate at the pins 6 ticks ago
 
   assign gate_class = sched ? 2'(CLASS_SCHED) : tclass;
@@ -165,8 +168,12 @@ module tx_mac
   // one tick later. The zero test is split so that each flag is a short tree
   // behind the carry chain. ticks_tx advances by one a tick, so the cut test of
   // the next tick uses the constant one higher.
-  localparam int START_AHEAD = TX_LEAD + 1;
-  localparam int CUT_AHEAD   = PIPE_TICKS + 1;
+  // The count is COPY_LAG ticks old, and a frame whose R-tag was inserted or
+  // removed keeps the deadline of the frame that was received. Both move the
+  // constants instead of the operands. Each test is a window of 2^31 ticks
+  // modulo 2^32 that ends at its constant, so moving the constant is exact.
+  localparam int START_AHEAD = TX_LEAD + 1 + COPY_LAG;
+  localparam int CUT_AHEAD   = PIPE_TICKS + 1 + COPY_LAG;
   localparam int LOW_W       = $clog2(START_AHEAD + 2);
   localparam int SPLIT       = LOW_W + (31 - LOW_W) / 3;
   localparam int SPLIT2      = LOW_W + 2 * (31 - LOW_W) / 3;
@@ -176,7 +183,7 @@ module tx_mac
   logic             near;                        // bits 30 to LOW_W of the difference are zero
   logic [LOW_W-1:0] low;
 
-  assign remaining = target - ticks_tx;
+  assign remaining = target - ticks_delayed;
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
@@ -193,11 +200,28 @@ module tx_mac
   assign near = &zero_parts;
 
   // A start that waited for the wire moves the deadline with it, so that the frame
-  // is cut exactly where it would have been on its release.
+  // is cut exactly where it would have been on its release. The cut tests are
+  // tables of the tag, the wait and low, because adders here became carry
+  // chains. The constant falls to -1 for an inserted tag and a wait of two
+  // ticks, where the test is the sign alone.
+  function automatic logic [255:0] cut_cases(int ahead);
+    for (int i = 0; i < 256; i++) begin
+      int limit = (i & 128) != 0 ? ahead - TAG_TICKS : (i & 64) != 0 ? ahead + TAG_TICKS : ahead;
+      cut_cases[i] = (i & 15) + ((i >> 4) & 3) <= limit;
+    end
+  endfunction
+
+  localparam logic [255:0] CUT_TABLE  = cut_cases(CUT_AHEAD);
+  localparam logic [255:0] NEXT_TABLE = cut_cases(CUT_AHEAD + 1);
+
+  logic [7:0] cut_index;
+
+  assign cut_index = {late_close, early_cut, delay, 4'(low)};
+
   assign hit              = !behind && near && low == LOW_W'(START_AHEAD);
   assign late             = behind ^ (near && low < LOW_W'(START_AHEAD));
-  assign deadline_reached = behind ^ (near && low <= LOW_W'(CUT_AHEAD) - LOW_W'(delay));
-  assign deadline_next    = behind ^ (near && low <= LOW_W'(CUT_AHEAD + 1) - LOW_W'(delay));
+  assign deadline_reached = behind ^ (near && CUT_TABLE[cut_index]);
+  assign deadline_next    = behind ^ (near && NEXT_TABLE[cut_index]);
 
   // POP
   // The FIFO ignores a pop while its output is empty or in reset, so tf_valid and
@@ -239,6 +263,7 @@ module tx_mac
       tf_drain        <= 1'b0;
       sched           <= 1'b0;
       late_close      <= 1'b0;
+      early_cut       <= 1'b0;
       tclass          <= '0;
       target          <= '0;
       delay           <= '0;
@@ -270,6 +295,7 @@ module tx_mac
           if (tf_valid && gap_zero && ctrl == TF_FLAGS) begin
             sched      <= word_flags.sched;
             late_close <= word_flags.sched && word_flags.rtag_inserted;
+            early_cut  <= word_flags.sched && word_flags.rtag_removed;
             tclass     <= word_flags.tclass;
             state  <= M_RELEASE;
           end

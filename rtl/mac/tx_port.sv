@@ -170,12 +170,12 @@ module tx_port
 
   // LOCAL TIME
   // ticks_tx and gate_tx come from the top of the die, so both reach the MAC
-  // through registers. The count is rebuilt and the gate's lead is shortened
-  // by its registers.
-  ticks_t                          ticks_local;
+  // through registers. The MAC allows for the age of the count, and the gate's
+  // lead is shortened by its registers.
+  ticks_t                          ticks_delayed;
   logic [GATE_PIPE_TICKS-1:0][3:0] gate_line;
 
-  tick_copy u_ticks (.clk_tx, .rst_keep(rst_tx_keep), .ticks_tx, .ticks_local);
+  tick_copy u_ticks (.clk_tx, .rst_keep(rst_tx_keep), .ticks_tx, .ticks_delayed);
 
   always_ff @(posedge clk_tx)
     gate_line <= {gate_line[GATE_PIPE_TICKS-2:0], gate_tx};
@@ -196,8 +196,9 @@ module tx_port
 
   always_ff @(posedge clk_tx)
     if (!rst_tx_keep && (ticks_from_zero || ticks_settled > TICKS_PIPE_TICKS))
-      assert (ticks_local == ticks_reference)
-        else $error("tx_port %0d: local tick count %0d, time base %0d", PORT, ticks_local, ticks_reference);
+      assert (ticks_delayed + ticks_t'(TICKS_PIPE_TICKS + 1) == ticks_reference)
+        else $error("tx_port %0d: local tick count %0d, time base %0d", PORT,
+                    ticks_delayed + ticks_t'(TICKS_PIPE_TICKS + 1), ticks_reference);
 `endif
 
   // TRANSMIT MAC
@@ -220,7 +221,7 @@ module tx_port
     .tf_pop,
     .tf_drain,
     .ends_pop,
-    .ticks_tx     (ticks_local),
+    .ticks_delayed,
     .gate_tx      (gate_line[GATE_PIPE_TICKS-1]),
     .wire_busy,
     .sym,

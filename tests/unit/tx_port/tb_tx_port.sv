@@ -852,8 +852,8 @@ module tb_tx_port;
     rst_tx = 1'b1;
     repeat (12) begin
       @(negedge clk_tx);
-      if (dut.ticks_local !== ticks_tx)
-        error($sformatf("local tick count %0d in rst_tx, time base %0d", dut.ticks_local, ticks_tx));
+      if (dut.ticks_delayed + 32'd3 !== ticks_tx)
+        error($sformatf("local tick count %0d in rst_tx, time base %0d", dut.ticks_delayed + 32'd3, ticks_tx));
     end
     rst_tx = 1'b0;
     @(negedge clk_core);
@@ -1043,8 +1043,8 @@ module tb_tx_port;
     arst = 1'b0;
     while (dut.rst_tx_keep) @(negedge clk_tx);
     repeat (8) begin
-      if (dut.ticks_local !== ticks_tx)
-        error($sformatf("local tick count %0d after arst, time base %0d", dut.ticks_local, ticks_tx));
+      if (dut.ticks_delayed + 32'd3 !== ticks_tx)
+        error($sformatf("local tick count %0d after arst, time base %0d", dut.ticks_delayed + 32'd3, ticks_tx));
       @(negedge clk_tx);
     end
     rst_tx = 1'b0;
