@@ -93,7 +93,11 @@ module tx_lane
 
   assign head_bytes = head.partial ? head.data[58:56] : 3'd0;
 
-  assign in_count_next = in_count + (IN_LOG2+1)'(in_push) - (IN_LOG2+1)'(in_pop);
+  always_comb begin
+    in_count_next = in_count;
+    if (in_push && !in_pop) in_count_next = (IN_LOG2+1)'(ripple_up(8'(in_count)));
+    if (in_pop && !in_push) in_count_next = (IN_LOG2+1)'(ripple_down(8'(in_count)));
+  end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -135,7 +139,9 @@ module tx_lane
   typedef enum logic [2:0] {C_SEEK, C_HEADER, C_SKIP, C_BODY, C_TAIL} cstate_t;
   typedef enum logic [1:0] {TAG_WAIT, TAG_SKIPPED, TAG_DONE} tag_t;
 
-  cstate_t     state, state_next;
+  (* fsm_encoding = "none" *)                    // binary, smaller than one-hot here
+  cstate_t     state;
+  cstate_t     state_next;
   logic [1:0]  step, step_next;
   logic        room;
   logic        emit;

@@ -211,17 +211,20 @@ module tx_mac
     end
   endfunction
 
-  localparam logic [255:0] CUT_TABLE  = cut_cases(CUT_AHEAD);
+  // The cut test of this tick is the registered test of the tick before, because
+  // the deadline, the tag and the wait are all settled long before the first byte.
   localparam logic [255:0] NEXT_TABLE = cut_cases(CUT_AHEAD + 1);
 
   logic [7:0] cut_index;
 
-  assign cut_index = {late_close, early_cut, delay, 4'(low)};
+  assign cut_index     = {late_close, early_cut, delay, 4'(low)};
+  assign hit           = !behind && near && low == LOW_W'(START_AHEAD);
+  assign late          = behind ^ (near && low < LOW_W'(START_AHEAD));
+  assign deadline_next = behind ^ (near && NEXT_TABLE[cut_index]);
 
-  assign hit              = !behind && near && low == LOW_W'(START_AHEAD);
-  assign late             = behind ^ (near && low < LOW_W'(START_AHEAD));
-  assign deadline_reached = behind ^ (near && CUT_TABLE[cut_index]);
-  assign deadline_next    = behind ^ (near && NEXT_TABLE[cut_index]);
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) deadline_reached <= 1'b0;
+    else        deadline_reached <= deadline_next;
 
   // POP
   // The FIFO ignores a pop while its output is empty or in reset, so tf_valid and
