@@ -107,8 +107,8 @@ The time base sits at the top of the die, and the ports sit on its left (0 to 3)
      - Registers
      - Compensated by
    * - ``ticks_tx`` to each transmit MAC
-     - ``TICKS_PIPE_TICKS`` (2), then the local adder
-     - adding 3 at the port (``tick_copy``)
+     - ``TICKS_PIPE_TICKS`` (2), then a third register (``tick_copy``)
+     - adding 3 to the constants of the transmit MAC's time compares
    * - timer state to each engine
      - ``PHASE_PIPE_TICKS`` (2)
      - ``OFFICIAL_LAG`` and the converter's delay lines

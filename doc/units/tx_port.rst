@@ -52,11 +52,11 @@ The converter reads one input word and writes at most one transmit FIFO word per
 
 ``XK_HDR0`` stays at the head of the input FIFO until ``TF_DEADLINE`` is written. For ``TF_FLAGS`` the converter reads the word behind it (``XK_HDR1``) through a second read address, then writes the release and the deadline straight from ``XK_HDR0``, and then pops ``XK_HDR1`` without writing. The release and deadline therefore need no registers in the lane. The header takes five core cycles. The release and deadline words are written for every frame and are ignored for store-and-forward frames.
 
-An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or ``XK_HDR1`` inside a frame ends the open frame with ``TF_LAST_ERR``. Words outside a frame are dropped until the next ``XK_HDR0``. The data of a ``TF_LAST_ERR`` word is not defined. A 64-bit data word takes two core cycles, so the converter moves 2.5 Gb/s against the 1.25 Gb/s of the lane.
+An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or ``XK_HDR1`` inside a frame ends the open frame with ``TF_LAST_ERR``. Words outside a frame are dropped until the next ``XK_HDR0``. The MAC reads only the fields of ``TF_FLAGS`` named in the table and only the bytes that a last word counts, so the other bits of ``TF_FLAGS`` (``tsreq`` and the reserved bits), the bytes of a last word beyond its count and the whole of a ``TF_LAST_ERR`` word are not defined. The converter chooses a word's data from its state alone and leaves these bits as the half word gives them, which keeps the write conditions off the data path. A 64-bit data word takes two core cycles, so the converter moves 2.5 Gb/s against the 1.25 Gb/s of the lane.
 
-The converter inserts and removes the 802.1CB R-tag on its way from the input FIFO to the transmit FIFO (``doc/units/frer.rst``, Wiring in the switch). The lanes of ports 0 and 4 (parameter ``INSERT_RTAG``) insert it into a frame of role 1, and every lane removes it from a frame of role 2 whose ``XK_HDR1`` has ``rtag`` set. The tag sits at half word 3 of the frame, or half word 4 after an 802.1Q tag (``vlan``). An insertion writes the first four tag bytes as an extra ``TF_DATA`` word and carries the two sequence number bytes into the next word. A removal drops the half word at the tag and keeps the upper two bytes of the next one as the carry. From there on each written word is the carry and the lower two bytes of the next half word, and a frame whose last half word leaves more than four bytes ends with one more word from the carry (state ``C_TAIL``). A frame with ``err`` that is shifted ends with ``TF_LAST_ERR`` at its ``XK_LAST`` word, without the last bytes. The flags word carries ``rtag_inserted`` and ``rtag_removed``. For a scheduled frame the deadline is registered while ``XK_HDR0`` is at the head, 6 ticks later for an inserted tag and 6 earlier for a removed one, and written as ``TF_DEADLINE`` one cycle later, so the header still takes five core cycles. An inserted tag adds one core cycle to the frame, a removed one saves one and a half.
+The converter inserts and removes the 802.1CB R-tag on its way from the input FIFO to the transmit FIFO (``doc/units/frer.rst``, Wiring in the switch). The lanes of ports 0 and 4 (parameter ``INSERT_RTAG``) insert it into a frame of role 1, and every lane removes it from a frame of role 2 whose ``XK_HDR1`` has ``rtag`` set. The tag sits at half word 3 of the frame, or half word 4 after an 802.1Q tag (``vlan``). An insertion writes the first four tag bytes as an extra ``TF_DATA`` word and carries the two sequence number bytes into the next word. A removal drops the half word at the tag and keeps the upper two bytes of the next one as the carry. From there on each written word is the carry and the lower two bytes of the next half word, and a frame whose last half word leaves more than four bytes ends with one more word from the carry (state ``C_TAIL``). A frame with ``err`` that is shifted ends with ``TF_LAST_ERR`` at its ``XK_LAST`` word, without the last bytes. The sequence number is loaded into the carry register while ``XK_HDR1`` is read, because the carry is read only once the frame is shifted. The flags word carries ``rtag_inserted`` and ``rtag_removed``. ``TF_DEADLINE`` holds the deadline as received, and the MAC moves it for the tag (see Transmit MAC). An inserted tag adds one core cycle to the frame, a removed one saves one and a half.
 
-The transmit MAC takes ``rtag_inserted`` of a scheduled frame from its flags and then applies the class 3 gate close 6 ticks late: the cut test sees the gate open while either the gate at the pins or the gate 6 ticks before it is open. The class 3 gate runs through a line of its own, 6 ticks longer than the frame's gate line, so the late close needs no refill when the class changes.
+The transmit MAC takes ``rtag_inserted`` of a scheduled frame from its flags, moves its deadline 6 ticks later and applies the class 3 gate close 6 ticks late. For ``rtag_removed`` it moves the deadline 6 ticks earlier. With the late close, the cut test sees the gate open while either the gate at the pins or the gate 6 ticks before it is open. The class 3 gate runs through a line of its own, 6 ticks longer than the frame's gate line, so the late close needs no refill when the class changes.
 
 Transmit FIFO
 -------------
@@ -78,7 +78,7 @@ The count of frame ends written also crosses, as a 3-bit Gray code taken two cor
 Transmit MAC
 ------------
 
-The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. ``TF_DEADLINE`` reaches the head in the second tick after the pop of ``TF_RELEASE``. The MAC spends the tick between in ``M_DEADLINE``, which the time compares need anyway, so ``M_WAIT`` still begins three ticks after the pop of ``TF_FLAGS``. The time words are taken without a check of their code, because the converter always writes the three header words together, in consecutive core cycles, and the FIFO is only flushed whole. A test of the code in ``M_DEADLINE`` would find the head empty in every frame, since ``TF_DEADLINE`` is not there yet. With such a test added, every unit case failed. A simulation assertion checks instead that ``TF_DEADLINE`` is at the head on the first preamble tick, where it is loaded and popped. One register (``target``) holds the release while the MAC waits and is loaded with the deadline on the first preamble tick, and one subtractor forms ``target - ticks_tx``. Each test is a compare of that difference with a small constant, modulo 2^32.
+The MAC takes one frame at a time. It pops ``TF_FLAGS`` and ``TF_RELEASE`` and waits with ``TF_DEADLINE`` at the head of the FIFO, which it pops with the first preamble symbol. ``TF_DEADLINE`` reaches the head in the second tick after the pop of ``TF_RELEASE``. The MAC spends the tick between in ``M_DEADLINE``, which the time compares need anyway, so ``M_WAIT`` still begins three ticks after the pop of ``TF_FLAGS``. The time words are taken without a check of their code, because the converter always writes the three header words together, in consecutive core cycles, and the FIFO is only flushed whole. A test of the code in ``M_DEADLINE`` would find the head empty in every frame, since ``TF_DEADLINE`` is not there yet. With such a test added, every unit case failed. A simulation assertion checks instead that ``TF_DEADLINE`` is at the head on the first preamble tick, where it is loaded and popped. One register (``target``) holds the release while the MAC waits and is loaded with the deadline on the first preamble tick, and one subtractor forms ``target - copy``, where the copy is ``ticks_tx`` of three ticks before (see Local time). Each test is a compare of that difference with a small constant, modulo 2^32. A test holds on a window of 2^31 ticks that ends at its constant, so the copy's lag of 3 ticks and the 6 ticks of a moved tag are added to the constants instead of the operands, with the same result for any count.
 
 The frame then starts as follows:
 
@@ -87,9 +87,9 @@ The frame then starts as follows:
 
 A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word, one word a tick.
 
-A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers ``release - ticks_tx`` in a short form (its sign, whether bits 30 to 4 are zero, and bits 3 to 0) and tests it in the next tick. Exactly 11 means that this tick is ``release - 10``, and below 11 as a signed number means late. Both work across the wrap of the tick count.
+A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers ``release - copy`` in a short form (its sign, whether bits 30 to 4 are zero, and bits 3 to 0) and tests it in the next tick. Exactly 14 (11 on ``ticks_tx``) means that this tick is ``release - 10``, and below 14 as a signed number means late. Both work across the wrap of the tick count.
 
-While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test is met when ``deadline - ticks_tx`` is at most 4 as a signed number. The registered cut decision takes the difference of the tick before and compares it with 5, which is the same test because ``ticks_tx`` advances by one every tick. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
+While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test is met when ``deadline - ticks_tx`` is at most 4 as a signed number, which is ``deadline - copy`` at most 7 for the deadline as received. The constant is 1 after an inserted tag and 13 after a removed one, each lowered by the ticks of a start wait, and at -1 the test is the sign alone. The test is made a tick ahead, on the difference of the tick before against the constant plus 1, and registered for both the cut decision and the counted event. This is the same test because ``ticks_tx`` advances by one every tick, and the deadline, the tag and the wait are settled at least six ticks before the first byte is tested. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
 
 Cuts and stomped ends
 ~~~~~~~~~~~~~~~~~~~~~
@@ -184,11 +184,11 @@ Only the gate of the frame's class enters the delay line, and its last stage is 
 Local time
 ~~~~~~~~~~
 
-``ticks_tx`` comes from the time base at the top of the die. The MAC's time compares use a copy of it built in the port (``tick_copy``): the count passes ``TICKS_PIPE_TICKS`` (2) registers and a third register adds 3 to it. Because the time base's count is cleared by ``arst`` alone and then advances by exactly one every tick, that sum equals ``ticks_tx`` in every tick (``doc/units/time.rst``, Local time at the ports). The copy has no state of its own, so a wrong value can last at most three ticks. The stages are reset by ``arst`` through the port's own synchronizer to the counts they hold in the first tick after the reset, so the copy is exact from the first tick. ``rst_tx`` does not touch it, and steps and sets of the PTP clock do not move the count.
+``ticks_tx`` comes from the time base at the top of the die. The MAC's time compares use a copy of it built in the port (``tick_copy``): the count passes ``TICKS_PIPE_TICKS`` (2) registers and a third, so the copy is the count of three ticks before. The MAC adds the 3 to the constants of its compares (see Transmit MAC), which replaces the adder of each port. Because the time base's count is cleared by ``arst`` alone and then advances by exactly one every tick, the copy plus 3 equals ``ticks_tx`` in every tick (``doc/units/time.rst``, Local time at the ports). The copy has no state of its own, so a wrong value can last at most three ticks. The stages are reset by ``arst`` through the port's own synchronizer to the counts they hold in the first tick after the reset, so the copy is exact from the first tick. ``rst_tx`` does not touch it, and steps and sets of the PTP clock do not move the count.
 
-The copy costs 16 CCU2C and 96 flip-flops per port, and the gate registers 8 more flip-flops. Out of context at 4a27aa0 the port costs 960 (614 LUT4, 59 CCU2C, 38 DPR16X4) with 553 flip-flops, against 925 and 449 at b2c2493, and reaches 177.97 MHz on ``clk_tx`` and 113.61 MHz on ``clk_core`` (seed 1). Its worst ``clk_tx`` path is the write pointer's Gray decode into the read side, as before.
+The copy costs 96 flip-flops per port and no logic, and the gate registers 8 more flip-flops.
 
-The eight ports' copies have equal inputs, and their registers are kept so that synthesis does not merge them into one line that reaches every port. In the synthesized switch every port has its own 64 line flip-flops. A simulation assertion compares the copy with ``ticks_reference`` in every tick after ``arst``, or from three ticks after ``arst`` when the reference did not sit at zero through it. The unit testbench starts its count at 0xFFFFE000 to reach the wrap early, so its check starts three ticks late. Its ``rst_tx`` case also compares the copy with the count in every tick of the reset, and its ``arst`` case clears the testbench's count with the reset, as the time base's is cleared, so the copy is checked from the first tick after it. The planted faults F021 (the count written into the second stage) and F024 (wrong reset values of the stages) stop the unit test on this assertion. F022 and F023 on the same lines are equivalent in simulation, with the reasons in ``faults/table.csv``.
+The eight ports' copies have equal inputs, and their registers are kept so that synthesis does not merge them into one line that reaches every port. In the synthesized switch every port has its own 64 line flip-flops. A simulation assertion compares the copy plus 3 with ``ticks_reference`` in every tick after ``arst``, or from three ticks after ``arst`` when the reference did not sit at zero through it. The unit testbench starts its count at 0xFFFFE000 to reach the wrap early, so its check starts three ticks late. Its ``rst_tx`` case also compares the copy with the count in every tick of the reset, and its ``arst`` case clears the testbench's count with the reset, as the time base's is cleared, so the copy is checked from the first tick after it. The planted fault F021 (the count written into the second stage) stops the unit test on this assertion, and F024 (wrong reset values of the stages) fails its ``arst`` case. F022 and F023 on the same lines are equivalent in simulation, with the reasons in ``faults/table.csv``.
 
 Output stage and resets
 -----------------------
@@ -409,7 +409,7 @@ Two smaller forms of the wait were timed and not kept. With ``M_HOLD`` and the d
 Not built
 ---------
 
-- Egress timestamps. ``tsreq`` is written as 0 and not acted on.
+- Egress timestamps. ``tsreq`` is not written and not acted on.
 
 Limits
 ------
@@ -419,7 +419,84 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
-- The cost is 960 against a budget of 950 at 4a27aa0 (925 before the tick copy, see Discard rate and Local time). The tick copy's adder is the excess. One adder in the time unit that broadcasts the count three ticks ahead would leave each port a plain delay line and bring the port back to about 928, which has not been built.
+- The cost is 1,103 logic cells against a budget of 950 (see Area). The lane's input FIFO alone takes 204 in LUT RAM and about 100 LUT4 for its read, and the counters and the transmit FIFO, whose modules the receive port uses as well, take about 230.
 - The tick at which the last word of a dropped or cut frame that is still arriving reaches the head of the FIFO is bounded only by its arrival at the receive pins and by the release schedule, about 115 ticks apart. The testbench accepts either fate of a scheduled frame whose start decision falls between the two. The upper bound also assumes that the frame reached the egress lane within its budget, which an earlier cut-through frame to the same port, still arriving, can prevent.
 - The start wait covers a run of back-to-back frames of one ingress port from a receive clock 100 ppm fast for up to 10,000 ticks (budgets note, Latency variation). The fabric books a scheduled frame's end from its release, so a store-and-forward frame behind a frame that waited can start up to two ticks after its booking. The 8 ticks of the guard band before a close cover this, and no test brings the two together.
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.
+
+Area
+~~~~
+
+The port was cut down for area against commit 243a913 without a change at its ports in any cycle. The cost here counts LUT4 + 2 x CCU2C + 4 per carry chain + 6 x TRELLIS_DPR16X4, the logic cells that the packer blocks, and comes from ``make $(BUILD)/ooc/tx_port/done`` (flat synthesis as ``flow/synth.tcl`` runs it, then nextpnr-ecp5 out of context, grade 8, ``--placer static``, ``clk_core`` at 104.2 MHz and ``clk_tx`` at 166.7 MHz). The synthesis is the same on every seed. Seeds 3 and 4 before are the figures of e19cba3 under Start wait, whose port is the same RTL, and seeds 1 and 2 were run again with the same result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (243a913)
+     - After (269951b)
+   * - LUT4, CCU2C, carry chains, DPR16X4
+     - 873, 75, 8, 38
+     - 775, 40, 5, 38
+   * - Cost
+     - 1,283
+     - 1,103
+   * - TRELLIS_FF
+     - 720
+     - 671
+   * - DP16KD
+     - 1
+     - 1
+   * - ``clk_core``, seeds 1 to 4
+     - 103.06, 110.39, 106.60, 108.28 MHz
+     - 114.53, 111.91, 112.46, 109.23 MHz
+   * - ``clk_tx``, seeds 1 to 4
+     - 184.95, 177.56, 186.50, 176.74 MHz
+     - 178.73, 188.61, 188.96, 178.73 MHz
+   * - ``tests/unit/tx_port/run.sh``
+     - 20 of 20
+     - 20 of 20
+   * - short top-level list (``tests/cases/ci.list``)
+     -
+     - 24 of 25, ``mc_loaded_three`` the listed miss
+   * - ``line_rate``, ``g2w_latency``, ``g2w_close``, ``rtag_guard``, ``cb_path_loss``, ``ppm_fast_sched``, ``sched_phase``, full length
+     -
+     - 7 of 7
+
+The changes:
+
+- The tick copy has no adder. Its third register holds the count of three ticks before, and the MAC adds the 3 to the constants of its compares (-16 CCU2C).
+- The lane writes ``TF_DEADLINE`` as received and the MAC moves the deadline of a tagged frame by 6 ticks in its cut test, so the lane's deadline register and adder are gone (-16 CCU2C, -32 flip-flops). The cut test of the next tick is a table of the tag flags, the wait and the low bits of the difference, and it is registered as the cut test of the following tick.
+- The header steps of the converter are 0, 2 and 3, so ``TF_RELEASE`` and ``TF_DEADLINE`` come from the same half-word choice as the data. The word's data is chosen by state alone, and bits that the MAC never reads are left as the half word gives them.
+- The R-tag sequence number waits in the carry register from the header on (-16 flip-flops).
+- The input FIFO's count is a ripple counter, and the converter's state is binary.
+
+The parts, synthesized with their hierarchy kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Before
+     - After
+   * - egress lane (``tx_lane``)
+     - 678 (428 LUT4, 19 CCU2C)
+     - 522 (318 LUT4)
+   * - transmit MAC (``tx_mac``)
+     - 234 (198 LUT4, 16 CCU2C)
+     - 238 (202 LUT4, 16 CCU2C)
+   * - tick copy (``tick_copy``)
+     - 37 (16 CCU2C)
+     - 0
+   * - output stage (``tx_out``)
+     - 111
+     - 111
+   * - frame-end crossing and glue (``tx_port``)
+     - 14
+     - 14
+
+A lockstep testbench ran the port of 243a913 beside this one on random traffic (frames with both R-tag roles, malformed headers, ``err`` ends, random releases, deadlines and gates, register reads and resets of every domain) and compared every output in every cycle of both clocks. It found no difference in 2,000,000 ``clk_tx`` cycles on each of three seeds with port 0, and in 400,000 on each of three seeds with port 2 (``runs/2026-12-24-area-tx-port.md``).
+
+The worst ``clk_core`` path still runs from the converter's state through the input FIFO's read address into the transmit FIFO word, now with 6.36 ns of routing on seed 1 against 7.33 ns.
+
+The reduction is 14%, short of the 20% aimed at. What is left is mostly fixed. The input FIFO of 32 words of 68 bits takes 204 cells in LUT RAM, and each bit of the half word is a choice of four RAM outputs (3 LUT4). The CRC byte step takes about 46 LUT4. The counters, the transmit FIFO and the event crossings, which the receive port uses as well, take about 230 and were not changed.
