@@ -38,14 +38,10 @@ module fabric_xbar
   localparam logic [3:0] HOLD_RELEASE = 4'd14;
   localparam logic [3:0] HOLD_RESET   = 4'd4;
 
-  typedef enum logic [1:0] {FREE, GRANTED, BOUND} lane_state_t;
-
   // The head of a word steers the lane, the body is only carried.
   typedef struct packed {
     logic       lane;                        // the word may be taken by this lane
-    logic       first;                       // kind is XK_HDR0
-    logic       last;                        // kind is XK_LAST
-    logic       kind_high;                   // kind[1], which with the flags gives kind
+    logic [1:0] kind;
   } head_t;
 
   typedef struct packed {
@@ -91,6 +87,13 @@ module fabric_xbar
     body_t first;
     first = pass ? {$bits(body_t){low}} : (low ? d1 : d0);
     return high ? (first & d3) | (~first & d2) : first;
+  endfunction
+
+  // The word count is written as toggles, so that it maps to LUT4s. As an
+  // add it would take a carry chain, which costs more cells. A bit toggles
+  // when every bit below it is set.
+  function automatic logic [8:0] count_up(logic [8:0] value);
+    for (int b = 0; b < 9; b++) count_up[b] = value[b] != &(value | ~9'((1 << b) - 1));
   endfunction
 
   // SIDE STAGES
@@ -146,8 +149,7 @@ module fabric_xbar
 
       always_comb
         for (int s = FIRST; s <= LAST; s++)
-          heads[s] = '{lane: word[s].valid && word[s].mask[e], first: word[s].kind == XK_HDR0,
-                       last: word[s].kind == XK_LAST, kind_high: word[s].kind[1]};
+          heads[s] = '{lane: word[s].valid && word[s].mask[e], kind: word[s].kind};
 
       head_t head;
       body_t chained;
@@ -165,8 +167,10 @@ module fabric_xbar
                                body[4], body[5], body[6], body[7]);
       end
 
+      // The head resets to XK_HDR1, the kind that xout shows with valid low
+      // after a reset.
       always_ff @(posedge clk or posedge rst)
-        if (rst) head_q[e] <= '0;
+        if (rst) head_q[e] <= '{lane: 1'b0, kind: XK_HDR1};
         else     head_q[e] <= head;
 
       always_ff @(posedge clk) body_q[e] <= chained;
@@ -183,7 +187,7 @@ module fabric_xbar
 
   // LANES
   for (genvar e = 0; e < 9; e++) begin : g_lane
-    lane_state_t state;
+    logic        bound;                      // granted lanes have neither lane_free nor bound
     select_t     select;                     // registered at the bind
     logic [3:0]  hold;
     logic        sched;
@@ -198,15 +202,15 @@ module fabric_xbar
 
     always_comb begin
       head    = select.upper ? side_head[1][e] : side_head[0][e];
-      take    = head.lane && (state == BOUND || (state == GRANTED && head.first));
-      leaving = take && state == BOUND && head.last;
+      take    = head.lane && (bound || (!lane_free[e] && head.kind == XK_HDR0));
+      leaving = head.lane && bound && head.kind == XK_LAST;
     end
 
-    // lane_free and lane_settled are kept in flip-flops of their own, as
-    // state == FREE and hold == 0, because the choice uses them first.
+    // lane_settled is kept in a flip-flop of its own, as hold == 0, because
+    // the choice uses it first.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        state           <= FREE;
+        bound           <= 1'b0;
         select          <= '0;
         sched           <= 1'b0;
         hold            <= HOLD_RESET;
@@ -214,18 +218,18 @@ module fabric_xbar
         lane_settled[e] <= 1'b0;
       end else begin
         if (bind_valid[e]) begin
-          state  <= GRANTED;
           select <= select_code(bind_source[e]);
           sched  <= bind_sched[e];
-        end else if (take && head.first)
-          state <= BOUND;
-        else if (leaving)
-          state <= FREE;
+        end
 
-        if (bind_valid[e])
+        if (bind_valid[e]) begin
           lane_free[e] <= 1'b0;
-        else if (leaving)
+          bound        <= 1'b0;
+        end else if (leaving) begin
           lane_free[e] <= 1'b1;
+          bound        <= 1'b0;
+        end else if (take && head.kind == XK_HDR0)
+          bound <= 1'b1;
 
         if (bind_valid[e] && !bind_sched[e])
           hold <= HOLD_GRANT;
@@ -240,7 +244,7 @@ module fabric_xbar
     // LANE REGISTERS
     always_ff @(posedge clk) begin
       upper_mid <= select.upper;
-      kind_mid  <= {head.kind_high, head.last || (!head.first && !head.kind_high)};
+      kind_mid  <= head.kind;
     end
 
     always_ff @(posedge clk or posedge rst)
@@ -285,7 +289,7 @@ module fabric_xbar
           release_tick <= joined.data[RELEASE_W-1:0];
           words        <= '0;
         end else if (valid_mid && kind_mid == XK_DATA && !words[8])
-          words <= words + 9'd1;
+          words <= count_up(words);
 
         if (valid_mid && kind_mid == XK_HDR1)
           tag <= TAG && hdr1.cb_role == ROLE_REPLICATE;
