@@ -50,10 +50,10 @@ module fabric_counters
 
   logic [COUNT-1:0]      events, turn;       // turn: one-hot copy of slot
   logic [COUNT-1:0]      turn_next;          // turn of the next slot
+  logic [COUNT-1:0]      clear;              // turn_next, or all set in the first cycle
   logic [COUNT-1:0][4:0] pending;
   logic [4:0]            slot, slot_next;
   logic                  first_round;        // the RAM holds no value yet
-  logic                  clearing;           // pre-counters cleared through reset
 
   assign events    = {refusals, sf_inc, sched_inc};
   assign turn_next = {turn[COUNT-2:0], turn[COUNT-1]};
@@ -62,26 +62,27 @@ module fabric_counters
     if (rst) begin
       slot        <= '0;
       turn        <= COUNT'(1);
+      clear       <= '1;
       first_round <= 1'b1;
-      clearing    <= 1'b1;
     end else begin
-      slot     <= slot_next;
-      turn     <= {turn[COUNT-2:0], turn[COUNT-1]};
-      clearing <= 1'b0;
+      slot  <= slot_next;
+      turn  <= turn_next;
+      clear <= {turn_next[COUNT-2:0], turn_next[COUNT-1]};
       if (turn[COUNT-1]) first_round <= 1'b0;
     end
 
   // A pre-counter is taken a cycle before its flush, and the event of that
-  // cycle starts the next count. No event comes while clearing is set,
-  // because every source of one is reset with rst_core.
+  // cycle starts the next count. The clear is a register of its own, so that
+  // it drives the flip-flops' reset without a LUT. No event comes while it is
+  // all set, because every source of one is reset with rst_core.
   always_ff @(posedge clk)
     for (int k = 0; k < COUNT; k++) begin
-      if (turn_next[k] || clearing)
+      if (clear[k])
         pending[k][4:1] <= '0;
       else if (events[k])
         pending[k][4:1] <= pending[k][3:0];
 
-      if (turn_next[k] || clearing)
+      if (clear[k])
         pending[k][0] <= events[k];
       else if (events[k])
         pending[k][0] <= shift_up(pending[k])[0];
@@ -95,7 +96,16 @@ module fabric_counters
   logic [31:0] stored, sum;
   logic [4:0]  taken, add;
 
-  assign slot_next = turn[COUNT-1] ? '0 : slot + 5'd1;
+  // The slot steps in LUT4s, which cost less than a short carry chain.
+  function automatic logic [4:0] count_up(logic [4:0] value);
+    logic carry = 1'b1;
+    for (int b = 0; b < 5; b++) begin
+      count_up[b] = value[b] ^ carry;
+      carry       = carry && value[b];
+    end
+  endfunction
+
+  assign slot_next = turn[COUNT-1] ? '0 : count_up(slot);
 
   always_comb
     for (int b = 0; b < 5; b++) begin
@@ -136,7 +146,7 @@ module fabric_counters
         reg_rdata <= '0;
       end else if (reg_req) begin
         waiting <= 1'b1;
-        want    <= 5'({index[1:0], 3'b000} + 5'(index[1:0]) + 5'(port));
+        want    <= 5'(port) + {index[1:0], 1'b0, index[1:0]};  // 9 x register + port
       end else if (waiting && slot == want) begin
         waiting   <= 1'b0;
         reg_ack   <= 1'b1;
