@@ -206,8 +206,9 @@ module fabric_xbar
       leaving = head.lane && bound && head.kind == XK_LAST;
     end
 
-    // lane_settled is kept in a flip-flop of its own, as hold == 0, because
-    // the choice uses it first.
+    // lane_settled is kept in a flip-flop of its own, because the choice uses
+    // it first. It stays set from the last step of the hold to the next load,
+    // so the hold need not stop at zero.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         bound           <= 1'b0;
@@ -235,10 +236,11 @@ module fabric_xbar
           hold <= HOLD_GRANT;
         else if (leaving && sched)
           hold <= HOLD_RELEASE;
-        else if (hold != 4'd0)
+        else
           hold <= hold - 4'd1;
 
-        lane_settled[e] <= !(bind_valid[e] && !bind_sched[e]) && !(leaving && sched) && hold <= 4'd1;
+        lane_settled[e] <= !(bind_valid[e] && !bind_sched[e]) && !(leaving && sched)
+                           && (lane_settled[e] || hold == 4'd1);
       end
 
     // LANE REGISTERS
