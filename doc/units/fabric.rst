@@ -62,13 +62,13 @@ The crossbar has a register stage on each side of the die. Ports 0 to 3 are on t
 
 The body takes one more plain register (``body``) between the input register and its select, so that it meets the head at the output register. The side registers are the only crossbar registers whose outputs cross the die, to the lanes' state and to the join in front of the output register.
 
-The latency is 4 cycles for every source and lane, so the crossbar adds no variation. A lane splits the word into a head (its own lane bit, flags for ``XK_HDR0`` and ``XK_LAST`` and the high bit of ``kind``) and a body (``bytes``, ``err`` and ``data``, 68 bits). The head flags are decoded after the input register, in the same cycle as the side's head select.
+The latency is 4 cycles for every source and lane, so the crossbar adds no variation. A lane splits the word into a head (its own lane bit and ``kind``) and a body (``bytes``, ``err`` and ``data``, 68 bits). ``kind`` is decoded at the lane, in front of its state. The side head registers reset to ``XK_HDR1``, so ``xout[e].kind`` is ``XK_HDR1``, with ``valid`` low, in the two cycles after a reset.
 
 The body is selected by two chains over sources 0 to 3 and 4 to 7, each of two 4-input stages, and a join that takes source 8. A chain that is not selected passes a bit of the lane's select code on to its next stage, so every stage is one LUT4 and a body bit costs 5 LUT4s. The chains end in the side registers and the join sits in front of the output register, with source 8 delayed by one register that all lanes share (``g_side[1].g_host.late``). Given the whole select in one cycle, the mapper rebuilds it with 6 or 7 LUT4s a bit. Each stage also has its own code bit, because two stages that share one make a plain 4:1 multiplexer, which the mapper builds from 3 LUT4s. The head is selected within each side before the side register, and the lane takes the head of its side in front of its state.
 
 Each side keeps a copy of every lane's select code, loaded from the lane's register one cycle after the bind. That is safe because a frame's first word reaches the input registers at least 7 cycles after its bind: the buffer registers the start, takes it a cycle later and needs four more registers to ``xout``.
 
-No code bit is read on both sides. The left side reads ``a_low``, ``a_pass`` and ``a_high``, and the right side reads ``b_low``, ``b_pass``, ``b_high`` and ``host``, which is set for source 8 only. Two copies of a bit that both sides read have equal inputs, and synthesis merges them into one flip-flop that drives both halves of the die. That happened to ``a_low`` while the right side took the host on it (design review row 33). The code has eight bits since 43de155. Out of context the fabric gains 18 flip-flops and loses one LUT4 (10,243 and 9,343 against 10,225 and 9,344 at 6cb5e2b). On seed 1 it reaches 129.55 MHz on ``clk_core`` against 104.2 (90881bc). In the whole chip ``xin[8]`` is tied off, so ``host`` and its copies are removed and the flip-flop count is unchanged. ``scripts/xbar_netlist.py`` checks a synthesized netlist for this and is run by hand, because ``make ci`` runs no netlist check:
+No code bit is read on both sides. The left side reads ``a_low``, ``a_pass`` and ``a_high``, and the right side reads ``b_low``, ``b_pass``, ``b_high`` and ``host``, which is set for source 8 only. Two copies of a bit that both sides read have equal inputs, and synthesis merges them into one flip-flop that drives both halves of the die. That happened to ``a_low`` while the right side took the host on it (design review row 33). The code has eight bits since 43de155. Out of context the fabric gains 18 flip-flops and loses one LUT4 (10,243 and 9,343 against 10,225 and 9,344 at 6cb5e2b). On seed 1 it reaches 129.55 MHz on ``clk_core`` against 104.2 (90881bc). ``scripts/xbar_netlist.py`` checks a synthesized netlist for this and is run by hand, because ``make ci`` runs no netlist check:
 
 .. code-block:: text
 
@@ -77,9 +77,9 @@ No code bit is read on both sides. The left side reads ``a_low``, ``a_pass`` and
 
 It finds each copy as a flip-flop loaded from a lane's select register whose loads reach, through logic only, the head or body select of a side (``g_side[k].g_pick[e]``). It fails when a lane has no copy on a side, when one flip-flop reaches both sides or another lane, or when any cell is loaded from the copies of both sides.
 
-Each lane has three states. A start moves it from free to granted and records the select code of the source. The source's next ``XK_HDR0`` with the lane's mask bit binds it. Every later word of that source with the lane's bit set is passed up to and including ``XK_LAST``, which frees the lane. All other words leave the lane with ``valid`` low. ``xout[e].mask`` carries only bit e, because the lane has no use for the other copies' bits. ``lane_ready_in`` comes back through two registers, the input register of the lane's side and one near the centre, to ``lane_ready_out``.
+Each lane has three states (free, granted and bound), held in ``lane_free`` and ``bound``. A granted lane has neither set. A start moves the lane from free to granted and records the select code of the source. The source's next ``XK_HDR0`` with the lane's mask bit binds it. Every later word of that source with the lane's bit set is passed up to and including ``XK_LAST``, which frees the lane. All other words leave the lane with ``valid`` low. ``xout[e].mask`` carries only bit e, because the lane has no use for the other copies' bits. ``lane_ready_in`` comes back through two registers, the input register of the lane's side and one near the centre, to ``lane_ready_out``.
 
-A lane bound to a scheduled frame keeps the release from ``XK_HDR0`` and counts the ``XK_DATA`` words, because a cut-through frame does not know its length at its start. At ``XK_LAST`` it copies the release, the count and the ``bytes`` of ``XK_LAST`` into registers that only the next ``XK_LAST`` changes, and reports the end for one cycle. The next frame's ``XK_HDR0`` therefore cannot alter an end before it is booked, whatever the depth of the buffer's read pipeline.
+A lane bound to a scheduled frame keeps the release from ``XK_HDR0`` and counts the ``XK_DATA`` words, because a cut-through frame does not know its length at its start. The count stops at 256. It is built from LUT4s, which saves 36 logic cells over the eight lanes against a carry chain. At ``XK_LAST`` it copies the release, the count and the ``bytes`` of ``XK_LAST`` into registers that only the next ``XK_LAST`` changes, and reports the end for one cycle. The next frame's ``XK_HDR0`` therefore cannot alter an end before it is booked, whatever the depth of the buffer's read pipeline.
 
 Reader starts
 -------------
@@ -291,7 +291,7 @@ The loop is 8 + B edges. The fabric's share is 6 (2 on the return path and 4 for
 Registers
 ---------
 
-Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). Port 8 is the host lane. The counters are 32 bits, read-only and wrap. Writes and reads of other registers are acknowledged in the next cycle, writes are dropped and other registers read as 0. The 27 counters are kept in one distributed RAM at 9 x register + p and are flushed in turn from 5-bit pre-counters, one a cycle. A pre-counter is a shift register with XNOR feedback, which steps through 31 states from zero, and its state is turned into a count after the flush select. A pre-counter sees at most 27 events between flushes. A read waits for the flush of its counter, so it is acknowledged 2 to 28 cycles after ``reg_req``.
+Port unit 4 of port p (``reg_addr[15:12]`` = p, ``reg_addr[7:0]`` = register). Port 8 is the host lane. The counters are 32 bits, read-only and wrap. Writes and reads of other registers are acknowledged in the next cycle, writes are dropped and other registers read as 0. The 27 counters are kept in one distributed RAM at 9 x register + p and are flushed in turn from 5-bit pre-counters, one a cycle. A pre-counter is a shift register with XNOR feedback, which steps through 31 states from zero, and its state is turned into a count after the flush select. A pre-counter sees at most 27 events between flushes. The pre-counters are cleared from a register of their own (``clear``), which holds the turn of the next cycle and is all set from reset to the first cycle after it, so the clear needs no LUT. A read waits for the flush of its counter, so it is acknowledged 2 to 28 cycles after ``reg_req``.
 
 .. list-table::
    :header-rows: 1
@@ -999,6 +999,91 @@ Out of context, with the flow described under Results and seeds 1 to 3, before (
 At a510374, with the 64-cycle restart, the fabric reaches 126.77 MHz on seed 1 at a cost of 10,564, and its worst path is again the guard band's T2, from ``len60_t2`` (7.89 ns). Every run meets its out-of-context constraint, a third above its clock, but the buffer on seed 2 (105.67 MHz) and the transmit port on seed 3 (107.84 and 167.11 MHz) leave less than 4%. The fabric gains 2,591 flip-flops (the input registers of the lane words, the gate snapshot, the heads and the picked lengths, and the body delay of the crossbar) and loses 182 LUT4s, since max(n, 60) left the nine arbiters. Its worst paths after the change are the guard band's T2 (seed 1, 7.92 ns, from ``backlog_t2`` through the sum and the horizon borrow), which is also the worst kind before it. The ingress buffer's worst path on seed 2 runs from the read address select into a store row's address (7.63 ns of routing in 9.46 ns), and the transmit port's from the converter's state into the lane counts or the FIFO room, both paths that the change did not touch. The spread between seeds of one netlist is as large as the change between netlists. None of the crossings that the registers at both ends create is timed here, because they begin or end at a port of the unit. Hold was not checked.
 
 The start and done handshakes keep their rules. A start reaches the buffer's start register a cycle later, and a reader count in the fabric is taken at the fabric's own start, so it still never counts a reader as free before the buffer has freed it. ``ct_done`` and ``sf_done`` were already registered at both ends. After a scheduled start the fabric holds the port's next request for 5 cycles (``CT_HOLD``), and the buffer's ``ct_head_valid`` for the next frame now reaches ``ct_valid_a`` 4 cycles after ``start_valid``, one cycle inside the hold, where it had two.
+
+Crossbar and counter area
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured ``fabric_xbar`` and ``fabric_counters`` inside ``fabric`` with the hierarchy kept, using the commands of ``flow/synth.tcl`` without ``flatten`` and with ``-noflatten`` on every ``synth_ecp5`` call, then ``stat``. Logic cells count a LUT4 as 1, a CCU2C as 2, each carry chain as 4 more for the two cells that nextpnr adds at its ends, and a DPR16X4 as 6. The ``fabric`` rows are the whole unit out of context (``make <build>/ooc/fabric/done``), flattened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Commit
+     - LUT4
+     - CCU2C
+     - Chains
+     - DPR16X4
+     - FF
+     - Logic cells
+   * - ``fabric_xbar``
+     - 243a913
+     - 3,686
+     - 40
+     - 8
+     - 0
+     - 4,105
+     - 3,798
+   * - ``fabric_xbar``
+     - 2ab246a
+     - 3,645
+     - 0
+     - 0
+     - 0
+     - 4,078
+     - 3,645
+   * - ``fabric_counters``
+     - 243a913
+     - 318
+     - 25
+     - 4
+     - 16
+     - 245
+     - 480
+   * - ``fabric_counters``
+     - 2ab246a
+     - 293
+     - 22
+     - 3
+     - 16
+     - 270
+     - 445
+   * - ``fabric``, flattened
+     - 243a913
+     - 9,862
+     - 631
+     - 78
+     - 16
+     - 10,700
+     - 11,532
+   * - ``fabric``, flattened
+     - 2ab246a
+     - 9,785
+     - 588
+     - 69
+     - 16
+     - 10,698
+     - 11,333
+
+The packer counts 11,550 ``TRELLIS_COMB`` at 243a913 and 11,351 at 2ab246a. Out of context the unit reaches 128.55 and 130.86 MHz on seeds 1 and 2 at 243a913, and 123.98 and 122.64 MHz at 2ab246a, against 104.2 MHz. The worst path of every run is the guard band's T2 of an arbiter, from ``len60_t2``, with 2.73 to 2.75 ns of logic, and the lower figures come from its routing (5.34 and 5.43 ns against 5.05 and 4.89 ns). Hold was not checked.
+
+The crossbar body sets a floor. A LUT4 that selects can pass on at most two of its data inputs, because one input at least carries select information and one select bit cannot choose among three. A 9-to-1 select therefore takes at least five LUT4s, which is what the chains and the join use, so the 612 body bits take at least 3,060 of the crossbar's LUT4s. With the body held at zero the crossbar maps to 619 LUT4s at fa48a98, of which the lanes' heads, state and hold take 502 and the scheduled ends 117.
+
+These changes were kept. The figures are from each module synthesized alone:
+
+- The head carries ``kind`` in place of the flags for ``XK_HDR0``, ``XK_LAST`` and the high bit, and the lane decodes it in front of its state (3,678 to 3,597 LUT4s, 18 flip-flops fewer).
+- The lane state is ``lane_free`` and ``bound``, so ``lane_free`` is no longer a copy of the state (17 LUT4s and 9 flip-flops fewer).
+- The scheduled word count is built from LUT4s (40 CCU2C in 8 chains out and 76 LUT4s in, 36 logic cells fewer).
+- ``lane_settled`` holds itself once set, so the hold runs on below zero without a test (13 LUT4s fewer).
+- The pre-counters are cleared from the ``clear`` register (315 to 288 LUT4s, 25 flip-flops more). The slot steps in LUT4s and the slot of a read takes one add (8 LUT4s, 3 CCU2C and a chain fewer).
+
+These forms were tried and dropped:
+
+- The head selected with the chained form of the body, whole (3,720 LUT4s) or for the flags only (3,725). The plain select of the head absorbs the kind decode and the AND of the lane bit with ``valid``.
+- The kind alone in the chained form (about 15 LUT4s fewer). Its side stage gives the passed code bit as the kind until the side's copy of a new select code is loaded, so a word in the cycle after a bind could bind the lane. The buffer never sends one that early, but the outputs would no longer match in every cycle.
+- The slot of a read as a table of register and port (46 LUT4s more for 3 CCU2C fewer), and the slot kept as a register number and a port count (10 logic cells more).
+
+Every kept change leaves the outputs of both modules as they were in every cycle. A lockstep testbench, which is not part of the repository, ran each module beside its copy at 243a913 for 200,000 cycles on seeds 1 to 3 and compared every output before and after every edge. Its stimulus has random words and frames with masks and kinds of any value, binds of any source at any time, select codes of several sources now and then, and resets asserted between edges. The crossbar runs took about 275,000 words and 3,600 scheduled ends a seed, 8 to 15 of them of 256 words or more, and the counter runs answered about 14,200 register reads a seed. No output differed. The same testbench stopped copies with a word count that loses a carry at bit 7, a ``lane_settled`` that does not hold itself, a ``clear`` register one slot early, and the kind change with head registers that reset to 0.
 
 Store-and-forward multicast
 ---------------------------
