@@ -124,7 +124,7 @@ The time base sits at the top of the die, and the ports sit on its left (0 to 3)
 
 The local tick count is the broadcast delayed by two registers plus three, formed in a third register at the port. We chose this over a local counter that is checked against the broadcast and reloaded, because ``ticks_tx`` never jumps. It is cleared by ``arst`` alone and then advances by exactly one every tick, through ``rst_tx``, steps and sets. A delayed copy plus its delay is then equal to the count in every tick, with no state of its own. It cannot drift, needs no compare or reload path, and a wrong value (after an ``arst`` whose release reached the port a tick apart from the time base, for example) flushes out within three ticks. The stages reset with ``arst`` to the counts they hold in the first tick after it, so the copy is exact from the first tick. A checked counter would add a 32-bit compare and a reload multiplexer in front of its own carry chain and would still need the pipelined broadcast.
 
-Every engine follows its own copy of the timer state (``engine_site``). The copy is two registers of the inverted phase a tick ahead for its side of the die, the wrap, run, open, resync, next-valid and swap-clear flags, the bank in force, the next bank, the list time, ``switch_ns`` with its flag and ``switch_past_end``. Every field takes the same two registers, so the engine sees the timer exactly as it was two ticks before, and every gate, view and bank change moves two ticks later with it. The engine's ``switch_reached`` compare is made from its own copy instead of once for all ports. The eight lines have equal inputs, so their stages are kept, or synthesis would merge them into one line that reaches every port. In the synthesized ``engine_site`` every stage is present.
+Every engine follows its own copy of the timer state (``engine_site``). The copy is two registers of the inverted phase a tick ahead for its side of the die, the wrap, run, open, resync, next-valid and swap-clear flags, the bank in force, the next bank, the list time, ``switch_ns`` with its flag and ``switch_past_end``. Every field takes the same two registers, so the engine sees the timer exactly as it was two ticks before, and every gate, view and bank change moves two ticks later with it. The ``switch_reached`` flag (the phase a tick ahead at or past ``switch_ns``) is compared once for each side of the die in ``gate_engine``, from that side's phase copy, and registered there a tick before the first stage of the copy. It then takes two registers of its own at the site, so the engine sees the flag of the same tick as when each site made the compare itself, for 24 logic cells less per site. The eight lines have equal inputs, so their stages are kept, or synthesis would merge them into one line that reaches every port. In the synthesized ``engine_site`` every stage is present.
 
 Resets, steps and sets act on the copies as follows:
 
@@ -242,7 +242,7 @@ Gate engine
 
 Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The address is ``{bank, entry}``. Port A is the cycle table slave on ``clk_core``, and port B is the engine's read port on ``clk_tx``. The block RAM has no output register in this mapping and its clock-to-output delay is over 4 ns, so the word read on port B is registered once more in the fabric, next to the block RAM.
 
-The cycle table slave sits in the shared part of the gate engine, near the time base, while each table sits at its port. Port A's address, data, select and write enable are therefore registered at the site, and so is its read word before it crosses the die. The slave ORs the eight read words and registers the result before the merge of a half-word write. A read is acknowledged 6 cycles after its request and a write with its write enable, which reaches the table two cycles after the acknowledge. A request that follows the acknowledge reaches a table at least two cycles later, so it always sees the write. In the placement estimate of 94f1e63 the unregistered path from the table outputs through the OR took 19 ns, 1.5 clock periods (``runs/2026-12-23-relays-and-site-registers.md``).
+The cycle table slave sits in the shared part of the gate engine, near the time base, while each table sits at its port. Port A's address, data, select and write enable are therefore registered at the site, and so is its read word before it crosses the die. The site registers the select a second time, and its read word register is cleared while that copy is low, so the word of a table that was not addressed reads 0. The clear is the flip-flop's own synchronous reset and costs no LUT. The slave ORs the eight read words and registers the result before the merge of a half-word write. A read is acknowledged 6 cycles after its request and a write with its write enable, which reaches the table two cycles after the acknowledge. A request that follows the acknowledge reaches a table at least two cycles later, so it always sees the write. In the placement estimate of 94f1e63 the unregistered path from the table outputs through the OR took 19 ns, 1.5 clock periods (``runs/2026-12-23-relays-and-site-registers.md``).
 
 The engine keeps a window of up to six segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slots 4 and 5 keep the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
@@ -312,7 +312,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 35 bits with the finish read from its look-ahead copy of the ring and the ``long_run`` flag (Whole-cycle runs). The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each site takes the converter's sweep through two registers of its own, and the second adds 3, so the site's ``port_sweep`` is the converter's sweep plus one in every tick. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. The first registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` of 0c3c876 each site still has its own five. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule, and for a view with ``long_run`` set, an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 35 bits with the finish read from its look-ahead copy of the ring and the ``long_run`` flag (Whole-cycle runs). The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. The converter keeps its sweep plus 3 in a register of its own (``sweep_ahead``), and each site takes it through two registers, so the site's ``port_sweep`` is the converter's sweep plus one in every tick without an adder at the site. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. Both registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` every site still has its own ten flip-flops, as it has its own two of ``switch_reached``. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule, and for a view with ``long_run`` set, an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 

@@ -12,7 +12,8 @@ module engine_site
   input  logic         rst_core,
 
   input  timer_copy_t  timer,                // the timer's state of this tick
-  input  logic [4:0]   sweep,                // the converter's {port, class} of this tick
+  input  logic         switch_early,         // phase_early_n of the tick before at or past switch_ns
+  input  logic [4:0]   sweep_ahead,          // the converter's {port, class} of this tick plus 3
   output logic [3:0]   gate,
   output look_view_t   view,                 // zero unless this port was read
 
@@ -58,36 +59,35 @@ module engine_site
 `endif
 
   // SWITCH POINT REACHED
-  // The phase a tick ahead is at or past switch_ns, registered so that it is in
-  // step with the engine's own phase register. switch_ns has 19 bits, so the
-  // high phase bits only need a zero test.
-  logic        switch_reached;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] switch_sum;                   // only the carry is used
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The gate engine compares the phase with switch_ns once for each side of the
+  // die, a tick ahead of the timer copy, so the flag takes the same two stages.
+  logic [PHASE_PIPE_TICKS-1:0] switch_line;
+  logic                        switch_reached;
 
-  assign switch_sum = {1'b0, seen.data.phase_early_n[18:0]} + {1'b0, seen.data.switch_ns};
+  (* keep *)
+  always_ff @(posedge clk_tx) begin
+    switch_line[0] <= switch_early;
+    for (int i = 1; i < PHASE_PIPE_TICKS; i++) switch_line[i] <= switch_line[i-1];
+  end
 
-  always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) switch_reached <= 1'b0;
-    else switch_reached <= !(&seen.data.phase_early_n[31:19]) || !switch_sum[19];
+  assign switch_reached = switch_line[PHASE_PIPE_TICKS-1];
 
   // LOOK-AHEAD SWEEP
-  // The converter's sweep comes over in two registers, and the second adds 3 so
-  // that port_sweep is the converter's sweep plus one in every tick. Both reset
-  // to the values they hold in the first tick after xrst_tx, and a site whose
-  // release lands late is back in step two ticks after it.
-  logic [4:0] sweep_copy;                    // converter's sweep of the tick before
+  // The converter's sweep plus 3 comes over in two registers, so that port_sweep
+  // is the converter's sweep plus one in every tick. Both reset to the values
+  // they hold in the first tick after xrst_tx, and a site whose release lands
+  // late is back in step two ticks after it.
+  logic [4:0] sweep_copy;                    // converter's sweep of the tick before, plus 3
   logic [4:0] port_sweep;                    // {port, class} read in the next tick
 
   (* keep *)
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
-      sweep_copy <= 5'd31;
+      sweep_copy <= 5'd2;
       port_sweep <= 5'd1;
     end else begin
-      sweep_copy <= sweep;
-      port_sweep <= sweep_copy + 5'd3;
+      sweep_copy <= sweep_ahead;
+      port_sweep <= sweep_copy;
     end
 
 `ifndef SYNTHESIS
@@ -103,8 +103,11 @@ module engine_site
   // The table slave sits with the time base, across the die from most sites,
   // so the request and the read word are registered here, a cycle each way.
   // The registers of the eight sites differ only in select and enable, and
-  // are kept so that synthesis shares none of them.
-  logic        table_select, table_we;
+  // are kept so that synthesis shares none of them. The read word of a table
+  // that was not addressed is cleared in the site register, where the clear
+  // is the flip-flop's own synchronous reset, so the slave combines the eight
+  // words in an OR.
+  logic        table_select, table_we, read_select;
   logic [8:0]  table_addr;
   logic [35:0] table_wdata, table_rdata;
 
@@ -122,11 +125,12 @@ module engine_site
   always_ff @(posedge clk_core) begin
     table_addr  <= host_addr;
     table_wdata <= host_wdata;
-    host_rdata  <= table_rdata;
+    read_select <= table_select;
+    host_rdata  <= read_select ? table_rdata : '0;
   end
 
   table_ram u_table (
-    .clk_host(clk_core), .host_select(table_select), .host_we(table_we), .host_addr(table_addr),
+    .clk_host(clk_core), .host_we(table_we), .host_addr(table_addr),
     .host_wdata(table_wdata), .host_rdata(table_rdata),
     .clk_engine(clk_tx), .engine_addr(engine_addr), .engine_rdata(engine_data)
   );

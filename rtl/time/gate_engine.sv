@@ -77,6 +77,24 @@ module gate_engine
     if (rst_tx) switch_past_end <= 1'b0;
     else switch_past_end <= timer_next_cycle_time[31:19] == '0 && switch_ns >= timer_next_cycle_time[18:0];
 
+  // SWITCH POINT REACHED
+  // One compare per side of the die, from the phase copy of that side. The
+  // flag is a data register like the timer copy it travels beside, so it
+  // takes no reset. switch_ns has 19 bits, so the high phase bits only need
+  // a zero test.
+  logic [1:0] switch_early;
+
+  for (genvar side = 0; side < 2; side++) begin : g_switch
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [19:0] switch_sum;                 // only the carry is used
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign switch_sum = {1'b0, timer_phase_early_n[side][18:0]} + {1'b0, switch_ns};
+
+    always_ff @(posedge clk_tx)
+      switch_early[side] <= !(&timer_phase_early_n[side][31:19]) || !switch_sum[19];
+  end
+
   // HOST PORT SIGNALS
   logic [2:0]  port_sel;
   logic [7:0]  host_we;
@@ -142,6 +160,7 @@ module gate_engine
   // its view reaches the converter VIEW_PIPE_TICKS after the engine formed it.
   look_view_t [7:0] views;
   logic [4:0]       sweep;                   // {port, class} read in this tick
+  logic [4:0]       sweep_ahead;             // sweep + 3, for the sites
 
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     timer_copy_t timer_now;
@@ -155,7 +174,8 @@ module gate_engine
 
     engine_site #(.PORT(p)) u_site (
       .clk_tx(clk_tx), .rst_tx(rst_tx), .xrst_tx(xrst_tx), .clk_core(clk_core), .rst_core(rst_core),
-      .timer(timer_now), .sweep(sweep), .gate(gate_tx[p]), .view(views[p]),
+      .timer(timer_now), .switch_early(switch_early[p / 4]), .sweep_ahead(sweep_ahead),
+      .gate(gate_tx[p]), .view(views[p]),
       .host_select(port_sel == 3'(p)), .host_we(host_we[p]), .host_addr(host_addr),
       .host_wdata(host_wdata), .host_rdata(host_rdata[p])
 `ifndef SYNTHESIS
@@ -308,6 +328,7 @@ module gate_engine
   always_ff @(posedge clk_tx or posedge xrst_tx)
     if (xrst_tx) begin
       sweep              <= '0;
+      sweep_ahead        <= 5'd3;
       sweep_line         <= '0;
       capture_sweep      <= '0;
       capture_valid      <= 1'b0;
@@ -323,6 +344,7 @@ module gate_engine
       y_open             <= 1'b0;
     end else begin
       sweep      <= sweep + 5'd1;
+      sweep_ahead <= sweep + 5'd4;
       sweep_line <= {sweep_line[SWEEP_LINE-2:0], sweep};
 
       // take a view

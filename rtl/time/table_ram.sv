@@ -1,11 +1,10 @@
 // Cycle table of one port, both banks, with a host port and an engine read port.
 module table_ram (
   input  logic        clk_host,
-  input  logic        host_select,           // this port's table is addressed
   input  logic        host_we,
   input  logic [8:0]  host_addr,             // {bank, entry}
   input  logic [35:0] host_wdata,
-  output logic [35:0] host_rdata,            // one cycle after host_addr, zero unless selected
+  output logic [35:0] host_rdata,            // one cycle after host_addr
 
   input  logic        clk_engine,
   input  logic [8:0]  engine_addr,
@@ -14,12 +13,9 @@ module table_ram (
 
   logic [35:0] mem [512];
 
-  // The output register of a table that is not addressed is cleared, so the
-  // slave combines the eight read words in an OR instead of a multiplexer.
   always_ff @(posedge clk_host) begin
     if (host_we) mem[host_addr] <= host_wdata;
-    if (!host_select) host_rdata <= '0;
-    else host_rdata <= mem[host_addr];
+    host_rdata <= mem[host_addr];
   end
 
   // The block RAM has no output register in this mapping and its clock to
