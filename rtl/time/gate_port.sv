@@ -507,9 +507,11 @@ module gate_port
   // DATA REGISTERS
   // The finishes, times and gates below are read only where a count or valid
   // flag says they hold an entry, and total is cleared by every flush, so they
-  // take no reset.
+  // take no reset. The high bits of limit_q are written as a clear, which the
+  // flip-flop's own reset takes, so no gate is shared with the emitted finish.
   always_ff @(posedge clk) begin
-    limit_q <= limit;
+    limit_q[31:19] <= (bridge_old && !bridge_end) ? 13'd0 : fetch_time[31:19];
+    limit_q[18:0]  <= (bridge_old && !bridge_end) ? switch_ns : fetch_time[18:0];
     if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
     else if (!filled[0]) front_finish <= stored.finish;
     if ((resync_q && run_q) || fetch == F_GAP) fetch_time <= list_time_q;
