@@ -291,7 +291,7 @@ The case ``step whose take-over lands in the last ticks of a cycle`` finds the t
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (block RAM read, table register, data register, sum, hold). The block RAM takes its address at every edge from ``fetch_bank`` and a copy of ``fetch_index`` that is loaded on the same terms. The copy sits at the block RAM while the original stays with the fetch logic, and it stands in for an address register, so the data register is loaded two ticks after the read as before the table register was added. The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together held fewer than six entries in the tick before, counting a read issued then. The decision is a register, so the issue logic no longer adds up the count and the valid flags in front of the fetch enables, and the window holds at most six segments, which its ring of eight words allows. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (block RAM read, table register, data register, sum, hold). The block RAM takes its address at every edge from ``fetch_bank`` and a copy of ``fetch_index`` that is loaded on the same terms. The copy sits at the block RAM while the original stays with the fetch logic, and it stands in for an address register, so the data register is loaded two ticks after the read as before the table register was added. The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together held fewer than six entries in the tick before, counting a read issued then. The decision is a register, so the issue logic no longer adds up the count and the valid flags in front of the fetch enables, and the window holds at most six segments, which its ring of eight words allows. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage (``hold_reached``) takes the running start as its operand in every tick. An entry that stays in the hold stage has nothing summed behind it, or only a zero interval, which adds nothing and ends the list, so the running start still equals the held finish whenever the result is used.
 
 The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The interval is clamped to 64 ns between the table register and the data register, so the running sum adds a register. The cut compare takes the limit a tick late, because the limit changes only between lists and the first entry of a list reaches the sum stage at least four ticks later. The high 13 bits of that register are written as a clear while the list is cut at ``switch_ns``, which the flip-flops' own reset takes, so the multiplexer of the emitted finish absorbs the rest of the limit select (9 LUT4 less).
 
@@ -817,11 +817,12 @@ The unit's mean over the four seeds moves from 160.0 to 161.0 MHz, inside the sp
 Area of the sites
 ~~~~~~~~~~~~~~~~~
 
-We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, because the packer adds a carry-in and a carry-out cell pair to every chain. Three changes take cells out of every site, and none of them moves an output of ``gate_engine`` by a tick:
+We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, because the packer adds a carry-in and a carry-out cell pair to every chain. Four changes take cells out of every site, and none of them moves an output of ``gate_engine`` by a tick:
 
 - The ``switch_reached`` compare (a 20-bit chain) is made once per side of the die in ``gate_engine`` and reaches each site through two registers (Local time at the ports).
 - The converter keeps ``sweep_ahead``, so the sites copy the sweep without a 5-bit chain of their own (Look-ahead).
 - The high bits of ``limit_q`` are written as a clear (Fetch).
+- The hold compare takes the running start without a 32-bit operand multiplexer (Fetch).
 
 The clear of an unaddressed table's read word moved from ``table_ram`` into the site register. Synthesis had already made that move on the flat netlist, so it saves no cell. Figures are from ``make <b>/ooc/<unit>/done`` with ``SEED=1`` and ``SEED=2`` in separate build folders, and ``gate_engine`` from the same synthesis script alone.
 
@@ -845,13 +846,13 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 835
      - 172.47, 168.49 MHz
    * - ``engine_site``, this version
-     - 450
+     - 414
      - 97
      - 7
      - 18
      - 844
-     - 780
-     - 194.25, 177.59 MHz
+     - 744
+     - 178.70, 184.60 MHz
    * - ``gate_engine``, 243a913
      - 4,070
      - 941
@@ -861,12 +862,12 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 7,236
      -
    * - ``gate_engine``, this version
-     - 3,902
+     - 3,630
      - 863
      - 64
      - 162
      - 8,908
-     - 6,856
+     - 6,584
      -
    * - ``time_unit``, 243a913
      - 7,301
@@ -877,22 +878,22 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 13,047
      - 157.23, 159.16 MHz
    * - ``time_unit``, this version
-     - 7,130
+     - 6,891
      - 1,820
      - 133
      - 227
      - 14,236
-     - 12,664
-     - 165.34, 155.21 MHz
+     - 12,425
+     - 163.91, 157.73 MHz
 
-``clk_core`` stays above 196 MHz for ``engine_site`` and above 155 MHz for ``time_unit`` on both seeds. A site is 6.6% smaller and the gate engine 5.3%. The rest of a site is what its outputs depend on in every tick: five compares of 33 bits (slot 0, slot 1, the hold stage, the running start and the cut), the two finish rings, and five 32-bit multiplexers (the emitted finish, the refill of slot 0, the operand of the hold compare, the view and the limit). The shared part of ``gate_engine`` spends 213 of its LUT4 on the two eight-way ORs of the read words and the views.
+``clk_core`` stays above 200 MHz for ``engine_site`` and above 154 MHz for ``time_unit`` on both seeds. A site is 10.9% smaller, the gate engine 9.0% and the unit 4.8%, against an aim of 20%. The rest of a site is what its outputs depend on in every tick: five compares of 33 bits (slot 0, slot 1, the hold stage, the running start and the cut), the two finish rings, and four 32-bit multiplexers (the emitted finish, the refill of slot 0, the view and the limit). The shared part of ``gate_engine`` spends 213 of its LUT4 on the two eight-way ORs of the read words and the views.
 
-We also took the hold compare from registers, ``phase_ahead_n`` plus ``hold_finish`` in the tick of the emission, which drops its operand multiplexer and brings a site to 755 cells. Its chain then feeds the window write enable through the seek drop, and seed 2 reached 160.46 MHz (170.04 MHz on seed 1), so it was not kept.
+The hold compare stays registered. Made without a register, from ``phase_ahead_n`` and ``hold_finish`` in the tick of the emission, its chain feeds the window write enable through the seek drop, and ``engine_site`` then reached 160.46 MHz on seed 2 (170.04 MHz on seed 1).
 
 Limits
 ------
 
-- The unit costs 12,664 logic cells (counting 4 per carry chain) against the target of 10,000 (Area of the sites). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- The unit costs 12,425 logic cells (counting 4 per carry chain) against the target of 10,000 (Area of the sites). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
 - ``clk_tx`` does not close at 166.7 MHz out of context (142.4 MHz on seed 1, 151.9 MHz on seed 2, see Timing rework on ``clk_tx``, and 157.33 and 154.25 MHz at ab09cb8, see Time base alone, and 159.08 MHz at 4a27aa0 with the engines at the ports, and 157.83 to 165.18 MHz on seeds 1 to 4 at 7542099). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.

@@ -368,8 +368,9 @@ module gate_port
       // Both compares for an emitted entry are made a tick ahead, so that they
       // stay off the window write enable and the reach flag. The limit is set
       // at least four ticks before the last entry of its list is emitted.
-      // The operand follows take alone: after a flush the hold stage is empty and
-      // is loaded again, with this compare, before anything is emitted from it.
+      // The hold compare takes the running start alone. An entry that stays in
+      // the hold stage has nothing summed behind it, or only a zero interval
+      // that ends the list, so the running start still equals its finish.
       hold_reached  <= !hold_sum[32];
 
       // gate state of the next tick
@@ -549,7 +550,7 @@ module gate_port
 
   assign table_addr = {fetch_bank, table_index};
 
-  assign hold_sum = {1'b0, phase_early_n} + {1'b0, take ? total[31:0] : hold_finish};
+  assign hold_sum = {1'b0, phase_early_n} + {1'b0, total[31:0]};
 
   assign write_window = !flush_all && !restart && !flush_next && emit && !discard;
 
