@@ -126,7 +126,7 @@ The time base sits at the top of the die, and the ports sit on its left (0 to 3)
 
 The local tick count is the broadcast delayed by two registers plus three, formed in a third register at the port. We chose this over a local counter that is checked against the broadcast and reloaded, because ``ticks_tx`` never jumps. It is cleared by ``arst`` alone and then advances by exactly one every tick, through ``rst_tx``, steps and sets. A delayed copy plus its delay is then equal to the count in every tick, with no state of its own. It cannot drift, needs no compare or reload path, and a wrong value (after an ``arst`` whose release reached the port a tick apart from the time base, for example) flushes out within three ticks. The stages reset with ``arst`` to the counts they hold in the first tick after it, so the copy is exact from the first tick. A checked counter would add a 32-bit compare and a reload multiplexer in front of its own carry chain and would still need the pipelined broadcast.
 
-Every engine follows its own copy of the timer state (``engine_site``). The copy is two registers of the inverted phase a tick ahead for its side of the die, the wrap, run, open, resync, next-valid and swap-clear flags, the bank in force, the next bank, the list time, ``switch_ns`` with its flag and ``switch_past_end``. Every field takes the same two registers, so the engine sees the timer exactly as it was two ticks before, and every gate, view and bank change moves two ticks later with it. The engine's ``switch_reached`` compare is made from its own copy instead of once for all ports. The eight lines have equal inputs, so their stages are kept, or synthesis would merge them into one line that reaches every port. In the synthesized ``engine_site`` every stage is present.
+Every engine follows its own copy of the timer state (``engine_site``). The copy is two registers of the inverted phase a tick ahead for its side of the die, the wrap, run, open, resync, next-valid and swap-clear flags, the bank in force, the next bank, the list time, ``switch_ns`` with its flag and ``switch_past_end``. Every field takes the same two registers, so the engine sees the timer exactly as it was two ticks before, and every gate, view and bank change moves two ticks later with it. The ``switch_reached`` flag (the phase a tick ahead at or past ``switch_ns``) is compared once for each side of the die in ``gate_engine``, from that side's phase copy, and registered there a tick before the first stage of the copy. It then takes two registers of its own at the site, so the engine sees the flag of the same tick as when each site made the compare itself, for 24 logic cells less per site. The eight lines have equal inputs, so their stages are kept, or synthesis would merge them into one line that reaches every port. In the synthesized ``engine_site`` every stage is present.
 
 Resets, steps and sets act on the copies as follows:
 
@@ -244,7 +244,7 @@ Gate engine
 
 Each port has one 512 x 36 table (two DP16KD in true dual-port mode). The address is ``{bank, entry}``. Port A is the cycle table slave on ``clk_core``, and port B is the engine's read port on ``clk_tx``. The block RAM has no output register in this mapping and its clock-to-output delay is over 4 ns, so the word read on port B is registered once more in the fabric, next to the block RAM.
 
-The cycle table slave sits in the shared part of the gate engine, near the time base, while each table sits at its port. Port A's address, data, select and write enable are therefore registered at the site, and so is its read word before it crosses the die. The slave ORs the eight read words and registers the result before the merge of a half-word write. A read is acknowledged 6 cycles after its request and a write with its write enable, which reaches the table two cycles after the acknowledge. A request that follows the acknowledge reaches a table at least two cycles later, so it always sees the write. In the placement estimate of 94f1e63 the unregistered path from the table outputs through the OR took 19 ns, 1.5 clock periods (``runs/2026-12-23-relays-and-site-registers.md``).
+The cycle table slave sits in the shared part of the gate engine, near the time base, while each table sits at its port. Port A's address, data, select and write enable are therefore registered at the site, and so is its read word before it crosses the die. The site registers the select a second time, and its read word register is cleared while that copy is low, so the word of a table that was not addressed reads 0. The clear is the flip-flop's own synchronous reset and costs no LUT. The slave ORs the eight read words and registers the result before the merge of a half-word write. A read is acknowledged 6 cycles after its request and a write with its write enable, which reaches the table two cycles after the acknowledge. A request that follows the acknowledge reaches a table at least two cycles later, so it always sees the write. In the placement estimate of 94f1e63 the unregistered path from the table outputs through the OR took 19 ns, 1.5 clock periods (``runs/2026-12-23-relays-and-site-registers.md``).
 
 The engine keeps a window of up to six segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slots 4 and 5 keep the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
@@ -293,9 +293,9 @@ The case ``step whose take-over lands in the last ticks of a cycle`` finds the t
 Fetch
 ~~~~~
 
-The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (block RAM read, table register, data register, sum, hold). The block RAM takes its address at every edge from ``fetch_bank`` and a copy of ``fetch_index`` that is loaded on the same terms. The copy sits at the block RAM while the original stays with the fetch logic, and it stands in for an address register, so the data register is loaded two ticks after the read as before the table register was added. The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together held fewer than six entries in the tick before, counting a read issued then. The decision is a register, so the issue logic no longer adds up the count and the valid flags in front of the fetch enables, and the window holds at most six segments, which its ring of eight words allows. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage takes its operand from the sum stage whenever that stage hands an entry on, even in a flush, because a flushed hold stage is loaded again before anything is emitted from it.
+The fetch reads one entry per tick, speculatively in index order, through a five-stage pipeline (block RAM read, table register, data register, sum, hold). The block RAM takes its address at every edge from ``fetch_bank`` and a copy of ``fetch_index`` that is loaded on the same terms. The copy sits at the block RAM while the original stays with the fetch logic, and it stands in for an address register, so the data register is loaded two ticks after the read as before the table register was added. The sum stage adds the interval (zero stays zero, 1 to 63 become 64) to the running start. The hold stage passes an entry on once the next one has been summed, because a zero interval there makes it the last entry. An entry becomes the last one when its finish reaches the cut of the list (normally the cycle time, and it is then cut there), when it is entry 255, or when the next interval is zero. A zero interval in entry 0 makes entry 0's gates hold for the whole cycle. After the last entry the speculative reads are dropped and the fetch moves on to the next cycle, once the timer's decision for it (bank and cycle time) is final. It stops at the end of the next cycle. A swap decided after the next cycle was fetched drops those segments, which are fetched again. That decision comes at least five ticks after a wrap, so its flush is registered and lands a tick later, and segments emitted meanwhile are counted with the ones it drops. Reads are issued only while the window and the pipeline together held fewer than six entries in the tick before, counting a read issued then. The decision is a register, so the issue logic no longer adds up the count and the valid flags in front of the fetch enables, and the window holds at most six segments, which its ring of eight words allows. Nothing is read or emitted while the fetch waits between lists, so the bank and cycle time of the next list are loaded in every such tick rather than only at the start of the list. A flush clears only the valid flags of the pipeline. The data stages load without it, and the running start is cleared a tick after the flush, before the first entry of a new list can reach the sum stage. The compare of the hold stage (``hold_reached``) takes the running start as its operand in every tick. An entry that stays in the hold stage has nothing summed behind it, or only a zero interval, which adds nothing and ends the list, so the running start still equals the held finish whenever the result is used.
 
-The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The interval is clamped to 64 ns between the table register and the data register, so the running sum adds a register. The cut compare takes the limit a tick late, because the limit changes only between lists and the first entry of a list reaches the sum stage at least four ticks later.
+The sum stage keeps two flags, a summed entry with a zero interval and one with a non-zero interval, and the hold stage keeps a flag for a held entry that ends its list (cut, or entry 255). Emission is then one LUT from registers. The interval is clamped to 64 ns between the table register and the data register, so the running sum adds a register. The cut compare takes the limit a tick late, because the limit changes only between lists and the first entry of a list reaches the sum stage at least four ticks later. The high 13 bits of that register are written as a clear while the list is cut at ``switch_ns``, which the flip-flops' own reset takes, so the multiplexer of the emitted finish absorbs the rest of the limit select (9 LUT4 less).
 
 Bank change
 ~~~~~~~~~~~
@@ -314,7 +314,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 35 bits with the finish read from its look-ahead copy of the ring and the ``long_run`` flag (Whole-cycle runs). The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. Each site takes the converter's sweep through two registers of its own, and the second adds 3, so the site's ``port_sweep`` is the converter's sweep plus one in every tick. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. The first registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` of 0c3c876 each site still has its own five. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule, and for a view with ``long_run`` set, an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 35 bits with the finish read from its look-ahead copy of the ring and the ``long_run`` flag (Whole-cycle runs). The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. The converter keeps its sweep plus 3 in a register of its own (``sweep_ahead``), and each site takes it through two registers, so the site's ``port_sweep`` is the converter's sweep plus one in every tick without an adder at the site. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. Both registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` every site still has its own ten flip-flops, as it has its own two of ``switch_reached``. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule, and for a view with ``long_run`` set, an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -872,10 +872,86 @@ At 5ff4f60 the worst paths of seeds 2 and 4 ran from ``phase_acc`` through the c
 
 The lower figures of 5ff4f60 on seeds 1 and 3 against 012b9c9 came from paths that do not pass through ``near_sum``, so we put them down to placement. Closing the unit needs ``free_next`` and the selects of ``landed`` and ``landed_less`` registered a tick ahead, and the engines' fetch decisions shortened, which these changes do not touch. A register of the ``SCHED_CTRL`` decode of the request word, a tick before ``request_valid``, took the address decode out of ``enable_next`` but gave 152.39 to 163.56 MHz for the unit, with an engine path on seed 4, and was not kept.
 
+Area of the sites
+~~~~~~~~~~~~~~~~~
+
+We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, because the packer adds a carry-in and a carry-out cell pair to every chain. Four changes take cells out of every site, and none of them moves an output of ``gate_engine`` by a tick:
+
+- The ``switch_reached`` compare (a 20-bit chain) is made once per side of the die in ``gate_engine`` and reaches each site through two registers (Local time at the ports).
+- The converter keeps ``sweep_ahead``, so the sites copy the sweep without a 5-bit chain of their own (Look-ahead).
+- The high bits of ``limit_q`` are written as a clear (Fetch).
+- The hold compare takes the running start without a 32-bit operand multiplexer (Fetch).
+
+The clear of an unaddressed table's read word moved from ``table_ram`` into the site register. Synthesis had already made that move on the flat netlist, so it saves no cell. Figures are from ``make <b>/ooc/<unit>/done`` with ``SEED=1`` and ``SEED=2`` in separate build folders, and ``gate_engine`` from the same synthesis script alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - chains
+     - DPR16X4
+     - FF
+     - logic cells
+     - ``clk_tx`` seeds 1, 2
+   * - ``engine_site``, 243a913
+     - 471
+     - 110
+     - 9
+     - 18
+     - 843
+     - 835
+     - 172.47, 168.49 MHz
+   * - ``engine_site``, this version
+     - 414
+     - 97
+     - 7
+     - 18
+     - 844
+     - 744
+     - 178.70, 184.60 MHz
+   * - ``gate_engine``, 243a913
+     - 4,070
+     - 941
+     - 78
+     - 162
+     - 8,893
+     - 7,236
+     -
+   * - ``gate_engine``, this version
+     - 3,630
+     - 863
+     - 64
+     - 162
+     - 8,908
+     - 6,584
+     -
+   * - ``time_unit``, 243a913
+     - 7,301
+     - 1,898
+     - 147
+     - 227
+     - 14,221
+     - 13,047
+     - 157.23, 159.16 MHz
+   * - ``time_unit``, this version
+     - 6,891
+     - 1,820
+     - 133
+     - 227
+     - 14,236
+     - 12,425
+     - 163.91, 157.73 MHz
+
+``clk_core`` stays above 200 MHz for ``engine_site`` and above 154 MHz for ``time_unit`` on both seeds. A site is 10.9% smaller, the gate engine 9.0% and the unit 4.8%, against an aim of 20%. The rest of a site is what its outputs depend on in every tick: five compares of 33 bits (slot 0, slot 1, the hold stage, the running start and the cut), the two finish rings, and four 32-bit multiplexers (the emitted finish, the refill of slot 0, the view and the limit). The shared part of ``gate_engine`` spends 213 of its LUT4 on the two eight-way ORs of the read words and the views.
+
+The hold compare stays registered. Made without a register, from ``phase_ahead_n`` and ``hold_finish`` in the tick of the emission, its chain feeds the window write enable through the seek drop, and ``engine_site`` then reached 160.46 MHz on seed 2 (170.04 MHz on seed 1).
+
 Limits
 ------
 
-- The unit costs 12,488 logic cells at 7542099 against the target of 10,000 (Engines timed alone). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- The unit costs 12,425 logic cells (counting 4 per carry chain) with the area changes of the sites alone, against the target of 10,000 (Area of the sites), and the ``clk_tx`` changes of e055917 add about 47. The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
 - ``clk_tx`` does not close at 166.7 MHz out of context (158.98 to 164.18 MHz on seeds 1 to 4 at e055917, see Whole unit on ``clk_tx``). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.

@@ -368,8 +368,9 @@ module gate_port
       // Both compares for an emitted entry are made a tick ahead, so that they
       // stay off the window write enable and the reach flag. The limit is set
       // at least four ticks before the last entry of its list is emitted.
-      // The operand follows take alone: after a flush the hold stage is empty and
-      // is loaded again, with this compare, before anything is emitted from it.
+      // The hold compare takes the running start alone. An entry that stays in
+      // the hold stage has nothing summed behind it, or only a zero interval
+      // that ends the list, so the running start still equals its finish.
       hold_reached  <= !hold_sum[32];
 
       // gate state of the next tick
@@ -507,9 +508,11 @@ module gate_port
   // DATA REGISTERS
   // The finishes, times and gates below are read only where a count or valid
   // flag says they hold an entry, and total is cleared by every flush, so they
-  // take no reset.
+  // take no reset. The high bits of limit_q are written as a clear, which the
+  // flip-flop's own reset takes, so no gate is shared with the emitted finish.
   always_ff @(posedge clk) begin
-    limit_q <= limit;
+    limit_q[31:19] <= (bridge_old && !bridge_end) ? 13'd0 : fetch_time[31:19];
+    limit_q[18:0]  <= (bridge_old && !bridge_end) ? switch_ns : fetch_time[18:0];
     if (shift) front_finish <= filled[1] ? slot_finish[1] : stored.finish;
     else if (!filled[0]) front_finish <= stored.finish;
     if ((resync_q && run_q) || fetch == F_GAP) fetch_time <= list_time_q;
@@ -547,7 +550,7 @@ module gate_port
 
   assign table_addr = {fetch_bank, table_index};
 
-  assign hold_sum = {1'b0, phase_early_n} + {1'b0, take ? total[31:0] : hold_finish};
+  assign hold_sum = {1'b0, phase_early_n} + {1'b0, total[31:0]};
 
   assign write_window = !flush_all && !restart && !flush_next && emit && !discard;
 
