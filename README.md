@@ -36,31 +36,31 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release mends the guard band of role 1 frames on ports 0 and 4 (R-tag counted), the room of a class open all cycle at short cycle times, the seek after a take-over at a cycle end, the start of a scheduled frame whose release finds the last ticks of a gap (up to 2 ticks of wait), multicast copies lost on idle ports when one or two ports of the mask are loaded from elsewhere, a false PPS_IN capture after a reset, the lookup of priority-tagged frames and the host lane's fabric counters (`runs/2026-12-24-*.md`). The tree of this release synthesizes to 74,488 LUT4 positions and 201 of 208 block RAMs and packs onto the device (98e403c), but it has not been placed and routed. Its short top-level list passes 24 of 25 scenarios, the miss being `mc_loaded_three` (three loaded ports of a multicast mask). The design is not closed: on the last routed netlist (c429fdc) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
+Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release mends the multicast copies lost on idle ports when three ports of a mask are loaded from other ingress ports, so the short and full top-level lists now pass whole. It also finds that the switch of 243a913 did not fit the device: after packing it needed 85,100 logic cells against 83,640, so its placement never left the legaliser, and `make pack-check` had passed it. The pack check now counts the packed cells and fails on an overflow. Synthesis takes adders and compares of up to 10 bits to gates, and the transmit port, the gate engine, the crossbar and the fabric counters were made smaller without a change at their ports, so the tree of 077c581 packs into 80,820 logic cells (96.6%, `runs/2026-12-24-device-fit.md`). That is too full to place and route: a placement of it stayed in the static placer's legaliser for 45 minutes on four seeds before it was stopped. The design is not closed: on the last routed netlist (c429fdc, 77% of the logic cells) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length), the same with store-and-forward multicast (9934faf) and with 802.1CB wired in (b474160) | 231c3cd |
 | Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`); 7 ns over the 38 redundant commands of `cb_path_loss` (short) | 231c3cd, b474160 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length), the same at 9934faf and b474160 | 231c3cd |
-| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports: `sf_multicast` sends 2,100 of 2,100 copies (short) and 11,200 of 11,200 (full length), once each and in order. No scenario loads one port of the mask from another ingress port | 9934faf |
+| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports (`sf_multicast`, 11,200 of 11,200 copies full length) and with one to three ports of the mask loaded from other ingress ports: `mc_loaded_port` and `mc_loaded_three` pass short and full, every copy once and in order on each port that is not loaded (`mc_loaded_three` full: 480 of 480 on each of the four idle ports). No scenario loads every port of the mask at once (design review row 44) | 077c581 |
 | 802.1CB, path loss under the launcher mix | every command once, within 2 us and 100 ns of variation | `cb_path_loss` and the five other 802.1CB scenarios pass short and full on a merge of the wiring (b474160) with the scenarios | b474160 with 488b90a |
 | Grant to wire of a store-and-forward frame | at most `G2W_TICKS` | 43 to 58 ticks measured; `G2W_TICKS` raised to 72, and `g2w_latency` and `g2w_close` pass short and full | 3175cb5 |
-| Top-level scenarios | all pass | short (CI) list 24 of 25 with the RTL's simulation assertions on, `mc_loaded_three` the listed miss (98e403c). The full-length list was not run on this tree; the scenarios were run full length on their own branches (`runs/2026-12-24-*.md`) | 98e403c |
-| Unit tests (`make test`) | all pass | 392 pass, with `mc_loaded_three` the one listed miss, excused only on the checks its rows name (`tests/known_failures.txt`) | 98e403c |
-| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 116,739 (the design as built); all 11 broken variants fail | 7f76b45, 0486447 |
-| Logic after synthesis | about 53,300 LUTs | 74,488 LUT4 positions (5,724 CCU2C counted twice), 1,221 LUT RAMs, 64,255 flip-flops, 201 of 208 block RAMs; 72,232 at d04788c | 98e403c |
-| Logic on the device | fits | packs (`make pack-check`, 98e403c), not placed. 77% of the logic cells at c429fdc | 98e403c, c429fdc |
+| Top-level scenarios | all pass | short (CI) list 25 of 25 with the RTL's simulation assertions on, and the full-length list 39 of 39 (`+full=1`, seed 1 of each row of `tests/cases/full.list`). At 243a913 the full-length list passed 38 of 39, `mc_loaded_three` the miss (`runs/2026-12-24-full-list-243a913.md`) | 077c581 |
+| Unit tests (`make test`) | all pass | 399 pass, none listed as a known miss | 077c581 |
+| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 736,150 (the design as built, 44e3ac5); all 11 broken variants fail | 7f76b45, 0486447, 44e3ac5 |
+| Logic after synthesis | about 53,300 LUTs | 72,076 LUT4 positions (3,892 CCU2C counted twice), 1,221 LUT RAMs, 64,352 flip-flops, 201 of 208 block RAMs; 74,488 LUT4 positions with 5,724 CCU2C at 243a913 | 077c581 |
+| Logic on the device | fits | fits, too full to place: 80,820 of 83,640 logic cells after packing (96.6%), of which 64,294 logic, 9,200 carry and 7,326 LUT RAM, and 64,352 of 83,640 flip-flops (`make pack-check`). Missed at 243a913 with 85,100 (101.7%). The last routed netlist (c429fdc) used 77% | 077c581, 243a913, c429fdc |
 | Global networks | every clock on one | 14 of 16 networks planned: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and the reset trees `rst_core` and `rst_tx`; no other reset net reaches 1,500 loads since the reset synchronizers are kept apart (`doc/flow.rst`, Global networks). Not placed with this plan | 1712876 |
-| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | c429fdc, 8e55677 |
+| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Neither 243a913 (more logic cells than the device) nor 077c581 (96.6%) left the placer's legaliser on four seeds (`runs/2026-12-24-device-fit.md`). Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | 077c581, 243a913, c429fdc, 8e55677 |
 | Hold | met | no violation listed on seeds 1 and 2 of c429fdc. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
-| Out of context, a third above each clock | met | on the tree of this release (seed 1 of every unit, seeds 2 to 4 of four): met by `rx_port`, `engine_site` (both clocks, four seeds), `classifier` 130.26, `fabric` 128.55, `host_if`, `host_frames`, `register_tree` and `frer_eliminate` 109.05 MHz; ingress buffer 107.97 and 111.91 MHz on its branch. Missed: `time_unit` on `clk_tx` (157.23, 159.16, 159.03, 149.75 MHz against 166.7), `time_base` on `clk_tx` on seeds 1, 3 and 4 (159.18, 171.09, 165.48, 160.13), `tx_port` on `clk_core` on seed 1 (103.06 against 104.2; 106.60 to 110.39 on seeds 2 to 4), `frer_replicate` on seed 1 (101.99 against 104.2, the same on the tree before this release; 106.35 to 109.82 on seeds 2 to 4) | c615156 |
+| Out of context, a third above each clock | met | seed 1 of every unit on 077c581 (`make synth-ooc`): met by `rx_port`, `tx_port` (111.91 and 170.07 MHz), `engine_site`, `classifier` 126.97, `ingress_buffer` 111.38, `fabric` 131.06, `host_if`, `host_frames`, `register_tree`, `frer_eliminate` 118.08 and `frer_replicate` 142.55 MHz. Missed on `clk_tx`: `time_unit` on seeds 1 to 4 (152.63, 140.29, 154.63, 162.42 MHz) and `time_base` on seeds 1 and 3 (165.21 and 150.63 MHz, with 171.61 and 175.22 on seeds 2 and 4) against 166.7 MHz | 077c581 |
 | QSPI read data at the pins, 50 MHz | SCK pin to IO pin within 14 ns (host samples at the falling edge) | 12.27 ns on the pin check, of which 9.0 ns assumed for clock insertion and output buffer that nextpnr does not model; not checked on a routed chip (`make pin-timing`) | 6156349 |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 1,489 s (24 min 49 s) for `.ci/run` on a clean clone with an empty HOME, on a machine that ran four routing jobs and six simulations at the same time; the test stage took 1,110 s of it. 856 s at fbbc72f, before the nine new short scenarios | 17cb92d |
+| `make ci` | about 20 minutes | 925 s (15 min 25 s) for `.ci/run` on a clean clone with an empty HOME, `make ci` 8 steps passed and 0 failed in 923 s, the test stage 623 s of it, on a machine that ran the full-length list, seven out-of-context runs and four placements at the same time | 077c581 |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, each run full length at 231c3cd with the RTL's simulation assertions on:
+The scenarios of the top-level testbench, all run full length at 077c581 with the RTL's simulation assertions on (39 of 39 pass). The results column gives what each scenario showed when it was added:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -89,7 +89,7 @@ The scenarios of the top-level testbench, each run full length at 231c3cd with t
 | `cb_path_loss`, `cb_first_bad`, `cb_both_good`, `cb_seq_wrap`, `cb_history_reset`, `cb_rep_window` | 802.1CB: one path severed under the launcher mix, a damaged first copy, both copies good, a sequence wrap, the history reset after silence, a replicated 1,522-byte frame at its window close | pass short and full on the wiring of b474160 with the scenarios of 488b90a |
 | `ptp_host` | two-step Sync and Pdelay exchanges through the host path, every timestamp against the pins | pass (short, seed 1) with the host lane's fabric counters mapped at port 8; failed on the read of 0x018401 before (95a871a with 3b84a37) |
 | `rtag_guard` | role 1 frames with their R-tag stored and drained up to a class 0 close on ports 0 and 4, a scheduled frame released at the close | pass (short, seeds 1 to 4, and full); failed before the guard band counted the R-tag |
-| `mc_loaded_port`, `mc_loaded_three` | store-and-forward multicast to seven ports with one, two (full) or three ports of the mask loaded from other ingress ports | `mc_loaded_port` passes short and full; `mc_loaded_three` fails (3 whole frames lost on every idle port, seed 1) |
+| `mc_loaded_port`, `mc_loaded_three` | store-and-forward multicast to seven ports with one, two (full) or three ports of the mask loaded from other ingress ports | pass short and full; `mc_loaded_three` lost 3 whole frames on every idle port at 243a913, before the fabric chose joined lanes first and a port left out of a start was declined for later heads |
 | `short_cycle_open` | long stored frames under a class open all cycle at a 5 us cycle | pass; failed before the room of such a class was extended |
 | `step_at_wrap` | steps and SETs whose take-over lands in the last ticks of a cycle | pass (short, seed 1); failed on every case before |
 | `ppm_fast_sched` | scheduled minimum frames back to back from receive clocks 100 ppm fast | pass; one frame of each burst was dropped as late before |
@@ -107,12 +107,13 @@ Parts not yet built:
 
 Misses:
 
-- Timing on grade 8 (issue of this release): `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree, 16,000 LUT4 positions larger, was not placed (`runs/2026-12-23-relays-and-site-registers.md`).
+- Device fit: the tree of 077c581 needs 80,820 of the 83,640 logic cells (96.6%), too many to place and route. A placement on four seeds (`make pnr TIMING_ALLOW_FAIL=1`) stayed in the static placer's legaliser for 45 minutes, with 100,140 cells to legalise, and was stopped. The last netlist that routed used 77%. By a synthesis of 243a913 with the hierarchy kept, the eight ingress buffers take about 30,650 cells, the fabric 11,434, the classifiers 9,990, the gate engines 7,368 and the transmit ports 8,202. Area work on the transmit port (14% smaller), the gate engine (9%), the crossbar and the fabric counters (4%) changed nothing at their ports and fell short of the 20% sought, and the unit notes give what is left. A classifier rework saved 3%, within the spread of repeated syntheses, and is not in the tree. The ingress buffer, the largest unit, was not reworked for area.
+- Timing on grade 8: `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree did not fit at 243a913, and the tree of 077c581 fits only to 96.6% of the logic cells (`runs/2026-12-24-device-fit.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`).
-- Out of context, a third above the clocks, on the tree of this release: the whole `time_unit` misses `clk_tx` on four seeds (149.75 to 159.16 MHz against 166.7), `time_base` on three of four (159.18 to 165.48 MHz), `tx_port` misses `clk_core` on seed 1 (103.06 against 104.2) and `frer_replicate` on seed 1 (101.99). The worst `time_base` path is the PTP clock's adder, whose logic did not change, and the other misses are within a few percent on one seed.
+- Out of context, a third above the clocks, on 077c581: the whole `time_unit` misses `clk_tx` on seeds 1 to 4 (152.63, 140.29, 154.63, 162.42 MHz) against 166.7 MHz, and `time_base` on seeds 1 and 3 (165.21 and 150.63 MHz, with 171.61 and 175.22 on seeds 2 and 4). The worst paths run in the cycle timer (phase, `free_next` and the phase select) and, on some seeds, in a gate engine's fetch (`doc/units/time.rst`, Whole unit on `clk_tx`).
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). A class open in every entry of the list in force is reported open to the cycle end since bfb143d (`tests/unit/engine_runs`, which came with the change).
 - The units are above the estimates of the requirements: fabric 11,079 logic cells against 4,000 LUTs and ingress buffer 3,157 against 1,400 per port with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), classifier 1,293 against 1,200 per port (c3dbdb8), `host_frames` 1,757 LUT4 against 1,200 (95a871a). The whole switch synthesizes to 72,232 LUT4 positions against an estimate of 53,300 (d04788c).
-- Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them a multicast stream that loses about half its copies once three or more lanes hold split copies (row 44), all seven gates closed making splits slower than arrivals (row 45), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
+- Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them every port of a multicast mask over its join limit at once, so that no head is joined and every copy is a read of its own (row 44), all seven gates closed, under which every head after the first two is split at once (row 45, not run), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
 - Design review row 34: `G2W_TICKS` is 72 ticks since 3175cb5, from the 43 to 44 ticks that `g2w_latency` measures with the ingress buffer idle and the 58 ticks it measured when the cut-through reader starts beside the grant (0244c54, with 48). The slot loss is measured over a random sweep, not derived, so the bound rests on that measurement.
 
 Weaknesses found and not yet fixed:
@@ -132,10 +133,10 @@ Weaknesses found and not yet fixed:
 - `flow/nextpnr_relays.py` fixes only line stages fed on their bypass input straight from a flip-flop of the other side. Timer bits that pass a LUT in the shared part of the gate engine before their line are not moved. The anchors are block RAM centres, not the placed logic.
 - The scheduled reserve of the ingress buffer is checked only at admission. An admitted store-and-forward frame can leave 29 free cells of the 52 reserved, exactly what conforming scheduled traffic needs at a `CT_DELAY` of 212 to 268 ticks, and the bound relies on a release time that no test measures (`doc/budgets.rst`).
 - A multicast head whose lanes are busy or closed holds its multicast queue for 76 cycles before its copies go to the lane queues, and each of those copies is then a read of its own. The fabric holds every multicast head of an ingress port for 8 cycles after a multicast start of that port, whatever its class. A multicast head can leave a lane's slot through a start on other lanes, and the lane's refusal count flag for the slot then stays set, so the next head of that slot may go uncounted in fabric register 0x02. A split copy dropped at the cap and a frame refused at the cap in the same cycle count once in buffer register 0x11. None of these has a directed test.
-- A multicast store-and-forward frame is dropped whole only at the cap of its multicast or host queue, or with 13 frames behind its multicast head. With three ports of the mask loaded from other ingress ports whole frames are still lost on the idle ports (`mc_loaded_three`, a listed miss), because a lane whose backlog is over the join limit proposes the head alone and wins the fabric's choice over the joined lanes above it.
+- A multicast store-and-forward frame is dropped whole only at the cap of its multicast or host queue, or with 13 frames behind its multicast head. A port that is shown a head and left out of its start is declined for the later heads of its class until it has read its split copies and is ready again. A loaded port that is still not ready when a 48-cycle wait runs out is not declined, and is waited for again at the next head if it holds one cell. The multicast model lets any lane be left out at a head load, which covers the declined ports without modelling the rule exactly, because the exact rule ran past 5 minutes.
 - A scheduled frame whose start finds the wire busy waits up to 2 ticks for the gap to end (`doc/budgets.rst`). Only one tick of that wait is reached at the top level, where the capture spreads by one tick; the second is run by the unit and model tests only. A stored frame behind a scheduled frame that waited can start up to 2 ticks after the fabric's booking, which the 8 ticks before a close are taken to cover; no test measures it.
 - A class open all cycle is given 3,900 ticks of room while no swap can start within 32 us after the next cycle start. Nearer a swap, and for about a cycle after it, it falls back to the end of this or the next cycle, so below a cycle time of about 6.5 us a maximum frame waits for that time. The reference model still models the four-entry look-ahead.
-- `doc/verification.rst` keeps the fail results of the new scenarios on the RTL before their mends; their pass results on this tree are those of the table above.
+- `doc/verification.rst` keeps the fail results of `rtag_guard`, `short_cycle_open`, `step_at_wrap`, `ppm_fast_sched`, `priority_tag` and `pps_in_reset` on the RTL before their mends; their pass results on this tree are those of the table above.
 - 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and the built chain leaves about 69 ns of it (`doc/budgets.rst`). A scheduled copy of role 2 can reach the head of its ring up to 51 ns later, and one of role 1 send its header up to 38 ns later, than another frame, against a latency margin of about 54 ns; both are derived, not measured. The request queue of `frer_unit` holds 16 frames behind a held copy where 20 can arrive in the worst case (a simulation assertion stops a run that overflows it). `scripts/regbus_netlist.py` expects twelve groups (802.1CB and host frames added) and passes on the synthesized netlist of d04788c, as does `scripts/xbar_netlist.py`. `tx_port` misses `clk_tx` out of context on seed 2 at b474160 (164.50 MHz against 166.7; seed 1 173.13 MHz). The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
 - The time unit's per-engine look-ahead views and their registers toward the converter have no reset and are unknown for up to three ticks after reset in a four-state simulation. The read data registers of the ingress buffer and the verdict register of the classifier have no reset either; each is sampled only with its valid or acknowledge.
 - The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (about 390 at most).

@@ -52,6 +52,34 @@ Synthesis made 5,724 CCU2C in 817 chains, which gives 11,448 carry cells. The ot
 
 Out of context with the 10-bit mapping, seed 1: `ingress_buffer` 108.12 MHz (107.97 before), `fabric` 127.70 (128.55), `classifier` 126.97 (130.26), `time_unit` `clk_core` 152.98 (160.41) and `clk_tx` 152.53 (157.23, a miss before and after).
 
+## The tree after the area work (077c581)
+
+The same day's changes that made units smaller without a change at their ports were merged with the 10-bit mapping, the frer_replicate pipeline, the PTP clock look-ahead and the multicast mend. Each unit change was run in lockstep beside its RTL of 243a913 on random stimulus (benches outside the repository, each seen to fail on planted faults) and is described in its own run record.
+
+| Change | Unit | Logic cells before, after | Record |
+|---|---|---|---|
+| tick copy and lane adders folded into the MAC's constants, registered cut test | `tx_port` (8) | 1,283, 1,103 each | `runs/2026-12-24-area-tx-port.md` |
+| `switch_ns` compare shared per side of the die, sweep copied without an adder | gate engine | 7,236, 6,584 | `runs/2026-12-24-area-gate-engine.md` |
+| head kind, lane state and counter slot in LUT4 | `fabric_xbar`, `fabric_counters` | 4,278, 4,090 | `runs/2026-12-24-area-fabric-xbar.md` |
+
+`make pack-check` on 077c581:
+
+```
+pack_check: TRELLIS_COMB     80820   83640   96.6%
+pack_check: TRELLIS_FF       64352   83640   76.9%
+pack_check: TRELLIS_COMB CCU2          9200
+pack_check: TRELLIS_COMB LOGIC        64294
+```
+
+`make pnr TIMING_ALLOW_FAIL=1` on 077c581, seeds 1 to 4 side by side, ended its global solve with less overlap than on 243a913 and then stayed in the legaliser with no output for 45 minutes on every seed, when the runs were stopped:
+
+```
+Info: overlap: COMB=12.2%, FF=3.7%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 100140 cells...
+```
+
+The same placer took the netlist of c429fdc (77% of the logic cells) through legalisation and routing. No picture of a placement is committed, because none was written.
+
 ## Not run
 
-No placement of the 10-bit netlist. Even where it fits, about 98% of the logic cells leaves too little room to legalise, and the last routed netlist (c429fdc) used 77%. The RTL must shrink by roughly 15% more before a placement is worth running.
+No placement of the 10-bit netlist of 243a913. The last routed netlist (c429fdc) used 77% of the logic cells, so the switch must shrink by about 20% more before a routed result can be expected. The ingress buffer, 36% of the cells, was not reworked for area.

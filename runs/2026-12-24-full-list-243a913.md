@@ -15,4 +15,8 @@ ERROR buffer counters: port 3 register 0x11 (dropped at the queue cap) reads 223
 ERROR buffer counters: port 3 register 0x10 (frames queued) reads 477, 480 expected
 ```
 
+## On 077c581
+
+The same list on 077c581 (the multicast mend, the area changes, the 10-bit adder mapping has no effect on simulation), five at a time: 39 of 39 pass, `mc_loaded_three` full with 480 of 480 copies on each idle port.
+
 Not run: seeds other than those of the list.

@@ -71,4 +71,4 @@ After the fix the worst `clk_tx` path of seeds 1 to 3 runs from the transmit FIF
 
 ## What is in the tree
 
-Only the `frer_replicate` pipeline (d480f47) and the new `tx_port` unit case are in the tree. The output registers of `tx_lane` are not, because the whole switch already needs more logic cells than the device has (`runs/2026-12-24-device-fit.md`) and they add about 1,120. The `clk_core` miss of `tx_port` on seed 1 (103.06 MHz) therefore stays open.
+Only the `frer_replicate` pipeline (d480f47) and the new `tx_port` unit case are in the tree. The output registers of `tx_lane` are not, because the whole switch already needs more logic cells than the device has (`runs/2026-12-24-device-fit.md`) and they add about 1,120. The `clk_core` miss of `tx_port` on seed 1 (103.06 MHz) was closed instead by the area change of the port (`runs/2026-12-24-area-tx-port.md`, 109.23 to 114.53 MHz on seeds 1 to 4).
