@@ -204,20 +204,22 @@ module tx_mac
   // tables of the tag, the wait and low, because adders here became carry
   // chains. The constant falls to -1 for an inserted tag and a wait of two
   // ticks, where the test is the sign alone.
-  function automatic logic [255:0] cut_cases(int ahead);
-    for (int i = 0; i < 256; i++) begin
-      int limit = (i & 128) != 0 ? ahead - TAG_TICKS : (i & 64) != 0 ? ahead + TAG_TICKS : ahead;
-      cut_cases[i] = (i & 15) + ((i >> 4) & 3) <= limit;
+  localparam int CUT_CASES = 16 << LOW_W;
+
+  function automatic logic [CUT_CASES-1:0] cut_cases(int ahead);
+    for (int i = 0; i < CUT_CASES; i++) begin
+      int limit = (i >> (LOW_W + 3)) != 0 ? ahead - TAG_TICKS : ((i >> (LOW_W + 2)) & 1) != 0 ? ahead + TAG_TICKS : ahead;
+      cut_cases[i] = (i & ((1 << LOW_W) - 1)) + ((i >> LOW_W) & 3) <= limit;
     end
   endfunction
 
   // The cut test of this tick is the registered test of the tick before, because
   // the deadline, the tag and the wait are all settled long before the first byte.
-  localparam logic [255:0] NEXT_TABLE = cut_cases(CUT_AHEAD + 1);
+  localparam logic [CUT_CASES-1:0] NEXT_TABLE = cut_cases(CUT_AHEAD + 1);
 
-  logic [7:0] cut_index;
+  logic [LOW_W+3:0] cut_index;
 
-  assign cut_index     = {late_close, early_cut, delay, 4'(low)};
+  assign cut_index     = {late_close, early_cut, delay, low};
   assign hit           = !behind && near && low == LOW_W'(START_AHEAD);
   assign late          = behind ^ (near && low < LOW_W'(START_AHEAD));
   assign deadline_next = behind ^ (near && NEXT_TABLE[cut_index]);
