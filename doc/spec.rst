@@ -364,7 +364,7 @@ Scheduled latency, pin to pin, is the cut-through delay, 125 ticks (1.0 us) by d
 The two modules of the unit (``rtl/frer``, ``doc/units/frer.rst``) sit in ``frer_unit`` in ``switch_core``. The classifiers of ports 0 and 4 make the lookups and report the ends of the copies, and the results go to the ingress buffers, where a held cut-through copy waits as its entry of the cut-through ring. The rules:
 
 - Ports 0 and 4 are the redundant pair. The replication unit numbers each stream's frames and sends them to both with an R-tag. Frames of a role 1 stream must arrive without an R-tag.
-- The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends good (clean status, within ``MAX_LEN`` and not dropped by the classifier) and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
+- The elimination unit runs the vector recovery algorithm per stream. A sequence number is provisional from the moment the R-tag is read until its copy ends. It is committed only when that copy ends good (clean status, not over ``MAX_LEN`` in classes 1 to 3, and not dropped by the classifier) and is withdrawn otherwise, so a second copy that arrives later is then forwarded. A second copy that arrives while the first is still provisional is held in its ingress buffer until the first copy ends.
 - When ports 0 and 4 present the same stream in one cycle, port 0's lookup is taken first and port 4's sees its result.
 
 Every stream of a port's stream table has one recovery entry, and ports 0 and 4 share the 64 entries, so a redundant stream must have the same entry number in both ports' tables. The history holds ``CB_HISTORY`` numbers (1 to 16, default 16), ``recov`` and the ``CB_HISTORY - 1`` numbers behind it. A number ``CB_HISTORY`` or more ahead of ``recov``, or more than ``CB_HISTORY - 1`` behind it, is a rogue and is discarded. A stream whose last passed copy is 3 to 4 sweep intervals old is reset, and its next copy passes whatever its number. The interval is ``CB_RESET_INTERVAL`` units of 1,024 core cycles, by default 26 units (340.8 us), which resets a stream after 1.02 to 1.36 ms. A stream that a port is handling is never reset, and a core reset resets every entry.
