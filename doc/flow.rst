@@ -90,6 +90,7 @@ Settings
    hold report, place and route, ``--hold``
    synthesis options, synthesis, ``-nowidelut``
    adders in LUTs, synthesis, ``10``
+   adders kept on carry, synthesis, ``rtl/time/*``
    lint options, lint, ``--lint-only -Wall``
 
 The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 4) sets how many seeds are placed and routed side by side. Each run takes one core, and a placement run of the whole switch holds about 1.3 GB.

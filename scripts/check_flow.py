@@ -131,7 +131,7 @@ def main():
     needed = ("device", "package", "speed", "constraints", "placer", "router", "router weights", "committed seed", "seeds", "threads",
               "parallel seeds", "floorplan", "relays", "regions", "placement regions", "region table", "region fill limit", "rebind", "route settings",
               "present-congestion growth", "placement timing", "routing timing", "hold report",
-              "synthesis options", "adders in LUTs", "lint options")
+              "synthesis options", "adders in LUTs", "adders kept on carry", "lint options")
     for key in needed:
         if key not in want:
             fault("%s: setting '%s' missing" % (DOC, key))
@@ -287,10 +287,15 @@ def main():
                 if "-maxlut 4" not in line:
                     fault("%s: abc9 without -maxlut 4 under -nowidelut" % script)
         # Short adders and compares are mapped to gates before the LUT mapping.
-        widths = re.findall(r"^\s*yosys\s+techmap\s+-map\s+\+/techmap\.v\s+\{t:\$alu\}\s+\{r:Y_WIDTH<=(\d+)\}\s+%i\s*$", text, re.M)
+        maps = re.findall(r"^\s*yosys\s+techmap\s+-map\s+\+/techmap\.v\s+\{t:\$alu\}\s+\{r:Y_WIDTH<=(\d+)\}\s+%i"
+                          r"(?:\s+\{a:src=(\S+)\}\s+%d)?\s*$", text, re.M)
+        widths = [width for width, _ in maps]
+        kept = [source or "none" for _, source in maps]
         luts = re.search(r"^\s*yosys\s+synth_ecp5\s.*-run\s+map_ffram:map_luts", text, re.M)
         if widths != [want.get("adders in LUTs", "")]:
             fault("%s: adders in LUTs up to %s bits, the settings say %s" % (script, "/".join(widths) or "no", want.get("adders in LUTs")))
+        elif kept != [want.get("adders kept on carry", "")]:
+            fault("%s: adders kept on carry from %s, the settings say %s" % (script, "/".join(kept), want.get("adders kept on carry")))
         elif not luts or text.find("{r:Y_WIDTH") > luts.start():
             fault("%s: the adder mapping does not come before the LUT mapping" % script)
         if not re.search(r"^\s*yosys\s+read_slang\s", text, re.M):

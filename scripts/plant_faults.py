@@ -167,7 +167,7 @@ def op_change_value(line):
 
 def op_drop_flag(line):
     out = []
-    for match in re.finditer(r"(?<=\s)(-nowidelut|-Wall|--pack-only|--lint-only|--report\s+\S+|--lpf\s+\S+)(?=\s|$)", line):
+    for match in re.finditer(r"(?<=\s)(-nowidelut|-Wall|--pack-only|--lint-only|--report\s+\S+|--lpf\s+\S+|\{a:src=\S+\}\s+%d)(?=\s|$)", line):
         rest = line[match.end():].lstrip()
         out.append(line[:match.start()].rstrip() + (" " + rest if rest else ""))
     return out
