@@ -748,6 +748,8 @@ The whole unit at ab09cb8 reaches 157.33 and 154.25 MHz on ``clk_tx`` with seeds
 
 At 243a913 the worst ``clk_tx`` path of seeds 1 and 4 ran from ``seg_frac`` through the 32-bit chain of the fraction sum and its carry into ``inc_later`` (6.28 and 6.24 ns, with a route of 1.86 to 2.16 ns to the flops of ``inc_later`` beside the cycle timer). Seed 3 missed in the cycle timer, from the state through the selects of ``less_next`` into ``landed_less`` (6.04 ns). At 5ff4f60 the fraction is summed a tick ahead (PTP clock) and ``near_start_next`` is the sign of one chain, and all four seeds meet 166.7 MHz. At e055917 the signs of the due sums also meet the phase select in one LUT, and the lowest seed rises from 167.39 to 169.06 MHz. Its worst paths are 5.76 to 5.91 ns, from ``reference_cycle`` into itself (seed 1), from ``two_inc`` through the carry-save stage of the PPS generator into its state (seed 2), from ``phase_acc`` into itself (seed 3) and from the timer state into the phase select (seed 4). Every seed ran through ``make``. The run is recorded in ``runs/2026-12-24-time-unit-clk-tx.md``.
 
+Synthesis maps adders and compares of up to 10 bits to gates everywhere except in ``rtl/time/`` (``doc/flow.rst``, Device fit). At e0dde41 the time base alone meets ``clk_tx`` on seeds 1 to 4 (169.29, 172.03, 169.98 and 174.58 MHz) and the whole unit reaches 160.28, 159.16, 156.10 and 169.52 MHz. With the time unit's short adders mapped to gates as well, the time base reached 165.21, 171.61, 150.63 and 175.22 MHz and the unit 152.63, 140.29, 154.63 and 162.42 MHz. The worst path of the time base on seed 3 then ran from the due terms through ``phase_next`` and the chain of ``less_next`` into ``landed_less`` (6.64 ns, 5.16 ns of it routing). The runs are recorded in ``runs/2026-12-25-time-base-carry.md``.
+
 Grade 7 has not been run.
 
 Engines timed alone
@@ -952,7 +954,7 @@ Limits
 ------
 
 - The unit costs 12,425 logic cells (counting 4 per carry chain) with the area changes of the sites alone, against the target of 10,000 (Area of the sites), and the ``clk_tx`` changes of e055917 add about 47. The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (158.98 to 164.18 MHz on seeds 1 to 4 at e055917, see Whole unit on ``clk_tx``). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- ``clk_tx`` does not close at 166.7 MHz out of context (156.10 to 169.52 MHz on seeds 1 to 4 at e0dde41, see Whole unit on ``clk_tx``). The time base alone meets it on four seeds at e0dde41, and one port's engine alone (``engine_site``) met it on four seeds at 1712876. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start that meets a seek before the new cycle's list has been started, the engine closes its gates until the following cycle start.

@@ -54,7 +54,7 @@ Figures name the commit they come from. The whole switch is built: cut-through a
 | Global networks | every clock on one | 14 of 16 networks planned: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and the reset trees `rst_core` and `rst_tx`; no other reset net reaches 1,500 loads since the reset synchronizers are kept apart (`doc/flow.rst`, Global networks). Not placed with this plan | 1712876 |
 | Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Neither 243a913 (more logic cells than the device) nor 077c581 (96.6%) left the placer's legaliser on four seeds (`runs/2026-12-24-device-fit.md`). Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | 077c581, 243a913, c429fdc, 8e55677 |
 | Hold | met | no violation listed on seeds 1 and 2 of c429fdc. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
-| Out of context, a third above each clock | met | seed 1 of every unit on 077c581 (`make synth-ooc`): met by `rx_port`, `tx_port` (111.91 and 170.07 MHz), `engine_site`, `classifier` 126.97, `ingress_buffer` 111.38, `fabric` 131.06, `host_if`, `host_frames`, `register_tree`, `frer_eliminate` 118.08 and `frer_replicate` 142.55 MHz. Missed on `clk_tx`: `time_unit` on seeds 1 to 4 (152.63, 140.29, 154.63, 162.42 MHz) and `time_base` on seeds 1 and 3 (165.21 and 150.63 MHz, with 171.61 and 175.22 on seeds 2 and 4) against 166.7 MHz | 077c581 |
+| Out of context, a third above each clock | met | seed 1 of every unit on 077c581 (`make synth-ooc`): met by `rx_port`, `tx_port` (111.91 and 170.07 MHz), `engine_site`, `classifier` 126.97, `ingress_buffer` 111.38, `fabric` 131.06, `host_if`, `host_frames`, `register_tree`, `frer_eliminate` 118.08 and `frer_replicate` 142.55 MHz. Missed on `clk_tx` against 166.7 MHz: `time_unit` on seeds 1 to 3 at e0dde41 (160.28, 159.16, 156.10 MHz, with 169.52 on seed 4). `time_base` meets it on seeds 1 to 4 at e0dde41 (169.29, 172.03, 169.98, 174.58 MHz), since the adders of `rtl/time/` stay on the carry logic (`runs/2026-12-25-time-base-carry.md`) | 077c581, e0dde41 |
 | QSPI read data at the pins, 50 MHz | SCK pin to IO pin within 14 ns (host samples at the falling edge) | 12.27 ns on the pin check, of which 9.0 ns assumed for clock insertion and output buffer that nextpnr does not model; not checked on a routed chip (`make pin-timing`) | 6156349 |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 925 s (15 min 25 s) for `.ci/run` on a clean clone with an empty HOME, `make ci` 8 steps passed and 0 failed in 923 s, the test stage 623 s of it, on a machine that ran the full-length list, seven out-of-context runs and four placements at the same time | 077c581 |
@@ -110,7 +110,7 @@ Misses:
 - Device fit: the tree of 077c581 needs 80,820 of the 83,640 logic cells (96.6%), too many to place and route. A placement on four seeds (`make pnr TIMING_ALLOW_FAIL=1`) stayed in the static placer's legaliser for 45 minutes, with 100,140 cells to legalise, and was stopped. The last netlist that routed used 77%. By a synthesis of 243a913 with the hierarchy kept, the eight ingress buffers take about 30,650 cells, the fabric 11,434, the classifiers 9,990, the gate engines 7,368 and the transmit ports 8,202. Area work on the transmit port (14% smaller), the gate engine (9%), the crossbar and the fabric counters (4%) changed nothing at their ports and fell short of the 20% sought, and the unit notes give what is left. A classifier rework saved 3%, within the spread of repeated syntheses, and is not in the tree. The ingress buffer, the largest unit, was not reworked for area.
 - Timing on grade 8: `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree did not fit at 243a913, and the tree of 077c581 fits only to 96.6% of the logic cells (`runs/2026-12-24-device-fit.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`).
-- Out of context, a third above the clocks, on 077c581: the whole `time_unit` misses `clk_tx` on seeds 1 to 4 (152.63, 140.29, 154.63, 162.42 MHz) against 166.7 MHz, and `time_base` on seeds 1 and 3 (165.21 and 150.63 MHz, with 171.61 and 175.22 on seeds 2 and 4). The worst paths run in the cycle timer (phase, `free_next` and the phase select) and, on some seeds, in a gate engine's fetch (`doc/units/time.rst`, Whole unit on `clk_tx`).
+- Out of context, a third above the clocks, on e0dde41: the whole `time_unit` misses `clk_tx` on seeds 1 to 3 (160.28, 159.16, 156.10 MHz, with 169.52 on seed 4) against 166.7 MHz. Against cf42b92 (153.47, 165.04, 161.66, 159.87 MHz) that is lower on seeds 2 and 3. The time base alone meets it on seeds 1 to 4. With the short adders of `rtl/time/` mapped to gates (94baccb) the time base missed on seeds 1 and 3 (165.21, 150.63 MHz). The worst paths run in the cycle timer (phase, `free_next` and the phase select) and, on some seeds, in a gate engine's fetch (`doc/units/time.rst`, Whole unit on `clk_tx`).
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). A class open in every entry of the list in force is reported open to the cycle end since bfb143d (`tests/unit/engine_runs`, which came with the change).
 - The units are above the estimates of the requirements: fabric 11,079 logic cells against 4,000 LUTs and ingress buffer 3,157 against 1,400 per port with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), classifier 1,293 against 1,200 per port (c3dbdb8), `host_frames` 1,757 LUT4 against 1,200 (95a871a). The whole switch synthesizes to 72,232 LUT4 positions against an estimate of 53,300 (d04788c).
 - Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them every port of a multicast mask over its join limit at once, so that no head is joined and every copy is a read of its own (row 44), all seven gates closed, under which every head after the first two is split at once (row 45, not run), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
