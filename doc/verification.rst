@@ -244,7 +244,7 @@ Scenarios
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release
    * - ``rtag_guard``
      - on ports 0 and 4, 14 stored frames of 64 to 120 bytes a cycle from a stream of role 1 (R-tag inserted), queued while class 0 is closed and drained from the next cycle start, so the last frame of each run meets the guard band at the class 0 close at 12 us. A 64-byte scheduled frame from another port is released on that close. Port 2 carries the same traffic with role 0 as the control. 7 cycles of 20 us, 20 in the full run, where the chains start at a random phase from 12.1 to 12.9 us
-     - every stored frame once, in order, whole with its R-tag (numbers from 0), and the tick after its gap at least 8 ticks before the close. Every scheduled frame on its release, transmit counters 0x00 to 0x05 of each egress read back (only 0x00 non-zero), and at least 6 of the 7 runs with a frame still queued at the close. The guard-band refusal check counts the 6 ticks of an inserted R-tag. On the RTL of cf42b92 every seed from 1 to 4 fails on ports 0 and 4: chains end their gap up to 16 ticks after the close, some cut and stomped, and 1 to 2 of the 7 scheduled frames on each port are dropped as late. The control port keeps at least 48 ticks (41 in the full run) and passes
+     - every stored frame once, in order, whole with its R-tag (numbers from 0), and the tick after its gap at least 8 ticks before the close. Every scheduled frame on its release, transmit counters 0x00 to 0x05 of each egress read back (only 0x00 non-zero), and at least 6 of the 7 runs with a frame still queued at the close. The guard-band refusal check counts the 6 ticks of an inserted R-tag. On the RTL of cf42b92 every seed from 1 to 4 fails on ports 0 and 4: chains end their gap up to 16 ticks after the close, some cut and stomped, and 1 to 2 of the 7 scheduled frames on each port are dropped as late. The control port keeps at least 48 ticks (41 in the full run) and passes. At 077c581 it passes short and full
    * - ``window_edges``
      - frames at open - 2 to open + 2 ticks, and ending at close - 2 to close + 1 ticks
      - drop, whole or cut with stomp, and the cut byte
@@ -677,6 +677,8 @@ The testbench cannot see the tick J at which a step or SET lands. It takes the t
    * - ``step_at_wrap``
      - fails on all 10 cases. On every port the frames released from 458 to 863 ticks after the latest J where class 3 is open are dropped for their closed gate (64 frames after the steps, 62 after the SETs). The releases before 458 ticks fall where class 3 is closed. Transmit counter 0x02 reads 24 to 40 against 13 to 23 (56 s)
      - every case fails on every seed, with 10 to 15 frames each. The full run fails at 5 to 15 ticks before the cycle end and passes at -2 to 4 and 16 to 300, for steps and SETs alike (3 min 33 s). A step at 5 ticks fails on some runs and passes on others, so the place of a step is known to about a tick
+
+At 077c581 both scenarios pass, short on seed 1 and full on the seed of ``tests/cases/full.list`` (``runs/2026-12-24-full-list-243a913.md``).
 
 Three checks that the defects do not reach were seen to fail on one-off changes of the scenarios: the wait bound of ``short_cycle_open`` cut to 156 ticks (a 1,000-byte frame that waited 399 ticks on seed 3), a ``STEP_GO`` write planned too close to its ``STEP_LO/HI`` write, which then started 58 ticks late (every step case, and none of those steps failed the gate check), and the latest landing that the traffic assumes cut to 80 ticks (every case, seen landed 89 to 96 ticks after the planned write).
 

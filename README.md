@@ -136,7 +136,6 @@ Weaknesses found and not yet fixed:
 - A multicast store-and-forward frame is dropped whole only at the cap of its multicast or host queue, or with 13 frames behind its multicast head. A port that is shown a head and left out of its start is declined for the later heads of its class until it has read its split copies and is ready again. A loaded port that is still not ready when a 48-cycle wait runs out is not declined, and is waited for again at the next head if it holds one cell. The multicast model lets any lane be left out at a head load, which covers the declined ports without modelling the rule exactly, because the exact rule ran past 5 minutes.
 - A scheduled frame whose start finds the wire busy waits up to 2 ticks for the gap to end (`doc/budgets.rst`). Only one tick of that wait is reached at the top level, where the capture spreads by one tick; the second is run by the unit and model tests only. A stored frame behind a scheduled frame that waited can start up to 2 ticks after the fabric's booking, which the 8 ticks before a close are taken to cover; no test measures it.
 - A class open all cycle is given 3,900 ticks of room while no swap can start within 32 us after the next cycle start. Nearer a swap, and for about a cycle after it, it falls back to the end of this or the next cycle, so below a cycle time of about 6.5 us a maximum frame waits for that time. The reference model still models the four-entry look-ahead.
-- `doc/verification.rst` keeps the fail results of `rtag_guard`, `short_cycle_open`, `step_at_wrap`, `ppm_fast_sched`, `priority_tag` and `pps_in_reset` on the RTL before their mends; their pass results on this tree are those of the table above.
 - 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and the built chain leaves about 69 ns of it (`doc/budgets.rst`). A scheduled copy of role 2 can reach the head of its ring up to 51 ns later, and one of role 1 send its header up to 38 ns later, than another frame, against a latency margin of about 54 ns; both are derived, not measured. The request queue of `frer_unit` holds 16 frames behind a held copy where 20 can arrive in the worst case (a simulation assertion stops a run that overflows it). `scripts/regbus_netlist.py` expects twelve groups (802.1CB and host frames added) and passes on the synthesized netlist of d04788c, as does `scripts/xbar_netlist.py`. `tx_port` misses `clk_tx` out of context on seed 2 at b474160 (164.50 MHz against 166.7; seed 1 173.13 MHz). The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.
 - The time unit's per-engine look-ahead views and their registers toward the converter have no reset and are unknown for up to three ticks after reset in a four-state simulation. The read data registers of the ingress buffer and the verdict register of the classifier have no reset either; each is sampled only with its valid or acknowledge.
 - The timestamp tick count is rebuilt from 11 bits on the core side, which holds while a record is read within 2,048 ticks (about 390 at most).
