@@ -70,10 +70,15 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - enqueue, head load, start
      - enqueue, head loader, start, cap scan
    * - multicast masks
-     - 64 x 8
+     - 48 x 8
      - LUT RAM
      - enqueue on a multicast queue
      - head loader
+   * - head lengths
+     - 8 x 16 x 11
+     - LUT RAM
+     - head load, clearing
+     - picked length of each lane
    * - head lookup
      - 32 x 30
      - 1 DP16KD
@@ -159,7 +164,7 @@ Fifteen waiting scheduled frames are far more than the latency allows. A schedul
 
 There is one store-and-forward queue per destination and class, 27 in all, numbered ``3 * destination + class``. Each is a ring of 128 frame numbers in the queue RAM, with a write pointer and a read pointer. ``sf_head_valid`` shows the valid flags of the head registers.
 
-The head lengths stay in the buffer. A head register holds max(n, 60), the length that the guard band counts, which the loader forms from the frame table's length as it loads the head. For each gated lane e the fabric names one class on ``sf_pick[e]``. The buffer registers the pick as it enters, selects that head's length with an AND-OR over the lane's three heads and registers it on ``sf_pick_len[e]`` (8 x 11 flip-flops, 0 when no class is named). The registers sit with the head registers, where the length written by the head loader arrives, and only the 88 registered lengths go to the fabric. The length therefore leaves the buffer two cycles after the pick, and the fabric registers it once more as it enters (fabric note, Head lengths). No compare follows it on its way across the die. The host destination has no guard band and no picked length. In simulation the buffer also shows its head lengths on ``sf_head_len``, which feeds only the fabric's length check. The loader also copies the frame's role 1 bit into the head, and each slot shows it on ``sf_head_replicate`` from the same next state as its valid flag, because lanes 0 and 4 count an R-tag for such a head (fabric note, Guard band).
+The head lengths stay in the buffer. A head length is max(n, 60), the length that the guard band counts, which the loader forms from the frame table's length as it loads the head. Every gated lane keeps the lengths of the six heads that its slots can show (its own three queues and the three multicast queues) in a LUT RAM of its own, 16 words of 11 bits of which six are used, so that the eight lanes read in the same cycle. The loader writes a length into the RAM of the queue's lane, or into all eight for a multicast queue, at the address of the queue's side and class. For each gated lane e the fabric names one class on ``sf_pick[e]``. The buffer registers the pick as it enters, reads the RAM at the named class and the side that the slot shows, and registers the result on ``sf_pick_len[e]`` (8 x 11 flip-flops, 0 when no class is named). The address takes the class from the pick's bits 2:1, which is exact because a pick names at most one class, and a simulation assertion stops on a pick that names two. The LUT RAMs have no reset. The queue RAMs are cleared in the 30 cycles after a reset, while the loader steps through the queues, and every lane's length RAM takes a zero at each of those steps. The picked length is held at zero until the clearing ends. Only the 88 registered lengths go to the fabric. The length therefore leaves the buffer two cycles after the pick, and the fabric registers it once more as it enters (fabric note, Head lengths). No compare follows it on its way across the die. The host destination has no guard band and no picked length. In simulation the buffer also shows its head lengths on ``sf_head_len``, which feeds only the fabric's length check. The loader also copies the frame's role 1 bit into the head, and each slot shows it on ``sf_head_replicate`` from the same next state as its valid flag, because lanes 0 and 4 count an R-tag for such a head (fabric note, Guard band).
 
 The head loader visits the queues in turn, one a cycle. It stays on a queue whose head register is empty while the queue's two pointers differ, and loads its oldest entry: the entry is read and registered, the frame's length is read from the frame table, and the head is loaded in the fourth cycle. The read pointer moves on when the load starts, so entries wait behind a head exactly while the pointers differ, and no per-queue flag is kept for them. The loader reads the write pointer through the enqueue's port, so it neither loads nor moves on in a cycle with an enqueue. The loaded queue and the started queue are each decoded in two parts (bits 1:0 and 4:2), and the parts enable the head register and ``sf_head_valid`` of that queue.
 
@@ -176,7 +181,7 @@ Multicast queues
 
 A frame read once for several lanes must reach all of their arbiters as one head at the same time. Copies on separate queues cannot do that, because the copy sequencer and the head loader bring their heads up one queue after another, over some 30 cycles for seven copies. The buffer therefore has three multicast queues, one per class, numbered 27 + class.
 
-- Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 64 x 8 LUT RAM, at the queue's low two bits and the low four bits of its write pointer, so a multicast queue takes at most 15 frames behind its head. No block RAM is added.
+- Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 48 x 8 LUT RAM, at the class and the low four bits of the queue's write pointer, so a multicast queue takes at most 15 frames behind its head. No block RAM is added.
 - Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue in the same job. The frame is refused at the cap when its multicast queue is at the cap, when the queue holds 13 frames or more behind its head (two admitted frames may still be on their way), or when its host queue is at the cap. It is never queued per destination instead, because its copy on a lane whose slot is still waiting for an older multicast frame of the same stream would leave before that frame.
 - Copy sequencer. A frame end and one split per class wait in registers of their own, and the sequencer takes one job at a time, the frame end first. A frame end therefore reaches its first enqueue one cycle later than before.
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. A slot turns to the multicast side when its queue is not held, and back when its queue is held and no shown multicast head of the class is meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
@@ -729,6 +734,38 @@ At 960803b the fabric names one head per gated lane and the buffer returns its r
 
 Seed 2 on the same netlists gives 116.24 MHz before and 120.71 MHz after. The eight selects and their 88 registers cost 172 cells. The 33 head length flip-flops of the host destination are gone, because no lane asks for them. Eight buffers cost about 17,170 cells, and the fabric 1,099 less than before.
 
+The queues (``buffer_voq``) were made smaller with no change at their ports. The head lengths moved from 297 flip-flops and a select of six heads per bit into the lane RAMs of Queues, the mask RAM lost the quarter that no class used, each slot keeps its last three valid flags and a settled flag in place of a quiet count, the multicast counts step up or down without a carry chain, and a slot's role flag is loaded from the next state of its head's role bit. ``buffer_voq`` synthesized alone with ``flow/synth.tcl``, before (e0dde41) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - LUT4
+     - CCU2C
+     - Chains
+     - DPR16X4
+     - Cost
+     - FF
+     - DP16KD
+   * - before
+     - 1,319
+     - 13
+     - 4
+     - 20
+     - 1,465
+     - 931
+     - 3
+   * - after
+     - 895
+     - 4
+     - 1
+     - 42
+     - 1,155
+     - 658
+     - 3
+
+That is 310 cells (21%) and 273 flip-flops less per buffer, 2,480 cells and 2,184 flip-flops for the eight. Out of context the unit needs 3,493 logic cells after packing against 3,803 and 2,320 flip-flops against 2,593, and reaches 109.34 and 109.59 MHz on seeds 1 and 2 against 111.38 and 108.30 MHz before. Hold was not checked.
+
 Limits and open points
 ----------------------
 
@@ -757,7 +794,6 @@ Changes needed in the contracts:
 - The interface note (port block, u=2) should say whether n in ``ECC_INJECT`` counts from 0 or 1, where frames ended with ``in_drop`` and scheduled frames refused for a full ring are counted, and how many bits ``SCHED_RESERVE`` and ``QUEUE_CAP`` keep.
 - The top-level testbench's idle test (``tb_idle``) must count frames that the receive model holds before their start (see ECC injection on cut-through frames).
 - The switch specification (section Data formats, ``xhdr1_t``) could say that a cut-through frame's ``XK_HDR1`` carries length 0, which is what the buffer sends and no unit reads.
-- The 264 head length flip-flops could go into a lookup, but eight lanes can name a head in one cycle and the head lookup block has one read port. They no longer drive lines across the die, because the fabric now takes one registered length per lane (see Queues).
 - A read port with one store-and-forward reader would save 135 cells a buffer (netlist of e89774a), but the specification gives it two, and the fabric counts on both.
 - ``counter_bank`` in ``rtl/common`` could clear its counters the way the buffer now does, by reading an entry that is never written until each counter's first flush after a reset, instead of gating the 32-bit sum. For a bank of seven counters that takes it from 134 to 102 LUT4 on its own.
 

@@ -259,18 +259,20 @@ module buffer_voq
     end
   end
 
-  // A head register holds max(n, 60), the bytes that the guard band counts, so that
-  // no compare follows the returned length on its way across the die.
-  logic [NQT-1:0][LEN_W-1:0] head_wire;
-  logic [NQT-1:0]           head_replicate;
-  logic [LEN_W-1:0]         len_wire;
+  // A head length is max(n, 60), the bytes that the guard band counts, so that no
+  // compare follows the returned length on its way across the die.
+  logic [NQT-1:0]   head_replicate, replicate_next;
+  logic [LEN_W-1:0] len_wire;
+
+  for (genvar q = 0; q < NQT; q++) begin : queue
+    assign replicate_next[q] = head_set[q] ? len_replicate : head_replicate[q];
+  end
 
   assign len_wire = (len_q[LEN_W-1:6] == '0 && len_q[5:2] != 4'b1111) ? LEN_W'(MIN_DATA) : len_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       head_valid     <= '0;
-      head_wire      <= '0;
       head_replicate <= '0;
       load_step      <= '0;
       load_frame     <= '0;
@@ -279,10 +281,7 @@ module buffer_voq
       if (load_step[0]) load_frame <= entry_q;
 
       for (int q = 0; q < NQT; q++) begin
-        if (head_set[q]) begin
-          head_wire[q]      <= len_wire;
-          head_replicate[q] <= len_replicate;
-        end
+        head_replicate[q] <= replicate_next[q];
         if (head_set[q] || (clear_low[q % 4] && clear_high[q / 4])) head_valid[q] <= head_set[q];
       end
     end
@@ -316,7 +315,7 @@ module buffer_voq
   // lanes would then read every copy alone.
   localparam int MC_WAIT = 48;
 
-  logic [7:0]         mask_mem [16 * 4];
+  logic [7:0]         mask_mem [16 * 3];
   logic [7:0]         mask_q, mask_load;
   logic [2:0][4:0]    mc_count;
   logic [2:0][7:0]    mc_lanes;
@@ -327,9 +326,17 @@ module buffer_voq
   logic [2:0][7:0]    declined, ready_was;
 
   always_ff @(posedge clk) begin
-    if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{enq_queue[1:0], wr_read[3:0]}] <= enq_mask;
-    mask_q <= mask_mem[{load_pick[1:0], rd_pick[3:0]}];
+    if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{2'(enq_queue - 5'(NQ)), wr_read[3:0]}] <= enq_mask;
+    mask_q <= mask_mem[{2'(load_pick - 5'(NQ)), rd_pick[3:0]}];
   end
+
+  logic [2:0] mc_up, mc_down;
+
+  always_comb
+    for (int c = 0; c < 3; c++) begin
+      mc_up[c]   = enq_go && enq_queue == 5'(NQ + c);
+      mc_down[c] = load_issue && load_pick == 5'(NQ + c);
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -343,8 +350,8 @@ module buffer_voq
       for (int c = 0; c < 3; c++) begin
         if (head_set[NQ + c]) mc_mask[c] <= mask_load;
         mc_lanes[c] <= lanes_next[c];
-        mc_count[c] <= mc_count[c] + 5'(enq_go && enq_queue == 5'(NQ + c))
-                                   - 5'(load_issue && load_pick == 5'(NQ + c));
+        if (mc_up[c] && !mc_down[c])      mc_count[c] <= mc_count[c] + 5'd1;
+        else if (mc_down[c] && !mc_up[c]) mc_count[c] <= mc_count[c] - 5'd1;
         mc_full[c]  <= mc_count[c] >= 5'd13;
       end
     end
@@ -407,7 +414,8 @@ module buffer_voq
   // a head's length four cycles after its flag. The valid flags are registered from the
   // next state of the heads, so that they leave the buffer from a register.
   logic [7:0][2:0]    show_next;
-  logic [7:0][2:0][2:0] quiet;
+  logic [7:0][2:0][2:0] quiet;         // valid flags of the last three cycles
+  logic [7:0][2:0]      settled;       // valid low for the last four cycles
   logic               keep_reader, own_off;
 
   // OWN HEADS HELD BACK
@@ -423,10 +431,9 @@ module buffer_voq
   always_comb
     for (int e = 0; e < 8; e++)
       for (int c = 0; c < 3; c++) begin
-        logic settled, to_mc, to_own;
-        settled  = quiet[e][c] == 3'd4;
-        to_mc    = !slot_mc[e][c] && settled && !held[3 * e + c];
-        to_own   = slot_mc[e][c] && settled && held[3 * e + c] && !(mc_open[c] && mc_lanes[c][e]);
+        logic to_mc, to_own;
+        to_mc    = !slot_mc[e][c] && settled[e][c] && !held[3 * e + c];
+        to_own   = slot_mc[e][c] && settled[e][c] && held[3 * e + c] && !(mc_open[c] && mc_lanes[c][e]);
         show_next[e][c] = slot_mc[e][c] ^ (to_mc || to_own);
       end
 
@@ -435,7 +442,8 @@ module buffer_voq
       slot_mc        <= '0;
       slot_valid     <= '0;
       slot_replicate <= '0;
-      quiet          <= '0;
+      quiet          <= '1;
+      settled        <= '0;
     end else begin
       slot_mc <= show_next;
       for (int e = 0; e < 8; e++)
@@ -443,9 +451,9 @@ module buffer_voq
           slot_valid[e][c] <= show_next[e][c] ? open_next[c] && !hidden_next[c] && lanes_next[c][e]
                                               : head_next[3 * e + c] &&
                                                 !(own_off && !(head_valid[NQ + c] && !mc_open[c] && mc_lanes[c][e]));
-          slot_replicate[e][c] <= show_next[e][c] ? (head_set[NQ + c] ? len_replicate : head_replicate[NQ + c])
-                                                  : (head_set[3 * e + c] ? len_replicate : head_replicate[3 * e + c]);
-          quiet[e][c] <= slot_valid[e][c] ? 3'd0 : (quiet[e][c] == 3'd4 ? 3'd4 : quiet[e][c] + 3'd1);
+          slot_replicate[e][c] <= show_next[e][c] ? replicate_next[NQ + c] : replicate_next[3 * e + c];
+          quiet[e][c]   <= {quiet[e][c][1:0], slot_valid[e][c]};
+          settled[e][c] <= quiet[e][c] == '0 && !slot_valid[e][c];
         end
     end
 
@@ -456,18 +464,42 @@ module buffer_voq
 `endif
 
   // PICKED LENGTHS
-  // Each gated lane's arbiter names one class of this port, and gets the
-  // length of that head back from a register placed with the heads. The
-  // pick is registered as it enters, because it comes from across the die.
+  // Every lane keeps the lengths of its six heads (its own three queues and the three
+  // multicast queues) in a LUT RAM of its own, so that the eight lanes read in parallel.
+  // The RAMs are not reset. All of them take the zero written at each step of the
+  // clearing, and the picked length is held at zero until it ends. The read address
+  // takes the class from bits 2:1 of the pick, which names at most one class. The pick
+  // is registered as it enters, because it comes from across the die.
   logic [NPORTS-1:0][2:0] pick_in;
+  logic [1:0]             length_class;
+  logic                   length_mc;
+  logic [NPORTS-1:0]      length_load;
+  logic [LEN_W-1:0]       length_data;
 
-  always_ff @(posedge clk) begin
-    pick_in <= pick;
+  always_comb begin
+    length_class = '0;
+    for (int q = 0; q < NQT; q++)
+      if (load_pick == 5'(q)) length_class = 2'(q % 3);
+    length_mc = load_pick >= 5'(NQ);
     for (int e = 0; e < NPORTS; e++)
-      for (int b = 0; b < LEN_W; b++)
-        pick_len[e][b] <= |(pick_in[e] & {slot_mc[e][2] ? head_wire[NQ + 2][b] : head_wire[3 * e + 2][b],
-                                          slot_mc[e][1] ? head_wire[NQ + 1][b] : head_wire[3 * e + 1][b],
-                                          slot_mc[e][0] ? head_wire[NQ][b]     : head_wire[3 * e][b]});
+      length_load[e] = head_set[3 * e] || head_set[3 * e + 1] || head_set[3 * e + 2] || head_set[NQ +: 3] != '0;
+    length_data = clearing ? '0 : len_wire;
+  end
+
+  always_ff @(posedge clk) pick_in <= pick;
+
+  for (genvar e = 0; e < NPORTS; e++) begin : lane
+    logic [LEN_W-1:0] length_mem [16];
+    logic             length_we;
+    logic [3:0]       length_addr;
+
+    assign length_we   = clearing || length_load[e];
+    assign length_addr = {1'b0, |(pick_in[e] & slot_mc[e]), pick_in[e][2], pick_in[e][1]};
+
+    always_ff @(posedge clk) begin
+      if (length_we) length_mem[{1'b0, length_mc, length_class}] <= length_data;
+      pick_len[e] <= (pick_in[e] == '0 || clearing) ? '0 : length_mem[length_addr];
+    end
   end
 
 `ifndef SYNTHESIS
@@ -484,6 +516,8 @@ module buffer_voq
       assert (!(clearing && (enq_valid || start_request))) else $error("buffer_voq: queue used while clearing");
       assert (!(clearing && scan_queue != load_pick)) else $error("buffer_voq: clearing addresses differ");
       assert (!(start && !start_request)) else $error("buffer_voq: start without a request");
+      for (int e = 0; e < NPORTS; e++)
+        assert ($onehot0(pick_in[e])) else $error("buffer_voq: lane %0d picks more than one class", e);
       assert (!(enq_go && !start && 9'(held_q) + 9'(enq_cells) > 9'd255))
         else $error("buffer_voq: cells of queue %0d overflow", enq_queue);
       assert (!(enq_go && held_q == '0 && (head_valid[enq_queue] || rd_mem[enq_queue] != wr_read)))
