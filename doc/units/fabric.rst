@@ -159,7 +159,7 @@ The gate snapshot is registered as it enters the fabric (``open_a``, ``close_a``
 Head lengths
 ~~~~~~~~~~~~
 
-The head lengths stay in the buffers. Each gated arbiter sends its registered pick (``pick_t1``, one-hot by ingress port and class) on ``sf_pick``, so buffer i receives, for each lane, the three class bits of port i. The buffer registers the pick as it enters, selects the head of the lane and class it names with an AND-OR over its three heads of the lane and registers that (``sf_pick_len``, 8 x 11 flip-flops placed with the head registers). A head register already holds max(n, 60), formed when the head is loaded, so the returned length needs no compare. The fabric registers the nine lengths of each lane as they enter (``lane_pick_len``), and the arbiter ORs them, of which at most one is not zero, into ``len60_t2``. That register therefore holds the length of the head picked three cycles before the head in T2, which is the head of ``pick_t5``.
+The head lengths stay in the buffers. Each gated arbiter sends its registered pick (``pick_t1``, one-hot by ingress port and class) on ``sf_pick``, so buffer i receives, for each lane, the three class bits of port i. The buffer registers the pick as it enters, reads the length of the head of the lane and class it names from the lane's own LUT RAM and registers that (``sf_pick_len``, 8 x 11 flip-flops, ingress buffer note, Queues). The stored length is already max(n, 60), formed when the head is loaded, so the returned length needs no compare. The fabric registers the nine lengths of each lane as they enter (``lane_pick_len``), and the arbiter ORs them, of which at most one is not zero, into ``len60_t2``. That register therefore holds the length of the head picked three cycles before the head in T2, which is the head of ``pick_t5``.
 
 .. list-table::
    :header-rows: 1
