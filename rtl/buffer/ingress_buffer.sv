@@ -433,9 +433,9 @@ module ingress_buffer
   // a_asm keeps a full word through the next cycle, which writes it to the store
   always_ff @(posedge clk) begin
     if (word) begin
-      a_asm  <= asm_next;
-      a_head <= head_next;
-      a_tail <= tail_next;
+      a_asm   <= asm_next;
+      a_head  <= head_next;
+      a_tail  <= tail_next;
     end
     if (frame_ctx) begin
       a_ct_idx <= f_ct_idx;
@@ -1631,7 +1631,7 @@ module ingress_buffer
   logic [1:0]      code_in;
   logic [15:0]     number_q;
   logic [CT_W-1:0] ct_blocked_set;
-  logic [(1 << CT_W)-1:0] ct_waiting, ct_discard, ct_unnumbered, ct_numbered;
+  logic [(1 << CT_W)-1:0] ct_waiting, ct_discard;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1671,41 +1671,31 @@ module ingress_buffer
     if (owner_push) owner_mem[owner_wr[4:0]] <= owner_new;
 
   // events in arrival order, so that a release always follows the result that held its copy
-  cb_event_t [3:0] event_fifo;
-  logic [2:0]      event_count;
+  // A result and a release never come in one cycle, so the queue takes one event a cycle.
+  cb_event_t       event_mem [4];
+  logic [2:0]      event_wr, event_rd, event_count;
   cb_event_t       event_head;
   logic            event_do, event_result;
   logic            held;
   owner_t          held_owner;
 
-  assign event_head   = event_fifo[0];
+  assign event_count  = event_wr - event_rd;
+  assign event_head   = event_mem[event_rd[1:0]];
   assign event_result = event_count != '0 && !event_head.is_release;
   assign event_do     = event_count != '0 && (event_head.is_release || owner_any);
   assign owner_pop    = event_do && event_result;
 
+  always_ff @(posedge clk)
+    if (res_in || rel_in)
+      event_mem[event_wr[1:0]] <= '{is_release: rel_in, code: rel_in ? {1'b0, rel_fwd_in} : code_in};
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      event_count <= '0;
-      event_fifo  <= '0;
+      event_wr <= '0;
+      event_rd <= '0;
     end else begin
-      logic [2:0]      count;
-      cb_event_t [3:0] fifo;
-      fifo  = event_fifo;
-      count = event_count;
-      if (event_do) begin
-        fifo  = {cb_event_t'(0), fifo[3:1]};
-        count = count - 3'd1;
-      end
-      if (res_in) begin
-        fifo[count[1:0]] = '{is_release: 1'b0, code: code_in};
-        count            = count + 3'd1;
-      end
-      if (rel_in) begin
-        fifo[count[1:0]] = '{is_release: 1'b1, code: {1'b0, rel_fwd_in}};
-        count            = count + 3'd1;
-      end
-      event_fifo  <= fifo;
-      event_count <= count;
+      if (res_in || rel_in) event_wr <= event_wr + 3'd1;
+      if (event_do)         event_rd <= event_rd + 3'd1;
     end
 
   // outcome of the event at the head
@@ -1780,36 +1770,40 @@ module ingress_buffer
 
   // The cut-through reader sends XK_HDR1 only once its entry has the number, which comes
   // a few cycles after the start at worst. The flag is a cycle late, which only delays.
+  // The one outstanding number names its entry, and that entry cannot be bound again
+  // before its reader has passed XK_HDR1, so no per-entry flag is kept.
   always_ff @(posedge clk or posedge rst)
     if (rst) number_missing <= 1'b0;
-    else     number_missing <= ct_unnumbered[ctr_entry];
+    else     number_missing <= number_wait && number_ct && number_index == ctr_entry;
+
+  // entries numbered at binding
+  logic ct_numbered [1 << CT_W];
+
+  always_ff @(posedge clk)
+    if (bind_now && b_ct) ct_numbered[ct_blocked_set] <= numbered_now;
 
   // The number goes into XK_HDR1 in the cycle in which the header block's word is read.
   always_ff @(posedge clk)
     number_read <= (gnt[0] && rd_phase[0] == PH_HDR1 && ct_numbered[ctr_entry]) ? number_mem[ctr_entry] : '0;
 
   // ring entry flags
+  // A discard flag stays set after its read has started. The head reaches that entry
+  // again only after it has been bound anew, and the binding clears the flag.
   assign ct_blocked_set = ct_wr[CT_W-1:0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      ct_waiting    <= '0;
-      ct_discard    <= '0;
-      ct_unnumbered <= '0;
-      ct_numbered   <= '0;
+      ct_waiting <= '0;
+      ct_discard <= '0;
     end else begin
       if (bind_now && b_ct) begin
-        ct_waiting[ct_blocked_set]    <= r_cls.cb_lookup;
-        ct_discard[ct_blocked_set]    <= 1'b0;
-        ct_unnumbered[ct_blocked_set] <= numbered_now;
-        ct_numbered[ct_blocked_set]   <= numbered_now;
+        ct_waiting[ct_blocked_set] <= r_cls.cb_lookup;
+        ct_discard[ct_blocked_set] <= 1'b0;
       end
-      if (number_in && number_wait && number_ct) ct_unnumbered[number_index] <= 1'b0;
       if ((go_forward || go_discard) && go_target.kind == OWN_CT) begin
         ct_waiting[go_target.index] <= 1'b0;
         ct_discard[go_target.index] <= go_discard;
       end
-      if (discard_start) ct_discard[ct_head[CT_W-1:0]] <= 1'b0;
     end
 
   // discard reads
