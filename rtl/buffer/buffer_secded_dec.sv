@@ -46,19 +46,19 @@ module buffer_secded_dec
   // The syndrome is decoded in two halves, and each data bit flips on one pair of them.
   logic [63:0] flip;
   logic [7:0]  low_hit;
-  logic [8:0]  high_hit;                     // positions end at 71
+  logic [15:0] high_hit;
   logic        double_error, beyond;
   logic [6:0]  pos;
 
   always_comb begin
     for (int i = 0; i < 8; i++) low_hit[i] = s_parity && !s_bypass && s_syndrome[2:0] == 3'(i);
-    for (int j = 0; j < 9; j++) high_hit[j] = s_syndrome[6:3] == 4'(j);
+    for (int j = 0; j < 16; j++) high_hit[j] = s_syndrome[6:3] == 4'(j);
     for (int k = 0; k < 64; k++) begin
       pos     = data_pos(k);
       flip[k] = low_hit[pos[2:0]] && high_hit[pos[6:3]];
     end
     double_error = !s_parity && (s_syndrome != '0);
-    beyond       = s_parity && (s_syndrome > 7'd71);
+    beyond       = s_parity && !names_bit(s_syndrome);
   end
 
   assign out_valid         = s_valid;

@@ -277,6 +277,7 @@ module ingress_buffer
   logic        a_active, a_bound, a_nocell, a_over, a_ct, a_sf;
   logic [1:0]  a_lane;
   logic [63:0] a_asm;
+  logic [7:0]  a_check;                      // check bits of a_asm
   logic [2:0]  a_bytes;                      // bytes in the last word, modulo 8
   logic [7:0]  a_words, a_words_plus;
   logic [5:0]  a_ncells, a_ncells_plus;
@@ -304,6 +305,7 @@ module ingress_buffer
   ticks_t      f_ts;
   logic [1:0]  lane_idx;
   logic [63:0] asm_next;
+  logic [7:0]  check_next;
   logic [2:0]  bytes_next;
   logic [7:0]  widx, words_next;
   logic        full, over_now, nocell_before, nocell_now, need_cell, do_write, clean;
@@ -345,6 +347,7 @@ module ingress_buffer
     lane_idx   = sof ? 2'd0 : a_lane;
     for (int l = 0; l < 4; l++)
       asm_next[16 * l +: 16] = (lane_idx == 2'(l)) ? j_lane.data : (lane_idx == 2'd0 ? 16'b0 : a_asm[16 * l +: 16]);
+    check_next = (lane_idx == 2'd0 ? 8'b0 : a_check) ^ lane_check(j_lane.data, lane_idx);
     bytes_next = (sof ? 3'd0 : a_bytes) + (j_lane.half ? 3'd1 : 3'd2);
     widx       = sof ? 8'd0 : a_words;
     full       = word && ((!sof && a_lane == 2'd3) || j_lane.eof);
@@ -434,6 +437,7 @@ module ingress_buffer
   always_ff @(posedge clk) begin
     if (word) begin
       a_asm   <= asm_next;
+      a_check <= check_next;
       a_head  <= head_next;
       a_tail  <= tail_next;
     end
@@ -507,7 +511,7 @@ module ingress_buffer
       inj_flip[5] = 1'b1;
       inj_flip[6] = inj_mode == 2'd2;
     end
-    store_wdata = {encode(a_asm), a_asm ^ inj_flip};
+    store_wdata = {a_check, a_asm ^ inj_flip};
   end
 
   // The store is three rows of 1024 words. A row that is not read outputs zero through
@@ -1835,6 +1839,8 @@ module ingress_buffer
       assert (!(cls_valid && (i_cls_valid || p_valid || to_pend || bind_now || ring_we)))
         else $error("ingress_buffer %0d: classification result replaced before it was used", PORT);
       assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
+      assert (!(t_write && a_check != encode(a_asm)))
+        else $error("ingress_buffer %0d: check bits summed by lane differ from the word's", PORT);
       assert (!(t_eof && t_sf_ok && fe_pend)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
       assert (!(split_new && split_rest != '0 && sp_pend[split_class]))
         else $error("ingress_buffer %0d: split of class %0d overrun", PORT, split_class);
