@@ -727,7 +727,7 @@ module ingress_buffer
   end
 
   // 802.1CB, see below
-  logic [(1 << CT_W)-1:0] ct_blocked;       // entry not shown at the head
+  logic            next_blocked;             // the entry at ct_head_next is not shown
   logic [15:0]     number_last;
   logic [15:0]     number_read;
   logic            number_missing;           // the cut-through reader's entry waits for its number
@@ -805,7 +805,7 @@ module ingress_buffer
       ct_head <= ct_head_next;
       ct_tail <= ct_tail + (CT_W+1)'(ct_retire);
       if (ct_final_we) ct_ended <= ct_ended + 1'b1;
-      ct_head_valid <= ct_head_next != ct_wr_seen && !ct_blocked[ct_head_next[CT_W-1:0]] && !discard_busy;
+      ct_head_valid <= ct_head_next != ct_wr_seen && !next_blocked && !discard_busy;
       ct_head_mask  <= ct_mask_mem[ct_head_next[CT_W-1:0]];
     end
 
@@ -1623,6 +1623,7 @@ module ingress_buffer
 
   typedef struct packed {
     own_kind_t       kind;
+    logic            turn;                   // ring entry only, see the ring entry flags
     logic [CT_W-1:0] index;                  // ring entry, or the stored frame's tag
   } owner_t;
 
@@ -1635,7 +1636,7 @@ module ingress_buffer
   logic [1:0]      code_in;
   logic [15:0]     number_q;
   logic [CT_W-1:0] ct_blocked_set;
-  logic [(1 << CT_W)-1:0] ct_waiting, ct_discard;
+  logic            bind_turn;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1655,8 +1656,6 @@ module ingress_buffer
     if (number_in) number_last <= number_q;
   end
 
-  assign ct_blocked = ct_waiting | ct_discard;
-
   // owners, one per frame with a lookup, in binding order
   owner_t          owner_mem [32];
   logic [5:0]      owner_wr, owner_rd;
@@ -1666,7 +1665,7 @@ module ingress_buffer
   logic            sf_open, sf_pass;         // that copy is still being written, and has passed
 
   assign owner_push = bind_now && r_cls.cb_lookup;
-  assign owner_new  = '{kind: b_ct ? OWN_CT : (b_sf ? OWN_SF : OWN_NONE),
+  assign owner_new  = '{kind: b_ct ? OWN_CT : (b_sf ? OWN_SF : OWN_NONE), turn: bind_turn,
                         index: b_ct ? ct_wr[CT_W-1:0] : CT_W'(sf_tag + CT_W'(1))};
   assign owner_head = owner_mem[owner_rd[4:0]];
   assign owner_any  = owner_wr != owner_rd;
@@ -1790,30 +1789,47 @@ module ingress_buffer
   always_ff @(posedge clk)
     number_read <= (gnt[0] && rd_phase[0] == PH_HDR1 && ct_numbered[ctr_entry]) ? number_mem[ctr_entry] : '0;
 
-  // ring entry flags
-  // A discard flag stays set after its read has started. The head reaches that entry
-  // again only after it has been bound anew, and the binding clears the flag.
-  assign ct_blocked_set = ct_wr[CT_W-1:0];
+  // RING ENTRY FLAGS
+  // An entry with a lookup waits until its result or release, and is then forwarded or
+  // discarded. The binding and the result each write a LUT RAM of their own with a turn
+  // bit, and the entry waits while the two differ. The binding takes the turn opposite
+  // to the one found in the result RAM, so the RAMs need no reset.
+  typedef struct packed {
+    logic lookup;
+    logic turn;
+  } bind_flags_t;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ct_waiting <= '0;
-      ct_discard <= '0;
-    end else begin
-      if (bind_now && b_ct) begin
-        ct_waiting[ct_blocked_set] <= r_cls.cb_lookup;
-        ct_discard[ct_blocked_set] <= 1'b0;
-      end
-      if ((go_forward || go_discard) && go_target.kind == OWN_CT) begin
-        ct_waiting[go_target.index] <= 1'b0;
-        ct_discard[go_target.index] <= go_discard;
-      end
-    end
+  typedef struct packed {
+    logic discard;
+    logic turn;
+  } result_flags_t;
+
+  bind_flags_t   ct_bind_mem [1 << CT_W];
+  result_flags_t ct_result_mem [1 << CT_W];
+  bind_flags_t   next_bind, head_bind;
+  result_flags_t next_result, head_result;
+  logic          head_discarded;
+
+  assign ct_blocked_set = ct_wr[CT_W-1:0];
+  assign bind_turn      = !ct_result_mem[ct_blocked_set].turn;
+
+  always_ff @(posedge clk) begin
+    if (bind_now && b_ct)
+      ct_bind_mem[ct_blocked_set] <= '{lookup: r_cls.cb_lookup, turn: bind_turn};
+    if ((go_forward || go_discard) && go_target.kind == OWN_CT)
+      ct_result_mem[go_target.index] <= '{discard: go_discard, turn: go_target.turn};
+  end
+
+  assign next_bind      = ct_bind_mem[ct_head_next[CT_W-1:0]];
+  assign next_result    = ct_result_mem[ct_head_next[CT_W-1:0]];
+  assign head_bind      = ct_bind_mem[ct_head[CT_W-1:0]];
+  assign head_result    = ct_result_mem[ct_head[CT_W-1:0]];
+  assign next_blocked   = next_bind.lookup && (next_bind.turn != next_result.turn || next_result.discard);
+  assign head_discarded = head_bind.lookup && head_bind.turn == head_result.turn && head_result.discard;
 
   // discard reads
 
-  assign discard_start = !(st_valid && st_sched) && rd_free[0] && ct_head != ct_wr_seen &&
-                         ct_discard[ct_head[CT_W-1:0]] && !ct_waiting[ct_head[CT_W-1:0]];
+  assign discard_start = !(st_valid && st_sched) && rd_free[0] && ct_head != ct_wr_seen && head_discarded;
   assign discard_busy  = (rd_discard && !rd_free[0]) || discard_start;
 
   always_ff @(posedge clk or posedge rst)
