@@ -1809,6 +1809,7 @@ module ingress_buffer
   bind_flags_t   next_bind, head_bind;
   result_flags_t next_result, head_result;
   logic          head_discarded;
+  logic          lookup_seen;               // an entry with a lookup was bound since the reset
 
   assign ct_blocked_set = ct_wr[CT_W-1:0];
   assign bind_turn      = !ct_result_mem[ct_blocked_set].turn;
@@ -1824,8 +1825,14 @@ module ingress_buffer
   assign next_result    = ct_result_mem[ct_head_next[CT_W-1:0]];
   assign head_bind      = ct_bind_mem[ct_head[CT_W-1:0]];
   assign head_result    = ct_result_mem[ct_head[CT_W-1:0]];
-  assign next_blocked   = next_bind.lookup && (next_bind.turn != next_result.turn || next_result.discard);
-  assign head_discarded = head_bind.lookup && head_bind.turn == head_result.turn && head_result.discard;
+  // Ports without 802.1CB never bind a lookup, and the flag lets synthesis drop both RAMs there.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                       lookup_seen <= 1'b0;
+    else if (owner_push && b_ct)   lookup_seen <= 1'b1;
+
+  assign next_blocked   = lookup_seen && next_bind.lookup &&
+                          (next_bind.turn != next_result.turn || next_result.discard);
+  assign head_discarded = lookup_seen && head_bind.lookup && head_bind.turn == head_result.turn && head_result.discard;
 
   // discard reads
 
