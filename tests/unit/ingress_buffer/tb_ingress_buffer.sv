@@ -71,6 +71,10 @@ module tb_ingress_buffer;
   logic [8:0]  lane_ready = '1;
   xword_t      xout;
   logic        err_uncorrectable;
+  logic        cb_res_valid = 1'b0;
+  logic [1:0]  cb_res_code = '0;
+  logic        cb_rel_valid = 1'b0;
+  logic        cb_rel_forward = 1'b0;
   logic        reg_req = 1'b0;
   logic        reg_we = 1'b0;
   logic [15:0] reg_addr = '0;
@@ -89,7 +93,7 @@ module tb_ingress_buffer;
   ingress_buffer #(.PORT(PORT)) dut (
     .clk_core(clk), .rst_core, .arst,
     .in_valid, .in_lane, .in_status, .cls_valid, .cls, .in_drop,
-    .cb_res_valid(1'b0), .cb_res_code(2'd0), .cb_rel_valid(1'b0), .cb_rel_forward(1'b0),
+    .cb_res_valid, .cb_res_code, .cb_rel_valid, .cb_rel_forward,
     .cb_seq_valid(numbered_line[7]), .cb_seq(16'd0),
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .sf_head_mc, .start_valid, .start_sched, .start_lanes(start_join != '0 ? start_join : 9'd1 << start_dest), .start_class, .ct_done, .sf_done,
@@ -253,6 +257,7 @@ module tb_ingress_buffer;
   bit          lane_fast = 1'b0;             // lane FIFO drained at once
   bit          abort_lane = 1'b0;
   bit          mc_join = 1'b0;               // start every free lane that shows a multicast head
+  bit          discard_reads = 1'b0;         // words with an empty mask are expected
   int          sf_reads;                     // store-and-forward starts
 
   // COUNTER EXPECTATIONS
@@ -514,7 +519,7 @@ module tb_ingress_buffer;
       // read port
       if (err_uncorrectable) uncorrectable_seen++;
       if (w.valid) begin
-        if (w.mask == '0) error("xout word with an empty mask");
+        if (w.mask == '0 && !discard_reads) error("xout word with an empty mask");
         id = -1;
         for (int d = 0; d < NDEST; d++)
           if (w.mask[d]) begin
@@ -712,6 +717,7 @@ module tb_ingress_buffer;
     sf_enable  = '1;
     lane_hold  = '0;
     lane_fast  = 1'b0;
+    discard_reads = 1'b0;
     read_counters(cnt_base);
   endtask
 
@@ -1373,11 +1379,80 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
+  // 802.1CB
+  localparam logic [1:0] CB_PASS = 2'd0, CB_DROP = 2'd1, CB_HOLD = 2'd2;
+
+  task automatic cb_result(logic [1:0] code);
+    @(negedge clk);
+    cb_res_valid <= 1'b1;
+    cb_res_code  <= code;
+    @(negedge clk);
+    cb_res_valid <= 1'b0;
+  endtask
+
+  task automatic cb_release(bit forward);
+    @(negedge clk);
+    cb_rel_valid   <= 1'b1;
+    cb_rel_forward <= forward;
+    @(negedge clk);
+    cb_rel_valid <= 1'b0;
+  endtask
+
+  // A frame with a lookup gets its result some cycles after its classification, a hold
+  // its release later, and a scheduled frame twice in a row takes the same ring entry
+  // pattern so that entries are bound again after a discard.
+  task automatic cb_frame(int tclass, logic [1:0] code, bit forward, bit keep, int result_at);
+    int         id;
+    logic [8:0] mask;
+    mask = tclass == CLASS_SCHED ? 9'b000000110 : 9'b000000100;
+    id   = keep ? clean_frame(200, tclass, mask) : new_frame(200, tclass, mask);
+    f_cls[id].cb_lookup = 1'b1;
+    if (!keep) expect_dropped(id);
+    if (!keep && tclass == CLASS_SCHED) expect_count(C_QUEUED, 1, 1);
+    fork
+      send(id, PACE_WIRE, 14);
+      begin
+        repeat (result_at) @(negedge clk);
+        cb_result(code);
+        if (code == CB_HOLD) begin
+          repeat (30) @(negedge clk);
+          cb_release(forward);
+        end
+      end
+    join
+    gap();
+  endtask
+
+  task automatic case_cb_results();
+    int ct_before;
+    int reads_before;
+    begin_case("cb_results");
+    discard_reads = 1'b1;
+    ct_before    = ct_pushes;
+    reads_before = sf_reads;
+    for (int lap = 0; lap < 2; lap++) begin
+      cb_frame(CLASS_SCHED, CB_PASS, 1'b0, 1'b1, 40);
+      cb_frame(CLASS_SCHED, CB_DROP, 1'b0, 1'b0, 40);
+      cb_frame(CLASS_SCHED, CB_HOLD, 1'b1, 1'b1, 40);
+      cb_frame(CLASS_SCHED, CB_HOLD, 1'b0, 1'b0, 40);
+      cb_frame(CLASS_SCHED, CB_DROP, 1'b0, 1'b0, 200);
+      cb_frame(CLASS_SCHED, CB_PASS, 1'b0, 1'b1, 200);
+    end
+    cb_frame(0, CB_PASS, 1'b0, 1'b1, 40);
+    cb_frame(0, CB_DROP, 1'b0, 1'b0, 40);
+    cb_frame(0, CB_HOLD, 1'b1, 1'b1, 40);
+    cb_frame(0, CB_PASS, 1'b0, 1'b0, 200);
+    drain();
+    if (ct_pushes - ct_before != 6) error($sformatf("%0d scheduled frames read, expected 6", ct_pushes - ct_before));
+    if (sf_reads - reads_before != 2) error($sformatf("%0d stored frames read, expected 2", sf_reads - reads_before));
+    end_case();
+  endtask
+
   // MAIN
   initial begin
     int planned;
     int timeout;
-    planned = 17;
+    planned = 18;
     $display("PLAN %0d", planned);
     next_id = 0;
     cycle   = 0;
@@ -1404,6 +1479,7 @@ module tb_ingress_buffer;
     case_core_reset_first_cycle();
     case_mc_rejoin();
     case_mc_loaded_lane();
+    case_cb_results();
     $display("largest lane FIFO fill %0d of %0d words", max_fifo, LANE_FIFO);
     $display("DONE");
     $finish;
