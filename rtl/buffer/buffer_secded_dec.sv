@@ -30,12 +30,12 @@ module buffer_secded_dec
   logic [6:0]        s_syndrome;
   logic [15:0]       lanes_xor;
   logic [3:0]        lane_parity;
-  logic [7:0]        lanes_check;
+  logic [4:0]        lanes_check;
 
   always_comb begin
     lanes_xor = in_word[15:0] ^ in_word[31:16] ^ in_word[47:32] ^ in_word[63:48];
     for (int l = 0; l < 4; l++) lane_parity[l] = ^in_word[16 * l +: 16];
-    lanes_check = lane_check(lanes_xor, 2'd0);
+    lanes_check = 5'(lane_check(lanes_xor, 2'd0));
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -50,7 +50,7 @@ module buffer_secded_dec
   always_ff @(posedge clk) begin
     s_bypass   <= in_bypass;
     s_data     <= in_word[63:0];
-    s_syndrome <= in_word[70:64] ^ {lane_parity[2] ^ lane_parity[3], lane_parity[1] ^ lane_parity[3], lanes_check[4:0]};
+    s_syndrome <= in_word[70:64] ^ {lane_parity[2] ^ lane_parity[3], lane_parity[1] ^ lane_parity[3], lanes_check};
     s_parity   <= ^{in_word[71:64], lane_parity};
   end
 
