@@ -1811,6 +1811,13 @@ module ingress_buffer
   logic          head_discarded;
   logic          lookup_seen;               // an entry with a lookup was bound since the reset
 
+  // The power-up zeros only keep four-state simulation free of unknown turns.
+  initial
+    for (int i = 0; i < (1 << CT_W); i++) begin
+      ct_bind_mem[i]   = '0;
+      ct_result_mem[i] = '0;
+    end
+
   assign ct_blocked_set = ct_wr[CT_W-1:0];
   assign bind_turn      = !ct_result_mem[ct_blocked_set].turn;
 
