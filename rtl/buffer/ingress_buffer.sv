@@ -1832,10 +1832,12 @@ module ingress_buffer
   assign next_result    = ct_result_mem[ct_head_next[CT_W-1:0]];
   assign head_bind      = ct_bind_mem[ct_head[CT_W-1:0]];
   assign head_result    = ct_result_mem[ct_head[CT_W-1:0]];
-  // Ports without 802.1CB never bind a lookup, and the flag lets synthesis drop both RAMs there.
+
+  // Ports without 802.1CB never bind a lookup, so the flag stays low there and synthesis
+  // drops both RAMs.
   always_ff @(posedge clk or posedge rst)
-    if (rst)                       lookup_seen <= 1'b0;
-    else if (owner_push && b_ct)   lookup_seen <= 1'b1;
+    if (rst)                     lookup_seen <= 1'b0;
+    else if (owner_push && b_ct) lookup_seen <= 1'b1;
 
   assign next_blocked   = lookup_seen && next_bind.lookup &&
                           (next_bind.turn != next_result.turn || next_result.discard);
