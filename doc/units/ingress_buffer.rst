@@ -19,7 +19,7 @@ The RTL is in ``rtl/buffer``:
    * - ``buffer_secded_dec.sv``
      - syndrome stage and correction of the read path
    * - ``buffer_ecc_pkg.sv``
-     - the (71,64) Hamming code and its encoder
+     - the (71,64) Hamming code, its bit positions and the check bits of one lane word
 
 Storage
 -------
@@ -64,6 +64,16 @@ The data store holds 3072 words of 64 data and 8 check bits, addressed as ``{cel
      - LUT RAM
      - classification, frame end
      - cut-through reader, head output
+   * - ring flags of 802.1CB
+     - 16 x 2 (2), 16 x 1
+     - LUT RAM
+     - binding, result or release, binding
+     - head output and discard reads, the same, cut-through reader
+   * - 802.1CB owners and events
+     - 32 x 7, 4 x 3
+     - LUT RAM
+     - binding, result or release
+     - event at the head
    * - queue pointers and cells held
      - 32 x 7 (2), 32 x 8
      - LUT RAM
@@ -98,7 +108,7 @@ Word and descriptor formats
    * - 63:0
      - data, first byte of the word in bits 7:0
    * - 70:64
-     - Hamming check bits. Data bit k sits at the k-th position of 1 to 71 that is not a power of two, and check bit i covers every position with bit i set
+     - Hamming check bits. Data bit k sits at position 32 * k[5:4] + c(k[3:0]), where c takes the 16 values below 24 of weight 2 or 3 in rising order of weight and then of value (3, 5, 6, 9, 10, 12, 17, 18, 20, 7, 11, 13, 14, 19, 21, 22). Check bit i covers every position with bit i set
    * - 71
      - parity over bits 70:0
 
@@ -136,7 +146,7 @@ Write side
 
 The lane words, status and ``in_drop`` pass two register stages. The classification result is loaded into one register when it arrives and stays there until it has been bound and copied into the cut-through ring, and its admission decision is computed from that register every cycle, so a decision is at most one cycle old when it is used. The result reaches binding in the same cycle as a lane word that arrived with it. The register can serve as the only copy because two results are always more than eight cycles apart (the preamble, SFD and interframe gap between two frames alone take 20 byte times), and a waiting result binds at the next ``sof``, before the result of the frame after it can arrive. An assertion checks in simulation that no result arrives while the previous one waits, binds or is being copied into the ring.
 
-The writer packs lane words into a 64-bit assembly register, four to a word, and commits a word when it is full or when the lane word carries ``eof``. The register is cleared when the first lane word of a word arrives, not when the word is committed, so it still holds the committed word in the next cycle, when the word is encoded and written to the store. The cut-through reader watches a copy of the writer's registered word count and head cell, taken in the same edge as the store write, so a word counts as committed from the cycle after it is stored. The first word of every cell takes the writer's prefetched cell, which is refilled from the allocation register of the free list in the next cycle. Except for a frame's first cell, the writer then writes the new cell's number into the link of the previous cell, one cycle later. The writer never stalls the lane.
+The writer packs lane words into a 64-bit assembly register, four to a word, and commits a word when it is full or when the lane word carries ``eof``. The register is cleared when the first lane word of a word arrives, not when the word is committed, so it still holds the committed word in the next cycle, when the word is written to the store. The check bits are summed beside it in an 8-bit register as each lane word arrives. Every lane word of a word has the same 16 position codes, and its lane number only adds the word's parity to check bits 5 and 6 and selects which half of its bits counts for the parity bit, so the sum takes about 30 LUTs where an encoder of the whole word took about 90. A simulation assertion compares the sum with the word's own check bits at every store write. The cut-through reader watches a copy of the writer's registered word count and head cell, taken in the same edge as the store write, so a word counts as committed from the cycle after it is stored. The first word of every cell takes the writer's prefetched cell, which is refilled from the allocation register of the free list in the next cycle. Except for a frame's first cell, the writer then writes the new cell's number into the link of the previous cell, one cycle later. The writer never stalls the lane.
 
 The classification result is bound to the frame that is in progress and has none yet. A result that arrives while no such frame exists (before ``sof``, or while the previous frame is still ending) waits and binds at the next ``sof``. The decisions are:
 
@@ -414,6 +424,8 @@ At 73c92f3 the free-list assertion on the allocation register fired on a copy th
      - 120.71 MHz
      - 120.83 MHz
      - the link RAM's read port into a reader's cell register
+
+The fifth round was checked against the buffer of 94baccb in a lockstep testbench outside the repository, which ran both side by side and compared every output in every cycle. Its stimulus was random frames with bad status, drops, traps and multicast masks, 802.1CB results, releases and numbers, register writes of every configuration register, counter reads, stretches of low ``lane_ready``, a fabric model that starts every head it may, and core resets. On 9dca49f it ran 1,000,000 cycles on each of seeds 1 to 3 without a mismatch, with 132 to 169 discard reads and 120 to 172 toggles of ``err_uncorrectable`` per seed. Three faults planted in copies of the step they belong to each failed it: a discard flag left set at binding (first at cycle 20,827), the binding taking the result RAM's own turn (cycle 6,825) and syndrome bits 5 and 6 crossed (25,995 mismatching cycles). The unit test gained the case ``cb_results`` (18 cases), which passes on the RTL of 94baccb and fails on the second of those copies. The assertion on the summed check bits fired in the unit test on a copy that summed every lane word as lane 0.
 
 Not run: gate-level simulation and coverage.
 
@@ -729,6 +741,74 @@ At 960803b the fabric names one head per gated lane and the buffer returns its r
 
 Seed 2 on the same netlists gives 116.24 MHz before and 120.71 MHz after. The eight selects and their 88 registers cost 172 cells. The 33 head length flip-flops of the host destination are gone, because no lane asks for them. Eight buffers cost about 17,170 cells, and the fabric 1,099 less than before.
 
+The fifth round went for the top level, the free list and the decoder, whose cost is the same in all eight buffers. The figures of the per-module table come from ``flow/synth.tcl`` with flattening left out, so that each module keeps its own count. The cost here adds 4 cells for every carry chain. Between runs on the same RTL, ABC moves the top level by up to about 20 cells.
+
+- The ring's waiting and discarded flags were 32 flip-flops, written by the binding and by the 802.1CB result through two decoded indices, and took about 100 LUT4. They are now two 16 x 2 LUT RAMs with turn bits (see 802.1CB). The number wait became a compare with the outstanding number's register, the numbered flags a 16 x 1 LUT RAM, and the event queue a LUT RAM with two pointers.
+- The check bits are summed lane by lane as the word is assembled (see Write side), where the whole word used to be encoded at the store write. The bit positions of the code changed for that, and they are still those of a Hamming (71,64) code with an overall parity bit.
+- The decoder takes syndrome bits 4:0 from the XOR of the four lane words, and bits 6:5 and the overall parity from the lanes' own parities.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUT4
+     - CCU2C (chains)
+     - DPR16X4
+     - Cost
+     - FF
+   * - ``ingress_buffer`` top level, 94baccb
+     - 1,796
+     - 25 (3)
+     - 25
+     - 2,008
+     - 1,465
+   * - ``ingress_buffer`` top level, after
+     - 1,498
+     - 25 (3)
+     - 32
+     - 1,752
+     - 1,402
+   * - ``buffer_secded_dec``, 94baccb
+     - 180
+     - 0
+     - 0
+     - 180
+     - 91
+   * - ``buffer_secded_dec``, after
+     - 159
+     - 0
+     - 0
+     - 159
+     - 91
+   * - ``buffer_freelist``, both
+     - 151
+     - 5 (1)
+     - 0
+     - 165
+     - 104
+
+The three modules go from 2,353 to 2,076 cells (11.8%) and from 1,660 to 1,597 flip-flops. The free list was not changed, because each of its remaining parts (the fresh-cell counter, the head and tail registers with their sources, the link RAM address and data selects and the ``FREE_CELLS`` sum) has a job of its own.
+
+In the chip the design is flattened before mapping. The 802.1CB results of ports 1 to 3 and 5 to 7 are tied off there, and their classifiers never set ``cb_lookup``. The whole unit with ``buffer_voq``, synthesized flat by ``flow/synth.tcl``, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 94baccb
+     - after
+   * - ``ingress_buffer`` as built (ports 0 and 4)
+     - 3,801 cells, 2,593 FF
+     - 3,531 cells, 2,530 FF
+   * - the same with ``cb_lookup`` and the results tied off
+     - 3,689 cells, 2,556 FF
+     - 3,348 cells, 2,490 FF
+   * - out of context, ``clk_core``, seeds 1 and 2
+     - 111.38, 108.30 MHz
+     - 105.90, 105.78 MHz
+
+Eight buffers therefore cost about 27,150 cells against 29,740 if synthesis finds ``cb_lookup`` constant behind the classifiers of those ports, and 28,250 against 30,410 if it does not. The whole chip was not synthesized to tell which.
+
 Limits and open points
 ----------------------
 
@@ -766,9 +846,15 @@ Changes needed in the contracts:
 
 The buffer applies the results of the elimination unit and the numbers of the replication unit (``doc/units/frer.rst``, Wiring in the switch). All of them enter through a register.
 
-- Every bound frame with ``cb_lookup`` writes an owner into a queue of 32: its ring entry, a stored frame's tag, or none for a frame that was not admitted. Results and releases wait in arrival order in a queue of four, and the head is acted on when an owner is there for it, so a result may come before its frame is bound. A release acts on the owner of the last ``CB_HOLD``.
+- Every bound frame with ``cb_lookup`` writes an owner into a queue of 32: its ring entry, a stored frame's tag, or none for a frame that was not admitted. Results and releases wait in arrival order in a queue of four, and the head is acted on when an owner is there for it, so a result may come before its frame is bound. A release acts on the owner of the last ``CB_HOLD``. A result and a release never come in one cycle, so the queue of four is a LUT RAM with a write and a read pointer.
 - A ring entry with ``cb_lookup`` is kept from the head (``ct_head_valid`` low) until ``CB_PASS`` or a release for forwarding. ``CB_DROP`` or a release for discarding marks it discarded. When a discarded entry reaches the head and the cut-through reader is free, the buffer starts the reader itself with an empty mask, so no lane takes its words, and it sends no ``ct_done`` for that read. ``ct_head_valid`` stays low while such a read runs.
 - A stored copy with ``cb_lookup`` is queued at its end only if its own result or release for forwarding came while it was being written. Otherwise its cells are returned.
 - A frame numbered by the replication unit (hit, not dropped, role 1) is kept in one register until its number arrives, which the unit's timing allows (at most one outstanding per port). A scheduled one gets its number in the table, and its reader holds ``XK_HDR1`` back until the number is there. A stored one takes the last number into ``XK_HDR1`` at its end.
+
+The ring keeps its 802.1CB state in LUT RAMs with one write port each:
+
+- The binding RAM holds ``cb_lookup`` and a turn bit per entry, and the result RAM a discard bit and a turn bit. The binding takes the turn opposite to the one it finds in the result RAM, and its owner carries that turn to the result or release, which writes it back. The entry waits while the two turns differ, and it is discarded when they are equal and the discard bit is set. Neither RAM is reset, because the binding sets the turns apart whatever the result RAM holds. Both power up at zero, which only keeps four-state simulation free of unknown turns.
+- Both RAMs count only once an entry with a lookup has been bound since the reset. Ports without 802.1CB never bind one, so the flag stays low there, and where ``cb_lookup`` is constant synthesis removes the RAMs.
+- The reader's wait for a number compares its entry with the register of the outstanding number, because that entry cannot be bound again before its reader has passed ``XK_HDR1``. Whether an entry is numbered at all is a 16 x 1 LUT RAM written at binding.
 
 Simulation assertions stop a run on a second numbered frame before the first number, a number without a frame, a stored frame of role 1 that ends before its number, an overflow of either queue, a result and a release in one cycle, and a fabric start on a discarded entry.
