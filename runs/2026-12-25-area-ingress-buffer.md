@@ -51,18 +51,20 @@ On 9dca49f it ran 1,000,000 cycles on each of seeds 1 to 3 with every output equ
 
 | Seed | Frames | Results (pass, drop, hold) | Discard reads | `xout` words | `xout.valid` toggles | `err_uncorrectable` toggles | Resets |
 |---|---|---|---|---|---|---|---|
-| 1 | 5,606 | 456, 459, 461 | 149 | 180,814 | 93,954 | 172 | 23 |
-| 2 | 5,654 | 486, 459, 500 | 169 | 171,949 | 87,680 | 142 | 24 |
-| 3 | 5,797 | 500, 482, 482 | 132 | 166,500 | 82,318 | 120 | 25 |
+| 1 | 5,430 | 449, 484, 447 | 168 | 178,209 | 91,610 | 176 | 25 |
+| 2 | 5,545 | 485, 456, 448 | 126 | 189,214 | 91,677 | 170 | 25 |
+| 3 | 5,764 | 487, 455, 484 | 146 | 189,308 | 101,319 | 168 | 23 |
 
-`ct_head_valid` toggled 1,884 to 2,084 times per seed, `reg_ack` 6,354 to 6,388 and `xout.data` 6.4 to 7.1 million bits. Planted faults failed it at the step they belong to:
+`ct_head_valid` toggled 1,782 to 1,870 times per seed, `reg_ack` 6,288 to 6,316 and `xout.data` 7.0 to 7.4 million bits. A heavier mix (half the frames scheduled, half with a lookup, mostly 20 to 120 bytes, 10 idle cycles between frames) ran 500,000 cycles on each of seeds 1 to 3 without a mismatch, with 634 to 651 discard reads and 3,000 to 3,270 toggles of `ct_head_valid` per seed.
+
+A first version of the bench held a frame's start word on the lane across a one-cycle core reset, which broke the lane contract and stopped the heavier mix on seed 2 at the old buffer's `sof` assertion. The source now stops driving a frame in the cycle a reset is seen, and the figures above are from that version. Planted faults failed it at the step they belong to:
 
 | Fault | Result |
 |---|---|
 | discard flag not cleared at binding (9aafa8d) | mismatch from cycle 20,827 |
 | binding takes the result RAM's own turn (850cce7) | mismatch from cycle 6,825 |
-| syndrome bits 5 and 6 crossed (fa70fa0) | 25,995 mismatching cycles |
-| number wait without `number_ct` (9aafa8d) | no mismatch on 3 seeds |
+| syndrome bits 5 and 6 crossed (fa70fa0) | 25,954 mismatching cycles |
+| number wait without `number_ct` (9aafa8d) | no mismatch on any seed run |
 
 The last one is no fault: the entry of an outstanding stored frame's number is the next ring entry, which no reader can be at, so the term is redundant. It was kept.
 
