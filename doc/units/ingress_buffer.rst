@@ -807,7 +807,7 @@ In the chip the design is flattened before mapping. The 802.1CB results of ports
      - 111.38, 108.30 MHz
      - 105.90, 105.78 MHz
 
-Eight buffers therefore cost about 27,150 cells against 29,740 if synthesis finds ``cb_lookup`` constant behind the classifiers of those ports, and 28,250 against 30,410 if it does not. The whole chip was not synthesized to tell which.
+Synthesis does find ``cb_lookup`` constant behind the classifiers of those ports. The whole switch (``make pack-check``) packs into 78,343 logic cells (93.7%) with this round against 80,880 (96.7%) at e0dde41, and into 63,830 flip-flops against 64,352. It has 1,217 LUT RAMs against 1,221, which is 7 more in each of the two buffers with 802.1CB and 3 fewer in each of the other six.
 
 Limits and open points
 ----------------------

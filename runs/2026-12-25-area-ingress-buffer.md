@@ -34,6 +34,17 @@ Flattened as in the chip, with `buffer_voq`:
 | `clk_core` out of context, seed 1 | 111.38 MHz | 105.90 MHz |
 | `clk_core` out of context, seed 2 | 108.30 MHz | 105.78 MHz |
 
+The whole switch was synthesized and packed (`make BUILD=<b> pack-check`) from e0dde41, the start of this branch, whose buffer is that of 94baccb, and from 38536f1:
+
+| Whole switch | e0dde41 | 38536f1 |
+|---|---|---|
+| TRELLIS_COMB after packing | 80,880 (96.7%) | 78,343 (93.7%) |
+| of which logic, carry, LUT RAM, RAM write blocks | 64,136, 9,418, 4,884, 2,442 | 61,543, 9,498, 4,868, 2,434 |
+| TRELLIS_FF | 64,352 | 63,830 |
+| TRELLIS_DPR16X4 | 1,221 | 1,217 |
+
+The LUT RAMs fall by 4: 7 more in each of the two buffers with 802.1CB and 3 fewer in each of the other six, so synthesis does drop the ring's 802.1CB RAMs behind the classifiers of ports 1 to 3 and 5 to 7.
+
 The out-of-context runs are `make BUILD=<b> SEED=<s> <b>/ooc/ingress_buffer/done`, side by side in separate folders, and pack the unit into 3,533 logic cells against 3,803:
 
     94baccb  seed 1  Info: Max frequency for clock 'clk_core': 111.38 MHz (PASS at 104.21 MHz)
@@ -89,4 +100,4 @@ fa70fa0 failed `make lint`, because the decoder left three bits of its lane sum 
 
 ## Not done
 
-The reduction is 11.8% of the three modules, short of the 20% aimed at. The rest of the top level is spread over the readers (about 250 LUT4), the header block's write select (about 95, which two sources of 64 bits on one write port need), the OR of the store rows (88), the counters (about 190 cells with their LUT RAM and adder) and the copy sequencer (about 170). Keeping the counters in a ring of flip-flops would save their 48 cells of LUT RAM for 217 more flip-flops a buffer, and was not done. The whole chip was not synthesized, so whether the 802.1CB RAMs disappear on ports 1 to 3 and 5 to 7 behind their classifiers was not seen. Hold was not looked at, and seeds 3 and 4 were not run.
+The reduction is 11.8% of the three modules, short of the 20% aimed at. The rest of the top level is spread over the readers (about 250 LUT4), the header block's write select (about 95, which two sources of 64 bits on one write port need), the OR of the store rows (88), the counters (about 190 cells with their LUT RAM and adder) and the copy sequencer (about 170). Keeping the counters in a ring of flip-flops would save their 48 cells of LUT RAM for 217 more flip-flops a buffer, and was not done. The whole switch still needs 93.7% of the logic cells, and it was not placed. Hold was not looked at, and seeds 3 and 4 were not run out of context.
