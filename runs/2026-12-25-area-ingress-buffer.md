@@ -34,9 +34,9 @@ Flattened as in the chip, with `buffer_voq`:
 | `clk_core` out of context, seed 1 | 111.38 MHz | 105.90 MHz |
 | `clk_core` out of context, seed 2 | 108.30 MHz | 105.78 MHz |
 
-The whole switch was synthesized and packed (`make BUILD=<b> pack-check`) from e0dde41, the start of this branch, whose buffer is that of 94baccb, and from 38536f1:
+The whole switch was synthesized and packed (`make BUILD=<b> pack-check`) from e0dde41, the start of this branch, whose buffer is that of 94baccb, and from f997977 (the RTL of 7bff866):
 
-| Whole switch | e0dde41 | 38536f1 |
+| Whole switch | e0dde41 | f997977 |
 |---|---|---|
 | TRELLIS_COMB after packing | 80,880 (96.7%) | 78,343 (93.7%) |
 | of which logic, carry, LUT RAM, RAM write blocks | 64,136, 9,418, 4,884, 2,442 | 61,543, 9,498, 4,868, 2,434 |
