@@ -4,9 +4,9 @@
 
 The switch packs into 96.6% of the logic cells and does not place. The eight ingress buffers are the largest share, and their top level, free list and SECDED decoder cost 2,353 logic cells per buffer at 94baccb when synthesized without flattening. Three parts stood out in a count of the LUTs by the register or memory that each one feeds:
 
-- the 802.1CB flags of the cut-through ring, 64 flip-flops written at up to four decoded indices, about 160 LUT4;
-- the SECDED encoder of the 64-bit word at the store write, about 90 LUT4;
-- the decoder's syndrome, seven trees over about 33 of the 64 data bits each and a parity over all 72 bits.
+- the 802.1CB flags of the cut-through ring, 64 flip-flops written at up to four decoded indices, which took about 160 LUT4
+- the SECDED encoder of the 64-bit word at the store write, about 90 LUT4
+- the decoder's syndrome, seven trees over about 33 of the 64 data bits each and a parity over all 72 bits
 
 ## Fix
 
