@@ -21,10 +21,22 @@ module buffer_secded_dec
 );
 
   // SYNDROME
+  // The four lane words of a word share their position codes, so syndrome bits 4:0 come
+  // from the XOR of the lane words, and bits 6:5 and the overall parity from the lanes'
+  // own parities.
   logic              s_valid, s_bypass, s_parity;
   logic [META_W-1:0] s_meta;
   logic [63:0]       s_data;
   logic [6:0]        s_syndrome;
+  logic [15:0]       lanes_xor;
+  logic [3:0]        lane_parity;
+  logic [4:0]        lanes_check;
+
+  always_comb begin
+    lanes_xor = in_word[15:0] ^ in_word[31:16] ^ in_word[47:32] ^ in_word[63:48];
+    for (int l = 0; l < 4; l++) lane_parity[l] = ^in_word[16 * l +: 16];
+    lanes_check = 5'(lane_check(lanes_xor, 2'd0));
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -38,27 +50,27 @@ module buffer_secded_dec
   always_ff @(posedge clk) begin
     s_bypass   <= in_bypass;
     s_data     <= in_word[63:0];
-    s_syndrome <= in_word[70:64] ^ hamming(in_word[63:0]);
-    s_parity   <= ^in_word;
+    s_syndrome <= in_word[70:64] ^ {lane_parity[2] ^ lane_parity[3], lane_parity[1] ^ lane_parity[3], lanes_check};
+    s_parity   <= ^{in_word[71:64], lane_parity};
   end
 
   // CORRECTION
   // The syndrome is decoded in two halves, and each data bit flips on one pair of them.
   logic [63:0] flip;
   logic [7:0]  low_hit;
-  logic [8:0]  high_hit;                     // positions end at 71
+  logic [15:0] high_hit;
   logic        double_error, beyond;
   logic [6:0]  pos;
 
   always_comb begin
     for (int i = 0; i < 8; i++) low_hit[i] = s_parity && !s_bypass && s_syndrome[2:0] == 3'(i);
-    for (int j = 0; j < 9; j++) high_hit[j] = s_syndrome[6:3] == 4'(j);
+    for (int j = 0; j < 16; j++) high_hit[j] = s_syndrome[6:3] == 4'(j);
     for (int k = 0; k < 64; k++) begin
       pos     = data_pos(k);
       flip[k] = low_hit[pos[2:0]] && high_hit[pos[6:3]];
     end
     double_error = !s_parity && (s_syndrome != '0);
-    beyond       = s_parity && (s_syndrome > 7'd71);
+    beyond       = s_parity && !names_bit(s_syndrome);
   end
 
   assign out_valid         = s_valid;

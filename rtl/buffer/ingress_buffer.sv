@@ -277,6 +277,7 @@ module ingress_buffer
   logic        a_active, a_bound, a_nocell, a_over, a_ct, a_sf;
   logic [1:0]  a_lane;
   logic [63:0] a_asm;
+  logic [7:0]  a_check;                      // check bits of a_asm
   logic [2:0]  a_bytes;                      // bytes in the last word, modulo 8
   logic [7:0]  a_words, a_words_plus;
   logic [5:0]  a_ncells, a_ncells_plus;
@@ -304,6 +305,7 @@ module ingress_buffer
   ticks_t      f_ts;
   logic [1:0]  lane_idx;
   logic [63:0] asm_next;
+  logic [7:0]  check_next;
   logic [2:0]  bytes_next;
   logic [7:0]  widx, words_next;
   logic        full, over_now, nocell_before, nocell_now, need_cell, do_write, clean;
@@ -345,6 +347,7 @@ module ingress_buffer
     lane_idx   = sof ? 2'd0 : a_lane;
     for (int l = 0; l < 4; l++)
       asm_next[16 * l +: 16] = (lane_idx == 2'(l)) ? j_lane.data : (lane_idx == 2'd0 ? 16'b0 : a_asm[16 * l +: 16]);
+    check_next = (lane_idx == 2'd0 ? 8'b0 : a_check) ^ lane_check(j_lane.data, lane_idx);
     bytes_next = (sof ? 3'd0 : a_bytes) + (j_lane.half ? 3'd1 : 3'd2);
     widx       = sof ? 8'd0 : a_words;
     full       = word && ((!sof && a_lane == 2'd3) || j_lane.eof);
@@ -433,9 +436,10 @@ module ingress_buffer
   // a_asm keeps a full word through the next cycle, which writes it to the store
   always_ff @(posedge clk) begin
     if (word) begin
-      a_asm  <= asm_next;
-      a_head <= head_next;
-      a_tail <= tail_next;
+      a_asm   <= asm_next;
+      a_check <= check_next;
+      a_head  <= head_next;
+      a_tail  <= tail_next;
     end
     if (frame_ctx) begin
       a_ct_idx <= f_ct_idx;
@@ -507,7 +511,7 @@ module ingress_buffer
       inj_flip[5] = 1'b1;
       inj_flip[6] = inj_mode == 2'd2;
     end
-    store_wdata = {encode(a_asm), a_asm ^ inj_flip};
+    store_wdata = {a_check, a_asm ^ inj_flip};
   end
 
   // The store is three rows of 1024 words. A row that is not read outputs zero through
@@ -723,7 +727,7 @@ module ingress_buffer
   end
 
   // 802.1CB, see below
-  logic [(1 << CT_W)-1:0] ct_blocked;       // entry not shown at the head
+  logic            next_blocked;             // the entry at ct_head_next is not shown
   logic [15:0]     number_last;
   logic [15:0]     number_read;
   logic            number_missing;           // the cut-through reader's entry waits for its number
@@ -801,7 +805,7 @@ module ingress_buffer
       ct_head <= ct_head_next;
       ct_tail <= ct_tail + (CT_W+1)'(ct_retire);
       if (ct_final_we) ct_ended <= ct_ended + 1'b1;
-      ct_head_valid <= ct_head_next != ct_wr_seen && !ct_blocked[ct_head_next[CT_W-1:0]] && !discard_busy;
+      ct_head_valid <= ct_head_next != ct_wr_seen && !next_blocked && !discard_busy;
       ct_head_mask  <= ct_mask_mem[ct_head_next[CT_W-1:0]];
     end
 
@@ -1619,6 +1623,7 @@ module ingress_buffer
 
   typedef struct packed {
     own_kind_t       kind;
+    logic            turn;                   // ring entry only, see the ring entry flags
     logic [CT_W-1:0] index;                  // ring entry, or the stored frame's tag
   } owner_t;
 
@@ -1631,7 +1636,7 @@ module ingress_buffer
   logic [1:0]      code_in;
   logic [15:0]     number_q;
   logic [CT_W-1:0] ct_blocked_set;
-  logic [(1 << CT_W)-1:0] ct_waiting, ct_discard, ct_unnumbered, ct_numbered;
+  logic            bind_turn;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1651,8 +1656,6 @@ module ingress_buffer
     if (number_in) number_last <= number_q;
   end
 
-  assign ct_blocked = ct_waiting | ct_discard;
-
   // owners, one per frame with a lookup, in binding order
   owner_t          owner_mem [32];
   logic [5:0]      owner_wr, owner_rd;
@@ -1662,7 +1665,7 @@ module ingress_buffer
   logic            sf_open, sf_pass;         // that copy is still being written, and has passed
 
   assign owner_push = bind_now && r_cls.cb_lookup;
-  assign owner_new  = '{kind: b_ct ? OWN_CT : (b_sf ? OWN_SF : OWN_NONE),
+  assign owner_new  = '{kind: b_ct ? OWN_CT : (b_sf ? OWN_SF : OWN_NONE), turn: bind_turn,
                         index: b_ct ? ct_wr[CT_W-1:0] : CT_W'(sf_tag + CT_W'(1))};
   assign owner_head = owner_mem[owner_rd[4:0]];
   assign owner_any  = owner_wr != owner_rd;
@@ -1671,41 +1674,31 @@ module ingress_buffer
     if (owner_push) owner_mem[owner_wr[4:0]] <= owner_new;
 
   // events in arrival order, so that a release always follows the result that held its copy
-  cb_event_t [3:0] event_fifo;
-  logic [2:0]      event_count;
+  // A result and a release never come in one cycle, so the queue takes one event a cycle.
+  cb_event_t       event_mem [4];
+  logic [2:0]      event_wr, event_rd, event_count;
   cb_event_t       event_head;
   logic            event_do, event_result;
   logic            held;
   owner_t          held_owner;
 
-  assign event_head   = event_fifo[0];
+  assign event_count  = event_wr - event_rd;
+  assign event_head   = event_mem[event_rd[1:0]];
   assign event_result = event_count != '0 && !event_head.is_release;
   assign event_do     = event_count != '0 && (event_head.is_release || owner_any);
   assign owner_pop    = event_do && event_result;
 
+  always_ff @(posedge clk)
+    if (res_in || rel_in)
+      event_mem[event_wr[1:0]] <= '{is_release: rel_in, code: rel_in ? {1'b0, rel_fwd_in} : code_in};
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      event_count <= '0;
-      event_fifo  <= '0;
+      event_wr <= '0;
+      event_rd <= '0;
     end else begin
-      logic [2:0]      count;
-      cb_event_t [3:0] fifo;
-      fifo  = event_fifo;
-      count = event_count;
-      if (event_do) begin
-        fifo  = {cb_event_t'(0), fifo[3:1]};
-        count = count - 3'd1;
-      end
-      if (res_in) begin
-        fifo[count[1:0]] = '{is_release: 1'b0, code: code_in};
-        count            = count + 3'd1;
-      end
-      if (rel_in) begin
-        fifo[count[1:0]] = '{is_release: 1'b1, code: {1'b0, rel_fwd_in}};
-        count            = count + 3'd1;
-      end
-      event_fifo  <= fifo;
-      event_count <= count;
+      if (res_in || rel_in) event_wr <= event_wr + 3'd1;
+      if (event_do)         event_rd <= event_rd + 3'd1;
     end
 
   // outcome of the event at the head
@@ -1780,42 +1773,79 @@ module ingress_buffer
 
   // The cut-through reader sends XK_HDR1 only once its entry has the number, which comes
   // a few cycles after the start at worst. The flag is a cycle late, which only delays.
+  // The one outstanding number names its entry, and that entry cannot be bound again
+  // before its reader has passed XK_HDR1, so no per-entry flag is kept.
   always_ff @(posedge clk or posedge rst)
     if (rst) number_missing <= 1'b0;
-    else     number_missing <= ct_unnumbered[ctr_entry];
+    else     number_missing <= number_wait && number_ct && number_index == ctr_entry;
+
+  // entries numbered at binding
+  logic ct_numbered [1 << CT_W];
+
+  always_ff @(posedge clk)
+    if (bind_now && b_ct) ct_numbered[ct_blocked_set] <= numbered_now;
 
   // The number goes into XK_HDR1 in the cycle in which the header block's word is read.
   always_ff @(posedge clk)
     number_read <= (gnt[0] && rd_phase[0] == PH_HDR1 && ct_numbered[ctr_entry]) ? number_mem[ctr_entry] : '0;
 
-  // ring entry flags
-  assign ct_blocked_set = ct_wr[CT_W-1:0];
+  // RING ENTRY FLAGS
+  // An entry with a lookup waits until its result or release, and is then forwarded or
+  // discarded. The binding and the result each write a LUT RAM of their own with a turn
+  // bit, and the entry waits while the two differ. The binding takes the turn opposite
+  // to the one found in the result RAM, so the RAMs need no reset.
+  typedef struct packed {
+    logic lookup;
+    logic turn;
+  } bind_flags_t;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      ct_waiting    <= '0;
-      ct_discard    <= '0;
-      ct_unnumbered <= '0;
-      ct_numbered   <= '0;
-    end else begin
-      if (bind_now && b_ct) begin
-        ct_waiting[ct_blocked_set]    <= r_cls.cb_lookup;
-        ct_discard[ct_blocked_set]    <= 1'b0;
-        ct_unnumbered[ct_blocked_set] <= numbered_now;
-        ct_numbered[ct_blocked_set]   <= numbered_now;
-      end
-      if (number_in && number_wait && number_ct) ct_unnumbered[number_index] <= 1'b0;
-      if ((go_forward || go_discard) && go_target.kind == OWN_CT) begin
-        ct_waiting[go_target.index] <= 1'b0;
-        ct_discard[go_target.index] <= go_discard;
-      end
-      if (discard_start) ct_discard[ct_head[CT_W-1:0]] <= 1'b0;
+  typedef struct packed {
+    logic discard;
+    logic turn;
+  } result_flags_t;
+
+  bind_flags_t   ct_bind_mem [1 << CT_W];
+  result_flags_t ct_result_mem [1 << CT_W];
+  bind_flags_t   next_bind, head_bind;
+  result_flags_t next_result, head_result;
+  logic          head_discarded;
+  logic          lookup_seen;               // an entry with a lookup was bound since the reset
+
+  // The power-up zeros only keep four-state simulation free of unknown turns.
+  initial
+    for (int i = 0; i < (1 << CT_W); i++) begin
+      ct_bind_mem[i]   = '0;
+      ct_result_mem[i] = '0;
     end
+
+  assign ct_blocked_set = ct_wr[CT_W-1:0];
+  assign bind_turn      = !ct_result_mem[ct_blocked_set].turn;
+
+  always_ff @(posedge clk) begin
+    if (bind_now && b_ct)
+      ct_bind_mem[ct_blocked_set] <= '{lookup: r_cls.cb_lookup, turn: bind_turn};
+    if ((go_forward || go_discard) && go_target.kind == OWN_CT)
+      ct_result_mem[go_target.index] <= '{discard: go_discard, turn: go_target.turn};
+  end
+
+  assign next_bind      = ct_bind_mem[ct_head_next[CT_W-1:0]];
+  assign next_result    = ct_result_mem[ct_head_next[CT_W-1:0]];
+  assign head_bind      = ct_bind_mem[ct_head[CT_W-1:0]];
+  assign head_result    = ct_result_mem[ct_head[CT_W-1:0]];
+
+  // Ports without 802.1CB never bind a lookup, so the flag stays low there and synthesis
+  // drops both RAMs.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                     lookup_seen <= 1'b0;
+    else if (owner_push && b_ct) lookup_seen <= 1'b1;
+
+  assign next_blocked   = lookup_seen && next_bind.lookup &&
+                          (next_bind.turn != next_result.turn || next_result.discard);
+  assign head_discarded = lookup_seen && head_bind.lookup && head_bind.turn == head_result.turn && head_result.discard;
 
   // discard reads
 
-  assign discard_start = !(st_valid && st_sched) && rd_free[0] && ct_head != ct_wr_seen &&
-                         ct_discard[ct_head[CT_W-1:0]] && !ct_waiting[ct_head[CT_W-1:0]];
+  assign discard_start = !(st_valid && st_sched) && rd_free[0] && ct_head != ct_wr_seen && head_discarded;
   assign discard_busy  = (rd_discard && !rd_free[0]) || discard_start;
 
   always_ff @(posedge clk or posedge rst)
@@ -1841,6 +1871,8 @@ module ingress_buffer
       assert (!(cls_valid && (i_cls_valid || p_valid || to_pend || bind_now || ring_we)))
         else $error("ingress_buffer %0d: classification result replaced before it was used", PORT);
       assert (!(sof && a_active)) else $error("ingress_buffer %0d: sof inside a frame", PORT);
+      assert (!(t_write && a_check != encode(a_asm)))
+        else $error("ingress_buffer %0d: check bits summed by lane differ from the word's", PORT);
       assert (!(t_eof && t_sf_ok && fe_pend)) else $error("ingress_buffer %0d: copy sequencer overrun", PORT);
       assert (!(split_new && split_rest != '0 && sp_pend[split_class]))
         else $error("ingress_buffer %0d: split of class %0d overrun", PORT, split_class);
