@@ -61,6 +61,14 @@ module fabric_arbiter
     return short ? LEN_W'(MIN_DATA) : n;
   endfunction
 
+  // value <= limit for a constant limit, from the lowest bit up
+  function automatic logic at_most(logic [12:0] value, logic [12:0] limit);
+    logic fits;
+    fits = 1'b1;
+    for (int b = 0; b < 13; b++) fits = limit[b] ? !value[b] || fits : !value[b] && fits;
+    return fits;
+  endfunction
+
   // PICK
   // The pick takes the highest class with a candidate, and within it the
   // first ingress port after the last grant of that class. A head stays
@@ -70,13 +78,15 @@ module fabric_arbiter
   // again: at a grant, when no candidate is left, and every 64 cycles.
   logic [8:0][2:0] skip, candidate;
   logic [2:0]      class_any, class_pick;     // class_pick: one-hot, the highest class with a candidate
-  logic [2:0][8:0] row, pick;
+  logic [8:0]      row, pick, ahead;          // candidates of the picked class, the pick, those after the last grant
   logic [2:0][8:0] rr_mask;                   // ingress ports after the last grant
   logic [8:0][2:0] pick_t1, pick_t2, pick_t3; // one-hot [ingress][class]
   logic [1:0]      class_t1, class_t2;
+  logic [8:0]      ingress_t1, ingress_t2;    // pick_t1 and pick_t2 by ingress port alone
   logic            any_t1, valid_t2;          // a head is in T1, in T2 with its length and not dropped by a grant
   logic            flush_t1;                  // the pick in T1 was made in a grant cycle
   logic [1:0]      steady;                    // pick_t1 equalled pick_t2 one and two cycles ago
+  logic            same_t1;                   // pick_t1 equals pick_t2
   logic            mc_t2;                     // the head in T2 is a multicast head
   logic            join_t2;
 
@@ -107,31 +117,40 @@ module fabric_arbiter
     if (rst) reader_was_free <= '0;
     else     reader_was_free <= reader_free;
 
-  // The round-robin pick of each class is found side by side, and the class
-  // and its gate are applied afterwards, which keeps the pick path short. A
-  // port after the last grant is picked if no candidate lies between, and a
-  // port up to it only if no candidate lies after the grant or below the
-  // port. Each of these is one OR of the ports in question.
+  // The class is chosen first, and one round-robin pick is made over its
+  // row with its pointer. A port after the last grant is picked if no
+  // candidate lies between, and a port up to it only if no candidate lies
+  // after the grant or below the port.
   always_comb begin
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++)
         candidate[i][c] = head_valid[i][c] && reader_was_free[i] && !skip[i][c];
 
     for (int c = 0; c < 3; c++) begin
-      logic [8:0] upper;
-      for (int i = 0; i < 9; i++) row[c][i] = candidate[i][c];
-      upper = row[c] & rr_mask[c];
-      for (int i = 0; i < 9; i++) begin
-        logic [8:0] below;
-        below      = (9'd1 << i) - 9'd1;
-        pick[c][i] = rr_mask[c][i] ? upper[i] && !(|(upper & below))
-                                   : row[c][i] && !(|(row[c] & below)) && !(|upper);
-      end
-      class_any[c] = open_a[c] && |row[c];
+      logic [8:0] column;
+      for (int i = 0; i < 9; i++) column[i] = candidate[i][c];
+      class_any[c] = open_a[c] && |column;
     end
 
     class_pick = {class_any[2], class_any[1] && !class_any[2], class_any[0] && !class_any[1] && !class_any[2]};
+
+    for (int i = 0; i < 9; i++) begin
+      row[i]   = |(candidate[i] & class_pick);
+      ahead[i] = (class_pick[2] && rr_mask[2][i]) || (class_pick[1] && rr_mask[1][i]) || (class_pick[0] && rr_mask[0][i]);
+    end
+
+    for (int i = 0; i < 9; i++) begin
+      logic [8:0] below, upper;
+      below   = (9'd1 << i) - 9'd1;
+      upper   = row & ahead;
+      pick[i] = ahead[i] ? upper[i] && !(|(upper & below))
+                         : row[i] && !(|(row & below)) && !(|upper);
+    end
   end
+
+  // A pick is zero, with class 0, exactly when no class has a candidate,
+  // so the port and class of two picks are equal when the picks are.
+  assign same_t1 = ingress_t1 == ingress_t2 && class_t1 == class_t2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -141,6 +160,8 @@ module fabric_arbiter
       mc_t2    <= 1'b0;
       class_t1 <= '0;
       class_t2 <= '0;
+      ingress_t1 <= '0;
+      ingress_t2 <= '0;
       any_t1   <= 1'b0;
       valid_t2 <= 1'b0;
       flush_t1 <= 1'b0;
@@ -149,15 +170,17 @@ module fabric_arbiter
     end else begin
       for (int i = 0; i < 9; i++)
         for (int c = 0; c < 3; c++)
-          pick_t1[i][c] <= pick[c][i] && class_pick[c];
+          pick_t1[i][c] <= pick[i] && class_pick[c];
       any_t1   <= class_any != '0;
       flush_t1 <= grant;
-      valid_t2 <= any_t1 && !grant && !flush_t1 && pick_t1 == pick_t2 && &steady;
-      steady   <= {steady[0], pick_t1 == pick_t2};
+      valid_t2 <= any_t1 && !grant && !flush_t1 && same_t1 && &steady;
+      steady   <= {steady[0], same_t1};
       pick_t2  <= pick_t1;
       pick_t3  <= pick_t2;
       class_t1 <= class_any[2] ? 2'd2 : class_any[1] ? 2'd1 : 2'd0;
       class_t2 <= class_t1;
+      ingress_t1 <= pick;
+      ingress_t2 <= ingress_t1;
       mc_t2    <= (pick_t1 & head_mc) != '0;
       if (started)
         for (int i = 0; i < 9; i++)
@@ -237,24 +260,23 @@ module fabric_arbiter
       need_b       <= need_g;
     end
 
-    // The two compares are written as subtractions, so that each is a carry
-    // chain behind the adder's chain rather than a tree of LUTs. Only their
-    // borrows are used.
-    logic [13:0] close_left, horizon_left, join_left;
+    // The close test is a subtraction, so that it is a carry chain behind
+    // the adder's chain, and only its borrow is used. The horizon and join
+    // limits are constants and cost fewer cells as gates.
+    logic [13:0] close_left;
     logic        unused;
 
-    assign unused = ^{close_left[12:0], horizon_left[12:0], join_left[12:0]};
+    assign unused = ^close_left[12:0];
 
-    assign need_t2      = 13'(backlog_t2) + 13'(len60_t2);
-    assign close_left   = {1'b0, room_t2} - {1'b0, need_t2};
-    assign horizon_left = (tag_t2 ? 14'(HORIZON_ROOM + TAG_BYTES) : 14'(HORIZON_ROOM)) - {1'b0, need_t2};
-    assign join_left    = 14'(JOIN_TICKS) - {1'b0, need_t2};
-    assign join_t2      = !far_t2 && !join_left[13];
+    assign need_t2    = 13'(backlog_t2) + 13'(len60_t2);
+    assign close_left = {1'b0, room_t2} - {1'b0, need_t2};
+    assign join_t2    = !far_t2 && at_most(need_t2, 13'(JOIN_TICKS));
 
     // A room of 8,192 or more takes any frame. Its flag is formed in T2 to
     // keep it out of the subtraction's path.
     assign fit_close   = !room_neg_t2 && (room_high_t2 != '0 || !close_left[13]);
-    assign fit_horizon = !far_t2 && !horizon_left[13];
+    assign fit_horizon = !far_t2 && (tag_t2 ? at_most(need_t2, 13'(HORIZON_ROOM + TAG_BYTES))
+                                            : at_most(need_t2, 13'(HORIZON_ROOM)));
     assign pass_t2     = valid_t2 && open_t2 && fit_close && fit_horizon;
     assign fail_t2     = valid_t2 && open_t2 && !(fit_close && fit_horizon);
 
@@ -270,7 +292,7 @@ module fabric_arbiter
       check_len = '0;
       for (int i = 0; i < 9; i++)
         for (int c = 0; c < 3; c++)
-          if (pick[c][i] && class_pick[c]) check_len |= head_len[i][c];
+          if (pick[i] && class_pick[c]) check_len |= head_len[i][c];
     end
 
     always_ff @(posedge clk) begin
@@ -323,11 +345,9 @@ module fabric_arbiter
   end
 
   // PROPOSAL
-  logic [8:0] ingress_t2;
   logic [3:0] index_t2;
 
   always_comb begin
-    for (int i = 0; i < 9; i++) ingress_t2[i] = |pick_t2[i];
     for (int b = 0; b < 4; b++) begin
       logic [8:0] term;
       for (int i = 0; i < 9; i++) term[i] = ingress_t2[i] && (i & (1 << b)) != 0;
