@@ -114,7 +114,8 @@ module fabric
   logic   [7:0][8:0]       end_words;
   logic   [7:0][2:0]       end_bytes;
   logic   [7:0]            end_tag;
-  logic   [8:0]            sched_load;
+  logic   [8:0]            sched_later;
+  logic   [8:0][BACKLOG_W-1:0] lane_backlog;
   logic   [BACKLOG_W-1:0]  sched_end, sched_next;
   logic   [8:0]      prop_valid;
   logic   [8:0][8:0] prop_ingress;
@@ -191,8 +192,8 @@ module fabric
       .pick_head      (lane_pick[e]),
       .pick_len       (lane_pick_len),
       .reader_free    (reader_free),
-      .sched_load     (sched_load[e]),
-      .sched_end      (sched_end),
+      .lane_backlog   (lane_backlog[e]),
+      .later          (sched_later[e]),
       .sched_next     (sched_next),
       .settled        (lane_settled[e]),
       .rescan         (rescan),
@@ -314,7 +315,23 @@ module fabric
     sched_next  <= sched_end - BACKLOG_W'($signed(step));
   end
 
-  assign sched_load = {1'b0, end_visit_2};
+  // Only the lane visited two cycles before can take an end, so one
+  // compare against that lane's backlog serves all eight.
+  logic [BACKLOG_W-1:0] backlog_visit;
+
+  always_comb
+    for (int b = 0; b < BACKLOG_W; b++) begin
+      logic [7:0] term;
+      for (int e = 0; e < 8; e++) term[e] = end_visit_2[e] && lane_backlog[e][b];
+      backlog_visit[b] = |term;
+    end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) sched_later <= '0;
+    else          sched_later <= {1'b0, $signed(sched_end) > $signed(backlog_visit) ? end_visit_2 : 8'd0};
+
+  logic backlog_unused;
+  assign backlog_unused = ^lane_backlog[HOST];
 
   // READERS
   logic [8:0]      ct_free;

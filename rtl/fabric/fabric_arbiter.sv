@@ -24,9 +24,9 @@ module fabric_arbiter
   input  logic   [8:0][LEN_W-1:0]      pick_len,     // max(n, 60) from the buffers, 0 where not picked
   input  logic   [8:0]                 reader_free,  // a store-and-forward reader free
 
-  input  logic                         sched_load,   // sched_end is for this lane
-  input  logic   [Q_W-1:0]             sched_end,    // backlog of a scheduled frame's end
-  input  logic   [Q_W-1:0]             sched_next,   // the same one cycle later
+  output logic   [Q_W-1:0]             lane_backlog, // q, to the scheduled-end compare
+  input  logic                         later,        // a scheduled end lies after q
+  input  logic   [Q_W-1:0]             sched_next,   // backlog of that end one cycle later
   input  logic                         settled,      // pipeline holds no stale result
   input  logic                         rescan,       // retest refused heads
   input  logic                         grant,        // the proposal of the cycle before was started
@@ -310,14 +310,10 @@ module fabric_arbiter
     // BACKLOG
     // A grant books the tested frame one cycle later, from the grant copy,
     // moved by the ticks since its test. The backlog stops below -32 while
-    // core time advances, so that an idle lane never wraps. The compare with
-    // a scheduled end is registered, and the end is then taken one cycle
-    // later, to keep the broadcast out of the adder's path.
-    logic later;
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) later <= 1'b0;
-      else     later <= sched_load && $signed(sched_end) > q;
+    // core time advances, so that an idle lane never wraps. The fabric
+    // compares a scheduled end with q and registers the result, and the end
+    // is taken one cycle later.
+    assign lane_backlog = q;
 
     logic signed [Q_W-1:0] q_in;
     logic [5:0]            q_shift;
@@ -335,9 +331,10 @@ module fabric_arbiter
     assign fail_t2   = 1'b0;
     assign pick_head = '0;
     assign join_t2   = 1'b0;                  // the host never joins
+    assign lane_backlog = '0;
 
     logic unused;
-    assign unused = ^{close_base, step, book_shift, close_a, pick_len, sched_load, sched_end, sched_next, head_replicate};
+    assign unused = ^{close_base, step, book_shift, close_a, pick_len, later, sched_next, head_replicate};
 `ifndef SYNTHESIS
     logic unused_check;
     assign unused_check = ^head_len;
