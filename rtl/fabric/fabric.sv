@@ -411,14 +411,17 @@ module fabric
   logic [8:0]      sched_bind;
   logic [8:0][8:0] sched_bind_source;
 
-  // A lane is held from port i by a port that is being bound to it or by a
-  // lower-numbered live port whose mask holds it. Both are gathered in one
-  // OR per lane and port.
+  // A lane is held from port i while it is busy, while a port is being
+  // bound to it, or by a lower-numbered live port whose mask holds it. The
+  // first two are the same for every port and are gathered once.
+  logic [8:0] lane_taken;
+
   always_comb begin
     for (int e = 0; e < 9; e++) begin
       for (int i = 0; i < 9; i++)
         sched_bind_source[e][i] = sched_go_r[i] && request_mask_r[i][e];
       sched_bind[e] = |sched_bind_source[e];
+      lane_taken[e] = !lane_free[e] || sched_bind[e];
     end
 
     for (int i = 0; i < 9; i++) live[i] = request_r[i] && ct_free[i] && !sched_go_r[i];
@@ -427,9 +430,8 @@ module fabric
       logic [8:0] blocked;
       for (int e = 0; e < 9; e++) begin
         logic [8:0] holder;
-        for (int k = 0; k < 9; k++)
-          holder[k] = request_mask_r[k][e] && (sched_go_r[k] || (k < i && live[k]));
-        blocked[e] = request_mask_r[i][e] && (!lane_free[e] || |holder);
+        for (int k = 0; k < 9; k++) holder[k] = k < i && request_mask_r[k][e] && live[k];
+        blocked[e] = request_mask_r[i][e] && (lane_taken[e] || |holder);
       end
       sched_go[i] = live[i] && !(|blocked);
     end
@@ -517,12 +519,15 @@ module fabric
   // ingress port has one chosen lane, or the joined lanes of one multicast
   // head, so the port's own test is applied once after its lanes are
   // gathered, and its class is gathered with ORs.
+  logic [8:0][1:0] lane_class;                // class of a lane that can start
+
   always_comb begin
     for (int i = 0; i < 9; i++) port_ok[i] = reader_free[i] && !sched_go_r[i];
 
     for (int e = 0; e < 9; e++) begin
       logic [8:0] ready_port;
       lane_ok[e] = chosen[e] && lane_free[e] && !sched_wait[e];
+      lane_class[e] = lane_ok[e] ? chosen_class[e] : 2'd0;
       for (int i = 0; i < 9; i++) ready_port[i] = chosen_ingress[e][i] && port_ok[i];
       sf_grant[e] = lane_ok[e] && |ready_port;
     end
@@ -535,7 +540,7 @@ module fabric
       sf_mc[i]    = port_ok[i] && |(lanes & chosen_mc);
       for (int b = 0; b < 2; b++) begin
         logic [8:0] term;
-        for (int e = 0; e < 9; e++) term[e] = lanes[e] && chosen_class[e][b];
+        for (int e = 0; e < 9; e++) term[e] = chosen_ingress[e][i] && lane_class[e][b];
         sf_class[i][b] = port_ok[i] && |term;
       end
     end
