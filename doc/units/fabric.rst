@@ -96,7 +96,7 @@ In the allocation cycle every free lane offers itself to the lowest-numbered req
 Store-and-forward arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane's arbiter tests one head per cycle against the guard band. A head of the lane's 27 (3 classes by 9 ingress ports) is a candidate while it is valid, its class gate is open, its ingress port had a store-and-forward reader free in the cycle before, and it has not been refused since the sweep began. The reader state is a cycle old to keep the reader count out of the pick path, and every arbiter keeps its own copy, because one shared register would drive the candidates of all nine. The choice and the grant test the current count. The pick takes the highest class with a candidate, and within it the first ingress port after the one granted last in that class. The round-robin pick of every class is found side by side, and the class, with its gate, is chosen afterwards. A port after the last grant is picked if no candidate lies between the two, and a port up to the last grant only if no candidate lies after the grant or below the port.
+Each lane's arbiter tests one head per cycle against the guard band. A head of the lane's 27 (3 classes by 9 ingress ports) is a candidate while it is valid, its class gate is open, its ingress port had a store-and-forward reader free in the cycle before, and it has not been refused since the sweep began. The reader state is a cycle old to keep the reader count out of the pick path, and every arbiter keeps its own copy, because one shared register would drive the candidates of all nine. The choice and the grant test the current count. The pick takes the highest class with a candidate, and within it the first ingress port after the one granted last in that class. The class, with its gate, is chosen first, and one round-robin pick is made over the candidates of that class with its own pointer. A port after the last grant is picked if no candidate lies between the two, and a port up to the last grant only if no candidate lies after the grant or below the port.
 
 The picked head is tested in every cycle but its first for as long as it stays the pick (see Head lengths), and every passing test is a proposal for one cycle. A proposal therefore always carries core time of a fixed age. A head that fails is refused and skipped, and the pick moves on to the next candidate. A new candidate ahead of the pick in priority order takes the pick at once.
 
@@ -142,11 +142,11 @@ Every cycle q loses the advance of now_3 at the next edge, which the fabric form
    * - Stage
      - Work
    * - pick
-     - candidates, round-robin pick of each class, class choice
+     - candidates, class choice, round-robin pick over the chosen class
    * - T1
-     - pick sent to the buffers, OR of the nine lengths returned for the pick four cycles earlier, close of its class less now_3 + 120, m + 6r, compare of the pick with the pick before
+     - pick sent to the buffers, OR of the nine lengths returned for the pick four cycles earlier, close of its class less now_3 + 120, m + 6r, compare of the pick's port and class with those of the pick before
    * - T2
-     - m + 6r + max(n, 60), flag for a room of 8,192 or more, close and horizon tests as borrows of subtractions, pass or fail only if the pick has been the same for four cycles, proposal register
+     - m + 6r + max(n, 60), flag for a room of 8,192 or more, close test as the borrow of a subtraction, horizon and join limits as compares with constants in gates, pass or fail only if the pick has been the same for four cycles, proposal register
    * - choice
      - choice among rival lanes with the gate recheck
    * - grant
@@ -186,7 +186,7 @@ The head lengths stay in the buffers. Each gated arbiter sends its registered pi
      - T2 of ``pick_t2`` with the length of ``pick_t5``, which is the pick of cycle t - 5
      -
 
-A test is valid only while ``pick_t2`` to ``pick_t5`` are equal. The compare of ``pick_t1`` with ``pick_t2`` is made in T1, and its results of the two cycles before are kept in two flags (``steady``), so ``valid_t2`` takes all three and T2 gains no logic. The pick is sticky, so they differ only in the first three cycles after the pick moves, and those cycles neither pass nor fail. A newly picked head is therefore tested three cycles later than when the arbiter selected the length itself, and two cycles later than at 960803b.
+A test is valid only while ``pick_t2`` to ``pick_t5`` are equal. The compare of ``pick_t1`` with ``pick_t2`` is made in T1 on their ports (``ingress_t1``, ``ingress_t2``) and classes, which is exact because a pick is zero, with class 0, only when no class has a candidate. Its results of the two cycles before are kept in two flags (``steady``), so ``valid_t2`` takes all three and T2 gains no logic. The pick is sticky, so they differ only in the first three cycles after the pick moves, and those cycles neither pass nor fail. A newly picked head is therefore tested three cycles later than when the arbiter selected the length itself, and two cycles later than at 960803b.
 
 No frame is proposed with another head's length:
 
@@ -211,7 +211,7 @@ A scheduled frame's SFD is on the wire at its release, so its preamble starts at
 
     end = release - 7 + max(n, 60) + 6r + 24 = release + max(n, 60) + 6r + 4 + 12 + 1
 
-Lanes 0 and 4 take r from the ``cb_role`` of the frame's ``XK_HDR1`` and copy it at ``XK_LAST`` with the rest of the end. One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) + 6r less now_1 + 67, in two cycles. The 8 bytes of a full last word and the 6 of an R-tag are folded into the constant taken off n, and the saturation and the max(n, 60) test are decided from the count and the bytes directly, so that no add follows another in the first cycle. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits in the second cycle, ahead of the add. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. The lane compares it with its own q in that cycle and takes it in the next if it is later, moved on by one step. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
+Lanes 0 and 4 take r from the ``cb_role`` of the frame's ``XK_HDR1`` and copy it at ``XK_LAST`` with the rest of the end. One unit in ``fabric`` books these ends for the eight lanes, which it visits in turn, one a cycle. For a lane that has reported an end it forms n from the copied count (8 bytes a data word plus the ``bytes`` of ``XK_LAST``, 0 meaning 8, saturated at 2,047) and then release + max(n, 60) + 6r less now_1 + 67, in two cycles. The 8 bytes of a full last word and the 6 of an R-tag are folded into the constant taken off n, and the saturation and the max(n, 60) test are decided from the count and the bytes directly, so that no add follows another in the first cycle. now_1 is core time one cycle old, and release less now_1 is saturated to 17 bits in the second cycle, ahead of the add. The result matches the backlog of the lane two cycles later, when now_1 has become now_3. In that cycle the fabric compares it with q of the lane it visited, selected by the visit flag, and registers the result for that lane, which takes the end in the next cycle if it is later, moved on by one step. One compare serves the eight lanes because a single lane is visited in a cycle. The end is booked at most 13 cycles after ``XK_LAST`` passed the lane, which the 14-cycle hold covers. ``CT_DELAY`` has 16 bits, so a release lies at most 65,535 ticks ahead, which the 18-bit backlog holds. A release more than 65,536 ticks in the past books nothing.
 
 The lanes keep only the low 20 bits of a release, and the difference to now_1 is taken in 20 bits. This is exact while ``XK_LAST`` passes the lane less than 2^19 ticks (4.2 ms) after the release. In normal operation a scheduled frame passes its lane within microseconds of its release, because its words enter the transmit FIFO ahead of the wire. A frame that passed later would be booked as if its release lay ahead, and the lane would then hold back store-and-forward frames for up to 65,535 ticks. Scheduled frames are never held back by a booking.
 
@@ -819,7 +819,7 @@ These changes were kept:
 
 Three steps failed and were changed:
 
-- Choosing the class before a single round-robin pick over its ports saved about 30 a lane (2a08f64), but it put the class choice, a 3-way select and the pick in series, 12 LUTs deep, and seed 1 fell to 115.92 MHz at cbe9bc8. It was undone at e2ff72b.
+- Choosing the class before a single round-robin pick over its ports saved about 30 a lane (2a08f64), but it put the class choice, a 3-way select and the pick in series, 12 LUTs deep, and seed 1 fell to 115.92 MHz at cbe9bc8. It was undone at e2ff72b and is used again since the arbiter area rework (see Arbiter area), because the switch does not fit the device and 115.92 MHz still meets the out-of-context target.
 - The first shift-register counters turned the flushed state into a count between the flush select and the 32-bit add. That path of 10.4 ns missed 104 MHz on both seeds at 217f2c6 (95.96 and 92.44 MHz). At be8d87d the state is taken into a register a cycle ahead, and at 54b3ee0 it is also decoded before that register, after the decode and add were the worst path of seed 4 at 9b19416 (7.98 ns).
 - A lane that kept the port of its proposal only when chosen made a start's destination and class plain ORs and saved 55 in the top level (217f2c6). The choice then drove the clear of nine port flip-flops in every lane, which was the worst path of seed 1 at 9b19416 (8.42 ns, 118.69 MHz). The choice flag and the ungated port registers are back at b9ddc56.
 
@@ -1085,6 +1085,94 @@ These forms were tried and dropped:
 
 Every kept change leaves the outputs of both modules as they were in every cycle. A lockstep testbench, which is not part of the repository, ran each module beside its copy at 243a913 for 200,000 cycles on seeds 1 to 3 and compared every output before and after every edge. Its stimulus has random words and frames with masks and kinds of any value, binds of any source at any time, select codes of several sources now and then, and resets asserted between edges. The crossbar runs took about 275,000 words and 3,600 scheduled ends a seed, 8 to 15 of them of 256 words or more, and the counter runs answered about 14,200 register reads a seed. No output differed. The same testbench stopped copies with a word count that loses a carry at bit 7, a ``lane_settled`` that does not hold itself, a ``clear`` register one slot early, and the kind change with head registers that reset to 0.
 
+Arbiter area
+~~~~~~~~~~~~
+
+The switch does not place on the device, so the arbiters and the top level of ``fabric`` were made smaller with no change at the unit's ports. We measured them inside ``fabric`` with the hierarchy kept, as for the crossbar above, and count logic cells the same way.
+
+These changes were kept:
+
+- The class with a candidate is chosen first, and one round-robin pick is made over the candidates of that class with its pointer, where three picks were made side by side (see Store-and-forward arbitration).
+- ``steady`` and ``valid_t2`` compare the pick with the pick before by its port and class, from two 9-bit registers of the port (``ingress_t1``, ``ingress_t2``) in place of a compare of 27 bits. The proposal takes its port from ``ingress_t2``. This adds 18 flip-flops to a lane.
+- The horizon and join limits of T2 are compares with constants in gates. Only the close test stays a carry chain behind the adder.
+- One compare in the top level finds whether a scheduled end lies after the backlog of the lane that the booking unit visits (see Booking). Each arbiter had its own 18-bit compare for an end that only one lane can take in a cycle.
+- The scheduled allocation gathers a busy lane and a lane being bound once per lane, and the class of a store-and-forward start is gathered from lanes that can start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Commit
+     - LUT4
+     - CCU2C
+     - Chains
+     - FF
+     - Logic cells
+   * - ``fabric_arbiter``, nine lanes
+     - e0dde41
+     - 4,210
+     - 508
+     - 58
+     - 3,440
+     - 5,458
+   * - ``fabric_arbiter``, nine lanes
+     - c3f3413
+     - 3,770
+     - 324
+     - 34
+     - 3,567
+     - 4,554
+   * - ``fabric_arbiter``, one gated lane (lane 2)
+     - e0dde41
+     - 485
+     - 62
+     - 7
+     - 407
+     - 637
+   * - ``fabric_arbiter``, one gated lane (lane 2)
+     - c3f3413
+     - 437
+     - 39
+     - 4
+     - 424
+     - 531
+   * - ``fabric`` top level
+     - e0dde41
+     - 2,170
+     - 52
+     - 6
+     - 2,917
+     - 2,298
+   * - ``fabric`` top level
+     - c3f3413
+     - 2,189
+     - 61
+     - 7
+     - 2,925
+     - 2,339
+   * - ``fabric``, flattened
+     - e0dde41
+     - 9,964
+     - 576
+     -
+     - 10,698
+     - 11,490 ``TRELLIS_COMB``
+   * - ``fabric``, flattened
+     - c3f3413
+     - 9,692
+     - 401
+     -
+     - 10,806
+     - 10,762 ``TRELLIS_COMB``
+
+The arbiters and the top level together go from 7,756 to 6,893 logic cells (11.1%), and the arbiters alone by 16.6%. The aim of a fifth is not met. Each gated lane still holds its 3-way select of the close and the 32-bit room subtraction (about 100 cells), the pick (about 165), and the refusal flags (about 65), and the top level holds the choice among rival lanes (about 700). Folding the close select into the carry chain of the subtraction, as ``pick_add`` does in the classifier, would save 32 LUT4s a lane, but the carry cell may be declared only once in the tree and that declaration is in the classifier's file.
+
+Out of context the fabric reaches 107.16 and 110.18 MHz on seeds 1 and 2 against 131.06 and 128.57 MHz at e0dde41, and 104.2 MHz is met. The pick over the chosen class is 11 LUTs deep and is the worst path of seed 2 (9.07 ns). Seed 1's runs through the counter store's pending count into its add. Hold was not checked.
+
+These forms were tried and dropped, because they saved nothing after mapping: the port and class compares of the choice written once per pair of lanes, and the start class gathered from the chosen lanes without the lane test.
+
+Every kept change leaves the outputs of ``fabric`` as they were in every cycle. A lockstep testbench, which is not part of the repository, runs the unit beside its copy at 94baccb with nine buffer models that start frames on the starts, return picked lengths and send the frames' words, gate windows that open and close with random closes, core-time steps, register accesses and core resets, and compares every output in every cycle. It stopped copies with the horizon limit one tick short and with the scheduled-end compare given the next lane's backlog.
+
 Store-and-forward multicast
 ---------------------------
 
@@ -1093,7 +1181,7 @@ A store-and-forward frame to several ports is read once for all the lanes that c
 The join works as follows:
 
 - The arbiter carries the flag of its pick from T1 (``mc_t2``). A slot changes sides only after four cycles without a head, so the flag read in T1 is that of the picked head.
-- T2 forms one more flag, ``join_t2``, set when m + 6r + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is the borrow of a subtraction beside the horizon test and loads only its own register. The proposal carries ``prop_mc`` and ``prop_join``, the second set for a multicast head with ``join_t2``.
+- T2 forms one more flag, ``join_t2``, set when m + 6r + max(n, 60) <= ``JOIN_TICKS`` (1,536). It is a compare with a constant in gates beside the horizon test and loads only its own register. The proposal carries ``prop_mc`` and ``prop_join``, the second set for a multicast head with ``join_t2``.
 - At the choice, a lane with ``prop_join`` is no rival of another such lane that proposes the same port and class. All of them are chosen together. A lane without ``prop_join`` (a unicast head, or a multicast head over the join limit) is no rival of a lane with it, and is not chosen while a lane with ``prop_join`` proposes the same port, whatever the turn. Between lanes without ``prop_join`` the rule is unchanged. A join and a single lane of the same port are therefore never chosen in one cycle, and a single lane never splits a join.
 - The grant check is made per lane as before. Every joined lane that passes it is granted and books its own end from its own test. A lane that fails it drops out and the others start.
 - The start carries the lanes, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
@@ -1147,7 +1235,7 @@ Putting joined lanes first in the choice (52a7a81) adds 122 LUT4 against 243a913
 Limits
 ------
 
-- Size. The fabric costs 11,809 at 54b3ee0 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. At 960803b the fabric costs 10,737 (see Head lengths in the buffers). The crossbar body (612 bits at 5 LUT4s, 3,060) is set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
+- Size. The fabric costs 11,809 at 54b3ee0 (12,283 at 3470947) against a target of 9,000 and an estimate of 4,000 for the crossbar and the guard-band arbiter, so the target is not met. Out of context it packs to 10,762 ``TRELLIS_COMB`` at c3f3413 (see Arbiter area). At 960803b the fabric costs 10,737 (see Head lengths in the buffers). The crossbar body (612 bits at 5 LUT4s, 3,060) is set by the ports. We measured three port changes on copies of the gated arbiter at e2ff72b, which costs 726:
 
   - A room per port and class relative to core time from the time unit, 15 bits in place of the 32-bit close, brings a lane to 654. With the 32-bit base adder this saves about 600 in all.
   - Head lengths in 8-byte words, 8 bits in place of 11, bring a lane to 681, about 360 in all. The guard band would then refuse frames up to 7 ticks early, which the specification's rule does not allow as written.
