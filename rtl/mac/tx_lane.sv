@@ -6,11 +6,16 @@ module tx_lane
   parameter bit INSERT_RTAG = 1'b0               // ports 0 and 4 insert the R-tag of role 1
 ) (
   input  logic               clk_core,
+  // Both resets are also read as levels, by the assertion and the converter.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic               rst_core,
+  /* verilator lint_on SYNCASYNCNET */
   input  xword_t             xin,
   output logic               lane_ready,
 
+  /* verilator lint_off SYNCASYNCNET */
   input  logic               tf_reset,           // write side of the transmit FIFO in reset, covers rst_core
+  /* verilator lint_on SYNCASYNCNET */
   input  logic               tf_room,            // the transmit FIFO can take three more words
   output logic               tf_write,
   output logic [35:0]        tf_word,            // {control, data}
@@ -39,7 +44,7 @@ module tx_lane
   entry_t              in_entry;
   logic [2:0]          head_bytes;               // as in xword_t, 0 means 8
 
-  entry_t              in_mem [IN_DEPTH];
+  entry_t              bank_out [2];
   logic [IN_LOG2-1:0]  in_wr;
   logic [IN_LOG2-1:0]  in_rd;
   logic [IN_LOG2-1:0]  in_rd_behind;             // in_rd + 1, so no adder sits on the read address
@@ -51,6 +56,9 @@ module tx_lane
   logic                head_valid;
   logic                peek;                     // head shows the word behind the oldest one
   logic [IN_LOG2-1:0]  head_addr;
+  logic [31:0]         head_low;                 // data[31:0] of the head entry
+  logic [31:0]         head_high;                // data[63:32]
+  logic [31:0]         half;                     // the half word that step[0] selects
 
   // INPUT REGISTER
   // The words come from the far side of the die, so they are registered
@@ -73,11 +81,21 @@ module tx_lane
   // bit alone means full.
   assign in_push    = word.valid && !in_count[IN_LOG2];
   assign head_addr  = peek ? in_rd_behind : in_rd;
-  assign head       = in_mem[head_addr];
   assign head_valid = peek ? |in_count[IN_LOG2:1] : |in_count;
 
-  always_ff @(posedge clk_core)
-    if (in_push) in_mem[in_wr] <= in_entry;
+  // Two banks of 16 entries, one DPR16X4 deep each.
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    entry_t mem [IN_DEPTH / 2];
+
+    always_ff @(posedge clk_core)
+      if (in_push && in_wr[IN_LOG2-1] == 1'(b)) mem[in_wr[IN_LOG2-2:0]] <= in_entry;
+
+    assign bank_out[b] = mem[head_addr[IN_LOG2-2:0]];
+  end
+
+  assign head      = bank_out[head_addr[IN_LOG2-1]];
+  assign head_low  = head.data[31:0];
+  assign head_high = head.data[63:32];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_core)
@@ -159,8 +177,17 @@ module tx_lane
   // The transmit FIFO's reader leaves room for the words still on their way.
   assign room = tf_room;
 
+  // HALF-WORD CHOICE
+  // Every half-word bit is one of four RAM outputs. The flow maps without wide
+  // LUTs, which takes three LUT4 for such a choice, so the last stage is placed
+  // in the slice's own PFUMX and two LUT4 do the bank choice.
+  for (genvar i = 0; i < 32; i++) begin : g_half
+    PFUMX u_mux (.ALUT(head_high[i]), .BLUT(head_low[i]), .C0(step[0]), .Z(half[i]));
+  end
+
   assign peek       = state == C_HEADER && step == 2'd0;
-  assign hdr1       = head.data[$bits(xhdr1_t)-1:0];
+  // XK_HDR1 is looked at only with step 0, where half holds its low 32 bits.
+  assign hdr1       = xhdr1_t'(64'(half));
   assign last_bytes = head.partial ? {1'b0, head_bytes} : 4'd8;
   assign insert_now = INSERT_RTAG && hdr1.cb_role == ROLE_REPLICATE;
   assign remove_now = hdr1.cb_role == ROLE_ELIMINATE && hdr1.rtag;
@@ -177,7 +204,6 @@ module tx_lane
   logic [15:0] carry;
   logic [1:0]  tail_bytes;
 
-  logic [31:0] half;
   logic        take_half;                        // the head half is consumed
   logic        carry_load;
   logic [15:0] carry_next;
@@ -188,7 +214,6 @@ module tx_lane
   // EtherType 0xF1C1 and two reserved bytes, first byte in bits 7:0
   localparam logic [31:0] TAG_HEAD = 32'h0000_C1F1;
 
-  assign half        = step[0] ? head.data[63:32] : head.data[31:0];
   assign final_bytes = step[0] ? 3'(last_bytes - 4'd4) : 3'(last_bytes > 4'd4 ? 4'd4 : last_bytes);
   assign tag_insert  = INSERT_RTAG && insert_q && tag_state == TAG_WAIT && half_count == tag_at;
   assign tag_skip    = remove_q && tag_state == TAG_WAIT && half_count == tag_at;

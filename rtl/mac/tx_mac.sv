@@ -262,6 +262,10 @@ module tx_mac
   assign ends_pop = tf_pop && tf_valid && is_last;
 
   // SEQUENCER
+  sym_kind_t  sym_kind;
+  logic [1:0] sym_index;
+  logic       sym_stomp;
+
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) begin
       state           <= M_IDLE;
@@ -281,13 +285,17 @@ module tx_mac
       fcs_index       <= '0;
       gap             <= '0;
       gap_zero        <= 1'b1;
-      sym             <= '0;
+      sym_kind        <= SYM_IDLE;
+      sym_index       <= '0;
+      sym_stomp       <= 1'b0;
       ev_drop_gate    <= 1'b0;
       ev_drop_late    <= 1'b0;
       ev_cut_deadline <= 1'b0;
       ev_cut_gate     <= 1'b0;
     end else begin
-      sym             <= '0;
+      sym_kind        <= SYM_IDLE;
+      sym_index       <= '0;
+      sym_stomp       <= 1'b0;
       ev_drop_gate    <= 1'b0;
       ev_drop_late    <= 1'b0;
       ev_cut_deadline <= 1'b0;
@@ -348,11 +356,11 @@ module tx_mac
               state        <= M_DROP;
               tf_drain     <= 1'b1;
             end else if (hit) begin
-              sym.kind <= SYM_PRE;
+              sym_kind <= SYM_PRE;
               state    <= M_PRE;
             end
           end else if (!wire_busy && gate_tx[tclass] && data_ready) begin
-            sym.kind <= SYM_PRE;
+            sym_kind <= SYM_PRE;
             state    <= M_PRE;
           end
         end
@@ -378,7 +386,7 @@ module tx_mac
             state        <= M_DROP;
             tf_drain     <= 1'b1;
           end else begin
-            sym.kind <= SYM_PRE;
+            sym_kind <= SYM_PRE;
             state    <= M_PRE;
           end
         end
@@ -389,10 +397,10 @@ module tx_mac
           if (pre_count == 3'd1) target <= data;
           if (tf_reset) state <= M_IDLE;
           else if (pre_count == 3'(PREAMBLE_LEN)) begin
-            sym.kind <= SYM_SFD;
+            sym_kind <= SYM_SFD;
             state    <= M_DATA;
           end else begin
-            sym.kind  <= SYM_PRE;
+            sym_kind  <= SYM_PRE;
             pre_count <= 3'(ripple_up(8'(pre_count)));
           end
         end
@@ -405,8 +413,7 @@ module tx_mac
             // A short err frame is still padded, then stomped. The first pad byte goes
             // out in this cycle to keep the symbol stream without a hole. Padding is
             // exempt from the cut, so cut_now is not tested here.
-            sym.kind   <= SYM_DATA;
-            sym.data   <= 8'h00;
+            sym_kind   <= SYM_DATA;
             data_count <= data_count_next;
             stomp      <= 1'b1;
             padded     <= 1'b1;
@@ -414,8 +421,8 @@ module tx_mac
             fcs_index  <= '0;
             state      <= data_count == 6'(MIN_DATA - 1) ? M_FCS : M_PAD;
           end else if (cut_now || !tf_valid || !(is_data || is_last) || ctrl == TF_LAST_ERR) begin
-            sym.kind  <= SYM_FCS;
-            sym.stomp <= 1'b1;
+            sym_kind  <= SYM_FCS;
+            sym_stomp <= 1'b1;
             stomp     <= 1'b1;
             state     <= M_FCS;
             need_drop <= !ends_pop;           // the rest of the frame is still queued
@@ -427,8 +434,7 @@ module tx_mac
               gap_zero        <= 1'b0;
             end
           end else begin
-            sym.kind <= SYM_DATA;
-            sym.data <= data[8*byte_index +: 8];
+            sym_kind <= SYM_DATA;
             if (still_counting) data_count <= data_count_next;
             if (word_end) begin
               byte_index <= '0;
@@ -445,19 +451,18 @@ module tx_mac
         end
 
         M_PAD: begin
-          sym.kind   <= SYM_DATA;
-          sym.data   <= 8'h00;
+          sym_kind   <= SYM_DATA;
           data_count <= data_count_next;
           if (data_count == 6'(MIN_DATA - 1)) state <= M_FCS;
         end
 
         M_FCS: begin
-          sym.kind  <= SYM_FCS;
-          sym.index <= fcs_index;
-          sym.stomp <= stomp;
+          sym_kind  <= SYM_FCS;
+          sym_index <= fcs_index;
+          sym_stomp <= stomp;
           fcs_index <= 2'(ripple_up(8'(fcs_index)));
           if (!padded && !stomp && cut_now) begin
-            sym.stomp       <= 1'b1;
+            sym_stomp       <= 1'b1;
             stomp           <= 1'b1;
             ev_cut_deadline <= sched && deadline_reached;
             ev_cut_gate     <= !(sched && deadline_reached);
@@ -483,6 +488,30 @@ module tx_mac
         end
       endcase
     end
+
+  // SYMBOL BYTE
+  // The output stage reads the byte of data symbols only, so the register is
+  // loaded in every tick with the head word's byte, or zero while padding. The
+  // byte choice ends in the slice's PFUMX, since the flow maps without wide LUTs.
+  logic       padding;
+  logic [7:0] byte_low;                          // byte 0 or 1 of the head word
+  logic [7:0] byte_high;                         // byte 2 or 3
+  logic [7:0] byte_next;
+  logic [7:0] sym_byte;
+
+  assign padding = state == M_PAD || (state == M_DATA && err_end && err_padded);
+
+  for (genvar i = 0; i < 8; i++) begin : g_byte
+    assign byte_low[i]  = !padding && (byte_index[0] ? data[8+i] : data[i]);
+    assign byte_high[i] = !padding && (byte_index[0] ? data[24+i] : data[16+i]);
+    PFUMX u_mux (.ALUT(byte_high[i]), .BLUT(byte_low[i]), .C0(byte_index[1]), .Z(byte_next[i]));
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) sym_byte <= '0;
+    else        sym_byte <= byte_next;
+
+  assign sym = '{kind: sym_kind, index: sym_index, stomp: sym_stomp, data: sym_byte};
 
   // HOST FRAME SFD
   // A frame from the host (ingress 8) reports its first preamble tick, from

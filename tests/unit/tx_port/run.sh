@@ -9,7 +9,7 @@ mkdir -p "$OUT"
 # BUILD
 SOURCES="rtl/tsn_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv
   rtl/common/async_fifo.sv rtl/common/ram_sdp.sv rtl/common/counter_bank.sv $RTL/mac_pkg.sv $RTL/port_counters.sv $RTL/bram_fifo.sv $RTL/tx_lane.sv $RTL/tick_copy.sv $RTL/tx_mac.sv $RTL/tx_out.sv $RTL/tx_port.sv
-  tests/unit/tx_port/tb_tx_port.sv"
+  sim/prims/PFUMX.sv tests/unit/tx_port/tb_tx_port.sv"
 
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale-override 1ns/1ps -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
      --top-module tb_tx_port --Mdir "$OUT/obj" -o tb_tx_port $SOURCES > "$OUT/build.log" 2>&1; then
