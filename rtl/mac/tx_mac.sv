@@ -3,6 +3,7 @@ module tx_mac
   import tsn_pkg::*;
   import mac_pkg::*;
 #(
+  parameter bit INSERT_RTAG     = 1'b1,          // the lane may insert an R-tag (ports 0 and 4)
   parameter int PIN_TICKS       = 1,             // tx_data register to the pins (ODDR)
   // The parameter shadows the package constant so that a testbench can set it.
   /* verilator lint_off VARHIDDEN */
@@ -307,7 +308,7 @@ module tx_mac
         M_IDLE: begin
           if (tf_valid && gap_zero && ctrl == TF_FLAGS) begin
             sched      <= word_flags.sched;
-            late_close <= word_flags.sched && word_flags.rtag_inserted;
+            late_close <= INSERT_RTAG && word_flags.sched && word_flags.rtag_inserted;
             early_cut  <= word_flags.sched && word_flags.rtag_removed;
             tclass     <= word_flags.tclass;
             state  <= M_RELEASE;

@@ -67,7 +67,9 @@ module tx_port
   logic               tf_wr_room;
   logic               frame_end;
 
-  tx_lane #(.INSERT_RTAG(PORT == RED_PORT_A || PORT == RED_PORT_B)) u_lane (
+  localparam bit INSERT_RTAG = PORT == RED_PORT_A || PORT == RED_PORT_B;
+
+  tx_lane #(.INSERT_RTAG(INSERT_RTAG)) u_lane (
     .clk_core, .rst_core,
     .xin, .lane_ready,
     .tf_reset  (rst_tf_wr),
@@ -208,7 +210,10 @@ module tx_port
   logic    ev_sent, ev_stomped;
   logic    host_sfd_mac;
 
+  // Only a lane that inserts the tag sets rtag_inserted, so the other MACs
+  // drop the late class 3 close and its line.
   tx_mac #(
+    .INSERT_RTAG     (INSERT_RTAG),
     .PIN_TICKS       (PIN_TICKS),
     .GATE_LEAD_TICKS (GATE_LEAD_TICKS - GATE_PIPE_TICKS)
   ) u_mac (
