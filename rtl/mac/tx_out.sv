@@ -93,17 +93,18 @@ module tx_out
 
   // DATA OUTPUT
   // tx_data has no reset. It is cleared in every idle cycle, which arst forces,
-  // and the PHY ignores it while tx_en is low.
+  // and the PHY ignores it while tx_en is low. The preamble byte and the SFD
+  // differ in bit 7 alone.
+  logic idle_byte;                               // neither preamble nor SFD before the frame
+
+  assign idle_byte = (state == O_OFF || state == O_PRE) && sym.kind != SYM_PRE &&
+                     !(sym.kind == SYM_SFD && state == O_PRE);
+
   always_ff @(posedge clk_tx)
-    if (state == O_OFF || state == O_PRE) begin
-      if (sym.kind == SYM_PRE)                        tx_data <= PREAMBLE_BYTE;
-      else if (sym.kind == SYM_SFD && state == O_PRE) tx_data <= SFD_BYTE;
-      else                                            tx_data <= '0;
-    end else if (frame_byte) begin
-      tx_data <= sym.data;
-    end else begin
-      tx_data <= ~crc[7:0] ^ {8{fcs_stomp}};
-    end
+    if (idle_byte)                             tx_data <= '0;
+    else if (state == O_OFF || state == O_PRE) tx_data <= {sym.kind == SYM_SFD, PREAMBLE_BYTE[6:0]};
+    else if (frame_byte)                       tx_data <= sym.data;
+    else                                       tx_data <= ~crc[7:0] ^ {8{fcs_stomp}};
 
   // FCS
   // The CRC register needs no reset, because the SFD presets it. Each FCS byte
