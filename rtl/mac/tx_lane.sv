@@ -55,6 +55,7 @@ module tx_lane
   entry_t              head;
   logic                head_valid;
   logic                peek;                     // head shows the word behind the oldest one
+  logic                peek_q;                   // peek as a register, for the read address
   logic [IN_LOG2-1:0]  head_addr;
   logic [31:0]         head_low;                 // data[31:0] of the head entry
   logic [31:0]         head_high;                // data[63:32]
@@ -80,8 +81,8 @@ module tx_lane
   // simulation that loses one. The count never passes IN_DEPTH, so its top
   // bit alone means full.
   assign in_push    = word.valid && !in_count[IN_LOG2];
-  assign head_addr  = peek ? in_rd_behind : in_rd;
-  assign head_valid = peek ? |in_count[IN_LOG2:1] : |in_count;
+  assign head_addr  = peek_q ? in_rd_behind : in_rd;
+  assign head_valid = peek_q ? |in_count[IN_LOG2:1] : |in_count;
 
   // Two banks of 16 entries, one DPR16X4 deep each.
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -99,9 +100,12 @@ module tx_lane
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_core)
-    if (!rst_core)
+    if (!rst_core) begin
       assert (!(word.valid && in_count[IN_LOG2]))
         else $error("tx_lane: word of kind %0d dropped on a full input FIFO", word.kind);
+      assert (peek_q == peek)
+        else $error("tx_lane: registered peek %b in state %0d step %0d", peek_q, state, step);
+    end
 `endif
 
   always_comb begin
@@ -416,16 +420,22 @@ module tx_lane
       end
     end
 
+  // peek_q is loaded with the next cycle's peek, because it chooses the read
+  // address of the input FIFO at the head of the longest clk_core path. Only
+  // XK_HDR0 at the head in C_SEEK enters the header, and step is 0 there.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       state     <= C_SEEK;
       step      <= '0;
+      peek_q    <= 1'b0;
       tf_write  <= 1'b0;
       tf_word   <= '0;
       frame_end <= 1'b0;
     end else begin
       state     <= state_next;
       step      <= step_next;
+      peek_q    <= !tf_reset && ((state == C_SEEK && head_valid && room && head.kind == XK_HDR0) ||
+                                 (peek && !(head_valid && room)));
       tf_write  <= emit;
       tf_word   <= {emit_ctrl, emit_data};
       frame_end <= emit_end;
