@@ -30,7 +30,7 @@ The ports are those of the switch specification (Unit ports) with two additions:
 Egress lane
 -----------
 
-``xin`` comes from the far side of the die and is registered as it enters the lane, with no logic in front, so its crossing is a wire between the fabric's output register and this one. Every word of that register with ``valid`` set is written into the input FIFO in the next cycle, 32 entries of 68 bits in two banks of 17 DPR16X4. An entry holds the kind, ``err``, the data and a flag for an ``XK_LAST`` word of fewer than eight bytes, whose byte count goes into the unused top byte of the data (bits 58:56). ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, up to 12 more words can be written, the specification's bound for the whole loop, plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. The input register is part of that loop, and the loop is exactly 12 cycles with the buffer and fabric as built (fabric note, Lane flow control). A word that found the FIFO full would be lost, which this bound rules out. A simulation assertion in ``tx_lane`` stops the run on a valid word at the input register while the FIFO holds 32 words. The unit test feeds the port through a 12-cycle model of the fabric and buffer in front of the input register, one cycle more than the specification allows, and no word is lost. The input register adds 71 flip-flops (925 to 932 cells, 207eca0), and out of context the port reaches 122.29, 117.10 and 107.84 MHz on ``clk_core`` on seeds 1 to 3 against 126.61, 119.19 and 109.25 MHz before it (b2c2493), on paths in the converter that the register does not touch.
+``xin`` comes from the far side of the die and is registered as it enters the lane, with no logic in front, so its crossing is a wire between the fabric's output register and this one. Every word of that register with ``valid`` set is written into the input FIFO in the next cycle, 32 entries of 68 bits in two banks of 17 DPR16X4. An entry holds the kind, ``err``, the data and a flag for an ``XK_LAST`` word of fewer than eight bytes, whose byte count goes into the unused top byte of the data (bits 58:56). The entry cannot be narrower than 66 bits, because ``XK_HDR0``, ``XK_DATA`` and an eight-byte ``XK_LAST`` with and without ``err`` all use the 64 data bits, so each bank keeps its seventeenth DPR16X4. Each bit of the half word that the converter reads is one of four RAM outputs. A LUT4 chooses the bank and the slice's PFUMX chooses the half by ``step[0]``, so the choice takes two LUT4 instead of the three that the flow's mapping without wide LUTs gives. ``lane_ready`` is registered and is high while at least 16 of the 32 words are free. After ``lane_ready`` falls, up to 12 more words can be written, the specification's bound for the whole loop, plus the one counted in the cycle of the change, so the FIFO holds at most 16 + 1 + 12 = 29 words. The input register is part of that loop, and the loop is exactly 12 cycles with the buffer and fabric as built (fabric note, Lane flow control). A word that found the FIFO full would be lost, which this bound rules out. A simulation assertion in ``tx_lane`` stops the run on a valid word at the input register while the FIFO holds 32 words. The unit test feeds the port through a 12-cycle model of the fabric and buffer in front of the input register, one cycle more than the specification allows, and no word is lost. The input register adds 71 flip-flops (925 to 932 cells, 207eca0), and out of context the port reaches 122.29, 117.10 and 107.84 MHz on ``clk_core`` on seeds 1 to 3 against 126.61, 119.19 and 109.25 MHz before it (b2c2493), on paths in the converter that the register does not touch.
 
 ``lane_ready`` is also held low while the write side of the transmit FIFO is in reset (see Resets). Its register is cleared asynchronously by that reset, so it is low in the same cycle as the reset and rises only after the converter has left it.
 
@@ -50,13 +50,13 @@ The converter reads one input word and writes at most one transmit FIFO word per
    * - ``XK_LAST`` with ``err``
      - one ``TF_DATA`` per whole four bytes, then ``TF_LAST_ERR``
 
-``XK_HDR0`` stays at the head of the input FIFO until ``TF_DEADLINE`` is written. For ``TF_FLAGS`` the converter reads the word behind it (``XK_HDR1``) through a second read address, then writes the release and the deadline straight from ``XK_HDR0``, and then pops ``XK_HDR1`` without writing. The release and deadline therefore need no registers in the lane. The header takes five core cycles. The release and deadline words are written for every frame and are ignored for store-and-forward frames.
+``XK_HDR0`` stays at the head of the input FIFO until ``TF_DEADLINE`` is written. For ``TF_FLAGS`` the converter reads the word behind it (``XK_HDR1``) through a second read address, then writes the release and the deadline straight from ``XK_HDR0``, and then pops ``XK_HDR1`` without writing. The release and deadline therefore need no registers in the lane. The choice of the read address is a register (``peek_q``) loaded with the next cycle's state, because that choice starts the longest ``clk_core`` path. The header takes five core cycles. The release and deadline words are written for every frame and are ignored for store-and-forward frames.
 
 An ``XK_HDR0`` that is not followed by ``XK_HDR1`` is dropped. An ``XK_HDR0`` or ``XK_HDR1`` inside a frame ends the open frame with ``TF_LAST_ERR``. Words outside a frame are dropped until the next ``XK_HDR0``. The MAC reads only the fields of ``TF_FLAGS`` named in the table and only the bytes that a last word counts, so the other bits of ``TF_FLAGS`` (``tsreq`` and the reserved bits), the bytes of a last word beyond its count and the whole of a ``TF_LAST_ERR`` word are not defined. The converter chooses a word's data from its state alone and leaves these bits as the half word gives them, which keeps the write conditions off the data path. A 64-bit data word takes two core cycles, so the converter moves 2.5 Gb/s against the 1.25 Gb/s of the lane.
 
 The converter inserts and removes the 802.1CB R-tag on its way from the input FIFO to the transmit FIFO (``doc/units/frer.rst``, Wiring in the switch). The lanes of ports 0 and 4 (parameter ``INSERT_RTAG``) insert it into a frame of role 1, and every lane removes it from a frame of role 2 whose ``XK_HDR1`` has ``rtag`` set. The tag sits at half word 3 of the frame, or half word 4 after an 802.1Q tag (``vlan``). An insertion writes the first four tag bytes as an extra ``TF_DATA`` word and carries the two sequence number bytes into the next word. A removal drops the half word at the tag and keeps the upper two bytes of the next one as the carry. From there on each written word is the carry and the lower two bytes of the next half word, and a frame whose last half word leaves more than four bytes ends with one more word from the carry (state ``C_TAIL``). A frame with ``err`` that is shifted ends with ``TF_LAST_ERR`` at its ``XK_LAST`` word, without the last bytes. The sequence number is loaded into the carry register while ``XK_HDR1`` is read, because the carry is read only once the frame is shifted. The flags word carries ``rtag_inserted`` and ``rtag_removed``. ``TF_DEADLINE`` holds the deadline as received, and the MAC moves it for the tag (see Transmit MAC). An inserted tag adds one core cycle to the frame, a removed one saves one and a half.
 
-The transmit MAC takes ``rtag_inserted`` of a scheduled frame from its flags, moves its deadline 6 ticks later and applies the class 3 gate close 6 ticks late. For ``rtag_removed`` it moves the deadline 6 ticks earlier. With the late close, the cut test sees the gate open while either the gate at the pins or the gate 6 ticks before it is open. The class 3 gate runs through a line of its own, 6 ticks longer than the frame's gate line, so the late close needs no refill when the class changes.
+The transmit MAC takes ``rtag_inserted`` of a scheduled frame from its flags, moves its deadline 6 ticks later and applies the class 3 gate close 6 ticks late. For ``rtag_removed`` it moves the deadline 6 ticks earlier. With the late close, the cut test sees the gate open while either the gate at the pins or the gate 6 ticks before it is open. The class 3 gate runs through a line of its own, 6 ticks longer than the frame's gate line, so the late close needs no refill when the class changes. Only the lanes of ports 0 and 4 set ``rtag_inserted``, so the MACs of the other ports are built without the late close and its line (parameter ``INSERT_RTAG``).
 
 Transmit FIFO
 -------------
@@ -88,6 +88,8 @@ The frame then starts as follows:
 A frame then gets seven preamble bytes, the SFD, its data, zero padding up to 60 bytes, and the FCS. The gap to the next frame is 12 idle ticks. A dropped frame's words are read and discarded up to its last word, one word a tick.
 
 A symbol issued in tick t reaches the pins in tick t + 3: one tick in the symbol register, one in ``tx_data``, and ``PIN_TICKS`` in the ODDR. The first preamble symbol is therefore issued in tick ``release - 10`` and the SFD in tick ``release - 3``, so the SFD is on ``tx_data`` in tick ``release - 1`` and at the pins exactly on ``release``. The MAC registers ``release - copy`` in a short form (its sign, whether bits 30 to 4 are zero, and bits 3 to 0) and tests it in the next tick. Exactly 14 (11 on ``ticks_tx``) means that this tick is ``release - 10``, and below 14 as a signed number means late. Both work across the wrap of the tick count.
+
+The byte of the symbol register is loaded in every tick, with the byte of the head word at ``byte_index`` or with zero while padding. The output stage reads it only with a data symbol, so its value with other symbols does not matter.
 
 While a frame is sent, every data byte, and every FCS byte of a frame that needed no padding, is checked before it is issued. It is cut if it would reach the pins on or after the deadline (scheduled frames only), or while the frame's gate is closed at the pins. The deadline test is met when ``deadline - ticks_tx`` is at most 4 as a signed number, which is ``deadline - copy`` at most 7 for the deadline as received. The constant is 1 after an inserted tag and 13 after a removed one, each lowered by the ticks of a start wait, and at -1 the test is the sign alone. The test is made a tick ahead, on the difference of the tick before against the constant plus 1, and registered for both the cut decision and the counted event. This is the same test because ``ticks_tx`` advances by one every tick, and the deadline, the tag and the wait are settled at least six ticks before the first byte is tested. Padding and the FCS after padding are never cut, as the specification exempts padding. The result is the specification's rule that a frame is whole when ``1 + n <= deadline - release``, n counting the FCS. The frame is also stomped when its last word is ``TF_LAST_ERR`` and when the FIFO runs empty in the middle of it (underrun). ``tx_err`` is never driven, so stomping shows as an FCS error at the far end.
 
@@ -335,7 +337,7 @@ The changes:
 
 Four changes are for timing. The first runs with the new read side reached only 156.5 and 157.5 MHz on ``clk_tx`` (seeds 1 and 2). The paths ran from ``wire_busy`` through the start decision into the enables of the 32 ``target`` flip-flops, and from the write pointer's Gray decode, a chain of nine XORs, into ``wr_bin_at_rd``. The decode now starts every third bit from a kept net, three LUT levels deep, ``wire_busy`` is registered ahead (see Output stage and resets), and the deadline is loaded on the first preamble tick instead of on the start decision. After that, seed 2 reached 167.79 MHz on a path from the MAC's sequencer through the pop and the head's valid logic into the RAM output register's enable, which the head's free load shortened. A flag for the first preamble tick, in place of the ``pre_count`` test in the pop, was tried as well and lost 10 to 20 MHz on three seeds, so it was not kept. The ``clk_core`` path runs from the converter's step through the input FIFO count, as at ca6af75.
 
-The lane's input FIFO is still the largest part. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is 3 LUT4 a bit. The specification fixes its 32 words (Fabric, lane flow control). The CRC-32 byte step of the output stage takes about 50 LUT4.
+The lane's input FIFO is still the largest part. Its 32 entries of 68 bits need 34 DPR16X4 (cost 204), and the read side needs a four-way choice for every one of the 32 data bits (bank and half), which is two LUT4 and a PFUMX a bit (see Egress lane). The specification fixes its 32 words (Fabric, lane flow control). The CRC-32 byte step of the output stage takes about 50 LUT4.
 
 Discard rate
 ~~~~~~~~~~~~
@@ -419,7 +421,7 @@ Limits
 - A frame ending with ``err`` can be up to three bytes shorter than it was received (see Cuts and stomped ends).
 - An underrun is stomped and counted only as a stomped frame.
 - ``PIN_TICKS`` assumes the ODDRX1F timing of the behavioural model and has not been checked against the chip top's pin timing.
-- The cost is 1,103 logic cells against a budget of 950 (see Area). The lane's input FIFO alone takes 204 in LUT RAM and about 100 LUT4 for its read, and the counters and the transmit FIFO, whose modules the receive port uses as well, take about 230.
+- The cost is 1,059 logic cells as port 0 and 1,019 as port 2 against a budget of 950 (see Area). The lane's input FIFO alone takes 204 in LUT RAM and 64 LUT4 for its read, and the counters and the transmit FIFO, whose modules the receive port uses as well, take about 230.
 - The tick at which the last word of a dropped or cut frame that is still arriving reaches the head of the FIFO is bounded only by its arrival at the receive pins and by the release schedule, about 115 ticks apart. The testbench accepts either fate of a scheduled frame whose start decision falls between the two. The upper bound also assumes that the frame reached the egress lane within its budget, which an earlier cut-through frame to the same port, still arriving, can prevent.
 - The start wait covers a run of back-to-back frames of one ingress port from a receive clock 100 ppm fast for up to 10,000 ticks (budgets note, Latency variation). The fabric books a scheduled frame's end from its release, so a store-and-forward frame behind a frame that waited can start up to two ticks after its booking. The 8 ticks of the guard band before a close cover this, and no test brings the two together.
 - The 3-bit pre-counters rely on the MAC's spacing of events of one kind. An assertion in ``port_counters`` checks it in simulation, but no testbench case brings events of one kind to the closest spacing.
@@ -499,4 +501,71 @@ A lockstep testbench ran the port of 243a913 beside this one on random traffic (
 
 The worst ``clk_core`` path still runs from the converter's state through the input FIFO's read address into the transmit FIFO word, now with 6.36 ns of routing on seed 1 against 7.33 ns.
 
-The reduction is 14%, short of the 20% aimed at. What is left is mostly fixed. The input FIFO of 32 words of 68 bits takes 204 cells in LUT RAM, and each bit of the half word is a choice of four RAM outputs (3 LUT4). The CRC byte step takes about 46 LUT4. The counters, the transmit FIFO and the event crossings, which the receive port uses as well, take about 230 and were not changed.
+That reduction was 14%. A second pass against 94baccb, whose transmit port is the RTL of e0dde41, again changed nothing at the ports in any cycle:
+
+- The half-word choice of the lane and the byte choice of the MAC end in the slices' PFUMX (see Egress lane and Transmit MAC). The symbol byte is loaded in every tick.
+- The MACs of ports 1 to 3 and 5 to 7 have no late class 3 close.
+- ``tx_data`` is cleared by the idle condition alone, and the preamble byte and the SFD are one constant whose bit 7 comes from the symbol kind.
+- The read address of the input FIFO is chosen by ``peek_q``, a register loaded with the next cycle's ``peek``, which takes a LUT level off the longest ``clk_core`` path. An assertion compares the two in every cycle.
+
+The figures come from flat synthesis with ``flow/synth.tcl`` and from ``make $(BUILD)/ooc/tx_port/done`` as above. The out-of-context unit is built as port 0, which inserts the tag, and port 2 was synthesized through a wrapper that sets ``PORT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (e0dde41)
+     - After (88e728d)
+   * - LUT4, CCU2C, carry chains, DPR16X4, port 0
+     - 797, 25, 2, 38
+     - 773, 25, 2, 38
+   * - Logic cells, port 0 and port 2
+     - 1,083 and 1,060
+     - 1,059 and 1,019
+   * - TRELLIS_COMB after packing, port 0
+     - 1,085
+     - 1,061
+   * - TRELLIS_FF, port 0 and port 2
+     - 671 and 670
+     - 672 and 658
+   * - ``clk_core``, seeds 1 to 4 (104.2 MHz)
+     - 111.91, 113.16, 120.95, 125.77 MHz
+     - 107.20, 117.80, 115.04, 115.70 MHz
+   * - ``clk_tx``, seeds 1 to 4 (166.7 MHz)
+     - 170.07, 163.13, 168.92, 189.97 MHz
+     - 166.22, 163.69, 171.26, 165.92 MHz
+   * - ``tests/unit/tx_port/run.sh``
+     - 21 of 21
+     - 21 of 21
+
+The parts, each synthesized alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Before
+     - After
+   * - egress lane, port 2 (port 0)
+     - 495 (524)
+     - 470 (495)
+   * - transmit MAC, port 2 (port 0)
+     - 237 (237)
+     - 230 (227)
+   * - output stage
+     - 111
+     - 99
+   * - the three, averaged over the eight ports
+     - 850
+     - 805
+
+The worst ``clk_tx`` path of every run, before and after, lies in the transmit FIFO's reader, from ``ram_valid`` or ``rd_bin`` through the 10-bit difference of the pointers, which the flow maps to LUT4s, into ``room_at_rd`` or ``rd_plenty``. Its result moves with the placement alone. Over netlists that differ only outside this path we measured 150.22 to 171.26 MHz, so a single seed does not show whether a change helped it. With the difference kept on carry logic, as the flow keeps the adders of ``rtl/time/``, the port of 88e728d reached 177.65 to 182.68 MHz on seeds 1, 2 and 4 (``runs/2026-12-25-area-tx-lane.md``).
+
+What is left is mostly fixed by the specification:
+
+- The input FIFO takes 204 cells in LUT RAM, since it holds 32 words and an entry needs at least 66 bits (see Egress lane).
+- The R-tag removal takes 88 LUT4 and 28 flip-flops of every lane, measured by synthesizing a lane with ``remove_now`` tied low. Every lane needs it, because a frame of role 2 can leave on any port.
+- The CRC byte step takes about 50 LUT4 and the MAC's 32-bit time difference 16 CCU2C.
+- ABC gives results about 10 LUT4 apart for equivalent netlists (the output stage alone: 99 and 109 LUT4 for two spellings of the same constant), so smaller changes were not pursued.
+
+The counters, the transmit FIFO and the event crossings, which the receive port uses as well, take about 230 and were not changed.
