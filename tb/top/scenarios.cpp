@@ -1017,6 +1017,8 @@ std::unique_ptr<Scenario> make_g2w_close(bool full);
 std::unique_ptr<Scenario> make_rtag_guard(bool full);
 std::unique_ptr<Scenario> make_mc_loaded_port(bool full);
 std::unique_ptr<Scenario> make_mc_loaded_three(bool full);
+std::unique_ptr<Scenario> make_mc_backlog_all(bool full);
+std::unique_ptr<Scenario> make_mc_closed_gates(bool full);
 std::unique_ptr<Scenario> make_short_cycle_open(bool full);
 std::unique_ptr<Scenario> make_step_at_wrap(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
@@ -1051,6 +1053,8 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["rtag_guard"] = make_rtag_guard;
   list["mc_loaded_port"] = make_mc_loaded_port;
   list["mc_loaded_three"] = make_mc_loaded_three;
+  list["mc_backlog_all"] = make_mc_backlog_all;
+  list["mc_closed_gates"] = make_mc_closed_gates;
   list["short_cycle_open"] = make_short_cycle_open;
   list["step_at_wrap"] = make_step_at_wrap;
   list["ptp_host"] = ptp_host_scenario;
