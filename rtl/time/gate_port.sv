@@ -216,7 +216,7 @@ module gate_port
   logic        bridge_end;                   // the switch point is at or past the cycle end
   logic        bridge_switch, discard, keep;
   logic        bridge_due;                   // the next list starts a bank change under a running schedule
-  logic [7:0]  fetch_index;
+  logic [7:0]  fetch_index, index_next;
 
   logic        issue_valid, ram_valid, data_valid, sum_valid, hold_valid;
   logic        issue_final, ram_final, data_final, sum_final;  // entry 255
@@ -499,7 +499,9 @@ module gate_port
       room <= (seeking && !write_window) ||
               !(occupied[3] || (occupied[2] && (occupied[1] || (occupied[0] && do_issue))));
       if (data_valid) sum_final <= data_final;
-      if (take) hold_early <= total[32:19] == '0 && total[18:0] <= switch_ns;
+      // Written as >= so that the compare is the carry alone. Yosys forms a <=
+      // from the difference and its zero test, which costs a LUT per bit.
+      if (take) hold_early <= total[32:19] == '0 && switch_ns >= total[18:0];
       ram_final  <= issue_final;
       data_final <= ram_final;
       data_zero     <= interval_zero;
@@ -536,9 +538,14 @@ module gate_port
   // The indexes and the next-cycle count take no reset. Every list starts
   // behind a flush, which clears them through the flop's own reset input, and
   // a flush also comes with every resync that starts a schedule.
+  // The increment is written as gates, because synthesis keeps adders of this
+  // unit on the carry logic, and a chain of four CCU2C costs more than the LUTs.
+  always_comb
+    for (int i = 0; i < 8; i++) index_next[i] = fetch_index[i] ^ &(fetch_index | ~8'((1 << i) - 1));
+
   always_ff @(posedge clk) begin
     if (flush_pipe) fetch_index <= '0;
-    else if (do_issue) fetch_index <= fetch_index + 8'd1;
+    else if (do_issue) fetch_index <= index_next;
     if (flush_all || flush_next) count_next <= '0;
     else count_next <= wrap_q ? 3'd0 : 3'(small_sum({1'b0, count_next}, 4'd0, keep && emitted_next));
   end
@@ -546,7 +553,7 @@ module gate_port
   (* keep *)
   always_ff @(posedge clk)
     if (flush_pipe) table_index <= '0;
-    else if (do_issue) table_index <= fetch_index + 8'd1;
+    else if (do_issue) table_index <= index_next;
 
   assign table_addr = {fetch_bank, table_index};
 
@@ -584,7 +591,7 @@ module gate_port
   logic       steady_valid, steady_bank;
   logic [3:0] steady_open;
   logic [31:0] steady_time;                  // cycle time of that list
-  logic       steady_commit, steady_moved;
+  logic       steady_commit;
   logic       bank_before;                   // bank in force a tick ago
   logic       next_plain, next_tag_bank;     // list of the next cycle
   logic       current_plain, current_bank;   // list of the cycle in force
@@ -598,14 +605,12 @@ module gate_port
       steady_valid  <= 1'b0;
       steady_bank   <= 1'b0;
       steady_open   <= '0;
-      steady_moved  <= 1'b0;
       bank_before   <= 1'b0;
       next_plain    <= 1'b0;
       next_tag_bank <= 1'b0;
       current_plain <= 1'b0;
       current_bank  <= 1'b0;
     end else begin
-      steady_moved <= steady_commit && list_bank != steady_bank;
       bank_before  <= bank;
 
       if (list_start) begin
@@ -653,12 +658,12 @@ module gate_port
   // The run of a class ends at the last slot, counting from 0, whose gate is
   // open with all slots before it, and no further than the slots fetched. While
   // skip is set, slot 0 is stale, so the view shows every gate closed.
-  // The slot is chosen in the tick of the read, and a tick later its ring
-  // address is formed from the head and its finish is read. The ring is written
+  // The slot, its ring address and its next-cycle flag are registered in the
+  // tick of the read, and its finish is read a tick later. The ring is written
   // only beyond the slots in use, so the word stays in place.
-  logic [1:0] end_slot, end_slot_q, look_class;
-  logic [2:0] look_head;                     // slot 0 in the tick of the read
-  logic [3:0] look_next;                     // next-cycle flags of slots 0 to 3 then
+  logic [1:0] end_slot, look_class;
+  logic [2:0] look_addr;                     // ring address of the end slot
+  logic       look_next;                     // next-cycle flag of the end slot
   logic       look_take, look_taken, look_open;
   logic       look_whole;                    // the class is open for the rest of the cycle
   logic       look_extend, look_beyond;      // report the end of this cycle or of the next
@@ -693,17 +698,17 @@ module gate_port
   assign next_steady = next_valid_q && next_bank_q == steady_bank;
 
   always_ff @(posedge clk) begin
-    end_slot_q  <= end_slot;
-    look_head   <= slot_addr[0];
-    look_next   <= front_next;
+    look_addr   <= 3'(small_sum({1'b0, slot_addr[0]}, {2'b00, end_slot}, 1'b0));
+    look_next   <= front_next[end_slot];
     look_open   <= gate[look_class] && !skip && !seeking;
     look_beyond <= next_steady;
     look_far    <= look_whole && swap_clear_q && run_q;
-    look_extend <= look_whole && (swap_clear_q || next_steady || !front_next[end_slot]);
+    look_extend <= look_whole && (swap_clear_q || next_steady || !front_next[end_slot]) &&
+                   !(steady_commit && list_bank != steady_bank);
     if (!look_taken) view <= '0;
-    else if (look_extend && !steady_moved) view <= '{open: look_open, long_run: look_far, finish: {look_beyond, steady_time}};
+    else if (look_extend) view <= '{open: look_open, long_run: look_far, finish: {look_beyond, steady_time}};
     else view <= '{open: look_open, long_run: 1'b0,
-                   finish: {look_next[end_slot_q], look_ring[3'(small_sum({1'b0, look_head}, {2'b00, end_slot_q}, 1'b0))]}};
+                   finish: {look_next, look_ring[look_addr]}};
   end
 
 `ifndef SYNTHESIS
