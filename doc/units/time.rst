@@ -314,7 +314,7 @@ The compare is made on the phase in ns, so the change lands exactly at tick C + 
 Look-ahead
 ~~~~~~~~~~
 
-One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. The engine registers its gate (forced closed while the skip flag or a seek is set), the slot, the ring address of slot 0 and the next-cycle flags of slots 0 to 3 in the tick of the read. A tick later it forms the ring address of the slot and registers the view, 35 bits with the finish read from its look-ahead copy of the ring and the ``long_run`` flag (Whole-cycle runs). The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. The converter keeps its sweep plus 3 in a register of its own (``sweep_ahead``), and each site takes it through two registers, so the site's ``port_sweep`` is the converter's sweep plus one in every tick without an adder at the site. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. Both registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` every site still has its own ten flip-flops, as it has its own two of ``switch_reached``. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule, and for a view with ``long_run`` set, an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
+One converter in ``gate_engine`` serves all engines. A free-running sweep names one port and one class per tick, so each class of each port is read every 32 ticks, classes 0 to 3 of a port in four consecutive ticks. The named engine finds where the run of that class ends: at the last slot, counting from 0, whose gate is open with all slots before it. A run still open in slot 3, or open up to a slot not yet fetched, is reported as ending there. In the tick of the read the engine registers its gate (forced closed while the skip flag or a seek is set), the ring address of the slot where the run ends and that slot's next-cycle flag. A tick later it registers the view, 35 bits with the finish read at that address from its look-ahead copy of the ring and the ``long_run`` flag (Whole-cycle runs). The ring is only written beyond the slots in use, so the word is still in place. Every other engine clears the same register, so the eight views meet in an OR. The converter keeps its sweep plus 3 in a register of its own (``sweep_ahead``), and each site takes it through two registers, so the site's ``port_sweep`` is the converter's sweep plus one in every tick without an adder at the site. The engine registers the port and class of the read a tick ahead from it. The two registers reset with ``xrst_tx`` to the values they hold in the first tick after it. The release of ``xrst_tx`` is not pipelined, so at a site at the die edge it can land a tick after the converter's. The site is then back in step two ticks after its own release, and its labels are wrong only before the converter takes its first view, at sweep 10 after the reset. Both registers of the eight sites have equal inputs, and in the synthesized ``time_unit`` every site still has its own ten flip-flops, as it has its own two of ``switch_reached``. Before this change each site counted the sweep on its own, and a site released a tick late kept labelling its views with the neighbouring class until the next crossing reset. The converter registers the room (``close - ticks``) before the adder that forms the close, so the snapshot ring is written from one carry chain. The result is registered once more and converted with the phase and cycle time of the tick the view describes and the tick count plus the engines' lead: ``close = ticks + floor((finish + (next ? cycle time : 0) - phase) / 8)``. Each view reaches the OR through ``VIEW_PIPE_TICKS`` (2) registers in its ``engine_site``, and the engine itself follows the timer ``PHASE_PIPE_TICKS`` (2) late, so the converter's delay lines of phase, cycle time, open and idle flags are 8 registers long (4 before), its sweep is delayed 2 ticks more, and the tick count is taken as ``ticks_tx + 8``, which is the engines' lead of 12 less the two ticks of the view and the two of its registers. A closed class reports ``close = ticks``. Without a schedule, and for a view with ``long_run`` set, an open class reports ``ticks`` plus 3,900, and while an enabled schedule waits for its first cycle it reports ``ticks``.
 
 The division by 8 rounds down and uses the nominal rate. With 100 ppm of rate difference it is late by less than one tick for runs up to about 80 us, which covers every guard-band decision. Farther closes can be off by more, but they pass the guard band by a wide margin.
 
@@ -337,7 +337,7 @@ The timer clears ``swap_clear`` at a swap request and at a jump of the PTP clock
 
 A reported close of an open class moves earlier in two places, when ``swap_clear`` falls and in the cycle before a swap. Both are safe because a swap comes at least 32 us after its request, beyond the fabric's commitment horizon of 3,200 ticks, and every close reported before is still true.
 
-After a swap, or after ``rst_tx``, the first whole list of the new bank has to be read before a class is reported to a cycle end. That is the first list read in a cycle of its own, about one cycle after the swap. A commit from another bank changes ``steady_time`` in the tick between the read and the view, so that one view falls back to the window (``steady_moved``). The cost is about 50 flip-flops and 66 LUT4 per engine (``engine_site`` below).
+After a swap, or after ``rst_tx``, the first whole list of the new bank has to be read before a class is reported to a cycle end. That is the first list read in a cycle of its own, about one cycle after the swap. A commit from another bank changes ``steady_time`` in the tick between the read and the view, so that one view falls back to the window. The read tick clears ``look_extend`` for it. The cost is about 50 flip-flops and 66 LUT4 per engine (``engine_site`` below).
 
 ``tests/unit/engine_runs`` runs the time unit with cycles of eight 2 us entries. Port 0 keeps class 0 open in every entry, and port 1 closes it in entry 5. The testbench keeps every reported close as a claim until its tick and checks it against the schedule in every tick, like the fabric's committed frames. It also swaps to a table that closes the class, and it brings back a bank that was rewritten while out of force before a list of the other bank was read whole. Three more cases run cycles of three entries whose neighbours differ in class 3, 5 us ({0x0F, 1,000 ns}, {0x07, 2,000 ns}, {0x0F, 2,000 ns}) and 1 us (300, 300 and 400 ns), and at 1 us a swap requested 150 us ahead to a table that closes class 0 in entry 1. Every sample of port 0 class 0 must show at least 1,710 ticks of room, until 34 us before the swap in the last case, and after the swap the room must stay within the new table's longest run.
 
@@ -875,12 +875,15 @@ The lower figures of 5ff4f60 on seeds 1 and 3 against 012b9c9 came from paths th
 Area of the sites
 ~~~~~~~~~~~~~~~~~
 
-We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, because the packer adds a carry-in and a carry-out cell pair to every chain. Four changes take cells out of every site, and none of them moves an output of ``gate_engine`` by a tick:
+We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, because the packer adds a carry-in and a carry-out cell pair to every chain. Seven changes take cells out of every site. None of them moves an output of ``gate_engine`` by a tick, and the last three leave every output of ``engine_site`` as it was:
 
 - The ``switch_reached`` compare (a 20-bit chain) is made once per side of the die in ``gate_engine`` and reaches each site through two registers (Local time at the ports).
 - The converter keeps ``sweep_ahead``, so the sites copy the sweep without a 5-bit chain of their own (Look-ahead).
 - The high bits of ``limit_q`` are written as a clear (Fetch).
 - The hold compare takes the running start without a 32-bit operand multiplexer (Fetch).
+- ``hold_early`` is written as ``switch_ns >= total[18:0]``. Yosys builds ``a <= b`` from the difference and a zero test of all its bits, which cost 21 LUT4 beside the chain, while ``>=`` is the carry out alone.
+- The fetch index is incremented by gates. Synthesis keeps the adders of ``rtl/time/`` on the carry logic, and an 8-bit chain costs four CCU2C and the two cells of its ends.
+- The view registers the ring address of its end slot and that slot's next-cycle flag in the tick of the read (Look-ahead), which saves six flip-flops.
 
 The clear of an unaddressed table's read word moved from ``table_ram`` into the site register. Synthesis had already made that move on the flat netlist, so it saves no cell. Figures are from ``make <b>/ooc/<unit>/done`` with ``SEED=1`` and ``SEED=2`` in separate build folders, and ``gate_engine`` from the same synthesis script alone.
 
@@ -903,7 +906,7 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 843
      - 835
      - 172.47, 168.49 MHz
-   * - ``engine_site``, this version
+   * - ``engine_site``, e8e5a84
      - 414
      - 97
      - 7
@@ -911,6 +914,14 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 844
      - 744
      - 178.70, 184.60 MHz
+   * - ``engine_site``, this version
+     - 400
+     - 93
+     - 6
+     - 18
+     - 838
+     - 718
+     - 178.86, 178.64 MHz
    * - ``gate_engine``, 243a913
      - 4,070
      - 941
@@ -919,13 +930,21 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 8,893
      - 7,236
      -
-   * - ``gate_engine``, this version
+   * - ``gate_engine``, e8e5a84
      - 3,630
      - 863
      - 64
      - 162
      - 8,908
      - 6,584
+     -
+   * - ``gate_engine``, this version
+     - 3,581
+     - 839
+     - 56
+     - 162
+     - 8,860
+     - 6,455
      -
    * - ``time_unit``, 243a913
      - 7,301
@@ -935,7 +954,7 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 14,221
      - 13,047
      - 157.23, 159.16 MHz
-   * - ``time_unit``, this version
+   * - ``time_unit``, e8e5a84
      - 6,891
      - 1,820
      - 133
@@ -943,16 +962,28 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 14,236
      - 12,425
      - 163.91, 157.73 MHz
+   * - ``time_unit``, this version
+     - 6,796
+     - 1,831
+     - 127
+     - 227
+     - 14,221
+     - 12,328
+     - 153.23, 162.95 MHz
 
-``clk_core`` stays above 200 MHz for ``engine_site`` and above 154 MHz for ``time_unit`` on both seeds. A site is 10.9% smaller, the gate engine 9.0% and the unit 4.8%, against an aim of 20%. The rest of a site is what its outputs depend on in every tick: five compares of 33 bits (slot 0, slot 1, the hold stage, the running start and the cut), the two finish rings, and four 32-bit multiplexers (the emitted finish, the refill of slot 0, the view and the limit). The shared part of ``gate_engine`` spends 213 of its LUT4 on the two eight-way ORs of the read words and the views.
+``clk_core`` stays above 200 MHz for ``engine_site`` and above 151 MHz for ``time_unit``. Against 243a913 a site is 14.0% smaller, the gate engine 10.8% and the unit 5.5%, against an aim of 20%. The last three changes give 3.4% of a site. In the flat ``time_unit`` the LUT4 count falls by 10 only, so most of their gain there is the eight index chains.
+
+The rest of a site is what its outputs depend on in every tick: five compares of 33 bits (slot 0, slot 1, the hold stage, the running start and the cut), the two finish rings, and four 32-bit multiplexers (the emitted finish, the refill of slot 0, the view and the limit). Cut out of ``gate_port`` one at a time, each compare costs 37 or 38 cells, the compare of slot 0 with its finish register 75, and the view 141, of which 48 are its ring and 65 LUT4 the whole-cycle runs. The shared part of ``gate_engine`` spends 213 of its LUT4 on the two eight-way ORs of the read words and the views.
+
+``engine_site`` meets ``clk_tx`` on seeds 1 to 4 (178.86, 178.64, 181.75 and 183.89 MHz, against 185.77, 185.25, 192.38 and 190.59 MHz at e0dde41). ``time_unit`` gives 153.23, 162.95, 154.39, 154.89, 165.07 and 157.08 MHz on seeds 1 to 6, against 160.28, 159.16, 156.10, 169.52, 158.86 and 156.54 MHz at e0dde41. Its worst path lies in the cycle timer on five of the six seeds and in the slot 1 compare of an engine on seed 4, neither of which the last three changes touch.
 
 The hold compare stays registered. Made without a register, from ``phase_ahead_n`` and ``hold_finish`` in the tick of the emission, its chain feeds the window write enable through the seek drop, and ``engine_site`` then reached 160.46 MHz on seed 2 (170.04 MHz on seed 1).
 
 Limits
 ------
 
-- The unit costs 12,425 logic cells (counting 4 per carry chain) with the area changes of the sites alone, against the target of 10,000 (Area of the sites), and the ``clk_tx`` changes of e055917 add about 47. The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (158.98 to 164.18 MHz on seeds 1 to 4 at e055917, see Whole unit on ``clk_tx``). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- The unit costs 12,328 logic cells (counting 4 per carry chain), against the target of 10,000 (Area of the sites). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (153.23 to 165.07 MHz on seeds 1 to 6, see Whole unit on ``clk_tx`` and Area of the sites). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start that meets a seek before the new cycle's list has been started, the engine closes its gates until the following cycle start.

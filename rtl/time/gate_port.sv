@@ -535,14 +535,14 @@ module gate_port
   // at the block RAM while the original stays with the fetch logic.
   logic [7:0] table_index;
 
-  // The indexes and the next-cycle count take no reset. Every list starts
-  // behind a flush, which clears them through the flop's own reset input, and
-  // a flush also comes with every resync that starts a schedule.
   // The increment is written as gates, because synthesis keeps adders of this
   // unit on the carry logic, and a chain of four CCU2C costs more than the LUTs.
   always_comb
     for (int i = 0; i < 8; i++) index_next[i] = fetch_index[i] ^ &(fetch_index | ~8'((1 << i) - 1));
 
+  // The indexes and the next-cycle count take no reset. Every list starts
+  // behind a flush, which clears them through the flop's own reset input, and
+  // a flush also comes with every resync that starts a schedule.
   always_ff @(posedge clk) begin
     if (flush_pipe) fetch_index <= '0;
     else if (do_issue) fetch_index <= index_next;
