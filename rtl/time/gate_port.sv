@@ -99,19 +99,22 @@ module gate_port
   typedef struct packed {
     logic        parity;
     logic        last;
+    logic        kept_whole;                 // last of a whole list, finish in the upper half
     logic [3:0]  gates;
   } flags_t;
 
   logic [31:0]          ring_1 [8];                            // finishes of slot 1
   logic [31:0]          front_finish;                          // finish of slot 0
   flags_t               ring_4 [8];
-  logic [31:0]          look_ring [8];                         // finishes for the look-ahead
+  logic [31:0]          look_ring [16];                        // finishes for the look-ahead
   logic [1:0][31:0]     slot_finish;
   flags_t               slot_4;
   stored_t              stored;
   logic [2:0]           tail;
   logic [4:0][2:0]      slot_addr;           // head + j, kept as registers to shorten the read
   logic [3:0]           front_next, front_last;  // front_next: of the next cycle
+  logic [3:0]           front_whole;         // kept_whole of slots 0 to 3
+  logic                 steady_commit;       // a whole list keeps its last segment
   logic [3:0][3:0]      front_gates;
   logic                 write_window;
   logic                 cycle_parity;
@@ -329,6 +332,7 @@ module gate_port
       for (int j = 0; j < 5; j++) slot_addr[j] <= 3'(j);
       front_next   <= '0;
       front_last   <= '0;
+      front_whole  <= '0;
       front_gates  <= '0;
       count        <= '0;
       cycle_parity <= 1'b0;
@@ -405,10 +409,12 @@ module gate_port
         if (shift ? !filled[j + 1] : !filled[j]) begin
           front_next[j]  <= emitted_next;
           front_last[j]  <= stored.last;
+          front_whole[j] <= steady_commit;
           front_gates[j] <= stored.gates;
         end else if (shift) begin
           front_next[j]  <= ((j == 3) ? (slot_4.parity ^ cycle_parity) : front_next[(j + 1) % 4]) ^ wrap_q;
           front_last[j]  <= (j == 3) ? slot_4.last : front_last[(j + 1) % 4];
+          front_whole[j] <= (j == 3) ? slot_4.kept_whole : front_whole[(j + 1) % 4];
           front_gates[j] <= (j == 3) ? slot_4.gates : front_gates[(j + 1) % 4];
         end else begin
           front_next[j]  <= front_next[j] ^ wrap_q;
@@ -575,10 +581,14 @@ module gate_port
   // window unless the emitted entry is counted, so a write of anything else is
   // harmless, and the write enables of the 18 DPR16X4 stay off the emission
   // decision.
+  // The look-ahead copy puts the last segment of a whole list in its upper
+  // half, where the word stays as the cycle time of the steady list until the
+  // next commit. Only a commit writes there, and always at the tail, so no
+  // segment in the window loses its word.
   always_ff @(posedge clk) begin
     ring_1[tail] <= stored.finish;
-    ring_4[tail] <= '{parity: stored.parity, last: stored.last, gates: stored.gates};
-    look_ring[tail] <= stored.finish;
+    ring_4[tail] <= '{parity: stored.parity, last: stored.last, kept_whole: steady_commit, gates: stored.gates};
+    look_ring[{steady_commit, tail}] <= stored.finish;
   end
 
   // WHOLE-CYCLE RUNS
@@ -590,8 +600,7 @@ module gate_port
   logic [3:0] list_open;                     // open in every segment kept so far
   logic       steady_valid, steady_bank;
   logic [3:0] steady_open;
-  logic [31:0] steady_time;                  // cycle time of that list
-  logic       steady_commit;
+  logic [2:0] steady_addr;                   // its cycle time is look_ring[{1, steady_addr}]
   logic       bank_before;                   // bank in force a tick ago
   logic       next_plain, next_tag_bank;     // list of the next cycle
   logic       current_plain, current_bank;   // list of the cycle in force
@@ -652,7 +661,7 @@ module gate_port
     end
 
   always_ff @(posedge clk)
-    if (steady_commit) steady_time <= stored.finish;
+    if (steady_commit) steady_addr <= tail;
 
   // LOOK-AHEAD VIEW
   // The run of a class ends at the last slot, counting from 0, whose gate is
@@ -663,6 +672,8 @@ module gate_port
   // only beyond the slots in use, so the word stays in place.
   logic [1:0] end_slot, look_class;
   logic [2:0] look_addr;                     // ring address of the end slot
+  logic       look_upper;                    // the end slot's word is in the upper half
+  logic [3:0] look_read;
   logic       look_next;                     // next-cycle flag of the end slot
   logic       look_take, look_taken, look_open;
   logic       look_whole;                    // the class is open for the rest of the cycle
@@ -693,23 +704,27 @@ module gate_port
   // Otherwise it is open to the end of the cycle, and to the end of the next
   // one when that cycle keeps the bank. The end of this cycle is reported only
   // where it lies beyond the window's own answer. A commit from another bank in
-  // between may change steady_time, so that view falls back to the window.
+  // between may change the steady cycle time, so that view falls back to the window.
   assign look_whole = steady_valid && steady_open[look_class] && current_plain && current_bank == steady_bank;
   assign next_steady = next_valid_q && next_bank_q == steady_bank;
 
   always_ff @(posedge clk) begin
     look_addr   <= 3'(small_sum({1'b0, slot_addr[0]}, {2'b00, end_slot}, 1'b0));
     look_next   <= front_next[end_slot];
+    // An empty window shows the word written at the tail in this tick, and
+    // steady_commit picks the half of that write.
+    look_upper  <= filled[0] ? front_whole[end_slot] : steady_commit;
     look_open   <= gate[look_class] && !skip && !seeking;
     look_beyond <= next_steady;
     look_far    <= look_whole && swap_clear_q && run_q;
     look_extend <= look_whole && (swap_clear_q || next_steady || !front_next[end_slot]) &&
                    !(steady_commit && list_bank != steady_bank);
     if (!look_taken) view <= '0;
-    else if (look_extend) view <= '{open: look_open, long_run: look_far, finish: {look_beyond, steady_time}};
-    else view <= '{open: look_open, long_run: 1'b0,
-                   finish: {look_next, look_ring[look_addr]}};
+    else view <= '{open: look_open, long_run: look_extend && look_far,
+                   finish: {look_extend ? look_beyond : look_next, look_ring[look_read]}};
   end
+
+  assign look_read = look_extend ? {1'b1, steady_addr} : {look_upper, look_addr};
 
 `ifndef SYNTHESIS
   // SEEK BOUND
