@@ -248,7 +248,7 @@ The cycle table slave sits in the shared part of the gate engine, near the time 
 
 The engine keeps a window of up to six segments. Slot 0 is the segment in force, slots 1 to 3 feed the look-ahead and slots 4 and 5 keep the fetch ahead. A segment holds the class 3 to 0 gates, its finish in ns from its own cycle start, a ``last`` flag (holds until the cycle ends) and a cycle parity. The segment belongs to the next cycle while its parity differs from the engine's, which flips at every wrap, so a wrap changes no stored segment.
 
-The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 4. A DPR16X4 has one read port, so each read has its own copy: the finish of slot 1, the parity, ``last`` flag and gates of slot 4, and one copy of the finishes for the look-ahead (18 DPR16X4 per port). The ``last`` flag, gates and next-cycle flag of slots 0 to 3 and the finish of slot 0 are kept in registers, loaded from the emitted segment or from the next slot as the window moves, because neither the stepping decision nor the look-ahead address can afford a RAM read. The registers hold whether a slot belongs to the next cycle rather than its parity, so they flip at every wrap. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
+The window is a ring of eight words in distributed RAM, with a count and a registered read address for each of slots 0 to 4. A DPR16X4 has one read port, so each read has its own copy: the finish of slot 1, the parity, ``last`` flag and gates of slot 4, and one copy of the finishes for the look-ahead (18 DPR16X4 per port). The look-ahead copy is 16 words deep. The last segment of a list read whole (Whole-cycle runs) is written to its upper half instead, at the tail address, and a flag beside the gates (``kept_whole``, in the slot registers and in the flag ring) tells the view which half holds a slot's finish. That upper word also serves as ``steady_time`` until the next such segment, because only those writes reach the upper half and they land at the tail, outside the window. When the window is empty the view shows the word written at the tail in the tick of the read, so its half follows that write. The ``last`` flag, gates and next-cycle flag of slots 0 to 3 and the finish of slot 0 are kept in registers, loaded from the emitted segment or from the next slot as the window moves, because neither the stepping decision nor the look-ahead address can afford a RAM read. The registers hold whether a slot belongs to the next cycle rather than its parity, so they flip at every wrap. The ring is written at the tail every tick, and the written word counts as a segment only when an emitted entry is kept. The window moves by advancing the read addresses, and a flush only resets the count. A count of the next cycle's segments lets a late swap drop them from the tail.
 
 Stepping
 ~~~~~~~~
@@ -323,7 +323,7 @@ Whole-cycle runs
 
 Four slots cannot show a run that is longer than four entries. A class open all cycle through entries that differ in another class (2 us each, for example) would then show at most 8 us, which is less than the 1,594 ticks (12.75 us) that a 1,518-byte frame needs with its margins, so its queue would never be served. The engine therefore learns from the list itself which classes are open in every one of its segments:
 
-- While a list is read from entry 0, outside a bank change and without a flush, each kept segment's gates are ANDed into ``list_open``. When its last segment is kept, the result, the list's bank and its cycle time become ``steady_open``, ``steady_bank`` and ``steady_time``.
+- While a list is read from entry 0, outside a bank change and without a flush, each kept segment's gates are ANDed into ``list_open``. When its last segment is kept, the result, the list's bank and its cycle time become ``steady_open``, ``steady_bank`` and ``steady_time``. The cycle time is that segment's finish, kept in the upper half of the look-ahead ring at ``steady_addr`` (Window).
 - The result stays valid while every list after it comes from the same bank without a bank change. A list from the other bank, a list that starts a bank change, a seek in the other bank, and any change of the bank in force clear ``steady_valid`` (the last one unless the new bank is the one committed). The bank in force is never written by the host, so its lists are all equal.
 - The engine tags the cycle in force with the bank of its list and whether that list is free of a bank change. The tags pass from the next cycle to the current one at the wrap, so they describe slot 0.
 
@@ -875,7 +875,7 @@ The lower figures of 5ff4f60 on seeds 1 and 3 against 012b9c9 came from paths th
 Area of the sites
 ~~~~~~~~~~~~~~~~~
 
-We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, because the packer adds a carry-in and a carry-out cell pair to every chain. Seven changes take cells out of every site. None of them moves an output of ``gate_engine`` by a tick, and the last three leave every output of ``engine_site`` as it was:
+We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, because the packer adds a carry-in and a carry-out cell pair to every chain. Eight changes take cells out of every site. None of them moves an output of ``gate_engine`` by a tick, and the last four leave every output of ``engine_site`` as it was:
 
 - The ``switch_reached`` compare (a 20-bit chain) is made once per side of the die in ``gate_engine`` and reaches each site through two registers (Local time at the ports).
 - The converter keeps ``sweep_ahead``, so the sites copy the sweep without a 5-bit chain of their own (Look-ahead).
@@ -884,6 +884,7 @@ We count logic cells as LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4, beca
 - ``hold_early`` is written as ``switch_ns >= total[18:0]``. Yosys builds ``a <= b`` from the difference and a zero test of all its bits, which cost 21 LUT4 beside the chain, while ``>=`` is the carry out alone.
 - The fetch index is incremented by gates. Synthesis keeps the adders of ``rtl/time/`` on the carry logic, and an 8-bit chain costs four CCU2C and the two cells of its ends.
 - The view registers the ring address of its end slot and that slot's next-cycle flag in the tick of the read (Look-ahead), which saves six flip-flops.
+- ``steady_time`` is a word in the upper half of the look-ahead ring (Window), so the view reads it through its address and loses its 32-bit multiplexer, and the site loses 32 flip-flops.
 
 The clear of an unaddressed table's read word moved from ``table_ram`` into the site register. Synthesis had already made that move on the flat netlist, so it saves no cell. Figures are from ``make <b>/ooc/<unit>/done`` with ``SEED=1`` and ``SEED=2`` in separate build folders, and ``gate_engine`` from the same synthesis script alone.
 
@@ -915,13 +916,13 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 744
      - 178.70, 184.60 MHz
    * - ``engine_site``, this version
-     - 400
+     - 378
      - 93
      - 6
      - 18
-     - 838
-     - 718
-     - 178.86, 178.64 MHz
+     - 814
+     - 696
+     - 190.01, 186.12 MHz
    * - ``gate_engine``, 243a913
      - 4,070
      - 941
@@ -939,12 +940,12 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 6,584
      -
    * - ``gate_engine``, this version
-     - 3,581
+     - 3,391
      - 839
      - 56
      - 162
-     - 8,860
-     - 6,455
+     - 8,668
+     - 6,265
      -
    * - ``time_unit``, 243a913
      - 7,301
@@ -963,27 +964,27 @@ The clear of an unaddressed table's read word moved from ``table_ram`` into the 
      - 12,425
      - 163.91, 157.73 MHz
    * - ``time_unit``, this version
-     - 6,796
+     - 6,633
      - 1,831
      - 127
      - 227
-     - 14,221
-     - 12,328
-     - 153.23, 162.95 MHz
+     - 14,029
+     - 12,165
+     - 158.45, 165.56 MHz
 
-``clk_core`` stays above 200 MHz for ``engine_site`` and above 151 MHz for ``time_unit``. Against 243a913 a site is 14.0% smaller, the gate engine 10.8% and the unit 5.5%, against an aim of 20%. The last three changes give 3.4% of a site. In the flat ``time_unit`` the LUT4 count falls by 10 only, so most of their gain there is the eight index chains.
+``clk_core`` stays above 198 MHz for ``engine_site`` and above 140 MHz for ``time_unit``. Against 243a913 a site is 16.6% smaller, the gate engine 13.4% and the unit 6.8%, against an aim of 20%. The last four changes give 6.3% of a site and 30 of its flip-flops.
 
-The rest of a site is what its outputs depend on in every tick: five compares of 33 bits (slot 0, slot 1, the hold stage, the running start and the cut), the two finish rings, and four 32-bit multiplexers (the emitted finish, the refill of slot 0, the view and the limit). Cut out of ``gate_port`` one at a time, each compare costs 37 or 38 cells, the compare of slot 0 with its finish register 75, and the view 141, of which 48 are its ring and 65 LUT4 the whole-cycle runs. The shared part of ``gate_engine`` spends 213 of its LUT4 on the two eight-way ORs of the read words and the views.
+The rest of a site is what its outputs depend on in every tick: five compares of 33 bits (slot 0, slot 1, the hold stage, the running start and the cut), the two finish rings, and three 32-bit multiplexers (the emitted finish, the refill of slot 0 and the limit). Cut out of ``gate_port`` one at a time at e0dde41, each compare costs 37 or 38 cells, the compare of slot 0 with its finish register 75, and the view 141, of which 48 are its ring and 65 LUT4 the whole-cycle runs. The shared part of ``gate_engine`` spends 213 of its LUT4 on the two eight-way ORs of the read words and the views.
 
-``engine_site`` meets ``clk_tx`` on seeds 1 to 4 (178.86, 178.64, 181.75 and 183.89 MHz, against 185.77, 185.25, 192.38 and 190.59 MHz at e0dde41). ``time_unit`` gives 153.23, 162.95, 154.39, 154.89, 165.07 and 157.08 MHz on seeds 1 to 6, against 160.28, 159.16, 156.10, 169.52, 158.86 and 156.54 MHz at e0dde41. Its worst path lies in the cycle timer on five of the six seeds and in the slot 1 compare of an engine on seed 4, neither of which the last three changes touch.
+``engine_site`` meets ``clk_tx`` on seeds 1 to 4 (190.01, 186.12, 187.48 and 190.77 MHz, against 185.77, 185.25, 192.38 and 190.59 MHz at e0dde41). ``time_unit`` gives 158.45, 165.56, 146.07, 162.00, 156.86 and 162.65 MHz on seeds 1 to 6, against 160.28, 159.16, 156.10, 169.52, 158.86 and 156.54 MHz at e0dde41. Its worst path lies in the cycle timer on all six seeds, which the last four changes do not touch, while at e0dde41 it ran through an engine on seeds 1, 2 and 4.
 
 The hold compare stays registered. Made without a register, from ``phase_ahead_n`` and ``hold_finish`` in the tick of the emission, its chain feeds the window write enable through the seek drop, and ``engine_site`` then reached 160.46 MHz on seed 2 (170.04 MHz on seed 1).
 
 Limits
 ------
 
-- The unit costs 12,328 logic cells (counting 4 per carry chain), against the target of 10,000 (Area of the sites). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
-- ``clk_tx`` does not close at 166.7 MHz out of context (153.23 to 165.07 MHz on seeds 1 to 6, see Whole unit on ``clk_tx`` and Area of the sites). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
+- The unit costs 12,165 logic cells (counting 4 per carry chain), against the target of 10,000 (Area of the sites). The mission estimates are 7,200 for the gate engines and 1,500 for the time base.
+- ``clk_tx`` does not close at 166.7 MHz out of context (146.07 to 165.56 MHz on seeds 1 to 6, see Whole unit on ``clk_tx`` and Area of the sites). The time base alone and one port's engine alone (``engine_site``) each meets it on four seeds. It is above the 140 MHz that leaves the device its margin over 125 MHz, which no whole-chip run has confirmed yet.
 - ``INCR_NS`` must stay below 64 so that at most one regular segment ends per tick. The realignment margin assumes 15 or less.
 - After a step or set the gates and records follow the old grid until the take-over (4 ticks plus one per cycle time in the step, or about 78 ticks for a set or a step of 2^22 ns or more). A frame that arrives in that time is policed against the old grid. A step under 2^22 ns still takes one tick per cycle time, so with a 1 us cycle a 4 ms step runs about 4,000 ticks on the old grid.
 - After the take-over each engine seeks its place at one entry per tick (Seek). Until it is found, ``gate_tx`` holds the old gates and the look-ahead reports the port closed. The gates follow the new time within 349 ticks of a SET and 276 + n ticks of a small step (Bound after a step or SET). If a swap takes effect at a cycle start that meets a seek before the new cycle's list has been started, the engine closes its gates until the following cycle start.
