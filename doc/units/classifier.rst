@@ -10,7 +10,7 @@ Every lane word is registered once on entry and once more on the way out, so ``o
 
 The parser counts the words of the frame (plus 2, which the length check needs) and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100. A priority-tagged frame (VID 0) is looked up under (PCP, ``DEFAULT_VID``), as 802.1Q classifies it, so an entry keyed with VID 0 is hit only while ``DEFAULT_VID`` is 0.
 
-The key is registered from the lane input together with the key word. In the next cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the cycle after that those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. The lowest matching entry across the 16 groups is resolved in every read cycle of the lookup and becomes the block RAM address, because the group hits and the record hold until the next frame's sof word ends the lookup. The lookup reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
+The key is registered from the lane input together with the key word. In the next cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the cycle after that those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. One set of eight group registers serves both halves: the upper half is loaded only when the lower half has no hit, and a flag records which half the registers hold. The lowest matching entry across the eight groups is resolved in every read cycle of the lookup and becomes the block RAM address, because the group hits and the record hold until the next frame's sof word ends the lookup. Without any hit it is entry 63, whose rows the lookup still reads. The lookup reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
 
 .. list-table::
    :header-rows: 1

@@ -234,8 +234,6 @@ module classifier
   logic             key_event, key_wait, key_done;
   logic             cmp_lower, cmp_upper, cmp_end;
   logic             table_hold;            // a key store update is waiting or running
-  logic [15:0]      group_hit;             // per group of four entries
-  logic [15:0][1:0] group_low;             // lowest matching entry inside each group
   logic [31:0]      rd_data0, rd_data1;    // block RAM read words
 
   assign tagged_next = !in_sof && (vlan_tagged ||
@@ -342,19 +340,6 @@ module classifier
   logic [5:0]  idx_q;
   logic        hit_q, bank_now;
   logic [8:0]  lk_addr0, lk_addr1;
-
-  always_comb begin
-    logic [3:0]      quad_hit;
-    logic [3:0][1:0] quad_low;
-    logic [3:0]      group_index;
-    for (int q = 0; q < 4; q++) begin
-      quad_hit[q] = |group_hit[q*4 +: 4];
-      quad_low[q] = lowest4(group_hit[q*4 +: 4]);
-    end
-    group_index[3:2] = lowest4(quad_hit);
-    group_index[1:0] = quad_low[group_index[3:2]];
-    first = {|quad_hit, group_index, group_low[group_index]};
-  end
 
   assign bank_now   = ts_state == TS_HAVE && rec.bank;
   assign lk_start   = key_done && (ts_state == TS_HAVE || ts_state == TS_NONE) && loaded &&
@@ -858,8 +843,7 @@ module classifier
     .key_top    (key_q[14]),
     .take_lower (cmp_upper),
     .take_upper (cmp_end),
-    .group_hit  (group_hit),
-    .group_low  (group_low),
+    .first      (first),
     .top_we     (key_write),
     .top_entry  (host_entry),
     .top_value  (host_word[14])

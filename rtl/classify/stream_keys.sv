@@ -9,8 +9,7 @@ module stream_keys
   input  logic             key_top,          // key bit 14 (PCP bit 2)
   input  logic             take_lower,       // the rows hold entries 0 to 31
   input  logic             take_upper,       // the rows hold entries 32 to 63
-  output logic [15:0]      group_hit,        // per group of four entries
-  output logic [15:0][1:0] group_low,        // lowest matching entry inside each group
+  output logic [6:0]       first,            // {hit, lowest matching entry}
 
   input  logic             top_we,
   input  logic [5:0]       top_entry,
@@ -48,20 +47,35 @@ module stream_keys
   end
 
   // MATCH
-  logic [31:0] match;
+  // One set of group registers serves both halves. The upper half is taken only when the lower
+  // half has no hit, so the registers always hold the half with the lowest matching entry.
+  logic [31:0]     match;
+  logic            upper;                   // the groups hold entries 32 to 63
+  logic [7:0]      group_hit;               // per group of four entries
+  logic [7:0][1:0] group_low;               // lowest matching entry inside each group
 
   assign match = row_low & row_high & ~(top ^ {32{key_top}});
 
   always_ff @(posedge clk)
-    for (int g = 0; g < 8; g++) begin
-      if (take_lower) begin
+    if (take_lower || (take_upper && !(|group_hit))) begin
+      upper <= take_upper;
+      for (int g = 0; g < 8; g++) begin
         group_hit[g] <= |match[g*4 +: 4];
         group_low[g] <= lowest4(match[g*4 +: 4]);
       end
-      if (take_upper) begin
-        group_hit[8 + g] <= |match[g*4 +: 4];
-        group_low[8 + g] <= lowest4(match[g*4 +: 4]);
-      end
     end
+
+  // LOWEST ENTRY
+  // Without any hit this gives entry 63, which the lookup still reads.
+  logic [1:0] quad_hit;
+  logic [2:0] group_index;
+
+  always_comb begin
+    quad_hit[0]      = |group_hit[3:0];
+    quad_hit[1]      = |group_hit[7:4];
+    group_index[2]   = !quad_hit[0];
+    group_index[1:0] = lowest4(group_hit[group_index[2]*4 +: 4]);
+    first            = {|quad_hit, upper, group_index, group_low[group_index]};
+  end
 
 endmodule
