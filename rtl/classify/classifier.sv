@@ -972,10 +972,10 @@ module classifier
   // wrapped since. One counter is flushed in every cycle without a register request, and a counter
   // read flushes the counter it reads, so every counter is flushed within 22 cycles. That is well
   // inside the 32 events its pre-counter tells apart, and it also covers a flush whose read met the
-  // write of the flush before, since that read's word is older by one flush only. The first round
-  // after a reset takes every word as zero, and so does the cycle after it, in which the last word
-  // of the round is still being written. A counter read is answered with the sum of its own flush,
-  // registered, so the answer holds every event before the request cycle.
+  // write of the flush before. The word is read in the cycle after the flush is chosen, from the
+  // registered slot, so it already holds that write. The first round after a reset takes every
+  // word as zero, and so does the cycle after it. A counter read is answered with the sum of its
+  // own flush, registered, so the answer holds every event before the request cycle.
   logic [4:0]  count_low [NCOUNT];         // events modulo 32, as a state of low_step
   logic [3:0]  count_turn;                 // next counter of the round
   logic [3:0]  count_slot;
@@ -984,7 +984,9 @@ module classifier
   logic        count_flush, flush_q;
   logic [3:0]  flush_slot;
   logic [4:0]  flush_low;
-  logic [31:0] count_word;                 // RAM word read in the last cycle
+  logic        fresh_q;                    // count_fresh of the flush being summed
+  logic [31:0] count_word;                 // RAM word of the flush being summed
+  logic        count_wrap;
   logic [31:0] count_sum;
   logic        count_read_q;               // a counter read waits for its sum
   logic [31:0] count_answer;               // zero but in the cycle of a counter read's ack
@@ -1013,11 +1015,17 @@ module classifier
   assign count_flush = !port_reg_req || count_read;
   assign count_slot  = port_reg_req ? read_index : count_turn;
 
-  always_ff @(posedge clk_core)
-    if (count_fresh) count_word <= '0;
-    else             count_word <= count_mem[count_slot];
+  assign count_word = count_mem[flush_slot];
+  assign count_wrap = !fresh_q && flush_low < count_word[4:0];
 
-  assign count_sum = {count_word[31:5] + 27'(flush_low < count_word[4:0]), flush_low};
+  clear_increment #(.WIDTH(27)) u_count (
+    .clear    (fresh_q),
+    .word     (count_word[31:5]),
+    .carry_in (count_wrap),
+    .sum      (count_sum[31:5])
+  );
+
+  assign count_sum[4:0] = flush_low;
 
   always_ff @(posedge clk_core)
     if (flush_q) count_mem[flush_slot] <= count_sum;
@@ -1032,6 +1040,7 @@ module classifier
       for (int i = 0; i < NCOUNT; i++) count_low[i] <= '0;
       count_turn   <= '0;
       count_fresh  <= 1'b1;
+      fresh_q      <= 1'b1;
       round_done   <= 1'b0;
       flush_q      <= 1'b0;
       flush_slot   <= '0;
@@ -1045,6 +1054,7 @@ module classifier
         if (count_turn == 4'(NCOUNT - 1)) round_done <= 1'b1;
       end
       if (round_done) count_fresh <= 1'b0;
+      fresh_q      <= count_fresh;
       flush_q      <= count_flush;
       flush_slot   <= count_slot;
       flush_low    <= LOW_COUNT[count_low[count_slot]];
@@ -1151,6 +1161,44 @@ module pick_add #(
   end
 `else
   assign sum = (pick ? a1 : a0) + (SUBTRACT ? ~b : b) + 32'(carry_in);
+`endif
+
+endmodule
+
+// Incrementer that takes its word as zero while clear is high.
+module clear_increment #(
+  parameter int WIDTH = 27
+) (
+  input  logic             clear,
+  input  logic [WIDTH-1:0] word,
+  input  logic             carry_in,
+  output logic [WIDTH-1:0] sum
+);
+
+`ifdef SYNTHESIS
+  // Each bit's LUT forms word & !clear on inputs C and D, and A and B are tied low. The generate
+  // term is the LUT with C and D low, which is 0 as an increment needs, so the clear costs no LUT.
+  localparam int CELLS = (WIDTH + 1) / 2;
+  logic [2*CELLS-1:0] word_full, sum_full;
+  logic [CELLS:0]     carry;
+
+  assign word_full = (2*CELLS)'(word);
+  assign carry[0]  = carry_in;
+
+  for (genvar i = 0; i < CELLS; i++) begin : g_slice
+    CCU2C #(.INIT0(16'h00F0), .INIT1(16'h00F0), .INJECT1_0("NO"), .INJECT1_1("NO")) u_slice (
+      .CIN  (carry[i]),
+      .A0   (1'b0), .B0 (1'b0), .C0 (word_full[2*i]),     .D0 (clear),
+      .A1   (1'b0), .B1 (1'b0), .C1 (word_full[2*i + 1]), .D1 (clear),
+      .S0   (sum_full[2*i]),
+      .S1   (sum_full[2*i + 1]),
+      .COUT (carry[i + 1])
+    );
+  end
+
+  assign sum = sum_full[WIDTH-1:0];
+`else
+  assign sum = (clear ? '0 : word) + WIDTH'(carry_in);
 `endif
 
 endmodule
