@@ -205,7 +205,7 @@ The update registers (entry, old and new key, and a busy flag) are not reset, be
 Rate state
 ~~~~~~~~~~
 
-The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 - 1 core cycles (3.4 s), counted by a maximal-length LFSR, a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. A write to the entry's key also clears the state.
+The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 - 1 core cycles (3.4 s), counted by a maximal-length LFSR in ``age_epoch`` (``rtl/classify/age_epoch.sv``), a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. The eight classifiers take their epoch tick from one ``age_epoch`` in ``switch_core``, because its LFSR and its tick are the same in every port. The tick leaves a register, which is set when the LFSR is 0, the state before 1, so it comes in the second cycle after a core reset and then once a period. A write to the entry's key also clears the state.
 
 Host access
 -----------
