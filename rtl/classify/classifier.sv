@@ -623,13 +623,16 @@ module classifier
   logic        host_window;                // window field, block RAM 1
   logic        host_rd_issue, host_wr_go, host_window_drop;
 
+  // Only the bits that a field moves, and the upper byte of the BAG, differ from the host word.
+  // Bits 17:16 of the key row and bits 31:11 of the maximum length row keep what the host wrote
+  // there, since nothing reads them unmasked. The rate check takes the BAG row whole.
   function automatic logic [31:0] table_word(logic [2:0] field, logic [31:0] value);
+    table_word = value;
     case (field)
-      F_KEY:    return {16'h0, value[31], value[14:0]};
-      F_ACTION: return {value[20], value[17:16], value[13:12], value[8:0], 18'h0};
-      F_BAG:    return {8'h0, value[23:0]};
-      F_MAXLEN: return {21'h0, value[10:0]};
-      default:  return value;
+      F_KEY:    table_word[15] = value[31];
+      F_ACTION: table_word[31:18] = {value[20], value[17:16], value[13:12], value[8:0]};
+      F_BAG:    table_word[31:24] = '0;
+      default: ;
     endcase
   endfunction
 
