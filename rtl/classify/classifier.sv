@@ -685,19 +685,20 @@ module classifier
     if (op_step == OP_SET) op_active <= 1'b0;
   end
 
-  // The codes are registered a cycle ahead so that each write data bit takes one LUT.
+  // The codes are registered a cycle ahead so that each write data bit takes one LUT. The entry's
+  // bit is written as the clear value in the cycle after the start and set in the cycle after that.
+  logic       put_low, put_high;           // a bitmap row of that block RAM is written next
+  logic       bit_low, bit_high;           // the value written to the entry's bit
+
+  assign put_low  = (op_start && op_old[14]) || (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_low));
+  assign put_high = (op_start && op_old[14]) || (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_high));
+  assign bit_low  = op_step == OP_CLEAR || (same_low && op_new[14]);
+  assign bit_high = op_step == OP_CLEAR || (same_high && op_new[14]);
+
   always_ff @(posedge clk_core)
     for (int k = 0; k < 8; k++) begin
-      put_code0[k] <= 2'd0;
-      put_code1[k] <= 2'd0;
-      if (op_start && op_old[14]) begin
-        put_code0[k] <= put_select[k] ? {1'b1, same_low && op_new[14]} : 2'd1;
-        put_code1[k] <= put_select[k] ? {1'b1, same_high && op_new[14]} : 2'd1;
-      end
-      if (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_low))
-        put_code0[k] <= put_select[k] ? 2'd3 : 2'd1;
-      if (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_high))
-        put_code1[k] <= put_select[k] ? 2'd3 : 2'd1;
+      put_code0[k] <= !put_low ? 2'd0 : put_select[k] ? {1'b1, bit_low} : 2'd1;
+      put_code1[k] <= !put_high ? 2'd0 : put_select[k] ? {1'b1, bit_high} : 2'd1;
     end
 
   always_ff @(posedge clk_core or posedge rst_core)
@@ -910,8 +911,9 @@ module classifier
     count_inc[0] = cls_valid;
     count_inc[1] = cls_valid && cls.hit;
     count_inc[2] = cls_valid && cls.trap && !cls.drop;
+    // A result carries a reason exactly when it is dropped, so the reason alone picks the counter.
     for (int r = 1; r <= 8; r++)
-      count_inc[2 + r] = (cls_valid && cls.drop && cls.reason == 4'(r)) || (r == DROP_LENGTH && out_drop);
+      count_inc[2 + r] = (cls_valid && cls.reason == 4'(r)) || (r == DROP_LENGTH && out_drop);
   end
 
   // read decode
