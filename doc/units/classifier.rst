@@ -1,7 +1,7 @@
 Classifier
 ==========
 
-The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``). Its stream table and the match bitmaps of its keys share two 512x32 block RAMs (``rtl/classify/stream_ram.sv``), and the key match is in ``rtl/classify/stream_keys.sv``. Bit 14 of the keys, the rate state ages and the counters are in distributed RAM.
+The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``). Its stream table and the match bitmaps of its keys share two 512x32 block RAMs (``rtl/classify/stream_ram.sv``), and the key match is in ``rtl/classify/stream_keys.sv``. Bit 14 of the keys, the rate state ages and the counters are in distributed RAM. The epoch tick of the rate state comes from one ``age_epoch`` for all ports (``rtl/classify/age_epoch.sv``).
 
 Design
 ------
@@ -167,7 +167,7 @@ Each block RAM holds parameter rows in its lower half and bitmap rows in its upp
      - 31:0
      - bitmap of key bits 13:7, bit i for entry ``half * 32 + i``
 
-Key and action share a row and are written through separate byte lanes. The block RAMs are never reset, so the stream configuration survives a core reset, and they power up with every key invalid and every bitmap clear. Host reads of every field come from the block RAMs.
+Key and action share a row and are written through separate byte lanes. A host write moves only the bits that the layout moves (the key's valid bit and the action fields) and clears the upper byte of the BAG row, which the rate check takes whole. Bits 17:16 of row 0 and bits 31:11 of the ``MAX_LEN`` row keep what the host wrote there, because every read masks them. The block RAMs are never reset, so the stream configuration survives a core reset, and they power up with every key invalid and every bitmap clear. Host reads of every field come from the block RAMs.
 
 Key store
 ~~~~~~~~~
@@ -205,7 +205,7 @@ The update registers (entry, old and new key, and a busy flag) are not reset, be
 Rate state
 ~~~~~~~~~~
 
-The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 - 1 core cycles (3.4 s), counted by a maximal-length LFSR in ``age_epoch`` (``rtl/classify/age_epoch.sv``), a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. The eight classifiers take their epoch tick from one ``age_epoch`` in ``switch_core``, because its LFSR and its tick are the same in every port. The tick leaves a register, which is set when the LFSR is 0, the state before 1, so it comes in the second cycle after a core reset and then once a period. A write to the entry's key also clears the state.
+The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 - 1 core cycles (3.4 s), counted by a maximal-length LFSR in ``age_epoch``, a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. The eight classifiers take their epoch tick from one ``age_epoch`` in ``switch_core``, because its LFSR and its tick are the same in every port. The tick leaves a register, which is set when the LFSR is 0, the state before 1, so it comes in the second cycle after a core reset and then once a period. A write to the entry's key also clears the state.
 
 Host access
 -----------
@@ -227,7 +227,7 @@ The compare owns the read ports for two cycles and the lookup for four, and host
 
 Window fields reach the shadow bank (``!core_bank``), for reads and writes. While ``core_swap_pending`` is high a window write is dropped, ``err_shadow_write`` pulses for one cycle, and the write is still acknowledged. The other fields are written as usual.
 
-The counters are 32 bits and cleared by ``rst_core``. Each has a free-running five-bit pre-counter and a word in a 16 x 32 distributed RAM, which holds the count at the counter's last flush. The pre-counter steps through the 32 states of a maximal LFSR with the all-zero state added, which takes two LUTs where a binary count takes six. A flush reads the word and in the next cycle writes back the pre-counter's count, looked up from its state, as the low five bits, and the upper bits stepped on by one when that count is below the old low bits. One counter is flushed in every cycle without a register request, in turn, and a counter read flushes the counter it reads. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, fewer than the 32 events its pre-counter tells apart. A flush whose read meets the write of the flush before takes the older word, which is still within 32 events, so the later write is right.
+The counters are 32 bits and cleared by ``rst_core``. Each has a free-running five-bit pre-counter and a word in a 16 x 32 distributed RAM, which holds the count at the counter's last flush. The pre-counter steps through the 32 states of a maximal LFSR with the all-zero state added, which takes two LUTs where a binary count takes six. A flush registers its slot and the pre-counter's count, looked up from its state, and in the next cycle reads the word at the registered slot and writes back that count as the low five bits, with the upper bits stepped on by one when the count is below the old low bits. One counter is flushed in every cycle without a register request, in turn, and a counter read flushes the counter it reads. Because register requests are at least two cycles apart, every counter is flushed within 22 cycles, fewer than the 32 events its pre-counter tells apart. The read comes after the write of the flush before, so a counter flushed twice in a row reads its own new word.
 
 A counter read is answered with the sum that its own flush writes back. The sum is registered in the cycle after the request, so a counter read is acknowledged two cycles after its request, and every other read and every write in the next cycle. The answer holds every event up to the cycle before the request and none of the request cycle, which is the count before the increment of an event in that cycle (see the interface note, Register map). Until the first round of flushes after a reset has ended, and in the cycle after it, every word is taken as zero, so a read in that time returns the events since the reset, which are all still in the pre-counter. In simulation every answer is compared with a shadow count of the events before the request. On a copy of 9d98965 that answered with the RAM word, 300 counter reads during the line-rate case of the unit testbench tripped that check 40 times over the testbench's two instances, and never on 9d98965 itself. The committed testbench reads counters only while no frame arrives.
 
@@ -324,37 +324,86 @@ The last four rows are from one pair of runs with the same tools, before (b2c249
 
 The type fields are compared on the lane input and registered with the word, and the write data of the last accepted timestamp follow the frame until a write is pending, which shortens the two paths that limited seed 1 to 118.0 MHz before.
 
-The bitmap writes take the row from the block RAM output in the cycle it arrives, change one bit and write it back to the read address registered a cycle before. Each write data bit is one LUT of the host word, the read word and a code registered a cycle ahead (block RAM 0 adds the last accepted timestamp in a second LUT), so the write needs no decode of its own. The counter write adds the wrap to the upper bits of the word read from distributed RAM in the cycle before. The length check is one carry chain from registers, ``{word position, !half}`` against ``MAX_LEN``, which is the frame length with its FCS minus one because the word position is kept 2 ahead, so the eof word and the FCS need no add of their own. The header compares use the low four bits of the word position and a registered flag that it is below 16, which keeps the 11-bit compare off the key event's path.
+The bitmap writes take the row from the block RAM output in the cycle it arrives, change one bit and write it back to the read address registered a cycle before. Each write data bit is one LUT of the host word, the read word and a code registered a cycle ahead (block RAM 0 adds the last accepted timestamp in a second LUT), so the write needs no decode of its own. The counter write adds the wrap to the upper bits of the word that distributed RAM returns in the same cycle, in a carry chain whose LUTs also take the word as zero in the first round after a reset (``clear_increment``, LUT ``word & !clear`` on C and D, A and B low, so the generate term is 0). We compared it with the plain expression by random simulation of 300,000 words against the Yosys equations of the cell, with no mismatch, and a wrong mask failed. The length check is one carry chain from registers, ``{word position, !half}`` against ``MAX_LEN``, which is the frame length with its FCS minus one because the word position is kept 2 ahead, so the eof word and the FCS need no add of their own. The header compares use the low four bits of the word position and a registered flag that it is below 16, which keeps the 11-bit compare off the key event's path.
 
 The time adder and the rate subtractor are 16 CCU2C cells each, instantiated under ``SYNTHESIS`` with their LUTs set to ``(pick ? a1 : a0) ^ b`` (or ``^ ~b``) on inputs D, C, B and A. With C and D low that function gives ``b`` (or ``~b``), which is the generate term the carry takes whenever the propagate term is low, so the operand choice needs no LUT of its own. Simulation uses the plain expression, so the unit test script does not exercise the cells. We compared the two by random simulation of 300,000 operand sets each, adding and subtracting, against the Yosys model of the cell, with no mismatch, and a wrong LUT mask failed that comparison. The unit testbench, compiled by hand with ``SYNTHESIS`` defined and a model of the cell, also passed all 31 cases, and with a wrong mask in the time adder 11 cases failed. The flow's cell library does not declare CCU2C, so the file declares its ports for synthesis.
 
-Synthesized alone (``synth_ecp5 -nowidelut``), the unit uses 941 LUT4, 84 CCU2C, 20 TRELLIS_DPR16X4, 873 flip-flops and two DP16KD. Counting two logic cells per CCU2C and six per DPR16X4 (four in RAM mode and the write-port slice), that is 1,229 logic cells, against 1,419 before the area rework (1,113 LUT4, 117 CCU2C, 12 TRELLIS_DPR16X4, 943 flip-flops, synthesized again at a667cb2) and a target of 1,150. The target is not met. Taking each part out of the synthesis in turn, the counters take 203, the bitmap and timestamp write data 142, key bit 14 with its RAMs 98, the host read data 59 and the rate state ages 50. Single changes of about 10 cells or less are within the spread that ABC gives for one design.
+With the flow of e0dde41 (``make BUILD=<b> SEED=<s> <b>/ooc/classifier/done``, flattened, adders and compares of up to 10 bits in LUTs) the unit's synthesis and placement give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - Chains
+     - DPR16X4
+     - Flip-flops
+     - Logic cells
+     - Packed
+     - Fmax, seeds 1 and 2
+   * - e0dde41
+     - 987
+     - 75
+     - 6
+     - 20
+     - 996
+     - 1,257
+     - 1,283
+     - 126.97, 129.53 MHz
+   * - 918b76a
+     - 934
+     - 75
+     - 6
+     - 20
+     - 914
+     - 1,204
+     - 1,230
+     - 132.29, 124.81 MHz
+
+Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 (four in RAM mode and the write-port slice). Packed is the count of TRELLIS_COMB after packing, which adds the carry ends of each chain. The unit also has two DP16KD. The shared ``age_epoch`` takes 12 LUT4 and 29 flip-flops once for the switch. Single changes of about 10 cells or less are within the spread that ABC gives for one design. At e0dde41, taking each part out of the synthesis in turn frees 217 cells for the counters, 186 for the key store update (write codes, bitmap write data and the update's addresses), 92 for key bit 14 with its RAMs, 62 for the host read data, 33 for the timestamp write data and 16 for the epoch LFSR.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Logic cells after
-   * - before the area rework
-     - 1,419
-   * - pre-counters that give the counter words their low bits
-     - 1,389
-   * - length check on the word position
-     - 1,344
-   * - rate check on one subtractor with the operand choice in its carry cells
-     - 1,317
-   * - release and deadline on one adder
-     - 1,303
-   * - pre-counters as 32-state shift sequences
-     - 1,274
-   * - key bit 14 in distributed RAM
-     - 1,258
-   * - lookup addresses from the group hits, bitmap writes to the registered read address
-     - 1,245
-   * - verdict without reset
-     - 1,237
-   * - header compares on four bits of the word position
-     - 1,229
+     - LUT4
+     - Flip-flops
+     - Logic cells
+   * - e0dde41
+     - 987
+     - 996
+     - 1,257
+   * - one set of eight group registers for both halves of the key match
+     - 985
+     - 973
+     - 1,255
+   * - counter word read at the registered slot, first-round clear in the carry cells
+     - 986
+     - 942
+     - 1,256
+   * - epoch tick from the shared ``age_epoch``
+     - 969
+     - 914
+     - 1,239
+   * - host word changed only where the table layout needs it
+     - 950
+     - 914
+     - 1,220
+   * - drop counters picked by the reason alone, bitmap codes from one flag and one value
+     - 934
+     - 914
+     - 1,204
+
+Forms that were synthesized and dropped because they were no smaller:
+
+- Bitmap write codes formed after their registers from four flags (880 flip-flops, but 1,010 LUT4).
+- The host read word as an AND-OR of six field flags registered with the request (939 LUT4, 920 flip-flops).
+- The entry of the timestamp write taken from ``idx_q`` instead of its own register (939 LUT4, 908 flip-flops).
+- The length check as two 6-bit compares, or the word position as a 4-bit and a 7-bit count, which take the two short carry chains to LUTs (1,217 and 1,210 logic cells).
+- The update's bitmap row address in a register of its own instead of a choice between the old and the new key (937 LUT4, 928 flip-flops).
+
+The counters, the key store update, key bit 14 and the host read data take 557 of the 1,257 cells. Each of them handles 32-bit words bit by bit, and the timing of each is fixed at the ports. A counter is answered two cycles after its request from a 16 x 32 RAM with one read port, the bitmap rows are changed in place through the byte lanes of the block RAMs, and the host read word is registered from either block RAM. We found no smaller form of them that keeps every acknowledge cycle and leaves the lookup its read ports.
 
 Limits
 ------
