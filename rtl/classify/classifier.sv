@@ -685,8 +685,8 @@ module classifier
     if (op_step == OP_SET) op_active <= 1'b0;
   end
 
-  // The codes are registered a cycle ahead so that each write data bit takes one LUT. The entry's
-  // bit is written as the clear value in the cycle after the start and set in the cycle after that.
+  // The codes are registered a cycle ahead so that each write data bit takes one LUT. The clear
+  // leaves the entry's bit set when the new key shares the row, and the set writes it as 1.
   logic       put_low, put_high;           // a bitmap row of that block RAM is written next
   logic       bit_low, bit_high;           // the value written to the entry's bit
 
