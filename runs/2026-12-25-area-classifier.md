@@ -27,7 +27,16 @@ Figures from `make BUILD=<b> SEED=<s> <b>/ooc/classifier/done` with the same too
 | `clk_core`, seeds 1 and 2 (104.2 MHz) | 126.97, 129.53 MHz | 132.29, 124.81 MHz |
 | `tests/unit/classifier/run.sh` | 33 of 33 | 33 of 33 |
 
-The shared `age_epoch` adds 12 LUT4 and 29 flip-flops once, so the eight classifiers together save 412 logic cells and 627 flip-flops. From the reports:
+The shared `age_epoch` adds 12 LUT4 and 29 flip-flops once, so from the port-0 figures the eight classifiers would save 412 logic cells and 627 flip-flops. The whole switch synthesized with `make synth` from clean checkouts of both commits saves 332 and 627:
+
+| Whole switch (`utilization.txt`) | e0dde41 | 918b76a |
+|---|---|---|
+| LUT4 with 2 per CCU2C | 72,064 | 71,732 |
+| of which CCU2C | 3,965 | 3,965 |
+| TRELLIS_DPR16X4 | 1,221 | 1,221 |
+| Flip-flops | 64,352 | 63,725 |
+
+The six ports without 802.1CB lookups have less logic to save, and ABC maps the flat switch with its own spread. From the reports:
 
     e0dde41  Info: Max frequency for clock 'clk_core': 126.97 MHz (PASS at 104.21 MHz)
     e0dde41  Info: Max frequency for clock 'clk_core': 129.53 MHz (PASS at 104.21 MHz)
@@ -67,4 +76,4 @@ The planted faults F019 and F020 of the classifier still fail the unit test (8 a
 
 ## Not done
 
-The reduction is 4.2% of the logic cells and 8.2% of the flip-flops, short of the 20% aimed at. The counters, the key store update, key bit 14 and the host read data still take 557 of the 1,257 cells. Each works bit by bit on 32-bit words whose timing is fixed at the ports, and we found no smaller form that keeps every acknowledge cycle and leaves the lookup its read ports. Six more forms were synthesized and dropped because they were no smaller (listed in the unit note). Only the first of them, the bitmap codes formed after their registers, also ran in the lockstep testbench, clean on seeds 1 to 3. The whole chip was not synthesized or packed with the change, seeds 3 and 4 were not run, and hold was not looked at.
+The reduction is 4.2% of the logic cells and 8.2% of the flip-flops, short of the 20% aimed at. The counters, the key store update, key bit 14 and the host read data still take 557 of the 1,257 cells. Each works bit by bit on 32-bit words whose timing is fixed at the ports, and we found no smaller form that keeps every acknowledge cycle and leaves the lookup its read ports. Six more forms were synthesized and dropped because they were no smaller (listed in the unit note). Only the first of them, the bitmap codes formed after their registers, also ran in the lockstep testbench, clean on seeds 1 to 3. The switch was synthesized but not packed or placed with the change, seeds 3 and 4 of the unit were not run, and hold was not looked at.
