@@ -10,7 +10,7 @@ Every lane word is registered once on entry and once more on the way out, so ``o
 
 The parser counts the words of the frame (plus 2, which the length check needs) and looks for type fields at word 6, then two words on after an 802.1Q tag (0x8100) and three words on after an R-tag (0xF1C1). The first type field that is neither ends the header and is the EtherType. The lookup key is (PCP, VID) from word 7 of a tagged frame, or (0, ``DEFAULT_VID``) when word 6 is not 0x8100. A priority-tagged frame (VID 0) is looked up under (PCP, ``DEFAULT_VID``), as 802.1Q classifies it, so an entry keyed with VID 0 is hit only while ``DEFAULT_VID`` is 0.
 
-The key is registered from the lane input together with the key word. In the next cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the cycle after that those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. One set of eight group registers serves both halves: the upper half is loaded only when the lower half has no hit, and a flag records which half the registers hold. The lowest matching entry across the eight groups is resolved in every read cycle of the lookup and becomes the block RAM address, because the group hits and the record hold until the next frame's sof word ends the lookup. Without any hit it is entry 63, whose rows the lookup still reads. The lookup reads the entry's rows in four cycles, both block RAMs in the first two, and registers each word once before it is used:
+The key is registered from the lane input together with the key word. In the next cycle both block RAMs read the bitmap rows of entries 0 to 31 at the key's two seven-bit chunks, and in the cycle after that those of entries 32 to 63 (see Key store). Each half is matched as its rows return, and inside each group of four entries the lowest match is registered. One set of eight group registers serves both halves: the upper half is loaded only when the lower half has no hit, and a flag records which half the registers hold. The lowest matching entry across the eight groups is resolved in every read cycle of the lookup and becomes the block RAM address, because the group hits and the record hold until the next frame's sof word ends the lookup. Without any hit it is entry 63, whose rows the lookup still reads. The lookup reads the entry's rows in four cycles and takes each word from the block RAM output in the cycle after its read:
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +21,22 @@ The key is registered from the lane input together with the key word. In the nex
      - Used in
    * - 0
      - key and action
-     - close of the record's bank
-     - ``phase < close`` and the deadline in cycle 2, decision for classes 0 and 3 in cycle 4
+     -
+     - action registered in cycle 1, decision for classes 0 and 3 in cycle 4
    * - 1
      - maximum length
-     - open of the record's bank
-     - ``phase >= open`` in cycle 3, length check at the eof word from cycle 6
+     - close of the record's bank
+     - ``phase < close`` and the deadline in cycle 2, ``MAX_LEN`` registered in cycle 2 for the length check at the eof word from cycle 6
    * - 2
      - BAG
-     -
-     - ``ticks - BAG``, cycle 4
+     - open of the record's bank
+     - ``phase >= open`` and ``ticks - BAG`` in cycle 3
    * - 3
      - last accepted timestamp
      -
-     - rate check in cycles 5 and 7, decision for classes 1 and 2 in cycle 8
+     - rate check in cycles 4 and 7, decision for classes 1 and 2 in cycle 8
 
-One subtractor forms ``edge + ~phase`` for both window words, so each stage of the window check is one carry chain between registers. Its carry out is ``phase < edge``. At the close its sum, ``close - phase - 1``, is shifted right by three and registered as the addend of the time adder, which until then holds ``ct_delay``. The time adder forms the release, ``ticks + ct_delay``, in every cycle from the one after the record is paired to read cycle 2, and the deadline in cycle 3 as ``release + (sum >> 3)``, plus one when the low three bits of the sum are all ones. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close``. The release register then holds until the next frame's lookup. The rate check also has one subtractor, which forms ``ticks - BAG`` in cycle 4 and subtracts the last accepted timestamp from that in cycle 5. Both adders take their first operand from one of two registers, and the choice is made by the LUTs of their own carry cells (see Timing and resources).
+One subtractor forms ``edge + ~phase`` for both window words, straight from the block RAM output, so each stage of the window check is the block RAM and one carry chain. Its carry out is ``phase < edge``. At the close its sum, ``close - phase - 1``, is shifted right by three and registered as the addend of the time adder, which until then holds ``ct_delay``. The time adder forms the release, ``ticks + ct_delay``, in every cycle from the one after the record is paired to read cycle 2, and the deadline in cycle 3 as ``release + (sum >> 3)``, plus one when the low three bits of the sum are all ones. This equals ``release + floor((close - phase) / 8)`` modulo 2^32 whenever ``phase < close``. The release register then holds until the next frame's lookup. The rate check also has one subtractor, which forms ``ticks - BAG`` in cycle 3 and subtracts the last accepted timestamp from that in cycle 4, both from the block RAM output. Both adders take their first operand from one of two registers, and the choice is made by the LUTs of their own carry cells (see Timing and resources).
 
 The decision itself starts from registers only. It fires when the header is complete and the lookup has reached cycle 4 (cycle 8 for classes 1 and 2), or at once when the port is disabled. A frame whose eof word arrives first is decided in its eof cycle. The result registers follow the decision inputs until the frame is decided and then hold, so ``cls_valid`` never comes after the frame's eof word on ``out_lane``.
 

@@ -332,10 +332,11 @@ module classifier
       lk_step <= lk_step + 4'd1;
     end
 
-  // Step n reads row n of block RAM 0. The group hits and the record hold until the next frame's
-  // sof word, which ends the lookup, so every step takes its entry and bank from them.
+  // Step n reads row n of block RAM 0, and steps 1 and 2 read the close and the open word of
+  // block RAM 1. The group hits and the record hold until the next frame's sof word, which ends
+  // the lookup, so every step takes its entry and bank from them.
   assign lk_addr0 = {1'b0, first[5:0], lk_step[1:0]};
-  assign lk_addr1 = {1'b0, first[5:0], bank_now, lk_step == 4'd0};
+  assign lk_addr1 = {1'b0, first[5:0], bank_now, lk_step == 4'd1};
 
   // STREAM STATE
   // Every epoch ages each stream's rate state by one step, and a state two epochs old counts as none.
@@ -376,24 +377,19 @@ module classifier
     end
 
   // POLICER STAGES
-  logic [31:0]  ram_q0, ram_q1;
   logic         lt_close, ge_open, rate_bad, rate_short, maxlen_ok;
   ticks_t       release_q, deadline_q, limit_q;
   logic [10:0]  max_len;
   action_t      act;
 
-  always_ff @(posedge clk_core) begin
-    ram_q0 <= rd_data0;
-    ram_q1 <= rd_data1;
-  end
-
-  // The action word is taken straight from the block RAM so that the decision starts from a register.
+  // Every word is taken straight from the block RAM. The action word is registered so that the
+  // decision starts from a register, and the window and rate words go into their carry chains.
   // One subtractor serves both window edges, close in step 2 and open in step 3. Its carry out
   // is phase < edge, and at the close its sum is the time left minus one ns.
   logic [32:0] edge_gap;                   // {phase < edge, edge - phase - 1}
   logic        phase_below;
 
-  assign edge_gap    = {1'b0, ram_q1} + {1'b0, ~rec.phase};
+  assign edge_gap    = {1'b0, rd_data1} + {1'b0, ~rec.phase};
   assign phase_below = edge_gap[32];
 
   // One adder forms the release, ticks + ct_delay, from the pairing to step 2, and the deadline in
@@ -422,15 +418,15 @@ module classifier
     .sum      (time_sum)
   );
 
-  // The rate check subtracts the BAG from the timestamp in step 4 and the last accepted timestamp
-  // from that in step 5, both words coming from block RAM 0. The upper byte of the BAG row is zero.
+  // The rate check subtracts the BAG from the timestamp in step 3 and the last accepted timestamp
+  // from that in step 4, both words coming from block RAM 0. The upper byte of the BAG row is zero.
   ticks_t rate_diff;
 
   pick_add #(.SUBTRACT(1'b1)) u_rate (
-    .pick     (lk_step == 4'd5),
+    .pick     (lk_step == 4'd4),
     .a0       (rec.ticks),
     .a1       (limit_q),
-    .b        (ram_q0),
+    .b        (rd_data0),
     .carry_in (1'b1),
     .sum      (rate_diff)
   );
@@ -438,15 +434,17 @@ module classifier
   always_ff @(posedge clk_core) begin
     if (lk_step == 4'd1) act <= action_t'(rd_data0[31:18]);
     if (lk_step < 4'd3)  release_q <= time_sum;
-    if (lk_step == 4'd2) lt_close  <= phase_below;
+    if (lk_step == 4'd2) begin
+      lt_close <= phase_below;
+      max_len  <= rd_data0[10:0];
+    end
     if (lk_step == 4'd3) begin
       ge_open    <= !phase_below;
       deadline_q <= time_sum;
-      max_len    <= ram_q0[10:0];
     end
     // (ticks - BAG) - last is negative exactly when less than the BAG has passed
-    if (lk_step == 4'd4) limit_q    <= rate_diff;
-    if (lk_step == 4'd5) rate_short <= rate_diff[31];
+    if (lk_step == 4'd3) limit_q    <= rate_diff;
+    if (lk_step == 4'd4) rate_short <= rate_diff[31];
     if (lk_step == 4'd7) rate_bad   <= rate_short && !age_now[1];
   end
 
