@@ -351,15 +351,15 @@ With the flow of e0dde41 (``make BUILD=<b> SEED=<s> <b>/ooc/classifier/done``, f
      - 1,257
      - 1,283
      - 126.97, 129.53 MHz
-   * - 918b76a
-     - 934
+   * - 145e839
+     - 925
      - 75
      - 6
      - 20
-     - 914
-     - 1,204
-     - 1,230
-     - 132.29, 124.81 MHz
+     - 850
+     - 1,195
+     - 1,221
+     - 121.02, 127.05 MHz
 
 Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 (four in RAM mode and the write-port slice). Packed is the count of TRELLIS_COMB after packing, which adds the carry ends of each chain. The unit also has two DP16KD. The shared ``age_epoch`` takes 12 LUT4 and 29 flip-flops once for the switch. Single changes of about 10 cells or less are within the spread that ABC gives for one design. At e0dde41, taking each part out of the synthesis in turn frees 217 cells for the counters, 186 for the key store update (write codes, bitmap write data and the update's addresses), 92 for key bit 14 with its RAMs, 62 for the host read data, 33 for the timestamp write data and 16 for the epoch LFSR.
 
@@ -394,6 +394,10 @@ Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 (four in RAM mode and the write-p
      - 934
      - 914
      - 1,204
+   * - window and rate words from the block RAM outputs, without output registers
+     - 925
+     - 850
+     - 1,195
 
 Forms that were synthesized and dropped because they were no smaller:
 
