@@ -2,12 +2,12 @@
 module classifier
   import tsn_pkg::*;
 #(
-  parameter int PORT     = 0,              // ports 0 and 4 make 802.1CB lookups
-  parameter int AGE_LOG2 = 28              // rate-state epoch in core cycles (3.4 s)
+  parameter int PORT = 0                   // ports 0 and 4 make 802.1CB lookups
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
   input  logic        arst,              // port registers survive a core reset
+  input  logic        epoch_tick,        // rate-state epoch, shared by the classifiers
 
   input  logic        lane_valid,
   input  lane_t       lane,
@@ -58,38 +58,6 @@ module classifier
   // CONSTANTS
   localparam int NSTREAMS = 64;
 
-  // Feedback taps of a maximal-length XNOR LFSR for each epoch width
-  function automatic logic [31:0] lfsr_taps(int width);
-    case (width)
-      8:  return 32'h0000_00B8;
-      9:  return 32'h0000_0110;
-      10: return 32'h0000_0240;
-      11: return 32'h0000_0500;
-      12: return 32'h0000_0829;
-      13: return 32'h0000_100D;
-      14: return 32'h0000_2015;
-      15: return 32'h0000_6000;
-      16: return 32'h0000_D008;
-      17: return 32'h0001_2000;
-      18: return 32'h0002_0400;
-      19: return 32'h0004_0023;
-      20: return 32'h0009_0000;
-      21: return 32'h0014_0000;
-      22: return 32'h0030_0000;
-      23: return 32'h0042_0000;
-      24: return 32'h00E1_0000;
-      25: return 32'h0120_0000;
-      26: return 32'h0200_0023;
-      27: return 32'h0400_0013;
-      28: return 32'h0900_0000;
-      29: return 32'h1400_0000;
-      30: return 32'h2000_0029;
-      31: return 32'h4800_0000;
-      default: return 32'h8020_0003;
-    endcase
-  endfunction
-
-  localparam logic [AGE_LOG2-1:0] EPOCH_TAPS = AGE_LOG2'(lfsr_taps(AGE_LOG2));
   localparam int REC_WAIT = 17;            // pairs records that reach the FIFO head up to 18 cycles after the sof word enters
 
   // Block RAM 0 holds four rows per entry at entry * 4 + row and the bitmaps of key bits 6:0.
@@ -234,8 +202,6 @@ module classifier
   logic             key_event, key_wait, key_done;
   logic             cmp_lower, cmp_upper, cmp_end;
   logic             table_hold;            // a key store update is waiting or running
-  logic [15:0]      group_hit;             // per group of four entries
-  logic [15:0][1:0] group_low;             // lowest matching entry inside each group
   logic [31:0]      rd_data0, rd_data1;    // block RAM read words
 
   assign tagged_next = !in_sof && (vlan_tagged ||
@@ -343,19 +309,6 @@ module classifier
   logic        hit_q, bank_now;
   logic [8:0]  lk_addr0, lk_addr1;
 
-  always_comb begin
-    logic [3:0]      quad_hit;
-    logic [3:0][1:0] quad_low;
-    logic [3:0]      group_index;
-    for (int q = 0; q < 4; q++) begin
-      quad_hit[q] = |group_hit[q*4 +: 4];
-      quad_low[q] = lowest4(group_hit[q*4 +: 4]);
-    end
-    group_index[3:2] = lowest4(quad_hit);
-    group_index[1:0] = quad_low[group_index[3:2]];
-    first = {|quad_hit, group_index, group_low[group_index]};
-  end
-
   assign bank_now   = ts_state == TS_HAVE && rec.bank;
   assign lk_start   = key_done && (ts_state == TS_HAVE || ts_state == TS_NONE) && loaded &&
                       !lk_started && !cls_done && !table_hold;
@@ -379,10 +332,11 @@ module classifier
       lk_step <= lk_step + 4'd1;
     end
 
-  // Step n reads row n of block RAM 0. The group hits and the record hold until the next frame's
-  // sof word, which ends the lookup, so every step takes its entry and bank from them.
+  // Step n reads row n of block RAM 0, and steps 1 and 2 read the close and the open word of
+  // block RAM 1. The group hits and the record hold until the next frame's sof word, which ends
+  // the lookup, so every step takes its entry and bank from them.
   assign lk_addr0 = {1'b0, first[5:0], lk_step[1:0]};
-  assign lk_addr1 = {1'b0, first[5:0], bank_now, lk_step == 4'd0};
+  assign lk_addr1 = {1'b0, first[5:0], bank_now, lk_step == 4'd1};
 
   // STREAM STATE
   // Every epoch ages each stream's rate state by one step, and a state two epochs old counts as none.
@@ -394,8 +348,6 @@ module classifier
   logic [1:0]          age [NSTREAMS];     // 0 this epoch, 1 last epoch, 2 or 3 none
   logic [1:0]          age_now;
   logic [5:0]          age_addr;
-  logic [AGE_LOG2-1:0] epoch_count;       // maximal-length LFSR, period 2^AGE_LOG2 - 1
-  logic                epoch_tick;
   logic [6:0]          sweep_pos;          // entry being swept, 64 when idle
   logic                sweep_clear;        // the sweep after a reset
   logic                sweep_step;
@@ -405,7 +357,6 @@ module classifier
   logic                key_write;          // key row and bit 14 written, rate state cleared
   logic [5:0]          host_entry;
 
-  assign epoch_tick = epoch_count == AGE_LOG2'(1);
   assign age_addr   = (lk_step == 4'd7) ? idx_q : sweep_pos[5:0];
   assign age_now    = age[age_addr];
   assign sweep_step = !sweep_pos[6] && lk_step != 4'd7 && !key_write && !state_write;
@@ -417,35 +368,28 @@ module classifier
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      epoch_count <= '0;
       sweep_pos   <= '0;
       sweep_clear <= 1'b1;
     end else begin
-      epoch_count <= {epoch_count[AGE_LOG2-2:0], ~^(epoch_count & EPOCH_TAPS)};
       if (sweep_step) sweep_pos <= sweep_pos + 7'd1;
       if (sweep_pos[6]) sweep_clear <= 1'b0;
       if (epoch_tick) sweep_pos <= '0;
     end
 
   // POLICER STAGES
-  logic [31:0]  ram_q0, ram_q1;
   logic         lt_close, ge_open, rate_bad, rate_short, maxlen_ok;
   ticks_t       release_q, deadline_q, limit_q;
   logic [10:0]  max_len;
   action_t      act;
 
-  always_ff @(posedge clk_core) begin
-    ram_q0 <= rd_data0;
-    ram_q1 <= rd_data1;
-  end
-
-  // The action word is taken straight from the block RAM so that the decision starts from a register.
+  // Every word is taken straight from the block RAM. The action word is registered so that the
+  // decision starts from a register, and the window and rate words go into their carry chains.
   // One subtractor serves both window edges, close in step 2 and open in step 3. Its carry out
   // is phase < edge, and at the close its sum is the time left minus one ns.
   logic [32:0] edge_gap;                   // {phase < edge, edge - phase - 1}
   logic        phase_below;
 
-  assign edge_gap    = {1'b0, ram_q1} + {1'b0, ~rec.phase};
+  assign edge_gap    = {1'b0, rd_data1} + {1'b0, ~rec.phase};
   assign phase_below = edge_gap[32];
 
   // One adder forms the release, ticks + ct_delay, from the pairing to step 2, and the deadline in
@@ -474,15 +418,15 @@ module classifier
     .sum      (time_sum)
   );
 
-  // The rate check subtracts the BAG from the timestamp in step 4 and the last accepted timestamp
-  // from that in step 5, both words coming from block RAM 0. The upper byte of the BAG row is zero.
+  // The rate check subtracts the BAG from the timestamp in step 3 and the last accepted timestamp
+  // from that in step 4, both words coming from block RAM 0. The upper byte of the BAG row is zero.
   ticks_t rate_diff;
 
   pick_add #(.SUBTRACT(1'b1)) u_rate (
-    .pick     (lk_step == 4'd5),
+    .pick     (lk_step == 4'd4),
     .a0       (rec.ticks),
     .a1       (limit_q),
-    .b        (ram_q0),
+    .b        (rd_data0),
     .carry_in (1'b1),
     .sum      (rate_diff)
   );
@@ -490,15 +434,17 @@ module classifier
   always_ff @(posedge clk_core) begin
     if (lk_step == 4'd1) act <= action_t'(rd_data0[31:18]);
     if (lk_step < 4'd3)  release_q <= time_sum;
-    if (lk_step == 4'd2) lt_close  <= phase_below;
+    if (lk_step == 4'd2) begin
+      lt_close <= phase_below;
+      max_len  <= rd_data0[10:0];
+    end
     if (lk_step == 4'd3) begin
       ge_open    <= !phase_below;
       deadline_q <= time_sum;
-      max_len    <= ram_q0[10:0];
     end
     // (ticks - BAG) - last is negative exactly when less than the BAG has passed
-    if (lk_step == 4'd4) limit_q    <= rate_diff;
-    if (lk_step == 4'd5) rate_short <= rate_diff[31];
+    if (lk_step == 4'd3) limit_q    <= rate_diff;
+    if (lk_step == 4'd4) rate_short <= rate_diff[31];
     if (lk_step == 4'd7) rate_bad   <= rate_short && !age_now[1];
   end
 
@@ -675,13 +621,16 @@ module classifier
   logic        host_window;                // window field, block RAM 1
   logic        host_rd_issue, host_wr_go, host_window_drop;
 
+  // Only the bits that a field moves, and the upper byte of the BAG, differ from the host word.
+  // Bits 17:16 of the key row and bits 31:11 of the maximum length row keep what the host wrote
+  // there, since nothing reads them unmasked. The rate check takes the BAG row whole.
   function automatic logic [31:0] table_word(logic [2:0] field, logic [31:0] value);
+    table_word = value;
     case (field)
-      F_KEY:    return {16'h0, value[31], value[14:0]};
-      F_ACTION: return {value[20], value[17:16], value[13:12], value[8:0], 18'h0};
-      F_BAG:    return {8'h0, value[23:0]};
-      F_MAXLEN: return {21'h0, value[10:0]};
-      default:  return value;
+      F_KEY:    table_word[15] = value[31];
+      F_ACTION: table_word[31:18] = {value[20], value[17:16], value[13:12], value[8:0]};
+      F_BAG:    table_word[31:24] = '0;
+      default: ;
     endcase
   endfunction
 
@@ -734,19 +683,20 @@ module classifier
     if (op_step == OP_SET) op_active <= 1'b0;
   end
 
-  // The codes are registered a cycle ahead so that each write data bit takes one LUT.
+  // The codes are registered a cycle ahead so that each write data bit takes one LUT. The clear
+  // leaves the entry's bit set when the new key shares the row, and the set writes it as 1.
+  logic       put_low, put_high;           // a bitmap row of that block RAM is written next
+  logic       bit_low, bit_high;           // the value written to the entry's bit
+
+  assign put_low  = (op_start && op_old[14]) || (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_low));
+  assign put_high = (op_start && op_old[14]) || (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_high));
+  assign bit_low  = op_step == OP_CLEAR || (same_low && op_new[14]);
+  assign bit_high = op_step == OP_CLEAR || (same_high && op_new[14]);
+
   always_ff @(posedge clk_core)
     for (int k = 0; k < 8; k++) begin
-      put_code0[k] <= 2'd0;
-      put_code1[k] <= 2'd0;
-      if (op_start && op_old[14]) begin
-        put_code0[k] <= put_select[k] ? {1'b1, same_low && op_new[14]} : 2'd1;
-        put_code1[k] <= put_select[k] ? {1'b1, same_high && op_new[14]} : 2'd1;
-      end
-      if (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_low))
-        put_code0[k] <= put_select[k] ? 2'd3 : 2'd1;
-      if (op_step == OP_CLEAR && op_new[14] && !(op_old[14] && same_high))
-        put_code1[k] <= put_select[k] ? 2'd3 : 2'd1;
+      put_code0[k] <= !put_low ? 2'd0 : put_select[k] ? {1'b1, bit_low} : 2'd1;
+      put_code1[k] <= !put_high ? 2'd0 : put_select[k] ? {1'b1, bit_high} : 2'd1;
     end
 
   always_ff @(posedge clk_core or posedge rst_core)
@@ -858,8 +808,7 @@ module classifier
     .key_top    (key_q[14]),
     .take_lower (cmp_upper),
     .take_upper (cmp_end),
-    .group_hit  (group_hit),
-    .group_low  (group_low),
+    .first      (first),
     .top_we     (key_write),
     .top_entry  (host_entry),
     .top_value  (host_word[14])
@@ -960,8 +909,9 @@ module classifier
     count_inc[0] = cls_valid;
     count_inc[1] = cls_valid && cls.hit;
     count_inc[2] = cls_valid && cls.trap && !cls.drop;
+    // A result carries a reason exactly when it is dropped, so the reason alone picks the counter.
     for (int r = 1; r <= 8; r++)
-      count_inc[2 + r] = (cls_valid && cls.drop && cls.reason == 4'(r)) || (r == DROP_LENGTH && out_drop);
+      count_inc[2 + r] = (cls_valid && cls.reason == 4'(r)) || (r == DROP_LENGTH && out_drop);
   end
 
   // read decode
@@ -988,10 +938,10 @@ module classifier
   // wrapped since. One counter is flushed in every cycle without a register request, and a counter
   // read flushes the counter it reads, so every counter is flushed within 22 cycles. That is well
   // inside the 32 events its pre-counter tells apart, and it also covers a flush whose read met the
-  // write of the flush before, since that read's word is older by one flush only. The first round
-  // after a reset takes every word as zero, and so does the cycle after it, in which the last word
-  // of the round is still being written. A counter read is answered with the sum of its own flush,
-  // registered, so the answer holds every event before the request cycle.
+  // write of the flush before. The word is read in the cycle after the flush is chosen, from the
+  // registered slot, so it already holds that write. The first round after a reset takes every
+  // word as zero, and so does the cycle after it. A counter read is answered with the sum of its
+  // own flush, registered, so the answer holds every event before the request cycle.
   logic [4:0]  count_low [NCOUNT];         // events modulo 32, as a state of low_step
   logic [3:0]  count_turn;                 // next counter of the round
   logic [3:0]  count_slot;
@@ -1000,7 +950,9 @@ module classifier
   logic        count_flush, flush_q;
   logic [3:0]  flush_slot;
   logic [4:0]  flush_low;
-  logic [31:0] count_word;                 // RAM word read in the last cycle
+  logic        fresh_q;                    // count_fresh of the flush being summed
+  logic [31:0] count_word;                 // RAM word of the flush being summed
+  logic        count_wrap;
   logic [31:0] count_sum;
   logic        count_read_q;               // a counter read waits for its sum
   logic [31:0] count_answer;               // zero but in the cycle of a counter read's ack
@@ -1029,11 +981,17 @@ module classifier
   assign count_flush = !port_reg_req || count_read;
   assign count_slot  = port_reg_req ? read_index : count_turn;
 
-  always_ff @(posedge clk_core)
-    if (count_fresh) count_word <= '0;
-    else             count_word <= count_mem[count_slot];
+  assign count_word = count_mem[flush_slot];
+  assign count_wrap = !fresh_q && flush_low < count_word[4:0];
 
-  assign count_sum = {count_word[31:5] + 27'(flush_low < count_word[4:0]), flush_low};
+  clear_increment #(.WIDTH(27)) u_count (
+    .clear    (fresh_q),
+    .word     (count_word[31:5]),
+    .carry_in (count_wrap),
+    .sum      (count_sum[31:5])
+  );
+
+  assign count_sum[4:0] = flush_low;
 
   always_ff @(posedge clk_core)
     if (flush_q) count_mem[flush_slot] <= count_sum;
@@ -1048,6 +1006,7 @@ module classifier
       for (int i = 0; i < NCOUNT; i++) count_low[i] <= '0;
       count_turn   <= '0;
       count_fresh  <= 1'b1;
+      fresh_q      <= 1'b1;
       round_done   <= 1'b0;
       flush_q      <= 1'b0;
       flush_slot   <= '0;
@@ -1061,6 +1020,7 @@ module classifier
         if (count_turn == 4'(NCOUNT - 1)) round_done <= 1'b1;
       end
       if (round_done) count_fresh <= 1'b0;
+      fresh_q      <= count_fresh;
       flush_q      <= count_flush;
       flush_slot   <= count_slot;
       flush_low    <= LOW_COUNT[count_low[count_slot]];
@@ -1167,6 +1127,44 @@ module pick_add #(
   end
 `else
   assign sum = (pick ? a1 : a0) + (SUBTRACT ? ~b : b) + 32'(carry_in);
+`endif
+
+endmodule
+
+// Incrementer that takes its word as zero while clear is high.
+module clear_increment #(
+  parameter int WIDTH = 27
+) (
+  input  logic             clear,
+  input  logic [WIDTH-1:0] word,
+  input  logic             carry_in,
+  output logic [WIDTH-1:0] sum
+);
+
+`ifdef SYNTHESIS
+  // Each bit's LUT forms word & !clear on inputs C and D, and A and B are tied low. The generate
+  // term is the LUT with C and D low, which is 0 as an increment needs, so the clear costs no LUT.
+  localparam int CELLS = (WIDTH + 1) / 2;
+  logic [2*CELLS-1:0] word_full, sum_full;
+  logic [CELLS:0]     carry;
+
+  assign word_full = (2*CELLS)'(word);
+  assign carry[0]  = carry_in;
+
+  for (genvar i = 0; i < CELLS; i++) begin : g_slice
+    CCU2C #(.INIT0(16'h00F0), .INIT1(16'h00F0), .INJECT1_0("NO"), .INJECT1_1("NO")) u_slice (
+      .CIN  (carry[i]),
+      .A0   (1'b0), .B0 (1'b0), .C0 (word_full[2*i]),     .D0 (clear),
+      .A1   (1'b0), .B1 (1'b0), .C1 (word_full[2*i + 1]), .D1 (clear),
+      .S0   (sum_full[2*i]),
+      .S1   (sum_full[2*i + 1]),
+      .COUT (carry[i + 1])
+    );
+  end
+
+  assign sum = sum_full[WIDTH-1:0];
+`else
+  assign sum = (clear ? '0 : word) + WIDTH'(carry_in);
 `endif
 
 endmodule
