@@ -114,7 +114,7 @@ module host_frames
   logic [3:0]  rx_ingress;
   logic [31:0] rx_ts;
   logic        desc_pending;
-  logic [63:0] desc_word;
+  logic [63:0] desc_word;                    // taken from the frame's own registers, which hold until the next HDR1
   logic        rx_keep, rx_drop_full, rx_drop_err;
   logic        rx_pop;
 
@@ -126,6 +126,7 @@ module host_frames
   assign rx_has_room   = ptr_t'(rx_wptr - rx_rptr) < ptr_t'(512);
   assign rx_slot_room  = ptr_t'(rx_commit_now - rx_rptr) < ptr_t'(512);
   assign rx_len_end   = rx_len + ((rx_word.bytes == 3'd0) ? 11'd8 : 11'(rx_word.bytes));
+  assign desc_word    = {rx_ts, 16'd0, rx_ingress, 1'b0, rx_len};
 
   logic rx_data_word, rx_last_word;
 
@@ -154,7 +155,6 @@ module host_frames
       rx_ingress   <= '0;
       rx_ts        <= '0;
       desc_pending <= 1'b0;
-      desc_word    <= '0;
     end else begin
       desc_pending <= 1'b0;
       if (desc_pending) rx_commit <= rx_wptr;
@@ -175,7 +175,6 @@ module host_frames
         if (rx_last_word) begin
           rx_open      <= 1'b0;
           desc_pending <= rx_keep;
-          desc_word    <= {rx_ts, 16'd0, rx_ingress, 1'b0, rx_len_end};
         end
       end
     end
@@ -598,17 +597,10 @@ module host_frames
 
   // ========================================================================
   // COUNTERS
-  logic [7:0]       count_inc;
-  logic [7:0][31:0] counts;
+  logic [7:0] count_inc;
 
   assign count_inc = {tx_word_dropped, ts_full_drop, stamp_expired, send_refused,
                       sf_done, rx_drop_err, rx_drop_full, desc_pending};
-
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) counts <= '0;
-    else
-      for (int i = 0; i < 8; i++)
-        if (count_inc[i]) counts[i] <= counts[i] + 32'd1;
 
   // INTERRUPTS
   always_ff @(posedge clk_core or posedge rst_core)
@@ -629,7 +621,29 @@ module host_frames
   logic        read_1, read_2, window_1, window_2, half_1, half_2;
   logic [4:0]  index_1;
   logic [31:0] small_2;
+  logic        count_2;
   logic        write_ack;
+
+  // COUNTER BANK
+  // A counter is read in the cycle after the request, where the register mux
+  // would have taken it. The bank needs its reads two cycles apart, and host
+  // requests are at least four apart.
+  logic        count_read;
+  logic [31:0] count_value;
+
+  assign count_read = read_1 && index_1[4:3] == 2'b10;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  counter_bank #(.COUNT(8), .READ_NOW(1'b1)) u_counters (
+    .clk      (clk_core),
+    .rst      (rst_core),
+    .event_in (count_inc),
+    .rd_req   (count_read),
+    .rd_index (index_1[2:0]),
+    .rd_ack   (),
+    .rd_value (count_value)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -643,7 +657,7 @@ module host_frames
       read_2    <= read_1;
       write_ack <= reg_write;
       reg_ack   <= read_2 || write_ack;
-      if (read_2) reg_rdata <= window_2 ? (half_2 ? rx_q[63:32] : rx_q[31:0]) : small_2;
+      if (read_2) reg_rdata <= window_2 ? (half_2 ? rx_q[63:32] : rx_q[31:0]) : count_2 ? count_value : small_2;
       else        reg_rdata <= '0;
     end
 
@@ -653,6 +667,7 @@ module host_frames
     index_1  <= reg_small ? reg_addr[4:0] : 5'h1F;
     window_2 <= window_1;
     half_2   <= half_1;
+    count_2  <= index_1[4:3] == 2'b10;
     case (index_1)
       5'h00:   small_2 <= {6'd0, 10'(ptr_t'(512) - ptr_t'(rx_commit - rx_rptr)),
                            rx_frames[8] ? 8'hFF : rx_frames[7:0], 7'd0, head_loaded};
@@ -663,8 +678,6 @@ module host_frames
       5'h0A:   small_2 <= {19'd0, ts_count, 7'd0, ts_count != '0};
       5'h0B:   small_2 <= ts_count == '0 ? '0 : {15'd0, ts_head.lost, 4'd0, ts_head.port, ts_head.seq};
       5'h0C:   small_2 <= ts_count == '0 ? '0 : ts_head.ns;
-      5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17:
-               small_2 <= counts[index_1[2:0]];
       default: small_2 <= '0;
     endcase
   end

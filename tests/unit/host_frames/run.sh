@@ -7,7 +7,7 @@ RTL="${HOST_RTL:-rtl/host}"
 mkdir -p "$OUT"
 
 # BUILD
-SOURCES="rtl/tsn_pkg.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/reset_sync.sv $RTL/host_frames.sv
+SOURCES="rtl/tsn_pkg.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/reset_sync.sv rtl/common/counter_bank.sv $RTL/host_frames.sv
          tests/unit/host_frames/tb_host_frames.sv"
 
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
