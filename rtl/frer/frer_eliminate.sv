@@ -305,6 +305,20 @@ module frer_eliminate
     locate.behind    = down[15:4] == '0 && mask[down[3:0]];
   endfunction
 
+  // The registered positions take the same result from one subtractor. A number
+  // up to 15 behind recov gives up from 0xFFF1 to 0xFFFF, or zero when equal.
+  // The decide stage keeps locate, where the negation would add a level to its path.
+  function automatic position_t locate_once(logic [15:0] number, logic [15:0] recov, logic [15:0] mask);
+    logic [15:0] up;
+    logic [3:0]  back;
+    up   = number - recov;
+    back = 4'(-up[3:0]);
+    locate_once.ahead_by  = up[3:0];
+    locate_once.behind_by = back;
+    locate_once.ahead     = up[15:4] == '0 && up[3:0] != '0 && mask[up[3:0]];
+    locate_once.behind    = (up == '0 || (&up[15:4] && up[3:0] != '0)) && mask[back];
+  endfunction
+
   position_t pos_early, pos_same, pos_moved, pos;
   logic      moved_q;
 
@@ -315,9 +329,9 @@ module frer_eliminate
       pos_moved <= '0;
       moved_q   <= 1'b0;
     end else begin
-      pos_early <= locate(rd_seq, rd_early.recov, hist_mask);
-      pos_same  <= locate(rd_seq, entry.recov, hist_mask);
-      pos_moved <= locate(rd_seq, dec_seq, hist_mask);
+      pos_early <= locate_once(rd_seq, rd_early.recov, hist_mask);
+      pos_same  <= locate_once(rd_seq, entry.recov, hist_mask);
+      pos_moved <= locate_once(rd_seq, dec_seq, hist_mask);
       moved_q   <= recov_moved;
     end
 
