@@ -434,7 +434,7 @@ The slaves are split into eleven groups. Each group has a request stage and a re
 
 The root compares ``m_addr`` with the addresses of every group in every cycle and registers the hits. The master sets ``m_addr`` at least one cycle before it raises ``m_req`` and holds it until the acknowledge, so in the cycle of ``m_req`` the registered hits belong to the request, and only the AND of ``m_req`` with a registered hit crosses the die. A simulation assertion in ``register_tree`` fails if ``m_addr`` changes in the cycle of ``m_req``. The group that is addressed loads its request registers (request, write enable, address and write data), and the other groups keep theirs. The group then decodes the slave from its own registered address and raises that slave's ``reg_req`` for one cycle. No two groups share a request register or a decoder, so the address of a slave never leaves its group. Yosys merges flip-flops with equal inputs even under ``(* keep *)``, and loading only the addressed group gives each group's registers their own enable, which keeps them apart. ``scripts/regbus_netlist.py --json <build>/synth/marsala_top.json`` checks this in the synthesized netlist. It finds the flip-flops whose D input is a bit of ``m_addr``, groups them by clock enable, and fails unless there are eleven groups with the expected address bits and no LUT or carry cell is fed, directly or through other logic, by the address flip-flops of two groups.
 
-Each group also keeps an active flag, loaded at every ``m_req`` with whether that request addressed the group. The group gathers the acknowledges and read data of its slaves in an AND-OR under the slave decoded from its held address and the active flag, and registers the result. The root ORs the eleven registered replies into ``m_ack`` and ``m_rdata``, which are registers too. An acknowledge from any slave other than the target of the last request is therefore dropped.
+Each group also keeps an active flag, loaded at every ``m_req`` with whether that request addressed the group. The group gathers the acknowledges and read data of its slaves in an AND-OR under the slave decoded from its held address and the active flag, and registers the result. The fabric, 802.1CB and host frame groups have one slave each and register its read data ungated, and the root ANDs that data with a registered copy of the group's active flag. The root ORs the eleven registered replies into ``m_ack`` and ``m_rdata``, which are registers too. An acknowledge from any slave other than the target of the last request is therefore dropped.
 
 With ``m_req`` asserted in cycle 0 and a slave that acknowledges L cycles after its request:
 

@@ -211,7 +211,7 @@ module register_tree
       reply_rdata[FABRIC] <= '0;
     end else begin
       reply_ack[FABRIC]   <= fabric_ack && fabric_active;
-      reply_rdata[FABRIC] <= fabric_active ? fabric_rdata : '0;
+      reply_rdata[FABRIC] <= fabric_rdata;
     end
 
   // TIME GROUP
@@ -281,7 +281,7 @@ module register_tree
       reply_rdata[FRER] <= '0;
     end else begin
       reply_ack[FRER]   <= frer_ack && frer_active;
-      reply_rdata[FRER] <= frer_active ? frer_rdata : '0;
+      reply_rdata[FRER] <= frer_rdata;
     end
 
   // HOST FRAME GROUP
@@ -312,16 +312,24 @@ module register_tree
       reply_rdata[HOSTQ] <= '0;
     end else begin
       reply_ack[HOSTQ]   <= hostq_ack && hostq_active;
-      reply_rdata[HOSTQ] <= hostq_active ? hostq_rdata : '0;
+      reply_rdata[HOSTQ] <= hostq_rdata;
     end
 
   // ROOT
+  // The single-slave groups register their slave's data ungated, and their
+  // active flags are applied here, where the gate shares a LUT with the OR.
   // A miss is answered here in the cycle after m_req, with zero data.
+  logic [2:0]  replied;                          // active flags of fabric, 802.1CB and host frames
   logic [31:0] gathered;
 
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) replied <= '0;
+    else          replied <= {hostq_active, frer_active, fabric_active};
+
   always_comb begin
-    gathered = '0;
-    for (int g = 0; g < GROUPS; g++) gathered |= reply_rdata[g];
+    gathered = (reply_rdata[FABRIC] & {32{replied[0]}}) | (reply_rdata[FRER] & {32{replied[1]}}) |
+               (reply_rdata[HOSTQ] & {32{replied[2]}}) | reply_rdata[TIME];
+    for (int p = 0; p < NPORTS; p++) gathered |= reply_rdata[p];
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
