@@ -180,17 +180,18 @@ module host_frames
     end
 
   // RECEIVE HEAD
-  // The head descriptor is read into registers whenever a frame is committed
-  // and none is loaded. Host reads of the data window take the read port first.
+  // The head descriptor is read whenever a frame is committed and none is
+  // loaded. Host reads of the data window take the read port first.
+  // Between window reads the read port rests on the head's slot, so the status
+  // registers read the descriptor from rx_q. A window read moves rx_q away only
+  // until its acknowledge, before which the host makes no other request. The
+  // length is kept in flip-flops, because the pop adder would start at the slow
+  // clock-to-out of the block RAM.
   logic [8:0]  rx_frames;
   logic        head_loaded, load_1, load_2, data_read;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] head_desc;                    // the reserved descriptor bits are never read
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] head_len;
   ptr_t        rx_next;
 
-  assign head_len  = head_desc[10:0];
   assign rx_next   = rx_rptr + ptr_t'(1) + ptr_t'((head_len + 11'd7) >> 3);
   assign rx_pop    = rx_pop_write && head_loaded;
   assign data_read = reg_read && rx_window;
@@ -206,7 +207,7 @@ module host_frames
       head_loaded <= 1'b0;
       load_1      <= 1'b0;
       load_2      <= 1'b0;
-      head_desc   <= '0;
+      head_len    <= '0;
     end else begin
       rx_frames <= rx_frames + 9'(desc_pending) - 9'(rx_pop);
       load_1    <= !head_loaded && !data_read && !rx_pop && (rx_frames != '0 || desc_pending);
@@ -214,10 +215,9 @@ module host_frames
       if (rx_pop) begin
         rx_rptr     <= rx_next;
         head_loaded <= 1'b0;
-        head_desc   <= '0;
       end else if (load_2 && !head_loaded) begin
         head_loaded <= 1'b1;
-        head_desc   <= rx_q;
+        head_len    <= rx_q[10:0];
       end
     end
 
@@ -568,6 +568,7 @@ module host_frames
     logic [31:0] ns;
   } stamp_rec_t;
 
+  // A lost record keeps whatever stamp_ns holds, and its time reads as zero.
   stamp_rec_t  ts_mem [16];
   stamp_rec_t  ts_head, ts_new;
   logic [3:0]  ts_rd, ts_wr;
@@ -575,7 +576,7 @@ module host_frames
   logic        ts_push, ts_full_drop, ts_pop;
 
   assign ts_new       = '{seq: current.seq, port: stamp_arrive ? {1'b0, stamp_port} : {1'b0, current.port},
-                          lost: !stamp_arrive, ns: stamp_arrive ? stamp_ns : '0};
+                          lost: !stamp_arrive, ns: stamp_ns};
   assign ts_push      = (stamp_arrive || stamp_expired) && ts_count != 5'd16;
   assign ts_full_drop = (stamp_arrive || stamp_expired) && ts_count == 5'd16;
   assign ts_pop       = ts_pop_write && ts_count != '0;
@@ -671,13 +672,13 @@ module host_frames
     case (index_1)
       5'h00:   small_2 <= {6'd0, 10'(ptr_t'(512) - ptr_t'(rx_commit - rx_rptr)),
                            rx_frames[8] ? 8'hFF : rx_frames[7:0], 7'd0, head_loaded};
-      5'h01:   small_2 <= {16'd0, head_desc[15:12], 1'b0, head_desc[10:0]};
-      5'h02:   small_2 <= head_desc[63:32];
+      5'h01:   small_2 <= head_loaded ? {16'd0, rx_q[15:12], 1'b0, head_len} : '0;
+      5'h02:   small_2 <= head_loaded ? rx_q[63:32] : '0;
       5'h08:   small_2 <= {6'd0, 10'(ptr_t'(512) - ptr_t'(tx_wptr - tx_free)), tx_seq, queue_count, 3'd0,
                            in_flight || queue_count != '0};
       5'h0A:   small_2 <= {19'd0, ts_count, 7'd0, ts_count != '0};
       5'h0B:   small_2 <= ts_count == '0 ? '0 : {15'd0, ts_head.lost, 4'd0, ts_head.port, ts_head.seq};
-      5'h0C:   small_2 <= ts_count == '0 ? '0 : ts_head.ns;
+      5'h0C:   small_2 <= ts_count == '0 || ts_head.lost ? '0 : ts_head.ns;
       default: small_2 <= '0;
     endcase
   end
