@@ -154,6 +154,8 @@ Two changes from the plain form keep the decide stage inside one cycle. They cha
 - The bypass from ``old1`` and ``old2`` is selected in the read stage, from ``wr`` and ``old1``, which hold the same entries one cycle earlier. The chosen word is registered beside the RAM word, so the decide stage picks one of three: ``wr``, the RAM word, or the early word.
 - The position of the number against ``recov`` (ahead or behind by less than the history length, and by how much) is worked out in the read stage for the early word and for ``wr``, once with ``recov`` moved to the previous operation's number and once with it left as it was. The decide stage computes it only for the RAM word, which is registered. No subtractor is left in the loop from ``wr`` through the decision back to ``wr``.
 
+Each of the three registered positions comes from one subtractor. The number is ahead by d = number - recov when the top 12 bits of d are zero and its low nibble is not. It is behind when d is zero, or when the top 12 bits of d are all ones and its low nibble is not zero, by the negated low nibble. The position of the RAM word in the decide stage keeps two subtractors, because the negation would add a level to that path.
+
 With the bypass multiplexer ahead of the subtractors, the unit reached 98.9 to 104.9 MHz out of context over four seeds. The figures of the present form are under Results.
 
 The sweep counts ``CB_RESET_INTERVAL`` units of 1,024 cycles and then issues one operation for each of the 64 streams. A stream that is not ``take_any`` and that no port is handling gets its age advanced, and is reset when its age already was 3. Every passed copy, and every held copy released to be forwarded, clears the age. A stream is therefore reset between 3 and 4 intervals after its last passed copy.
@@ -301,6 +303,29 @@ The numbering pipeline of ``frer_replicate`` was rebuilt because the unit missed
      - 10 of 10
 
 The worst path of every seed now starts at the RAM output, whose 4.26 ns clock-to-out is most of it, and runs through the bypass choice into the write-stage register or ``reg_rdata`` (6.93 to 7.02 ns). The outputs are unchanged cycle for cycle. A lockstep bench that is not in the repository ran the unit beside the RTL of 243a913 for 300,000 cycles on each of three seeds, with every port classifying at random at least 12 cycles apart, host reads and writes of the same counters, and core resets between bursts. It found no difference in ``seq_valid``, ``seq``, ``reg_ack`` or ``reg_rdata``. Copies without the ``wr`` or ``old1`` bypass stopped on the shadow check, and a copy without the turn mask differed in ``seq_valid``.
+
+With the registered positions on one subtractor each, ``frer_eliminate`` was placed and routed alone again, before at e0dde41 and after at 9e7aa75, on seeds 1 and 2 with the options of ``make synth-ooc``. The figures include its ``counter_bank``, and logic cells count 4 per carry chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frer_eliminate``
+     - Before (e0dde41)
+     - After (9e7aa75)
+   * - LUT4, CCU2C, chains, DPR16X4
+     - 1,146, 104, 12, 8
+     - 1,156, 80, 9, 8
+   * - Logic cells, flip-flops, DP16KD
+     - 1,450, 687, 1
+     - 1,400, 684, 1
+   * - ``clk_core``, seeds 1 and 2
+     - 118.08, 116.73 MHz
+     - 112.66, 111.53 MHz
+   * - ``tests/unit/frer_eliminate/run.sh``
+     - 34 of 34
+     - 34 of 34
+
+The worst path on both seeds runs from the read-stage stream through the recovery decision into the event register. A lockstep bench that is not in the repository ran the unit beside the RTL of 94baccb on three seeds of more than 200,000 cycles, with the same numbers offered on both ports with losses, gaps, old numbers and skew, host reads and resets of entries, history and interval writes, and core resets. It found no difference in any output. A copy in which the behind test read 11 top bits instead of 12 differed in 31,065 cycles of seed 1.
 
 Ports of frer_eliminate
 -----------------------

@@ -35,6 +35,8 @@ The host lane is always ready. ``lane_ready_in[HOST]`` is a register that is hig
 
 The host receives a frame as it arrived, an R-tag of role 2 included. It reads the head frame through ``HF_RX_INFO``, ``HF_RX_TS`` and the data window ``HF_RX_DATA``, whose word i holds bytes 4i to 4i + 3 of the frame with the first byte in bits 7:0. Reads have no side effects, so a QSPI retry or a burst that runs past the end of the frame does no harm. A write to ``HF_RX_POP`` releases the head frame. Every read of the buffer is one block RAM read, and the slave acknowledges 3 cycles after its request (L = 3 in ``doc/units/host_if.rst``), so every read returns valid data on the first attempt.
 
+The head's descriptor is not copied out of the buffer. Between window reads the read port rests on the head's descriptor slot, so ``HF_RX_INFO`` and ``HF_RX_TS`` take the port and the time from the RAM output. A window read moves the port away only until its acknowledge, and the host makes no request before that. The length alone is kept in flip-flops, because the pointer adder of ``HF_RX_POP`` would otherwise start at the slow clock-to-out of the block RAM.
+
 Transmit buffer and source
 --------------------------
 
@@ -101,7 +103,9 @@ Interrupts
 - bit 5 while the timestamp FIFO holds a record,
 - bit 6 for one cycle at each frame that is dropped or refused (receive counters 0x11 and 0x12, transmit counter 0x14) and each lost record (0x15, 0x16).
 
-The timestamp FIFO holds 16 records. A record that finds it full is dropped and counted (0x16).
+The timestamp FIFO holds 16 records. A record that finds it full is dropped and counted (0x16). A lost record stores the capture register as it stands, and ``HF_TS_NS`` reads 0 for it, so the zero costs one term of the read select instead of a gate on each of the 32 bits written.
+
+The eight counters are a ``counter_bank`` with 32-bit values in distributed RAM and 5-bit pre-counters. A counter is read from the bank's adder in the cycle after the request, where the other registers are selected, so its read also takes 3 cycles. The bank needs its reads two cycles apart, and the register bus gives at least four.
 
 Resets
 ------
@@ -118,25 +122,33 @@ Limits
 Results
 -------
 
-Out of context on LFE5U-85F, CABGA554, grade 8 (``make synth-ooc``, seed 1, ``clk_core`` at 104.2 MHz and ``clk_tx`` at 166.7 MHz), RTL of 95a871a:
+Out of context on LFE5U-85F, CABGA554, grade 8 (``make <build>/ooc/host_frames/done``, ``clk_core`` at 104.2 MHz and ``clk_tx`` at 166.7 MHz). Logic cells are LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4. Before is e0dde41, after is f29dd79:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - ``clk_core`` Fmax
-     - ``clk_tx`` Fmax
-     - Cells
-   * - ``host_frames``
-     - 137.59 MHz
-     - 373.27 MHz
-     - 1,757 LUT4, 1,135 flip-flops, 4 DP16KD (1,895 logic cells)
-   * - ``tx_port`` with ``host_sfd``
-     - 119.59 MHz
-     - 180.47 MHz
-     - 986 logic cells, 1 DP16KD
+   * - Figure
+     - e0dde41
+     - f29dd79
+   * - LUT4, CCU2C, chains, DPR16X4
+     - 1,297, 178, 17, 20
+     - 1,188, 66, 10, 28
+   * - Logic cells
+     - 1,841
+     - 1,528
+   * - Flip-flops, DP16KD
+     - 1,127, 4
+     - 872, 4
+   * - ``clk_core``, seeds 1 and 2
+     - 148.35, 135.37 MHz
+     - 116.58, 125.34 MHz
+   * - ``clk_tx``, seeds 1 and 2
+     - 376.08, 383.88 MHz
+     - 353.23, 377.50 MHz
 
-Only seed 1 was run. The unit testbench (``tests/unit/host_frames``, Verilator) passes 9 of 9 cases:
+The counters in flip-flops took 128 CCU2C and a 32-bit, eight-way read multiplexer, and the bank replaces both with 8 DPR16X4 and one adder. On both seeds the worst ``clk_core`` path now runs from the register index through the bank's read address and adder into its RAM, 8.0 to 8.6 ns against the 9.6 ns period.
+
+The unit testbench (``tests/unit/host_frames``, Verilator) passes 9 of 9 cases:
 
 - reset values of every register and counter, ``lane_ready`` high after ``rst_core``
 - three frames of 60, 1,518 and 17 bytes read back whole with port, length and stamp, and pops down to empty
@@ -148,6 +160,8 @@ Only seed 1 was run. The unit testbench (``tests/unit/host_frames``, Verilator) 
 
 Three one-off mutations of ``host_frames.sv`` were run against it. The stamp taken a tick early (``STAMP_WAIT`` of 6) fails 4 cases, and a source output register that holds its last word fails 4. A room test that lets the buffer take a 513th word passed the first version of the testbench, which then gained the exact-fill case, and that case fails it.
 
-In the whole switch the short top-level list passed 7 of 8 and the full list 21 of 22, with ``sf_multicast`` the listed miss in both (95a871a). No scenario of those lists sends a host frame, so the ``switch_core`` assertion on the stamp tick was not exercised there.
+A lockstep bench that is not in the repository ran the unit beside the RTL of 94baccb on three seeds of more than 200,000 cycles and found no difference in any output. It drove host lane frames with ``err`` ends, register reads and pops of every kind, sends with wrong word counts, fabric starts, picks and ready dropouts, SFD pulses or none, and resets of both domains, and kept the bus rule of one request at a time. It failed on each of three planted faults: two counter events swapped, the lost record's zero left out, and ``HF_RX_TS`` read without a loaded head.
+
+In the whole switch at f29dd79 the short top-level list passed 25 of 25. Full length, ``ptp_host`` sent 160 host frames, whose egress stamps all lay -2.000 ns from the SFD at the pins, and read 40 trapped frames with their ingress stamps.
 
 The two-step Sync and Pdelay scenario ``ptp_host`` of the top-level testbench was run short, seed 1, on this RTL (791e1eb) merged with the testbench that carries it. Every timestamp check passed: 14 host frames were sent and their 14 egress stamps compared with the SFD at the pins (a constant -2.000 ns, all within the scenario's bound), 4 trapped Pdelay_Req frames were read with their ingress stamps (-5.000 to 0.000 ns), and the partners' link delay came out within -1.5 to 1.0 ns. The fabric counters of egress 8 (the host lane) are mapped at 0x018400 to 0x018402 (``doc/interface.rst``, Port block), and the scenario passes whole, with the store-and-forward start counter of the host lane (0x018401) at the 4 trapped frames.
