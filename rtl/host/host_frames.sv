@@ -234,11 +234,6 @@ module host_frames
   logic [63:0] tx_q;
   ptr_t        tx_read;
 
-  always_ff @(posedge clk_core) begin
-    if (tx_we) tx_mem[tx_waddr] <= tx_wdata;
-    tx_q <= tx_mem[tx_read[8:0]];
-  end
-
   // TRANSMIT WRITER
   typedef struct packed {
     ptr_t        start;
@@ -440,7 +435,15 @@ module host_frames
 
   // SOURCE WORDS
   // The data word is read in the cycle of its issue and leaves from the
-  // output register in the next.
+  // output register in the next. The RAM's output register is cleared behind
+  // a header phase, whose word leaves with zero data, so 61 of the 64 data bits
+  // need no choice.
+  always_ff @(posedge clk_core) begin
+    if (tx_we) tx_mem[tx_waddr] <= tx_wdata;
+    if (phase != 2'd2) tx_q <= '0;
+    else               tx_q <= tx_mem[tx_read[8:0]];
+  end
+
   logic       out_valid, out_last;
   logic [1:0] out_kind;
   logic [2:0] out_bytes;
@@ -473,11 +476,7 @@ module host_frames
     out_word.mask  = out_valid ? 9'd1 << current.port : '0;
     out_word.kind  = out_kind;
     out_word.bytes = out_bytes;
-    case (out_kind)
-      XK_HDR0: out_word.data = '0;
-      XK_HDR1: out_word.data = 64'(out_hdr1);
-      default: out_word.data = tx_q;
-    endcase
+    out_word.data  = tx_q | (out_kind == XK_HDR1 ? 64'(out_hdr1) : '0);
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
