@@ -51,7 +51,7 @@ The source follows the ingress buffer's store-and-forward interface (``doc/spec.
 - On ``start_valid[HOST]`` the reader sends ``XK_HDR0`` (data 0), ``XK_HDR1`` (ingress 8, class, length, ``sched`` 0), the data words and ``XK_LAST``, each only while ``lane_ready_out`` of its lane is high, and pulses ``sf_done[HOST]`` with the last word. Its mask names the one egress lane.
 - The head valid falls in the cycle after the start, and the next head is shown only after the frame's egress timestamp has come back or its wait has timed out (below).
 
-Every input from the fabric is registered as it enters, and every output leaves from a register. The lane-ready loop through this source is one input register, one block RAM read and one output register, shorter than the loop through an ingress buffer, so it stays within the 12 cycles of the specification.
+Every input from the fabric is registered as it enters, and every output leaves from a register. The lane-ready loop through this source is one input register, one block RAM read and one output register, shorter than the loop through an ingress buffer, so it stays within the 12 cycles of the specification. The transmit RAM's output register is cleared behind the two header phases, so the header words need only the ingress and class bits of ``XK_HDR1`` ORed onto it.
 
 The host's frames are store-and-forward frames for the fabric. The egress arbiter admits one only when its class gate is open and the frame passes the guard band, so it never delays a scheduled frame or overruns a gate close. Within its class it takes its turn with the ingress ports in the arbiter's round robin, so it can neither starve the ports nor be starved by them.
 
@@ -122,31 +122,31 @@ Limits
 Results
 -------
 
-Out of context on LFE5U-85F, CABGA554, grade 8 (``make <build>/ooc/host_frames/done``, ``clk_core`` at 104.2 MHz and ``clk_tx`` at 166.7 MHz). Logic cells are LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4. Before is e0dde41, after is f29dd79:
+Out of context on LFE5U-85F, CABGA554, grade 8 (``make <build>/ooc/host_frames/done``, ``clk_core`` at 104.2 MHz and ``clk_tx`` at 166.7 MHz). Logic cells are LUT4 + 2 x CCU2C + 4 per carry chain + 6 x DPR16X4. Before is e0dde41, after is f2cc07f:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - e0dde41
-     - f29dd79
+     - f2cc07f
    * - LUT4, CCU2C, chains, DPR16X4
      - 1,297, 178, 17, 20
-     - 1,188, 66, 10, 28
+     - 1,107, 66, 10, 28
    * - Logic cells
      - 1,841
-     - 1,528
+     - 1,447
    * - Flip-flops, DP16KD
      - 1,127, 4
      - 872, 4
    * - ``clk_core``, seeds 1 and 2
      - 148.35, 135.37 MHz
-     - 116.58, 125.34 MHz
+     - 125.30, 122.76 MHz
    * - ``clk_tx``, seeds 1 and 2
      - 376.08, 383.88 MHz
-     - 353.23, 377.50 MHz
+     - 342.11, 338.29 MHz
 
-The counters in flip-flops took 128 CCU2C and a 32-bit, eight-way read multiplexer, and the bank replaces both with 8 DPR16X4 and one adder. On both seeds the worst ``clk_core`` path now runs from the register index through the bank's read address and adder into its RAM, 8.0 to 8.6 ns against the 9.6 ns period.
+The counters in flip-flops took 128 CCU2C and a 32-bit, eight-way read multiplexer, and the bank replaces both with 8 DPR16X4 and one adder. On both seeds the worst ``clk_core`` path now runs from the register index through the bank's read address and adder into its RAM, 8.0 and 8.2 ns against the 9.6 ns period.
 
 The unit testbench (``tests/unit/host_frames``, Verilator) passes 9 of 9 cases:
 
@@ -162,6 +162,6 @@ Three one-off mutations of ``host_frames.sv`` were run against it. The stamp tak
 
 A lockstep bench that is not in the repository ran the unit beside the RTL of 94baccb on three seeds of more than 200,000 cycles and found no difference in any output. It drove host lane frames with ``err`` ends, register reads and pops of every kind, sends with wrong word counts, fabric starts, picks and ready dropouts, SFD pulses or none, and resets of both domains, and kept the bus rule of one request at a time. It failed on each of three planted faults: two counter events swapped, the lost record's zero left out, and ``HF_RX_TS`` read without a loaded head.
 
-In the whole switch at f29dd79 the short top-level list passed 25 of 25. Full length, ``ptp_host`` sent 160 host frames, whose egress stamps all lay -2.000 ns from the SFD at the pins, and read 40 trapped frames with their ingress stamps.
+In the whole switch at f2cc07f the short top-level list passed 25 of 25. Full length, ``ptp_host`` sent 160 host frames, whose egress stamps all lay -2.000 ns from the SFD at the pins, and read 40 trapped frames with their ingress stamps.
 
 The two-step Sync and Pdelay scenario ``ptp_host`` of the top-level testbench was run short, seed 1, on this RTL (791e1eb) merged with the testbench that carries it. Every timestamp check passed: 14 host frames were sent and their 14 egress stamps compared with the SFD at the pins (a constant -2.000 ns, all within the scenario's bound), 4 trapped Pdelay_Req frames were read with their ingress stamps (-5.000 to 0.000 ns), and the partners' link delay came out within -1.5 to 1.0 ns. The fabric counters of egress 8 (the host lane) are mapped at 0x018400 to 0x018402 (``doc/interface.rst``, Port block), and the scenario passes whole, with the store-and-forward start counter of the host lane (0x018401) at the 4 trapped frames.

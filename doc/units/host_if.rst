@@ -364,6 +364,8 @@ Out-of-context timing on LFE5U-85F, CABGA554, grade 8, ``synth_ecp5 -nowidelut``
 
 The unit uses 1,276 LUT4s, 741 flip-flops and 14 distributed RAM slices (the write FIFO), and no block RAM. The ``qspi_sck`` limit is the write address and FIFO path. The falling-edge output registers are fed directly from the rising-edge shift register, so their half-period paths are not the limit.
 
+The register tree behind the master was placed and routed alone on seeds 1 and 2 at 104.2 MHz (``make <build>/ooc/register_tree/done``). With the active flags of its three single-slave groups applied at the root (582ec82) it takes 1,116 logic cells and 1,027 flip-flops and reaches 273.52 and 291.72 MHz, against 1,183 cells, 1,024 flip-flops and 275.03 and 285.14 MHz at e0dde41.
+
 The smoke testbench runs the unit with a QSPI host model at 50 MHz, a register bus slave with 3-cycle, 48-cycle, swept (1 to 24 cycles) and missing acknowledges, and MDIO PHY models. It passes all 49 checks in Icarus Verilog (four-state) and in Verilator. The cases are:
 
 - the first transaction after power-up at 50 MHz, as a read of ``ID``, a status command, a single write and a burst write
