@@ -147,7 +147,7 @@ RTL pipeline
 
 ``frer_eliminate`` builds the pipeline above with two further requesters behind the ports: the host's access to an entry, then the reset sweep. Both enter the same arbiter and take the same bypass, so the timeout and the host see and change the entry exactly as a frame operation does. Because the two ports together issue at most about six operations in a row, the host waits a few cycles at most, and ``reg_ack`` comes within 16 cycles.
 
-The entry is 35 bits (``cb_entry_t`` in ``rtl/frer/frer_pkg.sv``): ``take_any``, a 2-bit age, ``recov`` and 16 history bits. The 64 entries fill one DP16KD. A vector of 64 flip-flops marks the entries written since the last core reset, and an entry that is not marked reads as ``take_any``, so a core reset resets every stream at once without clearing the RAM.
+The entry is 35 bits (``cb_entry_t`` in ``rtl/frer/frer_pkg.sv``): ``take_any``, a 2-bit age, ``recov`` and 16 history bits. The 64 entries fill one DP16KD. Marks in distributed RAM, 16 rows of four, record the entries written since the last core reset, and an entry that is not marked reads as ``take_any``, so a core reset resets every stream at once without clearing the RAM. A row's marks count only once the row has been written since the reset, which clears its 16 row flags, and the first write to a row after the reset replaces the row's stale marks with its own. The marks take two DPR16X4, one read by the arbiter's stream and one at the write address, in place of 64 flip-flops with 64 enables.
 
 Two changes from the plain form keep the decide stage inside one cycle. They change neither the sources of the table nor their priority:
 

@@ -155,7 +155,6 @@ module frer_eliminate
   // simulation model returns X for it, so a missing bypass shows.
   (* ram_style = "block", no_rw_check *) logic [EW-1:0] mem [CB_STREAMS];
 
-  logic [CB_STREAMS-1:0] written;               // entry written since reset, else it reads as FRESH
   logic                  wr_valid;
   logic [SW-1:0]         wr_stream;
   cb_entry_t             wr_data;
@@ -166,9 +165,28 @@ module frer_eliminate
     ram_q <= mem[is_stream];
   end
 
+  // WRITTEN MARKS
+  // An entry reads as FRESH until it is written after a core reset. The marks
+  // sit in distributed RAM as rows of four, and a row counts only once it has
+  // been written since the reset, which clears the row flags. The first write
+  // to a row after the reset replaces its stale marks with its own.
+  localparam int ROWS = CB_STREAMS / 4;
+
+  logic [3:0]      marks [ROWS];
+  logic [ROWS-1:0] row_written;
+  logic [3:0]      row_marks;
+  logic [SW-3:0]   wr_row, is_row;
+
+  assign wr_row    = wr_stream[SW-1:2];
+  assign is_row    = is_stream[SW-1:2];
+  assign row_marks = (row_written[wr_row] ? marks[wr_row] : 4'd0) | (4'd1 << wr_stream[1:0]);
+
+  always_ff @(posedge clk_core)
+    if (wr_valid) marks[wr_row] <= row_marks;
+
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)      written <= '0;
-    else if (wr_valid) written[wr_stream] <= 1'b1;
+    if (rst_core)      row_written <= '0;
+    else if (wr_valid) row_written[wr_row] <= 1'b1;
 
   // READ STAGE
   logic          rd_valid, rd_port, rd_good, rd_fresh, rd_collide;
@@ -193,7 +211,7 @@ module frer_eliminate
       rd_stream  <= is_stream;
       rd_seq     <= is_seq;
       rd_good    <= is_good;
-      rd_fresh   <= !written[is_stream];
+      rd_fresh   <= !(row_written[is_row] && marks[is_row][is_stream[1:0]]);
       rd_collide <= wr_valid && wr_stream == is_stream;
     end
 
