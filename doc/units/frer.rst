@@ -304,28 +304,28 @@ The numbering pipeline of ``frer_replicate`` was rebuilt because the unit missed
 
 The worst path of every seed now starts at the RAM output, whose 4.26 ns clock-to-out is most of it, and runs through the bypass choice into the write-stage register or ``reg_rdata`` (6.93 to 7.02 ns). The outputs are unchanged cycle for cycle. A lockstep bench that is not in the repository ran the unit beside the RTL of 243a913 for 300,000 cycles on each of three seeds, with every port classifying at random at least 12 cycles apart, host reads and writes of the same counters, and core resets between bursts. It found no difference in ``seq_valid``, ``seq``, ``reg_ack`` or ``reg_rdata``. Copies without the ``wr`` or ``old1`` bypass stopped on the shadow check, and a copy without the turn mask differed in ``seq_valid``.
 
-With the registered positions on one subtractor each, ``frer_eliminate`` was placed and routed alone again, before at e0dde41 and after at 9e7aa75, on seeds 1 and 2 with the options of ``make synth-ooc``. The figures include its ``counter_bank``, and logic cells count 4 per carry chain:
+With the registered positions on one subtractor each and the written marks in distributed RAM, ``frer_eliminate`` was placed and routed alone again, before at e0dde41 and after at 30d1b66, on seeds 1 and 2 with the options of ``make synth-ooc``. The figures include its ``counter_bank``, and logic cells count 4 per carry chain:
 
 .. list-table::
    :header-rows: 1
 
    * - ``frer_eliminate``
      - Before (e0dde41)
-     - After (9e7aa75)
+     - After (30d1b66)
    * - LUT4, CCU2C, chains, DPR16X4
      - 1,146, 104, 12, 8
-     - 1,156, 80, 9, 8
+     - 1,095, 80, 9, 10
    * - Logic cells, flip-flops, DP16KD
      - 1,450, 687, 1
-     - 1,400, 684, 1
+     - 1,351, 636, 1
    * - ``clk_core``, seeds 1 and 2
      - 118.08, 116.73 MHz
-     - 112.66, 111.53 MHz
+     - 112.87, 113.57 MHz
    * - ``tests/unit/frer_eliminate/run.sh``
      - 34 of 34
      - 34 of 34
 
-The worst path on both seeds runs from the read-stage stream through the recovery decision into the event register. A lockstep bench that is not in the repository ran the unit beside the RTL of 94baccb on three seeds of more than 200,000 cycles, with the same numbers offered on both ports with losses, gaps, old numbers and skew, host reads and resets of entries, history and interval writes, and core resets. It found no difference in any output. A copy in which the behind test read 11 top bits instead of 12 differed in 31,065 cycles of seed 1.
+The worst path on both seeds runs from the read-stage stream through the recovery decision into the event register. A lockstep bench that is not in the repository ran the unit beside the RTL of 94baccb on three seeds of more than 200,000 cycles, with the same numbers offered on both ports with losses, gaps, old numbers and skew, host reads and resets of entries, history and interval writes, and core resets. It found no difference in any output. A copy in which the behind test read 11 top bits instead of 12 differed in 31,065 cycles of seed 1, and a copy that kept a row's stale marks across the reset stopped on the stale-entry check.
 
 Ports of frer_eliminate
 -----------------------

@@ -162,6 +162,6 @@ Three one-off mutations of ``host_frames.sv`` were run against it. The stamp tak
 
 A lockstep bench that is not in the repository ran the unit beside the RTL of 94baccb on three seeds of more than 200,000 cycles and found no difference in any output. It drove host lane frames with ``err`` ends, register reads and pops of every kind, sends with wrong word counts, fabric starts, picks and ready dropouts, SFD pulses or none, and resets of both domains, and kept the bus rule of one request at a time. It failed on each of three planted faults: two counter events swapped, the lost record's zero left out, and ``HF_RX_TS`` read without a loaded head.
 
-In the whole switch at f2cc07f the short top-level list passed 25 of 25. Full length, ``ptp_host`` sent 160 host frames, whose egress stamps all lay -2.000 ns from the SFD at the pins, and read 40 trapped frames with their ingress stamps.
+In the whole switch at f2cc07f and at 30d1b66 the short top-level list passed 25 of 25. Full length, ``ptp_host`` sent 160 host frames, whose egress stamps all lay -2.000 ns from the SFD at the pins, and read 40 trapped frames with their ingress stamps.
 
 The two-step Sync and Pdelay scenario ``ptp_host`` of the top-level testbench was run short, seed 1, on this RTL (791e1eb) merged with the testbench that carries it. Every timestamp check passed: 14 host frames were sent and their 14 egress stamps compared with the SFD at the pins (a constant -2.000 ns, all within the scenario's bound), 4 trapped Pdelay_Req frames were read with their ingress stamps (-5.000 to 0.000 ns), and the partners' link delay came out within -1.5 to 1.0 ns. The fabric counters of egress 8 (the host lane) are mapped at 0x018400 to 0x018402 (``doc/interface.rst``, Port block), and the scenario passes whole, with the store-and-forward start counter of the host lane (0x018401) at the 4 trapped frames.
