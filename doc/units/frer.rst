@@ -147,12 +147,14 @@ RTL pipeline
 
 ``frer_eliminate`` builds the pipeline above with two further requesters behind the ports: the host's access to an entry, then the reset sweep. Both enter the same arbiter and take the same bypass, so the timeout and the host see and change the entry exactly as a frame operation does. Because the two ports together issue at most about six operations in a row, the host waits a few cycles at most, and ``reg_ack`` comes within 16 cycles.
 
-The entry is 35 bits (``cb_entry_t`` in ``rtl/frer/frer_pkg.sv``): ``take_any``, a 2-bit age, ``recov`` and 16 history bits. The 64 entries fill one DP16KD. A vector of 64 flip-flops marks the entries written since the last core reset, and an entry that is not marked reads as ``take_any``, so a core reset resets every stream at once without clearing the RAM.
+The entry is 35 bits (``cb_entry_t`` in ``rtl/frer/frer_pkg.sv``): ``take_any``, a 2-bit age, ``recov`` and 16 history bits. The 64 entries fill one DP16KD. Marks in distributed RAM, 16 rows of four, record the entries written since the last core reset, and an entry that is not marked reads as ``take_any``, so a core reset resets every stream at once without clearing the RAM. A row's marks count only once the row has been written since the reset, which clears its 16 row flags, and the first write to a row after the reset replaces the row's stale marks with its own. The marks take two DPR16X4, one read by the arbiter's stream and one at the write address, in place of 64 flip-flops with 64 enables.
 
 Two changes from the plain form keep the decide stage inside one cycle. They change neither the sources of the table nor their priority:
 
 - The bypass from ``old1`` and ``old2`` is selected in the read stage, from ``wr`` and ``old1``, which hold the same entries one cycle earlier. The chosen word is registered beside the RAM word, so the decide stage picks one of three: ``wr``, the RAM word, or the early word.
 - The position of the number against ``recov`` (ahead or behind by less than the history length, and by how much) is worked out in the read stage for the early word and for ``wr``, once with ``recov`` moved to the previous operation's number and once with it left as it was. The decide stage computes it only for the RAM word, which is registered. No subtractor is left in the loop from ``wr`` through the decision back to ``wr``.
+
+Each of the three registered positions comes from one subtractor. The number is ahead by d = number - recov when the top 12 bits of d are zero and its low nibble is not. It is behind when d is zero, or when the top 12 bits of d are all ones and its low nibble is not zero, by the negated low nibble. The position of the RAM word in the decide stage keeps two subtractors, because the negation would add a level to that path.
 
 With the bypass multiplexer ahead of the subtractors, the unit reached 98.9 to 104.9 MHz out of context over four seeds. The figures of the present form are under Results.
 
@@ -301,6 +303,29 @@ The numbering pipeline of ``frer_replicate`` was rebuilt because the unit missed
      - 10 of 10
 
 The worst path of every seed now starts at the RAM output, whose 4.26 ns clock-to-out is most of it, and runs through the bypass choice into the write-stage register or ``reg_rdata`` (6.93 to 7.02 ns). The outputs are unchanged cycle for cycle. A lockstep bench that is not in the repository ran the unit beside the RTL of 243a913 for 300,000 cycles on each of three seeds, with every port classifying at random at least 12 cycles apart, host reads and writes of the same counters, and core resets between bursts. It found no difference in ``seq_valid``, ``seq``, ``reg_ack`` or ``reg_rdata``. Copies without the ``wr`` or ``old1`` bypass stopped on the shadow check, and a copy without the turn mask differed in ``seq_valid``.
+
+With the registered positions on one subtractor each and the written marks in distributed RAM, ``frer_eliminate`` was placed and routed alone again, before at e0dde41 and after at 30d1b66, on seeds 1 and 2 with the options of ``make synth-ooc``. The figures include its ``counter_bank``, and logic cells count 4 per carry chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frer_eliminate``
+     - Before (e0dde41)
+     - After (30d1b66)
+   * - LUT4, CCU2C, chains, DPR16X4
+     - 1,146, 104, 12, 8
+     - 1,095, 80, 9, 10
+   * - Logic cells, flip-flops, DP16KD
+     - 1,450, 687, 1
+     - 1,351, 636, 1
+   * - ``clk_core``, seeds 1 and 2
+     - 118.08, 116.73 MHz
+     - 112.87, 113.57 MHz
+   * - ``tests/unit/frer_eliminate/run.sh``
+     - 34 of 34
+     - 34 of 34
+
+The worst path on both seeds runs from the read-stage stream through the recovery decision into the event register. A lockstep bench that is not in the repository ran the unit beside the RTL of 94baccb on three seeds of more than 200,000 cycles, with the same numbers offered on both ports with losses, gaps, old numbers and skew, host reads and resets of entries, history and interval writes, and core resets. It found no difference in any output. A copy in which the behind test read 11 top bits instead of 12 differed in 31,065 cycles of seed 1, and a copy that kept a row's stale marks across the reset stopped on the stale-entry check.
 
 Ports of frer_eliminate
 -----------------------

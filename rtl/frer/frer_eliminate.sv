@@ -155,7 +155,6 @@ module frer_eliminate
   // simulation model returns X for it, so a missing bypass shows.
   (* ram_style = "block", no_rw_check *) logic [EW-1:0] mem [CB_STREAMS];
 
-  logic [CB_STREAMS-1:0] written;               // entry written since reset, else it reads as FRESH
   logic                  wr_valid;
   logic [SW-1:0]         wr_stream;
   cb_entry_t             wr_data;
@@ -166,9 +165,28 @@ module frer_eliminate
     ram_q <= mem[is_stream];
   end
 
+  // WRITTEN MARKS
+  // An entry reads as FRESH until it is written after a core reset. The marks
+  // sit in distributed RAM as rows of four, and a row counts only once it has
+  // been written since the reset, which clears the row flags. The first write
+  // to a row after the reset replaces its stale marks with its own.
+  localparam int ROWS = CB_STREAMS / 4;
+
+  logic [3:0]      marks [ROWS];
+  logic [ROWS-1:0] row_written;
+  logic [3:0]      row_marks;
+  logic [SW-3:0]   wr_row, is_row;
+
+  assign wr_row    = wr_stream[SW-1:2];
+  assign is_row    = is_stream[SW-1:2];
+  assign row_marks = (row_written[wr_row] ? marks[wr_row] : 4'd0) | (4'd1 << wr_stream[1:0]);
+
+  always_ff @(posedge clk_core)
+    if (wr_valid) marks[wr_row] <= row_marks;
+
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)      written <= '0;
-    else if (wr_valid) written[wr_stream] <= 1'b1;
+    if (rst_core)      row_written <= '0;
+    else if (wr_valid) row_written[wr_row] <= 1'b1;
 
   // READ STAGE
   logic          rd_valid, rd_port, rd_good, rd_fresh, rd_collide;
@@ -193,7 +211,7 @@ module frer_eliminate
       rd_stream  <= is_stream;
       rd_seq     <= is_seq;
       rd_good    <= is_good;
-      rd_fresh   <= !written[is_stream];
+      rd_fresh   <= !(row_written[is_row] && marks[is_row][is_stream[1:0]]);
       rd_collide <= wr_valid && wr_stream == is_stream;
     end
 
@@ -305,6 +323,20 @@ module frer_eliminate
     locate.behind    = down[15:4] == '0 && mask[down[3:0]];
   endfunction
 
+  // The registered positions take the same result from one subtractor. A number
+  // up to 15 behind recov gives up from 0xFFF1 to 0xFFFF, or zero when equal.
+  // The decide stage keeps locate, where the negation would add a level to its path.
+  function automatic position_t locate_once(logic [15:0] number, logic [15:0] recov, logic [15:0] mask);
+    logic [15:0] up;
+    logic [3:0]  back;
+    up   = number - recov;
+    back = 4'(-up[3:0]);
+    locate_once.ahead_by  = up[3:0];
+    locate_once.behind_by = back;
+    locate_once.ahead     = up[15:4] == '0 && up[3:0] != '0 && mask[up[3:0]];
+    locate_once.behind    = (up == '0 || (&up[15:4] && up[3:0] != '0)) && mask[back];
+  endfunction
+
   position_t pos_early, pos_same, pos_moved, pos;
   logic      moved_q;
 
@@ -315,9 +347,9 @@ module frer_eliminate
       pos_moved <= '0;
       moved_q   <= 1'b0;
     end else begin
-      pos_early <= locate(rd_seq, rd_early.recov, hist_mask);
-      pos_same  <= locate(rd_seq, entry.recov, hist_mask);
-      pos_moved <= locate(rd_seq, dec_seq, hist_mask);
+      pos_early <= locate_once(rd_seq, rd_early.recov, hist_mask);
+      pos_same  <= locate_once(rd_seq, entry.recov, hist_mask);
+      pos_moved <= locate_once(rd_seq, dec_seq, hist_mask);
       moved_q   <= recov_moved;
     end
 

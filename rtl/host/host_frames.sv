@@ -114,7 +114,7 @@ module host_frames
   logic [3:0]  rx_ingress;
   logic [31:0] rx_ts;
   logic        desc_pending;
-  logic [63:0] desc_word;
+  logic [63:0] desc_word;                    // taken from the frame's own registers, which hold until the next HDR1
   logic        rx_keep, rx_drop_full, rx_drop_err;
   logic        rx_pop;
 
@@ -126,6 +126,7 @@ module host_frames
   assign rx_has_room   = ptr_t'(rx_wptr - rx_rptr) < ptr_t'(512);
   assign rx_slot_room  = ptr_t'(rx_commit_now - rx_rptr) < ptr_t'(512);
   assign rx_len_end   = rx_len + ((rx_word.bytes == 3'd0) ? 11'd8 : 11'(rx_word.bytes));
+  assign desc_word    = {rx_ts, 16'd0, rx_ingress, 1'b0, rx_len};
 
   logic rx_data_word, rx_last_word;
 
@@ -154,7 +155,6 @@ module host_frames
       rx_ingress   <= '0;
       rx_ts        <= '0;
       desc_pending <= 1'b0;
-      desc_word    <= '0;
     end else begin
       desc_pending <= 1'b0;
       if (desc_pending) rx_commit <= rx_wptr;
@@ -175,23 +175,23 @@ module host_frames
         if (rx_last_word) begin
           rx_open      <= 1'b0;
           desc_pending <= rx_keep;
-          desc_word    <= {rx_ts, 16'd0, rx_ingress, 1'b0, rx_len_end};
         end
       end
     end
 
   // RECEIVE HEAD
-  // The head descriptor is read into registers whenever a frame is committed
-  // and none is loaded. Host reads of the data window take the read port first.
+  // The head descriptor is read whenever a frame is committed and none is
+  // loaded. Host reads of the data window take the read port first.
+  // Between window reads the read port rests on the head's slot, so the status
+  // registers read the descriptor from rx_q. A window read moves rx_q away only
+  // until its acknowledge, before which the host makes no other request. The
+  // length is kept in flip-flops, because the pop adder would start at the slow
+  // clock-to-out of the block RAM.
   logic [8:0]  rx_frames;
   logic        head_loaded, load_1, load_2, data_read;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] head_desc;                    // the reserved descriptor bits are never read
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] head_len;
   ptr_t        rx_next;
 
-  assign head_len  = head_desc[10:0];
   assign rx_next   = rx_rptr + ptr_t'(1) + ptr_t'((head_len + 11'd7) >> 3);
   assign rx_pop    = rx_pop_write && head_loaded;
   assign data_read = reg_read && rx_window;
@@ -207,7 +207,7 @@ module host_frames
       head_loaded <= 1'b0;
       load_1      <= 1'b0;
       load_2      <= 1'b0;
-      head_desc   <= '0;
+      head_len    <= '0;
     end else begin
       rx_frames <= rx_frames + 9'(desc_pending) - 9'(rx_pop);
       load_1    <= !head_loaded && !data_read && !rx_pop && (rx_frames != '0 || desc_pending);
@@ -215,10 +215,9 @@ module host_frames
       if (rx_pop) begin
         rx_rptr     <= rx_next;
         head_loaded <= 1'b0;
-        head_desc   <= '0;
       end else if (load_2 && !head_loaded) begin
         head_loaded <= 1'b1;
-        head_desc   <= rx_q;
+        head_len    <= rx_q[10:0];
       end
     end
 
@@ -234,11 +233,6 @@ module host_frames
   logic [63:0] tx_wdata;
   logic [63:0] tx_q;
   ptr_t        tx_read;
-
-  always_ff @(posedge clk_core) begin
-    if (tx_we) tx_mem[tx_waddr] <= tx_wdata;
-    tx_q <= tx_mem[tx_read[8:0]];
-  end
 
   // TRANSMIT WRITER
   typedef struct packed {
@@ -441,7 +435,15 @@ module host_frames
 
   // SOURCE WORDS
   // The data word is read in the cycle of its issue and leaves from the
-  // output register in the next.
+  // output register in the next. The RAM's output register is cleared behind
+  // a header phase, whose word leaves with zero data, so 61 of the 64 data bits
+  // need no choice.
+  always_ff @(posedge clk_core) begin
+    if (tx_we) tx_mem[tx_waddr] <= tx_wdata;
+    if (phase != 2'd2) tx_q <= '0;
+    else               tx_q <= tx_mem[tx_read[8:0]];
+  end
+
   logic       out_valid, out_last;
   logic [1:0] out_kind;
   logic [2:0] out_bytes;
@@ -474,11 +476,7 @@ module host_frames
     out_word.mask  = out_valid ? 9'd1 << current.port : '0;
     out_word.kind  = out_kind;
     out_word.bytes = out_bytes;
-    case (out_kind)
-      XK_HDR0: out_word.data = '0;
-      XK_HDR1: out_word.data = 64'(out_hdr1);
-      default: out_word.data = tx_q;
-    endcase
+    out_word.data  = tx_q | (out_kind == XK_HDR1 ? 64'(out_hdr1) : '0);
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
@@ -569,6 +567,7 @@ module host_frames
     logic [31:0] ns;
   } stamp_rec_t;
 
+  // A lost record keeps whatever stamp_ns holds, and its time reads as zero.
   stamp_rec_t  ts_mem [16];
   stamp_rec_t  ts_head, ts_new;
   logic [3:0]  ts_rd, ts_wr;
@@ -576,7 +575,7 @@ module host_frames
   logic        ts_push, ts_full_drop, ts_pop;
 
   assign ts_new       = '{seq: current.seq, port: stamp_arrive ? {1'b0, stamp_port} : {1'b0, current.port},
-                          lost: !stamp_arrive, ns: stamp_arrive ? stamp_ns : '0};
+                          lost: !stamp_arrive, ns: stamp_ns};
   assign ts_push      = (stamp_arrive || stamp_expired) && ts_count != 5'd16;
   assign ts_full_drop = (stamp_arrive || stamp_expired) && ts_count == 5'd16;
   assign ts_pop       = ts_pop_write && ts_count != '0;
@@ -598,17 +597,10 @@ module host_frames
 
   // ========================================================================
   // COUNTERS
-  logic [7:0]       count_inc;
-  logic [7:0][31:0] counts;
+  logic [7:0] count_inc;
 
   assign count_inc = {tx_word_dropped, ts_full_drop, stamp_expired, send_refused,
                       sf_done, rx_drop_err, rx_drop_full, desc_pending};
-
-  always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core) counts <= '0;
-    else
-      for (int i = 0; i < 8; i++)
-        if (count_inc[i]) counts[i] <= counts[i] + 32'd1;
 
   // INTERRUPTS
   always_ff @(posedge clk_core or posedge rst_core)
@@ -629,7 +621,29 @@ module host_frames
   logic        read_1, read_2, window_1, window_2, half_1, half_2;
   logic [4:0]  index_1;
   logic [31:0] small_2;
+  logic        count_2;
   logic        write_ack;
+
+  // COUNTER BANK
+  // A counter is read in the cycle after the request, where the register mux
+  // would have taken it. The bank needs its reads two cycles apart, and host
+  // requests are at least four apart.
+  logic        count_read;
+  logic [31:0] count_value;
+
+  assign count_read = read_1 && index_1[4:3] == 2'b10;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  counter_bank #(.COUNT(8), .READ_NOW(1'b1)) u_counters (
+    .clk      (clk_core),
+    .rst      (rst_core),
+    .event_in (count_inc),
+    .rd_req   (count_read),
+    .rd_index (index_1[2:0]),
+    .rd_ack   (),
+    .rd_value (count_value)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -643,7 +657,7 @@ module host_frames
       read_2    <= read_1;
       write_ack <= reg_write;
       reg_ack   <= read_2 || write_ack;
-      if (read_2) reg_rdata <= window_2 ? (half_2 ? rx_q[63:32] : rx_q[31:0]) : small_2;
+      if (read_2) reg_rdata <= window_2 ? (half_2 ? rx_q[63:32] : rx_q[31:0]) : count_2 ? count_value : small_2;
       else        reg_rdata <= '0;
     end
 
@@ -653,18 +667,17 @@ module host_frames
     index_1  <= reg_small ? reg_addr[4:0] : 5'h1F;
     window_2 <= window_1;
     half_2   <= half_1;
+    count_2  <= index_1[4:3] == 2'b10;
     case (index_1)
       5'h00:   small_2 <= {6'd0, 10'(ptr_t'(512) - ptr_t'(rx_commit - rx_rptr)),
                            rx_frames[8] ? 8'hFF : rx_frames[7:0], 7'd0, head_loaded};
-      5'h01:   small_2 <= {16'd0, head_desc[15:12], 1'b0, head_desc[10:0]};
-      5'h02:   small_2 <= head_desc[63:32];
+      5'h01:   small_2 <= head_loaded ? {16'd0, rx_q[15:12], 1'b0, head_len} : '0;
+      5'h02:   small_2 <= head_loaded ? rx_q[63:32] : '0;
       5'h08:   small_2 <= {6'd0, 10'(ptr_t'(512) - ptr_t'(tx_wptr - tx_free)), tx_seq, queue_count, 3'd0,
                            in_flight || queue_count != '0};
       5'h0A:   small_2 <= {19'd0, ts_count, 7'd0, ts_count != '0};
       5'h0B:   small_2 <= ts_count == '0 ? '0 : {15'd0, ts_head.lost, 4'd0, ts_head.port, ts_head.seq};
-      5'h0C:   small_2 <= ts_count == '0 ? '0 : ts_head.ns;
-      5'h10, 5'h11, 5'h12, 5'h13, 5'h14, 5'h15, 5'h16, 5'h17:
-               small_2 <= counts[index_1[2:0]];
+      5'h0C:   small_2 <= ts_count == '0 || ts_head.lost ? '0 : ts_head.ns;
       default: small_2 <= '0;
     endcase
   end
