@@ -90,7 +90,7 @@ Settings
    hold report, place and route, ``--hold``
    synthesis options, synthesis, ``-nowidelut``
    adders in LUTs, synthesis, ``10``
-   adders kept on carry, synthesis, ``rtl/time/*``
+   adders kept on carry, synthesis, ``rtl/time/* rtl/mac/bram_fifo.sv*``
    lint options, lint, ``--lint-only -Wall``
 
 The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 4) sets how many seeds are placed and routed side by side. Each run takes one core, and a placement run of the whole switch holds about 1.3 GB.
@@ -167,7 +167,7 @@ Yosys names a LUT after the net it drives, and at a unit boundary that net can c
 Device fit
 ----------
 
-After packing, the logic of the switch is counted in the logic cells of the ECP5 (``TRELLIS_COMB``, two per slice, 83,640 on the device). A LUT4 takes one cell and a CCU2C two, and nextpnr adds two CCU2C to every carry chain for its carry-in and carry-out. A ``TRELLIS_DPR16X4`` takes four cells in RAM mode and blocks the two cells of the slice that holds its write port. Synthesis therefore takes adders and compares of up to 10 bits to gates, since a chain of two to five CCU2C costs 8 to 14 cells before any logic around it. On the netlist of 243a913 that cut the logic cells from 85,100 to 82,283 (``runs/2026-12-24-device-fit.md``). The adders of ``rtl/time/`` stay on the carry logic (setting adders kept on carry). The cycle timer and the gate engines have their worst ``clk_tx`` paths through such adders, and as LUT trees they cost the time base 166.7 MHz on two of four seeds out of context (``runs/2026-12-25-time-base-carry.md``). ``make pack-check`` fails when any kind of cell outnumbers its sites, and a design that passes can still be too full to place.
+After packing, the logic of the switch is counted in the logic cells of the ECP5 (``TRELLIS_COMB``, two per slice, 83,640 on the device). A LUT4 takes one cell and a CCU2C two, and nextpnr adds two CCU2C to every carry chain for its carry-in and carry-out. A ``TRELLIS_DPR16X4`` takes four cells in RAM mode and blocks the two cells of the slice that holds its write port. Synthesis therefore takes adders and compares of up to 10 bits to gates, since a chain of two to five CCU2C costs 8 to 14 cells before any logic around it. On the netlist of 243a913 that cut the logic cells from 85,100 to 82,283 (``runs/2026-12-24-device-fit.md``). The adders of ``rtl/time/`` and of the transmit FIFO (``rtl/mac/bram_fifo.sv``) stay on the carry logic (setting adders kept on carry). The cycle timer, the gate engines and the FIFO's pointer difference have their worst ``clk_tx`` paths through such adders, and as LUT trees they cost the time base 166.7 MHz on two of four seeds out of context (``runs/2026-12-25-time-base-carry.md``) and the transmit port three of four (``runs/2026-12-25-area-tx-lane.md``). ``make pack-check`` fails when any kind of cell outnumbers its sites, and a design that passes can still be too full to place.
 
 Timing
 ------

@@ -22,9 +22,9 @@ yosys opt_clean
 # assertion in ABC (Abc_LitIsCompl), so the mapping runs with the same script less &mfs.
 # Adders and compares of up to 10 bits go to LUTs. nextpnr adds two CCU2C cells to every
 # carry chain for its carry-in and carry-out, so a short chain costs more than its logic.
-# The time base and gate engine keep theirs on the carry logic, because their clk_tx
-# paths run through them and the LUT trees cost them routing.
-yosys techmap -map +/techmap.v {t:$alu} {r:Y_WIDTH<=10} %i {a:src=rtl/time/*} %d
+# The time base, the gate engines and the transmit FIFO keep theirs on the carry logic,
+# because their clk_tx paths run through them and the LUT trees cost them routing.
+yosys techmap -map +/techmap.v {t:$alu} {r:Y_WIDTH<=10} %i {a:src=rtl/time/*} %d {a:src=rtl/mac/bram_fifo.sv*} %d
 yosys synth_ecp5 -top $top -nowidelut -run map_ffram:map_luts
 yosys techmap -map +/lattice/latches_map.v
 yosys abc9 -maxlut 4 -W 300 -script {+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v}

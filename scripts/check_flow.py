@@ -288,9 +288,9 @@ def main():
                     fault("%s: abc9 without -maxlut 4 under -nowidelut" % script)
         # Short adders and compares are mapped to gates before the LUT mapping.
         maps = re.findall(r"^\s*yosys\s+techmap\s+-map\s+\+/techmap\.v\s+\{t:\$alu\}\s+\{r:Y_WIDTH<=(\d+)\}\s+%i"
-                          r"(?:\s+\{a:src=(\S+)\}\s+%d)?\s*$", text, re.M)
+                          r"((?:\s+\{a:src=\S+\}\s+%d)*)\s*$", text, re.M)
         widths = [width for width, _ in maps]
-        kept = [source or "none" for _, source in maps]
+        kept = [" ".join(re.findall(r"\{a:src=(\S+)\}", terms)) or "none" for _, terms in maps]
         luts = re.search(r"^\s*yosys\s+synth_ecp5\s.*-run\s+map_ffram:map_luts", text, re.M)
         if widths != [want.get("adders in LUTs", "")]:
             fault("%s: adders in LUTs up to %s bits, the settings say %s" % (script, "/".join(widths) or "no", want.get("adders in LUTs")))
