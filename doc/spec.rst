@@ -593,7 +593,6 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
 
    input  logic        clk_core, rst_core,
    input  logic        arst,               // keeps the port registers over a core reset
-   input  logic        epoch_tick,         // rate-state epoch from age_epoch, one for all ports
    input  logic        lane_valid, input lane_t lane, input logic [3:0] lane_tag,
    input  rx_status_t  lane_status,
    input  logic        ts_valid, input ts_rec_t ts_rec, output logic ts_pop,

@@ -194,11 +194,6 @@ module switch_core
   assign cb_unused = ^{cb_lookup, cb_end, cb_good, cb_stream, cb_seq};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // RATE-STATE EPOCH
-  logic epoch_tick;
-
-  age_epoch u_epoch (.clk_core, .rst_core, .epoch_tick);
-
   // PORTS
   for (genvar p = 0; p < NPORTS; p++) begin : g_port
     localparam int RED = p == RED_PORT_A ? 0 : 1;
@@ -216,7 +211,7 @@ module switch_core
     );
 
     classifier #(.PORT(p)) u_cls (
-      .clk_core, .rst_core, .arst, .epoch_tick,
+      .clk_core, .rst_core, .arst,
       .lane_valid(lane_valid[p]), .lane(lane[p]), .lane_tag(lane_tag[p]), .lane_status(lane_status[p]),
       .ts_valid(ts_valid[p]), .ts_rec(ts_rec[p]), .ts_pop(ts_pop[p]),
       .ct_delay, .core_bank, .core_swap_pending,

@@ -1,7 +1,7 @@
 Classifier
 ==========
 
-The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``). Its stream table and the match bitmaps of its keys share two 512x32 block RAMs (``rtl/classify/stream_ram.sv``), and the key match is in ``rtl/classify/stream_keys.sv``. Bit 14 of the keys, the rate state ages and the counters are in distributed RAM. The epoch tick of the rate state comes from one ``age_epoch`` for all ports (``rtl/classify/age_epoch.sv``).
+The classifier sits between a port's receive FIFO and its ingress buffer in ``clk_core``. It passes the lane words on unchanged, two cycles later, and produces one ``cls_t`` per frame from the frame's header, its timestamp record and the port's stream table. There is one instance per port (``rtl/classify/classifier.sv``). Its stream table and the match bitmaps of its keys share two 512x32 block RAMs (``rtl/classify/stream_ram.sv``), and the key match is in ``rtl/classify/stream_keys.sv``. Bit 14 of the keys, the rate state ages and the counters are in distributed RAM.
 
 Design
 ------
@@ -205,7 +205,7 @@ The update registers (entry, old and new key, and a busy flag) are not reset, be
 Rate state
 ~~~~~~~~~~
 
-The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 - 1 core cycles (3.4 s), counted by a maximal-length LFSR in ``age_epoch``, a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. The eight classifiers take their epoch tick from one ``age_epoch`` in ``switch_core``, because its LFSR and its tick are the same in every port. The tick leaves a register, which is set when the LFSR is 0, the state before 1, so it comes in the second cycle after a core reset and then once a period. A write to the entry's key also clears the state.
+The rate state is kept per stream as the last accepted timestamp in row 3 and a two-bit age in a 64 x 2 distributed RAM. Every 2^28 - 1 core cycles (3.4 s), counted by a maximal-length LFSR, a sweep steps each age on, one entry a cycle, and a state two steps old counts as none. The sweep yields the RAM to the lookup's read and to the two writers (the policer's accept and a host key write), so an entry is aged at most a few hundred cycles after the epoch starts. That keeps ``ticks - last`` below 2^31 wherever it is compared, and because 3.4 s is far above the largest BAG (2^24 ticks, 134 ms), forgetting a state never passes a frame that the BAG would have dropped. A state accepted while the sweep runs may be stepped at once, and is then still kept for a whole epoch. After a core reset the sweep sets every age to none before the first lookup. A write to the entry's key also clears the state.
 
 Host access
 -----------
@@ -361,7 +361,7 @@ With the flow of e0dde41 (``make BUILD=<b> SEED=<s> <b>/ooc/classifier/done``, f
      - 1,221
      - 121.02, 127.05 MHz
 
-Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 (four in RAM mode and the write-port slice). Packed is the count of TRELLIS_COMB after packing, which adds the carry ends of each chain. The unit also has two DP16KD. The shared ``age_epoch`` takes 12 LUT4 and 29 flip-flops once for the switch. Single changes of about 10 cells or less are within the spread that ABC gives for one design. At e0dde41, taking each part out of the synthesis in turn frees 217 cells for the counters, 186 for the key store update (write codes, bitmap write data and the update's addresses), 92 for key bit 14 with its RAMs, 62 for the host read data, 33 for the timestamp write data and 16 for the epoch LFSR.
+Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 (four in RAM mode and the write-port slice). Packed is the count of TRELLIS_COMB after packing, which adds the carry ends of each chain. The unit also has two DP16KD. The epoch tick stays in each classifier, from its own LFSR. A single ``age_epoch`` for the switch saved about 17 LUT4 and 28 flip-flops a port (the row below), but its register would have reached the sweep of every port in one core cycle, a path across the die, so it was not kept. Single changes of about 10 cells or less are within the spread that ABC gives for one design. At e0dde41, taking each part out of the synthesis in turn frees 217 cells for the counters, 186 for the key store update (write codes, bitmap write data and the update's addresses), 92 for key bit 14 with its RAMs, 62 for the host read data, 33 for the timestamp write data and 16 for the epoch LFSR.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ Logic cells are LUT4 + 2 x CCU2C + 6 x DPR16X4 (four in RAM mode and the write-p
      - 986
      - 942
      - 1,256
-   * - epoch tick from the shared ``age_epoch``
+   * - epoch tick from a shared ``age_epoch`` (not kept)
      - 969
      - 914
      - 1,239

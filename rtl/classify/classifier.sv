@@ -2,12 +2,12 @@
 module classifier
   import tsn_pkg::*;
 #(
-  parameter int PORT = 0                   // ports 0 and 4 make 802.1CB lookups
+  parameter int PORT     = 0,              // ports 0 and 4 make 802.1CB lookups
+  parameter int AGE_LOG2 = 28              // rate-state epoch in core cycles (3.4 s)
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
   input  logic        arst,              // port registers survive a core reset
-  input  logic        epoch_tick,        // rate-state epoch, shared by the classifiers
 
   input  logic        lane_valid,
   input  lane_t       lane,
@@ -58,6 +58,38 @@ module classifier
   // CONSTANTS
   localparam int NSTREAMS = 64;
 
+  // Feedback taps of a maximal-length XNOR LFSR for each epoch width
+  function automatic logic [31:0] lfsr_taps(int width);
+    case (width)
+      8:  return 32'h0000_00B8;
+      9:  return 32'h0000_0110;
+      10: return 32'h0000_0240;
+      11: return 32'h0000_0500;
+      12: return 32'h0000_0829;
+      13: return 32'h0000_100D;
+      14: return 32'h0000_2015;
+      15: return 32'h0000_6000;
+      16: return 32'h0000_D008;
+      17: return 32'h0001_2000;
+      18: return 32'h0002_0400;
+      19: return 32'h0004_0023;
+      20: return 32'h0009_0000;
+      21: return 32'h0014_0000;
+      22: return 32'h0030_0000;
+      23: return 32'h0042_0000;
+      24: return 32'h00E1_0000;
+      25: return 32'h0120_0000;
+      26: return 32'h0200_0023;
+      27: return 32'h0400_0013;
+      28: return 32'h0900_0000;
+      29: return 32'h1400_0000;
+      30: return 32'h2000_0029;
+      31: return 32'h4800_0000;
+      default: return 32'h8020_0003;
+    endcase
+  endfunction
+
+  localparam logic [AGE_LOG2-1:0] EPOCH_TAPS = AGE_LOG2'(lfsr_taps(AGE_LOG2));
   localparam int REC_WAIT = 17;            // pairs records that reach the FIFO head up to 18 cycles after the sof word enters
 
   // Block RAM 0 holds four rows per entry at entry * 4 + row and the bitmaps of key bits 6:0.
@@ -348,6 +380,8 @@ module classifier
   logic [1:0]          age [NSTREAMS];     // 0 this epoch, 1 last epoch, 2 or 3 none
   logic [1:0]          age_now;
   logic [5:0]          age_addr;
+  logic [AGE_LOG2-1:0] epoch_count;       // maximal-length LFSR, period 2^AGE_LOG2 - 1
+  logic                epoch_tick;
   logic [6:0]          sweep_pos;          // entry being swept, 64 when idle
   logic                sweep_clear;        // the sweep after a reset
   logic                sweep_step;
@@ -357,6 +391,7 @@ module classifier
   logic                key_write;          // key row and bit 14 written, rate state cleared
   logic [5:0]          host_entry;
 
+  assign epoch_tick = epoch_count == AGE_LOG2'(1);
   assign age_addr   = (lk_step == 4'd7) ? idx_q : sweep_pos[5:0];
   assign age_now    = age[age_addr];
   assign sweep_step = !sweep_pos[6] && lk_step != 4'd7 && !key_write && !state_write;
@@ -368,9 +403,11 @@ module classifier
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
+      epoch_count <= '0;
       sweep_pos   <= '0;
       sweep_clear <= 1'b1;
     end else begin
+      epoch_count <= {epoch_count[AGE_LOG2-2:0], ~^(epoch_count & EPOCH_TAPS)};
       if (sweep_step) sweep_pos <= sweep_pos + 7'd1;
       if (sweep_pos[6]) sweep_clear <= 1'b0;
       if (epoch_tick) sweep_pos <= '0;

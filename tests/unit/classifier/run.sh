@@ -7,7 +7,7 @@ RTL="${CLASSIFIER_RTL:-rtl/classify}"
 mkdir -p "$OUT"
 
 # BUILD
-SOURCES="rtl/tsn_pkg.sv rtl/common/reset_sync.sv rtl/common/counter_bank.sv $RTL/stream_ram.sv $RTL/stream_keys.sv $RTL/age_epoch.sv $RTL/classifier.sv tests/unit/classifier/tb_classifier.sv"
+SOURCES="rtl/tsn_pkg.sv rtl/common/reset_sync.sv rtl/common/counter_bank.sv $RTL/stream_ram.sv $RTL/stream_keys.sv $RTL/classifier.sv tests/unit/classifier/tb_classifier.sv"
 
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

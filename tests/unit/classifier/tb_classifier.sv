@@ -59,13 +59,8 @@ module tb_classifier;
   logic        port_ack   [NDUT];
   logic [31:0] port_rdata [NDUT];
 
-  logic epoch_full, epoch_short;
-
-  age_epoch u_epoch_full (.clk_core(clk), .rst_core, .epoch_tick(epoch_full));
-  age_epoch #(.AGE_LOG2(AGE_SHORT)) u_epoch_short (.clk_core(clk), .rst_core, .epoch_tick(epoch_short));
-
   classifier #(.PORT(PORT)) dut_full (
-    .clk_core(clk), .rst_core, .arst, .epoch_tick(epoch_full),
+    .clk_core(clk), .rst_core, .arst,
     .lane_valid, .lane, .lane_tag, .lane_status,
     .ts_valid(ts_valid[0]), .ts_rec(ts_rec[0]), .ts_pop(ts_pop[0]),
     .ct_delay, .core_bank, .core_swap_pending,
@@ -78,8 +73,8 @@ module tb_classifier;
     .port_reg_wdata(port_wdata), .port_reg_ack(port_ack[0]), .port_reg_rdata(port_rdata[0])
   );
 
-  classifier #(.PORT(PORT)) dut_age (
-    .clk_core(clk), .rst_core, .arst, .epoch_tick(epoch_short),
+  classifier #(.PORT(PORT), .AGE_LOG2(AGE_SHORT)) dut_age (
+    .clk_core(clk), .rst_core, .arst,
     .lane_valid, .lane, .lane_tag, .lane_status,
     .ts_valid(ts_valid[1]), .ts_rec(ts_rec[1]), .ts_pop(ts_pop[1]),
     .ct_delay, .core_bank, .core_swap_pending,

@@ -79,3 +79,7 @@ The planted faults F019 and F020 of the classifier, planted in copies of 918b76a
 ## Not done
 
 The reduction is 4.9% of the logic cells and 14.7% of the flip-flops, short of the 20% of logic cells aimed at. The counters, the key store update, key bit 14 and the host read data still take 557 of the 1,257 cells. Each works bit by bit on 32-bit words whose timing is fixed at the ports, and we found no smaller form that keeps every acknowledge cycle and leaves the lookup its read ports. Six more forms were synthesized and dropped because they were no smaller (listed in the unit note). Only the first of them, the bitmap codes formed after their registers, also ran in the lockstep testbench, clean on seeds 1 to 3. The switch was synthesized but not packed or placed with the changes, seeds 3 and 4 of the unit were not run, and hold was not looked at.
+
+## On integration
+
+The shared `age_epoch` of 0105365 was reverted when the branch was merged with the other area changes. Its register drives the sweep position of all eight classifiers in one core cycle, and in the placed switch the ports lie on both edges of the die, about 10 ns of wire from a common point against a 9.6 ns period. Each classifier keeps its own LFSR, which costs back about 17 LUT4 and 28 flip-flops a port from the figures above. The other five steps were kept.
