@@ -844,7 +844,7 @@ In the chip the design is flattened before mapping. The 802.1CB results of ports
      - 111.38, 108.30 MHz
      - 105.90, 105.78 MHz
 
-Synthesis does find ``cb_lookup`` constant behind the classifiers of those ports. The whole switch (``make pack-check``) packs into 78,343 logic cells (93.7%) with this round against 80,880 (96.7%) at e0dde41, and into 63,830 flip-flops against 64,352. It has 1,217 LUT RAMs against 1,221, which is 7 more in each of the two buffers with 802.1CB and 3 fewer in each of the other six.
+Synthesis does find ``cb_lookup`` constant behind the classifiers of those ports. The whole switch (``make pack-check``) packs into 78,343 logic cells (93.7%) with this round against 80,880 (96.7%) at e0dde41, and into 63,830 flip-flops against 64,352, with this change alone. With every area change of 013016f it packs into 73,841 (88.3%, ``runs/2026-12-25-area-round.md``). It has 1,217 LUT RAMs against 1,221, which is 7 more in each of the two buffers with 802.1CB and 3 fewer in each of the other six.
 
 Limits and open points
 ----------------------

@@ -36,31 +36,31 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release mends the multicast copies lost on idle ports when three ports of a mask are loaded from other ingress ports, so the short and full top-level lists now pass whole. It also finds that the switch of 243a913 did not fit the device: after packing it needed 85,100 logic cells against 83,640, so its placement never left the legaliser, and `make pack-check` had passed it. The pack check now counts the packed cells and fails on an overflow. Synthesis takes adders and compares of up to 10 bits to gates, and the transmit port, the gate engine, the crossbar and the fabric counters were made smaller without a change at their ports, so the tree of 077c581 packs into 80,820 logic cells (96.6%, `runs/2026-12-24-device-fit.md`). That is too full to place and route: a placement of it stayed in the static placer's legaliser for 45 minutes on four seeds before it was stopped. The design is not closed: on the last routed netlist (c429fdc, 77% of the logic cells) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
+Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release makes the switch smaller without a change at any unit's ports. The ingress buffer and its queues, the classifier, the fabric arbiters, the gate engines, the transmit lane, the host frame path, the register tree and the 802.1CB elimination unit were reworked, each checked cycle by cycle against its previous version, and the tree of 013016f packs into 73,841 logic cells (88.3%) against 80,880 (96.7%) at e0dde41 (`runs/2026-12-25-area-round.md`). That is still too full for the placers: the static placer's legaliser did not finish at 88.8% in an hour. The adders of the time base, the gate engines and the transmit FIFO stay on the carry logic, so the time base meets `clk_tx` out of context on four seeds again (`runs/2026-12-25-time-base-carry.md`). Two scenarios of design review rows 44 and 45 were added; `mc_backlog_all` (every port of a multicast mask loaded at once) loses copies at the caps and is a known miss. The design is not closed: on the last routed netlist (c429fdc, 77% of the logic cells) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length), the same with store-and-forward multicast (9934faf) and with 802.1CB wired in (b474160) | 231c3cd |
 | Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`); 7 ns over the 38 redundant commands of `cb_path_loss` (short) | 231c3cd, b474160 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length), the same at 9934faf and b474160 | 231c3cd |
-| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports (`sf_multicast`, 11,200 of 11,200 copies full length) and with one to three ports of the mask loaded from other ingress ports: `mc_loaded_port` and `mc_loaded_three` pass short and full, every copy once and in order on each port that is not loaded (`mc_loaded_three` full: 480 of 480 on each of the four idle ports). No scenario loads every port of the mask at once (design review row 44) | 077c581 |
+| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports (`sf_multicast`, 11,200 of 11,200 copies full length) and with one to three ports of the mask loaded from other ingress ports: `mc_loaded_port` and `mc_loaded_three` pass short and full, every copy once and in order on each port that is not loaded (`mc_loaded_three` full: 480 of 480 on each of the four idle ports). With every port of the mask loaded at once (`mc_backlog_all`, design review row 44) 287 to 349 of 1,680 copies are lost at the caps on seeds 1 to 4 short and 5,719 of 11,200 full, a known miss. With the class 0 gates of ports 1 to 7 closed together for 50 us (`mc_closed_gates`, row 45) every copy leaves and no frame is refused | 077c581, 013016f |
 | 802.1CB, path loss under the launcher mix | every command once, within 2 us and 100 ns of variation | `cb_path_loss` and the five other 802.1CB scenarios pass short and full on a merge of the wiring (b474160) with the scenarios | b474160 with 488b90a |
 | Grant to wire of a store-and-forward frame | at most `G2W_TICKS` | 43 to 58 ticks measured; `G2W_TICKS` raised to 72, and `g2w_latency` and `g2w_close` pass short and full | 3175cb5 |
-| Top-level scenarios | all pass | short (CI) list 25 of 25 with the RTL's simulation assertions on, and the full-length list 39 of 39 (`+full=1`, seed 1 of each row of `tests/cases/full.list`). At 243a913 the full-length list passed 38 of 39, `mc_loaded_three` the miss (`runs/2026-12-24-full-list-243a913.md`) | 077c581 |
-| Unit tests (`make test`) | all pass | 399 pass, none listed as a known miss | 077c581 |
+| Top-level scenarios | all pass | short (CI) list 26 of 27 with the RTL's simulation assertions on, and the full-length list 40 of 41 (`+full=1`, seed 1 of each row of `tests/cases/full.list`); the miss in both is `mc_backlog_all`, listed in `tests/known_failures.txt` | 013016f |
+| Unit tests (`make test`) | all pass | 401 pass, 0 fail, 1 known miss (`mc_backlog_all`, in the short list) | 013016f |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 736,150 (the design as built, 44e3ac5); all 11 broken variants fail | 7f76b45, 0486447, 44e3ac5 |
-| Logic after synthesis | about 53,300 LUTs | 72,076 LUT4 positions (3,892 CCU2C counted twice), 1,221 LUT RAMs, 64,352 flip-flops, 201 of 208 block RAMs; 74,488 LUT4 positions with 5,724 CCU2C at 243a913 | 077c581 |
-| Logic on the device | fits | fits, too full to place: 80,820 of 83,640 logic cells after packing (96.6%), of which 64,294 logic, 9,200 carry and 7,326 LUT RAM, and 64,352 of 83,640 flip-flops (`make pack-check`). Missed at 243a913 with 85,100 (101.7%). The last routed netlist (c429fdc) used 77% | 077c581, 243a913, c429fdc |
+| Logic after synthesis | about 53,300 LUTs | 64,079 LUT4 positions (3,702 CCU2C counted twice), 1,403 LUT RAMs, 60,201 flip-flops, 201 of 208 block RAMs; 72,064 LUT4 positions, 1,221 LUT RAMs and 64,352 flip-flops at e0dde41 | 013016f |
+| Logic on the device | fits | fits, too full to place: 73,841 of 83,640 logic cells after packing (88.3%), of which 56,677 logic, 8,746 carry and 8,418 LUT RAM, and 60,201 of 83,640 flip-flops (`make pack-check`). 80,880 (96.7%) at e0dde41, 85,100 (101.7%) at 243a913. The last routed netlist (c429fdc) used 77% | 013016f, e0dde41, c429fdc |
 | Global networks | every clock on one | 14 of 16 networks planned: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and the reset trees `rst_core` and `rst_tx`; no other reset net reaches 1,500 loads since the reset synchronizers are kept apart (`doc/flow.rst`, Global networks). Not placed with this plan | 1712876 |
-| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Neither 243a913 (more logic cells than the device) nor 077c581 (96.6%) left the placer's legaliser on four seeds (`runs/2026-12-24-device-fit.md`). Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | 077c581, 243a913, c429fdc, 8e55677 |
+| Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Neither 243a913 (more logic cells than the device) nor 077c581 (96.6%) left the placer's legaliser on four seeds (`runs/2026-12-24-device-fit.md`), and a merge of the area changes at 88.8% stayed in the static legaliser for an hour on two seeds (`runs/2026-12-25-area-round.md`). Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | 077c581, 243a913, c429fdc, 8e55677 |
 | Hold | met | no violation listed on seeds 1 and 2 of c429fdc. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
-| Out of context, a third above each clock | met | seed 1 of every unit on 077c581 (`make synth-ooc`): met by `rx_port`, `tx_port` (111.91 and 170.07 MHz), `engine_site`, `classifier` 126.97, `ingress_buffer` 111.38, `fabric` 131.06, `host_if`, `host_frames`, `register_tree`, `frer_eliminate` 118.08 and `frer_replicate` 142.55 MHz. Missed on `clk_tx` against 166.7 MHz: `time_unit` on seeds 1 to 3 at e0dde41 (160.28, 159.16, 156.10 MHz, with 169.52 on seed 4). `time_base` meets it on seeds 1 to 4 at e0dde41 (169.29, 172.03, 169.98, 174.58 MHz), since the adders of `rtl/time/` stay on the carry logic (`runs/2026-12-25-time-base-carry.md`) | 077c581, e0dde41 |
+| Out of context, a third above each clock | met | seed 1 of every unit on 013016f (`make synth-ooc`): met by `rx_port`, `tx_port` (114.89 and 180.25 MHz), `engine_site` (190.01 MHz on `clk_tx`), `time_base` (169.29), `classifier` 128.62, `fabric` 107.16, `host_if`, `host_frames` 125.30, `register_tree`, `frer_eliminate` 112.87 and `frer_replicate` 142.55 MHz. Missed: `ingress_buffer` on `clk_core` on seeds 1 and 3 (101.40 and 97.13 MHz, with 108.03 and 104.38 on seeds 2 and 4) against 104.2 MHz, and `time_unit` on `clk_tx` on seeds 1 to 4 (158.45, 165.56, 146.07, 162.00 MHz) against 166.7 MHz. `tx_port` meets `clk_tx` on seeds 1 to 4 (180.25, 182.68, 171.79, 177.65 MHz) | 013016f |
 | QSPI read data at the pins, 50 MHz | SCK pin to IO pin within 14 ns (host samples at the falling edge) | 12.27 ns on the pin check, of which 9.0 ns assumed for clock insertion and output buffer that nextpnr does not model; not checked on a routed chip (`make pin-timing`) | 6156349 |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
 | `make ci` | about 20 minutes | 925 s (15 min 25 s) for `.ci/run` on a clean clone with an empty HOME, `make ci` 8 steps passed and 0 failed in 923 s, the test stage 623 s of it, on a machine that ran the full-length list, seven out-of-context runs and four placements at the same time | 077c581 |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, all run full length at 077c581 with the RTL's simulation assertions on (39 of 39 pass). The results column gives what each scenario showed when it was added:
+The scenarios of the top-level testbench, all run full length at 013016f with the RTL's simulation assertions on (40 of 41 pass, `mc_backlog_all` the known miss). The results column gives what each scenario showed when it was added:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -95,6 +95,8 @@ The scenarios of the top-level testbench, all run full length at 077c581 with th
 | `ppm_fast_sched` | scheduled minimum frames back to back from receive clocks 100 ppm fast | pass; one frame of each burst was dropped as late before |
 | `priority_tag` | priority-tagged frames looked up under `DEFAULT_VID` | pass; failed before |
 | `pps_in_reset` | PPS_IN held high through RESET_N and a `clk_tx` reset | pass; failed before |
+| `mc_backlog_all` | the `sf_multicast` stream while every port of the mask has two 1,518-byte frames of its neighbour in flight (design review row 44) | fails: copies lost at the caps and the ports fall behind by up to 23,175 ticks; known miss |
+| `mc_closed_gates` | the `sf_multicast` stream while the class 0 gates of ports 1 to 7 are closed together for 50 us (row 45) | pass |
 
 Every scenario that reads counters compares every unit's counters with the reference model's counts at its end (3,221 compared over 15 scenarios at 231c3cd).
 
@@ -107,13 +109,14 @@ Parts not yet built:
 
 Misses:
 
-- Device fit: the tree of 077c581 needs 80,820 of the 83,640 logic cells (96.6%), too many to place and route. A placement on four seeds (`make pnr TIMING_ALLOW_FAIL=1`) stayed in the static placer's legaliser for 45 minutes, with 100,140 cells to legalise, and was stopped. The last netlist that routed used 77%. By a synthesis of 243a913 with the hierarchy kept, the eight ingress buffers take about 30,650 cells, the fabric 11,434, the classifiers 9,990, the gate engines 7,368 and the transmit ports 8,202. Area work on the transmit port (14% smaller), the gate engine (9%), the crossbar and the fabric counters (4%) changed nothing at their ports and fell short of the 20% sought, and the unit notes give what is left. A classifier rework saved 3%, within the spread of repeated syntheses, and is not in the tree. The ingress buffer, the largest unit, was not reworked for area.
+- Device fit: the tree of 013016f needs 73,841 of the 83,640 logic cells (88.3%) and 60,201 flip-flops, still too many to place. A merge of the same area changes at 88.8% stayed in the static placer's legaliser (`Strict legalising 91434 cells...`) for over an hour on seed 1, and HeAP did not finish its first iteration in 20 minutes; at 96.6% (077c581) both placers had hung as well. The last netlist that routed used 77%. This round took 7,039 cells from the ingress buffers and queues (about 4,900), the fabric arbiters (730), the classifiers, gate engines, transmit lanes, host frame path and 802.1CB unit; each of those reworks fell short of 20% of its unit. Placement needs roughly another 8,000 cells, and the remaining large blocks are the ingress buffers (3,219 logic cells a port out of context, as built on ports 0 and 4), the fabric (10,762) and the time unit (12,167) (`runs/2026-12-25-area-round.md`).
 - Timing on grade 8: `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree did not fit at 243a913, and the tree of 077c581 fits only to 96.6% of the logic cells (`runs/2026-12-24-device-fit.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`).
-- Out of context, a third above the clocks, on e0dde41: the whole `time_unit` misses `clk_tx` on seeds 1 to 3 (160.28, 159.16, 156.10 MHz, with 169.52 on seed 4) against 166.7 MHz. Against cf42b92 (153.47, 165.04, 161.66, 159.87 MHz) that is lower on seeds 2 and 3. The time base alone meets it on seeds 1 to 4. With the short adders of `rtl/time/` mapped to gates (94baccb) the time base missed on seeds 1 and 3 (165.21, 150.63 MHz). The worst paths run in the cycle timer (phase, `free_next` and the phase select) and, on some seeds, in a gate engine's fetch (`doc/units/time.rst`, Whole unit on `clk_tx`).
+- Out of context, a third above the clocks, on 013016f: the whole `time_unit` misses `clk_tx` on seeds 1 to 4 (158.45, 165.56, 146.07, 162.00 MHz) against 166.7 MHz. Against cf42b92 (153.47, 165.04, 161.66, 159.87 MHz) that is lower on seed 3, and at e0dde41, before the gate engine's area changes, it gave 160.28, 159.16, 156.10 and 169.52 MHz. The worst path of every seed is in the cycle timer, which those changes do not touch. The time base alone meets it on seeds 1 to 4. With the short adders of `rtl/time/` mapped to gates (94baccb) the time base missed on seeds 1 and 3 (165.21, 150.63 MHz).
+- Out of context on 013016f, `ingress_buffer` misses `clk_core` on seeds 1 and 3 (101.40 and 97.13 MHz against 104.2). Seed 1 runs from the head lookup block RAM's output (4.1 ns) through the cell-count adder into the count LUT RAM, seed 3 from the lane-ready register through the reader's issue into the output reset of a store row (9 LUT levels). Each area branch alone met seeds 1 and 2 (105.78 to 109.59 MHz), and e0dde41 gave 111.38 and 108.30. The fabric keeps 2.8% on seed 1 (107.16 MHz), since the arbiter picks the class before its round-robin pick again.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). A class open in every entry of the list in force is reported open to the cycle end since bfb143d (`tests/unit/engine_runs`, which came with the change).
 - The units are above the estimates of the requirements: fabric 11,079 logic cells against 4,000 LUTs and ingress buffer 3,157 against 1,400 per port with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), classifier 1,293 against 1,200 per port (c3dbdb8), `host_frames` 1,757 LUT4 against 1,200 (95a871a). The whole switch synthesizes to 72,232 LUT4 positions against an estimate of 53,300 (d04788c).
-- Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them every port of a multicast mask over its join limit at once, so that no head is joined and every copy is a read of its own (row 44), all seven gates closed, under which every head after the first two is split at once (row 45, not run), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
+- Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them every port of a multicast mask over its join limit at once, so that no head is joined and every copy is a read of its own (row 44, `mc_backlog_all` fails), all seven gates closed, under which every head after the first two is split at once (row 45, `mc_closed_gates` passes, its buffer unit test not written), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
 - Design review row 34: `G2W_TICKS` is 72 ticks since 3175cb5, from the 43 to 44 ticks that `g2w_latency` measures with the ingress buffer idle and the 58 ticks it measured when the cut-through reader starts beside the grant (0244c54, with 48). The slot loss is measured over a random sweep, not derived, so the bound rests on that measurement.
 
 Weaknesses found and not yet fixed:
