@@ -113,7 +113,7 @@ Misses:
 - Timing on grade 8: `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree did not fit at 243a913, and the tree of 077c581 fits only to 96.6% of the logic cells (`runs/2026-12-24-device-fit.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`).
 - Out of context, a third above the clocks, on 013016f: the whole `time_unit` misses `clk_tx` on seeds 1 to 4 (158.45, 165.56, 146.07, 162.00 MHz) against 166.7 MHz. Against cf42b92 (153.47, 165.04, 161.66, 159.87 MHz) that is lower on seed 3, and at e0dde41, before the gate engine's area changes, it gave 160.28, 159.16, 156.10 and 169.52 MHz. The worst path of every seed is in the cycle timer, which those changes do not touch. The time base alone meets it on seeds 1 to 4. With the short adders of `rtl/time/` mapped to gates (94baccb) the time base missed on seeds 1 and 3 (165.21, 150.63 MHz).
-- Out of context on 013016f, `ingress_buffer` misses `clk_core` on seeds 1 and 3 (101.40 and 97.13 MHz against 104.2). Seed 1 runs from the head lookup block RAM's output (4.1 ns) through the cell-count adder into the count LUT RAM, seed 3 from the lane-ready register through the reader's issue into the output reset of a store row (9 LUT levels). Each area branch alone met seeds 1 and 2 (105.78 to 109.59 MHz), and e0dde41 gave 111.38 and 108.30. The fabric keeps 2.8% on seed 1 (107.16 MHz), since the arbiter picks the class before its round-robin pick again.
+- Out of context on 013016f, `ingress_buffer` misses `clk_core` on seeds 1 and 3 (101.40 and 97.13 MHz against 104.2). Seed 1 runs from the head lookup block RAM's output (4.1 ns) through the cell-count adder into the count LUT RAM, seed 3 from the lane-ready register through the reader's issue into the output reset of a store row (9 LUT levels). Each area branch alone met seeds 1 and 2 (105.78 to 109.59 MHz), and e0dde41 gave 111.38 and 108.30. With every adder of the queues kept on the carry logic it meets seeds 1 to 4, at about 190 logic cells more a buffer, which this release does not spend. The fabric keeps 2.8% on seed 1 (107.16 MHz), since the arbiter picks the class before its round-robin pick again.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). A class open in every entry of the list in force is reported open to the cycle end since bfb143d (`tests/unit/engine_runs`, which came with the change).
 - The units are above the estimates of the requirements: fabric 11,079 logic cells against 4,000 LUTs and ingress buffer 3,157 against 1,400 per port with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), classifier 1,293 against 1,200 per port (c3dbdb8), `host_frames` 1,757 LUT4 against 1,200 (95a871a). The whole switch synthesizes to 72,232 LUT4 positions against an estimate of 53,300 (d04788c).
 - Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them every port of a multicast mask over its join limit at once, so that no head is joined and every copy is a read of its own (row 44, `mc_backlog_all` fails), all seven gates closed, under which every head after the first two is split at once (row 45, `mc_closed_gates` passes, its buffer unit test not written), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.

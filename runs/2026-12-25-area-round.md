@@ -45,6 +45,8 @@ Out of context on 013016f, seed 1 of every unit (`make synth-ooc`), and seeds 2 
 
 `rx_port`, `host_if`, `register_tree` and `frer_replicate` meet with wide margins. The ingress buffer misses 104.2 MHz on seeds 1 and 3. Seed 1 runs from the head lookup block RAM (4.10 ns clock to output) through the 8-bit cell-count sum, mapped to six LUT levels, into the count LUT RAM (9.86 ns). Seed 3 runs from the lane-ready register through the reader's issue and the select of the store rows' output reset (10.30 ns, 9 LUT levels). Both paths existed before, and each branch alone met seeds 1 and 2.
 
+With the adders of `rtl/buffer/buffer_voq.sv` kept on the carry logic as well (a scratch copy of `flow/synth.tcl`, not committed), the ingress buffer meets 104.2 MHz on seeds 1 to 4 (114.63, 107.01, 109.57, 112.21 MHz), but packs into 3,412 logic cells against 3,219, about 1,540 more for the eight buffers. Yosys drops an attribute written on the SystemVerilog operator when it merges the adder into an `$alu`, so a single sum cannot be kept on carry by attribute, and the synthesis script can only name source files or lines.
+
 Tests on 013016f: lint clean, `make test` 401 passed with the one known miss `mc_backlog_all`, the short list 26 of 27 and the full-length list 40 of 41 (the same miss, 5,719 of 11,200 copies lost, as on e0dde41).
 
 ## Placement
