@@ -57,7 +57,7 @@ Figures name the commit they come from. The whole switch is built: cut-through a
 | Out of context, a third above each clock | met | seed 1 of every unit on 013016f (`make synth-ooc`): met by `rx_port`, `tx_port` (114.89 and 180.25 MHz), `engine_site` (190.01 MHz on `clk_tx`), `time_base` (169.29), `classifier` 128.62, `fabric` 107.16, `host_if`, `host_frames` 125.30, `register_tree`, `frer_eliminate` 112.87 and `frer_replicate` 142.55 MHz. Missed: `ingress_buffer` on `clk_core` on seeds 1 and 3 (101.40 and 97.13 MHz, with 108.03 and 104.38 on seeds 2 and 4) against 104.2 MHz, and `time_unit` on `clk_tx` on seeds 1 to 4 (158.45, 165.56, 146.07, 162.00 MHz) against 166.7 MHz. `tx_port` meets `clk_tx` on seeds 1 to 4 (180.25, 182.68, 171.79, 177.65 MHz) | 013016f |
 | QSPI read data at the pins, 50 MHz | SCK pin to IO pin within 14 ns (host samples at the falling edge) | 12.27 ns on the pin check, of which 9.0 ns assumed for clock insertion and output buffer that nextpnr does not model; not checked on a routed chip (`make pin-timing`) | 6156349 |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 925 s (15 min 25 s) for `.ci/run` on a clean clone with an empty HOME, `make ci` 8 steps passed and 0 failed in 923 s, the test stage 623 s of it, on a machine that ran the full-length list, seven out-of-context runs and four placements at the same time | 077c581 |
+| `make ci` | about 20 minutes | 999 s (16 min 40 s) for `.ci/run` on a clean clone of 7339817 with an empty HOME, `make ci` 9 steps passed and 0 failed in 998 s, the test stage 667 s of it (401 passed, 1 known miss), on a machine that ran two placements at the same time | 7339817 |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, all run full length at 013016f with the RTL's simulation assertions on (40 of 41 pass, `mc_backlog_all` the known miss). The results column gives what each scenario showed when it was added:

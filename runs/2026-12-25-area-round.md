@@ -56,7 +56,7 @@ Tests on 013016f: lint clean, `make test` 401 passed with the one known miss `mc
 | 077c581 | 96.6% | HeAP, seeds 1 and 2 | no iteration finished in 20 minutes (seed 2) and 22 minutes (seed 1), stopped |
 | merge of the first commits of the reworks | 88.8% | static, seeds 1 and 2 | global placement took 12 minutes, then `Strict legalising 91434 cells...` without an end for 61 minutes (seed 1) and 40 minutes (seed 2), stopped |
 | the same | 88.8% | HeAP, seed 1 | no iteration finished in 27 minutes, stopped |
-| the same | 88.8% | static without the relay pre-placement, seed 1 | still in `Strict legalising 93272 cells...` after 45 minutes |
+| the same | 88.8% | static without the relay pre-placement, seed 1 | `Strict legalising 93272 cells...` without an end for 60 minutes, stopped |
 | 013016f | 88.3% | static and HeAP, seed 1 | see below |
 
 The static placer's legaliser places the largest macros first and then every other cell at a random free site near its solver position, widening the search and ripping up cells only when the search radius grows past a limit that doubles over time. It gives up with an error after eight times as many placement steps as there are cells, so it ends, but not within an hour at this fill. On the netlist of 077c581 the flip-flops alone need 33,503 of the 41,820 slices, counted by their clock, set/reset and enable sets (3,928 sets, 1,431 of them single flip-flops), so the last LUT and flip-flop pairs find few slices whose set they match. The placement of c429fdc at 77% legalised in minutes. No placement picture exists for this round.
