@@ -1,5 +1,6 @@
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -297,6 +298,19 @@ inline FrameSpec stream_frame(unsigned vid, unsigned pcp, unsigned length, int d
   s.dst_port = uint8_t(dest);
   return s;
 }
+
+// Test frames at the transmit pins, by egress port and frame id in order of their SFD, with the
+// counts that the multicast scenarios judge each port's copies by.
+struct CopyLedger {
+  explicit CopyLedger(const std::vector<TxRecord> &tx);
+  std::array<std::map<uint32_t, std::vector<const TxRecord *>>, kPorts> seen;
+  std::array<std::vector<uint32_t>, kPorts> order;
+
+  // copies on the port that left ahead of a frame sent before theirs
+  int reordered(int port, const std::vector<const RxItem *> &sent) const;
+  // copies of the frames before sent[i] still to leave the port at the end of sent[i]
+  unsigned pending(int port, const std::vector<const RxItem *> &sent, size_t i) const;
+};
 
 // Post-run comparison of the pins against the model, returns the number of failures.
 int check_run(Bench &b);

@@ -36,16 +36,7 @@ struct PortFigures {
 // with the number of earlier copies still to leave its port at the frame's end, which tells a drop
 // at the own queue's cap from a frame refused at the multicast queue.
 std::array<PortFigures, kPorts> judge_copies(Bench &b, const std::vector<const RxItem *> &sent, int &whole_lost) {
-  std::array<std::map<uint32_t, std::vector<const TxRecord *>>, kPorts> seen;
-  std::array<std::vector<uint32_t>, kPorts> order;
-  for (const TxRecord &r : b.tx) {
-    auto id = frame_id(r.bytes);
-    if (!id) continue;
-    seen[r.port][*id].push_back(&r);
-    order[r.port].push_back(*id);
-  }
-  std::map<uint32_t, size_t> rank;
-  for (size_t i = 0; i < sent.size(); i++) rank[sent[i]->id] = i;
+  const CopyLedger ledger(b.tx);
 
   char text[260];
   int errors = 0;
@@ -57,28 +48,15 @@ std::array<PortFigures, kPorts> judge_copies(Bench &b, const std::vector<const R
   for (int e = 0; e < kPorts; e++) {
     if (!((kMask >> e) & 1)) continue;
     PortFigures &f = figures[e];
-
-    size_t last = 0;
-    bool any = false;
-    for (uint32_t id : order[e]) {
-      auto it = rank.find(id);
-      if (it == rank.end()) continue;
-      if (any && it->second < last) f.reordered++;
-      last = std::max(last, it->second);
-      any = true;
-    }
+    f.reordered = ledger.reordered(e, sent);
 
     for (size_t i = 0; i < sent.size(); i++) {
       const RxItem &item = *sent[i];
       uint64_t end = item.sfd_tick + item.bytes.size();
-      unsigned pending = 0;
-      for (size_t j = 0; j < i; j++) {
-        auto k = seen[e].find(sent[j]->id);
-        if (k != seen[e].end() && k->second[0]->sfd_tick > end) pending++;
-      }
+      unsigned pending = ledger.pending(e, sent, i);
       f.deepest = std::max(f.deepest, pending);
-      auto it = seen[e].find(item.id);
-      if (it == seen[e].end()) {
+      auto it = ledger.seen[e].find(item.id);
+      if (it == ledger.seen[e].end()) {
         f.lost++;
         missing_on[i]++;
         bool full = pending + 1 >= kQueueCapReset;

@@ -76,19 +76,12 @@ struct McLoadedPort : Scenario {
     for (const RxItem &item : b.items)
       if (item.port == kSource && !item.clock_stop) sent.push_back(&item);
 
-    // copies seen per egress, by id, in order of their SFD
-    std::array<std::map<uint32_t, std::vector<const TxRecord *>>, kPorts> seen;
-    std::array<std::vector<uint32_t>, kPorts> order;
+    const CopyLedger ledger(b.tx);
     std::array<int, kPorts> load_frames{};
-    for (const TxRecord &r : b.tx) {
-      auto id = frame_id(r.bytes);
-      if (!id) continue;
-      seen[r.port][*id].push_back(&r);
-      order[r.port].push_back(*id);
-    }
     for (int k = 0; k < loads; k++)
       for (const RxItem &item : b.items)
-        if (item.port == kLoads[k].ingress && seen[kLoads[k].egress].count(item.id)) load_frames[kLoads[k].egress]++;
+        if (item.port == kLoads[k].ingress && ledger.seen[kLoads[k].egress].count(item.id))
+          load_frames[kLoads[k].egress]++;
 
     char text[260];
     int errors = 0;
@@ -98,24 +91,14 @@ struct McLoadedPort : Scenario {
     int dropped_total = 0;
     for (int e = 0; e < kPorts; e++) {
       if (!((kMask >> e) & 1)) continue;
-      int lost = 0, doubled = 0, broken = 0, reordered = 0, below_cap = 0;
+      int lost = 0, doubled = 0, broken = 0, below_cap = 0;
+      int reordered = ledger.reordered(e, sent);
       int64_t worst_wait = 0;
-      std::map<uint32_t, size_t> rank;
-      for (size_t i = 0; i < sent.size(); i++) rank[sent[i]->id] = i;
-      size_t last = 0;
-      bool any = false;
-      for (uint32_t id : order[e]) {
-        auto it = rank.find(id);
-        if (it == rank.end()) continue;
-        if (any && it->second < last) reordered++;
-        last = std::max(last, it->second);
-        any = true;
-      }
       for (size_t i = 0; i < sent.size(); i++) {
         const RxItem &item = *sent[i];
         uint64_t end = item.sfd_tick + item.bytes.size();
-        auto it = seen[e].find(item.id);
-        if (it == seen[e].end()) {
+        auto it = ledger.seen[e].find(item.id);
+        if (it == ledger.seen[e].end()) {
           lost++;
           if (!loaded(e)) {
             std::snprintf(text, sizeof text, "copy on an idle port: frame %u (%zu of %zu) never left port %d", item.id,
@@ -125,11 +108,7 @@ struct McLoadedPort : Scenario {
           }
           // Its own queue must have held the cap, less one cell because the buffer's cap flag may be one scan
           // round old. Every copy still queued at the split is on the wire only after the frame's end.
-          unsigned pending = 0;
-          for (size_t j = 0; j < i; j++) {
-            auto k = seen[e].find(sent[j]->id);
-            if (k != seen[e].end() && k->second[0]->sfd_tick > end) pending++;
-          }
+          unsigned pending = ledger.pending(e, sent, i);
           if (pending + 1 < kQueueCapReset) {
             below_cap++;
             std::snprintf(text, sizeof text, "copy dropped at the cap: frame %u lost on loaded port %d with at most %u "

@@ -25,6 +25,41 @@ FrameSpec frame(unsigned vid, unsigned pcp, unsigned length, uint8_t dst) {
   return s;
 }
 
+CopyLedger::CopyLedger(const std::vector<TxRecord> &tx) {
+  for (const TxRecord &r : tx) {
+    auto id = frame_id(r.bytes);
+    if (!id) continue;
+    seen[r.port][*id].push_back(&r);
+    order[r.port].push_back(*id);
+  }
+}
+
+int CopyLedger::reordered(int port, const std::vector<const RxItem *> &sent) const {
+  std::map<uint32_t, size_t> rank;
+  for (size_t i = 0; i < sent.size(); i++) rank[sent[i]->id] = i;
+  int count = 0;
+  size_t last = 0;
+  bool any = false;
+  for (uint32_t id : order[port]) {
+    auto it = rank.find(id);
+    if (it == rank.end()) continue;
+    if (any && it->second < last) count++;
+    last = std::max(last, it->second);
+    any = true;
+  }
+  return count;
+}
+
+unsigned CopyLedger::pending(int port, const std::vector<const RxItem *> &sent, size_t i) const {
+  uint64_t end = sent[i]->sfd_tick + sent[i]->bytes.size();
+  unsigned count = 0;
+  for (size_t j = 0; j < i; j++) {
+    auto k = seen[port].find(sent[j]->id);
+    if (k != seen[port].end() && k->second[0]->sfd_tick > end) count++;
+  }
+  return count;
+}
+
 namespace {
 
 // Drifting receive clocks: every port its own offset inside +-100 ppm and a slow wander.
