@@ -302,15 +302,17 @@ Ingress buffer
 
 Cells are taken from one free list. Admission keeps a reserve of cells that only scheduled frames may take (register, default 52 cells, two frames of 1,528 bytes), and caps the cells that each store-and-forward virtual output queue may hold (register, default 96). A store-and-forward frame is dropped at its start, when its class is known, if its queue holds ``QUEUE_CAP`` cells or more or only the reserve is left. A dropped frame is still written, its cells are returned at its end, and nothing is queued. A scheduled frame is queued as soon as it is classified. A store-and-forward frame is queued at its end if its status is clean.
 
-There is one virtual output queue per egress destination (eight ports and the host) and class 0 to 2, one multicast queue per class, and one cut-through queue for scheduled frames in arrival order. A scheduled frame is read once for all ports of its mask. A store-and-forward frame to two or more of ports 0 to 7 is queued once on the multicast queue of its class, and its host copy on its host queue. It is dropped at its start only for those two queues, or when its multicast queue holds 13 frames behind its head. Its cells go back to the free list after its last copy has been read.
+There is one virtual output queue per egress destination (eight ports and the host) and class 0 to 2, one multicast queue per class, and one cut-through queue for scheduled frames in arrival order. A scheduled frame is read once for all ports of its mask. A store-and-forward frame to two or more of ports 0 to 7 is queued once on the multicast queue of its class, and its host copy on its host queue. It is dropped at its start only for those two queues, or when its multicast queue holds 29 frames behind its head. Its cells go back to the free list after its last copy has been read.
 
 The head of a multicast queue is shown to the ports of its mask together, and one read serves every port that takes it in the same start. A port whose egress is loaded from elsewhere must cost copies only on itself, which these rules give:
 
 - A port whose own queue of the class holds more than one cell when the head is loaded is left out of it.
 - A port that was shown a head of the class and is not among the ports of the start that took it is declined. It is left out of the heads of the class loaded before it is next ready.
-- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty and it is bound to no reader of the buffer, or 48 cycles after its load without the ports that are not ready by then.
+- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or 48 cycles after its load without the ports that are not ready by then. The 48 cycles do not count while every port of the head is over its join limit.
 - While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.
+
+A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, from a register, as the largest of these that holds with r = 1: 3 for any head (m <= 2), 2 for n < 512 (m <= 1,019), 1 for max(n, 60) = 60 (m <= 1,470) and 0 for none. A buffer takes a lane as within the limit for a head when ``lane_room`` reaches the head's own figure, so a head of 61 to 511 bytes waits for room 2 and a longer one for room 3.
 
 A port of the mask that no start has taken gets its copy on its own queue when the head leaves, and that copy is dropped alone when the queue is at the cap. A head that no start takes within 64 cycles of being shown leaves with no port, and a head shown to no port leaves at once.
 
@@ -632,6 +634,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    output logic        ct_done,          // pulse, cut-through reader free again
    output logic        sf_done,          // pulse, one store-and-forward reader free again
    input  logic [8:0]  lane_ready,
+   input  logic [7:0][1:0] lane_room,    // per lane: 0 none, 1 heads of max(n, 60) = 60, 2 n < 512, 3 any
    output xword_t      xout,             // registered
    output logic        err_uncorrectable,
    input  logic reg_req, ...             // port unit 2
@@ -665,6 +668,7 @@ A slot (port lane e, class c) shows either the queue of e and c or the multicast
    output xword_t [8:0]               xout,         // to the egress lanes (8 = host)
    input  logic [8:0]                 lane_ready_in,   // from the egress lanes
    output logic [8:0]                 lane_ready_out,  // to the ingress buffers
+   output logic [7:0][1:0]            lane_room,       // to the ingress buffers
    input  logic reg_req, ...                           // port unit 4 of all ports, reg_addr[15:12] = port
 
 ``tx_port`` (one per port):

@@ -110,6 +110,7 @@ module switch_core
   logic [8:0]                 ct_done, sf_done;
   xword_t [8:0]               xin, xout;
   logic [8:0]                 lane_ready_in, lane_ready_out;
+  logic [7:0][2:0]            lane_room;
 
   // HOST INTERFACE
   host_if u_host (
@@ -244,7 +245,7 @@ module switch_core
       .start_valid(start_valid[p]), .start_sched(start_sched[p]),
       .start_lanes(start_lanes[p]), .start_class(start_class[p]),
       .ct_done(ct_done[p]), .sf_done(sf_done[p]),
-      .lane_ready(lane_ready_out), .xout(xin[p]),
+      .lane_ready(lane_ready_out), .lane_room, .xout(xin[p]),
       .err_uncorrectable(buf_err_uncorrectable[p]),
       .reg_req(port_req[p][2]), .reg_we(port_we[p]), .reg_addr(port_addr[p]), .reg_wdata(port_wdata[p]),
       .reg_ack(port_ack[p][2]), .reg_rdata(port_rdata[p][2])
@@ -359,7 +360,7 @@ module switch_core
     .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .start_valid, .start_sched, .start_lanes, .start_class,
     .ct_done, .sf_done,
-    .xin, .xout, .lane_ready_in, .lane_ready_out,
+    .xin, .xout, .lane_ready_in, .lane_ready_out, .lane_room,
     .reg_req(fabric_req), .reg_we(fabric_we), .reg_addr(fabric_addr), .reg_wdata(fabric_wdata),
     .reg_ack(fabric_ack), .reg_rdata(fabric_rdata)
   );

@@ -196,5 +196,14 @@ package tsn_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // value <= limit for a constant limit, from the lowest bit up, in gates where the
+  // mapper would give a compare its own carry chain
+  function automatic logic at_most(logic [12:0] value, logic [12:0] limit);
+    logic fits;
+    fits = 1'b1;
+    for (int b = 0; b < 13; b++) fits = limit[b] ? !value[b] || fits : !value[b] && fits;
+    return fits;
+  endfunction
+
 endpackage
 /* verilator lint_on UNUSEDPARAM */

@@ -46,6 +46,7 @@ module buffer_voq
   input  logic [2:0]                mc_hold,      // split of the last head not done, no load
   input  logic [7:0]                lane_reading, // a reader of this buffer holds the lane
   input  logic                      reader_last,  // at most one store-and-forward reader free
+  input  logic [7:0][2:0]           lane_room,    // 1: heads of 60 bytes, 2: under 512, 3: short of work, 4: any
   output logic [2:0]                mc_full,      // no room for another multicast frame
   output logic [2:0][7:0]           mc_mask,      // ports of the head
   output logic [2:0]                mc_split,     // head not started in time, to be split
@@ -296,38 +297,50 @@ module buffer_voq
 
   // MULTICAST HEADS
   // The ports of every queued multicast frame sit in a LUT RAM by class and the low
-  // four bits of the write pointer, so a multicast queue holds at most 15 frames
+  // five bits of the write pointer, so a multicast queue holds at most 31 frames
   // besides its head. mc_count follows the entries behind the head, and a frame is
-  // refused at 13 or more because two admitted frames can still be on their way.
+  // refused at 29 or more because two admitted frames can still be on their way.
   //
-  // The lanes of a head are those of its mask whose own queue is not deep at its load.
-  // The head is shown to all of them in one cycle, once each slot has turned to the
-  // multicast side and no reader of this buffer holds the lane, so that they are
-  // started together. A lane that is not ready MC_WAIT cycles after the load is left
-  // out, and gets its copy through the split. Lanes are only ever removed from a
-  // head after its load, because a start for it may already be on its way.
+  // The lanes of a head are those of its mask that are not declined, less those whose
+  // own queue is deep while a lane of the mask runs short of work. The head is shown to
+  // all of them in one cycle, once each slot has turned to the multicast side, no
+  // reader of this buffer holds the lane and the lane is within its join limit for the
+  // head's length, so that they are started together. A lane that is not ready
+  // MC_WAIT cycles after the load is left out, and gets its copy through the split.
+  // Lanes are only ever removed from a head after its load, because a start for it
+  // may already be on its way.
   //
-  // A lane that was shown a head and left out of a start of other lanes is busy
-  // elsewhere, past its join limit or closed. It is declined, and the heads loaded
+  // The wait does not count while every lane of the head has 256 ticks of backlog or
+  // more, because no wire then runs dry before a start. Lanes that fell behind together
+  // are waited for until the first of them runs short, and the copies that they hold
+  // on their own queues are read meanwhile, so the head is joined again once they have
+  // caught up rather than split to each of them for as long as the stream lasts.
+  //
+  // A lane that was shown a head and left out of a start of other lanes while within
+  // its join limit is busy elsewhere or closed. It is declined, and the heads loaded
   // before it is ready again leave it out, so that no head waits for a lane that the
   // fabric will not join. A split at the time-out declines no lane, because it also
   // comes when both readers are held by copies of backed-up lanes, and declined idle
   // lanes would then read every copy alone.
   localparam int MC_WAIT = 48;
 
-  logic [7:0]         mask_mem [16 * 3];
+  logic [7:0]         mask_mem [32 * 3];
   logic [7:0]         mask_q, mask_load;
-  logic [2:0][4:0]    mc_count;
+  logic [2:0][5:0]    mc_count;
   logic [2:0][7:0]    mc_lanes;
   logic [2:0]         hidden, hidden_next;
   logic [2:0][6:0]    mc_age;                // wait before the head is shown, then time shown
   logic [2:0]         mc_open, open_now, open_next;
   logic [2:0][7:0]    lanes_next, ready;
   logic [2:0][7:0]    declined, ready_was;
+  logic [2:0][2:0]    mc_size;               // room that the head needs, as lane_room
+  logic [2:0][7:0]    behind;                // lanes over their join limit for the head
+  logic [7:0]         short_of_work;         // under 256 ticks of backlog
+  logic [2:0]         free_wait;             // no lane of the head short of work
 
   always_ff @(posedge clk) begin
-    if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{2'(enq_queue - 5'(NQ)), wr_read[3:0]}] <= enq_mask;
-    mask_q <= mask_mem[{2'(load_pick - 5'(NQ)), rd_pick[3:0]}];
+    if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{2'(enq_queue - 5'(NQ)), wr_read[4:0]}] <= enq_mask;
+    mask_q <= mask_mem[{2'(load_pick - 5'(NQ)), rd_pick[4:0]}];
   end
 
   logic [2:0] mc_up, mc_down;
@@ -345,30 +358,40 @@ module buffer_voq
       mc_lanes  <= '0;
       mc_count  <= '0;
       mc_full   <= '0;
+      mc_size   <= '0;
     end else begin
       if (load_step[0]) mask_load <= mask_q;
       for (int c = 0; c < 3; c++) begin
         if (head_set[NQ + c]) mc_mask[c] <= mask_load;
+        if (head_set[NQ + c]) mc_size[c] <= len_wire == LEN_W'(MIN_DATA) ? 3'd1 : (len_q[LEN_W-1:9] == '0 ? 3'd2 : 3'd4);
         mc_lanes[c] <= lanes_next[c];
-        if (mc_up[c] && !mc_down[c])      mc_count[c] <= mc_count[c] + 5'd1;
-        else if (mc_down[c] && !mc_up[c]) mc_count[c] <= mc_count[c] - 5'd1;
-        mc_full[c]  <= mc_count[c] >= 5'd13;
+        if (mc_up[c] && !mc_down[c])      mc_count[c] <= mc_count[c] + 6'd1;
+        else if (mc_down[c] && !mc_up[c]) mc_count[c] <= mc_count[c] - 6'd1;
+        mc_full[c]  <= mc_count[c] >= 6'd29;
       end
     end
 
-  always_comb
+  always_comb begin
+    for (int e = 0; e < 8; e++) short_of_work[e] = lane_room[e] >= 3'd3;
     for (int c = 0; c < 3; c++) begin
-      for (int e = 0; e < 8; e++) ready[c][e] = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e];
+      logic [7:0] deep_out;
+      for (int e = 0; e < 8; e++) begin
+        behind[c][e] = lane_room[e] < mc_size[c];
+        ready[c][e]  = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e] && !behind[c][e];
+        deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
+      end
+      free_wait[c] = (mc_lanes[c] & short_of_work) == '0;
       open_now[c]  = head_valid[NQ + c] && !mc_open[c] &&
                      ((mc_lanes[c] & ~ready[c]) == '0 || mc_age[c] == 7'(MC_WAIT));
       open_next[c] = head_next[NQ + c] && !head_set[NQ + c] && (mc_open[c] || open_now[c]);
       if (head_set[NQ + c])
-        for (int e = 0; e < 8; e++) lanes_next[c][e] = mask_load[e] && !deep[3 * e + c] && !declined[c][e];
+        lanes_next[c] = mask_load & ~deep_out & ~declined[c];
       else if (open_now[c])
         lanes_next[c] = mc_lanes[c] & ready[c];
       else
         lanes_next[c] = mc_lanes[c];
     end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -378,9 +401,9 @@ module buffer_voq
       for (int c = 0; c < 3; c++) begin
         ready_was[c] <= ready[c];
         if (start && start_queue == 5'(NQ + c) && start_lanes != '0)
-          declined[c] <= declined[c] | (mc_lanes[c] & ~start_lanes);
+          declined[c] <= declined[c] | (mc_lanes[c] & ~start_lanes & ~behind[c]);
         else
-          declined[c] <= declined[c] & ~(ready[c] & ~ready_was[c]);
+          declined[c] <= declined[c] & ~(ready[c] & ~ready_was[c]) & ~behind[c];
       end
 
   // A head that no start has taken 64 cycles after it was shown leaves the slots, and
@@ -400,7 +423,7 @@ module buffer_voq
       for (int c = 0; c < 3; c++) begin
         if (!head_valid[NQ + c])  mc_age[c] <= 7'd0;
         else if (open_now[c])     mc_age[c] <= lanes_next[c] == '0 ? 7'd75 : 7'd0;
-        else if (mc_age[c] != 7'd127) mc_age[c] <= mc_age[c] + 7'd1;
+        else if (mc_age[c] != 7'd127 && (mc_open[c] || !free_wait[c])) mc_age[c] <= mc_age[c] + 7'd1;
         mc_open[c]  <= open_next[c];
         hidden[c]   <= hidden_next[c];
         mc_split[c] <= head_next[NQ + c] && mc_open[c] && mc_age[c] >= 7'd75;

@@ -42,6 +42,7 @@ module ingress_buffer
   output logic        sf_done,
 
   input  logic [8:0]  lane_ready,
+  input  logic [7:0][2:0] lane_room,        // how far each lane is within its join limit
   output xword_t      xout,
   output logic        err_uncorrectable,
 
@@ -222,6 +223,12 @@ module ingress_buffer
   logic [2:0]                  mc_hold, mc_split;
   logic [7:0]                  lane_reading;
   logic                        reader_last;
+  logic [7:0][2:0]             room_in;
+
+  // The room flags come from across the die and are registered as they enter.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) room_in <= {8{3'd4}};
+    else     room_in <= lane_room;
   logic [2:0][7:0]             mc_mask;
   logic [7:0][2:0]             slot_valid, slot_mc;
   cell_t                       start_frame;
@@ -241,7 +248,7 @@ module ingress_buffer
 `ifndef SYNTHESIS
     .head_len,
 `endif
-    .mc_hold, .lane_reading, .reader_last, .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc, .slot_replicate(sf_head_replicate),
+    .mc_hold, .lane_reading, .reader_last, .lane_room(room_in), .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc, .slot_replicate(sf_head_replicate),
 `ifndef SYNTHESIS
     .slot_len,
 `endif

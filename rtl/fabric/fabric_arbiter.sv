@@ -61,14 +61,6 @@ module fabric_arbiter
     return short ? LEN_W'(MIN_DATA) : n;
   endfunction
 
-  // value <= limit for a constant limit, from the lowest bit up
-  function automatic logic at_most(logic [12:0] value, logic [12:0] limit);
-    logic fits;
-    fits = 1'b1;
-    for (int b = 0; b < 13; b++) fits = limit[b] ? !value[b] || fits : !value[b] && fits;
-    return fits;
-  endfunction
-
   // PICK
   // The pick takes the highest class with a candidate, and within it the
   // first ingress port after the last grant of that class. A head stays

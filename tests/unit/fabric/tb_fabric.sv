@@ -98,7 +98,7 @@ module tb_fabric;
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .sf_head_mc('0), .sf_head_replicate,
     .start_valid, .start_sched, .start_lanes, .start_class, .ct_done, .sf_done,
-    .xin, .xout, .lane_ready_in, .lane_ready_out,
+    .xin, .xout, .lane_ready_in, .lane_ready_out, .lane_room(),
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
 

@@ -51,7 +51,7 @@ module tb_join;
     .sf_head_valid, .sf_head_len, .sf_head_mc, .sf_head_replicate('0), .sf_pick, .sf_pick_len,
     .ct_head_valid('0), .ct_head_mask('0),
     .start_valid, .start_sched, .start_lanes, .start_class, .ct_done('0), .sf_done,
-    .xin, .xout, .lane_ready_in('1), .lane_ready_out,
+    .xin, .xout, .lane_ready_in('1), .lane_ready_out, .lane_room(),
     .reg_req(1'b0), .reg_we(1'b0), .reg_addr('0), .reg_wdata('0), .reg_ack, .reg_rdata
   );
 

@@ -97,7 +97,7 @@ module tb_ingress_buffer;
     .cb_seq_valid(numbered_line[7]), .cb_seq(16'd0),
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .sf_head_mc, .start_valid, .start_sched, .start_lanes(start_join != '0 ? start_join : 9'd1 << start_dest), .start_class, .ct_done, .sf_done,
-    .lane_ready, .xout, .err_uncorrectable,
+    .lane_ready, .lane_room('1), .xout, .err_uncorrectable,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
 
