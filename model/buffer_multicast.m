@@ -8,6 +8,7 @@ const
                    -- 2 takes a lane as ready while its own queue holds frames
                    -- 3 lowers the copy count by one for a joined read
                    -- 4 loads the next multicast head before the split of the last is done
+                   -- 5 keeps a lane over its join limit in the head when it is shown
 
 type
   lane_t   : 0..NLANE-1;
@@ -15,6 +16,7 @@ type
   stream_t : 0..1;                 -- 0 to lanes 0, 1 and 2, 1 to lane 2 alone
   reader_t : 0..NREADER-1;
   join_t   : 1..7;                 -- lanes of a joined start, bit e for lane e
+  set_t    : 0..7;
   lanes_t  : array [lane_t] of boolean;
 
   frame_r : record
@@ -53,7 +55,7 @@ begin
   return s = 0 | e = 2;
 end;
 
-function in_join(j : 0..7; e : lane_t) : boolean;
+function in_set(j : set_t; e : lane_t) : boolean;
 begin
   if e = 0 then return j % 2 = 1;
   elsif e = 1 then return (j / 2) % 2 = 1;
@@ -116,11 +118,11 @@ begin
   return loaded & shown & elig[e] & side[e];
 end;
 
--- A lane is ready for the head once its slot has turned, its own queue is empty and
--- no reader holds it.
-function ready(e : lane_t) : boolean;
+-- A lane is ready for the head once its slot has turned, its own queue is empty, no
+-- reader holds it and it is within its join limit for the head (a lane of room).
+function ready(e : lane_t; room : set_t) : boolean;
 begin
-  return side[e] & (voq_n[e] = 0 | VARIANT = 2) & !lane_busy(e);
+  return side[e] & (voq_n[e] = 0 | VARIANT = 2) & !lane_busy(e) & in_set(room, e);
 end;
 
 procedure release(f : frame_t);
@@ -144,11 +146,11 @@ end;
 
 -- Lanes of the mask outside the start are handed to the copy sequencer, which
 -- queues them one at a time (rule "split step").
-procedure split(f : frame_t; j : 0..7);
+procedure split(f : frame_t; j : set_t);
 begin
   assert !split_busy() "split while the last one is still queued";
   for e : lane_t do
-    spl[e] := fr[f].owed[e] & !in_join(j, e);
+    spl[e] := fr[f].owed[e] & !in_set(j, e);
   endfor;
   spl_f := f;
   if !split_busy() then undefine spl_f; endif;
@@ -197,10 +199,10 @@ begin
 end;
 endruleset;
 
--- A lane whose own queue holds more than one frame is left out at the load. Any other
--- lane may be left out as well, which covers the declined lanes of the RTL (a lane shown
--- the head before and left out of its start, not ready since).
-ruleset k : 0..7 do
+-- Any lane of the mask may be left out at the load, which covers the declined lanes of
+-- the RTL. A lane whose own queue is deep may be taken, as the RTL does while no lane of
+-- the mask runs short of work.
+ruleset k : set_t do
 rule "multicast head loaded"
   mcq_n > 0 & !loaded & (!split_busy() | VARIANT = 4)
 ==>
@@ -208,25 +210,25 @@ begin
   loaded := true;
   shown := false;
   for e : lane_t do
-    elig[e] := fr[mcq[0]].owed[e] & voq_n[e] <= 1 & in_join(k, e);
+    elig[e] := fr[mcq[0]].owed[e] & in_set(k, e);
   endfor;
 end;
 endruleset;
 
-rule "multicast head shown, every lane ready"
-  loaded & !shown & forall e : lane_t do !elig[e] | ready(e) endforall
-==>
-begin
-  shown := true;
-end;
-
-rule "multicast head shown after the wait"
+-- The join room of every lane comes from the fabric and can change in any cycle, so it
+-- is chosen afresh at each show. The wait is not timed, and a head may be shown at any
+-- time without the lanes that are not ready, which includes the show once all are ready.
+ruleset room : set_t do
+rule "multicast head shown"
   loaded & !shown
 ==>
 begin
-  for e : lane_t do elig[e] := elig[e] & ready(e); endfor;
+  for e : lane_t do
+    elig[e] := elig[e] & (ready(e, room) | (VARIANT = 5 & !in_set(room, e)));
+  endfor;
   shown := true;
 end;
+endruleset;
 
 -- A slot turns to the multicast side once its own queue is empty, and back once its
 -- queue holds a frame and no shown head is meant for the lane.
@@ -284,14 +286,14 @@ endruleset;
 ruleset j : join_t; r : reader_t do
 rule "joined start"
   !rd[r].busy & loaded &
-  forall e : lane_t do !in_join(j, e) | (shows_mc(e) & !lane_busy(e)) endforall
+  forall e : lane_t do !in_set(j, e) | (shows_mc(e) & !lane_busy(e)) endforall
 ==>
 var h : frame_t;
 begin
   h := mcq[0];
   rd[r].busy := true;
   rd[r].frame := h;
-  for e : lane_t do rd[r].lanes[e] := in_join(j, e); endfor;
+  for e : lane_t do rd[r].lanes[e] := in_set(j, e); endfor;
   split(h, j);
 end;
 endruleset;
