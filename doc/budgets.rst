@@ -139,14 +139,16 @@ With the joined start (``doc/units/fabric.rst``, Store-and-forward multicast) th
 - One read of 10 slots serves the seven copies, 19% of the read port and one store-and-forward reader.
 - Every lane sends one 84-tick frame per 84 ticks, so its backlog stays below one frame and far under the join limit of 1,536 ticks (``doc/units/tx_port.rst``, Transmit FIFO).
 
-When one port X of the mask is also loaded by another ingress port beyond its line rate, X's backlog passes the join limit and X misses a joined start. The fabric chooses the joined lanes before X, which proposes the head alone. X's copy is split to its own queue and X is declined, so the later heads leave X out until it has read its copies and turns ready again (ingress buffer note, Multicast queues). The other six ports take each head together, because a head is shown to its ports only when all of them are ready. Per frame of 52.5 cycles the buffer then has:
+When one port X of the mask is also loaded by another ingress port beyond its line rate, X's backlog passes the join limit. X is then behind for the heads (``lane_room``), which are shown to the other ports after their wait and split to X, and once X's own queue is deep the heads leave X out at their load until it has read its copies and turns ready again (ingress buffer note, Multicast queues). A lane that commits another port's frame between the show and the start proposes the head alone, the fabric chooses the joined lanes before it, and it gets one split copy. The other six ports take each head together, because a head is shown to its ports only when all of them are ready. Per frame of 52.5 cycles the buffer then has:
 
 - one joined read for the six ports, 10 read slots;
 - at most one read of a split copy for X, 10 slots, and only as many as X's egress takes beside the other port's frames.
 
 That is at most 20 slots, 38% of the read port, so the slots are not the limit. The readers are. A split copy to X is issued only as fast as X's lane takes it, so while X's transmit FIFO is full its reader is held for up to a frame time of X's wire (84 ticks, 52.5 cycles, for a 64-byte copy). The buffer therefore keeps a reader for the multicast head. While a head waits and at most one store-and-forward reader is free, X's own queue is not shown, and while a head is shown no own queue of the port is. The joined read holds its reader for about 22 cycles, from the start through 10 slots and the release, and its lanes count as busy 8 cycles longer. The next head is shown at the earliest when both have passed, and started about 12 cycles later, so one joined frame takes about 42 of the 52.5 cycles and one reader carries the stream. X's copies take what the other reader can carry, and those that X's egress cannot carry are dropped at X's cap, which the requirement allows for an oversubscribed egress. The other six ports stay at line rate.
 
-One event costs a head more time. A port whose own queue holds exactly one cell at a load, usually the split copy of the frame before, is waited for up to ``MC_WAIT`` (48) cycles unless it is declined. An idle port reads that copy and is ready well within the wait. A loaded X that is ready, is shown the head and misses its start is declined, and no head waits for it again until it has caught up. A loaded X that is not ready by the end of a wait is not declined, and it is waited for again if its queue holds one cell at the next load, which happens while it reads about one copy per head. With about 10 cycles to spare per frame, one wait of 48 cycles is made up within five frames, and the 13 frames of the multicast queue hold the frames that arrive meanwhile.
+One event costs a head more time. A port whose own queue holds exactly one cell at a load, usually the split copy of the frame before, or that is behind, is waited for up to ``MC_WAIT`` (48) counted cycles unless it is declined. An idle port reads that copy and is ready well within the wait. A loaded X that is ready, is shown the head and misses its start is declined, and no head waits for it again until it has caught up. A loaded X that is not ready by the end of a wait is not declined, and it is waited for again at the next load until its queue is deep, which happens while it reads about one copy per head. With about 10 cycles to spare per frame, one wait of 48 cycles is made up within five frames, and the 29 frames of the multicast queue hold the frames that arrive meanwhile.
+
+When every port of the mask falls behind at once, for example because each takes two 1,518-byte frames of another port (3,076 ticks beyond its line rate, design review row 44), no head can be joined until the backlogs fall. Every lane still has more than 256 ticks to send, so the wait is not counted and costs no wire a tick. The ports carry the same frames and the same load, so their backlogs fall together and the head is joined again by all of them. The join limit keeps at most 1,470 ticks of each backlog in the transmit FIFO, and the rest waits in the multicast queue. The horizon admits the second long frame on a backlog of up to 3,092 - 1,518 = 1,574 ticks, so the backlog can reach about 3,090 ticks, and the multicast queue then holds about (3,090 - 1,470) / 84 = 19 minimum frames beyond the few that wait anyway, within its 29. A port that commits its long frame a frame or two later than the others gets a split copy or two, and the heads wait for it to read them while no lane runs short, because with equal loads its backlog plus its split copies equal the others' backlog. Each port's last copy then leaves about 3,076 ticks after the stream's end. A stream that keeps line rate with one such port behind for good cannot be joined on that port and is split to it as above.
 
 With two or three loaded ports the split copies of all of them share the second reader, and those that their egress ports cannot carry are dropped at their caps. A closed gate on one port has the same effect as a loaded port for as long as it is closed.
 

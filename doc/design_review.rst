@@ -225,18 +225,18 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 43
      - Store-and-forward multicast, the row 12 case with port 0's receive clock 100 ppm above the reference, which the specification allows. Port 0 then delivers a frame every 84 x (1 - 10^-4) ticks and every lane sends one each 84 ticks, so each lane's backlog grows by 0.0084 ticks a frame. The budgets note says that it stays below one frame. After about 170,000 frames (115 ms) the backlog passes the 1,476 ticks that the join limit leaves a 64-byte frame, and all seven lanes fail ``join_t2`` in the same test, because they carry the same frames and their backlogs are equal. Their proposals still pass the guard band and are chosen by the unicast rule, so one lane starts alone and six copies go to their own queues, a state that the stream cannot leave (row 44). An excess of 10^-4 should cost about one frame in 10,000 at a cap, not half of the copies.
      - major
-     - Fix required in the design. A lane proposes a multicast head only with ``join_t2`` set. When every lane that shows the head is kept out by its join limit alone, the head is neither started nor split, because each backlog falls by one tick a tick and the wait is under one frame time (52.5 cycles for 64 bytes, inside the 64-cycle limit). The excess then collects in the multicast queue and is dropped at its cap. A lane that is over its limit while others join is still split, as designed. The budgets note should derive the backlog with the 100 ppm of the receive clocks. The built fabric (9934faf) keeps the rule of this row: a lane above the join limit that proposes the head alone takes it alone.
-     - none yet (not built). Full-length top-level run outside CI: the row 12 stream for 200,000 frames with port 0's receive clock at +100 ppm. Expected: the copies lost on each port at most one in 5,000, all of them counted at the multicast queue's cap. Not written.
+     - Fix required in the design. A lane proposes a multicast head only with ``join_t2`` set. When every lane that shows the head is kept out by its join limit alone, the head is neither started nor split, because each backlog falls by one tick a tick and the wait is under one frame time (52.5 cycles for 64 bytes, inside the 64-cycle limit). The excess then collects in the multicast queue and is dropped at its cap. A lane that is over its limit while others join is still split, as designed. The budgets note should derive the backlog with the 100 ppm of the receive clocks. The built fabric (9934faf) keeps the rule of this row: a lane above the join limit that proposes the head alone takes it alone. Built otherwise at 9c6b828: the fabric sends every lane's join room to the buffers (``lane_room``), a lane over its limit is not ready for the head and is not shown it, and the head's wait is not counted while every lane of it has 256 ticks of backlog or more. Seven lanes over the limit together are therefore waited for, the excess collects in the multicast queue and is refused at its limit of 29 frames. The budgets note does not yet derive the backlog with the 100 ppm.
+     - none yet (built at 9c6b828, not run). Full-length top-level run outside CI: the row 12 stream for 200,000 frames with port 0's receive clock at +100 ppm. Expected: the copies lost on each port at most one in 5,000, all of them counted at the multicast queue's cap. Not written.
    * - 44
      - Store-and-forward multicast has no way back from one read per copy while the stream keeps line rate. Row 12 traffic starts while ports 1 to 7 each have two 1,518-byte frames from other ports committed, about 3,076 ticks of backlog. For the first 19 or so multicast frames no lane is under its join limit, so their copies go to the own queues. An own queue empties only while its wire is faster than port 0, which never happens at line rate, so no slot shows the multicast head again, and every later frame costs seven reads. The port serves about 3.3 copies per frame time (``sf_multicast`` at 7ae763c, full run, 742 of 1,600 frames admitted and all their 5,194 copies sent), so the own queues reach their cap and copies are lost as in row 12, while each egress port got only two frames beyond line rate, which its 96-cell queue absorbs. At 44e3ac5 a port that misses a start is declined and left out of the heads until its own queue is empty and it is ready again, which at line rate never happens here, so every copy stays a read of its own.
      - major
-     - Not mended. At 44e3ac5 a port loaded from elsewhere costs copies only on itself while the other ports of the mask stay within their join limit: the fabric chooses joined lanes before a lane that proposes alone, and a declined port no longer holds the heads. In this row every port is over its limit together, so no head is joined. The fix stays required in the design. Keep each lane's place in the multicast queue in place of copying the frame to the lane's own queue. Each lane reads the multicast queue from its own position, a frame keeps the mask of the lanes still owed, and the lanes at one position join. Lanes that fall behind together then still read once, and a lane that catches up joins the others again. The 15 frames of the multicast queue bound how far a lane can fall behind, and a lane that would fall further loses its copy of the oldest frame at the cap. ``model/buffer_multicast.m`` needs the per-lane positions before the RTL is written.
-     - ``mc_loaded_three`` (ports 1, 5 and 7 loaded, 44e3ac5): every copy on the four idle ports, short on seeds 1 to 4 and full on seed 1, where 243a913 lost 3 whole frames on seed 1 short. The row's own case is top-level ``mc_backlog_all``, the row 12 stream of 240 frames (1,600 in the full run) started while each of ports 1 to 7 takes two 1,518-byte frames from its neighbour port. It fails at e0dde41 and is listed in ``tests/known_failures.txt``. Seeds 1 to 4 lose 287 to 349 of 1,680 copies short and seed 1 loses 5,719 of 11,200 full, every one dropped at its own queue's cap, with no frame refused whole and buffer counter 0x11 equal to the loss. Each port sends its last copy up to 21,634 ticks (23,175 full) after the last frame's end, against 3,076 ticks of load beyond its line rate
+     - Mended at 9c6b828, in place of the per-lane positions proposed here, which would not bring lanes at different positions back into one read. The fabric sends every lane's join room to the buffers (``lane_room``). A lane is ready for a head only within its join limit, the head's wait is not counted while every lane of it has 256 ticks of backlog or more (no wire runs dry meanwhile), a load leaves out deep lanes only while a lane of the mask runs short of work, and a lane over its limit is never declined. Ports that fell behind together carry equal loads, so the head waits for all of them, those that were split a copy or two read them meanwhile, and every later head is joined. The excess beyond the join limit, about 19 minimum frames, waits in the multicast queue, which now takes 29 frames behind its head (budgets note, Store-and-forward multicast).
+     - ``mc_loaded_three`` (ports 1, 5 and 7 loaded, 44e3ac5): every copy on the four idle ports, short on seeds 1 to 4 and full on seed 1, where 243a913 lost 3 whole frames on seed 1 short. The row's own case is top-level ``mc_backlog_all``, the row 12 stream of 240 frames (1,600 in the full run) started while each of ports 1 to 7 takes two 1,518-byte frames from its neighbour port. It failed up to 061ddea, losing 286 to 349 of 1,680 copies short on seeds 1 to 4 and 5,719 of 11,200 full on seed 1 at its own queues' caps. At 9c6b828 it passes short on seeds 1 to 4 and full on seed 1, with every copy once and in order, and each port's last copy 1,734 to 3,176 ticks (3,186 full) after the last frame's end, against 3,076 ticks of load beyond its line rate
    * - 45
      - Store-and-forward multicast queue at its 15 frames. Port 0 sends the row 12 stream while the class 0 gates of ports 1 to 7 are closed together for 50 us, a common place for a scheduled window. No lane joins, so each head is split 76 cycles after it is loaded and the next is loaded after the split, about 88 cycles a head against a frame every 52.5 cycles, and the multicast queue reaches its limit after about 23 us. Whole frames are then refused, at least 16 of the 74 in the window, although no own queue holds more than about 44 cells, where the per-destination queues of fbbc72f keep all 74 (figures worked for the design of 9934faf). The design also does not say where a full multicast queue is tested. If it is tested at binding like the caps, on flags up to a scan round old, a 16th frame can be queued. Its mask is written at the low four bits of its write pointer, which is the entry of the head, so the head's copies go to the lanes of the newer frame while its copy count stays that of its own mask, and its cells are freed under a reader or never.
      - major
-     - The 16th frame is fixed in the design at 0486447 and built at 9934faf: a frame is refused while 13 frames wait behind the head, which leaves room for the two that may be on their way (``mc_full``). For the rate, a port whose own queue holds more than one cell is left out at the load (since 2632664). Once the first two heads of the closure have been split to every own queue, each later head is therefore loaded with no port and split at once, within about 45 cycles (the split of seven copies and a round of the head loader) against a frame every 52.5. No whole frame should then be refused in the window, and the 74 copies on each own queue stay under the cap. The declined ports of 44e3ac5 take no part, because a head split at its time-out declines no port. Once the gates open the ports hold those copies, which is row 44. This is derived from the RTL's rules and was not run.
-     - top-level ``mc_closed_gates``, the row 12 stream with the class 0 gates of ports 1 to 7 closed together for 50 us (one closure short, three full). It passes at e0dde41 on seeds 1 to 4 short and seed 1 full: every frame queued (buffer counter 0x10), none dropped at the cap or for the reserve, every copy once and in order on every port after the opening, and at most 78 copies of a port waiting. The drain after the opening takes up to 17,937 ticks for about 75 copies, since each is a read of its own (row 44). Buffer unit test for the limit, not written: 20 multicast frames of alternating masks (ports 1 to 3, ports 4 to 7) with no start, expected 14 queued, the rest refused and counted at the cap, and after the starts every copy on the lanes of its own mask and every cell back in the free list
+     - The 16th frame is fixed in the design at 0486447 and built at 9934faf: a frame is refused while 13 frames wait behind the head, which leaves room for the two that may be on their way (``mc_full``). Since 9c6b828 the queue takes 31 frames and refuses at 29, for row 44. For the rate, a port whose own queue holds more than one cell is left out at the load (since 2632664). Once the first two heads of the closure have been split to every own queue, each later head is therefore loaded with no port and split at once, within about 45 cycles (the split of seven copies and a round of the head loader) against a frame every 52.5. No whole frame should then be refused in the window, and the 74 copies on each own queue stay under the cap. The declined ports of 44e3ac5 take no part, because a head split at its time-out declines no port. Once the gates open the ports hold those copies, which is row 44. This is derived from the RTL's rules and was not run.
+     - top-level ``mc_closed_gates``, the row 12 stream with the class 0 gates of ports 1 to 7 closed together for 50 us (one closure short, three full). It passes at e0dde41 on seeds 1 to 4 short and seed 1 full: every frame queued (buffer counter 0x10), none dropped at the cap or for the reserve, every copy once and in order on every port after the opening, and at most 78 copies of a port waiting. The drain after the opening takes up to 17,937 ticks for about 75 copies, since each is a read of its own (row 44). At 9c6b828 it passes short and full on seed 1 with the same figures as at e0dde41 (last copy 8,726 to 17,937 ticks after the opening short, 7,988 to 15,739 full). Buffer unit test for the limit, not written: 40 multicast frames of alternating masks (ports 1 to 3, ports 4 to 7) with no start, expected 30 queued, the rest refused and counted at the cap, and after the starts every copy on the lanes of its own mask and every cell back in the free list
    * - 46
      - Store-and-forward multicast and a mask write. The host narrows a stream's egress mask from ports 1 to 7 to port 3 while frames of the stream wait in the multicast queue, behind a closed gate for example. Its next frames go to queue (3, c), and slot (3, c) shows its own queue whenever that queue holds frames, so they leave port 3 ahead of the older frames. At fbbc72f every frame goes to its destination queues, and no mask write reorders a stream. At 9934faf the head waiting at the write keeps lane 3, but the older heads behind it are loaded without lane 3 (its queue is held) and reach it through a split, behind the newer frames.
      - minor

@@ -241,10 +241,10 @@ Scenarios
      - the checks of ``mc_loaded_port``. On the RTL of 243a913 seed 1 loses 3 whole frames on every idle port (counter 0x10 reads 157), seeds 2 to 4 pass, and the full run loses 3 whole frames. At 44e3ac5 seeds 1 to 4 pass short, with 0 to 3 copies dropped at port 7's cap, and the full run passes with 480 of 480 copies on every idle port and 49 and 220 copies dropped at the caps of ports 5 and 7
    * - ``mc_backlog_all``
      - the ``sf_multicast`` stream of 240 frames (1,600 in the full run), started at a point set by the seed while each of ports 1 to 7 receives two 1,518-byte frames back to back from its neighbour (port 2 to port 1, port 3 to port 2 and so on, port 1 to port 7). Every port of the mask is then over its join limit at once (design review row 44)
-     - every copy once, whole and in arrival order on every port of the mask. Each port carries two frames (3,076 ticks) beyond its line rate, which its queue absorbs, so no copy may be missing, and each port must send its last copy within 4,076 ticks of the last frame's end (the 3,076 ticks and the model's loose 1,000 ticks for a copy behind its frame). A missing copy is reported with the copies of earlier frames still to leave its port at the frame's end, so a drop at the own queue's cap can be told from a frame refused whole. Every port must fall behind by the join limit (1,536 ticks), or the case was not reached. Port 0's buffer counters must read every frame queued (0x10) and no drop at the cap (0x11) or for the reserve (0x12). Known failure at e0dde41: seeds 1 to 4 lose 287 to 349 copies, every one with its own queue at the cap, and the full run loses 5,719 of 11,200 (324 on port 1 to 1,070 on port 7). Counter 0x11 equals the copies lost in every run and 0x10 reads every frame queued. The ports send their last copy 5,727 to 21,634 ticks after the last frame's end (8,106 to 23,175 in the full run)
+     - every copy once, whole and in arrival order on every port of the mask. Each port carries two frames (3,076 ticks) beyond its line rate, which its queue absorbs, so no copy may be missing, and each port must send its last copy within 4,076 ticks of the last frame's end (the 3,076 ticks and the model's loose 1,000 ticks for a copy behind its frame). A missing copy is reported with the copies of earlier frames still to leave its port at the frame's end, so a drop at the own queue's cap can be told from a frame refused whole. Every port must fall behind by the join limit (1,536 ticks), or the case was not reached. Port 0's buffer counters must read every frame queued (0x10) and no drop at the cap (0x11) or for the reserve (0x12). Up to 061ddea seeds 1 to 4 lost 286 to 349 copies, every one with its own queue at the cap, and the full run 5,719 of 11,200. At 9c6b828 seeds 1 to 4 pass short and seed 1 full, with no copy lost and every port's last copy 1,734 to 3,176 ticks after the last frame's end (3,186 in the full run)
    * - ``mc_closed_gates``
      - the ``sf_multicast`` stream with the class 0 gates of ports 1 to 7 closed together for 50 us, from 20 to 70 us of a 200 us cycle. A burst starts 3 to 8 us before the closure and ends within 2 us of the opening, both set by the seed, one burst in the short run and one in each of three cycles in the full run (design review row 45)
-     - the copy checks of ``mc_backlog_all`` and its buffer counters, so no frame may be refused while the own queues are under their cap. A copy whose frame ended inside a closure must leave after the opening, and on every port at least one must have done so. The run ends only after 60 us without traffic, longer than a closure. At e0dde41 seeds 1 to 4 pass short (80 to 88 frames, 72 to 75 copies held on each port, at most 78 copies of a port waiting), and the full run passes with 246 of 246 copies on every port. After the opening the ports take 6,332 to 17,937 ticks for about 75 copies that need about 6,300 ticks of wire, because each copy is a read of its own. That is reported, not checked
+     - the copy checks of ``mc_backlog_all`` and its buffer counters, so no frame may be refused while the own queues are under their cap. A copy whose frame ended inside a closure must leave after the opening, and on every port at least one must have done so. The run ends only after 60 us without traffic, longer than a closure. At e0dde41 seeds 1 to 4 pass short (80 to 88 frames, 72 to 75 copies held on each port, at most 78 copies of a port waiting), and the full run passes with 246 of 246 copies on every port. After the opening the ports take 6,332 to 17,937 ticks for about 75 copies that need about 6,300 ticks of wire, because each copy is a read of its own. That is reported, not checked. At 9c6b828 seed 1 passes short and full with the same figures (8,726 to 17,937 ticks short, 7,988 to 15,739 full)
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release

@@ -52,6 +52,8 @@ Every signal between the fabric and a port's ingress buffer or transmit port lea
      - ``pick_t1`` of the arbiters and the start registers (outputs)
    * - ``xout``, ``lane_ready_out``
      - output registers of the lanes and of the return path
+   * - ``lane_room``
+     - its output register, from the arbiters' backlogs
 
 The crossbar has a register stage on each side of the die. Ports 0 to 3 are on the left edge and ports 4 to 7 on the right, and each buffer and transmit port is placed in its port's half. ``g_side[0]`` holds sources 0 to 3 and ``g_side[1]`` sources 4 to 7 and the host. The host goes with the right side because its pins are in bank 1, on the right half of the top edge. A floorplan can place the two stages by these names (``u_core.u_fabric.u_xbar.g_side[0]`` and ``g_side[1]``). A word passes four registers from ``xin`` to ``xout``:
 
@@ -1187,7 +1189,33 @@ The join works as follows:
 - The start carries the lanes, ``start_lanes[8:0]``, in place of ``start_dest``. A unicast start has one bit set. The port's store-and-forward reader count falls by one for the whole join.
 - For 8 cycles after a start of a multicast head from port i, no lane is chosen for a multicast proposal of port i, of any class (``mc_hold``). This is the settle hold of the started lanes applied to the others, because a lane outside the join can still hold a proposal of the head that has just left its slot. The hold covers the three classes with one counter per port, which costs a multicast head of another class of the same port up to 8 cycles.
 
-A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. The buffer then declines the lane and leaves it out of the next heads until it has read its copies (ingress buffer note, Multicast queues). A lane above the join limit takes the head alone only when no lane within the limit proposes it in the same cycle. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
+A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. The buffer then declines the lane, unless it was over its join limit, and leaves it out of the next heads until it has read its copies (ingress buffer note, Multicast queues). A lane above the join limit takes the head alone only when no lane within the limit proposes it in the same cycle, which the join room below makes rare. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
+
+Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. The code is formed from the lane's backlog q with compares against constants in gates, with m = max(q, 0) and the 6 bytes of an R-tag counted on every lane, and is registered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lane_room``
+     - Backlog
+     - Heads within the join limit
+   * - 4
+     - q <= 2
+     - every head up to 1,528 bytes
+   * - 3
+     - 2 < q < 256
+     - n < 512, and the lane runs short of work
+   * - 2
+     - 256 <= q <= 1,019
+     - n < 512
+   * - 1
+     - 1,019 < q <= 1,470
+     - max(n, 60) = 60
+   * - 0
+     - q > 1,470
+     - none
+
+The code is conservative by the bands: a head of 61 to 511 bytes waits for room 2 although its own limit may be higher, and a longer head for room 4. The room of the host lane is not sent, because the host never joins.
 
 One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the lane rate.
 
@@ -1203,6 +1231,9 @@ One read feeds every joined lane, and a reader issues a word only while every la
    * - ``start_lanes``
      - [8:0][8:0], by ingress port
      - the start register, in place of ``start_dest``
+   * - ``lane_room``
+     - [7:0][2:0], by lane, to every buffer
+     - the output register ``lane_room``, into the buffer's ``room_in``
 
 Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's main unit test (``tb_fabric``) gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. ``tb_join`` puts lane 1 over its join limit with two 1,400-byte frames from port 2 and then shows a 60-byte multicast head of port 3 on every other lane, once at each of the 9 positions of the turn pointer. Each start must carry exactly the six lanes within the limit, and each of them must receive the frame. The joins at full rate are run by the top-level ``sf_multicast``, ``mc_loaded_port`` and ``mc_loaded_three`` (see Results).
 

@@ -191,14 +191,16 @@ Multicast queues
 
 A frame read once for several lanes must reach all of their arbiters as one head at the same time. Copies on separate queues cannot do that, because the copy sequencer and the head loader bring their heads up one queue after another, over some 30 cycles for seven copies. The buffer therefore has three multicast queues, one per class, numbered 27 + class.
 
-- Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 48 x 8 LUT RAM, at the class and the low four bits of the queue's write pointer, so a multicast queue takes at most 15 frames behind its head. No block RAM is added.
-- Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue in the same job. The frame is refused at the cap when its multicast queue is at the cap, when the queue holds 13 frames or more behind its head (two admitted frames may still be on their way), or when its host queue is at the cap. It is never queued per destination instead, because its copy on a lane whose slot is still waiting for an older multicast frame of the same stream would leave before that frame.
+- Memories. The multicast queues use the same queue RAMs as the others. The queue entry block holds 30 rings of 128 in its 4,096 entries, and the pointer, cells-held and head lookup RAMs have 32 words each. The port mask of every queued multicast frame goes into a 96 x 8 LUT RAM, at the class and the low five bits of the queue's write pointer, so a multicast queue takes at most 31 frames behind its head. No block RAM is added.
+- Enqueue. An admitted clean store-and-forward frame with two or more of ports 0 to 7 in its mask is queued once, on the multicast queue of its class, with those port bits. A trapped frame's host copy is queued on the host queue in the same job. The frame is refused at the cap when its multicast queue is at the cap, when the queue holds 29 frames or more behind its head (two admitted frames may still be on their way), or when its host queue is at the cap. It is never queued per destination instead, because its copy on a lane whose slot is still waiting for an older multicast frame of the same stream would leave before that frame.
 - Copy sequencer. A frame end and one split per class wait in registers of their own, and the sequencer takes one job at a time, the frame end first. A frame end therefore reaches its first enqueue one cycle later than before.
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. A slot turns to the multicast side when its queue is not held, and back when its queue is held and no shown multicast head of the class is meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
 - Queue flags. Each port queue has a held flag (cells not zero) and a deep flag (more than ``DEEP_CELLS``, one cell). Both are written from a register of the new cell count one cycle after each enqueue or start, so they are exact two cycles after it and no compare sits on the count's write path.
-- Lanes of a head. At its load a multicast head takes the lanes of its mask whose queue of the class is not deep and which are not declined. A lane whose queue holds one cell is kept, because that is usually the split copy of the frame before, which is read within about 30 cycles. Lanes are only ever removed from a head after its load, never added, because a start for it may already be on its way.
-- Declined lanes. A lane that was shown a head and is not among the lanes of a start that took it is declined in its class. The fabric left it out because it is bound to another port's frame, over its join limit or closed, and that usually lasts longer than one frame. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself. A split at the time-out declines no lane, because it also comes when both readers are held by split copies of backed-up lanes, and declined idle lanes would then read every copy alone.
-- Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, and no reader of the buffer has held the lane in the last 8 cycles. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting ``MC_WAIT`` (48) cycles after its load is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
+- Join room. ``lane_room`` gives each lane's room below its join limit (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head records the room that it needs (``mc_size``): 1 for max(n, 60) = 60, 2 for n < 512 and 4 for longer heads. A lane whose room is below that is behind for the head, and a lane at room 3 or 4 has under 256 ticks of backlog and runs short of work.
+- Lanes of a head. At its load a multicast head takes the lanes of its mask that are not declined. A lane whose queue of the class is deep is left out while some lane of the mask runs short of work, and kept otherwise. A lane whose queue holds one cell is kept, because that is usually the split copy of the frame before, which is read within about 30 cycles. Lanes are only ever removed from a head after its load, never added, because a start for it may already be on its way.
+- Declined lanes. A lane that was shown a head, is not among the lanes of a start that took it and is not behind for the head is declined in its class. The fabric left it out because it is bound to another port's frame or closed, and that usually lasts longer than one frame. A lane that is behind is never declined, and its flag is cleared, because the wait below covers it. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself. A split at the time-out declines no lane, because it also comes when both readers are held by split copies of backed-up lanes, and declined idle lanes would then read every copy alone.
+- Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, no reader of the buffer has held the lane in the last 8 cycles, and it is not behind. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting after ``MC_WAIT`` (48) counted cycles is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
+- Free wait. The count stops while no lane of the head runs short of work, because every wire then still has 256 ticks or more to send and a wait costs none of them a tick. Lanes that fell behind together, over their join limit or with split copies on their queues, are then waited for until the first of them runs short, and read their split copies meanwhile, so the head is joined again once they have caught up.
 - Own heads held back. While a multicast head is shown, the port lanes show no head of their own queues. The fabric puts joined lanes before a lane that proposes the port alone only among the proposals of one cycle, and an own head proposed a cycle earlier would take a reader from the head. While a head waits and at most one store-and-forward reader is free, only its lanes show their own heads. A split copy to a lane loaded from another port is read at that lane's wire rate, and would otherwise hold the last reader for up to a frame time.
 - Joined start. ``start_lanes`` names the lanes of a start. A start whose lanes show the multicast head in their slots takes that head into a store-and-forward reader with mask J = ``start_lanes``, and any other start takes the queue of its one lane. In the same step the lanes of the head's mask outside J go to the split register of the class, and the sequencer queues each of them on queue (e, c). The next head of the class is not loaded before that split is done, so its lanes are decided with the split copies already in their queues.
 - Time-out. A head that no start has taken 64 cycles after it was shown is taken off the slots, and 12 cycles later it is split with J empty through the start lookup, in a cycle that brings no start. A start that was already on its way in those 12 cycles takes the head as a joined start, and the split then finds no head and does nothing. A head shown to no lane is split at once. Lanes that stay busy or closed therefore never hold the queue.
@@ -207,9 +209,9 @@ A frame read once for several lanes must reach all of their arbiters as one head
 
 The joined start and the split do not change the reserve, the cut-through ring or the read slots. A joined read takes the read slots of one copy.
 
-A lane of the mask that is loaded from another port beyond its line rate is over its join limit at most starts. Its first missed start declines it, so the heads leave it out and its copies go to its own queue, where those that its egress cannot carry are dropped at its cap. Whenever it has caught up and turns ready, the next head includes it again, and it is declined again if it does not join. The other lanes keep taking every head together, because the fabric never lets a lane that proposes alone take the start from joined lanes (fabric note, Store-and-forward multicast). A lane that was left out only once, because it was busy at one start, reads its split copies at more than twice its wire rate, turns ready and then joins again (unit case ``mc_rejoin``). The read bandwidth that this needs is worked in the budgets note (Store-and-forward multicast).
+A lane of the mask that is loaded from another port beyond its line rate is behind at most loads. While the other lanes run short of work the heads are shown without it after their wait, and once its queue is deep they leave it out at the load, so its copies go to its own queue, where those that its egress cannot carry are dropped at its cap. Whenever it has caught up and turns ready, the next head includes it again. The other lanes keep taking every head together, because the fabric never lets a lane that proposes alone take the start from joined lanes (fabric note, Store-and-forward multicast). A lane that was left out only once, because it was busy at one start, reads its split copies at more than twice its wire rate, turns ready and then joins again (unit case ``mc_rejoin``). The read bandwidth that this needs is worked in the budgets note (Store-and-forward multicast).
 
-``model/buffer_multicast.m`` checks these rules at frame level. It has three lanes, two streams (one to all three lanes and one to lane 2 alone, which fills lane 2's queue), four frames, lane queues of two entries, a multicast queue of two and two readers. A lane carries one frame at a time, as the fabric's lane binding does. Frames arrive, and the multicast head is loaded with any set of the lanes whose queue holds at most one frame, which covers the declined lanes that the RTL leaves out. It is shown when every lane is ready, or at any time without those that are not. A slot turns between its queue and the head as in the RTL. A shown head starts on one lane or joined on any set of lanes that show it, is split when no start takes it, and ends. A split hands its copies to a sequencer that queues or drops them one at a time. The model checks that the copy count always equals the copies still owed, that every owed copy is queued, being split or being read, that a free frame is nowhere, that no lane gets a copy twice or before an older frame of its stream, and that every frame can leave. It passes with 736,150 states in about 63 s. Each of four broken variants fails:
+``model/buffer_multicast.m`` checks these rules at frame level. It has three lanes, two streams (one to all three lanes and one to lane 2 alone, which fills lane 2's queue), four frames, lane queues of two entries, a multicast queue of two and two readers. A lane carries one frame at a time, as the fabric's lane binding does. Frames arrive, and the multicast head is loaded with any set of the lanes of its mask. This covers both the declined lanes that the RTL leaves out and the deep lanes that it takes while no lane of the mask runs short of work. The join room of each lane is chosen afresh at every show, because the fabric can change it in any cycle. A head is shown at any time without the lanes that are not ready, and a lane over its join limit is not ready. A slot turns between its queue and the head as in the RTL. A shown head starts on one lane or joined on any set of lanes that show it, is split when no start takes it, and ends. A split hands its copies to a sequencer that queues or drops them one at a time. The model checks that the copy count always equals the copies still owed, that every owed copy is queued, being split or being read, that a free frame is nowhere, that no lane gets a copy twice or before an older frame of its stream, and that every frame can leave. It passes with 829,372 states in about 83 s on two threads. Each of five broken variants fails:
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +226,12 @@ A lane of the mask that is loaded from another port beyond its line rate is over
      - the copy count
    * - a head loaded before the split of the one before is done
      - a second split meets the first in the split register
+   * - a lane over its join limit kept in the head at the show
+     - a copy before an older frame of its stream
 
-A slot on the multicast side whose queue has just taken a split copy may not have turned back when the next head is loaded, so readiness tests the held flag as well as the slot's side. The second variant drops that test, and the model then finds the next head joined on the lane ahead of the split copy.
+A slot on the multicast side whose queue has just taken a split copy may not have turned back when the next head is loaded, so readiness tests the held flag as well as the slot's side. The second variant drops that test, and the model then finds the next head joined on the lane ahead of the split copy. The fifth variant keeps a lane over its join limit in the head when it is shown, and the model then joins that lane on the next head while its queue still holds the split copy of the frame before.
 
-The model leaves out the cycle timing of the slots, the four quiet cycles, the 8 cycles of a lane after its reader, ``MC_WAIT``, the fabric's 8-cycle hold after a joined start and its choice between rivals, the 12 cycles before a split, the readers held back for a head, cells and the free list (``buffer_protocol.m`` covers those for unicast copies), and the host copy.
+The model leaves out the cycle timing of the slots, the four quiet cycles, the 8 cycles of a lane after its reader, ``MC_WAIT`` and the backlog that stops its count, the head lengths and room figures, the declined flags, the fabric's 8-cycle hold after a joined start and its choice between rivals, the 12 cycles before a split, the readers held back for a head, cells and the free list (``buffer_protocol.m`` covers those for unicast copies), and the host copy. Its multicast queue keeps two entries, where the RTL holds 29 frames behind the head. Because any lane may be left out at a load and the room is free at each show, the model does not check when a lane is declined or which deep lanes a load takes, only that no such choice loses, repeats or reorders a copy.
 
 Read port
 ---------
@@ -860,11 +864,11 @@ Limits and open points
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
 - A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take 23 reserved cells, and with the default 52 cells 29 remain. That is exactly what conforming traffic needs at a ``CT_DELAY`` of 212 to 268 ticks, and two cells more than it needs at the default of 125 ticks, so no scheduled frame is dropped for want of cells within the specification's latency limit (budgets note, Scheduled reserve). A lower ``SCHED_RESERVE``, a transmit reset, a time step backwards while scheduled frames wait, or the 802.1CB hold of a second copy can use up the remaining cells.
-- A multicast head whose lanes are busy or closed holds its queue for 76 cycles after it is shown before it is split, and a head that waits for a lane holds it up to 48 cycles more before it is shown. The frames behind it wait. A split copy then costs a read of its own.
+- A multicast head whose lanes are busy or closed holds its queue for 76 cycles after it is shown before it is split, and a head that waits for a lane holds it up to 48 counted cycles more before it is shown. While no lane of the head runs short of work the wait is not counted and has no bound in the buffer. It ends when the lanes' backlogs fall, so a lane that takes frames from other ports without end, with every other lane of the mask also over 256 ticks, holds the head as long. The frames behind it wait, and the multicast queue refuses frames at its limit. A split copy costs a read of its own.
 - While a multicast head is shown, and while one waits with at most one store-and-forward reader free, the other lanes' own heads of the port are held back, which delays unicast frames of the port by up to about 90 cycles behind a head whose lanes are closed.
-- A lane loaded from another port whose queue holds exactly one cell at a load costs the head up to ``MC_WAIT`` cycles. A lane that is ready, is shown the head and misses its start is declined and costs no further wait until it has caught up. A lane still not ready at the end of the wait is not declined, and is waited for again if its queue holds one cell at the next load. The budgets note bounds how often the multicast queue can absorb that.
-- A declined lane whose own queue never empties, because the stream keeps line rate and the lane's egress carries no more, is never taken into a head again, and every copy to it is a read of its own (design review, row 44).
-- A multicast frame is refused when its multicast queue holds 13 frames behind its head, and a split copy is dropped when its lane queue is at the cap. The cap bound of a lane queue counts split copies like admitted frames, on flags that are up to one scan round (30 queues) old. The assertion on 255 cells guards it.
+- A lane loaded from another port that is behind, or whose queue holds exactly one cell, at a load costs the head up to ``MC_WAIT`` counted cycles. A lane that is ready, is shown the head and misses its start is declined and costs no further wait until it has caught up. A lane still not ready at the end of the wait is not declined, and is waited for again at the next load unless its queue is deep by then. The budgets note bounds how often the multicast queue can absorb that.
+- The room code is two registers old at the buffer. A lane that commits another port's frame just before a joined start can still be shown the head as within its limit, and then gets one split copy (design review, row 44).
+- A multicast frame is refused when its multicast queue holds 29 frames behind its head, and a split copy is dropped when its lane queue is at the cap. The cap bound of a lane queue counts split copies like admitted frames, on flags that are up to one scan round (30 queues) old. The assertion on 255 cells guards it.
 - A split drop and a frame refused at the cap in the same cycle count once in 0x11.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
 - The lane contract is assumed: every ``sof`` is followed by one ``eof``. A ``sof`` inside a frame stops simulation with an assertion and is not recovered.
