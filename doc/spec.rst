@@ -306,13 +306,13 @@ There is one virtual output queue per egress destination (eight ports and the ho
 
 The head of a multicast queue is shown to the ports of its mask together, and one read serves every port that takes it in the same start. A port whose egress is loaded from elsewhere must cost copies only on itself, which these rules give:
 
-- A port whose own queue of the class holds more than one cell when the head is loaded is left out of it while a port of the mask runs short of work (``lane_room`` of 3 or 4).
+- A port whose own queue of the class holds more than one cell when the head is loaded is left out of it while a port of the mask runs short of work.
 - A port that was shown a head of the class, is not among the ports of the start that took it and is within its join limit for the head is declined. It is left out of the heads of the class loaded before it is next ready. A port over its join limit is never declined.
-- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. A cycle is not counted while every port of the head has 256 ticks of backlog or more (``lane_room`` below 3), because no wire then runs dry before a start.
+- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. A cycle is not counted while no port of the head runs short of work, because no wire then runs dry before a start.
 - While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.
 
-A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, from a register, as the largest of these that holds with r = 1: 4 for any head (m <= 2), 3 for n < 512 with m < 256, 2 for n < 512 (m <= 1,019), 1 for max(n, 60) = 60 (m <= 1,470) and 0 for none. A buffer takes a lane as within the limit for a head when ``lane_room`` reaches the head's own figure (1 for max(n, 60) = 60, 2 for n < 512, 4 otherwise), so a head of 61 to 511 bytes waits for room 2 and a longer one for room 4. A lane at room 3 or 4 runs short of work.
+A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, four flags from a register, each computed with r = 1: bit 0 for heads with max(n, 60) = 60 (m <= 1,470), bit 1 for n < 512 (m <= 1,019), bit 2 when the lane runs short of work (m < 256) and bit 3 for any head (m <= 2). Each flag implies the ones below it. A buffer takes a lane as within the limit for a head by bit 0, bit 1 or bit 3 by the head's length, so a head of 61 to 511 bytes waits for bit 1 and a longer one for bit 3.
 
 A port of the mask that no start has taken gets its copy on its own queue when the head leaves, and that copy is dropped alone when the queue is at the cap. A head that no start takes within 64 cycles of being shown leaves with no port, and a head shown to no port leaves at once.
 
@@ -634,7 +634,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    output logic        ct_done,          // pulse, cut-through reader free again
    output logic        sf_done,          // pulse, one store-and-forward reader free again
    input  logic [8:0]  lane_ready,
-   input  logic [7:0][2:0] lane_room,    // per lane, 0 to 4 (Ingress buffer)
+   input  logic [7:0][3:0] lane_room,    // per lane: any head, short of work, n < 512, 60 bytes
    output xword_t      xout,             // registered
    output logic        err_uncorrectable,
    input  logic reg_req, ...             // port unit 2
@@ -668,7 +668,7 @@ A slot (port lane e, class c) shows either the queue of e and c or the multicast
    output xword_t [8:0]               xout,         // to the egress lanes (8 = host)
    input  logic [8:0]                 lane_ready_in,   // from the egress lanes
    output logic [8:0]                 lane_ready_out,  // to the ingress buffers
-   output logic [7:0][2:0]            lane_room,       // to the ingress buffers
+   output logic [7:0][3:0]            lane_room,       // to the ingress buffers
    input  logic reg_req, ...                           // port unit 4 of all ports, reg_addr[15:12] = port
 
 ``tx_port`` (one per port):

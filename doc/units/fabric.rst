@@ -1191,31 +1191,28 @@ The join works as follows:
 
 A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. The buffer then declines the lane, unless it was over its join limit, and leaves it out of the next heads until it has read its copies (ingress buffer note, Multicast queues). A lane above the join limit takes the head alone only when no lane within the limit proposes it in the same cycle, which the join room below makes rare. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
 
-Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. The code is formed from the lane's backlog q with compares against constants in gates, with m = max(q, 0) and the 6 bytes of an R-tag counted on every lane, and is registered:
+Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. The four flags are formed from the lane's backlog q with compares against constants in gates, with m = max(q, 0) and the 6 bytes of an R-tag counted on every lane, and are registered. Each flag implies the ones below it:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``lane_room``
-     - Backlog
-     - Heads within the join limit
-   * - 4
-     - q <= 2
-     - every head up to 1,528 bytes
+   * - Bit
+     - Set while
+     - Meaning
    * - 3
-     - 2 < q < 256
-     - n < 512, and the lane runs short of work
+     - q <= 2
+     - every head up to 1,528 bytes is within the join limit
    * - 2
-     - 256 <= q <= 1,019
-     - n < 512
+     - q < 256
+     - the lane runs short of work
    * - 1
-     - 1,019 < q <= 1,470
-     - max(n, 60) = 60
+     - q <= 1,019
+     - heads with n < 512 are within the limit
    * - 0
-     - q > 1,470
-     - none
+     - q <= 1,470
+     - heads with max(n, 60) = 60 are within the limit
 
-The code is conservative by the bands: a head of 61 to 511 bytes waits for room 2 although its own limit may be higher, and a longer head for room 4. The room of the host lane is not sent, because the host never joins.
+The flags are conservative by the bands: a head of 61 to 511 bytes waits for bit 1 although its own limit may be higher, and a longer head for bit 3. The room of the host lane is not sent, because the host never joins.
 
 One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the lane rate.
 
@@ -1232,7 +1229,7 @@ One read feeds every joined lane, and a reader issues a word only while every la
      - [8:0][8:0], by ingress port
      - the start register, in place of ``start_dest``
    * - ``lane_room``
-     - [7:0][2:0], by lane, to every buffer
+     - [7:0][3:0], by lane, to every buffer
      - the output register ``lane_room``, into the buffer's ``room_in``
 
 Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's main unit test (``tb_fabric``) gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. ``tb_join`` puts lane 1 over its join limit with two 1,400-byte frames from port 2 and then shows a 60-byte multicast head of port 3 on every other lane, once at each of the 9 positions of the turn pointer. Each start must carry exactly the six lanes within the limit, and each of them must receive the frame. The joins at full rate are run by the top-level ``sf_multicast``, ``mc_loaded_port`` and ``mc_loaded_three`` (see Results).

@@ -196,7 +196,7 @@ A frame read once for several lanes must reach all of their arbiters as one head
 - Copy sequencer. A frame end and one split per class wait in registers of their own, and the sequencer takes one job at a time, the frame end first. A frame end therefore reaches its first enqueue one cycle later than before.
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. A slot turns to the multicast side when its queue is not held, and back when its queue is held and no shown multicast head of the class is meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
 - Queue flags. Each port queue has a held flag (cells not zero) and a deep flag (more than ``DEEP_CELLS``, one cell). Both are written from a register of the new cell count one cycle after each enqueue or start, so they are exact two cycles after it and no compare sits on the count's write path.
-- Join room. ``lane_room`` gives each lane's room below its join limit (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head records the room that it needs (``mc_size``): 1 for max(n, 60) = 60, 2 for n < 512 and 4 for longer heads. A lane whose room is below that is behind for the head, and a lane at room 3 or 4 has under 256 ticks of backlog and runs short of work.
+- Join room. ``lane_room`` gives each lane's room below its join limit (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head records which flag it needs (``mc_size``): bit 0 for max(n, 60) = 60, bit 1 for n < 512 and bit 3 for longer heads. A lane without that flag is behind for the head, and a lane with bit 2 has under 256 ticks of backlog and runs short of work.
 - Lanes of a head. At its load a multicast head takes the lanes of its mask that are not declined. A lane whose queue of the class is deep is left out while some lane of the mask runs short of work, and kept otherwise. A lane whose queue holds one cell is kept, because that is usually the split copy of the frame before, which is read within about 30 cycles. Lanes are only ever removed from a head after its load, never added, because a start for it may already be on its way.
 - Declined lanes. A lane that was shown a head, is not among the lanes of a start that took it and is not behind for the head is declined in its class. The fabric left it out because it is bound to another port's frame or closed, and that usually lasts longer than one frame. A lane that is behind is never declined, and its flag is cleared, because the wait below covers it. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself. A split at the time-out declines no lane, because it also comes when both readers are held by split copies of backed-up lanes, and declined idle lanes would then read every copy alone.
 - Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, no reader of the buffer has held the lane in the last 8 cycles, and it is not behind. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting after ``MC_WAIT`` (48) counted cycles is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.

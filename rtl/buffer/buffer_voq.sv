@@ -46,7 +46,7 @@ module buffer_voq
   input  logic [2:0]                mc_hold,      // split of the last head not done, no load
   input  logic [7:0]                lane_reading, // a reader of this buffer holds the lane
   input  logic                      reader_last,  // at most one store-and-forward reader free
-  input  logic [7:0][2:0]           lane_room,    // 1: heads of 60 bytes, 2: under 512, 3: short of work, 4: any
+  input  logic [7:0][3:0]           lane_room,    // within the join limit: 60 bytes, under 512, short of work, any
   output logic [2:0]                mc_full,      // no room for another multicast frame
   output logic [2:0][7:0]           mc_mask,      // ports of the head
   output logic [2:0]                mc_split,     // head not started in time, to be split
@@ -333,7 +333,7 @@ module buffer_voq
   logic [2:0]         mc_open, open_now, open_next;
   logic [2:0][7:0]    lanes_next, ready;
   logic [2:0][7:0]    declined, ready_was;
-  logic [2:0][2:0]    mc_size;               // room that the head needs, as lane_room
+  logic [2:0][1:0]    mc_size;               // 0: 60 bytes, 1: under 512, 2: longer
   logic [2:0][7:0]    behind;                // lanes over their join limit for the head
   logic [7:0]         short_of_work;         // under 256 ticks of backlog
   logic [2:0]         free_wait;             // no lane of the head short of work
@@ -363,7 +363,7 @@ module buffer_voq
       if (load_step[0]) mask_load <= mask_q;
       for (int c = 0; c < 3; c++) begin
         if (head_set[NQ + c]) mc_mask[c] <= mask_load;
-        if (head_set[NQ + c]) mc_size[c] <= len_wire == LEN_W'(MIN_DATA) ? 3'd1 : (len_q[LEN_W-1:9] == '0 ? 3'd2 : 3'd4);
+        if (head_set[NQ + c]) mc_size[c] <= len_wire == LEN_W'(MIN_DATA) ? 2'd0 : (len_q[LEN_W-1:9] == '0 ? 2'd1 : 2'd2);
         mc_lanes[c] <= lanes_next[c];
         if (mc_up[c] && !mc_down[c])      mc_count[c] <= mc_count[c] + 6'd1;
         else if (mc_down[c] && !mc_up[c]) mc_count[c] <= mc_count[c] - 6'd1;
@@ -372,11 +372,11 @@ module buffer_voq
     end
 
   always_comb begin
-    for (int e = 0; e < 8; e++) short_of_work[e] = lane_room[e] >= 3'd3;
+    for (int e = 0; e < 8; e++) short_of_work[e] = lane_room[e][2];
     for (int c = 0; c < 3; c++) begin
       logic [7:0] deep_out;
       for (int e = 0; e < 8; e++) begin
-        behind[c][e] = lane_room[e] < mc_size[c];
+        behind[c][e] = mc_size[c][1] ? !lane_room[e][3] : (mc_size[c][0] ? !lane_room[e][1] : !lane_room[e][0]);
         ready[c][e]  = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e] && !behind[c][e];
         deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
       end

@@ -42,7 +42,7 @@ module ingress_buffer
   output logic        sf_done,
 
   input  logic [8:0]  lane_ready,
-  input  logic [7:0][2:0] lane_room,        // how far each lane is within its join limit
+  input  logic [7:0][3:0] lane_room,        // how far each lane is within its join limit
   output xword_t      xout,
   output logic        err_uncorrectable,
 
@@ -223,11 +223,11 @@ module ingress_buffer
   logic [2:0]                  mc_hold, mc_split;
   logic [7:0]                  lane_reading;
   logic                        reader_last;
-  logic [7:0][2:0]             room_in;
+  logic [7:0][3:0]             room_in;
 
   // The room flags come from across the die and are registered as they enter.
   always_ff @(posedge clk or posedge rst)
-    if (rst) room_in <= {8{3'd4}};
+    if (rst) room_in <= '1;
     else     room_in <= lane_room;
   logic [2:0][7:0]             mc_mask;
   logic [7:0][2:0]             slot_valid, slot_mc;

@@ -6,9 +6,9 @@
 
 When the long frames reached the wires every lane went over its join limit (1,536 ticks less the head). The buffer still showed each head to every lane, each lane proposed it alone, the fabric started one lane and the buffer declined and split the others. A declined lane with split copies on its own queue is left out of every later head, and at line rate its own queue never empties, so from then on every copy was a read of its own. The two store-and-forward readers carry about 3.3 copies a frame time against the seven needed.
 
-## Fix (9c6b828)
+## Fix
 
-- The fabric sends each lane's join room to the buffers (`lane_room`, 3 bits a lane, from a register, registered again at the buffer): 4 for any head, 3 for heads under 512 bytes with under 256 ticks of backlog, 2 for heads under 512 bytes, 1 for 60-byte heads, 0 for none.
+- The fabric sends each lane's join room to the buffers (`lane_room`, four flags a lane, from a register, registered again at the buffer): any head, under 256 ticks of backlog (short of work), heads under 512 bytes, 60-byte heads. 9c6b828 sent a 3-bit code, which the buffers compared with the head's need at 24 places; the flags (the commit after 4c0ab01) save 73 LUT4 a buffer out of context.
 - A lane is ready for a multicast head only if its room reaches the head's figure, so a lane over its limit is not shown the head.
 - The 48-cycle wait before a head is shown without its unready lanes is not counted while every lane of the head has 256 ticks of backlog or more. No wire runs dry during such a wait.
 - A load leaves out lanes with deep own queues only while some lane of the mask runs short of work, and a lane left out of a start while over its limit is not declined.
