@@ -432,6 +432,38 @@ At 73c92f3 the free-list assertion on the allocation register fired on a copy th
 
 The fifth round was checked against the buffer of 94baccb in a lockstep testbench outside the repository, which ran both side by side and compared every output in every cycle. Its stimulus was random frames with bad status, drops, traps and multicast masks, 802.1CB results, releases and numbers, register writes of every configuration register, counter reads, stretches of low ``lane_ready``, a fabric model that starts every head it may, and core resets. On 9dca49f it ran 1,000,000 cycles on each of seeds 1 to 3 without a mismatch, with 126 to 168 discard reads and 168 to 176 toggles of ``err_uncorrectable`` per seed, and a heavier mix of short scheduled frames with lookups ran 500,000 cycles on each seed with 634 to 651 discard reads. Three faults planted in copies of the step they belong to each failed it: a discard flag left set at binding (first at cycle 20,827), the binding taking the result RAM's own turn (cycle 6,825) and syndrome bits 5 and 6 crossed (25,954 mismatching cycles). The unit test gained the case ``cb_results`` (18 cases), which passes on the RTL of 94baccb and fails on the second of those copies. The assertion on the summed check bits fired in the unit test on a copy that summed every lane word as lane 0.
 
+The join-room cases drive ``lane_room`` from the testbench in place of the fabric, with every lane at room 4 unless the case sets it, and the fabric model joins every free lane that shows the head. All five pass on the RTL of 9c6b828 (23 of 23 cases). Each was also run on a copy of ``buffer_voq.sv`` with the fault in the last column (``BUFFER_RTL``) and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+     - Fault that fails it
+   * - ``mc_room_none``
+     - a 60-byte head to lanes 2, 3, 5 and 6 at room 0, then at room 1
+     - no head on any slot of class 0 and no start for 1,000 cycles, then the head on all four lanes in one cycle and one read
+     - the wait counted at any room, or counted while any of the eight lanes is short of work
+   * - ``mc_room_wait``
+     - a 60-byte head to lanes 1 to 4 with lanes 1 and 2 at room 0 and lane 3 at room 3, their own queues not started, then a second head with all four lanes at room 2
+     - the first head shown to lanes 3 and 4 alone, 46 to 60 cycles later than a head whose lanes are all ready (49 measured), and split copies for lanes 1 and 2. The second head waits while they hold those copies and is read once for all four
+     - ``MC_WAIT`` of 40, or lanes left out at the time-out declined with the flag kept over the limit
+   * - ``mc_room_size``
+     - heads of 100 and 1,000 bytes to lanes 0, 5, 6 and 7 in class 1
+     - 100 bytes hidden at room 1 and shown at rooms 2 and 3. 1,000 bytes hidden at room 2 and shown at room 4. 1,000 bytes at room 3 never shown and split to all four lanes after the wait
+     - heads of 512 bytes or more taking room 3
+   * - ``mc_queue_cap``
+     - 40 frames of 60 bytes with masks alternating between ports 1 to 3 and ports 4 to 7, every lane at room 0 and no start, then room 4 with starts
+     - 30 frames queued (the head and 29 behind it, ``FREE_CELLS`` 354) and 10 refused and counted at 0x11. Then every copy on the lanes of its own mask and all 384 cells free
+     - refusal at 13 frames behind the head
+   * - ``mc_deep_lane``
+     - lane 6 holds a 100-byte frame of its own (two cells) when a 60-byte head to lanes 5 to 7 is loaded in class 2
+     - with lanes 5 to 7 at room 2 the head waits for lane 6 and is read once for all three. With lane 5 at room 3 it is shown at once to lanes 5 and 7, and lane 6 takes a split copy
+     - deep lanes always left out, or never left out
+
+Room 0 keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. A copy that declines the lanes left out at the time-out but still clears the flag over the limit passes ``mc_room_wait``, because lanes 1 and 2 are at room 0 when the first head is started.
+
 Not run: gate-level simulation and coverage.
 
 ECC injection on cut-through frames

@@ -9,6 +9,7 @@ module tb_ingress_buffer;
   localparam int      NQ          = 27;
   localparam int      QDEPTH      = 256;
   localparam int      CT_SLOTS    = 64;
+  localparam int      MC_WAIT     = 48;          // cycles a multicast head waits for its lanes
 
   // Lane flow control loop. The fabric and the egress lane take 2 cycles of the 12 on
   // lane_ready and 6 on the words (four crossbar registers, the lane's input register and
@@ -69,6 +70,7 @@ module tb_ingress_buffer;
   logic        ct_done;
   logic        sf_done;
   logic [8:0]  lane_ready = '1;
+  logic [7:0][2:0] lane_room = {8{3'd4}};
   xword_t      xout;
   logic        err_uncorrectable;
   logic        cb_res_valid = 1'b0;
@@ -97,7 +99,7 @@ module tb_ingress_buffer;
     .cb_seq_valid(numbered_line[7]), .cb_seq(16'd0),
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .sf_head_mc, .start_valid, .start_sched, .start_lanes(start_join != '0 ? start_join : 9'd1 << start_dest), .start_class, .ct_done, .sf_done,
-    .lane_ready, .lane_room('1), .xout, .err_uncorrectable,
+    .lane_ready, .lane_room, .xout, .err_uncorrectable,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
 
@@ -718,6 +720,7 @@ module tb_ingress_buffer;
     lane_hold  = '0;
     lane_fast  = 1'b0;
     discard_reads = 1'b0;
+    lane_room  = {8{3'd4}};
     read_counters(cnt_base);
   endtask
 
@@ -1379,6 +1382,256 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
+  // JOIN ROOM
+  // The bench drives lane_room in place of the fabric. A head of max(n, 60) = 60 needs
+  // room 1, one under 512 bytes room 2 and a longer one room 4. Rooms 3 and 4 mean that the
+  // lane runs short of work.
+  function automatic logic [7:0] mc_shown(int tclass);
+    logic [7:0] lanes;
+    for (int e = 0; e < 8; e++) lanes[e] = sf_head_valid[e][tclass] && sf_head_mc[e][tclass];
+    return lanes;
+  endfunction
+
+  function automatic logic [7:0] any_shown(int tclass);
+    logic [7:0] lanes;
+    for (int e = 0; e < 8; e++) lanes[e] = sf_head_valid[e][tclass];
+    return lanes;
+  endfunction
+
+  task automatic set_room(logic [7:0] lanes, int room);
+    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = 3'(room);
+  endtask
+
+  // Waits for the first cycle in which the multicast head of tclass is shown, and gives
+  // the cycles waited (-1 for none within limit) and the lanes shown in that cycle.
+  task automatic wait_shown(int tclass, int limit, output int waited, output logic [7:0] lanes);
+    waited = -1;
+    lanes  = '0;
+    for (int n = 1; n <= limit && waited < 0; n++) begin
+      @(negedge clk);
+      if (mc_shown(tclass) != '0) begin
+        waited = n;
+        lanes  = mc_shown(tclass);
+      end
+    end
+  endtask
+
+  // No lane may show the multicast head of tclass for span cycles, nor with own set a
+  // head of its own queue.
+  task automatic expect_no_head(int tclass, bit own, int span, string what);
+    logic [7:0] lanes;
+    for (int n = 1; n <= span; n++) begin
+      @(negedge clk);
+      lanes = own ? any_shown(tclass) : mc_shown(tclass);
+      if (lanes != '0) begin
+        error($sformatf("%s: lanes %08b show a head of class %0d after %0d cycles", what, lanes, tclass, n));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_joined(int id, logic [7:0] lanes, int waited, logic [7:0] shown, string what);
+    if (waited < 0) error($sformatf("%s: frame %0d never shown as a multicast head", what, id));
+    else if (shown != lanes) error($sformatf("%s: frame %0d shown first on lanes %08b, expected %08b", what, id, shown, lanes));
+  endtask
+
+  // While some lanes of mask hold frames of their own that are not started, the head of
+  // frame id waits for them on no slot. Once the own queues are started it is shown to
+  // every lane of mask in one cycle and read once.
+  task automatic joined_after_own(int id, int tclass, logic [7:0] mask, int span, string what);
+    int         waited;
+    logic [7:0] shown;
+    expect_no_head(tclass, 1'b0, span, what);
+    sf_enable = '1;
+    wait_shown(tclass, 200, waited, shown);
+    expect_joined(id, mask, waited, shown, what);
+    drain();
+    if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its %0d lanes", id, f_starts[id], $countones(mask)));
+  endtask
+
+  // A head of len bytes to the lanes of mask stays off every slot of its class for span
+  // cycles while they are at room low, no lane short of work, and is then shown to all of
+  // them in one cycle and read once at room high.
+  task automatic held_then_joined(int len, int tclass, logic [7:0] mask, int low, int high, int span);
+    int         id;
+    int         waited;
+    logic [7:0] shown;
+    set_room(mask, low);
+    id = clean_frame(len, tclass, {1'b0, mask});
+    send(id, PACE_WIRE, 14);
+    expect_no_head(tclass, 1'b1, span, $sformatf("%0d bytes at room %0d", len, low));
+    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times at room %0d", id, f_starts[id], low));
+    set_room(mask, high);
+    wait_shown(tclass, 100, waited, shown);
+    expect_joined(id, mask, waited, shown, $sformatf("%0d bytes at room %0d", len, high));
+    drain();
+    if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its %0d lanes", id, f_starts[id], $countones(mask)));
+  endtask
+
+  // A 64-byte head whose lanes are all over the join limit, and none short of work, waits
+  // on no slot until they come back within it. The other lanes are at room 4.
+  task automatic case_mc_room_none();
+    begin_case("mc_room_none");
+    mc_join = 1'b1;
+    held_then_joined(60, 0, 8'b01101100, 0, 1, 1000);
+    end_case();
+  endtask
+
+  // Lanes 1 and 2 at room 0 and lane 3 short of work: the head is shown to lanes 3 and 4
+  // after the wait, and lanes 1 and 2 take split copies. The wait is measured against a
+  // head whose lanes are all ready, so that it is counted from the load. Lanes 1 and 2
+  // are not declined, so the next head waits for them while their copies are held (no
+  // lane short of work) and is joined by all four once they have read them.
+  task automatic case_mc_room_wait();
+    localparam logic [7:0] MASK = 8'b00011110;
+    localparam logic [7:0] OVER = 8'b00000110;
+    int         reference;
+    int         first;
+    int         second;
+    int         prompt;
+    int         waited;
+    logic [7:0] shown;
+    begin_case("mc_room_wait");
+    mc_join = 1'b1;
+
+    // every lane ready
+    reference = clean_frame(60, 0, {1'b0, MASK});
+    send(reference, PACE_WIRE, 14);
+    wait_shown(0, 100, prompt, shown);
+    expect_joined(reference, MASK, prompt, shown, "every lane ready");
+    drain();
+
+    // lanes 1 and 2 over the limit
+    sf_enable[queue_of(1, 0)] = 1'b0;
+    sf_enable[queue_of(2, 0)] = 1'b0;
+    set_room(OVER, 0);
+    set_room(8'b00001000, 3);
+    first = clean_frame(60, 0, {1'b0, MASK});
+    send(first, PACE_WIRE, 14);
+    wait_shown(0, 200, waited, shown);
+    expect_joined(first, MASK & ~OVER, waited, shown, "room 0 beside room 3");
+    if (waited >= 0 && (waited - prompt < MC_WAIT - 2 || waited - prompt > MC_WAIT + 12))
+      error($sformatf("frame %0d shown %0d cycles after its last word, %0d for a head with every lane ready",
+                      first, waited, prompt));
+    $display("    mc_room_wait: head shown %0d cycles after the frame's last word, %0d with every lane ready", waited, prompt);
+    repeat (100) @(negedge clk);
+    if (f_starts[first] != 1) error($sformatf("frame %0d started %0d times before the lanes at room 0 read", first, f_starts[first]));
+
+    set_room(MASK, 2);
+    second = clean_frame(60, 0, {1'b0, MASK});
+    send(second, PACE_WIRE, 14);
+    joined_after_own(second, 0, MASK, 150, "lanes 1 and 2 hold split copies");
+    if (f_starts[first] != 3) error($sformatf("frame %0d read %0d times, expected 3", first, f_starts[first]));
+    end_case();
+  endtask
+
+  // Each head waits for the room of its own length: 100 bytes for room 2 and 1,000 bytes
+  // for room 4. A 1,000-byte head at room 3 is never shown and is split after the wait.
+  task automatic case_mc_room_size();
+    localparam logic [7:0] MASK = 8'b11100001;
+    int         id;
+    int         waited;
+    logic [7:0] shown;
+    begin_case("mc_room_size");
+    mc_join = 1'b1;
+
+    held_then_joined(100, 1, MASK, 1, 2, 300);
+
+    set_room(MASK, 3);
+    id = clean_frame(100, 1, {1'b0, MASK});
+    send(id, PACE_WIRE, 14);
+    wait_shown(1, 40, waited, shown);
+    expect_joined(id, MASK, waited, shown, "100 bytes at room 3");
+    drain();
+
+    held_then_joined(1000, 1, MASK, 2, 4, 300);
+
+    set_room(MASK, 3);
+    id = clean_frame(1000, 1, {1'b0, MASK});
+    send(id, PACE_WIRE, 14);
+    wait_shown(1, 300, waited, shown);
+    if (waited >= 0) error($sformatf("1,000 bytes at room 3: shown on lanes %08b", shown));
+    drain();
+    if (f_starts[id] != 4) error($sformatf("frame %0d read %0d times, expected a split copy on each of 4 lanes", id, f_starts[id]));
+    end_case();
+  endtask
+
+  // With no start and every lane at room 0, the multicast queue takes its head and 29
+  // frames behind it and refuses the rest at the cap. Room 0 keeps each head off the
+  // slots, since a head shown and not started would be split after 64 cycles.
+  task automatic case_mc_queue_cap();
+    localparam int FRAMES = 40;
+    localparam int KEPT   = 30;
+    int          id;
+    logic [31:0] free;
+    begin_case("mc_queue_cap");
+    fabric_on = 1'b0;
+    lane_room = '0;
+    for (int i = 0; i < FRAMES; i++) begin
+      logic [8:0] mask;
+      mask = (i % 2 == 0) ? 9'b000001110 : 9'b011110000;
+      if (i < KEPT) id = clean_frame(60, 0, mask);
+      else begin
+        id = new_frame(60, 0, mask);
+        expect_dropped(id);
+        expect_count(C_CAP, 1, 1);
+      end
+      send(id, PACE_WIRE, 14);
+      gap();
+    end
+    repeat (50) @(negedge clk);
+    reg_read(R_FREE, free);
+    if (free != NCELLS - KEPT) error($sformatf("FREE_CELLS %0d with %0d frames queued, expected %0d", free, KEPT, NCELLS - KEPT));
+
+    lane_room = {8{3'd4}};
+    mc_join   = 1'b1;
+    fabric_on = 1'b1;
+    drain();
+    end_case();
+  endtask
+
+  // A 100-byte frame (two cells) on the own queue of lane, which is not started, and then
+  // a 60-byte multicast frame, both of class 2.
+  task automatic head_behind_own(int lane, logic [7:0] mask, output int id);
+    int own;
+    sf_enable[queue_of(lane, 2)] = 1'b0;
+    own = clean_frame(100, 2, 9'(1 << lane));
+    send(own, PACE_WIRE, 14);
+    gap();
+    id = clean_frame(60, 2, {1'b0, mask});
+    send(id, PACE_WIRE, 14);
+  endtask
+
+  // Lane 6 holds a 100-byte frame (two cells) of its own when a head of lanes 5 to 7 is
+  // loaded. With no lane of the mask short of work the head keeps lane 6 and waits for
+  // it. With lane 5 short of work lane 6 is left out, and the head is shown at once.
+  task automatic case_mc_deep_lane();
+    localparam logic [7:0] MASK = 8'b11100000;
+    localparam int         DEEP = 6;
+    int         id;
+    int         waited;
+    logic [7:0] shown;
+    begin_case("mc_deep_lane");
+    mc_join = 1'b1;
+
+    // no lane short of work
+    set_room(MASK, 2);
+    head_behind_own(DEEP, MASK, id);
+    joined_after_own(id, 2, MASK, 200, "deep lane kept");
+
+    // lane 5 short of work
+    set_room(8'b00100000, 3);
+    head_behind_own(DEEP, MASK, id);
+    wait_shown(2, 100, waited, shown);
+    expect_joined(id, MASK & ~8'(1 << DEEP), waited, shown, "deep lane left out");
+    if (waited >= MC_WAIT) error($sformatf("frame %0d shown %0d cycles after its last word, as if it waited for lane 6", id, waited));
+    repeat (100) @(negedge clk);
+    sf_enable = '1;
+    drain();
+    if (f_starts[id] != 2) error($sformatf("frame %0d read %0d times, expected 2", id, f_starts[id]));
+    end_case();
+  endtask
+
   // 802.1CB
   localparam logic [1:0] CB_PASS = 2'd0, CB_DROP = 2'd1, CB_HOLD = 2'd2;
 
@@ -1452,7 +1705,7 @@ module tb_ingress_buffer;
   initial begin
     int planned;
     int timeout;
-    planned = 18;
+    planned = 23;
     $display("PLAN %0d", planned);
     next_id = 0;
     cycle   = 0;
@@ -1480,6 +1733,11 @@ module tb_ingress_buffer;
     case_mc_rejoin();
     case_mc_loaded_lane();
     case_cb_results();
+    case_mc_room_none();
+    case_mc_room_wait();
+    case_mc_room_size();
+    case_mc_queue_cap();
+    case_mc_deep_lane();
     $display("largest lane FIFO fill %0d of %0d words", max_fifo, LANE_FIFO);
     $display("DONE");
     $finish;
