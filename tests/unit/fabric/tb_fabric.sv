@@ -86,6 +86,7 @@ module tb_fabric;
   xword_t [8:0]                 xout;
   logic   [8:0]                 lane_ready_in = '0;
   logic   [8:0]                 lane_ready_out;
+  logic   [7:0][2:0]            lane_room;
   logic                         reg_req = 1'b0;
   logic                         reg_we = 1'b0;
   logic   [15:0]                reg_addr = '0;
@@ -98,7 +99,7 @@ module tb_fabric;
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
     .sf_head_mc('0), .sf_head_replicate,
     .start_valid, .start_sched, .start_lanes, .start_class, .ct_done, .sf_done,
-    .xin, .xout, .lane_ready_in, .lane_ready_out, .lane_room(),
+    .xin, .xout, .lane_ready_in, .lane_ready_out, .lane_room,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
 
@@ -1207,6 +1208,91 @@ module tb_fabric;
     if (f_start[sf] < 0) error("store-and-forward head of the first cycle after the reset not started in 200 cycles");
   endtask
 
+  // JOIN ROOM
+  // A scheduled frame books its end exactly, so the backlog m of its lane is known in
+  // every cycle from core time alone. The room sampled in a cycle follows core time
+  // ROOM_LAG cycles old, the delay from core_now to lane_room at which every edge falls
+  // exactly on the rule.
+  localparam int ROOM_LAG   = 4;
+  localparam int ROOM_BASE  = G2W_TICKS + 12;   // m counts from core time + G2W_TICKS + 12
+  localparam int ROOM_EDGES [4] = '{2, 255, 1019, 1470};  // highest m of rooms 4, 3, 2 and 1
+
+  function automatic int room_of(int m);
+    if (m <= ROOM_EDGES[0]) return 4;
+    if (m <= ROOM_EDGES[1]) return 3;
+    if (m <= ROOM_EDGES[2]) return 2;
+    if (m <= ROOM_EDGES[3]) return 1;
+    return 0;
+  endfunction
+
+  // Lane 2 takes a 60-byte frame and lane 4 a 1,000-byte frame with an R-tag. Each is
+  // released so that m is about 1,700 ticks when its last word has passed the lane, and
+  // falls through every edge to below 0 after that.
+  task automatic case_join_room();
+    int     lane      [2] = '{2, 4};
+    int     len       [2] = '{60, 1000};
+    bit     with_tag  [2] = '{1'b0, 1'b1};
+    int     id        [2];
+    ticks_t frame_end [2];
+    bit     booked    [2];
+    bit     below     [2][4];
+    bit     above     [2][4];
+    ticks_t now_log   [64];
+    int     m;
+    int     want;
+    int     room;
+    begin_case("join room against the committed backlog");
+
+    // the release also covers the ticks that the words take to drain through the lane model
+    for (int k = 0; k < 2; k++) begin
+      ticks_t release_tick;
+      release_tick = core_now + ticks_t'(1700 + 8 * frame_words(len[k]) * DRAIN_CYCLES / 5 + ROOM_BASE + 7
+                                         - FRAME_TAIL - max60(len[k]) - (with_tag[k] ? TAG_BYTES : 0));
+      id[k] = add_ct(3 + k, 9'(1 << lane[k]), len[k], release_tick, with_tag[k]);
+      frame_end[k] = release_tick - 32'd7 + ticks_t'(max60(len[k]) + (with_tag[k] ? TAG_BYTES : 0) + FRAME_TAIL);
+      booked[k] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        below[k][j] = 1'b0;
+        above[k][j] = 1'b0;
+      end
+    end
+
+    for (int n = 0; n < 2400; n++) begin
+      step();
+      now_log[cycle % 64] = core_now;
+      if (n < ROOM_LAG) continue;
+
+      // idle lanes
+      for (int e = 0; e < 8; e++)
+        if (e != lane[0] && e != lane[1] && lane_room[e] != 3'd4)
+          error($sformatf("idle lane %0d shows room %0d", e, lane_room[e]));
+
+      for (int k = 0; k < 2; k++) begin
+        m    = int'(frame_end[k] - now_log[(cycle - ROOM_LAG) % 64]) - ROOM_BASE;
+        room = int'(lane_room[lane[k]]);
+        if (f_delivered[id[k]] == '0) continue;
+        if (!booked[k]) begin
+          if (room == 4) continue;
+          booked[k] = 1'b1;
+        end
+        want = room_of(m);
+        if (room != want) error($sformatf("lane %0d at backlog %0d shows room %0d, expected %0d", lane[k], m, room, want));
+        for (int j = 0; j < 4; j++) begin
+          if (m <= ROOM_EDGES[j]) below[k][j] = 1'b1;
+          else                    above[k][j] = 1'b1;
+        end
+      end
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      if (!booked[k]) error($sformatf("frame %0d never raised the backlog of lane %0d", id[k], lane[k]));
+      for (int j = 0; j < 4; j++)
+        if (!below[k][j] || !above[k][j])
+          error($sformatf("lane %0d: backlog not seen on both sides of %0d", lane[k], ROOM_EDGES[j]));
+    end
+    if (lane_room[lane[0]] != 3'd4 || lane_room[lane[1]] != 3'd4) error("room not back to 4 after the frames ended");
+  endtask
+
   // SEQUENCE
   initial begin
     total_pass = 0;
@@ -1217,8 +1303,8 @@ module tb_fabric;
     case_errors = 0;
     for (int e = 0; e < 8; e++)
       for (int c = 0; c < 4; c++) gate_close[e][c] = core_now + 32'h2000_0000;
-    $display("PLAN 25");
-    for (int n = 0; n < 25; n++) begin
+    $display("PLAN 26");
+    for (int n = 0; n < 26; n++) begin
       case (n)
         0: begin
           begin_case("outputs low while rst_core is asserted");
@@ -1250,7 +1336,8 @@ module tb_fabric;
         21: case_mixed();
         22: case_registers();
         23: case_core_reset();
-        default: case_reset_first_cycle();
+        24: case_reset_first_cycle();
+        default: case_join_room();
       endcase
       end_case();
     end
