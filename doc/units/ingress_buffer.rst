@@ -432,7 +432,7 @@ At 73c92f3 the free-list assertion on the allocation register fired on a copy th
 
 The fifth round was checked against the buffer of 94baccb in a lockstep testbench outside the repository, which ran both side by side and compared every output in every cycle. Its stimulus was random frames with bad status, drops, traps and multicast masks, 802.1CB results, releases and numbers, register writes of every configuration register, counter reads, stretches of low ``lane_ready``, a fabric model that starts every head it may, and core resets. On 9dca49f it ran 1,000,000 cycles on each of seeds 1 to 3 without a mismatch, with 126 to 168 discard reads and 168 to 176 toggles of ``err_uncorrectable`` per seed, and a heavier mix of short scheduled frames with lookups ran 500,000 cycles on each seed with 634 to 651 discard reads. Three faults planted in copies of the step they belong to each failed it: a discard flag left set at binding (first at cycle 20,827), the binding taking the result RAM's own turn (cycle 6,825) and syndrome bits 5 and 6 crossed (25,954 mismatching cycles). The unit test gained the case ``cb_results`` (18 cases), which passes on the RTL of 94baccb and fails on the second of those copies. The assertion on the summed check bits fired in the unit test on a copy that summed every lane word as lane 0.
 
-The join-room cases drive ``lane_room`` from the testbench in place of the fabric, with every lane at room 4 unless the case sets it, and the fabric model joins every free lane that shows the head. All five pass on the RTL of 9c6b828 (23 of 23 cases). Each was also run on a copy of ``buffer_voq.sv`` with the fault in the last column (``BUFFER_RTL``) and failed:
+The join-room cases drive ``lane_room`` from the testbench in place of the fabric, with every lane at room 4 unless the case sets it, and the fabric model joins every free lane that shows the head. All six pass on the RTL of 9c6b828 (24 of 24 cases). Each was also run on a copy of ``buffer_voq.sv`` with the fault in the last column (``BUFFER_RTL``) and failed:
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +461,12 @@ The join-room cases drive ``lane_room`` from the testbench in place of the fabri
      - lane 6 holds a 100-byte frame of its own (two cells) when a 60-byte head to lanes 5 to 7 is loaded in class 2
      - with lanes 5 to 7 at room 2 the head waits for lane 6 and is read once for all three. With lane 5 at room 3 it is shown at once to lanes 5 and 7, and lane 6 takes a split copy
      - deep lanes always left out, or never left out
+   * - ``mc_decline_limit``
+     - a 60-byte head shown to lanes 1 to 3 at room 3 and started on lanes 1 and 2 alone, with lane 3 kept at room 3 or dropped to room 0 between the show and the start, then a second head while lane 3 holds its split copy
+     - kept at room 3, lane 3 is declined and the second head is shown at once to lanes 1 and 2. Dropped to room 0, it is not declined and the second head waits ``MC_WAIT`` for it
+     - no lane ever declined, or lanes declined over the limit
 
-Room 0 keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. A copy that declines the lanes left out at the time-out but still clears the flag over the limit passes ``mc_room_wait``, because lanes 1 and 2 are at room 0 when the first head is started.
+Room 0 keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. A copy that declines every lane of the mask left out of a start, not only those of the head, and still clears the flag over the limit passes every case. The lanes left out in ``mc_room_wait`` are at room 0 when the head is started, and no head follows the split in ``mc_deep_lane``.
 
 Not run: gate-level simulation and coverage.
 

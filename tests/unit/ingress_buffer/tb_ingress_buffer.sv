@@ -1632,6 +1632,46 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
+  // Lane 3 is shown a head and left out of the joined start of lanes 1 and 2, once within
+  // its join limit and once after its room fell to 0 between the show and the start. Every
+  // lane is short of work, so the wait counts. Declined, lane 3 is left out of the next
+  // head, which is shown at once. Not declined, it is kept and the next head waits for it
+  // while it holds its split copy.
+  task automatic case_mc_decline_limit();
+    localparam logic [7:0] MASK = 8'b00001110;
+    localparam int         LEFT = 3;
+    int         first;
+    int         second;
+    int         waited;
+    logic [7:0] shown;
+    begin_case("mc_decline_limit");
+    mc_join = 1'b1;
+    for (int over = 0; over < 2; over++) begin
+      set_room(MASK, 3);
+      sf_enable[queue_of(LEFT, 0)] = 1'b0;
+      first = clean_frame(60, 0, {1'b0, MASK});
+      send(first, PACE_WIRE, 14);
+      wait_shown(0, 100, waited, shown);
+      expect_joined(first, MASK, waited, shown, "first head");
+      if (over) set_room(8'(1 << LEFT), 0);
+      repeat (100) @(negedge clk);
+      if (f_starts[first] != 1) error($sformatf("frame %0d started %0d times, expected once for lanes 1 and 2", first, f_starts[first]));
+
+      set_room(8'(1 << LEFT), 3);
+      second = clean_frame(60, 0, {1'b0, MASK});
+      send(second, PACE_WIRE, 14);
+      wait_shown(0, 200, waited, shown);
+      expect_joined(second, MASK & ~8'(1 << LEFT), waited, shown, over ? "over the limit" : "within the limit");
+      if (over && waited >= 0 && waited < MC_WAIT)
+        error($sformatf("frame %0d shown %0d cycles after its last word, lane 3 declined over its limit", second, waited));
+      if (!over && waited >= MC_WAIT)
+        error($sformatf("frame %0d shown %0d cycles after its last word, lane 3 not declined within its limit", second, waited));
+      sf_enable = '1;
+      drain();
+    end
+    end_case();
+  endtask
+
   // 802.1CB
   localparam logic [1:0] CB_PASS = 2'd0, CB_DROP = 2'd1, CB_HOLD = 2'd2;
 
@@ -1705,7 +1745,7 @@ module tb_ingress_buffer;
   initial begin
     int planned;
     int timeout;
-    planned = 23;
+    planned = 24;
     $display("PLAN %0d", planned);
     next_id = 0;
     cycle   = 0;
@@ -1738,6 +1778,7 @@ module tb_ingress_buffer;
     case_mc_room_size();
     case_mc_queue_cap();
     case_mc_deep_lane();
+    case_mc_decline_limit();
     $display("largest lane FIFO fill %0d of %0d words", max_fifo, LANE_FIFO);
     $display("DONE");
     $finish;
