@@ -1259,11 +1259,11 @@ Putting joined lanes first in the choice (52a7a81) adds 122 LUT4 against 243a913
    * - ``tb_join`` with joined lanes first
      - 52a7a81
      - passes at all 9 turn positions
-   * - ``tb_fabric`` case "join room against the committed backlog": scheduled frames of 60 bytes on lane 2 and of 1,000 bytes with an R-tag on lane 4, each booked about 1,700 ticks ahead. ``lane_room`` is compared in every cycle with the room of the backlog m taken from core time four cycles earlier: 4 for m <= 2, 3 below 256, 2 up to 1,019, 1 up to 1,470 and 0 above
-     - 9c6b828
+   * - ``tb_fabric`` case "join room against the committed backlog": scheduled frames of 60 bytes on lane 2 and of 1,000 bytes with an R-tag on lane 4, each booked about 1,700 ticks ahead. ``lane_room`` is read as a room (flags set from bit 0 up, any other pattern counts as wrong) and compared in every cycle with the room of the backlog m taken from core time four cycles earlier: 4 for m <= 2, 3 below 256, 2 up to 1,019, 1 up to 1,470 and 0 above
+     - 9c6b828, 7e0854a
      - passes, every sample exact on both sides of all four edges and every other lane at 4 (unit test 28 of 28)
    * - the same case on copies with the room-3 edge at 512 ticks, or the room-2 edge at 1,020
-     - 9c6b828, planted
+     - 9c6b828, planted (the first again on 7e0854a, with the same 320)
      - fails, with 320 wrong samples (room 3 from m = 511), or with one (room 2 at m = 1,020)
 
 Limits

@@ -86,7 +86,7 @@ module tb_fabric;
   xword_t [8:0]                 xout;
   logic   [8:0]                 lane_ready_in = '0;
   logic   [8:0]                 lane_ready_out;
-  logic   [7:0][2:0]            lane_room;
+  logic   [7:0][3:0]            lane_room;
   logic                         reg_req = 1'b0;
   logic                         reg_we = 1'b0;
   logic   [15:0]                reg_addr = '0;
@@ -1225,6 +1225,18 @@ module tb_fabric;
     return 0;
   endfunction
 
+  // The flags of lane_room as a room, -1 where a flag is set without the ones below it.
+  function automatic int room_code(logic [3:0] flags);
+    case (flags)
+      4'b0000: return 0;
+      4'b0001: return 1;
+      4'b0011: return 2;
+      4'b0111: return 3;
+      4'b1111: return 4;
+      default: return -1;
+    endcase
+  endfunction
+
   // Lane 2 takes a 60-byte frame and lane 4 a 1,000-byte frame with an R-tag. Each is
   // released so that m is about 1,700 ticks when its last word has passed the lane, and
   // falls through every edge to below 0 after that.
@@ -1264,12 +1276,12 @@ module tb_fabric;
 
       // idle lanes
       for (int e = 0; e < 8; e++)
-        if (e != lane[0] && e != lane[1] && lane_room[e] != 3'd4)
-          error($sformatf("idle lane %0d shows room %0d", e, lane_room[e]));
+        if (e != lane[0] && e != lane[1] && room_code(lane_room[e]) != 4)
+          error($sformatf("idle lane %0d shows room flags %4b", e, lane_room[e]));
 
       for (int k = 0; k < 2; k++) begin
         m    = int'(frame_end[k] - now_log[(cycle - ROOM_LAG) % 64]) - ROOM_BASE;
-        room = int'(lane_room[lane[k]]);
+        room = room_code(lane_room[lane[k]]);
         if (f_delivered[id[k]] == '0) continue;
         if (!booked[k]) begin
           if (room == 4) continue;
@@ -1290,7 +1302,7 @@ module tb_fabric;
         if (!below[k][j] || !above[k][j])
           error($sformatf("lane %0d: backlog not seen on both sides of %0d", lane[k], ROOM_EDGES[j]));
     end
-    if (lane_room[lane[0]] != 3'd4 || lane_room[lane[1]] != 3'd4) error("room not back to 4 after the frames ended");
+    if (room_code(lane_room[lane[0]]) != 4 || room_code(lane_room[lane[1]]) != 4) error("room not back to 4 after the frames ended");
   endtask
 
   // SEQUENCE

@@ -70,7 +70,7 @@ module tb_ingress_buffer;
   logic        ct_done;
   logic        sf_done;
   logic [8:0]  lane_ready = '1;
-  logic [7:0][2:0] lane_room = {8{3'd4}};
+  logic [7:0][3:0] lane_room = '1;
   xword_t      xout;
   logic        err_uncorrectable;
   logic        cb_res_valid = 1'b0;
@@ -720,7 +720,7 @@ module tb_ingress_buffer;
     lane_hold  = '0;
     lane_fast  = 1'b0;
     discard_reads = 1'b0;
-    lane_room  = {8{3'd4}};
+    lane_room  = '1;
     read_counters(cnt_base);
   endtask
 
@@ -1383,9 +1383,10 @@ module tb_ingress_buffer;
   endtask
 
   // JOIN ROOM
-  // The bench drives lane_room in place of the fabric. A head of max(n, 60) = 60 needs
-  // room 1, one under 512 bytes room 2 and a longer one room 4. Rooms 3 and 4 mean that the
-  // lane runs short of work.
+  // The bench drives lane_room in place of the fabric, by rooms 0 to 4 that stand for the
+  // flags set from the bottom: a head of max(n, 60) = 60 needs room 1 (bit 0), one under 512
+  // bytes room 2 (bit 1) and a longer one room 4 (bit 3). Rooms 3 and 4 (bit 2) mean that
+  // the lane runs short of work.
   function automatic logic [7:0] mc_shown(int tclass);
     logic [7:0] lanes;
     for (int e = 0; e < 8; e++) lanes[e] = sf_head_valid[e][tclass] && sf_head_mc[e][tclass];
@@ -1399,7 +1400,7 @@ module tb_ingress_buffer;
   endfunction
 
   task automatic set_room(logic [7:0] lanes, int room);
-    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = 3'(room);
+    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = {room >= 4, room >= 3, room >= 2, room >= 1};
   endtask
 
   // Waits for the first cycle in which the multicast head of tclass is shown, and gives
@@ -1583,7 +1584,7 @@ module tb_ingress_buffer;
     reg_read(R_FREE, free);
     if (free != NCELLS - KEPT) error($sformatf("FREE_CELLS %0d with %0d frames queued, expected %0d", free, KEPT, NCELLS - KEPT));
 
-    lane_room = {8{3'd4}};
+    lane_room = '1;
     mc_join   = 1'b1;
     fabric_on = 1'b1;
     drain();
