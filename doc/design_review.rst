@@ -236,7 +236,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - Store-and-forward multicast queue at its 15 frames. Port 0 sends the row 12 stream while the class 0 gates of ports 1 to 7 are closed together for 50 us, a common place for a scheduled window. No lane joins, so each head is split 76 cycles after it is loaded and the next is loaded after the split, about 88 cycles a head against a frame every 52.5 cycles, and the multicast queue reaches its limit after about 23 us. Whole frames are then refused, at least 16 of the 74 in the window, although no own queue holds more than about 44 cells, where the per-destination queues of fbbc72f keep all 74 (figures worked for the design of 9934faf). The design also does not say where a full multicast queue is tested. If it is tested at binding like the caps, on flags up to a scan round old, a 16th frame can be queued. Its mask is written at the low four bits of its write pointer, which is the entry of the head, so the head's copies go to the lanes of the newer frame while its copy count stays that of its own mask, and its cells are freed under a reader or never.
      - major
      - The 16th frame is fixed in the design at 0486447 and built at 9934faf: a frame is refused while 13 frames wait behind the head, which leaves room for the two that may be on their way (``mc_full``). Since 9c6b828 the queue takes 31 frames and refuses at 29, for row 44. For the rate, a port whose own queue holds more than one cell is left out at the load (since 2632664). Once the first two heads of the closure have been split to every own queue, each later head is therefore loaded with no port and split at once, within about 45 cycles (the split of seven copies and a round of the head loader) against a frame every 52.5. No whole frame should then be refused in the window, and the 74 copies on each own queue stay under the cap. The declined ports of 44e3ac5 take no part, because a head split at its time-out declines no port. Once the gates open the ports hold those copies, which is row 44. This is derived from the RTL's rules and was not run.
-     - top-level ``mc_closed_gates``, the row 12 stream with the class 0 gates of ports 1 to 7 closed together for 50 us (one closure short, three full). It passes at e0dde41 on seeds 1 to 4 short and seed 1 full: every frame queued (buffer counter 0x10), none dropped at the cap or for the reserve, every copy once and in order on every port after the opening, and at most 78 copies of a port waiting. The drain after the opening takes up to 17,937 ticks for about 75 copies, since each is a read of its own (row 44). At 9c6b828 it passes short and full on seed 1 with the same figures as at e0dde41 (last copy 8,726 to 17,937 ticks after the opening short, 7,988 to 15,739 full). Buffer unit test for the limit, not written: 40 multicast frames of alternating masks (ports 1 to 3, ports 4 to 7) with no start, expected 30 queued, the rest refused and counted at the cap, and after the starts every copy on the lanes of its own mask and every cell back in the free list
+     - top-level ``mc_closed_gates``, the row 12 stream with the class 0 gates of ports 1 to 7 closed together for 50 us (one closure short, three full). It passes at e0dde41 on seeds 1 to 4 short and seed 1 full: every frame queued (buffer counter 0x10), none dropped at the cap or for the reserve, every copy once and in order on every port after the opening, and at most 78 copies of a port waiting. The drain after the opening takes up to 17,937 ticks for about 75 copies, since each is a read of its own (row 44). At 9c6b828 it passes short and full on seed 1 with the same figures as at e0dde41 (last copy 8,726 to 17,937 ticks after the opening short, 7,988 to 15,739 full). Buffer unit case ``mc_queue_cap`` (9c6b828, passes on 7e0854a): 40 multicast frames of alternating masks (ports 1 to 3, ports 4 to 7) with no start, 30 queued and the other 10 refused and counted at the cap (0x11), and after the starts every copy on the lanes of its own mask and all 384 cells back in the free list. A copy that refuses at 13 frames fails it
    * - 46
      - Store-and-forward multicast and a mask write. The host narrows a stream's egress mask from ports 1 to 7 to port 3 while frames of the stream wait in the multicast queue, behind a closed gate for example. Its next frames go to queue (3, c), and slot (3, c) shows its own queue whenever that queue holds frames, so they leave port 3 ahead of the older frames. At fbbc72f every frame goes to its destination queues, and no mask write reorders a stream. At 9934faf the head waiting at the write keeps lane 3, but the older heads behind it are loaded without lane 3 (its queue is held) and reach it through a split, behind the newer frames.
      - minor
