@@ -344,6 +344,11 @@ module buffer_voq
   end
 
   logic [2:0] mc_up, mc_down;
+  logic [1:0] size_next;
+
+  // Taken from the length's own bits, since it comes straight from the frame table's block RAM.
+  assign size_next = (len_q[LEN_W-1:6] == '0 && (len_q[5:2] != 4'b1111 || len_q[1:0] == 2'b00)) ? 2'd0 :
+                     (len_q[LEN_W-1:9] == '0 ? 2'd1 : 2'd2);
 
   always_comb
     for (int c = 0; c < 3; c++) begin
@@ -363,7 +368,7 @@ module buffer_voq
       if (load_step[0]) mask_load <= mask_q;
       for (int c = 0; c < 3; c++) begin
         if (head_set[NQ + c]) mc_mask[c] <= mask_load;
-        if (head_set[NQ + c]) mc_size[c] <= len_wire == LEN_W'(MIN_DATA) ? 2'd0 : (len_q[LEN_W-1:9] == '0 ? 2'd1 : 2'd2);
+        if (head_set[NQ + c]) mc_size[c] <= size_next;
         mc_lanes[c] <= lanes_next[c];
         if (mc_up[c] && !mc_down[c])      mc_count[c] <= mc_count[c] + 6'd1;
         else if (mc_down[c] && !mc_up[c]) mc_count[c] <= mc_count[c] - 6'd1;
