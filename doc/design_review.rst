@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design of fbbc72f (since corrected and built at 9934faf, see the rows), rows 48 to 51 from a review of the 802.1CB held-copy rule, and rows 52 to 56 from the review of the host frame path as designed at 6a7c97d (not built). The worked cases of the last four reviews follow the table. A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design of fbbc72f (since corrected and built at 9934faf, see the rows), rows 48 to 51 from a review of the 802.1CB held-copy rule, rows 52 to 56 from the review of the host frame path as designed at 6a7c97d (not built), and rows 57 to 59 from the review of the multicast join room of 9c6b828. The worked cases of the last five reviews follow the table. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +292,21 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - minor
      - Partly fixed in the build at 95a871a: the script has ``GROUPS = 11`` and ``rst_core`` clears the word count (``tx_count``). Still needed: the specification's sentence on ten groups, ``start_lanes`` with one bit for the host source when it meets the multicast build of 9934faf (it takes ``start_dest`` there), the pointer to the missing Results section, and a note that the refusal of a half-written frame after a reset relies on the cleared count.
      - ``scripts/regbus_netlist.py`` on the first chip netlist with the host group, expected eleven groups found and no shared cell: not run here
+   * - 57
+     - Store-and-forward multicast of long frames at line rate. Port 0 receives 1,000-byte best-effort frames back to back with its default mask of ports 1 to 7, which carry nothing else, so no egress is oversubscribed. A head of 512 bytes or more needs ``lane_room`` 4, which the fabric gives only at a backlog of 2 ticks or less. The buffer sees the room two registers later, and the joined start follows about eight cycles after the head is shown, so the wire is idle for about 11 ticks before each joined copy and every copy leaves later after its frame than the one before. The run gives 98, 108, 118, 130, 142, 154 and 167 ticks from each frame's end to its copies for frames 1 to 7 on every port. The eighth head is loaded while the lanes still hold most of the seventh copy. Its count stops while they have 256 ticks or more, runs out 48 cycles (77 ticks) later with no lane down to 2 ticks, and the head is split to all seven lanes. Each frame then needs seven reads of 127 words in its 637 cycles, and the own queues overflow. At 061ddea the join limit alone decided, and the same stream lost nothing. The change is for row 44, but a backlog of long frames on every port still loses copies as before.
+     - major
+     - Fix required in the design. A long head must be shown while its lanes still have work, which the four room codes cannot express. For example, send each lane's backlog to the buffers in steps of 32 ticks and take a lane as within the limit for a head of n bytes when the backlog is at most 1,530 - max(n, 60) plus the ticks from the room register to the start. A lane shown the head before it is within the limit must then not propose it alone (the rule that row 43 asks for). The wait must not time out while the lanes are only waiting for their room.
+     - top-level ``mc_long_stream`` (``tb/top/scen_mc_review.cpp``, 60 frames, 420 copies) fails at 9c6b828 on seeds 1 to 4 with 109 copies dropped at the own queues' caps, 0 to 26 a port. The full run (400 frames) loses 1,057 copies at the caps and 4 frames for the reserve. The scenario passes at 061ddea with no copy lost. ``mc_mid_stream`` (400-byte frames, rooms 2 and 3) passes on both. ``mc_backlog_long`` (the ``mc_backlog_all`` case with 1,000-byte frames) loses 143 of 420 copies at 9c6b828 and 131 at 061ddea
+   * - 58
+     - Store-and-forward multicast head held behind lower-class traffic. Ports 1 to 7 each receive best-effort 1,518-byte frames back to back from the next port, so each is loaded beyond its line rate in class 0. Port 0 sends a class 1 stream of 64-byte frames to ports 1 to 7, one every 1,000 ticks. With class 0 frames queued, every arbiter commits the next one as soon as the horizon allows it (a backlog of 3,092 - 1,514 = 1,578 ticks). Every lane therefore stays between about 1,580 and 3,100 ticks, above the 1,470 of room 1, and the class 1 head is never shown. Its count stays stopped, because no lane falls under 256 ticks. A class 1 unicast frame would be committed ahead of the class 0 heads at its next test, as the specification's class order requires. Within one class the head gets no round-robin turn on lanes that other ports keep loaded. While such a head waits and a reader is held, the own heads of lanes outside its mask are hidden for as long as it waits.
+     - major
+     - Fix required in the design. Lanes that other traffic keeps over the limit must not hold a head. For example, the buffer flags each lane and class that a head waits for to the fabric, and that lane's arbiter then commits no frame of a lower class and gives the waiting port the next turn in its class. The backlog then falls to the limit and the head joins. A plain bound on the stopped count would bring back the splits of row 44. ``model/buffer_multicast.m`` should get the room wait and the stopped count before the RTL, with a deadlock check that covers this case (row 59).
+     - top-level ``mc_class_order`` (``tb/top/scen_mc_review.cpp``) fails at 9c6b828. 13 of 60 frames are refused whole at the multicast queue's limit, and on every port 30 of the 47 copies that leave wait more than 3,400 ticks (up to 47,662) and leave only after the load has ended. At 061ddea all 60 copies leave on every port within 3,285 ticks. ``mc_loaded_for_good`` loads ports 1 to 6 from ports 2 to 7 for the whole run, and port 0 asks for about a tenth of ports 1 to 5 in class 0. At 9c6b828 ports 1 to 5 get 50 of 200 frames each (150 refused whole), against 200 of 200 at 061ddea. Port 0's frames to port 6, loaded the same way, get 63 of 100. Port 7 gets all 200 of its frames in both, with a longest wait of 1,113 ticks at 9c6b828 against 340
+   * - 59
+     - Store-and-forward multicast join room, contracts. The specification gives ``lane_room`` two bits a lane, with 3 for any head, and stops the 48 cycles while every port of the head is over its join limit. The RTL has three bits, with 4 for any head and 3 for a head under 512 bytes with under 256 ticks of backlog, and stops the count while no lane of the head has under 256 ticks. The two rules differ in both directions. A 64-byte head whose lanes all hold 300 to 1,470 ticks (within the limit), one of them still reading its own queue, keeps its count stopped in the RTL and counts by the specification. A 1,000-byte head whose lanes hold 3 to 255 ticks (over the limit) counts and is split (row 57). The ingress buffer note (Multicast queues), the fabric note (Store-and-forward multicast) and the budgets note still give a 48 x 8 mask RAM, 15 frames and a refusal at 13 behind the head, and still show a lane over its join limit the head and decline it when it misses the start. ``model/buffer_multicast.m`` has neither the wait for room nor the stopped count, so the liveness of a waiting head was not model-checked before the RTL changed (row 58).
+     - minor
+     - Fix required in the specification, the notes and the model. State one set of codes and one count rule, those of the RTL or those that rows 57 and 58 lead to, and add the room wait to the model with a lane that other traffic keeps over the limit.
+     - none needed for the text. Model: not written
 
 Structural timing changes
 -------------------------
@@ -384,3 +399,59 @@ Matching a timestamp to its frame
 
 Core reset with a host frame half written
    On the receive side the frame is lost with the buffer and the lane is freed by the fabric's own reset. On the transmit side the host's remaining words land after the reset, and its send then finds fewer words than its length and is refused, counted and discarded, so no partial frame leaves, provided that the reset clears the word count (row 56). The sequence number restarts at 0, and a record in flight is lost with the crossing, which ``xrst_tx`` resets from ``rst_core``.
+
+Multicast join room
+-------------------
+
+We worked the cases below through the specification, ``buffer_voq``, ``ingress_buffer`` and ``fabric`` as changed at 9c6b828, and ran the top-level scenarios named, on seed 1 unless stated. The new scenarios are in ``tb/top/scen_mc_review.cpp`` and were also run on the RTL of 061ddea for comparison. Rows 57 to 59 hold the faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - 061ddea
+     - 9c6b828
+   * - ``mc_long_stream``, 1,000-byte frames to ports 1 to 7
+     - pass, 420 of 420 copies
+     - fail, 109 copies dropped at the caps
+   * - ``mc_mid_stream``, 400-byte frames
+     - pass, 1,050 of 1,050
+     - pass, 1,050 of 1,050
+   * - ``mc_backlog_mid``, ``mc_backlog_all`` with 200-byte frames
+     - fail, 642 copies dropped at the caps
+     - pass on seeds 1 and 2
+   * - ``mc_backlog_long``, the same with 1,000-byte frames
+     - fail, 131 dropped
+     - fail, 143 dropped
+   * - ``mc_class_order``, class 1 behind class 0 load
+     - pass, 60 of 60 on every port
+     - fail, 13 frames refused, waits up to 47,662 ticks
+   * - ``mc_loaded_for_good``, ports 1 to 6 loaded for the whole run
+     - pass, 200 of 200 on ports 1 to 5
+     - fail, 50 of 200
+
+``mc_backlog_all``, ``mc_loaded_port``, ``mc_loaded_three``, ``mc_closed_gates`` and ``sf_multicast`` pass at 9c6b828.
+
+Stream from idle
+   A 64-byte head needs room 1 and a head of 61 to 511 bytes room 2. After a joined copy each lane holds one copy, 84 or up to about 530 ticks, which is within either, so the next head is shown as soon as it is loaded (``sf_multicast``, ``mc_mid_stream``). From 512 bytes a head waits for an idle lane (row 57).
+
+One or three ports loaded from elsewhere for good
+   The loaded lane's own queue is deep and the other lanes are short of work after each joined copy, so the loaded lane is left out at the load as before the change, and it loses copies only at its own cap. While its queue holds one cell it costs a head up to 48 cycles, which the budgets note already covers (``mc_loaded_port``, ``mc_loaded_three``).
+
+Every port over its join limit together
+   With 64-byte and 200-byte heads the count stays stopped until the first lane runs short, and every copy leaves with none dropped (``mc_backlog_all``, and ``mc_backlog_mid`` on seeds 1 and 2). With 1,000-byte heads see row 57.
+
+Receive clock 100 ppm fast (row 43)
+   Worked by hand, not run, because the case needs about half a second of traffic. The seven lanes carry the same joined copies and have equal backlogs. After about 175,000 frames of 64 bytes they reach the 1,470 ticks of room 1, and each head then waits with its count stopped for under a frame time until they fall back to it. The excess collects in the multicast queue and is refused at its 29 frames, about one frame in 10,000, which is the rate that row 43 asks for. At 512 bytes or more the stream fails without any drift (row 57).
+
+Unicast of the same port beside a waiting head
+   Frames of port 0 to a port outside the mask still leave, but while a head waits and one reader is held, their slot shows nothing. In ``mc_loaded_for_good`` port 7 got all 200 of its frames, with a longest wait of 1,113 ticks against 340 at 061ddea. The wait lasts as long as the head waits (row 58).
+
+Class gate closed on some lanes of the mask
+   A lane with its gate closed has no new commitments, so it soon has room 4 and is short of work. It is ready, is shown the head, and is declined at the joined start because it is not over its limit, and later heads leave it out as before. With all seven gates closed every head is split at its time-out, and from the third head on at once (``mc_closed_gates``). No fault.
+
+Core reset while a head waits
+   ``rst_core`` sets every backlog to -64, ``lane_room`` and each buffer's ``room_in`` to 4, and clears the heads, counts and declined flags in the same cycle, so no room from before the reset is used. No fault.
+
+Staleness of the room
+   ``lane_room`` is registered in the fabric and again at each buffer, so a buffer sees a backlog two cycles (3.2 ticks) old. Between commits a backlog only falls, so a stale room can only be too low, which delays a head by two cycles. Across a commit of another frame to the lane in those two cycles the lane can be shown the head while over its limit. It then fails ``join_t2`` and proposes the head alone, the choice takes the joined lanes, and its copy is split. If the joined start reaches the buffer within the two cycles the lane is declined, and the flag is cleared in the next cycle, because the lane is now behind. No fault beyond that one split copy.
