@@ -308,11 +308,12 @@ The head of a multicast queue is shown to the ports of its mask together, and on
 
 - A port whose own queue of the class holds more than one cell when the head is loaded is left out of it while a port of the mask runs short of work.
 - A port that was shown a head of the class, is not among the ports of the start that took it and is within its join limit for the head is declined. It is left out of the heads of the class loaded before it is next ready. A port over its join limit is never declined.
-- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. A cycle is not counted while no port of the head runs short of work, because no wire then runs dry before a start.
+- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and, for a head under 512 bytes, its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. A cycle is not counted while no port of the head runs short of work, because no wire then runs dry before a start.
+- While a head waits for a port that is over its join limit, the buffer flags every port of the head with the head's class on ``sf_mc_wait``, and the fabric gives those lanes no other store-and-forward frame of that class or a lower one, so that their backlogs fall to the limit together. While a multicast queue of class c holds frames, the ports of its last head are flagged for class c - 1 as well, so that no lower class takes their lanes between two heads.
 - While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.
 
-A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, four flags from a register, each computed with r = 1: bit 0 for heads with max(n, 60) = 60 (m <= 1,470), bit 1 for n < 512 (m <= 1,019), bit 2 when the lane runs short of work (m < 256) and bit 3 for any head (m <= 2). Each flag implies the ones below it. A buffer takes a lane as within the limit for a head by bit 0, bit 1 or bit 3 by the head's length, so a head of 61 to 511 bytes waits for bit 1 and a longer one for bit 3.
+A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, four flags from a register, each computed with r = 1: bit 0 for heads with max(n, 60) = 60 (m <= 1,470), bit 1 for n < 512 (m <= 1,019), bit 2 when the lane runs short of work (m < 256) and bit 3 for any head (m <= 2). Each flag implies the ones below it. A buffer takes a lane as within the limit for a head by bit 0 or bit 1 by the head's length, so a head of 61 to 511 bytes waits for bit 1. Bit 3 is not used for longer heads, because it comes only as the lane runs dry, and the fabric's own test decides their join.
 
 A port of the mask that no start has taken gets its copy on its own queue when the head leaves, and that copy is dropped alone when the queue is at the cap. A head that no start takes within 64 cycles of being shown leaves with no port, and a head shown to no port leaves at once.
 
@@ -324,13 +325,13 @@ Fabric
 The fabric tracks every ingress buffer's readers and every egress lane. It starts at most one reader per ingress port per cycle.
 
 - Scheduled: an ingress port with a scheduled frame at the head of its cut-through queue and its cut-through reader free requests every lane of the frame's mask. Each lane offers itself to the lowest-numbered requesting ingress port while the lane is free. The reader starts when every lane of its mask offers itself in the same cycle. There is no gate test, because the release time and the deadline pin the frame on the wire. While any scheduled request for a lane is waiting, the lane starts no store-and-forward frame.
-- Store and forward: for each lane, the arbiter takes the highest class whose gate is open and which has a frame that passes the guard band, and round-robins among the ingress ports within that class. It picks the next frame while the current one is still being moved, so minimum-size frames leave back to back.
+- Store and forward: for each lane, the arbiter takes the highest class whose gate is open and which has a frame that passes the guard band, and round-robins among the ingress ports within that class. While any buffer flags the lane on ``sf_mc_wait`` for class c, no frame of class c or below is taken. It picks the next frame while the current one is still being moved, so minimum-size frames leave back to back.
 
 The guard band admits a store-and-forward frame of n bytes if ``start + max(n, 60) + 4 + 20 + 8 + 6r + CORE_ERR_TICKS <= close`` and ``start + max(n, 60) + 24 <= core_now + 3200``. ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. The 20 ticks are the preamble, SFD and interframe gap of the frame itself. The 8 ticks keep the interframe gap whole when a scheduled frame's preamble, which starts 7 ticks before its release, follows the close. The horizon of 3,200 ticks bounds the commitment that a swap must wait for (Cycle tables). All terms are ticks.
 
 Crossbar buses carry a fixed number of pipeline registers. A lane stays bound to one source from a frame's ``XK_HDR0`` word to its ``XK_LAST`` word. The crossbar has a register stage on each side of the die, one for the sources of ports 0 to 3 and one for ports 4 to 7 and the host.
 
-Every signal between a port's ingress buffer or transmit port and the fabric leaves its unit from a register and enters the other unit through a register, with no logic between the two. This holds for the heads, picks and picked lengths, starts, done pulses, lane words, ``lane_ready`` and ``lane_room``, and for ``gate_open``, ``gate_close`` and ``core_now`` where they enter the fabric.
+Every signal between a port's ingress buffer or transmit port and the fabric leaves its unit from a register and enters the other unit through a register, with no logic between the two. This holds for the heads, picks and picked lengths, starts, done pulses, lane words, ``lane_ready``, ``lane_room`` and ``sf_mc_wait``, and for ``gate_open``, ``gate_close`` and ``core_now`` where they enter the fabric.
 
 Lane flow control: every egress lane has an input FIFO of at least 32 words and asserts ``lane_ready`` while at least 16 are free. The time from a change of ``lane_ready`` to the last word issued against the old value reaching the lane FIFO is at most 12 cycles.
 
@@ -622,6 +623,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    input  logic        in_drop,          // with eof: treat like a bad status
    output logic [8:0][2:0]        sf_head_valid,   // per destination and class 0..2
    output logic [7:0][2:0]        sf_head_mc,      // the head of a port lane's slot is a multicast head
+   output logic [7:0][2:0]        sf_mc_wait,      // a multicast head waits for the lane's join room, registered
    output logic [7:0][2:0]        sf_head_replicate, // the head of a port lane's slot is of role 1
    input  logic [7:0][2:0]        sf_pick,         // per egress lane 0..7, one class or none
    output logic [7:0][10:0]       sf_pick_len,     // max(n, 60), n bytes without FCS, registered
@@ -655,6 +657,7 @@ A slot (port lane e, class c) shows either the queue of e and c or the multicast
    input  ticks_t [7:0][3:0] gate_close,
    input  logic [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
    input  logic [8:0][7:0][2:0]       sf_head_mc,      // [ingress][lane][class]
+   input  logic [8:0][7:0][2:0]       sf_mc_wait,      // [ingress][lane][class]
    input  logic [8:0][7:0][2:0]       sf_head_replicate, // [ingress][lane][class], read for lanes 0 and 4
    output logic [8:0][7:0][2:0]       sf_pick,         // [ingress][lane][class]
    input  logic [8:0][7:0][10:0]      sf_pick_len,     // [ingress][lane], max(n, 60)

@@ -96,6 +96,7 @@ module switch_core
 
   logic [8:0][8:0][2:0]       sf_head_valid;
   logic [8:0][7:0][2:0]       sf_head_mc;
+  logic [8:0][7:0][2:0]       sf_mc_wait;
   logic [8:0][7:0][2:0]       sf_head_replicate;
   logic [8:0][7:0][2:0]       sf_pick;
   logic [8:0][7:0][10:0]      sf_pick_len;
@@ -237,6 +238,7 @@ module switch_core
       .cb_rel_forward(REDUNDANT && cb_rel_forward[RED]),
       .cb_seq_valid  (cb_seq_valid[p]), .cb_seq(cb_number[p]),
       .sf_head_valid(sf_head_valid[p]), .sf_head_mc(sf_head_mc[p]), .sf_head_replicate(sf_head_replicate[p]),
+      .sf_mc_wait(sf_mc_wait[p]),
 `ifndef SYNTHESIS
       .sf_head_len(sf_head_len[p]),
 `endif
@@ -288,6 +290,7 @@ module switch_core
   end
 
   assign sf_head_mc[HOST]        = '0;
+  assign sf_mc_wait[HOST]        = '0;
   assign sf_head_replicate[HOST] = '0;
 
   host_frames u_host_frames (
@@ -353,7 +356,7 @@ module switch_core
   // FABRIC
   fabric u_fabric (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
-    .sf_head_valid, .sf_head_mc, .sf_head_replicate,
+    .sf_head_valid, .sf_head_mc, .sf_head_replicate, .sf_mc_wait,
 `ifndef SYNTHESIS
     .sf_head_len,
 `endif

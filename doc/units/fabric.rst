@@ -54,6 +54,8 @@ Every signal between the fabric and a port's ingress buffer or transmit port lea
      - output registers of the lanes and of the return path
    * - ``lane_room``
      - its output register, from the arbiters' backlogs
+   * - ``sf_mc_wait``
+     - ``g_arb[e].wait_a``
 
 The crossbar has a register stage on each side of the die. Ports 0 to 3 are on the left edge and ports 4 to 7 on the right, and each buffer and transmit port is placed in its port's half. ``g_side[0]`` holds sources 0 to 3 and ``g_side[1]`` sources 4 to 7 and the host. The host goes with the right side because its pins are in bank 1, on the right half of the top edge. A floorplan can place the two stages by these names (``u_core.u_fabric.u_xbar.g_side[0]`` and ``g_side[1]``). A word passes four registers from ``xin`` to ``xout``:
 
@@ -1212,7 +1214,9 @@ Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so tha
      - q <= 1,470
      - heads with max(n, 60) = 60 are within the limit
 
-The flags are conservative by the bands: a head of 61 to 511 bytes waits for bit 1 although its own limit may be higher, and a longer head for bit 3. The room of the host lane is not sent, because the host never joins.
+The flags are conservative by the bands: a head of 61 to 511 bytes waits for bit 1 although its own limit may be higher. Bit 3 is formed but the buffers do not wait for it, since it comes only as the lane runs dry, so a head of 512 bytes or more is shown as before and joined by the arbiters' own test. The room of the host lane is not sent, because the host never joins.
+
+A buffer whose multicast head waits for lanes over their limit flags every lane of the head with the head's class on ``sf_mc_wait``. Each arbiter registers the flags of its lane from the nine buffers (``wait_a``) and forms ``hold_class``, the classes at or below the highest waiting one, in a second register. While ``hold_class[c]`` is set, no head of class c is a candidate of the lane, so the lane commits nothing more of those classes and its backlog falls to the limit. Higher classes and scheduled frames are not held. The flag reaches the candidates three cycles after the buffer's register, and after the head is shown the lane is held for those three cycles more.
 
 One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the lane rate.
 
@@ -1228,6 +1232,9 @@ One read feeds every joined lane, and a reader issues a word only while every la
    * - ``start_lanes``
      - [8:0][8:0], by ingress port
      - the start register, in place of ``start_dest``
+   * - ``sf_mc_wait``
+     - [8:0][7:0][2:0], by ingress port, lane and class
+     - the buffer's ``mc_wait`` register, into ``g_arb[e].wait_a``
    * - ``lane_room``
      - [7:0][3:0], by lane, to every buffer
      - the output register ``lane_room``, into the buffer's ``room_in``

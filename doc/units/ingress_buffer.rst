@@ -196,11 +196,12 @@ A frame read once for several lanes must reach all of their arbiters as one head
 - Copy sequencer. A frame end and one split per class wait in registers of their own, and the sequencer takes one job at a time, the frame end first. A frame end therefore reaches its first enqueue one cycle later than before.
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. A slot turns to the multicast side when its queue is not held, and back when its queue is held and no shown multicast head of the class is meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
 - Queue flags. Each port queue has a held flag (cells not zero) and a deep flag (more than ``DEEP_CELLS``, one cell). Both are written from a register of the new cell count one cycle after each enqueue or start, so they are exact two cycles after it and no compare sits on the count's write path.
-- Join room. ``lane_room`` gives each lane's room below its join limit (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head records which flag it needs (``mc_size``): bit 0 for max(n, 60) = 60, bit 1 for n < 512 and bit 3 for longer heads. A lane without that flag is behind for the head, and a lane with bit 2 has under 256 ticks of backlog and runs short of work.
+- Join room. ``lane_room`` gives each lane's room below its join limit (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head records which flag it needs (``mc_size``): bit 0 for max(n, 60) = 60 and bit 1 for n < 512. A lane without that flag is behind for the head. A head of 512 bytes or more has no lane behind, because bit 3 comes only as a lane runs dry, and the fabric's own test decides its join as before. A lane with bit 2 has under 256 ticks of backlog and runs short of work.
 - Lanes of a head. At its load a multicast head takes the lanes of its mask that are not declined. A lane whose queue of the class is deep is left out while some lane of the mask runs short of work, and kept otherwise. A lane whose queue holds one cell is kept, because that is usually the split copy of the frame before, which is read within about 30 cycles. Lanes are only ever removed from a head after its load, never added, because a start for it may already be on its way.
 - Declined lanes. A lane that was shown a head, is not among the lanes of a start that took it and is not behind for the head is declined in its class. The fabric left it out because it is bound to another port's frame or closed, and that usually lasts longer than one frame. A lane that is behind is never declined, and its flag is cleared, because the wait below covers it. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself. A split at the time-out declines no lane, because it also comes when both readers are held by split copies of backed-up lanes, and declined idle lanes would then read every copy alone.
 - Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, no reader of the buffer has held the lane in the last 8 cycles, and it is not behind. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting after ``MC_WAIT`` (48) counted cycles is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
 - Free wait. The count stops while no lane of the head runs short of work, because every wire then still has 256 ticks or more to send and a wait costs none of them a tick. Lanes that fell behind together, over their join limit or with split copies on their queues, are then waited for until the first of them runs short, and read their split copies meanwhile, so the head is joined again once they have caught up.
+- Lanes held. While a head waits and any of its lanes is behind, ``sf_mc_wait`` flags every lane of the head with the head's class, from a register. The fabric then gives those lanes no other store-and-forward frame of that class or below (fabric note, Store-and-forward multicast). Without it, other ports that keep a lane loaded would hold it over the limit for good, and a lane that came within its limit would take another port's frame and leave it again before the others arrived. While the multicast queue of class c holds frames, the lanes of its last head are flagged for class c - 1 as well, so that in the cycles between two heads no lower class takes them, as the class order would not let it beside a unicast frame of class c.
 - Own heads held back. While a multicast head is shown, the port lanes show no head of their own queues. The fabric puts joined lanes before a lane that proposes the port alone only among the proposals of one cycle, and an own head proposed a cycle earlier would take a reader from the head. While a head waits and at most one store-and-forward reader is free, only its lanes show their own heads. A split copy to a lane loaded from another port is read at that lane's wire rate, and would otherwise hold the last reader for up to a frame time.
 - Joined start. ``start_lanes`` names the lanes of a start. A start whose lanes show the multicast head in their slots takes that head into a store-and-forward reader with mask J = ``start_lanes``, and any other start takes the queue of its one lane. In the same step the lanes of the head's mask outside J go to the split register of the class, and the sequencer queues each of them on queue (e, c). The next head of the class is not loaded before that split is done, so its lanes are decided with the split copies already in their queues.
 - Time-out. A head that no start has taken 64 cycles after it was shown is taken off the slots, and 12 cycles later it is split with J empty through the start lookup, in a cycle that brings no start. A start that was already on its way in those 12 cycles takes the head as a joined start, and the split then finds no head and does nothing. A head shown to no lane is split at once. Lanes that stay busy or closed therefore never hold the queue.

@@ -47,6 +47,7 @@ module buffer_voq
   input  logic [7:0]                lane_reading, // a reader of this buffer holds the lane
   input  logic                      reader_last,  // at most one store-and-forward reader free
   input  logic [7:0][3:0]           lane_room,    // within the join limit: 60 bytes, under 512, short of work, any
+  output logic [7:0][2:0]           mc_wait,      // [lane][class], a head waits for the lane's room
   output logic [2:0]                mc_full,      // no room for another multicast frame
   output logic [2:0][7:0]           mc_mask,      // ports of the head
   output logic [2:0]                mc_split,     // head not started in time, to be split
@@ -304,17 +305,26 @@ module buffer_voq
   // The lanes of a head are those of its mask that are not declined, less those whose
   // own queue is deep while a lane of the mask runs short of work. The head is shown to
   // all of them in one cycle, once each slot has turned to the multicast side, no
-  // reader of this buffer holds the lane and the lane is within its join limit for the
-  // head's length, so that they are started together. A lane that is not ready
-  // MC_WAIT cycles after the load is left out, and gets its copy through the split.
-  // Lanes are only ever removed from a head after its load, because a start for it
-  // may already be on its way.
+  // reader of this buffer holds the lane and, for a head under 512 bytes, the lane is
+  // within its join limit for it, so that they are started together. A lane that is
+  // not ready MC_WAIT cycles after the load is left out, and gets its copy through the
+  // split. Lanes are only ever removed from a head after its load, because a start for
+  // it may already be on its way. Longer heads are shown whatever the room, because the
+  // room flags cannot tell their limit before the lane runs dry, and the fabric's own
+  // test decides their join.
   //
   // The wait does not count while every lane of the head has 256 ticks of backlog or
   // more, because no wire then runs dry before a start. Lanes that fell behind together
   // are waited for until the first of them runs short, and the copies that they hold
   // on their own queues are read meanwhile, so the head is joined again once they have
-  // caught up rather than split to each of them for as long as the stream lasts.
+  // caught up rather than split to each of them for as long as the stream lasts. While
+  // a head waits for a lane over its limit, every lane of the head is flagged to the
+  // fabric (mc_wait), which then commits no other frame of the head's class or below to
+  // them. Their backlogs fall to the limit even while other ports keep them loaded, and
+  // a lane already within it does not leave it again before the others arrive. While a
+  // multicast queue holds frames, the lanes of its last head are also flagged one class
+  // below, so that no lower class takes them between two heads, as a unicast frame of
+  // the class would not let it.
   //
   // A lane that was shown a head and left out of a start of other lanes while within
   // its join limit is busy elsewhere or closed. It is declined, and the heads loaded
@@ -381,7 +391,7 @@ module buffer_voq
     for (int c = 0; c < 3; c++) begin
       logic [7:0] deep_out;
       for (int e = 0; e < 8; e++) begin
-        behind[c][e] = mc_size[c][1] ? !lane_room[e][3] : (mc_size[c][0] ? !lane_room[e][1] : !lane_room[e][0]);
+        behind[c][e] = !mc_size[c][1] && (mc_size[c][0] ? !lane_room[e][1] : !lane_room[e][0]);
         ready[c][e]  = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e] && !behind[c][e];
         deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
       end
@@ -397,6 +407,14 @@ module buffer_voq
         lanes_next[c] = mc_lanes[c];
     end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) mc_wait <= '0;
+    else
+      for (int e = 0; e < 8; e++)
+        for (int c = 0; c < 3; c++)
+          mc_wait[e][c] <= (head_valid[NQ + c] && !mc_open[c] && mc_lanes[c][e] && (mc_lanes[c] & behind[c]) != '0) ||
+                           (c < 2 && mc_mask[(c + 1) % 3][e] && (head_valid[NQ + (c + 1) % 3] || mc_count[(c + 1) % 3] != '0));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

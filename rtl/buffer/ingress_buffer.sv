@@ -25,6 +25,7 @@ module ingress_buffer
 
   output logic [8:0][2:0]        sf_head_valid,
   output logic [7:0][2:0]        sf_head_mc,     // the slot shows the multicast head
+  output logic [7:0][2:0]        sf_mc_wait,     // a multicast head waits for the lane's join room
   output logic [7:0][2:0]        sf_head_replicate, // the slot's head is of role 1
 `ifndef SYNTHESIS
   output logic [8:0][2:0][10:0]  sf_head_len,    // for the fabric's length check only
@@ -248,7 +249,7 @@ module ingress_buffer
 `ifndef SYNTHESIS
     .head_len,
 `endif
-    .mc_hold, .lane_reading, .reader_last, .lane_room(room_in), .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc, .slot_replicate(sf_head_replicate),
+    .mc_hold, .lane_reading, .reader_last, .lane_room(room_in), .mc_wait(sf_mc_wait), .mc_full, .mc_mask, .mc_split, .slot_valid, .slot_mc, .slot_replicate(sf_head_replicate),
 `ifndef SYNTHESIS
     .slot_len,
 `endif

@@ -12,6 +12,7 @@ module fabric
   input  logic   [8:0][8:0][2:0]       sf_head_valid,   // [ingress][dest][class]
   input  logic   [8:0][7:0][2:0]       sf_head_mc,      // [ingress][lane][class], multicast head
   input  logic   [8:0][7:0][2:0]       sf_head_replicate, // [ingress][lane][class], head of role 1
+  input  logic   [8:0][7:0][2:0]       sf_mc_wait,      // [ingress][lane][class], a multicast head waits for the lane
 `ifndef SYNTHESIS
   input  logic   [8:0][8:0][2:0][10:0] sf_head_len,     // for the length check only
 `endif
@@ -152,6 +153,25 @@ module fabric
 
     logic   [8:0][2:0]            lane_head_valid, mc_a, replicate_a;
     logic   [8:0][LEN_W-1:0]      lane_pick_len;
+    logic   [8:0][2:0]            wait_a;
+    logic   [2:0]                 hold_class;         // a waiting multicast head of this class or above
+
+    // HELD FOR A MULTICAST HEAD
+    // While a buffer's multicast head waits for this lane to come within its join limit,
+    // the lane takes no other store-and-forward frame of that class or below, so that
+    // other ports cannot keep it over the limit and the head behind them.
+    always_ff @(posedge clk_core or posedge rst_core)
+      if (rst_core) begin
+        wait_a     <= '0;
+        hold_class <= '0;
+      end else begin
+        for (int i = 0; i < 9; i++) wait_a[i] <= (e == HOST) ? 3'b000 : sf_mc_wait[i][e % 8];
+        for (int c = 0; c < 3; c++) begin
+          logic [8:0] term;
+          for (int i = 0; i < 9; i++) term[i] = (wait_a[i] >> c) != '0;
+          hold_class[c] <= |term;
+        end
+      end
 
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) begin
@@ -185,6 +205,7 @@ module fabric
       .open_a         (open_a[e][2:0]),
       .close_a        (close_a[e][2:0]),
       .head_valid     (lane_head_valid),
+      .hold_class     (hold_class),
       .head_mc        (mc_a),
       .head_replicate (replicate_a),
 `ifndef SYNTHESIS

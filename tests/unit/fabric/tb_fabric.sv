@@ -97,7 +97,7 @@ module tb_fabric;
   fabric dut (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .sf_head_mc('0), .sf_head_replicate,
+    .sf_head_mc('0), .sf_head_replicate, .sf_mc_wait('0),
     .start_valid, .start_sched, .start_lanes, .start_class, .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out, .lane_room,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata

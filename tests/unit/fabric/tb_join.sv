@@ -48,7 +48,7 @@ module tb_join;
 
   fabric dut (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
-    .sf_head_valid, .sf_head_len, .sf_head_mc, .sf_head_replicate('0), .sf_pick, .sf_pick_len,
+    .sf_head_valid, .sf_head_len, .sf_head_mc, .sf_head_replicate('0), .sf_mc_wait('0), .sf_pick, .sf_pick_len,
     .ct_head_valid('0), .ct_head_mask('0),
     .start_valid, .start_sched, .start_lanes, .start_class, .ct_done('0), .sf_done,
     .xin, .xout, .lane_ready_in('1), .lane_ready_out, .lane_room(),

@@ -1526,8 +1526,8 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
-  // Each head waits for the room of its own length: 100 bytes for room 2 and 1,000 bytes
-  // for room 4. A 1,000-byte head at room 3 is never shown and is split after the wait.
+  // A head under 512 bytes waits for the room of its own length, 100 bytes for room 2. A
+  // head of 512 bytes or more is shown whatever the room, here at room 0.
   task automatic case_mc_room_size();
     localparam logic [7:0] MASK = 8'b11100001;
     int         id;
@@ -1545,15 +1545,14 @@ module tb_ingress_buffer;
     expect_joined(id, MASK, waited, shown, "100 bytes at room 3");
     drain();
 
-    held_then_joined(1000, 1, MASK, 2, 4, 300);
-
-    set_room(MASK, 3);
+    set_room(MASK, 0);
     id = clean_frame(1000, 1, {1'b0, MASK});
     send(id, PACE_WIRE, 14);
     wait_shown(1, 300, waited, shown);
-    if (waited >= 0) error($sformatf("1,000 bytes at room 3: shown on lanes %08b", shown));
+    expect_joined(id, MASK, waited, shown, "1,000 bytes at room 0");
     drain();
-    if (f_starts[id] != 4) error($sformatf("frame %0d read %0d times, expected a split copy on each of 4 lanes", id, f_starts[id]));
+    if (f_starts[id] != 1) error($sformatf("1,000 bytes at room 0: frame %0d read %0d times, expected once", id, f_starts[id]));
+    set_room(MASK, 4);
     end_case();
   endtask
 
