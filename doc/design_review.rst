@@ -230,7 +230,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 44
      - Store-and-forward multicast has no way back from one read per copy while the stream keeps line rate. Row 12 traffic starts while ports 1 to 7 each have two 1,518-byte frames from other ports committed, about 3,076 ticks of backlog. For the first 19 or so multicast frames no lane is under its join limit, so their copies go to the own queues. An own queue empties only while its wire is faster than port 0, which never happens at line rate, so no slot shows the multicast head again, and every later frame costs seven reads. The port serves about 3.3 copies per frame time (``sf_multicast`` at 7ae763c, full run, 742 of 1,600 frames admitted and all their 5,194 copies sent), so the own queues reach their cap and copies are lost as in row 12, while each egress port got only two frames beyond line rate, which its 96-cell queue absorbs. At 44e3ac5 a port that misses a start is declined and left out of the heads until its own queue is empty and it is ready again, which at line rate never happens here, so every copy stays a read of its own.
      - major
-     - Mended at 9c6b828, in place of the per-lane positions proposed here, which would not bring lanes at different positions back into one read. The fabric sends every lane's join room to the buffers (``lane_room``). A lane is ready for a head only within its join limit, the head's wait is not counted while every lane of it has 256 ticks of backlog or more (no wire runs dry meanwhile), a load leaves out deep lanes only while a lane of the mask runs short of work, and a lane over its limit is never declined. Ports that fell behind together carry equal loads, so the head waits for all of them, those that were split a copy or two read them meanwhile, and every later head is joined. The excess beyond the join limit, about 19 minimum frames, waits in the multicast queue, which now takes 29 frames behind its head (budgets note, Store-and-forward multicast).
+     - Mended at 9c6b828, in place of the per-lane positions proposed here, which would not bring lanes at different positions back into one read. The fabric sends every lane's join room to the buffers (``lane_room``). A lane is ready for a head only within its join limit, the head's wait is not counted while every lane of it has 256 ticks of backlog or more (no wire runs dry meanwhile), a load leaves out deep lanes only while a lane of the mask runs short of work, and a lane over its limit is never declined. Ports that fell behind together carry equal loads, so the head waits for all of them, those that were split a copy or two read them meanwhile, and every later head is joined. The excess beyond the join limit, about 19 minimum frames, waits in the multicast queue, which now takes 29 frames behind its head (budgets note, Store-and-forward multicast). The review of this change found two losses that it brought (rows 57 and 58). b9e92b3 shows long heads whatever the room and holds the lanes of a waiting head for it, which mends the first and part of the second.
      - ``mc_loaded_three`` (ports 1, 5 and 7 loaded, 44e3ac5): every copy on the four idle ports, short on seeds 1 to 4 and full on seed 1, where 243a913 lost 3 whole frames on seed 1 short. The row's own case is top-level ``mc_backlog_all``, the row 12 stream of 240 frames (1,600 in the full run) started while each of ports 1 to 7 takes two 1,518-byte frames from its neighbour port. It failed up to 061ddea, losing 286 to 349 of 1,680 copies short on seeds 1 to 4 and 5,719 of 11,200 full on seed 1 at its own queues' caps. At 9c6b828 it passes short on seeds 1 to 4 and full on seed 1, with every copy once and in order, and each port's last copy 1,734 to 3,176 ticks (3,186 full) after the last frame's end, against 3,076 ticks of load beyond its line rate
    * - 45
      - Store-and-forward multicast queue at its 15 frames. Port 0 sends the row 12 stream while the class 0 gates of ports 1 to 7 are closed together for 50 us, a common place for a scheduled window. No lane joins, so each head is split 76 cycles after it is loaded and the next is loaded after the split, about 88 cycles a head against a frame every 52.5 cycles, and the multicast queue reaches its limit after about 23 us. Whole frames are then refused, at least 16 of the 74 in the window, although no own queue holds more than about 44 cells, where the per-destination queues of fbbc72f keep all 74 (figures worked for the design of 9934faf). The design also does not say where a full multicast queue is tested. If it is tested at binding like the caps, on flags up to a scan round old, a 16th frame can be queued. Its mask is written at the low four bits of its write pointer, which is the entry of the head, so the head's copies go to the lanes of the newer frame while its copy count stays that of its own mask, and its cells are freed under a reader or never.
@@ -295,18 +295,18 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 57
      - Store-and-forward multicast of long frames at line rate. Port 0 receives 1,000-byte best-effort frames back to back with its default mask of ports 1 to 7, which carry nothing else, so no egress is oversubscribed. A head of 512 bytes or more needs ``lane_room`` 4, which the fabric gives only at a backlog of 2 ticks or less. The buffer sees the room two registers later, and the joined start follows about eight cycles after the head is shown, so the wire is idle for about 11 ticks before each joined copy and every copy leaves later after its frame than the one before. The run gives 98, 108, 118, 130, 142, 154 and 167 ticks from each frame's end to its copies for frames 1 to 7 on every port. The eighth head is loaded while the lanes still hold most of the seventh copy. Its count stops while they have 256 ticks or more, runs out 48 cycles (77 ticks) later with no lane down to 2 ticks, and the head is split to all seven lanes. Each frame then needs seven reads of 127 words in its 637 cycles, and the own queues overflow. At 061ddea the join limit alone decided, and the same stream lost nothing. The change is for row 44, but a backlog of long frames on every port still loses copies as before.
      - major
-     - Fix required in the design. A long head must be shown while its lanes still have work, which the four room codes cannot express. For example, send each lane's backlog to the buffers in steps of 32 ticks and take a lane as within the limit for a head of n bytes when the backlog is at most 1,530 - max(n, 60) plus the ticks from the room register to the start. A lane shown the head before it is within the limit must then not propose it alone (the rule that row 43 asks for). The wait must not time out while the lanes are only waiting for their room.
+     - Mended at b9e92b3 for the stream itself: a head of 512 bytes or more has no lane behind and is shown whatever the room, as at 061ddea, and the arbiters' join test decides, so ``mc_long_stream`` passes. The finer room below stays open for the row 44 case with long frames (``mc_backlog_long``, listed in ``tests/known_failures.txt``). Originally proposed: a long head must be shown while its lanes still have work, which the four room codes cannot express. For example, send each lane's backlog to the buffers in steps of 32 ticks and take a lane as within the limit for a head of n bytes when the backlog is at most 1,530 - max(n, 60) plus the ticks from the room register to the start. A lane shown the head before it is within the limit must then not propose it alone (the rule that row 43 asks for). The wait must not time out while the lanes are only waiting for their room.
      - top-level ``mc_long_stream`` (``tb/top/scen_mc_review.cpp``, 60 frames, 420 copies) fails at 9c6b828 on seeds 1 to 4 with 109 copies dropped at the own queues' caps, 0 to 26 a port. The full run (400 frames) loses 1,057 copies at the caps and 4 frames for the reserve. The scenario passes at 061ddea with no copy lost. ``mc_mid_stream`` (400-byte frames, rooms 2 and 3) passes on both. ``mc_backlog_long`` (the ``mc_backlog_all`` case with 1,000-byte frames) loses 143 of 420 copies at 9c6b828 and 131 at 061ddea
    * - 58
      - Store-and-forward multicast head held behind lower-class traffic. Ports 1 to 7 each receive best-effort 1,518-byte frames back to back from the next port, so each is loaded beyond its line rate in class 0. Port 0 sends a class 1 stream of 64-byte frames to ports 1 to 7, one every 1,000 ticks. With class 0 frames queued, every arbiter commits the next one as soon as the horizon allows it (a backlog of 3,092 - 1,514 = 1,578 ticks). Every lane therefore stays between about 1,580 and 3,100 ticks, above the 1,470 of room 1, and the class 1 head is never shown. Its count stays stopped, because no lane falls under 256 ticks. A class 1 unicast frame would be committed ahead of the class 0 heads at its next test, as the specification's class order requires. Within one class the head gets no round-robin turn on lanes that other ports keep loaded. While such a head waits and a reader is held, the own heads of lanes outside its mask are hidden for as long as it waits.
      - major
-     - Fix required in the design. Lanes that other traffic keeps over the limit must not hold a head. For example, the buffer flags each lane and class that a head waits for to the fabric, and that lane's arbiter then commits no frame of a lower class and gives the waiting port the next turn in its class. The backlog then falls to the limit and the head joins. A plain bound on the stopped count would bring back the splits of row 44. ``model/buffer_multicast.m`` should get the room wait and the stopped count before the RTL, with a deadlock check that covers this case (row 59).
+     - Partly mended at b9e92b3. The buffer flags every lane of a head that waits for a lane over its limit on ``sf_mc_wait``, and while a multicast queue of class c holds frames it flags the lanes of its last head for class c - 1. Each arbiter takes no candidate of a flagged class or below (``hold_class``). ``mc_class_order`` then delivers 60 of 60 frames on every port, with 1 or 2 copies a port up to 4,291 ticks after their frame, and ``mc_loaded_for_good`` 190 of 200 on ports 1 to 4 and 180 on port 5. Both still fail and are listed. Within one class a lane still takes one frame of another port between two heads, and each head then waits for that frame to drain. The turn for the waiting port is not built. Originally proposed: lanes that other traffic keeps over the limit must not hold a head. For example, the buffer flags each lane and class that a head waits for to the fabric, and that lane's arbiter then commits no frame of a lower class and gives the waiting port the next turn in its class. The backlog then falls to the limit and the head joins. A plain bound on the stopped count would bring back the splits of row 44. ``model/buffer_multicast.m`` should get the room wait and the stopped count before the RTL, with a deadlock check that covers this case (row 59).
      - top-level ``mc_class_order`` (``tb/top/scen_mc_review.cpp``) fails at 9c6b828. 13 of 60 frames are refused whole at the multicast queue's limit, and on every port 30 of the 47 copies that leave wait more than 3,400 ticks (up to 47,662) and leave only after the load has ended. At 061ddea all 60 copies leave on every port within 3,285 ticks. ``mc_loaded_for_good`` loads ports 1 to 6 from ports 2 to 7 for the whole run, and port 0 asks for about a tenth of ports 1 to 5 in class 0. At 9c6b828 ports 1 to 5 get 50 of 200 frames each (150 refused whole), against 200 of 200 at 061ddea. Port 0's frames to port 6, loaded the same way, get 63 of 100. Port 7 gets all 200 of its frames in both, with a longest wait of 1,113 ticks at 9c6b828 against 340
    * - 59
      - Store-and-forward multicast join room, contracts. The specification gives ``lane_room`` two bits a lane, with 3 for any head, and stops the 48 cycles while every port of the head is over its join limit. The RTL has three bits, with 4 for any head and 3 for a head under 512 bytes with under 256 ticks of backlog, and stops the count while no lane of the head has under 256 ticks. The two rules differ in both directions. A 64-byte head whose lanes all hold 300 to 1,470 ticks (within the limit), one of them still reading its own queue, keeps its count stopped in the RTL and counts by the specification. A 1,000-byte head whose lanes hold 3 to 255 ticks (over the limit) counts and is split (row 57). The ingress buffer note (Multicast queues), the fabric note (Store-and-forward multicast) and the budgets note still give a 48 x 8 mask RAM, 15 frames and a refusal at 13 behind the head, and still show a lane over its join limit the head and decline it when it misses the start. ``model/buffer_multicast.m`` has neither the wait for room nor the stopped count, so the liveness of a waiting head was not model-checked before the RTL changed (row 58).
      - minor
-     - Fix required in the specification, the notes and the model. State one set of codes and one count rule, those of the RTL or those that rows 57 and 58 lead to, and add the room wait to the model with a lane that other traffic keeps over the limit.
-     - none needed for the text. Model: not written
+     - Fixed in the documents at 4c0ab01, 7e0854a and b9e92b3: the specification and the notes give the four room flags, the count rule, the hold and the queue limit of 29. The model lets each lane's room change at every show since 1e8df37, but has neither the stopped count nor the hold, so the liveness of a waiting head is still not model-checked.
+     - none needed for the text. Model of the stopped count and the hold: not written
 
 Structural timing changes
 -------------------------
