@@ -72,6 +72,7 @@ module tb_fabric;
   logic   [8:0][8:0][2:0]       sf_head_valid = '0;
   logic   [8:0][8:0][2:0][10:0] sf_head_len = '0;
   logic   [8:0][7:0][2:0]       sf_head_replicate = '0;
+  logic   [8:0][7:0][2:0]       sf_mc_wait = '0;
   logic   [8:0][7:0][2:0]       sf_pick;
   logic   [8:0][7:0][10:0]      sf_pick_len = '0;
   logic   [8:0]                 ct_head_valid = '0;
@@ -97,7 +98,7 @@ module tb_fabric;
   fabric dut (
     .clk_core, .rst_core, .core_now, .gate_open, .gate_close,
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .sf_head_mc('0), .sf_head_replicate, .sf_mc_wait('0),
+    .sf_head_mc('0), .sf_head_replicate, .sf_mc_wait,
     .start_valid, .start_sched, .start_lanes, .start_class, .ct_done, .sf_done,
     .xin, .xout, .lane_ready_in, .lane_ready_out, .lane_room,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
@@ -1305,6 +1306,68 @@ module tb_fabric;
     if (room_code(lane_room[lane[0]]) != 4 || room_code(lane_room[lane[1]]) != 4) error("room not back to 4 after the frames ended");
   endtask
 
+  // MULTICAST HOLD
+  // Ingress 6 stands for a buffer whose multicast head waits for lane 4. Heads of other
+  // ports for lane 4 are added only after the flag has had time to reach the arbiter.
+  localparam int HOLD_LANE   = 4;
+  localparam int HOLD_SOURCE = 6;
+  localparam int HOLD_SPAN   = 400;
+
+  task automatic expect_held(int id, string what);
+    if (f_start[id] >= 0) error($sformatf("%s: frame %0d of class %0d started while held", what, id, f_class[id]));
+  endtask
+
+  task automatic expect_passed(int id, string what);
+    wait_started(id, 100);
+    if (f_start[id] < 0) error($sformatf("%s: frame %0d of class %0d held", what, id, f_class[id]));
+  endtask
+
+  // Clears the flag and checks that each held frame starts after it.
+  task automatic release_hold(int first, int second, string what);
+    longint released = cycle;
+    sf_mc_wait[HOLD_SOURCE][HOLD_LANE] = '0;
+    for (int k = 0; k < 2; k++) begin
+      int id = (k == 0) ? first : second;
+      wait_started(id, 200);
+      if (f_start[id] < 0) error($sformatf("%s: frame %0d not started within 200 cycles of the release", what, id));
+      else if (f_start[id] < released)
+        error($sformatf("%s: frame %0d started at %0d, before the release at %0d", what, id, f_start[id], released));
+    end
+  endtask
+
+  task automatic case_mc_hold();
+    int low, middle, high, other, sched;
+    begin_case("multicast hold: sf_mc_wait holds its class and below on the lane");
+
+    // class 0 flag
+    sf_mc_wait[HOLD_SOURCE][HOLD_LANE][0] = 1'b1;
+    step(6);
+    low   = add_sf(2, HOLD_LANE, 0, 60);
+    other = add_sf(3, 5, 0, 60);
+    step(HOLD_SPAN);
+    expect_held(low, "class 0 flag");
+    expect_passed(other, "class 0 flag on lane 4, lane 5");
+    middle = add_sf(3, HOLD_LANE, 1, 60);
+    expect_passed(middle, "class 0 flag");
+    expect_held(low, "class 0 flag");
+    release_hold(low, low, "class 0 flag");
+    wait_quiet();
+
+    // class 1 flag, class 2 and scheduled frames pass
+    sf_mc_wait[HOLD_SOURCE][HOLD_LANE][1] = 1'b1;
+    step(6);
+    low    = add_sf(2, HOLD_LANE, 0, 60);
+    middle = add_sf(3, HOLD_LANE, 1, 60);
+    sched  = add_ct(5, 9'(1 << HOLD_LANE), 100, core_now + 32'd600);
+    step(HOLD_SPAN);
+    expect_passed(sched, "class 1 flag");
+    high = add_sf(7, HOLD_LANE, 2, 60);
+    expect_passed(high, "class 1 flag");
+    expect_held(low, "class 1 flag");
+    expect_held(middle, "class 1 flag");
+    release_hold(low, middle, "class 1 flag");
+  endtask
+
   // SEQUENCE
   initial begin
     total_pass = 0;
@@ -1315,8 +1378,8 @@ module tb_fabric;
     case_errors = 0;
     for (int e = 0; e < 8; e++)
       for (int c = 0; c < 4; c++) gate_close[e][c] = core_now + 32'h2000_0000;
-    $display("PLAN 26");
-    for (int n = 0; n < 26; n++) begin
+    $display("PLAN 27");
+    for (int n = 0; n < 27; n++) begin
       case (n)
         0: begin
           begin_case("outputs low while rst_core is asserted");
@@ -1349,7 +1412,8 @@ module tb_fabric;
         22: case_registers();
         23: case_core_reset();
         24: case_reset_first_cycle();
-        default: case_join_room();
+        25: case_join_room();
+        default: case_mc_hold();
       endcase
       end_case();
     end
