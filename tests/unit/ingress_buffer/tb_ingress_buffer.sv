@@ -66,6 +66,7 @@ module tb_ingress_buffer;
   logic [3:0]  start_dest = '0;
   logic [8:0]  start_join = '0;              // lanes of a joined start, else start_dest alone
   logic [7:0][2:0] sf_head_mc;
+  logic [7:0][2:0] sf_mc_wait;
   logic [1:0]  start_class = '0;
   logic        ct_done;
   logic        sf_done;
@@ -98,7 +99,7 @@ module tb_ingress_buffer;
     .cb_res_valid, .cb_res_code, .cb_rel_valid, .cb_rel_forward,
     .cb_seq_valid(numbered_line[7]), .cb_seq(16'd0),
     .sf_head_valid, .sf_head_len, .sf_pick, .sf_pick_len, .ct_head_valid, .ct_head_mask,
-    .sf_head_mc, .start_valid, .start_sched, .start_lanes(start_join != '0 ? start_join : 9'd1 << start_dest), .start_class, .ct_done, .sf_done,
+    .sf_head_mc, .sf_mc_wait, .start_valid, .start_sched, .start_lanes(start_join != '0 ? start_join : 9'd1 << start_dest), .start_class, .ct_done, .sf_done,
     .lane_ready, .lane_room, .xout, .err_uncorrectable,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata
   );
@@ -1672,6 +1673,125 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
+  // MULTICAST HOLD FLAGS
+  // The flags of sf_mc_wait are compared as [class][lane], and only the bits in
+  // flag_care. The watch is enabled by the case around the spans it checks.
+  bit              flag_watch = 1'b0;
+  logic [2:0][7:0] flag_expect = '0;
+  logic [2:0][7:0] flag_care = '1;
+  int              flag_misses = 0;
+
+  function automatic logic [2:0][7:0] flag_map();
+    logic [2:0][7:0] map;
+    for (int c = 0; c < 3; c++)
+      for (int e = 0; e < 8; e++) map[c][e] = sf_mc_wait[e][c];
+    return map;
+  endfunction
+
+  always @(negedge clk)
+    if (flag_watch && ((flag_map() ^ flag_expect) & flag_care) != '0) begin
+      if (flag_misses == 0)
+        error($sformatf("sf_mc_wait by class %b_%b_%b, expected %b_%b_%b", flag_map()[2], flag_map()[1], flag_map()[0],
+                        flag_expect[2], flag_expect[1], flag_expect[0]));
+      flag_misses++;
+    end
+
+  task automatic watch_flags(logic [2:0][7:0] map);
+    flag_expect = map;
+    flag_care   = '1;
+    flag_watch  = 1'b1;
+  endtask
+
+  // Waits up to limit cycles for the flags to equal map, and gives the cycles waited (-1 for never).
+  task automatic wait_flags(logic [2:0][7:0] map, int limit, string what, output int waited);
+    waited = -1;
+    for (int n = 1; n <= limit && waited < 0; n++) begin
+      @(negedge clk);
+      if (flag_map() == map) waited = n;
+    end
+    if (waited < 0)
+      error($sformatf("%s: sf_mc_wait by class %b_%b_%b after %0d cycles, expected %b_%b_%b", what,
+                      flag_map()[2], flag_map()[1], flag_map()[0], limit, map[2], map[1], map[0]));
+  endtask
+
+  // A 60-byte head of class 0 to lanes 1 to 3 with lane 2 at room 0 flags all three lanes
+  // in class 0 until lane 2 reaches room 1. A 1,000-byte head is never flagged. Class 1
+  // heads to lanes 4 to 6 flag those lanes in class 0 until the last of them is started.
+  task automatic case_mc_hold_flags();
+    localparam logic [7:0] SHORT = 8'b00001110;
+    localparam logic [7:0] BEHIND = 8'b00000100;
+    localparam logic [7:0] QUEUED = 8'b01110000;
+    localparam int         FRAMES = 4;
+    int         id;
+    int         ids [FRAMES];
+    int         waited;
+    logic [7:0] shown;
+    begin_case("mc_hold_flags");
+    mc_join     = 1'b1;
+    flag_misses = 0;
+
+    // one lane behind
+    set_room(SHORT, 2);
+    set_room(BEHIND, 0);
+    id = clean_frame(60, 0, {1'b0, SHORT});
+    send(id, PACE_WIRE, 14);
+    wait_flags({8'h00, 8'h00, SHORT}, 100, "60 bytes, lane 2 at room 0", waited);
+    watch_flags({8'h00, 8'h00, SHORT});
+    repeat (300) @(negedge clk);
+    flag_watch = 1'b0;
+    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times with lane 2 at room 0", id, f_starts[id]));
+
+    set_room(BEHIND, 1);
+    wait_flags('0, 4, "lane 2 at room 1", waited);
+    watch_flags('0);
+    wait_shown(0, 100, waited, shown);
+    expect_joined(id, SHORT, waited, shown, "lane 2 at room 1");
+    drain();
+    flag_watch = 1'b0;
+    if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for lanes 1 to 3", id, f_starts[id]));
+
+    // long head at room 0
+    set_room(SHORT, 0);
+    watch_flags('0);
+    id = clean_frame(1000, 0, {1'b0, SHORT});
+    send(id, PACE_WIRE, 14);
+    drain();
+    flag_watch = 1'b0;
+    if (f_starts[id] != 1) error($sformatf("1,000 bytes at room 0: frame %0d read %0d times", id, f_starts[id]));
+    set_room(SHORT, 4);
+
+    // class 1 queue held at room 0
+    set_room(QUEUED, 0);
+    ids[0] = clean_frame(60, 1, {1'b0, QUEUED});
+    send(ids[0], PACE_WIRE, 14);
+    wait_flags({8'h00, QUEUED, QUEUED}, 100, "class 1 head, lanes at room 0", waited);
+    watch_flags({8'h00, QUEUED, QUEUED});
+    for (int k = 1; k < FRAMES; k++) begin
+      gap();
+      ids[k] = clean_frame(60, 1, {1'b0, QUEUED});
+      send(ids[k], PACE_WIRE, 14);
+    end
+    repeat (100) @(negedge clk);
+    flag_watch = 1'b0;
+
+    // the queue drains at room 2
+    set_room(QUEUED, 2);
+    wait_flags({8'h00, 8'h00, QUEUED}, 4, "class 1 lanes at room 2", waited);
+    watch_flags({8'h00, 8'h00, QUEUED});
+    for (int n = 0; n < 2000 && f_starts[ids[FRAMES - 1]] == 0; n++) @(negedge clk);
+    flag_watch = 1'b0;
+    if (f_starts[ids[FRAMES - 1]] == 0) error($sformatf("last class 1 frame %0d not started", ids[FRAMES - 1]));
+    wait_flags('0, 6, "class 1 queue empty", waited);
+    watch_flags('0);
+    drain();
+    flag_watch = 1'b0;
+    for (int k = 0; k < FRAMES; k++)
+      if (f_starts[ids[k]] != 1) error($sformatf("frame %0d read %0d times for lanes 4 to 6", ids[k], f_starts[ids[k]]));
+    if (flag_misses > 0) $display("    mc_hold_flags: %0d cycles with flags other than expected", flag_misses);
+    set_room(QUEUED, 4);
+    end_case();
+  endtask
+
   // 802.1CB
   localparam logic [1:0] CB_PASS = 2'd0, CB_DROP = 2'd1, CB_HOLD = 2'd2;
 
@@ -1745,7 +1865,7 @@ module tb_ingress_buffer;
   initial begin
     int planned;
     int timeout;
-    planned = 24;
+    planned = 25;
     $display("PLAN %0d", planned);
     next_id = 0;
     cycle   = 0;
@@ -1779,6 +1899,7 @@ module tb_ingress_buffer;
     case_mc_queue_cap();
     case_mc_deep_lane();
     case_mc_decline_limit();
+    case_mc_hold_flags();
     $display("largest lane FIFO fill %0d of %0d words", max_fifo, LANE_FIFO);
     $display("DONE");
     $finish;
