@@ -1272,6 +1272,12 @@ Putting joined lanes first in the choice (52a7a81) adds 122 LUT4 against 243a913
    * - the same case on copies with the room-3 edge at 512 ticks, or the room-2 edge at 1,020
      - 9c6b828, planted (the first again on 7e0854a, with the same 320)
      - fails, with 320 wrong samples (room 3 from m = 511), or with one (room 2 at m = 1,020)
+   * - ``tb_fabric`` case "multicast hold: sf_mc_wait holds its class and below on the lane": ingress 6 flags lane 4 for class 0 and then for class 1, each time for 400 cycles, while other ports offer unicast heads of classes 0 to 2 and a scheduled frame for lane 4
+     - b9e92b3
+     - passes (unit test 29 of 29). Under the class 0 flag the class 0 head waits, and a class 1 head and a class 0 head for lane 5 start. Under the class 1 flag the class 0 and class 1 heads wait, and the class 2 head and the scheduled frame start. Each held head starts after the flag is cleared
+   * - the same case on copies whose ``hold_class`` holds every class for any flag, or only the flagged class
+     - b9e92b3, planted
+     - fails, with the class 1 and class 2 heads held, or with the class 0 head started under the class 1 flag
 
 Limits
 ------

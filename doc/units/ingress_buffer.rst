@@ -470,6 +470,10 @@ The join-room cases drive ``lane_room`` from the testbench in place of the fabri
      - a 60-byte head shown to lanes 1 to 3 at room 3 and started on lanes 1 and 2 alone, with lane 3 kept at room 3 or dropped to room 0 between the show and the start, then a second head while lane 3 holds its split copy
      - kept at room 3, lane 3 is declined and the second head is shown at once to lanes 1 and 2. Dropped to room 0, it is not declined and the second head waits ``MC_WAIT`` for it
      - no lane ever declined, or lanes declined over the limit
+   * - ``mc_hold_flags``
+     - a 60-byte head of class 0 to lanes 1 to 3 with lanes 1 and 3 at room 2 and lane 2 at room 0, then lane 2 at room 1. A 1,000-byte head of class 0 to the same lanes at room 0. Four 60-byte frames of class 1 to lanes 4 to 6, held at room 0 and then read at room 2
+     - ``sf_mc_wait`` set for class 0 on lanes 1 to 3 and on no other bit in each of 300 cycles while the head waits, all clear within 4 cycles of lane 2 reaching room 1 and while the head is shown and read once. No bit set while the 1,000-byte head is queued and read. Lanes 4 to 6 set for classes 0 and 1 while the class 1 heads are held, then for class 0 alone until the last of the four is started, and no bit 6 cycles later
+     - flags set only on the lanes that are behind (303 cycles wrong), or the class 0 flags kept only while a class 1 head is loaded (77 cycles wrong). The RTL of b9e92b3 fails it as well, because the class 0 flags of lanes 4 to 6 fall for 3 cycles while the last class 1 frame moves from the queue into the head register (``mc_count`` already 0, ``head_valid`` not yet set)
 
 Room 0 keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. A copy that declines every lane of the mask left out of a start, not only those of the head, and still clears the flag over the limit passes every case. The lanes left out in ``mc_room_wait`` are at room 0 when the head is started, and no head follows the split in ``mc_deep_lane``.
 
