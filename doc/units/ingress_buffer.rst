@@ -437,7 +437,7 @@ At 73c92f3 the free-list assertion on the allocation register fired on a copy th
 
 The fifth round was checked against the buffer of 94baccb in a lockstep testbench outside the repository, which ran both side by side and compared every output in every cycle. Its stimulus was random frames with bad status, drops, traps and multicast masks, 802.1CB results, releases and numbers, register writes of every configuration register, counter reads, stretches of low ``lane_ready``, a fabric model that starts every head it may, and core resets. On 9dca49f it ran 1,000,000 cycles on each of seeds 1 to 3 without a mismatch, with 126 to 168 discard reads and 168 to 176 toggles of ``err_uncorrectable`` per seed, and a heavier mix of short scheduled frames with lookups ran 500,000 cycles on each seed with 634 to 651 discard reads. Three faults planted in copies of the step they belong to each failed it: a discard flag left set at binding (first at cycle 20,827), the binding taking the result RAM's own turn (cycle 6,825) and syndrome bits 5 and 6 crossed (25,954 mismatching cycles). The unit test gained the case ``cb_results`` (18 cases), which passes on the RTL of 94baccb and fails on the second of those copies. The assertion on the summed check bits fired in the unit test on a copy that summed every lane word as lane 0.
 
-The join-room cases drive ``lane_room`` from the testbench in place of the fabric, with every lane at room 4 unless the case sets it, and the fabric model joins every free lane that shows the head. Room r stands for the flags set from bit 0 up to bit r - 1, so room 3 sets bits 0 to 2 and room 4 all four. All six pass on the RTL of 9c6b828 with its 3-bit code and on 7e0854a with the flags (24 of 24 cases), and on 7e0854a a copy that takes bit 1 as short of work fails ``mc_room_wait``, ``mc_room_size`` and ``mc_deep_lane``. Each was also run on a copy of ``buffer_voq.sv`` with the fault in the last column (``BUFFER_RTL``) and failed:
+The join-room cases drive ``lane_room`` from the testbench in place of the fabric, with every lane at room 4 unless the case sets it, and the fabric model joins every free lane that shows the head. Room r stands for the flags set from bit 0 up to bit r - 1, so room 3 sets bits 0 to 2 and room 4 all four. The first six passed on the RTL of 9c6b828 with its 3-bit code and on 7e0854a with the flags (24 of 24 cases), and all seven pass now (25 of 25), and on 7e0854a a copy that takes bit 1 as short of work fails ``mc_room_wait``, ``mc_room_size`` and ``mc_deep_lane``. Each was also run on a copy of ``buffer_voq.sv`` with the fault in the last column (``BUFFER_RTL``) and failed:
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +473,7 @@ The join-room cases drive ``lane_room`` from the testbench in place of the fabri
    * - ``mc_hold_flags``
      - a 60-byte head of class 0 to lanes 1 to 3 with lanes 1 and 3 at room 2 and lane 2 at room 0, then lane 2 at room 1. A 1,000-byte head of class 0 to the same lanes at room 0. Four 60-byte frames of class 1 to lanes 4 to 6, held at room 0 and then read at room 2
      - ``sf_mc_wait`` set for class 0 on lanes 1 to 3 and on no other bit in each of 300 cycles while the head waits, all clear within 4 cycles of lane 2 reaching room 1 and while the head is shown and read once. No bit set while the 1,000-byte head is queued and read. Lanes 4 to 6 set for classes 0 and 1 while the class 1 heads are held, then for class 0 alone until the last of the four is started, and no bit 6 cycles later
-     - flags set only on the lanes that are behind (303 cycles wrong), or the class 0 flags kept only while a class 1 head is loaded (77 cycles wrong). The RTL of b9e92b3 fails it as well, because the class 0 flags of lanes 4 to 6 fall for 3 cycles while the last class 1 frame moves from the queue into the head register (``mc_count`` already 0, ``head_valid`` not yet set)
+     - flags set only on the lanes that are behind (303 cycles wrong), or the class 0 flags kept only while a class 1 head is loaded (77 cycles wrong). The RTL of b9e92b3 failed it as well, because the class 0 flags of lanes 4 to 6 fell for 3 cycles while the last class 1 frame moved from the queue into the head register (``mc_count`` already 0, ``head_valid`` not yet set). The flag now also holds while a load of that queue is under way, and the case passes
 
 Room 0 keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. A copy that declines every lane of the mask left out of a start, not only those of the head, and still clears the flag over the limit passes every case. The lanes left out in ``mc_room_wait`` are at room 0 when the head is started, and no head follows the split in ``mc_deep_lane``.
 

@@ -414,7 +414,8 @@ module buffer_voq
       for (int e = 0; e < 8; e++)
         for (int c = 0; c < 3; c++)
           mc_wait[e][c] <= (head_valid[NQ + c] && !mc_open[c] && mc_lanes[c][e] && (mc_lanes[c] & behind[c]) != '0) ||
-                           (c < 2 && mc_mask[(c + 1) % 3][e] && (head_valid[NQ + (c + 1) % 3] || mc_count[(c + 1) % 3] != '0));
+                           (c < 2 && mc_mask[(c + 1) % 3][e] && (head_valid[NQ + (c + 1) % 3] || mc_count[(c + 1) % 3] != '0 ||
+                                                                  (load_busy && load_pick == 5'(NQ + (c + 1) % 3))));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
