@@ -310,7 +310,7 @@ The head of a multicast queue is shown to the ports of its mask together, and on
 - A port that was shown a head of the class, is not among the ports of the start that took it and is within its join limit for the head is declined. It is left out of the heads of the class loaded before it is next ready. A port over its join limit is never declined.
 - The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and, for a head under 512 bytes, its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. A cycle is not counted while no port of the head runs short of work, because no wire then runs dry before a start.
 - While a head waits for a port that is over its join limit, the buffer flags every port of the head with the head's class on ``sf_mc_wait``, and the fabric gives those lanes no other store-and-forward frame of that class or a lower one, so that their backlogs fall to the limit together. While a multicast queue of class c holds frames, the ports of its last head are flagged for class c - 1 as well, so that no lower class takes their lanes between two heads.
-- While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads.
+- While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads, unless it waits for a port over its join limit.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.
 
 A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, four flags from a register, each computed with r = 1: bit 0 for heads with max(n, 60) = 60 (m <= 1,470), bit 1 for n < 512 (m <= 1,019), bit 2 when the lane runs short of work (m < 256) and bit 3 for any head (m <= 2). Each flag implies the ones below it. A buffer takes a lane as within the limit for a head by bit 0 or bit 1 by the head's length, so a head of 61 to 511 bytes waits for bit 1. Bit 3 is not used for longer heads, because it comes only as the lane runs dry, and the fabric's own test decides their join.

@@ -202,7 +202,7 @@ A frame read once for several lanes must reach all of their arbiters as one head
 - Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, no reader of the buffer has held the lane in the last 8 cycles, and it is not behind. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting after ``MC_WAIT`` (48) counted cycles is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
 - Free wait. The count stops while no lane of the head runs short of work, because every wire then still has 256 ticks or more to send and a wait costs none of them a tick. Lanes that fell behind together, over their join limit or with split copies on their queues, are then waited for until the first of them runs short, and read their split copies meanwhile, so the head is joined again once they have caught up.
 - Lanes held. While a head waits and any of its lanes is behind, ``sf_mc_wait`` flags every lane of the head with the head's class, from a register. The fabric then gives those lanes no other store-and-forward frame of that class or below (fabric note, Store-and-forward multicast). Without it, other ports that keep a lane loaded would hold it over the limit for good, and a lane that came within its limit would take another port's frame and leave it again before the others arrived. While the multicast queue of class c holds frames, the lanes of its last head are flagged for class c - 1 as well, so that in the cycles between two heads no lower class takes them, as the class order would not let it beside a unicast frame of class c.
-- Own heads held back. While a multicast head is shown, the port lanes show no head of their own queues. The fabric puts joined lanes before a lane that proposes the port alone only among the proposals of one cycle, and an own head proposed a cycle earlier would take a reader from the head. While a head waits and at most one store-and-forward reader is free, only its lanes show their own heads. A split copy to a lane loaded from another port is read at that lane's wire rate, and would otherwise hold the last reader for up to a frame time.
+- Own heads held back. While a multicast head is shown, the port lanes show no head of their own queues. The fabric puts joined lanes before a lane that proposes the port alone only among the proposals of one cycle, and an own head proposed a cycle earlier would take a reader from the head. While a head waits and at most one store-and-forward reader is free, only its lanes show their own heads, unless it waits for a lane over its join limit, which cannot start before that lane's backlog falls. A split copy to a lane loaded from another port is read at that lane's wire rate, and would otherwise hold the last reader for up to a frame time.
 - Joined start. ``start_lanes`` names the lanes of a start. A start whose lanes show the multicast head in their slots takes that head into a store-and-forward reader with mask J = ``start_lanes``, and any other start takes the queue of its one lane. In the same step the lanes of the head's mask outside J go to the split register of the class, and the sequencer queues each of them on queue (e, c). The next head of the class is not loaded before that split is done, so its lanes are decided with the split copies already in their queues.
 - Time-out. A head that no start has taken 64 cycles after it was shown is taken off the slots, and 12 cycles later it is split with J empty through the start lookup, in a cycle that brings no start. A start that was already on its way in those 12 cycles takes the head as a joined start, and the split then finds no head and does nothing. A head shown to no lane is split at once. Lanes that stay busy or closed therefore never hold the queue.
 - Cap. A split copy whose queue is at the cap is dropped and counted at the cap (0x11, one count per copy), and the frame keeps its other copies.

@@ -464,6 +464,10 @@ module buffer_voq
   logic [7:0][2:0][2:0] quiet;         // valid flags of the last three cycles
   logic [7:0][2:0]      settled;       // valid low for the last four cycles
   logic               keep_reader, own_off;
+  logic [2:0]         room_wait;                 // a head that waits for a lane over its limit
+
+  always_comb
+    for (int c = 0; c < 3; c++) room_wait[c] = !mc_open[c] && (mc_lanes[c] & behind[c]) != '0;
 
   // OWN HEADS HELD BACK
   // While a multicast head is shown, the port lanes show no head of their own queues.
@@ -471,8 +475,9 @@ module buffer_voq
   // own head proposed a cycle earlier would take a reader from the head. While a head
   // waits and one reader is left, only the lanes that it waits for see their own
   // queues, so that the last reader goes to the head and not to a split copy that a
-  // backed-up lane reads at its own rate.
-  assign keep_reader = reader_last && head_valid[NQ +: 3] != '0;
+  // backed-up lane reads at its own rate. A head that waits for a lane over its join
+  // limit keeps no reader, because it cannot start before that lane's backlog falls.
+  assign keep_reader = reader_last && (head_valid[NQ +: 3] & ~room_wait) != '0;
   assign own_off     = keep_reader || open_next != '0;
 
   always_comb
