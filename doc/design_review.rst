@@ -300,7 +300,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 58
      - Store-and-forward multicast head held behind lower-class traffic. Ports 1 to 7 each receive best-effort 1,518-byte frames back to back from the next port, so each is loaded beyond its line rate in class 0. Port 0 sends a class 1 stream of 64-byte frames to ports 1 to 7, one every 1,000 ticks. With class 0 frames queued, every arbiter commits the next one as soon as the horizon allows it (a backlog of 3,092 - 1,514 = 1,578 ticks). Every lane therefore stays between about 1,580 and 3,100 ticks, above the 1,470 of room 1, and the class 1 head is never shown. Its count stays stopped, because no lane falls under 256 ticks. A class 1 unicast frame would be committed ahead of the class 0 heads at its next test, as the specification's class order requires. Within one class the head gets no round-robin turn on lanes that other ports keep loaded. While such a head waits and a reader is held, the own heads of lanes outside its mask are hidden for as long as it waits.
      - major
-     - Partly mended at b9e92b3. The buffer flags every lane of a head that waits for a lane over its limit on ``sf_mc_wait``, and while a multicast queue of class c holds frames it flags the lanes of its last head for class c - 1. Each arbiter takes no candidate of a flagged class or below (``hold_class``). ``mc_class_order`` then delivers 60 of 60 frames on every port, with 1 or 2 copies a port up to 4,291 ticks after their frame, and ``mc_loaded_for_good`` 190 of 200 on ports 1 to 4 and 180 on port 5. Both still fail and are listed. Within one class a lane still takes one frame of another port between two heads, and each head then waits for that frame to drain. The turn for the waiting port is not built. Originally proposed: lanes that other traffic keeps over the limit must not hold a head. For example, the buffer flags each lane and class that a head waits for to the fabric, and that lane's arbiter then commits no frame of a lower class and gives the waiting port the next turn in its class. The backlog then falls to the limit and the head joins. A plain bound on the stopped count would bring back the splits of row 44. ``model/buffer_multicast.m`` should get the room wait and the stopped count before the RTL, with a deadlock check that covers this case (row 59).
+     - Partly mended at b9e92b3. The buffer flags every lane of a head that waits for a lane over its limit on ``sf_mc_wait``, and while a multicast queue of class c holds frames it flags the lanes of its last head for class c - 1. Each arbiter takes no candidate of a flagged class or below (``hold_class``). ``mc_class_order`` then delivers 60 of 60 frames on every port (400 of 400 full), with 1 or 2 copies a port up to 4,291 ticks after their frame at the start of the run. Since d9ba79f a head that waits for a lane over its limit keeps no reader from the port's unicast heads, and ``mc_loaded_for_good`` gives port 7 all 200 frames with a longest wait of 231 ticks and ports 1 to 5 181 to 182 of 200. In its full run (800 frames a port) ports 1 to 5 get only 311 to 497, port 7 loses 89 frames and port 0's buffer drops 231 frames for the reserve, where 061ddea delivers every frame on ports 1 to 5 and 7: the split copies that wait on the loaded ports' queues keep their cells, and the buffer runs down to its reserve. Both scenarios still fail and are listed. Within one class a lane still takes one frame of another port between two heads, and each head then waits for that frame to drain. The turn for the waiting port is not built. Originally proposed: lanes that other traffic keeps over the limit must not hold a head. For example, the buffer flags each lane and class that a head waits for to the fabric, and that lane's arbiter then commits no frame of a lower class and gives the waiting port the next turn in its class. The backlog then falls to the limit and the head joins. A plain bound on the stopped count would bring back the splits of row 44. ``model/buffer_multicast.m`` should get the room wait and the stopped count before the RTL, with a deadlock check that covers this case (row 59).
      - top-level ``mc_class_order`` (``tb/top/scen_mc_review.cpp``) fails at 9c6b828. 13 of 60 frames are refused whole at the multicast queue's limit, and on every port 30 of the 47 copies that leave wait more than 3,400 ticks (up to 47,662) and leave only after the load has ended. At 061ddea all 60 copies leave on every port within 3,285 ticks. ``mc_loaded_for_good`` loads ports 1 to 6 from ports 2 to 7 for the whole run, and port 0 asks for about a tenth of ports 1 to 5 in class 0. At 9c6b828 ports 1 to 5 get 50 of 200 frames each (150 refused whole), against 200 of 200 at 061ddea. Port 0's frames to port 6, loaded the same way, get 63 of 100. Port 7 gets all 200 of its frames in both, with a longest wait of 1,113 ticks at 9c6b828 against 340
    * - 59
      - Store-and-forward multicast join room, contracts. The specification gives ``lane_room`` two bits a lane, with 3 for any head, and stops the 48 cycles while every port of the head is over its join limit. The RTL has three bits, with 4 for any head and 3 for a head under 512 bytes with under 256 ticks of backlog, and stops the count while no lane of the head has under 256 ticks. The two rules differ in both directions. A 64-byte head whose lanes all hold 300 to 1,470 ticks (within the limit), one of them still reading its own queue, keeps its count stopped in the RTL and counts by the specification. A 1,000-byte head whose lanes hold 3 to 255 ticks (over the limit) counts and is split (row 57). The ingress buffer note (Multicast queues), the fabric note (Store-and-forward multicast) and the budgets note still give a 48 x 8 mask RAM, 15 frames and a refusal at 13 behind the head, and still show a lane over its join limit the head and decline it when it misses the start. ``model/buffer_multicast.m`` has neither the wait for room nor the stopped count, so the liveness of a waiting head was not model-checked before the RTL changed (row 58).

@@ -36,19 +36,19 @@ Every stage writes under `build/` and is redone when the content of its inputs c
 
 ## Status
 
-Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release makes the switch smaller without a change at any unit's ports. The ingress buffer and its queues, the classifier, the fabric arbiters, the gate engines, the transmit lane, the host frame path, the register tree and the 802.1CB elimination unit were reworked, each checked cycle by cycle against its previous version, and the tree of 013016f packs into 73,841 logic cells (88.3%) against 80,880 (96.7%) at e0dde41 (`runs/2026-12-25-area-round.md`). That is still too full for the placers: the static placer's legaliser did not finish at 88.8% in an hour. The adders of the time base, the gate engines and the transmit FIFO stay on the carry logic, so the time base meets `clk_tx` out of context on four seeds again (`runs/2026-12-25-time-base-carry.md`). Two scenarios of design review rows 44 and 45 were added; `mc_backlog_all` (every port of a multicast mask loaded at once) loses copies at the caps and is a known miss. The design is not closed: on the last routed netlist (c429fdc, 77% of the logic cells) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
+Figures name the commit they come from. The whole switch is built: cut-through and store-and-forward forwarding with one read for every lane of a multicast mask, 802.1CB on ports 0 and 4, the host frame path with its timestamps, PPS and MDIO. This release makes the switch smaller without a change at any unit's ports. The ingress buffer and its queues, the classifier, the fabric arbiters, the gate engines, the transmit lane, the host frame path, the register tree and the 802.1CB elimination unit were reworked, each checked cycle by cycle against its previous version, and the tree of 013016f packs into 73,841 logic cells (88.3%) against 80,880 (96.7%) at e0dde41 (`runs/2026-12-25-area-round.md`). That is still too full for the placers: the static placer's legaliser did not finish at 88.8% in an hour. The adders of the time base, the gate engines and the transmit FIFO stay on the carry logic, so the time base meets `clk_tx` out of context on four seeds again (`runs/2026-12-25-time-base-carry.md`). Store-and-forward multicast now waits for ports that fell behind together and joins them again (`lane_room`, the lane hold `sf_mc_wait`, a multicast queue of 29 frames), so `mc_backlog_all` (design review row 44) passes, at a cost of about 1,900 logic cells in the eight buffers (`runs/2026-12-25-multicast-join-room.md`). Its review found two losses that the first form brought (rows 57 and 58); the first is mended and the second in part, and three of its six scenarios are known misses. A probe of nextpnr showed that every flip-flop of a logic tile must share its clock and LSR, and Yosys turns data bits into synchronous resets on single flip-flops, each of which then takes a tile (`runs/2026-12-25-control-groups.md`). The design is not closed: on the last routed netlist (c429fdc, 77% of the logic cells) `clk_core` and `clk_tx` missed (`runs/2026-12-23-relays-and-site-registers.md`).
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Scheduled latency, pin to pin | at most 2 us | 995 to 1,002 ns over 596 frames at every phase of the window (`sched_phase`, full length), the same with store-and-forward multicast (9934faf) and with 802.1CB wired in (b474160) | 231c3cd |
 | Latency variation | at most 100 ns | 7 ns (`sched_phase`), 7 ns (`launcher_mix`); 7 ns over the 38 redundant commands of `cb_path_loss` (short) | 231c3cd, b474160 |
 | Minimum frames on all eight ports both ways | line rate | 16,000 of 16,000 frames forwarded (`line_rate`, full length), the same at 9934faf and b474160 | 231c3cd |
-| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports (`sf_multicast`, 11,200 of 11,200 copies full length) and with one to three ports of the mask loaded from other ingress ports: `mc_loaded_port` and `mc_loaded_three` pass short and full, every copy once and in order on each port that is not loaded (`mc_loaded_three` full: 480 of 480 on each of the four idle ports). With every port of the mask loaded at once (`mc_backlog_all`, design review row 44) 287 to 349 of 1,680 copies are lost at the caps on seeds 1 to 4 short and 5,719 of 11,200 full, a known miss. With the class 0 gates of ports 1 to 7 closed together for 50 us (`mc_closed_gates`, row 45) every copy leaves and no frame is refused | 077c581, 013016f |
+| Store-and-forward multicast from one port at line rate | line rate unless an egress is oversubscribed | met with idle egress ports (`sf_multicast`, 11,200 of 11,200 copies full length) and with one to three ports of the mask loaded from other ingress ports: `mc_loaded_port` and `mc_loaded_three` pass short and full, every copy once and in order on each port that is not loaded (`mc_loaded_three` full: 480 of 480 on each of the four idle ports). With every port of the mask behind at once (`mc_backlog_all`, design review row 44) every copy leaves on seeds 1 to 4 short and seed 1 full, each port's last copy within 3,186 ticks of the stream's end, since 9c6b828 (286 to 349 of 1,680 copies lost before). A stream of 1,000-byte frames to idle ports passes (`mc_long_stream`). Missed: the same backlog with 1,000-byte frames (`mc_backlog_long`), a class 1 stream to ports loaded by class 0 (`mc_class_order`, 1 or 2 copies a port up to 4,291 ticks after their frame against 3,400) and a class 0 stream to ports loaded for good (`mc_loaded_for_good`, 181 to 182 of 200 frames on ports 1 to 5 short; in the full run 311 to 497 of 800, and port 7, which is not loaded, 711 of 800 because the buffer runs down to its reserve), all known misses (rows 57 and 58), where 061ddea passed the last two. With the class 0 gates of ports 1 to 7 closed together for 50 us (`mc_closed_gates`, row 45) every copy leaves and no frame is refused | 077c581, 013016f, d9ba79f |
 | 802.1CB, path loss under the launcher mix | every command once, within 2 us and 100 ns of variation | `cb_path_loss` and the five other 802.1CB scenarios pass short and full on a merge of the wiring (b474160) with the scenarios | b474160 with 488b90a |
 | Grant to wire of a store-and-forward frame | at most `G2W_TICKS` | 43 to 58 ticks measured; `G2W_TICKS` raised to 72, and `g2w_latency` and `g2w_close` pass short and full | 3175cb5 |
-| Top-level scenarios | all pass | short (CI) list 26 of 27 with the RTL's simulation assertions on, and the full-length list 40 of 41 (`+full=1`, seed 1 of each row of `tests/cases/full.list`); the miss in both is `mc_backlog_all`, listed in `tests/known_failures.txt` | 013016f |
+| Top-level scenarios | all pass | short (CI) list 28 of 31 with the RTL's simulation assertions on, and the full-length list 44 of 47 (`+full=1`, seed 1 of each row of `tests/cases/full.list`); the misses in both are `mc_backlog_long`, `mc_class_order` and `mc_loaded_for_good`, listed in `tests/known_failures.txt` | d9ba79f |
 | Unit tests (`make test`) | all pass | 401 pass, 0 fail, 1 known miss (`mc_backlog_all`, in the short list) | 013016f |
-| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 736,150 (the design as built, 44e3ac5); all 11 broken variants fail | 7f76b45, 0486447, 44e3ac5 |
+| Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 829,372 (with the join room, 1e8df37); all 12 broken variants fail | 7f76b45, 0486447, 1e8df37 |
 | Logic after synthesis | about 53,300 LUTs | 64,079 LUT4 positions (3,702 CCU2C counted twice), 1,403 LUT RAMs, 60,201 flip-flops, 201 of 208 block RAMs; 72,064 LUT4 positions, 1,221 LUT RAMs and 64,352 flip-flops at e0dde41 | 013016f |
 | Logic on the device | fits | fits, too full to place: 73,841 of 83,640 logic cells after packing (88.3%), of which 56,677 logic, 8,746 carry and 8,418 LUT RAM, and 60,201 of 83,640 flip-flops (`make pack-check`). 80,880 (96.7%) at e0dde41, 85,100 (101.7%) at 243a913. The last routed netlist (c429fdc) used 77% | 013016f, e0dde41, c429fdc |
 | Global networks | every clock on one | 14 of 16 networks planned: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and the reset trees `rst_core` and `rst_tx`; no other reset net reaches 1,500 loads since the reset synchronizers are kept apart (`doc/flow.rst`, Global networks). Not placed with this plan | 1712876 |
@@ -60,7 +60,7 @@ Figures name the commit they come from. The whole switch is built: cut-through a
 | `make ci` | about 20 minutes | 999 s (16 min 40 s) for `.ci/run` on a clean clone of 7339817 with an empty HOME, `make ci` 9 steps passed and 0 failed in 998 s, the test stage 667 s of it (401 passed, 1 known miss), on a machine that ran two placements at the same time | 7339817 |
 | Grade 7 | same pins and rates | not started | |
 
-The scenarios of the top-level testbench, all run full length at 013016f with the RTL's simulation assertions on (40 of 41 pass, `mc_backlog_all` the known miss). The results column gives what each scenario showed when it was added:
+The scenarios of the top-level testbench, all run full length at d9ba79f with the RTL's simulation assertions on (44 of 47 pass, `mc_backlog_long`, `mc_class_order` and `mc_loaded_for_good` the known misses). The results column gives what each scenario showed when it was added:
 
 | Scenario | Checks | Result |
 |---|---|---|
@@ -95,8 +95,12 @@ The scenarios of the top-level testbench, all run full length at 013016f with th
 | `ppm_fast_sched` | scheduled minimum frames back to back from receive clocks 100 ppm fast | pass; one frame of each burst was dropped as late before |
 | `priority_tag` | priority-tagged frames looked up under `DEFAULT_VID` | pass; failed before |
 | `pps_in_reset` | PPS_IN held high through RESET_N and a `clk_tx` reset | pass; failed before |
-| `mc_backlog_all` | the `sf_multicast` stream while every port of the mask has two 1,518-byte frames of its neighbour in flight (design review row 44) | fails: copies lost at the caps and the ports fall behind by up to 23,175 ticks; known miss |
+| `mc_backlog_all` | the `sf_multicast` stream while every port of the mask has two 1,518-byte frames of its neighbour in flight (design review row 44) | pass since 9c6b828, every port's last copy 1,734 to 3,176 ticks after the stream's end short (3,186 full); lost 286 to 349 of 1,680 copies at the caps before |
 | `mc_closed_gates` | the `sf_multicast` stream while the class 0 gates of ports 1 to 7 are closed together for 50 us (row 45) | pass |
+| `mc_long_stream`, `mc_mid_stream` | 1,000-byte and 400-byte multicast streams to seven idle ports (rows 57 and 59) | pass; `mc_long_stream` lost 109 copies at 9c6b828, when a long head waited for an idle lane |
+| `mc_backlog_mid`, `mc_backlog_long` | `mc_backlog_all` with 200-byte and 1,000-byte frames | `mc_backlog_mid` passes (lost 642 copies before 9c6b828); `mc_backlog_long` loses copies at the caps before and after, known miss (row 57) |
+| `mc_class_order` | a class 1 multicast stream to ports that class 0 traffic keeps loaded (row 58) | fails: 60 of 60 frames, 1 or 2 copies a port up to 4,291 ticks late against 3,400; known miss |
+| `mc_loaded_for_good` | a class 0 multicast stream to ports loaded by other ports for the whole run (row 58) | fails: 190 of 200 frames on ports 1 to 4 and 180 on port 5; known miss |
 
 Every scenario that reads counters compares every unit's counters with the reference model's counts at its end (3,221 compared over 15 scenarios at 231c3cd).
 
@@ -116,7 +120,7 @@ Misses:
 - Out of context on 013016f, `ingress_buffer` misses `clk_core` on seeds 1 and 3 (101.40 and 97.13 MHz against 104.2). Seed 1 runs from the head lookup block RAM's output (4.1 ns) through the cell-count adder into the count LUT RAM, seed 3 from the lane-ready register through the reader's issue into the output reset of a store row (9 LUT levels). Each area branch alone met seeds 1 and 2 (105.78 to 109.59 MHz), and e0dde41 gave 111.38 and 108.30. With every adder of the queues kept on the carry logic it meets seeds 1 to 4, at about 190 logic cells more a buffer, which this release does not spend. The fabric keeps 2.8% on seed 1 (107.16 MHz), since the arbiter picks the class before its round-robin pick again.
 - A run open through more than four entries that closes within the cycle is still reported as closing at the fourth entry, and for about one cycle after a swap or `rst_tx` a class open all cycle is reported only as far as four entries (row 24). A class open in every entry of the list in force is reported open to the cycle end since bfb143d (`tests/unit/engine_runs`, which came with the change).
 - The units are above the estimates of the requirements: fabric 11,079 logic cells against 4,000 LUTs and ingress buffer 3,157 against 1,400 per port with store-and-forward multicast (9934faf), time unit 11,523 against 8,700 (4a27aa0), classifier 1,293 against 1,200 per port (c3dbdb8), `host_frames` 1,757 LUT4 against 1,200 (95a871a). The whole switch synthesizes to 72,232 LUT4 positions against an estimate of 53,300 (d04788c).
-- Design review rows 41 to 56 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them every port of a multicast mask over its join limit at once, so that no head is joined and every copy is a read of its own (row 44, `mc_backlog_all` fails), all seven gates closed, under which every head after the first two is split at once (row 45, `mc_closed_gates` passes, its buffer unit test not written), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
+- Design review rows 41 to 59 (`doc/design_review.rst`) were worked on the designs of this release and are open where they say so: among them a multicast head that waits for lanes kept loaded by other ports, which costs a stream in the same class one drain per head and a higher class up to 4,291 ticks (row 58, `mc_class_order` and `mc_loaded_for_good` fail), long multicast frames with every port of the mask behind, which are still split (row 57, `mc_backlog_long` fails), all seven gates closed, under which every head after the first two is split at once (row 45, `mc_closed_gates` and the buffer case `mc_queue_cap` pass), a held 802.1CB copy released too late still being read out and delaying the next scheduled frame of its port (row 48), the skew bound that should be n + 35 ticks at the default `CT_DELAY` (row 51), other trapped frames crowding gPTP frames out of the host receive buffer (row 52), one host frame that never passes its guard band blocking every later host frame (row 53), and a timestamp returned under another frame's sequence number after a time step (row 54). None of the tests these rows describe is written.
 - Design review row 34: `G2W_TICKS` is 72 ticks since 3175cb5, from the 43 to 44 ticks that `g2w_latency` measures with the ingress buffer idle and the 58 ticks it measured when the cut-through reader starts beside the grant (0244c54, with 48). The slot loss is measured over a random sweep, not derived, so the bound rests on that measurement.
 
 Weaknesses found and not yet fixed:
@@ -136,7 +140,7 @@ Weaknesses found and not yet fixed:
 - `flow/nextpnr_relays.py` fixes only line stages fed on their bypass input straight from a flip-flop of the other side. Timer bits that pass a LUT in the shared part of the gate engine before their line are not moved. The anchors are block RAM centres, not the placed logic.
 - The scheduled reserve of the ingress buffer is checked only at admission. An admitted store-and-forward frame can leave 29 free cells of the 52 reserved, exactly what conforming scheduled traffic needs at a `CT_DELAY` of 212 to 268 ticks, and the bound relies on a release time that no test measures (`doc/budgets.rst`).
 - A multicast head whose lanes are busy or closed holds its multicast queue for 76 cycles before its copies go to the lane queues, and each of those copies is then a read of its own. The fabric holds every multicast head of an ingress port for 8 cycles after a multicast start of that port, whatever its class. A multicast head can leave a lane's slot through a start on other lanes, and the lane's refusal count flag for the slot then stays set, so the next head of that slot may go uncounted in fabric register 0x02. A split copy dropped at the cap and a frame refused at the cap in the same cycle count once in buffer register 0x11. None of these has a directed test.
-- A multicast store-and-forward frame is dropped whole only at the cap of its multicast or host queue, or with 13 frames behind its multicast head. A port that is shown a head and left out of its start is declined for the later heads of its class until it has read its split copies and is ready again. A loaded port that is still not ready when a 48-cycle wait runs out is not declined, and is waited for again at the next head if it holds one cell. The multicast model lets any lane be left out at a head load, which covers the declined ports without modelling the rule exactly, because the exact rule ran past 5 minutes.
+- A multicast store-and-forward frame is dropped whole only at the cap of its multicast or host queue, or with 29 frames behind its multicast head. A port that is shown a head and left out of its start while within its join limit is declined for the later heads of its class until it has read its split copies and is ready again. A head waits without a bound in the buffer while no lane of it runs short of work, and holds its lanes for its class and below meanwhile. The join room comes in bands (60 bytes, under 512 bytes), so a head of 61 to 511 bytes waits for a backlog of 1,019 ticks although its own limit may be higher, and a head of 512 bytes or more is shown without regard to room. The room is two registers old at the buffer, which can cost a lane one split copy when it commits another port's frame just before a joined start. The multicast model lets any lane be left out at a head load and each lane's room change at every show, which covers the declined ports and the deep-lane rule without modelling them exactly; it has neither the stopped count nor the hold.
 - A scheduled frame whose start finds the wire busy waits up to 2 ticks for the gap to end (`doc/budgets.rst`). Only one tick of that wait is reached at the top level, where the capture spreads by one tick; the second is run by the unit and model tests only. A stored frame behind a scheduled frame that waited can start up to 2 ticks after the fabric's booking, which the 8 ticks before a close are taken to cover; no test measures it.
 - A class open all cycle is given 3,900 ticks of room while no swap can start within 32 us after the next cycle start. Nearer a swap, and for about a cycle after it, it falls back to the end of this or the next cycle, so below a cycle time of about 6.5 us a maximum frame waits for that time. The reference model still models the four-entry look-ahead.
 - 802.1CB: a held copy keeps its own release tick and is dropped as late when released less than `CB_HOLD_LEAD` (96 ticks) before it; the 96 ticks are a budget, not a measurement, and the built chain leaves about 69 ns of it (`doc/budgets.rst`). A scheduled copy of role 2 can reach the head of its ring up to 51 ns later, and one of role 1 send its header up to 38 ns later, than another frame, against a latency margin of about 54 ns; both are derived, not measured. The request queue of `frer_unit` holds 16 frames behind a held copy where 20 can arrive in the worst case (a simulation assertion stops a run that overflows it). `scripts/regbus_netlist.py` expects twelve groups (802.1CB and host frames added) and passes on the synthesized netlist of d04788c, as does `scripts/xbar_netlist.py`. `tx_port` misses `clk_tx` out of context on seed 2 at b474160 (164.50 MHz against 166.7; seed 1 173.13 MHz). The early bypass select of `frer_eliminate` is argued equivalent to the model's pipeline, not model-checked, and the depth of the lookup queue behind a held copy is not bounded.

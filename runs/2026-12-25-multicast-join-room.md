@@ -16,28 +16,33 @@ When the long frames reached the wires every lane went over its join limit (1,53
 
 A first form held the count only while every lane of the head was over its limit and kept the decline rule. It lost as many copies as before (286 to 349 short on seeds 1 to 4): the lanes commit their long frames a frame or two apart, the first ones were shown heads while the others could join, and they were declined and split for good. Holding the count while no lane runs short lets the heads wait until such a lane has read its split copies, because with equal loads its backlog plus those copies equals the others' backlog.
 
+## Review of the change, and what followed
+
+A review of 9c6b828 worked cases through the new rules and wrote six scenarios (`tb/top/scen_mc_review.cpp`, design review rows 57 to 59). Two of them were losses that the change brought:
+
+- Row 57: a head of 512 bytes or more waited for the room flag of an idle lane, so a line-rate stream of 1,000-byte frames left about 11 ticks of idle wire before each joined copy, and the eighth head was split to all seven lanes (`mc_long_stream`, 109 copies lost). Since b9e92b3 such a head has no lane behind and is shown as at 061ddea.
+- Row 58: a head hidden while its lanes were over the limit let other ports keep the lanes loaded. Since b9e92b3 the buffer flags the lanes of a waiting head (`sf_mc_wait`) and the fabric takes no other frame of that class or below for them (`hold_class`). Flagging only the lanes that were behind changed nothing, since a lane that came within its limit took another port's frame before the others arrived. Flagging every lane of the head still let a class 0 frame in between two class 1 heads (waits up to 39,418 ticks), so the lanes of a non-empty class c queue are held for class c - 1 as well. The unit case `mc_hold_flags` found that flag falling for 3 cycles during a head load (mended in d6c5b20). A waiting head held the port's last reader from its unicast heads, which cost port 7 up to 1,113 ticks and 114 frames in the full run, mended in d9ba79f.
+
 ## Results
 
-| Run | 061ddea | 9c6b828 |
-|---|---|---|
-| `mc_backlog_all` short, seeds 1 to 4, copies lost | 317, 349, 338, 287 of 1,680 | 0 |
-| the same, last copy after the last frame's end (ticks) | 5,727 to 21,634 | 3,176, 3,176, 2,980 to 2,991, 1,734 to 1,745 |
-| `mc_backlog_all` full, seed 1 | 5,719 of 11,200 lost, up to 23,175 ticks | 0 lost, 3,186 ticks on every port |
-| `mc_closed_gates` short and full, seed 1 | pass | pass, same figures |
-| `mc_loaded_port`, `mc_loaded_three`, `sf_multicast` short and full, seed 1 | pass | pass |
-| short list | 26 of 27 | 27 of 27 |
-| unit tests `ingress_buffer`, `fabric` | 18, 27 pass | 18, 27 pass (the buffer bench ties `lane_room` to 4) |
+| Run | 061ddea | 9c6b828 | d9ba79f |
+|---|---|---|---|
+| `mc_backlog_all` short, seeds 1 to 4, copies lost | 317, 349, 338, 287 of 1,680 | 0 | 0 |
+| the same, last copy after the last frame's end (ticks) | 5,727 to 21,634 | 1,734 to 3,176 | 1,734 to 3,176 |
+| `mc_backlog_all` full, seed 1 | 5,719 of 11,200 lost | 0 lost, 3,186 ticks | pass (full list) |
+| `mc_long_stream` short | pass | 109 copies lost | pass |
+| `mc_backlog_mid` short | 642 copies lost | pass | pass |
+| `mc_backlog_long` short | 131 copies lost | 143 lost | lost, known miss |
+| `mc_class_order` short | pass, longest wait 3,285 ticks | 13 of 60 frames refused, waits to 47,662 | 60 of 60, 1 or 2 copies a port up to 4,291 ticks against 3,400 |
+| `mc_class_order` full | pass, 3,340 ticks | not run | 400 of 400, the same 1 or 2 copies up to 4,291 ticks |
+| `mc_loaded_for_good` short, ports 1 to 5 | 200 of 200 | 50 of 200 | 181 to 182 of 200 |
+| `mc_loaded_for_good` full, ports 1 to 5 and port 7 | 800 of 800, port 7 800 of 800 | not run | 311 to 497 of 800, port 7 711 of 800, 231 frames dropped for the reserve |
+| `mc_closed_gates`, `mc_loaded_port`, `mc_loaded_three`, `sf_multicast`, `mc_mid_stream` short | pass | pass | pass |
 
-```
-  port 7 sent its last copy 3186 ticks after the last frame's end
-  port 0 buffer: 1600 frames queued, 0 dropped at the queue cap, 0 for the reserve; at the pins 0 frames lost on every port and 0 lone copies lost
-RESULT mc_backlog_all PASS
-```
-
-The short runs and the full runs of the table ran on a build of the change before `at_most` moved to `tsn_pkg`, which changes no logic; the short list and the unit tests ran on the committed RTL.
+The 061ddea figures of the review scenarios come from a build of 061ddea with the same scenario file. Logic cells after packing (`make pack-check`): 73,841 at 013016f, 76,061 at 9c6b828, 75,780 at 2fa1fe7 (room flags), 75,895 and 60,729 flip-flops at b9e92b3 (hold). Out of context, seed 1: `ingress_buffer` 110.71 MHz at 2fa1fe7 (112.88 on seed 2) and 104.18 MHz at b9e92b3 (a miss by 0.03 MHz), `fabric` 105.92 MHz at 7e0854a and 107.83 at b9e92b3, against 104.2.
 
 ## Not run
 
-- Row 43's case (port 0's receive clock 100 ppm fast for 200,000 frames), which the same rules should turn into drops at the multicast queue's limit.
-- Multicast streams of longer frames with every port behind. Their room bands are conservative (a 100-byte head waits for room 2, a 1,000-byte head for room 4), which was reasoned and not run.
-- The cost in logic cells and the out-of-context timing of the buffer and the fabric (see the device fit records).
+- Row 43's case (port 0's receive clock 100 ppm fast for 200,000 frames).
+- The model has neither the stopped count nor the hold, so the liveness of a waiting head is not model-checked.
+- Within one class a lane still takes one frame of another port between two heads, and each head then waits for it to drain, which `mc_loaded_for_good` shows. A turn for the waiting port in the arbiter was proposed by the review and is not built.
