@@ -73,7 +73,7 @@ lint: $(BUILD)/lint/done
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl scripts/reset_groups.py flow/ecp5_io_bb.v,$(shell $(YOSYS) -V))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/ecp5_io_bb.v,$(shell $(YOSYS) -V))
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	TOP=$(TOP) OUT=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/synth.tcl
@@ -84,7 +84,7 @@ synth: $(BUILD)/synth/$(TOP).json
 
 # OUT-OF-CONTEXT UNITS
 $(BUILD)/ooc/%/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl scripts/reset_groups.py flow/ecp5_io_bb.v flow/ooc/$*.lpf,$(shell $(YOSYS) -V; $(NEXTPNR) --version 2>&1) $(SPEED))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/ecp5_io_bb.v flow/ooc/$*.lpf,$(shell $(YOSYS) -V; $(NEXTPNR) --version 2>&1) $(SPEED))
 
 $(BUILD)/ooc/%/done: $(BUILD)/ooc/%/inputs.sha
 	TOP=$* OUT=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/synth.tcl
@@ -108,7 +108,7 @@ PIN_ASSUMED := 9.0
 PIN_PADS    := $(foreach q,0 1 2 3,--pad 'g_qspi[$(q)].u_pad')
 
 $(BUILD)/pins/inputs.sha: FORCE
-	$(call stamp,$(PIN_RTL) flow/synth.tcl scripts/reset_groups.py flow/ecp5_io_bb.v flow/pins/qspi_buffers.tsv $(LPF) scripts/clock_globals.py,$(shell $(YOSYS) -V; $(NEXTPNR) --version 2>&1) $(SPEED))
+	$(call stamp,$(PIN_RTL) flow/synth.tcl flow/ecp5_io_bb.v flow/pins/qspi_buffers.tsv $(LPF) scripts/clock_globals.py,$(shell $(YOSYS) -V; $(NEXTPNR) --version 2>&1) $(SPEED))
 
 $(BUILD)/pins/report.json: $(BUILD)/pins/inputs.sha
 	TOP=qspi_pins OUT=$(@D) RTL_FILES="$(PIN_RTL)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/synth.tcl

@@ -20,7 +20,7 @@ Stages
      - ``verilator --lint-only -Wall`` on every file of ``rtl/`` and the primitive models of ``sim/prims``
      - ``build/lint``
    * - ``synth``
-     - ``flow/synth.tcl``: ``read_slang`` of the design with its hierarchy, ``synth_ecp5`` up to memory mapping per module, then flattened, adders and compares of up to 10 bits taken to gates, small synchronous reset groups moved into the logic, and mapped to LUTs as one, and a utilization summary
+     - ``flow/synth.tcl``: ``read_slang`` of the design with its hierarchy, ``synth_ecp5`` up to memory mapping per module, then flattened, adders and compares of up to 10 bits taken to gates, and mapped to LUTs as one, and a utilization summary
      - ``build/synth``
    * - ``synth-ooc``
      - each unit synthesized, placed and routed out of context at a third above its clock
@@ -91,7 +91,6 @@ Settings
    synthesis options, synthesis, ``-nowidelut``
    adders in LUTs, synthesis, ``10``
    adders kept on carry, synthesis, ``rtl/time/* rtl/mac/bram_fifo.sv*``
-   reset minimum load, synthesis, ``8``
    lint options, lint, ``--lint-only -Wall``
 
 The speed grade is the ``SPEED`` variable, so that release 2 can run ``make release SPEED=7`` on the same sources. ``PNR_JOBS`` (default 4) sets how many seeds are placed and routed side by side. Each run takes one core, and a placement run of the whole switch holds about 1.3 GB.
@@ -169,8 +168,6 @@ Device fit
 ----------
 
 After packing, the logic of the switch is counted in the logic cells of the ECP5 (``TRELLIS_COMB``, two per slice, 83,640 on the device). A LUT4 takes one cell and a CCU2C two, and nextpnr adds two CCU2C to every carry chain for its carry-in and carry-out. A ``TRELLIS_DPR16X4`` takes four cells in RAM mode and blocks the two cells of the slice that holds its write port. Synthesis therefore takes adders and compares of up to 10 bits to gates, since a chain of two to five CCU2C costs 8 to 14 cells before any logic around it. On the netlist of 243a913 that cut the logic cells from 85,100 to 82,283 (``runs/2026-12-24-device-fit.md``). The adders of ``rtl/time/`` and of the transmit FIFO (``rtl/mac/bram_fifo.sv``) stay on the carry logic (setting adders kept on carry). The cycle timer, the gate engines and the FIFO's pointer difference have their worst ``clk_tx`` paths through such adders, and as LUT trees they cost the time base 166.7 MHz on two of four seeds out of context (``runs/2026-12-25-time-base-carry.md``) and the transmit port three of four (``runs/2026-12-25-area-tx-lane.md``). ``make pack-check`` fails when any kind of cell outnumbers its sites, and a design that passes can still be too full to place.
-
-nextpnr places flip-flops in a logic tile only when all eight share one clock and one LSR net with the same mode. The clock enable may differ between the tile's four slices but not within a slice. Yosys takes any data bit that forces a register to a constant as a synchronous reset (``group_low`` of ``stream_keys``, from ``lowest4(match)``, is one), so such a register can get an LSR net of its own and then holds all the flip-flop sites of its tile. On the netlist of 4c0ab01 the 6,375 flip-flops with a synchronous reset formed 523 groups of one clock and one LSR net, and 147 of these groups were single flip-flops. Synthesis therefore moves the reset of every group of fewer than 8 flip-flops (setting reset minimum load) into the D logic with ``dffunmap -srst-only``, before ``map_ffs`` legalises the flip-flops. ``scripts/reset_groups.py select`` forms the groups from the fine flip-flop cells and writes the selection file that Yosys reads back. A ``$_SDFFCE_`` is grouped by its enable as well, because legalisation ANDs the enable into its reset. At 8 the step costs 168 logic cells and leaves 267 groups, none of them under 8 flip-flops. ``scripts/reset_groups.py count`` prints the groups of a netlist and a lower bound on the tiles that its flip-flops need (``runs/2026-12-25-control-groups.md``).
 
 Timing
 ------

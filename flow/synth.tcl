@@ -25,17 +25,7 @@ yosys opt_clean
 # The time base, the gate engines and the transmit FIFO keep theirs on the carry logic,
 # because their clk_tx paths run through them and the LUT trees cost them routing.
 yosys techmap -map +/techmap.v {t:$alu} {r:Y_WIDTH<=10} %i {a:src=rtl/time/*} %d {a:src=rtl/mac/bram_fifo.sv*} %d
-yosys synth_ecp5 -top $top -nowidelut -run map_ffram:map_ffs
-
-# The eight flip-flops of a logic tile share one clock and one LSR net in nextpnr, and a
-# synchronous reset that drives only a few flip-flops of its clock still takes a whole tile.
-# Resets with fewer flip-flops than this go into the D logic.
-set reset_min_load 8
-yosys json -o $out/sync_flops.json {t:$_SDFF*}
-exec python3 scripts/reset_groups.py select --json $out/sync_flops.json --min-load $reset_min_load --out $out/sync_small.sel >@ stdout
-yosys select -set small_resets -read $out/sync_small.sel
-yosys dffunmap -srst-only @small_resets
-yosys synth_ecp5 -top $top -nowidelut -run map_ffs:map_luts
+yosys synth_ecp5 -top $top -nowidelut -run map_ffram:map_luts
 yosys techmap -map +/lattice/latches_map.v
 yosys abc9 -maxlut 4 -W 300 -script {+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v}
 yosys clean

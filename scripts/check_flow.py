@@ -131,7 +131,7 @@ def main():
     needed = ("device", "package", "speed", "constraints", "placer", "router", "router weights", "committed seed", "seeds", "threads",
               "parallel seeds", "floorplan", "relays", "regions", "placement regions", "region table", "region fill limit", "rebind", "route settings",
               "present-congestion growth", "placement timing", "routing timing", "hold report",
-              "synthesis options", "adders in LUTs", "adders kept on carry", "reset minimum load", "lint options")
+              "synthesis options", "adders in LUTs", "adders kept on carry", "lint options")
     for key in needed:
         if key not in want:
             fault("%s: setting '%s' missing" % (DOC, key))
@@ -291,29 +291,13 @@ def main():
                           r"((?:\s+\{a:src=\S+\}\s+%d)*)\s*$", text, re.M)
         widths = [width for width, _ in maps]
         kept = [" ".join(re.findall(r"\{a:src=(\S+)\}", terms)) or "none" for _, terms in maps]
-        luts = re.search(r"^\s*yosys\s+synth_ecp5\s.*-run\s+map_ffram:", text, re.M)
+        luts = re.search(r"^\s*yosys\s+synth_ecp5\s.*-run\s+map_ffram:map_luts", text, re.M)
         if widths != [want.get("adders in LUTs", "")]:
             fault("%s: adders in LUTs up to %s bits, the settings say %s" % (script, "/".join(widths) or "no", want.get("adders in LUTs")))
         elif kept != [want.get("adders kept on carry", "")]:
             fault("%s: adders kept on carry from %s, the settings say %s" % (script, "/".join(kept), want.get("adders kept on carry")))
         elif not luts or text.find("{r:Y_WIDTH") > luts.start():
             fault("%s: the adder mapping does not come before the LUT mapping" % script)
-        # Small synchronous reset groups are unmapped between the flip-flop legalisation
-        # and the LUT mapping, with the load limit of the settings.
-        load = re.findall(r"^\s*set\s+reset_min_load\s+(\S+)\s*$", text, re.M)
-        split = [re.search(r"^\s*yosys\s+synth_ecp5\s.*-run\s+%s\b" % part, text, re.M) for part in ("map_ffram:map_ffs", "map_ffs:map_luts")]
-        steps = [re.search(pattern, text, re.M) for pattern in (
-            r"^\s*exec\s+python3\s+scripts/reset_groups\.py\s+select\s.*--min-load\s+\$reset_min_load\s.*--out\s+(\S+)",
-            r"^\s*yosys\s+select\s+-set\s+small_resets\s+-read\s+(\S+)\s*$",
-            r"^\s*yosys\s+dffunmap\s+-srst-only\s+@small_resets\s*$")]
-        if load != [want.get("reset minimum load", "")]:
-            fault("%s: reset minimum load is %s, the settings say %s" % (script, "/".join(load) or "not set", want.get("reset minimum load")))
-        elif not all(split) or not all(steps):
-            fault("%s: no split synth_ecp5 run with reset_groups.py, select -read and dffunmap -srst-only between map_ffs and map_luts" % script)
-        elif not split[0].end() < steps[0].start() < steps[1].start() < steps[2].start() < split[1].start():
-            fault("%s: the reset unmapping is not between map_ffs and map_luts" % script)
-        elif steps[0].group(1) != steps[1].group(1):
-            fault("%s: select reads %s, reset_groups.py writes %s" % (script, steps[1].group(1), steps[0].group(1)))
         if not re.search(r"^\s*yosys\s+read_slang\s", text, re.M):
             fault("%s: the design is not read with read_slang" % script)
 
