@@ -59,6 +59,18 @@ The budget of HeAP is not the number given on the command line. nextpnr takes th
 
 In the nextpnr source of the static placer (read upstream, not checked line by line against 0.11.1) the legaliser places the largest blocks first and binds each placed block firmly. For a block (a LUT with its flip-flop, or a chain) it tries random sites in a growing radius and can displace only cells that belong to no block. Its loop over one block has no limit, so when no reachable site is legal for a block it never ends and prints nothing. This is the state in which both static runs stayed. The earlier placements that left this legaliser in 2 to 9 minutes were at 76% of the logic cells.
 
+## Placer options on 013016f
+
+Before the groups were counted, the netlist of 013016f (88.3%) was placed on seed 1 with other placer settings, each with the flow's pre-placement and `--no-route`:
+
+| Placer | Outcome |
+|---|---|
+| static, no time limit | `Strict legalising 90390 cells...` at 05:02, no further output in 3 hours, stopped |
+| HeAP, `--placer-heap-beta 0.97` | no iteration finished in 52 minutes, stopped |
+| HeAP, `--placer-heap-beta 0.97 --placer-heap-no-ctrl-set` | no iteration finished in 33 minutes, stopped |
+| HeAP, `--placer-heap-beta 0.95 --placer-heap-cell-placement-timeout 10000` | error after about 52 minutes on `group_low_TRELLIS_FF_Q_4` of port 2 (the cell above) |
+| SA | the initial placement stopped at 110,500 of 133,606 cells and did not move for 32 minutes, stopped |
+
 ## Conclusion
 
 No load that we tried lets a placer finish. At 8 the reset step costs 168 logic cells, removes every synchronous group under 8 flip-flops and lowers the flip-flop tile bound by 185 tiles (7,898 to 7,713), yet the static legaliser still does not end and HeAP fails on a flip-flop of the largest group. At 16 the cost is 1,265 cells and the static placer behaves the same. The small reset groups are therefore not the only thing that blocks legalisation at 91% of the logic cells. We expect logic density near the fixed block RAMs, together with the LUT and flip-flop pairs that the legaliser cannot displace, to matter as much, but that was not measured.
