@@ -245,6 +245,18 @@ Scenarios
    * - ``mc_closed_gates``
      - the ``sf_multicast`` stream with the class 0 gates of ports 1 to 7 closed together for 50 us, from 20 to 70 us of a 200 us cycle. A burst starts 3 to 8 us before the closure and ends within 2 us of the opening, both set by the seed, one burst in the short run and one in each of three cycles in the full run (design review row 45)
      - the copy checks of ``mc_backlog_all`` and its buffer counters, so no frame may be refused while the own queues are under their cap. A copy whose frame ended inside a closure must leave after the opening, and on every port at least one must have done so. The run ends only after 60 us without traffic, longer than a closure. At e0dde41 seeds 1 to 4 pass short (80 to 88 frames, 72 to 75 copies held on each port, at most 78 copies of a port waiting), and the full run passes with 246 of 246 copies on every port. After the opening the ports take 6,332 to 17,937 ticks for about 75 copies that need about 6,300 ticks of wire, because each copy is a read of its own. That is reported, not checked. At 9c6b828 seed 1 passes short and full with the same figures (8,726 to 17,937 ticks short, 7,988 to 15,739 full)
+   * - ``mc_long_stream``, ``mc_mid_stream``
+     - port 0 sends 1,000-byte (``mc_long_stream``) or 400-byte (``mc_mid_stream``) frames back to back to its default mask of ports 1 to 7, which carry nothing else (design review row 57)
+     - every copy once, whole and in order on every port of the mask, and every frame queued with no drop at the cap or for the reserve (buffer counters 0x10 to 0x12). ``mc_long_stream`` lost 109 copies at 9c6b828 and passes since b9e92b3
+   * - ``mc_backlog_mid``, ``mc_backlog_long``
+     - the ``mc_backlog_all`` case with 200-byte and 1,000-byte frames
+     - the checks of ``mc_long_stream``. ``mc_backlog_mid`` passes since 9c6b828 (642 copies lost before). ``mc_backlog_long`` loses copies at the caps before and after, a known miss (row 57)
+   * - ``mc_loaded_for_good``
+     - ports 1 to 6 each take 1,518-byte frames back to back from the next port up for the whole run. Port 0 repeats two 64-byte frames to ports 1 to 5, two to port 7 and one 1,518-byte frame to port 6, all in class 0 (row 58)
+     - every frame of port 0 on ports 1 to 5, since it asks for about a tenth of each, under the half that the round robin gives it, and every frame on port 7, which is not loaded. Its frames to port 6 may be lost at their cap. A known miss since 9c6b828: 181 to 182 of 200 on ports 1 to 5 at d9ba79f, and in the full run 311 to 497 of 800 with 89 of port 7's 800 lost, where 061ddea passes
+   * - ``mc_class_order``
+     - ports 1 to 7 each take 1,518-byte class 0 frames back to back from the next port for the whole run. Port 0 sends a class 1 stream of 64-byte frames to ports 1 to 7, one every 1,000 ticks (row 58)
+     - every copy once on every port, each within 3,400 ticks of its frame's end, which the class 0 frames already committed to its port allow. A known miss since 9c6b828: at d9ba79f every copy leaves, and 1 or 2 copies a port leave up to 4,291 ticks after their frame, short and full
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release
