@@ -230,6 +230,7 @@ module ingress_buffer
   always_ff @(posedge clk or posedge rst)
     if (rst) room_in <= '1;
     else     room_in <= lane_room;
+
   logic [2:0][7:0]             mc_mask;
   logic [7:0][2:0]             slot_valid, slot_mc;
   cell_t                       start_frame;
