@@ -347,6 +347,9 @@ module buffer_voq
   logic [2:0][7:0]    behind;                // lanes over their join limit for the head
   logic [7:0]         short_of_work;         // under 256 ticks of backlog
   logic [2:0]         free_wait;             // no lane of the head short of work
+  logic [2:0]         room_wait;             // the head waits for a lane over its limit
+  logic [2:1]         mc_queued;             // a head or a frame in the queue, or one being loaded
+  logic [2:0][7:0]    held_below;            // lanes flagged one class below a queue with frames
 
   always_ff @(posedge clk) begin
     if (enq_go && enq_queue >= 5'(NQ)) mask_mem[{2'(enq_queue - 5'(NQ)), wr_read[4:0]}] <= enq_mask;
@@ -396,6 +399,7 @@ module buffer_voq
         deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
       end
       free_wait[c] = (mc_lanes[c] & short_of_work) == '0;
+      room_wait[c] = !mc_open[c] && (mc_lanes[c] & behind[c]) != '0;
       open_now[c]  = head_valid[NQ + c] && !mc_open[c] &&
                      ((mc_lanes[c] & ~ready[c]) == '0 || mc_age[c] == 7'(MC_WAIT));
       open_next[c] = head_next[NQ + c] && !head_set[NQ + c] && (mc_open[c] || open_now[c]);
@@ -408,14 +412,18 @@ module buffer_voq
     end
   end
 
+  always_comb
+    for (int c = 1; c < 3; c++)
+      mc_queued[c] = head_valid[NQ + c] || mc_count[c] != '0 || (load_busy && load_pick == 5'(NQ + c));
+
+  assign held_below = {8'd0, mc_queued[2] ? mc_mask[2] : 8'd0, mc_queued[1] ? mc_mask[1] : 8'd0};
+
   always_ff @(posedge clk or posedge rst)
     if (rst) mc_wait <= '0;
     else
       for (int e = 0; e < 8; e++)
         for (int c = 0; c < 3; c++)
-          mc_wait[e][c] <= (head_valid[NQ + c] && !mc_open[c] && mc_lanes[c][e] && (mc_lanes[c] & behind[c]) != '0) ||
-                           (c < 2 && mc_mask[(c + 1) % 3][e] && (head_valid[NQ + (c + 1) % 3] || mc_count[(c + 1) % 3] != '0 ||
-                                                                  (load_busy && load_pick == 5'(NQ + (c + 1) % 3))));
+          mc_wait[e][c] <= (head_valid[NQ + c] && room_wait[c] && mc_lanes[c][e]) || held_below[c][e];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -464,10 +472,6 @@ module buffer_voq
   logic [7:0][2:0][2:0] quiet;         // valid flags of the last three cycles
   logic [7:0][2:0]      settled;       // valid low for the last four cycles
   logic               keep_reader, own_off;
-  logic [2:0]         room_wait;                 // a head that waits for a lane over its limit
-
-  always_comb
-    for (int c = 0; c < 3; c++) room_wait[c] = !mc_open[c] && (mc_lanes[c] & behind[c]) != '0;
 
   // OWN HEADS HELD BACK
   // While a multicast head is shown, the port lanes show no head of their own queues.
