@@ -226,7 +226,10 @@ module ingress_buffer
   logic                        reader_last;
   logic [7:0][3:0]             room_in;
 
-  // The room flags come from across the die and are registered as they enter.
+  // The room flags come from across the die and are registered as they enter. Every
+  // buffer registers the same flags, so the registers are kept, or synthesis merges the
+  // eight into one set that reaches every buffer across the die.
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) room_in <= '1;
     else     room_in <= lane_room;
