@@ -313,7 +313,7 @@ The head of a multicast queue is shown to the ports of its mask together, and on
 - While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads, unless it waits for a port over its join limit.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.
 
-A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, four flags from a register, each computed with r = 1: bit 0 for heads with max(n, 60) = 60 (m <= 1,470), bit 1 for n < 512 (m <= 1,019), bit 2 when the lane runs short of work (m < 256) and bit 3 for any head (m <= 2). Each flag implies the ones below it. A buffer takes a lane as within the limit for a head by bit 0 or bit 1 by the head's length, so a head of 61 to 511 bytes waits for bit 1. Bit 3 is not used for longer heads, because it comes only as the lane runs dry, and the fabric's own test decides their join.
+A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, three flags from a register, each computed with r = 1: bit 0 for heads with max(n, 60) = 60 (m <= 1,470), bit 1 for n < 512 (m <= 1,019) and bit 2 when the lane runs short of work (m < 256). Each flag implies the ones below it. A buffer takes a lane as within the limit for a head by bit 0 or bit 1 by the head's length, so a head of 61 to 511 bytes waits for bit 1. Longer heads have no flag, because their limit is reached only as the lane runs dry, and the fabric's own test decides their join.
 
 A port of the mask that no start has taken gets its copy on its own queue when the head leaves, and that copy is dropped alone when the queue is at the cap. A head that no start takes within 64 cycles of being shown leaves with no port, and a head shown to no port leaves at once.
 
@@ -636,7 +636,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    output logic        ct_done,          // pulse, cut-through reader free again
    output logic        sf_done,          // pulse, one store-and-forward reader free again
    input  logic [8:0]  lane_ready,
-   input  logic [7:0][3:0] lane_room,    // per lane: any head, short of work, n < 512, 60 bytes
+   input  logic [7:0][2:0] lane_room,    // per lane: short of work, n < 512, 60 bytes
    output xword_t      xout,             // registered
    output logic        err_uncorrectable,
    input  logic reg_req, ...             // port unit 2
@@ -671,7 +671,7 @@ A slot (port lane e, class c) shows either the queue of e and c or the multicast
    output xword_t [8:0]               xout,         // to the egress lanes (8 = host)
    input  logic [8:0]                 lane_ready_in,   // from the egress lanes
    output logic [8:0]                 lane_ready_out,  // to the ingress buffers
-   output logic [7:0][3:0]            lane_room,       // to the ingress buffers
+   output logic [7:0][2:0]            lane_room,       // to the ingress buffers
    input  logic reg_req, ...                           // port unit 4 of all ports, reg_addr[15:12] = port
 
 ``tx_port`` (one per port):

@@ -1193,7 +1193,7 @@ The join works as follows:
 
 A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. The buffer then declines the lane, unless it was over its join limit, and leaves it out of the next heads until it has read its copies (ingress buffer note, Multicast queues). A lane above the join limit takes the head alone only when no lane within the limit proposes it in the same cycle, which the join room below makes rare. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
 
-Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. The four flags are formed from the lane's backlog q with compares against constants in gates, with m = max(q, 0) and the 6 bytes of an R-tag counted on every lane, and are registered. Each flag implies the ones below it:
+Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. The three flags are formed from the lane's backlog q with compares against constants in gates, with m = max(q, 0) and the 6 bytes of an R-tag counted on every lane, and are registered. Each flag implies the ones below it:
 
 .. list-table::
    :header-rows: 1
@@ -1201,9 +1201,6 @@ Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so tha
    * - Bit
      - Set while
      - Meaning
-   * - 3
-     - q <= 2
-     - every head up to 1,528 bytes is within the join limit
    * - 2
      - q < 256
      - the lane runs short of work
@@ -1214,7 +1211,7 @@ Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so tha
      - q <= 1,470
      - heads with max(n, 60) = 60 are within the limit
 
-The flags are conservative by the bands: a head of 61 to 511 bytes waits for bit 1 although its own limit may be higher. Bit 3 is formed but the buffers do not wait for it, since it comes only as the lane runs dry, so a head of 512 bytes or more is shown as before and joined by the arbiters' own test. The room of the host lane is not sent, because the host never joins.
+The flags are conservative by the bands: a head of 61 to 511 bytes waits for bit 1 although its own limit may be higher. A head of 512 bytes or more has no flag, since its limit is reached only as the lane runs dry, so it is shown as before and joined by the arbiters' own test. The room of the host lane is not sent, because the host never joins.
 
 A buffer whose multicast head waits for lanes over their limit flags every lane of the head with the head's class on ``sf_mc_wait``. Each arbiter registers the flags of its lane from the nine buffers (``wait_a``) and forms ``hold_class``, the classes at or below the highest waiting one, in a second register. While ``hold_class[c]`` is set, no head of class c is a candidate of the lane, so the lane commits nothing more of those classes and its backlog falls to the limit. Higher classes and scheduled frames are not held. The flag reaches the candidates three cycles after the buffer's register, and after the head is shown the lane is held for those three cycles more.
 
@@ -1236,7 +1233,7 @@ One read feeds every joined lane, and a reader issues a word only while every la
      - [8:0][7:0][2:0], by ingress port, lane and class
      - the buffer's ``mc_wait`` register, into ``g_arb[e].wait_a``
    * - ``lane_room``
-     - [7:0][3:0], by lane, to every buffer
+     - [7:0][2:0], by lane, to every buffer
      - the output register ``lane_room``, into the buffer's ``room_in``
 
 Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's main unit test (``tb_fabric``) gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. ``tb_join`` puts lane 1 over its join limit with two 1,400-byte frames from port 2 and then shows a 60-byte multicast head of port 3 on every other lane, once at each of the 9 positions of the turn pointer. Each start must carry exactly the six lanes within the limit, and each of them must receive the frame. The joins at full rate are run by the top-level ``sf_multicast``, ``mc_loaded_port`` and ``mc_loaded_three`` (see Results).
@@ -1268,7 +1265,7 @@ Putting joined lanes first in the choice (52a7a81) adds 122 LUT4 against 243a913
      - passes at all 9 turn positions
    * - ``tb_fabric`` case "join room against the committed backlog": scheduled frames of 60 bytes on lane 2 and of 1,000 bytes with an R-tag on lane 4, each booked about 1,700 ticks ahead. ``lane_room`` is read as a room (flags set from bit 0 up, any other pattern counts as wrong) and compared in every cycle with the room of the backlog m taken from core time four cycles earlier: 4 for m <= 2, 3 below 256, 2 up to 1,019, 1 up to 1,470 and 0 above
      - 9c6b828, 7e0854a
-     - passes, every sample exact on both sides of all four edges and every other lane at 4 (unit test 28 of 28)
+     - passes, every sample exact on both sides of every edge and every other lane at its top room (unit test 28 of 28 with four flags; 29 of 29 with the three flags of the current RTL, rooms 0 to 3, edges 255, 1,019 and 1,470)
    * - the same case on copies with the room-3 edge at 512 ticks, or the room-2 edge at 1,020
      - 9c6b828, planted (the first again on 7e0854a, with the same 320)
      - fails, with 320 wrong samples (room 3 from m = 511), or with one (room 2 at m = 1,020)

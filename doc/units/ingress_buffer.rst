@@ -437,7 +437,7 @@ At 73c92f3 the free-list assertion on the allocation register fired on a copy th
 
 The fifth round was checked against the buffer of 94baccb in a lockstep testbench outside the repository, which ran both side by side and compared every output in every cycle. Its stimulus was random frames with bad status, drops, traps and multicast masks, 802.1CB results, releases and numbers, register writes of every configuration register, counter reads, stretches of low ``lane_ready``, a fabric model that starts every head it may, and core resets. On 9dca49f it ran 1,000,000 cycles on each of seeds 1 to 3 without a mismatch, with 126 to 168 discard reads and 168 to 176 toggles of ``err_uncorrectable`` per seed, and a heavier mix of short scheduled frames with lookups ran 500,000 cycles on each seed with 634 to 651 discard reads. Three faults planted in copies of the step they belong to each failed it: a discard flag left set at binding (first at cycle 20,827), the binding taking the result RAM's own turn (cycle 6,825) and syndrome bits 5 and 6 crossed (25,954 mismatching cycles). The unit test gained the case ``cb_results`` (18 cases), which passes on the RTL of 94baccb and fails on the second of those copies. The assertion on the summed check bits fired in the unit test on a copy that summed every lane word as lane 0.
 
-The join-room cases drive ``lane_room`` from the testbench in place of the fabric, with every lane at room 4 unless the case sets it, and the fabric model joins every free lane that shows the head. Room r stands for the flags set from bit 0 up to bit r - 1, so room 3 sets bits 0 to 2 and room 4 all four. The first six passed on the RTL of 9c6b828 with its 3-bit code and on 7e0854a with the flags (24 of 24 cases), and all seven pass now (25 of 25), and on 7e0854a a copy that takes bit 1 as short of work fails ``mc_room_wait``, ``mc_room_size`` and ``mc_deep_lane``. Each was also run on a copy of ``buffer_voq.sv`` with the fault in the last column (``BUFFER_RTL``) and failed:
+The join-room cases drive ``lane_room`` from the testbench in place of the fabric, with every lane at room 4 unless the case sets it, and the fabric model joins every free lane that shows the head. Room r stands for the flags set from bit 0 up to bit r - 1, so rooms 3 and 4 both set bits 0 to 2. The first six passed on the RTL of 9c6b828 with its 3-bit code and on 7e0854a with the flags (24 of 24 cases), and all seven pass now (25 of 25), and on 7e0854a a copy that takes bit 1 as short of work fails ``mc_room_wait``, ``mc_room_size`` and ``mc_deep_lane``. Each was also run on a copy of ``buffer_voq.sv`` with the fault in the last column (``BUFFER_RTL``) and failed:
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +456,8 @@ The join-room cases drive ``lane_room`` from the testbench in place of the fabri
      - ``MC_WAIT`` of 40, or lanes left out at the time-out declined with the flag kept over the limit
    * - ``mc_room_size``
      - heads of 100 and 1,000 bytes to lanes 0, 5, 6 and 7 in class 1
-     - 100 bytes hidden at room 1 and shown at rooms 2 and 3. 1,000 bytes hidden at room 2 and shown at room 4. 1,000 bytes at room 3 never shown and split to all four lanes after the wait
-     - heads of 512 bytes or more taking room 3
+     - 100 bytes hidden at room 1 and shown at rooms 2 and 3. 1,000 bytes shown at room 0 to all four lanes and read once
+     - heads of 512 bytes or more waiting for bit 0
    * - ``mc_queue_cap``
      - 40 frames of 60 bytes with masks alternating between ports 1 to 3 and ports 4 to 7, every lane at room 0 and no start, then room 4 with starts
      - 30 frames queued (the head and 29 behind it, ``FREE_CELLS`` 354) and 10 refused and counted at 0x11. Then every copy on the lanes of its own mask and all 384 cells free

@@ -46,7 +46,7 @@ module buffer_voq
   input  logic [2:0]                mc_hold,      // split of the last head not done, no load
   input  logic [7:0]                lane_reading, // a reader of this buffer holds the lane
   input  logic                      reader_last,  // at most one store-and-forward reader free
-  input  logic [7:0][3:0]           lane_room,    // within the join limit: 60 bytes, under 512, short of work, any
+  input  logic [7:0][2:0]           lane_room,    // within the join limit: 60 bytes, under 512, short of work
   output logic [7:0][2:0]           mc_wait,      // [lane][class], a head waits for the lane's room
   output logic [2:0]                mc_full,      // no room for another multicast frame
   output logic [2:0][7:0]           mc_mask,      // ports of the head

@@ -43,7 +43,7 @@ module ingress_buffer
   output logic        sf_done,
 
   input  logic [8:0]  lane_ready,
-  input  logic [7:0][3:0] lane_room,        // how far each lane is within its join limit
+  input  logic [7:0][2:0] lane_room,        // how far each lane is within its join limit
   output xword_t      xout,
   output logic        err_uncorrectable,
 
@@ -224,7 +224,7 @@ module ingress_buffer
   logic [2:0]                  mc_hold, mc_split;
   logic [7:0]                  lane_reading;
   logic                        reader_last;
-  logic [7:0][3:0]             room_in;
+  logic [7:0][2:0]             room_in;
 
   // The room flags come from across the die and are registered as they enter. Every
   // buffer registers the same flags, so the registers are kept, or synthesis merges the

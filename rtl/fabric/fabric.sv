@@ -31,7 +31,7 @@ module fabric
   output xword_t [8:0]                 xout,
   input  logic   [8:0]                 lane_ready_in,
   output logic   [8:0]                 lane_ready_out,
-  output logic   [7:0][3:0]            lane_room,       // how far each lane is within its join limit
+  output logic   [7:0][2:0]            lane_room,       // how far each lane is within its join limit
 
   input  logic                         reg_req,
   input  logic                         reg_we,
@@ -235,10 +235,10 @@ module fabric
   // JOIN ROOM
   // Each lane tells the buffers how far it is within its join limit, R-tag
   // included, as flags that each imply the one below: bit 0 for heads of 60
-  // bytes, bit 1 for heads under 512 bytes, bit 2 for under 256 ticks of
-  // backlog left and bit 3 for every head. A buffer waits for a lane over its
-  // limit instead of showing it a head that it would take alone, and waits
-  // for free while no lane runs short.
+  // bytes, bit 1 for heads under 512 bytes and bit 2 for under 256 ticks of
+  // backlog left. A buffer waits for a lane over its limit instead of showing
+  // it a head that it would take alone, and waits for free while no lane runs
+  // short.
   localparam int JOIN_LIMIT = 1536 - 6;
 
   for (genvar e = 0; e < 8; e++) begin : g_room
@@ -251,7 +251,7 @@ module fabric
 
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) lane_room[e] <= '1;
-      else          lane_room[e] <= {idle, idle || (near && q[10:8] == '0),
+      else          lane_room[e] <= {idle || (near && q[10:8] == '0),
                                      idle || (near && at_most(13'(q[10:0]), 13'(JOIN_LIMIT - 511))),
                                      idle || (near && at_most(13'(q[10:0]), 13'(JOIN_LIMIT - 60)))};
   end

@@ -87,7 +87,7 @@ module tb_fabric;
   xword_t [8:0]                 xout;
   logic   [8:0]                 lane_ready_in = '0;
   logic   [8:0]                 lane_ready_out;
-  logic   [7:0][3:0]            lane_room;
+  logic   [7:0][2:0]            lane_room;
   logic                         reg_req = 1'b0;
   logic                         reg_we = 1'b0;
   logic   [15:0]                reg_addr = '0;
@@ -1216,24 +1216,22 @@ module tb_fabric;
   // exactly on the rule.
   localparam int ROOM_LAG   = 4;
   localparam int ROOM_BASE  = G2W_TICKS + 12;   // m counts from core time + G2W_TICKS + 12
-  localparam int ROOM_EDGES [4] = '{2, 255, 1019, 1470};  // highest m of rooms 4, 3, 2 and 1
+  localparam int ROOM_EDGES [3] = '{255, 1019, 1470};  // highest m of rooms 3, 2 and 1
 
   function automatic int room_of(int m);
-    if (m <= ROOM_EDGES[0]) return 4;
-    if (m <= ROOM_EDGES[1]) return 3;
-    if (m <= ROOM_EDGES[2]) return 2;
-    if (m <= ROOM_EDGES[3]) return 1;
+    if (m <= ROOM_EDGES[0]) return 3;
+    if (m <= ROOM_EDGES[1]) return 2;
+    if (m <= ROOM_EDGES[2]) return 1;
     return 0;
   endfunction
 
   // The flags of lane_room as a room, -1 where a flag is set without the ones below it.
-  function automatic int room_code(logic [3:0] flags);
+  function automatic int room_code(logic [2:0] flags);
     case (flags)
-      4'b0000: return 0;
-      4'b0001: return 1;
-      4'b0011: return 2;
-      4'b0111: return 3;
-      4'b1111: return 4;
+      3'b000:  return 0;
+      3'b001:  return 1;
+      3'b011:  return 2;
+      3'b111:  return 3;
       default: return -1;
     endcase
   endfunction
@@ -1248,8 +1246,8 @@ module tb_fabric;
     int     id        [2];
     ticks_t frame_end [2];
     bit     booked    [2];
-    bit     below     [2][4];
-    bit     above     [2][4];
+    bit     below     [2][3];
+    bit     above     [2][3];
     ticks_t now_log   [64];
     int     m;
     int     want;
@@ -1264,7 +1262,7 @@ module tb_fabric;
       id[k] = add_ct(3 + k, 9'(1 << lane[k]), len[k], release_tick, with_tag[k]);
       frame_end[k] = release_tick - 32'd7 + ticks_t'(max60(len[k]) + (with_tag[k] ? TAG_BYTES : 0) + FRAME_TAIL);
       booked[k] = 1'b0;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < 3; j++) begin
         below[k][j] = 1'b0;
         above[k][j] = 1'b0;
       end
@@ -1277,20 +1275,20 @@ module tb_fabric;
 
       // idle lanes
       for (int e = 0; e < 8; e++)
-        if (e != lane[0] && e != lane[1] && room_code(lane_room[e]) != 4)
-          error($sformatf("idle lane %0d shows room flags %4b", e, lane_room[e]));
+        if (e != lane[0] && e != lane[1] && room_code(lane_room[e]) != 3)
+          error($sformatf("idle lane %0d shows room flags %3b", e, lane_room[e]));
 
       for (int k = 0; k < 2; k++) begin
         m    = int'(frame_end[k] - now_log[(cycle - ROOM_LAG) % 64]) - ROOM_BASE;
         room = room_code(lane_room[lane[k]]);
         if (f_delivered[id[k]] == '0) continue;
         if (!booked[k]) begin
-          if (room == 4) continue;
+          if (room == 3) continue;
           booked[k] = 1'b1;
         end
         want = room_of(m);
         if (room != want) error($sformatf("lane %0d at backlog %0d shows room %0d, expected %0d", lane[k], m, room, want));
-        for (int j = 0; j < 4; j++) begin
+        for (int j = 0; j < 3; j++) begin
           if (m <= ROOM_EDGES[j]) below[k][j] = 1'b1;
           else                    above[k][j] = 1'b1;
         end
@@ -1299,11 +1297,11 @@ module tb_fabric;
 
     for (int k = 0; k < 2; k++) begin
       if (!booked[k]) error($sformatf("frame %0d never raised the backlog of lane %0d", id[k], lane[k]));
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < 3; j++)
         if (!below[k][j] || !above[k][j])
           error($sformatf("lane %0d: backlog not seen on both sides of %0d", lane[k], ROOM_EDGES[j]));
     end
-    if (room_code(lane_room[lane[0]]) != 4 || room_code(lane_room[lane[1]]) != 4) error("room not back to 4 after the frames ended");
+    if (room_code(lane_room[lane[0]]) != 3 || room_code(lane_room[lane[1]]) != 3) error("room not back to 3 after the frames ended");
   endtask
 
   // MULTICAST HOLD

@@ -71,7 +71,7 @@ module tb_ingress_buffer;
   logic        ct_done;
   logic        sf_done;
   logic [8:0]  lane_ready = '1;
-  logic [7:0][3:0] lane_room = '1;
+  logic [7:0][2:0] lane_room = '1;
   xword_t      xout;
   logic        err_uncorrectable;
   logic        cb_res_valid = 1'b0;
@@ -1401,7 +1401,7 @@ module tb_ingress_buffer;
   endfunction
 
   task automatic set_room(logic [7:0] lanes, int room);
-    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = {room >= 4, room >= 3, room >= 2, room >= 1};
+    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = {room >= 3, room >= 2, room >= 1};
   endtask
 
   // Waits for the first cycle in which the multicast head of tclass is shown, and gives

@@ -8,7 +8,7 @@ When the long frames reached the wires every lane went over its join limit (1,53
 
 ## Fix
 
-- The fabric sends each lane's join room to the buffers (`lane_room`, four flags a lane, from a register, registered again at the buffer): any head, under 256 ticks of backlog (short of work), heads under 512 bytes, 60-byte heads. 9c6b828 sent a 3-bit code, which the buffers compared with the head's need at 24 places; the flags (the commit after 4c0ab01) save 73 LUT4 a buffer out of context.
+- The fabric sends each lane's join room to the buffers (`lane_room`, flags a lane, from a register, registered again at the buffer): under 256 ticks of backlog (short of work), heads under 512 bytes, 60-byte heads. A fourth flag for any head, sent until the hold was built, went unread once long heads stopped waiting for it and was removed. 9c6b828 sent a 3-bit code, which the buffers compared with the head's need at 24 places; the flags (the commit after 4c0ab01) save 73 LUT4 a buffer out of context.
 - A lane is ready for a multicast head only if its room reaches the head's figure, so a lane over its limit is not shown the head.
 - The 48-cycle wait before a head is shown without its unready lanes is not counted while every lane of the head has 256 ticks of backlog or more. No wire runs dry during such a wait.
 - A load leaves out lanes with deep own queues only while some lane of the mask runs short of work, and a lane left out of a start while over its limit is not declined.
