@@ -312,6 +312,10 @@ struct CopyLedger {
   unsigned pending(int port, const std::vector<const RxItem *> &sent, size_t i) const;
 };
 
+// Reads the buffer counters 0x10 to 0x12 of a port (frames queued, dropped at the queue cap,
+// dropped for the reserve), hands them to judge, then reads every port's counters.
+void read_buffer_counters(Bench &b, int port, std::function<void(const std::vector<uint32_t> &)> judge);
+
 // Post-run comparison of the pins against the model, returns the number of failures.
 int check_run(Bench &b);
 

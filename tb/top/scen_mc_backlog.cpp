@@ -131,13 +131,6 @@ std::vector<const RxItem *> multicast_sent(Bench &b) {
   return sent;
 }
 
-void read_and_judge(Bench &b, std::function<void(const std::vector<uint32_t> &)> judge) {
-  auto queued = std::make_shared<std::vector<uint32_t>>();
-  b.read(port_reg(kSource, kUnitBuffer, 0x10), 3, [queued](const HostResult &r) { *queued = r.data; });
-  b.then([queued, judge] { judge(*queued); });
-  b.read_counters({0, 1, 2, 3, 4, 5, 6, 7});
-}
-
 // EVERY PORT OVER ITS JOIN LIMIT
 // Each port of the mask carries line rate plus the two long frames, 3,076 ticks that its queue
 // absorbs, so every copy must leave and each port must finish within that load of the last frame's
@@ -174,7 +167,7 @@ struct McBacklogAll : Scenario {
       }
     });
     b.drain();
-    read_and_judge(b, [&b](const std::vector<uint32_t> &buffer) { judge(b, buffer); });
+    read_buffer_counters(b, kSource, [&b](const std::vector<uint32_t> &buffer) { judge(b, buffer); });
     b.end();
   }
 
@@ -238,7 +231,7 @@ struct McClosedGates : Scenario {
     // The quiet time must outlast a closure, or the run ends while the copies wait for the opening.
     b.then([this, &b] { traffic(b); });
     b.drain(kClosedNs + 10000.0);
-    read_and_judge(b, [this, &b](const std::vector<uint32_t> &buffer) { judge(b, buffer); });
+    read_buffer_counters(b, kSource, [this, &b](const std::vector<uint32_t> &buffer) { judge(b, buffer); });
     b.end();
   }
 

@@ -63,10 +63,7 @@ struct McLoadedPort : Scenario {
         }
     });
     b.drain();
-    auto queued = std::make_shared<std::vector<uint32_t>>();
-    b.read(port_reg(kSource, kUnitBuffer, 0x10), 3, [queued](const HostResult &r) { *queued = r.data; });
-    b.then([this, &b, queued] { judge(b, *queued); });
-    b.read_counters({0, 1, 2, 3, 4, 5, 6, 7});
+    read_buffer_counters(b, kSource, [this, &b](const std::vector<uint32_t> &buffer) { judge(b, buffer); });
     b.end();
   }
 

@@ -31,24 +31,20 @@ void load_for(Bench &b, int ingress, int egress, unsigned vid, uint64_t first, u
   }
 }
 
-// Drains the switch, reads port 0's buffer counters 0x10 to 0x12 (frames queued, dropped at the
-// queue cap, dropped for the reserve) and hands them to the judge.
+// Drains the switch, reads port 0's buffer counters and hands them to the judge.
 void drain_and_judge(Bench &b, std::function<void(const std::vector<uint32_t> &)> judge) {
   b.drain();
-  auto buffer = std::make_shared<std::vector<uint32_t>>();
-  b.read(port_reg(kSource, kUnitBuffer, 0x10), 3, [buffer](const HostResult &r) { *buffer = r.data; });
-  b.then([&b, buffer, judge] {
-    if (buffer->size() != 3) {
+  read_buffer_counters(b, kSource, [&b, judge](const std::vector<uint32_t> &buffer) {
+    if (buffer.size() != 3) {
       b.fail("buffer counters of port 0 were not read");
       return;
     }
     char text[200];
     std::snprintf(text, sizeof text, "port 0 buffer: %u frames queued, %u dropped at the queue cap, %u for the reserve",
-                  (*buffer)[0], (*buffer)[1], (*buffer)[2]);
+                  buffer[0], buffer[1], buffer[2]);
     b.info(text);
-    judge(*buffer);
+    judge(buffer);
   });
-  b.read_counters({0, 1, 2, 3, 4, 5, 6, 7});
   b.end();
 }
 

@@ -60,6 +60,13 @@ unsigned CopyLedger::pending(int port, const std::vector<const RxItem *> &sent, 
   return count;
 }
 
+void read_buffer_counters(Bench &b, int port, std::function<void(const std::vector<uint32_t> &)> judge) {
+  auto counts = std::make_shared<std::vector<uint32_t>>();
+  b.read(port_reg(port, kUnitBuffer, 0x10), 3, [counts](const HostResult &r) { *counts = r.data; });
+  b.then([counts, judge] { judge(*counts); });
+  b.read_counters({0, 1, 2, 3, 4, 5, 6, 7});
+}
+
 namespace {
 
 // Drifting receive clocks: every port its own offset inside +-100 ppm and a slow wander.
