@@ -305,7 +305,7 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 59
      - Store-and-forward multicast join room, contracts. The specification gives ``lane_room`` two bits a lane, with 3 for any head, and stops the 48 cycles while every port of the head is over its join limit. The RTL has three bits, with 4 for any head and 3 for a head under 512 bytes with under 256 ticks of backlog, and stops the count while no lane of the head has under 256 ticks. The two rules differ in both directions. A 64-byte head whose lanes all hold 300 to 1,470 ticks (within the limit), one of them still reading its own queue, keeps its count stopped in the RTL and counts by the specification. A 1,000-byte head whose lanes hold 3 to 255 ticks (over the limit) counts and is split (row 57). The ingress buffer note (Multicast queues), the fabric note (Store-and-forward multicast) and the budgets note still give a 48 x 8 mask RAM, 15 frames and a refusal at 13 behind the head, and still show a lane over its join limit the head and decline it when it misses the start. ``model/buffer_multicast.m`` has neither the wait for room nor the stopped count, so the liveness of a waiting head was not model-checked before the RTL changed (row 58).
      - minor
-     - Fixed in the documents at 4c0ab01, 7e0854a and b9e92b3: the specification and the notes give the four room flags, the count rule, the hold and the queue limit of 29. The model lets each lane's room change at every show since 1e8df37, but has neither the stopped count nor the hold, so the liveness of a waiting head is still not model-checked.
+     - Fixed in the documents at 4c0ab01, 7e0854a and b9e92b3: the specification and the notes give the room flags (three since 4b41124), the count rule, the hold and the queue limit of 29. The model lets each lane's room change at every show since 1e8df37, but has neither the stopped count nor the hold, so the liveness of a waiting head is still not model-checked.
      - none needed for the text. Model of the stopped count and the hold: not written
 
 Structural timing changes
