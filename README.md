@@ -49,15 +49,15 @@ Figures name the commit they come from. The whole switch is built: cut-through a
 | Top-level scenarios | all pass | short (CI) list 28 of 31 with the RTL's simulation assertions on, and the full-length list 44 of 47 (`+full=1`, seed 1 of each row of `tests/cases/full.list`); the misses in both are `mc_backlog_long`, `mc_class_order` and `mc_loaded_for_good`, listed in `tests/known_failures.txt` | d9ba79f |
 | Unit tests (`make test`) | all pass | 412 pass, 0 fail, 3 known misses (`mc_backlog_long`, `mc_class_order`, `mc_loaded_for_good`, in the short list) | 4eeadff |
 | Protocol models (`make model`) | no error, broken variants fail | buffer cell protocol 772,277 states, free list 2,677, 802.1CB recovery 12,112, 802.1CB pipeline 742,203, store-and-forward multicast 829,372 (with the join room, 1e8df37); all 12 broken variants fail | 7f76b45, 0486447, 1e8df37 |
-| Logic after synthesis | about 53,300 LUTs | 65,698 LUT4 positions (3,702 CCU2C counted twice), 1,451 LUT RAMs, 60,729 flip-flops, 201 of 208 block RAMs; 64,079 LUT4 positions and 1,403 LUT RAMs at 013016f, 72,064 and 1,221 at e0dde41 | d9ba79f |
-| Logic on the device | fits | fits, too full to place: 75,748 of 83,640 logic cells after packing (90.6%), of which 58,296 logic, 8,746 carry and 8,706 LUT RAM, and 60,729 of 83,640 flip-flops (`make pack-check` in the CI run of 4eeadff). 73,841 (88.3%) at 013016f before the multicast join room, 80,880 (96.7%) at e0dde41, 85,100 (101.7%) at 243a913. The last routed netlist (c429fdc) used 77% | d9ba79f, 013016f, e0dde41, c429fdc |
+| Logic after synthesis | about 53,300 LUTs | 65,781 LUT4 positions (3,702 CCU2C counted twice), 1,451 LUT RAMs, 60,897 flip-flops, 201 of 208 block RAMs; 64,079 LUT4 positions and 1,403 LUT RAMs at 013016f, 72,064 and 1,221 at e0dde41 | 18de4bc |
+| Logic on the device | fits | fits, too full to place: 75,831 of 83,640 logic cells after packing (90.7%), of which 58,379 logic, 8,746 carry and 8,706 LUT RAM, and 60,897 of 83,640 flip-flops (`make pack-check` in the CI run of 18de4bc, where each buffer keeps its own room input registers; 75,748 and 60,729 at d9ba79f). 73,841 (88.3%) at 013016f before the multicast join room, 80,880 (96.7%) at e0dde41, 85,100 (101.7%) at 243a913. The last routed netlist (c429fdc) used 77% | 18de4bc, d9ba79f, 013016f, e0dde41, c429fdc |
 | Global networks | every clock on one | 14 of 16 networks planned: 8 receive clocks, `clk_tx`, `clk_tx90`, `clk_core`, `qspi_sck` and the reset trees `rst_core` and `rst_tx`; no other reset net reaches 1,500 loads since the reset synchronizers are kept apart (`doc/flow.rst`, Global networks). Not placed with this plan | 1712876 |
 | Place and route, grade 8 | every clock met, setup and hold, committed seed and one more | missed. Neither 243a913 (more logic cells than the device) nor 077c581 (96.6%) left the placer's legaliser on four seeds (`runs/2026-12-24-device-fit.md`), and a merge of the area changes at 88.8% stayed in the static legaliser for an hour on two seeds (`runs/2026-12-25-area-round.md`). Last routed result: seeds 1 and 2 of c429fdc, `clk_core` 62.04 and 58.72 MHz against 78.125, `clk_tx` 78.24 and 87.82 MHz against 125, receive clocks 132.57 to 200.64 MHz and `qspi_sck` 92.80 and 109.37 MHz. Placer estimates at 8e55677, seeds 1 to 4: `clk_core` 71.14, 78.02, 71.14, 71.45 MHz (52 to 63 before the fixes of this release), `clk_tx` 85.89 to 90.66 MHz, lowest receive clock 115.89 MHz (seed 4, `rx_clk[0]`). Its routing was at 8,341 to 9,136 overused wires at iterations 110 to 115, falling by about 10 an iteration, when this record was written | 077c581, 243a913, c429fdc, 8e55677 |
 | Hold | met | no violation listed on seeds 1 and 2 of c429fdc. nextpnr 0.11.1 lists hold violations only, and gives no slack (`doc/flow.rst`, Hold) | c429fdc |
 | Out of context, a third above each clock | met | seed 1 of every unit on 013016f (`make synth-ooc`): met by `rx_port`, `tx_port` (114.89 and 180.25 MHz), `engine_site` (190.01 MHz on `clk_tx`), `time_base` (169.29), `classifier` 128.62, `host_if`, `host_frames` 125.30, `register_tree`, `frer_eliminate` 112.87 and `frer_replicate` 142.55 MHz. With the multicast join room: `ingress_buffer` 107.61 and 104.35 MHz on seeds 1 and 2 (d9ba79f; 104.18 on seed 1 at b9e92b3), `fabric` 107.83 MHz (b9e92b3, seed 1). Missed: `time_unit` on `clk_tx` on seeds 1 to 4 (158.45, 165.56, 146.07, 162.00 MHz) against 166.7 MHz, and `ingress_buffer` on seeds 3 and 4, not run since 013016f (97.13 and 104.38 MHz there). `tx_port` meets `clk_tx` on seeds 1 to 4 (180.25, 182.68, 171.79, 177.65 MHz) | 013016f, b9e92b3, d9ba79f |
 | QSPI read data at the pins, 50 MHz | SCK pin to IO pin within 14 ns (host samples at the falling edge) | 12.27 ns on the pin check, of which 9.0 ns assumed for clock insertion and output buffer that nextpnr does not model; not checked on a routed chip (`make pin-timing`) | 6156349 |
 | Pins | 127 with bank plan | 127 of 259, checked against the Trellis database by `make check-pinout` | 045b8fb |
-| `make ci` | about 20 minutes | 988 s (16 min 28 s) for `.ci/run` on a clean clone of 4eeadff with an empty HOME, `make ci` 9 steps passed and 0 failed, the test stage 686 s of it (412 passed, 3 known misses), on a machine that ran other runs at the same time | 4eeadff |
+| `make ci` | about 20 minutes | 1,094 s (18 min 14 s) for `.ci/run` on a clean clone of 18de4bc with an empty HOME, `make ci` 9 steps passed and 0 failed in 1,093 s (412 passed, 3 known misses); 988 s on 4eeadff | 18de4bc |
 | Grade 7 | same pins and rates | not started | |
 
 The scenarios of the top-level testbench, all run full length at d9ba79f with the RTL's simulation assertions on (44 of 47 pass, `mc_backlog_long`, `mc_class_order` and `mc_loaded_for_good` the known misses). The results column gives what each scenario showed when it was added:
@@ -113,7 +113,7 @@ Parts not yet built:
 
 Misses:
 
-- Device fit: the tree of d9ba79f needs 75,748 of the 83,640 logic cells (90.6%) and 60,729 flip-flops, still too many to place. On the netlist of 013016f (88.3%) the static placer stayed in its legaliser (`Strict legalising 90390 cells...`) for 3 hours, HeAP with `--placer-heap-cell-placement-timeout 10000` stopped on a flip-flop it could not place, and the SA placer's initial placement stopped at 110,500 of 133,606 cells. nextpnr requires every flip-flop of a logic tile to share its clock and LSR, and Yosys gave 523 groups of flip-flops synchronous resets of their own, 147 of them single. Moving the resets of every group under 8 flip-flops into logic costs 168 cells and leaves none, yet neither placer finished at 91% either, and HeAP then failed on flip-flops of the largest groups (`runs/2026-12-25-control-groups.md`, `scripts/reset_groups.py`). The last netlist that routed used 77%. This round took 7,039 cells from the ingress buffers and queues (about 4,900), the fabric arbiters (730), the classifiers, gate engines, transmit lanes, host frame path and 802.1CB unit; each of those reworks fell short of 20% of its unit. Placement needs roughly another 10,000 cells against d9ba79f (the last routed netlist used 77%), and the remaining large blocks are the ingress buffers (3,219 logic cells a port out of context, as built on ports 0 and 4), the fabric (10,762) and the time unit (12,167) (`runs/2026-12-25-area-round.md`).
+- Device fit: the tree of 18de4bc needs 75,831 of the 83,640 logic cells (90.7%) and 60,897 flip-flops, still too many to place. On the netlist of 013016f (88.3%) the static placer stayed in its legaliser (`Strict legalising 90390 cells...`) for 3 hours, HeAP with `--placer-heap-cell-placement-timeout 10000` stopped on a flip-flop it could not place, and the SA placer's initial placement stopped at 110,500 of 133,606 cells. nextpnr requires every flip-flop of a logic tile to share its clock and LSR, and Yosys gave 523 groups of flip-flops synchronous resets of their own, 147 of them single. Moving the resets of every group under 8 flip-flops into logic costs 168 cells and leaves none, yet neither placer finished at 91% either, and HeAP then failed on flip-flops of the largest groups (`runs/2026-12-25-control-groups.md`, `scripts/reset_groups.py`). The last netlist that routed used 77%. This round took 7,039 cells from the ingress buffers and queues (about 4,900), the fabric arbiters (730), the classifiers, gate engines, transmit lanes, host frame path and 802.1CB unit; each of those reworks fell short of 20% of its unit. Placement needs roughly another 10,000 cells against d9ba79f (the last routed netlist used 77%), and the remaining large blocks are the ingress buffers (3,219 logic cells a port out of context, as built on ports 0 and 4), the fabric (10,762) and the time unit (12,167) (`runs/2026-12-25-area-round.md`).
 - Timing on grade 8: `clk_core` and `clk_tx` miss. The last routed figures are those of c429fdc above. The fixes of this release (relays for the broadcast lines between the time unit and the ports, the cycle table registered at each site, the buffers' constant flags kept apart) raised the `clk_core` estimate to 71 to 78 MHz, and the `clk_tx` estimate fell to 86 to 91 MHz. What limits them now, from `scripts/path_estimate.py` on the placement of 8e55677: the gate engine's own logic in each site and timer bits that pass a LUT before their line (`clk_tx`), the buffer's queue pick, the register tree's group hits from the master's address, and the time base's `core_bank` taken unregistered into every classifier's stream RAM address (`clk_core`). The merged tree did not fit at 243a913, and the tree of 077c581 fits only to 96.6% of the logic cells (`runs/2026-12-24-device-fit.md`).
 - The placement regions of `flow/regions.tsv` hang the static placer's legaliser on the netlist of c429fdc: `Strict legalising 77661 cells...` and no progress for 18 minutes on four seeds with the side-stage rows and for 35 minutes on two seeds without them. The cause was not found, so `make pnr` runs without regions (`REGIONS := off`).
 - Out of context, a third above the clocks, on 013016f: the whole `time_unit` misses `clk_tx` on seeds 1 to 4 (158.45, 165.56, 146.07, 162.00 MHz) against 166.7 MHz. Against cf42b92 (153.47, 165.04, 161.66, 159.87 MHz) that is lower on seed 3, and at e0dde41, before the gate engine's area changes, it gave 160.28, 159.16, 156.10 and 169.52 MHz. The worst path of every seed is in the cycle timer, which those changes do not touch. The time base alone meets it on seeds 1 to 4. With the short adders of `rtl/time/` mapped to gates (94baccb) the time base missed on seeds 1 and 3 (165.21, 150.63 MHz).
