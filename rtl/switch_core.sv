@@ -111,7 +111,7 @@ module switch_core
   logic [8:0]                 ct_done, sf_done;
   xword_t [8:0]               xin, xout;
   logic [8:0]                 lane_ready_in, lane_ready_out;
-  logic [7:0][2:0]            lane_room;
+  logic [7:0][ROOM_W-1:0]     lane_room;
 
   // HOST INTERFACE
   host_if u_host (

@@ -18,6 +18,7 @@ package tsn_pkg;
   localparam int MAX_FRAME      = 1522;      // with FCS
   localparam int MAX_FRAME_RTAG = 1528;      // on the redundant ports
   localparam int WIRE_OVERHEAD  = 20;        // preamble, SFD and IFG in bytes
+  localparam int ROOM_W         = 7;         // lane room to the buffers: bound, backlog in 32-tick steps
 
   // TIME
   localparam int TICK_NS        = 8;         // one clk_tx period, one byte time

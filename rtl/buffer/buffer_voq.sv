@@ -46,8 +46,8 @@ module buffer_voq
   input  logic [2:0]                mc_hold,      // split of the last head not done, no load
   input  logic [7:0]                lane_reading, // a reader of this buffer holds the lane
   input  logic                      reader_last,  // at most one store-and-forward reader free
-  input  logic [7:0][2:0]           lane_room,    // within the join limit: 60 bytes, under 512, short of work
-  output logic [7:0][2:0]           mc_wait,      // [lane][class], a head waits for the lane's room
+  input  logic [7:0][ROOM_W-1:0]    lane_room,    // lane bound, backlog in 32-tick steps rounded up
+  output logic [7:0][2:0]           mc_wait,      // [lane][class], a head waits for the lane or is shown to it
   output logic [2:0]                mc_full,      // no room for another multicast frame
   output logic [2:0][7:0]           mc_mask,      // ports of the head
   output logic [2:0]                mc_split,     // head not started in time, to be split
@@ -305,23 +305,28 @@ module buffer_voq
   // The lanes of a head are those of its mask that are not declined, less those whose
   // own queue is deep while a lane of the mask runs short of work. The head is shown to
   // all of them in one cycle, once each slot has turned to the multicast side, no
-  // reader of this buffer holds the lane and, for a head under 512 bytes, the lane is
-  // within its join limit for it, so that they are started together. A lane that is
-  // not ready MC_WAIT cycles after the load is left out, and gets its copy through the
-  // split. Lanes are only ever removed from a head after its load, because a start for
-  // it may already be on its way. Longer heads are shown whatever the room, because the
-  // room flags cannot tell their limit before the lane runs dry, and the fabric's own
-  // test decides their join.
+  // reader of this buffer holds the lane and the lane is within its join limit for the
+  // head, so that they are started together. A lane that is not ready MC_WAIT cycles
+  // after the load is left out, and gets its copy through the split. Lanes are only
+  // ever removed from a head after its load, because a start for it may already be on
+  // its way.
   //
-  // The wait does not count while every lane of the head has 256 ticks of backlog or
-  // more, because no wire then runs dry before a start. Lanes that fell behind together
-  // are waited for until the first of them runs short, and the copies that they hold
-  // on their own queues are read meanwhile, so the head is joined again once they have
-  // caught up rather than split to each of them for as long as the stream lasts. While
-  // a head waits for a lane over its limit, every lane of the head is flagged to the
-  // fabric (mc_wait), which then commits no other frame of the head's class or below to
-  // them. Their backlogs fall to the limit even while other ports keep them loaded, and
-  // a lane already within it does not leave it again before the others arrive. While a
+  // The join limit of a head is kept as a number of 32-tick steps of lane backlog, and
+  // each lane's room is compared with it one register after the room enters. A lane that
+  // is still taking a frame is never within the limit. A new head waits SETTLE_CYCLES
+  // before any lane counts as within it, because a frame of another port that the
+  // arbiters picked before the hold reached them can still start, and its start takes
+  // that long to reach the compare.
+  //
+  // The wait does not count while no lane of the head has 224 ticks of backlog or less,
+  // because no wire then runs dry before a start. Lanes that fell behind together are
+  // waited for until the first of them runs short, and the copies that they hold on
+  // their own queues are read meanwhile, so the head is joined again once they have
+  // caught up rather than split to each of them for as long as the stream lasts. From
+  // its load to its start every lane of the head is flagged to the fabric (mc_wait),
+  // which then commits no frame of the head's class or below from another port to them.
+  // Their backlogs fall to the limit even while other ports keep them loaded, and no
+  // other port takes a lane that is within it before the others arrive. While a
   // multicast queue holds frames, the lanes of its last head are also flagged one class
   // below, so that no lower class takes them between two heads, as a unicast frame of
   // the class would not let it.
@@ -332,7 +337,8 @@ module buffer_voq
   // fabric will not join. A split at the time-out declines no lane, because it also
   // comes when both readers are held by copies of backed-up lanes, and declined idle
   // lanes would then read every copy alone.
-  localparam int MC_WAIT = 48;
+  localparam int MC_WAIT       = 48;
+  localparam int SETTLE_CYCLES = 12;
 
   logic [7:0]         mask_mem [32 * 3];
   logic [7:0]         mask_q, mask_load;
@@ -343,9 +349,11 @@ module buffer_voq
   logic [2:0]         mc_open, open_now, open_next;
   logic [2:0][7:0]    lanes_next, ready;
   logic [2:0][7:0]    declined, ready_was;
-  logic [2:0][1:0]    mc_size;               // 0: 60 bytes, 1: under 512, 2: longer
-  logic [2:0][7:0]    behind;                // lanes over their join limit for the head
-  logic [7:0]         short_of_work;         // under 256 ticks of backlog
+  logic [2:0][ROOM_W-2:0] mc_limit;          // join limit of the head in 32-tick steps
+  logic [2:0]         mc_never;              // a head too long to join any lane
+  logic [2:0][3:0]    settle;                // cycles until the room seen covers every start before the hold
+  logic [2:0][7:0]    over, behind;          // lanes over their join limit for the head
+  logic [7:0]         short_of_work;         // 224 ticks of backlog or less
   logic [2:0]         free_wait;             // no lane of the head short of work
   logic [2:0]         room_wait;             // the head waits for a lane over its limit
   logic [2:1]         mc_queued;             // a head or a frame in the queue, or one being loaded
@@ -357,11 +365,19 @@ module buffer_voq
   end
 
   logic [2:0] mc_up, mc_down;
-  logic [1:0] size_next;
 
-  // Taken from the length's own bits, since it comes straight from the frame table's block RAM.
-  assign size_next = (len_q[LEN_W-1:6] == '0 && (len_q[5:2] != 4'b1111 || len_q[1:0] == 2'b00)) ? 2'd0 :
-                     (len_q[LEN_W-1:9] == '0 ? 2'd1 : 2'd2);
+  // A head of n bytes joins a lane of backlog m while m + 6 + max(n, 60) <= 1,536, which
+  // holds for every m of at most 47 - n[10:5] - (n[4:0] > 26) steps. The length comes
+  // straight from the frame table's block RAM, so the limit is taken from its bits.
+  logic                 len_short;
+  logic [ROOM_W-2:0]    len_steps;
+  logic                 len_odd;
+  logic signed [ROOM_W-1:0] limit_next;
+
+  assign len_short  = len_q[LEN_W-1:6] == '0 && len_q[5:2] != 4'b1111;
+  assign len_steps  = len_short ? (ROOM_W-1)'(1) : len_q[10:5];
+  assign len_odd    = len_short || len_q[4:0] > 5'd26;
+  assign limit_next = ROOM_W'(47) - {1'b0, len_steps} - ROOM_W'(len_odd);
 
   always_comb
     for (int c = 0; c < 3; c++) begin
@@ -376,12 +392,19 @@ module buffer_voq
       mc_lanes  <= '0;
       mc_count  <= '0;
       mc_full   <= '0;
-      mc_size   <= '0;
+      mc_limit  <= '0;
+      mc_never  <= '0;
+      settle    <= '0;
     end else begin
       if (load_step[0]) mask_load <= mask_q;
       for (int c = 0; c < 3; c++) begin
         if (head_set[NQ + c]) mc_mask[c] <= mask_load;
-        if (head_set[NQ + c]) mc_size[c] <= size_next;
+        if (head_set[NQ + c]) begin
+          mc_limit[c] <= limit_next[ROOM_W-2:0];
+          mc_never[c] <= limit_next[ROOM_W-1];
+        end
+        if (head_set[NQ + c])    settle[c] <= 4'(SETTLE_CYCLES);
+        else if (settle[c] != '0) settle[c] <= settle[c] - 4'd1;
         mc_lanes[c] <= lanes_next[c];
         if (mc_up[c] && !mc_down[c])      mc_count[c] <= mc_count[c] + 6'd1;
         else if (mc_down[c] && !mc_up[c]) mc_count[c] <= mc_count[c] - 6'd1;
@@ -389,12 +412,19 @@ module buffer_voq
       end
     end
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) over <= '0;
+    else
+      for (int c = 0; c < 3; c++)
+        for (int e = 0; e < 8; e++)
+          over[c][e] <= mc_never[c] || lane_room[e][ROOM_W-1] || lane_room[e][ROOM_W-2:0] > mc_limit[c];
+
   always_comb begin
-    for (int e = 0; e < 8; e++) short_of_work[e] = lane_room[e][2];
+    for (int e = 0; e < 8; e++) short_of_work[e] = lane_room[e][ROOM_W-2:3] == '0;
     for (int c = 0; c < 3; c++) begin
       logic [7:0] deep_out;
       for (int e = 0; e < 8; e++) begin
-        behind[c][e] = !mc_size[c][1] && (mc_size[c][0] ? !lane_room[e][1] : !lane_room[e][0]);
+        behind[c][e] = over[c][e] || settle[c] != '0;
         ready[c][e]  = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e] && !behind[c][e];
         deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
       end
@@ -423,7 +453,7 @@ module buffer_voq
     else
       for (int e = 0; e < 8; e++)
         for (int c = 0; c < 3; c++)
-          mc_wait[e][c] <= (head_valid[NQ + c] && room_wait[c] && mc_lanes[c][e]) || held_below[c][e];
+          mc_wait[e][c] <= (head_valid[NQ + c] && !hidden[c] && mc_lanes[c][e]) || held_below[c][e];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -433,9 +463,9 @@ module buffer_voq
       for (int c = 0; c < 3; c++) begin
         ready_was[c] <= ready[c];
         if (start && start_queue == 5'(NQ + c) && start_lanes != '0)
-          declined[c] <= declined[c] | (mc_lanes[c] & ~start_lanes & ~behind[c]);
+          declined[c] <= declined[c] | (mc_lanes[c] & ~start_lanes & ~over[c]);
         else
-          declined[c] <= declined[c] & ~(ready[c] & ~ready_was[c]) & ~behind[c];
+          declined[c] <= declined[c] & ~(ready[c] & ~ready_was[c]) & ~over[c];
       end
 
   // A head that no start has taken 64 cycles after it was shown leaves the slots, and

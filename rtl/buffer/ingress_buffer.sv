@@ -43,7 +43,7 @@ module ingress_buffer
   output logic        sf_done,
 
   input  logic [8:0]  lane_ready,
-  input  logic [7:0][2:0] lane_room,        // how far each lane is within its join limit
+  input  logic [7:0][ROOM_W-1:0] lane_room, // each lane's backlog in steps of 32 ticks
   output xword_t      xout,
   output logic        err_uncorrectable,
 
@@ -224,14 +224,14 @@ module ingress_buffer
   logic [2:0]                  mc_hold, mc_split;
   logic [7:0]                  lane_reading;
   logic                        reader_last;
-  logic [7:0][2:0]             room_in;
+  logic [7:0][ROOM_W-1:0]      room_in;
 
-  // The room flags come from across the die and are registered as they enter. Every
-  // buffer registers the same flags, so the registers are kept, or synthesis merges the
-  // eight into one set that reaches every buffer across the die.
+  // The room comes from across the die and is registered as it enters. Every buffer
+  // registers the same bits, so the registers are kept, or synthesis merges the eight
+  // into one set that reaches every buffer across the die.
   (* keep *)
   always_ff @(posedge clk or posedge rst)
-    if (rst) room_in <= '1;
+    if (rst) room_in <= '0;
     else     room_in <= lane_room;
 
   logic [2:0][7:0]             mc_mask;

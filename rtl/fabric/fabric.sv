@@ -31,7 +31,7 @@ module fabric
   output xword_t [8:0]                 xout,
   input  logic   [8:0]                 lane_ready_in,
   output logic   [8:0]                 lane_ready_out,
-  output logic   [7:0][2:0]            lane_room,       // how far each lane is within its join limit
+  output logic   [7:0][ROOM_W-1:0]     lane_room,       // lane bound, backlog in 32-tick steps rounded up
 
   input  logic                         reg_req,
   input  logic                         reg_we,
@@ -154,22 +154,32 @@ module fabric
     logic   [8:0][2:0]            lane_head_valid, mc_a, replicate_a;
     logic   [8:0][LEN_W-1:0]      lane_pick_len;
     logic   [8:0][2:0]            wait_a;
-    logic   [2:0]                 hold_class;         // a waiting multicast head of this class or above
+    logic   [8:0][2:0]            hold;               // no candidate of this port and class, for a waiting multicast head
 
     // HELD FOR A MULTICAST HEAD
-    // While a buffer's multicast head waits for this lane to come within its join limit,
-    // the lane takes no other store-and-forward frame of that class or below, so that
-    // other ports cannot keep it over the limit and the head behind them.
+    // While a buffer's multicast head waits for this lane or is shown to it, the lane takes
+    // no store-and-forward frame of that class or below from any other port, so that other
+    // ports can neither keep it over its join limit nor take it between the end of the
+    // wait and the start. The waiting port's own heads of the class still pass, because
+    // the head also waits for the copies on the port's own queue.
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) begin
-        wait_a     <= '0;
-        hold_class <= '0;
+        wait_a <= '0;
+        hold   <= '0;
       end else begin
         for (int i = 0; i < 9; i++) wait_a[i] <= (e == HOST) ? 3'b000 : sf_mc_wait[i][e % 8];
         for (int c = 0; c < 3; c++) begin
-          logic [8:0] term;
-          for (int i = 0; i < 9; i++) term[i] = (wait_a[i] >> c) != '0;
-          hold_class[c] <= |term;
+          logic [8:0] waiting;
+          logic       one, several;
+          for (int i = 0; i < 9; i++) waiting[i] = (wait_a[i] >> c) != '0;
+          one     = 1'b0;
+          several = 1'b0;
+          for (int i = 0; i < 9; i++) begin
+            several = several || (one && waiting[i]);
+            one     = one || waiting[i];
+          end
+          for (int i = 0; i < 9; i++)
+            hold[i][c] <= waiting[i] ? several || (wait_a[i] >> (c + 1)) != '0 : one;
         end
       end
 
@@ -205,7 +215,7 @@ module fabric
       .open_a         (open_a[e][2:0]),
       .close_a        (close_a[e][2:0]),
       .head_valid     (lane_head_valid),
-      .hold_class     (hold_class),
+      .hold           (hold),
       .head_mc        (mc_a),
       .head_replicate (replicate_a),
 `ifndef SYNTHESIS
@@ -233,27 +243,26 @@ module fabric
   end
 
   // JOIN ROOM
-  // Each lane tells the buffers how far it is within its join limit, R-tag
-  // included, as flags that each imply the one below: bit 0 for heads of 60
-  // bytes, bit 1 for heads under 512 bytes and bit 2 for under 256 ticks of
-  // backlog left. A buffer waits for a lane over its limit instead of showing
-  // it a head that it would take alone, and waits for free while no lane runs
-  // short.
-  localparam int JOIN_LIMIT = 1536 - 6;
-
+  // Each lane gives the buffers its backlog m in steps of 32 ticks, rounded up and held
+  // at 63, and 0 while the lane is idle, with the top bit set while a frame is still
+  // being moved into the lane. A buffer then tests a head of any length against the join
+  // limit with one short compare, and shows it only to lanes that can start it.
   for (genvar e = 0; e < 8; e++) begin : g_room
     logic [BACKLOG_W-1:0] q;
-    logic                 near, idle;           // 0 <= q < 2048, q <= 2
+    logic                 far;                 // q of 2,016 or more
+    logic [ROOM_W-2:0]    steps;
 
-    assign q    = lane_backlog[e];
-    assign near = q[BACKLOG_W-1:11] == '0;
-    assign idle = q[BACKLOG_W-1] || (q[BACKLOG_W-2:2] == '0 && !(q[1] && q[0]));
+    assign q   = lane_backlog[e];
+    assign far = q[BACKLOG_W-2:11] != '0 || &q[10:5];
+
+    always_comb
+      if (q[BACKLOG_W-1]) steps = '0;
+      else if (far)       steps = '1;
+      else                steps = q[10:5] + (ROOM_W-1)'(q[4:0] != '0);
 
     always_ff @(posedge clk_core or posedge rst_core)
-      if (rst_core) lane_room[e] <= '1;
-      else          lane_room[e] <= {idle || (near && q[10:8] == '0),
-                                     idle || (near && at_most(13'(q[10:0]), 13'(JOIN_LIMIT - 511))),
-                                     idle || (near && at_most(13'(q[10:0]), 13'(JOIN_LIMIT - 60)))};
+      if (rst_core) lane_room[e] <= '0;
+      else          lane_room[e] <= {!lane_free[e], steps};
   end
 
   // The host lane has no guard band and asks for no length.

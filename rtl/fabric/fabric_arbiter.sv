@@ -15,7 +15,7 @@ module fabric_arbiter
   input  logic   [2:0]                 open_a,
   input  ticks_t [2:0]                 close_a,
   input  logic   [8:0][2:0]            head_valid,   // [ingress][class]
-  input  logic   [2:0]                 hold_class,   // no candidate of this class, for a waiting multicast head
+  input  logic   [8:0][2:0]            hold,         // no candidate of this port and class, for a waiting multicast head
   input  logic   [8:0][2:0]            head_mc,      // the head is a multicast head
   input  logic   [8:0][2:0]            head_replicate, // the head is of role 1
 `ifndef SYNTHESIS
@@ -117,7 +117,7 @@ module fabric_arbiter
   always_comb begin
     for (int i = 0; i < 9; i++)
       for (int c = 0; c < 3; c++)
-        candidate[i][c] = head_valid[i][c] && reader_was_free[i] && !skip[i][c] && !hold_class[c];
+        candidate[i][c] = head_valid[i][c] && reader_was_free[i] && !skip[i][c] && !hold[i][c];
 
     for (int c = 0; c < 3; c++) begin
       logic [8:0] column;
