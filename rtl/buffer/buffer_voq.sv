@@ -312,8 +312,8 @@ module buffer_voq
   // its way.
   //
   // The join limit of a head is kept as a number of 32-tick steps of lane backlog, and
-  // each lane's room is compared with it one register after the room enters. A lane that
-  // is still taking a frame is never within the limit. A new head waits SETTLE_CYCLES
+  // each lane's room is compared with it one register after the room enters. A new head
+  // waits SETTLE_CYCLES
   // before any lane counts as within it, because a frame of another port that the
   // arbiters picked before the hold reached them can still start, and its start takes
   // that long to reach the compare.
@@ -355,6 +355,8 @@ module buffer_voq
   logic [2:0][7:0]    over, behind;          // lanes over their join limit for the head
   logic [7:0]         short_of_work;         // 224 ticks of backlog or less
   logic [2:0]         free_wait;             // no lane of the head short of work
+  logic [2:0]         lanes_bound;           // a lane of the head still takes another frame
+  logic [7:0]         bound;
   logic [2:0]         room_wait;             // the head waits for a lane over its limit
   logic [2:1]         mc_queued;             // a head or a frame in the queue, or one being loaded
   logic [2:0][7:0]    held_below;            // lanes flagged one class below a queue with frames
@@ -417,10 +419,13 @@ module buffer_voq
     else
       for (int c = 0; c < 3; c++)
         for (int e = 0; e < 8; e++)
-          over[c][e] <= mc_never[c] || lane_room[e][ROOM_W-1] || lane_room[e][ROOM_W-2:0] > mc_limit[c];
+          over[c][e] <= mc_never[c] || lane_room[e][ROOM_W-2:0] > mc_limit[c];
 
   always_comb begin
-    for (int e = 0; e < 8; e++) short_of_work[e] = lane_room[e][ROOM_W-2:3] == '0;
+    for (int e = 0; e < 8; e++) begin
+      short_of_work[e] = lane_room[e][ROOM_W-2:3] == '0;
+      bound[e]         = lane_room[e][ROOM_W-1];
+    end
     for (int c = 0; c < 3; c++) begin
       logic [7:0] deep_out;
       for (int e = 0; e < 8; e++) begin
@@ -428,7 +433,8 @@ module buffer_voq
         ready[c][e]  = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e] && !behind[c][e];
         deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
       end
-      free_wait[c] = (mc_lanes[c] & short_of_work) == '0;
+      free_wait[c]   = (mc_lanes[c] & short_of_work) == '0;
+      lanes_bound[c] = (mc_lanes[c] & bound) != '0;
       room_wait[c] = !mc_open[c] && (mc_lanes[c] & behind[c]) != '0;
       open_now[c]  = head_valid[NQ + c] && !mc_open[c] &&
                      ((mc_lanes[c] & ~ready[c]) == '0 || mc_age[c] == 7'(MC_WAIT));
@@ -470,7 +476,9 @@ module buffer_voq
 
   // A head that no start has taken 64 cycles after it was shown leaves the slots, and
   // is split 12 cycles later, so that a start already on its way can still take it. A
-  // head shown to no lane is split at once.
+  // head shown to no lane is split at once. The 64 cycles do not count while a lane of
+  // the head still takes another frame, which can be a long frame that the lane took
+  // before the hold and moves for up to 380 cycles.
   always_comb
     for (int c = 0; c < 3; c++)
       hidden_next[c] = head_next[NQ + c] && (hidden[c] || (mc_open[c] && mc_age[c] == 7'd63));
@@ -485,7 +493,7 @@ module buffer_voq
       for (int c = 0; c < 3; c++) begin
         if (!head_valid[NQ + c])  mc_age[c] <= 7'd0;
         else if (open_now[c])     mc_age[c] <= lanes_next[c] == '0 ? 7'd75 : 7'd0;
-        else if (mc_age[c] != 7'd127 && (mc_open[c] || !free_wait[c])) mc_age[c] <= mc_age[c] + 7'd1;
+        else if (mc_age[c] != 7'd127 && (mc_open[c] ? !lanes_bound[c] : !free_wait[c])) mc_age[c] <= mc_age[c] + 7'd1;
         mc_open[c]  <= open_next[c];
         hidden[c]   <= hidden_next[c];
         mc_split[c] <= head_next[NQ + c] && mc_open[c] && mc_age[c] >= 7'd75;
