@@ -1067,6 +1067,8 @@ std::unique_ptr<Scenario> make_mc_backlog_mid(bool full);
 std::unique_ptr<Scenario> make_mc_backlog_long(bool full);
 std::unique_ptr<Scenario> make_mc_loaded_for_good(bool full);
 std::unique_ptr<Scenario> make_mc_class_order(bool full);
+std::unique_ptr<Scenario> make_mc_idle_reserve(bool full);
+std::unique_ptr<Scenario> make_mc_ring_burst(bool full);
 std::unique_ptr<Scenario> make_short_cycle_open(bool full);
 std::unique_ptr<Scenario> make_step_at_wrap(bool full);
 std::unique_ptr<Scenario> frer_scenario(const std::string &name, bool full);
@@ -1109,6 +1111,8 @@ void register_scenarios(std::map<std::string, ScenarioFactory> &list) {
   list["mc_backlog_long"] = make_mc_backlog_long;
   list["mc_loaded_for_good"] = make_mc_loaded_for_good;
   list["mc_class_order"] = make_mc_class_order;
+  list["mc_idle_reserve"] = make_mc_idle_reserve;
+  list["mc_ring_burst"] = make_mc_ring_burst;
   list["short_cycle_open"] = make_short_cycle_open;
   list["step_at_wrap"] = make_step_at_wrap;
   list["ptp_host"] = ptp_host_scenario;
