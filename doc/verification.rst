@@ -257,6 +257,12 @@ Scenarios
    * - ``mc_class_order``
      - ports 1 to 7 each take 1,518-byte class 0 frames back to back from the next port for the whole run. Port 0 sends a class 1 stream of 64-byte frames to ports 1 to 7, one every 1,000 ticks (row 58)
      - every copy once on every port, each within 3,400 ticks of its frame's end, which the class 0 frames already committed to its port allow. A known miss since 9c6b828: at d9ba79f every copy leaves, and 1 or 2 copies a port leave up to 4,291 ticks after their frame, short and full
+   * - ``mc_idle_reserve``
+     - port 0 repeats a group of class 0 frames back to back: 64 bytes of stream A to ports 1, 2, 3, 4 and 7, 64 bytes of B to port 5, A, B and 1,518 bytes of C to port 6 (1,874 ticks a group). For the whole run ports 1, 2, 3, 4, 6 and 7 each take 1,518-byte frames back to back from another ingress port (3, 7, 2, 1, 5 and 6 in that order), so every egress but port 5 is oversubscribed. Receive clock offsets are drawn from the seed within 100 ppm. 240 groups, 400 in the full run
+     - every frame of B once, whole and in order on port 5, and port 0's buffer counter 0x12 (dropped for the reserve) at 0, because the loaded ports may cost copies only on themselves. The copies of A and C that leave the loaded ports are reported against those offered, with port 0's counters 0x10 to 0x12, and are not checked. On seed 1 the first drop for the reserve comes after about 220 groups, so the short run takes 240 groups (150 s alone). At 9fc124a seeds 1 to 3 fail short with 6, 4 and 36 of 480 frames of B lost and counter 0x12 at 16, 11 and 94, and full with 76, 115 and 132 of 800 lost and 0x12 at 204, 293 and 341. The reference model also differs on the frames that port 0 refuses whole or drops, a known miss
+   * - ``mc_ring_burst``
+     - port S sends 60 frames of L bytes back to back to the seven other ports (400 in the full run). Each of the seven has a stream to the next of them in a ring, and from one tick before the sixth frame of S each receives two 1,518-byte frames of its ring stream back to back. Seed 1 takes port 2 and 515 bytes (ring frames 2,674 ticks after the first frame), and other seeds draw S from the eight ports and L from 513 to 800 bytes. Receive clock offsets are drawn from the seed within 100 ppm
+     - every copy of every frame of S once, whole and in order on every port of the mask, every ring frame on its port, and S's buffer counters at every frame queued (0x10) with no drop at the cap (0x11) or for the reserve (0x12). Each egress carries two long frames (3,076 ticks) beyond its line rate once and its line rate afterwards, which its queues hold. The longest wait of a copy after its frame's end is reported for each port. At 9fc124a seeds 1 to 3 (S 2, 3 and 4, L 515, 566 and 533) lose 86, 89 and 102 copies at the own queues' caps with waits up to 19,861 ticks. The full runs lose 1,061, 1,082 and 1,088 of 2,800 copies, with waits up to 41,912 ticks and 1, 0 and 4 frames dropped for the reserve
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release
