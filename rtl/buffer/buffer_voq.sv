@@ -370,16 +370,20 @@ module buffer_voq
 
   // A head of n bytes joins a lane of backlog m while m + 6 + max(n, 60) <= 1,536, which
   // holds for every m of at most 47 - n[10:5] - (n[4:0] > 26) steps. The length comes
-  // straight from the frame table's block RAM, so the limit is taken from its bits.
-  logic                 len_short;
-  logic [ROOM_W-2:0]    len_steps;
-  logic                 len_odd;
-  logic signed [ROOM_W-1:0] limit_next;
+  // straight from the frame table's block RAM, so only its bits are taken at the load and
+  // the limit is formed in the next cycle, inside the settle time.
+  logic                     len_short, len_odd;
+  logic [ROOM_W-2:0]        len_steps;
+  logic [2:0][ROOM_W-2:0]   head_steps;
+  logic [2:0]               head_odd;
+  logic signed [2:0][ROOM_W-1:0] limit_next;
 
-  assign len_short  = len_q[LEN_W-1:6] == '0 && len_q[5:2] != 4'b1111;
-  assign len_steps  = len_short ? (ROOM_W-1)'(1) : len_q[10:5];
-  assign len_odd    = len_short || len_q[4:0] > 5'd26;
-  assign limit_next = ROOM_W'(47) - {1'b0, len_steps} - ROOM_W'(len_odd);
+  assign len_short = len_q[LEN_W-1:6] == '0 && len_q[5:2] != 4'b1111;
+  assign len_steps = len_short ? (ROOM_W-1)'(1) : len_q[10:5];
+  assign len_odd   = len_short || len_q[4:0] > 5'd26;
+
+  always_comb
+    for (int c = 0; c < 3; c++) limit_next[c] = ROOM_W'(47) - {1'b0, head_steps[c]} - ROOM_W'(head_odd[c]);
 
   always_comb
     for (int c = 0; c < 3; c++) begin
@@ -397,14 +401,18 @@ module buffer_voq
       mc_limit  <= '0;
       mc_never  <= '0;
       settle    <= '0;
+      head_steps <= '0;
+      head_odd  <= '0;
     end else begin
       if (load_step[0]) mask_load <= mask_q;
       for (int c = 0; c < 3; c++) begin
         if (head_set[NQ + c]) mc_mask[c] <= mask_load;
         if (head_set[NQ + c]) begin
-          mc_limit[c] <= limit_next[ROOM_W-2:0];
-          mc_never[c] <= limit_next[ROOM_W-1];
+          head_steps[c] <= len_steps;
+          head_odd[c]   <= len_odd;
         end
+        mc_limit[c] <= limit_next[c][ROOM_W-2:0];
+        mc_never[c] <= limit_next[c][ROOM_W-1];
         if (head_set[NQ + c])    settle[c] <= 4'(SETTLE_CYCLES);
         else if (settle[c] != '0) settle[c] <= settle[c] - 4'd1;
         mc_lanes[c] <= lanes_next[c];
