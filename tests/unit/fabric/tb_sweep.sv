@@ -30,7 +30,7 @@ module tb_sweep;
     .clk, .rst,
     .close_base('0), .step('0), .book_shift('0),
     .open_a(3'b111), .close_a({3{ticks_t'(ROOM)}}),
-    .head_valid, .hold_class('0), .head_replicate('0), .head_len, .pick_head, .pick_len, .reader_free('1),
+    .head_valid, .hold('0), .head_replicate('0), .head_len, .pick_head, .pick_len, .reader_free('1),
     .lane_backlog(), .later(1'b0), .sched_next('0), .settled(1'b1), .rescan,
     .grant(1'b0), .grant_ingress('0), .grant_class('0),
     .prop_valid, .prop_ingress, .prop_class, .prop_index, .refused
