@@ -87,7 +87,7 @@ module tb_fabric;
   xword_t [8:0]                 xout;
   logic   [8:0]                 lane_ready_in = '0;
   logic   [8:0]                 lane_ready_out;
-  logic   [7:0][2:0]            lane_room;
+  logic   [7:0][6:0]            lane_room;
   logic                         reg_req = 1'b0;
   logic                         reg_we = 1'b0;
   logic   [15:0]                reg_addr = '0;
@@ -210,6 +210,7 @@ module tb_fabric;
   int     lane_k     [NLANE];
   int     lane_frames[NLANE];
   longint lane_done_edge [NLANE][256];       // cycle of each XK_LAST, by frame number
+  longint lane_hdr0_edge [NLANE];            // cycle of the last XK_HDR0
   int     start_log  [NLANE][64];            // frames started per lane, in order
   int     start_logs [NLANE];
   ticks_t cend       [NLANE];                // committed end by the rule
@@ -509,6 +510,7 @@ module tb_fabric;
         lane_bound[e] = 0;
         lane_hdr0[e] = 1'b1;
         lane_hdr0_data[e] = w.data;
+        lane_hdr0_edge[e] = cycle;
       end
       XK_HDR1: begin
         xhdr1_t h = w.data[$bits(xhdr1_t)-1:0];
@@ -1212,96 +1214,122 @@ module tb_fabric;
   // JOIN ROOM
   // A scheduled frame books its end exactly, so the backlog m of its lane is known in
   // every cycle from core time alone. The room sampled in a cycle follows core time
-  // ROOM_LAG cycles old, the delay from core_now to lane_room at which every edge falls
-  // exactly on the rule.
+  // ROOM_LAG cycles old, the delay from core_now to lane_room at which every step falls
+  // exactly on the rule. The bound bit may change within BIND_SLACK cycles of the
+  // frame's first and last word at xout, because the lane binds at the start and frees
+  // as XK_LAST passes the crossbar.
   localparam int ROOM_LAG   = 4;
   localparam int ROOM_BASE  = G2W_TICKS + 12;   // m counts from core time + G2W_TICKS + 12
-  localparam int ROOM_EDGES [3] = '{255, 1019, 1470};  // highest m of rooms 3, 2 and 1
+  localparam int BIND_SLACK = 2;
+  localparam int ROOM_EDGES [8] = '{0, 32, 224, 512, 1440, 1984, 2016, 2047};  // highest m of a step seen on both sides
 
-  function automatic int room_of(int m);
-    if (m <= ROOM_EDGES[0]) return 3;
-    if (m <= ROOM_EDGES[1]) return 2;
-    if (m <= ROOM_EDGES[2]) return 1;
-    return 0;
-  endfunction
-
-  // The flags of lane_room as a room, -1 where a flag is set without the ones below it.
-  function automatic int room_code(logic [2:0] flags);
-    case (flags)
-      3'b000:  return 0;
-      3'b001:  return 1;
-      3'b011:  return 2;
-      3'b111:  return 3;
-      default: return -1;
-    endcase
+  function automatic logic [6:0] room_of(int m, bit bound);
+    int steps;
+    steps = (m <= 0) ? 0 : (m + 31) / 32;
+    if (steps > 63) steps = 63;
+    return {bound, 6'(steps)};
   endfunction
 
   // Lane 2 takes a 60-byte frame and lane 4 a 1,000-byte frame with an R-tag. Each is
-  // released so that m is about 1,700 ticks when its last word has passed the lane, and
-  // falls through every edge to below 0 after that.
+  // released so that m is about top ticks when its last word has passed the lane, and
+  // falls through every step to below 0 after that. Lane 4 starts above 2,047, where the
+  // room is held at 63.
   task automatic case_join_room();
     int     lane      [2] = '{2, 4};
     int     len       [2] = '{60, 1000};
     bit     with_tag  [2] = '{1'b0, 1'b1};
+    int     top       [2] = '{1700, 2300};
     int     id        [2];
     ticks_t frame_end [2];
     bit     booked    [2];
-    bit     below     [2][3];
-    bit     above     [2][3];
+    int     bound_seen[2];
+    bit     bound_log [2][3000];
+    longint sample_at [3000];
+    bit     below     [2][8];
+    bit     above     [2][8];
     ticks_t now_log   [64];
     int     m;
-    int     want;
-    int     room;
+    logic [6:0] want;
+    logic [6:0] room;
     begin_case("join room against the committed backlog");
 
     // the release also covers the ticks that the words take to drain through the lane model
     for (int k = 0; k < 2; k++) begin
       ticks_t release_tick;
-      release_tick = core_now + ticks_t'(1700 + 8 * frame_words(len[k]) * DRAIN_CYCLES / 5 + ROOM_BASE + 7
+      release_tick = core_now + ticks_t'(top[k] + 8 * frame_words(len[k]) * DRAIN_CYCLES / 5 + ROOM_BASE + 7
                                          - FRAME_TAIL - max60(len[k]) - (with_tag[k] ? TAG_BYTES : 0));
       id[k] = add_ct(3 + k, 9'(1 << lane[k]), len[k], release_tick, with_tag[k]);
       frame_end[k] = release_tick - 32'd7 + ticks_t'(max60(len[k]) + (with_tag[k] ? TAG_BYTES : 0) + FRAME_TAIL);
       booked[k] = 1'b0;
-      for (int j = 0; j < 3; j++) begin
+      bound_seen[k] = 0;
+      for (int j = 0; j < 8; j++) begin
         below[k][j] = 1'b0;
         above[k][j] = 1'b0;
       end
     end
+    for (int e = 0; e < NLANE; e++) lane_hdr0_edge[e] = -1;
 
-    for (int n = 0; n < 2400; n++) begin
+    for (int n = 0; n < 3000; n++) begin
       step();
       now_log[cycle % 64] = core_now;
       if (n < ROOM_LAG) continue;
 
       // idle lanes
       for (int e = 0; e < 8; e++)
-        if (e != lane[0] && e != lane[1] && room_code(lane_room[e]) != 3)
-          error($sformatf("idle lane %0d shows room flags %3b", e, lane_room[e]));
+        if (e != lane[0] && e != lane[1] && lane_room[e] != '0)
+          error($sformatf("idle lane %0d shows room %07b", e, lane_room[e]));
 
+      sample_at[n] = cycle;
       for (int k = 0; k < 2; k++) begin
         m    = int'(frame_end[k] - now_log[(cycle - ROOM_LAG) % 64]) - ROOM_BASE;
-        room = room_code(lane_room[lane[k]]);
-        if (f_delivered[id[k]] == '0) continue;
+        room = lane_room[lane[k]];
+        bound_log[k][n] = room[6];
+        if (room[6]) bound_seen[k]++;
+        if (f_start[id[k]] < 0 && room[6])
+          error($sformatf("lane %0d shows the bound bit before its frame started", lane[k]));
+
+        // backlog steps, once the frame has left the crossbar
+        if (f_delivered[id[k]] == '0 || cycle <= lane_done_edge[lane[k]][lane_frames[lane[k]] - 1] + BIND_SLACK) continue;
         if (!booked[k]) begin
-          if (room == 3) continue;
+          if (room == '0) continue;
           booked[k] = 1'b1;
         end
-        want = room_of(m);
-        if (room != want) error($sformatf("lane %0d at backlog %0d shows room %0d, expected %0d", lane[k], m, room, want));
-        for (int j = 0; j < 3; j++) begin
+        want = room_of(m, 1'b0);
+        if (room != want) error($sformatf("lane %0d at backlog %0d shows room %07b, expected %07b", lane[k], m, room, want));
+        for (int j = 0; j < 8; j++) begin
           if (m <= ROOM_EDGES[j]) below[k][j] = 1'b1;
           else                    above[k][j] = 1'b1;
         end
       end
     end
 
+    // bound bit from the first word at xout to XK_LAST, within the slack at either end
+    for (int k = 0; k < 2; k++) begin
+      longint first_word, last_word;
+      int     wrong;
+      first_word = lane_hdr0_edge[lane[k]];
+      last_word  = f_delivered[id[k]] != '0 ? lane_done_edge[lane[k]][lane_frames[lane[k]] - 1] : -1;
+      wrong = 0;
+      if (first_word < 0 || last_word < 0) error($sformatf("frame %0d never passed lane %0d", id[k], lane[k]));
+      else
+        for (int n = ROOM_LAG; n < 3000; n++) begin
+          if (sample_at[n] >= first_word && sample_at[n] <= last_word - BIND_SLACK && !bound_log[k][n]) wrong++;
+          if (sample_at[n] > last_word + BIND_SLACK && bound_log[k][n]) wrong++;
+        end
+      if (wrong > 0)
+        error($sformatf("lane %0d: bound bit wrong in %0d samples (words at xout from cycle %0d to %0d)",
+                        lane[k], wrong, first_word, last_word));
+    end
+
     for (int k = 0; k < 2; k++) begin
       if (!booked[k]) error($sformatf("frame %0d never raised the backlog of lane %0d", id[k], lane[k]));
-      for (int j = 0; j < 3; j++)
-        if (!below[k][j] || !above[k][j])
+      if (bound_seen[k] == 0) error($sformatf("lane %0d never showed the bound bit", lane[k]));
+      for (int j = 0; j < 8; j++)
+        if (ROOM_EDGES[j] < top[k] - 100 && (!below[k][j] || !above[k][j]))
           error($sformatf("lane %0d: backlog not seen on both sides of %0d", lane[k], ROOM_EDGES[j]));
     end
-    if (room_code(lane_room[lane[0]]) != 3 || room_code(lane_room[lane[1]]) != 3) error("room not back to 3 after the frames ended");
+    if (lane_room[lane[0]] != '0 || lane_room[lane[1]] != '0) error("room not back to 0 after the frames ended");
+    note($sformatf("bound bit set in %0d and %0d samples", bound_seen[0], bound_seen[1]));
   endtask
 
   // MULTICAST HOLD
