@@ -1333,65 +1333,89 @@ module tb_fabric;
   endtask
 
   // MULTICAST HOLD
-  // Ingress 6 stands for a buffer whose multicast head waits for lane 4. Heads of other
-  // ports for lane 4 are added only after the flag has had time to reach the arbiter.
+  // Ingress 6 stands for a buffer whose multicast head waits for lane 4, and ingress 7
+  // for a second one. Heads for lane 4 are added only after the flags have had time to
+  // reach the arbiter.
   localparam int HOLD_LANE   = 4;
   localparam int HOLD_SOURCE = 6;
+  localparam int HOLD_OTHER  = 7;
   localparam int HOLD_SPAN   = 400;
 
   task automatic expect_held(int id, string what);
-    if (f_start[id] >= 0) error($sformatf("%s: frame %0d of class %0d started while held", what, id, f_class[id]));
+    if (f_start[id] >= 0) error($sformatf("%s: frame %0d of ingress %0d class %0d started while held", what, id, f_src[id], f_class[id]));
   endtask
 
   task automatic expect_passed(int id, string what);
     wait_started(id, 100);
-    if (f_start[id] < 0) error($sformatf("%s: frame %0d of class %0d held", what, id, f_class[id]));
+    if (f_start[id] < 0) error($sformatf("%s: frame %0d of ingress %0d class %0d held", what, id, f_src[id], f_class[id]));
   endtask
 
-  // Clears the flag and checks that each held frame starts after it.
-  task automatic release_hold(int first, int second, string what);
+  // Clears every flag and checks that each held frame starts after it.
+  task automatic release_hold(int held [], string what);
     longint released = cycle;
-    sf_mc_wait[HOLD_SOURCE][HOLD_LANE] = '0;
-    for (int k = 0; k < 2; k++) begin
-      int id = (k == 0) ? first : second;
-      wait_started(id, 200);
-      if (f_start[id] < 0) error($sformatf("%s: frame %0d not started within 200 cycles of the release", what, id));
-      else if (f_start[id] < released)
-        error($sformatf("%s: frame %0d started at %0d, before the release at %0d", what, id, f_start[id], released));
+    sf_mc_wait = '0;
+    foreach (held[k]) begin
+      wait_started(held[k], 200);
+      if (f_start[held[k]] < 0) error($sformatf("%s: frame %0d not started within 200 cycles of the release", what, held[k]));
+      else if (f_start[held[k]] < released)
+        error($sformatf("%s: frame %0d started at %0d, before the release at %0d", what, held[k], f_start[held[k]], released));
     end
   endtask
 
   task automatic case_mc_hold();
-    int low, middle, high, other, sched;
-    begin_case("multicast hold: sf_mc_wait holds its class and below on the lane");
+    int low, middle, high, other, own, own_low, sched;
+    int second_own, second_low;
+    begin_case("multicast hold: sf_mc_wait holds other ports' frames of its class and below on the lane");
 
-    // class 0 flag
+    // class 0 flag of ingress 6
     sf_mc_wait[HOLD_SOURCE][HOLD_LANE][0] = 1'b1;
     step(6);
     low   = add_sf(2, HOLD_LANE, 0, 60);
     other = add_sf(3, 5, 0, 60);
+    own   = add_sf(HOLD_SOURCE, HOLD_LANE, 0, 60);
     step(HOLD_SPAN);
     expect_held(low, "class 0 flag");
     expect_passed(other, "class 0 flag on lane 4, lane 5");
+    expect_passed(own, "class 0 flag, own head of the class");
     middle = add_sf(3, HOLD_LANE, 1, 60);
     expect_passed(middle, "class 0 flag");
     expect_held(low, "class 0 flag");
-    release_hold(low, low, "class 0 flag");
+    release_hold('{low}, "class 0 flag");
     wait_quiet();
 
-    // class 1 flag, class 2 and scheduled frames pass
+    // class 1 flag of ingress 6: class 2 and scheduled frames pass, and so does its own class 1 head
     sf_mc_wait[HOLD_SOURCE][HOLD_LANE][1] = 1'b1;
     step(6);
-    low    = add_sf(2, HOLD_LANE, 0, 60);
-    middle = add_sf(3, HOLD_LANE, 1, 60);
-    sched  = add_ct(5, 9'(1 << HOLD_LANE), 100, core_now + 32'd600);
+    low     = add_sf(2, HOLD_LANE, 0, 60);
+    middle  = add_sf(3, HOLD_LANE, 1, 60);
+    own_low = add_sf(HOLD_SOURCE, HOLD_LANE, 0, 60);
+    sched   = add_ct(5, 9'(1 << HOLD_LANE), 100, core_now + 32'd600);
     step(HOLD_SPAN);
     expect_passed(sched, "class 1 flag");
     high = add_sf(7, HOLD_LANE, 2, 60);
     expect_passed(high, "class 1 flag");
+    own = add_sf(HOLD_SOURCE, HOLD_LANE, 1, 60);
+    expect_passed(own, "class 1 flag, own head of the class");
     expect_held(low, "class 1 flag");
     expect_held(middle, "class 1 flag");
-    release_hold(low, middle, "class 1 flag");
+    expect_held(own_low, "class 1 flag, own head of class 0");
+    release_hold('{low, middle, own_low}, "class 1 flag");
+    wait_quiet();
+
+    // ingresses 6 and 7 both flag class 0, so neither own head is exempt
+    sf_mc_wait[HOLD_SOURCE][HOLD_LANE][0] = 1'b1;
+    sf_mc_wait[HOLD_OTHER][HOLD_LANE][0]  = 1'b1;
+    step(6);
+    own        = add_sf(HOLD_SOURCE, HOLD_LANE, 0, 60);
+    second_own = add_sf(HOLD_OTHER, HOLD_LANE, 0, 60);
+    second_low = add_sf(2, HOLD_LANE, 0, 60);
+    step(HOLD_SPAN);
+    middle = add_sf(3, HOLD_LANE, 1, 60);
+    expect_passed(middle, "class 0 flags of two ports");
+    expect_held(own, "class 0 flags of two ports");
+    expect_held(second_own, "class 0 flags of two ports");
+    expect_held(second_low, "class 0 flags of two ports");
+    release_hold('{own, second_own, second_low}, "class 0 flags of two ports");
   endtask
 
   // SEQUENCE
