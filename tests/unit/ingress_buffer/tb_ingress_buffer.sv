@@ -71,7 +71,7 @@ module tb_ingress_buffer;
   logic        ct_done;
   logic        sf_done;
   logic [8:0]  lane_ready = '1;
-  logic [7:0][2:0] lane_room = '1;
+  logic [7:0][6:0] lane_room = '0;
   xword_t      xout;
   logic        err_uncorrectable;
   logic        cb_res_valid = 1'b0;
@@ -721,7 +721,7 @@ module tb_ingress_buffer;
     lane_hold  = '0;
     lane_fast  = 1'b0;
     discard_reads = 1'b0;
-    lane_room  = '1;
+    lane_room  = '0;
     read_counters(cnt_base);
   endtask
 
@@ -1384,10 +1384,28 @@ module tb_ingress_buffer;
   endtask
 
   // JOIN ROOM
-  // The bench drives lane_room in place of the fabric, by rooms 0 to 4 that stand for the
-  // flags set from the bottom: a head of max(n, 60) = 60 needs room 1 (bit 0), one under 512
-  // bytes room 2 (bit 1) and a longer one room 4 (bit 3). Rooms 3 and 4 (bit 2) mean that
-  // the lane runs short of work.
+  // The bench drives lane_room in place of the fabric, from a backlog m in ticks and the
+  // bound bit. Every lane is idle (m = 0) unless the case sets it. M_IN_n is the last
+  // backlog within the join limit of an n-byte head, and one tick more is a step over it.
+  localparam int SETTLE_CYCLES = 12;         // no lane ready after a load
+  localparam int M_SHORT       = 224;        // 7 steps
+  localparam int M_MID         = 1000;       // 32 steps, within for 60 and 100 bytes
+  localparam int M_FAR         = 2047;       // held at 63 steps
+  localparam int M_IN_60       = 1440;       // 45 steps
+  localparam int M_IN_100      = 1408;       // 44 steps
+  localparam int M_IN_1000     = 512;        // 16 steps
+
+  function automatic logic [6:0] room_of(int m, bit bound);
+    int steps;
+    steps = (m <= 0) ? 0 : (m + 31) / 32;
+    if (steps > 63) steps = 63;
+    return {bound, 6'(steps)};
+  endfunction
+
+  task automatic set_backlog(logic [7:0] lanes, int m, bit bound = 1'b0);
+    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = room_of(m, bound);
+  endtask
+
   function automatic logic [7:0] mc_shown(int tclass);
     logic [7:0] lanes;
     for (int e = 0; e < 8; e++) lanes[e] = sf_head_valid[e][tclass] && sf_head_mc[e][tclass];
@@ -1399,10 +1417,6 @@ module tb_ingress_buffer;
     for (int e = 0; e < 8; e++) lanes[e] = sf_head_valid[e][tclass];
     return lanes;
   endfunction
-
-  task automatic set_room(logic [7:0] lanes, int room);
-    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = {room >= 3, room >= 2, room >= 1};
-  endtask
 
   // Waits for the first cycle in which the multicast head of tclass is shown, and gives
   // the cycles waited (-1 for none within limit) and the lanes shown in that cycle.
@@ -1452,38 +1466,39 @@ module tb_ingress_buffer;
   endtask
 
   // A head of len bytes to the lanes of mask stays off every slot of its class for span
-  // cycles while they are at room low, no lane short of work, and is then shown to all of
-  // them in one cycle and read once at room high.
+  // cycles while they are at backlog low, and is then shown to all of them in one cycle
+  // and read once at backlog high.
   task automatic held_then_joined(int len, int tclass, logic [7:0] mask, int low, int high, int span);
     int         id;
     int         waited;
     logic [7:0] shown;
-    set_room(mask, low);
+    set_backlog(mask, low);
     id = clean_frame(len, tclass, {1'b0, mask});
     send(id, PACE_WIRE, 14);
-    expect_no_head(tclass, 1'b1, span, $sformatf("%0d bytes at room %0d", len, low));
-    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times at room %0d", id, f_starts[id], low));
-    set_room(mask, high);
+    expect_no_head(tclass, 1'b1, span, $sformatf("%0d bytes at backlog %0d", len, low));
+    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times at backlog %0d", id, f_starts[id], low));
+    set_backlog(mask, high);
     wait_shown(tclass, 100, waited, shown);
-    expect_joined(id, mask, waited, shown, $sformatf("%0d bytes at room %0d", len, high));
+    expect_joined(id, mask, waited, shown, $sformatf("%0d bytes at backlog %0d", len, high));
     drain();
     if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its %0d lanes", id, f_starts[id], $countones(mask)));
   endtask
 
-  // A 64-byte head whose lanes are all over the join limit, and none short of work, waits
-  // on no slot until they come back within it. The other lanes are at room 4.
+  // A 60-byte head whose lanes are all one step over the join limit, and none short of
+  // work, waits on no slot until they come back within it. The other lanes are idle.
   task automatic case_mc_room_none();
     begin_case("mc_room_none");
     mc_join = 1'b1;
-    held_then_joined(60, 0, 8'b01101100, 0, 1, 1000);
+    held_then_joined(60, 0, 8'b01101100, M_IN_60 + 1, M_IN_60, 1000);
     end_case();
   endtask
 
-  // Lanes 1 and 2 at room 0 and lane 3 short of work: the head is shown to lanes 3 and 4
-  // after the wait, and lanes 1 and 2 take split copies. The wait is measured against a
-  // head whose lanes are all ready, so that it is counted from the load. Lanes 1 and 2
-  // are not declined, so the next head waits for them while their copies are held (no
-  // lane short of work) and is joined by all four once they have read them.
+  // Lanes 1 and 2 over the limit and lane 3 short of work: the head is shown to lanes 3
+  // and 4 after the wait, and lanes 1 and 2 take split copies. The wait is measured
+  // against a head whose lanes are all ready, which is shown once its settling cycles
+  // are over, so that both are counted from the load. Lanes 1 and 2 are not declined,
+  // so the next head waits for them while their copies are held (no lane short of work)
+  // and is joined by all four once they have read them.
   task automatic case_mc_room_wait();
     localparam logic [7:0] MASK = 8'b00011110;
     localparam logic [7:0] OVER = 8'b00000110;
@@ -1501,25 +1516,27 @@ module tb_ingress_buffer;
     send(reference, PACE_WIRE, 14);
     wait_shown(0, 100, prompt, shown);
     expect_joined(reference, MASK, prompt, shown, "every lane ready");
+    if (prompt >= 0 && prompt <= SETTLE_CYCLES)
+      error($sformatf("frame %0d shown %0d cycles after its last word, inside the settling cycles", reference, prompt));
     drain();
 
     // lanes 1 and 2 over the limit
     sf_enable[queue_of(1, 0)] = 1'b0;
     sf_enable[queue_of(2, 0)] = 1'b0;
-    set_room(OVER, 0);
-    set_room(8'b00001000, 3);
+    set_backlog(OVER, M_FAR);
+    set_backlog(8'b00001000, M_SHORT);
     first = clean_frame(60, 0, {1'b0, MASK});
     send(first, PACE_WIRE, 14);
     wait_shown(0, 200, waited, shown);
-    expect_joined(first, MASK & ~OVER, waited, shown, "room 0 beside room 3");
-    if (waited >= 0 && (waited - prompt < MC_WAIT - 2 || waited - prompt > MC_WAIT + 12))
+    expect_joined(first, MASK & ~OVER, waited, shown, "lanes over the limit beside one short of work");
+    if (waited >= 0 && (waited - prompt < MC_WAIT - SETTLE_CYCLES - 2 || waited - prompt > MC_WAIT - SETTLE_CYCLES + 12))
       error($sformatf("frame %0d shown %0d cycles after its last word, %0d for a head with every lane ready",
                       first, waited, prompt));
     $display("    mc_room_wait: head shown %0d cycles after the frame's last word, %0d with every lane ready", waited, prompt);
     repeat (100) @(negedge clk);
-    if (f_starts[first] != 1) error($sformatf("frame %0d started %0d times before the lanes at room 0 read", first, f_starts[first]));
+    if (f_starts[first] != 1) error($sformatf("frame %0d started %0d times before the lanes over the limit read", first, f_starts[first]));
 
-    set_room(MASK, 2);
+    set_backlog(MASK, M_MID);
     second = clean_frame(60, 0, {1'b0, MASK});
     send(second, PACE_WIRE, 14);
     joined_after_own(second, 0, MASK, 150, "lanes 1 and 2 hold split copies");
@@ -1527,39 +1544,62 @@ module tb_ingress_buffer;
     end_case();
   endtask
 
-  // A head under 512 bytes waits for the room of its own length, 100 bytes for room 2. A
-  // head of 512 bytes or more is shown whatever the room, here at room 0.
+  // Every head waits for the limit of its own length: 100 bytes for 44 steps, 1,000 bytes
+  // for 16 and 1,518 bytes for an idle lane. A lane that is bound keeps a head off at any
+  // backlog.
   task automatic case_mc_room_size();
-    localparam logic [7:0] MASK = 8'b11100001;
+    localparam logic [7:0] MASK  = 8'b11100001;
+    localparam logic [7:0] BOUND = 8'b00100000;
     int         id;
     int         waited;
     logic [7:0] shown;
     begin_case("mc_room_size");
     mc_join = 1'b1;
 
-    held_then_joined(100, 1, MASK, 1, 2, 300);
+    held_then_joined(100, 1, MASK, M_IN_100 + 1, M_IN_100, 300);
 
-    set_room(MASK, 3);
+    set_backlog(MASK, M_SHORT);
     id = clean_frame(100, 1, {1'b0, MASK});
     send(id, PACE_WIRE, 14);
     wait_shown(1, 40, waited, shown);
-    expect_joined(id, MASK, waited, shown, "100 bytes at room 3");
+    expect_joined(id, MASK, waited, shown, "100 bytes short of work");
     drain();
 
-    set_room(MASK, 0);
-    id = clean_frame(1000, 1, {1'b0, MASK});
+    held_then_joined(1000, 1, MASK, M_IN_1000 + 1, M_IN_1000, 300);
+
+    // One step of backlog is short of work, so the wait counts there and the head is
+    // checked for less than the wait.
+    set_backlog(MASK, 256);
+    id = clean_frame(1518, 1, {1'b0, MASK});
     send(id, PACE_WIRE, 14);
-    wait_shown(1, 300, waited, shown);
-    expect_joined(id, MASK, waited, shown, "1,000 bytes at room 0");
+    expect_no_head(1, 1'b1, 300, "1,518 bytes at backlog 256");
+    set_backlog(MASK, 1);
+    expect_no_head(1, 1'b1, 30, "1,518 bytes at backlog 1");
+    if (f_starts[id] != 0) error($sformatf("frame %0d of 1,518 bytes started %0d times over the limit", id, f_starts[id]));
+    set_backlog(MASK, 0);
+    wait_shown(1, 100, waited, shown);
+    expect_joined(id, MASK, waited, shown, "1,518 bytes on idle lanes");
     drain();
-    if (f_starts[id] != 1) error($sformatf("1,000 bytes at room 0: frame %0d read %0d times, expected once", id, f_starts[id]));
-    set_room(MASK, 4);
+    if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its 4 lanes", id, f_starts[id]));
+
+    // a bound lane within the limit
+    set_backlog(MASK, 256);
+    set_backlog(BOUND, 256, 1'b1);
+    id = clean_frame(60, 1, {1'b0, MASK});
+    send(id, PACE_WIRE, 14);
+    expect_no_head(1, 1'b1, 300, "60 bytes, lane 5 bound");
+    set_backlog(BOUND, 256);
+    wait_shown(1, 100, waited, shown);
+    expect_joined(id, MASK, waited, shown, "60 bytes, lane 5 free");
+    drain();
+    if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its 4 lanes", id, f_starts[id]));
+    set_backlog(MASK, 0);
     end_case();
   endtask
 
-  // With no start and every lane at room 0, the multicast queue takes its head and 29
-  // frames behind it and refuses the rest at the cap. Room 0 keeps each head off the
-  // slots, since a head shown and not started would be split after 64 cycles.
+  // With no start and every lane far over the limit, the multicast queue takes its head
+  // and 29 frames behind it and refuses the rest at the cap. The backlog keeps each head
+  // off the slots, since a head shown and not started would be split after 64 cycles.
   task automatic case_mc_queue_cap();
     localparam int FRAMES = 40;
     localparam int KEPT   = 30;
@@ -1567,7 +1607,7 @@ module tb_ingress_buffer;
     logic [31:0] free;
     begin_case("mc_queue_cap");
     fabric_on = 1'b0;
-    lane_room = '0;
+    set_backlog('1, M_FAR);
     for (int i = 0; i < FRAMES; i++) begin
       logic [8:0] mask;
       mask = (i % 2 == 0) ? 9'b000001110 : 9'b011110000;
@@ -1584,7 +1624,7 @@ module tb_ingress_buffer;
     reg_read(R_FREE, free);
     if (free != NCELLS - KEPT) error($sformatf("FREE_CELLS %0d with %0d frames queued, expected %0d", free, KEPT, NCELLS - KEPT));
 
-    lane_room = '1;
+    lane_room = '0;
     mc_join   = 1'b1;
     fabric_on = 1'b1;
     drain();
@@ -1616,12 +1656,12 @@ module tb_ingress_buffer;
     mc_join = 1'b1;
 
     // no lane short of work
-    set_room(MASK, 2);
+    set_backlog(MASK, M_MID);
     head_behind_own(DEEP, MASK, id);
     joined_after_own(id, 2, MASK, 200, "deep lane kept");
 
     // lane 5 short of work
-    set_room(8'b00100000, 3);
+    set_backlog(8'b00100000, M_SHORT);
     head_behind_own(DEEP, MASK, id);
     wait_shown(2, 100, waited, shown);
     expect_joined(id, MASK & ~8'(1 << DEEP), waited, shown, "deep lane left out");
@@ -1630,14 +1670,17 @@ module tb_ingress_buffer;
     sf_enable = '1;
     drain();
     if (f_starts[id] != 2) error($sformatf("frame %0d read %0d times, expected 2", id, f_starts[id]));
+    set_backlog(MASK, 0);
     end_case();
   endtask
 
   // Lane 3 is shown a head and left out of the joined start of lanes 1 and 2, once within
-  // its join limit and once after its room fell to 0 between the show and the start. Every
-  // lane is short of work, so the wait counts. Declined, lane 3 is left out of the next
-  // head, which is shown at once. Not declined, it is kept and the next head waits for it
-  // while it holds its split copy.
+  // its join limit and once after its backlog rose one step over it between the show and
+  // the start. Starts are held for a few cycles after the show, so that the new backlog
+  // has reached the buffer before the start. Every lane is short of work, so the wait
+  // counts. Declined, lane 3 is left out of the next head, which is shown once it has
+  // settled. Not declined, it is kept and the next head waits for it while it holds its
+  // split copy.
   task automatic case_mc_decline_limit();
     localparam logic [7:0] MASK = 8'b00001110;
     localparam int         LEFT = 3;
@@ -1648,17 +1691,20 @@ module tb_ingress_buffer;
     begin_case("mc_decline_limit");
     mc_join = 1'b1;
     for (int over = 0; over < 2; over++) begin
-      set_room(MASK, 3);
+      set_backlog(MASK, M_SHORT);
       sf_enable[queue_of(LEFT, 0)] = 1'b0;
+      fabric_on = 1'b0;
       first = clean_frame(60, 0, {1'b0, MASK});
       send(first, PACE_WIRE, 14);
       wait_shown(0, 100, waited, shown);
       expect_joined(first, MASK, waited, shown, "first head");
-      if (over) set_room(8'(1 << LEFT), 0);
+      if (over) set_backlog(8'(1 << LEFT), M_IN_60 + 1);
+      repeat (4) @(negedge clk);
+      fabric_on = 1'b1;
       repeat (100) @(negedge clk);
       if (f_starts[first] != 1) error($sformatf("frame %0d started %0d times, expected once for lanes 1 and 2", first, f_starts[first]));
 
-      set_room(8'(1 << LEFT), 3);
+      set_backlog(8'(1 << LEFT), M_SHORT);
       second = clean_frame(60, 0, {1'b0, MASK});
       send(second, PACE_WIRE, 14);
       wait_shown(0, 200, waited, shown);
@@ -1670,6 +1716,7 @@ module tb_ingress_buffer;
       sf_enable = '1;
       drain();
     end
+    set_backlog(MASK, 0);
     end_case();
   endtask
 
@@ -1696,9 +1743,9 @@ module tb_ingress_buffer;
       flag_misses++;
     end
 
-  task automatic watch_flags(logic [2:0][7:0] map);
+  task automatic watch_flags(logic [2:0][7:0] map, logic [2:0][7:0] care = '1);
     flag_expect = map;
-    flag_care   = '1;
+    flag_care   = care;
     flag_watch  = 1'b1;
   endtask
 
@@ -1714,57 +1761,99 @@ module tb_ingress_buffer;
                       flag_map()[2], flag_map()[1], flag_map()[0], limit, map[2], map[1], map[0]));
   endtask
 
-  // A 60-byte head of class 0 to lanes 1 to 3 with lane 2 at room 0 flags all three lanes
-  // in class 0 until lane 2 reaches room 1. A 1,000-byte head is never flagged. Class 1
-  // heads to lanes 4 to 6 flag those lanes in class 0 until the last of them is started.
+  // Waits with the watch on until frame id has been started, for at most limit cycles.
+  task automatic watch_to_start(int id, int limit);
+    for (int n = 0; n < limit && f_starts[id] == 0; n++) @(negedge clk);
+    flag_watch = 1'b0;
+    if (f_starts[id] == 0) error($sformatf("frame %0d not started within %0d cycles", id, limit));
+  endtask
+
+  // A 60-byte head of class 0 to lanes 1 to 3 with lane 2 one step over its limit flags
+  // the three lanes in class 0 from its load. The flags stay set while the head waits and
+  // while it is shown with starts held off, and fall after the start. A head that is
+  // shown and never started keeps them until its time-out, whatever the room, and a
+  // 1,000-byte head is flagged like a short one. Class 1 heads to lanes 4 to 6 flag those
+  // lanes in class 1 and, while the class 1 queue holds frames, in class 0.
   task automatic case_mc_hold_flags();
-    localparam logic [7:0] SHORT = 8'b00001110;
+    localparam logic [7:0] SHORT  = 8'b00001110;
     localparam logic [7:0] BEHIND = 8'b00000100;
     localparam logic [7:0] QUEUED = 8'b01110000;
     localparam int         FRAMES = 4;
+    localparam int         SHOWN  = 64;      // cycles a head is shown without a start before its time-out
     int         id;
     int         ids [FRAMES];
     int         waited;
+    int         cleared;
     logic [7:0] shown;
     begin_case("mc_hold_flags");
     mc_join     = 1'b1;
     flag_misses = 0;
 
     // one lane behind
-    set_room(SHORT, 2);
-    set_room(BEHIND, 0);
+    set_backlog(SHORT, M_MID);
+    set_backlog(BEHIND, M_IN_60 + 1);
     id = clean_frame(60, 0, {1'b0, SHORT});
     send(id, PACE_WIRE, 14);
-    wait_flags({8'h00, 8'h00, SHORT}, 100, "60 bytes, lane 2 at room 0", waited);
+    wait_flags({8'h00, 8'h00, SHORT}, 40, "60 bytes, lane 2 over the limit", waited);
     watch_flags({8'h00, 8'h00, SHORT});
     repeat (300) @(negedge clk);
-    flag_watch = 1'b0;
-    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times with lane 2 at room 0", id, f_starts[id]));
+    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times with lane 2 over the limit", id, f_starts[id]));
 
-    set_room(BEHIND, 1);
-    wait_flags('0, 4, "lane 2 at room 1", waited);
-    watch_flags('0);
+    // shown with starts held off, then started
+    fabric_on = 1'b0;
+    set_backlog(BEHIND, M_IN_60);
     wait_shown(0, 100, waited, shown);
-    expect_joined(id, SHORT, waited, shown, "lane 2 at room 1");
+    expect_joined(id, SHORT, waited, shown, "lane 2 within the limit");
+    repeat (40) @(negedge clk);
+    fabric_on = 1'b1;
+    watch_to_start(id, 20);
+    wait_flags('0, 8, "after the start", waited);
+    watch_flags('0);
     drain();
     flag_watch = 1'b0;
     if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for lanes 1 to 3", id, f_starts[id]));
 
-    // long head at room 0
-    set_room(SHORT, 0);
-    watch_flags('0);
-    id = clean_frame(1000, 0, {1'b0, SHORT});
+    // shown to lanes within the limit and never started
+    fabric_on = 1'b0;
+    id = clean_frame(60, 0, {1'b0, SHORT});
     send(id, PACE_WIRE, 14);
+    wait_flags({8'h00, 8'h00, SHORT}, 40, "60 bytes, every lane within the limit", waited);
+    watch_flags({8'h00, 8'h00, SHORT});
+    wait_shown(0, 100, waited, shown);
+    expect_joined(id, SHORT, waited, shown, "every lane within the limit");
+    repeat (SHOWN - 4) @(negedge clk);
+    flag_watch = 1'b0;
+    wait_flags('0, 12, "time-out", cleared);
+    if (cleared >= 0) $display("    mc_hold_flags: flags clear %0d cycles after the head was shown", SHOWN - 4 + cleared);
+    watch_flags('0);
+    fabric_on = 1'b1;
     drain();
     flag_watch = 1'b0;
-    if (f_starts[id] != 1) error($sformatf("1,000 bytes at room 0: frame %0d read %0d times", id, f_starts[id]));
-    set_room(SHORT, 4);
+    if (f_starts[id] != 3) error($sformatf("frame %0d read %0d times after its time-out, expected 3", id, f_starts[id]));
 
-    // class 1 queue held at room 0
-    set_room(QUEUED, 0);
+    // long head with lane 2 over its limit
+    set_backlog(SHORT, M_IN_1000);
+    set_backlog(BEHIND, M_IN_1000 + 1);
+    id = clean_frame(1000, 0, {1'b0, SHORT});
+    send(id, PACE_WIRE, 14);
+    wait_flags({8'h00, 8'h00, SHORT}, 40, "1,000 bytes, lane 2 over the limit", waited);
+    watch_flags({8'h00, 8'h00, SHORT});
+    repeat (300) @(negedge clk);
+    if (f_starts[id] != 0) error($sformatf("frame %0d of 1,000 bytes started %0d times over the limit", id, f_starts[id]));
+    set_backlog(BEHIND, M_IN_1000);
+    watch_to_start(id, 100);
+    wait_flags('0, 8, "1,000 bytes after the start", waited);
+    watch_flags('0);
+    drain();
+    flag_watch = 1'b0;
+    if (f_starts[id] != 1) error($sformatf("1,000 bytes: frame %0d read %0d times", id, f_starts[id]));
+    set_backlog(SHORT, 0);
+
+    // class 1 queue held over the limit
+    set_backlog(QUEUED, M_FAR);
     ids[0] = clean_frame(60, 1, {1'b0, QUEUED});
     send(ids[0], PACE_WIRE, 14);
-    wait_flags({8'h00, QUEUED, QUEUED}, 100, "class 1 head, lanes at room 0", waited);
+    wait_flags({8'h00, QUEUED, QUEUED}, 40, "class 1 head, lanes over the limit", waited);
     watch_flags({8'h00, QUEUED, QUEUED});
     for (int k = 1; k < FRAMES; k++) begin
       gap();
@@ -1772,23 +1861,20 @@ module tb_ingress_buffer;
       send(ids[k], PACE_WIRE, 14);
     end
     repeat (100) @(negedge clk);
-    flag_watch = 1'b0;
 
-    // the queue drains at room 2
-    set_room(QUEUED, 2);
-    wait_flags({8'h00, 8'h00, QUEUED}, 4, "class 1 lanes at room 2", waited);
-    watch_flags({8'h00, 8'h00, QUEUED});
-    for (int n = 0; n < 2000 && f_starts[ids[FRAMES - 1]] == 0; n++) @(negedge clk);
-    flag_watch = 1'b0;
-    if (f_starts[ids[FRAMES - 1]] == 0) error($sformatf("last class 1 frame %0d not started", ids[FRAMES - 1]));
-    wait_flags('0, 6, "class 1 queue empty", waited);
+    // The queue drains within the limit. The class 1 flags fall between a start and the
+    // next load, so only class 0 is watched until the last start.
+    set_backlog(QUEUED, M_MID);
+    watch_flags({8'h00, 8'h00, QUEUED}, {8'hFF, 8'h00, 8'hFF});
+    watch_to_start(ids[FRAMES - 1], 2000);
+    wait_flags('0, 8, "class 1 queue empty", waited);
     watch_flags('0);
     drain();
     flag_watch = 1'b0;
     for (int k = 0; k < FRAMES; k++)
       if (f_starts[ids[k]] != 1) error($sformatf("frame %0d read %0d times for lanes 4 to 6", ids[k], f_starts[ids[k]]));
     if (flag_misses > 0) $display("    mc_hold_flags: %0d cycles with flags other than expected", flag_misses);
-    set_room(QUEUED, 4);
+    set_backlog(QUEUED, 0);
     end_case();
   endtask
 
