@@ -1263,18 +1263,18 @@ Putting joined lanes first in the choice (52a7a81) adds 122 LUT4 against 243a913
    * - ``tb_join`` with joined lanes first
      - 52a7a81
      - passes at all 9 turn positions
-   * - ``tb_fabric`` case "join room against the committed backlog": scheduled frames of 60 bytes on lane 2 and of 1,000 bytes with an R-tag on lane 4, each booked about 1,700 ticks ahead. ``lane_room`` is read as a room (flags set from bit 0 up, any other pattern counts as wrong) and compared in every cycle with the room of the backlog m taken from core time four cycles earlier: 4 for m <= 2, 3 below 256, 2 up to 1,019, 1 up to 1,470 and 0 above
-     - 9c6b828, 7e0854a
-     - passes, every sample exact on both sides of every edge and every other lane at its top room (unit test 28 of 28 with four flags; 29 of 29 with the three flags of the current RTL, rooms 0 to 3, edges 255, 1,019 and 1,470)
-   * - the same case on copies with the room-3 edge at 512 ticks, or the room-2 edge at 1,020
-     - 9c6b828, planted (the first again on 7e0854a, with the same 320)
-     - fails, with 320 wrong samples (room 3 from m = 511), or with one (room 2 at m = 1,020)
-   * - ``tb_fabric`` case "multicast hold: sf_mc_wait holds its class and below on the lane": ingress 6 flags lane 4 for class 0 and then for class 1, each time for 400 cycles, while other ports offer unicast heads of classes 0 to 2 and a scheduled frame for lane 4
-     - b9e92b3
-     - passes (unit test 29 of 29). Under the class 0 flag the class 0 head waits, and a class 1 head and a class 0 head for lane 5 start. Under the class 1 flag the class 0 and class 1 heads wait, and the class 2 head and the scheduled frame start. Each held head starts after the flag is cleared
-   * - the same case on copies whose ``hold_class`` holds every class for any flag, or only the flagged class
-     - b9e92b3, planted
-     - fails, with the class 1 and class 2 heads held, or with the class 0 head started under the class 1 flag
+   * - ``tb_fabric`` case "join room against the committed backlog": scheduled frames of 60 bytes on lane 2 and of 1,000 bytes with an R-tag on lane 4, booked about 1,700 and 2,300 ticks ahead. Bits 5:0 of ``lane_room`` are compared in every cycle with ceil(m / 32) held at 63, with m the backlog taken from core time four cycles earlier and 0 for m <= 0. Bit 6 must be set from the frame's ``XK_HDR0`` at ``xout`` to 2 cycles before its ``XK_LAST``, clear from 2 cycles after it and clear before the start. Every other lane must show 0
+     - ae6cf91
+     - passes, every sample exact on both sides of the steps at 0, 32, 224, 512 and 1,440 ticks on both lanes and of 1,984, 2,016 and 2,047 ticks on lane 4, with bit 6 set in 17 and 450 samples (unit test 29 of 29)
+   * - the same case on copies whose steps round down, whose bit 6 is never set, or whose steps are not held at 63 above 2,047 ticks
+     - ae6cf91, planted
+     - fails, with 2,276 wrong samples (one step low wherever m is not a multiple of 32), with bit 6 wrong in 8 and 441 samples, or with 208 wrong samples (11 steps at m = 2,379)
+   * - ``tb_fabric`` case "multicast hold: sf_mc_wait holds other ports' frames of its class and below on the lane": ingress 6 flags lane 4 for class 0 and then for class 1, and then ingresses 6 and 7 flag it for class 0 together, each time for 400 cycles, while ingress 6 and other ports offer heads of classes 0 to 2 and ingress 5 a scheduled frame for lane 4
+     - ae6cf91
+     - passes (unit test 29 of 29). Under the class 0 flag the class 0 head of ingress 2 waits, and the own class 0 head of ingress 6, a class 1 head and a class 0 head for lane 5 start. Under the class 1 flag the class 0 and class 1 heads of other ports and the own class 0 head of ingress 6 wait, and its own class 1 head, the class 2 head and the scheduled frame start. Under the two class 0 flags both own class 0 heads and that of ingress 2 wait and a class 1 head starts. Each held head starts after the flags are cleared
+   * - the same case on copies whose hold exempts no port, exempts every class of the flagging port, or exempts the flagging port while another port flags the same class
+     - ae6cf91, planted
+     - fails, with the own class 0 and class 1 heads of ingress 6 held, with its own class 0 head started under its class 1 flag, or with both own class 0 heads started under the two flags
 
 Limits
 ------
