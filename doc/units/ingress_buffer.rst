@@ -463,7 +463,7 @@ The join-room cases drive ``lane_room`` from the testbench in place of the fabri
      - 0
      - 1
 
-A lane at 224 ticks runs short of work, and one at 256 ticks does not. Lanes meant to be far over every limit are set to 2,047 ticks (63 steps). All seven cases pass on the RTL of ae6cf91 (25 of 25). Each was also run on a copy of ``buffer_voq.sv`` with a fault of the last column (``BUFFER_RTL``) and failed:
+A lane at 224 ticks runs short of work, and one at 256 ticks does not. Lanes meant to be far over every limit are set to 2,047 ticks (63 steps). All seven cases pass on the RTL of ae6cf91 (25 of 25), and with the bound lane's case as below on that of 71ed0ac, where bit 6 stops the time-out of a shown head in place of keeping the head off (25 of 25). Each was also run on a copy of ``buffer_voq.sv`` with a fault of the last column (``BUFFER_RTL``) and failed:
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +481,9 @@ A lane at 224 ticks runs short of work, and one at 256 ticks does not. Lanes mea
      - the first head shown after its 12 settling cycles (23 cycles after its last word, more than 12 required). The second shown to lanes 3 and 4 alone, 34 to 48 cycles later than the first (37 measured), and split copies for lanes 1 and 2. The third waits while they hold those copies and is read once for all four
      - ``MC_WAIT`` of 40 (the second head 29 cycles after the first), or no settling cycles (the first head 11 cycles after its last word)
    * - ``mc_room_size``
-     - heads of class 1 to lanes 0, 5, 6 and 7: 100 bytes at 1,409 ticks, then 1,408, and at 224. 1,000 bytes at 513, then 512. 1,518 bytes at 256, at 1 and then idle. 60 bytes at 256 with lane 5 bound, then with lane 5 free
-     - each head off every slot of its class for 300 cycles over its limit (30 cycles at 1 tick, where the wait counts), then shown to all four lanes in one cycle and read once. The 100-byte head at 224 ticks is shown within 40 cycles. The 60-byte head stays off for 300 cycles while lane 5 is bound
-     - bit 6 ignored, heads of 512 bytes or more given a limit of 63 steps, the limit one step higher or lower, short of work up to 15 steps, or no settling cycles
+     - heads of class 1 to lanes 0, 5, 6 and 7: 100 bytes at 1,409 ticks, then 1,408, and at 224. 1,000 bytes at 513, then 512. 1,518 bytes at 256, at 1 and then idle. 60 bytes at 256 with lane 5 bound and no start for 300 cycles, then lane 5 free and starts
+     - each head off every slot of its class for 300 cycles over its limit (30 cycles at 1 tick, where the wait counts), then shown to all four lanes in one cycle and read once. The 100-byte head at 224 ticks is shown within 40 cycles. The 60-byte head is shown to all four lanes while lane 5 is bound, stays on them for the 300 cycles, and is read once after lane 5 is freed
+     - the time-out counted while a lane is bound (the head leaves its slots 64 cycles after the show), heads of 512 bytes or more given a limit of 63 steps, the limit one step higher or lower, short of work up to 15 steps, or no settling cycles
    * - ``mc_queue_cap``
      - 40 frames of 60 bytes with masks alternating between ports 1 to 3 and ports 4 to 7, every lane at 2,047 ticks and no start, then idle lanes with starts
      - 30 frames queued (the head and 29 behind it, ``FREE_CELLS`` 354) and 10 refused and counted at 0x11. Then every copy on the lanes of its own mask and all 384 cells free

@@ -1545,8 +1545,8 @@ module tb_ingress_buffer;
   endtask
 
   // Every head waits for the limit of its own length: 100 bytes for 44 steps, 1,000 bytes
-  // for 16 and 1,518 bytes for an idle lane. A lane that is bound keeps a head off at any
-  // backlog.
+  // for 16 and 1,518 bytes for an idle lane. A lane that is bound stops the time-out of a
+  // shown head.
   task automatic case_mc_room_size();
     localparam logic [7:0] MASK  = 8'b11100001;
     localparam logic [7:0] BOUND = 8'b00100000;
@@ -1582,15 +1582,25 @@ module tb_ingress_buffer;
     drain();
     if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its 4 lanes", id, f_starts[id]));
 
-    // a bound lane within the limit
+    // A lane still bound to another frame does not keep the head off its slot, but the
+    // 64 cycles after the show do not count while it is bound, so the head neither
+    // leaves nor is split however long the lane stays bound.
     set_backlog(MASK, 256);
     set_backlog(BOUND, 256, 1'b1);
+    fabric_on = 1'b0;
     id = clean_frame(60, 1, {1'b0, MASK});
     send(id, PACE_WIRE, 14);
-    expect_no_head(1, 1'b1, 300, "60 bytes, lane 5 bound");
-    set_backlog(BOUND, 256);
     wait_shown(1, 100, waited, shown);
-    expect_joined(id, MASK, waited, shown, "60 bytes, lane 5 free");
+    expect_joined(id, MASK, waited, shown, "60 bytes, lane 5 bound");
+    for (int n = 1; n <= 300; n++) begin
+      @(negedge clk);
+      if (mc_shown(1) != MASK) begin
+        error($sformatf("60 bytes, lane 5 bound: head on lanes %08b %0d cycles after the show, expected %08b", mc_shown(1), n, MASK));
+        break;
+      end
+    end
+    set_backlog(BOUND, 256);
+    fabric_on = 1'b1;
     drain();
     if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its 4 lanes", id, f_starts[id]));
     set_backlog(MASK, 0);
