@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design of fbbc72f (since corrected and built at 9934faf, see the rows), rows 48 to 51 from a review of the 802.1CB held-copy rule, rows 52 to 56 from the review of the host frame path as designed at 6a7c97d (not built), and rows 57 to 59 from the review of the multicast join room of 9c6b828. The worked cases of the last five reviews follow the table. A row whose test does not exist yet says so.
+The plan was checked by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row is a case that failed on the plan, with its fix and the test or run that covers it. Rows 1 to 9 come from the review of the architecture, rows 10 to 15 from a second reading of the plan against the requirements, rows 16 to 25 from the review of the plan as changed in ``doc/spec.rst`` (gate engine on ``clk_tx``, live egress gate, double-buffered windows, swap deferral, QSPI reads, allocation, guard band, resets), row 26 from the protocol models of 802.1CB, rows 27 to 30 from the review of the head lengths selected in the buffers (960803b), rows 31 to 40 from the review of the structural timing changes (register tree, registers at both ends of the port-to-fabric signals, local time at the ports, registered time-base requests), rows 41 to 47 from the review of the store-and-forward multicast design of fbbc72f (since corrected and built at 9934faf, see the rows), rows 48 to 51 from a review of the 802.1CB held-copy rule, rows 52 to 56 from the review of the host frame path as designed at 6a7c97d (not built), rows 57 to 59 from the review of the multicast join room of 9c6b828, and rows 60 to 63 from the review of the backlog room and lane hold of ae6cf91. The worked cases of the last six reviews follow the table. A row whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +307,26 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
      - minor
      - Fixed in the documents at 4c0ab01, 7e0854a and b9e92b3: the specification and the notes give the room flags (three since 4b41124), the count rule, the hold and the queue limit of 29. The model lets each lane's room change at every show since 1e8df37, but has neither the stopped count nor the hold, so the liveness of a waiting head is still not model-checked.
      - none needed for the text. Model of the stopped count and the hold: not written
+   * - 60
+     - Store-and-forward multicast of maximum frames at line rate from idle. Port 0 receives 1,518-byte best-effort frames back to back with its default mask of ports 1 to 7, which carry nothing else, so no egress is oversubscribed. For n = 1,514 the join limit is L = 0 steps, so a lane counts as within it only once its backlog m is 0, that is, once its committed frames end no later than core time + ``G2W_TICKS`` + 12. The room then passes the fabric's output register, the buffer's input register and the compare before the head is shown, picked, tested and granted, so the joined start comes later than the 12 ticks of the lag term cover and the wire idles before each copy. The copies leave 116, 130, 144, 158 and 173 ticks after the end of frames 1 to 5 on every port, 14 ticks more for each frame. From the sixth head on, the lanes still hold more than the 77 ticks that the 48 counted cycles take off once they are at 224 ticks or less, so no lane is within the limit at the end of the count, the head is shown to no lane and split to all seven, and every later frame costs seven reads of a 1,518-byte copy. At 9fc124a heads of 512 bytes or more were shown whatever the room, and the same stream leaves every copy 96 to 99 ticks after its frame. Every head with L = 0 (n of 1,499 bytes or more) is affected. With L = 1 the lane is shown 32 ticks early, which covers the path.
+     - major
+     - Take the limit at the earliest grant that a show can lead to, not at the room register, as row 57 proposed: L = floor((1,530 - max(n, 60) + D) / 32), where D is the backlog that a lane is sure to lose on the shortest path from ``lane_room`` to a grant (about 12 cycles or 19 ticks, to be derived from the RTL). The arbiters' join test at T2 still keeps every joined copy inside the transmit FIFO. With D = 19 and r = 1, heads with n of 1,518 bytes or more (tagged maximum frames) still get L = 0, so the room of lanes 1 to 3 and 5 to 7, which insert no R-tag, must also be formed with r = 0, or a lane that fails ``join_t2`` at an L = 0 head must be tested again instead of proposing the head alone. Row 61 must be fixed as well.
+     - top-level ``mc_max_stream`` (``tb/top/scen_mc_review.cpp``, 40 frames, 280 copies) fails at ae6cf91 on seed 1: 64 copies dropped at the own queues' caps, 0 to 19 a port. It passes at 9fc124a (every copy 96 to 99 ticks after its frame). A one-off copy of the scenario (not committed) with other lengths passes at ae6cf91 up to 1,502 bytes (L = 1, copies 116 to 117 ticks after their frames at 1,500 bytes) and fails at 1,503 bytes (L = 0) with 60 copies dropped at the caps and one frame for the reserve, where 9fc124a passes at 1,503 bytes. The full run (300 frames) fails on both, with 705 copies dropped at the caps at ae6cf91 and 299 at 9fc124a and one frame for the reserve in each. At 9fc124a the first ten copies of the full run leave 96 to 99 ticks after their frames, and the cause of its later loss was not traced. Not in any list
+   * - 61
+     - Store-and-forward multicast, count stopped for long heads. The row 44 case with 1,375-byte frames or longer: ports 1 to 7 each take two 1,518-byte frames from their neighbour port, and port 0's stream of long frames to ports 1 to 7 starts among them. Every lane falls from about 3,000 ticks of backlog. The count stays stopped until the first lane is at 224 ticks (7 steps) and then runs out 48 cycles (77 ticks) later, with the lanes at about 150 ticks. A head with L of 4 steps or fewer (n of 1,371 bytes or more) finds no lane within its limit then, so it is shown to no lane and split to all of them. Each split copy takes 22 to 24 cells, so the own queues are deep at every later load while the lanes run short, every later head leaves all lanes out and is split at once, and the stream never rejoins. The change mends the case up to 1,374 bytes (L = 5, 160 ticks) and leaves it open from 1,375 bytes, while the specification says that a buffer tests a head of any length against its join limit.
+     - major
+     - Count a cycle only while a lane of the head is ready and another is not, so that lanes that fell together are waited for until they reach the head's own limit. The wait for the first ready lane then has no bound in the buffer, as now while no lane runs short of work, and the hold keeps other ports off the lanes, so their backlogs fall at line rate. The budgets note must then derive the wait for a 1,518-byte head (about 3,000 ticks in this case).
+     - top-level ``mc_backlog_max`` (``tb/top/scen_mc_review.cpp``, the ``mc_backlog_all`` case with 1,518-byte frames, 40 frames) fails at ae6cf91 and at 9fc124a with copies dropped at the caps (figures in the worked cases below). The one-off copy of the scenario passes at ae6cf91 with 1,374-byte frames on seeds 1 and 2 and fails with 1,375-byte frames, 73 copies dropped on seed 1 and 74 on seed 2. At 9fc124a both lengths fail (72 and 74 dropped). Not in any list
+   * - 62
+     - Store-and-forward multicast heads of two ports on the same lanes. Ports 0 and 1 each send a 64-byte class 0 frame to ports 2 to 7 every 172 ticks, in the same tick, so each egress carries 168 ticks of every 172. Both heads flag lanes 2 to 7 from their loads, and every arbiter then sees two waiting ports in class 0 and holds both (``several`` in ``fabric``), which is what the specification says ("from any other ingress port"). As the RTL reads, neither head can then be picked on any of its lanes, so both wait to the 64-cycle time-out after they are shown, and the split copies on the own queues are held as well while the next heads wait. Whenever one head leaves, the other is alone and starts, so the two ports fare differently. Port 0's copies to ports 5 to 7 fall ever further behind and are lost at its own queues' caps, while the same traffic at 9fc124a is joined every time.
+     - major
+     - Give the hold of a lane and class to one waiting port at a time and exempt only that port: the port whose flag the lane saw first, with ties going to the lower port number. The flags of one head rise on all its lanes in the same cycle, so every lane orders two heads alike and one of them can always start. The other port's heads wait for that start and then take the lanes. The specification should state the rule in place of "from any other ingress port", and the fabric unit test should cover two buffers flagging one lane in the same cycle and in cycles one apart.
+     - top-level ``mc_two_sources`` (``tb/top/scen_mc_review.cpp``) fails at ae6cf91 (figures in the worked cases below) and passes at 9fc124a with every copy 96 to 98 ticks (port 0) and 180 to 182 ticks (port 1) after its frame. The full run (1,000 frames from each port) drops 1,346 of port 0's copies at its caps at ae6cf91 (164 to port 5, 575 to port 6, 607 to port 7) and passes at 9fc124a with the same waits. Not in any list
+   * - 63
+     - Backlog room and lane hold, tests and notes. The change lands with the unit testbenches of the old ``lane_room``. ``tests/unit/ingress_buffer`` drives the 24 bits of three flags a lane into the 56-bit port, so its full room sets the bound bit and 63 steps on lanes 0 to 2, and it passes 8 of 25 cases at ae6cf91 against 25 of 25 at 9fc124a. ``tests/unit/fabric`` passes 27 and fails 2: ``tb_fabric`` reads ``lane_room`` as flags and fails "join room against the committed backlog" with 18,315 errors, and ``tb_sweep`` does not build (``Pin not found: 'hold_class'``), against 29 of 29 at 9fc124a. ``make test`` in CI therefore fails, and the room code, the limit compare and the per-port hold have no unit case. The fabric note (Join room), the ingress buffer note (Multicast queues and its unit-test table) and the budgets note (Store-and-forward multicast) still give three flags, 256 ticks and long heads shown whatever the room, and ``tests/known_failures.txt`` still lists ``mc_backlog_long``, which passes at ae6cf91.
+     - major
+     - Update both unit testbenches to the 7-bit room (bound bit and steps) and the per-port hold, with cases at each step edge of the limit for 60, 61, 1,370, 1,371, 1,498 and 1,499 bytes, and correct the three notes and the known-failures list. The limit and room arithmetic itself is sound (worked cases below).
+     - the two unit runs above (``tests/unit/ingress_buffer/run.sh`` and ``tests/unit/fabric/run.sh``, each under its own build directory). Cases for the new room: not written
 
 Structural timing changes
 -------------------------
@@ -455,3 +475,68 @@ Core reset while a head waits
 
 Staleness of the room
    ``lane_room`` is registered in the fabric and again at each buffer, so a buffer sees a backlog two cycles (3.2 ticks) old. Between commits a backlog only falls, so a stale room can only be too low, which delays a head by two cycles. Across a commit of another frame to the lane in those two cycles the lane can be shown the head while over its limit. It then fails ``join_t2`` and proposes the head alone, the choice takes the joined lanes, and its copy is split. If the joined start reaches the buffer within the two cycles the lane is declined, and the flag is cleared in the next cycle, because the lane is now behind. No fault beyond that one split copy.
+
+Backlog room and lane hold
+--------------------------
+
+We worked the cases below through the specification as changed at ae6cf91 and through ``buffer_voq``, ``ingress_buffer``, ``fabric`` and ``fabric_arbiter`` of that commit, and ran the top-level scenarios named on seed 1 at ae6cf91 and at its parent 9fc124a, short unless stated. The three new scenarios are in ``tb/top/scen_mc_review.cpp`` and in no list. Rows 60 to 63 hold the faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - 9fc124a
+     - ae6cf91
+   * - ``mc_max_stream``, 1,518-byte frames to ports 1 to 7 from idle
+     - pass, 280 of 280 copies, 96 to 99 ticks after their frames
+     - fail, 64 copies dropped at the own queues' caps (0 to 19 a port)
+   * - ``mc_backlog_max``, ``mc_backlog_all`` with 1,518-byte frames
+     - fail, 85 copies dropped at the caps (0 to 23 a port)
+     - fail, 78 copies dropped at the caps (0 to 18 a port), 78 on seed 2 as well
+   * - ``mc_two_sources``, ports 0 and 1 to ports 2 to 7, 400 frames each
+     - pass, every copy 96 to 98 ticks (port 0) or 180 to 182 ticks (port 1) after its frame
+     - fail, 255 copies of port 0 dropped at its caps (114 to port 6, 141 to port 7), port 0's copies to port 5 up to 10,406 ticks after their frames and port 1's up to 1,274
+   * - ``mc_long_stream``
+     - pass, copies 98 to 99 ticks after their frames
+     - pass, 117 to 118 ticks
+   * - ``mc_backlog_long``
+     - listed as failing (row 57), not run here
+     - pass, 420 of 420, the first ten copies 1,295 to 1,307 ticks after their frames
+   * - ``mc_class_order``
+     - listed as failing (row 58), not run here
+     - fail, one copy on each of ports 1 to 6 later than 3,400 ticks (3,622 to 3,669)
+   * - ``mc_loaded_for_good``
+     - listed as failing (row 58), not run here
+     - fail, 182 of 200 on ports 1 to 5, 56 frames dropped at the cap
+
+``mc_backlog_all``, ``mc_loaded_port``, ``mc_closed_gates``, ``mc_mid_stream`` and ``sf_multicast`` pass at ae6cf91.
+
+Limit and room arithmetic
+   We checked the buffer's limit (``limit_next`` from the length bits) against floor((1,530 - max(n, 60)) / 32) for every n from 0 to 2,047, and the fabric's step code against min(ceil(max(q, 0) / 32), 63) for every q from -64 to 65,535, with a script outside the repository. Both agree everywhere. L is 45 steps (1,440 ticks) for heads of up to 60 bytes, 4 or fewer from n = 1,371, and 0 from n = 1,499. No frame that the receive MAC passes is longer than 1,524 bytes, so no head is too long for every lane. Short of work is 7 steps or fewer, which is m <= 224 as specified. No fault.
+
+Stream from idle
+   A joined copy leaves each lane one copy of backlog, which the next head finds within its limit up to L = 1, and one-off runs at 1,200 to 1,502 bytes pass. The settle costs every head 12 cycles (``mc_long_stream``, 19 ticks later than at 9fc124a), which the frame time hides. At L = 0 see row 60.
+
+Every port over its join limit together
+   The count now stops above 224 ticks instead of 256. A 64-byte head keeps 1,440 ticks of each backlog in the transmit FIFO, so the multicast queue holds about (3,090 - 1,440) / 84 = 20 minimum frames of the row 44 case beyond those that wait anyway, within its 29, and ``mc_backlog_all`` passes (longest wait 3,195 ticks, up to 38 copies waiting). The 1,000-byte case that row 57 left open passes. From 1,375 bytes see row 61. At L = 0 the whole backlog of that case waits in the multicast queue, two 1,518-byte frames or 48 cells, inside the 332 shared cells, and the copies of row 61 are lost at the own queues' caps, not for the reserve.
+
+Settle of 12 cycles
+   A head set in cycle t is flagged on ``sf_mc_wait`` from t + 2, in the fabric's ``wait_a`` from t + 3 and in ``hold`` from t + 4. A pick that was steady before then can still pass T2 in t + 5 and be granted in t + 7. Its lane is bound from t + 8, so bit 6 reaches the buffer's compare (``over``) in t + 11 and the booked backlog in t + 12, and no lane is ready before t + 13. The backlog has one cycle to spare and bit 6 two, and bit 6 stays set until ``XK_LAST``, by which time the backlog is booked. Worked by hand. No fault.
+
+Time-out and hold
+   The flags drop when the head is hidden at its 64-cycle time-out, 12 cycles before the split, and at its start, so a head holds its lanes for at most 48 counted cycles before it is shown and 64 cycles after, and longer only while no lane of it runs short, when the held lanes drain at line rate. Two heads of one buffer on a lane are of different classes and only the higher class holds the lower. Heads of two buffers on the same lanes hold each other (row 62).
+
+Class order and gates
+   The waiting port's own heads of the head's class pass, lower classes of every port are held, and higher classes are not, as specified. The late copies of ``mc_class_order`` wait at most 3,669 ticks against the 4,291 that row 58 gives, and the row stands. A lane whose class gate is closed has no backlog, is ready after the settle, is left out of the start and is declined, as before the change, and ``mc_closed_gates`` passes (84 of 84 copies on every port). No fault.
+
+Scheduled frames on a held lane
+   The hold acts on store-and-forward candidates only. A scheduled request still blocks store-and-forward starts, a lane moving a cut-through frame has bit 6 set and is not ready, and a scheduled end booked after the show makes the lane fail ``join_t2`` and take one split copy, as before. Worked by hand. No fault.
+
+Readers and read slots
+   During the settle ``behind`` is set on every lane, so ``room_wait`` holds and the head keeps no reader, and an own head can take the last reader in those cycles. The head then waits for a reader while its lanes are held. ``mc_loaded_port`` still passes with 160 of 160 copies on every idle port. Worked by hand beyond the run. No fault shown.
+
+802.1CB R-tags
+   The room is formed with r = 1 on every lane, and the arbiters add 6 ticks only for heads of role 1 on lanes 0 and 4, so the room is never looser than the join test that follows it. Worked by hand. No fault, but row 60 needs r = 0 on the lanes without an inserted tag.
+
+Resets
+   ``rst_core`` resets ``lane_room`` and every ``room_in`` to 0 (not bound, no backlog), and clears ``settle``, ``over``, the heads and the flags, in the same cycle as the backlogs, so no room from before the reset is used. Worked by hand. No fault.

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <array>
 #include <cstdio>
 #include <functional>
 #include <memory>
@@ -269,6 +270,85 @@ struct McClassOrder : Scenario {
   }
 };
 
+// TWO PORTS WITH HEADS FOR THE SAME LANES
+// Ports 0 and 1 each send a 64-byte class 0 frame to ports 2 to 7 every 172 ticks, both in the
+// same tick. Each egress port then carries 168 ticks of every 172, under its line rate, so every
+// copy must leave once and in order.
+constexpr unsigned kVidPairA = 760, kVidPairB = 761;
+constexpr unsigned kPairMask = 0xFC;
+constexpr uint64_t kPairGap = 172;
+
+struct McTwoSources : Scenario {
+  explicit McTwoSources(int frames) : frames(frames) {}
+  int frames;
+
+  void start(Bench &b) override {
+    bring_up(b);
+    b.stream(0, 0, kVidPairA, 0, 0, kPairMask);
+    b.stream(1, 0, kVidPairB, 0, 0, kPairMask);
+    b.write_base(kStartNs);
+    b.all_gates_open(20000);
+    b.enable_schedule();
+
+    b.then([this, &b] {
+      uint64_t first = b.now_tick + 300;
+      for (int i = 0; i < frames; i++) {
+        b.send_at_tick(0, frame(kVidPairA, 0, 64), first + uint64_t(i) * kPairGap).tag = "from port 0";
+        b.send_at_tick(1, frame(kVidPairB, 0, 64), first + uint64_t(i) * kPairGap).tag = "from port 1";
+      }
+    });
+    b.drain();
+
+    auto counts = std::make_shared<std::array<std::vector<uint32_t>, 2>>();
+    for (int p = 0; p < 2; p++)
+      b.read(port_reg(p, kUnitBuffer, 0x10), 3, [counts, p](const HostResult &r) { (*counts)[p] = r.data; });
+    b.then([counts, &b] { judge(b, *counts); });
+    b.read_counters({0, 1, 2, 3, 4, 5, 6, 7});
+    b.end();
+  }
+
+  static void judge(Bench &b, const std::array<std::vector<uint32_t>, 2> &buffer) {
+    const CopyLedger ledger(b.tx);
+    char text[300];
+    int shown = 0;
+    for (int source = 0; source < 2; source++) {
+      std::vector<const RxItem *> sent;
+      for (const RxItem &item : b.items)
+        if (item.port == source && !item.clock_stop) sent.push_back(&item);
+      for (int e = 2; e < kPorts; e++) {
+        int lost = 0, doubled = 0;
+        int64_t worst = 0, total = 0;
+        for (const RxItem *item : sent) {
+          auto it = ledger.seen[e].find(item->id);
+          if (it == ledger.seen[e].end()) {
+            lost++;
+            continue;
+          }
+          doubled += it->second.size() > 1;
+          int64_t wait = int64_t(it->second[0]->sfd_tick) - int64_t(item->sfd_tick + item->bytes.size());
+          worst = std::max(worst, wait);
+          total += wait;
+        }
+        int left = int(sent.size()) - lost;
+        int reordered = ledger.reordered(e, sent);
+        std::snprintf(text, sizeof text, "port %d from port %d: %d of %zu copies left, %d lost, %d twice, %d out of "
+                      "order, wait after the frame's end %lld ticks on average and %lld at most", e, source, left,
+                      sent.size(), lost, doubled, reordered, (long long)(left ? total / left : 0), (long long)worst);
+        b.info(text);
+        if ((lost || doubled || reordered) && shown++ < 7) b.fail(text);
+      }
+      if (buffer[source].size() != 3) {
+        b.fail("buffer counters of port " + std::to_string(source) + " were not read");
+        continue;
+      }
+      std::snprintf(text, sizeof text, "port %d buffer: %u of %zu frames queued, %u dropped at the queue cap, %u for "
+                    "the reserve", source, buffer[source][0], sent.size(), buffer[source][1], buffer[source][2]);
+      b.info(text);
+      if (buffer[source][0] != sent.size() || buffer[source][1] || buffer[source][2]) b.fail(text);
+    }
+  }
+};
+
 }  // namespace
 
 std::unique_ptr<Scenario> make_mc_long_stream(bool full) {
@@ -287,5 +367,14 @@ std::unique_ptr<Scenario> make_mc_loaded_for_good(bool full) {
   return std::make_unique<McLoadedForGood>(full ? 400 : 100);
 }
 std::unique_ptr<Scenario> make_mc_class_order(bool full) { return std::make_unique<McClassOrder>(full ? 400 : 60); }
+std::unique_ptr<Scenario> make_mc_max_stream(bool full) {
+  return std::make_unique<McStream>(1518, false, full ? 300 : 40);
+}
+std::unique_ptr<Scenario> make_mc_backlog_max(bool full) {
+  return std::make_unique<McStream>(1518, true, full ? 300 : 40);
+}
+std::unique_ptr<Scenario> make_mc_two_sources(bool full) {
+  return std::make_unique<McTwoSources>(full ? 1000 : 400);
+}
 
 }  // namespace tb
