@@ -161,13 +161,23 @@ module fabric
     // no store-and-forward frame of that class or below from any other port, so that other
     // ports can neither keep it over its join limit nor take it between the end of the
     // wait and the start. The waiting port's own heads of the class still pass, because
-    // the head also waits for the copies on the port's own queue.
+    // the head also waits for the copies on the port's own queue. When several ports wait,
+    // the one that flagged the lane first (the lowest-numbered of those that flagged it in
+    // the same cycle) owns the lane and is held by no other port, so that two heads on the
+    // same lanes cannot hold each other to their time-outs.
+    logic [8:0] owner, flagging;
+
+    always_comb
+      for (int i = 0; i < 9; i++) flagging[i] = wait_a[i] != '0;
+
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) begin
         wait_a <= '0;
         hold   <= '0;
+        owner  <= '0;
       end else begin
         for (int i = 0; i < 9; i++) wait_a[i] <= (e == HOST) ? 3'b000 : sf_mc_wait[i][e % 8];
+        if ((owner & flagging) == '0) owner <= flagging & ~(flagging - 9'd1);
         for (int c = 0; c < 3; c++) begin
           logic [8:0] waiting;
           logic       one, several;
@@ -179,7 +189,8 @@ module fabric
             one     = one || waiting[i];
           end
           for (int i = 0; i < 9; i++)
-            hold[i][c] <= waiting[i] ? several || (wait_a[i] >> (c + 1)) != '0 : one;
+            hold[i][c] <= (wait_a[i] >> (c + 1)) != '0 ||
+                          (!(owner[i] && waiting[i]) && (waiting[i] ? several : one));
         end
       end
 
@@ -243,22 +254,24 @@ module fabric
   end
 
   // JOIN ROOM
-  // Each lane gives the buffers its backlog m in steps of 32 ticks, rounded up and held
-  // at 63, and 0 while the lane is idle, with the top bit set while a frame is still
-  // being moved into the lane. A buffer then tests a head of any length against the join
-  // limit with one short compare, and shows it only to lanes that can start it.
+  // Each lane gives the buffers its backlog in steps of 32 ticks, with the top bit set
+  // while a frame is still being moved into the lane. The steps are ceil((m - 12) / 32),
+  // 0 for an idle lane and held at 63, because a head shown on this room is tested at
+  // its first arbiter test no sooner than 8 cycles later, when core time has moved on by
+  // 12 ticks or more and the backlog has fallen by as much. A buffer then compares the
+  // steps with the limit of a head of any length.
+  localparam int ROOM_LEAD = 12;
+
   for (genvar e = 0; e < 8; e++) begin : g_room
-    logic [BACKLOG_W-1:0] q;
-    logic                 far;                 // q of 2,016 or more
+    logic [BACKLOG_W-1:0] lead;               // q + 31 - ROOM_LEAD
     logic [ROOM_W-2:0]    steps;
 
-    assign q   = lane_backlog[e];
-    assign far = q[BACKLOG_W-2:11] != '0 || &q[10:5];
+    assign lead = lane_backlog[e] + BACKLOG_W'(31 - ROOM_LEAD);
 
     always_comb
-      if (q[BACKLOG_W-1]) steps = '0;
-      else if (far)       steps = '1;
-      else                steps = q[10:5] + (ROOM_W-1)'(q[4:0] != '0);
+      if (lead[BACKLOG_W-1])                  steps = '0;
+      else if (lead[BACKLOG_W-2:11] != '0)    steps = '1;
+      else                                    steps = lead[10:5];
 
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) lane_room[e] <= '0;
