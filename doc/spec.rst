@@ -308,12 +308,12 @@ The head of a multicast queue is shown to the ports of its mask together, and on
 
 - A port whose own queue of the class holds more than one cell when the head is loaded is left out of it while a port of the mask runs short of work.
 - A port that was shown a head of the class, is not among the ports of the start that took it and is within its join limit for the head is declined. It is left out of the heads of the class loaded before it is next ready. A port over its join limit is never declined.
-- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. No port is ready in the first 12 cycles after the load. A cycle is not counted while no port of the head runs short of work, because no wire then runs dry before a start.
-- From the load of a head to its start, or to its time-out, the buffer flags every port still in the head with the head's class on ``sf_mc_wait``. The fabric then gives those lanes no store-and-forward frame of that class or a lower one from another ingress port, so that their backlogs fall to the limit together and no other port takes a lane between the end of the wait and the start. While a multicast queue of class c holds frames, the ports of its last head are flagged for class c - 1 as well, so that no lower class takes their lanes between two heads.
+- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. No port is ready in the first 12 cycles after the load. A cycle is counted only while a port of the head is ready and runs short of work, because only that wire can run dry while the head waits for the others.
+- From the load of a head to its start, or to its time-out, the buffer flags every port still in the head with the head's class on ``sf_mc_wait``. The fabric then gives those lanes no store-and-forward frame of that class or a lower one from another ingress port, so that their backlogs fall to the limit together and no other port takes a lane between the end of the wait and the start. When several ports flag a lane, the port that flagged it first owns it, the lowest-numbered one among those that flagged it in the same cycle, and no other port's flag holds the owner's frames of its flagged class or below. While a multicast queue of class c holds frames, the ports of its last head are flagged for class c - 1 as well, so that no lower class takes their lanes between two heads.
 - While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads, unless it waits for a port over its join limit.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.
 
-A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, seven bits from a register. Bit 6 is set while the lane is bound to a frame that is still being moved into it, and bits 5:0 hold the backlog in steps of 32 ticks rounded up, ceil(m / 32), held at 63. For a head of n bytes with max(n, 60) = 32a + b (0 <= b < 32) a buffer takes a lane as within the limit while bits 5:0 are at most L = 47 - a, less 1 when b > 26. Then 32L <= 1,530 - max(n, 60), which is the limit with r = 1, and L falls short of the exact figure by less than one step. A head with L below 0 (n > 1,530) is within the limit of no lane. A lane runs short of work while bits 5:0 are at most 7 (m <= 224).
+A lane is within its join limit for a head of n bytes while m + 6r + max(n, 60) <= 1,536 ticks, where m is the lane's backlog (the ticks by which the end of its committed frames lies after core time + ``G2W_TICKS`` + 12, at least 0) and r is as in the guard band below, so that its transmit FIFO takes the whole copy. The fabric gives every lane's room to the buffers on ``lane_room``, seven bits from a register. Bit 6 is set while the lane is bound to a frame that is still being moved into it, and bits 5:0 hold the backlog less 12 ticks in steps of 32 ticks rounded up, ceil((m - 12) / 32), at least 0 and held at 63. The 12 ticks are the least that core time advances between the room register and the first test of a head shown on it by the arbiters (8 cycles), so the room is that of the test. For a head of n bytes with max(n, 60) = 32a + b (0 <= b < 32) a buffer takes a lane as within the limit while bits 5:0 are at most L = 47 - a, less 1 when b > 26. Then 32L <= 1,530 - max(n, 60), which is the limit with r = 1, and L falls short of the exact figure by less than one step. A head with L below 0 (n > 1,530) is within the limit of no lane. A lane runs short of work while bits 5:0 are at most 7 (m <= 236).
 
 A port of the mask that no start has taken gets its copy on its own queue when the head leaves, and that copy is dropped alone when the queue is at the cap. A head that no start takes within 64 counted cycles of being shown leaves with no port, and a head shown to no port leaves at once. A cycle is not counted while a port of the head is bound to another frame that is still being moved into its lane (``lane_room`` bit 6), because a lane that took a long frame before the hold moves it for up to about 380 cycles.
 
@@ -325,7 +325,7 @@ Fabric
 The fabric tracks every ingress buffer's readers and every egress lane. It starts at most one reader per ingress port per cycle.
 
 - Scheduled: an ingress port with a scheduled frame at the head of its cut-through queue and its cut-through reader free requests every lane of the frame's mask. Each lane offers itself to the lowest-numbered requesting ingress port while the lane is free. The reader starts when every lane of its mask offers itself in the same cycle. There is no gate test, because the release time and the deadline pin the frame on the wire. While any scheduled request for a lane is waiting, the lane starts no store-and-forward frame.
-- Store and forward: for each lane, the arbiter takes the highest class whose gate is open and which has a frame that passes the guard band, and round-robins among the ingress ports within that class. While a buffer flags the lane on ``sf_mc_wait`` for class c, no frame of class c or below is taken from any other ingress port, and none below class c from that buffer's own port. It picks the next frame while the current one is still being moved, so minimum-size frames leave back to back.
+- Store and forward: for each lane, the arbiter takes the highest class whose gate is open and which has a frame that passes the guard band, and round-robins among the ingress ports within that class. While a buffer flags the lane on ``sf_mc_wait`` for class c, no frame of class c or below is taken from any other ingress port, and none below class c from that buffer's own port. The first port to flag a lane, or the lowest-numbered of those that flag it first in one cycle, owns it until its flags fall, and its frames of its flagged class or below are held by no other port's flag. It picks the next frame while the current one is still being moved, so minimum-size frames leave back to back.
 
 The guard band admits a store-and-forward frame of n bytes if ``start + max(n, 60) + 4 + 20 + 8 + 6r + CORE_ERR_TICKS <= close`` and ``start + max(n, 60) + 24 <= core_now + 3200``. ``start`` is the later of the core time plus ``G2W_TICKS`` and the end of the frames already committed to the port, ``close`` is the end of the class's open run from the look-ahead, and r is 1 if an R-tag will be inserted. The 20 ticks are the preamble, SFD and interframe gap of the frame itself. The 8 ticks keep the interframe gap whole when a scheduled frame's preamble, which starts 7 ticks before its release, follows the close. The horizon of 3,200 ticks bounds the commitment that a swap must wait for (Cycle tables). All terms are ticks.
 
