@@ -318,10 +318,10 @@ module buffer_voq
   // arbiters picked before the hold reached them can still start, and its start takes
   // that long to reach the compare.
   //
-  // The wait counts only while a lane of the head is ready and runs short of work, at 7
-  // steps of backlog or less, because only that wire can run dry waiting for the others.
-  // Lanes that fell behind together are waited for until they reach the head's own
-  // limit, and the copies that they hold on their own queues are read meanwhile, so the
+  // The wait counts only while a lane of the head runs short of work, at 7 steps of
+  // backlog or less, and is within the head's limit, because only that wire can run dry
+  // waiting for the others. Lanes that fell behind together are waited for until they
+  // reach the head's own limit, and the copies that they hold on their own queues are read meanwhile, so the
   // head is joined again once they have caught up rather than split to each of them for
   // as long as the stream lasts. From
   // its load to its start every lane of the head is flagged to the fabric (mc_wait),
@@ -355,7 +355,7 @@ module buffer_voq
   logic [2:0][3:0]    settle;                // cycles until the room seen covers every start before the hold
   logic [2:0][7:0]    over, behind;          // lanes over their join limit for the head
   logic [7:0]         short_of_work;         // 224 ticks of backlog or less
-  logic [2:0]         free_wait;             // no ready lane of the head short of work
+  logic [2:0]         free_wait;             // no lane of the head short of work within its limit
   logic [2:0]         lanes_bound;           // a lane of the head still takes another frame
   logic [7:0]         bound;
   logic [2:0]         room_wait;             // the head waits for a lane over its limit
@@ -442,7 +442,7 @@ module buffer_voq
         ready[c][e]  = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e] && !behind[c][e];
         deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
       end
-      free_wait[c]   = (mc_lanes[c] & ready[c] & short_of_work) == '0;
+      free_wait[c]   = (mc_lanes[c] & ~behind[c] & short_of_work) == '0;
       lanes_bound[c] = (mc_lanes[c] & bound) != '0;
       room_wait[c] = !mc_open[c] && (mc_lanes[c] & behind[c]) != '0;
       open_now[c]  = head_valid[NQ + c] && !mc_open[c] &&
