@@ -135,7 +135,7 @@ The hard case is port 0 receiving 64-byte best-effort frames back to back with a
 
 With the joined start (``doc/units/fabric.rst``, Store-and-forward multicast) the frame is read once for all seven lanes:
 
-- The frame is queued once on the multicast queue of its class and shows in the slots of lanes 1 to 7 in one cycle. Its joined start comes about 26 cycles after its end at the buffer (a cycle in the sequencer's job register, the enqueue, six cycles to the head, nine to ``start_valid``), well inside the 52.5 cycles to the next frame.
+- The frame is queued once on the multicast queue of its class and shows in the slots of lanes 1 to 7 in one cycle. Its joined start comes about 37 cycles after its end at the buffer (a cycle in the sequencer's job register, the enqueue, six cycles to the head, eleven more of the head's settle time and nine to ``start_valid``), inside the 52.5 cycles to the next frame.
 - One read of 10 slots serves the seven copies, 19% of the read port and one store-and-forward reader.
 - Every lane sends one 84-tick frame per 84 ticks, so its backlog stays below one frame and far under the join limit of 1,536 ticks (``doc/units/tx_port.rst``, Transmit FIFO).
 
@@ -148,9 +148,11 @@ That is at most 20 slots, 38% of the read port, so the slots are not the limit. 
 
 One event costs a head more time. A port whose own queue holds exactly one cell at a load, usually the split copy of the frame before, or that is behind, is waited for up to ``MC_WAIT`` (48) counted cycles unless it is declined. An idle port reads that copy and is ready well within the wait. A loaded X that is ready, is shown the head and misses its start is declined, and no head waits for it again until it has caught up. A loaded X that is not ready by the end of a wait is not declined, and it is waited for again at the next load until its queue is deep, which happens while it reads about one copy per head. With about 10 cycles to spare per frame, one wait of 48 cycles is made up within five frames, and the 29 frames of the multicast queue hold the frames that arrive meanwhile.
 
-When every port of the mask falls behind at once, for example because each takes two 1,518-byte frames of another port (3,076 ticks beyond its line rate, design review row 44), no head can be joined until the backlogs fall. Every lane still has more than 256 ticks to send, so the wait is not counted and costs no wire a tick. The ports carry the same frames and the same load, so their backlogs fall together and the head is joined again by all of them. The join limit keeps at most 1,470 ticks of each backlog in the transmit FIFO, and the rest waits in the multicast queue. The horizon admits the second long frame on a backlog of up to 3,092 - 1,518 = 1,574 ticks, so the backlog can reach about 3,090 ticks, and the multicast queue then holds about (3,090 - 1,470) / 84 = 19 minimum frames beyond the few that wait anyway, within its 29. A port that commits its long frame a frame or two later than the others gets a split copy or two, and the heads wait for it to read them while no lane runs short, because with equal loads its backlog plus its split copies equal the others' backlog. Each port's last copy then leaves about 3,076 ticks after the stream's end. A stream that keeps line rate with one such port behind for good cannot be joined on that port and is split to it as above.
+When every port of the mask falls behind at once, for example because each takes two 1,518-byte frames of another port (3,076 ticks beyond its line rate, design review row 44), no head can be joined until the backlogs fall. No lane is both short of work and within the head's limit, so the wait is not counted and costs no wire a tick. The head holds its lanes meanwhile, so no other port's frame of its class adds to a backlog before the start. The ports carry the same frames and the same load, so their backlogs fall together and the head is joined again by all of them. The join limit keeps at most 1,440 ticks of each backlog in the transmit FIFO for a 64-byte head (45 steps of 32 ticks), and the rest waits in the multicast queue. The horizon admits the second long frame on a backlog of up to 3,092 - 1,518 = 1,574 ticks, so the backlog can reach about 3,090 ticks, and the multicast queue then holds about (3,090 - 1,440) / 84 = 20 minimum frames beyond the few that wait anyway, within its 29. Heads of any length wait for their own limit in the same way, 16 steps (512 ticks) for 1,000 bytes and an idle lane for 1,518 bytes, so long frames behind every port are joined again as well (``mc_backlog_long``, ``mc_ring_burst``). A port that commits its long frame a frame or two later than the others gets a split copy or two, and the heads wait for it to read them while no lane runs short, because with equal loads its backlog plus its split copies equal the others' backlog. Each port's last copy then leaves about 3,076 ticks after the stream's end. A stream that keeps line rate with one such port behind for good cannot be joined on that port and is split to it as above.
 
 With two or three loaded ports the split copies of all of them share the second reader, and those that their egress ports cannot carry are dropped at their caps. A closed gate on one port has the same effect as a loaded port for as long as it is closed.
+
+When every port of a head is loaded from elsewhere for good, no lane runs short of work and the head waits with its count stopped. It holds its lanes from its load, so their backlogs fall to its limit within the horizon of 3,200 ticks and it is joined, and no split copy is left on a loaded port's own queue. Between two heads each lane takes a frame of the load in its round-robin turn, so a stream of small frames gets one head for each long frame of the load. What the loaded ports cannot carry is refused whole at the multicast queue's limit of 29 frames, one cell each for 64-byte frames, and the other streams of the port keep their cells. Five own queues at the cap (480 cells) would exceed the 332 cells above the reserve, which is what ran the buffer into its reserve before the hold lasted to the start (``mc_idle_reserve``).
 
 Scheduled traffic keeps its guarantees, because the cut-through reader keeps priority in every read slot, a lane with a scheduled request starts no store-and-forward frame, and every joined copy passes the guard band of its own lane.
 

@@ -1193,27 +1193,9 @@ The join works as follows:
 
 A lane of the mask that does not join gets its copy queued on its own queue in the buffer at the start, and that copy is read later like a unicast frame. The reasons are a busy or settling lane, a closed gate, a failed guard band, a backlog above the join limit, or a proposal in another cycle. The buffer then declines the lane, unless it was over its join limit, and leaves it out of the next heads until it has read its copies (ingress buffer note, Multicast queues). A lane above the join limit takes the head alone only when no lane within the limit proposes it in the same cycle, which the join room below makes rare. No copy waits for another lane, and in the worst case every copy is a read of its own. The host lane never joins, because the buffer queues the host copy on its own at the frame's end.
 
-Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. The three flags are formed from the lane's backlog q with compares against constants in gates, with m = max(q, 0) and the 6 bytes of an R-tag counted on every lane, and are registered. Each flag implies the ones below it:
+Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. Bits 5:0 are the backlog less ``ROOM_LEAD`` (12 ticks) in steps of 32 ticks, ceil((m - 12) / 32) with m = max(q, 0), at least 0 and held at 63. A head shown on the room is first tested by the arbiters 8 cycles later at the earliest (the room register, the buffer's ``room_in`` and ``over``, the slot register, the fabric's head register, T1 and the two steady cycles), and core time moves on by at least 12 ticks in 8 cycles, so the room is that of the test. Bit 6 is the inverse of ``lane_free``, set while the lane is granted or bound to a frame that is still being moved into it. The steps are bits 10:5 of q + 19, one adder a lane, with 0 while that sum is below zero and 63 from 2,048. Each buffer compares the steps with the limit of its heads (ingress buffer note, Multicast queues) and stops the time-out of a shown head while bit 6 is set. The room of the host lane is not sent, because the host never joins.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bit
-     - Set while
-     - Meaning
-   * - 2
-     - q < 256
-     - the lane runs short of work
-   * - 1
-     - q <= 1,019
-     - heads with n < 512 are within the limit
-   * - 0
-     - q <= 1,470
-     - heads with max(n, 60) = 60 are within the limit
-
-The flags are conservative by the bands: a head of 61 to 511 bytes waits for bit 1 although its own limit may be higher. A head of 512 bytes or more has no flag, since its limit is reached only as the lane runs dry, so it is shown as before and joined by the arbiters' own test. The room of the host lane is not sent, because the host never joins.
-
-A buffer whose multicast head waits for lanes over their limit flags every lane of the head with the head's class on ``sf_mc_wait``. Each arbiter registers the flags of its lane from the nine buffers (``wait_a``) and forms ``hold_class``, the classes at or below the highest waiting one, in a second register. While ``hold_class[c]`` is set, no head of class c is a candidate of the lane, so the lane commits nothing more of those classes and its backlog falls to the limit. Higher classes and scheduled frames are not held. The flag reaches the candidates three cycles after the buffer's register, and after the head is shown the lane is held for those three cycles more.
+A buffer flags every lane of a multicast head on ``sf_mc_wait`` with the head's class from its load to its start or time-out. Each arbiter registers the flags of its lane from the nine buffers (``wait_a``) and forms ``hold[i][c]`` in a second register: set when port i flags a class above c, or when a port other than i flags class c or above and port i is not the lane's owner with a flag at class c or above. The owner (``owner``, one-hot) is the port that flagged the lane first, the lowest-numbered of those that flagged it in one cycle, and it keeps the lane until all its flags fall, so two heads on the same lanes never hold each other and the one whose flags came first starts first. For each class the flags at or above it are gathered over the nine ports with a running OR and a second running term for two or more, so port i's own flag is taken out with one select. While ``hold[i][c]`` is set, the head of port i and class c is no candidate of the lane, so the lane commits nothing more of the held classes from other ports and its backlog falls to the limit, while the waiting port's own heads of the class, its split copies and the multicast head itself, still pass. Higher classes and scheduled frames are not held. The flag reaches the candidates three cycles after the buffer's register. A head already picked can still be granted up to three cycles after that, which the buffer's 12 settle cycles cover.
 
 One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the lane rate.
 
@@ -1233,7 +1215,7 @@ One read feeds every joined lane, and a reader issues a word only while every la
      - [8:0][7:0][2:0], by ingress port, lane and class
      - the buffer's ``mc_wait`` register, into ``g_arb[e].wait_a``
    * - ``lane_room``
-     - [7:0][2:0], by lane, to every buffer
+     - [7:0][6:0], by lane, to every buffer
      - the output register ``lane_room``, into the buffer's ``room_in``
 
 Both keep the registers at both ends of every crossing. A joined start has the cycle figures of a unicast one (Latency), the same 8-cycle settle hold on every joined lane, and the 4 crossbar cycles, because each lane binds on the ``XK_HDR0`` that carries its own mask bit. The fabric's main unit test (``tb_fabric``) gives ``sf_head_mc`` as zero and reads the one lane of ``start_lanes``, so it runs no join. ``tb_join`` puts lane 1 over its join limit with two 1,400-byte frames from port 2 and then shows a 60-byte multicast head of port 3 on every other lane, once at each of the 9 positions of the turn pointer. Each start must carry exactly the six lanes within the limit, and each of them must receive the frame. The joins at full rate are run by the top-level ``sf_multicast``, ``mc_loaded_port`` and ``mc_loaded_three`` (see Results).

@@ -196,15 +196,16 @@ A frame read once for several lanes must reach all of their arbiters as one head
 - Copy sequencer. A frame end and one split per class wait in registers of their own, and the sequencer takes one job at a time, the frame end first. A frame end therefore reaches its first enqueue one cycle later than before.
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. A slot turns to the multicast side when its queue is not held, and back when its queue is held and no shown multicast head of the class is meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
 - Queue flags. Each port queue has a held flag (cells not zero) and a deep flag (more than ``DEEP_CELLS``, one cell). Both are written from a register of the new cell count one cycle after each enqueue or start, so they are exact two cycles after it and no compare sits on the count's write path.
-- Join room. ``lane_room`` gives each lane's room below its join limit (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head records which flag it needs (``mc_size``): bit 0 for max(n, 60) = 60 and bit 1 for n < 512. A lane without that flag is behind for the head. A head of 512 bytes or more has no lane behind, because bit 3 comes only as a lane runs dry, and the fabric's own test decides its join as before. A lane with bit 2 has under 256 ticks of backlog and runs short of work.
+- Join room. ``lane_room`` gives each lane's backlog less 12 ticks in 32-tick steps, rounded up, and a bit for a lane still taking a frame (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head keeps n[10:5] and n[4:0] > 26 of max(n, 60) (``head_steps``, ``head_odd``), and the next cycle forms its limit ``mc_limit`` = 47 - steps - odd, with ``mc_never`` for a head too long for any lane. Each lane's steps are compared with the limit of each class into the register ``over``, so a lane is behind for the head one register after its room enters. A lane of 7 steps or fewer (236 ticks) runs short of work. A head of any length therefore waits for its own limit, where the three flags of the earlier design gave heads of 512 bytes or more no limit at all.
+- Settle. No lane is ready for a head in its first 12 cycles (``settle``). Its flags on ``sf_mc_wait`` reach the arbiters' candidates 4 cycles after the load, and a frame of another port that was picked before can still be granted up to 3 cycles later. That start reaches ``over`` through the backlog, ``lane_room``, ``room_in`` and ``over`` about 5 cycles after it, so the head is never shown on a room older than its hold.
 - Lanes of a head. At its load a multicast head takes the lanes of its mask that are not declined. A lane whose queue of the class is deep is left out while some lane of the mask runs short of work, and kept otherwise. A lane whose queue holds one cell is kept, because that is usually the split copy of the frame before, which is read within about 30 cycles. Lanes are only ever removed from a head after its load, never added, because a start for it may already be on its way.
 - Declined lanes. A lane that was shown a head, is not among the lanes of a start that took it and is not behind for the head is declined in its class. The fabric left it out because it is bound to another port's frame or closed, and that usually lasts longer than one frame. A lane that is behind is never declined, and its flag is cleared, because the wait below covers it. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself. A split at the time-out declines no lane, because it also comes when both readers are held by split copies of backed-up lanes, and declined idle lanes would then read every copy alone.
-- Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, no reader of the buffer has held the lane in the last 8 cycles, and it is not behind. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting after ``MC_WAIT`` (48) counted cycles is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
-- Free wait. The count stops while no lane of the head runs short of work, because every wire then still has 256 ticks or more to send and a wait costs none of them a tick. Lanes that fell behind together, over their join limit or with split copies on their queues, are then waited for until the first of them runs short, and read their split copies meanwhile, so the head is joined again once they have caught up.
-- Lanes held. While a head waits and any of its lanes is behind, ``sf_mc_wait`` flags every lane of the head with the head's class, from a register. The fabric then gives those lanes no other store-and-forward frame of that class or below (fabric note, Store-and-forward multicast). Without it, other ports that keep a lane loaded would hold it over the limit for good, and a lane that came within its limit would take another port's frame and leave it again before the others arrived. While the multicast queue of class c holds frames, the lanes of its last head are flagged for class c - 1 as well, so that in the cycles between two heads no lower class takes them, as the class order would not let it beside a unicast frame of class c.
+- Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, no reader of the buffer has held the lane in the last 8 cycles, the head has settled, and the lane is not behind. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting after ``MC_WAIT`` (48) counted cycles is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
+- Free wait. The count runs only while a lane of the head runs short of work and is within the head's limit, because only that wire can run dry while the head waits. A lane short of work that is over the limit, as every lane is for a long head while lanes that fell behind together drain, does not count, so those lanes are waited for until they reach the head's own limit. A lane short of work that waits only for its own split copies or its reader counts, because a closed gate can keep those copies for as long as it is closed. Lanes that fell behind together, over their join limit or with split copies on their queues, are then waited for until the first of them runs short, and read their split copies meanwhile, so the head is joined again once they have caught up.
+- Lanes held. From the load of a head to its start, or to the time-out that takes it off the slots, ``sf_mc_wait`` flags every lane still in the head with the head's class, from a register. The fabric then gives those lanes no store-and-forward frame of that class or below from another ingress port, while the port's own heads of the class still pass (fabric note, Store-and-forward multicast). Without it, other ports that keep a lane loaded would hold it over the limit for good, and a lane that came within its limit, or was waiting only for its split copies to be read, would take another port's frame between the end of the wait and the start and leave the limit again. While the multicast queue of class c holds frames, the lanes of its last head are flagged for class c - 1 as well, so that in the cycles between two heads no lower class takes them, as the class order would not let it beside a unicast frame of class c.
 - Own heads held back. While a multicast head is shown, the port lanes show no head of their own queues. The fabric puts joined lanes before a lane that proposes the port alone only among the proposals of one cycle, and an own head proposed a cycle earlier would take a reader from the head. While a head waits and at most one store-and-forward reader is free, only its lanes show their own heads, unless it waits for a lane over its join limit, which cannot start before that lane's backlog falls. A split copy to a lane loaded from another port is read at that lane's wire rate, and would otherwise hold the last reader for up to a frame time.
 - Joined start. ``start_lanes`` names the lanes of a start. A start whose lanes show the multicast head in their slots takes that head into a store-and-forward reader with mask J = ``start_lanes``, and any other start takes the queue of its one lane. In the same step the lanes of the head's mask outside J go to the split register of the class, and the sequencer queues each of them on queue (e, c). The next head of the class is not loaded before that split is done, so its lanes are decided with the split copies already in their queues.
-- Time-out. A head that no start has taken 64 cycles after it was shown is taken off the slots, and 12 cycles later it is split with J empty through the start lookup, in a cycle that brings no start. A start that was already on its way in those 12 cycles takes the head as a joined start, and the split then finds no head and does nothing. A head shown to no lane is split at once. Lanes that stay busy or closed therefore never hold the queue.
+- Time-out. A head that no start has taken 64 counted cycles after it was shown is taken off the slots. A cycle in which a lane of the head is still bound to another frame (``lane_room`` bit 6) is not counted, because a lane that took a 1,518-byte frame just before the hold moves it for about 380 cycles. Twelve cycles after it leaves the slots the head is split with J empty through the start lookup, in a cycle that brings no start. A start that was already on its way in those 12 cycles takes the head as a joined start, and the split then finds no head and does nothing. A head shown to no lane is split at once. Lanes that stay busy or closed therefore never hold the queue.
 - Cap. A split copy whose queue is at the cap is dropped and counted at the cap (0x11, one count per copy), and the frame keeps its other copies.
 - Release. The frame table's copy count is the number of copies queued, host included. A reader's release event carries the number of lanes of its mask, and the release engine lowers the count by that number, or returns the frame when no copy is left. The copies dropped in a split lower it in one event of their own, which the engine takes after the readers' events and which sends no done pulse.
 
@@ -931,10 +932,10 @@ Limits and open points
 - A reader is free again when the release engine takes its event, which is at most about nine cycles after its ``XK_LAST`` word when all three readers end together.
 - A store-and-forward head can follow the start of the one before it by up to about 40 cycles when no other queue loads, against 7 cycles with the priority encoder. Only an enqueue into an empty queue makes the loader jump.
 - The reserve is checked at binding only, so a store-and-forward frame admitted with one cell above the reserve can take 23 reserved cells, and with the default 52 cells 29 remain. That is exactly what conforming traffic needs at a ``CT_DELAY`` of 212 to 268 ticks, and two cells more than it needs at the default of 125 ticks, so no scheduled frame is dropped for want of cells within the specification's latency limit (budgets note, Scheduled reserve). A lower ``SCHED_RESERVE``, a transmit reset, a time step backwards while scheduled frames wait, or the 802.1CB hold of a second copy can use up the remaining cells.
-- A multicast head whose lanes are busy or closed holds its queue for 76 cycles after it is shown before it is split, and a head that waits for a lane holds it up to 48 counted cycles more before it is shown. While no lane of the head runs short of work the wait is not counted and has no bound in the buffer. It ends when the lanes' backlogs fall, so a lane that takes frames from other ports without end, with every other lane of the mask also over 256 ticks, holds the head as long. The frames behind it wait, and the multicast queue refuses frames at its limit. A split copy costs a read of its own.
+- A multicast head whose lanes are busy or closed holds its queue for 76 cycles after it is shown before it is split, and a head that waits for a lane holds it up to 48 counted cycles more before it is shown. While no lane of the head runs short of work the wait is not counted and has no bound in the buffer. The head holds its lanes against other ports meanwhile, so the wait ends within the 3,200-tick horizon as their backlogs fall, less any time that higher classes and scheduled frames, which are not held, keep them busy. The frames behind it wait, and the multicast queue refuses frames at its limit. A split copy costs a read of its own.
 - While a multicast head is shown, and while one waits with at most one store-and-forward reader free, the other lanes' own heads of the port are held back, which delays unicast frames of the port by up to about 90 cycles behind a head whose lanes are closed.
 - A lane loaded from another port that is behind, or whose queue holds exactly one cell, at a load costs the head up to ``MC_WAIT`` counted cycles. A lane that is ready, is shown the head and misses its start is declined and costs no further wait until it has caught up. A lane still not ready at the end of the wait is not declined, and is waited for again at the next load unless its queue is deep by then. The budgets note bounds how often the multicast queue can absorb that.
-- The room code is two registers old at the buffer. A lane that commits another port's frame just before a joined start can still be shown the head as within its limit, and then gets one split copy (design review, row 44).
+- The room is three registers old when it is compared. The 12 settle cycles cover the starts that another port can make before the hold reaches the arbiters. A start of a higher class or a scheduled frame, which the hold does not stop, can still take a lane between the compare and the joined start, and the lane then gets one split copy (design review, row 44).
 - A multicast frame is refused when its multicast queue holds 29 frames behind its head, and a split copy is dropped when its lane queue is at the cap. The cap bound of a lane queue counts split copies like admitted frames, on flags that are up to one scan round (30 queues) old. The assertion on 255 cells guards it.
 - A split drop and a frame refused at the cap in the same cycle count once in 0x11.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.
