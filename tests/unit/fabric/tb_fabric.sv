@@ -1220,12 +1220,13 @@ module tb_fabric;
   // as XK_LAST passes the crossbar.
   localparam int ROOM_LAG   = 4;
   localparam int ROOM_BASE  = G2W_TICKS + 12;   // m counts from core time + G2W_TICKS + 12
+  localparam int ROOM_LEAD  = 12;               // ticks of m left out of the steps
   localparam int BIND_SLACK = 2;
-  localparam int ROOM_EDGES [8] = '{0, 32, 224, 512, 1440, 1984, 2016, 2047};  // highest m of a step seen on both sides
+  localparam int ROOM_EDGES [8] = '{12, 44, 236, 524, 1452, 1996, 2028, 2047};  // highest m of a step seen on both sides
 
   function automatic logic [6:0] room_of(int m, bit bound);
     int steps;
-    steps = (m <= 0) ? 0 : (m + 31) / 32;
+    steps = (m <= ROOM_LEAD) ? 0 : (m - ROOM_LEAD + 31) / 32;
     if (steps > 63) steps = 63;
     return {bound, 6'(steps)};
   endfunction
@@ -1333,12 +1334,13 @@ module tb_fabric;
   endtask
 
   // MULTICAST HOLD
-  // Ingress 6 stands for a buffer whose multicast head waits for lane 4, and ingress 7
-  // for a second one. Heads for lane 4 are added only after the flags have had time to
+  // Ingress 6 stands for a buffer whose multicast head waits for lane 4, and ingresses 7
+  // and 3 for others. Heads for lane 4 are added only after the flags have had time to
   // reach the arbiter.
   localparam int HOLD_LANE   = 4;
   localparam int HOLD_SOURCE = 6;
   localparam int HOLD_OTHER  = 7;
+  localparam int HOLD_LATE   = 3;
   localparam int HOLD_SPAN   = 400;
 
   task automatic expect_held(int id, string what);
@@ -1362,9 +1364,23 @@ module tb_fabric;
     end
   endtask
 
+  // Clears the flags of one port alone and checks that each held frame starts after it.
+  task automatic release_port(int port, int held [], string what);
+    longint released = cycle;
+    sf_mc_wait[port] = '0;
+    foreach (held[k]) begin
+      wait_started(held[k], 200);
+      if (f_start[held[k]] < 0)
+        error($sformatf("%s: frame %0d not started within 200 cycles of the flags of ingress %0d falling", what, held[k], port));
+      else if (f_start[held[k]] < released)
+        error($sformatf("%s: frame %0d started at %0d, before the flags of ingress %0d fell at %0d",
+                        what, held[k], f_start[held[k]], port, released));
+    end
+  endtask
+
   task automatic case_mc_hold();
     int low, middle, high, other, own, own_low, sched;
-    int second_own, second_low;
+    int second_own, second_low, late_own;
     begin_case("multicast hold: sf_mc_wait holds other ports' frames of its class and below on the lane");
 
     // class 0 flag of ingress 6
@@ -1402,20 +1418,37 @@ module tb_fabric;
     release_hold('{low, middle, own_low}, "class 1 flag");
     wait_quiet();
 
-    // ingresses 6 and 7 both flag class 0, so neither own head is exempt
+    // ingresses 6 and 7 flag class 0 in one cycle, and the lower number owns the lane
     sf_mc_wait[HOLD_SOURCE][HOLD_LANE][0] = 1'b1;
     sf_mc_wait[HOLD_OTHER][HOLD_LANE][0]  = 1'b1;
     step(6);
     own        = add_sf(HOLD_SOURCE, HOLD_LANE, 0, 60);
     second_own = add_sf(HOLD_OTHER, HOLD_LANE, 0, 60);
     second_low = add_sf(2, HOLD_LANE, 0, 60);
+    expect_passed(own, "class 0 flags of two ports, own head of the owner");
     step(HOLD_SPAN);
     middle = add_sf(3, HOLD_LANE, 1, 60);
     expect_passed(middle, "class 0 flags of two ports");
-    expect_held(own, "class 0 flags of two ports");
-    expect_held(second_own, "class 0 flags of two ports");
+    expect_held(second_own, "class 0 flags of two ports, own head of ingress 7");
     expect_held(second_low, "class 0 flags of two ports");
-    release_hold('{own, second_own, second_low}, "class 0 flags of two ports");
+    release_port(HOLD_SOURCE, '{second_own}, "owner's flags fall");
+    step(HOLD_SPAN);
+    expect_held(second_low, "class 0 flag of ingress 7 after the owner's");
+    release_hold('{second_low}, "class 0 flag of ingress 7 after the owner's");
+    wait_quiet();
+
+    // ingress 3 flags class 0 after ingress 7 and takes no ownership from it
+    sf_mc_wait[HOLD_OTHER][HOLD_LANE][0] = 1'b1;
+    step(20);
+    sf_mc_wait[HOLD_LATE][HOLD_LANE][0] = 1'b1;
+    step(6);
+    late_own   = add_sf(HOLD_LATE, HOLD_LANE, 0, 60);
+    second_own = add_sf(HOLD_OTHER, HOLD_LANE, 0, 60);
+    expect_passed(second_own, "later flag of ingress 3, own head of the owner");
+    step(HOLD_SPAN);
+    expect_held(late_own, "later flag of ingress 3, own head");
+    release_port(HOLD_OTHER, '{late_own}, "owner's flags fall before the later flag");
+    sf_mc_wait = '0;
   endtask
 
   // SEQUENCE
