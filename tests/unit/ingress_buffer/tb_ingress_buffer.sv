@@ -1384,26 +1384,20 @@ module tb_ingress_buffer;
   endtask
 
   // JOIN ROOM
-  // The bench drives lane_room in place of the fabric, from a backlog m in ticks and the
-  // bound bit. Every lane is idle (m = 0) unless the case sets it. M_IN_n is the last
-  // backlog within the join limit of an n-byte head, and one tick more is a step over it.
+  // The bench drives lane_room in place of the fabric, in 32-tick steps as the buffer
+  // compares them, with the bound bit. The fabric's encoding of the backlog is left to
+  // its own unit test. Every lane is idle (0 steps) unless the case sets it. LIMIT_n is
+  // the last step within the join limit of an n-byte head, and the next one is over it.
   localparam int SETTLE_CYCLES = 12;         // no lane ready after a load
-  localparam int M_SHORT       = 224;        // 7 steps
-  localparam int M_MID         = 1000;       // 32 steps, within for 60 and 100 bytes
-  localparam int M_FAR         = 2047;       // held at 63 steps
-  localparam int M_IN_60       = 1440;       // 45 steps
-  localparam int M_IN_100      = 1408;       // 44 steps
-  localparam int M_IN_1000     = 512;        // 16 steps
+  localparam int SHORT_STEPS   = 7;          // last step short of work
+  localparam int MID_STEPS     = 32;         // within for 60 and 100 bytes
+  localparam int FAR_STEPS     = 63;
+  localparam int LIMIT_60      = 45;
+  localparam int LIMIT_100     = 44;
+  localparam int LIMIT_1000    = 16;
 
-  function automatic logic [6:0] room_of(int m, bit bound);
-    int steps;
-    steps = (m <= 0) ? 0 : (m + 31) / 32;
-    if (steps > 63) steps = 63;
-    return {bound, 6'(steps)};
-  endfunction
-
-  task automatic set_backlog(logic [7:0] lanes, int m, bit bound = 1'b0);
-    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = room_of(m, bound);
+  task automatic set_room(logic [7:0] lanes, int steps, bit bound = 1'b0);
+    for (int e = 0; e < 8; e++) if (lanes[e]) lane_room[e] = {bound, 6'(steps)};
   endtask
 
   function automatic logic [7:0] mc_shown(int tclass);
@@ -1466,20 +1460,20 @@ module tb_ingress_buffer;
   endtask
 
   // A head of len bytes to the lanes of mask stays off every slot of its class for span
-  // cycles while they are at backlog low, and is then shown to all of them in one cycle
-  // and read once at backlog high.
+  // cycles while they are at low steps, and is then shown to all of them in one cycle
+  // and read once at high steps.
   task automatic held_then_joined(int len, int tclass, logic [7:0] mask, int low, int high, int span);
     int         id;
     int         waited;
     logic [7:0] shown;
-    set_backlog(mask, low);
+    set_room(mask, low);
     id = clean_frame(len, tclass, {1'b0, mask});
     send(id, PACE_WIRE, 14);
-    expect_no_head(tclass, 1'b1, span, $sformatf("%0d bytes at backlog %0d", len, low));
-    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times at backlog %0d", id, f_starts[id], low));
-    set_backlog(mask, high);
+    expect_no_head(tclass, 1'b1, span, $sformatf("%0d bytes at %0d steps", len, low));
+    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times at %0d steps", id, f_starts[id], low));
+    set_room(mask, high);
     wait_shown(tclass, 100, waited, shown);
-    expect_joined(id, mask, waited, shown, $sformatf("%0d bytes at backlog %0d", len, high));
+    expect_joined(id, mask, waited, shown, $sformatf("%0d bytes at %0d steps", len, high));
     drain();
     if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its %0d lanes", id, f_starts[id], $countones(mask)));
   endtask
@@ -1489,14 +1483,15 @@ module tb_ingress_buffer;
   task automatic case_mc_room_none();
     begin_case("mc_room_none");
     mc_join = 1'b1;
-    held_then_joined(60, 0, 8'b01101100, M_IN_60 + 1, M_IN_60, 1000);
+    held_then_joined(60, 0, 8'b01101100, LIMIT_60 + 1, LIMIT_60, 1000);
     end_case();
   endtask
 
   // Lanes 1 and 2 over the limit and lane 3 short of work: the head is shown to lanes 3
   // and 4 after the wait, and lanes 1 and 2 take split copies. The wait is measured
   // against a head whose lanes are all ready, which is shown once its settling cycles
-  // are over, so that both are counted from the load. Lanes 1 and 2 are not declined,
+  // are over. Lanes 3 and 4 turn ready at the same point, and the wait counts only from
+  // there, so the second head follows by about MC_WAIT cycles. Lanes 1 and 2 are not declined,
   // so the next head waits for them while their copies are held (no lane short of work)
   // and is joined by all four once they have read them.
   task automatic case_mc_room_wait();
@@ -1523,20 +1518,20 @@ module tb_ingress_buffer;
     // lanes 1 and 2 over the limit
     sf_enable[queue_of(1, 0)] = 1'b0;
     sf_enable[queue_of(2, 0)] = 1'b0;
-    set_backlog(OVER, M_FAR);
-    set_backlog(8'b00001000, M_SHORT);
+    set_room(OVER, FAR_STEPS);
+    set_room(8'b00001000, SHORT_STEPS);
     first = clean_frame(60, 0, {1'b0, MASK});
     send(first, PACE_WIRE, 14);
     wait_shown(0, 200, waited, shown);
     expect_joined(first, MASK & ~OVER, waited, shown, "lanes over the limit beside one short of work");
-    if (waited >= 0 && (waited - prompt < MC_WAIT - SETTLE_CYCLES - 2 || waited - prompt > MC_WAIT - SETTLE_CYCLES + 12))
+    if (waited >= 0 && (waited - prompt < MC_WAIT - 2 || waited - prompt > MC_WAIT + 8))
       error($sformatf("frame %0d shown %0d cycles after its last word, %0d for a head with every lane ready",
                       first, waited, prompt));
     $display("    mc_room_wait: head shown %0d cycles after the frame's last word, %0d with every lane ready", waited, prompt);
     repeat (100) @(negedge clk);
     if (f_starts[first] != 1) error($sformatf("frame %0d started %0d times before the lanes over the limit read", first, f_starts[first]));
 
-    set_backlog(MASK, M_MID);
+    set_room(MASK, MID_STEPS);
     second = clean_frame(60, 0, {1'b0, MASK});
     send(second, PACE_WIRE, 14);
     joined_after_own(second, 0, MASK, 150, "lanes 1 and 2 hold split copies");
@@ -1556,27 +1551,27 @@ module tb_ingress_buffer;
     begin_case("mc_room_size");
     mc_join = 1'b1;
 
-    held_then_joined(100, 1, MASK, M_IN_100 + 1, M_IN_100, 300);
+    held_then_joined(100, 1, MASK, LIMIT_100 + 1, LIMIT_100, 300);
 
-    set_backlog(MASK, M_SHORT);
+    set_room(MASK, SHORT_STEPS);
     id = clean_frame(100, 1, {1'b0, MASK});
     send(id, PACE_WIRE, 14);
     wait_shown(1, 40, waited, shown);
     expect_joined(id, MASK, waited, shown, "100 bytes short of work");
     drain();
 
-    held_then_joined(1000, 1, MASK, M_IN_1000 + 1, M_IN_1000, 300);
+    held_then_joined(1000, 1, MASK, LIMIT_1000 + 1, LIMIT_1000, 300);
 
-    // One step of backlog is short of work, so the wait counts there and the head is
-    // checked for less than the wait.
-    set_backlog(MASK, 256);
+    // The 1,518-byte limit is 0 steps. The wait at 1 step, short of work and not ready,
+    // is the subject of mc_room_short.
+    set_room(MASK, 8);
     id = clean_frame(1518, 1, {1'b0, MASK});
     send(id, PACE_WIRE, 14);
-    expect_no_head(1, 1'b1, 300, "1,518 bytes at backlog 256");
-    set_backlog(MASK, 1);
-    expect_no_head(1, 1'b1, 30, "1,518 bytes at backlog 1");
+    expect_no_head(1, 1'b1, 300, "1,518 bytes at 8 steps");
+    set_room(MASK, 1);
+    expect_no_head(1, 1'b1, 30, "1,518 bytes at 1 step");
     if (f_starts[id] != 0) error($sformatf("frame %0d of 1,518 bytes started %0d times over the limit", id, f_starts[id]));
-    set_backlog(MASK, 0);
+    set_room(MASK, 0);
     wait_shown(1, 100, waited, shown);
     expect_joined(id, MASK, waited, shown, "1,518 bytes on idle lanes");
     drain();
@@ -1585,8 +1580,8 @@ module tb_ingress_buffer;
     // A lane still bound to another frame does not keep the head off its slot, but the
     // 64 cycles after the show do not count while it is bound, so the head neither
     // leaves nor is split however long the lane stays bound.
-    set_backlog(MASK, 256);
-    set_backlog(BOUND, 256, 1'b1);
+    set_room(MASK, 8);
+    set_room(BOUND, 8, 1'b1);
     fabric_on = 1'b0;
     id = clean_frame(60, 1, {1'b0, MASK});
     send(id, PACE_WIRE, 14);
@@ -1599,11 +1594,61 @@ module tb_ingress_buffer;
         break;
       end
     end
-    set_backlog(BOUND, 256);
+    set_room(BOUND, 8);
     fabric_on = 1'b1;
     drain();
     if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its 4 lanes", id, f_starts[id]));
-    set_backlog(MASK, 0);
+    set_room(MASK, 0);
+    end_case();
+  endtask
+
+  // A 1,518-byte head has a limit of 0 steps. With every lane of its mask at 3 steps, short
+  // of work and over that limit, no lane is ready and the wait does not count, so the head
+  // stays off the slots with no split until the lanes run dry, and is then read once. With
+  // lane 0 idle beside the others the wait counts, and the head is shown to lane 0 alone
+  // about MC_WAIT cycles later than one whose lanes are all idle.
+  task automatic case_mc_room_short();
+    localparam logic [7:0] MASK  = 8'b11100001;
+    localparam logic [7:0] READY = 8'b00000001;
+    localparam int         FEW   = 3;
+    int         id;
+    int         prompt;
+    int         waited;
+    logic [7:0] shown;
+    begin_case("mc_room_short");
+    mc_join = 1'b1;
+
+    // reference on idle lanes
+    id = clean_frame(1518, 0, {1'b0, MASK});
+    send(id, PACE_WIRE, 14);
+    wait_shown(0, 100, prompt, shown);
+    expect_joined(id, MASK, prompt, shown, "1,518 bytes on idle lanes");
+    drain();
+
+    // every lane short of work, none ready
+    set_room(MASK, FEW);
+    id = clean_frame(1518, 0, {1'b0, MASK});
+    send(id, PACE_WIRE, 14);
+    expect_no_head(0, 1'b1, 600, "1,518 bytes, every lane at 3 steps");
+    if (f_starts[id] != 0) error($sformatf("frame %0d started %0d times at 3 steps", id, f_starts[id]));
+    set_room(MASK, 0);
+    wait_shown(0, 100, waited, shown);
+    expect_joined(id, MASK, waited, shown, "1,518 bytes, lanes run dry");
+    drain();
+    if (f_starts[id] != 1) error($sformatf("frame %0d read %0d times for its 4 lanes", id, f_starts[id]));
+
+    // lane 0 ready beside lanes over the limit
+    set_room(MASK & ~READY, FEW);
+    id = clean_frame(1518, 0, {1'b0, MASK});
+    send(id, PACE_WIRE, 14);
+    wait_shown(0, 200, waited, shown);
+    expect_joined(id, READY, waited, shown, "1,518 bytes, lane 0 idle and the others at 3 steps");
+    if (waited >= 0 && prompt >= 0 && (waited - prompt < MC_WAIT - 2 || waited - prompt > MC_WAIT + 8))
+      error($sformatf("frame %0d shown %0d cycles after its last word, %0d on idle lanes", id, waited, prompt));
+    $display("    mc_room_short: lane 0 alone shown %0d cycles after the last word, %0d on idle lanes", waited, prompt);
+    set_room(MASK, 0);
+    drain();
+    if (f_starts[id] != 4) error($sformatf("frame %0d read %0d times, expected once joined and 3 split copies", id, f_starts[id]));
     end_case();
   endtask
 
@@ -1617,7 +1662,7 @@ module tb_ingress_buffer;
     logic [31:0] free;
     begin_case("mc_queue_cap");
     fabric_on = 1'b0;
-    set_backlog('1, M_FAR);
+    set_room('1, FAR_STEPS);
     for (int i = 0; i < FRAMES; i++) begin
       logic [8:0] mask;
       mask = (i % 2 == 0) ? 9'b000001110 : 9'b011110000;
@@ -1666,12 +1711,12 @@ module tb_ingress_buffer;
     mc_join = 1'b1;
 
     // no lane short of work
-    set_backlog(MASK, M_MID);
+    set_room(MASK, MID_STEPS);
     head_behind_own(DEEP, MASK, id);
     joined_after_own(id, 2, MASK, 200, "deep lane kept");
 
     // lane 5 short of work
-    set_backlog(8'b00100000, M_SHORT);
+    set_room(8'b00100000, SHORT_STEPS);
     head_behind_own(DEEP, MASK, id);
     wait_shown(2, 100, waited, shown);
     expect_joined(id, MASK & ~8'(1 << DEEP), waited, shown, "deep lane left out");
@@ -1680,7 +1725,7 @@ module tb_ingress_buffer;
     sf_enable = '1;
     drain();
     if (f_starts[id] != 2) error($sformatf("frame %0d read %0d times, expected 2", id, f_starts[id]));
-    set_backlog(MASK, 0);
+    set_room(MASK, 0);
     end_case();
   endtask
 
@@ -1701,20 +1746,20 @@ module tb_ingress_buffer;
     begin_case("mc_decline_limit");
     mc_join = 1'b1;
     for (int over = 0; over < 2; over++) begin
-      set_backlog(MASK, M_SHORT);
+      set_room(MASK, SHORT_STEPS);
       sf_enable[queue_of(LEFT, 0)] = 1'b0;
       fabric_on = 1'b0;
       first = clean_frame(60, 0, {1'b0, MASK});
       send(first, PACE_WIRE, 14);
       wait_shown(0, 100, waited, shown);
       expect_joined(first, MASK, waited, shown, "first head");
-      if (over) set_backlog(8'(1 << LEFT), M_IN_60 + 1);
+      if (over) set_room(8'(1 << LEFT), LIMIT_60 + 1);
       repeat (4) @(negedge clk);
       fabric_on = 1'b1;
       repeat (100) @(negedge clk);
       if (f_starts[first] != 1) error($sformatf("frame %0d started %0d times, expected once for lanes 1 and 2", first, f_starts[first]));
 
-      set_backlog(8'(1 << LEFT), M_SHORT);
+      set_room(8'(1 << LEFT), SHORT_STEPS);
       second = clean_frame(60, 0, {1'b0, MASK});
       send(second, PACE_WIRE, 14);
       wait_shown(0, 200, waited, shown);
@@ -1726,7 +1771,7 @@ module tb_ingress_buffer;
       sf_enable = '1;
       drain();
     end
-    set_backlog(MASK, 0);
+    set_room(MASK, 0);
     end_case();
   endtask
 
@@ -1800,8 +1845,8 @@ module tb_ingress_buffer;
     flag_misses = 0;
 
     // one lane behind
-    set_backlog(SHORT, M_MID);
-    set_backlog(BEHIND, M_IN_60 + 1);
+    set_room(SHORT, MID_STEPS);
+    set_room(BEHIND, LIMIT_60 + 1);
     id = clean_frame(60, 0, {1'b0, SHORT});
     send(id, PACE_WIRE, 14);
     wait_flags({8'h00, 8'h00, SHORT}, 40, "60 bytes, lane 2 over the limit", waited);
@@ -1811,7 +1856,7 @@ module tb_ingress_buffer;
 
     // shown with starts held off, then started
     fabric_on = 1'b0;
-    set_backlog(BEHIND, M_IN_60);
+    set_room(BEHIND, LIMIT_60);
     wait_shown(0, 100, waited, shown);
     expect_joined(id, SHORT, waited, shown, "lane 2 within the limit");
     repeat (40) @(negedge clk);
@@ -1842,25 +1887,25 @@ module tb_ingress_buffer;
     if (f_starts[id] != 3) error($sformatf("frame %0d read %0d times after its time-out, expected 3", id, f_starts[id]));
 
     // long head with lane 2 over its limit
-    set_backlog(SHORT, M_IN_1000);
-    set_backlog(BEHIND, M_IN_1000 + 1);
+    set_room(SHORT, LIMIT_1000);
+    set_room(BEHIND, LIMIT_1000 + 1);
     id = clean_frame(1000, 0, {1'b0, SHORT});
     send(id, PACE_WIRE, 14);
     wait_flags({8'h00, 8'h00, SHORT}, 40, "1,000 bytes, lane 2 over the limit", waited);
     watch_flags({8'h00, 8'h00, SHORT});
     repeat (300) @(negedge clk);
     if (f_starts[id] != 0) error($sformatf("frame %0d of 1,000 bytes started %0d times over the limit", id, f_starts[id]));
-    set_backlog(BEHIND, M_IN_1000);
+    set_room(BEHIND, LIMIT_1000);
     watch_to_start(id, 100);
     wait_flags('0, 8, "1,000 bytes after the start", waited);
     watch_flags('0);
     drain();
     flag_watch = 1'b0;
     if (f_starts[id] != 1) error($sformatf("1,000 bytes: frame %0d read %0d times", id, f_starts[id]));
-    set_backlog(SHORT, 0);
+    set_room(SHORT, 0);
 
     // class 1 queue held over the limit
-    set_backlog(QUEUED, M_FAR);
+    set_room(QUEUED, FAR_STEPS);
     ids[0] = clean_frame(60, 1, {1'b0, QUEUED});
     send(ids[0], PACE_WIRE, 14);
     wait_flags({8'h00, QUEUED, QUEUED}, 40, "class 1 head, lanes over the limit", waited);
@@ -1874,7 +1919,7 @@ module tb_ingress_buffer;
 
     // The queue drains within the limit. The class 1 flags fall between a start and the
     // next load, so only class 0 is watched until the last start.
-    set_backlog(QUEUED, M_MID);
+    set_room(QUEUED, MID_STEPS);
     watch_flags({8'h00, 8'h00, QUEUED}, {8'hFF, 8'h00, 8'hFF});
     watch_to_start(ids[FRAMES - 1], 2000);
     wait_flags('0, 8, "class 1 queue empty", waited);
@@ -1884,7 +1929,7 @@ module tb_ingress_buffer;
     for (int k = 0; k < FRAMES; k++)
       if (f_starts[ids[k]] != 1) error($sformatf("frame %0d read %0d times for lanes 4 to 6", ids[k], f_starts[ids[k]]));
     if (flag_misses > 0) $display("    mc_hold_flags: %0d cycles with flags other than expected", flag_misses);
-    set_backlog(QUEUED, 0);
+    set_room(QUEUED, 0);
     end_case();
   endtask
 
@@ -1961,7 +2006,7 @@ module tb_ingress_buffer;
   initial begin
     int planned;
     int timeout;
-    planned = 25;
+    planned = 26;
     $display("PLAN %0d", planned);
     next_id = 0;
     cycle   = 0;
@@ -1992,6 +2037,7 @@ module tb_ingress_buffer;
     case_mc_room_none();
     case_mc_room_wait();
     case_mc_room_size();
+    case_mc_room_short();
     case_mc_queue_cap();
     case_mc_deep_lane();
     case_mc_decline_limit();
