@@ -1263,18 +1263,24 @@ Putting joined lanes first in the choice (52a7a81) adds 122 LUT4 against 243a913
    * - ``tb_join`` with joined lanes first
      - 52a7a81
      - passes at all 9 turn positions
-   * - ``tb_fabric`` case "join room against the committed backlog": scheduled frames of 60 bytes on lane 2 and of 1,000 bytes with an R-tag on lane 4, booked about 1,700 and 2,300 ticks ahead. Bits 5:0 of ``lane_room`` are compared in every cycle with ceil(m / 32) held at 63, with m the backlog taken from core time four cycles earlier and 0 for m <= 0. Bit 6 must be set from the frame's ``XK_HDR0`` at ``xout`` to 2 cycles before its ``XK_LAST``, clear from 2 cycles after it and clear before the start. Every other lane must show 0
-     - ae6cf91
-     - passes, every sample exact on both sides of the steps at 0, 32, 224, 512 and 1,440 ticks on both lanes and of 1,984, 2,016 and 2,047 ticks on lane 4, with bit 6 set in 17 and 450 samples (unit test 29 of 29)
-   * - the same case on copies whose steps round down, whose bit 6 is never set, or whose steps are not held at 63 above 2,047 ticks
+   * - ``tb_fabric`` case "join room against the committed backlog": scheduled frames of 60 bytes on lane 2 and of 1,000 bytes with an R-tag on lane 4, booked about 1,700 and 2,300 ticks ahead. Bits 5:0 of ``lane_room`` are compared in every cycle with ceil((m - 12) / 32), 0 for m <= 12 and held at 63, with m the backlog taken from core time four cycles earlier. Bit 6 must be set from the frame's ``XK_HDR0`` at ``xout`` to 2 cycles before its ``XK_LAST``, clear from 2 cycles after it and clear before the start. Every other lane must show 0
+     - cdf4db8
+     - passes, every sample exact on both sides of the steps at 12, 44, 236, 524 and 1,452 ticks on both lanes and of 1,996, 2,028 and 2,047 ticks on lane 4, with bit 6 set in 17 and 450 samples (unit test 29 of 29)
+   * - the case as it ran on ae6cf91, with steps of ceil(m / 32), on copies whose steps round down, whose bit 6 is never set, or whose steps are not held at 63 above 2,047 ticks
      - ae6cf91, planted
      - fails, with 2,276 wrong samples (one step low wherever m is not a multiple of 32), with bit 6 wrong in 8 and 441 samples, or with 208 wrong samples (11 steps at m = 2,379)
-   * - ``tb_fabric`` case "multicast hold: sf_mc_wait holds other ports' frames of its class and below on the lane": ingress 6 flags lane 4 for class 0 and then for class 1, and then ingresses 6 and 7 flag it for class 0 together, each time for 400 cycles, while ingress 6 and other ports offer heads of classes 0 to 2 and ingress 5 a scheduled frame for lane 4
-     - ae6cf91
-     - passes (unit test 29 of 29). Under the class 0 flag the class 0 head of ingress 2 waits, and the own class 0 head of ingress 6, a class 1 head and a class 0 head for lane 5 start. Under the class 1 flag the class 0 and class 1 heads of other ports and the own class 0 head of ingress 6 wait, and its own class 1 head, the class 2 head and the scheduled frame start. Under the two class 0 flags both own class 0 heads and that of ingress 2 wait and a class 1 head starts. Each held head starts after the flags are cleared
-   * - the same case on copies whose hold exempts no port, exempts every class of the flagging port, or exempts the flagging port while another port flags the same class
+   * - the same case on a copy of cdf4db8 whose steps have no lead (``ROOM_LEAD`` of 0, so ceil(m / 32))
+     - cdf4db8, planted
+     - fails with 873 wrong samples, the first on lane 2 at m = 1,708 (54 steps where 53 are expected)
+   * - ``tb_fabric`` case "multicast hold: sf_mc_wait holds other ports' frames of its class and below on the lane": ingress 6 flags lane 4 for class 0 and then for class 1. Then ingresses 6 and 7 flag it for class 0 in one cycle, and the flags of ingress 6 fall first. Then ingress 7 flags it alone and ingress 3 flags it 20 cycles later. Each flag is held for 400 cycles while the flagging ports and others offer heads of classes 0 to 2 and ingress 5 a scheduled frame for lane 4
+     - cdf4db8
+     - passes (unit test 29 of 29). Under the class 0 flag the class 0 head of ingress 2 waits, and the own class 0 head of ingress 6, a class 1 head and a class 0 head for lane 5 start. Under the class 1 flag the class 0 and class 1 heads of other ports and the own class 0 head of ingress 6 wait, and its own class 1 head, the class 2 head and the scheduled frame start. Under the two class 0 flags ingress 6 owns the lane, so its own class 0 head and a class 1 head start while the class 0 heads of ingresses 7 and 2 wait. The head of ingress 7 starts after the flags of ingress 6 fall, and that of ingress 2 only after those of ingress 7 fall. With ingress 7 flagging first, its own class 0 head starts and that of ingress 3 waits until the flags of ingress 7 fall. Each held head starts after the flags that hold it are cleared
+   * - the same case on copies of ae6cf91 whose hold exempts no port, exempts every class of the flagging port, or exempts the flagging port while another port flags the same class
      - ae6cf91, planted
      - fails, with the own class 0 and class 1 heads of ingress 6 held, with its own class 0 head started under its class 1 flag, or with both own class 0 heads started under the two flags
+   * - the same case on copies of cdf4db8 whose owner is never exempt, whose owner is the port that flagged last, whose every flagging port is exempt, or whose hold comes from the owner's flags alone with the owner kept until every flag falls
+     - cdf4db8, planted
+     - fails. Never exempt: the own heads of ingress 6 under the two flags and of ingress 7 as the first flag are held (2 errors). Last flag: ingress 3 takes the lane, so the head of ingress 7 is held and that of ingress 3 starts before the flags of ingress 7 fall (3 errors). Every port exempt: the heads of ingresses 7 and 3 start under the owner's flags (4 errors). Owner's flags alone: the head of ingress 2 starts under the flag of ingress 7 once ingress 6 has cleared its own (2 errors)
 
 Limits
 ------
