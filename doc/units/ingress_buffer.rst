@@ -437,33 +437,28 @@ At 73c92f3 the free-list assertion on the allocation register fired on a copy th
 
 The fifth round was checked against the buffer of 94baccb in a lockstep testbench outside the repository, which ran both side by side and compared every output in every cycle. Its stimulus was random frames with bad status, drops, traps and multicast masks, 802.1CB results, releases and numbers, register writes of every configuration register, counter reads, stretches of low ``lane_ready``, a fabric model that starts every head it may, and core resets. On 9dca49f it ran 1,000,000 cycles on each of seeds 1 to 3 without a mismatch, with 126 to 168 discard reads and 168 to 176 toggles of ``err_uncorrectable`` per seed, and a heavier mix of short scheduled frames with lookups ran 500,000 cycles on each seed with 634 to 651 discard reads. Three faults planted in copies of the step they belong to each failed it: a discard flag left set at binding (first at cycle 20,827), the binding taking the result RAM's own turn (cycle 6,825) and syndrome bits 5 and 6 crossed (25,954 mismatching cycles). The unit test gained the case ``cb_results`` (18 cases), which passes on the RTL of 94baccb and fails on the second of those copies. The assertion on the summed check bits fired in the unit test on a copy that summed every lane word as lane 0.
 
-The join-room cases drive ``lane_room`` from the testbench in place of the fabric, and the fabric model joins every free lane that shows the head. Each lane is set from a backlog m in ticks, as ceil(m / 32) held at 63 with bit 6 for a bound lane, and is idle (0) unless the case sets it. A head is tested at the last backlog within its join limit and one tick above it, which lie a step apart:
+The join-room cases drive ``lane_room`` from the testbench in place of the fabric, and the fabric model joins every free lane that shows the head. The bench gives each lane its room in the 32-tick steps of bits 5:0, which are what the buffer compares, with bit 6 for a bound lane, and a lane is idle (0 steps) unless the case sets it. The fabric's encoding of the backlog into steps is checked in its own unit test. A head is tested at the last step within its join limit L and at the step above it:
 
 .. list-table::
    :header-rows: 1
 
    * - Head
      - L (steps)
-     - Within (ticks)
-     - Over (ticks)
+     - Over (steps)
    * - 60 bytes
      - 45
-     - 1,440
-     - 1,441
+     - 46
    * - 100 bytes
      - 44
-     - 1,408
-     - 1,409
+     - 45
    * - 1,000 bytes
      - 16
-     - 512
-     - 513
+     - 17
    * - 1,518 bytes
-     - 0
      - 0
      - 1
 
-A lane at 224 ticks runs short of work, and one at 256 ticks does not. Lanes meant to be far over every limit are set to 2,047 ticks (63 steps). All seven cases pass on the RTL of ae6cf91 (25 of 25), and with the bound lane's case as below on that of 71ed0ac, where bit 6 stops the time-out of a shown head in place of keeping the head off (25 of 25). Each was also run on a copy of ``buffer_voq.sv`` with a fault of the last column (``BUFFER_RTL``) and failed:
+A lane at 7 steps runs short of work, and one at 8 steps does not. Lanes meant to be far over every limit are set to 63 steps. All eight cases pass on the RTL of cdf4db8 (26 of 26). Each was also run on a copy of ``buffer_voq.sv`` with a fault of the last column (``BUFFER_RTL``) and failed. The faults marked cdf4db8 were planted in that commit. The others were run on ae6cf91, or on 71ed0ac for the bound lane, with the bench of that time, which set the same steps from a backlog in ticks:
 
 .. list-table::
    :header-rows: 1
@@ -473,35 +468,39 @@ A lane at 224 ticks runs short of work, and one at 256 ticks does not. Lanes mea
      - Expected
      - Faults that fail it
    * - ``mc_room_none``
-     - a 60-byte head to lanes 2, 3, 5 and 6 at 1,441 ticks, then at 1,440
+     - a 60-byte head to lanes 2, 3, 5 and 6 at 46 steps, then at 45
      - no head on any slot of class 0 and no start for 1,000 cycles, then the head on all four lanes in one cycle and one read
      - the limit one step higher or lower (48 or 46 less the steps of the head), or the wait counted at any backlog
    * - ``mc_room_wait``
-     - a 60-byte head to lanes 1 to 4 with every lane idle, then one with lanes 1 and 2 at 2,047 ticks and lane 3 at 224, their own queues not started, then a third head with all four lanes at 1,000 ticks
-     - the first head shown after its 12 settling cycles (23 cycles after its last word, more than 12 required). The second shown to lanes 3 and 4 alone, 34 to 48 cycles later than the first (37 measured), and split copies for lanes 1 and 2. The third waits while they hold those copies and is read once for all four
-     - ``MC_WAIT`` of 40 (the second head 29 cycles after the first), or no settling cycles (the first head 11 cycles after its last word)
+     - a 60-byte head to lanes 1 to 4 with every lane idle, then one with lanes 1 and 2 at 63 steps and lane 3 at 7, their own queues not started, then a third head with all four lanes at 32 steps
+     - the first head shown after its 12 settling cycles (23 cycles after its last word, more than 12 required). The second shown to lanes 3 and 4 alone, 46 to 56 cycles later than the first (49 measured), because its wait counts only once they are ready after the settling cycles, and split copies for lanes 1 and 2. The third waits while they hold those copies and is read once for all four
+     - ``MC_WAIT`` of 40 (the second head 41 cycles after the first), no settling cycles (the first head 11 cycles after its last word), the wait counted while any lane of the head is short of work, ready or not (37 cycles after the first), or the wait stopped while a lane is over its limit (the second head not shown in 200 cycles), all cdf4db8
    * - ``mc_room_size``
-     - heads of class 1 to lanes 0, 5, 6 and 7: 100 bytes at 1,409 ticks, then 1,408, and at 224. 1,000 bytes at 513, then 512. 1,518 bytes at 256, at 1 and then idle. 60 bytes at 256 with lane 5 bound and no start for 300 cycles, then lane 5 free and starts
-     - each head off every slot of its class for 300 cycles over its limit (30 cycles at 1 tick, where the wait counts), then shown to all four lanes in one cycle and read once. The 100-byte head at 224 ticks is shown within 40 cycles. The 60-byte head is shown to all four lanes while lane 5 is bound, stays on them for the 300 cycles, and is read once after lane 5 is freed
-     - the time-out counted while a lane is bound (the head leaves its slots 64 cycles after the show), heads of 512 bytes or more given a limit of 63 steps, the limit one step higher or lower, short of work up to 15 steps, or no settling cycles
+     - heads of class 1 to lanes 0, 5, 6 and 7: 100 bytes at 45 steps, then 44, and at 7. 1,000 bytes at 17, then 16. 1,518 bytes at 8, at 1 and then idle. 60 bytes at 8 steps with lane 5 bound and no start for 300 cycles, then lane 5 free and starts
+     - each head off every slot of its class for 300 cycles over its limit (30 cycles at 1 step), then shown to all four lanes in one cycle and read once. The 100-byte head at 7 steps is shown within 40 cycles. The 60-byte head is shown to all four lanes while lane 5 is bound, stays on them for the 300 cycles, and is read once after lane 5 is freed
+     - the time-out counted while a lane is bound (the head leaves its slots 64 cycles after the show), heads of 512 bytes or more given a limit of 63 steps, the limit one step higher or lower, short of work up to 15 steps, or no settling cycles (also on cdf4db8)
+   * - ``mc_room_short``
+     - 1,518-byte heads of class 0 to lanes 0, 5, 6 and 7: one on idle lanes, one with every lane at 3 steps and then idle, and one with lane 0 idle and lanes 5 to 7 at 3 steps
+     - the first shown to all four lanes (24 cycles after its last word). The second on no slot of class 0, with no start and no split, for 600 cycles while every lane is short of work and none is ready, then shown to all four lanes in one cycle once they are at 0 steps and read once. The third shown to lane 0 alone 46 to 56 cycles later than the first (48 measured), and read four times in all, once joined and three split copies
+     - the wait counted while any lane of the head is short of work (the second head split after 71 cycles, its copies shown on their own slots, the third 36 cycles after the first), the wait stopped while a lane is over its limit (the third head not shown in 200 cycles), or ``MC_WAIT`` of 40 (the third 40 cycles after the first), all cdf4db8
    * - ``mc_queue_cap``
-     - 40 frames of 60 bytes with masks alternating between ports 1 to 3 and ports 4 to 7, every lane at 2,047 ticks and no start, then idle lanes with starts
+     - 40 frames of 60 bytes with masks alternating between ports 1 to 3 and ports 4 to 7, every lane at 63 steps and no start, then idle lanes with starts
      - 30 frames queued (the head and 29 behind it, ``FREE_CELLS`` 354) and 10 refused and counted at 0x11. Then every copy on the lanes of its own mask and all 384 cells free
      - refusal at 13 frames behind the head (``FREE_CELLS`` 370)
    * - ``mc_deep_lane``
      - lane 6 holds a 100-byte frame of its own (two cells) when a 60-byte head to lanes 5 to 7 is loaded in class 2
-     - with lanes 5 to 7 at 1,000 ticks the head waits for lane 6 and is read once for all three. With lane 5 at 224 ticks it is shown to lanes 5 and 7 in under ``MC_WAIT`` cycles, and lane 6 takes a split copy
+     - with lanes 5 to 7 at 32 steps the head waits for lane 6 and is read once for all three. With lane 5 at 7 steps it is shown to lanes 5 and 7 in under ``MC_WAIT`` cycles, and lane 6 takes a split copy
      - deep lanes always left out
    * - ``mc_decline_limit``
-     - a 60-byte head shown to lanes 1 to 3 at 224 ticks and started 4 cycles after the show on lanes 1 and 2 alone, with lane 3 kept at 224 ticks or raised to 1,441 at the show, then a second head while lane 3 holds its split copy
+     - a 60-byte head shown to lanes 1 to 3 at 7 steps and started 4 cycles after the show on lanes 1 and 2 alone, with lane 3 kept at 7 steps or raised to 46 at the show, then a second head while lane 3 holds its split copy
      - kept within the limit, lane 3 is declined and the second head is shown to lanes 1 and 2 in under ``MC_WAIT`` cycles. Over the limit, it is not declined and the second head waits ``MC_WAIT`` for it
      - no lane ever declined, or lanes over the limit declined (the over test left out of both terms of the declined flag)
    * - ``mc_hold_flags``
-     - a 60-byte head of class 0 to lanes 1 to 3 at 1,000 ticks with lane 2 at 1,441, then at 1,440 with starts held off for 40 cycles after the show. A second such head with every lane at 1,000 ticks and no start. A 1,000-byte head with lanes 1 and 3 at 512 ticks and lane 2 at 513, then at 512. Four 60-byte frames of class 1 to lanes 4 to 6 at 2,047 ticks, then at 1,000
+     - a 60-byte head of class 0 to lanes 1 to 3 at 32 steps with lane 2 at 46, then at 45 with starts held off for 40 cycles after the show. A second such head with every lane at 32 steps and no start. A 1,000-byte head with lanes 1 and 3 at 16 steps and lane 2 at 17, then at 16. Four 60-byte frames of class 1 to lanes 4 to 6 at 63 steps, then at 32
      - ``sf_mc_wait`` set for class 0 on lanes 1 to 3, and on no other bit, within 40 cycles of the last word, in each of the 300 cycles of the wait and the 40 of the show, and clear within 8 cycles of the start. The second head keeps them for 60 cycles after its show and clears them at its time-out (65 cycles after the show, at most 72 allowed), and its three split copies are read. The 1,000-byte head keeps them for 300 cycles and clears them after its start. Lanes 4 to 6 set for classes 0 and 1 while the class 1 heads are held, for class 0 until the last of the four is started, and no bit 8 cycles later
      - flags dropped while the head is shown (99 cycles wrong), flags only while a lane is over its limit as before ae6cf91 (102 cycles wrong), or flags kept to the split after the time-out (7 cycles wrong)
 
-A backlog far over the limit keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. In ``mc_decline_limit`` the starts are held for 4 cycles after the show, so that the raised backlog has passed ``room_in`` and the over register before the start. The case also passes with the start in the cycle of the show. A copy that leaves the over test out of the start term of the declined flag alone passes every case, because the flag is cleared in the next cycle while the lane stays over its limit. The lanes left out in ``mc_room_wait`` are at 2,047 ticks when the head is started, and no head follows the split in ``mc_deep_lane``. The fabric's own encoding of the room is checked in its unit test.
+The wait of a head does not count while none of its lanes is both ready and short of work. The 1,518-byte limit of 0 steps lies under the 7 steps of short of work, so in ``mc_room_short`` every lane runs short of work long before any is within the limit, and a wait counted at any short lane would split the head to four own queues. A backlog far over the limit keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. In ``mc_decline_limit`` the starts are held for 4 cycles after the show, so that the raised backlog has passed ``room_in`` and the over register before the start. The case also passes with the start in the cycle of the show. A copy that leaves the over test out of the start term of the declined flag alone passes every case, because the flag is cleared in the next cycle while the lane stays over its limit. The lanes left out in ``mc_room_wait`` are at 63 steps when the head is started, and no head follows the split in ``mc_deep_lane``.
 
 Not run: gate-level simulation and coverage.
 
