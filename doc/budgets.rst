@@ -135,7 +135,7 @@ The hard case is port 0 receiving 64-byte best-effort frames back to back with a
 
 With the joined start (``doc/units/fabric.rst``, Store-and-forward multicast) the frame is read once for all seven lanes:
 
-- The frame is queued once on the multicast queue of its class and shows in the slots of lanes 1 to 7 in one cycle. Its joined start comes about 37 cycles after its end at the buffer (a cycle in the sequencer's job register, the enqueue, six cycles to the head, eleven more of the head's settle time and nine to ``start_valid``), inside the 52.5 cycles to the next frame.
+- The frame is queued once on the multicast queue of its class and shows in the slots of lanes 1 to 7 in one cycle. Its joined start comes about 39 cycles after its end at the buffer (a cycle in the sequencer's job register, the enqueue, six cycles to the head, thirteen more of the head's settle time and nine to ``start_valid``), inside the 52.5 cycles to the next frame.
 - One read of 10 slots serves the seven copies, 19% of the read port and one store-and-forward reader.
 - Every lane sends one 84-tick frame per 84 ticks, so its backlog stays below one frame and far under the join limit of 1,536 ticks (``doc/units/tx_port.rst``, Transmit FIFO).
 

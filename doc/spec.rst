@@ -308,7 +308,7 @@ The head of a multicast queue is shown to the ports of its mask together, and on
 
 - A port whose own queue of the class holds more than one cell when the head is loaded is left out of it while a port of the mask runs short of work.
 - A port that was shown a head of the class, is not among the ports of the start that took it and is within its join limit for the head is declined. It is left out of the heads of the class loaded before it is next ready. A port over its join limit is never declined.
-- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. No port is ready in the first 12 cycles after the load. A cycle is counted only while a port of the head runs short of work and is within its join limit for the head, because only that wire can run dry while the head waits for the others.
+- The head is shown once every other port of its mask is ready, which is when its own queue of the class is empty, it is bound to no reader of the buffer and its lane is within the join limit for the head, or after 48 counted cycles without the ports that are not ready by then. No port is ready in the first 14 cycles after the load. The 48 cycles are counted from the load, a cycle only while a port of the head runs short of work and is within its join limit for the head, because only that wire can run dry while the head waits for the others.
 - From the load of a head to its start, or to its time-out, the buffer flags every port still in the head with the head's class on ``sf_mc_wait``. The fabric then gives those lanes no store-and-forward frame of that class or a lower one from another ingress port, so that their backlogs fall to the limit together and no other port takes a lane between the end of the wait and the start. When several ports flag a lane, the port that flagged it first owns it, the lowest-numbered one among those that flagged it in the same cycle, and no other port's flag holds the owner's frames of its flagged class or below. While a multicast queue of class c holds frames, the ports of its last head are flagged for class c - 1 as well, so that no lower class takes their lanes between two heads.
 - While a multicast head is shown, the port lanes show no head of their own queues. While a head waits and at most one store-and-forward reader is free, only the ports that it waits for show their own heads, unless it waits for a port over its join limit.
 - In the fabric's choice, the ports that join a head go before a port that proposes the same ingress port alone, whatever the turn.

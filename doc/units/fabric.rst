@@ -1195,7 +1195,7 @@ A lane of the mask that does not join gets its copy queued on its own queue in t
 
 Every lane's join room goes to the buffers on ``lane_room`` (``g_room``), so that a head is shown only to lanes that can join it and waits for lanes that fell behind together. Bits 5:0 are the backlog less ``ROOM_LEAD`` (12 ticks) in steps of 32 ticks, ceil((m - 12) / 32) with m = max(q, 0), at least 0 and held at 63. A head shown on the room is first tested by the arbiters 8 cycles later at the earliest (the room register, the buffer's ``room_in`` and ``over``, the slot register, the fabric's head register, T1 and the two steady cycles), and core time moves on by at least 12 ticks in 8 cycles, so the room is that of the test. Bit 6 is the inverse of ``lane_free``, set while the lane is granted or bound to a frame that is still being moved into it. The steps are bits 10:5 of q + 19, one adder a lane, with 0 while that sum is below zero and 63 from 2,048. Each buffer compares the steps with the limit of its heads (ingress buffer note, Multicast queues) and stops the time-out of a shown head while bit 6 is set. The room of the host lane is not sent, because the host never joins.
 
-A buffer flags every lane of a multicast head on ``sf_mc_wait`` with the head's class from its load to its start or time-out. Each arbiter registers the flags of its lane from the nine buffers (``wait_a``) and forms ``hold[i][c]`` in a second register: set when port i flags a class above c, or when a port other than i flags class c or above and port i is not the lane's owner with a flag at class c or above. The owner (``owner``, one-hot) is the port that flagged the lane first, the lowest-numbered of those that flagged it in one cycle, and it keeps the lane until all its flags fall, so two heads on the same lanes never hold each other and the one whose flags came first starts first. For each class the flags at or above it are gathered over the nine ports with a running OR and a second running term for two or more, so port i's own flag is taken out with one select. While ``hold[i][c]`` is set, the head of port i and class c is no candidate of the lane, so the lane commits nothing more of the held classes from other ports and its backlog falls to the limit, while the waiting port's own heads of the class, its split copies and the multicast head itself, still pass. Higher classes and scheduled frames are not held. The flag reaches the candidates three cycles after the buffer's register. A head already picked can still be granted up to three cycles after that, which the buffer's 12 settle cycles cover.
+A buffer flags every lane of a multicast head on ``sf_mc_wait`` with the head's class from its load to its start or time-out. Each arbiter registers the flags of its lane from the nine buffers (``wait_a``) and forms ``hold[i][c]`` in a second register: set when port i flags a class above c, or when a port other than i flags class c or above and port i is not the lane's owner with a flag at class c or above. The owner (``owner``, one-hot) is the port that flagged the lane first, the lowest-numbered of those that flagged it in one cycle, and it keeps the lane until all its flags fall, so two heads on the same lanes never hold each other and the one whose flags came first starts first. For each class the flags at or above it are gathered over the nine ports with a running OR and a second running term for two or more, so port i's own flag is taken out with one select. While ``hold[i][c]`` is set, the head of port i and class c is no candidate of the lane, so the lane commits nothing more of the held classes from other ports and its backlog falls to the limit, while the waiting port's own heads of the class, its split copies and the multicast head itself, still pass. Higher classes and scheduled frames are not held. The flag reaches the candidates three cycles after the buffer's register. A head already picked can still be granted up to three cycles after that, which the buffer's 14 settle cycles cover.
 
 One read feeds every joined lane, and a reader issues a word only while every lane of its mask shows ``lane_ready``. A lane whose transmit FIFO filled would therefore hold the read back for the others, and a copy already on another wire could run empty. The join limit keeps a lane out unless its transmit FIFO can take the whole copy behind everything already committed to it (transmit port note, Transmit FIFO). The converters of the joined lanes then never stop during the copy, and the reader keeps every copy at more than twice the lane rate.
 

@@ -196,8 +196,8 @@ A frame read once for several lanes must reach all of their arbiters as one head
 - Copy sequencer. A frame end and one split per class wait in registers of their own, and the sequencer takes one job at a time, the frame end first. A frame end therefore reaches its first enqueue one cycle later than before.
 - Slots. The fabric sees one head per lane and class. Slot (e, c) shows either queue (e, c) or the multicast head of class c, and ``sf_head_mc[e][c]`` tells which. A slot turns to the multicast side when its queue is not held, and back when its queue is held and no shown multicast head of the class is meant for the lane. Either turn waits for four cycles with the slot's valid flag low, which the fabric's length path needs (fabric note, Head lengths). The valid flags and the side flags leave the buffer from registers, loaded from the next state of the heads, so no cycle is added.
 - Queue flags. Each port queue has a held flag (cells not zero) and a deep flag (more than ``DEEP_CELLS``, one cell). Both are written from a register of the new cell count one cycle after each enqueue or start, so they are exact two cycles after it and no compare sits on the count's write path.
-- Join room. ``lane_room`` gives each lane's backlog less 12 ticks in 32-tick steps, rounded up, and a bit for a lane still taking a frame (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head keeps n[10:5] and n[4:0] > 26 of max(n, 60) (``head_steps``, ``head_odd``), and the next cycle forms its limit ``mc_limit`` = 47 - steps - odd, with ``mc_never`` for a head too long for any lane. Each lane's steps are compared with the limit of each class into the register ``over``, so a lane is behind for the head one register after its room enters. A lane of 7 steps or fewer (236 ticks) runs short of work. A head of any length therefore waits for its own limit, where the three flags of the earlier design gave heads of 512 bytes or more no limit at all.
-- Settle. No lane is ready for a head in its first 12 cycles (``settle``). Its flags on ``sf_mc_wait`` reach the arbiters' candidates 4 cycles after the load, and a frame of another port that was picked before can still be granted up to 3 cycles later. That start reaches ``over`` through the backlog, ``lane_room``, ``room_in`` and ``over`` about 5 cycles after it, so the head is never shown on a room older than its hold.
+- Join room. ``lane_room`` gives each lane's backlog less 12 ticks in 32-tick steps, rounded up, and a bit for a lane still taking a frame (specification, Ingress buffer), registered as it enters (``room_in``). At its load a head keeps n[10:5] and n[4:0] > 26 of max(n, 60) (``head_steps``, ``head_odd``), and the next cycle forms its limit ``mc_limit`` = 47 - steps - odd, with ``mc_never`` for a head too long for any lane. Each lane's steps are compared with the limit of one class a cycle, in turn, into the register ``over``, with the limit selected a cycle ahead, so each lane needs one compare for the three classes and a lane is behind for the head within three cycles after its room enters. A lane of 7 steps or fewer (236 ticks) runs short of work. A head of any length therefore waits for its own limit, where the three flags of the earlier design gave heads of 512 bytes or more no limit at all.
+- Settle. No lane is ready for a head in its first 14 cycles (``settle``). Its flags on ``sf_mc_wait`` reach the arbiters' candidates 4 cycles after the load, and a frame of another port that was picked before can still be granted up to 3 cycles later. That start reaches ``over`` through the backlog, ``lane_room``, ``room_in`` and the compare of its class up to 7 cycles after it, so the head is never shown on a room older than its hold. The count of the wait runs from the load, settle or not.
 - Lanes of a head. At its load a multicast head takes the lanes of its mask that are not declined. A lane whose queue of the class is deep is left out while some lane of the mask runs short of work, and kept otherwise. A lane whose queue holds one cell is kept, because that is usually the split copy of the frame before, which is read within about 30 cycles. Lanes are only ever removed from a head after its load, never added, because a start for it may already be on its way.
 - Declined lanes. A lane that was shown a head, is not among the lanes of a start that took it and is not behind for the head is declined in its class. The fabric left it out because it is bound to another port's frame or closed, and that usually lasts longer than one frame. A lane that is behind is never declined, and its flag is cleared, because the wait below covers it. The flag is cleared when the lane turns ready again, after its split copies have been read. Until then the heads of the class leave the lane out at their load, so no head waits for a lane that the fabric would not join, and the lane costs copies only on itself. A split at the time-out declines no lane, because it also comes when both readers are held by split copies of backed-up lanes, and declined idle lanes would then read every copy alone.
 - Shown together. A head stays off every slot until each of its lanes is ready: its slot is on the multicast side, its queue is not held, no reader of the buffer has held the lane in the last 8 cycles, the head has settled, and the lane is not behind. The 8 cycles cover the XK_LAST word's way through the crossbar, after which the fabric frees and settles the lane. A head still waiting after ``MC_WAIT`` (48) counted cycles is shown without the lanes that are not ready, which leave it. All lanes of a head therefore pick and test it in the same cycles and propose it together.
@@ -459,7 +459,7 @@ The join-room cases drive ``lane_room`` from the testbench in place of the fabri
      - 0
      - 1
 
-A lane at 7 steps runs short of work, and one at 8 steps does not. Lanes meant to be far over every limit are set to 63 steps. All eight cases pass on the RTL of cdf4db8 (26 of 26). Each was also run on a copy of ``buffer_voq.sv`` with a fault of the last column (``BUFFER_RTL``) and failed. The faults marked cdf4db8 were planted in that commit. The others were run on ae6cf91, or on 71ed0ac for the bound lane, with the bench of that time, which set the same steps from a backlog in ticks:
+A lane at 7 steps runs short of work, and one at 8 steps does not. Lanes meant to be far over every limit are set to 63 steps. All eight cases pass on the RTL of cdf4db8 (26 of 26), and on the branch head, where the compare takes one class a cycle, the settle is 14 cycles and the count runs from the load, with the window of ``mc_room_wait`` and ``mc_room_short`` moved to 32 to 42 cycles (26 of 26). Each was also run on a copy of ``buffer_voq.sv`` with a fault of the last column (``BUFFER_RTL``) and failed. The faults marked cdf4db8 were planted in that commit. The others were run on ae6cf91, or on 71ed0ac for the bound lane, with the bench of that time, which set the same steps from a backlog in ticks:
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +474,8 @@ A lane at 7 steps runs short of work, and one at 8 steps does not. Lanes meant t
      - the limit one step higher or lower (48 or 46 less the steps of the head), or the wait counted at any backlog
    * - ``mc_room_wait``
      - a 60-byte head to lanes 1 to 4 with every lane idle, then one with lanes 1 and 2 at 63 steps and lane 3 at 7, their own queues not started, then a third head with all four lanes at 32 steps
-     - the first head shown after its 12 settling cycles (23 cycles after its last word, more than 12 required). The second shown to lanes 3 and 4 alone, 46 to 56 cycles later than the first (49 measured), because its wait counts only once they are ready after the settling cycles, and split copies for lanes 1 and 2. The third waits while they hold those copies and is read once for all four
-     - ``MC_WAIT`` of 40 (the second head 41 cycles after the first), no settling cycles (the first head 11 cycles after its last word), the wait counted while any lane of the head is short of work, ready or not (37 cycles after the first), or the wait stopped while a lane is over its limit (the second head not shown in 200 cycles), all cdf4db8
+     - the first head shown after its 14 settling cycles (26 cycles after its last word at the branch head). The second shown to lanes 3 and 4 alone, 32 to 42 cycles later than the first (34 measured), because its 48 cycles count from the load while lane 3 is short of work and within the limit, and split copies for lanes 1 and 2. The third waits while they hold those copies and is read once for all four
+     - ``MC_WAIT`` of 40, or the count held during the settling cycles, both on the branch head (each fails this case and ``mc_room_short``). On cdf4db8, with the window of that rule: no settling cycles (the first head 11 cycles after its last word), the wait counted while any lane of the head is short of work, ready or not, or the wait stopped while a lane is over its limit (the second head not shown in 200 cycles)
    * - ``mc_room_size``
      - heads of class 1 to lanes 0, 5, 6 and 7: 100 bytes at 45 steps, then 44, and at 7. 1,000 bytes at 17, then 16. 1,518 bytes at 8, at 1 and then idle. 60 bytes at 8 steps with lane 5 bound and no start for 300 cycles, then lane 5 free and starts
      - each head off every slot of its class for 300 cycles over its limit (30 cycles at 1 step), then shown to all four lanes in one cycle and read once. The 100-byte head at 7 steps is shown within 40 cycles. The 60-byte head is shown to all four lanes while lane 5 is bound, stays on them for the 300 cycles, and is read once after lane 5 is freed
@@ -501,7 +501,7 @@ A lane at 7 steps runs short of work, and one at 8 steps does not. Lanes meant t
      - ``sf_mc_wait`` set for class 0 on lanes 1 to 3, and on no other bit, within 40 cycles of the last word, in each of the 300 cycles of the wait and the 40 of the show, and clear within 8 cycles of the start. The second head keeps them for 60 cycles after its show and clears them at its time-out (65 cycles after the show, at most 72 allowed), and its three split copies are read. The 1,000-byte head keeps them for 300 cycles and clears them after its start. Lanes 4 to 6 set for classes 0 and 1 while the class 1 heads are held, for class 0 until the last of the four is started, and no bit 8 cycles later
      - flags dropped while the head is shown (99 cycles wrong), flags only while a lane is over its limit as before ae6cf91 (102 cycles wrong), or flags kept to the split after the time-out (7 cycles wrong)
 
-The wait of a head does not count while none of its lanes is both ready and short of work. The 1,518-byte limit of 0 steps lies under the 7 steps of short of work, so in ``mc_room_short`` every lane runs short of work long before any is within the limit, and a wait counted at any short lane would split the head to four own queues. A backlog far over the limit keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. In ``mc_decline_limit`` the starts are held for 4 cycles after the show, so that the raised backlog has passed ``room_in`` and the over register before the start. The case also passes with the start in the cycle of the show. A copy that leaves the over test out of the start term of the declined flag alone passes every case, because the flag is cleared in the next cycle while the lane stays over its limit. The lanes left out in ``mc_room_wait`` are at 63 steps when the head is started, and no head follows the split in ``mc_deep_lane``.
+The wait of a head does not count while none of its lanes is both within the limit and short of work. The 1,518-byte limit of 0 steps lies under the 7 steps of short of work, so in ``mc_room_short`` every lane runs short of work long before any is within the limit, and a wait counted at any short lane would split the head to four own queues. A backlog far over the limit keeps the heads of ``mc_queue_cap`` off the slots, because a head that is shown and not started leaves through a split after 64 cycles and the queue would never fill. In ``mc_decline_limit`` the starts are held for 4 cycles after the show, so that the raised backlog has passed ``room_in`` and the over register before the start. The case also passes with the start in the cycle of the show. A copy that leaves the over test out of the start term of the declined flag alone passes every case, because the flag is cleared in the next cycle while the lane stays over its limit. The lanes left out in ``mc_room_wait`` are at 63 steps when the head is started, and no head follows the split in ``mc_deep_lane``.
 
 Not run: gate-level simulation and coverage.
 
@@ -934,7 +934,7 @@ Limits and open points
 - A multicast head whose lanes are busy or closed holds its queue for 76 cycles after it is shown before it is split, and a head that waits for a lane holds it up to 48 counted cycles more before it is shown. While no lane of the head runs short of work the wait is not counted and has no bound in the buffer. The head holds its lanes against other ports meanwhile, so the wait ends within the 3,200-tick horizon as their backlogs fall, less any time that higher classes and scheduled frames, which are not held, keep them busy. The frames behind it wait, and the multicast queue refuses frames at its limit. A split copy costs a read of its own.
 - While a multicast head is shown, and while one waits with at most one store-and-forward reader free, the other lanes' own heads of the port are held back, which delays unicast frames of the port by up to about 90 cycles behind a head whose lanes are closed.
 - A lane loaded from another port that is behind, or whose queue holds exactly one cell, at a load costs the head up to ``MC_WAIT`` counted cycles. A lane that is ready, is shown the head and misses its start is declined and costs no further wait until it has caught up. A lane still not ready at the end of the wait is not declined, and is waited for again at the next load unless its queue is deep by then. The budgets note bounds how often the multicast queue can absorb that.
-- The room is three registers old when it is compared. The 12 settle cycles cover the starts that another port can make before the hold reaches the arbiters. A start of a higher class or a scheduled frame, which the hold does not stop, can still take a lane between the compare and the joined start, and the lane then gets one split copy (design review, row 44).
+- The room is three to five registers old when it is compared. The 14 settle cycles cover the starts that another port can make before the hold reaches the arbiters. A start of a higher class or a scheduled frame, which the hold does not stop, can still take a lane between the compare and the joined start, and the lane then gets one split copy (design review, row 44).
 - A multicast frame is refused when its multicast queue holds 29 frames behind its head, and a split copy is dropped when its lane queue is at the cap. The cap bound of a lane queue counts split copies like admitted frames, on flags that are up to one scan round (30 queues) old. The assertion on 255 cells guards it.
 - A split drop and a frame refused at the cap in the same cycle count once in 0x11.
 - A classification result may arrive at most one frame early, and never while the previous result waits, binds or is copied into the ring. A result that breaks either rule stops simulation with an assertion.

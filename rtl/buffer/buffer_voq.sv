@@ -312,11 +312,10 @@ module buffer_voq
   // its way.
   //
   // The join limit of a head is kept as a number of 32-tick steps of lane backlog, and
-  // each lane's room is compared with it one register after the room enters. A new head
-  // waits SETTLE_CYCLES
-  // before any lane counts as within it, because a frame of another port that the
-  // arbiters picked before the hold reached them can still start, and its start takes
-  // that long to reach the compare.
+  // each lane's room is compared with it within three cycles after the room enters. A new
+  // head waits SETTLE_CYCLES before any lane counts as within it, because a frame of
+  // another port that the arbiters picked before the hold reached them can still start,
+  // and its start takes that long to reach the compare.
   //
   // The wait counts only while a lane of the head runs short of work, at 7 steps of
   // backlog or less, and is within the head's limit, because only that wire can run dry
@@ -339,7 +338,7 @@ module buffer_voq
   // comes when both readers are held by copies of backed-up lanes, and declined idle
   // lanes would then read every copy alone.
   localparam int MC_WAIT       = 48;
-  localparam int SETTLE_CYCLES = 12;
+  localparam int SETTLE_CYCLES = 14;
 
   logic [7:0]         mask_mem [32 * 3];
   logic [7:0]         mask_q, mask_load;
@@ -423,12 +422,25 @@ module buffer_voq
       end
     end
 
+  // One class a cycle is compared, in turn, against a limit selected a cycle ahead, so
+  // each lane needs one compare for the three classes.
+  logic [1:0]        turn_class;
+  logic [ROOM_W-2:0] limit_turn;
+  logic              never_turn;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) over <= '0;
-    else
-      for (int c = 0; c < 3; c++)
-        for (int e = 0; e < 8; e++)
-          over[c][e] <= mc_never[c] || lane_room[e][ROOM_W-2:0] > mc_limit[c];
+    if (rst) begin
+      turn_class <= '0;
+      limit_turn <= '0;
+      never_turn <= 1'b0;
+      over       <= '0;
+    end else begin
+      turn_class <= turn_class == 2'd2 ? 2'd0 : turn_class + 2'd1;
+      limit_turn <= mc_limit[turn_class == 2'd2 ? 2'd0 : turn_class + 2'd1];
+      never_turn <= mc_never[turn_class == 2'd2 ? 2'd0 : turn_class + 2'd1];
+      for (int e = 0; e < 8; e++)
+        over[turn_class][e] <= never_turn || lane_room[e][ROOM_W-2:0] > limit_turn;
+    end
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
@@ -442,7 +454,7 @@ module buffer_voq
         ready[c][e]  = slot_mc[e][c] && !held[3 * e + c] && !lane_reading[e] && !behind[c][e];
         deep_out[e]  = deep[3 * e + c] && (mask_load & short_of_work) != '0;
       end
-      free_wait[c]   = (mc_lanes[c] & ~behind[c] & short_of_work) == '0;
+      free_wait[c]   = (mc_lanes[c] & ~over[c] & short_of_work) == '0;
       lanes_bound[c] = (mc_lanes[c] & bound) != '0;
       room_wait[c] = !mc_open[c] && (mc_lanes[c] & behind[c]) != '0;
       open_now[c]  = head_valid[NQ + c] && !mc_open[c] &&

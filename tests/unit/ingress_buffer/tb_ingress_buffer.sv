@@ -10,6 +10,7 @@ module tb_ingress_buffer;
   localparam int      QDEPTH      = 256;
   localparam int      CT_SLOTS    = 64;
   localparam int      MC_WAIT     = 48;          // cycles a multicast head waits for its lanes
+  localparam int      SETTLE      = 14;          // cycles after a load in which no lane is ready
 
   // Lane flow control loop. The fabric and the egress lane take 2 cycles of the 12 on
   // lane_ready and 6 on the words (four crossbar registers, the lane's input register and
@@ -1524,7 +1525,7 @@ module tb_ingress_buffer;
     send(first, PACE_WIRE, 14);
     wait_shown(0, 200, waited, shown);
     expect_joined(first, MASK & ~OVER, waited, shown, "lanes over the limit beside one short of work");
-    if (waited >= 0 && (waited - prompt < MC_WAIT - 2 || waited - prompt > MC_WAIT + 8))
+    if (waited >= 0 && (waited - prompt < MC_WAIT - SETTLE - 2 || waited - prompt > MC_WAIT - SETTLE + 8))
       error($sformatf("frame %0d shown %0d cycles after its last word, %0d for a head with every lane ready",
                       first, waited, prompt));
     $display("    mc_room_wait: head shown %0d cycles after the frame's last word, %0d with every lane ready", waited, prompt);
@@ -1643,7 +1644,7 @@ module tb_ingress_buffer;
     send(id, PACE_WIRE, 14);
     wait_shown(0, 200, waited, shown);
     expect_joined(id, READY, waited, shown, "1,518 bytes, lane 0 idle and the others at 3 steps");
-    if (waited >= 0 && prompt >= 0 && (waited - prompt < MC_WAIT - 2 || waited - prompt > MC_WAIT + 8))
+    if (waited >= 0 && prompt >= 0 && (waited - prompt < MC_WAIT - SETTLE - 2 || waited - prompt > MC_WAIT - SETTLE + 8))
       error($sformatf("frame %0d shown %0d cycles after its last word, %0d on idle lanes", id, waited, prompt));
     $display("    mc_room_short: lane 0 alone shown %0d cycles after the last word, %0d on idle lanes", waited, prompt);
     set_room(MASK, 0);
