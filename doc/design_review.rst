@@ -295,12 +295,12 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 57
      - Store-and-forward multicast of long frames at line rate. Port 0 receives 1,000-byte best-effort frames back to back with its default mask of ports 1 to 7, which carry nothing else, so no egress is oversubscribed. A head of 512 bytes or more needs ``lane_room`` 4, which the fabric gives only at a backlog of 2 ticks or less. The buffer sees the room two registers later, and the joined start follows about eight cycles after the head is shown, so the wire is idle for about 11 ticks before each joined copy and every copy leaves later after its frame than the one before. The run gives 98, 108, 118, 130, 142, 154 and 167 ticks from each frame's end to its copies for frames 1 to 7 on every port. The eighth head is loaded while the lanes still hold most of the seventh copy. Its count stops while they have 256 ticks or more, runs out 48 cycles (77 ticks) later with no lane down to 2 ticks, and the head is split to all seven lanes. Each frame then needs seven reads of 127 words in its 637 cycles, and the own queues overflow. At 061ddea the join limit alone decided, and the same stream lost nothing. The change is for row 44, but a backlog of long frames on every port still loses copies as before.
      - major
-     - Mended at b9e92b3 for the stream itself: a head of 512 bytes or more has no lane behind and is shown whatever the room, as at 061ddea, and the arbiters' join test decides, so ``mc_long_stream`` passes. The finer room below stays open for the row 44 case with long frames (``mc_backlog_long``, listed in ``tests/known_failures.txt``). Originally proposed: a long head must be shown while its lanes still have work, which the four room codes cannot express. For example, send each lane's backlog to the buffers in steps of 32 ticks and take a lane as within the limit for a head of n bytes when the backlog is at most 1,530 - max(n, 60) plus the ticks from the room register to the start. A lane shown the head before it is within the limit must then not propose it alone (the rule that row 43 asks for). The wait must not time out while the lanes are only waiting for their room.
-     - top-level ``mc_long_stream`` (``tb/top/scen_mc_review.cpp``, 60 frames, 420 copies) fails at 9c6b828 on seeds 1 to 4 with 109 copies dropped at the own queues' caps, 0 to 26 a port. The full run (400 frames) loses 1,057 copies at the caps and 4 frames for the reserve. The scenario passes at 061ddea with no copy lost. ``mc_mid_stream`` (400-byte frames, rooms 2 and 3) passes on both. ``mc_backlog_long`` (the ``mc_backlog_all`` case with 1,000-byte frames) loses 143 of 420 copies at 9c6b828 and 131 at 061ddea
+     - Mended at 75e0310. ``lane_room`` carries each lane's backlog in 32-tick steps, led by 12 ticks (row 60), and a buffer compares it with the limit of a head of any length (47 - n[10:5], less 1 when n[4:0] > 26). ``mc_long_stream`` and ``mc_backlog_long`` pass short and full, the last copy of ``mc_backlog_long`` 1,300 to 1,311 ticks after the last frame's end (1,330 to 1,341 full). At b9e92b3 a head of 512 bytes or more was shown whatever the room, which mended the stream and left the backlog case open. Originally proposed: a long head must be shown while its lanes still have work, which the four room codes cannot express. For example, send each lane's backlog to the buffers in steps of 32 ticks and take a lane as within the limit for a head of n bytes when the backlog is at most 1,530 - max(n, 60) plus the ticks from the room register to the start. A lane shown the head before it is within the limit must then not propose it alone (the rule that row 43 asks for). The wait must not time out while the lanes are only waiting for their room.
+     - top-level ``mc_long_stream`` (``tb/top/scen_mc_review.cpp``, 60 frames, 420 copies) fails at 9c6b828 on seeds 1 to 4 with 109 copies dropped at the own queues' caps, 0 to 26 a port. The full run (400 frames) loses 1,057 copies at the caps and 4 frames for the reserve. The scenario passes at 061ddea with no copy lost. ``mc_mid_stream`` (400-byte frames, rooms 2 and 3) passes on both. ``mc_backlog_long`` (the ``mc_backlog_all`` case with 1,000-byte frames) loses 143 of 420 copies at 9c6b828 and 131 at 061ddea, 136 copies at 9fc124a, and passes at 75e0310. ``mc_ring_burst`` (seeded source and length of 513 to 800 bytes, a ring of long frames on the seven other ports) loses 86 copies at 9fc124a and passes at 75e0310 short and full
    * - 58
      - Store-and-forward multicast head held behind lower-class traffic. Ports 1 to 7 each receive best-effort 1,518-byte frames back to back from the next port, so each is loaded beyond its line rate in class 0. Port 0 sends a class 1 stream of 64-byte frames to ports 1 to 7, one every 1,000 ticks. With class 0 frames queued, every arbiter commits the next one as soon as the horizon allows it (a backlog of 3,092 - 1,514 = 1,578 ticks). Every lane therefore stays between about 1,580 and 3,100 ticks, above the 1,470 of room 1, and the class 1 head is never shown. Its count stays stopped, because no lane falls under 256 ticks. A class 1 unicast frame would be committed ahead of the class 0 heads at its next test, as the specification's class order requires. Within one class the head gets no round-robin turn on lanes that other ports keep loaded. While such a head waits and a reader is held, the own heads of lanes outside its mask are hidden for as long as it waits.
      - major
-     - Partly mended at b9e92b3. The buffer flags every lane of a head that waits for a lane over its limit on ``sf_mc_wait``, and while a multicast queue of class c holds frames it flags the lanes of its last head for class c - 1. Each arbiter takes no candidate of a flagged class or below (``hold_class``). ``mc_class_order`` then delivers 60 of 60 frames on every port (400 of 400 full), with 1 or 2 copies a port up to 4,291 ticks after their frame at the start of the run. Since d9ba79f a head that waits for a lane over its limit keeps no reader from the port's unicast heads, and ``mc_loaded_for_good`` gives port 7 all 200 frames with a longest wait of 231 ticks and ports 1 to 5 181 to 182 of 200. In its full run (800 frames a port) ports 1 to 5 get only 311 to 497, port 7 loses 89 frames and port 0's buffer drops 231 frames for the reserve, where 061ddea delivers every frame on ports 1 to 5 and 7: the split copies that wait on the loaded ports' queues keep their cells, and the buffer runs down to its reserve. Both scenarios still fail and are listed. Within one class a lane still takes one frame of another port between two heads, and each head then waits for that frame to drain. The turn for the waiting port is not built. Originally proposed: lanes that other traffic keeps over the limit must not hold a head. For example, the buffer flags each lane and class that a head waits for to the fabric, and that lane's arbiter then commits no frame of a lower class and gives the waiting port the next turn in its class. The backlog then falls to the limit and the head joins. A plain bound on the stopped count would bring back the splits of row 44. ``model/buffer_multicast.m`` should get the room wait and the stopped count before the RTL, with a deadlock check that covers this case (row 59).
+     - Mended at 75e0310 for the lanes held between a head's wait and its start, and open for the class order and the loaded ports. A head flags its lanes on ``sf_mc_wait`` from its load to its start or time-out, and each arbiter holds other ports' frames of the class and below while the waiting port's own heads pass, so no other port takes a lane between the end of the wait and the start and no split copy is left on a loaded port's own queue. ``mc_idle_reserve`` (the loaded ports' copies ran the buffer into its reserve, so frames to an idle port were dropped) passes its checks short and full, and ``mc_loaded_for_good`` gives port 7 all 800 frames in the full run. Still open: between two heads each lane takes one frame of the load in its round-robin turn, so a stream of small frames gets one head for each long frame of the load, and ``mc_loaded_for_good`` gives ports 1 to 5 178 of 200 short and 618 of 800 full. In ``mc_class_order`` lanes loaded by different ports fall to the limit at different times, the head times out on the first lane that runs short and is split to the others, and one copy a port leaves up to 3,669 ticks after its frame against 3,400. Both stay known misses. The history: at b9e92b3 the buffer flagged every lane of a head that waited for a lane over its limit on ``sf_mc_wait``, and while a multicast queue of class c holds frames it flags the lanes of its last head for class c - 1. Each arbiter takes no candidate of a flagged class or below (``hold_class``). ``mc_class_order`` then delivers 60 of 60 frames on every port (400 of 400 full), with 1 or 2 copies a port up to 4,291 ticks after their frame at the start of the run. Since d9ba79f a head that waits for a lane over its limit keeps no reader from the port's unicast heads, and ``mc_loaded_for_good`` gives port 7 all 200 frames with a longest wait of 231 ticks and ports 1 to 5 181 to 182 of 200. In its full run (800 frames a port) ports 1 to 5 get only 311 to 497, port 7 loses 89 frames and port 0's buffer drops 231 frames for the reserve, where 061ddea delivers every frame on ports 1 to 5 and 7: the split copies that wait on the loaded ports' queues keep their cells, and the buffer runs down to its reserve. Both scenarios still fail and are listed. Within one class a lane still takes one frame of another port between two heads, and each head then waits for that frame to drain. The turn for the waiting port is not built. Originally proposed: lanes that other traffic keeps over the limit must not hold a head. For example, the buffer flags each lane and class that a head waits for to the fabric, and that lane's arbiter then commits no frame of a lower class and gives the waiting port the next turn in its class. The backlog then falls to the limit and the head joins. A plain bound on the stopped count would bring back the splits of row 44. ``model/buffer_multicast.m`` should get the room wait and the stopped count before the RTL, with a deadlock check that covers this case (row 59).
      - top-level ``mc_class_order`` (``tb/top/scen_mc_review.cpp``) fails at 9c6b828. 13 of 60 frames are refused whole at the multicast queue's limit, and on every port 30 of the 47 copies that leave wait more than 3,400 ticks (up to 47,662) and leave only after the load has ended. At 061ddea all 60 copies leave on every port within 3,285 ticks. ``mc_loaded_for_good`` loads ports 1 to 6 from ports 2 to 7 for the whole run, and port 0 asks for about a tenth of ports 1 to 5 in class 0. At 9c6b828 ports 1 to 5 get 50 of 200 frames each (150 refused whole), against 200 of 200 at 061ddea. Port 0's frames to port 6, loaded the same way, get 63 of 100. Port 7 gets all 200 of its frames in both, with a longest wait of 1,113 ticks at 9c6b828 against 340
    * - 59
      - Store-and-forward multicast join room, contracts. The specification gives ``lane_room`` two bits a lane, with 3 for any head, and stops the 48 cycles while every port of the head is over its join limit. The RTL has three bits, with 4 for any head and 3 for a head under 512 bytes with under 256 ticks of backlog, and stops the count while no lane of the head has under 256 ticks. The two rules differ in both directions. A 64-byte head whose lanes all hold 300 to 1,470 ticks (within the limit), one of them still reading its own queue, keeps its count stopped in the RTL and counts by the specification. A 1,000-byte head whose lanes hold 3 to 255 ticks (over the limit) counts and is split (row 57). The ingress buffer note (Multicast queues), the fabric note (Store-and-forward multicast) and the budgets note still give a 48 x 8 mask RAM, 15 frames and a refusal at 13 behind the head, and still show a lane over its join limit the head and decline it when it misses the start. ``model/buffer_multicast.m`` has neither the wait for room nor the stopped count, so the liveness of a waiting head was not model-checked before the RTL changed (row 58).
@@ -310,23 +310,23 @@ The plan was checked by working concrete cases through it: rates, buffer depths,
    * - 60
      - Store-and-forward multicast of maximum frames at line rate from idle. Port 0 receives 1,518-byte best-effort frames back to back with its default mask of ports 1 to 7, which carry nothing else, so no egress is oversubscribed. For n = 1,514 the join limit is L = 0 steps, so a lane counts as within it only once its backlog m is 0, that is, once its committed frames end no later than core time + ``G2W_TICKS`` + 12. The room then passes the fabric's output register, the buffer's input register and the compare before the head is shown, picked, tested and granted, so the joined start comes later than the 12 ticks of the lag term cover and the wire idles before each copy. The copies leave 116, 130, 144, 158 and 173 ticks after the end of frames 1 to 5 on every port, 14 ticks more for each frame. From the sixth head on, the lanes still hold more than the 77 ticks that the 48 counted cycles take off once they are at 224 ticks or less, so no lane is within the limit at the end of the count, the head is shown to no lane and split to all seven, and every later frame costs seven reads of a 1,518-byte copy. At 9fc124a heads of 512 bytes or more were shown whatever the room, and the same stream leaves every copy 96 to 99 ticks after its frame. Every head with L = 0 (n of 1,499 bytes or more) is affected. With L = 1 the lane is shown 32 ticks early, which covers the path.
      - major
-     - Take the limit at the earliest grant that a show can lead to, not at the room register, as row 57 proposed: L = floor((1,530 - max(n, 60) + D) / 32), where D is the backlog that a lane is sure to lose on the shortest path from ``lane_room`` to a grant (about 12 cycles or 19 ticks, to be derived from the RTL). The arbiters' join test at T2 still keeps every joined copy inside the transmit FIFO. With D = 19 and r = 1, heads with n of 1,518 bytes or more (tagged maximum frames) still get L = 0, so the room of lanes 1 to 3 and 5 to 7, which insert no R-tag, must also be formed with r = 0, or a lane that fails ``join_t2`` at an L = 0 head must be tested again instead of proposing the head alone. Row 61 must be fixed as well.
-     - top-level ``mc_max_stream`` (``tb/top/scen_mc_review.cpp``, 40 frames, 280 copies) fails at ae6cf91 on seed 1: 64 copies dropped at the own queues' caps, 0 to 19 a port. It passes at 9fc124a (every copy 96 to 99 ticks after its frame). A one-off copy of the scenario (not committed) with other lengths passes at ae6cf91 up to 1,502 bytes (L = 1, copies 116 to 117 ticks after their frames at 1,500 bytes) and fails at 1,503 bytes (L = 0) with 60 copies dropped at the caps and one frame for the reserve, where 9fc124a passes at 1,503 bytes. The full run (300 frames) fails on both, with 705 copies dropped at the caps at ae6cf91 and 299 at 9fc124a and one frame for the reserve in each. At 9fc124a the first ten copies of the full run leave 96 to 99 ticks after their frames, and the cause of its later loss was not traced. Not in any list
+     - Mended at b58b35f: ``lane_room`` gives ceil((m - 12) / 32) steps, because a head shown on a room is tested by the arbiters no sooner than 8 cycles later, when core time has moved on by at least 12 ticks. With r = 1 in the limit, a 1,518-byte head with an R-tag is then shown at m <= 12 and tested at m <= 0, within 1,536, so the room needs no r = 0 form. ``mc_max_stream`` passes at 75e0310 short and full, the last copy 233 ticks after the last frame's end (995 full). Proposed: L = floor((1,530 - max(n, 60) + D) / 32), where D is the backlog that a lane is sure to lose on the shortest path from ``lane_room`` to a grant (about 12 cycles or 19 ticks, to be derived from the RTL). The arbiters' join test at T2 still keeps every joined copy inside the transmit FIFO. With D = 19 and r = 1, heads with n of 1,518 bytes or more (tagged maximum frames) still get L = 0, so the room of lanes 1 to 3 and 5 to 7, which insert no R-tag, must also be formed with r = 0, or a lane that fails ``join_t2`` at an L = 0 head must be tested again instead of proposing the head alone. Row 61 must be fixed as well.
+     - top-level ``mc_max_stream`` (``tb/top/scen_mc_review.cpp``, 40 frames, 280 copies) fails at ae6cf91 on seed 1: 64 copies dropped at the own queues' caps, 0 to 19 a port. It passes at 9fc124a (every copy 96 to 99 ticks after its frame). A one-off copy of the scenario (not committed) with other lengths passes at ae6cf91 up to 1,502 bytes (L = 1, copies 116 to 117 ticks after their frames at 1,500 bytes) and fails at 1,503 bytes (L = 0) with 60 copies dropped at the caps and one frame for the reserve, where 9fc124a passes at 1,503 bytes. The full run (300 frames) fails on both, with 705 copies dropped at the caps at ae6cf91 and 299 at 9fc124a and one frame for the reserve in each. At 9fc124a the first ten copies of the full run leave 96 to 99 ticks after their frames, and the cause of its later loss was not traced. In ``ci.list`` and ``full.list`` since 75e0310, where it passes
    * - 61
      - Store-and-forward multicast, count stopped for long heads. The row 44 case with 1,375-byte frames or longer: ports 1 to 7 each take two 1,518-byte frames from their neighbour port, and port 0's stream of long frames to ports 1 to 7 starts among them. Every lane falls from about 3,000 ticks of backlog. The count stays stopped until the first lane is at 224 ticks (7 steps) and then runs out 48 cycles (77 ticks) later, with the lanes at about 150 ticks. A head with L of 4 steps or fewer (n of 1,371 bytes or more) finds no lane within its limit then, so it is shown to no lane and split to all of them. Each split copy takes 22 to 24 cells, so the own queues are deep at every later load while the lanes run short, every later head leaves all lanes out and is split at once, and the stream never rejoins. The change mends the case up to 1,374 bytes (L = 5, 160 ticks) and leaves it open from 1,375 bytes, while the specification says that a buffer tests a head of any length against its join limit.
      - major
-     - Count a cycle only while a lane of the head is ready and another is not, so that lanes that fell together are waited for until they reach the head's own limit. The wait for the first ready lane then has no bound in the buffer, as now while no lane runs short of work, and the hold keeps other ports off the lanes, so their backlogs fall at line rate. The budgets note must then derive the wait for a 1,518-byte head (about 3,000 ticks in this case).
-     - top-level ``mc_backlog_max`` (``tb/top/scen_mc_review.cpp``, the ``mc_backlog_all`` case with 1,518-byte frames, 40 frames) fails at ae6cf91 and at 9fc124a with copies dropped at the caps (figures in the worked cases below). The one-off copy of the scenario passes at ae6cf91 with 1,374-byte frames on seeds 1 and 2 and fails with 1,375-byte frames, 73 copies dropped on seed 1 and 74 on seed 2. At 9fc124a both lengths fail (72 and 74 dropped). Not in any list
+     - Mended at 75e0310 in another form: a cycle counts while a lane of the head runs short of work and is not over the head's limit, from the load. A lane short of work but over the limit does not count, so lanes that fell together are waited for until they reach the limit. The form proposed here (b58b35f, only beside a ready lane) stopped the count for good when every lane held split copies behind a closed gate (``mc_closed_gates`` lost 48 frames whole) and, with the count held through the settle time, cost ``mc_loaded_three`` 18 frames whole in its full run, so lanes that wait only for their own copies count again. ``mc_backlog_max`` passes short and full, the last copy 2,665 ticks after the last frame's end (3,428 full). Proposed: The wait for the first ready lane then has no bound in the buffer, as now while no lane runs short of work, and the hold keeps other ports off the lanes, so their backlogs fall at line rate. The budgets note must then derive the wait for a 1,518-byte head (about 3,000 ticks in this case).
+     - top-level ``mc_backlog_max`` (``tb/top/scen_mc_review.cpp``, the ``mc_backlog_all`` case with 1,518-byte frames, 40 frames) fails at ae6cf91 and at 9fc124a with copies dropped at the caps (figures in the worked cases below). The one-off copy of the scenario passes at ae6cf91 with 1,374-byte frames on seeds 1 and 2 and fails with 1,375-byte frames, 73 copies dropped on seed 1 and 74 on seed 2. At 9fc124a both lengths fail (72 and 74 dropped). In ``ci.list`` and ``full.list`` since 75e0310, where it passes
    * - 62
      - Store-and-forward multicast heads of two ports on the same lanes. Ports 0 and 1 each send a 64-byte class 0 frame to ports 2 to 7 every 172 ticks, in the same tick, so each egress carries 168 ticks of every 172. Both heads flag lanes 2 to 7 from their loads, and every arbiter then sees two waiting ports in class 0 and holds both (``several`` in ``fabric``), which is what the specification says ("from any other ingress port"). As the RTL reads, neither head can then be picked on any of its lanes, so both wait to the 64-cycle time-out after they are shown, and the split copies on the own queues are held as well while the next heads wait. Whenever one head leaves, the other is alone and starts, so the two ports fare differently. Port 0's copies to ports 5 to 7 fall ever further behind and are lost at its own queues' caps, while the same traffic at 9fc124a is joined every time.
      - major
-     - Give the hold of a lane and class to one waiting port at a time and exempt only that port: the port whose flag the lane saw first, with ties going to the lower port number. The flags of one head rise on all its lanes in the same cycle, so every lane orders two heads alike and one of them can always start. The other port's heads wait for that start and then take the lanes. The specification should state the rule in place of "from any other ingress port", and the fabric unit test should cover two buffers flagging one lane in the same cycle and in cycles one apart.
-     - top-level ``mc_two_sources`` (``tb/top/scen_mc_review.cpp``) fails at ae6cf91 (figures in the worked cases below) and passes at 9fc124a with every copy 96 to 98 ticks (port 0) and 180 to 182 ticks (port 1) after its frame. The full run (1,000 frames from each port) drops 1,346 of port 0's copies at its caps at ae6cf91 (164 to port 5, 575 to port 6, 607 to port 7) and passes at 9fc124a with the same waits. Not in any list
+     - Mended at b58b35f as proposed: each arbiter keeps an owner, the first port to flag the lane or the lowest-numbered of those that flag it first in one cycle, until its flags fall, and no other port's flag holds the owner's frames of its flagged class or below. The specification states the rule, and the fabric unit test covers two ports flagging in one cycle and 20 cycles apart. ``mc_two_sources`` passes at 75e0310 short and full, port 0's copies at most 203 ticks and port 1's at most 205 ticks after their frames. Proposed: the port whose flag the lane saw first, with ties going to the lower port number. The flags of one head rise on all its lanes in the same cycle, so every lane orders two heads alike and one of them can always start. The other port's heads wait for that start and then take the lanes. The specification should state the rule in place of "from any other ingress port", and the fabric unit test should cover two buffers flagging one lane in the same cycle and in cycles one apart.
+     - top-level ``mc_two_sources`` (``tb/top/scen_mc_review.cpp``) fails at ae6cf91 (figures in the worked cases below) and passes at 9fc124a with every copy 96 to 98 ticks (port 0) and 180 to 182 ticks (port 1) after its frame. The full run (1,000 frames from each port) drops 1,346 of port 0's copies at its caps at ae6cf91 (164 to port 5, 575 to port 6, 607 to port 7) and passes at 9fc124a with the same waits. In ``ci.list`` and ``full.list`` since 75e0310, where it passes
    * - 63
      - Backlog room and lane hold, tests and notes. The change lands with the unit testbenches of the old ``lane_room``. ``tests/unit/ingress_buffer`` drives the 24 bits of three flags a lane into the 56-bit port, so its full room sets the bound bit and 63 steps on lanes 0 to 2, and it passes 8 of 25 cases at ae6cf91 against 25 of 25 at 9fc124a. ``tests/unit/fabric`` passes 27 and fails 2: ``tb_fabric`` reads ``lane_room`` as flags and fails "join room against the committed backlog" with 18,315 errors, and ``tb_sweep`` does not build (``Pin not found: 'hold_class'``), against 29 of 29 at 9fc124a. ``make test`` in CI therefore fails, and the room code, the limit compare and the per-port hold have no unit case. The fabric note (Join room), the ingress buffer note (Multicast queues and its unit-test table) and the budgets note (Store-and-forward multicast) still give three flags, 256 ticks and long heads shown whatever the room, and ``tests/known_failures.txt`` still lists ``mc_backlog_long``, which passes at ae6cf91.
      - major
-     - Update both unit testbenches to the 7-bit room (bound bit and steps) and the per-port hold, with cases at each step edge of the limit for 60, 61, 1,370, 1,371, 1,498 and 1,499 bytes, and correct the three notes and the known-failures list. The limit and room arithmetic itself is sound (worked cases below).
-     - the two unit runs above (``tests/unit/ingress_buffer/run.sh`` and ``tests/unit/fabric/run.sh``, each under its own build directory). Cases for the new room: not written
+     - Fixed at 75e0310: both unit testbenches take the 7-bit room and the per-port hold with its owner, test each head at its last step within the limit and one step above (60, 100, 1,000 and 1,518 bytes) and the fabric's room at its step edges, and each changed check was seen to fail on a planted fault (the unit notes' case tables). The notes and the known-failures list follow the RTL. The edges for 61, 1,370, 1,371, 1,498 and 1,499 bytes have no case of their own; the arithmetic was checked by script for every length in this review.
+     - ``tests/unit/ingress_buffer`` 26 of 26 and ``tests/unit/fabric`` 29 of 29 at 75e0310
 
 Structural timing changes
 -------------------------

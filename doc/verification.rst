@@ -250,19 +250,28 @@ Scenarios
      - every copy once, whole and in order on every port of the mask, and every frame queued with no drop at the cap or for the reserve (buffer counters 0x10 to 0x12). ``mc_long_stream`` lost 109 copies at 9c6b828 and passes since b9e92b3
    * - ``mc_backlog_mid``, ``mc_backlog_long``
      - the ``mc_backlog_all`` case with 200-byte and 1,000-byte frames
-     - the checks of ``mc_long_stream``. ``mc_backlog_mid`` passes since 9c6b828 (642 copies lost before). ``mc_backlog_long`` loses copies at the caps before and after, a known miss (row 57)
+     - the checks of ``mc_long_stream``. ``mc_backlog_mid`` passes since 9c6b828 (642 copies lost before). ``mc_backlog_long`` lost copies at the caps up to 9fc124a (136 at the cap there) and passes short and full since 75e0310, the last copy 1,300 to 1,311 ticks after the last frame's end (1,330 to 1,341 full, row 57)
    * - ``mc_loaded_for_good``
      - ports 1 to 6 each take 1,518-byte frames back to back from the next port up for the whole run. Port 0 repeats two 64-byte frames to ports 1 to 5, two to port 7 and one 1,518-byte frame to port 6, all in class 0 (row 58)
-     - every frame of port 0 on ports 1 to 5, since it asks for about a tenth of each, under the half that the round robin gives it, and every frame on port 7, which is not loaded. Its frames to port 6 may be lost at their cap. A known miss since 9c6b828: 181 to 182 of 200 on ports 1 to 5 at d9ba79f, and in the full run 311 to 497 of 800 with 89 of port 7's 800 lost, where 061ddea passes
+     - every frame of port 0 on ports 1 to 5, since it asks for about a tenth of each, under the half that the round robin gives it, and every frame on port 7, which is not loaded. Its frames to port 6 may be lost at their cap. A known miss since 9c6b828: at 75e0310 port 7 gets every frame (800 of 800 full, longest wait 151 ticks) and ports 1 to 5 get 178 of 200 (618 of 800 full), where 061ddea passes. At d9ba79f ports 1 to 5 got 181 to 182 of 200, and in the full run 311 to 497 of 800 with 89 of port 7's 800 lost
    * - ``mc_class_order``
      - ports 1 to 7 each take 1,518-byte class 0 frames back to back from the next port for the whole run. Port 0 sends a class 1 stream of 64-byte frames to ports 1 to 7, one every 1,000 ticks (row 58)
-     - every copy once on every port, each within 3,400 ticks of its frame's end, which the class 0 frames already committed to its port allow. A known miss since 9c6b828: at d9ba79f every copy leaves, and 1 or 2 copies a port leave up to 4,291 ticks after their frame, short and full
+     - every copy once on every port, each within 3,400 ticks of its frame's end, which the class 0 frames already committed to its port allow. A known miss since 9c6b828: at 75e0310 every copy leaves, and 1 copy a port leaves up to 3,669 ticks after its frame, short and full (1 or 2 up to 4,291 ticks at d9ba79f)
    * - ``mc_idle_reserve``
      - port 0 repeats a group of class 0 frames back to back: 64 bytes of stream A to ports 1, 2, 3, 4 and 7, 64 bytes of B to port 5, A, B and 1,518 bytes of C to port 6 (1,874 ticks a group). For the whole run ports 1, 2, 3, 4, 6 and 7 each take 1,518-byte frames back to back from another ingress port (3, 7, 2, 1, 5 and 6 in that order), so every egress but port 5 is oversubscribed. Receive clock offsets are drawn from the seed within 100 ppm. 240 groups, 400 in the full run
-     - every frame of B once, whole and in order on port 5, and port 0's buffer counter 0x12 (dropped for the reserve) at 0, because the loaded ports may cost copies only on themselves. The copies of A and C that leave the loaded ports are reported against those offered, with port 0's counters 0x10 to 0x12, and are not checked. On seed 1 the first drop for the reserve comes after about 220 groups, so the short run takes 240 groups (150 s alone). At 9fc124a seeds 1 to 3 fail short with 6, 4 and 36 of 480 frames of B lost and counter 0x12 at 16, 11 and 94, and full with 76, 115 and 132 of 800 lost and 0x12 at 204, 293 and 341. The reference model also differs on the frames that port 0 refuses whole or drops, a known miss
+     - every frame of B once, whole and in order on port 5, and port 0's buffer counter 0x12 (dropped for the reserve) at 0, because the loaded ports may cost copies only on themselves. The copies of A and C that leave the loaded ports are reported against those offered, with port 0's counters 0x10 to 0x12, and are not checked. On seed 1 the first drop for the reserve comes after about 220 groups, so the short run takes 240 groups (150 s alone). At 9fc124a seeds 1 to 3 fail short with 6, 4 and 36 of 480 frames of B lost and counter 0x12 at 16, 11 and 94, and full with 76, 115 and 132 of 800 lost and 0x12 at 204, 293 and 341. The reference model also differs on the frames that port 0 refuses whole or drops, a known miss. Since 75e0310 every frame of B leaves and 0x12 reads 0, short (480 of 480) and full (800 of 800); the frames of A refused whole at the multicast queue's limit remain the model's known miss
    * - ``mc_ring_burst``
      - port S sends 60 frames of L bytes back to back to the seven other ports (400 in the full run). Each of the seven has a stream to the next of them in a ring, and from one tick before the sixth frame of S each receives two 1,518-byte frames of its ring stream back to back. Seed 1 takes port 2 and 515 bytes (ring frames 2,674 ticks after the first frame), and other seeds draw S from the eight ports and L from 513 to 800 bytes. Receive clock offsets are drawn from the seed within 100 ppm
-     - every copy of every frame of S once, whole and in order on every port of the mask, every ring frame on its port, and S's buffer counters at every frame queued (0x10) with no drop at the cap (0x11) or for the reserve (0x12). Each egress carries two long frames (3,076 ticks) beyond its line rate once and its line rate afterwards, which its queues hold. The longest wait of a copy after its frame's end is reported for each port. At 9fc124a seeds 1 to 3 (S 2, 3 and 4, L 515, 566 and 533) lose 86, 89 and 102 copies at the own queues' caps with waits up to 19,861 ticks. The full runs lose 1,061, 1,082 and 1,088 of 2,800 copies, with waits up to 41,912 ticks and 1, 0 and 4 frames dropped for the reserve
+     - every copy of every frame of S once, whole and in order on every port of the mask, every ring frame on its port, and S's buffer counters at every frame queued (0x10) with no drop at the cap (0x11) or for the reserve (0x12). Each egress carries two long frames (3,076 ticks) beyond its line rate once and its line rate afterwards, which its queues hold. The longest wait of a copy after its frame's end is reported for each port. At 9fc124a seeds 1 to 3 (S 2, 3 and 4, L 515, 566 and 533) lose 86, 89 and 102 copies at the own queues' caps with waits up to 19,861 ticks. The full runs lose 1,061, 1,082 and 1,088 of 2,800 copies, with waits up to 41,912 ticks and 1, 0 and 4 frames dropped for the reserve. Since 75e0310 seed 1 passes short and full, every copy within 1,661 ticks of its frame (1,674 full)
+   * - ``mc_max_stream``
+     - port 0 sends 1,518-byte frames back to back to its default mask of ports 1 to 7, which carry nothing else, 40 frames (300 in the full run) (design review row 60)
+     - the checks of ``mc_long_stream``. At ae6cf91 64 copies were lost at the caps, because a head with a limit of 0 steps was shown only once its lanes had run dry. Passes since 75e0310, the last copy 233 ticks after the last frame's end (995 full)
+   * - ``mc_backlog_max``
+     - the ``mc_backlog_all`` case with 1,518-byte frames, 40 frames (300 in the full run) (row 61)
+     - the checks of ``mc_long_stream``. 85 copies lost at 9fc124a and 78 at ae6cf91. Passes since 75e0310, the last copy 2,665 ticks after the last frame's end (3,428 full)
+   * - ``mc_two_sources``
+     - ports 0 and 1 each send a 64-byte class 0 frame to ports 2 to 7 every 172 ticks, in the same tick, 400 frames each (1,000 in the full run) (row 62)
+     - every copy of both ports once and in order on every port, and both buffers' counters with every frame queued and nothing dropped. 255 of port 0's copies lost at ae6cf91, where the two heads held each other. Passes since 75e0310, port 0's copies at most 203 ticks and port 1's at most 205 ticks after their frames, short and full
    * - ``guard_band``
      - 100 to 1,518-byte frames from two ports into one egress whose class 0 gate closes every cycle, and a scheduled frame released on that close
      - no frame cut, the gap and margin kept before the close, no refusal beyond the margin, the scheduled frame on its release
