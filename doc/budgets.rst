@@ -152,7 +152,7 @@ When every port of the mask falls behind at once, for example because each takes
 
 With two or three loaded ports the split copies of all of them share the second reader, and those that their egress ports cannot carry are dropped at their caps. A closed gate on one port has the same effect as a loaded port for as long as it is closed.
 
-When every port of a head is loaded from elsewhere for good, no lane runs short of work and the head waits with its count stopped. It holds its lanes from its load, so their backlogs fall to its limit within the horizon of 3,200 ticks and it is joined, and no split copy is left on a loaded port's own queue. Between two heads each lane takes a frame of the load in its round-robin turn, so a stream of small frames gets one head for each long frame of the load. What the loaded ports cannot carry is refused whole at the multicast queue's limit of 29 frames, one cell each for 64-byte frames, and the other streams of the port keep their cells. Five own queues at the cap (480 cells) would exceed the 332 cells above the reserve, which is what ran the buffer into its reserve before the hold lasted to the start (``mc_idle_reserve``).
+When every port of a head is loaded from elsewhere for good, no lane runs short of work and the head waits with its count stopped. It holds its lanes from its load, so their backlogs fall to its limit within the horizon of 3,200 ticks and it is joined, and no split copy is left on a loaded port's own queue. Between two heads each lane takes a frame of the load in its round-robin turn, so a stream of small frames gets one head for each long frame of the load. What the loaded ports cannot carry is refused whole at the multicast queue's limit of 29 frames, one cell each for 64-byte frames, and the other streams of the port keep their cells. Five own queues at the cap (480 cells) would exceed the 332 cells above the reserve, so the copies for loaded ports must not collect on their own queues, and the scenario ``mc_idle_reserve`` checks that a port outside the loaded ones loses no frame to the reserve.
 
 Scheduled traffic keeps its guarantees, because the cut-through reader keeps priority in every read slot, a lane with a scheduled request starts no store-and-forward frame, and every joined copy passes the guard band of its own lane.
 

@@ -636,7 +636,7 @@ Arrays indexed by port are packed, with port 0 in the lowest bits. ``xword_t`` a
    output logic        ct_done,          // pulse, cut-through reader free again
    output logic        sf_done,          // pulse, one store-and-forward reader free again
    input  logic [8:0]  lane_ready,
-   input  logic [7:0][6:0] lane_room,    // per lane: bound, ceil(m / 32) held at 63
+   input  logic [7:0][6:0] lane_room,    // per lane: bound, ceil((m - 12) / 32) held at 63
    output xword_t      xout,             // registered
    output logic        err_uncorrectable,
    input  logic reg_req, ...             // port unit 2
