@@ -320,11 +320,11 @@ module buffer_voq
   // The wait counts only while a lane of the head runs short of work, at 7 steps of
   // backlog or less, and is within the head's limit, because only that wire can run dry
   // waiting for the others. Lanes that fell behind together are waited for until they
-  // reach the head's own limit, and the copies that they hold on their own queues are read meanwhile, so the
-  // head is joined again once they have caught up rather than split to each of them for
-  // as long as the stream lasts. From
-  // its load to its start every lane of the head is flagged to the fabric (mc_wait),
-  // which then commits no frame of the head's class or below from another port to them.
+  // reach the head's own limit, and the copies that they hold on their own queues are
+  // read meanwhile, so the head is joined again once they have caught up rather than
+  // split to each of them for as long as the stream lasts. From its load to its start
+  // every lane of the head is flagged to the fabric (mc_wait), which then commits no
+  // frame of the head's class or below from another port to them.
   // Their backlogs fall to the limit even while other ports keep them loaded, and no
   // other port takes a lane that is within it before the others arrive. While a
   // multicast queue holds frames, the lanes of its last head are also flagged one class
@@ -353,7 +353,7 @@ module buffer_voq
   logic [2:0]         mc_never;              // a head too long to join any lane
   logic [2:0][3:0]    settle;                // cycles until the room seen covers every start before the hold
   logic [2:0][7:0]    over, behind;          // lanes over their join limit for the head
-  logic [7:0]         short_of_work;         // 224 ticks of backlog or less
+  logic [7:0]         short_of_work;         // 236 ticks of backlog or less
   logic [2:0]         free_wait;             // no lane of the head short of work within its limit
   logic [2:0]         lanes_bound;           // a lane of the head still takes another frame
   logic [7:0]         bound;
@@ -424,9 +424,11 @@ module buffer_voq
 
   // One class a cycle is compared, in turn, against a limit selected a cycle ahead, so
   // each lane needs one compare for the three classes.
-  logic [1:0]        turn_class;
+  logic [1:0]        turn_class, turn_next;
   logic [ROOM_W-2:0] limit_turn;
   logic              never_turn;
+
+  assign turn_next = turn_class == 2'd2 ? 2'd0 : turn_class + 2'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -435,9 +437,9 @@ module buffer_voq
       never_turn <= 1'b0;
       over       <= '0;
     end else begin
-      turn_class <= turn_class == 2'd2 ? 2'd0 : turn_class + 2'd1;
-      limit_turn <= mc_limit[turn_class == 2'd2 ? 2'd0 : turn_class + 2'd1];
-      never_turn <= mc_never[turn_class == 2'd2 ? 2'd0 : turn_class + 2'd1];
+      turn_class <= turn_next;
+      limit_turn <= mc_limit[turn_next];
+      never_turn <= mc_never[turn_next];
       for (int e = 0; e < 8; e++)
         over[turn_class][e] <= never_turn || lane_room[e][ROOM_W-2:0] > limit_turn;
     end
