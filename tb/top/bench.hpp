@@ -316,6 +316,13 @@ struct CopyLedger {
 // dropped for the reserve), hands them to judge, then reads every port's counters.
 void read_buffer_counters(Bench &b, int port, std::function<void(const std::vector<uint32_t> &)> judge);
 
+// Ticks of one frame of length bytes on the wire, with preamble, SFD and gap.
+constexpr uint64_t wire_ticks(unsigned length) { return kPreambleBytes + 1 + length + kIfgBytes; }
+
+// 1,518-byte frames back to back from ingress to egress, tagged "load", from tick first for at
+// least span ticks.
+void load_for(Bench &b, int ingress, int egress, unsigned vid, uint64_t first, uint64_t span);
+
 // Post-run comparison of the pins against the model, returns the number of failures.
 int check_run(Bench &b);
 

@@ -17,17 +17,6 @@ namespace {
 constexpr unsigned kShortLen = 64, kLongLen = 1518;
 constexpr unsigned kQueueCapReset = 96;
 
-constexpr uint64_t wire_ticks(unsigned length) { return kPreambleBytes + 1 + length + kIfgBytes; }
-
-// Long frames back to back from one ingress port to one egress port, from tick first for at least span ticks.
-void line_load(Bench &b, int ingress, int egress, unsigned vid, uint64_t first, uint64_t span) {
-  for (uint64_t i = 0; i * wire_ticks(kLongLen) < span; i++) {
-    FrameSpec f = frame(vid, 0, kLongLen, uint8_t(egress));
-    RxItem &item = i ? b.send(ingress, f) : b.send_at_tick(ingress, f, first);
-    item.tag = "load";
-  }
-}
-
 std::vector<const RxItem *> frames_of(const Bench &b, int port, const std::string &tag) {
   std::vector<const RxItem *> sent;
   for (const RxItem &item : b.items)
@@ -168,7 +157,7 @@ struct McIdleReserve : Scenario {
       uint64_t first = b.now_tick + 300;
       uint64_t span = uint64_t(groups) * kGroupTicks + 400;
       for (size_t k = 0; k < std::size(kReserveLoads); k++)
-        line_load(b, kReserveLoads[k].ingress, kReserveLoads[k].egress, 770 + kReserveLoads[k].egress,
+        load_for(b, kReserveLoads[k].ingress, kReserveLoads[k].egress, 770 + kReserveLoads[k].egress,
                   first + 7 * uint64_t(k), span);
 
       const struct {

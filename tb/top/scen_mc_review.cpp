@@ -21,17 +21,6 @@ constexpr unsigned kMask = 0xFE;
 constexpr unsigned kVid = 700;                    // in no stream table
 constexpr unsigned kLoadLen = 1518;
 
-constexpr uint64_t wire_ticks(unsigned length) { return kPreambleBytes + 1 + length + kIfgBytes; }
-
-// Maximum frames back to back from ingress port to egress port, from tick first for at least span ticks.
-void load_for(Bench &b, int ingress, int egress, unsigned vid, uint64_t first, uint64_t span) {
-  for (uint64_t i = 0; i * wire_ticks(kLoadLen) < span; i++) {
-    FrameSpec f = frame(vid, 0, kLoadLen, uint8_t(egress));
-    RxItem &item = i ? b.send(ingress, f) : b.send_at_tick(ingress, f, first);
-    item.tag = "load";
-  }
-}
-
 // Drains the switch, reads port 0's buffer counters and hands them to the judge.
 void drain_and_judge(Bench &b, std::function<void(const std::vector<uint32_t> &)> judge) {
   b.drain();

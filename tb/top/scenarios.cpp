@@ -67,6 +67,15 @@ void read_buffer_counters(Bench &b, int port, std::function<void(const std::vect
   b.read_counters({0, 1, 2, 3, 4, 5, 6, 7});
 }
 
+void load_for(Bench &b, int ingress, int egress, unsigned vid, uint64_t first, uint64_t span) {
+  constexpr unsigned kLoadLen = 1518;
+  for (uint64_t i = 0; i * wire_ticks(kLoadLen) < span; i++) {
+    FrameSpec f = frame(vid, 0, kLoadLen, uint8_t(egress));
+    RxItem &item = i ? b.send(ingress, f) : b.send_at_tick(ingress, f, first);
+    item.tag = "load";
+  }
+}
+
 namespace {
 
 // Drifting receive clocks: every port its own offset inside +-100 ppm and a slow wander.
